@@ -2,9 +2,9 @@
 .. specification.rst : functional specification of the publisher
 .. ===========================================================================
 
-=====================================
+======================================
 planigale-mdp Functional Specification
-=====================================
+======================================
 
 1. Design
 =========
@@ -16,6 +16,19 @@ inconsistent records, FAST-encodes the accepted updates and sends them as UDP
 multicast datagrams on its A and B feed ports. A snapshot publisher walks the
 three books and sends them on a fourth A/B pair. A management port gives the
 host register access, counters, the reject log and the resync path.
+
+The device is one LFE5U-85F, speed grade 8, in the CABGA756 package. The
+clocks below are used throughout this specification.
+
+=============== ========= ===================================================
+Clock           Frequency Use
+=============== ========= ===================================================
+word clock      150 MHz   one per link, the forwarded 300 MHz clock divided
+                          by two, the word domain of the link receiver
+core_clk        90 MHz    validators, encoders, packers, register bus
+tx_clk          125 MHz   the nine RGMII transmitters
+mgmt_rx_clk     125 MHz   the management receiver, from the PHY
+=============== ========= ===================================================
 
 Channels are numbered 0 to 2. Feed pairs are numbered 0 to 3, where pair n
 carries channel n for n below 3 and pair 3 carries the snapshot feed. Levels
@@ -54,10 +67,10 @@ W7           31:0    CRC-32C of bytes 0 to 27
 ============ ======= ==========================================================
 
 The CRC is the Castagnoli CRC-32C with reflected input and output, initial
-value 0xFFFFFFFF and final XOR 0xFFFFFFFF (the check value of the ASCII string
-"123456789" is 0xE3069283). It covers bytes 0 to 27 in link order and is
+value 0xFFFFFFFF and final XOR 0xFFFFFFFF. The check value of the ASCII string
+"123456789" is 0xE3069283. The CRC covers bytes 0 to 27 in link order and is
 stored in W7 as a big-endian number. Reserved bits are sent as zero and are
-not checked.
+not checked, and the receiver does not pass them on.
 
 2.2 Other frames
 ----------------
@@ -82,14 +95,17 @@ and drives acknowledge and replay. The instrument sequence counts the updates
 of one instrument and is the sequence that the validator checks for gaps. Both
 are compared modulo their width. Two instrument sequences a and b compare by
 the signed 32-bit difference a - b, so a is above b when that difference is
-positive.
+positive and at or below b when it is zero or negative. Every comparison of
+instrument sequences in section 4 uses this rule, so an instrument sequence
+may wrap from 0xFFFFFFFF to 0 at any time.
 
 2.4 Engine messages
 -------------------
 
 An engine message is 1 to 64 consecutive records. Its last record has the
-end-of-message bit set. Messages of one channel never interleave. A full-rate
-message carries at least eight records.
+end-of-message bit set and no other record of the message has it. Messages of
+one channel never interleave. A full-rate message carries at least eight
+records.
 
 3. Link
 =======
@@ -104,26 +120,44 @@ half-words, the high half of each word first. Lane L carries bits 4L+3 to 4L
 of each half-word, most significant bit first, so one half-word takes four bit
 times on every lane.
 
+The link rates follow from the lane rate as below.
+
+======================== ===================================== ==============
+Quantity                 Derivation                            Value
+======================== ===================================== ==============
+link payload             4 lanes x 600 Mb/s                    300 MB/s
+frame rate               300 MB/s / 32 bytes                   9.375 M/s
+word clock               300 MHz / 2, 16 bits a cycle          150 MHz
+core transfer            90 MHz x 4 bytes                      360 MB/s
+validator issue rate     90 MHz / 8 cycles                     11.25 M/s
+back channel             150 MHz / 4                           37.5 Mb/s
+======================== ===================================== ==============
+
 3.2 Training and framing
 ------------------------
 
 Training is the word 0x11117777 repeated. Each lane then sees the 8-bit
-sequence 0001 0111 repeated, whose eight rotations are all distinct, so the
-receiver finds each lane's bit slip and the lane-to-lane skew from any eight
-consecutive bits. The engine sends at least 128 training words (256 at start
-of day) and then, with no gap, the marker frame of the new epoch. The first
-word that is not a training word is W0 of that marker, which fixes the frame
-boundary. Frames then follow back to back with no gap, so every frame boundary
-after the marker is exactly eight words after the one before.
+sequence 0001 0111 repeated, whose eight rotations are all distinct. The
+receiver therefore finds each lane's bit slip, and the skew between lanes
+modulo eight bit times, from any eight consecutive bits. The engine sends at
+least 128 training words (256 at start of day) and then, with no gap, the
+marker frame of the new epoch. The first word that is not a training word is
+W0 of that marker, which fixes the frame boundary. Frames then follow back to
+back with no gap, so every frame boundary after the marker is exactly eight
+words after the one before.
 
-The receiver accepts lane skew of up to four bit times between any two lanes.
+The receiver accepts lane skew of up to three bit times between any two lanes.
+A skew of four bit times cannot be told from a skew of minus four with this
+pattern, so it is outside the specification. The receiver is aligned within
+the first 64 words of every training sequence.
 
 3.3 Faults
 ----------
 
-The word domain writes only whole good record frames into the record FIFO. It
-drops idle frames. It ends the current epoch on the first of these events and
-drops every later word until it has seen training and a marker again:
+The word domain writes whole good record and marker frames and fault tokens
+into the record FIFO, and drops idle frames. It ends framing on the first of
+the events below and then drops every word until it has seen training and a
+marker again.
 
 ============================= ===============================================
 Event                         Fault token cause
@@ -136,7 +170,8 @@ training seen inside an epoch 2, framing
 The fault token is a FIFO slot of kind 2 written at the frame boundary where
 the fault was found, so the core reads it after the last good record. A frame
 cut by a stopped clock is never written. A lost link clock is detected in the
-core domain by the clock monitor and acts as a fault of cause 3.
+core domain by the clock monitor and acts as a fault of cause 3. The credit
+rule of section 3.6 keeps one slot free for the fault token.
 
 3.4 Record FIFO
 ---------------
@@ -145,7 +180,9 @@ The record FIFO holds 128 slots of eight 36-bit words. Bits 31:0 of each word
 are the frame word and bits 35:32 of the first word give the slot kind below.
 The write side commits a slot only after its eighth word, and the pointer that
 crosses to the core is the Gray-coded slot count, which changes by one step per
-slot.
+slot. A slot that is being written when the word domain is reset is never
+committed. Both pointers are kept through a word-domain reset and are cleared
+together only by a channel reset.
 
 ====== =========== ============================================================
 Kind   Name        Content
@@ -155,36 +192,53 @@ Kind   Name        Content
 2      fault       W1 bits 7:0 the cause, other words zero
 ====== =========== ============================================================
 
+The core side reads a marker or fault slot as soon as it reaches the head of
+the FIFO, whatever the state of the validator. While the epoch is open a
+record slot is read when the validator takes the record, and while it is
+closed every slot is read at once.
+
 3.5 Epochs and replay
 ---------------------
 
 The core holds the replay state: the current epoch (8 bits), the last accepted
-channel sequence, whether that sequence is known, and the send limit. A record
-is accepted when its channel sequence is exactly one above the last accepted
-one and the epoch is open. Any other record, a fault token or a lost clock
-closes the epoch. The core then waits for the FIFO to drain, increments the
-epoch and sends a resume message for it. The engine answers a resume for a new
-epoch with training, the marker of that epoch and the records from the
-acknowledged sequence plus one. The core opens the epoch when it reads that
-marker, and drops every slot until then.
+channel sequence, whether that sequence is known, and the send limit. While
+the epoch is open, a record is accepted when its channel sequence is exactly
+one above the last accepted one. Any other record, a fault token or a lost
+clock closes the epoch. The core then drops every slot until the FIFO is
+empty, increments the epoch and sends a resume message for it. The engine
+answers a resume for a new epoch with training, the marker of that epoch and
+the records from the acknowledged sequence plus one. The core opens the epoch
+when it reads that marker. Until then it drops every other slot, records,
+fault tokens and markers of other epochs alike, and counts the fault tokens.
 
 A rejoin is sent instead of a resume when the core has no sequence to resume
 from, which is after power-on, a core reset and a channel reset. The engine
 answers it with training and a marker that carries its next sequence, and the
-core takes that sequence as the one it expects.
+core takes that sequence as the one it expects. In a resume epoch the core
+does not check the marker's sequence, and the first record after the marker is
+checked like any other.
 
 The core starts a further epoch when the marker of the current epoch has not
 arrived 8,192 core cycles (91 us) after the resume or rejoin was first sent,
 and after every word-domain reset, so a lost marker or a reset after the
-marker cannot stop the channel.
+marker cannot stop the channel. A lost link clock or lost framing therefore
+stops only its own channel, at a record boundary, and the replay delivers
+every record exactly once.
 
 3.6 Credits
 -----------
 
-The send limit is the last accepted sequence plus the free FIFO space in
-records, counted from the core side, so the FIFO cannot overflow. The engine
-never sends a record above the last limit it has received. An open epoch with
-no limit received yet allows no records.
+The engine never sends a record above its send limit. The limit is the
+acknowledged sequence of the latest credit message of the current epoch plus
+its credit. While the epoch is open, the credit is the free FIFO space in
+records, counted from the core side, minus one slot that is kept for a fault
+token. Resume and rejoin messages carry a credit of zero, so the engine sends
+training and the marker and then waits for the first credit message of the
+epoch. When the epoch closes the core freezes its last message and repeats it
+unchanged until it sends the resume, so the limit is never raised while the
+FIFO drains. While the epoch is open the FIFO holds at most 127 records, so a
+fault token always finds a free slot, and after the token the word domain
+writes nothing until training and a marker.
 
 3.7 Back channel
 ----------------
@@ -201,18 +255,23 @@ Bits    Width  Field
 32      8      kind: 1 resume, 2 rejoin, 3 credit
 40      8      epoch
 48      64     acknowledged channel sequence, zero in a rejoin
-112     16     credit in records: limit minus acknowledged sequence
+112     16     credit in records, zero in a resume or rejoin
 128     32     CRC-32C of the kind to credit fields (12 bytes)
 ======= ====== ================================================================
+
+The CRC-32C is that of section 2.1, taken over the 12 bytes of bits 32 to 127
+in the order sent and sent as a 32-bit number, most significant bit first.
 
 The core sends resume or rejoin messages for a new epoch until the marker of
 that epoch arrives and credit messages after it. Every message carries
 absolute values, so a lost or repeated message does no harm. The engine acts
-on a resume or rejoin only once for each epoch value. In a rejoin the limit is
-the marker's sequence minus one plus the credit.
+on a resume or rejoin only when its epoch differs from that of the last resume
+or rejoin it acted on, and ignores a message with a bad sync or CRC.
 
-After a word-domain reset the back channel sends nothing until the word side
-has asked for and received a fresh message bundle from the core.
+After a word-domain reset the back channel holds the line low and sends
+nothing until the word side has asked for and received a fresh message bundle
+from the core. The word side asks with a level flag, and every bundle carries
+an identifier, so a request or bundle cut by the reset is asked for again.
 
 4. Shadow Book and Validator
 ============================
@@ -223,7 +282,13 @@ has asked for and received a fresh message bundle from the core.
 Each channel holds 256 instruments with a bid and an ask side. A side is 16
 levels of {price, size}. A level with size zero is empty. The occupied levels
 of a side are always contiguous from level 1. Bid prices fall strictly and ask
-prices rise strictly from level 1 outward.
+prices rise strictly from level 1 outward. Each instrument also has its last
+applied instrument sequence, a status, the highest instrument sequence dropped
+in quarantine and a flag that says whether one was dropped.
+
+The channel keeps the channel sequence of the last record it accepted, for
+the snapshot of section 5.5. It is zero after configuration and is kept, like
+the books and sequences, through channel and core resets.
 
 4.2 Checks
 ----------
@@ -240,52 +305,189 @@ Code   Reason           Rule
 6      action           the action is the reserved trade code
 4      zero size        a new or change with size zero
 1      absent level     a change or delete of an empty level
-2      price order      a new whose level is above 1 with the level below it
-                        empty, or a new or change whose price is not strictly
-                        between the occupied neighbouring levels
+2      price order      a new at level k above 1 whose level k-1 is empty, or
+                        a new or change whose price is not strictly between
+                        its occupied neighbours
 3      crossed book     a record that leaves the best bid at or above the best
                         ask while both sides are occupied
 ====== ================ =========================================================
 
-A new at level k moves levels k to 15 out by one and drops level 16. A change
-replaces price and size at level k. A delete removes level k and moves the
-levels beyond it in by one, leaving level 16 empty. The price and size of a
-delete are not checked.
+The neighbours of a new at level k are level k-1 and the present level k,
+which moves out to k+1. The neighbours of a change at level k are levels k-1
+and k+1. An empty neighbour sets no bound. A new at level k moves levels k to
+15 out by one and drops level 16. A change replaces price and size at level k.
+A delete removes level k and moves the levels beyond it in by one, leaving
+level 16 empty. The price and size of a delete are not checked.
+
+An accepted record sets the instrument's last applied sequence to its own,
+sets the channel's last accepted channel sequence to its own and publishes
+one book update (section 5).
 
 4.3 Quarantine
 --------------
 
 A rejected record changes no book. Its instrument is quarantined, a status
-entry (quarantined, with the reason) is published on the feed and an entry is
-written to the reject log. Later records of a quarantined instrument are
-counted and dropped without a reject, and the validator keeps the highest
-instrument sequence dropped. Code 7 (channel) marks quarantine by a channel
-or core reset.
+entry (quarantined, with the reason and the last applied sequence) is
+published on the feed and an entry is written to the reject log. Quarantine
+clears the dropped flag. Later records of a quarantined instrument are counted
+and dropped without a reject. Each drop sets the highest dropped sequence to
+the record's sequence if the flag is clear or the record's sequence is above
+it, and then sets the flag. The rejected record itself is not a dropped one.
+
+Code 7 (channel) marks quarantine by a channel or core reset, which
+quarantines every instrument of the channel and publishes one status entry
+(all quarantined) for the whole channel.
 
 4.4 Host resync
 ---------------
 
 A host resync writes both rows of an instrument at instrument sequence S. It
-is refused when a dropped sequence is above S, and the reply carries the
-highest dropped sequence. An accepted resync sets the book and the last
-applied sequence S, clears the quarantine and publishes a status entry
-(resynced, S) followed by one book-update entry with action new for every
-occupied level, bid levels first, each from level 1 outward. The datagram
-closes after the last of these entries. Records at or below S that arrive
-later are dropped without a reject.
+is refused when the dropped flag is set and the highest dropped sequence is
+above S, and the reply then carries that sequence. A refused resync changes
+nothing. A resync is taken for an instrument in any status.
+
+An accepted resync sets both rows, sets the last applied sequence to S,
+clears the quarantine and the dropped flag, and sets the status to resynced.
+It publishes a status entry (resynced, S) followed by one book-update entry
+with action new and sequence S for every occupied level, bid levels first,
+each side from level 1 outward. The datagram closes after the last of these
+entries.
+
+While an instrument is resynced, a record whose sequence is at or below its
+last applied sequence is dropped without a reject. The first accepted record
+returns the status to good. A record above S + 1 is rejected with reason 5 as
+usual. This lets records that were in flight when the host took its copy pass
+harmlessly, because the host holds the instrument at the engine while it
+resyncs. The validator does not check the written rows. The host must write
+contiguous levels in price order and a book that is not crossed.
 
 4.5 Start of day
 ----------------
 
 A start-of-day command clears every book of a channel, sets every last
-applied sequence to zero and every status to good, so the first record of an
-instrument is expected with sequence 1.
+applied sequence to zero and every status to good, and clears every dropped
+flag, so the first record of an instrument is expected with sequence 1. It
+publishes nothing. Members see the empty books on the snapshot feed.
 
-4.6 End of message
-------------------
+The start of day takes 256 steps, one instrument a step. Its first step is
+issued in the first slot in which no record, host write or snapshot waits.
+From then on no other operation is issued until the last step has been
+issued, so every record sees the cleared book of every instrument. Records
+wait in the record FIFO meanwhile and the credits stop the engine.
 
-The end-of-message bit passes to the packer with every record, accepted,
-rejected or dropped, so a datagram always closes with its engine message.
+4.6 Events and end of message
+-----------------------------
+
+Every record gives exactly one outcome, accepted, rejected or dropped, and the
+end-of-message bit passes to the packer with every record, so a datagram
+always closes with its engine message. The events that the validator sends to
+the encoder are listed below.
+
+==================================== ==========================================
+Operation                            Events
+==================================== ==========================================
+accepted record                      book update, end of message as the record
+rejected record                      status (quarantined, reason), end of
+                                     message as the record
+dropped record with end of message   close
+dropped record without it            none
+accepted resync                      status (resynced, S), then one book update
+                                     per occupied level, the last with end of
+                                     message
+refused resync                       none
+channel or core reset                status (all quarantined, reason 7) with
+                                     end of message, before any record
+start-of-day step                    none
+snapshot                             none, the capture goes to the snapshot
+                                     publisher
+==================================== ==========================================
+
+4.7 Reject log
+--------------
+
+Every reject writes one entry into a ring of 512 entries shared by the three
+channels. Entries of one channel are in record order. The order of entries of
+different channels written in the same cycle is free. A full ring overwrites
+its oldest entry. An entry is five 32-bit words, laid out as below.
+
+====== ======= ================================================================
+Word   Bits    Field
+====== ======= ================================================================
+0      31:24   channel
+0      23:16   reason
+0      15:8    instrument
+0      7:6     action
+0      5       side
+0      4       end of message
+0      3:0     level, 0 to 15
+1      31:0    price
+2      31:0    size
+3      31:0    instrument sequence
+4      31:0    channel sequence, bits 31:0
+====== ======= ================================================================
+
+4.8 Pipeline
+------------
+
+Each validator starts one operation every eight core cycles, in a slot. The
+operations are records, host writes, snapshots and start-of-day steps, issued
+in one ordered stream with the priority record, host write, snapshot,
+start-of-day step. An operation held by a rule below leaves its slot to the
+next operation in priority order that may issue, and the slot stays empty if
+there is none. No operation is issued while the event output cannot take its
+events.
+
+The side row of 1,024 bits is held in 29 block RAMs and the side summary
+(best price and a non-empty flag, 33 bits) in a 30th. Both are addressed by
+{instrument, side}. The instrument sequence, status, highest dropped sequence
+and dropped flag are in distributed RAM. The cycles of one slot, counted from
+its issue, are below. Cycle 9 is cycle 1 of the next slot, so the next
+operation's read of the same address returns the old value.
+
+====== ========================================================================
+Cycle  Record
+====== ========================================================================
+0      issue
+1      read the row {instrument, side}, the summary {instrument, not side}
+       and the tables
+2 to 3 block RAM output register, then a register beside the logic
+4      row at the check stage, forwarding applied
+4 to 5 checks
+6      shift the row to insert or remove a level
+7      write-data register
+8      register beside the RAMs
+9      write the row, its summary and the tables
+====== ========================================================================
+
+A snapshot reads the bid row at cycle 1 and the ask row at cycle 2, with the
+tables, into a 2,048-bit capture register. A host write reads the tables at
+cycle 1 for the refusal test and writes the bid row and summary at cycle 9
+and the ask row and summary at cycle 10, with the tables at cycle 9. A
+start-of-day step writes in the same cycles as a host write.
+
+A record that follows a record on the same instrument in the next slot does
+not wait. The forwarding register has one source, the write-data register of
+the record in the slot directly before. It holds that record's row, the
+summary of its side, its instrument and side, and the instrument's tables,
+whatever the record's outcome. A rejected or dropped record carries its row
+unchanged. At cycle 4 the follower takes the row when {instrument, side}
+matches, the opposite summary when the record before wrote that side of the
+same instrument, and the tables when the instrument matches. The forwarding
+register is valid for the next slot only. A host write, a snapshot, a
+start-of-day step or an empty slot leaves it invalid, because a write that
+bypasses it would otherwise be overwritten with an older row.
+
+Snapshots and host writes never use forwarding. The waits below keep them and
+the records after them from reading a stale row.
+
+* A snapshot or host write does not issue in the slot directly after a record,
+  host write or start-of-day step of the same instrument.
+* A record does not issue in the slot directly after a host write or
+  start-of-day step of the same instrument.
+
+After a channel or core reset the validator quarantines every instrument
+(reason 7) and sends the all-quarantined status event before it takes the
+first record. The book RAMs are not cleared.
 
 5. FAST Encoding
 ================
@@ -293,7 +495,7 @@ rejected or dropped, so a datagram always closes with its engine message.
 5.1 Primitives
 --------------
 
-Integers are stop-bit coded: seven data bits per byte, most significant group
+Integers are stop-bit coded, seven data bits per byte, most significant group
 first, with bit 7 set only on the last byte. Unsigned values use the fewest
 bytes. Signed values use two's complement in the fewest bytes whose first
 data bit is the sign. A presence map is one byte with bit 7 set. Its bit 6
@@ -302,9 +504,10 @@ says that a template identifier follows. Its other bits are zero.
 5.2 Templates
 -------------
 
-The template file templates/mdp_templates.xml is the definition that the
+The template file (templates/mdp_templates.xml) is the definition that the
 model, the decoder and the RTL are built from. It contains the templates
-below.
+below. Template ID 0 is not in the file and is used only by the pass-through
+image (section 5.6).
 
 ==== ================ =======================================================
 ID   Name             Fields in order
@@ -318,7 +521,20 @@ ID   Name             Fields in order
 ==== ================ =======================================================
 
 The Price delta base is zero at the start of every datagram and is the last
-price coded in the same datagram after that, in any template.
+price coded in the same datagram after that, in any template. The largest
+entries are below, each without a template ID byte.
+
+================ ====== =======================================================
+Template         Bytes  Make-up
+================ ====== =======================================================
+BookUpdate       21     presence map 1, action 1, side 1, instrument 2, level
+                        1, price delta 5, size 5, sequence 5
+InstrumentStatus 10     presence map 1, instrument 2, status 1, reason 1,
+                        sequence 5
+Snapshot         342    presence map 1, channel 1, instrument 2, status 1,
+                        sequence 5, channel sequence 10, two counts of 1 and
+                        32 levels of price delta 5 and size 5
+================ ====== =======================================================
 
 5.3 Datagram payload
 --------------------
@@ -329,7 +545,7 @@ Every UDP payload has the layout below.
 Offset  Size   Field
 ======= ====== ===============================================================
 0       4      packet sequence number, big-endian, one step per datagram of
-                the pair
+               the pair
 4       1      presence map 0xC0
 5       1      template ID of the first entry, stop-bit coded
 6       1      entry count, stop-bit coded (1 to 64)
@@ -338,28 +554,73 @@ Offset  Size   Field
 
 Each entry begins with its own presence map. The template ID follows only
 where it differs from the previous entry's, the first entry's being given by
-the header. The largest BookUpdate entry is 21 bytes (presence map 1, action
-1, side 1, instrument 2, level 1, price delta 5, size 5, sequence 5).
+the header. The packet sequence number of a pair starts at zero after a core
+reset, and that of a channel pair also after a channel reset. A datagram
+never has zero entries.
 
-A channel datagram closes after the entry that carries the end of an engine
-message, after the entries of a resync, or at 64 entries. It never spans two
-engine messages. A snapshot datagram carries exactly one Snapshot entry.
+A channel datagram closes after the first of the entries below.
+
+* the entry of the record that ends an engine message, or a close event
+  (section 4.6) when the datagram holds at least one entry
+* the last entry of an accepted resync
+* the all-quarantined status entry of a channel or core reset
+* the 64th entry
+
+A datagram therefore never spans two engine messages. The largest channel
+payload is 7 + 64 x 21 = 1,351 bytes.
 
 5.4 Status values
 -----------------
 
 The Status field of InstrumentStatus and Snapshot takes the values below.
+InstrumentStatus entries carry 1, 2 or 3, and Snapshot entries carry 0 or 1.
 
 ====== ================== ====================================================
 Code   Status             Meaning
 ====== ================== ====================================================
 0      good               updates are being applied
-1      quarantined        a record was rejected, Reason gives the code
+1      quarantined        a record was rejected, Reason gives the code and
+                          InstrumentSeq the last applied sequence
 2      resynced           the host wrote the book at InstrumentSeq, the levels
                           follow as BookUpdate entries
 3      all quarantined    a channel or core reset quarantined every instrument
-                          of the channel (Instrument is zero)
+                          of the channel, Instrument and InstrumentSeq are zero
+                          and Reason is 7
 ====== ================== ====================================================
+
+A member clears an instrument's book on a resynced status and applies the
+BookUpdate entries that follow. An instrument that is resynced counts as good
+in a snapshot.
+
+5.5 Snapshot feed
+-----------------
+
+The snapshot publisher walks instruments 0 to 255 and, for each, channels 0,
+1 and 2 in turn, and then starts again. The walk runs while the snapshot
+enable register is set, which it is after reset, and its pace is set by the
+snapshot pair. Each snapshot is one operation in the
+channel's validator (section 4.8), issued only in a slot where no record or
+host write waits. It reads both rows at one point of the record order.
+
+Each snapshot is sent as one datagram on pair 3 that carries exactly one
+Snapshot entry. Channel and Instrument name the instrument. Status is 1 for a
+quarantined instrument and 0 otherwise. InstrumentSeq is the instrument's last
+applied sequence. ChannelSeq is the channel sequence of the last record that
+the channel accepted before the snapshot. Only occupied levels are sent,
+BidCount and AskCount giving their number, each side from level 1 outward. A
+quarantined instrument is sent with its rows as they stand.
+
+5.6 Pass-through datagrams
+--------------------------
+
+The pass-through image replaces the validators, encoders and snapshot
+publisher with a pass-through core that proves the pins and clocks. Each
+accepted record is sent on its channel's pair as one entry with template ID 0
+and no presence map. The entry is the record's 32-byte frame of section 2.1,
+rebuilt from the record's fields with the reserved bits zero and the CRC
+computed again, so it equals the received frame whenever the reserved bits
+were zero. A datagram closes after the record that ends an engine message or
+at 32 entries. Pair 3 sends nothing in this image.
 
 6. Feed Frames
 ==============
@@ -367,8 +628,9 @@ Code   Status             Meaning
 6.1 Frame layout
 ----------------
 
-Both ports of a pair send the same UDP payload at the same time. Each port
-adds its own headers from its own registers. The frame is sent as below.
+Both ports of a pair send the same UDP payload, starting in the same tx_clk
+cycle. Each port adds its own headers from its own registers. The frame is
+sent as below.
 
 ============== ====== =========================================================
 Field          Bytes  Value
@@ -393,14 +655,15 @@ gap            12+    idle
 The UDP checksum covers the pseudo-header, the UDP header and the payload. A
 computed value of zero is sent as 0xFFFF.
 
-6.2 Port defaults
------------------
+6.2 Port registers
+------------------
 
 The port registers reset to the values below, where p is the pair number.
 
 =================== ============================ ============================
 Register            Port A                       Port B
 =================== ============================ ============================
+enable              1                            1
 destination MAC     01:00:5E:00:01:p             01:00:5E:00:02:p
 source MAC          02:00:00:00:0A:p             02:00:00:00:0B:p
 source IPv4         10.0.1.p                     10.0.2.p
@@ -410,13 +673,30 @@ destination UDP     20000 + p                    20000 + p
 TTL                 16                           16
 =================== ============================ ============================
 
+A write to an address, port or TTL register takes effect only while its port
+is disabled. The write is ignored while the port is enabled and the register
+keeps its value. A port that is disabled sends no frame. Its datagrams count
+as sent, so the other port of the pair goes on alone. Enable and disable act
+at the start of the next datagram, and a frame in progress is completed.
+
 6.3 RGMII
 ---------
 
 Every port drives RGMII at 125 MHz. TXD carries bits 3:0 of a byte on the
 rising edge of TXC and bits 7:4 on the falling edge. TX_CTL carries TX_EN on
-the rising edge and TX_EN XOR TX_ER on the falling edge. The PHY adds the
-clock delay in both directions.
+the rising edge and TX_EN XOR TX_ER on the falling edge. TX_ER is never
+asserted. Between frames TX_CTL and TXD are low. TXC runs whenever the
+transmit PLL is locked. The PHY adds the clock delay in both directions.
+
+6.4 Retire and resend
+---------------------
+
+A datagram is retired only after both of its frames have ended. A transmit
+reset cuts the frames in progress and sends the oldest unretired datagram
+again from its start on both ports, with the same packet sequence number. A
+port that had already finished that frame therefore sends it twice, and
+members discard the copy by its packet sequence number as they do between the
+A and B feeds.
 
 7. Management Protocol
 ======================
@@ -427,7 +707,15 @@ clock delay in both directions.
 The management port answers ARP requests for its own IPv4 address and UDP
 requests to port 5555. Its own addresses reset to MAC 02:00:00:00:0C:00 and
 IPv4 10.0.3.1. A reply goes to the MAC, IPv4 address and UDP port that the
-request came from, with source port 5555.
+request came from, with source port 5555 and TTL 64. The port runs at
+1000 Mb/s.
+
+An ARP request is answered when its target is the port's own IPv4 address. A
+UDP request is served when it is addressed to the port's own MAC and IPv4
+addresses and to port 5555, and when its FCS, IPv4 header (version 4, IHL 5,
+protocol 17, header checksum and total length) and UDP length and checksum are
+correct. A UDP checksum of zero counts as wrong, so the host must send one.
+Every other frame is dropped.
 
 7.2 Request and reply
 ---------------------
@@ -460,5 +748,125 @@ Offset  Size   Field
 12      4N     read data
 ======= ====== ===============================================================
 
-A request whose length does not match its count gets no reply. An unmapped
-address reads as zero and ignores writes, and the reply then has status 2.
+A request is handled by the rules below, in order.
+
+* A payload shorter than 12 bytes gets no reply.
+* A bad magic or operation gets a reply with status 1 and no data.
+* A count outside 1 to 64, or a length other than 12 bytes for a read or
+  12 + 4N bytes for a write, gets no reply.
+* Otherwise every word is read or written in address order. An unmapped
+  address reads as zero and ignores writes, and the reply then has status 2.
+
+Requests are served one at a time in the order received, and replies leave
+in the same order. A request that arrives when the receive buffer has no room
+for it is dropped whole and counted.
+
+8. Resets
+=========
+
+8.1 Reset domains
+-----------------
+
+Each clock domain has its own reset, asserted asynchronously and released in
+step with its own clock. The resets and their sources are below. A reset that
+the host requests lasts at least 16 core cycles.
+
+=================== ============ ===============================================
+Reset               Clock        Asserted by
+=================== ============ ===============================================
+word-domain reset   word clock   its channel reset, a host request, a lost
+                                 word clock, a core reset until the word clock
+                                 is seen again
+channel reset       core_clk     a host request, a core reset
+core reset          core_clk     board reset, core PLL unlocked, a host request
+transmit reset      tx_clk       board reset, transmit PLL unlocked, a host
+                                 request
+management receive  mgmt_rx_clk  board reset, a lost management receive clock
+=================== ============ ===============================================
+
+A clock monitor in the core domain watches each word clock and the management
+receive clock through a divide-by-8 toggle. The clock counts as lost after 64
+core cycles (711 ns) with no toggle edge and as present again after 16 toggle
+edges in a row. A core reset restarts every monitor.
+
+No port accepts a transfer while the logic behind it is in reset. Each port
+can take a transfer in the first cycle after its reset ends, unless a start-up
+step of this section is still running, in which case its ready signal stays
+low until that step ends.
+
+8.2 Word-domain reset
+---------------------
+
+A word-domain reset alone retrains the link. The word domain drops the frame
+in progress, keeps both FIFO pointers and every committed slot, and the back
+channel stays silent until it has a fresh bundle (section 3.7). The core keeps
+its sequence state, closes the epoch and starts a new one with a resume, so
+the engine replays from the acknowledged sequence plus one and the feed shows
+no gap or duplicate.
+
+8.3 Channel reset
+-----------------
+
+A channel reset clears the link state of its channel. The record FIFO is
+emptied on both sides together and the word domain is held in reset with it.
+The validator pipeline is stopped, and a record in flight may or may not have
+written its row, because every instrument is quarantined afterwards. The
+channel's feed buffer is flushed on both sides by a handshake with the
+transmit domain. The frame in progress on the pair is completed on both ports
+and every other unsent datagram is discarded, and the channel's packet
+sequence number starts again at zero.
+
+When the reset ends, the validator quarantines every instrument of the
+channel (reason 7) and publishes one all-quarantined status entry, which
+closes its datagram. The link starts again at epoch 0 and sends a rejoin with
+epoch 1. An engine whose last resume or rejoin also had epoch 1 ignores it,
+and the marker timeout then moves the link on to epoch 2. Counters, books,
+sequences and the last accepted channel sequence of section 4.1 are kept.
+
+A snapshot of the channel that has not filled its capture register when the
+reset asserts is skipped. The snapshot publisher and pair 3 are not reset.
+
+8.4 Core reset
+--------------
+
+A core reset acts on every channel as a channel reset does. It also resets
+the snapshot publisher and flushes pair 3 in the same way, restarts the
+snapshot walk at instrument 0 of channel 0 and returns every register to its
+default. The management receive buffer and the reply path are emptied on both
+sides, so a request or reply in progress is lost. A core reset that the host
+requests starts after the reply to that write has been sent. Books,
+sequences and the last accepted channel sequences are kept, and counters are
+cleared.
+
+8.5 Transmit reset
+------------------
+
+A transmit reset alone cuts the frames in progress on every port and holds
+TX_CTL and TXD low. The retire pointer of each pair is kept, so after the
+reset each pair sends its oldest unretired datagram again from its start
+(section 6.4) and no retired datagram is sent again. A management reply in
+progress is also sent again from its start. The core domain is not affected
+apart from backpressure.
+
+8.6 Management receive reset
+----------------------------
+
+A management receive reset alone drops the frame being received. Frames
+already in the receive buffer are kept and served.
+
+9. Power-On and Start of Day
+============================
+
+At power-on the book RAMs and tables are zero, so every book is empty with
+last applied sequence zero. Board reset and the PLLs hold the core and
+transmit resets. When they are released, every channel goes through the
+start-up of a core reset. It quarantines every instrument, publishes the
+all-quarantined status entry on its pair and sends a rejoin. The snapshot
+walk starts at instrument 0 of channel 0, so members see every instrument as
+quarantined.
+
+The link of each channel opens when the engine's marker arrives, and records
+are then checked and dropped while their instruments are quarantined. Before
+trading, the host sends a start of day for each channel, after which records
+from instrument sequence 1 are applied and published. During the day the host
+resyncs each quarantined instrument instead (section 4.4).

@@ -4,6 +4,8 @@
 
 package mdp_pkg;
 
+  /* verilator lint_off UNUSEDPARAM */
+
   // ==========================================================================
   // Sizes
   // ==========================================================================
@@ -199,6 +201,14 @@ package mdp_pkg;
     return b ^ (b >> 1);
   endfunction
 
+  function automatic logic [15:0] gray2bin16(input logic [15:0] g);
+    logic [15:0] b;
+    b[15] = g[15];
+    for (int i = 14; i >= 0; i--)
+      b[i] = b[i+1] ^ g[i];
+    return b;
+  endfunction
+
   function automatic logic [7:0] gray2bin8(input logic [7:0] g);
     logic [7:0] b;
     b[7] = g[7];
@@ -206,5 +216,7 @@ package mdp_pkg;
       b[i] = b[i+1] ^ g[i];
     return b;
   endfunction
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage

@@ -47,4 +47,273 @@ module mdp_top #(
   output logic [2:0]  phy_reset_n
 );
 
+  import mdp_pkg::*;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+  logic       core_clk;
+  logic       tx_clk;
+  logic       mgmt_rx_clk;
+  logic       link0_word_clk;
+  logic       link1_word_clk;
+  logic       link2_word_clk;
+  logic       core_rst;
+  logic [2:0] chan_rst;
+  logic [2:0] link_reset_req;
+  logic       tx_rst;
+  logic       mgmt_rx_rst;
+  logic [2:0] link_clock_ok;
+  logic       mgmt_clock_ok;
+  logic [1:0] pll_locked;
+
+  logic       host_core_reset;
+  logic [2:0] host_chan_reset;
+  logic [2:0] host_link_reset;
+  logic       host_tx_reset;
+
+  // the management receive clock leaves its PCLK pin on a primary network
+  DCCA mgmt_rx_buffer (.CLKI(mgmt_rxc), .CE(1'b1), .CLKO(mgmt_rx_clk));
+
+  clock_reset clocks (
+    .osc_125m_left   (osc_125m_left),
+    .osc_125m_right  (osc_125m_right),
+    .board_reset_n   (board_reset_n),
+    .core_clk        (core_clk),
+    .tx_clk          (tx_clk),
+    .mgmt_rx_clk     (mgmt_rx_clk),
+    .word_clk        ({link2_word_clk, link1_word_clk, link0_word_clk}),
+    .host_core_reset (host_core_reset),
+    .host_chan_reset (host_chan_reset),
+    .host_link_reset (host_link_reset),
+    .host_tx_reset   (host_tx_reset),
+    .core_rst        (core_rst),
+    .chan_rst        (chan_rst),
+    .link_reset_req  (link_reset_req),
+    .tx_rst          (tx_rst),
+    .mgmt_rx_rst     (mgmt_rx_rst),
+    .link_clock_ok   (link_clock_ok),
+    .mgmt_clock_ok   (mgmt_clock_ok),
+    .pll_locked      (pll_locked)
+  );
+
+  // ==========================================================================
+  // Link receivers
+  // ==========================================================================
+  logic         rec_valid [3];
+  logic         rec_ready [3];
+  record_t      rec       [3];
+  link_status_t link_status [3];
+
+  link_rx #(.CHANNEL(0)) link0 (
+    .pin_clk(link0_clk_p), .pin_data(link0_data_p), .pin_back(link0_back_p),
+    .core_clk(core_clk), .core_rst(core_rst), .chan_rst(chan_rst[0]),
+    .link_reset_req(link_reset_req[0]), .link_clock_ok(link_clock_ok[0]),
+    .word_clk(link0_word_clk),
+    .rec_valid(rec_valid[0]), .rec_ready(rec_ready[0]), .rec(rec[0]),
+    .status(link_status[0]));
+
+  link_rx #(.CHANNEL(1)) link1 (
+    .pin_clk(link1_clk_p), .pin_data(link1_data_p), .pin_back(link1_back_p),
+    .core_clk(core_clk), .core_rst(core_rst), .chan_rst(chan_rst[1]),
+    .link_reset_req(link_reset_req[1]), .link_clock_ok(link_clock_ok[1]),
+    .word_clk(link1_word_clk),
+    .rec_valid(rec_valid[1]), .rec_ready(rec_ready[1]), .rec(rec[1]),
+    .status(link_status[1]));
+
+  link_rx #(.CHANNEL(2)) link2 (
+    .pin_clk(link2_clk_p), .pin_data(link2_data_p), .pin_back(link2_back_p),
+    .core_clk(core_clk), .core_rst(core_rst), .chan_rst(chan_rst[2]),
+    .link_reset_req(link_reset_req[2]), .link_clock_ok(link_clock_ok[2]),
+    .word_clk(link2_word_clk),
+    .rec_valid(rec_valid[2]), .rec_ready(rec_ready[2]), .rec(rec[2]),
+    .status(link_status[2]));
+
+  // ==========================================================================
+  // Entry streams into the feed pairs
+  // ==========================================================================
+  logic        ent_valid [4];
+  logic        ent_ready [4];
+  logic [63:0] ent_data  [4];
+  logic [3:0]  ent_bytes [4];
+  logic        ent_last  [4];
+  logic        ent_close [4];
+  logic [6:0]  ent_tid   [4];
+
+  // validator side, unused in the pass-through image
+  logic        rej_valid [3];
+  reject_t     rej       [3];
+  logic [31:0] cnt_accepted [3];
+  logic [31:0] cnt_rejected [3];
+  logic [31:0] cnt_dropped  [3];
+
+  logic        hw_stage_we [3];
+  logic [4:0]  hw_stage_index;
+  level_t      hw_stage_level;
+  logic        hw_req_valid [3];
+  logic        hw_req_ready [3];
+  logic [7:0]  hw_instrument;
+  logic [31:0] hw_seq;
+  logic        hw_done [3];
+  logic        hw_accepted [3];
+  logic [31:0] hw_highest_dropped [3];
+  logic        hw_dropped_valid [3];
+  logic        sod_req  [3];
+  logic        sod_busy [3];
+  logic        snapshot_enable;
+
+  if (PASS_THROUGH) begin : core_pass
+
+    for (genvar n = 0; n < 3; n++) begin : channel
+      pass_through pass (
+        .clk(core_clk), .rst(chan_rst[n]),
+        .rec_valid(rec_valid[n]), .rec_ready(rec_ready[n]), .rec(rec[n]),
+        .ent_valid(ent_valid[n]), .ent_ready(ent_ready[n]), .ent_data(ent_data[n]),
+        .ent_bytes(ent_bytes[n]), .ent_last(ent_last[n]), .ent_close(ent_close[n]),
+        .ent_tid(ent_tid[n]));
+
+      assign rej_valid[n]          = 1'b0;
+      assign rej[n]                = '0;
+      assign cnt_accepted[n]       = '0;
+      assign cnt_rejected[n]       = '0;
+      assign cnt_dropped[n]        = '0;
+      assign hw_req_ready[n]       = 1'b0;
+      assign hw_done[n]            = 1'b0;
+      assign hw_accepted[n]        = 1'b0;
+      assign hw_highest_dropped[n] = '0;
+      assign hw_dropped_valid[n]   = 1'b0;
+      assign sod_busy[n]           = 1'b0;
+    end
+
+    assign ent_valid[3] = 1'b0;
+    assign ent_data[3]  = '0;
+    assign ent_bytes[3] = '0;
+    assign ent_last[3]  = 1'b0;
+    assign ent_close[3] = 1'b0;
+    assign ent_tid[3]   = '0;
+
+  end else begin : core_full
+
+    logic        ev_valid [3];
+    logic        ev_ready [3];
+    event_t      ev       [3];
+    logic        snap_req_valid [3];
+    logic        snap_req_ready [3];
+    logic [7:0]  snap_instrument;
+    logic        snap_done [3];
+    logic [31:0] snap_iseq [3];
+    logic [63:0] snap_cseq [3];
+    logic [3:0]  snap_status [3];
+    logic [4:0]  snap_rd_index;
+    level_t      snap_rd_level [3];
+
+    for (genvar n = 0; n < 3; n++) begin : channel
+      validator #(.CHANNEL(n)) book (
+        .clk(core_clk), .core_rst(core_rst), .chan_rst(chan_rst[n]),
+        .rec_valid(rec_valid[n]), .rec_ready(rec_ready[n]), .rec(rec[n]),
+        .ev_valid(ev_valid[n]), .ev_ready(ev_ready[n]), .ev(ev[n]),
+        .rej_valid(rej_valid[n]), .rej(rej[n]),
+        .snap_req_valid(snap_req_valid[n]), .snap_req_ready(snap_req_ready[n]),
+        .snap_instrument(snap_instrument), .snap_done(snap_done[n]),
+        .snap_iseq(snap_iseq[n]), .snap_cseq(snap_cseq[n]), .snap_status(snap_status[n]),
+        .snap_rd_index(snap_rd_index), .snap_rd_level(snap_rd_level[n]),
+        .hw_stage_we(hw_stage_we[n]), .hw_stage_index(hw_stage_index),
+        .hw_stage_level(hw_stage_level),
+        .hw_req_valid(hw_req_valid[n]), .hw_req_ready(hw_req_ready[n]),
+        .hw_instrument(hw_instrument), .hw_seq(hw_seq),
+        .hw_done(hw_done[n]), .hw_accepted(hw_accepted[n]),
+        .hw_highest_dropped(hw_highest_dropped[n]), .hw_dropped_valid(hw_dropped_valid[n]),
+        .sod_req(sod_req[n]), .sod_busy(sod_busy[n]),
+        .cnt_accepted(cnt_accepted[n]), .cnt_rejected(cnt_rejected[n]),
+        .cnt_dropped(cnt_dropped[n]));
+
+      feed_encoder encoder (
+        .clk(core_clk), .rst(chan_rst[n]),
+        .ev_valid(ev_valid[n]), .ev_ready(ev_ready[n]), .ev(ev[n]),
+        .ent_valid(ent_valid[n]), .ent_ready(ent_ready[n]), .ent_data(ent_data[n]),
+        .ent_bytes(ent_bytes[n]), .ent_last(ent_last[n]), .ent_close(ent_close[n]),
+        .ent_tid(ent_tid[n]));
+    end
+
+    snapshot_publisher snapshot (
+      .clk(core_clk), .rst(core_rst), .enable(snapshot_enable),
+      .snap_req_valid(snap_req_valid), .snap_req_ready(snap_req_ready),
+      .snap_instrument(snap_instrument), .snap_done(snap_done),
+      .snap_iseq(snap_iseq), .snap_cseq(snap_cseq), .snap_status(snap_status),
+      .snap_rd_index(snap_rd_index), .snap_rd_level(snap_rd_level),
+      .ent_valid(ent_valid[3]), .ent_ready(ent_ready[3]), .ent_data(ent_data[3]),
+      .ent_bytes(ent_bytes[3]), .ent_last(ent_last[3]), .ent_close(ent_close[3]),
+      .ent_tid(ent_tid[3]));
+
+  end
+
+  // ==========================================================================
+  // Feed pairs
+  // ==========================================================================
+  port_cfg_t   cfg_a [4];
+  port_cfg_t   cfg_b [4];
+  logic [31:0] cnt_datagrams [4];
+  logic [31:0] cnt_frames_a  [4];
+  logic [31:0] cnt_frames_b  [4];
+
+  for (genvar p = 0; p < 4; p++) begin : pair
+    logic [1:0] txc;
+    logic [1:0] tx_ctl;
+    logic [7:0] txd;
+    logic       pair_rst;
+
+    // the snapshot pair follows the core reset only
+    assign pair_rst = (p < 3) ? chan_rst[p % 3] : core_rst;
+
+    feed_pair #(.PAIR(p)) feed (
+      .core_clk(core_clk), .core_rst(core_rst), .chan_rst(pair_rst),
+      .ent_valid(ent_valid[p]), .ent_ready(ent_ready[p]), .ent_data(ent_data[p]),
+      .ent_bytes(ent_bytes[p]), .ent_last(ent_last[p]), .ent_close(ent_close[p]),
+      .ent_tid(ent_tid[p]),
+      .cfg_a(cfg_a[p]), .cfg_b(cfg_b[p]),
+      .tx_clk(tx_clk), .tx_rst(tx_rst),
+      .txc(txc), .tx_ctl(tx_ctl), .txd(txd),
+      .cnt_datagrams(cnt_datagrams[p]), .cnt_frames_a(cnt_frames_a[p]),
+      .cnt_frames_b(cnt_frames_b[p]));
+
+    assign feed_a_txc[p]         = txc[0];
+    assign feed_a_tx_ctl[p]      = tx_ctl[0];
+    assign feed_a_txd[4*p +: 4]  = txd[3:0];
+    assign feed_b_txc[p]         = txc[1];
+    assign feed_b_tx_ctl[p]      = tx_ctl[1];
+    assign feed_b_txd[4*p +: 4]  = txd[7:4];
+  end
+
+  // ==========================================================================
+  // Management port
+  // ==========================================================================
+  logic mdio_out;
+  logic mdio_oe;
+
+  mgmt_port mgmt (
+    .core_clk(core_clk), .core_rst(core_rst),
+    .tx_clk(tx_clk), .tx_rst(tx_rst),
+    .mgmt_rx_clk(mgmt_rx_clk), .mgmt_rx_rst(mgmt_rx_rst),
+    .rx_ctl(mgmt_rx_ctl), .rxd(mgmt_rxd),
+    .txc(mgmt_txc), .tx_ctl(mgmt_tx_ctl), .txd(mgmt_txd),
+    .mdc(mgmt_mdc), .mdio_in(mgmt_mdio), .mdio_out(mdio_out), .mdio_oe(mdio_oe),
+    .phy_reset_n(phy_reset_n),
+    .host_core_reset(host_core_reset), .host_chan_reset(host_chan_reset),
+    .host_link_reset(host_link_reset), .host_tx_reset(host_tx_reset),
+    .sod_req(sod_req), .sod_busy(sod_busy),
+    .snapshot_enable(snapshot_enable),
+    .link_status(link_status), .link_clock_ok(link_clock_ok),
+    .mgmt_clock_ok(mgmt_clock_ok), .pll_locked(pll_locked),
+    .cnt_accepted(cnt_accepted), .cnt_rejected(cnt_rejected), .cnt_dropped(cnt_dropped),
+    .cnt_datagrams(cnt_datagrams), .cnt_frames_a(cnt_frames_a), .cnt_frames_b(cnt_frames_b),
+    .rej_valid(rej_valid), .rej(rej),
+    .hw_stage_we(hw_stage_we), .hw_stage_index(hw_stage_index), .hw_stage_level(hw_stage_level),
+    .hw_req_valid(hw_req_valid), .hw_req_ready(hw_req_ready),
+    .hw_instrument(hw_instrument), .hw_seq(hw_seq),
+    .hw_done(hw_done), .hw_accepted(hw_accepted),
+    .hw_highest_dropped(hw_highest_dropped), .hw_dropped_valid(hw_dropped_valid),
+    .cfg_a(cfg_a), .cfg_b(cfg_b));
+
+  assign mgmt_mdio = mdio_oe ? mdio_out : 1'bz;
+
 endmodule

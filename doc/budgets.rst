@@ -1,0 +1,220 @@
+.. ===========================================================================
+.. budgets.rst : external interface and latency budgets
+.. ===========================================================================
+
+==================
+Interface Budgets
+==================
+
+Figures marked (A) are assumed in this document and are not taken from a data
+sheet. Figures without a mark follow from the specification, the clock plan or
+a cited document. No budget here has been measured on hardware, and no
+timing figure below comes from a simulation of the publisher.
+
+1. Feed Port Capacity
+=====================
+
+A feed port must carry 4 million updates a second. The specification gives a
+largest BookUpdate entry of 21 bytes and a full-rate engine message of at
+least eight records, so the smallest datagram at full rate carries eight
+entries of the largest size. Its cost on the wire is below.
+
+==============================================  =====
+Item                                            Bytes
+==============================================  =====
+preamble and SFD                                8
+Ethernet header                                 14
+IPv4 header                                     20
+UDP header                                      8
+FCS                                             4
+inter-frame gap                                 12
+packet sequence number                          4
+message header (presence map, template, count)  3
+eight entries of 21 bytes                       168
+total                                           241
+==============================================  =====
+
+A gigabit port moves 125,000,000 bytes a second, so it carries
+125,000,000 / 241 = 518,672 such datagrams, which is 4,149,378 updates a
+second. That is 3.7 % above the 4,000,000 required. At 4,000,000 updates a
+second the port is busy 500,000 x 241 / 125,000,000 = 96.4 % of the time. A
+64-entry datagram costs 66 + 7 + 64 x 21 = 1,417 bytes (a UDP payload of
+1,351 bytes and an IPv4 total length of 1,379 bytes) and carries 5.65 million
+updates a second. The 9.375 million records a second of a full link are a
+burst rate only. Sustained traffic above the port rate fills the packer
+buffer, stalls the validator and stops the engine through its credits.
+
+No two figures of the specification were found to contradict each other in
+these budgets.
+
+2. Latency From Closing Record to Datagram
+==========================================
+
+A datagram's first bit must leave within 1 us of the last bit of its closing
+record arriving, when its feed port is idle. The closing record is the last of
+its engine message. At the full link rate a record arrives every 107 ns and
+the validator takes one every 88.9 ns, so no queue builds up ahead of it. The
+stages and their planned cycle counts are below. They are design targets for
+the units and are to be measured by the top-level testbench with the 1 us
+bound checked.
+
+=========================================================  ======  ===========  ========
+Stage                                                      Cycles  Clock        ns
+=========================================================  ======  ===========  ========
+IDDRX2F gearing, bit slip and lane deskew                  5       150 MHz      33.3
+framing, CRC check and FIFO commit of the last word        4       150 MHz      26.7
+Gray slot count into the core (two flops and capture)      4       90 MHz       44.4
+core link: read eight words, sequence and epoch check      11      90 MHz       122.2
+validator: wait for the slot, pipeline to the event        17      90 MHz       188.9
+encoder: entry of 21 bytes in three beats                  9       90 MHz       100.0
+packer close: count patch, UDP sum, descriptor post        6       90 MHz       66.7
+descriptor Gray count into tx_clk                          4       125 MHz      32.0
+reader start, header fetch, MAC start of preamble          4       125 MHz      32.0
+ODDRX1F and output buffer to the pins (buffer 2.5 ns (A))  1       125 MHz      10.5
+total at the FPGA pins                                                          656.7
+=========================================================  ======  ===========  ========
+
+The total leaves 343 ns of the 1 us at the FPGA pins. The Ethernet and IP
+headers are read from the port registers while the 8-byte preamble is sent, so
+they add nothing. If the bound is read at the line side of the PHY, a PHY
+transmit latency of 200 ns (A) brings the total to 857 ns, which still meets
+it. The slot wait assumes that no snapshot or host write holds the slot,
+because records have priority and a waiting record is issued first.
+
+3. A/B Start Skew
+=================
+
+The A and B copies of a datagram must start within 16 ns of each other. One
+reader drives both MACs of a pair from the same byte in the same tx_clk cycle,
+and the A and B paths have the same number of register stages, so the start
+cycle is the same. What remains is the difference in path from the last
+register to the line.
+
+==============================================  ==========
+Contribution                                    Skew
+==============================================  ==========
+start cycle                                     0 ns
+tx_clk primary-clock skew between banks (A)     0.3 ns
+ODDRX1F and output buffer difference (A)        0.5 ns
+board trace difference to the PHYs (A)          0.5 ns
+PHY transmit latency difference (A)             8.0 ns
+total                                           9.3 ns
+==============================================  ==========
+
+The total is 6.7 ns inside the bound. The PHY figure allows one 125 MHz cycle
+of difference between two PHYs of the same type. One extra register stage on
+one side alone would add 8 ns and still meet the bound, but two would not. The
+place-and-route sanity run in the pin and bank plan found 5.98 ns of routing
+from the die centre to a bank 4 output cell, so the register stages near the
+pins are needed and must be equal on A and B. The skew is to be measured at
+the pins by the top-level testbench.
+
+4. Link Inputs
+==============
+
+Each lane runs at 600 Mb/s, so the unit interval is 1/600 MHz = 1.667 ns. The
+engine centres its clock edges in the data eye. The IDDRX2F cells are clocked
+by the edge clock of their own bank, and each lane passes a DELAYG in the
+ECLK_CENTERED mode (ECLKBRIDGE_CENTERED on link 1), which matches the lane delay
+to the edge-clock insertion delay. Training sets bit slip and lane skew in whole
+bits, but nothing tunes the sampling phase, so the eye must hold the window
+below.
+
+=================================================  ===============
+Contribution                                       Window used
+=================================================  ===============
+engine clock-to-data skew, +/-150 ps (A)           300 ps
+board and cable lane-to-clock skew, +/-100 ps (A)  200 ps
+jitter at 1e-12, 250 ps peak to peak (A)           250 ps
+lane delay match after DELAYG, +/-100 ps (A)       200 ps
+edge-clock duty-cycle error, +/-50 ps (A)          100 ps
+IDDRX2F setup plus hold, 200 + 200 ps (A)          400 ps
+total                                              1,450 ps
+=================================================  ===============
+
+The window used is 1.450 ns of the 1.667 ns interval, which leaves 217 ps, or
+108 ps on each side. The margin is thin and rests on assumed figures. If the
+engine or board figures are worse, the lanes need DELAYF cells with a
+sampling-phase search during training.
+
+5. RGMII
+========
+
+5.1 Transmit
+------------
+
+The feed and management ports send RGMII at 125 MHz with both edges used, a
+bit time of 4 ns. TXC comes from an ODDRX1F with constant inputs, clocked by
+tx_clk like the data cells of the port, so clock and data leave edge-aligned
+and the PHY adds the clock delay. The transmitter must then keep data within
++/-500 ps of TXC, the figure that the RGMII specification (Reduced Gigabit
+Media Independent Interface, version 2.0) gives for a transmitter without
+internal delay.
+
+====================================================  ==========
+Contribution                                          Skew
+====================================================  ==========
+ODDRX1F clock-to-out difference in one port (A)       +/-100 ps
+output buffer difference, same type and slew (A)      +/-100 ps
+tx_clk skew across six adjacent cells (A)             +/-50 ps
+package trace difference (A)                          +/-50 ps
+board trace difference to the PHY (A)                 +/-100 ps
+bank 4 switching noise at the threshold               +/-85 ps
+total                                                 +/-485 ps
+====================================================  ==========
+
+The total meets +/-500 ps with 15 ps to spare. The margin depends on TXC and
+its data having the same I/O type, slew and drive, which the pin check
+enforces for slew.
+
+5.2 Receive
+-----------
+
+The management PHY adds its own delay to RXC, so data at the FPGA pins is
+valid from at least 1.2 ns (A) before to 1.2 ns (A) after each RXC edge. RXC
+enters on PCLKT1_0 and reaches the IDDRX1F cells through a DCCA and the
+primary clock tree, whose insertion delay of several nanoseconds would
+otherwise put the sampling point outside the window. Each of the five receive
+inputs therefore passes a DELAYG in the SCLK_CENTERED mode, which adds a
+matching delay to the data.
+
+=============================================  =========
+Item                                           Time
+=============================================  =========
+valid window at the pins, each side (A)        1.2 ns
+residual clock-to-data mismatch (A)            0.5 ns
+IDDRX1F setup or hold (A)                      0.2 ns
+margin, each side                              0.5 ns
+=============================================  =========
+
+6. Back Channel and Credits
+===========================
+
+The back channel sends one bit every four word-clock cycles, 37.5 Mb/s, with
+a bit time of 26.7 ns, on a true-LVDS output. The engine's sampling of such a
+slow stream is not timing-critical, and the pin skew and jitter are below
+1 ns.
+
+The record FIFO must cover the round trip from freeing a slot to the first
+record that uses the new credit. A message is 160 bits, 4.267 us, and the
+engine acts on a message only after its CRC, so a credit can wait for one
+message in progress and then for its own message.
+
+============================================================  ========
+Step                                                          ns
+============================================================  ========
+slot read, limit update and bundle crossing to the word side  150
+message already being sent                                    4,267
+credit message                                                4,267
+engine turnaround (A)                                         500
+cable flight, both directions (A)                             20
+record on the link, 32 bytes at 300 MB/s                      107
+deserializing and FIFO commit                                 100
+round trip                                                    9,411
+============================================================  ========
+
+At the full link rate of 9.375 million records a second the round trip holds
+9.411 us x 9.375 per us = 88.2 records, so 89 slots are needed. The estimate
+of 82 in the Market-Data Publisher Architecture (section 3.1) left out the
+engine turnaround and the message in progress. The 128-slot FIFO covers 89 with 39 slots to spare, which is 4.2 us of further
+engine turnaround.

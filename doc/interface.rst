@@ -1,0 +1,417 @@
+.. ===========================================================================
+.. interface.rst : ports, internal interfaces and shared resources
+.. ===========================================================================
+
+=====================================
+planigale-mdp Interface Specification
+=====================================
+
+1. Top-Level Ports
+==================
+
+The top level (mdp_top) has the ports below. The pin, bank, pair, I/O
+standard and termination of each port are given in the Pin and Bank Plan,
+and the timing at the pins in the Interface Budgets. Formats are those of the
+planigale-mdp Functional Specification, cited here as the Functional
+Specification. Every differential port is named by its P
+side and the N side follows from its I/O standard.
+
+The parameter PASS_THROUGH builds the pass-through image of the Functional
+Specification, section 5.6, when set. The ports are the same in both images.
+
+1.1 Clocks and reset
+--------------------
+
+The clock and reset inputs are below.
+
+================ ===== ===== =============== ====================================
+Port             Dir   Width Clock           Seen at the port
+================ ===== ===== =============== ====================================
+osc_125m_left    in    1     own             125 MHz board oscillator, reference
+                                             of the core PLL (core_clk, 90 MHz)
+osc_125m_right   in    1     own             the same oscillator, reference of
+                                             the transmit PLL (tx_clk, 125 MHz)
+board_reset_n    in    1     none            low asserts every reset at once,
+                                             synchronized inside
+================ ===== ===== =============== ====================================
+
+1.2 Links
+---------
+
+Each link n (0 to 2) has the ports below. The word clock of link n is its
+forwarded clock divided by two inside the link receiver, and every
+word-domain signal at the receiver boundary is timed by that word clock.
+
+================ ===== ===== =============== ====================================
+Port             Dir   Width Clock           Seen at the port
+================ ===== ===== =============== ====================================
+linkn_clk_p      in    1     own             300 MHz forwarded clock, centred in
+                                             the data eye
+linkn_data_p     in    4     linkn_clk_p,    lanes 3 to 0 at 600 Mb/s carrying
+                             both edges      training, markers, records and idle
+                                             frames (Functional Specification,
+                                             sections 2 and 3)
+linkn_back_p     out   1     word clock n    back-channel messages at 37.5 Mb/s
+                                             (Functional Specification, section
+                                             3.7), held low while silent
+================ ===== ===== =============== ====================================
+
+1.3 Feed ports
+--------------
+
+The eight feed ports are below. Index p of each vector is pair p, and port p
+uses bits 4p+3 to 4p of its TXD vector. Pair 3 is the snapshot pair.
+
+================ ===== ===== =============== ====================================
+Port             Dir   Width Clock           Seen at the port
+================ ===== ===== =============== ====================================
+feed_a_txc       out   4     tx_clk          RGMII transmit clock, 125 MHz,
+                                             running while the transmit PLL is
+                                             locked
+feed_a_tx_ctl    out   4     tx_clk, both    TX_EN on the rising edge, TX_EN XOR
+                             edges           TX_ER on the falling edge
+feed_a_txd       out   16    tx_clk, both    bits 3:0 of a byte on the rising
+                             edges           edge, bits 7:4 on the falling edge
+feed_b_txc       out   4     tx_clk          as feed_a_txc
+feed_b_tx_ctl    out   4     tx_clk, both    as feed_a_tx_ctl
+                             edges
+feed_b_txd       out   16    tx_clk, both    as feed_a_txd
+                             edges
+================ ===== ===== =============== ====================================
+
+At every feed port the frames of the Functional Specification, section 6, are
+seen, each followed by at least 12 idle bytes (96 ns). Between frames TX_CTL
+and TXD are low and TXC keeps running. The A and B frames of one datagram
+start in the same tx_clk cycle inside the device. A disabled port stays idle.
+During a transmit reset every port is idle, and a frame in progress when the
+reset asserts is cut short, so the PHY sees TX_EN fall before the FCS.
+
+1.4 Management port
+-------------------
+
+The management ports are below.
+
+================ ===== ===== =============== ====================================
+Port             Dir   Width Clock           Seen at the port
+================ ===== ===== =============== ====================================
+mgmt_rxc         in    1     own             125 MHz RGMII receive clock, with
+                                             the delay added by the PHY
+mgmt_rx_ctl      in    1     mgmt_rxc, both  RX_DV on the rising edge, RX_DV XOR
+                             edges           RX_ER on the falling edge
+mgmt_rxd         in    4     mgmt_rxc, both  bits 3:0 of a byte on the rising
+                             edges           edge, bits 7:4 on the falling edge
+mgmt_txc         out   1     tx_clk          as feed_a_txc
+mgmt_tx_ctl      out   1     tx_clk, both    as feed_a_tx_ctl
+                             edges
+mgmt_txd         out   4     tx_clk, both    as feed_a_txd
+                             edges
+mgmt_mdc         out   1     core_clk        IEEE 802.3 clause 22 management
+                                             clock, at most 2.5 MHz
+mgmt_mdio        inout 1     mgmt_mdc        clause 22 management data, driven
+                                             only while the device sends
+phy_reset_n      out   3     core_clk        PHY resets, active low: bit 0 the
+                                             A-port PHYs, bit 1 the B-port PHYs,
+                                             bit 2 the management PHY
+================ ===== ===== =============== ====================================
+
+The receive side takes the frames of the Functional Specification, section 7.
+The transmit side sends ARP replies and management replies with the framing
+of section 6.1 and the same idle level as a feed port. The PHY resets are low
+while board_reset_n is low or the core PLL is unlocked, and for 2^20 core
+cycles (11.7 ms) after both end. The host can also assert each of them
+through a register.
+
+2. Internal Interfaces
+======================
+
+2.1 Conventions
+---------------
+
+Every stream below uses a valid and ready pair in one clock. A transfer takes
+place at a rising edge where both are high. Once valid is high, valid and the
+data hold until the transfer, and ready never waits for valid. Every ready
+output is low while the logic behind it is in reset and stays low until any
+start-up step of the Functional Specification, section 8, has ended. The
+types record_t, event_t, reject_t, level_t, link_status_t and port_cfg_t are
+those of the shared package (mdp_pkg), and every field has the coding of the
+matching frame field in the Functional Specification.
+
+2.2 Link receiver
+-----------------
+
+The link receiver (link_rx) has the ports below, besides its pins of
+section 1.2. Every port is in the core domain except where stated.
+
+================ ===== ======================= ================================
+Port             Dir   Width                   Seen at the port
+================ ===== ======================= ================================
+core_rst         in    1                       core reset
+chan_rst         in    1                       channel reset
+link_reset_req   in    1                       asynchronous request that holds
+                                               the word domain in reset
+link_clock_ok    in    1                       clock monitor, a fall is a lost
+                                               clock (fault cause 3)
+word_clk         out   1                       the 150 MHz word clock, for the
+                                               clock monitor
+rec_valid        out   1                       record offered
+rec_ready        in    1                       validator takes it
+rec              out   record_t                the record fields
+status           out   link_status_t           epoch, state and counters
+================ ===== ======================= ================================
+
+At rec, only records of an open epoch are seen, each exactly once, in channel
+sequence order with a step of exactly one. The first record after a rejoin
+carries the sequence of the engine's marker. A record is offered at most once
+every eight core cycles. A record of an epoch that closed is never offered,
+and rec_ready may stay high. The counters in status are 16 and 32 bits wide
+and wrap. They are cleared by a core reset and kept through a channel reset.
+
+2.3 Validator
+-------------
+
+The validator of each channel has the ports below, all in the core domain.
+The inputs marked shared are wired to all three validators, so the snapshot
+publisher and the management port address one validator at a time.
+
+================== ===== ============ ==========================================
+Port               Dir   Width        Seen at the port
+================== ===== ============ ==========================================
+rec_valid, ready   in,   1            record input from the link receiver
+                   out
+rec                in    record_t     the record
+ev_valid, ev_ready out,  1            event output to the encoder
+                   in
+ev                 out   event_t      kind update, status or close, with the
+                                      fields and end of message of the
+                                      Functional Specification, section 4.6
+rej_valid          out   1            one-cycle pulse, no backpressure, at most
+                                      one every eight cycles
+rej                out   reject_t     reject-log entry (Functional
+                                      Specification, section 4.7)
+snap_req_valid,    in,   1            snapshot request for snap_instrument
+snap_req_ready     out
+snap_instrument    in    8            instrument to capture, shared
+snap_done          out   1            one-cycle pulse, capture register filled
+snap_iseq          out   32           last applied instrument sequence
+snap_cseq          out   64           last accepted channel sequence
+snap_status        out   4            0 good or 1 quarantined
+snap_rd_index      in    5            0 to 15 bid levels 1 to 16, 16 to 31 ask
+                                      levels 1 to 16, shared
+snap_rd_level      out   level_t      level of snap_rd_index, one cycle later
+hw_stage_we        in    1            writes hw_stage_level at hw_stage_index
+hw_stage_index     in    5            coded as snap_rd_index, shared
+hw_stage_level     in    level_t      staged level, size zero when empty
+hw_req_valid,      in,   1            host write request
+hw_req_ready       out
+hw_instrument      in    8            instrument to write, shared
+hw_seq             in    32           sequence S of the write, shared
+hw_done            out   1            one-cycle pulse, host write decided
+hw_accepted        out   1            the write was taken
+hw_highest_dropped out   32           highest dropped sequence
+hw_dropped_valid   out   1            a record was dropped in quarantine
+sod_req            in    1            one-cycle start-of-day request
+sod_busy           out   1            start of day running
+cnt_accepted       out   32           records accepted, wrapping
+cnt_rejected       out   32           records rejected, wrapping
+cnt_dropped        out   32           records dropped, wrapping
+================== ===== ============ ==========================================
+
+The rules below apply at these ports.
+
+* snap_iseq, snap_cseq, snap_status and the capture register hold from
+  snap_done until the next snapshot request is taken. The publisher sends a
+  new request only after it has read the capture.
+* The staged levels must not change from the cycle hw_req_valid rises until
+  hw_done. hw_accepted, hw_highest_dropped and hw_dropped_valid are valid in
+  the hw_done cycle and hold until the next request is taken.
+* sod_busy rises in the cycle after sod_req and falls after the last
+  start-of-day step has written. A sod_req while sod_busy is high is ignored.
+  While sod_busy is high, rec_ready, hw_req_ready and snap_req_ready are low
+  once the first step has issued.
+* Each record adds one to exactly one of the three counters. The counters are
+  cleared by a core reset and kept through a channel reset.
+
+2.4 Entry stream
+----------------
+
+The encoder, the snapshot publisher and the pass-through core each drive one
+feed pair through the entry stream below, in the core domain.
+
+================ ===== ===== ===================================================
+Signal           Dir   Width Seen at the port
+================ ===== ===== ===================================================
+ent_valid        out   1     beat offered
+ent_ready        in    1     packer takes it
+ent_data         out   64    up to eight entry bytes, the first in bits 63:56
+ent_bytes        out   4     valid bytes in the beat, 1 to 8
+ent_last         out   1     last beat of an entry
+ent_close        out   1     with ent_last, close the datagram after this entry
+ent_tid          out   7     template ID of the entry
+================ ===== ===== ===================================================
+
+Every beat but the last of an entry carries eight bytes. The producer owns
+the datagram boundaries. It counts entries and closes at the limit of its
+feed, restarts the price-delta base and the previous template ID at each new
+datagram, and includes the template ID byte in an entry only where the
+Functional Specification, section 5.3, asks for it. A close always rides on
+the last beat of an entry. A producer therefore holds the last beat of every
+entry until it knows whether the datagram closes after it, because a close
+event for a dropped record can arrive after the entry it closes. The packer
+writes the packet sequence number and the three header bytes, takes the first
+entry's template ID from ent_tid, patches the count at the close and computes
+the UDP payload sum.
+
+2.5 Feed pair
+-------------
+
+Each feed pair (feed_pair) takes one entry stream and drives one A port and
+one B port. Its other ports are below.
+
+================ ===== ============= ===========================================
+Port             Dir   Width         Seen at the port
+================ ===== ============= ===========================================
+core_rst         in    1             core reset
+chan_rst         in    1             channel reset of the pair's channel, the
+                                     core reset for pair 3
+cfg_a, cfg_b     in    port_cfg_t    port registers, core domain
+tx_rst           in    1             transmit reset, tx_clk domain
+txc, tx_ctl      out   2 each        bit 0 port A, bit 1 port B
+txd              out   8             bits 3:0 port A, bits 7:4 port B
+cnt_datagrams    out   32            datagrams closed into the buffer, wrapping
+cnt_frames_a     out   32            frames that ended on port A, wrapping
+cnt_frames_b     out   32            frames that ended on port B, wrapping
+================ ===== ============= ===========================================
+
+The A and B frames of a datagram start in the same tx_clk cycle and a
+datagram retires only after both have ended. A channel or core reset stops
+the reader after the frame in progress and empties the buffer and the
+descriptor queue on both sides by a handshake with the transmit domain, and
+ent_ready stays low until the handshake is complete. A transmit reset keeps
+the retire pointer and reading restarts from it. The frame counters are
+copied into the core domain by handshake and lag the pins by a few cycles. A
+datagram sent again after a transmit reset counts again.
+
+The enable bit of each port crosses into the transmit domain through a
+two-flop synchronizer and is sampled at the start of each datagram. The other
+fields are sampled at the start of each frame and are stable while the port
+is enabled. The host must therefore set them in an earlier request than the
+one that sets enable.
+
+2.6 Frame transmitter
+---------------------
+
+The frame transmitter (mac_frame_tx) is used by every feed port and by the
+management port. Its ports are below, all in its tx_clk domain.
+
+================ ===== ===== ===================================================
+Port             Dir   Width Seen at the port
+================ ===== ===== ===================================================
+rst              in    1     transmit reset
+s_valid, s_ready in,   1     byte stream from destination MAC to payload end
+                 out
+s_data           in    8     frame byte
+s_last           in    1     last byte before pad and FCS
+txc, tx_ctl      out   1     RGMII clock and control
+txd              out   4     RGMII data
+================ ===== ===== ===================================================
+
+The transmitter starts a frame when s_valid is high while it is idle. It
+sends the preamble and SFD, then takes one byte in every cycle with s_ready
+high, and the source must offer a new byte in every one of those cycles
+until s_last. It then adds zero pad up to 60 bytes and the FCS, and keeps
+s_ready low for at least the 12-byte gap.
+
+3. Shared Resources
+===================
+
+3.1 Requests that meet
+----------------------
+
+Wherever two requests can meet on one address or resource, the outcome is
+given below. Where the outcome says the order is free, either order is
+correct and a testbench must accept both.
+
+=============================== ===============================================
+Case                            Outcome
+=============================== ===============================================
+record and snapshot of the      The record goes first when both wait. The
+same instrument                 snapshot shows the book after every record
+                                issued before it and none after. ChannelSeq
+                                and InstrumentSeq name that point.
+record and host write of the    The record goes first when both wait. The
+same instrument                 host write's refusal test includes it. A
+                                record does not issue in the slot directly
+                                after the host write.
+resync and in-flight records    Records issued before the host write are
+of the instrument               dropped while the instrument is quarantined
+                                and raise the highest dropped sequence.
+                                Records issued after an accepted write are
+                                dropped when at or below S, applied at S + 1
+                                and rejected with reason 5 above it.
+two host writes to the same     The management port sends the second only
+instrument                      after hw_done of the first. Both are decided
+                                in that order, each against the state the
+                                other left.
+host write during a start of    hw_req_ready is low until sod_busy falls, so
+day                             the write is decided against the cleared book.
+start of day and records        The records wait in the record FIFO from the
+                                first step until the last step has issued.
+                                Every record sees the cleared book.
+snapshot during a start of day  The snapshot waits like a record. A snapshot
+                                issued before the first step shows the old
+                                book.
+snapshot of a quarantined       It is sent with Status 1 and the rows as they
+instrument                      stand, with the last applied sequence.
+channel reset and a record in   The record is abandoned. Its row may or may
+the validator pipeline          not be written and none of its events is
+                                published. Every instrument is quarantined
+                                after the reset.
+channel reset and a host write  hw_done does not come. The management port
+in progress                     sees the reset and reports the write as not
+                                accepted. The instrument stays quarantined.
+channel reset and a snapshot    A snapshot whose capture is not filled is
+of the channel                  skipped. A filled capture is sent.
+channel reset and a transmit    The flush handshake waits until the transmit
+reset together                  reset has ended and then completes.
+transmit reset and a datagram   The frames are cut. The datagram is sent again
+in flight                       from its start on both ports with the same
+                                packet sequence number.
+port register write while the   The write is ignored and the register keeps
+port is enabled                 its value. The reply has status 0.
+enable written during a frame   The frame in progress is completed. The change
+                                acts at the next datagram.
+management requests faster      A request that finds the receive buffer full
+than replies                    is dropped whole and counted. Replies keep the
+                                order of the requests served.
+core reset and a management     The request or reply is lost. A core reset
+request or reply                written by the host starts only after the
+                                reply to that write has been sent.
+register read and a counter     The read returns the value before or after the
+update in the same cycle        update. The order is free and the value is
+                                never torn.
+two rejects in one cycle from   Both are logged. Their order in the ring is
+different channels              free. Entries of one channel keep their order.
+reject-log read and a new       Reading word 0 of an entry latches words 1 to
+entry on the same slot          4, so one read of the five words returns one
+                                entry. Which entry it returns is free.
+credit capture and a FIFO read  The credit is taken before or after the read.
+in the same cycle               Both are safe because the credit keeps one
+                                slot and only grows as the core reads.
+word-domain reset and a back-   The word side asks again with its level flag
+channel bundle in flight        and uses only a bundle with the new
+                                identifier.
+=============================== ===============================================
+
+3.2 Counters and wide values
+----------------------------
+
+Counters are 32 bits wide and wrap unless the register table says otherwise.
+A 64-bit value occupies two word addresses, the low word at the lower one.
+Reading the low word latches the high word, and a read of the high word
+returns the value latched at the last read of the low word. A request that
+reads both words in address order therefore returns one consistent value.
+
+4. Registers
+============
+
+The registers of the management port are listed in this section.

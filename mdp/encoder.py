@@ -1,0 +1,303 @@
+# ============================================================================
+# encoder.py : FAST entries and datagram payloads
+# ============================================================================
+
+import struct
+
+from .book import EVENT_UPDATE, EVENT_CLOSE
+from .fast import encode_uint, encode_int, int_size, uint_size
+from .templates import Sequence, by_name, default_templates
+
+# ============================================================================
+# Sizes
+# ============================================================================
+
+TID_RAW_RECORD = 0
+TID_BOOK_UPDATE = 1
+TID_STATUS = 2
+TID_SNAPSHOT = 3
+
+HEADER_PMAP = 0xC0
+PAYLOAD_HEADER_BYTES = 7
+DGRAM_ENTRIES = 64
+RAW_DGRAM_ENTRIES = 32
+
+# preamble and SFD 8, Ethernet 14, IPv4 20, UDP 8, FCS 4, gap 12
+FIXED_WIRE_BYTES = 8 + 14 + 20 + 8 + 4 + 12
+LINE_BYTES_PER_SECOND = 125_000_000
+
+# Largest value of each field, from the record and event widths.
+FIELD_LIMITS = {
+    "Action": 3,
+    "Side": 1,
+    "Instrument": 255,
+    "Level": 16,
+    "Price": 0xFFFFFFFF,
+    "Size": 0xFFFFFFFF,
+    "InstrumentSeq": 0xFFFFFFFF,
+    "Status": 15,
+    "Reason": 15,
+    "Channel": 2,
+    "ChannelSeq": 0xFFFFFFFFFFFFFFFF,
+    "BidCount": 16,
+    "AskCount": 16,
+}
+
+
+# ============================================================================
+# Entry coding
+# ============================================================================
+
+def _encode_fields(fields, values, bases, out):
+    for item in fields:
+        if isinstance(item, Sequence):
+            elements = values[item.name]
+            out += encode_uint(len(elements))
+            for element in elements:
+                _encode_fields(item.fields, element, bases, out)
+        elif item.operator == "delta":
+            value = values[item.name]
+            out += encode_int(value - bases.get(item.key, 0))
+            bases[item.key] = value
+        elif item.signed:
+            out += encode_int(values[item.name])
+        else:
+            out += encode_uint(values[item.name])
+
+
+def encode_entry(template, values, bases, tid_present):
+    """Entry bytes, updating the delta bases of the datagram in place."""
+    out = bytearray((0xC0 if tid_present else 0x80,))
+    if tid_present:
+        out += encode_uint(template.tid)
+    _encode_fields(template.fields, values, bases, out)
+    return bytes(out)
+
+
+def event_values(event):
+    """Template field values of an UPDATE or STATUS event."""
+    return {
+        "Action": event.action,
+        "Side": event.side,
+        "Instrument": event.instrument,
+        "Level": event.level + 1,
+        "Price": event.price,
+        "Size": event.size,
+        "InstrumentSeq": event.iseq,
+        "Status": event.status,
+        "Reason": event.reason,
+    }
+
+
+def snapshot_values(state):
+    """Template field values of a snapshot capture."""
+    return {
+        "Channel": state.channel,
+        "Instrument": state.instrument,
+        "Status": state.status,
+        "InstrumentSeq": state.iseq,
+        "ChannelSeq": state.cseq,
+        "BidLevels": [{"Price": price, "Size": size} for price, size in state.bids],
+        "AskLevels": [{"Price": price, "Size": size} for price, size in state.asks],
+    }
+
+
+# ============================================================================
+# Datagram builder
+# ============================================================================
+
+class Datagram:
+    """Open datagram of one pair with its packet sequence."""
+
+    def __init__(self, sequence=0):
+        self.sequence = sequence
+        self._open()
+
+    def _open(self):
+        self.body = bytearray()
+        self.count = 0
+        self.first_tid = None
+        self.previous_tid = None
+        self.bases = {}
+        self.entries = []
+
+    def add(self, template, values):
+        tid_present = self.count > 0 and template.tid != self.previous_tid
+        entry = encode_entry(template, values, self.bases, tid_present)
+        self._append(template.tid, entry)
+        return entry
+
+    def add_raw(self, tid, data):
+        self._append(tid, bytes(data))
+
+    def _append(self, tid, entry):
+        if self.count == 0:
+            self.first_tid = tid
+        self.previous_tid = tid
+        self.count += 1
+        self.body += entry
+        self.entries.append((tid, entry))
+
+    def close(self):
+        """Payload of the open datagram, or None when it has no entry."""
+        if self.count == 0:
+            return None
+        payload = (struct.pack(">I", self.sequence) + bytes((HEADER_PMAP,))
+                   + encode_uint(self.first_tid) + encode_uint(self.count)
+                   + bytes(self.body))
+        self.sequence = (self.sequence + 1) & 0xFFFFFFFF
+        self._open()
+        return payload
+
+    def discard(self):
+        self._open()
+
+
+# ============================================================================
+# Channel, snapshot and pass-through encoders
+# ============================================================================
+
+class ChannelEncoder:
+    """Events of one channel to closed datagram payloads."""
+
+    def __init__(self, templates=None):
+        names = by_name(templates or default_templates())
+        self.update_template = names["BookUpdate"]
+        self.status_template = names["InstrumentStatus"]
+        self.datagram = Datagram()
+        # every entry as (tid, bytes, close), for the entry-stream testbench
+        self.entry_log = []
+
+    def push(self, event):
+        """Payloads closed by this event (zero or one)."""
+        if event.kind == EVENT_CLOSE:
+            payload = self.datagram.close()
+            return [payload] if payload else []
+        template = self.update_template if event.kind == EVENT_UPDATE else self.status_template
+        entry = self.datagram.add(template, event_values(event))
+        close = bool(event.eom) or self.datagram.count == DGRAM_ENTRIES
+        self.entry_log.append((template.tid, entry, close))
+        if close:
+            return [self.datagram.close()]
+        return []
+
+    def reset(self):
+        """Packer reset: drop the open datagram and restart the sequence."""
+        self.datagram = Datagram()
+
+
+class SnapshotEncoder:
+    """Snapshot captures to one-entry datagrams on the snapshot pair."""
+
+    def __init__(self, templates=None):
+        self.template = by_name(templates or default_templates())["Snapshot"]
+        self.datagram = Datagram()
+
+    def push(self, state):
+        self.datagram.add(self.template, snapshot_values(state))
+        return self.datagram.close()
+
+    def reset(self):
+        self.datagram = Datagram()
+
+
+class PassThroughEncoder:
+    """Raw 32-byte record frames, closed at end of message or 32 entries."""
+
+    def __init__(self):
+        self.datagram = Datagram()
+
+    def push(self, frame, eom):
+        self.datagram.add_raw(TID_RAW_RECORD, frame)
+        if eom or self.datagram.count == RAW_DGRAM_ENTRIES:
+            return [self.datagram.close()]
+        return []
+
+    def reset(self):
+        self.datagram = Datagram()
+
+
+# ============================================================================
+# Entry stream beats
+# ============================================================================
+
+def entry_beats(tid, entry, close):
+    """Beats (data, bytes, last, close, tid) of one entry on the entry stream."""
+    beats = []
+    for offset in range(0, len(entry), 8):
+        chunk = entry[offset:offset + 8]
+        data = int.from_bytes(chunk.ljust(8, b"\x00"), "big")
+        last = offset + 8 >= len(entry)
+        beats.append((data, len(chunk), int(last), int(close and last), tid))
+    return beats
+
+
+def write_entry_hex(path, entry_log):
+    """Entry-stream beats of (tid, entry, close) items as {tid, close, last, bytes, data}."""
+    with open(path, "w") as out:
+        for tid, entry, close in entry_log:
+            for data, count, last, close_bit, _ in entry_beats(tid, entry, close):
+                word = (tid << 70) | (close_bit << 69) | (last << 68) | (count << 64) | data
+                out.write("%020x\n" % word)
+
+
+# ============================================================================
+# Sizes and feed budget
+# ============================================================================
+
+def _field_size(item):
+    if isinstance(item, Sequence):
+        limit = FIELD_LIMITS[item.length.name]
+        return uint_size(limit) + limit * sum(_field_size(child) for child in item.fields)
+    limit = FIELD_LIMITS[item.name]
+    if item.operator == "delta" or item.signed:
+        return max(int_size(limit), int_size(-limit))
+    return uint_size(limit)
+
+
+def largest_entry_size(template, tid_present=False):
+    """Largest coded entry of a template, presence map included."""
+    size = 1 + sum(_field_size(item) for item in template.fields)
+    return size + (uint_size(template.tid) if tid_present else 0)
+
+
+def largest_entry_sizes(templates=None):
+    """Largest entry of each template by name, without a template ID byte."""
+    return {template.name: largest_entry_size(template)
+            for template in (templates or default_templates()).values()}
+
+
+def feed_budget(updates=8, entry_bytes=None):
+    """Wire bytes of one datagram and the updates a gigabit port carries."""
+    if entry_bytes is None:
+        entry_bytes = largest_entry_sizes()["BookUpdate"]
+    wire = FIXED_WIRE_BYTES + PAYLOAD_HEADER_BYTES + updates * entry_bytes
+    rate = updates * LINE_BYTES_PER_SECOND / wire
+    return {
+        "entry_bytes": entry_bytes,
+        "fixed_bytes": FIXED_WIRE_BYTES,
+        "header_bytes": PAYLOAD_HEADER_BYTES,
+        "wire_bytes": wire,
+        "updates_per_second": rate,
+        "margin": rate / 4_000_000 - 1,
+    }
+
+
+# ============================================================================
+# Budget table
+# ============================================================================
+
+def main():
+    """Print the feed arithmetic of the largest BookUpdate entry."""
+    budget = feed_budget()
+    for name, size in largest_entry_sizes().items():
+        print("%-22s %6d bytes" % ("largest " + name, size))
+    print("%-22s %6d bytes" % ("fixed wire cost", budget["fixed_bytes"]))
+    print("%-22s %6d bytes" % ("payload header", budget["header_bytes"]))
+    print("%-22s %6d bytes" % ("8-update datagram", budget["wire_bytes"]))
+    print("%-22s %6.3f M/s" % ("updates per port", budget["updates_per_second"] / 1e6))
+    print("%-22s %6.2f %%" % ("margin over 4 M/s", 100 * budget["margin"]))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,21 @@
+// ============================================================================
+// reset_sync.sv : asynchronous assert, synchronous release
+// ============================================================================
+
+module reset_sync #(
+  parameter int STAGES = 3
+) (
+  input  logic clk,
+  input  logic async_reset,
+  output logic sync_reset
+);
+
+  logic [STAGES-1:0] chain;
+
+  always_ff @(posedge clk or posedge async_reset)
+    if (async_reset) chain <= '1;
+    else             chain <= {chain[STAGES-2:0], 1'b0};
+
+  assign sync_reset = chain[STAGES-1];
+
+endmodule
