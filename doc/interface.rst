@@ -415,3 +415,138 @@ reads both words in address order therefore returns one consistent value.
 ============
 
 The registers of the management port are listed in this section.
+Registers are 32 bits wide and word addressed, and they are reached through
+the management protocol. Every register returns to the value in its Reset
+column on a core reset. A bit marked W1 acts once when it is written with one
+and reads as zero. A write to a read-only register is ignored.
+
+4.1 Global registers
+--------------------
+
+The global registers are listed below.
+
+======= ================= ===== ========== =====================================
+Address Name              Type  Reset      Content
+======= ================= ===== ========== =====================================
+0x0000  ID                RO    0x4D445031 device identifier
+0x0001  VERSION           RO    0x00010000 register map version
+0x0002  STATUS            RO    --         bits 1:0 PLL lock (core, transmit),
+                                           bits 4:2 word clock present per
+                                           channel, bit 5 management receive
+                                           clock present
+0x0003  CONTROL           RW    0x00000000 bit 0 core reset (W1), bit 1
+                                           transmit reset (W1), bit 8 snapshot
+                                           enable
+0x0004  PHY_RESET         RW    0x00000007 bits 2:0 release of the PHY resets:
+                                           A-port PHYs, B-port PHYs, management
+                                           PHY
+0x0005  MDIO              RW    0x00000000 write: bit 28 read, bits 25:21 PHY,
+                                           bits 20:16 register, bits 15:0 data,
+                                           starts a transfer; read: bit 31
+                                           busy, bits 15:0 last read data
+0x0006  REQUESTS          RO    0          requests served
+0x0007  DROPPED_FRAMES    RO    0          received frames dropped (FCS, error,
+                                           overflow), 16 bits
+0x0008  DROPPED_REQUESTS  RO    0          requests dropped with no reply slot
+0x0009  REPLIES           RO    0          reply frames sent, 16 bits
+0x000A  LOG_TOTAL         RO    0          reject-log entries written
+0x0010  MAC_HIGH          RW    0x00000200 own MAC address, bits 47:32
+0x0011  MAC_LOW           RW    0x00000C00 own MAC address, bits 31:0
+0x0012  IP                RW    0x0A000301 own IPv4 address
+======= ================= ===== ========== =====================================
+
+A write of the core reset bit takes effect after the reply to that write has
+been sent. The PHY reset outputs stay asserted for 2^20 core cycles after a
+core reset whatever PHY_RESET holds.
+
+4.2 Channel registers
+---------------------
+
+Channel n (0 to 2) has the registers below at 0x0100 + 0x40 n plus the
+offset.
+
+====== ===================== ===== ====== ======================================
+Offset Name                  Type  Reset  Content
+====== ===================== ===== ====== ======================================
+0x00   CHANNEL_CONTROL       W1    0      bit 0 channel reset, bit 1 word-domain
+                                          reset, bit 2 start of day
+0x01   CHANNEL_STATUS        RO    --     bit 0 epoch open, bit 1 trained,
+                                          bit 2 rejoin, bit 3 start of day
+                                          busy, bit 4 word clock present,
+                                          bits 15:8 epoch
+0x02   LAST_SEQUENCE_LOW     RO    0      last accepted channel sequence,
+                                          bits 31:0 (latches the high word)
+0x03   LAST_SEQUENCE_HIGH    RO    0      bits 63:32, as latched
+0x04   RECORDS               RO    0      records accepted by the link
+0x05   CRC_FAULTS            RO    0      16 bits
+0x06   FRAMING_FAULTS        RO    0      16 bits
+0x07   CLOCK_LOSSES          RO    0      16 bits
+0x08   SEQUENCE_FAULTS       RO    0      16 bits
+0x09   EPOCHS                RO    0      epochs started, 16 bits
+0x0A   MARKER_TIMEOUTS       RO    0      16 bits
+0x0B   ACCEPTED              RO    0      records applied to the book
+0x0C   REJECTED              RO    0      records rejected
+0x0D   DROPPED               RO    0      records dropped while quarantined
+0x10   RESYNC_INSTRUMENT     RW    0      bits 7:0 instrument of the next
+                                          resync
+0x11   RESYNC_SEQUENCE       RW    0      instrument sequence S of the next
+                                          resync
+0x12   RESYNC_COMMAND        RW    0      write: start the resync; read: bit 0
+                                          busy, bit 1 done, bit 2 accepted,
+                                          bit 3 highest dropped valid
+0x13   RESYNC_HIGHEST_DROP   RO    0      highest dropped sequence returned by
+                                          a refused resync
+====== ===================== ===== ====== ======================================
+
+The staged rows of a resync are written at 0x0800 + 0x40 n + 2 i (price) and
+0x0800 + 0x40 n + 2 i + 1 (size) for level index i, where i 0 to 15 are bid
+levels 1 to 16 and i 16 to 31 ask levels 1 to 16. The price word must be
+written first, and the write of the size word stages the level. A write of
+RESYNC_COMMAND while a resync is busy is ignored.
+
+4.3 Feed port registers
+-----------------------
+
+Port A of pair p (0 to 3) has the registers below at 0x0200 + 0x20 p plus the
+offset, and port B at 0x0210 + 0x20 p plus the offset. Pair 3 is the snapshot
+pair. The reset values are those of the specification, section 6.2.
+
+====== ===================== ===== =============================================
+Offset Name                  Type  Content
+====== ===================== ===== =============================================
+0x0    PORT_CONTROL          RW    bit 0 enable, reset 1
+0x1    DESTINATION_MAC_HIGH  RW    bits 47:32
+0x2    DESTINATION_MAC_LOW   RW    bits 31:0
+0x3    SOURCE_MAC_HIGH       RW    bits 47:32
+0x4    SOURCE_MAC_LOW        RW    bits 31:0
+0x5    SOURCE_IP             RW    IPv4 address
+0x6    DESTINATION_IP        RW    IPv4 address
+0x7    UDP_PORTS             RW    bits 31:16 source port, bits 15:0
+                                   destination port
+0x8    TTL                   RW    bits 7:0
+0x9    FRAMES                RO    frames sent on this port
+0xA    DATAGRAMS             RO    datagrams of the pair
+====== ===================== ===== =============================================
+
+Writes to offsets 0x1 to 0x8 are ignored while the port is enabled.
+
+4.4 Reject log
+--------------
+
+The reject log holds the last 512 entries. Entry e (0 to 511) occupies
+0x1000 + 8 e to 0x1000 + 8 e + 4, and the entry with number k since reset is
+at e = k mod 512. Each entry has the words below.
+
+==== ===========================================================================
+Word Content
+==== ===========================================================================
+0    bits 31:24 channel, bits 23:16 reason, bits 15:8 instrument, bits 7:6
+     action, bit 5 side, bit 4 end of message, bits 3:0 level
+1    price
+2    size
+3    instrument sequence
+4    channel sequence, bits 31:0
+==== ===========================================================================
+
+Every address not listed in this section is unmapped. It reads as zero,
+ignores writes and makes the reply carry status 2.

@@ -93,13 +93,15 @@ class Publisher:
         """Deliver one record of a channel's link. Returns its decision."""
         expected = self.next_cseq[channel]
         if expected is not None and record.cseq != expected:
-            if record.cseq < expected:
+            # channel sequences compare modulo 2^64
+            behind = (expected - record.cseq) % (1 << 64)
+            if 0 < behind < (1 << 63):
                 decision = Decision(REPLAY)
                 self.decisions[channel].append(decision)
                 return decision
             raise ValueError("channel %d sequence %d skips past %d"
                              % (channel, record.cseq, expected))
-        self.next_cseq[channel] = record.cseq + 1
+        self.next_cseq[channel] = (record.cseq + 1) % (1 << 64)
 
         if self.pass_through:
             decision = Decision("passed")

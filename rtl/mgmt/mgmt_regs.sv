@@ -364,8 +364,8 @@ module mgmt_regs (
         6'h01: read_value = {16'd0, link_status[read_channel].epoch, 3'd0, link_clock_ok[read_channel],
                              sod_busy[read_channel], link_status[read_channel].rejoin,
                              link_status[read_channel].trained, link_status[read_channel].open};
-        6'h02: read_value = cseq_high_latch[read_channel];
-        6'h03: read_value = link_status[read_channel].last_cseq[31:0];
+        6'h02: read_value = link_status[read_channel].last_cseq[31:0];
+        6'h03: read_value = cseq_high_latch[read_channel];
         6'h04: read_value = link_status[read_channel].records;
         6'h05: read_value = {16'd0, link_status[read_channel].crc_faults};
         6'h06: read_value = {16'd0, link_status[read_channel].framing_faults};
@@ -414,7 +414,7 @@ module mgmt_regs (
       if (bus_read) read_address <= bus_address;
       if (read_pending) begin
         bus_read_data <= read_value;
-        if (read_address[15:8] == 8'h01 && read_offset == 6'h03 && read_channel != 2'd3)
+        if (read_address[15:8] == 8'h01 && read_offset == 6'h02 && read_channel != 2'd3)
           cseq_high_latch[read_channel] <= link_status[read_channel].last_cseq[63:32];
       end
     end

@@ -1,0 +1,1082 @@
+# ============================================================================
+# stimulus.py : stimulus engine, shadow books and case writer
+# ============================================================================
+
+import argparse
+import json
+import os
+import random
+import struct
+import sys
+from dataclasses import dataclass, field
+
+from .decoder import crc32c
+
+CHANNELS = 3
+INSTRUMENTS = 256
+DEPTH = 16
+SEQ_MASK = 0xFFFFFFFF
+CSEQ_MASK = (1 << 64) - 1
+PRICE_MAX = 0xFFFFFFFF
+DATAGRAM_ENTRIES = 64
+
+NEW, CHANGE, DELETE, TRADE = 0, 1, 2, 3
+BID, ASK = 0, 1
+
+ACCEPTED, REJECTED, DROPPED = "accepted", "rejected", "dropped"
+
+ABSENT, ORDER, CROSSED, ZERO_SIZE, SEQ_GAP, ACTION, CHANNEL = 1, 2, 3, 4, 5, 6, 7
+GOOD, QUARANTINED, RESYNCED, ALL_QUARANTINED = 0, 1, 2, 3
+
+RECORD_FIELDS = ("action", "side", "eom", "level", "instrument", "price", "size", "iseq", "cseq")
+GENERATOR = "python3 -m mdp.stimulus --out tests/cases"
+FORMAT = "mdp-case 1"
+
+
+def seq_above(a, b):
+    """True when instrument sequence a is above b by the signed 32-bit difference."""
+    difference = (a - b) & SEQ_MASK
+    return difference != 0 and not difference & 0x80000000
+
+
+def seq_next(a):
+    return (a + 1) & SEQ_MASK
+
+
+def pack_frame(fields):
+    """32-byte record frame of a record dictionary, CRC-32C in W7."""
+    word0 = ((0xA1 << 24) | (fields["action"] << 20) | (fields["side"] << 19)
+             | (fields["eom"] << 16) | (fields["level"] << 8) | fields["instrument"])
+    body = struct.pack(">7I", word0, fields["price"], fields["size"], fields["iseq"],
+                       fields["cseq"] >> 32, fields["cseq"] & 0xFFFFFFFF, 0)
+    return body + struct.pack(">I", crc32c(body))
+
+
+# ============================================================================
+# Side rows
+# ============================================================================
+
+def row_apply(row, action, index, price, size):
+    """Apply a book update to a list of occupied levels, level index from 0."""
+    row = list(row)
+    if action == NEW:
+        row.insert(index, (price, size))
+        del row[DEPTH:]
+    elif action == CHANGE:
+        row[index] = (price, size)
+    elif action == DELETE:
+        del row[index]
+    return row
+
+
+def in_order(side, outer, inner):
+    """True when a level at inner price may stand beside the better level at outer price."""
+    return inner < outer if side == BID else inner > outer
+
+
+# ============================================================================
+# Shadow book
+# ============================================================================
+
+@dataclass
+class InstrumentState:
+    bids: list = field(default_factory=list)
+    asks: list = field(default_factory=list)
+    iseq: int = 0
+    status: int = GOOD
+    dropped: bool = False
+    highest: int = 0
+    stale: bool = False
+    published: bool = True
+
+    def row(self, side):
+        return self.bids if side == BID else self.asks
+
+    def set_row(self, side, row):
+        if side == BID:
+            self.bids = row
+        else:
+            self.asks = row
+
+
+@dataclass
+class Outcome:
+    result: str
+    reason: int = 0
+    events: list = field(default_factory=list)
+
+
+class ShadowBook:
+    """Validator state of one channel, from the record checks and quarantine rules."""
+
+    def __init__(self, channel=0, power_on=True):
+        self.channel = channel
+        self.instruments = [InstrumentState() for _ in range(INSTRUMENTS)]
+        self.cseq = 0
+        self.touched = set()
+        if power_on:
+            self.reset()
+
+    # ------------------------------------------------------------------------
+    # Checks
+    # ------------------------------------------------------------------------
+
+    def check(self, record):
+        """Reject reason of a record against the instrument as it stands, 0 if none."""
+        state = self.instruments[record["instrument"]]
+        action, side, index = record["action"], record["side"], record["level"]
+        price, size = record["price"], record["size"]
+        if record["iseq"] != seq_next(state.iseq):
+            return SEQ_GAP
+        if action == TRADE:
+            return ACTION
+        if action in (NEW, CHANGE) and size == 0:
+            return ZERO_SIZE
+        row = state.row(side)
+        if action in (CHANGE, DELETE) and index >= len(row):
+            return ABSENT
+        if action == NEW:
+            if index > len(row):
+                return ORDER
+            if index > 0 and not in_order(side, row[index - 1][0], price):
+                return ORDER
+            if index < len(row) and not in_order(side, price, row[index][0]):
+                return ORDER
+        if action == CHANGE:
+            if index > 0 and not in_order(side, row[index - 1][0], price):
+                return ORDER
+            if index + 1 < len(row) and not in_order(side, price, row[index + 1][0]):
+                return ORDER
+        after = row_apply(row, action, index, price, size)
+        other = state.row(1 - side)
+        if after and other:
+            best_bid = (after if side == BID else other)[0][0]
+            best_ask = (other if side == BID else after)[0][0]
+            if best_bid >= best_ask:
+                return CROSSED
+        return 0
+
+    # ------------------------------------------------------------------------
+    # Records
+    # ------------------------------------------------------------------------
+
+    def apply(self, record):
+        """Outcome of one record, with the events the feed must carry for it."""
+        number = record["instrument"]
+        state = self.instruments[number]
+        self.touched.add(number)
+        eom = record["eom"]
+
+        # quarantine and resync drops
+        if state.status == QUARANTINED:
+            if not state.dropped or seq_above(record["iseq"], state.highest):
+                state.highest = record["iseq"]
+            state.dropped = True
+            return Outcome(DROPPED, 0, [("close",)] if eom else [])
+        if state.status == RESYNCED and not seq_above(record["iseq"], state.iseq):
+            return Outcome(DROPPED, 0, [("close",)] if eom else [])
+
+        # checks
+        reason = self.check(record)
+        if reason:
+            state.status = QUARANTINED
+            state.dropped = False
+            state.stale = True
+            return Outcome(REJECTED, reason,
+                           [("status", number, QUARANTINED, reason, state.iseq, eom)])
+
+        # accepted
+        side = record["side"]
+        state.set_row(side, row_apply(state.row(side), record["action"], record["level"],
+                                      record["price"], record["size"]))
+        state.iseq = record["iseq"]
+        state.status = GOOD
+        self.cseq = record["cseq"]
+        return Outcome(ACCEPTED, 0, [("update", number, record["action"], side,
+                                      record["level"], record["price"], record["size"],
+                                      record["iseq"], eom)])
+
+    # ------------------------------------------------------------------------
+    # Host operations
+    # ------------------------------------------------------------------------
+
+    def resync(self, number, bids, asks, seq):
+        """Host write at sequence seq. Returns (accepted, highest dropped or None, events)."""
+        state = self.instruments[number]
+        self.touched.add(number)
+        highest = state.highest if state.dropped else None
+        if state.dropped and seq_above(state.highest, seq):
+            return False, highest, []
+        state.bids = [tuple(level) for level in bids]
+        state.asks = [tuple(level) for level in asks]
+        state.iseq = seq & SEQ_MASK
+        state.status = RESYNCED
+        state.dropped = False
+        state.stale = False
+        state.published = True
+        events = [("status", number, RESYNCED, 0, state.iseq, 0)]
+        for side, row in ((BID, state.bids), (ASK, state.asks)):
+            for index, (price, size) in enumerate(row):
+                events.append(("update", number, NEW, side, index, price, size, state.iseq, 0))
+        events[-1] = events[-1][:-1] + (1,)
+        return True, highest, events
+
+    def reset(self):
+        """Channel or core reset: every instrument quarantined, rows kept."""
+        for state in self.instruments:
+            state.status = QUARANTINED
+            state.dropped = False
+            state.stale = True
+        return [("status", 0, ALL_QUARANTINED, CHANNEL, 0, 1)]
+
+    def start_of_day(self):
+        for number, state in enumerate(self.instruments):
+            cleared = InstrumentState(stale=state.stale)
+            cleared.published = state.published and not (state.bids or state.asks or state.iseq)
+            self.instruments[number] = cleared
+        return []
+
+    def snapshot(self, number):
+        """Snapshot entry values of one instrument, as the snapshot feed must carry them."""
+        state = self.instruments[number]
+        state.stale = state.status == QUARANTINED
+        state.published = True
+        return {"Channel": self.channel, "Instrument": number,
+                "Status": 1 if state.status == QUARANTINED else 0,
+                "InstrumentSeq": state.iseq, "ChannelSeq": self.cseq,
+                "BidCount": len(state.bids),
+                "BidLevels": [{"Price": p, "Size": s} for p, s in state.bids],
+                "AskCount": len(state.asks),
+                "AskLevels": [{"Price": p, "Size": s} for p, s in state.asks]}
+
+    # ------------------------------------------------------------------------
+    # Expected books
+    # ------------------------------------------------------------------------
+
+    def expected(self, number):
+        state = self.instruments[number]
+        return {"bids": [list(level) for level in state.bids],
+                "asks": [list(level) for level in state.asks],
+                "iseq": state.iseq, "status": state.status, "stale": state.stale,
+                "published": state.published}
+
+    def expected_books(self, numbers=None):
+        numbers = sorted(self.touched) if numbers is None else numbers
+        return {number: self.expected(number) for number in numbers}
+
+
+# ============================================================================
+# Datagram boundaries
+# ============================================================================
+
+class EntryCounter:
+    """Entries of one channel pair, grouped into datagrams where the feed must close them."""
+
+    def __init__(self):
+        self.current = []
+        self.datagrams = []
+        self.pending = set()
+
+    @property
+    def open(self):
+        return len(self.current)
+
+    @property
+    def closed(self):
+        return len(self.datagrams)
+
+    def push(self, events):
+        for event in events:
+            if event[0] == "close":
+                if self.current:
+                    self._close()
+                continue
+            self.current.append(entry_values(event))
+            if event[0] == "update":
+                self.pending.add(event[1])
+            if event[-1] or len(self.current) == DATAGRAM_ENTRIES:
+                self._close()
+
+    def flush(self, book):
+        """A reset discards the open datagram, so members miss its updates."""
+        for number in self.pending:
+            book.instruments[number].published = False
+        self.pending = set()
+        self.current = []
+
+    def _close(self):
+        self.datagrams.append(self.current)
+        self.current = []
+        self.pending = set()
+
+
+def entry_values(event):
+    """Template field values of the feed entry for a shadow-book event."""
+    if event[0] == "update":
+        _, number, action, side, index, price, size, iseq, _ = event
+        return {"Action": action, "Side": side, "Instrument": number, "Level": index + 1,
+                "Price": price, "Size": size, "InstrumentSeq": iseq}
+    _, number, status, reason, iseq, _ = event
+    return {"Instrument": number, "Status": status, "Reason": reason, "InstrumentSeq": iseq}
+
+
+# ============================================================================
+# Shadow run of three channels
+# ============================================================================
+
+class ShadowRun:
+    """Three shadow books and their datagram boundaries, fed in record order."""
+
+    def __init__(self, power_on=True):
+        self.books = [ShadowBook(channel, power_on=False) for channel in range(CHANNELS)]
+        self.counters = [EntryCounter() for _ in range(CHANNELS)]
+        self.replies = []
+        if power_on:
+            self.operation({"op": "core_reset"})
+
+    def record(self, channel, record):
+        outcome = self.books[channel].apply(record)
+        self.counters[channel].push(outcome.events)
+        return outcome
+
+    def operation(self, operation):
+        kind = operation["op"]
+        if kind == "core_reset":
+            for channel in range(CHANNELS):
+                self._reset(channel)
+            return None
+        channel = operation["channel"]
+        if kind == "channel_reset":
+            self._reset(channel)
+            return None
+        book = self.books[channel]
+        if kind == "start_of_day":
+            book.start_of_day()
+            return None
+        if kind == "resync":
+            accepted, highest, events = book.resync(operation["instrument"], operation["bids"],
+                                                    operation["asks"], operation["seq"])
+            self.counters[channel].push(events)
+            self.replies.append((accepted, highest))
+            return accepted, highest
+        if kind == "snapshot":
+            return book.snapshot(operation["instrument"])
+        raise ValueError("unknown operation %s" % kind)
+
+    def closed(self, channel):
+        return self.counters[channel].open == 0
+
+    def _reset(self, channel):
+        self.counters[channel].flush(self.books[channel])
+        self.counters[channel].push(self.books[channel].reset())
+
+
+# ============================================================================
+# Matching engine
+# ============================================================================
+
+class Engine:
+    """Engine side of one channel: its own books, sequences and valid updates."""
+
+    def __init__(self, rng, first_cseq=0):
+        self.rng = rng
+        self.rows = {}
+        self.iseq = {}
+        self.centre = {}
+        self.cseq = first_cseq
+
+    def book(self, number):
+        if number not in self.rows:
+            self.rows[number] = [[], []]
+            self.iseq[number] = 0
+            self.centre[number] = self.rng.choice(
+                [self.rng.randrange(200, 5000), self.rng.randrange(1 << 20, 1 << 28),
+                 self.rng.randrange(0xFFFF0000, 0xFFFFF000)])
+        return self.rows[number]
+
+    def next_iseq(self, number):
+        self.book(number)
+        return seq_next(self.iseq[number])
+
+    def start_of_day(self):
+        for number in self.rows:
+            self.rows[number] = [[], []]
+            self.iseq[number] = 0
+
+    def record(self, number, action, side, index, price, size, iseq=None, advance=True):
+        """Record dictionary with the engine's next sequence. advance applies it to the engine."""
+        rows = self.book(number)
+        iseq = self.next_iseq(number) if iseq is None else iseq & SEQ_MASK
+        self.iseq[number] = iseq
+        if advance:
+            rows[side] = row_apply(rows[side], action, index, price, size)
+        return {"action": action, "side": side, "eom": 0, "level": index,
+                "instrument": number, "price": price, "size": size, "iseq": iseq, "cseq": 0}
+
+    # ------------------------------------------------------------------------
+    # Price bounds
+    # ------------------------------------------------------------------------
+
+    def bounds(self, number, side, index, action):
+        """Inclusive (low, high) of a valid price at a level, or None."""
+        rows = self.book(number)
+        row, other = rows[side], rows[1 - side]
+        centre = self.centre[number]
+        inner_index = index if action == NEW else index + 1
+        if side == BID:
+            if index > 0:
+                high = row[index - 1][0] - 1
+            elif other:
+                high = other[0][0] - 1
+            else:
+                high = centre - 1
+            low = row[inner_index][0] + 1 if inner_index < len(row) else high - 40
+        else:
+            if index > 0:
+                low = row[index - 1][0] + 1
+            elif other:
+                low = other[0][0] + 1
+            else:
+                low = centre + 1
+            high = row[inner_index][0] - 1 if inner_index < len(row) else low + 40
+        low, high = max(low, 1), min(high, PRICE_MAX)
+        return (low, high) if low <= high else None
+
+    def inside(self, number, action, side, index, size):
+        """Update at a given level with the price halfway between its bounds."""
+        low, high = self.bounds(number, side, index, action)
+        return self.record(number, action, side, index, (low + high) // 2, size)
+
+    def size(self):
+        if self.rng.random() < 0.1:
+            return self.rng.randrange(1 << 28, 1 << 32)
+        return self.rng.randrange(1, 2000)
+
+    def choices(self, number, sides=(BID, ASK)):
+        rows = self.book(number)
+        options = []
+        for side in sides:
+            row = rows[side]
+            for index in range(min(len(row) + 1, DEPTH)):
+                if self.bounds(number, side, index, NEW):
+                    options.append((NEW, side, index))
+            for index in range(len(row)):
+                if self.bounds(number, side, index, CHANGE):
+                    options.append((CHANGE, side, index))
+                options.append((DELETE, side, index))
+        return options
+
+    def valid(self, number, sides=(BID, ASK), action=None):
+        """A valid update of an instrument, applied to the engine books."""
+        options = self.choices(number, sides)
+        if action is not None:
+            options = [option for option in options if option[0] == action] or options
+        rows = self.book(number)
+        weights = []
+        for option in options:
+            depth = len(rows[option[1]])
+            weights.append({NEW: 3.0 if depth < 6 else 1.0, CHANGE: 2.0,
+                            DELETE: 0.3 if depth < 4 else 1.0}[option[0]])
+        action, side, index = self.rng.choices(options, weights)[0]
+        if action == DELETE:
+            price, size = self.rng.choice([(0, 0), rows[side][index], rows[side][index],
+                                           (PRICE_MAX, PRICE_MAX)])
+        else:
+            low, high = self.bounds(number, side, index, action)
+            price, size = self.rng.randint(low, high), self.size()
+        return self.record(number, action, side, index, price, size)
+
+
+# ============================================================================
+# Case builder
+# ============================================================================
+
+class Case:
+    """One stimulus case: record streams, host operations, injections and expectations."""
+
+    def __init__(self, name, description, seed, power_on=True, every=False):
+        self.name = name
+        self.description = description
+        self.seed = seed
+        self.power_on = power_on
+        self.every = every
+        self.rng = random.Random(seed)
+        self.run = ShadowRun(power_on)
+        self.engines = [Engine(self.rng, first_cseq=self.rng.choice([0, 1000, 1 << 40]))
+                        for _ in range(CHANNELS)]
+        self.first_cseq = [engine.cseq for engine in self.engines]
+        self.records = [[] for _ in range(CHANNELS)]
+        self.messages = [[] for _ in range(CHANNELS)]
+        self.decisions = [[] for _ in range(CHANNELS)]
+        self.operations = []
+        self.injections = []
+        self.checkpoints = []
+        self.steps = []
+
+    # ------------------------------------------------------------------------
+    # Records
+    # ------------------------------------------------------------------------
+
+    def send(self, channel, record):
+        engine = self.engines[channel]
+        record = dict(record)
+        record["cseq"] = engine.cseq
+        engine.cseq = (engine.cseq + 1) & CSEQ_MASK
+        record["message"] = len(self.messages[channel])
+        record["frame"] = pack_frame(record).hex()
+        self.records[channel].append(record)
+        outcome = self.run.record(channel, record)
+        self.decisions[channel].append({"result": outcome.result, "reason": outcome.reason})
+        self.steps.append(("record", channel, len(self.records[channel]) - 1))
+        if self.every:
+            self.checkpoint(channel)
+        return outcome
+
+    def message(self, channel, records):
+        """Send 1 to 64 records as one engine message, eom on the last."""
+        assert 1 <= len(records) <= 64
+        first = len(self.records[channel])
+        outcomes = []
+        for position, record in enumerate(records):
+            record = dict(record)
+            record["eom"] = int(position == len(records) - 1)
+            outcomes.append(self.send(channel, record))
+        self.messages[channel].append([first, len(self.records[channel]) - 1])
+        if not self.every:
+            self.checkpoint(channel)
+        return outcomes
+
+    def random_message(self, channel, instruments, count=None):
+        engine = self.engines[channel]
+        count = count or self.rng.randint(1, 12)
+        return self.message(channel, [engine.valid(self.rng.choice(instruments))
+                                      for _ in range(count)])
+
+    # ------------------------------------------------------------------------
+    # Injections
+    # ------------------------------------------------------------------------
+
+    def note(self, channel, index, kind, **parameters):
+        entry = {"channel": channel, "index": index, "kind": kind}
+        entry.update(parameters)
+        self.injections.append(entry)
+
+    def bad_record(self, channel, number, reason, detail):
+        """A record that the validator must reject with reason, given the engine book."""
+        engine = self.engines[channel]
+        rows = engine.book(number)
+        bids, asks = rows[BID], rows[ASK]
+        size = engine.size()
+        if reason == SEQ_GAP:
+            base = engine.valid(number)
+            if detail == "skip":
+                iseq = seq_next(base["iseq"])
+            else:
+                iseq = (base["iseq"] - 1) & SEQ_MASK
+            engine.iseq[number] = iseq
+            return dict(base, iseq=iseq)
+        if reason == ACTION:
+            return engine.record(number, TRADE, BID, 0, bids[0][0] if bids else 100, size,
+                                 advance=False)
+        if reason == ZERO_SIZE:
+            action = NEW if detail == "new" else CHANGE
+            saved = [list(bids), list(asks)]
+            base = engine.valid(number, action=action)
+            engine.rows[number] = saved
+            return dict(base, size=0)
+        if reason == ABSENT:
+            side = BID if len(bids) < DEPTH else ASK
+            index = len(rows[side])
+            action = CHANGE if detail == "change" else DELETE
+            return engine.record(number, action, side, index, 100, size, advance=False)
+        if reason == ORDER:
+            if detail == "new_beyond_empty":
+                index = len(bids) + 1
+                price = (bids[-1][0] - 1) if bids else 100
+                return engine.record(number, NEW, BID, index, price, size, advance=False)
+            if detail == "new_out_of_order":
+                return engine.record(number, NEW, BID, 1, bids[0][0], size, advance=False)
+            return engine.record(number, CHANGE, BID, 0, bids[1][0], size, advance=False)
+        if reason == CROSSED:
+            if detail == "change_ask":
+                price = bids[0][0]
+                if len(asks) > 1:
+                    return engine.record(number, CHANGE, ASK, 0, price, size, advance=False)
+            return engine.record(number, NEW, ASK, 0, bids[0][0], size, advance=False)
+        raise ValueError(reason)
+
+    def inject(self, channel, number, reason, detail="", message=None):
+        """Send a rejected record, in its own message or within given records."""
+        record = self.bad_record(channel, number, reason, detail)
+        records = list(message or []) + [record]
+        index = len(self.records[channel]) + len(records) - 1
+        self.note(channel, index, "reject", reason=reason, detail=detail, instrument=number)
+        outcomes = self.message(channel, records)
+        assert outcomes[-1].result == REJECTED and outcomes[-1].reason == reason, \
+            (self.name, reason, detail, outcomes[-1])
+        return outcomes[-1]
+
+    def link_event(self, channel, kind, offset=0, **parameters):
+        """Mark a link event at the record that will be sent offset records from now."""
+        self.note(channel, len(self.records[channel]) + offset, kind, **parameters)
+
+    # ------------------------------------------------------------------------
+    # Host operations
+    # ------------------------------------------------------------------------
+
+    def operation(self, channel, op, **fields):
+        entry = {"op": op, "channel": channel, "before": len(self.records[channel])}
+        if op == "core_reset":
+            entry["before_all"] = [len(records) for records in self.records]
+        entry.update(fields)
+        result = self.run.operation(entry)
+        if op == "resync":
+            entry["expect"] = {"accepted": result[0], "highest_dropped": result[1]}
+        self.operations.append(entry)
+        self.steps.append(("op", len(self.operations) - 1))
+        for target in (range(CHANNELS) if op == "core_reset" else [channel]):
+            self.checkpoint(target)
+        return result
+
+    def start_of_day(self, channel):
+        self.engines[channel].start_of_day()
+        return self.operation(channel, "start_of_day")
+
+    def host_copy(self, channel, number):
+        """The engine's rows and sequence of an instrument, as the host reads them."""
+        engine = self.engines[channel]
+        rows = engine.book(number)
+        return ([list(level) for level in rows[BID]], [list(level) for level in rows[ASK]],
+                engine.iseq[number])
+
+    def resync(self, channel, number, copy=None, expect=None):
+        bids, asks, seq = copy or self.host_copy(channel, number)
+        accepted, highest = self.operation(channel, "resync", instrument=number,
+                                           bids=bids, asks=asks, seq=seq)
+        if expect is not None:
+            assert accepted == expect, (self.name, number, seq, highest)
+        return accepted, highest
+
+    def set_sequence(self, channel, number, seq):
+        """Move an instrument to sequence seq by a resync of its engine book."""
+        engine = self.engines[channel]
+        engine.book(number)
+        engine.iseq[number] = seq & SEQ_MASK
+        return self.resync(channel, number, expect=True)
+
+    def channel_reset(self, channel, wait="published"):
+        return self.operation(channel, "channel_reset", wait=wait)
+
+    def core_reset(self, wait="published"):
+        return self.operation(0, "core_reset", wait=wait)
+
+    # ------------------------------------------------------------------------
+    # Expectations and output
+    # ------------------------------------------------------------------------
+
+    def checkpoint(self, channel):
+        book = self.run.books[channel]
+        self.checkpoints.append({
+            "channel": channel, "after": len(self.records[channel]) - 1,
+            "cseq": book.cseq,
+            "instruments": {str(number): state
+                            for number, state in book.expected_books().items()}})
+
+    def document(self):
+        channels = []
+        for channel in range(CHANNELS):
+            channels.append({"channel": channel, "first_cseq": self.first_cseq[channel],
+                             "records": self.records[channel],
+                             "messages": self.messages[channel],
+                             "decisions": self.decisions[channel]})
+        return {"generated": "generated by " + GENERATOR, "format": FORMAT,
+                "name": self.name, "description": self.description, "seed": self.seed,
+                "power_on": self.power_on, "channels": channels,
+                "operations": self.operations, "injections": self.injections,
+                "checkpoints": self.checkpoints}
+
+    def model_script(self):
+        """Steps in the reference model's script format, in the order they happen."""
+        steps = []
+        for step in self.steps:
+            if step[0] == "record":
+                record = self.records[step[1]][step[2]]
+                steps.append({"channel": step[1],
+                              "record": {key: record[key] for key in RECORD_FIELDS}})
+            else:
+                operation = self.operations[step[1]]
+                item = {"op": operation["op"], "channel": operation["channel"]}
+                if operation["op"] == "resync":
+                    item.update(instrument=operation["instrument"], seq=operation["seq"],
+                                bids=operation["bids"], asks=operation["asks"])
+                steps.append(item)
+        return {"generated": "generated by " + GENERATOR, "pass_through": False,
+                "power_on": self.power_on, "steps": steps}
+
+    def write(self, directory):
+        path = os.path.join(directory, self.name)
+        os.makedirs(path, exist_ok=True)
+        for filename, document in (("case.json", self.document()),
+                                   ("model.json", self.model_script())):
+            with open(os.path.join(path, filename), "w") as out:
+                out.write(dumps(document))
+        return path
+
+
+def dumps(document):
+    """JSON with the generated key on the first line and one record a line."""
+    text = json.dumps(document, separators=(",", ":"))
+    first = '{"generated":%s,' % json.dumps(document["generated"])
+    assert text.startswith(first)
+    body = text[len(first):]
+    for key in ('{"action"', '{"channel"', '{"op"', '{"result"', '{"kind"'):
+        body = body.replace("," + key, ",\n" + key).replace("[" + key, "[\n" + key)
+    return first + "\n" + body + "\n"
+
+
+# ============================================================================
+# Standard cases
+# ============================================================================
+
+def _opening(case):
+    for channel in range(CHANNELS):
+        case.start_of_day(channel)
+
+
+def build_rejects_each_reason(seed):
+    case = Case("rejects_each_reason",
+                "every reject reason and variant on its own instrument, then drops and resyncs",
+                seed)
+    _opening(case)
+    variants = [(SEQ_GAP, "skip"), (SEQ_GAP, "repeat"), (ACTION, ""), (ZERO_SIZE, "new"),
+                (ZERO_SIZE, "change"), (ABSENT, "change"), (ABSENT, "delete"),
+                (ORDER, "new_beyond_empty"), (ORDER, "new_out_of_order"),
+                (ORDER, "change_out_of_order"), (CROSSED, "new_ask"), (CROSSED, "change_ask")]
+    engine = case.engines[0]
+    numbers = list(range(10, 10 + len(variants)))
+    for number in numbers:
+        rows = [engine.record(number, NEW, BID, 0, 1000, 5), engine.record(number, NEW, BID, 1, 990, 6),
+                engine.record(number, NEW, ASK, 0, 1010, 7), engine.record(number, NEW, ASK, 1, 1020, 8)]
+        case.message(0, rows)
+    case.random_message(1, [1, 2, 3], 6)
+    for number, (reason, detail) in zip(numbers, variants):
+        prefix = [engine.valid(numbers[-1] + 1)] if reason in (ABSENT, ORDER) else None
+        case.inject(0, number, reason, detail, message=prefix)
+
+    # drops of quarantined instruments, one ending a message
+    dropped = [engine.valid(numbers[0]), engine.valid(numbers[1])]
+    case.note(0, len(case.records[0]), "quarantined", instrument=numbers[0])
+    case.note(0, len(case.records[0]) + 1, "quarantined", instrument=numbers[1])
+    case.message(0, dropped)
+    case.random_message(2, [7], 5)
+
+    # recover two of them
+    for number in numbers[:2]:
+        case.resync(0, number, expect=True)
+    case.message(0, [engine.valid(numbers[0]), engine.valid(numbers[1]), engine.valid(numbers[2])])
+    return case
+
+
+def build_r1_same_instrument_64(seed):
+    case = Case("r1_same_instrument_64",
+                "64-record engine messages on one instrument with alternating sides", seed)
+    _opening(case)
+    engine = case.engines[0]
+    number = 42
+    for _ in range(2):
+        case.message(0, [engine.valid(number, sides=(position % 2,)) for position in range(64)])
+    case.message(0, [engine.valid(number, sides=(position % 2,)) for position in range(8)])
+    return case
+
+
+def build_r10_full_side_cross(seed):
+    case = Case("r10_full_side_cross",
+                "a full 16-level bid side, inserts into it, then crossing orders", seed)
+    _opening(case)
+    engine = case.engines[0]
+    number = 200
+    case.message(0, [engine.record(number, NEW, ASK, 0, 5000, 10)]
+                 + [engine.record(number, NEW, BID, level, 4990 - 10 * level, 100 + level)
+                    for level in range(DEPTH)])
+    case.message(0, [engine.inside(number, NEW, BID, index, size)
+                     for index, size in ((0, 1), (15, 2), (8, 3), (15, 4))])
+    case.message(0, [engine.inside(number, CHANGE, BID, 0, 5),
+                     engine.record(number, DELETE, BID, 15, 0, 0),
+                     engine.inside(number, NEW, BID, 15, 6)])
+    case.inject(0, number, CROSSED, "new_ask")
+    other = 201
+    case.message(0, [engine.record(other, NEW, ASK, 0, 300, 1), engine.record(other, NEW, ASK, 1, 301, 1)]
+                 + [engine.record(other, NEW, BID, level, 290 - level, 1) for level in range(DEPTH)])
+    case.inject(0, other, CROSSED, "change_ask")
+    return case
+
+
+def build_resync_wrap(seed):
+    case = Case("resync_wrap",
+                "resyncs, refusals and drops across the 32-bit instrument sequence wrap", seed)
+    _opening(case)
+    engine = case.engines[0]
+
+    # refusal and acceptance across the wrap
+    number = 77
+    case.message(0, [engine.valid(number) for _ in range(4)])
+    case.set_sequence(0, number, 0xFFFFFFFB)
+    case.message(0, [engine.valid(number) for _ in range(2)])
+    case.inject(0, number, ZERO_SIZE, "new")
+    stale = case.host_copy(0, number)
+    first = len(case.records[0])
+    case.message(0, [engine.valid(number) for _ in range(3)])
+    for index in range(first, first + 3):
+        case.note(0, index, "quarantined", instrument=number)
+    case.resync(0, number, copy=stale, expect=False)
+    case.resync(0, number, expect=True)
+    case.message(0, [engine.valid(number) for _ in range(3)])
+
+    # drop rule across the wrap
+    other = 78
+    case.message(0, [engine.valid(other) for _ in range(3)])
+    case.inject(0, other, SEQ_GAP, "skip")
+    engine.iseq[other] = 0xFFFFFFFD
+    in_flight = [engine.valid(other) for _ in range(2)]
+    case.resync(0, other, expect=True)
+    case.note(0, len(case.records[0]), "in_flight", instrument=other)
+    case.note(0, len(case.records[0]) + 1, "in_flight", instrument=other)
+    case.message(0, in_flight + [engine.valid(other) for _ in range(3)])
+
+    # refusal with the highest drop just past the wrap
+    third = 79
+    case.message(0, [engine.valid(third) for _ in range(2)])
+    case.set_sequence(0, third, 0xFFFFFFFE)
+    case.inject(0, third, ACTION)
+    stale = case.host_copy(0, third)
+    case.message(0, [engine.valid(third) for _ in range(3)])
+    case.resync(0, third, copy=stale, expect=False)
+    case.resync(0, third, expect=True)
+    case.message(0, [engine.valid(third) for _ in range(2)])
+    return case
+
+
+def build_resync_race(seed):
+    case = Case("resync_race",
+                "a resync while the instrument keeps sending, refused and then accepted", seed)
+    _opening(case)
+    engine = case.engines[1]
+    number = 5
+    case.message(1, [engine.valid(number) for _ in range(6)])
+    case.inject(1, number, ABSENT, "delete")
+    for _ in range(3):
+        stale = case.host_copy(1, number)
+        case.message(1, [engine.valid(number), engine.valid(9)])
+        case.resync(1, number, copy=stale, expect=False)
+    in_flight = [engine.valid(number) for _ in range(3)]
+    case.resync(1, number, expect=True)
+    case.message(1, in_flight + [engine.valid(number) for _ in range(5)])
+    case.random_message(1, [number, 9], 10)
+    return case
+
+
+def build_quiet_resync_close(seed):
+    case = Case("quiet_resync_close",
+                "a resync on a quiet channel closes its datagram, and a dropped last record closes a message",
+                seed)
+    _opening(case)
+    engine = case.engines[2]
+    case.message(2, [engine.valid(number) for number in (1, 2, 3, 1, 2, 3)])
+    if engine.rows[3][BID]:
+        case.inject(2, 3, CROSSED, "new_ask")
+    else:
+        case.inject(2, 3, ORDER, "new_beyond_empty")
+    records = [engine.valid(number) for number in (1, 2, 1, 2, 1, 2, 1)] + [engine.valid(3)]
+    case.note(2, len(case.records[2]) + 7, "quarantined", instrument=3)
+    case.message(2, records)
+    case.resync(2, 3, expect=True)
+    case.resync(2, 4, copy=([], [], 0), expect=True)
+    return case
+
+
+def build_random(name, seed, count, channels=(0, 1, 2), instruments=None, every=False):
+    case = Case(name, "random valid traffic with occasional rejects and resyncs", seed,
+                every=every)
+    _opening(case)
+    rng = case.rng
+    pools = {channel: instruments or rng.sample(range(INSTRUMENTS), 12) for channel in channels}
+    reasons = [(SEQ_GAP, "skip"), (ACTION, ""), (ZERO_SIZE, "new"), (ABSENT, "change"),
+               (ORDER, "new_beyond_empty"), (CROSSED, "new_ask")]
+    while min(len(case.records[channel]) for channel in channels) < count:
+        channel = rng.choice(channels)
+        engine = case.engines[channel]
+        pool = pools[channel]
+        draw = rng.random()
+        quarantined = [number for number in pool
+                       if case.run.books[channel].instruments[number].status == QUARANTINED]
+        if draw < 0.04:
+            number = rng.choice(pool)
+            reason, detail = rng.choice(reasons)
+            rows = engine.book(number)
+            if reason == CROSSED and not (rows[BID] and len(rows[ASK]) < DEPTH):
+                reason, detail = ZERO_SIZE, "new"
+            if reason == ORDER and len(rows[BID]) > DEPTH - 2:
+                reason, detail = ACTION, ""
+            if reason == ZERO_SIZE and not engine.choices(number):
+                continue
+            if quarantined and number in quarantined:
+                continue
+            case.inject(channel, number, reason, detail)
+        elif draw < 0.08 and quarantined:
+            case.resync(channel, rng.choice(quarantined), expect=True)
+        else:
+            case.random_message(channel, pool, rng.randint(1, 16))
+    return case
+
+
+def build_link_case(name, kind, seed, description, **parameters):
+    case = Case(name, description, seed)
+    _opening(case)
+    engine = case.engines[0]
+    pool = [3, 4, 5, 6]
+    for _ in range(4):
+        case.random_message(0, pool, 8)
+    records = [engine.valid(case.rng.choice(pool)) for _ in range(8)]
+    case.link_event(0, kind, offset=3, **parameters)
+    case.message(0, records)
+    for _ in range(4):
+        case.random_message(0, pool, 8)
+    case.random_message(1, [8, 9], 8)
+    return case
+
+
+def build_channel_reset(seed):
+    case = Case("channel_reset",
+                "channel resets at a message boundary and inside a message, then recovery", seed)
+    _opening(case)
+    engine = case.engines[1]
+    pool = [20, 21, 22]
+    for _ in range(3):
+        case.random_message(1, pool, 8)
+    case.channel_reset(1, wait="published")
+    case.random_message(1, pool, 8)
+    for number in pool:
+        case.resync(1, number, expect=True)
+    case.random_message(1, pool, 8)
+    records = [engine.valid(case.rng.choice(pool)) for _ in range(8)]
+    for record in records[:4]:
+        case.send(1, record)
+    case.channel_reset(1, wait="accepted")
+    for record in records[4:7]:
+        case.send(1, record)
+    records[7]["eom"] = 1
+    case.send(1, records[7])
+    case.messages[1].append([len(case.records[1]) - 8, len(case.records[1]) - 1])
+    case.checkpoint(1)
+    case.start_of_day(1)
+    case.random_message(1, pool, 8)
+    case.random_message(0, [1, 2], 6)
+    return case
+
+
+def build_core_reset(seed):
+    case = Case("core_reset", "a core reset in mid-traffic on every channel, then recovery", seed)
+    _opening(case)
+    pools = {0: [1, 2], 1: [3, 4], 2: [5, 6]}
+    for channel in range(CHANNELS):
+        for _ in range(2):
+            case.random_message(channel, pools[channel], 8)
+    case.core_reset(wait="published")
+    for channel in range(CHANNELS):
+        case.random_message(channel, pools[channel], 8)
+        for number in pools[channel]:
+            case.resync(channel, number, expect=True)
+        case.random_message(channel, pools[channel], 8)
+    return case
+
+
+def standard_cases(seed=1):
+    """Every standard case, built in a fixed order from one base seed."""
+    builders = [
+        lambda: build_rejects_each_reason(seed + 1),
+        lambda: build_r1_same_instrument_64(seed + 2),
+        lambda: build_r10_full_side_cross(seed + 3),
+        lambda: build_resync_wrap(seed + 4),
+        lambda: build_resync_race(seed + 5),
+        lambda: build_quiet_resync_close(seed + 6),
+        lambda: build_link_case("crc_in_message", "crc_error", seed + 7,
+                                "a CRC error inside an engine message", word=2, bit=5),
+        lambda: build_link_case("lane_slip", "lane_slip", seed + 8,
+                                "a one-bit slip of lane 2 in mid-traffic", lane=2, bits=1),
+        lambda: build_link_case("half_word_rotation", "half_word_rotation", seed + 9,
+                                "every lane late by one half-word in mid-traffic", bits=4),
+        lambda: build_link_case("clock_loss", "clock_loss", seed + 10,
+                                "the forwarded clock stops for 2 us inside a record", word=4, ns=2000),
+        lambda: build_link_case("marker_lost", "marker_lost", seed + 11,
+                                "a CRC error whose following marker is destroyed", word=5, bit=0),
+        lambda: build_link_case("word_reset", "word_reset", seed + 12,
+                                "a word-domain reset inside a record", word=3),
+        lambda: build_link_case("tx_reset", "tx_reset", seed + 13,
+                                "a transmit reset while a datagram is on the wire"),
+        lambda: build_channel_reset(seed + 14),
+        lambda: build_core_reset(seed + 15),
+        lambda: build_random("random_small", seed + 16, 60),
+    ]
+    return [builder() for builder in builders]
+
+
+# ============================================================================
+# Command line
+# ============================================================================
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m mdp.stimulus")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--case", action="append")
+    parser.add_argument("--every", action="store_true")
+    parser.add_argument("--long", type=int, default=0)
+    parser.add_argument("--seed", type=int, default=1)
+    arguments = parser.parse_args(argv)
+
+    cases = standard_cases(arguments.seed)
+    if arguments.long:
+        cases.append(build_random("random_long", arguments.seed + 100, arguments.long))
+    if arguments.case:
+        unknown = set(arguments.case) - {case.name for case in cases}
+        if unknown:
+            parser.error("unknown case %s" % ", ".join(sorted(unknown)))
+        cases = [case for case in cases if case.name in arguments.case]
+    for case in cases:
+        if arguments.every:
+            case = rebuild_every(case)
+        path = case.write(arguments.out)
+        print("%-22s %4d records  %s" % (case.name, sum(len(r) for r in case.records), path))
+    return 0
+
+
+def rebuild_every(case):
+    """The same case with a checkpoint after every record."""
+    every = Case(case.name, case.description, case.seed, case.power_on, every=True)
+    return _replay_into(case, every)
+
+
+def _replay_into(source, target):
+    target.rng = random.Random(source.seed)
+    target.first_cseq = list(source.first_cseq)
+    for step in source.steps:
+        if step[0] == "record":
+            record = source.records[step[1]][step[2]]
+            target.engines[step[1]].cseq = record["cseq"]
+            target.send(step[1], {key: record[key] for key in RECORD_FIELDS})
+        else:
+            operation = dict(source.operations[step[1]])
+            operation.pop("expect", None)
+            kind, channel = operation.pop("op"), operation.pop("channel")
+            operation.pop("before", None)
+            operation.pop("before_all", None)
+            target.operation(channel, kind, **operation)
+    for channel in range(CHANNELS):
+        for record, original in zip(target.records[channel], source.records[channel]):
+            record["message"] = original["message"]
+    target.messages = source.messages
+    target.injections = source.injections
+    return target
+
+
+if __name__ == "__main__":
+    sys.exit(main())
