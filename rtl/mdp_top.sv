@@ -113,7 +113,7 @@ module mdp_top #(
     .rec_valid(rec_valid[0]), .rec_ready(rec_ready[0]), .rec(rec[0]),
     .status(link_status[0]));
 
-  link_rx #(.CHANNEL(1)) link1 (
+  link_rx #(.CHANNEL(1), .BRIDGE(1'b1)) link1 (
     .pin_clk(link1_clk_p), .pin_data(link1_data_p), .pin_back(link1_back_p),
     .core_clk(core_clk), .core_rst(core_rst), .chan_rst(chan_rst[1]),
     .link_reset_req(link_reset_req[1]), .link_clock_ok(link_clock_ok[1]),

@@ -1,0 +1,752 @@
+// ============================================================================
+// link_rx_tb.sv : link receiver unit testbench
+// ============================================================================
+
+`timescale 1ps / 1ps
+
+module link_rx_tb;
+  import mdp_pkg::*;
+
+  // ==========================================================================
+  // Clocks and pins
+  // ==========================================================================
+  logic         core_clk       = 1'b0;
+  logic         core_rst       = 1'b1;
+  logic         chan_rst       = 1'b0;
+  logic         link_reset_req = 1'b1;
+  logic         link_clock_ok  = 1'b0;
+  logic         pin_clk        = 1'b0;
+  logic [3:0]   pin_data       = 4'd0;
+  logic         pin_back;
+  logic         word_clk;
+  logic         rec_valid;
+  logic         rec_ready      = 1'b1;
+  record_t      rec;
+  link_status_t status;
+
+  always #5556 core_clk = ~core_clk;
+
+  link_rx #(.CHANNEL(0)) dut (
+    .pin_clk        (pin_clk),
+    .pin_data       (pin_data),
+    .pin_back       (pin_back),
+    .core_clk       (core_clk),
+    .core_rst       (core_rst),
+    .chan_rst       (chan_rst),
+    .link_reset_req (link_reset_req),
+    .link_clock_ok  (link_clock_ok),
+    .word_clk       (word_clk),
+    .rec_valid      (rec_valid),
+    .rec_ready      (rec_ready),
+    .rec            (rec),
+    .status         (status)
+  );
+
+  // ==========================================================================
+  // Results
+  // ==========================================================================
+  int passed;
+  int failed;
+  int errors;
+
+  task automatic error(input string text);
+    errors++;
+    if (errors <= 20) $display("  error at %0t ps: %s", $time, text);
+  endtask
+
+  task automatic result(input string name, input int start_errors);
+    $display("  epoch %0d, epochs %0d, faults crc %0d framing %0d sequence %0d clock %0d timeout %0d",
+             status.epoch, status.epochs, status.crc_faults, status.framing_faults,
+             status.sequence_faults, status.clock_losses, status.marker_timeouts);
+    if (errors == start_errors) begin
+      passed++;
+      $display("PASS %s", name);
+    end else begin
+      failed++;
+      $display("FAIL %s (%0d errors)", name, errors - start_errors);
+    end
+  endtask
+
+  // ==========================================================================
+  // Record content, a function of the channel sequence
+  // ==========================================================================
+  function automatic logic [31:0] mix(input longint unsigned seq, input int k);
+    logic [63:0] x;
+    x = seq * 64'h9E37_79B9_7F4A_7C15 + 64'(k) * 64'hBF58_476D_1CE4_E5B9;
+    x = x ^ (x >> 31);
+    x = x * 64'h94D0_49BB_1331_11EB;
+    x = x ^ (x >> 29);
+    return x[31:0];
+  endfunction
+
+  function automatic record_t expected_record(input longint unsigned seq);
+    record_t r;
+    r.action     = 2'(mix(seq, 1) % 3);
+    r.side       = mix(seq, 2)[0];
+    r.eom        = mix(seq, 3) % 6 == 0;
+    r.level      = mix(seq, 4)[3:0];
+    r.instrument = mix(seq, 5)[7:0];
+    r.price      = mix(seq, 6);
+    r.size       = mix(seq, 7);
+    r.iseq       = mix(seq, 8);
+    r.cseq       = seq;
+    return r;
+  endfunction
+
+  function automatic logic [31:0] frame_crc(input logic [31:0] words [8]);
+    logic [31:0] crc;
+    crc = '1;
+    for (int w = 0; w < 7; w++)
+      for (int b = 3; b >= 0; b--)
+        crc = crc32c_byte(crc, words[w][8*b +: 8]);
+    return ~crc;
+  endfunction
+
+  // ==========================================================================
+  // Engine model
+  // ==========================================================================
+  longint unsigned engine_next;
+  longint unsigned engine_stop;
+  longint unsigned engine_limit;
+  longint unsigned engine_rejoin_seq;
+  longint unsigned engine_marker_seq;
+  bit              engine_limit_valid;
+  bit              engine_acted;
+  bit              engine_first;
+  logic [7:0]      engine_epoch;
+  int              engine_training;
+  bit              engine_marker_pending;
+  logic [31:0]     engine_frame [8];
+  int              engine_frame_pos;
+  longint unsigned corrupt_seq;
+  longint unsigned skip_seq;
+  bit              corrupt_marker;
+  int              markers_sent;
+
+  function automatic void build_record(input longint unsigned seq);
+    record_t r;
+    r = expected_record(seq);
+    engine_frame[0] = {FRAME_RECORD, 2'b0, r.action, r.side, 2'b0, r.eom, 4'b0, r.level, r.instrument};
+    engine_frame[1] = r.price;
+    engine_frame[2] = r.size;
+    engine_frame[3] = r.iseq;
+    engine_frame[4] = seq[63:32];
+    engine_frame[5] = seq[31:0];
+    engine_frame[6] = '0;
+    engine_frame[7] = frame_crc(engine_frame);
+    if (seq == corrupt_seq) begin
+      engine_frame[2] = engine_frame[2] ^ 32'h0000_0400;
+      corrupt_seq     = '0;
+    end
+  endfunction
+
+  function automatic void build_simple(input logic [7:0] kind, input logic [7:0] epoch,
+                                       input longint unsigned seq);
+    engine_frame[0] = {kind, 24'd0};
+    engine_frame[1] = {24'd0, epoch};
+    for (int w = 2; w < 8; w++) engine_frame[w] = '0;
+    engine_frame[4] = seq[63:32];
+    engine_frame[5] = seq[31:0];
+    engine_frame[7] = frame_crc(engine_frame);
+  endfunction
+
+  function automatic logic [31:0] engine_word();
+    if (engine_frame_pos < 8) begin
+      engine_frame_pos++;
+      return engine_frame[engine_frame_pos - 1];
+    end
+    if (engine_training > 0) begin
+      engine_training--;
+      return TRAIN_WORD;
+    end
+    if (engine_marker_pending) begin
+      engine_marker_pending = 1'b0;
+      engine_marker_seq     = engine_next;
+      build_simple(FRAME_MARKER, engine_epoch, engine_next);
+      markers_sent++;
+      if (corrupt_marker) begin
+        engine_frame[1] = engine_frame[1] ^ 32'h0000_0100;
+        corrupt_marker  = 1'b0;
+      end
+    end else if (engine_acted && engine_limit_valid && engine_next <= engine_limit &&
+                 engine_next <= engine_stop) begin
+      if (engine_next == skip_seq) begin
+        engine_next++;
+        skip_seq = '0;
+      end
+      build_record(engine_next);
+      engine_next++;
+    end else begin
+      build_simple(FRAME_IDLE, 8'd0, 64'd0);
+      engine_frame[4] = '0;
+      engine_frame[5] = '0;
+      engine_frame[7] = frame_crc(engine_frame);
+    end
+    engine_frame_pos = 1;
+    return engine_frame[0];
+  endfunction
+
+  // smallest credit left while records were waiting, for the burst figure
+  longint headroom_min;
+  bit     headroom_watch;
+
+  always @(posedge pin_clk)
+    if (headroom_watch && engine_acted && engine_limit_valid && engine_next <= engine_stop &&
+        longint'(engine_limit - engine_next) < headroom_min)
+      headroom_min = longint'(engine_limit - engine_next);
+
+  function automatic void engine_start_epoch(input logic [7:0] epoch);
+    engine_acted          = 1'b1;
+    engine_epoch          = epoch;
+    engine_training       = engine_first ? 256 : 128;
+    engine_first          = 1'b0;
+    engine_marker_pending = 1'b1;
+    engine_limit_valid    = 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Lanes, bit by bit, data centred on both clock edges
+  // ==========================================================================
+  int          lane_delay [4];
+  logic [15:0] lane_history [4];
+  logic [31:0] lane_word;
+  logic [15:0] lane_half;
+  int          bit_in_half;
+  bit          high_half;
+  bit          clock_stopped;
+  int          quarter;
+  longint      bit_count;
+
+  initial begin
+    quarter     = 833;
+    bit_in_half = 0;
+    high_half   = 1'b1;
+    for (int l = 0; l < 4; l++) lane_history[l] = '0;
+    forever begin
+      if (clock_stopped) begin
+        #1000;
+      end else begin
+        if (bit_in_half == 0) begin
+          if (high_half) begin
+            lane_word = engine_word();
+            lane_half = lane_word[31:16];
+          end else begin
+            lane_half = lane_word[15:0];
+          end
+          high_half = !high_half;
+        end
+        for (int l = 0; l < 4; l++) begin
+          lane_history[l] = {lane_history[l][14:0], lane_half[4*l + 3 - bit_in_half]};
+          pin_data[l]     = lane_history[l][lane_delay[l]];
+        end
+        bit_in_half = (bit_in_half + 1) % 4;
+        #(quarter);
+        pin_clk = ~pin_clk;
+        #(quarter);
+        bit_count++;
+
+        // drift of the forwarded clock, 298.6 to 301.6 MHz
+        if (bit_count % 2048 == 0) begin
+          quarter = quarter + int'($urandom_range(2)) - 1;
+          if (quarter < 829) quarter = 829;
+          if (quarter > 837) quarter = 837;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Back-channel receiver, eight samples a bit
+  // ==========================================================================
+  logic         back_last;
+  int           back_phase;
+  logic [31:0]  sync_window;
+  logic [127:0] message;
+  int           message_bits;
+  bit           in_message;
+  int           messages;
+  int           bad_messages;
+  logic [7:0]   last_kind;
+  logic [7:0]   last_epoch;
+  realtime      disturbed;
+
+  task automatic handle_message(input logic [127:0] m);
+    logic [7:0]      kind;
+    logic [7:0]      epoch;
+    longint unsigned ack;
+    logic [15:0]     credit;
+    logic [31:0]     crc;
+    kind   = m[127:120];
+    epoch  = m[119:112];
+    ack    = m[111:48];
+    credit = m[47:32];
+    crc    = '1;
+    for (int b = 15; b >= 4; b--) crc = crc32c_byte(crc, m[8*b +: 8]);
+    // a message cut by a reset or a stopped clock is expected to fail
+    if (~crc != m[31:0]) begin
+      if ($realtime - disturbed > 10.0e6) bad_messages++;
+      return;
+    end
+    messages++;
+    last_kind  = kind;
+    last_epoch = epoch;
+    case (kind)
+      BACK_RESUME: begin
+        if (!engine_acted || epoch != engine_epoch) begin
+          engine_start_epoch(epoch);
+          engine_next = ack + 64'd1;
+        end
+        if (epoch == engine_epoch) begin
+          engine_limit       = ack + 64'(credit);
+          engine_limit_valid = 1'b1;
+        end
+      end
+      BACK_REJOIN: begin
+        if (!engine_acted || epoch != engine_epoch) begin
+          engine_start_epoch(epoch);
+          engine_rejoin_seq = engine_next;
+        end
+        if (epoch == engine_epoch) begin
+          engine_limit       = engine_rejoin_seq - 64'd1 + 64'(credit);
+          engine_limit_valid = 1'b1;
+        end
+      end
+      BACK_CREDIT:
+        if (engine_acted && epoch == engine_epoch) begin
+          engine_limit       = ack + 64'(credit);
+          engine_limit_valid = 1'b1;
+        end
+      default: bad_messages++;
+    endcase
+  endtask
+
+  always @(negedge pin_clk) begin
+    if (pin_back !== back_last) back_phase = 0;
+    else                        back_phase = (back_phase + 1) % 8;
+    back_last = pin_back;
+    if (back_phase == 4) begin
+      if (!in_message) begin
+        sync_window = {sync_window[30:0], pin_back};
+        if (sync_window == {BACK_PREAMBLE, BACK_SYNC}) begin
+          in_message   = 1'b1;
+          message_bits = 0;
+        end
+      end else begin
+        message = {message[126:0], pin_back};
+        message_bits++;
+        if (message_bits == 128) begin
+          in_message  = 1'b0;
+          sync_window = '0;
+          handle_message(message);
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Validator model and scoreboard
+  // ==========================================================================
+  longint          cycle;
+  longint          last_delivery_cycle;
+  longint unsigned delivered_last;
+  bit              delivered_any;
+  bit              rejoin_expected;
+  longint          delivered;
+  realtime         delivery_time;
+  bit              throttle;
+
+  always @(negedge core_clk)
+    if (throttle) rec_ready <= $urandom_range(3) == 0;
+
+  always @(posedge core_clk) begin
+    cycle++;
+    if (rec_valid && rec_ready) begin
+      if (delivered_any && cycle - last_delivery_cycle < 8)
+        error($sformatf("records %0d cycles apart", cycle - last_delivery_cycle));
+      if (rec !== expected_record(rec.cseq))
+        error($sformatf("record %0d content differs", rec.cseq));
+      if (rejoin_expected) begin
+        if (delivered_any && rec.cseq <= delivered_last)
+          error($sformatf("record %0d repeated after a rejoin", rec.cseq));
+        if (rec.cseq != engine_rejoin_seq)
+          error($sformatf("rejoin started at %0d, marker said %0d", rec.cseq, engine_rejoin_seq));
+        rejoin_expected = 1'b0;
+      end else if (delivered_any && rec.cseq != delivered_last + 1) begin
+        error($sformatf("record %0d after %0d", rec.cseq, delivered_last));
+      end
+      delivered_last      = rec.cseq;
+      delivered_any       = 1'b1;
+      last_delivery_cycle = cycle;
+      delivered++;
+      delivery_time = $realtime;
+    end
+  end
+
+  // ==========================================================================
+  // Crossing assertions, every cycle
+  // ==========================================================================
+  // The synchronized slot count never passes the written count, and the
+  // word side never sees more slots read than the core has read.
+  int  crossing_errors;
+  int  overflow_errors;
+
+  always @(posedge core_clk) begin
+    automatic logic [7:0] ahead_write = dut.frame.write_count - dut.core.written;
+    automatic logic [7:0] ahead_read  = dut.core.read_count - dut.frame.read_count;
+    if (ahead_write > 8'd128 || ahead_read > 8'd128) begin
+      crossing_errors++;
+      if (crossing_errors <= 5)
+        $display("  crossing error at %0t ps: written %0d seen %0d, read %0d seen %0d", $time,
+                 dut.frame.write_count, dut.core.written, dut.core.read_count, dut.frame.read_count);
+    end
+    if (dut.core.issue && dut.core.read_beat == 3'd0 &&
+        dut.core.read_count == dut.frame.write_count && !core_rst && !chan_rst) begin
+      crossing_errors++;
+      if (crossing_errors <= 5) $display("  crossing error at %0t ps: unwritten slot read", $time);
+    end
+  end
+
+  always @(posedge word_clk)
+    if (dut.frame.evaluate && dut.frame.mode == 2'd3 && dut.frame.type_record && !dut.frame.space)
+      overflow_errors++;
+
+  // ==========================================================================
+  // Back-channel freshness after a word-domain reset
+  // ==========================================================================
+  bit         watch_fresh;
+  logic [7:0] fresh_after;
+  int         stale_messages;
+  int         fresh_messages;
+
+  always @(posedge word_clk)
+    if (watch_fresh && dut.back.load) begin
+      if (dut.back.held.id == fresh_after) stale_messages++;
+      else                                 fresh_messages++;
+      watch_fresh = 1'b0;
+    end
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+  task automatic wait_delivered(input longint unsigned seq, input int limit_us, input string what);
+    realtime deadline;
+    deadline = $realtime + real'(limit_us) * 1.0e6;
+    while (!(delivered_any && delivered_last >= seq) && $realtime < deadline) #10000;
+    if (!(delivered_any && delivered_last >= seq))
+      error($sformatf("%s: record %0d not delivered within %0d us (last %0d)", what, seq,
+                      limit_us, delivered_last));
+  endtask
+
+  task automatic run_records(input int count, input int limit_us, input string what);
+    engine_stop = engine_stop + 64'(count);
+    wait_delivered(engine_stop, limit_us, what);
+  endtask
+
+  task automatic stop_clock(input int stopped_ns);
+    disturbed     = $realtime + real'(stopped_ns) * 1.0e3 + 1.0e6;
+    clock_stopped = 1'b1;
+    #300000;
+    link_clock_ok  = 1'b0;
+    link_reset_req = 1'b1;
+    #(stopped_ns * 1000);
+    clock_stopped = 1'b0;
+    #500000;
+    link_reset_req = 1'b0;
+    #200000;
+    link_clock_ok  = 1'b1;
+  endtask
+
+  task automatic randomize_lanes();
+    int common;
+    common = int'($urandom_range(4));
+    for (int l = 0; l < 4; l++) lane_delay[l] = common + int'($urandom_range(3));
+  endtask
+
+  task automatic pulse_word_reset(input int length_ns);
+    disturbed      = $realtime;
+    link_reset_req = 1'b1;
+    #(length_ns * 1000);
+    link_reset_req = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+  int         start_errors;
+  int         count_before;
+  int         slipped;
+  logic [7:0] epoch_before;
+
+  initial begin
+    if ($test$plusargs("trace")) begin
+      $dumpfile("link_rx_tb.vcd");
+      $dumpvars(0, link_rx_tb);
+    end
+    engine_next      = 64'd100000;
+    engine_stop      = engine_next - 1;
+    engine_first     = 1'b1;
+    engine_frame_pos = 8;
+    throttle         = 1'b0;
+    randomize_lanes();
+
+    // check value of the CRC
+    begin
+      logic [31:0] crc;
+      string       text;
+      start_errors = errors;
+      text = "123456789";
+      crc  = '1;
+      for (int i = 0; i < 9; i++) crc = crc32c_byte(crc, text[i]);
+      if (~crc != 32'hE306_9283) error($sformatf("CRC-32C check value %08h", ~crc));
+      result("crc32c_check_value", start_errors);
+    end
+
+    // power-on into a running engine
+    start_errors = errors;
+    #100000;
+    @(negedge core_clk) core_rst = 1'b0;
+    #400000;
+    link_reset_req = 1'b0;
+    link_clock_ok  = 1'b1;
+    rejoin_expected = 1'b1;
+    $display("  lanes delayed by %0d %0d %0d %0d bit times", lane_delay[0], lane_delay[1],
+             lane_delay[2], lane_delay[3]);
+    run_records(200, 200, "power-on");
+    if (!status.open || !status.trained || status.rejoin) error("status after training");
+    result("training_power_on", start_errors);
+
+    // training with random slip and skew, retrained by a word-domain reset
+    for (int i = 0; i < 6; i++) begin
+      start_errors = errors;
+      randomize_lanes();
+      $display("  lanes delayed by %0d %0d %0d %0d bit times", lane_delay[0], lane_delay[1],
+               lane_delay[2], lane_delay[3]);
+      pulse_word_reset(40);
+      run_records(100, 200, "retrain");
+      result($sformatf("training_random_skew_%0d", i), start_errors);
+    end
+
+    // full-rate burst longer than the FIFO, credit loop closed
+    begin
+      realtime start_time;
+      longint  start_count;
+      real     rate;
+      start_errors = errors;
+      run_records(20, 100, "burst lead-in");
+      start_time     = delivery_time;
+      start_count    = delivered;
+      headroom_min   = 1000;
+      headroom_watch = 1'b1;
+      run_records(3000, 1000, "burst");
+      headroom_watch = 1'b0;
+      rate = real'(delivered - start_count) / ((delivery_time - start_time) * 1.0e-12);
+      $display("  burst: %0d records in %0.3f us, %0.3f M records/s",
+               delivered - start_count, (delivery_time - start_time) * 1.0e-6, rate * 1.0e-6);
+      $display("  burst: smallest credit ahead of the engine %0d records", headroom_min + 1);
+      if (rate < 9.1e6) error($sformatf("burst rate %0.3f M/s", rate * 1.0e-6));
+      if (headroom_min < 0) error("engine waited for credit during the burst");
+      if (status.crc_faults != 0 || status.framing_faults != 0 || status.sequence_faults != 0)
+        error("faults during the burst");
+      result("burst_full_rate", start_errors);
+    end
+
+    // validator back-pressure, the credit loop must hold the engine
+    start_errors = errors;
+    throttle = 1'b1;
+    run_records(1500, 3000, "throttled");
+    throttle = 1'b0;
+    #20000;
+    rec_ready = 1'b1;
+    if (overflow_errors != 0) error("record found the FIFO full");
+    if (status.framing_faults != 0) error("framing fault under back-pressure");
+    result("burst_back_pressure", start_errors);
+
+    // CRC error inside a message
+    start_errors = errors;
+    count_before = int'(status.crc_faults);
+    corrupt_seq  = engine_stop + 40;
+    run_records(150, 300, "CRC error");
+    if (int'(status.crc_faults) != count_before + 1) error("CRC fault not counted once");
+    result("crc_error_replay", start_errors);
+
+    // engine skips a record, then replays from the gap
+    start_errors = errors;
+    count_before = int'(status.sequence_faults);
+    skip_seq     = engine_stop + 30;
+    run_records(150, 300, "sequence gap");
+    if (int'(status.sequence_faults) != count_before + 1) error("sequence fault not counted once");
+    result("sequence_gap_replay", start_errors);
+
+    // one lane slips by one bit in mid-traffic
+    start_errors = errors;
+    count_before = int'(status.epochs);
+    engine_stop  = engine_stop + 400;
+    wait_delivered(engine_stop - 300, 200, "before slip");
+    slipped = int'($urandom_range(3));
+    lane_delay[slipped] += 1;
+    wait_delivered(engine_stop, 300, "lane slip");
+    if (int'(status.epochs) == count_before) error("no new epoch after the slip");
+    result("lane_slip_one_bit", start_errors);
+
+    // every lane rotates by a half-word
+    start_errors = errors;
+    count_before = int'(status.epochs);
+    engine_stop  = engine_stop + 400;
+    wait_delivered(engine_stop - 300, 200, "before rotation");
+    for (int l = 0; l < 4; l++) lane_delay[l] += 4;
+    wait_delivered(engine_stop, 300, "half-word rotation");
+    if (int'(status.epochs) == count_before) error("no new epoch after the rotation");
+    for (int l = 0; l < 4; l++) lane_delay[l] -= 4;
+    run_records(100, 300, "after rotation");
+    result("lane_rotation_half_word", start_errors);
+
+    // lost link clock after an odd and an even number of bundles
+    for (int parity = 1; parity >= 0; parity--) begin
+      start_errors = errors;
+      count_before = int'(status.clock_losses);
+      engine_stop  = engine_stop + 400;
+      wait_delivered(engine_stop - 300, 200, "before clock loss");
+      while (dut.back.held.id[0] != 1'(parity)) @(posedge word_clk);
+      $display("  clock stopped after bundle %0d", dut.back.held.id);
+      fresh_after = dut.core.bundle.id;
+      stop_clock(3000);
+      watch_fresh = 1'b1;
+      wait_delivered(engine_stop, 400, "clock loss");
+      if (int'(status.clock_losses) != count_before + 1) error("clock loss not counted once");
+      if (stale_messages != 0) error("stale bundle sent after the clock returned");
+      if (last_epoch != status.epoch) error("back channel epoch differs from the core");
+      if (parity == 1) result("clock_loss_after_odd_bundles", start_errors);
+      else             result("clock_loss_after_even_bundles", start_errors);
+    end
+
+    // short word-domain resets just after a capture, at varying phases
+    start_errors   = errors;
+    count_before   = int'(status.epochs);
+    fresh_messages = 0;
+    engine_stop    = engine_stop + 400;
+    wait_delivered(engine_stop - 300, 200, "before capture reset");
+    for (int trial = 0; trial < 24; trial++) begin
+      @(posedge dut.core.bundle_ack);
+      fresh_after = dut.core.bundle.id;
+      #(500 + 400 * (trial % 8));
+      disturbed      = $realtime;
+      link_reset_req = 1'b1;
+      #1000;
+      link_reset_req = 1'b0;
+      watch_fresh = 1'b1;
+      while (watch_fresh) @(posedge word_clk);
+    end
+    wait_delivered(engine_stop, 400, "capture reset");
+    if (stale_messages != 0) error($sformatf("%0d stale bundles sent after a reset", stale_messages));
+    if (fresh_messages != 24) error("fresh bundle not seen after every reset");
+    if (int'(status.epochs) == count_before) error("no new epoch after the word-domain reset");
+    result("word_reset_after_capture", start_errors);
+
+    // record taken in the first core cycle after a word-domain reset
+    start_errors = errors;
+    engine_stop = engine_stop + 300;
+    wait_delivered(engine_stop - 250, 200, "before held record");
+    @(negedge core_clk) rec_ready = 1'b0;
+    while (!rec_valid) @(negedge core_clk);
+    disturbed      = $realtime;
+    link_reset_req = 1'b1;
+    #100000;
+    @(negedge core_clk) link_reset_req = 1'b0;
+    count_before = int'(delivered);
+    @(negedge core_clk) rec_ready = 1'b1;
+    @(posedge core_clk) #1;
+    if (int'(delivered) != count_before + 1) error("no record taken in the first cycle after reset");
+    wait_delivered(engine_stop, 400, "after held record");
+    result("word_reset_first_cycle_access", start_errors);
+
+    // destroyed marker, recovered by the marker timeout
+    start_errors = errors;
+    count_before   = int'(status.marker_timeouts);
+    engine_stop    = engine_stop + 200;
+    wait_delivered(engine_stop - 150, 200, "before marker loss");
+    corrupt_marker = 1'b1;
+    pulse_word_reset(30);
+    wait_delivered(engine_stop, 400, "marker loss");
+    if (int'(status.marker_timeouts) != count_before + 1) error("marker timeout not counted once");
+    result("marker_lost_timeout", start_errors);
+
+    // channel reset mid-traffic, then rejoin
+    start_errors = errors;
+    engine_stop  = engine_stop + 400;
+    wait_delivered(engine_stop - 300, 200, "before channel reset");
+    epoch_before = status.epoch;
+    disturbed = $realtime;
+    @(negedge core_clk) chan_rst = 1'b1;
+    repeat (9) begin
+      @(negedge core_clk);
+      if (rec_valid) error("record offered during the channel reset");
+    end
+    if (dut.frame.write_count != 0 || dut.core.read_count != 0) error("FIFO not flushed on both sides");
+    @(negedge core_clk) chan_rst = 1'b0;
+    rejoin_expected = 1'b1;
+    rec_ready = 1'b1;
+    @(posedge core_clk) #1;
+    if (rec_valid) error("record offered in the first cycle after the channel reset");
+    if (!status.rejoin || status.open) error("status after the channel reset");
+    wait_delivered(engine_stop, 400, "channel reset");
+    if (rejoin_expected) error("no record after the rejoin");
+    if (status.epoch != epoch_before + 8'd1) error("rejoin epoch is not one above the last epoch");
+    result("chan_reset_rejoin", start_errors);
+
+    // core reset mid-traffic, then rejoin
+    start_errors = errors;
+    engine_stop  = engine_stop + 400;
+    wait_delivered(engine_stop - 300, 200, "before core reset");
+    disturbed = $realtime;
+    @(negedge core_clk) core_rst = 1'b1;
+    #100000;
+    @(negedge core_clk) core_rst = 1'b0;
+    rejoin_expected = 1'b1;
+    @(posedge core_clk) #1;
+    if (rec_valid) error("record offered in the first cycle after the core reset");
+    wait_delivered(engine_stop, 400, "core reset");
+    if (rejoin_expected) error("no record after the rejoin");
+    result("core_reset_rejoin", start_errors);
+
+    // two lane groups exactly four bit times apart
+    start_errors = errors;
+    lane_delay[0] = 1;
+    lane_delay[1] = 5;
+    lane_delay[2] = 1;
+    lane_delay[3] = 5;
+    pulse_word_reset(30);
+    run_records(100, 600, "ambiguous skew");
+    lane_delay[0] = 5;
+    lane_delay[1] = 1;
+    lane_delay[2] = 5;
+    lane_delay[3] = 1;
+    pulse_word_reset(30);
+    run_records(100, 600, "ambiguous skew swapped");
+    result("training_ambiguous_skew", start_errors);
+
+    // checks run on every cycle
+    start_errors = errors;
+    if (crossing_errors != 0) error($sformatf("%0d crossing errors", crossing_errors));
+    result("crossing_counts_every_cycle", start_errors);
+
+    start_errors = errors;
+    if (bad_messages != 0) error($sformatf("%0d bad back-channel messages", bad_messages));
+    if (messages == 0) error("no back-channel messages");
+    if (overflow_errors != 0) error("record found the FIFO full");
+    result("back_channel_and_credit", start_errors);
+
+    $display("  %0d records delivered, %0d messages, %0d markers, status epochs %0d",
+             delivered, messages, markers_sent, status.epochs);
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #30_000_000_000;
+    $display("FAIL watchdog at %0t ps", $time);
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule
