@@ -26,7 +26,7 @@ module mgmt_core (
   output logic        bus_read,
   output logic [15:0] bus_address,
   output logic [31:0] bus_write_data,
-  input  logic [31:0] bus_read_data,     // two cycles after bus_read
+  input  logic [31:0] bus_read_data,     // three cycles after bus_read
   output logic [31:0] probe_address,
   input  logic        probe_mapped,
 
@@ -44,9 +44,9 @@ module mgmt_core (
   // ==========================================================================
   // States
   // ==========================================================================
-  typedef enum logic [3:0] {
-    IDLE, PARSE, DECIDE, WRITE_PASS, MAP_CHECK, READ_ISSUE, READ_WAIT, READ_EMIT,
-    HEADER_SUM, HEADER_EMIT, COMMIT, RELEASE
+  typedef enum logic [4:0] {
+    IDLE, PARSE, VERIFY, DECIDE, WRITE_PASS, MAP_CHECK, READ_ISSUE, READ_WAIT, READ_EMIT,
+    HEADER_SUM, HEADER_FOLD, HEADER_FINAL, HEADER_BUILD, HEADER_EMIT, COMMIT, RELEASE
   } state_t;
 
   state_t      state;
@@ -155,9 +155,20 @@ module mgmt_core (
   assign is_udp_for_us = ether_type == 16'h0800 && ip_version == 8'h45 && ip_protocol == 8'd17 &&
                          destination_mac == own_mac && target_ip == own_ip &&
                          local_port == REGISTER_PORT;
-  assign checks_good = fold(ip_sum) == 16'hFFFF && fold(udp_sum + {8'd0, 16'd17} + {8'd0, udp_length}) == 16'hFFFF &&
-                       udp_checksum_field != 16'h0000 && ip_total == udp_length + 16'd20 &&
-                       {7'd0, frame_length} >= 16'd14 + ip_total && udp_length >= 16'd20;
+  // Both sums are folded in VERIFY, a cycle ahead of DECIDE, to keep the
+  // adders off the decision path.
+  logic ip_sum_good;
+  logic udp_sum_good;
+  logic lengths_good;
+
+  always_ff @(posedge clk) begin
+    ip_sum_good  <= fold(ip_sum) == 16'hFFFF;
+    udp_sum_good <= fold(udp_sum + {8'd0, 16'd17} + {8'd0, udp_length}) == 16'hFFFF;
+    lengths_good <= ip_total == udp_length + 16'd20 && {7'd0, frame_length} >= 16'd14 + ip_total &&
+                    udp_length >= 16'd20;
+  end
+
+  assign checks_good = ip_sum_good && udp_sum_good && lengths_good && udp_checksum_field != 16'h0000;
   assign request_good = magic == MAGIC && (operation == 8'd1 || operation == 8'd2);
   assign count_good   = word_count != 0 && word_count <= 8'd64;
   assign length_good  = udp_length == 16'd20 + (operation == 8'd2 ? {6'd0, word_count, 2'b00} : 16'd0);
@@ -176,6 +187,7 @@ module mgmt_core (
   logic [23:0] reply_udp_sum;
   logic [15:0] ip_checksum;
   logic [15:0] udp_checksum;
+  logic [15:0] udp_folded;
   logic [4:0]  sum_step;
   logic [15:0] ip_term;
   logic [15:0] udp_term;
@@ -185,8 +197,7 @@ module mgmt_core (
   assign reply_udp_length = 16'd20 + {7'd0, read_words, 2'b00};
   assign reply_ip_total   = reply_udp_length + 16'd20;
   assign status           = !request_good ? 8'd1 : (unmapped ? 8'd2 : 8'd0);
-  assign ip_checksum      = ~fold(reply_ip_sum);
-  assign udp_checksum     = (fold(reply_udp_sum) == 16'hFFFF) ? 16'hFFFF : ~fold(reply_udp_sum);
+
   assign header_length    = is_arp ? 9'd42 : DATA_START;
 
   always_comb begin
@@ -223,14 +234,15 @@ module mgmt_core (
     endcase
   end
 
-  function automatic logic [7:0] mac_byte(input logic [47:0] mac, input logic [8:0] index);
-    return mac[8*(5 - (index % 6)) +: 8];
+  // Called only with constant positions, so no index arithmetic is built.
+  function automatic logic [7:0] mac_byte(input logic [47:0] mac, input int position);
+    return mac[8*(5 - position) +: 8];
   endfunction
 
   function automatic logic [7:0] udp_header_byte(input logic [8:0] index);
     case (index)
-      9'd0, 9'd1, 9'd2, 9'd3, 9'd4, 9'd5:   return mac_byte(peer_mac, index);
-      9'd6, 9'd7, 9'd8, 9'd9, 9'd10, 9'd11: return mac_byte(own_mac, index);
+      9'd0, 9'd1, 9'd2, 9'd3, 9'd4, 9'd5:   return mac_byte(peer_mac, int'(index));
+      9'd6, 9'd7, 9'd8, 9'd9, 9'd10, 9'd11: return mac_byte(own_mac, int'(index) - 6);
       9'd12: return 8'h08;
       9'd14: return 8'h45;
       9'd16: return reply_ip_total[15:8];
@@ -275,9 +287,9 @@ module mgmt_core (
   function automatic logic [7:0] arp_byte(input logic [8:0] index);
     case (index)
       9'd0, 9'd1, 9'd2, 9'd3, 9'd4, 9'd5,
-      9'd32, 9'd33, 9'd34, 9'd35, 9'd36, 9'd37: return mac_byte(peer_mac, index - (index >= 9'd32 ? 9'd32 : 9'd0));
+      9'd32, 9'd33, 9'd34, 9'd35, 9'd36, 9'd37: return mac_byte(peer_mac, int'(index) - (index >= 9'd32 ? 32 : 0));
       9'd6, 9'd7, 9'd8, 9'd9, 9'd10, 9'd11,
-      9'd22, 9'd23, 9'd24, 9'd25, 9'd26, 9'd27: return mac_byte(own_mac, index - 9'd22);
+      9'd22, 9'd23, 9'd24, 9'd25, 9'd26, 9'd27: return mac_byte(own_mac, int'(index) - (index >= 9'd22 ? 22 : 6));
       9'd12: return 8'h08;
       9'd13: return 8'h06;
       9'd15: return 8'h01;
@@ -302,10 +314,18 @@ module mgmt_core (
   // ==========================================================================
   logic [6:0] word_number;
   logic [1:0] byte_number;
-  logic [1:0] wait_count;
+  logic [2:0] wait_count;
   logic [8:0] last_fetch;
   logic [8:0] emit_index;
+  logic [7:0] header [54];
   logic       word_mapped;
+
+  // Every header byte is formed at its constant position in one step, so
+  // the emit step is a plain 54-way multiplexer.
+  always_ff @(posedge clk)
+    if (state == HEADER_BUILD)
+      for (int position = 0; position < 54; position++)
+        header[position] <= is_arp ? arp_byte(9'(position)) : udp_header_byte(9'(position));
 
   assign read_index    = fetch;
   assign probe_address = first_address + {25'd0, word_number};
@@ -332,6 +352,9 @@ module mgmt_core (
       reply_length     <= '0;
       emit_index       <= '0;
       word_mapped      <= 1'b0;
+      ip_checksum      <= '0;
+      udp_checksum     <= '0;
+      udp_folded       <= '0;
       sum_step         <= '0;
       reply_ip_sum     <= '0;
       reply_udp_sum    <= '0;
@@ -360,8 +383,10 @@ module mgmt_core (
 
         PARSE: begin
           if (fetch < last_fetch) fetch <= fetch + 9'd1;
-          else if (!position_valid) state <= DECIDE;
+          else if (!position_valid) state <= VERIFY;
         end
+
+        VERIFY: state <= DECIDE;
 
         DECIDE: begin
           sum_step      <= '0;
@@ -418,13 +443,13 @@ module mgmt_core (
           word_mapped <= probe_mapped;
           bus_read    <= 1'b1;
           bus_address <= probe_address[15:0];
-          wait_count  <= 2'd3;
+          wait_count  <= 3'd4;
           state       <= READ_WAIT;
         end
 
         READ_WAIT: begin
-          wait_count <= wait_count - 2'd1;
-          if (wait_count == 2'd1) begin
+          wait_count <= wait_count - 3'd1;
+          if (wait_count == 3'd1) begin
             read_word   <= word_mapped ? bus_read_data : 32'd0;
             byte_number <= '0;
             state       <= READ_EMIT;
@@ -447,16 +472,28 @@ module mgmt_core (
           reply_ip_sum  <= reply_ip_sum + {8'd0, ip_term};
           reply_udp_sum <= reply_udp_sum + {8'd0, udp_term};
           sum_step      <= sum_step + 5'd1;
-          if (sum_step == 5'd15) begin
-            emit_index <= '0;
-            state      <= HEADER_EMIT;
-          end
+          if (sum_step == 5'd15) state <= HEADER_FOLD;
         end
+
+        HEADER_FOLD: begin
+          ip_checksum <= ~fold(reply_ip_sum);
+          udp_folded  <= fold(reply_udp_sum);
+          state       <= HEADER_FINAL;
+        end
+
+        // a UDP checksum that computes to zero is sent as all ones
+        HEADER_FINAL: begin
+          udp_checksum <= (udp_folded == 16'hFFFF) ? 16'hFFFF : ~udp_folded;
+          emit_index   <= '0;
+          state        <= HEADER_BUILD;
+        end
+
+        HEADER_BUILD: state <= HEADER_EMIT;
 
         HEADER_EMIT: begin
           reply_write <= 1'b1;
           reply_index <= emit_index;
-          reply_data  <= is_arp ? arp_byte(emit_index) : udp_header_byte(emit_index);
+          reply_data  <= header[emit_index[5:0]];
           emit_index  <= emit_index + 9'd1;
           if (emit_index == header_length - 9'd1) state <= COMMIT;
         end

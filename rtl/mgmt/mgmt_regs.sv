@@ -310,12 +310,18 @@ module mgmt_regs (
   endfunction
 
   // ==========================================================================
-  // Reads, two cycles after bus_read
+  // Reads, three cycles after bus_read
   // ==========================================================================
   logic [15:0] read_address;
   logic        read_pending;
   logic [31:0] cseq_high_latch [3];
   logic [31:0] read_value;
+  logic [15:0] value_address;
+  logic        value_pending;
+  logic [31:0] log_stage;
+  logic [31:0] global_stage;
+  logic [31:0] channel_stage;
+  logic [31:0] port_stage;
   logic [1:0]  read_channel;
   logic [5:0]  read_offset;
   port_cfg_t   read_port;
@@ -330,93 +336,130 @@ module mgmt_regs (
     read_frames = read_address[4] ? cnt_frames_b[read_address[6:5]] : cnt_frames_a[read_address[6:5]];
   end
 
+  // Each block is selected in its own stage, and the block is chosen one
+  // cycle later, to keep the wide multiplexer off one cycle.
+  logic [31:0] log_value;
+  logic [31:0] global_value;
+  logic [31:0] channel_value;
+  logic [31:0] port_value;
+
   always_comb begin
-    read_value = '0;
-    if (read_address[15:12] == 4'h1) begin
+    log_value = '0;
       case (read_address[2:0])
-        3'd0:    read_value = log_data[159:128];
-        3'd1:    read_value = log_data[127:96];
-        3'd2:    read_value = log_data[95:64];
-        3'd3:    read_value = log_data[63:32];
-        3'd4:    read_value = log_data[31:0];
-        default: read_value = '0;
+        3'd0:    log_value = log_data[159:128];
+        3'd1:    log_value = log_data[127:96];
+        3'd2:    log_value = log_data[95:64];
+        3'd3:    log_value = log_data[63:32];
+        3'd4:    log_value = log_data[31:0];
+        default: log_value = '0;
       endcase
-    end else if (read_address[15:8] == 8'h00) begin
+  end
+
+  always_comb begin
+    global_value = '0;
       case (read_address[7:0])
-        REG_ID[7:0]:               read_value = DEVICE_ID;
-        REG_VERSION[7:0]:          read_value = VERSION;
-        REG_STATUS[7:0]:           read_value = {26'd0, mgmt_clock_ok, link_clock_ok, pll_locked};
-        REG_CONTROL[7:0]:          read_value = {23'd0, snapshot_enable, 8'd0};
-        REG_PHY_RESET[7:0]:        read_value = {29'd0, phy_release};
-        REG_MDIO[7:0]:             read_value = {mdio_busy, 15'd0, mdio_read_data};
-        REG_REQUESTS[7:0]:         read_value = requests;
-        REG_DROPPED_FRAMES[7:0]:   read_value = {16'd0, dropped_frames};
-        REG_DROPPED_REQUESTS[7:0]: read_value = dropped_requests;
-        REG_REPLIES[7:0]:          read_value = {16'd0, replies_sent};
-        REG_LOG_TOTAL[7:0]:        read_value = log_total;
-        REG_MAC_HIGH[7:0]:         read_value = {16'd0, own_mac[47:32]};
-        REG_MAC_LOW[7:0]:          read_value = own_mac[31:0];
-        REG_IP[7:0]:               read_value = own_ip;
-        default:                   read_value = '0;
+        REG_ID[7:0]:               global_value = DEVICE_ID;
+        REG_VERSION[7:0]:          global_value = VERSION;
+        REG_STATUS[7:0]:           global_value = {26'd0, mgmt_clock_ok, link_clock_ok, pll_locked};
+        REG_CONTROL[7:0]:          global_value = {23'd0, snapshot_enable, 8'd0};
+        REG_PHY_RESET[7:0]:        global_value = {29'd0, phy_release};
+        REG_MDIO[7:0]:             global_value = {mdio_busy, 15'd0, mdio_read_data};
+        REG_REQUESTS[7:0]:         global_value = requests;
+        REG_DROPPED_FRAMES[7:0]:   global_value = {16'd0, dropped_frames};
+        REG_DROPPED_REQUESTS[7:0]: global_value = dropped_requests;
+        REG_REPLIES[7:0]:          global_value = {16'd0, replies_sent};
+        REG_LOG_TOTAL[7:0]:        global_value = log_total;
+        REG_MAC_HIGH[7:0]:         global_value = {16'd0, own_mac[47:32]};
+        REG_MAC_LOW[7:0]:          global_value = own_mac[31:0];
+        REG_IP[7:0]:               global_value = own_ip;
+        default:                   global_value = '0;
       endcase
-    end else if (read_address[15:8] == 8'h01 && read_channel != 2'd3) begin
+  end
+
+  always_comb begin
+    channel_value = '0;
+    if (read_channel != 2'd3) begin
       case (read_offset)
-        6'h01: read_value = {16'd0, link_status[read_channel].epoch, 3'd0, link_clock_ok[read_channel],
+        6'h01: channel_value = {16'd0, link_status[read_channel].epoch, 3'd0, link_clock_ok[read_channel],
                              sod_busy[read_channel], link_status[read_channel].rejoin,
                              link_status[read_channel].trained, link_status[read_channel].open};
-        6'h02: read_value = link_status[read_channel].last_cseq[31:0];
-        6'h03: read_value = cseq_high_latch[read_channel];
-        6'h04: read_value = link_status[read_channel].records;
-        6'h05: read_value = {16'd0, link_status[read_channel].crc_faults};
-        6'h06: read_value = {16'd0, link_status[read_channel].framing_faults};
-        6'h07: read_value = {16'd0, link_status[read_channel].clock_losses};
-        6'h08: read_value = {16'd0, link_status[read_channel].sequence_faults};
-        6'h09: read_value = {16'd0, link_status[read_channel].epochs};
-        6'h0A: read_value = {16'd0, link_status[read_channel].marker_timeouts};
-        6'h0B: read_value = cnt_accepted[read_channel];
-        6'h0C: read_value = cnt_rejected[read_channel];
-        6'h0D: read_value = cnt_dropped[read_channel];
-        6'h10: read_value = resync_instrument[read_channel];
-        6'h11: read_value = resync_sequence[read_channel];
-        6'h12: read_value = {28'd0, resync_dropped_valid[read_channel], resync_accepted[read_channel],
+        6'h02: channel_value = link_status[read_channel].last_cseq[31:0];
+        6'h03: channel_value = cseq_high_latch[read_channel];
+        6'h04: channel_value = link_status[read_channel].records;
+        6'h05: channel_value = {16'd0, link_status[read_channel].crc_faults};
+        6'h06: channel_value = {16'd0, link_status[read_channel].framing_faults};
+        6'h07: channel_value = {16'd0, link_status[read_channel].clock_losses};
+        6'h08: channel_value = {16'd0, link_status[read_channel].sequence_faults};
+        6'h09: channel_value = {16'd0, link_status[read_channel].epochs};
+        6'h0A: channel_value = {16'd0, link_status[read_channel].marker_timeouts};
+        6'h0B: channel_value = cnt_accepted[read_channel];
+        6'h0C: channel_value = cnt_rejected[read_channel];
+        6'h0D: channel_value = cnt_dropped[read_channel];
+        6'h10: channel_value = resync_instrument[read_channel];
+        6'h11: channel_value = resync_sequence[read_channel];
+        6'h12: channel_value = {28'd0, resync_dropped_valid[read_channel], resync_accepted[read_channel],
                              resync_done[read_channel], resync_busy[read_channel]};
-        6'h13: read_value = resync_dropped[read_channel];
-        default: read_value = '0;
+        6'h13: channel_value = resync_dropped[read_channel];
+        default: channel_value = '0;
       endcase
-    end else if (read_address[15:8] == 8'h02 && !read_address[7]) begin
+    end
+  end
+
+  always_comb begin
+    port_value = '0;
+    if (!read_address[7]) begin
       case (read_address[3:0])
-        4'd0:    read_value = {31'd0, read_port.enable};
-        4'd1:    read_value = {16'd0, read_port.dst_mac[47:32]};
-        4'd2:    read_value = read_port.dst_mac[31:0];
-        4'd3:    read_value = {16'd0, read_port.src_mac[47:32]};
-        4'd4:    read_value = read_port.src_mac[31:0];
-        4'd5:    read_value = read_port.src_ip;
-        4'd6:    read_value = read_port.dst_ip;
-        4'd7:    read_value = {read_port.src_port, read_port.dst_port};
-        4'd8:    read_value = {24'd0, read_port.ttl};
-        4'd9:    read_value = read_frames;
-        4'd10:   read_value = cnt_datagrams[read_address[6:5]];
-        default: read_value = '0;
+        4'd0:    port_value = {31'd0, read_port.enable};
+        4'd1:    port_value = {16'd0, read_port.dst_mac[47:32]};
+        4'd2:    port_value = read_port.dst_mac[31:0];
+        4'd3:    port_value = {16'd0, read_port.src_mac[47:32]};
+        4'd4:    port_value = read_port.src_mac[31:0];
+        4'd5:    port_value = read_port.src_ip;
+        4'd6:    port_value = read_port.dst_ip;
+        4'd7:    port_value = {read_port.src_port, read_port.dst_port};
+        4'd8:    port_value = {24'd0, read_port.ttl};
+        4'd9:    port_value = read_frames;
+        4'd10:   port_value = cnt_datagrams[read_address[6:5]];
+        default: port_value = '0;
       endcase
     end
   end
 
   // The high word of the channel sequence is latched by the read of the low
   // word, so the two reads give one consistent value.
+  always_comb
+    case (value_address[15:8])
+      8'h00:   read_value = global_stage;
+      8'h01:   read_value = channel_stage;
+      8'h02:   read_value = port_stage;
+      default: read_value = value_address[15:12] == 4'h1 ? log_stage : 32'd0;
+    endcase
+
+  always_ff @(posedge clk) begin
+    log_stage     <= log_value;
+    global_stage  <= global_value;
+    channel_stage <= channel_value;
+    port_stage    <= port_value;
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       read_pending  <= 1'b0;
+      value_pending <= 1'b0;
       read_address  <= '0;
+      value_address <= '0;
       bus_read_data <= '0;
       for (int n = 0; n < 3; n++) cseq_high_latch[n] <= '0;
     end else begin
-      read_pending <= bus_read;
+      read_pending  <= bus_read;
+      value_pending <= read_pending;
       if (bus_read) read_address <= bus_address;
       if (read_pending) begin
-        bus_read_data <= read_value;
+        value_address <= read_address;
         if (read_address[15:8] == 8'h01 && read_offset == 6'h02 && read_channel != 2'd3)
           cseq_high_latch[read_channel] <= link_status[read_channel].last_cseq[63:32];
       end
+      if (value_pending) bus_read_data <= read_value;
     end
 
 endmodule

@@ -52,6 +52,7 @@ module mgmt_rx (
   logic [31:0] crc;
   logic [2:0] write_slots;        // binary slot count, one step per frame
   logic [2:0] write_slots_gray;
+  logic [2:0] read_slots_gray;
   logic [2:0] read_slots_sync;    // binary, from the core
   logic [2:0] read_slots_gray_meta;
   logic [2:0] read_slots_gray_sync;
@@ -94,9 +95,11 @@ module mgmt_rx (
       state        <= HUNT;
       count        <= '0;
       crc          <= '1;
-      write_enable <= 1'b0;
-      slot_commit  <= 1'b0;
-      frame_drop   <= 1'b0;
+      write_enable  <= 1'b0;
+      write_address <= '0;
+      write_data    <= '0;
+      slot_commit   <= 1'b0;
+      frame_drop    <= 1'b0;
     end else begin
       slot_commit  <= 1'b0;
       frame_drop   <= 1'b0;
@@ -170,7 +173,6 @@ module mgmt_rx (
   logic [2:0]  write_slots_gray_sync;
   logic [2:0]  write_slots_sync;
   logic [2:0]  read_slots;
-  logic [2:0]  read_slots_gray;
   logic [15:0] drop_gray_meta;
   logic [15:0] drop_gray_sync;
   logic        length_high;

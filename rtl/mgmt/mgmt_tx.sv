@@ -35,6 +35,9 @@ module mgmt_tx (
   logic [2:0]  read_slots_gray_meta;
   logic [2:0]  read_slots_gray_sync;
   logic [2:0]  read_slots_sync;
+  logic        tx_flush;
+  logic        reader_rst;
+  logic        slot_done;
 
   always_ff @(posedge core_clk)
     if (write_enable) buffer[{write_slots[1:0], write_index}] <= write_data;
@@ -96,10 +99,6 @@ module mgmt_tx (
   // A transmit reset keeps the read count, so the reply in progress is sent
   // again from its start. Only a core reset, seen here as tx_flush, clears
   // the counts on both sides together.
-  logic tx_flush;
-  logic reader_rst;
-  logic slot_done;
-
   reset_sync flush_sync (.clk(tx_clk), .async_reset(core_rst), .sync_reset(tx_flush));
 
   assign reader_rst = tx_rst || tx_flush;

@@ -1,0 +1,83 @@
+# ============================================================================
+# Makefile : lint, tests, synthesis, place and route, release
+# ============================================================================
+
+SHELL      := /bin/bash
+PYTHON     ?= python3
+BUILD      ?= build
+SEED       ?= 1
+DEVICE     := $(shell cat flow/nextpnr_device.txt 2>/dev/null)
+
+RTL_PKG    := rtl/mdp_pkg.sv $(sort $(wildcard rtl/*/*_pkg.sv))
+RTL_ALL    := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv rtl/*/*.sv)))
+SIM_PRIMS  := $(sort $(wildcard sim/ecp5/*.sv))
+LPF        := constraints/mdp.lpf
+CELLS      := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+
+.PHONY: test lint pytest unit pins synth synth-full synth-pass pack-pass mutation \
+        model pnr-validator pnr-pass pnr-full release clean
+
+# ============================================================================
+# CI test command
+# ============================================================================
+test: pins pytest lint unit synth-full pack-pass mutation
+
+# ============================================================================
+# Checks
+# ============================================================================
+pins:
+	$(PYTHON) scripts/check_pins.py
+
+pytest:
+	$(PYTHON) -m pytest -q tests
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module mdp_top -GPASS_THROUGH=0 \
+	  $(SIM_PRIMS) $(RTL_ALL)
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module mdp_top -GPASS_THROUGH=1 \
+	  $(SIM_PRIMS) $(RTL_ALL)
+
+unit:
+	@for dir in tb/*/; do \
+	  if [ -f $$dir/Makefile ]; then $(MAKE) -C $$dir test BUILD=$(abspath $(BUILD))/tb_$$(basename $$dir) || exit 1; fi; \
+	done
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+$(BUILD)/full/mdp_top.json: $(RTL_ALL)
+	mkdir -p $(BUILD)/full
+	yosys -q -l $(BUILD)/full/synth.log -p "read_slang -v $(CELLS) --top mdp_top -G PASS_THROUGH=0 $(RTL_ALL); \
+	  synth_ecp5 -top mdp_top -nowidelut -json $@; stat -width"
+
+$(BUILD)/pass/mdp_top.json: $(RTL_ALL)
+	mkdir -p $(BUILD)/pass
+	yosys -q -l $(BUILD)/pass/synth.log -p "read_slang -v $(CELLS) --top mdp_top -G PASS_THROUGH=1 $(RTL_ALL); \
+	  synth_ecp5 -top mdp_top -nowidelut -json $@; stat -width"
+
+synth-full: $(BUILD)/full/mdp_top.json
+synth-pass: $(BUILD)/pass/mdp_top.json
+
+# ============================================================================
+# Place, route and pack
+# ============================================================================
+$(BUILD)/pass/mdp_top.config: $(BUILD)/pass/mdp_top.json $(LPF) flow/nextpnr_device.txt
+	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --textcfg $@ --placer static \
+	  --seed $(SEED) --report $(BUILD)/pass/report.json -l $(BUILD)/pass/pnr.log
+
+$(BUILD)/pass/mdp_top.bit: $(BUILD)/pass/mdp_top.config
+	ecppack --compress $< $@
+
+pack-pass: $(BUILD)/pass/mdp_top.bit
+
+mutation:
+	$(PYTHON) scripts/mutation.py run
+
+# ============================================================================
+# Outside CI
+# ============================================================================
+model:
+	$(MAKE) -C models
+
+clean:
+	rm -rf $(BUILD)/*
