@@ -32,10 +32,10 @@ pytest:
 	$(PYTHON) -m pytest -q tests
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module mdp_top -GPASS_THROUGH=0 \
-	  $(SIM_PRIMS) $(RTL_ALL)
-	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module mdp_top -GPASS_THROUGH=1 \
-	  $(SIM_PRIMS) $(RTL_ALL)
+	verilator --lint-only -Wall -Wno-ZERODLY --timescale 1ps/1ps --top-module mdp_top -GPASS_THROUGH=0 \
+	  flow/lint.vlt $(SIM_PRIMS) $(RTL_ALL)
+	verilator --lint-only -Wall -Wno-ZERODLY --timescale 1ps/1ps --top-module mdp_top -GPASS_THROUGH=1 \
+	  flow/lint.vlt $(SIM_PRIMS) $(RTL_ALL)
 
 unit:
 	@for dir in tb/*/; do \
@@ -81,3 +81,4 @@ model:
 
 clean:
 	rm -rf $(BUILD)/*
+include flow/release.mk

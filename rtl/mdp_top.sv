@@ -140,7 +140,8 @@ module mdp_top #(
   logic        ent_close [4];
   logic [6:0]  ent_tid   [4];
 
-  // validator side, unused in the pass-through image
+  // validator side, partly unused in the pass-through image
+  /* verilator lint_off UNUSEDSIGNAL */
   logic        rej_valid [3];
   reject_t     rej       [3];
   logic [31:0] cnt_accepted [3];
@@ -161,6 +162,7 @@ module mdp_top #(
   logic        sod_req  [3];
   logic        sod_busy [3];
   logic        snapshot_enable;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   if (PASS_THROUGH) begin : core_pass
 
@@ -236,7 +238,7 @@ module mdp_top #(
     end
 
     snapshot_publisher snapshot (
-      .clk(core_clk), .rst(core_rst), .enable(snapshot_enable),
+      .clk(core_clk), .rst(core_rst), .enable(snapshot_enable), .chan_rst(chan_rst),
       .snap_req_valid(snap_req_valid), .snap_req_ready(snap_req_ready),
       .snap_instrument(snap_instrument), .snap_done(snap_done),
       .snap_iseq(snap_iseq), .snap_cseq(snap_cseq), .snap_status(snap_status),

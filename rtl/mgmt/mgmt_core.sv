@@ -28,7 +28,7 @@ module mgmt_core (
   output logic [31:0] bus_write_data,
   input  logic [31:0] bus_read_data,     // three cycles after bus_read
   output logic [31:0] probe_address,
-  input  logic        probe_mapped,
+  input  logic        probe_mapped,      // two cycles after probe_address's word
 
   // own addresses
   input  logic [47:0] own_mac,
@@ -235,8 +235,8 @@ module mgmt_core (
   end
 
   // Called only with constant positions, so no index arithmetic is built.
-  function automatic logic [7:0] mac_byte(input logic [47:0] mac, input int position);
-    return mac[8*(5 - position) +: 8];
+  function automatic logic [7:0] mac_byte(input logic [47:0] mac, input int offset);
+    return mac[8*(5 - offset) +: 8];
   endfunction
 
   function automatic logic [7:0] udp_header_byte(input logic [8:0] index);
@@ -324,11 +324,19 @@ module mgmt_core (
   // the emit step is a plain 54-way multiplexer.
   always_ff @(posedge clk)
     if (state == HEADER_BUILD)
-      for (int position = 0; position < 54; position++)
-        header[position] <= is_arp ? arp_byte(9'(position)) : udp_header_byte(9'(position));
+      for (int place = 0; place < 54; place++)
+        header[place] <= is_arp ? arp_byte(9'(place)) : udp_header_byte(9'(place));
 
   assign read_index    = fetch;
-  assign probe_address = first_address + {25'd0, word_number};
+  // The mapping probe is registered here and in the register bank, so its
+  // answer lags word_number by two cycles and every user waits for it.
+  logic [15:0] word_address;
+  logic [1:0]  probe_pipe;
+
+  assign word_address = first_address[15:0] + {9'd0, word_number};
+
+  always_ff @(posedge clk)
+    probe_address <= first_address + {25'd0, word_number};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -352,6 +360,7 @@ module mgmt_core (
       reply_length     <= '0;
       emit_index       <= '0;
       word_mapped      <= 1'b0;
+      probe_pipe       <= '0;
       ip_checksum      <= '0;
       udp_checksum     <= '0;
       udp_folded       <= '0;
@@ -420,7 +429,7 @@ module mgmt_core (
             bus_write_data <= {bus_write_data[23:0], read_data};
             if (position[1:0] == 2'd1) begin
               bus_write   <= probe_mapped;
-              bus_address <= probe_address[15:0];
+              bus_address <= word_address;
               if (!probe_mapped) unmapped <= 1'b1;
               word_number <= word_number + 7'd1;
             end
@@ -430,9 +439,11 @@ module mgmt_core (
         end
 
         MAP_CHECK: begin
-          if (!probe_mapped) unmapped <= 1'b1;
-          if (word_number == read_words - 7'd1) begin
+          probe_pipe <= {probe_pipe[0], 1'b1};
+          if (probe_pipe[1] && !probe_mapped) unmapped <= 1'b1;
+          if (word_number == read_words + 7'd1) begin
             word_number <= '0;
+            probe_pipe  <= '0;
             state       <= READ_ISSUE;
           end else begin
             word_number <= word_number + 7'd1;
@@ -440,15 +451,15 @@ module mgmt_core (
         end
 
         READ_ISSUE: begin
-          word_mapped <= probe_mapped;
           bus_read    <= 1'b1;
-          bus_address <= probe_address[15:0];
+          bus_address <= word_address;
           wait_count  <= 3'd4;
           state       <= READ_WAIT;
         end
 
         READ_WAIT: begin
           wait_count <= wait_count - 3'd1;
+          if (wait_count == 3'd2) word_mapped <= probe_mapped;
           if (wait_count == 3'd1) begin
             read_word   <= word_mapped ? bus_read_data : 32'd0;
             byte_number <= '0;

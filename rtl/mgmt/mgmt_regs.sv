@@ -101,23 +101,23 @@ module mgmt_regs (
   // ==========================================================================
   // Mapped addresses
   // ==========================================================================
-  always_comb begin
+  always_ff @(posedge clk) begin
     logic [15:0] word;
     word = probe_address[15:0];
-    probe_mapped = 1'b0;
+    probe_mapped <= 1'b0;
     if (probe_address[31:16] == 16'd0)
       case (word[15:12])
         4'h0:
           case (word[11:8])
-            4'h0: probe_mapped = word[7:0] <= 8'h0A || (word[7:0] >= 8'h10 && word[7:0] <= 8'h12);
-            4'h1: probe_mapped = word[7:6] != 2'd3 &&
-                                 (word[5:0] <= 6'h0D || (word[5:0] >= 6'h10 && word[5:0] <= 6'h13));
-            4'h2: probe_mapped = !word[7] && word[3:0] <= 4'hA;
-            4'h8: probe_mapped = word[7:6] != 2'd3;
-            default: probe_mapped = 1'b0;
+            4'h0: probe_mapped <= word[7:0] <= 8'h0A || (word[7:0] >= 8'h10 && word[7:0] <= 8'h12);
+            4'h1: probe_mapped <= word[7:6] != 2'd3 &&
+                                  (word[5:0] <= 6'h0D || (word[5:0] >= 6'h10 && word[5:0] <= 6'h13));
+            4'h2: probe_mapped <= !word[7] && word[3:0] <= 4'hA;
+            4'h8: probe_mapped <= word[7:6] != 2'd3;
+            default: probe_mapped <= 1'b0;
           endcase
-        4'h1:    probe_mapped = word[2:0] < 3'd5;
-        default: probe_mapped = 1'b0;
+        4'h1:    probe_mapped <= word[2:0] < 3'd5;
+        default: probe_mapped <= 1'b0;
       endcase
   end
 
@@ -316,7 +316,7 @@ module mgmt_regs (
   logic        read_pending;
   logic [31:0] cseq_high_latch [3];
   logic [31:0] read_value;
-  logic [15:0] value_address;
+  logic [15:8] value_address;
   logic        value_pending;
   logic [31:0] log_stage;
   logic [31:0] global_stage;
@@ -455,7 +455,7 @@ module mgmt_regs (
       value_pending <= read_pending;
       if (bus_read) read_address <= bus_address;
       if (read_pending) begin
-        value_address <= read_address;
+        value_address <= read_address[15:8];
         if (read_address[15:8] == 8'h01 && read_offset == 6'h02 && read_channel != 2'd3)
           cseq_high_latch[read_channel] <= link_status[read_channel].last_cseq[63:32];
       end

@@ -17,7 +17,10 @@ module clock_monitor #(
   // ==========================================================================
 
   // Free-running, so it keeps no reset in a domain whose clock may be absent.
+  // Its configuration value of zero is given as an initial value.
+  /* verilator lint_off PROCASSINIT */
   logic [2:0] divider = 3'd0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge watched_clk)
     divider <= divider + 3'd1;

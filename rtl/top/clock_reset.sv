@@ -56,7 +56,7 @@ module clock_reset (
     .CLKFB_DIV       (18)
   ) core_pll (
     .RST(1'b0), .STDBY(1'b0), .CLKI(osc_125m_left), .CLKOP(core_clk),
-    .CLKFB(core_clk), .CLKINTFB(), .PHASESEL0(1'b0), .PHASESEL1(1'b0),
+    .CLKFB(core_clk), .PHASESEL0(1'b0), .PHASESEL1(1'b0),
     .PHASEDIR(1'b1), .PHASESTEP(1'b1), .PHASELOADREG(1'b1), .PLLWAKESYNC(1'b0),
     .ENCLKOP(1'b0), .LOCK(core_lock)
   );
@@ -84,7 +84,7 @@ module clock_reset (
     .CLKFB_DIV       (1)
   ) tx_pll (
     .RST(1'b0), .STDBY(1'b0), .CLKI(osc_125m_right), .CLKOP(tx_clk),
-    .CLKFB(tx_clk), .CLKINTFB(), .PHASESEL0(1'b0), .PHASESEL1(1'b0),
+    .CLKFB(tx_clk), .PHASESEL0(1'b0), .PHASESEL1(1'b0),
     .PHASEDIR(1'b1), .PHASESTEP(1'b1), .PHASELOADREG(1'b1), .PLLWAKESYNC(1'b0),
     .ENCLKOP(1'b0), .LOCK(tx_lock)
   );

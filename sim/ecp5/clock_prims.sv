@@ -34,7 +34,6 @@ module EHXPLLL #(
   input  logic PLLWAKESYNC,
   input  logic ENCLKOP,
   output logic CLKOP,
-  output logic CLKINTFB,
   output logic LOCK
 );
 
@@ -77,7 +76,6 @@ module EHXPLLL #(
     LOCK <= (out_edges >= LOCK_CYCLES - 1) && !RST;
   end
 
-  assign CLKINTFB = 1'b0;
 
 endmodule
 

@@ -242,6 +242,24 @@ module tb_mgmt;
     if (cfg_a[0].ttl == 8'h21 && !cfg_a[0].enable) passed++;
     else begin failed++; $display("FAIL port write ttl %02x enable %0d", cfg_a[0].ttl, cfg_a[0].enable); end
 
+    // a read running into an unmapped address gets status 2 and zero there
+    udp_request(frame, 8'd1, 8'd2, 32'h0000_000A, none);
+    reply = {};
+    send_frame(frame);
+    repeat (600) @(posedge core_clk);
+    expect_byte(45, 8'h02, "unmapped status");
+    expect_byte(61, 8'h00, "unmapped data");
+    check_sums("unmapped reply");
+
+    // an address above 16 bits is unmapped and must not alias a register
+    values = {32'h0000_0100};
+    udp_request(frame, 8'd2, 8'd1, 32'h0001_0003, values);
+    reply = {};
+    send_frame(frame);
+    repeat (600) @(posedge core_clk);
+    expect_byte(45, 8'h02, "aliased write status");
+    if (!snapshot_enable) passed++; else begin failed++; $display("FAIL aliased write reached CONTROL"); end
+
     // bad magic gets status 1
     udp_request(frame, 8'd1, 8'd1, 32'h0000_0000, none);
     frame[42] = 8'h00;

@@ -1,0 +1,166 @@
+# ============================================================================
+# release.mk : place and route, pack and release, outside CI
+# ============================================================================
+
+FLOW_DIR       := $(BUILD)/flow
+STAGE          := $(PYTHON) flow/stage.py
+SEEDS          := 1 2 3 4
+COMMITTED_SEED := 1
+CELLS_BB       := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+CELLS_SIM      := $(shell yosys-config --datdir)/ecp5/cells_sim.v
+PNR_OPTIONS    := $(DEVICE) --placer static
+SLANG_OPTIONS  ?=
+NETLIST_SMOKE  ?=
+FOUR_STATE     ?=
+SUBMAKE        := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: pnr-full-signoff flow-synth-validator flow-synth-pass flow-synth-full \
+        flow-netlist-full flow-check-tree
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+VALIDATOR_RTL := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/validator/*.sv)))
+
+flow-synth-validator:
+	$(STAGE) $(FLOW_DIR)/validator/synth.stamp $(VALIDATOR_RTL) -- \
+	  yosys -q -l $(FLOW_DIR)/validator/synth.log -p "read_slang $(SLANG_OPTIONS) \
+	  --top validator $(VALIDATOR_RTL); synth_ecp5 -top validator -nowidelut \
+	  -json $(FLOW_DIR)/validator/validator.json; tee -q -o $(FLOW_DIR)/validator/stat.txt stat -width"
+
+flow-synth-pass:
+	$(STAGE) $(FLOW_DIR)/pass/synth.stamp $(RTL_ALL) $(CELLS_BB) -- \
+	  yosys -q -l $(FLOW_DIR)/pass/synth.log -p "read_slang $(SLANG_OPTIONS) -v $(CELLS_BB) \
+	  --top mdp_top -G PASS_THROUGH=1 $(RTL_ALL); synth_ecp5 -top mdp_top -nowidelut \
+	  -json $(FLOW_DIR)/pass/mdp_top.json; tee -q -o $(FLOW_DIR)/pass/stat.txt stat -width"
+
+flow-synth-full:
+	$(STAGE) $(FLOW_DIR)/full/synth.stamp $(RTL_ALL) $(CELLS_BB) -- \
+	  yosys -q -l $(FLOW_DIR)/full/synth.log -p "read_slang $(SLANG_OPTIONS) -v $(CELLS_BB) \
+	  --top mdp_top -G PASS_THROUGH=0 $(RTL_ALL); synth_ecp5 -top mdp_top -nowidelut \
+	  -json $(FLOW_DIR)/full/mdp_top.json; tee -q -o $(FLOW_DIR)/full/stat.txt stat -width"
+
+# gate-level netlist for the smoke test, simulated with CELLS_SIM
+flow-netlist-full: flow-synth-full
+	$(STAGE) $(FLOW_DIR)/full/netlist.stamp $(FLOW_DIR)/full/mdp_top.json -- \
+	  yosys -q -p "read_json $(FLOW_DIR)/full/mdp_top.json; \
+	  write_verilog -noattr $(FLOW_DIR)/full/mdp_top_netlist.v"
+
+# ============================================================================
+# Place and route, one run per seed
+# ============================================================================
+# Each run has a name (validator, pass, full, full-trial), a netlist, its
+# own nextpnr options and its own report options.
+
+VALIDATOR_CLOCK := clk=120
+
+PNR_NETLIST_validator := $(FLOW_DIR)/validator/validator.json
+PNR_SYNTH_validator   := flow-synth-validator
+PNR_ENV_validator     := env OOC_CLOCKS=$(VALIDATOR_CLOCK)
+PNR_FLAGS_validator   := --out-of-context --pre-pack flow/ooc_clocks.py
+REPORT_FLAGS_validator := --clock $(VALIDATOR_CLOCK) --scope validator
+
+PNR_NETLIST_pass := $(FLOW_DIR)/pass/mdp_top.json
+PNR_SYNTH_pass   := flow-synth-pass
+PNR_FLAGS_pass   := --lpf $(LPF)
+REPORT_FLAGS_pass := --lpf $(LPF) --scope image --absent validator,snapshot
+
+PNR_NETLIST_full := $(FLOW_DIR)/full/mdp_top.json
+PNR_SYNTH_full   := flow-synth-full
+PNR_FLAGS_full   := --lpf $(LPF)
+REPORT_FLAGS_full := --lpf $(LPF) --scope image
+
+# The full-size trial is the only run allowed to fail timing, because its
+# purpose is to see the whole image placed and routed once, however slow.
+# Its report says that it is not a sign-off run.
+PNR_NETLIST_full-trial := $(FLOW_DIR)/full/mdp_top.json
+PNR_SYNTH_full-trial   := flow-synth-full
+PNR_FLAGS_full-trial   := --lpf $(LPF) --timing-allow-fail
+REPORT_FLAGS_full-trial := --lpf $(LPF) --scope image --not-signoff
+
+PNR_INPUTS := flow/pnr_run.sh flow/placement_dump.py flow/ooc_clocks.py $(LPF)
+
+# run name, seed
+define pnr_seed
+flow-pnr-$(1)-seed$(2): $$(PNR_SYNTH_$(1))
+	$$(STAGE) $$(FLOW_DIR)/$(1)/seed$(2)/pnr.stamp $$(PNR_NETLIST_$(1)) $$(PNR_INPUTS) -- \
+	  $$(PNR_ENV_$(1)) flow/pnr_run.sh $$(FLOW_DIR)/$(1)/seed$(2) $$(PNR_OPTIONS) \
+	  --seed $(2) --json $$(PNR_NETLIST_$(1)) $$(PNR_FLAGS_$(1)) \
+	  $$(if $$(filter-out validator,$(1)),--textcfg $$(FLOW_DIR)/$(1)/seed$(2)/mdp.config)
+
+flow-report-$(1)-seed$(2): flow-pnr-$(1)-seed$(2)
+	$$(PYTHON) scripts/placement_png.py $$(FLOW_DIR)/$(1)/seed$(2)/placement.tsv \
+	  $$(FLOW_DIR)/$(1)/seed$(2)/placement.png
+	$$(PYTHON) scripts/timing_report.py run $$(REPORT_FLAGS_$(1)) --name $(1)-seed$(2) \
+	  --out $$(FLOW_DIR)/$(1)/seed$(2)/timing.rst $$(FLOW_DIR)/$(1)/seed$(2)
+
+.PHONY: flow-pnr-$(1)-seed$(2) flow-report-$(1)-seed$(2)
+endef
+
+$(foreach run,validator pass full,$(foreach seed,$(SEEDS),$(eval $(call pnr_seed,$(run),$(seed)))))
+$(eval $(call pnr_seed,full-trial,$(COMMITTED_SEED)))
+
+# ============================================================================
+# Seed sets and sign-off
+# ============================================================================
+# The seeds run side by side, one nextpnr each. A failing seed must not stop
+# the others, so the seed set runs with -k and the verdict comes from the
+# summary, which needs the committed seed and at least one other to pass.
+
+# run name
+seed_summary = $(PYTHON) scripts/timing_report.py summary $(REPORT_FLAGS_$(1)) --committed $(COMMITTED_SEED) --out $(FLOW_DIR)/$(1)/seeds.rst $(foreach seed,$(SEEDS),$(FLOW_DIR)/$(1)/seed$(seed))
+
+# run name
+crossing_check = $(PYTHON) scripts/crossing_check.py --table doc/clocking.rst --map flow/crossings.txt --out $(FLOW_DIR)/$(1)/crossings.rst $(FLOW_DIR)/$(1)/seed$(COMMITTED_SEED)/report.json
+
+pnr-validator: flow-synth-validator
+	-$(SUBMAKE) -k -j$(words $(SEEDS)) \
+	  $(foreach seed,$(SEEDS),flow-report-validator-seed$(seed))
+	$(call seed_summary,validator)
+
+pnr-pass: flow-synth-pass
+	-$(SUBMAKE) -k -j$(words $(SEEDS)) \
+	  $(foreach seed,$(SEEDS),flow-report-pass-seed$(seed))
+	status=0; \
+	$(call seed_summary,pass) || status=1; \
+	$(call crossing_check,pass) || status=1; \
+	exit $$status
+	$(STAGE) $(FLOW_DIR)/pass/pack.stamp $(FLOW_DIR)/pass/seed$(COMMITTED_SEED)/mdp.config -- \
+	  ecppack --compress $(FLOW_DIR)/pass/seed$(COMMITTED_SEED)/mdp.config $(FLOW_DIR)/pass/mdp_top.bit
+
+pnr-full: flow-report-full-trial-seed$(COMMITTED_SEED)
+
+pnr-full-signoff: flow-synth-full
+	-$(SUBMAKE) -k -j$(words $(SEEDS)) \
+	  $(foreach seed,$(SEEDS),flow-report-full-seed$(seed))
+	status=0; \
+	$(call seed_summary,full) || status=1; \
+	$(call crossing_check,full) || status=1; \
+	exit $$status
+	$(STAGE) $(FLOW_DIR)/full/pack.stamp $(FLOW_DIR)/full/seed$(COMMITTED_SEED)/mdp.config -- \
+	  ecppack --compress $(FLOW_DIR)/full/seed$(COMMITTED_SEED)/mdp.config $(FLOW_DIR)/full/mdp_top.bit
+
+# ============================================================================
+# Release
+# ============================================================================
+# A release is built from a clean checkout, so that every figure belongs to
+# one commit. Both hooks are commands of the verification testbenches, and
+# an empty hook fails because a check that cannot run is never a pass.
+
+flow-check-tree:
+	@test -z "$(SLANG_OPTIONS)" || { echo "release: SLANG_OPTIONS must be empty"; exit 1; }
+	@test -z "$$(git status --porcelain)" || \
+	  { echo "release: the work tree differs from its commit"; git status --short; exit 1; }
+
+release: flow-check-tree
+	$(SUBMAKE) pnr-full-signoff
+	$(SUBMAKE) flow-netlist-full
+	@test -n "$(NETLIST_SMOKE)" || { echo "release: NETLIST_SMOKE is not set, so the netlist smoke test cannot run"; exit 1; }
+	NETLIST=$(abspath $(FLOW_DIR)/full/mdp_top_netlist.v) CELLS_SIM=$(CELLS_SIM) $(NETLIST_SMOKE)
+	@test -n "$(FOUR_STATE)" || { echo "release: FOUR_STATE is not set, so the Icarus four-state run cannot run"; exit 1; }
+	$(FOUR_STATE)
+	mkdir -p $(FLOW_DIR)/release
+	{ echo "commit $$(git rev-parse HEAD)"; \
+	  echo "bitstream $(FLOW_DIR)/full/mdp_top.bit"; \
+	  cat $(FLOW_DIR)/full/seeds.rst $(FLOW_DIR)/full/crossings.rst; } > $(FLOW_DIR)/release/summary.txt
+	@echo "release: passed, summary in $(FLOW_DIR)/release/summary.txt"

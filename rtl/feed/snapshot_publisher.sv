@@ -1,0 +1,320 @@
+// ============================================================================
+// snapshot_publisher.sv : book walk to Snapshot entries
+// ============================================================================
+
+module snapshot_publisher
+  import mdp_pkg::*;
+  import fast_pkg::*;
+  import fast_templates_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        enable,
+  input  logic [2:0]  chan_rst,
+
+  output logic        snap_req_valid [3],
+  input  logic        snap_req_ready [3],
+  output logic [7:0]  snap_instrument,
+  input  logic        snap_done [3],
+  input  logic [31:0] snap_iseq [3],
+  input  logic [63:0] snap_cseq [3],
+  input  logic [3:0]  snap_status [3],
+  output logic [4:0]  snap_rd_index,
+  input  level_t      snap_rd_level [3],
+
+  output logic        ent_valid,
+  input  logic        ent_ready,
+  output logic [63:0] ent_data,
+  output logic [3:0]  ent_bytes,
+  output logic        ent_last,
+  output logic        ent_close,
+  output logic [6:0]  ent_tid
+);
+
+  if (SNAPSHOT_TID != TID_SNAPSHOT) begin : template_check
+    $error("snapshot_publisher: template ID differs from mdp_pkg");
+  end
+
+  typedef enum logic [3:0] {
+    IDLE,
+    REQUEST,
+    WAIT,
+    SCAN,
+    HEAD,
+    LEVEL_ADDRESS,
+    LEVEL_READ,
+    LEVEL_EMIT,
+    ASK_LENGTH,
+    FINISH,
+    NEXT
+  } state_t;
+
+  // ==========================================================================
+  // Walk position and capture read
+  // ==========================================================================
+  state_t        state;
+  logic [1:0]    channel;
+  logic [3:0]    step;
+  logic [5:0]    scan_count;
+  logic          scan_valid;
+  logic          scan_ask;
+  logic [4:0]    remaining;
+  logic [31:0]   base;
+  field_source_t source;
+
+  level_t        level;
+  logic          channel_reset;
+  logic          done;
+  logic          request_ready;
+
+  always_comb begin
+    level         = snap_rd_level[0];
+    channel_reset = chan_rst[0];
+    done          = snap_done[0];
+    request_ready = snap_req_ready[0];
+    for (int c = 1; c < 3; c++)
+      if (channel == 2'(c)) begin
+        level         = snap_rd_level[c];
+        channel_reset = chan_rst[c];
+        done          = snap_done[c];
+        request_ready = snap_req_ready[c];
+      end
+  end
+
+  // ==========================================================================
+  // Token register into the gearbox
+  // ==========================================================================
+  logic       token_valid;
+  logic       token_ready;
+  chunk_t     token_chunk;
+  logic       token_finish;
+  logic       token_free;
+  chunk_t     next_chunk;
+  logic [3:0] last_step;
+  logic       ask_side;
+
+  assign token_free = !token_valid || token_ready;
+
+  always_comb begin
+    next_chunk = snapshot_head_chunk(step, source);
+    last_step  = 4'(SNAPSHOT_HEAD_CHUNKS - 1);
+    case (state)
+      LEVEL_EMIT: begin
+        next_chunk = ask_side ? snapshot_ask_levels_chunk(step, source)
+                              : snapshot_bid_levels_chunk(step, source);
+        last_step  = ask_side ? 4'(SNAPSHOT_ASK_LEVELS_CHUNKS - 1)
+                              : 4'(SNAPSHOT_BID_LEVELS_CHUNKS - 1);
+      end
+      ASK_LENGTH: begin
+        next_chunk = snapshot_ask_levels_length_chunk(step, source);
+        last_step  = 4'(SNAPSHOT_ASK_LEVELS_LENGTH_CHUNKS - 1);
+      end
+      default: ;
+    endcase
+  end
+
+  // ==========================================================================
+  // Walk
+  // ==========================================================================
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      state           <= IDLE;
+      channel         <= 2'd0;
+      snap_instrument <= 8'd0;
+      snap_rd_index   <= 5'd0;
+      for (int c = 0; c < 3; c++)
+        snap_req_valid[c] <= 1'b0;
+      step            <= 4'd0;
+      scan_count      <= 6'd0;
+      scan_valid      <= 1'b0;
+      scan_ask        <= 1'b0;
+      remaining       <= 5'd0;
+      ask_side        <= 1'b0;
+      base            <= 32'd0;
+      token_valid     <= 1'b0;
+      token_chunk     <= '0;
+      token_finish    <= 1'b0;
+    end else begin
+      if (token_valid && token_ready)
+        token_valid <= 1'b0;
+
+      case (state)
+        IDLE:
+          if (enable) begin
+            if (channel_reset)
+              state <= NEXT;
+            else begin
+              snap_req_valid[channel] <= 1'b1;
+              state                   <= REQUEST;
+            end
+          end
+
+        // a channel reset drops the request, the validator will not answer it
+        REQUEST:
+          if (channel_reset) begin
+            snap_req_valid[channel] <= 1'b0;
+            state                   <= NEXT;
+          end else if (request_ready) begin
+            snap_req_valid[channel] <= 1'b0;
+            state                   <= WAIT;
+          end
+
+        WAIT:
+          if (channel_reset)
+            state <= NEXT;
+          else if (done) begin
+            scan_count    <= 6'd0;
+            scan_valid    <= 1'b0;
+            snap_rd_index <= 5'd0;
+            state         <= SCAN;
+          end
+
+        // count occupied levels of each side, one read a cycle
+        SCAN: begin
+          scan_count    <= scan_count + 6'd1;
+          scan_valid    <= scan_count < 6'd32;
+          scan_ask      <= snap_rd_index[4];
+          snap_rd_index <= snap_rd_index + 5'd1;
+          if (scan_count == 6'd32) begin
+            step  <= 4'd0;
+            base  <= 32'd0;
+            state <= HEAD;
+          end
+        end
+
+        HEAD:
+          if (token_free) begin
+            token_valid  <= 1'b1;
+            token_chunk  <= next_chunk;
+            token_finish <= 1'b0;
+            step         <= step + 4'd1;
+            if (step == last_step) begin
+              snap_rd_index <= 5'd0;
+              ask_side      <= 1'b0;
+              remaining     <= source.bid_count;
+              state         <= LEVEL_ADDRESS;
+            end
+          end
+
+        // A side ends when its occupied levels are sent or its sixteenth
+        // level is read, so a count that disagrees with the row cannot hang
+        // the walk.
+        LEVEL_ADDRESS:
+          if (remaining == 5'd0) begin
+            if (!ask_side) begin
+              step          <= 4'd0;
+              snap_rd_index <= 5'd16;
+              ask_side      <= 1'b1;
+              remaining     <= source.ask_count;
+              state         <= ASK_LENGTH;
+            end else
+              state <= FINISH;
+          end else
+            state <= LEVEL_READ;
+
+        LEVEL_READ:
+          if (level.size != 32'd0) begin
+            base         <= level.price;
+            remaining    <= remaining - 5'd1;
+            step         <= 4'd0;
+            state        <= LEVEL_EMIT;
+          end else begin
+            snap_rd_index <= snap_rd_index + 5'd1;
+            if (snap_rd_index[3:0] == 4'hF)
+              remaining <= 5'd0;
+            state         <= LEVEL_ADDRESS;
+          end
+
+        LEVEL_EMIT:
+          if (token_free) begin
+            token_valid  <= 1'b1;
+            token_chunk  <= next_chunk;
+            token_finish <= 1'b0;
+            step         <= step + 4'd1;
+            if (step == last_step) begin
+              snap_rd_index <= snap_rd_index + 5'd1;
+              if (snap_rd_index[3:0] == 4'hF)
+                remaining <= 5'd0;
+              state         <= LEVEL_ADDRESS;
+            end
+          end
+
+        ASK_LENGTH:
+          if (token_free) begin
+            token_valid  <= 1'b1;
+            token_chunk  <= next_chunk;
+            token_finish <= 1'b0;
+            step         <= step + 4'd1;
+            if (step == last_step)
+              state <= LEVEL_ADDRESS;
+          end
+
+        FINISH:
+          if (token_free) begin
+            token_valid  <= 1'b1;
+            token_chunk  <= '0;
+            token_finish <= 1'b1;
+            state        <= NEXT;
+          end
+
+        NEXT: begin
+          snap_instrument <= snap_instrument + 8'd1;
+          if (snap_instrument == 8'd255)
+            channel <= channel == 2'd2 ? 2'd0 : channel + 2'd1;
+          state <= IDLE;
+        end
+
+        default:
+          state <= IDLE;
+      endcase
+    end
+
+  // ==========================================================================
+  // Entry fields
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (state == WAIT && done) begin
+      source            <= '0;
+      source.pmap       <= PMAP_PLAIN;
+      source.tid        <= SNAPSHOT_TID;
+      source.channel    <= channel;
+      source.instrument <= snap_instrument;
+      source.iseq       <= snap_iseq[channel];
+      source.cseq       <= snap_cseq[channel];
+      source.status     <= snap_status[channel];
+    end
+
+    if (state == SCAN && scan_valid && level.size != 32'd0) begin
+      if (scan_ask)
+        source.ask_count <= source.ask_count + 5'd1;
+      else
+        source.bid_count <= source.bid_count + 5'd1;
+    end
+
+    if (state == LEVEL_READ) begin
+      source.price <= {1'b0, level.price} - {1'b0, base};
+      source.size  <= level.size;
+    end
+  end
+
+  // ==========================================================================
+  // Gearbox
+  // ==========================================================================
+  entry_gearbox gearbox (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (token_valid),
+    .in_ready  (token_ready),
+    .in_chunk  (token_chunk),
+    .in_finish (token_finish),
+    .in_close  (1'b1),
+    .in_tid    (SNAPSHOT_TID),
+    .ent_valid (ent_valid),
+    .ent_ready (ent_ready),
+    .ent_data  (ent_data),
+    .ent_bytes (ent_bytes),
+    .ent_last  (ent_last),
+    .ent_close (ent_close),
+    .ent_tid   (ent_tid));
+
+endmodule

@@ -1,0 +1,298 @@
+// ============================================================================
+// feed_packer.sv : entry packer and feed buffer writer
+// ============================================================================
+
+module feed_packer
+  import tx_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  // entry stream
+  input  logic        ent_valid,
+  output logic        ent_ready,
+  input  logic [63:0] ent_data,
+  input  logic [3:0]  ent_bytes,
+  input  logic        ent_last,
+  input  logic        ent_close,
+  input  logic [6:0]  ent_tid,
+
+  // buffer write port
+  output logic        buffer_write,
+  output logic [10:0] buffer_address,
+  output logic [31:0] buffer_data,
+
+  // descriptors, read in the transmit domain
+  input  logic [2:0]                 descriptor_index,
+  output logic [DESCRIPTOR_BITS-1:0] descriptor,
+  output logic [3:0]                 write_gray,
+  input  logic [3:0]                 retire_gray,
+
+  // flush handshake
+  output logic        flush_request,
+  input  logic        flush_acknowledge
+);
+
+  typedef enum logic [1:0] {
+    FLUSH_REQUEST,
+    FLUSH_RELEASE,
+    RUN
+  } run_t;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    FILL,
+    DRAIN,
+    HEAD_SEQUENCE,
+    HEAD_COUNT
+  } pack_t;
+
+  run_t        run_state;
+  pack_t       pack_state;
+
+  logic [95:0] stage;
+  logic [3:0]  fill;
+  logic [10:0] start;
+  logic [10:0] write_address;
+  logic [10:0] head;
+  logic [10:0] length;
+  logic [6:0]  count;
+  logic        first_word;
+  logic [23:0] header_word;
+  logic [26:0] sum;
+  logic [31:0] packet_sequence;
+  logic [3:0]  retired;
+  logic [10:0] used;
+  logic        space_ok;
+
+  // Kept through channel and core resets so that the pointer seen by the
+  // reader never jumps. Both sides agree again through the flush handshake.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0]  write_count = '0;
+  logic [3:0]  write_gray_q = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  logic [DESCRIPTOR_BITS-1:0] descriptor_ram [0:DESCRIPTORS-1];
+  logic [8:0]                 words_ram      [0:DESCRIPTORS-1];
+
+  // ==========================================================================
+  // Crossings
+  // ==========================================================================
+  logic [3:0] retire_sync;
+  logic       acknowledge_sync;
+
+  tx_sync #(.WIDTH(4)) retire_synchronizer (.clk(clk), .in(retire_gray), .out(retire_sync));
+  tx_sync #(.WIDTH(1)) flush_synchronizer  (.clk(clk), .in(flush_acknowledge), .out(acknowledge_sync));
+
+  logic [3:0] retire_count;
+  assign retire_count = gray2bin4(retire_sync);
+
+  // ==========================================================================
+  // Staging
+  // ==========================================================================
+  logic        accept;
+  logic        opening;
+  logic        write_word;
+  logic [95:0] shifted;
+  logic [3:0]  shifted_fill;
+  logic [95:0] base;
+  logic [3:0]  base_fill;
+  logic [63:0] masked;
+  logic [95:0] merged;
+  logic [3:0]  merged_fill;
+
+  assign ent_ready = (run_state == RUN) &&
+                     (((pack_state == IDLE) && space_ok) ||
+                      ((pack_state == FILL) && (fill <= 4'd8)));
+  assign accept    = ent_valid && ent_ready;
+  assign opening   = accept && (pack_state == IDLE);
+
+  // The stage keeps at most four bytes after a word leaves, so a beat of up
+  // to eight bytes always fits in its twelve.
+  always_comb begin
+    write_word   = ((pack_state == FILL) && (fill >= 4'd4)) ||
+                   ((pack_state == DRAIN) && (fill != 4'd0));
+    shifted      = write_word ? {stage[63:0], 32'h0} : stage;
+    shifted_fill = write_word ? ((fill >= 4'd4) ? fill - 4'd4 : 4'd0) : fill;
+
+    base         = opening ? {8'hC0, 1'b1, ent_tid, 8'h00, 72'h0} : shifted;
+    base_fill    = opening ? 4'd3 : shifted_fill;
+
+    masked       = ent_data & ~(64'hFFFF_FFFF_FFFF_FFFF >> {ent_bytes, 3'b000});
+    merged       = accept ? base | ({masked, 32'h0} >> {base_fill, 3'b000}) : base;
+    merged_fill  = accept ? base_fill + ent_bytes : base_fill;
+  end
+
+  // ==========================================================================
+  // Free space and retirement
+  // ==========================================================================
+  logic        retiring;
+  logic        closing;
+  logic [8:0]  close_words;
+  logic [10:0] used_next;
+  logic [3:0]  write_count_next;
+  logic [3:0]  retired_next;
+
+  assign retiring         = (run_state == RUN) && (retired != retire_count);
+  assign closing          = (pack_state == HEAD_COUNT);
+  assign close_words      = 9'((length + 11'd3) >> 2);
+  assign used_next        = used + (closing ? 11'(close_words) : 11'd0)
+                                 - (retiring ? 11'(words_ram[retired[2:0]]) : 11'd0);
+  assign write_count_next = write_count + (closing ? 4'd1 : 4'd0);
+  assign retired_next     = retired + (retiring ? 4'd1 : 4'd0);
+
+  // ==========================================================================
+  // Payload sum
+  // ==========================================================================
+  logic [16:0] sum_fold;
+  logic [15:0] sum_final;
+
+  assign sum_fold  = {1'b0, sum[15:0]} + {6'd0, sum[26:16]};
+  assign sum_final = sum_fold[15:0] + {15'd0, sum_fold[16]};
+
+  // ==========================================================================
+  // Packer
+  // ==========================================================================
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      run_state      <= FLUSH_REQUEST;
+      pack_state     <= IDLE;
+      stage          <= '0;
+      fill           <= '0;
+      start          <= '0;
+      write_address  <= '0;
+      head           <= '0;
+      length         <= '0;
+      count          <= '0;
+      first_word     <= 1'b0;
+      header_word    <= '0;
+      sum            <= '0;
+      retired        <= '0;
+      used           <= '0;
+      space_ok       <= 1'b0;
+      buffer_write   <= 1'b0;
+      buffer_address <= '0;
+      buffer_data    <= '0;
+    end else begin
+      buffer_write <= 1'b0;
+
+      // flush handshake
+      unique case (run_state)
+        FLUSH_REQUEST:
+          if (acknowledge_sync) run_state <= FLUSH_RELEASE;
+        FLUSH_RELEASE:
+          if (!acknowledge_sync) begin
+            run_state <= RUN;
+            retired   <= write_count;
+            used      <= '0;
+            head      <= '0;
+          end
+        default: begin
+          retired <= retired_next;
+          used    <= used_next;
+        end
+      endcase
+
+      space_ok <= (run_state == RUN) && (used_next <= 11'(OPEN_LIMIT)) &&
+                  ((write_count_next - retired_next) < 4'(DESCRIPTORS));
+
+      stage <= merged;
+      fill  <= merged_fill;
+
+      if (write_word) begin
+        buffer_write   <= 1'b1;
+        buffer_address <= write_address;
+        buffer_data    <= stage[95:64];
+        write_address  <= next_word(write_address);
+        sum            <= sum + 27'(stage[95:80]) + 27'(stage[79:64]);
+        if (first_word) header_word <= {stage[95:80], stage[71:64]};
+        first_word     <= 1'b0;
+      end
+
+      unique case (pack_state)
+        IDLE:
+          if (opening) begin
+            pack_state    <= pack_t'((ent_last && ent_close) ? DRAIN : FILL);
+            start         <= head;
+            write_address <= next_word(head);
+            length        <= 11'd7 + 11'(ent_bytes);
+            count         <= {6'd0, ent_last};
+            first_word    <= 1'b1;
+            sum           <= '0;
+          end
+
+        FILL:
+          if (accept) begin
+            length <= length + 11'(ent_bytes);
+            count  <= count + {6'd0, ent_last};
+            if (ent_last && ent_close) pack_state <= DRAIN;
+          end
+
+        DRAIN:
+          if (shifted_fill == 4'd0) pack_state <= HEAD_SEQUENCE;
+
+        HEAD_SEQUENCE: begin
+          buffer_write   <= 1'b1;
+          buffer_address <= start;
+          buffer_data    <= packet_sequence;
+          sum            <= sum + 27'(packet_sequence[31:16]) + 27'(packet_sequence[15:0]) +
+                            27'({1'b1, count, 8'h00});
+          pack_state     <= HEAD_COUNT;
+        end
+
+        HEAD_COUNT: begin
+          buffer_write   <= 1'b1;
+          buffer_address <= next_word(start);
+          buffer_data    <= {header_word[23:8], 1'b1, count, header_word[7:0]};
+          head           <= write_address;
+          pack_state     <= IDLE;
+        end
+
+        default: pack_state <= IDLE;
+      endcase
+    end
+
+  // ==========================================================================
+  // Packet packet_sequence
+  // ==========================================================================
+
+  // A channel or core reset restarts the count at zero, so members see the
+  // restart together with the all-quarantined status entry that follows.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)          packet_sequence <= 32'd0;
+    else if (closing) packet_sequence <= packet_sequence + 32'd1;
+
+  // ==========================================================================
+  // Descriptor FIFO
+  // ==========================================================================
+  always_ff @(posedge clk)
+    if (closing) begin
+      descriptor_ram[write_count[2:0]] <= {start, length, sum_final};
+      words_ram[write_count[2:0]]      <= close_words;
+    end
+
+  // The Gray count follows the descriptor write by one cycle, so the entry is
+  // settled before the reader can see it.
+  always_ff @(posedge clk) begin
+    write_count  <= write_count_next;
+    write_gray_q <= bin2gray4(write_count);
+  end
+
+  assign descriptor    = descriptor_ram[descriptor_index];
+  assign write_gray    = write_gray_q;
+  assign flush_request = (run_state == FLUSH_REQUEST);
+
+`ifndef SYNTHESIS
+  // ==========================================================================
+  // Producer limits
+  // ==========================================================================
+  always_ff @(posedge clk)
+    if (closing) begin
+      assert (length <= 11'(LARGEST_BYTES))
+        else $error("feed_packer: datagram of %0d bytes", length);
+      assert (count != 7'd0 && count <= 7'd64)
+        else $error("feed_packer: datagram of %0d entries", count);
+    end
+`endif
+
+endmodule

@@ -1,0 +1,190 @@
+// ============================================================================
+// feed_pair.sv : packer, feed buffer and A/B transmit pair
+// ============================================================================
+
+module feed_pair #(
+  parameter int PAIR         = 0,
+  parameter int ROUTE_STAGES = 1
+) (
+  input  logic               core_clk,
+  input  logic               core_rst,
+  input  logic               chan_rst,
+
+  // entry stream
+  input  logic               ent_valid,
+  output logic               ent_ready,
+  input  logic [63:0]        ent_data,
+  input  logic [3:0]         ent_bytes,
+  input  logic               ent_last,
+  input  logic               ent_close,
+  input  logic [6:0]         ent_tid,
+
+  // port registers, A and B
+  input  mdp_pkg::port_cfg_t cfg_a,
+  input  mdp_pkg::port_cfg_t cfg_b,
+
+  // transmit domain and pins, index 0 is A
+  input  logic               tx_clk,
+  input  logic               tx_rst,
+  output logic [1:0]         txc,
+  output logic [1:0]         tx_ctl,
+  output logic [7:0]         txd,
+
+  // counters, core domain
+  output logic [31:0]        cnt_datagrams,
+  output logic [31:0]        cnt_frames_a,
+  output logic [31:0]        cnt_frames_b
+);
+
+  import tx_pkg::*;
+
+  // ==========================================================================
+  // Packer, core domain
+  // ==========================================================================
+  logic                       flush_rst;
+  logic                       buffer_write;
+  logic [10:0]                buffer_write_address;
+  logic [31:0]                buffer_write_data;
+  logic [2:0]                 descriptor_index;
+  logic [DESCRIPTOR_BITS-1:0] descriptor;
+  logic [3:0]                 write_gray;
+  logic [3:0]                 retire_gray;
+  logic                       flush_request;
+  logic                       flush_acknowledge;
+
+  assign flush_rst = core_rst | chan_rst;
+
+  feed_packer packer (
+    .clk               (core_clk),
+    .rst               (flush_rst),
+    .ent_valid         (ent_valid),
+    .ent_ready         (ent_ready),
+    .ent_data          (ent_data),
+    .ent_bytes         (ent_bytes),
+    .ent_last          (ent_last),
+    .ent_close         (ent_close),
+    .ent_tid           (ent_tid),
+    .buffer_write      (buffer_write),
+    .buffer_address    (buffer_write_address),
+    .buffer_data       (buffer_write_data),
+    .descriptor_index  (descriptor_index),
+    .descriptor        (descriptor),
+    .write_gray        (write_gray),
+    .retire_gray       (retire_gray),
+    .flush_request     (flush_request),
+    .flush_acknowledge (flush_acknowledge)
+  );
+
+  // ==========================================================================
+  // Feed buffer
+  // ==========================================================================
+  logic [10:0] buffer_read_address;
+  logic [31:0] buffer_read_data;
+
+  feed_buffer buffer (
+    .write_clk     (core_clk),
+    .write_enable  (buffer_write),
+    .write_address (buffer_write_address),
+    .write_data    (buffer_write_data),
+    .read_clk      (tx_clk),
+    .read_address  (buffer_read_address),
+    .read_data     (buffer_read_data)
+  );
+
+  // ==========================================================================
+  // Reader, transmit domain
+  // ==========================================================================
+  logic        ready_a;
+  logic        ready_b;
+  logic        active_a;
+  logic        active_b;
+  logic [10:0] frame_length;
+  logic [15:0] frame_sum;
+  phase_t      stream_phase;
+  logic [5:0]  stream_index;
+  logic [7:0]  stream_payload;
+  logic [31:0] tx_datagrams;
+  logic [31:0] tx_frames_a;
+  logic [31:0] tx_frames_b;
+
+  feed_reader #(.ROUTE_STAGES(ROUTE_STAGES)) reader (
+    .clk               (tx_clk),
+    .rst               (tx_rst),
+    .descriptor_index  (descriptor_index),
+    .descriptor        (descriptor),
+    .write_gray        (write_gray),
+    .retire_gray       (retire_gray),
+    .flush_request     (flush_request),
+    .flush_acknowledge (flush_acknowledge),
+    .buffer_address    (buffer_read_address),
+    .buffer_data       (buffer_read_data),
+    .ready_a           (ready_a),
+    .ready_b           (ready_b),
+    .active_a          (active_a),
+    .active_b          (active_b),
+    .frame_length      (frame_length),
+    .frame_sum         (frame_sum),
+    .stream_phase      (stream_phase),
+    .stream_index      (stream_index),
+    .stream_payload    (stream_payload),
+    .datagrams         (tx_datagrams),
+    .frames_a          (tx_frames_a),
+    .frames_b          (tx_frames_b)
+  );
+
+  // ==========================================================================
+  // MACs
+  // ==========================================================================
+  feed_mac #(.ROUTE_STAGES(ROUTE_STAGES)) mac_a (
+    .clk            (tx_clk),
+    .rst            (tx_rst),
+    .cfg            (cfg_a),
+    .ready          (ready_a),
+    .active         (active_a),
+    .frame_length   (frame_length),
+    .frame_sum      (frame_sum),
+    .stream_phase   (stream_phase),
+    .stream_index   (stream_index),
+    .stream_payload (stream_payload),
+    .txc            (txc[0]),
+    .tx_ctl         (tx_ctl[0]),
+    .txd            (txd[3:0])
+  );
+
+  feed_mac #(.ROUTE_STAGES(ROUTE_STAGES)) mac_b (
+    .clk            (tx_clk),
+    .rst            (tx_rst),
+    .cfg            (cfg_b),
+    .ready          (ready_b),
+    .active         (active_b),
+    .frame_length   (frame_length),
+    .frame_sum      (frame_sum),
+    .stream_phase   (stream_phase),
+    .stream_index   (stream_index),
+    .stream_payload (stream_payload),
+    .txc            (txc[1]),
+    .tx_ctl         (tx_ctl[1]),
+    .txd            (txd[7:4])
+  );
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+  count_snapshot #(.WIDTH(96)) counters (
+    .tx_clk     (tx_clk),
+    .tx_count   ({tx_datagrams, tx_frames_a, tx_frames_b}),
+    .core_clk   (core_clk),
+    .core_rst   (core_rst),
+    .core_count ({cnt_datagrams, cnt_frames_a, cnt_frames_b})
+  );
+
+  // ==========================================================================
+  // Parameter checks
+  // ==========================================================================
+
+  // the frame must retire inside the inter-frame gap
+  if (ROUTE_STAGES < 1 || ROUTE_STAGES > 5) begin : g_route_check
+    $error("feed_pair %0d: ROUTE_STAGES must be 1 to 5", PAIR);
+  end
+
+endmodule

@@ -1,0 +1,278 @@
+// ============================================================================
+// feed_reader.sv : descriptor reader and frame sequencer
+// ============================================================================
+
+module feed_reader
+  import tx_pkg::*;
+#(
+  parameter int ROUTE_STAGES = 1
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  // descriptors, written in the core domain
+  output logic [2:0]                 descriptor_index,
+  input  logic [DESCRIPTOR_BITS-1:0] descriptor,
+  input  logic [3:0]                 write_gray,
+  output logic [3:0]                 retire_gray,
+
+  // flush handshake
+  input  logic        flush_request,
+  output logic        flush_acknowledge,
+
+  // buffer read port
+  output logic [10:0] buffer_address,
+  input  logic [31:0] buffer_data,
+
+  // ports
+  input  logic        ready_a,
+  input  logic        ready_b,
+  output logic        active_a,
+  output logic        active_b,
+  output logic [10:0] frame_length,
+  output logic [15:0] frame_sum,
+
+  // byte stream to both MACs
+  output phase_t      stream_phase,
+  output logic [5:0]  stream_index,
+  output logic [7:0]  stream_payload,
+
+  // counters
+  output logic [31:0] datagrams,
+  output logic [31:0] frames_a,
+  output logic [31:0] frames_b
+);
+
+  // buffer read, bank output, stream, route, header word, byte and output
+  localparam int RETIRE_DELAY = 6 + ROUTE_STAGES;
+
+  // ==========================================================================
+  // Crossings
+  // ==========================================================================
+  logic [3:0] write_sync;
+  logic       flush_sync;
+
+  tx_sync #(.WIDTH(4)) write_synchronizer (.clk(clk), .in(write_gray), .out(write_sync));
+  tx_sync #(.WIDTH(1)) flush_synchronizer (.clk(clk), .in(flush_request), .out(flush_sync));
+
+  // Kept through a transmit-domain reset, so the datagram in progress is sent
+  // again and none that has already gone out is repeated.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] write_count = '0;
+  logic [3:0] retire = '0;
+  logic [3:0] retire_gray_q = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk)
+    write_count <= gray2bin4(write_sync);
+
+  // ==========================================================================
+  // Sequencer
+  // ==========================================================================
+  phase_t      phase;
+  logic [10:0] count;
+  logic [10:0] read_word;
+  logic [1:0]  read_lane;
+  logic        available;
+  logic        available_q;
+  logic        flush_load;
+  logic [3:0]  retire_next;
+  logic        frame_end;
+  logic        retire_now;
+  logic        skip;
+  logic [RETIRE_DELAY-1:0] retire_delay;
+  logic [10:0] payload_end;
+  logic        short_payload;
+
+  assign available  = available_q && !flush_sync;
+  assign frame_end  = (phase == PHASE_FCS) && (count == 11'd3);
+  assign retire_now = retire_delay[RETIRE_DELAY-1] || skip;
+
+  assign descriptor_index = retire[2:0];
+  assign buffer_address   = read_word;
+
+  // A reset can cut a frame, so the sequencer leaves it through a full gap.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      phase             <= PHASE_GAP;
+      count             <= '0;
+      read_word         <= '0;
+      read_lane         <= '0;
+      frame_length      <= '0;
+      frame_sum         <= '0;
+      active_a          <= 1'b0;
+      active_b          <= 1'b0;
+      skip              <= 1'b0;
+      flush_acknowledge <= 1'b0;
+    end else begin
+      skip <= 1'b0;
+      if (!flush_sync) flush_acknowledge <= 1'b0;
+
+      unique case (phase)
+        PHASE_IDLE:
+          if (flush_sync && !skip) begin
+            flush_acknowledge <= 1'b1;
+          end else if (available && !skip) begin
+            {frame_length, frame_sum} <= descriptor[26:0];
+            active_a <= ready_a;
+            active_b <= ready_b;
+            if (ready_a || ready_b) begin
+              phase     <= PHASE_PREAMBLE;
+              count     <= '0;
+              read_word <= descriptor[DESCRIPTOR_BITS-1 -: 11];
+              read_lane <= '0;
+            end else begin
+              skip <= 1'b1;
+            end
+          end
+
+        PHASE_PREAMBLE: begin
+          count <= count + 11'd1;
+          if (count == 11'd7) begin
+            phase <= PHASE_HEADER;
+            count <= '0;
+          end
+        end
+
+        PHASE_HEADER: begin
+          count <= count + 11'd1;
+          if (count == 11'(HEADER_BYTES - 1)) begin
+            phase <= PHASE_PAYLOAD;
+            count <= '0;
+          end
+        end
+
+        PHASE_PAYLOAD: begin
+          count     <= count + 11'd1;
+          read_lane <= read_lane + 2'd1;
+          if (read_lane == 2'd3) read_word <= next_word(read_word);
+          if (count == payload_end) begin
+            if (short_payload) begin
+              phase <= PHASE_PAD;
+            end else begin
+              phase <= PHASE_FCS;
+              count <= '0;
+            end
+          end
+        end
+
+        PHASE_PAD: begin
+          count <= count + 11'd1;
+          if (count == 11'(PAYLOAD_MIN - 1)) begin
+            phase <= PHASE_FCS;
+            count <= '0;
+          end
+        end
+
+        PHASE_FCS: begin
+          count <= count + 11'd1;
+          if (count == 11'd3) begin
+            phase <= PHASE_GAP;
+            count <= '0;
+          end
+        end
+
+        // the idle cycle that loads the next descriptor ends the gap
+        PHASE_GAP: begin
+          count <= count + 11'd1;
+          if (count == 11'(GAP_BYTES - 2)) phase <= PHASE_IDLE;
+        end
+
+        default: phase <= PHASE_IDLE;
+      endcase
+
+      if (retire_now) begin
+        active_a <= 1'b0;
+        active_b <= 1'b0;
+      end
+    end
+
+  // Both follow the descriptor load and are settled long before the payload.
+  always_ff @(posedge clk) begin
+    payload_end   <= frame_length - 11'd1;
+    short_payload <= (frame_length < 11'(PAYLOAD_MIN));
+  end
+
+  // ==========================================================================
+  // Retirement
+  // ==========================================================================
+
+  // A frame retires in the cycle that its last FCS byte enters the ODDRX1F
+  // cells, so a reset before then sends it again and a reset after it cannot.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) retire_delay <= '0;
+    else     retire_delay <= {retire_delay[RETIRE_DELAY-2:0], frame_end};
+
+  assign flush_load  = (phase == PHASE_IDLE) && flush_sync && !skip;
+  assign retire_next = flush_load ? write_count : retire + {3'd0, retire_now};
+
+  always_ff @(posedge clk) begin
+    retire        <= retire_next;
+    retire_gray_q <= bin2gray4(retire);
+  end
+
+  // Compared with the next retire count, so it is exact in every cycle
+  // except the one after a skip, which the sequencer does not load in.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) available_q <= 1'b0;
+    else     available_q <= (write_count != retire_next);
+
+  assign retire_gray = retire_gray_q;
+
+  // ==========================================================================
+  // Stream stages
+  // ==========================================================================
+  phase_t     lookup_phase;
+  logic [5:0] lookup_index;
+  logic [1:0] lookup_lane;
+  phase_t     bank_phase;
+  logic [5:0] bank_index;
+  logic [1:0] bank_lane;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      lookup_phase   <= PHASE_IDLE;
+      lookup_index   <= '0;
+      lookup_lane    <= '0;
+      bank_phase     <= PHASE_IDLE;
+      bank_index     <= '0;
+      bank_lane      <= '0;
+      stream_phase   <= PHASE_IDLE;
+      stream_index   <= '0;
+      stream_payload <= '0;
+    end else begin
+      lookup_phase   <= phase;
+      lookup_index   <= count[5:0];
+      lookup_lane    <= read_lane;
+      bank_phase     <= lookup_phase;
+      bank_index     <= lookup_index;
+      bank_lane      <= lookup_lane;
+      stream_phase   <= bank_phase;
+      stream_index   <= bank_index;
+      stream_payload <= buffer_data[{~bank_lane, 3'b000} +: 8];
+    end
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      datagrams <= '0;
+      frames_a  <= '0;
+      frames_b  <= '0;
+    end else if (retire_now) begin
+      datagrams <= datagrams + 32'd1;
+      if (active_a) frames_a <= frames_a + 32'd1;
+      if (active_b) frames_b <= frames_b + 32'd1;
+    end
+
+`ifndef SYNTHESIS
+  // ==========================================================================
+  // Pointer bounds
+  // ==========================================================================
+  always_ff @(posedge clk)
+    assert (4'(write_count - retire) <= 4'(DESCRIPTORS))
+      else $error("feed_reader: %0d descriptors outstanding", 4'(write_count - retire));
+`endif
+
+endmodule

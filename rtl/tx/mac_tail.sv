@@ -1,0 +1,67 @@
+// ============================================================================
+// mac_tail.sv : frame check sequence and output register
+// ============================================================================
+
+module mac_tail (
+  input  logic       clk,
+  input  logic       rst,
+
+  // byte stage
+  input  logic       in_en,
+  input  logic       in_er,
+  input  logic       in_crc,
+  input  logic       in_fcs,
+  input  logic [7:0] in_byte,
+
+  // pins
+  output logic       txc,
+  output logic       tx_ctl,
+  output logic [3:0] txd
+);
+
+  logic        out_en;
+  logic        out_er;
+  logic [7:0]  out_byte;
+  logic [31:0] crc;
+
+  // ==========================================================================
+  // CRC-32 and FCS
+  // ==========================================================================
+
+  // The FCS leaves from the low end of the register, one byte a cycle, and
+  // the register refills with ones so it is ready for the next preamble.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      out_en   <= 1'b0;
+      out_er   <= 1'b0;
+      out_byte <= 8'h00;
+      crc      <= '1;
+    end else begin
+      out_en <= in_en;
+      out_er <= in_er;
+      if (in_fcs) begin
+        out_byte <= ~crc[7:0];
+        crc      <= {8'hFF, crc[31:8]};
+      end else if (in_crc) begin
+        out_byte <= in_byte;
+        crc      <= mdp_pkg::crc32_byte(crc, in_byte);
+      end else begin
+        out_byte <= in_en ? in_byte : 8'h00;
+        crc      <= '1;
+      end
+    end
+
+  // ==========================================================================
+  // Pins
+  // ==========================================================================
+  rgmii_tx pins (
+    .clk     (clk),
+    .tx_en   (out_en),
+    .tx_er   (out_er),
+    .tx_byte (out_byte),
+    .txc     (txc),
+    .tx_ctl  (tx_ctl),
+    .txd     (txd)
+  );
+
+endmodule

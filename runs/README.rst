@@ -1,0 +1,93 @@
+.. ===========================================================================
+.. README.rst : layout of the place-and-route run records
+.. ===========================================================================
+
+===========
+Run Records
+===========
+
+1. Records
+==========
+
+Every place-and-route run that decided something has a folder here, named
+after what was run and never after a date (``validator-ooc``,
+``pass-through-image``, ``full-image-trial``). A run that failed keeps its
+folder, and the run that followed its fix gets a folder of its own. The
+folder holds only the files below. Logs, netlists, textual configurations
+and bitstreams stay in ``build/flow`` and are never committed.
+
+===============  =============================================================
+File             Content
+===============  =============================================================
+record.rst       the record, written as described in section 2
+placement.png    the placement of the committed seed, below 200 KB
+===============  =============================================================
+
+2. Record Contents
+==================
+
+A record is a short document in the form of the other documents. It contains
+the items below, in this order.
+
+====  ========================================================================
+Item  Content
+====  ========================================================================
+1     The make target, the commit or work tree it was run on, the seeds and
+      the tool versions (yosys, nextpnr-ecp5).
+2     Fmax and slack of every clock against its constraint, per seed, with
+      the hold result as nextpnr reported it.
+3     LUT4 and EBR use against the estimates of the requirements, per unit
+      where the run contains the whole image.
+4     The placement picture, with one sentence on where the units landed.
+5     Every failing path, with its start and end points, its logic and route
+      share and its cause.
+6     A few paragraphs on the cause and the fix, with some lines quoted from
+      the reports.
+7     A before-and-after table when the run follows a fix.
+8     What failed, what was skipped and what was not checked, each with its
+      reason.
+====  ========================================================================
+
+Items 2, 3 and 5 are copied from the excerpts that ``scripts/timing_report.py``
+and ``scripts/crossing_check.py`` write next to each run in ``build/flow``, so
+that no figure is typed twice. A figure in any other document names the
+record that holds it.
+
+3. Flow Outputs
+===============
+
+The make targets of ``flow/release.mk`` leave each run in
+``build/flow/<run>/seed<n>/``. Every stage runs again only when the content of
+its inputs changes, which ``flow/stage.py`` decides from a hash of the inputs
+and the command line. The files of one seed are below.
+
+==============  ==============================================================
+File            Content
+==============  ==============================================================
+pnr.log         nextpnr-ecp5 log
+report.json     nextpnr report with the detailed net timings
+nextpnr.status  exit status and run time of nextpnr
+placement.tsv   placed cells (x, y, z, type, name), written inside nextpnr
+placement.png   placement picture drawn from placement.tsv
+timing.rst      excerpt of timing_report.py
+mdp.config      textual configuration, for ecppack (images only)
+==============  ==============================================================
+
+Each seed set also leaves ``seeds.rst`` (one line per seed and the verdict of
+the sign-off rule) and, for an image, ``crossings.rst``.
+
+4. Sign-off Rule
+================
+
+A seed set passes when the committed seed (1) and at least one of seeds 2 to
+4 meet every clock with no hold violation, no unconstrained clock and no
+FREQUENCY constraint on a missing net. All four seeds are reported whatever
+their result. No sign-off run uses ``--timing-allow-fail`` or
+``--lpf-allow-unconstrained``. The full-size trial (``make pnr-full``) is the
+one run that uses ``--timing-allow-fail``, and its report states that it is
+not a sign-off run.
+
+nextpnr-ecp5 0.11.1 checks hold after routing on paths within one clock or
+between related clocks, and prints only the violations. A run without a hold
+violation therefore has no hold figure, and the records say that the hold
+margin is not reported rather than give one.

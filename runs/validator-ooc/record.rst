@@ -1,0 +1,93 @@
+.. ===========================================================================
+.. record.rst : shadow-book validator alone, out of context
+.. ===========================================================================
+
+==========================================
+Shadow-book Validator Out of Context
+==========================================
+
+1. Run
+======
+
+One validator (``rtl/validator``) was built by ``make pnr-validator`` from the
+uncommitted work tree, with yosys 0.69 and nextpnr-ecp5 0.11.1. It was placed
+and routed out of context with ``--placer static`` on seeds 1 to 4 side by
+side, its clock ``clk`` asked for 120 MHz, a third above the 90 MHz core
+clock. Out of context there are no I/O buffers and no global clock network,
+so the clock is routed on general routing.
+
+2. Timing
+=========
+
+No seed reaches 120 MHz. The best, seed 1, reaches 105.02 MHz, which is
+16.7 % above the 90 MHz core clock. The seeds are below.
+
+====  ======  ========  =============  ==========  =======
+Seed  Result  Fmax MHz  Slack ns       Hold viol.  Seconds
+====  ======  ========  =============  ==========  =======
+1     FAIL    105.02    -1.189         0           1631
+2     FAIL    100.55    -1.612         0           1263
+3     FAIL    101.41    -1.528         0           1564
+4     FAIL    98.06     -1.865         0           2205
+====  ======  ========  =============  ==========  =======
+
+No hold violation was reported. nextpnr prints no hold margin, so none is
+given.
+
+3. Failing Paths
+================
+
+The worst path of each seed is below. All of them are dominated by routing,
+with eight or nine logic levels.
+
+====  ========  ========  ========  ======  ===============================  ====================================
+Seed  Delay ns  Logic ns  Route ns  Levels  Start                            End
+====  ========  ========  ========  ======  ===============================  ====================================
+1     9.52      2.12      7.40      8       ``events.load`` flop             ``op_q[1]`` reset input (LSR)
+2     9.95      1.84      8.11      9       ``stage_row[1]`` flop            ``events.store`` RAM write data
+3     9.86      1.84      8.03      9       ``pub_index`` flop               ``events.store`` RAM write data
+4     10.20     2.30      7.90      9       ``instrument_q[0]`` flop         ``op_q[1]`` reset input (LSR)
+====  ========  ========  ========  ======  ===============================  ====================================
+
+Two kinds of path limit the unit. One goes from the pipeline into the
+distributed-RAM event store (``events.store``), and one drives the
+synchronous clear of the operation register ``op_q[1]`` through eight levels.
+Routing is 78 % to 82 % of each path, so the logic is spread over a large
+area. The first route segment out of ``op_q`` alone is over 1 ns on several
+seeds. Shortening the logic before ``op_q[1]``'s clear and registering the
+event-store write data are the obvious next steps. They belong to the
+validator, and the target stays open until they are tried.
+
+4. Utilisation
+==============
+
+One validator uses the resources below. The estimate is one third of the
+three validators of the requirements (16,500 LUTs and 90 EBRs).
+
+================  ======  =========  ======  ========
+Resource          Used    Available  Use     Estimate
+================  ======  =========  ======  ========
+LUT4              11,579  83,640     13.8 %  5,500
+Flip-flop         14,609  83,640     17.5 %  -
+EBR (DP16KD)      32      208        15.4 %  30
+DSP (MULT18X18D)  0       156        0.0 %   0
+================  ======  =========  ======  ========
+
+The unit uses 2.1 times its LUT estimate and two EBRs above it. The count is
+what the unit needs as written. It is not padded or cut to meet the estimate,
+and the difference is listed for the validator.
+
+5. Placement
+============
+
+The picture shows seed 1. The validator is placed as one block in the middle
+of the die, with its block RAMs (pink) along one EBR row.
+
+.. image:: placement.png
+
+6. Not Checked
+==============
+
+The run was made on an uncommitted work tree. The out-of-context clock runs
+on general routing, so its skew differs from the image, where the core clock
+is on a primary network. Hold margins are not reported by the tool.

@@ -1,0 +1,257 @@
+#!/usr/bin/env python3
+# ============================================================================
+# run_faults.py : planted faults for the transmit unit testbench
+# ============================================================================
+
+"""Runs the transmit testbench once per planted fault and requires each run
+to fail in the check named for it. Observation faults damage what the
+testbench captured (+corrupt=NAME). Design faults edit a copy of the RTL.
+Exit status is zero only when every fault was caught by its check."""
+
+import argparse
+import concurrent.futures
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+BUILD = os.path.join(ROOT, "build", "tx", "faults")
+
+# ============================================================================
+# Fault lists
+# ============================================================================
+
+# (fault, check that must fail)
+OBSERVATION_FAULTS = [
+    ("preamble", "preamble"),
+    ("fcs", "fcs"),
+    ("dstmac", "ethernet"),
+    ("ttl", "ipv4_fields"),
+    ("ipsum", "ipv4_checksum"),
+    ("udplen", "udp_fields"),
+    ("udpsum", "udp_checksum"),
+    ("payload", "payload"),
+    ("pad", "pad"),
+    ("tx_er", "tx_er"),
+    ("skew", "ab_start"),
+    ("gap", "gap"),
+    ("latency", "latency_bound"),
+    ("rate", "update_rate"),
+    ("count", "counters"),
+    ("duplicate", "unexpected_frame"),
+    ("truncated", "truncated_prefix"),
+    ("case4_state", "case4_state"),
+    ("queue_state", "reset_with_queue_state"),
+    ("late_access", "first_cycle_access_presented"),
+    ("reset_idle", "one_truncated_frame"),
+    ("sweep_early", "sweep_spans_frame_end"),
+    ("oversize", "assert:feed_packer: datagram of"),
+    ("mgmt_fcs", "fcs"),
+    ("mgmt_payload", "payload"),
+    ("drop_management", "lost_frame"),
+    ("drop_management_reset", "first_cycle_after_mgmt_reset"),
+]
+
+# (fault, file, text, replacement, check that must fail); a list of
+# (text, replacement) pairs takes the place of text when a fault needs more
+# than one edit. A check named assert:TEXT is an RTL assertion message.
+DESIGN_FAULTS = [
+    ("retire_at_start", "tx/feed_reader.sv",
+     "assign retire_now = retire_delay[RETIRE_DELAY-1] || skip;",
+     "assign retire_now = (phase == PHASE_PREAMBLE && count == 11'd0) || skip;",
+     "lost_datagram"),
+    ("retire_cleared_by_tx_reset", "tx/feed_reader.sv",
+     "  always_ff @(posedge clk) begin\n    retire        <= retire_next;",
+     "  always_ff @(posedge clk or posedge rst) if (rst) retire <= '0; else begin\n"
+     "    retire        <= retire_next;",
+     "resent_once"),
+    ("write_count_cleared_by_channel_reset", "tx/feed_packer.sv",
+     "  always_ff @(posedge clk) begin\n    write_count  <= write_count_next;",
+     "  always_ff @(posedge clk or posedge rst) if (rst) begin if (!core_rst) write_count <= '0; end\n"
+     "  else begin\n    write_count  <= write_count_next;",
+     "no_old_datagram_resent"),
+    ("flush_keeps_queue", "tx/feed_reader.sv",
+     "assign retire_next = flush_load ? write_count : retire + {3'd0, retire_now};",
+     "assign retire_next = retire + {3'd0, retire_now};",
+     "queued_discarded"),
+    ("accept_during_flush", "tx/feed_packer.sv",
+     [("  assign ent_ready = (run_state == RUN) &&", "  assign ent_ready = 1'b1 &&"),
+      ("(((pack_state == IDLE) && space_ok) ||",
+       "(((pack_state == IDLE) && (space_ok || run_state != RUN)) ||")],
+     None,
+     "no_accept_in_flush"),
+    ("no_space_check", "tx/feed_packer.sv",
+     "(used_next <= 11'(OPEN_LIMIT))",
+     "1'b1",
+     "backpressure_seen"),
+    ("open_limit_full_buffer", "tx/tx_pkg.sv",
+     "localparam int OPEN_LIMIT     = BUFFER_WORDS - LARGEST_WORDS;",
+     "localparam int OPEN_LIMIT     = BUFFER_WORDS - LARGEST_WORDS / 2;",
+     "four_largest_held"),
+    ("descriptor_overrun", "tx/feed_packer.sv",
+     "((write_count_next - retired_next) < 4'(DESCRIPTORS))",
+     "((write_count_next - retired_next) <= 4'(DESCRIPTORS))",
+     "descriptor_limit"),
+    ("descriptor_overrun_assertion", "tx/feed_packer.sv",
+     "((write_count_next - retired_next) < 4'(DESCRIPTORS))",
+     "((write_count_next - retired_next) <= 4'(DESCRIPTORS))",
+     "assert:feed_reader: 9 descriptors outstanding"),
+    ("long_gap", "tx/feed_reader.sv",
+     "if (count == 11'(GAP_BYTES - 2)) phase <= PHASE_IDLE;",
+     "if (count == 11'(GAP_BYTES - 1)) phase <= PHASE_IDLE;",
+     "line_rate_gap"),
+    ("short_pad", "tx/tx_pkg.sv",
+     "localparam int PAYLOAD_MIN    = 60 - HEADER_BYTES;",
+     "localparam int PAYLOAD_MIN    = 59 - HEADER_BYTES;",
+     "frame_length"),
+    ("udp_zero_sent", "tx/feed_mac.sv",
+     "(udp_folded == 16'hFFFF) ? 16'hFFFF : ~udp_folded",
+     "~udp_folded",
+     "udp_checksum_nonzero"),
+    ("route_stage_b", "tx/feed_pair.sv",
+     "feed_mac #(.ROUTE_STAGES(ROUTE_STAGES)) mac_b (",
+     "feed_mac #(.ROUTE_STAGES(ROUTE_STAGES + 1)) mac_b (",
+     "ab_start"),
+    ("enable_ignored", "tx/feed_mac.sv",
+     "assign ready = enable_delay[2] && enable_sync;",
+     "assign ready = 1'b1;",
+     "single_port"),
+    ("enable_ignored_both", "tx/feed_mac.sv",
+     "assign ready = enable_delay[2] && enable_sync;",
+     "assign ready = 1'b1;",
+     "both_disabled_silent"),
+    ("disabled_pair_stalls", "tx/feed_reader.sv",
+     "              skip <= 1'b1;\n",
+     "              skip <= 1'b0;\n",
+     "both_disabled_retired"),
+    ("sequence_from_zero", "tx/feed_packer.sv",
+     "if (core_rst)     packet_sequence <= 32'd1;",
+     "if (core_rst)     packet_sequence <= 32'd0;",
+     "sequence_restart"),
+    ("short_gap", "tx/feed_reader.sv",
+     "if (count == 11'(GAP_BYTES - 2)) phase <= PHASE_IDLE;",
+     "if (count == 11'(GAP_BYTES - 3)) phase <= PHASE_IDLE;",
+     "gap"),
+    ("tx_reset_start_late", "tx/feed_reader.sv",
+     "      phase             <= PHASE_GAP;\n      count             <= '0;",
+     "      phase             <= PHASE_GAP;\n      count             <= 11'(-20);",
+     "first_cycle_after_tx_reset"),
+    ("mgmt_no_pad", "tx/mac_frame_tx.sv",
+     "state <= state_t'((length < 6'(MIN_FRAME - 1)) ? PAD : FCS);",
+     "state <= FCS;",
+     "frame_length"),
+    ("mgmt_first_cycle", "tx/mac_frame_tx.sv",
+     "      state     <= IDLE;\n      count     <= '0;\n      length    <= '0;",
+     "      state     <= GAP;\n      count     <= 6'd40;\n      length    <= '0;",
+     "first_cycle_after_mgmt_reset"),
+]
+
+# ============================================================================
+# Runs
+# ============================================================================
+# RTL assertions would otherwise stop the run at the first message
+ERROR_LIMIT = "+verilator+error+limit+100000"
+CLOSING = re.compile(r"^(\d+) passed, (\d+) failed$", re.M)
+CHECK = re.compile(r"^check (\S+)\s+(\d+) run, (\d+) failed$", re.M)
+
+
+def judge(output, check):
+    """Returns (caught, summary) for one run's output."""
+    if check.startswith("assert:"):
+        text = check[len("assert:"):]
+        caught = any("Assertion failed" in line and text in line for line in output.splitlines())
+        return caught, "assertion message seen" if caught else "assertion message not seen"
+    closing = CLOSING.search(output)
+    failed_checks = {m.group(1): int(m.group(3)) for m in CHECK.finditer(output)
+                     if int(m.group(3)) > 0}
+    stopped = "Assertion failed" in output or "%Error" in output
+    if closing is None:
+        summary = "no closing line" + (", assertion stop" if stopped else "")
+        return False, summary
+    caught = int(closing.group(2)) > 0 and check in failed_checks
+    names = ", ".join(sorted(failed_checks)) or "none"
+    return caught, f"{closing.group(0)}; failed checks: {names}"
+
+
+def run_observation(binary, fault, check):
+    result = subprocess.run([binary, f"+corrupt={fault}", ERROR_LIMIT], capture_output=True,
+                            text=True, timeout=900)
+    return judge(result.stdout + result.stderr, check)
+
+
+def run_design(fault, path, text, replacement, check):
+    work = os.path.join(BUILD, fault)
+    rtl = os.path.join(work, "rtl")
+    shutil.rmtree(work, ignore_errors=True)
+    shutil.copytree(os.path.join(ROOT, "rtl"), rtl)
+    target = os.path.join(rtl, path)
+    with open(target) as handle:
+        source = handle.read()
+    edits = text if isinstance(text, list) else [(text, replacement)]
+    for old, new in edits:
+        if source.count(old) != 1:
+            return False, f"fault text found {source.count(old)} times in {path}"
+        source = source.replace(old, new)
+    with open(target, "w") as handle:
+        handle.write(source)
+    env = dict(os.environ, TX_RTL=rtl, TX_BUILD=work, TX_NO_LINT="1")
+    result = subprocess.run([os.path.join(ROOT, "tb", "tx", "run.sh"), ERROR_LIMIT],
+                            capture_output=True, text=True, env=env, timeout=1800)
+    return judge(result.stdout + result.stderr, check)
+
+
+def run_four_state():
+    """The four-state check must fail when the resets are never asserted."""
+    image = os.path.join(ROOT, "build", "tx", "xcheck.vvp")
+    if not os.path.exists(image):
+        return False, "xcheck.vvp missing, run tb/tx/run_xcheck.sh first"
+    result = subprocess.run(["vvp", "-n", image, "+no_reset"], capture_output=True, text=True,
+                            timeout=600)
+    closing = CLOSING.search(result.stdout)
+    if closing is None:
+        return False, "no closing line"
+    return int(closing.group(2)) > 0, closing.group(0)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--only", help="run the named fault only")
+    args = parser.parse_args()
+
+    binary = os.path.join(ROOT, "build", "tx", "obj_tb", "tb_tx")
+    if not os.path.exists(binary):
+        print("testbench binary missing, run tb/tx/run.sh first")
+        return 1
+    os.makedirs(BUILD, exist_ok=True)
+
+    jobs = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for fault, check in OBSERVATION_FAULTS:
+            if args.only in (None, fault):
+                jobs.append(("observation", fault, check,
+                             pool.submit(run_observation, binary, fault, check)))
+        for fault, path, text, replacement, check in DESIGN_FAULTS:
+            if args.only in (None, fault):
+                jobs.append(("design", fault, check,
+                             pool.submit(run_design, fault, path, text, replacement, check)))
+        if args.only in (None, "no_reset"):
+            jobs.append(("four-state", "no_reset", "unknown_output", pool.submit(run_four_state)))
+        caught_count = 0
+        for kind, fault, check, future in jobs:
+            try:
+                caught, summary = future.result()
+            except Exception as error:          # a run that cannot finish is a miss
+                caught, summary = False, f"run error: {error}"
+            caught_count += caught
+            print(f"{'caught' if caught else 'MISSED'} {kind:11s} {fault:38s} "
+                  f"by {check:30s} {summary}")
+
+    print(f"{caught_count} passed, {len(jobs) - caught_count} failed")
+    return 0 if jobs and caught_count == len(jobs) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,1044 @@
+// ============================================================================
+// tb_tx.sv : feed_pair and mac_frame_tx unit testbench
+// ============================================================================
+
+`timescale 1ps / 1ps
+
+module tb_tx;
+
+  import mdp_pkg::*;
+
+  localparam time CORE_HALF = 5556;          // 90 MHz
+  localparam time TX_HALF   = 4000;          // 125 MHz
+  localparam time TX_PERIOD = 2 * TX_HALF;
+  localparam time SAMPLE    = 2000;          // PHY clock delay
+
+  typedef byte unsigned bytes_t[$];
+
+  class Datagram;
+    bytes_t payload;
+    int     sequence_number;
+  endclass
+
+  typedef struct {
+    logic [63:0] data;
+    logic [3:0]  bytes;
+    logic        last;
+    logic        close;
+    logic [6:0]  tid;
+  } beat_t;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+  logic core_clk = 1'b0;
+  logic tx_clk   = 1'b0;
+
+  always #(CORE_HALF) core_clk = ~core_clk;
+  always #(TX_HALF)   tx_clk   = ~tx_clk;
+
+  // raised just after time zero so that every asynchronous reset sees an edge
+  logic core_rst = 1'b0;
+  logic chan_rst = 1'b0;
+  logic tx_rst   = 1'b0;
+  logic mgmt_rst = 1'b0;
+
+  initial begin
+    #1;
+    core_rst = 1'b1;
+    tx_rst   = 1'b1;
+    mgmt_rst = 1'b1;
+  end
+
+  // ==========================================================================
+  // Devices
+  // ==========================================================================
+  logic        ent_valid = 1'b0;
+  logic        ent_ready;
+  logic [63:0] ent_data  = '0;
+  logic [3:0]  ent_bytes = '0;
+  logic        ent_last  = 1'b0;
+  logic        ent_close = 1'b0;
+  logic [6:0]  ent_tid   = '0;
+  port_cfg_t   cfg_a;
+  port_cfg_t   cfg_b;
+  logic [1:0]  txc;
+  logic [1:0]  tx_ctl;
+  logic [7:0]  txd;
+  logic [31:0] cnt_datagrams;
+  logic [31:0] cnt_frames_a;
+  logic [31:0] cnt_frames_b;
+
+  feed_pair #(.PAIR(0)) dut (
+    .core_clk      (core_clk),
+    .core_rst      (core_rst),
+    .chan_rst      (chan_rst),
+    .ent_valid     (ent_valid),
+    .ent_ready     (ent_ready),
+    .ent_data      (ent_data),
+    .ent_bytes     (ent_bytes),
+    .ent_last      (ent_last),
+    .ent_close     (ent_close),
+    .ent_tid       (ent_tid),
+    .cfg_a         (cfg_a),
+    .cfg_b         (cfg_b),
+    .tx_clk        (tx_clk),
+    .tx_rst        (tx_rst),
+    .txc           (txc),
+    .tx_ctl        (tx_ctl),
+    .txd           (txd),
+    .cnt_datagrams (cnt_datagrams),
+    .cnt_frames_a  (cnt_frames_a),
+    .cnt_frames_b  (cnt_frames_b)
+  );
+
+  logic       s_valid = 1'b0;
+  logic       s_ready;
+  logic [7:0] s_data  = '0;
+  logic       s_last  = 1'b0;
+  logic       mgmt_txc;
+  logic       mgmt_tx_ctl;
+  logic [3:0] mgmt_txd;
+
+  mac_frame_tx mgmt (
+    .clk     (tx_clk),
+    .rst     (mgmt_rst),
+    .s_valid (s_valid),
+    .s_ready (s_ready),
+    .s_data  (s_data),
+    .s_last  (s_last),
+    .txc     (mgmt_txc),
+    .tx_ctl  (mgmt_tx_ctl),
+    .txd     (mgmt_txd)
+  );
+
+  // ==========================================================================
+  // Results
+  // ==========================================================================
+  string current_test  = "";
+  int    test_failures = 0;
+  int    tests_passed  = 0;
+  int    tests_failed  = 0;
+  int    checks_run [string];
+  int    checks_failed [string];
+
+  function automatic void check(bit condition, string name, string detail = "");
+    checks_run[name] = checks_run.exists(name) ? checks_run[name] + 1 : 1;
+    if (!condition) begin
+      checks_failed[name] = checks_failed.exists(name) ? checks_failed[name] + 1 : 1;
+      test_failures++;
+      if (checks_failed[name] <= 5)
+        $display("  FAIL [%s] %s %s at %0t ps", current_test, name, detail, $time);
+    end
+  endfunction
+
+  task automatic begin_test(string name);
+    current_test  = name;
+    test_failures = 0;
+    $display("TEST %s", name);
+  endtask
+
+  task automatic end_test();
+    if (test_failures == 0) begin
+      tests_passed++;
+      $display("PASS %s", current_test);
+    end else begin
+      tests_failed++;
+      $display("FAIL %s (%0d check failures)", current_test, test_failures);
+    end
+  endtask
+
+  // ==========================================================================
+  // Planted faults
+  // ==========================================================================
+
+  // +corrupt=NAME damages one observation so that its check is seen to fail.
+  string corrupt = "";
+  bit    corrupt_done = 1'b0;
+  bit    drop_management = 1'b0;
+
+  function automatic bit corrupt_now(string name);
+    if (corrupt == name && !corrupt_done) begin
+      corrupt_done = 1'b1;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Reference arithmetic
+  // ==========================================================================
+
+  // Bitwise CRC-32, written apart from the RTL's byte function.
+  function automatic logic [31:0] crc32_of(bytes_t data, int first, int last);
+    logic [31:0] crc = 32'hFFFF_FFFF;
+    for (int i = first; i <= last; i++) begin
+      for (int b = 0; b < 8; b++) begin
+        logic bit_in = data[i][b] ^ crc[0];
+        crc = crc >> 1;
+        if (bit_in) crc = crc ^ 32'hEDB8_8320;
+      end
+    end
+    return ~crc;
+  endfunction
+
+  function automatic int ones_sum(bytes_t data, int first, int count, int start_sum);
+    int sum = start_sum;
+    for (int i = 0; i < count; i += 2) begin
+      int high = data[first + i];
+      int low  = (i + 1 < count) ? data[first + i + 1] : 0;
+      sum += (high << 8) | low;
+    end
+    while (sum > 16'hFFFF) sum = (sum & 16'hFFFF) + (sum >> 16);
+    return sum;
+  endfunction
+
+  function automatic int pseudo_sum(port_cfg_t cfg, int udp_length);
+    int sum = 0;
+    sum += int'(cfg.src_ip[31:16]) + int'(cfg.src_ip[15:0]);
+    sum += int'(cfg.dst_ip[31:16]) + int'(cfg.dst_ip[15:0]);
+    sum += 17 + udp_length;
+    sum += int'(cfg.src_port) + int'(cfg.dst_port) + udp_length;
+    return sum;
+  endfunction
+
+  // register defaults of pair 0, port 0 is A
+  function automatic port_cfg_t default_cfg(int port);
+    port_cfg_t cfg;
+    cfg.enable   = 1'b1;
+    cfg.dst_mac  = (port == 0) ? 48'h01_00_5E_00_01_00 : 48'h01_00_5E_00_02_00;
+    cfg.src_mac  = (port == 0) ? 48'h02_00_00_00_0A_00 : 48'h02_00_00_00_0B_00;
+    cfg.src_ip   = (port == 0) ? 32'h0A_00_01_00 : 32'h0A_00_02_00;
+    cfg.dst_ip   = (port == 0) ? 32'hEF_00_01_00 : 32'hEF_00_02_00;
+    cfg.src_port = 16'd20000;
+    cfg.dst_port = 16'd20000;
+    cfg.ttl      = 8'd16;
+    return cfg;
+  endfunction
+
+  // ==========================================================================
+  // Entry driver
+  // ==========================================================================
+  beat_t beats[$];
+  int    stall_percent    = 0;
+  bit    driving          = 1'b0;
+  time   close_time       = 0;
+  int    ready_low_cycles = 0;
+  int    next_sequence    = 0;
+
+  always @(posedge core_clk) begin
+    if (ent_valid && ent_ready) begin
+      if (ent_close) close_time = $time;
+      void'(beats.pop_front());
+      driving = 1'b0;
+    end
+    if (ent_valid && !ent_ready && dut.packer.pack_state == 3'd0 && dut.packer.run_state == 2'd2)
+      ready_low_cycles++;
+    if (!driving && beats.size() > 0 && $urandom_range(99) >= stall_percent)
+      driving = 1'b1;
+    if (driving) begin
+      ent_valid <= 1'b1;
+      ent_data  <= beats[0].data;
+      ent_bytes <= beats[0].bytes;
+      ent_last  <= beats[0].last;
+      ent_close <= beats[0].close;
+      ent_tid   <= beats[0].tid;
+    end else begin
+      ent_valid <= 1'b0;
+      ent_data  <= {$urandom, $urandom};
+    end
+  end
+
+  Datagram expected [2][$];
+  bit      expect_port [2] = '{1'b1, 1'b1};
+
+  // Queues one datagram of random entries and returns its payload.
+  function automatic Datagram queue_datagram(int entries, int min_length, int max_length,
+                                             int beat_max = 8, bytes_t tail = {});
+    Datagram    datagram = new;
+    logic [6:0] tid      = 7'($urandom_range(1, 3));
+    datagram.sequence_number = next_sequence;
+    datagram.payload = {8'(next_sequence >> 24), 8'(next_sequence >> 16),
+                        8'(next_sequence >> 8), 8'(next_sequence),
+                        8'hC0, 8'h80 | 8'(tid), 8'h80 | 8'(entries)};
+    next_sequence++;
+    for (int e = 0; e < entries; e++) begin
+      bytes_t entry;
+      int     length = $urandom_range(min_length, max_length);
+      for (int i = 0; i < length; i++) entry.push_back(8'($urandom));
+      if (e == entries - 1) foreach (tail[i]) entry.push_back(tail[i]);
+      datagram.payload = {datagram.payload, entry};
+      while (entry.size() > 0) begin
+        beat_t beat;
+        int    size = $urandom_range(1, beat_max);
+        if (size > entry.size()) size = entry.size();
+        beat.data  = '0;
+        for (int i = 0; i < size; i++) beat.data[63 - 8*i -: 8] = entry.pop_front();
+        beat.bytes = 4'(size);
+        beat.last  = (entry.size() == 0);
+        beat.close = beat.last && (e == entries - 1);
+        beat.tid   = tid;
+        beats.push_back(beat);
+      end
+    end
+    for (int p = 0; p < 2; p++) if (expect_port[p]) expected[p].push_back(datagram);
+    return datagram;
+  endfunction
+
+  // ==========================================================================
+  // RGMII monitors
+  // ==========================================================================
+  logic       monitor_txc [3];
+  logic       monitor_ctl [3];
+  logic [3:0] monitor_txd [3];
+
+  assign monitor_txc[0] = txc[0];
+  assign monitor_txc[1] = txc[1];
+  assign monitor_txc[2] = mgmt_txc;
+  assign monitor_ctl[0] = tx_ctl[0];
+  assign monitor_ctl[1] = tx_ctl[1];
+  assign monitor_ctl[2] = mgmt_tx_ctl;
+  assign monitor_txd[0] = txd[3:0];
+  assign monitor_txd[1] = txd[7:4];
+  assign monitor_txd[2] = mgmt_txd;
+
+  int  frames_seen [3]      = '{0, 0, 0};
+  int  truncated_seen [3]   = '{0, 0, 0};
+  bit  allow_truncated      = 1'b0;
+  time last_end [3]         = '{0, 0, 0};
+  bit  skip_gap [3]         = '{1'b1, 1'b1, 1'b1};
+  int  minimum_gap [3]      = '{1000, 1000, 1000};
+  time last_start [2]       = '{0, 0};
+  int  last_sequence [2]    = '{-1, -1};
+  time first_rise [3]       = '{0, 0, 0};
+  bit  in_frame [3]         = '{1'b0, 1'b0, 1'b0};
+
+  for (genvar p = 0; p < 3; p++) begin : g_monitor
+    logic   rise_en;
+    logic   error_seen;
+    logic [3:0] low;
+    bytes_t frame;
+    time    start;
+
+    always @(posedge monitor_txc[p]) begin
+      #(SAMPLE);
+      rise_en = monitor_ctl[p];
+      low     = monitor_txd[p];
+    end
+
+    always @(negedge monitor_txc[p]) begin
+      #(SAMPLE);
+      if (rise_en) begin
+        if (!in_frame[p]) begin
+          in_frame[p] = 1'b1;
+          start       = $time - TX_HALF - SAMPLE;
+          error_seen  = 1'b0;
+          frame.delete();
+          if (first_rise[p] == 0) first_rise[p] = start;
+        end
+        frame.push_back({monitor_txd[p], low});
+        if (monitor_ctl[p] != rise_en) error_seen = 1'b1;
+      end else if (in_frame[p]) begin
+        in_frame[p] = 1'b0;
+        frame_done(p, frame, start, $time - TX_HALF - SAMPLE, error_seen);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Frame checks
+  // ==========================================================================
+  function automatic bit preamble_ok(bytes_t frame);
+    if (frame.size() < 8) return 1'b0;
+    for (int i = 0; i < 7; i++) if (frame[i] != 8'h55) return 1'b0;
+    return frame[7] == 8'hD5;
+  endfunction
+
+  function automatic bit fcs_ok(bytes_t frame);
+    logic [31:0] crc;
+    int          n = frame.size();
+    if (n < 12) return 1'b0;
+    crc = crc32_of(frame, 8, n - 5);
+    return {frame[n-1], frame[n-2], frame[n-3], frame[n-4]} == crc;
+  endfunction
+
+  task automatic check_gap(int p, time start, time finish);
+    if (!skip_gap[p]) begin
+      int gap = int'((start - last_end[p]) / TX_PERIOD);
+      if (corrupt_now("gap")) gap = 11;
+      check(gap >= 12, "gap", $sformatf("port %0d gap %0d bytes", p, gap));
+      if (gap < minimum_gap[p]) minimum_gap[p] = gap;
+    end
+    skip_gap[p] = 1'b0;
+    last_end[p] = finish;
+  endtask
+
+  task automatic frame_done(int p, bytes_t frame, time start, time finish, bit error_seen);
+    if (p == 2 && drop_management && corrupt_now(corrupt)) return;
+    frames_seen[p]++;
+    if (corrupt_now("tx_er")) error_seen = 1'b1;
+    if (p == 2) check_management(frame, start, finish, error_seen);
+    else        check_feed(p, frame, start, finish, error_seen);
+    if (p == 0 && corrupt_now("duplicate")) check_feed(p, frame, start, finish, error_seen);
+  endtask
+
+  task automatic check_feed(int p, bytes_t frame, time start, time finish, bit error_seen);
+    port_cfg_t cfg = (p == 0) ? cfg_a : cfg_b;
+    Datagram   datagram;
+    int        length;
+    int        udp_length;
+    int        sequence_number;
+    int        full;
+
+    if (expected[p].size() == 0) begin
+      check(1'b0, "unexpected_frame", $sformatf("port %0d, %0d bytes", p, frame.size()));
+      return;
+    end
+    datagram = expected[p][0];
+    length   = datagram.payload.size();
+    full     = 8 + ((42 + length < 60) ? 60 : 42 + length) + 4;
+
+    // a frame cut by a transmit-domain reset
+    if (allow_truncated && frame.size() < full) begin
+      truncated_seen[p]++;
+      if (corrupt_now("truncated")) frame[0] ^= 8'h01;
+      check(preamble_ok(frame), "truncated_prefix", $sformatf("port %0d", p));
+      check_gap(p, start, finish);
+      return;
+    end
+    void'(expected[p].pop_front());
+
+    // planted faults
+    if (corrupt_now("preamble")) frame[3] ^= 8'h01;
+    if (corrupt_now("fcs"))      frame[full - 1] ^= 8'h01;
+    if (corrupt_now("dstmac"))   frame[8] ^= 8'h01;
+    if (corrupt_now("ipsum"))    frame[8 + 24] ^= 8'h01;
+    if (corrupt_now("udpsum"))   frame[8 + 40] ^= 8'h01;
+    if (corrupt_now("payload"))  frame[8 + 42 + length - 1] ^= 8'h01;
+    if (corrupt_now("ttl"))      frame[8 + 22] ^= 8'h01;
+    if (corrupt_now("udplen"))   frame[8 + 39] ^= 8'h01;
+    if (length < 18 && corrupt_now("pad")) frame[8 + 42 + length] ^= 8'h01;
+    if (p == 1 && corrupt_now("skew")) start += TX_PERIOD;
+
+    check(preamble_ok(frame), "preamble", $sformatf("port %0d", p));
+    check(!error_seen, "tx_er", $sformatf("port %0d", p));
+    check(frame.size() == full, "frame_length",
+          $sformatf("port %0d %0d bytes, expected %0d", p, frame.size(), full));
+    if (frame.size() != full) return;
+    check(fcs_ok(frame), "fcs", $sformatf("port %0d", p));
+
+    // Ethernet
+    begin
+      logic [47:0] dst = {frame[8], frame[9], frame[10], frame[11], frame[12], frame[13]};
+      logic [47:0] src = {frame[14], frame[15], frame[16], frame[17], frame[18], frame[19]};
+      check(dst == cfg.dst_mac && src == cfg.src_mac && frame[20] == 8'h08 && frame[21] == 8'h00,
+            "ethernet", $sformatf("port %0d dst %h src %h", p, dst, src));
+    end
+
+    // IPv4
+    begin
+      int ip = 22;
+      check(frame[ip] == 8'h45 && frame[ip+1] == 8'h00 &&
+            {frame[ip+2], frame[ip+3]} == 16'(28 + length) &&
+            {frame[ip+4], frame[ip+5], frame[ip+6], frame[ip+7]} == 32'h0000_4000 &&
+            frame[ip+8] == cfg.ttl && frame[ip+9] == 8'd17 &&
+            {frame[ip+12], frame[ip+13], frame[ip+14], frame[ip+15]} == cfg.src_ip &&
+            {frame[ip+16], frame[ip+17], frame[ip+18], frame[ip+19]} == cfg.dst_ip,
+            "ipv4_fields", $sformatf("port %0d", p));
+      check(ones_sum(frame, ip, 20, 0) == 16'hFFFF, "ipv4_checksum", $sformatf("port %0d", p));
+    end
+
+    // UDP
+    begin
+      int udp = 42;
+      int sum;
+      udp_length = 8 + length;
+      check({frame[udp], frame[udp+1]} == cfg.src_port && {frame[udp+2], frame[udp+3]} == cfg.dst_port &&
+            {frame[udp+4], frame[udp+5]} == 16'(udp_length), "udp_fields", $sformatf("port %0d", p));
+      sum = int'(cfg.src_ip[31:16]) + int'(cfg.src_ip[15:0]) + int'(cfg.dst_ip[31:16]) +
+            int'(cfg.dst_ip[15:0]) + 17 + udp_length;
+      sum = ones_sum(frame, udp, udp_length, sum);
+      check(sum == 16'hFFFF, "udp_checksum", $sformatf("port %0d sum %h", p, sum));
+      check({frame[udp+6], frame[udp+7]} != 16'h0000, "udp_checksum_nonzero", $sformatf("port %0d", p));
+    end
+
+    // payload and pad
+    begin
+      bit same = 1'b1;
+      bit pad_zero = 1'b1;
+      for (int i = 0; i < length; i++) if (frame[50 + i] != datagram.payload[i]) same = 1'b0;
+      for (int i = 50 + length; i < full - 4; i++) if (frame[i] != 8'h00) pad_zero = 1'b0;
+      sequence_number = {frame[50], frame[51], frame[52], frame[53]};
+      check(same, "payload", $sformatf("port %0d sequence %0d, expected %0d", p, sequence_number,
+                                       datagram.sequence_number));
+      check(pad_zero, "pad", $sformatf("port %0d", p));
+    end
+
+    // A and B start in the same cycle
+    if (last_sequence[1-p] == sequence_number)
+      check(last_start[1-p] == start, "ab_start",
+            $sformatf("sequence %0d skew %0t ps", sequence_number, start - last_start[1-p]));
+    last_sequence[p] = sequence_number;
+    last_start[p]    = start;
+
+    check_gap(p, start, finish);
+  endtask
+
+  bytes_t management_expected[$];
+  int     management_lengths[] = '{1, 14, 59, 60, 61, 200, 1514};
+
+  task automatic check_management(bytes_t frame, time start, time finish, bit error_seen);
+    bytes_t data;
+    int     full;
+    if (management_expected.size() == 0) begin
+      check(1'b0, "unexpected_frame", "management");
+      return;
+    end
+    data = management_expected.pop_front();
+    full = 8 + ((data.size() < 60) ? 60 : data.size()) + 4;
+    if (corrupt_now("mgmt_fcs")) frame[full - 2] ^= 8'h10;
+    if (corrupt_now("mgmt_payload")) frame[8] ^= 8'h01;
+    check(preamble_ok(frame), "preamble", "management");
+    check(!error_seen, "tx_er", "management");
+    check(frame.size() == full, "frame_length",
+          $sformatf("management %0d bytes, expected %0d", frame.size(), full));
+    if (frame.size() != full) return;
+    check(fcs_ok(frame), "fcs", "management");
+    begin
+      bit same = 1'b1;
+      bit pad_zero = 1'b1;
+      foreach (data[i]) if (frame[8 + i] != data[i]) same = 1'b0;
+      for (int i = 8 + data.size(); i < full - 4; i++) if (frame[i] != 8'h00) pad_zero = 1'b0;
+      check(same, "payload", "management");
+      check(pad_zero, "pad", "management");
+    end
+    check_gap(2, start, finish);
+  endtask
+
+  // ==========================================================================
+  // Sequencing helpers
+  // ==========================================================================
+  task automatic core_cycles(int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  task automatic tx_cycles(int n);
+    repeat (n) @(posedge tx_clk);
+  endtask
+
+  // Waits until every queued datagram has left both ports, or fails.
+  task automatic wait_sent(string name = "lost_datagram", int limit_us = 400);
+    time limit = $time + time'(limit_us) * 1000000;
+    while ((beats.size() > 0 || expected[0].size() > 0 || expected[1].size() > 0 ||
+            in_frame[0] || in_frame[1]) && $time < limit)
+      tx_cycles(16);
+    check(beats.size() == 0 && expected[0].size() == 0 && expected[1].size() == 0, name,
+          $sformatf("beats %0d, expected A %0d B %0d", beats.size(), expected[0].size(),
+                    expected[1].size()));
+    beats.delete();
+    expected[0].delete();
+    expected[1].delete();
+    tx_cycles(40);
+  endtask
+
+  // Stimulus from tasks changes 1 ps after an edge, never on it.
+  task automatic pulse_core_reset();
+    @(posedge core_clk);
+    #1 core_rst = 1'b1;
+    core_cycles(4);
+    #1 core_rst = 1'b0;
+    next_sequence = 0;
+  endtask
+
+  task automatic pulse_tx_reset(int cycles = 4);
+    @(posedge tx_clk);
+    #1 tx_rst = 1'b1;
+    tx_cycles(cycles);
+    #1 tx_rst = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+  task automatic test_single();
+    Datagram datagram;
+    begin_test("single_datagrams");
+    datagram = queue_datagram(1, 3, 3);
+    wait_sent();
+    datagram = queue_datagram(1, 21, 21);
+    wait_sent();
+    datagram = queue_datagram(2, 1, 1);
+    wait_sent();
+    // a producer that breaks the largest-datagram limit
+    if (corrupt_now("oversize")) begin
+      datagram = queue_datagram(65, 21, 21);
+      wait_sent();
+    end
+    end_test();
+  endtask
+
+  // Closing beat to first TX_EN at the pins of an idle port.
+  task automatic test_latency();
+    Datagram datagram;
+    time     latency;
+    begin_test("latency_idle_port");
+    tx_cycles(50);
+    first_rise[0] = 0;
+    first_rise[1] = 0;
+    datagram = queue_datagram(8, 21, 21);
+    wait_sent();
+    latency = first_rise[0] - close_time;
+    if (corrupt_now("latency")) latency += 1000000;
+    $display("  close to first preamble bit: %0t ps (%0d tx cycles)", latency, latency / TX_PERIOD);
+    check(latency > 0 && latency < 1000000, "latency_bound", $sformatf("%0t ps", latency));
+    check(first_rise[0] == first_rise[1], "ab_start", "latency run");
+    end_test();
+  endtask
+
+  task automatic test_back_to_back();
+    Datagram datagram;
+    begin_test("back_to_back_random");
+    stall_percent = 20;
+    minimum_gap[0] = 1000;
+    for (int i = 0; i < 40; i++)
+      datagram = queue_datagram($urandom_range(1, 24), 1, 21, $urandom_range(1, 8));
+    wait_sent();
+    stall_percent = 0;
+    $display("  minimum gap port A: %0d bytes", minimum_gap[0]);
+    check(minimum_gap[0] == 12, "line_rate_gap", $sformatf("minimum gap %0d", minimum_gap[0]));
+    end_test();
+  endtask
+
+  // Eight worst-case entries a datagram, as fast as the port takes them.
+  task automatic test_rate();
+    Datagram datagram;
+    time     begin_time;
+    time     end_time;
+    real     updates_per_second;
+    int      datagrams = 60;
+    begin_test("rate_eight_entry_datagrams");
+    for (int i = 0; i < datagrams; i++) datagram = queue_datagram(8, 21, 21);
+    @(posedge in_frame[0]);
+    begin_time = $time;
+    wait_sent();
+    end_time = last_end[0];
+    updates_per_second = real'(8 * datagrams) / (real'(end_time - begin_time + 12 * TX_PERIOD) * 1.0e-12);
+    if (corrupt_now("rate")) updates_per_second = 3.9e6;
+    $display("  %0d datagrams of 8 x 21-byte entries: %.3f M updates/s", datagrams,
+             updates_per_second / 1.0e6);
+    check(updates_per_second >= 4.0e6, "update_rate", $sformatf("%.3f M/s", updates_per_second / 1.0e6));
+    end_test();
+  endtask
+
+  task automatic test_backpressure();
+    Datagram datagram;
+    int      most_outstanding = 0;
+    begin_test("full_buffer_backpressure");
+    ready_low_cycles = 0;
+    for (int i = 0; i < 10; i++) datagram = queue_datagram(64, 21, 21);
+    while (beats.size() > 0) begin
+      core_cycles(1);
+      if (4'(dut.packer.write_count - dut.packer.retired) > 4'(most_outstanding))
+        most_outstanding = int'(4'(dut.packer.write_count - dut.packer.retired));
+    end
+    wait_sent();
+    $display("  ent_ready low for space for %0d cycles, at most %0d largest datagrams held",
+             ready_low_cycles, most_outstanding);
+    check(ready_low_cycles > 0, "backpressure_seen");
+    check(most_outstanding == 4, "four_largest_held", $sformatf("%0d", most_outstanding));
+    end_test();
+  endtask
+
+  task automatic test_descriptor_limit();
+    Datagram datagram;
+    int      most_outstanding = 0;
+    begin_test("descriptor_fifo_full");
+    for (int i = 0; i < 40; i++) datagram = queue_datagram(1, 1, 4);
+    while (beats.size() > 0) begin
+      core_cycles(1);
+      if (4'(dut.packer.write_count - dut.packer.retired) > 4'(most_outstanding))
+        most_outstanding = int'(4'(dut.packer.write_count - dut.packer.retired));
+    end
+    wait_sent();
+    $display("  at most %0d descriptors outstanding", most_outstanding);
+    check(most_outstanding == 8, "descriptor_limit", $sformatf("%0d", most_outstanding));
+    end_test();
+  endtask
+
+  // The last two payload bytes are chosen so that port A's UDP sum is zero.
+  task automatic test_udp_zero();
+    Datagram datagram;
+    bytes_t  probe;
+    bytes_t  tail;
+    int      sum;
+    begin_test("udp_checksum_zero");
+    // build a payload of odd entry length so the tail word is aligned
+    datagram = new;
+    probe = {8'(next_sequence >> 24), 8'(next_sequence >> 16), 8'(next_sequence >> 8),
+             8'(next_sequence), 8'hC0, 8'h81, 8'h81};
+    for (int i = 0; i < 9; i++) probe.push_back(8'($urandom));
+    // entry of 9 + 2 bytes, payload 18 bytes
+    sum = pseudo_sum(cfg_a, 8 + 18);
+    sum = ones_sum(probe, 0, 16, sum);
+    sum = 16'hFFFF - sum;
+    tail = {8'(sum >> 8), 8'(sum)};
+    begin
+      beat_t beat;
+      bytes_t entry = {probe[7:15], tail};
+      datagram.payload = {probe, tail};
+      datagram.sequence_number = next_sequence;
+      next_sequence++;
+      while (entry.size() > 0) begin
+        int size = (entry.size() > 8) ? 8 : entry.size();
+        beat.data = '0;
+        for (int i = 0; i < size; i++) beat.data[63 - 8*i -: 8] = entry.pop_front();
+        beat.bytes = 4'(size);
+        beat.last  = (entry.size() == 0);
+        beat.close = beat.last;
+        beat.tid   = 7'd1;
+        beats.push_back(beat);
+      end
+      expected[0].push_back(datagram);
+      expected[1].push_back(datagram);
+    end
+    wait_sent();
+    end_test();
+  endtask
+
+  // A transmit-domain reset in mid-frame sends the datagram again.
+  task automatic test_tx_reset();
+    Datagram datagram;
+    int      before_a;
+    time     release_time;
+    begin_test("tx_reset_mid_frame");
+    truncated_seen = '{0, 0, 0};
+    before_a = frames_seen[0];
+    allow_truncated = 1'b1;
+    if (corrupt_now("reset_idle")) pulse_tx_reset(5);
+    for (int i = 0; i < 3; i++) datagram = queue_datagram(64, 21, 21);
+    @(posedge in_frame[0]);
+    tx_cycles(400);
+    if (corrupt != "reset_idle") pulse_tx_reset(5);
+    release_time = $time;
+    first_rise[0] = 0;
+    wait_sent();
+    allow_truncated = 1'b0;
+    $display("  reset release to first TX_EN: %0d tx cycles", (first_rise[0] - release_time) / TX_PERIOD);
+    check(truncated_seen[0] == 1 && truncated_seen[1] == 1, "one_truncated_frame",
+          $sformatf("A %0d B %0d", truncated_seen[0], truncated_seen[1]));
+    check(frames_seen[0] - before_a == 4, "resent_once", $sformatf("%0d frames", frames_seen[0] - before_a));
+    check(first_rise[0] - release_time <= 24 * TX_PERIOD, "first_cycle_after_tx_reset",
+          $sformatf("%0t ps", first_rise[0] - release_time));
+    end_test();
+  endtask
+
+  // A transmit-domain reset swept across the end of a frame. Every datagram
+  // must arrive whole exactly once, whether the reset cut it or not.
+  task automatic test_tx_reset_sweep();
+    Datagram datagram;
+    int      cut = 0;
+    begin_test("tx_reset_frame_end_sweep");
+    allow_truncated = 1'b1;
+    for (int offset = -6; offset <= 6; offset++) begin
+      truncated_seen = '{0, 0, 0};
+      datagram = queue_datagram(1, 4, 4);
+      @(posedge in_frame[0]);
+      // 72 bytes on the wire, the monitor starts one cycle in
+      tx_cycles(71 + offset - (corrupt_now("sweep_early") || corrupt == "sweep_early" ? 30 : 0));
+      pulse_tx_reset(3);
+      wait_sent();
+      cut += truncated_seen[0];
+    end
+    allow_truncated = 1'b0;
+    $display("  %0d of 13 resets cut a frame", cut);
+    check(cut > 0 && cut < 13, "sweep_spans_frame_end", $sformatf("%0d cut", cut));
+    end_test();
+  endtask
+
+  // The descriptor FIFO stands at 5 on both sides when the channel resets.
+  task automatic test_chan_reset_case4();
+    Datagram datagram;
+    int      frames_before;
+    time     release_time;
+    time     accept_time;
+    begin_test("chan_reset_pointers_at_5");
+    pulse_core_reset();
+    wait (!dut.packer.flush_request && dut.packer.run_state == 2'd2);
+    core_cycles(10);
+    repeat ((13 - int'(dut.packer.write_count[2:0])) % 8) datagram = queue_datagram(2, 1, 21);
+    wait_sent();
+    begin
+      logic [2:0] position = corrupt_now("case4_state") ? 3'd6 : 3'd5;
+      check(dut.packer.write_count[2:0] == position && dut.reader.retire[2:0] == position,
+            "case4_state", $sformatf("write %0d retire %0d", dut.packer.write_count, dut.reader.retire));
+    end
+    frames_before = frames_seen[0];
+    // new datagram presented in the first cycle after the reset
+    @(posedge core_clk);
+    #1 chan_rst = 1'b1;
+    next_sequence = 0;
+    if (!corrupt_now("late_access")) datagram = queue_datagram(3, 1, 21);
+    core_cycles(3);
+    #1 chan_rst = 1'b0;
+    release_time = $time;
+    @(posedge core_clk);
+    check(ent_valid, "first_cycle_access_presented");
+    if (beats.size() == 0) datagram = queue_datagram(3, 1, 21);
+    // the transmit side must have acknowledged the flush before any accept
+    begin
+      bit acknowledged = 1'b0;
+      int waited = 0;
+      while (!(ent_valid && ent_ready) && waited < 20000) begin
+        if (dut.reader.flush_acknowledge) acknowledged = 1'b1;
+        @(posedge core_clk);
+        waited++;
+      end
+      check(waited < 20000, "accepted_after_reset");
+      accept_time = $time;
+      $display("  first entry accepted %0d core cycles after release",
+               (accept_time - release_time) / (2 * CORE_HALF));
+      check(acknowledged, "no_accept_in_flush");
+    end
+    wait_sent();
+    tx_cycles(2000);
+    check(frames_seen[0] - frames_before == 1, "no_old_datagram_resent",
+          $sformatf("%0d frames", frames_seen[0] - frames_before));
+    end_test();
+  endtask
+
+  // Datagrams queued behind the one in progress are discarded.
+  task automatic test_chan_reset_queued();
+    Datagram datagram;
+    int      frames_before;
+    begin_test("chan_reset_with_queue");
+    for (int i = 0; i < 4; i++) datagram = queue_datagram(64, 21, 21);
+    while (beats.size() > 0) core_cycles(1);
+    core_cycles(20);
+    wait (in_frame[0]);
+    tx_cycles(100);
+    check(in_frame[0] && expected[0].size() >= (corrupt_now("queue_state") ? 9 : 2), "reset_with_queue_state",
+          $sformatf("%0d queued", expected[0].size()));
+    frames_before = frames_seen[0];
+    @(posedge core_clk);
+    #1 chan_rst = 1'b1;
+    next_sequence = 0;
+    core_cycles(3);
+    #1 chan_rst = 1'b0;
+    // only the frame in progress is still due
+    while (expected[0].size() > 1) void'(expected[0].pop_back());
+    while (expected[1].size() > 1) void'(expected[1].pop_back());
+    datagram = queue_datagram(2, 1, 21);
+    wait_sent();
+    tx_cycles(2000);
+    check(frames_seen[0] - frames_before == 2, "queued_discarded",
+          $sformatf("%0d frames", frames_seen[0] - frames_before));
+    end_test();
+  endtask
+
+  task automatic test_core_reset();
+    Datagram datagram;
+    begin_test("core_reset_mid_traffic");
+    for (int i = 0; i < 4; i++) datagram = queue_datagram(64, 21, 21);
+    while (beats.size() > 0) core_cycles(1);
+    wait (in_frame[0]);
+    tx_cycles(50);
+    @(posedge core_clk);
+    #1 core_rst = 1'b1;
+    while (expected[0].size() > 1) void'(expected[0].pop_back());
+    while (expected[1].size() > 1) void'(expected[1].pop_back());
+    next_sequence = 0;
+    // presented through the reset and in the first cycle after it
+    datagram = queue_datagram(5, 1, 21);
+    core_cycles(3);
+    #1 core_rst = 1'b0;
+    @(posedge core_clk);
+    check(ent_valid, "first_cycle_access_presented", "core reset");
+    wait_sent();
+    check(last_sequence[0] == 0, "sequence_restart", $sformatf("%0d", last_sequence[0]));
+    end_test();
+  endtask
+
+  task automatic test_ports_disabled();
+    Datagram datagram;
+    int      before_a;
+    int      before_b;
+    int      datagrams_before;
+    begin_test("disabled_ports");
+    // A disabled, B alone
+    cfg_a.enable = 1'b0;
+    tx_cycles(20);
+    before_a = frames_seen[0];
+    before_b = frames_seen[1];
+    expect_port = '{1'b0, 1'b1};
+    for (int i = 0; i < 3; i++) datagram = queue_datagram(4, 1, 21);
+    wait_sent();
+    check(frames_seen[0] == before_a && frames_seen[1] == before_b + 3, "single_port",
+          $sformatf("A %0d B %0d", frames_seen[0] - before_a, frames_seen[1] - before_b));
+    // both disabled, datagrams retire unsent
+    cfg_b.enable = 1'b0;
+    tx_cycles(20);
+    expect_port = '{1'b0, 1'b0};
+    core_cycles(200);
+    datagrams_before = int'(cnt_datagrams);
+    for (int i = 0; i < 3; i++) datagram = queue_datagram(4, 1, 21);
+    while (beats.size() > 0) core_cycles(1);
+    core_cycles(400);
+    check(frames_seen[0] == before_a && frames_seen[1] == before_b + 3, "both_disabled_silent");
+    check(int'(cnt_datagrams) == datagrams_before + 3, "both_disabled_retired",
+          $sformatf("%0d", int'(cnt_datagrams) - datagrams_before));
+    // new addresses while disabled
+    cfg_a.dst_mac  = 48'h01_00_5E_7F_00_01;
+    cfg_a.src_ip   = 32'hC0A8_0101;
+    cfg_a.dst_ip   = 32'hEF01_0203;
+    cfg_a.src_port = 16'd31000;
+    cfg_a.dst_port = 16'd31001;
+    cfg_a.ttl      = 8'd3;
+    core_cycles(2);
+    cfg_a.enable = 1'b1;
+    cfg_b.enable = 1'b1;
+    tx_cycles(20);
+    expect_port = '{1'b1, 1'b1};
+    for (int i = 0; i < 3; i++) datagram = queue_datagram(4, 1, 21);
+    wait_sent();
+    end_test();
+  endtask
+
+  task automatic test_counters();
+    Datagram datagram;
+    begin_test("counters");
+    pulse_tx_reset(4);
+    tx_cycles(20);
+    for (int i = 0; i < 5; i++) datagram = queue_datagram(3, 1, 21);
+    wait_sent();
+    cfg_b.enable = 1'b0;
+    tx_cycles(20);
+    expect_port = '{1'b1, 1'b0};
+    for (int i = 0; i < 2; i++) datagram = queue_datagram(3, 1, 21);
+    wait_sent();
+    core_cycles(100);
+    begin
+      int expect_b = corrupt_now("count") ? 6 : 5;
+      check(cnt_datagrams == 7 && cnt_frames_a == 7 && cnt_frames_b == 32'(expect_b), "counters",
+            $sformatf("datagrams %0d A %0d B %0d", cnt_datagrams, cnt_frames_a, cnt_frames_b));
+    end
+    cfg_b.enable = 1'b1;
+    expect_port = '{1'b1, 1'b1};
+    tx_cycles(20);
+    end_test();
+  endtask
+
+  task automatic test_management();
+    time release_time;
+    begin_test("mac_frame_tx");
+    foreach (management_lengths[k]) begin
+      bytes_t data;
+      for (int i = 0; i < management_lengths[k]; i++) data.push_back(8'($urandom));
+      management_expected.push_back(data);
+      send_management(data);
+    end
+    tx_cycles(200);
+    check(management_expected.size() == 0, "lost_frame", "management");
+    management_expected.delete();
+    // a frame presented in the first cycle after reset
+    @(posedge tx_clk);
+    #1 mgmt_rst = 1'b1;
+    tx_cycles(3);
+    first_rise[2] = 0;
+    #1 mgmt_rst = 1'b0;
+    release_time = $time;
+    skip_gap[2] = 1'b1;
+    if (corrupt == "drop_management_reset") drop_management = 1'b1;
+    begin
+      bytes_t data = {8'hAA, 8'hBB, 8'hCC};
+      management_expected.push_back(data);
+      send_management(data);
+    end
+    tx_cycles(200);
+    $display("  reset release to first TX_EN: %0d tx cycles", (first_rise[2] - release_time) / TX_PERIOD);
+    check(management_expected.size() == 0 && first_rise[2] > release_time &&
+          first_rise[2] - release_time <= 6 * TX_PERIOD, "first_cycle_after_mgmt_reset", "management");
+    end_test();
+  endtask
+
+  // Presents s_valid at once and one byte every cycle after s_ready.
+  task automatic send_management(bytes_t data);
+    int i = 0;
+    s_valid = 1'b1;
+    s_data  = data[0];
+    s_last  = (data.size() == 1);
+    while (i < data.size()) begin
+      @(posedge tx_clk);
+      if (s_ready) begin
+        i++;
+        #1;
+        if (i < data.size()) begin
+          s_data = data[i];
+          s_last = (i == data.size() - 1);
+        end else begin
+          s_valid = 1'b0;
+          s_last  = 1'b0;
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+  initial begin
+    if (!$value$plusargs("corrupt=%s", corrupt)) corrupt = "";
+    drop_management = (corrupt == "drop_management");
+    if (corrupt != "") $display("planted fault: %s", corrupt);
+    cfg_a = default_cfg(0);
+    cfg_b = default_cfg(1);
+
+    #(100000);
+    @(posedge tx_clk);
+    #1;
+    tx_rst   = 1'b0;
+    mgmt_rst = 1'b0;
+    @(posedge core_clk);
+    #1 core_rst = 1'b0;
+    core_cycles(50);
+
+    test_latency();
+    test_single();
+    test_management();
+    test_back_to_back();
+    test_rate();
+    test_backpressure();
+    test_descriptor_limit();
+    test_udp_zero();
+    test_tx_reset();
+    test_tx_reset_sweep();
+    test_chan_reset_case4();
+    test_chan_reset_queued();
+    test_core_reset();
+    test_ports_disabled();
+    test_counters();
+
+    report();
+  end
+
+  // watchdog
+  initial begin
+    #(64'd20_000_000_000);
+    $display("FAIL watchdog in test %s", current_test);
+    tests_failed++;
+    report();
+  end
+
+  task automatic report();
+    $display("");
+    foreach (checks_run[name])
+      $display("check %-30s %0d run, %0d failed", name, checks_run[name],
+               checks_failed.exists(name) ? checks_failed[name] : 0);
+    if (corrupt != "" && !corrupt_done) begin
+      $display("planted fault %s was never applied", corrupt);
+      tests_failed++;
+    end
+    $display("%0d passed, %0d failed", tests_passed, tests_failed);
+    $finish;
+  endtask
+
+endmodule
