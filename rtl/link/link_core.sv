@@ -321,8 +321,9 @@ module link_core
   logic [15:0] epochs;
   logic [15:0] marker_timeouts;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  // Counters are kept through a channel reset and cleared by a core reset.
+  always_ff @(posedge clk or posedge epoch_rst)
+    if (epoch_rst) begin
       records         <= '0;
       crc_faults      <= '0;
       framing_faults  <= '0;

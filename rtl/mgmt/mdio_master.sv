@@ -67,8 +67,8 @@ module mdio_master #(
           shift     <= {shift[62:0], 1'b0};
           bit_count <= bit_count - 7'd1;
         end
-      end else if (reading && bit_count < 7'd16 + 7'd1 && bit_count != 0) begin
-        // rising edge: the PHY's data bits
+      end else if (reading && bit_count < 7'd16) begin
+        // rising edge after each of the PHY's 16 data bits
         read_data <= {read_data[14:0], mdio_sample};
       end
     end

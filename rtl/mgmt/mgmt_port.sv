@@ -191,22 +191,32 @@ module mgmt_port (
   logic [15:0] commits;
   logic [15:0] reset_after;
   logic        reset_pending;
+  logic [6:0]  reset_delay;
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
       commits         <= '0;
       reset_after     <= '0;
       reset_pending   <= 1'b0;
+      reset_delay     <= '0;
       host_core_reset <= 1'b0;
     end else begin
       host_core_reset <= 1'b0;
       if (reply_commit) commits <= commits + 16'd1;
+
+      // The sent count moves when the last byte leaves the reader, and the
+      // MAC still adds pad, FCS and gap (at most 34 transmit cycles), so the
+      // reset waits another 96 core cycles.
       if (core_reset_request) begin
         reset_pending <= 1'b1;
         reset_after   <= commits + 16'd1;
+        reset_delay   <= '0;
       end else if (reset_pending && replies_sent == reset_after) begin
-        reset_pending   <= 1'b0;
-        host_core_reset <= 1'b1;
+        reset_delay <= reset_delay + 7'd1;
+        if (reset_delay == 7'd95) begin
+          reset_pending   <= 1'b0;
+          host_core_reset <= 1'b1;
+        end
       end
     end
 

@@ -150,7 +150,7 @@ module clock_reset (
     assign link_reset_req[n] = link_hold;
 
     clock_monitor word_monitor (
-      .watched_clk(word_clk[n]), .clk(core_clk), .rst(core_rst), .clock_ok(link_clock_ok[n]));
+      .watched_clk(word_clk[n]), .clk(core_clk), .rst(core_base_rst), .clock_ok(link_clock_ok[n]));
   end
 
   // ==========================================================================
@@ -174,8 +174,10 @@ module clock_reset (
 
   reset_sync tx_sync (.clk(tx_clk), .async_reset(tx_request), .sync_reset(tx_rst));
 
+  // The monitors follow the power reset only, so a core reset requested by
+  // the host does not hold the management receiver in reset.
   clock_monitor mgmt_monitor (
-    .watched_clk(mgmt_rx_clk), .clk(core_clk), .rst(core_rst), .clock_ok(mgmt_clock_ok));
+    .watched_clk(mgmt_rx_clk), .clk(core_clk), .rst(core_base_rst), .clock_ok(mgmt_clock_ok));
 
   reset_sync mgmt_rx_sync (
     .clk(mgmt_rx_clk), .async_reset(power_reset || !mgmt_clock_ok), .sync_reset(mgmt_rx_rst));

@@ -1,0 +1,627 @@
+-- ============================================================================
+-- link_replay.m : link replay protocol, engine to core
+-- ============================================================================
+
+-- ============================================================================
+-- Sizes and rule switches
+-- ============================================================================
+const
+  TOTAL           : 3;      -- records the engine sends, sequences 1 to TOTAL
+  DEPTH           : 2;      -- record FIFO slots
+  EPOCHS          : 4;      -- epoch values, compared modulo EPOCHS
+  FAULTS          : 3;      -- bit errors, slips, clock losses and resets
+
+  -- Rule switches. The committed values are the rules that the checker
+  -- passes. Each other value is a variant that must give a counterexample.
+  MARKER_TIMEOUT  : true;   -- new epoch when the marker is late
+  RESET_EPOCH     : true;   -- new epoch after every word-domain reset
+  CREDIT_RULE     : 1;      -- 0 free space, 1 free space less one
+  RESUME_CREDIT   : false;  -- resume and rejoin carry the open-epoch credit
+  FAST_DROP       : true;   -- closed core drops each slot before the next
+  DRAIN_SETTLED   : true;   -- drain test waits out the synchronizer
+
+type
+  seq_t        : 0..TOTAL;
+  limit_t      : 0..TOTAL + DEPTH;
+  epoch_t      : 0..EPOCHS - 1;
+  count_t      : 0..2 * DEPTH - 1;
+  credit_t     : 0..DEPTH;
+
+  frame_kind_t : enum { F_TRAIN, F_MARKER, F_RECORD, F_BAD };
+  frame_t      : record
+                   present : boolean;
+                   kind    : frame_kind_t;
+                   epoch   : epoch_t;
+                   seq     : 0..TOTAL + 1;
+                 end;
+
+  slot_state_t : enum { S_FREE, S_WRITING, S_COMMITTED };
+  slot_kind_t  : enum { K_RECORD, K_MARKER, K_FAULT };
+  slot_t       : record
+                   state   : slot_state_t;
+                   kind    : slot_kind_t;
+                   epoch   : epoch_t;
+                   seq     : 0..TOTAL + 1;
+                 end;
+
+  msg_kind_t   : enum { M_RESUME, M_REJOIN, M_CREDIT };
+  msg_t        : record
+                   present : boolean;
+                   kind    : msg_kind_t;
+                   epoch   : epoch_t;
+                   ack     : seq_t;
+                   credit  : credit_t;
+                 end;
+
+  engine_mode_t : enum { E_IDLE, E_TRAIN, E_MARKER, E_RUN };
+  word_mode_t   : enum { W_HUNT, W_TRAINED, W_OPEN };
+  core_mode_t   : enum { C_OPEN, C_DRAIN, C_WAIT };
+
+-- ============================================================================
+-- State
+-- ============================================================================
+var
+  -- engine
+  e_mode      : engine_mode_t;
+  e_acted     : boolean;
+  e_epoch     : epoch_t;
+  e_next      : 1..TOTAL + 1;
+  e_ack       : seq_t;
+  e_limit     : limit_t;
+
+  -- wire, one frame in flight
+  wire        : frame_t;
+  slipped     : boolean;
+
+  -- word domain
+  w_mode      : word_mode_t;
+  w_bundle    : boolean;
+  w_epoch     : epoch_t;
+  w_pending   : boolean;
+
+  -- record FIFO, counts modulo 2 x DEPTH
+  fifo        : array [0..DEPTH - 1] of slot_t;
+  wr_count    : count_t;
+  rd_count    : count_t;
+  seen_count  : count_t;
+
+  -- back channel, one message in flight
+  back        : msg_t;
+
+  -- core
+  c_mode      : core_mode_t;
+  c_epoch     : epoch_t;
+  c_known     : boolean;
+  c_last      : seq_t;
+  c_reset     : boolean;
+  c_frozen    : msg_t;        -- last message, repeated while draining
+
+  -- environment and reference
+  faults_left : 0..FAULTS;
+  delivered   : seq_t;
+  aliased     : boolean;
+
+-- ============================================================================
+-- Functions
+-- ============================================================================
+function occupancy_seen () : count_t;
+begin
+  return (seen_count + 2 * DEPTH - rd_count) % (2 * DEPTH);
+end;
+
+function occupancy_true () : count_t;
+begin
+  return (wr_count + 2 * DEPTH - rd_count) % (2 * DEPTH);
+end;
+
+function credit_now () : credit_t;
+var free : 0..DEPTH;
+begin
+  free := DEPTH - occupancy_seen();
+  if CREDIT_RULE = 0 then
+    return free;
+  elsif free >= 1 then
+    return free - 1;
+  else
+    return 0;
+  endif;
+end;
+
+-- message the core hands to the word side when asked
+function core_message () : msg_t;
+var m : msg_t;
+begin
+  undefine m;
+  m.present := true;
+  m.epoch   := c_epoch;
+  switch c_mode
+  case C_OPEN:
+    m.kind   := M_CREDIT;
+    m.ack    := c_last;
+    m.credit := credit_now();
+  case C_WAIT:
+    if c_known then
+      m.kind := M_RESUME;
+      m.ack  := c_last;
+    else
+      m.kind := M_REJOIN;
+      m.ack  := 0;
+    endif;
+    if RESUME_CREDIT then
+      m.credit := credit_now();
+    else
+      m.credit := 0;
+    endif;
+  case C_DRAIN:
+    m := c_frozen;
+  endswitch;
+  return m;
+end;
+
+procedure clear_frozen ();
+begin
+  undefine c_frozen;
+  c_frozen.present := false;
+end;
+
+procedure core_close ();
+begin
+  if c_mode != C_DRAIN then
+    c_frozen := core_message();
+  endif;
+  c_mode := C_DRAIN;
+end;
+
+procedure word_reset ();
+begin
+  w_mode    := W_HUNT;
+  w_bundle  := false;
+  undefine w_epoch;
+  back.present := false;
+  undefine back.kind; undefine back.epoch; undefine back.ack; undefine back.credit;
+  slipped   := false;
+
+  -- a slot being written is never committed
+  if w_pending then
+    fifo[wr_count % DEPTH].state := S_FREE;
+    undefine fifo[wr_count % DEPTH].kind;
+    undefine fifo[wr_count % DEPTH].epoch;
+    undefine fifo[wr_count % DEPTH].seq;
+    w_pending := false;
+  endif;
+end;
+
+-- an epoch value still carried by a marker about to be sent, a frame, a
+-- slot or a message
+function epoch_in_use (value : epoch_t) : boolean;
+begin
+  if (e_mode = E_TRAIN | e_mode = E_MARKER) & e_epoch = value then return true; endif;
+  if wire.present & wire.kind = F_MARKER & wire.epoch = value then return true; endif;
+  if back.present & back.epoch = value then return true; endif;
+  for i : 0..DEPTH - 1 do
+    if fifo[i].state != S_FREE & fifo[i].kind = K_MARKER & fifo[i].epoch = value then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+procedure clear_wire ();
+begin
+  wire.present := false;
+  undefine wire.kind; undefine wire.epoch; undefine wire.seq;
+end;
+
+procedure send_frame (kind : frame_kind_t; epoch : epoch_t; seq : 0..TOTAL + 1);
+begin
+  wire.present := true;
+  wire.kind    := kind;
+  wire.epoch   := epoch;
+  wire.seq     := seq;
+end;
+
+procedure begin_slot (kind : slot_kind_t; epoch : epoch_t; seq : 0..TOTAL + 1);
+var index : 0..DEPTH - 1;
+begin
+  assert occupancy_true() < DEPTH "record FIFO overflow";
+  index := wr_count % DEPTH;
+  assert fifo[index].state = S_FREE "write into an owned FIFO slot";
+  fifo[index].state := S_WRITING;
+  fifo[index].kind  := kind;
+  fifo[index].epoch := epoch;
+  fifo[index].seq   := seq;
+  w_pending := true;
+end;
+
+-- ============================================================================
+-- Start: power-on into a running engine
+-- ============================================================================
+startstate "power-on"
+begin
+  e_mode    := E_IDLE;
+  e_acted   := false;
+  undefine e_epoch;
+  e_next    := 1;
+  e_ack     := 0;
+  e_limit   := 0;
+
+  clear_wire();
+  slipped   := false;
+
+  w_mode    := W_HUNT;
+  w_bundle  := false;
+  undefine w_epoch;
+  w_pending := false;
+
+  for i : 0..DEPTH - 1 do
+    fifo[i].state := S_FREE;
+    undefine fifo[i].kind; undefine fifo[i].epoch; undefine fifo[i].seq;
+  endfor;
+  wr_count   := 0;
+  rd_count   := 0;
+  seen_count := 0;
+
+  back.present := false;
+  undefine back.kind; undefine back.epoch; undefine back.ack; undefine back.credit;
+
+  c_mode    := C_DRAIN;
+  c_epoch   := 0;
+  c_known   := false;
+  undefine c_last;
+  c_reset   := false;
+  clear_frozen();
+
+  faults_left := FAULTS;
+  delivered := 0;
+  aliased   := false;
+end;
+
+-- ============================================================================
+-- Engine
+-- ============================================================================
+rule "engine sends training"
+  e_mode = E_TRAIN & !wire.present
+==>
+begin
+  send_frame(F_TRAIN, 0, 0);
+  undefine wire.epoch; undefine wire.seq;
+  e_mode := E_MARKER;
+end;
+
+rule "engine sends marker"
+  e_mode = E_MARKER & !wire.present
+==>
+begin
+  send_frame(F_MARKER, e_epoch, e_next);
+  e_mode := E_RUN;
+end;
+
+rule "engine sends record"
+  e_mode = E_RUN & !wire.present & e_next <= TOTAL & e_next <= e_limit
+==>
+begin
+  send_frame(F_RECORD, 0, e_next);
+  undefine wire.epoch;
+  e_next := e_next + 1;
+end;
+
+rule "engine receives back-channel message"
+  back.present
+==>
+begin
+  switch back.kind
+  case M_RESUME:
+    if !e_acted | back.epoch != e_epoch then
+      assert back.ack >= e_ack "resume below the acknowledged sequence";
+      assert back.ack < e_next "resume above the sent sequence";
+      e_acted := true;
+      e_epoch := back.epoch;
+      e_ack   := back.ack;
+      e_next  := back.ack + 1;
+      e_limit := back.ack + back.credit;
+      e_mode  := E_TRAIN;
+    endif;
+
+  case M_REJOIN:
+    if !e_acted | back.epoch != e_epoch then
+      e_acted := true;
+      e_epoch := back.epoch;
+      e_next  := e_ack + 1;
+      e_limit := e_ack + back.credit;
+      e_mode  := E_TRAIN;
+    endif;
+
+  case M_CREDIT:
+    if !e_acted | back.epoch != e_epoch then
+      error "credit for an epoch the engine has not started";
+    endif;
+    if e_mode != E_RUN then
+      error "credit before the marker was sent";
+    endif;
+    assert back.ack >= e_ack "acknowledge moved back";
+    assert back.ack < e_next "acknowledge of an unsent record";
+    e_ack   := back.ack;
+    e_limit := back.ack + back.credit;
+  endswitch;
+
+  back.present := false;
+  undefine back.kind; undefine back.epoch; undefine back.ack; undefine back.credit;
+end;
+
+-- ============================================================================
+-- Back channel
+-- ============================================================================
+rule "word side takes a fresh bundle and starts a message"
+  !back.present & (c_mode != C_DRAIN | c_frozen.present)
+==>
+begin
+  back     := core_message();
+  w_bundle := true;
+  w_epoch  := back.epoch;
+end;
+
+rule "back-channel message lost"
+  back.present
+==>
+begin
+  back.present := false;
+  undefine back.kind; undefine back.epoch; undefine back.ack; undefine back.credit;
+end;
+
+-- ============================================================================
+-- Faults and resets
+-- ============================================================================
+rule "bit error in a frame"
+  faults_left > 0 & (wire.present & wire.kind != F_BAD)
+==>
+begin
+  faults_left := faults_left - 1;
+  wire.kind := F_BAD;
+  undefine wire.epoch; undefine wire.seq;
+end;
+
+rule "bit error in an idle frame"
+  faults_left > 0 & (!wire.present & e_mode != E_TRAIN & e_mode != E_MARKER)
+==>
+begin
+  faults_left := faults_left - 1;
+  send_frame(F_BAD, 0, 0);
+  undefine wire.epoch; undefine wire.seq;
+end;
+
+rule "lane slip"
+  faults_left > 0 & (!slipped)
+==>
+begin
+  faults_left := faults_left - 1;
+  slipped := true;
+end;
+
+rule "link clock lost and back"
+  faults_left > 0
+==>
+begin
+  faults_left := faults_left - 1;
+  clear_wire();
+  word_reset();
+  c_reset := true;
+end;
+
+rule "word-domain reset request"
+  faults_left > 0
+==>
+begin
+  faults_left := faults_left - 1;
+  word_reset();
+  if RESET_EPOCH then
+    c_reset := true;
+  endif;
+end;
+
+rule "channel reset"
+  faults_left > 0
+==>
+begin
+  faults_left := faults_left - 1;
+  word_reset();
+  for i : 0..DEPTH - 1 do
+    fifo[i].state := S_FREE;
+    undefine fifo[i].kind; undefine fifo[i].epoch; undefine fifo[i].seq;
+  endfor;
+  wr_count   := 0;
+  rd_count   := 0;
+  seen_count := 0;
+
+  c_mode    := C_DRAIN;
+  c_known   := false;
+  undefine c_last;
+  c_reset   := false;
+  clear_frozen();
+end;
+
+-- ============================================================================
+-- Word domain
+-- ============================================================================
+rule "word domain takes a frame"
+  wire.present & !w_pending
+==>
+var kind : frame_kind_t;
+begin
+  kind := wire.kind;
+  if slipped & kind != F_TRAIN then
+    kind := F_BAD;
+  endif;
+  if kind = F_TRAIN then
+    slipped := false;
+  endif;
+
+  switch w_mode
+  case W_HUNT:
+    if kind = F_TRAIN then
+      w_mode := W_TRAINED;
+    endif;
+
+  case W_TRAINED:
+    if kind = F_TRAIN then
+      w_mode := W_TRAINED;
+    elsif kind = F_MARKER & w_bundle & wire.epoch = w_epoch then
+      begin_slot(K_MARKER, wire.epoch, wire.seq);
+      w_mode := W_OPEN;
+    else
+      w_mode := W_HUNT;
+    endif;
+
+  case W_OPEN:
+    switch kind
+    case F_RECORD:
+      begin_slot(K_RECORD, 0, wire.seq);
+      undefine fifo[wr_count % DEPTH].epoch;
+    case F_BAD:
+      begin_slot(K_FAULT, 0, 0);
+      undefine fifo[wr_count % DEPTH].epoch;
+      undefine fifo[wr_count % DEPTH].seq;
+      w_mode := W_HUNT;
+    case F_TRAIN:
+      begin_slot(K_FAULT, 0, 0);
+      undefine fifo[wr_count % DEPTH].epoch;
+      undefine fifo[wr_count % DEPTH].seq;
+      w_mode := W_TRAINED;
+    case F_MARKER:
+      error "marker inside an open epoch";
+    endswitch;
+  endswitch;
+
+  clear_wire();
+end;
+
+-- While no epoch is open the core drops a slot in fewer cycles than the
+-- link needs to write one, so a slot is committed only after the core has
+-- read every earlier one.
+rule "word domain commits the slot"
+  w_pending & (!FAST_DROP | c_mode = C_OPEN | rd_count = wr_count)
+==>
+begin
+  fifo[wr_count % DEPTH].state := S_COMMITTED;
+  wr_count  := (wr_count + 1) % (2 * DEPTH);
+  w_pending := false;
+end;
+
+-- ============================================================================
+-- Crossing: Gray slot count, one step at a time
+-- ============================================================================
+rule "slot count synchronized"
+  seen_count != wr_count
+==>
+begin
+  seen_count := (seen_count + 1) % (2 * DEPTH);
+end;
+
+-- ============================================================================
+-- Core
+-- ============================================================================
+rule "core reads a slot"
+  seen_count != rd_count
+==>
+var index : 0..DEPTH - 1;
+var slot  : slot_t;
+begin
+  index := rd_count % DEPTH;
+  slot  := fifo[index];
+  assert slot.state = S_COMMITTED "slot read before it was committed";
+
+  switch c_mode
+  case C_OPEN:
+    switch slot.kind
+    case K_RECORD:
+      if c_known & slot.seq = c_last + 1 then
+        assert slot.seq = delivered + 1 "record delivered out of order";
+        delivered := slot.seq;
+        c_last    := slot.seq;
+      else
+        core_close();
+      endif;
+    case K_FAULT:
+      core_close();
+    case K_MARKER:
+      error "marker inside an open epoch";
+    endswitch;
+
+  case C_WAIT:
+    if slot.kind = K_MARKER & slot.epoch = c_epoch then
+      if c_known then
+        assert slot.seq = c_last + 1 "marker does not follow the acknowledged record";
+      else
+        assert slot.seq >= 1 & slot.seq - 1 <= delivered "rejoin leaves a gap";
+        c_last    := slot.seq - 1;
+        c_known   := true;
+        delivered := c_last;
+      endif;
+      c_mode := C_OPEN;
+    endif;
+
+  case C_DRAIN:
+  endswitch;
+
+  fifo[index].state := S_FREE;
+  undefine fifo[index].kind; undefine fifo[index].epoch; undefine fifo[index].seq;
+  rd_count := (rd_count + 1) % (2 * DEPTH);
+end;
+
+rule "core sees a word-domain reset"
+  c_reset
+==>
+begin
+  core_close();
+  c_reset := false;
+end;
+
+-- The drain test holds the FIFO empty for the synchronizer latency, so a
+-- slot committed just before the test has been counted.
+rule "core starts a new epoch"
+  c_mode = C_DRAIN & seen_count = rd_count & !c_reset
+  & (!DRAIN_SETTLED | seen_count = wr_count)
+==>
+begin
+  c_epoch := (c_epoch + 1) % EPOCHS;
+  aliased := epoch_in_use(c_epoch);
+  c_mode  := C_WAIT;
+  clear_frozen();
+end;
+
+-- The timeout is 91 us, far longer than a frame, a slot write, the core
+-- dropping what the FIFO holds or a message of an earlier epoch, so it is
+-- taken only with all of them done.
+rule "marker timeout"
+  MARKER_TIMEOUT & c_mode = C_WAIT & !wire.present & !w_pending
+  & seen_count = wr_count & rd_count = wr_count
+  & e_mode != E_TRAIN & e_mode != E_MARKER
+  & (!back.present | back.epoch = c_epoch)
+==>
+begin
+  core_close();
+end;
+
+-- ============================================================================
+-- Properties
+-- ============================================================================
+
+-- Runs in which an epoch value comes round again while a frame, slot or
+-- message of its earlier use is still in flight are dropped. The design has
+-- 256 values, so that needs 255 epochs inside one frame or message time.
+assume "epoch values do not alias"
+  !aliased;
+
+invariant "delivered sequence matches the core"
+  c_known -> c_last = delivered;
+
+invariant "ownership of the slot being written"
+  w_pending -> fifo[wr_count % DEPTH].state = S_WRITING;
+
+liveness "every record reaches the validator"
+  c_known & c_last = TOTAL;
+
+cover "record FIFO full"
+  occupancy_true() = DEPTH;
+
+cover "every record delivered after every fault"
+  c_known & c_last = TOTAL & faults_left = 0;

@@ -1,0 +1,113 @@
+#!/bin/sh
+# ============================================================================
+# run.sh : build and check the Murphi models with rumur
+# ============================================================================
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+build=${1:-$here/../build/model}
+limit=${MODEL_TIMEOUT:-300}
+mkdir -p "$build"
+: > "$build/summary.txt"
+failures=0
+
+for tool in rumur cc timeout; do
+  command -v $tool > /dev/null || { echo "FAIL: $tool not found" >&2; exit 1; }
+done
+
+# ============================================================================
+# One check: generate, compile, run, judge
+# ============================================================================
+# expect is "pass" or the error text that the variant must report
+check () {
+  name=$1
+  source=$2
+  expect=$3
+
+  if ! rumur --output "$build/$name.c" "$source" > "$build/$name.gen" 2>&1; then
+    cat "$build/$name.gen"
+    echo "FAIL $name: rumur could not generate the verifier" | tee -a "$build/summary.txt"
+    failures=$((failures + 1))
+    return
+  fi
+  if ! cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread; then
+    echo "FAIL $name: verifier did not compile" | tee -a "$build/summary.txt"
+    failures=$((failures + 1))
+    return
+  fi
+
+  start=$(date +%s)
+  timeout "$limit" "$build/$name" > "$build/$name.log" 2>&1
+  status=$?
+  seconds=$(($(date +%s) - start))
+  states=$(grep -E '^[[:space:]]+[0-9]+ states, [0-9]+ rules fired' "$build/$name.log" \
+           | tail -n 1 | sed -e 's/^[[:space:]]*//' -e 's/\.$//')
+
+  if [ $status -eq 124 ]; then
+    verdict="FAIL $name: time-out after $limit s"
+  elif [ -z "$states" ]; then
+    verdict="FAIL $name: no state count in the checker output (status $status)"
+  elif [ "$expect" = pass ]; then
+    if [ $status -eq 0 ] && grep -q "No error found" "$build/$name.log"; then
+      verdict="PASS $name: No error found, $states, $seconds s wall"
+    else
+      verdict="FAIL $name: $(grep -E 'failed|violated|error' "$build/$name.log" | head -n 1)"
+    fi
+  else
+    if [ $status -ne 0 ] && grep -qF "$expect" "$build/$name.log"; then
+      verdict="CAUGHT $name: $expect, $states, $seconds s wall"
+    else
+      verdict="FAIL $name: variant did not report \"$expect\" (status $status)"
+    fi
+  fi
+
+  echo "$verdict" | tee -a "$build/summary.txt"
+  case $verdict in FAIL*) failures=$((failures + 1)) ;; esac
+}
+
+# variant: copy of a model with one switch changed
+variant () {
+  model=$1
+  switch=$2
+  value=$3
+  expect=$4
+  name=${model}_${switch}_$value
+
+  sed "s/^\(  $switch *: *\)[^;]*;/\1$value;/" "$here/$model.m" > "$build/$name.m"
+  if ! grep -q "^  $switch *: *$value;" "$build/$name.m"; then
+    echo "FAIL $name: switch $switch not found" | tee -a "$build/summary.txt"
+    failures=$((failures + 1))
+    return
+  fi
+  check "$name" "$build/$name.m" "$expect"
+}
+
+# ============================================================================
+# Models as committed
+# ============================================================================
+check link_replay        "$here/link_replay.m"        pass
+check validator_pipeline "$here/validator_pipeline.m" pass
+
+# ============================================================================
+# Variants that must fail
+# ============================================================================
+variant link_replay MARKER_TIMEOUT false \
+  'liveness property "every record reaches the validator" violated'
+variant link_replay RESET_EPOCH false \
+  'liveness property "every record reaches the validator" violated'
+variant link_replay CREDIT_RULE 0 'record FIFO overflow'
+variant link_replay FAST_DROP false 'record FIFO overflow'
+variant link_replay DRAIN_SETTLED false 'record FIFO overflow'
+
+variant validator_pipeline FORWARD false 'record decision differs from the reference'
+variant validator_pipeline FORWARD_RULE 0 'record decision differs from the reference'
+variant validator_pipeline SNAPSHOT_STALL false 'is stale'
+variant validator_pipeline HOST_STALL false 'host write refusal differs from the reference'
+variant validator_pipeline RECORD_STALL false 'record decision differs from the reference'
+variant validator_pipeline SIGNED_COMPARE false 'host write refusal differs from the reference'
+
+if [ $failures -ne 0 ]; then
+  echo "model checks: $failures failed"
+  exit 1
+fi
+echo "model checks: all passed"
