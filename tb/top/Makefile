@@ -1,0 +1,83 @@
+# ============================================================================
+# Makefile : top-level testbench, build and runs
+# ============================================================================
+
+ROOT      := $(abspath ../..)
+BUILD     ?= $(ROOT)/build/tb_top
+PYTHON    ?= python3
+JOBS      ?= 8
+THREADS   ?= 1
+
+RTL_PKG   := $(ROOT)/rtl/mdp_pkg.sv $(sort $(wildcard $(ROOT)/rtl/*/*_pkg.sv))
+RTL_ALL   := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard $(ROOT)/rtl/*.sv $(ROOT)/rtl/*/*.sv)))
+SIM_PRIMS := $(sort $(wildcard $(ROOT)/sim/ecp5/*.sv))
+TB_PKG    := tb_top_pkg.sv
+TB_ALL    := $(TB_PKG) tb_engine.sv tb_rgmii_capture.sv tb_rgmii_source.sv tb_fifo_assert.sv \
+             tb_mdio_phy.sv tb_top.sv
+SOURCES   := $(SIM_PRIMS) $(RTL_ALL) $(TB_ALL)
+
+# Verilator settings shared by every image. The C++ is built at -O2 for the
+# host's generic target, never with -march=native.
+VERILATOR := verilator --binary --timing --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
+             -Wno-TIMESCALEMOD +define+LINK_CDC_JITTER -O3 --threads $(THREADS) \
+             -CFLAGS -O2 -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_SLOW=-O1 --build-jobs $(JOBS)
+
+.PHONY: build build-pass build-full test long coverage clean
+
+# ============================================================================
+# Images
+# ============================================================================
+$(BUILD)/pass/Vtb_top: $(SOURCES) Makefile
+	mkdir -p $(BUILD)/pass
+	$(VERILATOR) -GPASS_THROUGH=1 -Mdir $(BUILD)/pass -o Vtb_top $(SOURCES) >$(BUILD)/pass/build.log 2>&1 \
+	  || (tail -40 $(BUILD)/pass/build.log; exit 1)
+
+$(BUILD)/full/Vtb_top: $(SOURCES) Makefile
+	mkdir -p $(BUILD)/full
+	$(VERILATOR) -GPASS_THROUGH=0 -Mdir $(BUILD)/full -o Vtb_top $(SOURCES) >$(BUILD)/full/build.log 2>&1 \
+	  || (tail -40 $(BUILD)/full/build.log; exit 1)
+
+$(BUILD)/cov_pass/Vtb_top: $(SOURCES) Makefile
+	mkdir -p $(BUILD)/cov_pass
+	$(VERILATOR) --coverage-line -GPASS_THROUGH=1 -Mdir $(BUILD)/cov_pass -o Vtb_top $(SOURCES) \
+	  >$(BUILD)/cov_pass/build.log 2>&1 || (tail -40 $(BUILD)/cov_pass/build.log; exit 1)
+
+$(BUILD)/cov_full/Vtb_top: $(SOURCES) Makefile
+	mkdir -p $(BUILD)/cov_full
+	$(VERILATOR) --coverage-line -GPASS_THROUGH=0 -Mdir $(BUILD)/cov_full -o Vtb_top $(SOURCES) \
+	  >$(BUILD)/cov_full/build.log 2>&1 || (tail -40 $(BUILD)/cov_full/build.log; exit 1)
+
+build-pass: $(BUILD)/pass/Vtb_top
+build-full: $(BUILD)/full/Vtb_top
+
+# An image that does not build is not a stop here: the runner counts each of
+# its cases as failed.
+build:
+	-$(MAKE) -k -j2 build-pass build-full
+
+# ============================================================================
+# Runs
+# ============================================================================
+CASES     ?= $(ROOT)/tests/cases
+
+test: build
+	$(PYTHON) run_cases.py --build $(BUILD) --set short --cases $(CASES)
+
+# The long cases are generated into the build folder at each run and are
+# not committed.
+LONG_RECORDS  ?= 20000
+LONG_MESSAGES ?= 2500
+
+long: build
+	mkdir -p $(BUILD)/cases_long
+	cd $(ROOT) && $(PYTHON) -m mdp.stimulus --out $(BUILD)/cases_long --long $(LONG_RECORDS) --case random_long
+	$(PYTHON) long_cases.py --out $(BUILD)/cases_long --messages $(LONG_MESSAGES)
+	$(PYTHON) run_cases.py --build $(BUILD) --set long --cases $(BUILD)/cases_long
+
+coverage:
+	-$(MAKE) $(BUILD)/cov_pass/Vtb_top
+	-$(MAKE) $(BUILD)/cov_full/Vtb_top
+	$(PYTHON) run_cases.py --build $(BUILD) --set short --coverage --cases $(CASES)
+
+clean:
+	rm -rf $(BUILD)

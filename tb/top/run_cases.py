@@ -1,0 +1,1543 @@
+#!/usr/bin/env python3
+# ============================================================================
+# run_cases.py : top-level testbench runs and their checks
+# ============================================================================
+
+import argparse
+import math
+import json
+import os
+import shutil
+import struct
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from dataclasses import dataclass, field
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, ROOT)
+
+from mdp import decoder                                                  # noqa: E402
+from mdp import mgmt                                                     # noqa: E402
+from mdp.frames import (default_ports, feed_frame, parse_frame, FrameCheckError,   # noqa: E402
+                        PortConfig, udp_datagram, ethernet_frame)
+from mdp.model import Publisher, Operation                               # noqa: E402
+from mdp.record import Record, RECORD_T_FIELDS, unpack_struct            # noqa: E402
+from mdp.encoder import SnapshotEncoder                                  # noqa: E402
+
+CASES = os.path.join(ROOT, "tests", "cases")
+CHANNELS = 3
+PAIRS = 4
+PORTS = ["A0", "B0", "A1", "B1", "A2", "B2", "A3", "B3"]
+
+# ============================================================================
+# Limits and link timing
+# ============================================================================
+SKEW_LIMIT_PS = 16_000              # A/B start skew
+LATENCY_LIMIT_PS = 1_000_000        # closing record to first bit, idle port
+GAP_PS = 96_000                     # 12 idle bytes after a frame
+FRAME_PS = 106_667                  # 32-byte frame at 300 MB/s
+BYTE_PS = 8_000                     # one byte at 1 Gb/s
+WIRE_FIXED = 8 + 14 + 20 + 8 + 4 + 12 + 7
+
+# ============================================================================
+# Register map (interface specification, section 4)
+# ============================================================================
+REG_ID = 0x0000
+REG_CONTROL = 0x0003
+REG_MDIO = 0x0005
+REG_LOG_TOTAL = 0x000A
+CHANNEL_BASE = 0x0100
+CHANNEL_STRIDE = 0x40
+CHANNEL_CONTROL = 0x00
+CHANNEL_STATUS = 0x01
+CHANNEL_ACCEPTED = 0x0B
+RESYNC_INSTRUMENT = 0x10
+RESYNC_COMMAND = 0x12
+STAGE_BASE = 0x0800
+LOG_BASE = 0x1000
+
+CONTROL_CORE_RESET = 0x001
+CONTROL_TX_RESET = 0x002
+CONTROL_SNAPSHOT = 0x100
+CHANNEL_RESET = 0x1
+CHANNEL_WORD_RESET = 0x2
+CHANNEL_START_OF_DAY = 0x4
+STATUS_SOD_BUSY = 0x8
+MDIO_BUSY = 0x80000000
+RESYNC_DONE = 0x2
+RESYNC_ACCEPTED = 0x4
+
+DEVICE_ID = 0x4D445031
+MAP_VERSION = 0x00010000
+
+HOST_MAC = bytes((0x02, 0x00, 0x00, 0x00, 0x99, 0x01))
+HOST_IP = bytes((10, 0, 3, 100))
+HOST_PORT = 40000
+
+# byte offsets in a captured reply frame, preamble included
+REPLY_PAYLOAD = 8 + 14 + 20 + 8
+REPLY_DATA = REPLY_PAYLOAD + 12
+
+# link events of the case format and their code in the stream file
+LINK_EVENTS = {"crc_error": 1, "lane_slip": 2, "half_word_rotation": 3, "clock_loss": 4,
+               "marker_lost": 5, "word_reset": 6}
+
+# forwarded clocks: offset ppm, wander ppm, wander period ns
+LINK_CLOCKS = [(150.0, 50.0, 30000.0), (-180.0, 20.0, 45000.0), (60.0, 120.0, 35000.0)]
+MGMT_PPM = 80.0
+
+
+# ============================================================================
+# Runs
+# ============================================================================
+
+@dataclass
+class Run:
+    name: str
+    case: str
+    image: str
+    sets: tuple = ("short",)
+    timeout_us: int = 3000
+    extra: dict = field(default_factory=dict)
+
+
+RUNS = [
+    # pass-through image: link faults, resets and plain traffic
+    Run("pass_crc_in_message", "crc_in_message", "pass"),
+    Run("pass_lane_slip", "lane_slip", "pass"),
+    Run("pass_half_word_rotation", "half_word_rotation", "pass"),
+    Run("pass_clock_loss", "clock_loss", "pass"),
+    Run("pass_marker_lost", "marker_lost", "pass"),
+    Run("pass_word_reset", "word_reset", "pass"),
+    Run("pass_tx_reset", "tx_reset", "pass"),
+    Run("pass_channel_reset", "channel_reset", "pass"),
+    Run("pass_core_reset", "core_reset", "pass"),
+    Run("pass_mgmt_rx_reset", "crc_in_message", "pass", extra={"mgmt_rx_reset": True}),
+    Run("pass_random_small", "random_small", "pass"),
+
+    # full image: every standard case
+    Run("rejects_each_reason", "rejects_each_reason", "full"),
+    Run("r1_same_instrument_64", "r1_same_instrument_64", "full"),
+    Run("r10_full_side_cross", "r10_full_side_cross", "full", extra={"walk_after": True}),
+    Run("resync_wrap", "resync_wrap", "full"),
+    Run("resync_race", "resync_race", "full"),
+    Run("quiet_resync_close", "quiet_resync_close", "full"),
+    Run("crc_in_message", "crc_in_message", "full"),
+    Run("lane_slip", "lane_slip", "full"),
+    Run("half_word_rotation", "half_word_rotation", "full"),
+    Run("clock_loss", "clock_loss", "full"),
+    Run("marker_lost", "marker_lost", "full"),
+    Run("word_reset", "word_reset", "full"),
+    Run("tx_reset", "tx_reset", "full"),
+    Run("channel_reset", "channel_reset", "full"),
+    Run("core_reset", "core_reset", "full"),
+    Run("mgmt_rx_reset", "crc_in_message", "full", extra={"mgmt_rx_reset": True}),
+    Run("random_small", "random_small", "full"),
+    Run("mgmt_protocol", "random_small", "full", extra={"mgmt_protocol": True}),
+
+    # outside CI: full-length runs
+    Run("long_random", "random_long", "full", sets=("long",), timeout_us=400000),
+    Run("long_rate", "rate_8", "full", sets=("long",), timeout_us=400000, extra={"rate": True}),
+    Run("long_pass_rate", "rate_8", "pass", sets=("long",), timeout_us=400000,
+        extra={"rate": True, "measure_only": True}),
+    Run("long_link_burst", "link_burst", "full", sets=("long",), timeout_us=400000,
+        extra={"burst": True}),
+]
+
+
+# ============================================================================
+# Management frames
+# ============================================================================
+
+class Host:
+    """Request frames of one run, each with its own tag."""
+
+    def __init__(self):
+        self.frames = []
+        self.requests = []
+        self.expect = []
+
+    def add(self, operation, address, data=(), count=None, purpose="", expect=None, magic=mgmt.MAGIC):
+        index = len(self.frames)
+        count = len(data) if count is None else count
+        request = mgmt.Request(operation, count, 0x5400 + index, address, list(data), magic)
+        self.frames.append(mgmt.request_frame(request, HOST_MAC, HOST_IP, HOST_PORT))
+        self.requests.append((request, purpose))
+        self.expect.append(expect or {"status": mgmt.STATUS_OK})
+        return index
+
+    def raw(self, frame, purpose, expect):
+        """A frame built by hand, with no request behind it."""
+        index = len(self.frames)
+        self.frames.append(frame)
+        self.requests.append((mgmt.Request(0, 0, 0x5400 + index, 0), purpose))
+        self.expect.append(expect)
+        return index
+
+    def read(self, address, count=1, purpose="", expect=None):
+        return self.add(mgmt.OP_READ, address, count=count, purpose=purpose, expect=expect)
+
+    def write(self, address, data, purpose="", expect=None):
+        return self.add(mgmt.OP_WRITE, address, data=data, purpose=purpose, expect=expect)
+
+    def tag(self, index):
+        return self.requests[index][0].tag
+
+    def write_hex(self, path):
+        with open(path, "w") as out:
+            for frame in self.frames:
+                for index, byte in enumerate(frame):
+                    flags = (index == 0) | ((index == len(frame) - 1) << 1)
+                    out.write("%03x\n" % ((flags << 8) | byte))
+
+
+def channel_address(channel, offset):
+    return CHANNEL_BASE + CHANNEL_STRIDE * channel + offset
+
+
+# ============================================================================
+# Plan: stimulus, script and model of one run
+# ============================================================================
+
+class Plan:
+    def __init__(self, run, case):
+        self.run = run
+        self.case = case
+        self.pass_through = run.image == "pass"
+        self.host = Host()
+        self.script = []
+        self.notes = []
+        self.channels = case["channels"]
+        self.records = [[Record(**{key: item[key] for key in
+                                   ("action", "side", "eom", "level", "instrument", "price",
+                                    "size", "iseq", "cseq")})
+                         for item in channel["records"]] for channel in self.channels]
+        self.operations = [op for op in case["operations"]
+                           if not self.pass_through or op["op"] in ("channel_reset", "core_reset")]
+        self.link_events = [item for item in case["injections"] if item["kind"] in LINK_EVENTS]
+        self.tx_resets = [item for item in case["injections"] if item["kind"] == "tx_reset"]
+        self.resync_checks = []
+        self.final_reads = {}
+        self.port_segments = {}
+        self.build_model()
+        self.build_script()
+
+    # ------------------------------------------------------------------------
+    # Model
+    # ------------------------------------------------------------------------
+    def places(self, op):
+        if op["op"] == "core_reset":
+            return {channel: op["before_all"][channel] for channel in range(CHANNELS)}
+        return {op["channel"]: op["before"]}
+
+    def model_operation(self, op):
+        if op["op"] == "core_reset":
+            return Operation("core_reset")
+        if op["op"] == "channel_reset":
+            return Operation("channel_reset", op["channel"])
+        if op["op"] == "start_of_day":
+            return Operation("start_of_day", op["channel"])
+        return Operation("resync", op["channel"], op["instrument"],
+                         [tuple(level) for level in op["bids"]],
+                         [tuple(level) for level in op["asks"]], op["seq"])
+
+    def build_model(self):
+        steps = []
+        position = [0] * CHANNELS
+        for op in self.operations:
+            for channel, before in self.places(op).items():
+                while position[channel] < before:
+                    steps.append(("record", channel, position[channel]))
+                    position[channel] += 1
+            steps.append(("op", op))
+        for channel in range(CHANNELS):
+            while position[channel] < len(self.records[channel]):
+                steps.append(("record", channel, position[channel]))
+                position[channel] += 1
+        self.steps = steps
+
+        model = Publisher(pass_through=self.pass_through)
+        self.closing = [dict() for _ in range(CHANNELS)]
+        self.record_step = {}
+        self.counts = []
+        self.counter_base = [[0, 0, 0] for _ in range(CHANNELS)]
+        self.reject_base = 0
+        self.model_replies = []
+        for number, step in enumerate(steps):
+            if step[0] == "record":
+                channel, index = step[1], step[2]
+                self.record_step[(channel, index)] = number
+                before = len(model.payloads[channel])
+                model.record(channel, self.records[channel][index])
+                for payload in range(before, len(model.payloads[channel])):
+                    self.closing[channel][payload] = index
+            else:
+                op = step[1]
+                if op["op"] == "core_reset":
+                    self.reject_base = len(model.reject_log)
+                    self.counter_base = [[book.accepted_count, book.rejected_count,
+                                          book.dropped_count] for book in model.books]
+                reply = model.operation(self.model_operation(op))
+                if op["op"] == "resync":
+                    self.model_replies.append(reply)
+            self.counts.append([len(model.payloads[channel]) for channel in range(CHANNELS)])
+        self.model = model
+
+    def checkpoint_steps(self, channel, after, wanted):
+        """Steps of the checkpoints that share one place: after record 'after'
+        itself, then after each operation placed before the next record. The
+        last 'wanted' of them are returned, -1 standing for the start."""
+        points = []
+        step = self.record_step.get((channel, after))
+        points.append(step if step is not None else -1)
+        following = self.record_step.get((channel, after + 1), len(self.steps))
+        start = (step if step is not None else -1) + 1
+        for number in range(start, following):
+            kind = self.steps[number]
+            if kind[0] == "op" and channel in self.places(kind[1]):
+                points.append(number)
+        return points[-wanted:] if wanted <= len(points) else None
+
+    # ------------------------------------------------------------------------
+    # Link streams
+    # ------------------------------------------------------------------------
+    def gaps(self, channel):
+        """Idle frames before each record, so that the feed port keeps up."""
+        gaps = [0] * len(self.records[channel])
+        messages = self.channels[channel]["messages"]
+        for number in range(1, len(messages)):
+            size = messages[number - 1][1] - messages[number - 1][0] + 1
+            entry = 32 if self.pass_through else 21
+            wire_ps = (WIRE_FIXED + entry * size) * BYTE_PS
+            if self.run.extra.get("burst"):
+                frames = 0
+            elif self.run.extra.get("rate"):
+                # 250 ns a record on average, 4 M records a second
+                start = messages[number][0]
+                frames = round(start * 250_000 / FRAME_PS) - round(
+                    messages[number - 1][0] * 250_000 / FRAME_PS) - size
+                frames = max(0, frames)
+            else:
+                frames = max(0, math.ceil(wire_ps / FRAME_PS) - size + 2)
+            gaps[messages[number][0]] = frames
+        return gaps
+
+    def write_links(self, directory):
+        events = {}
+        for item in self.link_events:
+            events[(item["channel"], item["index"])] = item
+        for channel in range(CHANNELS):
+            gaps = self.gaps(channel)
+            with open(os.path.join(directory, "link%d.txt" % channel), "w") as out:
+                for index, item in enumerate(self.channels[channel]["records"]):
+                    kind, first, second = 0, 0, 0
+                    event = events.get((channel, index))
+                    if event is not None:
+                        kind = LINK_EVENTS[event["kind"]]
+                        if event["kind"] in ("crc_error", "marker_lost"):
+                            first, second = event["word"], event["bit"]
+                        elif event["kind"] == "lane_slip":
+                            first, second = event["lane"], event["bits"]
+                        elif event["kind"] == "half_word_rotation":
+                            first = event["bits"]
+                        elif event["kind"] == "clock_loss":
+                            first, second = event["word"], event["ns"]
+                        elif event["kind"] == "word_reset":
+                            first = event["word"]
+                            second = self.host.write(channel_address(channel, CHANNEL_CONTROL),
+                                                     [CHANNEL_WORD_RESET], "word reset")
+                    words = struct.unpack(">8I", bytes.fromhex(item["frame"]))
+                    out.write("%x %x %x %x %s\n" % (kind, first, second, gaps[index],
+                                                      " ".join("%08x" % word for word in words)))
+
+    # ------------------------------------------------------------------------
+    # Script
+    # ------------------------------------------------------------------------
+    def emit(self, text):
+        self.script.append(text)
+
+    def request(self, index):
+        self.emit("request %d %x" % (index, self.host.tag(index)))
+
+    def poll(self, index, mask, value):
+        self.emit("poll %d %d %x %x %x" % (index, REPLY_DATA, mask, value, self.host.tag(index)))
+
+    def arm(self, reset):
+        """A read that goes out in the first receive cycle after the reset ends."""
+        index = self.host.read(REG_ID, 2, "first access after %s reset" % reset)
+        self.emit("arm %s %d" % (reset, index))
+
+    def closing_record(self, item):
+        """Index of the record that closes the datagram holding record item."""
+        channel = item["channel"]
+        for number, index in sorted(self.closing[channel].items()):
+            if index >= item["index"]:
+                return index
+        return None
+
+    def actions(self):
+        """Operations in list order, with each transmit reset placed before the
+        first operation of its channel that sits after its closing record."""
+        actions = [("op", op, self.places(op)) for op in self.operations]
+        for item in sorted(self.tx_resets, key=lambda item: (item["channel"], item["index"])):
+            closing = self.closing_record(item)
+            if closing is None:
+                self.notes.append("tx_reset at record %d closes no datagram" % item["index"])
+                continue
+            place = {item["channel"]: closing}
+            position = len(actions)
+            for number, action in enumerate(actions):
+                if action[0] == "op" and action[2].get(item["channel"], -1) > closing:
+                    position = number
+                    break
+            actions.insert(position, ("tx", item, place))
+        return actions
+
+    @staticmethod
+    def next_place(actions, channel, start):
+        for action in actions[start:]:
+            if channel in action[2]:
+                return action[2][channel]
+        return 0x7FFFFFFF
+
+    def build_script(self):
+        for link, (ppm, wander, period) in enumerate(LINK_CLOCKS):
+            self.emit("link_clock %d %f %f %f" % (link, ppm, wander, period))
+        self.emit("mgmt_ppm %f" % MGMT_PPM)
+        actions = self.actions()
+        for channel in range(CHANNELS):
+            self.emit("hold %d %d" % (channel, self.next_place(actions, channel, 0)))
+        self.emit("start")
+        self.emit("board_reset 300")
+        self.emit("delay 3000")
+        self.enable_snapshots()
+        for item in self.link_events:
+            if item["kind"] in ("word_reset", "clock_loss"):
+                self.arm("link%d" % item["channel"])
+
+        # Each channel's engine is held at the place of its next action, so
+        # the action meets the record stream where the case puts it. With
+        # walk_first the engines wait for one whole snapshot walk after the
+        # opening operations, so that members hold every book before traffic.
+        opening = 0
+        if not self.pass_through and not self.run.extra.get("rate"):
+            while opening < len(actions) and all(place == 0 for place in actions[opening][2].values()):
+                opening += 1
+        for number, (kind, item, places) in enumerate(actions):
+            if kind == "op":
+                for channel, before in places.items():
+                    self.emit("delivered %d %d" % (channel, before))
+                self.operation(item, places)
+                if number < opening:
+                    if number == opening - 1:
+                        self.emit("frames_more A3 %d" % (3 * 256 + 3))
+                        if self.run.extra.get("mgmt_protocol"):
+                            self.management_protocol(self.counts[self.steps.index(("op", item))])
+                        for channel in range(CHANNELS):
+                            self.emit("hold %d %d" % (channel, self.next_place(actions, channel, opening)))
+                    continue
+                for channel in places:
+                    self.emit("hold %d %d" % (channel, self.next_place(actions, channel, number + 1)))
+            else:
+                channel = item["channel"]
+                self.emit("delivered %d %d" % (channel, places[channel]))
+                self.emit("quiet 1000")
+                self.emit("hold %d %d" % (channel, self.next_place(actions, channel, number + 1)))
+                self.transmit_reset(item, places[channel])
+
+        if self.run.extra.get("mgmt_rx_reset"):
+            self.management_receive_reset()
+
+        # end of run: every record acknowledged, then the counters and log
+        for channel in range(CHANNELS):
+            self.emit("acked %d %d" % (channel, len(self.records[channel])))
+        self.emit("quiet 6000")
+        if self.run.extra.get("walk_after"):
+            # one more whole walk, so that every book touched is snapshot
+            self.emit("frames_more A3 %d" % (3 * 256 + 3))
+        index = self.host.read(REG_ID, 3, "identity")
+        self.final_reads["identity"] = index
+        self.request(index)
+        for channel in range(CHANNELS):
+            index = self.host.read(channel_address(channel, 0x01), 13, "channel %d" % channel)
+            self.final_reads["channel%d" % channel] = index
+            self.request(index)
+        index = self.host.read(REG_LOG_TOTAL, 1, "log total")
+        self.final_reads["log_total"] = index
+        self.request(index)
+        rejects = len(self.model.reject_log) - self.reject_base
+        self.final_reads["log"] = []
+        if rejects > 512:
+            self.notes.append("%d rejects wrap the 512-entry log, its entries are not read" % rejects)
+            rejects = 0
+        for number in range(min(rejects, 64)):
+            index = self.host.read(LOG_BASE + 8 * number, 5, "log entry %d" % number)
+            self.final_reads["log"].append(index)
+            self.request(index)
+        self.emit("finish 3000")
+
+    def operation(self, op, places):
+        kind = op["op"]
+        channel = op["channel"]
+        if kind in ("channel_reset", "core_reset"):
+            # The datagrams closed before the reset leave first, and the
+            # engine rejoins at the record the operation sits before.
+            self.emit("quiet 3000")
+            for link, before in places.items():
+                self.emit("floor %d %d" % (link, before))
+            if kind == "channel_reset":
+                self.arm("chan%d" % channel)
+                index = self.host.write(channel_address(channel, CHANNEL_CONTROL), [CHANNEL_RESET],
+                                        "channel reset")
+            else:
+                self.arm("core")
+                index = self.host.write(REG_CONTROL, [CONTROL_CORE_RESET | self.snapshot_bit()],
+                                        "core reset")
+            self.request(index)
+            self.emit("delay 2000")
+            if kind == "core_reset":
+                self.enable_snapshots()
+        elif kind == "start_of_day":
+            index = self.host.write(channel_address(channel, CHANNEL_CONTROL), [CHANNEL_START_OF_DAY],
+                                    "start of day")
+            self.request(index)
+            index = self.host.read(channel_address(channel, CHANNEL_STATUS), 1, "start-of-day poll")
+            self.poll(index, STATUS_SOD_BUSY, 0)
+        elif kind == "resync":
+            words = []
+            for side in ("bids", "asks"):
+                levels = [tuple(level) for level in op[side]] + [(0, 0)] * (16 - len(op[side]))
+                for price, size in levels:
+                    words.extend((price & 0xFFFFFFFF, size & 0xFFFFFFFF))
+            index = self.host.write(STAGE_BASE + CHANNEL_STRIDE * channel, words, "resync staging")
+            self.request(index)
+            index = self.host.write(channel_address(channel, RESYNC_INSTRUMENT),
+                                    [op["instrument"], op["seq"] & 0xFFFFFFFF, 1], "resync command")
+            self.request(index)
+            index = self.host.read(channel_address(channel, RESYNC_COMMAND), 2, "resync poll")
+            self.poll(index, RESYNC_DONE, RESYNC_DONE)
+            self.resync_checks.append((op, index))
+
+    def enable_snapshots(self):
+        # The functional specification has the walk running after reset, while
+        # the register map resets the enable bit to zero, so it is set here.
+        if not self.pass_through:
+            index = self.host.write(REG_CONTROL, [CONTROL_SNAPSHOT], "snapshot enable")
+            self.request(index)
+
+    def transmit_reset(self, item, closing):
+        # The request leaves as the datagram's closing record starts on the
+        # link. It takes about 1.5 us to act, which puts the reset inside the
+        # frame, some 0.8 us after its first bit.
+        channel = item["channel"]
+        self.emit("sent %d %d" % (channel, closing + 1))
+        self.arm("tx")
+        index = self.host.write(REG_CONTROL, [CONTROL_TX_RESET | self.snapshot_bit()],
+                                "transmit reset")
+        self.emit("mgmt %d" % index)
+        self.emit("delay 3000")
+
+    def snapshot_bit(self):
+        return 0 if self.pass_through else CONTROL_SNAPSHOT
+
+    def management_protocol(self, closed):
+        """Requests of section 7 of the functional specification, and the port
+        registers of port B2, while every engine is held."""
+        host = self.host
+        base = 0x0210 + 0x20 * 2
+        default = default_ports()["B2"]
+        fresh = PortConfig(dst_mac=bytes((0x01, 0x00, 0x5E, 0x7F, 0x00, 0x22)),
+                           src_mac=bytes((0x02, 0x00, 0x00, 0x00, 0x0B, 0x22)),
+                           src_ip=bytes((10, 9, 2, 2)), dst_ip=bytes((239, 9, 2, 2)),
+                           src_port=30002, dst_port=30012, ttl=5)
+
+        def words(config, enable):
+            return [int(enable), int.from_bytes(config.dst_mac[:2], "big"),
+                    int.from_bytes(config.dst_mac[2:], "big"), int.from_bytes(config.src_mac[:2], "big"),
+                    int.from_bytes(config.src_mac[2:], "big"), int.from_bytes(config.src_ip, "big"),
+                    int.from_bytes(config.dst_ip, "big"), (config.src_port << 16) | config.dst_port,
+                    config.ttl]
+
+        # port registers: ignored while enabled, taken while disabled
+        self.request(host.write(base + 2, [0xDEADBEEF], "port write while enabled"))
+        self.request(host.read(base, 9, "port registers at reset",
+                               {"status": 0, "data": words(default, 1)}))
+        self.request(host.write(base, [0], "port disable"))
+        self.request(host.write(base + 1, words(fresh, 0)[1:], "port registers"))
+        self.request(host.read(base, 9, "port registers written", {"status": 0, "data": words(fresh, 0)}))
+        self.request(host.write(base, [1], "port enable"))
+        self.port_segments["B2"] = [(0, default), (closed[2], fresh)]
+
+        # ARP and the request rules
+        self.request_raw(host.raw(mgmt.arp_request_frame(HOST_MAC, HOST_IP), "ARP request",
+                                  {"arp": mgmt.arp_reply_frame(HOST_MAC, HOST_IP)}))
+        self.request(host.add(mgmt.OP_READ, REG_ID, count=1, purpose="bad magic", magic=0x1234,
+                              expect={"status": mgmt.STATUS_BAD_REQUEST, "data": []}))
+        self.request(host.read(0x0020, 2, "unmapped read", {"status": mgmt.STATUS_UNMAPPED,
+                                                           "data": [0, 0]}))
+        self.request(host.read(REG_ID, 64, "64-word read", {"status": mgmt.STATUS_UNMAPPED,
+                                                          "prefix": [DEVICE_ID, MAP_VERSION]}))
+        silent = {"reply": False}
+        for purpose, frame in self.silent_frames():
+            self.emit("mgmt %d" % host.raw(frame, purpose, silent))
+        self.emit("delay 4000")
+
+        # MDIO write and read of register 4 of PHY 1
+        self.request(host.write(REG_MDIO, [(1 << 21) | (4 << 16) | 0xA5C3], "MDIO write"))
+        self.poll(host.read(REG_MDIO, 1, "MDIO busy poll"), MDIO_BUSY, 0)
+        self.request(host.write(REG_MDIO, [(1 << 28) | (1 << 21) | (4 << 16)], "MDIO read"))
+        index = host.read(REG_MDIO, 1, "MDIO read poll")
+        self.poll(index, MDIO_BUSY, 0)
+        host.expect[index] = {"status": 0, "mdio": 0xA5C3}
+
+        # requests back to back, replies in order
+        first = len(host.frames)
+        for number in range(4):
+            self.emit("mgmt %d" % host.read(REG_ID, 1 + number, "back to back %d" % number,
+                                              {"status": 0, "order": first}))
+        self.emit("replies_more 4")
+
+    def silent_frames(self):
+        """Frames that must get no reply (functional specification, section 7)."""
+        def udp(payload, checksum=None, dst_ip=mgmt.MGMT_IP):
+            body = bytearray(udp_datagram(HOST_IP, dst_ip, HOST_PORT, mgmt.MGMT_PORT, 64, payload))
+            if checksum is not None:
+                body[26:28] = struct.pack(">H", checksum)
+            return ethernet_frame(mgmt.MGMT_MAC, HOST_MAC, 0x0800, bytes(body))
+
+        read = mgmt.encode_request(mgmt.Request(mgmt.OP_READ, 1, 0x5EED, REG_ID))
+        good = udp(read)
+        bad_fcs = bytearray(good)
+        bad_fcs[-1] ^= 0xFF
+        return [("short payload", udp(read[:8])),
+                ("count zero", udp(mgmt.encode_request(mgmt.Request(mgmt.OP_READ, 0, 0x5EED, REG_ID)))),
+                ("write length", udp(mgmt.encode_request(mgmt.Request(mgmt.OP_WRITE, 2, 0x5EED,
+                                                                      REG_CONTROL, [0])))),
+                ("UDP checksum zero", udp(read, checksum=0)),
+                ("UDP checksum wrong", udp(read, checksum=0x1234)),
+                ("other IPv4 address", udp(read, dst_ip=bytes((10, 0, 3, 2)))),
+                ("FCS error", bytes(bad_fcs))]
+
+    def request_raw(self, index):
+        self.emit("mgmt %d" % index)
+        self.emit("replies_more 1")
+
+    def management_receive_reset(self):
+        # A write request is cut by a stop of the management receive clock,
+        # and a read goes out in the first cycle after the reset ends.
+        first = self.host.write(REG_CONTROL, [self.snapshot_bit()], "cut by the receive reset")
+        self.emit("sent 0 %d" % min(20, len(self.records[0])))
+        self.emit("mgmt %d" % first)
+        self.emit("delay 200")
+        self.arm("mgmt_rx")
+        self.emit("mgmt_clock_stop 1500")
+        self.emit("reset_end mgmt_rx")
+        self.emit("delay 5000")
+        self.mgmt_rx_cut = first
+
+    def write(self, directory):
+        os.makedirs(directory, exist_ok=True)
+        self.write_links(directory)
+        self.host.write_hex(os.path.join(directory, "mgmt.hex"))
+        with open(os.path.join(directory, "script.txt"), "w") as out:
+            out.write("\n".join(self.script) + "\n")
+
+
+# ============================================================================
+# Logs
+# ============================================================================
+
+@dataclass
+class Frame:
+    port: str
+    start: int
+    cycle: int
+    end: int
+    error: int
+    data: bytes
+
+
+def read_frames(path):
+    frames = {port: [] for port in PORTS + ["M"]}
+    with open(path) as source:
+        for line in source:
+            parts = line.split()
+            if len(parts) < 7 or parts[0] != "F":
+                continue
+            data = bytes.fromhex(parts[7]) if len(parts) > 7 else b""
+            frames[parts[1]].append(Frame(parts[1], int(parts[2]), int(parts[3]), int(parts[4]),
+                                          int(parts[5]), data))
+    return frames
+
+
+@dataclass
+class Events:
+    deliveries: list
+    resets: list
+    sends: list
+    errors: list
+    counters: dict
+    ended: bool
+    end_time: int
+
+
+def read_events(path):
+    deliveries = [[] for _ in range(CHANNELS)]
+    resets = []
+    sends = [dict() for _ in range(CHANNELS)]
+    errors = []
+    counters = {}
+    ended = False
+    end_time = 0
+    with open(path) as source:
+        for line in source:
+            parts = line.split()
+            if not parts:
+                continue
+            tag = parts[0]
+            if tag == "D":
+                fields = unpack_struct(int(parts[4], 16), RECORD_T_FIELDS)
+                deliveries[int(parts[1])].append((int(parts[2]), fields))
+            elif tag == "R":
+                resets.append((int(parts[1]), parts[2], int(parts[3])))
+            elif tag == "S":
+                sends[int(parts[1])].setdefault(int(parts[2]), []).append((int(parts[4]), int(parts[5])))
+            elif tag in ("E", "A"):
+                errors.append(line.strip())
+            elif tag == "C":
+                counters[parts[1]] = parts[2:]
+            elif tag == "T":
+                end_time = int(parts[1])
+            elif tag == "Z":
+                ended = True
+    return Events(deliveries, resets, sends, errors, counters, ended, end_time)
+
+
+def reset_windows(events, name):
+    """(assert, release) times of a reset net, from the event log."""
+    windows = []
+    start = None
+    for moment, net, level in events.resets:
+        if net != name:
+            continue
+        if level and start is None:
+            start = moment
+        elif not level and start is not None:
+            windows.append((start, moment))
+            start = None
+    if start is not None:
+        windows.append((start, events.end_time))
+    return windows
+
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+class Result:
+    def __init__(self, name):
+        self.name = name
+        self.failures = []
+        self.notes = []
+        self.metrics = {}
+
+    def fail(self, text):
+        self.failures.append(text)
+
+    def check(self, condition, text):
+        if not condition:
+            self.fail(text)
+        return condition
+
+
+def clean_port_frames(frames, tx_windows, result, port):
+    """Frames of a port without those cut by a transmit reset and their resends.
+
+    A frame that ends inside a transmit reset is dropped when it is cut. The
+    first frame after each transmit reset may repeat the datagram of the last
+    frame before it, which the specification allows (section 6.4).
+    """
+    kept = []
+    after_reset = False
+    for frame in frames:
+        inside = any(start - 16000 <= frame.end <= end + 16000 for start, end in tx_windows)
+        try:
+            parse_frame(frame.data)
+            whole = not frame.error
+        except FrameCheckError:
+            whole = False
+        if not whole:
+            if inside:
+                result.notes.append("%s: frame cut by the transmit reset at %d ns"
+                                    % (port, frame.start // 1000))
+                after_reset = True
+                continue
+            result.fail("%s: damaged frame at %d ns outside any transmit reset"
+                        % (port, frame.start // 1000))
+            continue
+        if any(start <= frame.start <= end + 16000 for start, end in tx_windows):
+            after_reset = True
+        if after_reset and kept and frame.data == kept[-1].data:
+            result.notes.append("%s: datagram sent again after the transmit reset" % port)
+            after_reset = False
+            continue
+        after_reset = False
+        kept.append(frame)
+    return kept
+
+
+def first_difference(seen, expected):
+    for position in range(min(len(seen), len(expected))):
+        if seen[position] != expected[position]:
+            return position
+    return min(len(seen), len(expected))
+
+
+def compare_frames(result, port, seen, expected, config):
+    """Frame by frame, byte for byte. On a difference, a second pass tells
+    whether the frames would match with the model's packet sequence numbers
+    replaced by those seen, to help find the cause."""
+    exact = True
+    for index in range(max(len(seen), len(expected))):
+        if index >= len(seen):
+            result.fail("%s: %d of %d expected frames seen, first missing is number %d"
+                        % (port, len(seen), len(expected), index))
+            exact = False
+            break
+        if index >= len(expected):
+            result.fail("%s: %d frames beyond the %d expected" % (port, len(seen) - len(expected),
+                                                                 len(expected)))
+            exact = False
+            break
+        if seen[index].data != expected[index]:
+            result.fail("%s: frame %d differs from the model at byte %d (%d bytes seen, %d expected)"
+                        % (port, index, first_difference(seen[index].data, expected[index]),
+                           len(seen[index].data), len(expected[index])))
+            exact = False
+            break
+    if exact:
+        return True
+
+    renumbered = 0
+    for index in range(min(len(seen), len(expected))):
+        try:
+            payload = parse_frame(seen[index].data).payload
+            wanted = bytearray(parse_frame(expected[index]).payload)
+        except FrameCheckError:
+            break
+        wanted[0:4] = payload[0:4]
+        if payload != bytes(wanted):
+            break
+        renumbered += 1
+    if renumbered == min(len(seen), len(expected)):
+        result.notes.append("%s: all %d frames match the model apart from the packet sequence"
+                            " numbers (first seen %d)" % (port, renumbered,
+                                                          struct.unpack(">I", parse_frame(seen[0].data).payload[:4])[0]
+                                                          if seen else -1))
+    else:
+        result.fail("%s: frame %d differs from the model beyond its packet sequence number"
+                    % (port, renumbered))
+    return False
+
+
+def check_deliveries(plan, events, result):
+    for channel in range(CHANNELS):
+        records = plan.records[channel]
+        seen = events.deliveries[channel]
+        expected_cseq = [record.cseq for record in records]
+        got = [fields["cseq"] for _, fields in seen]
+        if got != expected_cseq:
+            first = next((index for index in range(min(len(got), len(expected_cseq)))
+                          if got[index] != expected_cseq[index]), min(len(got), len(expected_cseq)))
+            result.fail("channel %d: %d records delivered for %d sent, first difference at %d"
+                        " (gap or duplicate)" % (channel, len(got), len(expected_cseq), first))
+            continue
+        for index, (_, fields) in enumerate(seen):
+            if Record(**fields) != records[index]:
+                result.fail("channel %d: record %d delivered with other fields" % (channel, index))
+                break
+
+
+def check_feeds(plan, frames, events, result):
+    tx_windows = reset_windows(events, "tx")
+    clean = {}
+    for port in PORTS:
+        clean[port] = clean_port_frames(frames[port], tx_windows, result, port)
+    for channel in range(CHANNELS):
+        for side in "AB":
+            port = "%s%d" % (side, channel)
+            expected = plan.model.frames(port)
+            if port in plan.port_segments:
+                expected = []
+                for number, payload in enumerate(plan.model.payloads[channel]):
+                    config = [item for start, item in plan.port_segments[port] if start <= number][-1]
+                    if config is not None:
+                        expected.append(feed_frame(payload, config))
+            compare_frames(result, port, clean[port], expected, plan.model.ports[port])
+    return clean
+
+
+def check_skew(clean, result):
+    worst = 0
+    for pair in range(PAIRS):
+        side_a = clean["A%d" % pair]
+        side_b = clean["B%d" % pair]
+        for frame_a, frame_b in zip(side_a, side_b):
+            skew = abs(frame_a.start - frame_b.start)
+            worst = max(worst, skew)
+            if skew > SKEW_LIMIT_PS:
+                result.fail("pair %d: A/B start skew %.1f ns above 16 ns" % (pair, skew / 1000))
+                break
+    result.metrics["skew_ns"] = worst / 1000
+
+
+def check_latency(plan, frames, clean, events, result):
+    """Closing record's last bit at the link pins to the frame's first bit, idle port."""
+    worst = None
+    measured = 0
+    for channel in range(CHANNELS):
+        deliveries = {fields["cseq"]: moment for moment, fields in events.deliveries[channel]}
+        for side in "AB":
+            port = "%s%d" % (side, channel)
+            previous_end = None
+            for number, frame in enumerate(clean[port]):
+                index = plan.closing[channel].get(number)
+                busy_until = previous_end
+                previous_end = frame.end
+                if index is None:
+                    continue
+                cseq = plan.records[channel][index].cseq
+                delivered = deliveries.get(cseq)
+                sends = [last for first, last in events.sends[channel].get(cseq, [])
+                         if delivered is None or last <= delivered]
+                if not sends:
+                    continue
+                arrival = sends[-1]
+                wait = (frame.start - arrival) / 1000
+                if wait > result.metrics.get("wait_ns", 0):
+                    result.metrics["wait_ns"] = round(wait, 1)
+                if busy_until is not None and busy_until + GAP_PS > arrival:
+                    continue
+                if any(start <= frame.start for start, _ in reset_windows(events, "tx")
+                       if start >= arrival):
+                    continue
+                latency = frame.start - arrival
+                measured += 1
+                if worst is None or latency > worst:
+                    worst = latency
+                if latency > LATENCY_LIMIT_PS:
+                    result.fail("%s: datagram %d left %.0f ns after its closing record, above 1 us"
+                                % (port, number, latency / 1000))
+    result.metrics["latency_ns"] = None if worst is None else round(worst / 1000, 1)
+    result.metrics["latency_samples"] = measured
+
+
+def check_snapshots(plan, frames, clean, events, result):
+    if plan.pass_through:
+        for port in ("A3", "B3"):
+            result.check(not frames[port], "%s: %d frames in the pass-through image"
+                         % (port, len(frames[port])))
+        return
+
+    # per-channel models, stepped on demand
+    models = []
+    positions = []
+    for channel in range(CHANNELS):
+        models.append(Publisher(pass_through=False))
+        positions.append(0)
+    steps = [[number for number, step in enumerate(plan.steps)
+              if (step[0] == "record" and step[1] == channel)
+              or (step[0] == "op" and channel in plan.places(step[1]))]
+             for channel in range(CHANNELS)]
+
+    def advance(channel):
+        step = plan.steps[steps[channel][positions[channel]]]
+        positions[channel] += 1
+        model = models[channel]
+        if step[0] == "record":
+            model.record(channel, plan.records[channel][step[2]])
+        else:
+            model.operation(plan.model_operation(step[1]))
+
+    def state_matches(state, values):
+        return (values["Status"] == state.status and values["InstrumentSeq"] == state.iseq
+                and values["ChannelSeq"] == state.cseq
+                and [(item["Price"], item["Size"]) for item in values["BidLevels"]] == state.bids
+                and [(item["Price"], item["Size"]) for item in values["AskLevels"]] == state.asks)
+
+    taken = 0
+    plan.snapshot_points = [[] for _ in range(CHANNELS)]
+    for port in ("A3", "B3"):
+        config = plan.model.ports[port]
+        if port == "B3":
+            positions = [0] * CHANNELS
+            models = [Publisher(pass_through=False) for _ in range(CHANNELS)]
+        for frame in clean[port]:
+            try:
+                payload = decoder.decode_payload(parse_frame(frame.data).payload)
+            except (FrameCheckError, decoder.DecodeError) as problem:
+                result.fail("%s: snapshot frame at %d ns does not decode: %s"
+                            % (port, frame.start // 1000, problem))
+                return
+            if len(payload.entries) != 1 or payload.entries[0].name != "Snapshot":
+                result.fail("%s: snapshot datagram %d holds %d entries"
+                            % (port, payload.sequence, len(payload.entries)))
+                return
+            values = payload.entries[0].values
+            channel = values["Channel"]
+            instrument = values["Instrument"]
+            if channel >= CHANNELS:
+                result.fail("%s: snapshot of channel %d" % (port, channel))
+                return
+            while True:
+                state = models[channel].books[channel].snapshot(instrument)
+                if state_matches(state, values):
+                    break
+                if positions[channel] >= len(steps[channel]):
+                    result.fail("%s: snapshot %d of channel %d instrument %d matches no point of"
+                                " the record order" % (port, payload.sequence, channel, instrument))
+                    return
+                advance(channel)
+            if port == "A3":
+                point = steps[channel][positions[channel] - 1] if positions[channel] else -1
+                plan.snapshot_points[channel].append((point, payload))
+            encoder = SnapshotEncoder()
+            encoder.datagram.sequence = payload.sequence
+            expected = feed_frame(encoder.push(state), config)
+            if frame.data != expected:
+                result.fail("%s: snapshot datagram %d differs from the model bytes"
+                            % (port, payload.sequence))
+                return
+            taken += 1
+    result.metrics["snapshots"] = taken
+
+
+def decode_reply(frame):
+    parsed = parse_frame(frame.data)
+    return mgmt.decode_reply(parsed.payload)
+
+
+def check_management(plan, frames, result):
+    replies = {}
+    order = []
+    arp = []
+    for frame in frames["M"]:
+        try:
+            parsed = parse_frame(frame.data)
+            if parsed.ethertype == 0x0806:
+                arp.append(frame.data)
+                continue
+            reply = mgmt.decode_reply(parsed.payload)
+        except (FrameCheckError, ValueError, struct.error) as problem:
+            result.fail("management frame at %d ns is not a reply: %s" % (frame.start // 1000, problem))
+            continue
+        replies.setdefault(reply.tag, []).append(reply)
+        order.append(reply.tag)
+
+    def last(index):
+        items = replies.get(plan.host.tag(index), [])
+        return items[-1] if items else None
+
+    for index, (request, purpose) in enumerate(plan.host.requests):
+        expect = plan.host.expect[index]
+        items = replies.get(request.tag, [])
+        if purpose == "cut by the receive reset":
+            continue
+        if "arp" in expect:
+            result.check(expect["arp"] in arp, "no ARP reply, or one that differs from the model")
+            continue
+        if expect.get("reply") is False:
+            continue
+        if not items:
+            result.fail("no reply to request %d (%s)" % (index, purpose))
+            continue
+        for reply in items:
+            if reply.status != expect["status"] or reply.address != request.address \
+                    or reply.operation != request.operation:
+                result.fail("reply to request %d (%s) has status %d, expected %d"
+                            % (index, purpose, reply.status, expect["status"]))
+                break
+            if "data" in expect and reply.data != expect["data"]:
+                result.fail("reply to request %d (%s) carries %s, expected %s"
+                            % (index, purpose, ["0x%08X" % word for word in reply.data[:9]],
+                               ["0x%08X" % word for word in expect["data"][:9]]))
+                break
+            if "prefix" in expect and reply.data[:len(expect["prefix"])] != expect["prefix"]:
+                result.fail("reply to request %d (%s) starts with other words" % (index, purpose))
+                break
+            if request.operation == mgmt.OP_READ and expect["status"] != mgmt.STATUS_BAD_REQUEST \
+                    and len(reply.data) != request.count:
+                result.fail("reply to request %d carries %d words" % (index, len(reply.data)))
+                break
+        if "mdio" in expect and items[-1].data[0] & 0xFFFF != expect["mdio"]:
+            result.fail("MDIO read returned 0x%04X, the PHY holds 0x%04X"
+                        % (items[-1].data[0] & 0xFFFF, expect["mdio"]))
+        if purpose.startswith("first access"):
+            reply = items[-1]
+            if reply.data[:2] != [DEVICE_ID, MAP_VERSION]:
+                result.fail("%s read 0x%08X" % (purpose, reply.data[0] if reply.data else 0))
+        if "order" in expect and index == expect["order"]:
+            tags = [plan.host.tag(number) for number in range(index, index + 4)]
+            seen = [tag for tag in order if tag in tags]
+            result.check(seen == tags, "back-to-back replies out of order: %s" % seen)
+    result.check(0x5EED not in replies, "a request that must be dropped was answered")
+
+    # each link event must have left its trace in the link counters
+    for item in plan.link_events:
+        reply = last(plan.final_reads["channel%d" % item["channel"]])
+        if reply is None:
+            continue
+        crc, framing, clocks, _, epochs, timeouts = reply.data[4:10]
+        kind = item["kind"]
+        traces = {"crc_error": crc >= 1, "marker_lost": crc >= 1 and timeouts >= 1,
+                  "lane_slip": crc + framing >= 1, "half_word_rotation": crc + framing >= 1,
+                  "clock_loss": clocks >= 1, "word_reset": epochs >= 2}
+        if not traces[kind]:
+            result.fail("channel %d: %s left no trace (CRC %d, framing %d, clock %d, epochs %d,"
+                        " marker time-outs %d)" % (item["channel"], kind, crc, framing, clocks,
+                                                   epochs, timeouts))
+        else:
+            result.notes.append("channel %d %s: CRC %d, framing %d, clock %d, epochs %d, marker"
+                                " time-outs %d" % (item["channel"], kind, crc, framing, clocks,
+                                                   epochs, timeouts))
+
+    # identity
+    reply = last(plan.final_reads["identity"])
+    if reply is not None and reply.data[:2] != [DEVICE_ID, MAP_VERSION]:
+        result.fail("ID and VERSION read 0x%08X 0x%08X" % tuple(reply.data[:2]))
+
+    # resync outcomes
+    for (op, index), model_reply in zip(plan.resync_checks, plan.model_replies):
+        reply = last(index)
+        if reply is None:
+            continue
+        command, highest = reply.data[0], reply.data[1]
+        accepted = bool(command & RESYNC_ACCEPTED)
+        if accepted != op["expect"]["accepted"] or accepted != model_reply.accepted:
+            result.fail("resync of instrument %d at %d: accepted %d, expected %d"
+                        % (op["instrument"], op["seq"], accepted, op["expect"]["accepted"]))
+        elif not accepted and highest != model_reply.highest_dropped:
+            result.fail("refused resync of instrument %d returned highest drop %d, expected %d"
+                        % (op["instrument"], highest, model_reply.highest_dropped))
+
+    # counters against the decisions since the last core reset
+    if not plan.pass_through:
+        for channel in range(CHANNELS):
+            reply = last(plan.final_reads["channel%d" % channel])
+            if reply is None:
+                continue
+            book = plan.model.books[channel]
+            base = plan.counter_base[channel]
+            expected = [book.accepted_count - base[0], book.rejected_count - base[1],
+                        book.dropped_count - base[2]]
+            seen = reply.data[CHANNEL_ACCEPTED - 1:CHANNEL_ACCEPTED + 2]
+            if seen != expected:
+                result.fail("channel %d: accepted, rejected, dropped %s, expected %s"
+                            % (channel, seen, expected))
+
+        # reject log
+        rejects = plan.model.reject_log[plan.reject_base:]
+        reply = last(plan.final_reads["log_total"])
+        if reply is not None and reply.data[0] != len(rejects):
+            result.fail("LOG_TOTAL %d, expected %d" % (reply.data[0], len(rejects)))
+        seen_entries = []
+        for index in plan.final_reads["log"]:
+            reply = last(index)
+            if reply is not None:
+                seen_entries.append(reply.data)
+        # The ring keeps the order of each channel's entries. The first
+        # entries read hold a prefix of each channel's entries, because
+        # entries of different channels interleave by time.
+        for channel in range(CHANNELS):
+            seen = [words for words in seen_entries if words[0] >> 24 == channel]
+            mine = [entry for entry in rejects if entry.channel == channel][:len(seen)]
+            wanted = [[(entry.channel << 24) | (entry.reason << 16) | (entry.instrument << 8)
+                       | (entry.action << 6) | (entry.side << 5) | (entry.eom << 4) | entry.level,
+                       entry.price, entry.size, entry.iseq, entry.cseq_low] for entry in mine]
+            if seen != wanted:
+                result.fail("channel %d: reject log differs from the model (%d entries seen, %d expected)"
+                            % (channel, len(seen), len(wanted)))
+
+
+def check_members(plan, clean, result):
+    """Member books rebuilt from the feeds, at every checkpoint of the case.
+
+    A member takes its channel pair and the snapshot pair. Each snapshot is
+    applied at the point of the record order where check_snapshots found it
+    taken, and each channel datagram after the step that closed it, so the
+    comparison does not depend on which port happened to send first. A book
+    is compared wherever the member holds it as current. An instrument that
+    the case has as current must be current for the member too.
+    """
+    if plan.pass_through:
+        return
+    compared = 0
+    for channel in range(CHANNELS):
+        feed_a = []
+        feed_b = []
+        for port, feed in (("A%d" % channel, feed_a), ("B%d" % channel, feed_b)):
+            for frame in clean[port]:
+                try:
+                    feed.append(decoder.decode_payload(decoder.parse_frame(frame.data).payload))
+                except decoder.DecodeError as problem:
+                    result.fail("%s: datagram does not decode: %s" % (port, problem))
+                    return
+        merged, report = decoder.merge_feeds(feed_a, feed_b)
+        if report["missing"] or report["differ"]:
+            result.fail("pair %d: missing %s, differing %s" % (channel, report["missing"][:4],
+                                                              report["differ"][:4]))
+
+        # feed items in record order: (step, order, payload)
+        items = []
+        closed = 0
+        for number, counts in enumerate(plan.counts):
+            while closed < counts[channel] and closed < len(merged):
+                items.append((number, 0, merged[closed]))
+                closed += 1
+        for point, payload in getattr(plan, "snapshot_points", [[]] * CHANNELS)[channel]:
+            items.append((point, 1, payload))
+        items.sort(key=lambda item: (item[0], item[1]))
+
+        expected = {}
+        member = decoder.Member()
+        position = 0
+        checkpoints = [item for item in plan.case["checkpoints"] if item["channel"] == channel]
+        places = {}
+        for item in checkpoints:
+            places[item["after"]] = places.get(item["after"], 0) + 1
+        taken = {}
+        for item in checkpoints:
+            points = plan.checkpoint_steps(channel, item["after"], places[item["after"]])
+            if points is None:
+                result.fail("channel %d: checkpoints after record %d do not match the operations"
+                            % (channel, item["after"]))
+                return
+            point = points[taken.get(item["after"], 0)]
+            taken[item["after"]] = taken.get(item["after"], 0) + 1
+            while position < len(items) and items[position][0] <= point:
+                pair = CHANNELS if items[position][1] else channel
+                member.apply(pair, items[position][2])
+                position += 1
+            for key, book in item["instruments"].items():
+                expected[int(key)] = book
+            for instrument, book in expected.items():
+                bids, asks, _, stale = member.books[channel].view(instrument)
+                if not book["stale"] and stale:
+                    result.fail("channel %d after record %d: instrument %d stale for the member"
+                                % (channel, item["after"], instrument))
+                    return
+                if not stale:
+                    compared += 1
+                    if bids != [tuple(level) for level in book["bids"]] \
+                            or asks != [tuple(level) for level in book["asks"]]:
+                        result.fail("channel %d after record %d: member book of instrument %d"
+                                    " differs from the stimulus engine's" % (channel, item["after"],
+                                                                              instrument))
+                        return
+    result.metrics["member_books"] = compared
+
+
+def check_rates(plan, events, clean, result):
+    """Offered and carried rates of the long runs.
+
+    The offered rate is taken from the engine's first transmissions and the
+    carried rate from the records taken by the validators. In a rate run the
+    carried rate must keep up with the offered one, which is 4 M records a
+    second, and no datagram may wait more than one frame behind its closing
+    record, which would show a growing backlog on the port.
+    """
+    for channel in range(CHANNELS):
+        seen = events.deliveries[channel]
+        sends = sorted(times[0][0] for times in events.sends[channel].values())
+        if len(seen) < 2 or len(sends) < 2:
+            continue
+        offered = (len(sends) - 1) / ((sends[-1] - sends[0]) / 1e12)
+        carried = (len(seen) - 1) / ((seen[-1][0] - seen[0][0]) / 1e12)
+        result.metrics["offered_%d" % channel] = "%.3fM" % (offered / 1e6)
+        result.metrics["carried_%d" % channel] = "%.3fM" % (carried / 1e6)
+        if plan.run.extra.get("rate") and not plan.run.extra.get("measure_only"):
+            result.check(offered >= 0.999 * 4e6, "channel %d: offered rate %.3f M/s below 4 M/s"
+                         % (channel, offered / 1e6))
+            result.check(carried >= 0.999 * offered, "channel %d: carried %.3f M/s of %.3f M/s offered"
+                         % (channel, carried / 1e6, offered / 1e6))
+        if plan.run.extra.get("burst") and len(seen) > 128:
+            best = min(seen[index + 127][0] - seen[index][0] for index in range(len(seen) - 127))
+            result.metrics["burst_%d" % channel] = "%.3fM" % (127 / (best / 1e12) / 1e6)
+            result.check(carried >= 0.999 * 9.375e6, "channel %d: full-link burst carried at %.3f M/s,"
+                         " below 9.375 M/s" % (channel, carried / 1e6))
+        if plan.run.extra.get("rate") and not plan.pass_through:
+            frames = clean["A%d" % channel]
+            updates = 0
+            first = None
+            for frame in frames:
+                payload = decoder.decode_payload(parse_frame(frame.data).payload)
+                count = sum(1 for entry in payload.entries if entry.name == "BookUpdate")
+                if count and first is None:
+                    first = frame.start
+                updates += count
+            if first is not None:
+                span = (frames[-1].end - first) / 1e12
+                result.metrics["updates_%d" % channel] = "%.3fM" % (updates / span / 1e6)
+    if plan.run.extra.get("rate") and not plan.run.extra.get("measure_only"):
+        worst = result.metrics.get("wait_ns")
+        result.check(worst is not None and worst <= 2 * LATENCY_LIMIT_PS / 1000,
+                     "a datagram waited %s ns behind its closing record, so the port falls behind"
+                     % worst)
+
+
+def check_link_events(plan, events, frames, result):
+    counters = events.counters
+    for name in ("fifo_violations",):
+        values = [int(value) for value in counters.get(name, ["-1"])]
+        if any(value != 0 for value in values):
+            result.fail("%s %s" % (name, values))
+    checks = [int(value) for value in counters.get("fifo_checks", ["0"])]
+    result.metrics["fifo_checks"] = sum(checks)
+    result.check(sum(checks) > 0, "the record FIFO assertion never ran")
+    noise = [int(value) for value in counters.get("idle_noise", ["-1"])]
+    if any(value != 0 for value in noise):
+        result.fail("TX_CTL or TXD high between frames: %s" % noise)
+    tx_windows = reset_windows(events, "tx")
+    if plan.tx_resets:
+        cut = sum(1 for port in PORTS for frame in frames[port]
+                  if any(start - 16000 <= frame.end <= end + 16000 for start, end in tx_windows[1:]))
+        result.check(cut > 0, "the transmit reset cut no frame, so the resend was not exercised")
+    if plan.run.extra.get("mgmt_protocol"):
+        writes, reads, shortest, value = counters.get("mdio", ["0", "0", "0", "0"])
+        result.check(int(writes) == 1 and int(reads) == 1,
+                     "the PHY saw %s MDIO writes and %s reads, expected one each" % (writes, reads))
+        result.check(int(value, 16) == 0xA5C3, "the PHY register holds 0x%s after the write" % value)
+        result.check(float(shortest) >= 400_000, "MDC period %.0f ns, below 400 ns (2.5 MHz)"
+                     % (float(shortest) / 1000))
+        result.metrics["mdc_period_ns"] = round(float(shortest) / 1000, 1)
+    if plan.run.extra.get("mgmt_rx_reset"):
+        windows = reset_windows(events, "mgmt_rx")
+        result.check(len(windows) >= 2, "no management receive reset after power-on")
+
+
+# ============================================================================
+# Planted faults, each of which one check must catch
+# ============================================================================
+
+PLANTS = {
+    "frame": "one byte of an expected A0 frame flipped",
+    "fifo": "the decoded record count of link 0 forced three slots ahead of the write count",
+    "member": "the size of bid level 1 of one instrument raised in every checkpoint",
+    "skew": "the B start time of the first frame of each pair moved by 17 ns",
+    "latency": "the start of the first A0 and B0 frames that close on a record moved 1 us later",
+    "delivery": "one record delivery of channel 0 repeated",
+    "port": "the TTL of port B2 forced to another value while the port is enabled",
+}
+
+
+def plant_fault(plant, plan, frames, events):
+    if plant == "frame":
+        expected = plan.model.frames("A0")
+        for index, frame in enumerate(expected):
+            data = bytearray(frame)
+            data[60] ^= 0x01
+            expected[index] = bytes(data)
+            break
+        plan.model.frames = lambda port, original=plan.model.frames, changed=expected: \
+            changed if port == "A0" else original(port)
+    elif plant == "member":
+        target = None
+        for item in plan.case["checkpoints"]:
+            for key, book in item["instruments"].items():
+                if book["bids"] and target in (None, (item["channel"], key)):
+                    target = (item["channel"], key)
+                    book["bids"][0][1] += 1
+    elif plant == "skew":
+        for pair in range(PAIRS):
+            if frames["B%d" % pair]:
+                frames["B%d" % pair][0].start += 17_000
+    elif plant == "latency":
+        number = min(plan.closing[0]) if plan.closing[0] else None
+        for port in ("A0", "B0"):
+            if number is not None and number < len(frames[port]):
+                frames[port][number].start += 1_000_000
+    elif plant == "delivery":
+        if events.deliveries[0]:
+            events.deliveries[0].insert(1, events.deliveries[0][0])
+
+
+# ============================================================================
+# One run
+# ============================================================================
+
+def execute(run, build, out_root, coverage, cases=CASES, plant=None):
+    result = Result(run.name)
+    directory = os.path.join(out_root, run.name)
+    started = time.time()
+    try:
+        case_path = os.path.join(cases, run.case, "case.json")
+        if not os.path.exists(case_path):
+            result.fail("case %s is missing (tests/cases/%s/case.json)" % (run.case, run.case))
+            return result
+        with open(case_path) as source:
+            case = json.load(source)
+        plan = Plan(run, case)
+        result.notes.extend(plan.notes)
+        if os.path.isdir(directory):
+            shutil.rmtree(directory)
+        plan.write(directory)
+
+        image = ("cov_" if coverage else "") + run.image
+        binary = os.path.join(build, image, "Vtb_top")
+        if not os.path.exists(binary):
+            result.fail("simulator %s was not built" % binary)
+            return result
+        command = [binary, "+case=" + directory, "+out=" + directory,
+                   "+timeout_ns=%d" % (run.timeout_us * 1000)]
+        if coverage:
+            command.append("+verilator+coverage+file+" + os.path.join(directory, "coverage.dat"))
+        if plant == "fifo":
+            command.append("+force_fifo_fault=0")
+        if plant == "port":
+            command.append("+force_port_fault")
+        with open(os.path.join(directory, "sim.log"), "w") as log:
+            process = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=directory,
+                                     timeout=1800)
+        if process.returncode != 0:
+            result.fail("simulator exited with code %d" % process.returncode)
+
+        events_path = os.path.join(directory, "events.log")
+        if not os.path.exists(events_path):
+            result.fail("no event log")
+            return result
+        events = read_events(events_path)
+        frames = read_frames(os.path.join(directory, "frames.log"))
+        result.metrics["sim_us"] = round(events.end_time / 1e6, 1)
+        if not events.ended:
+            result.fail("simulation did not reach its end")
+        for line in events.errors[:8]:
+            result.fail("testbench: " + line)
+
+        if plant:
+            plant_fault(plant, plan, frames, events)
+            result.notes.append("planted fault: %s" % PLANTS[plant])
+        check_deliveries(plan, events, result)
+        clean = check_feeds(plan, frames, events, result)
+        check_skew(clean, result)
+        check_latency(plan, frames, clean, events, result)
+        check_snapshots(plan, frames, clean, events, result)
+        check_management(plan, frames, result)
+        check_members(plan, clean, result)
+        check_link_events(plan, events, frames, result)
+        if plan.run.extra.get("rate") or plan.run.extra.get("burst"):
+            check_rates(plan, events, clean, result)
+    except subprocess.TimeoutExpired:
+        result.fail("simulator wall-clock time-out")
+    except Exception as problem:                      # a crash of the checker is a failure
+        import traceback
+        result.fail("checker error: %s" % problem)
+        result.notes.append(traceback.format_exc())
+    finally:
+        result.metrics["wall_s"] = round(time.time() - started, 1)
+    return result
+
+
+# ============================================================================
+# Coverage
+# ============================================================================
+
+def coverage_report(build, out_root, runs):
+    files = [os.path.join(out_root, run.name, "coverage.dat") for run in runs]
+    files = [path for path in files if os.path.exists(path)]
+    if not files:
+        print("coverage: no coverage data")
+        return False
+    info = os.path.join(out_root, "coverage.info")
+    subprocess.run(["verilator_coverage", "--write-info", info] + files, check=True)
+    lines = {}
+    current = None
+    with open(info) as source:
+        for line in source:
+            if line.startswith("SF:"):
+                current = os.path.realpath(line[3:].strip())
+            elif line.startswith("DA:") and current is not None:
+                number, count = line[3:].strip().split(",")[:2]
+                key = (current, int(number))
+                lines[key] = max(lines.get(key, 0), int(count))
+    rtl = os.path.realpath(os.path.join(ROOT, "rtl"))
+    per_file = {}
+    for (path, number), count in lines.items():
+        if not path.startswith(rtl + os.sep):
+            continue
+        hit, total = per_file.get(path, (0, 0))
+        per_file[path] = (hit + (count > 0), total + 1)
+    hit = sum(value[0] for value in per_file.values())
+    total = sum(value[1] for value in per_file.values())
+    with open(os.path.join(out_root, "coverage.txt"), "w") as out:
+        for path in sorted(per_file):
+            file_hit, file_total = per_file[path]
+            out.write("%-40s %5d / %5d  %5.1f %%\n" % (os.path.relpath(path, ROOT), file_hit,
+                                                      file_total, 100.0 * file_hit / file_total))
+        out.write("total %d / %d lines, %.1f %%\n" % (hit, total, 100.0 * hit / max(total, 1)))
+    print("coverage: RTL lines %d of %d hit, %.1f %% (report %s)"
+          % (hit, total, 100.0 * hit / max(total, 1), os.path.join(out_root, "coverage.txt")))
+    return True
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="top-level testbench runs")
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--set", default="short")
+    parser.add_argument("--run", action="append", help="run only these names")
+    parser.add_argument("--jobs", type=int, default=max(1, (os.cpu_count() or 2) - 1))
+    parser.add_argument("--coverage", action="store_true")
+    parser.add_argument("--cases", default=CASES, help="case directory, tests/cases by default")
+    parser.add_argument("--plant", choices=sorted(PLANTS), help="plant a fault that a check must catch")
+    arguments = parser.parse_args(argv)
+
+    runs = [run for run in RUNS if arguments.set in run.sets]
+    if arguments.run:
+        runs = [run for run in RUNS if run.name in arguments.run]
+        unknown = set(arguments.run) - {run.name for run in runs}
+        for name in sorted(unknown):
+            print("FAIL %s: no such run" % name)
+    out_root = os.path.join(arguments.build, "runs" + ("_cov" if arguments.coverage else "")
+                            + ("_" + arguments.plant if arguments.plant else ""))
+    os.makedirs(out_root, exist_ok=True)
+
+    started = time.time()
+    with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        results = list(pool.map(lambda run: execute(run, arguments.build, out_root,
+                                                    arguments.coverage, arguments.cases,
+                                                    arguments.plant), runs))
+
+    passed = 0
+    failed = len(set(arguments.run or []) - {run.name for run in runs})
+    summary = []
+    for result in results:
+        metrics = " ".join("%s=%s" % item for item in sorted(result.metrics.items()))
+        if result.failures:
+            failed += 1
+            print("FAIL %s  %s" % (result.name, metrics))
+            for text in result.failures[:12]:
+                print("     - %s" % text)
+        else:
+            passed += 1
+            print("PASS %s  %s" % (result.name, metrics))
+        for text in result.notes[:6]:
+            print("     . %s" % text.strip().splitlines()[-1])
+        summary.append({"name": result.name, "passed": not result.failures,
+                        "failures": result.failures, "metrics": result.metrics})
+    with open(os.path.join(out_root, "summary.json"), "w") as out:
+        json.dump(summary, out, indent=1)
+
+    if arguments.coverage and not coverage_report(arguments.build, out_root, runs):
+        failed += 1
+    print("runs took %.0f s" % (time.time() - started))
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,665 @@
+// ============================================================================
+// tb_top.sv : top-level testbench at the pins of mdp_top
+// ============================================================================
+
+module tb_top #(
+  parameter bit PASS_THROUGH = 1'b1
+);
+
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Pins
+  // ==========================================================================
+  logic        osc_125m;
+  logic        board_reset_n;
+  logic [2:0]  link_clk;
+  logic [3:0]  link_data [3];
+  logic [2:0]  link_back;
+  logic [3:0]  feed_a_txc;
+  logic [3:0]  feed_a_tx_ctl;
+  logic [15:0] feed_a_txd;
+  logic [3:0]  feed_b_txc;
+  logic [3:0]  feed_b_tx_ctl;
+  logic [15:0] feed_b_txd;
+  logic        mgmt_rxc;
+  logic        mgmt_rx_ctl;
+  logic [3:0]  mgmt_rxd;
+  logic        mgmt_txc;
+  logic        mgmt_tx_ctl;
+  logic [3:0]  mgmt_txd;
+  logic        mgmt_mdc;
+  wire         mgmt_mdio;
+  logic [2:0]  phy_reset_n;
+
+  // weak pull-up of the MDIO line on the board
+  assign (weak0, weak1) mgmt_mdio = 1'b1;
+
+  tb_mdio_phy #(.ADDRESS(5'd1)) phy (.mdc(mgmt_mdc), .mdio(mgmt_mdio));
+
+  mdp_top #(.PASS_THROUGH(PASS_THROUGH)) dut (
+    .osc_125m_left  (osc_125m),
+    .osc_125m_right (osc_125m),
+    .board_reset_n  (board_reset_n),
+    .link0_clk_p    (link_clk[0]),
+    .link0_data_p   (link_data[0]),
+    .link0_back_p   (link_back[0]),
+    .link1_clk_p    (link_clk[1]),
+    .link1_data_p   (link_data[1]),
+    .link1_back_p   (link_back[1]),
+    .link2_clk_p    (link_clk[2]),
+    .link2_data_p   (link_data[2]),
+    .link2_back_p   (link_back[2]),
+    .feed_a_txc     (feed_a_txc),
+    .feed_a_tx_ctl  (feed_a_tx_ctl),
+    .feed_a_txd     (feed_a_txd),
+    .feed_b_txc     (feed_b_txc),
+    .feed_b_tx_ctl  (feed_b_tx_ctl),
+    .feed_b_txd     (feed_b_txd),
+    .mgmt_rxc       (mgmt_rxc),
+    .mgmt_rx_ctl    (mgmt_rx_ctl),
+    .mgmt_rxd       (mgmt_rxd),
+    .mgmt_txc       (mgmt_txc),
+    .mgmt_tx_ctl    (mgmt_tx_ctl),
+    .mgmt_txd       (mgmt_txd),
+    .mgmt_mdc       (mgmt_mdc),
+    .mgmt_mdio      (mgmt_mdio),
+    .phy_reset_n    (phy_reset_n)
+  );
+
+  // ==========================================================================
+  // Oscillator and board reset
+  // ==========================================================================
+  initial begin
+    osc_125m = 1'b0;
+    forever #4000 osc_125m = ~osc_125m;
+  end
+
+  initial board_reset_n = 1'b0;
+
+  // ==========================================================================
+  // Engines
+  // ==========================================================================
+  tb_engine #(.LINK(0)) engine0 (.clk_p(link_clk[0]), .data_p(link_data[0]), .back_p(link_back[0]));
+  tb_engine #(.LINK(1)) engine1 (.clk_p(link_clk[1]), .data_p(link_data[1]), .back_p(link_back[1]));
+  tb_engine #(.LINK(2)) engine2 (.clk_p(link_clk[2]), .data_p(link_data[2]), .back_p(link_back[2]));
+
+  // ==========================================================================
+  // Management host
+  // ==========================================================================
+  tb_rgmii_source host (.rxc(mgmt_rxc), .rx_ctl(mgmt_rx_ctl), .rxd(mgmt_rxd));
+
+  tb_rgmii_capture #(.NAME("M")) capture_mgmt (
+    .txc(mgmt_txc), .tx_ctl(mgmt_tx_ctl), .txd(mgmt_txd));
+
+  // ==========================================================================
+  // Feed captures
+  // ==========================================================================
+  tb_rgmii_capture #(.NAME("A0")) capture_a0 (.txc(feed_a_txc[0]), .tx_ctl(feed_a_tx_ctl[0]), .txd(feed_a_txd[3:0]));
+  tb_rgmii_capture #(.NAME("A1")) capture_a1 (.txc(feed_a_txc[1]), .tx_ctl(feed_a_tx_ctl[1]), .txd(feed_a_txd[7:4]));
+  tb_rgmii_capture #(.NAME("A2")) capture_a2 (.txc(feed_a_txc[2]), .tx_ctl(feed_a_tx_ctl[2]), .txd(feed_a_txd[11:8]));
+  tb_rgmii_capture #(.NAME("A3")) capture_a3 (.txc(feed_a_txc[3]), .tx_ctl(feed_a_tx_ctl[3]), .txd(feed_a_txd[15:12]));
+  tb_rgmii_capture #(.NAME("B0")) capture_b0 (.txc(feed_b_txc[0]), .tx_ctl(feed_b_tx_ctl[0]), .txd(feed_b_txd[3:0]));
+  tb_rgmii_capture #(.NAME("B1")) capture_b1 (.txc(feed_b_txc[1]), .tx_ctl(feed_b_tx_ctl[1]), .txd(feed_b_txd[7:4]));
+  tb_rgmii_capture #(.NAME("B2")) capture_b2 (.txc(feed_b_txc[2]), .tx_ctl(feed_b_tx_ctl[2]), .txd(feed_b_txd[11:8]));
+  tb_rgmii_capture #(.NAME("B3")) capture_b3 (.txc(feed_b_txc[3]), .tx_ctl(feed_b_tx_ctl[3]), .txd(feed_b_txd[15:12]));
+
+  // The snapshot pair is left out, because its walk never stops.
+  function automatic realtime last_activity();
+    realtime latest;
+    latest = capture_mgmt.last_active;
+    if (capture_a0.last_active > latest) latest = capture_a0.last_active;
+    if (capture_a1.last_active > latest) latest = capture_a1.last_active;
+    if (capture_a2.last_active > latest) latest = capture_a2.last_active;
+    if (capture_b0.last_active > latest) latest = capture_b0.last_active;
+    if (capture_b1.last_active > latest) latest = capture_b1.last_active;
+    if (capture_b2.last_active > latest) latest = capture_b2.last_active;
+    return latest;
+  endfunction
+
+  // ==========================================================================
+  // Record FIFO assertions
+  // ==========================================================================
+  tb_fifo_assert #(.LINK(0)) fifo_check0 (
+    .word_clk(dut.link0.word_clk), .core_clk(dut.core_clk),
+    .reset(dut.link0.chan_reset | dut.link0.word_fifo_rst),
+    .write_count(dut.link0.frame.write_count), .write_count_gray(dut.link0.frame.write_count_gray),
+    .seen_gray(dut.link0.core.write_count_seen), .written(dut.link0.core.written),
+    .read_count(dut.link0.core.read_count));
+
+  tb_fifo_assert #(.LINK(1)) fifo_check1 (
+    .word_clk(dut.link1.word_clk), .core_clk(dut.core_clk),
+    .reset(dut.link1.chan_reset | dut.link1.word_fifo_rst),
+    .write_count(dut.link1.frame.write_count), .write_count_gray(dut.link1.frame.write_count_gray),
+    .seen_gray(dut.link1.core.write_count_seen), .written(dut.link1.core.written),
+    .read_count(dut.link1.core.read_count));
+
+  tb_fifo_assert #(.LINK(2)) fifo_check2 (
+    .word_clk(dut.link2.word_clk), .core_clk(dut.core_clk),
+    .reset(dut.link2.chan_reset | dut.link2.word_fifo_rst),
+    .write_count(dut.link2.frame.write_count), .write_count_gray(dut.link2.frame.write_count_gray),
+    .seen_gray(dut.link2.core.write_count_seen), .written(dut.link2.core.written),
+    .read_count(dut.link2.core.read_count));
+
+  // ==========================================================================
+  // Event log
+  // ==========================================================================
+  int     event_fd   = 0;
+  longint core_cycle = 0;
+  int     tb_errors  = 0;
+
+  task automatic error(input string text);
+    tb_errors++;
+    $display("TB ERROR at %0t: %s", $realtime, text);
+    if (event_fd != 0) $fwrite(event_fd, "E %0.0f %s\n", $realtime, text);
+  endtask
+
+  longint delivered_last [3] = '{-1, -1, -1};
+
+  always @(posedge dut.core_clk) begin
+    core_cycle++;
+    for (int n = 0; n < 3; n++)
+      if (dut.rec_valid[n] && dut.rec_ready[n]) begin
+        delivered_last[n] = longint'(dut.rec[n].cseq);
+        if (event_fd != 0)
+          $fwrite(event_fd, "D %0d %0.0f %0d %044x\n", n, $realtime, core_cycle, dut.rec[n]);
+      end
+  end
+
+  // word-domain resets asked for by the engines' link events
+  always @(engine0.word_reset_event) if (!host.send(engine0.word_reset_frame)) error("no word-reset frame");
+  always @(engine1.word_reset_event) if (!host.send(engine1.word_reset_frame)) error("no word-reset frame");
+  always @(engine2.word_reset_event) if (!host.send(engine2.word_reset_frame)) error("no word-reset frame");
+
+  // No transfer is taken while the logic behind the port is in reset.
+  always @(posedge dut.core_clk)
+    for (int n = 0; n < 3; n++) begin
+      if (dut.chan_rst[n] && dut.rec_valid[n] && dut.rec_ready[n])
+        error($sformatf("record taken on channel %0d during its channel reset", n));
+      if (dut.chan_rst[n] && dut.ent_valid[n] && dut.ent_ready[n])
+        error($sformatf("entry taken on pair %0d during its channel reset", n));
+    end
+
+  always @(dut.core_rst)       if (event_fd != 0) $fwrite(event_fd, "R %0.0f core %0d %0d\n", $realtime, dut.core_rst, core_cycle);
+  always @(dut.chan_rst[0])    if (event_fd != 0) $fwrite(event_fd, "R %0.0f chan0 %0d %0d\n", $realtime, dut.chan_rst[0], core_cycle);
+  always @(dut.chan_rst[1])    if (event_fd != 0) $fwrite(event_fd, "R %0.0f chan1 %0d %0d\n", $realtime, dut.chan_rst[1], core_cycle);
+  always @(dut.chan_rst[2])    if (event_fd != 0) $fwrite(event_fd, "R %0.0f chan2 %0d %0d\n", $realtime, dut.chan_rst[2], core_cycle);
+  always @(dut.tx_rst)         if (event_fd != 0) $fwrite(event_fd, "R %0.0f tx %0d %0d\n", $realtime, dut.tx_rst, core_cycle);
+  always @(dut.mgmt_rx_rst)    if (event_fd != 0) $fwrite(event_fd, "R %0.0f mgmt_rx %0d %0d\n", $realtime, dut.mgmt_rx_rst, core_cycle);
+  always @(dut.link0.word_rst) if (event_fd != 0) $fwrite(event_fd, "R %0.0f link0 %0d %0d\n", $realtime, dut.link0.word_rst, core_cycle);
+  always @(dut.link1.word_rst) if (event_fd != 0) $fwrite(event_fd, "R %0.0f link1 %0d %0d\n", $realtime, dut.link1.word_rst, core_cycle);
+  always @(dut.link2.word_rst) if (event_fd != 0) $fwrite(event_fd, "R %0.0f link2 %0d %0d\n", $realtime, dut.link2.word_rst, core_cycle);
+
+  // ==========================================================================
+  // Port registers static while enabled
+  // ==========================================================================
+  // The address, port and TTL fields cross to tx_clk without a synchronizer,
+  // so they must hold while the tx_clk copy of the enable is set.
+  for (genvar p = 0; p < 4; p++) begin : port_hold
+    mdp_pkg::port_cfg_t last_a;
+    mdp_pkg::port_cfg_t last_b;
+    mdp_pkg::port_cfg_t now_a;
+    mdp_pkg::port_cfg_t now_b;
+    always @(posedge dut.tx_clk) begin
+      now_a        = dut.cfg_a[p];
+      now_b        = dut.cfg_b[p];
+      now_a.enable = 1'b0;
+      now_b.enable = 1'b0;
+      if (dut.pair[p].feed.mac_a.enable_sync && now_a != last_a)
+        error($sformatf("port A%0d register changed while enabled", p));
+      if (dut.pair[p].feed.mac_b.enable_sync && now_b != last_b)
+        error($sformatf("port B%0d register changed while enabled", p));
+      last_a = now_a;
+      last_b = now_b;
+    end
+  end
+
+  // ==========================================================================
+  // Forced faults, to show that the assertions fire
+  // ==========================================================================
+  int                 force_fault_link = -1;
+  mdp_pkg::port_cfg_t forced_cfg;
+
+  initial begin
+    if ($test$plusargs("force_port_fault")) begin
+      wait (core_cycle > 4000);
+      $display("TB: forcing the TTL of port B2 while it is enabled");
+      forced_cfg     = dut.cfg_b[2];
+      forced_cfg.ttl = 8'd99;
+      force dut.cfg_b[2] = forced_cfg;
+      #50000;
+      release dut.cfg_b[2];
+    end
+  end
+
+  initial begin
+    if ($value$plusargs("force_fifo_fault=%d", force_fault_link)) begin
+      wait (core_cycle > 4000);
+      $display("TB: forcing the synchronized count of link %0d ahead", force_fault_link);
+      case (force_fault_link)
+        0: begin force dut.link0.core.written = dut.link0.frame.write_count + 8'd3; #50000; release dut.link0.core.written; end
+        1: begin force dut.link1.core.written = dut.link1.frame.write_count + 8'd3; #50000; release dut.link1.core.written; end
+        default: begin force dut.link2.core.written = dut.link2.frame.write_count + 8'd3; #50000; release dut.link2.core.written; end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Script
+  // ==========================================================================
+  string case_dir;
+  string out_dir;
+  int    script_fd;
+  string line;
+  string command;
+  int    fields;
+  int    arg0;
+  int    arg1;
+  real   real0;
+  real   real1;
+  real   real2;
+  int    line_number = 0;
+  longint timeout_ns = 2000000;
+
+  function automatic int engine_records(input int link);
+    case (link)
+      0: return engine0.records;
+      1: return engine1.records;
+      default: return engine2.records;
+    endcase
+  endfunction
+
+  function automatic int engine_sent(input int link);
+    case (link)
+      0: return engine0.first_sent;
+      1: return engine1.first_sent;
+      default: return engine2.first_sent;
+    endcase
+  endfunction
+
+  function automatic int engine_acked(input int link);
+    case (link)
+      0: return engine0.acknowledged_records();
+      1: return engine1.acknowledged_records();
+      default: return engine2.acknowledged_records();
+    endcase
+  endfunction
+
+  function automatic longint engine_base(input int link);
+    case (link)
+      0: return engine0.base_cseq;
+      1: return engine1.base_cseq;
+      default: return engine2.base_cseq;
+    endcase
+  endfunction
+
+  function automatic void engine_hold(input int link, input int index);
+    case (link)
+      0: engine0.hold_index = index;
+      1: engine1.hold_index = index;
+      default: engine2.hold_index = index;
+    endcase
+  endfunction
+
+  function automatic void engine_floor(input int link, input int index);
+    case (link)
+      0: engine0.rejoin_floor = engine0.base_cseq + longint'(index);
+      1: engine1.rejoin_floor = engine1.base_cseq + longint'(index);
+      default: engine2.rejoin_floor = engine2.base_cseq + longint'(index);
+    endcase
+  endfunction
+
+  function automatic int port_frames(input string port);
+    case (port)
+      "A0": return capture_a0.frames;
+      "A1": return capture_a1.frames;
+      "A2": return capture_a2.frames;
+      "A3": return capture_a3.frames;
+      "B0": return capture_b0.frames;
+      "B1": return capture_b1.frames;
+      "B2": return capture_b2.frames;
+      "B3": return capture_b3.frames;
+      default: return capture_mgmt.frames;
+    endcase
+  endfunction
+
+  function automatic int all_acked();
+    return int'(engine_acked(0) >= engine_records(0) && engine_acked(1) >= engine_records(1)
+                && engine_acked(2) >= engine_records(2));
+  endfunction
+
+  task automatic wait_reset_end(input string name);
+    case (name)
+      "core":    @(negedge dut.core_rst);
+      "chan0":   @(negedge dut.chan_rst[0]);
+      "chan1":   @(negedge dut.chan_rst[1]);
+      "chan2":   @(negedge dut.chan_rst[2]);
+      "tx":      @(negedge dut.tx_rst);
+      "mgmt_rx": @(negedge dut.mgmt_rx_rst);
+      "link0":   @(negedge dut.link0.word_rst);
+      "link1":   @(negedge dut.link1.word_rst);
+      "link2":   @(negedge dut.link2.word_rst);
+      default:   error($sformatf("unknown reset %s", name));
+    endcase
+  endtask
+
+  task automatic arm(input string name, input int frame);
+    fork
+      begin
+        wait_reset_end(name);
+        $fwrite(event_fd, "H %0.0f armed %s %0d\n", $realtime, name, frame);
+        if (!host.send(frame)) error($sformatf("no management frame %0d", frame));
+      end
+    join_none
+  endtask
+
+  task automatic stop_mgmt_clock(input real duration_ns);
+    fork
+      begin
+        host.clock_stopped = 1'b1;
+        #(duration_ns * 1000.0);
+        host.clock_stopped = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic configure_link(input int link, input real ppm, input real wander, input real period_ns);
+    case (link)
+      0: begin engine0.ppm_offset = ppm; engine0.ppm_wander = wander; engine0.wander_period_ns = period_ns; end
+      1: begin engine1.ppm_offset = ppm; engine1.ppm_wander = wander; engine1.wander_period_ns = period_ns; end
+      default: begin engine2.ppm_offset = ppm; engine2.ppm_wander = wander; engine2.wander_period_ns = period_ns; end
+    endcase
+  endtask
+
+  task automatic wait_until(input string what, input int link, input int count, input longint limit_ns);
+    realtime deadline;
+    deadline = $realtime + real'(limit_ns) * 1000.0;
+    forever begin
+      if (what == "sent" && engine_sent(link) >= count) break;
+      if (what == "acked" && engine_acked(link) >= count) break;
+      if (what == "delivered" && (count == 0 || delivered_last[link] >= engine_base(link) + longint'(count) - 1))
+        break;
+      if (what == "all" && all_acked() != 0) break;
+      if ($realtime > deadline) begin
+        error($sformatf("time-out waiting for %s %0d %0d", what, link, count));
+        break;
+      end
+      #10000;
+    end
+  endtask
+
+  // byte offsets in a captured reply frame, preamble included
+  localparam int REPLY_TAG  = 54;
+  localparam int REPLY_DATA = 62;
+
+  function automatic logic [31:0] reply_word(input int offset);
+    if (capture_mgmt.last_frame.size() < offset + 4) return '0;
+    return {capture_mgmt.last_frame[offset], capture_mgmt.last_frame[offset + 1],
+            capture_mgmt.last_frame[offset + 2], capture_mgmt.last_frame[offset + 3]};
+  endfunction
+
+  // next reply that carries the tag
+  task automatic wait_reply(input int tag, input realtime deadline, output bit found);
+    int seen;
+    found = 1'b0;
+    seen  = capture_mgmt.frames;
+    while (!found && $realtime < deadline) begin
+      #10000;
+      if (capture_mgmt.frames != seen) begin
+        seen = capture_mgmt.frames;
+        if (reply_word(REPLY_TAG) == 32'(tag)) found = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic request(input int frame, input int tag);
+    bit found;
+    if (!host.send(frame)) begin
+      error($sformatf("no management frame %0d", frame));
+      return;
+    end
+    wait_reply(tag, $realtime + 500000000.0, found);
+    if (!found) error($sformatf("no reply to request %0d", frame));
+  endtask
+
+  // Sends a read request again until the reply's word at offset, masked,
+  // equals the value.
+  task automatic poll(input int frame, input int offset, input int mask, input int value,
+                      input int tag, input longint limit_ns);
+    realtime deadline;
+    bit      found;
+    logic [31:0] word;
+    deadline = $realtime + real'(limit_ns) * 1000.0;
+    forever begin
+      if (!host.send(frame)) begin
+        error($sformatf("no management frame %0d", frame));
+        break;
+      end
+      wait_reply(tag, deadline, found);
+      if (!found) begin
+        error($sformatf("no reply to polled frame %0d", frame));
+        break;
+      end
+      word = reply_word(offset);
+      if ((word & mask) == value) break;
+      if ($realtime > deadline) begin
+        error($sformatf("poll of frame %0d ended at 0x%08x", frame, word));
+        break;
+      end
+      #2000000;
+    end
+  endtask
+
+  task automatic wait_quiet(input real quiet_ns, input longint limit_ns);
+    realtime deadline;
+    deadline = $realtime + real'(limit_ns) * 1000.0;
+    forever begin
+      if (!host.busy() && $realtime - last_activity() >= quiet_ns * 1000.0) break;
+      if ($realtime > deadline) begin
+        error("time-out waiting for quiet ports");
+        break;
+      end
+      #10000;
+    end
+  endtask
+
+  task automatic close_logs();
+    $fwrite(event_fd, "T %0.0f %0d errors %0d\n", $realtime, core_cycle, tb_errors);
+    $fwrite(event_fd, "C capture_errors %0d %0d %0d %0d %0d %0d %0d %0d %0d\n",
+            capture_a0.errors, capture_a1.errors, capture_a2.errors, capture_a3.errors,
+            capture_b0.errors, capture_b1.errors, capture_b2.errors, capture_b3.errors,
+            capture_mgmt.errors);
+    $fwrite(event_fd, "C idle_noise %0d %0d %0d %0d %0d %0d %0d %0d %0d\n",
+            capture_a0.idle_noise, capture_a1.idle_noise, capture_a2.idle_noise,
+            capture_a3.idle_noise, capture_b0.idle_noise, capture_b1.idle_noise,
+            capture_b2.idle_noise, capture_b3.idle_noise, capture_mgmt.idle_noise);
+    $fwrite(event_fd, "C fifo_checks %0d %0d %0d\n", fifo_check0.checks, fifo_check1.checks,
+            fifo_check2.checks);
+    $fwrite(event_fd, "C fifo_violations %0d %0d %0d\n", fifo_check0.violations,
+            fifo_check1.violations, fifo_check2.violations);
+    $fwrite(event_fd, "C back_errors %0d %0d %0d\n", engine0.back_errors, engine1.back_errors,
+            engine2.back_errors);
+    $fwrite(event_fd, "C markers %0d %0d %0d\n", engine0.markers_sent, engine1.markers_sent,
+            engine2.markers_sent);
+    $fwrite(event_fd, "C mdio %0d %0d %0.0f %04x\n", phy.writes, phy.reads, phy.shortest,
+            phy.registers[4]);
+    $fwrite(event_fd, "C sent %0d %0d %0d acked %0d %0d %0d records %0d %0d %0d\n",
+            engine_sent(0), engine_sent(1), engine_sent(2), engine_acked(0), engine_acked(1),
+            engine_acked(2), engine_records(0), engine_records(1), engine_records(2));
+    $fwrite(event_fd, "Z end\n");
+    $fclose(event_fd);
+  endtask
+
+  initial begin
+    int log_fd;
+    bit done;
+
+    if (!$value$plusargs("case=%s", case_dir)) begin
+      $display("TB ERROR: +case=<directory> missing");
+      $finish;
+    end
+    if (!$value$plusargs("out=%s", out_dir)) out_dir = case_dir;
+    void'($value$plusargs("timeout_ns=%d", timeout_ns));
+
+    event_fd = $fopen({out_dir, "/events.log"}, "w");
+    log_fd   = $fopen({out_dir, "/frames.log"}, "w");
+    if (event_fd == 0 || log_fd == 0) begin
+      $display("TB ERROR: cannot write into %s", out_dir);
+      $finish;
+    end
+    fifo_check0.log_fd = event_fd;
+    fifo_check1.log_fd = event_fd;
+    fifo_check2.log_fd = event_fd;
+    engine0.log_fd = event_fd;
+    engine1.log_fd = event_fd;
+    engine2.log_fd = event_fd;
+    host.log_fd = event_fd;
+    capture_mgmt.log_fd = log_fd;
+    capture_a0.log_fd = log_fd;
+    capture_a1.log_fd = log_fd;
+    capture_a2.log_fd = log_fd;
+    capture_a3.log_fd = log_fd;
+    capture_b0.log_fd = log_fd;
+    capture_b1.log_fd = log_fd;
+    capture_b2.log_fd = log_fd;
+    capture_b3.log_fd = log_fd;
+
+    // inputs
+    if (!engine0.load({case_dir, "/link0.txt"})) error("link 0 stream unreadable");
+    if (!engine1.load({case_dir, "/link1.txt"})) error("link 1 stream unreadable");
+    if (!engine2.load({case_dir, "/link2.txt"})) error("link 2 stream unreadable");
+    if (!host.load({case_dir, "/mgmt.hex"})) error("management frames unreadable");
+
+    script_fd = $fopen({case_dir, "/script.txt"}, "r");
+    if (script_fd == 0) begin
+      error("script unreadable");
+      close_logs();
+      $finish;
+    end
+
+    // watchdog
+    fork
+      begin
+        #(real'(timeout_ns) * 1000.0);
+        error("simulation time-out");
+        close_logs();
+        $finish;
+      end
+    join_none
+
+    done = 1'b0;
+    while (!done && !$feof(script_fd)) begin
+      line = "";
+      void'($fgets(line, script_fd));
+      line_number++;
+      command = "";
+      fields = $sscanf(line, "%s", command);
+      if (fields < 1 || command.len() == 0 || command.substr(0, 0) == "#") continue;
+      $fwrite(event_fd, "H %0.0f %s", $realtime, line);
+
+      case (command)
+        "link_clock": begin
+          fields = $sscanf(line, "%s %d %f %f %f", command, arg0, real0, real1, real2);
+          configure_link(arg0, real0, real1, real2);
+        end
+        "mgmt_ppm": begin
+          fields = $sscanf(line, "%s %f", command, real0);
+          host.ppm_offset = real0;
+        end
+        "board_reset": begin
+          fields = $sscanf(line, "%s %d", command, arg0);
+          board_reset_n = 1'b0;
+          #(real'(arg0) * 1000.0);
+          board_reset_n = 1'b1;
+        end
+        "start": begin
+          engine0.started = 1'b1;
+          engine1.started = 1'b1;
+          engine2.started = 1'b1;
+        end
+        "delay": begin
+          fields = $sscanf(line, "%s %d", command, arg0);
+          #(real'(arg0) * 1000.0);
+        end
+        "sent", "acked", "delivered": begin
+          fields = $sscanf(line, "%s %d %d", command, arg0, arg1);
+          wait_until(command, arg0, arg1, timeout_ns);
+        end
+        "hold": begin
+          fields = $sscanf(line, "%s %d %d", command, arg0, arg1);
+          engine_hold(arg0, arg1);
+        end
+        "floor": begin
+          fields = $sscanf(line, "%s %d %d", command, arg0, arg1);
+          engine_floor(arg0, arg1);
+        end
+        "poll": begin
+          int mask;
+          int value;
+          int tag;
+          fields = $sscanf(line, "%s %d %d %h %h %h", command, arg0, arg1, mask, value, tag);
+          poll(arg0, arg1, mask, value, tag, 2000000);
+        end
+        "request": begin
+          fields = $sscanf(line, "%s %d %h", command, arg0, arg1);
+          request(arg0, arg1);
+        end
+        "replies_more": begin
+          int target;
+          realtime deadline;
+          fields = $sscanf(line, "%s %d", command, arg0);
+          target   = capture_mgmt.frames + arg0;
+          deadline = $realtime + 500000000.0;
+          while (capture_mgmt.frames < target && $realtime < deadline) #10000;
+          if (capture_mgmt.frames < target) error($sformatf("time-out waiting for %0d replies", arg0));
+        end
+        "frames_more": begin
+          string port;
+          int    target;
+          realtime deadline;
+          fields = $sscanf(line, "%s %s %d", command, port, arg0);
+          target   = port_frames(port) + arg0;
+          deadline = $realtime + real'(timeout_ns) * 1000.0;
+          while (port_frames(port) < target && $realtime < deadline) #10000;
+          if (port_frames(port) < target) error($sformatf("time-out waiting for %0d frames on %s", arg0, port));
+        end
+        "quiet": begin
+          fields = $sscanf(line, "%s %d", command, arg0);
+          wait_quiet(real'(arg0), timeout_ns);
+        end
+        "mgmt": begin
+          fields = $sscanf(line, "%s %d", command, arg0);
+          if (!host.send(arg0)) error($sformatf("no management frame %0d", arg0));
+        end
+        "arm": begin
+          string name;
+          fields = $sscanf(line, "%s %s %d", command, name, arg0);
+          arm(name, arg0);
+        end
+        "reset_end": begin
+          string name;
+          fields = $sscanf(line, "%s %s", command, name);
+          wait_reset_end(name);
+        end
+        "mgmt_clock_stop": begin
+          fields = $sscanf(line, "%s %d", command, arg0);
+          stop_mgmt_clock(real'(arg0));
+        end
+        "finish": begin
+          fields = $sscanf(line, "%s %d", command, arg0);
+          wait_until("all", 0, 0, timeout_ns);
+          wait_quiet(real'(arg0), timeout_ns);
+          done = 1'b1;
+        end
+        default: error($sformatf("script line %0d not understood: %s", line_number, line));
+      endcase
+    end
+
+    if (!done) error("script ended without finish");
+    $fclose(log_fd);
+    close_logs();
+    $finish;
+  end
+
+endmodule
