@@ -194,9 +194,13 @@ module mgmt_core (
   logic [31:0] read_word;
   logic [8:0]  header_length;
 
-  assign reply_udp_length = 16'd20 + {7'd0, read_words, 2'b00};
-  assign reply_ip_total   = reply_udp_length + 16'd20;
-  assign status           = !request_good ? 8'd1 : (unmapped ? 8'd2 : 8'd0);
+  // Registered every cycle: their inputs settle long before the header sum
+  // and header steps read them.
+  always_ff @(posedge clk) begin
+    reply_udp_length <= 16'd20 + {7'd0, read_words, 2'b00};
+    reply_ip_total   <= 16'd40 + {7'd0, read_words, 2'b00};
+    status           <= !request_good ? 8'd1 : (unmapped ? 8'd2 : 8'd0);
+  end
 
   assign header_length    = is_arp ? 9'd42 : DATA_START;
 

@@ -260,6 +260,14 @@ module tb_mgmt;
     expect_byte(45, 8'h02, "aliased write status");
     if (!snapshot_enable) passed++; else begin failed++; $display("FAIL aliased write reached CONTROL"); end
 
+    // requests served so far: read, write, write, read, write (the ARP
+    // request is not counted), and this read itself
+    udp_request(frame, 8'd1, 8'd1, 32'h0000_0006, none);
+    reply = {};
+    send_frame(frame);
+    repeat (600) @(posedge core_clk);
+    expect_byte(57, 8'd6, "requests counter");
+
     // bad magic gets status 1
     udp_request(frame, 8'd1, 8'd1, 32'h0000_0000, none);
     frame[42] = 8'h00;

@@ -6,8 +6,13 @@ ROOT  := $(abspath ../..)
 BUILD ?= $(ROOT)/build/tx
 
 .PHONY: test faults
+
+# The testbench always reaches $finish, so the verdict is taken from its
+# closing line and a run without one fails.
 test:
-	TX_BUILD=$(BUILD) bash run.sh
+	mkdir -p $(BUILD)
+	TX_BUILD=$(BUILD) bash run.sh | tee $(BUILD)/test.log
+	@grep -Eq '^[0-9]+ passed, 0 failed$$' $(BUILD)/test.log || { echo "transmit unit test failed"; exit 1; }
 
 faults:
 	python3 run_faults.py
