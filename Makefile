@@ -14,13 +14,13 @@ SIM_PRIMS  := $(sort $(wildcard sim/ecp5/*.sv))
 LPF        := constraints/mdp.lpf
 CELLS      := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-.PHONY: test lint pytest unit pins synth synth-full synth-pass pack-pass mutation \
+.PHONY: test lint pytest unit top pins synth synth-full synth-pass pack-pass mutation \
         model pnr-validator pnr-pass pnr-full release clean
 
 # ============================================================================
 # CI test command
 # ============================================================================
-test: pins pytest lint unit synth-full pack-pass mutation
+test: pins pytest lint unit top synth-full pack-pass mutation
 
 # ============================================================================
 # Checks
@@ -37,10 +37,15 @@ lint:
 	verilator --lint-only -Wall -Wno-ZERODLY --timescale 1ps/1ps --top-module mdp_top -GPASS_THROUGH=1 \
 	  flow/lint.vlt $(SIM_PRIMS) $(RTL_ALL)
 
+UNITS := link validator feed tx mgmt
+
 unit:
-	@for dir in tb/*/; do \
-	  if [ -f $$dir/Makefile ]; then $(MAKE) -C $$dir test BUILD=$(abspath $(BUILD))/tb_$$(basename $$dir) || exit 1; fi; \
+	@for unit in $(UNITS); do \
+	  $(MAKE) -C tb/$$unit test BUILD=$(abspath $(BUILD))/tb_$$unit || exit 1; \
 	done
+
+top:
+	$(MAKE) -C tb/top test BUILD=$(abspath $(BUILD))/tb_top
 
 # ============================================================================
 # Synthesis

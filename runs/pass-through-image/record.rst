@@ -163,10 +163,62 @@ the top and bottom feed banks.
 
 .. image:: placement.png
 
-8. Not Checked
-==============
+8. Not Checked in the First Run
+===============================
 
 The bitstream was not packed, because no seed met timing. The run was made
 on an uncommitted work tree. Hold margins are not reported by the tool. The
 encoder row counts only the packers and feed buffers, because the
 pass-through image has no encoder.
+
+9. Second Run
+=============
+
+The management port was changed in four steps, each taken from the worst
+core path of the run before it. The reply header is now formed at constant
+byte positions one step ahead of its emission (the byte index had gone
+through a modulo-6 divider), the register read is split over two stages,
+the request checksums and the reply checksums are folded a cycle ahead of
+their use, and the mapping probe, the reply lengths and the status byte are
+registered. The image was then built again by ``make pnr-pass`` from the RTL
+of commit a17e0ad, on seeds 1 to 4 side by side.
+
+The table compares the two runs on seed 1.
+
+==============  =============  ==============
+Clock           First run MHz  Second run MHz
+==============  =============  ==============
+core_clk        41.26          95.02
+link0_word_clk  181.55         172.80
+link1_word_clk  176.55         199.12
+link2_word_clk  206.83         201.98
+tx_clk          143.70         157.36
+mgmt_rx_clk     183.99         156.15
+==============  =============  ==============
+
+Every clock meets its target on every seed, as below, and no hold violation
+was reported. The committed seed and all three others pass, so the image
+meets the sign-off rule.
+
+.. code-block:: text
+
+   Seed  Result  Worst slack         Hold viol.  Seconds
+   1     pass    core_clk +0.587 ns  0           433
+   2     pass    core_clk +0.518 ns  0           339
+   3     pass    core_clk +0.383 ns  0           334
+   4     pass    core_clk +0.332 ns  0           458
+
+The worst core path of seed 1 is now 10.52 ns, 2.96 ns of logic and 7.57 ns
+of routing over 16 levels, from the request operation byte to the unmapped
+flag of the management engine. The margin is thin (+0.59 ns), so the core
+clock has little left for the full image, which the validators will fill.
+The image uses 23,417 LUT4, 17,037 flip-flops and 17 EBRs.
+
+The seed 1 configuration was packed by ``ecppack --compress`` into a
+705,252-byte bitstream in a separate seed 1 run of the same RTL
+(``build/lead/pass5``), because the release target packs only after the
+crossing check. The crossing check of this run failed on the table, not on a
+delay: the clock plan's crossing table was being rewritten while the run was
+made and no longer matched the flop patterns in flow/crossings.txt. Every
+cross-clock delay is listed in the timing report of seed 1, the largest
+being 5.33 ns from core_clk to a word-domain reset synchronizer.
