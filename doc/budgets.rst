@@ -8,8 +8,10 @@ Interface Budgets
 
 Figures marked (A) are assumed in this document and are not taken from a data
 sheet. Figures without a mark follow from the specification, the clock plan or
-a cited document. No budget here has been measured on hardware, and no
-timing figure below comes from a simulation of the publisher.
+a cited document. No budget here has been measured on hardware. Where a
+simulation has measured a figure, the run that made it is named beside it.
+The top-level testbench measures at the FPGA pins of the RTL in Verilator, so
+its figures leave out the output buffers, the board and the PHYs.
 
 1. Feed Port Capacity
 =====================
@@ -44,6 +46,19 @@ updates a second. The 9.375 million records a second of a full link are a
 burst rate only. Sustained traffic above the port rate fills the packer
 buffer, stalls the validator and stops the engine through its credits.
 
+The carried rate was measured as below. The top-level rate run offers
+exactly one record every 250 ns on each channel, in engine messages of eight
+records.
+
+=================================================  ==========================
+Run                                                Carried, M updates/s
+=================================================  ==========================
+top-level testbench, long run long_rate (case      4.001, 4.000 and 4.001 on
+rate_8), full image                                channels 0, 1 and 2
+transmit unit testbench, test                      at least 4.0 (the test's
+rate_eight_entry_datagrams                         bound), 60 datagrams
+=================================================  ==========================
+
 No two figures of the specification were found to contradict each other in
 these budgets.
 
@@ -55,8 +70,8 @@ record arriving, when its feed port is idle. The closing record is the last of
 its engine message. At the full link rate a record arrives every 107 ns and
 the validator takes one every 88.9 ns, so no queue builds up ahead of it. The
 stages and their planned cycle counts are below. They are design targets for
-the units and are to be measured by the top-level testbench with the 1 us
-bound checked.
+the units. Only the total and the transmit part have been measured, as given
+after the table.
 
 =========================================================  ======  ===========  ========
 Stage                                                      Cycles  Clock        ns
@@ -80,6 +95,31 @@ they add nothing. If the bound is read at the line side of the PHY, a PHY
 transmit latency of 200 ns (A) brings the total to 857 ns, which still meets
 it. The slot wait assumes that no snapshot or host write holds the slot,
 because records have priority and a waiting record is issued first.
+
+The measured figures are below. The top-level testbench takes the time from
+the last bit of the closing record at the link pins to the first preamble
+nibble at the feed pins, on every datagram whose port was idle, and fails a
+run above 1 us. The transmit unit testbench takes the time from the close on
+the entry stream to the first preamble bit at the pins.
+
+=================================================  ==========  ==============
+Run                                                Measured    Planned
+=================================================  ==========  ==============
+top-level testbench, short set, full image,        599.1 ns    656.7 ns
+worst run (resync_wrap)
+top-level testbench, case r1_same_instrument_64    531.5 ns    656.7 ns
+top-level testbench, short set, pass-through       453.9 ns    none
+image, worst run (pass_half_word_rotation)
+top-level testbench, long run long_random, 10,418  609.5 ns    656.7 ns
+datagrams
+transmit unit testbench, test latency_idle_port,   168 ns      141.2 ns
+close to first preamble bit, 8 x 21-byte datagram
+=================================================  ==========  ==============
+
+The transmit part is 27 ns above its plan (packer close, descriptor crossing,
+reader start and output cell) and its worst case is about 190 ns, while the
+end-to-end figures stay at least 390 ns inside the bound. The per-stage split
+of the end-to-end time has not been measured.
 
 3. A/B Start Skew
 =================
@@ -106,8 +146,13 @@ of difference between two PHYs of the same type. One extra register stage on
 one side alone would add 8 ns and still meet the bound, but two would not. The
 place-and-route sanity run in the pin and bank plan found 5.98 ns of routing
 from the die centre to a bank 4 output cell, so the register stages near the
-pins are needed and must be equal on A and B. The skew is to be measured at
-the pins by the top-level testbench.
+pins are needed and must be equal on A and B.
+
+The top-level testbench measured a start skew of 0.0 ns between the first
+preamble nibbles of the A and B frames of every datagram, in every run of the
+short set and of the long runs. Its captures see both ports in the same
+simulation step, so this covers the start cycle and the register stages and
+none of the assumed figures of the table.
 
 4. Link Inputs
 ==============
@@ -216,5 +261,19 @@ round trip                                                    9,411
 At the full link rate of 9.375 million records a second the round trip holds
 9.411 us x 9.375 per us = 88.2 records, so 89 slots are needed. The estimate
 of 82 in the Market-Data Publisher Architecture (section 3.1) left out the
-engine turnaround and the message in progress. The 128-slot FIFO covers 89 with 39 slots to spare, which is 4.2 us of further
-engine turnaround.
+engine turnaround and the message in progress. The credit window of 127
+slots covers 89 with 38 to spare, which is 4.1 us of further engine
+turnaround.
+
+The rate under credit was measured as below. Neither run has a real engine,
+so the turnaround is that of the testbench engine.
+
+=================================================  ==========================
+Run                                                Measured
+=================================================  ==========================
+link receiver unit test, burst_full_rate, 3,000    9.375 M records/s, at least
+records at the full link rate                      42 records of credit ahead
+                                                   of the engine
+top-level testbench, long run long_link_burst      9.376 M records/s, 9.399
+(case link_burst)                                  over the densest 128
+=================================================  ==========================

@@ -103,71 +103,183 @@ edge-clock insertion delay).
 4. Clock-Domain Crossings
 =========================
 
-Every crossing uses one of the structures below. A Gray-coded count changes
-by exactly one step per committed slot or frame. The bound is the largest
-routed delay allowed from the launching register to the first synchronizer
-flop. It is set to the smaller of the two clock periods, so that the bits of
-one Gray value can never arrive a whole source period apart. Held data is
-read two destination cycles after its flag is synchronized, so it is bounded
-by two destination periods.
+Every crossing of the design is listed below with its structure and the bound
+on its routed delay, from the launching register to the first capturing flop.
+The rules for the bound are below.
 
-==============  ============  ====================================  ============================================  ==========
-From            To            Data                                  Structure                                     Bound
-==============  ============  ====================================  ============================================  ==========
-link_clk[n]     core_clk      records, markers, fault tokens        dual-clock EBR FIFO, Gray slot count          6.67 ns
-link_clk[n]     core_clk      bundle request flag                   level, two-flop synchronizer                  11.1 ns
-core_clk        link_clk[n]   resume, acknowledge, limit, epoch     held bundle with identifier                   13.3 ns
-core_clk        link_clk[n]   bundle identifier                     two-flop synchronizer                         6.67 ns
-core_clk        tx_clk        datagrams                             dual-clock EBR buffer                         none
-core_clk        tx_clk        descriptors                           descriptor FIFO, Gray count                   8.0 ns
-tx_clk          core_clk      retired descriptors                   Gray retire count                             8.0 ns
-tx_clk          core_clk      frame counters                        handshake snapshot, held data                 22.2 ns
-mgmt_rx_clk     core_clk      received frames                       dual-clock EBR FIFO, Gray frame count         8.0 ns
-core_clk        tx_clk        port registers                        static while the port is disabled             none
-core_clk        tx_clk        port enable, flush request            two-flop synchronizer                         8.0 ns
-any             core_clk      clock-alive toggles, PLL lock         two-flop synchronizer                         11.1 ns
-==============  ============  ====================================  ============================================  ==========
+* A Gray-coded count changes by exactly one step per committed slot, frame or
+  descriptor. Its bound is the shorter of the two clock periods, so that the
+  bits of one step never arrive a whole period apart and the destination
+  never decodes a value that was not sent.
+* A single flag (level, four-phase handshake or toggle) is bounded by one
+  destination period. Its delay only adds latency, and the bound keeps that
+  latency inside the figures of the Interface Budgets.
+* Held data is bounded by one destination period. It changes only while its
+  flag is in the state that the destination does not act on, and it is copied
+  at least two destination cycles after the flag changes.
+* A RAM has no fabric bound. The EBRs are dual-clock, and the two distributed
+  RAMs (descriptors and reply lengths) are written at least one source cycle
+  before the count that publishes them, which then needs two destination
+  flops. Every read address stays below the synchronized count.
+* A reset is asserted asynchronously and released through a synchronizer in
+  the destination domain (section 5), so its delay has no bound.
 
-The EBR crossings need no fabric bound, because the RAM itself is dual-clock
-and its read address never passes the synchronized write count. The port
-registers are excluded from timing only on the rule that they change while
-the port is disabled. The testbench must assert that no port register changes
-while the tx_clk copy of its enable is set.
+The table lists every crossing. A row whose source is marked link_clk[n]
+stands for each of the three links.
 
-nextpnr has no max-delay constraint. The flow must take the cross-domain paths
-from the routed timing report (nextpnr --report) and compare each crossing's
-worst routed delay with its bound in this table. That comparison is not yet
-written.
+===========  ===========  =========================================  ============================================================  =======
+From         To           Data                                       Structure                                                     Bound
+===========  ===========  =========================================  ============================================================  =======
+link_clk[n]  core_clk     record FIFO write count                    Gray slot count, two-flop synchronizer                        6.67 ns
+link_clk[n]  core_clk     record FIFO words                          dual-clock EBR, read below the synchronized count             none
+core_clk     link_clk[n]  record FIFO read count                     Gray slot count, two-flop synchronizer                        6.67 ns
+link_clk[n]  core_clk     bundle request, bundle held, word trained  level flags, two-flop synchronizer                            11.1 ns
+core_clk     link_clk[n]  bundle acknowledge                         four-phase handshake, two-flop synchronizer                   6.67 ns
+core_clk     link_clk[n]  held bundle                                held bus, changes only while the acknowledge is low           6.67 ns
+core_clk     link_clk[n]  word-domain and FIFO resets                reset synchronizers, two flops                                none
+core_clk     tx_clk       descriptor write count                     Gray count, two-flop synchronizer                             8.0 ns
+core_clk     tx_clk       descriptor RAM                             distributed RAM, written a cycle before the count             none
+core_clk     tx_clk       feed buffer                                dual-clock EBR, read below the synchronized count             none
+tx_clk       core_clk     retire count                               Gray count, two-flop synchronizer                             8.0 ns
+core_clk     tx_clk       flush request                              four-phase handshake, two-flop synchronizer                   8.0 ns
+tx_clk       core_clk     flush acknowledge                          four-phase handshake, two-flop synchronizer                   11.1 ns
+core_clk     tx_clk       port enable                                two-flop synchronizer                                         8.0 ns
+core_clk     tx_clk       other port register fields                 shadow copied while the port is disabled and idle             8.0 ns
+core_clk     tx_clk       counter request                            toggle handshake, two-flop synchronizer                       8.0 ns
+tx_clk       core_clk     counter acknowledge                        toggle handshake, two-flop synchronizer                       11.1 ns
+tx_clk       core_clk     counter hold                               held 96 bits, copied after the acknowledge                    11.1 ns
+mgmt_rx_clk  core_clk     receive slot count                         Gray slot count, two-flop synchronizer                        8.0 ns
+mgmt_rx_clk  core_clk     receive drop count                         Gray count, two-flop synchronizer                             8.0 ns
+core_clk     mgmt_rx_clk  receive read count                         Gray slot count, two-flop synchronizer                        8.0 ns
+mgmt_rx_clk  core_clk     receive buffer                             dual-clock EBR, read below the synchronized count             none
+core_clk     tx_clk       reply slot count                           Gray slot count, two-flop synchronizer                        8.0 ns
+core_clk     tx_clk       reply buffer and lengths                   dual-clock EBR and distributed RAM, written before the count  none
+tx_clk       core_clk     reply read count                           Gray slot count, two-flop synchronizer                        8.0 ns
+tx_clk       core_clk     reply sent count                           Gray count, two-flop synchronizer                             8.0 ns
+any          core_clk     clock-alive toggles                        two-flop synchronizer                                         11.1 ns
+any          core_clk     PLL lock in STATUS                         none, read as it stands                                       none
+any          core_clk     power reset                                reset synchronizer, three flops                               none
+any          tx_clk       transmit reset, reply flush                reset synchronizers, three flops                              none
+any          mgmt_rx_clk  receive reset, receive flush               reset synchronizers, three flops                              none
+===========  ===========  =========================================  ============================================================  =======
+
+The routed delays through the two distributed RAMs are not in nextpnr's
+timing graph, which has no arc from the write clock of a distributed RAM to
+its read data, so these rows are held by the write-before-count order alone
+and are not measured. The PLL lock bits reach the STATUS register without a
+synchronizer. A read while a PLL gains or loses lock can return either value,
+and the resets take the lock through their own synchronizers.
+
+The port register fields other than enable are copied into a tx_clk shadow
+while the port is disabled and idle, and the shadow freezes once the enable
+has crossed. The host must therefore write every other field while the port is
+disabled, before the write that sets enable. The top-level testbench asserts
+that no address, port or TTL field changes while the tx_clk copy of the
+port's enable is set.
+
+The release flow compares this table with the routed design.
+``scripts/crossing_check.py`` finds the capturing flops of each row in
+nextpnr's detailed timing report through the endpoint map
+``flow/crossings.txt`` and fails on a row that is not found, a delay above its
+bound and any crossing that no row explains. It was run with this table and a
+matching endpoint map on the routed reports of seeds 1 to 4 of the
+pass-through image (run record Pass-through Image, First Run). Every row was
+found and met its bound on all four seeds, with the worst arrivals below.
+
+===========================================  ========  ========
+Crossing                                     Worst ns  Bound ns
+===========================================  ========  ========
+record FIFO write count                      1.34      6.67
+record FIFO read count                       1.55      6.67
+bundle request, bundle held, word trained    1.57      11.1
+bundle acknowledge                           1.38      6.67
+held bundle                                  1.68      6.67
+descriptor write count                       1.20      8.0
+retire count                                 1.23      8.0
+flush request                                1.27      8.0
+flush acknowledge                            1.13      11.1
+port enable                                  2.36      8.0
+other port register fields                   2.65      8.0
+counter request                              1.18      8.0
+counter acknowledge                          1.12      11.1
+counter hold                                 1.91      11.1
+receive slot count                           0.92      8.0
+receive drop count                           1.21      8.0
+receive read count                           1.12      8.0
+reply slot count                             1.12      8.0
+reply read count                             0.94      8.0
+reply sent count                             1.33      8.0
+clock-alive toggles                          1.07      11.1
+===========================================  ========  ========
+
+The reset synchronizers were reached in at most 5.58 ns (word-domain resets),
+3.88 ns (transmit) and 3.82 ns (management receive), with no bound. The full
+image adds only core_clk logic, so it has the same crossings. Its routed check
+waits for a full-image run.
 
 5. Resets
 =========
 
 Each domain has its own active-high reset, asserted asynchronously and
-released in step with its own clock through a two-flop synchronizer. No port
-accepts a transfer while the logic behind it is in reset, and the first cycle
-after release is a normal cycle. The sources and effects are below.
+released in step with its own clock. No port accepts a transfer while the
+logic behind it is in reset. The power reset (board_reset_n low or the core
+PLL unlocked) asserts every reset below except the word-domain resets, which
+follow it through the core reset. The sources and effects are below.
 
 ============  =============  ====================================  ==========================================================
 Reset         Domain         Source                                Effect
 ============  =============  ====================================  ==========================================================
-core_rst      core_clk       board_reset_n, core PLL unlocked,     Asserts every chan_rst. Quarantines every instrument of
-                             host                                  every channel and sends one all-quarantined status
-                                                                   (status 3) per channel. The next link start is a rejoin.
-chan_rst[n]   core_clk       host, core_rst                        Clears the replay state, the record FIFO on both sides
-                                                                   together and the packer. Stops the feed reader of the
-                                                                   pair and flushes the feed buffer on both sides by
-                                                                   handshake. Quarantines every instrument of the channel
-                                                                   and sends status 3. The next link start is a rejoin.
-link_rst      link_clk[n]    link_reset_req (monitor, host,        Retrains the link. Keeps the channel sequence state in
-                             chan_rst)                             the core domain. The back channel stays silent until the
-                                                                   word side has received a fresh bundle, and the core
-                                                                   starts a new epoch after every word-domain reset.
-tx_rst        tx_clk         board_reset_n, transmit PLL           Restarts every reader from its retire pointer, which the
-                             unlocked, host                        reset keeps, so a datagram not yet sent on both ports is
-                                                                   sent again on both and a retired one never is.
-mgmt_rx_rst   mgmt_rx_clk    board_reset_n, lost management        Drops the frame being received. Committed frames stay in
-                             receive clock, host                   the receive FIFO, whose write count is kept.
+core_rst      core_clk       power reset, host (CONTROL bit 0)     Asserts every chan_rst and holds every word domain in
+                                                                   reset. Resets the snapshot publisher, pair 3, every
+                                                                   register and the counters of the links, validators and
+                                                                   management port, and flushes the management receive
+                                                                   and reply buffers on both sides. Restarts every epoch
+                                                                   count at 0. Leaves tx_clk and the monitors running.
+chan_rst[n]   core_clk       host (CHANNEL_CONTROL bit 0),         Clears the replay state except the epoch, and the record
+                             core_rst                              FIFO on both sides together. Resets the validator
+                                                                   pipeline, the encoder and the packer, and flushes the
+                                                                   feed buffer on both sides by handshake. Quarantines every
+                                                                   instrument of the channel and sends status 3. The next
+                                                                   link start is a rejoin. Keeps the link counters.
+link_rst      link_clk[n]    link_reset_req (host, chan_rst,       Retrains the link. Keeps both FIFO counts, the committed
+                             core_rst, lost word clock)            slots and the replay state in the core domain. The back
+                                                                   channel stays silent until the word side has received a
+                                                                   fresh bundle, and the core starts a new epoch if the
+                                                                   current one is open or its resume was taken.
+tx_rst        tx_clk         power reset, transmit PLL unlocked,   Cuts every frame in progress. Restarts every reader from
+                             host (CONTROL bit 1)                  its retire count, which the reset keeps, so a datagram
+                                                                   not yet retired is sent again and a retired one never
+                                                                   is. Resends the management reply in progress and clears
+                                                                   the frame and datagram counters of the feed pairs.
+mgmt_rx_rst   mgmt_rx_clk    power reset, lost management          Drops the frame being received. Committed frames and
+                             receive clock                         the slot and drop counts are kept.
 ============  =============  ====================================  ==========================================================
+
+The clock monitors are reset by the power reset alone, so a core reset
+requested by the host neither restarts them nor holds the management
+receiver in reset. A host core reset does not reach the transmit domain.
+
+Every reset synchronizer of the design is listed below. A chain is set by
+its asynchronous input and clears one flop a cycle of its own clock.
+
+==============================  ============  ======  ==========================================
+Synchronizer                    Clock         Flops   Asynchronous input
+==============================  ============  ======  ==========================================
+clocks.core_power_sync          core_clk      3       board_reset_n low, core PLL unlocked
+clocks.core_host_sync           core_clk      3       power reset, stretched host core reset
+clocks.channel[n].chan_sync     core_clk      3       core_rst, stretched host channel reset
+clocks.tx_sync                  tx_clk        3       power reset, transmit PLL unlocked,
+                                                      stretched host transmit reset
+clocks.mgmt_rx_sync             mgmt_rx_clk   3       power reset, management clock lost
+link[n].word_reset_sync         link_clk[n]   2       link_reset_req, chan_rst, core_rst
+link[n].word_fifo_reset_sync    link_clk[n]   2       chan_rst, core_rst
+mgmt.rx_flush_sync              mgmt_rx_clk   3       core_rst
+mgmt.transmit.flush_sync        tx_clk        3       core_rst
+==============================  ============  ======  ==========================================
+
+A host request is stretched to 15 core cycles in a flop before it reaches
+its synchronizer, so every reset that the host asks for lasts at least 16
+core cycles. Every request leaves a flop, never a gate, to avoid glitches.
 
 A channel reset quarantines every instrument, as a core reset does, because
 the rejoin that follows it takes the engine's next sequence as its base.
@@ -175,11 +287,8 @@ Records that were acknowledged but not yet published are lost with the
 packer, and the quarantine makes members resynchronize those instruments
 instead of holding a book that silently differs from the shadow book.
 
-The feed buffer and the record FIFO are never reset on one side alone. A
-one-sided reset of a pointer pair would make the other side see old entries
-as new and send them again.
-
-The core starts a further epoch when the marker of the current epoch has not
-arrived within 8,192 core cycles (91 us) of the first resume or rejoin, and
-after every word-domain reset, so a corrupted marker or a reset that falls
-after the marker cannot stop the channel.
+The feed buffer, the record FIFO and the two management buffers are never
+reset on one side alone. A one-sided reset of a count pair would make the
+other side see old entries as new and send them again. The counts of the feed
+buffer and the count handshake flops have no reset at all, and both sides
+agree again through the flush handshake.

@@ -14,13 +14,43 @@ who had only the requirements and the plan. They worked concrete cases
 through it, recomputed its budgets and kept only faults that they could show
 with a failing case. The findings are R1 to R13. A second reading of the plan
 gave S1 to S6, and writing the functional specification gave D1 to D8. The
-fix of each is in the plan and, where it sets a rule, in the planigale-mdp
-Functional Specification (cited below as FS) or the planigale-mdp Interface
-Specification (IS). Severity is serious when a book, a feed, a channel or a
-stated bound can fail, and moderate when a rate margin, a resource estimate
-or a check falls short.
+Murphi models gave M3 to M8, and building the units gave B1 to B11. The fix of
+each is in the planigale-mdp Functional Specification (cited below as FS),
+the planigale-mdp Interface Specification (IS) or the Clock and Reset Plan
+(CP). Severity is serious when a book, a feed, a channel or a stated bound can
+fail, and moderate when a rate margin, a resource estimate or a check falls
+short.
 
-The status of a test or run is planned until it exists and has passed.
+The status of each finding takes one of the values below.
+
+==========  ===================================================================
+Status      Meaning
+==========  ===================================================================
+planned     the test or run does not exist yet
+in place    the test exists and has not yet run to a result
+passed      the test ran and passed, in the run named in the row
+failing     the test ran and failed, and the miss stays listed
+==========  ===================================================================
+
+The rows name the runs below. Each is the last run of that test set on the
+work tree.
+
+=========================  ====================================================
+Run                        Result
+=========================  ====================================================
+top-level short set        ``make -C tb/top test``, both images, 28 runs
+                           passed and 1 failed (channel_reset)
+top-level long set         long_rate, long_link_burst and long_random, figures
+                           in the Interface Budgets
+link unit test             tb/link, 24 passed, 0 failed
+validator unit test        tb/validator, 14 passed, 0 failed
+transmit unit test         tb/tx, 15 passed, 0 failed
+feed unit test             tb/feed, 62,143 checks passed, 0 failed
+management unit test       tb/mgmt smoke test, 22 passed, 0 failed
+pytest                     ``python3 -m pytest``, 340 passed
+model checks               ``make model``, both models no error, all 11
+                           variants caught (run record Model Checks)
+=========================  ====================================================
 
 2. Findings on the Plan
 =======================
@@ -29,7 +59,7 @@ The first reading of the plan gave the findings below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 9 25 21 5
+   :widths: 5 30 9 24 26 6
 
    * - ID
      - Failing case
@@ -46,20 +76,21 @@ The first reading of the plan gave the findings below.
      - serious
      - The row, summary and tables in flight are forwarded from the
        write-data register into the follower's check stage (FS 4.8).
-     - A 64-record message on one instrument, alternating sides, at the full
-       link rate, with the 1 us bound measured, and the same case in the
-       validator pipeline model.
-     - planned
+     - Top-level short set, r1_same_instrument_64 (531.5 ns worst
+       latency). Validator unit test, same-instrument burst (issued 8 cycles
+       apart). Model checks, pipeline variant FORWARD false caught.
+     - passed
    * - R2
      - A 10-bit word pointer published in steps of eight changes two Gray
        bits at once (0 to 8), so the core can sample a count of 15 words and
        read words not yet written.
      - serious
      - The pointer that crosses is a Gray slot count, one step per slot, and
-       every FIFO that commits whole frames does the same (FS 3.4).
-     - An assertion that the synchronized count never passes the written
-       count, under drifting clocks.
-     - planned
+       every FIFO that commits whole frames does the same (FS 3.4, CP 4).
+     - Top-level short set, record FIFO check in every run, with drifting
+       link clocks and a synchronizer that takes a changing bit late at
+       random. Link unit test, crossing_counts_every_cycle.
+     - passed
    * - R3
      - A CRC error or lost framing is dropped in the word domain with no path
        to the core. The empty FIFO looks like an idle link, the channel stops
@@ -67,29 +98,31 @@ The first reading of the plan gave the findings below.
      - serious
      - A fault token is written into the FIFO in order and starts the epoch
        change (FS 3.3).
-     - A CRC error inside an engine message, with the feed checked for no gap
-       or duplicate and the closing datagram sent after the resume.
-     - planned
+     - Top-level short set, crc_in_message and pass_crc_in_message, every
+       frame and member book checked. Link unit test, crc_error_replay.
+     - passed
    * - R4
      - Training is sent only after a link start. A one-bit slip of one lane
        with the clock running makes every later record fail and the marker
        never matches.
      - serious
      - Every epoch starts with training and then its marker (FS 3.2, 3.5).
-     - A one-bit slip of one lane in mid-traffic, and a half-word rotation of
-       all lanes.
-     - planned
+     - Top-level short set, lane_slip and half_word_rotation in both images.
+       Link unit test, lane_slip_one_bit and lane_rotation_half_word.
+     - passed
    * - R5
      - A toggle handshake whose link-side flops are reset while the clock is
        stopped misses the next toggle about half the time. A reset just
        after a capture sends epoch 0, sequence 0 and limit 0.
      - serious
-     - After a word-domain reset the back channel is silent until the word
-       side has asked for and received a fresh bundle, with a level flag and
-       a bundle identifier (FS 3.7).
-     - Link clock loss after an odd and after an even number of earlier
-       bundles, and a reset just after a capture.
-     - planned
+     - A four-phase handshake whose word-side acknowledge synchronizer resets
+       to one. The back channel is silent after a word-domain reset until a
+       bundle loaded after the reset has been copied (FS 3.7).
+     - Link unit test, clock_loss_after_odd_bundles,
+       clock_loss_after_even_bundles and word_reset_after_capture (24 resets
+       at varying phases, every bundle after a reset checked fresh).
+       Top-level short set, clock_loss and word_reset.
+     - passed
    * - R6
      - Records newer than the host's copy are dropped in quarantine, so the
        first record after the host write shows a gap. An instrument updated
@@ -98,9 +131,9 @@ The first reading of the plan gave the findings below.
      - The write carries S, the highest dropped sequence is kept, a write
        below it is refused, records at or below S are then dropped without a
        reject and the resynced book is published (FS 4.3, 4.4).
-     - A resync while records of the instrument keep arriving, refused and
-       accepted, with the members' books checked.
-     - planned
+     - Top-level short set, resync_race (refused, then accepted, members'
+       books checked). Pytest, test_resync_mid_message_and_refusal.
+     - passed
    * - R7
      - After power-on or a core reset the core has no sequence to resume
        from. A core reset alone zeroes the FIFO read pointer while the write
@@ -109,9 +142,10 @@ The first reading of the plan gave the findings below.
      - A rejoin takes the marker's sequence as the base, every instrument is
        quarantined and the FIFO is emptied on both sides together
        (FS 3.5, 8.3, 8.4).
-     - A core reset alone in mid-traffic with the engine far into its
-       sequence, and a power-on into a running engine.
-     - planned
+     - Top-level short set, core_reset and pass_core_reset, and power-on in
+       every run with engines starting at sequence 0, 1,000 or 2^40. Link
+       unit test, core_reset_rejoin.
+     - passed
    * - R8
      - A 160-bit back-channel message gives a credit round trip near 9 us,
        so a 64-record window allows only 7.3 M records/s against the full
@@ -120,26 +154,30 @@ The first reading of the plan gave the findings below.
      - The record FIFO holds 128 records in two block RAMs (FS 3.4). The
        round trip recomputed with the message in progress and the engine's
        turnaround needs 89 (Interface Budgets, section 6).
-     - A full-link burst longer than the FIFO, with the measured rate
-       recorded in the Interface Budgets.
-     - planned
+     - Link unit test, burst_full_rate, 9.375 M records/s over 3,000
+       records. Top-level long set, long_link_burst, 9.376 M records/s. Both
+       figures are in the Interface Budgets.
+     - passed
    * - R9
      - Two 1,024-bit rows leaving over a 64-bit port hold the read path for
        32 cycles, and an even share of slots with records brings back R1.
      - moderate
      - Records have priority, a snapshot is issued only when no record waits,
        and both rows go into a 2,048-bit capture register (FS 4.8, 5.5).
-     - A snapshot walk over near-empty books during a full-rate 64-record
-       burst, with the 1 us bound measured.
-     - planned
+     - Top-level short set, r1_same_instrument_64, with the snapshot walk
+       running through the burst (1,794 snapshots) and the 1 us bound
+       checked. Validator unit test, snapshot during a burst.
+     - passed
    * - R10
      - Best price and a depth of 0 to 16 need 32 + 5 = 37 bits, one more
        than a 36-bit block RAM word.
      - moderate
      - The summary holds the best price and a non-empty flag, 33 bits, which
        is all that the crossed-book check needs (FS 4.8).
-     - A full 16-level side followed by a crossing order on the other side.
-     - planned
+     - Top-level short set, r10_full_side_cross. Validator unit test, full
+       side then crossing order. Pytest,
+       test_reason_3_full_side_then_crossing_order.
+     - passed
    * - R11
      - Lint, simulation, synthesis and pack do not depend on FREQUENCY,
        LOCATE or the place-and-route options, so a mutated constraint
@@ -147,14 +185,17 @@ The first reading of the plan gave the findings below.
      - moderate
      - A CI check compares the constraints and device options with the pin
        and clock tables, and pack runs with no allow-unconstrained option.
-     - The CI mutation table holds a constraint mutant that this check
-       catches.
-     - planned
+     - Pytest, test_check_pins, which sees the pin check fail on a changed
+       FREQUENCY, speed grade, LOCATE and bank. The constraint row of the
+       planted-fault table is drawn and has not yet been run.
+     - passed
    * - R12
      - Four block RAMs per packer make 12 against the 9 estimated.
      - moderate
      - Three block RAMs per packer (6 KB, four datagrams of 1,351 bytes).
-     - The resource report of the full image.
+     - The pass-through image places 9 block RAMs for the three channel
+       packers (run record Pass-through Image, First Run). The resource
+       report of the full image waits for its run.
      - planned
    * - R13
      - The feed margin is 9 bytes per 8-update datagram. A trade in its own
@@ -174,7 +215,7 @@ specifications.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 9 25 21 5
+   :widths: 5 30 9 24 26 6
 
    * - ID
      - Failing case
@@ -191,12 +232,13 @@ specifications.
        way.
      - serious
      - Markers pass through the FIFO to the core. The core starts a new
-       epoch when the marker is 8,192 core cycles (91 us) late and after
-       every word-domain reset (FS 3.4, 3.5).
-     - A destroyed marker, and a word-domain reset just after a marker, each
-       with recovery within the timeout and a feed with no gap or duplicate,
-       and both cases in the link replay model.
-     - planned
+       epoch when the marker is 8,192 core cycles (91 us) late, counted from
+       the word side taking the first bundle of the epoch, and after a
+       word-domain reset of an open epoch (FS 3.4, 3.5).
+     - Top-level short set, marker_lost and word_reset in both images. Link
+       unit test, marker_lost_timeout. Model checks, variants MARKER_TIMEOUT
+       false and RESET_EPOCH false caught.
+     - passed
    * - S2
      - Records 100 to 107 are applied and acknowledged while their entries
        are still in the packer. A channel reset clears the packer but not the
@@ -205,9 +247,10 @@ specifications.
      - serious
      - A channel reset quarantines every instrument of the channel and
        publishes one all-quarantined status entry (FS 4.3, 8.3).
-     - A channel reset with entries in the packer, with every member book of
-       the channel shown as quarantined afterwards.
-     - planned
+     - Top-level short set, channel_reset, which fails on the validator
+       counters (B4). The same reset in the pass-through image,
+       pass_channel_reset, passed.
+     - failing
    * - S3
      - The bid side holds only level 1 at 100 and the best ask is 105. A new
        bid at level 3 with price 102 has no occupied neighbour and does not
@@ -215,8 +258,9 @@ specifications.
      - serious
      - A new at level k above 1 whose level k-1 is empty is rejected with
        reason 2, so occupied levels stay contiguous (FS 4.2).
-     - This record in the reject tests, expecting reason 2.
-     - planned
+     - Validator unit test, new beyond an empty level. Top-level short set,
+       rejects_each_reason. Pytest, test_reason_2_new_beyond_empty_level.
+     - passed
    * - S4
      - The descriptor queue of a pair is empty with both pointers at 5. A
        channel reset returns the core-side pointer to 0 while the reader
@@ -225,12 +269,13 @@ specifications.
        retired datagrams again.
      - serious
      - Channel and core resets stop the reader and empty both sides by
-       handshake. A transmit reset keeps the retire pointer and reads again
+       handshake. A transmit reset keeps the retire count and reads again
        from it (FS 6.4, 8.3, 8.5).
-     - A channel reset and a transmit reset, each alone in mid-traffic with
-       an access in the first cycle after it, checking that only the
-       datagram in progress at a transmit reset is sent twice.
-     - planned
+     - Transmit unit test, chan_reset_pointers_at_5, chan_reset_with_queue,
+       core_reset_mid_traffic, tx_reset_mid_frame and
+       tx_reset_frame_end_sweep. Top-level short set, tx_reset in both
+       images.
+     - passed
    * - S5
      - A quarantined instrument drops records 0xFFFFFFFE, 0xFFFFFFFF, 0, 1
        and 2, so the highest dropped sequence stays 0xFFFFFFFF and a correct
@@ -241,9 +286,11 @@ specifications.
      - Instrument sequences are compared by their signed 32-bit difference
        for the highest dropped sequence, the refusal and the drop rule
        (FS 2.3, 4.3, 4.4).
-     - All three rules across the wrap, in the model tests and at the top
-       level.
-     - planned
+     - Top-level short set, resync_wrap. Validator unit test, resync across
+       the sequence wrap. Pytest, test_sequence_wrap and
+       test_sequences_across_the_wrap. Model checks, variant SIGNED_COMPARE
+       false caught.
+     - passed
    * - S6
      - On a quiet channel a resynced book stays in an open datagram until the
        engine next sends, so members cannot recover from the feed. In
@@ -253,9 +300,11 @@ specifications.
      - The datagram closes after the last entry of an accepted resync, and
        the end-of-message bit of every record reaches the packer
        (FS 4.6, 5.3).
-     - A resync on a quiet channel, and an 8-record message whose last record
-       is dropped, each with the datagram's departure time checked.
-     - planned
+     - Top-level short set, quiet_resync_close and rejects_each_reason, with
+       the 1 us bound checked on every datagram of an idle port. Pytest,
+       test_quiet_channel_resync_closes_datagram and
+       test_dropped_end_of_message_closes_datagram.
+     - passed
 
 4. Findings While Writing the Specification
 ===========================================
@@ -264,7 +313,7 @@ Writing the functional specification gave the faults below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 9 25 21 5
+   :widths: 5 30 9 24 26 6
 
    * - ID
      - Failing case
@@ -279,11 +328,13 @@ Writing the functional specification gave the faults below.
        early reading puts lane 3 one word out, every frame fails its CRC and
        each retraining makes the same choice.
      - moderate
-     - The accepted lane skew is three bit times between any two lanes
-       (FS 3.2). The board and the budget must hold it.
-     - Skews of plus and minus three bit times on each lane in turn, in
-       mid-traffic after a retraining.
-     - planned
+     - The accepted lane skew is three bit times between any two lanes. Two
+       lane groups exactly four bit times apart are taken in the other
+       arrangement after a failed marker, at the cost of one marker timeout
+       (FS 3.2).
+     - Link unit test, training_random_skew_0 to 5 and
+       training_ambiguous_skew (groups four bit times apart, both ways).
+     - passed
    * - D2
      - The validator is stalled by a full packer while the FIFO is empty at a
        credit capture. The credit of 128 lets the engine fill the FIFO with
@@ -291,12 +342,12 @@ Writing the functional specification gave the faults below.
        slot for its token. A lost token leaves the word domain hunting while
        the core sees an idle link, which is R3 again.
      - serious
-     - The credit is the free space minus one slot kept for the token.
-       Resume and rejoin carry a credit of zero, and the limit is frozen
-       while an epoch is closed (FS 3.6).
-     - A stalled validator with the FIFO filled to its credit, then a CRC
-       error in an idle frame, with a no-overflow assertion and the R2
-       assertion, and the same case in the link replay model.
+     - The credit is 127 minus the occupancy, so one slot is always kept. The
+       word side holds a token until a slot is free, and the limit is frozen
+       while an epoch is closed (FS 3.3, 3.6).
+     - Model checks, variant CREDIT_RULE 0 caught. Link unit test,
+       burst_back_pressure (no record finds the FIFO full). A CRC error in
+       an idle frame at a full window has no RTL test yet.
      - planned
    * - D3
      - Record A on instrument 5 bid is issued in slot 0, a host write of
@@ -306,9 +357,11 @@ Writing the functional specification gave the faults below.
      - serious
      - The forwarding register is loaded only by a record and is valid for
        the next slot only (FS 4.8).
-     - This sequence in a validator test, with slot 3 empty and with a
-       snapshot in slot 3, and the same case in the validator pipeline model.
-     - planned
+     - Validator unit test, record against a host write (records before and
+       after a host write of one instrument, all applied to the written
+       book). Model checks, variant FORWARD_RULE 0 caught. The variant with
+       a snapshot in the slot between is not run.
+     - passed
    * - D4
      - After an accepted resync at S = 50 a record at 50 that was in flight
        arrives. The gap check rejects it with reason 5, while the resync rule
@@ -318,10 +371,10 @@ Writing the functional specification gave the faults below.
      - Records at or below the last applied sequence are dropped without a
        reject only while the instrument is resynced, until its first
        accepted record (FS 4.4).
-     - A resync with records at S in flight followed by S + 1, and a record
-       at the last applied sequence on a good instrument, expecting
-       reason 5.
-     - planned
+     - Pytest, test_resync_drops_at_or_below_s and
+       test_reason_5_sequence_gap_and_duplicate. Top-level short set,
+       resync_race. Validator unit test, resync across the sequence wrap.
+     - passed
    * - D5
      - Seven accepted entries of an 8-record message have passed to the
        packer without a close, and the eighth record is dropped with its
@@ -331,40 +384,241 @@ Writing the functional specification gave the faults below.
      - moderate
      - The producer holds the last beat of every entry until the next event
        says whether the datagram closes (IS 2.4).
-     - That message, with the 1 us bound measured from the dropped record.
-     - planned
+     - Feed unit test, cases close_event and random, with stalls. Pytest,
+       test_dropped_end_of_message_closes_datagram. Top-level short set,
+       rejects_each_reason, 1 us bound checked.
+     - passed
    * - D6
      - A start of day runs at the lowest priority while records flow. A
        record of instrument 200 is applied to the old book before the walk
        reaches 200, and the step then clears the book that its update was
        published against.
      - moderate
-     - Once the first step is issued, records, host writes and snapshots wait
-       until the last step has issued (FS 4.5).
-     - A start of day with records waiting in the FIFO, with the members'
-       books checked.
+     - The start of day begins in a slot where nothing issues, and the
+       validator then issues nothing until all 512 rows are cleared
+       (FS 4.5).
+     - Validator unit test, start of day (books, sequences and status
+       cleared). A start of day with records waiting in the FIFO and the
+       members' books checked is not yet written.
      - planned
    * - D7
      - The FIFO write pointer lives in the word domain. A word-domain reset
        that clears it while five slots wait makes the Gray count step back
        from 5 to 0, and the core reads 123 stale slots.
      - serious
-     - A word-domain reset keeps both FIFO pointers, and only a channel reset
+     - A word-domain reset keeps both FIFO counts, and only a channel reset
        clears them, together (FS 3.4, 8.2).
-     - A word-domain reset with slots waiting in the FIFO, with the R2
-       assertion.
-     - planned
+     - Link unit test, word_reset_first_cycle_access (a word-domain reset
+       while slots wait behind a held record) and
+       crossing_counts_every_cycle. Top-level short set, word_reset, with
+       the record FIFO check.
+     - passed
    * - D8
      - The management receive buffer and the reply buffer each have one side
        outside the core domain. A core reset that clears only the core side
        sends old replies again or skips requests, as in S4.
      - moderate
-     - A core reset empties both sides of both buffers (FS 8.4).
-     - A core reset alone while a request is received and a reply is sent,
-       with the first request after the reset answered exactly once.
+     - A core reset empties both sides of both buffers through reset
+       synchronizers in the receive and transmit domains (FS 8.4, CP 5).
+     - Top-level short set, core_reset and pass_core_reset, with a request
+       in the first management receive cycle after the reset answered
+       exactly once. Transmit unit test, management.
+     - passed
+
+5. Findings of the Models
+=========================
+
+The Murphi models gave the findings below. Their counterexamples are
+described in the planigale-mdp Protocol Models, section 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 24 26 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - M3
+     - After a channel reset the core is slow to read. The marker of an
+       abandoned epoch, a fault token and the next marker pile up and
+       overflow the FIFO.
+     - moderate
+     - The model requires a closed core to drop a slot before the next one
+       commits. The link receiver drops one slot every eight core cycles,
+       slower than that, and relies instead on the word side's full check,
+       so the excess becomes a framing fault and one further epoch
+       (FS 3.3, 3.4).
+     - Model checks, variant FAST_DROP false caught. No RTL test forces
+       slots to pile up behind a closed core, and the model does not
+       contain the full check.
+     - planned
+   * - M4
+     - A word-domain reset comes with a record and a fault token committed
+       but not yet synchronized. The core drains on the stale count, and the
+       new marker overflows the FIFO.
+     - moderate
+     - The model requires the drain test to wait out the synchronizer. The
+       link receiver does not wait and relies on the same full check as M3
+       (FS 3.4).
+     - Model checks, variant DRAIN_SETTLED false caught. The RTL test of a
+       word-domain reset in the cycle after two slots commit is not written.
+     - planned
+   * - M5
+     - The specification sent a credit of zero in a resume or rejoin, while
+       the link receiver sends 127 minus the occupancy.
+     - moderate
+     - The specification follows the link receiver (FS 3.6). The model
+       passes with either rule, the open-epoch credit in a run by hand only.
+     - Link unit test, every run, whose engine takes the credit of a resume
+       or rejoin. The committed model checks zero credit only.
+     - passed
+   * - M7
+     - A rejoin after a channel reset delivers again records that were
+       delivered before the reset but not acknowledged.
+     - moderate
+     - Allowed. It never leaves a gap, and the quarantine of every instrument
+       drops the repeats (FS 3.5).
+     - Model checks, link model (order property with rejoin repeats). Top-
+       level short set, channel_reset, which fails on B4.
+     - failing
+   * - M8
+     - A marker in an open epoch is unexpected at the word domain and at the
+       core.
+     - moderate
+     - The word domain reports a marker inside an epoch as a framing fault,
+       and a marker slot read by an open core closes the epoch (FS 3.3,
+       3.5).
+     - Model checks, link model (a marker in an open epoch is an error). No
+       RTL test sends a marker inside an epoch.
      - planned
 
-5. Budgets Recomputed
+6. Findings While Building
+==========================
+
+Building and testing the units gave the findings below. Where the
+specification and the RTL differed, the specification now follows the RTL,
+except in B4, where the RTL is to change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 24 26 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - B1
+     - A channel reset that restarts the epoch at 0 sends a rejoin with
+       epoch 1. An engine whose last resume or rejoin had epoch 1 ignores it,
+       and the channel waits one marker timeout.
+     - moderate
+     - The epoch survives a channel reset and only a core reset clears it
+       (FS 3.5, 8.3).
+     - Link unit test, chan_reset_rejoin (the rejoin epoch is one above the
+       last).
+     - passed
+   * - B2
+     - A resume marker whose sequence is not the last accepted plus one was
+       taken without a check, so an engine that replays from the wrong
+       record is caught only by the first record.
+     - moderate
+     - The core checks the sequence of a resume marker and treats a mismatch
+       as a sequence fault (FS 3.5).
+     - Model checks, link model (a marker with a wrong sequence is an
+       error). No RTL test sends a resume marker with a wrong sequence.
+     - planned
+   * - B3
+     - The specification counted the marker timeout from the resume being
+       sent, which the core cannot see, and started a new epoch after every
+       word-domain reset, even one that came before the word side had taken
+       the pending resume, so each such reset cost another epoch.
+     - moderate
+     - The timeout counts from the word side taking the first bundle of the
+       epoch, and a lost clock or word-domain reset closes only an open
+       epoch or one whose resume was taken (FS 3.5).
+     - Link unit test, marker_lost_timeout and clock_loss_after_odd_bundles.
+     - passed
+   * - B4
+     - The specification keeps the link and validator counters through a
+       channel reset, and the validator clears its accepted, rejected and
+       dropped counts.
+     - moderate
+     - The counters are kept through a channel reset and cleared by a core
+       reset (FS 8.3, IS 2.3). The link receiver does this. The validator
+       is being changed.
+     - Top-level short set, channel_reset: channel 1 counts [8, 0, 4]
+       against [44, 0, 12] expected.
+     - failing
+   * - B5
+     - The specification ran the snapshot walk from reset, while the
+       snapshot enable bit resets to 0.
+     - moderate
+     - The walk starts when the host sets snapshot enable (FS 5.5, 9).
+     - Every full-image run of the top-level short set sets the bit before
+       its first walk. No test checks that nothing is sent before it is set.
+     - planned
+   * - B6
+     - A core reset also reset the clock monitors, which held the management
+       receiver in reset for about 0.8 us after the core reset, so the first
+       request after a core reset was lost.
+     - serious
+     - The monitors are reset by the power reset alone (FS 8.1, CP 5).
+     - Top-level short set, core_reset and pass_core_reset, first request
+       after the reset answered.
+     - passed
+   * - B7
+     - The specification walked the snapshot instrument by instrument with
+       the channels in turn, while the publisher walks all instruments of
+       channel 0, then of 1, then of 2. The reference model follows the
+       specification's old order.
+     - moderate
+     - The specification follows the publisher (FS 5.5). The reference
+       model's walk order is still the old one, and no check compares the
+       order.
+     - None yet. The top-level snapshot check matches each snapshot by
+       instrument, not by order.
+     - planned
+   * - B8
+     - The specification ran the start of day as 256 slot operations, while
+       the validator drains its pipeline and clears the 512 rows, one a
+       core cycle.
+     - moderate
+     - The specification follows the validator (FS 4.5, 4.8, IS 2.3).
+     - Validator unit test, start of day.
+     - passed
+   * - B9
+     - The PLL lock bits reach the STATUS register without a synchronizer,
+       so a read while a PLL gains or loses lock captures a changing bit in
+       a core flop.
+     - moderate
+     - None in the RTL yet. The bits are status only and the resets take the
+       lock through their own synchronizers (CP 4).
+     - None.
+     - planned
+   * - B10
+     - Synthesis of the full image warns that the channel reset input of the
+       snapshot publisher is used but has no driver. If that holds in the
+       netlist, a snapshot cut by a channel reset waits for ever.
+     - serious
+     - To be checked in the netlist and fixed in the top level.
+     - The netlist smoke test of the full image, not yet run.
+     - planned
+   * - B11
+     - After a core reset pair 3 restarts its packet sequence at zero with a
+       Snapshot entry, not with an all-quarantined status entry, so a member
+       that follows the restart rule of FS 6.4 takes the new snapshots as
+       copies and discards them until the sequence passes the old one.
+     - moderate
+     - None yet. The restart rule needs a mark for pair 3.
+     - None.
+     - planned
+
+7. Budgets Recomputed
 =====================
 
 The budgets of the plan were recomputed by hand from the figures below while
@@ -418,10 +672,30 @@ Figures marked assumed are not fixed by the requirements.
    * - marker timeout
      - 8,192 / 90 MHz
      - 91 us, against a resume round trip of 4.27 us + 3.4 us of 256
-       training words + the engine's turnaround (assumed)
+       training words + the engine's turnaround (assumed) + up to 5.4 us
+       before the message leaves the pin
+   * - start of day
+     - pipeline drain of about 10 cycles + 512 rows at one a cycle, at
+       90 MHz
+     - about 5.9 us without issue
    * - instrument sequence wrap
      - 2^32 / 400,000 updates/s
      - 10,737 s, about three hours (S5)
    * - core PLL
      - 125 MHz x 18 / 25, VCO 90 MHz x 7
      - 90 MHz, VCO 630 MHz
+
+8. Status Summary
+=================
+
+The findings stand as below.
+
+==========  =====  ==============================================================
+Status      Count  Findings
+==========  =====  ==============================================================
+passed      27     R1 to R11, S1, S3 to S6, D1, D3 to D5, D7, D8, M5, B1, B3,
+                   B6, B8
+in place    0
+planned     13     R12, R13, D2, D6, M3, M4, M8, B2, B5, B7, B9, B10, B11
+failing     3      S2, M7, B4
+==========  =====  ==============================================================

@@ -131,7 +131,9 @@ Every stream below uses a valid and ready pair in one clock. A transfer takes
 place at a rising edge where both are high. Once valid is high, valid and the
 data hold until the transfer, and ready never waits for valid. Every ready
 output is low while the logic behind it is in reset and stays low until any
-start-up step of the Functional Specification, section 8, has ended. The
+start-up step of the Functional Specification, section 8.1, has ended. A
+ready output is also low in the first cycle after its reset ends, so a
+transfer offered in that cycle is taken in a later one. The
 types record_t, event_t, reject_t, level_t, link_status_t and port_cfg_t are
 those of the shared package (mdp_pkg), and every field has the coding of the
 matching frame field in the Functional Specification.
@@ -224,12 +226,15 @@ The rules below apply at these ports.
 * The staged levels must not change from the cycle hw_req_valid rises until
   hw_done. hw_accepted, hw_highest_dropped and hw_dropped_valid are valid in
   the hw_done cycle and hold until the next request is taken.
-* sod_busy rises in the cycle after sod_req and falls after the last
-  start-of-day step has written. A sod_req while sod_busy is high is ignored.
-  While sod_busy is high, rec_ready, hw_req_ready and snap_req_ready are low
-  once the first step has issued.
+* sod_busy rises in the cycle after sod_req and falls after the last row has
+  been cleared. A sod_req while sod_busy is high, or during the reset sweep
+  after a channel or core reset, is ignored. From the first slot in which
+  nothing issues until sod_busy falls, rec_ready, hw_req_ready and
+  snap_req_ready are low.
 * Each record adds one to exactly one of the three counters. The counters are
   cleared by a core reset and kept through a channel reset.
+* snap_iseq, snap_cseq and snap_status are taken in the snap_done cycle, at
+  the same point of the record order as the capture.
 
 2.4 Entry stream
 ----------------
@@ -254,12 +259,23 @@ the datagram boundaries. It counts entries and closes at the limit of its
 feed, restarts the price-delta base and the previous template ID at each new
 datagram, and includes the template ID byte in an entry only where the
 Functional Specification, section 5.3, asks for it. A close always rides on
-the last beat of an entry. A producer therefore holds the last beat of every
-entry until it knows whether the datagram closes after it, because a close
-event for a dropped record can arrive after the entry it closes. The packer
-writes the packet sequence number and the three header bytes, takes the first
-entry's template ID from ent_tid, patches the count at the close and computes
-the UDP payload sum.
+the last beat of an entry, and no beat is ever sent without bytes. A producer
+therefore holds the last beat of every entry until it knows whether the
+datagram closes after it, because a close event for a dropped record can
+arrive after the entry it closes. The encoder closes after an entry whose
+event has the end-of-message bit, after the 64th entry, or when the next
+event is a close. A close event closes the open datagram whatever its
+end-of-message bit, does nothing when no datagram is open, and an event of
+kind 3 is ignored. The beats of one entry may therefore arrive far apart, but
+the beats of two entries never interleave.
+
+The packer writes the packet sequence number and the three header bytes,
+takes the first entry's template ID from ent_tid, patches the count at the
+close and computes the UDP payload sum. Within a datagram it takes up to four
+bytes a cycle. Before the first beat of a datagram, ent_ready stays low while
+fewer than 338 buffer words (the largest datagram) or no descriptor are free.
+The UDP payload must not exceed 1,351 bytes, which a simulation assertion in
+the packer checks.
 
 2.5 Feed pair
 -------------
@@ -277,25 +293,32 @@ cfg_a, cfg_b     in    port_cfg_t    port registers, core domain
 tx_rst           in    1             transmit reset, tx_clk domain
 txc, tx_ctl      out   2 each        bit 0 port A, bit 1 port B
 txd              out   8             bits 3:0 port A, bits 7:4 port B
-cnt_datagrams    out   32            datagrams closed into the buffer, wrapping
+cnt_datagrams    out   32            datagrams retired, wrapping
 cnt_frames_a     out   32            frames that ended on port A, wrapping
 cnt_frames_b     out   32            frames that ended on port B, wrapping
 ================ ===== ============= ===========================================
 
-The A and B frames of a datagram start in the same tx_clk cycle and a
-datagram retires only after both have ended. A channel or core reset stops
-the reader after the frame in progress and empties the buffer and the
-descriptor queue on both sides by a handshake with the transmit domain, and
-ent_ready stays low until the handshake is complete. A transmit reset keeps
-the retire pointer and reading restarts from it. The frame counters are
-copied into the core domain by handshake and lag the pins by a few cycles. A
-datagram sent again after a transmit reset counts again.
+The A and B frames of a datagram start in the same tx_clk cycle, and a
+datagram retires in the cycle in which the last FCS byte of its frames enters
+the output cells. A channel or core reset stops the reader after the frame in
+progress and empties the buffer and the descriptor queue on both sides by a
+handshake with the transmit domain, and ent_ready stays low until the
+handshake is complete. A transmit reset keeps the retire count and reading
+restarts from it. The counters count in the transmit domain and are cleared
+by a transmit reset. They are copied into the core domain by handshake, lag
+the pins by a few cycles, and their core copy is cleared by a core reset
+until the next copy arrives. A datagram whose ports are both disabled is
+retired unsent and counts in cnt_datagrams only.
 
 The enable bit of each port crosses into the transmit domain through a
 two-flop synchronizer and is sampled at the start of each datagram. The other
-fields are sampled at the start of each frame and are stable while the port
-is enabled. The host must therefore set them in an earlier request than the
-one that sets enable.
+fields are copied into a transmit-side shadow while the port is disabled and
+idle, and the shadow is frozen once the enable has crossed. The host must
+therefore write them while the port is disabled and before the write that
+sets enable. The port is ready about five tx_clk cycles after the enable has
+crossed. ROUTE_STAGES (1 to 5) adds the same number of register stages on the
+way to both MACs of the pair, for a pair whose B port is far away in the
+bottom bank.
 
 2.6 Frame transmitter
 ---------------------
@@ -352,14 +375,21 @@ two host writes to the same     The management port sends the second only
 instrument                      after hw_done of the first. Both are decided
                                 in that order, each against the state the
                                 other left.
-host write during a start of    hw_req_ready is low until sod_busy falls, so
-day                             the write is decided against the cleared book.
-start of day and records        The records wait in the record FIFO from the
-                                first step until the last step has issued.
-                                Every record sees the cleared book.
+host write during a start of    A host write that is issued before the start
+day                             of day begins is decided against the old
+                                book. From then on hw_req_ready is low until
+                                sod_busy falls, and a later write is decided
+                                against the cleared book.
+start of day and records        The start of day begins only in a slot where
+                                nothing issues. The records after it wait in
+                                the record FIFO until every row is cleared,
+                                so each record sees either the old book
+                                (issued before) or the cleared one.
 snapshot during a start of day  The snapshot waits like a record. A snapshot
-                                issued before the first step shows the old
-                                book.
+                                issued before the start shows the old book.
+snapshot enable cleared during  The instrument in progress is finished and
+a snapshot                      sent. The walk resumes at the next instrument
+                                when the bit is set again.
 snapshot of a quarantined       It is sent with Status 1 and the rows as they
 instrument                      stand, with the last applied sequence.
 channel reset and a record in   The record is abandoned. Its row may or may
@@ -370,16 +400,20 @@ channel reset and a host write  hw_done does not come. The management port
 in progress                     sees the reset and reports the write as not
                                 accepted. The instrument stays quarantined.
 channel reset and a snapshot    A snapshot whose capture is not filled is
-of the channel                  skipped. A filled capture is sent.
+of the channel                  skipped, and so is an instrument whose turn
+                                comes during the reset. A filled capture is
+                                sent.
 channel reset and a transmit    The flush handshake waits until the transmit
 reset together                  reset has ended and then completes.
-transmit reset and a datagram   The frames are cut. The datagram is sent again
-in flight                       from its start on both ports with the same
-                                packet sequence number.
+transmit reset and a datagram   The frames are cut without TX_ER. After a full
+in flight                       12-byte gap the datagram is sent again from
+                                its start on both ports with the same packet
+                                sequence number.
 port register write while the   The write is ignored and the register keeps
 port is enabled                 its value. The reply has status 0.
 enable written during a frame   The frame in progress is completed. The change
-                                acts at the next datagram.
+                                acts at the next datagram. A disabled port
+                                never holds back the other port of its pair.
 management requests faster      A request that finds the receive buffer full
 than replies                    is dropped whole and counted. Replies keep the
                                 order of the requests served.
@@ -397,9 +431,17 @@ entry on the same slot          4, so one read of the five words returns one
 credit capture and a FIFO read  The credit is taken before or after the read.
 in the same cycle               Both are safe because the credit keeps one
                                 slot and only grows as the core reads.
-word-domain reset and a back-   The word side asks again with its level flag
-channel bundle in flight        and uses only a bundle with the new
-                                identifier.
+word-domain reset and a back-   The word side asks again only after the core
+channel bundle in flight        has dropped the acknowledge of the exchange
+                                that the reset cut, so it copies only a
+                                bundle loaded after the reset.
+lost clock or word-domain       No new epoch is started while the resume or
+reset and a pending resume      rejoin of the current epoch has not been
+                                taken by the word side. It is sent after the
+                                clock returns or the reset ends.
+epoch closing and a record      A record that passed the sequence check is
+offered to the validator        still delivered and counts in the
+                                acknowledged sequence.
 =============================== ===============================================
 
 3.2 Counters and wide values

@@ -146,32 +146,45 @@ W0 of that marker, which fixes the frame boundary. Frames then follow back to
 back with no gap, so every frame boundary after the marker is exactly eight
 words after the one before.
 
-The receiver accepts lane skew of up to three bit times between any two lanes.
-A skew of four bit times cannot be told from a skew of minus four with this
-pattern, so it is outside the specification. The receiver is aligned within
-the first 64 words of every training sequence.
+The receiver accepts lane skew of up to three bit times between any two lanes
+and is aligned within the first 64 words of every training sequence. Two
+groups of lanes exactly four bit times apart cannot be told apart by the
+pattern, because a skew of four looks the same as a skew of minus four. The
+receiver then takes one of the two arrangements, and when the marker that
+follows fails its CRC or type, it takes the other at the next training. Such
+a link opens after at most one marker timeout (section 3.5).
 
 3.3 Faults
 ----------
 
 The word domain writes whole good record and marker frames and fault tokens
-into the record FIFO, and drops idle frames. It ends framing on the first of
-the events below and then drops every word until it has seen training and a
-marker again.
+into the record FIFO, and drops idle frames. It reports faults only inside an
+epoch, which begins when it has committed the marker of the epoch. The first
+frame after training must be a marker with a good CRC. Any other frame there
+is dropped without a fault token, the word domain hunts for training again and
+the core recovers through the marker timeout of section 3.5.
 
-============================= ===============================================
-Event                         Fault token cause
-============================= ===============================================
-CRC error in any frame        1, CRC
-unknown frame type            2, framing
-training seen inside an epoch 2, framing
-============================= ===============================================
+Inside an epoch each frame is judged at the end of its eighth word. The first
+event below that applies gives the fault token its cause. The word domain then
+ends framing and drops every word until it has seen training and a marker
+again.
 
-The fault token is a FIFO slot of kind 2 written at the frame boundary where
-the fault was found, so the core reads it after the last good record. A frame
-cut by a stopped clock is never written. A lost link clock is detected in the
-core domain by the clock monitor and acts as a fault of cause 3. The credit
-rule of section 3.6 keeps one slot free for the fault token.
+==================================== ========================================
+Event, in order of precedence        Fault token cause
+==================================== ========================================
+training word at a frame boundary    2, framing
+CRC error                            1, CRC
+unknown frame type                   2, framing
+marker frame                         2, framing
+record that finds the FIFO full      2, framing
+==================================== ========================================
+
+The fault token is a FIFO slot of kind 2, written after the last good slot, so
+the core reads it in order. When the FIFO is full the token waits for a free
+slot, and nothing else is written meanwhile. A frame cut by a stopped clock is
+never written. A lost link clock is detected in the core domain by the clock
+monitor and acts as a fault of cause 3. A record cannot find the FIFO full
+while the engine keeps to its limit, except in the case of section 3.4.
 
 3.4 Record FIFO
 ---------------
@@ -192,53 +205,89 @@ Kind   Name        Content
 2      fault       W1 bits 7:0 the cause, other words zero
 ====== =========== ============================================================
 
-The core side reads a marker or fault slot as soon as it reaches the head of
-the FIFO, whatever the state of the validator. While the epoch is open a
-record slot is read when the validator takes the record, and while it is
-closed every slot is read at once.
+The core reads the slots in order, one every eight core cycles at most, and
+judges a slot only after the validator has taken the record before it. While
+the epoch is open, a record slot waits until the validator takes the record.
+While no epoch is open, every slot is read and dropped at that rate. The word
+domain can commit a slot every eight word-clock cycles (53 ns), faster than a
+closed core drops one (89 ns), and the drain test of section 3.5 does not wait
+for slots still in the count synchronizer. Slots can therefore pile up, and a
+credit taken just after the drain can be one or two slots too large. The FIFO
+still never overflows, because the write side holds a fault token until a slot
+is free and turns a record that finds the FIFO full into a framing fault,
+which costs one further epoch.
 
 3.5 Epochs and replay
 ---------------------
 
-The core holds the replay state: the current epoch (8 bits), the last accepted
-channel sequence, whether that sequence is known, and the send limit. While
-the epoch is open, a record is accepted when its channel sequence is exactly
-one above the last accepted one. Any other record, a fault token or a lost
-clock closes the epoch. The core then drops every slot until the FIFO is
-empty, increments the epoch and sends a resume message for it. The engine
-answers a resume for a new epoch with training, the marker of that epoch and
-the records from the acknowledged sequence plus one. The core opens the epoch
-when it reads that marker. Until then it drops every other slot, records,
-fault tokens and markers of other epochs alike, and counts the fault tokens.
+The core holds the replay state. It is the current epoch (8 bits), the last
+accepted channel sequence, whether that sequence is known, and the send
+limit.
+
+While the epoch is open, a record is accepted when its channel sequence is
+exactly one above the last accepted one. An accepted record is delivered to
+the validator even if the epoch closes before the validator takes it, and it
+counts in the acknowledged sequence. Any other record, a fault token, a marker
+or a lost clock closes the epoch. A marker cannot reach an open core in
+practice, because the word domain reports a marker inside an epoch as a
+framing fault. After the close the core reads and drops every slot until the
+FIFO is read empty by its synchronized count, increments the epoch and sends a
+resume message for it. The engine answers a resume for a new epoch with
+training, the marker of that epoch and the records from the acknowledged
+sequence plus one. The core opens the epoch when it reads that marker and the
+marker's channel sequence is the last accepted plus one. A resume marker with
+any other sequence is a sequence fault and closes the epoch again. Until the
+epoch opens the core drops every other slot, records, fault tokens and markers
+of other epochs alike.
 
 A rejoin is sent instead of a resume when the core has no sequence to resume
 from, which is after power-on, a core reset and a channel reset. The engine
-answers it with training and a marker that carries its next sequence, and the
-core takes that sequence as the one it expects. In a resume epoch the core
-does not check the marker's sequence, and the first record after the marker is
-checked like any other.
+answers it with training and a marker that carries the sequence of its oldest
+unacknowledged record, and the core takes that sequence as the one it expects.
+After a channel reset this can deliver again records that the core delivered
+before the reset but had not yet acknowledged. It never leaves a gap, and the
+reset quarantines every instrument of the channel (section 8.3), so the
+repeats are dropped.
+
+The epoch is cleared only by a core reset and survives a channel reset, so the
+rejoin after a channel reset carries an epoch that the engine has not acted
+on. After a core reset the epoch starts again at 0 and the first rejoin has
+epoch 1. An engine whose last resume or rejoin also had epoch 1 ignores it,
+and the marker timeout then moves the link on to epoch 2.
 
 The core starts a further epoch when the marker of the current epoch has not
-arrived 8,192 core cycles (91 us) after the resume or rejoin was first sent,
-and after every word-domain reset, so a lost marker or a reset after the
-marker cannot stop the channel. A lost link clock or lost framing therefore
-stops only its own channel, at a record boundary, and the replay delivers
-every record exactly once.
+arrived 8,192 core cycles (91 us) after the word side took the first resume or
+rejoin bundle of the epoch. That message leaves the pin up to about 5.4 us
+after the bundle is taken, which the timeout covers. A lost link clock or a
+word-domain reset also starts a further epoch, but only when the current
+epoch is open or its resume or rejoin has already been taken by the word side.
+Before that, the pending message is still sent and nothing is lost. A
+destroyed marker, a reset after the marker or an ambiguous lane skew
+therefore cannot stop the channel. A lost link clock or lost framing stops
+only its own channel, at a record boundary, and a resume delivers every record
+exactly once.
+
+While no epoch is open the core answers no bundle request, so the word side
+keeps sending the last message it took, unchanged.
 
 3.6 Credits
 -----------
 
 The engine never sends a record above its send limit. The limit is the
-acknowledged sequence of the latest credit message of the current epoch plus
-its credit. While the epoch is open, the credit is the free FIFO space in
-records, counted from the core side, minus one slot that is kept for a fault
-token. Resume and rejoin messages carry a credit of zero, so the engine sends
-training and the marker and then waits for the first credit message of the
-epoch. When the epoch closes the core freezes its last message and repeats it
-unchanged until it sends the resume, so the limit is never raised while the
-FIFO drains. While the epoch is open the FIFO holds at most 127 records, so a
-fault token always finds a free slot, and after the token the word domain
-writes nothing until training and a marker.
+acknowledged sequence of the latest message of the current epoch plus its
+credit. The credit of every message, resume and rejoin included, is 127 minus
+the FIFO occupancy counted from the core side, so one of the 128 slots is
+always kept. It holds the marker at the start of an epoch and a fault token
+inside one. A rejoin has no acknowledged sequence, so its limit is the
+sequence of the engine's marker minus one plus the credit. An engine may also
+ignore the credit of a resume or rejoin and wait for the first credit message
+of the epoch.
+
+While no epoch is open the core answers no bundle request and the word side
+repeats its last message, so the limit is never raised while the FIFO drains.
+While the epoch is open the FIFO holds at most 127 records, so a fault token
+finds a free slot, and after the token the word domain writes nothing until
+training and a marker.
 
 3.7 Back channel
 ----------------
@@ -255,7 +304,7 @@ Bits    Width  Field
 32      8      kind: 1 resume, 2 rejoin, 3 credit
 40      8      epoch
 48      64     acknowledged channel sequence, zero in a rejoin
-112     16     credit in records, zero in a resume or rejoin
+112     16     credit in records (section 3.6)
 128     32     CRC-32C of the kind to credit fields (12 bytes)
 ======= ====== ================================================================
 
@@ -268,10 +317,22 @@ absolute values, so a lost or repeated message does no harm. The engine acts
 on a resume or rejoin only when its epoch differs from that of the last resume
 or rejoin it acted on, and ignores a message with a bad sync or CRC.
 
+The word side takes each message from the core as a bundle through a
+four-phase handshake. It raises a level request, the core loads the bundle and
+raises its acknowledge, the word side copies the bundle and drops the request,
+and the core then drops the acknowledge. The bundle changes only while the
+acknowledge is low. The word side sends the last bundle it copied until it
+copies the next.
+
 After a word-domain reset the back channel holds the line low and sends
-nothing until the word side has asked for and received a fresh message bundle
-from the core. The word side asks with a level flag, and every bundle carries
-an identifier, so a request or bundle cut by the reset is asked for again.
+nothing until the word side has copied a fresh bundle. Its acknowledge
+synchronizer resets to one, so a new request waits until the core has dropped
+the acknowledge of any exchange that the reset cut, and every bundle copied
+after the reset was loaded after it. A second level flag tells the core that
+the word side holds a bundle, and its fall marks a word-domain reset
+(section 3.5). The bundle also carries an identifier, which only the
+testbench reads to check that every bundle after a reset is fresh, and which
+synthesis removes.
 
 4. Shadow Book and Validator
 ============================
@@ -317,7 +378,8 @@ which moves out to k+1. The neighbours of a change at level k are levels k-1
 and k+1. An empty neighbour sets no bound. A new at level k moves levels k to
 15 out by one and drops level 16. A change replaces price and size at level k.
 A delete removes level k and moves the levels beyond it in by one, leaving
-level 16 empty. The price and size of a delete are not checked.
+level 16 empty. The price and size of a delete are not checked, and its book
+update carries the record's own price and size.
 
 An accepted record sets the instrument's last applied sequence to its own,
 sets the channel's last accepted channel sequence to its own and publishes
@@ -332,7 +394,9 @@ published on the feed and an entry is written to the reject log. Quarantine
 clears the dropped flag. Later records of a quarantined instrument are counted
 and dropped without a reject. Each drop sets the highest dropped sequence to
 the record's sequence if the flag is clear or the record's sequence is above
-it, and then sets the flag. The rejected record itself is not a dropped one.
+it, and then sets the flag. The rejected record itself is not a dropped one,
+and a record dropped while its instrument is resynced (section 4.4) does not
+change the highest dropped sequence.
 
 Code 7 (channel) marks quarantine by a channel or core reset, which
 quarantines every instrument of the channel and publishes one status entry
@@ -351,7 +415,7 @@ clears the quarantine and the dropped flag, and sets the status to resynced.
 It publishes a status entry (resynced, S) followed by one book-update entry
 with action new and sequence S for every occupied level, bid levels first,
 each side from level 1 outward. The datagram closes after the last of these
-entries.
+entries, which is the status entry itself when the book is empty.
 
 While an instrument is resynced, a record whose sequence is at or below its
 last applied sequence is dropped without a reject. The first accepted record
@@ -367,13 +431,18 @@ contiguous levels in price order and a book that is not crossed.
 A start-of-day command clears every book of a channel, sets every last
 applied sequence to zero and every status to good, and clears every dropped
 flag, so the first record of an instrument is expected with sequence 1. It
-publishes nothing. Members see the empty books on the snapshot feed.
+publishes nothing. Members see the empty books on the snapshot feed, and a
+member that holds an instrument as good keeps its old rows until the snapshot
+of that instrument shows the cleared book.
 
-The start of day takes 256 steps, one instrument a step. Its first step is
-issued in the first slot in which no record, host write or snapshot waits.
-From then on no other operation is issued until the last step has been
-issued, so every record sees the cleared book of every instrument. Records
-wait in the record FIFO meanwhile and the credits stop the engine.
+The command starts in the first slot in which no record, host write or
+snapshot is issued. The validator then issues nothing more, waits until its
+pipeline is empty and clears the 512 rows, one row a core cycle, together
+with the tables of each instrument. It then returns to normal issue, about
+530 core cycles (5.9 us) after the start. Records wait in the record FIFO
+meanwhile and the credits stop the engine, so every record issued after the
+start sees the cleared book. A command that arrives during the reset sweep of
+section 4.8 is ignored.
 
 4.6 Events and end of message
 -----------------------------
@@ -392,12 +461,12 @@ rejected record                      status (quarantined, reason), end of
 dropped record with end of message   close
 dropped record without it            none
 accepted resync                      status (resynced, S), then one book update
-                                     per occupied level, the last with end of
-                                     message
+                                     per occupied level, the last entry with
+                                     end of message
 refused resync                       none
 channel or core reset                status (all quarantined, reason 7) with
                                      end of message, before any record
-start-of-day step                    none
+start of day                         none
 snapshot                             none, the capture goes to the snapshot
                                      publisher
 ==================================== ==========================================
@@ -430,12 +499,12 @@ Word   Bits    Field
 ------------
 
 Each validator starts one operation every eight core cycles, in a slot. The
-operations are records, host writes, snapshots and start-of-day steps, issued
-in one ordered stream with the priority record, host write, snapshot,
-start-of-day step. An operation held by a rule below leaves its slot to the
-next operation in priority order that may issue, and the slot stays empty if
-there is none. No operation is issued while the event output cannot take its
-events.
+operations are records, host writes and snapshots, issued in one ordered
+stream with the priority record, host write, snapshot. The reset sweep below
+and a start of day (section 4.5) stop issue while they run. An operation held
+by a rule below leaves its slot to the next operation in priority order that
+may issue, and the slot stays empty if there is none. No operation is issued
+while the event output cannot take its events.
 
 The side row of 1,024 bits is held in 29 block RAMs and the side summary
 (best price and a non-empty flag, 33 bits) in a 30th. Both are addressed by
@@ -462,8 +531,7 @@ Cycle  Record
 A snapshot reads the bid row at cycle 1 and the ask row at cycle 2, with the
 tables, into a 2,048-bit capture register. A host write reads the tables at
 cycle 1 for the refusal test and writes the bid row and summary at cycle 9
-and the ask row and summary at cycle 10, with the tables at cycle 9. A
-start-of-day step writes in the same cycles as a host write.
+and the ask row and summary at cycle 10, with the tables at cycle 9.
 
 A record that follows a record on the same instrument in the next slot does
 not wait. The forwarding register has one source, the write-data register of
@@ -473,21 +541,22 @@ whatever the record's outcome. A rejected or dropped record carries its row
 unchanged. At cycle 4 the follower takes the row when {instrument, side}
 matches, the opposite summary when the record before wrote that side of the
 same instrument, and the tables when the instrument matches. The forwarding
-register is valid for the next slot only. A host write, a snapshot, a
-start-of-day step or an empty slot leaves it invalid, because a write that
+register is valid for the next slot only. A host write, a snapshot or an
+empty slot leaves it invalid, because a write that
 bypasses it would otherwise be overwritten with an older row.
 
 Snapshots and host writes never use forwarding. The waits below keep them and
 the records after them from reading a stale row.
 
-* A snapshot or host write does not issue in the slot directly after a record,
-  host write or start-of-day step of the same instrument.
-* A record does not issue in the slot directly after a host write or
-  start-of-day step of the same instrument.
+* A snapshot or host write does not issue in the slot directly after a record
+  or host write of the same instrument.
+* A record does not issue in the slot directly after a host write of the same
+  instrument.
 
-After a channel or core reset the validator quarantines every instrument
-(reason 7) and sends the all-quarantined status event before it takes the
-first record. The book RAMs are not cleared.
+After a channel or core reset the validator writes the quarantine (reason 7)
+into the tables of the 256 instruments, one a core cycle (the reset sweep),
+and sends the all-quarantined status event before it takes the first record.
+Its ready outputs stay low meanwhile. The book RAMs are not cleared.
 
 5. FAST Encoding
 ================
@@ -521,7 +590,8 @@ ID   Name             Fields in order
 ==== ================ =======================================================
 
 The Price delta base is zero at the start of every datagram and is the last
-price coded in the same datagram after that, in any template. The largest
+price coded in the same datagram after that, in any template, so a status
+entry leaves it unchanged. The largest
 entries are below, each without a template ID byte.
 
 ================ ====== =======================================================
@@ -535,6 +605,12 @@ Snapshot         342    presence map 1, channel 1, instrument 2, status 1,
                         sequence 5, channel sequence 10, two counts of 1 and
                         32 levels of price delta 5 and size 5
 ================ ====== =======================================================
+
+An entry whose template differs from the previous entry's in the same
+datagram carries its template ID and is one byte longer. A BookUpdate that
+follows an InstrumentStatus entry is therefore 22 bytes. Every entry after
+the first of a datagram of updates alone is 21 bytes at most, so the feed
+arithmetic of the Interface Budgets is unchanged.
 
 5.3 Datagram payload
 --------------------
@@ -562,7 +638,8 @@ A channel datagram closes after the first of the entries below.
 
 * the entry of the record that ends an engine message, or a close event
   (section 4.6) when the datagram holds at least one entry
-* the last entry of an accepted resync
+* the last entry of an accepted resync (its status entry when the book is
+  empty)
 * the all-quarantined status entry of a channel or core reset
 * the 64th entry
 
@@ -582,7 +659,7 @@ Code   Status             Meaning
 1      quarantined        a record was rejected, Reason gives the code and
                           InstrumentSeq the last applied sequence
 2      resynced           the host wrote the book at InstrumentSeq, the levels
-                          follow as BookUpdate entries
+                          follow as BookUpdate entries, Reason is 0
 3      all quarantined    a channel or core reset quarantined every instrument
                           of the channel, Instrument and InstrumentSeq are zero
                           and Reason is 7
@@ -595,20 +672,31 @@ in a snapshot.
 5.5 Snapshot feed
 -----------------
 
-The snapshot publisher walks instruments 0 to 255 and, for each, channels 0,
-1 and 2 in turn, and then starts again. The walk runs while the snapshot
-enable register is set, which it is after reset, and its pace is set by the
-snapshot pair. Each snapshot is one operation in the
-channel's validator (section 4.8), issued only in a slot where no record or
-host write waits. It reads both rows at one point of the record order.
+The snapshot publisher walks instruments 0 to 255 of channel 0, then those of
+channel 1 and then those of channel 2, and then starts again. The walk runs
+while the snapshot enable bit of the CONTROL register is set. That bit resets
+to 0, so after power-on and after every core reset the walk starts only when
+the host sets it. Clearing the bit lets the instrument in progress finish,
+and setting it again resumes the walk at the next instrument. The pace of the
+walk is set by the snapshot pair. An instrument of a channel that is in reset
+when its turn comes is skipped.
+
+Each snapshot is one operation in the channel's validator (section 4.8),
+issued only in a slot where no record or host write waits. It reads both rows
+at one point of the record order, and InstrumentSeq, ChannelSeq and Status
+are taken at that point, in the cycle in which the capture is filled. A
+channel reset after that cycle does not stop the entry.
 
 Each snapshot is sent as one datagram on pair 3 that carries exactly one
-Snapshot entry. Channel and Instrument name the instrument. Status is 1 for a
-quarantined instrument and 0 otherwise. InstrumentSeq is the instrument's last
-applied sequence. ChannelSeq is the channel sequence of the last record that
-the channel accepted before the snapshot. Only occupied levels are sent,
-BidCount and AskCount giving their number, each side from level 1 outward. A
-quarantined instrument is sent with its rows as they stand.
+Snapshot entry, also for an instrument whose book is empty. The entry's
+presence map is 0x80, with no template ID byte. Channel and Instrument name
+the instrument. Status is 1 for a quarantined instrument and 0 otherwise.
+InstrumentSeq is the instrument's last applied sequence. ChannelSeq is the
+channel sequence of the last record that the channel accepted before the
+snapshot. Only levels with a nonzero size are sent, BidCount and AskCount
+giving their number, each side from level 1 outward. A quarantined instrument
+is sent with its rows as they stand. A member that applies a snapshot skips
+every later channel update of that instrument at or below its InstrumentSeq.
 
 5.6 Pass-through datagrams
 --------------------------
@@ -675,9 +763,16 @@ TTL                 16                           16
 
 A write to an address, port or TTL register takes effect only while its port
 is disabled. The write is ignored while the port is enabled and the register
-keeps its value. A port that is disabled sends no frame. Its datagrams count
-as sent, so the other port of the pair goes on alone. Enable and disable act
-at the start of the next datagram, and a frame in progress is completed.
+keeps its value. The host must write these fields while the port is disabled,
+in a write before the one that sets enable, because the transmit side copies
+them only while the port is disabled and idle. The port is ready about five
+tx_clk cycles after the enable has crossed into the transmit domain.
+
+Enable and disable act at the start of the next datagram, and a frame in
+progress is completed. A disabled port sends nothing and never holds back the
+other port of its pair. A datagram whose ports are both disabled is retired
+unsent. It counts in the DATAGRAMS register of the pair but in neither FRAMES
+register.
 
 6.3 RGMII
 ---------
@@ -691,12 +786,21 @@ transmit PLL is locked. The PHY adds the clock delay in both directions.
 6.4 Retire and resend
 ---------------------
 
-A datagram is retired only after both of its frames have ended. A transmit
-reset cuts the frames in progress and sends the oldest unretired datagram
-again from its start on both ports, with the same packet sequence number. A
-port that had already finished that frame therefore sends it twice, and
-members discard the copy by its packet sequence number as they do between the
-A and B feeds.
+A datagram is retired in the cycle in which the last FCS byte of its frames
+enters the output cells. A transmit reset cuts the frames in progress without
+asserting TX_ER, so the PHY sends them with a wrong FCS. After a full 12-byte
+gap the oldest unretired datagram is sent again from its start on both ports,
+with the same packet sequence number. A port that had already finished that
+frame therefore sends it twice, and members discard the copy by its packet
+sequence number as they do between the A and B feeds.
+
+A channel pair restarts its packet sequence at zero after a channel or core
+reset, and its first datagram then carries only the all-quarantined status
+entry. A member takes a datagram with packet sequence zero and that single
+entry as a restart, unless zero is the sequence it expects next. Any other
+datagram at or below the expected sequence is a copy and is discarded. Pair 3
+has no such entry after a core reset, which is open (Design Review, finding
+B11).
 
 7. Management Protocol
 ======================
@@ -756,10 +860,12 @@ A request is handled by the rules below, in order.
   12 + 4N bytes for a write, gets no reply.
 * Otherwise every word is read or written in address order. An unmapped
   address reads as zero and ignores writes, and the reply then has status 2.
+  An address whose upper 16 bits are not zero is unmapped.
 
 Requests are served one at a time in the order received, and replies leave
-in the same order. A request that arrives when the receive buffer has no room
-for it is dropped whole and counted.
+in the same order. Every reply carries a computed UDP checksum. A request
+that arrives when the receive buffer has no room for it is dropped whole and
+counted.
 
 8. Resets
 =========
@@ -768,102 +874,131 @@ for it is dropped whole and counted.
 -----------------
 
 Each clock domain has its own reset, asserted asynchronously and released in
-step with its own clock. The resets and their sources are below. A reset that
-the host requests lasts at least 16 core cycles.
+step with its own clock. The resets and their sources are below. The power
+reset is board reset or the core PLL unlocked. A reset that the host requests
+lasts at least 16 core cycles.
 
 =================== ============ ===============================================
 Reset               Clock        Asserted by
 =================== ============ ===============================================
-word-domain reset   word clock   its channel reset, a host request, a lost
-                                 word clock, a core reset until the word clock
-                                 is seen again
+word-domain reset   word clock   its channel reset, a core reset, a host
+                                 request, a lost word clock
 channel reset       core_clk     a host request, a core reset
-core reset          core_clk     board reset, core PLL unlocked, a host request
-transmit reset      tx_clk       board reset, transmit PLL unlocked, a host
+core reset          core_clk     the power reset, a host request
+transmit reset      tx_clk       the power reset, transmit PLL unlocked, a host
                                  request
-management receive  mgmt_rx_clk  board reset, a lost management receive clock
+management receive  mgmt_rx_clk  the power reset, a lost management receive
+                                 clock
 =================== ============ ===============================================
 
 A clock monitor in the core domain watches each word clock and the management
 receive clock through a divide-by-8 toggle. The clock counts as lost after 64
-core cycles (711 ns) with no toggle edge and as present again after 16 toggle
-edges in a row. A core reset restarts every monitor.
+core cycles (711 ns) with no toggle edge and as present again at the 17th
+toggle edge with no such gap. The monitors are reset by the power reset alone,
+so a core reset neither restarts them nor holds the management receiver in
+reset. A host core reset does not reach the transmit domain.
 
-No port accepts a transfer while the logic behind it is in reset. Each port
-can take a transfer in the first cycle after its reset ends, unless a start-up
-step of this section is still running, in which case its ready signal stays
-low until that step ends.
+No port accepts a transfer while the logic behind it is in reset. A transfer
+offered in the first cycle after a reset ends is held by its valid signal and
+taken when the ready signal rises. The delays below apply.
+
+======================================= ========================================
+Port                                    Ready again
+======================================= ========================================
+encoder event input, pass-through       in the second cycle after the channel
+record input                            reset ends
+validator record, host-write and        after the reset sweep of 256 core cycles
+snapshot inputs                         and the all-quarantined event
+packer entry input                      after the flush handshake, 6 core cycles
+                                        on an idle pair and up to about 11 us
+                                        while a frame is on the wire, never
+                                        while tx_clk is stopped
+management receive                      the first frame whose preamble starts
+                                        after the reset ends
+======================================= ========================================
 
 8.2 Word-domain reset
 ---------------------
 
 A word-domain reset alone retrains the link. The word domain drops the frame
-in progress, keeps both FIFO pointers and every committed slot, and the back
-channel stays silent until it has a fresh bundle (section 3.7). The core keeps
-its sequence state, closes the epoch and starts a new one with a resume, so
-the engine replays from the acknowledged sequence plus one and the feed shows
-no gap or duplicate.
+in progress, keeps both FIFO counts and every committed slot, and the back
+channel stays silent until it has a fresh bundle (section 3.7). The core
+keeps its sequence state. When the epoch was open or its resume had been
+taken by the word side, the core closes it and starts a new one with a
+resume, so the engine replays from the acknowledged sequence plus one and the
+feed shows no gap or duplicate. Otherwise the pending resume is sent after
+the reset.
 
 8.3 Channel reset
 -----------------
 
-A channel reset clears the link state of its channel. The record FIFO is
-emptied on both sides together and the word domain is held in reset with it.
-The validator pipeline is stopped, and a record in flight may or may not have
-written its row, because every instrument is quarantined afterwards. The
-channel's feed buffer is flushed on both sides by a handshake with the
-transmit domain. The frame in progress on the pair is completed on both ports
-and every other unsent datagram is discarded, and the channel's packet
-sequence number starts again at zero.
+A channel reset clears the link state of its channel except the epoch. The
+record FIFO is emptied on both sides together and the word domain is held in
+reset with it. The validator pipeline and the encoder are stopped, and a
+record in flight may or may not have written its row, because every
+instrument is quarantined afterwards. The channel's feed buffer is flushed on
+both sides by a handshake with the transmit domain. The frame in progress on
+the pair is completed on both ports and every other unsent datagram is
+discarded, and the channel's packet sequence number starts again at zero.
 
 When the reset ends, the validator quarantines every instrument of the
 channel (reason 7) and publishes one all-quarantined status entry, which
-closes its datagram. The link starts again at epoch 0 and sends a rejoin with
-epoch 1. An engine whose last resume or rejoin also had epoch 1 ignores it,
-and the marker timeout then moves the link on to epoch 2. Counters, books,
-sequences and the last accepted channel sequence of section 4.1 are kept.
+closes its datagram. The link sends a rejoin with the next epoch, which the
+engine has not acted on (section 3.5). The counters of the link and the
+validator, the books, the sequences and the last accepted channel sequence
+of section 4.1 are kept.
 
 A snapshot of the channel that has not filled its capture register when the
-reset asserts is skipped. The snapshot publisher and pair 3 are not reset.
+reset asserts is skipped, and so is an instrument of the channel whose turn
+comes during the reset. The snapshot publisher and pair 3 are not reset.
 
 8.4 Core reset
 --------------
 
-A core reset acts on every channel as a channel reset does. It also resets
+A core reset acts on every channel as a channel reset does, and it also
+clears the epoch of every link, so the first rejoin has epoch 1. It resets
 the snapshot publisher and flushes pair 3 in the same way, restarts the
 snapshot walk at instrument 0 of channel 0 and returns every register to its
-default. The management receive buffer and the reply path are emptied on both
-sides, so a request or reply in progress is lost. A core reset that the host
-requests starts after the reply to that write has been sent. Books,
-sequences and the last accepted channel sequences are kept, and counters are
-cleared.
+default. Snapshot enable is then 0, so the walk waits until the host sets it.
+The management receive buffer and the reply path are emptied on both sides,
+so a request or reply in progress is lost. A core reset that the host
+requests starts after the reply to that write has been sent.
+
+Books, sequences and the last accepted channel sequences are kept. The
+counters of the links, the validators and the management port are cleared.
+The frame and datagram counters of the feed pairs count in the transmit
+domain, which a host core reset does not reach, so their core copies show the
+transmit count again within a few core cycles. The clock monitors are not
+reset.
 
 8.5 Transmit reset
 ------------------
 
 A transmit reset alone cuts the frames in progress on every port and holds
-TX_CTL and TXD low. The retire pointer of each pair is kept, so after the
-reset each pair sends its oldest unretired datagram again from its start
-(section 6.4) and no retired datagram is sent again. A management reply in
-progress is also sent again from its start. The core domain is not affected
+TX_CTL and TXD low. The retire count of each pair is kept, so after the reset
+and a full 12-byte gap each pair sends its oldest unretired datagram again
+from its start (section 6.4) and no retired datagram is sent again. A
+management reply in progress is also sent again from its start. The frame and
+datagram counters of every pair are cleared. The core domain is not affected
 apart from backpressure.
 
 8.6 Management receive reset
 ----------------------------
 
 A management receive reset alone drops the frame being received. Frames
-already in the receive buffer are kept and served.
+already in the receive buffer are kept and served, because the slot and drop
+counts are cleared only by a core reset.
 
 9. Power-On and Start of Day
 ============================
 
 At power-on the book RAMs and tables are zero, so every book is empty with
-last applied sequence zero. Board reset and the PLLs hold the core and
-transmit resets. When they are released, every channel goes through the
-start-up of a core reset. It quarantines every instrument, publishes the
-all-quarantined status entry on its pair and sends a rejoin. The snapshot
-walk starts at instrument 0 of channel 0, so members see every instrument as
-quarantined.
+last applied sequence zero. The power reset holds the core and transmit
+resets. When it ends, every channel goes through the start-up of a core
+reset. It quarantines every instrument, publishes the all-quarantined status
+entry on its pair and sends a rejoin. The snapshot walk starts at instrument 0
+of channel 0 once the host sets snapshot enable, and members then see every
+instrument as quarantined.
 
 The link of each channel opens when the engine's marker arrives, and records
 are then checked and dropped while their instruments are quarantined. Before

@@ -140,7 +140,7 @@ def check(rows, patterns, arrivals, links=LINKS):
             source = domains(row["from"], link)
             destination = domains(row["to"], link)
             if pattern == "-":
-                results.append((row, label, 0, None, "no fabric path, the RAM is dual-clock"))
+                results.append((row, label, 0, None, "no register path, bounded by design"))
                 continue
             expression = re.compile(pattern.replace("{n}", str(link)))
             found = [index for index, arrival in enumerate(arrivals)
