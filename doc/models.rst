@@ -276,22 +276,25 @@ M1  The open-epoch credit keeps one slot for a fault      section 3.6, stated
     token (free space minus one).
 M2  The core starts a new epoch after a marker timeout    section 3.5, stated
     and after every word-domain reset.
-M3  While no epoch is open the core drops a slot faster   to be added to 3.5
-    than the link writes one (within four core cycles).
-M4  The drain test counts only after the synchronized     to be added to 3.5
+M3  While no epoch is open the core drops a slot faster   not adopted: the RTL
+    than the link writes one (within four core cycles).   drops one slot in 8
+                                                          cycles and relies on
+                                                          the write side, which
+                                                          the model leaves out
+M4  The drain test counts only after the synchronized     not adopted, see M3
     slot count has been stable for the synchronizer
     latency.
-M5  A resume or rejoin may carry a credit of zero. The    section 3.6 keeps
-    model also passes with the open-epoch credit in a     zero
-    resume (5,318,156 states, 40 s, run by hand), so
-    zero is a choice, not a need.
+M5  A resume or rejoin may carry a credit of zero. The    section 3.6 gives
+    model also passes with the open-epoch credit in a     every message the
+    resume (5,318,156 states, 40 s, one run outside       open-epoch credit
+    make model), so zero is a choice, not a need.
 M6  The engine ignores a repeated resume or rejoin,       section 3.7, stated
     values included.
-M7  A rejoin after a channel reset can deliver again      to be added to 3.5
+M7  A rejoin after a channel reset can deliver again      section 3.5, stated
     records that were delivered but not acknowledged.
     It never leaves a gap. The quarantine of every
     instrument covers the repeats.
-M8  A marker seen by the word domain inside an open       to be added to 3.3
+M8  A marker seen by the word domain inside an open       section 3.3, stated
     epoch, or read by the core in an open epoch, cannot
     occur, and the model treats it as an error.
 M9  The forwarding register is valid for the next slot    section 4.8, stated

@@ -55,9 +55,9 @@ def snapshot(channel, instrument):
 
 
 def snapshot_walk():
-    """Snapshot operations of a full walk, instrument by instrument, channels in turn."""
+    """Snapshot operations of a full walk: every instrument of channel 0, then 1, then 2."""
     return [snapshot(channel, instrument)
-            for instrument in range(INSTRUMENTS) for channel in range(CHANNELS)]
+            for channel in range(CHANNELS) for instrument in range(INSTRUMENTS)]
 
 
 # ============================================================================

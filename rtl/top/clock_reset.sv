@@ -89,8 +89,6 @@ module clock_reset (
     .ENCLKOP(1'b0), .LOCK(tx_lock)
   );
 
-  assign pll_locked = {tx_lock, core_lock};
-
   // ==========================================================================
   // Core reset
   // ==========================================================================
@@ -102,6 +100,10 @@ module clock_reset (
   assign power_reset = !board_reset_n || !core_lock;
 
   reset_sync core_power_sync (.clk(core_clk), .async_reset(power_reset), .sync_reset(core_base_rst));
+
+  // the lock outputs are asynchronous to the core clock that reads them
+  bit_sync core_lock_sync (.clk(core_clk), .rst(core_base_rst), .in(core_lock), .out(pll_locked[0]));
+  bit_sync tx_lock_sync   (.clk(core_clk), .rst(core_base_rst), .in(tx_lock),   .out(pll_locked[1]));
 
   // A host core reset also clears the register that asked for it, so the
   // request is stretched here where only the power reset clears it. Every
