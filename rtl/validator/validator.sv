@@ -128,9 +128,9 @@ module validator
 
   // stage control, element n holds cycle n of its operation
   op_kind_t    kind_q       [1:STAGES];
-  logic [7:0]  instrument_q [1:STAGES];
-  logic        side_q       [1:STAGES];
-  logic        host_accept_q[6:STAGES];
+  logic [7:0]  instrument_q [1:8];
+  logic        side_q       [1:8];
+  logic        host_accept_q[6:8];
   record_t     op_q         [1:6];
 
   // row and summary memories
@@ -165,13 +165,14 @@ module validator
 
   // check, cycle 5
   row_t        row_c5;
-  summary_t    opposite_c5;
+  logic        opposite_occupied_c5;
   table_t      table_c5;
   logic [31:0] above_price_c5, below_price_c5;
   logic        above_occupied_c5, below_occupied_c5, at_occupied_c5;
   shape_t      shape_c5 [LEVELS];
   logic        zero_size_c5;
-  logic [31:0] iseq_prev_c5;
+  logic        gap_c5, quarantined_c5, resync_drop_c5, raise_dropped_c5;
+  logic        cross_price_c5, cross_row0_c5, cross_row1_c5;
   logic        host_refuse_c5;
 
   // decision, cycle 6
@@ -348,7 +349,7 @@ module validator
 
     instrument_q[1] <= rec_want ? rec.instrument : host_want ? hw_instrument : snap_instrument;
     side_q[1]       <= rec_want ? rec.side : SIDE_BID;
-    for (int n = 2; n <= STAGES; n++) begin
+    for (int n = 2; n <= 8; n++) begin
       instrument_q[n] <= instrument_q[n-1];
       side_q[n]       <= side_q[n-1];
     end
@@ -440,12 +441,13 @@ module validator
     return value;
   endfunction
 
-  always_comb
+  // level decode in cycle 2, so cycle 3 holds only the pick
+  always_ff @(posedge clk)
     for (int j = 0; j < LEVELS; j++) begin
-      above_select[j] = 5'(j) + 5'd1 == {1'b0, op_q[3].level};
-      at_select[j]    = 4'(j) == op_q[3].level;
-      below_select[j] = op_q[3].action == ACT_NEW ? 4'(j) == op_q[3].level
-                                                  : 5'(j) == {1'b0, op_q[3].level} + 5'd1;
+      above_select[j] <= 5'(j) + 5'd1 == {1'b0, op_q[2].level};
+      at_select[j]    <= 4'(j) == op_q[2].level;
+      below_select[j] <= op_q[2].action == ACT_NEW ? 4'(j) == op_q[2].level
+                                                   : 5'(j) == {1'b0, op_q[2].level} + 5'd1;
     end
 
   always_ff @(posedge clk) begin
@@ -495,10 +497,42 @@ module validator
   // ==========================================================================
   // Check, cycle 4: forwarding and neighbours
   // ==========================================================================
+  row_t        row_checked;
+  summary_t    opposite_checked;
+  table_t      table_checked;
+  logic        bid_c4;
+  logic [31:0] seq_ahead, dropped_ahead;
+
+  always_comb begin
+    row_checked      = hit_row_c4 ? write_row : row_c4;
+    opposite_checked = hit_summary_c4 ? write_summary : summary_c4;
+    table_checked    = hit_table_c4 ? write_table : table_c4;
+    bid_c4           = op_q[4].side == SIDE_BID;
+
+    // sequences compare by signed difference, modulo 2^32
+    seq_ahead     = op_q[4].iseq - table_checked.seq;
+    dropped_ahead = op_q[4].iseq - table_checked.dropped;
+  end
+
   always_ff @(posedge clk) begin
-    row_c5      <= hit_row_c4 ? write_row : row_c4;
-    opposite_c5 <= hit_summary_c4 ? write_summary : summary_c4;
-    table_c5    <= hit_table_c4 ? write_table : table_c4;
+    row_c5      <= row_checked;
+    opposite_occupied_c5 <= opposite_checked.occupied;
+    table_c5    <= table_checked;
+
+    // rules that need no neighbour level
+    gap_c5           <= table_checked.seq != iseq_prev_c4;
+    quarantined_c5   <= table_checked.state.reason != 3'd0;
+    resync_drop_c5   <= table_checked.state.reason == 3'd0 && table_checked.state.flag &&
+                        $signed(seq_ahead) <= 0;
+    raise_dropped_c5 <= !table_checked.state.flag || $signed(dropped_ahead) > 0;
+
+    // crossed book against each candidate for the side's new best price
+    cross_price_c5 <= bid_c4 ? op_q[4].price >= opposite_checked.price
+                             : opposite_checked.price >= op_q[4].price;
+    cross_row0_c5  <= bid_c4 ? row_checked.level[0].price >= opposite_checked.price
+                             : opposite_checked.price >= row_checked.level[0].price;
+    cross_row1_c5  <= bid_c4 ? row_checked.level[1].price >= opposite_checked.price
+                             : opposite_checked.price >= row_checked.level[1].price;
 
     {above_occupied_c5, above_price_c5} <= hit_row_c4 ? above_fwd_c4 : pick(row_c4, above_select_c4);
     {below_occupied_c5, below_price_c5} <= hit_row_c4 ? below_fwd_c4 : pick(row_c4, below_select_c4);
@@ -506,7 +540,6 @@ module validator
 
     shape_c5     <= shape_c4;
     zero_size_c5 <= zero_size_c4;
-    iseq_prev_c5 <= iseq_prev_c4;
 
     // host write refusal: a dropped sequence above S
     host_refuse_c5 <= table_c4.state.reason != 3'd0 && table_c4.state.flag &&
@@ -517,18 +550,14 @@ module validator
   // Check, cycle 5: rules and decision
   // ==========================================================================
   logic        bid;
-  logic        gap, bad_action, absent, order, crossed;
+  logic        bad_action, absent, order, crossed;
   logic        bad_above, bad_below;
-  logic        cross_price, cross_row0, cross_row1;
   logic [3:0]  reason;
-  logic        quarantined, resync_drop, raise_dropped;
-  logic [31:0] seq_ahead, dropped_ahead;
   logic        accept, reject, drop;
 
   always_comb begin
     bid = op_q[5].side == SIDE_BID;
 
-    gap        = table_c5.seq != iseq_prev_c5;
     bad_action = op_q[5].action == ACT_TRADE;
     absent     = op_q[5].action != ACT_NEW && !at_occupied_c5;
 
@@ -538,35 +567,22 @@ module validator
                 ((op_q[5].action == ACT_NEW && op_q[5].level != 4'd0 && !above_occupied_c5) ||
                  (above_occupied_c5 && bad_above) || (below_occupied_c5 && bad_below));
 
-    // crossed book against each candidate for the side's new best price
-    cross_price = bid ? op_q[5].price >= opposite_c5.price : opposite_c5.price >= op_q[5].price;
-    cross_row0  = bid ? row_c5.level[0].price >= opposite_c5.price
-                      : opposite_c5.price >= row_c5.level[0].price;
-    cross_row1  = bid ? row_c5.level[1].price >= opposite_c5.price
-                      : opposite_c5.price >= row_c5.level[1].price;
     if (op_q[5].level != 4'd0)
-      crossed = row_c5.occupied[0] && cross_row0;
+      crossed = row_c5.occupied[0] && cross_row0_c5;
     else if (op_q[5].action == ACT_DELETE)
-      crossed = row_c5.occupied[1] && cross_row1;
+      crossed = row_c5.occupied[1] && cross_row1_c5;
     else
-      crossed = cross_price;
-    crossed = crossed && opposite_c5.occupied;
+      crossed = cross_price_c5;
+    crossed = crossed && opposite_occupied_c5;
 
-    reason = gap          ? REASON_SEQ_GAP :
+    reason = gap_c5       ? REASON_SEQ_GAP :
              bad_action   ? REASON_ACTION :
              zero_size_c5 ? REASON_ZERO_SIZE :
              absent       ? REASON_ABSENT :
              order        ? REASON_ORDER :
              crossed      ? REASON_CROSSED : REASON_NONE;
 
-    // sequences compare by signed difference, modulo 2^32
-    seq_ahead     = op_q[5].iseq - table_c5.seq;
-    dropped_ahead = op_q[5].iseq - table_c5.dropped;
-    quarantined   = table_c5.state.reason != 3'd0;
-    resync_drop   = !quarantined && table_c5.state.flag && $signed(seq_ahead) <= 0;
-    raise_dropped = !table_c5.state.flag || $signed(dropped_ahead) > 0;
-
-    drop   = kind_q[5] == OP_RECORD && (quarantined || resync_drop);
+    drop   = kind_q[5] == OP_RECORD && (quarantined_c5 || resync_drop_c5);
     reject = kind_q[5] == OP_RECORD && !drop && reason != REASON_NONE;
     accept = kind_q[5] == OP_RECORD && !drop && reason == REASON_NONE;
   end
@@ -581,8 +597,8 @@ module validator
     reject_c6        <= reject;
     drop_c6          <= drop;
     reason_c6        <= reason;
-    quarantined_c6   <= quarantined;
-    raise_dropped_c6 <= raise_dropped;
+    quarantined_c6   <= quarantined_c5;
+    raise_dropped_c6 <= raise_dropped_c5;
   end
 
   // ==========================================================================
@@ -778,7 +794,7 @@ module validator
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      for (int n = 6; n <= STAGES; n++)
+      for (int n = 6; n <= 8; n++)
         host_accept_q[n] <= 1'b0;
       host_busy          <= 1'b0;
       pub_status         <= 1'b0;
@@ -801,7 +817,7 @@ module validator
 
       // decision in cycle 5
       host_accept_q[6] <= kind_q[5] == OP_HOST && !host_refuse_c5;
-      for (int n = 7; n <= STAGES; n++)
+      for (int n = 7; n <= 8; n++)
         host_accept_q[n] <= host_accept_q[n-1];
 
       if (kind_q[5] == OP_HOST) begin
@@ -869,22 +885,12 @@ module validator
   // ==========================================================================
   // Snapshot
   // ==========================================================================
-  level_t capture_level;
-
-  // A one-hot AND-OR read takes about a tenth fewer LUTs than a mux tree.
-  always_comb begin
-    capture_level = '0;
-    for (int i = 0; i < 2 * LEVELS; i++)
-      if (snap_rd_index == 5'(i))
-        capture_level |= capture[i / LEVELS].level[i % LEVELS];
-  end
-
   always_ff @(posedge clk) begin
     if (kind_q[4] == OP_SNAPSHOT)
       capture[0] <= row_c4;
     if (kind_q[5] == OP_SNAPSHOT)
       capture[1] <= row_c4;
-    snap_rd_level <= capture_level;
+    snap_rd_level <= capture[snap_rd_index[4]].level[snap_rd_index[3:0]];
 
     cseq_c2 <= last_cseq;
     cseq_c3 <= cseq_c2;
@@ -940,13 +946,16 @@ module validator
       last_cseq <= op_q[6].cseq;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      rej_valid    <= 1'b0;
+    if (rst) rej_valid <= 1'b0;
+    else     rej_valid <= reject_c6;
+
+  // Counters are kept through a channel reset and cleared by a core reset.
+  always_ff @(posedge clk or posedge core_rst)
+    if (core_rst) begin
       cnt_accepted <= 32'd0;
       cnt_rejected <= 32'd0;
       cnt_dropped  <= 32'd0;
     end else begin
-      rej_valid <= reject_c6;
       if (accept_c6)
         cnt_accepted <= cnt_accepted + 32'd1;
       if (reject_c6)

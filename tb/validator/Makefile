@@ -1,0 +1,53 @@
+# ============================================================================
+# Makefile : validator unit testbench
+# ============================================================================
+
+ROOT    := $(abspath ../..)
+BUILD   ?= $(ROOT)/build/validator/tb
+RECORDS ?= 4000
+SEED    ?= 1
+
+RTL     := $(ROOT)/rtl/mdp_pkg.sv \
+           $(ROOT)/rtl/validator/validator_queue.sv \
+           $(ROOT)/rtl/validator/validator.sv
+TB      := tb_validator.sv
+
+# The testbench is built with Verilator's default warnings, which do not stop
+# the build, and the RTL alone is linted with -Wall by the lint target. Output
+# splitting is off because Verilator 5.046 puts a fork's join object and the
+# coroutines that use it in different C++ files, which then do not compile.
+VERILATOR_FLAGS := --binary --timing --top-module tb_validator -Wno-DECLFILENAME -Wno-fatal \
+                   --timescale 1ns/1ps -O3 -j 8 --output-split 0 --output-split-cfuncs 0 \
+                   --x-initial unique --x-assign unique
+
+.PHONY: test lint mutants clean
+
+# ============================================================================
+# Unit test
+# ============================================================================
+$(BUILD)/Vtb_validator: $(RTL) $(TB)
+	mkdir -p $(BUILD)
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD) -o Vtb_validator $(RTL) $(TB) > $(BUILD)/build.log 2>&1 \
+	  || { tail -40 $(BUILD)/build.log; exit 1; }
+
+test: $(BUILD)/Vtb_validator
+	$(BUILD)/Vtb_validator +records=$(RECORDS) +verilator+seed+$(SEED) +verilator+rand+reset+2 \
+	  +trace=$(BUILD)/trace.txt | tee $(BUILD)/test.log
+	python3 check_trace.py $(BUILD)/trace.txt | tee $(BUILD)/trace.log
+	grep -q '^[0-9]* passed, 0 failed$$' $(BUILD)/test.log
+	grep -q '^trace check passed$$' $(BUILD)/trace.log
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module validator $(RTL)
+
+clean:
+	rm -rf $(BUILD)
+
+# ============================================================================
+# Planted faults, each of which the unit test must catch
+# ============================================================================
+mutants:
+	mkdir -p $(BUILD)/mutants
+	grep -v '^#' mutants.txt | tr '\n' '\0' | \
+	  xargs -0 -P 4 -I{} ./run_mutant.sh $(BUILD)/mutants '{}' | sort | tee $(BUILD)/mutants/summary.txt
+	! grep -qE '^(MISSED|NOT APPLIED|NOT BUILT)' $(BUILD)/mutants/summary.txt

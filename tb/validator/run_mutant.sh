@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_mutant.sh : build and run the testbench on one planted fault
+# ============================================================================
+# Usage: run_mutant.sh BUILD LINE, where LINE is one line of mutants.txt.
+# Prints "caught NAME (TESTS)" or "MISSED NAME" and exits non-zero on a miss,
+# on a mutant that did not apply and on one that did not build.
+set -uo pipefail
+
+build=$1
+line=$2
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+
+name=${line%%|*}
+rest=${line#*|}
+expression=${rest%|*}
+expected=${rest##*|}
+dir=$build/$name
+mkdir -p "$dir"
+
+sed -e "$expression" "$root/rtl/validator/validator.sv" > "$dir/validator.sv"
+if cmp -s "$dir/validator.sv" "$root/rtl/validator/validator.sv"; then
+  echo "NOT APPLIED $name"
+  exit 1
+fi
+
+if ! verilator --binary --timing --top-module tb_validator -Wno-DECLFILENAME -Wno-fatal \
+     --timescale 1ns/1ps -O3 -j 2 --output-split 0 --output-split-cfuncs 0 \
+     --x-initial unique --x-assign unique \
+     --Mdir "$dir/obj" -o Vtb_validator "$root/rtl/mdp_pkg.sv" \
+     "$root/rtl/validator/validator_queue.sv" "$dir/validator.sv" \
+     "$here/tb_validator.sv" > "$dir/build.log" 2>&1; then
+  echo "NOT BUILT $name"
+  exit 1
+fi
+
+timeout 600 "$dir/obj/Vtb_validator" +records=4000 +verilator+seed+1 \
+  +verilator+rand+reset+2 > "$dir/test.log" 2>&1
+failing=$(grep -E '^  .* FAILED$' "$dir/test.log" | sed -e 's/^  //' -e 's/ FAILED$//' | paste -sd, -)
+if grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$' "$dir/test.log"; then
+  case ",$failing," in
+    *",$expected,"*) echo "caught $name ($failing)" ;;
+    *) echo "caught $name, but not by $expected ($failing)" ;;
+  esac
+  exit 0
+fi
+echo "MISSED $name"
+exit 1

@@ -1,0 +1,1302 @@
+// ============================================================================
+// tb_validator.sv : validator unit testbench against a golden book
+// ============================================================================
+
+module tb_validator;
+  import mdp_pkg::*;
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+  logic        clk = 1'b0;
+  logic        core_rst = 1'b1;
+  logic        chan_rst = 1'b0;
+
+  logic        rec_valid = 1'b0;
+  logic        rec_ready;
+  record_t     rec = '0;
+
+  logic        ev_valid;
+  logic        ev_ready = 1'b1;
+  event_t      ev;
+
+  logic        rej_valid;
+  reject_t     rej;
+
+  logic        snap_req_valid = 1'b0;
+  logic        snap_req_ready;
+  logic [7:0]  snap_instrument = 8'd0;
+  logic        snap_done;
+  logic [31:0] snap_iseq;
+  logic [63:0] snap_cseq;
+  logic [3:0]  snap_status;
+  logic [4:0]  snap_rd_index = 5'd0;
+  level_t      snap_rd_level;
+
+  logic        hw_stage_we = 1'b0;
+  logic [4:0]  hw_stage_index = 5'd0;
+  level_t      hw_stage_level = '0;
+  logic        hw_req_valid = 1'b0;
+  logic        hw_req_ready;
+  logic [7:0]  hw_instrument = 8'd0;
+  logic [31:0] hw_seq = 32'd0;
+  logic        hw_done;
+  logic        hw_accepted;
+  logic [31:0] hw_highest_dropped;
+  logic        hw_dropped_valid;
+
+  logic        sod_req = 1'b0;
+  logic        sod_busy;
+
+  logic [31:0] cnt_accepted, cnt_rejected, cnt_dropped;
+
+  localparam int CHANNEL = 1;
+
+  validator #(.CHANNEL(CHANNEL)) dut (.*);
+
+  always #5ns clk = ~clk;
+
+  // ==========================================================================
+  // Bookkeeping
+  // ==========================================================================
+  typedef level_t side_t [LEVELS];
+
+  typedef struct {
+    logic [7:0]  instrument;
+    logic [3:0]  status;
+    logic [31:0] iseq;
+    logic [63:0] cseq;
+    level_t      levels [32];
+    bit          rows_known;
+    bit          iseq_known;
+    bit          cseq_known;
+  } snapshot_t;
+
+  typedef struct {
+    bit          accepted;
+    logic [31:0] highest_dropped;
+    bit          dropped_valid;
+  } reply_t;
+
+  int          errors;
+  int          passed;
+  int          failed;
+  longint      cycle;
+  bit          forwarding_off_expected;
+
+  event_t      expect_events  [$];
+  reject_t     expect_rejects [$];
+  snapshot_t   expect_snaps   [$];
+  reply_t      expect_replies [$];
+
+  int          rec_count, host_count, snap_count, done_count, snap_done_count;
+  int          events_checked, rejects_checked, snaps_checked;
+  int          trace = 0;
+  longint      event_wait [$];
+  bit          latency_probe;
+  longint      latency_max;
+  bit          trace_on;
+  longint      rec_cycle [$];
+  logic [7:0]  recent_instrument [$];
+
+  task automatic fail(string message);
+    errors++;
+    if (errors <= 20)
+      $display("  error at cycle %0d: %s", cycle, message);
+  endtask
+
+  // ==========================================================================
+  // Golden book
+  // ==========================================================================
+  level_t      g_row [INSTRUMENTS][2][LEVELS];
+  logic [31:0] g_seq [INSTRUMENTS];
+  bit          g_quarantined [INSTRUMENTS];
+  logic [3:0]  g_reason [INSTRUMENTS];
+  bit          g_resynced [INSTRUMENTS];
+  bit          g_dropped_valid [INSTRUMENTS];
+  logic [31:0] g_dropped [INSTRUMENTS];
+  bit          g_uncertain [INSTRUMENTS];
+  logic [63:0] g_last_cseq;
+  bit          g_cseq_known;
+  int          g_accepted, g_rejected, g_drops;
+
+  function automatic int seq_diff(logic [31:0] a, logic [31:0] b);
+    return $signed(a - b);
+  endfunction
+
+  function automatic bit occupied(level_t level);
+    return level.size != 32'd0;
+  endfunction
+
+  function automatic void g_quarantine(int instrument, logic [3:0] reason);
+    g_quarantined[instrument]   = 1'b1;
+    g_reason[instrument]        = reason;
+    g_resynced[instrument]      = 1'b0;
+    g_dropped_valid[instrument] = 1'b0;
+    g_dropped[instrument]       = 32'd0;
+  endfunction
+
+  function automatic void g_clear();
+    for (int i = 0; i < INSTRUMENTS; i++) begin
+      for (int s = 0; s < 2; s++)
+        for (int j = 0; j < LEVELS; j++)
+          g_row[i][s][j] = '0;
+      g_seq[i]             = 32'd0;
+      g_quarantined[i]     = 1'b0;
+      g_reason[i]          = 4'd0;
+      g_resynced[i]        = 1'b0;
+      g_dropped_valid[i]   = 1'b0;
+      g_dropped[i]         = 32'd0;
+      g_uncertain[i]       = 1'b0;
+    end
+  endfunction
+
+  // Channel or core reset. Operations still in the pipeline may or may not
+  // have written, so their instruments are marked uncertain until resynced.
+  function automatic void g_reset();
+    event_t status;
+    for (int i = 0; i < INSTRUMENTS; i++)
+      g_quarantine(i, REASON_CHANNEL);
+    foreach (recent_instrument[k])
+      g_uncertain[recent_instrument[k]] = 1'b1;
+    if (recent_instrument.size() != 0)
+      g_cseq_known = 1'b0;
+    g_accepted = 0;
+    g_rejected = 0;
+    g_drops    = 0;
+    expect_events.delete();
+    expect_rejects.delete();
+    expect_replies.delete();
+    expect_snaps.delete();
+    status        = '0;
+    status.kind   = EVENT_STATUS;
+    status.eom    = 1'b1;
+    status.status = STATUS_ALL_QUARANTINED;
+    status.reason = REASON_CHANNEL;
+    expect_events.push_back(status);
+  endfunction
+
+  function automatic void g_start_of_day();
+    g_clear();
+    g_last_cseq  = 64'd0;
+    g_cseq_known = 1'b1;
+    for (int i = 0; i < INSTRUMENTS; i++)
+      g_quarantined[i] = 1'b0;
+    g_last_cseq = g_last_cseq;
+  endfunction
+
+  function automatic logic [3:0] g_check(record_t r);
+    level_t row [LEVELS];
+    level_t other [LEVELS];
+    bit     have_above, have_below, have_best, have_other;
+    level_t above, below;
+    logic [31:0] best, bid_best, ask_best;
+    int k;
+    row   = g_row[r.instrument][r.side];
+    other = g_row[r.instrument][!r.side];
+    k     = int'(r.level);
+
+    if (r.iseq != g_seq[r.instrument] + 32'd1)
+      return REASON_SEQ_GAP;
+    if (r.action == ACT_TRADE)
+      return REASON_ACTION;
+    if (r.action != ACT_DELETE && r.size == 32'd0)
+      return REASON_ZERO_SIZE;
+    if (r.action != ACT_NEW && !occupied(row[k]))
+      return REASON_ABSENT;
+
+    if (r.action != ACT_DELETE) begin
+      if (r.action == ACT_NEW) begin
+        if (k > 0 && !occupied(row[k-1]))
+          return REASON_ORDER;
+        have_below = occupied(row[k]);
+        below      = row[k];
+      end else begin
+        have_below = k < LEVELS - 1 && occupied(row[k < LEVELS - 1 ? k + 1 : k]);
+        below      = row[k < LEVELS - 1 ? k + 1 : k];
+      end
+      have_above = k > 0 && occupied(row[k > 0 ? k - 1 : 0]);
+      above      = row[k > 0 ? k - 1 : 0];
+      if (r.side == int'(SIDE_BID)) begin
+        if ((have_above && r.price >= above.price) || (have_below && r.price <= below.price))
+          return REASON_ORDER;
+      end else begin
+        if ((have_above && r.price <= above.price) || (have_below && r.price >= below.price))
+          return REASON_ORDER;
+      end
+    end
+
+    if (k == 0) begin
+      if (r.action == ACT_DELETE) begin
+        have_best = occupied(row[1]);
+        best      = row[1].price;
+      end else begin
+        have_best = 1'b1;
+        best      = r.price;
+      end
+    end else begin
+      have_best = occupied(row[0]);
+      best      = row[0].price;
+    end
+    have_other = occupied(other[0]);
+    if (have_best && have_other) begin
+      bid_best = r.side == int'(SIDE_BID) ? best : other[0].price;
+      ask_best = r.side == int'(SIDE_BID) ? other[0].price : best;
+      if (bid_best >= ask_best)
+        return REASON_CROSSED;
+    end
+    return REASON_NONE;
+  endfunction
+
+  // 0 accepted, 1 rejected, 2 dropped
+  function automatic int g_record(record_t r);
+    event_t      e;
+    reject_t     entry;
+    logic [3:0]  reason;
+    int          inst = int'(r.instrument);
+    level_t      row [LEVELS];
+
+    if (g_quarantined[inst]) begin
+      if (!g_dropped_valid[inst] || seq_diff(r.iseq, g_dropped[inst]) > 0) begin
+        g_dropped[inst]       = r.iseq;
+        g_dropped_valid[inst] = 1'b1;
+      end
+      g_drops++;
+      if (r.eom) begin
+        e      = '0;
+        e.kind = EVENT_CLOSE;
+        e.eom  = 1'b1;
+        expect_events.push_back(e);
+      end
+      return 2;
+    end
+    if (g_resynced[inst] && seq_diff(r.iseq, g_seq[inst]) <= 0) begin
+      g_drops++;
+      if (r.eom) begin
+        e      = '0;
+        e.kind = EVENT_CLOSE;
+        e.eom  = 1'b1;
+        expect_events.push_back(e);
+      end
+      return 2;
+    end
+
+    reason = g_check(r);
+    if (reason != REASON_NONE) begin
+      g_quarantine(inst, reason);
+      g_rejected++;
+      e            = '0;
+      e.kind       = EVENT_STATUS;
+      e.eom        = r.eom;
+      e.instrument = r.instrument;
+      e.iseq       = g_seq[inst];
+      e.status     = STATUS_QUARANTINED;
+      e.reason     = reason;
+      expect_events.push_back(e);
+      entry = '{channel: 8'(CHANNEL), reason: {4'd0, reason}, instrument: r.instrument,
+                action: r.action, side: r.side, eom: r.eom, level: r.level,
+                price: r.price, size: r.size, iseq: r.iseq, cseq_low: r.cseq[31:0]};
+      expect_rejects.push_back(entry);
+      return 1;
+    end
+
+    row = g_row[inst][r.side];
+    case (r.action)
+      ACT_NEW: begin
+        for (int j = LEVELS - 1; j > int'(r.level); j--)
+          row[j] = row[j-1];
+        row[r.level] = '{price: r.price, size: r.size};
+      end
+      ACT_CHANGE:
+        row[r.level] = '{price: r.price, size: r.size};
+      default: begin
+        for (int j = int'(r.level); j < LEVELS - 1; j++)
+          row[j] = row[j+1];
+        row[LEVELS-1] = '0;
+      end
+    endcase
+    g_row[inst][r.side] = row;
+    g_seq[inst]         = r.iseq;
+    g_resynced[inst]    = 1'b0;
+    g_last_cseq         = r.cseq;
+    g_cseq_known        = 1'b1;
+    g_accepted++;
+    e            = '0;
+    e.kind       = EVENT_UPDATE;
+    e.eom        = r.eom;
+    e.action     = r.action;
+    e.side       = r.side;
+    e.level      = r.level;
+    e.instrument = r.instrument;
+    e.price      = r.price;
+    e.size       = r.size;
+    e.iseq       = r.iseq;
+    expect_events.push_back(e);
+    return 0;
+  endfunction
+
+  function automatic void g_resync(int inst, level_t levels [32], logic [31:0] s);
+    reply_t reply;
+    event_t e;
+    int     last;
+    reply.accepted        = 1'b0;
+    reply.highest_dropped = g_dropped[inst];
+    reply.dropped_valid   = g_dropped_valid[inst];
+    if (reply.dropped_valid && seq_diff(reply.highest_dropped, s) > 0) begin
+      expect_replies.push_back(reply);
+      return;
+    end
+    reply.accepted = 1'b1;
+    expect_replies.push_back(reply);
+    for (int i = 0; i < 32; i++)
+      g_row[inst][i / LEVELS][i % LEVELS] = levels[i];
+    g_seq[inst]           = s;
+    g_quarantined[inst]   = 1'b0;
+    g_reason[inst]        = 4'd0;
+    g_resynced[inst]      = 1'b1;
+    g_dropped_valid[inst] = 1'b0;
+    g_dropped[inst]       = 32'd0;
+    g_uncertain[inst]     = 1'b0;
+
+    last = -1;
+    for (int i = 0; i < 32; i++)
+      if (occupied(levels[i]))
+        last = i;
+    e            = '0;
+    e.kind       = EVENT_STATUS;
+    e.instrument = 8'(inst);
+    e.iseq       = s;
+    e.status     = STATUS_RESYNCED;
+    e.eom        = last < 0;
+    expect_events.push_back(e);
+    for (int i = 0; i < 32; i++)
+      if (occupied(levels[i])) begin
+        e            = '0;
+        e.kind       = EVENT_UPDATE;
+        e.action     = ACT_NEW;
+        e.side       = i >= LEVELS;
+        e.level      = 4'(i % LEVELS);
+        e.instrument = 8'(inst);
+        e.price      = levels[i].price;
+        e.size       = levels[i].size;
+        e.iseq       = s;
+        e.eom        = i == last;
+        expect_events.push_back(e);
+      end
+  endfunction
+
+  function automatic snapshot_t g_snapshot(int inst);
+    snapshot_t snap;
+    snap.instrument = 8'(inst);
+    snap.status     = g_quarantined[inst] ? STATUS_QUARANTINED : STATUS_GOOD;
+    snap.iseq       = g_seq[inst];
+    snap.cseq       = g_last_cseq;
+    for (int i = 0; i < 32; i++)
+      snap.levels[i] = g_row[inst][i / LEVELS][i % LEVELS];
+    snap.rows_known = !g_uncertain[inst];
+    snap.iseq_known = !g_uncertain[inst];
+    snap.cseq_known = g_cseq_known;
+    return snap;
+  endfunction
+
+  // ==========================================================================
+  // Observer: operations enter the golden book in issue order
+  // ==========================================================================
+  level_t  tb_stage [32];
+  event_t  want_event;
+  reject_t want_reject;
+  reply_t  want_reply;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (rec_valid && rec_ready) begin
+      if (trace_on)
+        $fdisplay(trace, "R %0d %0d %0d %0d %0d %0d %0d %0d %0d", rec.action, rec.side, rec.eom,
+                  rec.level, rec.instrument, rec.price, rec.size, rec.iseq, rec.cseq);
+      void'(g_record(rec));
+      rec_count++;
+      rec_cycle.push_back(cycle);
+      if (rec_valid && rec_ready && event_wait.size() < 1000)
+        event_wait.push_back(cycle);
+    end
+    if (hw_req_valid && hw_req_ready) begin
+      if (trace_on) begin
+        $fwrite(trace, "H %0d %0d", hw_instrument, hw_seq);
+        for (int i = 0; i < 32; i++)
+          $fwrite(trace, " %0d %0d", tb_stage[i].price, tb_stage[i].size);
+        $fwrite(trace, "\n");
+      end
+      g_resync(int'(hw_instrument), tb_stage, hw_seq);
+      host_count++;
+      host_cycle = cycle;
+    end
+    if ((rec_valid && rec_ready) || (hw_req_valid && hw_req_ready) ||
+        (snap_req_valid && snap_req_ready))
+      if (dut.mode != 2'd1)
+        fail("operation accepted outside normal running");
+    if (snap_req_valid && snap_req_ready) begin
+      if (trace_on)
+        $fdisplay(trace, "S %0d", snap_instrument);
+      expect_snaps.push_back(g_snapshot(int'(snap_instrument)));
+      snap_count++;
+    end
+    if ((rec_valid && rec_ready) || (hw_req_valid && hw_req_ready) ||
+        (snap_req_valid && snap_req_ready)) begin
+      recent_instrument.push_back(rec_valid && rec_ready ? rec.instrument :
+                                  hw_req_valid && hw_req_ready ? hw_instrument : snap_instrument);
+      if (recent_instrument.size() > 2)
+        void'(recent_instrument.pop_front());
+    end
+
+    if (ev_valid && ev_ready) begin
+      if (trace_on)
+        $fdisplay(trace, "E %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", ev.kind, ev.eom,
+                  ev.action, ev.side, ev.level, ev.instrument, ev.price, ev.size, ev.iseq,
+                  ev.status, ev.reason);
+      if (expect_events.size() == 0)
+        fail($sformatf("unexpected event %h", ev));
+      else begin
+        want_event = expect_events.pop_front();
+        events_checked++;
+        if (want_event.kind == EVENT_UPDATE && want_event.iseq != 32'd0 && event_wait.size() != 0 &&
+            latency_probe) begin
+          latency_max = latency_max > cycle - event_wait[0] ? latency_max : cycle - event_wait[0];
+          void'(event_wait.pop_front());
+        end
+        if (ev !== want_event)
+          fail($sformatf("event %h, expected %h", ev, want_event));
+      end
+    end
+
+    if (rej_valid) begin
+      if (trace_on)
+        $fdisplay(trace, "J %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", rej.channel, rej.reason,
+                  rej.instrument, rej.action, rej.side, rej.eom, rej.level, rej.price, rej.size,
+                  rej.iseq, rej.cseq_low);
+      if (expect_rejects.size() == 0)
+        fail("unexpected reject-log entry");
+      else begin
+        want_reject = expect_rejects.pop_front();
+        rejects_checked++;
+        if (rej !== want_reject)
+          fail($sformatf("reject entry %h, expected %h", rej, want_reject));
+      end
+    end
+
+    if (hw_done) begin
+      done_count++;
+      if (trace_on)
+        $fdisplay(trace, "Y %0d %0d %0d", hw_accepted, hw_dropped_valid, hw_highest_dropped);
+      if (expect_replies.size() == 0)
+        fail("unexpected host-write reply");
+      else begin
+        want_reply = expect_replies.pop_front();
+        if (hw_accepted !== want_reply.accepted || hw_dropped_valid !== want_reply.dropped_valid ||
+            hw_highest_dropped !== want_reply.highest_dropped)
+          fail($sformatf("host reply %b %b %h, expected %b %b %h", hw_accepted,
+                         hw_dropped_valid, hw_highest_dropped, want_reply.accepted,
+                         want_reply.dropped_valid, want_reply.highest_dropped));
+      end
+    end
+
+    if (snap_done)
+      snap_done_count++;
+  end
+
+  // ==========================================================================
+  // Drivers
+  // ==========================================================================
+  task automatic send(record_t r);
+    int mark = rec_count;
+    @(negedge clk);
+    rec       = r;
+    rec_valid = 1'b1;
+    while (rec_count == mark)
+      @(negedge clk);
+    rec_valid = 1'b0;
+  endtask
+
+  task automatic host_write(int inst, level_t levels [32], logic [31:0] s, bit only_occupied = 1'b0);
+    int mark;
+    for (int i = 0; i < 32; i++)
+      if (!only_occupied || occupied(levels[i])) begin
+        @(negedge clk);
+        hw_stage_we    = 1'b1;
+        hw_stage_index = 5'(i);
+        hw_stage_level = levels[i];
+      end
+    @(negedge clk);
+    hw_stage_we   = 1'b0;
+    tb_stage      = levels;
+    hw_instrument = 8'(inst);
+    hw_seq        = s;
+    hw_req_valid  = 1'b1;
+    mark        = host_count;
+    while (host_count == mark)
+      @(negedge clk);
+    hw_req_valid = 1'b0;
+    mark       = done_count;
+    while (done_count == mark)
+      @(negedge clk);
+  endtask
+
+  task automatic snapshot(int inst);
+    int        mark;
+    snapshot_t want;
+    level_t    got [32];
+    @(negedge clk);
+    snap_instrument = 8'(inst);
+    snap_req_valid  = 1'b1;
+    mark          = snap_count;
+    while (snap_count == mark)
+      @(negedge clk);
+    snap_req_valid = 1'b0;
+    mark         = snap_done_count;
+    while (snap_done_count == mark)
+      @(negedge clk);
+    want = expect_snaps.pop_front();
+    snaps_checked++;
+    if (snap_status !== want.status)
+      fail($sformatf("snapshot %0d status %0d, expected %0d", inst, snap_status, want.status));
+    if (want.iseq_known && snap_iseq !== want.iseq)
+      fail($sformatf("snapshot %0d iseq %h, expected %h", inst, snap_iseq, want.iseq));
+    if (want.cseq_known && snap_cseq !== want.cseq)
+      fail($sformatf("snapshot %0d cseq %h, expected %h", inst, snap_cseq, want.cseq));
+    for (int i = 0; i < 32; i++) begin
+      snap_rd_index = 5'(i);
+      @(negedge clk);
+      got[i] = snap_rd_level;
+    end
+    if (trace_on) begin
+      $fwrite(trace, "T %0d %0d %0d %0d", inst, snap_status, snap_iseq, snap_cseq);
+      for (int i = 0; i < 32; i++)
+        $fwrite(trace, " %0d %0d", got[i].price, got[i].size);
+      $fwrite(trace, "\n");
+    end
+    if (want.rows_known)
+      for (int i = 0; i < 32; i++)
+        if (got[i] !== want.levels[i])
+          fail($sformatf("snapshot %0d level %0d %h, expected %h", inst, i, got[i],
+                         want.levels[i]));
+  endtask
+
+  task automatic pulse_reset(bit core);
+    @(negedge clk);
+    g_reset();
+    if (core)
+      core_rst = 1'b1;
+    else
+      chan_rst = 1'b1;
+    rec_valid      = 1'b0;
+    hw_req_valid   = 1'b0;
+    snap_req_valid = 1'b0;
+    repeat (3) @(negedge clk);
+    core_rst = 1'b0;
+    chan_rst = 1'b0;
+    recent_instrument.delete();
+  endtask
+
+  task automatic start_of_day();
+    @(negedge clk);
+    sod_req = 1'b1;
+    @(negedge clk);
+    sod_req = 1'b0;
+    while (sod_busy)
+      @(negedge clk);
+    if (trace_on)
+      $fdisplay(trace, "D");
+    g_start_of_day();
+  endtask
+
+  // wait for every expected output, with a time limit
+  task automatic drain(int limit = 4000);
+    int waited = 0;
+    while ((expect_events.size() != 0 || expect_rejects.size() != 0 ||
+            expect_replies.size() != 0 || !dut.pipe_empty) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    repeat (4) @(negedge clk);
+    if (waited >= limit)
+      fail($sformatf("outputs still owed: %0d events, %0d rejects, %0d replies",
+                     expect_events.size(), expect_rejects.size(), expect_replies.size()));
+  endtask
+
+  task automatic check_counters();
+    if (cnt_accepted != 32'(g_accepted) || cnt_rejected != 32'(g_rejected) ||
+        cnt_dropped != 32'(g_drops))
+      fail($sformatf("counters %0d %0d %0d, expected %0d %0d %0d", cnt_accepted,
+                     cnt_rejected, cnt_dropped, g_accepted, g_rejected, g_drops));
+  endtask
+
+  // ==========================================================================
+  // Record builders
+  // ==========================================================================
+  logic [63:0] next_cseq = 64'h0000_0001_0000_0000;
+
+  function automatic record_t make(logic [1:0] action, logic side, int level, int inst,
+                                   logic [31:0] price, logic [31:0] size, logic [31:0] iseq,
+                                   bit eom = 1'b0);
+    record_t r;
+    r.action     = action;
+    r.side       = side;
+    r.eom        = eom;
+    r.level      = 4'(level);
+    r.instrument = 8'(inst);
+    r.price      = price;
+    r.size       = size;
+    r.iseq       = iseq;
+    r.cseq       = next_cseq;
+    next_cseq++;
+    return r;
+  endfunction
+
+  // a record against the golden book's next sequence
+  function automatic record_t next(logic [1:0] action, logic side, int level, int inst,
+                                   logic [31:0] price, logic [31:0] size, bit eom = 1'b0);
+    return make(action, side, level, inst, price, size, g_seq[inst] + 32'd1, eom);
+  endfunction
+
+  function automatic void empty_levels(output level_t levels [32]);
+    for (int i = 0; i < 32; i++)
+      levels[i] = '0;
+  endfunction
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+  task automatic begin_test(string name, output int errors_before);
+    $display("test %s", name);
+    errors_before = errors;
+  endtask
+
+  task automatic end_test(string name, int errors_before);
+    drain();
+    check_counters();
+    if (errors == errors_before) begin
+      passed++;
+      $display("  %s passed", name);
+    end else begin
+      failed++;
+      $display("  %s FAILED", name);
+    end
+  endtask
+
+  // one reject per reason, each on its own instrument, then a drop
+  task automatic test_reasons();
+    int mark;
+    record_t r;
+    begin_test("reasons", mark);
+
+    // book on instruments 10 to 17: bids 100, 99 and asks 105, 106
+    for (int i = 10; i <= 17; i++) begin
+      send(next(ACT_NEW, SIDE_BID, 0, i, 32'd100, 32'd10));
+      send(next(ACT_NEW, SIDE_BID, 1, i, 32'd99, 32'd11));
+      send(next(ACT_NEW, SIDE_ASK, 0, i, 32'd105, 32'd12));
+      send(next(ACT_NEW, SIDE_ASK, 1, i, 32'd106, 32'd13));
+    end
+
+    send(make(ACT_CHANGE, SIDE_BID, 0, 10, 32'd100, 32'd5, g_seq[10] + 32'd2));   // gap
+    send(next(ACT_TRADE, SIDE_BID, 0, 11, 32'd100, 32'd5));                       // action
+    send(next(ACT_CHANGE, SIDE_BID, 0, 12, 32'd100, 32'd0));                      // zero size
+    send(next(ACT_DELETE, SIDE_ASK, 2, 13, 32'd0, 32'd0));                        // absent
+    send(next(ACT_CHANGE, SIDE_BID, 1, 14, 32'd100, 32'd5));                      // order
+    send(next(ACT_NEW, SIDE_BID, 3, 15, 32'd98, 32'd5));                          // beyond empty
+    send(next(ACT_NEW, SIDE_ASK, 0, 16, 32'd100, 32'd5, 1'b1));                  // crossed, eom
+    send(next(ACT_CHANGE, SIDE_ASK, 0, 17, 32'd101, 32'd5));                      // accepted
+
+    // quarantined: dropped, with and without end of message
+    r = next(ACT_CHANGE, SIDE_BID, 0, 10, 32'd100, 32'd5);
+    send(r);
+    r = next(ACT_CHANGE, SIDE_BID, 0, 11, 32'd100, 32'd5, 1'b1);
+    send(r);
+    drain();
+    for (int i = 10; i <= 17; i++)
+      snapshot(i);
+    end_test("reasons", mark);
+  endtask
+
+  // a record that fails several checks takes the reason of the first
+  task automatic test_reason_order();
+    int mark;
+    begin_test("first failing check gives the reason", mark);
+    for (int i = 90; i <= 94; i++) begin
+      send(next(ACT_NEW, SIDE_BID, 0, i, 32'd100, 32'd10));
+      send(next(ACT_NEW, SIDE_ASK, 0, i, 32'd105, 32'd10));
+    end
+    send(make(ACT_TRADE, SIDE_BID, 0, 90, 32'd100, 32'd0, g_seq[90] + 32'd5));  // gap first
+    send(next(ACT_TRADE, SIDE_BID, 5, 91, 32'd100, 32'd0));                     // action
+    send(next(ACT_CHANGE, SIDE_BID, 5, 92, 32'd999, 32'd0));                    // zero size
+    send(next(ACT_CHANGE, SIDE_BID, 5, 93, 32'd999, 32'd1));                    // absent
+    send(next(ACT_NEW, SIDE_BID, 2, 94, 32'd200, 32'd1));                       // order
+    drain();
+    if (g_reason[90] != REASON_SEQ_GAP || g_reason[91] != REASON_ACTION ||
+        g_reason[92] != REASON_ZERO_SIZE || g_reason[93] != REASON_ABSENT ||
+        g_reason[94] != REASON_ORDER)
+      fail("golden reasons are not the first failing checks");
+    end_test("first failing check gives the reason", mark);
+  endtask
+
+  // the opposite side changed in the previous slot: its summary is forwarded
+  task automatic test_cross_after_opposite();
+    int mark;
+    begin_test("crossing against the previous slot", mark);
+    send(next(ACT_NEW, SIDE_BID, 0, 95, 32'd100, 32'd1));
+    send(next(ACT_NEW, SIDE_ASK, 0, 95, 32'd110, 32'd1));
+    send(next(ACT_NEW, SIDE_ASK, 1, 95, 32'd120, 32'd1));
+    drain();
+    rec_cycle.delete();
+    // ask best moves to 104, then a bid at 104 in the next slot crosses it
+    send(next(ACT_NEW, SIDE_ASK, 0, 95, 32'd104, 32'd1));
+    send(next(ACT_NEW, SIDE_BID, 0, 95, 32'd104, 32'd1));
+    // ask best removed, so a bid at 115 in the next slot no longer crosses
+    send(next(ACT_NEW, SIDE_BID, 0, 96, 32'd100, 32'd1));
+    send(next(ACT_NEW, SIDE_ASK, 0, 96, 32'd110, 32'd1));
+    send(next(ACT_NEW, SIDE_ASK, 1, 96, 32'd120, 32'd1));
+    send(next(ACT_DELETE, SIDE_ASK, 0, 96, 32'd0, 32'd0));
+    send(next(ACT_NEW, SIDE_BID, 0, 96, 32'd115, 32'd1));
+    send(next(ACT_NEW, SIDE_BID, 0, 96, 32'd121, 32'd1));
+    drain();
+    if (rec_cycle[1] - rec_cycle[0] != 8)
+      fail("crossing record was not in the next slot");
+    if (g_reason[95] != REASON_CROSSED || g_quarantined[96] != 1'b1 || g_seq[96] != 32'd5)
+      fail("golden outcome of the crossing records is not as intended");
+    snapshot(95);
+    snapshot(96);
+    end_test("crossing against the previous slot", mark);
+  endtask
+
+  // the encoder stops taking events: issue stalls and nothing is lost
+  task automatic test_encoder_stall();
+    int mark;
+    int issued;
+    int mark_records;
+    begin_test("encoder stall", mark);
+    mark_records = rec_count;
+    ev_ready = 1'b0;
+    fork
+      begin
+        for (int n = 0; n < 48; n++)
+          send(next(ACT_NEW, n % 2 == 1 ? SIDE_ASK : SIDE_BID, 0, 97,
+                    n % 2 == 1 ? 32'd900 - 32'(n) : 32'd100 + 32'(n), 32'd3, n % 8 == 7));
+      end
+      begin
+        repeat (600) @(negedge clk);
+        issued = rec_count;
+        ev_ready = 1'b1;
+      end
+    join
+    if (issued - mark_records > 17)
+      fail($sformatf("%0d records issued while the encoder was stopped", issued - mark_records));
+    drain();
+    snapshot(97);
+    end_test("encoder stall", mark);
+  endtask
+
+  // R1: a 64-record message on one instrument, alternating sides
+  task automatic test_same_instrument_burst();
+    int mark;
+    longint first;
+    begin_test("same-instrument burst", mark);
+    rec_cycle.delete();
+    drain();
+    event_wait.delete();
+    latency_probe = 1'b1;
+    latency_max   = 0;
+    for (int n = 0; n < 64; n++) begin
+      if (n % 2 == 0)
+        send(next(ACT_NEW, SIDE_BID, 0, 20, 32'd1000 + 32'(n), 32'd1 + 32'(n), n == 63));
+      else
+        send(next(ACT_NEW, SIDE_ASK, 0, 20, 32'd3000 - 32'(n), 32'd1 + 32'(n), n == 63));
+    end
+    drain();
+    latency_probe = 1'b0;
+    $display("  record handshake to event taken: at most %0d cycles", latency_max);
+    if (latency_max > 10)
+      fail("event later than 10 cycles after its record");
+    first = rec_cycle[rec_cycle.size() - 64];
+    for (int n = 1; n < 64; n++)
+      if (rec_cycle[rec_cycle.size() - 64 + n] != first + 8 * n)
+        fail($sformatf("record %0d issued at +%0d cycles, expected +%0d", n,
+                       rec_cycle[rec_cycle.size() - 64 + n] - first, 8 * n));
+    drain();
+    if (g_accepted < 64 || g_quarantined[20])
+      fail("burst records were not all accepted");
+    for (int j = 0; j < LEVELS; j++)
+      if (g_row[20][SIDE_BID][j].price != 32'd1000 + 32'(62 - 2 * j))
+        fail($sformatf("golden bid level %0d at %0d", j, g_row[20][SIDE_BID][j].price));
+    snapshot(20);
+    end_test("same-instrument burst", mark);
+  endtask
+
+  // R10: a full side, then a crossing order on the other side
+  task automatic test_full_side_cross();
+    int mark;
+    begin_test("full side then crossing order", mark);
+    for (int n = 0; n < 17; n++)
+      send(next(ACT_NEW, SIDE_BID, 0, 30, 32'd500 + 32'(n), 32'd7));
+    send(next(ACT_NEW, SIDE_ASK, 0, 30, 32'd600, 32'd7));
+    send(next(ACT_NEW, SIDE_ASK, 0, 30, 32'd516, 32'd7));
+    drain();
+    if (!g_quarantined[30] || g_reason[30] != REASON_CROSSED)
+      fail("crossing order was not rejected as crossed");
+    snapshot(30);
+    end_test("full side then crossing order", mark);
+  endtask
+
+  // a new beyond an empty level is a price-order reject
+  task automatic test_beyond_empty();
+    int mark;
+    begin_test("new beyond an empty level", mark);
+    send(next(ACT_NEW, SIDE_BID, 0, 31, 32'd100, 32'd5));
+    send(next(ACT_NEW, SIDE_ASK, 0, 31, 32'd105, 32'd5));
+    send(next(ACT_NEW, SIDE_BID, 2, 31, 32'd102, 32'd5));
+    drain();
+    if (!g_quarantined[31] || g_reason[31] != REASON_ORDER)
+      fail("new beyond an empty level was not rejected");
+    snapshot(31);
+    end_test("new beyond an empty level", mark);
+  endtask
+
+  // resync refused and accepted across the 2^32 wrap
+  task automatic test_resync_wrap();
+    int mark;
+    level_t levels [32];
+    begin_test("resync across the sequence wrap", mark);
+    empty_levels(levels);
+    levels[0]  = '{price: 32'd200, size: 32'd3};
+    levels[16] = '{price: 32'd210, size: 32'd4};
+    host_write(40, levels, 32'hFFFF_FFFB);
+    send(make(ACT_CHANGE, SIDE_BID, 0, 40, 32'd201, 32'd3, 32'hFFFF_FFFC));
+    send(make(ACT_CHANGE, SIDE_BID, 0, 40, 32'd201, 32'd0, 32'hFFFF_FFFD));   // zero size
+    send(make(ACT_CHANGE, SIDE_BID, 0, 40, 32'd202, 32'd3, 32'hFFFF_FFFE));
+    send(make(ACT_CHANGE, SIDE_BID, 0, 40, 32'd202, 32'd3, 32'hFFFF_FFFF));
+    send(make(ACT_CHANGE, SIDE_BID, 0, 40, 32'd202, 32'd3, 32'd0));
+    send(make(ACT_CHANGE, SIDE_BID, 0, 40, 32'd202, 32'd3, 32'd1));
+    send(make(ACT_CHANGE, SIDE_BID, 0, 40, 32'd202, 32'd3, 32'd2));
+    drain();
+    if (!g_dropped_valid[40] || g_dropped[40] != 32'd2)
+      fail("highest dropped is not 2 after the wrap");
+
+    // refused: S = 0xFFFFFFFF is below dropped 2
+    host_write(40, levels, 32'hFFFF_FFFF);
+    if (!g_quarantined[40])
+      fail("resync below the highest dropped sequence was accepted");
+    // accepted: S = 2
+    levels[0] = '{price: 32'd202, size: 32'd3};
+    host_write(40, levels, 32'd2);
+    if (g_quarantined[40])
+      fail("resync at the highest dropped sequence was refused");
+    // at or below S across the wrap: dropped quietly, then S + 1 applies
+    send(make(ACT_CHANGE, SIDE_BID, 0, 40, 32'd203, 32'd3, 32'hFFFF_FFFF));
+    send(make(ACT_CHANGE, SIDE_BID, 0, 40, 32'd203, 32'd3, 32'd2, 1'b1));
+    send(make(ACT_CHANGE, SIDE_BID, 0, 40, 32'd203, 32'd3, 32'd3));
+
+    // resync at S = 0xFFFFFFFF: record 0 is the next one, not a drop
+    host_write(41, levels, 32'hFFFF_FFFF);
+    send(make(ACT_CHANGE, SIDE_ASK, 0, 41, 32'd209, 32'd3, 32'd0));
+    drain();
+    if (g_quarantined[41] || g_seq[41] != 32'd0)
+      fail("record 0 after a resync at 0xFFFFFFFF was not applied");
+    snapshot(40);
+    snapshot(41);
+    end_test("resync across the sequence wrap", mark);
+  endtask
+
+  // R9: snapshots requested during a burst at the full link rate, one
+  // record every 9.6 core cycles, which leaves one slot in six free
+  task automatic test_snapshot_burst();
+    int mark;
+    int snaps_before;
+    longint presented [64];
+    begin_test("snapshot during a burst", mark);
+    rec_cycle.delete();
+    snaps_before = snap_count;
+    fork
+      begin
+        longint start = cycle;
+        for (int n = 0; n < 64; n++) begin
+          while (cycle < start + (n * 48) / 5)
+            @(negedge clk);
+          presented[n] = cycle;
+          if (n % 3 == 2)
+            send(next(ACT_CHANGE, SIDE_BID, 0, 50, 32'd700 + 32'(n), 32'd9, n == 63));
+          else
+            send(next(ACT_NEW, n % 3 == 0 ? SIDE_BID : SIDE_ASK, 0, 50,
+                      n % 3 == 0 ? 32'd700 + 32'(n) : 32'd900 - 32'(n), 32'd9, n == 63));
+        end
+      end
+      begin
+        for (int k = 0; k < 6; k++)
+          snapshot(k % 2 == 0 ? 50 : 51);
+      end
+    join
+    for (int n = 0; n < 64; n++)
+      if (rec_cycle[n] - presented[n] > 8)
+        fail($sformatf("burst record %0d waited %0d cycles", n, rec_cycle[n] - presented[n]));
+    if (snap_count - snaps_before != 6)
+      fail("not every snapshot was taken");
+    snapshot(50);
+    end_test("snapshot during a burst", mark);
+  endtask
+
+  // a record presented with a host write of the same instrument: the record
+  // goes first and the host write waits one slot; a record after a refused
+  // host write of the same instrument waits one slot
+  longint host_cycle;
+
+  task automatic test_record_against_host();
+    int mark;
+    level_t levels [32];
+    begin_test("record against a host write", mark);
+    empty_levels(levels);
+    levels[0]  = '{price: 32'd300, size: 32'd2};
+    levels[1]  = '{price: 32'd299, size: 32'd2};
+    levels[16] = '{price: 32'd305, size: 32'd2};
+    send(next(ACT_NEW, SIDE_BID, 0, 60, 32'd100, 32'd1));
+    rec_cycle.delete();
+    fork
+      host_write(60, levels, 32'd50, 1'b1);
+      begin
+        while (!hw_req_valid)
+          @(negedge clk);
+        send(next(ACT_NEW, SIDE_BID, 1, 60, 32'd90, 32'd1));
+        while (host_count == 0 || hw_req_valid)
+          @(negedge clk);
+        send(make(ACT_CHANGE, SIDE_BID, 1, 60, 32'd298, 32'd8, 32'd51));
+        send(make(ACT_NEW, SIDE_ASK, 0, 60, 32'd304, 32'd8, 32'd52));
+        send(make(ACT_DELETE, SIDE_BID, 0, 60, 32'd0, 32'd0, 32'd53, 1'b1));
+      end
+    join
+    if (host_cycle - rec_cycle[0] != 16)
+      fail($sformatf("host write issued %0d cycles after the record", host_cycle - rec_cycle[0]));
+    drain();
+    if (g_quarantined[60] || g_seq[60] != 32'd53)
+      fail("records around the host write were not all applied");
+    snapshot(60);
+
+    // staging is empty again after a write, so only occupied levels are sent
+    empty_levels(levels);
+    levels[0]  = '{price: 32'd2, size: 32'd1};
+    levels[16] = '{price: 32'd9, size: 32'd1};
+    host_write(61, levels, 32'd7, 1'b1);
+    snapshot(61);
+
+    // refused host write, then a record of the same instrument
+    send(next(ACT_NEW, SIDE_BID, 0, 62, 32'd10, 32'd1));
+    send(make(ACT_NEW, SIDE_BID, 0, 62, 32'd11, 32'd1, 32'd5));
+    send(make(ACT_NEW, SIDE_BID, 0, 62, 32'd11, 32'd1, 32'd9));
+    drain();
+    rec_cycle.delete();
+    fork
+      host_write(62, levels, 32'd8);
+      begin
+        int count = host_count;
+        while (host_count == count)
+          @(negedge clk);
+        send(make(ACT_NEW, SIDE_BID, 0, 62, 32'd12, 32'd1, 32'd10));
+      end
+    join
+    if (rec_cycle[0] - host_cycle != 16)
+      fail($sformatf("record issued %0d cycles after the refused host write",
+                     rec_cycle[0] - host_cycle));
+    drain();
+    snapshot(62);
+    end_test("record against a host write", mark);
+  endtask
+
+  // channel or core reset in mid-traffic, then recovery by resync
+  task automatic test_reset(bit core);
+    int mark;
+    level_t levels [32];
+    string name = core ? "core reset mid-traffic" : "channel reset mid-traffic";
+    begin_test(name, mark);
+    // Operations cut by the reset may or may not land, which the reference
+    // model does not describe, so the trace ends here.
+    if (trace_on)
+      $fclose(trace);
+    trace_on = 1'b0;
+    fork
+      begin
+        for (int n = 0; n < 40; n++)
+          send(next(ACT_NEW, n % 2 == 1 ? SIDE_ASK : SIDE_BID, 0, 70 + n % 3,
+                    n % 2 == 1 ? 32'd900 - 32'(n) : 32'd100 + 32'(n), 32'd4));
+      end
+      begin
+        repeat (157) @(negedge clk);
+        pulse_reset(core);
+      end
+    join_any
+    disable fork;
+    rec_valid = 1'b0;
+
+    // presented in the first cycle after the reset, and held until the
+    // sweep is over
+    rec       = make(ACT_NEW, SIDE_BID, 0, 72, 32'd1, 32'd1, g_seq[72] + 32'd1, 1'b1);
+    rec_valid = 1'b1;
+    begin
+      int count_before = rec_count;
+      while (rec_count == count_before)
+        @(negedge clk);
+    end
+    rec_valid = 1'b0;
+    drain();
+    for (int i = 70; i < 73; i++)
+      snapshot(i);
+
+    empty_levels(levels);
+    levels[0]  = '{price: 32'd150, size: 32'd5};
+    levels[16] = '{price: 32'd800, size: 32'd5};
+    for (int i = 70; i < 73; i++)
+      host_write(i, levels, 32'd1000);
+    send(make(ACT_NEW, SIDE_BID, 0, 70, 32'd151, 32'd5, 32'd1001));
+    send(make(ACT_NEW, SIDE_ASK, 0, 71, 32'd799, 32'd5, 32'd1001, 1'b1));
+    drain();
+    for (int i = 70; i < 73; i++)
+      snapshot(i);
+    end_test(name, mark);
+  endtask
+
+  // start of day clears the books
+  task automatic test_start_of_day();
+    int mark;
+    begin_test("start of day", mark);
+    start_of_day();
+    send(next(ACT_NEW, SIDE_BID, 0, 20, 32'd10, 32'd1));
+    send(next(ACT_NEW, SIDE_ASK, 0, 20, 32'd20, 32'd1, 1'b1));
+    drain();
+    if (g_seq[20] != 32'd2)
+      fail("first records after start of day were not sequence 1 and 2");
+    snapshot(20);
+    snapshot(40);
+    end_test("start of day", mark);
+  endtask
+
+  // ==========================================================================
+  // Random test against the golden book
+  // ==========================================================================
+  level_t      e_row [4][2][LEVELS];
+  bit          random_done;
+  logic [31:0] e_seq [4];
+
+  function automatic int e_depth(int inst, int side);
+    int n = 0;
+    for (int j = 0; j < LEVELS; j++)
+      if (occupied(e_row[inst][side][j]))
+        n = j + 1;
+    return n;
+  endfunction
+
+  // Bids stay below 5000 and asks above it, so valid records never cross.
+  function automatic bit e_valid_record(int inst, output record_t r);
+    int side, n, k, action;
+    logic [31:0] low, high;
+    level_t row [LEVELS];
+    side   = $urandom_range(0, 1);
+    n      = e_depth(inst, side);
+    row    = e_row[inst][side];
+    action = n == 0 ? 0 : $urandom_range(0, 2);
+    k      = action == 0 ? $urandom_range(0, n < LEVELS ? n : LEVELS - 1) : $urandom_range(0, n - 1);
+    r      = '0;
+
+    // open price interval between the neighbours
+    if (side == int'(SIDE_BID)) begin
+      high = k > 0 ? row[k-1].price : 32'd5000;
+      if (action == 0)
+        low = k < n ? row[k].price : 32'd0;
+      else
+        low = k + 1 < n ? row[k+1].price : 32'd0;
+    end else begin
+      low = k > 0 ? row[k-1].price : 32'd5000;
+      if (action == 0)
+        high = k < n ? row[k].price : 32'd10000;
+      else
+        high = k + 1 < n ? row[k+1].price : 32'd10000;
+    end
+    if (action != 2 && high - low < 32'd2)
+      return 1'b0;
+
+    r = make(2'(action), 1'(side), k, inst,
+             action == 2 ? 32'd0 : low + 32'd1 + 32'($urandom_range(0, int'(high - low - 32'd2))),
+             action == 2 ? 32'd0 : 32'($urandom_range(1, 999)),
+             e_seq[inst] + 32'd1, $urandom_range(0, 7) == 0);
+
+    case (action)
+      0: begin
+        for (int j = LEVELS - 1; j > k; j--)
+          row[j] = row[j-1];
+        row[k] = '{price: r.price, size: r.size};
+      end
+      1: row[k] = '{price: r.price, size: r.size};
+      default: begin
+        for (int j = k; j < LEVELS - 1; j++)
+          row[j] = row[j+1];
+        row[LEVELS-1] = '0;
+      end
+    endcase
+    e_row[inst][side] = row;
+    e_seq[inst]++;
+    return 1'b1;
+  endfunction
+
+  function automatic record_t e_bad_record(int inst);
+    record_t r;
+    int side  = $urandom_range(0, 1);
+    int n     = e_depth(inst, side);
+    int other = e_depth(inst, 1 - side);
+    r = make(ACT_CHANGE, 1'(side), 0, inst, 32'd100, 32'd1, e_seq[inst] + 32'd1,
+             $urandom_range(0, 3) == 0);
+    case ($urandom_range(0, 5))
+      0: r.iseq = e_seq[inst] + 32'd2;
+      1: r.action = ACT_TRADE;
+      2: begin
+        r.action = ACT_NEW;
+        r.size   = 32'd0;
+      end
+      3: begin
+        r.action = n < LEVELS ? ACT_DELETE : ACT_TRADE;
+        r.level  = 4'(n < LEVELS ? n : 0);
+      end
+      4: begin
+        r.action = ACT_NEW;
+        r.level  = 4'(n < LEVELS - 1 ? n + 1 : 1);
+        r.price  = n < LEVELS - 1 ? 32'd4000 : e_row[inst][side][0].price;
+      end
+      default: begin
+        r.action = other > 0 ? ACT_NEW : ACT_TRADE;
+        r.level  = 4'd0;
+        r.price  = side == int'(SIDE_BID)
+                   ? e_row[inst][1][0].price + 32'($urandom_range(0, 100))
+                   : e_row[inst][0][0].price - 32'($urandom_range(0, int'(e_row[inst][0][0].price) - 1));
+      end
+    endcase
+    e_seq[inst] = r.iseq;
+    return r;
+  endfunction
+
+  function automatic void e_levels(int inst, output level_t levels [32]);
+    for (int i = 0; i < 32; i++)
+      levels[i] = e_row[inst][i / LEVELS][i % LEVELS];
+  endfunction
+
+  task automatic test_random(int records);
+    int mark;
+    int inst;
+    record_t r;
+    level_t levels [32];
+    begin_test("random against the golden book", mark);
+
+    // fresh engine books at S, two of them close to the wrap
+    for (int i = 0; i < 4; i++) begin
+      for (int s = 0; s < 2; s++)
+        for (int j = 0; j < LEVELS; j++)
+          e_row[i][s][j] = '0;
+      e_seq[i] = i < 2 ? 32'hFFFF_FF00 + 32'(i * 64) : 32'd100 * 32'(i);
+      e_levels(i, levels);
+      host_write(80 + i, levels, e_seq[i]);
+    end
+
+    random_done = 1'b0;
+    fork
+      begin
+        for (int n = 0; n < records; n++) begin
+          inst = $urandom_range(0, 3);
+          if (g_quarantined[80 + inst] && $urandom_range(0, 5) == 0) begin
+            e_levels(inst, levels);
+            if (g_dropped_valid[80 + inst] && $urandom_range(0, 2) == 0)
+              host_write(80 + inst, levels, g_dropped[80 + inst] - 32'd1);
+            host_write(80 + inst, levels, e_seq[inst]);
+            // replays at or below S
+            if ($urandom_range(0, 1) == 0)
+              send(make(ACT_DELETE, SIDE_BID, 0, 80 + inst, 32'd0, 32'd0,
+                        e_seq[inst] - 32'($urandom_range(0, 3)), 1'b1));
+          end
+          if ($urandom_range(0, 14) == 0)
+            r = e_bad_record(inst);
+          else if (!e_valid_record(inst, r))
+            continue;
+          r.instrument = 8'(80 + inst);
+          send(r);
+          if ($urandom_range(0, 9) == 0)
+            repeat ($urandom_range(1, 24)) @(negedge clk);
+        end
+        random_done = 1'b1;
+      end
+      begin
+        while (!random_done) begin
+          repeat ($urandom_range(10, 300)) @(negedge clk);
+          if (!random_done)
+            snapshot(80 + $urandom_range(0, 4));
+        end
+      end
+      begin
+        while (!random_done) begin
+          @(negedge clk);
+          ev_ready = $urandom_range(0, 3) != 0;
+        end
+      end
+    join
+    ev_ready = 1'b1;
+    drain();
+    for (int i = 0; i < 4; i++)
+      snapshot(80 + i);
+    $display("  %0d accepted, %0d rejected, %0d dropped", g_accepted, g_rejected, g_drops);
+    end_test("random against the golden book", mark);
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+  initial begin
+    int records;
+    string trace_name;
+    records = 4000;
+    void'($value$plusargs("records=%d", records));
+    if ($value$plusargs("trace=%s", trace_name)) begin
+      trace    = $fopen(trace_name, "w");
+      trace_on = trace != 0;
+      if (trace_on)
+        $fdisplay(trace, "X");
+    end
+    g_clear();
+    g_last_cseq  = 64'd0;
+    g_cseq_known = 1'b1;
+    g_reset();
+    repeat (4) @(negedge clk);
+    core_rst = 1'b0;
+    while (dut.mode != 2'd1)
+      @(negedge clk);
+    drain();
+
+    // the book starts quarantined after power-on; start of day opens it
+    start_of_day();
+
+    test_reasons();
+    test_reason_order();
+    test_cross_after_opposite();
+    test_encoder_stall();
+    test_same_instrument_burst();
+    test_full_side_cross();
+    test_beyond_empty();
+    test_resync_wrap();
+    test_snapshot_burst();
+    test_record_against_host();
+    test_start_of_day();
+    test_random(records);
+    test_reset(1'b0);
+    test_reset(1'b1);
+
+    $display("checked %0d events, %0d reject entries, %0d snapshots, %0d host replies",
+             events_checked, rejects_checked, snaps_checked, done_count);
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #50ms;
+    $display("time limit reached");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule
