@@ -153,7 +153,11 @@ module tb_validator;
 
   // Channel or core reset. Operations still in the pipeline may or may not
   // have written, so their instruments are marked uncertain until resynced.
-  function automatic void g_reset();
+  // Counters are kept through a channel reset, where each operation still in
+  // flight may or may not have counted, and cleared by a core reset.
+  int count_slack = 0;
+
+  function automatic void g_reset(bit core);
     event_t status;
     for (int i = 0; i < INSTRUMENTS; i++)
       g_quarantine(i, REASON_CHANNEL);
@@ -161,9 +165,14 @@ module tb_validator;
       g_uncertain[recent_instrument[k]] = 1'b1;
     if (recent_instrument.size() != 0)
       g_cseq_known = 1'b0;
-    g_accepted = 0;
-    g_rejected = 0;
-    g_drops    = 0;
+    if (core) begin
+      g_accepted  = 0;
+      g_rejected  = 0;
+      g_drops     = 0;
+      count_slack = 0;
+    end else begin
+      count_slack += recent_instrument.size();
+    end
     expect_events.delete();
     expect_rejects.delete();
     expect_replies.delete();
@@ -582,7 +591,7 @@ module tb_validator;
 
   task automatic pulse_reset(bit core);
     @(negedge clk);
-    g_reset();
+    g_reset(core);
     if (core)
       core_rst = 1'b1;
     else
@@ -622,11 +631,19 @@ module tb_validator;
                      expect_events.size(), expect_rejects.size(), expect_replies.size()));
   endtask
 
+  function automatic bit near(input logic [31:0] got, input int want);
+    int difference;
+    difference = int'(got) - want;
+    return difference <= count_slack && difference >= -count_slack;
+  endfunction
+
   task automatic check_counters();
-    if (cnt_accepted != 32'(g_accepted) || cnt_rejected != 32'(g_rejected) ||
-        cnt_dropped != 32'(g_drops))
-      fail($sformatf("counters %0d %0d %0d, expected %0d %0d %0d", cnt_accepted,
-                     cnt_rejected, cnt_dropped, g_accepted, g_rejected, g_drops));
+    if (!near(cnt_accepted, g_accepted) || !near(cnt_rejected, g_rejected) ||
+        !near(cnt_dropped, g_drops) ||
+        (int'(cnt_accepted) + int'(cnt_rejected) + int'(cnt_dropped)) -
+        (g_accepted + g_rejected + g_drops) > count_slack)
+      fail($sformatf("counters %0d %0d %0d, expected %0d %0d %0d (slack %0d)", cnt_accepted,
+                     cnt_rejected, cnt_dropped, g_accepted, g_rejected, g_drops, count_slack));
   endtask
 
   // ==========================================================================
@@ -1261,7 +1278,7 @@ module tb_validator;
     g_clear();
     g_last_cseq  = 64'd0;
     g_cseq_known = 1'b1;
-    g_reset();
+    g_reset(1'b1);
     repeat (4) @(negedge clk);
     core_rst = 1'b0;
     while (dut.mode != 2'd1)
