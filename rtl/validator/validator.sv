@@ -176,7 +176,6 @@ module validator
   logic        host_refuse_c5;
 
   // decision, cycle 6
-  row_t        row_c6;
   shape_t      shape_c6 [LEVELS];
   table_t      table_c6;
   table_t      table_next;
@@ -514,8 +513,14 @@ module validator
     dropped_ahead = op_q[4].iseq - table_checked.dropped;
   end
 
+  // Records issue at least eight cycles apart, so the checked row is held
+  // here from cycle 5 through the shift in cycle 6 instead of being copied
+  // into a second 1,040-bit register.
+  always_ff @(posedge clk)
+    if (kind_q[4] == OP_RECORD)
+      row_c5 <= row_checked;
+
   always_ff @(posedge clk) begin
-    row_c5      <= row_checked;
     opposite_occupied_c5 <= opposite_checked.occupied;
     table_c5    <= table_checked;
 
@@ -590,7 +595,6 @@ module validator
   // Only the outcome is decided in cycle 5. The event, the table update, the
   // reject entry and the shift selects are formed from it in cycle 6.
   always_ff @(posedge clk) begin
-    row_c6           <= row_c5;
     shape_c6         <= shape_c5;
     table_c6         <= table_c5;
     accept_c6        <= accept;
@@ -655,10 +659,10 @@ module validator
   logic   [LEVELS-1:0] occupied_prev, occupied_next;
   shape_t              select_c6 [LEVELS];
 
-  assign level_prev    = {row_c6.level[LEVELS-2:0], level_t'('0)};
-  assign level_next    = {level_t'('0), row_c6.level[LEVELS-1:1]};
-  assign occupied_prev = {row_c6.occupied[LEVELS-2:0], 1'b0};
-  assign occupied_next = {1'b0, row_c6.occupied[LEVELS-1:1]};
+  assign level_prev    = {row_c5.level[LEVELS-2:0], level_t'('0)};
+  assign level_next    = {level_t'('0), row_c5.level[LEVELS-1:1]};
+  assign occupied_prev = {row_c5.occupied[LEVELS-2:0], 1'b0};
+  assign occupied_next = {1'b0, row_c5.occupied[LEVELS-1:1]};
 
   always_comb
     for (int j = 0; j < LEVELS; j++)
@@ -680,8 +684,8 @@ module validator
           row_c7.occupied[j] <= 1'b1;
         end
         default: begin
-          row_c7.level[j]    <= row_c6.level[j];
-          row_c7.occupied[j] <= row_c6.occupied[j];
+          row_c7.level[j]    <= row_c5.level[j];
+          row_c7.occupied[j] <= row_c5.occupied[j];
         end
       endcase
     table_c7 <= table_next;
