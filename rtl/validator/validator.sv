@@ -714,12 +714,12 @@ module validator
       write_summary <= '{occupied: row_c7.occupied[0], price: row_c7.level[0].price};
       write_table   <= table_c7;
     end else if (write_bid) begin
-      write_row     <= stage_row[0];
-      write_summary <= '{occupied: stage_row[0].occupied[0], price: stage_row[0].level[0].price};
+      write_row     <= staged(stage_row[0]);
+      write_summary <= '{occupied: stage_row[0].occupied[0], price: staged(stage_row[0]).level[0].price};
       write_table   <= '{seq: pub_seq, state: STATE_RESYNCED, dropped: 32'd0};
     end else if (write_ask) begin
-      write_row     <= stage_row[1];
-      write_summary <= '{occupied: stage_row[1].occupied[0], price: stage_row[1].level[0].price};
+      write_row     <= staged(stage_row[1]);
+      write_summary <= '{occupied: stage_row[1].occupied[0], price: staged(stage_row[1]).level[0].price};
     end
   end
 
@@ -767,16 +767,27 @@ module validator
   assign stage_open  = mode != MODE_RESET_SWEEP && !host_busy;
   assign stage_clear = mode == MODE_RESET_SWEEP || hw_done;
 
+  // Only the occupied flags are cleared. The level words keep no clear and
+  // are masked by their flags when a host write takes them, which leaves the
+  // 2,048 data flops with a clock enable alone and eases their packing.
   always_ff @(posedge clk)
     for (int s = 0; s < 2; s++)
-      for (int j = 0; j < LEVELS; j++)
-        if (stage_clear) begin
-          stage_row[s].level[j]    <= '0;
+      for (int j = 0; j < LEVELS; j++) begin
+        if (stage_clear)
           stage_row[s].occupied[j] <= 1'b0;
-        end else if (stage_open && hw_stage_we && hw_stage_index == 5'(s * LEVELS + j)) begin
-          stage_row[s].level[j]    <= hw_stage_level;
+        else if (stage_open && hw_stage_we && hw_stage_index == 5'(s * LEVELS + j))
           stage_row[s].occupied[j] <= hw_stage_level.size != 32'd0;
-        end
+        if (stage_open && hw_stage_we && hw_stage_index == 5'(s * LEVELS + j))
+          stage_row[s].level[j] <= hw_stage_level;
+      end
+
+  function automatic row_t staged(input row_t row);
+    row_t masked;
+    masked = row;
+    for (int j = 0; j < LEVELS; j++)
+      if (!row.occupied[j]) masked.level[j] = '0;
+    return masked;
+  endfunction
 
   always_ff @(posedge clk)
     if (stage_open && hw_stage_we)

@@ -91,3 +91,42 @@ of the die, with its block RAMs (pink) along one EBR row.
 The run was made on an uncommitted work tree. The out-of-context clock runs
 on general routing, so its skew differs from the image, where the core clock
 is on a primary network. Hold margins are not reported by the tool.
+
+7. Later Runs
+=============
+
+The run above timed an early version. The validator was then changed step
+by step, each step taken from the worst path of the run before it, and run
+alone out of context with the same options (``--freq 120 --placer
+static``). The table gives each step.
+
+=====  =============================================  ==================  =========================================
+Run    Change                                         Fmax MHz (seed)     Worst path
+=====  =============================================  ==================  =========================================
+v1     first version                                  91.47 (1)           cycle-5 compare, accept, wide fan-out
+v2     decision registered alone, tables in           103.57 (1)          issue ready chain
+       distributed RAM
+v3     tables in 2 EBRs                               105.02 (1)          issue logic, resync publication
+v5     flat issue logic, registered publication       109.58 (1)          crossed-book compare to reason
+v8     most checks moved into cycle 4                 117.44 (1),         level decode to neighbour pick
+                                                      116.01 (2)
+v9     level decode moved to cycle 2                  126.87 (1),         price-order compare to accept
+                                                      127.08 (3),
+                                                      99.51 (2, still
+                                                      routing)
+final  v9 less unused stage registers                 122.94 (1),         price-order compare to reject
+                                                      slack +0.199 ns
+=====  =============================================  ==================  =========================================
+
+The final version meets the 120 MHz target on seed 1, the only seed run on
+it. Its worst path is 8.13 ns, 2.02 ns of logic and 6.12 ns of routing, from
+the 32-bit price compare against the picked neighbour in cycle 5 through the
+reason priority to the decision register. It uses 10,700 LUT4, 206 CCU2C,
+63 distributed-RAM cells, 14,760 flip-flops and 32 EBRs. The target is met
+on one seed only, and v9 shows that another seed can fall to about 100 MHz,
+so the margin depends on placement.
+
+After this run the cycle-6 copy of the checked row was removed (1,040
+flip-flops), because records issue at least eight cycles apart and the
+cycle-5 register can hold the row through the shift. That version passes the
+unit test and has not been timed alone.
