@@ -10,8 +10,8 @@ CELLS_BB       := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 CELLS_SIM      := $(shell yosys-config --datdir)/ecp5/cells_sim.v
 PNR_OPTIONS    := $(DEVICE) --placer static
 SLANG_OPTIONS  ?=
-NETLIST_SMOKE  ?=
-FOUR_STATE     ?=
+NETLIST_SMOKE  ?= $(MAKE) -C tb/netlist smoke IMAGE=full BUILD=$(abspath $(BUILD))/netlist
+FOUR_STATE     ?= $(MAKE) -C tb/netlist four-state BUILD=$(abspath $(BUILD))/netlist
 SUBMAKE        := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: pnr-full-signoff flow-synth-validator flow-synth-pass flow-synth-full \

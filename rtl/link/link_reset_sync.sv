@@ -8,7 +8,11 @@ module link_reset_sync (
   output logic rst
 );
 
-  (* async_reg = "true" *) logic [1:0] stages;
+  // The configuration value is the asserted state, so the domain starts in
+  // reset even before its asynchronous request is seen.
+  /* verilator lint_off PROCASSINIT */
+  (* async_reg = "true" *) logic [1:0] stages = 2'b11;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk or posedge async_rst)
     if (async_rst) stages <= 2'b11;

@@ -10,7 +10,11 @@ module reset_sync #(
   output logic sync_reset
 );
 
-  logic [STAGES-1:0] chain;
+  // The configuration value is the asserted state, so a domain starts in
+  // reset even before its asynchronous request is seen.
+  /* verilator lint_off PROCASSINIT */
+  logic [STAGES-1:0] chain = '1;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk or posedge async_reset)
     if (async_reset) chain <= '1;

@@ -272,9 +272,18 @@ module feed_packer
     end
 
   // The Gray count follows the descriptor write by one cycle, so the entry is
-  // settled before the reader can see it.
+  // settled before the reader can see it. The count keeps no reset, so both
+  // sides agree through the flush handshake, and it holds until the packer
+  // has left reset so that nothing is counted before the packer state is
+  // known.
+  logic counting;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) counting <= 1'b0;
+    else     counting <= 1'b1;
+
   always_ff @(posedge clk) begin
-    write_count  <= write_count_next;
+    if (counting) write_count <= write_count_next;
     write_gray_q <= bin2gray4(write_count);
   end
 

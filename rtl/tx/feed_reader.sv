@@ -206,8 +206,16 @@ module feed_reader
   assign flush_load  = (phase == PHASE_IDLE) && flush_sync && !skip;
   assign retire_next = flush_load ? write_count : retire + {3'd0, retire_now};
 
+  // held until the sequencer has left reset, so nothing is retired before its
+  // state is known
+  logic retiring;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) retiring <= 1'b0;
+    else     retiring <= 1'b1;
+
   always_ff @(posedge clk) begin
-    retire        <= retire_next;
+    if (retiring) retire <= retire_next;
     retire_gray_q <= bin2gray4(retire);
   end
 

@@ -715,11 +715,13 @@ module validator
       write_table   <= table_c7;
     end else if (write_bid) begin
       write_row     <= staged(stage_row[0]);
-      write_summary <= '{occupied: stage_row[0].occupied[0], price: staged(stage_row[0]).level[0].price};
+      write_summary <= '{occupied: stage_row[0].occupied[0],
+                         price: stage_row[0].occupied[0] ? stage_row[0].level[0].price : 32'd0};
       write_table   <= '{seq: pub_seq, state: STATE_RESYNCED, dropped: 32'd0};
     end else if (write_ask) begin
       write_row     <= staged(stage_row[1]);
-      write_summary <= '{occupied: stage_row[1].occupied[0], price: staged(stage_row[1]).level[0].price};
+      write_summary <= '{occupied: stage_row[1].occupied[0],
+                         price: stage_row[1].occupied[0] ? stage_row[1].level[0].price : 32'd0};
     end
   end
 
