@@ -48,7 +48,7 @@ Every attempt failed in placement, as below.
 Netlist  Placer and options           Result
 =======  ===========================  ========================================================
 first    static                       still in strict legalisation of 96,066 cells after
-                                      more than 2 hours, stopped with the session
+                                      more than 2 hours, not finished
 first    heap                         no legal placement for a validator staging flip-flop
                                       after 10,001 attempts
 first    heap, placement timeout      the same cell, the same error

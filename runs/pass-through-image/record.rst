@@ -216,7 +216,7 @@ The image uses 23,417 LUT4, 17,037 flip-flops and 17 EBRs.
 
 The seed 1 configuration was packed by ``ecppack --compress`` into a
 705,252-byte bitstream in a separate seed 1 run of the same RTL
-(``build/lead/pass5``), because the release target packs only after the
+(a scratch build folder), because the release target packs only after the
 crossing check. The crossing check of this run first failed on the table,
 not on a delay: the clock plan's crossing table was rewritten while the run
 was made and no longer matched the flop patterns in flow/crossings.txt. With

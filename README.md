@@ -41,7 +41,7 @@ The repository is laid out as below.
 | tb/ | Verilator testbenches, one folder per unit and tb/top |
 | tests/ | pytest tests, generated cases (tests/cases) and the mutation table |
 | models/ | Murphi models, run by `make model` |
-| flow/, scripts/ | flow helpers, pin check, mutation runner, report scripts |
+| flow/, scripts/ | flow scripts, pin check, mutation runner, report scripts |
 | runs/ | short records of the runs that decided something |
 
 ## 3. Use
@@ -75,7 +75,7 @@ The items below are met.
 | Item | Figure | Run |
 |---|---|---|
 | Pin, bank and clock plan | 2,243 checks of the LPF, device options and documents against the Trellis package database pass; each of 10 bad inputs fails | `scripts/check_pins.py`, tests/test_check_pins.py |
-| Pass-through image | every clock met on seeds 1 to 4, core_clk 95.02 MHz on seed 1 (worst slack +0.33 ns on seed 4), no hold violation, packed | `make pnr-pass`, RTL of commit a17e0ad, runs/pass-through-image |
+| Pass-through image | every clock met on seeds 1 to 4, core_clk 95.02 MHz on seed 1 (worst slack +0.33 ns on seed 4), no hold violation, packed | `make pnr-pass`, RTL of commit a17e0ad, runs/pass-through-image; CI places, routes and packs it again on seed 1 without an allow-fail option |
 | Clock-domain crossings | every crossing of the clock plan found and within its bound, worst 2.25 ns against 8.0 ns | `scripts/crossing_check.py` on seed 1 of the pass-through run |
 | Link receiver alone | word clock 211 to 226 MHz (target 200), core clock 159 to 183 MHz (target 120), seeds 1 to 4 | `make -C tb/link timing` |
 | Feed pair alone | core 137.7 MHz (120), tx 175.0 MHz (167), seeds 1 and 2 | tb/tx/ooc.sh |
@@ -98,9 +98,9 @@ The items below are open.
 |---|---|---|
 | Validator alone on four seeds | 122.94 MHz on seed 1 only; an earlier version reached 127 MHz on seeds 1 and 3 and about 100 MHz on seed 2 | routing, 6.1 ns of the 8.1 ns worst path, from the 32-bit price compare through the reason priority; the two later flip-flop reductions have not been timed alone |
 | Full image placed and routed | not placed: 75 % of the logic cells and 72 % of the flip-flops; the heap placer finds no legal place for some flip-flops and the static placer did not finish legalising in over an hour | validator size (about 11,600 LUT positions and 13,700 flip-flops each against 5,500 LUTs estimated); runs/full-image lists the attempts and the next reductions |
-| Full image signed off on four seeds | not run | the full image does not yet meet its clocks |
-| Netlist smoke test and four-state run | NETLIST_FIGURE | release checks, outside CI |
-| Trade entries (third delivery) | not started | |
+| Full image signed off on four seeds | not run | the full image does not yet place |
+| Netlist smoke test and four-state run | pass-through image: smoke test passes on the gate netlist (three probe-based checks left out), four-state run shows no unknown control output in 21 us; full image: smoke build not finished in an hour, four-state run does not compile in Icarus | release checks outside CI (tb/netlist); Icarus 13 does not accept three constructs of the validator |
+| Trade entries and their template | not started | planned as a later addition to the validator and encoder |
 
 
 ## 5. Known issues
@@ -154,6 +154,11 @@ a weakness found by a probe or by reading the design.
     management receive buffer, the snapshot walk's start before the host
     enables it, and the items listed as planned in the Design Review.
 13. The netlist smoke test and the four-state run are release checks outside
-    CI (NETLIST_NOTE).
-14. Trade entries, the third delivery, are not started.
+    CI. On the pass-through image both pass (tb/netlist). The smoke test
+    leaves out the record-delivery, FIFO-count and entry-during-reset checks,
+    whose probes the flattened netlist cannot supply. The full image's smoke
+    build did not finish in an hour, and its four-state run does not compile
+    in Icarus 13 because of three constructs in the validator, so `make
+    release` fails at that step.
+14. Trade entries and their template are not started.
 
