@@ -38,15 +38,15 @@ work tree.
 =========================  ====================================================
 Run                        Result
 =========================  ====================================================
-top-level short set        ``make -C tb/top test``, both images, 28 runs
-                           passed and 1 failed (channel_reset)
+top-level short set        ``make -C tb/top test``, both images, 29 runs
+                           passed and 0 failed
 top-level long set         long_rate, long_link_burst and long_random, figures
                            in the Interface Budgets
 link unit test             tb/link, 24 passed, 0 failed
 validator unit test        tb/validator, 14 passed, 0 failed
 transmit unit test         tb/tx, 15 passed, 0 failed
 feed unit test             tb/feed, 62,143 checks passed, 0 failed
-management unit test       tb/mgmt smoke test, 22 passed, 0 failed
+management unit test       tb/mgmt smoke test, 23 passed, 0 failed
 pytest                     ``python3 -m pytest``, 340 passed
 model checks               ``make model``, both models no error, all 11
                            variants caught (run record Model Checks)
@@ -247,10 +247,8 @@ specifications.
      - serious
      - A channel reset quarantines every instrument of the channel and
        publishes one all-quarantined status entry (FS 4.3, 8.3).
-     - Top-level short set, channel_reset, which fails on the validator
-       counters (B4). The same reset in the pass-through image,
-       pass_channel_reset, passed.
-     - failing
+     - Top-level short set, channel_reset and pass_channel_reset.
+     - passed
    * - S3
      - The bid side holds only level 1 at 100 and the best ask is 105. A new
        bid at level 3 with price 102 has no occupied neighbour and does not
@@ -482,8 +480,8 @@ described in the planigale-mdp Protocol Models, section 5.
      - Allowed. It never leaves a gap, and the quarantine of every instrument
        drops the repeats (FS 3.5).
      - Model checks, link model (order property with rejoin repeats). Top-
-       level short set, channel_reset, which fails on B4.
-     - failing
+       level short set, channel_reset.
+     - passed
    * - M8
      - A marker in an open epoch is unexpected at the word domain and at the
        core.
@@ -549,11 +547,11 @@ except in B4, where the RTL is to change.
        dropped counts.
      - moderate
      - The counters are kept through a channel reset and cleared by a core
-       reset (FS 8.3, IS 2.3). The link receiver does this. The validator
-       is being changed.
-     - Top-level short set, channel_reset: channel 1 counts [8, 0, 4]
-       against [44, 0, 12] expected.
-     - failing
+       reset (FS 8.3, IS 2.3), in the link receiver and the validator.
+     - Top-level short set, channel_reset, which first failed with channel 1
+       counts [8, 0, 4] against [44, 0, 12], then passed after the fix.
+       Validator unit test, channel reset mid-traffic.
+     - passed
    * - B5
      - The specification ran the snapshot walk from reset, while the
        snapshot enable bit resets to 0.
@@ -596,18 +594,23 @@ except in B4, where the RTL is to change.
        so a read while a PLL gains or loses lock captures a changing bit in
        a core flop.
      - moderate
-     - None in the RTL yet. The bits are status only and the resets take the
-       lock through their own synchronizers (CP 4).
-     - None.
-     - planned
+     - Each lock bit now reaches STATUS through a two-flop synchronizer in
+       the clock and reset unit (CP 4).
+     - Lint and synthesis of the full image; no test reads STATUS while a
+       PLL changes lock.
+     - in place
    * - B10
      - Synthesis of the full image warns that the channel reset input of the
        snapshot publisher is used but has no driver. If that holds in the
        netlist, a snapshot cut by a channel reset waits for ever.
      - serious
-     - To be checked in the netlist and fixed in the top level.
-     - The netlist smoke test of the full image, not yet run.
-     - planned
+     - The warning came from a synthesis run before the top level connected
+       the input. The top level now drives it from the three channel
+       resets, and the full-image synthesis (runs/full-image) gives no
+       such warning.
+     - Full-image synthesis log. Top-level short set, channel_reset, with
+       the snapshot walk running.
+     - passed
    * - B11
      - After a core reset pair 3 restarts its packet sequence at zero with a
        Snapshot entry, not with an all-quarantined status entry, so a member
@@ -693,9 +696,9 @@ The findings stand as below.
 ==========  =====  ==============================================================
 Status      Count  Findings
 ==========  =====  ==============================================================
-passed      27     R1 to R11, S1, S3 to S6, D1, D3 to D5, D7, D8, M5, B1, B3,
-                   B6, B8
-in place    0
-planned     13     R12, R13, D2, D6, M3, M4, M8, B2, B5, B7, B9, B10, B11
-failing     3      S2, M7, B4
+passed      31     R1 to R11, S1 to S6, D1, D3 to D5, D7, D8, M5, M7, B1, B3,
+                   B4, B6, B8, B10
+in place    1      B9
+planned     11     R12, R13, D2, D6, M3, M4, M8, B2, B5, B7, B11
+failing     0
 ==========  =====  ==============================================================
