@@ -193,15 +193,18 @@ rej                out   reject_t     reject-log entry (Functional
 snap_req_valid,    in,   1            snapshot request for snap_instrument
 snap_req_ready     out
 snap_instrument    in    8            instrument to capture, shared
-snap_done          out   1            one-cycle pulse, capture register filled
+snap_done          out   1            one-cycle pulse, both rows loaded
 snap_iseq          out   32           last applied instrument sequence
 snap_cseq          out   64           last accepted channel sequence
 snap_status        out   4            0 good or 1 quarantined
-snap_rd_index      in    5            0 to 15 bid levels 1 to 16, 16 to 31 ask
-                                      levels 1 to 16, shared
-snap_rd_level      out   level_t      level of snap_rd_index, one cycle later
+snap_row           out   row_t        row read for the snapshot, valid with
+                                      snap_row_load
+snap_row_load      out   2            bit 0 loads the bid row, two cycles
+                                      before snap_done, bit 1 the ask row,
+                                      one cycle before
 hw_stage_we        in    1            writes hw_stage_level at hw_stage_index
-hw_stage_index     in    5            coded as snap_rd_index, shared
+hw_stage_index     in    5            0 to 15 bid levels 1 to 16, 16 to 31 ask
+                                      levels 1 to 16, shared
 hw_stage_level     in    level_t      staged level, size zero when empty
 hw_req_valid,      in,   1            host write request
 hw_req_ready       out
@@ -220,9 +223,12 @@ cnt_dropped        out   32           records dropped, wrapping
 
 The rules below apply at these ports.
 
-* snap_iseq, snap_cseq, snap_status and the capture register hold from
-  snap_done until the next snapshot request is taken. The publisher sends a
-  new request only after it has read the capture.
+* The capture register is in the snapshot publisher, which loads it from
+  snap_row of the channel it serves at each snap_row_load. snap_row carries
+  other rows between the strobes.
+* snap_iseq, snap_cseq and snap_status hold from snap_done until the next
+  snapshot request is taken. The publisher sends a new request only after it
+  has read the capture.
 * The staged levels must not change from the cycle hw_req_valid rises until
   hw_done. hw_accepted, hw_highest_dropped and hw_dropped_valid are valid in
   the hw_done cycle and hold until the next request is taken.

@@ -529,7 +529,9 @@ Cycle  Record
 ====== ========================================================================
 
 A snapshot reads the bid row at cycle 1 and the ask row at cycle 2, with the
-tables, into a 2,048-bit capture register. A host write reads the tables at
+tables, and hands each row to the snapshot publisher as it passes the check
+stage. The publisher keeps one 2,048-bit capture register for the three
+channels, because it serves one channel at a time. A host write reads the tables at
 cycle 1 for the refusal test and writes the bid row and summary at cycle 9
 and the ask row and summary at cycle 10, with the tables at cycle 9.
 
@@ -948,8 +950,8 @@ engine has not acted on (section 3.5). The counters of the link and the
 validator, the books, the sequences and the last accepted channel sequence
 of section 4.1 are kept.
 
-A snapshot of the channel that has not filled its capture register when the
-reset asserts is skipped, and so is an instrument of the channel whose turn
+A snapshot of the channel whose rows have not both reached the capture
+register when the reset asserts is skipped, and so is an instrument of the channel whose turn
 comes during the reset. The snapshot publisher and pair 3 are not reset.
 
 8.4 Core reset

@@ -141,6 +141,14 @@ package mdp_pkg;
   } level_t;
 
   // ==========================================================================
+  // Side row of a book: occupied flags and levels, level 0 at the touch
+  // ==========================================================================
+  typedef struct packed {
+    logic [LEVELS-1:0]   occupied;
+    level_t [LEVELS-1:0] level;
+  } row_t;
+
+  // ==========================================================================
   // Link status, link receiver to register bank (core domain)
   // ==========================================================================
   typedef struct packed {

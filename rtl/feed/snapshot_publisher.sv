@@ -19,8 +19,8 @@ module snapshot_publisher
   input  logic [31:0] snap_iseq [3],
   input  logic [63:0] snap_cseq [3],
   input  logic [3:0]  snap_status [3],
-  output logic [4:0]  snap_rd_index,
-  input  level_t      snap_rd_level [3],
+  input  row_t        snap_row [3],
+  input  logic [1:0]  snap_row_load [3],
 
   output logic        ent_valid,
   input  logic        ent_ready,
@@ -50,35 +50,51 @@ module snapshot_publisher
   } state_t;
 
   // ==========================================================================
-  // Walk position and capture read
+  // Walk position and capture register
   // ==========================================================================
-  state_t        state;
-  logic [1:0]    channel;
-  logic [3:0]    step;
-  logic [5:0]    scan_count;
-  logic          scan_valid;
-  logic          scan_ask;
-  logic [4:0]    remaining;
-  logic [31:0]   base;
-  field_source_t source;
+  state_t              state;
+  logic [1:0]          channel;
+  logic [3:0]          step;
+  logic [5:0]          scan_count;
+  logic                scan_valid;
+  logic                scan_ask;
+  logic [4:0]          remaining;
+  logic [31:0]         base;
+  field_source_t       source;
 
-  level_t        level;
-  logic          channel_reset;
-  logic          done;
-  logic          request_ready;
+  logic [4:0]          read_index;
+  level_t              level;
+  level_t [LEVELS-1:0] capture [2];
+  level_t [LEVELS-1:0] row_levels;
+  logic [1:0]          row_load;
+  logic                channel_reset;
+  logic                done;
+  logic                request_ready;
 
   always_comb begin
-    level         = snap_rd_level[0];
+    row_levels    = snap_row[0].level;
+    row_load      = snap_row_load[0];
     channel_reset = chan_rst[0];
     done          = snap_done[0];
     request_ready = snap_req_ready[0];
     for (int c = 1; c < 3; c++)
       if (channel == 2'(c)) begin
-        level         = snap_rd_level[c];
+        row_levels    = snap_row[c].level;
+        row_load      = snap_row_load[c];
         channel_reset = chan_rst[c];
         done          = snap_done[c];
         request_ready = snap_req_ready[c];
       end
+  end
+
+  // Only the channel in hand can load, because it alone has a request
+  // outstanding. The levels are data without reset, so a channel reset
+  // after snap_done leaves them for the entry in progress.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++)
+      if (row_load[s])
+        capture[s] <= row_levels;
+    level <= capture[read_index[4]][read_index[3:0]];
   end
 
   // ==========================================================================
@@ -121,7 +137,7 @@ module snapshot_publisher
       state           <= IDLE;
       channel         <= 2'd0;
       snap_instrument <= 8'd0;
-      snap_rd_index   <= 5'd0;
+      read_index      <= 5'd0;
       for (int c = 0; c < 3; c++)
         snap_req_valid[c] <= 1'b0;
       step            <= 4'd0;
@@ -163,18 +179,18 @@ module snapshot_publisher
           if (channel_reset)
             state <= NEXT;
           else if (done) begin
-            scan_count    <= 6'd0;
-            scan_valid    <= 1'b0;
-            snap_rd_index <= 5'd0;
-            state         <= SCAN;
+            scan_count <= 6'd0;
+            scan_valid <= 1'b0;
+            read_index <= 5'd0;
+            state      <= SCAN;
           end
 
         // count occupied levels of each side, one read a cycle
         SCAN: begin
-          scan_count    <= scan_count + 6'd1;
-          scan_valid    <= scan_count < 6'd32;
-          scan_ask      <= snap_rd_index[4];
-          snap_rd_index <= snap_rd_index + 5'd1;
+          scan_count <= scan_count + 6'd1;
+          scan_valid <= scan_count < 6'd32;
+          scan_ask   <= read_index[4];
+          read_index <= read_index + 5'd1;
           if (scan_count == 6'd32) begin
             step  <= 4'd0;
             base  <= 32'd0;
@@ -189,10 +205,10 @@ module snapshot_publisher
             token_finish <= 1'b0;
             step         <= step + 4'd1;
             if (step == last_step) begin
-              snap_rd_index <= 5'd0;
-              ask_side      <= 1'b0;
-              remaining     <= source.bid_count;
-              state         <= LEVEL_ADDRESS;
+              read_index <= 5'd0;
+              ask_side   <= 1'b0;
+              remaining  <= source.bid_count;
+              state      <= LEVEL_ADDRESS;
             end
           end
 
@@ -202,11 +218,11 @@ module snapshot_publisher
         LEVEL_ADDRESS:
           if (remaining == 5'd0) begin
             if (!ask_side) begin
-              step          <= 4'd0;
-              snap_rd_index <= 5'd16;
-              ask_side      <= 1'b1;
-              remaining     <= source.ask_count;
-              state         <= ASK_LENGTH;
+              step       <= 4'd0;
+              read_index <= 5'd16;
+              ask_side   <= 1'b1;
+              remaining  <= source.ask_count;
+              state      <= ASK_LENGTH;
             end else
               state <= FINISH;
           end else
@@ -219,10 +235,10 @@ module snapshot_publisher
             step         <= 4'd0;
             state        <= LEVEL_EMIT;
           end else begin
-            snap_rd_index <= snap_rd_index + 5'd1;
-            if (snap_rd_index[3:0] == 4'hF)
+            read_index <= read_index + 5'd1;
+            if (read_index[3:0] == 4'hF)
               remaining <= 5'd0;
-            state         <= LEVEL_ADDRESS;
+            state      <= LEVEL_ADDRESS;
           end
 
         LEVEL_EMIT:
@@ -232,10 +248,10 @@ module snapshot_publisher
             token_finish <= 1'b0;
             step         <= step + 4'd1;
             if (step == last_step) begin
-              snap_rd_index <= snap_rd_index + 5'd1;
-              if (snap_rd_index[3:0] == 4'hF)
+              read_index <= read_index + 5'd1;
+              if (read_index[3:0] == 4'hF)
                 remaining <= 5'd0;
-              state         <= LEVEL_ADDRESS;
+              state      <= LEVEL_ADDRESS;
             end
           end
 

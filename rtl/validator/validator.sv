@@ -29,8 +29,8 @@ module validator
   output logic [31:0] snap_iseq,
   output logic [63:0] snap_cseq,
   output logic [3:0]  snap_status,
-  input  logic [4:0]  snap_rd_index,
-  output level_t      snap_rd_level,
+  output row_t        snap_row,
+  output logic [1:0]  snap_row_load,
 
   input  logic        hw_stage_we,
   input  logic [4:0]  hw_stage_index,
@@ -55,11 +55,6 @@ module validator
   // ==========================================================================
   // Types and constants
   // ==========================================================================
-  typedef struct packed {
-    logic [LEVELS-1:0]   occupied;
-    level_t [LEVELS-1:0] level;
-  } row_t;
-
   typedef struct packed {
     logic        occupied;
     logic [31:0] price;
@@ -227,7 +222,6 @@ module validator
   level_t      pub_level;
 
   // snapshot
-  row_t        capture [2];
   logic [63:0] last_cseq;
   logic [63:0] cseq_c2, cseq_c3, cseq_c4, cseq_c5;
 
@@ -902,13 +896,14 @@ module validator
   // ==========================================================================
   // Snapshot
   // ==========================================================================
-  always_ff @(posedge clk) begin
-    if (kind_q[4] == OP_SNAPSHOT)
-      capture[0] <= row_c4;
-    if (kind_q[5] == OP_SNAPSHOT)
-      capture[1] <= row_c4;
-    snap_rd_level <= capture[snap_rd_index[4]].level[snap_rd_index[3:0]];
 
+  // The publisher keeps the only capture register. It loads the bid row in
+  // cycle 4 and the ask row in cycle 5, both from row_c4.
+  assign snap_row         = row_c4;
+  assign snap_row_load[0] = kind_q[4] == OP_SNAPSHOT;
+  assign snap_row_load[1] = kind_q[5] == OP_SNAPSHOT;
+
+  always_ff @(posedge clk) begin
     cseq_c2 <= last_cseq;
     cseq_c3 <= cseq_c2;
     cseq_c4 <= cseq_c3;

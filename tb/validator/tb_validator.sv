@@ -30,8 +30,8 @@ module tb_validator;
   logic [31:0] snap_iseq;
   logic [63:0] snap_cseq;
   logic [3:0]  snap_status;
-  logic [4:0]  snap_rd_index = 5'd0;
-  level_t      snap_rd_level;
+  row_t        snap_row;
+  logic [1:0]  snap_row_load;
 
   logic        hw_stage_we = 1'b0;
   logic [4:0]  hw_stage_index = 5'd0;
@@ -91,6 +91,8 @@ module tb_validator;
 
   int          rec_count, host_count, snap_count, done_count, snap_done_count;
   int          events_checked, rejects_checked, snaps_checked;
+  row_t        snap_capture [2];
+  logic [1:0]  snap_loaded = 2'b00;
   int          trace = 0;
   longint      event_wait [$];
   bit          latency_probe;
@@ -508,8 +510,21 @@ module tb_validator;
       end
     end
 
-    if (snap_done)
+    // capture of the exposed rows, as the snapshot publisher does
+    for (int s = 0; s < 2; s++)
+      if (snap_row_load[s]) begin
+        snap_capture[s] = snap_row;
+        if (snap_loaded[s] || (s == 1 && !snap_loaded[0]) || snap_count == snap_done_count)
+          fail($sformatf("row %0d load out of order", s));
+        snap_loaded[s] = 1'b1;
+      end
+
+    if (snap_done) begin
+      if (snap_loaded != 2'b11)
+        fail("snapshot done before both rows were loaded");
+      snap_loaded = 2'b00;
       snap_done_count++;
+    end
   end
 
   // ==========================================================================
@@ -571,10 +586,10 @@ module tb_validator;
       fail($sformatf("snapshot %0d iseq %h, expected %h", inst, snap_iseq, want.iseq));
     if (want.cseq_known && snap_cseq !== want.cseq)
       fail($sformatf("snapshot %0d cseq %h, expected %h", inst, snap_cseq, want.cseq));
+    // one level a cycle, the pace of the publisher's read
     for (int i = 0; i < 32; i++) begin
-      snap_rd_index = 5'(i);
       @(negedge clk);
-      got[i] = snap_rd_level;
+      got[i] = snap_capture[i / LEVELS].level[i % LEVELS];
     end
     if (trace_on) begin
       $fwrite(trace, "T %0d %0d %0d %0d", inst, snap_status, snap_iseq, snap_cseq);
