@@ -232,3 +232,27 @@ largest arrivals are below.
    tx_clk -> core_clk       counter hold                  384  1.62  11.10  pass
    core_clk -> link_clk[n]  word-domain and FIFO resets,    4  5.05  none   no bound
                             link 2
+
+10. Third Run
+=============
+
+After the reset synchronizers took their asserted state as their
+configuration value and the feed's descriptor and retire counts came to wait
+for their sequencers to leave reset (the four-state run's findings), the
+image was built again by ``make pnr-pass`` from the RTL of commit 7a65c2a.
+The release flow ran the crossing check and packed seed 1 itself this time.
+
+.. code-block:: text
+
+   Seed  Result  Worst slack               Hold viol.  Seconds
+   1     pass    link0_word_clk +0.518 ns  0           531
+   2     pass    core_clk +0.311 ns        0           594
+   3     pass    core_clk +0.468 ns        0           769
+   4     FAIL    core_clk -0.512 ns        0           468
+
+Seed 1 (core_clk 101.75 MHz, tx_clk 155.33 MHz, link word clocks 162.65 to
+202.84 MHz) and two of the other three seeds pass, so the set meets the
+sign-off rule, but seed 4 reaches only 86.04 MHz on core_clk, so the core
+clock's margin in the pass-through image depends on placement. Every
+crossing was found and is within its bound, and ``ecppack --compress`` wrote
+a 704,286-byte bitstream. The placement picture is now that of this run.

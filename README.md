@@ -75,8 +75,8 @@ The items below are met.
 | Item | Figure | Run |
 |---|---|---|
 | Pin, bank and clock plan | 2,243 checks of the LPF, device options and documents against the Trellis package database pass; each of 10 bad inputs fails | `scripts/check_pins.py`, tests/test_check_pins.py |
-| Pass-through image | every clock met on seeds 1 to 4, core_clk 95.02 MHz on seed 1 (worst slack +0.33 ns on seed 4), no hold violation, packed | `make pnr-pass`, RTL of commit a17e0ad, runs/pass-through-image; CI places, routes and packs it again on seed 1 without an allow-fail option |
-| Clock-domain crossings | every crossing of the clock plan found and within its bound, worst 2.25 ns against 8.0 ns | `scripts/crossing_check.py` on seed 1 of the pass-through run |
+| Pass-through image | every clock met on seeds 1 to 3, core_clk 101.75 MHz on seed 1, no hold violation, every crossing within its bound, packed; seed 4 misses core_clk at 86.04 MHz, so the sign-off rule (committed seed and one other) is met with a placement-dependent margin | `make pnr-pass`, RTL of commit 7a65c2a, runs/pass-through-image; CI places, routes and packs it again on seed 1 without an allow-fail option |
+| Clock-domain crossings | every crossing of the clock plan found and within its bound on seed 1 of the pass-through image | `scripts/crossing_check.py` in `make pnr-pass` |
 | Link receiver alone | word clock 211 to 226 MHz (target 200), core clock 159 to 183 MHz (target 120), seeds 1 to 4 | `make -C tb/link timing` |
 | Feed pair alone | core 137.7 MHz (120), tx 175.0 MHz (167), seeds 1 and 2 | tb/tx/ooc.sh |
 | Encoder, snapshot publisher, pass-through alone | 130.9, 130.4 and 134.4 MHz (120) | tb/feed/synth.sh |
@@ -119,46 +119,49 @@ a weakness found by a probe or by reading the design.
    (122.94 MHz, seed 1); an earlier version gave about 100 MHz on another
    seed, and the two flip-flop reductions made after that run have passed the
    unit and top-level tests but have not been timed alone.
-3. The resources are above the customer's estimates, which are not targets:
+3. The pass-through image misses core_clk on seed 4 (86.04 MHz, slack
+   -0.512 ns) while seeds 1 to 3 pass; its worst core paths are in the
+   management port's request engine, and the margin depends on placement.
+4. The resources are above the customer's estimates, which are not targets:
    one validator uses about 11,600 LUT4 against 5,500, the management port
    5,638 against 3,000 (pass-through run, seed 1), and one link receiver
    about 1,600 LUT positions against 1,500. The feed buffers take all 9 EBRs
    of the encoder-and-packer line and the MAC line uses none of its 16.
-4. Hold is checked by nextpnr only as violations; it prints no hold margin,
+5. Hold is checked by nextpnr only as violations; it prints no hold margin,
    and paths between unrelated clocks are not checked for hold.
-5. The crossing check compares maximum routed delay only. The descriptor RAM
+6. The crossing check compares maximum routed delay only. The descriptor RAM
    and the reply length RAM are distributed RAMs read in the other clock
    domain, which the routed report cannot show as register paths; their
    bounds hold by design (written a full synchronizer delay before the count
    that publishes them) and are not measured.
-6. The simultaneous-switching budget of bank 4, the link data eye and the
+7. The simultaneous-switching budget of bank 4, the link data eye and the
    RGMII budgets rest on figures marked as assumed in the Interface Budgets;
    the link eye margin is 217 ps of the 1.667 ns unit interval.
-7. The Murphi link model needs two rules (fast drop while no epoch is open,
+8. The Murphi link model needs two rules (fast drop while no epoch is open,
    and a drain test that waits out the synchronizer) that the RTL does not
    follow. The RTL relies instead on its write side (a fault token waits for
    a free slot, and a record that finds the FIFO full is a framing fault),
    which the model leaves out. No RTL test drives the FIFO full behind a
    closed core.
-8. Start of day publishes nothing, so a member that holds an instrument as
+9. Start of day publishes nothing, so a member that holds an instrument as
    good keeps its old rows until the snapshot feed shows the cleared book.
-9. A transmit reset cuts the frame in progress without TX_ER, leaving a bad
+10. A transmit reset cuts the frame in progress without TX_ER, leaving a bad
    FCS; the datagram is then sent again whole.
-10. The snapshot walk runs only after the host sets snapshot enable, whose
+11. The snapshot walk runs only after the host sets snapshot enable, whose
     reset value is 0.
-11. In the top-level testbench the word-domain and transmit resets are asked
+12. In the top-level testbench the word-domain and transmit resets are asked
     for by management frames and land about 1.5 us after the point a case
     names; metastability is modelled only as a random one-cycle delay in the
     link receiver's synchronizers.
-12. Not tested: the 2^20-cycle PHY reset hold, request drops on a full
+13. Not tested: the 2^20-cycle PHY reset hold, request drops on a full
     management receive buffer, the snapshot walk's start before the host
     enables it, and the items listed as planned in the Design Review.
-13. The netlist smoke test and the four-state run are release checks outside
+14. The netlist smoke test and the four-state run are release checks outside
     CI. On the pass-through image both pass (tb/netlist). The smoke test
     leaves out the record-delivery, FIFO-count and entry-during-reset checks,
     whose probes the flattened netlist cannot supply. The full image's smoke
     build did not finish in an hour, and its four-state run does not compile
     in Icarus 13 because of three constructs in the validator, so `make
     release` fails at that step.
-14. Trade entries and their template are not started.
+15. Trade entries and their template are not started.
 
