@@ -86,11 +86,13 @@ the 2,048-bit host staging.
 5. Next Steps
 =============
 
-The steps below reduce the validators without changing their function, in
-the order of their gain.
+The first step below was made after these trials. A fourth netlist with it
+needs 52,124 LUT4 and 56,616 flip-flops (68 %). The others reduce the
+validators further without changing their function.
 
 * Share one snapshot capture register between the three validators in the
-  snapshot publisher, which takes one channel at a time (4,096 flip-flops).
+  snapshot publisher, which takes one channel at a time (4,223 flip-flops
+  and 1,722 LUT4 fewer in the synthesized image). Made.
 * Keep the host staging in one place for the three channels, or stream it
   from distributed RAM into the write-data register during a host write
   (4,160 flip-flops).

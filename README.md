@@ -108,12 +108,13 @@ The items below are open.
 Each entry below is a missed target, a failing test, a part not yet built or
 a weakness found by a probe or by reading the design.
 
-1. The full image has not been placed. Eight attempts with the static and
-   heap placers on three netlists failed in legalisation at 75 % of the
-   logic cells and 72 % to 76 % of the flip-flops (runs/full-image), so no
-   timing, hold or crossing figure exists for it and its sign-off on four
-   seeds is open. The validators are the cause, and the record names three
-   reductions (a shared snapshot capture, shared or streamed host staging,
+1. The full image has not been placed and routed. Eight attempts with the
+   static and heap placers on three netlists failed in legalisation at 75 %
+   of the logic cells and 72 % to 76 % of the flip-flops (runs/full-image),
+   so no timing, hold or crossing figure exists for it and its sign-off on
+   four seeds is open. The validators are the cause. One reduction, a single
+   snapshot capture register in the publisher, is made (56,616 flip-flops,
+   68 %), and the record names two more (shared or streamed host staging,
    RAM output registers inside the block RAMs).
 2. The validator alone meets 120 MHz out of context on one seed only
    (122.94 MHz, seed 1); an earlier version gave about 100 MHz on another
