@@ -52,7 +52,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the pin check, pytest, lint, the unit testbenches, the short
 top-level testbench, synthesis of the whole design, place, route and pack of
-the pass-through image, and the planted-fault table. The tools are those of
+the pass-through image, and the planted-fault table, in about 11 minutes on
+a clean clone of this machine. The tools are those of
 the machine image (Yosys 0.69 with read_slang, nextpnr-ecp5 0.11.1, ecppack,
 Verilator 5.046, Icarus Verilog 13, Python 3.11), and `.ci/run` installs the
 Python packages of requirements-ci.txt.
@@ -65,8 +66,9 @@ redone only when the content of its inputs changes.
 ## 4. Status
 
 The figures below come from the runs named in each row, on the RTL of the
-commit given there or later commits that did not touch the unit. Every
-check named here is in `make test` unless the row says otherwise.
+commit given there or of later commits that did not touch the unit. Only the
+checks listed in section 3 run in CI; the others are the commands named in
+the Run column.
 
 ### 4.1 Met
 
