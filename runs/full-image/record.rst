@@ -42,7 +42,8 @@ alone.
 3. Result
 =========
 
-Every attempt failed in placement, as below.
+Every attempt on the first three netlists failed in placement, and the two
+on the fourth (section 5) had not finished, as below.
 
 =======  ===========================  ========================================================
 Netlist  Placer and options           Result
@@ -58,6 +59,11 @@ second   heap, no control-set         the same cell, the same error
 second   heap, density beta 0.7       the same cell, the same error
 second   static                       still in strict legalisation after about 1 hour
 third    heap                         no legal placement for ``link2.deskew.position[11]``
+fourth   heap                         still in the main analytical placer after 30 minutes,
+                                      with an attempt limit of 154 million per cell, not
+                                      finished
+fourth   static                       still in strict legalisation of 86,473 cells after
+                                      30 minutes, not finished
 =======  ===========================  ========================================================
 
 The heap placer's error is shown below.

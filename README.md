@@ -112,7 +112,8 @@ a weakness found by a probe or by reading the design.
 
 1. The full image has not been placed and routed. Eight attempts with the
    static and heap placers on three netlists failed in legalisation at 75 %
-   of the logic cells and 72 % to 76 % of the flip-flops (runs/full-image),
+   of the logic cells and 72 % to 76 % of the flip-flops, and two on a
+   fourth had not finished after 30 minutes (runs/full-image),
    so no timing, hold or crossing figure exists for it and its sign-off on
    four seeds is open. The validators are the cause. One reduction, a single
    snapshot capture register in the publisher, is made (56,616 flip-flops,
