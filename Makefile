@@ -13,6 +13,7 @@ RTL_ALL    := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv rtl/
 SIM_PRIMS  := $(sort $(wildcard sim/ecp5/*.sv))
 LPF        := constraints/mdp.lpf
 CELLS      := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+EBR_BB     := flow/ebr_blackbox.sv
 
 .PHONY: test lint pytest unit top pins synth synth-full synth-pass pack-pass mutation \
         model pnr-validator pnr-pass pnr-full release clean
@@ -50,14 +51,14 @@ top:
 # ============================================================================
 # Synthesis
 # ============================================================================
-$(BUILD)/full/mdp_top.json: $(RTL_ALL)
+$(BUILD)/full/mdp_top.json: $(RTL_ALL) $(EBR_BB)
 	mkdir -p $(BUILD)/full
-	yosys -q -l $(BUILD)/full/synth.log -p "read_slang -v $(CELLS) --top mdp_top -G PASS_THROUGH=0 $(RTL_ALL); \
+	yosys -q -l $(BUILD)/full/synth.log -p "read_slang -v $(CELLS) -v $(EBR_BB) --top mdp_top -G PASS_THROUGH=0 $(RTL_ALL); \
 	  synth_ecp5 -top mdp_top -nowidelut -json $@; stat -width"
 
-$(BUILD)/pass/mdp_top.json: $(RTL_ALL)
+$(BUILD)/pass/mdp_top.json: $(RTL_ALL) $(EBR_BB)
 	mkdir -p $(BUILD)/pass
-	yosys -q -l $(BUILD)/pass/synth.log -p "read_slang -v $(CELLS) --top mdp_top -G PASS_THROUGH=1 $(RTL_ALL); \
+	yosys -q -l $(BUILD)/pass/synth.log -p "read_slang -v $(CELLS) -v $(EBR_BB) --top mdp_top -G PASS_THROUGH=1 $(RTL_ALL); \
 	  synth_ecp5 -top mdp_top -nowidelut -json $@; stat -width"
 
 synth-full: $(BUILD)/full/mdp_top.json

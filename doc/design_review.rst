@@ -74,8 +74,9 @@ The first reading of the plan gave the findings below.
        the full link rate reaches the validator 4.5 us late, and an 8-record
        sweep uses 0.5 us of the 1 us bound.
      - serious
-     - The row, summary and tables in flight are forwarded from the
-       write-data register into the follower's check stage (FS 4.8).
+     - The row in flight stays in the work row for the follower, and the
+       summary and tables are forwarded from the write registers into its
+       check stage (FS 4.8).
      - Top-level short set, r1_same_instrument_64 (531.5 ns worst
        latency). Validator unit test, same-instrument burst (issued 8 cycles
        apart). Model checks, pipeline variant FORWARD false caught.
@@ -353,8 +354,8 @@ Writing the functional specification gave the faults below.
        A forwarding register held until the next record still holds A's row,
        B matches it and writes back the book from before the host write.
      - serious
-     - The forwarding register is loaded only by a record and is valid for
-       the next slot only (FS 4.8).
+     - Forwarding is taken only from a record in the slot directly before
+       (FS 4.8).
      - Validator unit test, record against a host write (records before and
        after a host write of one instrument, all applied to the written
        book). Model checks, variant FORWARD_RULE 0 caught. The variant with

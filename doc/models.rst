@@ -254,9 +254,11 @@ The model leaves out the items below.
 
 * Start of day, channel and core reset, the event output stall, the reject
   log and the 2,048-bit capture read-out.
-* The host write's second row write at cycle 10 and the snapshot's second row
-  read at cycle 2. Both fall between the reads and writes that the waits
-  order, so the two-cycle slot gives them the cycles of the first row.
+* The host write's row writes, at cycles 25 and 41 once its levels are
+  streamed in, and the snapshot's second row read at cycle 2. No operation
+  issues until a host write is done, and the second read falls between the
+  reads and writes that the waits order, so the two-cycle slot gives both
+  operations the cycles of the first row.
 * Sizes other than one, and records of action trade.
 * Runs of four or more requests. An earlier version of the model, before
   the rule that a rejected record is not a dropped one, explored 13,940,000

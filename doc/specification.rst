@@ -506,12 +506,15 @@ by a rule below leaves its slot to the next operation in priority order that
 may issue, and the slot stays empty if there is none. No operation is issued
 while the event output cannot take its events.
 
-The side row of 1,024 bits is held in 29 block RAMs and the side summary
-(best price and a non-empty flag, 33 bits) in a 30th. Both are addressed by
+The side row of 1,024 bits and its 16 occupied flags are held in 29 block
+RAMs, read through their own output registers, and the side summary (best
+price and a non-empty flag, 33 bits) in a 30th. Both are addressed by
 {instrument, side}. The instrument sequence, status, highest dropped sequence
-and dropped flag are in distributed RAM. The cycles of one slot, counted from
-its issue, are below. Cycle 9 is cycle 1 of the next slot, so the next
-operation's read of the same address returns the old value.
+and dropped flag are in two further block RAMs. One 1,040-bit work row holds
+the row being checked, is shifted in place and is the write data. The cycles
+of one slot, counted from its issue, are below. Cycle 9 is cycle 1 of the
+next slot, so the next operation's read of the same address returns
+undefined data.
 
 ====== ========================================================================
 Cycle  Record
@@ -519,33 +522,36 @@ Cycle  Record
 0      issue
 1      read the row {instrument, side}, the summary {instrument, not side}
        and the tables
-2 to 3 block RAM output register, then a register beside the logic
-4      row at the check stage, forwarding applied
-4 to 5 checks
-6      shift the row to insert or remove a level
-7      write-data register
-8      register beside the RAMs
+2 to 3 block RAM read and output register
+3      work row loaded from the RAM, unless forwarding keeps it
+4 to 5 checks on the work row
+6      outcome registered, shift selects formed
+7      work row shifted in place to insert or remove a level
+8      write data taken into the register beside the RAMs
 9      write the row, its summary and the tables
 ====== ========================================================================
 
 A snapshot reads the bid row at cycle 1 and the ask row at cycle 2, with the
-tables, and hands each row to the snapshot publisher as it passes the check
-stage. The publisher keeps one 2,048-bit capture register for the three
-channels, because it serves one channel at a time. A host write reads the tables at
-cycle 1 for the refusal test and writes the bid row and summary at cycle 9
-and the ask row and summary at cycle 10, with the tables at cycle 9.
+tables, and hands each row to the snapshot publisher from the RAM output
+register at cycles 3 and 4. The publisher keeps one 2,048-bit capture
+register for the three channels, because it serves one channel at a time. A
+host write reads the tables at cycle 1 for the refusal test. An accepted host
+write then streams the 32 staged levels into the top of the work row, one a
+cycle from cycle 7, bid levels first. It writes the bid row and summary at
+cycle 25 and the ask row and summary at cycle 41, each with the tables, and
+then publishes the resynced book. No operation issues until it is done.
 
 A record that follows a record on the same instrument in the next slot does
-not wait. The forwarding register has one source, the write-data register of
-the record in the slot directly before. It holds that record's row, the
+not wait. The forwarding source is the work row and the write registers of
+the record in the slot directly before. They hold that record's row, the
 summary of its side, its instrument and side, and the instrument's tables,
 whatever the record's outcome. A rejected or dropped record carries its row
-unchanged. At cycle 4 the follower takes the row when {instrument, side}
-matches, the opposite summary when the record before wrote that side of the
-same instrument, and the tables when the instrument matches. The forwarding
-register is valid for the next slot only. A host write, a snapshot or an
-empty slot leaves it invalid, because a write that
-bypasses it would otherwise be overwritten with an older row.
+unchanged. The follower keeps the work row instead of loading it at cycle 3
+when {instrument, side} matches, and at cycle 4 takes the opposite summary
+when the record before wrote that side of the same instrument, and the tables
+when the instrument matches. Forwarding is taken only from a record in the
+slot directly before. After a host write, a snapshot or an empty slot the
+follower reads the RAMs, whose writes have landed by then.
 
 Snapshots and host writes never use forwarding. The waits below keep them and
 the records after them from reading a stale row.

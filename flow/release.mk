@@ -7,6 +7,7 @@ STAGE          := $(PYTHON) flow/stage.py
 SEEDS          := 1 2 3 4
 COMMITTED_SEED := 1
 CELLS_BB       := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+EBR_BB         := flow/ebr_blackbox.sv
 CELLS_SIM      := $(shell yosys-config --datdir)/ecp5/cells_sim.v
 PNR_OPTIONS    := $(DEVICE) --placer static
 SLANG_OPTIONS  ?=
@@ -23,20 +24,20 @@ SUBMAKE        := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 VALIDATOR_RTL := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/validator/*.sv)))
 
 flow-synth-validator:
-	$(STAGE) $(FLOW_DIR)/validator/synth.stamp $(VALIDATOR_RTL) -- \
-	  yosys -q -l $(FLOW_DIR)/validator/synth.log -p "read_slang $(SLANG_OPTIONS) \
+	$(STAGE) $(FLOW_DIR)/validator/synth.stamp $(VALIDATOR_RTL) $(EBR_BB) -- \
+	  yosys -q -l $(FLOW_DIR)/validator/synth.log -p "read_slang $(SLANG_OPTIONS) -v $(EBR_BB) \
 	  --top validator $(VALIDATOR_RTL); synth_ecp5 -top validator -nowidelut \
 	  -json $(FLOW_DIR)/validator/validator.json; tee -q -o $(FLOW_DIR)/validator/stat.txt stat -width"
 
 flow-synth-pass:
-	$(STAGE) $(FLOW_DIR)/pass/synth.stamp $(RTL_ALL) $(CELLS_BB) -- \
-	  yosys -q -l $(FLOW_DIR)/pass/synth.log -p "read_slang $(SLANG_OPTIONS) -v $(CELLS_BB) \
+	$(STAGE) $(FLOW_DIR)/pass/synth.stamp $(RTL_ALL) $(CELLS_BB) $(EBR_BB) -- \
+	  yosys -q -l $(FLOW_DIR)/pass/synth.log -p "read_slang $(SLANG_OPTIONS) -v $(CELLS_BB) -v $(EBR_BB) \
 	  --top mdp_top -G PASS_THROUGH=1 $(RTL_ALL); synth_ecp5 -top mdp_top -nowidelut \
 	  -json $(FLOW_DIR)/pass/mdp_top.json; tee -q -o $(FLOW_DIR)/pass/stat.txt stat -width"
 
 flow-synth-full:
-	$(STAGE) $(FLOW_DIR)/full/synth.stamp $(RTL_ALL) $(CELLS_BB) -- \
-	  yosys -q -l $(FLOW_DIR)/full/synth.log -p "read_slang $(SLANG_OPTIONS) -v $(CELLS_BB) \
+	$(STAGE) $(FLOW_DIR)/full/synth.stamp $(RTL_ALL) $(CELLS_BB) $(EBR_BB) -- \
+	  yosys -q -l $(FLOW_DIR)/full/synth.log -p "read_slang $(SLANG_OPTIONS) -v $(CELLS_BB) -v $(EBR_BB) \
 	  --top mdp_top -G PASS_THROUGH=0 $(RTL_ALL); synth_ecp5 -top mdp_top -nowidelut \
 	  -json $(FLOW_DIR)/full/mdp_top.json; tee -q -o $(FLOW_DIR)/full/stat.txt stat -width"
 

@@ -65,6 +65,7 @@ module snapshot_publisher
   logic [4:0]          read_index;
   level_t              level;
   level_t [LEVELS-1:0] capture [2];
+  row_t                row_selected;
   level_t [LEVELS-1:0] row_levels;
   logic [1:0]          row_load;
   logic                channel_reset;
@@ -72,20 +73,22 @@ module snapshot_publisher
   logic                request_ready;
 
   always_comb begin
-    row_levels    = snap_row[0].level;
+    row_selected  = snap_row[0];
     row_load      = snap_row_load[0];
     channel_reset = chan_rst[0];
     done          = snap_done[0];
     request_ready = snap_req_ready[0];
     for (int c = 1; c < 3; c++)
       if (channel == 2'(c)) begin
-        row_levels    = snap_row[c].level;
+        row_selected  = snap_row[c];
         row_load      = snap_row_load[c];
         channel_reset = chan_rst[c];
         done          = snap_done[c];
         request_ready = snap_req_ready[c];
       end
   end
+
+  assign row_levels = row_selected.level;
 
   // Only the channel in hand can load, because it alone has a request
   // outstanding. The levels are data without reset, so a channel reset

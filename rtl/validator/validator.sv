@@ -82,11 +82,16 @@ module validator
     SHAPE_KEEP, SHAPE_PREV, SHAPE_NEXT, SHAPE_INSERT
   } shape_t;
 
+  // source of a level of the work row when its enable is set
+  typedef enum logic [1:0] {
+    MOVE_LOAD, MOVE_NEXT, MOVE_PREV, MOVE_INSERT
+  } move_t;
+
   typedef enum logic [1:0] {
     MODE_RESET_SWEEP, MODE_RUN, MODE_SOD_DRAIN, MODE_SOD_SWEEP
   } mode_t;
 
-  localparam int STAGES     = 10;
+  localparam int STAGES     = 11;
   localparam int ROW_ADDR   = 9;
   localparam int QUEUE_SIZE = 16;
 
@@ -125,17 +130,16 @@ module validator
   op_kind_t    kind_q       [1:STAGES];
   logic [7:0]  instrument_q [1:8];
   logic        side_q       [1:8];
-  logic        host_accept_q[6:8];
-  record_t     op_q         [1:6];
+  record_t     rec_q;
+  record_t     op;
 
   // row and summary memories
-  (* no_rw_check *) row_t     row_mem     [2**ROW_ADDR];
   (* no_rw_check *) summary_t summary_mem [2**ROW_ADDR];
   logic [ROW_ADDR-1:0] row_read_addr;
   logic [ROW_ADDR-1:0] summary_read_addr;
   logic [ROW_ADDR-1:0] row_write_addr;
   logic                row_write;
-  row_t                row_read;
+  row_t                row_out;
   summary_t            summary_read;
 
   // instrument tables
@@ -147,31 +151,38 @@ module validator
   table_t      table_read;
 
   // read side, cycles 3 and 4
-  row_t        row_c3, row_c4;
   summary_t    summary_c3, summary_c4;
   table_t      table_c3, table_c4;
-  logic        hit_row_c4, hit_summary_c4, hit_table_c4;
+  logic        hit_row_c2, hit_summary_c4, hit_table_c4;
   logic [LEVELS-1:0] above_select_c4, below_select_c4, at_select_c4;
-  logic [32:0] above_fwd_c4, below_fwd_c4;
-  logic        at_fwd_c4;
-  shape_t      shape_c4 [LEVELS];
+  shape_t [LEVELS-1:0] shape_c4;
   logic        zero_size_c4;
   logic [31:0] iseq_prev_c4;
 
+  // work row: checked row, shifted row and write data in one register
+  row_t                work;
+  level_t [LEVELS-1:0] work_level;
+  logic   [LEVELS-1:0] work_occupied;
+  level_t [LEVELS-1:0] load_level;
+  logic   [LEVELS-1:0] load_occupied;
+  move_t               work_move [LEVELS];
+  logic [LEVELS-1:0]   work_enable;
+  level_t              work_top;
+  logic                work_top_occupied;
+
   // check, cycle 5
-  row_t        row_c5;
   logic        opposite_occupied_c5;
   table_t      table_c5;
   logic [31:0] above_price_c5, below_price_c5;
   logic        above_occupied_c5, below_occupied_c5, at_occupied_c5;
-  shape_t      shape_c5 [LEVELS];
+  shape_t [LEVELS-1:0] shape_c5;
   logic        zero_size_c5;
   logic        gap_c5, quarantined_c5, resync_drop_c5, raise_dropped_c5;
   logic        cross_price_c5, cross_row0_c5, cross_row1_c5;
   logic        host_refuse_c5;
 
   // decision, cycle 6
-  shape_t      shape_c6 [LEVELS];
+  shape_t [LEVELS-1:0] shape_c6;
   table_t      table_c6;
   table_t      table_next;
   logic        accept_c6, reject_c6, drop_c6;
@@ -182,18 +193,15 @@ module validator
   reject_t     reject_entry;
 
   // shift, cycle 7
-  row_t        row_c7;
   table_t      table_c7;
 
-  // write data, cycle 8, held as the forwarding source
-  row_t        write_row;
+  // write, cycle 8, held as the forwarding source
+  logic        write_now;
+  logic [ROW_ADDR-1:0] write_now_addr;
   summary_t    write_summary;
   table_t      write_table;
   logic [7:0]  write_instrument;
   logic        write_side;
-  logic        write_valid;
-  logic        write_fresh;
-  logic        write_shift, write_bid, write_ask;
 
   // beside the memories, cycle 9
   row_t        ram_row;
@@ -202,12 +210,19 @@ module validator
   logic [ROW_ADDR-1:0] ram_addr;
   logic        ram_write;
 
-  // host staging
-  row_t        stage_row [2];
+  // host staging and its stream into the work row
   logic [31:0] stage_occupied;
   level_t      stage_copy [32];
   logic        stage_open;
   logic        stage_clear;
+  logic [4:0]  stage_read_index;
+  level_t      stage_read;
+  logic        host_accept_c6;
+  logic        stream_active;
+  logic [4:0]  stream_index;
+  logic        stream_row_end;
+  logic        stream_row_ask;
+  logic        stream_done;
 
   // publication of a resync
   logic        pub_status;
@@ -324,18 +339,25 @@ module validator
       for (int n = 1; n <= STAGES; n++)
         kind_q[n] <= OP_NONE;
     end else begin
-      kind_q[1] <= rec_go  ? OP_RECORD :
-                   host_go ? OP_HOST :
-                   snap_go ? OP_SNAPSHOT : OP_NONE;
+      if (rec_go)
+        kind_q[1] <= OP_RECORD;
+      else if (host_go)
+        kind_q[1] <= OP_HOST;
+      else if (snap_go)
+        kind_q[1] <= OP_SNAPSHOT;
+      else
+        kind_q[1] <= OP_NONE;
       for (int n = 2; n <= STAGES; n++)
         kind_q[n] <= kind_q[n-1];
     end
 
   // Record fields are loaded whatever issues, and only a record uses them.
+  // Records issue eight cycles apart, so one copy held from cycle 2 to the
+  // next record's cycle 1 serves every later stage.
   always_ff @(posedge clk) begin
-    op_q[1] <= rec;
-    for (int n = 2; n <= 6; n++)
-      op_q[n] <= op_q[n-1];
+    rec_q <= rec;
+    if (kind_q[1] == OP_RECORD)
+      op <= rec_q;
 
     if (host_go)
       host_seq <= hw_seq;
@@ -362,16 +384,13 @@ module validator
 
   // Power-on contents are zero, as the bitstream loads them.
   initial
-    for (int a = 0; a < 2**ROW_ADDR; a++) begin
-      row_mem[a]     = '0;
+    for (int a = 0; a < 2**ROW_ADDR; a++)
       summary_mem[a] = '0;
-    end
 
-  always_ff @(posedge clk) begin
-    if (row_write)
-      row_mem[row_write_addr] <= ram_row;
-    row_read <= row_mem[row_read_addr];
-  end
+  row_ram #(.WIDTH($bits(row_t))) rows (
+    .clk(clk),
+    .write(row_write), .write_addr(row_write_addr), .write_data(ram_row),
+    .read_addr(row_read_addr), .read_data(row_out));
 
   always_ff @(posedge clk) begin
     if (row_write)
@@ -427,92 +446,164 @@ module validator
   logic [LEVELS-1:0] above_select, below_select, at_select;
 
   // price and occupied flag of the level that a one-hot select picks
-  function automatic logic [32:0] pick(row_t row, logic [LEVELS-1:0] select);
+  function automatic logic [32:0] pick(level_t [LEVELS-1:0] levels, logic [LEVELS-1:0] occupied,
+                                       logic [LEVELS-1:0] select);
     logic [32:0] value = '0;
     for (int j = 0; j < LEVELS; j++)
-      value |= {33{select[j]}} & {row.occupied[j], row.level[j].price};
+      value |= {33{select[j]}} & {occupied[j], levels[j].price};
     return value;
   endfunction
 
-  // level decode in cycle 2, so cycle 3 holds only the pick
+  // level decode in cycle 2, so cycle 4 holds only the pick
   always_ff @(posedge clk)
     for (int j = 0; j < LEVELS; j++) begin
-      above_select[j] <= 5'(j) + 5'd1 == {1'b0, op_q[2].level};
-      at_select[j]    <= 4'(j) == op_q[2].level;
-      below_select[j] <= op_q[2].action == ACT_NEW ? 4'(j) == op_q[2].level
-                                                   : 5'(j) == {1'b0, op_q[2].level} + 5'd1;
+      above_select[j] <= 5'(j) + 5'd1 == {1'b0, op.level};
+      at_select[j]    <= 4'(j) == op.level;
+      below_select[j] <= op.action == ACT_NEW ? 4'(j) == op.level
+                                              : 5'(j) == {1'b0, op.level} + 5'd1;
     end
 
   always_ff @(posedge clk) begin
-    row_c3     <= row_read;
     summary_c3 <= summary_read;
     table_c3   <= table_read;
 
-    row_c4     <= row_c3;
     summary_c4 <= summary_c3;
     table_c4   <= table_c3;
 
-    // forwarding hits for records only
-    hit_row_c4     <= kind_q[3] == OP_RECORD && write_valid &&
-                      write_instrument == instrument_q[3] && write_side == side_q[3];
-    hit_summary_c4 <= kind_q[3] == OP_RECORD && write_valid &&
+    // forwarding from a record in the slot directly before only
+    hit_summary_c4 <= kind_q[3] == OP_RECORD && kind_q[11] == OP_RECORD &&
                       write_instrument == instrument_q[3] && write_side != side_q[3];
-    hit_table_c4   <= kind_q[3] == OP_RECORD && write_valid &&
+    hit_table_c4   <= kind_q[3] == OP_RECORD && kind_q[11] == OP_RECORD &&
                       write_instrument == instrument_q[3];
 
-    // neighbour selects, and the neighbours in the forwarding source
     above_select_c4 <= above_select;
     below_select_c4 <= below_select;
     at_select_c4    <= at_select;
-    above_fwd_c4    <= pick(write_row, above_select);
-    below_fwd_c4    <= pick(write_row, below_select);
-    at_fwd_c4       <= |(write_row.occupied & at_select);
 
     // shift shape
     for (int j = 0; j < LEVELS; j++) begin
-      case (op_q[3].action)
+      shape_c4[j] <= SHAPE_KEEP;
+      case (op.action)
         ACT_NEW:
-          shape_c4[j] <= 4'(j) < op_q[3].level  ? SHAPE_KEEP :
-                         4'(j) == op_q[3].level ? SHAPE_INSERT : SHAPE_PREV;
+          if (4'(j) == op.level)
+            shape_c4[j] <= SHAPE_INSERT;
+          else if (4'(j) > op.level)
+            shape_c4[j] <= SHAPE_PREV;
         ACT_CHANGE:
-          shape_c4[j] <= 4'(j) == op_q[3].level ? SHAPE_INSERT : SHAPE_KEEP;
+          if (4'(j) == op.level)
+            shape_c4[j] <= SHAPE_INSERT;
         ACT_DELETE:
-          shape_c4[j] <= 4'(j) < op_q[3].level  ? SHAPE_KEEP : SHAPE_NEXT;
-        default:
-          shape_c4[j] <= SHAPE_KEEP;
+          if (4'(j) >= op.level)
+            shape_c4[j] <= SHAPE_NEXT;
+        default: ;
       endcase
     end
 
-    zero_size_c4 <= op_q[3].action != ACT_DELETE && op_q[3].size == 32'd0;
-    iseq_prev_c4 <= op_q[3].iseq - 32'd1;
+    zero_size_c4 <= op.action != ACT_DELETE && op.size == 32'd0;
+    iseq_prev_c4 <= op.iseq - 32'd1;
   end
+
+  // ==========================================================================
+  // Work row
+  // ==========================================================================
+
+  // One register holds the checked row from cycle 4, is shifted in place in
+  // cycle 7 and is written from in cycle 8, and then stays as the forwarding
+  // source. A host write streams its levels in from the top instead. Each
+  // level has its own enable and source, set one cycle ahead.
+  //
+  // After a record the work row holds the row it wrote, so a record of the
+  // same side row in the next slot keeps it instead of loading the RAM word,
+  // whose write is landing.
+  assign hit_row_c2 = kind_q[10] == OP_RECORD && write_instrument == instrument_q[2] &&
+                      write_side == side_q[2];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      work_enable <= '0;
+      for (int j = 0; j < LEVELS; j++)
+        work_move[j] <= MOVE_LOAD;
+    end else begin
+      work_enable <= '0;
+      for (int j = 0; j < LEVELS; j++)
+        work_move[j] <= MOVE_LOAD;
+
+      if (kind_q[2] == OP_RECORD)
+        work_enable <= {LEVELS{!hit_row_c2}};
+
+      if (accept_c6)
+        for (int j = 0; j < LEVELS; j++) begin
+          work_enable[j] <= shape_c6[j] != SHAPE_KEEP;
+          case (shape_c6[j])
+            SHAPE_PREV:   work_move[j] <= MOVE_PREV;
+            SHAPE_INSERT: work_move[j] <= MOVE_INSERT;
+            default:      work_move[j] <= MOVE_NEXT;
+          endcase
+        end
+
+      if (stream_active) begin
+        work_enable <= '1;
+        for (int j = 0; j < LEVELS; j++)
+          work_move[j] <= MOVE_NEXT;
+      end
+    end
+
+  // The top of a delete's shift takes an empty level, and a host write's
+  // stream takes the staged level of its index.
+  always_ff @(posedge clk) begin
+    work_top          <= '0;
+    work_top_occupied <= 1'b0;
+    if (stream_active && stage_occupied[stream_index]) begin
+      work_top          <= stage_read;
+      work_top_occupied <= 1'b1;
+    end
+  end
+
+  assign load_level    = row_out.level;
+  assign load_occupied = row_out.occupied;
+
+  always_ff @(posedge clk)
+    for (int j = 0; j < LEVELS; j++)
+      if (work_enable[j])
+        case (work_move[j])
+          MOVE_LOAD: begin
+            work_level[j]    <= load_level[j];
+            work_occupied[j] <= load_occupied[j];
+          end
+          MOVE_NEXT: begin
+            work_level[j]    <= j == LEVELS - 1 ? work_top : work_level[j+1];
+            work_occupied[j] <= j == LEVELS - 1 ? work_top_occupied : work_occupied[j+1];
+          end
+          MOVE_PREV: begin
+            work_level[j]    <= j == 0 ? level_t'('0) : work_level[j-1];
+            work_occupied[j] <= j == 0 ? 1'b0 : work_occupied[j-1];
+          end
+          default: begin
+            work_level[j]    <= {op.price, op.size};
+            work_occupied[j] <= 1'b1;
+          end
+        endcase
+
+  assign work.level    = work_level;
+  assign work.occupied = work_occupied;
 
   // ==========================================================================
   // Check, cycle 4: forwarding and neighbours
   // ==========================================================================
-  row_t        row_checked;
   summary_t    opposite_checked;
   table_t      table_checked;
   logic        bid_c4;
   logic [31:0] seq_ahead, dropped_ahead;
 
   always_comb begin
-    row_checked      = hit_row_c4 ? write_row : row_c4;
     opposite_checked = hit_summary_c4 ? write_summary : summary_c4;
     table_checked    = hit_table_c4 ? write_table : table_c4;
-    bid_c4           = op_q[4].side == SIDE_BID;
+    bid_c4           = op.side == SIDE_BID;
 
     // sequences compare by signed difference, modulo 2^32
-    seq_ahead     = op_q[4].iseq - table_checked.seq;
-    dropped_ahead = op_q[4].iseq - table_checked.dropped;
+    seq_ahead     = op.iseq - table_checked.seq;
+    dropped_ahead = op.iseq - table_checked.dropped;
   end
-
-  // Records issue at least eight cycles apart, so the checked row is held
-  // here from cycle 5 through the shift in cycle 6 instead of being copied
-  // into a second 1,040-bit register.
-  always_ff @(posedge clk)
-    if (kind_q[4] == OP_RECORD)
-      row_c5 <= row_checked;
 
   always_ff @(posedge clk) begin
     opposite_occupied_c5 <= opposite_checked.occupied;
@@ -526,16 +617,16 @@ module validator
     raise_dropped_c5 <= !table_checked.state.flag || $signed(dropped_ahead) > 0;
 
     // crossed book against each candidate for the side's new best price
-    cross_price_c5 <= bid_c4 ? op_q[4].price >= opposite_checked.price
-                             : opposite_checked.price >= op_q[4].price;
-    cross_row0_c5  <= bid_c4 ? row_checked.level[0].price >= opposite_checked.price
-                             : opposite_checked.price >= row_checked.level[0].price;
-    cross_row1_c5  <= bid_c4 ? row_checked.level[1].price >= opposite_checked.price
-                             : opposite_checked.price >= row_checked.level[1].price;
+    cross_price_c5 <= bid_c4 ? op.price >= opposite_checked.price
+                             : opposite_checked.price >= op.price;
+    cross_row0_c5  <= bid_c4 ? work.level[0].price >= opposite_checked.price
+                             : opposite_checked.price >= work.level[0].price;
+    cross_row1_c5  <= bid_c4 ? work.level[1].price >= opposite_checked.price
+                             : opposite_checked.price >= work.level[1].price;
 
-    {above_occupied_c5, above_price_c5} <= hit_row_c4 ? above_fwd_c4 : pick(row_c4, above_select_c4);
-    {below_occupied_c5, below_price_c5} <= hit_row_c4 ? below_fwd_c4 : pick(row_c4, below_select_c4);
-    at_occupied_c5 <= hit_row_c4 ? at_fwd_c4 : |(row_c4.occupied & at_select_c4);
+    {above_occupied_c5, above_price_c5} <= pick(work_level, work_occupied, above_select_c4);
+    {below_occupied_c5, below_price_c5} <= pick(work_level, work_occupied, below_select_c4);
+    at_occupied_c5 <= |(work.occupied & at_select_c4);
 
     shape_c5     <= shape_c4;
     zero_size_c5 <= zero_size_c4;
@@ -555,21 +646,21 @@ module validator
   logic        accept, reject, drop;
 
   always_comb begin
-    bid = op_q[5].side == SIDE_BID;
+    bid = op.side == SIDE_BID;
 
-    bad_action = op_q[5].action == ACT_TRADE;
-    absent     = op_q[5].action != ACT_NEW && !at_occupied_c5;
+    bad_action = op.action == ACT_TRADE;
+    absent     = op.action != ACT_NEW && !at_occupied_c5;
 
-    bad_above = bid ? op_q[5].price >= above_price_c5 : op_q[5].price <= above_price_c5;
-    bad_below = bid ? op_q[5].price <= below_price_c5 : op_q[5].price >= below_price_c5;
-    order     = op_q[5].action != ACT_DELETE &&
-                ((op_q[5].action == ACT_NEW && op_q[5].level != 4'd0 && !above_occupied_c5) ||
+    bad_above = bid ? op.price >= above_price_c5 : op.price <= above_price_c5;
+    bad_below = bid ? op.price <= below_price_c5 : op.price >= below_price_c5;
+    order     = op.action != ACT_DELETE &&
+                ((op.action == ACT_NEW && op.level != 4'd0 && !above_occupied_c5) ||
                  (above_occupied_c5 && bad_above) || (below_occupied_c5 && bad_below));
 
-    if (op_q[5].level != 4'd0)
-      crossed = row_c5.occupied[0] && cross_row0_c5;
-    else if (op_q[5].action == ACT_DELETE)
-      crossed = row_c5.occupied[1] && cross_row1_c5;
+    if (op.level != 4'd0)
+      crossed = work.occupied[0] && cross_row0_c5;
+    else if (op.action == ACT_DELETE)
+      crossed = work.occupied[1] && cross_row1_c5;
     else
       crossed = cross_price_c5;
     crossed = crossed && opposite_occupied_c5;
@@ -604,16 +695,16 @@ module validator
   // ==========================================================================
   always_comb begin
     event_c6            = '0;
-    event_c6.eom        = op_q[6].eom;
-    event_c6.instrument = op_q[6].instrument;
+    event_c6.eom        = op.eom;
+    event_c6.instrument = op.instrument;
     if (accept_c6) begin
       event_c6.kind   = EVENT_UPDATE;
-      event_c6.action = op_q[6].action;
-      event_c6.side   = op_q[6].side;
-      event_c6.level  = op_q[6].level;
-      event_c6.price  = op_q[6].price;
-      event_c6.size   = op_q[6].size;
-      event_c6.iseq   = op_q[6].iseq;
+      event_c6.action = op.action;
+      event_c6.side   = op.side;
+      event_c6.level  = op.level;
+      event_c6.price  = op.price;
+      event_c6.size   = op.size;
+      event_c6.iseq   = op.iseq;
     end else if (reject_c6) begin
       event_c6.kind   = EVENT_STATUS;
       event_c6.iseq   = table_c6.seq;
@@ -624,11 +715,11 @@ module validator
       event_c6.eom        = 1'b1;
       event_c6.instrument = '0;
     end
-    event_push_c6 = accept_c6 || reject_c6 || (drop_c6 && op_q[6].eom);
+    event_push_c6 = accept_c6 || reject_c6 || (drop_c6 && op.eom);
 
     table_next = table_c6;
     if (accept_c6) begin
-      table_next.seq            = op_q[6].iseq;
+      table_next.seq            = op.iseq;
       table_next.state.flag = 1'b0;
     end else if (reject_c6) begin
       table_next.state   = '{reason_c6[2:0], 1'b0};
@@ -636,126 +727,81 @@ module validator
     end else if (drop_c6 && quarantined_c6) begin
       table_next.state.flag = 1'b1;
       if (raise_dropped_c6)
-        table_next.dropped = op_q[6].iseq;
+        table_next.dropped = op.iseq;
     end
 
-    reject_entry = '{channel: 8'(CHANNEL), reason: {4'd0, reason_c6},
-                     instrument: op_q[6].instrument, action: op_q[6].action,
-                     side: op_q[6].side, eom: op_q[6].eom, level: op_q[6].level,
-                     price: op_q[6].price, size: op_q[6].size, iseq: op_q[6].iseq,
-                     cseq_low: op_q[6].cseq[31:0]};
+    reject_entry            = '0;
+    reject_entry.channel    = 8'(CHANNEL);
+    reject_entry.reason     = {4'd0, reason_c6};
+    reject_entry.instrument = op.instrument;
+    reject_entry.action     = op.action;
+    reject_entry.side       = op.side;
+    reject_entry.eom        = op.eom;
+    reject_entry.level      = op.level;
+    reject_entry.price      = op.price;
+    reject_entry.size       = op.size;
+    reject_entry.iseq       = op.iseq;
+    reject_entry.cseq_low   = op.cseq[31:0];
   end
 
-  // ==========================================================================
-  // Shift, cycle 6
-  // ==========================================================================
-  level_t [LEVELS-1:0] level_prev, level_next;
-  logic   [LEVELS-1:0] occupied_prev, occupied_next;
-  shape_t              select_c6 [LEVELS];
-
-  assign level_prev    = {row_c5.level[LEVELS-2:0], level_t'('0)};
-  assign level_next    = {level_t'('0), row_c5.level[LEVELS-1:1]};
-  assign occupied_prev = {row_c5.occupied[LEVELS-2:0], 1'b0};
-  assign occupied_next = {1'b0, row_c5.occupied[LEVELS-1:1]};
-
-  always_comb
-    for (int j = 0; j < LEVELS; j++)
-      select_c6[j] = accept_c6 ? shape_c6[j] : SHAPE_KEEP;
-
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < LEVELS; j++)
-      case (select_c6[j])
-        SHAPE_PREV: begin
-          row_c7.level[j]    <= level_prev[j];
-          row_c7.occupied[j] <= occupied_prev[j];
-        end
-        SHAPE_NEXT: begin
-          row_c7.level[j]    <= level_next[j];
-          row_c7.occupied[j] <= occupied_next[j];
-        end
-        SHAPE_INSERT: begin
-          row_c7.level[j]    <= '{price: op_q[6].price, size: op_q[6].size};
-          row_c7.occupied[j] <= 1'b1;
-        end
-        default: begin
-          row_c7.level[j]    <= row_c5.level[j];
-          row_c7.occupied[j] <= row_c5.occupied[j];
-        end
-      endcase
+  always_ff @(posedge clk)
     table_c7 <= table_next;
-  end
 
   // ==========================================================================
-  // Write data, cycle 7, held until the next write
+  // Write, cycle 8, and the forwarding source
   // ==========================================================================
 
-  // A host write sends its bid row through here in its cycle 7 and its ask
-  // row in cycle 8, so the register ends up holding the ask row.
+  // A record writes its row in cycle 8, whatever the outcome. A host write
+  // writes the bid row when its 16th level is in and the ask row after the
+  // 32nd, and the forwarding source then holds the ask row.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      write_shift <= 1'b0;
-      write_bid   <= 1'b0;
-      write_ask   <= 1'b0;
+      write_now      <= 1'b0;
+      write_now_addr <= '0;
     end else begin
-      write_shift <= kind_q[6] == OP_RECORD;
-      write_bid   <= kind_q[6] == OP_HOST && host_accept_q[6];
-      write_ask   <= write_bid;
+      write_now      <= kind_q[7] == OP_RECORD || stream_row_end;
+      write_now_addr <= stream_row_end ? {pub_instrument, stream_row_ask}
+                                       : {instrument_q[7], side_q[7]};
     end
 
   always_ff @(posedge clk) begin
-    if (write_shift) begin
-      write_row     <= row_c7;
-      write_summary <= '{occupied: row_c7.occupied[0], price: row_c7.level[0].price};
-      write_table   <= table_c7;
-    end else if (write_bid) begin
-      write_row     <= staged(stage_row[0]);
-      write_summary <= '{occupied: stage_row[0].occupied[0],
-                         price: stage_row[0].occupied[0] ? stage_row[0].level[0].price : 32'd0};
-      write_table   <= '{seq: pub_seq, state: STATE_RESYNCED, dropped: 32'd0};
-    end else if (write_ask) begin
-      write_row     <= staged(stage_row[1]);
-      write_summary <= '{occupied: stage_row[1].occupied[0],
-                         price: stage_row[1].occupied[0] ? stage_row[1].level[0].price : 32'd0};
-    end
+    if (kind_q[7] == OP_RECORD)
+      write_table <= table_c7;
+    else if (host_accept_c6)
+      write_table <= {pub_seq, STATE_RESYNCED, 32'd0};
+    if (write_now)
+      write_summary <= {work.occupied[0], work.level[0].price};
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      write_valid      <= 1'b0;
-      write_fresh      <= 1'b0;
       write_instrument <= 8'd0;
       write_side       <= 1'b0;
-    end else begin
-      write_fresh <= write_shift || write_bid || write_ask;
-      if (write_shift || write_bid || write_ask) begin
-        write_valid      <= 1'b1;
-        write_instrument <= write_ask ? instrument_q[8] : instrument_q[7];
-        write_side       <= write_shift ? side_q[7] : write_ask;
-      end
-      if (sod_clear)
-        write_valid <= 1'b0;
+    end else if (write_now) begin
+      write_instrument <= write_now_addr[ROW_ADDR-1:1];
+      write_side       <= write_now_addr[0];
     end
 
   // ==========================================================================
-  // Beside the memories, cycle 8, written at the end of cycle 9
+  // Beside the memories, cycle 9, written at its end
   // ==========================================================================
   always_ff @(posedge clk) begin
     if (sod_clear) begin
       ram_row     <= '0;
       ram_summary <= '0;
     end else begin
-      ram_row     <= write_row;
-      ram_summary <= write_summary;
+      ram_row     <= work;
+      ram_summary <= {work.occupied[0], work.level[0].price};
     end
     ram_table <= write_table;
-    ram_addr  <= {write_instrument, write_side};
+    ram_addr  <= write_now_addr;
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
       ram_write <= 1'b0;
     else
-      ram_write <= write_fresh;
+      ram_write <= write_now;
 
   // ==========================================================================
   // Host staging
@@ -763,35 +809,52 @@ module validator
   assign stage_open  = mode != MODE_RESET_SWEEP && !host_busy;
   assign stage_clear = mode == MODE_RESET_SWEEP || hw_done;
 
-  // Only the occupied flags are cleared. The level words keep no clear and
-  // are masked by their flags when a host write takes them, which leaves the
-  // 2,048 data flops with a clock enable alone and eases their packing.
   always_ff @(posedge clk)
-    for (int s = 0; s < 2; s++)
-      for (int j = 0; j < LEVELS; j++) begin
-        if (stage_clear)
-          stage_row[s].occupied[j] <= 1'b0;
-        else if (stage_open && hw_stage_we && hw_stage_index == 5'(s * LEVELS + j))
-          stage_row[s].occupied[j] <= hw_stage_level.size != 32'd0;
-        if (stage_open && hw_stage_we && hw_stage_index == 5'(s * LEVELS + j))
-          stage_row[s].level[j] <= hw_stage_level;
-      end
-
-  function automatic row_t staged(input row_t row);
-    row_t masked;
-    masked = row;
-    for (int j = 0; j < LEVELS; j++)
-      if (!row.occupied[j]) masked.level[j] = '0;
-    return masked;
-  endfunction
+    if (stage_clear)
+      stage_occupied <= 32'd0;
+    else if (stage_open && hw_stage_we)
+      stage_occupied[hw_stage_index] <= hw_stage_level.size != 32'd0;
 
   always_ff @(posedge clk)
     if (stage_open && hw_stage_we)
       stage_copy[hw_stage_index] <= hw_stage_level;
 
-  always_comb
-    for (int i = 0; i < 32; i++)
-      stage_occupied[i] = stage_row[i / LEVELS].occupied[i % LEVELS];
+  assign stage_read_index = stream_active ? stream_index : pub_index;
+  assign stage_read       = stage_copy[stage_read_index];
+  assign pub_level        = stage_read;
+
+  // ==========================================================================
+  // Host write stream
+  // ==========================================================================
+
+  // An accepted host write streams the 32 staged levels into the top of the
+  // work row, one a cycle, bid levels first. Issue is held for the whole
+  // host write, so no other operation uses the work row meanwhile.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      host_accept_c6 <= 1'b0;
+      stream_active  <= 1'b0;
+      stream_index   <= 5'd0;
+      stream_row_end <= 1'b0;
+      stream_row_ask <= 1'b0;
+      stream_done    <= 1'b0;
+    end else begin
+      host_accept_c6 <= kind_q[5] == OP_HOST && !host_refuse_c5;
+      if (host_accept_c6) begin
+        stream_active <= 1'b1;
+        stream_index  <= 5'd0;
+      end else if (stream_active) begin
+        stream_index <= stream_index + 5'd1;
+        if (stream_index == 5'd31)
+          stream_active <= 1'b0;
+      end
+
+      // A level read in cycle t is shifted in at the end of t + 1, so a row
+      // is complete and written from in t + 2.
+      stream_row_end <= stream_active && stream_index[3:0] == 4'd15;
+      stream_row_ask <= stream_index[4];
+      stream_done    <= stream_row_end && stream_row_ask;
+    end
 
   // ==========================================================================
   // Host write and publication
@@ -801,12 +864,8 @@ module validator
   // cycle, and registers each event before the queue. It steps only while
   // the queue is below its almost-full mark, which leaves room for the
   // event still in the register.
-  assign pub_level = stage_copy[pub_index];
-
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      for (int n = 6; n <= 8; n++)
-        host_accept_q[n] <= 1'b0;
       host_busy          <= 1'b0;
       pub_status         <= 1'b0;
       pub_levels         <= 1'b0;
@@ -827,10 +886,6 @@ module validator
         host_busy <= 1'b1;
 
       // decision in cycle 5
-      host_accept_q[6] <= kind_q[5] == OP_HOST && !host_refuse_c5;
-      for (int n = 7; n <= 8; n++)
-        host_accept_q[n] <= host_accept_q[n-1];
-
       if (kind_q[5] == OP_HOST) begin
         hw_accepted        <= !host_refuse_c5;
         hw_highest_dropped <= table_c5.dropped;
@@ -843,9 +898,8 @@ module validator
         end
       end
 
-      // Publication starts once the ask row has left the staging register,
-      // because the end of the host write clears it.
-      if (kind_q[8] == OP_HOST && host_accept_q[8]) begin
+      // Publication starts once the ask row is written.
+      if (stream_done) begin
         pub_status   <= 1'b1;
         pub_index    <= 5'd0;
         pub_occupied <= stage_occupied;
@@ -898,10 +952,10 @@ module validator
   // ==========================================================================
 
   // The publisher keeps the only capture register. It loads the bid row in
-  // cycle 4 and the ask row in cycle 5, both from row_c4.
-  assign snap_row         = row_c4;
-  assign snap_row_load[0] = kind_q[4] == OP_SNAPSHOT;
-  assign snap_row_load[1] = kind_q[5] == OP_SNAPSHOT;
+  // cycle 3 and the ask row in cycle 4, both from the RAM output register.
+  assign snap_row         = row_out;
+  assign snap_row_load[0] = kind_q[3] == OP_SNAPSHOT;
+  assign snap_row_load[1] = kind_q[4] == OP_SNAPSHOT;
 
   always_ff @(posedge clk) begin
     cseq_c2 <= last_cseq;
@@ -955,7 +1009,7 @@ module validator
 
   always_ff @(posedge clk)
     if (accept_c6)
-      last_cseq <= op_q[6].cseq;
+      last_cseq <= op.cseq;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) rej_valid <= 1'b0;

@@ -26,9 +26,9 @@ PASS_THROUGH_full := 0
 # NETLIST, when given, is used as it stands and nothing is synthesized.
 NETLIST   ?= $(BUILD)/$(IMAGE)/mdp_top_netlist.v
 
-$(BUILD)/$(IMAGE)/mdp_top_netlist.v: $(RTL_ALL)
+$(BUILD)/$(IMAGE)/mdp_top_netlist.v: $(RTL_ALL) $(ROOT)/flow/ebr_blackbox.sv
 	mkdir -p $(BUILD)/$(IMAGE)
-	yosys -q -l $(BUILD)/$(IMAGE)/synth.log -p "read_slang -v $(CELLS_BB) --top mdp_top \
+	yosys -q -l $(BUILD)/$(IMAGE)/synth.log -p "read_slang -v $(CELLS_BB) -v $(ROOT)/flow/ebr_blackbox.sv --top mdp_top \
 	  -G PASS_THROUGH=$(PASS_THROUGH_$(IMAGE)) $(RTL_ALL); synth_ecp5 -top mdp_top -nowidelut; \
 	  tee -q -o $(BUILD)/$(IMAGE)/stat.txt stat -width; write_verilog -noattr $@"
 

@@ -22,9 +22,7 @@ def sources():
     rtl = package + [path for path in sorted(glob.glob(os.path.join(ROOT, "rtl", "*.sv"))
                                              + glob.glob(os.path.join(ROOT, "rtl", "*", "*.sv")))
                      if path not in package]
-    # The block RAM model serves only the netlist, and the RTL infers its RAMs.
-    prims = [path for path in sorted(glob.glob(os.path.join(ROOT, "sim", "ecp5", "*.sv")))
-             if not path.endswith("ebr_prims.sv")]
+    prims = sorted(glob.glob(os.path.join(ROOT, "sim", "ecp5", "*.sv")))
     return prims + rtl
 
 

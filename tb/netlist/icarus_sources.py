@@ -27,6 +27,10 @@ REWRITES = [
      "string parameter set from a conditional of two literals of unequal length (DELAYG DEL_MODE)",
      r"parameter string DEL_MODE", "parameter        DEL_MODE", 1),
 
+    ("sim/ecp5/ebr_prims.sv",
+     "string parameters compared with literals of unequal length (DP16KD REGMODE and others)",
+     r"parameter string ", "parameter        ", 10),
+
     ("rtl/mgmt/rgmii_rx.sv",
      "port expression with a conditional on the genvar (Icarus then rejects the loop's bit selects)",
      r"\.A\(bit_index == 4 \? rx_ctl : rxd\[bit_index % 4\]\)", ".A(rx_bits[bit_index])", 1),
@@ -62,7 +66,7 @@ REWRITES = [
 
 
 # Files whose assignment patterns with member names become concatenations.
-NAMED_PATTERNS = {"rtl/mgmt/mgmt_regs.sv": 1, "rtl/validator/validator.sv": 6}
+NAMED_PATTERNS = {"rtl/mgmt/mgmt_regs.sv": 1}
 
 PATTERN = re.compile(r"'\{(\s*[a-z_]+\s*:[^;]*?)\}(?=\s*;)", re.S)
 

@@ -9,7 +9,9 @@ SEED    ?= 1
 
 RTL     := $(ROOT)/rtl/mdp_pkg.sv \
            $(ROOT)/rtl/validator/validator_queue.sv \
+           $(ROOT)/rtl/validator/row_ram.sv \
            $(ROOT)/rtl/validator/validator.sv
+PRIMS   := $(ROOT)/sim/ecp5/ebr_prims.sv
 TB      := tb_validator.sv
 
 # The testbench is built with Verilator's default warnings, which do not stop
@@ -25,9 +27,9 @@ VERILATOR_FLAGS := --binary --timing --top-module tb_validator -Wno-DECLFILENAME
 # ============================================================================
 # Unit test
 # ============================================================================
-$(BUILD)/Vtb_validator: $(RTL) $(TB)
+$(BUILD)/Vtb_validator: $(PRIMS) $(RTL) $(TB)
 	mkdir -p $(BUILD)
-	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD) -o Vtb_validator $(RTL) $(TB) > $(BUILD)/build.log 2>&1 \
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD) -o Vtb_validator $(PRIMS) $(RTL) $(TB) > $(BUILD)/build.log 2>&1 \
 	  || { tail -40 $(BUILD)/build.log; exit 1; }
 
 test: $(BUILD)/Vtb_validator
@@ -38,7 +40,8 @@ test: $(BUILD)/Vtb_validator
 	grep -q '^trace check passed$$' $(BUILD)/trace.log
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module validator $(RTL)
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module validator \
+	  $(ROOT)/flow/lint.vlt $(PRIMS) $(RTL)
 
 clean:
 	rm -rf $(BUILD)

@@ -28,8 +28,8 @@ fi
 if ! verilator --binary --timing --top-module tb_validator -Wno-DECLFILENAME -Wno-fatal \
      --timescale 1ns/1ps -O3 -j 2 --output-split 0 --output-split-cfuncs 0 \
      --x-initial unique --x-assign unique \
-     --Mdir "$dir/obj" -o Vtb_validator "$root/rtl/mdp_pkg.sv" \
-     "$root/rtl/validator/validator_queue.sv" "$dir/validator.sv" \
+     --Mdir "$dir/obj" -o Vtb_validator "$root/sim/ecp5/ebr_prims.sv" "$root/rtl/mdp_pkg.sv" \
+     "$root/rtl/validator/validator_queue.sv" "$root/rtl/validator/row_ram.sv" "$dir/validator.sv" \
      "$here/tb_validator.sv" > "$dir/build.log" 2>&1; then
   echo "NOT BUILT $name"
   exit 1
