@@ -139,6 +139,7 @@ module mgmt_port (
   // ==========================================================================
   logic [31:0]  log_total;
   logic [8:0]   log_entry;
+  logic         log_read;
   logic [159:0] log_data;
   logic         mdio_start;
   logic         mdio_read;
@@ -166,7 +167,7 @@ module mgmt_port (
     .cnt_datagrams(cnt_datagrams), .cnt_frames_a(cnt_frames_a), .cnt_frames_b(cnt_frames_b),
     .requests(requests), .dropped_requests(dropped_requests),
     .dropped_frames(dropped_frames), .replies_sent(replies_sent),
-    .log_total(log_total), .log_entry(log_entry), .log_data(log_data),
+    .log_total(log_total), .log_entry(log_entry), .log_read(log_read), .log_data(log_data),
     .hw_stage_we(hw_stage_we), .hw_stage_index(hw_stage_index), .hw_stage_level(hw_stage_level),
     .hw_req_valid(hw_req_valid), .hw_req_ready(hw_req_ready),
     .hw_instrument(hw_instrument), .hw_seq(hw_seq),
@@ -176,7 +177,8 @@ module mgmt_port (
 
   reject_log log (
     .clk(core_clk), .rst(core_rst), .rej_valid(rej_valid), .rej(rej),
-    .total(log_total), .read_entry(log_entry), .read_data(log_data));
+    .total(log_total), .read_entry(log_entry), .read_enable(log_read),
+    .read_data(log_data));
 
   mdio_master mdio (
     .clk(core_clk), .rst(core_rst),

@@ -55,6 +55,7 @@ module mgmt_regs (
   // reject log
   input  logic [31:0]  log_total,
   output logic [8:0]   log_entry,
+  output logic         log_read,
   input  logic [159:0] log_data,
 
   // resync
@@ -147,7 +148,6 @@ module mgmt_regs (
   logic        resync_accepted   [3];
   logic        resync_dropped_valid [3];
   logic [31:0] resync_dropped    [3];
-  logic [31:0] stage_price;
   logic [2:0]  phy_release;
   logic [20:0] phy_hold;
 
@@ -182,7 +182,6 @@ module mgmt_regs (
       hw_stage_level  <= '0;
       hw_instrument   <= '0;
       hw_seq          <= '0;
-      stage_price     <= '0;
       for (int n = 0; n < 3; n++) begin
         sod_req[n]              <= 1'b0;
         hw_stage_we[n]          <= 1'b0;
@@ -263,14 +262,16 @@ module mgmt_regs (
             default: ;
           endcase
 
-        // staging windows, price word then size word of each level
+        // Staging windows, price word then size word of each level. The price
+        // goes out on the shared level lines at once, because the validator
+        // takes them only with hw_stage_we.
         if (bus_address[15:8] == 8'h08 && channel != 2'd3) begin
           if (!offset[0]) begin
-            stage_price <= bus_write_data;
+            hw_stage_level.price <= bus_write_data;
           end else begin
             hw_stage_we[channel] <= 1'b1;
             hw_stage_index       <= offset[5:1];
-            hw_stage_level       <= '{price: stage_price, size: bus_write_data};
+            hw_stage_level.size  <= bus_write_data;
           end
         end
 
@@ -310,156 +311,199 @@ module mgmt_regs (
   endfunction
 
   // ==========================================================================
+  // Port register copy for reads
+  // ==========================================================================
+  // Reads of the port registers come from a block RAM copy written beside
+  // the registers, which keeps the 1,600 register bits out of the read
+  // multiplexer. A word not written since the last core reset reads from
+  // its reset value instead, because the RAM itself is not cleared.
+  function automatic logic [31:0] port_word(input port_cfg_t cfg, input logic [3:0] index);
+    case (index)
+      4'd0:    return {31'd0, cfg.enable};
+      4'd1:    return {16'd0, cfg.dst_mac[47:32]};
+      4'd2:    return cfg.dst_mac[31:0];
+      4'd3:    return {16'd0, cfg.src_mac[47:32]};
+      4'd4:    return cfg.src_mac[31:0];
+      4'd5:    return cfg.src_ip;
+      4'd6:    return cfg.dst_ip;
+      4'd7:    return {cfg.src_port, cfg.dst_port};
+      4'd8:    return {24'd0, cfg.ttl};
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  logic [3:0]   port_index;
+  logic         port_enabled;
+  logic         port_taken;
+  logic [31:0]  port_written_value;
+  logic [127:0] port_written;
+
+  // Bus reads and writes never share a cycle, so the copy never sees a
+  // read-write collision and needs no collision logic.
+  (* ram_style = "block", no_rw_check *)
+  logic [31:0] port_copy [128];
+
+  assign port_index   = bus_address[3:0];
+  assign port_enabled = bus_address[4] ? cfg_b[bus_address[6:5]].enable : cfg_a[bus_address[6:5]].enable;
+  assign port_taken   = bus_write && bus_address[15:7] == 9'h004 && port_index <= 4'd8 &&
+                        (port_index == 4'd0 || !port_enabled);
+
+  always_comb
+    case (port_index)
+      4'd0:       port_written_value = {31'd0, bus_write_data[0]};
+      4'd1, 4'd3: port_written_value = {16'd0, bus_write_data[15:0]};
+      4'd8:       port_written_value = {24'd0, bus_write_data[7:0]};
+      default:    port_written_value = bus_write_data;
+    endcase
+
+  always_ff @(posedge clk)
+    if (port_taken) port_copy[bus_address[6:0]] <= port_written_value;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)             port_written <= '0;
+    else if (port_taken) port_written[bus_address[6:0]] <= 1'b1;
+
+  // ==========================================================================
   // Reads, three cycles after bus_read
   // ==========================================================================
-  logic [15:0] read_address;
-  logic        read_pending;
-  logic [31:0] cseq_high_latch [3];
-  logic [31:0] read_value;
-  logic [15:8] value_address;
-  logic        value_pending;
-  logic [31:0] log_stage;
-  logic [31:0] global_stage;
-  logic [31:0] channel_stage;
-  logic [31:0] port_stage;
-  logic [1:0]  read_channel;
-  logic [5:0]  read_offset;
-  port_cfg_t   read_port;
-  logic [31:0] read_frames;
+  // Cycle 1 decodes the address into one-hot selects, cycle 2 forms each
+  // block's word as an AND-OR of its selected sources (zero when another
+  // block is addressed), and cycle 3 ORs the blocks together.
+  localparam int GLOBALS = 19;
+  localparam int FIELDS  = 20;
 
-  assign log_entry    = bus_address[11:3];
-  assign read_channel = read_address[7:6];
-  assign read_offset  = read_address[5:0];
+  logic                read_pending;
+  logic                value_pending;
+  logic [GLOBALS-1:0]  global_select;
+  logic [FIELDS-1:0]   field_select [3];
+  logic [4:0]          log_select;
+  logic                port_word_select;
+  logic [7:0]          frames_select;
+  logic [3:0]          datagrams_select;
+  logic [31:0]         port_copy_word;
+  logic                port_copy_written;
+  logic [31:0]         port_default_word;
+  logic [31:0]         cseq_high_latch [3];
+  logic [31:0]         global_stage;
+  logic [31:0]         channel_stage;
+  logic [31:0]         port_stage;
+  logic [31:0]         log_stage;
 
-  always_comb begin
-    read_port   = read_address[4] ? cfg_b[read_address[6:5]] : cfg_a[read_address[6:5]];
-    read_frames = read_address[4] ? cnt_frames_b[read_address[6:5]] : cnt_frames_a[read_address[6:5]];
+  // Reading word 0 of a log entry loads the RAM output register, which then
+  // holds the entry for words 1 to 4.
+  assign log_entry = bus_address[11:3];
+  assign log_read  = bus_read && bus_address[15:12] == 4'h1 && bus_address[2:0] == 3'd0;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < GLOBALS; k++)
+      global_select[k] <= bus_address[15:8] == 8'h00 && bus_address[7:0] == 8'(k);
+    for (int n = 0; n < 3; n++)
+      for (int f = 0; f < FIELDS; f++)
+        field_select[n][f] <= bus_address[15:8] == 8'h01 && channel == 2'(n) && offset == 6'(f);
+    for (int w = 0; w < 5; w++)
+      log_select[w] <= bus_address[15:12] == 4'h1 && bus_address[2:0] == 3'(w);
+    port_word_select <= bus_address[15:7] == 9'h004 && port_index <= 4'd8;
+    for (int p = 0; p < 8; p++)
+      frames_select[p] <= bus_address[15:7] == 9'h004 && bus_address[6:4] == 3'(p) && port_index == 4'd9;
+    for (int p = 0; p < 4; p++)
+      datagrams_select[p] <= bus_address[15:7] == 9'h004 && bus_address[6:5] == 2'(p) &&
+                             port_index == 4'd10;
+
+    if (bus_read) port_copy_word <= port_copy[bus_address[6:0]];
+    port_copy_written <= port_written[bus_address[6:0]];
+    port_default_word <= port_word(port_default(int'(bus_address[6:5]), bus_address[4]), port_index);
   end
 
-  // Each block is selected in its own stage, and the block is chosen one
-  // cycle later, to keep the wide multiplexer off one cycle.
-  logic [31:0] log_value;
+  // block words
   logic [31:0] global_value;
   logic [31:0] channel_value;
   logic [31:0] port_value;
+  logic [31:0] log_value;
+  logic [31:0] global_source [GLOBALS];
+  logic [31:0] channel_source [3][FIELDS];
 
   always_comb begin
-    log_value = '0;
-      case (read_address[2:0])
-        3'd0:    log_value = log_data[159:128];
-        3'd1:    log_value = log_data[127:96];
-        3'd2:    log_value = log_data[95:64];
-        3'd3:    log_value = log_data[63:32];
-        3'd4:    log_value = log_data[31:0];
-        default: log_value = '0;
-      endcase
-  end
+    global_source = '{default: 32'd0};
+    global_source[REG_ID[4:0]]               = DEVICE_ID;
+    global_source[REG_VERSION[4:0]]          = VERSION;
+    global_source[REG_STATUS[4:0]]           = {26'd0, mgmt_clock_ok, link_clock_ok, pll_locked};
+    global_source[REG_CONTROL[4:0]]          = {23'd0, snapshot_enable, 8'd0};
+    global_source[REG_PHY_RESET[4:0]]        = {29'd0, phy_release};
+    global_source[REG_MDIO[4:0]]             = {mdio_busy, 15'd0, mdio_read_data};
+    global_source[REG_REQUESTS[4:0]]         = requests;
+    global_source[REG_DROPPED_FRAMES[4:0]]   = {16'd0, dropped_frames};
+    global_source[REG_DROPPED_REQUESTS[4:0]] = dropped_requests;
+    global_source[REG_REPLIES[4:0]]          = {16'd0, replies_sent};
+    global_source[REG_LOG_TOTAL[4:0]]        = log_total;
+    global_source[REG_MAC_HIGH[4:0]]         = {16'd0, own_mac[47:32]};
+    global_source[REG_MAC_LOW[4:0]]          = own_mac[31:0];
+    global_source[REG_IP[4:0]]               = own_ip;
 
-  always_comb begin
+    for (int n = 0; n < 3; n++) begin
+      channel_source[n] = '{default: 32'd0};
+      channel_source[n][5'h01] = {16'd0, link_status[n].epoch, 3'd0, link_clock_ok[n], sod_busy[n],
+                                  link_status[n].rejoin, link_status[n].trained, link_status[n].open};
+      channel_source[n][5'h02] = link_status[n].last_cseq[31:0];
+      channel_source[n][5'h03] = cseq_high_latch[n];
+      channel_source[n][5'h04] = link_status[n].records;
+      channel_source[n][5'h05] = {16'd0, link_status[n].crc_faults};
+      channel_source[n][5'h06] = {16'd0, link_status[n].framing_faults};
+      channel_source[n][5'h07] = {16'd0, link_status[n].clock_losses};
+      channel_source[n][5'h08] = {16'd0, link_status[n].sequence_faults};
+      channel_source[n][5'h09] = {16'd0, link_status[n].epochs};
+      channel_source[n][5'h0A] = {16'd0, link_status[n].marker_timeouts};
+      channel_source[n][5'h0B] = cnt_accepted[n];
+      channel_source[n][5'h0C] = cnt_rejected[n];
+      channel_source[n][5'h0D] = cnt_dropped[n];
+      channel_source[n][5'h10] = resync_instrument[n];
+      channel_source[n][5'h11] = resync_sequence[n];
+      channel_source[n][5'h12] = {28'd0, resync_dropped_valid[n], resync_accepted[n],
+                                  resync_done[n], resync_busy[n]};
+      channel_source[n][5'h13] = resync_dropped[n];
+    end
+
     global_value = '0;
-      case (read_address[7:0])
-        REG_ID[7:0]:               global_value = DEVICE_ID;
-        REG_VERSION[7:0]:          global_value = VERSION;
-        REG_STATUS[7:0]:           global_value = {26'd0, mgmt_clock_ok, link_clock_ok, pll_locked};
-        REG_CONTROL[7:0]:          global_value = {23'd0, snapshot_enable, 8'd0};
-        REG_PHY_RESET[7:0]:        global_value = {29'd0, phy_release};
-        REG_MDIO[7:0]:             global_value = {mdio_busy, 15'd0, mdio_read_data};
-        REG_REQUESTS[7:0]:         global_value = requests;
-        REG_DROPPED_FRAMES[7:0]:   global_value = {16'd0, dropped_frames};
-        REG_DROPPED_REQUESTS[7:0]: global_value = dropped_requests;
-        REG_REPLIES[7:0]:          global_value = {16'd0, replies_sent};
-        REG_LOG_TOTAL[7:0]:        global_value = log_total;
-        REG_MAC_HIGH[7:0]:         global_value = {16'd0, own_mac[47:32]};
-        REG_MAC_LOW[7:0]:          global_value = own_mac[31:0];
-        REG_IP[7:0]:               global_value = own_ip;
-        default:                   global_value = '0;
-      endcase
-  end
+    for (int k = 0; k < GLOBALS; k++)
+      global_value |= {32{global_select[k]}} & global_source[k];
 
-  always_comb begin
     channel_value = '0;
-    if (read_channel != 2'd3) begin
-      case (read_offset)
-        6'h01: channel_value = {16'd0, link_status[read_channel].epoch, 3'd0, link_clock_ok[read_channel],
-                             sod_busy[read_channel], link_status[read_channel].rejoin,
-                             link_status[read_channel].trained, link_status[read_channel].open};
-        6'h02: channel_value = link_status[read_channel].last_cseq[31:0];
-        6'h03: channel_value = cseq_high_latch[read_channel];
-        6'h04: channel_value = link_status[read_channel].records;
-        6'h05: channel_value = {16'd0, link_status[read_channel].crc_faults};
-        6'h06: channel_value = {16'd0, link_status[read_channel].framing_faults};
-        6'h07: channel_value = {16'd0, link_status[read_channel].clock_losses};
-        6'h08: channel_value = {16'd0, link_status[read_channel].sequence_faults};
-        6'h09: channel_value = {16'd0, link_status[read_channel].epochs};
-        6'h0A: channel_value = {16'd0, link_status[read_channel].marker_timeouts};
-        6'h0B: channel_value = cnt_accepted[read_channel];
-        6'h0C: channel_value = cnt_rejected[read_channel];
-        6'h0D: channel_value = cnt_dropped[read_channel];
-        6'h10: channel_value = resync_instrument[read_channel];
-        6'h11: channel_value = resync_sequence[read_channel];
-        6'h12: channel_value = {28'd0, resync_dropped_valid[read_channel], resync_accepted[read_channel],
-                             resync_done[read_channel], resync_busy[read_channel]};
-        6'h13: channel_value = resync_dropped[read_channel];
-        default: channel_value = '0;
-      endcase
-    end
+    for (int n = 0; n < 3; n++)
+      for (int f = 0; f < FIELDS; f++)
+        channel_value |= {32{field_select[n][f]}} & channel_source[n][f];
+
+    port_value = {32{port_word_select}} & (port_copy_written ? port_copy_word : port_default_word);
+    for (int p = 0; p < 4; p++)
+      port_value |= ({32{frames_select[2*p]}} & cnt_frames_a[p]) |
+                    ({32{frames_select[2*p+1]}} & cnt_frames_b[p]) |
+                    ({32{datagrams_select[p]}} & cnt_datagrams[p]);
+
+    log_value = ({32{log_select[0]}} & log_data[159:128]) | ({32{log_select[1]}} & log_data[127:96]) |
+                ({32{log_select[2]}} & log_data[95:64])   | ({32{log_select[3]}} & log_data[63:32]) |
+                ({32{log_select[4]}} & log_data[31:0]);
   end
 
-  always_comb begin
-    port_value = '0;
-    if (!read_address[7]) begin
-      case (read_address[3:0])
-        4'd0:    port_value = {31'd0, read_port.enable};
-        4'd1:    port_value = {16'd0, read_port.dst_mac[47:32]};
-        4'd2:    port_value = read_port.dst_mac[31:0];
-        4'd3:    port_value = {16'd0, read_port.src_mac[47:32]};
-        4'd4:    port_value = read_port.src_mac[31:0];
-        4'd5:    port_value = read_port.src_ip;
-        4'd6:    port_value = read_port.dst_ip;
-        4'd7:    port_value = {read_port.src_port, read_port.dst_port};
-        4'd8:    port_value = {24'd0, read_port.ttl};
-        4'd9:    port_value = read_frames;
-        4'd10:   port_value = cnt_datagrams[read_address[6:5]];
-        default: port_value = '0;
-      endcase
-    end
+  always_ff @(posedge clk) begin
+    global_stage  <= global_value;
+    channel_stage <= channel_value;
+    port_stage    <= port_value;
+    log_stage     <= log_value;
   end
 
   // The high word of the channel sequence is latched by the read of the low
   // word, so the two reads give one consistent value.
-  always_comb
-    case (value_address[15:8])
-      8'h00:   read_value = global_stage;
-      8'h01:   read_value = channel_stage;
-      8'h02:   read_value = port_stage;
-      default: read_value = value_address[15:12] == 4'h1 ? log_stage : 32'd0;
-    endcase
-
-  always_ff @(posedge clk) begin
-    log_stage     <= log_value;
-    global_stage  <= global_value;
-    channel_stage <= channel_value;
-    port_stage    <= port_value;
-  end
-
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       read_pending  <= 1'b0;
       value_pending <= 1'b0;
-      read_address  <= '0;
-      value_address <= '0;
       bus_read_data <= '0;
       for (int n = 0; n < 3; n++) cseq_high_latch[n] <= '0;
     end else begin
       read_pending  <= bus_read;
       value_pending <= read_pending;
-      if (bus_read) read_address <= bus_address;
-      if (read_pending) begin
-        value_address <= read_address[15:8];
-        if (read_address[15:8] == 8'h01 && read_offset == 6'h02 && read_channel != 2'd3)
-          cseq_high_latch[read_channel] <= link_status[read_channel].last_cseq[63:32];
-      end
-      if (value_pending) bus_read_data <= read_value;
+      if (read_pending)
+        for (int n = 0; n < 3; n++)
+          if (field_select[n][5'h02]) cseq_high_latch[n] <= link_status[n].last_cseq[63:32];
+      if (value_pending) bus_read_data <= global_stage | channel_stage | port_stage | log_stage;
     end
 
 endmodule

@@ -195,7 +195,9 @@ module mgmt_rx (
                              write_slots_gray_sync[2] ^ write_slots_gray_sync[1],
                              write_slots_gray_sync[2] ^ write_slots_gray_sync[1] ^ write_slots_gray_sync[0]};
 
-  assign dropped_frames = mdp_pkg::gray2bin16(drop_gray_sync);
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) dropped_frames <= '0;
+    else          dropped_frames <= mdp_pkg::gray2bin16(drop_gray_sync);
 
   // The length is read from the two header bytes before the frame is offered.
   always_ff @(posedge core_clk or posedge core_rst)

@@ -73,7 +73,7 @@ module mgmt_tx (
   logic [2:0]  write_slots_gray_sync;
   logic [2:0]  write_slots_sync;
   logic [2:0]  read_slots;
-  logic [8:0]  length;
+  logic [8:0]  last_index;
   logic [8:0]  index;
   logic        active;
   logic        primed;
@@ -114,27 +114,31 @@ module mgmt_tx (
 
   // The length array is written a full synchronizer delay before the slot
   // count that publishes it can arrive here, so it is read without a second
-  // synchronizer.
+  // synchronizer. s_last is a flag kept beside the index, so the length
+  // compare stays off the path from the MAC's ready.
   always_ff @(posedge tx_clk or posedge reader_rst)
     if (reader_rst) begin
       active     <= 1'b0;
       primed     <= 1'b0;
       index      <= '0;
-      length     <= '0;
+      last_index <= '0;
+      s_last     <= 1'b0;
       slot_done  <= 1'b0;
     end else if (slot_done) begin
       slot_done <= 1'b0;
     end else if (!active) begin
       if (write_slots_sync != read_slots) begin
-        active <= 1'b1;
-        primed <= 1'b0;
-        index  <= '0;
-        length <= lengths[read_slots[1:0]];
+        active     <= 1'b1;
+        primed     <= 1'b0;
+        index      <= '0;
+        last_index <= lengths[read_slots[1:0]] - 9'd1;
+        s_last     <= 1'b0;
       end
     end else if (!primed) begin
       primed <= 1'b1;
     end else if (s_valid && s_ready) begin
-      index <= index + 9'd1;
+      index  <= index + 9'd1;
+      s_last <= index + 9'd1 == last_index;
       if (s_last) begin
         active    <= 1'b0;
         slot_done <= 1'b1;
@@ -145,7 +149,6 @@ module mgmt_tx (
   // latency is hidden and the MAC sees a byte every cycle.
   assign read_address = {read_slots[1:0], (s_valid && s_ready) ? index + 9'd1 : index};
   assign s_valid = active && primed;
-  assign s_last  = (index == length - 9'd1);
 
   always_ff @(posedge tx_clk or posedge tx_flush)
     if (tx_flush) begin
@@ -176,6 +179,10 @@ module mgmt_tx (
       sent_gray_sync <= sent_gray_meta;
     end
 
-  assign sent_frames = mdp_pkg::gray2bin16(sent_gray_sync);
+  // The count is decoded into a register, so the 16-bit Gray decode stays
+  // off the paths that compare it.
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) sent_frames <= '0;
+    else          sent_frames <= mdp_pkg::gray2bin16(sent_gray_sync);
 
 endmodule

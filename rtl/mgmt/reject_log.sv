@@ -9,7 +9,8 @@ module reject_log (
   input  mdp_pkg::reject_t rej    [3],
   output logic [31:0]   total,           // entries written since reset
   input  logic [8:0]    read_entry,
-  output logic [159:0]  read_data        // one cycle after read_entry
+  input  logic          read_enable,
+  output logic [159:0]  read_data        // one cycle after read_enable, then held
 );
 
   import mdp_pkg::*;
@@ -17,8 +18,9 @@ module reject_log (
   // ==========================================================================
   // One holding register per channel; each channel logs at most once per slot
   // ==========================================================================
-  logic    held       [3];
-  reject_t held_entry [3];
+  // A packed array, so the three entries are not padded to four.
+  logic            held [3];
+  reject_t [2:0]   held_entry;
   logic [1:0] pick;
   logic       any;
 
@@ -32,13 +34,21 @@ module reject_log (
       end
   end
 
+  // A write waits a cycle when the read addresses its slot, because the
+  // block RAM gives no defined data on such a collision. Entries arrive at
+  // most once every eight cycles per channel, so the held entries still
+  // drain before the next one of their channel.
+  logic write;
+
+  assign write = any && !(read_enable && read_entry == total[8:0]);
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       for (int n = 0; n < 3; n++) held[n] <= 1'b0;
     end else begin
       for (int n = 0; n < 3; n++) begin
-        if (any && pick == 2'(n)) held[n] <= 1'b0;
-        if (rej_valid[n])         held[n] <= 1'b1;
+        if (write && pick == 2'(n)) held[n] <= 1'b0;
+        if (rej_valid[n])           held[n] <= 1'b1;
       end
     end
 
@@ -49,16 +59,17 @@ module reject_log (
   // ==========================================================================
   // Log RAM
   // ==========================================================================
+  (* no_rw_check *)
   logic [159:0] entries [512];
 
   always_ff @(posedge clk)
-    if (any) entries[total[8:0]] <= held_entry[pick];
+    if (write) entries[total[8:0]] <= held_entry[pick];
 
   always_ff @(posedge clk)
-    read_data <= entries[read_entry];
+    if (read_enable) read_data <= entries[read_entry];
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)      total <= '0;
-    else if (any) total <= total + 32'd1;
+    if (rst)        total <= '0;
+    else if (write) total <= total + 32'd1;
 
 endmodule

@@ -130,3 +130,55 @@ After this run the cycle-6 copy of the checked row was removed (1,040
 flip-flops), because records issue at least eight cycles apart and the
 cycle-5 register can hold the row through the shift. That version passes the
 unit test and has not been timed alone.
+
+8. Work-row Version
+===================
+
+The full image could not be placed with validators of this size, so the
+1,040-bit path was rebuilt around one work register. The side rows are read
+through the block RAMs' own output registers, the work row is loaded from
+them, shifted in place and written from, and a host write streams its staged
+levels into it from distributed RAM. ``make pnr-validator`` was run on the
+RTL of commit 5f104de, seeds 1 to 4 side by side, with the options of
+section 1.
+
+====  ======  ========  =========  ==========  =======
+Seed  Result  Fmax MHz  Slack ns   Hold viol.  Seconds
+====  ======  ========  =========  ==========  =======
+1     pass    125.72    +0.379     0           606
+2     FAIL    118.19    -0.128     0           534
+3     pass    132.50    +0.786     0           975
+4     pass    130.40    +0.664     0           927
+====  ======  ========  =========  ==========  =======
+
+The committed seed and two of the other three pass, so the set meets the
+sign-off rule. The worst paths are below.
+
+====  ========  ========  ========  ======  ==========================  ===============================
+Seed  Delay ns  Logic ns  Route ns  Levels  Start                       End
+====  ========  ========  ========  ======  ==========================  ===============================
+1     7.95      4.64      3.31      3       row RAM column 8, DOA13     work row flop
+2     8.46      1.48      6.99      6       ``kind_q`` flop             host-write done, clock enable
+3     7.55      4.64      2.91      3       row RAM column 5, DOA16     work row flop
+4     7.67      2.82      4.85      38      ``below_price_c5`` flop     ``reason_c6`` flop
+====  ========  ========  ========  ======  ==========================  ===============================
+
+On three seeds the worst path is the block RAM output through the work row's
+source select (three LUT levels), whose 4.64 ns of logic is mostly the
+RAM's clock-to-output. Seed 2 misses by 0.128 ns on the host-write control
+into a clock enable, almost all routing. The unit now uses the resources
+below.
+
+================  ======  =========  ======  ========
+Resource          Used    Available  Use     Estimate
+================  ======  =========  ======  ========
+LUT4              5,969   83,640     7.1 %   5,500
+Flip-flop         4,788   83,640     5.7 %   -
+EBR (DP16KD)      32      208        15.4 %  30
+================  ======  =========  ======  ========
+
+The LUT4 figure is nextpnr's count of logic cells (TRELLIS_COMB), which
+takes in the carry and distributed-RAM cells, as the section 4 figure does.
+Synthesis gives 5,103 LUT4, 209 CCU2C and 63 distributed-RAM cells. The
+picture above is now that of seed 1 of this run.
+

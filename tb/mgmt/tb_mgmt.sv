@@ -286,6 +286,64 @@ module tb_mgmt;
     repeat (400) @(posedge core_clk);
     if (reply.size() == 0) passed++; else begin failed++; $display("FAIL corrupted frame answered"); end
 
+    // port registers read back, written and reset values
+    udp_request(frame, 8'd1, 8'd11, 32'h0000_0200, none);
+    reply = {};
+    send_frame(frame);
+    repeat (800) @(posedge core_clk);
+    expect_byte(45, 8'h00, "port read status");
+    expect_byte(57, 8'h00, "port A0 enable");
+    expect_byte(62, 8'h5E, "port A0 destination MAC");
+    expect_byte(65, 8'h00, "port A0 destination MAC");
+    expect_byte(89, 8'h21, "port A0 TTL as written");
+    check_sums("port read reply");
+
+    udp_request(frame, 8'd1, 8'd1, 32'h0000_0212, none);
+    reply = {};
+    send_frame(frame);
+    repeat (600) @(posedge core_clk);
+    expect_byte(56, 8'h02, "port B0 destination MAC reset value");
+
+    // A new entry lands in the slot being read. Word 0 has latched the
+    // entry, so the price word still belongs to it.
+    for (int k = 0; k < 512; k++) begin
+      @(posedge core_clk);
+      rej_valid[0] <= 1'b1;
+      rej[0]       <= '{channel: 8'd0, reason: 8'd2, instrument: 8'(k), action: 2'd1, side: 1'b0,
+                        eom: 1'b0, level: 4'd3, price: 32'(k), size: 32'd100, iseq: 32'(k), cseq_low: 32'(k)};
+      @(posedge core_clk);
+      rej_valid[0] <= 1'b0;
+      repeat (6) @(posedge core_clk);
+    end
+    udp_request(frame, 8'd1, 8'd5, 32'h0000_1000, none);
+    reply = {};
+    fork
+      send_frame(frame);
+      begin
+        @(posedge core_clk iff (dut.bus_read && dut.bus_address == 16'h1000));
+        rej_valid[0] <= 1'b1;
+        rej[0]       <= '{channel: 8'd0, reason: 8'd5, instrument: 8'hEE, action: 2'd0, side: 1'b1,
+                          eom: 1'b1, level: 4'd0, price: 32'd512, size: 32'd7, iseq: 32'd512, cseq_low: 32'd512};
+        @(posedge core_clk);
+        rej_valid[0] <= 1'b0;
+      end
+    join
+    repeat (600) @(posedge core_clk);
+    expect_byte(56, 8'h00, "log word 0 instrument");
+    expect_byte(60, 8'h00, "log word 1 of the same entry");
+    if (dut.log_total == 32'd513) passed++; else begin failed++; $display("FAIL log total %0d", dut.log_total); end
+
+    // a core reset returns the port registers to their reset values
+    core_rst = 1;
+    repeat (4) @(posedge core_clk);
+    core_rst = 0;
+    repeat (10) @(posedge core_clk);
+    udp_request(frame, 8'd1, 8'd1, 32'h0000_0208, none);
+    reply = {};
+    send_frame(frame);
+    repeat (600) @(posedge core_clk);
+    expect_byte(57, 8'd16, "port A0 TTL after core reset");
+
     $display("mgmt: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "mgmt smoke test failed");
     $finish;
