@@ -197,11 +197,11 @@ snap_done          out   1            one-cycle pulse, both rows loaded
 snap_iseq          out   32           last applied instrument sequence
 snap_cseq          out   64           last accepted channel sequence
 snap_status        out   4            0 good or 1 quarantined
-snap_row           out   row_t        row read for the snapshot, valid with
-                                      snap_row_load
-snap_row_load      out   2            bit 0 loads the bid row, two cycles
-                                      before snap_done, bit 1 the ask row,
-                                      one cycle before
+snap_read_index    in    5            capture level to read, 0 to 15 bid
+                                      levels 1 to 16, 16 to 31 ask levels 1
+                                      to 16, shared
+snap_level         out   level_t      captured level at snap_read_index, one
+                                      cycle later
 hw_stage_we        in    1            writes hw_stage_level at hw_stage_index
 hw_stage_index     in    5            0 to 15 bid levels 1 to 16, 16 to 31 ask
                                       levels 1 to 16, shared
@@ -223,9 +223,9 @@ cnt_dropped        out   32           records dropped, wrapping
 
 The rules below apply at these ports.
 
-* The capture register is in the snapshot publisher, which loads it from
-  snap_row of the channel it serves at each snap_row_load. snap_row carries
-  other rows between the strobes.
+* Each validator has its own 2,048-bit capture register beside its row
+  RAMs. It loads the bid row two cycles before snap_done and the ask row one
+  cycle before, and changes at no other time.
 * snap_iseq, snap_cseq and snap_status hold from snap_done until the next
   snapshot request is taken. The publisher sends a new request only after it
   has read the capture.

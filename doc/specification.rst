@@ -532,9 +532,9 @@ Cycle  Record
 ====== ========================================================================
 
 A snapshot reads the bid row at cycle 1 and the ask row at cycle 2, with the
-tables, and hands each row to the snapshot publisher from the RAM output
-register at cycles 3 and 4. The publisher keeps one 2,048-bit capture
-register for the three channels, because it serves one channel at a time. A
+tables, and loads each row into the validator's 2,048-bit capture register
+from the RAM output register at cycles 3 and 4. The snapshot publisher reads
+the capture one 64-bit level a cycle. A
 host write reads the tables at cycle 1 for the refusal test. An accepted host
 write then streams the 32 staged levels into the top of the work row, one a
 cycle from cycle 7, bid levels first. It writes the bid row and summary at

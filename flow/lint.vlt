@@ -19,7 +19,3 @@ lint_off -file "*sim/ecp5/*_prims.sv"
 
 // The last row RAM column is wider than the bits it carries.
 lint_off -rule UNUSEDSIGNAL -file "*/row_ram.sv" -match "*read_word*"
-
-// The snapshot capture takes the level words alone, where a zero size marks
-// an empty level.
-lint_off -rule UNUSEDSIGNAL -file "*/snapshot_publisher.sv" -match "*row_selected*"

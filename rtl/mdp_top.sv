@@ -206,8 +206,8 @@ module mdp_top #(
     logic [31:0] snap_iseq [3];
     logic [63:0] snap_cseq [3];
     logic [3:0]  snap_status [3];
-    row_t        snap_row [3];
-    logic [1:0]  snap_row_load [3];
+    logic [4:0]  snap_read_index;
+    level_t      snap_level [3];
 
     for (genvar n = 0; n < 3; n++) begin : channel
       validator #(.CHANNEL(n)) book (
@@ -218,7 +218,7 @@ module mdp_top #(
         .snap_req_valid(snap_req_valid[n]), .snap_req_ready(snap_req_ready[n]),
         .snap_instrument(snap_instrument), .snap_done(snap_done[n]),
         .snap_iseq(snap_iseq[n]), .snap_cseq(snap_cseq[n]), .snap_status(snap_status[n]),
-        .snap_row(snap_row[n]), .snap_row_load(snap_row_load[n]),
+        .snap_read_index(snap_read_index), .snap_level(snap_level[n]),
         .hw_stage_we(hw_stage_we[n]), .hw_stage_index(hw_stage_index),
         .hw_stage_level(hw_stage_level),
         .hw_req_valid(hw_req_valid[n]), .hw_req_ready(hw_req_ready[n]),
@@ -242,7 +242,7 @@ module mdp_top #(
       .snap_req_valid(snap_req_valid), .snap_req_ready(snap_req_ready),
       .snap_instrument(snap_instrument), .snap_done(snap_done),
       .snap_iseq(snap_iseq), .snap_cseq(snap_cseq), .snap_status(snap_status),
-      .snap_row(snap_row), .snap_row_load(snap_row_load),
+      .snap_read_index(snap_read_index), .snap_level(snap_level),
       .ent_valid(ent_valid[3]), .ent_ready(ent_ready[3]), .ent_data(ent_data[3]),
       .ent_bytes(ent_bytes[3]), .ent_last(ent_last[3]), .ent_close(ent_close[3]),
       .ent_tid(ent_tid[3]));

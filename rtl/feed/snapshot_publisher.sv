@@ -19,8 +19,8 @@ module snapshot_publisher
   input  logic [31:0] snap_iseq [3],
   input  logic [63:0] snap_cseq [3],
   input  logic [3:0]  snap_status [3],
-  input  row_t        snap_row [3],
-  input  logic [1:0]  snap_row_load [3],
+  output logic [4:0]  snap_read_index,
+  input  level_t      snap_level [3],
 
   output logic        ent_valid,
   input  logic        ent_ready,
@@ -50,7 +50,7 @@ module snapshot_publisher
   } state_t;
 
   // ==========================================================================
-  // Walk position and capture register
+  // Walk position and level read
   // ==========================================================================
   state_t              state;
   logic [1:0]          channel;
@@ -64,40 +64,26 @@ module snapshot_publisher
 
   logic [4:0]          read_index;
   level_t              level;
-  level_t [LEVELS-1:0] capture [2];
-  row_t                row_selected;
-  level_t [LEVELS-1:0] row_levels;
-  logic [1:0]          row_load;
   logic                channel_reset;
   logic                done;
   logic                request_ready;
 
+  // Each validator keeps its own capture register and answers a read index
+  // with the level one cycle later. Only the channel in hand is looked at.
+  assign snap_read_index = read_index;
+
   always_comb begin
-    row_selected  = snap_row[0];
-    row_load      = snap_row_load[0];
+    level         = snap_level[0];
     channel_reset = chan_rst[0];
     done          = snap_done[0];
     request_ready = snap_req_ready[0];
     for (int c = 1; c < 3; c++)
       if (channel == 2'(c)) begin
-        row_selected  = snap_row[c];
-        row_load      = snap_row_load[c];
+        level         = snap_level[c];
         channel_reset = chan_rst[c];
         done          = snap_done[c];
         request_ready = snap_req_ready[c];
       end
-  end
-
-  assign row_levels = row_selected.level;
-
-  // Only the channel in hand can load, because it alone has a request
-  // outstanding. The levels are data without reset, so a channel reset
-  // after snap_done leaves them for the entry in progress.
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++)
-      if (row_load[s])
-        capture[s] <= row_levels;
-    level <= capture[read_index[4]][read_index[3:0]];
   end
 
   // ==========================================================================

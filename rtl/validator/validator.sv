@@ -29,8 +29,8 @@ module validator
   output logic [31:0] snap_iseq,
   output logic [63:0] snap_cseq,
   output logic [3:0]  snap_status,
-  output row_t        snap_row,
-  output logic [1:0]  snap_row_load,
+  input  logic [4:0]  snap_read_index,
+  output level_t      snap_level,
 
   input  logic        hw_stage_we,
   input  logic [4:0]  hw_stage_index,
@@ -951,11 +951,22 @@ module validator
   // Snapshot
   // ==========================================================================
 
-  // The publisher keeps the only capture register. It loads the bid row in
-  // cycle 3 and the ask row in cycle 4, both from the RAM output register.
-  assign snap_row         = row_out;
-  assign snap_row_load[0] = kind_q[3] == OP_SNAPSHOT;
-  assign snap_row_load[1] = kind_q[4] == OP_SNAPSHOT;
+  // The capture register sits beside the row RAMs and takes the bid row in
+  // cycle 3 and the ask row in cycle 4 from their output registers. Its
+  // levels have no reset, so a channel reset after snap_done leaves them
+  // for the entry in progress.
+  level_t [LEVELS-1:0] snap_capture [2];
+  logic   [1:0]        snap_load;
+
+  assign snap_load[0] = kind_q[3] == OP_SNAPSHOT;
+  assign snap_load[1] = kind_q[4] == OP_SNAPSHOT;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++)
+      if (snap_load[s])
+        snap_capture[s] <= load_level;
+    snap_level <= snap_capture[snap_read_index[4]][snap_read_index[3:0]];
+  end
 
   always_ff @(posedge clk) begin
     cseq_c2 <= last_cseq;

@@ -256,3 +256,42 @@ sign-off rule, but seed 4 reaches only 86.04 MHz on core_clk, so the core
 clock's margin in the pass-through image depends on placement. Every
 crossing was found and is within its bound, and ``ecppack --compress`` wrote
 a 704,286-byte bitstream. The placement picture is now that of this run.
+
+11. Fourth Run
+==============
+
+The management port's request engine was pipelined and its port registers
+are now read from a block RAM copy (commit 80008fd). The image was built
+again by ``make pnr-pass`` from the RTL of commit 80008fd, on seeds 1 to 4
+side by side.
+
+.. code-block:: text
+
+   Seed  Result  Worst slack               Hold viol.  Seconds
+   1     pass    link2_word_clk +0.950 ns  0           377
+   2     pass    core_clk +1.366 ns        0           386
+   3     pass    link1_word_clk +1.134 ns  0           387
+   4     pass    link2_word_clk +1.361 ns  0           390
+
+Every seed now meets every clock. The core clock on each seed is compared
+below with the third run.
+
+====  =============  ==============
+Seed  Third run MHz  Fourth run MHz
+====  =============  ==============
+1     101.75         113.57
+2     -              102.62
+3     -              111.19
+4     86.04          109.37
+====  =============  ==============
+
+On seed 1 the other clocks reach 174.95 to 196.85 MHz (link word clocks),
+151.61 MHz (tx_clk) and 159.62 MHz (mgmt_rx_clk). The worst core path of
+seed 1 is now in the pass-through core (8.81 ns, 6.79 ns of it routing, nine
+levels), no longer in the management port. Every crossing was found and is
+within its bound, the largest arrival being 2.28 ns on the held bundle of
+link 0 against 6.67 ns. ``ecppack --compress`` wrote a 682,692-byte
+bitstream. The image uses 22,025 logic cells, 17,163 flip-flops and 18 EBRs
+(seed 1), and the management port 3,656 logic cells against its estimate of
+3,000. The placement picture is now that of this run.
+

@@ -100,15 +100,15 @@ module tb_feed;
   logic [31:0] snap_iseq [3];
   logic [63:0] snap_cseq [3];
   logic [3:0]  snap_status [3];
-  row_t        snap_row [3];
-  logic [1:0]  snap_row_load [3];
+  logic [4:0]  snap_read_index;
+  level_t      snap_level [3];
 
   snapshot_publisher snapshot (
     .clk(clk), .rst(rst), .enable(snap_enable), .chan_rst(chan_rst),
     .snap_req_valid(snap_req_valid), .snap_req_ready(snap_req_ready),
     .snap_instrument(snap_instrument), .snap_done(snap_done),
     .snap_iseq(snap_iseq), .snap_cseq(snap_cseq), .snap_status(snap_status),
-    .snap_row(snap_row), .snap_row_load(snap_row_load),
+    .snap_read_index(snap_read_index), .snap_level(snap_level),
     .ent_valid(snap_valid), .ent_ready(ent_ready && mode == "snapshot"), .ent_data(snap_data),
     .ent_bytes(snap_bytes), .ent_last(snap_last), .ent_close(snap_close), .ent_tid(snap_tid));
 
@@ -312,14 +312,14 @@ module tb_feed;
   // ==========================================================================
   // Snapshot port model
   // ==========================================================================
-  // Every accepted request loads poisoned rows into the publisher's capture
-  // register and poisons the header outputs until snap_done, so a read
-  // across requests shows as wrong bytes. Outside its load strobe the row
-  // output is poisoned as well, so a late capture shows too. The bid row is
-  // loaded two cycles before snap_done and the ask row one cycle before, as
-  // the validator does.
-  localparam logic [63:0] POISON     = 64'hDEAD_BEEF_DEAD_BEEF;
-  localparam row_t        POISON_ROW = '{occupied: '1, level: {LEVELS{POISON}}};
+  // Every accepted request poisons the model's capture register and the
+  // header outputs until snap_done, so a read across requests shows as
+  // wrong bytes. The bid row is loaded two cycles before snap_done and the
+  // ask row one cycle before, as the validator does, and a read index is
+  // answered one cycle later.
+  localparam logic [63:0] POISON = 64'hDEAD_BEEF_DEAD_BEEF;
+
+  level_t      capture [3][32];
 
   level_t      books [3][256][32];
   logic [31:0] book_iseq [3][256];
@@ -360,20 +360,10 @@ module tb_feed;
     end
   end
 
-  function automatic row_t book_row(input int c, input int instrument, input int side);
-    row_t row;
-    for (int j = 0; j < LEVELS; j++) begin
-      row.level[j]    = books[c][instrument][side * LEVELS + j];
-      row.occupied[j] = row.level[j].size != 32'd0;
-    end
-    return row;
-  endfunction
-
   always @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
-      snap_done[c]     <= 1'b0;
-      snap_row_load[c] <= 2'b00;
-      snap_row[c]      <= POISON_ROW;
+      snap_done[c]  <= 1'b0;
+      snap_level[c] <= capture[c][snap_read_index];
       if (chan_rst[c]) begin
         snap_req_ready[c] <= 1'b0;
         capture_delay[c]  <= 0;
@@ -381,17 +371,18 @@ module tb_feed;
         requests_seen[c] <= requests_seen[c] + 1;
         capture_instrument[c] <= snap_instrument;
         capture_delay[c]      <= 3 + int'($urandom_range(20));
-        snap_row_load[c]      <= 2'b11;
+        for (int k = 0; k < 32; k++)
+          capture[c][k] <= POISON;
         snap_iseq[c]   <= POISON[31:0];
         snap_cseq[c]   <= POISON;
         snap_status[c] <= 4'hF;
         snap_req_ready[c] <= 1'b0;
       end else if (capture_delay[c] > 1) begin
         capture_delay[c] <= capture_delay[c] - 1;
-        if (capture_delay[c] <= 3) begin
-          snap_row[c]      <= book_row(c, int'(capture_instrument[c]), 3 - capture_delay[c]);
-          snap_row_load[c] <= capture_delay[c] == 3 ? 2'b01 : 2'b10;
-        end
+        if (capture_delay[c] <= 3)
+          for (int j = 0; j < LEVELS; j++)
+            capture[c][(3 - capture_delay[c]) * LEVELS + j] <=
+              books[c][capture_instrument[c]][(3 - capture_delay[c]) * LEVELS + j];
       end else if (capture_delay[c] == 1) begin
         capture_delay[c] <= 0;
         snap_iseq[c]   <= book_iseq[c][capture_instrument[c]];

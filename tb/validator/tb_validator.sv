@@ -30,8 +30,8 @@ module tb_validator;
   logic [31:0] snap_iseq;
   logic [63:0] snap_cseq;
   logic [3:0]  snap_status;
-  row_t        snap_row;
-  logic [1:0]  snap_row_load;
+  logic [4:0]  snap_read_index = 5'd0;
+  level_t      snap_level;
 
   logic        hw_stage_we = 1'b0;
   logic [4:0]  hw_stage_index = 5'd0;
@@ -91,14 +91,14 @@ module tb_validator;
 
   int          rec_count, host_count, snap_count, done_count, snap_done_count;
   int          events_checked, rejects_checked, snaps_checked;
-  row_t        snap_capture [2];
-  logic [1:0]  snap_loaded = 2'b00;
   int          trace = 0;
   longint      event_wait [$];
   bit          latency_probe;
   longint      latency_max;
   bit          trace_on;
   longint      rec_cycle [$];
+  longint      snap_cycle;
+  longint      host_done_cycle;
   logic [7:0]  recent_instrument [$];
 
   task automatic fail(string message);
@@ -187,13 +187,10 @@ module tb_validator;
     expect_events.push_back(status);
   endfunction
 
+  // The last accepted channel sequence is not among what a start of day
+  // clears, so a snapshot after it still carries the old value.
   function automatic void g_start_of_day();
     g_clear();
-    g_last_cseq  = 64'd0;
-    g_cseq_known = 1'b1;
-    for (int i = 0; i < INSTRUMENTS; i++)
-      g_quarantined[i] = 1'b0;
-    g_last_cseq = g_last_cseq;
   endfunction
 
   function automatic logic [3:0] g_check(record_t r);
@@ -450,6 +447,7 @@ module tb_validator;
         $fdisplay(trace, "S %0d", snap_instrument);
       expect_snaps.push_back(g_snapshot(int'(snap_instrument)));
       snap_count++;
+      snap_cycle = cycle;
     end
     if ((rec_valid && rec_ready) || (hw_req_valid && hw_req_ready) ||
         (snap_req_valid && snap_req_ready)) begin
@@ -496,6 +494,7 @@ module tb_validator;
 
     if (hw_done) begin
       done_count++;
+      host_done_cycle = cycle;
       if (trace_on)
         $fdisplay(trace, "Y %0d %0d %0d", hw_accepted, hw_dropped_valid, hw_highest_dropped);
       if (expect_replies.size() == 0)
@@ -510,21 +509,8 @@ module tb_validator;
       end
     end
 
-    // capture of the exposed rows, as the snapshot publisher does
-    for (int s = 0; s < 2; s++)
-      if (snap_row_load[s]) begin
-        snap_capture[s] = snap_row;
-        if (snap_loaded[s] || (s == 1 && !snap_loaded[0]) || snap_count == snap_done_count)
-          fail($sformatf("row %0d load out of order", s));
-        snap_loaded[s] = 1'b1;
-      end
-
-    if (snap_done) begin
-      if (snap_loaded != 2'b11)
-        fail("snapshot done before both rows were loaded");
-      snap_loaded = 2'b00;
+    if (snap_done)
       snap_done_count++;
-    end
   end
 
   // ==========================================================================
@@ -586,10 +572,12 @@ module tb_validator;
       fail($sformatf("snapshot %0d iseq %h, expected %h", inst, snap_iseq, want.iseq));
     if (want.cseq_known && snap_cseq !== want.cseq)
       fail($sformatf("snapshot %0d cseq %h, expected %h", inst, snap_cseq, want.cseq));
-    // one level a cycle, the pace of the publisher's read
+    // one level a cycle through the read port, the pace of the publisher
+    snap_read_index = 5'd0;
     for (int i = 0; i < 32; i++) begin
       @(negedge clk);
-      got[i] = snap_capture[i / LEVELS].level[i % LEVELS];
+      got[i]          = snap_level;
+      snap_read_index = 5'(i + 1);
     end
     if (trace_on) begin
       $fwrite(trace, "T %0d %0d %0d %0d", inst, snap_status, snap_iseq, snap_cseq);
@@ -1104,6 +1092,295 @@ module tb_validator;
     end_test("start of day", mark);
   endtask
 
+  // a follower takes forwarded state only from a record in the slot directly
+  // before, and otherwise checks against the book as it now stands
+  task automatic test_forward_slot_before();
+    int mark;
+    int count;
+    level_t levels [32];
+    begin_test("forwarding only from the slot before", mark);
+
+    // start of day long after the leaders
+    for (int n = 0; n < 3; n++)
+      send(next(ACT_NEW, SIDE_BID, 0, 102, 32'd300 + 32'(n), 32'd5));
+    send(next(ACT_NEW, SIDE_BID, 0, 100, 32'd100, 32'd5));
+    drain();
+    start_of_day();
+    send(next(ACT_NEW, SIDE_BID, 1, 100, 32'd99, 32'd5));
+    send(make(ACT_NEW, SIDE_BID, 0, 102, 32'd310, 32'd5, 32'd4));
+    drain();
+    if (g_reason[100] != REASON_ORDER || g_reason[102] != REASON_SEQ_GAP)
+      fail("golden outcome after the start of day is not as intended");
+
+    // start of day in the slot after the leader
+    fork
+      send(next(ACT_NEW, SIDE_ASK, 0, 101, 32'd105, 32'd5));
+      start_of_day();
+    join
+    if (g_seq[101] != 32'd0)
+      fail("leader was not issued ahead of the start of day");
+    send(next(ACT_CHANGE, SIDE_ASK, 0, 101, 32'd104, 32'd5));
+    drain();
+    if (g_reason[101] != REASON_ABSENT)
+      fail("golden outcome of the change on a cleared row is not as intended");
+    for (int i = 100; i <= 102; i++)
+      snapshot(i);
+
+    // host write of another instrument between leader and follower, whose
+    // ask row is empty, so a follower given that row would find level 1 absent
+    empty_levels(levels);
+    levels[0] = '{price: 32'd400, size: 32'd1};
+    levels[1] = '{price: 32'd390, size: 32'd1};
+    rec_cycle.delete();
+    fork
+      host_write(104, levels, 32'd10);
+      // presented with the host request, after the 32 staging cycles
+      begin
+        count = host_count;
+        repeat (32) @(negedge clk);
+        send(next(ACT_NEW, SIDE_BID, 0, 103, 32'd200, 32'd5));
+        while (host_count == count)
+          @(negedge clk);
+        send(next(ACT_CHANGE, SIDE_BID, 0, 103, 32'd201, 32'd6));
+      end
+    join
+    if (host_cycle - rec_cycle[0] != 8)
+      fail($sformatf("host write issued %0d cycles after the leader", host_cycle - rec_cycle[0]));
+    drain();
+    if (g_quarantined[103] || g_seq[103] != 32'd2)
+      fail("golden outcome around the host write is not as intended");
+
+    // snapshot of another instrument between leader and follower
+    rec_cycle.delete();
+    count = snap_count;
+    fork
+      send(next(ACT_NEW, SIDE_BID, 0, 105, 32'd500, 32'd5));
+      begin
+        while (rec_cycle.size() == 0)
+          @(negedge clk);
+        snapshot(106);
+      end
+      begin
+        while (snap_count == count)
+          @(negedge clk);
+        send(next(ACT_NEW, SIDE_BID, 1, 105, 32'd499, 32'd5));
+      end
+    join
+    if (snap_cycle - rec_cycle[0] != 8 || rec_cycle[1] - rec_cycle[0] != 16)
+      fail($sformatf("snapshot at +%0d and follower at +%0d cycles, expected +8 and +16",
+                     snap_cycle - rec_cycle[0], rec_cycle[1] - rec_cycle[0]));
+
+    // empty slot between leader and follower
+    rec_cycle.delete();
+    send(next(ACT_NEW, SIDE_ASK, 0, 107, 32'd600, 32'd5));
+    while (cycle < rec_cycle[0] + 8)
+      @(negedge clk);
+    send(next(ACT_NEW, SIDE_ASK, 1, 107, 32'd601, 32'd5));
+    if (rec_cycle[1] - rec_cycle[0] != 16)
+      fail($sformatf("follower issued %0d cycles after the leader, expected 16",
+                     rec_cycle[1] - rec_cycle[0]));
+    drain();
+    if (g_quarantined[105] || g_quarantined[107])
+      fail("golden outcome after a snapshot or an empty slot is not as intended");
+    for (int i = 103; i <= 107; i++)
+      snapshot(i);
+    end_test("forwarding only from the slot before", mark);
+  endtask
+
+  // reset with nothing in flight, so the golden book stays exact
+  task automatic reset_idle(bit core);
+    drain();
+    recent_instrument.delete();
+    if (trace_on)
+      $fdisplay(trace, "X");
+    pulse_reset(core);
+    drain();
+  endtask
+
+  // Records after a channel or core reset are dropped and leave the book as
+  // it was. Instrument 0 goes first after each reset, because 0 is the value
+  // that a cleared address register holds.
+  task automatic test_forward_reset();
+    int mark;
+    int other;
+    level_t first_rows [32];
+    level_t other_rows [32];
+    begin_test("forwarding across a reset", mark);
+    empty_levels(first_rows);
+    first_rows[0]  = '{price: 32'd200, size: 32'd1};
+    first_rows[1]  = '{price: 32'd190, size: 32'd2};
+    first_rows[16] = '{price: 32'd210, size: 32'd3};
+    empty_levels(other_rows);
+    other_rows[0]  = '{price: 32'd300, size: 32'd4};
+    other_rows[1]  = '{price: 32'd290, size: 32'd5};
+    other_rows[2]  = '{price: 32'd280, size: 32'd6};
+    other_rows[16] = '{price: 32'd310, size: 32'd7};
+
+    for (int core = 0; core < 2; core++) begin
+      other = 120 + core;
+      host_write(0, first_rows, g_seq[0] + 32'd10);
+      host_write(other, other_rows, g_seq[other] + 32'd10);
+      send(next(ACT_CHANGE, SIDE_BID, 0, 0, 32'd201, 32'd8));
+      send(next(ACT_CHANGE, SIDE_BID, 1, other, 32'd291, 32'd9));
+      reset_idle(core[0]);
+
+      send(next(ACT_NEW, SIDE_BID, 2, 0, 32'd185, 32'd1));
+      send(next(ACT_NEW, SIDE_BID, 1, other, 32'd295, 32'd1, 1'b1));
+      drain();
+      if (!g_quarantined[0] || !g_quarantined[other] || g_row[0][SIDE_BID][0].price != 32'd201 ||
+          g_row[other][SIDE_BID][1].price != 32'd291)
+        fail("golden book after the reset is not as intended");
+      snapshot(0);
+      snapshot(other);
+
+      // resync above the dropped sequence, then a record on the new row
+      host_write(other, first_rows, g_seq[other] + 32'd5);
+      send(next(ACT_NEW, SIDE_BID, 2, other, 32'd180, 32'd1, 1'b1));
+      drain();
+      if (g_quarantined[other] || g_row[other][SIDE_BID][2].price != 32'd180)
+        fail("golden book after the resync is not as intended");
+      snapshot(other);
+    end
+    end_test("forwarding across a reset", mark);
+  endtask
+
+  // distinct prices and sizes on every level of both sides
+  function automatic void full_levels(output level_t levels [32]);
+    for (int i = 0; i < LEVELS; i++) begin
+      levels[i]          = '{price: 32'd1000 - 32'(10 * i), size: 32'd100 + 32'(i)};
+      levels[LEVELS + i] = '{price: 32'd1100 + 32'(10 * i), size: 32'd200 + 32'(i)};
+    end
+  endfunction
+
+  // an accepted host write of 32 occupied levels, then records and a
+  // snapshot in the first slots that may issue after it
+  task automatic test_host_full();
+    int mark;
+    int count;
+    level_t levels [32];
+    begin_test("host write of full rows", mark);
+    full_levels(levels);
+
+    rec_cycle.delete();
+    count = host_count;
+    fork
+      host_write(110, levels, 32'd500);
+      begin
+        while (host_count == count)
+          @(negedge clk);
+        send(make(ACT_CHANGE, SIDE_BID, 15, 110, 32'd846, 32'd7, 32'd501));
+        send(make(ACT_CHANGE, SIDE_ASK, 15, 110, 32'd1249, 32'd8, 32'd502));
+        send(make(ACT_NEW, SIDE_BID, 0, 110, 32'd1099, 32'd9, 32'd503));
+        send(make(ACT_DELETE, SIDE_ASK, 0, 110, 32'd0, 32'd0, 32'd504));
+        send(make(ACT_CHANGE, SIDE_BID, 8, 110, 32'd925, 32'd10, 32'd505, 1'b1));
+      end
+    join
+    $display("  host write done to first record: %0d cycles", rec_cycle[0] - host_done_cycle);
+    if (rec_cycle[0] - host_done_cycle > 16)
+      fail("first record waited more than two slots after the host write");
+    for (int n = 1; n < 5; n++)
+      if (rec_cycle[n] - rec_cycle[n-1] != 8)
+        fail($sformatf("record %0d issued %0d cycles after the one before", n,
+                       rec_cycle[n] - rec_cycle[n-1]));
+    drain();
+    if (g_quarantined[110] || g_seq[110] != 32'd505)
+      fail("records after the host write were not all accepted");
+    snapshot(110);
+
+    // crossing against the written bid best
+    send(make(ACT_NEW, SIDE_ASK, 0, 110, 32'd1099, 32'd11, 32'd506, 1'b1));
+    drain();
+    if (g_reason[110] != REASON_CROSSED)
+      fail("golden outcome of the crossing ask is not as intended");
+    snapshot(110);
+
+    // snapshot in the first slot after the write
+    count = host_count;
+    fork
+      host_write(111, levels, 32'd40);
+      begin
+        while (host_count == count)
+          @(negedge clk);
+        snapshot(111);
+      end
+    join
+    if (snap_cycle - host_done_cycle > 16)
+      fail("snapshot waited more than two slots after the host write");
+    end_test("host write of full rows", mark);
+  endtask
+
+  // host writes with some or no levels occupied over full rows: every level
+  // not written as occupied must read back empty
+  task automatic test_host_partial();
+    int mark;
+    int count;
+    level_t levels [32];
+    begin_test("host write of partial rows", mark);
+    full_levels(levels);
+    host_write(112, levels, 32'd10);
+
+    // bid levels 1 to 5 and ask levels 1 to 11, all 32 staged
+    empty_levels(levels);
+    for (int i = 0; i < 5; i++)
+      levels[i] = '{price: 32'd500 - 32'(10 * i), size: 32'd1 + 32'(i)};
+    for (int i = 0; i < 11; i++)
+      levels[LEVELS + i] = '{price: 32'd510 + 32'(10 * i), size: 32'd11 + 32'(i)};
+    count = host_count;
+    fork
+      host_write(112, levels, 32'd20);
+      begin
+        while (host_count == count)
+          @(negedge clk);
+        snapshot(112);
+      end
+    join
+
+    // the old level 6 bid and level 12 ask would change these outcomes
+    send(make(ACT_NEW, SIDE_BID, 5, 112, 32'd455, 32'd6, 32'd21));
+    send(make(ACT_NEW, SIDE_ASK, 0, 112, 32'd505, 32'd7, 32'd22));
+    drain();
+    if (g_quarantined[112])
+      fail("records after the partial host write were not accepted");
+    snapshot(112);
+    send(make(ACT_DELETE, SIDE_ASK, 12, 112, 32'd0, 32'd0, 32'd23, 1'b1));
+    drain();
+    if (g_reason[112] != REASON_ABSENT)
+      fail("golden outcome of the delete is not as intended");
+    snapshot(112);
+
+    // empty rows over full ones, then a snapshot in the first free slot
+    empty_levels(levels);
+    count = host_count;
+    fork
+      host_write(111, levels, 32'd50);
+      begin
+        while (host_count == count)
+          @(negedge clk);
+        snapshot(111);
+      end
+    join
+
+    // empty rows over full ones, then a record in the first free slot
+    rec_cycle.delete();
+    count = host_count;
+    fork
+      host_write(110, levels, 32'd600);
+      begin
+        while (host_count == count)
+          @(negedge clk);
+        send(make(ACT_CHANGE, SIDE_ASK, 0, 110, 32'd1, 32'd1, 32'd601, 1'b1));
+      end
+    join
+    if (rec_cycle[0] - host_done_cycle > 16)
+      fail("record waited more than two slots after the host write");
+    drain();
+    if (g_reason[110] != REASON_ABSENT)
+      fail("golden outcome of the change on an empty row is not as intended");
+    snapshot(110);
+    snapshot(111);
+    end_test("host write of partial rows", mark);
+  endtask
+
   // ==========================================================================
   // Random test against the golden book
   // ==========================================================================
@@ -1313,7 +1590,11 @@ module tb_validator;
     test_resync_wrap();
     test_snapshot_burst();
     test_record_against_host();
+    test_forward_reset();
     test_start_of_day();
+    test_forward_slot_before();
+    test_host_full();
+    test_host_partial();
     test_random(records);
     test_reset(1'b0);
     test_reset(1'b1);
