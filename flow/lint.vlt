@@ -19,3 +19,10 @@ lint_off -file "*sim/ecp5/*_prims.sv"
 
 // The last row RAM column is wider than the bits it carries.
 lint_off -rule UNUSEDSIGNAL -file "*/row_ram.sv" -match "*read_word*"
+
+// Whole-element copies of the port and link status structs, from which the
+// register bank takes single members.
+lint_off -rule UNUSEDSIGNAL -file "*/mgmt_regs.sv" -match "*config_a*"
+lint_off -rule UNUSEDSIGNAL -file "*/mgmt_regs.sv" -match "*config_b*"
+lint_off -rule UNUSEDSIGNAL -file "*/mgmt_regs.sv" -match "*selected*"
+

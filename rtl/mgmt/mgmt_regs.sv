@@ -343,8 +343,20 @@ module mgmt_regs (
   (* ram_style = "block", no_rw_check *)
   logic [31:0] port_copy [128];
 
+  logic [3:0] enabled_a, enabled_b;
+
+  // Members are taken from whole-element copies here and in the read sources
+  // below, because Icarus cannot select a member of an array element.
+  for (genvar p = 0; p < 4; p++) begin : port_enable
+    mdp_pkg::port_cfg_t config_a, config_b;
+    assign config_a     = cfg_a[p];
+    assign config_b     = cfg_b[p];
+    assign enabled_a[p] = config_a.enable;
+    assign enabled_b[p] = config_b.enable;
+  end
+
   assign port_index   = bus_address[3:0];
-  assign port_enabled = bus_address[4] ? cfg_b[bus_address[6:5]].enable : cfg_a[bus_address[6:5]].enable;
+  assign port_enabled = bus_address[4] ? enabled_b[bus_address[6:5]] : enabled_a[bus_address[6:5]];
   assign port_taken   = bus_write && bus_address[15:7] == 9'h004 && port_index <= 4'd8 &&
                         (port_index == 4'd0 || !port_enabled);
 
@@ -421,9 +433,18 @@ module mgmt_regs (
   logic [31:0] log_value;
   logic [31:0] global_source [GLOBALS];
   logic [31:0] channel_source [3][FIELDS];
+  mdp_pkg::link_status_t status;
+  logic [31:0] cseq_high [3];
+
+  for (genvar n = 0; n < 3; n++) begin : channel_cseq
+    mdp_pkg::link_status_t selected;
+    assign selected     = link_status[n];
+    assign cseq_high[n] = selected.last_cseq[63:32];
+  end
 
   always_comb begin
-    global_source = '{default: 32'd0};
+    for (int k = 0; k < GLOBALS; k++)
+      global_source[k] = 32'd0;
     global_source[REG_ID[4:0]]               = DEVICE_ID;
     global_source[REG_VERSION[4:0]]          = VERSION;
     global_source[REG_STATUS[4:0]]           = {26'd0, mgmt_clock_ok, link_clock_ok, pll_locked};
@@ -440,18 +461,20 @@ module mgmt_regs (
     global_source[REG_IP[4:0]]               = own_ip;
 
     for (int n = 0; n < 3; n++) begin
-      channel_source[n] = '{default: 32'd0};
-      channel_source[n][5'h01] = {16'd0, link_status[n].epoch, 3'd0, link_clock_ok[n], sod_busy[n],
-                                  link_status[n].rejoin, link_status[n].trained, link_status[n].open};
-      channel_source[n][5'h02] = link_status[n].last_cseq[31:0];
+      status = link_status[n];
+      for (int f = 0; f < FIELDS; f++)
+        channel_source[n][f] = 32'd0;
+      channel_source[n][5'h01] = {16'd0, status.epoch, 3'd0, link_clock_ok[n], sod_busy[n],
+                                  status.rejoin, status.trained, status.open};
+      channel_source[n][5'h02] = status.last_cseq[31:0];
       channel_source[n][5'h03] = cseq_high_latch[n];
-      channel_source[n][5'h04] = link_status[n].records;
-      channel_source[n][5'h05] = {16'd0, link_status[n].crc_faults};
-      channel_source[n][5'h06] = {16'd0, link_status[n].framing_faults};
-      channel_source[n][5'h07] = {16'd0, link_status[n].clock_losses};
-      channel_source[n][5'h08] = {16'd0, link_status[n].sequence_faults};
-      channel_source[n][5'h09] = {16'd0, link_status[n].epochs};
-      channel_source[n][5'h0A] = {16'd0, link_status[n].marker_timeouts};
+      channel_source[n][5'h04] = status.records;
+      channel_source[n][5'h05] = {16'd0, status.crc_faults};
+      channel_source[n][5'h06] = {16'd0, status.framing_faults};
+      channel_source[n][5'h07] = {16'd0, status.clock_losses};
+      channel_source[n][5'h08] = {16'd0, status.sequence_faults};
+      channel_source[n][5'h09] = {16'd0, status.epochs};
+      channel_source[n][5'h0A] = {16'd0, status.marker_timeouts};
       channel_source[n][5'h0B] = cnt_accepted[n];
       channel_source[n][5'h0C] = cnt_rejected[n];
       channel_source[n][5'h0D] = cnt_dropped[n];
@@ -502,7 +525,7 @@ module mgmt_regs (
       value_pending <= read_pending;
       if (read_pending)
         for (int n = 0; n < 3; n++)
-          if (field_select[n][5'h02]) cseq_high_latch[n] <= link_status[n].last_cseq[63:32];
+          if (field_select[n][5'h02]) cseq_high_latch[n] <= cseq_high[n];
       if (value_pending) bus_read_data <= global_stage | channel_stage | port_stage | log_stage;
     end
 

@@ -182,3 +182,27 @@ takes in the carry and distributed-RAM cells, as the section 4 figure does.
 Synthesis gives 5,103 LUT4, 209 CCU2C and 63 distributed-RAM cells. The
 picture above is now that of seed 1 of this run.
 
+9. Capture Register Version
+===========================
+
+The snapshot capture register then moved into the validator, beside its row
+RAMs, with a 64-bit read port (commit 0075513). ``make pnr-validator`` was
+run again on that RTL with the same options.
+
+====  ======  ========  =========  ==========  =======
+Seed  Result  Fmax MHz  Slack ns   Hold viol.  Seconds
+====  ======  ========  =========  ==========  =======
+1     pass    123.00    +0.203     0           416
+2     pass    123.89    +0.261     0           413
+3     pass    126.07    +0.401     0           429
+4     FAIL    117.80    -0.156     0           454
+====  ======  ========  =========  ==========  =======
+
+The committed seed and two of the other three pass, so the set meets the
+sign-off rule. On every seed the worst path is a row RAM output through the
+work row's source select (8.07 ns to 8.49 ns, three LUT levels, 4.64 ns of
+it the RAM's clock-to-output and the LUTs). The capture register adds 2,048
+flip-flops and its 32-to-1 read select about 1,700 LUT4, so synthesis gives
+6,815 LUT4, 209 CCU2C, 63 distributed-RAM cells and 6,900 flip-flops
+(7,681 logic cells placed, seed 1).
+

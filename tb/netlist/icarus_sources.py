@@ -46,17 +46,8 @@ REWRITES = [
 
     ("rtl/mgmt/mgmt_core.sv",
      "enum variable assigned from a conditional of two enum constants",
-     r"state       <= \(word_number == read_words - 7'd1\) \? HEADER_SUM : READ_ISSUE;",
-     "if (word_number == read_words - 7'd1) state <= HEADER_SUM; else state <= READ_ISSUE;", 1),
-
-    ("rtl/mgmt/mgmt_regs.sv",
-     "member select of an unpacked struct array element at a variable index (Icarus assertion)",
-     r"link_status\[read_channel\]\.", "status_selected.", 13),
-
-    ("rtl/mgmt/mgmt_regs.sv",
-     "declaration of the selected link status for the rewrite above",
-     r"(\n  always_comb begin\n    channel_value = '0;)",
-     r"\n  mdp_pkg::link_status_t status_selected;\n  assign status_selected = link_status[read_channel];\n\1", 1),
+     r"state       <= \(word_number == last_word\) \? HEADER_SUM : READ_ISSUE;",
+     "if (word_number == last_word) state <= HEADER_SUM; else state <= READ_ISSUE;", 1),
 
     ("rtl/feed/fast_pkg.sv",
      "part-select assignment to a struct member inside a function",
@@ -66,7 +57,7 @@ REWRITES = [
 
 
 # Files whose assignment patterns with member names become concatenations.
-NAMED_PATTERNS = {"rtl/mgmt/mgmt_regs.sv": 1}
+NAMED_PATTERNS = {}
 
 PATTERN = re.compile(r"'\{(\s*[a-z_]+\s*:[^;]*?)\}(?=\s*;)", re.S)
 
