@@ -24,6 +24,12 @@ PAIRS = 4
 # accepted-record count in link_status_t: lowest bit, width
 RECORDS_FIELD = (96, 32)
 
+# validator stage kinds: kind_q[1:11] of op_kind_t, flattened with stage 1 in
+# bits 21:20, and the OP_RECORD code
+STAGE_KINDS = 22
+STAGE_ONE = (21, 20)
+OP_RECORD = 1
+
 
 # ============================================================================
 # Netlist names
@@ -199,12 +205,13 @@ class Probes:
         self.report = []
         self.missing = []
 
-    def need(self, name, width=None):
+    def need(self, name, width=None, bits=None):
         if name not in self.names:
             return False
         if width is not None and self.names[name] != width:
             return False
-        if all((name, index) in self.driven for index in range(self.names[name])):
+        bits = range(self.names[name]) if bits is None else bits
+        if all((name, index) in self.driven for index in bits):
             return True
         self.undriven.append(name)
         return False
@@ -340,11 +347,25 @@ def build_wrapper(names, driven, pass_through, plant_net=None):
             probes.report.append("%-44s link%d.status records field, one cycle after it steps"
                                  % ("rec_valid[%d], rec_ready[%d]" % (link, link), link))
             derived = True
+        elif probes.need("core_full.channel[%d].book.kind_q" % link, STAGE_KINDS, STAGE_ONE):
+            kinds = reference("core_full.channel[%d].book.kind_q" % link)
+            probes.lines.append("  assign rec_valid[%d] = %s[%d:%d] == 2'd%d;"
+                                % (link, kinds, STAGE_ONE[0], STAGE_ONE[1], OP_RECORD))
+            probes.lines.append("  assign rec_ready[%d] = 1'b1;" % link)
+            probes.report.append("%-44s core_full.channel[%d].book.kind_q stage 1 is a record,"
+                                 " one cycle after the hand-over"
+                                 % ("rec_valid[%d], rec_ready[%d]" % (link, link), link))
         else:
             probes.tie("rec_valid[%d]" % link, "1'b0", "delivery")
             probes.tie("rec_ready[%d]" % link, "1'b0", "delivery")
         if not probes.direct("rec[%d]" % link, core + "rec", 176):
             probes.fail("rec[%d]" % link, core + "rec")
+    if any(line.startswith("rec_valid") and "kind_q" in line for line in probes.report):
+        out.append("")
+        out.append("  // The validator's stage-1 kind is a record in the cycle after rec_go, while")
+        out.append("  // link_core still holds the record it handed over, so rec is read with it.")
+        out.append("  // The validator's own reset clears the kind, so a record taken during a")
+        out.append("  // channel reset cannot be seen through this probe.")
     out.extend(probes.lines)
     probes.lines = []
     if derived:

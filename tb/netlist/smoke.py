@@ -70,8 +70,24 @@ def leave_out(checks):
         if "fifo" in checks:
             result.metrics["fifo_checks"] = "not_run"
 
+    # A host operation waits in the script until its place has reached the
+    # validator. With the delivery probes tied that wait can never end, so
+    # the run is failed here instead of running into the time-out.
+    original_build_script = run_cases.Plan.build_script
+
+    def build_script(plan):
+        original_build_script(plan)
+        if "delivery" not in checks:
+            return
+        for line in plan.script:
+            fields = line.split()
+            if fields[0] == "delivered" and int(fields[2]) > 0:
+                raise RuntimeError("the script waits for record delivery (%s), and %s"
+                                   % (line, NOTES["delivery"].split(": ", 1)[1]))
+
     run_cases.check_deliveries = check_deliveries
     run_cases.check_link_events = check_link_events
+    run_cases.Plan.build_script = build_script
 
 
 def main(argv=None):
