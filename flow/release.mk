@@ -68,7 +68,7 @@ REPORT_FLAGS_pass := --lpf $(LPF) --scope image --absent validator,snapshot
 
 PNR_NETLIST_full := $(FLOW_DIR)/full/mdp_top.json
 PNR_SYNTH_full   := flow-synth-full
-PNR_FLAGS_full   := --lpf $(LPF)
+PNR_FLAGS_full   := --lpf $(LPF) --pre-place flow/floorplan.py
 REPORT_FLAGS_full := --lpf $(LPF) --scope image
 
 # The full-size trial is the only run allowed to fail timing, because its
@@ -76,10 +76,10 @@ REPORT_FLAGS_full := --lpf $(LPF) --scope image
 # Its report says that it is not a sign-off run.
 PNR_NETLIST_full-trial := $(FLOW_DIR)/full/mdp_top.json
 PNR_SYNTH_full-trial   := flow-synth-full
-PNR_FLAGS_full-trial   := --lpf $(LPF) --timing-allow-fail
+PNR_FLAGS_full-trial   := --lpf $(LPF) --pre-place flow/floorplan.py --timing-allow-fail
 REPORT_FLAGS_full-trial := --lpf $(LPF) --scope image --not-signoff
 
-PNR_INPUTS := flow/pnr_run.sh flow/placement_dump.py flow/ooc_clocks.py $(LPF)
+PNR_INPUTS := flow/pnr_run.sh flow/placement_dump.py flow/ooc_clocks.py flow/floorplan.py $(LPF)
 
 # run name, seed
 define pnr_seed

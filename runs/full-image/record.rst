@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. record.rst : full image, first place-and-route attempts
+.. record.rst : full image, place-and-route attempts
 .. ===========================================================================
 
 ==================================
@@ -13,8 +13,9 @@ The full image (``mdp_top`` with ``PASS_THROUGH=0``) was synthesized with
 yosys 0.69 (``read_slang``, ``synth_ecp5 -nowidelut``) and given to
 nextpnr-ecp5 0.11.1 with the real constraints on seed 1. These trials allow
 failing timing (``--timing-allow-fail``), because their aim was one placed
-and routed image at full size. None of them reached routing, so no timing
-figure exists for the full image.
+and routed image at full size. None of the trials of sections 1 to 6
+reached routing. The image was routed later, after the changes of sections
+7 and 8 (section 9).
 
 2. Size
 =======
@@ -106,8 +107,135 @@ validators further without changing their function.
   own output register (REGMODE OUTREG) by instantiating them, because the
   RAM inference leaves it in the fabric (3,120 flip-flops).
 
-6. Not Checked
-==============
+6. Not Checked in the Trials
+============================
 
 No timing, crossing or hold figure exists for the full image, and the
 release sign-off of the full image on four seeds has not been attempted.
+
+7. Work-row Validators
+======================
+
+The validators were then rebuilt so that one 1,040-bit work register holds
+the checked row, is shifted in place and is the write data, the rows are
+read through the block RAMs' own output registers, and a host write streams
+its staged levels from distributed RAM (commit 5f104de). The management
+port was pipelined (80008fd), and the snapshot capture register moved into
+each validator beside its row RAMs (0075513). The netlists shrank as below.
+
+=========================  =========  =========  =========  =========
+Cell                       Fourth     Fifth      Sixth      Seventh
+=========================  =========  =========  =========  =========
+LUT4                       52,124     40,445     38,672     40,260
+CCU2C                      3,273      3,282      3,292      3,295
+TRELLIS_FF                 56,616     36,153     35,954     40,178
+DP16KD                     121        121        122        122
+=========================  =========  =========  =========  =========
+
+The fifth netlist (the work rows, on a tree between ddfd031 and 5f104de)
+was the first to place: the static placer legalised it in about 4 minutes
+at 59 % of the logic cells and 43 % of the flip-flops. The heap placer
+still found no legal place for one flip-flop, on this netlist and on the
+seventh (with a density limit of 0.75 too), so only the static placer is
+used.
+
+8. Congestion
+=============
+
+Routing then became the limit. On the fifth to seventh netlists router2
+stopped improving at 24,000 to 53,000 overused wires after 5 to 16
+iterations, and router1 was still at 58,450 unrouted arcs after 3,773 s
+(seventh netlist, seed 2), so those runs were stopped.
+
+The wire length of a placement was summed by net group. On the sixth
+netlist the block RAM outputs of the three validators, which all ran to the
+single capture register in the publisher, took a fifth of the whole (about
+108,000 of 545,000 tile units) and 1,011 nets longer than 40 tiles. With the
+capture register in each validator (seventh netlist) the sum fell to
+410,000. Router2's congestion map still showed the validators' work rows,
+block RAM outputs, level selects and capture reads as the most congested
+nets, and the placer had put the block RAMs of two validators into the two
+lowest RAM rows, 12 tiles apart.
+
+``flow/floorplan.py``, run before placement, now keeps the 32 block RAMs of
+each validator to a row of their own (tile rows 82, 46 and 22), leaving the
+logic to the placer and the other block RAMs to any row. The placed wire
+length fell to 387,000 and the image routed.
+
+9. First Routed Image
+=====================
+
+The seventh netlist (RTL of commit 0075513) was placed with the static
+placer and the floorplan, and routed with router1, on seed 2, with
+``--timing-allow-fail``. It took about 30 minutes (routing 1,098 s). Seed 1
+of the same set-up was still routing when this was written. The routed
+timing is below.
+
+==============  ==========  ========  ========  ======
+Clock           Target MHz  Fmax MHz  Slack ns  Result
+==============  ==========  ========  ========  ======
+core_clk        90.00       91.12     +0.136    pass
+link0_word_clk  150.01      162.79    +0.523    pass
+link1_word_clk  150.01      148.68    -0.060    FAIL
+link2_word_clk  150.01      183.65    +1.221    pass
+tx_clk          125.00      107.84    -1.273    FAIL
+mgmt_rx_clk     125.00      178.13    +2.386    pass
+==============  ==========  ========  ========  ======
+
+No hold violation was reported. ``scripts/crossing_check.py`` found every
+crossing of the clock plan in the routed report and each within its bound,
+the largest being 1.83 ns on the held bundle of link 1 against 6.67 ns. The
+image uses the resources below (nextpnr's counts, seed 2).
+
+================  ======  =========  ======  =========
+Resource          Used    Available  Use     Estimate
+================  ======  =========  ======  =========
+Logic cells       49,873  83,640     59.6 %  44,400
+Flip-flop         40,178  83,640     48.0 %  -
+EBR (DP16KD)      122     208        58.7 %  134
+I/O (TRELLIS_IO)  86      365        23.6 %  about 110
+PLL (EHXPLLL)     2       4          50.0 %  2
+================  ======  =========  ======  =========
+
+By unit the validators take 25,438 logic cells and 96 EBRs against 16,500
+LUTs and 90 EBRs estimated, the encoders and packers 6,613, the MACs 6,677,
+the link receivers 4,116, the management port 3,810 and the snapshot
+publisher 1,419.
+
+.. image:: placement.png
+
+10. Failing Paths
+=================
+
+The worst path of each failing clock is below.
+
+==============  ========  ========  ======  ==========================================
+Clock           Delay ns  Route ns  Levels  Path
+==============  ========  ========  ======  ==========================================
+tx_clk          9.27      7.80      6       feed pair 1 reader: retire decision to
+                                            the retire count and the port-enable hold
+link1_word_clk  6.73      5.32      4       link 1 framer: FIFO count compare to the
+                                            synchronous clear of the FIFO write data
+core_clk        10.98     8.78      10      validator 2 (passes): held record price,
+                                            neighbour compare, reason, accept
+==============  ========  ========  ======  ==========================================
+
+All three are mostly routing. The feed reader drives both MACs of its pair,
+whose pins are on the top and the bottom banks, and its retire decision
+(one LUT) was placed between them, 40 tiles from its inputs and 47 from its
+loads. Registering that decision near each side is the next step. Link 1's
+framer drives the synchronous clear of its FIFO write-data register, which
+sits beside the link's FIFO block RAM, placed 49 tiles away because the
+validators hold three RAM rows. The core path starts at the held record
+price of validator 2, 2.35 ns from the compare that uses it.
+
+11. Not Checked
+===============
+
+Only seed 2 has routed, with timing allowed to fail, so the release
+sign-off of the full image (``make pnr-full-signoff``, four seeds) has not
+been run, and tx_clk and link1_word_clk miss their targets. The routed
+configuration was packed by ``ecppack --compress`` into a 1,452,839-byte
+bitstream, which has not been loaded into a device. Hold margins are not
+reported by the tool.
+

@@ -77,19 +77,22 @@ The items below are met.
 | Item | Figure | Run |
 |---|---|---|
 | Pin, bank and clock plan | 2,243 checks of the LPF, device options and documents against the Trellis package database pass; each of 10 bad inputs fails | `scripts/check_pins.py`, tests/test_check_pins.py |
-| Pass-through image | every clock met on seeds 1 to 3, core_clk 101.75 MHz on seed 1, no hold violation, every crossing within its bound, packed; seed 4 misses core_clk at 86.04 MHz, so the sign-off rule (committed seed and one other) is met with a placement-dependent margin | `make pnr-pass`, RTL of commit 7a65c2a, runs/pass-through-image; CI places, routes and packs it again on seed 1 without an allow-fail option |
-| Clock-domain crossings | every crossing of the clock plan found and within its bound on seed 1 of the pass-through image | `scripts/crossing_check.py` in `make pnr-pass` |
+| Pass-through image | every clock met on seeds 1 to 4, core_clk 102.62 to 113.57 MHz (113.57 MHz on seed 1), no hold violation, every crossing within its bound, packed | `make pnr-pass`, RTL of commit 80008fd, runs/pass-through-image; CI places, routes and packs it again on seed 1 without an allow-fail option |
+| Clock-domain crossings | every crossing of the clock plan found and within its bound on seed 1 of the pass-through image and on the routed full image | `scripts/crossing_check.py` in `make pnr-pass`; runs/full-image |
+| Full image placed and routed | placed and routed once at full size (seed 2, timing allowed to fail), 49,873 logic cells (59.6 %), 40,178 flip-flops, 122 EBRs, packed; its timing is in 4.2 | static placer with `flow/floorplan.py`, router1, RTL of commit 0075513, runs/full-image |
 | Link receiver alone | word clock 211 to 226 MHz (target 200), core clock 159 to 183 MHz (target 120), seeds 1 to 4 | `make -C tb/link timing` |
 | Feed pair alone | core 137.7 MHz (120), tx 175.0 MHz (167), seeds 1 and 2 | tb/tx/ooc.sh |
 | Encoder, snapshot publisher, pass-through alone | 130.9, 130.4 and 134.4 MHz (120) | tb/feed/synth.sh |
-| Validator alone | 122.94 MHz on seed 1 (target 120 MHz), slack +0.199 ns | nextpnr out of context, runs/validator-ooc |
+| Validator alone | 123.00, 123.89 and 126.07 MHz on seeds 1 to 3 (target 120 MHz), so the set meets the sign-off rule; seed 4 reaches 117.80 MHz | `make pnr-validator`, RTL of commit 0075513, runs/validator-ooc |
+| Management port alone | core_clk 127.78 to 140.35 MHz (target 120), tx_clk 181.62 to 190.44 MHz (167), mgmt_rx_clk 186.99 to 193.87 MHz, seeds 1 to 4 | tb/mgmt/ooc.sh, RTL of commit 80008fd |
+| Netlist smoke test and four-state run | both images: the gate netlist passes its smoke case (full image: random_small, 256 deliveries checked, latency 570.5 ns), and the four-state run shows no unknown control output in 21 us; a planted X and a planted delivery fault each fail | tb/netlist, RTL of commits 80008fd to 049bc85 as listed in tb/netlist/README.rst (release checks outside CI) |
 | Feed rate | 4.001, 4.000 and 4.001 M updates/s per channel carried | `make -C tb/top long`, long_rate |
 | Link rate | 9.376 M records/s over a burst longer than the FIFO | `make -C tb/top long`, long_link_burst |
 | 1 us bound | worst 599.1 ns on an idle port, full image; 531.5 ns for R1 | `make -C tb/top test` |
 | A/B start skew | 0.0 ns at the pins in every run (bound 16 ns) | `make -C tb/top test` |
 | Replay protocol and validator pipeline | no error; 11 broken-rule variants each fail | `make model`, runs/model |
 | Reference model, decoder, stimulus engine | 340 tests pass, decoded books equal the stimulus engine's after every datagram | `python3 -m pytest tests` |
-| Planted faults | 5 of 5 rows caught, one in the constraints and one in the device options | `scripts/mutation.py run`, runs/mutation |
+| Planted faults | 5 of 5 rows caught, one in the constraints and one in the device options; the validator unit test catches 25 of 25 of its own | `scripts/mutation.py run`, runs/mutation; `make -C tb/validator mutants` (outside CI) |
 | Line coverage | 94.5 % of the RTL's lines over both images | `make -C tb/top coverage` (outside CI) |
 
 ### 4.2 Open
@@ -98,10 +101,8 @@ The items below are open.
 
 | Item | Best figure | What limits it |
 |---|---|---|
-| Validator alone on four seeds | 122.94 MHz on seed 1 only; an earlier version reached 127 MHz on seeds 1 and 3 and about 100 MHz on seed 2 | routing, 6.1 ns of the 8.1 ns worst path, from the 32-bit price compare through the reason priority; the two later flip-flop reductions have not been timed alone |
-| Full image placed and routed | not placed: 75 % of the logic cells and 72 % of the flip-flops; the heap placer finds no legal place for some flip-flops and the static placer did not finish legalising in over an hour | validator size (about 11,600 LUT positions and 13,700 flip-flops each against 5,500 LUTs estimated); runs/full-image lists the attempts and the next reductions |
-| Full image signed off on four seeds | not run | the full image does not yet place |
-| Netlist smoke test and four-state run | pass-through image: smoke test passes on the gate netlist (three probe-based checks left out), four-state run shows no unknown control output in 21 us; full image: smoke build not finished in an hour, four-state run does not compile in Icarus | release checks outside CI (tb/netlist); Icarus 13 does not accept three constructs of the validator |
+| Full image timing | one routed seed (seed 2): core_clk 91.12 MHz (+0.136 ns), link word clocks 148.68, 162.79 and 183.65 MHz (link 1 misses 150 MHz by 0.060 ns), tx_clk 107.84 MHz of 125 MHz, mgmt_rx_clk 178.13 MHz | routing: the feed reader's retire decision sits between the top and bottom MACs of its pair, and link 1's FIFO RAM was placed 49 tiles from its framer; runs/full-image |
+| Full image signed off on four seeds | not run | tx_clk and link1_word_clk miss on the one routed seed |
 | Trade entries and their template | not started | planned as a later addition to the validator and encoder |
 
 
@@ -110,27 +111,30 @@ The items below are open.
 Each entry below is a missed target, a failing test, a part not yet built or
 a weakness found by a probe or by reading the design.
 
-1. The full image has not been placed and routed. Eight attempts with the
-   static and heap placers on three netlists failed in legalisation at 75 %
-   of the logic cells and 72 % to 76 % of the flip-flops, and two on a
-   fourth had not finished after 30 minutes (runs/full-image),
-   so no timing, hold or crossing figure exists for it and its sign-off on
-   four seeds is open. The validators are the cause. One reduction, a single
-   snapshot capture register in the publisher, is made (56,616 flip-flops,
-   68 %), and the record names two more (shared or streamed host staging,
-   RAM output registers inside the block RAMs).
-2. The validator alone meets 120 MHz out of context on one seed only
-   (122.94 MHz, seed 1); an earlier version gave about 100 MHz on another
-   seed, and the two flip-flop reductions made after that run have passed the
-   unit and top-level tests but have not been timed alone.
-3. The pass-through image misses core_clk on seed 4 (86.04 MHz, slack
-   -0.512 ns) while seeds 1 to 3 pass; its worst core paths are in the
-   management port's request engine, and the margin depends on placement.
+1. The full image has been placed and routed on one seed only (seed 2,
+   timing allowed to fail), where tx_clk reaches 107.84 MHz of 125 MHz and
+   link1_word_clk 148.68 MHz of 150.01 MHz, and core_clk passes by
+   0.136 ns. Seed 1 of the same set-up had not finished routing when these
+   figures were written. Its four-seed sign-off has not been run, so `make
+   release`, which starts with it, does not pass. The image routes
+   only with `flow/floorplan.py`, which fixes each validator's 32 block RAMs
+   to one RAM row (tile rows 82, 46 and 22); without it router2 stalled at
+   24,000 to 53,000 overused wires and router1 had 58,450 arcs unrouted after
+   an hour. The heap placer finds no legal place for some flip-flops, so only
+   the static placer is used (runs/full-image).
+2. The validator alone misses 120 MHz on seed 4 (117.80 MHz) while seeds 1
+   to 3 pass; its worst path on every seed is a row RAM output through the
+   work row's source select.
+3. In the routed full image the worst core path (10.98 ns of 11.11 ns) runs
+   from a validator's held record price through the neighbour compare and
+   the reason priority to its decision register, 8.78 ns of it routing.
 4. The resources are above the customer's estimates, which are not targets:
-   one validator uses about 11,600 LUT4 against 5,500, the management port
-   5,638 against 3,000 (pass-through run, seed 1), and one link receiver
-   about 1,600 LUT positions against 1,500. The feed buffers take all 9 EBRs
-   of the encoder-and-packer line and the MAC line uses none of its 16.
+   the three validators take 25,438 logic cells and 96 EBRs against 16,500
+   LUTs and 90 EBRs (each has its own 2,048-bit capture register, whose
+   32-to-1 read select alone is about 1,700 LUT4), the management port
+   3,810 against 3,000, and the full image 49,873 against 44,400 (routed
+   full image, seed 2). The feed buffers take all 9 EBRs of the
+   encoder-and-packer line and the MAC line uses none of its 16.
 5. Hold is checked by nextpnr only as violations; it prints no hold margin,
    and paths between unrelated clocks are not checked for hold.
 6. The crossing check compares maximum routed delay only. The descriptor RAM
@@ -161,11 +165,18 @@ a weakness found by a probe or by reading the design.
     management receive buffer, the snapshot walk's start before the host
     enables it, and the items listed as planned in the Design Review.
 14. The netlist smoke test and the four-state run are release checks outside
-    CI. On the pass-through image both pass (tb/netlist). The smoke test
-    leaves out the record-delivery, FIFO-count and entry-during-reset checks,
-    whose probes the flattened netlist cannot supply. The full image's smoke
-    build did not finish in an hour, and its four-state run does not compile
-    in Icarus 13 because of three constructs in the validator, so `make
-    release` fails at that step.
+    CI, run on one short case per image. The netlist keeps no rec_valid or
+    rec_ready, so record delivery on the full netlist is checked through the
+    validator's first pipeline stage, one cycle late, and not for records
+    taken during a channel reset; the FIFO-count and entry-during-reset
+    checks are left out on both netlists. The four-state run compiles the
+    RTL in Icarus 13 only after the rewrites of tb/netlist/icarus_sources.py,
+    and parts of the register bank and the validator are written in the
+    forms Icarus accepts.
 15. Trade entries and their template are not started.
+16. A host write's two row writes (cycles 25 and 41) cannot be seen at the
+    validator's ports; the unit test shows only that both rows have landed
+    by the first slot after the write. Forwarding from a write of any age
+    instead of the slot directly before would differ only after a start of
+    day or a reset, which two unit tests cover.
 
