@@ -263,15 +263,25 @@ module feed_reader
   // ==========================================================================
   // Counters
   // ==========================================================================
+  // The counters step one cycle after the retirement, from registers, so
+  // that the retire decision does not have to reach them across the die.
+  logic count_datagram, count_a, count_b;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      datagrams <= '0;
-      frames_a  <= '0;
-      frames_b  <= '0;
-    end else if (retire_now) begin
-      datagrams <= datagrams + 32'd1;
-      if (active_a) frames_a <= frames_a + 32'd1;
-      if (active_b) frames_b <= frames_b + 32'd1;
+      count_datagram <= 1'b0;
+      count_a        <= 1'b0;
+      count_b        <= 1'b0;
+      datagrams      <= '0;
+      frames_a       <= '0;
+      frames_b       <= '0;
+    end else begin
+      count_datagram <= retire_now;
+      count_a        <= retire_now && active_a;
+      count_b        <= retire_now && active_b;
+      if (count_datagram) datagrams <= datagrams + 32'd1;
+      if (count_a)        frames_a  <= frames_a + 32'd1;
+      if (count_b)        frames_b  <= frames_b + 32'd1;
     end
 
 `ifndef SYNTHESIS

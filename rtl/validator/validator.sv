@@ -132,6 +132,10 @@ module validator
   logic        side_q       [1:8];
   record_t     rec_q;
   record_t     op;
+  logic [31:0] check_price;
+  logic        check_side;
+  logic [1:0]  check_action;
+  logic [3:0]  check_level;
 
   // row and summary memories
   (* no_rw_check *) summary_t summary_mem [2**ROW_ADDR];
@@ -354,10 +358,18 @@ module validator
   // Record fields are loaded whatever issues, and only a record uses them.
   // Records issue eight cycles apart, so one copy held from cycle 2 to the
   // next record's cycle 1 serves every later stage.
+  //
+  // A second copy, taken from the first a cycle later, feeds only the
+  // cycle-4 and cycle-5 compares, so that it can sit beside them while the
+  // first is spread over the work row.
   always_ff @(posedge clk) begin
     rec_q <= rec;
     if (kind_q[1] == OP_RECORD)
       op <= rec_q;
+    check_price  <= op.price;
+    check_side   <= op.side;
+    check_action <= op.action;
+    check_level  <= op.level;
 
     if (host_go)
       host_seq <= hw_seq;
@@ -598,7 +610,7 @@ module validator
   always_comb begin
     opposite_checked = hit_summary_c4 ? write_summary : summary_c4;
     table_checked    = hit_table_c4 ? write_table : table_c4;
-    bid_c4           = op.side == SIDE_BID;
+    bid_c4           = check_side == SIDE_BID;
 
     // sequences compare by signed difference, modulo 2^32
     seq_ahead     = op.iseq - table_checked.seq;
@@ -617,8 +629,8 @@ module validator
     raise_dropped_c5 <= !table_checked.state.flag || $signed(dropped_ahead) > 0;
 
     // crossed book against each candidate for the side's new best price
-    cross_price_c5 <= bid_c4 ? op.price >= opposite_checked.price
-                             : opposite_checked.price >= op.price;
+    cross_price_c5 <= bid_c4 ? check_price >= opposite_checked.price
+                             : opposite_checked.price >= check_price;
     cross_row0_c5  <= bid_c4 ? work.level[0].price >= opposite_checked.price
                              : opposite_checked.price >= work.level[0].price;
     cross_row1_c5  <= bid_c4 ? work.level[1].price >= opposite_checked.price
@@ -646,20 +658,20 @@ module validator
   logic        accept, reject, drop;
 
   always_comb begin
-    bid = op.side == SIDE_BID;
+    bid = check_side == SIDE_BID;
 
-    bad_action = op.action == ACT_TRADE;
-    absent     = op.action != ACT_NEW && !at_occupied_c5;
+    bad_action = check_action == ACT_TRADE;
+    absent     = check_action != ACT_NEW && !at_occupied_c5;
 
-    bad_above = bid ? op.price >= above_price_c5 : op.price <= above_price_c5;
-    bad_below = bid ? op.price <= below_price_c5 : op.price >= below_price_c5;
-    order     = op.action != ACT_DELETE &&
-                ((op.action == ACT_NEW && op.level != 4'd0 && !above_occupied_c5) ||
+    bad_above = bid ? check_price >= above_price_c5 : check_price <= above_price_c5;
+    bad_below = bid ? check_price <= below_price_c5 : check_price >= below_price_c5;
+    order     = check_action != ACT_DELETE &&
+                ((check_action == ACT_NEW && check_level != 4'd0 && !above_occupied_c5) ||
                  (above_occupied_c5 && bad_above) || (below_occupied_c5 && bad_below));
 
-    if (op.level != 4'd0)
+    if (check_level != 4'd0)
       crossed = work.occupied[0] && cross_row0_c5;
-    else if (op.action == ACT_DELETE)
+    else if (check_action == ACT_DELETE)
       crossed = work.occupied[1] && cross_row1_c5;
     else
       crossed = cross_price_c5;
