@@ -166,26 +166,30 @@ length fell to 387,000 and the image routed.
 =====================
 
 The seventh netlist (RTL of commit 0075513) was placed with the static
-placer and the floorplan, and routed with router1, on seed 2, with
-``--timing-allow-fail``. It took about 30 minutes (routing 1,098 s). Seed 1
-of the same set-up was still routing when this was written. The routed
-timing is below.
+placer and the floorplan, and routed with router1, on seeds 1 and 2 side by
+side, with ``--timing-allow-fail`` and otherwise the options of the release
+flow. Seed 2 took about 30 minutes (routing 1,098 s) and seed 1 about 45
+(routing 2,063 s). The routed timing is below.
 
-==============  ==========  ========  ========  ======
-Clock           Target MHz  Fmax MHz  Slack ns  Result
-==============  ==========  ========  ========  ======
-core_clk        90.00       91.12     +0.136    pass
-link0_word_clk  150.01      162.79    +0.523    pass
-link1_word_clk  150.01      148.68    -0.060    FAIL
-link2_word_clk  150.01      183.65    +1.221    pass
-tx_clk          125.00      107.84    -1.273    FAIL
-mgmt_rx_clk     125.00      178.13    +2.386    pass
-==============  ==========  ========  ========  ======
+==============  ==========  ===============  ===============
+Clock           Target MHz  Seed 1 MHz       Seed 2 MHz
+==============  ==========  ===============  ===============
+core_clk        90.00       90.13 (+0.016)   91.12 (+0.136)
+link0_word_clk  150.01      158.91           162.79
+link1_word_clk  150.01      209.12           148.68 (FAIL)
+link2_word_clk  150.01      170.47           183.65
+tx_clk          125.00      130.50 (+0.337)  107.84 (FAIL)
+mgmt_rx_clk     125.00      184.06           178.13
+==============  ==========  ===============  ===============
 
-No hold violation was reported. ``scripts/crossing_check.py`` found every
-crossing of the clock plan in the routed report and each within its bound,
-the largest being 1.83 ns on the held bundle of link 1 against 6.67 ns. The
-image uses the resources below (nextpnr's counts, seed 2).
+Seed 1, the committed seed of the flow, meets every clock, core_clk by only
+0.016 ns. Seed 2 misses tx_clk and link1_word_clk. No hold violation was
+reported on either. ``scripts/crossing_check.py`` found every crossing of
+the clock plan in both routed reports and each within its bound, the
+largest being 1.96 ns on the port register fields into tx_clk against
+8.00 ns (seed 1). Seed 1 was packed by ``ecppack --compress`` into a
+1,465,774-byte bitstream, which has not been loaded into a device. The
+image uses the resources below (nextpnr's counts, the same on both seeds).
 
 ================  ======  =========  ======  =========
 Resource          Used    Available  Use     Estimate
@@ -200,14 +204,16 @@ PLL (EHXPLLL)     2       4          50.0 %  2
 By unit the validators take 25,438 logic cells and 96 EBRs against 16,500
 LUTs and 90 EBRs estimated, the encoders and packers 6,613, the MACs 6,677,
 the link receivers 4,116, the management port 3,810 and the snapshot
-publisher 1,419.
+publisher 1,419. The picture shows the placement of seed 1, with the
+three validators along their RAM rows.
 
 .. image:: placement.png
 
 10. Failing Paths
 =================
 
-The worst path of each failing clock is below.
+The worst path of each failing clock of seed 2, and the worst core path, is
+below.
 
 ==============  ========  ========  ======  ==========================================
 Clock           Delay ns  Route ns  Levels  Path
@@ -229,13 +235,17 @@ sits beside the link's FIFO block RAM, placed 49 tiles away because the
 validators hold three RAM rows. The core path starts at the held record
 price of validator 2, 2.35 ns from the compare that uses it.
 
+On seed 1 the worst core path is of the same kind (11.09 ns, 12 levels,
+validator 2's held record into its decision), and the worst tx_clk path is
+the same reader's (7.66 ns). Commit 9a32dd8 then counts datagrams and
+frames from registered copies of the retire decision and gives the
+cycle-4 and cycle-5 compares their own copy of the record fields.
+
 11. Not Checked
 ===============
 
-Only seed 2 has routed, with timing allowed to fail, so the release
-sign-off of the full image (``make pnr-full-signoff``, four seeds) has not
-been run, and tx_clk and link1_word_clk miss their targets. The routed
-configuration was packed by ``ecppack --compress`` into a 1,452,839-byte
-bitstream, which has not been loaded into a device. Hold margins are not
-reported by the tool.
+Only seeds 1 and 2 of commit 0075513 were routed, by hand with the flow's
+options and timing allowed to fail, so the release sign-off of the full
+image (``make pnr-full-signoff``, four seeds) has not been run. Hold
+margins are not reported by the tool.
 

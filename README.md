@@ -79,7 +79,7 @@ The items below are met.
 | Pin, bank and clock plan | 2,243 checks of the LPF, device options and documents against the Trellis package database pass; each of 10 bad inputs fails | `scripts/check_pins.py`, tests/test_check_pins.py |
 | Pass-through image | every clock met on seeds 1 to 4, core_clk 102.62 to 113.57 MHz (113.57 MHz on seed 1), no hold violation, every crossing within its bound, packed | `make pnr-pass`, RTL of commit 80008fd, runs/pass-through-image; CI places, routes and packs it again on seed 1 without an allow-fail option |
 | Clock-domain crossings | every crossing of the clock plan found and within its bound on seed 1 of the pass-through image and on the routed full image | `scripts/crossing_check.py` in `make pnr-pass`; runs/full-image |
-| Full image placed and routed | placed and routed once at full size (seed 2, timing allowed to fail), 49,873 logic cells (59.6 %), 40,178 flip-flops, 122 EBRs, packed; its timing is in 4.2 | static placer with `flow/floorplan.py`, router1, RTL of commit 0075513, runs/full-image |
+| Full image placed and routed | placed and routed on seeds 1 and 2 (timing allowed to fail), 49,873 logic cells (59.6 %), 40,178 flip-flops, 122 EBRs; seed 1 meets every clock (core_clk 90.13 MHz, +0.016 ns; tx_clk 130.50 MHz; link word clocks 158.91 to 209.12 MHz; mgmt_rx_clk 184.06 MHz), no hold violation, every crossing within its bound, packed | static placer with `flow/floorplan.py`, router1, by hand with the flow's options, RTL of commit 0075513, runs/full-image |
 | Link receiver alone | word clock 211 to 226 MHz (target 200), core clock 159 to 183 MHz (target 120), seeds 1 to 4 | `make -C tb/link timing` |
 | Feed pair alone | core 137.7 MHz (120), tx 175.0 MHz (167), seeds 1 and 2 | tb/tx/ooc.sh |
 | Encoder, snapshot publisher, pass-through alone | 130.9, 130.4 and 134.4 MHz (120) | tb/feed/synth.sh |
@@ -101,8 +101,8 @@ The items below are open.
 
 | Item | Best figure | What limits it |
 |---|---|---|
-| Full image timing | one routed seed (seed 2): core_clk 91.12 MHz (+0.136 ns), link word clocks 148.68, 162.79 and 183.65 MHz (link 1 misses 150 MHz by 0.060 ns), tx_clk 107.84 MHz of 125 MHz, mgmt_rx_clk 178.13 MHz | routing: the feed reader's retire decision sits between the top and bottom MACs of its pair, and link 1's FIFO RAM was placed 49 tiles from its framer; runs/full-image |
-| Full image signed off on four seeds | not run | tx_clk and link1_word_clk miss on the one routed seed |
+| Full image timing on every seed | seed 2 misses tx_clk (107.84 MHz of 125) and link1_word_clk (148.68 MHz of 150.01); core_clk passes on seeds 1 and 2 by 0.016 and 0.136 ns | routing: the feed reader's retire decision was placed between its far-apart loads, and the validators' decision paths are 8.5 ns of routing; commit 9a32dd8 shortens both and has not been routed; runs/full-image |
+| Full image signed off on four seeds | not run (`make pnr-full-signoff`) | seed 2 fails; seeds 3 and 4 not routed |
 | Trade entries and their template | not started | planned as a later addition to the validator and encoder |
 
 
@@ -111,23 +111,25 @@ The items below are open.
 Each entry below is a missed target, a failing test, a part not yet built or
 a weakness found by a probe or by reading the design.
 
-1. The full image has been placed and routed on one seed only (seed 2,
-   timing allowed to fail), where tx_clk reaches 107.84 MHz of 125 MHz and
-   link1_word_clk 148.68 MHz of 150.01 MHz, and core_clk passes by
-   0.136 ns. Seed 1 of the same set-up had not finished routing when these
-   figures were written. Its four-seed sign-off has not been run, so `make
-   release`, which starts with it, does not pass. The image routes
-   only with `flow/floorplan.py`, which fixes each validator's 32 block RAMs
-   to one RAM row (tile rows 82, 46 and 22); without it router2 stalled at
-   24,000 to 53,000 overused wires and router1 had 58,450 arcs unrouted after
-   an hour. The heap placer finds no legal place for some flip-flops, so only
-   the static placer is used (runs/full-image).
+1. The full image has been routed on two seeds only (commit 0075513, by
+   hand with the flow's options, timing allowed to fail). Seed 1 meets every
+   clock, core_clk by 0.016 ns, and seed 2 misses tx_clk (107.84 MHz of
+   125 MHz) and link1_word_clk (148.68 MHz of 150.01 MHz). The four-seed
+   sign-off has not been run, so `make release`, which starts with it, has
+   not passed. The image routes only with `flow/floorplan.py`, which fixes
+   each validator's 32 block RAMs to one RAM row (tile rows 82, 46 and 22);
+   without it router2 stalled at 24,000 to 53,000 overused wires and router1
+   had 58,450 arcs unrouted after an hour. The heap placer finds no legal
+   place for some flip-flops, so only the static placer is used
+   (runs/full-image). Commit 9a32dd8 shortens the two worst paths and has
+   not been routed.
 2. The validator alone misses 120 MHz on seed 4 (117.80 MHz) while seeds 1
    to 3 pass; its worst path on every seed is a row RAM output through the
    work row's source select.
-3. In the routed full image the worst core path (10.98 ns of 11.11 ns) runs
-   from a validator's held record price through the neighbour compare and
-   the reason priority to its decision register, 8.78 ns of it routing.
+3. In the routed full image the worst core path (11.09 ns of 11.11 ns on
+   seed 1) runs from a validator's held record price through the neighbour
+   compare and the reason priority to its decision register, 8.5 ns of it
+   routing.
 4. The resources are above the customer's estimates, which are not targets:
    the three validators take 25,438 logic cells and 96 EBRs against 16,500
    LUTs and 90 EBRs (each has its own 2,048-bit capture register, whose
