@@ -52,7 +52,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the pin check, pytest, lint, the unit testbenches, the short
 top-level testbench, synthesis of the whole design, place, route and pack of
-the pass-through image, and the planted-fault table, in about 11 minutes on
+the pass-through image, and the planted-fault table, in about 5 to 11 minutes on
 a clean clone of this machine. The tools are those of
 the machine image (Yosys 0.69 with read_slang, nextpnr-ecp5 0.11.1, ecppack,
 Verilator 5.046, Icarus Verilog 13, Python 3.11), and `.ci/run` installs the
@@ -60,6 +60,11 @@ Python packages of requirements-ci.txt.
 
 Outside CI, `make model` runs the Murphi models with rumur (Debian package),
 and `make release` rebuilds every full-size result from committed files.
+`make pnr-validator`, `make pnr-pass` and `make pnr-full-signoff` place and
+route the validator alone, the pass-through image and the full image on
+seeds 1 to 4 side by side; the full image is placed with
+`flow/floorplan.py`, which gives each validator's block RAMs a row of
+their own.
 A build/ folder may be a link to a cache folder, and each long stage is
 redone only when the content of its inputs changes.
 
