@@ -818,18 +818,37 @@ module validator
   // ==========================================================================
   // Host staging
   // ==========================================================================
+  // The staging lines come from the management port across the die, so
+  // they are registered here first and a staging write lands one cycle
+  // later. A host write that follows it is taken one cycle after its
+  // request at the earliest, so it always finds the level in place.
+  logic        stage_we_q;
+  logic [4:0]  stage_index_q;
+  level_t      stage_level_q;
+  logic        stage_nonzero_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) stage_we_q <= 1'b0;
+    else     stage_we_q <= hw_stage_we;
+
+  always_ff @(posedge clk) begin
+    stage_index_q   <= hw_stage_index;
+    stage_level_q   <= hw_stage_level;
+    stage_nonzero_q <= hw_stage_level.size != 32'd0;
+  end
+
   assign stage_open  = mode != MODE_RESET_SWEEP && !host_busy;
   assign stage_clear = mode == MODE_RESET_SWEEP || hw_done;
 
   always_ff @(posedge clk)
     if (stage_clear)
       stage_occupied <= 32'd0;
-    else if (stage_open && hw_stage_we)
-      stage_occupied[hw_stage_index] <= hw_stage_level.size != 32'd0;
+    else if (stage_open && stage_we_q)
+      stage_occupied[stage_index_q] <= stage_nonzero_q;
 
   always_ff @(posedge clk)
-    if (stage_open && hw_stage_we)
-      stage_copy[hw_stage_index] <= hw_stage_level;
+    if (stage_open && stage_we_q)
+      stage_copy[stage_index_q] <= stage_level_q;
 
   assign stage_read_index = stream_active ? stream_index : pub_index;
   assign stage_read       = stage_copy[stage_read_index];
