@@ -44,19 +44,46 @@ module feed_mac
 
   tx_sync #(.WIDTH(1)) enable_synchronizer (.clk(clk), .in(cfg.enable), .out(enable_sync));
 
-  // The shadow follows the core registers while the port is disabled and
-  // idle, and freezes once the enable has crossed. The registers are written
-  // before the enable, so the last copy is taken from settled values.
-  always_ff @(posedge clk)
-    if (!enable_sync && !active) shadow <= cfg;
+  // The reader sits between the two MACs of its pair, so active and ready
+  // cross to it and back through registers at this end.
+  logic active_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) active_q <= 1'b0;
+    else     active_q <= active;
 
   // ready waits for the header sums below to settle on the frozen shadow.
   // It has no reset, like the shadow and the sums, so a transmit-domain
   // reset never shows an enabled port as disabled to the reader.
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     enable_delay <= {enable_delay[1:0], enable_sync};
+    ready        <= enable_delay[2] && enable_sync;
+  end
 
-  assign ready = enable_delay[2] && enable_sync;
+  // The shadow follows the core registers while the port is disabled and
+  // idle, and freezes once the enable has crossed. The registers are written
+  // before the enable, so the last copy is taken from settled values. Its
+  // hold is the enable three cycles late (enable_delay[2]) and active one
+  // cycle late: active rises two cycles after ready (this register and the
+  // reader's copy), which is the enable one cycle late, so the shadow never
+  // loads in a cycle with active high.
+  always_ff @(posedge clk)
+    if (!enable_delay[2] && !active_q) shadow <= cfg;
+
+`ifndef SYNTHESIS
+  // The shadow holds still from the cycle that the frame is taken to the
+  // cycle that it retires.
+  mdp_pkg::port_cfg_t shadow_seen;
+  logic               active_seen;
+
+  always_ff @(posedge clk) begin
+    shadow_seen <= shadow;
+    active_seen <= active;
+    if (active_seen)
+      assert (shadow == shadow_seen)
+        else $error("feed_mac: shadow loaded while a frame is active");
+  end
+`endif
 
   // ==========================================================================
   // Header sums
@@ -201,7 +228,7 @@ module feed_mac
       byte_crc  <= 1'b0;
       byte_fcs  <= 1'b0;
       byte_data <= 8'h00;
-      if (active)
+      if (active_q)
         unique case (word_phase)
           PHASE_PREAMBLE: begin
             byte_en   <= 1'b1;

@@ -115,8 +115,11 @@ module feed_packer
     shifted      = write_word ? {stage[63:0], 32'h0} : stage;
     shifted_fill = write_word ? ((fill >= 4'd4) ? fill - 4'd4 : 4'd0) : fill;
 
-    base         = opening ? {8'hC0, 1'b1, ent_tid, 8'h00, 72'h0} : shifted;
-    base_fill    = opening ? 4'd3 : shifted_fill;
+    // In IDLE the stage is empty and unused, so it takes the datagram
+    // header whether or not an entry opens the datagram, and the shift
+    // below does not wait for the accept decision.
+    base         = (pack_state == IDLE) ? {8'hC0, 1'b1, ent_tid, 8'h00, 72'h0} : shifted;
+    base_fill    = (pack_state == IDLE) ? 4'd3 : shifted_fill;
 
     masked       = ent_data & ~(64'hFFFF_FFFF_FFFF_FFFF >> {ent_bytes, 3'b000});
     merged       = accept ? base | ({masked, 32'h0} >> {base_fill, 3'b000}) : base;

@@ -66,6 +66,16 @@ module feed_reader
   always_ff @(posedge clk)
     write_count <= gray2bin4(write_sync);
 
+  // The MACs of a pair are far apart, so their ready outputs are registered
+  // again here. Like the MACs' own ready they have no reset.
+  logic ready_a_q;
+  logic ready_b_q;
+
+  always_ff @(posedge clk) begin
+    ready_a_q <= ready_a;
+    ready_b_q <= ready_b;
+  end
+
   // ==========================================================================
   // Sequencer
   // ==========================================================================
@@ -114,9 +124,9 @@ module feed_reader
             flush_acknowledge <= 1'b1;
           end else if (available && !skip) begin
             {frame_length, frame_sum} <= descriptor[26:0];
-            active_a <= ready_a;
-            active_b <= ready_b;
-            if (ready_a || ready_b) begin
+            active_a <= ready_a_q;
+            active_b <= ready_b_q;
+            if (ready_a_q || ready_b_q) begin
               phase     <= PHASE_PREAMBLE;
               count     <= '0;
               read_word <= descriptor[DESCRIPTOR_BITS-1 -: 11];

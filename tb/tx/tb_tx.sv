@@ -62,6 +62,8 @@ module tb_tx;
   logic [6:0]  ent_tid   = '0;
   port_cfg_t   cfg_a;
   port_cfg_t   cfg_b;
+  port_cfg_t   held_cfg [2];
+  bit          held_use [2] = '{1'b0, 1'b0};
   logic [1:0]  txc;
   logic [1:0]  tx_ctl;
   logic [7:0]  txd;
@@ -383,7 +385,7 @@ module tb_tx;
   endtask
 
   task automatic check_feed(int p, bytes_t frame, time start, time finish, bit error_seen);
-    port_cfg_t cfg = (p == 0) ? cfg_a : cfg_b;
+    port_cfg_t cfg = held_use[p] ? held_cfg[p] : (p == 0) ? cfg_a : cfg_b;
     Datagram   datagram;
     int        length;
     int        udp_length;
@@ -903,6 +905,38 @@ module tb_tx;
     end_test();
   endtask
 
+  // A disable in the middle of a frame acts at the next datagram, so the
+  // frame completes with the header it started with, even when a field is
+  // written while the port is disabled, before the frame has ended.
+  task automatic test_disable_mid_frame();
+    Datagram   datagram;
+    int        before_a;
+    port_cfg_t restore;
+    begin_test("disable_mid_frame");
+    restore     = cfg_a;
+    held_cfg[0] = cfg_a;
+    held_use[0] = 1'b1;
+    before_a    = frames_seen[0];
+    datagram = queue_datagram(64, 21, 21);
+    wait (tx_ctl[0] === 1'b1);
+    tx_cycles(30);
+    cfg_a.enable = 1'b0;
+    tx_cycles(6);
+    cfg_a.ttl      = 8'd9;
+    cfg_a.dst_port = 16'd999;
+    cfg_a.src_ip   = 32'h0A0B_0C0D;
+    wait_sent();
+    check(frames_seen[0] - before_a == 1, "frame_completed_after_disable",
+          $sformatf("%0d frames", frames_seen[0] - before_a));
+    held_use[0] = 1'b0;
+    cfg_a = restore;
+    cfg_a.enable = 1'b0;
+    tx_cycles(20);
+    cfg_a.enable = 1'b1;
+    tx_cycles(20);
+    end_test();
+  endtask
+
   task automatic test_counters();
     Datagram datagram;
     begin_test("counters");
@@ -1015,6 +1049,7 @@ module tb_tx;
     test_chan_reset_queued();
     test_core_reset();
     test_ports_disabled();
+    test_disable_mid_frame();
     test_counters();
 
     report();
