@@ -42,6 +42,7 @@ module snapshot_publisher
     SCAN,
     HEAD,
     LEVEL_ADDRESS,
+    LEVEL_WAIT,
     LEVEL_READ,
     LEVEL_EMIT,
     ASK_LENGTH,
@@ -58,6 +59,8 @@ module snapshot_publisher
   logic [5:0]          scan_count;
   logic                scan_valid;
   logic                scan_ask;
+  logic                scan_valid_q;
+  logic                scan_ask_q;
   logic [4:0]          remaining;
   logic [31:0]         base;
   field_source_t       source;
@@ -69,7 +72,12 @@ module snapshot_publisher
   logic                request_ready;
 
   // Each validator keeps its own capture register and answers a read index
-  // with the level one cycle later. Only the channel in hand is looked at.
+  // with the level one cycle later. Only the channel in hand is looked at,
+  // and its level is registered here, because the three validators are far
+  // apart, so a level is seen two cycles after its index.
+  level_t              level_q;
+  logic                occupied_q;
+
   assign snap_read_index = read_index;
 
   always_comb begin
@@ -84,6 +92,13 @@ module snapshot_publisher
         done          = snap_done[c];
         request_ready = snap_req_ready[c];
       end
+  end
+
+  always_ff @(posedge clk) begin
+    level_q      <= level;
+    occupied_q   <= level.size != 32'd0;
+    scan_valid_q <= scan_valid;
+    scan_ask_q   <= scan_ask;
   end
 
   // ==========================================================================
@@ -180,7 +195,7 @@ module snapshot_publisher
           scan_valid <= scan_count < 6'd32;
           scan_ask   <= read_index[4];
           read_index <= read_index + 5'd1;
-          if (scan_count == 6'd32) begin
+          if (scan_count == 6'd33) begin
             step  <= 4'd0;
             base  <= 32'd0;
             state <= HEAD;
@@ -215,11 +230,14 @@ module snapshot_publisher
             end else
               state <= FINISH;
           end else
-            state <= LEVEL_READ;
+            state <= LEVEL_WAIT;
+
+        LEVEL_WAIT:
+          state <= LEVEL_READ;
 
         LEVEL_READ:
-          if (level.size != 32'd0) begin
-            base         <= level.price;
+          if (occupied_q) begin
+            base         <= level_q.price;
             remaining    <= remaining - 5'd1;
             step         <= 4'd0;
             state        <= LEVEL_EMIT;
@@ -289,16 +307,16 @@ module snapshot_publisher
       source.status     <= snap_status[channel];
     end
 
-    if (state == SCAN && scan_valid && level.size != 32'd0) begin
-      if (scan_ask)
+    if (state == SCAN && scan_valid_q && occupied_q) begin
+      if (scan_ask_q)
         source.ask_count <= source.ask_count + 5'd1;
       else
         source.bid_count <= source.bid_count + 5'd1;
     end
 
     if (state == LEVEL_READ) begin
-      source.price <= {1'b0, level.price} - {1'b0, base};
-      source.size  <= level.size;
+      source.price <= {1'b0, level_q.price} - {1'b0, base};
+      source.size  <= level_q.size;
     end
   end
 

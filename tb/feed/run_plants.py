@@ -104,7 +104,7 @@ RTL_PLANTS = [
      "snapshot_publisher.sv", "snap_instrument <= snap_instrument + 8'd1;",
      "snap_instrument <= snap_instrument + 8'd2;"),
     ("snapshot sends an empty level", "entry bytes", "snapshot", "snapshot_walk", [],
-     "snapshot_publisher.sv", "          if (level.size != 32'd0) begin\n            base",
+     "snapshot_publisher.sv", "          if (occupied_q) begin\n            base",
      "          if (1'b1) begin\n            base"),
 ]
 
