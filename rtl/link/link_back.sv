@@ -73,6 +73,36 @@ module link_back
     end
 
   // ==========================================================================
+  // Control register
+  // ==========================================================================
+  // The shift controls fan out to about 260 flip-flops, so they are
+  // registered here and the whole message path runs one cycle behind the
+  // bit timing above. The pin shows the same waveform one cycle later.
+  logic load_q;
+  logic header_step_q;
+  logic crc_start_q;
+  logic crc_step_q;
+  logic crc_select_q;
+  logic held_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      load_q        <= 1'b0;
+      header_step_q <= 1'b0;
+      crc_start_q   <= 1'b0;
+      crc_step_q    <= 1'b0;
+      crc_select_q  <= 1'b0;
+      held_q        <= 1'b0;
+    end else begin
+      load_q        <= load;
+      header_step_q <= bit_end && !bit_index[7] && !load;
+      crc_start_q   <= bit_end && bit_index == 8'd127;
+      crc_step_q    <= bit_end && bit_index[7];
+      crc_select_q  <= bit_index[7];
+      held_q        <= bundle_held;
+    end
+
+  // ==========================================================================
   // Message shift registers and CRC-32C
   // ==========================================================================
   logic [127:0] header_shift;
@@ -82,34 +112,34 @@ module link_back
   logic [31:0]  crc_shift;
 
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (load_q) begin
       header_shift <= {BACK_PREAMBLE, BACK_SYNC, held.kind, held.epoch,
                        held.acknowledged, held.credit};
       payload      <= {held.kind, held.epoch, held.acknowledged, held.credit};
       crc          <= '1;
     end else begin
-      if (bit_end && !bit_index[7]) header_shift <= header_shift << 1;
+      if (header_step_q) header_shift <= header_shift << 1;
       if (crc_count != 4'd0) begin
         crc     <= crc32c_byte(crc, payload[95:88]);
         payload <= payload << 8;
       end
     end
 
-    if (bit_end && bit_index == 8'd127) crc_shift <= ~crc;
-    else if (bit_end && bit_index[7])   crc_shift <= crc_shift << 1;
+    if (crc_start_q)     crc_shift <= ~crc;
+    else if (crc_step_q) crc_shift <= crc_shift << 1;
   end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)       crc_count <= '0;
-    else if (load) crc_count <= 4'd12;
+    if (rst)         crc_count <= '0;
+    else if (load_q) crc_count <= 4'd12;
     else if (crc_count != 4'd0) crc_count <= crc_count - 4'd1;
 
   // ==========================================================================
   // Output register
   // ==========================================================================
   always_ff @(posedge clk or posedge rst)
-    if (rst)               pin_back <= 1'b0;
-    else if (!bundle_held) pin_back <= 1'b0;
-    else                   pin_back <= bit_index[7] ? crc_shift[31] : header_shift[127];
+    if (rst)          pin_back <= 1'b0;
+    else if (!held_q) pin_back <= 1'b0;
+    else              pin_back <= crc_select_q ? crc_shift[31] : header_shift[127];
 
 endmodule
