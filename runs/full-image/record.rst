@@ -249,3 +249,55 @@ options and timing allowed to fail, so the release sign-off of the full
 image (``make pnr-full-signoff``, four seeds) has not been run. Hold
 margins are not reported by the tool.
 
+
+12. Sign-off on Four Seeds
+==========================
+
+``make pnr-full-signoff`` then ran on the RTL of commit 9a32dd8, seeds 1
+to 4 side by side, without ``--timing-allow-fail``, with yosys 0.69 and
+nextpnr-ecp5 0.11.1 (static placer, floorplan, router1). Each seed took
+57 to 94 minutes. The routed timing is below, from the flow's timing
+excerpts.
+
+==============  ==========  ===============  ===============  ===============  ===============
+Clock           Target MHz  Seed 1 MHz       Seed 2 MHz       Seed 3 MHz       Seed 4 MHz
+==============  ==========  ===============  ===============  ===============  ===============
+core_clk        90.00       89.09 (FAIL)     103.69 (+1.467)  91.83 (+0.221)   97.03 (+0.805)
+link0_word_clk  150.01      164.55           185.70           181.26           188.86
+link1_word_clk  150.01      185.46           183.55           185.19           164.85 (+0.600)
+link2_word_clk  150.01      206.10           174.98           182.78           183.25
+tx_clk          125.00      139.66           131.06 (+0.370)  109.90 (FAIL)    136.30
+mgmt_rx_clk     125.00      168.24           196.27           214.96           199.40
+==============  ==========  ===============  ===============  ===============  ===============
+
+Seeds 2 and 4 meet every clock, with no hold violation. Seed 1, the
+committed seed, misses core_clk by 0.113 ns and seed 3 misses tx_clk by
+1.099 ns, so the set does not meet the sign-off rule (the committed seed
+and one other). The crossing check passed on seed 1: every crossing of the
+clock plan was found and is within its bound. The image uses 49,822 LUT4,
+40,307 flip-flops and 122 EBRs (seed 4), against 44,400 LUTs and 134 EBRs
+estimated.
+
+The failing path of each failing seed, and the worst core path of a
+passing seed, are below.
+
+=====  ========  ========  ========  ======  =========================================
+Seed   Clock     Delay ns  Route ns  Levels  Path
+=====  ========  ========  ========  ======  =========================================
+1      core_clk  11.22     10.29     3       management staging level to validator 0's
+                                             staging occupied flags
+3      tx_clk    9.10      7.98      4       pair 2 MAC B enable to the reader's start
+                                             decision and buffer read address
+4      core_clk  10.31     8.47      8       snapshot publisher channel select through
+                                             the level compare to its read index
+4      link1     6.07      5.13      3       back-channel held flag through the load
+                                             decode to the header shift enables
+=====  ========  ========  ========  ======  =========================================
+
+All four are routing across the die between units that the floorplan puts
+far apart: the staging bus runs from the management port to three
+validators on RAM rows 82, 46 and 22; the reader of a pair sits between
+MACs on the top and bottom banks; the snapshot publisher reads all three
+validators. Commits 86dafe9, e39e705, 07ed823 and 8d47e67 register each of
+these at the far end; they had not been routed when this section was
+written.

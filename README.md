@@ -84,16 +84,16 @@ The items below are met.
 | Pin, bank and clock plan | 2,243 checks of the LPF, device options and documents against the Trellis package database pass; each of 10 bad inputs fails | `scripts/check_pins.py`, tests/test_check_pins.py |
 | Pass-through image | every clock met on seeds 1 to 4, core_clk 102.62 to 113.57 MHz (113.57 MHz on seed 1), no hold violation, every crossing within its bound, packed | `make pnr-pass`, RTL of commit 80008fd, runs/pass-through-image; CI places, routes and packs it again on seed 1 without an allow-fail option |
 | Clock-domain crossings | every crossing of the clock plan found and within its bound on seed 1 of the pass-through image and on the routed full image | `scripts/crossing_check.py` in `make pnr-pass`; runs/full-image |
-| Full image placed and routed | placed and routed on seeds 1 and 2 (timing allowed to fail), 49,873 logic cells (59.6 %), 40,178 flip-flops, 122 EBRs; seed 1 meets every clock (core_clk 90.13 MHz, +0.016 ns; tx_clk 130.50 MHz; link word clocks 158.91 to 209.12 MHz; mgmt_rx_clk 184.06 MHz), no hold violation, every crossing within its bound, packed | static placer with `flow/floorplan.py`, router1, by hand with the flow's options, RTL of commit 0075513, runs/full-image |
+| Full image placed and routed | placed and routed on seeds 1 to 4 without an allow-fail option, 49,822 LUT4 (59.6 %), 40,307 flip-flops, 122 EBRs; seeds 2 and 4 meet every clock (core_clk 103.69 and 97.03 MHz, tx_clk 131.06 and 136.30 MHz, link word clocks 164.85 to 188.86 MHz, mgmt_rx_clk 196.27 and 199.40 MHz), no hold violation; every crossing within its bound on seed 1 | `make pnr-full-signoff`, RTL of commit 9a32dd8, runs/full-image section 12; seed 1 of commit 0075513 was packed (section 9) |
 | Link receiver alone | word clock 211 to 226 MHz (target 200), core clock 159 to 183 MHz (target 120), seeds 1 to 4 | `make -C tb/link timing` |
-| Feed pair alone | core 137.7 MHz (120), tx 175.0 MHz (167), seeds 1 and 2 | tb/tx/ooc.sh |
+| Feed pair alone | core 137.7 MHz (120), tx 175.0 MHz (167), seeds 1 and 2 | tb/tx/ooc.sh, before commit e39e705 |
 | Encoder, snapshot publisher, pass-through alone | 130.9, 130.4 and 134.4 MHz (120) | tb/feed/synth.sh |
 | Validator alone | 123.00, 123.89 and 126.07 MHz on seeds 1 to 3 (target 120 MHz), so the set meets the sign-off rule; seed 4 reaches 117.80 MHz | `make pnr-validator`, RTL of commit 0075513, runs/validator-ooc |
 | Management port alone | core_clk 127.78 to 140.35 MHz (target 120), tx_clk 181.62 to 190.44 MHz (167), mgmt_rx_clk 186.99 to 193.87 MHz, seeds 1 to 4 | tb/mgmt/ooc.sh, RTL of commit 80008fd |
 | Netlist smoke test and four-state run | both images: the gate netlist passes its smoke case (full image: random_small, 256 deliveries checked, latency 570.5 ns), and the four-state run shows no unknown control output in 21 us; a planted X and a planted delivery fault each fail | tb/netlist, RTL of commits 80008fd to 049bc85 as listed in tb/netlist/README.rst (release checks outside CI) |
 | Feed rate | 4.001, 4.000 and 4.001 M updates/s per channel carried | `make -C tb/top long`, long_rate |
 | Link rate | 9.376 M records/s over a burst longer than the FIFO | `make -C tb/top long`, long_link_burst |
-| 1 us bound | worst 599.1 ns on an idle port, full image; 531.5 ns for R1 | `make -C tb/top test` |
+| 1 us bound | worst 597.2 ns over the 29 top-level cases (r10_full_side_cross), full image; 545.0 ns for R1 | `make -C tb/top test`, RTL of commit 8d47e67 |
 | A/B start skew | 0.0 ns at the pins in every run (bound 16 ns) | `make -C tb/top test` |
 | Replay protocol and validator pipeline | no error; 11 broken-rule variants each fail | `make model`, runs/model |
 | Reference model, decoder, stimulus engine | 340 tests pass, decoded books equal the stimulus engine's after every datagram | `python3 -m pytest tests` |
@@ -106,8 +106,8 @@ The items below are open.
 
 | Item | Best figure | What limits it |
 |---|---|---|
-| Full image timing on every seed | seed 2 misses tx_clk (107.84 MHz of 125) and link1_word_clk (148.68 MHz of 150.01); core_clk passes on seeds 1 and 2 by 0.016 and 0.136 ns | routing: the feed reader's retire decision was placed between its far-apart loads, and the validators' decision paths are 8.5 ns of routing; commit 9a32dd8 shortens both and has not been routed; runs/full-image |
-| Full image signed off on four seeds | not run (`make pnr-full-signoff`) | seed 2 fails; seeds 3 and 4 not routed |
+| Full image timing on every seed | commit 9a32dd8: seed 1 misses core_clk (89.09 MHz of 90, -0.113 ns) and seed 3 misses tx_clk (109.90 MHz of 125, -1.099 ns) | routing across the die: the staging bus to three validators, and a MAC's enable through its pair's reader; commits 86dafe9 to 8d47e67 register these and two more long links and have not been routed yet; runs/full-image section 12 |
+| Full image signed off on four seeds | commit 9a32dd8: seeds 2 and 4 pass, the committed seed 1 fails, so the rule is not met | as above |
 | Trade entries and their template | not started | planned as a later addition to the validator and encoder |
 
 
@@ -116,25 +116,28 @@ The items below are open.
 Each entry below is a missed target, a failing test, a part not yet built or
 a weakness found by a probe or by reading the design.
 
-1. The full image has been routed on two seeds only (commit 0075513, by
-   hand with the flow's options, timing allowed to fail). Seed 1 meets every
-   clock, core_clk by 0.016 ns, and seed 2 misses tx_clk (107.84 MHz of
-   125 MHz) and link1_word_clk (148.68 MHz of 150.01 MHz). The four-seed
-   sign-off has not been run, so `make release`, which starts with it, has
-   not passed. The image routes only with `flow/floorplan.py`, which fixes
-   each validator's 32 block RAMs to one RAM row (tile rows 82, 46 and 22);
-   without it router2 stalled at 24,000 to 53,000 overused wires and router1
-   had 58,450 arcs unrouted after an hour. The heap placer finds no legal
-   place for some flip-flops, so only the static placer is used
-   (runs/full-image). Commit 9a32dd8 shortens the two worst paths and has
-   not been routed.
+1. The full image does not yet meet the sign-off rule. On commit 9a32dd8
+   (`make pnr-full-signoff`, seeds 1 to 4, no allow-fail option) seeds 2
+   and 4 meet every clock, but the committed seed 1 misses core_clk by
+   0.113 ns (89.09 MHz) and seed 3 misses tx_clk by 1.099 ns (109.90 MHz),
+   so `make release`, which starts with the sign-off, has not passed.
+   Commits 86dafe9 to 8d47e67 register the four long paths that the
+   sign-off showed and have not been routed. The image routes only with
+   `flow/floorplan.py`, which fixes each validator's 32 block RAMs to one
+   RAM row (tile rows 82, 46 and 22); without it router2 stalled at 24,000
+   to 53,000 overused wires and router1 had 58,450 arcs unrouted after an
+   hour. The heap placer finds no legal place for some flip-flops, so only
+   the static placer is used. A seed takes 57 to 94 minutes with four side
+   by side (runs/full-image).
 2. The validator alone misses 120 MHz on seed 4 (117.80 MHz) while seeds 1
    to 3 pass; its worst path on every seed is a row RAM output through the
    work row's source select.
-3. In the routed full image the worst core path (11.09 ns of 11.11 ns on
-   seed 1) runs from a validator's held record price through the neighbour
-   compare and the reason priority to its decision register, 8.5 ns of it
-   routing.
+3. The worst paths of the routed full image are mostly routing between
+   units that the floorplan puts far apart: 10.29 of 11.22 ns on seed 1
+   (core_clk, staging bus), 7.98 of 9.10 ns on seed 3 (tx_clk, MAC enable
+   to reader) and 8.47 of 10.31 ns on seed 4 (core_clk, snapshot read),
+   commit 9a32dd8. The packer's merge path (10.89 ns on seed 3, 9.23 ns of
+   it routing) is shortened by commit e39e705 but has no register added.
 4. The resources are above the customer's estimates, which are not targets:
    the three validators take 25,438 logic cells and 96 EBRs against 16,500
    LUTs and 90 EBRs (each has its own 2,048-bit capture register, whose
@@ -187,3 +190,16 @@ a weakness found by a probe or by reading the design.
     instead of the slot directly before would differ only after a start of
     day or a reset, which two unit tests cover.
 
+17. The transmit unit's planted-fault run (`tb/tx/run_faults.py`, outside
+    CI) catches 50 of its 51 rows. The row that clears the descriptor write
+    count on a channel reset is not caught: the reader sees the flush
+    request before the lower count, so the testbench sends no old datagram
+    again, while in a device the cleared count is a multi-bit Gray jump
+    that a synchronizer can sample as another count. Three rows had stopped
+    matching the RTL text and were brought back in line, so the table was
+    not whole before commit e39e705.
+18. The routed timing of the full image changes from seed to seed by up to
+    15 MHz on core_clk and 30 MHz on tx_clk with the same netlist (commit
+    9a32dd8, runs/full-image section 12), because
+    the worst paths are long routes whose length depends on where the
+    placer puts units that the floorplan leaves free.
