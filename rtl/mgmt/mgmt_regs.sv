@@ -163,6 +163,16 @@ module mgmt_regs (
   assign channel = bus_address[7:6];
   assign offset  = bus_address[5:0];
 
+  // A port register write is decoded here and applied one cycle later from
+  // registers, because the 1,600 port register bits sit beside their MACs
+  // across the die. Bus writes are at least four cycles apart (one word
+  // takes four bytes, assertion below), so the next write always sees the
+  // enable that this one set.
+  logic [3:0]  port_we_a;
+  logic [3:0]  port_we_b;
+  logic [3:0]  port_field_q;
+  logic [31:0] port_value_q;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       host_core_reset <= 1'b0;
@@ -198,7 +208,18 @@ module mgmt_regs (
         cfg_a[p] <= port_default(p, 1'b0);
         cfg_b[p] <= port_default(p, 1'b1);
       end
+      port_we_a    <= '0;
+      port_we_b    <= '0;
+      port_field_q <= '0;
+      port_value_q <= '0;
     end else begin
+      port_we_a <= '0;
+      port_we_b <= '0;
+      for (int p = 0; p < 4; p++) begin
+        if (port_we_a[p]) cfg_a[p] <= port_write(cfg_a[p], port_field_q, port_value_q);
+        if (port_we_b[p]) cfg_b[p] <= port_write(cfg_b[p], port_field_q, port_value_q);
+      end
+
       host_core_reset <= 1'b0;
       host_chan_reset <= '0;
       host_link_reset <= '0;
@@ -278,12 +299,15 @@ module mgmt_regs (
         // feed ports, writes other than enable only while disabled
         if (bus_address[15:8] == 8'h02 && bus_address[7])
           ;
-        else if (bus_address[15:8] == 8'h02)
+        else if (bus_address[15:8] == 8'h02) begin
+          port_field_q <= bus_address[3:0];
+          port_value_q <= bus_write_data;
           for (int p = 0; p < 4; p++)
             if (bus_address[6:5] == 2'(p)) begin
-              if (!bus_address[4]) cfg_a[p] <= port_write(cfg_a[p], bus_address[3:0], bus_write_data);
-              else                 cfg_b[p] <= port_write(cfg_b[p], bus_address[3:0], bus_write_data);
+              if (!bus_address[4]) port_we_a[p] <= 1'b1;
+              else                 port_we_b[p] <= 1'b1;
             end
+        end
       end
     end
 
@@ -528,5 +552,21 @@ module mgmt_regs (
           if (field_select[n][5'h02]) cseq_high_latch[n] <= cseq_high[n];
       if (value_pending) bus_read_data <= global_stage | channel_stage | port_stage | log_stage;
     end
+
+`ifndef SYNTHESIS
+  // ==========================================================================
+  // Bus write spacing
+  // ==========================================================================
+  // The delayed port register write relies on it.
+  logic bus_write_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) bus_write_q <= 1'b0;
+    else     bus_write_q <= bus_write;
+
+  always_ff @(posedge clk)
+    if (bus_write)
+      assert (!bus_write_q) else $error("mgmt_regs: bus writes in consecutive cycles");
+`endif
 
 endmodule
