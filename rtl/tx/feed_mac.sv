@@ -257,16 +257,39 @@ module feed_mac
     end
 
   // ==========================================================================
+  // Tail stage
+  // ==========================================================================
+  // The byte select can land far from the pins, so the byte is registered
+  // once more before the FCS logic, which then sits beside its output cells.
+  logic       tail_en;
+  logic       tail_crc;
+  logic       tail_fcs;
+  logic [7:0] tail_data;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      tail_en   <= 1'b0;
+      tail_crc  <= 1'b0;
+      tail_fcs  <= 1'b0;
+      tail_data <= 8'h00;
+    end else begin
+      tail_en   <= byte_en;
+      tail_crc  <= byte_crc;
+      tail_fcs  <= byte_fcs;
+      tail_data <= byte_data;
+    end
+
+  // ==========================================================================
   // FCS and pins
   // ==========================================================================
   mac_tail tail (
     .clk     (clk),
     .rst     (rst),
-    .in_en   (byte_en),
+    .in_en   (tail_en),
     .in_er   (1'b0),
-    .in_crc  (byte_crc),
-    .in_fcs  (byte_fcs),
-    .in_byte (byte_data),
+    .in_crc  (tail_crc),
+    .in_fcs  (tail_fcs),
+    .in_byte (tail_data),
     .txc     (txc),
     .tx_ctl  (tx_ctl),
     .txd     (txd)

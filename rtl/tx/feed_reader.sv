@@ -43,8 +43,9 @@ module feed_reader
   output logic [31:0] frames_b
 );
 
-  // buffer read, bank output, stream, route, header word, byte and output
-  localparam int RETIRE_DELAY = 6 + ROUTE_STAGES;
+  // buffer read, bank output, stream, route, header word, byte, tail and
+  // output
+  localparam int RETIRE_DELAY = 7 + ROUTE_STAGES;
 
   // ==========================================================================
   // Crossings

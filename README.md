@@ -191,7 +191,7 @@ a weakness found by a probe or by reading the design.
     day or a reset, which two unit tests cover.
 
 17. The transmit unit's planted-fault run (`tb/tx/run_faults.py`, outside
-    CI) catches 50 of its 51 rows. The row that clears the descriptor write
+    CI) catches 51 of its 52 rows. The row that clears the descriptor write
     count on a channel reset is not caught: the reader sees the flush
     request before the lower count, so the testbench sends no old datagram
     again, while in a device the cleared count is a multi-bit Gray jump
