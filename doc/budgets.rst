@@ -105,20 +105,25 @@ the entry stream to the first preamble bit at the pins.
 =================================================  ==========  ==============
 Run                                                Measured    Planned
 =================================================  ==========  ==============
-top-level testbench, short set, full image,        599.1 ns    656.7 ns
-worst run (resync_wrap)
-top-level testbench, case r1_same_instrument_64    531.5 ns    656.7 ns
-top-level testbench, short set, pass-through       453.9 ns    none
+top-level testbench, short set, full image,        605.2 ns    656.7 ns
+worst run (r10_full_side_cross)
+top-level testbench, case r1_same_instrument_64    553.0 ns    656.7 ns
+top-level testbench, short set, pass-through       456.5 ns    none
 image, worst run (pass_half_word_rotation)
-top-level testbench, long run long_random, 10,418  609.5 ns    656.7 ns
+top-level testbench, long run long_random, 10,348  622.9 ns    656.7 ns
 datagrams
-transmit unit testbench, test latency_idle_port,   168 ns      141.2 ns
+transmit unit testbench, test latency_idle_port,   176 ns      141.2 ns
 close to first preamble bit, 8 x 21-byte datagram
 =================================================  ==========  ==============
 
-The transmit part is 27 ns above its plan (packer close, descriptor crossing,
-reader start and output cell) and its worst case is about 190 ns, while the
-end-to-end figures stay at least 390 ns inside the bound. The per-stage split
+The figures come from ``make -C tb/top test``, ``make -C tb/top long`` and
+``make -C tb/tx test`` on the RTL of commit a5a08d7, whose feed MACs have
+one more register stage before the FCS logic than the plan.
+
+The transmit part is 35 ns above its plan (packer close, descriptor crossing,
+reader start, the MAC's tail stage and output cell) and its worst case is
+about 200 ns, while the end-to-end figures stay at least 370 ns inside the
+bound. The per-stage split
 of the end-to-end time has not been measured.
 
 3. A/B Start Skew
