@@ -204,10 +204,8 @@ PLL (EHXPLLL)     2       4          50.0 %  2
 By unit the validators take 25,438 logic cells and 96 EBRs against 16,500
 LUTs and 90 EBRs estimated, the encoders and packers 6,613, the MACs 6,677,
 the link receivers 4,116, the management port 3,810 and the snapshot
-publisher 1,419. The picture shows the placement of seed 1, with the
-three validators along their RAM rows.
-
-.. image:: placement.png
+publisher 1,419. The picture of this run's placement was replaced by
+that of section 13, which shows the same floorplan.
 
 10. Failing Paths
 =================
@@ -299,5 +297,61 @@ far apart: the staging bus runs from the management port to three
 validators on RAM rows 82, 46 and 22; the reader of a pair sits between
 MACs on the top and bottom banks; the snapshot publisher reads all three
 validators. Commits 86dafe9, e39e705, 07ed823 and 8d47e67 register each of
-these at the far end; they had not been routed when this section was
-written.
+these at the far end (section 13).
+
+13. Sign-off After the First Registers
+======================================
+
+``make pnr-full-signoff`` ran on a work tree of commit e39e705, which
+registers the staging lines at each validator (86dafe9) and the reader's
+links to its MACs (e39e705), with the tools and options of section 12.
+Each seed took 58 to 109 minutes, with up to ten runs sharing the machine.
+The routed timing is below.
+
+==============  ==========  ===============  ===============  ===============  ===============
+Clock           Target MHz  Seed 1 MHz       Seed 2 MHz       Seed 3 MHz       Seed 4 MHz
+==============  ==========  ===============  ===============  ===============  ===============
+core_clk        90.00       97.12 (+0.814)   96.81 (+0.781)   97.83 (+0.889)   98.73 (+0.982)
+link0_word_clk  150.01      182.02           174.00           177.65           182.95
+link1_word_clk  150.01      196.43           181.26           184.06           185.01
+link2_word_clk  150.01      166.67 (+0.666)  187.41           195.39           174.31
+tx_clk          125.00      129.97 (+0.306)  116.20 (FAIL)    138.87 (+0.799)  142.27 (+0.971)
+mgmt_rx_clk     125.00      184.98           202.92           201.49           176.77
+==============  ==========  ===============  ===============  ===============  ===============
+
+Seeds 1, 3 and 4 meet every clock with no hold violation, and seed 2
+misses tx_clk by 0.606 ns, so the set meets the sign-off rule: the
+committed seed and two of the other three pass. core_clk now passes on
+every seed, by 0.781 to 0.982 ns. The crossing check passed on seed 1,
+the largest register crossing being 1.64 ns on a held bundle against
+6.67 ns, and seed 1 was packed by ``ecppack --compress`` into a
+1,470,548-byte bitstream, which has not been loaded into a device. The
+image uses 49,701 LUT4, 40,404 flip-flops and 122 EBRs (seed 1).
+
+The worst core and tx_clk paths of each seed are below.
+
+=====  ========  ========  ========  ======  =========================================
+Seed   Clock     Delay ns  Route ns  Levels  Path
+=====  ========  ========  ========  ======  =========================================
+1      core_clk  10.30     7.56      13      validator 2: above-neighbour price
+                                             through the order rule to the reject flag
+1      tx_clk    7.69      6.58      4       pair 1 reader: phase to the buffer
+                                             read address enable
+2      tx_clk    8.61      7.31      5       pair 1 MAC A: byte select, placed beside
+                                             the reader, to the CRC logic beside the
+                                             pins (FAIL)
+3      core_clk  10.22     8.39      8       snapshot publisher channel select to its
+                                             read index
+4      core_clk  10.13     8.47      7       management bus write to the port
+                                             register enables
+=====  ========  ========  ========  ======  =========================================
+
+The seed-2 path is registered by commit a5a08d7 (a tail stage in each
+MAC), the seed-3 core path by 07ed823 and the seed-4 core path by f5b4d34.
+The validator's decision path (seed 1) has 13 levels and 7.56 ns of
+routing and is left as it is, with 0.81 ns of slack.
+
+.. image:: placement.png
+
+The picture shows the placement of seed 1: the three validators along
+their RAM rows, the feed pairs and MACs towards their banks.
