@@ -42,11 +42,11 @@ top-level short set        ``make -C tb/top test``, both images, 29 runs
                            passed and 0 failed
 top-level long set         long_rate, long_link_burst and long_random, figures
                            in the Interface Budgets
-link unit test             tb/link, 24 passed, 0 failed
-validator unit test        tb/validator, 14 passed, 0 failed
-transmit unit test         tb/tx, 15 passed, 0 failed
-feed unit test             tb/feed, 62,143 checks passed, 0 failed
-management unit test       tb/mgmt smoke test, 23 passed, 0 failed
+link unit test             tb/link, 25 passed, 0 failed
+validator unit test        tb/validator, 18 passed, 0 failed
+transmit unit test         tb/tx, 16 passed, 0 failed
+feed unit test             tb/feed, 62,277 checks passed, 0 failed
+management unit test       tb/mgmt smoke test, 35 passed, 0 failed
 pytest                     ``python3 -m pytest``, 340 passed
 model checks               ``make model``, both models no error, all 11
                            variants caught (run record Model Checks)

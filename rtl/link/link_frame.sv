@@ -67,7 +67,24 @@ module link_frame
       end
     end
 
-  assign full = (write_count ^ read_count) == 8'h80;
+  // The full flag is registered from the counts' next values, so it equals
+  // the compare of the counts in every cycle and the FIFO write-data clear
+  // that it gates starts from a register.
+  logic [7:0] write_count_next;
+  logic [7:0] read_count_next;
+
+  assign write_count_next = commit ? write_count + 8'd1 : write_count;
+  assign read_count_next  = gray2bin8(read_count_seen);
+
+  always_ff @(posedge clk or posedge fifo_rst)
+    if (fifo_rst) full <= 1'b0;
+    else          full <= (write_count_next ^ read_count_next) == 8'h80;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    assert (full == ((write_count ^ read_count) == 8'h80))
+      else $error("link_frame: full flag differs from the counts");
+`endif
 
   // ==========================================================================
   // Mode

@@ -168,7 +168,8 @@ module link_rx_tb;
         engine_frame[1] = engine_frame[1] ^ 32'h0000_0100;
         corrupt_marker  = 1'b0;
       end
-    end else if (engine_acted && engine_limit_valid && engine_next <= engine_limit &&
+    end else if (engine_acted && engine_limit_valid &&
+                 (ignore_credit || engine_next <= engine_limit) &&
                  engine_next <= engine_stop) begin
       if (engine_next == skip_seq) begin
         engine_next++;
@@ -354,6 +355,7 @@ module link_rx_tb;
   longint          delivered;
   realtime         delivery_time;
   bit              throttle;
+  bit              ignore_credit;
 
   always @(negedge core_clk)
     if (throttle) rec_ready <= $urandom_range(3) == 0;
@@ -723,6 +725,41 @@ module link_rx_tb;
     pulse_word_reset(30);
     run_records(100, 600, "ambiguous skew swapped");
     result("training_ambiguous_skew", start_errors);
+
+    // FIFO filled behind a closed core by an engine that ignores its
+    // credit: the record that finds the FIFO full is a framing fault, and
+    // the records after it are sent again once the core reads
+    begin
+      int      overflow_before;
+      int      framing_before;
+      bit      full_seen;
+      realtime deadline;
+      start_errors    = errors;
+      overflow_before = overflow_errors;
+      framing_before  = int'(status.framing_faults);
+      run_records(20, 200, "before FIFO fill");
+      @(negedge core_clk) rec_ready = 1'b0;
+      ignore_credit = 1'b1;
+      engine_stop   = engine_stop + 200;
+      full_seen     = 1'b0;
+      deadline      = $realtime + 100.0e6;
+      while (!(full_seen && overflow_errors > overflow_before) && $realtime < deadline) begin
+        @(posedge word_clk);
+        if (dut.frame.full) full_seen = 1'b1;
+      end
+      ignore_credit = 1'b0;
+      if (!full_seen) error("FIFO never full behind the closed core");
+      if (overflow_errors == overflow_before) error("no record found the FIFO full");
+      #2000000;
+      @(negedge core_clk) rec_ready = 1'b1;
+      wait_delivered(engine_stop, 1000, "after FIFO full");
+      if (int'(status.framing_faults) == framing_before)
+        error("record that found the FIFO full not counted as a framing fault");
+      $display("  FIFO full: %0d records found it full, %0d framing faults",
+               overflow_errors - overflow_before, int'(status.framing_faults) - framing_before);
+      overflow_errors = overflow_before;
+      result("fifo_full_closed_core", start_errors);
+    end
 
     // checks run on every cycle
     start_errors = errors;

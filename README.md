@@ -159,8 +159,11 @@ a weakness found by a probe or by reading the design.
    and a drain test that waits out the synchronizer) that the RTL does not
    follow. The RTL relies instead on its write side (a fault token waits for
    a free slot, and a record that finds the FIFO full is a framing fault),
-   which the model leaves out. No RTL test drives the FIFO full behind a
-   closed core.
+   which the model leaves out. The link unit test fifo_full_closed_core
+   fills the FIFO behind a closed core with an engine that ignores its
+   credit and checks that one record is counted as a framing fault and
+   every record is delivered in order afterwards; the top-level testbench
+   does not drive this case.
 9. Start of day publishes nothing, so a member that holds an instrument as
    good keeps its old rows until the snapshot feed shows the cleared book.
 10. A transmit reset cuts the frame in progress without TX_ER, leaving a bad
