@@ -355,3 +355,52 @@ routing and is left as it is, with 0.81 ns of slack.
 
 The picture shows the placement of seed 1: the three validators along
 their RAM rows, the feed pairs and MACs towards their banks.
+
+14. Sign-off With the Snapshot and Back-channel Registers
+=========================================================
+
+``make pnr-full-signoff`` then ran on a work tree of commit 8d47e67, which
+adds the snapshot publisher's level register (07ed823) and the
+back-channel control register (8d47e67) to the RTL of section 13, with
+the same tools and options. Each seed took 80 to 95 minutes beside other
+runs. The routed timing is below.
+
+==============  ==========  ===============  ===============  ===============  ===============
+Clock           Target MHz  Seed 1 MHz       Seed 2 MHz       Seed 3 MHz       Seed 4 MHz
+==============  ==========  ===============  ===============  ===============  ===============
+core_clk        90.00       95.90 (+0.683)   95.70 (+0.662)   95.01 (+0.586)   92.11 (+0.254)
+link0_word_clk  150.01      160.46 (+0.434)  190.33           154.20 (+0.181)  143.20 (FAIL)
+link1_word_clk  150.01      192.12           189.14           182.15           186.67
+link2_word_clk  150.01      199.96           177.43           178.25           193.76
+tx_clk          125.00      140.00 (+0.857)  144.40 (+1.075)  137.82 (+0.744)  149.34
+mgmt_rx_clk     125.00      187.23           170.04           188.54           187.16
+==============  ==========  ===============  ===============  ===============  ===============
+
+Seeds 1, 2 and 3 meet every clock with no hold violation, and seed 4
+misses link0_word_clk by 0.317 ns, so the set meets the sign-off rule.
+tx_clk now passes on every seed, by 0.744 ns or more. The crossing check
+passed on seed 1 and seed 1 was packed (1,463,681 bytes, not loaded into
+a device). The image uses 49,710 LUT4, 40,490 flip-flops and 122 EBRs
+(seed 1).
+
+The worst paths that matter are below.
+
+=====  ==============  ========  ========  ======  ==================================
+Seed   Clock           Delay ns  Route ns  Levels  Path
+=====  ==============  ========  ========  ======  ==================================
+4      link0_word_clk  6.98      5.22      6       framer: synchronized read count
+                                                   through the full compare to the
+                                                   FIFO write-data clear (FAIL)
+1      core_clk        10.43     8.67      6       validator 1: host-write stream
+                                                   index through the staging
+                                                   occupied flags to the work-row
+                                                   top clear
+4      core_clk        10.86     9.20      7       management bus write to the port
+                                                   register enables
+=====  ==============  ========  ========  ======  ==================================
+
+The link path is the kind that failed on seed 2 of commit 0075513 (section
+10); commit 005eb07 makes the full flag a register. The port-register path
+is registered by commit f5b4d34. The host-write stream path starts at the
+stream index beside the work row, 56 tiles from the staging flags, which
+the placer put towards the management port; it has no register added.

@@ -84,7 +84,7 @@ The items below are met.
 | Pin, bank and clock plan | 2,243 checks of the LPF, device options and documents against the Trellis package database pass; each of 10 bad inputs fails | `scripts/check_pins.py`, tests/test_check_pins.py |
 | Pass-through image | every clock met on seeds 1 to 4, core_clk 102.62 to 113.57 MHz (113.57 MHz on seed 1), no hold violation, every crossing within its bound, packed | `make pnr-pass`, RTL of commit 80008fd, runs/pass-through-image; CI places, routes and packs it again on seed 1 without an allow-fail option |
 | Clock-domain crossings | every crossing of the clock plan found and within its bound on seed 1 of the pass-through image and on the routed full image | `scripts/crossing_check.py` in `make pnr-pass`; runs/full-image |
-| Full image signed off | `make pnr-full-signoff` on seeds 1 to 4 without an allow-fail option: seeds 1, 3 and 4 meet every clock (core_clk 97.12, 97.83 and 98.73 MHz; tx_clk 129.97, 138.87 and 142.27 MHz; link word clocks 166.67 to 196.43 MHz; mgmt_rx_clk 176.77 to 201.49 MHz), no hold violation, so the committed seed and two others pass; every crossing within its bound on seed 1; packed (1,470,548 bytes, not loaded into a device); 49,701 LUT4 (59.4 %), 40,404 flip-flops, 122 EBRs | work tree of commit e39e705, runs/full-image section 13 |
+| Full image signed off | `make pnr-full-signoff` on seeds 1 to 4 without an allow-fail option meets the rule (the committed seed 1 and at least one other) on two commits: e39e705, seeds 1, 3 and 4 (core_clk 97.12 to 98.73 MHz, tx_clk 129.97 to 142.27 MHz); 8d47e67, seeds 1, 2 and 3 (core_clk 95.01 to 95.90 MHz, tx_clk 137.82 to 144.40 MHz, link word clocks 154.20 to 199.96 MHz, mgmt_rx_clk 170.04 to 188.54 MHz); no hold violation, every crossing within its bound on seed 1, seed 1 packed (not loaded into a device); 49,710 LUT4 (59.4 %), 40,490 flip-flops, 122 EBRs (8d47e67) | work trees of commits e39e705 and 8d47e67, runs/full-image sections 13 and 14 |
 | Link receiver alone | word clock 211 to 226 MHz (target 200), core clock 159 to 183 MHz (target 120), seeds 1 to 4 | `make -C tb/link timing` |
 | Feed pair alone | core 137.7 MHz (120), tx 175.0 MHz (167), seeds 1 and 2 | tb/tx/ooc.sh, before commit e39e705 |
 | Encoder, snapshot publisher, pass-through alone | 130.9, 130.4 and 134.4 MHz (120) | tb/feed/synth.sh |
@@ -106,7 +106,7 @@ The items below are open.
 
 | Item | Best figure | What limits it |
 |---|---|---|
-| Full image timing on every seed | commit e39e705: seed 2 misses tx_clk (116.20 MHz of 125, -0.606 ns); core_clk passes on all four seeds | a MAC's byte select placed beside its pair's reader, far from its CRC logic; commit a5a08d7 adds a register stage there; commits 07ed823 to a5a08d7 are being routed; runs/full-image section 13 |
+| Full image timing on every seed | commit e39e705: seed 2 misses tx_clk (116.20 MHz of 125, -0.606 ns); commit 8d47e67: seed 4 misses link0_word_clk (143.20 MHz of 150.01, -0.317 ns) | routing between a MAC's byte select and its CRC logic, and between a link framer's full compare and the FIFO write-data clear; commits a5a08d7 and 005eb07 register both and are being routed; runs/full-image sections 13 and 14 |
 | Trade entries and their template | not started | planned as a later addition to the validator and encoder |
 
 
@@ -115,18 +115,19 @@ The items below are open.
 Each entry below is a missed target, a failing test, a part not yet built or
 a weakness found by a probe or by reading the design.
 
-1. The full image meets the sign-off rule on commit e39e705 (seeds 1, 3
-   and 4 pass) but not on every seed: seed 2 misses tx_clk by 0.606 ns.
-   On the earlier commit 9a32dd8 seeds 1 and 3 failed. The later commits
-   07ed823 to a5a08d7 register further long paths and change the netlist,
-   so their own sign-off is needed before a release; `make release` has
-   not been run. The image routes only with `flow/floorplan.py`, which
-   fixes each validator's 32 block RAMs to one RAM row (tile rows 82, 46
-   and 22); without it router2 stalled at 24,000 to 53,000 overused wires
-   and router1 had 58,450 arcs unrouted after an hour. The heap placer
-   finds no legal place for some flip-flops, so only the static placer is
-   used. A seed takes 58 to 109 minutes with four or more side by side
-   (runs/full-image).
+1. The full image meets the sign-off rule on commits e39e705 (seeds 1, 3
+   and 4 pass) and 8d47e67 (seeds 1, 2 and 3 pass) but not on every seed:
+   seed 2 of e39e705 misses tx_clk by 0.606 ns and seed 4 of 8d47e67
+   misses link0_word_clk by 0.317 ns. On the earlier commit 9a32dd8 seeds
+   1 and 3 failed. The later commits a5a08d7 and 005eb07 register both
+   failing paths and change the netlist, so their own sign-off is needed
+   before a release; `make release` has not been run. The image routes
+   only with `flow/floorplan.py`, which fixes each validator's 32 block
+   RAMs to one RAM row (tile rows 82, 46 and 22); without it router2
+   stalled at 24,000 to 53,000 overused wires and router1 had 58,450 arcs
+   unrouted after an hour. The heap placer finds no legal place for some
+   flip-flops, so only the static placer is used. A seed takes 58 to 109
+   minutes with four or more side by side (runs/full-image).
 2. The validator alone misses 120 MHz on seed 4 (117.80 MHz) while seeds 1
    to 3 pass; its worst path on every seed is a row RAM output through the
    work row's source select.
@@ -134,10 +135,12 @@ a weakness found by a probe or by reading the design.
    units that the floorplan puts far apart. On commit 9a32dd8 they were
    10.29 of 11.22 ns on seed 1 (core_clk, staging bus), 7.98 of 9.10 ns
    on seed 3 (tx_clk, MAC enable to reader) and 8.47 of 10.31 ns on seed 4
-   (core_clk, snapshot read); the later commits register each of them. On
-   commit e39e705 the worst core path of seed 1 is a validator's decision
+   (core_clk, snapshot read); the later commits register each of them. Two
+   core paths have no register added: a validator's decision
    (above-neighbour price through the order rule to the reject flag,
-   10.30 ns, 13 levels, 7.56 ns of routing), which has no register added.
+   10.30 ns, 13 levels, 7.56 ns of routing, seed 1 of e39e705) and a host
+   write's stream from its index through the staging occupied flags to the
+   work-row top (10.43 ns, 8.67 ns of routing, seed 1 of 8d47e67).
 4. The resources are above the customer's estimates, which are not targets:
    the three validators take 25,438 logic cells and 96 EBRs against 16,500
    LUTs and 90 EBRs (each has its own 2,048-bit capture register, whose
