@@ -206,3 +206,27 @@ flip-flops and its 32-to-1 read select about 1,700 LUT4, so synthesis gives
 6,815 LUT4, 209 CCU2C, 63 distributed-RAM cells and 6,900 flip-flops
 (7,681 logic cells placed, seed 1).
 
+
+10. Staging Register Version
+============================
+
+``make pnr-validator`` was run again on the RTL of commits 9a32dd8 and
+86dafe9, which give the cycle-4 and cycle-5 compares their own copy of
+the record fields and register the host staging lines at the validator,
+with the same options. The four seeds ran beside eight full-image runs.
+
+====  ======  ========  =========  ==========  =======
+Seed  Result  Fmax MHz  Slack ns   Hold viol.  Seconds
+====  ======  ========  =========  ==========  =======
+1     pass    123.76    +0.253     0           1126
+2     pass    125.27    +0.350     0           755
+3     pass    121.07    +0.073     0           606
+4     pass    121.62    +0.111     0           879
+====  ======  ========  =========  ==========  =======
+
+Every seed meets 120 MHz, so the set meets the sign-off rule with all four
+seeds. The worst path of seeds 1, 3 and 4 is still a row RAM output
+through the work row's source select (8.08 ns to 8.26 ns, three LUT
+levels), and that of seed 2 runs from ``below_price_c5`` through the order
+rule to ``accept_c6`` (7.98 ns, eight levels, 6.15 ns of routing). The
+unit uses 7,692 logic cells, 7,010 flip-flops and 32 EBRs (seed 1).

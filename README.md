@@ -88,7 +88,7 @@ The items below are met.
 | Link receiver alone | word clock 211 to 226 MHz (target 200), core clock 159 to 183 MHz (target 120), seeds 1 to 4 | `make -C tb/link timing` |
 | Feed pair alone | core 137.7 MHz (120), tx 175.0 MHz (167), seeds 1 and 2 | tb/tx/ooc.sh, before commit e39e705 |
 | Encoder, snapshot publisher, pass-through alone | 130.9, 130.4 and 134.4 MHz (120) | tb/feed/synth.sh |
-| Validator alone | 123.00, 123.89 and 126.07 MHz on seeds 1 to 3 (target 120 MHz), so the set meets the sign-off rule; seed 4 reaches 117.80 MHz | `make pnr-validator`, RTL of commit 0075513, runs/validator-ooc |
+| Validator alone | 123.76, 125.27, 121.07 and 121.62 MHz on seeds 1 to 4 (target 120 MHz), so every seed passes | `make pnr-validator`, RTL of commit 86dafe9, runs/validator-ooc section 10 |
 | Management port alone | core_clk 127.78 to 140.35 MHz (target 120), tx_clk 181.62 to 190.44 MHz (167), mgmt_rx_clk 186.99 to 193.87 MHz, seeds 1 to 4 | tb/mgmt/ooc.sh, RTL of commit 80008fd |
 | Netlist smoke test and four-state run | both images: the gate netlist passes its smoke case (full image: random_small, 256 deliveries checked, latency 570.5 ns), and the four-state run shows no unknown control output in 21 us; a planted X and a planted delivery fault each fail | tb/netlist, RTL of commits 80008fd to 049bc85 as listed in tb/netlist/README.rst (release checks outside CI) |
 | Feed rate | 4.001, 4.000 and 4.001 M updates/s per channel carried | `make -C tb/top long`, long_rate, RTL of commit a5a08d7 |
@@ -128,9 +128,10 @@ a weakness found by a probe or by reading the design.
    unrouted after an hour. The heap placer finds no legal place for some
    flip-flops, so only the static placer is used. A seed takes 58 to 109
    minutes with four or more side by side (runs/full-image).
-2. The validator alone misses 120 MHz on seed 4 (117.80 MHz) while seeds 1
-   to 3 pass; its worst path on every seed is a row RAM output through the
-   work row's source select.
+2. The validator alone meets 120 MHz on every seed by only 0.073 to
+   0.350 ns; its worst path on three seeds is a row RAM output through the
+   work row's source select, 4.64 ns of it the RAM's clock-to-output and
+   three LUTs.
 3. The worst paths of the routed full image are mostly routing between
    units that the floorplan puts far apart. On commit 9a32dd8 they were
    10.29 of 11.22 ns on seed 1 (core_clk, staging bus), 7.98 of 9.10 ns
