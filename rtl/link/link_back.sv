@@ -77,13 +77,16 @@ module link_back
   // ==========================================================================
   // The shift controls fan out to about 260 flip-flops, so they are
   // registered here and the whole message path runs one cycle behind the
-  // bit timing above. The pin shows the same waveform one cycle later.
+  // bit timing above. The pin shows the same waveform one cycle later, and
+  // stays low until the first message is loaded, so it never shows the
+  // shift registers before they hold a message.
   logic load_q;
   logic header_step_q;
   logic crc_start_q;
   logic crc_step_q;
   logic crc_select_q;
   logic held_q;
+  logic sending;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -93,6 +96,7 @@ module link_back
       crc_step_q    <= 1'b0;
       crc_select_q  <= 1'b0;
       held_q        <= 1'b0;
+      sending       <= 1'b0;
     end else begin
       load_q        <= load;
       header_step_q <= bit_end && !bit_index[7] && !load;
@@ -100,6 +104,7 @@ module link_back
       crc_step_q    <= bit_end && bit_index[7];
       crc_select_q  <= bit_index[7];
       held_q        <= bundle_held;
+      if (load_q) sending <= 1'b1;
     end
 
   // ==========================================================================
@@ -138,8 +143,8 @@ module link_back
   // Output register
   // ==========================================================================
   always_ff @(posedge clk or posedge rst)
-    if (rst)          pin_back <= 1'b0;
-    else if (!held_q) pin_back <= 1'b0;
-    else              pin_back <= crc_select_q ? crc_shift[31] : header_shift[127];
+    if (rst)                      pin_back <= 1'b0;
+    else if (!held_q || !sending) pin_back <= 1'b0;
+    else                          pin_back <= crc_select_q ? crc_shift[31] : header_shift[127];
 
 endmodule

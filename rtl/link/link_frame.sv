@@ -81,9 +81,11 @@ module link_frame
     else          full <= (write_count_next ^ read_count_next) == 8'h80;
 
 `ifndef SYNTHESIS
+  // checked once the counts are known after power-on
   always_ff @(posedge clk)
-    assert (full == ((write_count ^ read_count) == 8'h80))
-      else $error("link_frame: full flag differs from the counts");
+    if (!$isunknown({write_count, read_count}))
+      assert (full == ((write_count ^ read_count) == 8'h80))
+        else $error("link_frame: full flag differs from the counts");
 `endif
 
   // ==========================================================================
