@@ -53,7 +53,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the pin check, pytest, lint, the unit testbenches, the short
 top-level testbench, synthesis of the whole design, place, route and pack of
 the pass-through image, and the planted-fault table, in about 5 to 11 minutes on
-a clean clone of this machine. The tools are those of
+a clean clone of this machine when it is otherwise idle, and in 14 to 18
+minutes with eight place-and-route runs beside it. The tools are those of
 the machine image (Yosys 0.69 with read_slang, nextpnr-ecp5 0.11.1, ecppack,
 Verilator 5.046, Icarus Verilog 13, Python 3.11), and `.ci/run` installs the
 Python packages of requirements-ci.txt.
