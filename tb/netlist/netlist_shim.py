@@ -232,13 +232,19 @@ class Probes:
         self.missing.append("%s (looked for %s)" % (label, wanted))
 
 
+def gray_decode(target, source, width=8):
+    """An assign that decodes an 8-bit Gray count into binary."""
+    terms = [source] + ["(%s >> %d)" % (source, shift) for shift in range(1, width)]
+    return "  assign %s = %s;" % (target, " ^ ".join(terms))
+
+
 def plant_target(path):
     """Net on the D0 input of the ODDRX1F that drives A0 TXD[0]."""
     with open(path) as source:
         text = source.read()
     for match in re.finditer(r"\n  ODDRX1F #\((?:.*?)\)\s*(?:\\\S+|\w+)\s*\((.*?)\);", text, re.S):
         pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(1)))
-        if pins.get("Q", "").strip() == "\\pair[0].feed.mac_a.tail.pins.txd [0]":
+        if pins.get("Q", "").strip() in ("\\pair[0].feed.mac_a.tail.pins.txd [0]", "feed_a_txd[0]"):
             net = pins.get("D0", "").strip()
             return None if re.match(r"\d+'", net) else net + (" " if net.startswith("\\") and "[" not in net else "")
     return None
@@ -419,9 +425,20 @@ def build_wrapper(names, driven, pass_through, plant_net=None):
         out.append("    if (1) begin : frame")
         out.append("      logic [7:0] write_count;")
         out.append("      logic [7:0] write_count_gray;")
-        for name in ("write_count", "write_count_gray"):
-            if not probes.direct(name, prefix + "frame." + name, 8, label=prefix + "frame." + name):
-                probes.fail(prefix + "frame." + name, prefix + "frame." + name)
+        if not probes.direct("write_count_gray", prefix + "frame.write_count_gray", 8,
+                             label=prefix + "frame.write_count_gray"):
+            probes.fail(prefix + "frame.write_count_gray", prefix + "frame.write_count_gray")
+        if not probes.direct("write_count", prefix + "frame.write_count", 8,
+                             label=prefix + "frame.write_count"):
+            if probes.need(prefix + "frame.write_count_gray", 8):
+                # Synthesis may merge a count bit into its Gray copy, which the
+                # framer loads in the same cycle from the same count, so the
+                # count is decoded from the Gray register instead.
+                probes.lines.append(gray_decode("write_count", "write_count_gray"))
+                probes.report.append("%-44s %s decoded from Gray"
+                                     % (prefix + "frame.write_count", prefix + "frame.write_count_gray"))
+            else:
+                probes.fail(prefix + "frame.write_count", prefix + "frame.write_count")
         out.extend("    " + line for line in probes.lines)
         probes.lines = []
         out.append("    end")
@@ -435,10 +452,7 @@ def build_wrapper(names, driven, pass_through, plant_net=None):
         if not probes.direct("written", prefix + "core.written", 8, label=prefix + "core.written"):
             if probes.need(prefix + "core.write_count_seen", 8):
                 # decoded one cycle ahead of the RTL's register
-                probes.lines.append("  assign written = write_count_seen ^ (write_count_seen >> 1) ^ (write_count_seen >> 2)"
-                                    " ^ (write_count_seen >> 3)")
-                probes.lines.append("                 ^ (write_count_seen >> 4) ^ (write_count_seen >> 5)"
-                                    " ^ (write_count_seen >> 6) ^ (write_count_seen >> 7);")
+                probes.lines.append(gray_decode("written", "write_count_seen"))
                 probes.report.append("%-44s %s decoded from Gray, one cycle early"
                                      % (prefix + "core.written", prefix + "core.write_count_seen"))
             else:

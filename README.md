@@ -91,7 +91,7 @@ The items below are met.
 | Encoder, snapshot publisher, pass-through alone | 130.9, 130.4 and 134.4 MHz (120) | tb/feed/synth.sh |
 | Validator alone | 123.76, 125.27, 121.07 and 121.62 MHz on seeds 1 to 4 (target 120 MHz), so every seed passes | `make pnr-validator`, RTL of commit 86dafe9, runs/validator-ooc section 10 |
 | Management port alone | core_clk 127.78 to 140.35 MHz (target 120), tx_clk 181.62 to 190.44 MHz (167), mgmt_rx_clk 186.99 to 193.87 MHz, seeds 1 to 4 | tb/mgmt/ooc.sh, RTL of commit 80008fd |
-| Netlist smoke test and four-state run | both images: the gate netlist passes its smoke case (full image: random_small, 256 deliveries checked, latency 570.5 ns; RTL of 049bc85), and the four-state run shows no unknown control output in 21 us (RTL of 26e3b60, after it found two faults on 005eb07); a planted X and a planted delivery fault each fail | tb/netlist, as listed in tb/netlist/README.rst (release checks outside CI) |
+| Netlist smoke test and four-state run | both images: the gate netlist passes its smoke case (full image: random_small, 635.8 us simulated, latency 590.0 ns, A/B skew 0 ns; RTL of 26e3b60), and the four-state run shows no unknown control output in 21 us (RTL of 26e3b60, after it found two faults on 005eb07); a planted X and a forced netlist fault each fail | tb/netlist, as listed in tb/netlist/README.rst (release checks outside CI) |
 | Feed rate | 4.001, 4.000 and 4.001 M updates/s per channel carried | `make -C tb/top long`, long_rate, RTL of commit a5a08d7 |
 | Link rate | 9.376 M records/s over a burst longer than the FIFO | `make -C tb/top long`, long_link_burst, RTL of commit a5a08d7 |
 | 1 us bound | worst 605.2 ns over the 29 top-level cases (r10_full_side_cross) and 622.9 ns over 10,348 samples of long_random, full image; 553.0 ns for R1 | `make -C tb/top test` and `make -C tb/top long`, RTL of commit a5a08d7 (doc/budgets.rst) |
