@@ -404,3 +404,36 @@ The link path is the kind that failed on seed 2 of commit 0075513 (section
 is registered by commit f5b4d34. The host-write stream path starts at the
 stream index beside the work row, 56 tiles from the staging flags, which
 the placer put towards the management port; it has no register added.
+
+15. Sign-off With the Port-register and MAC Tail Registers
+==========================================================
+
+``make pnr-full-signoff`` ran on a work tree of commit a5a08d7, which adds
+the delayed port-register write (f5b4d34) and the MAC tail stage (a5a08d7)
+to the RTL of section 14, with the same tools and options, beside up to
+nine other runs. The routed timing of the seeds that finished is below.
+
+==============  ==========  ===============  ===============  ===============
+Clock           Target MHz  Seed 1 MHz       Seed 2 MHz       Seed 4 MHz
+==============  ==========  ===============  ===============  ===============
+core_clk        90.00       94.62 (+0.542)   100.58 (+1.169)  94.08 (+0.482)
+link0_word_clk  150.01      156.10 (+0.260)  178.86           150.92 (+0.040)
+link1_word_clk  150.01      193.91           196.62           203.25
+link2_word_clk  150.01      193.99           188.43           191.64
+tx_clk          125.00      140.39           133.33 (+0.500)  129.80 (+0.296)
+mgmt_rx_clk     125.00      184.74           176.58           171.88
+==============  ==========  ===============  ===============  ===============
+
+Seeds 1, 2 and 4 meet every clock with no hold violation (81 to 121
+minutes each), so the set meets the sign-off rule. Seed 3 was still in
+routing after 110 minutes when this section was written. The image uses
+49,716 LUT4, 40,626 flip-flops and 122 EBRs (seed 1).
+
+The worst core paths are now a validator's decision (above-neighbour
+price through the order rule to ``accept_c6``, 10.57 and 10.63 ns, 8.07
+to 8.55 ns of routing) on seeds 1 and 4. link0's word clock has the
+smallest margin, 0.040 ns on seed 4, on the framer's path from its write
+count through the commit decision to the Gray count's enable (6.63 ns,
+5.33 ns of routing). The MAC tail stage did not keep the byte register
+beside the CRC logic: on seed 2 the worst tx_clk path still runs 6.56 ns
+from the registered CRC flag to the CRC logic, and passes.
