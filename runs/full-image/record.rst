@@ -413,27 +413,30 @@ the delayed port-register write (f5b4d34) and the MAC tail stage (a5a08d7)
 to the RTL of section 14, with the same tools and options, beside up to
 nine other runs. The routed timing of the seeds that finished is below.
 
-==============  ==========  ===============  ===============  ===============
-Clock           Target MHz  Seed 1 MHz       Seed 2 MHz       Seed 4 MHz
-==============  ==========  ===============  ===============  ===============
-core_clk        90.00       94.62 (+0.542)   100.58 (+1.169)  94.08 (+0.482)
-link0_word_clk  150.01      156.10 (+0.260)  178.86           150.92 (+0.040)
-link1_word_clk  150.01      193.91           196.62           203.25
-link2_word_clk  150.01      193.99           188.43           191.64
-tx_clk          125.00      140.39           133.33 (+0.500)  129.80 (+0.296)
-mgmt_rx_clk     125.00      184.74           176.58           171.88
-==============  ==========  ===============  ===============  ===============
+==============  ==========  ===============  ===============  ===============  ===============
+Clock           Target MHz  Seed 1 MHz       Seed 2 MHz       Seed 3 MHz       Seed 4 MHz
+==============  ==========  ===============  ===============  ===============  ===============
+core_clk        90.00       94.62 (+0.542)   100.58 (+1.169)  97.62 (+0.867)   94.08 (+0.482)
+link0_word_clk  150.01      156.10 (+0.260)  178.86           141.44 (FAIL)    150.92 (+0.040)
+link1_word_clk  150.01      193.91           196.62           175.69           203.25
+link2_word_clk  150.01      193.99           188.43           201.61           191.64
+tx_clk          125.00      140.39           133.33 (+0.500)  125.25 (+0.016)  129.80 (+0.296)
+mgmt_rx_clk     125.00      184.74           176.58           187.44           171.88
+==============  ==========  ===============  ===============  ===============  ===============
 
-Seeds 1, 2 and 4 meet every clock with no hold violation (81 to 121
-minutes each), so the set meets the sign-off rule. Seed 3 was still in
-routing after 110 minutes when this section was written. The image uses
-49,716 LUT4, 40,626 flip-flops and 122 EBRs (seed 1).
+Seeds 1, 2 and 4 meet every clock with no hold violation, and seed 3
+misses link0_word_clk by 0.404 ns, so the set meets the sign-off rule.
+Each seed took 81 to 129 minutes. The image uses 49,716 LUT4, 40,626
+flip-flops and 122 EBRs (seed 1).
 
 The worst core paths are now a validator's decision (above-neighbour
 price through the order rule to ``accept_c6``, 10.57 and 10.63 ns, 8.07
 to 8.55 ns of routing) on seeds 1 and 4. link0's word clock has the
-smallest margin, 0.040 ns on seed 4, on the framer's path from its write
-count through the commit decision to the Gray count's enable (6.63 ns,
-5.33 ns of routing). The MAC tail stage did not keep the byte register
+smallest margin and fails on seed 3 by 0.404 ns, both on the framer's
+path from its write count through the commit decision to the Gray
+count's enable (6.63 and 7.07 ns, 5.33 and 5.78 ns of routing). It is the
+third time that a path of a link framer fails on one seed of four
+(sections 10, 14 and this one), and the register of commit 005eb07 does
+not cover this one. The MAC tail stage did not keep the byte register
 beside the CRC logic: on seed 2 the worst tx_clk path still runs 6.56 ns
 from the registered CRC flag to the CRC logic, and passes.
