@@ -351,10 +351,7 @@ MAC), the seed-3 core path by 07ed823 and the seed-4 core path by f5b4d34.
 The validator's decision path (seed 1) has 13 levels and 7.56 ns of
 routing and is left as it is, with 0.81 ns of slack.
 
-.. image:: placement.png
-
-The picture shows the placement of seed 1: the three validators along
-their RAM rows, the feed pairs and MACs towards their banks.
+The placement picture of this run was replaced by that of section 16.
 
 14. Sign-off With the Snapshot and Back-channel Registers
 =========================================================
@@ -440,3 +437,59 @@ third time that a path of a link framer fails on one seed of four
 not cover this one. The MAC tail stage did not keep the byte register
 beside the CRC logic: on seed 2 the worst tx_clk path still runs 6.56 ns
 from the registered CRC flag to the CRC logic, and passes.
+
+16. Sign-off of the Current RTL
+===============================
+
+``make pnr-full-signoff`` ran on a work tree of commit 26e3b60, which adds
+the framer's registered full flag (005eb07) and the back-channel start
+gate (26e3b60) to the RTL of section 15, with the same tools and options.
+Each seed took 81 to 88 minutes beside four other runs. The routed timing
+is below.
+
+==============  ==========  ===============  ===============  ===============  ===============
+Clock           Target MHz  Seed 1 MHz       Seed 2 MHz       Seed 3 MHz       Seed 4 MHz
+==============  ==========  ===============  ===============  ===============  ===============
+core_clk        90.00       96.59 (+0.758)   93.82 (+0.452)   102.85 (+1.388)  93.02 (+0.361)
+link0_word_clk  150.01      155.96 (+0.254)  127.03 (FAIL)    171.00           162.50 (+0.512)
+link1_word_clk  150.01      161.63 (+0.479)  163.91           169.00           167.53
+link2_word_clk  150.01      171.59           166.28           192.31           182.75
+tx_clk          125.00      128.07 (+0.192)  133.55           116.81 (FAIL)    138.10
+mgmt_rx_clk     125.00      180.18           182.02           192.49           186.05
+==============  ==========  ===============  ===============  ===============  ===============
+
+Seeds 1 and 4 meet every clock with no hold violation, so the set meets
+the sign-off rule (the committed seed and one other). Seed 2 misses
+link0_word_clk by 1.206 ns and seed 3 misses tx_clk by 0.561 ns. The
+crossing check passed on seed 1, and seed 1 was packed by ``ecppack
+--compress`` into a 1,460,293-byte bitstream, which has not been loaded
+into a device. The image uses 49,798 LUT4, 40,611 flip-flops and 122 EBRs
+(seed 1). The picture below shows the placement of seed 1: the three
+validators along their RAM rows, the feed pairs and MACs towards their
+banks.
+
+.. image:: placement.png
+
+The failing paths and the worst core path are below.
+
+=====  ==============  ========  ========  ======  ==================================
+Seed   Clock           Delay ns  Route ns  Levels  Path
+=====  ==============  ========  ========  ======  ==================================
+2      link0_word_clk  7.87      6.22      7       framer: training flags through the
+                                                   frame checks to the first-training
+                                                   register (FAIL)
+3      tx_clk          8.56      7.27      5       pair 0 MAC A: tail-stage byte to
+                                                   the CRC logic (FAIL)
+4      core_clk        10.75     8.02      13      validator 0: above-neighbour price
+                                                   through the order rule to
+                                                   ``accept_c6``
+=====  ==============  ========  ========  ======  ==================================
+
+Both failures are long routes inside one unit. The MAC's tail stage was
+placed with its byte select rather than beside the CRC logic and the
+output cells, so the register did not shorten the wire; keeping it there
+needs a placement constraint or the CRC moved before the register. The
+link0 framer is spread over about 20 tiles on seed 2, and a framer path
+of some kind has now failed on one seed of four in four runs (sections
+10, 14, 15 and this one). The sign-off rule holds, but with one passing
+seed besides the committed one, against two in sections 13 to 15.

@@ -72,9 +72,10 @@ redone only when the content of its inputs changes.
 ## 4. Status
 
 The figures below come from the runs named in each row, on the RTL of the
-commit given there or of later commits that did not touch the unit. Only the
-checks listed in section 3 run in CI; the others are the commands named in
-the Run column.
+commit given there or of later commits that did not touch the unit. The
+current RTL is that of commit 26e3b60; the commits after it change
+documents, run records and test scripts only. Only the checks listed in
+section 3 run in CI; the others are the commands named in the Run column.
 
 ### 4.1 Met
 
@@ -85,10 +86,10 @@ The items below are met.
 | Pin, bank and clock plan | 2,243 checks of the LPF, device options and documents against the Trellis package database pass; each of 10 bad inputs fails | `scripts/check_pins.py`, tests/test_check_pins.py |
 | Pass-through image | every clock met on seeds 1 to 4, core_clk 102.62 to 113.57 MHz (113.57 MHz on seed 1), no hold violation, every crossing within its bound, packed | `make pnr-pass`, RTL of commit 80008fd, runs/pass-through-image; CI places, routes and packs it again on seed 1 without an allow-fail option |
 | Clock-domain crossings | every crossing of the clock plan found and within its bound on seed 1 of the pass-through image and on the routed full image | `scripts/crossing_check.py` in `make pnr-pass`; runs/full-image |
-| Full image signed off | `make pnr-full-signoff` on seeds 1 to 4 without an allow-fail option meets the rule (the committed seed 1 and at least one other) on two commits: e39e705, seeds 1, 3 and 4 (core_clk 97.12 to 98.73 MHz, tx_clk 129.97 to 142.27 MHz); 8d47e67, seeds 1, 2 and 3 (core_clk 95.01 to 95.90 MHz, tx_clk 137.82 to 144.40 MHz, link word clocks 154.20 to 199.96 MHz, mgmt_rx_clk 170.04 to 188.54 MHz); no hold violation, every crossing within its bound on seed 1, seed 1 packed (not loaded into a device); 49,710 LUT4 (59.4 %), 40,490 flip-flops, 122 EBRs (8d47e67) | work trees of commits e39e705 and 8d47e67, runs/full-image sections 13 and 14 |
-| Link receiver alone | word clock 211 to 226 MHz (target 200), core clock 159 to 183 MHz (target 120), seeds 1 to 4 | `make -C tb/link timing` |
+| Full image signed off | `make pnr-full-signoff` on seeds 1 to 4 without an allow-fail option meets the rule (the committed seed 1 and at least one other) on the current RTL, commit 26e3b60: seeds 1 and 4 meet every clock (core_clk 96.59 and 93.02 MHz, tx_clk 128.07 and 138.10 MHz, link word clocks 155.96 to 182.75 MHz, mgmt_rx_clk 180.18 and 186.05 MHz), no hold violation, every crossing within its bound, seed 1 packed (1,460,293 bytes, not loaded into a device); 49,798 LUT4 (59.5 %), 40,611 flip-flops, 122 EBRs. Earlier commits e39e705, 8d47e67 and a5a08d7 passed with three seeds each | work trees of the commits named, runs/full-image sections 13 to 16 |
+| Link receiver alone | word clock 211 to 226 MHz (target 200), core clock 159 to 183 MHz (target 120), seeds 1 to 4 | `make -C tb/link timing`, before commit 8d47e67 |
 | Feed pair alone | core 137.7 MHz (120), tx 175.0 MHz (167), seeds 1 and 2 | tb/tx/ooc.sh, before commit e39e705 |
-| Encoder, snapshot publisher, pass-through alone | 130.9, 130.4 and 134.4 MHz (120) | tb/feed/synth.sh |
+| Encoder, snapshot publisher, pass-through alone | 130.9, 130.4 and 134.4 MHz (120) | tb/feed/synth.sh, before commit 07ed823 |
 | Validator alone | 123.76, 125.27, 121.07 and 121.62 MHz on seeds 1 to 4 (target 120 MHz), so every seed passes | `make pnr-validator`, RTL of commit 86dafe9, runs/validator-ooc section 10 |
 | Management port alone | core_clk 127.78 to 140.35 MHz (target 120), tx_clk 181.62 to 190.44 MHz (167), mgmt_rx_clk 186.99 to 193.87 MHz, seeds 1 to 4 | tb/mgmt/ooc.sh, RTL of commit 80008fd |
 | Netlist smoke test and four-state run | both images: the gate netlist passes its smoke case (full image: random_small, 635.8 us simulated, latency 590.0 ns, A/B skew 0 ns; RTL of 26e3b60), and the four-state run shows no unknown control output in 21 us (RTL of 26e3b60, after it found two faults on 005eb07); a planted X and a forced netlist fault each fail | tb/netlist, as listed in tb/netlist/README.rst (release checks outside CI) |
@@ -107,7 +108,7 @@ The items below are open.
 
 | Item | Best figure | What limits it |
 |---|---|---|
-| Full image timing on every seed | commit e39e705: seed 2 misses tx_clk (116.20 MHz of 125, -0.606 ns); commit 8d47e67: seed 4 misses link0_word_clk (143.20 MHz of 150.01, -0.317 ns) | routing between a MAC's byte select and its CRC logic, and between a link framer's full compare and the FIFO write-data clear; commits a5a08d7 and 005eb07 register both and are being routed; runs/full-image sections 13 and 14 |
+| Full image timing on every seed | commit 26e3b60: seed 2 misses link0_word_clk (127.03 MHz of 150.01, -1.206 ns) and seed 3 misses tx_clk (116.81 MHz of 125, -0.561 ns) | long routes inside one unit: a link framer spread over about 20 tiles, and a MAC's tail-stage register placed with its byte select instead of beside its CRC logic; runs/full-image section 16 |
 | Trade entries and their template | not started | planned as a later addition to the validator and encoder |
 
 
@@ -116,19 +117,23 @@ The items below are open.
 Each entry below is a missed target, a failing test, a part not yet built or
 a weakness found by a probe or by reading the design.
 
-1. The full image meets the sign-off rule on commits e39e705 (seeds 1, 3
-   and 4 pass) and 8d47e67 (seeds 1, 2 and 3 pass) but not on every seed:
-   seed 2 of e39e705 misses tx_clk by 0.606 ns and seed 4 of 8d47e67
-   misses link0_word_clk by 0.317 ns. On the earlier commit 9a32dd8 seeds
-   1 and 3 failed. The later commits a5a08d7 and 005eb07 register both
-   failing paths and change the netlist, so their own sign-off is needed
-   before a release; `make release` has not been run. The image routes
-   only with `flow/floorplan.py`, which fixes each validator's 32 block
-   RAMs to one RAM row (tile rows 82, 46 and 22); without it router2
-   stalled at 24,000 to 53,000 overused wires and router1 had 58,450 arcs
-   unrouted after an hour. The heap placer finds no legal place for some
-   flip-flops, so only the static placer is used. A seed takes 58 to 109
-   minutes with four or more side by side (runs/full-image).
+1. The full image meets the sign-off rule on the current RTL (commit
+   26e3b60, seeds 1 and 4 pass) but not on every seed: seed 2 misses
+   link0_word_clk by 1.206 ns and seed 3 misses tx_clk by 0.561 ns, and
+   seed 1 passes tx_clk by only 0.192 ns. Commits e39e705, 8d47e67 and
+   a5a08d7 passed with three seeds each and 9a32dd8 failed. A link framer
+   path has failed on one seed in each of the last four runs, each time a
+   different path of the same unit, and the MAC tail stage of a5a08d7 did
+   not shorten the tx_clk wire because the placer put the new register
+   beside the byte select. `make release` has not been run as one command;
+   its parts (the sign-off, the netlist smoke test and the four-state run)
+   were run one by one on 26e3b60. The image routes only with
+   `flow/floorplan.py`, which fixes each validator's 32 block RAMs to one
+   RAM row (tile rows 82, 46 and 22); without it router2 stalled at 24,000
+   to 53,000 overused wires and router1 had 58,450 arcs unrouted after an
+   hour. The heap placer finds no legal place for some flip-flops, so only
+   the static placer is used. A seed takes 58 to 129 minutes with four or
+   more side by side (runs/full-image).
 2. The validator alone meets 120 MHz on every seed by only 0.073 to
    0.350 ns; its worst path on three seeds is a row RAM output through the
    work row's source select, 4.64 ns of it the RAM's clock-to-output and
@@ -139,10 +144,11 @@ a weakness found by a probe or by reading the design.
    on seed 3 (tx_clk, MAC enable to reader) and 8.47 of 10.31 ns on seed 4
    (core_clk, snapshot read); the later commits register each of them. Two
    core paths have no register added: a validator's decision
-   (above-neighbour price through the order rule to the reject flag,
-   10.30 ns, 13 levels, 7.56 ns of routing, seed 1 of e39e705) and a host
-   write's stream from its index through the staging occupied flags to the
-   work-row top (10.43 ns, 8.67 ns of routing, seed 1 of 8d47e67).
+   (above-neighbour price through the order rule to the accept or reject
+   flag, 9.72 to 10.75 ns, 12 to 13 levels, about 8 ns of routing, on
+   every seed of 26e3b60) and a host write's stream from its index through
+   the staging occupied flags to the work-row top (10.43 ns, 8.67 ns of
+   routing, seed 1 of 8d47e67).
 4. The resources are above the customer's estimates, which are not targets:
    the three validators take 25,438 logic cells and 96 EBRs against 16,500
    LUTs and 90 EBRs (each has its own 2,048-bit capture register, whose
