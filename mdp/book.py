@@ -28,6 +28,7 @@ STATUS_GOOD = 0
 STATUS_QUARANTINED = 1
 STATUS_RESYNCED = 2
 STATUS_ALL_QUARANTINED = 3
+STATUS_START_OF_DAY = 4
 
 ACCEPTED = "accepted"
 REJECTED = "rejected"
@@ -159,7 +160,7 @@ class Book:
                       reason=REASON_CHANNEL)]
 
     def start_of_day(self):
-        """Clear every book, sequence and status. Publishes nothing."""
+        """Clear every book, sequence and status, and publish the start of day."""
         for instrument in range(INSTRUMENTS):
             self.rows[instrument] = [[EMPTY] * LEVELS, [EMPTY] * LEVELS]
             self.last_iseq[instrument] = 0
@@ -168,7 +169,7 @@ class Book:
             self.resynced[instrument] = False
             self.dropped_valid[instrument] = False
             self.highest_dropped[instrument] = 0
-        return []
+        return [Event(EVENT_STATUS, eom=1, status=STATUS_START_OF_DAY)]
 
     def resync(self, instrument, bids, asks, seq):
         """Host write of both rows at sequence seq. Returns (reply, events)."""

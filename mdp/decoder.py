@@ -21,6 +21,7 @@ RAW_TID = 0
 NEW, CHANGE, DELETE = 0, 1, 2
 BID, ASK = 0, 1
 STATUS_GOOD, STATUS_QUARANTINED, STATUS_RESYNCED, STATUS_ALL_QUARANTINED = 0, 1, 2, 3
+STATUS_START_OF_DAY = 4
 
 
 class DecodeError(Exception):
@@ -528,6 +529,8 @@ class MemberBook:
         elif status == STATUS_ALL_QUARANTINED:
             for instrument in self.instruments:
                 instrument.stale = True
+        elif status == STATUS_START_OF_DAY:
+            self.instruments = [Instrument() for _ in range(INSTRUMENTS)]
         else:
             raise DecodeError("instrument status %d" % status)
 
@@ -589,6 +592,9 @@ class Member:
             if entry.tid == RAW_TID:
                 self.records[pair].append(entry.values)
             elif pair == CHANNELS:
+                # the restart mark changes no book
+                if entry.name == "InstrumentStatus" and is_restart(payload):
+                    continue
                 if entry.name != "Snapshot":
                     raise DecodeError("entry %s on the snapshot pair" % entry.name)
                 self.books[entry.values["Channel"]].load_snapshot(entry.values)

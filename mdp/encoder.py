@@ -4,7 +4,7 @@
 
 import struct
 
-from .book import EVENT_UPDATE, EVENT_CLOSE
+from .book import EVENT_UPDATE, EVENT_CLOSE, STATUS_ALL_QUARANTINED, REASON_CHANNEL
 from .fast import encode_uint, encode_int, int_size, uint_size
 from .templates import Sequence, by_name, default_templates
 
@@ -190,8 +190,20 @@ class SnapshotEncoder:
     """Snapshot captures to one-entry datagrams on the snapshot pair."""
 
     def __init__(self, templates=None):
-        self.template = by_name(templates or default_templates())["Snapshot"]
-        self.datagram = Datagram()
+        names = by_name(templates or default_templates())
+        self.template = names["Snapshot"]
+        self.status_template = names["InstrumentStatus"]
+        self.reset()
+
+    def restart(self):
+        """The restart mark, once after a reset and before the first snapshot."""
+        if not self.restart_pending:
+            return []
+        self.restart_pending = False
+        self.datagram.add(self.status_template,
+                          {"Instrument": 0, "Status": STATUS_ALL_QUARANTINED,
+                           "Reason": REASON_CHANNEL, "InstrumentSeq": 0})
+        return [self.datagram.close()]
 
     def push(self, state):
         self.datagram.add(self.template, snapshot_values(state))
@@ -199,6 +211,7 @@ class SnapshotEncoder:
 
     def reset(self):
         self.datagram = Datagram()
+        self.restart_pending = True
 
 
 class PassThroughEncoder:

@@ -139,6 +139,7 @@ class Publisher:
             return reply
         if kind == "snapshot":
             state = book.snapshot(operation.instrument)
+            self.payloads[SNAPSHOT_PAIR].extend(self.snapshot_encoder.restart())
             self.payloads[SNAPSHOT_PAIR].append(self.snapshot_encoder.push(state))
             return state
         raise ValueError("unknown operation %s" % kind)

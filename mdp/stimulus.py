@@ -26,7 +26,7 @@ BID, ASK = 0, 1
 ACCEPTED, REJECTED, DROPPED = "accepted", "rejected", "dropped"
 
 ABSENT, ORDER, CROSSED, ZERO_SIZE, SEQ_GAP, ACTION, CHANNEL = 1, 2, 3, 4, 5, 6, 7
-GOOD, QUARANTINED, RESYNCED, ALL_QUARANTINED = 0, 1, 2, 3
+GOOD, QUARANTINED, RESYNCED, ALL_QUARANTINED, START_OF_DAY = 0, 1, 2, 3, 4
 
 RECORD_FIELDS = ("action", "side", "eom", "level", "instrument", "price", "size", "iseq", "cseq")
 GENERATOR = "python3 -m mdp.stimulus --out tests/cases"
@@ -230,11 +230,9 @@ class ShadowBook:
         return [("status", 0, ALL_QUARANTINED, CHANNEL, 0, 1)]
 
     def start_of_day(self):
-        for number, state in enumerate(self.instruments):
-            cleared = InstrumentState(stale=state.stale)
-            cleared.published = state.published and not (state.bids or state.asks or state.iseq)
-            self.instruments[number] = cleared
-        return []
+        """Every book cleared, and the channel-wide entry that tells members so."""
+        self.instruments = [InstrumentState() for _ in range(INSTRUMENTS)]
+        return [("status", 0, START_OF_DAY, 0, 0, 1)]
 
     def snapshot(self, number):
         """Snapshot entry values of one instrument, as the snapshot feed must carry them."""
@@ -351,7 +349,7 @@ class ShadowRun:
             return None
         book = self.books[channel]
         if kind == "start_of_day":
-            book.start_of_day()
+            self.counters[channel].push(book.start_of_day())
             return None
         if kind == "resync":
             accepted, highest, events = book.resync(operation["instrument"], operation["bids"],

@@ -66,10 +66,11 @@ package mdp_pkg;
   localparam logic [3:0] REASON_ACTION      = 4'd6;
   localparam logic [3:0] REASON_CHANNEL     = 4'd7;
 
-  localparam logic [3:0] STATUS_GOOD        = 4'd0;
-  localparam logic [3:0] STATUS_QUARANTINED = 4'd1;
-  localparam logic [3:0] STATUS_RESYNCED    = 4'd2;
+  localparam logic [3:0] STATUS_GOOD            = 4'd0;
+  localparam logic [3:0] STATUS_QUARANTINED     = 4'd1;
+  localparam logic [3:0] STATUS_RESYNCED        = 4'd2;
   localparam logic [3:0] STATUS_ALL_QUARANTINED = 4'd3;
+  localparam logic [3:0] STATUS_START_OF_DAY    = 4'd4;
 
   // ==========================================================================
   // FAST template identifiers

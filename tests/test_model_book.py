@@ -286,7 +286,7 @@ def test_reset_quarantines_every_instrument():
 def test_start_of_day_clears():
     feeder = two_sided()
     feeder.book.reset()
-    assert feeder.book.start_of_day() == []
+    assert feeder.book.start_of_day() == [Event(EVENT_STATUS, eom=1, status=4)]
     assert not any(feeder.book.quarantined) and feeder.book.last_iseq[1] == 0
     assert feeder.row(BID) == [] and feeder.row(ASK) == []
     assert feeder.reason(NEW, BID, 1, 100, 1, iseq=1) == "accepted"

@@ -96,8 +96,9 @@ def test_messages_close_datagrams_and_log_rejects():
                          ("dropped", 0), ("accepted", 0)]
     [entry] = publisher.reject_log
     assert (entry.channel, entry.reason, entry.iseq, entry.cseq_low) == (0, 3, 3, 3)
-    payloads = publisher.payloads[0][1:]
-    assert [payload[:7].hex() for payload in payloads] == ["00000001c08183", "00000002c08181"]
+    assert publisher.payloads[0][1].hex() == "00000001c08281" "8080848080"
+    payloads = publisher.payloads[0][2:]
+    assert [payload[:7].hex() for payload in payloads] == ["00000002c08183", "00000003c08181"]
     assert payloads[0].endswith(bytes.fromhex("c0" "82" "81" "81" "83" "82"))
 
 
@@ -108,7 +109,7 @@ def test_quiet_channel_resync_closes_datagram():
     publisher = model.run(script)
     assert publisher.replies[0].accepted
     resync = publisher.payloads[1][-1]
-    assert resync[:7].hex() == "00000002c08284"
+    assert resync[:7].hex() == "00000003c08284"
     assert resync[7:].hex() == ("80" "81" "82" "80" "82"
                                 "c0" "81" "80" "80" "81" "81" "00e4" "85" "82"
                                 "80" "80" "80" "81" "82" "f6" "81" "82"      # delta -10
@@ -124,7 +125,7 @@ def test_dropped_end_of_message_closes_datagram():
     assert [decision.result for decision in publisher.decisions[2]] == \
         ["accepted", "rejected", "accepted", "accepted", "dropped"]
     last = publisher.payloads[2][-1]
-    assert last[:7].hex() == "00000002c08182"
+    assert last[:7].hex() == "00000003c08182"
     assert publisher.events[2][-1].kind == 2
 
 
@@ -144,8 +145,8 @@ def test_resync_mid_message_and_refusal():
     assert accepted.accepted
     assert [decision.result for decision in publisher.decisions[0]] == \
         ["rejected", "dropped", "accepted", "accepted", "dropped", "accepted"]
-    assert [payload[:7].hex() for payload in publisher.payloads[0][1:]] == \
-        ["00000001c08281", "00000002c08183", "00000003c08181", "00000004c08181"]
+    assert [payload[:7].hex() for payload in publisher.payloads[0][2:]] == \
+        ["00000002c08281", "00000003c08183", "00000004c08181", "00000005c08181"]
 
 
 # ============================================================================
@@ -169,9 +170,9 @@ def test_channel_reset_drops_open_datagram_and_rejoins():
     publisher = model.run_streams([records, [], []],
                                   [(0, model.start_of_day(0)), (cut, model.channel_reset(0))])
     payloads = publisher.payloads[0]
-    assert payloads[1][:4] == b"\x00\x00\x00\x01"
-    assert payloads[2].hex() == "00000000c0828180808387" "80"
-    assert len(payloads) == 3
+    assert payloads[2][:4] == b"\x00\x00\x00\x02"
+    assert payloads[3].hex() == "00000000c0828180808387" "80"
+    assert len(payloads) == 4
     assert {decision.result for decision in publisher.decisions[0][cut:]} == {"dropped"}
 
 
@@ -180,9 +181,10 @@ def test_snapshot_walk():
     publisher = model.run_streams([records, [], []], [(0, model.start_of_day(0))])
     for operation in model.snapshot_walk():
         publisher.operation(operation)
-    snapshots = publisher.payloads[3]
+    mark, *snapshots = publisher.payloads[3]
+    assert mark.hex() == "00000000c0828180808387" "80"
     assert len(snapshots) == 768
-    assert [payload[:4] for payload in snapshots[:2]] == [b"\x00\x00\x00\x00", b"\x00\x00\x00\x01"]
+    assert [payload[:4] for payload in snapshots[:2]] == [b"\x00\x00\x00\x01", b"\x00\x00\x00\x02"]
     state = publisher.books[0].snapshot(0)
     assert state.cseq == records[-1].cseq and state.iseq == publisher.books[0].last_iseq[0]
     assert snapshots[0][7:9] == bytes.fromhex("8080")
@@ -241,5 +243,5 @@ def test_case_file_round_trip(tmp_path):
     rejects = (tmp_path / "out" / "rejects.hex").read_text().split()
     assert len(rejects) == 1 and rejects[0].startswith("000303")
     lines = (tmp_path / "out" / "frames_A0.hex").read_text().split()
-    assert sum(line[0] == "1" or line[0] == "3" for line in lines) == 4
+    assert sum(line[0] == "1" or line[0] == "3" for line in lines) == 5
     assert lines[0] == "155" and lines[7] == "0d5"

@@ -31,8 +31,8 @@ module snapshot_publisher
   output logic [6:0]  ent_tid
 );
 
-  if (SNAPSHOT_TID != TID_SNAPSHOT) begin : template_check
-    $error("snapshot_publisher: template ID differs from mdp_pkg");
+  if (SNAPSHOT_TID != TID_SNAPSHOT || INSTRUMENT_STATUS_TID != TID_STATUS) begin : template_check
+    $error("snapshot_publisher: template IDs differ from mdp_pkg");
   end
 
   typedef enum logic [3:0] {
@@ -47,7 +47,8 @@ module snapshot_publisher
     LEVEL_EMIT,
     ASK_LENGTH,
     FINISH,
-    NEXT
+    NEXT,
+    MARK
   } state_t;
 
   // ==========================================================================
@@ -102,12 +103,29 @@ module snapshot_publisher
   end
 
   // ==========================================================================
+  // Restart mark
+  // ==========================================================================
+  // The first datagram on the pair after a reset carries one all-quarantined
+  // status entry, so members take the packet sequence restart at zero.
+  logic          mark_pending;
+  field_source_t mark_source;
+
+  always_comb begin
+    mark_source        = '0;
+    mark_source.pmap   = PMAP_PLAIN;
+    mark_source.tid    = INSTRUMENT_STATUS_TID;
+    mark_source.status = STATUS_ALL_QUARANTINED;
+    mark_source.reason = REASON_CHANNEL;
+  end
+
+  // ==========================================================================
   // Token register into the gearbox
   // ==========================================================================
   logic       token_valid;
   logic       token_ready;
   chunk_t     token_chunk;
   logic       token_finish;
+  logic [6:0] token_tid;
   logic       token_free;
   chunk_t     next_chunk;
   logic [3:0] last_step;
@@ -128,6 +146,10 @@ module snapshot_publisher
       ASK_LENGTH: begin
         next_chunk = snapshot_ask_levels_length_chunk(step, source);
         last_step  = 4'(SNAPSHOT_ASK_LEVELS_LENGTH_CHUNKS - 1);
+      end
+      MARK: begin
+        next_chunk = instrument_status_head_chunk(step, mark_source);
+        last_step  = 4'(INSTRUMENT_STATUS_HEAD_CHUNKS - 1);
       end
       default: ;
     endcase
@@ -154,6 +176,8 @@ module snapshot_publisher
       token_valid     <= 1'b0;
       token_chunk     <= '0;
       token_finish    <= 1'b0;
+      token_tid       <= SNAPSHOT_TID;
+      mark_pending    <= 1'b1;
     end else begin
       if (token_valid && token_ready)
         token_valid <= 1'b0;
@@ -161,7 +185,10 @@ module snapshot_publisher
       case (state)
         IDLE:
           if (enable) begin
-            if (channel_reset)
+            if (mark_pending) begin
+              step  <= 4'd0;
+              state <= MARK;
+            end else if (channel_reset)
               state <= NEXT;
             else begin
               snap_req_valid[channel] <= 1'b1;
@@ -207,6 +234,7 @@ module snapshot_publisher
             token_valid  <= 1'b1;
             token_chunk  <= next_chunk;
             token_finish <= 1'b0;
+            token_tid    <= SNAPSHOT_TID;
             step         <= step + 4'd1;
             if (step == last_step) begin
               read_index <= 5'd0;
@@ -280,6 +308,19 @@ module snapshot_publisher
             state        <= NEXT;
           end
 
+        MARK:
+          if (token_free) begin
+            token_valid  <= 1'b1;
+            token_chunk  <= next_chunk;
+            token_finish <= step == last_step;
+            token_tid    <= INSTRUMENT_STATUS_TID;
+            step         <= step + 4'd1;
+            if (step == last_step) begin
+              mark_pending <= 1'b0;
+              state        <= IDLE;
+            end
+          end
+
         NEXT: begin
           snap_instrument <= snap_instrument + 8'd1;
           if (snap_instrument == 8'd255)
@@ -331,7 +372,7 @@ module snapshot_publisher
     .in_chunk  (token_chunk),
     .in_finish (token_finish),
     .in_close  (1'b1),
-    .in_tid    (SNAPSHOT_TID),
+    .in_tid    (token_tid),
     .ent_valid (ent_valid),
     .ent_ready (ent_ready),
     .ent_data  (ent_data),

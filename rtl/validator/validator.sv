@@ -1020,17 +1020,22 @@ module validator
   // ==========================================================================
   // Events, reject log and counters
   // ==========================================================================
-  // Record events, the publication and the reset event never meet, because
-  // each of the other two holds off issue.
+  // Record events, the publication, the reset event and the start-of-day
+  // event never meet, because each of the others holds off issue. The
+  // start-of-day event goes out in the last cycle of the row sweep.
+  logic sod_event;
+
+  assign sod_event = mode == MODE_SOD_SWEEP && sweep_count == 9'(2 * INSTRUMENTS - 1);
+
   always_comb begin
-    queue_push = event_push_c6 || pub_push || reset_event;
+    queue_push = event_push_c6 || pub_push || reset_event || sod_event;
     queue_data = event_c6;
-    if (reset_event) begin
+    if (reset_event || sod_event) begin
       queue_data        = '0;
       queue_data.kind   = EVENT_STATUS;
       queue_data.eom    = 1'b1;
-      queue_data.status = STATUS_ALL_QUARANTINED;
-      queue_data.reason = REASON_CHANNEL;
+      queue_data.status = reset_event ? STATUS_ALL_QUARANTINED : STATUS_START_OF_DAY;
+      queue_data.reason = reset_event ? REASON_CHANNEL : REASON_NONE;
     end else if (pub_push)
       queue_data = pub_event;
   end

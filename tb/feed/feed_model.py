@@ -224,3 +224,8 @@ def snapshot_entry(book):
             data += sint(price - base) + uint(size)
             base = price
     return Entry(TID_SNAPSHOT, data, True)
+
+
+def restart_mark():
+    """All-quarantined status entry that opens the snapshot pair after a reset."""
+    return Entry(TID_STATUS, bytes((0x80,)) + uint(0) + uint(3) + uint(7) + uint(0), True)

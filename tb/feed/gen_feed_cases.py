@@ -272,8 +272,8 @@ def generate(directory):
         names.append(("pass", name))
     books = snapshot_books(rng)
     lines = [line for book in books for line in book.lines()]
-    # one full walk and the first two books of the next
-    entries = [model.snapshot_entry(book) for book in books + books[:2]]
+    # the restart mark, one full walk and the first two books of the next
+    entries = [model.restart_mark()] + [model.snapshot_entry(book) for book in books + books[:2]]
     write_case(directory, "snapshot_walk", ".books", lines, entries)
     names.append(("snapshot", "snapshot_walk"))
     (directory / "cases.list").write_text(

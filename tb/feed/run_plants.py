@@ -106,6 +106,11 @@ RTL_PLANTS = [
     ("snapshot sends an empty level", "entry bytes", "snapshot", "snapshot_walk", [],
      "snapshot_publisher.sv", "          if (occupied_q) begin\n            base",
      "          if (1'b1) begin\n            base"),
+    ("no restart mark after reset", "snapshot skip", "snapshot", "snapshot_walk", [],
+     "snapshot_publisher.sv", "      mark_pending    <= 1'b1;", "      mark_pending    <= 1'b0;"),
+    ("restart mark sent while disabled", "snapshot enable", "snapshot", "snapshot_walk", [],
+     "snapshot_publisher.sv", "        IDLE:\n          if (enable) begin",
+     "        IDLE:\n          if (enable || mark_pending) begin"),
 ]
 
 

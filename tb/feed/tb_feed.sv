@@ -231,8 +231,10 @@ module tb_feed;
   int skipped = 0;
 
   // Snapshot entries are found by channel and instrument, because a channel
-  // reset may skip instruments of the reset channel and of no other.
-  function automatic int snapshot_key(input byte data [$]);
+  // reset may skip instruments of the reset channel and of no other. The
+  // restart mark is the one status entry of the walk.
+  function automatic int snapshot_key(input byte data [$], input logic [6:0] tid);
+    if (tid != 7'd3) return -2;
     if (data.size() < 4) return -1;
     if (data[2][7]) return 256*int'(data[1][6:0]) + int'(data[2][6:0]);
     return 256*int'(data[1][6:0]) + 128*int'(data[2][6:0]) + int'(data[3][6:0]);
@@ -241,9 +243,9 @@ module tb_feed;
   function automatic int next_match(input entry_t entry);
     int key;
     if (mode != "snapshot") return expected_index;
-    key = snapshot_key(entry.data);
+    key = snapshot_key(entry.data, entry.tid);
     for (int p = expected_index; p < expected.size(); p++) begin
-      if (snapshot_key(expected[p].data) == key) return p;
+      if (snapshot_key(expected[p].data, expected[p].tid) == key) return p;
       check(reset_channel >= 0 && int'(expected[p].data[1][6:0]) == reset_channel,
             "snapshot skip", $sformatf("entry %0d skipped", p));
       skipped++;
@@ -529,6 +531,8 @@ module tb_feed;
       repeat (300) @(posedge clk);
       check(disabled_requests == 0, "snapshot enable",
             $sformatf("%0d request cycles while disabled", disabled_requests));
+      check(entries_seen == 0 && !ent_valid, "snapshot enable",
+            $sformatf("%0d entries sent while disabled", entries_seen));
       snap_enable <= 1'b1;
       wait (expected_index >= expected.size() || cycle > CYCLE_LIMIT);
       snap_enable <= 1'b0;

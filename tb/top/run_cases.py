@@ -969,8 +969,10 @@ def check_snapshots(plan, frames, clean, events, result):
 
     taken = 0
     plan.snapshot_points = [[] for _ in range(CHANNELS)]
+    mark = SnapshotEncoder().restart()[0]
     for port in ("A3", "B3"):
         config = plan.model.ports[port]
+        walk = []
         if port == "B3":
             positions = [0] * CHANNELS
             models = [Publisher(pass_through=False) for _ in range(CHANNELS)]
@@ -981,6 +983,12 @@ def check_snapshots(plan, frames, clean, events, result):
                 result.fail("%s: snapshot frame at %d ns does not decode: %s"
                             % (port, frame.start // 1000, problem))
                 return
+            if decoder.is_restart(payload):
+                if not result.check(frame.data == feed_frame(mark, config),
+                                    "%s: restart mark differs from the model bytes" % port):
+                    return
+                walk.append((frame.start, None))
+                continue
             if len(payload.entries) != 1 or payload.entries[0].name != "Snapshot":
                 result.fail("%s: snapshot datagram %d holds %d entries"
                             % (port, payload.sequence, len(payload.entries)))
@@ -1000,6 +1008,7 @@ def check_snapshots(plan, frames, clean, events, result):
                                 " the record order" % (port, payload.sequence, channel, instrument))
                     return
                 advance(channel)
+            walk.append((frame.start, channel * 256 + instrument))
             if port == "A3":
                 point = steps[channel][positions[channel] - 1] if positions[channel] else -1
                 plan.snapshot_points[channel].append((point, payload))
@@ -1011,7 +1020,56 @@ def check_snapshots(plan, frames, clean, events, result):
                             % (port, payload.sequence))
                 return
             taken += 1
+        if not check_walk_order(port, walk, events, result):
+            return
     result.metrics["snapshots"] = taken
+
+
+def check_walk_order(port, walk, events, result):
+    """Restart marks and walk order of the snapshot pair.
+
+    Every core reset, power-on included, is followed by exactly one restart
+    mark before any snapshot. After the mark the walk starts at instrument 0
+    of channel 0 and then steps one instrument at a time, all of channel 0,
+    then 1, then 2. An instrument may be missing only when its channel was in
+    reset between the snapshot before it and the one after it."""
+    core = reset_windows(events, "core")
+    channels = [reset_windows(events, "chan%d" % channel) for channel in range(CHANNELS)]
+    walk_size = CHANNELS * 256
+    previous = None
+    marked = False
+    last_start = 0
+    for start, position in walk:
+        if any(last_start < end <= start for _, end in core):
+            marked = False
+            previous = None
+        if position is None:
+            if not result.check(not marked, "%s: restart mark at %d ns with no core reset before it"
+                                % (port, start // 1000)):
+                return False
+            marked = True
+            previous = walk_size - 1
+            last_start = start
+            continue
+        if not result.check(marked, "%s: snapshot at %d ns before the restart mark"
+                            % (port, start // 1000)):
+            return False
+        wanted = (previous + 1) % walk_size
+        while wanted != position:
+            channel = wanted // 256
+            if not any(begin <= start and end >= last_start - 20_000_000
+                       for begin, end in channels[channel]):
+                result.fail("%s: snapshot of channel %d instrument %d at %d ns where the walk"
+                            " holds channel %d instrument %d"
+                            % (port, position // 256, position % 256, start // 1000,
+                               channel, wanted % 256))
+                return False
+            wanted = (wanted + 1) % walk_size
+        previous = position
+        last_start = start
+    result.metrics.setdefault("walk_steps", 0)
+    result.metrics["walk_steps"] += len(walk)
+    return True
 
 
 def decode_reply(frame):

@@ -190,7 +190,13 @@ module tb_validator;
   // The last accepted channel sequence is not among what a start of day
   // clears, so a snapshot after it still carries the old value.
   function automatic void g_start_of_day();
+    event_t status;
     g_clear();
+    status        = '0;
+    status.kind   = EVENT_STATUS;
+    status.eom    = 1'b1;
+    status.status = STATUS_START_OF_DAY;
+    expect_events.push_back(status);
   endfunction
 
   function automatic logic [3:0] g_check(record_t r);
