@@ -233,10 +233,11 @@ The rules below apply at these ports.
   hw_done. hw_accepted, hw_highest_dropped and hw_dropped_valid are valid in
   the hw_done cycle and hold until the next request is taken.
 * sod_busy rises in the cycle after sod_req and falls after the last row has
-  been cleared. A sod_req while sod_busy is high, or during the reset sweep
-  after a channel or core reset, is ignored. From the first slot in which
-  nothing issues until sod_busy falls, rec_ready, hw_req_ready and
-  snap_req_ready are low.
+  been cleared. The start-of-day status event enters the event queue at the
+  clock edge at which sod_busy falls. A sod_req while sod_busy is high, or
+  during the reset sweep after a channel or core reset, is ignored. From the
+  first slot in which nothing issues until sod_busy falls, rec_ready,
+  hw_req_ready and snap_req_ready are low.
 * Each record adds one to exactly one of the three counters. The counters are
   cleared by a core reset and kept through a channel reset.
 * snap_iseq, snap_cseq and snap_status are taken in the snap_done cycle, at
@@ -390,12 +391,18 @@ start of day and records        The start of day begins only in a slot where
                                 nothing issues. The records after it wait in
                                 the record FIFO until every row is cleared,
                                 so each record sees either the old book
-                                (issued before) or the cleared one.
+                                (issued before) or the cleared one. The
+                                start-of-day entry goes out between the
+                                entries of the two.
 snapshot during a start of day  The snapshot waits like a record. A snapshot
                                 issued before the start shows the old book.
 snapshot enable cleared during  The instrument in progress is finished and
 a snapshot                      sent. The walk resumes at the next instrument
                                 when the bit is set again.
+snapshot enable set after a     The publisher sends the restart mark first,
+core reset                      then requests the first snapshot. A channel
+                                in reset at that point has its instruments
+                                skipped, and the mark is still sent.
 snapshot of a quarantined       It is sent with Status 1 and the rows as they
 instrument                      stand, with the last applied sequence.
 channel reset and a record in   The record is abandoned. Its row may or may

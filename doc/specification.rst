@@ -431,18 +431,24 @@ contiguous levels in price order and a book that is not crossed.
 A start-of-day command clears every book of a channel, sets every last
 applied sequence to zero and every status to good, and clears every dropped
 flag, so the first record of an instrument is expected with sequence 1. It
-publishes nothing. Members see the empty books on the snapshot feed, and a
-member that holds an instrument as good keeps its old rows until the snapshot
-of that instrument shows the cleared book.
+publishes one status entry for the whole channel (start of day, section 5.4),
+which closes its datagram. A member empties every book of the channel on that
+entry, as it marks every book stale on the all-quarantined entry of a reset,
+so its books equal the shadow books again without waiting for the snapshot
+feed.
 
 The command starts in the first slot in which no record, host write or
 snapshot is issued. The validator then issues nothing more, waits until its
 pipeline is empty and clears the 512 rows, one row a core cycle, together
-with the tables of each instrument. It then returns to normal issue, about
-530 core cycles (5.9 us) after the start. Records wait in the record FIFO
-meanwhile and the credits stop the engine, so every record issued after the
-start sees the cleared book. A command that arrives during the reset sweep of
-section 4.8 is ignored.
+with the tables of each instrument. The start-of-day event is sent to the
+encoder in the last cycle of the sweep, so its entry follows the entries of
+every operation issued before the start and comes before those of every
+record after it. The validator then returns to normal issue, about 530 core
+cycles (5.9 us) after the start. Records wait in the record FIFO meanwhile
+and the credits stop the engine, so every record issued after the start sees
+the cleared book. A datagram closed by a record that waited in this way is
+not held to the 1 us bound of the requirements. A command that arrives during
+the reset sweep of section 4.8 is ignored.
 
 4.6 Events and end of message
 -----------------------------
@@ -466,7 +472,8 @@ accepted resync                      status (resynced, S), then one book update
 refused resync                       none
 channel or core reset                status (all quarantined, reason 7) with
                                      end of message, before any record
-start of day                         none
+start of day                         status (start of day) with end of message,
+                                     after the last row is cleared
 snapshot                             none, the capture goes to the snapshot
                                      publisher
 ==================================== ==========================================
@@ -649,6 +656,7 @@ A channel datagram closes after the first of the entries below.
 * the last entry of an accepted resync (its status entry when the book is
   empty)
 * the all-quarantined status entry of a channel or core reset
+* the start-of-day status entry
 * the 64th entry
 
 A datagram therefore never spans two engine messages. The largest channel
@@ -658,7 +666,7 @@ payload is 7 + 64 x 21 = 1,351 bytes.
 -----------------
 
 The Status field of InstrumentStatus and Snapshot takes the values below.
-InstrumentStatus entries carry 1, 2 or 3, and Snapshot entries carry 0 or 1.
+InstrumentStatus entries carry 1 to 4, and Snapshot entries carry 0 or 1.
 
 ====== ================== ====================================================
 Code   Status             Meaning
@@ -671,11 +679,15 @@ Code   Status             Meaning
 3      all quarantined    a channel or core reset quarantined every instrument
                           of the channel, Instrument and InstrumentSeq are zero
                           and Reason is 7
+4      start of day       every book of the channel was cleared, Instrument,
+                          Reason and InstrumentSeq are zero
 ====== ================== ====================================================
 
 A member clears an instrument's book on a resynced status and applies the
-BookUpdate entries that follow. An instrument that is resynced counts as good
-in a snapshot.
+BookUpdate entries that follow. On a start-of-day status it empties every book
+of the channel, sets every last applied sequence to zero and counts every
+instrument as good. An instrument that is resynced counts as good in a
+snapshot.
 
 5.5 Snapshot feed
 -----------------
@@ -694,6 +706,13 @@ issued only in a slot where no record or host write waits. It reads both rows
 at one point of the record order, and InstrumentSeq, ChannelSeq and Status
 are taken at that point, in the cycle in which the capture is filled. A
 channel reset after that cycle does not stop the entry.
+
+The first datagram on pair 3 after power-on and after every core reset is the
+restart mark. It carries one InstrumentStatus entry, all quarantined with
+Reason 7 and Instrument and InstrumentSeq zero, the same bytes as the first
+datagram of a channel pair after a reset (section 6.4). It is sent when the
+host sets snapshot enable, before the first snapshot, and changes no book.
+Nothing is sent on pair 3 before snapshot enable is set.
 
 Each snapshot is sent as one datagram on pair 3 that carries exactly one
 Snapshot entry, also for an instrument whose book is empty. The entry's
@@ -807,8 +826,8 @@ reset, and its first datagram then carries only the all-quarantined status
 entry. A member takes a datagram with packet sequence zero and that single
 entry as a restart, unless zero is the sequence it expects next. Any other
 datagram at or below the expected sequence is a copy and is discarded. Pair 3
-has no such entry after a core reset, which is open (Design Review, finding
-B11).
+follows the same rule, and its first datagram after a core reset is the
+restart mark of section 5.5.
 
 7. Management Protocol
 ======================
@@ -1011,5 +1030,6 @@ instrument as quarantined.
 The link of each channel opens when the engine's marker arrives, and records
 are then checked and dropped while their instruments are quarantined. Before
 trading, the host sends a start of day for each channel, after which records
-from instrument sequence 1 are applied and published. During the day the host
+from instrument sequence 1 are applied and published. Its status entry tells
+members to empty the channel's books. During the day the host
 resyncs each quarantined instrument instead (section 4.4).

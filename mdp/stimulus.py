@@ -636,8 +636,12 @@ class Case:
             self.checkpoint(target)
         return result
 
-    def start_of_day(self, channel):
+    def start_of_day(self, channel, release=False):
+        """release lets the engine send on as soon as the command is taken, so
+        the records after it wait in the record FIFO."""
         self.engines[channel].start_of_day()
+        if release:
+            return self.operation(channel, "start_of_day", release=True)
         return self.operation(channel, "start_of_day")
 
     def host_copy(self, channel, number):
@@ -988,6 +992,25 @@ def build_core_reset(seed):
     return case
 
 
+def build_start_of_day_books(seed):
+    case = Case("start_of_day_books",
+                "members hold books when a start of day comes, with records waiting in the FIFO",
+                seed)
+    _opening(case)
+    pool = [30, 31, 32, 33]
+    for _ in range(4):
+        case.random_message(0, pool, 8)
+    case.random_message(1, [40, 41], 8)
+    case.start_of_day(0, release=True)
+    first = len(case.records[0])
+    case.note(0, first, "start_of_day_wait", count=24)
+    case.random_message(0, pool[:2], 24)
+    for _ in range(3):
+        case.random_message(0, pool[:2], 8)
+    case.random_message(1, [40, 41], 8)
+    return case
+
+
 def standard_cases(seed=1):
     """Every standard case, built in a fixed order from one base seed."""
     builders = [
@@ -1013,6 +1036,7 @@ def standard_cases(seed=1):
                                 "a transmit reset while a datagram is on the wire"),
         lambda: build_channel_reset(seed + 14),
         lambda: build_core_reset(seed + 15),
+        lambda: build_start_of_day_books(seed + 17),
         lambda: build_random("random_small", seed + 16, 60),
     ]
     return [builder() for builder in builders]

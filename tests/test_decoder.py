@@ -178,6 +178,31 @@ def test_member_status_entries():
     assert all(book.view(number)[3] for number in range(256))
 
 
+def test_member_start_of_day_empties_books():
+    book = MemberBook(2)
+    book.apply_update(update(0, 0, 1, 500, 1, 1))
+    book.apply_status({"Instrument": 9, "Status": 1, "Reason": 5, "InstrumentSeq": 3})
+    book.apply_status({"Instrument": 0, "Status": 4, "Reason": 0, "InstrumentSeq": 0})
+    assert all(book.view(number) == ([], [], 0, False) for number in range(256))
+
+
+def test_snapshot_pair_restart_mark():
+    member = Member()
+    mark = bytes.fromhex("00000000c08281" "80" "80" "83" "87" "80")
+    assert member.receive(3, mark) == "new"
+    assert member.books[0].view(0) == ([], [], 0, False)
+    for sequence in (1, 2, 3):
+        assert member.receive(3, with_sequence(SNAPSHOT_PAYLOAD, sequence)) == "new"
+    assert member.receive(3, mark) == "restart"
+    assert member.receive(3, with_sequence(SNAPSHOT_PAYLOAD, 1)) == "new"
+    assert member.books[2].view(200)[2] == 300
+    # without the mark the new walk is taken as copies of the old one
+    member = Member()
+    for sequence in (0, 1, 2, 3):
+        member.receive(3, with_sequence(SNAPSHOT_PAYLOAD, sequence))
+    assert member.receive(3, with_sequence(SNAPSHOT_PAYLOAD, 1)) == "duplicate"
+
+
 def test_member_snapshot_and_wrong_pair():
     member = Member()
     member.receive(3, SNAPSHOT_PAYLOAD)
@@ -416,6 +441,22 @@ def test_cross_check_catches_delta_base_kept(monkeypatch):
     monkeypatch.setattr(decoder, "_value", value)
     with pytest.raises(AssertionError):
         cross_check(CASES["r10_full_side_cross"])
+
+
+def test_cross_check_catches_start_of_day_ignored(monkeypatch):
+    # the opening start of day still applies, so members hold books at the second
+    original = MemberBook.apply_status
+    seen = set()
+
+    def apply_status(book, values):
+        if values["Status"] == decoder.STATUS_START_OF_DAY:
+            if book.channel in seen:
+                return
+            seen.add(book.channel)
+        original(book, values)
+    monkeypatch.setattr(MemberBook, "apply_status", apply_status)
+    with pytest.raises(AssertionError, match="^.0, 3[23]"):
+        cross_check(CASES["start_of_day_books"])
 
 
 def test_cross_check_catches_shadow_order_fault(monkeypatch):

@@ -9,6 +9,7 @@ import time
 import pytest
 
 from mdp import model
+from mdp.decoder import decode_payload
 from mdp.frames import parse_feed_frame
 from mdp.record import Record, pack_record
 
@@ -188,6 +189,9 @@ def test_snapshot_walk():
     state = publisher.books[0].snapshot(0)
     assert state.cseq == records[-1].cseq and state.iseq == publisher.books[0].last_iseq[0]
     assert snapshots[0][7:9] == bytes.fromhex("8080")
+    order = [(entry.values["Channel"], entry.values["Instrument"])
+             for payload in snapshots for entry in decode_payload(payload).entries]
+    assert order == [(channel, instrument) for channel in range(3) for instrument in range(256)]
 
 
 def test_pass_through_image():

@@ -133,6 +133,7 @@ RUNS = [
     Run("tx_reset", "tx_reset", "full"),
     Run("channel_reset", "channel_reset", "full"),
     Run("core_reset", "core_reset", "full"),
+    Run("start_of_day_books", "start_of_day_books", "full", extra={"enable_delay_ns": 20000}),
     Run("mgmt_rx_reset", "crc_in_message", "full", extra={"mgmt_rx_reset": True}),
     Run("random_small", "random_small", "full"),
     Run("mgmt_protocol", "random_small", "full", extra={"mgmt_protocol": True}),
@@ -218,6 +219,8 @@ class Plan:
                            if not self.pass_through or op["op"] in ("channel_reset", "core_reset")]
         self.link_events = [item for item in case["injections"] if item["kind"] in LINK_EVENTS]
         self.tx_resets = [item for item in case["injections"] if item["kind"] == "tx_reset"]
+        self.sod_waits = [item for item in case["injections"] if item["kind"] == "start_of_day_wait"]
+        self.enable_requests = []
         self.resync_checks = []
         self.final_reads = {}
         self.port_segments = {}
@@ -411,7 +414,7 @@ class Plan:
             self.emit("hold %d %d" % (channel, self.next_place(actions, channel, 0)))
         self.emit("start")
         self.emit("board_reset 300")
-        self.emit("delay 3000")
+        self.emit("delay %d" % (3000 + self.run.extra.get("enable_delay_ns", 0)))
         self.enable_snapshots()
         for item in self.link_events:
             if item["kind"] in ("word_reset", "clock_loss"):
@@ -429,7 +432,11 @@ class Plan:
             if kind == "op":
                 for channel, before in places.items():
                     self.emit("delivered %d %d" % (channel, before))
-                self.operation(item, places)
+                release = []
+                if item.get("release"):
+                    release = ["hold %d %d" % (channel, self.next_place(actions, channel, number + 1))
+                               for channel in places]
+                self.operation(item, places, release)
                 if number < opening:
                     if number == opening - 1:
                         self.emit("frames_more A3 %d" % (3 * 256 + 3))
@@ -478,7 +485,7 @@ class Plan:
             self.request(index)
         self.emit("finish 3000")
 
-    def operation(self, op, places):
+    def operation(self, op, places, release=()):
         kind = op["op"]
         channel = op["channel"]
         if kind in ("channel_reset", "core_reset"):
@@ -503,6 +510,10 @@ class Plan:
             index = self.host.write(channel_address(channel, CHANNEL_CONTROL), [CHANNEL_START_OF_DAY],
                                     "start of day")
             self.request(index)
+            # The command is running by the time its reply is back, so the
+            # records sent from here on wait in the record FIFO.
+            for line in release:
+                self.emit(line)
             index = self.host.read(channel_address(channel, CHANNEL_STATUS), 1, "start-of-day poll")
             self.poll(index, STATUS_SOD_BUSY, 0)
         elif kind == "resync":
@@ -525,6 +536,7 @@ class Plan:
         # the register map resets the enable bit to zero, so it is set here.
         if not self.pass_through:
             index = self.host.write(REG_CONTROL, [CONTROL_SNAPSHOT], "snapshot enable")
+            self.enable_requests.append(index)
             self.request(index)
 
     def transmit_reset(self, item, closing):
@@ -681,6 +693,7 @@ class Events:
     counters: dict
     ended: bool
     end_time: int
+    requests: list = field(default_factory=list)
 
 
 def read_events(path):
@@ -691,6 +704,7 @@ def read_events(path):
     counters = {}
     ended = False
     end_time = 0
+    requests = []
     with open(path) as source:
         for line in source:
             parts = line.split()
@@ -712,7 +726,9 @@ def read_events(path):
                 end_time = int(parts[1])
             elif tag == "Z":
                 ended = True
-    return Events(deliveries, resets, sends, errors, counters, ended, end_time)
+            elif tag == "H" and len(parts) > 3 and parts[2] == "request":
+                requests.append((int(parts[1]), int(parts[3])))
+    return Events(deliveries, resets, sends, errors, counters, ended, end_time, requests)
 
 
 def reset_windows(events, name):
@@ -894,9 +910,14 @@ def check_skew(clean, result):
 
 
 def check_latency(plan, frames, clean, events, result):
-    """Closing record's last bit at the link pins to the frame's first bit, idle port."""
+    """Closing record's last bit at the link pins to the frame's first bit, idle port.
+
+    Records that the case sends while a start of day runs wait in the record
+    FIFO by design, so the datagrams they close are not held to the bound."""
     worst = None
     measured = 0
+    waiting = {(item["channel"], item["index"] + offset)
+               for item in plan.sod_waits for offset in range(item["count"])}
     for channel in range(CHANNELS):
         deliveries = {fields["cseq"]: moment for moment, fields in events.deliveries[channel]}
         for side in "AB":
@@ -906,7 +927,7 @@ def check_latency(plan, frames, clean, events, result):
                 index = plan.closing[channel].get(number)
                 busy_until = previous_end
                 previous_end = frame.end
-                if index is None:
+                if index is None or (channel, index) in waiting:
                     continue
                 cseq = plan.records[channel][index].cseq
                 delivered = deliveries.get(cseq)
@@ -932,6 +953,48 @@ def check_latency(plan, frames, clean, events, result):
                                 % (port, number, latency / 1000))
     result.metrics["latency_ns"] = None if worst is None else round(worst / 1000, 1)
     result.metrics["latency_samples"] = measured
+
+
+def check_snapshot_enable(plan, frames, events, result):
+    """Nothing on the snapshot pair from power-on or a core reset until the
+    host's next snapshot enable request."""
+    if plan.pass_through:
+        return
+    enables = sorted(moment for moment, index in events.requests if index in plan.enable_requests)
+    starts = [0] + [end for _, end in reset_windows(events, "core")]
+    for start in starts:
+        later = [moment for moment in enables if moment > start]
+        if not result.check(later, "no snapshot enable request after the reset at %d ns"
+                            % (start // 1000)):
+            return
+        for port in ("A3", "B3"):
+            early = [frame.start for frame in frames[port] if start < frame.start < later[0]]
+            if early:
+                result.fail("%s: frame at %d ns before snapshot enable at %d ns"
+                            % (port, early[0] // 1000, later[0] // 1000))
+                return
+        if start == 0:
+            result.metrics["enable_after_us"] = round(later[0] / 1e6, 1)
+
+
+def check_start_of_day(plan, events, result):
+    """Records sent while a start of day runs must have waited in the FIFO:
+    some arrive before the first of them is taken by the validator."""
+    for item in plan.sod_waits:
+        channel, first = item["channel"], item["index"]
+        taken = [moment for moment, fields in events.deliveries[channel]
+                 if fields["cseq"] == plan.records[channel][first].cseq]
+        if not result.check(taken, "channel %d: record %d after the start of day never taken"
+                            % (channel, first)):
+            continue
+        arrived = 0
+        for record in plan.records[channel][first:first + item["count"]]:
+            sends = events.sends[channel].get(record.cseq, [])
+            if sends and sends[0][1] < taken[0]:
+                arrived += 1
+        result.metrics["sod_waiting_%d" % channel] = arrived
+        result.check(arrived >= 2, "channel %d: %d records waited in the FIFO during the start"
+                     " of day" % (channel, arrived))
 
 
 def check_snapshots(plan, frames, clean, events, result):
@@ -1387,6 +1450,10 @@ PLANTS = {
     "latency": "the start of the first A0 and B0 frames that close on a record moved 1 us later",
     "delivery": "one record delivery of channel 0 repeated",
     "port": "the TTL of port B2 forced to another value while the port is enabled",
+    "walk": "the second and third snapshot frames of A3 swapped",
+    "mark": "the first frame of A3, the restart mark, removed",
+    "enable": "the first frame of A3 moved to 1 us after power-on",
+    "sod_wait": "the validator taking each record of a start-of-day wait as soon as it arrived",
 }
 
 
@@ -1419,6 +1486,20 @@ def plant_fault(plant, plan, frames, events):
     elif plant == "delivery":
         if events.deliveries[0]:
             events.deliveries[0].insert(1, events.deliveries[0][0])
+    elif plant == "walk":
+        if len(frames["A3"]) > 3:
+            frames["A3"][1], frames["A3"][2] = frames["A3"][2], frames["A3"][1]
+    elif plant == "mark":
+        del frames["A3"][:1]
+    elif plant == "enable":
+        if frames["A3"]:
+            frames["A3"][0].start = 1_000_000
+    elif plant == "sod_wait":
+        for channel in range(CHANNELS):
+            arrivals = {cseq: times[0][1] for cseq, times in events.sends[channel].items()}
+            events.deliveries[channel] = [(arrivals[fields["cseq"]] + 100_000, fields)
+                                          if fields["cseq"] in arrivals else (moment, fields)
+                                          for moment, fields in events.deliveries[channel]]
 
 
 # ============================================================================
@@ -1481,6 +1562,8 @@ def execute(run, build, out_root, coverage, cases=CASES, plant=None):
         check_skew(clean, result)
         check_latency(plan, frames, clean, events, result)
         check_snapshots(plan, frames, clean, events, result)
+        check_snapshot_enable(plan, frames, events, result)
+        check_start_of_day(plan, events, result)
         check_management(plan, frames, result)
         check_members(plan, clean, result)
         check_link_events(plan, events, frames, result)
