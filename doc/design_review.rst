@@ -38,16 +38,16 @@ work tree.
 =========================  ====================================================
 Run                        Result
 =========================  ====================================================
-top-level short set        ``make -C tb/top test``, both images, 29 runs
+top-level short set        ``make -C tb/top test``, both images, 30 runs
                            passed and 0 failed
 top-level long set         long_rate, long_link_burst and long_random, figures
                            in the Interface Budgets
 link unit test             tb/link, 25 passed, 0 failed
 validator unit test        tb/validator, 18 passed, 0 failed
 transmit unit test         tb/tx, 16 passed, 0 failed
-feed unit test             tb/feed, 62,277 checks passed, 0 failed
+feed unit test             tb/feed, 62,311 checks passed, 0 failed
 management unit test       tb/mgmt smoke test, 35 passed, 0 failed
-pytest                     ``python3 -m pytest``, 340 passed
+pytest                     ``python3 -m pytest``, 346 passed
 model checks               ``make model``, both models no error, all 11
                            variants caught (run record Model Checks)
 =========================  ====================================================
@@ -394,12 +394,14 @@ Writing the functional specification gave the faults below.
        published against.
      - moderate
      - The start of day begins in a slot where nothing issues, and the
-       validator then issues nothing until all 512 rows are cleared
-       (FS 4.5).
+       validator then issues nothing until all 512 rows are cleared. Its
+       channel-wide status entry (start of day) tells members to empty the
+       channel's books (FS 4.5, 5.4).
      - Validator unit test, start of day (books, sequences and status
-       cleared). A start of day with records waiting in the FIFO and the
-       members' books checked is not yet written.
-     - planned
+       cleared, start-of-day event after the sweep). Top-level short set,
+       start_of_day_books: members hold books, 24 records wait in the
+       FIFO, and the members' books equal the stimulus engine's after it.
+     - passed
    * - D7
      - The FIFO write pointer lives in the word domain. A word-domain reset
        that clears it while five slots wait makes the Gray count step back
@@ -558,9 +560,11 @@ except in B4, where the RTL is to change.
        snapshot enable bit resets to 0.
      - moderate
      - The walk starts when the host sets snapshot enable (FS 5.5, 9).
-     - Every full-image run of the top-level short set sets the bit before
-       its first walk. No test checks that nothing is sent before it is set.
-     - planned
+     - Top-level short set, every full-image run: no frame on the snapshot
+       pair from power-on or a core reset until the enable request, with
+       the bit set 20 us after reset in start_of_day_books. Feed unit test,
+       snapshot_walk: no request and no entry while disabled.
+     - passed
    * - B6
      - A core reset also reset the clock monitors, which held the management
        receiver in reset for about 0.8 us after the core reset, so the first
@@ -576,12 +580,13 @@ except in B4, where the RTL is to change.
        channel 0, then of 1, then of 2. The reference model follows the
        specification's old order.
      - moderate
-     - The specification follows the publisher (FS 5.5). The reference
-       model's walk order is still the old one, and no check compares the
-       order.
-     - None yet. The top-level snapshot check matches each snapshot by
-       instrument, not by order.
-     - planned
+     - The specification and the reference model follow the publisher
+       (FS 5.5).
+     - Top-level short set, every full-image run: the snapshot check
+       requires the walk order of FS 5.5 on A3 and B3, an instrument being
+       missing only while its channel is in reset. Pytest,
+       test_snapshot_walk, for the model's order.
+     - passed
    * - B8
      - The specification ran the start of day as 256 slot operations, while
        the validator drains its pipeline and clears the 512 rows, one a
@@ -618,9 +623,14 @@ except in B4, where the RTL is to change.
        that follows the restart rule of FS 6.4 takes the new snapshots as
        copies and discards them until the sequence passes the old one.
      - moderate
-     - None yet. The restart rule needs a mark for pair 3.
-     - None.
-     - planned
+     - After power-on and every core reset the first datagram on pair 3
+       is a restart mark, one all-quarantined status entry, sent when
+       snapshot enable is set (FS 5.5, 6.4).
+     - Top-level short set, core_reset and every full-image run: one mark
+       after each core reset before any snapshot, bytes equal to the
+       model's. Feed unit test, snapshot_walk. Pytest,
+       test_snapshot_pair_restart_mark.
+     - passed
 
 7. Budgets Recomputed
 =====================
@@ -697,9 +707,9 @@ The findings stand as below.
 ==========  =====  ==============================================================
 Status      Count  Findings
 ==========  =====  ==============================================================
-passed      31     R1 to R11, S1 to S6, D1, D3 to D5, D7, D8, M5, M7, B1, B3,
-                   B4, B6, B8, B10
+passed      35     R1 to R11, S1 to S6, D1, D3 to D8, M5, M7, B1, B3 to B8,
+                   B10, B11
 in place    1      B9
-planned     11     R12, R13, D2, D6, M3, M4, M8, B2, B5, B7, B11
+planned     7      R12, R13, D2, M3, M4, M8, B2
 failing     0
 ==========  =====  ==============================================================

@@ -98,7 +98,7 @@ The items below are met.
 | 1 us bound | worst 605.2 ns over the 29 top-level cases (r10_full_side_cross) and 622.9 ns over 10,348 samples of long_random, full image; 553.0 ns for R1 | `make -C tb/top test` and `make -C tb/top long`, RTL of commit a5a08d7 (doc/budgets.rst) |
 | A/B start skew | 0.0 ns at the pins in every run (bound 16 ns) | `make -C tb/top test` |
 | Replay protocol and validator pipeline | no error; 11 broken-rule variants each fail | `make model`, runs/model |
-| Reference model, decoder, stimulus engine | 340 tests pass, decoded books equal the stimulus engine's after every datagram | `python3 -m pytest tests` |
+| Reference model, decoder, stimulus engine | 346 tests pass, decoded books equal the stimulus engine's after every datagram | `python3 -m pytest tests` |
 | Planted faults | 5 of 5 rows caught, one in the constraints and one in the device options; the validator unit test catches 25 of 25 of its own | `scripts/mutation.py run`, runs/mutation; `make -C tb/validator mutants` (outside CI) |
 | Line coverage | 94.5 % of the RTL's lines over both images | `make -C tb/top coverage` (outside CI) |
 
@@ -175,8 +175,11 @@ a weakness found by a probe or by reading the design.
    credit and checks that one record is counted as a framing fault and
    every record is delivered in order afterwards; the top-level testbench
    does not drive this case.
-9. Start of day publishes nothing, so a member that holds an instrument as
-   good keeps its old rows until the snapshot feed shows the cleared book.
+9. The start-of-day entry and the snapshot restart mark (validator event
+   queue, snapshot publisher) came after the signed-off RTL of commit
+   26e3b60. Lint, the unit and top-level testbenches and a Yosys synthesis
+   of the snapshot publisher alone were run on them; the full image was not
+   synthesized, placed or routed again.
 10. A transmit reset cuts the frame in progress without TX_ER, leaving a bad
    FCS; the datagram is then sent again whole.
 11. The snapshot walk runs only after the host sets snapshot enable, whose
@@ -186,8 +189,8 @@ a weakness found by a probe or by reading the design.
     names; metastability is modelled only as a random one-cycle delay in the
     link receiver's synchronizers.
 13. Not tested: the 2^20-cycle PHY reset hold, request drops on a full
-    management receive buffer, the snapshot walk's start before the host
-    enables it, and the items listed as planned in the Design Review.
+    management receive buffer, and the items listed as planned in the Design
+    Review.
 14. The netlist smoke test and the four-state run are release checks outside
     CI, run on one short case per image. The netlist keeps no rec_valid or
     rec_ready, so record delivery on the full netlist is checked through the
@@ -217,3 +220,17 @@ a weakness found by a probe or by reading the design.
     9a32dd8, runs/full-image section 12), because
     the worst paths are long routes whose length depends on where the
     placer puts units that the floorplan leaves free.
+19. A start of day that begins inside an engine message closes that
+    message's open datagram with its own entry, so the message goes out in
+    two datagrams. The host is expected to send it before trading, with the
+    engine quiet. The datagrams closed by records that wait out a start of
+    day are not held to the 1 us bound, and the top-level latency check
+    leaves out the 24 records of start_of_day_books that wait.
+20. The validator queues the start-of-day event without looking at the
+    event queue's fill. The start of day begins only in a slot that issue
+    allowed, so the queue then holds at most 13 of its 16 events and the
+    pipeline is empty; this is argued from the RTL and has no assertion.
+21. The top-level walk-order check lets an instrument be missing when its
+    channel was in reset between the snapshot frames on either side of it,
+    or up to 20 us before the earlier one, so a wrongly skipped instrument
+    close to a channel reset would pass.
