@@ -26,7 +26,7 @@ BID, ASK = 0, 1
 ACCEPTED, REJECTED, DROPPED = "accepted", "rejected", "dropped"
 
 ABSENT, ORDER, CROSSED, ZERO_SIZE, SEQ_GAP, ACTION, CHANNEL = 1, 2, 3, 4, 5, 6, 7
-GOOD, QUARANTINED, RESYNCED, ALL_QUARANTINED = 0, 1, 2, 3
+GOOD, QUARANTINED, RESYNCED, ALL_QUARANTINED, START_OF_DAY = 0, 1, 2, 3, 4
 
 RECORD_FIELDS = ("action", "side", "eom", "level", "instrument", "price", "size", "iseq", "cseq")
 GENERATOR = "python3 -m mdp.stimulus --out tests/cases"
@@ -230,11 +230,9 @@ class ShadowBook:
         return [("status", 0, ALL_QUARANTINED, CHANNEL, 0, 1)]
 
     def start_of_day(self):
-        for number, state in enumerate(self.instruments):
-            cleared = InstrumentState(stale=state.stale)
-            cleared.published = state.published and not (state.bids or state.asks or state.iseq)
-            self.instruments[number] = cleared
-        return []
+        """Every book cleared, and the channel-wide entry that tells members so."""
+        self.instruments = [InstrumentState() for _ in range(INSTRUMENTS)]
+        return [("status", 0, START_OF_DAY, 0, 0, 1)]
 
     def snapshot(self, number):
         """Snapshot entry values of one instrument, as the snapshot feed must carry them."""
@@ -351,7 +349,7 @@ class ShadowRun:
             return None
         book = self.books[channel]
         if kind == "start_of_day":
-            book.start_of_day()
+            self.counters[channel].push(book.start_of_day())
             return None
         if kind == "resync":
             accepted, highest, events = book.resync(operation["instrument"], operation["bids"],
@@ -638,8 +636,12 @@ class Case:
             self.checkpoint(target)
         return result
 
-    def start_of_day(self, channel):
+    def start_of_day(self, channel, release=False):
+        """release lets the engine send on as soon as the command is taken, so
+        the records after it wait in the record FIFO."""
         self.engines[channel].start_of_day()
+        if release:
+            return self.operation(channel, "start_of_day", release=True)
         return self.operation(channel, "start_of_day")
 
     def host_copy(self, channel, number):
@@ -990,6 +992,25 @@ def build_core_reset(seed):
     return case
 
 
+def build_start_of_day_books(seed):
+    case = Case("start_of_day_books",
+                "members hold books when a start of day comes, with records waiting in the FIFO",
+                seed)
+    _opening(case)
+    pool = [30, 31, 32, 33]
+    for _ in range(4):
+        case.random_message(0, pool, 8)
+    case.random_message(1, [40, 41], 8)
+    case.start_of_day(0, release=True)
+    first = len(case.records[0])
+    case.note(0, first, "start_of_day_wait", count=24)
+    case.random_message(0, pool[:2], 24)
+    for _ in range(3):
+        case.random_message(0, pool[:2], 8)
+    case.random_message(1, [40, 41], 8)
+    return case
+
+
 def standard_cases(seed=1):
     """Every standard case, built in a fixed order from one base seed."""
     builders = [
@@ -1015,6 +1036,7 @@ def standard_cases(seed=1):
                                 "a transmit reset while a datagram is on the wire"),
         lambda: build_channel_reset(seed + 14),
         lambda: build_core_reset(seed + 15),
+        lambda: build_start_of_day_books(seed + 17),
         lambda: build_random("random_small", seed + 16, 60),
     ]
     return [builder() for builder in builders]
