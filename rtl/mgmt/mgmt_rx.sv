@@ -60,13 +60,16 @@ module mgmt_rx (
   logic [15:0] drop_count;
   logic [15:0] drop_gray;
   logic [8:0]  body_length;
+  logic [2:0]  read_slots_gray_sampled;
+  logic [2:0]  write_slots_gray_sampled;
+  logic [15:0] drop_gray_sampled;
 
   always_ff @(posedge rx_clk or posedge rx_flush)
     if (rx_flush) begin
       read_slots_gray_meta <= '0;
       read_slots_gray_sync <= '0;
     end else begin
-      read_slots_gray_meta <= read_slots_gray;
+      read_slots_gray_meta <= read_slots_gray_sampled;
       read_slots_gray_sync <= read_slots_gray_meta;
     end
 
@@ -185,9 +188,9 @@ module mgmt_rx (
       drop_gray_meta        <= '0;
       drop_gray_sync        <= '0;
     end else begin
-      write_slots_gray_meta <= write_slots_gray;
+      write_slots_gray_meta <= write_slots_gray_sampled;
       write_slots_gray_sync <= write_slots_gray_meta;
-      drop_gray_meta        <= drop_gray;
+      drop_gray_meta        <= drop_gray_sampled;
       drop_gray_sync        <= drop_gray_meta;
     end
 
@@ -235,5 +238,20 @@ module mgmt_rx (
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) read_slots_gray <= '0;
     else          read_slots_gray <= read_slots ^ (read_slots >> 1);
+
+  // ==========================================================================
+  // Synchronizer inputs
+  // ==========================================================================
+  // Simulation builds with CDC_JITTER take a changing bit late at random
+  // here. Synthesis sees plain wires.
+`ifdef CDC_JITTER
+  cdc_skew #(.WIDTH(3))  read_slots_skew  (.clk(rx_clk),   .d(read_slots_gray),  .q(read_slots_gray_sampled));
+  cdc_skew #(.WIDTH(3))  write_slots_skew (.clk(core_clk), .d(write_slots_gray), .q(write_slots_gray_sampled));
+  cdc_skew #(.WIDTH(16)) drop_skew        (.clk(core_clk), .d(drop_gray),        .q(drop_gray_sampled));
+`else
+  assign read_slots_gray_sampled  = read_slots_gray;
+  assign write_slots_gray_sampled = write_slots_gray;
+  assign drop_gray_sampled        = drop_gray;
+`endif
 
 endmodule

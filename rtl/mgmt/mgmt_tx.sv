@@ -38,6 +38,9 @@ module mgmt_tx (
   logic        tx_flush;
   logic        reader_rst;
   logic        slot_done;
+  logic [2:0]  read_slots_gray_sampled;
+  logic [2:0]  write_slots_gray_sampled;
+  logic [15:0] sent_gray_sampled;
 
   always_ff @(posedge core_clk)
     if (write_enable) buffer[{write_slots[1:0], write_index}] <= write_data;
@@ -57,7 +60,7 @@ module mgmt_tx (
     end else begin
       if (commit) write_slots <= write_slots + 3'd1;
       write_slots_gray     <= write_slots ^ (write_slots >> 1);
-      read_slots_gray_meta <= read_slots_gray;
+      read_slots_gray_meta <= read_slots_gray_sampled;
       read_slots_gray_sync <= read_slots_gray_meta;
     end
 
@@ -88,7 +91,7 @@ module mgmt_tx (
       write_slots_gray_meta <= '0;
       write_slots_gray_sync <= '0;
     end else begin
-      write_slots_gray_meta <= write_slots_gray;
+      write_slots_gray_meta <= write_slots_gray_sampled;
       write_slots_gray_sync <= write_slots_gray_meta;
     end
 
@@ -175,7 +178,7 @@ module mgmt_tx (
       sent_gray_meta <= '0;
       sent_gray_sync <= '0;
     end else begin
-      sent_gray_meta <= sent_gray;
+      sent_gray_meta <= sent_gray_sampled;
       sent_gray_sync <= sent_gray_meta;
     end
 
@@ -184,5 +187,20 @@ module mgmt_tx (
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) sent_frames <= '0;
     else          sent_frames <= mdp_pkg::gray2bin16(sent_gray_sync);
+
+  // ==========================================================================
+  // Synchronizer inputs
+  // ==========================================================================
+  // Simulation builds with CDC_JITTER take a changing bit late at random
+  // here. Synthesis sees plain wires.
+`ifdef CDC_JITTER
+  cdc_skew #(.WIDTH(3))  read_slots_skew  (.clk(core_clk), .d(read_slots_gray),  .q(read_slots_gray_sampled));
+  cdc_skew #(.WIDTH(3))  write_slots_skew (.clk(tx_clk),   .d(write_slots_gray), .q(write_slots_gray_sampled));
+  cdc_skew #(.WIDTH(16)) sent_skew        (.clk(core_clk), .d(sent_gray),        .q(sent_gray_sampled));
+`else
+  assign read_slots_gray_sampled  = read_slots_gray;
+  assign write_slots_gray_sampled = write_slots_gray;
+  assign sent_gray_sampled        = sent_gray;
+`endif
 
 endmodule

@@ -12,13 +12,20 @@ module bit_sync #(
 );
 
   (* keep *) logic meta;
+  logic            sampled;
+
+`ifdef CDC_JITTER
+  cdc_skew #(.WIDTH(1)) skew (.clk(clk), .d(in), .q(sampled));
+`else
+  assign sampled = in;
+`endif
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       meta <= RESET_VALUE;
       out  <= RESET_VALUE;
     end else begin
-      meta <= in;
+      meta <= sampled;
       out  <= meta;
     end
 

@@ -179,12 +179,15 @@ module feed_packer
     end else begin
       buffer_write <= 1'b0;
 
-      // flush handshake
+      // The reader acknowledges the flush once it has retired every
+      // descriptor it has seen, but one closed just before the reset can
+      // still be crossing. The flush therefore also waits for the retire
+      // count to reach the write count, and the buffer is left alone until then.
       unique case (run_state)
         FLUSH_REQUEST:
           if (acknowledge_sync) run_state <= FLUSH_RELEASE;
         FLUSH_RELEASE:
-          if (!acknowledge_sync) begin
+          if (!acknowledge_sync && retire_count == write_count) begin
             run_state <= RUN;
             retired   <= write_count;
             used      <= '0;

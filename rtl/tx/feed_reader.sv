@@ -86,7 +86,7 @@ module feed_reader
   logic [1:0]  read_lane;
   logic        available;
   logic        available_q;
-  logic        flush_load;
+  logic        discard;
   logic [3:0]  retire_next;
   logic        frame_end;
   logic        retire_now;
@@ -114,15 +114,25 @@ module feed_reader
       active_a          <= 1'b0;
       active_b          <= 1'b0;
       skip              <= 1'b0;
+      discard           <= 1'b0;
       flush_acknowledge <= 1'b0;
     end else begin
-      skip <= 1'b0;
+      skip    <= 1'b0;
+      discard <= 1'b0;
       if (!flush_sync) flush_acknowledge <= 1'b0;
 
       unique case (phase)
+        // A flush retires the queued descriptors one at a time, as skips,
+        // so the retire count keeps to one Gray step per two cycles and is
+        // never loaded across the crossing.
         PHASE_IDLE:
           if (flush_sync && !skip) begin
-            flush_acknowledge <= 1'b1;
+            if (available_q) begin
+              skip    <= 1'b1;
+              discard <= 1'b1;
+            end else begin
+              flush_acknowledge <= 1'b1;
+            end
           end else if (available && !skip) begin
             {frame_length, frame_sum} <= descriptor[26:0];
             active_a <= ready_a_q;
@@ -214,8 +224,7 @@ module feed_reader
     if (rst) retire_delay <= '0;
     else     retire_delay <= {retire_delay[RETIRE_DELAY-2:0], frame_end};
 
-  assign flush_load  = (phase == PHASE_IDLE) && flush_sync && !skip;
-  assign retire_next = flush_load ? write_count : retire + {3'd0, retire_now};
+  assign retire_next = retire + {3'd0, retire_now};
 
   // held until the sequencer has left reset, so nothing is retired before its
   // state is known
@@ -287,7 +296,7 @@ module feed_reader
       frames_a       <= '0;
       frames_b       <= '0;
     end else begin
-      count_datagram <= retire_now;
+      count_datagram <= retire_now && !discard;
       count_a        <= retire_now && active_a;
       count_b        <= retire_now && active_b;
       if (count_datagram) datagrams <= datagrams + 32'd1;

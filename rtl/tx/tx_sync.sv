@@ -19,8 +19,16 @@ module tx_sync #(
   logic [WIDTH-1:0]            hold = '0;
   /* verilator lint_on PROCASSINIT */
 
+  logic [WIDTH-1:0] sampled;
+
+`ifdef CDC_JITTER
+  cdc_skew #(.WIDTH(WIDTH)) skew (.clk(clk), .d(in), .q(sampled));
+`else
+  assign sampled = in;
+`endif
+
   always_ff @(posedge clk) begin
-    meta <= in;
+    meta <= sampled;
     hold <= meta;
   end
 

@@ -13,13 +13,13 @@ RTL_ALL   := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard $(ROOT)/rtl/*.
 SIM_PRIMS := $(sort $(wildcard $(ROOT)/sim/ecp5/*.sv))
 TB_PKG    := tb_top_pkg.sv
 TB_ALL    := $(TB_PKG) tb_engine.sv tb_rgmii_capture.sv tb_rgmii_source.sv tb_fifo_assert.sv \
-             tb_mdio_phy.sv tb_top.sv
-SOURCES   := $(SIM_PRIMS) $(RTL_ALL) $(TB_ALL)
+             tb_gray_assert.sv tb_mdio_phy.sv tb_top.sv
+SOURCES   := $(SIM_PRIMS) $(ROOT)/sim/cdc/cdc_skew.sv $(RTL_ALL) $(TB_ALL)
 
 # Verilator settings shared by every image. The C++ is built at -O2 for the
 # host's generic target, never with -march=native.
 VERILATOR := verilator --binary --timing --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
-             -Wno-TIMESCALEMOD +define+LINK_CDC_JITTER -O3 --threads $(THREADS) \
+             -Wno-TIMESCALEMOD +define+LINK_CDC_JITTER +define+CDC_JITTER -O3 --threads $(THREADS) \
              -CFLAGS -O2 -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_SLOW=-O1 --build-jobs $(JOBS)
 
 .PHONY: build build-pass build-full test long coverage clean

@@ -1289,13 +1289,16 @@ def check_rates(plan, events, clean, result):
 
 def check_link_events(plan, events, frames, result):
     counters = events.counters
-    for name in ("fifo_violations",):
+    for name in ("fifo_violations", "gray_violations"):
         values = [int(value) for value in counters.get(name, ["-1"])]
         if any(value != 0 for value in values):
             result.fail("%s %s" % (name, values))
     checks = [int(value) for value in counters.get("fifo_checks", ["0"])]
     result.metrics["fifo_checks"] = sum(checks)
     result.check(sum(checks) > 0, "the record FIFO assertion never ran")
+    steps = int(counters.get("gray_steps", ["0"])[0])
+    result.metrics["gray_steps"] = steps
+    result.check(steps > 0, "no crossing Gray count moved, so the step assertion never ran")
     noise = [int(value) for value in counters.get("idle_noise", ["-1"])]
     if any(value != 0 for value in noise):
         result.fail("TX_CTL or TXD high between frames: %s" % noise)
@@ -1329,6 +1332,7 @@ PLANTS = {
     "latency": "the start of the first A0 and B0 frames that close on a record moved 1 us later",
     "delivery": "one record delivery of channel 0 repeated",
     "port": "the TTL of port B2 forced to another value while the port is enabled",
+    "gray": "two bits of the descriptor write count of pair 0 flipped for one core cycle",
 }
 
 
@@ -1397,6 +1401,8 @@ def execute(run, build, out_root, coverage, cases=CASES, plant=None):
             command.append("+force_fifo_fault=0")
         if plant == "port":
             command.append("+force_port_fault")
+        if plant == "gray":
+            command.append("+force_gray_fault")
         with open(os.path.join(directory, "sim.log"), "w") as log:
             process = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=directory,
                                      timeout=1800)

@@ -143,6 +143,84 @@ module tb_top #(
     .read_count(dut.link2.core.read_count));
 
   // ==========================================================================
+  // Gray counts of the crossing table
+  // ==========================================================================
+  tb_gray_assert #(.NAME("link0_write"), .WIDTH(8)) gray_link0_write (
+    .source_clk(dut.link0.word_clk), .destination_clk(dut.core_clk),
+    .held(dut.link0.chan_reset), .gray(dut.link0.write_count_gray));
+  tb_gray_assert #(.NAME("link0_read"), .WIDTH(8)) gray_link0_read (
+    .source_clk(dut.core_clk), .destination_clk(dut.link0.word_clk),
+    .held(dut.link0.word_fifo_rst), .gray(dut.link0.read_count_gray));
+  tb_gray_assert #(.NAME("link1_write"), .WIDTH(8)) gray_link1_write (
+    .source_clk(dut.link1.word_clk), .destination_clk(dut.core_clk),
+    .held(dut.link1.chan_reset), .gray(dut.link1.write_count_gray));
+  tb_gray_assert #(.NAME("link1_read"), .WIDTH(8)) gray_link1_read (
+    .source_clk(dut.core_clk), .destination_clk(dut.link1.word_clk),
+    .held(dut.link1.word_fifo_rst), .gray(dut.link1.read_count_gray));
+  tb_gray_assert #(.NAME("link2_write"), .WIDTH(8)) gray_link2_write (
+    .source_clk(dut.link2.word_clk), .destination_clk(dut.core_clk),
+    .held(dut.link2.chan_reset), .gray(dut.link2.write_count_gray));
+  tb_gray_assert #(.NAME("link2_read"), .WIDTH(8)) gray_link2_read (
+    .source_clk(dut.core_clk), .destination_clk(dut.link2.word_clk),
+    .held(dut.link2.word_fifo_rst), .gray(dut.link2.read_count_gray));
+
+  for (genvar p = 0; p < 4; p++) begin : gray_pair
+    tb_gray_assert #(.NAME($sformatf("pair%0d_write", p))) write_count (
+      .source_clk(dut.core_clk), .destination_clk(dut.tx_clk), .held(1'b0),
+      .gray(dut.pair[p].feed.write_gray));
+    tb_gray_assert #(.NAME($sformatf("pair%0d_retire", p))) retire_count (
+      .source_clk(dut.tx_clk), .destination_clk(dut.core_clk), .held(1'b0),
+      .gray(dut.pair[p].feed.retire_gray));
+  end
+
+  tb_gray_assert #(.NAME("receive_slots"), .WIDTH(3)) gray_receive_slots (
+    .source_clk(dut.mgmt_rx_clk), .destination_clk(dut.core_clk),
+    .held(dut.mgmt.receive.core_rst), .gray(dut.mgmt.receive.write_slots_gray));
+  tb_gray_assert #(.NAME("receive_drops"), .WIDTH(16)) gray_receive_drops (
+    .source_clk(dut.mgmt_rx_clk), .destination_clk(dut.core_clk),
+    .held(dut.mgmt.receive.core_rst), .gray(dut.mgmt.receive.drop_gray));
+  tb_gray_assert #(.NAME("receive_read"), .WIDTH(3)) gray_receive_read (
+    .source_clk(dut.core_clk), .destination_clk(dut.mgmt_rx_clk),
+    .held(dut.mgmt.receive.rx_flush), .gray(dut.mgmt.receive.read_slots_gray));
+  tb_gray_assert #(.NAME("reply_slots"), .WIDTH(3)) gray_reply_slots (
+    .source_clk(dut.core_clk), .destination_clk(dut.tx_clk),
+    .held(dut.mgmt.transmit.tx_flush), .gray(dut.mgmt.transmit.write_slots_gray));
+  tb_gray_assert #(.NAME("reply_read"), .WIDTH(3)) gray_reply_read (
+    .source_clk(dut.tx_clk), .destination_clk(dut.core_clk),
+    .held(dut.mgmt.transmit.core_rst), .gray(dut.mgmt.transmit.read_slots_gray));
+  tb_gray_assert #(.NAME("reply_sent"), .WIDTH(16)) gray_reply_sent (
+    .source_clk(dut.tx_clk), .destination_clk(dut.core_clk),
+    .held(dut.mgmt.transmit.core_rst), .gray(dut.mgmt.transmit.sent_gray));
+
+  function automatic longint gray_steps();
+    longint total;
+    total = gray_link0_write.steps + gray_link0_read.steps + gray_link1_write.steps +
+            gray_link1_read.steps + gray_link2_write.steps + gray_link2_read.steps +
+            gray_receive_slots.steps + gray_receive_drops.steps + gray_receive_read.steps +
+            gray_reply_slots.steps + gray_reply_read.steps + gray_reply_sent.steps;
+    total += gray_pair[0].write_count.steps + gray_pair[0].retire_count.steps;
+    total += gray_pair[1].write_count.steps + gray_pair[1].retire_count.steps;
+    total += gray_pair[2].write_count.steps + gray_pair[2].retire_count.steps;
+    total += gray_pair[3].write_count.steps + gray_pair[3].retire_count.steps;
+    return total;
+  endfunction
+
+  function automatic int gray_violations();
+    int total;
+    total = gray_link0_write.violations + gray_link0_read.violations +
+            gray_link1_write.violations + gray_link1_read.violations +
+            gray_link2_write.violations + gray_link2_read.violations +
+            gray_receive_slots.violations + gray_receive_drops.violations +
+            gray_receive_read.violations + gray_reply_slots.violations +
+            gray_reply_read.violations + gray_reply_sent.violations;
+    total += gray_pair[0].write_count.violations + gray_pair[0].retire_count.violations;
+    total += gray_pair[1].write_count.violations + gray_pair[1].retire_count.violations;
+    total += gray_pair[2].write_count.violations + gray_pair[2].retire_count.violations;
+    total += gray_pair[3].write_count.violations + gray_pair[3].retire_count.violations;
+    return total;
+  endfunction
+
+  // ==========================================================================
   // Event log
   // ==========================================================================
   int     event_fd   = 0;
@@ -242,6 +320,20 @@ module tb_top #(
         1: begin force dut.link1.core.written = dut.link1.frame.write_count + 8'd3; #50000; release dut.link1.core.written; end
         default: begin force dut.link2.core.written = dut.link2.frame.write_count + 8'd3; #50000; release dut.link2.core.written; end
       endcase
+    end
+  end
+
+  logic [3:0] forced_gray;
+
+  initial begin
+    if ($test$plusargs("force_gray_fault")) begin
+      wait (core_cycle > 4000);
+      $display("TB: flipping two bits of the descriptor write count of pair 0");
+      @(posedge dut.core_clk);
+      forced_gray = dut.pair[0].feed.write_gray ^ 4'b0101;
+      force dut.pair[0].feed.write_gray = forced_gray;
+      @(posedge dut.core_clk);
+      release dut.pair[0].feed.write_gray;
     end
   end
 
@@ -478,6 +570,8 @@ module tb_top #(
             fifo_check2.checks);
     $fwrite(event_fd, "C fifo_violations %0d %0d %0d\n", fifo_check0.violations,
             fifo_check1.violations, fifo_check2.violations);
+    $fwrite(event_fd, "C gray_steps %0d\n", gray_steps());
+    $fwrite(event_fd, "C gray_violations %0d\n", gray_violations());
     $fwrite(event_fd, "C back_errors %0d %0d %0d\n", engine0.back_errors, engine1.back_errors,
             engine2.back_errors);
     $fwrite(event_fd, "C markers %0d %0d %0d\n", engine0.markers_sent, engine1.markers_sent,

@@ -23,7 +23,8 @@ verilator --lint-only -Wall --timescale 1ps/1ps "$root/tb/tx/lint.vlt" "$rtl/mdp
 fi
 
 verilator --binary --timing --timescale 1ps/1ps -O2 -Wno-fatal -Wno-lint -Wno-style \
-  --top-module tb_tx -Mdir "$build/obj_tb" $sources "$root/sim/ecp5/tx_prims.sv" \
+  +define+CDC_JITTER --top-module tb_tx -Mdir "$build/obj_tb" $sources \
+  "$root/sim/cdc/cdc_skew.sv" "$root/sim/ecp5/tx_prims.sv" \
   "$root/tb/tx/tb_tx.sv" -o tb_tx > "$build/verilator.log" 2>&1 \
   || { tail -30 "$build/verilator.log"; exit 1; }
 

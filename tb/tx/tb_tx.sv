@@ -518,6 +518,29 @@ module tb_tx;
   endtask
 
   // ==========================================================================
+  // Gray counts
+  // ==========================================================================
+  // Each crossing count may move by one bit per cycle of its own clock,
+  // resets included. Neither synchronizer of the pair has a reset.
+  logic [3:0] write_gray_last  = '0;
+  logic [3:0] retire_gray_last = '0;
+
+  function automatic void check_gray_step(string count, logic [3:0] last, logic [3:0] now);
+    if (now !== last)
+      check($countones(now ^ last) == 1, "gray_step", $sformatf("%s %b to %b", count, last, now));
+  endfunction
+
+  always @(posedge core_clk) begin
+    check_gray_step("descriptor write count", write_gray_last, dut.write_gray);
+    write_gray_last = dut.write_gray;
+  end
+
+  always @(posedge tx_clk) begin
+    check_gray_step("retire count", retire_gray_last, dut.retire_gray);
+    retire_gray_last = dut.retire_gray;
+  end
+
+  // ==========================================================================
   // Sequencing helpers
   // ==========================================================================
   task automatic core_cycles(int n);
@@ -765,7 +788,14 @@ module tb_tx;
     time     accept_time;
     begin_test("chan_reset_pointers_at_5");
     pulse_core_reset();
-    wait (!dut.packer.flush_request && dut.packer.run_state == 2'd2);
+    begin
+      int waited = 0;
+      while ((dut.packer.flush_request || dut.packer.run_state != 2'd2) && waited < 20000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      check(waited < 20000, "accepted_after_reset", "core reset");
+    end
     core_cycles(10);
     repeat ((13 - int'(dut.packer.write_count[2:0])) % 8) datagram = queue_datagram(2, 1, 21);
     wait_sent();
