@@ -177,8 +177,8 @@ module validator
   // check, cycle 5
   logic        opposite_occupied_c5;
   table_t      table_c5;
-  logic [31:0] above_price_c5, below_price_c5;
-  logic        above_occupied_c5, below_occupied_c5, at_occupied_c5;
+  logic        above_occupied_c5, at_occupied_c5;
+  logic        bad_above_c5, bad_below_c5;
   shape_t [LEVELS-1:0] shape_c5;
   logic        zero_size_c5;
   logic        gap_c5, quarantined_c5, resync_drop_c5, raise_dropped_c5;
@@ -224,6 +224,8 @@ module validator
   logic        host_accept_c6;
   logic        stream_active;
   logic [4:0]  stream_index;
+  logic [31:0] stream_occupied;
+  logic        stream_take;
   logic        stream_row_end;
   logic        stream_row_ask;
   logic        stream_done;
@@ -457,15 +459,6 @@ module validator
   // ==========================================================================
   logic [LEVELS-1:0] above_select, below_select, at_select;
 
-  // price and occupied flag of the level that a one-hot select picks
-  function automatic logic [32:0] pick(level_t [LEVELS-1:0] levels, logic [LEVELS-1:0] occupied,
-                                       logic [LEVELS-1:0] select);
-    logic [32:0] value = '0;
-    for (int j = 0; j < LEVELS; j++)
-      value |= {33{select[j]}} & {occupied[j], levels[j].price};
-    return value;
-  endfunction
-
   // level decode in cycle 2, so cycle 4 holds only the pick
   always_ff @(posedge clk)
     for (int j = 0; j < LEVELS; j++) begin
@@ -565,7 +558,7 @@ module validator
   always_ff @(posedge clk) begin
     work_top          <= '0;
     work_top_occupied <= 1'b0;
-    if (stream_active && stage_occupied[stream_index]) begin
+    if (stream_take) begin
       work_top          <= stage_read;
       work_top_occupied <= 1'b1;
     end
@@ -606,6 +599,8 @@ module validator
   table_t      table_checked;
   logic        bid_c4;
   logic [31:0] seq_ahead, dropped_ahead;
+  logic [LEVELS-1:0] price_lower, price_higher;
+  logic [LEVELS-1:0] price_behind, price_ahead;
 
   always_comb begin
     opposite_checked = hit_summary_c4 ? write_summary : summary_c4;
@@ -616,6 +611,18 @@ module validator
     seq_ahead     = op.iseq - table_checked.seq;
     dropped_ahead = op.iseq - table_checked.dropped;
   end
+
+  // The record's price is compared with every level of the work row here,
+  // one compare beside each level, so that only the neighbour selects and
+  // two flags are left for cycle 5. Behind means worse than the level on
+  // the record's side, ahead means better.
+  always_comb
+    for (int j = 0; j < LEVELS; j++) begin
+      price_lower[j]  = check_price < work_level[j].price;
+      price_higher[j] = check_price > work_level[j].price;
+      price_behind[j] = bid_c4 ? price_lower[j] : price_higher[j];
+      price_ahead[j]  = bid_c4 ? price_higher[j] : price_lower[j];
+    end
 
   always_ff @(posedge clk) begin
     opposite_occupied_c5 <= opposite_checked.occupied;
@@ -636,9 +643,11 @@ module validator
     cross_row1_c5  <= bid_c4 ? work.level[1].price >= opposite_checked.price
                              : opposite_checked.price >= work.level[1].price;
 
-    {above_occupied_c5, above_price_c5} <= pick(work_level, work_occupied, above_select_c4);
-    {below_occupied_c5, below_price_c5} <= pick(work_level, work_occupied, below_select_c4);
-    at_occupied_c5 <= |(work.occupied & at_select_c4);
+    // price order against the occupied neighbours
+    above_occupied_c5 <= |(work_occupied & above_select_c4);
+    at_occupied_c5    <= |(work_occupied & at_select_c4);
+    bad_above_c5      <= |(work_occupied & above_select_c4 & ~price_behind);
+    bad_below_c5      <= |(work_occupied & below_select_c4 & ~price_ahead);
 
     shape_c5     <= shape_c4;
     zero_size_c5 <= zero_size_c4;
@@ -651,23 +660,17 @@ module validator
   // ==========================================================================
   // Check, cycle 5: rules and decision
   // ==========================================================================
-  logic        bid;
   logic        bad_action, absent, order, crossed;
-  logic        bad_above, bad_below;
   logic [3:0]  reason;
   logic        accept, reject, drop;
 
   always_comb begin
-    bid = check_side == SIDE_BID;
-
     bad_action = check_action == ACT_TRADE;
     absent     = check_action != ACT_NEW && !at_occupied_c5;
 
-    bad_above = bid ? check_price >= above_price_c5 : check_price <= above_price_c5;
-    bad_below = bid ? check_price <= below_price_c5 : check_price >= below_price_c5;
     order     = check_action != ACT_DELETE &&
                 ((check_action == ACT_NEW && check_level != 4'd0 && !above_occupied_c5) ||
-                 (above_occupied_c5 && bad_above) || (below_occupied_c5 && bad_below));
+                 bad_above_c5 || bad_below_c5);
 
     if (check_level != 4'd0)
       crossed = work.occupied[0] && cross_row0_c5;
@@ -863,12 +866,14 @@ module validator
   // host write, so no other operation uses the work row meanwhile.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      host_accept_c6 <= 1'b0;
-      stream_active  <= 1'b0;
-      stream_index   <= 5'd0;
-      stream_row_end <= 1'b0;
-      stream_row_ask <= 1'b0;
-      stream_done    <= 1'b0;
+      host_accept_c6  <= 1'b0;
+      stream_active   <= 1'b0;
+      stream_index    <= 5'd0;
+      stream_occupied <= 32'd0;
+      stream_take     <= 1'b0;
+      stream_row_end  <= 1'b0;
+      stream_row_ask  <= 1'b0;
+      stream_done     <= 1'b0;
     end else begin
       host_accept_c6 <= kind_q[5] == OP_HOST && !host_refuse_c5;
       if (host_accept_c6) begin
@@ -879,6 +884,15 @@ module validator
         if (stream_index == 5'd31)
           stream_active <= 1'b0;
       end
+
+      // The staged flags are frozen while the host write runs, so a copy
+      // shifted one level a cycle gives the next level's flag from a
+      // register, and work_top's clear comes from one flop.
+      if (host_accept_c6)
+        stream_occupied <= stage_occupied;
+      else if (stream_active)
+        stream_occupied <= stream_occupied >> 1;
+      stream_take <= host_accept_c6 ? stage_occupied[0] : stream_active && stream_occupied[1];
 
       // A level read in cycle t is shifted in at the end of t + 1, so a row
       // is complete and written from in t + 2.
