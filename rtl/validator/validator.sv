@@ -159,6 +159,8 @@ module validator
   table_t      table_c3, table_c4;
   logic        hit_row_c2, hit_summary_c4, hit_table_c4;
   logic [LEVELS-1:0] above_select_c4, below_select_c4, at_select_c4;
+  logic [LEVELS-1:0] above_bid_c4, above_ask_c4, below_bid_c4, below_ask_c4;
+  logic        cross_row0_use_c4, cross_row1_use_c4, cross_price_use_c4;
   shape_t [LEVELS-1:0] shape_c4;
   logic        zero_size_c4;
   logic [31:0] iseq_prev_c4;
@@ -177,8 +179,9 @@ module validator
   // check, cycle 5
   logic        opposite_occupied_c5;
   table_t      table_c5;
-  logic        above_occupied_c5, at_occupied_c5;
+  logic        above_occupied_c5, below_occupied_c5;
   logic        bad_above_c5, bad_below_c5;
+  logic        bad_action_c5, absent_c5, new_gap_c5;
   shape_t [LEVELS-1:0] shape_c5;
   logic        zero_size_c5;
   logic        gap_c5, quarantined_c5, resync_drop_c5, raise_dropped_c5;
@@ -459,13 +462,15 @@ module validator
   // ==========================================================================
   logic [LEVELS-1:0] above_select, below_select, at_select;
 
-  // level decode in cycle 2, so cycle 4 holds only the pick
+  // Levels are decoded in cycle 2, so cycle 4 holds only the pick. A
+  // delete has no price, so it selects no neighbour.
   always_ff @(posedge clk)
     for (int j = 0; j < LEVELS; j++) begin
-      above_select[j] <= 5'(j) + 5'd1 == {1'b0, op.level};
+      above_select[j] <= op.action != ACT_DELETE && 5'(j) + 5'd1 == {1'b0, op.level};
       at_select[j]    <= 4'(j) == op.level;
-      below_select[j] <= op.action == ACT_NEW ? 4'(j) == op.level
-                                              : 5'(j) == {1'b0, op.level} + 5'd1;
+      below_select[j] <= op.action != ACT_DELETE &&
+                         (op.action == ACT_NEW ? 4'(j) == op.level
+                                               : 5'(j) == {1'b0, op.level} + 5'd1);
     end
 
   always_ff @(posedge clk) begin
@@ -484,6 +489,15 @@ module validator
     above_select_c4 <= above_select;
     below_select_c4 <= below_select;
     at_select_c4    <= at_select;
+    above_bid_c4    <= op.side == SIDE_BID ? above_select : '0;
+    above_ask_c4    <= op.side == SIDE_BID ? '0 : above_select;
+    below_bid_c4    <= op.side == SIDE_BID ? below_select : '0;
+    below_ask_c4    <= op.side == SIDE_BID ? '0 : below_select;
+
+    // candidate for the side's new best price
+    cross_row0_use_c4  <= op.level != 4'd0;
+    cross_row1_use_c4  <= op.level == 4'd0 && op.action == ACT_DELETE;
+    cross_price_use_c4 <= op.level == 4'd0 && op.action != ACT_DELETE;
 
     // shift shape
     for (int j = 0; j < LEVELS; j++) begin
@@ -567,27 +581,35 @@ module validator
   assign load_level    = row_out.level;
   assign load_occupied = row_out.occupied;
 
+  // The shifted level is kept as a net of its own, so that synthesis puts
+  // the block RAM output, which arrives late, into the last LUT before the
+  // work row only.
+  (* keep *) level_t [LEVELS-1:0] shift_level;
+  (* keep *) logic   [LEVELS-1:0] shift_occupied;
+
+  always_comb
+    for (int j = 0; j < LEVELS; j++)
+      case (work_move[j])
+        MOVE_NEXT: begin
+          shift_level[j]    = j == LEVELS - 1 ? work_top : work_level[j+1];
+          shift_occupied[j] = j == LEVELS - 1 ? work_top_occupied : work_occupied[j+1];
+        end
+        MOVE_PREV: begin
+          shift_level[j]    = j == 0 ? level_t'('0) : work_level[j-1];
+          shift_occupied[j] = j == 0 ? 1'b0 : work_occupied[j-1];
+        end
+        default: begin
+          shift_level[j]    = {op.price, op.size};
+          shift_occupied[j] = 1'b1;
+        end
+      endcase
+
   always_ff @(posedge clk)
     for (int j = 0; j < LEVELS; j++)
-      if (work_enable[j])
-        case (work_move[j])
-          MOVE_LOAD: begin
-            work_level[j]    <= load_level[j];
-            work_occupied[j] <= load_occupied[j];
-          end
-          MOVE_NEXT: begin
-            work_level[j]    <= j == LEVELS - 1 ? work_top : work_level[j+1];
-            work_occupied[j] <= j == LEVELS - 1 ? work_top_occupied : work_occupied[j+1];
-          end
-          MOVE_PREV: begin
-            work_level[j]    <= j == 0 ? level_t'('0) : work_level[j-1];
-            work_occupied[j] <= j == 0 ? 1'b0 : work_occupied[j-1];
-          end
-          default: begin
-            work_level[j]    <= {op.price, op.size};
-            work_occupied[j] <= 1'b1;
-          end
-        endcase
+      if (work_enable[j]) begin
+        work_level[j]    <= work_move[j] == MOVE_LOAD ? load_level[j] : shift_level[j];
+        work_occupied[j] <= work_move[j] == MOVE_LOAD ? load_occupied[j] : shift_occupied[j];
+      end
 
   assign work.level    = work_level;
   assign work.occupied = work_occupied;
@@ -599,8 +621,8 @@ module validator
   table_t      table_checked;
   logic        bid_c4;
   logic [31:0] seq_ahead, dropped_ahead;
-  logic [LEVELS-1:0] price_lower, price_higher;
-  logic [LEVELS-1:0] price_behind, price_ahead;
+  logic [LEVELS-1:0] price_lower, price_not_higher;
+  (* keep *) logic [LEVELS-1:0] above_fault, below_fault;
 
   always_comb begin
     opposite_checked = hit_summary_c4 ? write_summary : summary_c4;
@@ -613,15 +635,19 @@ module validator
   end
 
   // The record's price is compared with every level of the work row here,
-  // one compare beside each level, so that only the neighbour selects and
-  // two flags are left for cycle 5. Behind means worse than the level on
-  // the record's side, ahead means better.
+  // beside the level, so that cycle 5 is left with two registered flags.
+  // The appended low bits make the two compares of a level different
+  // cells, so each gets its own carry chain instead of sharing one chain
+  // with a 32-bit equality tree behind it.
+  //
+  // The per-level results are kept as nets so that synthesis builds one LUT
+  // per level and an OR tree behind it, not a deeper shared cone.
   always_comb
     for (int j = 0; j < LEVELS; j++) begin
-      price_lower[j]  = check_price < work_level[j].price;
-      price_higher[j] = check_price > work_level[j].price;
-      price_behind[j] = bid_c4 ? price_lower[j] : price_higher[j];
-      price_ahead[j]  = bid_c4 ? price_higher[j] : price_lower[j];
+      price_lower[j]      = {check_price, 1'b1} < {work_level[j].price, 1'b0};
+      price_not_higher[j] = {check_price, 1'b0} < {work_level[j].price, 1'b1};
+      above_fault[j]      = above_bid_c4[j] & ~price_lower[j] | above_ask_c4[j] & price_not_higher[j];
+      below_fault[j]      = below_bid_c4[j] & price_not_higher[j] | below_ask_c4[j] & ~price_lower[j];
     end
 
   always_ff @(posedge clk) begin
@@ -635,19 +661,30 @@ module validator
                         $signed(seq_ahead) <= 0;
     raise_dropped_c5 <= !table_checked.state.flag || $signed(dropped_ahead) > 0;
 
-    // crossed book against each candidate for the side's new best price
-    cross_price_c5 <= bid_c4 ? check_price >= opposite_checked.price
-                             : opposite_checked.price >= check_price;
-    cross_row0_c5  <= bid_c4 ? work.level[0].price >= opposite_checked.price
-                             : opposite_checked.price >= work.level[0].price;
-    cross_row1_c5  <= bid_c4 ? work.level[1].price >= opposite_checked.price
-                             : opposite_checked.price >= work.level[1].price;
+    // Crossed book against the candidate for the side's new best price.
+    // The ask compares take an appended bit so that they do not share a
+    // chain and an equality tree with the bid compares.
+    cross_price_c5 <= cross_price_use_c4 &&
+                      (bid_c4 ? check_price >= opposite_checked.price
+                              : {opposite_checked.price, 1'b1} >= {check_price, 1'b1});
+    cross_row0_c5  <= cross_row0_use_c4 && work.occupied[0] &&
+                      (bid_c4 ? work.level[0].price >= opposite_checked.price
+                              : {opposite_checked.price, 1'b1} >= {work.level[0].price, 1'b1});
+    cross_row1_c5  <= cross_row1_use_c4 && work.occupied[1] &&
+                      (bid_c4 ? work.level[1].price >= opposite_checked.price
+                              : {opposite_checked.price, 1'b1} >= {work.level[1].price, 1'b1});
 
-    // price order against the occupied neighbours
+    // price order against each neighbour, used only if it is occupied
     above_occupied_c5 <= |(work_occupied & above_select_c4);
-    at_occupied_c5    <= |(work_occupied & at_select_c4);
-    bad_above_c5      <= |(work_occupied & above_select_c4 & ~price_behind);
-    bad_below_c5      <= |(work_occupied & below_select_c4 & ~price_ahead);
+    below_occupied_c5 <= |(work_occupied & below_select_c4);
+    bad_above_c5      <= |above_fault;
+    bad_below_c5      <= |below_fault;
+    new_gap_c5        <= check_action == ACT_NEW && check_level != 4'd0 &&
+                         !(|(work_occupied & above_select_c4));
+
+    // rules on the action and the level itself
+    bad_action_c5     <= check_action == ACT_TRADE;
+    absent_c5         <= check_action != ACT_NEW && !(|(work_occupied & at_select_c4));
 
     shape_c5     <= shape_c4;
     zero_size_c5 <= zero_size_c4;
@@ -660,36 +697,32 @@ module validator
   // ==========================================================================
   // Check, cycle 5: rules and decision
   // ==========================================================================
-  logic        bad_action, absent, order, crossed;
+  (* keep *) logic simple_fault, neighbour_fault, crossed, fault, dropped;
+  logic        order;
   logic [3:0]  reason;
   logic        accept, reject, drop;
 
+  // Every input here is a register of cycle 4. The outcome is taken from
+  // the fault flags rather than from the reason code, and the kept nets
+  // hold synthesis to two LUTs before the outcome, not a deeper shared cone.
   always_comb begin
-    bad_action = check_action == ACT_TRADE;
-    absent     = check_action != ACT_NEW && !at_occupied_c5;
+    simple_fault    = gap_c5 || bad_action_c5 || zero_size_c5 || absent_c5;
+    neighbour_fault = (above_occupied_c5 && bad_above_c5) || (below_occupied_c5 && bad_below_c5);
+    order           = new_gap_c5 || neighbour_fault;
+    crossed         = opposite_occupied_c5 && (cross_row0_c5 || cross_row1_c5 || cross_price_c5);
+    fault           = simple_fault || neighbour_fault || new_gap_c5 || crossed;
+    dropped         = quarantined_c5 || resync_drop_c5;
 
-    order     = check_action != ACT_DELETE &&
-                ((check_action == ACT_NEW && check_level != 4'd0 && !above_occupied_c5) ||
-                 bad_above_c5 || bad_below_c5);
+    reason = gap_c5        ? REASON_SEQ_GAP :
+             bad_action_c5 ? REASON_ACTION :
+             zero_size_c5  ? REASON_ZERO_SIZE :
+             absent_c5     ? REASON_ABSENT :
+             order         ? REASON_ORDER :
+             crossed       ? REASON_CROSSED : REASON_NONE;
 
-    if (check_level != 4'd0)
-      crossed = work.occupied[0] && cross_row0_c5;
-    else if (check_action == ACT_DELETE)
-      crossed = work.occupied[1] && cross_row1_c5;
-    else
-      crossed = cross_price_c5;
-    crossed = crossed && opposite_occupied_c5;
-
-    reason = gap_c5       ? REASON_SEQ_GAP :
-             bad_action   ? REASON_ACTION :
-             zero_size_c5 ? REASON_ZERO_SIZE :
-             absent       ? REASON_ABSENT :
-             order        ? REASON_ORDER :
-             crossed      ? REASON_CROSSED : REASON_NONE;
-
-    drop   = kind_q[5] == OP_RECORD && (quarantined_c5 || resync_drop_c5);
-    reject = kind_q[5] == OP_RECORD && !drop && reason != REASON_NONE;
-    accept = kind_q[5] == OP_RECORD && !drop && reason == REASON_NONE;
+    drop   = kind_q[5] == OP_RECORD && dropped;
+    reject = kind_q[5] == OP_RECORD && !dropped && fault;
+    accept = kind_q[5] == OP_RECORD && !dropped && !fault;
   end
 
   // Only the outcome is decided in cycle 5. The event, the table update, the

@@ -49,8 +49,10 @@ clean:
 # ============================================================================
 # Planted faults, each of which the unit test must catch
 # ============================================================================
+MUTANT_JOBS ?= 3
+
 mutants:
 	mkdir -p $(BUILD)/mutants
 	grep -v '^#' mutants.txt | tr '\n' '\0' | \
-	  xargs -0 -P 4 -I{} ./run_mutant.sh $(BUILD)/mutants '{}' | sort | tee $(BUILD)/mutants/summary.txt
+	  xargs -0 -P $(MUTANT_JOBS) -I{} ./run_mutant.sh $(BUILD)/mutants '{}' | sort | tee $(BUILD)/mutants/summary.txt
 	! grep -qE '^(MISSED|NOT APPLIED|NOT BUILT)' $(BUILD)/mutants/summary.txt
