@@ -11,12 +11,12 @@ EBR_BB         := flow/ebr_blackbox.sv
 CELLS_SIM      := $(shell yosys-config --datdir)/ecp5/cells_sim.v
 PNR_OPTIONS    := $(DEVICE) --placer static
 SLANG_OPTIONS  ?=
-NETLIST_SMOKE  ?= $(MAKE) -C tb/netlist smoke IMAGE=full BUILD=$(abspath $(BUILD))/netlist
-FOUR_STATE     ?= $(MAKE) -C tb/netlist four-state BUILD=$(abspath $(BUILD))/netlist
 SUBMAKE        := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: pnr-full-signoff flow-synth-validator flow-synth-pass flow-synth-full \
-        flow-netlist-full flow-check-tree
+        flow-netlist-full flow-check-tree flow-release-long flow-release-coverage \
+        flow-release-smoke flow-release-four-state flow-release-summary \
+        $(foreach seed,$(SEEDS),flow-release-seed$(seed))
 
 # ============================================================================
 # Synthesis
@@ -90,13 +90,16 @@ flow-pnr-$(1)-seed$(2): $$(PNR_SYNTH_$(1))
 	  $$(if $$(filter-out validator,$(1)),--textcfg $$(FLOW_DIR)/$(1)/seed$(2)/mdp.config)
 
 flow-report-$(1)-seed$(2): flow-pnr-$(1)-seed$(2)
-	$$(PYTHON) scripts/placement_png.py $$(FLOW_DIR)/$(1)/seed$(2)/placement.tsv \
-	  $$(FLOW_DIR)/$(1)/seed$(2)/placement.png
-	$$(PYTHON) scripts/timing_report.py run $$(REPORT_FLAGS_$(1)) --name $(1)-seed$(2) \
-	  --out $$(FLOW_DIR)/$(1)/seed$(2)/timing.rst $$(FLOW_DIR)/$(1)/seed$(2)
+	$$(call pnr_report,$(1),$(2))
 
 .PHONY: flow-pnr-$(1)-seed$(2) flow-report-$(1)-seed$(2)
 endef
+
+# run name, seed
+pnr_report = $(PYTHON) scripts/placement_png.py $(FLOW_DIR)/$(1)/seed$(2)/placement.tsv \
+	  $(FLOW_DIR)/$(1)/seed$(2)/placement.png && \
+	$(PYTHON) scripts/timing_report.py run $(REPORT_FLAGS_$(1)) --name $(1)-seed$(2) \
+	  --out $(FLOW_DIR)/$(1)/seed$(2)/timing.rst $(FLOW_DIR)/$(1)/seed$(2)
 
 $(foreach run,validator pass full,$(foreach seed,$(SEEDS),$(eval $(call pnr_seed,$(run),$(seed)))))
 $(eval $(call pnr_seed,full-trial,$(COMMITTED_SEED)))
@@ -145,8 +148,80 @@ pnr-full-signoff: flow-synth-full
 # Release
 # ============================================================================
 # A release is built from a clean checkout, so that every figure belongs to
-# one commit. Both hooks are commands of the verification testbenches, and
-# an empty hook fails because a check that cannot run is never a pass.
+# one commit. The four seeds, the long runs, coverage, the netlist smoke test
+# and the four-state run are independent and run side by side. A seed that
+# fails timing does not stop the release stages, because the sign-off rule
+# decides on the set. The summary then gathers every figure and fails on any
+# that is missing or out of bounds.
+
+RELEASE_DIR   := $(FLOW_DIR)/release
+RELEASE_BUILD := $(abspath $(RELEASE_DIR))
+RELEASE_JOBS  ?= 4
+RELEASE_SLOTS := 8
+HIERARCHY_BASELINE ?=
+
+NETLIST_SMOKE ?= $(MAKE) -C tb/netlist smoke IMAGE=full BUILD=$(RELEASE_BUILD)/netlist JOBS=$(RELEASE_JOBS)
+FOUR_STATE    ?= $(MAKE) -C tb/netlist four-state BUILD=$(RELEASE_BUILD)/netlist
+TB_MAKE       := $(MAKE) --no-print-directory
+
+# stage inputs
+TB_INPUTS      := $(RTL_ALL) $(SIM_PRIMS) $(sort $(wildcard tb/top/*.sv tb/top/*.py mdp/*.py)) \
+                  tb/top/Makefile templates/mdp_templates.xml $(sort $(wildcard tests/cases/*/case.json)) \
+                  scripts/release_summary.py scripts/timing_report.py
+NETLIST_INPUTS := $(sort $(wildcard tb/netlist/*)) $(CELLS_SIM)
+
+# Each stage starts from an empty folder, because the testbench makefiles
+# decide by date and a stage runs only when the content of its inputs has
+# changed.
+flow-release-long:
+	$(STAGE) $(RELEASE_DIR)/long.stamp $(TB_INPUTS) -- $(SHELL) -c \
+	  'rm -rf $(RELEASE_BUILD)/long && $(TB_MAKE) -C tb/top long BUILD=$(RELEASE_BUILD)/long \
+	  JOBS=$(RELEASE_JOBS) RUN_JOBS=$(RELEASE_JOBS)'
+
+flow-release-coverage:
+	$(STAGE) $(RELEASE_DIR)/coverage.stamp $(TB_INPUTS) -- $(SHELL) -c \
+	  'rm -rf $(RELEASE_BUILD)/coverage && $(TB_MAKE) -C tb/top coverage BUILD=$(RELEASE_BUILD)/coverage \
+	  JOBS=$(RELEASE_JOBS) RUN_JOBS=$(RELEASE_JOBS)'
+
+flow-release-smoke: flow-netlist-full
+	@test -n "$(NETLIST_SMOKE)" || { echo "release: NETLIST_SMOKE is not set, so the netlist smoke test cannot run"; exit 1; }
+	$(STAGE) $(RELEASE_DIR)/smoke.stamp $(FLOW_DIR)/full/mdp_top_netlist.v $(TB_INPUTS) $(NETLIST_INPUTS) -- \
+	  $(SHELL) -c 'set -o pipefail; rm -rf $(RELEASE_BUILD)/netlist/smoke && \
+	  NETLIST=$(abspath $(FLOW_DIR)/full/mdp_top_netlist.v) CELLS_SIM=$(CELLS_SIM) $(NETLIST_SMOKE) \
+	  2>&1 | tee $(RELEASE_DIR)/smoke.log'
+
+flow-release-four-state:
+	@test -n "$(FOUR_STATE)" || { echo "release: FOUR_STATE is not set, so the Icarus four-state run cannot run"; exit 1; }
+	mkdir -p $(RELEASE_DIR)
+	$(STAGE) $(RELEASE_DIR)/four_state.stamp $(RTL_ALL) $(SIM_PRIMS) $(NETLIST_INPUTS) -- \
+	  $(SHELL) -c 'set -o pipefail; $(FOUR_STATE) 2>&1 | tee $(RELEASE_DIR)/four_state.log'
+
+$(foreach seed,$(SEEDS),$(eval flow-release-seed$(seed): flow-pnr-full-seed$(seed) ; \
+  -$$(call pnr_report,full,$(seed))))
+
+RELEASE_STAGES := $(foreach seed,$(SEEDS),flow-release-seed$(seed)) flow-release-long \
+                  flow-release-coverage flow-release-smoke flow-release-four-state
+
+flow-release-summary:
+	mkdir -p $(RELEASE_DIR)
+	status=0; \
+	$(call seed_summary,full) || status=1; \
+	$(call crossing_check,full) || status=1; \
+	$(STAGE) $(FLOW_DIR)/full/pack.stamp $(FLOW_DIR)/full/seed$(COMMITTED_SEED)/mdp.config -- \
+	  ecppack --compress $(FLOW_DIR)/full/seed$(COMMITTED_SEED)/mdp.config $(FLOW_DIR)/full/mdp_top.bit || status=1; \
+	$(PYTHON) scripts/hierarchy_report.py $(FLOW_DIR)/full/seed$(COMMITTED_SEED)/placement.tsv \
+	  --source "seed $(COMMITTED_SEED) of the routed full image" \
+	  --out $(RELEASE_DIR)/hierarchy.rst --tsv $(RELEASE_DIR)/hierarchy.tsv \
+	  $(if $(HIERARCHY_BASELINE),--baseline $(HIERARCHY_BASELINE)) || status=1; \
+	$(PYTHON) scripts/release_summary.py summary --lpf $(LPF) --committed $(COMMITTED_SEED) \
+	  --seeds $(foreach seed,$(SEEDS),$(FLOW_DIR)/full/seed$(seed)) \
+	  --crossings $(FLOW_DIR)/full/crossings.rst --hierarchy $(RELEASE_DIR)/hierarchy.rst \
+	  --long $(RELEASE_DIR)/long/runs/summary.json --coverage $(RELEASE_DIR)/coverage/runs_cov/coverage.txt \
+	  --smoke $(RELEASE_DIR)/netlist/smoke/runs/summary.json --four-state $(RELEASE_DIR)/four_state.log \
+	  --bitstream $(FLOW_DIR)/full/mdp_top.bit --out $(RELEASE_DIR)/summary.rst > /dev/null || status=1; \
+	test $$status = 0 && echo "release: every check passed, summary in $(RELEASE_DIR)/summary.rst" || \
+	  echo "release: FAILED, the reasons are listed in $(RELEASE_DIR)/summary.rst"; \
+	exit $$status
 
 flow-check-tree:
 	@test -z "$(SLANG_OPTIONS)" || { echo "release: SLANG_OPTIONS must be empty"; exit 1; }
@@ -154,14 +229,7 @@ flow-check-tree:
 	  { echo "release: the work tree differs from its commit"; git status --short; exit 1; }
 
 release: flow-check-tree
-	$(SUBMAKE) pnr-full-signoff
-	$(SUBMAKE) flow-netlist-full
-	@test -n "$(NETLIST_SMOKE)" || { echo "release: NETLIST_SMOKE is not set, so the netlist smoke test cannot run"; exit 1; }
-	NETLIST=$(abspath $(FLOW_DIR)/full/mdp_top_netlist.v) CELLS_SIM=$(CELLS_SIM) $(NETLIST_SMOKE)
-	@test -n "$(FOUR_STATE)" || { echo "release: FOUR_STATE is not set, so the Icarus four-state run cannot run"; exit 1; }
-	$(FOUR_STATE)
-	mkdir -p $(FLOW_DIR)/release
-	{ echo "commit $$(git rev-parse HEAD)"; \
-	  echo "bitstream $(FLOW_DIR)/full/mdp_top.bit"; \
-	  cat $(FLOW_DIR)/full/seeds.rst $(FLOW_DIR)/full/crossings.rst; } > $(FLOW_DIR)/release/summary.txt
-	@echo "release: passed, summary in $(FLOW_DIR)/release/summary.txt"
+	+status=0; \
+	$(SUBMAKE) -k -j$(RELEASE_SLOTS) $(RELEASE_STAGES) || status=1; \
+	$(SUBMAKE) flow-release-summary || status=1; \
+	exit $$status

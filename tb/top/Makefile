@@ -7,6 +7,7 @@ BUILD     ?= $(ROOT)/build/tb_top
 PYTHON    ?= python3
 JOBS      ?= 8
 THREADS   ?= 1
+RUN_JOBS  ?= $(JOBS)
 
 RTL_PKG   := $(ROOT)/rtl/mdp_pkg.sv $(sort $(wildcard $(ROOT)/rtl/*/*_pkg.sv))
 RTL_ALL   := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard $(ROOT)/rtl/*.sv $(ROOT)/rtl/*/*.sv)))
@@ -64,20 +65,33 @@ test: build
 	$(PYTHON) run_cases.py --build $(BUILD) --set short --cases $(CASES)
 
 # The long cases are generated into the build folder at each run and are
-# not committed.
+# not committed. The figures are checked again and written out even when a
+# run fails, and an old run summary is removed first so that it is never
+# read as the result of this run.
 LONG_RECORDS  ?= 20000
 LONG_MESSAGES ?= 2500
+COVERAGE_MIN  ?= 90
 
 long: build
 	mkdir -p $(BUILD)/cases_long
+	rm -f $(BUILD)/runs/summary.json $(BUILD)/long.rst
 	cd $(ROOT) && $(PYTHON) -m mdp.stimulus --out $(BUILD)/cases_long --long $(LONG_RECORDS) --case random_long
 	$(PYTHON) long_cases.py --out $(BUILD)/cases_long --messages $(LONG_MESSAGES)
-	$(PYTHON) run_cases.py --build $(BUILD) --set long --cases $(BUILD)/cases_long
+	status=0; \
+	$(PYTHON) run_cases.py --build $(BUILD) --set long --jobs $(RUN_JOBS) --cases $(BUILD)/cases_long || status=1; \
+	$(PYTHON) $(ROOT)/scripts/release_summary.py long --runs $(BUILD)/runs/summary.json \
+	  --out $(BUILD)/long.rst || status=1; \
+	exit $$status
 
 coverage:
 	-$(MAKE) $(BUILD)/cov_pass/Vtb_top
 	-$(MAKE) $(BUILD)/cov_full/Vtb_top
-	$(PYTHON) run_cases.py --build $(BUILD) --set short --coverage --cases $(CASES)
+	rm -f $(BUILD)/runs_cov/summary.json $(BUILD)/runs_cov/coverage.txt $(BUILD)/coverage.rst
+	status=0; \
+	$(PYTHON) run_cases.py --build $(BUILD) --set short --coverage --jobs $(RUN_JOBS) --cases $(CASES) || status=1; \
+	$(PYTHON) $(ROOT)/scripts/release_summary.py coverage --report $(BUILD)/runs_cov/coverage.txt \
+	  --runs $(BUILD)/runs_cov/summary.json --minimum $(COVERAGE_MIN) --out $(BUILD)/coverage.rst || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

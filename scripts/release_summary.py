@@ -1,0 +1,449 @@
+#!/usr/bin/env python3
+# ============================================================================
+# release_summary.py : release figures, checks and summary
+# ============================================================================
+"""Usage:
+  release_summary.py long --runs SUMMARY_JSON [--out FILE]
+  release_summary.py coverage --report COVERAGE_TXT [--runs SUMMARY_JSON] [--minimum PERCENT] [--out FILE]
+  release_summary.py summary --lpf FILE --committed SEED --seeds RUN_DIR... --crossings FILE
+      --hierarchy FILE --long SUMMARY_JSON --coverage COVERAGE_TXT --smoke SUMMARY_JSON
+      --four-state LOG --bitstream FILE --out FILE
+
+Every command fails when a figure it needs is missing or unparsed, or when a
+figure misses its bound. The summary is written whole in either case, with
+each missing or failing section named at its top.
+"""
+
+import argparse
+import json
+import pathlib
+import re
+import subprocess
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import timing_report  # noqa: E402
+from timing_report import table  # noqa: E402
+
+# ============================================================================
+# Bounds
+# ============================================================================
+CHANNELS = 3
+FEED_RATE = 4.0e6               # updates a second per channel
+LINK_RATE = 9.375e6             # records a second on a full link
+LATENCY_NS = 1000.0             # closing record to first bit, idle port
+SKEW_NS = 16.0                  # A/B start skew
+COVERAGE_PERCENT = 90.0
+
+# The testbench measures a rate over the n - 1 intervals between its first
+# and last event, and its own rate checks allow 0.1 % for that window. The
+# same tolerance is used here, so that both agree on every run.
+RATE_WINDOW = 0.999
+
+LONG_RUNS = ("long_random", "long_rate", "long_pass_rate", "long_link_burst")
+FOUR_STATE_RUNS = ("four_state_pass", "four_state_full")
+
+
+class SummaryError(Exception):
+    pass
+
+
+def read_text(path, what):
+    path = pathlib.Path(path)
+    if not path.is_file():
+        raise SummaryError(f"{what} {path} is missing")
+    text = path.read_text()
+    if not text.strip():
+        raise SummaryError(f"{what} {path} is empty")
+    return text
+
+
+def read_runs(path, what):
+    try:
+        runs = json.loads(read_text(path, what))
+    except json.JSONDecodeError as error:
+        raise SummaryError(f"{what} {path} is not JSON: {error}")
+    if not isinstance(runs, list) or not all(isinstance(run, dict) and "name" in run for run in runs):
+        raise SummaryError(f"{what} {path} is not a list of runs")
+    return {run["name"]: run for run in runs}
+
+
+def metric(run, key, unit=""):
+    """A figure of one run as a float. Rates carry an M suffix."""
+    value = run.get("metrics", {}).get(key)
+    if value is None:
+        raise SummaryError(f"{run['name']} has no {key} figure")
+    text = str(value)
+    if unit and text.endswith(unit):
+        text = text[:-len(unit)]
+    try:
+        return float(text)
+    except ValueError:
+        raise SummaryError(f"{run['name']}: {key} figure {value!r} is not a number")
+
+
+# ============================================================================
+# Long runs
+# ============================================================================
+def long_figures(path):
+    """Rates, latency and skew of the full-length runs, and every miss."""
+    runs = read_runs(path, "long-run summary")
+    misses = []
+    for name in LONG_RUNS:
+        if name not in runs:
+            raise SummaryError(f"long run {name} has no result in {path}")
+        if not runs[name]["passed"]:
+            failures = runs[name].get("failures") or ["no failure given"]
+            misses.append(f"{name} failed: {failures[0]}")
+
+    # runs
+    run_rows = []
+    worst_latency = None
+    for name in LONG_RUNS:
+        run = runs[name]
+        samples = int(metric(run, "latency_samples"))
+        skew = metric(run, "skew_ns")
+        latency = "-"
+        if samples:
+            value = metric(run, "latency_ns")
+            latency = f"{value:.1f}"
+            worst_latency = value if worst_latency is None else max(worst_latency, value)
+            if value > LATENCY_NS:
+                misses.append(f"{name}: latency {value:.1f} ns above {LATENCY_NS:.0f} ns")
+        if skew > SKEW_NS:
+            misses.append(f"{name}: A/B skew {skew:.1f} ns above {SKEW_NS:.0f} ns")
+        run_rows.append((name, "pass" if run["passed"] else "FAIL", f"{metric(run, 'sim_us'):.1f}",
+                         f"{metric(run, 'wall_s'):.0f}", latency, samples, f"{skew:.1f}"))
+    if int(metric(runs["long_random"], "latency_samples")) == 0:
+        misses.append("long_random measured no latency on an idle port")
+
+    # rates
+    rate_rows = []
+    rate = runs["long_rate"]
+    burst = runs["long_link_burst"]
+    for channel in range(CHANNELS):
+        offered = metric(rate, f"offered_{channel}", "M") * 1e6
+        carried = metric(rate, f"carried_{channel}", "M") * 1e6
+        updates = metric(rate, f"updates_{channel}", "M") * 1e6
+        link = metric(burst, f"carried_{channel}", "M") * 1e6
+        window = metric(burst, f"burst_{channel}", "M") * 1e6
+        if offered < RATE_WINDOW * FEED_RATE:
+            misses.append(f"channel {channel}: offered {offered / 1e6:.3f} M/s, below 4 M/s")
+        if carried < RATE_WINDOW * offered:
+            misses.append(f"channel {channel}: carried {carried / 1e6:.3f} M/s of {offered / 1e6:.3f} M/s")
+        if updates < RATE_WINDOW * FEED_RATE:
+            misses.append(f"channel {channel}: feed carries {updates / 1e6:.3f} M updates/s, below 4 M/s")
+        if link < RATE_WINDOW * LINK_RATE:
+            misses.append(f"channel {channel}: full link carried {link / 1e6:.3f} M/s, below 9.375 M/s")
+        rate_rows.append((channel, f"{offered / 1e6:.3f}", f"{carried / 1e6:.3f}", f"{updates / 1e6:.3f}",
+                          f"{link / 1e6:.3f}", f"{window / 1e6:.3f}"))
+    wait = metric(rate, "wait_ns")
+    if wait > 2 * LATENCY_NS:
+        misses.append(f"long_rate: a datagram waited {wait:.1f} ns behind its closing record")
+
+    text = ["The full-length runs of the top-level testbench gave the figures below.", ""]
+    text += table(("Run", "Result", "Simulated us", "Wall s", "Worst latency ns", "Samples",
+                   "A/B skew ns"), run_rows) + [""]
+    text += ["The rates of each channel are below, in millions a second. The rate run",
+             "offers 4 M records a second in eight-record messages, and the burst run",
+             "sends 64-record messages with no gap, so that the link credit sets its rate.",
+             "Best 128 is the fastest stretch of 128 records of the burst run.", ""]
+    text += table(("Channel", "Offered", "Carried", "Feed updates", "Link burst", "Best 128"),
+                  rate_rows) + [""]
+    text += [f"The worst latency over the long runs is {worst_latency:.1f} ns (bound 1,000 ns), "
+             f"and the longest wait of a datagram in the rate run is {wait:.1f} ns.", ""]
+    return text, misses
+
+
+# ============================================================================
+# Coverage
+# ============================================================================
+COVERAGE_FILE = re.compile(r"^(?P<path>\S+)\s+(?P<hit>\d+) /\s+(?P<total>\d+)\s+(?P<percent>[0-9.]+) %$")
+COVERAGE_TOTAL = re.compile(r"^total (?P<hit>\d+) / (?P<total>\d+) lines, (?P<percent>[0-9.]+) %$")
+
+
+def coverage_figures(path, minimum, runs_path=None):
+    misses = []
+    report = read_text(path, "coverage report")
+    if runs_path is not None:
+        for name, run in sorted(read_runs(runs_path, "coverage run summary").items()):
+            if not run["passed"]:
+                misses.append(f"coverage run {name} failed: {(run.get('failures') or ['-'])[0]}")
+    folders = {}
+    total = None
+    for number, line in enumerate(report.splitlines(), 1):
+        match = COVERAGE_FILE.match(line)
+        if match:
+            folder = str(pathlib.PurePath(match["path"]).parent)
+            hit, lines = folders.get(folder, (0, 0))
+            folders[folder] = (hit + int(match["hit"]), lines + int(match["total"]))
+            continue
+        match = COVERAGE_TOTAL.match(line)
+        if match and total is None:
+            total = (int(match["hit"]), int(match["total"]))
+            continue
+        raise SummaryError(f"{path}:{number}: unparsed line: {line!r}")
+    if total is None or total[1] == 0:
+        raise SummaryError(f"{path} has no total line")
+    if sum(hit for hit, lines in folders.values()) != total[0] or \
+            sum(lines for hit, lines in folders.values()) != total[1]:
+        raise SummaryError(f"{path}: the file lines do not add up to the total")
+    percent = 100.0 * total[0] / total[1]
+    if percent < minimum:
+        misses.append(f"line coverage {percent:.1f} % is below {minimum:g} %")
+    rows = [(folder, f"{hit:,}", f"{lines:,}", f"{100.0 * hit / lines:.1f} %")
+            for folder, (hit, lines) in sorted(folders.items())]
+    rows.append(("total", f"{total[0]:,}", f"{total[1]:,}", f"{percent:.1f} %"))
+    text = [f"The short set of the top-level testbench, run on both images with line",
+            f"coverage, hits the RTL lines below (bound {minimum:g} %).", ""]
+    text += table(("Folder", "Lines hit", "Lines", "Coverage"), rows) + [""]
+    return text, misses, percent
+
+
+# ============================================================================
+# Summary sections
+# ============================================================================
+def section_commit():
+    try:
+        commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True)
+        status = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True, check=True)
+    except (OSError, subprocess.CalledProcessError) as error:
+        raise SummaryError(f"git gave no commit: {error}")
+    text = [f"The release was built from commit {commit.stdout.strip()}."]
+    misses = []
+    if status.stdout.strip():
+        misses.append("the work tree differs from its commit")
+        text += ["The work tree differs from that commit, so the figures belong to no commit."]
+    return text + [""], misses
+
+
+def section_timing(options):
+    arguments = ["summary", *options.seeds, "--out", "-", "--scope", "image", "--lpf", options.lpf,
+                 "--committed", str(options.committed)]
+    report_options = timing_report.parse(arguments)
+    results = {}
+    misses = []
+    for run_dir in options.seeds:
+        match = re.search(r"seed(\d+)$", run_dir.rstrip("/"))
+        if not match:
+            raise SummaryError(f"{run_dir} is not a seed directory")
+        try:
+            results[int(match[1])] = timing_report.analyse(run_dir, report_options)
+        except timing_report.ReportError as error:
+            misses.append(f"seed {match[1]} has no timing result: {error}")
+    if options.committed not in results:
+        misses.append(f"the committed seed {options.committed} has no result")
+    if not results:
+        raise SummaryError("no seed has a timing result")
+
+    seeds = sorted(results)
+    clocks = sorted({clock[0] for result in results.values() for clock in result["clocks"]})
+    rows = []
+    for net in clocks:
+        row = [net]
+        targets = {clock[1] for result in results.values() for clock in result["clocks"] if clock[0] == net}
+        row.append("/".join(f"{target:.2f}" for target in sorted(targets)))
+        for seed in seeds:
+            figures = next((clock for clock in results[seed]["clocks"] if clock[0] == net), None)
+            if figures is None:
+                misses.append(f"seed {seed} has no Fmax for {net}")
+                row.append("missing")
+            else:
+                row.append(f"{figures[2]:.2f} / {figures[3]:+.3f}")
+        rows.append(row)
+    header = ["Clock", "Target MHz"] + [f"Seed {seed} MHz / ns" for seed in seeds]
+    text = [f"Each clock was timed by nextpnr-ecp5 after routing on every seed. Each cell",
+            "gives Fmax in MHz and slack in ns.", ""]
+    text += table(header, rows) + [""]
+
+    rows = []
+    for seed in seeds:
+        result = results[seed]
+        causes = "; ".join(result["problems"] + result["timing_failures"]) or "-"
+        rows.append((seed, "pass" if result["passed"] else "FAIL", result["log"]["hold_count"],
+                     result["seconds"], causes))
+    text += ["The result of each seed is below.", ""]
+    text += table(("Seed", "Result", "Hold viol.", "Seconds", "Cause"), rows) + [""]
+    passed = {seed for seed in seeds if results[seed]["passed"]}
+    verdict = options.committed in passed and len(passed - {options.committed}) >= 1
+    if not verdict:
+        misses.append("the seed set does not meet the sign-off rule (the committed seed and one other)")
+    text += [f"The committed seed {options.committed} "
+             f"{'passed' if options.committed in passed else 'failed'}, and "
+             f"{len(passed - {options.committed})} of the other {len(seeds) - 1} seeds passed, so the "
+             f"set {'meets' if verdict else 'does not meet'} the sign-off rule.", ""]
+
+    worst = max(seeds, key=lambda seed: results[seed]["log"]["hold_count"])
+    count = results[worst]["log"]["hold_count"]
+    if count:
+        text += [f"Hold. The worst seed is {worst} with {count} hold violations.", ""]
+    else:
+        text += ["Hold. No seed has a hold violation. nextpnr-ecp5 prints no hold slack, so",
+                 "the hold margin is not reported, and paths between unrelated clocks are not",
+                 "checked for hold.", ""]
+
+    committed = results.get(options.committed)
+    if committed is not None:
+        utilisation = committed["report"]["utilization"]
+        rows = []
+        for label, key, estimate in timing_report.RESOURCES:
+            used = utilisation[key]["used"]
+            available = utilisation[key]["available"]
+            rows.append((label, f"{used:,}", f"{available:,}", f"{100.0 * used / available:.1f} %", estimate))
+        text += [f"Device use on the committed seed is compared below with the estimate of the",
+                 "requirements for the complete image.", ""]
+        text += table(("Resource", "Used", "Available", "Use", "Estimate"), rows) + [""]
+    return text, misses
+
+
+def embedded(path, what, verdict=None):
+    """A report of another script, without its own title."""
+    lines = read_text(path, what).rstrip().splitlines()
+    if len(lines) > 1 and set(lines[1].strip()) == {"-"}:
+        lines = lines[2:]
+    while lines and not lines[0].strip():
+        lines.pop(0)
+    misses = []
+    if verdict is not None and verdict not in lines:
+        misses.append(f"{what} does not end with '{verdict}'")
+    return lines + [""], misses
+
+
+def section_smoke(path):
+    runs = read_runs(path, "netlist smoke summary")
+    if not runs:
+        raise SummaryError(f"netlist smoke summary {path} lists no run")
+    misses = []
+    rows = []
+    for name, run in sorted(runs.items()):
+        if not run["passed"]:
+            misses.append(f"netlist smoke run {name} failed: {(run.get('failures') or ['-'])[0]}")
+        rows.append((name, "pass" if run["passed"] else "FAIL", f"{metric(run, 'sim_us'):.1f}",
+                     f"{metric(run, 'latency_ns'):.1f}", f"{metric(run, 'skew_ns'):.1f}"))
+    text = ["The gate netlist of the full image ran the smoke case below.", ""]
+    text += table(("Run", "Result", "Simulated us", "Worst latency ns", "A/B skew ns"), rows) + [""]
+    return text, misses
+
+
+FOUR_STATE_LINE = re.compile(r"^(?P<result>PASS|FAIL) (?P<name>four_state_\w+)\s+wall_s=(?P<wall>[0-9.]+)$")
+
+
+def section_four_state(path):
+    results = {}
+    current = None
+    for line in read_text(path, "four-state log").splitlines():
+        match = FOUR_STATE_LINE.match(line)
+        if match:
+            current = match["name"]
+            results[current] = [match["result"], float(match["wall"]), "-"]
+        elif current is not None and "monitors armed" in line:
+            results[current][2] = line.strip().removeprefix("- FOUR-STATE: ")
+    misses = []
+    rows = []
+    for name in FOUR_STATE_RUNS:
+        if name not in results:
+            raise SummaryError(f"four-state log {path} has no result for {name}")
+        result, wall, detail = results[name]
+        if result != "PASS":
+            misses.append(f"{name} failed")
+        if detail == "-":
+            misses.append(f"{name} gave no monitor count")
+        rows.append((name, "pass" if result == "PASS" else "FAIL", f"{wall:.0f}", detail))
+    text = ["Both images ran in Icarus from power-on through reset release.", ""]
+    text += table(("Run", "Result", "Wall s", "Monitors"), rows) + [""]
+    return text, misses
+
+
+def section_pack(path):
+    path = pathlib.Path(path)
+    if not path.is_file() or path.stat().st_size == 0:
+        raise SummaryError(f"bitstream {path} is missing or empty")
+    return [f"ecppack packed the committed seed into {path.name}, {path.stat().st_size:,} bytes.", ""], []
+
+
+def summary(options):
+    sections = [
+        ("Commit", section_commit),
+        ("Timing and Device Use", lambda: section_timing(options)),
+        ("Clock-Domain Crossings", lambda: embedded(options.crossings, "crossing report",
+                                                    "Every crossing was found and is within its bound.")),
+        ("Use per Hierarchy", lambda: embedded(options.hierarchy, "hierarchy report")),
+        ("Rates, Latency and A/B Skew", lambda: long_figures(options.long)),
+        ("Line Coverage", lambda: coverage_figures(options.coverage, COVERAGE_PERCENT,
+                                                   pathlib.Path(options.coverage).with_name("summary.json"))[:2]),
+        ("Netlist Smoke Test", lambda: section_smoke(options.smoke)),
+        ("Four-State Run", lambda: section_four_state(options.four_state)),
+        ("Bitstream", lambda: section_pack(options.bitstream)),
+    ]
+    body = []
+    misses = []
+    for number, (title, build) in enumerate(sections, 2):
+        heading = f"{number}. {title}"
+        body += [heading, "=" * len(heading), ""]
+        try:
+            text, found = build()
+        except SummaryError as error:
+            text, found = [f"MISSING. {error}.", ""], [f"{title}: {error}"]
+        body += text
+        misses += [f"{title}: {line}" if not line.startswith(title) else line for line in found]
+
+    title = "Release Summary"
+    out = ["=" * len(title), title, "=" * len(title), "", "1. Verdict", "==========", ""]
+    if misses:
+        out += ["The release failed for the reasons below.", ""] + [f"- {line}" for line in misses] + [""]
+    else:
+        out += ["Every check of the release passed.", ""]
+    return out + body, misses
+
+
+# ============================================================================
+# Main
+# ============================================================================
+def parse(argv):
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    commands = parser.add_subparsers(dest="command", required=True)
+    long_command = commands.add_parser("long")
+    long_command.add_argument("--runs", required=True)
+    long_command.add_argument("--out")
+    coverage_command = commands.add_parser("coverage")
+    coverage_command.add_argument("--report", required=True)
+    coverage_command.add_argument("--runs")
+    coverage_command.add_argument("--minimum", type=float, default=COVERAGE_PERCENT)
+    coverage_command.add_argument("--out")
+    summary_command = commands.add_parser("summary")
+    for name in ("--lpf", "--crossings", "--hierarchy", "--long", "--coverage", "--smoke",
+                 "--four-state", "--bitstream", "--out"):
+        summary_command.add_argument(name, required=True)
+    summary_command.add_argument("--committed", type=int, required=True)
+    summary_command.add_argument("--seeds", nargs="+", required=True)
+    return parser.parse_args(argv)
+
+
+def emit(text, out):
+    if out:
+        pathlib.Path(out).write_text("\n".join(text) + "\n")
+    print("\n".join(text))
+
+
+def main(argv):
+    options = parse(argv)
+    try:
+        if options.command == "long":
+            text, misses = long_figures(options.runs)
+        elif options.command == "coverage":
+            text, misses, percent = coverage_figures(options.report, options.minimum, options.runs)
+        else:
+            text, misses = summary(options)
+    except SummaryError as error:
+        print(f"release_summary: {error}", file=sys.stderr)
+        if getattr(options, "out", None):
+            pathlib.Path(options.out).write_text(f"No result: {error}\n")
+        return 1
+    emit(text, options.out)
+    for line in misses:
+        print(f"release_summary: {line}", file=sys.stderr)
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
