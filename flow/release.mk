@@ -160,8 +160,9 @@ RELEASE_JOBS  ?= 4
 RELEASE_SLOTS := 8
 HIERARCHY_BASELINE ?=
 
-NETLIST_SMOKE ?= $(MAKE) -C tb/netlist smoke IMAGE=full BUILD=$(RELEASE_BUILD)/netlist JOBS=$(RELEASE_JOBS)
-FOUR_STATE    ?= $(MAKE) -C tb/netlist four-state BUILD=$(RELEASE_BUILD)/netlist
+NETLIST_BUILD := $(abspath $(BUILD))/netlist
+NETLIST_SMOKE ?= $(MAKE) -C tb/netlist smoke IMAGE=full BUILD=$(abspath $(BUILD))/netlist
+FOUR_STATE    ?= $(MAKE) -C tb/netlist four-state BUILD=$(abspath $(BUILD))/netlist
 TB_MAKE       := $(MAKE) --no-print-directory
 
 # stage inputs
@@ -186,13 +187,12 @@ flow-release-coverage:
 flow-release-smoke: flow-netlist-full
 	@test -n "$(NETLIST_SMOKE)" || { echo "release: NETLIST_SMOKE is not set, so the netlist smoke test cannot run"; exit 1; }
 	$(STAGE) $(RELEASE_DIR)/smoke.stamp $(FLOW_DIR)/full/mdp_top_netlist.v $(TB_INPUTS) $(NETLIST_INPUTS) -- \
-	  $(SHELL) -c 'set -o pipefail; rm -rf $(RELEASE_BUILD)/netlist/smoke && \
-	  NETLIST=$(abspath $(FLOW_DIR)/full/mdp_top_netlist.v) CELLS_SIM=$(CELLS_SIM) $(NETLIST_SMOKE) \
-	  2>&1 | tee $(RELEASE_DIR)/smoke.log'
+	  $(SHELL) -c 'set -o pipefail; rm -rf $(NETLIST_BUILD)/smoke && \
+	  NETLIST=$(abspath $(FLOW_DIR)/full/mdp_top_netlist.v) CELLS_SIM=$(CELLS_SIM) JOBS=$(RELEASE_JOBS) \
+	  $(NETLIST_SMOKE) 2>&1 | tee $(RELEASE_DIR)/smoke.log'
 
 flow-release-four-state:
 	@test -n "$(FOUR_STATE)" || { echo "release: FOUR_STATE is not set, so the Icarus four-state run cannot run"; exit 1; }
-	mkdir -p $(RELEASE_DIR)
 	$(STAGE) $(RELEASE_DIR)/four_state.stamp $(RTL_ALL) $(SIM_PRIMS) $(NETLIST_INPUTS) -- \
 	  $(SHELL) -c 'set -o pipefail; $(FOUR_STATE) 2>&1 | tee $(RELEASE_DIR)/four_state.log'
 
@@ -217,7 +217,7 @@ flow-release-summary:
 	  --seeds $(foreach seed,$(SEEDS),$(FLOW_DIR)/full/seed$(seed)) \
 	  --crossings $(FLOW_DIR)/full/crossings.rst --hierarchy $(RELEASE_DIR)/hierarchy.rst \
 	  --long $(RELEASE_DIR)/long/runs/summary.json --coverage $(RELEASE_DIR)/coverage/runs_cov/coverage.txt \
-	  --smoke $(RELEASE_DIR)/netlist/smoke/runs/summary.json --four-state $(RELEASE_DIR)/four_state.log \
+	  --smoke $(NETLIST_BUILD)/smoke/runs/summary.json --four-state $(RELEASE_DIR)/four_state.log \
 	  --bitstream $(FLOW_DIR)/full/mdp_top.bit --out $(RELEASE_DIR)/summary.rst > /dev/null || status=1; \
 	test $$status = 0 && echo "release: every check passed, summary in $(RELEASE_DIR)/summary.rst" || \
 	  echo "release: FAILED, the reasons are listed in $(RELEASE_DIR)/summary.rst"; \

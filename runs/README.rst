@@ -91,3 +91,70 @@ nextpnr-ecp5 0.11.1 checks hold after routing on paths within one clock or
 between related clocks, and prints only the violations. A run without a hold
 violation therefore has no hold figure, and the records say that the hold
 margin is not reported rather than give one.
+
+5. Release
+==========
+
+``make release`` builds every release figure from a clean checkout in one
+command, and refuses to start when the work tree differs from its commit. It
+runs the stages below side by side in one make with eight job slots, and
+each stage is redone only when the content of its inputs changes. A seed
+that fails timing does not stop the others, because the sign-off rule of
+section 4 decides on the set.
+
+=======================  ====================================================
+Stage                    Action
+=======================  ====================================================
+flow-release-seed<n>     synthesis of the full image, then nextpnr on seed
+                         <n> with flow/floorplan.py, placement picture and
+                         timing excerpt
+flow-release-long        ``make -C tb/top long``, the full-length runs
+flow-release-coverage    ``make -C tb/top coverage``, the short set on both
+                         images with line coverage
+flow-release-smoke       gate netlist of the full image and its smoke case
+flow-release-four-state  Icarus four-state run of both images
+flow-release-summary     seed summary, crossing check and ecppack of the
+                         committed seed, per-hierarchy use and the summary
+=======================  ====================================================
+
+The long, coverage and smoke stages delete their build folders before they
+run, because the testbench makefiles decide by date. ``RELEASE_JOBS``
+(default 4) sets the simulator and compile jobs of each of them, so the
+release uses about 14 processors while the four seeds run.
+
+The summary is ``build/flow/release/summary.rst``. It holds the commit, the
+Fmax and slack of every clock on every seed, the hold result, the crossing
+table, device use and use per hierarchy against the estimates, the rates,
+latency and A/B skew of the long runs, line coverage, and the smoke,
+four-state and pack results. A missing file, section or figure is written
+into the summary as missing and fails the release, as does a rate below its
+bound, a latency above 1 us, an A/B skew above 16 ns or line coverage below
+90 %. The other files are below.
+
+===================================  ========================================
+File in build/flow/release           Content
+===================================  ========================================
+summary.rst                          the release summary
+hierarchy.rst, hierarchy.tsv         LUT4, flip-flops and EBRs per hierarchy
+                                     on the committed seed
+long/long.rst                        figures of the long runs
+coverage/coverage.rst                line coverage per RTL folder
+smoke.log, four_state.log            output of the two netlist checks
+<stage>.stamp                        input hash of each stage
+===================================  ========================================
+
+``hierarchy.tsv`` of a release is the baseline of the next one. With
+``HIERARCHY_BASELINE=<file>`` the release fails when a validator, encoder
+or packer uses more than a tenth more LUT4 or EBRs than in that file.
+
+The stages outside place and route were timed one after another, with three
+jobs each, on the RTL of commit 26e3b60 and an otherwise idle machine. The
+release runs them with four jobs beside the seeds.
+
+===================================  ==========  ===========================
+Stage                                Wall time   Command
+===================================  ==========  ===========================
+tb/top build, full image             1 min 3 s   ``make -C tb/top build-full``
+tb/top build, pass-through image     39 s        ``make -C tb/top build-pass``
+long runs, images built              4 min 31 s  ``make -C tb/top long``
+===================================  ==========  ===========================

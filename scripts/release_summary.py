@@ -35,9 +35,10 @@ LATENCY_NS = 1000.0             # closing record to first bit, idle port
 SKEW_NS = 16.0                  # A/B start skew
 COVERAGE_PERCENT = 90.0
 
-# The testbench measures a rate over the n - 1 intervals between its first
-# and last event, and its own rate checks allow 0.1 % for that window. The
-# same tolerance is used here, so that both agree on every run.
+# A rate is allowed 0.1 % below its bound, as in the testbench's own checks.
+# The testbench runs the link clocks up to 180 ppm slow, so a full link
+# carries 9.373 M records a second, and a rate is measured over the n - 1
+# intervals between the first and last event.
 RATE_WINDOW = 0.999
 
 LONG_RUNS = ("long_random", "long_rate", "long_pass_rate", "long_link_burst")
@@ -150,8 +151,10 @@ def long_figures(path):
              "Best 128 is the fastest stretch of 128 records of the burst run.", ""]
     text += table(("Channel", "Offered", "Carried", "Feed updates", "Link burst", "Best 128"),
                   rate_rows) + [""]
-    text += [f"The worst latency over the long runs is {worst_latency:.1f} ns (bound 1,000 ns), "
-             f"and the longest wait of a datagram in the rate run is {wait:.1f} ns.", ""]
+    text += [f"The worst latency over the long runs is {worst_latency:.1f} ns (bound 1,000 ns),",
+             f"and the longest wait of a datagram in the rate run is {wait:.1f} ns. A rate",
+             "passes at 0.1 % below its bound, because the link clocks of the testbench",
+             "run up to 180 ppm slow.", ""]
     return text, misses
 
 

@@ -60,7 +60,11 @@ Verilator 5.046, Icarus Verilog 13, Python 3.11), and `.ci/run` installs the
 Python packages of requirements-ci.txt.
 
 Outside CI, `make model` runs the Murphi models with rumur (Debian package),
-and `make release` rebuilds every full-size result from committed files.
+and `make release` rebuilds every full-size result from committed files:
+the four seeds, the long runs, coverage, the netlist smoke test and the
+four-state run side by side, then the pack and one summary in
+build/flow/release/summary.rst that fails on any missing or missed figure
+(runs/README.rst, section 5).
 `make pnr-validator`, `make pnr-pass` and `make pnr-full-signoff` place and
 route the validator alone, the pass-through image and the full image on
 seeds 1 to 4 side by side; the full image is placed with
@@ -217,3 +221,19 @@ a weakness found by a probe or by reading the design.
     9a32dd8, runs/full-image section 12), because
     the worst paths are long routes whose length depends on where the
     placer puts units that the floorplan leaves free.
+19. `scripts/hierarchy_report.py` assigns each placed cell to a hierarchy
+    by its name, which Yosys derives from a net next to the cell, so a cell
+    can carry the name of a neighbouring unit. In seed 1 of the commit
+    9a32dd8 sign-off (runs/full-image section 12), 1,459 of the 32,341
+    flip-flops whose source file Yosys kept are named after another unit
+    (489 of link_core and 338 of mgmt_regs counted as validator, 384 of
+    the feed pairs' count_snapshot counted as management), the other 7,966
+    flip-flops and the LUT4 cannot be checked this way, and 1,590 LUT4 of
+    carry chains renamed by nextpnr are counted as other. The growth check
+    of the validator and encoder compares two images counted the same way.
+20. The release rate checks accept a rate 0.1 % below its bound, as the
+    testbench does, because the testbench runs link 1's clock 180 ppm slow
+    (its full-link burst carries 9.373 M records/s).
+21. A release stage is redone when its input files change, but not when a
+    tool (Yosys, nextpnr, Verilator, Icarus) is upgraded; the stamps then
+    have to be removed by hand.
