@@ -384,3 +384,25 @@ def fake_git(status):
     def run(command, **options):
         return Result("c0ffee\n" if command[1] == "rev-parse" else status)
     return run
+
+
+# ============================================================================
+# Release target
+# ============================================================================
+def test_release_dry_run_has_every_stage():
+    import subprocess
+    result = subprocess.run(["make", "-n", "release", "BUILD=build"], cwd=ROOT, capture_output=True, text=True,
+                            timeout=120)
+    assert result.returncode == 0, result.stderr
+    text = result.stdout
+    assert "git status --porcelain" in text
+    for seed in range(1, 5):
+        assert f"--seed {seed} --json build/flow/full/mdp_top.json" in text
+        assert f"--name full-seed{seed}" in text
+    assert text.count("--pre-place flow/floorplan.py") == 4
+    assert "--timing-allow-fail" not in text and "allow-unconstrained" not in text
+    for command in ("-C tb/top long", "-C tb/top coverage", "-C tb/netlist smoke IMAGE=full",
+                    "-C tb/netlist four-state", "scripts/crossing_check.py", "ecppack --compress",
+                    "scripts/hierarchy_report.py", "scripts/release_summary.py summary"):
+        assert command in text, command
+    assert text.count("yosys -q -l build/flow/full/synth.log") == 1

@@ -24,6 +24,7 @@ The design is described by the documents below.
 | doc/pinout.rst | pin and bank plan, bank 4 switching budget, pin check |
 | doc/clocking.rst | clocks, PLLs, crossings with their bounds, resets |
 | doc/budgets.rst | link, RGMII, back channel, A/B skew, 1 us latency, feed rate |
+| doc/floorplan.rst | block RAM rows of the validators, how the floorplan is applied |
 | doc/design_review.rst | review findings, fixes and the tests that cover them |
 | doc/models.rst | Murphi models of the replay protocol and validator pipeline |
 | templates/mdp_templates.xml | the FAST template file |
