@@ -15,6 +15,7 @@ import argparse
 import pathlib
 import re
 import sys
+import textwrap
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from timing_report import ESTIMATES, TOTAL_EBRS, TOTAL_LUTS, table  # noqa: E402
@@ -138,11 +139,11 @@ def growth_rows(counts, baseline):
 # Text
 # ============================================================================
 def report_text(counts, absent, source):
-    out = [f"Placed cells of {source} are counted per hierarchy by instance path. Cells",
-           "whose names carry no instance path, such as carry chains that nextpnr",
-           "renamed, are counted as other. For the validators and encoders the last",
-           "column is the LUT4 figure plus a tenth, the most that a later image may",
-           "use when this run is its baseline.", ""]
+    out = textwrap.wrap(f"Placed cells of {source} are counted per hierarchy by instance path. Cells "
+                        "whose names carry no instance path, such as carry chains that nextpnr "
+                        "renamed, are counted as other. For the validators and encoders the last "
+                        "column is the LUT4 figure plus a tenth, the most that a later image may "
+                        "use when this run is its baseline.", 78) + [""]
     rows = []
     for name, unit, pattern in HIERARCHIES:
         use = counts[name]

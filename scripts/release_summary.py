@@ -20,6 +20,7 @@ import pathlib
 import re
 import subprocess
 import sys
+import textwrap
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import timing_report  # noqa: E402
@@ -151,10 +152,10 @@ def long_figures(path):
              "Best 128 is the fastest stretch of 128 records of the burst run.", ""]
     text += table(("Channel", "Offered", "Carried", "Feed updates", "Link burst", "Best 128"),
                   rate_rows) + [""]
-    text += [f"The worst latency over the long runs is {worst_latency:.1f} ns (bound 1,000 ns),",
-             f"and the longest wait of a datagram in the rate run is {wait:.1f} ns. A rate",
-             "passes at 0.1 % below its bound, because the link clocks of the testbench",
-             "run up to 180 ppm slow.", ""]
+    text += textwrap.wrap(f"The worst latency over the long runs is {worst_latency:.1f} ns (bound "
+                          f"1,000 ns), and the longest wait of a datagram in the rate run is {wait:.1f} "
+                          "ns. A rate passes at 0.1 % below its bound, because the link clocks of the "
+                          "testbench run up to 180 ppm slow.", 78) + [""]
     return text, misses
 
 
@@ -271,10 +272,11 @@ def section_timing(options):
     verdict = options.committed in passed and len(passed - {options.committed}) >= 1
     if not verdict:
         misses.append("the seed set does not meet the sign-off rule (the committed seed and one other)")
-    text += [f"The committed seed {options.committed} "
-             f"{'passed' if options.committed in passed else 'failed'}, and "
-             f"{len(passed - {options.committed})} of the other {len(seeds) - 1} seeds passed, so the "
-             f"set {'meets' if verdict else 'does not meet'} the sign-off rule.", ""]
+    text += textwrap.wrap(f"The committed seed {options.committed} "
+                          f"{'passed' if options.committed in passed else 'failed'}, and "
+                          f"{len(passed - {options.committed})} of the other {len(seeds) - 1} seeds "
+                          f"passed, so the set {'meets' if verdict else 'does not meet'} the sign-off "
+                          "rule.", 78) + [""]
 
     worst = max(seeds, key=lambda seed: results[seed]["log"]["hold_count"])
     count = results[worst]["log"]["hold_count"]
@@ -304,6 +306,8 @@ def embedded(path, what, verdict=None):
     lines = read_text(path, what).rstrip().splitlines()
     if len(lines) > 1 and set(lines[1].strip()) == {"-"}:
         lines = lines[2:]
+    elif len(lines) > 1 and not lines[1].strip() and not lines[0].endswith("."):
+        lines = lines[1:]
     while lines and not lines[0].strip():
         lines.pop(0)
     misses = []

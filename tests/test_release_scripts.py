@@ -289,7 +289,7 @@ def test_summary_passes(release):
                                     "Netlist Smoke Test", "Four-State Run", "Bitstream"), 2):
         assert f"{number}. {title}" in text
     assert "Seed 4 MHz / ns" in text
-    assert "so the set meets the sign-off rule" in text
+    assert "seeds passed, so the set\nmeets the sign-off rule." in text
     assert "Hold. No seed has a hold violation." in text
     assert "validator0" in text and "Complete image" in text
     assert "Every crossing was found and is within its bound." in text
