@@ -21,6 +21,8 @@ File             Content
 ===============  =============================================================
 record.rst       the record, written as described in section 2
 placement.png    the placement of the committed seed, below 200 KB
+hierarchy.tsv    release records only: use per hierarchy of the committed
+                 seed, written by scripts/hierarchy_report.py
 ===============  =============================================================
 
 2. Record Contents
@@ -143,9 +145,11 @@ smoke.log, four_state.log            output of the two netlist checks
 <stage>.stamp                        input hash of each stage
 ===================================  ========================================
 
-``hierarchy.tsv`` of a release is the baseline of the next one. With
-``HIERARCHY_BASELINE=<file>`` the release fails when a validator, encoder
-or packer uses more than a tenth more LUT4 or EBRs than in that file.
+``hierarchy.tsv`` of a release, committed with its record, is the baseline
+of the next one. With ``HIERARCHY_BASELINE=<file>`` the release fails when a
+validator, encoder or packer uses more than a tenth more LUT4 or EBRs than
+in that file. No baseline is committed yet, so the release runs without the
+growth check until one is.
 
 The stages outside place and route were timed one after another, with three
 jobs each, on the RTL of commit 26e3b60 and an otherwise idle machine. The
