@@ -121,6 +121,9 @@ module link_rx_tb;
   longint unsigned corrupt_seq;
   longint unsigned skip_seq;
   bit              corrupt_marker;
+  bit              corrupt_idle;
+  bit              stray_marker;
+  int              marker_offset;
   int              markers_sent;
 
   function automatic void build_record(input longint unsigned seq);
@@ -162,12 +165,16 @@ module link_rx_tb;
     if (engine_marker_pending) begin
       engine_marker_pending = 1'b0;
       engine_marker_seq     = engine_next;
-      build_simple(FRAME_MARKER, engine_epoch, engine_next);
+      build_simple(FRAME_MARKER, engine_epoch, engine_next + 64'(marker_offset));
+      marker_offset         = 0;
       markers_sent++;
       if (corrupt_marker) begin
         engine_frame[1] = engine_frame[1] ^ 32'h0000_0100;
         corrupt_marker  = 1'b0;
       end
+    end else if (stray_marker && engine_acted && engine_limit_valid) begin
+      stray_marker = 1'b0;
+      build_simple(FRAME_MARKER, engine_epoch, engine_next);
     end else if (engine_acted && engine_limit_valid &&
                  (ignore_credit || engine_next <= engine_limit) &&
                  engine_next <= engine_stop) begin
@@ -182,6 +189,10 @@ module link_rx_tb;
       engine_frame[4] = '0;
       engine_frame[5] = '0;
       engine_frame[7] = frame_crc(engine_frame);
+      if (corrupt_idle) begin
+        engine_frame[3] = engine_frame[3] ^ 32'h0001_0000;
+        corrupt_idle    = 1'b0;
+      end
     end
     engine_frame_pos = 1;
     return engine_frame[0];
@@ -412,6 +423,36 @@ module link_rx_tb;
     if (dut.frame.evaluate && dut.frame.mode == 2'd3 && dut.frame.type_record && !dut.frame.space)
       overflow_errors++;
 
+  // word-clock cycles in which a fault token waits for a slot
+  int token_waits;
+
+  always @(posedge word_clk)
+    if (dut.frame.fault_pending && dut.frame.full) token_waits++;
+
+  // FIFO occupancy as the write side sees it
+  function automatic int write_occupancy();
+    return int'(8'(dut.frame.write_count - dut.frame.read_count));
+  endfunction
+
+  // Word-domain reset in the cycle after a record and then a fault token
+  // commit. The reset request is asynchronous, so it lands in that cycle.
+  bit      commit_reset_armed;
+  int      commit_records;
+  int      commit_reset_seen;
+
+  always @(posedge word_clk)
+    if (commit_reset_armed && dut.frame.commit) begin
+      if (!dut.frame.fault_writing) begin
+        commit_records++;
+      end else if (commit_records > 0) begin
+        commit_reset_armed = 1'b0;
+        #1;
+        disturbed         = $realtime;
+        commit_reset_seen = int'(dut.core.written);
+        link_reset_req    = 1'b1;
+      end
+    end
+
   // ==========================================================================
   // Back-channel freshness after a word-domain reset
   // ==========================================================================
@@ -462,6 +503,22 @@ module link_rx_tb;
     int common;
     common = int'($urandom_range(4));
     for (int l = 0; l < 4; l++) lane_delay[l] = common + int'($urandom_range(3));
+  endtask
+
+  // engine ignores its credit until a record finds the FIFO full
+  task automatic overrun_fifo(input int overflow_before);
+    bit      full_seen;
+    realtime deadline;
+    ignore_credit = 1'b1;
+    full_seen     = 1'b0;
+    deadline      = $realtime + 100.0e6;
+    while (!(full_seen && overflow_errors > overflow_before) && $realtime < deadline) begin
+      @(posedge word_clk);
+      if (dut.frame.full) full_seen = 1'b1;
+    end
+    ignore_credit = 1'b0;
+    if (!full_seen) error("FIFO never full behind the closed core");
+    if (overflow_errors == overflow_before) error("no record found the FIFO full");
   endtask
 
   task automatic pulse_word_reset(input int length_ns);
@@ -732,24 +789,13 @@ module link_rx_tb;
     begin
       int      overflow_before;
       int      framing_before;
-      bit      full_seen;
-      realtime deadline;
       start_errors    = errors;
       overflow_before = overflow_errors;
       framing_before  = int'(status.framing_faults);
       run_records(20, 200, "before FIFO fill");
       @(negedge core_clk) rec_ready = 1'b0;
-      ignore_credit = 1'b1;
-      engine_stop   = engine_stop + 200;
-      full_seen     = 1'b0;
-      deadline      = $realtime + 100.0e6;
-      while (!(full_seen && overflow_errors > overflow_before) && $realtime < deadline) begin
-        @(posedge word_clk);
-        if (dut.frame.full) full_seen = 1'b1;
-      end
-      ignore_credit = 1'b0;
-      if (!full_seen) error("FIFO never full behind the closed core");
-      if (overflow_errors == overflow_before) error("no record found the FIFO full");
+      engine_stop = engine_stop + 200;
+      overrun_fifo(overflow_before);
       #2000000;
       @(negedge core_clk) rec_ready = 1'b1;
       wait_delivered(engine_stop, 1000, "after FIFO full");
@@ -759,6 +805,147 @@ module link_rx_tb;
                overflow_errors - overflow_before, int'(status.framing_faults) - framing_before);
       overflow_errors = overflow_before;
       result("fifo_full_closed_core", start_errors);
+    end
+
+    // CRC error in an idle frame while the credit window is full
+    begin
+      int      token_before;
+      int      overflow_before;
+      int      crc_before;
+      int      peak;
+      realtime deadline;
+      start_errors    = errors;
+      token_before    = token_waits;
+      overflow_before = overflow_errors;
+      crc_before      = int'(status.crc_faults);
+      run_records(20, 200, "before full window");
+      @(negedge core_clk) rec_ready = 1'b0;
+      engine_stop = engine_stop + 300;
+      deadline    = $realtime + 100.0e6;
+      while (!(engine_limit_valid && engine_next > engine_limit) && $realtime < deadline)
+        @(posedge word_clk);
+      if (!(engine_limit_valid && engine_next > engine_limit)) error("engine never used its window");
+      #10000000;
+      peak = write_occupancy();
+      if (!(engine_next > engine_limit)) error("window not full after 10 us");
+      corrupt_idle = 1'b1;
+      while (corrupt_idle) @(posedge word_clk);
+      #3000000;
+      $display("  full window: %0d slots held, token waited %0d cycles", peak,
+               token_waits - token_before);
+      if (token_waits != token_before) error("fault token waited for a slot");
+      if (overflow_errors != overflow_before) error("record found the FIFO full");
+      @(negedge core_clk) rec_ready = 1'b1;
+      wait_delivered(engine_stop, 1000, "after idle CRC error");
+      if (int'(status.crc_faults) != crc_before + 1) error("CRC fault not counted once");
+      result("crc_idle_full_window", start_errors);
+    end
+
+    // word-domain reset in the cycle after a record and a fault token commit
+    begin
+      int crc_before;
+      int epochs_before;
+      start_errors  = errors;
+      crc_before    = int'(status.crc_faults);
+      epochs_before = int'(status.epochs);
+      engine_stop  = engine_stop + 400;
+      wait_delivered(engine_stop - 350, 200, "before commit reset");
+      corrupt_seq = engine_next + 20;
+      while (engine_next < corrupt_seq - 1) @(posedge word_clk);
+      commit_records     = 0;
+      commit_reset_armed = 1'b1;
+      while (commit_reset_armed) @(posedge word_clk);
+      #40000;
+      link_reset_req = 1'b0;
+      $display("  reset 1 ps after the token commit, write count %0d, core had seen %0d",
+               dut.frame.write_count, commit_reset_seen);
+      wait_delivered(engine_stop, 400, "after commit reset");
+      $display("  token counted as a CRC fault %0d times, %0d new epochs",
+               int'(status.crc_faults) - crc_before, int'(status.epochs) - epochs_before);
+      if (int'(status.crc_faults) > crc_before + 1) error("fault token counted twice");
+      if (int'(status.epochs) == epochs_before) error("no new epoch after the reset");
+      result("word_reset_after_two_commits", start_errors);
+    end
+
+    // marker frame inside an open epoch
+    begin
+      int framing_before;
+      int sequence_before;
+      start_errors    = errors;
+      framing_before  = int'(status.framing_faults);
+      sequence_before = int'(status.sequence_faults);
+      engine_stop     = engine_stop + 300;
+      wait_delivered(engine_stop - 250, 200, "before stray marker");
+      stray_marker = 1'b1;
+      wait_delivered(engine_stop, 400, "stray marker");
+      if (stray_marker) error("stray marker never sent");
+      if (int'(status.framing_faults) != framing_before + 1)
+        error("stray marker not a framing fault");
+      if (int'(status.sequence_faults) != sequence_before) error("stray marker gave a sequence fault");
+      result("marker_inside_epoch", start_errors);
+    end
+
+    // resume marker one above the acknowledged record
+    begin
+      int sequence_before;
+      int markers_before;
+      start_errors    = errors;
+      sequence_before = int'(status.sequence_faults);
+      engine_stop     = engine_stop + 300;
+      wait_delivered(engine_stop - 250, 200, "before wrong marker");
+      markers_before = markers_sent;
+      marker_offset  = 1;
+      corrupt_seq    = engine_next + 10;
+      wait_delivered(engine_stop, 600, "wrong resume marker");
+      if (marker_offset != 0) error("wrong marker never sent");
+      if (int'(status.sequence_faults) != sequence_before + 1)
+        error("wrong resume marker not a sequence fault");
+      if (markers_sent < markers_before + 2) error("no second resume after the wrong marker");
+      result("resume_marker_wrong_sequence", start_errors);
+    end
+
+    // word-domain reset just after the core opens on a marker
+    begin
+      int epochs_before;
+      start_errors  = errors;
+      engine_stop   = engine_stop + 300;
+      wait_delivered(engine_stop - 250, 200, "before open reset");
+      epochs_before = int'(status.epochs);
+      corrupt_seq   = engine_next + 10;
+      while (status.open) @(posedge core_clk);
+      while (!status.open) @(posedge core_clk);
+      pulse_word_reset(30);
+      wait_delivered(engine_stop, 400, "reset after marker");
+      if (int'(status.epochs) < epochs_before + 2) error("no new epoch after the reset");
+      result("word_reset_after_marker", start_errors);
+    end
+
+    // slots pile up behind a closed core held by the validator, from an
+    // engine that ignores its credit
+    begin
+      int      overflow_before;
+      int      clock_before;
+      start_errors    = errors;
+      overflow_before = overflow_errors;
+      clock_before    = int'(status.clock_losses);
+      run_records(20, 200, "before pile-up");
+      engine_stop = engine_stop + 200;
+      @(negedge core_clk) rec_ready = 1'b0;
+      while (!rec_valid) @(negedge core_clk);
+      link_clock_ok = 1'b0;
+      repeat (4) @(negedge core_clk);
+      link_clock_ok = 1'b1;
+      if (status.open) error("core still open after the clock-loss event");
+      overrun_fifo(overflow_before);
+      if (status.open) error("core opened while the validator held it");
+      #2000000;
+      @(negedge core_clk) rec_ready = 1'b1;
+      wait_delivered(engine_stop, 1000, "after pile-up");
+      if (int'(status.clock_losses) != clock_before + 1) error("clock-loss event not counted once");
+      $display("  pile-up: %0d records found the FIFO full behind the closed core",
+               overflow_errors - overflow_before);
+      overflow_errors = overflow_before;
+      result("slots_pile_up_closed_core", start_errors);
     end
 
     // checks run on every cycle
