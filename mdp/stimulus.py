@@ -945,6 +945,23 @@ def build_link_case(name, kind, seed, description, **parameters):
     return case
 
 
+def build_fifo_overrun(seed):
+    """Messages at the full link rate back up behind the feed port, so the
+    validator holds the link core, and the engine then sends past its
+    limit until a record finds the record FIFO full."""
+    case = Case("fifo_overrun", "an engine past its limit fills the record FIFO behind a held core",
+                seed)
+    _opening(case)
+    pool = [3, 4, 5, 6]
+    for _ in range(66):
+        case.random_message(0, pool, 8)
+    case.link_event(0, "overrun", offset=0, records=400)
+    for _ in range(60):
+        case.random_message(0, pool, 8)
+    case.random_message(1, [8, 9], 8)
+    return case
+
+
 def build_channel_reset(seed):
     case = Case("channel_reset",
                 "channel resets at a message boundary and inside a message, then recovery", seed)
@@ -1013,6 +1030,7 @@ def standard_cases(seed=1):
                                 "a word-domain reset inside a record", word=3),
         lambda: build_link_case("tx_reset", "tx_reset", seed + 13,
                                 "a transmit reset while a datagram is on the wire"),
+        lambda: build_fifo_overrun(seed + 17),
         lambda: build_channel_reset(seed + 14),
         lambda: build_core_reset(seed + 15),
         lambda: build_random("random_small", seed + 16, 60),

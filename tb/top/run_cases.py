@@ -82,7 +82,7 @@ REPLY_DATA = REPLY_PAYLOAD + 12
 
 # link events of the case format and their code in the stream file
 LINK_EVENTS = {"crc_error": 1, "lane_slip": 2, "half_word_rotation": 3, "clock_loss": 4,
-               "marker_lost": 5, "word_reset": 6}
+               "marker_lost": 5, "word_reset": 6, "overrun": 7}
 
 # forwarded clocks: offset ppm, wander ppm, wander period ns
 LINK_CLOCKS = [(150.0, 50.0, 30000.0), (-180.0, 20.0, 45000.0), (60.0, 120.0, 35000.0)]
@@ -130,6 +130,7 @@ RUNS = [
     Run("clock_loss", "clock_loss", "full"),
     Run("marker_lost", "marker_lost", "full"),
     Run("word_reset", "word_reset", "full"),
+    Run("fifo_overrun", "fifo_overrun", "full", extra={"unpaced": True}),
     Run("tx_reset", "tx_reset", "full"),
     Run("channel_reset", "channel_reset", "full"),
     Run("core_reset", "core_reset", "full"),
@@ -311,7 +312,7 @@ class Plan:
             size = messages[number - 1][1] - messages[number - 1][0] + 1
             entry = 32 if self.pass_through else 21
             wire_ps = (WIRE_FIXED + entry * size) * BYTE_PS
-            if self.run.extra.get("burst"):
+            if self.run.extra.get("burst") or self.run.extra.get("unpaced"):
                 frames = 0
             elif self.run.extra.get("rate"):
                 # 250 ns a record on average, 4 M records a second
@@ -344,6 +345,8 @@ class Plan:
                             first = event["bits"]
                         elif event["kind"] == "clock_loss":
                             first, second = event["word"], event["ns"]
+                        elif event["kind"] == "overrun":
+                            first = event["records"]
                         elif event["kind"] == "word_reset":
                             first = event["word"]
                             second = self.host.write(channel_address(channel, CHANNEL_CONTROL),
@@ -1093,7 +1096,7 @@ def check_management(plan, frames, result):
         kind = item["kind"]
         traces = {"crc_error": crc >= 1, "marker_lost": crc >= 1 and timeouts >= 1,
                   "lane_slip": crc + framing >= 1, "half_word_rotation": crc + framing >= 1,
-                  "clock_loss": clocks >= 1, "word_reset": epochs >= 2}
+                  "clock_loss": clocks >= 1, "word_reset": epochs >= 2, "overrun": framing >= 1}
         if not traces[kind]:
             result.fail("channel %d: %s left no trace (CRC %d, framing %d, clock %d, epochs %d,"
                         " marker time-outs %d)" % (item["channel"], kind, crc, framing, clocks,

@@ -79,6 +79,7 @@ module tb_engine
   bit     first_training = 1'b1;
   int     first_sent     = 0;        // records sent at least once
   int     hold_index     = 32'h7FFF_FFFF;
+  int     overrun_end    = 0;        // first sends below this ignore the limit
   longint rejoin_floor   = -1;
   int     gap_left       = -1;
   bit     kill_marker    = 1'b0;
@@ -158,7 +159,8 @@ module tb_engine
 
     // record, or idle while paced or out of credit
     index = next_send - base_cseq;
-    if (index >= 0 && index < records && index < hold_index && next_send <= limit) begin
+    if (index >= 0 && index < records && index < hold_index &&
+        (next_send <= limit || (index >= first_sent && index < overrun_end))) begin
       if (index >= first_sent && gap_left < 0) gap_left = stream_gaps[index];
       if (index >= first_sent && gap_left > 0) begin
         gap_left--;
@@ -172,6 +174,7 @@ module tb_engine
             unit_words[unit_first & 7][unit_second & 31] = ~unit_words[unit_first & 7][unit_second & 31];
             if (unit_injection == INJECT_MARKER) kill_marker = 1'b1;
           end
+          if (unit_injection == INJECT_OVERRUN) overrun_end = 32'(index) + 1 + unit_first;
           first_sent = 32'(index) + 1;
         end
         gap_left  = -1;

@@ -23,6 +23,7 @@ package tb_top_pkg;
   localparam int INJECT_CLOCK      = 4;    // word, ns stopped
   localparam int INJECT_MARKER     = 5;    // word, bit flipped, next marker destroyed
   localparam int INJECT_WORD_RESET = 6;    // word, management frame that asks for it
+  localparam int INJECT_OVERRUN    = 7;    // records sent past the limit
 
   // ==========================================================================
   // CRC-32C, reflected, polynomial 0x1EDC6F41
