@@ -38,11 +38,11 @@ work tree.
 =========================  ====================================================
 Run                        Result
 =========================  ====================================================
-top-level short set        ``make -C tb/top test``, both images, 29 runs
+top-level short set        ``make -C tb/top test``, both images, 30 runs
                            passed and 0 failed
 top-level long set         long_rate, long_link_burst and long_random, figures
                            in the Interface Budgets
-link unit test             tb/link, 25 passed, 0 failed
+link unit test             tb/link, 31 passed, 0 failed
 validator unit test        tb/validator, 18 passed, 0 failed
 transmit unit test         tb/tx, 16 passed, 0 failed
 feed unit test             tb/feed, 62,277 checks passed, 0 failed
@@ -344,10 +344,12 @@ Writing the functional specification gave the faults below.
      - The credit is 127 minus the occupancy, so one slot is always kept. The
        word side holds a token until a slot is free, and the limit is frozen
        while an epoch is closed (FS 3.3, 3.6).
-     - Model checks, variant CREDIT_RULE 0 caught. Link unit test,
-       burst_back_pressure (no record finds the FIFO full). A CRC error in
-       an idle frame at a full window has no RTL test yet.
-     - planned
+     - Model checks, variant CREDIT_RULE 0 caught (a record within its
+       credit finds the FIFO full). Link unit test, burst_back_pressure (no
+       record finds the FIFO full) and crc_idle_full_window (CRC error in an
+       idle frame with the window used up behind a held validator, 87 slots
+       held, the token waits 0 cycles).
+     - passed
    * - D3
      - Record A on instrument 5 bid is issued in slot 0, a host write of
        instrument 5 in slot 2 and record B on instrument 5 bid in slot 4.
@@ -445,26 +447,33 @@ described in the planigale-mdp Protocol Models, section 5.
        abandoned epoch, a fault token and the next marker pile up and
        overflow the FIFO.
      - moderate
-     - The model requires a closed core to drop a slot before the next one
-       commits. The link receiver drops one slot every eight core cycles,
-       slower than that, and relies instead on the word side's full check,
-       so the excess becomes a framing fault and one further epoch
-       (FS 3.3, 3.4).
-     - Model checks, variant FAST_DROP false caught. No RTL test forces
-       slots to pile up behind a closed core, and the model does not
-       contain the full check.
-     - planned
+     - The first model required a closed core to drop a slot before the
+       next one commits. The link receiver drops one slot every eight core
+       cycles, slower than that, and relies instead on the word side's full
+       check, so the excess becomes a framing fault and one further epoch
+       (FS 3.3, 3.4). The model now contains that check.
+     - Model checks, the link model now contains the full check and passes
+       without the fast drop. Variants FULL_CHECK false and FULL_CHECK false
+       with DRAIN_SETTLED true caught (FIFO overflow). Link unit test,
+       slots_pile_up_closed_core (core closed by a clock-loss event while
+       the validator holds it, one record finds the FIFO full, every record
+       delivered once in order) and fifo_full_closed_core. Top-level short
+       set, fifo_overrun.
+     - passed
    * - M4
      - A word-domain reset comes with a record and a fault token committed
        but not yet synchronized. The core drains on the stale count, and the
        new marker overflows the FIFO.
      - moderate
-     - The model requires the drain test to wait out the synchronizer. The
-       link receiver does not wait and relies on the same full check as M3
-       (FS 3.4).
-     - Model checks, variant DRAIN_SETTLED false caught. The RTL test of a
-       word-domain reset in the cycle after two slots commit is not written.
-     - planned
+     - The first model required the drain test to wait out the
+       synchronizer. The link receiver does not wait and relies on the same
+       full check as M3 (FS 3.4), which the model now contains.
+     - Model checks, the link model drains on the synchronized count and
+       passes with the full check. Variant FULL_CHECK false with FAST_DROP
+       true caught (FIFO overflow). Link unit test,
+       word_reset_after_two_commits (reset 1 ps after a record and then a
+       fault token commit, with the core one slot behind).
+     - passed
    * - M5
      - The specification sent a credit of zero in a resume or rejoin, while
        the link receiver sends 127 minus the occupancy.
@@ -490,9 +499,11 @@ described in the planigale-mdp Protocol Models, section 5.
      - The word domain reports a marker inside an epoch as a framing fault,
        and a marker slot read by an open core closes the epoch (FS 3.3,
        3.5).
-     - Model checks, link model (a marker in an open epoch is an error). No
-       RTL test sends a marker inside an epoch.
-     - planned
+     - Model checks, link model (a marker in an open epoch, at the word
+       domain or the core, is handled as the design does and reported as an
+       error). Link unit test, marker_inside_epoch (one framing fault, no
+       sequence fault, replay).
+     - passed
 
 6. Findings While Building
 ==========================
@@ -528,9 +539,11 @@ except in B4, where the RTL is to change.
      - moderate
      - The core checks the sequence of a resume marker and treats a mismatch
        as a sequence fault (FS 3.5).
-     - Model checks, link model (a marker with a wrong sequence is an
-       error). No RTL test sends a resume marker with a wrong sequence.
-     - planned
+     - Model checks, link model (a resume marker with a wrong sequence
+       closes the epoch as in the design and is reported as an error). Link
+       unit test, resume_marker_wrong_sequence (one sequence fault, a second
+       resume, no gap or duplicate).
+     - passed
    * - B3
      - The specification counted the marker timeout from the resume being
        sent, which the core cannot see, and started a new epoch after every
@@ -697,9 +710,9 @@ The findings stand as below.
 ==========  =====  ==============================================================
 Status      Count  Findings
 ==========  =====  ==============================================================
-passed      31     R1 to R11, S1 to S6, D1, D3 to D5, D7, D8, M5, M7, B1, B3,
-                   B4, B6, B8, B10
+passed      36     R1 to R11, S1 to S6, D1 to D5, D7, D8, M3 to M5, M7, M8, B1
+                   to B4, B6, B8, B10
 in place    1      B9
-planned     11     R12, R13, D2, D6, M3, M4, M8, B2, B5, B7, B11
+planned     6      R12, R13, D6, B5, B7, B11
 failing     0
 ==========  =====  ==============================================================

@@ -20,18 +20,21 @@ ownership, data, order and deadlock.
 ``make model`` runs ``models/run.sh``, which generates each verifier with
 rumur, compiles it with ``cc -O2 -mcx16 ... -lpthread`` in ``build/model``,
 runs it with a limit of 300 s and then runs the variants of section 5, each
-of which must fail with its expected error. A time-out, a missing state count,
-a verifier that does not compile or a variant that passes fails the target.
-The checks are not part of CI.
+of which must fail with its expected error. ``MODEL_THREADS`` sets the
+verifier threads (3 by default) and ``MODEL_TIMEOUT`` the limit. A
+time-out, a missing state count, a verifier that does not compile or a
+variant that passes fails the target. The checks are not part of CI.
 
 The results below are from the run described in the run record Model Checks
-(rumur v2025.02.02, 15 threads).
+(rumur v2025.02.02, 3 threads).
 
 ======================= ============ ============= ======== ===================
 Model                   States       Rules fired   Time     Result
 ======================= ============ ============= ======== ===================
-link replay             1,690,240    7,780,901     8 s      No error found
-validator pipeline      2,829,009    5,946,561     134 s    No error found
+link replay             9,904,961    44,043,424    201 s    No error found
+link replay, 3 faults   33,488,358   171,695,516   183 s    No error found,
+                                                            no liveness
+validator pipeline      2,829,009    5,946,561     264 s    No error found
 ======================= ============ ============= ======== ===================
 
 2. Link Replay Model
@@ -40,7 +43,8 @@ validator pipeline      2,829,009    5,946,561     134 s    No error found
 2.1 Contents
 ------------
 
-Each actor of the model is listed below with what it does.
+The model follows the link receiver as built (Functional Specification,
+sections 3.3 to 3.7). Each actor is listed below with what it does.
 
 ============== ================================================================
 Actor          Behaviour
@@ -54,28 +58,36 @@ wire           One frame in flight (training, marker, record). A bit error
                turns a frame or an idle frame into a CRC fault. A lane slip
                turns every frame but training into a fault until training is
                seen. A lost clock cuts the frame in flight.
-word domain    Hunts for training and then the marker of the epoch of its held
-               bundle. In an open epoch it writes records, and a fault token
-               on a CRC fault or on training. A slot is written and then
-               committed in a separate step. A word-domain reset drops the
-               slot being written, the held bundle and the message in flight.
+word domain    Hunts for training and takes the next frame as a marker of any
+               epoch, written only when the FIFO is not full and no fault token
+               waits. In an open epoch it writes records. A CRC fault,
+               training, a marker or a record that finds the FIFO full ends
+               framing and leaves a fault token waiting, which is written as
+               soon as a slot is free. A record or marker slot is written and
+               then committed in a separate step. A word-domain reset drops
+               the slot being written, the waiting token, the held bundle and
+               the message in flight.
 record FIFO    Two slots with free, writing and committed states, and slot
                counts modulo four for the write side, the read side and the
                synchronized write count, which follows one step at a time.
 core           Open, draining or waiting for a marker. Accepts a record only
-               at the last accepted sequence plus one, closes on any other
-               record or a fault token, drains, starts the next epoch and
-               opens on its marker. Takes the marker's sequence as its base
-               after a rejoin. Repeats its last message unchanged while it
-               drains. Starts a new epoch after a marker timeout and after
-               every word-domain reset.
-back channel   One message in flight. The word side takes the core's current
-               message when the line is free, so values are always absolute.
-               A message is received or lost, and repeats come from the next
-               message carrying the same values.
+               at the last accepted sequence plus one and closes on any other
+               record, a fault token or a marker. Drains until the FIFO is
+               empty by its synchronized count, starts the next epoch and
+               opens on its marker, or closes again when a resume marker is
+               not at the last accepted sequence plus one. Takes the marker's
+               sequence as its base after a rejoin. Starts a new epoch after a
+               marker timeout, a lost clock or a word-domain reset, the last
+               two only once the word side has taken the resume of the epoch.
+back channel   One message in flight. While the core is open or waiting, the
+               word side takes the core's current message when the line is
+               free, so values are always absolute. While the core is closed
+               it repeats the bundle it holds, and after a word-domain reset it
+               is silent until it takes a fresh one. A message is received or
+               lost.
 ============== ================================================================
 
-The environment may inject at most three of the following in one run: a bit
+The environment may inject at most FAULTS of the following in one run: a bit
 error in a frame, a bit error in an idle frame, a lane slip, a lost and
 restored link clock, a word-domain reset request and a channel reset. Loss of
 back-channel messages is not limited.
@@ -91,8 +103,14 @@ Constant        Value   Reason
 TOTAL           3       records of the engine, so a replay repeats at least two
 DEPTH           2       FIFO slots, so a full window and a fault token collide
 EPOCHS          4       epoch values, compared modulo 4
-FAULTS          3       injected faults and resets in one run
+FAULTS          2       injected faults and resets in one run with every
+                        property; 3 in a second run without the liveness
+                        property
 =============== ======= =======================================================
+
+With three faults the safety pass reaches about 33 million states and the
+liveness proof does not end within 300 s on three threads, so liveness is
+checked with two faults and safety with three.
 
 2.3 Properties
 --------------
@@ -107,21 +125,30 @@ order, no gap or duplicate         each delivered record is exactly the last
                                    starts above it
 no overflow                        a slot is begun only with true occupancy
                                    below the depth
+credit                             a record that finds the FIFO full is an
+                                   error unless the FIFO still holds a slot
+                                   written before the marker that opened
+                                   framing (Functional Specification, section
+                                   3.4)
 ownership                          a slot is read only when committed, and the
                                    slot being written is not touched by reads
 unexpected message or slot         a credit of an epoch the engine has not
                                    started, a credit before its marker, a
                                    resume below the acknowledged sequence or
                                    above the sent one, a marker in an open
-                                   epoch, and a marker whose sequence is not
-                                   the last accepted plus one are errors
+                                   epoch (at the word domain or the core) and
+                                   a resume marker whose sequence is not the
+                                   last accepted plus one are errors, although
+                                   the model handles the last two as the
+                                   design does
 no deadlock or livelock            liveness: from every reachable state a
                                    state with every record delivered is
                                    reachable
 ================================== ============================================
 
-Two cover properties show that the FIFO fills (11,280 hits) and that every
-record is delivered after all three faults (114,120 hits).
+Three cover properties show that the FIFO fills, that a record finds it full
+(745,944 hits) and that every record is delivered after every fault
+(212,449 hits).
 
 2.4 Timing rules
 ----------------
@@ -129,18 +156,19 @@ record is delivered after all three faults (114,120 hits).
 The model has no clock, so the rules below are written into it as guards.
 Each is a rule that the link receiver must meet.
 
-* The marker timeout is taken only when no frame, slot write or message of an
-  earlier epoch is in flight and the FIFO has been read empty. The timeout is
-  91 us, far longer than any of these.
-* While no epoch is open, the core reads every slot before the word domain
-  commits the next one. The link writes a slot at most every eight word clock
-  cycles (53 ns), so the core must drop a slot in fewer than four core cycles
-  while it drains or waits for a marker.
-* The drain test holds for the synchronizer latency, so a slot committed just
-  before it has been counted.
+* The marker timeout is taken only when the resume of the epoch has been
+  taken, no frame, slot write, waiting token or message of an earlier epoch
+  is in flight and the FIFO has been read empty. The timeout is 91 us, far
+  longer than any of these.
 * Runs in which an epoch value comes round while a frame, slot or message of
   its earlier use is still in flight are removed (an assumption). With 8-bit
   epochs that needs 255 epochs within one frame or message time.
+
+An earlier version of the model needed two further rules, which the link
+receiver does not meet: a closed core dropping each slot before the next is
+committed, and a drain test that waits for the synchronized count to settle.
+Both are kept as switches (FAST_DROP, DRAIN_SETTLED), set false. The write
+side's full check (FULL_CHECK) takes their place.
 
 2.5 Left out
 ------------
@@ -150,10 +178,19 @@ The model leaves out the items below.
 * CRC values, training detail, lane skew and bit slip. A slip is a flag that
   faults every frame until training.
 * The handshake of the bundle crossing (level flag and identifier). A bundle
-  is handed over in one step.
-* The write side's view of the read count. The overflow check uses the true
-  occupancy, which holds because a credit takes a back-channel message to
-  reach the engine.
+  is handed over in one step. The bundle repeated while the core is closed is
+  the core's message at the close, which can be newer than the bundle that
+  the word side copied last.
+* The write side's lag in seeing the read count. Its full test uses the true
+  occupancy. In the design the read count arrives within three word-clock
+  cycles, which only makes the test earlier and is far shorter than a credit
+  message (at least 448 word-clock cycles). A copy of the model with the lag
+  reported a record that met a stale full flag within its credit, which the
+  design cannot do for that reason.
+* The write of a fault token in eight beats. The model writes and commits a
+  token in one step. In the design a frame that starts meanwhile abandons the
+  write, fails for want of space and the write begins again, which the model
+  covers as the frame first and the token second.
 * Sequences above TOTAL and the wrap of the 64-bit channel sequence.
 * The engine whose last epoch equals the core's new epoch after a long
   back-channel outage. It ignores the resume and costs one marker timeout.
@@ -240,7 +277,7 @@ no deadlock                         liveness: from every reachable state a
                                     pipeline empty is reachable
 =================================== ===========================================
 
-The liveness pass takes most of the 134 s. A cover property confirms that an
+The liveness pass takes most of the 264 s. A cover property confirms that an
 empty pipeline is reached after every request (7,356 hits). Both progress
 checks were seen to fail on a copy of the model, run by hand, in which a
 record waits while a host write waits and the host write waits while a record
@@ -278,27 +315,25 @@ M1  The open-epoch credit keeps one slot for a fault      section 3.6, stated
     token (free space minus one).
 M2  The core starts a new epoch after a marker timeout    section 3.5, stated
     and after every word-domain reset.
-M3  While no epoch is open the core drops a slot faster   not adopted: the RTL
-    than the link writes one (within four core cycles).   drops one slot in 8
-                                                          cycles and relies on
-                                                          the write side, which
-                                                          the model leaves out
-M4  The drain test counts only after the synchronized     not adopted, see M3
-    slot count has been stable for the synchronizer
-    latency.
-M5  A resume or rejoin may carry a credit of zero. The    section 3.6 gives
-    model also passes with the open-epoch credit in a     every message the
-    resume (5,318,156 states, 40 s, one run outside       open-epoch credit
-    make model), so zero is a choice, not a need.
+M3  The first model needed a closed core that drops a     not adopted. The
+    slot faster than the link writes one. The link        model now has the
+    receiver drops one slot in eight core cycles and      full check and passes
+    relies on the write side's full check instead.        without this rule
+M4  The first model needed a drain test that waits for    not adopted, see M3
+    the synchronized slot count to settle.
+M5  A resume or rejoin carries the open-epoch credit, as  section 3.6, stated
+    the link receiver does. The first model passed with
+    zero as well.
 M6  The engine ignores a repeated resume or rejoin,       section 3.7, stated
     values included.
 M7  A rejoin after a channel reset can deliver again      section 3.5, stated
     records that were delivered but not acknowledged.
     It never leaves a gap. The quarantine of every
     instrument covers the repeats.
-M8  A marker seen by the word domain inside an open       section 3.3, stated
-    epoch, or read by the core in an open epoch, cannot
-    occur, and the model treats it as an error.
+M8  A marker seen by the word domain inside an open       sections 3.3 and 3.5,
+    epoch, or read by the core in an open epoch, cannot   stated
+    occur. The model handles it as the design does (a
+    framing fault, a close) and reports it as an error.
 M9  The forwarding register is valid for the next slot    section 4.8, stated
     only, and any slot without a record leaves it
     invalid.
@@ -308,12 +343,18 @@ M11 The refusal test compares the highest dropped         sections 2.3 and 4.4,
 M12 A resynced instrument drops records at or below S     section 4.4, stated
     until its first accepted record.
 M13 A rejected record is not a dropped one.               section 4.3, stated
+M14 A record that finds the FIFO full while its engine    section 3.4, stated
+    keeps to its limit needs a slot of an earlier epoch
+    still in the FIFO. The credit check of section 2.3
+    holds with two and with three faults.
+M15 The word domain takes the marker of any epoch and     section 3.3, stated
+    the core drops markers of other epochs.
 === ===================================================== =====================
 
 5. Counterexamples
 ==================
 
-Each variant below changes one switch of a model. ``make model`` runs every
+Each variant below changes one or two switches of a model. ``make model`` runs every
 variant and fails unless the variant reports the error shown, so every check
 above is seen to fail on a bad input. Each counterexample becomes the test
 named in its row.
@@ -321,24 +362,33 @@ named in its row.
 =============================== ============================================= =========================================
 Variant                         Counterexample                                Test
 =============================== ============================================= =========================================
-link, MARKER_TIMEOUT false      A lane slip and a bit error destroy the       Destroyed marker after a resume. The
-                                marker of a new epoch. Nothing enters the     channel must recover within one marker
-                                FIFO, and the core waits for ever.            timeout with no gap or duplicate.
-                                Liveness fails.
-link, RESET_EPOCH false         A word-domain reset after the core has read   Word-domain reset just after the marker
-                                the marker leaves the core open and the       is read. The channel must recover.
-                                word domain hunting. Liveness fails.
-link, CREDIT_RULE 0             A window of two records fills the FIFO and    Full credit window, then a CRC error on
-                                a bit error in the next idle frame needs a    an idle frame. An assertion that a fault
-                                third slot for its fault token.               token always finds a free slot.
-link, FAST_DROP false           After a channel reset the core is slow to     Repeated marker timeouts with a stalled
-                                read. The marker of an abandoned epoch, a     core read side. An assertion on the
-                                fault token and the next marker overflow      drop time of a closed core.
-                                the FIFO.
-link, DRAIN_SETTLED false       A word-domain reset comes with a record and   Word-domain reset in the cycle after two
-                                a fault token committed but not yet           slots commit. An assertion that the FIFO
-                                synchronized. The core drains on the stale    never overflows.
-                                count, and the new marker overflows.
+link, MARKER_TIMEOUT false      Two faults destroy or overtake the marker of  marker_lost_timeout (link unit test),
+                                a new epoch. The engine never sends it        marker_lost (top level). The channel
+                                again, and the core waits for ever.           recovers within one marker timeout
+                                Liveness fails.                               with no gap or duplicate.
+link, RESET_EPOCH false         A word-domain reset after the core has read   word_reset_after_marker and
+                                the marker leaves the core open and the       word_reset_after_capture (link unit
+                                word domain hunting. Liveness fails.          test), word_reset (top level).
+link, CREDIT_RULE 0             A rejoin with a credit of two lets the        burst_back_pressure (no record finds
+                                marker and two records meet an empty FIFO     the FIFO full) and crc_idle_full_window
+                                of two slots, and the second record finds     (link unit test). A CRC error in an
+                                it full with no earlier slot in it.           idle frame with the window used up, the
+                                                                              token must find a slot at once.
+link, FULL_CHECK false          The write side writes without the full        fifo_full_closed_core and
+                                test. The marker of an epoch that a marker    slots_pile_up_closed_core (link unit
+                                timeout abandoned, the fault token of the     test), fifo_overrun (top level).
+                                next training and the next marker overflow
+                                the FIFO behind a slow core.
+link, FULL_CHECK false,         After a word-domain reset the drain test      word_reset_after_two_commits (link
+FAST_DROP true                  runs on a count that has not caught up with   unit test).
+                                a record and a fault token, and the new
+                                marker overflows the FIFO (the first model's
+                                DRAIN_SETTLED counterexample).
+link, FULL_CHECK false,         After a lost clock the marker of the          slots_pile_up_closed_core (link unit
+DRAIN_SETTLED true              abandoned epoch, the fault token of the next  test).
+                                training and the next marker pile up behind
+                                a slow core and overflow the FIFO (the first
+                                model's FAST_DROP counterexample).
 pipeline, FORWARD false         A record right after a rejected record of     Same-instrument records in back-to-back
                                 the same row reads the tables before the      slots, accepted and rejected (R1).
                                 quarantine landed.

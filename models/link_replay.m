@@ -9,16 +9,21 @@ const
   TOTAL           : 3;      -- records the engine sends, sequences 1 to TOTAL
   DEPTH           : 2;      -- record FIFO slots
   EPOCHS          : 4;      -- epoch values, compared modulo EPOCHS
-  FAULTS          : 3;      -- bit errors, slips, clock losses and resets
+  FAULTS          : 2;      -- bit errors, slips, clock losses and resets
+  CHECK_LIVE      : true;   -- false leaves the liveness property out
 
   -- Rule switches. The committed values are the rules that the checker
   -- passes. Each other value is a variant that must give a counterexample.
   MARKER_TIMEOUT  : true;   -- new epoch when the marker is late
   RESET_EPOCH     : true;   -- new epoch after every word-domain reset
   CREDIT_RULE     : 1;      -- 0 free space, 1 free space less one
-  RESUME_CREDIT   : false;  -- resume and rejoin carry the open-epoch credit
-  FAST_DROP       : true;   -- closed core drops each slot before the next
-  DRAIN_SETTLED   : true;   -- drain test waits out the synchronizer
+  RESUME_CREDIT   : true;   -- resume and rejoin carry the open-epoch credit
+  FULL_CHECK      : true;   -- write side holds a token and faults a record on full
+
+  -- Rules of an earlier version of the model, which the link receiver does
+  -- not follow.
+  FAST_DROP       : false;  -- closed core drops each slot before the next
+  DRAIN_SETTLED   : false;  -- drain test waits out the synchronizer
 
 type
   seq_t        : 0..TOTAL;
@@ -42,6 +47,7 @@ type
                    kind    : slot_kind_t;
                    epoch   : epoch_t;
                    seq     : 0..TOTAL + 1;
+                   stale   : boolean;      -- written before the last marker
                  end;
 
   msg_kind_t   : enum { M_RESUME, M_REJOIN, M_CREDIT };
@@ -75,15 +81,15 @@ var
 
   -- word domain
   w_mode      : word_mode_t;
-  w_bundle    : boolean;
-  w_epoch     : epoch_t;
+  w_held      : msg_t;        -- bundle repeated while the core is closed
   w_pending   : boolean;
+  w_fault     : boolean;      -- fault token waiting for a slot
 
   -- record FIFO, counts modulo 2 x DEPTH
   fifo        : array [0..DEPTH - 1] of slot_t;
   wr_count    : count_t;
   rd_count    : count_t;
-  seen_count  : count_t;
+  seen_count  : count_t;      -- write count as the core sees it
 
   -- back channel, one message in flight
   back        : msg_t;
@@ -94,12 +100,14 @@ var
   c_known     : boolean;
   c_last      : seq_t;
   c_reset     : boolean;
-  c_frozen    : msg_t;        -- last message, repeated while draining
+  c_sent      : boolean;      -- word side has copied the resume of c_epoch
 
   -- environment and reference
   faults_left : 0..FAULTS;
   delivered   : seq_t;
   aliased     : boolean;
+  stray_marker: boolean;      -- marker inside an open epoch
+  bad_resume  : boolean;      -- resume marker not at the acknowledged record
 
 -- ============================================================================
 -- Functions
@@ -112,6 +120,21 @@ end;
 function occupancy_true () : count_t;
 begin
   return (wr_count + 2 * DEPTH - rd_count) % (2 * DEPTH);
+end;
+
+-- full as the write side sees it
+function write_full () : boolean;
+begin
+  return FULL_CHECK & occupancy_true() = DEPTH;
+end;
+
+-- a slot written before the marker that opened framing
+function stale_slot () : boolean;
+begin
+  for i : 0..DEPTH - 1 do
+    if fifo[i].state = S_COMMITTED & fifo[i].stale then return true; endif;
+  endfor;
+  return false;
 end;
 
 function credit_now () : credit_t;
@@ -127,19 +150,18 @@ begin
   endif;
 end;
 
--- message the core hands to the word side when asked
+-- bundle the core loads when the word side asks, never while closed
 function core_message () : msg_t;
 var m : msg_t;
 begin
   undefine m;
   m.present := true;
   m.epoch   := c_epoch;
-  switch c_mode
-  case C_OPEN:
+  if c_mode = C_OPEN then
     m.kind   := M_CREDIT;
     m.ack    := c_last;
     m.credit := credit_now();
-  case C_WAIT:
+  else
     if c_known then
       m.kind := M_RESUME;
       m.ack  := c_last;
@@ -152,41 +174,53 @@ begin
     else
       m.credit := 0;
     endif;
-  case C_DRAIN:
-    m := c_frozen;
-  endswitch;
+  endif;
   return m;
 end;
 
-procedure clear_frozen ();
+procedure clear_message (var m : msg_t);
 begin
-  undefine c_frozen;
-  c_frozen.present := false;
+  undefine m;
+  m.present := false;
 end;
 
+-- The word side repeats its last bundle while the core is closed. The
+-- model takes the core's message at the close, so only whether a bundle is
+-- held is kept while the core is open or waiting.
 procedure core_close ();
 begin
-  if c_mode != C_DRAIN then
-    c_frozen := core_message();
+  if c_mode != C_DRAIN & w_held.present then
+    w_held := core_message();
   endif;
   c_mode := C_DRAIN;
+  c_sent := false;
+end;
+
+procedure free_slot (index : 0..DEPTH - 1);
+begin
+  fifo[index].state := S_FREE;
+  undefine fifo[index].kind;
+  undefine fifo[index].epoch;
+  undefine fifo[index].seq;
+  undefine fifo[index].stale;
 end;
 
 procedure word_reset ();
 begin
+  -- the core sees the held flag fall only if a bundle was held
+  if RESET_EPOCH & w_held.present then
+    c_reset := true;
+  endif;
+
   w_mode    := W_HUNT;
-  w_bundle  := false;
-  undefine w_epoch;
-  back.present := false;
-  undefine back.kind; undefine back.epoch; undefine back.ack; undefine back.credit;
+  clear_message(w_held);
+  clear_message(back);
+  w_fault   := false;
   slipped   := false;
 
   -- a slot being written is never committed
   if w_pending then
-    fifo[wr_count % DEPTH].state := S_FREE;
-    undefine fifo[wr_count % DEPTH].kind;
-    undefine fifo[wr_count % DEPTH].epoch;
-    undefine fifo[wr_count % DEPTH].seq;
+    free_slot(wr_count % DEPTH);
     w_pending := false;
   endif;
 end;
@@ -198,6 +232,7 @@ begin
   if (e_mode = E_TRAIN | e_mode = E_MARKER) & e_epoch = value then return true; endif;
   if wire.present & wire.kind = F_MARKER & wire.epoch = value then return true; endif;
   if back.present & back.epoch = value then return true; endif;
+  if c_mode = C_DRAIN & w_held.present & w_held.epoch = value then return true; endif;
   for i : 0..DEPTH - 1 do
     if fifo[i].state != S_FREE & fifo[i].kind = K_MARKER & fifo[i].epoch = value then
       return true;
@@ -230,7 +265,14 @@ begin
   fifo[index].kind  := kind;
   fifo[index].epoch := epoch;
   fifo[index].seq   := seq;
+  fifo[index].stale := false;
   w_pending := true;
+end;
+
+procedure fault_to_token ();
+begin
+  w_fault := true;
+  w_mode  := W_HUNT;
 end;
 
 -- ============================================================================
@@ -249,31 +291,31 @@ begin
   slipped   := false;
 
   w_mode    := W_HUNT;
-  w_bundle  := false;
-  undefine w_epoch;
+  clear_message(w_held);
   w_pending := false;
+  w_fault   := false;
 
   for i : 0..DEPTH - 1 do
-    fifo[i].state := S_FREE;
-    undefine fifo[i].kind; undefine fifo[i].epoch; undefine fifo[i].seq;
+    free_slot(i);
   endfor;
   wr_count   := 0;
   rd_count   := 0;
   seen_count := 0;
 
-  back.present := false;
-  undefine back.kind; undefine back.epoch; undefine back.ack; undefine back.credit;
+  clear_message(back);
 
   c_mode    := C_DRAIN;
   c_epoch   := 0;
   c_known   := false;
   undefine c_last;
   c_reset   := false;
-  clear_frozen();
+  c_sent    := false;
 
-  faults_left := FAULTS;
-  delivered := 0;
-  aliased   := false;
+  faults_left  := FAULTS;
+  delivered    := 0;
+  aliased      := false;
+  stray_marker := false;
+  bad_resume   := false;
 end;
 
 -- ============================================================================
@@ -344,28 +386,32 @@ begin
     e_limit := back.ack + back.credit;
   endswitch;
 
-  back.present := false;
-  undefine back.kind; undefine back.epoch; undefine back.ack; undefine back.credit;
+  clear_message(back);
 end;
 
 -- ============================================================================
 -- Back channel
 -- ============================================================================
-rule "word side takes a fresh bundle and starts a message"
-  !back.present & (c_mode != C_DRAIN | c_frozen.present)
+rule "word side starts a message"
+  !back.present & (c_mode != C_DRAIN | w_held.present)
 ==>
 begin
-  back     := core_message();
-  w_bundle := true;
-  w_epoch  := back.epoch;
+  if c_mode != C_DRAIN then
+    back := core_message();
+    w_held.present := true;
+    if c_mode = C_WAIT then
+      c_sent := true;
+    endif;
+  else
+    back := w_held;
+  endif;
 end;
 
 rule "back-channel message lost"
   back.present
 ==>
 begin
-  back.present := false;
-  undefine back.kind; undefine back.epoch; undefine back.ack; undefine back.credit;
+  clear_message(back);
 end;
 
 -- ============================================================================
@@ -413,9 +459,6 @@ rule "word-domain reset request"
 begin
   faults_left := faults_left - 1;
   word_reset();
-  if RESET_EPOCH then
-    c_reset := true;
-  endif;
 end;
 
 rule "channel reset"
@@ -425,8 +468,7 @@ begin
   faults_left := faults_left - 1;
   word_reset();
   for i : 0..DEPTH - 1 do
-    fifo[i].state := S_FREE;
-    undefine fifo[i].kind; undefine fifo[i].epoch; undefine fifo[i].seq;
+    free_slot(i);
   endfor;
   wr_count   := 0;
   rd_count   := 0;
@@ -436,12 +478,14 @@ begin
   c_known   := false;
   undefine c_last;
   c_reset   := false;
-  clear_frozen();
+  c_sent    := false;
 end;
 
 -- ============================================================================
 -- Word domain
 -- ============================================================================
+-- The marker's epoch is not checked here. The core drops markers of other
+-- epochs.
 rule "word domain takes a frame"
   wire.present & !w_pending
 ==>
@@ -464,7 +508,10 @@ begin
   case W_TRAINED:
     if kind = F_TRAIN then
       w_mode := W_TRAINED;
-    elsif kind = F_MARKER & w_bundle & wire.epoch = w_epoch then
+    elsif kind = F_MARKER & !w_fault & !write_full() then
+      for i : 0..DEPTH - 1 do
+        if fifo[i].state = S_COMMITTED then fifo[i].stale := true; endif;
+      endfor;
       begin_slot(K_MARKER, wire.epoch, wire.seq);
       w_mode := W_OPEN;
     else
@@ -474,29 +521,32 @@ begin
   case W_OPEN:
     switch kind
     case F_RECORD:
-      begin_slot(K_RECORD, 0, wire.seq);
-      undefine fifo[wr_count % DEPTH].epoch;
+      if write_full() then
+        if !stale_slot() then
+          error "record within its credit found the FIFO full";
+        endif;
+        fault_to_token();
+      else
+        begin_slot(K_RECORD, 0, wire.seq);
+        undefine fifo[wr_count % DEPTH].epoch;
+      endif;
     case F_BAD:
-      begin_slot(K_FAULT, 0, 0);
-      undefine fifo[wr_count % DEPTH].epoch;
-      undefine fifo[wr_count % DEPTH].seq;
-      w_mode := W_HUNT;
+      fault_to_token();
     case F_TRAIN:
-      begin_slot(K_FAULT, 0, 0);
-      undefine fifo[wr_count % DEPTH].epoch;
-      undefine fifo[wr_count % DEPTH].seq;
+      fault_to_token();
       w_mode := W_TRAINED;
     case F_MARKER:
-      error "marker inside an open epoch";
+      stray_marker := true;
+      fault_to_token();
     endswitch;
   endswitch;
 
   clear_wire();
 end;
 
--- While no epoch is open the core drops a slot in fewer cycles than the
--- link needs to write one, so a slot is committed only after the core has
--- read every earlier one.
+-- With FAST_DROP a core with no open epoch drops a slot in fewer cycles
+-- than the link needs to write one, so a slot is committed only after the
+-- core has read every earlier one. The link receiver does not do this.
 rule "word domain commits the slot"
   w_pending & (!FAST_DROP | c_mode = C_OPEN | rd_count = wr_count)
 ==>
@@ -504,6 +554,23 @@ begin
   fifo[wr_count % DEPTH].state := S_COMMITTED;
   wr_count  := (wr_count + 1) % (2 * DEPTH);
   w_pending := false;
+end;
+
+-- The token is written and committed in one step. In the design a frame
+-- that starts meanwhile abandons the write, fails for want of space and
+-- the write begins again, which is the order frame first, token second.
+rule "word domain writes the fault token"
+  w_fault & !w_pending & !write_full() & w_mode != W_OPEN
+  & (!FAST_DROP | c_mode = C_OPEN | rd_count = wr_count)
+==>
+begin
+  begin_slot(K_FAULT, 0, 0);
+  undefine fifo[wr_count % DEPTH].epoch;
+  undefine fifo[wr_count % DEPTH].seq;
+  fifo[wr_count % DEPTH].state := S_COMMITTED;
+  wr_count  := (wr_count + 1) % (2 * DEPTH);
+  w_pending := false;
+  w_fault   := false;
 end;
 
 -- ============================================================================
@@ -515,6 +582,7 @@ rule "slot count synchronized"
 begin
   seen_count := (seen_count + 1) % (2 * DEPTH);
 end;
+
 
 -- ============================================================================
 -- Core
@@ -543,40 +611,47 @@ begin
     case K_FAULT:
       core_close();
     case K_MARKER:
-      error "marker inside an open epoch";
+      stray_marker := true;
+      core_close();
     endswitch;
 
   case C_WAIT:
     if slot.kind = K_MARKER & slot.epoch = c_epoch then
-      if c_known then
-        assert slot.seq = c_last + 1 "marker does not follow the acknowledged record";
-      else
+      if !c_known then
         assert slot.seq >= 1 & slot.seq - 1 <= delivered "rejoin leaves a gap";
         c_last    := slot.seq - 1;
         c_known   := true;
         delivered := c_last;
+        c_mode    := C_OPEN;
+      elsif slot.seq = c_last + 1 then
+        c_mode := C_OPEN;
+      else
+        bad_resume := true;
+        core_close();
       endif;
-      c_mode := C_OPEN;
     endif;
 
   case C_DRAIN:
   endswitch;
 
-  fifo[index].state := S_FREE;
-  undefine fifo[index].kind; undefine fifo[index].epoch; undefine fifo[index].seq;
+  free_slot(index);
   rd_count := (rd_count + 1) % (2 * DEPTH);
 end;
 
+-- A lost clock or a word-domain reset needs a new epoch only once the
+-- engine may have acted on the current one.
 rule "core sees a word-domain reset"
   c_reset
 ==>
 begin
-  core_close();
+  if c_mode = C_OPEN | (c_mode = C_WAIT & c_sent) then
+    core_close();
+  endif;
   c_reset := false;
 end;
 
--- The drain test holds the FIFO empty for the synchronizer latency, so a
--- slot committed just before the test has been counted.
+-- The drain test reads the synchronized count. DRAIN_SETTLED also waits
+-- for the count to settle, which the link receiver does not do.
 rule "core starts a new epoch"
   c_mode = C_DRAIN & seen_count = rd_count & !c_reset
   & (!DRAIN_SETTLED | seen_count = wr_count)
@@ -585,14 +660,14 @@ begin
   c_epoch := (c_epoch + 1) % EPOCHS;
   aliased := epoch_in_use(c_epoch);
   c_mode  := C_WAIT;
-  clear_frozen();
+  c_sent  := false;
 end;
 
 -- The timeout is 91 us, far longer than a frame, a slot write, the core
 -- dropping what the FIFO holds or a message of an earlier epoch, so it is
 -- taken only with all of them done.
 rule "marker timeout"
-  MARKER_TIMEOUT & c_mode = C_WAIT & !wire.present & !w_pending
+  MARKER_TIMEOUT & c_mode = C_WAIT & c_sent & !wire.present & !w_pending & !w_fault
   & seen_count = wr_count & rd_count = wr_count
   & e_mode != E_TRAIN & e_mode != E_MARKER
   & (!back.present | back.epoch = c_epoch)
@@ -617,11 +692,20 @@ invariant "delivered sequence matches the core"
 invariant "ownership of the slot being written"
   w_pending -> fifo[wr_count % DEPTH].state = S_WRITING;
 
+invariant "no marker inside an open epoch"
+  !stray_marker;
+
+invariant "resume marker follows the acknowledged record"
+  !bad_resume;
+
 liveness "every record reaches the validator"
-  c_known & c_last = TOTAL;
+  !CHECK_LIVE | (c_known & c_last = TOTAL);
 
 cover "record FIFO full"
   occupancy_true() = DEPTH;
+
+cover "record finds the FIFO full"
+  w_fault & w_mode = W_HUNT & write_full();
 
 cover "every record delivered after every fault"
   c_known & c_last = TOTAL & faults_left = 0;

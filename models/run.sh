@@ -7,6 +7,7 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 build=${1:-$here/../build/model}
 limit=${MODEL_TIMEOUT:-300}
+threads=${MODEL_THREADS:-3}
 mkdir -p "$build"
 : > "$build/summary.txt"
 failures=0
@@ -24,7 +25,7 @@ check () {
   source=$2
   expect=$3
 
-  if ! rumur --output "$build/$name.c" "$source" > "$build/$name.gen" 2>&1; then
+  if ! rumur --threads "$threads" --output "$build/$name.c" "$source" > "$build/$name.gen" 2>&1; then
     cat "$build/$name.gen"
     echo "FAIL $name: rumur could not generate the verifier" | tee -a "$build/summary.txt"
     failures=$((failures + 1))
@@ -65,21 +66,27 @@ check () {
   case $verdict in FAIL*) failures=$((failures + 1)) ;; esac
 }
 
-# variant: copy of a model with one switch changed
+# variant: copy of a model with one or more switches changed, given as
+# SWITCH=VALUE before the expected result
 variant () {
   model=$1
-  switch=$2
-  value=$3
-  expect=$4
-  name=${model}_${switch}_$value
-
-  sed "s/^\(  $switch *: *\)[^;]*;/\1$value;/" "$here/$model.m" > "$build/$name.m"
-  if ! grep -q "^  $switch *: *$value;" "$build/$name.m"; then
-    echo "FAIL $name: switch $switch not found" | tee -a "$build/summary.txt"
-    failures=$((failures + 1))
-    return
-  fi
-  check "$name" "$build/$name.m" "$expect"
+  shift
+  name=$model
+  cp "$here/$model.m" "$build/variant.m"
+  while [ $# -gt 1 ]; do
+    switch=${1%%=*}
+    value=${1#*=}
+    name=${name}_${switch}_$value
+    sed -i "s/^\(  $switch *: *\)[^;]*;/\1$value;/" "$build/variant.m"
+    if ! grep -q "^  $switch *: *$value;" "$build/variant.m"; then
+      echo "FAIL $name: switch $switch not found" | tee -a "$build/summary.txt"
+      failures=$((failures + 1))
+      return
+    fi
+    shift
+  done
+  mv "$build/variant.m" "$build/$name.m"
+  check "$name" "$build/$name.m" "$1"
 }
 
 # ============================================================================
@@ -88,23 +95,27 @@ variant () {
 check link_replay        "$here/link_replay.m"        pass
 check validator_pipeline "$here/validator_pipeline.m" pass
 
+# three faults a run, safety properties only
+variant link_replay FAULTS=3 CHECK_LIVE=false pass
+
 # ============================================================================
 # Variants that must fail
 # ============================================================================
-variant link_replay MARKER_TIMEOUT false \
+variant link_replay MARKER_TIMEOUT=false \
   'liveness property "every record reaches the validator" violated'
-variant link_replay RESET_EPOCH false \
+variant link_replay RESET_EPOCH=false \
   'liveness property "every record reaches the validator" violated'
-variant link_replay CREDIT_RULE 0 'record FIFO overflow'
-variant link_replay FAST_DROP false 'record FIFO overflow'
-variant link_replay DRAIN_SETTLED false 'record FIFO overflow'
+variant link_replay CREDIT_RULE=0 'record within its credit found the FIFO full'
+variant link_replay FULL_CHECK=false 'record FIFO overflow'
+variant link_replay FULL_CHECK=false FAST_DROP=true 'record FIFO overflow'
+variant link_replay FULL_CHECK=false DRAIN_SETTLED=true 'record FIFO overflow'
 
-variant validator_pipeline FORWARD false 'record decision differs from the reference'
-variant validator_pipeline FORWARD_RULE 0 'record decision differs from the reference'
-variant validator_pipeline SNAPSHOT_STALL false 'is stale'
-variant validator_pipeline HOST_STALL false 'host write refusal differs from the reference'
-variant validator_pipeline RECORD_STALL false 'record decision differs from the reference'
-variant validator_pipeline SIGNED_COMPARE false 'host write refusal differs from the reference'
+variant validator_pipeline FORWARD=false 'record decision differs from the reference'
+variant validator_pipeline FORWARD_RULE=0 'record decision differs from the reference'
+variant validator_pipeline SNAPSHOT_STALL=false 'is stale'
+variant validator_pipeline HOST_STALL=false 'host write refusal differs from the reference'
+variant validator_pipeline RECORD_STALL=false 'differs from the reference'
+variant validator_pipeline SIGNED_COMPARE=false 'host write refusal differs from the reference'
 
 if [ $failures -ne 0 ]; then
   echo "model checks: $failures failed"

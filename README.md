@@ -97,7 +97,7 @@ The items below are met.
 | Link rate | 9.376 M records/s over a burst longer than the FIFO | `make -C tb/top long`, long_link_burst, RTL of commit a5a08d7 |
 | 1 us bound | worst 605.2 ns over the 29 top-level cases (r10_full_side_cross) and 622.9 ns over 10,348 samples of long_random, full image; 553.0 ns for R1 | `make -C tb/top test` and `make -C tb/top long`, RTL of commit a5a08d7 (doc/budgets.rst) |
 | A/B start skew | 0.0 ns at the pins in every run (bound 16 ns) | `make -C tb/top test` |
-| Replay protocol and validator pipeline | no error; 11 broken-rule variants each fail | `make model`, runs/model |
+| Replay protocol and validator pipeline | no error; 12 broken-rule variants each fail | `MODEL_THREADS=3 make model`, runs/model |
 | Reference model, decoder, stimulus engine | 340 tests pass, decoded books equal the stimulus engine's after every datagram | `python3 -m pytest tests` |
 | Planted faults | 5 of 5 rows caught, one in the constraints and one in the device options; the validator unit test catches 25 of 25 of its own | `scripts/mutation.py run`, runs/mutation; `make -C tb/validator mutants` (outside CI) |
 | Line coverage | 94.5 % of the RTL's lines over both images | `make -C tb/top coverage` (outside CI) |
@@ -166,15 +166,22 @@ a weakness found by a probe or by reading the design.
 7. The simultaneous-switching budget of bank 4, the link data eye and the
    RGMII budgets rest on figures marked as assumed in the Interface Budgets;
    the link eye margin is 217 ps of the 1.667 ns unit interval.
-8. The Murphi link model needs two rules (fast drop while no epoch is open,
-   and a drain test that waits out the synchronizer) that the RTL does not
-   follow. The RTL relies instead on its write side (a fault token waits for
-   a free slot, and a record that finds the FIFO full is a framing fault),
-   which the model leaves out. The link unit test fifo_full_closed_core
-   fills the FIFO behind a closed core with an engine that ignores its
-   credit and checks that one record is counted as a framing fault and
-   every record is delivered in order afterwards; the top-level testbench
-   does not drive this case.
+8. The link Murphi model follows the link receiver: the write side holds a
+   fault token until a slot is free and turns a record that finds the FIFO
+   full into a framing fault, and the core drains on the synchronized count
+   with no fast drop. It passes with two injected faults and every property,
+   and with three faults without the liveness property, because three faults
+   with liveness do not finish within 300 s on three threads. It leaves out
+   the write side's lag in seeing the read count and the eight-beat token
+   write (Protocol Models, section 2.5). The validator pipeline model takes
+   264 s of its 300 s limit on three threads. The credit counts the records
+   in the FIFO twice (in the occupancy and in an acknowledged sequence that
+   has not moved), so behind a held validator the engine stops with about
+   87 of the 128 slots in use (link unit test crc_idle_full_window). The
+   full-rate burst is not affected. A fault token that a word-domain reset
+   overtakes is read by a closed core and not counted as a fault
+   (word_reset_after_two_commits). The FIFO-full case is driven in the link
+   unit test and in the top-level run fifo_overrun.
 9. Start of day publishes nothing, so a member that holds an instrument as
    good keeps its old rows until the snapshot feed shows the cleared book.
 10. A transmit reset cuts the frame in progress without TX_ER, leaving a bad
