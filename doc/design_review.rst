@@ -48,8 +48,9 @@ transmit unit test         tb/tx, 16 passed, 0 failed
 feed unit test             tb/feed, 62,277 checks passed, 0 failed
 management unit test       tb/mgmt smoke test, 35 passed, 0 failed
 pytest                     ``python3 -m pytest``, 340 passed
-model checks               ``make model``, both models no error, all 11
-                           variants caught (run record Model Checks)
+model checks               ``MODEL_THREADS=3 make model``, both models no
+                           error, all 12 variants caught (run record Model
+                           Checks)
 =========================  ====================================================
 
 2. Findings on the Plan
@@ -478,10 +479,10 @@ described in the planigale-mdp Protocol Models, section 5.
      - The specification sent a credit of zero in a resume or rejoin, while
        the link receiver sends 127 minus the occupancy.
      - moderate
-     - The specification follows the link receiver (FS 3.6). The model
-       passes with either rule, the open-epoch credit in a run by hand only.
+     - The specification follows the link receiver (FS 3.6). The link
+       model checks the open-epoch credit, as the link receiver sends it.
      - Link unit test, every run, whose engine takes the credit of a resume
-       or rejoin. The committed model checks zero credit only.
+       or rejoin. Model checks, link model.
      - passed
    * - M7
      - A rejoin after a channel reset delivers again records that were

@@ -31,10 +31,10 @@ The results below are from the run described in the run record Model Checks
 ======================= ============ ============= ======== ===================
 Model                   States       Rules fired   Time     Result
 ======================= ============ ============= ======== ===================
-link replay             9,904,961    44,043,424    201 s    No error found
-link replay, 3 faults   33,488,358   171,695,516   183 s    No error found,
+link replay             9,904,961    44,043,424    234 s    No error found
+link replay, 3 faults   33,488,358   171,695,516   182 s    No error found,
                                                             no liveness
-validator pipeline      2,829,009    5,946,561     264 s    No error found
+validator pipeline      2,829,009    5,946,561     266 s    No error found
 ======================= ============ ============= ======== ===================
 
 2. Link Replay Model
@@ -277,7 +277,7 @@ no deadlock                         liveness: from every reachable state a
                                     pipeline empty is reachable
 =================================== ===========================================
 
-The liveness pass takes most of the 264 s. A cover property confirms that an
+The liveness pass takes most of the 266 s. A cover property confirms that an
 empty pipeline is reached after every request (7,356 hits). Both progress
 checks were seen to fail on a copy of the model, run by hand, in which a
 record waits while a host write waits and the host write waits while a record

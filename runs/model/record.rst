@@ -9,44 +9,55 @@ Model Checks
 1. Run
 ======
 
-``make model`` was run on the work tree with rumur v2025.02.02 and gcc 12.4
-(``-O2 -mcx16``), each verifier using the 15 threads of the host. It checked
-the link replay model and the validator pipeline model as committed and then
-the eleven variants of the Protocol Models document, section 5. Every check
-ended as expected. The lines below are the target's summary and the closing
-lines of the two checker logs, copied unchanged.
+``MODEL_THREADS=3 make model`` was run on the work tree with rumur
+v2025.02.02 and gcc 12.4 (``-O2 -mcx16``), each verifier using three
+threads. It checked the link replay model and the validator pipeline model as
+committed, the link model with three faults and no liveness property, and
+then the twelve variants of the Protocol Models document, section 5. Every
+check ended as expected. The lines below are the target's summary and the
+closing lines of the link checker logs, copied unchanged.
 
 .. code-block:: text
 
-   PASS link_replay: No error found, 1690240 states, 7780901 rules fired in 8s, 8 s wall
-   PASS validator_pipeline: No error found, 2829009 states, 5946561 rules fired in 134s, 134 s wall
-   CAUGHT link_replay_MARKER_TIMEOUT_false: liveness property "every record reaches the validator" violated, 94614 states, 366283 rules fired in 1s, 1 s wall
-   CAUGHT link_replay_RESET_EPOCH_false: liveness property "every record reaches the validator" violated, 1748728 states, 8026853 rules fired in 10s, 10 s wall
-   CAUGHT link_replay_CREDIT_RULE_0: record FIFO overflow, 24580 states, 87967 rules fired in 0s, 0 s wall
-   CAUGHT link_replay_FAST_DROP_false: record FIFO overflow, 3808 states, 12415 rules fired in 0s, 0 s wall
-   CAUGHT link_replay_DRAIN_SETTLED_false: record FIFO overflow, 221667 states, 774440 rules fired in 0s, 0 s wall
-   CAUGHT validator_pipeline_FORWARD_false: record decision differs from the reference, 160135 states, 290333 rules fired in 1s, 1 s wall
-   CAUGHT validator_pipeline_FORWARD_RULE_0: record decision differs from the reference, 146978 states, 316510 rules fired in 0s, 0 s wall
-   CAUGHT validator_pipeline_SNAPSHOT_STALL_false: is stale, 12949 states, 13640 rules fired in 0s, 0 s wall
-   CAUGHT validator_pipeline_HOST_STALL_false: host write refusal differs from the reference, 261195 states, 527950 rules fired in 1s, 1 s wall
-   CAUGHT validator_pipeline_RECORD_STALL_false: record decision differs from the reference, 68458 states, 124426 rules fired in 0s, 0 s wall
-   CAUGHT validator_pipeline_SIGNED_COMPARE_false: host write refusal differs from the reference, 70689 states, 126965 rules fired in 0s, 0 s wall
+   PASS link_replay: No error found, 9904961 states, 44043424 rules fired in 234s, 234 s wall
+   PASS validator_pipeline: No error found, 2829009 states, 5946561 rules fired in 266s, 266 s wall
+   PASS link_replay_FAULTS_3_CHECK_LIVE_false: No error found, 33488358 states, 171695516 rules fired in 182s, 182 s wall
+   CAUGHT link_replay_MARKER_TIMEOUT_false: liveness property "every record reaches the validator" violated, 217718 states, 774518 rules fired in 3s, 3 s wall
+   CAUGHT link_replay_RESET_EPOCH_false: liveness property "every record reaches the validator" violated, 10025633 states, 44449434 rules fired in 205s, 205 s wall
+   CAUGHT link_replay_CREDIT_RULE_0: record within its credit found the FIFO full, 560 states, 1393 rules fired in 0s, 0 s wall
+   CAUGHT link_replay_FULL_CHECK_false: record FIFO overflow, 1479 states, 3794 rules fired in 0s, 0 s wall
+   CAUGHT link_replay_FULL_CHECK_false_FAST_DROP_true: record FIFO overflow, 36401 states, 119132 rules fired in 0s, 0 s wall
+   CAUGHT link_replay_FULL_CHECK_false_DRAIN_SETTLED_true: record FIFO overflow, 2201 states, 6101 rules fired in 0s, 0 s wall
+   CAUGHT validator_pipeline_FORWARD_false: record decision differs from the reference, 109858 states, 193959 rules fired in 1s, 1 s wall
+   CAUGHT validator_pipeline_FORWARD_RULE_0: record decision differs from the reference, 390942 states, 784094 rules fired in 5s, 5 s wall
+   CAUGHT validator_pipeline_SNAPSHOT_STALL_false: is stale, 114768 states, 196279 rules fired in 1s, 1 s wall
+   CAUGHT validator_pipeline_HOST_STALL_false: host write refusal differs from the reference, 190707 states, 350975 rules fired in 1s, 1 s wall
+   CAUGHT validator_pipeline_RECORD_STALL_false: differs from the reference, 415022 states, 825167 rules fired in 4s, 4 s wall
+   CAUGHT validator_pipeline_SIGNED_COMPARE_false: host write refusal differs from the reference, 107388 states, 187382 rules fired in 1s, 1 s wall
    model checks: all passed
 
    link_replay.log
-     cover "record FIFO full" hit 11280 times
-     cover "every record delivered after every fault" hit 114120 times
+     cover "record FIFO full" hit 4514718 times
+     cover "record finds the FIFO full" hit 745944 times
+     cover "every record delivered after every fault" hit 212449 times
      No error found.
-     1690240 states, 7780901 rules fired in 8s.
+     9904961 states, 44043424 rules fired in 234s.
 
-   validator_pipeline.log
-     cover "pipeline empty after every request" hit 7356 times
+   link_replay_FAULTS_3_CHECK_LIVE_false.log
+     cover "record FIFO full" hit 16864136 times
+     cover "record finds the FIFO full" hit 3006032 times
+     cover "every record delivered after every fault" hit 772512 times
      No error found.
-     2829009 states, 5946561 rules fired in 134s.
+     33488358 states, 171695516 rules fired in 182s.
 
 The verifiers are multithreaded, so a variant can stop at a different error
-trace and state count from one run to the next. The counts of the two models
-that pass do not change.
+trace and state count from one run to the next. In the first run of this
+version (link model 201 s, pipeline model 264 s, the same state counts) the
+RECORD_STALL variant stopped at "written row differs from the
+reference" instead of "record decision differs from the reference", which
+failed the target. Both are a difference from the reference, so the variant
+now expects the common text "differs from the reference". The counts of the
+models that pass do not change.
 
 2. Findings and Fixes
 =====================
@@ -79,6 +90,38 @@ states and was stopped. The choices were narrowed, and a run with four
 requests was stopped at 13.9 million states after 168 s, so the committed
 model has three.
 
+2.1 Link model aligned with the link receiver
+---------------------------------------------
+
+The link receiver was built without the two timing rules above. It drops one
+slot every eight core cycles whatever the epoch state, its drain test reads
+the synchronized count, and it relies on its write side instead: a fault
+token waits for a free slot and a record that finds the FIFO full is a
+framing fault. The model was changed to follow it. The word domain now takes
+a marker of any epoch, holds a waiting fault token, faults a record on a
+full FIFO and drops a marker that finds no space. The core closes on a
+marker in an open epoch and on a resume marker of the wrong sequence, as the
+design does, and these two are still reported as errors. A lost clock or a
+word-domain reset closes the epoch only once the resume has been taken, and
+a resume and rejoin carry the open-epoch credit. A credit check was added: a
+record that finds the FIFO full is an error unless a slot written before the
+marker that opened framing is still in the FIFO.
+
+The first version with these changes, with the write side's read count
+lagging one step at a time, reported a record within its credit finding the
+FIFO full. The core had read both slots and sent a credit, and the engine's
+record arrived before the write side saw the reads. In the design a credit
+takes at least 448 word-clock cycles to reach the engine and the read count
+three, so the lag was taken out of the model and the reason is written in
+the Protocol Models document, section 2.5. With that lag, the epoch of
+every slot and the read count that each credit was taken at as ghost
+variables, the run with three faults was stopped by the 300 s limit after
+68.9 million states. Without them the safety pass with three faults ended
+at about 30 million states in 141 s, but the liveness proof still had 29
+million constraints left at 300 s. The committed model keeps one stale bit
+per slot, checks liveness with two faults (234 s) and safety with three
+(182 s).
+
 The outcome of each rule is below.
 
 ========================================== =========================== ==================
@@ -92,6 +135,9 @@ drain test                                 on the synchronized count:  count set
                                            overflow                    no error
 forwarding register                        held until the next record  next slot only:
                                            write: wrong decision       no error
+write side full check (link receiver)      left out: model needed the  in the model, no
+                                           two core rules above        core rule: no error
+full check removed (FULL_CHECK false)      not in the model            overflow
 ========================================== =========================== ==================
 
 3. Not Checked
@@ -99,6 +145,15 @@ forwarding register                        held until the next record  next slot
 
 Start of day, channel and core reset of the validator, the event output stall
 and runs of four or more pipeline requests were not checked. The link model
-does not check the bundle handshake, the CRC, skew and slip detail, or the
-engine that ignores an aliased resume after a long back-channel outage. The
-Protocol Models document, sections 2.5, 3.4 and 6, gives the reasons.
+does not check the bundle handshake, the CRC, skew and slip detail, the write
+side's lag in seeing the read count, the eight-beat write of a fault token,
+liveness with three faults, or the engine that ignores an aliased resume
+after a long back-channel outage. The earlier rule set (FULL_CHECK false
+with FAST_DROP and DRAIN_SETTLED both true) was not run on this version of
+the model. The Protocol Models document, sections 2.5, 3.4 and 6, gives the
+reasons.
+
+The run was made with three verifier threads on a host shared with
+place-and-route runs (load average about 17 on 15 cores). The link model
+took 234 s and the validator pipeline model 266 s of the 300 s limit, so a
+more heavily loaded host can time the pipeline model out.

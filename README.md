@@ -174,7 +174,7 @@ a weakness found by a probe or by reading the design.
    with liveness do not finish within 300 s on three threads. It leaves out
    the write side's lag in seeing the read count and the eight-beat token
    write (Protocol Models, section 2.5). The validator pipeline model takes
-   264 s of its 300 s limit on three threads. The credit counts the records
+   266 s of its 300 s limit on three threads with the host loaded. The credit counts the records
    in the FIFO twice (in the occupancy and in an acknowledged sequence that
    has not moved), so behind a held validator the engine stops with about
    87 of the 128 slots in use (link unit test crc_idle_full_window). The
