@@ -168,7 +168,9 @@ An earlier version of the model needed two further rules, which the link
 receiver does not meet: a closed core dropping each slot before the next is
 committed, and a drain test that waits for the synchronized count to settle.
 Both are kept as switches (FAST_DROP, DRAIN_SETTLED), set false. The write
-side's full check (FULL_CHECK) takes their place.
+side's full check (FULL_CHECK) takes their place. With both rules and no full
+check, a copy of the model run by hand keeps every invariant and the
+liveness property (3,204,985 states), so either rule set is enough.
 
 2.5 Left out
 ------------

@@ -149,8 +149,11 @@ does not check the bundle handshake, the CRC, skew and slip detail, the write
 side's lag in seeing the read count, the eight-beat write of a fault token,
 liveness with three faults, or the engine that ignores an aliased resume
 after a long back-channel outage. The earlier rule set (FULL_CHECK false
-with FAST_DROP and DRAIN_SETTLED both true) was not run on this version of
-the model. The Protocol Models document, sections 2.5, 3.4 and 6, gives the
+with FAST_DROP and DRAIN_SETTLED both true) is not part of ``make model``.
+It was run once by hand on a copy of this version (3,204,985 states, 13 s):
+every invariant and the liveness property held, and the checker reported
+only the cover "record finds the FIFO full" as not hit, which cannot be hit
+without the full check. The Protocol Models document, sections 2.5, 3.4 and 6, gives the
 reasons.
 
 The run was made with three verifier threads on a host shared with
