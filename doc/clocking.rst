@@ -108,9 +108,11 @@ on its routed delay, from the launching register to the first capturing flop.
 The rules for the bound are below.
 
 * A Gray-coded count changes by exactly one step per committed slot, frame or
-  descriptor. Its bound is the shorter of the two clock periods, so that the
-  bits of one step never arrive a whole period apart and the destination
-  never decodes a value that was not sent.
+  descriptor, and by at most one bit per source cycle, resets included. Its
+  bound is the shorter of the two clock periods, so that the bits of one step
+  never arrive a whole period apart and the destination never decodes a value
+  that was not sent. A reset clears a count only while the synchronizer that
+  captures it is held in reset as well (section 5).
 * A single flag (level, four-phase handshake or toggle) is bounded by one
   destination period. Its delay only adds latency, and the bound keeps that
   latency inside the figures of the Interface Budgets.
@@ -137,10 +139,10 @@ link_clk[n]  core_clk     bundle request, bundle held, word trained  level flags
 core_clk     link_clk[n]  bundle acknowledge                         four-phase handshake, two-flop synchronizer                   6.67 ns
 core_clk     link_clk[n]  held bundle                                held bus, changes only while the acknowledge is low           6.67 ns
 core_clk     link_clk[n]  word-domain and FIFO resets                reset synchronizers, two flops                                none
-core_clk     tx_clk       descriptor write count                     Gray count, two-flop synchronizer                             8.0 ns
+core_clk     tx_clk       descriptor write count                     Gray count without reset, two-flop synchronizer               8.0 ns
 core_clk     tx_clk       descriptor RAM                             distributed RAM, written a cycle before the count             none
 core_clk     tx_clk       feed buffer                                dual-clock EBR, read below the synchronized count             none
-tx_clk       core_clk     retire count                               Gray count, two-flop synchronizer                             8.0 ns
+tx_clk       core_clk     retire count                               Gray count without reset, two-flop synchronizer               8.0 ns
 core_clk     tx_clk       flush request                              four-phase handshake, two-flop synchronizer                   8.0 ns
 tx_clk       core_clk     flush acknowledge                          four-phase handshake, two-flop synchronizer                   11.1 ns
 core_clk     tx_clk       port enable                                two-flop synchronizer                                         8.0 ns
@@ -289,6 +291,43 @@ instead of holding a book that silently differs from the shadow book.
 
 The feed buffer, the record FIFO and the two management buffers are never
 reset on one side alone. A one-sided reset of a count pair would make the
-other side see old entries as new and send them again. The counts of the feed
-buffer and the count handshake flops have no reset at all, and both sides
-agree again through the flush handshake.
+other side see old entries as new and send them again, and a count cleared
+while its far side samples it is a multi-bit Gray jump that a synchronizer
+can capture as a count that was never sent. The Gray counts and their resets
+are below. Every count is either kept through every reset or cleared only
+while the synchronizer that captures it is held in reset too. The
+synchronizer's reset is asserted by the same net or by a reset synchronizer
+whose asynchronous input is that net, so it is never released before the
+count has been cleared.
+
+====================  ===========  ==============================  ==============================
+Count                 Source       Cleared by                      Capturing synchronizer held by
+====================  ===========  ==============================  ==============================
+record FIFO write     link_clk[n]  word FIFO reset (chan_rst)      chan_rst
+record FIFO read      core_clk     chan_rst                        word FIFO reset (chan_rst)
+descriptor write      core_clk     never                           no reset
+retire                tx_clk       never                           no reset
+receive slot          mgmt_rx_clk  receive flush (core_rst)        core_rst
+receive drop          mgmt_rx_clk  receive flush (core_rst)        core_rst
+receive read          core_clk     core_rst                        receive flush (core_rst)
+reply slot            core_clk     core_rst                        reply flush (core_rst)
+reply read            tx_clk       reply flush (core_rst)          core_rst
+reply sent            tx_clk       reply flush (core_rst)          core_rst
+====================  ===========  ==============================  ==============================
+
+The descriptor write and retire counts of a feed pair have no reset, because
+a channel reset must not stop the transmit domain, which may be in the middle
+of a frame. The flush moves them forward instead. After a channel or core
+reset the packer raises its flush request and accepts no entry. The reader
+completes the frame on the wire, then retires every descriptor that its
+synchronized write count shows as queued, unsent and one at a time, at most
+one every two tx_clk cycles, and raises the acknowledge once its retire count
+equals that write count. The packer leaves the flush when the acknowledge has
+fallen again and the retire count it sees equals its own write count. A
+descriptor that was closed just before the reset and reaches the reader late
+is therefore retired too, or at worst sent whole, and its buffer words are
+never overwritten first. Both counts then step exactly once per descriptor,
+and the retire count never moves twice between two core_clk edges.
+
+The top-level testbench checks every count of the table at every source edge
+(Top-Level Testbench, section 4).

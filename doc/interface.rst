@@ -309,7 +309,10 @@ datagram retires in the cycle in which the last FCS byte of its frames enters
 the output cells. A channel or core reset stops the reader after the frame in
 progress and empties the buffer and the descriptor queue on both sides by a
 handshake with the transmit domain, and ent_ready stays low until the
-handshake is complete. A transmit reset keeps the retire count and reading
+handshake is complete. The flush clears neither descriptor count. The reader
+retires the queued descriptors unsent, at most one every two tx_clk cycles,
+and the handshake completes when the retire count seen in the core domain
+equals the write count. A transmit reset keeps the retire count and reading
 restarts from it. The counters count in the transmit domain and are cleared
 by a transmit reset. They are copied into the core domain by handshake, lag
 the pins by a few cycles, and their core copy is cleared by a core reset

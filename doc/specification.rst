@@ -917,10 +917,12 @@ encoder event input, pass-through       in the second cycle after the channel
 record input                            reset ends
 validator record, host-write and        after the reset sweep of 256 core cycles
 snapshot inputs                         and the all-quarantined event
-packer entry input                      after the flush handshake, 6 core cycles
-                                        on an idle pair and up to about 11 us
-                                        while a frame is on the wire, never
-                                        while tx_clk is stopped
+packer entry input                      after the flush handshake, 6 to 8 core
+                                        cycles on an idle pair with no queued
+                                        descriptor, 2 tx_clk cycles more for
+                                        each queued descriptor, up to about
+                                        11 us while a frame is on the wire,
+                                        never while tx_clk is stopped
 management receive                      the first frame whose preamble starts
                                         after the reset ends
 ======================================= ========================================
@@ -948,6 +950,15 @@ instrument is quarantined afterwards. The channel's feed buffer is flushed on
 both sides by a handshake with the transmit domain. The frame in progress on
 the pair is completed on both ports and every other unsent datagram is
 discarded, and the channel's packet sequence number starts again at zero.
+
+The flush clears no descriptor count, because the transmit domain keeps
+running through the reset and would sample a cleared count as a jump of
+several Gray bits. The write count is kept. The reader retires each queued
+descriptor unsent, one every two tx_clk cycles at most, and acknowledges when
+its retire count equals the write count it has synchronized. The packer
+accepts entries again once the acknowledge has fallen and the retire count it
+has synchronized equals its write count. Every descriptor count therefore
+moves by one Gray step per descriptor at all times, resets included.
 
 When the reset ends, the validator quarantines every instrument of the
 channel (reason 7) and publishes one all-quarantined status entry, which

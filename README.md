@@ -73,8 +73,11 @@ redone only when the content of its inputs changes.
 
 The figures below come from the runs named in each row, on the RTL of the
 commit given there or of later commits that did not touch the unit. The
-current RTL is that of commit 26e3b60; the commits after it change
-documents, run records and test scripts only. Only the checks listed in
+current RTL is that of commit 26e3b60 with one later change, the
+descriptor flush of the feed pairs (feed_reader, feed_packer) and the
+simulation-only synchronizer models, which has not been placed and routed
+in the full image. The other commits after 26e3b60 change documents, run
+records and test scripts only. Only the checks listed in
 section 3 run in CI; the others are the commands named in the Run column.
 
 ### 4.1 Met
@@ -88,7 +91,7 @@ The items below are met.
 | Clock-domain crossings | every crossing of the clock plan found and within its bound on seed 1 of the pass-through image and on the routed full image | `scripts/crossing_check.py` in `make pnr-pass`; runs/full-image |
 | Full image signed off | `make pnr-full-signoff` on seeds 1 to 4 without an allow-fail option meets the rule (the committed seed 1 and at least one other) on the current RTL, commit 26e3b60: seeds 1 and 4 meet every clock (core_clk 96.59 and 93.02 MHz, tx_clk 128.07 and 138.10 MHz, link word clocks 155.96 to 182.75 MHz, mgmt_rx_clk 180.18 and 186.05 MHz), no hold violation, every crossing within its bound, seed 1 packed (1,460,293 bytes, not loaded into a device); 49,798 LUT4 (59.5 %), 40,611 flip-flops, 122 EBRs. Earlier commits e39e705, 8d47e67 and a5a08d7 passed with three seeds each | work trees of the commits named, runs/full-image sections 13 to 16 |
 | Link receiver alone | word clock 211 to 226 MHz (target 200), core clock 159 to 183 MHz (target 120), seeds 1 to 4 | `make -C tb/link timing`, before commit 8d47e67 |
-| Feed pair alone | core 137.7 MHz (120), tx 175.0 MHz (167), seeds 1 and 2 | tb/tx/ooc.sh, before commit e39e705 |
+| Feed pair alone | seeds 2 and 3: core 134.63 and 132.38 MHz (120), tx 188.04 and 176.96 MHz (167) | tb/tx/ooc.sh, RTL of the descriptor flush commit (seed 1 under 4.2) |
 | Encoder, snapshot publisher, pass-through alone | 130.9, 130.4 and 134.4 MHz (120) | tb/feed/synth.sh, before commit 07ed823 |
 | Validator alone | 123.76, 125.27, 121.07 and 121.62 MHz on seeds 1 to 4 (target 120 MHz), so every seed passes | `make pnr-validator`, RTL of commit 86dafe9, runs/validator-ooc section 10 |
 | Management port alone | core_clk 127.78 to 140.35 MHz (target 120), tx_clk 181.62 to 190.44 MHz (167), mgmt_rx_clk 186.99 to 193.87 MHz, seeds 1 to 4 | tb/mgmt/ooc.sh, RTL of commit 80008fd |
@@ -110,6 +113,7 @@ The items below are open.
 |---|---|---|
 | Full image timing on every seed | commit 26e3b60: seed 2 misses link0_word_clk (127.03 MHz of 150.01, -1.206 ns) and seed 3 misses tx_clk (116.81 MHz of 125, -0.561 ns) | long routes inside one unit: a link framer spread over about 20 tiles, and a MAC's tail-stage register placed with its byte select instead of beside its CRC logic; runs/full-image section 16 |
 | Trade entries and their template | not started | planned as a later addition to the validator and encoder |
+| Feed pair alone on seed 1 | tx_clk 166.75 MHz of 167 (-0.009 ns), core_clk 129.95 MHz | a feed buffer EBR output (4.26 ns clock-to-output) routed 1.73 ns to the reader's bank register; the RTL before the descriptor flush change gave 167.93 MHz on the same path type (known issue 19) |
 
 
 ## 5. Known issues
@@ -183,8 +187,12 @@ a weakness found by a probe or by reading the design.
     reset value is 0.
 12. In the top-level testbench the word-domain and transmit resets are asked
     for by management frames and land about 1.5 us after the point a case
-    names; metastability is modelled only as a random one-cycle delay in the
-    link receiver's synchronizers.
+    names. Metastability is modelled only as a late bit: every crossing
+    synchronizer except the reset synchronizers takes a bit that changed
+    since its last edge late at random (LINK_CDC_JITTER and CDC_JITTER). After
+    a stopped destination clock this model can mix a count that moved
+    several steps, which a device would not do, and the short set passes
+    with it.
 13. Not tested: the 2^20-cycle PHY reset hold, request drops on a full
     management receive buffer, the snapshot walk's start before the host
     enables it, and the items listed as planned in the Design Review.
@@ -205,15 +213,38 @@ a weakness found by a probe or by reading the design.
     day or a reset, which two unit tests cover.
 
 17. The transmit unit's planted-fault run (`tb/tx/run_faults.py`, outside
-    CI) catches 51 of its 52 rows. The row that clears the descriptor write
-    count on a channel reset is not caught: the reader sees the flush
-    request before the lower count, so the testbench sends no old datagram
-    again, while in a device the cleared count is a multi-bit Gray jump
-    that a synchronizer can sample as another count. Three rows had stopped
-    matching the RTL text and were brought back in line, so the table was
-    not whole before commit e39e705.
+    CI) catches all 54 of its rows (run on the RTL of the descriptor flush
+    change). The row that clears the descriptor write count on a channel
+    reset was missed while the reader loaded its retire count with the write
+    count on a flush, which also moved the retire count by several Gray bits
+    at once. The flush now retires the queue one descriptor at a time, and
+    the row is caught by no_old_datagram_resent (the reader sends stale
+    descriptors again) and by gray_step (the clear moves three bits in one
+    core cycle). In the top-level testbench the same fault, built by hand
+    from a copy of the RTL, trips the Gray-count assertion on
+    pass_core_reset (pairs 0 to 2 moved from 0011 to 0000 in one core cycle)
+    and then the reader's pointer assertion. The one-bit-step assertion does
+    not see a clear from a count whose Gray code is one bit from zero (3 to
+    0 on pass_channel_reset), which the reader's pointer assertion catches
+    for the feed pairs only. Three rows had stopped matching the RTL text
+    and were brought back in line, so the table was not whole before commit
+    e39e705.
 18. The routed timing of the full image changes from seed to seed by up to
     15 MHz on core_clk and 30 MHz on tx_clk with the same netlist (commit
     9a32dd8, runs/full-image section 12), because
     the worst paths are long routes whose length depends on where the
     placer puts units that the floorplan leaves free.
+19. The feed pair alone misses its 167 MHz tx_clk margin target on seed 1
+    by 0.009 ns (166.75 MHz) after the descriptor flush change. The path is
+    a feed buffer EBR output to the reader's bank register, which the change
+    does not touch. Seeds 2 and 3 pass (188.04 and 176.96 MHz), and the RTL
+    before the change gave 167.93 and 172.27 MHz on seeds 1 and 2 on this
+    machine. The full image has not been placed and routed with the change.
+20. A count cleared by a reset together with the synchronizer that captures
+    it (record FIFO, management receive and reply counts) relies on both
+    resets arriving before the next destination edge can use a mixed value.
+    The reset paths have no routed bound, so this is held by design and not
+    measured. A descriptor closed in the last core cycle before a channel
+    reset reaches the reader after the flush request. The reader retires it
+    while the request is still high, and otherwise sends it whole before
+    the packer leaves the flush; no test places a close at that cycle.
