@@ -182,7 +182,8 @@ module feed_packer
       // The reader acknowledges the flush once it has retired every
       // descriptor it has seen, but one closed just before the reset can
       // still be crossing. The flush therefore also waits for the retire
-      // count to reach the write count, and the buffer is left alone until then.
+      // count to reach the write count, and the buffer is left alone until
+      // then.
       unique case (run_state)
         FLUSH_REQUEST:
           if (acknowledge_sync) run_state <= FLUSH_RELEASE;

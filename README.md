@@ -91,7 +91,7 @@ The items below are met.
 | Clock-domain crossings | every crossing of the clock plan found and within its bound on seed 1 of the pass-through image and on the routed full image | `scripts/crossing_check.py` in `make pnr-pass`; runs/full-image |
 | Full image signed off | `make pnr-full-signoff` on seeds 1 to 4 without an allow-fail option meets the rule (the committed seed 1 and at least one other) on the current RTL, commit 26e3b60: seeds 1 and 4 meet every clock (core_clk 96.59 and 93.02 MHz, tx_clk 128.07 and 138.10 MHz, link word clocks 155.96 to 182.75 MHz, mgmt_rx_clk 180.18 and 186.05 MHz), no hold violation, every crossing within its bound, seed 1 packed (1,460,293 bytes, not loaded into a device); 49,798 LUT4 (59.5 %), 40,611 flip-flops, 122 EBRs. Earlier commits e39e705, 8d47e67 and a5a08d7 passed with three seeds each | work trees of the commits named, runs/full-image sections 13 to 16 |
 | Link receiver alone | word clock 211 to 226 MHz (target 200), core clock 159 to 183 MHz (target 120), seeds 1 to 4 | `make -C tb/link timing`, before commit 8d47e67 |
-| Feed pair alone | seeds 2 and 3: core 134.63 and 132.38 MHz (120), tx 188.04 and 176.96 MHz (167) | tb/tx/ooc.sh, RTL of the descriptor flush commit (seed 1 under 4.2) |
+| Feed pair alone | seeds 2 to 4: core 134.63, 132.38 and 129.57 MHz (120), tx 188.04, 176.96 and 171.61 MHz (167) | tb/tx/ooc.sh, RTL of the descriptor flush commit (seed 1 under 4.2) |
 | Encoder, snapshot publisher, pass-through alone | 130.9, 130.4 and 134.4 MHz (120) | tb/feed/synth.sh, before commit 07ed823 |
 | Validator alone | 123.76, 125.27, 121.07 and 121.62 MHz on seeds 1 to 4 (target 120 MHz), so every seed passes | `make pnr-validator`, RTL of commit 86dafe9, runs/validator-ooc section 10 |
 | Management port alone | core_clk 127.78 to 140.35 MHz (target 120), tx_clk 181.62 to 190.44 MHz (167), mgmt_rx_clk 186.99 to 193.87 MHz, seeds 1 to 4 | tb/mgmt/ooc.sh, RTL of commit 80008fd |
@@ -234,12 +234,13 @@ a weakness found by a probe or by reading the design.
     9a32dd8, runs/full-image section 12), because
     the worst paths are long routes whose length depends on where the
     placer puts units that the floorplan leaves free.
-19. The feed pair alone misses its 167 MHz tx_clk margin target on seed 1
-    by 0.009 ns (166.75 MHz) after the descriptor flush change. The path is
-    a feed buffer EBR output to the reader's bank register, which the change
-    does not touch. Seeds 2 and 3 pass (188.04 and 176.96 MHz), and the RTL
-    before the change gave 167.93 and 172.27 MHz on seeds 1 and 2 on this
-    machine. The full image has not been placed and routed with the change.
+19. The feed pair alone misses its 167 MHz tx_clk margin target on seed 1 by
+    0.009 ns (166.75 MHz) after the descriptor flush change. The path is a
+    feed buffer EBR output to the reader's bank register, which the change
+    does not touch. Seeds 2 to 4 pass (188.04, 176.96 and 171.61 MHz), and
+    the RTL before the change gave 167.93 and 172.27 MHz on seeds 1 and 2 on
+    this machine. The full image has not been placed and routed with the
+    change.
 20. A count cleared by a reset together with the synchronizer that captures
     it (record FIFO, management receive and reply counts) relies on both
     resets arriving before the next destination edge can use a mixed value.
