@@ -133,6 +133,7 @@ module validator
   record_t     rec_q;
   record_t     op;
   logic [31:0] check_price;
+  logic [31:0] level_price [4];
   logic        check_side;
   logic [1:0]  check_action;
   logic [3:0]  check_level;
@@ -372,6 +373,18 @@ module validator
     if (kind_q[1] == OP_RECORD)
       op <= rec_q;
     check_price  <= op.price;
+
+    // Four copies of the price for the level compares, each beside four
+    // levels. Their load enables differ only so that synthesis keeps them
+    // apart, and every one holds the record's price from cycle 4.
+    if (kind_q[2] == OP_RECORD)
+      level_price[0] <= op.price;
+    if (kind_q[2] != OP_NONE)
+      level_price[1] <= op.price;
+    if (kind_q[3] == OP_RECORD)
+      level_price[2] <= check_price;
+    if (kind_q[3] != OP_NONE)
+      level_price[3] <= check_price;
     check_side   <= op.side;
     check_action <= op.action;
     check_level  <= op.level;
@@ -644,8 +657,8 @@ module validator
   // per level and an OR tree behind it, not a deeper shared cone.
   always_comb
     for (int j = 0; j < LEVELS; j++) begin
-      price_lower[j]      = {check_price, 1'b1} < {work_level[j].price, 1'b0};
-      price_not_higher[j] = {check_price, 1'b0} < {work_level[j].price, 1'b1};
+      price_lower[j]      = {level_price[j/4], 1'b1} < {work_level[j].price, 1'b0};
+      price_not_higher[j] = {level_price[j/4], 1'b0} < {work_level[j].price, 1'b1};
       above_fault[j]      = above_bid_c4[j] & ~price_lower[j] | above_ask_c4[j] & price_not_higher[j];
       below_fault[j]      = below_bid_c4[j] & price_not_higher[j] | below_ask_c4[j] & ~price_lower[j];
     end
