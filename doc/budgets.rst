@@ -54,7 +54,7 @@ records.
 Run                                                Carried, M updates/s
 =================================================  ==========================
 top-level testbench, long run long_rate (case      4.001, 4.000 and 4.001 on
-rate_8), full image                                channels 0, 1 and 2
+rate_8), full image, RTL of commit e06e296         channels 0, 1 and 2
 transmit unit testbench, test                      at least 4.0 (the test's
 rate_eight_entry_datagrams                         bound), 60 datagrams
 =================================================  ==========================
@@ -116,7 +116,11 @@ transmit unit testbench, test latency_idle_port,   176 ns      141.2 ns
 close to first preamble bit, 8 x 21-byte datagram
 =================================================  ==========  ==============
 
-The figures come from ``make -C tb/top test``, ``make -C tb/top long`` and
+The top-level figures come from the runner of ``make -C tb/top test`` and
+``make -C tb/top long`` (``tb/top/run_cases.py``, run with ``--jobs 3``) on
+the RTL of commit e06e296, whose validators register every rule flag of
+the decision in cycle 4. That change moves no pipeline cycle, and every
+figure is the same as on commit a5a08d7. The transmit figure comes from
 ``make -C tb/tx test`` on the RTL of commit a5a08d7, whose feed MACs have
 one more register stage before the FCS logic than the plan.
 
@@ -280,5 +284,5 @@ link receiver unit test, burst_full_rate, 3,000    9.375 M records/s, at least
 records at the full link rate                      42 records of credit ahead
                                                    of the engine
 top-level testbench, long run long_link_burst      9.376 M records/s, 9.399
-(case link_burst)                                  over the densest 128
+(case link_burst), RTL of commit e06e296           over the densest 128
 =================================================  ==========================

@@ -230,3 +230,98 @@ through the work row's source select (8.08 ns to 8.26 ns, three LUT
 levels), and that of seed 2 runs from ``below_price_c5`` through the order
 rule to ``accept_c6`` (7.98 ns, eight levels, 6.15 ns of routing). The
 unit uses 7,692 logic cells, 7,010 flip-flops and 32 EBRs (seed 1).
+
+11. Decision Path Version
+=========================
+
+On the routed full image the worst core path of every seed was a
+validator's decision, from the picked above-neighbour price
+(``above_price_c5``) through the 32-bit order compare, the reason priority
+and the outcome to ``accept_c6`` or ``reject_c6``. On seed 4 of commit
+26e3b60 it took 10.75 ns, with 13 levels and 8.02 ns of routing (full-image
+record, section 16). Out of context it was the worst path of seed 2 in
+section 10.
+
+The record's price is now compared with every level of the work row in
+cycle 4, beside the level, and cycle 4 registers each rule as a flag of its
+own: the two neighbour order results, the action, the absent level, a new
+beyond an empty level and each crossed-book candidate with its occupancy.
+Cycle 5 forms the outcome from these flags through a few kept nets, so the
+decision is four LUTs deep from registers and holds no compare. No cycle of
+the pipeline moves. The host-write stream takes each level's occupied flag
+from a shifted copy of the staged flags, so the synchronous clear of
+``work_top`` comes from one flop (``stream_take``) instead of a 32-to-1
+select by ``stream_index``. The work row takes the block RAM output through
+one LUT instead of three, because the shifted level is a kept net of its
+own.
+
+``make pnr-validator`` was run on three versions with the options of
+section 1, each on seeds 1 to 4 side by side beside other work on the
+machine. The second and third ran with ``BUILD=build/attempt2`` and
+``BUILD=build/attempt3``. The first version (commit 264242b) compared each
+level in one carry chain with an equality tree and still took the outcome
+from the reason code. Synthesis built the per-level results into a cone up
+to six LUTs deep behind the chains, and two seeds failed on the path from
+``check_price`` to ``bad_below_c5``. The second (commit 6b3bfa5) gave each
+compare its own carry chain, kept the per-level results as nets and
+registered every rule flag. Its worst path then started at the 32-bit
+``check_price`` register, which drove 35 carry chains. The third (commit
+e06e296) feeds the level compares from four copies of the price, one for
+each four levels.
+
+The maximum frequency of each version is below, with section 10 (commit
+86dafe9) as the starting point. The target is 120 MHz.
+
+=====================  ==========  ==========  ==========  ==========
+Version                Seed 1 MHz  Seed 2 MHz  Seed 3 MHz  Seed 4 MHz
+=====================  ==========  ==========  ==========  ==========
+86dafe9 (section 10)   123.76      125.27      121.07      121.62
+264242b                120.15      116.29      116.47      121.64
+6b3bfa5                134.52      121.46      131.04      127.05
+e06e296                145.69      138.41      132.38      140.71
+=====================  ==========  ==========  ==========  ==========
+
+Every seed of e06e296 passes, with 0.779 to 1.469 ns of slack, and its
+worst seed is 10.3 % above the target. No hold violation was reported on
+any run. Each seed of e06e296 took 424 to 616 seconds. The worst paths
+before and after are below. The level count of nextpnr counts every carry
+cell of a chain.
+
+=======  =======  ============  ========  ======  ======================  ==================
+Version  Seeds    Delay ns      Route ns  Levels  Start                   End
+=======  =======  ============  ========  ======  ======================  ==================
+86dafe9  1, 3, 4  8.08 to 8.26  not kept  3       row RAM output          work row flop
+86dafe9  2        7.98          6.15      8       ``below_price_c5``      ``accept_c6``
+264242b  1        8.32          3.68      3       row RAM column 23       work row flop
+264242b  2        8.60          6.94      7       ``check_price``         ``bad_below_c5``
+6b3bfa5  2        8.23          5.65      35      ``check_price``         ``bad_above_c5``
+e06e296  1        6.86          4.28      34      ``level_price[3]``      ``bad_above_c5``
+e06e296  3        7.55          5.66      16      ``work_level``          ``bad_above_c5``
+=======  =======  ============  ========  ======  ======================  ==================
+
+The lines below are from the nextpnr log of seed 3 of e06e296, the worst
+seed.
+
+::
+
+   Info: Max frequency for clock 'clk': 132.38 MHz (PASS at 120.00 MHz)
+   Info:   clk-to-q  0.40  0.40 Source work_level_TRELLIS_FF_Q_206.Q
+   Info:      setup  0.00  7.55 Source bad_above_c5_TRELLIS_FF_Q.DI
+   Info: 1.90 ns logic, 5.66 ns routing
+
+The worst path of every seed of e06e296 is now the cycle-4 compare, from
+a work-row price or a price copy through its carry chain and the OR of the
+16 level results to ``bad_above_c5``. No seed's worst path is the decision,
+the block RAM output or the host-write stream. The unit uses 8,109 logic cells, 7,205 flip-flops and 32 EBRs
+(seed 1), against 7,692 logic cells and 7,010 flip-flops in section 10.
+Synthesis gives 6,055 LUT4 and 737 CCU2C, against 6,826 and 209: the two
+chains of each level cost more than the two 33-bit neighbour picks that
+they replace.
+
+The full image was not placed and routed again, so the 10.75 ns decision
+path and the 10.43 ns host-write stream path of the routed full image
+(seed 1 of commit 8d47e67) have not been measured after the change. The
+kept nets and the four price copies depend on synthesis honouring the
+``keep`` attribute and not merging registers with different load enables,
+which holds for yosys 0.69. The cycle-4 compare is now the validator's
+limit, with its carry chains spread over the work row.
