@@ -151,14 +151,25 @@ validator, encoder or packer uses more than a tenth more LUT4 or EBRs than
 in that file. No baseline is committed yet, so the release runs without the
 growth check until one is.
 
-The stages outside place and route were timed one after another, with three
-jobs each, on the RTL of commit 26e3b60 and an otherwise idle machine. The
-release runs them with four jobs beside the seeds.
+The stages outside place and route were timed on the RTL of commit 26e3b60,
+one or two at a time with at most three jobs each. The machine was idle for
+the first three rows and shared with four place-and-route runs and their
+synthesis for the others, which slows every stage. The release runs them
+with four jobs beside the seeds.
 
-===================================  ==========  ===========================
-Stage                                Wall time   Command
-===================================  ==========  ===========================
-tb/top build, full image             1 min 3 s   ``make -C tb/top build-full``
-tb/top build, pass-through image     39 s        ``make -C tb/top build-pass``
-long runs, images built              4 min 31 s  ``make -C tb/top long``
-===================================  ==========  ===========================
+==================================  ==========  ==================================
+Stage                               Wall time   Command
+==================================  ==========  ==================================
+tb/top build, full image            1 min 3 s   ``make -C tb/top build-full``
+tb/top build, pass-through image    39 s        ``make -C tb/top build-pass``
+long runs, images built             4 min 31 s  ``make -C tb/top long``
+coverage, builds and 29 runs        7 min 25 s  ``make -C tb/top coverage``
+synthesis and gate netlist, full    8 min 32 s  ``make flow-netlist-full``
+four-state run, both images         1 min 12 s  ``make flow-release-four-state``
+==================================  ==========  ==================================
+
+The longest long run (long_random, 216 s) and the coverage builds set the
+length of those two stages. The smoke stage follows synthesis and runs
+beside the seeds, so every stage outside place and route ends well inside
+the slowest seed (58 to 129 minutes in runs/full-image), and a release takes
+about as long as synthesis, the slowest seed and the summary together.
