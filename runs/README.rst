@@ -166,10 +166,15 @@ long runs, images built             4 min 31 s  ``make -C tb/top long``
 coverage, builds and 29 runs        7 min 25 s  ``make -C tb/top coverage``
 synthesis and gate netlist, full    8 min 32 s  ``make flow-netlist-full``
 four-state run, both images         1 min 12 s  ``make flow-release-four-state``
+netlist smoke test, build and run   63 min      ``make flow-release-smoke``
 ==================================  ==========  ==================================
 
 The longest long run (long_random, 216 s) and the coverage builds set the
-length of those two stages. The smoke stage follows synthesis and runs
-beside the seeds, so every stage outside place and route ends well inside
-the slowest seed (58 to 129 minutes in runs/full-image), and a release takes
-about as long as synthesis, the slowest seed and the summary together.
+length of those two stages. The smoke stage is the longest. Its Verilator
+build of the gate netlist took 59 minutes with three jobs on the loaded
+machine (14 to 16 minutes with four jobs in tb/netlist/README.rst), and its
+case (random_small, 635.8 us simulated, latency 590.0 ns over 52 samples,
+A/B skew 0 ns) took 250 s. It follows synthesis and runs beside the seeds,
+which took 58 to 129 minutes each in runs/full-image, so a release takes
+about as long as synthesis, the slowest seed and the summary together, and
+longer only if the smoke build outlasts every seed.
