@@ -173,22 +173,21 @@ NETLIST_INPUTS := $(sort $(wildcard tb/netlist/*)) $(CELLS_SIM)
 
 # Each stage starts from an empty folder, because the testbench makefiles
 # decide by date and a stage runs only when the content of its inputs has
-# changed.
+# changed. The job counts go in through the environment, outside the
+# hashed command, so that a different count does not redo a stage.
 flow-release-long:
-	$(STAGE) $(RELEASE_DIR)/long.stamp $(TB_INPUTS) -- $(SHELL) -c \
-	  'rm -rf $(RELEASE_BUILD)/long && $(TB_MAKE) -C tb/top long BUILD=$(RELEASE_BUILD)/long \
-	  JOBS=$(RELEASE_JOBS) RUN_JOBS=$(RELEASE_JOBS)'
+	JOBS=$(RELEASE_JOBS) RUN_JOBS=$(RELEASE_JOBS) $(STAGE) $(RELEASE_DIR)/long.stamp $(TB_INPUTS) -- \
+	  $(SHELL) -c 'rm -rf $(RELEASE_BUILD)/long && $(TB_MAKE) -C tb/top long BUILD=$(RELEASE_BUILD)/long'
 
 flow-release-coverage:
-	$(STAGE) $(RELEASE_DIR)/coverage.stamp $(TB_INPUTS) -- $(SHELL) -c \
-	  'rm -rf $(RELEASE_BUILD)/coverage && $(TB_MAKE) -C tb/top coverage BUILD=$(RELEASE_BUILD)/coverage \
-	  JOBS=$(RELEASE_JOBS) RUN_JOBS=$(RELEASE_JOBS)'
+	JOBS=$(RELEASE_JOBS) RUN_JOBS=$(RELEASE_JOBS) $(STAGE) $(RELEASE_DIR)/coverage.stamp $(TB_INPUTS) -- \
+	  $(SHELL) -c 'rm -rf $(RELEASE_BUILD)/coverage && $(TB_MAKE) -C tb/top coverage BUILD=$(RELEASE_BUILD)/coverage'
 
 flow-release-smoke: flow-netlist-full
 	@test -n "$(NETLIST_SMOKE)" || { echo "release: NETLIST_SMOKE is not set, so the netlist smoke test cannot run"; exit 1; }
-	$(STAGE) $(RELEASE_DIR)/smoke.stamp $(FLOW_DIR)/full/mdp_top_netlist.v $(TB_INPUTS) $(NETLIST_INPUTS) -- \
-	  $(SHELL) -c 'set -o pipefail; rm -rf $(NETLIST_BUILD)/smoke && \
-	  NETLIST=$(abspath $(FLOW_DIR)/full/mdp_top_netlist.v) CELLS_SIM=$(CELLS_SIM) JOBS=$(RELEASE_JOBS) \
+	JOBS=$(RELEASE_JOBS) $(STAGE) $(RELEASE_DIR)/smoke.stamp $(FLOW_DIR)/full/mdp_top_netlist.v \
+	  $(TB_INPUTS) $(NETLIST_INPUTS) -- $(SHELL) -c 'set -o pipefail; rm -rf $(NETLIST_BUILD)/smoke && \
+	  NETLIST=$(abspath $(FLOW_DIR)/full/mdp_top_netlist.v) CELLS_SIM=$(CELLS_SIM) \
 	  $(NETLIST_SMOKE) 2>&1 | tee $(RELEASE_DIR)/smoke.log'
 
 flow-release-four-state:
