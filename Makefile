@@ -67,8 +67,8 @@ synth-pass: $(BUILD)/pass/mdp_top.json
 # ============================================================================
 # Place, route and pack
 # ============================================================================
-$(BUILD)/pass/mdp_top.config: $(BUILD)/pass/mdp_top.json $(LPF) flow/nextpnr_device.txt
-	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --textcfg $@ --placer static \
+$(BUILD)/pass/mdp_top.config: $(BUILD)/pass/mdp_top.json $(LPF) flow/nextpnr_device.txt flow/pass_floorplan.py
+	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --textcfg $@ --placer static --pre-place flow/pass_floorplan.py \
 	  --seed $(SEED) --report $(BUILD)/pass/report.json -l $(BUILD)/pass/pnr.log
 
 $(BUILD)/pass/mdp_top.bit: $(BUILD)/pass/mdp_top.config

@@ -16,8 +16,11 @@ mkdir -p "$run_dir"
 rm -f "$run_dir"/{pnr.log,report.json,placement.tsv,mdp.config,nextpnr.status,nextpnr.out}
 
 # place and route
+# The static placer can circle in its analytical stage without end when its
+# block RAMs stay stacked, so a run is stopped after four hours and fails.
+time_limit=${PNR_TIME_LIMIT:-14400}
 start=$(date +%s)
-PLACEMENT_OUT=$run_dir/placement.tsv nextpnr-ecp5 "$@" \
+PLACEMENT_OUT=$run_dir/placement.tsv timeout "$time_limit" nextpnr-ecp5 "$@" \
   --report "$run_dir/report.json" --detailed-timing-report \
   --pre-route flow/placement_dump.py \
   --log "$run_dir/pnr.log" > "$run_dir/nextpnr.out" 2>&1

@@ -63,7 +63,7 @@ REPORT_FLAGS_validator := --clock $(VALIDATOR_CLOCK) --scope validator
 
 PNR_NETLIST_pass := $(FLOW_DIR)/pass/mdp_top.json
 PNR_SYNTH_pass   := flow-synth-pass
-PNR_FLAGS_pass   := --lpf $(LPF)
+PNR_FLAGS_pass   := --lpf $(LPF) --pre-place flow/pass_floorplan.py
 REPORT_FLAGS_pass := --lpf $(LPF) --scope image --absent validator,snapshot
 
 PNR_NETLIST_full := $(FLOW_DIR)/full/mdp_top.json
@@ -79,7 +79,7 @@ PNR_SYNTH_full-trial   := flow-synth-full
 PNR_FLAGS_full-trial   := --lpf $(LPF) --pre-place flow/floorplan.py --timing-allow-fail
 REPORT_FLAGS_full-trial := --lpf $(LPF) --scope image --not-signoff
 
-PNR_INPUTS := flow/pnr_run.sh flow/placement_dump.py flow/ooc_clocks.py flow/floorplan.py $(LPF)
+PNR_INPUTS := flow/pnr_run.sh flow/placement_dump.py flow/ooc_clocks.py flow/floorplan.py flow/pass_floorplan.py $(LPF)
 
 # run name, seed
 define pnr_seed
