@@ -36,12 +36,6 @@ LATENCY_NS = 1000.0             # closing record to first bit, idle port
 SKEW_NS = 16.0                  # A/B start skew
 COVERAGE_PERCENT = 90.0
 
-# A rate is allowed 0.1 % below its bound, as in the testbench's own checks.
-# The testbench runs the link clocks up to 180 ppm slow, so a full link
-# carries 9.373 M records a second, and a rate is measured over the n - 1
-# intervals between the first and last event.
-RATE_WINDOW = 0.999
-
 LONG_RUNS = ("long_random", "long_rate", "long_pass_rate", "long_link_burst")
 FOUR_STATE_RUNS = ("four_state_pass", "four_state_full")
 
@@ -123,22 +117,26 @@ def long_figures(path):
     rate_rows = []
     rate = runs["long_rate"]
     burst = runs["long_link_burst"]
+    for name in ("long_rate", "long_link_burst"):
+        floor = metric(runs[name], "link_ppm_floor")
+        if floor < 0:
+            misses.append(f"{name}: a link clock runs {-floor:.0f} ppm below nominal")
     for channel in range(CHANNELS):
         offered = metric(rate, f"offered_{channel}", "M") * 1e6
         carried = metric(rate, f"carried_{channel}", "M") * 1e6
         updates = metric(rate, f"updates_{channel}", "M") * 1e6
+        sent = int(metric(rate, f"sent_{channel}"))
+        published = int(metric(rate, f"published_{channel}"))
         link = metric(burst, f"carried_{channel}", "M") * 1e6
         window = metric(burst, f"burst_{channel}", "M") * 1e6
-        if offered < RATE_WINDOW * FEED_RATE:
-            misses.append(f"channel {channel}: offered {offered / 1e6:.3f} M/s, below 4 M/s")
-        if carried < RATE_WINDOW * offered:
-            misses.append(f"channel {channel}: carried {carried / 1e6:.3f} M/s of {offered / 1e6:.3f} M/s")
-        if updates < RATE_WINDOW * FEED_RATE:
-            misses.append(f"channel {channel}: feed carries {updates / 1e6:.3f} M updates/s, below 4 M/s")
-        if link < RATE_WINDOW * LINK_RATE:
-            misses.append(f"channel {channel}: full link carried {link / 1e6:.3f} M/s, below 9.375 M/s")
-        rate_rows.append((channel, f"{offered / 1e6:.3f}", f"{carried / 1e6:.3f}", f"{updates / 1e6:.3f}",
-                          f"{link / 1e6:.3f}", f"{window / 1e6:.3f}"))
+        if offered < FEED_RATE:
+            misses.append(f"channel {channel}: offered {offered / 1e6:.4f} M/s, below 4 M/s")
+        if sent == 0 or published != sent:
+            misses.append(f"channel {channel}: {published} updates published for {sent} records sent")
+        if link < LINK_RATE:
+            misses.append(f"channel {channel}: full link carried {link / 1e6:.4f} M/s, below 9.375 M/s")
+        rate_rows.append((channel, f"{offered / 1e6:.3f}", f"{carried / 1e6:.3f}", sent, published,
+                          f"{updates / 1e6:.3f}", f"{link / 1e6:.3f}", f"{window / 1e6:.3f}"))
     wait = metric(rate, "wait_ns")
     if wait > 2 * LATENCY_NS:
         misses.append(f"long_rate: a datagram waited {wait:.1f} ns behind its closing record")
@@ -149,13 +147,15 @@ def long_figures(path):
     text += ["The rates of each channel are below, in millions a second. The rate run",
              "offers 4 M records a second in eight-record messages, and the burst run",
              "sends 64-record messages with no gap, so that the link credit sets its rate.",
-             "Best 128 is the fastest stretch of 128 records of the burst run.", ""]
-    text += table(("Channel", "Offered", "Carried", "Feed updates", "Link burst", "Best 128"),
-                  rate_rows) + [""]
+             "Both run every link clock at or above nominal. The offered and link burst",
+             "rates must reach their bounds, and every record sent must be published.",
+             "The carried and feed update rates are reported only. Best 128 is the",
+             "fastest stretch of 128 records of the burst run.", ""]
+    text += table(("Channel", "Offered", "Carried", "Sent", "Published", "Feed updates", "Link burst",
+                   "Best 128"), rate_rows) + [""]
     text += textwrap.wrap(f"The worst latency over the long runs is {worst_latency:.1f} ns (bound "
                           f"1,000 ns), and the longest wait of a datagram in the rate run is {wait:.1f} "
-                          "ns. A rate passes at 0.1 % below its bound, because the link clocks of the "
-                          "testbench run up to 180 ppm slow.", 78) + [""]
+                          "ns (bound 2,000 ns).", 78) + [""]
     return text, misses
 
 

@@ -139,7 +139,7 @@ def test_long_figures(tmp_path):
     assert release_summary.main(["long", "--runs", str(long_runs(tmp_path)), "--out", str(out)]) == 0
     text = out.read_text()
     assert "long_random      pass    6512.3        1900    622.9" in text
-    assert "0        4.000    4.000    4.001         9.376       9.380" in text
+    assert "0        4.000    4.000    20000  20000      4.001         9.376       9.380" in text
     assert "The worst latency over the long runs is 622.9 ns" in text
 
 
@@ -169,15 +169,21 @@ def drop_run(name):
 
 
 @pytest.mark.parametrize("change, message", [
-    (set_metric("long_rate", "updates_1", "3.990M"), "feed carries 3.990 M updates/s"),
-    (set_metric("long_rate", "carried_2", "3.900M"), "carried 3.900 M/s of 4.000 M/s"),
-    (set_metric("long_link_burst", "carried_0", "9.200M"), "full link carried 9.200 M/s"),
+    (set_metric("long_rate", "offered_1", "3.990M"), "offered 3.9900 M/s, below 4 M/s"),
+    (set_metric("long_rate", "offered_2", "3.998M"), "offered 3.9980 M/s, below 4 M/s"),
+    (set_metric("long_rate", "published_2", 19999), "19999 updates published for 20000 records sent"),
+    (set_metric("long_rate", "sent_0", 0), "0 updates published for 0 records sent"),
+    (set_metric("long_link_burst", "carried_0", "9.200M"), "full link carried 9.2000 M/s"),
+    (set_metric("long_link_burst", "carried_1", "9.370M"), "full link carried 9.3700 M/s"),
+    (set_metric("long_link_burst", "link_ppm_floor", -200.0), "link clock runs 200 ppm below"),
     (set_metric("long_random", "latency_ns", 1000.5), "latency 1000.5 ns above 1000 ns"),
     (set_metric("long_rate", "skew_ns", 16.5), "A/B skew 16.5 ns above 16 ns"),
     (set_metric("long_random", "latency_samples", 0), "long_random measured no latency"),
     (set_metric("long_rate", "wait_ns", 2500.0), "waited 2500.0 ns"),
     (set_metric("long_rate", "updates_0", "fast"), "is not a number"),
     (drop_metric("long_rate", "updates_2"), "long_rate has no updates_2 figure"),
+    (drop_metric("long_rate", "published_1"), "long_rate has no published_1 figure"),
+    (drop_metric("long_rate", "link_ppm_floor"), "long_rate has no link_ppm_floor figure"),
     (drop_metric("long_link_burst", "burst_1"), "long_link_burst has no burst_1 figure"),
     (fail_run("long_pass_rate"), "long_pass_rate failed: planted"),
     (drop_run("long_link_burst"), "long run long_link_burst has no result"),

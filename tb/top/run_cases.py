@@ -22,6 +22,7 @@ from mdp import decoder                                                  # noqa:
 from mdp import mgmt                                                     # noqa: E402
 from mdp.frames import (default_ports, feed_frame, parse_frame, FrameCheckError,   # noqa: E402
                         PortConfig, udp_datagram, ethernet_frame)
+from mdp.book import ACCEPTED                                            # noqa: E402
 from mdp.model import Publisher, Operation                               # noqa: E402
 from mdp.record import Record, RECORD_T_FIELDS, unpack_struct            # noqa: E402
 from mdp.encoder import SnapshotEncoder                                  # noqa: E402
@@ -86,6 +87,10 @@ LINK_EVENTS = {"crc_error": 1, "lane_slip": 2, "half_word_rotation": 3, "clock_l
 
 # forwarded clocks: offset ppm, wander ppm, wander period ns
 LINK_CLOCKS = [(150.0, 50.0, 30000.0), (-180.0, 20.0, 45000.0), (60.0, 120.0, 35000.0)]
+
+# The engine paces its records in its own clock, so the rate runs keep every
+# link clock at or above nominal. A slow clock could not offer 4 M/s.
+RATE_LINK_CLOCKS = [(150.0, 50.0, 30000.0), (180.0, 20.0, 45000.0), (60.0, 60.0, 35000.0)]
 MGMT_PPM = 80.0
 
 
@@ -141,11 +146,12 @@ RUNS = [
 
     # outside CI: full-length runs
     Run("long_random", "random_long", "full", sets=("long",), timeout_us=400000),
-    Run("long_rate", "rate_8", "full", sets=("long",), timeout_us=400000, extra={"rate": True}),
+    Run("long_rate", "rate_8", "full", sets=("long",), timeout_us=400000,
+        extra={"rate": True, "link_clocks": RATE_LINK_CLOCKS}),
     Run("long_pass_rate", "rate_8", "pass", sets=("long",), timeout_us=400000,
         extra={"rate": True, "measure_only": True}),
     Run("long_link_burst", "link_burst", "full", sets=("long",), timeout_us=400000,
-        extra={"burst": True}),
+        extra={"burst": True, "link_clocks": RATE_LINK_CLOCKS}),
 ]
 
 
@@ -409,7 +415,7 @@ class Plan:
         return 0x7FFFFFFF
 
     def build_script(self):
-        for link, (ppm, wander, period) in enumerate(LINK_CLOCKS):
+        for link, (ppm, wander, period) in enumerate(self.run.extra.get("link_clocks", LINK_CLOCKS)):
             self.emit("link_clock %d %f %f %f" % (link, ppm, wander, period))
         self.emit("mgmt_ppm %f" % MGMT_PPM)
         actions = self.actions()
@@ -1364,33 +1370,44 @@ def check_members(plan, clean, result):
 
 
 def check_rates(plan, events, clean, result):
-    """Offered and carried rates of the long runs.
+    """Offered, carried and published rates of the long runs.
 
-    The offered rate is taken from the engine's first transmissions and the
-    carried rate from the records taken by the validators. In a rate run the
-    carried rate must keep up with the offered one, which is 4 M records a
-    second, and no datagram may wait more than one frame behind its closing
-    record, which would show a growing backlog on the port.
-    """
+    A rate is taken over the n - 1 intervals between the first and last
+    event. The feed is held to counts and to the datagram wait, not to its
+    update rate, whose window starts and ends with a datagram and moves with
+    the timing of those two."""
+    strict = not plan.run.extra.get("measure_only")
+    clocks = plan.run.extra.get("link_clocks", LINK_CLOCKS)
+    floor = min(offset - wander for offset, wander, _ in clocks)
+    result.metrics["link_ppm_floor"] = floor
+    if strict:
+        result.check(floor >= 0, "a link clock runs %.0f ppm below nominal, so the engine cannot"
+                     " offer its rate" % -floor)
+
     for channel in range(CHANNELS):
         seen = events.deliveries[channel]
         sends = sorted(times[0][0] for times in events.sends[channel].values())
-        if len(seen) < 2 or len(sends) < 2:
+        if not result.check(len(seen) >= 2 and len(sends) >= 2,
+                            "channel %d: %d records sent and %d taken, too few for a rate"
+                            % (channel, len(sends), len(seen))):
             continue
         offered = (len(sends) - 1) / ((sends[-1] - sends[0]) / 1e12)
         carried = (len(seen) - 1) / ((seen[-1][0] - seen[0][0]) / 1e12)
         result.metrics["offered_%d" % channel] = "%.3fM" % (offered / 1e6)
         result.metrics["carried_%d" % channel] = "%.3fM" % (carried / 1e6)
-        if plan.run.extra.get("rate") and not plan.run.extra.get("measure_only"):
-            result.check(offered >= 0.999 * 4e6, "channel %d: offered rate %.3f M/s below 4 M/s"
+        if plan.run.extra.get("rate") and strict:
+            result.check(offered >= 4e6, "channel %d: offered rate %.4f M/s below 4 M/s"
                          % (channel, offered / 1e6))
-            result.check(carried >= 0.999 * offered, "channel %d: carried %.3f M/s of %.3f M/s offered"
-                         % (channel, carried / 1e6, offered / 1e6))
-        if plan.run.extra.get("burst") and len(seen) > 128:
+        if plan.run.extra.get("burst"):
+            if not result.check(len(seen) > 128, "channel %d: %d records taken, fewer than a burst"
+                                " longer than the FIFO" % (channel, len(seen))):
+                continue
             best = min(seen[index + 127][0] - seen[index][0] for index in range(len(seen) - 127))
             result.metrics["burst_%d" % channel] = "%.3fM" % (127 / (best / 1e12) / 1e6)
-            result.check(carried >= 0.999 * 9.375e6, "channel %d: full-link burst carried at %.3f M/s,"
+            result.check(carried >= 9.375e6, "channel %d: full-link burst carried at %.4f M/s,"
                          " below 9.375 M/s" % (channel, carried / 1e6))
+
+        # published count
         if plan.run.extra.get("rate") and not plan.pass_through:
             frames = clean["A%d" % channel]
             updates = 0
@@ -1401,10 +1418,19 @@ def check_rates(plan, events, clean, result):
                 if count and first is None:
                     first = frame.start
                 updates += count
+            accepted = sum(1 for decision in plan.model.decisions[channel]
+                           if decision.result == ACCEPTED)
+            result.metrics["sent_%d" % channel] = len(sends)
+            result.metrics["published_%d" % channel] = updates
             if first is not None:
                 span = (frames[-1].end - first) / 1e12
                 result.metrics["updates_%d" % channel] = "%.3fM" % (updates / span / 1e6)
-    if plan.run.extra.get("rate") and not plan.run.extra.get("measure_only"):
+            result.check(accepted == len(sends), "channel %d: %d of %d records sent are accepted by"
+                         " the model" % (channel, accepted, len(sends)))
+            result.check(updates == len(sends), "channel %d: %d updates published for %d records sent"
+                         % (channel, updates, len(sends)))
+
+    if plan.run.extra.get("rate") and strict:
         worst = result.metrics.get("wait_ns")
         result.check(worst is not None and worst <= 2 * LATENCY_LIMIT_PS / 1000,
                      "a datagram waited %s ns behind its closing record, so the port falls behind"

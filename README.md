@@ -118,7 +118,7 @@ The items below are open.
 |---|---|---|
 | Full image timing on every seed | commit 26e3b60: seed 2 misses link0_word_clk (127.03 MHz of 150.01, -1.206 ns) and seed 3 misses tx_clk (116.81 MHz of 125, -0.561 ns) | long routes inside one unit: a link framer spread over about 20 tiles, and a MAC's tail-stage register placed with its byte select instead of beside its CRC logic; runs/full-image section 16 |
 | Trade entries and their template | not started | planned as a later addition to the validator and encoder |
-| Feed pair alone on seed 1 | tx_clk 166.75 MHz of 167 (-0.009 ns), core_clk 129.95 MHz | a feed buffer EBR output (4.26 ns clock-to-output) routed 1.73 ns to the reader's bank register; the RTL before the descriptor flush change gave 167.93 MHz on the same path type (known issue 19) |
+| Feed pair alone on seed 1 | tx_clk 166.75 MHz of 167 (-0.009 ns), core_clk 129.95 MHz | a feed buffer EBR output (4.26 ns clock-to-output) routed 1.73 ns to the reader's bank register; the RTL before the descriptor flush change gave 167.93 MHz on the same path type (known issue 24) |
 
 
 ## 5. Known issues
@@ -273,20 +273,17 @@ a weakness found by a probe or by reading the design.
     flip-flops and the LUT4 cannot be checked this way, and 1,590 LUT4 of
     carry chains renamed by nextpnr are counted as other. The growth check
     of the validator and encoder compares two images counted the same way.
-23. The release rate checks accept a rate 0.1 % below its bound, as the
-    testbench does, because the testbench runs link 1's clock 180 ppm slow
-    (its full-link burst carries 9.373 M records/s).
-24. A release stage is redone when its input files change, but not when a
+23. A release stage is redone when its input files change, but not when a
     tool (Yosys, nextpnr, Verilator, Icarus) is upgraded; the stamps then
     have to be removed by hand.
-25. The feed pair alone misses its 167 MHz tx_clk margin target on seed 1 by
+24. The feed pair alone misses its 167 MHz tx_clk margin target on seed 1 by
     0.009 ns (166.75 MHz) after the descriptor flush change. The path is a
     feed buffer EBR output to the reader's bank register, which the change
     does not touch. Seeds 2 to 4 pass (188.04, 176.96 and 171.61 MHz), and
     the RTL before the change gave 167.93 and 172.27 MHz on seeds 1 and 2 on
     this machine. The full image has not been placed and routed with the
     change.
-26. A count cleared by a reset together with the synchronizer that captures
+25. A count cleared by a reset together with the synchronizer that captures
     it (record FIFO, management receive and reply counts) relies on both
     resets arriving before the next destination edge can use a mixed value.
     The reset paths have no routed bound, so this is held by design and not
