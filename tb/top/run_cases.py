@@ -1372,7 +1372,7 @@ def check_members(plan, clean, result):
 def check_rates(plan, events, clean, result):
     """Offered, carried and published rates of the long runs.
 
-    A rate is taken over the n - 1 intervals between the first and last
+    A rate is taken over the n - 1 intervals between its first and last
     event. The feed is held to counts and to the datagram wait, not to its
     update rate, whose window starts and ends with a datagram and moves with
     the timing of those two."""
@@ -1392,9 +1392,19 @@ def check_rates(plan, events, clean, result):
                             % (channel, len(sends), len(seen))):
             continue
         offered = (len(sends) - 1) / ((sends[-1] - sends[0]) / 1e12)
+        if plan.run.extra.get("rate"):
+            # Paced runs are timed from the first to the last message start,
+            # because the last message goes out back to back and would raise
+            # the rate by about 0.08 % over 20,000 records.
+            starts = [plan.records[channel][first].cseq
+                      for first, _ in plan.channels[channel]["messages"]]
+            span = events.sends[channel][starts[-1]][0][0] - events.sends[channel][starts[0]][0][0]
+            offered = (plan.channels[channel]["messages"][-1][0]
+                       - plan.channels[channel]["messages"][0][0]) / (span / 1e12)
         carried = (len(seen) - 1) / ((seen[-1][0] - seen[0][0]) / 1e12)
-        result.metrics["offered_%d" % channel] = "%.3fM" % (offered / 1e6)
-        result.metrics["carried_%d" % channel] = "%.3fM" % (carried / 1e6)
+        # rounded down to one a second, so the release check reads no rounded-up miss
+        result.metrics["offered_%d" % channel] = "%.6fM" % (math.floor(offered) / 1e6)
+        result.metrics["carried_%d" % channel] = "%.6fM" % (math.floor(carried) / 1e6)
         if plan.run.extra.get("rate") and strict:
             result.check(offered >= 4e6, "channel %d: offered rate %.4f M/s below 4 M/s"
                          % (channel, offered / 1e6))

@@ -101,8 +101,8 @@ The items below are met.
 | Validator alone | 123.76, 125.27, 121.07 and 121.62 MHz on seeds 1 to 4 (target 120 MHz), so every seed passes | `make pnr-validator`, RTL of commit 86dafe9, runs/validator-ooc section 10 |
 | Management port alone | core_clk 127.78 to 140.35 MHz (target 120), tx_clk 181.62 to 190.44 MHz (167), mgmt_rx_clk 186.99 to 193.87 MHz, seeds 1 to 4 | tb/mgmt/ooc.sh, RTL of commit 80008fd |
 | Netlist smoke test and four-state run | both images: the gate netlist passes its smoke case (full image: random_small, 635.8 us simulated, latency 590.0 ns, A/B skew 0 ns; RTL of 26e3b60), and the four-state run shows no unknown control output in 21 us (RTL of 26e3b60, after it found two faults on 005eb07); a planted X and a forced netlist fault each fail | tb/netlist, as listed in tb/netlist/README.rst (release checks outside CI) |
-| Feed rate | 4.001, 4.000 and 4.001 M updates/s per channel carried | `make -C tb/top long`, long_rate, RTL of commits a5a08d7 and 26e3b60 |
-| Link rate | 9.376 M records/s over a burst longer than the FIFO (RTL of 26e3b60: 9.376, 9.373 and 9.376, link 1 clocked 180 ppm slow) | `make -C tb/top long`, long_link_burst, RTL of commits a5a08d7 and 26e3b60 |
+| Feed rate | 4.0006, 4.0007 and 4.0003 M records/s offered per channel (bound 4 M, no window), 20,000 of 20,000 records published as updates on every channel, longest datagram wait 627.2 ns; link clocks at or above nominal | `make -C tb/top long`, long_rate, RTL of commit a0d8489 |
+| Link rate | 9.3764, 9.3768 and 9.3756 M records/s over a burst longer than the FIFO (bound 9.375 M, no window), link clocks at or above nominal | `make -C tb/top long`, long_link_burst, same run as the feed rate |
 | 1 us bound | worst 605.2 ns over the 29 top-level cases (r10_full_side_cross) and 622.9 ns over 10,348 samples of long_random, full image; 553.0 ns for R1 | `make -C tb/top test` and `make -C tb/top long`, RTL of commit a5a08d7 (doc/budgets.rst) |
 | A/B start skew | 0.0 ns at the pins in every run (bound 16 ns) | `make -C tb/top test` |
 | Replay protocol and validator pipeline | no error; 12 broken-rule variants each fail | `MODEL_THREADS=3 make model`, runs/model |
