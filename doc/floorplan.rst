@@ -9,11 +9,12 @@ Floorplan
 1. Design
 =========
 
-The full image is placed with one floorplan constraint: the block RAMs of
-each shadow-book validator are kept to one EBR row of their own. Every other
-cell, including the validators' logic, is placed by nextpnr-ecp5. The link
-receivers are tied to their banks on the left and right edges by their I/O
-cells, and the feed MACs to the top and bottom edges by their RGMII pins.
+The full image is placed with three kinds of region: the block RAMs of each
+shadow-book validator are kept to one EBR row of their own, the word-domain
+logic of each link receiver to a box beside its bank, and the output stage
+of each MAC to the rows next to its RGMII pins. Every other cell, including
+the validators' logic, the link receivers' core side and the MACs' header
+logic, is placed by nextpnr-ecp5.
 
 The LFE5U-85F has four rows of 52 EBRs. In the nextpnr grid of the device
 (columns 0 to 126, rows 0 to 95, row 0 at the top edge) they are at the tile
@@ -23,7 +24,7 @@ rows below.
 EBR row    Tile row  Use
 =========  ========  ==================================================
 1          22        validator 2 and any other block RAM
-2          46        validator 1 and any other block RAM
+2          46        validator 1, link FIFOs and any other block RAM
 3          70        other block RAMs only
 4          82        validator 0 and any other block RAM
 =========  ========  ==================================================
@@ -44,9 +45,9 @@ row puts the whole path along one horizontal band of the die. Rows 22, 46
 and 82 are the three rows with the widest spacing, so the row paths of the
 three validators do not compete for the same routing.
 
-Each row keeps 20 EBRs that are free for the placer. The record FIFOs, the
-feed buffers, the reject log and the management buffers are not constrained
-and can land in any row.
+Each row keeps 20 EBRs that are free for other RAMs. Row 46 gives its two
+ends to the link FIFOs (section 3). The feed buffers, the reject log and the
+management buffers are not constrained and can land in any row.
 
 =========  ========  ======================  ===========
 Validator  Tile row  Cells                   EBRs
@@ -56,32 +57,83 @@ Validator  Tile row  Cells                   EBRs
 2          22        core_full.channel[2]    32 of 52
 =========  ========  ======================  ===========
 
-3. Applying the Floorplan
+3. Link and MAC Regions
+=======================
+
+A link's word domain runs at 150 MHz (6.67 ns) and starts at the IDDRX2F
+cells of its bank. Left free, the placer put the deskew, the framer and the
+back channel of a link up to 100 columns from their pins, because they pull
+towards the core-side receiver and the register bank, and a framer path
+missed the word clock on one seed in each of four sign-off runs. Each link's
+word-domain cells are therefore kept to a box of 22 columns and 20 rows
+beside its own pins, on the side of RAM row 46 where its pins are, and its
+two FIFO RAMs to the end of row 46 next to the box. The boxes hold about
+1,700 cells each in 440 tiles.
+
+The regions are below, in the grid of section 1.
+
+==========================  ===========  =========  ===================================
+Region                      Columns      Rows       Cells
+==========================  ===========  =========  ===================================
+link0_logic                 1 to 22      26 to 45   link0 deskew, framer, back channel,
+                                                    word-domain reset synchronizers
+link1_logic                 1 to 22      47 to 66   the same cells of link1
+link2_logic                 104 to 125   47 to 66   the same cells of link2
+link0_fifo                  3 to 7       46         link0 FIFO RAMs (2)
+link1_fifo                  8 to 11      46         link1 FIFO RAMs (2)
+link2_fifo                  118 to 121   46         link2 FIFO RAMs (2)
+validator1_ram              12 to 117    46         validator 1 RAMs (32 of the 46 sites
+                                                    left)
+mac_<side><pair>_tail       pins -1..+2  6 rows     output registers, FCS and tail
+                                                    stage of one feed MAC
+mgmt_mac_tail               77 to 85     1 to 6     the same cells of the management MAC
+==========================  ===========  =========  ===================================
+
+The core-side receiver of a link is not held in the box. It feeds the
+validator and the register bank, and with it in the box the placer
+estimate of core_clk fell to 53.95 MHz, below every earlier seed (runs/full-image
+section 17).
+
+A MAC's output registers drive the ODDRX1F cells of its six pins at
+125 MHz, and its FCS and tail stage feed the output registers. Left free,
+the tail stage was placed beside the byte select, up to 40 rows from the
+pins, and a MAC failed tx_clk on one seed. The cells are found by walking
+back from the MAC's output cells through two register stages, because
+synthesis names them after whichever neighbouring net it keeps, and they
+are kept to the six rows next to the pins, from one column left of the
+MAC's first pin to two columns right of its last. The header sums and the
+byte select stay free, so the long wire is the registered byte path from
+the byte select to the tail stage.
+
+4. Applying the Floorplan
 =========================
 
 flow/floorplan.py runs inside nextpnr-ecp5 through ``--pre-place``, after
-packing and before placement. It creates one rectangular region per
-validator (``validator<n>_ram``, columns 0 to 126 of the validator's tile
-row) and constrains to it every DP16KD cell whose name begins with
-``core_full.channel[<n>].book.``. It prints one line per validator to the
-place-and-route log, for example ``floorplan: validator 0, 32 block RAMs in
-row 82``, and stops nextpnr if a validator has no block RAM, so that a
-renamed hierarchy cannot leave the RAMs free without notice.
+packing and before placement. It reads each pad's site from the BEL
+attribute that the LPF set, creates the regions of sections 2 and 3 and
+constrains the cells to them. It prints one line per region, for example
+``floorplan: link 0, 1723 cells in columns 1 to 22, rows 26 to 45, 2 FIFO
+RAMs in row 46``, and stops nextpnr if a region finds no cell, so that a
+renamed hierarchy cannot leave cells free without notice.
 
-The script is part of the full-image runs of flow/release.mk, which are the
-sign-off seeds (``make pnr-full-signoff`` and ``make release``) and the trial
-run (``make pnr-full``). The validator alone and the pass-through image are
-placed without it. flow/floorplan.py is an input of each seed's stage, so a
-change to it places and routes every seed again. The image is placed with
-the static placer only, and without the floorplan the router did not
-converge (runs/full-image).
+nextpnr's static placer does not see regions in its analytical stage. Only
+its legaliser moves a constrained cell into its region, and the cells around
+it do not follow. Binding some of each region's flip-flops to sites before
+placement, so that the analytical stage would see them, made the legaliser
+run for over 25 minutes on three runs without finishing, and was dropped.
+
+The pass-through image is placed with flow/pass_floorplan.py, which binds
+each of its 18 block RAMs to a site of row 46 (link FIFOs at the ends, feed
+buffers and management RAMs in the middle). The static placer leaves its
+analytical stage only once fewer than 15 % of the block RAMs overlap, and on
+the pass-through image three of them stayed stacked (16.7 %) and the placer
+did not stop. Every place-and-route run of the flow is stopped and failed
+after four hours for the same reason.
+
+The scripts are inputs of each seed's stage in flow/release.mk, so a change
+to either places and routes every seed again. The validator alone is placed
+without a floorplan.
 
 The placement of each seed is written to placement.tsv beside its report,
 and ``scripts/hierarchy_report.py`` counts the cells of every hierarchy in
 it. The release summary holds those counts for the committed seed.
-
-4. Link and MAC Regions
-=======================
-
-No region is set for the link receivers' word-domain logic or for the feed
-MACs' tail stages, and the placer is free to place them anywhere on the die.

@@ -14,7 +14,6 @@ for name, cell in ctx.cells:
             pad_site[name[: -len("$tr_io")]] = (int(site.group(1)), int(site.group(2)))
 
 last_column = 126
-last_row    = 95
 
 
 def pads(pattern):
@@ -54,10 +53,12 @@ for channel, (row, first, last) in validator_rows.items():
 # ============================================================================
 # Link regions
 # ============================================================================
-# The word-domain logic of a link (deskew, framer, back channel) and its
-# core-side receiver sit in a box beside the link's own pins, with the FIFO
-# RAMs at the end of the nearest RAM row. Left to the placer they spread over
-# the middle of the die and the 6.67 ns word-clock paths were mostly wire.
+# The word-domain logic of a link (deskew, framer, back channel) sits in a
+# box beside the link's own pins, with the FIFO RAMs at the end of the
+# nearest RAM row. Left to the placer it spread over the middle of the die
+# and the 6.67 ns word-clock paths were mostly wire. The core-side receiver
+# stays free, because it feeds the validator and the register bank; held in
+# the box as well, it pulled their paths across the die.
 link_width  = 22
 link_height = 20
 link_fifo_columns = {0: (3, 7), 1: (8, 11), 2: (118, 121)}
@@ -77,7 +78,7 @@ for link in range(3):
     region = f"link{link}_logic"
     ctx.createRectangularRegion(region, first_column, top, last_col, bottom)
     count = constrain(region,
-                      [rf"link{link}\.(deskew|frame|back|core|word_reset_sync|word_fifo_reset_sync)\.",
+                      [rf"link{link}\.(deskew|frame|back|word_reset_sync|word_fifo_reset_sync)\.",
                        rf"link{link}_back_p_"],
                       logic_types)
 
@@ -121,9 +122,11 @@ def tail_cells(output_cells):
     return found
 
 
-ports = [(f"mac_{side}{pair}", f"feed_{side}_(txc|tx_ctl)\\[{pair}\\]|feed_{side}_txd\\[({'|'.join(str(4 * pair + bit) for bit in range(4))})\\]")
-         for pair in range(4) for side in "ab"]
-ports.append(("mgmt_mac", r"mgmt_(txc|tx_ctl|txd\[\d\])"))
+ports = [("mgmt_mac", r"mgmt_(txc|tx_ctl|txd\[\d\])")]
+for pair in range(4):
+    data = "|".join(str(4 * pair + bit) for bit in range(4))
+    for side in "ab":
+        ports.append((f"mac_{side}{pair}", rf"feed_{side}_(txc|tx_ctl)\[{pair}\]|feed_{side}_txd\[({data})\]"))
 
 for mac, pad_pattern in ports:
     sites = pads(pad_pattern)
