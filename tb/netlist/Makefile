@@ -64,7 +64,7 @@ $(SMOKE_DIR)/wrapper.sv: $(NETLIST) netlist_shim.py
 
 $(SMOKE_DIR)/Vtb_top: $(SMOKE_DIR)/wrapper.sv $(CELL_PRIMS) $(CELLS_SIM) $(SIMCELLS) $(TB_ALL) Makefile
 	rm -f $@
-	$(VERILATOR) -GPASS_THROUGH=$(PASS_THROUGH_$(IMAGE)) +incdir+$(dir $(CELLS_SIM)) +define+NO_INCLUDES \
+	$(VERILATOR) -GPASS_THROUGH=$(PASS_THROUGH_$(IMAGE)) +incdir+$(dir $(CELLS_SIM)) +define+NO_INCLUDES +define+GATE_NETLIST \
 	  -Mdir $(SMOKE_DIR)/obj -o Vtb_top $(CELL_PRIMS) $(CELLS_SIM) $(SIMCELLS) $(ROOT)/rtl/mdp_pkg.sv \
 	  $(SMOKE_DIR)/gate.v $(SMOKE_DIR)/wrapper.sv $(TB_ALL) >$(SMOKE_DIR)/build.log 2>&1 \
 	  || { tail -40 $(SMOKE_DIR)/build.log; exit 1; }

@@ -22,6 +22,7 @@ NOTES = {
     "delivery": "record delivery not checked: rec_valid and rec_ready have no driven net",
     "fifo": "record FIFO assertions not run: the synchronized and decoded counts have no driven net",
     "entry_reset": "entries in channel reset not checked: ent_valid and ent_ready have no driven net",
+    "gray": "crossing Gray step assertions not run: the netlist build leaves them out (GATE_NETLIST)",
 }
 
 
@@ -57,6 +58,11 @@ def leave_out(checks):
     # With its probes tied, the FIFO assertion is held in reset and must
     # report no check at all; its two counters are then set aside.
     def check_link_events(plan, events, frames, result):
+        result.notes.append(NOTES["gray"])
+        steps = [int(value) for value in events.counters.get("gray_steps", ["-1"])]
+        if any(value != 0 for value in steps):
+            result.fail("the Gray step assertion ran in a netlist build: %s" % steps)
+        events.counters["gray_steps"] = ["1"]
         if "fifo" in checks:
             result.notes.append(NOTES["fifo"])
             ran = [int(value) for value in events.counters.get("fifo_checks", ["-1"])]
@@ -67,6 +73,7 @@ def leave_out(checks):
         if "entry_reset" in checks:
             result.notes.append(NOTES["entry_reset"])
         original_link_events(plan, events, frames, result)
+        result.metrics["gray_steps"] = "not_run"
         if "fifo" in checks:
             result.metrics["fifo_checks"] = "not_run"
 

@@ -145,6 +145,9 @@ module tb_top #(
   // ==========================================================================
   // Gray counts of the crossing table
   // ==========================================================================
+  // The gate netlist keeps none of these counts under a name the testbench
+  // can reach, so its smoke build leaves the assertion out.
+`ifndef GATE_NETLIST
   tb_gray_assert #(.NAME("link0_write"), .WIDTH(8)) gray_link0_write (
     .source_clk(dut.link0.word_clk), .destination_clk(dut.core_clk),
     .held(dut.link0.chan_reset), .gray(dut.link0.write_count_gray));
@@ -219,6 +222,15 @@ module tb_top #(
     total += gray_pair[3].write_count.violations + gray_pair[3].retire_count.violations;
     return total;
   endfunction
+`else
+  function automatic longint gray_steps();
+    return 0;
+  endfunction
+
+  function automatic int gray_violations();
+    return 0;
+  endfunction
+`endif
 
   // ==========================================================================
   // Event log
@@ -323,6 +335,7 @@ module tb_top #(
     end
   end
 
+`ifndef GATE_NETLIST
   logic [3:0] forced_gray;
 
   initial begin
@@ -336,6 +349,7 @@ module tb_top #(
       release dut.pair[0].feed.write_gray;
     end
   end
+`endif
 
   // ==========================================================================
   // Script
