@@ -187,8 +187,9 @@ The first reading of the plan gave the findings below.
      - A CI check compares the constraints and device options with the pin
        and clock tables, and pack runs with no allow-unconstrained option.
      - Pytest, test_check_pins, which sees the pin check fail on a changed
-       FREQUENCY, speed grade, LOCATE and bank. The constraint row of the
-       planted-fault table is drawn and has not yet been run.
+       FREQUENCY, speed grade, LOCATE and bank. The planted-fault table's
+       constraint row and device-option row are caught in every CI run
+       (run record Planted-Fault Table, First Run).
      - passed
    * - R12
      - Four block RAMs per packer make 12 against the 9 estimated.

@@ -493,3 +493,43 @@ link0 framer is spread over about 20 tiles on seed 2, and a framer path
 of some kind has now failed on one seed of four in four runs (sections
 10, 14, 15 and this one). The sign-off rule holds, but with one passing
 seed besides the committed one, against two in sections 13 to 15.
+
+17. Link and MAC Regions
+========================
+
+The regions of the Floorplan document were tried on the RTL of commit
+26e3b60, with the same synthesis netlist, before they were adopted. Each
+row below is one run of nextpnr-ecp5 with the static placer. The figures
+are the placer's estimates after placement, which on the four seeds of
+section 16 read 74.02 to 84.05 MHz for core_clk, 85.84 to 104.07 MHz for
+tx_clk and 102.93 to 201.61 MHz for the link word clocks. Routed, those
+seeds came out 15 to 27 % faster on core_clk, 23 to 36 % faster on tx_clk
+and between 9 % slower and 23 % faster on the link word clocks, so an
+estimate only ranks variants roughly.
+
+=======  ====  ==============================  ========  ========  =================  ==========================
+Variant  Seed  Regions                         core MHz  tx MHz    link word MHz      Outcome
+=======  ====  ==============================  ========  ========  =================  ==========================
+before   1     block RAM rows only             79.78     104.07    147.97 to 181.06   section 16
+1        3     link word domain and core-side  53.95     109.45    183.72 to 204.46   routing stopped after
+               receiver, MAC tails                                                    2,053 s, 140,000 arcs left
+2        1, 2  as 1, with 60 flip-flops of     none      none      none               legaliser did not finish
+               each link and 12 of each MAC                                           in 25 minutes, stopped
+               tail bound before placement
+3        1     MAC tails only                  75.05     101.84    110.71 to 181.42   stopped while routing
+4        1     link word domain only           71.40     102.08    171.97 to 213.04   routed, below
+5        1     link word domain, MAC tails     71.43     100.81    173.64 to 204.96   stopped while routing
+=======  ====  ==============================  ========  ========  =================  ==========================
+
+The static placer's analytical stage does not see regions. Only its
+legaliser moves a constrained cell into its region, and the cells around
+it stay where the analytical stage left them. With the core-side receiver
+in the link box (variant 1) every path from the receiver to the validator
+and the register bank crossed the die, and the core_clk estimate fell
+below every earlier seed. Variant 2 bound some flip-flops of each region
+to sites before placement, so that the analytical stage would pull the
+rest towards them, but the legaliser then ran for more than 25 minutes on
+all three runs without finishing. Holding only the word domain (variant 4)
+raised the link word clocks by 24 to 72 MHz against the same seed before
+and left core_clk and tx_clk within the range of the earlier seeds.
+Variant 5, which adds the MAC tails, is the floorplan of the release.
