@@ -9,12 +9,11 @@ Floorplan
 1. Design
 =========
 
-The full image is placed with three kinds of region: the block RAMs of each
-shadow-book validator are kept to one EBR row of their own, the word-domain
-logic of each link receiver to a box beside its bank, and the output stage
-of each MAC to the rows next to its RGMII pins. Every other cell, including
-the validators' logic, the link receivers' core side and the MACs' header
-logic, is placed by nextpnr-ecp5.
+The release image is placed with one kind of region: the block RAMs of each
+shadow-book validator are kept to one EBR row of their own. Every other
+cell is placed by nextpnr-ecp5. Regions for each link's word-domain logic
+and each MAC's output stage were built and tried (section 3), but the
+release RTL did not place with them, so they are not applied.
 
 The LFE5U-85F has four rows of 52 EBRs. In the nextpnr grid of the device
 (columns 0 to 126, rows 0 to 95, row 0 at the top edge) they are at the tile
@@ -24,7 +23,7 @@ rows below.
 EBR row    Tile row  Use
 =========  ========  ==================================================
 1          22        validator 2 and any other block RAM
-2          46        validator 1, link FIFOs and any other block RAM
+2          46        validator 1 and any other block RAM
 3          70        other block RAMs only
 4          82        validator 0 and any other block RAM
 =========  ========  ==================================================
@@ -45,9 +44,9 @@ row puts the whole path along one horizontal band of the die. Rows 22, 46
 and 82 are the three rows with the widest spacing, so the row paths of the
 three validators do not compete for the same routing.
 
-Each row keeps 20 EBRs that are free for other RAMs. Row 46 gives its two
-ends to the link FIFOs (section 3). The feed buffers, the reject log and the
-management buffers are not constrained and can land in any row.
+Each row keeps 20 EBRs that are free for other RAMs. The record FIFOs, the
+feed buffers, the reject log and the management buffers are not
+constrained and can land in any row.
 
 =========  ========  ======================  ===========
 Validator  Tile row  Cells                   EBRs
@@ -59,6 +58,14 @@ Validator  Tile row  Cells                   EBRs
 
 3. Link and MAC Regions
 =======================
+
+This section describes regions that the release does not apply. The script
+that sets them is flow/floorplan.py of commit ccf6e85. On the RTL of commit
+26e3b60 it placed and routed (runs/full-image section 17). On the release
+RTL all four seeds stayed in the static placer's final legalisation for
+more than 40 minutes, against about 26 minutes for the whole placement
+before, and the run was stopped so that the release could run with the
+block RAM rows alone. The cause was not found.
 
 A link's word domain runs at 150 MHz (6.67 ns) and starts at the IDDRX2F
 cells of its bank. Left free, the placer put the deskew, the framer and the
@@ -109,12 +116,15 @@ the byte select to the tail stage.
 =========================
 
 flow/floorplan.py runs inside nextpnr-ecp5 through ``--pre-place``, after
-packing and before placement. It reads each pad's site from the BEL
-attribute that the LPF set, creates the regions of sections 2 and 3 and
-constrains the cells to them. It prints one line per region, for example
-``floorplan: link 0, 1723 cells in columns 1 to 22, rows 26 to 45, 2 FIFO
-RAMs in row 46``, and stops nextpnr if a region finds no cell, so that a
-renamed hierarchy cannot leave cells free without notice.
+packing and before placement. It creates one region per validator
+(``validator<n>_ram``, columns 0 to 126 of the validator's tile row) and
+constrains to it every DP16KD cell whose name begins with
+``core_full.channel[<n>].book.``. It prints one line per validator, for
+example ``floorplan: validator 0, 32 block RAMs in row 82``, and stops
+nextpnr if a validator has no block RAM, so that a renamed hierarchy cannot
+leave the RAMs free without notice. The region script of section 3 read each
+pad's site from the BEL attribute that the LPF set and printed one line per
+region in the same way.
 
 nextpnr's static placer does not see regions in its analytical stage. Only
 its legaliser moves a constrained cell into its region, and the cells around

@@ -532,4 +532,27 @@ rest towards them, but the legaliser then ran for more than 25 minutes on
 all three runs without finishing. Holding only the word domain (variant 4)
 raised the link word clocks by 24 to 72 MHz against the same seed before
 and left core_clk and tx_clk within the range of the earlier seeds.
-Variant 5, which adds the MAC tails, is the floorplan of the release.
+Routed, variant 4 gave the figures below against seed 1 of section 16, on
+the same netlist. The links and tx_clk gained, and core_clk missed by
+0.086 ns on a path that no region touches: the snapshot packer's words RAM
+read (``words_ram`` by the retire index) through a 10-level subtract into
+``used``, 11.20 ns with 9.00 ns of routing. Every crossing was within its
+bound, the held bundles at 1.64 to 2.51 ns of 6.67 ns.
+
+==============  ==========  ==================  ==================
+Clock           Target MHz  Section 16, seed 1  Variant 4, seed 1
+==============  ==========  ==================  ==================
+core_clk        90.00       96.59               89.31 (FAIL)
+link0_word_clk  150.01      155.96              171.67
+link1_word_clk  150.01      161.63              183.92
+link2_word_clk  150.01      171.59              173.91
+tx_clk          125.00      128.07              140.92
+mgmt_rx_clk     125.00      180.18              173.73
+==============  ==========  ==================  ==================
+
+Variant 5, which adds the MAC tails, was committed for the release
+(commit ccf6e85). On the release RTL all four seeds then stayed in the
+static placer's final legalisation for more than 40 minutes, where the
+same script had placed the old RTL in about 26 minutes all told, and the
+run was stopped. The release was run again with the block RAM rows only
+(commit 637ca39), and the regions stay open in the README.
