@@ -70,7 +70,8 @@ build/flow/release/summary.rst that fails on any missing or missed figure
 route the validator alone, the pass-through image and the full image on
 seeds 1 to 4 side by side; the full image is placed with
 `flow/floorplan.py`, which gives each validator's block RAMs a row of
-their own.
+their own, and the pass-through image with `flow/pass_floorplan.py`, which
+binds each of its block RAMs to a site (doc/floorplan.rst).
 A build/ folder may be a link to a cache folder, and each long stage is
 redone only when the content of its inputs changes.
 
