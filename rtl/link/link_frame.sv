@@ -108,10 +108,34 @@ module link_frame
   assign in_frame = start || mode == MARKER || mode == EPOCH;
   assign evaluate = (mode == MARKER || mode == EPOCH) && half_index == 4'd15;
 
-  assign frame_ok    = mode == MARKER ? crc_good && type_marker && space
-                                      : crc_good && type_record && space && !first_training;
-  assign frame_fault = first_training || !crc_good || (type_record && !space) ||
-                       !(type_record || type_idle);
+  // The type, space and mode terms are settled from half-word 1 to the end
+  // of the frame, so they are registered a cycle ahead of the evaluation and
+  // only the CRC result joins them at half-word 15. The assertion below
+  // compares both forms at every evaluation.
+  logic frame_ok_rest;
+  logic frame_fault_rest;
+
+  always_ff @(posedge clk) begin
+    frame_ok_rest    <= mode == MARKER ? type_marker && space
+                                       : type_record && space && !first_training;
+    frame_fault_rest <= first_training || (type_record && !space) ||
+                        !(type_record || type_idle);
+  end
+
+  assign frame_ok    = crc_good && frame_ok_rest;
+  assign frame_fault = !crc_good || frame_fault_rest;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (evaluate) begin
+      assert (frame_ok == (mode == MARKER ? crc_good && type_marker && space
+                                          : crc_good && type_record && space && !first_training))
+        else $error("link_frame: registered frame_ok differs from its terms");
+      assert (frame_fault == (first_training || !crc_good || (type_record && !space) ||
+                              !(type_record || type_idle)))
+        else $error("link_frame: registered frame_fault differs from its terms");
+    end
+`endif
 
   // The count moves on the edge that writes the last word. The core sees it
   // two core edges later at the earliest, so the word is in the RAM by then.

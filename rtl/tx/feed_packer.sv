@@ -136,13 +136,29 @@ module feed_packer
   logic [3:0]  write_count_next;
   logic [3:0]  retired_next;
 
+  logic [2:0]  retired_load;
+  logic [8:0]  retire_words;
+
   assign retiring         = (run_state == RUN) && (retired != retire_count);
   assign closing          = (pack_state == HEAD_COUNT);
   assign close_words      = 9'((length + 11'd3) >> 2);
   assign used_next        = used + (closing ? 11'(close_words) : 11'd0)
-                                 - (retiring ? 11'(words_ram[retired[2:0]]) : 11'd0);
+                                 - (retiring ? 11'(retire_words) : 11'd0);
   assign write_count_next = write_count + (closing ? 4'd1 : 4'd0);
   assign retired_next     = retired + (retiring ? 4'd1 : 4'd0);
+
+  // Retire word count: the words RAM entry at the retire index, read one
+  // cycle ahead at the index that retired takes next, with a write to that
+  // entry in the same cycle passed through. It therefore equals
+  // words_ram[retired[2:0]] in every cycle, which the assertion below checks,
+  // and the RAM read leaves the subtract into used.
+  assign retired_load     = (run_state == FLUSH_RELEASE &&
+                             !acknowledge_sync && retire_count == write_count) ? write_count[2:0]
+                          : (run_state == RUN) ? retired_next[2:0] : retired[2:0];
+
+  always_ff @(posedge clk)
+    retire_words <= (closing && write_count[2:0] == retired_load) ? close_words
+                                                                  : words_ram[retired_load];
 
   // ==========================================================================
   // Payload sum
@@ -309,6 +325,13 @@ module feed_packer
       assert (count != 7'd0 && count <= 7'd64)
         else $error("feed_packer: datagram of %0d entries", count);
     end
+
+  // Retire word count equals the words RAM entry at the retire index
+  always_ff @(posedge clk)
+    if (retiring)
+      assert (retire_words == words_ram[retired[2:0]])
+        else $error("feed_packer: retire word count %0d, words RAM %0d",
+                    retire_words, words_ram[retired[2:0]]);
 `endif
 
 endmodule

@@ -43,9 +43,9 @@ module feed_reader
   output logic [31:0] frames_b
 );
 
-  // buffer read, bank output, stream, route, header word, byte, tail and
-  // output
-  localparam int RETIRE_DELAY = 7 + ROUTE_STAGES;
+  // buffer address, buffer read, bank output, stream, route, header word,
+  // byte, tail stages and output
+  localparam int RETIRE_DELAY = 7 + ROUTE_STAGES + TAIL_STAGES;
 
   // ==========================================================================
   // Crossings
@@ -100,7 +100,14 @@ module feed_reader
   assign retire_now = retire_delay[RETIRE_DELAY-1] || skip;
 
   assign descriptor_index = retire[2:0];
-  assign buffer_address   = read_word;
+
+  // The buffer address is registered once more beside the buffer, so the
+  // sequencer's step decision does not have to cross the die to the
+  // address register's enable. The stream stages below carry one more
+  // stage to match.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) buffer_address <= '0;
+    else     buffer_address <= read_word;
 
   // A reset can cut a frame, so the sequencer leaves it through a full gap.
   always_ff @(posedge clk or posedge rst)
@@ -250,6 +257,9 @@ module feed_reader
   // ==========================================================================
   // Stream stages
   // ==========================================================================
+  phase_t     address_phase;
+  logic [5:0] address_index;
+  logic [1:0] address_lane;
   phase_t     lookup_phase;
   logic [5:0] lookup_index;
   logic [1:0] lookup_lane;
@@ -259,6 +269,9 @@ module feed_reader
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      address_phase  <= PHASE_IDLE;
+      address_index  <= '0;
+      address_lane   <= '0;
       lookup_phase   <= PHASE_IDLE;
       lookup_index   <= '0;
       lookup_lane    <= '0;
@@ -269,9 +282,12 @@ module feed_reader
       stream_index   <= '0;
       stream_payload <= '0;
     end else begin
-      lookup_phase   <= phase;
-      lookup_index   <= count[5:0];
-      lookup_lane    <= read_lane;
+      address_phase  <= phase;
+      address_index  <= count[5:0];
+      address_lane   <= read_lane;
+      lookup_phase   <= address_phase;
+      lookup_index   <= address_index;
+      lookup_lane    <= address_lane;
       bank_phase     <= lookup_phase;
       bank_index     <= lookup_index;
       bank_lane      <= lookup_lane;

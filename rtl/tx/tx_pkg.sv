@@ -22,6 +22,7 @@ package tx_pkg;
   localparam int HEADER_BYTES   = 42;                 // Ethernet, IPv4, UDP
   localparam int PAYLOAD_MIN    = 60 - HEADER_BYTES;  // below this, pad
   localparam int GAP_BYTES      = 12;
+  localparam int TAIL_STAGES    = 3;                  // byte select to FCS, each MAC
 
   // ==========================================================================
   // Byte stream phases, reader to MACs
