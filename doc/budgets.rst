@@ -105,6 +105,15 @@ the entry stream to the first preamble bit at the pins.
 =================================================  ==========  ==============
 Run                                                Measured    Planned
 =================================================  ==========  ==============
+release run, long runs, commit 41210cc, worst of   625.4 ns    656.7 ns
+10,300 datagrams of long_random
+top-level testbench, short set, full image,        641.7 ns    656.7 ns
+commit 2286885, worst run (clock_loss,
+core_reset and word_reset)
+top-level testbench, case r1_same_instrument_64,   628.9 ns    656.7 ns
+commit 2286885
+transmit unit testbench, test latency_idle_port,   185.9 ns    141.2 ns
+commit 2286885 (23 tx cycles)
 top-level testbench, short set, full image,        605.2 ns    656.7 ns
 worst run (r10_full_side_cross)
 top-level testbench, case r1_same_instrument_64    553.0 ns    656.7 ns
@@ -123,6 +132,11 @@ the decision in cycle 4. That change moves no pipeline cycle, and every
 figure is the same as on commit a5a08d7. The transmit figure comes from
 ``make -C tb/tx test`` on the RTL of commit a5a08d7, whose feed MACs have
 one more register stage before the FCS logic than the plan.
+
+Commit 2286885 adds four tx_clk register stages to every datagram's path
+(two more MAC tail stages, the reader's buffer address stage and its
+stream stage), 32 ns, which the rows of that commit include. The release
+run figure (Release 1.0 Run Record, section 6) is of the RTL before them.
 
 The transmit part is 35 ns above its plan (packer close, descriptor crossing,
 reader start, the MAC's tail stage and output cell) and its worst case is

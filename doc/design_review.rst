@@ -196,9 +196,11 @@ The first reading of the plan gave the findings below.
      - moderate
      - Three block RAMs per packer (6 KB, four datagrams of 1,351 bytes).
      - The pass-through image places 9 block RAMs for the three channel
-       packers (run record Pass-through Image, First Run). The resource
-       report of the full image waits for its run.
-     - planned
+       packers (run record Pass-through Image, First Run). The routed full
+       image of the release run places 3 block RAMs in each of packer0,
+       packer1 and packer2, 9 in all (Release 1.0 Run Record, sections 4
+       and 5).
+     - passed
    * - R13
      - The feed margin is 9 bytes per 8-update datagram. A trade in its own
        template adds about 24 bytes, which gives 8 / 265 bytes x 125 MB/s =
@@ -721,9 +723,9 @@ The findings stand as below.
 ==========  =====  ==============================================================
 Status      Count  Findings
 ==========  =====  ==============================================================
-passed      40     R1 to R11, S1 to S6, D1 to D8, M3 to M5, M7, M8, B1 to
+passed      41     R1 to R12, S1 to S6, D1 to D8, M3 to M5, M7, M8, B1 to
                    B8, B10, B11
 in place    1      B9
-planned     2      R12, R13
+planned     1      R13
 failing     0
 ==========  =====  ==============================================================

@@ -12,8 +12,10 @@ Floorplan
 The release image is placed with one kind of region: the block RAMs of each
 shadow-book validator are kept to one EBR row of their own. Every other
 cell is placed by nextpnr-ecp5. Regions for each link's word-domain logic
-and each MAC's output stage were built and tried (section 3), but the
-release RTL did not place with them, so they are not applied.
+and each MAC's output stage were built and tried three ways (section 3),
+but the static placer did not legalise the release RTL with any of them, so
+they are not applied. The long paths that they were to shorten are
+registered in the RTL instead (section 5).
 
 The LFE5U-85F has four rows of 52 EBRs. In the nextpnr grid of the device
 (columns 0 to 126, rows 0 to 95, row 0 at the top edge) they are at the tile
@@ -65,7 +67,12 @@ that sets them is flow/floorplan.py of commit ccf6e85. On the RTL of commit
 RTL all four seeds stayed in the static placer's final legalisation for
 more than 40 minutes, against about 26 minutes for the whole placement
 before, and the run was stopped so that the release could run with the
-block RAM rows alone. The cause was not found.
+block RAM rows alone. The link regions without the MAC regions, which had
+routed on commit 26e3b60, then held all four seeds of the release RTL in
+the same legalisation for 77 minutes (Release 1.0 Run Record, section 10).
+The cause was not found. Both trials narrow validator 1's RAM row to
+columns 12 to 117 for the link FIFOs, which the release floorplan does
+not.
 
 A link's word domain runs at 150 MHz (6.67 ns) and starts at the IDDRX2F
 cells of its bank. Left free, the placer put the deskew, the framer and the
@@ -147,3 +154,24 @@ without a floorplan.
 The placement of each seed is written to placement.tsv beside its report,
 and ``scripts/hierarchy_report.py`` counts the cells of every hierarchy in
 it. The release summary holds those counts for the committed seed.
+
+5. Placement of the Release Run
+===============================
+
+The picture below is seed 1 of the release run (Release 1.0 Run Record,
+section 9), placed with the block RAM rows only. The validators fill the
+middle of the die along rows 22, 46 and 82, the links spread along row 46
+and the right edge, and the MACs sit with the feed buffers in the lower
+corners and on the right edge.
+
+.. image:: ../runs/release-1.0/placement.png
+
+The A ports of every pair leave from the top edge and the B ports from the
+bottom edge, and the placer keeps a pair's reader and header logic beside
+one of its MACs. The other MAC's tail stage and FCS were then stretched
+across the die, and tx_clk failed on seeds 1 to 3 on a single net of 4.4
+to 5.3 ns. Commit 2286885 gives each MAC three tail stages between its
+byte select and its FCS logic, registers the reader's buffer address beside
+the buffer, and registers the link framer's frame decision terms a cycle
+ahead, in place of the regions. It had not been routed when work stopped
+(run record, section 11).

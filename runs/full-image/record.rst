@@ -464,11 +464,9 @@ link0_word_clk by 1.206 ns and seed 3 misses tx_clk by 0.561 ns. The
 crossing check passed on seed 1, and seed 1 was packed by ``ecppack
 --compress`` into a 1,460,293-byte bitstream, which has not been loaded
 into a device. The image uses 49,798 LUT4, 40,611 flip-flops and 122 EBRs
-(seed 1). The picture below shows the placement of seed 1: the three
-validators along their RAM rows, the feed pairs and MACs towards their
-banks.
-
-.. image:: placement.png
+(seed 1). Its placement picture showed the three validators along their
+RAM rows and the feed pairs and MACs towards their banks; it was replaced
+by the picture of the release run (Release 1.0 Run Record, section 9).
 
 The failing paths and the worst core path are below.
 

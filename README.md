@@ -77,49 +77,74 @@ redone only when the content of its inputs changes.
 
 ## 4. Status
 
-The figures below come from the runs named in each row, on the RTL of the
-commit given there or of later commits that did not touch the unit. The
-current RTL is that of commit 26e3b60 with one later change, the
-descriptor flush of the feed pairs (feed_reader, feed_packer) and the
-simulation-only synchronizer models, which has not been placed and routed
-in the full image. The other commits after 26e3b60 change documents, run
-records and test scripts only. Only the checks listed in
-section 3 run in CI; the others are the commands named in the Run column.
+The current RTL is that of commit 2286885. The release run of section 4.1
+was made on commit 41210cc, whose RTL differs from it only in the link
+framer's frame decision, the feed MACs' tail stages, the feed reader's
+buffer address stage and the feed packer's retire word count (Release 1.0
+Run Record, section 10). The figures of the other rows come from the runs
+named in each row, on the RTL of the commit given there or of later
+commits that did not touch the unit. Only the checks listed in section 3
+run in CI; the others are the commands named in the Run column.
 
-### 4.1 Met
+### 4.1 Release 1.0
 
-The items below are met.
+`make release` was run once, as one command, on a clean clone of commit
+41210cc (runs/release-1.0/record.rst). The release **failed**: the
+committed seed 1 misses tx_clk by 0.064 ns, so the seed set does not meet
+the sign-off rule. Its figures are below, met first.
+
+| Item | Figure from the release run of commit 41210cc |
+|---|---|
+| Seed 4 | every clock met: core_clk 102.55 MHz (+1.360 ns), link word clocks 168.41 to 200.96 MHz, tx_clk 137.57 MHz (+0.731 ns), mgmt_rx_clk 187.69 MHz |
+| core_clk, link1/link2 word clocks, mgmt_rx_clk | met on all four seeds (core_clk 94.49 to 102.55 MHz of 90) |
+| Hold | no violation on any seed (nextpnr prints violations only, no margin) |
+| Clock-domain crossings | every crossing of the clock plan found on seed 1 and within its bound |
+| Feed rate | 4.001, 4.001 and 4.000 M records/s offered per channel (bound 4 M, no window), 20,000 of 20,000 published on every channel |
+| Link rate | 9.376, 9.377 and 9.376 M records/s over a burst longer than the FIFO (bound 9.375 M) |
+| 1 us bound | worst 625.4 ns over the long runs (10,300 datagrams of long_random); longest datagram wait 627.2 ns of 2,000 |
+| A/B start skew | 0.0 ns in every long run |
+| Line coverage | 95.1 % (2,600 of 2,733 lines, bound 90 %) |
+| Netlist smoke test | passed: random_small, 635.8 us, latency 590.0 ns, A/B skew 0.0 ns |
+| Four-state run | both images passed, 30 of 30 and 33 of 33 monitors, no unknown value in 21 us |
+| Pack | seed 1 packed, 1,457,231 bytes (not a release image: seed 1 misses tx_clk; not loaded into a device) |
+| Baseline per hierarchy | validators 9,382, 7,782 and 7,822 LUT4 with 32 EBRs each; encoders 1,043, 1,040 and 1,016 LUT4; packers 1,122 to 1,136 LUT4 with 3 EBRs each (runs/release-1.0/hierarchy.tsv) |
+
+The open figures of the same run are below.
+
+| Item | Figure | What limits it |
+|---|---|---|
+| Sign-off rule | seeds 1, 2 and 3 fail, seed 4 passes | tx_clk 124.01, 120.88 and 115.42 MHz of 125 on seeds 1 to 3; link0_word_clk 137.29 MHz of 150.01 on seed 2. The tx_clk paths are one net across the die: the A ports leave from the top edge and the B ports from the bottom, and a MAC's tail stage or the reader's buffer address enable sat far from its load. Commit 2286885 registers these paths; it has not been through `make release` |
+| Device use against the estimates | 51,125 LUT4 against 44,400; validators 24,986 against 16,500 and 96 EBRs against 90; management port 4,483 against 3,000 | the estimates are not targets (known issue 4) |
+
+### 4.2 Met
+
+The items below are met outside the release run.
 
 | Item | Figure | Run |
 |---|---|---|
 | Pin, bank and clock plan | 2,243 checks of the LPF, device options and documents against the Trellis package database pass; each of 10 bad inputs fails | `scripts/check_pins.py`, tests/test_check_pins.py |
 | Pass-through image | every clock met on seeds 1 to 4, core_clk 102.62 to 113.57 MHz (113.57 MHz on seed 1), no hold violation, every crossing within its bound, packed | `make pnr-pass`, RTL of commit 80008fd, runs/pass-through-image; CI places, routes and packs it again on seed 1 without an allow-fail option |
-| Clock-domain crossings | every crossing of the clock plan found and within its bound on seed 1 of the pass-through image and on the routed full image | `scripts/crossing_check.py` in `make pnr-pass`; runs/full-image |
-| Full image signed off | `make pnr-full-signoff` on seeds 1 to 4 without an allow-fail option meets the rule (the committed seed 1 and at least one other) on the current RTL, commit 26e3b60: seeds 1 and 4 meet every clock (core_clk 96.59 and 93.02 MHz, tx_clk 128.07 and 138.10 MHz, link word clocks 155.96 to 182.75 MHz, mgmt_rx_clk 180.18 and 186.05 MHz), no hold violation, every crossing within its bound, seed 1 packed (1,460,293 bytes, not loaded into a device); 49,798 LUT4 (59.5 %), 40,611 flip-flops, 122 EBRs. Earlier commits e39e705, 8d47e67 and a5a08d7 passed with three seeds each | work trees of the commits named, runs/full-image sections 13 to 16 |
+| Full image, earlier RTL | commit 26e3b60 met the sign-off rule with seeds 1 and 4 (core_clk 96.59 and 93.02 MHz, tx_clk 128.07 and 138.10 MHz), as did e39e705, 8d47e67 and a5a08d7 with three seeds each | `make pnr-full-signoff`, runs/full-image sections 13 to 16 |
 | Link receiver alone | word clock 211 to 226 MHz (target 200), core clock 159 to 183 MHz (target 120), seeds 1 to 4 | `make -C tb/link timing`, before commit 8d47e67 |
-| Feed pair alone | seeds 2 to 4: core 134.63, 132.38 and 129.57 MHz (120), tx 188.04, 176.96 and 171.61 MHz (167) | tb/tx/ooc.sh, RTL of the descriptor flush commit (seed 1 under 4.2) |
+| Feed pair alone | seeds 2 to 4: core 134.63, 132.38 and 129.57 MHz (120), tx 188.04, 176.96 and 171.61 MHz (167) | tb/tx/ooc.sh, RTL of the descriptor flush commit (seed 1 under 4.3) |
 | Encoder, snapshot publisher, pass-through alone | 130.9, 130.4 and 134.4 MHz (120) | tb/feed/synth.sh, before commit 07ed823 |
-| Validator alone | 123.76, 125.27, 121.07 and 121.62 MHz on seeds 1 to 4 (target 120 MHz), so every seed passes | `make pnr-validator`, RTL of commit 86dafe9, runs/validator-ooc section 10 |
+| Validator alone | 145.69, 138.41, 132.38 and 140.71 MHz on seeds 1 to 4 (target 120 MHz), 0.779 to 1.469 ns of slack | `make pnr-validator`, RTL of commit e06e296, runs/validator-ooc section 11 |
 | Management port alone | core_clk 127.78 to 140.35 MHz (target 120), tx_clk 181.62 to 190.44 MHz (167), mgmt_rx_clk 186.99 to 193.87 MHz, seeds 1 to 4 | tb/mgmt/ooc.sh, RTL of commit 80008fd |
-| Netlist smoke test and four-state run | both images: the gate netlist passes its smoke case (full image: random_small, 635.8 us simulated, latency 590.0 ns, A/B skew 0 ns; RTL of 26e3b60), and the four-state run shows no unknown control output in 21 us (RTL of 26e3b60, after it found two faults on 005eb07); a planted X and a forced netlist fault each fail | tb/netlist, as listed in tb/netlist/README.rst (release checks outside CI) |
-| Feed rate | 4.0006, 4.0007 and 4.0003 M records/s offered per channel (bound 4 M, no window), 20,000 of 20,000 records published as updates on every channel, longest datagram wait 627.2 ns; link clocks at or above nominal | `make -C tb/top long`, long_rate, RTL of commit a0d8489 |
-| Link rate | 9.3764, 9.3768 and 9.3756 M records/s over a burst longer than the FIFO (bound 9.375 M, no window), link clocks at or above nominal | `make -C tb/top long`, long_link_burst, same run as the feed rate |
-| 1 us bound | worst 605.2 ns over the 29 top-level cases (r10_full_side_cross) and 622.9 ns over 10,348 samples of long_random, full image; 553.0 ns for R1 | `make -C tb/top test` and `make -C tb/top long`, RTL of commit a5a08d7 (doc/budgets.rst) |
-| A/B start skew | 0.0 ns at the pins in every run (bound 16 ns) | `make -C tb/top test` |
+| Top-level short set on the current RTL | 31 of 31 runs pass on commit 2286885, worst latency 641.7 ns (clock_loss, core_reset, word_reset), 628.9 ns for R1, A/B skew 0.0 ns | `make -C tb/top test` |
 | Replay protocol and validator pipeline | no error; 12 broken-rule variants each fail | `MODEL_THREADS=3 make model`, runs/model |
-| Reference model, decoder, stimulus engine | 346 tests pass, decoded books equal the stimulus engine's after every datagram | `python3 -m pytest tests` |
-| Planted faults | 5 of 5 rows caught, one in the constraints and one in the device options; the validator unit test catches 25 of 25 of its own | `scripts/mutation.py run`, runs/mutation; `make -C tb/validator mutants` (outside CI) |
-| Line coverage | 95.0 % of the RTL's lines over both images (2,551 of 2,685), bound 90 % | `make -C tb/top coverage` (outside CI), RTL of commit 26e3b60 |
+| Reference model, decoder, stimulus engine | 406 tests pass, decoded books equal the stimulus engine's after every datagram | `python3 -m pytest tests` |
+| Planted faults | 5 of 5 rows caught in CI, one in the constraints and one in the device options; the validator unit test catches 27 of 27 of its own and the transmit unit test 55 of 55 (commit 2286885) | `scripts/mutation.py run`, runs/mutation; `make -C tb/validator mutants` and `tb/tx/run_faults.py` (outside CI) |
 
-### 4.2 Open
+### 4.3 Open
 
 The items below are open.
 
 | Item | Best figure | What limits it |
 |---|---|---|
-| Full image timing on every seed | commit 26e3b60: seed 2 misses link0_word_clk (127.03 MHz of 150.01, -1.206 ns) and seed 3 misses tx_clk (116.81 MHz of 125, -0.561 ns) | long routes inside one unit: a link framer spread over about 20 tiles, and a MAC's tail-stage register placed with its byte select instead of beside its CRC logic; runs/full-image section 16 |
+| Full image on the current RTL | commit 2286885: four seeds started with `make pnr-full-signoff`, not finished when work stopped (Release 1.0 Run Record, section 11) | the release must be run again on it |
+| Link and MAC placement regions | three floorplans (anchored flip-flops, link and MAC regions, link regions alone) did not legalise on the release RTL; best routed figure with link regions, on commit 26e3b60: link word clocks 171.67 to 183.92 MHz, core_clk 89.31 MHz (-0.086 ns) | nextpnr's static placer sees regions only in its legaliser (doc/floorplan.rst section 3) |
 | Trade entries and their template | not started | planned as a later addition to the validator and encoder |
-| Feed pair alone on seed 1 | tx_clk 166.75 MHz of 167 (-0.009 ns), core_clk 129.95 MHz | a feed buffer EBR output (4.26 ns clock-to-output) routed 1.73 ns to the reader's bank register; the RTL before the descriptor flush change gave 167.93 MHz on the same path type (known issue 24) |
+| Feed pair alone on seed 1 | tx_clk 166.75 MHz of 167 (-0.009 ns), core_clk 129.95 MHz | a feed buffer EBR output (4.26 ns clock-to-output) routed 1.73 ns to the reader's bank register (known issue 24) |
 
 
 ## 5. Known issues
@@ -127,45 +152,44 @@ The items below are open.
 Each entry below is a missed target, a failing test, a part not yet built or
 a weakness found by a probe or by reading the design.
 
-1. The full image meets the sign-off rule on the current RTL (commit
-   26e3b60, seeds 1 and 4 pass) but not on every seed: seed 2 misses
-   link0_word_clk by 1.206 ns and seed 3 misses tx_clk by 0.561 ns, and
-   seed 1 passes tx_clk by only 0.192 ns. Commits e39e705, 8d47e67 and
-   a5a08d7 passed with three seeds each and 9a32dd8 failed. A link framer
-   path has failed on one seed in each of the last four runs, each time a
-   different path of the same unit, and the MAC tail stage of a5a08d7 did
-   not shorten the tx_clk wire because the placer put the new register
-   beside the byte select. `make release` has not been run as one command;
-   its parts (the sign-off, the netlist smoke test and the four-state run)
-   were run one by one on 26e3b60. The image routes only with
-   `flow/floorplan.py`, which fixes each validator's 32 block RAMs to one
-   RAM row (tile rows 82, 46 and 22); without it router2 stalled at 24,000
-   to 53,000 overused wires and router1 had 58,450 arcs unrouted after an
-   hour. The heap placer finds no legal place for some flip-flops, so only
-   the static placer is used. A seed takes 58 to 129 minutes with four or
-   more side by side (runs/full-image).
-2. The validator alone meets 120 MHz on every seed by only 0.073 to
-   0.350 ns; its worst path on three seeds is a row RAM output through the
-   work row's source select, 4.64 ns of it the RAM's clock-to-output and
-   three LUTs.
-3. The worst paths of the routed full image are mostly routing between
-   units that the floorplan puts far apart. On commit 9a32dd8 they were
-   10.29 of 11.22 ns on seed 1 (core_clk, staging bus), 7.98 of 9.10 ns
-   on seed 3 (tx_clk, MAC enable to reader) and 8.47 of 10.31 ns on seed 4
-   (core_clk, snapshot read); the later commits register each of them. Two
-   core paths have no register added: a validator's decision
-   (above-neighbour price through the order rule to the accept or reject
-   flag, 9.72 to 10.75 ns, 12 to 13 levels, about 8 ns of routing, on
-   every seed of 26e3b60) and a host write's stream from its index through
-   the staging occupied flags to the work-row top (10.43 ns, 8.67 ns of
-   routing, seed 1 of 8d47e67).
+1. The release run of commit 41210cc failed the sign-off rule: seed 4 met
+   every clock, and seeds 1 to 3 missed tx_clk (124.01, 120.88 and
+   115.42 MHz of 125) and seed 2 also link0_word_clk (137.29 MHz of
+   150.01). The tx_clk paths were single nets of 4.4 to 5.3 ns across the
+   die, from a MAC's tail stage to its FCS register or from the reader's
+   step decision to the buffer address enable, because the A ports of a
+   pair leave from the top edge and the B ports from the bottom. Commit
+   2286885 adds two MAC tail stages, a buffer address stage and a
+   registered frame decision in the link framer; its unit and top-level
+   tests pass, but `make release` has not been run on it, so release 1.0
+   has no signed-off image. The image routes only with `flow/floorplan.py`
+   (block RAM rows). The heap placer finds no legal place for some
+   flip-flops, so only the static placer is used. A seed takes 50 to 60
+   minutes with four side by side, and seed 4 of the release took 3.5 hours
+   with up to 13,000 overused wires for most of its routing.
+2. Regions for the links' word domains and the MACs' output stages are not
+   applied. Three floorplans did not legalise on the release RTL: flip-flops
+   bound to sites before placement (over 25 minutes), link and MAC regions
+   (over 40 minutes) and link regions alone (77 minutes), all stopped in the
+   static placer's final legalisation. The link regions alone had routed on
+   commit 26e3b60 with link word clocks of 171.67 to 183.92 MHz and
+   core_clk 0.086 ns short (runs/full-image section 17). The cause was not
+   found; both failing region trials also narrow validator 1's RAM row.
+3. The worst core paths of the release run are routing between units:
+   the snapshot read to a validator's capture (9.76 ns, 8.47 ns of routing,
+   seed 1) and a start-of-day clear enable (10.58 ns, seed 2). core_clk
+   met on every seed with 0.53 to 1.36 ns of slack. The validator decision
+   and the host-write stream now have registers (cycle-4 compares), which
+   added about 1,250 cells per validator; the cycle-4 compares rely on
+   kept nets, and are now the validator's worst out-of-context path
+   (runs/validator-ooc section 11).
 4. The resources are above the customer's estimates, which are not targets:
-   the three validators take 25,438 logic cells and 96 EBRs against 16,500
-   LUTs and 90 EBRs (each has its own 2,048-bit capture register, whose
-   32-to-1 read select alone is about 1,700 LUT4), the management port
-   3,810 against 3,000, and the full image 49,873 against 44,400 (routed
-   full image, seed 2). The feed buffers take all 9 EBRs of the
-   encoder-and-packer line and the MAC line uses none of its 16.
+   in the release run the three validators take 24,986 LUT4 and 96 EBRs
+   against 16,500 LUTs and 90 EBRs (each has its own 2,048-bit capture
+   register, whose 32-to-1 read select alone is about 1,700 LUT4), the
+   management port 4,483 against 3,000, and the full image 51,125 against
+   44,400. The feed buffers take all 9 EBRs of the encoder-and-packer line
+   and the MAC line uses none of its 16.
 5. Hold is checked by nextpnr only as violations; it prints no hold margin,
    and paths between unrelated clocks are not checked for hold.
 6. The crossing check compares maximum routed delay only. The descriptor RAM
@@ -192,11 +216,12 @@ a weakness found by a probe or by reading the design.
    overtakes is read by a closed core and not counted as a fault
    (word_reset_after_two_commits). The FIFO-full case is driven in the link
    unit test and in the top-level run fifo_overrun.
-9. The start-of-day entry and the snapshot restart mark (validator event
-   queue, snapshot publisher) came after the signed-off RTL of commit
-   26e3b60. Lint, the unit and top-level testbenches and a Yosys synthesis
-   of the snapshot publisher alone were run on them; the full image was not
-   synthesized, placed or routed again.
+9. The long rate runs hold the offered rate and the link burst to their
+   bounds only with every link clock at or above nominal; the burst margin
+   (9.376 of 9.375 M records/s) is only the link clocks' ppm. The
+   pass-through rate run (long_pass_rate, about 3.05 M records/s offered)
+   and the published feed update rate are reported, not checked against a
+   bound.
 10. A transmit reset cuts the frame in progress without TX_ER, leaving a bad
    FCS; the datagram is then sent again whole.
 11. The snapshot walk runs only after the host sets snapshot enable, whose
@@ -220,7 +245,8 @@ a weakness found by a probe or by reading the design.
     checks are left out on both netlists. The four-state run compiles the
     RTL in Icarus 13 only after the rewrites of tb/netlist/icarus_sources.py,
     and parts of the register bank and the validator are written in the
-    forms Icarus accepts.
+    forms Icarus accepts. The netlist build leaves out the crossing Gray-step
+    assertions (GATE_NETLIST), so the smoke case does not check them.
 15. Trade entries and their template are not started.
 16. A host write's two row writes (cycles 25 and 41) cannot be seen at the
     validator's ports; the unit test shows only that both rows have landed
@@ -292,3 +318,13 @@ a weakness found by a probe or by reading the design.
     reset reaches the reader after the flush request. The reader retires it
     while the request is still high, and otherwise sends it whole before
     the packer leaves the flush; no test places a close at that cycle.
+26. The changes of commit 2286885 rest on two arguments held by assertions
+    in simulation: the link framer's registered frame-decision terms equal
+    the direct terms at every evaluation, and the packer's registered retire
+    word count equals the words RAM entry at the retire index. A planted
+    change to each made its assertion fail (Release 1.0 Run Record, section
+    10). A second planted change, reading the words RAM at the old retire
+    index, passed the transmit unit test, because its traffic never retires
+    two descriptors in consecutive core cycles with different lengths; the
+    forwarding of a same-cycle write is likewise not exercised. The new
+    stages add 32 ns to every datagram's latency.
