@@ -70,15 +70,20 @@ module link_frame
   // The full flag is registered from the counts' next values, so it equals
   // the compare of the counts in every cycle and the FIFO write-data clear
   // that it gates starts from a register.
-  logic [7:0] write_count_next;
   logic [7:0] read_count_next;
+  logic       full_if_commit;
+  logic       full_if_hold;
 
-  assign write_count_next = commit ? write_count + 8'd1 : write_count;
-  assign read_count_next  = gray2bin8(read_count_seen);
+  assign read_count_next = gray2bin8(read_count_seen);
+
+  // Both outcomes are compared from registers, so the commit selects the
+  // result in the last LUT instead of starting the compare.
+  assign full_if_commit = ((write_count + 8'd1) ^ read_count_next) == 8'h80;
+  assign full_if_hold   = (write_count ^ read_count_next) == 8'h80;
 
   always_ff @(posedge clk or posedge fifo_rst)
     if (fifo_rst) full <= 1'b0;
-    else          full <= (write_count_next ^ read_count_next) == 8'h80;
+    else          full <= commit ? full_if_commit : full_if_hold;
 
 `ifndef SYNTHESIS
   // checked once the counts are known after power-on
@@ -106,7 +111,19 @@ module link_frame
 
   assign start    = mode == TRAIN && word_valid && !word_is_training;
   assign in_frame = start || mode == MARKER || mode == EPOCH;
-  assign evaluate = (mode == MARKER || mode == EPOCH) && half_index == 4'd15;
+
+  // Evaluation at half-word 15, registered from half-word 14. The mode holds
+  // through that step, because it changes only at an evaluation or a start.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) evaluate <= 1'b0;
+    else     evaluate <= (mode == MARKER || mode == EPOCH) && half_index == 4'd14;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk or posedge rst)
+    if (!rst)
+      assert (evaluate == ((mode == MARKER || mode == EPOCH) && half_index == 4'd15))
+        else $error("link_frame: registered evaluate differs from its terms");
+`endif
 
   // The type, space and mode terms are settled from half-word 1 to the end
   // of the frame, so they are registered a cycle ahead of the evaluation and
