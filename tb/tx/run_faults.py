@@ -52,7 +52,15 @@ OBSERVATION_FAULTS = [
     ("mgmt_payload", "payload"),
     ("drop_management", "lost_frame"),
     ("drop_management_reset", "first_cycle_after_mgmt_reset"),
+    ("burst_ports_enabled", "consecutive_retires_seen"),
+    ("burst_queue_state", "burst_queued"),
+    ("burst_count", "burst_retired"),
+    ("sweep_far", "close_at_retire_seen"),
 ]
+
+# retire word count read at this cycle's retire index, not the next one
+STALE_RETIRE_INDEX = [(": (run_state == RUN) ? retired_next[2:0] : retired[2:0];",
+                       ": (run_state == RUN) ? retired[2:0] : retired[2:0];")]
 
 # (fault, file, text, replacement, check that must fail); a list of
 # (text, replacement) pairs takes the place of text when a fault needs more
@@ -74,6 +82,23 @@ DESIGN_FAULTS = [
      ": words_ram[retired_load];",
      ": words_ram[retired_load + 3'd1];",
      "assert:feed_packer: retire word count"),
+    ("retire_words_stale_index", "tx/feed_packer.sv",
+     STALE_RETIRE_INDEX, None,
+     "buffer_words"),
+    ("retire_words_stale_index_ports", "tx/feed_packer.sv",
+     STALE_RETIRE_INDEX, None,
+     "lost_datagram"),
+    ("retire_words_stale_index_space", "tx/feed_packer.sv",
+     STALE_RETIRE_INDEX, None,
+     "four_largest_after_burst"),
+    ("retire_words_stale_index_assertion", "tx/feed_packer.sv",
+     STALE_RETIRE_INDEX, None,
+     "assert:feed_packer: retire word count"),
+    # no effect at the ports or on the free space, only the register check sees it
+    ("retire_words_no_forward", "tx/feed_packer.sv",
+     "(closing && write_count[2:0] == retired_load) ? close_words",
+     "1'b0 ? close_words",
+     "retire_words"),
     ("flush_keeps_queue", "tx/feed_reader.sv",
      "            if (available_q) begin\n              skip    <= 1'b1;",
      "            if (1'b0) begin\n              skip    <= 1'b1;",

@@ -541,6 +541,55 @@ module tb_tx;
   end
 
   // ==========================================================================
+  // Packer word counts
+  // ==========================================================================
+  // The words of each closed datagram are kept here by descriptor index, as
+  // the packer's words RAM keeps them. Sampled at the falling edge, when the
+  // packer's registers and decodes have settled.
+  int unsigned closed_words [8];
+  bit          closed_seen [8];
+  bit          retired_last_cycle  = 1'b0;
+  int unsigned words_last_retired  = 0;
+  int          consecutive_retires = 0;
+  int          same_cycle_closes   = 0;
+  int          empty_queue_closes  = 0;
+
+  always @(negedge core_clk) begin
+    int unsigned outstanding;
+    logic [2:0]  retire_index;
+    outstanding  = 0;
+    retire_index = dut.packer.retired[2:0];
+
+    // used words and retire word count while running
+    if (dut.packer.run_state == 2'd2) begin
+      for (logic [3:0] i = dut.packer.retired; i != dut.packer.write_count; i++)
+        outstanding += closed_words[i[2:0]];
+      check(dut.packer.used == 11'(outstanding), "buffer_words",
+            $sformatf("used %0d, closed and unretired %0d", dut.packer.used, outstanding));
+      if (closed_seen[retire_index])
+        check(dut.packer.retire_words == 9'(closed_words[retire_index]), "retire_words",
+              $sformatf("index %0d, %0d words, closed with %0d", retire_index,
+                        dut.packer.retire_words, closed_words[retire_index]));
+    end
+
+    // coverage
+    if (dut.packer.retiring && retired_last_cycle && closed_words[retire_index] != words_last_retired)
+      consecutive_retires++;
+    if (dut.packer.closing && dut.packer.run_state == 2'd2 &&
+        dut.packer.retired_next == dut.packer.write_count) begin
+      if (dut.packer.retiring) same_cycle_closes++;
+      else                     empty_queue_closes++;
+    end
+    retired_last_cycle = dut.packer.retiring;
+    words_last_retired = closed_words[retire_index];
+
+    if (dut.packer.closing) begin
+      closed_words[dut.packer.write_count[2:0]] = (int'(dut.packer.length) + 3) / 4;
+      closed_seen[dut.packer.write_count[2:0]]  = 1'b1;
+    end
+  end
+
+  // ==========================================================================
   // Sequencing helpers
   // ==========================================================================
   task automatic core_cycles(int n);
@@ -549,6 +598,20 @@ module tb_tx;
 
   task automatic tx_cycles(int n);
     repeat (n) @(posedge tx_clk);
+  endtask
+
+  function automatic int outstanding_descriptors();
+    return int'(4'(dut.packer.write_count - dut.packer.retired));
+  endfunction
+
+  // Falling core edges until the packer closes or retires, at most 5,000.
+  task automatic wait_packer(bit retire, output int cycles);
+    cycles = 0;
+    do begin
+      @(negedge core_clk);
+      cycles++;
+    end while (!(retire ? dut.packer.retiring : dut.packer.closing) && cycles < 5000);
+    check(cycles < 5000, "lost_datagram", retire ? "no retire" : "no close");
   endtask
 
   // Waits until every queued datagram has left both ports, or fails.
@@ -663,8 +726,7 @@ module tb_tx;
     for (int i = 0; i < 10; i++) datagram = queue_datagram(64, 21, 21);
     while (beats.size() > 0) begin
       core_cycles(1);
-      if (4'(dut.packer.write_count - dut.packer.retired) > 4'(most_outstanding))
-        most_outstanding = int'(4'(dut.packer.write_count - dut.packer.retired));
+      if (outstanding_descriptors() > most_outstanding) most_outstanding = outstanding_descriptors();
     end
     wait_sent();
     $display("  ent_ready low for space for %0d cycles, at most %0d largest datagrams held",
@@ -681,8 +743,7 @@ module tb_tx;
     for (int i = 0; i < 40; i++) datagram = queue_datagram(1, 1, 4);
     while (beats.size() > 0) begin
       core_cycles(1);
-      if (4'(dut.packer.write_count - dut.packer.retired) > 4'(most_outstanding))
-        most_outstanding = int'(4'(dut.packer.write_count - dut.packer.retired));
+      if (outstanding_descriptors() > most_outstanding) most_outstanding = outstanding_descriptors();
     end
     wait_sent();
     $display("  at most %0d descriptors outstanding", most_outstanding);
@@ -991,6 +1052,121 @@ module tb_tx;
     end_test();
   endtask
 
+  // Short datagrams queued behind a long frame are retired unsent once both
+  // ports are disabled, one every two tx_clk cycles, so the packer retires
+  // descriptors of different word counts in consecutive core cycles. Each
+  // round orders the seven word counts differently.
+  task automatic test_unsent_burst();
+    Datagram datagram;
+    int      entries [3][7] = '{'{7, 6, 5, 4, 3, 2, 1}, '{1, 2, 3, 4, 5, 6, 7}, '{7, 1, 6, 2, 5, 3, 4}};
+    int      datagrams_before;
+    int      most_outstanding = 0;
+    begin_test("unsent_retire_burst");
+    consecutive_retires = 0;
+    core_cycles(100);
+    datagrams_before = int'(cnt_datagrams);
+    foreach (entries[round]) begin
+      expect_port = '{1'b1, 1'b1};
+      datagram = queue_datagram(64, 21, 21);
+      expect_port = '{1'b0, 1'b0};
+      foreach (entries[round][k]) datagram = queue_datagram(entries[round][k], 21, 21);
+      expect_port = '{1'b1, 1'b1};
+      begin
+        int waited = 0;
+        while (tx_ctl[0] !== 1'b1 && waited < 20000) begin
+          tx_cycles(1);
+          waited++;
+        end
+      end
+      tx_cycles(30);
+      if (!(corrupt_now("burst_ports_enabled") || corrupt == "burst_ports_enabled")) begin
+        cfg_a.enable = 1'b0;
+        cfg_b.enable = 1'b0;
+      end
+      wait (!in_frame[0]);
+      check(outstanding_descriptors() >= (corrupt_now("burst_queue_state") ? 9 : 7), "burst_queued",
+            $sformatf("%0d outstanding", outstanding_descriptors()));
+      wait_sent();
+      begin
+        int waited = 0;
+        while (dut.packer.retired != dut.packer.write_count && waited < 1000) begin
+          core_cycles(1);
+          waited++;
+        end
+        check(waited < 1000, "burst_retired", "queue not retired");
+      end
+      cfg_a.enable = 1'b1;
+      cfg_b.enable = 1'b1;
+      tx_cycles(20);
+    end
+    core_cycles(100);
+    $display("  %0d consecutive-cycle retires of different word counts", consecutive_retires);
+    check(consecutive_retires > 0, "consecutive_retires_seen");
+    check(int'(cnt_datagrams) - datagrams_before == (corrupt_now("burst_count") ? 25 : 24), "burst_retired",
+          $sformatf("%0d datagrams", int'(cnt_datagrams) - datagrams_before));
+
+    // The whole buffer is free again, so with the reader held in reset
+    // exactly four of the largest datagrams are taken.
+    @(posedge tx_clk);
+    #1 tx_rst = 1'b1;
+    for (int i = 0; i < 6; i++) datagram = queue_datagram(64, 21, 21);
+    repeat (3000) begin
+      core_cycles(1);
+      if (outstanding_descriptors() > most_outstanding) most_outstanding = outstanding_descriptors();
+    end
+    @(posedge tx_clk);
+    #1 tx_rst = 1'b0;
+    wait_sent();
+    $display("  %0d largest datagrams held after the bursts", most_outstanding);
+    check(most_outstanding == 4, "four_largest_after_burst", $sformatf("%0d", most_outstanding));
+    end_test();
+  endtask
+
+  // A close in the core cycle in which the packer retires the last
+  // outstanding descriptor writes the words RAM entry that the retire word
+  // count loads in that cycle. The close of the second datagram is swept
+  // around the retire of the first, from a measured delay. The count loaded
+  // there is never subtracted, because the reader cannot retire a descriptor
+  // before it has seen its write count, so only retire_words can see it.
+  task automatic test_close_at_retire();
+    Datagram datagram;
+    int      retire_delay = 0;
+    int      close_delay  = 0;
+    int      unused;
+    begin_test("close_at_retire_sweep");
+    same_cycle_closes  = 0;
+    empty_queue_closes = 0;
+
+    // delays from a close to its retire and from a queued entry to its close
+    datagram = queue_datagram(1, 4, 4);
+    wait_packer(1'b0, unused);
+    wait_packer(1'b1, retire_delay);
+    wait_sent();
+    datagram = queue_datagram(1, 1, 1);
+    wait_packer(1'b0, close_delay);
+    wait_sent();
+    $display("  close to retire %0d core cycles, queue to close %0d", retire_delay, close_delay);
+
+    // The delay from a close to its retire varies by a few core cycles with
+    // the clock phases, so the sweep is repeated at other phases.
+    for (int sweep = 0; sweep < 12; sweep++) begin
+      for (int offset = -3; offset <= 3; offset++) begin
+        datagram = queue_datagram(1, 4, 4);
+        wait_packer(1'b0, unused);
+        repeat (retire_delay - close_delay + offset +
+                (corrupt_now("sweep_far") || corrupt == "sweep_far" ? 40 : 0))
+          @(negedge core_clk);
+        datagram = queue_datagram(1, 1, 1);
+        wait_sent();
+      end
+      tx_cycles(sweep + 1);
+    end
+    $display("  %0d closes in a retire cycle, %0d on an empty queue", same_cycle_closes,
+             empty_queue_closes);
+    check(same_cycle_closes > 0, "close_at_retire_seen");
+    end_test();
+  endtask
+
   task automatic test_management();
     time release_time;
     begin_test("mac_frame_tx");
@@ -1081,6 +1257,8 @@ module tb_tx;
     test_ports_disabled();
     test_disable_mid_frame();
     test_counters();
+    test_unsent_burst();
+    test_close_at_retire();
 
     report();
   end
