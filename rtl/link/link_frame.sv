@@ -71,13 +71,15 @@ module link_frame
   // the compare of the counts in every cycle and the FIFO write-data clear
   // that it gates starts from a register.
   logic [7:0] read_count_next;
-  logic       full_if_commit;
-  logic       full_if_hold;
+
+  // Both outcomes are compared from registers and kept as nets, so the
+  // commit selects the result in the last LUT instead of starting the
+  // compare, which synthesis otherwise rebuilds around it.
+  (* keep *) logic full_if_commit;
+  (* keep *) logic full_if_hold;
 
   assign read_count_next = gray2bin8(read_count_seen);
 
-  // Both outcomes are compared from registers, so the commit selects the
-  // result in the last LUT instead of starting the compare.
   assign full_if_commit = ((write_count + 8'd1) ^ read_count_next) == 8'h80;
   assign full_if_hold   = (write_count ^ read_count_next) == 8'h80;
 

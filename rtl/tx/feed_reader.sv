@@ -99,6 +99,15 @@ module feed_reader
   assign frame_end  = (phase == PHASE_FCS) && (count == 11'd3);
   assign retire_now = retire_delay[RETIRE_DELAY-1] || skip;
 
+  // available_q lags a retire by one cycle, so the idle state waits while a
+  // retire is still in the delay line instead of taking the retiring
+  // descriptor again. With the gap longer than the delay it never waits.
+  logic retire_pending;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) retire_pending <= 1'b0;
+    else     retire_pending <= |{retire_delay[RETIRE_DELAY-2:0], frame_end};
+
   assign descriptor_index = retire[2:0];
 
   // The buffer address is registered once more beside the buffer, so the
@@ -131,28 +140,28 @@ module feed_reader
       unique case (phase)
         // A flush retires the queued descriptors one at a time, as skips,
         // so the retire count keeps to one Gray step per two cycles and is
-        // never loaded across the crossing.
-        PHASE_IDLE:
-          if (flush_sync && !skip) begin
+        // never loaded across the crossing. The first word address is
+        // loaded in every idle cycle, so that the ready and available terms
+        // do not reach its enable.
+        PHASE_IDLE: begin
+          read_word <= descriptor[DESCRIPTOR_BITS-1 -: 11];
+          read_lane <= '0;
+          count     <= '0;
+          if (flush_sync && !skip && !retire_pending) begin
             if (available_q) begin
               skip    <= 1'b1;
               discard <= 1'b1;
             end else begin
               flush_acknowledge <= 1'b1;
             end
-          end else if (available && !skip) begin
+          end else if (available && !skip && !retire_pending) begin
             {frame_length, frame_sum} <= descriptor[26:0];
             active_a <= ready_a_q;
             active_b <= ready_b_q;
-            if (ready_a_q || ready_b_q) begin
-              phase     <= PHASE_PREAMBLE;
-              count     <= '0;
-              read_word <= descriptor[DESCRIPTOR_BITS-1 -: 11];
-              read_lane <= '0;
-            end else begin
-              skip <= 1'b1;
-            end
+            if (ready_a_q || ready_b_q) phase <= PHASE_PREAMBLE;
+            else                        skip  <= 1'b1;
           end
+        end
 
         PHASE_PREAMBLE: begin
           count <= count + 11'd1;
