@@ -328,7 +328,9 @@ therefore write them while the port is disabled and before the write that
 sets enable. The port is ready about five tx_clk cycles after the enable has
 crossed. ROUTE_STAGES (1 to 5) adds the same number of register stages on the
 way to both MACs of the pair, for a pair whose B port is far away in the
-bottom bank.
+bottom bank. Every pair of the image is built with 1. Above 1 the reader
+waits for the frame before to retire, so back-to-back frames leave with a
+gap of 11 + ROUTE_STAGES bytes instead of 12.
 
 2.6 Frame transmitter
 ---------------------
