@@ -42,6 +42,7 @@ module link_frame
   // Write count and full flag
   // ==========================================================================
   logic [7:0] write_count;
+  logic [7:0] write_count_gray_plus;
   logic [7:0] read_count_seen;
   logic [7:0] read_count;
   logic       full;
@@ -56,32 +57,31 @@ module link_frame
 
   always_ff @(posedge clk or posedge fifo_rst)
     if (fifo_rst) begin
-      read_count       <= '0;
-      write_count      <= '0;
-      write_count_gray <= '0;
+      read_count            <= '0;
+      write_count           <= '0;
+      write_count_gray      <= '0;
+      write_count_gray_plus <= 8'h01;
     end else begin
       read_count <= gray2bin8(read_count_seen);
       if (commit) begin
-        write_count      <= write_count + 8'd1;
-        write_count_gray <= bin2gray8(write_count + 8'd1);
+        write_count           <= write_count + 8'd1;
+        write_count_gray      <= bin2gray8(write_count + 8'd1);
+        write_count_gray_plus <= bin2gray8(write_count + 8'd2);
       end
     end
 
   // The full flag is registered from the counts' next values, so it equals
   // the compare of the counts in every cycle and the FIFO write-data clear
-  // that it gates starts from a register.
-  logic [7:0] read_count_next;
-
-  // Both outcomes are compared from registers and kept as nets, so the
-  // commit selects the result in the last LUT instead of starting the
-  // compare, which synthesis otherwise rebuilds around it.
+  // that it gates starts from a register. Counts half the range apart differ
+  // in Gray code in the top two bits alone, so the synchronized read count
+  // is compared in Gray code with the write count and with the write count
+  // plus one, both held in registers, and no adder or Gray decode lies on
+  // the path. The commit then selects the result in the last LUT.
   (* keep *) logic full_if_commit;
   (* keep *) logic full_if_hold;
 
-  assign read_count_next = gray2bin8(read_count_seen);
-
-  assign full_if_commit = ((write_count + 8'd1) ^ read_count_next) == 8'h80;
-  assign full_if_hold   = (write_count ^ read_count_next) == 8'h80;
+  assign full_if_commit = (write_count_gray_plus ^ read_count_seen) == 8'hC0;
+  assign full_if_hold   = (write_count_gray ^ read_count_seen) == 8'hC0;
 
   always_ff @(posedge clk or posedge fifo_rst)
     if (fifo_rst) full <= 1'b0;
@@ -90,9 +90,12 @@ module link_frame
 `ifndef SYNTHESIS
   // checked once the counts are known after power-on
   always_ff @(posedge clk)
-    if (!$isunknown({write_count, read_count}))
+    if (!$isunknown({write_count, read_count})) begin
       assert (full == ((write_count ^ read_count) == 8'h80))
         else $error("link_frame: full flag differs from the counts");
+      assert (write_count_gray_plus == bin2gray8(write_count + 8'd1))
+        else $error("link_frame: write count plus one differs from the count");
+    end
 `endif
 
   // ==========================================================================

@@ -257,49 +257,20 @@ module feed_mac
     end
 
   // ==========================================================================
-  // Tail stages
-  // ==========================================================================
-  // The byte select can land far from the pins, and the A and B ports of a
-  // pair leave from opposite edges of the die, so the byte passes
-  // TAIL_STAGES registers before the FCS logic, which then sits beside its
-  // output cells. Both MACs of a pair have the same number.
-  logic       tail_en   [TAIL_STAGES];
-  logic       tail_crc  [TAIL_STAGES];
-  logic       tail_fcs  [TAIL_STAGES];
-  logic [7:0] tail_data [TAIL_STAGES];
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      for (int s = 0; s < TAIL_STAGES; s++) begin
-        tail_en[s]   <= 1'b0;
-        tail_crc[s]  <= 1'b0;
-        tail_fcs[s]  <= 1'b0;
-        tail_data[s] <= 8'h00;
-      end
-    end else begin
-      tail_en[0]   <= byte_en;
-      tail_crc[0]  <= byte_crc;
-      tail_fcs[0]  <= byte_fcs;
-      tail_data[0] <= byte_data;
-      for (int s = 1; s < TAIL_STAGES; s++) begin
-        tail_en[s]   <= tail_en[s-1];
-        tail_crc[s]  <= tail_crc[s-1];
-        tail_fcs[s]  <= tail_fcs[s-1];
-        tail_data[s] <= tail_data[s-1];
-      end
-    end
-
-  // ==========================================================================
   // FCS and pins
   // ==========================================================================
-  mac_tail tail (
+  // The byte select can land far from the pins, and the A and B ports of a
+  // pair leave from opposite corners of the die, so the finished bytes pass
+  // TAIL_STAGES registers after the FCS logic. Both MACs of a pair have the
+  // same number.
+  mac_tail #(.OUTPUT_STAGES(TAIL_STAGES)) tail (
     .clk     (clk),
     .rst     (rst),
-    .in_en   (tail_en[TAIL_STAGES-1]),
+    .in_en   (byte_en),
     .in_er   (1'b0),
-    .in_crc  (tail_crc[TAIL_STAGES-1]),
-    .in_fcs  (tail_fcs[TAIL_STAGES-1]),
-    .in_byte (tail_data[TAIL_STAGES-1]),
+    .in_crc  (byte_crc),
+    .in_fcs  (byte_fcs),
+    .in_byte (byte_data),
     .txc     (txc),
     .tx_ctl  (tx_ctl),
     .txd     (txd)

@@ -2,7 +2,9 @@
 // mac_tail.sv : frame check sequence and output register
 // ============================================================================
 
-module mac_tail (
+module mac_tail #(
+  parameter int OUTPUT_STAGES = 0
+) (
   input  logic       clk,
   input  logic       rst,
 
@@ -52,13 +54,40 @@ module mac_tail (
     end
 
   // ==========================================================================
+  // Output stages
+  // ==========================================================================
+  // The FCS logic can land far from the pins, so the finished byte passes
+  // OUTPUT_STAGES plain registers, and the path that crosses the die carries
+  // no logic.
+  logic       stage_en   [OUTPUT_STAGES+1];
+  logic       stage_er   [OUTPUT_STAGES+1];
+  logic [7:0] stage_byte [OUTPUT_STAGES+1];
+
+  assign stage_en[0]   = out_en;
+  assign stage_er[0]   = out_er;
+  assign stage_byte[0] = out_byte;
+
+  for (genvar s = 1; s <= OUTPUT_STAGES; s++) begin : g_stage
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        stage_en[s]   <= 1'b0;
+        stage_er[s]   <= 1'b0;
+        stage_byte[s] <= 8'h00;
+      end else begin
+        stage_en[s]   <= stage_en[s-1];
+        stage_er[s]   <= stage_er[s-1];
+        stage_byte[s] <= stage_byte[s-1];
+      end
+  end
+
+  // ==========================================================================
   // Pins
   // ==========================================================================
   rgmii_tx pins (
     .clk     (clk),
-    .tx_en   (out_en),
-    .tx_er   (out_er),
-    .tx_byte (out_byte),
+    .tx_en   (stage_en[OUTPUT_STAGES]),
+    .tx_er   (stage_er[OUTPUT_STAGES]),
+    .tx_byte (stage_byte[OUTPUT_STAGES]),
     .txc     (txc),
     .tx_ctl  (tx_ctl),
     .txd     (txd)
