@@ -110,6 +110,21 @@ module feed_reader
 
   assign descriptor_index = retire[2:0];
 
+  // The descriptor RAM sits with the packer, so its first word address is
+  // registered here on arrival and taken into the read address during the
+  // header, when the retire count has long been still.
+  logic [10:0] first_word;
+
+  always_ff @(posedge clk)
+    first_word <= descriptor[DESCRIPTOR_BITS-1 -: 11];
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (phase == PHASE_HEADER)
+      assert (first_word == descriptor[DESCRIPTOR_BITS-1 -: 11])
+        else $error("feed_reader: first word address differs from the descriptor");
+`endif
+
   // The buffer address is registered once more beside the buffer, so the
   // sequencer's step decision does not have to cross the die to the
   // address register's enable. The stream stages below carry one more
@@ -140,13 +155,9 @@ module feed_reader
       unique case (phase)
         // A flush retires the queued descriptors one at a time, as skips,
         // so the retire count keeps to one Gray step per two cycles and is
-        // never loaded across the crossing. The first word address is
-        // loaded in every idle cycle, so that the ready and available terms
-        // do not reach its enable.
+        // never loaded across the crossing.
         PHASE_IDLE: begin
-          read_word <= descriptor[DESCRIPTOR_BITS-1 -: 11];
-          read_lane <= '0;
-          count     <= '0;
+          count <= '0;
           if (flush_sync && !skip && !retire_pending) begin
             if (available_q) begin
               skip    <= 1'b1;
@@ -172,7 +183,9 @@ module feed_reader
         end
 
         PHASE_HEADER: begin
-          count <= count + 11'd1;
+          count     <= count + 11'd1;
+          read_word <= first_word;
+          read_lane <= '0;
           if (count == 11'(HEADER_BYTES - 1)) begin
             phase <= PHASE_PAYLOAD;
             count <= '0;

@@ -59,25 +59,26 @@ module mac_tail #(
   // The FCS logic can land far from the pins, so the finished byte passes
   // OUTPUT_STAGES plain registers, and the path that crosses the die carries
   // no logic.
-  logic       stage_en   [OUTPUT_STAGES+1];
-  logic       stage_er   [OUTPUT_STAGES+1];
-  logic [7:0] stage_byte [OUTPUT_STAGES+1];
+  logic       pin_en;
+  logic       pin_er;
+  logic [7:0] pin_byte;
 
-  assign stage_en[0]   = out_en;
-  assign stage_er[0]   = out_er;
-  assign stage_byte[0] = out_byte;
+  if (OUTPUT_STAGES == 0) begin : g_direct
+    assign pin_en   = out_en;
+    assign pin_er   = out_er;
+    assign pin_byte = out_byte;
+  end else begin : g_staged
+    logic [9:0] stage [OUTPUT_STAGES];
 
-  for (genvar s = 1; s <= OUTPUT_STAGES; s++) begin : g_stage
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
-        stage_en[s]   <= 1'b0;
-        stage_er[s]   <= 1'b0;
-        stage_byte[s] <= 8'h00;
+        for (int s = 0; s < OUTPUT_STAGES; s++) stage[s] <= '0;
       end else begin
-        stage_en[s]   <= stage_en[s-1];
-        stage_er[s]   <= stage_er[s-1];
-        stage_byte[s] <= stage_byte[s-1];
+        stage[0] <= {out_en, out_er, out_byte};
+        for (int s = 1; s < OUTPUT_STAGES; s++) stage[s] <= stage[s-1];
       end
+
+    assign {pin_en, pin_er, pin_byte} = stage[OUTPUT_STAGES-1];
   end
 
   // ==========================================================================
@@ -85,9 +86,9 @@ module mac_tail #(
   // ==========================================================================
   rgmii_tx pins (
     .clk     (clk),
-    .tx_en   (stage_en[OUTPUT_STAGES]),
-    .tx_er   (stage_er[OUTPUT_STAGES]),
-    .tx_byte (stage_byte[OUTPUT_STAGES]),
+    .tx_en   (pin_en),
+    .tx_er   (pin_er),
+    .tx_byte (pin_byte),
     .txc     (txc),
     .tx_ctl  (tx_ctl),
     .txd     (txd)
