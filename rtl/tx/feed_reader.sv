@@ -125,6 +125,49 @@ module feed_reader
         else $error("feed_reader: first word address differs from the descriptor");
 `endif
 
+  // ==========================================================================
+  // Read address
+  // ==========================================================================
+  // The read word and lane sit beside the buffer, far from the sequencer, so
+  // their enables come from two registers of their own that follow the
+  // header and payload phases. A phase decode shared with the sequencer
+  // would otherwise be placed beside them and cross the die twice.
+  logic in_header;
+  logic in_payload;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      in_header  <= 1'b0;
+      in_payload <= 1'b0;
+    end else begin
+      in_header  <= (phase == PHASE_PREAMBLE && count == 11'd7) ||
+                    (phase == PHASE_HEADER && count != 11'(HEADER_BYTES - 1));
+      in_payload <= (phase == PHASE_HEADER && count == 11'(HEADER_BYTES - 1)) ||
+                    (phase == PHASE_PAYLOAD && count != payload_end);
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      read_word <= '0;
+      read_lane <= '0;
+    end else if (in_header) begin
+      read_word <= first_word;
+      read_lane <= '0;
+    end else if (in_payload) begin
+      read_lane <= read_lane + 2'd1;
+      if (read_lane == 2'd3) read_word <= next_word(read_word);
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk or posedge rst)
+    if (!rst) begin
+      assert (in_header == (phase == PHASE_HEADER))
+        else $error("feed_reader: header flag differs from the phase");
+      assert (in_payload == (phase == PHASE_PAYLOAD))
+        else $error("feed_reader: payload flag differs from the phase");
+    end
+`endif
+
   // The buffer address is registered once more beside the buffer, so the
   // sequencer's step decision does not have to cross the die to the
   // address register's enable. The stream stages below carry one more
@@ -138,8 +181,6 @@ module feed_reader
     if (rst) begin
       phase             <= PHASE_GAP;
       count             <= '0;
-      read_word         <= '0;
-      read_lane         <= '0;
       frame_length      <= '0;
       frame_sum         <= '0;
       active_a          <= 1'b0;
@@ -183,9 +224,7 @@ module feed_reader
         end
 
         PHASE_HEADER: begin
-          count     <= count + 11'd1;
-          read_word <= first_word;
-          read_lane <= '0;
+          count <= count + 11'd1;
           if (count == 11'(HEADER_BYTES - 1)) begin
             phase <= PHASE_PAYLOAD;
             count <= '0;
@@ -193,9 +232,7 @@ module feed_reader
         end
 
         PHASE_PAYLOAD: begin
-          count     <= count + 11'd1;
-          read_lane <= read_lane + 2'd1;
-          if (read_lane == 2'd3) read_word <= next_word(read_word);
+          count <= count + 11'd1;
           if (count == payload_end) begin
             if (short_payload) begin
               phase <= PHASE_PAD;
