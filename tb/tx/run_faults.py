@@ -255,9 +255,15 @@ def run_design(fault, path, text, replacement, check):
 
 def run_four_state():
     """The four-state check must fail when the resets are never asserted."""
+    # built here from the current RTL, so a stale binary is never used
     image = os.path.join(ROOT, "build", "tx", "xcheck.vvp")
-    if not os.path.exists(image):
-        return False, "xcheck.vvp missing, run tb/tx/run_xcheck.sh first"
+    if os.path.exists(image):
+        os.remove(image)
+    build = subprocess.run([os.path.join(ROOT, "tb", "tx", "run_xcheck.sh")], capture_output=True,
+                           text=True, timeout=600)
+    clean = CLOSING.search(build.stdout)
+    if build.returncode != 0 or clean is None or int(clean.group(2)) != 0:
+        return False, "run_xcheck.sh did not build and pass on the current RTL"
     result = subprocess.run(["vvp", "-n", image, "+no_reset"], capture_output=True, text=True,
                             timeout=600)
     closing = CLOSING.search(result.stdout)
