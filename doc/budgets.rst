@@ -105,6 +105,8 @@ the entry stream to the first preamble bit at the pins.
 =================================================  ==========  ==============
 Run                                                Measured    Planned
 =================================================  ==========  ==============
+release run, long runs, commit f709a6a, worst of   649.4 ns    656.7 ns
+10,116 datagrams of long_random
 release run, long runs, commit 41210cc, worst of   625.4 ns    656.7 ns
 10,300 datagrams of long_random
 top-level testbench, short set, full image,        641.7 ns    656.7 ns
@@ -136,7 +138,10 @@ one more register stage before the FCS logic than the plan.
 Commit 2286885 adds four tx_clk register stages to every datagram's path
 (two more MAC tail stages, the reader's buffer address stage and its
 stream stage), 32 ns, which the rows of that commit include. The release
-run figure (Release 1.0 Run Record, section 6) is of the RTL before them.
+run of commit f709a6a includes them and the run of commit 41210cc does not
+(Release 1.0 Run Record, sections 6 and 10). Its worst figure is 24 ns
+higher. The two runs do not sample the same datagrams (10,116 and 10,300
+samples), so their worst figures differ by less than 32 ns.
 
 The transmit part is 35 ns above its plan (packer close, descriptor crossing,
 reader start, the MAC's tail stage and output cell) and its worst case is

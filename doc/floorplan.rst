@@ -13,8 +13,8 @@ The release image is placed with one kind of region: the block RAMs of each
 shadow-book validator are kept to one EBR row of their own. Every other
 cell is placed by nextpnr-ecp5. Regions for each link's word-domain logic
 and each MAC's output stage were built and tried three ways (section 3),
-but the static placer did not legalise the release RTL with any of them, so
-they are not applied. The long paths that they were to shorten are
+but the static placer did not legalise the RTL of commit 41210cc with any of
+them, so they are not applied. The long paths that they were to shorten are
 registered in the RTL instead (section 5).
 
 The LFE5U-85F has four rows of 52 EBRs. In the nextpnr grid of the device
@@ -63,13 +63,13 @@ Validator  Tile row  Cells                   EBRs
 
 This section describes regions that the release does not apply. The script
 that sets them is flow/floorplan.py of commit ccf6e85. On the RTL of commit
-26e3b60 it placed and routed (runs/full-image section 17). On the release
-RTL all four seeds stayed in the static placer's final legalisation for
+26e3b60 it placed and routed (runs/full-image section 17). On the RTL of
+commit 41210cc all four seeds stayed in the static placer's final legalisation for
 more than 40 minutes, against about 26 minutes for the whole placement
 before, and the run was stopped so that the release could run with the
 block RAM rows alone. The link regions without the MAC regions, which had
-routed on commit 26e3b60, then held all four seeds of the release RTL in
-the same legalisation for 77 minutes (Release 1.0 Run Record, section 10).
+routed on commit 26e3b60, then held all four seeds of that RTL in the same
+legalisation for 77 minutes (Release 1.0 Run Record, section 11).
 The cause was not found. Both trials narrow validator 1's RAM row to
 columns 12 to 117 for the link FIFOs, which the release floorplan does
 not.
@@ -158,20 +158,27 @@ it. The release summary holds those counts for the committed seed.
 5. Placement of the Release Run
 ===============================
 
-The picture below is seed 1 of the release run (Release 1.0 Run Record,
-section 9), placed with the block RAM rows only. The validators fill the
-middle of the die along rows 22, 46 and 82, the links spread along row 46
-and the right edge, and the MACs sit with the feed buffers in the lower
-corners and on the right edge.
+The picture below is seed 1 of the release run of commit f709a6a (Release
+1.0 Run Record, section 9), placed with the block RAM rows only. The
+validators fill the middle of the die along rows 22, 46 and 82.
 
 .. image:: ../runs/release-1.0/placement.png
 
-The A ports of every pair leave from the top edge and the B ports from the
-bottom edge, and the placer keeps a pair's reader and header logic beside
-one of its MACs. The other MAC's tail stage and FCS were then stretched
-across the die, and tx_clk failed on seeds 1 to 3 on a single net of 4.4
-to 5.3 ns. Commit 2286885 gives each MAC three tail stages between its
-byte select and its FCS logic, registers the reader's buffer address beside
-the buffer, and registers the link framer's frame decision terms a cycle
-ahead, in place of the regions. It had not been routed when work stopped
-(run record, section 11).
+The A ports of every pair leave from the top left of the die (columns 6 to
+38) and the B ports from the bottom right (columns 96 to 121), and the
+placer keeps each pair's reader and MAC bodies near the register bank on
+the right edge. Six release runs failed on paths that this stretches
+(Release 1.0 Run Record, section 10), and the RTL was changed for each
+instead of applying regions:
+
+- each MAC passes its finished bytes through three plain registers after
+  the FCS logic, so the net that crosses the die feeds no logic;
+- the reader registers the buffer address beside the buffer and the first
+  word address on arrival from the descriptor RAM, and drives the read
+  word and lane from header and payload flags of their own;
+- the link framer registers its evaluation and frame decision terms, and
+  compares the full flag in Gray code against registered counts.
+
+With these the release run met every clock on all four seeds, with 0.489
+to 1.132 ns of slack on tx_clk and 0.829 to 2.055 ns on the link word
+clocks.

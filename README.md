@@ -77,44 +77,48 @@ redone only when the content of its inputs changes.
 
 ## 4. Status
 
-The current RTL is that of commit 2286885. The release run of section 4.1
-was made on commit 41210cc, whose RTL differs from it only in the link
-framer's frame decision, the feed MACs' tail stages, the feed reader's
-buffer address stage and the feed packer's retire word count (Release 1.0
-Run Record, section 10). The figures of the other rows come from the runs
-named in each row, on the RTL of the commit given there or of later
-commits that did not touch the unit. Only the checks listed in section 3
-run in CI; the others are the commands named in the Run column.
+Release 1.0 is commit f709a6a. Its release run of section 4.1 met every
+figure of the release, and the current RTL is the same. The figures of the
+other rows come from the runs named in each row, on the RTL of the commit
+given there or of later commits that did not touch the unit. Only the
+checks listed in section 3 run in CI; the others are the commands named in
+the Run column.
 
 ### 4.1 Release 1.0
 
 `make release` was run once, as one command, on a clean clone of commit
-41210cc (runs/release-1.0/record.rst). The release **failed**: the
-committed seed 1 misses tx_clk by 0.064 ns, so the seed set does not meet
-the sign-off rule. Its figures are below, met first.
+f709a6a (runs/release-1.0/record.rst). The release **passed**: every seed
+met every clock, with no allow-fail or allow-unconstrained option, and every
+other figure met its bound. Six earlier release runs on the way to this
+commit failed (Release 1.0 Run Record, section 10). The figures of the run
+are below.
 
-| Item | Figure from the release run of commit 41210cc |
+| Item | Figure from the release run of commit f709a6a |
 |---|---|
-| Seed 4 | every clock met: core_clk 102.55 MHz (+1.360 ns), link word clocks 168.41 to 200.96 MHz, tx_clk 137.57 MHz (+0.731 ns), mgmt_rx_clk 187.69 MHz |
-| core_clk, link1/link2 word clocks, mgmt_rx_clk | met on all four seeds (core_clk 94.49 to 102.55 MHz of 90) |
+| Sign-off rule | seeds 1 (committed), 2, 3 and 4 meet every clock |
+| core_clk (90 MHz) | 97.84, 93.64, 95.48 and 98.61 MHz on seeds 1 to 4 (+0.432 to +0.970 ns) |
+| tx_clk (125 MHz) | 133.14, 133.21, 134.34 and 145.60 MHz (+0.489 to +1.132 ns) |
+| Link word clocks (150.01 MHz) | 171.32 to 216.87 MHz (+0.829 to +2.055 ns) |
+| mgmt_rx_clk (125 MHz) | 179.02 to 201.29 MHz |
 | Hold | no violation on any seed (nextpnr prints violations only, no margin) |
 | Clock-domain crossings | every crossing of the clock plan found on seed 1 and within its bound |
 | Feed rate | 4.001, 4.001 and 4.000 M records/s offered per channel (bound 4 M, no window), 20,000 of 20,000 published on every channel |
 | Link rate | 9.376, 9.377 and 9.376 M records/s over a burst longer than the FIFO (bound 9.375 M) |
-| 1 us bound | worst 625.4 ns over the long runs (10,300 datagrams of long_random); longest datagram wait 627.2 ns of 2,000 |
+| 1 us bound | worst 649.4 ns over the long runs (10,116 datagrams of long_random); longest datagram wait 651.2 ns of 2,000 |
 | A/B start skew | 0.0 ns in every long run |
-| Line coverage | 95.1 % (2,600 of 2,733 lines, bound 90 %) |
-| Netlist smoke test | passed: random_small, 635.8 us, latency 590.0 ns, A/B skew 0.0 ns |
+| Line coverage | 95.2 % (2,640 of 2,772 lines, bound 90 %) |
+| Netlist smoke test | passed: random_small, 635.9 us, latency 610.4 ns, A/B skew 0.0 ns |
 | Four-state run | both images passed, 30 of 30 and 33 of 33 monitors, no unknown value in 21 us |
-| Pack | seed 1 packed, 1,457,231 bytes (not a release image: seed 1 misses tx_clk; not loaded into a device) |
-| Baseline per hierarchy | validators 9,382, 7,782 and 7,822 LUT4 with 32 EBRs each; encoders 1,043, 1,040 and 1,016 LUT4; packers 1,122 to 1,136 LUT4 with 3 EBRs each (runs/release-1.0/hierarchy.tsv) |
+| Pack | seed 1 packed, 1,460,929 bytes (not loaded into a device) |
+| Device use | 51,135 LUT4 (61.1 %), 41,531 flip-flops, 122 EBRs, 86 I/O, 2 PLLs on seed 1 |
+| Baseline per hierarchy | validators 7,810, 7,756 and 9,524 LUT4 with 32 EBRs each; encoders 1,012, 1,006 and 996 LUT4; packers 1,098 to 1,127 LUT4 with 3 EBRs each (runs/release-1.0/hierarchy.tsv) |
 
 The open figures of the same run are below.
 
 | Item | Figure | What limits it |
 |---|---|---|
-| Sign-off rule | seeds 1, 2 and 3 fail, seed 4 passes | tx_clk 124.01, 120.88 and 115.42 MHz of 125 on seeds 1 to 3; link0_word_clk 137.29 MHz of 150.01 on seed 2. The tx_clk paths are one net across the die: the A ports leave from the top edge and the B ports from the bottom, and a MAC's tail stage or the reader's buffer address enable sat far from its load. Commit 2286885 registers these paths; it has not been through `make release` |
-| Device use against the estimates | 51,125 LUT4 against 44,400; validators 24,986 against 16,500 and 96 EBRs against 90; management port 4,483 against 3,000 | the estimates are not targets (known issue 4) |
+| Margin for the trade entries | core_clk keeps 0.432 to 0.970 ns (4 to 9 %) and tx_clk 0.489 to 1.132 ns | the worst core paths are long routes between units (known issue 3); the trade entries may grow the validator and encoder by a tenth and must close again |
+| Device use against the estimates | 51,135 LUT4 against 44,400; validators 25,090 against 16,500 and 96 EBRs against 90; management port 3,711 against 3,000 | the estimates are not targets (known issue 4) |
 
 ### 4.2 Met
 
@@ -125,15 +129,14 @@ The items below are met outside the release run.
 | Pin, bank and clock plan | 2,243 checks of the LPF, device options and documents against the Trellis package database pass; each of 10 bad inputs fails | `scripts/check_pins.py`, tests/test_check_pins.py |
 | Pass-through image | every clock met on seeds 1 to 4, core_clk 102.62 to 113.57 MHz (113.57 MHz on seed 1), no hold violation, every crossing within its bound, packed | `make pnr-pass`, RTL of commit 80008fd, runs/pass-through-image; CI places, routes and packs it again on seed 1 without an allow-fail option |
 | Full image, earlier RTL | commit 26e3b60 met the sign-off rule with seeds 1 and 4 (core_clk 96.59 and 93.02 MHz, tx_clk 128.07 and 138.10 MHz), as did e39e705, 8d47e67 and a5a08d7 with three seeds each | `make pnr-full-signoff`, runs/full-image sections 13 to 16 |
-| Link receiver alone | word clock 211 to 226 MHz (target 200), core clock 159 to 183 MHz (target 120), seeds 1 to 4 | `make -C tb/link timing`, before commit 8d47e67 |
 | Feed pair alone | seeds 2 to 4: core 134.63, 132.38 and 129.57 MHz (120), tx 188.04, 176.96 and 171.61 MHz (167) | tb/tx/ooc.sh, RTL of the descriptor flush commit (seed 1 under 4.3) |
 | Encoder, snapshot publisher, pass-through alone | 130.9, 130.4 and 134.4 MHz (120) | tb/feed/synth.sh, before commit 07ed823 |
 | Validator alone | 145.69, 138.41, 132.38 and 140.71 MHz on seeds 1 to 4 (target 120 MHz), 0.779 to 1.469 ns of slack | `make pnr-validator`, RTL of commit e06e296, runs/validator-ooc section 11 |
 | Management port alone | core_clk 127.78 to 140.35 MHz (target 120), tx_clk 181.62 to 190.44 MHz (167), mgmt_rx_clk 186.99 to 193.87 MHz, seeds 1 to 4 | tb/mgmt/ooc.sh, RTL of commit 80008fd |
-| Top-level short set on the current RTL | 31 of 31 runs pass on commit 2286885, worst latency 641.7 ns (clock_loss, core_reset, word_reset), 628.9 ns for R1, A/B skew 0.0 ns | `make -C tb/top test` |
+| Top-level short set on the current RTL | 31 of 31 runs pass on commit f709a6a, worst latency 641.7 ns (clock_loss, core_reset, word_reset), 628.9 ns for R1, A/B skew 0.0 ns | `make -C tb/top test` |
 | Replay protocol and validator pipeline | no error; 12 broken-rule variants each fail | `MODEL_THREADS=3 make model`, runs/model |
 | Reference model, decoder, stimulus engine | 406 tests pass, decoded books equal the stimulus engine's after every datagram | `python3 -m pytest tests` |
-| Planted faults | 5 of 5 rows caught in CI, one in the constraints and one in the device options; the validator unit test catches 27 of 27 of its own and the transmit unit test 55 of 55 (commit 2286885) | `scripts/mutation.py run`, runs/mutation; `make -C tb/validator mutants` and `tb/tx/run_faults.py` (outside CI) |
+| Planted faults | 5 of 5 rows caught in CI, one in the constraints and one in the device options; the validator unit test catches 27 of 27 of its own; the transmit unit test catches 63 of its 64 on commit f709a6a (short_gap missed, known issue 17) | `scripts/mutation.py run`, runs/mutation; `make -C tb/validator mutants` and `tb/tx/run_faults.py` (outside CI) |
 
 ### 4.3 Open
 
@@ -141,8 +144,8 @@ The items below are open.
 
 | Item | Best figure | What limits it |
 |---|---|---|
-| Full image on the current RTL | commit 2286885: four seeds started with `make pnr-full-signoff`, not finished when work stopped (Release 1.0 Run Record, section 11) | the release must be run again on it |
-| Link and MAC placement regions | three floorplans (anchored flip-flops, link and MAC regions, link regions alone) did not legalise on the release RTL; best routed figure with link regions, on commit 26e3b60: link word clocks 171.67 to 183.92 MHz, core_clk 89.31 MHz (-0.086 ns) | nextpnr's static placer sees regions only in its legaliser (doc/floorplan.rst section 3) |
+| Link receiver alone | word clock 197.67, 210.48, 208.55 and 195.85 MHz on seeds 1 to 4 (margin target 200 MHz), core clock 152.46 to 172.56 MHz (target 120), RTL of commit 6e927de | the back channel's CRC-32C byte step, six LUT levels (known issue 27); in the full image the word clocks reach 171.32 to 216.87 MHz of 150.01 |
+| Link and MAC placement regions | three floorplans (anchored flip-flops, link and MAC regions, link regions alone) did not legalise on the RTL of commit 41210cc; best routed figure with link regions, on commit 26e3b60: link word clocks 171.67 to 183.92 MHz, core_clk 89.31 MHz (-0.086 ns) | nextpnr's static placer sees regions only in its legaliser (doc/floorplan.rst section 3) |
 | Trade entries and their template | not started | planned as a later addition to the validator and encoder |
 | Feed pair alone on seed 1 | tx_clk 166.75 MHz of 167 (-0.009 ns), core_clk 129.95 MHz | a feed buffer EBR output (4.26 ns clock-to-output) routed 1.73 ns to the reader's bank register (known issue 24) |
 
@@ -152,42 +155,45 @@ The items below are open.
 Each entry below is a missed target, a failing test, a part not yet built or
 a weakness found by a probe or by reading the design.
 
-1. The release run of commit 41210cc failed the sign-off rule: seed 4 met
-   every clock, and seeds 1 to 3 missed tx_clk (124.01, 120.88 and
-   115.42 MHz of 125) and seed 2 also link0_word_clk (137.29 MHz of
-   150.01). The tx_clk paths were single nets of 4.4 to 5.3 ns across the
-   die, from a MAC's tail stage to its FCS register or from the reader's
-   step decision to the buffer address enable, because the A ports of a
-   pair leave from the top edge and the B ports from the bottom. Commit
-   2286885 adds two MAC tail stages, a buffer address stage and a
-   registered frame decision in the link framer; its unit and top-level
-   tests pass, but `make release` has not been run on it, so release 1.0
-   has no signed-off image. The image routes only with `flow/floorplan.py`
-   (block RAM rows). The heap placer finds no legal place for some
-   flip-flops, so only the static placer is used. A seed takes 50 to 60
-   minutes with four side by side, and seed 4 of the release took 3.5 hours
-   with up to 13,000 overused wires for most of its routing.
+1. Release 1.0 (commit f709a6a) met every clock on all four seeds, but
+   six release runs before it failed, each on a different seed, and the
+   placement of a seed changes with any change to the netlist. The image
+   routes only with `flow/floorplan.py` (block RAM rows). The heap placer
+   finds no legal place for some flip-flops, so only the static placer is
+   used. A seed takes 25 to 37 minutes with four side by side, and seeds
+   of earlier runs took up to 3.5 hours, some with over 100,000 overused
+   wires early in routing (Release 1.0 Run Record, section 10). The A ports of
+   every pair leave from the top left of the die and the B ports from the
+   bottom right, so each pair's logic is stretched across the die, and the
+   release rests on RTL register stages placed for that (doc/floorplan.rst
+   section 5) rather than on regions.
 2. Regions for the links' word domains and the MACs' output stages are not
-   applied. Three floorplans did not legalise on the release RTL: flip-flops
-   bound to sites before placement (over 25 minutes), link and MAC regions
-   (over 40 minutes) and link regions alone (77 minutes), all stopped in the
-   static placer's final legalisation. The link regions alone had routed on
-   commit 26e3b60 with link word clocks of 171.67 to 183.92 MHz and
-   core_clk 0.086 ns short (runs/full-image section 17). The cause was not
-   found; both failing region trials also narrow validator 1's RAM row.
-3. The worst core paths of the release run are routing between units:
-   the snapshot read to a validator's capture (9.76 ns, 8.47 ns of routing,
-   seed 1) and a start-of-day clear enable (10.58 ns, seed 2). core_clk
-   met on every seed with 0.53 to 1.36 ns of slack. The validator decision
-   and the host-write stream now have registers (cycle-4 compares), which
-   added about 1,250 cells per validator; the cycle-4 compares rely on
-   kept nets, and are now the validator's worst out-of-context path
-   (runs/validator-ooc section 11).
+   applied. Three floorplans did not legalise on the RTL of commit 41210cc:
+   flip-flops bound to sites before placement (over 25 minutes), link and
+   MAC regions (over 40 minutes) and link regions alone (77 minutes), all
+   stopped in the static placer's final legalisation. The link regions
+   alone had routed on commit 26e3b60 with link word clocks of 171.67 to
+   183.92 MHz and core_clk 0.086 ns short (runs/full-image section 17). The
+   cause was not found; both failing region trials also narrow validator
+   1's RAM row. They have not been tried on the release RTL.
+3. core_clk is the closest clock of the release, with 0.432 to 0.970 ns of
+   slack (4 to 9 % of 90 MHz), short of the third that the team aims to
+   leave. Its worst paths are long routes between units: on seed 1 the pair
+   2 packer's datagram sum through its carry chains to the descriptor RAM
+   write data (10.22 ns, 8.05 ns of routing), and in earlier release runs
+   the packer's retire word count into the used-word arithmetic (10.66 ns),
+   the snapshot publisher's token logic reached from the snapshot packer
+   (9.41 ns of routing, 87.56 MHz on seed 3 of commit 5e31ff0) and a link
+   core's accept into the start-of-day clear. The validator decision and
+   the host-write stream have registers (cycle-4 compares), which added
+   about 1,250 cells per validator; the cycle-4 compares rely on kept nets,
+   and are now the validator's worst out-of-context path (runs/validator-ooc
+   section 11).
 4. The resources are above the customer's estimates, which are not targets:
-   in the release run the three validators take 24,986 LUT4 and 96 EBRs
+   in the release run the three validators take 25,090 LUT4 and 96 EBRs
    against 16,500 LUTs and 90 EBRs (each has its own 2,048-bit capture
    register, whose 32-to-1 read select alone is about 1,700 LUT4), the
-   management port 4,483 against 3,000, and the full image 51,125 against
+   management port 3,711 against 3,000, and the full image 51,135 against
    44,400. The feed buffers take all 9 EBRs of the encoder-and-packer line
    and the MAC line uses none of its 16.
 5. Hold is checked by nextpnr only as violations; it prints no hold margin,
@@ -255,22 +261,24 @@ a weakness found by a probe or by reading the design.
     day or a reset, which two unit tests cover.
 
 17. The transmit unit's planted-fault run (`tb/tx/run_faults.py`, outside
-    CI) catches all 54 of its rows (run on the RTL of the descriptor flush
-    change). The row that clears the descriptor write count on a channel
-    reset was missed while the reader loaded its retire count with the write
-    count on a flush, which also moved the retire count by several Gray bits
-    at once. The flush now retires the queue one descriptor at a time, and
-    the row is caught by no_old_datagram_resent (the reader sends stale
-    descriptors again) and by gray_step (the clear moves three bits in one
-    core cycle). In the top-level testbench the same fault, built by hand
-    from a copy of the RTL, trips the Gray-count assertion on
-    pass_core_reset (pairs 0 to 2 moved from 0011 to 0000 in one core cycle)
-    and then the reader's pointer assertion. The one-bit-step assertion does
-    not see a clear from a count whose Gray code is one bit from zero (3 to
-    0 on pass_channel_reset), which the reader's pointer assertion catches
-    for the feed pairs only. Three rows had stopped matching the RTL text
-    and were brought back in line, so the table was not whole before commit
-    e39e705.
+    CI) catches 63 of its 64 rows on commit f709a6a. The miss is short_gap,
+    a gap one byte shorter in the RTL: since commit 924547d the reader
+    waits for a retire in flight, which starts the next frame after the
+    same 12 bytes, so the fault changes only the start after a transmit
+    reset, where the reset keeps the gap above 12 bytes. Before that
+    commit the same fault made the reader send stale descriptors, and the
+    run stopped at its error limit. The figure of 55 of 55 once given for
+    commit 2286885 was wrong: one row could not be applied to its moved
+    line and short_gap was missed. Rows whose line was rewritten now follow
+    it, and the four-state row builds its check itself, after it had passed
+    on commit 5e31ff0 with a binary left from an earlier commit. The row
+    that clears the descriptor write count on a channel reset is caught by
+    no_old_datagram_resent and by gray_step. In the top-level testbench the
+    same fault, built by hand from a copy of the RTL, trips the Gray-count
+    assertion on pass_core_reset and then the reader's pointer assertion.
+    The one-bit-step assertion does not see a clear from a count whose Gray
+    code is one bit from zero (3 to 0 on pass_channel_reset), which the
+    reader's pointer assertion catches for the feed pairs only.
 18. The routed timing of the full image changes from seed to seed by up to
     15 MHz on core_clk and 30 MHz on tx_clk with the same netlist (commit
     9a32dd8, runs/full-image section 12), because
@@ -318,13 +326,27 @@ a weakness found by a probe or by reading the design.
     reset reaches the reader after the flush request. The reader retires it
     while the request is still high, and otherwise sends it whole before
     the packer leaves the flush; no test places a close at that cycle.
-26. The changes of commit 2286885 rest on two arguments held by assertions
-    in simulation: the link framer's registered frame-decision terms equal
-    the direct terms at every evaluation, and the packer's registered retire
-    word count equals the words RAM entry at the retire index. A planted
-    change to each made its assertion fail (Release 1.0 Run Record, section
-    10). A second planted change, reading the words RAM at the old retire
-    index, passed the transmit unit test, because its traffic never retires
-    two descriptors in consecutive core cycles with different lengths; the
-    forwarding of a same-cycle write is likewise not exercised. The new
-    stages add 32 ns to every datagram's latency.
+26. The timing changes since commit 2286885 rest on registered copies of
+    combinational terms, each held by an assertion in simulation that a
+    planted change made fail: the link framer's frame-decision terms, its
+    evaluation, its Gray write count plus one and the full flag, the
+    packer's retire word count, and the reader's first word address and its
+    header and payload flags. The packer's retire word count assertion
+    compares only in retiring cycles, although its comment says every
+    cycle. The testbench check retire_words compares in every cycle and is
+    the only check that fails when the same-cycle write forwarding is
+    removed, because a forwarded count is never subtracted (transmit unit
+    testbench README, section 5). The added stages add 32 ns to every
+    datagram's latency (worst 649.4 ns in the release's long runs).
+27. The link receiver alone misses its 200 MHz margin target for the word
+    clock on seeds 1 and 4 (197.67 and 195.85 MHz; 210.48 and 208.55 MHz
+    on seeds 2 and 3), run with `make -C tb/link timing` on commit 6e927de
+    and not repeated on the later framer changes. The worst path is the
+    back channel's CRC-32C byte step, six LUT levels. In the release image
+    the word clocks reach 171.32 to 216.87 MHz of 150.01.
+28. A pair built with ROUTE_STAGES above 1 sends back-to-back frames with a
+    gap of 11 + ROUTE_STAGES bytes, because the reader waits for the frame
+    before to retire; with ROUTE_STAGES 2 the transmit unit test fails
+    line_rate_gap and first_cycle_after_tx_reset. Every pair of the image
+    uses 1, with no spare cycle between the retire and the idle state, and
+    the testbench builds only 1.
