@@ -307,18 +307,19 @@ and 649.4 ns (runs 2 to 6), A/B skew 0.0 ns, coverage 95.1 to 95.2 % and
 the netlist smoke test.
 
 Run 1. The A ports of every pair leave from the top left of the die and the
-B ports from the bottom right. The placer kept each pair's reader and MAC
-bodies near the register bank on the right, so a MAC's single tail stage
-reached its FCS register across the die on one net of 5.32 ns (seed 1,
+B ports from the bottom right. The placer put each pair's reader, header
+logic and byte select near the feed buffer and one of its two MACs, so the
+other MAC's single tail stage reached its FCS register across the die on one net of 5.32 ns (seed 1,
 8.06 ns in all), and the reader's step decision reached the buffer address
 enable on one net of 4.36 ns (seed 2). The link framer's frame decision had
 seven levels into the mode register. Commit 2286885 added two tail stages,
 registered the buffer address beside the buffer and registered the frame
 decision terms a cycle ahead.
 
-Run 2. Seed 1 routed with up to 180,000 overused wires and took 4,348 s.
-Its tx_clk path ran from the reader's idle state through the ready terms to
-the read word and lane enables, 10.22 ns with nets of 5.00 and 2.20 ns. The
+Run 2. Commit c4ae2a9 carries the RTL of commit 2286885. Seed 1 began
+routing with over 180,000 overused wires and took 4,348 s. Its tx_clk path
+ran from the reader's idle state through the ready terms to the read word
+and lane enables, 10.22 ns with nets of 5.00 and 2.20 ns. The
 link0 misses ran from a framer register through a LUT 23 rows away, the
 commit, the write count increment and the full compare, 7.17 and 7.51 ns.
 Commit 6e927de registered the evaluation from half-word 14 and selected the
