@@ -381,6 +381,4 @@ The items below were not run or not measured in this release.
 - The hold margin, which nextpnr does not print, and hold between
   unrelated clocks.
 - The reset crossings, which have no routed bound.
-- The link receiver alone was timed out of context on commit 6e927de only
-  (README known issues), not on the release commit.
 - The bitstream was not loaded into a device.

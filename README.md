@@ -129,7 +129,8 @@ The items below are met outside the release run.
 | Pin, bank and clock plan | 2,243 checks of the LPF, device options and documents against the Trellis package database pass; each of 10 bad inputs fails | `scripts/check_pins.py`, tests/test_check_pins.py |
 | Pass-through image | every clock met on seeds 1 to 4, core_clk 102.62 to 113.57 MHz (113.57 MHz on seed 1), no hold violation, every crossing within its bound, packed | `make pnr-pass`, RTL of commit 80008fd, runs/pass-through-image; CI places, routes and packs it again on seed 1 without an allow-fail option |
 | Full image, earlier RTL | commit 26e3b60 met the sign-off rule with seeds 1 and 4 (core_clk 96.59 and 93.02 MHz, tx_clk 128.07 and 138.10 MHz), as did e39e705, 8d47e67 and a5a08d7 with three seeds each | `make pnr-full-signoff`, runs/full-image sections 13 to 16 |
-| Feed pair alone | seeds 2 to 4: core 134.63, 132.38 and 129.57 MHz (120), tx 188.04, 176.96 and 171.61 MHz (167) | tb/tx/ooc.sh, RTL of the descriptor flush commit (seed 1 under 4.3) |
+| Link receiver alone | word clock 225.94, 233.92, 203.21 and 231.16 MHz (margin target 200), core clock 182.52, 178.41, 182.45 and 189.39 MHz (120), seeds 1 to 4 | `make -C tb/link timing`, RTL of commit f709a6a |
+| Feed pair alone | core 136.07, 125.50, 127.71 and 123.41 MHz (120), tx 167.93, 172.71, 168.07 and 172.68 MHz (167), seeds 1 to 4 | tb/tx/ooc.sh, RTL of commit f709a6a |
 | Encoder, snapshot publisher, pass-through alone | 130.9, 130.4 and 134.4 MHz (120) | tb/feed/synth.sh, before commit 07ed823 |
 | Validator alone | 145.69, 138.41, 132.38 and 140.71 MHz on seeds 1 to 4 (target 120 MHz), 0.779 to 1.469 ns of slack | `make pnr-validator`, RTL of commit e06e296, runs/validator-ooc section 11 |
 | Management port alone | core_clk 127.78 to 140.35 MHz (target 120), tx_clk 181.62 to 190.44 MHz (167), mgmt_rx_clk 186.99 to 193.87 MHz, seeds 1 to 4 | tb/mgmt/ooc.sh, RTL of commit 80008fd |
@@ -144,10 +145,8 @@ The items below are open.
 
 | Item | Best figure | What limits it |
 |---|---|---|
-| Link receiver alone | word clock 197.67, 210.48, 208.55 and 195.85 MHz on seeds 1 to 4 (margin target 200 MHz), core clock 152.46 to 172.56 MHz (target 120), RTL of commit 6e927de | the back channel's CRC-32C byte step, six LUT levels (known issue 27); in the full image the word clocks reach 171.32 to 216.87 MHz of 150.01 |
 | Link and MAC placement regions | three floorplans (anchored flip-flops, link and MAC regions, link regions alone) did not legalise on the RTL of commit 41210cc; best routed figure with link regions, on commit 26e3b60: link word clocks 171.67 to 183.92 MHz, core_clk 89.31 MHz (-0.086 ns) | nextpnr's static placer sees regions only in its legaliser (doc/floorplan.rst section 3) |
 | Trade entries and their template | not started | planned as a later addition to the validator and encoder |
-| Feed pair alone on seed 1 | tx_clk 166.75 MHz of 167 (-0.009 ns), core_clk 129.95 MHz | a feed buffer EBR output (4.26 ns clock-to-output) routed 1.73 ns to the reader's bank register (known issue 24) |
 
 
 ## 5. Known issues
@@ -311,13 +310,11 @@ a weakness found by a probe or by reading the design.
 23. A release stage is redone when its input files change, but not when a
     tool (Yosys, nextpnr, Verilator, Icarus) is upgraded; the stamps then
     have to be removed by hand.
-24. The feed pair alone misses its 167 MHz tx_clk margin target on seed 1 by
-    0.009 ns (166.75 MHz) after the descriptor flush change. The path is a
-    feed buffer EBR output to the reader's bank register, which the change
-    does not touch. Seeds 2 to 4 pass (188.04, 176.96 and 171.61 MHz), and
-    the RTL before the change gave 167.93 and 172.27 MHz on seeds 1 and 2 on
-    this machine. The full image has not been placed and routed with the
-    change.
+24. The feed pair alone meets its 167 MHz tx_clk margin target on the
+    release RTL by 0.6 % on seeds 1 and 3 (167.93 and 168.07 MHz). On the
+    RTL of the descriptor flush change seed 1 missed it by 0.009 ns, on a
+    feed buffer EBR output (4.26 ns clock-to-output) routed to the reader's
+    bank register, which the release does not change.
 25. A count cleared by a reset together with the synchronizer that captures
     it (record FIFO, management receive and reply counts) relies on both
     resets arriving before the next destination edge can use a mixed value.
@@ -338,12 +335,11 @@ a weakness found by a probe or by reading the design.
     removed, because a forwarded count is never subtracted (transmit unit
     testbench README, section 5). The added stages add 32 ns to every
     datagram's latency (worst 649.4 ns in the release's long runs).
-27. The link receiver alone misses its 200 MHz margin target for the word
-    clock on seeds 1 and 4 (197.67 and 195.85 MHz; 210.48 and 208.55 MHz
-    on seeds 2 and 3), run with `make -C tb/link timing` on commit 6e927de
-    and not repeated on the later framer changes. The worst path is the
-    back channel's CRC-32C byte step, six LUT levels. In the release image
-    the word clocks reach 171.32 to 216.87 MHz of 150.01.
+27. The link receiver alone meets its 200 MHz word-clock margin target on
+    every seed of the release RTL (203.21 to 233.92 MHz), but missed it on
+    seeds 1 and 4 of commit 6e927de (197.67 and 195.85 MHz) through the
+    back channel's CRC-32C byte step, six LUT levels, which the release
+    does not change. The margin on that path depends on placement.
 28. A pair built with ROUTE_STAGES above 1 sends back-to-back frames with a
     gap of 11 + ROUTE_STAGES bytes, because the reader waits for the frame
     before to retire; with ROUTE_STAGES 2 the transmit unit test fails
