@@ -13,7 +13,7 @@ PNR_OPTIONS    := $(DEVICE) --placer static
 SLANG_OPTIONS  ?=
 SUBMAKE        := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: pnr-full-signoff flow-synth-validator flow-synth-pass flow-synth-full \
+.PHONY: growth growth-baseline pnr-full-signoff flow-synth-validator flow-synth-pass flow-synth-full \
         flow-netlist-full flow-check-tree flow-release-long flow-release-coverage \
         flow-release-smoke flow-release-four-state flow-release-summary \
         $(foreach seed,$(SEEDS),flow-release-seed$(seed))
@@ -46,6 +46,30 @@ flow-netlist-full: flow-synth-full
 	$(STAGE) $(FLOW_DIR)/full/netlist.stamp $(FLOW_DIR)/full/mdp_top.json -- \
 	  yosys -q -p "read_json $(FLOW_DIR)/full/mdp_top.json; \
 	  write_verilog -noattr $(FLOW_DIR)/full/mdp_top_netlist.v"
+
+# ============================================================================
+# Units synthesized alone, against the release 1.0 baseline
+# ============================================================================
+# The validator and the encoder may each grow by a tenth in LUT4 with no added
+# EBR. The baseline is rebuilt from the release 1.0 commit by growth-baseline
+# and the current tree is measured by the same script.
+GROWTH_COMMIT   := f709a6a
+GROWTH_BASELINE := runs/trade-growth/baseline.tsv
+GROWTH_DIR      := $(FLOW_DIR)/growth
+
+growth-baseline:
+	rm -rf $(GROWTH_DIR)/base && mkdir -p $(GROWTH_DIR)/base
+	git archive $(GROWTH_COMMIT) rtl flow | tar -x -C $(GROWTH_DIR)/base
+	$(PYTHON) scripts/unit_growth.py synth --tree $(GROWTH_DIR)/base --commit $(GROWTH_COMMIT) \
+	  --out $(GROWTH_DIR)/baseline.tsv
+	diff $(GROWTH_DIR)/baseline.tsv $(GROWTH_BASELINE)
+
+growth:
+	$(STAGE) $(GROWTH_DIR)/units.stamp $(RTL_ALL) $(EBR_BB) scripts/unit_growth.py -- \
+	  $(PYTHON) scripts/unit_growth.py synth --tree . --commit "$$(git rev-parse --short HEAD)" \
+	  --out $(GROWTH_DIR)/units.tsv
+	$(PYTHON) scripts/unit_growth.py compare $(GROWTH_BASELINE) $(GROWTH_DIR)/units.tsv \
+	  --out $(GROWTH_DIR)/growth.txt
 
 # ============================================================================
 # Place and route, one run per seed
