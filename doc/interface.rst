@@ -219,6 +219,7 @@ sod_busy           out   1            start of day running
 cnt_accepted       out   32           records accepted, wrapping
 cnt_rejected       out   32           records rejected, wrapping
 cnt_dropped        out   32           records dropped, wrapping
+cnt_trades         out   32           trades accepted, wrapping
 ================== ===== ============ ==========================================
 
 The rules below apply at these ports.
@@ -238,8 +239,12 @@ The rules below apply at these ports.
   during the reset sweep after a channel or core reset, is ignored. From the
   first slot in which nothing issues until sod_busy falls, rec_ready,
   hw_req_ready and snap_req_ready are low.
-* Each record adds one to exactly one of the three counters. The counters are
-  cleared by a core reset and kept through a channel reset.
+* Each record adds one to exactly one of cnt_accepted, cnt_rejected and
+  cnt_dropped, and an accepted trade adds one to cnt_trades as well. The
+  counters are cleared by a core reset and kept through a channel reset.
+* An update event of action 3 (trade) carries the trade price and the
+  traded size, with the side and level that it hit. The encoder sends it as
+  a Trade entry and every other update event as a BookUpdate entry.
 * snap_iseq, snap_cseq and snap_status are taken in the snap_done cycle, at
   the same point of the record order as the capture.
 
@@ -280,8 +285,8 @@ The packer writes the packet sequence number and the three header bytes,
 takes the first entry's template ID from ent_tid, patches the count at the
 close and computes the UDP payload sum. Within a datagram it takes up to four
 bytes a cycle. Before the first beat of a datagram, ent_ready stays low while
-fewer than 338 buffer words (the largest datagram) or no descriptor are free.
-The UDP payload must not exceed 1,351 bytes, which a simulation assertion in
+fewer than 346 buffer words (the largest datagram) or no descriptor are free.
+The UDP payload must not exceed 1,382 bytes, which a simulation assertion in
 the packer checks.
 
 2.5 Feed pair
@@ -373,6 +378,11 @@ record and snapshot of the      The record goes first when both wait. The
 same instrument                 snapshot shows the book after every record
                                 issued before it and none after. ChannelSeq
                                 and InstrumentSeq name that point.
+trade and any record of the     The trade is checked against the level as
+same instrument                 the record before it left it, through the
+                                same forwarding, whatever the two sides. A
+                                fill that removes a level moves the outer
+                                levels in before the next record is checked.
 record and host write of the    The record goes first when both wait. The
 same instrument                 host write's refusal test includes it. A
                                 record does not issue in the slot directly
@@ -489,7 +499,7 @@ The global registers are listed below.
 Address Name              Type  Reset      Content
 ======= ================= ===== ========== =====================================
 0x0000  ID                RO    0x4D445031 device identifier
-0x0001  VERSION           RO    0x00010000 register map version
+0x0001  VERSION           RO    0x00010100 register map version
 0x0002  STATUS            RO    --         bits 1:0 PLL lock (core, transmit),
                                            bits 4:2 word clock present per
                                            channel, bit 5 management receive
@@ -547,6 +557,7 @@ Offset Name                  Type  Reset  Content
 0x0B   ACCEPTED              RO    0      records applied to the book
 0x0C   REJECTED              RO    0      records rejected
 0x0D   DROPPED               RO    0      records dropped while quarantined
+0x0E   TRADES                RO    0      trades applied to the book
 0x10   RESYNC_INSTRUMENT     RW    0      bits 7:0 instrument of the next
                                           resync
 0x11   RESYNC_SEQUENCE       RW    0      instrument sequence S of the next

@@ -50,7 +50,7 @@ Word         Bits    Field
 ============ ======= ==========================================================
 W0           31:24   frame type, 0xA1 for a record
 W0           23:22   reserved, zero
-W0           21:20   action: 0 new, 1 change, 2 delete, 3 reserved for trades
+W0           21:20   action: 0 new, 1 change, 2 delete, 3 trade
 W0           19      side: 0 bid, 1 ask
 W0           18:17   reserved, zero
 W0           16      end of message
@@ -363,15 +363,21 @@ Code   Reason           Rule
 ====== ================ =========================================================
 5      sequence gap     the instrument sequence is not exactly one above the
                         last applied one
-6      action           the action is the reserved trade code
-4      zero size        a new or change with size zero
-1      absent level     a change or delete of an empty level
+4      zero size        a new, change or trade with size zero
+1      absent level     a change, delete or trade of an empty level
 2      price order      a new at level k above 1 whose level k-1 is empty, or
                         a new or change whose price is not strictly between
                         its occupied neighbours
 3      crossed book     a record that leaves the best bid at or above the best
                         ask while both sides are occupied
+8      trade price      a trade whose price differs from its level's price
+9      trade size       a trade whose size is above its level's size
 ====== ================ =========================================================
+
+Code 6 (action) is reserved. It was given to the trade action before trades
+were defined and can no longer occur. A trade cannot fail the price-order or
+crossed-book check, because it only shrinks or removes a level, so its checks
+are, in order, 5, 4, 1, 8 and 9.
 
 The neighbours of a new at level k are level k-1 and the present level k,
 which moves out to k+1. The neighbours of a change at level k are levels k-1
@@ -381,16 +387,27 @@ A delete removes level k and moves the levels beyond it in by one, leaving
 level 16 empty. The price and size of a delete are not checked, and its book
 update carries the record's own price and size.
 
+A trade at level k is a fill of the resting level k by the traded quantity
+in the record's size. It takes that size off level k. A level whose size
+reaches zero is removed as a delete removes it, and the outer levels move in
+by one. Otherwise only the size of level k changes. The engine sends no
+other record for a fill, so a trade is one book update and one entry, like
+any other record. Its book update carries the trade price and the traded
+size, and a member applies it to its own book by the same rule.
+
 An accepted record sets the instrument's last applied sequence to its own,
 sets the channel's last accepted channel sequence to its own and publishes
-one book update (section 5).
+one book update (section 5). An accepted trade also adds one to the
+channel's trade counter.
 
 4.3 Quarantine
 --------------
 
 A rejected record changes no book. Its instrument is quarantined, a status
 entry (quarantined, with the reason and the last applied sequence) is
-published on the feed and an entry is written to the reject log. Quarantine
+published on the feed and an entry is written to the reject log. The reason
+is kept with the instrument's status in four bits, so every code of section
+4.2 is kept, and a quarantined instrument always has a nonzero reason. Quarantine
 clears the dropped flag. Later records of a quarantined instrument are counted
 and dropped without a reject. Each drop sets the highest dropped sequence to
 the record's sequence if the flag is clear or the record's sequence is above
@@ -602,7 +619,14 @@ ID   Name             Fields in order
 3    Snapshot         Channel, Instrument, Status, InstrumentSeq,
                       ChannelSeq, BidLevels (length, then Price (delta) and
                       Size for each), AskLevels (the same)
+4    Trade            Instrument, Side, Level (1 to 16), Price (delta), Size,
+                      InstrumentSeq
 ==== ================ =======================================================
+
+An accepted new, change or delete is sent as a BookUpdate entry and an
+accepted trade as a Trade entry. A Trade entry's Price is the trade price
+and its Size the traded quantity. Templates 1 to 3 are unchanged from the
+first release of the template file.
 
 The Price delta base is zero at the start of every datagram and is the last
 price coded in the same datagram after that, in any template, so a status
@@ -619,13 +643,15 @@ InstrumentStatus 10     presence map 1, instrument 2, status 1, reason 1,
 Snapshot         342    presence map 1, channel 1, instrument 2, status 1,
                         sequence 5, channel sequence 10, two counts of 1 and
                         32 levels of price delta 5 and size 5
+Trade            20     presence map 1, instrument 2, side 1, level 1, price
+                        delta 5, size 5, sequence 5
 ================ ====== =======================================================
 
 An entry whose template differs from the previous entry's in the same
 datagram carries its template ID and is one byte longer. A BookUpdate that
-follows an InstrumentStatus entry is therefore 22 bytes. Every entry after
-the first of a datagram of updates alone is 21 bytes at most, so the feed
-arithmetic of the Interface Budgets is unchanged.
+follows a Trade or an InstrumentStatus entry is therefore 22 bytes, and a
+Trade that follows a BookUpdate is 21 bytes. The Price of a Trade entry and
+that of a BookUpdate entry share one delta base.
 
 5.3 Datagram payload
 --------------------
@@ -660,7 +686,9 @@ A channel datagram closes after the first of the entries below.
 * the 64th entry
 
 A datagram therefore never spans two engine messages. The largest channel
-payload is 7 + 64 x 21 = 1,351 bytes.
+payload alternates Trade and BookUpdate entries, because only a change of
+template adds a byte. It is 7 + 20 + 32 x 22 + 31 x 21 = 1,382 bytes, an
+IPv4 total length of 1,410 bytes.
 
 5.4 Status values
 -----------------
