@@ -223,7 +223,7 @@ $(foreach seed,$(SEEDS),$(eval flow-release-seed$(seed): flow-pnr-full-seed$(see
   -$$(call pnr_report,full,$(seed))))
 
 RELEASE_STAGES := $(foreach seed,$(SEEDS),flow-release-seed$(seed)) flow-release-long \
-                  flow-release-coverage flow-release-smoke flow-release-four-state
+                  flow-release-coverage flow-release-smoke flow-release-four-state growth
 
 flow-release-summary:
 	mkdir -p $(RELEASE_DIR)
@@ -241,7 +241,8 @@ flow-release-summary:
 	  --crossings $(FLOW_DIR)/full/crossings.rst --hierarchy $(RELEASE_DIR)/hierarchy.rst \
 	  --long $(RELEASE_DIR)/long/runs/summary.json --coverage $(RELEASE_DIR)/coverage/runs_cov/coverage.txt \
 	  --smoke $(NETLIST_BUILD)/smoke/runs/summary.json --four-state $(RELEASE_DIR)/four_state.log \
-	  --bitstream $(FLOW_DIR)/full/mdp_top.bit --out $(RELEASE_DIR)/summary.rst > /dev/null || status=1; \
+	  --bitstream $(FLOW_DIR)/full/mdp_top.bit --growth $(GROWTH_DIR)/growth.txt \
+	  --frozen $(RELEASE_DIR)/frozen.txt --out $(RELEASE_DIR)/summary.rst > /dev/null || status=1; \
 	test $$status = 0 && echo "release: every check passed, summary in $(RELEASE_DIR)/summary.rst" || \
 	  echo "release: FAILED, the reasons are listed in $(RELEASE_DIR)/summary.rst"; \
 	exit $$status
@@ -250,6 +251,8 @@ flow-check-tree:
 	@test -z "$(SLANG_OPTIONS)" || { echo "release: SLANG_OPTIONS must be empty"; exit 1; }
 	@test -z "$$(git status --porcelain)" || \
 	  { echo "release: the work tree differs from its commit"; git status --short; exit 1; }
+	mkdir -p $(RELEASE_DIR)
+	$(PYTHON) scripts/check_frozen.py --base $(GROWTH_COMMIT) --out $(RELEASE_DIR)/frozen.txt
 
 release: flow-check-tree
 	+status=0; \

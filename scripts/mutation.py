@@ -4,8 +4,9 @@
 # ============================================================================
 """Planted-fault table.
 
-    mutation.py draw --count N --seed S --files GLOB... --check CMD
-        add N rows drawn from the given files; existing rows are kept
+    mutation.py draw --count N --seed S --files GLOB... [--match REGEX] --check CMD
+        add N rows drawn from the given files, from lines matching REGEX
+        when it is given; existing rows are kept
     mutation.py run [--only ID...]
         plant each fault in a scratch copy and run its check, which must fail
     mutation.py list
@@ -120,7 +121,7 @@ def draw(args):
     candidates = []
     for name in files:
         for number, line in enumerate((ROOT / name).read_text().splitlines(), start=1):
-            if not _eligible(line):
+            if not _eligible(line) or (args.match and not re.search(args.match, line)):
                 continue
             for operator in args.operators:
                 mutated = OPERATORS[operator](line)
@@ -204,6 +205,7 @@ def main():
     drawing.add_argument("--seed", type=int, required=True)
     drawing.add_argument("--files", nargs="+", required=True)
     drawing.add_argument("--exclude", nargs="*", default=[])
+    drawing.add_argument("--match")
     drawing.add_argument("--operators", nargs="+", default=list(OPERATORS), choices=list(OPERATORS))
     drawing.add_argument("--check", required=True)
     running = sub.add_parser("run")

@@ -7,7 +7,7 @@
   release_summary.py coverage --report COVERAGE_TXT [--runs SUMMARY_JSON] [--minimum PERCENT] [--out FILE]
   release_summary.py summary --lpf FILE --committed SEED --seeds RUN_DIR... --crossings FILE
       --hierarchy FILE --long SUMMARY_JSON --coverage COVERAGE_TXT --smoke SUMMARY_JSON
-      --four-state LOG --bitstream FILE --out FILE
+      --four-state LOG --bitstream FILE --growth FILE --frozen FILE --out FILE
 
 Every command fails when a figure it needs is missing or unparsed, or when a
 figure misses its bound. The summary is written whole in either case, with
@@ -36,7 +36,8 @@ LATENCY_NS = 1000.0             # closing record to first bit, idle port
 SKEW_NS = 16.0                  # A/B start skew
 COVERAGE_PERCENT = 90.0
 
-LONG_RUNS = ("long_random", "long_rate", "long_pass_rate", "long_link_burst")
+LONG_RUNS = ("long_random", "long_rate", "long_worst", "long_pass_rate", "long_link_burst")
+WORST_WIRE_BYTES = 244          # eight-entry datagram alternating Trade and BookUpdate
 FOUR_STATE_RUNS = ("four_state_pass", "four_state_full")
 
 
@@ -153,6 +154,33 @@ def long_figures(path):
              "fastest stretch of 128 records of the burst run.", ""]
     text += table(("Channel", "Offered", "Carried", "Sent", "Published", "Feed updates", "Link burst",
                    "Best 128"), rate_rows) + [""]
+    # worst datagram
+    worst = runs["long_worst"]
+    worst_rows = []
+    for channel in range(CHANNELS):
+        offered = metric(worst, f"offered_{channel}", "M") * 1e6
+        carried = metric(worst, f"carried_{channel}", "M") * 1e6
+        updates = metric(worst, f"updates_{channel}", "M") * 1e6
+        sent = int(metric(worst, f"sent_{channel}"))
+        published = int(metric(worst, f"published_{channel}"))
+        frames_a = int(metric(worst, f"worst_frames_a_{channel}"))
+        frames_b = int(metric(worst, f"worst_frames_b_{channel}"))
+        if offered < FEED_RATE or carried < FEED_RATE:
+            misses.append(f"long_worst channel {channel}: offered {offered / 1e6:.4f} and carried "
+                          f"{carried / 1e6:.4f} M/s, bound 4 M/s")
+        if sent == 0 or published != sent:
+            misses.append(f"long_worst channel {channel}: {published} updates published for {sent} sent")
+        if frames_a == 0 or frames_b == 0:
+            misses.append(f"long_worst channel {channel}: {frames_a} and {frames_b} frames of "
+                          f"{WORST_WIRE_BYTES} bytes on ports A and B")
+        worst_rows.append((channel, f"{offered / 1e6:.3f}", f"{carried / 1e6:.3f}", sent, published,
+                           f"{updates / 1e6:.3f}", frames_a, frames_b))
+    text += ["The worst-datagram run alternates Trade and BookUpdate entries of the largest",
+             f"size in every eight-record message, {WORST_WIRE_BYTES} bytes on the wire per datagram.",
+             "Its offered and carried rates must reach 4 M/s, every record must be published,",
+             f"and {WORST_WIRE_BYTES}-byte frames must appear on both ports of every channel pair.", ""]
+    text += table(("Channel", "Offered", "Carried", "Sent", "Published", "Feed updates",
+                   f"{WORST_WIRE_BYTES} B on A", f"{WORST_WIRE_BYTES} B on B"), worst_rows) + [""]
     text += textwrap.wrap(f"The worst latency over the long runs is {worst_latency:.1f} ns (bound "
                           f"1,000 ns), and the longest wait of a datagram in the rate run is {wait:.1f} "
                           "ns (bound 2,000 ns).", 78) + [""]
@@ -381,6 +409,10 @@ def summary(options):
         ("Netlist Smoke Test", lambda: section_smoke(options.smoke)),
         ("Four-State Run", lambda: section_four_state(options.four_state)),
         ("Bitstream", lambda: section_pack(options.bitstream)),
+        ("Growth of the Validator and Encoder", lambda: embedded(options.growth, "growth report",
+                                                                 "growth bar: pass")),
+        ("Pins and Clocks Against Release 1.0", lambda: embedded(options.frozen, "frozen-pin report",
+                                                                 "frozen pins and clocks: pass")),
     ]
     body = []
     misses = []
@@ -419,7 +451,7 @@ def parse(argv):
     coverage_command.add_argument("--out")
     summary_command = commands.add_parser("summary")
     for name in ("--lpf", "--crossings", "--hierarchy", "--long", "--coverage", "--smoke",
-                 "--four-state", "--bitstream", "--out"):
+                 "--four-state", "--bitstream", "--growth", "--frozen", "--out"):
         summary_command.add_argument(name, required=True)
     summary_command.add_argument("--committed", type=int, required=True)
     summary_command.add_argument("--seeds", nargs="+", required=True)

@@ -185,6 +185,12 @@ def drop_run(name):
     (drop_metric("long_rate", "published_1"), "long_rate has no published_1 figure"),
     (drop_metric("long_rate", "link_ppm_floor"), "long_rate has no link_ppm_floor figure"),
     (drop_metric("long_link_burst", "burst_1"), "long_link_burst has no burst_1 figure"),
+    (set_metric("long_worst", "worst_frames_b_1", 0), "0 frames of 244 bytes on ports A and B"),
+    (set_metric("long_worst", "worst_frames_a_2", 0), "0 and 2500 frames of 244 bytes"),
+    (set_metric("long_worst", "carried_0", "3.950M"), "long_worst channel 0: offered 4.0000 and carried 3.9500"),
+    (set_metric("long_worst", "published_2", 19998), "long_worst channel 2: 19998 updates published"),
+    (drop_metric("long_worst", "worst_frames_a_0"), "long_worst has no worst_frames_a_0 figure"),
+    (drop_run("long_worst"), "long run long_worst has no result"),
     (fail_run("long_pass_rate"), "long_pass_rate failed: planted"),
     (drop_run("long_link_burst"), "long run long_link_burst has no result"),
 ])
@@ -280,12 +286,15 @@ def release(tmp_path, monkeypatch):
     hierarchy_report.main([str(CASES / "placement.tsv"), "--out", str(tmp_path / "hierarchy.rst")])
     shutil.copytree(CASES / "coverage", tmp_path / "coverage")
     (tmp_path / "mdp_top.bit").write_bytes(b"\xff" * 64)
+    (tmp_path / "growth.txt").write_text("Unit synthesized alone.\n\nvalidator LUT4 6059 6300\n\ngrowth bar: pass\n")
+    (tmp_path / "frozen.txt").write_text("No difference.\nfrozen pins and clocks: pass\n")
     (tmp_path / "case.lpf").write_text('FREQUENCY NET "core_clk" 90 MHz;\nFREQUENCY NET "tx_clk" 125 MHz;\n')
     arguments = {"--lpf": str(tmp_path / "case.lpf"), "--committed": "1",
                  "--crossings": str(CASES / "crossings.rst"), "--hierarchy": str(tmp_path / "hierarchy.rst"),
                  "--long": str(CASES / "long_summary.json"), "--coverage": str(tmp_path / "coverage" / "coverage.txt"),
                  "--smoke": str(CASES / "smoke_summary.json"), "--four-state": str(CASES / "four_state.log"),
-                 "--bitstream": str(tmp_path / "mdp_top.bit"), "--out": str(tmp_path / "summary.rst")}
+                 "--bitstream": str(tmp_path / "mdp_top.bit"), "--growth": str(tmp_path / "growth.txt"),
+                 "--frozen": str(tmp_path / "frozen.txt"), "--out": str(tmp_path / "summary.rst")}
     return tmp_path, arguments, seeds, good
 
 
@@ -302,7 +311,9 @@ def test_summary_passes(release):
     assert "Every check of the release passed." in text
     for number, title in enumerate(("Commit", "Timing and Device Use", "Clock-Domain Crossings",
                                     "Use per Hierarchy", "Rates, Latency and A/B Skew", "Line Coverage",
-                                    "Netlist Smoke Test", "Four-State Run", "Bitstream"), 2):
+                                    "Netlist Smoke Test", "Four-State Run", "Bitstream",
+                                    "Growth of the Validator and Encoder",
+                                    "Pins and Clocks Against Release 1.0"), 2):
         assert f"{number}. {title}" in text
     assert "Seed 4 MHz / ns" in text
     assert "seeds passed, so the set\nmeets the sign-off rule." in text
@@ -323,6 +334,8 @@ def test_summary_passes(release):
     ("--long", "Rates, Latency and A/B Skew: long-run summary"),
     ("--coverage", "Line Coverage: coverage report"),
     ("--bitstream", "Bitstream: bitstream"),
+    ("--growth", "Growth of the Validator and Encoder: growth report"),
+    ("--frozen", "Pins and Clocks Against Release 1.0: frozen-pin report"),
 ])
 def test_summary_missing_section_fails(key, message, release):
     tmp_path, arguments, seeds, good = release
@@ -332,6 +345,18 @@ def test_summary_missing_section_fails(key, message, release):
     assert "The release failed for the reasons below." in text
     assert f"- {message}" in text
     assert text.count("MISSING.") == 1
+
+
+@pytest.mark.parametrize("name, text, message", [
+    ("growth.txt", "validator LUT4 6059 6700\n\ngrowth bar: FAIL\n", "does not end with 'growth bar: pass'"),
+    ("frozen.txt", "LPF statement added\nfrozen pins and clocks: FAIL\n",
+     "does not end with 'frozen pins and clocks: pass'"),
+])
+def test_summary_failed_check_fails(name, text, message, release):
+    tmp_path, arguments, seeds, good = release
+    (tmp_path / name).write_text(text)
+    assert run_summary(arguments, seeds) == 1
+    assert message in (tmp_path / "summary.rst").read_text()
 
 
 def test_summary_missing_seed_fails(release):
