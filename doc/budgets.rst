@@ -16,10 +16,15 @@ its figures leave out the output buffers, the board and the PHYs.
 1. Feed Port Capacity
 =====================
 
-A feed port must carry 4 million updates a second. The specification gives a
-largest BookUpdate entry of 21 bytes and a full-rate engine message of at
-least eight records, so the smallest datagram at full rate carries eight
-entries of the largest size. Its cost on the wire is below.
+A feed port must carry 4 million updates a second. Every record, a trade
+included, is one book update and gives exactly one entry, and a full-rate
+engine message holds at least eight records, so the smallest datagram at
+full rate carries eight entries. Only a change of template adds a byte to an
+entry (specification, section 5.2), so the largest eight-entry payload
+alternates Trade and BookUpdate entries: a first entry of 20 or 21 bytes and
+seven that carry a template ID, four BookUpdates of 22 bytes and three
+Trades of 21 bytes after a Trade first (20 + 22 + 21 + 22 + 21 + 22 + 21 +
+22 = 171 bytes). Its cost on the wire is below.
 
 ==============================================  =====
 Item                                            Bytes
@@ -32,35 +37,59 @@ FCS                                             4
 inter-frame gap                                 12
 packet sequence number                          4
 message header (presence map, template, count)  3
-eight entries of 21 bytes                       168
-total                                           241
+eight entries, Trade and BookUpdate alternating 171
+total                                           244
 ==============================================  =====
 
 A gigabit port moves 125,000,000 bytes a second, so it carries
-125,000,000 / 241 = 518,672 such datagrams, which is 4,149,378 updates a
-second. That is 3.7 % above the 4,000,000 required. At 4,000,000 updates a
-second the port is busy 500,000 x 241 / 125,000,000 = 96.4 % of the time. A
-64-entry datagram costs 66 + 7 + 64 x 21 = 1,417 bytes (a UDP payload of
-1,351 bytes and an IPv4 total length of 1,379 bytes) and carries 5.65 million
-updates a second. The 9.375 million records a second of a full link are a
-burst rate only. Sustained traffic above the port rate fills the packer
-buffer, stalls the validator and stops the engine through its credits.
+125,000,000 / 244 = 512,295 such datagrams, which is 4,098,361 updates a
+second. That is 2.5 % above the 4,000,000 required. At 4,000,000 updates a
+second the port is busy 500,000 x 244 / 125,000,000 = 97.6 % of the time. The
+loose bound of eight entries of 22 bytes gives 66 + 7 + 176 = 249 bytes and
+4,016,064 updates a second, which also meets the requirement. Datagrams of
+updates alone cost 241 bytes (4.15 M/s) and of trades alone 233 bytes, since
+neither changes template.
 
-The carried rate was measured as below. The top-level rate run offers
-exactly one record every 250 ns on each channel, in engine messages of eight
-records.
+A 64-entry datagram that alternates the two templates costs
+66 + 7 + 1,375 = 1,448 bytes, a UDP payload of 1,382 bytes and an IPv4 total
+length of 1,410 bytes, and carries 5.52 million updates a second. The limits
+that follow from the largest datagram are below.
+
+=====================================  ==================================
+Limit                                  Value
+=====================================  ==================================
+largest payload (packer assertion)     1,382 bytes
+room check before a datagram opens     346 buffer words of 4 bytes
+four largest datagrams in the buffer   1,384 of 1,536 words
+descriptor length field                11 bits (2,047 bytes)
+=====================================  ==================================
+
+The 9.375 million records a second of a full link are a burst rate only.
+Sustained traffic above the port rate fills the packer buffer, stalls the
+validator and stops the engine through its credits.
+
+The carried rate was measured as below. The rate runs offer exactly one
+record every 250 ns on each channel, in engine messages of eight records.
+The worst-datagram run alternates Trade and BookUpdate records on
+instruments whose prices lie at least 2^27 ticks apart, with sizes and
+instrument sequences of at least 2^28, so every datagram costs 244 bytes.
 
 =================================================  ==========================
 Run                                                Carried, M updates/s
 =================================================  ==========================
 top-level testbench, long run long_rate (case      4.001, 4.000 and 4.001 on
 rate_8), full image, RTL of commit e06e296         channels 0, 1 and 2
+top-level testbench, long run long_worst           see the Release 1.1 Run
+(worst datagram), full image                       Record, section 5
 transmit unit testbench, test                      at least 4.0 (the test's
 rate_eight_entry_datagrams                         bound), 60 datagrams
 =================================================  ==========================
 
-No two figures of the specification were found to contradict each other in
-these budgets.
+The trade entries made the margin thinner. The plan of the trades first
+counted a trade as an extra record beside the change or delete of its fill,
+which gives 3.80 M book updates a second and contradicts the external
+4 M/s. A trade therefore carries its own fill (specification, section 4.2),
+and the external figure is kept.
 
 2. Latency From Closing Record to Datagram
 ==========================================

@@ -18,8 +18,9 @@ Murphi models gave M3 to M8, and building the units gave B1 to B11. The fix of
 each is in the planigale-mdp Functional Specification (cited below as FS),
 the planigale-mdp Interface Specification (IS) or the Clock and Reset Plan
 (CP). Severity is serious when a book, a feed, a channel or a stated bound can
-fail, and moderate when a rate margin, a resource estimate or a check falls
-short.
+fail, moderate when a rate margin, a resource estimate or a check falls
+short, and minor when only the coverage of a test falls short. The reading
+of the trade plan gave T1 to T4 (section 7).
 
 The status of each finding takes one of the values below.
 
@@ -208,8 +209,10 @@ The first reading of the plan gave the findings below.
      - moderate, trade release
      - The budget records the trade arithmetic when the trade template is
        designed and keeps the external 4 M/s figure if the two disagree.
-     - The budget document and a full-rate run with trades.
-     - planned
+     - The Interface Budgets, section 1 (244 bytes, 4.10 M updates/s with
+       trades that carry their own fill, T2), and the worst-datagram long
+       run long_worst of the release.
+     - in place
 
 3. Findings of the Second Reading
 =================================
@@ -648,7 +651,76 @@ except in B4, where the RTL is to change.
        test_snapshot_pair_restart_mark.
      - passed
 
-7. Budgets Recomputed
+7. Findings on the Trade Plan
+=============================
+
+The plan of the trade entries was read by one engineer with no part in it,
+who had the requirements, the plan and the released specification and
+budgets. The findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 24 26 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - T1
+     - The per-instrument table kept three bits of the reason, and zero
+       means good. Bid level 1 of instrument 200 is 100 x 10 at sequence
+       41. A trade at sequence 42 at price 101 is rejected with reason 8,
+       which the table stores as 000, so a snapshot shows Status 0 and the
+       record at sequence 43 is rejected again with reason 5.
+     - serious
+     - Every stored or carried reason holds codes 8 and 9, the table's
+       reason included (FS 4.3).
+     - Top-level short set, trade_rejects: each trade reject followed by
+       a record of the instrument (dropped and counted, no second reject)
+       and a snapshot of it (Status 1). Validator unit test, the trade
+       reject tests. Pytest, tests/test_trades.py.
+     - in place
+   * - T2
+     - A trade that leaves the book alone needs a change or delete for its
+       fill. Eight book updates in 2 us, one of them a fill with its trade,
+       need 66 + 7 + 190 = 263 bytes against the 250 that 2 us carries,
+       which is 3.80 M book updates/s.
+     - serious
+     - A trade carries its own fill, takes its size off the level and
+       removes the level at zero, and the engine sends nothing else for
+       it (FS 4.2). One record is one book update and one entry.
+     - Top-level short set, trade_levels and trade_forwarding (decoded
+       books equal the engine's at every sequence with fills that reduce
+       and remove levels), and the worst-datagram run of T4.
+     - in place
+   * - T3
+     - The routed count per hierarchy names cells after a neighbouring net,
+       and about 1,700 LUT4 moved from validator 0 to validator 2 between
+       two runs of the same RTL, against 775 to 952 LUT4 of headroom under
+       the 10 % bar.
+     - moderate
+     - The bar is judged on each unit synthesized alone, by one script on
+       the release 1.0 commit and on the trade commit. Routed counts are
+       reported beside it with their limit.
+     - Unit Growth Baseline Record (commit f709a6a) and the growth table
+       of the Release 1.1 Run Record (``make growth``).
+     - in place
+   * - T4
+     - A rate run of whole trade or whole update messages never sends the
+       worst datagram. Eight trades make 233 bytes on the wire and eight
+       updates 241, neither with a template change.
+     - minor
+     - Each eight-record message of the rate run alternates Trade and
+       BookUpdate on instruments whose prices lie at least 2^27 ticks
+       apart, with sizes and sequences of at least 2^28.
+     - Long run long_worst in ``make release``, which fails unless
+       244-byte frames appear on both ports of every channel pair and
+       every record is published.
+     - in place
+
+8. Budgets Recomputed
 =====================
 
 The budgets of the plan were recomputed by hand from the figures below while
@@ -669,6 +741,15 @@ Figures marked assumed are not fixed by the requirements.
    * - feed port, 64-entry datagram
      - 66 + 7 + 64 x 21 = 1,417 bytes
      - 5.65 M updates/s
+   * - feed port with trades, 8 entries
+     - 66 + 7 + 20 + 4 x 22 + 3 x 21 = 244 bytes, and 8 / 244 bytes x
+       125 MB/s. Loose bound 66 + 7 + 8 x 22 = 249 bytes
+     - 4.098 M updates/s, 2.5 % above 4 M/s; 4.016 M/s for the loose
+       bound
+   * - feed port with trades, 64 entries
+     - 7 + 20 + 32 x 22 + 31 x 21 = 1,382-byte payload, IPv4 total length
+       1,410, 1,448 bytes on the wire
+     - 5.52 M updates/s; 346 buffer words, four in 1,384 of 1,536
    * - link
      - 4 x 600 Mb/s = 300 MB/s, 32-byte frames, 150 MHz x 16 bits
      - 9.375 M frames/s
@@ -715,7 +796,7 @@ Figures marked assumed are not fixed by the requirements.
      - 125 MHz x 18 / 25, VCO 90 MHz x 7
      - 90 MHz, VCO 630 MHz
 
-8. Status Summary
+9. Status Summary
 =================
 
 The findings stand as below.
@@ -725,7 +806,7 @@ Status      Count  Findings
 ==========  =====  ==============================================================
 passed      41     R1 to R12, S1 to S6, D1 to D8, M3 to M5, M7, M8, B1 to
                    B8, B10, B11
-in place    1      B9
-planned     1      R13
+in place    6      B9, R13, T1 to T4
+planned     0
 failing     0
 ==========  =====  ==============================================================

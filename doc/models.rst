@@ -298,7 +298,15 @@ The model leaves out the items below.
   issues until a host write is done, and the second read falls between the
   reads and writes that the waits order, so the two-cycle slot gives both
   operations the cycles of the first row.
-* Sizes other than one, and records of action trade.
+* Sizes other than one, and records of action trade. A trade is
+  represented in the model by the operation its fill makes on the row: a
+  fill that empties its level is the delete of that level, and a partial
+  fill is a change of the level's size at its own price. Both are in the
+  model, so the ordering, forwarding and write-back of a trade's row,
+  summary and tables are those of a delete or a change. The trade's own
+  checks (reasons 8 and 9) compare the record with the level in the work
+  row and are not modelled, because every size is one. The validator unit
+  test and the top-level trade cases test them instead.
 * Runs of four or more requests. An earlier version of the model, before
   the rule that a rejected record is not a dropped one, explored 13,940,000
   states with four requests in 168 s without error and was stopped with
