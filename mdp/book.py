@@ -21,8 +21,10 @@ REASON_ORDER = 2
 REASON_CROSSED = 3
 REASON_ZERO_SIZE = 4
 REASON_SEQ_GAP = 5
-REASON_ACTION = 6
+REASON_ACTION = 6           # reserved, never given
 REASON_CHANNEL = 7
+REASON_TRADE_PRICE = 8
+REASON_TRADE_SIZE = 9
 
 STATUS_GOOD = 0
 STATUS_QUARANTINED = 1
@@ -147,6 +149,7 @@ class Book:
         self.accepted_count = 0
         self.rejected_count = 0
         self.dropped_count = 0
+        self.trade_count = 0
 
     # ------------------------------------------------------------------------
     # Host commands
@@ -241,13 +244,18 @@ class Book:
             row.pop()
         elif record.action == ACT_CHANGE:
             row[level] = (record.price, record.size)
+        elif record.action == ACT_TRADE and row[level][1] != record.size:
+            row[level] = (row[level][0], row[level][1] - record.size)
         else:
+            # delete, or a fill of the whole level
             row.pop(level)
             row.append(EMPTY)
         self.last_iseq[instrument] = record.iseq & SEQ_MASK
         self.resynced[instrument] = False
         self.last_cseq = record.cseq
         self.accepted_count += 1
+        if record.action == ACT_TRADE:
+            self.trade_count += 1
         event = Event(EVENT_UPDATE, eom=record.eom, action=record.action,
                       side=record.side, level=level, instrument=instrument,
                       price=record.price, size=record.size, iseq=record.iseq)
@@ -260,8 +268,6 @@ class Book:
             return REASON_SEQ_GAP
 
         action = record.action
-        if action == ACT_TRADE:
-            return REASON_ACTION
         if action != ACT_DELETE and record.size == 0:
             return REASON_ZERO_SIZE
 
@@ -269,6 +275,14 @@ class Book:
         level = record.level
         if action != ACT_NEW and row[level][1] == 0:
             return REASON_ABSENT
+
+        # trade against the level it hit
+        if action == ACT_TRADE:
+            if record.price != row[level][0]:
+                return REASON_TRADE_PRICE
+            if record.size > row[level][1]:
+                return REASON_TRADE_SIZE
+            return REASON_NONE
 
         # price order against the occupied neighbours
         if action != ACT_DELETE:

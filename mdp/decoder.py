@@ -42,6 +42,7 @@ class TemplateField:
     signed: bool
     width: int
     delta: bool = False
+    key: str = None
 
 
 @dataclass
@@ -70,7 +71,11 @@ def _integer(element):
     operators = [_tag(child) for child in element]
     if any(operator != "delta" for operator in operators):
         raise DecodeError("unsupported operator on %s" % element.get("name"))
-    return TemplateField(element.get("name"), signed, width, bool(operators))
+    name = element.get("name")
+    key = None
+    if operators:
+        key = list(element)[0].get("key", name)
+    return TemplateField(name, signed, width, bool(operators), key)
 
 
 def read_templates(path=TEMPLATE_PATH):
@@ -213,8 +218,8 @@ def _value(data, position, item, bases):
     else:
         value, position = read_uint(data, position)
     if item.delta:
-        value += bases.get(item.name, 0)
-        bases[item.name] = value
+        value += bases.get(item.key, 0)
+        bases[item.key] = value
     limit = 1 << item.width
     if item.signed and not -(limit >> 1) <= value < (limit >> 1):
         raise DecodeError("%s out of range" % item.name)
@@ -491,17 +496,26 @@ class MemberBook:
         self.channel = channel
         self.instruments = [Instrument() for _ in range(INSTRUMENTS)]
         self.status_log = []
+        # trades that do not fit the member's own level
+        self.mismatches = []
 
-    def apply_update(self, values):
+    def _target(self, values):
+        """Instrument, row and level index of an update, or None when a snapshot covers it."""
         instrument = self.instruments[values["Instrument"]]
         if instrument.floor is not None:
             if _sequence_diff(values["InstrumentSeq"], instrument.floor) <= 0:
-                return
+                return None
             instrument.floor = None
-        row = instrument.side(values["Side"])
         index = values["Level"] - 1
         if not 0 <= index < DEPTH:
             raise DecodeError("level %d" % values["Level"])
+        return instrument, instrument.side(values["Side"]), index
+
+    def apply_update(self, values):
+        target = self._target(values)
+        if target is None:
+            return
+        instrument, row, index = target
         level = (values["Price"], values["Size"])
         action = values["Action"]
         if action == NEW:
@@ -515,6 +529,22 @@ class MemberBook:
         else:
             raise DecodeError("book update with action %d" % action)
         row[:] = [item if item[1] else (0, 0) for item in row]
+        instrument.iseq = values["InstrumentSeq"]
+
+    def apply_trade(self, values):
+        """Take the traded size off the level hit, and remove the level when none is left."""
+        target = self._target(values)
+        if target is None:
+            return
+        instrument, row, index = target
+        price, size = row[index]
+        if size == 0 or price != values["Price"] or size < values["Size"]:
+            self.mismatches.append(dict(values))
+        if size > values["Size"]:
+            row[index] = (price, size - values["Size"])
+        else:
+            row[index:DEPTH - 1] = row[index + 1:]
+            row[DEPTH - 1] = (0, 0)
         instrument.iseq = values["InstrumentSeq"]
 
     def apply_status(self, values):
@@ -551,6 +581,8 @@ class MemberBook:
     def apply_entry(self, entry):
         if entry.name == "BookUpdate":
             self.apply_update(entry.values)
+        elif entry.name == "Trade":
+            self.apply_trade(entry.values)
         elif entry.name == "InstrumentStatus":
             self.apply_status(entry.values)
         elif entry.name == "Snapshot":

@@ -5,6 +5,7 @@
 import struct
 
 from .book import EVENT_UPDATE, EVENT_CLOSE, STATUS_ALL_QUARANTINED, REASON_CHANNEL
+from .record import ACT_TRADE
 from .fast import encode_uint, encode_int, int_size, uint_size
 from .templates import Sequence, by_name, default_templates
 
@@ -16,9 +17,12 @@ TID_RAW_RECORD = 0
 TID_BOOK_UPDATE = 1
 TID_STATUS = 2
 TID_SNAPSHOT = 3
+TID_TRADE = 4
 
 HEADER_PMAP = 0xC0
 PAYLOAD_HEADER_BYTES = 7
+IP_UDP_HEADER_BYTES = 20 + 8
+UPDATE_TEMPLATES = ("BookUpdate", "Trade")
 DGRAM_ENTRIES = 64
 RAW_DGRAM_ENTRIES = 32
 
@@ -163,6 +167,7 @@ class ChannelEncoder:
     def __init__(self, templates=None):
         names = by_name(templates or default_templates())
         self.update_template = names["BookUpdate"]
+        self.trade_template = names["Trade"]
         self.status_template = names["InstrumentStatus"]
         self.datagram = Datagram()
         # every entry as (tid, bytes, close), for the entry-stream testbench
@@ -173,7 +178,12 @@ class ChannelEncoder:
         if event.kind == EVENT_CLOSE:
             payload = self.datagram.close()
             return [payload] if payload else []
-        template = self.update_template if event.kind == EVENT_UPDATE else self.status_template
+        if event.kind != EVENT_UPDATE:
+            template = self.status_template
+        elif event.action == ACT_TRADE:
+            template = self.trade_template
+        else:
+            template = self.update_template
         entry = self.datagram.add(template, event_values(event))
         close = bool(event.eom) or self.datagram.count == DGRAM_ENTRIES
         self.entry_log.append((template.tid, entry, close))
@@ -280,14 +290,34 @@ def largest_entry_sizes(templates=None):
             for template in (templates or default_templates()).values()}
 
 
-def feed_budget(updates=8, entry_bytes=None):
+def largest_body(count, names=UPDATE_TEMPLATES, templates=None):
+    """Largest entry bytes of count entries, each of any template in names.
+
+    Only a change of template adds a byte, so the worst run alternates.
+    """
+    table = by_name(templates or default_templates())
+    best = {name: largest_entry_size(table[name]) for name in names}
+    for _ in range(count - 1):
+        best = {name: max(best[previous]
+                          + largest_entry_size(table[name], tid_present=previous != name)
+                          for previous in names)
+                for name in names}
+    return max(best.values())
+
+
+def largest_payload(templates=None):
+    """Largest channel UDP payload, the header and 64 update entries."""
+    return PAYLOAD_HEADER_BYTES + largest_body(DGRAM_ENTRIES, templates=templates)
+
+
+def feed_budget(updates=8, body_bytes=None):
     """Wire bytes of one datagram and the updates a gigabit port carries."""
-    if entry_bytes is None:
-        entry_bytes = largest_entry_sizes()["BookUpdate"]
-    wire = FIXED_WIRE_BYTES + PAYLOAD_HEADER_BYTES + updates * entry_bytes
+    if body_bytes is None:
+        body_bytes = largest_body(updates)
+    wire = FIXED_WIRE_BYTES + PAYLOAD_HEADER_BYTES + body_bytes
     rate = updates * LINE_BYTES_PER_SECOND / wire
     return {
-        "entry_bytes": entry_bytes,
+        "body_bytes": body_bytes,
         "fixed_bytes": FIXED_WIRE_BYTES,
         "header_bytes": PAYLOAD_HEADER_BYTES,
         "wire_bytes": wire,
@@ -301,15 +331,21 @@ def feed_budget(updates=8, entry_bytes=None):
 # ============================================================================
 
 def main():
-    """Print the feed arithmetic of the largest BookUpdate entry."""
-    budget = feed_budget()
+    """Print the feed arithmetic of the largest update entries."""
     for name, size in largest_entry_sizes().items():
-        print("%-22s %6d bytes" % ("largest " + name, size))
-    print("%-22s %6d bytes" % ("fixed wire cost", budget["fixed_bytes"]))
-    print("%-22s %6d bytes" % ("payload header", budget["header_bytes"]))
-    print("%-22s %6d bytes" % ("8-update datagram", budget["wire_bytes"]))
-    print("%-22s %6.3f M/s" % ("updates per port", budget["updates_per_second"] / 1e6))
-    print("%-22s %6.2f %%" % ("margin over 4 M/s", 100 * budget["margin"]))
+        print("%-26s %8d bytes" % ("largest " + name, size))
+    budget = feed_budget()
+    loose = feed_budget(body_bytes=8 * (largest_entry_sizes()["BookUpdate"] + 1))
+    print("%-26s %8d bytes" % ("fixed wire cost", budget["fixed_bytes"]))
+    print("%-26s %8d bytes" % ("payload header", budget["header_bytes"]))
+    print("%-26s %8d bytes" % ("8-entry body", budget["body_bytes"]))
+    print("%-26s %8d bytes" % ("8-update datagram", budget["wire_bytes"]))
+    print("%-26s %8.3f M/s" % ("updates per port", budget["updates_per_second"] / 1e6))
+    print("%-26s %8.2f %%" % ("margin over 4 M/s", 100 * budget["margin"]))
+    print("%-26s %8d bytes" % ("8 x 22-byte datagram", loose["wire_bytes"]))
+    print("%-26s %8.3f M/s" % ("8 x 22-byte update rate", loose["updates_per_second"] / 1e6))
+    print("%-26s %8d bytes" % ("largest payload", largest_payload()))
+    print("%-26s %8d bytes" % ("IPv4 total length", largest_payload() + IP_UDP_HEADER_BYTES))
 
 
 if __name__ == "__main__":

@@ -26,7 +26,16 @@ BID, ASK = 0, 1
 ACCEPTED, REJECTED, DROPPED = "accepted", "rejected", "dropped"
 
 ABSENT, ORDER, CROSSED, ZERO_SIZE, SEQ_GAP, ACTION, CHANNEL = 1, 2, 3, 4, 5, 6, 7
+TRADE_PRICE, TRADE_SIZE = 8, 9
+TRADE_REASONS = (SEQ_GAP, ZERO_SIZE, ABSENT, TRADE_PRICE, TRADE_SIZE)
 GOOD, QUARANTINED, RESYNCED, ALL_QUARANTINED, START_OF_DAY = 0, 1, 2, 3, 4
+
+# worst datagram bounds
+WORST_SIZE_MIN = 1 << 28
+WORST_FILL_MAX = 1 << 29
+WORST_REFILL_MIN = 1 << 31
+WORST_SPACING = 1 << 28
+WORST_LEVELS = 8
 
 RECORD_FIELDS = ("action", "side", "eom", "level", "instrument", "price", "size", "iseq", "cseq")
 GENERATOR = "python3 -m mdp.stimulus --out tests/cases"
@@ -66,6 +75,12 @@ def row_apply(row, action, index, price, size):
         row[index] = (price, size)
     elif action == DELETE:
         del row[index]
+    elif action == TRADE:
+        price, remaining = row[index][0], row[index][1] - size
+        if remaining:
+            row[index] = (price, remaining)
+        else:
+            del row[index]
     return row
 
 
@@ -113,6 +128,7 @@ class ShadowBook:
         self.channel = channel
         self.instruments = [InstrumentState() for _ in range(INSTRUMENTS)]
         self.cseq = 0
+        self.trades = 0
         self.touched = set()
         if power_on:
             self.reset()
@@ -128,13 +144,17 @@ class ShadowBook:
         price, size = record["price"], record["size"]
         if record["iseq"] != seq_next(state.iseq):
             return SEQ_GAP
-        if action == TRADE:
-            return ACTION
-        if action in (NEW, CHANGE) and size == 0:
+        if action in (NEW, CHANGE, TRADE) and size == 0:
             return ZERO_SIZE
         row = state.row(side)
-        if action in (CHANGE, DELETE) and index >= len(row):
+        if action in (CHANGE, DELETE, TRADE) and index >= len(row):
             return ABSENT
+        if action == TRADE:
+            if price != row[index][0]:
+                return TRADE_PRICE
+            if size > row[index][1]:
+                return TRADE_SIZE
+            return 0
         if action == NEW:
             if index > len(row):
                 return ORDER
@@ -192,6 +212,8 @@ class ShadowBook:
         state.iseq = record["iseq"]
         state.status = GOOD
         self.cseq = record["cseq"]
+        if record["action"] == TRADE:
+            self.trades += 1
         return Outcome(ACCEPTED, 0, [("update", number, record["action"], side,
                                       record["level"], record["price"], record["size"],
                                       record["iseq"], eom)])
@@ -312,6 +334,9 @@ def entry_values(event):
     """Template field values of the feed entry for a shadow-book event."""
     if event[0] == "update":
         _, number, action, side, index, price, size, iseq, _ = event
+        if action == TRADE:
+            return {"Instrument": number, "Side": side, "Level": index + 1,
+                    "Price": price, "Size": size, "InstrumentSeq": iseq}
         return {"Action": action, "Side": side, "Instrument": number, "Level": index + 1,
                 "Price": price, "Size": size, "InstrumentSeq": iseq}
     _, number, status, reason, iseq, _ = event
@@ -484,6 +509,91 @@ class Engine:
             price, size = self.rng.randint(low, high), self.size()
         return self.record(number, action, side, index, price, size)
 
+    # ------------------------------------------------------------------------
+    # Trades
+    # ------------------------------------------------------------------------
+
+    def occupied(self, number, sides=(BID, ASK)):
+        """(side, index) of every occupied level of an instrument."""
+        rows = self.book(number)
+        return [(side, index) for side in sides for index in range(len(rows[side]))]
+
+    def trade(self, number, side, index, size=None, price=None):
+        """A valid trade against an occupied level, applied to the engine books.
+
+        size None takes a random partial fill (the whole level when it holds
+        one), "all" the whole level. price, when given, must be the level's.
+        """
+        row = self.book(number)[side]
+        if not 0 <= index < len(row):
+            raise ValueError("instrument %d has no level %d on side %d"
+                             % (number, index + 1, side))
+        level_price, level_size = row[index]
+        if size is None:
+            size = self.rng.randint(1, level_size - 1) if level_size > 1 else 1
+        elif size == "all":
+            size = level_size
+        if not 1 <= size <= level_size:
+            raise ValueError("a fill of %d does not fit a level of %d" % (size, level_size))
+        if price is not None and price != level_price:
+            raise ValueError("trade price %d against a level at %d, use bad_trade"
+                             % (price, level_price))
+        return self.record(number, TRADE, side, index, level_price, size)
+
+    def random_trade(self, number):
+        """A trade on a random occupied level, the whole level about one time in four."""
+        side, index = self.rng.choice(self.occupied(number))
+        return self.trade(number, side, index, "all" if self.rng.random() < 0.25 else None)
+
+    def bad_trade_levels(self, number, reason):
+        """Levels (side, index), best first, where a trade fails with reason and no other."""
+        if reason not in TRADE_REASONS:
+            raise ValueError("reason %d is not a trade reject" % reason)
+        rows = self.book(number)
+        occupied = self.occupied(number)
+        if reason == ABSENT:
+            return [(side, index) for side in (BID, ASK)
+                    for index in range(len(rows[side]), DEPTH)]
+        if reason == TRADE_SIZE:
+            return [(side, index) for side, index in occupied
+                    if rows[side][index][1] < SEQ_MASK]
+        if reason == ZERO_SIZE:
+            return occupied or [(side, index) for side in (BID, ASK) for index in range(DEPTH)]
+        return occupied
+
+    def bad_trade(self, number, reason, side=None, index=None, draw=None):
+        """Trade that fails with reason and no other, leaving the engine books as they were.
+
+        draw is the random size the trade is built from, taken from the
+        generator when None.
+        """
+        draw = self.size() if draw is None else draw
+        levels = [(level_side, level_index)
+                  for level_side, level_index in self.bad_trade_levels(number, reason)
+                  if side in (None, level_side) and index in (None, level_index)]
+        if not levels:
+            raise ValueError("instrument %d has no level for a reason %d trade" % (number, reason))
+        side, index = levels[0]
+        row = self.book(number)[side]
+        if index >= len(row):
+            size = 0 if reason == ZERO_SIZE else draw
+            return self.record(number, TRADE, side, index, 100, size, advance=False)
+        price, level_size = row[index]
+        if reason == ZERO_SIZE:
+            return self.record(number, TRADE, side, index, price, 0, advance=False)
+        if reason == TRADE_PRICE:
+            price = price + 1 if price < PRICE_MAX else price - 1
+            return self.record(number, TRADE, side, index, price, 1 + draw % level_size,
+                               advance=False)
+        if reason == TRADE_SIZE:
+            size = draw if draw > level_size else level_size + draw
+            if size > SEQ_MASK:
+                size = level_size + 1
+            return self.record(number, TRADE, side, index, price, size, advance=False)
+        iseq = seq_next(self.next_iseq(number))
+        return self.record(number, TRADE, side, index, price, 1 + draw % level_size, iseq=iseq,
+                           advance=False)
+
 
 # ============================================================================
 # Case builder
@@ -510,6 +620,7 @@ class Case:
         self.injections = []
         self.checkpoints = []
         self.steps = []
+        self.worst_turns = [0] * CHANNELS
 
     # ------------------------------------------------------------------------
     # Records
@@ -544,11 +655,89 @@ class Case:
             self.checkpoint(channel)
         return outcomes
 
-    def random_message(self, channel, instruments, count=None):
+    def random_message(self, channel, instruments, count=None, trade_share=0.0):
+        """One message of valid records, of which about trade_share are trades."""
         engine = self.engines[channel]
         count = count or self.rng.randint(1, 12)
-        return self.message(channel, [engine.valid(self.rng.choice(instruments))
-                                      for _ in range(count)])
+        records = []
+        for _ in range(count):
+            number = self.rng.choice(instruments)
+            if trade_share and self.rng.random() < trade_share and engine.occupied(number):
+                records.append(engine.random_trade(number))
+            else:
+                records.append(engine.valid(number))
+        return self.message(channel, records)
+
+    def trade(self, channel, number, side, index, size=None, eom=False, price=None):
+        """Record of a valid trade against the engine's level index (0 to 15) of side.
+
+        size None is a random partial fill and "all" the whole level, so the
+        level is removed. The engine books take the fill at once, so records
+        built after it see the level as the trade left it. price, when given,
+        must be the level's price. The record is returned, not sent. send
+        keeps its eom, and message sets eom on its last record only.
+        """
+        record = self.engines[channel].trade(number, side, index, size, price)
+        record["eom"] = int(bool(eom))
+        return record
+
+    def bad_trade(self, channel, number, reason, side=None, index=None):
+        """Record of one trade that the validator must reject with reason, and no other.
+
+        Reasons are 4 (zero size), 1 (an empty level), 8 (a price other than
+        the level's), 9 (a size above the level's) and 5 (a valid fill whose
+        sequence skips one). It is built against the engine's own book, which
+        it does not change. side and index choose the level, by default the
+        first that suits, bid side and level 1 first. The record is returned,
+        not sent; inject_trade sends it with the reject noted and checked.
+        """
+        return self.engines[channel].bad_trade(number, reason, side, index)
+
+    def worst_message(self, channel, instruments, trade_first=True):
+        """One eight-record message that gives the largest datagram on the wire.
+
+        Trades and changes alternate, starting with a trade when trade_first,
+        and each record goes to another instrument than the one before, so
+        every entry carries a five-byte price delta. A trade takes 2^28 to
+        2^29 off the largest level of its instrument and a change sets the
+        smallest level to a size from 2^31 up, so the sizes stay large message
+        after message. The instruments must first be set up by prepare_worst.
+        Raises ValueError when an entry would not take its largest size.
+        """
+        if len(instruments) < 2:
+            raise ValueError("the worst message needs two instruments or more")
+        engine = self.engines[channel]
+        turn = self.worst_turns[channel]
+        self.worst_turns[channel] += 1
+        records = []
+        base = 0
+        for position in range(8):
+            number = instruments[(position + turn) % len(instruments)]
+            rows = engine.book(number)
+            sizes = {level: rows[level[0]][level[1]][1] for level in engine.occupied(number)}
+            if not sizes:
+                raise ValueError("instrument %d has no level, run prepare_worst" % number)
+            if (position % 2 == 0) == trade_first:
+                side, index = max(sizes, key=sizes.get)
+                largest = min(WORST_FILL_MAX, sizes[side, index] - 1)
+                if largest < WORST_SIZE_MIN:
+                    raise ValueError("instrument %d has no level above 2^28" % number)
+                record = engine.trade(number, side, index,
+                                      self.rng.randint(WORST_SIZE_MIN, largest))
+            else:
+                side, index = min(sizes, key=sizes.get)
+                record = engine.record(number, CHANGE, side, index, rows[side][index][0],
+                                       self.rng.randrange(WORST_REFILL_MIN, 1 << 32))
+
+            # every field at its largest coded size
+            delta = record["price"] - base
+            if (number < 128 or record["size"] < WORST_SIZE_MIN
+                    or record["iseq"] < WORST_SIZE_MIN or -(1 << 27) <= delta < (1 << 27)):
+                raise ValueError("record %d of the worst message is not at its largest: %s"
+                                 % (position, record))
+            base = record["price"]
+            records.append(record)
+        return self.message(channel, records)
 
     # ------------------------------------------------------------------------
     # Injections
@@ -565,6 +754,10 @@ class Case:
         rows = engine.book(number)
         bids, asks = rows[BID], rows[ASK]
         size = engine.size()
+        if detail == "trade" or reason in (TRADE_PRICE, TRADE_SIZE):
+            return engine.bad_trade(number, reason, draw=size)
+        if reason == ACTION:
+            raise ValueError("reason 6 is reserved and never given")
         if reason == SEQ_GAP:
             base = engine.valid(number)
             if detail == "skip":
@@ -573,9 +766,6 @@ class Case:
                 iseq = (base["iseq"] - 1) & SEQ_MASK
             engine.iseq[number] = iseq
             return dict(base, iseq=iseq)
-        if reason == ACTION:
-            return engine.record(number, TRADE, BID, 0, bids[0][0] if bids else 100, size,
-                                 advance=False)
         if reason == ZERO_SIZE:
             action = NEW if detail == "new" else CHANGE
             saved = [list(bids), list(asks)]
@@ -604,8 +794,19 @@ class Case:
         raise ValueError(reason)
 
     def inject(self, channel, number, reason, detail="", message=None):
-        """Send a rejected record, in its own message or within given records."""
+        """Send a rejected record, in its own message or within given records.
+
+        detail "trade" makes it a trade, as bad_trade builds it.
+        """
         record = self.bad_record(channel, number, reason, detail)
+        return self._send_reject(channel, number, reason, detail, record, message)
+
+    def inject_trade(self, channel, number, reason, side=None, index=None, message=None):
+        """Send bad_trade(channel, number, reason, side, index) as inject sends a bad record."""
+        record = self.bad_trade(channel, number, reason, side, index)
+        return self._send_reject(channel, number, reason, "trade", record, message)
+
+    def _send_reject(self, channel, number, reason, detail, record, message):
         records = list(message or []) + [record]
         index = len(self.records[channel]) + len(records) - 1
         self.note(channel, index, "reject", reason=reason, detail=detail, instrument=number)
@@ -665,6 +866,36 @@ class Case:
         engine.book(number)
         engine.iseq[number] = seq & SEQ_MASK
         return self.resync(channel, number, expect=True)
+
+    def prepare_worst(self, channel, instruments, seq=WORST_SIZE_MIN):
+        """Books for worst_message, written by one host resync per instrument at seq.
+
+        Instrument k of the list is centred on (k + 1) x 2^28 ticks, so two of
+        them lie more than 2^27 ticks apart, with eight levels a side one tick
+        apart and sizes from 2^31 up. Instruments must be 128 or above, so
+        that their field takes two bytes, and seq at least 2^28. Returns the
+        resync replies.
+        """
+        if seq < WORST_SIZE_MIN or seq > SEQ_MASK:
+            raise ValueError("the worst books need a sequence from 2^28 up")
+        if len(instruments) * WORST_SPACING + WORST_LEVELS > PRICE_MAX:
+            raise ValueError("at most 15 instruments fit the price range")
+        engine = self.engines[channel]
+        replies = []
+        for position, number in enumerate(instruments):
+            if not 128 <= number < INSTRUMENTS:
+                raise ValueError("instrument %d is outside 128 to 255" % number)
+            centre = (position + 1) * WORST_SPACING
+            engine.book(number)
+            engine.centre[number] = centre
+            engine.rows[number] = [
+                [(centre - 1 - level, self.rng.randrange(WORST_REFILL_MIN, 1 << 32))
+                 for level in range(WORST_LEVELS)],
+                [(centre + 1 + level, self.rng.randrange(WORST_REFILL_MIN, 1 << 32))
+                 for level in range(WORST_LEVELS)]]
+            engine.iseq[number] = seq
+            replies.append(self.resync(channel, number, expect=True))
+        return replies
 
     def channel_reset(self, channel, wait="published"):
         return self.operation(channel, "channel_reset", wait=wait)
@@ -750,8 +981,8 @@ def build_rejects_each_reason(seed):
                 "every reject reason and variant on its own instrument, then drops and resyncs",
                 seed)
     _opening(case)
-    variants = [(SEQ_GAP, "skip"), (SEQ_GAP, "repeat"), (ACTION, ""), (ZERO_SIZE, "new"),
-                (ZERO_SIZE, "change"), (ABSENT, "change"), (ABSENT, "delete"),
+    variants = [(SEQ_GAP, "skip"), (SEQ_GAP, "repeat"), (TRADE_SIZE, "trade"),
+                (ZERO_SIZE, "new"), (ZERO_SIZE, "change"), (ABSENT, "change"), (ABSENT, "delete"),
                 (ORDER, "new_beyond_empty"), (ORDER, "new_out_of_order"),
                 (ORDER, "change_out_of_order"), (CROSSED, "new_ask"), (CROSSED, "change_ask")]
     engine = case.engines[0]
@@ -849,7 +1080,7 @@ def build_resync_wrap(seed):
     third = 79
     case.message(0, [engine.valid(third) for _ in range(2)])
     case.set_sequence(0, third, 0xFFFFFFFE)
-    case.inject(0, third, ACTION)
+    case.inject(0, third, TRADE_SIZE, "trade")
     stale = case.host_copy(0, third)
     case.message(0, [engine.valid(third) for _ in range(3)])
     case.resync(0, third, copy=stale, expect=False)
@@ -896,14 +1127,25 @@ def build_quiet_resync_close(seed):
     return case
 
 
-def build_random(name, seed, count, channels=(0, 1, 2), instruments=None, every=False):
-    case = Case(name, "random valid traffic with occasional rejects and resyncs", seed,
-                every=every)
+def build_random(name, seed, count, channels=(0, 1, 2), instruments=None, every=False,
+                 trade_share=0.0):
+    """Random messages until every channel has count records.
+
+    About trade_share of the valid records are trades, and a share above
+    zero adds the trade rejects to the injected ones.
+    """
+    description = "random valid traffic with occasional rejects and resyncs"
+    if trade_share:
+        description = "random valid traffic and trades with occasional rejects and resyncs"
+    case = Case(name, description, seed, every=every)
     _opening(case)
     rng = case.rng
     pools = {channel: instruments or rng.sample(range(INSTRUMENTS), 12) for channel in channels}
-    reasons = [(SEQ_GAP, "skip"), (ACTION, ""), (ZERO_SIZE, "new"), (ABSENT, "change"),
+    reasons = [(SEQ_GAP, "skip"), (TRADE_SIZE, "trade"), (ZERO_SIZE, "new"), (ABSENT, "change"),
                (ORDER, "new_beyond_empty"), (CROSSED, "new_ask")]
+    if trade_share:
+        reasons += [(SEQ_GAP, "trade"), (ZERO_SIZE, "trade"), (ABSENT, "trade"),
+                    (TRADE_PRICE, "trade")]
     while min(len(case.records[channel]) for channel in channels) < count:
         channel = rng.choice(channels)
         engine = case.engines[channel]
@@ -918,7 +1160,9 @@ def build_random(name, seed, count, channels=(0, 1, 2), instruments=None, every=
             if reason == CROSSED and not (rows[BID] and len(rows[ASK]) < DEPTH):
                 reason, detail = ZERO_SIZE, "new"
             if reason == ORDER and len(rows[BID]) > DEPTH - 2:
-                reason, detail = ACTION, ""
+                reason, detail = TRADE_SIZE, "trade"
+            if detail == "trade" and not engine.bad_trade_levels(number, reason):
+                reason = ABSENT if engine.bad_trade_levels(number, ABSENT) else TRADE_SIZE
             if reason == ZERO_SIZE and not engine.choices(number):
                 continue
             if quarantined and number in quarantined:
@@ -927,7 +1171,7 @@ def build_random(name, seed, count, channels=(0, 1, 2), instruments=None, every=
         elif draw < 0.08 and quarantined:
             case.resync(channel, rng.choice(quarantined), expect=True)
         else:
-            case.random_message(channel, pool, rng.randint(1, 16))
+            case.random_message(channel, pool, rng.randint(1, 16), trade_share)
     return case
 
 
@@ -1057,6 +1301,11 @@ def standard_cases(seed=1):
         lambda: build_start_of_day_books(seed + 17),
         lambda: build_random("random_small", seed + 16, 60),
     ]
+
+    # Imported here because the trade cases import this module. A missing
+    # module must stop the run rather than leave the trade cases out.
+    from . import trade_cases
+    builders += trade_cases.trade_builders(seed)
     return [builder() for builder in builders]
 
 
@@ -1071,11 +1320,13 @@ def main(argv=None):
     parser.add_argument("--every", action="store_true")
     parser.add_argument("--long", type=int, default=0)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--trade-share", type=float, default=0.25)
     arguments = parser.parse_args(argv)
 
     cases = standard_cases(arguments.seed)
     if arguments.long:
-        cases.append(build_random("random_long", arguments.seed + 100, arguments.long))
+        cases.append(build_random("random_long", arguments.seed + 100, arguments.long,
+                                  trade_share=arguments.trade_share))
     if arguments.case:
         unknown = set(arguments.case) - {case.name for case in cases}
         if unknown:

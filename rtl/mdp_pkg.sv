@@ -50,7 +50,7 @@ package mdp_pkg;
   localparam logic [1:0] ACT_NEW        = 2'd0;
   localparam logic [1:0] ACT_CHANGE     = 2'd1;
   localparam logic [1:0] ACT_DELETE     = 2'd2;
-  localparam logic [1:0] ACT_TRADE      = 2'd3;   // reserved
+  localparam logic [1:0] ACT_TRADE      = 2'd3;
   localparam logic       SIDE_BID       = 1'b0;
   localparam logic       SIDE_ASK       = 1'b1;
 
@@ -63,8 +63,10 @@ package mdp_pkg;
   localparam logic [3:0] REASON_CROSSED     = 4'd3;
   localparam logic [3:0] REASON_ZERO_SIZE   = 4'd4;
   localparam logic [3:0] REASON_SEQ_GAP     = 4'd5;
-  localparam logic [3:0] REASON_ACTION      = 4'd6;
+  localparam logic [3:0] REASON_ACTION      = 4'd6;   // reserved, never given
   localparam logic [3:0] REASON_CHANNEL     = 4'd7;
+  localparam logic [3:0] REASON_TRADE_PRICE = 4'd8;
+  localparam logic [3:0] REASON_TRADE_SIZE  = 4'd9;
 
   localparam logic [3:0] STATUS_GOOD            = 4'd0;
   localparam logic [3:0] STATUS_QUARANTINED     = 4'd1;
@@ -79,6 +81,7 @@ package mdp_pkg;
   localparam logic [6:0] TID_BOOK_UPDATE    = 7'd1;
   localparam logic [6:0] TID_STATUS         = 7'd2;
   localparam logic [6:0] TID_SNAPSHOT       = 7'd3;
+  localparam logic [6:0] TID_TRADE          = 7'd4;
 
   // ==========================================================================
   // Decoded record, link receiver to validator

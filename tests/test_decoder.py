@@ -44,7 +44,7 @@ RAW_PAYLOAD = bytes.fromhex("00000000" "c0" "80" "81") + RAW_FRAME
 
 def test_templates_from_file():
     templates = read_templates()
-    assert sorted(templates) == [1, 2, 3]
+    assert sorted(templates) == [1, 2, 3, 4]
     names = [item.name for item in templates[1].items]
     assert names == ["Action", "Side", "Instrument", "Level", "Price", "Size", "InstrumentSeq"]
     assert templates[1].items[4].delta and templates[1].items[4].signed
@@ -53,6 +53,9 @@ def test_templates_from_file():
     groups = [item for item in templates[3].items if isinstance(item, decoder.TemplateGroup)]
     assert [(group.name, group.length) for group in groups] == [("BidLevels", "BidCount"),
                                                                 ("AskLevels", "AskCount")]
+    assert [item.name for item in templates[4].items] == ["Instrument", "Side", "Level", "Price",
+                                                          "Size", "InstrumentSeq"]
+    assert templates[4].items[3].key == templates[1].items[4].key == "Price"
 
 
 @pytest.mark.parametrize("data, value", [
@@ -351,6 +354,7 @@ class CrossCheck:
     def compare(self, channel):
         book = self.shadow.books[channel]
         member = self.member.books[channel]
+        assert member.mismatches == [], (channel, member.mismatches[0])
         for number in book.touched:
             expected = book.expected(number)
             bids, asks, iseq, stale = member.view(number)
@@ -513,8 +517,8 @@ def test_trade_with_zero_size_and_empty_resync():
     case = directed_case()
     engine = case.engines[1]
     case.message(1, [engine.valid(4) for _ in range(3)])
-    case.message(1, [engine.record(4, stimulus.TRADE, stimulus.ASK, 15, 0, 0)])
-    assert case.decisions[1][-1] == {"result": "rejected", "reason": stimulus.ACTION}
+    case.message(1, [engine.record(4, stimulus.TRADE, stimulus.ASK, 15, 0, 0, advance=False)])
+    assert case.decisions[1][-1] == {"result": "rejected", "reason": stimulus.ZERO_SIZE}
     case.resync(1, 4, copy=([], [], 3), expect=True)
     case.resync(1, 6, copy=([], [], 0), expect=True)
     case.message(1, [engine.record(4, stimulus.NEW, stimulus.BID, 0, 9, 9, iseq=4)])

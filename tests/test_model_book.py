@@ -95,8 +95,9 @@ def test_reason_5_sequence_gap_and_duplicate():
     assert feeder.reason(CHANGE, BID, 1, 100, 1, iseq=feeder.iseq) == 5
 
 
-def test_reason_6_trade_action():
-    assert two_sided().reason(TRADE, BID, 1, 100, 1) == 6
+def test_reason_6_never_given():
+    # code 6 is reserved, and a trade on its level is a fill
+    assert two_sided().reason(TRADE, BID, 1, 100, 1) == "accepted"
 
 
 def test_reason_4_zero_size():
@@ -156,7 +157,7 @@ def test_reason_3_full_side_then_crossing_order():
 def test_check_order():
     # first failing check in the stated order gives the reason
     assert two_sided().reason(TRADE, BID, 9, 0, 0, iseq=50) == 5
-    assert two_sided().reason(TRADE, BID, 9, 0, 0) == 6
+    assert two_sided().reason(TRADE, BID, 9, 0, 0) == 4
     assert two_sided().reason(CHANGE, BID, 9, 0, 0) == 4
     assert two_sided().reason(CHANGE, BID, 9, 90, 1) == 1
     assert two_sided().reason(NEW, BID, 1, 200, 1) == 3

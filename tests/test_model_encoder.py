@@ -5,7 +5,8 @@
 from mdp.book import Event, EVENT_CLOSE, EVENT_STATUS, EVENT_UPDATE
 from mdp.book import SnapshotState
 from mdp.encoder import (ChannelEncoder, PassThroughEncoder, SnapshotEncoder,
-                         entry_beats, feed_budget, largest_entry_sizes, write_entry_hex)
+                         entry_beats, feed_budget, largest_entry_sizes, largest_payload,
+                         write_entry_hex)
 from mdp.frames import default_port, feed_frame
 from mdp.record import Record, pack_record
 from mdp.templates import load_templates, TEMPLATE_FILE
@@ -25,7 +26,7 @@ def status(instrument, code, reason, iseq, eom=0):
 
 def test_template_file_fields():
     templates = load_templates(TEMPLATE_FILE)
-    assert sorted(templates) == [1, 2, 3]
+    assert sorted(templates) == [1, 2, 3, 4]
     assert templates[1].field_names() == ["Action", "Side", "Instrument", "Level",
                                           "Price", "Size", "InstrumentSeq"]
     assert templates[1].fields[4].operator == "delta" and templates[1].fields[4].signed
@@ -35,6 +36,9 @@ def test_template_file_fields():
                                       "ChannelSeq", "BidLevels", "AskLevels"]
     assert snapshot.fields[5].length.name == "BidCount"
     assert [field.name for field in snapshot.fields[6].fields] == ["Price", "Size"]
+    assert templates[4].field_names() == ["Instrument", "Side", "Level", "Price", "Size",
+                                          "InstrumentSeq"]
+    assert templates[4].fields[3].key == templates[1].fields[4].key == "Price"
 
 
 # ============================================================================
@@ -119,22 +123,27 @@ def test_entry_beats(tmp_path):
 # ============================================================================
 
 def test_largest_entries():
-    assert largest_entry_sizes() == {"BookUpdate": 21, "InstrumentStatus": 10, "Snapshot": 342}
+    assert largest_entry_sizes() == {"BookUpdate": 21, "InstrumentStatus": 10, "Snapshot": 342,
+                                     "Trade": 20}
+    assert largest_payload() == 1382
 
 
 def test_worst_case_datagram_on_the_wire():
+    # trades and deletes alternate, so every entry after the first has a template ID
     encoder = ChannelEncoder()
     payloads = []
     for index in range(8):
         price = 0xFFFFFFFF if index % 2 == 0 else 0
         payloads += encoder.push(update(15, price, 0xFFFFFFFF, 0xF0000000 + index,
-                                        action=2, side=1, instrument=255, eom=index == 7))
+                                        action=3 if index % 2 == 0 else 2, side=1,
+                                        instrument=255, eom=index == 7))
     [payload] = payloads
-    assert len(payload) == 7 + 8 * 21
+    assert len(payload) == 7 + 20 + 22 + 3 * (21 + 22)
     wire = len(feed_frame(payload, default_port(0, "A"))) + 12
-    assert wire == 241 and wire - len(payload) == 66
+    assert wire == 244 and wire - len(payload) == 66
 
     budget = feed_budget()
-    assert budget["wire_bytes"] == 241 and budget["fixed_bytes"] == 66
-    assert round(budget["updates_per_second"]) == 4_149_378
+    assert budget["wire_bytes"] == 244 and budget["fixed_bytes"] == 66
+    assert round(budget["updates_per_second"]) == 4_098_361
     assert budget["updates_per_second"] > 4_000_000
+    assert feed_budget(body_bytes=8 * 22)["wire_bytes"] == 249

@@ -6,9 +6,9 @@ import pytest
 
 from mdp import stimulus
 from mdp.decoder import record_fields
-from mdp.stimulus import (ABSENT, ACCEPTED, ACTION, ASK, BID, CHANGE, CROSSED, DELETE,
+from mdp.stimulus import (ABSENT, ACCEPTED, ASK, BID, CHANGE, CROSSED, DELETE,
                           DROPPED, NEW, ORDER, QUARANTINED, REJECTED, RESYNCED, SEQ_GAP,
-                          TRADE, ZERO_SIZE, Case, ShadowBook)
+                          TRADE, TRADE_SIZE, ZERO_SIZE, Case, ShadowBook)
 
 
 def rec(action, side, level, price, size, iseq, instrument=9, eom=0, cseq=0):
@@ -73,7 +73,7 @@ def test_full_side_drops_level_16():
 @pytest.mark.parametrize("action, side, level, price, size, iseq, reason", [
     (CHANGE, BID, 1, 101, 5, 7, SEQ_GAP),
     (CHANGE, BID, 1, 101, 5, 5, SEQ_GAP),
-    (TRADE, BID, 1, 100, 0, 6, ACTION),
+    (TRADE, BID, 1, 100, 0, 6, ZERO_SIZE),
     (TRADE, BID, 1, 100, 5, 8, SEQ_GAP),
     (NEW, BID, 1, 101, 0, 6, ZERO_SIZE),
     (CHANGE, ASK, 1, 102, 0, 6, ZERO_SIZE),
@@ -177,7 +177,7 @@ def test_datagram_boundaries():
 # Injections
 # ============================================================================
 
-VARIANTS = [(SEQ_GAP, "skip"), (SEQ_GAP, "repeat"), (ACTION, ""), (ZERO_SIZE, "new"),
+VARIANTS = [(SEQ_GAP, "skip"), (SEQ_GAP, "repeat"), (TRADE_SIZE, "trade"), (ZERO_SIZE, "new"),
             (ZERO_SIZE, "change"), (ABSENT, "change"), (ABSENT, "delete"),
             (ORDER, "new_beyond_empty"), (ORDER, "new_out_of_order"),
             (ORDER, "change_out_of_order"), (CROSSED, "new_ask"), (CROSSED, "change_ask")]
@@ -233,7 +233,7 @@ def test_case_records_are_consistent():
 def test_every_reason_in_the_reject_case():
     case = {c.name: c for c in stimulus.standard_cases(1)}["rejects_each_reason"]
     reasons = {item["reason"] for item in case.decisions[0] if item["result"] == REJECTED}
-    assert reasons == {ABSENT, ORDER, CROSSED, ZERO_SIZE, SEQ_GAP, ACTION}
+    assert reasons == {ABSENT, ORDER, CROSSED, ZERO_SIZE, SEQ_GAP, TRADE_SIZE}
     replies = [operation["expect"]["accepted"] for operation in case.operations
                if operation["op"] == "resync"]
     assert replies and all(replies)

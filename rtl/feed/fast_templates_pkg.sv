@@ -13,6 +13,7 @@ package fast_templates_pkg;
   // ==========================================================================
   localparam logic [6:0] BOOK_UPDATE_TID       = 7'd1;
   localparam logic [6:0] INSTRUMENT_STATUS_TID = 7'd2;
+  localparam logic [6:0] TRADE_TID             = 7'd4;
   localparam logic [6:0] SNAPSHOT_TID          = 7'd3;
 
   // ==========================================================================
@@ -42,6 +43,7 @@ package fast_templates_pkg;
   // ==========================================================================
   localparam int BOOK_UPDATE_HEAD_CHUNKS           = 4;
   localparam int INSTRUMENT_STATUS_HEAD_CHUNKS     = 2;
+  localparam int TRADE_HEAD_CHUNKS                 = 4;
   localparam int SNAPSHOT_HEAD_CHUNKS              = 4;
   localparam int SNAPSHOT_BID_LEVELS_CHUNKS        = 2;
   localparam int SNAPSHOT_ASK_LEVELS_LENGTH_CHUNKS = 1;
@@ -107,6 +109,43 @@ package fast_templates_pkg;
         chunk = chunk_append(chunk, {32'd0, 1'b1, 7'(source.reason)}, 3'd1);
       end
       4'd1: begin
+        // InstrumentSeq
+        chunk = chunk_add(chunk, unsigned_part(64'(source.iseq), 0));
+      end
+      default: chunk = '0;
+    endcase
+    return chunk;
+  endfunction
+
+  // ==========================================================================
+  // Trade, template 4
+  // ==========================================================================
+  function automatic chunk_t trade_head_chunk(input logic [3:0] index,
+                                              input field_source_t source);
+    chunk_t chunk;
+    chunk = '0;
+    case (index)
+      4'd0: begin
+        // presence map
+        chunk = chunk_append(chunk, {32'd0, source.pmap}, 3'd1);
+        // template ID
+        chunk = chunk_append(chunk, {32'd0, 1'b1, source.tid}, source.tid_present ? 3'd1 : 3'd0);
+        // Instrument
+        chunk = chunk_add(chunk, unsigned_part(64'(source.instrument), 0));
+        // Side
+        chunk = chunk_append(chunk, {32'd0, 1'b1, 7'(source.side)}, 3'd1);
+        // Level
+        chunk = chunk_append(chunk, {32'd0, 1'b1, 7'(source.level)}, 3'd1);
+      end
+      4'd1: begin
+        // Price
+        chunk = chunk_add(chunk, signed_part(64'($signed(source.price)), 0));
+      end
+      4'd2: begin
+        // Size
+        chunk = chunk_add(chunk, unsigned_part(64'(source.size), 0));
+      end
+      4'd3: begin
         // InstrumentSeq
         chunk = chunk_add(chunk, unsigned_part(64'(source.iseq), 0));
       end
