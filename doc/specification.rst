@@ -852,8 +852,11 @@ sequence number as they do between the A and B feeds.
 A channel pair restarts its packet sequence at zero after a channel or core
 reset, and its first datagram then carries only the all-quarantined status
 entry. A member takes a datagram with packet sequence zero and that single
-entry as a restart, unless zero is the sequence it expects next. Any other
-datagram at or below the expected sequence is a copy and is discarded. Pair 3
+entry as a restart, unless zero or one is the sequence it expects next. Any
+other datagram at or below the expected sequence is a copy and is
+discarded. A restart that directly follows another is therefore discarded
+as a copy, which is harmless because nothing was applied between the two
+and the books are already marked stale. Pair 3
 follows the same rule, and its first datagram after a core reset is the
 restart mark of section 5.5.
 
