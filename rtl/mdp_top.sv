@@ -210,9 +210,56 @@ module mdp_top #(
     level_t      snap_level [3];
 
     for (genvar n = 0; n < 3; n++) begin : channel
+      logic    stage_rst;
+      logic    stage_ready;
+      logic    stage_open;
+      logic    stage_take;
+      logic    stage_next;
+      logic    sod_busy_last;
+      logic    book_valid;
+      logic    book_ready;
+      record_t book_rec;
+
+      // The link core sits at its bank and the validator at its block RAM
+      // row, so the record handshake is cut by a one-record stage whose ready
+      // and valid are flip-flops. The stage opens at the validator's first
+      // ready after a reset and takes nothing while a start of day is pending
+      // or running, so records after the start wait in the link FIFO.
+      assign stage_rst    = core_rst | chan_rst[n];
+      assign rec_ready[n] = stage_ready;
+      assign stage_take   = rec_valid[n] && stage_ready;
+      assign stage_next   = stage_take || (book_valid && !book_ready);
+
+      always_ff @(posedge core_clk or posedge stage_rst)
+        if (stage_rst) begin
+          book_valid    <= 1'b0;
+          stage_ready   <= 1'b0;
+          stage_open    <= 1'b0;
+          sod_busy_last <= 1'b0;
+        end else begin
+          book_valid    <= stage_next;
+          stage_ready   <= (stage_open || book_ready) && !sod_busy[n] && !stage_next;
+          stage_open    <= stage_open || book_ready;
+          sod_busy_last <= sod_busy[n];
+        end
+
+      always_ff @(posedge core_clk)
+        if (stage_take)
+          book_rec <= rec[n];
+
+`ifndef SYNTHESIS
+      always_ff @(posedge core_clk or posedge stage_rst)
+        if (!stage_rst) begin
+          assert (!(stage_take && book_valid))
+            else $error("mdp_top: channel %0d record taken into a full stage", n);
+          assert (!(stage_take && sod_busy_last))
+            else $error("mdp_top: channel %0d record taken during a start of day", n);
+        end
+`endif
+
       validator #(.CHANNEL(n)) book (
         .clk(core_clk), .core_rst(core_rst), .chan_rst(chan_rst[n]),
-        .rec_valid(rec_valid[n]), .rec_ready(rec_ready[n]), .rec(rec[n]),
+        .rec_valid(book_valid), .rec_ready(book_ready), .rec(book_rec),
         .ev_valid(ev_valid[n]), .ev_ready(ev_ready[n]), .ev(ev[n]),
         .rej_valid(rej_valid[n]), .rej(rej[n]),
         .snap_req_valid(snap_req_valid[n]), .snap_req_ready(snap_req_ready[n]),

@@ -364,6 +364,14 @@ module snapshot_publisher
   // ==========================================================================
   // Gearbox
   // ==========================================================================
+  logic        gear_valid;
+  logic        gear_ready;
+  logic [63:0] gear_data;
+  logic [3:0]  gear_bytes;
+  logic        gear_last;
+  logic        gear_close;
+  logic [6:0]  gear_tid;
+
   entry_gearbox gearbox (
     .clk       (clk),
     .rst       (rst),
@@ -373,12 +381,79 @@ module snapshot_publisher
     .in_finish (token_finish),
     .in_close  (1'b1),
     .in_tid    (token_tid),
-    .ent_valid (ent_valid),
-    .ent_ready (ent_ready),
-    .ent_data  (ent_data),
-    .ent_bytes (ent_bytes),
-    .ent_last  (ent_last),
-    .ent_close (ent_close),
-    .ent_tid   (ent_tid));
+    .ent_valid (gear_valid),
+    .ent_ready (gear_ready),
+    .ent_data  (gear_data),
+    .ent_bytes (gear_bytes),
+    .ent_last  (gear_last),
+    .ent_close (gear_close),
+    .ent_tid   (gear_tid));
+
+  // ==========================================================================
+  // Register slice into the packer
+  // ==========================================================================
+  // The snapshot packer sits with the pair 3 buffer, far from the walk. Its
+  // ready ends at this two-beat slice, and the gearbox sees a registered
+  // ready, so the long route never reaches the token logic.
+  localparam int BEAT_BITS = 64 + 4 + 1 + 1 + 7;
+
+  logic [BEAT_BITS-1:0] gear_beat;
+  logic [BEAT_BITS-1:0] spare_beat;
+  logic [BEAT_BITS-1:0] out_beat;
+  logic                 spare_valid;
+  logic                 slice_free;
+  logic                 slice_take;
+
+  assign gear_beat  = {gear_data, gear_bytes, gear_last, gear_close, gear_tid};
+  assign slice_free = !ent_valid || ent_ready;
+  assign slice_take = gear_valid && gear_ready;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      ent_valid   <= 1'b0;
+      spare_valid <= 1'b0;
+      gear_ready  <= 1'b0;
+      out_beat    <= '0;
+      spare_beat  <= '0;
+    end else begin
+      if (slice_free) begin
+        ent_valid   <= spare_valid || slice_take;
+        out_beat    <= spare_valid ? spare_beat : gear_beat;
+        spare_valid <= 1'b0;
+      end else if (slice_take) begin
+        spare_beat  <= gear_beat;
+        spare_valid <= 1'b1;
+      end
+      gear_ready <= slice_free || (!spare_valid && !slice_take);
+    end
+
+  assign {ent_data, ent_bytes, ent_last, ent_close, ent_tid} = out_beat;
+
+`ifndef SYNTHESIS
+  // ==========================================================================
+  // Slice checks
+  // ==========================================================================
+  logic                 held_q;
+  logic [BEAT_BITS-1:0] held_beat;
+  int                   in_flight;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      held_q    <= 1'b0;
+      held_beat <= '0;
+      in_flight <= 0;
+    end else begin
+      held_q    <= ent_valid && !ent_ready;
+      held_beat <= out_beat;
+      in_flight <= in_flight + (slice_take ? 1 : 0) - ((ent_valid && ent_ready) ? 1 : 0);
+
+      if (held_q)
+        assert (ent_valid && out_beat == held_beat)
+          else $error("snapshot_publisher: entry beat changed before the packer took it");
+      assert (in_flight == (ent_valid ? 1 : 0) + (spare_valid ? 1 : 0))
+        else $error("snapshot_publisher: slice holds %0d beats, %0d taken and not sent",
+                    (ent_valid ? 1 : 0) + (spare_valid ? 1 : 0), in_flight);
+    end
+`endif
 
 endmodule

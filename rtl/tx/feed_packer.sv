@@ -276,7 +276,7 @@ module feed_packer
     end
 
   // ==========================================================================
-  // Packet packet_sequence
+  // Packet sequence
   // ==========================================================================
 
   // A channel or core reset restarts the count at zero, so members see the
@@ -288,17 +288,30 @@ module feed_packer
   // ==========================================================================
   // Descriptor FIFO
   // ==========================================================================
-  always_ff @(posedge clk)
-    if (closing) begin
-      descriptor_ram[write_count[2:0]] <= {start, length, sum_final};
-      words_ram[write_count[2:0]]      <= close_words;
-    end
+  // The descriptor word is registered at the close and written one cycle
+  // later, so the payload sum's carry chains end beside the packer and not
+  // at the RAM. The stage keeps no reset, because a close just before a
+  // reset is already counted and its descriptor must still land.
+  /* verilator lint_off PROCASSINIT */
+  logic                       descriptor_write = 1'b0;
+  logic [3:0]                 published_count  = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic [2:0]                 descriptor_slot;
+  logic [DESCRIPTOR_BITS-1:0] descriptor_word;
 
-  // The Gray count follows the descriptor write by one cycle, so the entry is
-  // settled before the reader can see it. The count keeps no reset, so both
-  // sides agree through the flush handshake, and it holds until the packer
-  // has left reset so that nothing is counted before the packer state is
-  // known.
+  always_ff @(posedge clk) begin
+    descriptor_write <= closing;
+    descriptor_slot  <= write_count[2:0];
+    descriptor_word  <= {start, length, sum_final};
+    if (descriptor_write) descriptor_ram[descriptor_slot] <= descriptor_word;
+    if (closing)          words_ram[write_count[2:0]]     <= close_words;
+  end
+
+  // The Gray count is published two cycles after the close, one after the
+  // descriptor write, so the entry is settled before the reader can see it.
+  // The count keeps no reset, so both sides agree through the flush
+  // handshake, and it holds until the packer has left reset so that nothing
+  // is counted before the packer state is known.
   logic counting;
 
   always_ff @(posedge clk or posedge rst)
@@ -307,7 +320,8 @@ module feed_packer
 
   always_ff @(posedge clk) begin
     if (counting) write_count <= write_count_next;
-    write_gray_q <= bin2gray4(write_count);
+    published_count <= write_count;
+    write_gray_q    <= bin2gray4(published_count);
   end
 
   assign descriptor    = descriptor_ram[descriptor_index];
@@ -325,6 +339,34 @@ module feed_packer
       assert (count != 7'd0 && count <= 7'd64)
         else $error("feed_packer: datagram of %0d entries", count);
     end
+
+  // Descriptor in the RAM before its count is published
+  //
+  // Checked in the cycle after the published count steps, against the RAM
+  // write of the edge that stepped it, so a write and a publication on the
+  // same edge fail.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0]                 gray_before    = '0;
+  logic                       written_before = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic [2:0]                 written_slot;
+  logic [DESCRIPTOR_BITS-1:0] closed_descriptor [0:DESCRIPTORS-1];
+  logic [3:0]                 published;
+  logic [2:0]                 published_slot;
+
+  assign published      = gray2bin4(write_gray_q);
+  assign published_slot = 3'(published - 4'd1);
+
+  always_ff @(posedge clk) begin
+    if (closing) closed_descriptor[write_count[2:0]] <= {start, length, sum_final};
+    gray_before    <= write_gray_q;
+    written_before <= descriptor_write;
+    written_slot   <= descriptor_slot;
+    if (write_gray_q != gray_before)
+      assert (!(written_before && written_slot == published_slot) &&
+              descriptor_ram[published_slot] == closed_descriptor[published_slot])
+        else $error("feed_packer: descriptor %0d published before its RAM write", published_slot);
+  end
 
   // Retire word count equals the words RAM entry at the retire index
   always_ff @(posedge clk)
