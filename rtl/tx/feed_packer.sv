@@ -150,8 +150,9 @@ module feed_packer
   // Retire word count: the words RAM entry at the retire index, read one
   // cycle ahead at the index that retired takes next, with a write to that
   // entry in the same cycle passed through. It therefore equals
-  // words_ram[retired[2:0]] in every cycle, which the assertion below checks,
-  // and the RAM read leaves the subtract into used.
+  // words_ram[retired[2:0]] in every cycle outside reset, which the assertion
+  // below checks. Note that synthesis folds this register into the RAM's read
+  // port and moves it to the read address.
   assign retired_load     = (run_state == FLUSH_RELEASE &&
                              !acknowledge_sync && retire_count == write_count) ? write_count[2:0]
                           : (run_state == RUN) ? retired_next[2:0] : retired[2:0];
@@ -189,12 +190,7 @@ module feed_packer
       retired        <= '0;
       used           <= '0;
       space_ok       <= 1'b0;
-      buffer_write   <= 1'b0;
-      buffer_address <= '0;
-      buffer_data    <= '0;
     end else begin
-      buffer_write <= 1'b0;
-
       // The reader acknowledges the flush once it has retired every
       // descriptor it has seen, but one closed just before the reset can
       // still be crossing. The flush therefore also waits for the retire
@@ -223,9 +219,6 @@ module feed_packer
       fill  <= merged_fill;
 
       if (write_word) begin
-        buffer_write   <= 1'b1;
-        buffer_address <= write_address;
-        buffer_data    <= stage[95:64];
         write_address  <= next_word(write_address);
         sum            <= sum + 27'(stage[95:80]) + 27'(stage[79:64]);
         if (first_word) header_word <= {stage[95:80], stage[71:64]};
@@ -255,18 +248,12 @@ module feed_packer
           if (shifted_fill == 4'd0) pack_state <= HEAD_SEQUENCE;
 
         HEAD_SEQUENCE: begin
-          buffer_write   <= 1'b1;
-          buffer_address <= start;
-          buffer_data    <= packet_sequence;
           sum            <= sum + 27'(packet_sequence[31:16]) + 27'(packet_sequence[15:0]) +
                             27'({1'b1, count, 8'h00});
           pack_state     <= HEAD_COUNT;
         end
 
         HEAD_COUNT: begin
-          buffer_write   <= 1'b1;
-          buffer_address <= next_word(start);
-          buffer_data    <= {header_word[23:8], 1'b1, count, header_word[7:0]};
           head           <= write_address;
           pack_state     <= IDLE;
         end
@@ -274,6 +261,32 @@ module feed_packer
         default: pack_state <= IDLE;
       endcase
     end
+
+  // ==========================================================================
+  // Buffer write stage
+  // ==========================================================================
+  // Kept out of reset, so that the count word of a datagram closed in the
+  // last cycle before a reset still lands. Its descriptor is already counted
+  // and can be sent after the flush.
+  /* verilator lint_off PROCASSINIT */
+  logic buffer_write_q = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    buffer_write_q <= write_word || (pack_state == HEAD_SEQUENCE) || closing;
+    if (write_word) begin
+      buffer_address <= write_address;
+      buffer_data    <= stage[95:64];
+    end else if (pack_state == HEAD_SEQUENCE) begin
+      buffer_address <= start;
+      buffer_data    <= packet_sequence;
+    end else if (closing) begin
+      buffer_address <= next_word(start);
+      buffer_data    <= {header_word[23:8], 1'b1, count, header_word[7:0]};
+    end
+  end
+
+  assign buffer_write = buffer_write_q;
 
   // ==========================================================================
   // Packet sequence
@@ -368,10 +381,11 @@ module feed_packer
         else $error("feed_packer: descriptor %0d published before its RAM write", published_slot);
   end
 
-  // Retire word count equals the words RAM entry at the retire index
-  always_ff @(posedge clk)
-    if (retiring)
-      assert (retire_words == words_ram[retired[2:0]])
+  // Retire word count equals the words RAM entry at the retire index. The
+  // identity compare lets an entry never written match the count read from it.
+  always_ff @(posedge clk or posedge rst)
+    if (!rst)
+      assert (retire_words === words_ram[retired[2:0]])
         else $error("feed_packer: retire word count %0d, words RAM %0d",
                     retire_words, words_ram[retired[2:0]]);
 `endif

@@ -8,7 +8,7 @@ package tx_pkg;
   // Feed buffer
   // ==========================================================================
   localparam int BUFFER_WORDS   = 1536;               // three EBRs of 512 x 32
-  localparam int LARGEST_BYTES  = 7 + 64 * 21;        // 1,351
+  localparam int LARGEST_BYTES  = 7 + 20 + 32 * 22 + 31 * 21;  // 1,382
   localparam int LARGEST_WORDS  = (LARGEST_BYTES + 3) / 4;
   localparam int OPEN_LIMIT     = BUFFER_WORDS - LARGEST_WORDS;
   localparam int DESCRIPTORS    = 8;

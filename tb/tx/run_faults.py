@@ -17,7 +17,8 @@ import subprocess
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
-BUILD = os.path.join(ROOT, "build", "tx", "faults")
+TX_BUILD = os.environ.get("TX_BUILD", os.path.join(ROOT, "build", "tx"))
+BUILD = os.path.join(TX_BUILD, "faults")
 
 # ============================================================================
 # Fault lists
@@ -56,6 +57,9 @@ OBSERVATION_FAULTS = [
     ("burst_queue_state", "burst_queued"),
     ("burst_count", "burst_retired"),
     ("sweep_far", "close_at_retire_seen"),
+    ("largest_short", "largest_frame"),
+    ("reset_late", "close_in_last_cycle_seen"),
+    ("ab_skipped", "ab_same_datagrams"),
 ]
 
 # retire word count read at this cycle's retire index, not the next one
@@ -189,6 +193,39 @@ DESIGN_FAULTS = [
      "if (!acknowledge_sync && retire_count == write_count) begin",
      "if (!acknowledge_sync && retire_count == retired) begin",
      "accepted_after_reset"),
+    ("descriptor_published_with_write", "tx/feed_packer.sv",
+     "    write_gray_q    <= bin2gray4(published_count);",
+     "    write_gray_q    <= bin2gray4(write_count);",
+     "assert:feed_packer: descriptor"),
+    ("retire_words_no_forward_assertion", "tx/feed_packer.sv",
+     "(closing && write_count[2:0] == retired_load) ? close_words",
+     "1'b0 ? close_words",
+     "assert:feed_packer: retire word count"),
+    ("largest_bytes_of_release_1", "tx/tx_pkg.sv",
+     "localparam int LARGEST_BYTES  = 7 + 20 + 32 * 22 + 31 * 21;  // 1,382",
+     "localparam int LARGEST_BYTES  = 7 + 64 * 21;  // 1,351",
+     "assert:feed_packer: datagram of 1382 bytes"),
+    ("open_limit_of_release_1", "tx/tx_pkg.sv",
+     "localparam int OPEN_LIMIT     = BUFFER_WORDS - LARGEST_WORDS;",
+     "localparam int OPEN_LIMIT     = BUFFER_WORDS - 338;",
+     "room_above_limit"),
+    ("open_limit_one_short", "tx/tx_pkg.sv",
+     "localparam int OPEN_LIMIT     = BUFFER_WORDS - LARGEST_WORDS;",
+     "localparam int OPEN_LIMIT     = BUFFER_WORDS - LARGEST_WORDS - 1;",
+     "room_at_limit"),
+    ("no_space_check_largest", "tx/feed_packer.sv",
+     "(used_next <= 11'(OPEN_LIMIT))",
+     "1'b1",
+     "largest_four_held"),
+    # the count held through the flush sends the last-cycle close after it
+    ("buffer_write_reset", "tx/feed_packer.sv",
+     [("  always_ff @(posedge clk) begin\n    buffer_write_q <=",
+       "  always_ff @(posedge clk or posedge rst) if (rst) buffer_write_q <= 1'b0; else begin\n"
+       "    buffer_write_q <="),
+      ("    write_gray_q    <= bin2gray4(published_count);",
+       "    if (!flush_request) write_gray_q <= bin2gray4(published_count);")],
+     None,
+     "no_old_datagram_resent"),
     ("mgmt_no_pad", "tx/mac_frame_tx.sv",
      "state <= state_t'((length < 6'(MIN_FRAME - 1)) ? PAD : FCS);",
      "state <= FCS;",
@@ -202,8 +239,10 @@ DESIGN_FAULTS = [
 # ============================================================================
 # Runs
 # ============================================================================
-# RTL assertions would otherwise stop the run at the first message
-ERROR_LIMIT = "+verilator+error+limit+100000"
+# RTL assertions would otherwise stop the run at the first message. A fault
+# that leaves the reader ahead of the write count fails its pointer assertion
+# in every tx_clk cycle to the end of the run, about 450,000 times.
+ERROR_LIMIT = "+verilator+error+limit+2000000"
 CLOSING = re.compile(r"^(\d+) passed, (\d+) failed$", re.M)
 CHECK = re.compile(r"^check (\S+)\s+(\d+) run, (\d+) failed$", re.M)
 
@@ -256,7 +295,7 @@ def run_design(fault, path, text, replacement, check):
 def run_four_state():
     """The four-state check must fail when the resets are never asserted."""
     # built here from the current RTL, so a stale binary is never used
-    image = os.path.join(ROOT, "build", "tx", "xcheck.vvp")
+    image = os.path.join(TX_BUILD, "xcheck.vvp")
     if os.path.exists(image):
         os.remove(image)
     build = subprocess.run([os.path.join(ROOT, "tb", "tx", "run_xcheck.sh")], capture_output=True,
@@ -278,7 +317,7 @@ def main():
     parser.add_argument("--only", help="run the named fault only")
     args = parser.parse_args()
 
-    binary = os.path.join(ROOT, "build", "tx", "obj_tb", "tb_tx")
+    binary = os.path.join(TX_BUILD, "obj_tb", "tb_tx")
     if not os.path.exists(binary):
         print("testbench binary missing, run tb/tx/run.sh first")
         return 1

@@ -18,6 +18,7 @@ module tb_tx;
   class Datagram;
     bytes_t payload;
     int     sequence_number;
+    bit     optional;
   endclass
 
   typedef struct {
@@ -254,9 +255,11 @@ module tb_tx;
   Datagram expected [2][$];
   bit      expect_port [2] = '{1'b1, 1'b1};
 
-  // Queues one datagram of random entries and returns its payload.
+  // Queues one datagram of random entries, or of the given entry lengths,
+  // and returns its payload.
   function automatic Datagram queue_datagram(int entries, int min_length, int max_length,
-                                             int beat_max = 8, bytes_t tail = {});
+                                             int beat_max = 8, bytes_t tail = {},
+                                             int lengths[$] = {});
     Datagram    datagram = new;
     logic [6:0] tid      = 7'($urandom_range(1, 3));
     datagram.sequence_number = next_sequence;
@@ -266,7 +269,7 @@ module tb_tx;
     next_sequence++;
     for (int e = 0; e < entries; e++) begin
       bytes_t entry;
-      int     length = $urandom_range(min_length, max_length);
+      int     length = (lengths.size() > 0) ? lengths[e] : $urandom_range(min_length, max_length);
       for (int i = 0; i < length; i++) entry.push_back(8'($urandom));
       if (e == entries - 1) foreach (tail[i]) entry.push_back(tail[i]);
       datagram.payload = {datagram.payload, entry};
@@ -287,6 +290,18 @@ module tb_tx;
     return datagram;
   endfunction
 
+  function automatic Datagram queue_sized(int lengths[$]);
+    bytes_t no_tail;
+    return queue_datagram(lengths.size(), 0, 0, 8, no_tail, lengths);
+  endfunction
+
+  // 20 + 32 x 22 + 31 x 21 entry bytes, Trade and BookUpdate alternating
+  function automatic void largest_lengths(ref int lengths[$]);
+    lengths.delete();
+    lengths.push_back(20);
+    for (int e = 1; e < 64; e++) lengths.push_back((e % 2 == 1) ? 22 : 21);
+  endfunction
+
   // ==========================================================================
   // RGMII monitors
   // ==========================================================================
@@ -305,6 +320,8 @@ module tb_tx;
   assign monitor_txd[2] = mgmt_txd;
 
   int  frames_seen [3]      = '{0, 0, 0};
+  int  frame_bytes [2]      = '{0, 0};
+  int  optional_skipped [2] = '{0, 0};
   int  truncated_seen [3]   = '{0, 0, 0};
   bit  allow_truncated      = 1'b0;
   time last_end [3]         = '{0, 0, 0};
@@ -364,6 +381,14 @@ module tb_tx;
     return {frame[n-1], frame[n-2], frame[n-3], frame[n-4]} == crc;
   endfunction
 
+  function automatic bit payload_matches(bytes_t frame, Datagram datagram);
+    int length = datagram.payload.size();
+    int full   = 8 + ((42 + length < 60) ? 60 : 42 + length) + 4;
+    if (frame.size() != full) return 1'b0;
+    for (int i = 0; i < length; i++) if (frame[50 + i] != datagram.payload[i]) return 1'b0;
+    return 1'b1;
+  endfunction
+
   task automatic check_gap(int p, time start, time finish);
     if (!skip_gap[p]) begin
       int gap = int'((start - last_end[p]) / TX_PERIOD);
@@ -397,6 +422,18 @@ module tb_tx;
       return;
     end
     datagram = expected[p][0];
+
+    // A datagram that may have been discarded is taken only by an exact match.
+    if (datagram.optional && !payload_matches(frame, datagram)) begin
+      void'(expected[p].pop_front());
+      optional_skipped[p]++;
+      if (expected[p].size() == 0) begin
+        check(1'b0, "unexpected_frame", $sformatf("port %0d, %0d bytes", p, frame.size()));
+        return;
+      end
+      datagram = expected[p][0];
+    end
+
     length   = datagram.payload.size();
     full     = 8 + ((42 + length < 60) ? 60 : 42 + length) + 4;
 
@@ -409,6 +446,7 @@ module tb_tx;
       return;
     end
     void'(expected[p].pop_front());
+    frame_bytes[p] = frame.size();
 
     // planted faults
     if (corrupt_now("preamble")) frame[3] ^= 8'h01;
@@ -553,6 +591,7 @@ module tb_tx;
   int          consecutive_retires = 0;
   int          same_cycle_closes   = 0;
   int          empty_queue_closes  = 0;
+  time         close_edge          = 0;
 
   always @(negedge core_clk) begin
     int unsigned outstanding;
@@ -584,6 +623,7 @@ module tb_tx;
     words_last_retired = closed_words[retire_index];
 
     if (dut.packer.closing) begin
+      close_edge = $time + CORE_HALF;
       closed_words[dut.packer.write_count[2:0]] = (int'(dut.packer.length) + 3) / 4;
       closed_seen[dut.packer.write_count[2:0]]  = 1'b1;
     end
@@ -659,7 +699,7 @@ module tb_tx;
     wait_sent();
     // a producer that breaks the largest-datagram limit
     if (corrupt_now("oversize")) begin
-      datagram = queue_datagram(65, 21, 21);
+      datagram = queue_datagram(65, 22, 22);
       wait_sent();
     end
     end_test();
@@ -1167,6 +1207,145 @@ module tb_tx;
     end_test();
   endtask
 
+  // The largest channel payload goes out whole on both ports, with an IPv4
+  // total length of 1,410 bytes.
+  task automatic test_largest_datagram();
+    Datagram datagram;
+    int      lengths[$];
+    int      frames_before [2];
+    begin_test("largest_datagram");
+    largest_lengths(lengths);
+    if (corrupt_now("largest_short")) lengths[63] = 21;
+    frames_before = '{frames_seen[0], frames_seen[1]};
+    datagram = queue_sized(lengths);
+    wait_sent();
+    $display("  payload %0d bytes, frames of %0d and %0d bytes", datagram.payload.size(),
+             frame_bytes[0], frame_bytes[1]);
+    check(datagram.payload.size() == 1382 && frame_bytes[0] == 8 + 42 + 1382 + 4 &&
+          frame_bytes[1] == frame_bytes[0] && frames_seen[0] == frames_before[0] + 1 &&
+          frames_seen[1] == frames_before[1] + 1, "largest_frame",
+          $sformatf("payload %0d, frames A %0d B %0d bytes", datagram.payload.size(),
+                    frame_bytes[0], frame_bytes[1]));
+    end_test();
+  endtask
+
+  // With the reader held in transmit reset, six of the largest datagrams
+  // leave exactly four in the buffer (1,384 of 1,536 words). The room check
+  // then opens a largest datagram at 1,190 used words, filling the buffer to
+  // its last word, and not at 1,191.
+  task automatic test_largest_fill();
+    Datagram datagram;
+    int      lengths[$];
+    int      filler[$];
+    int      most_outstanding;
+    int      most_used;
+    begin_test("largest_buffer_fill");
+    largest_lengths(lengths);
+    ready_low_cycles = 0;
+
+    for (int round = 0; round < 3; round++) begin
+      int held_expected = (round == 1) ? 5 : 4;
+      int used_expected = (round == 0) ? 1384 : (round == 1) ? 1536 : 1191;
+
+      // 601 and 605 entry bytes make datagrams of 152 and 153 words
+      filler.delete();
+      for (int e = 0; e < 28; e++) filler.push_back(21);
+      filler.push_back((round == 1) ? 13 : 17);
+
+      @(posedge tx_clk);
+      #1 tx_rst = 1'b1;
+      if (round == 0) begin
+        for (int i = 0; i < 6; i++) datagram = queue_sized(lengths);
+      end else begin
+        for (int i = 0; i < 3; i++) datagram = queue_sized(lengths);
+        datagram = queue_sized(filler);
+        datagram = queue_sized(lengths);
+      end
+      most_outstanding = 0;
+      most_used        = 0;
+      repeat (3000) begin
+        core_cycles(1);
+        if (outstanding_descriptors() > most_outstanding) most_outstanding = outstanding_descriptors();
+        if (int'(dut.packer.used) > most_used) most_used = int'(dut.packer.used);
+      end
+      $display("  round %0d: %0d datagrams held, %0d buffer words used", round, most_outstanding,
+               most_used);
+      if (round == 0)
+        check(most_outstanding == 4 && most_used == 1384, "largest_four_held",
+              $sformatf("%0d held, %0d words", most_outstanding, most_used));
+      else
+        check(most_outstanding == held_expected && most_used == used_expected,
+              (round == 1) ? "room_at_limit" : "room_above_limit",
+              $sformatf("%0d held, %0d words", most_outstanding, most_used));
+      @(posedge tx_clk);
+      #1 tx_rst = 1'b0;
+      wait_sent();
+    end
+    check(ready_low_cycles > 0, "backpressure_seen", "largest datagrams");
+    end_test();
+  endtask
+
+  // A datagram closes in the last core cycle frames_before a channel reset, and at
+  // the cycles around it, over 18 clock phases. It may be discarded or sent
+  // whole once. Nothing sent frames_before it goes out again, no partial datagram
+  // leaves, and the first datagram after the reset carries sequence 0.
+  task automatic test_close_before_chan_reset();
+    Datagram datagram;
+    Datagram closing_datagram;
+    int      sent_whole = 0;
+    int      discarded  = 0;
+    int      last_cycle = 0;
+    begin_test("close_before_channel_reset");
+    for (int phase = 0; phase < 18; phase++) begin
+      for (int offset = -1; offset <= 3; offset++) begin
+        int frames_before [2];
+        int skipped [2];
+
+        // an earlier datagram, sent and retired
+        datagram = queue_datagram(2, 1, 21);
+        wait_sent();
+        tx_cycles(phase);
+        frames_before  = '{frames_seen[0], frames_seen[1]};
+        skipped = optional_skipped;
+
+        // The close is the HEAD_COUNT cycle after HEAD_SEQUENCE. The reset
+        // asserts just after the edge that ends the cycle offset cycles
+        // after the close, so offset -1 resets in the closing cycle itself.
+        closing_datagram = queue_datagram(3, 1, 21);
+        closing_datagram.optional = 1'b1;
+        do @(negedge core_clk); while (dut.packer.pack_state != 3'd3);
+        repeat (offset + 2 + (offset == 0 && (corrupt_now("reset_late") || corrupt == "reset_late")))
+          @(posedge core_clk);
+        #1;
+        if (close_edge == $time - 1) last_cycle++;
+        chan_rst = 1'b1;
+        next_sequence = 0;
+        core_cycles(3);
+        #1 chan_rst = 1'b0;
+        datagram = queue_datagram(1, 1, 21);
+        wait_sent();
+        tx_cycles(200);
+
+        if (corrupt_now("ab_skipped")) optional_skipped[1]++;
+        if (optional_skipped[0] > skipped[0]) discarded++;
+        else                                  sent_whole++;
+        check(optional_skipped[0] - skipped[0] == optional_skipped[1] - skipped[1], "ab_same_datagrams",
+              $sformatf("phase %0d offset %0d", phase, offset));
+        check(frames_seen[0] - frames_before[0] == 2 - (optional_skipped[0] - skipped[0]) &&
+              frames_seen[1] - frames_before[1] == 2 - (optional_skipped[1] - skipped[1]),
+              "no_old_datagram_resent",
+              $sformatf("phase %0d offset %0d, frames A %0d B %0d", phase, offset,
+                        frames_seen[0] - frames_before[0], frames_seen[1] - frames_before[1]));
+        check(last_sequence[0] == 0 && last_sequence[1] == 0, "sequence_restart",
+              $sformatf("phase %0d offset %0d, %0d", phase, offset, last_sequence[0]));
+      end
+    end
+    $display("  closing datagram sent whole %0d times, discarded %0d times, %0d closes in the last cycle",
+             sent_whole, discarded, last_cycle);
+    check(last_cycle == 18, "close_in_last_cycle_seen", $sformatf("%0d of 18", last_cycle));
+    end_test();
+  endtask
+
   task automatic test_management();
     time release_time;
     begin_test("mac_frame_tx");
@@ -1259,6 +1438,9 @@ module tb_tx;
     test_counters();
     test_unsent_burst();
     test_close_at_retire();
+    test_largest_datagram();
+    test_largest_fill();
+    test_close_before_chan_reset();
 
     report();
   end
