@@ -26,8 +26,13 @@ module feed_encoder
   // ==========================================================================
   // Template checks
   // ==========================================================================
-  if (BOOK_UPDATE_TID != TID_BOOK_UPDATE || INSTRUMENT_STATUS_TID != TID_STATUS) begin : template_check
+  if (BOOK_UPDATE_TID != TID_BOOK_UPDATE || INSTRUMENT_STATUS_TID != TID_STATUS ||
+      TRADE_TID != TID_TRADE) begin : template_check
     $error("feed_encoder: template IDs differ from mdp_pkg");
+  end
+
+  if (TRADE_HEAD_CHUNKS != BOOK_UPDATE_HEAD_CHUNKS) begin : chunk_check
+    $error("feed_encoder: Trade and BookUpdate differ in chunk count");
   end
 
   localparam int ENTRY_MAX = DGRAM_ENTRIES;
@@ -50,12 +55,14 @@ module feed_encoder
   logic [6:0]    job_release_tid;
   logic          job_entry;
   logic          job_status;
+  logic          job_trade;
   logic          job_close;
   logic [3:0]    step;
   field_source_t source;
 
   logic          accept;
   logic          is_entry;
+  logic          is_trade;
   logic [6:0]    tid;
   logic          tid_change;
   logic [31:0]   base_now;
@@ -65,7 +72,9 @@ module feed_encoder
   assign ev_ready     = running && !busy;
   assign accept       = ev_valid && ev_ready;
   assign is_entry     = ev.kind == EVENT_UPDATE || ev.kind == EVENT_STATUS;
-  assign tid          = ev.kind == EVENT_STATUS ? INSTRUMENT_STATUS_TID : BOOK_UPDATE_TID;
+  assign is_trade     = ev.kind == EVENT_UPDATE && ev.action == ACT_TRADE;
+  assign tid          = ev.kind == EVENT_STATUS ? INSTRUMENT_STATUS_TID :
+                        is_trade                ? TRADE_TID : BOOK_UPDATE_TID;
   assign tid_change   = open && tid != previous_tid;
   assign base_now     = open ? base : 32'd0;
   assign entries_next = open ? entries + 7'd1 : 7'd1;
@@ -87,7 +96,12 @@ module feed_encoder
   assign token_free = !token_valid || token_ready;
   assign last_step  = job_status ? 4'(INSTRUMENT_STATUS_HEAD_CHUNKS - 1)
                                  : 4'(BOOK_UPDATE_HEAD_CHUNKS - 1);
-  assign next_chunk = job_status ? instrument_status_head_chunk(step, source)
+
+  // Select the whole Trade builder, not its first chunk alone. Its Price,
+  // Size and InstrumentSeq chunks equal those of BookUpdate and merge in
+  // synthesis, while a select on step 0 alone maps to more LUT4.
+  assign next_chunk = job_status ? instrument_status_head_chunk(step, source) :
+                      job_trade  ? trade_head_chunk(step, source)
                                  : book_update_head_chunk(step, source);
 
   // ==========================================================================
@@ -106,6 +120,7 @@ module feed_encoder
       job_release_tid   <= 7'd0;
       job_entry         <= 1'b0;
       job_status        <= 1'b0;
+      job_trade         <= 1'b0;
       job_close         <= 1'b0;
       step              <= 4'd0;
       token_valid       <= 1'b0;
@@ -138,6 +153,7 @@ module feed_encoder
         job_release_tid   <= previous_tid;
         job_entry         <= 1'b1;
         job_status        <= ev.kind == EVENT_STATUS;
+        job_trade         <= is_trade;
         job_close         <= close_now;
         step              <= 4'd0;
         open              <= !close_now;

@@ -10,4 +10,4 @@ test:
 	FEED_BUILD=$(BUILD) python3 run_tests.py
 
 plants:
-	python3 run_plants.py
+	FEED_BUILD=$(BUILD) python3 run_plants.py

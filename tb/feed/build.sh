@@ -6,7 +6,7 @@ set -e
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 OUT=${1:-$ROOT/build/feed/sim}
 mkdir -p "$OUT"
-verilator --binary --timing --timescale 1ns/1ps -O2 -j 4 -Wno-INITIALDLY \
+verilator --binary --timing --timescale 1ns/1ps -O2 -j 3 -Wno-INITIALDLY \
   --top-module tb_feed -Mdir "$OUT" ${FEED_RTL_DIR:+-y "$FEED_RTL_DIR"} \
   "$ROOT/tb/feed/lint.vlt" \
   "$ROOT/rtl/mdp_pkg.sv" \

@@ -14,6 +14,9 @@ TID_RAW = 0
 TID_BOOK_UPDATE = 1
 TID_STATUS = 2
 TID_SNAPSHOT = 3
+TID_TRADE = 4
+
+ACTION_TRADE = 3
 
 DGRAM_ENTRIES = 64
 PASS_ENTRIES = 32
@@ -104,7 +107,12 @@ def encode_events(events):
             continue
         if event.kind not in (EVENT_UPDATE, EVENT_STATUS):
             continue
-        tid = TID_BOOK_UPDATE if event.kind == EVENT_UPDATE else TID_STATUS
+        if event.kind == EVENT_STATUS:
+            tid = TID_STATUS
+        elif event.action == ACTION_TRADE:
+            tid = TID_TRADE
+        else:
+            tid = TID_BOOK_UPDATE
         if not is_open:
             base = 0
             count = 0
@@ -117,6 +125,10 @@ def encode_events(events):
             data += uint(event.action) + uint(event.side) + uint(event.instrument)
             data += uint(event.level + 1) + sint(event.price - base)
             data += uint(event.size) + uint(event.iseq)
+            base = event.price
+        elif tid == TID_TRADE:
+            data += uint(event.instrument) + uint(event.side) + uint(event.level + 1)
+            data += sint(event.price - base) + uint(event.size) + uint(event.iseq)
             base = event.price
         else:
             data += uint(event.instrument) + uint(event.status) + uint(event.reason)

@@ -187,6 +187,215 @@ def encoder_cases(rng):
 
 
 # ============================================================================
+# Trade cases
+# ============================================================================
+def trade(price=1000, size=10, iseq=1, instrument=5, level=0, side=0, eom=0):
+    return update(price=price, size=size, iseq=iseq, instrument=instrument, level=level,
+                  side=side, action=model.ACTION_TRADE, eom=eom)
+
+
+def largest(number, event_count):
+    """Trade and BookUpdate events in turn, Trade first, whose every field
+    takes its longest code. Prices swing by more than 2^27 ticks, so each
+    delta is five bytes, and sizes and sequences stay at or above 2^28."""
+    events = []
+    for n in range(event_count):
+        is_trade = n % 2 == 0
+        price = 0xF000_0000 - n if n % 2 == 0 else 0x1000_0000 + n
+        fields = dict(price=price, size=U32 - number - n, iseq=(1 << 28) + number + n,
+                      instrument=128 + (n % 128), level=15 - (n % 16), side=n % 2)
+        events.append(trade(**fields) if is_trade else update(action=n % 3, **fields))
+    return events
+
+
+def payload_lengths(entries):
+    """Entry bytes of every datagram, in order."""
+    lengths = [0]
+    for entry in entries:
+        lengths[-1] += len(entry.data)
+        if entry.close:
+            lengths.append(0)
+    return lengths[:-1]
+
+
+def trade_cases(rng):
+    cases = {}
+
+    # alone and first in a datagram: no template ID byte, the header has it
+    cases["trade_alone"] = [
+        trade(price=0x8000_0000, size=U32, iseq=1 << 28, instrument=255, level=15, side=1,
+              eom=1),
+        trade(price=0, size=1, iseq=0, instrument=0, level=0, side=0, eom=1),
+        trade(price=63, size=127, iseq=127, instrument=127, level=15, side=0, eom=1),
+        trade(price=U32, size=1 << 28, iseq=U32, instrument=128, level=0, side=1, eom=1),
+    ]
+    entries = model.encode_events(cases["trade_alone"])
+    assert len(entries[0].data) == 20 and entries[0].data[0] == 0x80
+
+    # every template change around a Trade, and closes after a Trade
+    big = dict(size=U32, iseq=U32, instrument=200, level=15, side=1)
+    cases["trade_switch"] = [
+        update(price=0x8000_0000, action=1, **big),
+        trade(price=0x1000_0000, **big),
+        update(price=0xF000_0000, action=2, **big),
+        status(instrument=200, code=1, reason=8, iseq=U32),
+        trade(price=0x0800_0000, **big),
+        trade(price=0x0800_0001, size=3, iseq=4, instrument=7, level=2, side=0),
+        status(instrument=7, code=1, reason=9, iseq=4),
+        update(price=0x0800_0002, size=5, iseq=5, instrument=7, eom=1),
+        trade(price=500, size=9, iseq=6, instrument=7),
+        close(),
+        update(price=600, size=1, iseq=7, instrument=7),
+        trade(price=601, size=1, iseq=8, instrument=7),
+        close(eom=0),
+        status(instrument=9, code=2, reason=0, iseq=30),
+        trade(price=700, size=2, iseq=31, instrument=9, eom=1),
+        trade(price=701, size=2, iseq=32, instrument=9),
+        close(),
+        close(),
+    ]
+    lengths = [len(e.data) for e in model.encode_events(cases["trade_switch"])]
+    assert lengths[:5] == [21, 21, 22, 11, 21], lengths
+
+    # one delta base through Trade and BookUpdate entries, restarted per datagram
+    cases["trade_delta_base"] = [
+        update(price=1000, iseq=1),
+        trade(price=1010, iseq=2),
+        update(price=990, iseq=3, side=1),
+        status(code=1, reason=5, iseq=4),
+        trade(price=995, iseq=5, side=1),
+        trade(price=995, iseq=6, side=1),
+        update(price=900, iseq=7, eom=1),
+        trade(price=995, iseq=8),
+        update(price=1000, iseq=9),
+        close(),
+        status(code=2, reason=0, iseq=10),
+        trade(price=1000, iseq=11, eom=1),
+        trade(price=1000, iseq=12),
+        trade(price=1064, iseq=13),
+        update(price=1000, iseq=14),
+        trade(price=935, iseq=15, eom=1),
+    ]
+
+    # levels 1 and 16, both sides, sizes and sequences at the stop-bit boundaries
+    boundaries = [1, 127, 128, (1 << 14) - 1, 1 << 14, (1 << 21) - 1, 1 << 21,
+                  (1 << 28) - 1, 1 << 28, U32]
+    events = []
+    for index, value in enumerate(boundaries):
+        events.append(trade(price=5000, size=value, iseq=boundaries[-1 - index],
+                            instrument=[0, 127, 128, 255][index % 4],
+                            level=[0, 15][index % 2], side=(index // 2) % 2))
+    events.append(trade(price=5000, size=1, iseq=0, level=15, side=1, eom=1))
+    cases["trade_unsigned_boundaries"] = events
+
+    # signed deltas at every byte boundary, between Trade and BookUpdate entries
+    deltas = [0, 63, -64, 64, -65, 8191, -8192, 8192, -8193,
+              (1 << 20) - 1, -(1 << 20), 1 << 20, -(1 << 20) - 1,
+              (1 << 27) - 1, -(1 << 27), 1 << 27, -(1 << 27) - 1]
+    start = 1 << 31
+    events = [trade(price=start, iseq=1)]
+    for number, price in enumerate(prices_for(deltas, start)):
+        maker = trade if number % 3 != 1 else update
+        events.append(maker(price=price, iseq=number + 2, side=number % 2))
+    events[-1].eom = 1
+    events.append(trade(price=U32, iseq=100))
+    events.append(update(price=0, iseq=101))
+    events.append(trade(price=U32, iseq=102))
+    events.append(trade(price=0, iseq=103, eom=1))
+    cases["trade_signed_boundaries"] = events
+
+    # largest datagram: 64 alternating entries with every field at its longest
+    events = largest(0, 66)
+    events[-1].eom = 1
+    lengths = payload_lengths(model.encode_events(events))
+    assert lengths[0] == 20 + 32 * 22 + 31 * 21 == 1375, lengths
+    cases["trade_close_64"] = events
+
+    # worst eight-entry messages, for the slot check
+    events = []
+    for message in range(16):
+        burst = largest(message * 8, 8)
+        burst[-1].eom = 1
+        events += burst
+    lengths = payload_lengths(model.encode_events(events))
+    assert lengths == [20 + 22 + 21 + 22 + 21 + 22 + 21 + 22] * 16 == [171] * 16, lengths
+    cases["trade_slot"] = events
+
+    # reset with a Trade open, then a Trade in the first cycle after reset
+    cases["trade_reset_mid"] = [
+        update(price=2000, iseq=1),
+        trade(price=2001, iseq=2),
+        Event(model.RESET),
+        trade(price=2002, iseq=3),
+        update(price=2003, iseq=4, eom=1),
+        trade(price=2004, iseq=5),
+        Event(model.RESET),
+        trade(price=2005, iseq=6, eom=1),
+    ]
+
+    # random mix of trades, book updates, statuses and closes
+    events = []
+    for _ in range(3000):
+        roll = rng.random()
+        if roll < 0.05:
+            events.append(close(eom=rng.randrange(2)))
+        elif roll < 0.15:
+            events.append(status(instrument=rng.randrange(256), code=rng.randrange(1, 5),
+                                 reason=rng.randrange(10), iseq=rng.randrange(1 << 32),
+                                 eom=int(rng.random() < 0.1)))
+        else:
+            price = rng.choice([rng.randrange(1 << 32), rng.randrange(1 << 16),
+                                rng.randrange(100, 200)])
+            events.append(update(price=price, size=rng.choice([rng.randrange(1, 1 << 32),
+                                                               rng.randrange(1, 300)]),
+                                 iseq=rng.randrange(1 << 32), instrument=rng.randrange(256),
+                                 level=rng.randrange(16), side=rng.randrange(2),
+                                 action=rng.choice([0, 1, 2, 3, 3, 3]),
+                                 eom=int(rng.random() < 0.1)))
+    events.append(close())
+    cases["trade_random"] = events
+    return cases
+
+
+# ============================================================================
+# Hand-coded Trade entries
+# ============================================================================
+# Coded by hand from the stop-bit rules, not by the model, which must agree.
+# Each line is template ID, close flag, length and the bytes.
+HAND_EVENTS = [
+    trade(price=0x8000_0000, size=U32, iseq=1 << 28, instrument=255, level=15, side=1),
+    update(price=0, size=1 << 28, iseq=U32, instrument=128, level=15, side=1, action=2, eom=1),
+    update(price=1000, size=10, iseq=1, instrument=5, level=0, side=0, action=1),
+    trade(price=935, size=128, iseq=2, instrument=5, level=0, side=0, eom=1),
+    status(instrument=5, code=1, reason=8, iseq=3),
+    trade(price=63, size=(1 << 14) - 1, iseq=1 << 21, instrument=0, level=0, side=1),
+    close(),
+]
+
+HAND_ENTRIES = [
+    "4 0 14 80 01 ff 81 90 08 00 00 00 80 0f 7f 7f 7f ff 01 00 00 00 80",
+    "1 1 16 c0 81 82 81 01 80 90 78 00 00 00 80 01 00 00 00 80 0f 7f 7f 7f ff",
+    "1 0 9 80 81 80 85 81 07 e8 8a 81",
+    "4 1 a c0 84 85 80 81 7f bf 01 80 82",
+    "2 0 5 80 85 81 88 83",
+    "4 1 c c0 84 80 81 81 bf 7f ff 01 00 00 80",
+]
+
+
+def hand_entries():
+    """The hand-coded lines, after checking the model against them."""
+    coded = [entry.line() for entry in model.encode_events(HAND_EVENTS)]
+    typed = [" ".join(line.split()) for line in HAND_ENTRIES]
+    for number, (got, want) in enumerate(zip(coded, typed)):
+        if got != want:
+            raise ValueError("model differs from hand-coded entry %d:\n  model %s\n  hand  %s"
+                             % (number, got, want))
+    if len(coded) != len(typed):
+        raise ValueError("model gives %d entries, %d hand-coded" % (len(coded), len(typed)))
+    return typed
+
+
+# ============================================================================
 # Pass-through cases
 # ============================================================================
 def pass_cases(rng):
@@ -266,6 +475,18 @@ def generate(directory):
         write_case(directory, name, ".events", [e.line() for e in events],
                    model.encode_events(events))
         names.append(("encoder", name))
+
+    # Trade cases draw from their own generator, so the older cases keep their bytes.
+    for name, events in trade_cases(random.Random(4)).items():
+        write_case(directory, name, ".events", [e.line() for e in events],
+                   model.encode_events(events))
+        names.append(("encoder", name))
+    (directory / "trade_by_hand.events").write_text(
+        HEADER + "\n" + "\n".join(e.line() for e in HAND_EVENTS) + "\n")
+    (directory / "trade_by_hand.expect").write_text(
+        HEADER + " from entries coded by hand\n" + "\n".join(hand_entries()) + "\n")
+    names.append(("encoder", "trade_by_hand"))
+
     for name, records in pass_cases(rng).items():
         write_case(directory, name, ".records", [r.line() for r in records],
                    model.pass_records(records))
@@ -292,7 +513,11 @@ def main():
         print("gen_feed_cases: wrote %s" % case_dir)
         return 0
     with tempfile.TemporaryDirectory() as scratch:
-        generate(Path(scratch))
+        try:
+            generate(Path(scratch))
+        except (ValueError, AssertionError) as error:
+            print("gen_feed_cases: %s" % error, file=sys.stderr)
+            return 1
         fresh = sorted(p.name for p in Path(scratch).iterdir())
         committed = sorted(p.name for p in case_dir.iterdir()) if case_dir.is_dir() else []
         stale = [n for n in fresh if n not in committed or

@@ -111,6 +111,27 @@ RTL_PLANTS = [
     ("restart mark sent while disabled", "snapshot enable", "snapshot", "snapshot_walk", [],
      "snapshot_publisher.sv", "        IDLE:\n          if (enable) begin",
      "        IDLE:\n          if (enable || mark_pending) begin"),
+    ("trade sent as BookUpdate", "template id", "encoder", "trade_switch", [],
+     "feed_encoder.sv", "assign is_trade     = ev.kind == EVENT_UPDATE && ev.action == ACT_TRADE;",
+     "assign is_trade     = 1'b0;"),
+    ("trade coded with BookUpdate fields", "entry bytes", "encoder", "trade_alone", [],
+     "feed_encoder.sv", "        job_trade         <= is_trade;",
+     "        job_trade         <= 1'b0;"),
+    ("trade leaves the delta base", "entry bytes", "encoder", "trade_delta_base", [],
+     "feed_encoder.sv", "base              <= ev.kind == EVENT_UPDATE ? ev.price : base_now;",
+     "base              <= ev.kind == EVENT_UPDATE && !is_trade ? ev.price : base_now;"),
+    ("trade side and level swapped", "entry bytes", "encoder", "trade_unsigned_boundaries", [],
+     "fast_templates_pkg.sv",
+     "        // Side\n        chunk = chunk_append(chunk, {32'd0, 1'b1, 7'(source.side)}, 3'd1);\n"
+     "        // Level\n        chunk = chunk_append(chunk, {32'd0, 1'b1, 7'(source.level)}, 3'd1);",
+     "        // Level\n        chunk = chunk_append(chunk, {32'd0, 1'b1, 7'(source.level)}, 3'd1);\n"
+     "        // Side\n        chunk = chunk_append(chunk, {32'd0, 1'b1, 7'(source.side)}, 3'd1);"),
+    ("trade takes five idle steps", "slot", "encoder", "trade_slot", ["+slot=8"],
+     "feed_encoder.sv", "assign last_step  = job_status ?",
+     "assign last_step  = job_trade ? 4'(BOOK_UPDATE_HEAD_CHUNKS + 4) : job_status ?"),
+    ("trade takes five idle steps, output", "slot output", "encoder", "trade_slot", ["+slot=8"],
+     "feed_encoder.sv", "assign last_step  = job_status ?",
+     "assign last_step  = job_trade ? 4'(BOOK_UPDATE_HEAD_CHUNKS + 4) : job_status ?"),
 ]
 
 
@@ -177,6 +198,26 @@ def case_file_plant():
     return result.returncode == 1 and "stale" in output, output
 
 
+def model_plant():
+    """Trade Side and Level swapped in a copy of the model, which the
+    hand-coded entries must catch."""
+    old = "uint(event.instrument) + uint(event.side) + uint(event.level + 1)"
+    new = "uint(event.instrument) + uint(event.level + 1) + uint(event.side)"
+    with tempfile.TemporaryDirectory() as scratch:
+        for name in ("feed_model.py", "gen_feed_cases.py"):
+            shutil.copy(ROOT / "tb" / "feed" / name, Path(scratch) / name)
+        path = Path(scratch) / "feed_model.py"
+        text = path.read_text()
+        if text.count(old) != 1:
+            return False, "plant site not found in feed_model.py"
+        path.write_text(text.replace(old, new))
+        result = subprocess.run([sys.executable, str(Path(scratch) / "gen_feed_cases.py"),
+                                 "--check", "--case-dir", str(CASE_DIR)],
+                                capture_output=True, text=True)
+    output = result.stdout + result.stderr
+    return result.returncode == 1 and "hand-coded" in output, output
+
+
 def main():
     binary_dir = run_tests.BUILD_DIR / "sim"
     ok, output = run_tests.build(binary_dir)
@@ -193,6 +234,7 @@ def main():
         results.append((plant[0], plant[1]) + rtl_plant(*plant))
     results.append(("template fields swapped", "generated package") + template_plant())
     results.append(("committed case file edited", "case files") + case_file_plant())
+    results.append(("model trade fields swapped", "hand-coded entries") + model_plant())
 
     caught = 0
     for name, check, ok, output in results:

@@ -15,6 +15,7 @@ module tb_feed;
   int    stall_percent;
   int    gap_percent;
   int    rate_limit;
+  int    slot_cycles;
   int    timeout_cycles;
   int    reset_channel;
 
@@ -25,6 +26,7 @@ module tb_feed;
     if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 0;
     if (!$value$plusargs("gap=%d", gap_percent)) gap_percent = 0;
     if (!$value$plusargs("rate=%d", rate_limit)) rate_limit = 0;
+    if (!$value$plusargs("slot=%d", slot_cycles)) slot_cycles = 0;
     if (!$value$plusargs("chan_reset=%d", reset_channel)) reset_channel = -1;
     timeout_cycles = 4000;
   end
@@ -50,13 +52,18 @@ module tb_feed;
   // ==========================================================================
   int passed = 0;
   int failed = 0;
+  int failed_by_check [string];
 
+  // Print the first 20 failures of every check, so a flood of one check
+  // cannot hide another.
   function automatic void check(input bit ok, input string name, input string detail);
     if (ok)
       passed++;
     else begin
       failed++;
-      if (failed <= 20)
+      if (!failed_by_check.exists(name)) failed_by_check[name] = 0;
+      failed_by_check[name]++;
+      if (failed_by_check[name] <= 20)
         $display("FAIL %s: %s", name, detail);
     end
   endfunction
@@ -229,6 +236,8 @@ module tb_feed;
   int expected_index = 0;
   int match_index;
   int skipped = 0;
+  int first_entry_end = -1;
+  int last_entry_end = -1;
 
   // Snapshot entries are found by channel and instrument, because a channel
   // reset may skip instruments of the reset channel and of no other. The
@@ -285,6 +294,8 @@ module tb_feed;
         for (int i = 0; i < int'(ent_bytes) && i < 8; i++)
           received.data.push_back(byte'(ent_data[63 - 8*i -: 8]));
         if (ent_last) begin
+          if (first_entry_end < 0) first_entry_end = cycle;
+          last_entry_end = cycle;
           received.close = ent_close;
           match_index = next_match(received);
           if (match_index < expected.size()) begin
@@ -446,15 +457,31 @@ module tb_feed;
     rst = 1'b0;
   endtask
 
+  // With +slot=N the event of slot k is offered at the start of the slot and
+  // must be taken before the next one begins, as the validator issues.
+  int slot_first = -1;
+  int slot_index = 0;
+
   task automatic send_events(input field_list_t rows [$]);
     bit ready_now;
+    int slot_end;
+    int taken_cycle;
     foreach (rows[n]) begin
       if (rows[n][0] == RESET_ROW) begin
         mid_reset();
+        slot_first = -1;
         continue;
       end
       @(negedge clk);
       while ($urandom_range(99) < gap_percent) @(negedge clk);
+      if (slot_cycles > 0) begin
+        if (slot_first < 0) begin
+          slot_first = cycle;
+          slot_index = 0;
+        end
+        while (cycle < slot_first + slot_cycles * slot_index) @(negedge clk);
+        slot_end = slot_first + slot_cycles * (slot_index + 1);
+      end
       ev_valid = 1'b1;
       ev = '{kind: 2'(rows[n][0]), eom: 1'(rows[n][1]), action: 2'(rows[n][2]),
              side: 1'(rows[n][3]), level: 4'(rows[n][4]), instrument: 8'(rows[n][5]),
@@ -462,9 +489,16 @@ module tb_feed;
              status: 4'(rows[n][9]), reason: 4'(rows[n][10])};
       do begin
         #1 ready_now = ev_ready;
+        taken_cycle = cycle;
         @(posedge clk);
         if (!ready_now) @(negedge clk);
       end while (!ready_now);
+      if (slot_cycles > 0) begin
+        check(taken_cycle < slot_end, "slot",
+              $sformatf("event %0d taken %0d cycles into its slot of %0d", n,
+                        taken_cycle - slot_end + slot_cycles, slot_cycles));
+        slot_index++;
+      end
       if (first_accept < 0) first_accept = cycle;
       last_accept = cycle;
       accepted++;
@@ -559,6 +593,14 @@ module tb_feed;
             $sformatf("%0.2f cycles per input, limit %0d", per_input, rate_limit));
       $display("rate: %0d inputs in %0d cycles, %0.2f cycles each", accepted,
                last_accept - first_accept, per_input);
+    end
+
+    if (slot_cycles > 0) begin
+      per_input = real'(last_entry_end - first_entry_end) / real'(entries_seen - 1);
+      check(entries_seen > 1 && per_input <= real'(slot_cycles), "slot output",
+            $sformatf("%0.2f cycles per entry out, slot %0d", per_input, slot_cycles));
+      $display("slot: %0d events, one per %0d cycles, %0d entries out in %0d cycles",
+               accepted, slot_cycles, entries_seen, last_entry_end - first_entry_end);
     end
 
     $display("%s: %0d entries, %0d passed, %0d failed", case_path, entries_seen, passed, failed);
