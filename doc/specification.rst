@@ -966,8 +966,10 @@ Port                                    Ready again
 encoder event input, pass-through       in the second cycle after the channel
 record input                            reset ends
 validator record, host-write and        after the reset sweep of 256 core cycles
-snapshot inputs                         and the all-quarantined event
-packer entry input                      after the flush handshake, 6 to 8 core
+snapshot inputs, and the record stage   and the all-quarantined event, the
+before the validator                     record stage one cycle after the
+                                        validator
+packer entry input                      after the flush handshake, about 9 core
                                         cycles on an idle pair with no queued
                                         descriptor, 2 tx_clk cycles more for
                                         each queued descriptor, up to about

@@ -147,6 +147,7 @@ module mdp_top #(
   logic [31:0] cnt_accepted [3];
   logic [31:0] cnt_rejected [3];
   logic [31:0] cnt_dropped  [3];
+  logic [31:0] cnt_trades   [3];
 
   logic        hw_stage_we [3];
   logic [4:0]  hw_stage_index;
@@ -179,6 +180,7 @@ module mdp_top #(
       assign cnt_accepted[n]       = '0;
       assign cnt_rejected[n]       = '0;
       assign cnt_dropped[n]        = '0;
+      assign cnt_trades[n]         = '0;
       assign hw_req_ready[n]       = 1'b0;
       assign hw_done[n]            = 1'b0;
       assign hw_accepted[n]        = 1'b0;
@@ -274,7 +276,7 @@ module mdp_top #(
         .hw_highest_dropped(hw_highest_dropped[n]), .hw_dropped_valid(hw_dropped_valid[n]),
         .sod_req(sod_req[n]), .sod_busy(sod_busy[n]),
         .cnt_accepted(cnt_accepted[n]), .cnt_rejected(cnt_rejected[n]),
-        .cnt_dropped(cnt_dropped[n]));
+        .cnt_dropped(cnt_dropped[n]), .cnt_trades(cnt_trades[n]));
 
       feed_encoder encoder (
         .clk(core_clk), .rst(chan_rst[n]),
@@ -354,6 +356,7 @@ module mdp_top #(
     .link_status(link_status), .link_clock_ok(link_clock_ok),
     .mgmt_clock_ok(mgmt_clock_ok), .pll_locked(pll_locked),
     .cnt_accepted(cnt_accepted), .cnt_rejected(cnt_rejected), .cnt_dropped(cnt_dropped),
+    .cnt_trades(cnt_trades),
     .cnt_datagrams(cnt_datagrams), .cnt_frames_a(cnt_frames_a), .cnt_frames_b(cnt_frames_b),
     .rej_valid(rej_valid), .rej(rej),
     .hw_stage_we(hw_stage_we), .hw_stage_index(hw_stage_index), .hw_stage_level(hw_stage_level),

@@ -44,6 +44,7 @@ module mgmt_regs (
   input  logic [31:0] cnt_accepted [3],
   input  logic [31:0] cnt_rejected [3],
   input  logic [31:0] cnt_dropped [3],
+  input  logic [31:0] cnt_trades [3],
   input  logic [31:0] cnt_datagrams [4],
   input  logic [31:0] cnt_frames_a [4],
   input  logic [31:0] cnt_frames_b [4],
@@ -82,7 +83,7 @@ module mgmt_regs (
   // Address map
   // ==========================================================================
   localparam logic [31:0] DEVICE_ID = 32'h4D44_5031;
-  localparam logic [31:0] VERSION   = 32'h0001_0000;
+  localparam logic [31:0] VERSION   = 32'h0001_0100;
 
   localparam logic [15:0] REG_ID            = 16'h0000;
   localparam logic [15:0] REG_VERSION       = 16'h0001;
@@ -112,7 +113,7 @@ module mgmt_regs (
           case (word[11:8])
             4'h0: probe_mapped <= word[7:0] <= 8'h0A || (word[7:0] >= 8'h10 && word[7:0] <= 8'h12);
             4'h1: probe_mapped <= word[7:6] != 2'd3 &&
-                                  (word[5:0] <= 6'h0D || (word[5:0] >= 6'h10 && word[5:0] <= 6'h13));
+                                  (word[5:0] <= 6'h0E || (word[5:0] >= 6'h10 && word[5:0] <= 6'h13));
             4'h2: probe_mapped <= !word[7] && word[3:0] <= 4'hA;
             4'h8: probe_mapped <= word[7:6] != 2'd3;
             default: probe_mapped <= 1'b0;
@@ -502,6 +503,7 @@ module mgmt_regs (
       channel_source[n][5'h0B] = cnt_accepted[n];
       channel_source[n][5'h0C] = cnt_rejected[n];
       channel_source[n][5'h0D] = cnt_dropped[n];
+      channel_source[n][5'h0E] = cnt_trades[n];
       channel_source[n][5'h10] = resync_instrument[n];
       channel_source[n][5'h11] = resync_sequence[n];
       channel_source[n][5'h12] = {28'd0, resync_dropped_valid[n], resync_accepted[n],

@@ -49,7 +49,8 @@ module validator
 
   output logic [31:0] cnt_accepted,
   output logic [31:0] cnt_rejected,
-  output logic [31:0] cnt_dropped
+  output logic [31:0] cnt_dropped,
+  output logic [31:0] cnt_trades
 );
 
   // ==========================================================================
@@ -62,9 +63,9 @@ module validator
 
   // A reason of zero marks a good instrument. The flag then means resynced
   // and not yet updated, and on a quarantined instrument it means that the
-  // dropped sequence is valid, so state and dropped sequence fit 36 bits.
+  // dropped sequence is valid.
   typedef struct packed {
-    logic [2:0] reason;
+    logic [3:0] reason;
     logic       flag;
   } state_t;
 
@@ -95,8 +96,8 @@ module validator
   localparam int ROW_ADDR   = 9;
   localparam int QUEUE_SIZE = 16;
 
-  localparam state_t STATE_RESET    = '{REASON_CHANNEL[2:0], 1'b0};
-  localparam state_t STATE_RESYNCED = '{3'd0, 1'b1};
+  localparam state_t STATE_RESET    = '{REASON_CHANNEL, 1'b0};
+  localparam state_t STATE_RESYNCED = '{4'd0, 1'b1};
 
   logic rst;
   assign rst = core_rst | chan_rst;
@@ -137,6 +138,7 @@ module validator
   logic        check_side;
   logic [1:0]  check_action;
   logic [3:0]  check_level;
+  logic [31:0] check_size;
 
   // row and summary memories
   (* no_rw_check *) summary_t summary_mem [2**ROW_ADDR];
@@ -148,8 +150,10 @@ module validator
   summary_t            summary_read;
 
   // instrument tables
-  logic [31:0] seq_mem    [INSTRUMENTS];
+  logic [32:0] seq_mem    [INSTRUMENTS];
   logic [35:0] status_mem [INSTRUMENTS];
+  logic [32:0] seq_word;
+  logic [35:0] status_word;
   logic [7:0]  table_write_addr;
   logic        seq_write, status_write;
   table_t      table_write_data;
@@ -159,7 +163,7 @@ module validator
   summary_t    summary_c3, summary_c4;
   table_t      table_c3, table_c4;
   logic        hit_row_c2, hit_summary_c4, hit_table_c4;
-  logic [LEVELS-1:0] above_select_c4, below_select_c4, at_select_c4;
+  logic [LEVELS-1:0] above_select_c4, below_select_c4, at_select_c4, trade_at_c4;
   logic [LEVELS-1:0] above_bid_c4, above_ask_c4, below_bid_c4, below_ask_c4;
   logic        cross_row0_use_c4, cross_row1_use_c4, cross_price_use_c4;
   shape_t [LEVELS-1:0] shape_c4;
@@ -182,7 +186,9 @@ module validator
   table_t      table_c5;
   logic        above_occupied_c5, below_occupied_c5;
   logic        bad_above_c5, bad_below_c5;
-  logic        bad_action_c5, absent_c5, new_gap_c5;
+  logic        absent_c5, new_gap_c5, bad_price_c5;
+  logic [LEVELS-1:0] at_select_c5;
+  logic [31:0] hit_size_c5;
   shape_t [LEVELS-1:0] shape_c5;
   logic        zero_size_c5;
   logic        gap_c5, quarantined_c5, resync_drop_c5, raise_dropped_c5;
@@ -202,6 +208,7 @@ module validator
 
   // shift, cycle 7
   table_t      table_c7;
+  logic [31:0] insert_size;
 
   // write, cycle 8, held as the forwarding source
   logic        write_now;
@@ -254,6 +261,7 @@ module validator
   logic        queue_push;
   event_t      queue_data;
   logic        queue_almost_full;
+  logic        queue_full;
 
   // ==========================================================================
   // Slot counter and mode
@@ -388,6 +396,7 @@ module validator
     check_side   <= op.side;
     check_action <= op.action;
     check_level  <= op.level;
+    check_size   <= op.size;
 
     if (host_go)
       host_seq <= hw_seq;
@@ -456,18 +465,30 @@ module validator
 
   initial
     for (int i = 0; i < INSTRUMENTS; i++)
-      seq_mem[i] = 32'd0;
+      seq_mem[i] = 33'd0;
 
+  // The status block RAM is full with three reason bits, the flag and the
+  // dropped sequence, so the top reason bit goes into a spare bit of the
+  // sequence block RAM. The reset sweep writes the status alone, so low
+  // bits of 7 are read as reason 7 whatever top bit is left from before.
   always_ff @(posedge clk) begin
     if (seq_write)
-      seq_mem[table_write_addr] <= table_write_data.seq;
-    table_read.seq <= seq_mem[instrument_q[1]];
+      seq_mem[table_write_addr] <= {table_write_data.state.reason[3], table_write_data.seq};
+    seq_word <= seq_mem[instrument_q[1]];
   end
 
   always_ff @(posedge clk) begin
     if (status_write)
-      status_mem[table_write_addr] <= {table_write_data.state, table_write_data.dropped};
-    {table_read.state, table_read.dropped} <= status_mem[instrument_q[1]];
+      status_mem[table_write_addr] <= {table_write_data.state.reason[2:0], table_write_data.state.flag,
+                                       table_write_data.dropped};
+    status_word <= status_mem[instrument_q[1]];
+  end
+
+  always_comb begin
+    table_read.seq          = seq_word[31:0];
+    table_read.state.reason = status_word[35:33] == 3'd7 ? 4'd7 : {seq_word[32], status_word[35:33]};
+    table_read.state.flag   = status_word[32];
+    table_read.dropped      = status_word[31:0];
   end
 
   // ==========================================================================
@@ -475,13 +496,13 @@ module validator
   // ==========================================================================
   logic [LEVELS-1:0] above_select, below_select, at_select;
 
-  // Levels are decoded in cycle 2, so cycle 4 holds only the pick. A
-  // delete has no price, so it selects no neighbour.
+  // Levels are decoded in cycle 2, so cycle 4 holds only the pick. Only a
+  // new or a change is checked against its neighbours.
   always_ff @(posedge clk)
     for (int j = 0; j < LEVELS; j++) begin
-      above_select[j] <= op.action != ACT_DELETE && 5'(j) + 5'd1 == {1'b0, op.level};
+      above_select[j] <= !op.action[1] && 5'(j) + 5'd1 == {1'b0, op.level};
       at_select[j]    <= 4'(j) == op.level;
-      below_select[j] <= op.action != ACT_DELETE &&
+      below_select[j] <= !op.action[1] &&
                          (op.action == ACT_NEW ? 4'(j) == op.level
                                                : 5'(j) == {1'b0, op.level} + 5'd1);
     end
@@ -502,15 +523,16 @@ module validator
     above_select_c4 <= above_select;
     below_select_c4 <= below_select;
     at_select_c4    <= at_select;
+    trade_at_c4     <= op.action == ACT_TRADE ? at_select : '0;
     above_bid_c4    <= op.side == SIDE_BID ? above_select : '0;
     above_ask_c4    <= op.side == SIDE_BID ? '0 : above_select;
     below_bid_c4    <= op.side == SIDE_BID ? below_select : '0;
     below_ask_c4    <= op.side == SIDE_BID ? '0 : below_select;
 
-    // candidate for the side's new best price
-    cross_row0_use_c4  <= op.level != 4'd0;
+    // candidate for the side's new best price, none for a trade
+    cross_row0_use_c4  <= op.level != 4'd0 && op.action != ACT_TRADE;
     cross_row1_use_c4  <= op.level == 4'd0 && op.action == ACT_DELETE;
-    cross_price_use_c4 <= op.level == 4'd0 && op.action != ACT_DELETE;
+    cross_price_use_c4 <= op.level == 4'd0 && !op.action[1];
 
     // shift shape
     for (int j = 0; j < LEVELS; j++) begin
@@ -524,7 +546,7 @@ module validator
         ACT_CHANGE:
           if (4'(j) == op.level)
             shape_c4[j] <= SHAPE_INSERT;
-        ACT_DELETE:
+        ACT_DELETE, ACT_TRADE:
           if (4'(j) >= op.level)
             shape_c4[j] <= SHAPE_NEXT;
         default: ;
@@ -612,7 +634,7 @@ module validator
           shift_occupied[j] = j == 0 ? 1'b0 : work_occupied[j-1];
         end
         default: begin
-          shift_level[j]    = {op.price, op.size};
+          shift_level[j]    = {op.price, insert_size};
           shift_occupied[j] = 1'b1;
         end
       endcase
@@ -635,7 +657,8 @@ module validator
   logic        bid_c4;
   logic [31:0] seq_ahead, dropped_ahead;
   logic [LEVELS-1:0] price_lower, price_not_higher;
-  (* keep *) logic [LEVELS-1:0] above_fault, below_fault;
+  logic [31:0] hit_size;
+  (* keep *) logic [LEVELS-1:0] above_fault, below_fault, trade_fault;
 
   always_comb begin
     opposite_checked = hit_summary_c4 ? write_summary : summary_c4;
@@ -661,7 +684,15 @@ module validator
       price_not_higher[j] = {level_price[j/4], 1'b0} < {work_level[j].price, 1'b1};
       above_fault[j]      = above_bid_c4[j] & ~price_lower[j] | above_ask_c4[j] & price_not_higher[j];
       below_fault[j]      = below_bid_c4[j] & price_not_higher[j] | below_ask_c4[j] & ~price_lower[j];
+      trade_fault[j]      = trade_at_c4[j] & (price_lower[j] | ~price_not_higher[j]);
     end
+
+  // size of the hit level
+  always_comb begin
+    hit_size = 32'd0;
+    for (int j = 0; j < LEVELS; j++)
+      hit_size = hit_size | ({32{at_select_c4[j]}} & work_level[j].size);
+  end
 
   always_ff @(posedge clk) begin
     opposite_occupied_c5 <= opposite_checked.occupied;
@@ -669,8 +700,8 @@ module validator
 
     // rules that need no neighbour level
     gap_c5           <= table_checked.seq != iseq_prev_c4;
-    quarantined_c5   <= table_checked.state.reason != 3'd0;
-    resync_drop_c5   <= table_checked.state.reason == 3'd0 && table_checked.state.flag &&
+    quarantined_c5   <= table_checked.state.reason != 4'd0;
+    resync_drop_c5   <= table_checked.state.reason == 4'd0 && table_checked.state.flag &&
                         $signed(seq_ahead) <= 0;
     raise_dropped_c5 <= !table_checked.state.flag || $signed(dropped_ahead) > 0;
 
@@ -695,15 +726,17 @@ module validator
     new_gap_c5        <= check_action == ACT_NEW && check_level != 4'd0 &&
                          !(|(work_occupied & above_select_c4));
 
-    // rules on the action and the level itself
-    bad_action_c5     <= check_action == ACT_TRADE;
+    // rules on the level itself
     absent_c5         <= check_action != ACT_NEW && !(|(work_occupied & at_select_c4));
+    bad_price_c5      <= |trade_fault;
+    at_select_c5      <= at_select_c4;
+    hit_size_c5       <= hit_size;
 
     shape_c5     <= shape_c4;
     zero_size_c5 <= zero_size_c4;
 
     // host write refusal: a dropped sequence above S
-    host_refuse_c5 <= table_c4.state.reason != 3'd0 && table_c4.state.flag &&
+    host_refuse_c5 <= table_c4.state.reason != 4'd0 && table_c4.state.flag &&
                       $signed(table_c4.dropped - host_seq) > 0;
   end
 
@@ -711,6 +744,8 @@ module validator
   // Check, cycle 5: rules and decision
   // ==========================================================================
   (* keep *) logic simple_fault, neighbour_fault, crossed, fault, dropped;
+  (* keep *) logic size_above;
+  logic        trade_c5, bad_size, partial_fill;
   logic        order;
   logic [3:0]  reason;
   logic        accept, reject, drop;
@@ -718,20 +753,26 @@ module validator
   // Every input here is a register of cycle 4. The outcome is taken from
   // the fault flags rather than from the reason code, and the kept nets
   // hold synthesis to two LUTs before the outcome, not a deeper shared cone.
+  // The trade size compare is the one carry chain in front of them.
   always_comb begin
-    simple_fault    = gap_c5 || bad_action_c5 || zero_size_c5 || absent_c5;
+    trade_c5        = check_action == ACT_TRADE;
+    size_above      = check_size > hit_size_c5;
+    bad_size        = trade_c5 && size_above;
+    partial_fill    = trade_c5 && check_size != hit_size_c5;
+    simple_fault    = gap_c5 || zero_size_c5 || absent_c5;
     neighbour_fault = (above_occupied_c5 && bad_above_c5) || (below_occupied_c5 && bad_below_c5);
     order           = new_gap_c5 || neighbour_fault;
     crossed         = opposite_occupied_c5 && (cross_row0_c5 || cross_row1_c5 || cross_price_c5);
-    fault           = simple_fault || neighbour_fault || new_gap_c5 || crossed;
+    fault           = simple_fault || neighbour_fault || new_gap_c5 || crossed || bad_price_c5 || bad_size;
     dropped         = quarantined_c5 || resync_drop_c5;
 
-    reason = gap_c5        ? REASON_SEQ_GAP :
-             bad_action_c5 ? REASON_ACTION :
-             zero_size_c5  ? REASON_ZERO_SIZE :
-             absent_c5     ? REASON_ABSENT :
-             order         ? REASON_ORDER :
-             crossed       ? REASON_CROSSED : REASON_NONE;
+    reason = gap_c5       ? REASON_SEQ_GAP :
+             zero_size_c5 ? REASON_ZERO_SIZE :
+             absent_c5    ? REASON_ABSENT :
+             order        ? REASON_ORDER :
+             crossed      ? REASON_CROSSED :
+             bad_price_c5 ? REASON_TRADE_PRICE :
+             bad_size     ? REASON_TRADE_SIZE : REASON_NONE;
 
     drop   = kind_q[5] == OP_RECORD && dropped;
     reject = kind_q[5] == OP_RECORD && !dropped && fault;
@@ -740,8 +781,18 @@ module validator
 
   // Only the outcome is decided in cycle 5. The event, the table update, the
   // reject entry and the shift selects are formed from it in cycle 6.
+  // A trade is shaped as a delete. When its level keeps some size it
+  // becomes a change of that level instead, with the reduced size.
   always_ff @(posedge clk) begin
-    shape_c6         <= shape_c5;
+    for (int j = 0; j < LEVELS; j++)
+      if (!partial_fill)
+        shape_c6[j] <= shape_c5[j];
+      else if (at_select_c5[j])
+        shape_c6[j] <= SHAPE_INSERT;
+      else
+        shape_c6[j] <= SHAPE_KEEP;
+    if (kind_q[5] == OP_RECORD)
+      insert_size <= trade_c5 ? hit_size_c5 - check_size : check_size;
     table_c6         <= table_c5;
     accept_c6        <= accept;
     reject_c6        <= reject;
@@ -783,7 +834,7 @@ module validator
       table_next.seq            = op.iseq;
       table_next.state.flag = 1'b0;
     end else if (reject_c6) begin
-      table_next.state   = '{reason_c6[2:0], 1'b0};
+      table_next.state   = '{reason_c6, 1'b0};
       table_next.dropped = '0;
     end else if (drop_c6 && quarantined_c6) begin
       table_next.state.flag = 1'b1;
@@ -980,7 +1031,7 @@ module validator
       if (kind_q[5] == OP_HOST) begin
         hw_accepted        <= !host_refuse_c5;
         hw_highest_dropped <= table_c5.dropped;
-        hw_dropped_valid   <= table_c5.state.reason != 3'd0 && table_c5.state.flag;
+        hw_dropped_valid   <= table_c5.state.reason != 4'd0 && table_c5.state.flag;
         pub_instrument     <= instrument_q[5];
         pub_seq            <= host_seq;
         if (host_refuse_c5) begin
@@ -1067,7 +1118,7 @@ module validator
     if (kind_q[5] == OP_SNAPSHOT) begin
       snap_iseq   <= table_c5.seq;
       snap_cseq   <= cseq_c5;
-      snap_status <= table_c5.state.reason != 3'd0 ? STATUS_QUARANTINED : STATUS_GOOD;
+      snap_status <= table_c5.state.reason != 4'd0 ? STATUS_QUARANTINED : STATUS_GOOD;
     end
   end
 
@@ -1100,11 +1151,21 @@ module validator
       queue_data = pub_event;
   end
 
+  // The start-of-day event is pushed without a look at the queue. The
+  // start needs a slot that issue allowed, below the almost-full mark, and
+  // nothing else pushes during the sweep, so the assertion below holds it.
   validator_queue #(.WIDTH($bits(event_t)), .DEPTH(QUEUE_SIZE)) events (
     .clk(clk), .rst(rst),
     .push(queue_push), .push_data(queue_data),
-    .almost_full(queue_almost_full),
+    .almost_full(queue_almost_full), .full(queue_full),
     .out_valid(ev_valid), .out_ready(ev_ready), .out_data(ev));
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk or posedge rst)
+    if (!rst && sod_event)
+      assert (!queue_full)
+        else $error("validator: start-of-day event pushed into a full event queue");
+`endif
 
   always_ff @(posedge clk)
     if (reject_c6)
@@ -1128,9 +1189,12 @@ module validator
       cnt_accepted <= 32'd0;
       cnt_rejected <= 32'd0;
       cnt_dropped  <= 32'd0;
+      cnt_trades   <= 32'd0;
     end else begin
       if (accept_c6)
         cnt_accepted <= cnt_accepted + 32'd1;
+      if (accept_c6 && op.action == ACT_TRADE)
+        cnt_trades <= cnt_trades + 32'd1;
       if (reject_c6)
         cnt_rejected <= cnt_rejected + 32'd1;
       if (drop_c6)

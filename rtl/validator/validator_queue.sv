@@ -12,6 +12,7 @@ module validator_queue #(
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   output logic             almost_full,
+  output logic             full,
 
   output logic             out_valid,
   input  logic             out_ready,
@@ -39,6 +40,7 @@ module validator_queue #(
   // ==========================================================================
   assign load       = count != '0 && (!out_valid || out_ready);
   assign count_next = count + (AW+1)'(push) - (AW+1)'(load);
+  assign full       = count == (AW+1)'(DEPTH) && !load;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -64,5 +66,12 @@ module validator_queue #(
   always_ff @(posedge clk)
     if (load)
       out_data <= store[read_ptr];
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk or posedge rst)
+    if (!rst)
+      assert (!(push && full))
+        else $error("validator_queue: push into a full queue");
+`endif
 
 endmodule

@@ -63,7 +63,7 @@ module tb_mgmt;
     .host_link_reset(host_link_reset), .host_tx_reset(host_tx_reset),
     .sod_req(sod_req), .sod_busy(sod_busy), .snapshot_enable(snapshot_enable),
     .link_status(link_status), .link_clock_ok(3'b111), .mgmt_clock_ok(1'b1), .pll_locked(2'b11),
-    .cnt_accepted(zero3), .cnt_rejected(zero3), .cnt_dropped(zero3),
+    .cnt_accepted(zero3), .cnt_rejected(zero3), .cnt_dropped(zero3), .cnt_trades(zero3),
     .cnt_datagrams(zero4), .cnt_frames_a(zero4), .cnt_frames_b(zero4),
     .rej_valid(rej_valid), .rej(rej),
     .hw_stage_we(hw_stage_we), .hw_stage_index(hw_stage_index), .hw_stage_level(hw_stage_level),

@@ -340,10 +340,17 @@ def build_wrapper(names, driven, pass_through, plant_net=None):
     derived = False
     for link in range(LINKS):
         core = "link%d.core." % link
-        if probes.need(core + "rec_valid", 1) and probes.need(core + "rec_ready", 1):
-            probes.direct("rec_valid[%d]" % link, core + "rec_valid", 1)
-            probes.direct("rec_ready[%d]" % link, core + "rec_ready", 1)
-        elif probes.need("link%d.status" % link, 203):
+        # In the full image a one-record stage sits between the link core and
+        # the validator, so the hand-over is the stage's and not the link's.
+        if pass_through:
+            valid, ready, record = core + "rec_valid", core + "rec_ready", core + "rec"
+        else:
+            stage = "core_full.channel[%d]." % link
+            valid, ready, record = stage + "book_valid", stage + "book_ready", stage + "book_rec"
+        if probes.need(valid, 1) and probes.need(ready, 1):
+            probes.direct("rec_valid[%d]" % link, valid, 1)
+            probes.direct("rec_ready[%d]" % link, ready, 1)
+        elif pass_through and probes.need("link%d.status" % link, 203):
             low, width = RECORDS_FIELD
             probes.lines.append("  assign records_now[%d] = %s[%d:%d];"
                                 % (link, reference("link%d.status" % link), low + width - 1, low))
@@ -364,12 +371,13 @@ def build_wrapper(names, driven, pass_through, plant_net=None):
         else:
             probes.tie("rec_valid[%d]" % link, "1'b0", "delivery")
             probes.tie("rec_ready[%d]" % link, "1'b0", "delivery")
-        if not probes.direct("rec[%d]" % link, core + "rec", 176):
-            probes.fail("rec[%d]" % link, core + "rec")
+        if not probes.direct("rec[%d]" % link, record, 176):
+            probes.fail("rec[%d]" % link, record)
     if any(line.startswith("rec_valid") and "kind_q" in line for line in probes.report):
         out.append("")
         out.append("  // The validator's stage-1 kind is a record in the cycle after rec_go, while")
-        out.append("  // link_core still holds the record it handed over, so rec is read with it.")
+        out.append("  // the record stage still holds the record it handed over, so rec is read")
+        out.append("  // with it.")
         out.append("  // The validator's own reset clears the kind, so a record taken during a")
         out.append("  // channel reset cannot be seen through this probe.")
     out.extend(probes.lines)
