@@ -62,7 +62,7 @@ build:
 CASES     ?= $(ROOT)/tests/cases
 
 test: build
-	$(PYTHON) run_cases.py --build $(BUILD) --set short --cases $(CASES)
+	$(PYTHON) run_cases.py --build $(BUILD) --set short --jobs $(RUN_JOBS) --cases $(CASES)
 
 # The long cases are generated into the build folder at each run and are
 # not committed. The figures are checked again and written out even when a
@@ -70,12 +70,14 @@ test: build
 # read as the result of this run.
 LONG_RECORDS  ?= 20000
 LONG_MESSAGES ?= 2500
+TRADE_SHARE   ?= 0.25
 COVERAGE_MIN  ?= 90
 
 long: build
 	mkdir -p $(BUILD)/cases_long
 	rm -f $(BUILD)/runs/summary.json $(BUILD)/long.rst
-	cd $(ROOT) && $(PYTHON) -m mdp.stimulus --out $(BUILD)/cases_long --long $(LONG_RECORDS) --case random_long
+	cd $(ROOT) && $(PYTHON) -m mdp.stimulus --out $(BUILD)/cases_long --long $(LONG_RECORDS) \
+	  --trade-share $(TRADE_SHARE) --case random_long
 	$(PYTHON) long_cases.py --out $(BUILD)/cases_long --messages $(LONG_MESSAGES)
 	status=0; \
 	$(PYTHON) run_cases.py --build $(BUILD) --set long --jobs $(RUN_JOBS) --cases $(BUILD)/cases_long || status=1; \

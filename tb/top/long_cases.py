@@ -49,6 +49,24 @@ def build_burst(messages, seed):
     return case
 
 
+def build_worst(messages, seed):
+    """Eight-record messages of alternating trades and changes on instruments
+    2^28 ticks apart, with sizes and sequences from 2^28, so that every
+    datagram is the largest eight-entry one. The books and sequences are
+    written by host resyncs before the first record."""
+    case = LongCase("worst_8", "eight-record messages that each give the largest eight-entry"
+                    " datagram, at 4 M updates/s", seed)
+    pools = {channel: [128 + 16 * channel + offset for offset in range(4)]
+             for channel in range(stimulus.CHANNELS)}
+    for channel in range(stimulus.CHANNELS):
+        case.start_of_day(channel)
+        case.prepare_worst(channel, pools[channel])
+    for _ in range(messages):
+        for channel in range(stimulus.CHANNELS):
+            case.worst_message(channel, pools[channel])
+    return case
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog=GENERATOR)
     parser.add_argument("--out", required=True)
@@ -56,7 +74,8 @@ def main(argv=None):
     parser.add_argument("--seed", type=int, default=7)
     arguments = parser.parse_args(argv)
     for case in (build_rate(arguments.messages, arguments.seed),
-                 build_burst(max(1, arguments.messages // 8), arguments.seed + 1)):
+                 build_burst(max(1, arguments.messages // 8), arguments.seed + 1),
+                 build_worst(arguments.messages, arguments.seed + 2)):
         print("%-12s %6d records  %s" % (case.name, sum(len(r) for r in case.records),
                                          case.write(arguments.out)))
     return 0

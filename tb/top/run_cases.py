@@ -41,6 +41,10 @@ GAP_PS = 96_000                     # 12 idle bytes after a frame
 FRAME_PS = 106_667                  # 32-byte frame at 300 MB/s
 BYTE_PS = 8_000                     # one byte at 1 Gb/s
 WIRE_FIXED = 8 + 14 + 20 + 8 + 4 + 12 + 7
+WORST_WIRE = 244                    # eight entries alternating Trade and BookUpdate
+LARGEST_PAYLOAD = 1382              # 64 entries alternating Trade and BookUpdate
+FINAL_SNAPSHOT_PS = 30_000_000      # last delivery to a snapshot frame of the final state
+TRADE = 3
 
 # ============================================================================
 # Register map (interface specification, section 4)
@@ -54,6 +58,7 @@ CHANNEL_STRIDE = 0x40
 CHANNEL_CONTROL = 0x00
 CHANNEL_STATUS = 0x01
 CHANNEL_ACCEPTED = 0x0B
+CHANNEL_TRADES = 0x0E
 RESYNC_INSTRUMENT = 0x10
 RESYNC_COMMAND = 0x12
 STAGE_BASE = 0x0800
@@ -71,7 +76,7 @@ RESYNC_DONE = 0x2
 RESYNC_ACCEPTED = 0x4
 
 DEVICE_ID = 0x4D445031
-MAP_VERSION = 0x00010000
+MAP_VERSION = 0x00010100
 
 HOST_MAC = bytes((0x02, 0x00, 0x00, 0x00, 0x99, 0x01))
 HOST_IP = bytes((10, 0, 3, 100))
@@ -144,6 +149,14 @@ RUNS = [
     Run("random_small", "random_small", "full"),
     Run("mgmt_protocol", "random_small", "full", extra={"mgmt_protocol": True}),
 
+    # full image: trades
+    Run("trade_levels", "trade_levels", "full"),
+    Run("trade_forwarding", "trade_forwarding", "full", extra={"forwarding": True}),
+    Run("trade_rejects", "trade_rejects", "full",
+        extra={"final_snapshots": True, "log_reasons": (1, 4, 5, 8, 9)}),
+    Run("trade_quarantine", "trade_quarantine", "full"),
+    Run("trade_largest", "trade_largest", "full", extra={"largest_payload": (0,)}),
+
     # outside CI: full-length runs
     Run("long_random", "random_long", "full", sets=("long",), timeout_us=400000),
     Run("long_rate", "rate_8", "full", sets=("long",), timeout_us=400000,
@@ -152,6 +165,8 @@ RUNS = [
         extra={"rate": True, "measure_only": True}),
     Run("long_link_burst", "link_burst", "full", sets=("long",), timeout_us=400000,
         extra={"burst": True, "link_clocks": RATE_LINK_CLOCKS}),
+    Run("long_worst", "worst_8", "full", sets=("long",), timeout_us=400000,
+        extra={"rate": True, "worst": True, "link_clocks": RATE_LINK_CLOCKS}),
 ]
 
 
@@ -273,6 +288,7 @@ class Plan:
         self.record_step = {}
         self.counts = []
         self.counter_base = [[0, 0, 0] for _ in range(CHANNELS)]
+        self.trades = [0] * CHANNELS
         self.reject_base = 0
         self.model_replies = []
         for number, step in enumerate(steps):
@@ -280,7 +296,9 @@ class Plan:
                 channel, index = step[1], step[2]
                 self.record_step[(channel, index)] = number
                 before = len(model.payloads[channel])
-                model.record(channel, self.records[channel][index])
+                decision = model.record(channel, self.records[channel][index])
+                if decision.result == ACCEPTED and self.records[channel][index].action == TRADE:
+                    self.trades[channel] += 1
                 for payload in range(before, len(model.payloads[channel])):
                     self.closing[channel][payload] = index
             else:
@@ -289,6 +307,7 @@ class Plan:
                     self.reject_base = len(model.reject_log)
                     self.counter_base = [[book.accepted_count, book.rejected_count,
                                           book.dropped_count] for book in model.books]
+                    self.trades = [0] * CHANNELS
                 reply = model.operation(self.model_operation(op))
                 if op["op"] == "resync":
                     self.model_replies.append(reply)
@@ -317,9 +336,14 @@ class Plan:
         """Idle frames before each record, so that the feed port keeps up."""
         gaps = [0] * len(self.records[channel])
         messages = self.channels[channel]["messages"]
+        # A BookUpdate after a Trade carries a template ID byte
+        entry = 21
+        if self.pass_through:
+            entry = 32
+        elif any(record.action == TRADE for record in self.records[channel]):
+            entry = 22
         for number in range(1, len(messages)):
             size = messages[number - 1][1] - messages[number - 1][0] + 1
-            entry = 32 if self.pass_through else 21
             wire_ps = (WIRE_FIXED + entry * size) * BYTE_PS
             if self.run.extra.get("burst") or self.run.extra.get("unpaced"):
                 frames = 0
@@ -470,14 +494,17 @@ class Plan:
         for channel in range(CHANNELS):
             self.emit("acked %d %d" % (channel, len(self.records[channel])))
         self.emit("quiet 6000")
-        if self.run.extra.get("walk_after"):
+        if self.run.extra.get("walk_after") or self.run.extra.get("final_snapshots"):
             # one more whole walk, so that every book touched is snapshot
+            if self.run.extra.get("final_snapshots"):
+                self.emit("delay %d" % (FINAL_SNAPSHOT_PS // 1000))
             self.emit("frames_more A3 %d" % (3 * 256 + 3))
         index = self.host.read(REG_ID, 3, "identity")
         self.final_reads["identity"] = index
         self.request(index)
         for channel in range(CHANNELS):
-            index = self.host.read(channel_address(channel, 0x01), 13, "channel %d" % channel)
+            index = self.host.read(channel_address(channel, CHANNEL_STATUS), CHANNEL_TRADES,
+                                   "channel %d" % channel)
             self.final_reads["channel%d" % channel] = index
             self.request(index)
         index = self.host.read(REG_LOG_TOTAL, 1, "log total")
@@ -703,6 +730,7 @@ class Events:
     ended: bool
     end_time: int
     requests: list = field(default_factory=list)
+    issues: list = field(default_factory=lambda: [[] for _ in range(CHANNELS)])
 
 
 def read_events(path):
@@ -714,6 +742,7 @@ def read_events(path):
     ended = False
     end_time = 0
     requests = []
+    issues = [[] for _ in range(CHANNELS)]
     with open(path) as source:
         for line in source:
             parts = line.split()
@@ -723,6 +752,9 @@ def read_events(path):
             if tag == "D":
                 fields = unpack_struct(int(parts[4], 16), RECORD_T_FIELDS)
                 deliveries[int(parts[1])].append((int(parts[2]), fields))
+            elif tag == "V":
+                fields = unpack_struct(int(parts[3], 16), RECORD_T_FIELDS)
+                issues[int(parts[1])].append((int(parts[2]), fields))
             elif tag == "R":
                 resets.append((int(parts[1]), parts[2], int(parts[3])))
             elif tag == "S":
@@ -737,7 +769,7 @@ def read_events(path):
                 ended = True
             elif tag == "H" and len(parts) > 3 and parts[2] == "request":
                 requests.append((int(parts[1]), int(parts[3])))
-    return Events(deliveries, resets, sends, errors, counters, ended, end_time, requests)
+    return Events(deliveries, resets, sends, errors, counters, ended, end_time, requests, issues)
 
 
 def reset_windows(events, name):
@@ -986,6 +1018,34 @@ def check_snapshot_enable(plan, frames, events, result):
             result.metrics["enable_after_us"] = round(later[0] / 1e6, 1)
 
 
+FORWARDING_PS = 120_000            # one slot of eight core cycles is 88.9 ns, two 177.8 ns
+ACTION_NAMES = "NCDT"
+
+
+def check_forwarding(plan, events, result):
+    """Pairs of records on one instrument that the validator issued in
+    consecutive slots, where one of the two is a trade. A trade after a new,
+    a change, a delete and a trade, and each of them after a trade, each on
+    the same and on the opposite side, must all be seen."""
+    wanted = set()
+    for action in range(4):
+        for same in (True, False):
+            wanted.add((action, TRADE, same))
+            wanted.add((TRADE, action, same))
+    seen = set()
+    for channel in range(CHANNELS):
+        issues = events.issues[channel]
+        for (before, first), (after, second) in zip(issues, issues[1:]):
+            if after - before < FORWARDING_PS and first["instrument"] == second["instrument"]:
+                seen.add((first["action"], second["action"], first["side"] == second["side"]))
+    missing = sorted(wanted - seen)
+    result.metrics["forwarded_pairs"] = "%d/%d" % (len(wanted & seen), len(wanted))
+    result.check(not missing, "pairs never taken in consecutive slots: %s"
+                 % ", ".join("%s>%s %s" % (ACTION_NAMES[first], ACTION_NAMES[second],
+                                          "same" if same else "opposite")
+                             for first, second, same in missing))
+
+
 def check_start_of_day(plan, events, result):
     """Records sent while a start of day runs must have waited in the FIFO:
     some arrive before the first of them is taken by the validator."""
@@ -1095,6 +1155,42 @@ def check_snapshots(plan, frames, clean, events, result):
         if not check_walk_order(port, walk, events, result):
             return
     result.metrics["snapshots"] = taken
+
+
+def check_final_snapshots(plan, clean, events, result):
+    """Snapshots sent well after the last record of their channel must show
+    the final book, status and sequences. A quarantined instrument must show
+    Status 1, which a walk matched to an earlier point could hide."""
+    last = []
+    for channel in range(CHANNELS):
+        moments = [moment for moment, _ in events.deliveries[channel]]
+        ends = [end for _, end in reset_windows(events, "core") + reset_windows(events, "chan%d" % channel)]
+        last.append(max(moments + ends + [0]) + FINAL_SNAPSHOT_PS)
+    compared = {}
+    for frame in clean["A3"]:
+        payload = decoder.decode_payload(parse_frame(frame.data).payload)
+        if decoder.is_restart(payload):
+            continue
+        values = payload.entries[0].values
+        channel, instrument = values["Channel"], values["Instrument"]
+        if channel >= CHANNELS or frame.start <= last[channel]:
+            continue
+        state = plan.model.books[channel].snapshot(instrument)
+        seen = (values["Status"], values["InstrumentSeq"], values["ChannelSeq"],
+                [(item["Price"], item["Size"]) for item in values["BidLevels"]],
+                [(item["Price"], item["Size"]) for item in values["AskLevels"]])
+        wanted = (state.status, state.iseq, state.cseq, state.bids, state.asks)
+        if seen != wanted:
+            result.fail("A3: final snapshot of channel %d instrument %d shows status %d sequence %d,"
+                        " the final book has status %d sequence %d%s"
+                        % (channel, instrument, seen[0], seen[1], wanted[0], wanted[1],
+                           "" if seen[3:] == wanted[3:] else ", and its levels differ"))
+            return
+        compared[(channel, instrument)] = values["Status"]
+    result.metrics["final_snapshots"] = len(compared)
+    result.metrics["final_quarantined"] = sum(1 for status in compared.values() if status == 1)
+    result.check(len(compared) == CHANNELS * 256, "%d of %d instruments snapshot after the last record"
+                 % (len(compared), CHANNELS * 256))
 
 
 def check_walk_order(port, walk, events, result):
@@ -1261,11 +1357,14 @@ def check_management(plan, frames, result):
             book = plan.model.books[channel]
             base = plan.counter_base[channel]
             expected = [book.accepted_count - base[0], book.rejected_count - base[1],
-                        book.dropped_count - base[2]]
-            seen = reply.data[CHANNEL_ACCEPTED - 1:CHANNEL_ACCEPTED + 2]
+                        book.dropped_count - base[2], plan.trades[channel]]
+            seen = (reply.data[CHANNEL_ACCEPTED - 1:CHANNEL_ACCEPTED + 2]
+                    + reply.data[CHANNEL_TRADES - 1:CHANNEL_TRADES])
             if seen != expected:
-                result.fail("channel %d: accepted, rejected, dropped %s, expected %s"
+                result.fail("channel %d: accepted, rejected, dropped, trades %s, expected %s"
                             % (channel, seen, expected))
+            if plan.trades[channel]:
+                result.metrics["trades_%d" % channel] = seen[3]
 
         # reject log
         rejects = plan.model.reject_log[plan.reject_base:]
@@ -1289,6 +1388,14 @@ def check_management(plan, frames, result):
             if seen != wanted:
                 result.fail("channel %d: reject log differs from the model (%d entries seen, %d expected)"
                             % (channel, len(seen), len(wanted)))
+
+        # reasons that the run must find in the log as read back
+        logged = sorted({(words[0] >> 16) & 0xFF for words in seen_entries})
+        for reason in plan.run.extra.get("log_reasons", ()):
+            result.check(reason in logged, "no reject-log entry with reason %d read back (reasons %s)"
+                         % (reason, logged))
+        if plan.run.extra.get("log_reasons"):
+            result.metrics["log_reasons"] = "/".join(str(reason) for reason in logged)
 
 
 def check_members(plan, clean, result):
@@ -1417,14 +1524,17 @@ def check_rates(plan, events, clean, result):
             result.check(carried >= 9.375e6, "channel %d: full-link burst carried at %.4f M/s,"
                          " below 9.375 M/s" % (channel, carried / 1e6))
 
-        # published count
+        # published count, over the datagrams that records closed, so that
+        # the levels of a resync before the timed part are not counted
         if plan.run.extra.get("rate") and not plan.pass_through:
             frames = clean["A%d" % channel]
             updates = 0
             first = None
-            for frame in frames:
+            for number, frame in enumerate(frames):
+                if number not in plan.closing[channel]:
+                    continue
                 payload = decoder.decode_payload(parse_frame(frame.data).payload)
-                count = sum(1 for entry in payload.entries if entry.name == "BookUpdate")
+                count = sum(1 for entry in payload.entries if entry.name in ("BookUpdate", "Trade"))
                 if count and first is None:
                     first = frame.start
                 updates += count
@@ -1440,11 +1550,56 @@ def check_rates(plan, events, clean, result):
             result.check(updates == len(sends), "channel %d: %d updates published for %d records sent"
                          % (channel, updates, len(sends)))
 
+        if plan.run.extra.get("worst"):
+            check_worst_frames(plan, channel, clean, result)
+
     if plan.run.extra.get("rate") and strict:
         worst = result.metrics.get("wait_ns")
         result.check(worst is not None and worst <= 2 * LATENCY_LIMIT_PS / 1000,
                      "a datagram waited %s ns behind its closing record, so the port falls behind"
                      % worst)
+
+
+def wire_bytes(frame):
+    """Bytes on the wire: the captured frame from the preamble to the FCS, and the gap."""
+    return len(frame.data) + 12
+
+
+def udp_payload_length(frame):
+    return len(parse_frame(frame.data).payload)
+
+
+def check_worst_frames(plan, channel, clean, result):
+    """Datagrams that cost exactly 244 bytes on the wire, on both ports of
+    the channel's pair. Every eight-record message of the worst-datagram
+    case is built to give one, so each port must carry one per message."""
+    messages = sum(1 for first, last in plan.channels[channel]["messages"] if last - first + 1 == 8)
+    counts = {}
+    for side in "AB":
+        frames = clean["%s%d" % (side, channel)]
+        counts[side] = sum(1 for frame in frames if wire_bytes(frame) == WORST_WIRE
+                           and udp_payload_length(frame) == WORST_WIRE - WIRE_FIXED + 7)
+        result.metrics["worst_frames_%s_%d" % (side.lower(), channel)] = counts[side]
+    result.metrics["worst_frames_%d" % channel] = counts["A"] + counts["B"]
+    for side in "AB":
+        result.check(counts[side] > 0, "channel %d: no %d-byte frame on port %s%d"
+                     % (channel, WORST_WIRE, side, channel))
+        result.check(counts[side] == messages, "channel %d: %d of %d eight-record messages gave a"
+                     " %d-byte frame on port %s%d" % (channel, counts[side], messages, WORST_WIRE,
+                                                      side, channel))
+
+
+def check_largest_payload(plan, clean, result):
+    """The largest UDP payload on each channel port, against the case's own
+    largest datagram."""
+    wanted = plan.run.extra["largest_payload"]
+    for channel in wanted:
+        for side in "AB":
+            port = "%s%d" % (side, channel)
+            largest = max((udp_payload_length(frame) for frame in clean[port]), default=0)
+            result.metrics["largest_payload_%s" % port] = largest
+            result.check(largest == LARGEST_PAYLOAD, "%s: largest UDP payload %d bytes, expected %d"
+                         % (port, largest, LARGEST_PAYLOAD))
 
 
 def check_link_events(plan, events, frames, result):
@@ -1497,6 +1652,10 @@ PLANTS = {
     "enable": "the first frame of A3 moved to 1 us after power-on",
     "sod_wait": "the validator taking each record of a start-of-day wait as soon as it arrived",
     "gray": "two bits of the descriptor write count of pair 0 flipped for one core cycle",
+    "forwarding": "every record issue moved 40 ns later than the one before it",
+    "final": "the first instrument that a trade reject quarantined taken as good in the final book",
+    "largest": "the largest frame of A0 and B0 removed",
+    "worst": "the first 244-byte frame of A0 removed",
 }
 
 
@@ -1537,6 +1696,24 @@ def plant_fault(plant, plan, frames, events):
     elif plant == "enable":
         if frames["A3"]:
             frames["A3"][0].start = 1_000_000
+    elif plant == "forwarding":
+        for channel in range(CHANNELS):
+            events.issues[channel] = [(moment + 40_000 * index, fields) for index, (moment, fields)
+                                      in enumerate(events.issues[channel])]
+    elif plant == "final":
+        for entry in plan.model.reject_log:
+            if entry.action == TRADE:
+                plan.model.books[entry.channel].quarantined[entry.instrument] = False
+                break
+    elif plant == "largest":
+        for port in ("A0", "B0"):
+            if frames[port]:
+                frames[port].remove(max(frames[port], key=lambda frame: len(frame.data)))
+    elif plant == "worst":
+        for frame in frames["A0"]:
+            if wire_bytes(frame) == WORST_WIRE:
+                frames["A0"].remove(frame)
+                break
     elif plant == "sod_wait":
         for channel in range(CHANNELS):
             arrivals = {cseq: times[0][1] for cseq, times in events.sends[channel].items()}
@@ -1607,8 +1784,14 @@ def execute(run, build, out_root, coverage, cases=CASES, plant=None):
         check_skew(clean, result)
         check_latency(plan, frames, clean, events, result)
         check_snapshots(plan, frames, clean, events, result)
+        if plan.run.extra.get("final_snapshots"):
+            check_final_snapshots(plan, clean, events, result)
+        if plan.run.extra.get("largest_payload"):
+            check_largest_payload(plan, clean, result)
         check_snapshot_enable(plan, frames, events, result)
         check_start_of_day(plan, events, result)
+        if plan.run.extra.get("forwarding"):
+            check_forwarding(plan, events, result)
         check_management(plan, frames, result)
         check_members(plan, clean, result)
         check_link_events(plan, events, frames, result)

@@ -257,6 +257,19 @@ module tb_top #(
       end
   end
 
+  // Records as the validator issues them, one a slot at most. The gate
+  // netlist and the pass-through image have no validator input to watch.
+`ifndef GATE_NETLIST
+  if (!PASS_THROUGH) begin : issue_log
+    for (genvar n = 0; n < 3; n++) begin : channel
+      always @(posedge dut.core_clk)
+        if (dut.core_full.channel[n].book_valid && dut.core_full.channel[n].book_ready
+            && event_fd != 0)
+          $fwrite(event_fd, "V %0d %0.0f %044x\n", n, $realtime, dut.core_full.channel[n].book_rec);
+    end
+  end
+`endif
+
   // word-domain resets asked for by the engines' link events
   always @(engine0.word_reset_event) if (!host.send(engine0.word_reset_frame)) error("no word-reset frame");
   always @(engine1.word_reset_event) if (!host.send(engine1.word_reset_frame)) error("no word-reset frame");
