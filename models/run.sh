@@ -110,7 +110,9 @@ variant link_replay FULL_CHECK=false 'record FIFO overflow'
 variant link_replay FULL_CHECK=false FAST_DROP=true 'record FIFO overflow'
 variant link_replay FULL_CHECK=false DRAIN_SETTLED=true 'record FIFO overflow'
 
-variant validator_pipeline FORWARD=false 'record decision differs from the reference'
+# Without forwarding the follower's decision or its reason differs first,
+# depending on which verifier thread reaches it, so either assertion counts.
+variant validator_pipeline FORWARD=false 'differs from the reference'
 variant validator_pipeline FORWARD_RULE=0 'record decision differs from the reference'
 variant validator_pipeline SNAPSHOT_STALL=false 'is stale'
 variant validator_pipeline HOST_STALL=false 'host write refusal differs from the reference'

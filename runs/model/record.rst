@@ -160,3 +160,36 @@ The run was made with three verifier threads on a host shared with
 place-and-route runs (load average about 17 on 15 cores). The link model
 took 234 s and the validator pipeline model 266 s of the 300 s limit, so a
 more heavily loaded host can time the pipeline model out.
+
+4. Run With the Trade Entries
+=============================
+
+The models were run again, unchanged, on the work tree after commit 5cc1fdb,
+which adds the trade entries to the specification. The validator pipeline
+model represents a trade by the change or delete that its fill makes to the
+row (Protocol Models, section 3.4), so the model itself did not change.
+
+The first run failed one variant. Without forwarding, the verifier with
+three threads reported the follower's reject reason before its decision, so
+the check that looked only for "record decision differs from the reference"
+failed with
+
+.. code-block:: text
+
+   FAIL validator_pipeline_FORWARD_false: variant did not report "record decision differs from the reference" (status 1)
+   Assertion failed: build/validator_pipeline_FORWARD_false.m:333.5-80: reject reason differs from the reference
+
+Which assertion a multi-threaded search reaches first depends on thread
+timing. The variant now accepts either message ("differs from the
+reference"), and the second run passed every check.
+
+.. code-block:: text
+
+   PASS link_replay: No error found, 9904961 states, 44043424 rules fired in 92s, 92 s wall
+   PASS validator_pipeline: No error found, 2829009 states, 5946561 rules fired in 163s, 163 s wall
+   PASS link_replay_FAULTS_3_CHECK_LIVE_false: No error found, 33488358 states, 171695516 rules fired in 83s, 83 s wall
+   CAUGHT validator_pipeline_FORWARD_false: differs from the reference, 8449 states, 14449 rules fired in 0s, 0 s wall
+   CAUGHT validator_pipeline_FORWARD_RULE_0: record decision differs from the reference, 100038 states, 164750 rules fired in 0s, 0 s wall
+   model checks: all passed
+
+The other ten variants were caught with the same messages as in section 1.
