@@ -106,7 +106,31 @@ found, an unparsed bound, a report without net timings and a table row
 without an endpoint pattern. ``tests/test_flow_scripts.py`` ran 29 tests, all
 passed, and each bad case was seen to give exit status 1 with its message.
 
-4. Not Checked
+4. Frozen Pins and Clocks
+=========================
+
+``scripts/check_frozen.py`` compares the LPF statements, the device options
+and every EHXPLLL and CLKDIVF instance of the RTL (attributes, parameters
+and connections) with those of commit f709a6a, read through git. The release
+runs it before any other stage. On the work tree after commit c16898f it
+compared 188 items, with the clock instances core_pll, tx_pll and the link
+word divider, and found no difference. A copy of the tree with the core
+PLL's reference moved from pin B3 to C3 failed, as below.
+
+.. code-block:: text
+
+   LPF statement removed or changed: LOCATE COMP "osc_125m_left" SITE "B3" ;
+   LPF statement added or changed: LOCATE COMP "osc_125m_left" SITE "C3" ;
+   frozen pins and clocks: FAIL
+
+``tests/test_check_frozen.py`` plants a changed pin, a changed clock
+frequency, a changed PLL feedback divider, a changed speed grade and a
+missing LPF, and each gives exit status 1. ``tests/test_unit_growth.py``
+plants a validator 10 % and one LUT4 above its baseline, an encoder with an
+added EBR, a missing unit and an unparsed line in the growth comparison, and
+each fails.
+
+5. Not Checked
 ==============
 
 No hold violation has been produced by a real run, so the hold parser has
