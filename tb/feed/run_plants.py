@@ -114,7 +114,7 @@ RTL_PLANTS = [
     ("snapshot slice ignores a stall", "stall hold", "snapshot", "snapshot_walk", ["+stall=40"],
      "snapshot_publisher.sv", "assign slice_free = !ent_valid || ent_ready;",
      "assign slice_free = 1'b1;"),
-    ("snapshot slice ready ignores its spare", "entry bytes", "snapshot", "snapshot_walk",
+    ("snapshot slice ready ignores its spare", "assertion", "snapshot", "snapshot_walk",
      ["+stall=40"], "snapshot_publisher.sv",
      "gear_ready <= slice_free || (!spare_valid && !slice_take);", "gear_ready <= 1'b1;"),
     ("trade sent as BookUpdate", "template id", "encoder", "trade_switch", [],
@@ -168,6 +168,8 @@ def rtl_plant(name, check, mode, case, options, file_name, old, new):
     if not ok:
         return False, output
     passed, failed, output = run_tests.run_case(directory / "sim" / "Vtb_feed", mode, case, options)
+    if check == "assertion":
+        return failed > 0 and "Assertion failed" in output, output
     return failed > 0 and ("FAIL %s:" % check) in output, output
 
 

@@ -18,16 +18,20 @@ TB      := tb_validator.sv
 # the build, and the RTL alone is linted with -Wall by the lint target. Output
 # splitting is off because Verilator 5.046 puts a fork's join object and the
 # coroutines that use it in different C++ files, which then do not compile.
+# The C++ is compiled at -O0, because the inlined record builders make one
+# file of about 7 MB that takes minutes at the default -Os, while the run
+# itself takes about two seconds.
 VERILATOR_FLAGS := --binary --timing --top-module tb_validator -Wno-DECLFILENAME -Wno-fatal \
-                   --timescale 1ns/1ps -O3 -j 8 --output-split 0 --output-split-cfuncs 0 \
-                   --x-initial unique --x-assign unique
+                   --timescale 1ns/1ps -O3 -j 3 --output-split 0 --output-split-cfuncs 0 \
+                   --x-initial unique --x-assign unique \
+                   -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0
 
 .PHONY: test lint mutants clean
 
 # ============================================================================
 # Unit test
 # ============================================================================
-$(BUILD)/Vtb_validator: $(PRIMS) $(RTL) $(TB)
+$(BUILD)/Vtb_validator: $(PRIMS) $(RTL) $(TB) Makefile
 	mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD) -o Vtb_validator $(PRIMS) $(RTL) $(TB) > $(BUILD)/build.log 2>&1 \
 	  || { tail -40 $(BUILD)/build.log; exit 1; }

@@ -26,8 +26,8 @@ if cmp -s "$dir/validator.sv" "$root/rtl/validator/validator.sv"; then
 fi
 
 if ! verilator --binary --timing --top-module tb_validator -Wno-DECLFILENAME -Wno-fatal \
-     --timescale 1ns/1ps -O3 -j 2 --output-split 0 --output-split-cfuncs 0 \
-     --x-initial unique --x-assign unique \
+     --timescale 1ns/1ps -O3 -j 1 --output-split 0 --output-split-cfuncs 0 \
+     --x-initial unique --x-assign unique -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 \
      --Mdir "$dir/obj" -o Vtb_validator "$root/sim/ecp5/ebr_prims.sv" "$root/rtl/mdp_pkg.sv" \
      "$root/rtl/validator/validator_queue.sv" "$root/rtl/validator/row_ram.sv" "$dir/validator.sv" \
      "$here/tb_validator.sv" > "$dir/build.log" 2>&1; then
@@ -38,6 +38,19 @@ fi
 timeout 600 "$dir/obj/Vtb_validator" +records=4000 +verilator+seed+1 \
   +verilator+rand+reset+2 > "$dir/test.log" 2>&1
 failing=$(grep -E '^  .* FAILED$' "$dir/test.log" | sed -e 's/^  //' -e 's/ FAILED$//' | paste -sd, -)
+
+# An RTL assertion stops the run inside a test, which is then the one that
+# caught the fault. Any other stop without the closing line is a miss.
+if ! grep -qE '^[0-9]+ passed, [0-9]+ failed$' "$dir/test.log" &&
+   grep -qE '^\[[0-9]+\] %Error: .* Assertion failed' "$dir/test.log"; then
+  failing=$(grep -E '^test ' "$dir/test.log" | tail -1 | sed -e 's/^test //')
+  case "$failing" in
+    "$expected") echo "caught $name (assertion in $failing)" ;;
+    *) echo "caught $name, but not by $expected (assertion in $failing)" ;;
+  esac
+  exit 0
+fi
+
 if grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$' "$dir/test.log"; then
   case ",$failing," in
     *",$expected,"*) echo "caught $name ($failing)" ;;

@@ -9,7 +9,7 @@ module tb_validator;
   // Device under test
   // ==========================================================================
   logic        clk = 1'b0;
-  logic        core_rst = 1'b1;
+  logic        core_rst = 1'b0;
   logic        chan_rst = 1'b0;
 
   logic        rec_valid = 1'b0;
@@ -48,7 +48,7 @@ module tb_validator;
   logic        sod_req = 1'b0;
   logic        sod_busy;
 
-  logic [31:0] cnt_accepted, cnt_rejected, cnt_dropped;
+  logic [31:0] cnt_accepted, cnt_rejected, cnt_dropped, cnt_trades;
 
   localparam int CHANNEL = 1;
 
@@ -79,6 +79,7 @@ module tb_validator;
   } reply_t;
 
   int          errors;
+  int          test_errors;
   int          passed;
   int          failed;
   longint      cycle;
@@ -100,6 +101,9 @@ module tb_validator;
   longint      snap_cycle;
   longint      host_done_cycle;
   logic [7:0]  recent_instrument [$];
+  event_t      last_update;
+  logic [3:0]  status_reasons [$];
+  logic [7:0]  reject_reasons [$];
 
   task automatic fail(string message);
     errors++;
@@ -120,7 +124,7 @@ module tb_validator;
   bit          g_uncertain [INSTRUMENTS];
   logic [63:0] g_last_cseq;
   bit          g_cseq_known;
-  int          g_accepted, g_rejected, g_drops;
+  int          g_accepted, g_rejected, g_drops, g_trades;
 
   function automatic int seq_diff(logic [31:0] a, logic [31:0] b);
     return $signed(a - b);
@@ -171,6 +175,7 @@ module tb_validator;
       g_accepted  = 0;
       g_rejected  = 0;
       g_drops     = 0;
+      g_trades    = 0;
       count_slack = 0;
     end else begin
       count_slack += recent_instrument.size();
@@ -212,12 +217,19 @@ module tb_validator;
 
     if (r.iseq != g_seq[r.instrument] + 32'd1)
       return REASON_SEQ_GAP;
-    if (r.action == ACT_TRADE)
-      return REASON_ACTION;
     if (r.action != ACT_DELETE && r.size == 32'd0)
       return REASON_ZERO_SIZE;
     if (r.action != ACT_NEW && !occupied(row[k]))
       return REASON_ABSENT;
+
+    // a trade only shrinks or removes its level, so order and crossing hold
+    if (r.action == ACT_TRADE) begin
+      if (r.price != row[k].price)
+        return REASON_TRADE_PRICE;
+      if (r.size > row[k].size)
+        return REASON_TRADE_SIZE;
+      return REASON_NONE;
+    end
 
     if (r.action != ACT_DELETE) begin
       if (r.action == ACT_NEW) begin
@@ -260,6 +272,13 @@ module tb_validator;
         return REASON_CROSSED;
     end
     return REASON_NONE;
+  endfunction
+
+  // the outer levels move in and level 16 is left empty
+  function automatic void remove_level(ref level_t row [LEVELS], input int k);
+    for (int j = k; j < LEVELS - 1; j++)
+      row[j] = row[j+1];
+    row[LEVELS-1] = '0;
   endfunction
 
   // 0 accepted, 1 rejected, 2 dropped
@@ -323,12 +342,16 @@ module tb_validator;
       end
       ACT_CHANGE:
         row[r.level] = '{price: r.price, size: r.size};
-      default: begin
-        for (int j = int'(r.level); j < LEVELS - 1; j++)
-          row[j] = row[j+1];
-        row[LEVELS-1] = '0;
+      ACT_DELETE:
+        remove_level(row, int'(r.level));
+      ACT_TRADE: begin
+        row[r.level].size -= r.size;
+        if (row[r.level].size == 32'd0)
+          remove_level(row, int'(r.level));
       end
     endcase
+    if (r.action == ACT_TRADE)
+      g_trades++;
     g_row[inst][r.side] = row;
     g_seq[inst]         = r.iseq;
     g_resynced[inst]    = 1'b0;
@@ -481,6 +504,10 @@ module tb_validator;
         if (ev !== want_event)
           fail($sformatf("event %h, expected %h", ev, want_event));
       end
+      if (ev.kind == EVENT_UPDATE)
+        last_update = ev;
+      if (ev.kind == EVENT_STATUS && ev.status == STATUS_QUARANTINED)
+        status_reasons.push_back(ev.reason);
     end
 
     if (rej_valid) begin
@@ -496,6 +523,7 @@ module tb_validator;
         if (rej !== want_reject)
           fail($sformatf("reject entry %h, expected %h", rej, want_reject));
       end
+      reject_reasons.push_back(rej.reason);
     end
 
     if (hw_done) begin
@@ -648,11 +676,12 @@ module tb_validator;
 
   task automatic check_counters();
     if (!near(cnt_accepted, g_accepted) || !near(cnt_rejected, g_rejected) ||
-        !near(cnt_dropped, g_drops) ||
+        !near(cnt_dropped, g_drops) || !near(cnt_trades, g_trades) ||
         (int'(cnt_accepted) + int'(cnt_rejected) + int'(cnt_dropped)) -
         (g_accepted + g_rejected + g_drops) > count_slack)
-      fail($sformatf("counters %0d %0d %0d, expected %0d %0d %0d (slack %0d)", cnt_accepted,
-                     cnt_rejected, cnt_dropped, g_accepted, g_rejected, g_drops, count_slack));
+      fail($sformatf("counters %0d %0d %0d %0d, expected %0d %0d %0d %0d (slack %0d)",
+                     cnt_accepted, cnt_rejected, cnt_dropped, cnt_trades, g_accepted,
+                     g_rejected, g_drops, g_trades, count_slack));
   endtask
 
   // ==========================================================================
@@ -699,6 +728,7 @@ module tb_validator;
   task automatic end_test(string name, int errors_before);
     drain();
     check_counters();
+    test_errors += errors - errors_before;
     if (errors == errors_before) begin
       passed++;
       $display("  %s passed", name);
@@ -714,8 +744,8 @@ module tb_validator;
     record_t r;
     begin_test("reasons", mark);
 
-    // book on instruments 10 to 17: bids 100, 99 and asks 105, 106
-    for (int i = 10; i <= 17; i++) begin
+    // book on instruments 10 to 18: bids 100, 99 and asks 105, 106
+    for (int i = 10; i <= 18; i++) begin
       send(next(ACT_NEW, SIDE_BID, 0, i, 32'd100, 32'd10));
       send(next(ACT_NEW, SIDE_BID, 1, i, 32'd99, 32'd11));
       send(next(ACT_NEW, SIDE_ASK, 0, i, 32'd105, 32'd12));
@@ -723,13 +753,14 @@ module tb_validator;
     end
 
     send(make(ACT_CHANGE, SIDE_BID, 0, 10, 32'd100, 32'd5, g_seq[10] + 32'd2));   // gap
-    send(next(ACT_TRADE, SIDE_BID, 0, 11, 32'd100, 32'd5));                       // action
+    send(next(ACT_TRADE, SIDE_BID, 0, 11, 32'd101, 32'd5));                       // trade price
     send(next(ACT_CHANGE, SIDE_BID, 0, 12, 32'd100, 32'd0));                      // zero size
     send(next(ACT_DELETE, SIDE_ASK, 2, 13, 32'd0, 32'd0));                        // absent
     send(next(ACT_CHANGE, SIDE_BID, 1, 14, 32'd100, 32'd5));                      // order
     send(next(ACT_NEW, SIDE_BID, 3, 15, 32'd98, 32'd5));                          // beyond empty
     send(next(ACT_NEW, SIDE_ASK, 0, 16, 32'd100, 32'd5, 1'b1));                  // crossed, eom
     send(next(ACT_CHANGE, SIDE_ASK, 0, 17, 32'd101, 32'd5));                      // accepted
+    send(next(ACT_TRADE, SIDE_ASK, 1, 18, 32'd106, 32'd14));                      // trade size
 
     // quarantined: dropped, with and without end of message
     r = next(ACT_CHANGE, SIDE_BID, 0, 10, 32'd100, 32'd5);
@@ -737,7 +768,9 @@ module tb_validator;
     r = next(ACT_CHANGE, SIDE_BID, 0, 11, 32'd100, 32'd5, 1'b1);
     send(r);
     drain();
-    for (int i = 10; i <= 17; i++)
+    if (g_reason[11] != REASON_TRADE_PRICE || g_reason[18] != REASON_TRADE_SIZE)
+      fail("golden outcome of the trades is not as intended");
+    for (int i = 10; i <= 18; i++)
       snapshot(i);
     end_test("reasons", mark);
   endtask
@@ -751,12 +784,12 @@ module tb_validator;
       send(next(ACT_NEW, SIDE_ASK, 0, i, 32'd105, 32'd10));
     end
     send(make(ACT_TRADE, SIDE_BID, 0, 90, 32'd100, 32'd0, g_seq[90] + 32'd5));  // gap first
-    send(next(ACT_TRADE, SIDE_BID, 5, 91, 32'd100, 32'd0));                     // action
+    send(next(ACT_TRADE, SIDE_BID, 5, 91, 32'd100, 32'd0));                     // zero size
     send(next(ACT_CHANGE, SIDE_BID, 5, 92, 32'd999, 32'd0));                    // zero size
     send(next(ACT_CHANGE, SIDE_BID, 5, 93, 32'd999, 32'd1));                    // absent
     send(next(ACT_NEW, SIDE_BID, 2, 94, 32'd200, 32'd1));                       // order
     drain();
-    if (g_reason[90] != REASON_SEQ_GAP || g_reason[91] != REASON_ACTION ||
+    if (g_reason[90] != REASON_SEQ_GAP || g_reason[91] != REASON_ZERO_SIZE ||
         g_reason[92] != REASON_ZERO_SIZE || g_reason[93] != REASON_ABSENT ||
         g_reason[94] != REASON_ORDER)
       fail("golden reasons are not the first failing checks");
@@ -1388,6 +1421,421 @@ module tb_validator;
   endtask
 
   // ==========================================================================
+  // Trades
+  // ==========================================================================
+
+  // bids 100x10, 99x11 and asks 105x12, 106x13, written at S
+  function automatic void small_levels(output level_t levels [32]);
+    empty_levels(levels);
+    levels[0]          = '{price: 32'd100, size: 32'd10};
+    levels[1]          = '{price: 32'd99, size: 32'd11};
+    levels[LEVELS]     = '{price: 32'd105, size: 32'd12};
+    levels[LEVELS + 1] = '{price: 32'd106, size: 32'd13};
+  endfunction
+
+  task automatic check_level(int inst, logic side, int level, logic [31:0] price,
+                             logic [31:0] size);
+    if (g_row[inst][side][level].price != price || g_row[inst][side][level].size != size)
+      fail($sformatf("golden level %0d of side %0d of instrument %0d is %0d x %0d, intended %0d x %0d",
+                     level + 1, side, inst, g_row[inst][side][level].price,
+                     g_row[inst][side][level].size, price, size));
+  endtask
+
+  task automatic check_spacing(int count);
+    for (int n = 1; n < count; n++)
+      if (rec_cycle[n] - rec_cycle[n-1] != 8)
+        fail($sformatf("record %0d issued %0d cycles after the one before", n,
+                       rec_cycle[n] - rec_cycle[n-1]));
+  endtask
+
+  // partial and full fills at levels 1, 8 and 16, and the summaries left
+  task automatic test_trade_fills();
+    int mark;
+    level_t levels [32];
+    begin_test("trade fills", mark);
+    full_levels(levels);
+    host_write(130, levels, 32'd100);
+
+    // partial fills, the last one ending a message
+    send(next(ACT_TRADE, SIDE_BID, 0, 130, 32'd1000, 32'd40));
+    send(next(ACT_TRADE, SIDE_BID, 7, 130, 32'd930, 32'd1));
+    send(next(ACT_TRADE, SIDE_BID, 15, 130, 32'd850, 32'd114));
+    send(next(ACT_TRADE, SIDE_ASK, 0, 130, 32'd1100, 32'd199));
+    send(next(ACT_TRADE, SIDE_ASK, 7, 130, 32'd1170, 32'd7));
+    send(next(ACT_TRADE, SIDE_ASK, 15, 130, 32'd1250, 32'd1, 1'b1));
+    drain();
+    if (!last_update.eom || last_update.action != ACT_TRADE)
+      fail("the trade that ends the message gave no update event with end of message");
+    check_level(130, SIDE_BID, 0, 32'd1000, 32'd60);
+    check_level(130, SIDE_BID, 15, 32'd850, 32'd1);
+    check_level(130, SIDE_ASK, 15, 32'd1250, 32'd214);
+    snapshot(130);
+
+    // full fill of level 8: levels 9 to 16 move in and level 16 is empty
+    send(next(ACT_TRADE, SIDE_BID, 7, 130, 32'd930, 32'd106));
+    drain();
+    check_level(130, SIDE_BID, 7, 32'd920, 32'd108);
+    check_level(130, SIDE_BID, 14, 32'd850, 32'd1);
+    check_level(130, SIDE_BID, 15, 32'd0, 32'd0);
+    snapshot(130);
+
+    // full fills of level 16 of a full side and of the last bid level
+    send(next(ACT_TRADE, SIDE_ASK, 15, 130, 32'd1250, 32'd214));
+    send(next(ACT_TRADE, SIDE_BID, 14, 130, 32'd850, 32'd1));
+    drain();
+    check_level(130, SIDE_ASK, 15, 32'd0, 32'd0);
+    check_level(130, SIDE_BID, 14, 32'd0, 32'd0);
+    snapshot(130);
+
+    // full fills of level 1: best bid 990, best ask 1110
+    send(next(ACT_TRADE, SIDE_BID, 0, 130, 32'd1000, 32'd60));
+    send(next(ACT_TRADE, SIDE_ASK, 0, 130, 32'd1100, 32'd1, 1'b1));
+    drain();
+    snapshot(130);
+
+    // crossing checks against the summaries the fills wrote
+    send(next(ACT_NEW, SIDE_BID, 0, 130, 32'd1105, 32'd3));
+    drain();
+    send(next(ACT_TRADE, SIDE_BID, 0, 130, 32'd1105, 32'd3));
+    drain();
+    send(next(ACT_NEW, SIDE_ASK, 0, 130, 32'd995, 32'd3));
+    drain();
+    if (g_quarantined[130])
+      fail("golden outcome of the orders inside the filled spread is not as intended");
+    send(next(ACT_NEW, SIDE_BID, 0, 130, 32'd995, 32'd3, 1'b1));
+    drain();
+    if (g_reason[130] != REASON_CROSSED)
+      fail("golden outcome of the crossing bid is not as intended");
+    snapshot(130);
+
+    // the only level of a side filled, then any ask price is open
+    send(next(ACT_NEW, SIDE_BID, 0, 131, 32'd100, 32'd5));
+    send(next(ACT_NEW, SIDE_ASK, 0, 131, 32'd105, 32'd5));
+    drain();
+    send(next(ACT_TRADE, SIDE_BID, 0, 131, 32'd100, 32'd5));
+    drain();
+    send(next(ACT_NEW, SIDE_ASK, 0, 131, 32'd50, 32'd5, 1'b1));
+    drain();
+    if (g_quarantined[131])
+      fail("golden outcome after the side was emptied is not as intended");
+    snapshot(131);
+
+    // sizes and prices with the top bit set, compared unsigned
+    empty_levels(levels);
+    levels[0]      = '{price: 32'h8000_0064, size: 32'hFFFF_FFF0};
+    levels[1]      = '{price: 32'h0000_0064, size: 32'h0000_0010};
+    levels[LEVELS] = '{price: 32'hFFFF_FF00, size: 32'hFFFF_FFFF};
+    host_write(132, levels, 32'd7);
+    send(next(ACT_TRADE, SIDE_BID, 0, 132, 32'h8000_0064, 32'h0000_0010));
+    send(next(ACT_TRADE, SIDE_ASK, 0, 132, 32'hFFFF_FF00, 32'hFFFF_FFFE));
+    send(next(ACT_TRADE, SIDE_BID, 1, 132, 32'h0000_0064, 32'h0000_0010, 1'b1));
+    drain();
+    if (g_quarantined[132])
+      fail("golden outcome of the wide fills is not as intended");
+    check_level(132, SIDE_BID, 0, 32'h8000_0064, 32'hFFFF_FFE0);
+    check_level(132, SIDE_BID, 1, 32'd0, 32'd0);
+    check_level(132, SIDE_ASK, 0, 32'hFFFF_FF00, 32'd1);
+    snapshot(132);
+    end_test("trade fills", mark);
+  endtask
+
+  // records on one instrument in consecutive slots, trades among them
+  task automatic test_trade_forwarding();
+    int mark;
+    level_t levels [32];
+    begin_test("trade forwarding", mark);
+
+    // same side: each record sees the row its leader wrote one slot before
+    empty_levels(levels);
+    for (int i = 0; i < 5; i++)
+      levels[i] = '{price: 32'd100 - 32'(i), size: 32'd10 + 32'(i)};
+    levels[LEVELS]     = '{price: 32'd110, size: 32'd20};
+    levels[LEVELS + 1] = '{price: 32'd111, size: 32'd21};
+    host_write(135, levels, 32'd10);
+    drain();
+    rec_cycle.delete();
+    send(next(ACT_NEW, SIDE_BID, 0, 135, 32'd101, 32'd5));       // 101 100 99 98 97 96
+    send(next(ACT_TRADE, SIDE_BID, 0, 135, 32'd101, 32'd2));     // trade after new
+    send(next(ACT_TRADE, SIDE_BID, 0, 135, 32'd101, 32'd3));     // trade after trade, full
+    send(next(ACT_CHANGE, SIDE_BID, 0, 135, 32'd100, 32'd8));    // change after trade
+    send(next(ACT_TRADE, SIDE_BID, 0, 135, 32'd100, 32'd8));     // trade after change, full
+    send(next(ACT_DELETE, SIDE_BID, 1, 135, 32'd0, 32'd0));      // delete after trade
+    send(next(ACT_TRADE, SIDE_BID, 1, 135, 32'd97, 32'd13));     // trade after delete, full
+    send(next(ACT_TRADE, SIDE_BID, 1, 135, 32'd96, 32'd4));      // trade after trade
+    send(next(ACT_NEW, SIDE_BID, 2, 135, 32'd95, 32'd1));        // new after trade
+    send(next(ACT_TRADE, SIDE_BID, 2, 135, 32'd95, 32'd1, 1'b1)); // trade after new, full
+    check_spacing(10);
+    drain();
+    if (g_quarantined[135] || g_seq[135] != 32'd20)
+      fail("golden outcome of the same-side run is not as intended");
+    check_level(135, SIDE_BID, 0, 32'd99, 32'd11);
+    check_level(135, SIDE_BID, 1, 32'd96, 32'd10);
+    check_level(135, SIDE_BID, 2, 32'd0, 32'd0);
+    snapshot(135);
+
+    // Opposite sides: the crossing checks after a fill of level 1 see the
+    // best price only through the forwarded summary.
+    empty_levels(levels);
+    for (int i = 0; i < 3; i++) begin
+      levels[i]          = '{price: 32'd100 - 32'(i), size: 32'd10 + 32'(i)};
+      levels[LEVELS + i] = '{price: 32'd105 + 32'(i), size: 32'd20 + 32'(i)};
+    end
+    host_write(136, levels, 32'd10);
+    drain();
+    rec_cycle.delete();
+    send(next(ACT_NEW, SIDE_ASK, 0, 136, 32'd104, 32'd5));       // asks 104 105 106 107
+    send(next(ACT_TRADE, SIDE_BID, 0, 136, 32'd100, 32'd10));    // trade after new, full
+    send(next(ACT_NEW, SIDE_ASK, 0, 136, 32'd100, 32'd5));       // new after trade, best bid 99
+    send(next(ACT_TRADE, SIDE_BID, 0, 136, 32'd99, 32'd1));      // trade after new
+    send(next(ACT_CHANGE, SIDE_ASK, 0, 136, 32'd100, 32'd7));    // change after trade
+    send(next(ACT_TRADE, SIDE_BID, 0, 136, 32'd99, 32'd10));     // trade after change, full
+    send(next(ACT_CHANGE, SIDE_ASK, 0, 136, 32'd99, 32'd7));     // change after trade, best bid 98
+    send(next(ACT_TRADE, SIDE_BID, 0, 136, 32'd98, 32'd2));      // trade after change
+    send(next(ACT_DELETE, SIDE_ASK, 0, 136, 32'd0, 32'd0));      // delete after trade
+    send(next(ACT_TRADE, SIDE_BID, 0, 136, 32'd98, 32'd10));     // trade after delete, bid empty
+    send(next(ACT_TRADE, SIDE_ASK, 0, 136, 32'd104, 32'd5));     // trade after trade, best ask 105
+    send(next(ACT_NEW, SIDE_BID, 0, 136, 32'd104, 32'd1));       // new after trade
+    send(next(ACT_TRADE, SIDE_ASK, 0, 136, 32'd105, 32'd1));     // trade after new
+    send(next(ACT_TRADE, SIDE_BID, 0, 136, 32'd104, 32'd1));     // trade after trade, bid empty
+    send(next(ACT_DELETE, SIDE_ASK, 1, 136, 32'd0, 32'd0));      // delete after trade
+    send(next(ACT_NEW, SIDE_BID, 0, 136, 32'd104, 32'd2, 1'b1)); // new after delete
+    check_spacing(16);
+    drain();
+    if (g_quarantined[136] || g_seq[136] != 32'd26)
+      fail("golden outcome of the opposite-side run is not as intended");
+    check_level(136, SIDE_ASK, 0, 32'd105, 32'd19);
+    check_level(136, SIDE_ASK, 1, 32'd107, 32'd22);
+    check_level(136, SIDE_BID, 0, 32'd104, 32'd2);
+    snapshot(136);
+
+    // fills that raise the best ask and then empty the side, each followed
+    // by a bid that the old summary would find crossed
+    rec_cycle.delete();
+    send(next(ACT_TRADE, SIDE_ASK, 0, 136, 32'd105, 32'd19));    // best ask 107
+    send(next(ACT_NEW, SIDE_BID, 0, 136, 32'd106, 32'd1));
+    send(next(ACT_TRADE, SIDE_ASK, 0, 136, 32'd107, 32'd22));    // ask side empty
+    send(next(ACT_NEW, SIDE_BID, 0, 136, 32'd200, 32'd1));
+    send(next(ACT_NEW, SIDE_ASK, 0, 136, 32'd200, 32'd1, 1'b1)); // crossed
+    check_spacing(5);
+    drain();
+    if (g_reason[136] != REASON_CROSSED)
+      fail("golden outcome of the crossing order is not as intended");
+    snapshot(136);
+    end_test("trade forwarding", mark);
+  endtask
+
+  // Every trade reject, each followed in the next slot and again later by a
+  // record of the instrument, which is dropped, and by a snapshot.
+  task automatic test_trade_rejects();
+    int mark;
+    int rejected_before, dropped_before;
+    record_t r;
+    record_t bad [13];
+    logic [3:0] intended [13];
+    level_t levels [32];
+    begin_test("trade rejects", mark);
+    small_levels(levels);
+    for (int i = 0; i < 13; i++)
+      host_write(140 + i, levels, 32'd10);
+    levels[0].price = 32'h8000_0064;
+    host_write(150, levels, 32'd10);
+    levels[0] = '{price: 32'd100, size: 32'h10};
+    host_write(151, levels, 32'd10);
+
+    bad[0]  = make(ACT_TRADE, SIDE_BID, 0, 140, 32'd100, 32'd5, 32'd12);
+    bad[1]  = make(ACT_TRADE, SIDE_BID, 0, 141, 32'd100, 32'd0, 32'd11);
+    bad[2]  = make(ACT_TRADE, SIDE_BID, 2, 142, 32'd0, 32'd1, 32'd11);
+    bad[3]  = make(ACT_TRADE, SIDE_ASK, 0, 143, 32'd104, 32'd1, 32'd11, 1'b1);
+    bad[4]  = make(ACT_TRADE, SIDE_ASK, 0, 144, 32'd105, 32'd13, 32'd11);
+    bad[5]  = make(ACT_TRADE, SIDE_ASK, 0, 145, 32'd1, 32'd1, 32'd13);
+    bad[6]  = make(ACT_TRADE, SIDE_BID, 4, 146, 32'd0, 32'd0, 32'd11);
+    bad[7]  = make(ACT_TRADE, SIDE_ASK, 2, 147, 32'd107, 32'd1, 32'd11);
+    bad[8]  = make(ACT_TRADE, SIDE_BID, 0, 148, 32'd101, 32'd11, 32'd11);
+    bad[9]  = make(ACT_TRADE, SIDE_BID, 1, 149, 32'd100, 32'd1, 32'd11);
+    bad[10] = make(ACT_TRADE, SIDE_BID, 0, 150, 32'h0000_0064, 32'd1, 32'd11);
+    bad[11] = make(ACT_TRADE, SIDE_BID, 0, 151, 32'd100, 32'hFFFF_FFF0, 32'd11);
+    bad[12] = make(ACT_TRADE, SIDE_BID, 0, 152, 32'd100, 32'd11, 32'd11, 1'b1);
+    intended = '{REASON_SEQ_GAP, REASON_ZERO_SIZE, REASON_ABSENT, REASON_TRADE_PRICE,
+                 REASON_TRADE_SIZE, REASON_SEQ_GAP, REASON_ZERO_SIZE, REASON_ABSENT,
+                 REASON_TRADE_PRICE, REASON_TRADE_PRICE, REASON_TRADE_PRICE,
+                 REASON_TRADE_SIZE, REASON_TRADE_SIZE};
+
+    drain();
+    rejected_before = int'(cnt_rejected);
+    dropped_before  = int'(cnt_dropped);
+    reject_reasons.delete();
+    status_reasons.delete();
+    for (int i = 0; i < 13; i++) begin
+      send(bad[i]);
+      // a follower that would be accepted on the book as written
+      r = make(2'(i % 4), SIDE_ASK, 1, 140 + i, 32'd106, 32'd1, bad[i].iseq + 32'd1, i == 4);
+      if (r.action == ACT_NEW) begin
+        r.level = 4'd2;
+        r.price = 32'd107;
+      end
+      send(r);
+    end
+    drain();
+    for (int i = 0; i < 13; i++) begin
+      if (g_reason[140 + i] != intended[i])
+        fail($sformatf("golden reason of instrument %0d is %0d, intended %0d", 140 + i,
+                       g_reason[140 + i], intended[i]));
+      snapshot(140 + i);
+      send(make(ACT_TRADE, SIDE_BID, 0, 140 + i, 32'd100, 32'd1, bad[i].iseq + 32'd2));
+    end
+    drain();
+
+    if (reject_reasons.size() != 13 || status_reasons.size() != 13)
+      fail($sformatf("%0d reject entries and %0d status events, expected 13 each",
+                     reject_reasons.size(), status_reasons.size()));
+    else
+      for (int i = 0; i < 13; i++)
+        if (reject_reasons[i] != {4'd0, intended[i]} || status_reasons[i] != intended[i])
+          fail($sformatf("reject %0d: entry reason %0d and event reason %0d, expected %0d", i,
+                         reject_reasons[i], status_reasons[i], intended[i]));
+    if (int'(cnt_rejected) - rejected_before != 13 || int'(cnt_dropped) - dropped_before != 26)
+      fail($sformatf("%0d rejected and %0d dropped, expected 13 and 26",
+                     int'(cnt_rejected) - rejected_before, int'(cnt_dropped) - dropped_before));
+    end_test("trade rejects", mark);
+  endtask
+
+  // quarantine, resync, start of day and channel reset act on trades as on
+  // any other record
+  task automatic test_trade_quarantine();
+    int mark;
+    level_t levels [32];
+    begin_test("trades in quarantine and resync", mark);
+    small_levels(levels);
+
+    // quarantined: trades are dropped and raise the highest dropped sequence
+    host_write(155, levels, 32'd20);
+    send(make(ACT_CHANGE, SIDE_BID, 0, 155, 32'd100, 32'd0, 32'd21));
+    send(make(ACT_TRADE, SIDE_BID, 0, 155, 32'd100, 32'd1, 32'd22));
+    send(make(ACT_TRADE, SIDE_ASK, 0, 155, 32'd105, 32'd1, 32'd23, 1'b1));
+    drain();
+    host_write(155, levels, 32'd22);
+    if (!g_quarantined[155] || g_dropped[155] != 32'd23)
+      fail("golden outcome of the trades in quarantine is not as intended");
+    snapshot(155);
+
+    // resynced: trades at or below S are dropped, S + 1 applies
+    host_write(155, levels, 32'd23);
+    send(make(ACT_TRADE, SIDE_BID, 0, 155, 32'd100, 32'd1, 32'd22));
+    send(make(ACT_TRADE, SIDE_BID, 0, 155, 32'd100, 32'd1, 32'd23, 1'b1));
+    send(make(ACT_TRADE, SIDE_BID, 0, 155, 32'd100, 32'd4, 32'd24));
+    send(make(ACT_TRADE, SIDE_BID, 0, 155, 32'd100, 32'd6, 32'd25, 1'b1));
+    drain();
+    if (g_quarantined[155] || g_seq[155] != 32'd25)
+      fail("golden outcome of the trades after the resync is not as intended");
+    check_level(155, SIDE_BID, 0, 32'd99, 32'd11);
+    snapshot(155);
+
+    // resynced: a trade at S + 2 is a gap
+    host_write(156, levels, 32'd30);
+    send(make(ACT_TRADE, SIDE_BID, 0, 156, 32'd100, 32'd1, 32'd32, 1'b1));
+    drain();
+    if (g_reason[156] != REASON_SEQ_GAP)
+      fail("golden outcome of the trade at S + 2 is not as intended");
+    snapshot(156);
+
+    // start of day: the books the trades would hit are gone
+    start_of_day();
+    send(make(ACT_TRADE, SIDE_BID, 0, 155, 32'd99, 32'd1, 32'd1));
+    send(make(ACT_TRADE, SIDE_BID, 0, 157, 32'd100, 32'd1, 32'd2));
+    send(make(ACT_NEW, SIDE_BID, 0, 158, 32'd100, 32'd5, 32'd1));
+    send(make(ACT_TRADE, SIDE_BID, 0, 158, 32'd100, 32'd2, 32'd2));
+    send(make(ACT_TRADE, SIDE_BID, 0, 158, 32'd100, 32'd3, 32'd3, 1'b1));
+    drain();
+    if (g_reason[155] != REASON_ABSENT || g_reason[157] != REASON_SEQ_GAP ||
+        g_quarantined[158] || g_row[158][SIDE_BID][0].size != 32'd0)
+      fail("golden outcome of the trades after the start of day is not as intended");
+    for (int i = 155; i <= 158; i++)
+      snapshot(i);
+
+    // instruments held with reasons 8 and 9 before the start of day
+    send(make(ACT_NEW, SIDE_BID, 0, 143, 32'd100, 32'd5, 32'd1, 1'b1));
+    drain();
+    if (g_quarantined[143])
+      fail("golden outcome of the record after the start of day is not as intended");
+    snapshot(143);
+    snapshot(144);
+
+    // Channel reset: trades are dropped until the resync. Instrument 159
+    // goes into the reset with reason 8 and comes out with reason 7.
+    send(make(ACT_NEW, SIDE_BID, 0, 159, 32'd100, 32'd5, 32'd1));
+    send(make(ACT_TRADE, SIDE_BID, 0, 159, 32'd101, 32'd1, 32'd2));
+    send(make(ACT_NEW, SIDE_BID, 0, 158, 32'd100, 32'd5, 32'd4));
+    drain();
+    if (g_reason[159] != REASON_TRADE_PRICE)
+      fail("golden outcome of the trade before the reset is not as intended");
+    reset_idle(1'b0);
+    snapshot(159);
+    send(make(ACT_TRADE, SIDE_BID, 0, 158, 32'd100, 32'd1, 32'd5));
+    send(make(ACT_TRADE, SIDE_BID, 0, 158, 32'd100, 32'd1, 32'd6, 1'b1));
+    send(make(ACT_TRADE, SIDE_BID, 0, 159, 32'd100, 32'd1, 32'd3));
+    send(make(ACT_CHANGE, SIDE_BID, 0, 159, 32'd100, 32'd4, 32'd4, 1'b1));
+    drain();
+    snapshot(158);
+    snapshot(159);
+    host_write(159, levels, 32'd3);
+    if (!g_quarantined[159] || g_reason[159] != REASON_CHANNEL)
+      fail("golden outcome of the refused resync after the reset is not as intended");
+    snapshot(159);
+    host_write(158, levels, 32'd5);
+    host_write(158, levels, 32'd6);
+    send(make(ACT_TRADE, SIDE_BID, 0, 158, 32'd100, 32'd10, 32'd7, 1'b1));
+    drain();
+    if (g_quarantined[158] || g_row[158][SIDE_BID][0].price != 32'd99)
+      fail("golden outcome of the trades after the reset is not as intended");
+    snapshot(158);
+    end_test("trades in quarantine and resync", mark);
+  endtask
+
+  // cnt_trades counts accepted trades only, survives a channel reset and is
+  // cleared by a core reset; the update event carries the trade
+  task automatic test_trade_counter();
+    int mark;
+    logic [31:0] trades_before;
+    record_t r;
+    level_t levels [32];
+    begin_test("trade counter", mark);
+    small_levels(levels);
+    host_write(160, levels, 32'd40);
+    drain();
+    trades_before = cnt_trades;
+
+    r = next(ACT_TRADE, SIDE_ASK, 1, 160, 32'd106, 32'd3, 1'b1);
+    send(r);
+    drain();
+    if (last_update.kind != EVENT_UPDATE || last_update.action != ACT_TRADE ||
+        last_update.side != SIDE_ASK || last_update.level != 4'd1 ||
+        last_update.instrument != 8'd160 || last_update.price != 32'd106 ||
+        last_update.size != 32'd3 || last_update.iseq != 32'd41 || !last_update.eom)
+      fail($sformatf("update event of the trade is %h", last_update));
+    send(next(ACT_TRADE, SIDE_BID, 1, 160, 32'd99, 32'd11));
+    send(next(ACT_NEW, SIDE_BID, 1, 160, 32'd98, 32'd1));
+    send(next(ACT_TRADE, SIDE_BID, 0, 160, 32'd100, 32'd11));
+    send(next(ACT_TRADE, SIDE_BID, 0, 160, 32'd100, 32'd1, 1'b1));
+    drain();
+    if (cnt_trades - trades_before != 32'd2)
+      fail($sformatf("cnt_trades rose by %0d over two accepted trades", cnt_trades - trades_before));
+
+    trades_before = cnt_trades;
+    reset_idle(1'b0);
+    if (cnt_trades != trades_before || trades_before == 32'd0)
+      fail($sformatf("cnt_trades %0d after a channel reset, %0d trades_before", cnt_trades, trades_before));
+    reset_idle(1'b1);
+    if (cnt_trades != 32'd0)
+      fail($sformatf("cnt_trades %0d after a core reset", cnt_trades));
+    host_write(160, levels, 32'd50);
+    send(next(ACT_TRADE, SIDE_BID, 0, 160, 32'd100, 32'd10, 1'b1));
+    drain();
+    if (cnt_trades != 32'd1)
+      fail($sformatf("cnt_trades %0d after one trade since the core reset", cnt_trades));
+    end_test("trade counter", mark);
+  endtask
+
+  // ==========================================================================
   // Random test against the golden book
   // ==========================================================================
   level_t      e_row [4][2][LEVELS];
@@ -1410,9 +1858,22 @@ module tb_validator;
     side   = $urandom_range(0, 1);
     n      = e_depth(inst, side);
     row    = e_row[inst][side];
-    action = n == 0 ? 0 : $urandom_range(0, 2);
+    action = n == 0 ? 0 : $urandom_range(0, 3);
     k      = action == 0 ? $urandom_range(0, n < LEVELS ? n : LEVELS - 1) : $urandom_range(0, n - 1);
     r      = '0;
+
+    // a trade fills the whole level about one time in three
+    if (action == 3) begin
+      r = make(ACT_TRADE, 1'(side), k, inst, row[k].price,
+               $urandom_range(0, 2) == 0 ? row[k].size : 32'($urandom_range(1, int'(row[k].size))),
+               e_seq[inst] + 32'd1, $urandom_range(0, 7) == 0);
+      row[k].size -= r.size;
+      if (row[k].size == 32'd0)
+        remove_level(row, k);
+      e_row[inst][side] = row;
+      e_seq[inst]++;
+      return 1'b1;
+    end
 
     // open price interval between the neighbours
     if (side == int'(SIDE_BID)) begin
@@ -1443,15 +1904,26 @@ module tb_validator;
         row[k] = '{price: r.price, size: r.size};
       end
       1: row[k] = '{price: r.price, size: r.size};
-      default: begin
-        for (int j = k; j < LEVELS - 1; j++)
-          row[j] = row[j+1];
-        row[LEVELS-1] = '0;
-      end
+      default:
+        remove_level(row, k);
     endcase
     e_row[inst][side] = row;
     e_seq[inst]++;
     return 1'b1;
+  endfunction
+
+  // A trade on an empty side is an absent level. Otherwise it misses the
+  // price of its level by one or takes one more than the level holds.
+  function automatic void e_bad_trade(int inst, int side, int n, ref record_t r);
+    int k = n == 0 ? 0 : $urandom_range(0, n - 1);
+    r.action = ACT_TRADE;
+    r.level  = 4'(k);
+    r.price  = e_row[inst][side][k].price;
+    r.size   = e_row[inst][side][k].size + 32'd1;
+    if (n != 0 && $urandom_range(0, 1) == 0) begin
+      r.price = r.price + ($urandom_range(0, 1) == 0 ? 32'd1 : -32'd1);
+      r.size  = 32'($urandom_range(1, int'(e_row[inst][side][k].size)));
+    end
   endfunction
 
   function automatic record_t e_bad_record(int inst);
@@ -1463,27 +1935,31 @@ module tb_validator;
              $urandom_range(0, 3) == 0);
     case ($urandom_range(0, 5))
       0: r.iseq = e_seq[inst] + 32'd2;
-      1: r.action = ACT_TRADE;
+      1: e_bad_trade(inst, side, n, r);
       2: begin
-        r.action = ACT_NEW;
+        r.action = $urandom_range(0, 1) == 0 ? ACT_NEW : ACT_TRADE;
         r.size   = 32'd0;
       end
-      3: begin
-        r.action = n < LEVELS ? ACT_DELETE : ACT_TRADE;
-        r.level  = 4'(n < LEVELS ? n : 0);
-      end
+      3:
+        if (n < LEVELS) begin
+          r.action = ACT_DELETE;
+          r.level  = 4'(n);
+        end else
+          e_bad_trade(inst, side, n, r);
       4: begin
         r.action = ACT_NEW;
         r.level  = 4'(n < LEVELS - 1 ? n + 1 : 1);
         r.price  = n < LEVELS - 1 ? 32'd4000 : e_row[inst][side][0].price;
       end
-      default: begin
-        r.action = other > 0 ? ACT_NEW : ACT_TRADE;
-        r.level  = 4'd0;
-        r.price  = side == int'(SIDE_BID)
-                   ? e_row[inst][1][0].price + 32'($urandom_range(0, 100))
-                   : e_row[inst][0][0].price - 32'($urandom_range(0, int'(e_row[inst][0][0].price) - 1));
-      end
+      default:
+        if (other > 0) begin
+          r.action = ACT_NEW;
+          r.level  = 4'd0;
+          r.price  = side == int'(SIDE_BID)
+                     ? e_row[inst][1][0].price + 32'($urandom_range(0, 100))
+                     : e_row[inst][0][0].price - 32'($urandom_range(0, int'(e_row[inst][0][0].price) - 1));
+        end else
+          e_bad_trade(inst, side, n, r);
     endcase
     e_seq[inst] = r.iseq;
     return r;
@@ -1555,7 +2031,8 @@ module tb_validator;
     drain();
     for (int i = 0; i < 4; i++)
       snapshot(80 + i);
-    $display("  %0d accepted, %0d rejected, %0d dropped", g_accepted, g_rejected, g_drops);
+    $display("  %0d accepted (%0d trades), %0d rejected, %0d dropped", g_accepted, g_trades,
+             g_rejected, g_drops);
     end_test("random against the golden book", mark);
   endtask
 
@@ -1573,6 +2050,10 @@ module tb_validator;
       if (trace_on)
         $fdisplay(trace, "X");
     end
+    // Reset rises just after time zero. A signal that starts at one gives no
+    // edge in this simulator, so the flops would keep their random start
+    // values until the first clock.
+    #1ps core_rst = 1'b1;
     g_clear();
     g_last_cseq  = 64'd0;
     g_cseq_known = 1'b1;
@@ -1601,9 +2082,20 @@ module tb_validator;
     test_forward_slot_before();
     test_host_full();
     test_host_partial();
+    test_trade_fills();
+    test_trade_forwarding();
+    test_trade_rejects();
+    test_trade_quarantine();
+    test_trade_counter();
     test_random(records);
     test_reset(1'b0);
     test_reset(1'b1);
+
+    // errors at power-on or between two tests
+    if (errors != test_errors) begin
+      failed++;
+      $display("  outside the tests FAILED");
+    end
 
     $display("checked %0d events, %0d reject entries, %0d snapshots, %0d host replies",
              events_checked, rejects_checked, snaps_checked, done_count);
