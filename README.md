@@ -245,14 +245,31 @@ a weakness found by a probe or by reading the design.
 14. The netlist smoke test and the four-state run are release checks outside
     CI, run on one short case per image. The netlist keeps no rec_valid or
     rec_ready, so record delivery on the full netlist is checked through the
-    validator's first pipeline stage, one cycle late, and not for records
-    taken during a channel reset; the FIFO-count and entry-during-reset
+    validator's first pipeline stage, one cycle late, with the record read
+    from the record stage in front of the validator (book_rec), and not for
+    records taken during a channel reset; the FIFO-count and entry-during-reset
     checks are left out on both netlists. The four-state run compiles the
     RTL in Icarus 13 only after the rewrites of tb/netlist/icarus_sources.py,
     and parts of the register bank and the validator are written in the
     forms Icarus accepts. The netlist build leaves out the crossing Gray-step
     assertions (GATE_NETLIST), so the smoke case does not check them.
-15. Trade entries and their template are not started.
+15. The trade entries rest on the checks below, each with a limit. The
+    trade_forwarding case infers consecutive slots from the issue times at
+    the validator's input (under 120 ns apart) and does not see the
+    forwarding selects; at the full link rate 24 of 114 pairs on channel 0
+    issued two slots apart, and a snapshot or host write in the slot after a
+    trade is not tested on its own. The final-snapshot check runs only in
+    trade_rejects. long_worst measures latency on only 6 datagrams, because
+    its ports are busy by design, and is held to the feed bound instead. The
+    encoder's Trade unit cases hold ent_ready high, so the packer's four
+    bytes a cycle is not in them, and the encoder keeps only two cycles of
+    its eight-cycle slot spare on alternating entries. The stimulus engine's
+    random cases inject a reject in about 0.5 % of records, so reasons 8
+    and 9 are rare there (the trade cases and tests/test_trades.py send
+    each), and its bad trades always miss the price by one tick. The Python
+    model has no register map, so TRADES and VERSION are checked only by
+    the top-level runner. tests/test_trades.py reads internal names of the
+    model, which a rename breaks rather than hides.
 16. A host write's two row writes (cycles 25 and 41) cannot be seen at the
     validator's ports; the unit test shows only that both rows have landed
     by the first slot after the write. Forwarding from a write of any age
@@ -260,7 +277,12 @@ a weakness found by a probe or by reading the design.
     day or a reset, which two unit tests cover.
 
 17. The transmit unit's planted-fault run (`tb/tx/run_faults.py`, outside
-    CI) catches 63 of its 64 rows on commit f709a6a. The miss is short_gap,
+    CI) catches 72 of its 74 rows on the work tree of the trade entries:
+    short_gap is missed as below, and write_count_cleared_by_channel_reset
+    stopped at the run's error limit, which was then raised from 100,000
+    to 2,000,000; that row alone is caught at the new limit, and the whole
+    table has not been run again at it. On commit f709a6a the run caught
+    63 of 64. The miss is short_gap,
     a gap one byte shorter in the RTL: since commit 924547d the reader
     waits for a retire in flight, which starts the next frame after the
     same 12 bytes, so the fault changes only the start after a transmit
@@ -289,10 +311,13 @@ a weakness found by a probe or by reading the design.
     engine quiet. The datagrams closed by records that wait out a start of
     day are not held to the 1 us bound, and the top-level latency check
     leaves out the 24 records of start_of_day_books that wait.
-20. The validator queues the start-of-day event without looking at the
-    event queue's fill. The start of day begins only in a slot that issue
-    allowed, so the queue then holds at most 13 of its 16 events and the
-    pipeline is empty; this is argued from the RTL and has no assertion.
+20. The validator's event queue asserts that nothing is pushed into it when
+    full, and the validator asserts that the start-of-day event finds room.
+    Both were seen to fail on a planted change (issue without the queue's
+    almost-full test) in a testbench that stops the encoder, sends 17
+    records and asks for a start of day; that testbench was run by hand and
+    is not in the repository, so no committed test drives a start of day
+    against a stopped encoder.
 21. The top-level walk-order check lets an instrument be missing when its
     channel was in reset between the snapshot frames on either side of it,
     or up to 20 us before the earlier one, so a wrongly skipped instrument
@@ -319,21 +344,24 @@ a weakness found by a probe or by reading the design.
     it (record FIFO, management receive and reply counts) relies on both
     resets arriving before the next destination edge can use a mixed value.
     The reset paths have no routed bound, so this is held by design and not
-    measured. A descriptor closed in the last core cycle before a channel
-    reset reaches the reader after the flush request. The reader retires it
-    while the request is still high, and otherwise sends it whole before
-    the packer leaves the flush; no test places a close at that cycle.
+    measured. The transmit test close_before_channel_reset places a close in
+    each of the last core cycles before a channel reset, at 18 clock phases,
+    and found that the reset cleared the pending write of the closed
+    datagram's count word; the buffer write stage is now kept out of reset.
+    The branch in which such a datagram is sent whole after the flush was
+    reached only with a planted hold, and the margin that keeps the RTL out
+    of it is not measured.
 26. The timing changes since commit 2286885 rest on registered copies of
     combinational terms, each held by an assertion in simulation that a
     planted change made fail: the link framer's frame-decision terms, its
     evaluation, its Gray write count plus one and the full flag, the
     packer's retire word count, and the reader's first word address and its
-    header and payload flags. The packer's retire word count assertion
-    compares only in retiring cycles, although its comment says every
-    cycle. The testbench check retire_words compares in every cycle and is
-    the only check that fails when the same-cycle write forwarding is
-    removed, because a forwarded count is never subtracted (transmit unit
-    testbench README, section 5). The added stages add 32 ns to every
+    header and payload flags. The packer's retire word count assertion now
+    compares in every cycle outside reset. Synthesis folds the retire word
+    register into the words RAM's read port and moves it to the read
+    address, so that stage does not exist in the netlist; keeping the words
+    in flip-flops instead gave no better timing (feed pair alone, core_clk
+    122.65 to 130.99 MHz). The added stages add 32 ns to every
     datagram's latency (worst 649.4 ns in the release's long runs).
 27. The link receiver alone meets its 200 MHz word-clock margin target on
     every seed of the release RTL (203.21 to 233.92 MHz), but missed it on
@@ -346,3 +374,28 @@ a weakness found by a probe or by reading the design.
     line_rate_gap and first_cycle_after_tx_reset. Every pair of the image
     uses 1, with no spare cycle between the retire and the idle state, and
     the testbench builds only 1.
+29. The record stage between each link core and its validator delays a
+    record that reaches it in a slot cycle by one slot (up to 89 ns). A
+    record taken into the stage in the slot after a refused host write to
+    its instrument can be overtaken by a start of day and then sees the
+    cleared book; the specification allows it, because the record was not
+    yet issued, but the link had already handed it over.
+30. The fourth bit of a stored reason is kept in a spare bit of the
+    validator's sequence block RAM, which the reset sweep does not write, so
+    a stored reason whose low three bits are 7 is read as reason 7 whatever
+    that bit holds. A future reason 15 could not be stored.
+31. The validator unit testbench of release 1.0 counted an error logged
+    outside a test in no test: with seeds 7 and 8 it logged one at cycle 1
+    and still reported every test passed, because a reset that starts high
+    gives no edge. The reset now has an edge and an error outside a test
+    fails the run. The trace check and the validator's planted faults use
+    seed 1 only, and no trade is sent in the mid-traffic reset tests.
+32. After a channel reset the packer takes its first entry 9 core cycles
+    after the reset ends on an idle pair (transmit test
+    chan_reset_pointers_at_5, printed, not checked), one more than before
+    the buffer write stage was taken out of reset.
+33. The encoder alone reached 124.94 MHz on seed 1 against its 120 MHz
+    margin target (release 1.0 130.92 MHz), on the gearbox's fill and length
+    path, which the trade change does not touch. Its LUT4 count rests on
+    synthesis merging the identical chunks of the BookUpdate and Trade
+    builders.
