@@ -36,3 +36,20 @@ Row  Fault                            First run            Fix
 
 After the two fixes, rows 2 and 3 were run again with ``--only 2 3`` and both
 were caught (49 s and 19 s). The table itself was not changed.
+
+3. Rows of the Trade Entries
+============================
+
+Two rows were drawn in the trade logic after commit 2936afb, with the
+table's own script restricted to lines that mention a trade
+(``scripts/mutation.py draw --count 1 --seed 12 --match trade``), one in
+the validator and one in the encoder. Both were caught on their first run
+(``python3 scripts/mutation.py run --only 6 7``).
+
+===  ======================================  ===================  ===========
+Row  Fault                                   Check                First run
+===  ======================================  ===================  ===========
+6    validator, partial fill ``!=`` to       validator unit test  caught (43 s)
+     ``==``
+7    encoder, trade flag ``&&`` to ``||``    feed unit test       caught (15 s)
+===  ======================================  ===================  ===========
