@@ -168,6 +168,15 @@ every eight core cycles. A record of an epoch that closed is never offered,
 and rec_ready may stay high. The counters in status are 16 and 32 bits wide
 and wrap. They are cleared by a core reset and kept through a channel reset.
 
+In the full image the record passes through a one-record stage between the
+link receiver and the validator, whose valid and ready are flip-flops. The
+stage takes a record when it is empty and its ready is high, and its ready
+is low in the cycle after every take, during a channel or core reset, until
+the validator's first ready after it, and from the cycle after sod_busy
+rises until it falls. A record that the link has handed to the stage counts
+as delivered. It issues in the validator's next free slot, at most one slot
+later than without the stage. A channel or core reset empties the stage.
+
 2.3 Validator
 -------------
 
@@ -230,6 +239,10 @@ The rules below apply at these ports.
 * snap_iseq, snap_cseq and snap_status hold from snap_done until the next
   snapshot request is taken. The publisher sends a new request only after it
   has read the capture.
+* snap_req_ready, rec_ready and hw_req_ready are high only in the first
+  cycle of a slot. The snapshot publisher registers each take and drops
+  snap_req_valid one cycle after it, which the validator therefore never
+  takes twice.
 * The staged levels must not change from the cycle hw_req_valid rises until
   hw_done. hw_accepted, hw_highest_dropped and hw_dropped_valid are valid in
   the hw_done cycle and hold until the next request is taken.

@@ -81,17 +81,31 @@ module snapshot_publisher
 
   assign snap_read_index = read_index;
 
+  // A validator decides its request ready late in its issue cycle, and the
+  // validators are far from the walk, so the take is registered here before
+  // the walk sees it. The request then stays valid one cycle after its take,
+  // which is safe because a validator takes a request only in the first
+  // cycle of a slot. The assertion below checks that no request is taken
+  // twice.
+  logic [2:0] request_taken;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) request_taken <= '0;
+    else
+      for (int c = 0; c < 3; c++)
+        request_taken[c] <= snap_req_valid[c] && snap_req_ready[c];
+
   always_comb begin
     level         = snap_level[0];
     channel_reset = chan_rst[0];
     done          = snap_done[0];
-    request_ready = snap_req_ready[0];
+    request_ready = request_taken[0];
     for (int c = 1; c < 3; c++)
       if (channel == 2'(c)) begin
         level         = snap_level[c];
         channel_reset = chan_rst[c];
         done          = snap_done[c];
-        request_ready = snap_req_ready[c];
+        request_ready = request_taken[c];
       end
   end
 
@@ -430,6 +444,15 @@ module snapshot_publisher
   assign {ent_data, ent_bytes, ent_last, ent_close, ent_tid} = out_beat;
 
 `ifndef SYNTHESIS
+  // ==========================================================================
+  // Request check
+  // ==========================================================================
+  always_ff @(posedge clk or posedge rst)
+    if (!rst)
+      for (int c = 0; c < 3; c++)
+        assert (!(request_taken[c] && snap_req_valid[c] && snap_req_ready[c]))
+          else $error("snapshot_publisher: request of channel %0d taken twice", c);
+
   // ==========================================================================
   // Slice checks
   // ==========================================================================

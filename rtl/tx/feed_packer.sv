@@ -84,8 +84,13 @@ module feed_packer
   tx_sync #(.WIDTH(4)) retire_synchronizer (.clk(clk), .in(retire_gray), .out(retire_sync));
   tx_sync #(.WIDTH(1)) flush_synchronizer  (.clk(clk), .in(flush_acknowledge), .out(acknowledge_sync));
 
+  // The decoded count is registered, so the Gray decode stays off the long
+  // path from the retire compare through the words RAM address. A retire is
+  // seen one cycle later, which only delays the free space.
   logic [3:0] retire_count;
-  assign retire_count = gray2bin4(retire_sync);
+
+  always_ff @(posedge clk)
+    retire_count <= gray2bin4(retire_sync);
 
   // ==========================================================================
   // Staging
