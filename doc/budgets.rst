@@ -178,10 +178,9 @@ that reaches it in a slot cycle by one slot (up to 89 ns), and the packer
 writes the descriptor RAM from a register one cycle after the close
 (11.1 ns, transmit unit test latency_idle_port 201.9 ns against 185.9 ns).
 The planned total becomes at most 656.7 + 89 + 11.1 = 756.8 ns, which leaves
-243 ns of the 1 us at the FPGA pins. On the work tree after commit e684baa
-the top-level short set measured a worst latency of 649.6 ns (trade_quarantine)
-and the long runs 674.7 ns (long_random). The release figures are in the
-Release 1.1 Run Record, section 5.
+243 ns of the 1 us at the FPGA pins. On commit 5a72cc6 the top-level short
+set measured a worst latency of 660.0 ns (six of the link and reset cases).
+The release figures are in the Release 1.1 Run Record, section 5.
 
 The transmit part is 35 ns above its plan (packer close, descriptor crossing,
 reader start, the MAC's tail stage and output cell) and its worst case is

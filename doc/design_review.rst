@@ -39,18 +39,22 @@ work tree.
 =========================  ====================================================
 Run                        Result
 =========================  ====================================================
-top-level short set        ``make -C tb/top test``, both images, 30 runs
-                           passed and 0 failed
-top-level long set         long_rate, long_link_burst and long_random, figures
-                           in the Interface Budgets
+top-level short set        ``make -C tb/top test``, both images, 36 runs
+                           passed and 0 failed, work tree after commit
+                           5a72cc6
+top-level long set         long_rate, long_worst, long_link_burst,
+                           long_random and long_pass_rate, figures in the
+                           Release 1.1 Run Record
 link unit test             tb/link, 31 passed, 0 failed
-validator unit test        tb/validator, 18 passed, 0 failed
-transmit unit test         tb/tx, 16 passed, 0 failed
-feed unit test             tb/feed, 62,311 checks passed, 0 failed
+validator unit test        tb/validator, 23 passed, 0 failed, 36 of 36
+                           planted faults caught
+transmit unit test         tb/tx, 21 passed, 0 failed
+feed unit test             tb/feed, 86,599 checks passed, 0 failed, 34 of 34
+                           planted faults caught
 management unit test       tb/mgmt smoke test, 35 passed, 0 failed
-pytest                     ``python3 -m pytest``, 346 passed
-                           error, all 12 variants caught (run record Model
-                           Checks)
+pytest                     ``python3 -m pytest``, 597 passed
+Murphi models              ``make model``, no error, all 12 variants caught
+                           (run record Model Checks, section 4)
 =========================  ====================================================
 
 2. Findings on the Plan
@@ -679,9 +683,10 @@ budgets. The findings are below.
        reason included (FS 4.3).
      - Top-level short set, trade_rejects: each trade reject followed by
        a record of the instrument (dropped and counted, no second reject)
-       and a snapshot of it (Status 1). Validator unit test, the trade
-       reject tests. Pytest, tests/test_trades.py.
-     - in place
+       and a snapshot of it (Status 1), 768 of 768 final snapshots equal
+       to the model's. Validator unit test, trade rejects. Pytest,
+       tests/test_trades.py.
+     - passed
    * - T2
      - A trade that leaves the book alone needs a change or delete for its
        fill. Eight book updates in 2 us, one of them a fill with its trade,
@@ -694,7 +699,7 @@ budgets. The findings are below.
      - Top-level short set, trade_levels and trade_forwarding (decoded
        books equal the engine's at every sequence with fills that reduce
        and remove levels), and the worst-datagram run of T4.
-     - in place
+     - passed
    * - T3
      - The routed count per hierarchy names cells after a neighbouring net,
        and about 1,700 LUT4 moved from validator 0 to validator 2 between

@@ -61,11 +61,13 @@ Verilator 5.046, Icarus Verilog 13, Python 3.11), and `.ci/run` installs the
 Python packages of requirements-ci.txt.
 
 Outside CI, `make model` runs the Murphi models with rumur (Debian package),
-and `make release` rebuilds every full-size result from committed files:
-the four seeds, the long runs, coverage, the netlist smoke test and the
-four-state run side by side, then the pack and one summary in
-build/flow/release/summary.rst that fails on any missing or missed figure
-(runs/README.rst, section 5).
+and `make release` rebuilds every full-size result from committed files.
+It first compares the pins, device options and PLL settings with release
+1.0 (`scripts/check_frozen.py`), then runs the four seeds, the long runs,
+coverage, the netlist smoke test, the four-state run and the growth check of
+the units synthesized alone (`make growth`) side by side, and ends with the
+pack and one summary in build/flow/release/summary.rst that fails on any
+missing or missed figure (runs/README.rst, section 5).
 `make pnr-validator`, `make pnr-pass` and `make pnr-full-signoff` place and
 route the validator alone, the pass-through image and the full image on
 seeds 1 to 4 side by side; the full image is placed with
@@ -130,14 +132,16 @@ The items below are met outside the release run.
 | Pass-through image | every clock met on seeds 1 to 4, core_clk 102.62 to 113.57 MHz (113.57 MHz on seed 1), no hold violation, every crossing within its bound, packed | `make pnr-pass`, RTL of commit 80008fd, runs/pass-through-image; CI places, routes and packs it again on seed 1 without an allow-fail option |
 | Full image, earlier RTL | commit 26e3b60 met the sign-off rule with seeds 1 and 4 (core_clk 96.59 and 93.02 MHz, tx_clk 128.07 and 138.10 MHz), as did e39e705, 8d47e67 and a5a08d7 with three seeds each | `make pnr-full-signoff`, runs/full-image sections 13 to 16 |
 | Link receiver alone | word clock 225.94, 233.92, 203.21 and 231.16 MHz (margin target 200), core clock 182.52, 178.41, 182.45 and 189.39 MHz (120), seeds 1 to 4 | `make -C tb/link timing`, RTL of commit f709a6a |
-| Feed pair alone | core 136.07, 125.50, 127.71 and 123.41 MHz (120), tx 167.93, 172.71, 168.07 and 172.68 MHz (167), seeds 1 to 4 | tb/tx/ooc.sh, RTL of commit f709a6a |
-| Encoder, snapshot publisher, pass-through alone | 130.9, 130.4 and 134.4 MHz (120) | tb/feed/synth.sh, before commit 07ed823 |
-| Validator alone | 145.69, 138.41, 132.38 and 140.71 MHz on seeds 1 to 4 (target 120 MHz), 0.779 to 1.469 ns of slack | `make pnr-validator`, RTL of commit e06e296, runs/validator-ooc section 11 |
+| Feed pair alone | core 128.60, 126.28, 131.03 and 132.00 MHz (120), tx 167.87, 168.98, 167.79 and 176.27 MHz (167), seeds 1 to 4 | tb/tx/ooc.sh, RTL of commit 74ac282 (register stages) |
+| Encoder alone | 124.94, 128.67 and 133.76 MHz on seeds 1 to 3 (120) | tb/feed/synth.sh, RTL of commit ce7539a |
+| Snapshot publisher, pass-through alone | 130.4 and 134.4 MHz (120) | tb/feed/synth.sh, before commit 07ed823 |
+| Validator alone | 131.11, 135.10, 139.66 and 138.95 MHz on seeds 1 to 4 (target 120 MHz), 0.706 to 1.173 ns of slack | `make pnr-validator`, RTL of commit c16898f |
+| Growth of the units synthesized alone | validator 6,533 LUT4 (+7.8 %, bar 6,664) and 32 EBRs; encoder 975 LUT4 (+2.7 %, bar 1,043) and no EBR | `make growth`, RTL of commit c16898f against runs/trade-growth (commit f709a6a) |
 | Management port alone | core_clk 127.78 to 140.35 MHz (target 120), tx_clk 181.62 to 190.44 MHz (167), mgmt_rx_clk 186.99 to 193.87 MHz, seeds 1 to 4 | tb/mgmt/ooc.sh, RTL of commit 80008fd |
-| Top-level short set on the current RTL | 31 of 31 runs pass on commit f709a6a, worst latency 641.7 ns (clock_loss, core_reset, word_reset), 628.9 ns for R1, A/B skew 0.0 ns | `make -C tb/top test` |
+| Top-level short set on the current RTL | 36 of 36 runs pass on commit 5a72cc6, with the five trade cases; worst latency 660.0 ns (six link and reset cases), A/B skew 0.0 ns | `make -C tb/top test` |
 | Replay protocol and validator pipeline | no error; 12 broken-rule variants each fail | `MODEL_THREADS=3 make model`, runs/model |
-| Reference model, decoder, stimulus engine | 406 tests pass, decoded books equal the stimulus engine's after every datagram | `python3 -m pytest tests` |
-| Planted faults | 5 of 5 rows caught in CI, one in the constraints and one in the device options; the validator unit test catches 27 of 27 of its own; the transmit unit test catches 63 of its 64 on commit f709a6a (short_gap missed, known issue 17) | `scripts/mutation.py run`, runs/mutation; `make -C tb/validator mutants` and `tb/tx/run_faults.py` (outside CI) |
+| Reference model, decoder, stimulus engine | 597 tests pass (155 of them the trade tests written from the specification), decoded books equal the stimulus engine's after every datagram with trades in the stream | `python3 -m pytest tests` |
+| Planted faults | 7 of 7 rows caught in CI, one in the constraints, one in the device options and two in the trade logic; the validator unit test catches 36 of 36 of its own, the feed unit test 34 of 34, the transmit unit test 72 of 74 (known issue 17) | `scripts/mutation.py run`, runs/mutation; `make -C tb/validator mutants`, `make -C tb/feed plants` and `tb/tx/run_faults.py` (outside CI) |
 
 ### 4.3 Open
 
