@@ -215,8 +215,8 @@ The first reading of the plan gave the findings below.
        designed and keeps the external 4 M/s figure if the two disagree.
      - The Interface Budgets, section 1 (244 bytes, 4.10 M updates/s with
        trades that carry their own fill, T2), and the worst-datagram long
-       run long_worst of the release.
-     - in place
+       run long_worst of release 1.1 (Release 1.1 Run Record, section 5).
+     - passed
 
 3. Findings of the Second Reading
 =================================
@@ -710,8 +710,9 @@ budgets. The findings are below.
        the release 1.0 commit and on the trade commit. Routed counts are
        reported beside it with their limit.
      - Unit Growth Baseline Record (commit f709a6a) and the growth table
-       of the Release 1.1 Run Record (``make growth``).
-     - in place
+       of the Release 1.1 Run Record (``make growth``): validator +7.8 %,
+       encoder +2.7 %, no added EBR.
+     - passed
    * - T4
      - A rate run of whole trade or whole update messages never sends the
        worst datagram. Eight trades make 233 bytes on the wire and eight
@@ -722,8 +723,10 @@ budgets. The findings are below.
        apart, with sizes and sequences of at least 2^28.
      - Long run long_worst in ``make release``, which fails unless
        244-byte frames appear on both ports of every channel pair and
-       every record is published.
-     - in place
+       every record is published. Release 1.1 Run Record, section 5:
+       4.000 to 4.001 M/s offered, every record published, 2,500 frames
+       of 244 bytes on each port.
+     - passed
 
 8. Budgets Recomputed
 =====================
@@ -809,9 +812,9 @@ The findings stand as below.
 ==========  =====  ==============================================================
 Status      Count  Findings
 ==========  =====  ==============================================================
-passed      41     R1 to R12, S1 to S6, D1 to D8, M3 to M5, M7, M8, B1 to
-                   B8, B10, B11
-in place    6      B9, R13, T1 to T4
+passed      46     R1 to R13, S1 to S6, D1 to D8, M3 to M5, M7, M8, B1 to
+                   B8, B10, B11, T1 to T4
+in place    1      B9
 planned     0
 failing     0
 ==========  =====  ==============================================================

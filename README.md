@@ -79,14 +79,57 @@ redone only when the content of its inputs changes.
 
 ## 4. Status
 
-Release 1.0 is commit f709a6a. Its release run of section 4.1 met every
-figure of the release, and the current RTL is the same. The figures of the
-other rows come from the runs named in each row, on the RTL of the commit
-given there or of later commits that did not touch the unit. Only the
-checks listed in section 3 run in CI; the others are the commands named in
-the Run column.
+Release 1.1 is commit 5a72cc6. It adds trade entries (record action 3,
+the Trade template 4, reject reasons 8 and 9, the TRADES register) to
+release 1.0 on exactly the same pins, banks, clocks, PLL settings and
+floorplan. Its release run of section 4.1 met every figure of the release,
+and the current RTL is the same. Release 1.0 is commit f709a6a (section
+4.2). The figures of the other rows come from the runs named in each row, on
+the RTL of the commit given there or of later commits that did not touch the
+unit. Only the checks listed in section 3 run in CI; the others are the
+commands named in the Run column.
 
-### 4.1 Release 1.0
+### 4.1 Release 1.1
+
+`make release` was run once, as one command, on a clean clone of commit
+5a72cc6 with an empty build folder (runs/release-1.1/record.rst, 51
+minutes). The release **passed**: every seed met every clock, with no
+allow-fail or allow-unconstrained option, and every other figure met its
+bound. An earlier start of the same command stopped before any stage,
+because its log had been written into the clone. Three place-and-route
+trials before it are in the run record, section 10. The figures of the run
+are below.
+
+| Item | Figure from the release run of commit 5a72cc6 |
+|---|---|
+| Sign-off rule | seeds 1 (committed), 2, 3 and 4 meet every clock |
+| core_clk (90 MHz) | 91.88, 102.82, 92.07 and 100.68 MHz on seeds 1 to 4 (+0.227 to +1.385 ns) |
+| tx_clk (125 MHz) | 136.95, 131.61, 135.37 and 132.07 MHz (+0.402 to +0.698 ns) |
+| Link word clocks (150.01 MHz) | 181.06 to 213.17 MHz (+1.143 to +1.975 ns) |
+| mgmt_rx_clk (125 MHz) | 188.79 to 203.09 MHz |
+| Hold | no violation on any seed (nextpnr prints violations only, no margin) |
+| Clock-domain crossings | every crossing of the clock plan found on seed 1 and within its bound |
+| Pins and clocks | 188 items (LPF, device options, both PLLs and the link word divider) equal to commit f709a6a (`scripts/check_frozen.py`) |
+| Growth, units synthesized alone | validator 6,059 to 6,533 LUT4 (+7.8 %, bar 10 %), 32 EBRs; encoder 949 to 975 LUT4 (+2.7 %), no EBR (`make growth`) |
+| Feed rate | 4.000 to 4.001 M records/s offered per channel, 20,000 of 20,000 published |
+| Worst-datagram rate | long_worst: 4.000 to 4.001 M/s offered and 4.001 to 4.002 M/s carried per channel, every record published, 2,500 frames of 244 bytes on each A and each B port |
+| Link rate | 9.376 to 9.377 M records/s over a burst longer than the FIFO (bound 9.375 M) |
+| 1 us bound | worst 674.1 ns over the long runs; longest datagram wait 674.7 ns of 2,000 |
+| A/B start skew | 0.0 ns in every long run |
+| Line coverage | 95.4 % (2,738 of 2,871 lines, bound 90 %) |
+| Netlist smoke test | passed: random_small, 636.1 us, latency 645.9 ns, A/B skew 0.0 ns |
+| Four-state run | both images passed, 30 of 30 and 33 of 33 monitors, no unknown value in 21 us |
+| Pack | seed 1 packed, 1,511,287 bytes (not loaded into a device) |
+| Device use | 52,958 LUT4 (63.3 %), 42,967 flip-flops, 122 EBRs, 86 I/O, 2 PLLs on seed 1 |
+
+The open figures of the same run are below.
+
+| Item | Figure | What limits it |
+|---|---|---|
+| core_clk margin | 0.227 ns on seed 1 and 0.250 ns on seed 3 (2 % of the period), short of the third that the team aims to leave | long routes between or inside units: the snapshot walk to the validators, the snapshot slice to the pair 3 packer, a packer retire register into its stage merge (known issue 3) |
+| Device use against the estimates | 52,958 LUT4 against 44,400; validators 24,819 against 16,500 and 96 EBRs against 90; link receivers 5,979 against 4,500 (routed count, known issue 22) | the estimates are not targets (known issue 4) |
+
+### 4.2 Release 1.0
 
 `make release` was run once, as one command, on a clean clone of commit
 f709a6a (runs/release-1.0/record.rst). The release **passed**: every seed
@@ -119,10 +162,10 @@ The open figures of the same run are below.
 
 | Item | Figure | What limits it |
 |---|---|---|
-| Margin for the trade entries | core_clk keeps 0.432 to 0.970 ns (4 to 9 %) and tx_clk 0.489 to 1.132 ns | the worst core paths are long routes between units (known issue 3); the trade entries may grow the validator and encoder by a tenth and must close again |
+| core_clk margin | core_clk kept 0.432 to 0.970 ns (4 to 9 %) and tx_clk 0.489 to 1.132 ns | long routes between units, cut by register stages in release 1.1 (known issue 3) |
 | Device use against the estimates | 51,135 LUT4 against 44,400; validators 25,090 against 16,500 and 96 EBRs against 90; management port 3,711 against 3,000 | the estimates are not targets (known issue 4) |
 
-### 4.2 Met
+### 4.3 Met
 
 The items below are met outside the release run.
 
@@ -143,14 +186,13 @@ The items below are met outside the release run.
 | Reference model, decoder, stimulus engine | 597 tests pass (155 of them the trade tests written from the specification), decoded books equal the stimulus engine's after every datagram with trades in the stream | `python3 -m pytest tests` |
 | Planted faults | 7 of 7 rows caught in CI, one in the constraints, one in the device options and two in the trade logic; the validator unit test catches 36 of 36 of its own, the feed unit test 34 of 34, the transmit unit test 72 of 74 (known issue 17) | `scripts/mutation.py run`, runs/mutation; `make -C tb/validator mutants`, `make -C tb/feed plants` and `tb/tx/run_faults.py` (outside CI) |
 
-### 4.3 Open
+### 4.4 Open
 
 The items below are open.
 
 | Item | Best figure | What limits it |
 |---|---|---|
 | Link and MAC placement regions | three floorplans (anchored flip-flops, link and MAC regions, link regions alone) did not legalise on the RTL of commit 41210cc; best routed figure with link regions, on commit 26e3b60: link word clocks 171.67 to 183.92 MHz, core_clk 89.31 MHz (-0.086 ns) | nextpnr's static placer sees regions only in its legaliser (doc/floorplan.rst section 3) |
-| Trade entries and their template | not started | planned as a later addition to the validator and encoder |
 
 
 ## 5. Known issues
@@ -158,12 +200,13 @@ The items below are open.
 Each entry below is a missed target, a failing test, a part not yet built or
 a weakness found by a probe or by reading the design.
 
-1. Release 1.0 (commit f709a6a) met every clock on all four seeds, but
-   six release runs before it failed, each on a different seed, and the
-   placement of a seed changes with any change to the netlist. The image
+1. Release 1.1 (commit 5a72cc6) and release 1.0 (commit f709a6a) met every
+   clock on all four seeds, but six release runs before release 1.0 and
+   two of the three trials before release 1.1 missed on one seed each, and
+   the placement of a seed changes with any change to the netlist. The image
    routes only with `flow/floorplan.py` (block RAM rows). The heap placer
    finds no legal place for some flip-flops, so only the static placer is
-   used. A seed takes 25 to 37 minutes with four side by side, and seeds
+   used. A seed takes 25 to 58 minutes with four side by side, and seeds
    of earlier runs took up to 3.5 hours, some with over 100,000 overused
    wires early in routing (Release 1.0 Run Record, section 10). The A ports of
    every pair leave from the top left of the die and the B ports from the
@@ -179,19 +222,22 @@ a weakness found by a probe or by reading the design.
    183.92 MHz and core_clk 0.086 ns short (runs/full-image section 17). The
    cause was not found; both failing region trials also narrow validator
    1's RAM row. They have not been tried on the release RTL.
-3. core_clk is the closest clock of the release, with 0.432 to 0.970 ns of
-   slack (4 to 9 % of 90 MHz), short of the third that the team aims to
-   leave. Its worst paths are long routes between units: on seed 1 the pair
-   2 packer's datagram sum through its carry chains to the descriptor RAM
-   write data (10.22 ns, 8.05 ns of routing), and in earlier release runs
-   the packer's retire word count into the used-word arithmetic (10.66 ns),
-   the snapshot publisher's token logic reached from the snapshot packer
-   (9.41 ns of routing, 87.56 MHz on seed 3 of commit 5e31ff0) and a link
-   core's accept into the start-of-day clear. The validator decision and
-   the host-write stream have registers (cycle-4 compares), which added
-   about 1,250 cells per validator; the cycle-4 compares rely on kept nets,
-   and are now the validator's worst out-of-context path (runs/validator-ooc
-   section 11).
+3. core_clk is the closest clock of release 1.1, with 0.227 to 1.385 ns of
+   slack (2 to 12 % of 90 MHz), short of the third that the team aims to
+   leave. Register stages now cut the three routes of release 1.0 (the
+   packer's descriptor word, the snapshot packer's ready into the walk and
+   the link core's record into the validator), and the snapshot take and
+   the packer's retire count are registered. The worst paths of the
+   release are again long routes: a pair 2 packer retire register into its
+   stage merge and carry chain (seed 1, 10.88 ns, 9.41 ns of routing), the
+   snapshot slice into the pair 3 packer's byte count (seed 2), and the
+   snapshot walk's state or instrument into a validator's issue logic
+   (seeds 3 and 4, 8.1 to 9.6 ns of routing). The last would need the
+   snapshot request and instrument registered at each validator. The
+   validator decision and the host-write stream have registers (cycle-4
+   compares), which added about 1,250 cells per validator; the cycle-4
+   compares rely on kept nets, and are a validator worst path out of
+   context.
 4. The resources are above the customer's estimates, which are not targets:
    in the release run the three validators take 25,090 LUT4 and 96 EBRs
    against 16,500 LUTs and 90 EBRs (each has its own 2,048-bit capture
