@@ -65,8 +65,6 @@ module link_core
   // last record was taken, so records are taken at least eight cycles apart.
   logic [7:0] written;
   logic [7:0] read_count;
-  logic [7:0] occupancy;
-  logic [7:0] free;
   logic [2:0] read_beat;
   logic       start;
   logic       issue;
@@ -91,8 +89,6 @@ module link_core
       written         <= '0;
       read_count      <= '0;
       read_count_gray <= '0;
-      occupancy       <= '0;
-      free            <= '0;
       read_beat       <= '0;
       reading         <= 1'b0;
       reading_beat    <= '0;
@@ -102,8 +98,6 @@ module link_core
       spacing         <= 3'd7;
     end else begin
       written   <= gray2bin8(write_count_seen);
-      occupancy <= written - read_count;
-      free      <= occupancy >= CREDIT_SLOTS ? 8'd0 : CREDIT_SLOTS - occupancy;
 
       if (issue) begin
         read_beat <= read_beat + 3'd1;
@@ -283,6 +277,10 @@ module link_core
   // ==========================================================================
   // The bundle only changes while the acknowledge is low, and the word side
   // only samples it while the acknowledge is high.
+  // The credit is the same in every message and leaves no spare slot. It is
+  // safe only because a record's read count moves before its acceptance moves
+  // the acknowledged sequence, and reaches the write side long before the
+  // engine can answer the bundle.
   logic bundle_starts;
 
   always_ff @(posedge clk or posedge rst)
@@ -298,7 +296,7 @@ module link_core
         bundle.kind         <= state == OPEN ? BACK_CREDIT : known ? BACK_RESUME : BACK_REJOIN;
         bundle.epoch        <= epoch;
         bundle.acknowledged <= known ? last : 64'd0;
-        bundle.credit       <= {8'd0, free};
+        bundle.credit       <= CREDIT;
         bundle_starts       <= state == REQUEST;
       end else if (!request_seen && bundle_ack) begin
         bundle_ack <= 1'b0;
@@ -321,9 +319,14 @@ module link_core
   logic [15:0] epochs;
   logic [15:0] marker_timeouts;
 
-  // Counters are kept through a channel reset and cleared by a core reset.
+  // The counters step one cycle after their events, from registered
+  // pulses, so that the sequence compare does not reach the adders. They are
+  // kept through a channel reset and cleared by a core reset.
+  logic [6:0] counted;
+
   always_ff @(posedge clk or posedge epoch_rst)
     if (epoch_rst) begin
+      counted         <= '0;
       records         <= '0;
       crc_faults      <= '0;
       framing_faults  <= '0;
@@ -332,16 +335,19 @@ module link_core
       epochs          <= '0;
       marker_timeouts <= '0;
     end else begin
-      if (accept) records <= records + 32'd1;
-      if (state == OPEN && is_fault) begin
-        if (field_price[7:0] == FAULT_CRC) crc_faults     <= crc_faults + 16'd1;
-        else                               framing_faults <= framing_faults + 16'd1;
-      end
-      if (slot_close && !(state == OPEN && is_fault))
-        sequence_faults <= sequence_faults + 16'd1;
-      if (clock_lost) clock_losses    <= clock_losses + 16'd1;
-      if (next_epoch) epochs          <= epochs + 16'd1;
-      if (timeout)    marker_timeouts <= marker_timeouts + 16'd1;
+      counted <= {accept,
+                  state == OPEN && is_fault && field_price[7:0] == FAULT_CRC,
+                  state == OPEN && is_fault && field_price[7:0] != FAULT_CRC,
+                  slot_close && !(state == OPEN && is_fault),
+                  clock_lost, next_epoch, timeout};
+
+      if (counted[6]) records         <= records + 32'd1;
+      if (counted[5]) crc_faults      <= crc_faults + 16'd1;
+      if (counted[4]) framing_faults  <= framing_faults + 16'd1;
+      if (counted[3]) sequence_faults <= sequence_faults + 16'd1;
+      if (counted[2]) clock_losses    <= clock_losses + 16'd1;
+      if (counted[1]) epochs          <= epochs + 16'd1;
+      if (counted[0]) marker_timeouts <= marker_timeouts + 16'd1;
     end
 
   always_comb begin

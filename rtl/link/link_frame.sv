@@ -216,7 +216,23 @@ module link_frame
       if (fault_writing && fault_beat == 4'd8) fault_pending <= 1'b0;
     end
 
-  assign trained = mode != HUNT;
+  // The flag only crosses to the core, so it leaves from a register of its
+  // own and the mode register stays beside the framer.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) trained <= 1'b0;
+    else     trained <= mode != HUNT;
+
+`ifndef SYNTHESIS
+  logic hunting_before;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) hunting_before <= 1'b1;
+    else begin
+      hunting_before <= mode == HUNT;
+      assert (trained == !hunting_before)
+        else $error("link_frame: trained flag differs from the mode");
+    end
+`endif
 
   // ==========================================================================
   // Frame position and type

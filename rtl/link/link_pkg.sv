@@ -20,6 +20,6 @@ package link_pkg;
   // ==========================================================================
   localparam int          MARKER_TIMEOUT = 8192;    // core cycles
   localparam int          TRAIN_WORDS    = 4;       // paired words before a frame may start
-  localparam logic [7:0]  CREDIT_SLOTS   = 8'd127;  // one slot kept for the marker
+  localparam logic [15:0] CREDIT         = 16'd127; // every message, one slot kept free
 
 endpackage

@@ -43,6 +43,23 @@ module link_rx_tb;
   );
 
   // ==========================================================================
+  // Credit rule
+  // ==========================================================================
+  // Every message carries a credit of 127. Behind a held validator the
+  // acknowledged record waits at the validator and the next one in the
+  // core's slot register, so 126 records stay in the FIFO.
+  localparam int  WINDOW    = 127;
+  localparam int  HELD_FILL = WINDOW - 1;
+
+  // A slot committed before the resume was loaded and read after it is seen
+  // as read by the write side within 155.6 ns of the load, and the budget
+  // gives the same figure from the commit with 6.67 ns of routing on the
+  // write count. The synchronizer model takes a late bit a whole core cycle
+  // late instead, so 4.44 ns more is allowed from the commit.
+  localparam real LATE_READ_LOAD   = 155.6e3;
+  localparam real LATE_READ_COMMIT = 160.0e3;
+
+  // ==========================================================================
   // Results
   // ==========================================================================
   int passed;
@@ -226,6 +243,7 @@ module link_rx_tb;
   int          bit_in_half;
   bit          high_half;
   bit          clock_stopped;
+  bit          drift_hold;
   int          quarter;
   longint      bit_count;
 
@@ -258,7 +276,7 @@ module link_rx_tb;
         bit_count++;
 
         // drift of the forwarded clock, 298.6 to 301.6 MHz
-        if (bit_count % 2048 == 0) begin
+        if (bit_count % 2048 == 0 && !drift_hold) begin
           quarter = quarter + int'($urandom_range(2)) - 1;
           if (quarter < 829) quarter = 829;
           if (quarter > 837) quarter = 837;
@@ -281,6 +299,7 @@ module link_rx_tb;
   logic [7:0]   last_kind;
   logic [7:0]   last_epoch;
   realtime      disturbed;
+  int           credit_errors;
 
   task automatic handle_message(input logic [127:0] m);
     logic [7:0]      kind;
@@ -302,6 +321,11 @@ module link_rx_tb;
     messages++;
     last_kind  = kind;
     last_epoch = epoch;
+    if (credit != 16'(WINDOW)) begin
+      credit_errors++;
+      if (credit_errors <= 5)
+        $display("  credit %0d in a message of kind %0d at %0t ps", credit, kind, $time);
+    end
     case (kind)
       BACK_RESUME: begin
         if (!engine_acted || epoch != engine_epoch) begin
@@ -434,6 +458,17 @@ module link_rx_tb;
     return int'(8'(dut.frame.write_count - dut.frame.read_count));
   endfunction
 
+  // true FIFO occupancy and its peak
+  function automatic int true_occupancy();
+    return int'(8'(dut.frame.write_count - dut.core.read_count));
+  endfunction
+
+  bit fill_watch;
+  int fill_peak;
+
+  always @(posedge word_clk)
+    if (fill_watch && true_occupancy() > fill_peak) fill_peak = true_occupancy();
+
   // Word-domain reset in the cycle after a record and then a fault token
   // commit. The reset request is asynchronous, so it lands in that cycle.
   bit      commit_reset_armed;
@@ -452,6 +487,86 @@ module link_rx_tb;
         link_reset_req    = 1'b1;
       end
     end
+
+  // ==========================================================================
+  // Straggler watch
+  // ==========================================================================
+  // Samples are taken before the edge, so the drain is the edge at which the
+  // core leaves the closed state, the load is the edge before the acknowledge
+  // is first seen high, and a count that moved did so at the edge before it
+  // is first seen, on either side.
+  bit          straggler_armed;
+  logic [7:0]  straggler_count;
+  bit          drain_seen;
+  longint      drain_cycle;
+  logic [7:0]  drain_written;
+  logic [7:0]  drain_epoch;
+  bit          load_seen;
+  longint      load_cycle;
+  realtime     load_time;
+  link_pkg::link_bundle_t load_bundle;
+  bit          read_seen;
+  longint      read_cycle;
+  bit          read_seen_word;
+  realtime     read_seen_word_time;
+  bit          marker_written;
+  realtime     marker_written_time;
+  longint      core_cycle;
+  realtime     core_edge_time;
+  realtime     core_edge_before;
+  realtime     word_edge_time;
+  realtime     word_edge_before;
+  logic        ack_last;
+
+  task automatic arm_straggler_watch();
+    straggler_count = dut.frame.write_count;
+    drain_seen      = 1'b0;
+    load_seen       = 1'b0;
+    read_seen       = 1'b0;
+    read_seen_word  = 1'b0;
+    marker_written  = 1'b0;
+    straggler_armed = 1'b1;
+  endtask
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    core_edge_before = core_edge_time;
+    core_edge_time   = $realtime;
+    if (straggler_armed) begin
+      if (!drain_seen && dut.core.next_epoch) begin
+        drain_seen    = 1'b1;
+        drain_cycle   = core_cycle;
+        drain_written = dut.core.written;
+        drain_epoch   = dut.core.epoch + 8'd1;
+      end
+      if (drain_seen && !load_seen && dut.core.bundle_ack && !ack_last && core_cycle - 1 > drain_cycle) begin
+        load_seen   = 1'b1;
+        load_cycle  = core_cycle - 1;
+        load_time   = core_edge_before;
+        load_bundle = dut.core.bundle;
+      end
+      if (!read_seen && dut.core.read_count == straggler_count) begin
+        read_seen  = 1'b1;
+        read_cycle = core_cycle - 1;
+      end
+    end
+    ack_last = dut.core.bundle_ack;
+  end
+
+  always @(posedge word_clk) begin
+    word_edge_before = word_edge_time;
+    word_edge_time   = $realtime;
+    if (straggler_armed) begin
+      if (!read_seen_word && dut.frame.read_count == straggler_count) begin
+        read_seen_word      = 1'b1;
+        read_seen_word_time = word_edge_before;
+      end
+      if (!marker_written && dut.frame.write_count != straggler_count) begin
+        marker_written      = 1'b1;
+        marker_written_time = word_edge_before;
+      end
+    end
+  end
 
   // ==========================================================================
   // Back-channel freshness after a word-domain reset
@@ -585,24 +700,34 @@ module link_rx_tb;
       result($sformatf("training_random_skew_%0d", i), start_errors);
     end
 
-    // full-rate burst longer than the FIFO, credit loop closed
+    // Full-rate burst longer than the FIFO, credit loop closed. The
+    // forwarded clock is held at 300.12 MHz, the step of the 1 ps grid just
+    // above nominal, because a slower clock cannot carry 9.375 M records/s.
+    // The rate is taken between the first and the last record of the burst.
     begin
       realtime start_time;
       longint  start_count;
       real     rate;
       start_errors = errors;
       run_records(20, 100, "burst lead-in");
-      start_time     = delivery_time;
+      drift_hold     = 1'b1;
+      quarter        = 833;
       start_count    = delivered;
       headroom_min   = 1000;
       headroom_watch = 1'b1;
-      run_records(3000, 1000, "burst");
+      engine_stop    = engine_stop + 3000;
+      wait_delivered(engine_stop - 2999, 100, "first burst record");
+      start_time  = delivery_time;
+      start_count = delivered;
+      wait_delivered(engine_stop, 1000, "burst");
       headroom_watch = 1'b0;
+      drift_hold     = 1'b0;
       rate = real'(delivered - start_count) / ((delivery_time - start_time) * 1.0e-12);
-      $display("  burst: %0d records in %0.3f us, %0.3f M records/s",
-               delivered - start_count, (delivery_time - start_time) * 1.0e-6, rate * 1.0e-6);
+      $display("  burst: %0d records in %0.3f us after the first, %0.4f M records/s, link clock %0.2f MHz",
+               delivered - start_count, (delivery_time - start_time) * 1.0e-6, rate * 1.0e-6,
+               1.0e6 / real'(4 * quarter));
       $display("  burst: smallest credit ahead of the engine %0d records", headroom_min + 1);
-      if (rate < 9.1e6) error($sformatf("burst rate %0.3f M/s", rate * 1.0e-6));
+      if (rate < 9.375e6) error($sformatf("burst rate %0.4f M/s", rate * 1.0e-6));
       if (headroom_min < 0) error("engine waited for credit during the burst");
       if (status.crc_faults != 0 || status.framing_faults != 0 || status.sequence_faults != 0)
         error("faults during the burst");
@@ -807,6 +932,78 @@ module link_rx_tb;
       result("fifo_full_closed_core", start_errors);
     end
 
+    // Validator held behind an engine that keeps to its limit. The FIFO
+    // fills to the rule's figure and stays there, then a CRC error in an idle
+    // frame must find a slot at once.
+    begin
+      int              overflow_before;
+      int              token_before;
+      int              crc_before;
+      longint          delivered_before;
+      longint unsigned last_before;
+      longint unsigned acknowledged;
+      logic [7:0]      slots_before;
+      int              fill;
+      int              token_fill;
+      bit              slot_held;
+      realtime         deadline;
+      start_errors    = errors;
+      overflow_before = overflow_errors;
+      token_before    = token_waits;
+      crc_before      = int'(status.crc_faults);
+      run_records(20, 200, "before held fill");
+      last_before      = delivered_last;
+      delivered_before = delivered;
+
+      // hold and fill
+      @(negedge core_clk) rec_ready = 1'b0;
+      fill_peak   = 0;
+      fill_watch  = 1'b1;
+      engine_stop = engine_stop + 300;
+      deadline    = $realtime + 100.0e6;
+      while (!(engine_limit_valid && engine_next > engine_limit) && $realtime < deadline)
+        @(posedge word_clk);
+      if (!(engine_limit_valid && engine_next > engine_limit)) error("engine never reached its limit");
+
+      // two credit round trips at the limit
+      #10000000;
+      slots_before = dut.frame.write_count;
+      #10000000;
+      fill         = true_occupancy();
+      acknowledged = status.last_cseq;
+      slot_held    = dut.core.slot_ready && dut.core.field_cseq == acknowledged + 1;
+      $display("  held fill: %0d records in the FIFO, peak %0d, acknowledged %0d, engine limit +%0d, next record in the slot register %0d",
+               fill, fill_peak, acknowledged, longint'(engine_limit - acknowledged), slot_held);
+      if (dut.frame.write_count != slots_before) error("slots written 10 us after the engine reached its limit");
+      if (fill != HELD_FILL || fill_peak != HELD_FILL)
+        error($sformatf("FIFO held %0d records, peak %0d, rule %0d", fill, fill_peak, HELD_FILL));
+      if (engine_limit != acknowledged + 64'(WINDOW)) error("engine limit is not the acknowledged record plus 127");
+
+      // fault token
+      corrupt_idle = 1'b1;
+      while (corrupt_idle) @(posedge word_clk);
+      deadline = $realtime + 2.0e6;
+      while (dut.frame.write_count == slots_before && $realtime < deadline) @(posedge word_clk);
+      token_fill = true_occupancy();
+      fill_watch = 1'b0;
+      $display("  held fill: token waited %0d cycles for a slot, FIFO %0d after it",
+               token_waits - token_before, token_fill);
+      if (dut.frame.write_count == slots_before) error("no fault token written");
+      if (token_fill != HELD_FILL + 1) error($sformatf("FIFO holds %0d slots after the token", token_fill));
+      if (token_waits != token_before) error("fault token waited for a slot");
+
+      // release and resume
+      #2000000;
+      @(negedge core_clk) rec_ready = 1'b1;
+      wait_delivered(engine_stop, 1000, "after held fill");
+      if (int'(status.crc_faults) != crc_before + 1) error("CRC fault not counted once");
+      if (overflow_errors != overflow_before) error("record found the FIFO full");
+      if (delivered - delivered_before != longint'(engine_stop - last_before))
+        error($sformatf("%0d records delivered for %0d sent", delivered - delivered_before,
+                        longint'(engine_stop - last_before)));
+      result("held_validator_fill", start_errors);
+    end
+
     // CRC error in an idle frame while the credit window is full
     begin
       int      token_before;
@@ -833,6 +1030,7 @@ module link_rx_tb;
       #3000000;
       $display("  full window: %0d slots held, token waited %0d cycles", peak,
                token_waits - token_before);
+      if (peak != HELD_FILL) error($sformatf("%0d slots held at the full window, rule %0d", peak, HELD_FILL));
       if (token_waits != token_before) error("fault token waited for a slot");
       if (overflow_errors != overflow_before) error("record found the FIFO full");
       @(negedge core_clk) rec_ready = 1'b1;
@@ -865,6 +1063,112 @@ module link_rx_tb;
       if (int'(status.crc_faults) > crc_before + 1) error("fault token counted twice");
       if (int'(status.epochs) == epochs_before) error("no new epoch after the reset");
       result("word_reset_after_two_commits", start_errors);
+    end
+
+    // Word-domain reset around the commit of a record slot, with the record
+    // before it held at the validator. A slot that is still in the core's
+    // count synchronizer at the drain is read after the resume is loaded, and
+    // then waits in the slot register, so the marker and 127 records must
+    // fit in the FIFO. The late bit of the synchronizer model decides whether
+    // the slot is caught, so the phases are repeated until two runs show it.
+    begin
+      int              phases [12] = '{-3000, -500, 1, 700, 1500, 2500, 3500, 4500, 6000, 8000, 11000, 20000};
+      int              overflow_before;
+      int              hits;
+      int              trials;
+      int              phase;
+      logic [7:0]      slots_before;
+      longint unsigned held_seq;
+      realtime         word_period;
+      realtime         edge_time;
+      realtime         commit_time;
+      realtime         deadline;
+      string           outcome;
+      start_errors    = errors;
+      overflow_before = overflow_errors;
+      hits            = 0;
+      trials          = 0;
+      for (int trial = 0; trial < 12 || (hits < 2 && trial < 96); trial++) begin
+        phase = phases[trial % 12];
+        trials++;
+
+        // link open and idle, one record held at the validator
+        run_records(20, 300, "before straggler reset");
+        #1000000;
+        @(negedge core_clk) rec_ready = 1'b0;
+        engine_stop = engine_stop + 1;
+        held_seq    = engine_stop;
+        deadline    = $realtime + 10.0e6;
+        while (!(rec_valid && rec.cseq == held_seq) && $realtime < deadline) @(posedge core_clk);
+        if (!(rec_valid && rec.cseq == held_seq)) error("record not held at the validator");
+        #500000;
+
+        // reset at the phase from the straggler's commit edge
+        slots_before = dut.frame.write_count;
+        engine_stop  = engine_stop + 1;
+        @(posedge word_clk) edge_time = $realtime;
+        @(posedge word_clk) word_period = $realtime - edge_time;
+        deadline = $realtime + 10.0e6;
+        if (phase < 0) begin
+          do begin
+            @(posedge word_clk) #1;
+          end while (!(dut.frame.evaluate && dut.frame.type_record) && $realtime < deadline);
+          #(word_period + real'(phase - 1));
+        end else begin
+          while (dut.frame.write_count == slots_before && $realtime < deadline) @(posedge word_clk) #1;
+          commit_time = $realtime - 1;
+          if (phase > 1) #(phase - 1);
+        end
+        if ($realtime >= deadline) error("straggler record never framed");
+        disturbed = $realtime;
+        arm_straggler_watch();
+        link_reset_req = 1'b1;
+        #2000;
+        link_reset_req = 1'b0;
+        engine_stop = engine_stop + 200;
+
+        // hold until the engine stops at the limit of the new epoch
+        fill_peak  = 0;
+        fill_watch = 1'b1;
+        deadline   = $realtime + 40.0e6;
+        while (!(drain_seen && engine_epoch == drain_epoch && engine_limit_valid &&
+                 engine_next > engine_limit) && $realtime < deadline)
+          @(posedge word_clk);
+        #3000000;
+        fill_watch = 1'b0;
+
+        if (straggler_count == slots_before) begin
+          outcome = "reset before the commit";
+        end else if (!drain_seen || drain_written == straggler_count) begin
+          outcome = "slot counted before the drain";
+        end else begin
+          outcome = $sformatf("drain at write count %0d of %0d, resume credit %0d loaded %0d core cycles before the straggler read, write side saw the read %0.1f ns after the commit, %0.1f ns after the load and %0.2f us before the marker",
+                              drain_written, straggler_count, load_bundle.credit,
+                              read_cycle - load_cycle, (read_seen_word_time - commit_time) * 1.0e-3,
+                              (read_seen_word_time - load_time) * 1.0e-3,
+                              (marker_written_time - read_seen_word_time) * 1.0e-6);
+          if (load_seen && read_seen && load_cycle < read_cycle) hits++;
+          if (!read_seen_word || !marker_written || read_seen_word_time >= marker_written_time)
+            error("straggler read not seen by the write side before the marker");
+          else if (read_seen_word_time - load_time > LATE_READ_LOAD ||
+                   read_seen_word_time - commit_time > LATE_READ_COMMIT)
+            error("straggler read seen late by the write side");
+        end
+        $display("  straggler phase %0d ps: %s, FIFO peak %0d", phase, outcome, fill_peak);
+        if (drain_seen && (!load_seen || load_bundle.kind != BACK_RESUME || load_bundle.credit != 16'(WINDOW)))
+          error("no resume with credit 127 after the drain");
+        if (overflow_errors != overflow_before) error("record found the FIFO full");
+        overflow_before = overflow_errors;
+
+        // release, every record once
+        @(negedge core_clk) rec_ready = 1'b1;
+        wait_delivered(engine_stop, 400, "after straggler reset");
+        straggler_armed = 1'b0;
+      end
+      $display("  straggler: %0d of %0d runs had the slot in the count synchronizer at the drain",
+               hits, trials);
+      if (hits == 0) error("no run had the slot in the count synchronizer at the drain");
+      result("word_reset_straggler", start_errors);
     end
 
     // marker frame inside an open epoch
@@ -956,6 +1260,7 @@ module link_rx_tb;
     start_errors = errors;
     if (bad_messages != 0) error($sformatf("%0d bad back-channel messages", bad_messages));
     if (messages == 0) error("no back-channel messages");
+    if (credit_errors != 0) error($sformatf("%0d messages with a credit other than 127", credit_errors));
     if (overflow_errors != 0) error("record found the FIFO full");
     result("back_channel_and_credit", start_errors);
 
