@@ -92,11 +92,15 @@ module feed_reader
   logic        retire_now;
   logic        skip;
   logic [RETIRE_DELAY-1:0] retire_delay;
-  logic [10:0] payload_end;
+  logic        phase_end;
+  logic        phase_end_next;
+  logic [10:0] payload_penultimate;
+  logic        payload_single;
+  logic        pad_single;
   logic        short_payload;
 
   assign available  = available_q && !flush_sync;
-  assign frame_end  = (phase == PHASE_FCS) && (count == 11'd3);
+  assign frame_end  = (phase == PHASE_FCS) && phase_end;
   assign retire_now = retire_delay[RETIRE_DELAY-1] || skip;
 
   // available_q lags a retire by one cycle, so the idle state waits while a
@@ -140,10 +144,10 @@ module feed_reader
       in_header  <= 1'b0;
       in_payload <= 1'b0;
     end else begin
-      in_header  <= (phase == PHASE_PREAMBLE && count == 11'd7) ||
-                    (phase == PHASE_HEADER && count != 11'(HEADER_BYTES - 1));
-      in_payload <= (phase == PHASE_HEADER && count == 11'(HEADER_BYTES - 1)) ||
-                    (phase == PHASE_PAYLOAD && count != payload_end);
+      in_header  <= (phase == PHASE_PREAMBLE && phase_end) ||
+                    (phase == PHASE_HEADER && !phase_end);
+      in_payload <= (phase == PHASE_HEADER && phase_end) ||
+                    (phase == PHASE_PAYLOAD && !phase_end);
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -217,7 +221,7 @@ module feed_reader
 
         PHASE_PREAMBLE: begin
           count <= count + 11'd1;
-          if (count == 11'd7) begin
+          if (phase_end) begin
             phase <= PHASE_HEADER;
             count <= '0;
           end
@@ -225,7 +229,7 @@ module feed_reader
 
         PHASE_HEADER: begin
           count <= count + 11'd1;
-          if (count == 11'(HEADER_BYTES - 1)) begin
+          if (phase_end) begin
             phase <= PHASE_PAYLOAD;
             count <= '0;
           end
@@ -233,7 +237,7 @@ module feed_reader
 
         PHASE_PAYLOAD: begin
           count <= count + 11'd1;
-          if (count == payload_end) begin
+          if (phase_end) begin
             if (short_payload) begin
               phase <= PHASE_PAD;
             end else begin
@@ -245,7 +249,7 @@ module feed_reader
 
         PHASE_PAD: begin
           count <= count + 11'd1;
-          if (count == 11'(PAYLOAD_MIN - 1)) begin
+          if (phase_end) begin
             phase <= PHASE_FCS;
             count <= '0;
           end
@@ -253,7 +257,7 @@ module feed_reader
 
         PHASE_FCS: begin
           count <= count + 11'd1;
-          if (count == 11'd3) begin
+          if (phase_end) begin
             phase <= PHASE_GAP;
             count <= '0;
           end
@@ -262,7 +266,7 @@ module feed_reader
         // the idle cycle that loads the next descriptor ends the gap
         PHASE_GAP: begin
           count <= count + 11'd1;
-          if (count == 11'(GAP_BYTES - 2)) phase <= PHASE_IDLE;
+          if (phase_end) phase <= PHASE_IDLE;
         end
 
         default: phase <= PHASE_IDLE;
@@ -274,11 +278,71 @@ module feed_reader
       end
     end
 
-  // Both follow the descriptor load and are settled long before the payload.
-  always_ff @(posedge clk) begin
-    payload_end   <= frame_length - 11'd1;
-    short_payload <= (frame_length < 11'(PAYLOAD_MIN));
+  // ==========================================================================
+  // Phase end
+  // ==========================================================================
+  // The flag is set in the last cycle of each phase and is decided one cycle
+  // ahead, so no count compare sits in front of the phase and count
+  // registers. Outside the payload the count stays below 64. In the payload
+  // the count never passes the penultimate byte, so a magnitude compare,
+  // which maps onto a carry chain, stands in for the equality.
+  always_comb begin
+    phase_end_next = 1'b0;
+    if (phase_end) begin
+      // entry into payload or pad
+      if (phase == PHASE_HEADER)  phase_end_next = payload_single;
+      if (phase == PHASE_PAYLOAD) phase_end_next = short_payload && pad_single;
+    end else begin
+      // one count ahead
+      unique case (phase)
+        PHASE_PREAMBLE: phase_end_next = (count[5:0] == 6'd6);
+        PHASE_HEADER:   phase_end_next = (count[5:0] == 6'(HEADER_BYTES - 2));
+        PHASE_PAYLOAD:  phase_end_next = (count >= payload_penultimate);
+        PHASE_PAD:      phase_end_next = (count[5:0] == 6'(PAYLOAD_MIN - 2));
+        PHASE_FCS:      phase_end_next = (count[5:0] == 6'd2);
+        PHASE_GAP:      phase_end_next = (count[5:0] == 6'(GAP_BYTES - 3));
+        default:        phase_end_next = 1'b0;
+      endcase
+    end
   end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) phase_end <= 1'b0;
+    else     phase_end <= phase_end_next;
+
+  // frame constants, settled during the preamble
+  always_ff @(posedge clk) begin
+    payload_penultimate <= frame_length - 11'd2;
+    payload_single      <= (frame_length == 11'd1);
+    pad_single          <= (frame_length == 11'(PAYLOAD_MIN - 1));
+    short_payload       <= (frame_length < 11'(PAYLOAD_MIN));
+  end
+
+`ifndef SYNTHESIS
+  logic phase_end_count;
+
+  assign phase_end_count =
+    (phase == PHASE_PREAMBLE && count == 11'd7) ||
+    (phase == PHASE_HEADER   && count == 11'(HEADER_BYTES - 1)) ||
+    (phase == PHASE_PAYLOAD  && count == frame_length - 11'd1) ||
+    (phase == PHASE_PAD      && count == 11'(PAYLOAD_MIN - 1)) ||
+    (phase == PHASE_FCS      && count == 11'd3) ||
+    (phase == PHASE_GAP      && count == 11'(GAP_BYTES - 2));
+
+  // The constants lag a descriptor load by one cycle, so they are compared
+  // only in the phases that read them.
+  always_ff @(posedge clk or posedge rst)
+    if (!rst) begin
+      assert (phase_end == phase_end_count)
+        else $error("feed_reader: phase end flag differs from the count");
+      if (phase == PHASE_HEADER || phase == PHASE_PAYLOAD || phase == PHASE_PAD)
+        assert (payload_penultimate == frame_length - 11'd2 &&
+                payload_single == (frame_length == 11'd1) &&
+                pad_single == (frame_length == 11'(PAYLOAD_MIN - 1)) &&
+                short_payload == (frame_length < 11'(PAYLOAD_MIN)))
+          else $error("feed_reader: frame constants differ from the frame length");
+    end
+`endif
 
   // ==========================================================================
   // Retirement
