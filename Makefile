@@ -38,7 +38,7 @@ lint:
 	verilator --lint-only -Wall -Wno-ZERODLY --timescale 1ps/1ps --top-module mdp_top -GPASS_THROUGH=1 \
 	  flow/lint.vlt $(SIM_PRIMS) $(RTL_ALL)
 
-UNITS := link validator feed tx mgmt
+UNITS := link validator feed tx mgmt stages
 
 unit:
 	@for unit in $(UNITS); do \

@@ -1,5 +1,5 @@
 // ============================================================================
-// ebr_blackbox.sv : DP16KD interface for synthesis of instantiated EBRs
+// ebr_blackbox.sv : DP16KD and TRELLIS_FF interfaces for synthesis
 // ============================================================================
 
 // The cell library of the synthesis tool lists no DP16KD interface that the
@@ -36,5 +36,21 @@ module DP16KD #(
   input  CSB2, CSB1, CSB0,
   output DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
   output DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0
+);
+endmodule
+
+// Reset copies instantiate the flip-flop cell directly, so that synthesis
+// keeps each copy instead of merging flip-flops with the same inputs.
+(* blackbox *)
+module TRELLIS_FF #(
+  parameter GSR    = "ENABLED",
+  parameter CEMUX  = "1",
+  parameter CLKMUX = "CLK",
+  parameter LSRMUX = "LSR",
+  parameter REGSET = "RESET",
+  parameter SRMODE = "LSR_OVER_CE"
+) (
+  input  CLK, LSR, CE, DI, M,
+  output Q
 );
 endmodule

@@ -61,7 +61,11 @@ module mdp_top #(
   logic       core_rst;
   logic [2:0] chan_rst;
   logic [2:0] link_reset_req;
+  // the synchronizer's own last stage drives no logic, its copies do
+  /* verilator lint_off UNUSEDSIGNAL */
   logic       tx_rst;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [12:0] tx_rst_copies;
   logic       mgmt_rx_rst;
   logic [2:0] link_clock_ok;
   logic       mgmt_clock_ok;
@@ -91,6 +95,7 @@ module mdp_top #(
     .chan_rst        (chan_rst),
     .link_reset_req  (link_reset_req),
     .tx_rst          (tx_rst),
+    .tx_rst_copies   (tx_rst_copies),
     .mgmt_rx_rst     (mgmt_rx_rst),
     .link_clock_ok   (link_clock_ok),
     .mgmt_clock_ok   (mgmt_clock_ok),
@@ -202,7 +207,7 @@ module mdp_top #(
     logic        ev_ready [3];
     event_t      ev       [3];
     logic        snap_req_valid [3];
-    logic        snap_req_ready [3];
+    logic        snap_req_taken [3];
     logic [7:0]  snap_instrument;
     logic        snap_done [3];
     logic [31:0] snap_iseq [3];
@@ -221,6 +226,13 @@ module mdp_top #(
       logic    book_valid;
       logic    book_ready;
       record_t book_rec;
+      logic        book_snap_valid;
+      logic        book_snap_ready;
+      logic [7:0]  book_snap_instrument;
+      logic        book_hw_valid;
+      logic        book_hw_ready;
+      logic [7:0]  book_hw_instrument;
+      logic [31:0] book_hw_seq;
 
       // The link core sits at its bank and the validator at its block RAM
       // row, so the record handshake is cut by a one-record stage whose ready
@@ -259,19 +271,36 @@ module mdp_top #(
         end
 `endif
 
+      // The snapshot walk and the register bank are far from the
+      // validators, so each request is registered beside its validator and
+      // answered by a registered take pulse.
+      request_stage #(.WIDTH(8)) snap_stage (
+        .clk(core_clk), .rst(stage_rst),
+        .request_valid(snap_req_valid[n]), .request_data(snap_instrument),
+        .request_taken(snap_req_taken[n]),
+        .stage_valid(book_snap_valid), .stage_data(book_snap_instrument),
+        .stage_ready(book_snap_ready));
+
+      request_stage #(.WIDTH(40)) host_stage (
+        .clk(core_clk), .rst(stage_rst),
+        .request_valid(hw_req_valid[n]), .request_data({hw_instrument, hw_seq}),
+        .request_taken(hw_req_ready[n]),
+        .stage_valid(book_hw_valid), .stage_data({book_hw_instrument, book_hw_seq}),
+        .stage_ready(book_hw_ready));
+
       validator #(.CHANNEL(n)) book (
         .clk(core_clk), .core_rst(core_rst), .chan_rst(chan_rst[n]),
         .rec_valid(book_valid), .rec_ready(book_ready), .rec(book_rec),
         .ev_valid(ev_valid[n]), .ev_ready(ev_ready[n]), .ev(ev[n]),
         .rej_valid(rej_valid[n]), .rej(rej[n]),
-        .snap_req_valid(snap_req_valid[n]), .snap_req_ready(snap_req_ready[n]),
-        .snap_instrument(snap_instrument), .snap_done(snap_done[n]),
+        .snap_req_valid(book_snap_valid), .snap_req_ready(book_snap_ready),
+        .snap_instrument(book_snap_instrument), .snap_done(snap_done[n]),
         .snap_iseq(snap_iseq[n]), .snap_cseq(snap_cseq[n]), .snap_status(snap_status[n]),
         .snap_read_index(snap_read_index), .snap_level(snap_level[n]),
         .hw_stage_we(hw_stage_we[n]), .hw_stage_index(hw_stage_index),
         .hw_stage_level(hw_stage_level),
-        .hw_req_valid(hw_req_valid[n]), .hw_req_ready(hw_req_ready[n]),
-        .hw_instrument(hw_instrument), .hw_seq(hw_seq),
+        .hw_req_valid(book_hw_valid), .hw_req_ready(book_hw_ready),
+        .hw_instrument(book_hw_instrument), .hw_seq(book_hw_seq),
         .hw_done(hw_done[n]), .hw_accepted(hw_accepted[n]),
         .hw_highest_dropped(hw_highest_dropped[n]), .hw_dropped_valid(hw_dropped_valid[n]),
         .sod_req(sod_req[n]), .sod_busy(sod_busy[n]),
@@ -288,7 +317,7 @@ module mdp_top #(
 
     snapshot_publisher snapshot (
       .clk(core_clk), .rst(core_rst), .enable(snapshot_enable), .chan_rst(chan_rst),
-      .snap_req_valid(snap_req_valid), .snap_req_ready(snap_req_ready),
+      .snap_req_valid(snap_req_valid), .snap_req_taken(snap_req_taken),
       .snap_instrument(snap_instrument), .snap_done(snap_done),
       .snap_iseq(snap_iseq), .snap_cseq(snap_cseq), .snap_status(snap_status),
       .snap_read_index(snap_read_index), .snap_level(snap_level),
@@ -322,7 +351,7 @@ module mdp_top #(
       .ent_bytes(ent_bytes[p]), .ent_last(ent_last[p]), .ent_close(ent_close[p]),
       .ent_tid(ent_tid[p]),
       .cfg_a(cfg_a[p]), .cfg_b(cfg_b[p]),
-      .tx_clk(tx_clk), .tx_rst(tx_rst),
+      .tx_clk(tx_clk), .tx_rst(tx_rst_copies[3*p +: 3]),
       .txc(txc), .tx_ctl(tx_ctl), .txd(txd),
       .cnt_datagrams(cnt_datagrams[p]), .cnt_frames_a(cnt_frames_a[p]),
       .cnt_frames_b(cnt_frames_b[p]));
@@ -343,7 +372,7 @@ module mdp_top #(
 
   mgmt_port mgmt (
     .core_clk(core_clk), .core_rst(core_rst),
-    .tx_clk(tx_clk), .tx_rst(tx_rst),
+    .tx_clk(tx_clk), .tx_rst(tx_rst_copies[12]),
     .mgmt_rx_clk(mgmt_rx_clk), .mgmt_rx_rst(mgmt_rx_rst),
     .rx_ctl(mgmt_rx_ctl), .rxd(mgmt_rxd),
     .txc(mgmt_txc), .tx_ctl(mgmt_tx_ctl), .txd(mgmt_txd),

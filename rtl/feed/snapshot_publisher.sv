@@ -13,7 +13,7 @@ module snapshot_publisher
   input  logic [2:0]  chan_rst,
 
   output logic        snap_req_valid [3],
-  input  logic        snap_req_ready [3],
+  input  logic        snap_req_taken [3],
   output logic [7:0]  snap_instrument,
   input  logic        snap_done [3],
   input  logic [31:0] snap_iseq [3],
@@ -81,19 +81,18 @@ module snapshot_publisher
 
   assign snap_read_index = read_index;
 
-  // A validator decides its request ready late in its issue cycle, and the
-  // validators are far from the walk, so the take is registered here before
-  // the walk sees it. The request then stays valid one cycle after its take,
-  // which is safe because a validator takes a request only in the first
-  // cycle of a slot. The assertion below checks that no request is taken
-  // twice.
+  // Each request passes through a stage beside its validator, which
+  // returns a registered take pulse. The pulse crosses the die and is
+  // registered again here before the walk sees it, so the request stays
+  // valid for three cycles after its take. The stage offers a request only
+  // once, whatever the walk holds.
   logic [2:0] request_taken;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) request_taken <= '0;
     else
       for (int c = 0; c < 3; c++)
-        request_taken[c] <= snap_req_valid[c] && snap_req_ready[c];
+        request_taken[c] <= snap_req_taken[c];
 
   always_comb begin
     level         = snap_level[0];
@@ -170,6 +169,42 @@ module snapshot_publisher
   end
 
   // ==========================================================================
+  // Chunk table
+  // ==========================================================================
+  // The FAST coding of a field is about a dozen LUT levels deep, so every
+  // chunk of the state in hand is coded in parallel into a register and the
+  // walk sends from that register. A state therefore sends from its second
+  // cycle on, when its fields have been in place for a cycle. The fields
+  // change only on entry to a sending state.
+  localparam int TABLE_CHUNKS = 4;
+
+  chunk_t chunk_table   [TABLE_CHUNKS];
+  chunk_t chunk_table_q [TABLE_CHUNKS];
+  state_t table_state;
+  logic   table_ready;
+
+  always_comb
+    for (int k = 0; k < TABLE_CHUNKS; k++) begin
+      chunk_table[k] = snapshot_head_chunk(4'(k), source);
+      case (state)
+        LEVEL_EMIT: chunk_table[k] = ask_side ? snapshot_ask_levels_chunk(4'(k), source)
+                                              : snapshot_bid_levels_chunk(4'(k), source);
+        ASK_LENGTH: chunk_table[k] = snapshot_ask_levels_length_chunk(4'(k), source);
+        MARK:       chunk_table[k] = instrument_status_head_chunk(4'(k), mark_source);
+        default: ;
+      endcase
+    end
+
+  always_ff @(posedge clk)
+    chunk_table_q <= chunk_table;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) table_state <= IDLE;
+    else     table_state <= state;
+
+  assign table_ready = table_state == state;
+
+  // ==========================================================================
   // Walk
   // ==========================================================================
   always_ff @(posedge clk or posedge rst)
@@ -244,9 +279,9 @@ module snapshot_publisher
         end
 
         HEAD:
-          if (token_free) begin
+          if (token_free && table_ready) begin
             token_valid  <= 1'b1;
-            token_chunk  <= next_chunk;
+            token_chunk  <= chunk_table_q[step[1:0]];
             token_finish <= 1'b0;
             token_tid    <= SNAPSHOT_TID;
             step         <= step + 4'd1;
@@ -291,9 +326,9 @@ module snapshot_publisher
           end
 
         LEVEL_EMIT:
-          if (token_free) begin
+          if (token_free && table_ready) begin
             token_valid  <= 1'b1;
-            token_chunk  <= next_chunk;
+            token_chunk  <= chunk_table_q[step[1:0]];
             token_finish <= 1'b0;
             step         <= step + 4'd1;
             if (step == last_step) begin
@@ -305,9 +340,9 @@ module snapshot_publisher
           end
 
         ASK_LENGTH:
-          if (token_free) begin
+          if (token_free && table_ready) begin
             token_valid  <= 1'b1;
-            token_chunk  <= next_chunk;
+            token_chunk  <= chunk_table_q[step[1:0]];
             token_finish <= 1'b0;
             step         <= step + 4'd1;
             if (step == last_step)
@@ -323,9 +358,9 @@ module snapshot_publisher
           end
 
         MARK:
-          if (token_free) begin
+          if (token_free && table_ready) begin
             token_valid  <= 1'b1;
-            token_chunk  <= next_chunk;
+            token_chunk  <= chunk_table_q[step[1:0]];
             token_finish <= step == last_step;
             token_tid    <= INSTRUMENT_STATUS_TID;
             step         <= step + 4'd1;
@@ -445,13 +480,24 @@ module snapshot_publisher
 
 `ifndef SYNTHESIS
   // ==========================================================================
+  // Chunk table check
+  // ==========================================================================
+  // Every chunk sent equals the coding of the state and step in hand.
+  always_ff @(posedge clk or posedge rst)
+    if (!rst && token_free && table_ready &&
+        (state == HEAD || state == LEVEL_EMIT || state == ASK_LENGTH || state == MARK))
+      assert (step <= 4'(TABLE_CHUNKS - 1) && chunk_table_q[step[1:0]] == next_chunk)
+        else $error("snapshot_publisher: chunk table differs from the coding of step %0d", step);
+
+  // ==========================================================================
   // Request check
   // ==========================================================================
+  // A take pulse answers only a request that is still held.
   always_ff @(posedge clk or posedge rst)
     if (!rst)
       for (int c = 0; c < 3; c++)
-        assert (!(request_taken[c] && snap_req_valid[c] && snap_req_ready[c]))
-          else $error("snapshot_publisher: request of channel %0d taken twice", c);
+        assert (!(request_taken[c] && !snap_req_valid[c]))
+          else $error("snapshot_publisher: take of channel %0d without a request", c);
 
   // ==========================================================================
   // Slice checks

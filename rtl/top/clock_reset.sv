@@ -2,7 +2,9 @@
 // clock_reset.sv : PLLs, domain resets and clock monitors
 // ============================================================================
 
-module clock_reset (
+module clock_reset #(
+  parameter int TX_RESET_COPIES = 13
+) (
   input  logic       osc_125m_left,
   input  logic       osc_125m_right,
   input  logic       board_reset_n,
@@ -22,6 +24,7 @@ module clock_reset (
   output logic [2:0] chan_rst,
   output logic [2:0] link_reset_req,
   output logic       tx_rst,
+  output logic [TX_RESET_COPIES-1:0] tx_rst_copies,
   output logic       mgmt_rx_rst,
 
   output logic [2:0] link_clock_ok,
@@ -174,7 +177,10 @@ module clock_reset (
 
   assign tx_request = power_reset || !tx_lock || tx_hold;
 
-  reset_sync tx_sync (.clk(tx_clk), .async_reset(tx_request), .sync_reset(tx_rst));
+  // The transmit reset reaches readers and MACs on every edge of the die, so
+  // each group takes its own copy of the last synchronizer stage.
+  reset_sync_copies #(.COPIES(TX_RESET_COPIES)) tx_sync (
+    .clk(tx_clk), .async_reset(tx_request), .sync_reset(tx_rst), .sync_copies(tx_rst_copies));
 
   // The monitors follow the power reset only, so a core reset requested by
   // the host does not hold the management receiver in reset.

@@ -11,6 +11,7 @@ module feed_packer
   // entry stream
   input  logic        ent_valid,
   output logic        ent_ready,
+  output logic        ent_open,
   input  logic [63:0] ent_data,
   input  logic [3:0]  ent_bytes,
   input  logic        ent_last,
@@ -106,8 +107,28 @@ module feed_packer
   logic [95:0] merged;
   logic [3:0]  merged_fill;
 
-  assign ent_ready = (run_state == RUN) &&
-                     (((pack_state == IDLE) && space_ok) ||
+  // The run state and the room check sit with the retire logic and the
+  // words RAM, which the placer puts beside the reader, while the merge sits
+  // beside the entry stream. The ready therefore takes copies of both,
+  // registered a cycle later beside the merge. A late copy can only refuse
+  // an entry early: the run state never leaves RUN outside reset, and the
+  // room copy is cleared in the cycle of a close, when the room check has
+  // not yet counted the closing datagram.
+  logic accepting;
+  logic room;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      accepting <= 1'b0;
+      room      <= 1'b0;
+    end else begin
+      accepting <= (run_state == RUN);
+      room      <= space_ok && (pack_state != HEAD_COUNT);
+    end
+
+  assign ent_open  = accepting;
+  assign ent_ready = accepting &&
+                     (((pack_state == IDLE) && room) ||
                       ((pack_state == FILL) && (fill <= 4'd8)));
   assign accept    = ent_valid && ent_ready;
   assign opening   = accept && (pack_state == IDLE);
@@ -385,6 +406,15 @@ module feed_packer
               descriptor_ram[published_slot] == closed_descriptor[published_slot])
         else $error("feed_packer: descriptor %0d published before its RAM write", published_slot);
   end
+
+  // The late copies never accept what the exact terms would refuse.
+  always_ff @(posedge clk or posedge rst)
+    if (!rst) begin
+      assert (!accepting || run_state == RUN)
+        else $error("feed_packer: run copy set outside the run state");
+      assert (!(opening && !space_ok))
+        else $error("feed_packer: datagram opened without room");
+    end
 
   // Retire word count equals the words RAM entry at the retire index. The
   // identity compare lets an entry never written match the count read from it.

@@ -23,9 +23,10 @@ module feed_pair #(
   input  mdp_pkg::port_cfg_t cfg_a,
   input  mdp_pkg::port_cfg_t cfg_b,
 
-  // transmit domain and pins, index 0 is A
+  // transmit domain and pins, index 0 is A; reset copies for the reader,
+  // MAC A and MAC B
   input  logic               tx_clk,
-  input  logic               tx_rst,
+  input  logic [2:0]         tx_rst,
   output logic [1:0]         txc,
   output logic [1:0]         tx_ctl,
   output logic [7:0]         txd,
@@ -54,16 +55,45 @@ module feed_pair #(
 
   assign flush_rst = core_rst | chan_rst;
 
+  // ==========================================================================
+  // Entry skid buffer
+  // ==========================================================================
+  // The encoder sits at its validator's block RAM row and the packer at the
+  // feed buffer, so the entry stream crosses between flip-flops only.
+  localparam int ENTRY_BITS = 64 + 4 + 1 + 1 + 7;
+
+  logic        packer_valid;
+  logic        packer_ready;
+  logic        packer_open;
+  logic [63:0] packer_data;
+  logic [3:0]  packer_bytes;
+  logic        packer_last;
+  logic        packer_close;
+  logic [6:0]  packer_tid;
+
+  entry_skid #(.WIDTH(ENTRY_BITS)) skid (
+    .clk       (core_clk),
+    .rst       (flush_rst),
+    .enable    (packer_open),
+    .in_valid  (ent_valid),
+    .in_ready  (ent_ready),
+    .in_data   ({ent_data, ent_bytes, ent_last, ent_close, ent_tid}),
+    .out_valid (packer_valid),
+    .out_ready (packer_ready),
+    .out_data  ({packer_data, packer_bytes, packer_last, packer_close, packer_tid})
+  );
+
   feed_packer packer (
     .clk               (core_clk),
     .rst               (flush_rst),
-    .ent_valid         (ent_valid),
-    .ent_ready         (ent_ready),
-    .ent_data          (ent_data),
-    .ent_bytes         (ent_bytes),
-    .ent_last          (ent_last),
-    .ent_close         (ent_close),
-    .ent_tid           (ent_tid),
+    .ent_valid         (packer_valid),
+    .ent_ready         (packer_ready),
+    .ent_open          (packer_open),
+    .ent_data          (packer_data),
+    .ent_bytes         (packer_bytes),
+    .ent_last          (packer_last),
+    .ent_close         (packer_close),
+    .ent_tid           (packer_tid),
     .buffer_write      (buffer_write),
     .buffer_address    (buffer_write_address),
     .buffer_data       (buffer_write_data),
@@ -109,7 +139,7 @@ module feed_pair #(
 
   feed_reader #(.ROUTE_STAGES(ROUTE_STAGES)) reader (
     .clk               (tx_clk),
-    .rst               (tx_rst),
+    .rst               (tx_rst[0]),
     .descriptor_index  (descriptor_index),
     .descriptor        (descriptor),
     .write_gray        (write_gray),
@@ -137,7 +167,7 @@ module feed_pair #(
   // ==========================================================================
   feed_mac #(.ROUTE_STAGES(ROUTE_STAGES)) mac_a (
     .clk            (tx_clk),
-    .rst            (tx_rst),
+    .rst            (tx_rst[1]),
     .cfg            (cfg_a),
     .ready          (ready_a),
     .active         (active_a),
@@ -153,7 +183,7 @@ module feed_pair #(
 
   feed_mac #(.ROUTE_STAGES(ROUTE_STAGES)) mac_b (
     .clk            (tx_clk),
-    .rst            (tx_rst),
+    .rst            (tx_rst[2]),
     .cfg            (cfg_b),
     .ready          (ready_b),
     .active         (active_b),

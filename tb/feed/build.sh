@@ -16,4 +16,5 @@ verilator --binary --timing --timescale 1ns/1ps -O2 -j 3 -Wno-INITIALDLY \
   "${FEED_RTL_DIR:-$ROOT/rtl/feed}/feed_encoder.sv" \
   "${FEED_RTL_DIR:-$ROOT/rtl/feed}/pass_through.sv" \
   "${FEED_RTL_DIR:-$ROOT/rtl/feed}/snapshot_publisher.sv" \
+  "$ROOT/rtl/top/request_stage.sv" \
   "$ROOT/tb/feed/tb_feed.sv"

@@ -102,7 +102,10 @@ module tb_feed;
   logic [2:0]  chan_rst;
   logic        snap_req_valid [3];
   logic        snap_req_ready [3];
-  logic [7:0]  snap_instrument;
+  logic [7:0]  snap_instrument [3];
+  logic        walk_req_valid [3];
+  logic        walk_req_taken [3];
+  logic [7:0]  walk_instrument;
   logic        snap_done [3];
   logic [31:0] snap_iseq [3];
   logic [63:0] snap_cseq [3];
@@ -112,12 +115,22 @@ module tb_feed;
 
   snapshot_publisher snapshot (
     .clk(clk), .rst(rst), .enable(snap_enable), .chan_rst(chan_rst),
-    .snap_req_valid(snap_req_valid), .snap_req_ready(snap_req_ready),
-    .snap_instrument(snap_instrument), .snap_done(snap_done),
+    .snap_req_valid(walk_req_valid), .snap_req_taken(walk_req_taken),
+    .snap_instrument(walk_instrument), .snap_done(snap_done),
     .snap_iseq(snap_iseq), .snap_cseq(snap_cseq), .snap_status(snap_status),
     .snap_read_index(snap_read_index), .snap_level(snap_level),
     .ent_valid(snap_valid), .ent_ready(ent_ready && mode == "snapshot"), .ent_data(snap_data),
     .ent_bytes(snap_bytes), .ent_last(snap_last), .ent_close(snap_close), .ent_tid(snap_tid));
+
+  // request stage of each validator, as in the top level
+  for (genvar c = 0; c < 3; c++) begin : request
+    request_stage #(.WIDTH(8)) stage (
+      .clk(clk), .rst(rst || chan_rst[c]),
+      .request_valid(walk_req_valid[c]), .request_data(walk_instrument),
+      .request_taken(walk_req_taken[c]),
+      .stage_valid(snap_req_valid[c]), .stage_data(snap_instrument[c]),
+      .stage_ready(snap_req_ready[c]));
+  end
 
   // selected entry stream
   logic        ent_valid;
@@ -382,7 +395,7 @@ module tb_feed;
         capture_delay[c]  <= 0;
       end else if (snap_req_valid[c] && snap_req_ready[c]) begin
         requests_seen[c] <= requests_seen[c] + 1;
-        capture_instrument[c] <= snap_instrument;
+        capture_instrument[c] <= snap_instrument[c];
         capture_delay[c]      <= 3 + int'($urandom_range(20));
         for (int k = 0; k < 32; k++)
           capture[c][k] <= POISON;

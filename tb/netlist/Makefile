@@ -51,7 +51,8 @@ TB_TOP         := $(ROOT)/tb/top
 TB_ALL         := $(addprefix $(TB_TOP)/,tb_top_pkg.sv tb_engine.sv tb_rgmii_capture.sv \
                   tb_rgmii_source.sv tb_fifo_assert.sv tb_mdio_phy.sv tb_top.sv)
 EBR_PRIMS      := $(ROOT)/sim/ecp5/ebr_prims.sv
-CELL_PRIMS     := $(EBR_PRIMS) $(filter-out $(EBR_PRIMS),$(SIM_PRIMS))
+FF_PRIMS       := $(ROOT)/sim/ecp5/ff_prims.sv
+CELL_PRIMS     := $(EBR_PRIMS) $(filter-out $(EBR_PRIMS) $(FF_PRIMS),$(SIM_PRIMS))
 
 VERILATOR      := verilator --binary --timing --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
                   -Wno-TIMESCALEMOD -O3 --threads 1 -CFLAGS -O2 -MAKEFLAGS OPT_FAST=-O2 \

@@ -319,9 +319,20 @@ def build_wrapper(names, driven, pass_through, plant_net=None):
   logic        mgmt_rx_rst;
   logic [2:0]  chan_rst;
 """)
-    for name in ("core_clk", "tx_clk", "core_rst", "tx_rst", "mgmt_rx_rst"):
+    for name in ("core_clk", "tx_clk", "core_rst", "mgmt_rx_rst"):
         if not probes.direct(name, name, 1):
             probes.fail(name, name)
+
+    # The transmit synchronizer's own last stage drives no logic and is
+    # removed, so the transmit reset is read from its first copy, which
+    # releases on the same edge.
+    if probes.direct("tx_rst", "tx_rst", 1):
+        pass
+    elif probes.need("tx_rst_copies", 13, bits=[0]):
+        probes.lines.append("  assign tx_rst = %s[0];" % reference("tx_rst_copies"))
+        probes.report.append("%-44s %s" % ("tx_rst", "tx_rst_copies[0]"))
+    else:
+        probes.fail("tx_rst", "tx_rst or tx_rst_copies[0]")
     if not probes.direct("chan_rst", "chan_rst", 3):
         probes.fail("chan_rst", "chan_rst")
     out.extend(probes.lines)

@@ -9,4 +9,5 @@ rtl/tx/feed_packer.sv
 rtl/tx/feed_reader.sv
 rtl/tx/feed_mac.sv
 rtl/tx/count_snapshot.sv
+rtl/tx/entry_skid.sv
 rtl/tx/feed_pair.sv

@@ -11,6 +11,7 @@ Exit status is zero only when every fault was caught by its check."""
 import argparse
 import concurrent.futures
 import os
+import random
 import re
 import shutil
 import subprocess
@@ -107,10 +108,12 @@ DESIGN_FAULTS = [
      "            if (available_q) begin\n              skip    <= 1'b1;",
      "            if (1'b0) begin\n              skip    <= 1'b1;",
      "queued_discarded"),
+    # the run state term of the ready now lives in its registered copy, which
+    # also opens the entry skid buffer
     ("accept_during_flush", "tx/feed_packer.sv",
-     [("  assign ent_ready = (run_state == RUN) &&", "  assign ent_ready = 1'b1 &&"),
-      ("(((pack_state == IDLE) && space_ok) ||",
-       "(((pack_state == IDLE) && (space_ok || run_state != RUN)) ||")],
+     [("      accepting <= (run_state == RUN);", "      accepting <= 1'b1;"),
+      ("(((pack_state == IDLE) && room) ||",
+       "(((pack_state == IDLE) && (room || run_state != RUN)) ||")],
      None,
      "no_accept_in_flush"),
     ("no_space_check", "tx/feed_packer.sv",
@@ -133,9 +136,10 @@ DESIGN_FAULTS = [
      "localparam int RETIRE_DELAY = 7 + ROUTE_STAGES + TAIL_STAGES;",
      "localparam int RETIRE_DELAY = 6 + ROUTE_STAGES + TAIL_STAGES;",
      "lost_datagram"),
+    # the gap end is decided one count ahead, in the phase end flag
     ("long_gap", "tx/feed_reader.sv",
-     "if (count == 11'(GAP_BYTES - 2)) phase <= PHASE_IDLE;",
-     "if (count == 11'(GAP_BYTES - 1)) phase <= PHASE_IDLE;",
+     "PHASE_GAP:      phase_end_next = (count[5:0] == 6'(GAP_BYTES - 3));",
+     "PHASE_GAP:      phase_end_next = (count[5:0] == 6'(GAP_BYTES - 2));",
      "line_rate_gap"),
     ("short_pad", "tx/tx_pkg.sv",
      "localparam int PAYLOAD_MIN    = 60 - HEADER_BYTES;",
@@ -173,10 +177,13 @@ DESIGN_FAULTS = [
      "if (rst)          packet_sequence <= 32'd0;",
      "if (rst)          packet_sequence <= 32'd1;",
      "sequence_restart"),
+    # The wait for a retire in flight starts the next frame after the same
+    # 12 bytes, so only the assertion, which keeps the count compare that the
+    # flag replaced, sees this fault.
     ("short_gap", "tx/feed_reader.sv",
-     "if (count == 11'(GAP_BYTES - 2)) phase <= PHASE_IDLE;",
-     "if (count == 11'(GAP_BYTES - 3)) phase <= PHASE_IDLE;",
-     "gap"),
+     "PHASE_GAP:      phase_end_next = (count[5:0] == 6'(GAP_BYTES - 3));",
+     "PHASE_GAP:      phase_end_next = (count[5:0] == 6'(GAP_BYTES - 4));",
+     "assert:feed_reader: phase end flag differs"),
     ("tx_reset_start_late", "tx/feed_reader.sv",
      "      phase             <= PHASE_GAP;\n      count             <= '0;",
      "      phase             <= PHASE_GAP;\n      count             <= 11'(-20);",
@@ -234,6 +241,12 @@ DESIGN_FAULTS = [
      "      state     <= IDLE;\n      count     <= '0;\n      length    <= '0;",
      "      state     <= GAP;\n      count     <= 6'd40;\n      length    <= '0;",
      "first_cycle_after_mgmt_reset"),
+    # drawn for short_gap, which is equivalent at the ports:
+    # --draw tx/feed_reader.sv 'phase_end|retire_pending' 1
+    ("payload_flag_phase_inverted", "tx/feed_reader.sv",
+     "in_payload <= (phase == PHASE_HEADER && phase_end) ||",
+     "in_payload <= (phase != PHASE_HEADER && phase_end) ||",
+     "payload"),
 ]
 
 # ============================================================================
@@ -249,25 +262,29 @@ CHECK = re.compile(r"^check (\S+)\s+(\d+) run, (\d+) failed$", re.M)
 
 def judge(output, check):
     """Returns (caught, summary) for one run's output."""
-    if check.startswith("assert:"):
-        text = check[len("assert:"):]
-        caught = any("Assertion failed" in line and text in line for line in output.splitlines())
-        return caught, "assertion message seen" if caught else "assertion message not seen"
     closing = CLOSING.search(output)
     failed_checks = {m.group(1): int(m.group(3)) for m in CHECK.finditer(output)
                      if int(m.group(3)) > 0}
+    names = ", ".join(sorted(failed_checks)) or "none"
+    if check.startswith("assert:"):
+        text = check[len("assert:"):]
+        caught = any("Assertion failed" in line and text in line for line in output.splitlines())
+        checks = f"{closing.group(0)}; failed checks: {names}" if closing else "no closing line"
+        return caught, f"assertion message {'seen' if caught else 'not seen'}; {checks}"
     stopped = "Assertion failed" in output or "%Error" in output
     if closing is None:
         summary = "no closing line" + (", assertion stop" if stopped else "")
         return False, summary
     caught = int(closing.group(2)) > 0 and check in failed_checks
-    names = ", ".join(sorted(failed_checks)) or "none"
-    return caught, f"{closing.group(0)}; failed checks: {names}"
+    asserted = sum("Assertion failed" in line for line in output.splitlines())
+    return caught, f"{closing.group(0)}; failed checks: {names}; {asserted} assertion messages"
 
 
 def run_observation(binary, fault, check):
     result = subprocess.run([binary, f"+corrupt={fault}", ERROR_LIMIT], capture_output=True,
                             text=True, timeout=900)
+    with open(os.path.join(BUILD, f"{fault}.log"), "w") as handle:
+        handle.write(result.stdout + result.stderr)
     return judge(result.stdout + result.stderr, check)
 
 
@@ -289,6 +306,8 @@ def run_design(fault, path, text, replacement, check):
     env = dict(os.environ, TX_RTL=rtl, TX_BUILD=work, TX_NO_LINT="1")
     result = subprocess.run([os.path.join(ROOT, "tb", "tx", "run.sh"), ERROR_LIMIT],
                             capture_output=True, text=True, env=env, timeout=1800)
+    with open(os.path.join(work, "run.log"), "w") as handle:
+        handle.write(result.stdout + result.stderr)
     return judge(result.stdout + result.stderr, check)
 
 
@@ -311,11 +330,54 @@ def run_four_state():
     return int(closing.group(2)) > 0, closing.group(0)
 
 
+# ============================================================================
+# Drawing
+# ============================================================================
+# A row that stands in for an equivalent one is drawn rather than chosen: one
+# line of the file that matches the pattern, with one operator of
+# scripts/mutation.py, picked with a fixed seed. Lines that a row already
+# edits are passed over. The drawn row is then added to DESIGN_FAULTS, with
+# its check named before its first run.
+def draw(path, pattern, seed):
+    sys.path.insert(0, os.path.join(ROOT, "scripts"))
+    import mutation
+
+    taken = []
+    for _, _, text, replacement, _ in DESIGN_FAULTS:
+        edits = text if isinstance(text, list) else [(text, replacement)]
+        taken += [old for old, _ in edits]
+
+    candidates = []
+    with open(os.path.join(ROOT, "rtl", path)) as handle:
+        for number, line in enumerate(handle.read().splitlines(), start=1):
+            if not mutation._eligible(line) or not re.search(pattern, line):
+                continue
+            if any(line.strip() in old or old.strip() in line for old in taken):
+                continue
+            for operator, apply in mutation.OPERATORS.items():
+                mutated = apply(line)
+                if mutated is not None and mutated != line:
+                    candidates.append((number, line, operator, mutated))
+    if not candidates:
+        print(f"no candidate line in {path} matches {pattern}")
+        return 1
+
+    number, line, operator, mutated = random.Random(seed).choice(candidates)
+    print(f"{len(candidates)} candidates, seed {seed}: {path}:{number} {operator}")
+    print(f"  {line.strip()}")
+    print(f"  {mutated.strip()}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--only", help="run the named fault only")
+    parser.add_argument("--draw", nargs=3, metavar=("FILE", "PATTERN", "SEED"),
+                        help="draw one design row from a file under rtl/ and print it")
     args = parser.parse_args()
+    if args.draw:
+        return draw(args.draw[0], args.draw[1], int(args.draw[2]))
 
     binary = os.path.join(TX_BUILD, "obj_tb", "tb_tx")
     if not os.path.exists(binary):

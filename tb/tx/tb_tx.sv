@@ -86,7 +86,7 @@ module tb_tx;
     .cfg_a         (cfg_a),
     .cfg_b         (cfg_b),
     .tx_clk        (tx_clk),
-    .tx_rst        (tx_rst),
+    .tx_rst        ({3{tx_rst}}),
     .txc           (txc),
     .tx_ctl        (tx_ctl),
     .txd           (txd),
@@ -235,7 +235,10 @@ module tb_tx;
       void'(beats.pop_front());
       driving = 1'b0;
     end
-    if (ent_valid && !ent_ready && dut.packer.pack_state == 3'd0 && dut.packer.run_state == 2'd2)
+    // The registered ready also refuses for a cycle after each close, so
+    // only a refusal by the room check itself counts.
+    if (ent_valid && !ent_ready && dut.packer.pack_state == 3'd0 && dut.packer.run_state == 2'd2 &&
+        !dut.packer.space_ok)
       ready_low_cycles++;
     if (!driving && beats.size() > 0 && $urandom_range(99) >= stall_percent)
       driving = 1'b1;
@@ -917,12 +920,15 @@ module tb_tx;
     @(posedge core_clk);
     check(ent_valid, "first_cycle_access_presented");
     if (beats.size() == 0) datagram = queue_datagram(3, 1, 21);
-    // the transmit side must have acknowledged the flush before any accept
+    // The transmit side must have raised and dropped its flush acknowledge
+    // before any accept. It can still be high from the reset itself.
     begin
       bit acknowledged = 1'b0;
+      bit released     = 1'b0;
       int waited = 0;
       while (!(ent_valid && ent_ready) && waited < 20000) begin
         if (dut.reader.flush_acknowledge) acknowledged = 1'b1;
+        else if (acknowledged)            released     = 1'b1;
         @(posedge core_clk);
         waited++;
       end
@@ -930,7 +936,8 @@ module tb_tx;
       accept_time = $time;
       $display("  first entry accepted %0d core cycles after release",
                (accept_time - release_time) / (2 * CORE_HALF));
-      check(acknowledged, "no_accept_in_flush");
+      check(acknowledged && released, "no_accept_in_flush",
+            $sformatf("acknowledge raised %0d dropped %0d", acknowledged, released));
     end
     wait_sent();
     tx_cycles(2000);

@@ -40,7 +40,7 @@ module tb_tx_xcheck;
     .ent_valid (ent_valid), .ent_ready (ent_ready), .ent_data (ent_data),
     .ent_bytes (ent_bytes), .ent_last (ent_last), .ent_close (ent_close), .ent_tid (7'd1),
     .cfg_a (cfg), .cfg_b (cfg),
-    .tx_clk (tx_clk), .tx_rst (tx_rst), .txc (txc), .tx_ctl (tx_ctl), .txd (txd),
+    .tx_clk (tx_clk), .tx_rst ({3{tx_rst}}), .txc (txc), .tx_ctl (tx_ctl), .txd (txd),
     .cnt_datagrams (cnt_datagrams), .cnt_frames_a (cnt_frames_a), .cnt_frames_b (cnt_frames_b)
   );
 

@@ -1,0 +1,83 @@
+#!/usr/bin/env python3
+# ============================================================================
+# plants.py : planted faults in the transmit reset copies
+# ============================================================================
+
+import argparse
+import os
+import shutil
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+FILE = "rtl/top/reset_sync_copies.sv"
+
+# ============================================================================
+# Plants: name, what it does, line as written, line as planted
+# ============================================================================
+PLANTS = [
+    ("copy_sync_set",
+     "copy 4 (pair 1 MAC A) set synchronously instead of asynchronously",
+     '      .SRMODE ("ASYNC")\n',
+     '      .SRMODE (n == 4 ? "LSR_OVER_CE" : "ASYNC")\n'),
+    ("copy_late_stage",
+     "copy 2 (pair 0 MAC B) fed from the last synchronizer stage, one edge late",
+     "      .DI  (chain[STAGES-2]),\n",
+     "      .DI  (n == 2 ? chain[STAGES-1] : chain[STAGES-2]),\n"),
+]
+
+
+def plant(name, text, original, planted, root, build, jobs):
+    """Build the testbench on a planted copy of rtl/ and sim/ and run it. The
+    plant is caught only if the run fails on a check."""
+    folder = os.path.join(build, name)
+    tree = os.path.join(folder, "tree")
+    if os.path.isdir(folder):
+        shutil.rmtree(folder)
+    for part in ("rtl", "sim"):
+        shutil.copytree(os.path.join(root, part), os.path.join(tree, part))
+
+    path = os.path.join(tree, FILE)
+    with open(path) as source:
+        content = source.read()
+    if content.count(original) != 1:
+        print("NOT APPLIED %s: line found %d times in %s" % (name, content.count(original), FILE))
+        return False
+    with open(path, "w") as out:
+        out.write(content.replace(original, planted))
+
+    command = ["make", "-C", HERE, "test", "SOURCE=" + tree, "BUILD=" + folder, "JOBS=%d" % jobs]
+    with open(os.path.join(folder, "make.log"), "w") as log:
+        process = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
+    run_log = os.path.join(folder, "run.log")
+    lines = open(run_log).read().splitlines() if os.path.exists(run_log) else []
+    failed = [line.strip() for line in lines if line.strip().startswith("FAIL")]
+    if process.returncode == 0:
+        print("MISSED %s: %s" % (name, text))
+        return False
+    if not failed:
+        print("NOT RUN %s: the testbench did not build or run (%s)" % (name, os.path.join(folder, "make.log")))
+        return False
+    print("CAUGHT %s: %s" % (name, text))
+    for line in failed:
+        print("       %s" % line)
+    return True
+
+
+def main():
+    parser = argparse.ArgumentParser(description="planted faults in the transmit reset copies")
+    parser.add_argument("--root", required=True)
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--jobs", type=int, default=4)
+    arguments = parser.parse_args()
+
+    caught = 0
+    for name, text, original, planted in PLANTS:
+        if plant(name, text, original, planted, arguments.root, arguments.build, arguments.jobs):
+            caught += 1
+    print("%d of %d plants caught" % (caught, len(PLANTS)))
+    return 0 if caught == len(PLANTS) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,313 @@
+// ============================================================================
+// tb_stages.sv : transmit reset copies with tx_clk stopped
+// ============================================================================
+
+module tb_stages;
+
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  localparam int COPIES = 13;
+  localparam int PAIRS  = 4;
+  localparam int LOADS  = 3 * PAIRS + 2;
+
+  // ==========================================================================
+  // Pins
+  // ==========================================================================
+  logic        osc_125m;
+  logic        board_reset_n;
+  logic        mgmt_rxc;
+  logic [3:0]  feed_a_txc;
+  logic [3:0]  feed_a_tx_ctl;
+  logic [15:0] feed_a_txd;
+  logic [3:0]  feed_b_txc;
+  logic [3:0]  feed_b_tx_ctl;
+  logic [15:0] feed_b_txd;
+  logic [2:0]  link_back;
+  logic        mgmt_txc;
+  logic        mgmt_tx_ctl;
+  logic [3:0]  mgmt_txd;
+  logic        mgmt_mdc;
+  wire         mgmt_mdio;
+  logic [2:0]  phy_reset_n;
+
+  assign (weak0, weak1) mgmt_mdio = 1'b1;
+
+  // The links stay without a clock, so their word domains stay in reset.
+  mdp_top #(.PASS_THROUGH(1'b1)) dut (
+    .osc_125m_left  (osc_125m),
+    .osc_125m_right (osc_125m),
+    .board_reset_n  (board_reset_n),
+    .link0_clk_p    (1'b0),
+    .link0_data_p   (4'h0),
+    .link0_back_p   (link_back[0]),
+    .link1_clk_p    (1'b0),
+    .link1_data_p   (4'h0),
+    .link1_back_p   (link_back[1]),
+    .link2_clk_p    (1'b0),
+    .link2_data_p   (4'h0),
+    .link2_back_p   (link_back[2]),
+    .feed_a_txc     (feed_a_txc),
+    .feed_a_tx_ctl  (feed_a_tx_ctl),
+    .feed_a_txd     (feed_a_txd),
+    .feed_b_txc     (feed_b_txc),
+    .feed_b_tx_ctl  (feed_b_tx_ctl),
+    .feed_b_txd     (feed_b_txd),
+    .mgmt_rxc       (mgmt_rxc),
+    .mgmt_rx_ctl    (1'b0),
+    .mgmt_rxd       (4'h0),
+    .mgmt_txc       (mgmt_txc),
+    .mgmt_tx_ctl    (mgmt_tx_ctl),
+    .mgmt_txd       (mgmt_txd),
+    .mgmt_mdc       (mgmt_mdc),
+    .mgmt_mdio      (mgmt_mdio),
+    .phy_reset_n    (phy_reset_n)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  initial begin
+    osc_125m = 1'b0;
+    forever #4000 osc_125m = ~osc_125m;
+  end
+
+  // management receive clock, 80 ppm fast, so the management port runs
+  initial begin
+    mgmt_rxc = 1'b0;
+    #1700;
+    forever #3999.68 mgmt_rxc = ~mgmt_rxc;
+  end
+
+  // ==========================================================================
+  // Reset nets under test
+  // ==========================================================================
+  // Loads 3p, 3p+1 and 3p+2 are the reader, MAC A and MAC B of pair p, and
+  // loads 12 and 13 the management transmit reader and its MAC.
+  logic [COPIES-1:0] copies;
+  logic [LOADS-1:0]  loads;
+  string             load_name [LOADS];
+
+  assign copies = dut.tx_rst_copies;
+
+  for (genvar p = 0; p < PAIRS; p++) begin : pair_load
+    assign loads[3*p]     = dut.pair[p].feed.reader.rst;
+    assign loads[3*p + 1] = dut.pair[p].feed.mac_a.rst;
+    assign loads[3*p + 2] = dut.pair[p].feed.mac_b.rst;
+  end
+
+  assign loads[12] = dut.mgmt.transmit.reader_rst;
+  assign loads[13] = dut.mgmt.transmit.mac.rst;
+
+  initial begin
+    for (int p = 0; p < PAIRS; p++) begin
+      load_name[3*p]     = $sformatf("pair %0d reader", p);
+      load_name[3*p + 1] = $sformatf("pair %0d MAC A", p);
+      load_name[3*p + 2] = $sformatf("pair %0d MAC B", p);
+    end
+    load_name[12] = "management reader";
+    load_name[13] = "management MAC";
+  end
+
+  // ==========================================================================
+  // Stop watch
+  // ==========================================================================
+  // Any fall of a copy or a load while tx_clk is stopped is a failure, since
+  // only a tx_clk edge may release the synchronizer.
+  bit     stopped    = 1'b0;
+  longint tx_edges   = 0;
+  int     stop_falls = 0;
+
+  always @(posedge dut.tx_clk) tx_edges++;
+
+  for (genvar n = 0; n < COPIES; n++) begin : copy_watch
+    always @(negedge copies[n])
+      if (stopped) begin
+        stop_falls++;
+        $display("  copy %0d fell at %0.1f ns with tx_clk stopped", n, $realtime / 1000.0);
+      end
+  end
+
+  for (genvar n = 0; n < LOADS; n++) begin : load_watch
+    always @(negedge loads[n])
+      if (stopped) begin
+        stop_falls++;
+        $display("  %s reset fell at %0.1f ns with tx_clk stopped", load_name[n], $realtime / 1000.0);
+      end
+  end
+
+  // ==========================================================================
+  // Results
+  // ==========================================================================
+  int checks   = 0;
+  int failures = 0;
+
+  function automatic void check(input bit good, input string text);
+    checks++;
+    if (good) $display("  pass  %s", text);
+    else begin
+      failures++;
+      $display("  FAIL  %s", text);
+    end
+  endfunction
+
+  function automatic string list_low_copies();
+    string text = "";
+    for (int n = 0; n < COPIES; n++)
+      if (!copies[n]) text = {text, $sformatf(" %0d", n)};
+    return (text == "") ? " none" : text;
+  endfunction
+
+  function automatic string list_low_loads();
+    string text = "";
+    for (int n = 0; n < LOADS; n++)
+      if (!loads[n]) text = {text, " (", load_name[n], ")"};
+    return (text == "") ? " none" : text;
+  endfunction
+
+  function automatic string list_low();
+    string text = "";
+    for (int n = 0; n < COPIES; n++)
+      if (!copies[n]) text = {text, $sformatf(" copy %0d", n)};
+    for (int n = 0; n < LOADS; n++)
+      if (!loads[n]) text = {text, " (", load_name[n], ")"};
+    return (text == "") ? " none" : text;
+  endfunction
+
+  function automatic string list_high();
+    string text = "";
+    for (int n = 0; n < COPIES; n++)
+      if (copies[n]) text = {text, $sformatf(" copy %0d", n)};
+    for (int n = 0; n < LOADS; n++)
+      if (loads[n]) text = {text, " (", load_name[n], ")"};
+    return (text == "") ? " none" : text;
+  endfunction
+
+  // ==========================================================================
+  // One transmit reset with tx_clk stopped
+  // ==========================================================================
+  localparam int CAUSE_HOST = 0;
+  localparam int CAUSE_LOCK = 1;
+
+  task automatic stopped_reset(input int cause);
+    string  name;
+    longint edges_at_stop;
+    int     copy_edge [COPIES];
+    int     load_edge [LOADS];
+    int     first;
+    bit     same;
+
+    name = (cause == CAUSE_HOST) ? "host request" : "transmit PLL unlocked";
+    $display("%0.1f ns: transmit reset by %s", $realtime / 1000.0, name);
+
+    // running and out of reset
+    check(copies == '0 && loads == '0 && !dut.tx_rst,
+          {"every copy and load released before the stop, high:", list_high()});
+
+    // The PLL output is forced low just after a falling edge, so no
+    // shortened high phase reaches the design.
+    @(negedge dut.tx_clk);
+    #100;
+    force dut.clocks.tx_pll.CLKOP = 1'b0;
+    stopped       = 1'b1;
+    edges_at_stop = tx_edges;
+    stop_falls    = 0;
+    #200000;
+    check(copies == '0 && loads == '0, {"every copy and load still released with tx_clk stopped, high:",
+                                        list_high()});
+
+    // Cause of the reset, one core cycle of the host request or the lock
+    // low for 500 ns, both while tx_clk is stopped.
+    if (cause == CAUSE_HOST) begin
+      @(negedge dut.core_clk);
+      force dut.host_tx_reset = 1'b1;
+      @(negedge dut.core_clk);
+      release dut.host_tx_reset;
+    end else begin
+      force dut.clocks.tx_pll.LOCK = 1'b0;
+    end
+
+    #200000;
+    check(copies == '1 && dut.tx_rst, {"every copy asserted 200 ns after the request, low:", list_low_copies()});
+    check(loads == '1, {"every reader and MAC in reset 200 ns after the request, not:", list_low_loads()});
+
+    if (cause == CAUSE_LOCK) begin
+      #300000;
+      release dut.clocks.tx_pll.LOCK;
+    end
+
+    // The request has ended long before the clock returns.
+    #1500000;
+    check(copies == '1 && loads == '1, {"every copy and load still asserted after 2 us stopped, low:",
+                                        list_low()});
+    check(tx_edges == edges_at_stop, $sformatf("no tx_clk edge while stopped (%0d seen)",
+                                               tx_edges - edges_at_stop));
+    check(stop_falls == 0, $sformatf("no reset fell while tx_clk was stopped (%0d falls)", stop_falls));
+
+    // restart, then note the edge on which each net falls
+    release dut.clocks.tx_pll.CLKOP;
+    stopped = 1'b0;
+    for (int n = 0; n < COPIES; n++) copy_edge[n] = 0;
+    for (int n = 0; n < LOADS; n++)  load_edge[n] = 0;
+
+    for (int edge_number = 1; edge_number <= 12; edge_number++) begin
+      @(posedge dut.tx_clk);
+      #100;
+      for (int n = 0; n < COPIES; n++)
+        if (copy_edge[n] == 0 && !copies[n]) copy_edge[n] = edge_number;
+      for (int n = 0; n < LOADS; n++)
+        if (load_edge[n] == 0 && !loads[n]) load_edge[n] = edge_number;
+    end
+
+    first = copy_edge[0];
+    same  = first != 0;
+    for (int n = 0; n < COPIES; n++) begin
+      if (copy_edge[n] != first) same = 1'b0;
+      $display("  copy %2d released on tx_clk edge %0d after the restart", n, copy_edge[n]);
+    end
+    check(same, $sformatf("every copy released on one tx_clk edge (edge %0d)", first));
+
+    for (int p = 0; p < PAIRS; p++) begin
+      check(load_edge[3*p + 1] != 0 && load_edge[3*p + 1] == load_edge[3*p + 2],
+            $sformatf("pair %0d MAC A and MAC B leave reset together (edges %0d and %0d)",
+                      p, load_edge[3*p + 1], load_edge[3*p + 2]));
+      check(load_edge[3*p] != 0 && load_edge[3*p] == load_edge[3*p + 1],
+            $sformatf("pair %0d reader leaves reset with its MACs (edges %0d and %0d)",
+                      p, load_edge[3*p], load_edge[3*p + 1]));
+    end
+    check(load_edge[12] != 0 && load_edge[12] == load_edge[13] && load_edge[12] == first,
+          $sformatf("management reader and MAC leave reset with the copies (edges %0d and %0d)",
+                    load_edge[12], load_edge[13]));
+
+    #2000000;
+    check(copies == '0 && loads == '0, {"every copy and load released 2 us after the restart, high:",
+                                        list_high()});
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+  initial begin
+    board_reset_n = 1'b0;
+    #300000;
+    board_reset_n = 1'b1;
+
+    // power-on release, then a transmit reset by each cause
+    #10000000;
+    stopped_reset(CAUSE_HOST);
+    #3000000;
+    stopped_reset(CAUSE_LOCK);
+
+    $display("tb_stages: %0d checks, %0d failed", checks, failures);
+    if (failures != 0 || checks == 0) $fatal(1, "tb_stages: FAIL");
+    $display("tb_stages: PASS");
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #100000000;
+    $fatal(1, "tb_stages: FAIL, time-out at 100 us");
+  end
+
+endmodule
