@@ -4,7 +4,10 @@
 # ============================================================================
 # Usage: run_mutant.sh BUILD LINE, where LINE is one line of mutants.txt.
 # Prints "caught NAME (TESTS)" or "MISSED NAME" and exits non-zero on a miss,
-# on a mutant that did not apply and on one that did not build.
+# on a mutant that did not apply and on one that did not build. A test field
+# written as "alone: TEST" runs that test by itself after the power-on start
+# of day, with an error limit of 10, so that every assertion that it trips
+# is printed and its own checks run on.
 set -uo pipefail
 
 build=$1
@@ -16,6 +19,12 @@ name=${line%%|*}
 rest=${line#*|}
 expression=${rest%|*}
 expected=${rest##*|}
+options=()
+case "$expected" in
+  "alone: "*)
+    expected=${expected#alone: }
+    options=("+only=$expected" +verilator+error+limit+10) ;;
+esac
 dir=$build/$name
 mkdir -p "$dir"
 
@@ -36,8 +45,10 @@ if ! verilator --binary --timing --top-module tb_validator -Wno-DECLFILENAME -Wn
 fi
 
 timeout 600 "$dir/obj/Vtb_validator" +records=4000 +verilator+seed+1 \
-  +verilator+rand+reset+2 > "$dir/test.log" 2>&1
+  +verilator+rand+reset+2 "${options[@]}" > "$dir/test.log" 2>&1
 failing=$(grep -E '^  .* FAILED$' "$dir/test.log" | sed -e 's/^  //' -e 's/ FAILED$//' | paste -sd, -)
+messages=$(grep -E '^\[[0-9]+\] %Error: .* Assertion failed' "$dir/test.log" |
+           sed -e 's/.*Assertion failed in [^:]*: //' | sort -u | paste -sd';' -)
 
 # An RTL assertion stops the run inside a test, which is then the one that
 # caught the fault. Any other stop without the closing line is a miss.
@@ -45,16 +56,18 @@ if ! grep -qE '^[0-9]+ passed, [0-9]+ failed$' "$dir/test.log" &&
    grep -qE '^\[[0-9]+\] %Error: .* Assertion failed' "$dir/test.log"; then
   failing=$(grep -E '^test ' "$dir/test.log" | tail -1 | sed -e 's/^test //')
   case "$failing" in
-    "$expected") echo "caught $name (assertion in $failing)" ;;
-    *) echo "caught $name, but not by $expected (assertion in $failing)" ;;
+    "$expected") echo "caught $name (assertion in $failing: $messages)" ;;
+    *) echo "caught $name, but not by $expected (assertion in $failing: $messages)" ;;
   esac
   exit 0
 fi
 
 if grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$' "$dir/test.log"; then
+  seen=$failing
+  [ -n "$messages" ] && seen="$failing; assertions: $messages"
   case ",$failing," in
-    *",$expected,"*) echo "caught $name ($failing)" ;;
-    *) echo "caught $name, but not by $expected ($failing)" ;;
+    *",$expected,"*) echo "caught $name ($seen)" ;;
+    *) echo "caught $name, but not by $expected ($seen)" ;;
   esac
   exit 0
 fi

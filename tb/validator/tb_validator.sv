@@ -102,6 +102,7 @@ module tb_validator;
   longint      host_done_cycle;
   logic [7:0]  recent_instrument [$];
   event_t      last_update;
+  event_t      last_event;
   logic [3:0]  status_reasons [$];
   logic [7:0]  reject_reasons [$];
 
@@ -504,6 +505,7 @@ module tb_validator;
         if (ev !== want_event)
           fail($sformatf("event %h, expected %h", ev, want_event));
       end
+      last_event = ev;
       if (ev.kind == EVENT_UPDATE)
         last_update = ev;
       if (ev.kind == EVENT_STATUS && ev.status == STATUS_QUARANTINED)
@@ -1129,6 +1131,85 @@ module tb_validator;
     snapshot(20);
     snapshot(40);
     end_test("start of day", mark);
+  endtask
+
+  // The encoder stops while records fill the event queue, and a start of
+  // day is asked for. It must wait for room and for the records still
+  // waiting, and every event must come out in order once events are taken.
+  task automatic test_sod_stopped_encoder();
+    int     mark;
+    int     first_record;
+    int     first_event;
+    int     issued_at_ask;
+    int     issued_at_release;
+    int     issued_at_clear;
+    longint ask_cycle;
+    longint release_cycle;
+    longint clear_cycle;
+    bit     went_ahead = 1'b0;
+    begin_test("start of day against a stopped encoder", mark);
+    drain();
+    first_record = rec_count;
+    first_event  = events_checked;
+    ev_ready     = 1'b0;
+    fork
+      begin
+        for (int n = 0; n < 17; n++)
+          send(next(ACT_NEW, n % 2 == 1 ? SIDE_ASK : SIDE_BID, 0, 170,
+                    n % 2 == 1 ? 32'd900 - 32'(n) : 32'd100 + 32'(n), 32'd3, n == 16));
+      end
+
+      // asked once issue has stopped at the queue's mark
+      begin
+        while (rec_count - first_record < 15)
+          @(negedge clk);
+        repeat (16) @(negedge clk);
+        issued_at_ask = rec_count - first_record;
+        ask_cycle     = cycle;
+        start_of_day();
+        issued_at_clear = rec_count - first_record;
+        clear_cycle     = cycle;
+      end
+
+      // encoder held stopped for 700 cycles after the request
+      begin
+        while (!sod_busy)
+          @(negedge clk);
+        repeat (700) begin
+          @(negedge clk);
+          if (!went_ahead && (dut.mode != 2'd1 || !sod_busy ||
+                              rec_count - first_record != issued_at_ask)) begin
+            went_ahead = 1'b1;
+            fail("start of day or a record went ahead while the encoder was stopped");
+          end
+        end
+        issued_at_release = rec_count - first_record;
+        release_cycle     = cycle;
+        ev_ready          = 1'b1;
+      end
+    join
+    drain();
+    $display("  encoder stopped: %0d records issued, start of day asked at cycle %0d",
+             issued_at_ask, ask_cycle);
+    $display("  encoder released at cycle %0d, start of day done at cycle %0d after %0d records",
+             release_cycle, clear_cycle, issued_at_clear);
+    if (issued_at_ask > 15 || issued_at_release != issued_at_ask)
+      fail($sformatf("%0d records issued while the encoder was stopped", issued_at_release));
+    if (issued_at_clear != 17)
+      fail($sformatf("start of day took effect after %0d of 17 records", issued_at_clear));
+    if (events_checked - first_event != 18 || last_event.kind != EVENT_STATUS ||
+        last_event.status != STATUS_START_OF_DAY)
+      fail($sformatf("%0d events taken, the last of kind %0d status %0d, expected 17 updates and then the start of day",
+                     events_checked - first_event, last_event.kind, last_event.status));
+
+    // the book is cleared after the held records
+    snapshot(170);
+    send(next(ACT_NEW, SIDE_BID, 0, 170, 32'd50, 32'd1, 1'b1));
+    drain();
+    if (g_quarantined[170] || g_seq[170] != 32'd1)
+      fail("first record after the start of day was not applied at sequence 1");
+    snapshot(170);
+    end_test("start of day against a stopped encoder", mark);
   endtask
 
   // a follower takes forwarded state only from a record in the slot directly
@@ -1836,6 +1917,160 @@ module tb_validator;
   endtask
 
   // ==========================================================================
+  // Snapshot and host write after a trade
+  // ==========================================================================
+
+  // Neither uses forwarding, so each waits out the slot directly after a
+  // write to its instrument and issues in the slot after that.
+  localparam longint FIRST_ALLOWED = 16;
+
+  // A request raised at a falling edge is first sampled at the next rising
+  // edge, whose number is one above the count.
+  task automatic report_after(string name, longint asked, longint issued);
+    $display("  trade issued at cycle %0d (slot k), %0s requested from cycle %0d, issued at cycle %0d (slot k+%0d)",
+             rec_cycle[0], name, asked, issued, (issued - rec_cycle[0]) / 8);
+    if (asked - rec_cycle[0] > 8)
+      fail($sformatf("%0s request was not waiting for slot k+1", name));
+    if (issued - rec_cycle[0] != FIRST_ALLOWED)
+      fail($sformatf("%0s issued %0d cycles after the trade, expected %0d", name,
+                     issued - rec_cycle[0], FIRST_ALLOWED));
+  endtask
+
+  task automatic snapshot_after(record_t r);
+    longint asked;
+    rec_cycle.delete();
+    fork
+      send(r);
+      begin
+        while (rec_cycle.size() == 0)
+          @(negedge clk);
+        snapshot(int'(r.instrument));
+      end
+      begin
+        @(posedge snap_req_valid);
+        asked = cycle + 1;
+      end
+    join
+    report_after("snapshot", asked, snap_cycle);
+  endtask
+
+  // The levels are staged first, so that the request is raised in the
+  // cycle after the record's handshake and waits for the next slot.
+  task automatic host_write_after(record_t r, int inst, level_t levels [32], logic [31:0] s);
+    int     mark;
+    longint asked;
+    for (int i = 0; i < 32; i++) begin
+      @(negedge clk);
+      hw_stage_we    = 1'b1;
+      hw_stage_index = 5'(i);
+      hw_stage_level = levels[i];
+    end
+    @(negedge clk);
+    hw_stage_we = 1'b0;
+    rec_cycle.delete();
+    send(r);
+    tb_stage      = levels;
+    hw_instrument = 8'(inst);
+    hw_seq        = s;
+    hw_req_valid  = 1'b1;
+    asked         = cycle + 1;
+    mark          = host_count;
+    while (host_count == mark)
+      @(negedge clk);
+    hw_req_valid = 1'b0;
+    mark         = done_count;
+    while (done_count == mark)
+      @(negedge clk);
+    report_after(hw_accepted ? "host write (accepted)" : "host write (refused)", asked, host_cycle);
+  endtask
+
+  // each snapshot must show the row and sequence that its trade wrote
+  task automatic test_snapshot_after_trade();
+    int mark;
+    level_t levels [32];
+    begin_test("snapshot in the slot after a trade", mark);
+    full_levels(levels);
+    host_write(172, levels, 32'd60);
+    drain();
+
+    // partial fill of bid level 1
+    snapshot_after(next(ACT_TRADE, SIDE_BID, 0, 172, 32'd1000, 32'd40));
+    check_level(172, SIDE_BID, 0, 32'd1000, 32'd60);
+
+    // full fill of bid level 1, the outer levels move in
+    snapshot_after(next(ACT_TRADE, SIDE_BID, 0, 172, 32'd1000, 32'd60));
+    check_level(172, SIDE_BID, 0, 32'd990, 32'd101);
+    check_level(172, SIDE_BID, 15, 32'd0, 32'd0);
+
+    // partial and full fills of ask level 2, the last ending a message
+    snapshot_after(next(ACT_TRADE, SIDE_ASK, 1, 172, 32'd1110, 32'd1));
+    check_level(172, SIDE_ASK, 1, 32'd1110, 32'd200);
+    snapshot_after(next(ACT_TRADE, SIDE_ASK, 1, 172, 32'd1110, 32'd200, 1'b1));
+    check_level(172, SIDE_ASK, 1, 32'd1120, 32'd202);
+
+    // a rejected trade, so the snapshot shows status 1 and the old row
+    snapshot_after(next(ACT_TRADE, SIDE_BID, 0, 172, 32'd991, 32'd1));
+    if (g_reason[172] != REASON_TRADE_PRICE || g_seq[172] != 32'd64)
+      fail("golden outcome of the rejected trade is not as intended");
+    end_test("snapshot in the slot after a trade", mark);
+  endtask
+
+  // a host write after an accepted, a dropped and a rejected trade, each
+  // decided against the tables that the trade wrote
+  task automatic test_host_after_trade();
+    int mark;
+    level_t levels [32];
+    level_t written [32];
+    begin_test("host write in the slot after a trade", mark);
+    small_levels(levels);
+    full_levels(written);
+
+    // accepted trade, then an accepted write of new rows
+    host_write(174, levels, 32'd20);
+    drain();
+    host_write_after(next(ACT_TRADE, SIDE_BID, 0, 174, 32'd100, 32'd4), 174, written, 32'd30);
+    if (g_quarantined[174] || g_seq[174] != 32'd30)
+      fail("golden outcome of the write after an accepted trade is not as intended");
+    snapshot(174);
+    send(make(ACT_TRADE, SIDE_BID, 0, 174, 32'd1000, 32'd100, 32'd31));
+    send(make(ACT_TRADE, SIDE_ASK, 15, 174, 32'd1250, 32'd1, 32'd32, 1'b1));
+    drain();
+    if (g_quarantined[174] || g_seq[174] != 32'd32)
+      fail("records on the written rows were not applied");
+    snapshot(174);
+
+    // Quarantined with the dropped flag clear, then a dropped trade at 45
+    // sets it, so a write at 44 must be refused with 45 in its reply.
+    host_write(175, levels, 32'd40);
+    send(make(ACT_CHANGE, SIDE_BID, 0, 175, 32'd100, 32'd0, 32'd41));
+    drain();
+    host_write_after(make(ACT_TRADE, SIDE_BID, 0, 175, 32'd100, 32'd1, 32'd45), 175, written,
+                     32'd44);
+    if (!g_quarantined[175] || !g_dropped_valid[175] || g_dropped[175] != 32'd45)
+      fail("golden outcome of the write after a dropped trade is not as intended");
+    snapshot(175);
+    host_write(175, written, 32'd45);
+    send(make(ACT_TRADE, SIDE_ASK, 0, 175, 32'd1100, 32'd5, 32'd46, 1'b1));
+    drain();
+    if (g_quarantined[175] || g_seq[175] != 32'd46)
+      fail("golden outcome of the resync after the refusal is not as intended");
+    snapshot(175);
+
+    // rejected trade, which clears the dropped flag, then a write below it
+    host_write(176, levels, 32'd50);
+    drain();
+    host_write_after(next(ACT_TRADE, SIDE_ASK, 1, 176, 32'd106, 32'd14), 176, written, 32'd49);
+    if (g_quarantined[176] || g_seq[176] != 32'd49)
+      fail("golden outcome of the write after a rejected trade is not as intended");
+    snapshot(176);
+    send(make(ACT_TRADE, SIDE_BID, 1, 176, 32'd990, 32'd101, 32'd50, 1'b1));
+    drain();
+    check_level(176, SIDE_BID, 1, 32'd980, 32'd102);
+    snapshot(176);
+    end_test("host write in the slot after a trade", mark);
+  endtask
+
+  // ==========================================================================
   // Random test against the golden book
   // ==========================================================================
   level_t      e_row [4][2][LEVELS];
@@ -2039,11 +2274,21 @@ module tb_validator;
   // ==========================================================================
   // Sequence
   // ==========================================================================
+
+  // +only=NAME runs one test after the power-on start of day, for a planted
+  // fault that an earlier test would stop first
+  string only_test = "";
+
+  function automatic bit chosen(string name);
+    return only_test == "" || only_test == name;
+  endfunction
+
   initial begin
     int records;
     string trace_name;
     records = 4000;
     void'($value$plusargs("records=%d", records));
+    void'($value$plusargs("only=%s", only_test));
     if ($value$plusargs("trace=%s", trace_name)) begin
       trace    = $fopen(trace_name, "w");
       trace_on = trace != 0;
@@ -2067,29 +2312,32 @@ module tb_validator;
     // the book starts quarantined after power-on; start of day opens it
     start_of_day();
 
-    test_reasons();
-    test_reason_order();
-    test_cross_after_opposite();
-    test_encoder_stall();
-    test_same_instrument_burst();
-    test_full_side_cross();
-    test_beyond_empty();
-    test_resync_wrap();
-    test_snapshot_burst();
-    test_record_against_host();
-    test_forward_reset();
-    test_start_of_day();
-    test_forward_slot_before();
-    test_host_full();
-    test_host_partial();
-    test_trade_fills();
-    test_trade_forwarding();
-    test_trade_rejects();
-    test_trade_quarantine();
-    test_trade_counter();
-    test_random(records);
-    test_reset(1'b0);
-    test_reset(1'b1);
+    if (chosen("reasons"))                                test_reasons();
+    if (chosen("first failing check gives the reason"))   test_reason_order();
+    if (chosen("crossing against the previous slot"))     test_cross_after_opposite();
+    if (chosen("encoder stall"))                          test_encoder_stall();
+    if (chosen("same-instrument burst"))                  test_same_instrument_burst();
+    if (chosen("full side then crossing order"))          test_full_side_cross();
+    if (chosen("new beyond an empty level"))              test_beyond_empty();
+    if (chosen("resync across the sequence wrap"))        test_resync_wrap();
+    if (chosen("snapshot during a burst"))                test_snapshot_burst();
+    if (chosen("record against a host write"))            test_record_against_host();
+    if (chosen("forwarding across a reset"))              test_forward_reset();
+    if (chosen("start of day"))                           test_start_of_day();
+    if (chosen("start of day against a stopped encoder")) test_sod_stopped_encoder();
+    if (chosen("forwarding only from the slot before"))   test_forward_slot_before();
+    if (chosen("host write of full rows"))                test_host_full();
+    if (chosen("host write of partial rows"))             test_host_partial();
+    if (chosen("trade fills"))                            test_trade_fills();
+    if (chosen("trade forwarding"))                       test_trade_forwarding();
+    if (chosen("trade rejects"))                          test_trade_rejects();
+    if (chosen("trades in quarantine and resync"))        test_trade_quarantine();
+    if (chosen("trade counter"))                          test_trade_counter();
+    if (chosen("snapshot in the slot after a trade"))     test_snapshot_after_trade();
+    if (chosen("host write in the slot after a trade"))   test_host_after_trade();
+    if (chosen("random against the golden book"))         test_random(records);
+    if (chosen("channel reset mid-traffic"))              test_reset(1'b0);
+    if (chosen("core reset mid-traffic"))                 test_reset(1'b1);
 
     // errors at power-on or between two tests
     if (errors != test_errors) begin
