@@ -24,26 +24,26 @@ SUBMAKE        := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 VALIDATOR_RTL := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/validator/*.sv)))
 
 flow-synth-validator:
-	$(STAGE) $(FLOW_DIR)/validator/synth.stamp $(VALIDATOR_RTL) $(EBR_BB) -- \
+	$(STAGE) $(FLOW_DIR)/validator/synth.stamp --tool yosys $(VALIDATOR_RTL) $(EBR_BB) -- \
 	  yosys -q -l $(FLOW_DIR)/validator/synth.log -p "read_slang $(SLANG_OPTIONS) -v $(EBR_BB) \
 	  --top validator $(VALIDATOR_RTL); synth_ecp5 -top validator -nowidelut \
 	  -json $(FLOW_DIR)/validator/validator.json; tee -q -o $(FLOW_DIR)/validator/stat.txt stat -width"
 
 flow-synth-pass:
-	$(STAGE) $(FLOW_DIR)/pass/synth.stamp $(RTL_ALL) $(CELLS_BB) $(EBR_BB) -- \
+	$(STAGE) $(FLOW_DIR)/pass/synth.stamp --tool yosys $(RTL_ALL) $(CELLS_BB) $(EBR_BB) -- \
 	  yosys -q -l $(FLOW_DIR)/pass/synth.log -p "read_slang $(SLANG_OPTIONS) -v $(CELLS_BB) -v $(EBR_BB) \
 	  --top mdp_top -G PASS_THROUGH=1 $(RTL_ALL); synth_ecp5 -top mdp_top -nowidelut \
 	  -json $(FLOW_DIR)/pass/mdp_top.json; tee -q -o $(FLOW_DIR)/pass/stat.txt stat -width"
 
 flow-synth-full:
-	$(STAGE) $(FLOW_DIR)/full/synth.stamp $(RTL_ALL) $(CELLS_BB) $(EBR_BB) -- \
+	$(STAGE) $(FLOW_DIR)/full/synth.stamp --tool yosys $(RTL_ALL) $(CELLS_BB) $(EBR_BB) -- \
 	  yosys -q -l $(FLOW_DIR)/full/synth.log -p "read_slang $(SLANG_OPTIONS) -v $(CELLS_BB) -v $(EBR_BB) \
 	  --top mdp_top -G PASS_THROUGH=0 $(RTL_ALL); synth_ecp5 -top mdp_top -nowidelut \
 	  -json $(FLOW_DIR)/full/mdp_top.json; tee -q -o $(FLOW_DIR)/full/stat.txt stat -width"
 
 # gate-level netlist for the smoke test, simulated with CELLS_SIM
 flow-netlist-full: flow-synth-full
-	$(STAGE) $(FLOW_DIR)/full/netlist.stamp $(FLOW_DIR)/full/mdp_top.json -- \
+	$(STAGE) $(FLOW_DIR)/full/netlist.stamp --tool yosys $(FLOW_DIR)/full/mdp_top.json -- \
 	  yosys -q -p "read_json $(FLOW_DIR)/full/mdp_top.json; \
 	  write_verilog -noattr $(FLOW_DIR)/full/mdp_top_netlist.v"
 
@@ -65,7 +65,7 @@ growth-baseline:
 	diff $(GROWTH_DIR)/baseline.tsv $(GROWTH_BASELINE)
 
 growth:
-	$(STAGE) $(GROWTH_DIR)/units.stamp $(RTL_ALL) $(EBR_BB) scripts/unit_growth.py -- \
+	$(STAGE) $(GROWTH_DIR)/units.stamp --tool $(PYTHON) --tool yosys $(RTL_ALL) $(EBR_BB) scripts/unit_growth.py -- \
 	  $(PYTHON) scripts/unit_growth.py synth --tree . --commit "$$(git rev-parse --short HEAD)" \
 	  --out $(GROWTH_DIR)/units.tsv
 	$(PYTHON) scripts/unit_growth.py compare $(GROWTH_BASELINE) $(GROWTH_DIR)/units.tsv \
@@ -108,7 +108,7 @@ PNR_INPUTS := flow/pnr_run.sh flow/placement_dump.py flow/ooc_clocks.py flow/flo
 # run name, seed
 define pnr_seed
 flow-pnr-$(1)-seed$(2): $$(PNR_SYNTH_$(1))
-	$$(STAGE) $$(FLOW_DIR)/$(1)/seed$(2)/pnr.stamp $$(PNR_NETLIST_$(1)) $$(PNR_INPUTS) -- \
+	$$(STAGE) $$(FLOW_DIR)/$(1)/seed$(2)/pnr.stamp --tool nextpnr-ecp5 $$(PNR_NETLIST_$(1)) $$(PNR_INPUTS) -- \
 	  $$(PNR_ENV_$(1)) flow/pnr_run.sh $$(FLOW_DIR)/$(1)/seed$(2) $$(PNR_OPTIONS) \
 	  --seed $(2) --json $$(PNR_NETLIST_$(1)) $$(PNR_FLAGS_$(1)) \
 	  $$(if $$(filter-out validator,$(1)),--textcfg $$(FLOW_DIR)/$(1)/seed$(2)/mdp.config)
@@ -153,7 +153,7 @@ pnr-pass: flow-synth-pass
 	$(call seed_summary,pass) || status=1; \
 	$(call crossing_check,pass) || status=1; \
 	exit $$status
-	$(STAGE) $(FLOW_DIR)/pass/pack.stamp $(FLOW_DIR)/pass/seed$(COMMITTED_SEED)/mdp.config -- \
+	$(STAGE) $(FLOW_DIR)/pass/pack.stamp --tool ecppack $(FLOW_DIR)/pass/seed$(COMMITTED_SEED)/mdp.config -- \
 	  ecppack --compress $(FLOW_DIR)/pass/seed$(COMMITTED_SEED)/mdp.config $(FLOW_DIR)/pass/mdp_top.bit
 
 pnr-full: flow-report-full-trial-seed$(COMMITTED_SEED)
@@ -165,7 +165,7 @@ pnr-full-signoff: flow-synth-full
 	$(call seed_summary,full) || status=1; \
 	$(call crossing_check,full) || status=1; \
 	exit $$status
-	$(STAGE) $(FLOW_DIR)/full/pack.stamp $(FLOW_DIR)/full/seed$(COMMITTED_SEED)/mdp.config -- \
+	$(STAGE) $(FLOW_DIR)/full/pack.stamp --tool ecppack $(FLOW_DIR)/full/seed$(COMMITTED_SEED)/mdp.config -- \
 	  ecppack --compress $(FLOW_DIR)/full/seed$(COMMITTED_SEED)/mdp.config $(FLOW_DIR)/full/mdp_top.bit
 
 # ============================================================================
@@ -194,29 +194,30 @@ TB_INPUTS      := $(RTL_ALL) $(SIM_PRIMS) $(sort $(wildcard tb/top/*.sv tb/top/*
                   tb/top/Makefile templates/mdp_templates.xml $(sort $(wildcard tests/cases/*/case.json)) \
                   scripts/release_summary.py scripts/timing_report.py
 NETLIST_INPUTS := $(sort $(wildcard tb/netlist/*)) $(CELLS_SIM)
+TB_TOOLS       := --tool $(PYTHON) --tool verilator
 
 # Each stage starts from an empty folder, because the testbench makefiles
 # decide by date and a stage runs only when the content of its inputs has
 # changed. The job counts go in through the environment, outside the
 # hashed command, so that a different count does not redo a stage.
 flow-release-long:
-	JOBS=$(RELEASE_JOBS) RUN_JOBS=$(RELEASE_JOBS) $(STAGE) $(RELEASE_DIR)/long.stamp $(TB_INPUTS) -- \
+	JOBS=$(RELEASE_JOBS) RUN_JOBS=$(RELEASE_JOBS) $(STAGE) $(RELEASE_DIR)/long.stamp $(TB_TOOLS) $(TB_INPUTS) -- \
 	  $(SHELL) -c 'rm -rf $(RELEASE_BUILD)/long && $(TB_MAKE) -C tb/top long BUILD=$(RELEASE_BUILD)/long'
 
 flow-release-coverage:
-	JOBS=$(RELEASE_JOBS) RUN_JOBS=$(RELEASE_JOBS) $(STAGE) $(RELEASE_DIR)/coverage.stamp $(TB_INPUTS) -- \
+	JOBS=$(RELEASE_JOBS) RUN_JOBS=$(RELEASE_JOBS) $(STAGE) $(RELEASE_DIR)/coverage.stamp $(TB_TOOLS) $(TB_INPUTS) -- \
 	  $(SHELL) -c 'rm -rf $(RELEASE_BUILD)/coverage && $(TB_MAKE) -C tb/top coverage BUILD=$(RELEASE_BUILD)/coverage'
 
 flow-release-smoke: flow-netlist-full
 	@test -n "$(NETLIST_SMOKE)" || { echo "release: NETLIST_SMOKE is not set, so the netlist smoke test cannot run"; exit 1; }
-	JOBS=$(RELEASE_JOBS) $(STAGE) $(RELEASE_DIR)/smoke.stamp $(FLOW_DIR)/full/mdp_top_netlist.v \
+	JOBS=$(RELEASE_JOBS) $(STAGE) $(RELEASE_DIR)/smoke.stamp $(TB_TOOLS) $(FLOW_DIR)/full/mdp_top_netlist.v \
 	  $(TB_INPUTS) $(NETLIST_INPUTS) -- $(SHELL) -c 'set -o pipefail; rm -rf $(NETLIST_BUILD)/smoke && \
 	  NETLIST=$(abspath $(FLOW_DIR)/full/mdp_top_netlist.v) CELLS_SIM=$(CELLS_SIM) \
 	  $(NETLIST_SMOKE) 2>&1 | tee $(RELEASE_DIR)/smoke.log'
 
 flow-release-four-state:
 	@test -n "$(FOUR_STATE)" || { echo "release: FOUR_STATE is not set, so the Icarus four-state run cannot run"; exit 1; }
-	$(STAGE) $(RELEASE_DIR)/four_state.stamp $(RTL_ALL) $(SIM_PRIMS) $(NETLIST_INPUTS) -- \
+	$(STAGE) $(RELEASE_DIR)/four_state.stamp --tool $(PYTHON) --tool iverilog $(RTL_ALL) $(SIM_PRIMS) $(NETLIST_INPUTS) -- \
 	  $(SHELL) -c 'set -o pipefail; $(FOUR_STATE) 2>&1 | tee $(RELEASE_DIR)/four_state.log'
 
 $(foreach seed,$(SEEDS),$(eval flow-release-seed$(seed): flow-pnr-full-seed$(seed) ; \
@@ -230,7 +231,7 @@ flow-release-summary:
 	status=0; \
 	$(call seed_summary,full) || status=1; \
 	$(call crossing_check,full) || status=1; \
-	$(STAGE) $(FLOW_DIR)/full/pack.stamp $(FLOW_DIR)/full/seed$(COMMITTED_SEED)/mdp.config -- \
+	$(STAGE) $(FLOW_DIR)/full/pack.stamp --tool ecppack $(FLOW_DIR)/full/seed$(COMMITTED_SEED)/mdp.config -- \
 	  ecppack --compress $(FLOW_DIR)/full/seed$(COMMITTED_SEED)/mdp.config $(FLOW_DIR)/full/mdp_top.bit || status=1; \
 	$(PYTHON) scripts/hierarchy_report.py $(FLOW_DIR)/full/seed$(COMMITTED_SEED)/placement.tsv \
 	  --source "seed $(COMMITTED_SEED) of the routed full image" \

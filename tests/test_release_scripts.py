@@ -1,10 +1,12 @@
 # ============================================================================
-# test_release_scripts.py : hierarchy report and release summary
+# test_release_scripts.py : hierarchy report, release summary and stage stamps
 # ============================================================================
 
 import json
+import os
 import pathlib
 import shutil
+import subprocess
 import sys
 
 import pytest
@@ -447,3 +449,118 @@ def test_release_dry_run_has_every_stage():
                     "scripts/hierarchy_report.py", "scripts/release_summary.py summary"):
         assert command in text, command
     assert text.count("yosys -q -l build/flow/full/synth.log") == 1
+
+    stages = {}
+    for line in text.splitlines():
+        words = line.split()
+        if "flow/stage.py" in words:
+            at = words.index("flow/stage.py")
+            stamp = words[at + 1]
+            stages[stamp] = {words[i + 1] for i in range(at + 2, len(words) - 1) if words[i] == "--tool"}
+    python = os.environ.get("PYTHON", "python3")
+    tools = {
+        "build/flow/full/synth.stamp": {"yosys"},
+        "build/flow/full/netlist.stamp": {"yosys"},
+        "build/flow/full/pack.stamp": {"ecppack"},
+        "build/flow/growth/units.stamp": {python, "yosys"},
+        "build/flow/release/long.stamp": {python, "verilator"},
+        "build/flow/release/coverage.stamp": {python, "verilator"},
+        "build/flow/release/smoke.stamp": {python, "verilator"},
+        "build/flow/release/four_state.stamp": {python, "iverilog"},
+    }
+    tools.update({f"build/flow/full/seed{seed}/pnr.stamp": {"nextpnr-ecp5"} for seed in range(1, 5)})
+    assert stages == tools
+
+
+# ============================================================================
+# Stage stamps
+# ============================================================================
+STAGE = ROOT / "flow" / "stage.py"
+
+
+def fake_tool(path, output, code=0):
+    path.write_text(f"#!/bin/sh\nprintf '%s' '{output}'\nexit {code}\n")
+    path.chmod(0o755)
+
+
+@pytest.fixture
+def stage(tmp_path):
+    """A stage whose command counts its runs, run with a PATH that holds only
+    a fake yosys."""
+    tools = tmp_path / "tools"
+    tools.mkdir()
+    fake_tool(tools / "yosys", "Yosys 0.69+post (git sha1 v0.69)\n")
+    source = tmp_path / "input.sv"
+    source.write_text("module m; endmodule\n")
+    count = tmp_path / "count"
+    stamp = tmp_path / "out" / "synth.stamp"
+
+    def run(*tools_named, path=str(tools)):
+        arguments = [sys.executable, str(STAGE), str(stamp)]
+        for tool in tools_named:
+            arguments += ["--tool", tool]
+        arguments += [str(source), "--", "/bin/sh", "-c", f"echo run >> {count}"]
+        result = subprocess.run(arguments, capture_output=True, text=True, timeout=120,
+                                env={"PATH": path})
+        runs = len(count.read_text().splitlines()) if count.exists() else 0
+        return result, runs
+
+    return run, tools, stamp
+
+
+def test_stage_redone_on_tool_version(stage):
+    run, tools, stamp = stage
+    assert run("yosys")[1] == 1
+    result, runs = run("yosys")
+    assert runs == 1 and "is up to date" in result.stdout
+    assert "yosys: Yosys 0.69+post (git sha1 v0.69)" in stamp.read_text()
+    fake_tool(tools / "yosys", "Yosys 0.70 (git sha1 v0.70)\n")
+    assert run("yosys")[1] == 2
+    assert "yosys: Yosys 0.70 (git sha1 v0.70)" in stamp.read_text()
+    assert run("yosys")[1] == 2
+
+
+def test_stage_redone_when_a_tool_is_added(stage):
+    run, tools, stamp = stage
+    assert run()[1] == 1
+    assert run("yosys")[1] == 2
+    assert run("yosys")[1] == 2
+
+
+@pytest.mark.parametrize("case, message", [
+    ("missing", "cannot read the version of yosys"),
+    ("empty", "yosys -V gave no version (exit 0)"),
+    ("failing", "yosys -V gave no version (exit 3)"),
+    ("unknown", "no version command is known for tool yosys-abc"),
+])
+def test_stage_fails_without_a_version(stage, case, message):
+    run, tools, stamp = stage
+    tool = "yosys"
+    if case == "missing":
+        (tools / "yosys").unlink()
+    elif case == "empty":
+        fake_tool(tools / "yosys", "\n")
+    elif case == "failing":
+        fake_tool(tools / "yosys", "Yosys 0.69\n", code=3)
+    else:
+        tool = "yosys-abc"
+    result, runs = run(tool)
+    assert result.returncode != 0
+    assert runs == 0 and not stamp.exists()
+    assert message in result.stderr
+
+
+def test_stage_reads_every_listed_tool():
+    for tool in ("yosys", "nextpnr-ecp5", "ecppack", "verilator", "iverilog", "python3"):
+        if not shutil.which(tool):
+            pytest.fail(f"{tool} is not installed, so its stage version cannot be read")
+    code = ("import sys; sys.path.insert(0, 'flow'); import stage; "
+            "[print(stage.tool_version(tool)) for tool in sys.argv[1:]]")
+    result = subprocess.run([sys.executable, "-c", code, "yosys", "nextpnr-ecp5", "ecppack", "verilator",
+                             "iverilog", "python3"], cwd=ROOT, capture_output=True, text=True, timeout=120)
+    assert result.returncode == 0, result.stderr
+    lines = result.stdout.splitlines()
+    assert len(lines) == 6
+    for line, start in zip(lines, ("Yosys ", "\"nextpnr-ecp5\"", "Project Trellis ecppack", "Verilator ",
+                                   "Icarus Verilog version", "Python 3")):
+        assert line.startswith(start), line
