@@ -1175,18 +1175,48 @@ def build_random(name, seed, count, channels=(0, 1, 2), instruments=None, every=
     return case
 
 
-def build_link_case(name, kind, seed, description, **parameters):
+def mixed_records(case, channel, instruments, count, trade_share):
+    """count valid records on the engine books, about trade_share of them trades."""
+    engine = case.engines[channel]
+    records = []
+    for _ in range(count):
+        number = case.rng.choice(instruments)
+        if trade_share and case.rng.random() < trade_share and engine.occupied(number):
+            records.append(engine.random_trade(number))
+        else:
+            records.append(engine.valid(number))
+    return records
+
+
+def build_link_case(name, kind, seed, description, trade_share=0.0, **parameters):
     case = Case(name, description, seed)
     _opening(case)
-    engine = case.engines[0]
     pool = [3, 4, 5, 6]
     for _ in range(4):
-        case.random_message(0, pool, 8)
-    records = [engine.valid(case.rng.choice(pool)) for _ in range(8)]
+        case.random_message(0, pool, 8, trade_share)
+    records = mixed_records(case, 0, pool, 8, trade_share)
     case.link_event(0, kind, offset=3, **parameters)
     case.message(0, records)
     for _ in range(4):
-        case.random_message(0, pool, 8)
+        case.random_message(0, pool, 8, trade_share)
+    case.random_message(1, [8, 9], 8, trade_share)
+    return case
+
+
+# Twenty-four records a message keep every datagram of channel 0 above 2.5 us
+# on the wire, longer than the spacing of the transmit resets that hold it.
+HELD_MESSAGES = 34
+HELD_RECORDS = 24
+
+
+def build_held_validator(seed):
+    case = Case("held_validator",
+                "messages at the full link rate held behind a feed pair that cannot send until"
+                " the record FIFO holds the whole credit, then released", seed)
+    _opening(case)
+    pool = [3, 4, 5, 6]
+    for _ in range(HELD_MESSAGES):
+        case.random_message(0, pool, HELD_RECORDS, trade_share=0.25)
     case.random_message(1, [8, 9], 8)
     return case
 
@@ -1208,20 +1238,23 @@ def build_fifo_overrun(seed):
     return case
 
 
+# share of trades in the messages around each mid-traffic reset
+RESET_TRADE_SHARE = 0.5
+
+
 def build_channel_reset(seed):
     case = Case("channel_reset",
                 "channel resets at a message boundary and inside a message, then recovery", seed)
     _opening(case)
-    engine = case.engines[1]
     pool = [20, 21, 22]
     for _ in range(3):
-        case.random_message(1, pool, 8)
+        case.random_message(1, pool, 8, RESET_TRADE_SHARE)
     case.channel_reset(1, wait="published")
-    case.random_message(1, pool, 8)
+    case.random_message(1, pool, 8, RESET_TRADE_SHARE)
     for number in pool:
         case.resync(1, number, expect=True)
-    case.random_message(1, pool, 8)
-    records = [engine.valid(case.rng.choice(pool)) for _ in range(8)]
+    case.random_message(1, pool, 8, RESET_TRADE_SHARE)
+    records = mixed_records(case, 1, pool, 8, RESET_TRADE_SHARE)
     for record in records[:4]:
         case.send(1, record)
     case.channel_reset(1, wait="accepted")
@@ -1232,8 +1265,17 @@ def build_channel_reset(seed):
     case.messages[1].append([len(case.records[1]) - 8, len(case.records[1]) - 1])
     case.checkpoint(1)
     case.start_of_day(1)
-    case.random_message(1, pool, 8)
-    case.random_message(0, [1, 2], 6)
+    case.random_message(1, pool, 8, RESET_TRADE_SHARE)
+    case.random_message(0, [1, 2], 6, RESET_TRADE_SHARE)
+
+    # The testbench gives this reset as a one-cycle pulse of the register
+    # bank's reset line, placed in the walk so that the walk's request meets
+    # the first cycle after the release.
+    case.operation(1, "channel_reset", wait="published", pulse=True)
+    case.random_message(1, pool, 8, RESET_TRADE_SHARE)
+    for number in pool:
+        case.resync(1, number, expect=True)
+    case.random_message(1, pool, 8, RESET_TRADE_SHARE)
     return case
 
 
@@ -1243,13 +1285,13 @@ def build_core_reset(seed):
     pools = {0: [1, 2], 1: [3, 4], 2: [5, 6]}
     for channel in range(CHANNELS):
         for _ in range(2):
-            case.random_message(channel, pools[channel], 8)
+            case.random_message(channel, pools[channel], 8, RESET_TRADE_SHARE)
     case.core_reset(wait="published")
     for channel in range(CHANNELS):
-        case.random_message(channel, pools[channel], 8)
+        case.random_message(channel, pools[channel], 8, RESET_TRADE_SHARE)
         for number in pools[channel]:
             case.resync(channel, number, expect=True)
-        case.random_message(channel, pools[channel], 8)
+        case.random_message(channel, pools[channel], 8, RESET_TRADE_SHARE)
     return case
 
 
@@ -1292,14 +1334,16 @@ def standard_cases(seed=1):
         lambda: build_link_case("marker_lost", "marker_lost", seed + 11,
                                 "a CRC error whose following marker is destroyed", word=5, bit=0),
         lambda: build_link_case("word_reset", "word_reset", seed + 12,
-                                "a word-domain reset inside a record", word=3),
+                                "a word-domain reset inside a record", RESET_TRADE_SHARE, word=3),
         lambda: build_link_case("tx_reset", "tx_reset", seed + 13,
-                                "a transmit reset while a datagram is on the wire"),
+                                "a transmit reset while a datagram is on the wire",
+                                RESET_TRADE_SHARE),
         lambda: build_fifo_overrun(seed + 17),
         lambda: build_channel_reset(seed + 14),
         lambda: build_core_reset(seed + 15),
         lambda: build_start_of_day_books(seed + 17),
         lambda: build_random("random_small", seed + 16, 60),
+        lambda: build_held_validator(seed + 18),
     ]
 
     # Imported here because the trade cases import this module. A missing

@@ -251,3 +251,35 @@ def test_wrap_case_has_refusals_and_drops():
     assert [case.records[0][index]["iseq"] for index in in_flight] == [0xFFFFFFFE, 0xFFFFFFFF]
     assert case.decisions[0][in_flight[-1] + 1]["result"] == ACCEPTED
     assert case.records[0][in_flight[-1] + 1]["iseq"] == 0
+
+
+def test_held_case_fills_past_the_credit():
+    case = {c.name: c for c in stimulus.standard_cases(1)}["held_validator"]
+    sizes = [last - first + 1 for first, last in case.messages[0]]
+    assert set(sizes) == {stimulus.HELD_RECORDS} and sum(sizes) > 2 * 128
+    assert all(item["result"] == ACCEPTED for item in case.decisions[0])
+    assert any(record["action"] == TRADE for record in case.records[0])
+
+
+@pytest.mark.parametrize("name", ["channel_reset", "core_reset", "word_reset", "tx_reset"])
+def test_reset_cases_carry_trades_around_the_reset(name):
+    case = {c.name: c for c in stimulus.standard_cases(1)}[name]
+    events = [item for item in case.injections if item["kind"] in ("word_reset", "tx_reset")]
+    resets = [operation for operation in case.operations
+              if operation["op"] in ("channel_reset", "core_reset")]
+    places = [(item["channel"], item["index"]) for item in events]
+    for operation in resets:
+        for channel in ([operation["channel"]] if operation["op"] == "channel_reset"
+                        else range(stimulus.CHANNELS)):
+            places.append((channel, operation["before"] if operation["op"] == "channel_reset"
+                           else operation["before_all"][channel]))
+    assert places
+    for channel, index in places:
+        records = case.records[channel]
+        before = [record["action"] for record in records[max(0, index - 8):index]]
+        after = [record["action"] for record in records[index:index + 16]]
+        assert TRADE in before or TRADE in after, (name, channel, index)
+    accepted = [record for record, item in zip(case.records[places[0][0]],
+                                               case.decisions[places[0][0]])
+                if record["action"] == TRADE and item["result"] == ACCEPTED]
+    assert accepted

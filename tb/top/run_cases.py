@@ -45,6 +45,16 @@ WORST_WIRE = 244                    # eight entries alternating Trade and BookUp
 LARGEST_PAYLOAD = 1382              # 64 entries alternating Trade and BookUpdate
 FINAL_SNAPSHOT_PS = 30_000_000      # last delivery to a snapshot frame of the final state
 TRADE = 3
+HELD_FILL = 126                     # record FIFO behind a held validator, credit of 127
+SWEEP_CYCLES = 256                  # validator reset sweep
+PASS_READY_CYCLE = 2                # pass-through record input after a channel reset
+FIRST_OFFER_EDGE = 2                # walk request valid in the first cycle after a channel reset
+TX_PERIOD_PS = 8_000
+RESEND_GAP = (12, 24)               # tx_clk cycles from a transmit reset to the resent preamble
+WALK_REACH = 160                    # channel resets wait for the walk below this instrument
+HOLD_AFTER = 32                     # records of the held channel sent before the hold
+HOLD_RESETS = 30                    # transmit resets of the hold
+HOLD_PERIOD_NS = 2000               # between them, below the held channel's shortest frame
 
 # ============================================================================
 # Register map (interface specification, section 4)
@@ -142,12 +152,13 @@ RUNS = [
     Run("word_reset", "word_reset", "full"),
     Run("fifo_overrun", "fifo_overrun", "full", extra={"unpaced": True}),
     Run("tx_reset", "tx_reset", "full"),
-    Run("channel_reset", "channel_reset", "full"),
+    Run("channel_reset", "channel_reset", "full", extra={"first_cycle": True}),
     Run("core_reset", "core_reset", "full"),
     Run("start_of_day_books", "start_of_day_books", "full", extra={"enable_delay_ns": 20000}),
     Run("mgmt_rx_reset", "crc_in_message", "full", extra={"mgmt_rx_reset": True}),
     Run("random_small", "random_small", "full"),
     Run("mgmt_protocol", "random_small", "full", extra={"mgmt_protocol": True}),
+    Run("held_validator", "held_validator", "full", extra={"unpaced": True, "held": 0}),
 
     # full image: trades
     Run("trade_levels", "trade_levels", "full"),
@@ -487,6 +498,8 @@ class Plan:
                 self.emit("hold %d %d" % (channel, self.next_place(actions, channel, number + 1)))
                 self.transmit_reset(item, places[channel])
 
+        if "held" in self.run.extra:
+            self.hold_feeds(self.run.extra["held"])
         if self.run.extra.get("mgmt_rx_reset"):
             self.management_receive_reset()
 
@@ -530,7 +543,16 @@ class Plan:
             self.emit("quiet 3000")
             for link, before in places.items():
                 self.emit("floor %d %d" % (link, before))
+            if kind == "channel_reset" and op.get("pulse"):
+                # The testbench forces the register bank's reset line for one
+                # cycle at the phase of the walk that it works out itself.
+                self.arm("chan%d" % channel)
+                self.emit("chan_pulse %d %d" % (channel, WALK_REACH))
+                self.emit("delay 2000")
+                return
             if kind == "channel_reset":
+                if not self.pass_through:
+                    self.emit("walk_at %d %d" % (channel, WALK_REACH))
                 self.arm("chan%d" % channel)
                 index = self.host.write(channel_address(channel, CHANNEL_CONTROL), [CHANNEL_RESET],
                                         "channel reset")
@@ -586,6 +608,18 @@ class Plan:
                                 "transmit reset")
         self.emit("mgmt %d" % index)
         self.emit("delay 3000")
+
+    def hold_feeds(self, channel):
+        """Transmit resets closer together than the held channel's shortest
+        frame takes on the wire, so that its pair retires nothing, its feed
+        buffer fills and the packer holds the validator (functional
+        specification, section 8.5: the core domain sees only backpressure)."""
+        self.emit("sent %d %d" % (channel, HOLD_AFTER))
+        for number in range(HOLD_RESETS):
+            index = self.host.write(REG_CONTROL, [CONTROL_TX_RESET | self.snapshot_bit()],
+                                    "transmit reset %d of the hold" % number)
+            self.emit("mgmt %d" % index)
+            self.emit("delay %d" % HOLD_PERIOD_NS)
 
     def snapshot_bit(self):
         return 0 if self.pass_through else CONTROL_SNAPSHOT
@@ -731,6 +765,10 @@ class Events:
     end_time: int
     requests: list = field(default_factory=list)
     issues: list = field(default_factory=lambda: [[] for _ in range(CHANNELS)])
+    turns: list = field(default_factory=list)
+    releases: list = field(default_factory=list)
+    back: list = field(default_factory=lambda: [[] for _ in range(CHANNELS)])
+    pulses: list = field(default_factory=list)
 
 
 def read_events(path):
@@ -743,6 +781,10 @@ def read_events(path):
     end_time = 0
     requests = []
     issues = [[] for _ in range(CHANNELS)]
+    turns = []
+    releases = []
+    back = [[] for _ in range(CHANNELS)]
+    pulses = []
     with open(path) as source:
         for line in source:
             parts = line.split()
@@ -769,7 +811,16 @@ def read_events(path):
                 ended = True
             elif tag == "H" and len(parts) > 3 and parts[2] == "request":
                 requests.append((int(parts[1]), int(parts[3])))
-    return Events(deliveries, resets, sends, errors, counters, ended, end_time, requests, issues)
+            elif tag == "W":
+                turns.append(tuple(int(part) for part in parts[1:6]))
+            elif tag == "X":
+                releases.append((int(parts[1]), parts[2], int(parts[3]), int(parts[4]), int(parts[5])))
+            elif tag == "B":
+                back[int(parts[1])].append(tuple(int(part) for part in parts[2:7]))
+            elif tag == "F":
+                pulses.append((int(parts[1]), parts[2], int(parts[3]), int(parts[4]), int(parts[5])))
+    return Events(deliveries, resets, sends, errors, counters, ended, end_time, requests, issues,
+                  turns, releases, back, pulses)
 
 
 def reset_windows(events, name):
@@ -1199,11 +1250,12 @@ def check_walk_order(port, walk, events, result):
     Every core reset, power-on included, is followed by exactly one restart
     mark before any snapshot. After the mark the walk starts at instrument 0
     of channel 0 and then steps one instrument at a time, all of channel 0,
-    then 1, then 2. An instrument may be missing only when its channel was in
-    reset between the snapshot before it and the one after it."""
+    then 1, then 2. An instrument is missing from the frames only where the
+    walk's own turns show it skipped (check_walk_turns). Without a turn log
+    (gate netlist) no instrument may be missing."""
     core = reset_windows(events, "core")
-    channels = [reset_windows(events, "chan%d" % channel) for channel in range(CHANNELS)]
     walk_size = CHANNELS * 256
+    logged = "walk_turns" in events.counters
     previous = None
     marked = False
     last_start = 0
@@ -1223,21 +1275,211 @@ def check_walk_order(port, walk, events, result):
                             % (port, start // 1000)):
             return False
         wanted = (previous + 1) % walk_size
-        while wanted != position:
-            channel = wanted // 256
-            if not any(begin <= start and end >= last_start - 20_000_000
-                       for begin, end in channels[channel]):
-                result.fail("%s: snapshot of channel %d instrument %d at %d ns where the walk"
-                            " holds channel %d instrument %d"
-                            % (port, position // 256, position % 256, start // 1000,
-                               channel, wanted % 256))
-                return False
-            wanted = (wanted + 1) % walk_size
+        if wanted != position and not logged:
+            result.fail("%s: snapshot of channel %d instrument %d at %d ns where the walk holds"
+                        " channel %d instrument %d, and no turn log shows a skip"
+                        % (port, position // 256, position % 256, start // 1000,
+                           wanted // 256, wanted % 256))
+            return False
         previous = position
         last_start = start
     result.metrics.setdefault("walk_steps", 0)
     result.metrics["walk_steps"] += len(walk)
+    if logged:
+        return check_walk_turns(port, walk, events, result)
+    result.notes.append("%s: no walk turn log, so no skip is allowed" % port)
     return True
+
+
+def check_walk_turns(port, walk, events, result):
+    """The walk's turns against the reset nets and the frames of one port.
+
+    A turn runs from the step onto an instrument to the step off it. The walk
+    skips an instrument only when its channel is in reset while the walk is
+    at it and has not yet taken the capture (snapshot_publisher states IDLE,
+    REQUEST and WAIT), so a turn without a capture must overlap a reset of
+    its channel. Turns step one instrument at a time and start again at
+    instrument 0 after a core reset. Every captured turn gives one frame, in
+    order, unless a core reset after the capture flushed pair 3."""
+    turns = events.turns
+    walk_size = CHANNELS * 256
+    if not result.check(int(events.counters["walk_turns"][0]) == len(turns) and turns,
+                        "%s: %d walk turns counted, %d logged" % (port, int(events.counters["walk_turns"][0]),
+                                                                 len(turns))):
+        return False
+    core = reset_windows(events, "core")
+    channels = [reset_windows(events, "chan%d" % channel) for channel in range(CHANNELS)]
+    previous = None
+    skipped = 0
+    for start, end, channel, instrument, captured in turns:
+        position = channel * 256 + instrument
+        if previous is not None:
+            restarted = any(previous[1] < release <= end for _, release in core)
+            wanted = 0 if restarted else (previous[0] + 1) % walk_size
+            if not result.check(position == wanted, "%s: walk turn at %d ns on channel %d instrument %d"
+                                " where the walk holds channel %d instrument %d"
+                                % (port, end // 1000, channel, instrument, wanted // 256, wanted % 256)):
+                return False
+        if not captured:
+            if not any(begin <= end and release >= start for begin, release in channels[channel]):
+                result.fail("%s: walk skipped channel %d instrument %d from %d to %d ns with the"
+                            " channel out of reset" % (port, channel, instrument, start // 1000,
+                                                       end // 1000))
+                return False
+            skipped += 1
+        previous = (position, end)
+    result.metrics["walk_skips"] = skipped
+
+    taken = [(end, channel * 256 + instrument) for _, end, channel, instrument, captured in turns
+             if captured]
+    index = 0
+    for start, position in walk:
+        if position is None:
+            continue
+        while index < len(taken) and taken[index][1] != position:
+            flushed = any(taken[index][0] < begin < start for begin, _ in core)
+            if not flushed:
+                result.fail("%s: channel %d instrument %d captured at %d ns and never sent"
+                            % (port, taken[index][1] // 256, taken[index][1] % 256,
+                               taken[index][0] // 1000))
+                return False
+            index += 1
+        if not result.check(index < len(taken) and taken[index][0] < start,
+                            "%s: snapshot of channel %d instrument %d at %d ns with no capture"
+                            " before it" % (port, position // 256, position % 256, start // 1000)):
+            return False
+        index += 1
+    return True
+
+
+def check_first_access(plan, events, result):
+    """The ports behind a channel reset in the first cycles after it ends.
+
+    Cycles count core edges from the first edge after the release. The
+    pass-through record input is ready at the second edge, and the record
+    stage of the full image only after the validator's reset sweep. A
+    request of the walk standing at the release is held by its valid and
+    taken only after the sweep. Channel resets of the case wait for the walk
+    to reach their channel, so in the full image each must find a request,
+    and with first_cycle one of them must find it valid in the first cycle
+    after the release (seen at the second edge, because the walk itself
+    sees the release at the first). A forced one-cycle reset (F line) is
+    placed by the testbench so that the walk's request must be offered in
+    that first cycle, and every such reset of the case must show it."""
+    asked = sum(1 for op in plan.operations if op["op"] == "channel_reset")
+    forced = sum(1 for op in plan.operations if op["op"] == "channel_reset" and op.get("pulse"))
+    result.check(len(events.pulses) == forced, "%d forced channel resets logged, the case has %d"
+                 % (len(events.pulses), forced))
+    found = 0
+    first = 0
+    for moment, name, ready, offered, taken in events.releases:
+        channel = int(name[4:])
+        if plan.pass_through:
+            result.check(ready == PASS_READY_CYCLE, "%s: pass-through record input ready at edge %d"
+                         " after the reset at %d ns, expected %d" % (name, ready, moment // 1000,
+                                                                     PASS_READY_CYCLE))
+            continue
+        result.check(ready > SWEEP_CYCLES, "%s: record stage ready at edge %d after the reset at"
+                     " %d ns, inside the %d-cycle sweep" % (name, ready, moment // 1000, SWEEP_CYCLES))
+        if offered:
+            result.check(taken > SWEEP_CYCLES, "%s: walk request offered at edge %d taken at edge %d"
+                         " after the reset at %d ns, inside the sweep" % (name, offered, taken,
+                                                                          moment // 1000))
+            result.metrics["walk_request_%d" % channel] = "%d/%d" % (offered, taken)
+            found += 1
+            first += offered == FIRST_OFFER_EDGE
+        result.metrics["record_ready_%d" % channel] = ready
+    if not plan.pass_through and asked:
+        result.check(found >= asked, "%d of %d channel resets found a walk request at their release"
+                     % (found, asked))
+    if not plan.pass_through:
+        for moment, name, length, planned, state in events.pulses:
+            after = [item for item in events.releases if item[1] == name and item[0] > moment]
+            if not result.check(after, "%s: no release logged after the forced reset at %d ns"
+                                % (name, moment // 1000)):
+                continue
+            _, _, _, offered, taken = after[0]
+            result.check(offered == FIRST_OFFER_EDGE and taken > SWEEP_CYCLES,
+                         "%s: forced reset at %d ns (%d edges in reset, walk in state %d at the"
+                         " first): walk request offered at edge %d and taken at edge %d, expected"
+                         " offered at edge %d and taken after the %d-cycle sweep"
+                         % (name, moment // 1000, length, state, offered, taken, FIRST_OFFER_EDGE,
+                            SWEEP_CYCLES))
+            result.metrics["forced_request_%s" % name[4:]] = "%d/%d" % (offered, taken)
+    if plan.run.extra.get("first_cycle"):
+        result.check(forced > 0, "the case has no forced channel reset")
+        result.check(first > 0, "no walk request offered in the first cycle after a channel reset")
+
+
+def check_tx_resend(plan, frames, events, result):
+    """The frame cut by each transmit reset starts again on its port after
+    a full 12-byte gap from the release, within RESEND_GAP tx_clk cycles."""
+    if not plan.tx_resets:
+        return
+    worst = None
+    for start, end in reset_windows(events, "tx")[1:]:
+        for port in PORTS:
+            cut = [frame for frame in frames[port] if start - 16000 <= frame.end <= end + 16000
+                   and not whole_frame(frame)]
+            after = [frame for frame in frames[port] if frame.start > end]
+            if not cut:
+                continue
+            if not result.check(after, "%s: nothing sent after the transmit reset at %d ns"
+                                % (port, end // 1000)):
+                continue
+            cycles = (after[0].start - end) / TX_PERIOD_PS
+            worst = cycles if worst is None else max(worst, cycles)
+            result.check(RESEND_GAP[0] <= cycles <= RESEND_GAP[1],
+                         "%s: resent frame starts %.1f tx_clk cycles after the transmit reset,"
+                         " outside %d to %d" % (port, cycles, RESEND_GAP[0], RESEND_GAP[1]))
+    result.metrics["resend_cycles"] = None if worst is None else round(worst, 1)
+    result.check(worst is not None, "no port had a frame cut by the transmit reset")
+
+
+def whole_frame(frame):
+    try:
+        parse_frame(frame.data)
+    except FrameCheckError:
+        return False
+    return not frame.error
+
+
+def check_back_channel(plan, events, result):
+    """After a word-domain reset the back channel sends nothing until it
+    holds a fresh bundle, so the first message after the release is a
+    resume of a later epoch than any before the reset."""
+    for item in plan.link_events:
+        if item["kind"] != "word_reset":
+            continue
+        link = item["channel"]
+        windows = reset_windows(events, "link%d" % link)[1:]
+        if not result.check(windows, "link %d: no word-domain reset after power-on" % link):
+            continue
+        for start, end in windows:
+            before = [message for message in events.back[link] if message[0] < start]
+            after = [message for message in events.back[link] if message[0] > end]
+            if not result.check(before and after, "link %d: no back-channel message on both sides"
+                                " of the word-domain reset at %d ns" % (link, end // 1000)):
+                continue
+            moment, kind, epoch = after[0][:3]
+            result.metrics["back_first_%d" % link] = "%d/%d" % (kind, epoch)
+            result.metrics["back_wait_ns_%d" % link] = round((moment - end) / 1000, 1)
+            result.check(kind == 1 and epoch > max(message[2] for message in before),
+                         "link %d: first back-channel message after the word-domain reset at %d ns"
+                         " is kind %d epoch %d, not a resume of a new epoch" % (link, end // 1000,
+                                                                               kind, epoch))
+
+
+def check_held(plan, events, result):
+    """Record FIFO of the held channel filled to the credit of 127."""
+    channel = plan.run.extra["held"]
+    peaks = [int(value) for value in events.counters.get("fifo_peak", [])]
+    if not result.check(len(peaks) == CHANNELS, "no record FIFO peak in the event log"):
+        return
+    result.metrics["fifo_peak_%d" % channel] = peaks[channel]
+    result.check(peaks[channel] == HELD_FILL, "channel %d: the record FIFO peaked at %d records,"
+                 " a credit of 127 behind a held validator fills %d" % (channel, peaks[channel],
+                                                                       HELD_FILL))
 
 
 def decode_reply(frame):
@@ -1328,6 +1570,17 @@ def check_management(plan, frames, result):
             result.notes.append("channel %d %s: CRC %d, framing %d, clock %d, epochs %d, marker"
                                 " time-outs %d" % (item["channel"], kind, crc, framing, clocks,
                                                    epochs, timeouts))
+
+    # a held channel closes no epoch
+    if "held" in plan.run.extra:
+        channel = plan.run.extra["held"]
+        reply = last(plan.final_reads["channel%d" % channel])
+        if result.check(reply is not None, "channel %d: no final read of the held channel" % channel):
+            crc, framing, clocks, sequence, epochs, timeouts = reply.data[4:10]
+            result.check((crc, framing, clocks, sequence, timeouts, epochs) == (0, 0, 0, 0, 0, 1),
+                         "channel %d held: CRC %d, framing %d, clock %d, sequence %d, marker time-outs"
+                         " %d, epochs %d, expected no fault and one epoch"
+                         % (channel, crc, framing, clocks, sequence, timeouts, epochs))
 
     # identity
     reply = last(plan.final_reads["identity"])
@@ -1656,7 +1909,24 @@ PLANTS = {
     "final": "the first instrument that a trade reject quarantined taken as good in the final book",
     "largest": "the largest frame of A0 and B0 removed",
     "worst": "the first 244-byte frame of A0 removed",
+    "skip": "the A3 and B3 frames of the first instrument captured after a channel reset removed",
+    "access": "every walk request after a channel reset taken one edge after it was offered,"
+              " and every pass-through record input ready at the first edge",
+    "resend": "the first frame after each transmit reset started 100 ns earlier",
+    "back": "the first back-channel message after each word-domain reset given the epoch before it",
 }
+
+
+def snapshot_position(frame):
+    """(channel, instrument) of a snapshot frame, None for a restart mark."""
+    try:
+        payload = decoder.decode_payload(parse_frame(frame.data).payload)
+    except (FrameCheckError, decoder.DecodeError):
+        return None
+    if decoder.is_restart(payload) or not payload.entries:
+        return None
+    values = payload.entries[0].values
+    return values.get("Channel"), values.get("Instrument")
 
 
 def plant_fault(plant, plan, frames, events):
@@ -1714,6 +1984,36 @@ def plant_fault(plant, plan, frames, events):
             if wire_bytes(frame) == WORST_WIRE:
                 frames["A0"].remove(frame)
                 break
+    elif plant == "skip":
+        releases = [(end, channel) for channel in range(CHANNELS)
+                    for start, end in reset_windows(events, "chan%d" % channel) if start > 0
+                    and not any(begin <= start <= finish for begin, finish in reset_windows(events, "core"))]
+        turns = [turn for turn in events.turns if releases and turn[4] and turn[2] == releases[0][1]
+                 and turn[0] >= releases[0][0]]
+        if turns:
+            _, end, channel, instrument, _ = turns[0]
+            for port in ("A3", "B3"):
+                for frame in frames[port]:
+                    if frame.start > end and snapshot_position(frame) == (channel, instrument):
+                        frames[port].remove(frame)
+                        break
+    elif plant == "access":
+        events.releases = [(moment, name, 1 if ready == PASS_READY_CYCLE else ready, offered,
+                            offered + 1 if offered else taken)
+                           for moment, name, ready, offered, taken in events.releases]
+    elif plant == "resend":
+        for start, end in reset_windows(events, "tx")[1:]:
+            for port in PORTS:
+                after = [frame for frame in frames[port] if frame.start > end]
+                if after:
+                    after[0].start -= 100_000
+    elif plant == "back":
+        for link in range(CHANNELS):
+            for start, end in reset_windows(events, "link%d" % link)[1:]:
+                for number, message in enumerate(events.back[link]):
+                    if message[0] > end:
+                        events.back[link][number] = message[:2] + (message[2] - 1,) + message[3:]
+                        break
     elif plant == "sod_wait":
         for channel in range(CHANNELS):
             arrivals = {cseq: times[0][1] for cseq, times in events.sends[channel].items()}
@@ -1795,6 +2095,11 @@ def execute(run, build, out_root, coverage, cases=CASES, plant=None):
         check_management(plan, frames, result)
         check_members(plan, clean, result)
         check_link_events(plan, events, frames, result)
+        check_first_access(plan, events, result)
+        check_tx_resend(plan, frames, events, result)
+        check_back_channel(plan, events, result)
+        if "held" in plan.run.extra:
+            check_held(plan, events, result)
         if plan.run.extra.get("rate") or plan.run.extra.get("burst"):
             check_rates(plan, events, clean, result)
     except subprocess.TimeoutExpired:

@@ -21,6 +21,7 @@ module tb_fifo_assert #(
   int     violations = 0;
   longint checks     = 0;
   int     log_fd     = 0;
+  int     peak       = 0;       // highest core-side occupancy
 
   function automatic logic [7:0] gray_to_binary(input logic [7:0] gray);
     logic [7:0] value;
@@ -59,6 +60,7 @@ module tb_fifo_assert #(
         report($sformatf("decoded count %0d passes written count %0d", written, write_count));
       if (occupancy > 8'd128)
         report($sformatf("occupancy %0d above 128 slots", occupancy));
+      if (int'(occupancy) > peak) peak = int'(occupancy);
     end
   end
 

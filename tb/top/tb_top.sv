@@ -270,6 +270,142 @@ module tb_top #(
   end
 `endif
 
+  // ==========================================================================
+  // Snapshot walk turns
+  // ==========================================================================
+  // One W line per turn of the walk: start, end, channel, instrument and
+  // whether the capture was taken (state SCAN, 3). A turn ends in state
+  // NEXT (11). The runner matches the turns against the frames of A3 and B3
+  // and the reset nets, so a wrong state code fails there.
+  logic [1:0] walk_channel;
+  logic [7:0] walk_instrument;
+  logic [3:0] walk_state;
+  logic       walk_token_free;
+  int         walk_turns = 0;
+
+`ifndef GATE_NETLIST
+  if (!PASS_THROUGH) begin : walk_log
+    assign walk_channel    = dut.core_full.snapshot.channel;
+    assign walk_instrument = dut.core_full.snapshot.snap_instrument;
+    assign walk_state      = dut.core_full.snapshot.state;
+    assign walk_token_free = dut.core_full.snapshot.token_free;
+
+    realtime turn_start = 0;
+    bit      captured   = 1'b0;
+
+    always @(posedge dut.core_clk)
+      if (dut.core_rst) begin
+        turn_start = $realtime;
+        captured   = 1'b0;
+      end else begin
+        if (dut.core_full.snapshot.state == 4'd3) captured = 1'b1;
+        if (dut.core_full.snapshot.state == 4'd11) begin
+          walk_turns++;
+          if (event_fd != 0)
+            $fwrite(event_fd, "W %0.0f %0.0f %0d %0d %0d\n", turn_start, $realtime,
+                    dut.core_full.snapshot.channel, dut.core_full.snapshot.snap_instrument,
+                    captured);
+          turn_start = $realtime;
+          captured   = 1'b0;
+        end
+      end
+  end else begin : no_walk_log
+    assign walk_channel    = '0;
+    assign walk_instrument = '0;
+    assign walk_state      = '0;
+    assign walk_token_free = 1'b0;
+  end
+
+  // ==========================================================================
+  // First cycles after a channel reset
+  // ==========================================================================
+  // One X line per release: the core edge, counted from the first edge
+  // after the release, at which the record input of the channel (the
+  // record stage, or the pass-through in its image) was first ready, and in
+  // the full image the edges at which the walk's request to the channel's
+  // validator was first valid and at which the walk saw it taken. The walk
+  // is not reset with a channel, so its request can stand when the reset
+  // ends.
+  for (genvar n = 0; n < 3; n++) begin : first_access
+    logic walk_valid;
+    logic walk_taken;
+
+    if (!PASS_THROUGH) begin : walk_request
+      assign walk_valid = dut.core_full.snap_req_valid[n];
+      assign walk_taken = dut.core_full.snapshot.request_taken[n];
+    end else begin : no_walk
+      assign walk_valid = 1'b0;
+      assign walk_taken = 1'b0;
+    end
+
+    initial forever begin
+      int ready;
+      int offered;
+      int taken;
+      int cycle;
+      @(negedge dut.chan_rst[n]);
+      ready   = 0;
+      offered = 0;
+      taken   = 0;
+      cycle   = 0;
+      while (cycle < 4000 && (ready == 0 || (!PASS_THROUGH && taken == 0))
+             && !dut.chan_rst[n] && !dut.core_rst) begin
+        @(posedge dut.core_clk);
+        cycle++;
+        if (ready == 0 && dut.rec_ready[n]) ready = cycle;
+        if (offered == 0 && walk_valid) offered = cycle;
+        else if (offered != 0 && taken == 0 && walk_taken) taken = cycle;
+      end
+      if (event_fd != 0)
+        $fwrite(event_fd, "X %0.0f chan%0d %0d %0d %0d\n", $realtime, n, ready, offered, taken);
+    end
+  end
+
+  // ==========================================================================
+  // Host channel reset length
+  // ==========================================================================
+  // Core edges from the register bank's reset pulse to the first edge that
+  // sees the channel in reset, and the number of edges that see it in
+  // reset, for the last host channel reset of any channel. A forced pulse
+  // takes its phase from them.
+  int pulse_delay  = 0;
+  int pulse_length = 0;
+  int pulse_width  = 0;
+  int pulse_run    = 0;
+
+  always @(posedge dut.core_clk)
+    if (dut.host_chan_reset != '0)
+      pulse_run++;
+    else if (pulse_run != 0) begin
+      pulse_width = pulse_run;
+      pulse_run   = 0;
+    end
+
+  for (genvar n = 0; n < 3; n++) begin : pulse_measure
+    initial forever begin
+      int delay;
+      int length;
+      @(posedge dut.core_clk);
+      if (dut.host_chan_reset[n] && !dut.core_rst) begin
+        delay  = 0;
+        length = 0;
+        while (!dut.chan_rst[n] && delay < 8) begin
+          @(posedge dut.core_clk);
+          delay++;
+        end
+        while (dut.chan_rst[n] && !dut.core_rst) begin
+          length++;
+          @(posedge dut.core_clk);
+        end
+        if (delay < 8 && !dut.core_rst) begin
+          pulse_delay  = delay;
+          pulse_length = length;
+        end
+      end
+    end
+  end
+`endif
+
   // word-domain resets asked for by the engines' link events
   always @(engine0.word_reset_event) if (!host.send(engine0.word_reset_frame)) error("no word-reset frame");
   always @(engine1.word_reset_event) if (!host.send(engine1.word_reset_frame)) error("no word-reset frame");
@@ -570,6 +706,109 @@ module tb_top #(
     end
   endtask
 
+  // Waits until the snapshot walk is at the channel, at an instrument below
+  // the limit, so that a channel reset asked for now lands inside its turn.
+  task automatic wait_walk(input int channel, input int below, input longint limit_ns);
+`ifndef GATE_NETLIST
+    realtime deadline;
+    deadline = $realtime + real'(limit_ns) * 1000.0;
+    if (!PASS_THROUGH)
+      forever begin
+        if (walk_channel == 2'(channel) && int'(walk_instrument) < below) break;
+        if ($realtime > deadline) begin
+          error($sformatf("time-out waiting for the walk at channel %0d", channel));
+          break;
+        end
+        #10000;
+      end
+`endif
+  endtask
+
+  // ==========================================================================
+  // Forced channel reset
+  // ==========================================================================
+  // Forces the register bank's reset line of one channel high for exactly
+  // one core cycle. The walk leaves IDLE, REQUEST or WAIT for NEXT at the
+  // first edge that sees its channel in reset and then alternates between
+  // IDLE and NEXT, while from NEXT it goes to IDLE first. It offers its next
+  // request at the first edge after the release only if it holds IDLE at
+  // the last edge in reset. An even number of edges in reset therefore needs
+  // the walk in REQUEST at the first of them, and an odd number needs it in
+  // NEXT, which it enters from FINISH with the token register free.
+  localparam int WALK_REQUEST = 1;
+  localparam int WALK_FINISH  = 10;
+  localparam int WALK_NEXT    = 11;
+
+  logic [2:0] pulse_lines;
+
+  task automatic pulse_channel_reset(input int channel, input int below, input longint limit_ns);
+`ifndef GATE_NETLIST
+    realtime deadline;
+    int      planned;
+    int      length;
+    int      first_state;
+    bit      outside;
+    bit      ready;
+
+    deadline    = $realtime + real'(limit_ns) * 1000.0;
+    planned     = 0;
+    length      = pulse_length;
+    first_state = 0;
+
+    // phase in the walk
+    if (!PASS_THROUGH) begin
+      if (length == 0 || pulse_delay != 1)
+        error($sformatf("forced channel reset: no earlier host channel reset measured (delay %0d, length %0d)",
+                        pulse_delay, length));
+      planned = length % 2 == 0 ? WALK_REQUEST : WALK_NEXT;
+      wait_walk(channel, below, limit_ns);
+      outside = 1'b0;
+      forever begin
+        @(negedge dut.core_clk);
+        ready = walk_channel == 2'(channel) && int'(walk_instrument) < below;
+        if (planned == WALK_REQUEST && ready && int'(walk_state) == WALK_REQUEST && outside) break;
+        if (planned == WALK_NEXT && ready && int'(walk_state) == WALK_FINISH && walk_token_free) break;
+        outside = int'(walk_state) != WALK_REQUEST;
+        if ($realtime > deadline) begin
+          error($sformatf("time-out waiting for the walk's phase at channel %0d", channel));
+          break;
+        end
+      end
+    end else
+      @(negedge dut.core_clk);
+
+    // one-cycle pulse
+    if (dut.host_chan_reset != '0) error("forced channel reset meets a register bank reset pulse");
+    // A released line keeps its forced value until its driver changes, so
+    // it is forced low for a cycle before the release.
+    pulse_lines = 3'(1 << channel);
+    force dut.host_chan_reset = pulse_lines;
+    @(negedge dut.core_clk);
+    first_state = int'(walk_state);
+    if (!dut.chan_rst[channel]) error("forced channel reset not asserted one cycle after the pulse");
+    pulse_lines = '0;
+    force dut.host_chan_reset = pulse_lines;
+    @(negedge dut.core_clk);
+    release dut.host_chan_reset;
+
+    $fwrite(event_fd, "F %0.0f chan%0d %0d %0d %0d\n", $realtime, channel, length, planned,
+            first_state);
+    if (!PASS_THROUGH && first_state != planned)
+      error($sformatf("forced channel reset found the walk in state %0d at its first edge, %0d planned",
+                      first_state, planned));
+
+    if (dut.chan_rst[channel]) @(negedge dut.chan_rst[channel]);
+    repeat (4) @(posedge dut.core_clk);
+    if (pulse_width != 1)
+      error($sformatf("forced channel reset line held %0d cycles", pulse_width));
+    if (!PASS_THROUGH && pulse_length != length)
+      error($sformatf("forced channel reset held %0d edges, its phase was set for %0d",
+                      pulse_length, length));
+`else
+    error("forced channel reset: not available on the gate netlist");
+`endif
+  endtask
+
   task automatic wait_quiet(input real quiet_ns, input longint limit_ns);
     realtime deadline;
     deadline = $realtime + real'(limit_ns) * 1000.0;
@@ -597,12 +836,17 @@ module tb_top #(
             fifo_check2.checks);
     $fwrite(event_fd, "C fifo_violations %0d %0d %0d\n", fifo_check0.violations,
             fifo_check1.violations, fifo_check2.violations);
+    $fwrite(event_fd, "C fifo_peak %0d %0d %0d\n", fifo_check0.peak, fifo_check1.peak,
+            fifo_check2.peak);
     $fwrite(event_fd, "C gray_steps %0d\n", gray_steps());
     $fwrite(event_fd, "C gray_violations %0d\n", gray_violations());
     $fwrite(event_fd, "C back_errors %0d %0d %0d\n", engine0.back_errors, engine1.back_errors,
             engine2.back_errors);
     $fwrite(event_fd, "C markers %0d %0d %0d\n", engine0.markers_sent, engine1.markers_sent,
             engine2.markers_sent);
+`ifndef GATE_NETLIST
+    if (!PASS_THROUGH) $fwrite(event_fd, "C walk_turns %0d\n", walk_turns);
+`endif
     $fwrite(event_fd, "C mdio %0d %0d %0.0f %04x\n", phy.writes, phy.reads, phy.shortest,
             phy.registers[4]);
     $fwrite(event_fd, "C sent %0d %0d %0d acked %0d %0d %0d records %0d %0d %0d\n",
@@ -757,6 +1001,14 @@ module tb_top #(
           string name;
           fields = $sscanf(line, "%s %s %d", command, name, arg0);
           arm(name, arg0);
+        end
+        "chan_pulse": begin
+          fields = $sscanf(line, "%s %d %d", command, arg0, arg1);
+          pulse_channel_reset(arg0, arg1, timeout_ns);
+        end
+        "walk_at": begin
+          fields = $sscanf(line, "%s %d %d", command, arg0, arg1);
+          wait_walk(arg0, arg1, timeout_ns);
         end
         "reset_end": begin
           string name;
