@@ -182,6 +182,15 @@ The planned total becomes at most 656.7 + 89 + 11.1 = 756.8 ns, which leaves
 set measured a worst latency of 660.0 ns (six of the link and reset cases).
 The release figures are in the Release 1.1 Run Record, section 5.
 
+The margin release adds one more core_clk stage to the path, the skid
+buffer in front of each packer (11.1 ns). The request stages in front of the
+validators carry snapshot and host-write requests, which never delay a
+record, because records have priority, and the packer's copy of the room
+check delays an opening only in the cycle after a close, when the port is
+not idle. The planned total becomes 756.8 + 11.1 = 767.9 ns at the FPGA pins,
+under the 800 ns that the line-side reading needs, and 967.9 ns at the line
+side with the PHY figure of 200 ns (A).
+
 The transmit part is 35 ns above its plan (packer close, descriptor crossing,
 reader start, the MAC's tail stage and output cell) and its worst case is
 about 200 ns, while the end-to-end figures stay at least 370 ns inside the
@@ -307,15 +316,17 @@ a bit time of 26.7 ns, on a true-LVDS output. The engine's sampling of such a
 slow stream is not timing-critical, and the pin skew and jitter are below
 1 ns.
 
-The record FIFO must cover the round trip from freeing a slot to the first
-record that uses the new credit. A message is 160 bits, 4.267 us, and the
-engine acts on a message only after its CRC, so a credit can wait for one
-message in progress and then for its own message.
+The engine may send 127 records above the acknowledged sequence, so at the
+full link rate this window must cover the round trip from the acceptance of a
+record to the first record that the raised limit allows. A message is 160
+bits, 4.267 us, and the engine acts on a message only after its CRC, so a new
+acknowledged sequence can wait for one message in progress and then for its
+own message.
 
 ============================================================  ========
 Step                                                          ns
 ============================================================  ========
-slot read, limit update and bundle crossing to the word side  150
+acceptance, bundle load and crossing to the word side         150
 message already being sent                                    4,267
 credit message                                                4,267
 engine turnaround (A)                                         500
@@ -328,19 +339,92 @@ round trip                                                    9,411
 At the full link rate of 9.375 million records a second the round trip holds
 9.411 us x 9.375 per us = 88.2 records, so 89 slots are needed. The estimate
 of 82 in the Market-Data Publisher Architecture (section 3.1) left out the
-engine turnaround and the message in progress. The credit window of 127
-slots covers 89 with 38 to spare, which is 4.1 us of further engine
-turnaround.
+engine turnaround and the message in progress. The window of 127 records
+covers 89 with 38 to spare, which is 4.1 us of further engine turnaround.
 
-The rate under credit was measured as below. Neither run has a real engine,
-so the turnaround is that of the testbench engine.
+The window keeps no spare slot, so a read must reach the write side's full
+flag before the engine can use the slot that it frees (specification, section
+3.6). The read count and its Gray copy move together at the core edge that
+ends the last read beat of a slot, and the write side sees the new count
+after the steps below.
+
+============================================================  ========
+Step, word clock 150 MHz                                      ns
+============================================================  ========
+routed crossing to the first synchronizer stage, bound        6.67
+first word edge that takes the new count cleanly              6.67
+second synchronizer stage                                     6.67
+full flag register                                            6.67
+read seen by the write side, four word cycles                 26.67
+============================================================  ========
+
+A slot committed just before a word-domain reset or a lost clock can reach the
+core's count only after the core has loaded its resume. It is committed before
+the load, and it is seen as read by the write side at most the time below
+after its commit.
+
+============================================================  ========
+Step, core clock 90 MHz                                       ns
+============================================================  ========
+routed crossing of the write count, bound                     6.67
+first core edge that takes the new count cleanly              11.11
+second synchronizer stage                                     11.11
+decoded write count register                                  11.11
+eight read beats to the read count                            88.89
+read seen by the write side, from the table above             26.67
+late slot seen as read                                        155.56
+============================================================  ========
+
+The first record that a resume allows reaches the write side no earlier than
+the sum below after the core loads the resume. Every step is at its minimum,
+and the cycles of the serializer's control register and of the engine are
+left out.
+
+============================================================  ========
+Step                                                          ns
+============================================================  ========
+acknowledge synchronizer, two word cycles                     13.3
+resume message, 160 bits at 37.5 Mb/s                         4,266.7
+training, 128 words of 32 bits at 300 MB/s                    1,706.7
+marker frame, 32 bytes at 300 MB/s                            106.7
+first record that the resume allows, at the full check        6,093.3
+============================================================  ========
+
+The late slot is therefore seen as read at least 5.94 us before the first
+record that the resume allows can reach the write side.
+
+A slot that is on the link or being written at the load commits after it.
+Its frame started before the load, so it is committed and seen as read at
+most the time below after the load.
+
+============================================================  ========
+Step                                                          ns
+============================================================  ========
+rest of the frame on the link, 32 bytes at 300 MB/s           106.7
+deserializing and FIFO commit                                 100.0
+commit to read seen by the write side, from the table above   155.6
+slot in flight seen as read                                   362.2
+============================================================  ========
+
+The marker that the message allows is written no earlier than 13.3 +
+4,266.7 + 1,706.7 = 5,986.7 ns after the load, 5.62 us after the slot in
+flight has been seen as read.
+
+The rate and the fill under credit were measured as below. Neither run has a
+real engine, so the turnaround is that of the testbench engine. The unit test
+figures are from ``make -C tb/link test`` with seeds 1 and 2 on the RTL of
+commit 6aa62bc, which sends a credit of 127 in every message.
 
 =================================================  ==========================
 Run                                                Measured
 =================================================  ==========================
-link receiver unit test, burst_full_rate, 3,000    9.375 M records/s, at least
-records at the full link rate                      42 records of credit ahead
-                                                   of the engine
+link receiver unit test, burst_full_rate, 3,000    9.3786 and 9.3789 M
+records at the full link rate, seeds 1 and 2,      records/s, at least 42
+forwarded clock held at 300.12 MHz                 records of credit ahead of
+                                                   the engine
+link receiver unit test, crc_idle_full_window,     126 of 128 slots in use,
+validator held with the engine at its limit        the fault token of a CRC
+                                                   error written at once
 top-level testbench, long run long_link_burst      9.376 M records/s, 9.399
 (case link_burst), RTL of commit e06e296           over the densest 128
 =================================================  ==========================

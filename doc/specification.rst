@@ -184,7 +184,8 @@ the core reads it in order. When the FIFO is full the token waits for a free
 slot, and nothing else is written meanwhile. A frame cut by a stopped clock is
 never written. A lost link clock is detected in the core domain by the clock
 monitor and acts as a fault of cause 3. A record cannot find the FIFO full
-while the engine keeps to its limit, except in the case of section 3.4.
+while the engine keeps to its limit, except in the case given at the end of
+section 3.6.
 
 3.4 Record FIFO
 ---------------
@@ -208,14 +209,18 @@ Kind   Name        Content
 The core reads the slots in order, one every eight core cycles at most, and
 judges a slot only after the validator has taken the record before it. While
 the epoch is open, a record slot waits until the validator takes the record.
-While no epoch is open, every slot is read and dropped at that rate. The word
-domain can commit a slot every eight word-clock cycles (53 ns), faster than a
-closed core drops one (89 ns), and the drain test of section 3.5 does not wait
-for slots still in the count synchronizer. Slots can therefore pile up, and a
-credit taken just after the drain can be one or two slots too large. The FIFO
-still never overflows, because the write side holds a fault token until a slot
-is free and turns a record that finds the FIFO full into a framing fault,
-which costs one further epoch.
+While no epoch is open, every slot is read and dropped at that rate (89 ns),
+which is faster than the link brings records (107 ns). The read count moves
+at the last read beat of a slot, before the slot is judged.
+
+The drain test of section 3.5 uses the synchronized write count and does not
+wait for a slot still in the count synchronizer. A slot committed just before
+a word-domain reset or a lost clock can therefore reach the core's count only
+after the core has drained and loaded its resume. The core then reads it at
+once and drops it, and section 3.6 bounds the time this takes against the
+engine's answer. The FIFO never overflows, whatever the engine sends, because
+the write side holds a fault token until a slot is free and turns a record
+that finds the FIFO full into a framing fault, which costs one further epoch.
 
 3.5 Epochs and replay
 ---------------------
@@ -275,19 +280,64 @@ keeps sending the last message it took, unchanged.
 
 The engine never sends a record above its send limit. The limit is the
 acknowledged sequence of the latest message of the current epoch plus its
-credit. The credit of every message, resume and rejoin included, is 127 minus
-the FIFO occupancy counted from the core side, so one of the 128 slots is
-always kept. It holds the marker at the start of an epoch and a fault token
-inside one. A rejoin has no acknowledged sequence, so its limit is the
-sequence of the engine's marker minus one plus the credit. An engine may also
-ignore the credit of a resume or rejoin and wait for the first credit message
-of the epoch.
+credit, and the credit is 127 in every message, resume, rejoin and credit
+alike. A rejoin has no acknowledged sequence, so its limit is the sequence of
+the engine's marker minus one plus 127. An engine may also ignore the credit
+of a resume or rejoin and wait for the first credit message of the epoch.
+
+The acknowledged sequence moves only when the core accepts a record that it
+has already read out of the FIFO. Within an epoch the records above it, on the
+link, in the word domain or in the FIFO, are therefore never more than 127,
+and one of the 128 slots stays free. That slot holds the marker at the start
+of an epoch and a fault token inside one. After the token the word domain
+writes nothing until training and a marker. Behind a held validator the FIFO
+stops with 126 records, because one accepted record waits at the validator
+and the next has been read and waits to be judged.
 
 While no epoch is open the core answers no bundle request and the word side
 repeats its last message, so the limit is never raised while the FIFO drains.
-While the epoch is open the FIFO holds at most 127 records, so a fault token
-finds a free slot, and after the token the word domain writes nothing until
-training and a marker.
+
+The window leaves no spare slot, so it relies on an order. The read that
+frees a slot moves the read count at least one core cycle before the record is
+accepted, and the bundle that carries the higher acknowledged sequence is
+loaded after the acceptance. The read count reaches the write side through
+its own Gray synchronizer. The bundle must pass the four-phase handshake of
+section 3.7, through two synchronizers, and then be sent as a 160-bit message
+at 37.5 Mb/s (4.27 us). The engine acts on the message only after its CRC,
+and on the link the first record that the message allows follows every record
+sent before it, or after a resume or rejoin at least 128 training words and
+the marker. The write side must have seen every read made before a message was
+loaded by the time the first record that the message allows arrives.
+
+A slot committed just before a word-domain reset or a lost clock and read only
+after the core has loaded its resume (section 3.4) is not covered by that
+order, and a time bound covers it instead. The write side sees a read at most
+four word cycles (26.7 ns) after the core edge that moves the read count. The
+late slot reaches the core's count, is read and is seen by the write side at
+most 155.6 ns after the resume was loaded. The first record that the resume
+allows cannot reach the write side's full check earlier than 6,093 ns after
+the load, which is two synchronizer stages of the handshake, one whole
+message, 128 training words and the marker. After a lost clock the same
+comparison holds counted from the return of the word clock, because the write
+side's synchronizer and the back channel both stop with it. Both figures are
+derived in the Interface Budgets, section 6.
+
+A slot that is still on the link or being written when the core loads a
+resume or rejoin commits after the load, so neither bound above counts it.
+It commits at most 206.7 ns after the load and is seen as read by the write
+side at most 362.2 ns after the load, while the marker that the message
+allows follows a whole message and the training words and cannot be
+written earlier than 5,986.7 ns after the load. The figures are derived in
+the Interface Budgets, section 6.
+
+Records of the closed epoch that reach the FIFO after the resume was loaded
+are dropped faster than the link brings them, and the training words
+separate the last of them from the marker. This holds once the validator has
+taken the last accepted record, which the drain test does not wait for. While
+the validator holds that record the core reads one such slot and leaves the
+rest in the FIFO, so if the validator holds it until the records of the new
+epoch arrive, one of them can find the FIFO full. This costs one further
+epoch and loses no record.
 
 3.7 Back channel
 ----------------
@@ -969,7 +1019,7 @@ validator record, host-write and        after the reset sweep of 256 core cycles
 snapshot inputs, and the record stage   and the all-quarantined event, the
 before the validator                     record stage one cycle after the
                                         validator
-packer entry input                      after the flush handshake, about 9 core
+feed pair entry input                   after the flush handshake, about 8 core
                                         cycles on an idle pair with no queued
                                         descriptor, 2 tx_clk cycles more for
                                         each queued descriptor, up to about

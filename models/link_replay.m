@@ -12,13 +12,23 @@ const
   FAULTS          : 2;      -- bit errors, slips, clock losses and resets
   CHECK_LIVE      : true;   -- false leaves the liveness property out
 
-  -- Rule switches. The committed values are the rules that the checker
-  -- passes. Each other value is a variant that must give a counterexample.
+  -- Rule switches. The committed values are the rules and the time bounds
+  -- that the specification states. Each other value is a variant that must
+  -- give a counterexample.
   MARKER_TIMEOUT  : true;   -- new epoch when the marker is late
   RESET_EPOCH     : true;   -- new epoch after every word-domain reset
-  CREDIT_RULE     : 1;      -- 0 free space, 1 free space less one
+  CREDIT_RULE     : 2;      -- 0 free space, 1 free space less one,
+                            -- 2 DEPTH - 1, 3 DEPTH
   RESUME_CREDIT   : true;   -- resume and rejoin carry the open-epoch credit
   FULL_CHECK      : true;   -- write side holds a token and faults a record on full
+  READ_ORDER      : true;   -- engine acts on a message only once the write
+                            -- side has seen the reads made before its load
+  TIME_BOUND      : true;   -- engine acts on a resume or rejoin only once
+                            -- every slot committed before its load has been
+                            -- read and seen by the write side
+  TRAINING_GAP    : true;   -- engine sends the marker of its answer only once
+                            -- every slot committed since that load has been
+                            -- read and seen and no slot or token is pending
 
   -- Rules of an earlier version of the model, which the link receiver does
   -- not follow.
@@ -40,14 +50,13 @@ type
                    seq     : 0..TOTAL + 1;
                  end;
 
-  slot_state_t : enum { S_FREE, S_WRITING, S_COMMITTED };
+  slot_state_t : enum { S_FREE, S_WRITING, S_COMMITTED, S_READ };
   slot_kind_t  : enum { K_RECORD, K_MARKER, K_FAULT };
   slot_t       : record
                    state   : slot_state_t;
                    kind    : slot_kind_t;
                    epoch   : epoch_t;
                    seq     : 0..TOTAL + 1;
-                   stale   : boolean;      -- written before the last marker
                  end;
 
   msg_kind_t   : enum { M_RESUME, M_REJOIN, M_CREDIT };
@@ -57,6 +66,9 @@ type
                    epoch   : epoch_t;
                    ack     : seq_t;
                    credit  : credit_t;
+                   unseen  : count_t;      -- slots before the load not yet
+                                           -- seen as read by the write side
+                   quiet   : boolean;      -- no slot committed since the load
                  end;
 
   engine_mode_t : enum { E_IDLE, E_TRAIN, E_MARKER, E_RUN };
@@ -74,6 +86,8 @@ var
   e_next      : 1..TOTAL + 1;
   e_ack       : seq_t;
   e_limit     : limit_t;
+  e_quiet     : boolean;      -- no slot committed since the load of the
+                              -- message being answered
 
   -- wire, one frame in flight
   wire        : frame_t;
@@ -90,6 +104,7 @@ var
   wr_count    : count_t;
   rd_count    : count_t;
   seen_count  : count_t;      -- write count as the core sees it
+  read_seen   : count_t;      -- read count as the write side sees it
 
   -- back channel, one message in flight
   back        : msg_t;
@@ -122,24 +137,26 @@ begin
   return (wr_count + 2 * DEPTH - rd_count) % (2 * DEPTH);
 end;
 
+function occupancy_write () : count_t;
+begin
+  return (wr_count + 2 * DEPTH - read_seen) % (2 * DEPTH);
+end;
+
 -- full as the write side sees it
 function write_full () : boolean;
 begin
-  return FULL_CHECK & occupancy_true() = DEPTH;
-end;
-
--- a slot written before the marker that opened framing
-function stale_slot () : boolean;
-begin
-  for i : 0..DEPTH - 1 do
-    if fifo[i].state = S_COMMITTED & fifo[i].stale then return true; endif;
-  endfor;
-  return false;
+  return FULL_CHECK & occupancy_write() = DEPTH;
 end;
 
 function credit_now () : credit_t;
 var free : 0..DEPTH;
 begin
+  if CREDIT_RULE = 2 then
+    return DEPTH - 1;
+  elsif CREDIT_RULE = 3 then
+    return DEPTH;
+  endif;
+
   free := DEPTH - occupancy_seen();
   if CREDIT_RULE = 0 then
     return free;
@@ -157,6 +174,8 @@ begin
   undefine m;
   m.present := true;
   m.epoch   := c_epoch;
+  m.unseen  := 0;
+  m.quiet   := true;
   if c_mode = C_OPEN then
     m.kind   := M_CREDIT;
     m.ack    := c_last;
@@ -174,6 +193,13 @@ begin
     else
       m.credit := 0;
     endif;
+  endif;
+
+  -- ghost count of the slots that the engine's answer must not meet
+  if TIME_BOUND & m.kind != M_CREDIT then
+    m.unseen := occupancy_write();
+  elsif READ_ORDER then
+    m.unseen := (rd_count + 2 * DEPTH - read_seen) % (2 * DEPTH);
   endif;
   return m;
 end;
@@ -196,13 +222,21 @@ begin
   c_sent := false;
 end;
 
+-- read by the core, not yet seen by the write side
+procedure read_slot (index : 0..DEPTH - 1);
+begin
+  fifo[index].state := S_READ;
+  undefine fifo[index].kind;
+  undefine fifo[index].epoch;
+  undefine fifo[index].seq;
+end;
+
 procedure free_slot (index : 0..DEPTH - 1);
 begin
   fifo[index].state := S_FREE;
   undefine fifo[index].kind;
   undefine fifo[index].epoch;
   undefine fifo[index].seq;
-  undefine fifo[index].stale;
 end;
 
 procedure word_reset ();
@@ -234,7 +268,8 @@ begin
   if back.present & back.epoch = value then return true; endif;
   if c_mode = C_DRAIN & w_held.present & w_held.epoch = value then return true; endif;
   for i : 0..DEPTH - 1 do
-    if fifo[i].state != S_FREE & fifo[i].kind = K_MARKER & fifo[i].epoch = value then
+    if (fifo[i].state = S_WRITING | fifo[i].state = S_COMMITTED)
+       & fifo[i].kind = K_MARKER & fifo[i].epoch = value then
       return true;
     endif;
   endfor;
@@ -260,13 +295,25 @@ var index : 0..DEPTH - 1;
 begin
   assert occupancy_true() < DEPTH "record FIFO overflow";
   index := wr_count % DEPTH;
-  assert fifo[index].state = S_FREE "write into an owned FIFO slot";
+  assert fifo[index].state = S_FREE | fifo[index].state = S_READ
+    "write into an owned FIFO slot";
   fifo[index].state := S_WRITING;
   fifo[index].kind  := kind;
   fifo[index].epoch := epoch;
   fifo[index].seq   := seq;
-  fifo[index].stale := false;
   w_pending := true;
+end;
+
+procedure commit_slot ();
+begin
+  fifo[wr_count % DEPTH].state := S_COMMITTED;
+  wr_count  := (wr_count + 1) % (2 * DEPTH);
+  w_pending := false;
+  if TRAINING_GAP then
+    if back.present then back.quiet := false; endif;
+    if c_mode = C_DRAIN & w_held.present then w_held.quiet := false; endif;
+    if e_mode = E_TRAIN | e_mode = E_MARKER then e_quiet := false; endif;
+  endif;
 end;
 
 procedure fault_to_token ();
@@ -286,6 +333,7 @@ begin
   e_next    := 1;
   e_ack     := 0;
   e_limit   := 0;
+  undefine e_quiet;
 
   clear_wire();
   slipped   := false;
@@ -301,6 +349,7 @@ begin
   wr_count   := 0;
   rd_count   := 0;
   seen_count := 0;
+  read_seen  := 0;
 
   clear_message(back);
 
@@ -330,12 +379,17 @@ begin
   e_mode := E_MARKER;
 end;
 
+-- The training words of the answer take 1,706.7 ns, while a closed core
+-- drops a slot faster than the link brings one, so every slot that arrived
+-- after the load is read and seen before the marker (TRAINING_GAP).
 rule "engine sends marker"
   e_mode = E_MARKER & !wire.present
+  & (!TRAINING_GAP | (!w_pending & !w_fault & (e_quiet | read_seen = wr_count)))
 ==>
 begin
   send_frame(F_MARKER, e_epoch, e_next);
   e_mode := E_RUN;
+  undefine e_quiet;
 end;
 
 rule "engine sends record"
@@ -347,8 +401,13 @@ begin
   e_next := e_next + 1;
 end;
 
+-- The engine takes a message only once its ghost count is zero. A credit
+-- cannot be answered before the write side sees the reads made before its
+-- load (READ_ORDER). A resume or rejoin is answered 6,093 ns after its load
+-- at the earliest, while every slot committed before the load is read and
+-- seen within 155.6 ns (TIME_BOUND).
 rule "engine receives back-channel message"
-  back.present
+  back.present & back.unseen = 0
 ==>
 begin
   switch back.kind
@@ -362,6 +421,7 @@ begin
       e_next  := back.ack + 1;
       e_limit := back.ack + back.credit;
       e_mode  := E_TRAIN;
+      if TRAINING_GAP then e_quiet := back.quiet; endif;
     endif;
 
   case M_REJOIN:
@@ -371,6 +431,7 @@ begin
       e_next  := e_ack + 1;
       e_limit := e_ack + back.credit;
       e_mode  := E_TRAIN;
+      if TRAINING_GAP then e_quiet := back.quiet; endif;
     endif;
 
   case M_CREDIT:
@@ -473,6 +534,7 @@ begin
   wr_count   := 0;
   rd_count   := 0;
   seen_count := 0;
+  read_seen  := 0;
 
   c_mode    := C_DRAIN;
   c_known   := false;
@@ -509,9 +571,6 @@ begin
     if kind = F_TRAIN then
       w_mode := W_TRAINED;
     elsif kind = F_MARKER & !w_fault & !write_full() then
-      for i : 0..DEPTH - 1 do
-        if fifo[i].state = S_COMMITTED then fifo[i].stale := true; endif;
-      endfor;
       begin_slot(K_MARKER, wire.epoch, wire.seq);
       w_mode := W_OPEN;
     else
@@ -522,10 +581,7 @@ begin
     switch kind
     case F_RECORD:
       if write_full() then
-        if !stale_slot() then
-          error "record within its credit found the FIFO full";
-        endif;
-        fault_to_token();
+        error "record within its credit found the FIFO full";
       else
         begin_slot(K_RECORD, 0, wire.seq);
         undefine fifo[wr_count % DEPTH].epoch;
@@ -551,9 +607,7 @@ rule "word domain commits the slot"
   w_pending & (!FAST_DROP | c_mode = C_OPEN | rd_count = wr_count)
 ==>
 begin
-  fifo[wr_count % DEPTH].state := S_COMMITTED;
-  wr_count  := (wr_count + 1) % (2 * DEPTH);
-  w_pending := false;
+  commit_slot();
 end;
 
 -- The token is written and committed in one step. In the design a frame
@@ -567,9 +621,7 @@ begin
   begin_slot(K_FAULT, 0, 0);
   undefine fifo[wr_count % DEPTH].epoch;
   undefine fifo[wr_count % DEPTH].seq;
-  fifo[wr_count % DEPTH].state := S_COMMITTED;
-  wr_count  := (wr_count + 1) % (2 * DEPTH);
-  w_pending := false;
+  commit_slot();
   w_fault   := false;
 end;
 
@@ -583,6 +635,23 @@ begin
   seen_count := (seen_count + 1) % (2 * DEPTH);
 end;
 
+-- Gray read count, seen by the write side one step at a time and never
+-- ahead of the core
+rule "read count synchronized"
+  read_seen != rd_count
+==>
+begin
+  if fifo[read_seen % DEPTH].state = S_READ then
+    free_slot(read_seen % DEPTH);
+  endif;
+  read_seen := (read_seen + 1) % (2 * DEPTH);
+  if back.present & back.unseen > 0 then
+    back.unseen := back.unseen - 1;
+  endif;
+  if c_mode = C_DRAIN & w_held.present & w_held.unseen > 0 then
+    w_held.unseen := w_held.unseen - 1;
+  endif;
+end;
 
 -- ============================================================================
 -- Core
@@ -634,7 +703,7 @@ begin
   case C_DRAIN:
   endswitch;
 
-  free_slot(index);
+  read_slot(index);
   rd_count := (rd_count + 1) % (2 * DEPTH);
 end;
 
@@ -704,8 +773,8 @@ liveness "every record reaches the validator"
 cover "record FIFO full"
   occupancy_true() = DEPTH;
 
-cover "record finds the FIFO full"
-  w_fault & w_mode = W_HUNT & write_full();
+cover "fault token waits for a slot"
+  w_fault & write_full();
 
 cover "every record delivered after every fault"
   c_known & c_last = TOTAL & faults_left = 0;

@@ -52,7 +52,10 @@ check () {
     if [ $status -eq 0 ] && grep -q "No error found" "$build/$name.log"; then
       verdict="PASS $name: No error found, $states, $seconds s wall"
     else
-      verdict="FAIL $name: $(grep -E 'failed|violated|error' "$build/$name.log" | head -n 1)"
+      found=$(grep -A 2 'error trace for the error' "$build/$name.log" | tail -n 1 \
+              | sed -e 's/^[[:space:]]*//')
+      [ -n "$found" ] || found=$(grep -E 'failed|violated|error' "$build/$name.log" | head -n 1)
+      verdict="FAIL $name: $found, $states, $seconds s wall"
     fi
   else
     if [ $status -ne 0 ] && grep -qF "$expect" "$build/$name.log"; then
@@ -95,8 +98,9 @@ variant () {
 check link_replay        "$here/link_replay.m"        pass
 check validator_pipeline "$here/validator_pipeline.m" pass
 
-# three faults a run, safety properties only
+# three faults a run, with and without the liveness property
 variant link_replay FAULTS=3 CHECK_LIVE=false pass
+variant link_replay FAULTS=3 pass
 
 # ============================================================================
 # Variants that must fail
@@ -106,9 +110,16 @@ variant link_replay MARKER_TIMEOUT=false \
 variant link_replay RESET_EPOCH=false \
   'liveness property "every record reaches the validator" violated'
 variant link_replay CREDIT_RULE=0 'record within its credit found the FIFO full'
+variant link_replay CREDIT_RULE=3 'record within its credit found the FIFO full'
+variant link_replay READ_ORDER=false 'record within its credit found the FIFO full'
+variant link_replay TIME_BOUND=false 'record within its credit found the FIFO full'
+variant link_replay TRAINING_GAP=false 'record within its credit found the FIFO full'
 variant link_replay FULL_CHECK=false 'record FIFO overflow'
-variant link_replay FULL_CHECK=false FAST_DROP=true 'record FIFO overflow'
 variant link_replay FULL_CHECK=false DRAIN_SETTLED=true 'record FIFO overflow'
+
+# The training gap also keeps the late slots of this rule set's
+# counterexample from the marker, so the variant drops the gap as well.
+variant link_replay TRAINING_GAP=false FULL_CHECK=false FAST_DROP=true 'record FIFO overflow'
 
 # Without forwarding the follower's decision or its reason differs first,
 # depending on which verifier thread reaches it, so either assertion counts.
