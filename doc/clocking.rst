@@ -161,7 +161,7 @@ tx_clk       core_clk     reply sent count                           Gray count,
 any          core_clk     clock-alive toggles                        two-flop synchronizer                                         11.1 ns
 any          core_clk     PLL lock in STATUS                         none, read as it stands                                       none
 any          core_clk     power reset                                reset synchronizer, three flops                               none
-any          tx_clk       transmit reset, reply flush                reset synchronizers, three flops                              none
+any          tx_clk       transmit reset, reply flush                reset synchronizers, three flops, 13 copies of the last one   none
 any          mgmt_rx_clk  receive reset, receive flush               reset synchronizers, three flops                              none
 ===========  ===========  =========================================  ============================================================  =======
 
@@ -272,12 +272,32 @@ clocks.core_host_sync           core_clk      3       power reset, stretched hos
 clocks.channel[n].chan_sync     core_clk      3       core_rst, stretched host channel reset
 clocks.tx_sync                  tx_clk        3       power reset, transmit PLL unlocked,
                                                       stretched host transmit reset
+clocks.tx_sync.copy[k].stage    tx_clk        1 each  the same request as clocks.tx_sync
 clocks.mgmt_rx_sync             mgmt_rx_clk   3       power reset, management clock lost
 link[n].word_reset_sync         link_clk[n]   2       link_reset_req, chan_rst, core_rst
 link[n].word_fifo_reset_sync    link_clk[n]   2       chan_rst, core_rst
 mgmt.rx_flush_sync              mgmt_rx_clk   3       core_rst
 mgmt.transmit.flush_sync        tx_clk        3       core_rst
 ==============================  ============  ======  ==========================================
+
+The transmit reset reaches readers and MACs on every edge of the die, so
+its synchronizer has 13 copies of its last stage, each a flip-flop cell
+instantiated in the RTL so that synthesis keeps it. A copy takes the second
+stage as its input and is set by the asynchronous request, like the stage it
+copies, so every copy asserts with tx_clk stopped and every copy releases on
+the same tx_clk edge as the others. The copies serve the groups below.
+
+==========  ==============================================
+Copy        Loads
+==========  ==============================================
+3p          reader of feed pair p (p = 0 to 3)
+3p + 1      MAC A of feed pair p
+3p + 2      MAC B of feed pair p
+12          management transmit side
+==========  ==============================================
+
+The synchronizer's own last stage (tx_rst) drives no logic in the image and
+is kept for the testbench.
 
 A host request is stretched to 15 core cycles in a flop before it reaches
 its synchronizer, so every reset that the host asks for lasts at least 16

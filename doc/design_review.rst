@@ -728,7 +728,99 @@ budgets. The findings are below.
        of 244 bytes on each port.
      - passed
 
-8. Budgets Recomputed
+8. Findings on the Credit and Margin Plan
+========================================
+
+The plan of the credit counted once and of the 5 % margin on every clock was
+read by one engineer with no part in it, who had the requirements, the plan,
+and the released specification, budgets, link model, link RTL and release
+1.1 record. No serious fault was found. The findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 24 26 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - C1
+     - A slot committed just before a word-domain reset is still in the
+       core's write-count synchronizer when the core drains, so the core
+       loads a resume with credit 127 and reads the slot afterwards. With
+       the write side's lag bounded only by order, the straggler, the
+       marker and 127 records need 129 slots.
+     - moderate
+     - The specification states the time bound (FS 3.6): the word side
+       sees the read within a few word cycles, while the engine's answer
+       needs the back-channel message and the training words. The link
+       model encodes it as an assumption and says which size was cut.
+     - ``make model`` with the credit of 127, and the variants with a
+       credit one larger and without the assumption failing. Link unit
+       tests held_validator_fill (126 records held, the token finds its
+       slot) and word_reset_straggler (read seen 58.1 to 73.0 ns after the
+       resume was loaded), and the top-level run held_validator (FIFO peak
+       126, every record delivered once).
+     - planned
+   * - C2
+     - A skid buffer on the snapshot request takes it twice, because the
+       walk holds the request one cycle after the registered take, so the
+       validator reloads its capture register during the read-out.
+     - moderate
+     - Skid buffers sit only on streaming interfaces. The snapshot and
+       host-write requests pass through a request stage beside each
+       validator, which offers a request once and asserts that every take
+       answers a request not yet taken.
+     - Top-level runs r1_same_instrument_64, r10_full_side_cross and
+       trade_forwarding with the assertion armed (25 snapshot takes inside
+       full-rate bursts, counted by a logging copy of the testbench), and a
+       planted stage that latches its valid, which fires the assertion
+       (tb/stages README, section on planted faults).
+     - passed
+   * - C3
+     - The seed 1 core_clk path of release 1.1 (10.88 ns) runs inside the
+       pair 2 packer, from a register beside the retire logic into the
+       stage merge, and seed 4's tx_clk path from the reader's count into
+       its ready register (9 levels). Neither is a unit interface.
+     - moderate
+     - The packer's ready takes registered copies of the run state and
+       the room check beside the merge (the room check one cycle older),
+       and the reader's phase ends are decided a cycle ahead. Every
+       seed's worst path is listed with its change before each trial.
+     - The release's four seeds at the 5 % targets.
+     - planned
+   * - C4
+     - Added stages on the closing record's path can break the
+       line-side latency reading with the 200 ns PHY figure (assumed).
+     - minor
+     - The planned total stays at or below 800 ns at the FPGA pins.
+     - Latency budget (Interface Budgets, section 2) and the worst
+       latency of the long runs.
+     - planned
+   * - C5
+     - Duplicated registers merge in synthesis, and a copy of the
+       transmit reset taken behind its synchronizer asserts
+       synchronously, so a stopped tx_clk leaves readers out of reset.
+     - minor
+     - Each copy is the synchronizer's last stage, set asynchronously by
+       the request and instantiated as a flip-flop cell that synthesis
+       keeps. The copies are in the reset table and the crossing map.
+     - Stage test (tb/stages): transmit reset with tx_clk stopped, by the
+       host and by PLL unlock, every reader and MAC in reset and every copy
+       released on one edge. A planted synchronous copy and a copy taken
+       from the last stage both fail it.
+     - passed
+   * - C6
+     - Skid buffers inside the validator or encoder would fail the growth
+       bar, whose headroom is 131 and 68 LUT4.
+     - minor
+     - Every added stage sits in the top level or in the feed pair.
+     - ``make growth`` in the release.
+     - planned
+
+9. Budgets Recomputed
 =====================
 
 The budgets of the plan were recomputed by hand from the figures below while
@@ -804,8 +896,8 @@ Figures marked assumed are not fixed by the requirements.
      - 125 MHz x 18 / 25, VCO 90 MHz x 7
      - 90 MHz, VCO 630 MHz
 
-9. Status Summary
-=================
+10. Status Summary
+==================
 
 The findings stand as below.
 

@@ -53,7 +53,8 @@ linkn_data_p     in    4     linkn_clk_p,    lanes 3 to 0 at 600 Mb/s carrying
                                              sections 2 and 3)
 linkn_back_p     out   1     word clock n    back-channel messages at 37.5 Mb/s
                                              (Functional Specification, section
-                                             3.7), held low while silent
+                                             3.7), held low while silent, the
+                                             credit field 127 in every message
 ================ ===== ===== =============== ====================================
 
 1.3 Feed ports
@@ -240,9 +241,16 @@ The rules below apply at these ports.
   snapshot request is taken. The publisher sends a new request only after it
   has read the capture.
 * snap_req_ready, rec_ready and hw_req_ready are high only in the first
-  cycle of a slot. The snapshot publisher registers each take and drops
-  snap_req_valid one cycle after it, which the validator therefore never
-  takes twice.
+  cycle of a slot.
+* The snapshot and host-write requests reach each validator through a
+  request stage in the top level (request_stage), which copies the
+  requester's valid and data one cycle late and returns a registered take
+  pulse. The snapshot publisher registers the pulse again and drops
+  snap_req_valid in the cycle after it sees it, and the register bank drops
+  hw_req_valid on the pulse. The stage offers a request once: after a take
+  it offers nothing until the requester has dropped its valid. A simulation
+  assertion fails on a take that answers no new request, and on data that
+  changes while the requester's valid is high.
 * The staged levels must not change from the cycle hw_req_valid rises until
   hw_done. hw_accepted, hw_highest_dropped and hw_dropped_valid are valid in
   the hw_done cycle and hold until the next request is taken.
@@ -294,11 +302,21 @@ end-of-message bit, does nothing when no datagram is open, and an event of
 kind 3 is ignored. The beats of one entry may therefore arrive far apart, but
 the beats of two entries never interleave.
 
+Each feed pair takes the stream through a skid buffer (entry_skid) in
+front of its packer, so ent_ready at the feed pair is a flip-flop and the
+stream between the producer and the packer runs from register to register.
+The buffer holds up to two beats, keeps the full rate, and raises ent_ready
+only while the packer is running, one cycle after the packer's run state
+has been entered.
+
 The packer writes the packet sequence number and the three header bytes,
 takes the first entry's template ID from ent_tid, patches the count at the
 close and computes the UDP payload sum. Within a datagram it takes up to four
-bytes a cycle. Before the first beat of a datagram, ent_ready stays low while
+bytes a cycle. Before the first beat of a datagram, the packer's ready stays low while
 fewer than 346 buffer words (the largest datagram) or no descriptor are free.
+It judges this from a copy of the room check one cycle old, which is cleared
+in the cycle of each close, so it can refuse a beat one cycle longer than
+needed and never takes one without room.
 The UDP payload must not exceed 1,382 bytes, which a simulation assertion in
 the packer checks.
 
@@ -469,9 +487,11 @@ different channels              free. Entries of one channel keep their order.
 reject-log read and a new       Reading word 0 of an entry latches words 1 to
 entry on the same slot          4, so one read of the five words returns one
                                 entry. Which entry it returns is free.
-credit capture and a FIFO read  The credit is taken before or after the read.
-in the same cycle               Both are safe because the credit keeps one
-                                slot and only grows as the core reads.
+bundle load and a FIFO read in  The order is free. The credit is 127
+the same cycle                  whatever the FIFO holds, and the
+                                acknowledged sequence of the bundle covers
+                                only records whose slots were read at least
+                                one cycle before their acceptance.
 word-domain reset and a back-   The word side asks again only after the core
 channel bundle in flight        has dropped the acknowledge of the exchange
                                 that the reset cut, so it copies only a
