@@ -332,7 +332,10 @@ the Interface Budgets, section 6.
 
 Records of the closed epoch that reach the FIFO after the resume was loaded
 are dropped faster than the link brings them, and the training words
-separate the last of them from the marker. This holds once the validator has
+separate the last of them from the marker. Every such slot, a marker of an
+abandoned epoch included, is committed before the engine starts the
+training of its answer and is seen as read 155.6 ns after its commit,
+while the 128 training words alone take 1,706.7 ns. This holds once the validator has
 taken the last accepted record, which the drain test does not wait for. While
 the validator holds that record the core reads one such slot and leaves the
 rest in the FIFO, so if the validator holds it until the records of the new

@@ -59,6 +59,11 @@ module link_rx_tb;
   localparam real LATE_READ_LOAD   = 155.6e3;
   localparam real LATE_READ_COMMIT = 160.0e3;
 
+  // A marker on the link when the next rejoin is loaded is seen as read
+  // within 362.2 ns of the load, with the same 4.44 ns allowed for the
+  // synchronizer model.
+  localparam real FLIGHT_READ_LOAD = 366.7e3;
+
   // ==========================================================================
   // Results
   // ==========================================================================
@@ -142,6 +147,8 @@ module link_rx_tb;
   bit              stray_marker;
   int              marker_offset;
   int              markers_sent;
+  bit              marker_hold;
+  realtime         marker_sent_time [256];
 
   function automatic void build_record(input longint unsigned seq);
     record_t r;
@@ -175,8 +182,8 @@ module link_rx_tb;
       engine_frame_pos++;
       return engine_frame[engine_frame_pos - 1];
     end
-    if (engine_training > 0) begin
-      engine_training--;
+    if (engine_training > 0 || (engine_marker_pending && marker_hold)) begin
+      if (engine_training > 0) engine_training--;
       return TRAIN_WORD;
     end
     if (engine_marker_pending) begin
@@ -184,6 +191,7 @@ module link_rx_tb;
       engine_marker_seq     = engine_next;
       build_simple(FRAME_MARKER, engine_epoch, engine_next + 64'(marker_offset));
       marker_offset         = 0;
+      marker_sent_time[engine_epoch] = $realtime;
       markers_sent++;
       if (corrupt_marker) begin
         engine_frame[1] = engine_frame[1] ^ 32'h0000_0100;
@@ -565,6 +573,77 @@ module link_rx_tb;
         marker_written      = 1'b1;
         marker_written_time = word_edge_before;
       end
+    end
+  end
+
+  // ==========================================================================
+  // Marker in flight watch
+  // ==========================================================================
+  // The old marker is the marker slot of the abandoned epoch and the new
+  // marker that of the next epoch. The load is that of the next epoch's
+  // bundle. Times are edges, taken as in the straggler watch above.
+  bit          flight_armed;
+  logic [7:0]  flight_old_epoch;
+  logic [7:0]  flight_new_epoch;
+  logic [7:0]  flight_count;
+  logic [7:0]  flight_old_index;
+  bit          flight_load_seen;
+  realtime     flight_load_time;
+  bit          flight_old_seen;
+  realtime     flight_old_commit;
+  bit          flight_read_seen;
+  realtime     flight_read_time;
+  bit          flight_new_seen;
+  realtime     flight_new_commit;
+  realtime     flight_core_edge;
+  realtime     flight_core_before;
+  realtime     flight_word_edge;
+  realtime     flight_word_before;
+  logic        flight_ack_last;
+
+  task automatic arm_flight_watch(input logic [7:0] old_epoch);
+    flight_old_epoch = old_epoch;
+    flight_new_epoch = old_epoch + 8'd1;
+    flight_count     = dut.frame.write_count;
+    flight_load_seen = 1'b0;
+    flight_old_seen  = 1'b0;
+    flight_read_seen = 1'b0;
+    flight_new_seen  = 1'b0;
+    flight_armed     = 1'b1;
+  endtask
+
+  always @(posedge core_clk) begin
+    flight_core_before = flight_core_edge;
+    flight_core_edge   = $realtime;
+    if (flight_armed && !flight_load_seen && dut.core.bundle_ack && !flight_ack_last &&
+        dut.core.bundle.epoch == flight_new_epoch) begin
+      flight_load_seen = 1'b1;
+      flight_load_time = flight_core_before;
+    end
+    flight_ack_last = dut.core.bundle_ack;
+  end
+
+  always @(posedge word_clk) begin
+    flight_word_before = flight_word_edge;
+    flight_word_edge   = $realtime;
+    if (flight_armed && dut.frame.write_count != flight_count) begin
+      automatic logic [3:0] kind  = dut.fifo.memory[{flight_count[6:0], 3'd0}][35:32];
+      automatic logic [7:0] epoch = dut.fifo.memory[{flight_count[6:0], 3'd1}][7:0];
+      if (kind == SLOT_MARKER && !flight_old_seen && epoch == flight_old_epoch) begin
+        flight_old_seen   = 1'b1;
+        flight_old_index  = flight_count;
+        flight_old_commit = flight_word_before;
+      end
+      if (kind == SLOT_MARKER && !flight_new_seen && epoch == flight_new_epoch) begin
+        flight_new_seen   = 1'b1;
+        flight_new_commit = flight_word_before;
+      end
+      flight_count = flight_count + 8'd1;
+    end
+    if (flight_armed && flight_old_seen && !flight_read_seen &&
+        8'(dut.frame.read_count - flight_old_index) inside {[8'd1 : 8'd128]}) begin
+      flight_read_seen = 1'b1;
+      flight_read_time = flight_word_before;
     end
   end
 
@@ -1169,6 +1248,143 @@ module link_rx_tb;
                hits, trials);
       if (hits == 0) error("no run had the slot in the count synchronizer at the drain");
       result("word_reset_straggler", start_errors);
+    end
+
+    // Marker of an abandoned epoch committed after the load of the next
+    // rejoin. A channel reset starts a rejoin, the engine acts on it and
+    // trains until its marker is let go, and the marker timeout then loads
+    // the next rejoin at a phase from that marker's frame. In the last three
+    // runs a channel reset inside the engine's training starts the next
+    // rejoin instead, so the word domain retrains and takes the old marker
+    // well after the load. The validator is held from the marker's release
+    // or the second reset until the engine stops at the limit of the next
+    // epoch.
+    begin
+      int         releases [12] = '{-160, -140, -120, -110, -100, -90, -80, -70, -50, -30, -10, 30};
+      int         remaining [3] = '{40, 70, 110};
+      int         overflow_before;
+      int         on_link_runs;
+      int         after_load_runs;
+      int         setting;
+      bit         by_reset;
+      bit         on_link;
+      logic [7:0] old_epoch;
+      realtime    deadline;
+      string      outcome;
+      string      side;
+      string      read_text;
+      start_errors    = errors;
+      overflow_before = overflow_errors;
+      on_link_runs    = 0;
+      after_load_runs = 0;
+      for (int trial = 0; trial < 15; trial++) begin
+        by_reset = trial >= 12;
+        setting  = by_reset ? remaining[trial - 12] : releases[trial];
+
+        // link open and idle
+        run_records(20, 300, "before marker in flight");
+        #1000000;
+
+        // rejoin of the epoch to be abandoned
+        old_epoch   = status.epoch + 8'd1;
+        marker_hold = !by_reset;
+        disturbed   = $realtime;
+        @(negedge core_clk) chan_rst = 1'b1;
+        repeat (9) @(negedge core_clk);
+        chan_rst        = 1'b0;
+        rejoin_expected = 1'b1;
+        deadline        = $realtime + 20.0e6;
+        while (!(engine_acted && engine_epoch == old_epoch && engine_marker_pending) &&
+               $realtime < deadline)
+          @(posedge word_clk);
+        if (!(engine_acted && engine_epoch == old_epoch)) error("engine never acted on the rejoin");
+        engine_stop = engine_stop + 200;
+
+        if (!by_reset) begin
+          // marker let go at the phase from the timeout edge
+          arm_flight_watch(old_epoch);
+          deadline = $realtime + 120.0e6;
+          while (int'(dut.core.timer) < link_pkg::MARKER_TIMEOUT - 40 && $realtime < deadline)
+            @(posedge core_clk);
+          #(39 * 11112 + setting * 1000);   // timeout edge 39 core cycles on
+          marker_hold = 1'b0;
+          rec_ready   = 1'b0;
+        end else begin
+          // channel reset with the given training words left
+          while (engine_training > setting + 30) @(posedge word_clk);
+          disturbed = $realtime;
+          @(negedge core_clk) chan_rst = 1'b1;
+          while (engine_training > setting) @(posedge word_clk);
+          rec_ready = 1'b0;
+          chan_rst  = 1'b0;
+          arm_flight_watch(old_epoch);
+        end
+
+        // engine at the limit of the next epoch
+        fill_peak  = 0;
+        fill_watch = 1'b1;
+        deadline   = $realtime + 60.0e6;
+        while (!(engine_epoch == old_epoch + 8'd1 && engine_limit_valid && engine_next > engine_limit) &&
+               $realtime < deadline)
+          @(posedge word_clk);
+        if (engine_epoch != old_epoch + 8'd1) error("engine never acted on the next rejoin");
+        #3000000;
+        fill_watch = 1'b0;
+
+        on_link = 1'b0;
+        if (!flight_load_seen || !flight_old_seen) begin
+          outcome = "old marker not committed";
+        end else if (flight_old_commit <= flight_load_time) begin
+          outcome = $sformatf("old marker committed %0.1f ns before the load",
+                              (flight_load_time - flight_old_commit) * 1.0e-3);
+        end else begin
+          after_load_runs++;
+          on_link = marker_sent_time[old_epoch] < flight_load_time;
+          if (on_link) begin
+            on_link_runs++;
+            side = $sformatf("%0.1f ns before", (flight_load_time - marker_sent_time[old_epoch]) * 1.0e-3);
+          end else begin
+            side = $sformatf("%0.1f ns after", (marker_sent_time[old_epoch] - flight_load_time) * 1.0e-3);
+          end
+          if (!flight_read_seen)
+            read_text = "never seen as read";
+          else if (!flight_new_seen)
+            read_text = $sformatf("seen as read %0.1f ns after the load (%0.1f ns after its commit), no new marker",
+                                  (flight_read_time - flight_load_time) * 1.0e-3,
+                                  (flight_read_time - flight_old_commit) * 1.0e-3);
+          else if (flight_new_commit > flight_read_time)
+            read_text = $sformatf("seen as read %0.1f ns after the load (%0.1f ns after its commit) and %0.2f us before the new marker",
+                                  (flight_read_time - flight_load_time) * 1.0e-3,
+                                  (flight_read_time - flight_old_commit) * 1.0e-3,
+                                  (flight_new_commit - flight_read_time) * 1.0e-6);
+          else
+            read_text = $sformatf("seen as read %0.1f ns after the load, after the new marker",
+                                  (flight_read_time - flight_load_time) * 1.0e-3);
+          outcome = $sformatf("old marker sent %s the load and committed %0.1f ns after it, %s",
+                              side, (flight_old_commit - flight_load_time) * 1.0e-3, read_text);
+          if (!flight_read_seen || !flight_new_seen || flight_read_time >= flight_new_commit)
+            error("old marker not seen as read before the new marker");
+          if (flight_read_seen && flight_read_time - flight_old_commit > LATE_READ_COMMIT)
+            error("old marker seen as read late after its commit");
+          if (flight_read_seen && on_link && flight_read_time - flight_load_time > FLIGHT_READ_LOAD)
+            error("old marker on the link at the load seen as read late after the load");
+        end
+        if (by_reset) $display("  channel reset, %0d training words left: %s, FIFO peak %0d", setting, outcome, fill_peak);
+        else          $display("  marker let go %0d ns from the timeout: %s, FIFO peak %0d", setting, outcome, fill_peak);
+        if (overflow_errors != overflow_before) error("record found the FIFO full");
+        overflow_before = overflow_errors;
+        flight_armed    = 1'b0;
+
+        // release, every record once
+        @(negedge core_clk) rec_ready = 1'b1;
+        wait_delivered(engine_stop, 600, "after marker in flight");
+        if (rejoin_expected) error("no record after the rejoin");
+      end
+      $display("  marker in flight: %0d of 15 runs committed the old marker after the load, %0d with its frame on the link at the load",
+               after_load_runs, on_link_runs);
+      if (on_link_runs < 4) error("fewer than four runs had the old marker on the link at the load");
+      if (after_load_runs < on_link_runs + 3) error("a channel-reset run did not commit the old marker after the load");
+      result("rejoin_marker_in_flight", start_errors);
     end
 
     // marker frame inside an open epoch
