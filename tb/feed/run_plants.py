@@ -115,7 +115,7 @@ RTL_PLANTS = [
      "snapshot_publisher.sv", "assign slice_free = !ent_valid || ent_ready;",
      "assign slice_free = 1'b1;"),
     ("snapshot slice ready ignores its spare", "assertion", "snapshot", "snapshot_walk",
-     ["+stall=40"], "snapshot_publisher.sv",
+     ["+stall=5", "+stall_length=16"], "snapshot_publisher.sv",
      "gear_ready <= slice_free || (!spare_valid && !slice_take);", "gear_ready <= 1'b1;"),
     ("trade sent as BookUpdate", "template id", "encoder", "trade_switch", [],
      "feed_encoder.sv", "assign is_trade     = ev.kind == EVENT_UPDATE && ev.action == ACT_TRADE;",

@@ -43,6 +43,7 @@ def run_list():
     runs.append(("encoder", "trade_close_64", ["+slot=8"]))
     runs.append(("pass", "pass_random", ["+rate=8"]))
     runs.append(("snapshot", "snapshot_walk", ["+stall=50", "+gap=80", "+verilator+seed+3"]))
+    runs.append(("snapshot", "snapshot_walk", ["+stall=5", "+stall_length=16"]))
     runs.append(("snapshot", "snapshot_walk", ["+chan_reset=1"]))
     runs.append(("snapshot", "snapshot_walk", ["+chan_reset=2"] + STALLED))
     return runs

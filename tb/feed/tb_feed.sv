@@ -13,6 +13,7 @@ module tb_feed;
   string case_path;
   string expect_path;
   int    stall_percent;
+  int    stall_length;
   int    gap_percent;
   int    rate_limit;
   int    slot_cycles;
@@ -24,6 +25,7 @@ module tb_feed;
     if (!$value$plusargs("case=%s", case_path)) $fatal(1, "tb_feed: no +case given");
     if (!$value$plusargs("expect=%s", expect_path)) expect_path = case_path;
     if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 0;
+    if (!$value$plusargs("stall_length=%d", stall_length)) stall_length = 1;
     if (!$value$plusargs("gap=%d", gap_percent)) gap_percent = 0;
     if (!$value$plusargs("rate=%d", rate_limit)) rate_limit = 0;
     if (!$value$plusargs("slot=%d", slot_cycles)) slot_cycles = 0;
@@ -332,8 +334,18 @@ module tb_feed;
     end
   end
 
+  // packer stalls of stall_length cycles
+  int stall_left = 0;
+
   always @(posedge clk)
-    ent_ready <= $urandom_range(99) >= stall_percent;
+    if (stall_left > 0) begin
+      ent_ready  <= 1'b0;
+      stall_left <= stall_left - 1;
+    end else if ($urandom_range(99) < stall_percent) begin
+      ent_ready  <= 1'b0;
+      stall_left <= stall_length - 1;
+    end else
+      ent_ready <= 1'b1;
 
   // ==========================================================================
   // Snapshot port model
@@ -370,6 +382,19 @@ module tb_feed;
   // strobes, as it clears the validator's pipeline.
   int requests_seen [3] = '{0, 0, 0};
   int reset_cycles = 0;
+  int wait_resets = 0;
+
+  // The walk sees a take only through the request stage and its own take
+  // register, so a pulse timed from the take lands before the walk waits.
+  // The pending-capture pulse is therefore sent in the walk's WAIT state,
+  // from the tenth take on, at the first capture still pending there.
+  logic wait_reset_due;
+
+  assign wait_reset_due = reset_channel >= 0 && wait_resets == 0 &&
+                          requests_seen[reset_channel] >= 10 &&
+                          snapshot.state.name() == "WAIT" &&
+                          int'(snapshot.channel) == reset_channel &&
+                          capture_delay[reset_channel] > 1;
 
   always @(posedge clk) begin
     if (reset_channel >= 0 && !rst) begin
@@ -378,10 +403,12 @@ module tb_feed;
       else if (chan_rst[reset_channel])
         chan_rst[reset_channel] <= 1'b0;
       else if ((requests_seen[reset_channel] == 3 && snap_req_valid[reset_channel]) ||
-               (requests_seen[reset_channel] == 10 && capture_delay[reset_channel] > 3) ||
+               wait_reset_due ||
                (requests_seen[reset_channel] == 20 && snap_done[reset_channel])) begin
         chan_rst[reset_channel] <= 1'b1;
         reset_cycles            <= 12;
+        if (wait_reset_due)
+          wait_resets <= wait_resets + 1;
       end
     end
   end
@@ -593,9 +620,12 @@ module tb_feed;
 
     check(expected_index >= expected.size(), "entry count",
           $sformatf("%0d entries received, %0d expected", entries_seen, expected.size()));
-    if (reset_channel >= 0)
+    if (reset_channel >= 0) begin
       check(skipped > 0 && skipped <= 3*(12/2 + 2), "snapshot skip",
             $sformatf("%0d entries skipped by the channel resets", skipped));
+      check(wait_resets == 1, "reset phase",
+            $sformatf("%0d channel resets while the walk waited for a capture", wait_resets));
+    end
     if (mode != "snapshot")
       check(received.data.size() == 0, "entry count",
             $sformatf("%0d bytes of an unfinished entry", received.data.size()));
