@@ -49,6 +49,11 @@ REWRITES = [
      r"state       <= \(word_number == last_word\) \? HEADER_SUM : READ_ISSUE;",
      "if (word_number == last_word) state <= HEADER_SUM; else state <= READ_ISSUE;", 1),
 
+    ("rtl/feed/snapshot_publisher.sv",
+     "whole unpacked array assigned in one statement (the walk's chunk table)",
+     r"    chunk_table_q <= chunk_table;",
+     "    for (int k = 0; k < TABLE_CHUNKS; k++) chunk_table_q[k] <= chunk_table[k];", 1),
+
     ("rtl/feed/fast_pkg.sv",
      "part-select assignment to a struct member inside a function",
      r"    for \(int b = 0; b < PART_BYTES; b\+\+\)\n      result\.bytes\[8\*b \+: 8\] = (used\[b\] \? code\[40\*part \+ 8\*b \+: 8\] : 8'h00);",
