@@ -26,20 +26,20 @@ seven that carry a template ID, four BookUpdates of 22 bytes and three
 Trades of 21 bytes after a Trade first (20 + 22 + 21 + 22 + 21 + 22 + 21 +
 22 = 171 bytes). Its cost on the wire is below.
 
-==============================================  =====
-Item                                            Bytes
-==============================================  =====
-preamble and SFD                                8
-Ethernet header                                 14
-IPv4 header                                     20
-UDP header                                      8
-FCS                                             4
-inter-frame gap                                 12
-packet sequence number                          4
-message header (presence map, template, count)  3
-eight entries, Trade and BookUpdate alternating 171
-total                                           244
-==============================================  =====
+===============================================  =====
+Item                                             Bytes
+===============================================  =====
+preamble and SFD                                 8
+Ethernet header                                  14
+IPv4 header                                      20
+UDP header                                       8
+FCS                                              4
+inter-frame gap                                  12
+packet sequence number                           4
+message header (presence map, template, count)   3
+eight entries, Trade and BookUpdate alternating  171
+total                                            244
+===============================================  =====
 
 A gigabit port moves 125,000,000 bytes a second, so it carries
 125,000,000 / 244 = 512,295 such datagrams, which is 4,098,361 updates a

@@ -351,14 +351,15 @@ Writing the functional specification gave the faults below.
        slot for its token. A lost token leaves the word domain hunting while
        the core sees an idle link, which is R3 again.
      - serious
-     - The credit is 127 minus the occupancy, so one slot is always kept. The
-       word side holds a token until a slot is free, and the limit is frozen
-       while an epoch is closed (FS 3.3, 3.6).
-     - Model checks, variant CREDIT_RULE 0 caught (a record within its
-       credit finds the FIFO full). Link unit test, burst_back_pressure (no
-       record finds the FIFO full) and crc_idle_full_window (CRC error in an
-       idle frame with the window used up behind a held validator, 87 slots
-       held, the token waits 0 cycles).
+     - One slot is always kept. The credit was 127 minus the occupancy
+       until release 1.1 and is 127 in every message since release 1.2
+       (finding C1). The word side holds a token until a slot is free, and
+       the limit is frozen while an epoch is closed (FS 3.3, 3.6).
+     - Model checks, variants CREDIT_RULE 0 and 3 caught (a record within
+       its credit finds the FIFO full). Link unit test, burst_back_pressure
+       (no record finds the FIFO full) and crc_idle_full_window (CRC error
+       in an idle frame with the window used up behind a held validator,
+       126 slots held since release 1.2, the token waits 0 cycles).
      - passed
    * - D3
      - Record A on instrument 5 bid is issued in slot 0, a host write of
@@ -488,7 +489,8 @@ described in the planigale-mdp Protocol Models, section 5.
      - passed
    * - M5
      - The specification sent a credit of zero in a resume or rejoin, while
-       the link receiver sends 127 minus the occupancy.
+       the link receiver sent 127 minus the occupancy (127 in every message
+       since release 1.2).
      - moderate
      - The specification follows the link receiver (FS 3.6). The link
        model checks the open-epoch credit, as the link receiver sends it.
@@ -729,7 +731,7 @@ budgets. The findings are below.
      - passed
 
 8. Findings on the Credit and Margin Plan
-========================================
+=========================================
 
 The plan of the credit counted once and of the 5 % margin on every clock was
 read by one engineer with no part in it, who had the requirements, the plan,
@@ -762,8 +764,9 @@ and the released specification, budgets, link model, link RTL and release
        tests held_validator_fill (126 records held, the token finds its
        slot) and word_reset_straggler (read seen 58.1 to 73.0 ns after the
        resume was loaded), and the top-level run held_validator (FIFO peak
-       126, every record delivered once).
-     - planned
+       126, every record delivered once). The model passes and each
+       variant fails (Protocol Models, section 2).
+     - passed
    * - C2
      - A skid buffer on the snapshot request takes it twice, because the
        walk holds the request one cycle after the registered take, so the
@@ -789,16 +792,18 @@ and the released specification, budgets, link model, link RTL and release
        the room check beside the merge (the room check one cycle older),
        and the reader's phase ends are decided a cycle ahead. Every
        seed's worst path is listed with its change before each trial.
-     - The release's four seeds at the 5 % targets.
-     - planned
+     - Release 1.2 Run Record, section 2: every clock at least 5 % above
+       its frequency on all four seeds, core_clk 104.46 to 106.72 MHz,
+       tx_clk 138.87 to 149.86 MHz.
+     - passed
    * - C4
      - Added stages on the closing record's path can break the
        line-side latency reading with the 200 ns PHY figure (assumed).
      - minor
      - The planned total stays at or below 800 ns at the FPGA pins.
-     - Latency budget (Interface Budgets, section 2) and the worst
-       latency of the long runs.
-     - planned
+     - Latency budget (Interface Budgets, section 2), 767.9 ns planned at
+       the pins, and the long runs of the release, worst 687.8 ns.
+     - passed
    * - C5
      - Duplicated registers merge in synthesis, and a copy of the
        transmit reset taken behind its synchronizer asserts
@@ -817,8 +822,9 @@ and the released specification, budgets, link model, link RTL and release
        bar, whose headroom is 131 and 68 LUT4.
      - minor
      - Every added stage sits in the top level or in the feed pair.
-     - ``make growth`` in the release.
-     - planned
+     - ``make growth`` in the release: validator and encoder as in release
+       1.1 (+7.8 % and +2.7 %), no added EBR.
+     - passed
 
 9. Budgets Recomputed
 =====================
@@ -904,8 +910,8 @@ The findings stand as below.
 ==========  =====  ==============================================================
 Status      Count  Findings
 ==========  =====  ==============================================================
-passed      46     R1 to R13, S1 to S6, D1 to D8, M3 to M5, M7, M8, B1 to
-                   B8, B10, B11, T1 to T4
+passed      52     R1 to R13, S1 to S6, D1 to D8, M3 to M5, M7, M8, B1 to
+                   B8, B10, B11, T1 to T4, C1 to C6
 in place    1      B9
 planned     0
 failing     0

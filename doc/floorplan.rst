@@ -182,3 +182,11 @@ instead of applying regions:
 With these the release run met every clock on all four seeds, with 0.489
 to 1.132 ns of slack on tx_clk and 0.829 to 2.055 ns on the link word
 clocks.
+
+Release 1.2 (Release 1.2 Run Record, section 8) keeps the same floorplan and
+carries the stretch with further stages: a request stage beside each
+validator for the snapshot and host-write requests, a skid buffer in front
+of each packer, and 13 copies of the transmit reset's last synchronizer
+stage, one for each reader and MAC and one for the management transmitter.
+With them every clock ran at least 5 % above its frequency on all four
+seeds, and no worst path of the release is a route between units.

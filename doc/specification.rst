@@ -1020,7 +1020,7 @@ encoder event input, pass-through       in the second cycle after the channel
 record input                            reset ends
 validator record, host-write and        after the reset sweep of 256 core cycles
 snapshot inputs, and the record stage   and the all-quarantined event, the
-before the validator                     record stage one cycle after the
+before the validator                    record stage one cycle after the
                                         validator
 feed pair entry input                   after the flush handshake, about 8 core
                                         cycles on an idle pair with no queued

@@ -60,8 +60,9 @@ record that holds it.
 
 The make targets of ``flow/release.mk`` leave each run in
 ``build/flow/<run>/seed<n>/``. Every stage runs again only when the content of
-its inputs changes, which ``flow/stage.py`` decides from a hash of the inputs
-and the command line. The files of one seed are below.
+its inputs or the version of one of its tools changes, which
+``flow/stage.py`` decides from a hash of the inputs, the command line and
+the versions that the stage names. The files of one seed are below.
 
 ==============  ==============================================================
 File            Content
@@ -142,7 +143,8 @@ hierarchy.rst, hierarchy.tsv         LUT4, flip-flops and EBRs per hierarchy
 long/long.rst                        figures of the long runs
 coverage/coverage.rst                line coverage per RTL folder
 smoke.log, four_state.log            output of the two netlist checks
-<stage>.stamp                        input hash of each stage
+<stage>.stamp                        hash of the inputs, the command and
+                                     the tool versions of each stage
 ===================================  ========================================
 
 ``hierarchy.tsv`` of a release, committed with its record, is the baseline

@@ -79,17 +79,62 @@ redone only when the content of its inputs changes.
 
 ## 4. Status
 
-Release 1.1 is commit 5a72cc6. It adds trade entries (record action 3,
-the Trade template 4, reject reasons 8 and 9, the TRADES register) to
-release 1.0 on exactly the same pins, banks, clocks, PLL settings and
-floorplan. Its release run of section 4.1 met every figure of the release,
-and the current RTL is the same. Release 1.0 is commit f709a6a (section
-4.2). The figures of the other rows come from the runs named in each row, on
-the RTL of the commit given there or of later commits that did not touch the
-unit. Only the checks listed in section 3 run in CI; the others are the
-commands named in the Run column.
+Release 1.2 is commit c73d712. It sends a link credit of 127 in every
+message, registers every unit interface that set the core and transmit
+margins of release 1.1, and closes the open checks of release 1.1, on
+exactly the same pins, banks, clocks, PLL settings, templates, feed format
+and floorplan. Its release run of section 4.1 met every figure of the
+release, and the current RTL is the same. Release 1.1 is commit 5a72cc6
+(section 4.2) and release 1.0 commit f709a6a (section 4.3). The figures of
+the other rows come from the runs named in each row, on the RTL of the
+commit given there or of later commits that did not touch the unit. Only
+the checks listed in section 3 run in CI; the others are the commands named
+in the Run column.
 
-### 4.1 Release 1.1
+### 4.1 Release 1.2
+
+`make release` was run as one command on a clean clone of commit c73d712
+with an empty build folder (runs/release-1.2/record.rst). The release
+**passed**: every seed met every clock, with no allow-fail or
+allow-unconstrained option, every clock ran at least 5 % above its
+frequency on all four seeds, and every other figure met its bound. An
+earlier run of the same command on commit 108c275 failed only its Icarus
+four-state run, which did not elaborate the snapshot walk's chunk table; the
+fix rewrites the Icarus copy alone and leaves the RTL and every routed figure
+unchanged. Two place-and-route trials before it are in the run record,
+section 10. The figures of the run are below.
+
+| Item | Figure from the release run of commit c73d712 |
+|---|---|
+| Sign-off rule | seeds 1 (committed), 2, 3 and 4 meet every clock |
+| core_clk (90 MHz, 5 % target 94.5) | 104.46, 106.32, 105.70 and 106.72 MHz on seeds 1 to 4 (+1.538 to +1.741 ns) |
+| tx_clk (125 MHz, target 131.25) | 139.51, 138.87, 149.86 and 147.67 MHz (+0.799 to +1.327 ns) |
+| Link word clocks (150.01 MHz, target 157.5) | 169.35 to 212.00 MHz (+0.761 to +1.949 ns) |
+| mgmt_rx_clk (125 MHz, target 131.25) | 185.70 to 194.44 MHz |
+| Hold | no violation on any seed (nextpnr prints violations only, no margin) |
+| Clock-domain crossings | every crossing of the clock plan found on seed 1 and within its bound |
+| Pins and clocks | 188 items equal to commit f709a6a (`scripts/check_frozen.py`) |
+| Link credit | 127 in every message; the link model passes with the three time bounds of the Functional Specification, section 3.6, and fails with a credit one larger or any bound dropped; the FIFO fills to 126 records behind a held validator in the link unit test and in the top-level run held_validator |
+| Growth, units synthesized alone | validator 6,059 to 6,533 LUT4 (+7.8 %, bar 10 %), 32 EBRs; encoder 949 to 975 LUT4 (+2.7 %), no EBR; every new stage sits outside both |
+| Feed rate | 4.000 to 4.001 M records/s offered per channel, 20,000 of 20,000 published |
+| Worst-datagram rate | long_worst: 4.000 to 4.001 M/s offered and 4.001 to 4.002 M/s carried per channel, every record published, 2,500 frames of 244 bytes on each A and each B port |
+| Link rate | 9.376 to 9.377 M records/s over a burst longer than the FIFO (bound 9.375 M) |
+| 1 us bound | worst 687.8 ns over the long runs (planned 767.9 ns at the pins); longest datagram wait 686.9 ns of 2,000 |
+| A/B start skew | 0.0 ns in every long run |
+| Line coverage | 95.7 % (2,836 of 2,964 lines, bound 90 %) |
+| Netlist smoke test | passed: random_small, 636.1 us, latency 639.0 ns, A/B skew 0.0 ns |
+| Four-state run | both images passed, 30 of 30 and 33 of 33 monitors, no unknown value in 21 us |
+| Pack | seed 1 packed, 1,509,061 bytes (not loaded into a device) |
+| Device use | 53,335 LUT4 (63.8 %), 43,837 flip-flops, 122 EBRs, 86 I/O, 2 PLLs on seed 1 |
+
+The open figures of the same run are below.
+
+| Item | Figure | What limits it |
+|---|---|---|
+| Margin against the third that the team aims to leave | core_clk 10.5 to 12.9 % above 94.5 MHz and tx_clk 5.8 to 14.2 % above 131.25 MHz, short of a third | paths inside units: a validator's slot register into its event queue's almost-full flag, the management engine into the register bank, a packer's close into its retire carry chain, a reset copy's route to a reader, a MAC's byte path (known issue 3) |
+| Device use against the estimates | 53,335 LUT4 against 44,400; validators 26,691 against 16,500 and 96 EBRs against 90 (routed count, known issue 22) | the estimates are not targets (known issue 4) |
+
+### 4.2 Release 1.1
 
 `make release` was run once, as one command, on a clean clone of commit
 5a72cc6 with an empty build folder (runs/release-1.1/record.rst, 51
@@ -129,7 +174,7 @@ The open figures of the same run are below.
 | core_clk margin | 0.227 ns on seed 1 and 0.250 ns on seed 3 (2 % of the period), short of the third that the team aims to leave | long routes between or inside units: the snapshot walk to the validators, the snapshot slice to the pair 3 packer, a packer retire register into its stage merge (known issue 3) |
 | Device use against the estimates | 52,958 LUT4 against 44,400; validators 24,819 against 16,500 and 96 EBRs against 90; link receivers 5,979 against 4,500 (routed count, known issue 22) | the estimates are not targets (known issue 4) |
 
-### 4.2 Release 1.0
+### 4.3 Release 1.0
 
 `make release` was run once, as one command, on a clean clone of commit
 f709a6a (runs/release-1.0/record.rst). The release **passed**: every seed
@@ -165,7 +210,7 @@ The open figures of the same run are below.
 | core_clk margin | core_clk kept 0.432 to 0.970 ns (4 to 9 %) and tx_clk 0.489 to 1.132 ns | long routes between units, cut by register stages in release 1.1 (known issue 3) |
 | Device use against the estimates | 51,135 LUT4 against 44,400; validators 25,090 against 16,500 and 96 EBRs against 90; management port 3,711 against 3,000 | the estimates are not targets (known issue 4) |
 
-### 4.3 Met
+### 4.4 Met
 
 The items below are met outside the release run.
 
@@ -175,18 +220,19 @@ The items below are met outside the release run.
 | Pass-through image | every clock met on seeds 1 to 4, core_clk 102.62 to 113.57 MHz (113.57 MHz on seed 1), no hold violation, every crossing within its bound, packed | `make pnr-pass`, RTL of commit 80008fd, runs/pass-through-image; CI places, routes and packs it again on seed 1 without an allow-fail option |
 | Full image, earlier RTL | commit 26e3b60 met the sign-off rule with seeds 1 and 4 (core_clk 96.59 and 93.02 MHz, tx_clk 128.07 and 138.10 MHz), as did e39e705, 8d47e67 and a5a08d7 with three seeds each | `make pnr-full-signoff`, runs/full-image sections 13 to 16 |
 | Link receiver alone | word clock 225.94, 233.92, 203.21 and 231.16 MHz (margin target 200), core clock 182.52, 178.41, 182.45 and 189.39 MHz (120), seeds 1 to 4 | `make -C tb/link timing`, RTL of commit f709a6a |
-| Feed pair alone | core 128.60, 126.28, 131.03 and 132.00 MHz (120), tx 167.87, 168.98, 167.79 and 176.27 MHz (167), seeds 1 to 4 | tb/tx/ooc.sh, RTL of commit 74ac282 (register stages) |
+| Link credit | 127 in every message; behind a held validator the FIFO holds 126 records and a fault token finds its slot; a straggler of a word-domain reset and a marker in flight at a rejoin are seen as read within their bounds; burst 9.3786 and 9.3789 M records/s; 34 of 34 link unit tests on seeds 1 and 2 | `make -C tb/link test`, commit 108c275 |
+| Feed pair alone | core 128.17, 130.94, 137.51 and 130.79 MHz (120), tx 186.12, 169.15, 170.27 and 187.79 MHz (167), seeds 1 to 4 | tb/tx/ooc.sh, RTL of commit de9b6dd with the reader of commit 9dc7fed |
 | Encoder alone | 124.94, 128.67 and 133.76 MHz on seeds 1 to 3 (120) | tb/feed/synth.sh, RTL of commit ce7539a |
 | Snapshot publisher, pass-through alone | 130.4 and 134.4 MHz (120) | tb/feed/synth.sh, before commit 07ed823 |
 | Validator alone | 131.11, 135.10, 139.66 and 138.95 MHz on seeds 1 to 4 (target 120 MHz), 0.706 to 1.173 ns of slack | `make pnr-validator`, RTL of commit c16898f |
 | Growth of the units synthesized alone | validator 6,533 LUT4 (+7.8 %, bar 6,664) and 32 EBRs; encoder 975 LUT4 (+2.7 %, bar 1,043) and no EBR | `make growth`, RTL of commit c16898f against runs/trade-growth (commit f709a6a) |
 | Management port alone | core_clk 127.78 to 140.35 MHz (target 120), tx_clk 181.62 to 190.44 MHz (167), mgmt_rx_clk 186.99 to 193.87 MHz, seeds 1 to 4 | tb/mgmt/ooc.sh, RTL of commit 80008fd |
-| Top-level short set on the current RTL | 36 of 36 runs pass on commit 5a72cc6, with the five trade cases; worst latency 660.0 ns (six link and reset cases), A/B skew 0.0 ns | `make -C tb/top test` |
-| Replay protocol and validator pipeline | no error; 12 broken-rule variants each fail | `MODEL_THREADS=3 make model`, runs/model |
-| Reference model, decoder, stimulus engine | 597 tests pass (155 of them the trade tests written from the specification), decoded books equal the stimulus engine's after every datagram with trades in the stream | `python3 -m pytest tests` |
-| Planted faults | 7 of 7 rows caught in CI, one in the constraints, one in the device options and two in the trade logic; the validator unit test catches 36 of 36 of its own, the feed unit test 34 of 34, the transmit unit test 72 of 74 (known issue 17) | `scripts/mutation.py run`, runs/mutation; `make -C tb/validator mutants`, `make -C tb/feed plants` and `tb/tx/run_faults.py` (outside CI) |
+| Top-level short set on the current RTL | 37 of 37 runs pass on the RTL of commit 38df066, with held_validator and the forced channel reset; worst latency 676.7 ns (mgmt_protocol), A/B skew 0.0 ns | `make -C tb/top test` |
+| Replay protocol and validator pipeline | no error, the link model with the credit of 127 and three time bounds (6,676,918 states, and 18,681,050 with three faults and liveness); 16 broken-rule variants each fail, among them a credit one larger and each time bound dropped | `MODEL_THREADS=3 make model` on commit ffea01e, runs/model |
+| Reference model, decoder, stimulus engine | 612 tests pass (155 of them the trade tests written from the specification), decoded books equal the stimulus engine's after every datagram with trades in the stream | `python3 -m pytest tests` |
+| Planted faults | 7 of 7 rows caught in CI, one in the constraints, one in the device options and two in the trade logic; outside CI the validator unit test catches 37 of 37 of its own, the feed unit test 34 of 34, the transmit unit test 75 of 75, the stage test 2 of 2 and the link unit test 18 of 19 (known issue 8) | `scripts/mutation.py run`, runs/mutation; `make -C tb/validator mutants`, `make -C tb/feed plants`, `tb/tx/run_faults.py`, `make -C tb/stages plants`, `make -C tb/link mutants` |
 
-### 4.4 Open
+### 4.5 Open
 
 The items below are open.
 
@@ -200,15 +246,15 @@ The items below are open.
 Each entry below is a missed target, a failing test, a part not yet built or
 a weakness found by a probe or by reading the design.
 
-1. Release 1.1 (commit 5a72cc6) and release 1.0 (commit f709a6a) met every
-   clock on all four seeds, but six release runs before release 1.0 and
-   two of the three trials before release 1.1 missed on one seed each, and
-   the placement of a seed changes with any change to the netlist. The image
-   routes only with `flow/floorplan.py` (block RAM rows). The heap placer
-   finds no legal place for some flip-flops, so only the static placer is
-   used. A seed takes 25 to 58 minutes with four side by side, and seeds
-   of earlier runs took up to 3.5 hours, some with over 100,000 overused
-   wires early in routing (Release 1.0 Run Record, section 10). The A ports of
+1. Releases 1.2 (commit c73d712), 1.1 (commit 5a72cc6) and 1.0 (commit
+   f709a6a) met every clock on all four seeds, but six release runs before
+   release 1.0, two of the three trials before release 1.1 and the first
+   trial before release 1.2 missed on one seed each, and the placement of a
+   seed changes with any change to the netlist. The image routes only with
+   `flow/floorplan.py` (block RAM rows). The heap placer finds no legal
+   place for some flip-flops, so only the static placer is used. A seed
+   takes 39 to 50 minutes with four side by side, and seeds of earlier runs
+   took up to 3.5 hours (Release 1.0 Run Record, section 10). The A ports of
    every pair leave from the top left of the die and the B ports from the
    bottom right, so each pair's logic is stretched across the die, and the
    release rests on RTL register stages placed for that (doc/floorplan.rst
@@ -222,29 +268,28 @@ a weakness found by a probe or by reading the design.
    183.92 MHz and core_clk 0.086 ns short (runs/full-image section 17). The
    cause was not found; both failing region trials also narrow validator
    1's RAM row. They have not been tried on the release RTL.
-3. core_clk is the closest clock of release 1.1, with 0.227 to 1.385 ns of
-   slack (2 to 12 % of 90 MHz), short of the third that the team aims to
-   leave. Register stages now cut the three routes of release 1.0 (the
-   packer's descriptor word, the snapshot packer's ready into the walk and
-   the link core's record into the validator), and the snapshot take and
-   the packer's retire count are registered. The worst paths of the
-   release are again long routes: a pair 2 packer retire register into its
-   stage merge and carry chain (seed 1, 10.88 ns, 9.41 ns of routing), the
-   snapshot slice into the pair 3 packer's byte count (seed 2), and the
-   snapshot walk's state or instrument into a validator's issue logic
-   (seeds 3 and 4, 8.1 to 9.6 ns of routing). The last would need the
-   snapshot request and instrument registered at each validator. The
-   validator decision and the host-write stream have registers (cycle-4
-   compares), which added about 1,250 cells per validator; the cycle-4
-   compares rely on kept nets, and are a validator worst path out of
-   context.
+3. Every clock of release 1.2 runs at least 5 % above its frequency on all
+   four seeds, but none keeps the third that the team aims to leave. tx_clk
+   is the closest, 5.8 % above 131.25 MHz on seed 2 (a MAC's byte path,
+   5.91 ns of routing) and 6.3 % on seed 1 (a reset copy's route to a
+   pair 3 reader, 6.49 ns). core_clk keeps 10.5 to 12.9 % above 94.5 MHz.
+   Its worst paths now lie inside units: a validator's slot register into
+   its event queue's almost-full flag (seeds 1 and 4, up to 15 LUT levels),
+   the management engine's bus address into the register bank (seed 2)
+   and a packer's close into its retire carry chain (seed 3). The
+   validator path cannot take a stage without growing the validator, whose
+   growth bar leaves 131 LUT4. The first trial before the release showed
+   that a stage moves the next path into view: with the unit interfaces
+   registered, the snapshot walk's FAST coding became the worst path of
+   every seed until it was coded into a register table.
 4. The resources are above the customer's estimates, which are not targets:
-   in the release run the three validators take 25,090 LUT4 and 96 EBRs
-   against 16,500 LUTs and 90 EBRs (each has its own 2,048-bit capture
-   register, whose 32-to-1 read select alone is about 1,700 LUT4), the
-   management port 3,711 against 3,000, and the full image 51,135 against
-   44,400. The feed buffers take all 9 EBRs of the encoder-and-packer line
-   and the MAC line uses none of its 16.
+   in the release 1.2 run the three validators take 26,691 LUT4 and 96 EBRs
+   against 16,500 LUTs and 90 EBRs (routed count per hierarchy, known
+   issue 22; each has its own 2,048-bit capture register, whose 32-to-1
+   read select alone is about 1,700 LUT4), the management port 3,833
+   against 3,000, and the full image 53,335 against 44,400. The feed
+   buffers take all 9 EBRs of the encoder-and-packer line and the MAC line
+   uses none of its 16.
 5. Hold is checked by nextpnr only as violations; it prints no hold margin,
    and paths between unrelated clocks are not checked for hold.
 6. The crossing check compares maximum routed delay only. The descriptor RAM
@@ -255,22 +300,33 @@ a weakness found by a probe or by reading the design.
 7. The simultaneous-switching budget of bank 4, the link data eye and the
    RGMII budgets rest on figures marked as assumed in the Interface Budgets;
    the link eye margin is 217 ps of the 1.667 ns unit interval.
-8. The link Murphi model follows the link receiver: the write side holds a
-   fault token until a slot is free and turns a record that finds the FIFO
-   full into a framing fault, and the core drains on the synchronized count
-   with no fast drop. It passes with two injected faults and every property,
-   and with three faults without the liveness property, because three faults
-   with liveness do not finish within 300 s on three threads. It leaves out
-   the write side's lag in seeing the read count and the eight-beat token
-   write (Protocol Models, section 2.5). The validator pipeline model takes
-   266 s of its 300 s limit on three threads with the host loaded. The credit counts the records
-   in the FIFO twice (in the occupancy and in an acknowledged sequence that
-   has not moved), so behind a held validator the engine stops with about
-   87 of the 128 slots in use (link unit test crc_idle_full_window). The
-   full-rate burst is not affected. A fault token that a word-domain reset
-   overtakes is read by a closed core and not counted as a fault
-   (word_reset_after_two_commits). The FIFO-full case is driven in the link
-   unit test and in the top-level run fifo_overrun.
+8. The link Murphi model runs at a FIFO depth of 2 with a credit of one
+   less in every message, and keeps the write side's own lagging copy of
+   the read count. It passes with two and with three injected faults, with
+   every property, within the 300 s limit (169 s for three faults with
+   liveness), and leaves out the validator, the eight-beat token write and
+   runs of four or more faults (Protocol Models, section 2). It holds only
+   with three time assumptions, which the Functional Specification, section
+   3.6, states as bounds: the reads before a message's load are seen before
+   the engine acts on it, a straggler of a word-domain reset is seen
+   155.6 ns after its commit, and a slot still on the link at a load is
+   seen 362.2 ns after it, all against at least 5,986.7 ns before the
+   marker that the message allows. The model cannot check those figures.
+   The link unit tests word_reset_straggler and rejoin_marker_in_flight
+   measure them (58.1 to 73.0 ns and 140.8 to 242.2 ns after the load), and
+   reach the straggler only through the testbench's late-bit synchronizer
+   model (85 of 739 runs over 40 seeds). Behind a held validator the FIFO
+   fills to 126 records (unit tests held_validator_fill and
+   crc_idle_full_window, top-level run held_validator). The drain test does
+   not wait for the validator to take the last accepted record. If the
+   validator holds that record until the new epoch's records arrive, one
+   of them can find the FIFO full, which costs one more epoch and loses no
+   record (Functional Specification, section 3.6), and no test drives it.
+   The link unit test's burst meets 9.375 M records/s only with the
+   forwarded clock held at 300.12 MHz, one step above nominal. The planted
+   row binary_count stops at the framer's full-flag assertion before any
+   test reports, so `make -C tb/link mutants` counts it missed (18 of 19
+   caught).
 9. The long rate runs hold the offered rate and the link burst to their
    bounds only with every link clock at or above nominal; the burst margin
    (9.376 of 9.375 M records/s) is only the link clocks' ppm. The
@@ -288,7 +344,10 @@ a weakness found by a probe or by reading the design.
     since its last edge late at random (LINK_CDC_JITTER and CDC_JITTER). After
     a stopped destination clock this model can mix a count that moved
     several steps, which a device would not do, and the short set passes
-    with it.
+    with it. The link unit test shows the same effect: over 40 seeds,
+    crossing_counts_every_cycle failed once on seed 9 in the clock-loss
+    tests (read count 64, write side 65), and on the release 1.1 testbench
+    marker_lost_timeout failed once on seed 15. CI runs seed 1.
 13. Not tested: the 2^20-cycle PHY reset hold, request drops on a full
     management receive buffer, and the items listed as planned in the Design
     Review.
@@ -306,9 +365,12 @@ a weakness found by a probe or by reading the design.
 15. The trade entries rest on the checks below, each with a limit. The
     trade_forwarding case infers consecutive slots from the issue times at
     the validator's input (under 120 ns apart) and does not see the
-    forwarding selects; at the full link rate 24 of 114 pairs on channel 0
-    issued two slots apart, and a snapshot or host write in the slot after a
-    trade is not tested on its own. The final-snapshot check runs only in
+    forwarding selects. At the full link rate 24 of 114 pairs on channel 0
+    issued two slots apart. A snapshot or host write of an instrument can
+    never issue in the slot directly after a trade of that instrument. The
+    validator unit tests show both issuing in the second slot with the
+    request waiting for the first, and another operation placed in that
+    first slot is not driven. The final-snapshot check runs only in
     trade_rejects. long_worst measures latency on only 6 datagrams, because
     its ports are busy by design, and is held to the feed bound instead. The
     encoder's Trade unit cases hold ent_ready high, so the packer's four
@@ -326,30 +388,20 @@ a weakness found by a probe or by reading the design.
     instead of the slot directly before would differ only after a start of
     day or a reset, which two unit tests cover.
 
-17. The transmit unit's planted-fault run (`tb/tx/run_faults.py`, outside
-    CI) catches 72 of its 74 rows on the work tree of the trade entries:
-    short_gap is missed as below, and write_count_cleared_by_channel_reset
-    stopped at the run's error limit, which was then raised from 100,000
-    to 2,000,000; that row alone is caught at the new limit, and the whole
-    table has not been run again at it. On commit f709a6a the run caught
-    63 of 64. The miss is short_gap,
-    a gap one byte shorter in the RTL: since commit 924547d the reader
-    waits for a retire in flight, which starts the next frame after the
-    same 12 bytes, so the fault changes only the start after a transmit
-    reset, where the reset keeps the gap above 12 bytes. Before that
-    commit the same fault made the reader send stale descriptors, and the
-    run stopped at its error limit. The figure of 55 of 55 once given for
-    commit 2286885 was wrong: one row could not be applied to its moved
-    line and short_gap was missed. Rows whose line was rewritten now follow
-    it, and the four-state row builds its check itself, after it had passed
-    on commit 5e31ff0 with a binary left from an earlier commit. The row
-    that clears the descriptor write count on a channel reset is caught by
-    no_old_datagram_resent and by gray_step. In the top-level testbench the
-    same fault, built by hand from a copy of the RTL, trips the Gray-count
-    assertion on pass_core_reset and then the reader's pointer assertion.
-    The one-bit-step assertion does not see a clear from a count whose Gray
-    code is one bit from zero (3 to 0 on pass_channel_reset), which the
-    reader's pointer assertion catches for the feed pairs only.
+17. The transmit unit's planted-fault table (`tb/tx/run_faults.py`, outside
+    CI) catches 75 of its 75 rows at the error limit of 2,000,000 on the
+    transmit RTL of commit 81bece3 (506 s with four jobs). A one-byte-short
+    gap (short_gap) is equivalent at the ports, because the idle state's
+    wait for a retire in flight holds the 12-byte gap on its own. Only the
+    reader's phase-end assertion catches it, and the fault moves the first
+    frame after a transmit reset from 23 to 22 tx_clk cycles, within the
+    specification. It stays listed, and the row payload_flag_phase_inverted
+    was drawn in its place (tb/tx/README.rst, section 5). Two checks of the
+    testbench were tightened on the way (no_accept_in_flush,
+    backpressure_seen). The one-bit-step assertion does not see a clear
+    from a count whose Gray code is one bit from zero (3 to 0 on
+    pass_channel_reset), which the reader's pointer assertion catches for
+    the feed pairs only.
 18. The routed timing of the full image changes from seed to seed by up to
     15 MHz on core_clk and 30 MHz on tx_clk with the same netlist (commit
     9a32dd8, runs/full-image section 12), because
@@ -361,35 +413,37 @@ a weakness found by a probe or by reading the design.
     engine quiet. The datagrams closed by records that wait out a start of
     day are not held to the 1 us bound, and the top-level latency check
     leaves out the 24 records of start_of_day_books that wait.
-20. The validator's event queue asserts that nothing is pushed into it when
-    full, and the validator asserts that the start-of-day event finds room.
-    Both were seen to fail on a planted change (issue without the queue's
-    almost-full test) in a testbench that stops the encoder, sends 17
-    records and asks for a start of day; that testbench was run by hand and
-    is not in the repository, so no committed test drives a start of day
-    against a stopped encoder.
-21. The top-level walk-order check lets an instrument be missing when its
-    channel was in reset between the snapshot frames on either side of it,
-    or up to 20 us before the earlier one, so a wrongly skipped instrument
-    close to a channel reset would pass.
-22. `scripts/hierarchy_report.py` assigns each placed cell to a hierarchy
-    by its name, which Yosys derives from a net next to the cell, so a cell
-    can carry the name of a neighbouring unit. In seed 1 of the commit
-    9a32dd8 sign-off (runs/full-image section 12), 1,459 of the 32,341
-    flip-flops whose source file Yosys kept are named after another unit
-    (489 of link_core and 338 of mgmt_regs counted as validator, 384 of
-    the feed pairs' count_snapshot counted as management), the other 7,966
-    flip-flops and the LUT4 cannot be checked this way, and 1,590 LUT4 of
-    carry chains renamed by nextpnr are counted as other. The growth check
-    of the validator and encoder compares two images counted the same way.
-23. A release stage is redone when its input files change, but not when a
-    tool (Yosys, nextpnr, Verilator, Icarus) is upgraded; the stamps then
-    have to be removed by hand.
-24. The feed pair alone meets its 167 MHz tx_clk margin target on the
-    release RTL by 0.6 % on seeds 1 and 3 (167.93 and 168.07 MHz). On the
-    RTL of the descriptor flush change seed 1 missed it by 0.009 ns, on a
-    feed buffer EBR output (4.26 ns clock-to-output) routed to the reader's
-    bank register, which the release does not change.
+20. The start of day against a stopped encoder is driven by the validator
+    unit test with one filling of the event queue (17 records). The planted
+    row no_issue_stall_start_of_day fires the queue's push-when-full and
+    the start-of-day room assertions in that committed run.
+21. The top-level walk-order check takes an instrument as rightly skipped
+    only if its channel was in reset while the walk stood at it, from the
+    testbench's log of the walk's steps, and requires one frame on A3 and
+    B3 for every snapshot taken, in order. It failed on a walk planted to
+    skip for 64 cycles after a channel reset and on a doctored frame list.
+    On the gate netlist there is no walk log, so the netlist smoke test
+    allows no skip at all.
+22. The growth bar of the validator and encoder is judged on each unit
+    synthesized alone (`make growth`). The routed counts per hierarchy of
+    `scripts/hierarchy_report.py` are reported beside it only, because a
+    cell is assigned to a hierarchy by its name, which Yosys derives from a
+    net next to the cell. In seed 1 of the commit 9a32dd8 sign-off
+    (runs/full-image section 12), 1,459 of the 32,341 flip-flops whose
+    source file Yosys kept were named after another unit, and 1,590 LUT4 of
+    carry chains renamed by nextpnr were counted as other.
+23. A release stage is redone when its input files or the version of a
+    tool it runs change (Yosys, nextpnr, ecppack, Verilator, Icarus,
+    Python). The stamp does not cover the C++ compiler that Verilator
+    calls or the version of the SystemVerilog front end inside Yosys
+    beyond Yosys's own version line.
+24. The feed pair alone meets its 167 MHz tx_clk margin target with the
+    reader's phase ends decided a cycle ahead (169.15 to 187.79 MHz on
+    seeds 1 to 4, tb/tx/ooc.sh on commit de9b6dd with the reader of commit
+    9dc7fed), by 1.3 % on seed 2. The worst path of every seed is a feed
+    buffer EBR output (4.26 ns clock-to-output) routed to the reader's bank
+    register. The pair was not timed alone again with the skid buffer and
+    the packer's ready copies.
 25. A count cleared by a reset together with the synchronizer that captures
     it (record FIFO, management receive and reply counts) relies on both
     resets arriving before the next destination edge can use a mixed value.
@@ -434,18 +488,46 @@ a weakness found by a probe or by reading the design.
     validator's sequence block RAM, which the reset sweep does not write, so
     a stored reason whose low three bits are 7 is read as reason 7 whatever
     that bit holds. A future reason 15 could not be stored.
-31. The validator unit testbench of release 1.0 counted an error logged
-    outside a test in no test: with seeds 7 and 8 it logged one at cycle 1
-    and still reported every test passed, because a reset that starts high
-    gives no edge. The reset now has an edge and an error outside a test
-    fails the run. The trace check and the validator's planted faults use
-    seed 1 only, and no trade is sent in the mid-traffic reset tests.
-32. After a channel reset the packer takes its first entry 9 core cycles
+31. The trades and the first-cycle accesses of the resets rest on the
+    top-level runs. About half the records around the channel, core,
+    word-domain and transmit resets of the short set are trades. After a
+    channel reset only the snapshot walk can offer a transfer in the first
+    cycle, and the run channel_reset makes it do so with a host channel
+    reset that the testbench forces for one core cycle at a phase of the
+    walk that it computes from the walk's state codes and the measured
+    reset length. A renumbering of the walk's states needs the testbench
+    changed with it, and the resets asked for by management frames reach
+    the first cycle only by chance. The transmit reset's first cycle is held
+    by the resent frame starting 12 to 24 tx_clk cycles after the release,
+    whose upper end is the measured 24 cycles, so one more register stage
+    on that path fails the check. The validator unit test sends no trade in
+    its own mid-traffic reset tests, and its trace check and planted faults
+    use seed 1 only.
+32. After a channel reset the feed pair takes its first entry 8 core cycles
     after the reset ends on an idle pair (transmit test
-    chan_reset_pointers_at_5, printed, not checked), one more than before
-    the buffer write stage was taken out of reset.
+    chan_reset_pointers_at_5, printed, not checked). The skid buffer in
+    front of the packer raises its ready one cycle after the packer's run
+    state is entered.
 33. The encoder alone reached 124.94 MHz on seed 1 against its 120 MHz
     margin target (release 1.0 130.92 MHz), on the gearbox's fill and length
     path, which the trade change does not touch. Its LUT4 count rests on
     synthesis merging the identical chunks of the BookUpdate and Trade
     builders.
+34. The request stages beside the validators offer a request only once, but
+    the walk holds its request two cycles after the take and the register
+    bank one, while a validator takes only at slot starts eight cycles
+    apart. A stage without its spent flag therefore passes every run, and
+    the take assertion was seen to fail only on a stage that latches its
+    valid, at the walk's first request. The host-write stage's assertion has
+    not been seen to fail on its own, and the runner does not check that a
+    snapshot is taken inside a full-rate burst (25 such takes were counted
+    by a logging copy of the testbench).
+35. The stage test stops tx_clk by forcing the transmit PLL's output low. It
+    does not cover the routed delays of the 13 reset copies, which have no
+    bound, or a power reset with tx_clk stopped. That the copies are kept
+    through synthesis is seen in the netlist (13 kept flip-flops) and not
+    checked by a test.
+36. The snapshot walk sends each state's chunks from a register table from
+    the state's second cycle, so every instrument takes a few cycles more
+    than before. The snapshot port is the walk's limit, and the walk rate
+    itself is not measured.
