@@ -345,7 +345,8 @@ covers 89 with 38 to spare, which is 4.1 us of further engine turnaround.
 The window keeps no spare slot, so a read must reach the write side's full
 flag before the engine can use the slot that it frees (specification, section
 3.6). The read count and its Gray copy move together at the core edge that
-ends the last read beat of a slot, and the write side sees the new count
+ends the last read beat of a slot. The write side takes a new count only
+once two successive synchronized samples agree, and it sees the new count
 after the steps below.
 
 ============================================================  ========
@@ -354,8 +355,9 @@ Step, word clock 150 MHz                                      ns
 routed crossing to the first synchronizer stage, bound        6.67
 first word edge that takes the new count cleanly              6.67
 second synchronizer stage                                     6.67
+second sample equal to the first, count agreed                6.67
 full flag register                                            6.67
-read seen by the write side, four word cycles                 26.67
+read seen by the write side, five word cycles                 33.33
 ============================================================  ========
 
 A slot committed just before a word-domain reset or a lost clock can reach the
@@ -371,8 +373,8 @@ first core edge that takes the new count cleanly              11.11
 second synchronizer stage                                     11.11
 decoded write count register                                  11.11
 eight read beats to the read count                            88.89
-read seen by the write side, from the table above             26.67
-late slot seen as read                                        155.56
+read seen by the write side, from the table above             33.33
+late slot seen as read                                        162.22
 ============================================================  ========
 
 The first record that a resume allows reaches the write side no earlier than
@@ -390,7 +392,7 @@ marker frame, 32 bytes at 300 MB/s                            106.7
 first record that the resume allows, at the full check        6,093.3
 ============================================================  ========
 
-The late slot is therefore seen as read at least 5.94 us before the first
+The late slot is therefore seen as read at least 5.93 us before the first
 record that the resume allows can reach the write side.
 
 A slot that is on the link or being written at the load commits after it.
@@ -402,8 +404,8 @@ Step                                                          ns
 ============================================================  ========
 rest of the frame on the link, 32 bytes at 300 MB/s           106.7
 deserializing and FIFO commit                                 100.0
-commit to read seen by the write side, from the table above   155.6
-slot in flight seen as read                                   362.2
+commit to read seen by the write side, from the table above   162.2
+slot in flight seen as read                                   368.9
 ============================================================  ========
 
 The marker that the message allows is written no earlier than 13.3 +

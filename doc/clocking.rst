@@ -111,8 +111,10 @@ The rules for the bound are below.
   descriptor, and by at most one bit per source cycle, resets included. Its
   bound is the shorter of the two clock periods, so that the bits of one step
   never arrive a whole period apart and the destination never decodes a value
-  that was not sent. A reset clears a count only while the synchronizer that
-  captures it is held in reset as well (section 5).
+  that was not sent. This holds while the destination clock runs, and the end
+  of this section covers a destination clock that stops. A reset clears a
+  count only while the synchronizer that captures it is held in reset as well
+  (section 5).
 * A single flag (level, four-phase handshake or toggle) is bounded by one
   destination period. Its delay only adds latency, and the bound keeps that
   latency inside the figures of the Interface Budgets.
@@ -134,7 +136,7 @@ From         To           Data                                       Structure  
 ===========  ===========  =========================================  ============================================================  =======
 link_clk[n]  core_clk     record FIFO write count                    Gray slot count, two-flop synchronizer                        6.67 ns
 link_clk[n]  core_clk     record FIFO words                          dual-clock EBR, read below the synchronized count             none
-core_clk     link_clk[n]  record FIFO read count                     Gray slot count, two-flop synchronizer                        6.67 ns
+core_clk     link_clk[n]  record FIFO read count                     Gray slot count, two-flop synchronizer, two samples agree     6.67 ns
 link_clk[n]  core_clk     bundle request, bundle held, word trained  level flags, two-flop synchronizer                            11.1 ns
 core_clk     link_clk[n]  bundle acknowledge                         four-phase handshake, two-flop synchronizer                   6.67 ns
 core_clk     link_clk[n]  held bundle                                held bus, changes only while the acknowledge is low           6.67 ns
@@ -152,7 +154,7 @@ tx_clk       core_clk     counter acknowledge                        toggle hand
 tx_clk       core_clk     counter hold                               held 96 bits, copied after the acknowledge                    11.1 ns
 mgmt_rx_clk  core_clk     receive slot count                         Gray slot count, two-flop synchronizer                        8.0 ns
 mgmt_rx_clk  core_clk     receive drop count                         Gray count, two-flop synchronizer                             8.0 ns
-core_clk     mgmt_rx_clk  receive read count                         Gray slot count, two-flop synchronizer                        8.0 ns
+core_clk     mgmt_rx_clk  receive read count                         Gray slot count, two-flop synchronizer, two samples agree     8.0 ns
 mgmt_rx_clk  core_clk     receive buffer                             dual-clock EBR, read below the synchronized count             none
 core_clk     tx_clk       reply slot count                           Gray slot count, two-flop synchronizer                        8.0 ns
 core_clk     tx_clk       reply buffer and lengths                   dual-clock EBR and distributed RAM, written before the count  none
@@ -218,6 +220,89 @@ The reset synchronizers were reached in at most 5.58 ns (word-domain resets),
 3.88 ns (transmit) and 3.82 ns (management receive), with no bound. The full
 image adds only core_clk logic, so it has the same crossings. Its routed check
 waits for a full-image run.
+
+A Gray count moves at most one step between two destination edges only while
+the destination clock runs. While that clock is stopped the count can move
+several steps, and a runt first edge after a stop, a start or a glitch can
+upset every first-stage flop whose input differs from its output. The
+synchronizer then shows a mix of the old and new codes for one edge, and the
+mix can decode to a count ahead of the source, which would let the destination
+use a slot that the source has not released. A destination that takes a new
+count only when two successive synchronized samples agree sees only counts
+that were sent, so it never runs ahead of the source. The late-bit model of
+the testbenches mixes every changed bit at the first edge after a stop, so
+the unit tests produce this case.
+
+Every Gray count whose destination clock can stop is listed below with its
+protection.
+
+=======================  ============  =====================================================
+Count                    Destination   Protection
+=======================  ============  =====================================================
+record FIFO read count   link_clk[n]   two samples agree, one word cycle more latency
+receive read count       mgmt_rx_clk   two samples agree, two receive cycles more latency
+descriptor write count   tx_clk        transmit reset while the transmit PLL is out of lock
+reply slot count         tx_clk        transmit reset while the transmit PLL is out of lock
+record FIFO write count  core_clk      power reset while the core PLL is out of lock
+retire count             core_clk      power reset while the core PLL is out of lock
+receive slot count       core_clk      power reset while the core PLL is out of lock
+receive drop count       core_clk      power reset while the core PLL is out of lock
+reply read count         core_clk      power reset while the core PLL is out of lock
+reply sent count         core_clk      power reset while the core PLL is out of lock
+=======================  ============  =====================================================
+
+The forwarded clock of a link can stop or glitch whenever the engine or the
+cable fails, and the core goes on reading the record FIFO meanwhile. Once the
+epoch closes it drops every slot, so the read count can move up to 128 steps
+before the next word edge. Release 1.2 took the synchronized read count
+directly, and a mix after such a stop showed the word side more slots read
+than the core had read, which lets the write side overwrite an unread slot.
+The word side now takes a new read count only when two successive samples
+agree. The agreement adds one word cycle to the time from a read to the full
+flag, which the time bounds of the Functional Specification, section 3.6,
+and the Interface Budgets, section 6, include. The link unit test
+read_count_mixed_after_stop forces the worst mix at the first edge after a
+stop and fails on the release 1.2 RTL.
+
+The management receive clock comes from the PHY and can stop or glitch at any
+time. The clock monitor asserts the receive reset only after 64 core cycles
+(711 ns) without a toggle, and the management engine reads and releases a
+minimum frame in about 70 core cycles (from its state machine, not measured).
+A stop long enough for two releases is then covered by the reset by a few
+tens of nanoseconds at most, a margin that rests on the monitor's latency
+and the shortest frame and is not measured. The receive side therefore takes
+a new read count only when two successive samples agree, and the agreed count
+is registered, two receive cycles after the synchronizer. The count only frees slots, so the
+delay holds a frame start on a full buffer for two more cycles at most. The
+management test rx_read_count_after_stop forces the worst mix after a stop
+and fails on the release 1.2 RTL.
+
+The transmit clock comes from the upper-right PLL, whose reference is the
+board oscillator, and it stops or glitches only while that PLL is out of lock.
+The transmit reset request includes the unlocked PLL and asserts every copy of
+the transmit reset asynchronously, so the readers and the reply sender are in
+reset while the clock is stopped. The reset is released three tx_clk edges
+after lock returns, and the PLL reports lock only after its output has run in
+phase with the reference for many cycles (assumed from the PLL's lock
+detection, not measured here), so both synchronizers hold counts that were
+sent before the readers leave reset. While the PLL stays in lock a glitch only
+adds an edge. The descriptor write count and the reply slot count step at most
+once per datagram or reply, many core cycles apart, so between two tx_clk
+edges they move at most one step and a mix is the old or the new count. The
+transmit stage test stops tx_clk by forcing the PLL output low with its lock
+still high, which a device does not do. It runs no link or management
+traffic, so neither count moves while the clock is stopped.
+
+The core clock comes from the upper-left PLL and stops only out of lock,
+which is a power reset. It asserts core_rst and every chan_rst
+asynchronously, so the capturing synchronizers of the record FIFO write count,
+the receive slot and drop counts and the reply read and sent counts are held
+in reset (section 5) until at least six core_clk edges after lock returns. The
+retire count synchronizer has no reset, but the packer behind it is held in
+channel reset for the same edges and then flushes, so the synchronizer has
+settled before the packer reads it. Every one of these counts steps at most once per record, frame,
+reply or datagram, so a glitch while the PLL stays in lock gives the old or
+the new count.
 
 5. Resets
 =========

@@ -203,7 +203,7 @@ channel reset, as in the trace, the word domain trains again, so the old
 marker is sent only after the load (482.6 to 1,436.2 ns after it in the unit
 test). That slot is separated from the new marker by the training words of
 the answer, as the Functional Specification, section 3.6, argues for records
-of the closed epoch, and is seen as read within 155.6 ns of its commit
+of the closed epoch, and is seen as read within 162.2 ns of its commit
 (Interface Budgets, section 6), but the specification gives it no figure from
 the load.
 
@@ -224,7 +224,7 @@ Each is a rule that the link receiver must meet.
   every read that the core made before the message was loaded (an
   assumption, switch READ_ORDER). This is the order of the Functional
   Specification, section 3.6. The read count reaches the write side within
-  four word-clock cycles (26.7 ns), while a message takes 4.27 us on the
+  five word-clock cycles (33.3 ns), while a message takes 4.27 us on the
   back channel (Interface Budgets, section 6). The read of the slot that the
   acknowledged record left always comes before the load, so the rule covers
   every credit inside an open epoch.
@@ -232,7 +232,7 @@ Each is a rule that the link receiver must meet.
   before the message was loaded has been read by the core and that read has
   been seen by the write side (an assumption, switch TIME_BOUND). This is the
   time bound of the Functional Specification, section 3.6: such a slot is
-  seen as read within 155.6 ns of the load, and the first record that the
+  seen as read within 162.2 ns of the load, and the first record that the
   message allows reaches the full check 6,093.3 ns after the load at the
   earliest (Interface Budgets, section 6). It covers the reads before the
   load as well. The rule is not applied to credit messages, because inside
@@ -244,7 +244,7 @@ Each is a rule that the link receiver must meet.
   switch TRAINING_GAP). This is the second time bound of the Functional
   Specification, section 3.6: a slot still on the link or being written at
   the load commits at most 206.7 ns after the load and is seen as read at
-  most 362.2 ns after it, while the marker that the message allows cannot be
+  most 368.9 ns after it, while the marker that the message allows cannot be
   written earlier than 5,986.7 ns after the load (Interface Budgets, section
   6). A slot sent after the load is covered by the training words of the
   answer (section 2.3).
@@ -541,9 +541,9 @@ link, TRAINING_GAP false        The trace of section 2.3. Marker 1 of an      re
                                 word-domain reset lets marker 2 and record 1  and a channel reset is placed inside
                                 follow it.                                    the engine's training three times. The
                                                                               old marker must be seen as read before
-                                                                              the new one, within 155.6 ns of its
+                                                                              the new one, within 162.2 ns of its
                                                                               commit and, when on the link at the
-                                                                              load, within 362.2 ns of the load
+                                                                              load, within 368.9 ns of the load
                                                                               (each with 4.4 ns for the testbench's
                                                                               synchronizer model), and the records
                                                                               of the rejoin must fit. It leaves out
@@ -564,6 +564,11 @@ DRAIN_SETTLED true              abandoned epoch, the fault token of the next  te
                                 training and the next marker pile up behind
                                 a slow core and overflow the FIFO (the first
                                 model's FAST_DROP counterexample).
+link, READ_AHEAD true           After a stop of the word clock a mix of two   read_count_mixed_after_stop (link unit
+                                Gray codes shows the write side one slot      test), which fails on a write side that
+                                read that the core has not read. A record     takes every synchronized sample, and
+                                is written over an unread one and the FIFO    the planted row read_count_any.
+                                overflows (22,559 states).
 pipeline, FORWARD false         A record right after a rejected record of     Same-instrument records in back-to-back
                                 the same row reads the tables before the      slots, accepted and rejected (R1).
                                 quarantine landed.

@@ -301,7 +301,9 @@ The window leaves no spare slot, so it relies on an order. The read that
 frees a slot moves the read count at least one core cycle before the record is
 accepted, and the bundle that carries the higher acknowledged sequence is
 loaded after the acceptance. The read count reaches the write side through
-its own Gray synchronizer. The bundle must pass the four-phase handshake of
+its own Gray synchronizer, and the write side takes a new read count only
+when two successive synchronized samples agree, so a stop, start or glitch of
+the word clock never shows it a slot that the core has not read. The bundle must pass the four-phase handshake of
 section 3.7, through two synchronizers, and then be sent as a 160-bit message
 at 37.5 Mb/s (4.27 us). The engine acts on the message only after its CRC,
 and on the link the first record that the message allows follows every record
@@ -312,9 +314,9 @@ loaded by the time the first record that the message allows arrives.
 A slot committed just before a word-domain reset or a lost clock and read only
 after the core has loaded its resume (section 3.4) is not covered by that
 order, and a time bound covers it instead. The write side sees a read at most
-four word cycles (26.7 ns) after the core edge that moves the read count. The
+five word cycles (33.3 ns) after the core edge that moves the read count. The
 late slot reaches the core's count, is read and is seen by the write side at
-most 155.6 ns after the resume was loaded. The first record that the resume
+most 162.2 ns after the resume was loaded. The first record that the resume
 allows cannot reach the write side's full check earlier than 6,093 ns after
 the load, which is two synchronizer stages of the handshake, one whole
 message, 128 training words and the marker. After a lost clock the same
@@ -325,7 +327,7 @@ derived in the Interface Budgets, section 6.
 A slot that is still on the link or being written when the core loads a
 resume or rejoin commits after the load, so neither bound above counts it.
 It commits at most 206.7 ns after the load and is seen as read by the write
-side at most 362.2 ns after the load, while the marker that the message
+side at most 368.9 ns after the load, while the marker that the message
 allows follows a whole message and the training words and cannot be
 written earlier than 5,986.7 ns after the load. The figures are derived in
 the Interface Budgets, section 6.
@@ -334,7 +336,7 @@ Records of the closed epoch that reach the FIFO after the resume was loaded
 are dropped faster than the link brings them, and the training words
 separate the last of them from the marker. Every such slot, a marker of an
 abandoned epoch included, is committed before the engine starts the
-training of its answer and is seen as read 155.6 ns after its commit,
+training of its answer and is seen as read 162.2 ns after its commit,
 while the 128 training words alone take 1,706.7 ns. This holds once the validator has
 taken the last accepted record, which the drain test does not wait for. While
 the validator holds that record the core reads one such slot and leaves the

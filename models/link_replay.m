@@ -34,6 +34,9 @@ const
   -- not follow.
   FAST_DROP       : false;  -- closed core drops each slot before the next
   DRAIN_SETTLED   : false;  -- drain test waits out the synchronizer
+  READ_AHEAD      : false;  -- write side may see one slot read that the core
+                            -- has not read, as a mix of two Gray codes can
+                            -- show after a stop of the word clock
 
 type
   seq_t        : 0..TOTAL;
@@ -105,6 +108,7 @@ var
   rd_count    : count_t;
   seen_count  : count_t;      -- write count as the core sees it
   read_seen   : count_t;      -- read count as the write side sees it
+  read_ahead  : boolean;      -- read_seen one step past the core (READ_AHEAD)
 
   -- back channel, one message in flight
   back        : msg_t;
@@ -350,6 +354,7 @@ begin
   rd_count   := 0;
   seen_count := 0;
   read_seen  := 0;
+  read_ahead := false;
 
   clear_message(back);
 
@@ -405,7 +410,7 @@ end;
 -- cannot be answered before the write side sees the reads made before its
 -- load (READ_ORDER). A resume or rejoin is answered 6,093 ns after its load
 -- at the earliest, while every slot committed before the load is read and
--- seen within 155.6 ns (TIME_BOUND).
+-- seen within 162.2 ns (TIME_BOUND).
 rule "engine receives back-channel message"
   back.present & back.unseen = 0
 ==>
@@ -535,6 +540,7 @@ begin
   rd_count   := 0;
   seen_count := 0;
   read_seen  := 0;
+  read_ahead := false;
 
   c_mode    := C_DRAIN;
   c_known   := false;
@@ -638,7 +644,7 @@ end;
 -- Gray read count, seen by the write side one step at a time and never
 -- ahead of the core
 rule "read count synchronized"
-  read_seen != rd_count
+  read_seen != rd_count & !read_ahead
 ==>
 begin
   if fifo[read_seen % DEPTH].state = S_READ then
@@ -651,6 +657,24 @@ begin
   if c_mode = C_DRAIN & w_held.present & w_held.unseen > 0 then
     w_held.unseen := w_held.unseen - 1;
   endif;
+end;
+
+-- A mixed Gray code shows the write side one slot read too many for one
+-- word cycle, after which the synchronizer shows a count that was sent.
+rule "read count seen ahead"
+  READ_AHEAD & !read_ahead & read_seen = rd_count
+==>
+begin
+  read_seen  := (read_seen + 1) % (2 * DEPTH);
+  read_ahead := true;
+end;
+
+rule "mixed read count settles"
+  read_ahead
+==>
+begin
+  read_seen  := (read_seen + 2 * DEPTH - 1) % (2 * DEPTH);
+  read_ahead := false;
 end;
 
 -- ============================================================================

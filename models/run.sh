@@ -116,6 +116,7 @@ variant link_replay TIME_BOUND=false 'record within its credit found the FIFO fu
 variant link_replay TRAINING_GAP=false 'record within its credit found the FIFO full'
 variant link_replay FULL_CHECK=false 'record FIFO overflow'
 variant link_replay FULL_CHECK=false DRAIN_SETTLED=true 'record FIFO overflow'
+variant link_replay READ_AHEAD=true 'record FIFO overflow'
 
 # The training gap also keeps the late slots of this rule set's
 # counterexample from the marker, so the variant drops the gap as well.

@@ -55,6 +55,27 @@ module link_frame
     .q   (read_count_seen)
   );
 
+  // A runt first edge after the word clock stops, starts or glitches can
+  // upset every first-stage flop whose input changed, and the read count may
+  // have moved several steps meanwhile, so the mix of old and new Gray bits
+  // can show more slots read than the core has read. A new read count is
+  // therefore taken only when two successive synchronized samples agree,
+  // which can only ever show an older count, at the cost of one word cycle.
+  logic [7:0] read_count_sample;
+  logic [7:0] read_count_agreed;
+  logic       read_count_stable;
+
+  assign read_count_stable = read_count_seen == read_count_sample;
+
+  always_ff @(posedge clk or posedge fifo_rst)
+    if (fifo_rst) begin
+      read_count_sample <= '0;
+      read_count_agreed <= '0;
+    end else begin
+      read_count_sample <= read_count_seen;
+      if (read_count_stable) read_count_agreed <= read_count_seen;
+    end
+
   always_ff @(posedge clk or posedge fifo_rst)
     if (fifo_rst) begin
       read_count            <= '0;
@@ -62,7 +83,7 @@ module link_frame
       write_count_gray      <= '0;
       write_count_gray_plus <= 8'h01;
     end else begin
-      read_count <= gray2bin8(read_count_seen);
+      read_count <= gray2bin8(read_count_stable ? read_count_seen : read_count_agreed);
       if (commit) begin
         write_count           <= write_count + 8'd1;
         write_count_gray      <= bin2gray8(write_count + 8'd1);
@@ -73,15 +94,26 @@ module link_frame
   // The full flag is registered from the counts' next values, so it equals
   // the compare of the counts in every cycle and the FIFO write-data clear
   // that it gates starts from a register. Counts half the range apart differ
-  // in Gray code in the top two bits alone, so the synchronized read count
-  // is compared in Gray code with the write count and with the write count
-  // plus one, both held in registers, and no adder or Gray decode lies on
-  // the path. The commit then selects the result in the last LUT.
-  (* keep *) logic full_if_commit;
-  (* keep *) logic full_if_hold;
+  // in Gray code in the top two bits alone, so the read count is compared in
+  // Gray code with the write count and with the write count plus one, both
+  // held in registers, and no adder or Gray decode lies on the path. Each
+  // compare is made with the new sample and with the agreed count side by
+  // side, and the agreement and the commit select among them in the last
+  // LUTs.
+  (* keep *) logic full_if_commit_seen;
+  (* keep *) logic full_if_commit_agreed;
+  (* keep *) logic full_if_hold_seen;
+  (* keep *) logic full_if_hold_agreed;
+  logic            full_if_commit;
+  logic            full_if_hold;
 
-  assign full_if_commit = (write_count_gray_plus ^ read_count_seen) == 8'hC0;
-  assign full_if_hold   = (write_count_gray ^ read_count_seen) == 8'hC0;
+  assign full_if_commit_seen   = (write_count_gray_plus ^ read_count_seen) == 8'hC0;
+  assign full_if_commit_agreed = (write_count_gray_plus ^ read_count_agreed) == 8'hC0;
+  assign full_if_hold_seen     = (write_count_gray ^ read_count_seen) == 8'hC0;
+  assign full_if_hold_agreed   = (write_count_gray ^ read_count_agreed) == 8'hC0;
+
+  assign full_if_commit = read_count_stable ? full_if_commit_seen : full_if_commit_agreed;
+  assign full_if_hold   = read_count_stable ? full_if_hold_seen : full_if_hold_agreed;
 
   always_ff @(posedge clk or posedge fifo_rst)
     if (fifo_rst) full <= 1'b0;
@@ -95,6 +127,8 @@ module link_frame
         else $error("link_frame: full flag differs from the counts");
       assert (write_count_gray_plus == bin2gray8(write_count + 8'd1))
         else $error("link_frame: write count plus one differs from the count");
+      assert (read_count_agreed == bin2gray8(read_count))
+        else $error("link_frame: agreed read count differs from the count");
     end
 `endif
 

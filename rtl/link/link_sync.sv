@@ -17,6 +17,8 @@ module link_sync #(
 `ifdef LINK_CDC_JITTER
   // Simulation only. A bit that changed since the last edge is taken late at
   // random, as routing skew between the bits of a bus can do in hardware.
+  // After a stop, start or glitch of this clock the first edge mixes every
+  // bit that changed meanwhile, because a runt edge can do that in a device.
   logic [WIDTH-1:0] d_last;
   logic [31:0]      coin;
 

@@ -64,18 +64,31 @@ module mgmt_rx (
   logic [2:0]  write_slots_gray_sampled;
   logic [15:0] drop_gray_sampled;
 
+  // The receive clock can stop or glitch while the core releases several
+  // frames, and a runt first edge can then mix the old and new Gray codes
+  // into a count ahead of the core. A new read count is therefore taken only
+  // when two successive synchronized samples agree, which only ever shows an
+  // older count.
+  logic [2:0] read_slots_gray_sample;
+  logic [2:0] read_slots_gray_agreed;
+
   always_ff @(posedge rx_clk or posedge rx_flush)
     if (rx_flush) begin
-      read_slots_gray_meta <= '0;
-      read_slots_gray_sync <= '0;
+      read_slots_gray_meta   <= '0;
+      read_slots_gray_sync   <= '0;
+      read_slots_gray_sample <= '0;
+      read_slots_gray_agreed <= '0;
     end else begin
-      read_slots_gray_meta <= read_slots_gray_sampled;
-      read_slots_gray_sync <= read_slots_gray_meta;
+      read_slots_gray_meta   <= read_slots_gray_sampled;
+      read_slots_gray_sync   <= read_slots_gray_meta;
+      read_slots_gray_sample <= read_slots_gray_sync;
+      if (read_slots_gray_sync == read_slots_gray_sample)
+        read_slots_gray_agreed <= read_slots_gray_sync;
     end
 
-  assign read_slots_sync = {read_slots_gray_sync[2],
-                            read_slots_gray_sync[2] ^ read_slots_gray_sync[1],
-                            read_slots_gray_sync[2] ^ read_slots_gray_sync[1] ^ read_slots_gray_sync[0]};
+  assign read_slots_sync = {read_slots_gray_agreed[2],
+                            read_slots_gray_agreed[2] ^ read_slots_gray_agreed[1],
+                            read_slots_gray_agreed[2] ^ read_slots_gray_agreed[1] ^ read_slots_gray_agreed[0]};
   assign slot_free = (write_slots - read_slots_sync) != 3'd4;
   assign body_length = count[8:0] - 9'd4;
 

@@ -4,7 +4,9 @@
 
 // Simulation only, instantiated under CDC_JITTER. Every bit that changed
 // since the last destination edge is taken late at random, so a multi-bit
-// change can be captured as a mix of old and new bits.
+// change can be captured as a mix of old and new bits. After a stop, start
+// or glitch of the destination clock the first edge mixes every bit that
+// changed meanwhile, because a runt edge can do that in a device.
 
 module cdc_skew #(
   parameter int WIDTH = 1

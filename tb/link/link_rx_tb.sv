@@ -52,17 +52,17 @@ module link_rx_tb;
   localparam int  HELD_FILL = WINDOW - 1;
 
   // A slot committed before the resume was loaded and read after it is seen
-  // as read by the write side within 155.6 ns of the load, and the budget
+  // as read by the write side within 162.2 ns of the load, and the budget
   // gives the same figure from the commit with 6.67 ns of routing on the
   // write count. The synchronizer model takes a late bit a whole core cycle
   // late instead, so 4.44 ns more is allowed from the commit.
-  localparam real LATE_READ_LOAD   = 155.6e3;
-  localparam real LATE_READ_COMMIT = 160.0e3;
+  localparam real LATE_READ_LOAD   = 162.2e3;
+  localparam real LATE_READ_COMMIT = 166.7e3;
 
   // A marker on the link when the next rejoin is loaded is seen as read
-  // within 362.2 ns of the load, with the same 4.44 ns allowed for the
+  // within 368.9 ns of the load, with the same 4.44 ns allowed for the
   // synchronizer model.
-  localparam real FLIGHT_READ_LOAD = 366.7e3;
+  localparam real FLIGHT_READ_LOAD = 373.3e3;
 
   // ==========================================================================
   // Results
@@ -735,6 +735,10 @@ module link_rx_tb;
       $dumpfile("link_rx_tb.vcd");
       $dumpvars(0, link_rx_tb);
     end
+    // tests whose checks run on every cycle from here to the end
+    $display("EVERY crossing_counts_every_cycle");
+    $display("EVERY back_channel_and_credit");
+
     engine_next      = 64'd100000;
     engine_stop      = engine_next - 1;
     engine_first     = 1'b1;
@@ -845,8 +849,25 @@ module link_rx_tb;
     count_before = int'(status.epochs);
     engine_stop  = engine_stop + 400;
     wait_delivered(engine_stop - 300, 200, "before slip");
+    // The slip must keep the skew within the three bit times that the
+    // receiver accepts, so a lane that would widen it to four gives way to
+    // the earliest lane.
     slipped = int'($urandom_range(3));
+    begin
+      int earliest;
+      int latest;
+      earliest = 0;
+      latest   = lane_delay[0];
+      for (int l = 1; l < 4; l++) begin
+        if (lane_delay[l] < lane_delay[earliest]) earliest = l;
+        if (lane_delay[l] > latest) latest = lane_delay[l];
+      end
+      if (lane_delay[slipped] + 1 - lane_delay[earliest] > 3 && latest - lane_delay[earliest] <= 3)
+        slipped = earliest;
+    end
     lane_delay[slipped] += 1;
+    $display("  lane %0d slipped, lanes delayed by %0d %0d %0d %0d bit times", slipped,
+             lane_delay[0], lane_delay[1], lane_delay[2], lane_delay[3]);
     wait_delivered(engine_stop, 300, "lane slip");
     if (int'(status.epochs) == count_before) error("no new epoch after the slip");
     result("lane_slip_one_bit", start_errors);
@@ -880,6 +901,96 @@ module link_rx_tb;
       if (last_epoch != status.epoch) error("back channel epoch differs from the core");
       if (parity == 1) result("clock_loss_after_odd_bundles", start_errors);
       else             result("clock_loss_after_even_bundles", start_errors);
+    end
+
+    // Read count moved many steps with the word clock stopped. The validator
+    // is held until the FIFO holds at least 64 slots, the clock stops and the
+    // core drops every slot, and the first word edge after the restart takes
+    // the mix of the old and new Gray codes that the synchronizer model can
+    // produce which shows the most slots read. The write side must never see
+    // more slots read than the core has read.
+    begin
+      int         hits;
+      int         crossing_before;
+      int         ahead_best;
+      int         ahead_seen;
+      logic [7:0] gray_old;
+      logic [7:0] gray_new;
+      logic [7:0] changed;
+      logic [7:0] late;
+      logic [7:0] late_best;
+      logic [7:0] mixed;
+      realtime    deadline;
+      start_errors    = errors;
+      crossing_before = crossing_errors;
+      hits            = 0;
+      for (int trial = 0; trial < 4; trial++) begin
+        run_records(20, 200, "before mixed read count");
+        @(negedge core_clk) rec_ready = 1'b0;
+        engine_stop = engine_stop + 200;
+        deadline    = $realtime + 40.0e6;
+        while (true_occupancy() < 64 + 16 * trial && $realtime < deadline) @(posedge word_clk);
+        if (true_occupancy() < 64) error("FIFO never reached 64 slots behind the held validator");
+
+        // stop, then let the core drop every slot
+        disturbed     = $realtime + 40.0e6;
+        clock_stopped = 1'b1;
+        #300000;
+        link_clock_ok  = 1'b0;
+        link_reset_req = 1'b1;
+        @(negedge core_clk) rec_ready = 1'b1;
+        deadline = $realtime + 30.0e6;
+        while (!(dut.core.drained && dut.core.state != 2'd2) && $realtime < deadline) #100000;
+        #1000000;
+
+        // the mix that shows the most slots read
+        gray_old   = dut.frame.read_count_sync.d_last;
+        gray_new   = dut.core.read_count_gray;
+        changed    = gray_old ^ gray_new;
+        ahead_best = 0;
+        late_best  = '0;
+        for (int m = 0; m < 256; m++) begin
+          late  = 8'(m) & changed;
+          mixed = gray_new ^ late;
+          if (int'(8'(gray2bin8(mixed) - dut.core.read_count)) inside {[1:127]} &&
+              int'(8'(gray2bin8(mixed) - dut.core.read_count)) > ahead_best) begin
+            ahead_best = int'(8'(gray2bin8(mixed) - dut.core.read_count));
+            late_best  = late;
+          end
+        end
+        if (ahead_best > 0) begin
+          hits++;
+          force dut.frame.read_count_sync.coin = {24'd0, late_best};
+        end
+
+        // restart, the first edge takes the mix
+        clock_stopped = 1'b0;
+        @(posedge word_clk) #1;
+        release dut.frame.read_count_sync.coin;
+        @(posedge word_clk) #1;
+        ahead_seen = int'(8'(gray2bin8(dut.frame.read_count_seen) - dut.core.read_count));
+        $display("  read count moved %0d to %0d with the word clock stopped, synchronizer showed %0d (%0d ahead, best mix %0d ahead), write side saw %0d",
+                 gray2bin8(gray_old), dut.core.read_count, gray2bin8(dut.frame.read_count_seen),
+                 ahead_seen > 127 ? ahead_seen - 256 : ahead_seen, ahead_best, dut.frame.read_count);
+        if (ahead_best > 0 && gray2bin8(dut.frame.read_count_seen) != gray2bin8(gray_new ^ late_best))
+          error("synchronizer did not show the forced mix");
+        repeat (4) begin
+          @(posedge word_clk) #1;
+          if (int'(8'(dut.frame.read_count - dut.core.read_count)) inside {[1:127]})
+            error($sformatf("write side saw %0d slots read, core read %0d", dut.frame.read_count,
+                            dut.core.read_count));
+        end
+        if (dut.frame.read_count != dut.core.read_count) error("write side never caught up with the read count");
+        #500000;
+        link_reset_req = 1'b0;
+        #200000;
+        link_clock_ok = 1'b1;
+        wait_delivered(engine_stop, 600, "after mixed read count");
+      end
+      $display("  mixed read count: %0d of 4 runs had a mix ahead of the core", hits);
+      if (hits < 2) error("fewer than two runs had a mix ahead of the core");
+      if (crossing_errors != crossing_before) error("crossing check failed");
+      result("read_count_mixed_after_stop", start_errors);
     end
 
     // short word-domain resets just after a capture, at varying phases
@@ -985,6 +1096,13 @@ module link_rx_tb;
     lane_delay[3] = 1;
     pulse_word_reset(30);
     run_records(100, 600, "ambiguous skew swapped");
+
+    // back within the accepted skew for the tests that follow
+    randomize_lanes();
+    $display("  lanes delayed by %0d %0d %0d %0d bit times", lane_delay[0], lane_delay[1],
+             lane_delay[2], lane_delay[3]);
+    pulse_word_reset(30);
+    run_records(100, 600, "after ambiguous skew");
     result("training_ambiguous_skew", start_errors);
 
     // FIFO filled behind a closed core by an engine that ignores its
@@ -1260,7 +1378,8 @@ module link_rx_tb;
     // or the second reset until the engine stops at the limit of the next
     // epoch.
     begin
-      int         releases [12] = '{-160, -140, -120, -110, -100, -90, -80, -70, -50, -30, -10, 30};
+      int         releases [18] = '{-160, -140, -120, -110, -100, -90, -80, -70, -60, -50, -40, -30,
+                                    -20, -10, 0, 10, 20, 30};
       int         remaining [3] = '{40, 70, 110};
       int         overflow_before;
       int         on_link_runs;
@@ -1277,9 +1396,9 @@ module link_rx_tb;
       overflow_before = overflow_errors;
       on_link_runs    = 0;
       after_load_runs = 0;
-      for (int trial = 0; trial < 15; trial++) begin
-        by_reset = trial >= 12;
-        setting  = by_reset ? remaining[trial - 12] : releases[trial];
+      for (int trial = 0; trial < 21; trial++) begin
+        by_reset = trial >= 18;
+        setting  = by_reset ? remaining[trial - 18] : releases[trial];
 
         // link open and idle
         run_records(20, 300, "before marker in flight");
@@ -1380,7 +1499,7 @@ module link_rx_tb;
         wait_delivered(engine_stop, 600, "after marker in flight");
         if (rejoin_expected) error("no record after the rejoin");
       end
-      $display("  marker in flight: %0d of 15 runs committed the old marker after the load, %0d with its frame on the link at the load",
+      $display("  marker in flight: %0d of 21 runs committed the old marker after the load, %0d with its frame on the link at the load",
                after_load_runs, on_link_runs);
       if (on_link_runs < 4) error("fewer than four runs had the old marker on the link at the load");
       if (after_load_runs < on_link_runs + 3) error("a channel-reset run did not commit the old marker after the load");
