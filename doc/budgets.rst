@@ -430,3 +430,141 @@ validator held with the engine at its limit        the fault token of a CRC
 top-level testbench, long run long_link_burst      9.376 M records/s, 9.399
 (case link_burst), RTL of commit e06e296           over the densest 128
 =================================================  ==========================
+
+7. Snapshot Cycle and Member Recovery
+=====================================
+
+A member that joins late or loses a datagram on both feeds waits for the
+next usable snapshot of each unknown instrument (specification, section 10).
+The snapshot walk sends one Snapshot datagram for each of the 768
+instruments on pair 3, so the recovery time follows from the size of those
+frames, the pace of the walk and the time that a captured snapshot spends
+in the snapshot pair. The figures of this section are derived and have not
+been measured. The top-level long run long_full_books is to measure the
+cycle and the capture-to-pins time and check them against these bounds, and
+it has not been run.
+
+7.1 Snapshot frames
+-------------------
+
+The largest Snapshot entry is 342 bytes (specification, section 5.2). An
+empty book gives an entry of 8 to 22 bytes: presence map, channel,
+instrument (1 or 2 bytes), status, InstrumentSeq (1 to 5), ChannelSeq (1 to
+10) and the two counts. The frames on the wire are below.
+
+==========================================  ========  ========  ==========
+Item, bytes                                 Largest   Empty,    Empty,
+                                                      largest   smallest
+==========================================  ========  ========  ==========
+preamble and SFD                            8         8         8
+Ethernet, IPv4 and UDP headers              42        42        42
+packet sequence number and message header   7         7         7
+Snapshot entry                              342       22        8
+pad to a 60-byte frame                      0         0         3
+FCS                                         4         4         4
+inter-frame gap                             12        12        12
+total                                       415       95        84
+time at 1 Gb/s                              3,320 ns  760 ns    672 ns
+==========================================  ========  ========  ==========
+
+7.2 Snapshot cycle
+------------------
+
+Counted from the states of the walk, with no record waiting, one instrument
+takes 248 core cycles (2,755.6 ns) for a full book and 56 (622.2 ns) for an
+empty one, including the request, the wait for a slot, the level count and
+the coding. Both are shorter than the frame that the instrument gives, so the
+pair sets the pace. The walk runs ahead until the feed buffer of pair 3 holds
+eight datagrams, its descriptor limit, and the port then sends frames back to
+back.
+
+The walk issues a snapshot only in a validator slot that no record waits
+for. At 4 M updates a second 7.25 M slots a second are free, against at most
+1.5 M snapshots a second for empty books. During a full-rate link burst 1.9 M
+slots a second are free, and the wait for one is at most about six slots
+(533 ns), so a full book still takes less than its 3,320 ns frame. A backlog
+in the record FIFO holds the walk until it has drained, up to 128 records or
+17.7 us at 4 M records a second, and lengthens that cycle by as much. The
+cycle of 768 frames is below.
+
+==========================================  ===========  ===================
+Books                                       Frame        Cycle
+==========================================  ===========  ===================
+every book full, largest fields             3,320 ns     2,549.8 us
+every book empty, largest fields            760 ns       583.7 us
+every book empty, smallest fields           672 ns       516.1 us
+==========================================  ===========  ===================
+
+Instruments 0 to 127 code their number in one byte, so a cycle of full books
+is 3,072 ns shorter than the table gives. The bound below uses 2,549.8 us.
+
+7.3 Capture to pins and W
+-------------------------
+
+A snapshot's fields are taken in the cycle in which its capture register is
+filled (specification, section 5.5). When the pair is idle, the walk then
+codes the entry and the packer closes the datagram about 246 core cycles
+(2.73 us) later for a full book, and the first preamble bit leaves 201.9 ns
+after the close (transmit unit test latency_idle_port, section 2), about
+2.93 us in all.
+
+When the pair is busy, the wait behind earlier snapshots sets the time. The
+walk captures the next instrument as soon as the previous entry has left it,
+and then holds the captured entry until the packer has room. The packer opens
+a datagram only while fewer than eight are unretired, and between the walk
+and the packer six entry beats can wait: the gearbox accumulator and output
+beat, the walk's two-beat register slice and the pair's two-beat skid
+buffer. A captured snapshot therefore waits behind at most eight datagrams in
+the feed buffer, the oldest of which may just have started, and six entries
+of one beat each, which are empty books with the smallest fields.
+
+================================================================  ==========
+Step                                                              ns
+================================================================  ==========
+eight largest frames in the feed buffer, 8 x 3,320                26,560.0
+six smallest frames between the walk and the packer, 6 x 672      4,032.0
+close to the first preamble bit, port idle (latency_idle_port)    201.9
+capture to the first bit at the pins, bound                       30,793.9
+================================================================  ==========
+
+In a cycle of full books the wait is close to this bound. The walk captures
+an instrument about 2.76 us after the previous datagram opened, and seven
+datagrams and the rest of the frame on the wire then lie ahead of it, about
+24 us.
+
+A member compares the capture times of its own frames, so W adds the
+difference between its delay from the pins to its capture for the channel
+pair and for the snapshot pair. That difference also has to cover a capture
+that stamps the end of a frame rather than its start, up to 2.65 us between
+a largest Snapshot frame and a smallest channel frame.
+
+================================================================  ==========
+Item                                                              ns
+================================================================  ==========
+capture to the first bit at the pins, bound                       30,793.9
+member skew between the channel pair and the snapshot pair (A)    10,000.0
+W, rounded up to 0.1 us                                           40,800
+================================================================  ==========
+
+7.4 Recovery time and hold
+--------------------------
+
+An unknown instrument is loaded from the first snapshot of it whose frame
+is captured at least W after the event that made it unknown. That snapshot
+arrives at most one cycle after that time, and each snapshot lost on both
+snapshot feeds or discarded after a further gap, restart or break adds one
+cycle. With L such snapshots the instrument recovers within (1 + L) cycles
+plus W. The member holds every entry of its channel's unknown instruments
+meanwhile, so at the 4 M entries a second of the requirements the hold per
+channel is at most the figures below, for full books.
+
+=====  =======================================  ============================
+L      Recovery bound                           Hold per channel, entries
+=====  =======================================  ============================
+0      2,549.8 + 40.8 = 2,590.6 us              10,363
+1      2 x 2,549.8 + 40.8 = 5,140.3 us          20,562
+2      3 x 2,549.8 + 40.8 = 7,690.1 us          30,761
+=====  =======================================  ============================
+
+Each further cycle adds 10,200 entries. Status entries and resync batches
+come on top of the book updates and are rare in normal operation.

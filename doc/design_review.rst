@@ -20,7 +20,9 @@ the planigale-mdp Interface Specification (IS) or the Clock and Reset Plan
 (CP). Severity is serious when a book, a feed, a channel or a stated bound can
 fail, moderate when a rate margin, a resource estimate or a check falls
 short, and minor when only the coverage of a test falls short. The reading
-of the trade plan gave T1 to T4 (section 7).
+of the trade plan gave T1 to T4 (section 7), that of the credit and margin
+plan C1 to C6 (section 8) and that of the member recovery and regression
+plan N1 to N5 (section 9).
 
 The status of each finding takes one of the values below.
 
@@ -826,8 +828,126 @@ and the released specification, budgets, link model, link RTL and release
        1.1 (+7.8 % and +2.7 %), no added EBR.
      - passed
 
-9. Budgets Recomputed
-=====================
+9. Findings on the Member Recovery and Regression Plan
+======================================================
+
+The plan of member recovery and seed regression was read by one engineer
+with no part in it, who had the requirements, the plan, and the released
+specification and member-side decoder. The reading worked a late join,
+double losses, quarantine, resync, start of day, restarts and the snapshot
+cycle through the plan and recomputed its bounds. Its findings R1 to R5
+(Design Review of the Architecture Plan, section 5) are N1 to N5 here, in
+the same order, since R1 to R13 name the findings of section 1. They are
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 24 26 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - N1
+     - A channel reset restarts the pair's packet sequence, and its restart
+       datagram is lost on A and B. The next datagram (packet 1, the host's
+       first resync) is far below the expected 40,001, so the copy rule
+       discards it and every later one up to 40,000, while all 256 books
+       stay good and the resyncs are lost. The snapshot pair does the same
+       after a lost restart mark.
+     - serious
+     - A datagram more than eight below the expected sequence, the resend
+       depth of the feed buffer, is a restart whose restart datagram was
+       lost, and a gap, so every instrument of the channel becomes unknown
+       (FS 6.4, 10.2, 10.3).
+     - Decoder unit tests, tests/test_member.py (copy window and lost
+       restart, channel restart and snapshot restart mark lost on both
+       feeds). Member runs of the top-level testbench
+       (tb/top/member_runs.py) with each channel pair's restart datagram
+       and the snapshot pair's restart mark removed from both captures,
+       short set in CI and long runs in the release.
+     - in place
+   * - N2
+     - A snapshot shows instrument 7 good at S = 100, and record 101 is
+       rejected. Its quarantined status carries 100, so a rule that skips
+       entries at or below S keeps 7 good while its records are dropped. A
+       quarantined snapshot at 100 followed by a resync at 160 fails a
+       one-step test, which throws a complete book away. A check of only
+       the first applied entry lets 104 follow 102 when 103 was lost.
+     - serious
+     - A quarantined status or a resync batch at or above the instrument's
+       sequence is applied, and a resync sets the sequence without the
+       one-step rule. Every other applied BookUpdate and Trade must continue
+       the sequence by one step, or the instrument becomes unknown. A
+       snapshot is loaded only into an unknown instrument (FS 10.1, 10.4).
+     - Decoder unit tests, tests/test_member.py (a status and a resync at
+       and above S, one-step breaks among held and later entries, no
+       snapshot loaded into a known instrument). Member runs with a
+       datagram carrying a quarantined status and one inside a resync
+       removed from both captures.
+     - in place
+   * - N3
+     - Instrument 7 is captured at S = 5,000, and the start-of-day datagram
+       that follows is lost on both feeds. The snapshot arrives after the
+       gap, loads the previous book, entries from 1 on are skipped as below
+       5,000, and a wrong book is reported good. A snapshot captured just
+       before a channel reset can follow the restart in the same way and
+       mark a quarantined instrument good.
+     - serious
+     - A member discards the snapshots of a channel whose frames are
+       captured within W after a gap, a restart, a start of day or its
+       join of the channel (FS 10.4). W is 40.8 us, the capture-to-pins
+       bound of 30.8 us plus a member skew of 10 us (assumed). The bound
+       is far above the plan's 6.6 us, because the snapshot pair's feed
+       buffer queues up to eight datagrams (Interface Budgets, section 7).
+     - Decoder unit tests, tests/test_member.py (the window after a gap, a
+       restart, a start of day and the join). Member runs with a
+       start-of-day datagram and a restart datagram removed from both
+       captures, and the top-level run snapshot_before_reset, whose
+       snapshot is captured just before a channel reset. The long run
+       long_full_books measures the capture-to-pins time against the
+       bound.
+     - in place
+   * - N4
+     - A full walk takes about 2.6 ms with full books and 0.6 ms with
+       empty ones, and one cycle at 4 M updates a second holds about
+       10,400 entries of a channel. A lost snapshot, a break of the
+       one-step rule and a discarded window each add a cycle, so a
+       one-cycle bound fails on the plan's own loss cases.
+     - moderate
+     - The bound is (1 + L) cycles plus W, with L the snapshots lost or
+       discarded on the instrument's path, 2,590.6 us for L = 0 with full
+       books. The hold is sized over that time, 10,363 entries a channel
+       for L = 0 and about 10,200 more for each further cycle (FS 10.6,
+       Interface Budgets, section 7).
+     - Decoder unit tests, tests/test_member.py (a lost snapshot delays
+       recovery by one cycle). Member runs, each instrument's recovery time
+       checked against its bound for the losses on its path. The long run
+       long_full_books, which measures the cycle and W.
+     - in place
+   * - N5
+     - The plan would have let only bits that changed within the routed
+       bound be taken late. When the word clock stops while the core reads
+       records, the read count moves several steps, and a runt first edge
+       after the restart can upset every first-stage flip-flop whose input
+       differs, which is the testbench's late-bit model. On seed 9 of the
+       link unit test that mix showed the word side a read count of 65
+       against 64, so the word side could write over an unread record, and
+       the changed model could never have shown it.
+     - serious
+     - The late-bit model keeps mixing every changed bit at the first edge
+       after a stop, start or glitch. The word side takes a new read count
+       only when two successive synchronized samples agree, which can only
+       ever show an older count (FS 3.6).
+     - Link unit test on seed 9, which fails on the old RTL and must pass
+       on the new. The link planted row that removes the two-sample
+       read-count rule, which the link unit test must catch.
+     - in place
+
+10. Budgets Recomputed
+======================
 
 The budgets of the plan were recomputed by hand from the figures below while
 writing the functional specification. They hold, with the notes given.
@@ -901,8 +1021,18 @@ Figures marked assumed are not fixed by the requirements.
    * - core PLL
      - 125 MHz x 18 / 25, VCO 90 MHz x 7
      - 90 MHz, VCO 630 MHz
+   * - snapshot cycle
+     - 768 frames of 415 bytes (full books) or 84 to 95 bytes (empty
+       books) at 8 ns a byte, the pair setting the pace (Interface
+       Budgets, section 7)
+     - 2,549.8 us full, 516.1 to 583.7 us empty
+   * - snapshot capture to pins, and W
+     - eight largest frames in the feed buffer and six smallest entries
+       between the walk and the packer, 8 x 3,320 + 6 x 672 + 201.9 ns,
+       plus a member skew of 10 us (assumed)
+     - 30.8 us bound, W = 40.8 us
 
-10. Status Summary
+11. Status Summary
 ==================
 
 The findings stand as below.
@@ -912,7 +1042,7 @@ Status      Count  Findings
 ==========  =====  ==============================================================
 passed      52     R1 to R13, S1 to S6, D1 to D8, M3 to M5, M7, M8, B1 to
                    B8, B10, B11, T1 to T4, C1 to C6
-in place    1      B9
+in place    6      B9, N1 to N5
 planned     0
 failing     0
 ==========  =====  ==============================================================

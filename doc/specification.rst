@@ -806,7 +806,8 @@ channel sequence of the last record that the channel accepted before the
 snapshot. Only levels with a nonzero size are sent, BidCount and AskCount
 giving their number, each side from level 1 outward. A quarantined instrument
 is sent with its rows as they stand. A member that applies a snapshot skips
-every later channel update of that instrument at or below its InstrumentSeq.
+every later channel update of that instrument at or below its InstrumentSeq
+(section 10.4).
 
 5.6 Pass-through datagrams
 --------------------------
@@ -907,13 +908,16 @@ sequence number as they do between the A and B feeds.
 A channel pair restarts its packet sequence at zero after a channel or core
 reset, and its first datagram then carries only the all-quarantined status
 entry. A member takes a datagram with packet sequence zero and that single
-entry as a restart, unless zero or one is the sequence it expects next. Any
-other datagram at or below the expected sequence is a copy and is
-discarded. A restart that directly follows another is therefore discarded
-as a copy, which is harmless because nothing was applied between the two
-and the books are already marked stale. Pair 3
-follows the same rule, and its first datagram after a core reset is the
-restart mark of section 5.5.
+entry as a restart, unless zero or one is the sequence it expects next. A
+datagram one to eight below the expected sequence is a copy and is
+discarded, because the feed buffer holds at most eight unretired datagrams
+and a resend starts at the oldest of them. A datagram further below is taken
+as a restart whose restart datagram was lost on both feeds, and as a gap
+(section 10.2). A restart that directly follows another is discarded as a
+copy, which is harmless because nothing was applied between the two and
+every known instrument is already quarantined. Pair 3 follows the same
+rules, and its first datagram after a core reset is the restart mark of
+section 5.5.
 
 7. Management Protocol
 ======================
@@ -1132,3 +1136,264 @@ trading, the host sends a start of day for each channel, after which records
 from instrument sequence 1 are applied and published. Its status entry tells
 members to empty the channel's books. During the day the host
 resyncs each quarantined instrument instead (section 4.4).
+
+10. Member Recovery
+===================
+
+A member rebuilds the books of a channel from the channel pair and the
+snapshot pair. A member that has taken every datagram of the channel since
+its start of day needs the channel pair alone. A member that joins later, or
+that loses a datagram on both feeds of the channel pair, takes each
+instrument's book from the snapshot feed and then applies the channel entries
+that follow it. The member-side decoder applies exactly the procedure of this
+section.
+
+10.1 Instrument states
+----------------------
+
+A member keeps a state, a book and a sequence N for every instrument of a
+channel. The states are below. Good and quarantined instruments are called
+known.
+
+============ ==================================================================
+State        Meaning
+============ ==================================================================
+good         the book and N are those that the publisher last published, and
+             the instrument's entries are applied
+quarantined  the publisher holds the instrument in quarantine (section 4.3),
+             and the book and N are kept until a resync
+unknown      the member has no base for the instrument, and its entries are
+             held and not applied
+============ ==================================================================
+
+In normal operation every instrument is known, and the entries of each
+channel datagram are applied in order by the rules below. Here q is the
+entry's InstrumentSeq. Sequences are compared by the signed 32-bit difference
+of section 2.3, and N + 1 is taken modulo 2^32.
+
+================================= ================= ===========================
+Entry                             Condition         Effect
+================================= ================= ===========================
+BookUpdate or Trade               q at or below N   skipped
+                                  q = N + 1 and     applied to the book, N = q
+                                  good
+                                  any other q       break, the instrument
+                                                    becomes unknown
+InstrumentStatus, quarantined     q at or above N   quarantined, N = q, book
+                                                    kept
+                                  q below N         skipped
+resync batch                      q at or above N,  book replaced by the
+                                  or N set by an    batch, good, N = q
+                                  applied entry
+                                  q below N and N   skipped
+                                  set by a snapshot
+InstrumentStatus, all quarantined any               every good instrument of
+                                                    the channel becomes
+                                                    quarantined
+InstrumentStatus, start of day    any               every instrument of the
+                                                    channel good, with an
+                                                    empty book and N = 0
+================================= ================= ===========================
+
+A resync batch is an InstrumentStatus entry with status resynced and
+sequence q, together with the BookUpdate entries of the same instrument that
+follow it to the end of its datagram (section 4.4). When the 64th entry
+closes that datagram inside the batch, the batch goes on with the BookUpdate
+entries of the same instrument and sequence q at the start of the next
+datagram, up to the first other entry. The BookUpdate entries of a batch all
+carry q, so they are taken with their status and are not held to the
+one-step rule. Every other BookUpdate and Trade that is applied must continue
+the instrument's sequence by exactly one step, and any break makes the
+instrument unknown. The publisher sends no BookUpdate or Trade for a
+quarantined instrument until its resync, so one above N is a break there as
+well.
+
+The host may resync an instrument at any sequence, below its last applied
+one too (section 4.4). A resync batch is therefore applied whatever its q
+once N has been set by an entry applied from the channel pair, because such
+a batch is newer than everything the member holds. Only while N still comes
+from a snapshot (section 10.4) is a batch below N skipped, because it can be
+older than the snapshot. A resync below the snapshot's S that follows the
+snapshot's capture is then lost, and the instrument keeps the snapshot's
+book until its next break or resync.
+
+10.2 Packet sequence and A/B arbitration
+----------------------------------------
+
+A member takes the datagrams of both feeds of a pair in the order of their
+capture times, A before B at equal times, and keeps the packet sequence
+number that it expects next. Only frames with a good FCS are taken, as a
+network interface takes them, so a frame cut by a transmit reset (section
+6.4) is never seen. The first datagram after the member joins the
+pair is new. Every later datagram is judged by d, the signed 32-bit
+difference between its packet sequence number and the expected one. The
+first row below that applies gives the verdict.
+
+============= ================================================== ==============
+Verdict       Condition                                          Datagram
+============= ================================================== ==============
+new           d = 0                                              applied
+restart       packet sequence 0 with a single all-quarantined    applied
+              status entry, and neither 0 nor 1 expected
+copy          d from -8 to -1                                    discarded
+gap           d above 0, so d datagrams are missing on both      applied after
+              feeds                                              the gap
+lost restart  d below -8                                         applied after
+                                                                 the gap
+============= ================================================== ==============
+
+Every verdict except copy sets the expected sequence to the datagram's own
+plus one. The copy window of eight datagrams is the resend depth of the feed
+buffer. A pair's buffer holds at most eight unretired datagrams, and a
+transmit reset sends again from the oldest unretired one (section 6.4), so a
+resend never reaches further below the expected sequence. The window also
+takes the copy of each datagram from the later of the two feeds. A datagram
+further below the expected sequence is neither a resend nor a copy. It can
+only follow a restart whose restart datagram was lost on both feeds, and it
+is taken as that restart and as a gap, because datagrams before it may be
+lost too.
+
+The arbitration takes the feeds as they arrive and does not wait for a late
+copy. When the member's paths for the two feeds of a pair differ by more than
+the shortest frame time (84 bytes, 672 ns), a datagram lost on one feed can
+arrive on the other after its successor, and it is then seen as a gap. When
+they differ by eight datagrams or more, a late copy is taken as a lost
+restart. Either makes every instrument of the channel unknown.
+
+A restart whose restart datagram is lost on both feeds, and which follows the
+previous restart of the pair by at most eight datagrams, falls within the
+copy window. Its first datagrams are then discarded as copies and no gap is
+seen, so a member can keep an instrument good that the second reset
+quarantined, until the instrument's next resync.
+
+The snapshot pair follows the same rules. Its restart mark changes no book,
+and a gap or a lost restart on the snapshot pair loses only the snapshots
+that it carried.
+
+10.3 Unknown instruments
+------------------------
+
+Every instrument of a channel is unknown when the member joins the channel
+pair and the snapshot pair. A gap or a lost restart on the channel pair makes
+every instrument of the channel unknown before the entries of the datagram
+that showed it are taken, because the member cannot tell which instruments
+the missing datagrams carried. A break of the one-step rule makes its own
+instrument unknown.
+
+While an instrument is unknown, its BookUpdate, Trade and InstrumentStatus
+entries and its resync batches are held in arrival order and are not
+applied. After a break the held entries start with the breaking entry. A gap,
+a lost restart and an all-quarantined status entry discard every entry held
+for the channel, and its unknown instruments stay unknown. Those entries are
+not needed, because every snapshot that the member can use afterwards was
+captured after them (section 10.4). A start-of-day status entry is a
+complete base. It makes every instrument of the channel good with an empty
+book and N = 0, and discards every held entry.
+
+10.4 Snapshots
+--------------
+
+A Snapshot entry gives an instrument's rows, Status and InstrumentSeq S at
+one point of the channel's record order (section 5.5). A snapshot can be
+captured before a lost datagram, a channel reset or a start of day and still
+arrive after it, because the walk sends an entry whose capture is filled and
+the snapshot pair queues its datagrams apart from the channel pair. A member
+therefore uses a Snapshot entry only when the capture time of its frame is at
+least W after the capture time of each datagram of its channel pair listed
+below. W is given in section 10.6.
+
+* the first datagram that the member took from the channel pair
+* every datagram that showed a gap or a lost restart
+* every datagram that carries an all-quarantined or a start-of-day status
+  entry
+
+A Snapshot entry that fails this test is discarded. A usable Snapshot entry
+is loaded only into an unknown instrument. The book becomes the entry's
+levels, the state becomes good for Status 0 and quarantined for Status 1,
+and N becomes S. The held entries are then applied in order by the rules of
+section 10.1, followed by every later entry. A BookUpdate or Trade at or
+below S is therefore skipped, and a quarantined status or resync batch at or
+above S is applied. A break among them makes the instrument unknown again.
+
+A usable Snapshot entry of a known instrument is not applied. When the
+instrument's N equals S, the member can compare the two books and report a
+difference. A snapshot lost on both feeds of the snapshot pair delays its
+instrument by one snapshot cycle.
+
+10.5 Events
+-----------
+
+The events below change an instrument's state. Entry rules are those of
+section 10.1, with q the entry's InstrumentSeq.
+
+======================= ================== ================== ==================
+Event                   Unknown            Good               Quarantined
+======================= ================== ================== ==================
+member joins the pairs  unknown            unknown            unknown
+gap or lost restart on  stays unknown,     unknown            unknown
+the channel pair        held entries
+                        discarded
+all-quarantined status  stays unknown,     quarantined        no change
+entry (restart)         held entries
+                        discarded
+start-of-day status     good, empty book,  good, empty book,  good, empty book,
+entry                   N = 0, held        N = 0              N = 0
+                        entries discarded
+BookUpdate or Trade     held               skipped at or      skipped at or
+                                           below N, applied   below N,
+                                           at N + 1,          otherwise
+                                           otherwise unknown  unknown
+quarantined status      held               quarantined at or  quarantined at or
+                                           above N,           above N,
+                                           otherwise skipped  otherwise skipped
+resync batch            held               good with the      good with the
+                                           batch's book,      batch's book,
+                                           skipped below a    skipped below a
+                                           snapshot's N       snapshot's N
+usable Snapshot entry   loaded, then the   not applied        not applied
+                        held entries
+                        applied
+Snapshot entry not      discarded          discarded          discarded
+usable
+Snapshot lost on both   waits one more     no change          no change
+snapshot feeds          cycle
+======================= ================== ================== ==================
+
+10.6 Snapshot cycle and recovery time
+-------------------------------------
+
+The walk sends one Snapshot datagram for each of the 768 instruments. With
+no record waiting it is faster than the snapshot pair for every book, so the
+pair at 1 Gb/s sets the snapshot cycle. The figures below are derived in the Interface Budgets,
+section 7.
+
+========================================== ====================================
+Quantity                                   Value
+========================================== ====================================
+largest Snapshot frame on the wire         415 bytes, 3,320 ns
+empty Snapshot frame on the wire           84 to 95 bytes, 672 to 760 ns
+snapshot cycle, every book full            2,549.8 us
+snapshot cycle, every book empty           516.1 to 583.7 us
+capture to first bit at the pins, bound    30.8 us
+member skew between two pairs, assumed     10 us
+W                                          40.8 us (40,800 ns)
+========================================== ====================================
+
+W is the longest time from a snapshot's capture to the first bit of its
+frame at the pins, plus the difference that a member is assumed to have
+between its capture of the channel pair and of the snapshot pair. The
+first part is long because the snapshot pair's feed buffer keeps up to eight
+datagrams queued, so in a cycle of full books a captured snapshot waits
+behind about seven others. A member whose skew between the two pairs is
+above 10 us must use a larger W.
+
+A member recovers an unknown instrument within (1 + L) snapshot cycles plus
+W after it became unknown. L counts the snapshots of the instrument that
+are lost on both snapshot feeds or discarded because a later gap, restart or
+break made the instrument unknown again. With full books and L = 0 this is
+2,590.6 us. Meanwhile the member holds the entries of the channel's unknown
+instruments, at most 4 M entries a second at the specified rate, which is
+10,363 entries for L = 0 and 10,200 more for each further cycle. The bound
+holds while the snapshot walk is enabled and no record arrives above the
+rate of the feed port, because the walk waits for validator slots that no
+record holds.
