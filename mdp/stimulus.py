@@ -1295,6 +1295,220 @@ def build_core_reset(seed):
     return case
 
 
+def build_snapshot_before_reset(seed):
+    case = Case("snapshot_before_reset",
+                "a snapshot captured just before a channel reset and sent after it, then recovery",
+                seed)
+    _opening(case)
+    pool = [20, 21, 22]
+    engine = case.engines[1]
+    for side in (BID, ASK):
+        case.message(1, [engine.inside(21, NEW, side, index, 100 + index) for index in range(4)])
+    for _ in range(2):
+        case.random_message(1, pool, 8)
+    assert case.run.books[1].instruments[21].bids, "instrument 21 must hold levels at the reset"
+
+    # The testbench forces this reset one cycle after the validator has
+    # captured instrument 21 for the walk, so its snapshot leaves after it.
+    case.operation(1, "channel_reset", wait="published", capture=21)
+    case.random_message(1, pool, 8)
+    for number in pool:
+        case.resync(1, number, expect=True)
+    case.random_message(1, pool, 8)
+    case.random_message(0, [1, 2], 6)
+    return case
+
+
+# More datagrams of the pair than the feed buffer's resend depth of eight lie
+# between each restart and the one before it, so a member that loses a
+# restart datagram on both feeds sees the next datagram as a lost restart.
+RESTART_SPACING = 24
+
+
+def build_restart_after_traffic(seed):
+    case = Case("restart_after_traffic",
+                "a core reset and then a channel reset, each more than eight datagrams after the"
+                " restart before it, with resyncs and traffic after each", seed)
+    _opening(case)
+    pools = {0: [1, 2], 1: [20, 21, 22], 2: [5, 6]}
+
+    def beyond_window(channel, restart):
+        last = case.run.counters[channel].closed - 1
+        assert last - restart > 8, ("packet %d of channel %d is within the copy window"
+                                    % (last - restart, channel))
+        return last + 1
+
+    # core reset behind traffic on every channel
+    for _ in range(RESTART_SPACING):
+        case.random_message(1, pools[1], 8, RESET_TRADE_SHARE)
+    for channel in (0, 2):
+        for _ in range(RESTART_SPACING // 2):
+            case.random_message(channel, pools[channel], 4, RESET_TRADE_SHARE)
+    restarts = [beyond_window(channel, 0) for channel in range(CHANNELS)]
+    case.core_reset(wait="published")
+    for channel in range(CHANNELS):
+        for number in pools[channel]:
+            case.resync(channel, number, expect=True)
+        case.random_message(channel, pools[channel], 8, RESET_TRADE_SHARE)
+
+    # channel reset behind traffic on channel 1
+    for _ in range(RESTART_SPACING - 4):
+        case.random_message(1, pools[1], 8, RESET_TRADE_SHARE)
+    beyond_window(1, restarts[1])
+    case.channel_reset(1, wait="published")
+    case.random_message(1, pools[1], 8, RESET_TRADE_SHARE)
+    for number in pools[1]:
+        case.resync(1, number, expect=True)
+    for _ in range(4):
+        case.random_message(1, pools[1], 8, RESET_TRADE_SHARE)
+    case.random_message(0, pools[0], 6)
+    return case
+
+
+# Resyncs of two full books sit inside 64-record engine messages. Each
+# accepted resync closes its datagram and adds 33 entries, so every message
+# spans three or four datagrams, and a batch that meets the 64th entry goes
+# on in the next datagram.
+SPREAD_BOOKS = (140, 141)
+SPREAD_RESYNCS = ((20, 42), (40, 50), (10, 30, 50))
+
+
+def build_message_over_datagrams(seed):
+    case = Case("message_over_datagrams",
+                "64-record engine messages with resyncs of full books inside them, each message"
+                " over three or four datagrams", seed)
+    _opening(case)
+    pool = [3, 4, 5, 6]
+    engine = case.engines[0]
+    for number in SPREAD_BOOKS:
+        case.message(0, [engine.inside(number, NEW, side, index, 100 + index)
+                         for side in (BID, ASK) for index in range(DEPTH)])
+    case.random_message(0, pool, 8)
+
+    for places in SPREAD_RESYNCS:
+        records = mixed_records(case, 0, pool, 64, 0.25)
+        records[-1]["eom"] = 1
+        first = len(case.records[0])
+        closed = case.run.counters[0].closed
+        for position, record in enumerate(records):
+            if position in places:
+                number = SPREAD_BOOKS[places.index(position) % len(SPREAD_BOOKS)]
+                case.resync(0, number, expect=True)
+            case.send(0, record)
+        case.messages[0].append([first, len(case.records[0]) - 1])
+        case.checkpoint(0)
+        assert case.run.counters[0].closed - closed >= 3, \
+            "message %d spans fewer than three datagrams" % first
+        case.random_message(0, pool, 8)
+    case.random_message(1, [8, 9], 8)
+    return case
+
+
+# ============================================================================
+# Full books
+# ============================================================================
+# Levels of one side lie 2^27 + 1 ticks apart and every size is 2^28 or
+# more, so each price delta and size of a Snapshot entry takes five bytes.
+FULL_SPACING = (1 << 27) + 1
+FULL_SIZE_MIN = 1 << 28
+FULL_LOW = 1 << 27
+FULL_GAP = 1 << 26
+FULL_CHECKPOINTS = 1000
+
+
+class FullBooksCase(Case):
+    """Case of 768 full books. A checkpoint of every touched book after each
+    message would hold 256 full books each time, so checkpoints are taken
+    only while checkpoints_on is set. The document also says after which
+    record each channel's books are full."""
+
+    def __init__(self, name, description, seed, generator=GENERATOR):
+        super().__init__(name, description, seed)
+        self.generator = generator
+        self.checkpoints_on = True
+        self.full_after = [0] * CHANNELS
+
+    def checkpoint(self, channel):
+        if self.checkpoints_on:
+            super().checkpoint(channel)
+
+    def document(self):
+        document = super().document()
+        document["generated"] = "generated by " + self.generator
+        document["books_full_after"] = list(self.full_after)
+        return document
+
+    def full_size(self):
+        return self.rng.randrange(FULL_SIZE_MIN, 1 << 32)
+
+    def full_price(self, channel, number, side, index):
+        low = FULL_LOW + 1000 * number + channel
+        best_bid = low + (DEPTH - 1) * FULL_SPACING
+        if side == BID:
+            return best_bid - index * FULL_SPACING
+        return best_bid + FULL_GAP + index * FULL_SPACING
+
+    def fill(self, channel, number):
+        """Four eight-record messages of new levels, each added behind the
+        last level of its side, that leave the instrument with 16 levels a
+        side."""
+        engine = self.engines[channel]
+        outcomes = []
+        for side in (BID, ASK):
+            for first in range(0, DEPTH, 8):
+                outcomes += self.message(channel, [engine.record(number, NEW, side, index,
+                                                                 self.full_price(channel, number,
+                                                                                 side, index),
+                                                                 self.full_size())
+                                                   for index in range(first, first + 8)])
+        return outcomes
+
+    def keep_full(self, channel):
+        """Eight records on random instruments: changes of a level's size,
+        and deletes each followed by a new level at the same place."""
+        engine = self.engines[channel]
+        records = []
+        while len(records) < 8:
+            number = self.rng.randrange(INSTRUMENTS)
+            side = self.rng.choice((BID, ASK))
+            index = self.rng.randrange(DEPTH)
+            price = self.full_price(channel, number, side, index)
+            if len(records) < 7 and self.rng.random() < 0.5:
+                records.append(engine.record(number, DELETE, side, index, 0, 0))
+                records.append(engine.record(number, NEW, side, index, price, self.full_size()))
+            else:
+                records.append(engine.record(number, CHANGE, side, index, price, self.full_size()))
+        return self.message(channel, records)
+
+
+def build_full_books(seed, messages, generator=GENERATOR):
+    """Every channel fills its 256 instruments to 16 levels a side and then
+    sends the given number of eight-record messages that keep every book
+    full. Checkpoints are taken after the opening, after the fill, every
+    FULL_CHECKPOINTS messages and after the last message."""
+    case = FullBooksCase("full_books", "256 instruments of 16 levels a side on every channel, kept"
+                         " full at 4 M updates a second", seed, generator)
+    _opening(case)
+    case.checkpoints_on = False
+    for number in range(INSTRUMENTS):
+        for channel in range(CHANNELS):
+            outcomes = case.fill(channel, number)
+            assert all(outcome.result == ACCEPTED for outcome in outcomes), (channel, number)
+    case.checkpoints_on = True
+    for channel in range(CHANNELS):
+        case.full_after[channel] = len(case.records[channel])
+        case.checkpoint(channel)
+    for count in range(1, messages + 1):
+        case.checkpoints_on = count % FULL_CHECKPOINTS == 0 or count == messages
+        for channel in range(CHANNELS):
+            outcomes = case.keep_full(channel)
+            assert all(outcome.result == ACCEPTED for outcome in outcomes), (channel, count)
+    for channel in range(CHANNELS):
+        books = case.run.books[channel].instruments
+        assert all(len(book.bids) == DEPTH and len(book.asks) == DEPTH for book in books), channel
+    return case
+
+
 def build_start_of_day_books(seed):
     case = Case("start_of_day_books",
                 "members hold books when a start of day comes, with records waiting in the FIFO",
@@ -1344,6 +1558,9 @@ def standard_cases(seed=1):
         lambda: build_start_of_day_books(seed + 17),
         lambda: build_random("random_small", seed + 16, 60),
         lambda: build_held_validator(seed + 18),
+        lambda: build_snapshot_before_reset(seed + 19),
+        lambda: build_restart_after_traffic(seed + 20),
+        lambda: build_message_over_datagrams(seed + 21),
     ]
 
     # Imported here because the trade cases import this module. A missing

@@ -7,7 +7,8 @@
   release_summary.py coverage --report COVERAGE_TXT [--runs SUMMARY_JSON] [--minimum PERCENT] [--out FILE]
   release_summary.py summary --lpf FILE --committed SEED --seeds RUN_DIR... --crossings FILE
       --hierarchy FILE --long SUMMARY_JSON --coverage COVERAGE_TXT --smoke SUMMARY_JSON
-      --four-state LOG --bitstream FILE --growth FILE --frozen FILE --out FILE
+      --four-state LOG --bitstream FILE --growth FILE --frozen FILE --member MEMBER_JSON
+      --regress SUMMARY_JSON --out FILE
 
 Every command fails when a figure it needs is missing or unparsed, or when a
 figure misses its bound. The summary is written whole in either case, with
@@ -36,9 +37,24 @@ LATENCY_NS = 1000.0             # closing record to first bit, idle port
 SKEW_NS = 16.0                  # A/B start skew
 COVERAGE_PERCENT = 90.0
 
-LONG_RUNS = ("long_random", "long_rate", "long_worst", "long_pass_rate", "long_link_burst")
+LONG_RUNS = ("long_random", "long_rate", "long_worst", "long_pass_rate", "long_link_burst",
+             "long_full_books")
 WORST_WIRE_BYTES = 244          # eight-entry datagram alternating Trade and BookUpdate
 FOUR_STATE_RUNS = ("four_state_pass", "four_state_full")
+
+# Snapshot cycle and W (Interface Budgets, sections 7.2 and 7.3). W is the
+# capture-to-pins bound plus the member skew between pairs, which is assumed.
+SNAPSHOT_CYCLE_FULL_US = 2549.8
+SNAPSHOT_CYCLE_EMPTY_US = 583.7
+CAPTURE_TO_PINS_NS = 30793.9
+PAIR_SKEW_NS = 10000.0
+W_NS = 40800.0
+FULL_BOOK_WALKS = 2
+
+# seed regression
+REGRESS_TESTBENCHES = ("link", "validator", "feed", "tx", "mgmt", "stages", "top")
+REGRESS_SEEDS = {"link": 40}
+REGRESS_SEEDS_OTHER = 10
 
 
 class SummaryError(Exception):
@@ -184,6 +200,39 @@ def long_figures(path):
     text += textwrap.wrap(f"The worst latency over the long runs is {worst_latency:.1f} ns (bound "
                           f"1,000 ns), and the longest wait of a datagram in the rate run is {wait:.1f} "
                           "ns (bound 2,000 ns).", 78) + [""]
+    cycle_text, cycle_misses = snapshot_cycle(runs["long_full_books"])
+    return text + cycle_text, misses + cycle_misses
+
+
+def snapshot_cycle(run):
+    """Snapshot cycle and W of the full-book run against the specification."""
+    misses = []
+    full = metric(run, "snapshot_cycle_full_us")
+    empty = metric(run, "snapshot_cycle_empty_us")
+    to_pins = metric(run, "snapshot_capture_to_pins_ns")
+    walks = int(metric(run, "snapshot_walks"))
+    measured_w = to_pins + PAIR_SKEW_NS
+    if full > SNAPSHOT_CYCLE_FULL_US:
+        misses.append(f"long_full_books: snapshot cycle {full:.2f} us with full books, above "
+                      f"{SNAPSHOT_CYCLE_FULL_US:.2f} us")
+    if empty > SNAPSHOT_CYCLE_EMPTY_US:
+        misses.append(f"long_full_books: snapshot cycle {empty:.2f} us with empty books, above "
+                      f"{SNAPSHOT_CYCLE_EMPTY_US:.2f} us")
+    if to_pins > CAPTURE_TO_PINS_NS:
+        misses.append(f"long_full_books: capture to pins {to_pins:.1f} ns, above {CAPTURE_TO_PINS_NS:.1f} ns")
+    if measured_w > W_NS:
+        misses.append(f"long_full_books: W {measured_w:.1f} ns, above {W_NS:.1f} ns")
+    if walks < FULL_BOOK_WALKS:
+        misses.append(f"long_full_books: {walks} complete walks with full books, {FULL_BOOK_WALKS} needed")
+    rows = [("cycle, full books", f"{full:.2f} us", f"{SNAPSHOT_CYCLE_FULL_US:.2f} us"),
+            ("cycle, empty books", f"{empty:.2f} us", f"{SNAPSHOT_CYCLE_EMPTY_US:.2f} us"),
+            ("capture to pins", f"{to_pins:.1f} ns", f"{CAPTURE_TO_PINS_NS:.1f} ns"),
+            ("W, with the assumed pair skew", f"{measured_w:.1f} ns", f"{W_NS:.1f} ns")]
+    text = textwrap.wrap("The full-book run measured the snapshot cycle at the A3 pins over "
+                         f"{walks} complete walks with full books, and W as its longest time from a "
+                         f"capture to the pins plus {PAIR_SKEW_NS:.1f} ns of skew between pairs "
+                         "(assumed).", 78) + [""]
+    text += table(("Figure", "Measured", "Bound"), rows) + [""]
     return text, misses
 
 
@@ -230,6 +279,97 @@ def coverage_figures(path, minimum, runs_path=None):
             f"coverage, hits the RTL lines below (bound {minimum:g} %).", ""]
     text += table(("Folder", "Lines hit", "Lines", "Coverage"), rows) + [""]
     return text, misses, percent
+
+
+# ============================================================================
+# Member runs
+# ============================================================================
+def read_json(path, what):
+    try:
+        return json.loads(read_text(path, what))
+    except json.JSONDecodeError as error:
+        raise SummaryError(f"{what} {path} is not JSON: {error}")
+
+
+def member_figures(path):
+    """Recovery time, hold and injected losses of the long set's member runs."""
+    document = read_json(path, "member summary")
+    try:
+        overall = document["overall"]
+        worst = float(overall["worst_recovery_ns"])
+        hold = int(overall["largest_hold"])
+        join_hold = int(overall["largest_hold_join"])
+        losses = {str(kind): int(count) for kind, count in overall["losses"].items()}
+        runs = document["runs"]
+        cycle, window = float(document["cycle_ns"]), float(document["w_ns"])
+        passed = document["passed"]
+        found = set(overall["kinds_found"])
+        rows = [(run["name"], "pass" if run["passed"] else "FAIL", len(run["ways"]), run["recovered"],
+                 f"{run['worst_recovery_ns'] / 1000:.1f}", run["largest_hold"], run["largest_hold_join"],
+                 run["unknown_at_end"]) for run in runs]
+    except (KeyError, TypeError, ValueError, AttributeError) as error:
+        raise SummaryError(f"member summary {path} lacks a figure: {error!r}")
+    misses = []
+    if document.get("set") != "long":
+        misses.append(f"the member summary is of the {document.get('set')} set, not the long set")
+    if not runs:
+        misses.append("the member summary holds no run")
+    if passed is not True:
+        misses.append("member runs failed: " + (overall.get("failures") or ["no failure given"])[0])
+    if round(cycle) != round(SNAPSHOT_CYCLE_FULL_US * 1000) or round(window) != round(W_NS):
+        misses.append(f"the member runs used a cycle of {cycle:.0f} ns and W of {window:.0f} ns, the "
+                      f"specification {SNAPSHOT_CYCLE_FULL_US * 1000:.0f} ns and {W_NS:.0f} ns")
+    text = textwrap.wrap("The member decoded the captures of every long run from the first datagram, "
+                         "after a late join of every pair and with datagrams of each kind removed from "
+                         f"both feeds, against a bound of (1 + L) cycles of {cycle / 1000:.2f} us plus W of "
+                         f"{window / 1000:.1f} us.", 78) + [""]
+    text += table(("Run", "Result", "Decodes", "Recovered", "Worst us", "Hold", "Join hold", "Unknown at end"),
+                  rows) + [""]
+    text += ["The losses injected over the long set are below.", ""]
+    text += table(("Kind", "Datagrams"), sorted(losses.items()) or [("none", 0)]) + [""]
+    text += textwrap.wrap(f"The worst recovery took {worst / 1000:.1f} us. The largest hold was {hold:,} "
+                          f"entries after a loss and {join_hold:,} after a join, which counts from the "
+                          "channel pair's join while the bound counts from the snapshot pair's. Kinds "
+                          f"found and removed: {', '.join(sorted(found)) or 'none'}.", 78)
+    text += ["", f"member runs: {'pass' if passed is True else 'FAIL'}", ""]
+    return text, misses
+
+
+# ============================================================================
+# Seed regression
+# ============================================================================
+def regress_figures(path):
+    """Seeds run, passed and failed of every testbench."""
+    document = read_json(path, "regression summary")
+    if not isinstance(document, dict) or not isinstance(document.get("testbenches"), dict):
+        raise SummaryError(f"regression summary {path} has no testbenches")
+    misses = []
+    if document.get("complete") is not True:
+        misses.append("the regression is not complete")
+    rows = []
+    for name in REGRESS_TESTBENCHES:
+        entry = document["testbenches"].get(name)
+        if entry is None:
+            misses.append(f"testbench {name} has no regression result")
+            rows.append((name, "-", "-", "missing"))
+            continue
+        try:
+            seeds = [int(seed) for seed in entry["seeds"]]
+            failed = [int(seed) for seed in entry["failed"]]
+            passed = int(entry["passed"])
+        except (KeyError, TypeError, ValueError) as error:
+            raise SummaryError(f"regression summary {path}: {name} lacks a figure: {error!r}")
+        wanted = REGRESS_SEEDS.get(name, REGRESS_SEEDS_OTHER)
+        if len(seeds) < wanted:
+            misses.append(f"testbench {name} ran {len(seeds)} seeds, {wanted} needed")
+        if failed:
+            misses.append(f"testbench {name} failed on seeds {' '.join(map(str, failed))}")
+        if passed + len(failed) != len(seeds):
+            misses.append(f"testbench {name}: {passed} passed and {len(failed)} failed of {len(seeds)} seeds")
+        rows.append((name, len(seeds), passed, " ".join(map(str, failed)) or "-"))
+    text = ["Every testbench ran over the seeds below, side by side, outside CI.", ""]
+    text += table(("Testbench", "Seeds", "Passed", "Failing seeds"), rows) + [""]
+    return text, misses
 
 
 # ============================================================================
@@ -413,6 +553,8 @@ def summary(options):
                                                                  "growth bar: pass")),
         ("Pins and Clocks Against Release 1.0", lambda: embedded(options.frozen, "frozen-pin report",
                                                                  "frozen pins and clocks: pass")),
+        ("Member Recovery", lambda: member_figures(options.member)),
+        ("Seed Regression", lambda: regress_figures(options.regress)),
     ]
     body = []
     misses = []
@@ -451,7 +593,7 @@ def parse(argv):
     coverage_command.add_argument("--out")
     summary_command = commands.add_parser("summary")
     for name in ("--lpf", "--crossings", "--hierarchy", "--long", "--coverage", "--smoke",
-                 "--four-state", "--bitstream", "--growth", "--frozen", "--out"):
+                 "--four-state", "--bitstream", "--growth", "--frozen", "--member", "--regress", "--out"):
         summary_command.add_argument(name, required=True)
     summary_command.add_argument("--committed", type=int, required=True)
     summary_command.add_argument("--seeds", nargs="+", required=True)

@@ -296,7 +296,8 @@ def release(tmp_path, monkeypatch):
                  "--long": str(CASES / "long_summary.json"), "--coverage": str(tmp_path / "coverage" / "coverage.txt"),
                  "--smoke": str(CASES / "smoke_summary.json"), "--four-state": str(CASES / "four_state.log"),
                  "--bitstream": str(tmp_path / "mdp_top.bit"), "--growth": str(tmp_path / "growth.txt"),
-                 "--frozen": str(tmp_path / "frozen.txt"), "--out": str(tmp_path / "summary.rst")}
+                 "--frozen": str(tmp_path / "frozen.txt"), "--member": str(CASES / "member.json"),
+                 "--regress": str(CASES / "regress.json"), "--out": str(tmp_path / "summary.rst")}
     return tmp_path, arguments, seeds, good
 
 
@@ -315,7 +316,8 @@ def test_summary_passes(release):
                                     "Use per Hierarchy", "Rates, Latency and A/B Skew", "Line Coverage",
                                     "Netlist Smoke Test", "Four-State Run", "Bitstream",
                                     "Growth of the Validator and Encoder",
-                                    "Pins and Clocks Against Release 1.0"), 2):
+                                    "Pins and Clocks Against Release 1.0", "Member Recovery",
+                                    "Seed Regression"), 2):
         assert f"{number}. {title}" in text
     assert "Seed 4 MHz / ns" in text
     assert "seeds passed, so the set\nmeets the sign-off rule." in text
@@ -325,6 +327,13 @@ def test_summary_passes(release):
     assert "random_small  pass    635.8" in text
     assert "17 of 17 monitors armed" in text
     assert "mdp_top.bit, 64 bytes" in text
+    assert "cycle, full books              2496.32 us  2549.80 us" in text
+    assert "capture to pins                23861.2 ns  30793.9 ns" in text
+    assert "W, with the assumed pair skew  33861.2 ns  40800.0 ns" in text
+    assert "long_full_books  pass    3        5120       2590.4    9874   16618      3" in text
+    assert "snapshot_trigger  3" in text
+    assert "The worst recovery took 2590.4 us. The largest hold was 10,233" in text
+    assert "link       40     40      -" in text
     assert "MISSING" not in text
 
 
@@ -338,6 +347,8 @@ def test_summary_passes(release):
     ("--bitstream", "Bitstream: bitstream"),
     ("--growth", "Growth of the Validator and Encoder: growth report"),
     ("--frozen", "Pins and Clocks Against Release 1.0: frozen-pin report"),
+    ("--member", "Member Recovery: member summary"),
+    ("--regress", "Seed Regression: regression summary"),
 ])
 def test_summary_missing_section_fails(key, message, release):
     tmp_path, arguments, seeds, good = release
@@ -430,6 +441,130 @@ def fake_git(status):
 
 
 # ============================================================================
+# Snapshot cycle, member runs and seed regression
+# ============================================================================
+@pytest.mark.parametrize("change, message", [
+    (drop_metric("long_full_books", "snapshot_cycle_full_us"), "long_full_books has no snapshot_cycle_full_us"),
+    (drop_metric("long_full_books", "snapshot_cycle_empty_us"), "long_full_books has no snapshot_cycle_empty_us"),
+    (drop_metric("long_full_books", "snapshot_capture_to_pins_ns"),
+     "long_full_books has no snapshot_capture_to_pins_ns"),
+    (drop_metric("long_full_books", "snapshot_walks"), "long_full_books has no snapshot_walks"),
+    (set_metric("long_full_books", "snapshot_cycle_full_us", None), "long_full_books has no snapshot_cycle_full"),
+    (set_metric("long_full_books", "snapshot_cycle_full_us", 2549.9), "snapshot cycle 2549.90 us with full books"),
+    (set_metric("long_full_books", "snapshot_cycle_empty_us", 600.0), "snapshot cycle 600.00 us with empty books"),
+    (set_metric("long_full_books", "snapshot_capture_to_pins_ns", 30794.0),
+     "capture to pins 30794.0 ns, above 30793.9 ns"),
+    (set_metric("long_full_books", "snapshot_capture_to_pins_ns", 30800.1), "W 40800.1 ns, above 40800.0 ns"),
+    (set_metric("long_full_books", "snapshot_walks", 1), "1 complete walks with full books, 2 needed"),
+    (drop_run("long_full_books"), "long run long_full_books has no result"),
+    (fail_run("long_full_books"), "long_full_books failed: planted"),
+])
+def test_snapshot_cycle_misses_fail(change, message, tmp_path, capsys):
+    assert release_summary.main(["long", "--runs", str(long_runs(tmp_path, change))]) == 1
+    assert message in capsys.readouterr().err
+
+
+def test_summary_snapshot_cycle_missing_fails(release):
+    tmp_path, arguments, seeds, good = release
+    arguments["--long"] = str(long_runs(tmp_path, drop_metric("long_full_books", "snapshot_capture_to_pins_ns")))
+    assert run_summary(arguments, seeds) == 1
+    text = (tmp_path / "summary.rst").read_text()
+    assert "long_full_books has no snapshot_capture_to_pins_ns figure" in text
+
+
+def changed_json(tmp_path, source, change):
+    document = json.loads(source.read_text())
+    change(document)
+    path = tmp_path / ("changed_" + source.name)
+    path.write_text(json.dumps(document))
+    return path
+
+
+def drop_overall(key):
+    def change(document):
+        del document["overall"][key]
+    return change
+
+
+def set_member(key, value):
+    def change(document):
+        document[key] = value
+    return change
+
+
+def failed_member(document):
+    document["passed"] = False
+    document["runs"][0]["passed"] = False
+    document["overall"]["failures"] = ["long_rate: join: channel 1 instrument 7 good at sequence 9"]
+
+
+@pytest.mark.parametrize("change, message", [
+    (drop_overall("worst_recovery_ns"), "member summary"),
+    (drop_overall("largest_hold"), "lacks a figure: KeyError('largest_hold')"),
+    (drop_overall("losses"), "lacks a figure: KeyError('losses')"),
+    (drop_overall("largest_hold_join"), "lacks a figure: KeyError('largest_hold_join')"),
+    (set_member("runs", [{"name": "long_rate"}]), "lacks a figure"),
+    (failed_member, "member runs failed: long_rate: join: channel 1 instrument 7 good at sequence 9"),
+    (set_member("set", "short"), "the member summary is of the short set, not the long set"),
+    (set_member("runs", []), "the member summary holds no run"),
+    (set_member("w_ns", 20000), "the member runs used a cycle of 2549800 ns and W of 20000 ns"),
+])
+def test_summary_member_misses_fail(change, message, release):
+    tmp_path, arguments, seeds, good = release
+    arguments["--member"] = str(changed_json(tmp_path, CASES / "member.json", change))
+    assert run_summary(arguments, seeds) == 1
+    text = (tmp_path / "summary.rst").read_text()
+    assert "The release failed for the reasons below." in text
+    assert message in text
+
+
+def test_summary_member_not_json(release):
+    tmp_path, arguments, seeds, good = release
+    (tmp_path / "member.json").write_text('{"set": "long", ')
+    arguments["--member"] = str(tmp_path / "member.json")
+    assert run_summary(arguments, seeds) == 1
+    assert "Member Recovery: member summary" in (tmp_path / "summary.rst").read_text()
+
+
+def set_bench(name, key, value):
+    def change(document):
+        document["testbenches"][name][key] = value
+    return change
+
+
+def drop_bench(name, key=None):
+    def change(document):
+        if key is None:
+            del document["testbenches"][name]
+        else:
+            del document["testbenches"][name][key]
+    return change
+
+
+def incomplete(document):
+    document["complete"] = False
+
+
+@pytest.mark.parametrize("change, message", [
+    (incomplete, "the regression is not complete"),
+    (set_member("complete", None), "the regression is not complete"),
+    (set_bench("link", "failed", [9, 15]), "testbench link failed on seeds 9 15"),
+    (set_bench("link", "seeds", list(range(1, 40))), "testbench link ran 39 seeds, 40 needed"),
+    (set_bench("tx", "seeds", list(range(1, 10))), "testbench tx ran 9 seeds, 10 needed"),
+    (set_bench("top", "passed", 9), "testbench top: 9 passed and 0 failed of 10 seeds"),
+    (drop_bench("mgmt"), "testbench mgmt has no regression result"),
+    (drop_bench("stages", "failed"), "stages lacks a figure"),
+    (set_bench("feed", "seeds", "many"), "feed lacks a figure"),
+    (set_member("testbenches", []), "has no testbenches"),
+])
+def test_summary_regress_misses_fail(change, message, release):
+    tmp_path, arguments, seeds, good = release
+    arguments["--regress"] = str(changed_json(tmp_path, CASES / "regress.json", change))
+    assert run_summary(arguments, seeds) == 1
+    assert message in (tmp_path / "summary.rst").read_text()
+
+
+# ============================================================================
 # Release target
 # ============================================================================
 def test_release_dry_run_has_every_stage():
@@ -467,6 +602,7 @@ def test_release_dry_run_has_every_stage():
         "build/flow/release/coverage.stamp": {python, "verilator"},
         "build/flow/release/smoke.stamp": {python, "verilator"},
         "build/flow/release/four_state.stamp": {python, "iverilog"},
+        "build/flow/release/regress.stamp": {python, "verilator"},
     }
     tools.update({f"build/flow/full/seed{seed}/pnr.stamp": {"nextpnr-ecp5"} for seed in range(1, 5)})
     assert stages == tools

@@ -60,14 +60,25 @@ build:
 # Runs
 # ============================================================================
 CASES     ?= $(ROOT)/tests/cases
+SEED      ?=
+SEED_RUNS := $(BUILD)/runs$(if $(filter-out 1,$(SEED)),_seed$(SEED))
 
+# The member runs decode the captures of the runs, so they follow them, and
+# either failing fails the target. An old member summary is removed first so
+# that it is never read as the result of this run.
 test: build
-	$(PYTHON) run_cases.py --build $(BUILD) --set short --jobs $(RUN_JOBS) --cases $(CASES)
+	rm -f $(SEED_RUNS)/member.json $(BUILD)/member_short.rst
+	status=0; \
+	$(PYTHON) run_cases.py --build $(BUILD) --set short --jobs $(RUN_JOBS) --cases $(CASES) \
+	  $(if $(SEED),--seed $(SEED)) || status=1; \
+	$(PYTHON) member_runs.py --build $(BUILD) --set short --jobs $(RUN_JOBS) --cases $(CASES) \
+	  --every-kind $(if $(SEED),--seed $(SEED)) || status=1; \
+	exit $$status
 
 # The long cases are generated into the build folder at each run and are
-# not committed. The figures are checked again and written out even when a
-# run fails, and an old run summary is removed first so that it is never
-# read as the result of this run.
+# not committed. The figures and the member runs' summary are written out
+# even when a run fails, and old summaries are removed first so that they
+# are never read as the result of this run.
 LONG_RECORDS  ?= 20000
 LONG_MESSAGES ?= 2500
 TRADE_SHARE   ?= 0.25
@@ -75,12 +86,14 @@ COVERAGE_MIN  ?= 90
 
 long: build
 	mkdir -p $(BUILD)/cases_long
-	rm -f $(BUILD)/runs/summary.json $(BUILD)/long.rst
+	rm -f $(BUILD)/runs/summary.json $(BUILD)/long.rst $(BUILD)/runs/member.json $(BUILD)/member_long.rst
 	cd $(ROOT) && $(PYTHON) -m mdp.stimulus --out $(BUILD)/cases_long --long $(LONG_RECORDS) \
 	  --trade-share $(TRADE_SHARE) --case random_long
 	$(PYTHON) long_cases.py --out $(BUILD)/cases_long --messages $(LONG_MESSAGES)
 	status=0; \
 	$(PYTHON) run_cases.py --build $(BUILD) --set long --jobs $(RUN_JOBS) --cases $(BUILD)/cases_long || status=1; \
+	$(PYTHON) member_runs.py --build $(BUILD) --set long --jobs $(RUN_JOBS) --cases $(BUILD)/cases_long \
+	  || status=1; \
 	$(PYTHON) $(ROOT)/scripts/release_summary.py long --runs $(BUILD)/runs/summary.json \
 	  --out $(BUILD)/long.rst || status=1; \
 	exit $$status

@@ -14,6 +14,11 @@ from mdp import stimulus                                                 # noqa:
 
 GENERATOR = "python3 tb/top/long_cases.py"
 
+# After the fill, the walk may need most of a cycle to come back to its
+# first instrument, and then two whole cycles of about 2.55 ms each. At
+# 4 M updates a second 4,250 messages of eight last 8.5 ms.
+FULL_MESSAGES = 4250
+
 
 class LongCase(stimulus.Case):
     def document(self):
@@ -71,11 +76,14 @@ def main(argv=None):
     parser = argparse.ArgumentParser(prog=GENERATOR)
     parser.add_argument("--out", required=True)
     parser.add_argument("--messages", type=int, default=1000)
+    parser.add_argument("--full-messages", type=int, default=FULL_MESSAGES,
+                        help="messages a channel that keep the books full after the fill")
     parser.add_argument("--seed", type=int, default=7)
     arguments = parser.parse_args(argv)
     for case in (build_rate(arguments.messages, arguments.seed),
                  build_burst(max(1, arguments.messages // 8), arguments.seed + 1),
-                 build_worst(arguments.messages, arguments.seed + 2)):
+                 build_worst(arguments.messages, arguments.seed + 2),
+                 stimulus.build_full_books(arguments.seed + 3, arguments.full_messages, GENERATOR)):
         print("%-12s %6d records  %s" % (case.name, sum(len(r) for r in case.records),
                                          case.write(arguments.out)))
     return 0

@@ -4,9 +4,11 @@
 # ============================================================================
 
 import argparse
+import bisect
 import math
 import json
 import os
+import random
 import shutil
 import struct
 import subprocess
@@ -55,6 +57,20 @@ WALK_REACH = 160                    # channel resets wait for the walk below thi
 HOLD_AFTER = 32                     # records of the held channel sent before the hold
 HOLD_RESETS = 30                    # transmit resets of the hold
 HOLD_PERIOD_NS = 2000               # between them, below the held channel's shortest frame
+CORE_PERIOD_PS = 11_111             # 90 MHz
+CAPTURE_RESET_CYCLES = 4            # capture edge to the channel reset's assertion
+WALK_SCAN = 3                       # walk state after a taken capture
+
+# ============================================================================
+# Snapshot cycle and W
+# ============================================================================
+# Bounds of the Interface Budgets, section 7: 768 frames of 415 bytes with
+# full books and of 95 with empty ones at 1 Gb/s, and eight largest frames
+# in the feed buffer and six one-beat entries ahead of a captured snapshot.
+WALK_INSTRUMENTS = 768
+SNAPSHOT_CYCLE_FULL_US = 2549.8
+SNAPSHOT_CYCLE_EMPTY_US = 583.7
+SNAPSHOT_CAPTURE_TO_PINS_NS = 30793.9
 
 # ============================================================================
 # Register map (interface specification, section 4)
@@ -107,6 +123,21 @@ LINK_CLOCKS = [(150.0, 50.0, 30000.0), (-180.0, 20.0, 45000.0), (60.0, 120.0, 35
 # link clock at or above nominal. A slow clock could not offer 4 M/s.
 RATE_LINK_CLOCKS = [(150.0, 50.0, 30000.0), (180.0, 20.0, 45000.0), (60.0, 60.0, 35000.0)]
 MGMT_PPM = 80.0
+SEED = 1                            # simulator seed of CI and the release
+
+
+def seeded_clocks(clocks, seed):
+    """Link clocks and management clock offset of a simulator seed.
+
+    Seed 1 keeps the tables above. Any other seed draws each wander period
+    from 20 to 60 us and the management offset from -100 to +100 ppm, so the
+    clocks drift against each other differently, while every offset and
+    wander amplitude, and so every rate bound, stays as listed."""
+    if seed == SEED:
+        return list(clocks), MGMT_PPM
+    rng = random.Random(seed)
+    drawn = [(offset, wander, round(rng.uniform(20000.0, 60000.0), 1)) for offset, wander, _ in clocks]
+    return drawn, round(rng.uniform(-100.0, 100.0), 1)
 
 
 # ============================================================================
@@ -168,6 +199,13 @@ RUNS = [
     Run("trade_quarantine", "trade_quarantine", "full"),
     Run("trade_largest", "trade_largest", "full", extra={"largest_payload": (0,)}),
 
+    # full image: a snapshot captured just before a channel reset
+    Run("snapshot_before_reset", "snapshot_before_reset", "full", extra={"capture_reset": True}),
+
+    # full image: restarts beyond the copy window, messages over several datagrams
+    Run("restart_after_traffic", "restart_after_traffic", "full", extra={"walk_after": True}),
+    Run("message_over_datagrams", "message_over_datagrams", "full", extra={"walk_after": True}),
+
     # outside CI: full-length runs
     Run("long_random", "random_long", "full", sets=("long",), timeout_us=400000),
     Run("long_rate", "rate_8", "full", sets=("long",), timeout_us=400000,
@@ -178,6 +216,9 @@ RUNS = [
         extra={"burst": True, "link_clocks": RATE_LINK_CLOCKS}),
     Run("long_worst", "worst_8", "full", sets=("long",), timeout_us=400000,
         extra={"rate": True, "worst": True, "link_clocks": RATE_LINK_CLOCKS}),
+    Run("long_full_books", "full_books", "full", sets=("long",), timeout_us=400000,
+        extra={"rate": True, "link_clocks": RATE_LINK_CLOCKS, "opening_walks": 2,
+               "full_books": True}),
 ]
 
 
@@ -236,9 +277,10 @@ def channel_address(channel, offset):
 # ============================================================================
 
 class Plan:
-    def __init__(self, run, case):
+    def __init__(self, run, case, seed=SEED):
         self.run = run
         self.case = case
+        self.seed = seed
         self.pass_through = run.image == "pass"
         self.host = Host()
         self.script = []
@@ -450,9 +492,10 @@ class Plan:
         return 0x7FFFFFFF
 
     def build_script(self):
-        for link, (ppm, wander, period) in enumerate(self.run.extra.get("link_clocks", LINK_CLOCKS)):
+        clocks, mgmt_ppm = seeded_clocks(self.run.extra.get("link_clocks", LINK_CLOCKS), self.seed)
+        for link, (ppm, wander, period) in enumerate(clocks):
             self.emit("link_clock %d %f %f %f" % (link, ppm, wander, period))
-        self.emit("mgmt_ppm %f" % MGMT_PPM)
+        self.emit("mgmt_ppm %f" % mgmt_ppm)
         actions = self.actions()
         for channel in range(CHANNELS):
             self.emit("hold %d %d" % (channel, self.next_place(actions, channel, 0)))
@@ -468,8 +511,10 @@ class Plan:
         # the action meets the record stream where the case puts it. With
         # walk_first the engines wait for one whole snapshot walk after the
         # opening operations, so that members hold every book before traffic.
+        # A rate run waits only when it asks for opening walks.
         opening = 0
-        if not self.pass_through and not self.run.extra.get("rate"):
+        walks = self.run.extra.get("opening_walks", 0 if self.run.extra.get("rate") else 1)
+        if not self.pass_through and walks:
             while opening < len(actions) and all(place == 0 for place in actions[opening][2].values()):
                 opening += 1
         for number, (kind, item, places) in enumerate(actions):
@@ -483,7 +528,7 @@ class Plan:
                 self.operation(item, places, release)
                 if number < opening:
                     if number == opening - 1:
-                        self.emit("frames_more A3 %d" % (3 * 256 + 3))
+                        self.emit("frames_more A3 %d" % (walks * WALK_INSTRUMENTS + 3))
                         if self.run.extra.get("mgmt_protocol"):
                             self.management_protocol(self.counts[self.steps.index(("op", item))])
                         for channel in range(CHANNELS):
@@ -543,6 +588,13 @@ class Plan:
             self.emit("quiet 3000")
             for link, before in places.items():
                 self.emit("floor %d %d" % (link, before))
+            if kind == "channel_reset" and "capture" in op:
+                # The testbench forces the reset line for one cycle right
+                # after the validator's capture of the instrument for the walk.
+                self.arm("chan%d" % channel)
+                self.emit("capture_reset %d %d" % (channel, op["capture"]))
+                self.emit("delay 2000")
+                return
             if kind == "channel_reset" and op.get("pulse"):
                 # The testbench forces the register bank's reset line for one
                 # cycle at the phase of the walk that it works out itself.
@@ -769,6 +821,8 @@ class Events:
     releases: list = field(default_factory=list)
     back: list = field(default_factory=lambda: [[] for _ in range(CHANNELS)])
     pulses: list = field(default_factory=list)
+    captures: list = field(default_factory=list)
+    capture_resets: list = field(default_factory=list)
 
 
 def read_events(path):
@@ -785,6 +839,8 @@ def read_events(path):
     releases = []
     back = [[] for _ in range(CHANNELS)]
     pulses = []
+    captures = []
+    capture_resets = []
     with open(path) as source:
         for line in source:
             parts = line.split()
@@ -819,8 +875,13 @@ def read_events(path):
                 back[int(parts[1])].append(tuple(int(part) for part in parts[2:7]))
             elif tag == "F":
                 pulses.append((int(parts[1]), parts[2], int(parts[3]), int(parts[4]), int(parts[5])))
+            elif tag == "P":
+                captures.append((int(parts[1]), int(parts[2]), int(parts[3])))
+            elif tag == "K":
+                capture_resets.append((int(parts[1]), parts[2], int(parts[3]), int(parts[4]),
+                                       int(parts[5])))
     return Events(deliveries, resets, sends, errors, counters, ended, end_time, requests, issues,
-                  turns, releases, back, pulses)
+                  turns, releases, back, pulses, captures, capture_resets)
 
 
 def reset_windows(events, name):
@@ -1350,6 +1411,297 @@ def check_walk_turns(port, walk, events, result):
             return False
         index += 1
     return True
+
+
+# ============================================================================
+# Captures
+# ============================================================================
+
+PCAP_HEADER = struct.Struct("<IHHiIII")
+PCAP_FIELDS = (0xA1B23C4D, 2, 4, 0, 0, 65535, 1)
+PREAMBLE = b"\x55" * 7 + b"\xd5"
+
+
+def capture_data(frame):
+    """Frame bytes as its capture holds them, without the preamble and SFD
+    when all eight bytes are there."""
+    return frame.data[len(PREAMBLE):] if frame.data.startswith(PREAMBLE) else frame.data
+
+
+def check_captures(directory, frames, result):
+    """Each feed port's classic libpcap capture against the frame log.
+
+    The file must exist, carry the nanosecond magic and the Ethernet link
+    type, read back through mdp.capture.read_capture, and hold exactly the
+    frames that the frame log has for its port, damaged ones included, each
+    stamped with the first TXC edge of its preamble in whole nanoseconds."""
+    try:
+        from mdp.capture import read_capture, CaptureError
+    except ImportError as problem:
+        result.fail("captures not read back: %s" % problem)
+        return
+    total = 0
+    for port in PORTS:
+        path = os.path.join(directory, "capture_%s.pcap" % port)
+        if not result.check(os.path.exists(path), "%s: no capture file" % port):
+            continue
+        with open(path, "rb") as source:
+            header = source.read(PCAP_HEADER.size)
+        if len(header) < PCAP_HEADER.size or PCAP_HEADER.unpack(header) != PCAP_FIELDS:
+            result.fail("%s: capture header %s is not a nanosecond Ethernet capture"
+                        % (port, header.hex()))
+            continue
+        try:
+            captured = read_capture(path)
+        except (CaptureError, NotImplementedError) as problem:
+            result.fail("%s: capture does not read back: %s" % (port, problem))
+            continue
+        logged = frames[port]
+        if len(captured) != len(logged):
+            result.fail("%s: capture holds %d frames, the frame log %d"
+                        % (port, len(captured), len(logged)))
+            continue
+        for number, (item, frame) in enumerate(zip(captured, logged)):
+            data = capture_data(frame)
+            if (item.time_ns, item.data, item.wire_length) != (frame.start // 1000, data, len(data)):
+                result.fail("%s: captured frame %d (%d ns, %d bytes) differs from the frame log"
+                            " (%d ns, %d bytes)" % (port, number, item.time_ns, len(item.data),
+                                                    frame.start // 1000, len(data)))
+                break
+        total += len(captured)
+    result.metrics["captured_frames"] = total
+
+
+# ============================================================================
+# Snapshot cycle and W
+# ============================================================================
+
+@dataclass
+class Sent:
+    start: int          # first preamble nibble at the pins, ps
+    capture: int        # capture edge of its rows, ps
+    position: int       # channel x 256 + instrument
+    levels: int         # occupied levels of both sides
+
+
+def check_capture_probe(events, result):
+    """Every captured turn of the walk holds exactly one P line of its
+    channel and instrument. A P line outside every turn is allowed only in
+    the turn still open at the end or one cut by a core reset."""
+    turns = events.turns
+    ends = [turn[1] for turn in turns]
+    counts = [0] * len(turns)
+    core = reset_windows(events, "core")
+    for moment, channel, instrument in events.captures:
+        number = bisect.bisect_left(ends, moment)
+        if number == len(turns):
+            continue
+        start, _, turn_channel, turn_instrument, captured = turns[number]
+        if start <= moment:
+            if not result.check(captured and (turn_channel, turn_instrument) == (channel, instrument),
+                                "capture of channel %d instrument %d at %d ns inside the turn of"
+                                " channel %d instrument %d" % (channel, instrument, moment // 1000,
+                                                               turn_channel, turn_instrument)):
+                return False
+            counts[number] += 1
+        elif not any(moment <= begin <= start for begin, _ in core):
+            result.fail("capture of channel %d instrument %d at %d ns outside every walk turn"
+                        % (channel, instrument, moment // 1000))
+            return False
+    wrong = [number for number, turn in enumerate(turns) if turn[4] and counts[number] != 1]
+    if wrong:
+        start, end, channel, instrument, _ = turns[wrong[0]]
+        result.fail("%d captured walk turns without exactly one capture line, the first channel %d"
+                    " instrument %d from %d to %d ns" % (len(wrong), channel, instrument,
+                                                         start // 1000, end // 1000))
+        return False
+    result.metrics["snapshot_captures"] = len(events.captures)
+    return True
+
+
+def captured_snapshots(port, clean, events, result):
+    """Snapshot frames of a port, each with the last capture of its
+    instrument before its first bit. A capture gives one frame on each port
+    of the pair, so a frame with no capture of its own fails."""
+    captures = sorted(events.captures)
+    latest = {}
+    used = set()
+    index = 0
+    sent = []
+    for frame in clean[port]:
+        while index < len(captures) and captures[index][0] < frame.start:
+            moment, channel, instrument = captures[index]
+            latest[channel * 256 + instrument] = moment
+            index += 1
+        payload = decoder.decode_payload(parse_frame(frame.data).payload)
+        if decoder.is_restart(payload):
+            continue
+        values = payload.entries[0].values
+        position = values["Channel"] * 256 + values["Instrument"]
+        moment = latest.get(position)
+        if moment is None or (position, moment) in used:
+            result.fail("%s: snapshot of channel %d instrument %d at %d ns has no capture of its own"
+                        % (port, position // 256, position % 256, frame.start // 1000))
+            return None
+        used.add((position, moment))
+        sent.append(Sent(frame.start, moment, position, values["BidCount"] + values["AskCount"]))
+    return sent
+
+
+def check_capture_to_pins(plan, clean, events, result):
+    """W's first term: from each snapshot's capture to its first bit on A3
+    and B3, the largest over the run, against the specification's bound.
+    Without a walk turn log (gate netlist) there are no capture lines."""
+    if plan.pass_through or "walk_turns" not in events.counters:
+        return
+    if not check_capture_probe(events, result):
+        return
+    worst = None
+    plan.snapshots_sent = {}
+    for port in ("A3", "B3"):
+        sent = captured_snapshots(port, clean, events, result)
+        if sent is None:
+            return
+        plan.snapshots_sent[port] = sent
+        for item in sent:
+            if worst is None or item.start - item.capture > worst[0]:
+                worst = (item.start - item.capture, port, item)
+    if not result.check(worst is not None, "no snapshot frame, so no capture-to-pins time"):
+        return
+    delay, port, item = worst
+    result.metrics["snapshot_capture_to_pins_ns"] = round(delay / 1000, 1)
+    result.check(delay <= SNAPSHOT_CAPTURE_TO_PINS_NS * 1000,
+                 "%s: snapshot of channel %d instrument %d left %.1f ns after its capture, above %.1f ns"
+                 % (port, item.position // 256, item.position % 256, delay / 1000,
+                    SNAPSHOT_CAPTURE_TO_PINS_NS))
+
+
+def complete_walks(sent, begin, end):
+    """(first, last) indexes of the walks in sent that step through all 768
+    instruments in order with every capture inside the window."""
+    walks = []
+    first = None
+    for index, item in enumerate(sent):
+        if item.position == 0:
+            first = index
+        elif first is not None and item.position != sent[index - 1].position + 1:
+            first = None
+        if first is not None and item.position == WALK_INSTRUMENTS - 1:
+            if begin <= sent[first].capture and item.capture <= end:
+                walks.append((first, index))
+            first = None
+    return walks
+
+
+def walk_cycle(sent, walks):
+    """Time between successive snapshots of each instrument at the pins,
+    over every two complete walks that follow each other."""
+    samples = []
+    for (first, last), (following, _) in zip(walks, walks[1:]):
+        if following == last + 1:
+            samples += [sent[following + offset].start - sent[first + offset].start
+                        for offset in range(WALK_INSTRUMENTS)]
+    return samples
+
+
+def check_snapshot_cycle(plan, events, result):
+    """Snapshot cycle at the A3 pins with empty books, before the first
+    record, and with full books, from one microsecond after every channel's
+    books are full to the last record taken. Each figure is the largest and
+    the mean time between successive snapshots of one instrument over pairs
+    of complete walks, and each must exist and keep within its bound. The
+    full-book walks must be two at least and every snapshot in them must
+    show 31 or 32 levels (a delete and its new may straddle a capture)."""
+    sent = getattr(plan, "snapshots_sent", {}).get("A3")
+    if not result.check(sent, "no A3 snapshots matched to their captures, so no snapshot cycle"):
+        return
+    full_after = plan.case.get("books_full_after")
+    if not result.check(full_after and len(full_after) == CHANNELS,
+                        "the case does not say where its books are full"):
+        return
+    if not result.check(all(events.deliveries), "a channel took no record"):
+        return
+    full_at = []
+    for channel in range(CHANNELS):
+        cseq = plan.records[channel][full_after[channel] - 1].cseq
+        taken = [moment for moment, fields in events.deliveries[channel] if fields["cseq"] == cseq]
+        if not result.check(taken, "channel %d: last record of the fill never taken" % channel):
+            return
+        full_at.append(taken[0])
+    first_record = min(deliveries[0][0] for deliveries in events.deliveries)
+    last_record = min(deliveries[-1][0] for deliveries in events.deliveries)
+
+    windows = {"empty": (0, first_record), "full": (max(full_at) + 1_000_000, last_record)}
+    bounds = {"empty": SNAPSHOT_CYCLE_EMPTY_US, "full": SNAPSHOT_CYCLE_FULL_US}
+    for name, (begin, end) in windows.items():
+        walks = complete_walks(sent, begin, end)
+        samples = walk_cycle(sent, walks)
+        levels = [sent[index].levels for first, last in walks for index in range(first, last + 1)]
+        if name == "full":
+            result.metrics["snapshot_walks"] = len(walks)
+            result.check(len(walks) >= 2, "%d complete walks with full books, 2 needed" % len(walks))
+            if levels:
+                result.metrics["snapshot_full_levels"] = min(levels)
+            result.check(levels and min(levels) >= 2 * 16 - 1,
+                         "a snapshot of a full-book walk shows %s levels" % (min(levels) if levels else None))
+        else:
+            result.check(not levels or max(levels) == 0,
+                         "a snapshot of an empty-book walk shows %d levels" % max(levels or [0]))
+        if not result.check(samples, "no snapshot cycle with %s books: %d complete walks between %d and"
+                            " %d us" % (name, len(walks), begin // 1_000_000, end // 1_000_000)):
+            continue
+        largest = max(samples) / 1e6
+        result.metrics["snapshot_cycle_%s_us" % name] = round(largest, 2)
+        result.metrics["snapshot_cycle_%s_mean_us" % name] = round(sum(samples) / len(samples) / 1e6, 2)
+        result.check(largest <= bounds[name], "snapshot cycle with %s books %.2f us, above %.2f us"
+                     % (name, largest, bounds[name]))
+
+
+def check_capture_reset(plan, clean, events, result):
+    """A snapshot captured just before a channel reset is sent after it.
+
+    Each K line must find the walk in SCAN at the first edge of its pulse,
+    so the walk took the capture, and the channel's reset asserted at most
+    CAPTURE_RESET_CYCLES core cycles after the capture edge. The next
+    snapshot of the instrument on A3 and B3 must start after the reset
+    asserted and show the book as it stood before it (good, with levels),
+    while the reset has quarantined the instrument. Its first bit is given
+    against the reset and against the first datagram of the channel's own
+    pair after the reset."""
+    asked = [op for op in plan.operations if op["op"] == "channel_reset" and "capture" in op]
+    result.check(len(events.capture_resets) == len(asked), "%d channel resets behind a capture logged,"
+                 " the case has %d" % (len(events.capture_resets), len(asked)))
+    for moment, name, instrument, captured, state in events.capture_resets:
+        channel = int(name[4:])
+        starts = [start for start, _ in reset_windows(events, name) if start > captured]
+        if not result.check(starts, "%s: no reset after the capture at %d ns" % (name, captured // 1000)):
+            continue
+        cycles = (starts[0] - captured) / CORE_PERIOD_PS
+        result.metrics["capture_reset_cycles"] = round(cycles, 1)
+        result.check(state == WALK_SCAN, "%s: walk in state %d at the first edge of the pulse, so it did"
+                     " not take the capture" % (name, state))
+        result.check(0 < cycles <= CAPTURE_RESET_CYCLES, "%s: reset asserted %.1f core cycles after the"
+                     " capture, %d at most" % (name, cycles, CAPTURE_RESET_CYCLES))
+        restart = [frame.start for frame in clean["A%d" % channel] if frame.start > starts[0]]
+        for port in ("A3", "B3"):
+            later = [frame for frame in clean[port] if frame.start > captured
+                     and snapshot_position(frame) == (channel, instrument)]
+            if not result.check(later, "%s: no snapshot of channel %d instrument %d after its capture"
+                                % (port, channel, instrument)):
+                continue
+            frame = later[0]
+            values = decoder.decode_payload(parse_frame(frame.data).payload).entries[0].values
+            side = port[0].lower()
+            result.metrics["stale_after_reset_ns_%s" % side] = round((frame.start - starts[0]) / 1000, 1)
+            if restart:
+                result.metrics["stale_after_restart_ns_%s" % side] = round((frame.start - restart[0]) / 1000, 1)
+            result.check(frame.start > starts[0], "%s: snapshot captured before the reset of channel %d"
+                         " left at %d ns, before the reset at %d ns" % (port, channel, frame.start // 1000,
+                                                                       starts[0] // 1000))
+            result.check(values["Status"] == 0 and values["BidCount"] + values["AskCount"] > 0,
+                         "%s: snapshot captured before the reset shows status %d and %d levels, not the"
+                         " good book before it" % (port, values["Status"],
+                                                   values["BidCount"] + values["AskCount"]))
 
 
 def check_first_access(plan, events, result):
@@ -1914,7 +2266,34 @@ PLANTS = {
               " and every pass-through record input ready at the first edge",
     "resend": "the first frame after each transmit reset started 100 ns earlier",
     "back": "the first back-channel message after each word-domain reset given the epoch before it",
+    "capture": "the last record of capture_A0.pcap and the last 10 bytes of capture_A1.pcap cut"
+               " off, and capture_B3.pcap removed",
+    "w": "every A3 frame started later by the bound of the capture-to-pins time",
+    "cycle": "every A3 frame after the books are full started later by a tenth of its time since",
+    "stale": "the capture edge of every channel reset behind a capture moved 1 us earlier",
+    "probe": "every tenth snapshot capture line removed",
 }
+
+
+def plant_capture(directory):
+    path = os.path.join(directory, "capture_A0.pcap")
+    if os.path.exists(path):
+        with open(path, "rb") as source:
+            content = source.read()
+        offset, last = PCAP_HEADER.size, None
+        while offset + 16 <= len(content):
+            last = offset
+            offset += 16 + struct.unpack_from("<I", content, offset + 8)[0]
+        if last is not None:
+            with open(path, "wb") as target:
+                target.write(content[:last])
+    path = os.path.join(directory, "capture_A1.pcap")
+    if os.path.exists(path):
+        with open(path, "r+b") as target:
+            target.truncate(max(0, os.path.getsize(path) - 10))
+    path = os.path.join(directory, "capture_B3.pcap")
+    if os.path.exists(path):
+        os.remove(path)
 
 
 def snapshot_position(frame):
@@ -2014,6 +2393,22 @@ def plant_fault(plant, plan, frames, events):
                     if message[0] > end:
                         events.back[link][number] = message[:2] + (message[2] - 1,) + message[3:]
                         break
+    elif plant == "w":
+        for frame in frames["A3"]:
+            frame.start += int(SNAPSHOT_CAPTURE_TO_PINS_NS * 1000)
+    elif plant == "cycle":
+        full_after = plan.case.get("books_full_after") or [1] * CHANNELS
+        cseqs = {plan.records[channel][full_after[channel] - 1].cseq for channel in range(CHANNELS)}
+        full = max((moment for channel in range(CHANNELS) for moment, fields in events.deliveries[channel]
+                    if fields["cseq"] in cseqs), default=0)
+        for frame in frames["A3"]:
+            if frame.start > full:
+                frame.start += (frame.start - full) // 10
+    elif plant == "probe":
+        del events.captures[::10]
+    elif plant == "stale":
+        events.capture_resets = [(moment, name, instrument, captured - 1_000_000, state)
+                                 for moment, name, instrument, captured, state in events.capture_resets]
     elif plant == "sod_wait":
         for channel in range(CHANNELS):
             arrivals = {cseq: times[0][1] for cseq, times in events.sends[channel].items()}
@@ -2026,7 +2421,7 @@ def plant_fault(plant, plan, frames, events):
 # One run
 # ============================================================================
 
-def execute(run, build, out_root, coverage, cases=CASES, plant=None):
+def execute(run, build, out_root, coverage, cases=CASES, plant=None, seed=SEED):
     result = Result(run.name)
     directory = os.path.join(out_root, run.name)
     started = time.time()
@@ -2037,7 +2432,7 @@ def execute(run, build, out_root, coverage, cases=CASES, plant=None):
             return result
         with open(case_path) as source:
             case = json.load(source)
-        plan = Plan(run, case)
+        plan = Plan(run, case, seed)
         result.notes.extend(plan.notes)
         if os.path.isdir(directory):
             shutil.rmtree(directory)
@@ -2049,7 +2444,7 @@ def execute(run, build, out_root, coverage, cases=CASES, plant=None):
             result.fail("simulator %s was not built" % binary)
             return result
         command = [binary, "+case=" + directory, "+out=" + directory,
-                   "+timeout_ns=%d" % (run.timeout_us * 1000)]
+                   "+timeout_ns=%d" % (run.timeout_us * 1000), "+verilator+seed+%d" % seed]
         if coverage:
             command.append("+verilator+coverage+file+" + os.path.join(directory, "coverage.dat"))
         if plant == "fifo":
@@ -2075,6 +2470,9 @@ def execute(run, build, out_root, coverage, cases=CASES, plant=None):
             result.fail("simulation did not reach its end")
         for line in events.errors[:8]:
             result.fail("testbench: " + line)
+        if plant == "capture":
+            plant_capture(directory)
+        check_captures(directory, frames, result)
 
         if plant:
             plant_fault(plant, plan, frames, events)
@@ -2084,6 +2482,11 @@ def execute(run, build, out_root, coverage, cases=CASES, plant=None):
         check_skew(clean, result)
         check_latency(plan, frames, clean, events, result)
         check_snapshots(plan, frames, clean, events, result)
+        check_capture_to_pins(plan, clean, events, result)
+        if plan.run.extra.get("full_books"):
+            check_snapshot_cycle(plan, events, result)
+        if plan.run.extra.get("capture_reset"):
+            check_capture_reset(plan, clean, events, result)
         if plan.run.extra.get("final_snapshots"):
             check_final_snapshots(plan, clean, events, result)
         if plan.run.extra.get("largest_payload"):
@@ -2168,7 +2571,11 @@ def main(argv=None):
     parser.add_argument("--coverage", action="store_true")
     parser.add_argument("--cases", default=CASES, help="case directory, tests/cases by default")
     parser.add_argument("--plant", choices=sorted(PLANTS), help="plant a fault that a check must catch")
+    parser.add_argument("--seed", type=int, default=SEED,
+                        help="simulator seed (+verilator+seed) and clock draw, 1 by default")
     arguments = parser.parse_args(argv)
+    if arguments.seed < 1:
+        parser.error("--seed must be 1 or more")
 
     runs = [run for run in RUNS if arguments.set in run.sets]
     if arguments.run:
@@ -2176,7 +2583,10 @@ def main(argv=None):
         unknown = set(arguments.run) - {run.name for run in runs}
         for name in sorted(unknown):
             print("FAIL %s: no such run" % name)
-    out_root = os.path.join(arguments.build, "runs" + ("_cov" if arguments.coverage else "")
+    # Seed 1 keeps the folder names that CI and the release read.
+    out_root = os.path.join(arguments.build, "runs"
+                            + ("_seed%d" % arguments.seed if arguments.seed != SEED else "")
+                            + ("_cov" if arguments.coverage else "")
                             + ("_" + arguments.plant if arguments.plant else ""))
     os.makedirs(out_root, exist_ok=True)
 
@@ -2184,7 +2594,7 @@ def main(argv=None):
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         results = list(pool.map(lambda run: execute(run, arguments.build, out_root,
                                                     arguments.coverage, arguments.cases,
-                                                    arguments.plant), runs))
+                                                    arguments.plant, arguments.seed), runs))
 
     passed = 0
     failed = len(set(arguments.run or []) - {run.name for run in runs})

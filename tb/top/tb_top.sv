@@ -247,8 +247,11 @@ module tb_top #(
 
   longint delivered_last [3] = '{-1, -1, -1};
 
+  realtime core_edge = 0;
+
   always @(posedge dut.core_clk) begin
     core_cycle++;
+    core_edge = $realtime;
     for (int n = 0; n < 3; n++)
       if (dut.rec_valid[n] && dut.rec_ready[n]) begin
         delivered_last[n] = longint'(dut.rec[n].cseq);
@@ -281,6 +284,7 @@ module tb_top #(
   logic [7:0] walk_instrument;
   logic [3:0] walk_state;
   logic       walk_token_free;
+  logic [2:0] walk_captured;
   int         walk_turns = 0;
 
 `ifndef GATE_NETLIST
@@ -289,6 +293,8 @@ module tb_top #(
     assign walk_instrument = dut.core_full.snapshot.snap_instrument;
     assign walk_state      = dut.core_full.snapshot.state;
     assign walk_token_free = dut.core_full.snapshot.token_free;
+    assign walk_captured   = {dut.core_full.snap_done[2], dut.core_full.snap_done[1],
+                              dut.core_full.snap_done[0]};
 
     realtime turn_start = 0;
     bit      captured   = 1'b0;
@@ -309,11 +315,20 @@ module tb_top #(
           captured   = 1'b0;
         end
       end
+    // One P line per snapshot capture: the core edge that registered the
+    // validator's done flag, when both rows and the sequences are held. It
+    // is read at the falling edge after it, so the value is settled.
+    for (genvar n = 0; n < 3; n++) begin : capture_log
+      always @(negedge dut.core_clk)
+        if (!dut.core_rst && dut.core_full.snap_done[n] && event_fd != 0)
+          $fwrite(event_fd, "P %0.0f %0d %0d\n", core_edge, n, dut.core_full.snapshot.snap_instrument);
+    end
   end else begin : no_walk_log
     assign walk_channel    = '0;
     assign walk_instrument = '0;
     assign walk_state      = '0;
     assign walk_token_free = 1'b0;
+    assign walk_captured   = '0;
   end
 
   // ==========================================================================
@@ -741,6 +756,26 @@ module tb_top #(
 
   logic [2:0] pulse_lines;
 
+  // One-cycle pulse from a falling edge, with the walk state at the first
+  // edge after it. A released line keeps its forced value until its driver
+  // changes, so it is forced low for a cycle before the release.
+  task automatic force_reset_pulse(input int channel, output int first_state);
+`ifndef GATE_NETLIST
+    if (dut.host_chan_reset != '0) error("forced channel reset meets a register bank reset pulse");
+    pulse_lines = 3'(1 << channel);
+    force dut.host_chan_reset = pulse_lines;
+    @(negedge dut.core_clk);
+    first_state = int'(walk_state);
+    if (!dut.chan_rst[channel]) error("forced channel reset not asserted one cycle after the pulse");
+    pulse_lines = '0;
+    force dut.host_chan_reset = pulse_lines;
+    @(negedge dut.core_clk);
+    release dut.host_chan_reset;
+`else
+    first_state = 0;
+`endif
+  endtask
+
   task automatic pulse_channel_reset(input int channel, input int below, input longint limit_ns);
 `ifndef GATE_NETLIST
     realtime deadline;
@@ -777,20 +812,7 @@ module tb_top #(
     end else
       @(negedge dut.core_clk);
 
-    // one-cycle pulse
-    if (dut.host_chan_reset != '0) error("forced channel reset meets a register bank reset pulse");
-    // A released line keeps its forced value until its driver changes, so
-    // it is forced low for a cycle before the release.
-    pulse_lines = 3'(1 << channel);
-    force dut.host_chan_reset = pulse_lines;
-    @(negedge dut.core_clk);
-    first_state = int'(walk_state);
-    if (!dut.chan_rst[channel]) error("forced channel reset not asserted one cycle after the pulse");
-    pulse_lines = '0;
-    force dut.host_chan_reset = pulse_lines;
-    @(negedge dut.core_clk);
-    release dut.host_chan_reset;
-
+    force_reset_pulse(channel, first_state);
     $fwrite(event_fd, "F %0.0f chan%0d %0d %0d %0d\n", $realtime, channel, length, planned,
             first_state);
     if (!PASS_THROUGH && first_state != planned)
@@ -809,6 +831,50 @@ module tb_top #(
 `endif
   endtask
 
+  // ==========================================================================
+  // Channel reset behind a snapshot capture
+  // ==========================================================================
+  // Waits for the validator's capture of one instrument for the walk and
+  // forces the channel's reset line from the falling edge after it. The
+  // walk takes the capture at the next edge and the reset asserts after
+  // it, so the entry is sent after the reset. A K line gives the pulse,
+  // the instrument and the capture edge.
+  task automatic capture_channel_reset(input int channel, input int instrument, input longint limit_ns);
+`ifndef GATE_NETLIST
+    realtime deadline;
+    realtime captured;
+    int      first_state;
+
+    if (PASS_THROUGH) begin
+      error("capture channel reset: the pass-through image has no walk");
+      return;
+    end
+    deadline = $realtime + real'(limit_ns) * 1000.0;
+    forever begin
+      @(negedge dut.core_clk);
+      if (walk_captured[channel] && walk_channel == 2'(channel) && int'(walk_instrument) == instrument)
+        break;
+      if ($realtime > deadline) begin
+        error($sformatf("time-out waiting for the capture of channel %0d instrument %0d", channel,
+                        instrument));
+        return;
+      end
+    end
+    captured = core_edge;
+
+    force_reset_pulse(channel, first_state);
+    $fwrite(event_fd, "K %0.0f chan%0d %0d %0.0f %0d\n", $realtime, channel, instrument, captured,
+            first_state);
+
+    if (dut.chan_rst[channel]) @(negedge dut.chan_rst[channel]);
+    repeat (4) @(posedge dut.core_clk);
+    if (pulse_width != 1)
+      error($sformatf("capture channel reset line held %0d cycles", pulse_width));
+`else
+    error("capture channel reset: not available on the gate netlist");
+`endif
+  endtask
+
   task automatic wait_quiet(input real quiet_ns, input longint limit_ns);
     realtime deadline;
     deadline = $realtime + real'(limit_ns) * 1000.0;
@@ -823,6 +889,14 @@ module tb_top #(
   endtask
 
   task automatic close_logs();
+    capture_a0.close_pcap();
+    capture_a1.close_pcap();
+    capture_a2.close_pcap();
+    capture_a3.close_pcap();
+    capture_b0.close_pcap();
+    capture_b1.close_pcap();
+    capture_b2.close_pcap();
+    capture_b3.close_pcap();
     $fwrite(event_fd, "T %0.0f %0d errors %0d\n", $realtime, core_cycle, tb_errors);
     $fwrite(event_fd, "C capture_errors %0d %0d %0d %0d %0d %0d %0d %0d %0d\n",
             capture_a0.errors, capture_a1.errors, capture_a2.errors, capture_a3.errors,
@@ -889,6 +963,16 @@ module tb_top #(
     capture_b1.log_fd = log_fd;
     capture_b2.log_fd = log_fd;
     capture_b3.log_fd = log_fd;
+
+    // one classic libpcap capture a feed port
+    if (!capture_a0.open_pcap({out_dir, "/capture_A0.pcap"})) error("capture_A0.pcap not writable");
+    if (!capture_a1.open_pcap({out_dir, "/capture_A1.pcap"})) error("capture_A1.pcap not writable");
+    if (!capture_a2.open_pcap({out_dir, "/capture_A2.pcap"})) error("capture_A2.pcap not writable");
+    if (!capture_a3.open_pcap({out_dir, "/capture_A3.pcap"})) error("capture_A3.pcap not writable");
+    if (!capture_b0.open_pcap({out_dir, "/capture_B0.pcap"})) error("capture_B0.pcap not writable");
+    if (!capture_b1.open_pcap({out_dir, "/capture_B1.pcap"})) error("capture_B1.pcap not writable");
+    if (!capture_b2.open_pcap({out_dir, "/capture_B2.pcap"})) error("capture_B2.pcap not writable");
+    if (!capture_b3.open_pcap({out_dir, "/capture_B3.pcap"})) error("capture_B3.pcap not writable");
 
     // inputs
     if (!engine0.load({case_dir, "/link0.txt"})) error("link 0 stream unreadable");
@@ -1005,6 +1089,10 @@ module tb_top #(
         "chan_pulse": begin
           fields = $sscanf(line, "%s %d %d", command, arg0, arg1);
           pulse_channel_reset(arg0, arg1, timeout_ns);
+        end
+        "capture_reset": begin
+          fields = $sscanf(line, "%s %d %d", command, arg0, arg1);
+          capture_channel_reset(arg0, arg1, timeout_ns);
         end
         "walk_at": begin
           fields = $sscanf(line, "%s %d %d", command, arg0, arg1);
