@@ -109,6 +109,30 @@ module tb_mgmt;
   always @(posedge tx_clk)
     if (dut.transmit.s_valid && dut.transmit.s_ready) reply.push_back(dut.transmit.read_data);
 
+  // Every reply is also kept whole, in order, for the tests that send
+  // several requests before they look at the replies.
+  byte frame_log [$];
+  int  frame_end [$];
+  longint reply_done_cycle [$];
+  longint core_cycle = 0;
+
+  always @(posedge core_clk) core_cycle++;
+
+  always @(posedge tx_clk)
+    if (dut.transmit.s_valid && dut.transmit.s_ready) begin
+      frame_log.push_back(dut.transmit.read_data);
+      if (dut.transmit.s_last) begin
+        frame_end.push_back(frame_log.size());
+        reply_done_cycle.push_back(core_cycle);
+      end
+    end
+
+  function automatic void logged_frame(input int number, ref byte q [$]);
+    int first;
+    first = (number == 0) ? 0 : frame_end[number - 1];
+    q = frame_log[first : frame_end[number] - 1];
+  endfunction
+
   task automatic expect_byte(input int index, input byte value, input string what);
     if (reply.size() > index && reply[index] == value) passed++;
     else begin
@@ -128,7 +152,8 @@ module tb_mgmt;
   endfunction
 
   function automatic void udp_request(ref byte q [$], input byte operation, input byte count,
-                                      input logic [31:0] address, input logic [31:0] data [$]);
+                                      input logic [31:0] address, input logic [31:0] data [$],
+                                      input logic [31:0] tag = 32'hCAFE_0001);
     int payload;
     payload = 12 + (operation == 2 ? 4 * count : 0);
     q = {};
@@ -138,7 +163,7 @@ module tb_mgmt;
     put32(q, {8'd10, 8'd0, 8'd3, 8'd9}); put32(q, {8'd10, 8'd0, 8'd3, 8'd1});
     put16(q, 16'd40000); put16(q, 16'd5555); put16(q, 16'(8 + payload)); put16(q, 16'h0000);
     put16(q, 16'h4D50); q.push_back(operation); q.push_back(count);
-    put32(q, 32'hCAFE_0001); put32(q, address);
+    put32(q, tag); put32(q, address);
     foreach (data[i]) put32(q, data[i]);
     set_checksums(q);
     while (q.size() < 60) q.push_back(8'h00);
@@ -188,6 +213,202 @@ module tb_mgmt;
   endtask
 
   // ==========================================================================
+  // Checks and register access for the later tests
+  // ==========================================================================
+  function automatic void check(input bit good, input string what);
+    if (good) passed++;
+    else begin
+      failed++;
+      $display("FAIL %s", what);
+    end
+  endfunction
+
+  function automatic logic [31:0] get32(input byte q [$], input int index);
+    return {q[index], q[index + 1], q[index + 2], q[index + 3]};
+  endfunction
+
+  task automatic wait_frames(input int count, input int limit_cycles);
+    int waited;
+    waited = 0;
+    while (frame_end.size() < count && waited < limit_cycles) begin
+      @(posedge core_clk);
+      waited++;
+    end
+  endtask
+
+  // one request and its reply, words returned for a read
+  task automatic access(input byte operation, input byte count, input logic [31:0] address,
+                        input logic [31:0] data [$], output logic [31:0] words [$]);
+    int  number;
+    byte answer [$];
+    number = frame_end.size();
+    udp_request(frame, operation, count, address, data, 32'h7000_0000 + number);
+    send_frame(frame);
+    wait_frames(number + 1, 20000);
+    words = {};
+    if (frame_end.size() <= number) begin
+      failed++;
+      $display("FAIL no reply to the access of %04x", address);
+      return;
+    end
+    logged_frame(number, answer);
+    if (operation == 8'd1)
+      for (int i = 0; i < count; i++) words.push_back(get32(answer, 54 + 4 * i));
+  endtask
+
+  task automatic write_register(input logic [31:0] address, input logic [31:0] value);
+    logic [31:0] words [$];
+    access(8'd2, 8'd1, address, '{value}, words);
+  endtask
+
+  task automatic read_register(input logic [31:0] address, output logic [31:0] value);
+    logic [31:0] words [$];
+    access(8'd1, 8'd1, address, none, words);
+    value = (words.size() == 1) ? words[0] : 32'hXXXX_XXXX;
+  endtask
+
+  // ==========================================================================
+  // PHY reset hold
+  // ==========================================================================
+  // Core edges are counted from the falling edge on which the core reset
+  // ends, and the outputs are sampled on every falling edge, so a hold of
+  // 2^20 cycles reads 1,048,576 at the first sample with any output high.
+  localparam longint PHY_HOLD = 64'd1 << 20;
+
+  longint hold_cycles = 0;
+  longint hold_released_at = -1;
+  int     hold_errors = 0;
+
+  always @(posedge core_clk)
+    if (core_rst) hold_cycles = 0;
+    else          hold_cycles++;
+
+  // sampled 0.1 ns after the edge, after a reset asserted on that edge
+  always @(negedge core_clk) begin
+    #100;
+    if (core_rst) begin
+      hold_released_at = -1;
+      if (phy_reset_n !== 3'b000) begin
+        hold_errors++;
+        if (hold_errors <= 5) $display("FAIL PHY reset output %b during the core reset", phy_reset_n);
+      end
+    end else if (hold_released_at < 0 && phy_reset_n !== 3'b000) begin
+      hold_released_at = hold_cycles;
+    end
+  end
+
+  task automatic wait_hold_end();
+    while (hold_released_at < 0 && hold_cycles < PHY_HOLD + 1000) @(negedge core_clk);
+  endtask
+
+  // ==========================================================================
+  // Requests that find the receive buffer full
+  // ==========================================================================
+  // Eight 64-word reads of the reject log are sent back to back at line
+  // rate (672 ns apart), far faster than the port serves them, then two
+  // more, each after the reply to the one before. Words 5 to 7 of every log
+  // entry are unmapped, so each reply has status 2. The request and drop
+  // counters are read before and after.
+  localparam int BURST = 8;
+
+  task automatic test_receive_full();
+    logic [31:0] counts_before [$];
+    logic [31:0] counts_after [$];
+    byte         answer [$];
+    int          first_frame;
+    int          served [$];
+    int          next_tag;
+    int          last_tag;
+    bit          in_order;
+    bit          replies_good;
+    bit          one_gap;
+    int          dropped;
+    string       text;
+
+    access(8'd1, 8'd3, 32'h0000_0006, none, counts_before);
+    first_frame = frame_end.size();
+    for (int k = 0; k < BURST; k++) begin
+      udp_request(frame, 8'd1, 8'd64, 32'h0000_1000, none, 32'h5100_0000 + k);
+      send_frame(frame);
+    end
+
+    // replies of the burst, then the port idle for 40 us
+    begin
+      int quiet;
+      int seen;
+      quiet = 0;
+      seen  = frame_end.size();
+      while (quiet < 3600) begin
+        @(posedge core_clk);
+        if (frame_end.size() != seen) begin
+          seen  = frame_end.size();
+          quiet = 0;
+        end else begin
+          quiet++;
+        end
+      end
+    end
+
+    in_order     = 1'b1;
+    replies_good = 1'b1;
+    last_tag     = -1;
+    for (int n = first_frame; n < frame_end.size(); n++) begin
+      logged_frame(n, answer);
+      next_tag = int'(get32(answer, 46) - 32'h5100_0000);
+      if (next_tag <= last_tag || next_tag >= BURST) in_order = 1'b0;
+      if (answer.size() != 42 + 12 + 256 || answer[44] != 8'h81 || answer[45] != 8'h02)
+        replies_good = 1'b0;
+      reply = answer;
+      check_sums($sformatf("burst reply %0d", next_tag));
+      served.push_back(next_tag);
+      last_tag = next_tag;
+    end
+    dropped = BURST - served.size();
+
+    // dropped requests are one run, after the first request
+    one_gap = served.size() > 0 && served[0] == 0;
+    for (int i = 1; i < served.size(); i++)
+      if (served[i] != served[i - 1] + 1 && served[i - 1] + 1 + dropped != served[i]) one_gap = 1'b0;
+
+    text = "";
+    foreach (served[i]) text = {text, $sformatf(" %0d", served[i])};
+    $display("receive buffer: %0d of %0d requests served (%s ), %0d dropped", served.size(), BURST,
+             text, dropped);
+    check(in_order, "burst replies in the order of the requests, each once");
+    check(replies_good, "burst replies are 64-word read replies with status 2");
+    check(dropped > 0, "a request of the burst found the receive buffer full");
+    check(one_gap, "the first request served and the dropped requests one run");
+
+    // the following requests are served
+    for (int k = BURST; k < BURST + 2; k++) begin
+      int number;
+      number = frame_end.size();
+      udp_request(frame, 8'd1, 8'd64, 32'h0000_1000, none, 32'h5100_0000 + k);
+      send_frame(frame);
+      wait_frames(number + 1, 20000);
+      if (frame_end.size() > number) begin
+        logged_frame(number, answer);
+        check(get32(answer, 46) == 32'h5100_0000 + k && answer[45] == 8'h02 &&
+              answer.size() == 42 + 12 + 256, $sformatf("request %0d after the burst served", k));
+      end else begin
+        check(1'b0, $sformatf("request %0d after the burst answered", k));
+      end
+    end
+
+    // REQUESTS counts every served request, this read included
+    access(8'd1, 8'd3, 32'h0000_0006, none, counts_after);
+    if (counts_before.size() == 3 && counts_after.size() == 3) begin
+      $display("receive buffer: REQUESTS %0d to %0d, DROPPED_FRAMES %0d to %0d, DROPPED_REQUESTS %0d to %0d",
+               counts_before[0], counts_after[0], counts_before[1], counts_after[1], counts_before[2], counts_after[2]);
+      check(counts_after[0] - counts_before[0] == 32'(served.size() + 3), "REQUESTS counts the served requests");
+      check(counts_after[1] - counts_before[1] == 32'(dropped), "DROPPED_FRAMES counts each dropped request once");
+      check(counts_after[2] == counts_before[2], "DROPPED_REQUESTS unchanged, no reply slot was missing");
+    end else begin
+      check(1'b0, "counter reads answered");
+    end
+  endtask
+
+  // ==========================================================================
   // Tests
   // ==========================================================================
   logic [31:0] none [$];
@@ -196,6 +417,7 @@ module tb_mgmt;
   initial begin
     if ($test$plusargs("bad_expectation")) id_first = 8'h4E;
     repeat (10) @(posedge core_clk);
+    @(negedge core_clk);
     core_rst = 0;
     tx_rst = 0;
     rx_rst = 0;
@@ -334,8 +556,9 @@ module tb_mgmt;
     if (dut.log_total == 32'd513) passed++; else begin failed++; $display("FAIL log total %0d", dut.log_total); end
 
     // a core reset returns the port registers to their reset values
+    @(negedge core_clk);
     core_rst = 1;
-    repeat (4) @(posedge core_clk);
+    repeat (4) @(negedge core_clk);
     core_rst = 0;
     repeat (10) @(posedge core_clk);
     udp_request(frame, 8'd1, 8'd1, 32'h0000_0208, none);
@@ -343,6 +566,68 @@ module tb_mgmt;
     send_frame(frame);
     repeat (600) @(posedge core_clk);
     expect_byte(57, 8'd16, "port A0 TTL after core reset");
+
+    // requests that find the receive buffer full, inside the PHY hold of
+    // the core reset above
+    test_receive_full();
+
+    // PHY_RESET written inside the hold, outputs still asserted
+    begin
+      logic [31:0] value;
+      write_register(32'h0000_0004, 32'h0000_0005);
+      read_register(32'h0000_0004, value);
+      check(value == 32'h5, $sformatf("PHY_RESET reads %0h inside the hold", value));
+      check(phy_reset_n == 3'b000 && hold_released_at < 0,
+            $sformatf("PHY resets asserted after PHY_RESET written inside the hold (%b)", phy_reset_n));
+    end
+
+    // hold after the core reset, then PHY_RESET takes effect
+    wait_hold_end();
+    $display("PHY reset hold after the core reset: %0d core cycles (%0.3f ms)", hold_released_at,
+             real'(hold_released_at) * 11.112e-6);
+    check(hold_released_at == PHY_HOLD, $sformatf("PHY resets held %0d core cycles after the core reset, not %0d",
+                                                  hold_released_at, PHY_HOLD));
+    @(negedge core_clk);
+    check(phy_reset_n == 3'b101, $sformatf("PHY resets %b after the hold with PHY_RESET 5", phy_reset_n));
+    write_register(32'h0000_0004, 32'h0000_0007);
+    check(phy_reset_n == 3'b111, $sformatf("PHY resets %b with PHY_RESET 7", phy_reset_n));
+    write_register(32'h0000_0004, 32'h0000_0002);
+    check(phy_reset_n == 3'b010, $sformatf("PHY resets %b with PHY_RESET 2", phy_reset_n));
+
+    // Host core reset through CONTROL. The register bank asks for it after
+    // the reply has left, and the reset is held 16 cycles, as the clock and
+    // reset block holds a host request.
+    begin
+      int      number;
+      longint  request_cycle;
+      logic [31:0] value;
+      number = frame_end.size();
+      udp_request(frame, 8'd2, 8'd1, 32'h0000_0003, '{32'h0000_0001}, 32'h5200_0000);
+      send_frame(frame);
+      request_cycle = core_cycle;
+      while (!host_core_reset && core_cycle < request_cycle + 20000) @(posedge core_clk);
+      check(host_core_reset, "host core reset asked for by the CONTROL write");
+      check(frame_end.size() == number + 1 && reply_done_cycle[number] < core_cycle,
+            "reply to the CONTROL write sent before the core reset");
+      @(negedge core_clk);
+      core_rst = 1;
+      repeat (16) @(negedge core_clk);
+      core_rst = 0;
+
+      // PHY_RESET is 7 again, and the hold still applies
+      repeat (20) @(posedge core_clk);
+      read_register(32'h0000_0004, value);
+      check(value == 32'h7, $sformatf("PHY_RESET reads %0h after the host core reset", value));
+      write_register(32'h0000_0004, 32'h0000_0007);
+      check(phy_reset_n == 3'b000, $sformatf("PHY resets %b inside the hold with PHY_RESET 7", phy_reset_n));
+      wait_hold_end();
+      $display("PHY reset hold after the host core reset: %0d core cycles", hold_released_at);
+      check(hold_released_at == PHY_HOLD, $sformatf("PHY resets held %0d core cycles after the host core reset, not %0d",
+                                                    hold_released_at, PHY_HOLD));
+      @(negedge core_clk);
+      check(phy_reset_n == 3'b111, $sformatf("PHY resets %b after the hold with PHY_RESET 7", phy_reset_n));
+    end
+    check(hold_errors == 0, $sformatf("PHY resets asserted during every core reset (%0d errors)", hold_errors));
 
     $display("mgmt: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "mgmt smoke test failed");

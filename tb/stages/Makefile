@@ -7,6 +7,7 @@ SOURCE    ?= $(ROOT)
 BUILD     ?= $(ROOT)/build/tb_stages
 PYTHON    ?= python3
 JOBS      ?= 8
+SEED      ?= 1
 
 # Sources and defines as in the top-level testbench. SOURCE names the tree
 # whose rtl/ and sim/ are built, so that a planted copy can be built alone.
@@ -35,7 +36,7 @@ build: $(BUILD)/Vtb_stages
 # line fails the target as well as a failed check.
 test: build
 	rm -f $(BUILD)/run.log
-	cd $(BUILD) && ./Vtb_stages >run.log 2>&1; status=$$?; cat run.log; \
+	cd $(BUILD) && ./Vtb_stages +verilator+seed+$(SEED) >run.log 2>&1; status=$$?; cat run.log; \
 	  grep -q '^tb_stages: PASS' run.log && [ $$status -eq 0 ]
 
 # ============================================================================

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# plants.py : planted faults in the transmit reset copies
+# plants.py : planted faults in the reset copies and request stage
 # ============================================================================
 
 import argparse
@@ -10,24 +10,32 @@ import subprocess
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-FILE = "rtl/top/reset_sync_copies.sv"
+COPIES = "rtl/top/reset_sync_copies.sv"
+STAGE = "rtl/top/request_stage.sv"
 
 # ============================================================================
-# Plants: name, what it does, line as written, line as planted
+# Plants: name, what it does, file, line as written, line as planted
 # ============================================================================
 PLANTS = [
     ("copy_sync_set",
      "copy 4 (pair 1 MAC A) set synchronously instead of asynchronously",
+     COPIES,
      '      .SRMODE ("ASYNC")\n',
      '      .SRMODE (n == 4 ? "LSR_OVER_CE" : "ASYNC")\n'),
     ("copy_late_stage",
      "copy 2 (pair 0 MAC B) fed from the last synchronizer stage, one edge late",
+     COPIES,
      "      .DI  (chain[STAGES-2]),\n",
      "      .DI  (n == 2 ? chain[STAGES-1] : chain[STAGES-2]),\n"),
+    ("stage_no_spent",
+     "request stage offers again while the requester holds its valid (spent flag removed)",
+     STAGE,
+     "      stage_valid   <= request_valid && !take && !spent;\n",
+     "      stage_valid   <= request_valid && !take;\n"),
 ]
 
 
-def plant(name, text, original, planted, root, build, jobs):
+def plant(name, text, file, original, planted, root, build, jobs):
     """Build the testbench on a planted copy of rtl/ and sim/ and run it. The
     plant is caught only if the run fails on a check."""
     folder = os.path.join(build, name)
@@ -37,11 +45,11 @@ def plant(name, text, original, planted, root, build, jobs):
     for part in ("rtl", "sim"):
         shutil.copytree(os.path.join(root, part), os.path.join(tree, part))
 
-    path = os.path.join(tree, FILE)
+    path = os.path.join(tree, file)
     with open(path) as source:
         content = source.read()
     if content.count(original) != 1:
-        print("NOT APPLIED %s: line found %d times in %s" % (name, content.count(original), FILE))
+        print("NOT APPLIED %s: line found %d times in %s" % (name, content.count(original), file))
         return False
     with open(path, "w") as out:
         out.write(content.replace(original, planted))
@@ -65,15 +73,15 @@ def plant(name, text, original, planted, root, build, jobs):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="planted faults in the transmit reset copies")
+    parser = argparse.ArgumentParser(description="planted faults in the reset copies and request stage")
     parser.add_argument("--root", required=True)
     parser.add_argument("--build", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
 
     caught = 0
-    for name, text, original, planted in PLANTS:
-        if plant(name, text, original, planted, arguments.root, arguments.build, arguments.jobs):
+    for name, text, file, original, planted in PLANTS:
+        if plant(name, text, file, original, planted, arguments.root, arguments.build, arguments.jobs):
             caught += 1
     print("%d of %d plants caught" % (caught, len(PLANTS)))
     return 0 if caught == len(PLANTS) else 1

@@ -1,5 +1,5 @@
 // ============================================================================
-// tb_stages.sv : transmit reset copies with tx_clk stopped
+// tb_stages.sv : transmit reset copies and a request stage
 // ============================================================================
 
 module tb_stages;
@@ -285,10 +285,136 @@ module tb_stages;
   endtask
 
   // ==========================================================================
+  // Request stage against a requester that holds its valid
+  // ==========================================================================
+  // One request_stage alone, with its own 90 MHz clock. The requester raises
+  // its valid with new data, waits for the registered take pulse and then
+  // holds the valid for a set number of cycles before it drops it. The
+  // consumer is ready either in the first cycle of every eight-cycle slot,
+  // as a validator is, or in every cycle.
+  localparam int REQUESTS_PER_RUN = 6;
+
+  logic       stage_clk = 1'b0;
+  logic       stage_rst = 1'b1;
+  logic       requester_valid = 1'b0;
+  logic [7:0] requester_data = '0;
+  logic       requester_taken;
+  logic       stage_valid;
+  logic [7:0] stage_data;
+  logic       stage_ready = 1'b0;
+
+  always #5556 stage_clk = ~stage_clk;
+
+  request_stage #(.WIDTH(8)) request_stage_under_test (
+    .clk           (stage_clk),
+    .rst           (stage_rst),
+    .request_valid (requester_valid),
+    .request_data  (requester_data),
+    .request_taken (requester_taken),
+    .stage_valid   (stage_valid),
+    .stage_data    (stage_data),
+    .stage_ready   (stage_ready)
+  );
+
+  // consumer
+  bit  every_cycle = 1'b0;
+  int  slot_phase  = 0;
+  int  slot_cycle  = 0;
+
+  always @(negedge stage_clk) begin
+    slot_cycle  = (slot_cycle + 1) % 8;
+    stage_ready = every_cycle || slot_cycle == slot_phase;
+  end
+
+  // takes, pulses and offers
+  int  takes [256];
+  int  stage_errors  = 0;
+  int  pulses_owed   = 0;
+  bit  current_taken = 1'b0;
+  int  take_count    = 0;
+  bit  stage_test_done = 1'b0;
+
+  function automatic void stage_error(input string text);
+    stage_errors++;
+    if (stage_errors <= 5) check(1'b0, text);
+  endfunction
+
+  always @(posedge stage_clk) begin
+    if (requester_taken != (pulses_owed > 0))
+      stage_error($sformatf("take pulse %0b with %0d takes owed", requester_taken, pulses_owed));
+    pulses_owed = 0;
+    if (stage_valid && stage_ready) begin
+      take_count++;
+      takes[stage_data]++;
+      pulses_owed = 1;
+      if (!requester_valid || stage_data != requester_data || current_taken)
+        stage_error($sformatf("request %0d taken twice or without its requester", stage_data));
+      current_taken = 1'b1;
+    end
+  end
+
+  // Checked between edges, so a second offer is reported before the
+  // consumer can take it.
+  always @(negedge stage_clk)
+    if (stage_valid && current_taken)
+      stage_error($sformatf("request %0d offered again after its take", stage_data));
+
+  task automatic stage_run(input bit all_cycles, input int hold, input int phase, inout int number);
+    int waited;
+    every_cycle = all_cycles;
+    slot_phase  = phase;
+    for (int r = 0; r < REQUESTS_PER_RUN; r++) begin
+      repeat (1 + r % 3) @(negedge stage_clk);
+      requester_data  = 8'(number);
+      requester_valid = 1'b1;
+      current_taken   = 1'b0;
+      waited          = 0;
+      do begin
+        @(posedge stage_clk);
+        waited++;
+      end while (!requester_taken && waited < 64);
+      if (!requester_taken) stage_error($sformatf("request %0d not taken in 64 cycles", number));
+      repeat (hold) @(posedge stage_clk);
+      @(negedge stage_clk);
+      requester_valid = 1'b0;
+      number++;
+    end
+    // nothing offered once the requester has let go
+    repeat (12) @(posedge stage_clk);
+  endtask
+
+  task automatic request_stage_test();
+    int holds [9] = '{0, 1, 2, 3, 7, 8, 9, 12, 20};
+    int number;
+    int once;
+    number = 0;
+    repeat (3) @(negedge stage_clk);
+    stage_rst = 1'b0;
+    repeat (2) @(negedge stage_clk);
+    foreach (holds[h]) begin
+      stage_run(1'b1, holds[h], 0, number);
+      stage_run(1'b0, holds[h], h % 8, number);
+    end
+    once = 0;
+    for (int n = 0; n < number; n++) if (takes[n] == 1) once++;
+    $display("request stage: %0d requests, held 0 to 20 cycles after the take pulse, %0d takes",
+             number, take_count);
+    check(stage_errors == 0, $sformatf("request stage offered and took each request once (%0d errors)",
+                                       stage_errors));
+    check(once == number && take_count == number,
+          $sformatf("request stage: %0d of %0d requests taken exactly once, %0d takes", once, number,
+                    take_count));
+    stage_test_done = 1'b1;
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
     board_reset_n = 1'b0;
+    fork
+      request_stage_test();
+    join_none
     #300000;
     board_reset_n = 1'b1;
 
@@ -297,6 +423,7 @@ module tb_stages;
     stopped_reset(CAUSE_HOST);
     #3000000;
     stopped_reset(CAUSE_LOCK);
+    wait (stage_test_done);
 
     $display("tb_stages: %0d checks, %0d failed", checks, failures);
     if (failures != 0 || checks == 0) $fatal(1, "tb_stages: FAIL");

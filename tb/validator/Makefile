@@ -60,3 +60,30 @@ mutants:
 	grep -v '^#' mutants.txt | tr '\n' '\0' | \
 	  xargs -0 -P $(MUTANT_JOBS) -I{} ./run_mutant.sh $(BUILD)/mutants '{}' | sort | tee $(BUILD)/mutants/summary.txt
 	! grep -qE '^(MISSED|NOT APPLIED|NOT BUILT)' $(BUILD)/mutants/summary.txt
+
+# ============================================================================
+# Link drain behind a validator that holds its record
+# ============================================================================
+# The link receiver and the validator together, because the drain that the
+# test drives is in the link core. It runs before the unit test.
+DRAIN_RTL := $(ROOT)/rtl/mdp_pkg.sv \
+             $(addprefix $(ROOT)/rtl/link/,link_pkg.sv link_sync.sv link_reset_sync.sv \
+               link_deskew.sv link_frame.sv link_back.sv link_fifo_ram.sv link_core.sv link_rx.sv) \
+             $(ROOT)/rtl/validator/validator_queue.sv \
+             $(ROOT)/rtl/validator/row_ram.sv \
+             $(ROOT)/rtl/validator/validator.sv
+
+.PHONY: drain
+
+$(BUILD)/drain/Vtb_link_drain: $(DRAIN_RTL) $(wildcard $(ROOT)/sim/ecp5/*.sv) tb_link_drain.sv Makefile
+	mkdir -p $(BUILD)/drain
+	verilator --binary --timing --top-module tb_link_drain -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ps/1ps -O2 -j 3 +define+LINK_CDC_JITTER -CFLAGS -O1 --Mdir $(BUILD)/drain \
+	  -o Vtb_link_drain $(wildcard $(ROOT)/sim/ecp5/*.sv) $(DRAIN_RTL) tb_link_drain.sv \
+	  > $(BUILD)/drain/build.log 2>&1 || { tail -40 $(BUILD)/drain/build.log; exit 1; }
+
+drain: $(BUILD)/drain/Vtb_link_drain
+	$(BUILD)/drain/Vtb_link_drain +verilator+seed+$(SEED) | tee $(BUILD)/drain/test.log
+	grep -q '^[0-9]* passed, 0 failed$$' $(BUILD)/drain/test.log
+
+test: drain
