@@ -16,7 +16,7 @@ CELLS      := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 EBR_BB     := flow/ebr_blackbox.sv
 
 .PHONY: test lint pytest unit top pins synth synth-full synth-pass pack-pass mutation \
-        model pnr-validator pnr-pass pnr-full release clean
+        model regress pnr-validator pnr-pass pnr-full release clean
 
 # ============================================================================
 # CI test command
@@ -84,6 +84,10 @@ mutation:
 # ============================================================================
 model:
 	$(MAKE) -C models
+
+# every testbench over many seeds, JOBS processes side by side
+regress:
+	$(PYTHON) scripts/regress.py --build $(BUILD)/regress --jobs $(or $(JOBS),10)
 
 clean:
 	rm -rf $(BUILD)/*

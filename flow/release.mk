@@ -15,7 +15,7 @@ SUBMAKE        := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: growth growth-baseline pnr-full-signoff flow-synth-validator flow-synth-pass flow-synth-full \
         flow-netlist-full flow-check-tree flow-release-long flow-release-coverage \
-        flow-release-smoke flow-release-four-state flow-release-summary \
+        flow-release-smoke flow-release-four-state flow-release-regress flow-release-summary \
         $(foreach seed,$(SEEDS),flow-release-seed$(seed))
 
 # ============================================================================
@@ -220,11 +220,25 @@ flow-release-four-state:
 	$(STAGE) $(RELEASE_DIR)/four_state.stamp --tool $(PYTHON) --tool iverilog $(RTL_ALL) $(SIM_PRIMS) $(NETLIST_INPUTS) -- \
 	  $(SHELL) -c 'set -o pipefail; $(FOUR_STATE) 2>&1 | tee $(RELEASE_DIR)/four_state.log'
 
+# The seed regression keeps its images and logs in its own folder, and its
+# summary is read by the release summary even when a seed failed.
+REGRESS_JOBS   ?= 10
+REGRESS_DIR    := $(RELEASE_BUILD)/regress
+REGRESS_INPUTS := $(RTL_ALL) $(SIM_PRIMS) $(sort $(wildcard sim/cdc/*.sv mdp/*.py)) \
+                  $(shell find tb/link tb/validator tb/feed tb/tx tb/mgmt tb/stages tb/top tests/cases \
+                    -type f -not -path '*/__pycache__/*' -not -name '*.rst' | sort) \
+                  templates/mdp_templates.xml scripts/regress.py scripts/gen_fast_tables.py
+
+flow-release-regress:
+	JOBS=$(REGRESS_JOBS) $(STAGE) $(RELEASE_DIR)/regress.stamp $(TB_TOOLS) $(REGRESS_INPUTS) -- \
+	  $(SHELL) -c 'rm -rf $(REGRESS_DIR) && $(PYTHON) scripts/regress.py --build $(REGRESS_DIR)'
+
 $(foreach seed,$(SEEDS),$(eval flow-release-seed$(seed): flow-pnr-full-seed$(seed) ; \
   -$$(call pnr_report,full,$(seed))))
 
 RELEASE_STAGES := $(foreach seed,$(SEEDS),flow-release-seed$(seed)) flow-release-long \
-                  flow-release-coverage flow-release-smoke flow-release-four-state growth
+                  flow-release-coverage flow-release-smoke flow-release-four-state growth \
+                  flow-release-regress
 
 flow-release-summary:
 	mkdir -p $(RELEASE_DIR)
@@ -243,7 +257,9 @@ flow-release-summary:
 	  --long $(RELEASE_DIR)/long/runs/summary.json --coverage $(RELEASE_DIR)/coverage/runs_cov/coverage.txt \
 	  --smoke $(NETLIST_BUILD)/smoke/runs/summary.json --four-state $(RELEASE_DIR)/four_state.log \
 	  --bitstream $(FLOW_DIR)/full/mdp_top.bit --growth $(GROWTH_DIR)/growth.txt \
-	  --frozen $(RELEASE_DIR)/frozen.txt --out $(RELEASE_DIR)/summary.rst > /dev/null || status=1; \
+	  --frozen $(RELEASE_DIR)/frozen.txt --regress $(REGRESS_DIR)/summary.json \
+	  --member $(RELEASE_DIR)/long/runs/member.json \
+	  --out $(RELEASE_DIR)/summary.rst > /dev/null || status=1; \
 	test $$status = 0 && echo "release: every check passed, summary in $(RELEASE_DIR)/summary.rst" || \
 	  echo "release: FAILED, the reasons are listed in $(RELEASE_DIR)/summary.rst"; \
 	exit $$status

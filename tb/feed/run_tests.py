@@ -5,7 +5,8 @@
 """Run every feed unit case and print the closing line "N passed, M failed".
 
 A missing tool, a failed build, a crash, a time-out or a run without its
-summary line counts as a failure."""
+summary line counts as a failure. Each run takes the seed that its row names,
+or seed 1, and --seed gives every run the same seed instead."""
 
 import argparse
 import pathlib
@@ -47,6 +48,19 @@ def run_list():
     runs.append(("snapshot", "snapshot_walk", ["+chan_reset=1"]))
     runs.append(("snapshot", "snapshot_walk", ["+chan_reset=2"] + STALLED))
     return runs
+
+
+SEED_OPTION = "+verilator+seed+"
+
+
+def seeded(options, seed):
+    """Options with the run's seed replaced by seed, or seed 1 where neither
+    is given."""
+    named = [option for option in options if option.startswith(SEED_OPTION)]
+    others = [option for option in options if not option.startswith(SEED_OPTION)]
+    if seed is None:
+        return options if named else options + [SEED_OPTION + "1"]
+    return others + [SEED_OPTION + str(seed)]
 
 
 def build(output, rtl_dir=None):
@@ -94,6 +108,9 @@ def generator_checks():
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--verbose", action="store_true")
+    parser.add_argument("--seed", type=int, help="seed of every run")
+    parser.add_argument("--build-only", action="store_true", help="build the testbench and stop")
+    parser.add_argument("--no-build", action="store_true", help="run the testbench already built")
     arguments = parser.parse_args()
 
     passed = 0
@@ -106,14 +123,22 @@ def main():
         failed += not ok
 
     binary_dir = BUILD_DIR / "sim"
-    ok, text = build(binary_dir)
+    if arguments.no_build:
+        ok = (binary_dir / "Vtb_feed").is_file()
+        text = "no testbench in %s" % binary_dir
+    else:
+        ok, text = build(binary_dir)
     if not ok:
         print(text)
         print("testbench build failed")
         print("%d passed, %d failed" % (passed, failed + 1))
         return 1
+    if arguments.build_only:
+        print("testbench built in %s" % binary_dir)
+        return 0 if failed == 0 else 1
 
-    for mode, name, options in run_list():
+    for mode, name, row_options in run_list():
+        options = seeded(row_options, arguments.seed)
         case_passed, case_failed, output = run_case(binary_dir / "Vtb_feed", mode, name, options)
         label = "%s %s %s" % (mode, name, " ".join(options))
         print("%-52s %6d passed %4d failed" % (label.strip(), case_passed, case_failed))

@@ -384,6 +384,10 @@ module tb_feed;
   int reset_cycles = 0;
   int wait_resets = 0;
 
+  // The first pulse drops the third request untaken, so the walk's next
+  // request is the third again. The pulse is therefore sent once only.
+  bit request_reset_sent = 1'b0;
+
   // The walk sees a take only through the request stage and its own take
   // register, so a pulse timed from the take lands before the walk waits.
   // The pending-capture pulse is therefore sent in the walk's WAIT state,
@@ -402,13 +406,15 @@ module tb_feed;
         reset_cycles <= reset_cycles - 1;
       else if (chan_rst[reset_channel])
         chan_rst[reset_channel] <= 1'b0;
-      else if ((requests_seen[reset_channel] == 3 && snap_req_valid[reset_channel]) ||
+      else if ((requests_seen[reset_channel] == 3 && snap_req_valid[reset_channel] && !request_reset_sent) ||
                wait_reset_due ||
                (requests_seen[reset_channel] == 20 && snap_done[reset_channel])) begin
         chan_rst[reset_channel] <= 1'b1;
         reset_cycles            <= 12;
         if (wait_reset_due)
           wait_resets <= wait_resets + 1;
+        if (requests_seen[reset_channel] == 3)
+          request_reset_sent <= 1'b1;
       end
     end
   end

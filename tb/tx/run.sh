@@ -5,7 +5,8 @@
 
 # Usage: tb/tx/run.sh [+corrupt=NAME]. Builds in build/tx/obj_tb.
 # TX_RTL and TX_BUILD point at another RTL copy and build folder, and
-# TX_NO_LINT skips lint, for the planted-fault runs.
+# TX_NO_LINT skips lint, for the planted-fault runs. TX_BUILD_ONLY stops
+# after the build, so that one image serves many seeds.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${TX_BUILD:-$root/build/tx}
@@ -27,5 +28,9 @@ verilator --binary --timing --timescale 1ps/1ps -O2 -Wno-fatal -Wno-lint -Wno-st
   "$root/sim/cdc/cdc_skew.sv" "$root/sim/ecp5/tx_prims.sv" \
   "$root/tb/tx/tb_tx.sv" -o tb_tx > "$build/verilator.log" 2>&1 \
   || { tail -30 "$build/verilator.log"; exit 1; }
+
+if [ -n "${TX_BUILD_ONLY:-}" ]; then
+  exit 0
+fi
 
 "$build/obj_tb/tb_tx" "$@"

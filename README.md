@@ -64,10 +64,16 @@ Outside CI, `make model` runs the Murphi models with rumur (Debian package),
 and `make release` rebuilds every full-size result from committed files.
 It first compares the pins, device options and PLL settings with release
 1.0 (`scripts/check_frozen.py`), then runs the four seeds, the long runs,
-coverage, the netlist smoke test, the four-state run and the growth check of
-the units synthesized alone (`make growth`) side by side, and ends with the
-pack and one summary in build/flow/release/summary.rst that fails on any
-missing or missed figure (runs/README.rst, section 5).
+coverage, the netlist smoke test, the four-state run, the seed regression
+and the growth check of the units synthesized alone (`make growth`) side by
+side, and ends with the pack and one summary in build/flow/release/summary.rst
+that fails on any missing or missed figure (runs/README.rst, section 5).
+`make regress` runs the link unit testbench on seeds 1 to 100, the
+validator, feed, transmit, management and stage testbenches on seeds 1 to 20
+and the top-level short set with its member decodes on seeds 1 to 10,
+JOBS processes side by side
+(10 by default, about 6 minutes), and writes build/regress/summary.json and
+summary.rst (runs/seed-regression/record.rst).
 `make pnr-validator`, `make pnr-pass` and `make pnr-full-signoff` place and
 route the validator alone, the pass-through image and the full image on
 seeds 1 to 4 side by side; the full image is placed with
@@ -230,7 +236,7 @@ The items below are met outside the release run.
 | Top-level short set on the current RTL | 37 of 37 runs pass on the RTL of commit 38df066, with held_validator and the forced channel reset; worst latency 676.7 ns (mgmt_protocol), A/B skew 0.0 ns | `make -C tb/top test` |
 | Replay protocol and validator pipeline | no error, the link model with the credit of 127 and three time bounds (6,676,918 states, and 18,681,050 with three faults and liveness); 16 broken-rule variants each fail, among them a credit one larger and each time bound dropped | `MODEL_THREADS=3 make model` on commit ffea01e, runs/model |
 | Reference model, decoder, stimulus engine | 612 tests pass (155 of them the trade tests written from the specification), decoded books equal the stimulus engine's after every datagram with trades in the stream | `python3 -m pytest tests` |
-| Planted faults | 7 of 7 rows caught in CI, one in the constraints, one in the device options and two in the trade logic; outside CI the validator unit test catches 37 of 37 of its own, the feed unit test 34 of 34, the transmit unit test 75 of 75, the stage test 2 of 2 and the link unit test 18 of 19 (known issue 8) | `scripts/mutation.py run`, runs/mutation; `make -C tb/validator mutants`, `make -C tb/feed plants`, `tb/tx/run_faults.py`, `make -C tb/stages plants`, `make -C tb/link mutants` |
+| Planted faults | 7 of 7 rows caught in CI, one in the constraints, one in the device options and two in the trade logic; outside CI the validator unit test catches 37 of 37 of its own, the feed unit test 34 of 34, the transmit unit test 75 of 75, the stage test 3 of 3 and the link unit test 18 of 19 (known issue 8) | `scripts/mutation.py run`, runs/mutation; `make -C tb/validator mutants`, `make -C tb/feed plants`, `tb/tx/run_faults.py`, `make -C tb/stages plants`, `make -C tb/link mutants` |
 
 ### 4.5 Open
 
@@ -321,7 +327,13 @@ a weakness found by a probe or by reading the design.
    not wait for the validator to take the last accepted record. If the
    validator holds that record until the new epoch's records arrive, one
    of them can find the FIFO full, which costs one more epoch and loses no
-   record (Functional Specification, section 3.6), and no test drives it.
+   record (Functional Specification, section 3.6). The link drain
+   testbench in tb/validator drives it with the link receiver and a
+   validator held by its stopped event output: one record of the new epoch
+   finds the FIFO full, one further epoch follows and every record arrives
+   once. Its lost-clock case (a lost clock reported with no word-domain
+   reset) exists only at the link receiver's ports, and its marker-timeout
+   case needs the validator held past the 91 us timeout.
    The link unit test's burst meets 9.375 M records/s only with the
    forwarded clock held at 300.12 MHz, one step above nominal. The planted
    row binary_count stops at the framer's full-flag assertion before any
@@ -516,9 +528,12 @@ a weakness found by a probe or by reading the design.
 34. The request stages beside the validators offer a request only once, but
     the walk holds its request two cycles after the take and the register
     bank one, while a validator takes only at slot starts eight cycles
-    apart. A stage without its spent flag therefore passes every run, and
-    the take assertion was seen to fail only on a stage that latches its
-    valid, at the walk's first request. The host-write stage's assertion has
+    apart. A stage without its spent flag therefore passes every top-level
+    run. The stage test drives one stage alone with a requester that holds
+    its valid up to 20 cycles past the take, and its planted row
+    stage_no_spent fails there. In the top-level runs the take assertion was
+    seen to fail only on a stage that latches its valid, at the walk's first
+    request. The host-write stage's assertion has
     not been seen to fail on its own, and the runner does not check that a
     snapshot is taken inside a full-rate burst (25 such takes were counted
     by a logging copy of the testbench).
@@ -531,3 +546,15 @@ a weakness found by a probe or by reading the design.
     the state's second cycle, so every instrument takes a few cycles more
     than before. The snapshot port is the walk's limit, and the walk rate
     itself is not measured.
+37. The Functional Specification does not give the depth of the management
+    receive buffer, so the management unit test checks that a burst of
+    requests faster than the port serves them loses whole requests, counted
+    in DROPPED_FRAMES, and serves the rest in order, but not how many are
+    lost. The RTL holds four frames, and four of eight were dropped.
+38. The seed regression cannot vary what a testbench does not draw. The
+    stage testbench draws nothing at random and counts tx_clk edges only,
+    so its log is the same on every seed. The management testbench draws
+    nothing either, and the seed reaches only the late-bit model of its
+    crossings, with the receive clock at the phase of tx_clk. Half of the
+    feed runs (those without stalls) repeat on every seed, beside stalled
+    twins that the seed drives.
