@@ -658,6 +658,12 @@ def report(member, channel, out):
                  counts[LOST_RESTART]))
     out.write("largest hold %d entries, W %d ns\n" % (member.largest_hold[channel], member.w_ns))
 
+    # captures
+    for path, counts in getattr(member, "counts", {}).items():
+        out.write("capture %s: %d frames, %d datagrams, %d skipped (%d damaged)\n"
+                  % (path, counts["frames"], counts["datagrams"], counts["skipped"],
+                     counts["damaged"]))
+
     # log
     out.write("\nlog\n")
     copies = 0

@@ -332,3 +332,36 @@ def test_feed_datagram_that_does_not_decode():
     frames = [CapturedFrame(0, wire_frame(bytes(bad), "A2"), 0)]
     with pytest.raises(DecodeError):
         feed_datagrams(frames, 2, {})
+
+
+# ============================================================================
+# Command line
+# ============================================================================
+
+def test_command_line_counts_skipped_frames(tmp_path, capsys):
+    from mdp.member import main
+    channel_a = write_file(tmp_path, "a0.pcap", pcap_bytes(
+        [(100, wire_frame(payload(0), "A0"), None), (200, arp_frame(), None),
+         (300, wire_frame(payload(1), "A0"), None)]))
+    channel_b = write_file(tmp_path, "b0.pcap", pcap_bytes(
+        [(150, wire_frame(payload(0), "B0"), None)]))
+    snapshot_a = write_file(tmp_path, "a3.pcap", pcap_bytes([]))
+    snapshot_b = write_file(tmp_path, "b3.pcap", pcap_bytes([(50, arp_frame(), None)]))
+    assert main(["--channel", "0", str(channel_a), str(channel_b), str(snapshot_a),
+                 str(snapshot_b)]) == 0
+    out = capsys.readouterr().out
+    assert "channel 0: 2 new, 1 duplicates, 0 gaps" in out
+    assert "capture %s: 3 frames, 2 datagrams, 1 skipped (0 damaged)" % channel_a in out
+    assert "capture %s: 1 frames, 0 datagrams, 1 skipped (0 damaged)" % snapshot_b in out
+    assert "\n    7 " in out
+
+
+def test_command_line_stops_on_a_cut_capture(tmp_path, capsys):
+    from mdp.member import main
+    whole = pcap_bytes([(100, wire_frame(payload(0), "A0"), None)])
+    cut = write_file(tmp_path, "cut.pcap", whole[:-3])
+    good = write_file(tmp_path, "good.pcap", pcap_bytes([]))
+    assert main(["--channel", "0", str(cut), str(good), str(good), str(good)]) == 1
+    captured = capsys.readouterr()
+    assert captured.out == ""
+    assert "cut.pcap: offset %d" % (GLOBAL_HEADER + RECORD_HEADER) in captured.err
