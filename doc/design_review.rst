@@ -41,22 +41,28 @@ work tree.
 =========================  ====================================================
 Run                        Result
 =========================  ====================================================
-top-level short set        ``make -C tb/top test``, both images, 36 runs
-                           passed and 0 failed, work tree after commit
-                           5a72cc6
+top-level short set        ``make -C tb/top test`` under ``.ci/run`` on a clean
+                           clone of commit dc519a3, both images, 40 runs
+                           passed and 0 failed, and 29 of 29 member runs
 top-level long set         long_rate, long_worst, long_link_burst,
-                           long_random and long_pass_rate, figures in the
-                           Release 1.1 Run Record
-link unit test             tb/link, 31 passed, 0 failed
-validator unit test        tb/validator, 23 passed, 0 failed, 36 of 36
-                           planted faults caught
+                           long_random, long_pass_rate and long_full_books
+                           with their member runs, figures in the Release
+                           1.3 Run Record
+seed regression            ``make regress`` in the release 1.3 run: link
+                           seeds 1 to 100, validator, feed, transmit,
+                           management and stage seeds 1 to 20, top-level
+                           short set seeds 1 to 10, every seed passed
+link unit test             tb/link, 35 passed, 0 failed
+validator unit test        tb/validator, 26 passed, 0 failed, and the link
+                           drain test, 4 passed, 0 failed
 transmit unit test         tb/tx, 21 passed, 0 failed
-feed unit test             tb/feed, 86,599 checks passed, 0 failed, 34 of 34
-                           planted faults caught
-management unit test       tb/mgmt smoke test, 35 passed, 0 failed
-pytest                     ``python3 -m pytest``, 597 passed
-Murphi models              ``make model``, no error, all 12 variants caught
-                           (run record Model Checks, section 4)
+feed unit test             tb/feed, 107,509 checks passed, 0 failed
+management unit test       tb/mgmt, 65 passed, 0 failed, and the receive
+                           read count across a stopped clock
+pytest                     ``python3 -m pytest tests``, 794 passed, commit
+                           824fb70
+Murphi models              ``make model``, no error, all 17 variants caught
+                           (run record Model Checks, section 7)
 =========================  ====================================================
 
 2. Findings on the Plan
@@ -868,7 +874,7 @@ below.
        (tb/top/member_runs.py) with each channel pair's restart datagram
        and the snapshot pair's restart mark removed from both captures,
        short set in CI and long runs in the release.
-     - in place
+     - passed
    * - N2
      - A snapshot shows instrument 7 good at S = 100, and record 101 is
        rejected. Its quarantined status carries 100, so a rule that skips
@@ -887,7 +893,7 @@ below.
        snapshot loaded into a known instrument). Member runs with a
        datagram carrying a quarantined status and one inside a resync
        removed from both captures.
-     - in place
+     - passed
    * - N3
      - Instrument 7 is captured at S = 5,000, and the start-of-day datagram
        that follows is lost on both feeds. The snapshot arrives after the
@@ -909,7 +915,7 @@ below.
        snapshot is captured just before a channel reset. The long run
        long_full_books measures the capture-to-pins time against the
        bound.
-     - in place
+     - passed
    * - N4
      - A full walk takes about 2.6 ms with full books and 0.6 ms with
        empty ones, and one cycle at 4 M updates a second holds about
@@ -926,7 +932,7 @@ below.
        recovery by one cycle). Member runs, each instrument's recovery time
        checked against its bound for the losses on its path. The long run
        long_full_books, which measures the cycle and W.
-     - in place
+     - passed
    * - N5
      - The plan would have let only bits that changed within the routed
        bound be taken late. When the word clock stops while the core reads
@@ -944,7 +950,7 @@ below.
      - Link unit test on seed 9, which fails on the old RTL and must pass
        on the new. The link planted row that removes the two-sample
        read-count rule, which the link unit test must catch.
-     - in place
+     - passed
 
 10. Budgets Recomputed
 ======================
@@ -1040,9 +1046,9 @@ The findings stand as below.
 ==========  =====  ==============================================================
 Status      Count  Findings
 ==========  =====  ==============================================================
-passed      52     R1 to R13, S1 to S6, D1 to D8, M3 to M5, M7, M8, B1 to
-                   B8, B10, B11, T1 to T4, C1 to C6
-in place    6      B9, N1 to N5
+passed      57     R1 to R13, S1 to S6, D1 to D8, M3 to M5, M7, M8, B1 to
+                   B8, B10, B11, T1 to T4, C1 to C6, N1 to N5
+in place    1      B9
 planned     0
 failing     0
 ==========  =====  ==============================================================

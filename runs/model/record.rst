@@ -561,3 +561,63 @@ figures come from the Interface Budgets, section 6, and the link unit tests,
 not from the model. The variants were caught by a multi-threaded search, so
 their state counts vary from run to run, and only the passing runs' cover
 lines were read. The models were not run again for this record.
+
+7. Run With the Read-Count Agreement
+====================================
+
+The word side of the link now takes a new read count only when two
+successive synchronized samples agree (Functional Specification, section
+3.6). The link model keeps its write side's lagging copy of the read count,
+which can only ever show an older count, and a variant was added that lets
+the write side see one read that the core has not made (READ_AHEAD true), as
+a Gray count mixed at the first edge after a stopped word clock did in the
+link unit test on seed 9 of release 1.2. The committed model does not
+change otherwise.
+
+``MODEL_THREADS=3 make model`` was run on the tree of commit 824fb70, whose
+models are those of commit 0cd0997, with rumur v2025.02.02 and gcc 12.4, on a
+host shared with the release 1.3 place-and-route runs. It ended with exit
+status 0 and ``model checks: all passed``. The summary is below, copied
+unchanged.
+
+.. code-block:: text
+
+   PASS link_replay: No error found, 6676918 states, 26733410 rules fired in 49s, 49 s wall
+   PASS validator_pipeline: No error found, 2829009 states, 5946561 rules fired in 165s, 165 s wall
+   PASS link_replay_FAULTS_3_CHECK_LIVE_false: No error found, 18681050 states, 90549411 rules fired in 40s, 41 s wall
+   PASS link_replay_FAULTS_3: No error found, 18681050 states, 90549411 rules fired in 154s, 154 s wall
+   CAUGHT link_replay_MARKER_TIMEOUT_false: liveness property "every record reaches the validator" violated, 161184 states, 532305 rules fired in 1s, 1 s wall
+   CAUGHT link_replay_RESET_EPOCH_false: liveness property "every record reaches the validator" violated, 6705614 states, 26798884 rules fired in 48s, 49 s wall
+   CAUGHT link_replay_CREDIT_RULE_0: record within its credit found the FIFO full, 1733 states, 4568 rules fired in 0s, 0 s wall
+   CAUGHT link_replay_CREDIT_RULE_3: record within its credit found the FIFO full, 1472 states, 3953 rules fired in 0s, 0 s wall
+   CAUGHT link_replay_READ_ORDER_false: record within its credit found the FIFO full, 1035 states, 2727 rules fired in 0s, 0 s wall
+   CAUGHT link_replay_TIME_BOUND_false: record within its credit found the FIFO full, 7120 states, 19628 rules fired in 0s, 0 s wall
+   CAUGHT link_replay_TRAINING_GAP_false: record within its credit found the FIFO full, 1424 states, 3800 rules fired in 0s, 0 s wall
+   CAUGHT link_replay_FULL_CHECK_false: record FIFO overflow, 3865 states, 10581 rules fired in 0s, 0 s wall
+   CAUGHT link_replay_FULL_CHECK_false_DRAIN_SETTLED_true: record FIFO overflow, 894 states, 2366 rules fired in 0s, 0 s wall
+   CAUGHT link_replay_READ_AHEAD_true: record FIFO overflow, 25512 states, 91377 rules fired in 0s, 0 s wall
+   CAUGHT link_replay_TRAINING_GAP_false_FULL_CHECK_false_FAST_DROP_true: record FIFO overflow, 2092344 states, 8042168 rules fired in 3s, 3 s wall
+   CAUGHT validator_pipeline_FORWARD_false: differs from the reference, 7938 states, 13899 rules fired in 0s, 0 s wall
+   CAUGHT validator_pipeline_FORWARD_RULE_0: record decision differs from the reference, 298355 states, 568219 rules fired in 1s, 1 s wall
+   CAUGHT validator_pipeline_SNAPSHOT_STALL_false: is stale, 14012 states, 22067 rules fired in 0s, 0 s wall
+   CAUGHT validator_pipeline_HOST_STALL_false: host write refusal differs from the reference, 256856 states, 483108 rules fired in 2s, 2 s wall
+   CAUGHT validator_pipeline_RECORD_STALL_false: differs from the reference, 21304 states, 32113 rules fired in 0s, 0 s wall
+   CAUGHT validator_pipeline_SIGNED_COMPARE_false: host write refusal differs from the reference, 20616 states, 31048 rules fired in 0s, 0 s wall
+   model checks: all passed
+
+The models that pass reach the state counts of section 6, so the committed
+model is unchanged by the new switch at its default. The variant READ_AHEAD
+true overflows the FIFO: the write side counts a slot free that the core has
+not read, and a record is written over it. 17 of 17 variants were caught
+(11 link, 6 pipeline).
+
+7.1 Not Checked
+---------------
+
+The model does not check the agreement itself in cycles. It shows that a
+write side that sees a read before it is made loses a record, and that a
+write side that only ever lags keeps every property; the RTL's claim that
+two agreeing samples can only show an older count rests on the link unit
+test read_count_mixed_after_stop, the planted row read_count_any and the
+crossing plan (Clock and Reset Plan). Only the summary lines above were
+read, not the cover lines.

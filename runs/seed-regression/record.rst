@@ -48,13 +48,17 @@ Run  Tree                                       Seeds                           
 8    work tree with both fixes, feed only       1 to 100                            0.8 min
 9    work tree with both fixes, release stage   defaults, with the member decodes   6.6 min
      (``make flow-release-regress``)
+10   commit dc519a3, clean clone, in the        defaults, with the member decodes   7.4 min
+     release 1.3 run
 ===  =========================================  ==================================  =========
 
 Runs 1 to 3 were made before ``run_cases.py`` took a seed, so run 3 has no
 top-level result, and runs 1 to 8 decoded no member captures. In run 2 each
 image was called through a wrapper that added ``+verilator+seed+N``, so the
 simulator seed changed and the link clocks did not. Run 9 passed every
-seed, and a second call of the stage reported it up to date.
+seed, and a second call of the stage reported it up to date. Run 10, the
+stage of the release 1.3 run beside its four place-and-route seeds, passed
+every seed (Release 1.3 Run Record, section 8).
 
 2. Results
 ==========
@@ -104,7 +108,10 @@ fails the link unit test of run 6 in read_count_mixed_after_stop on each of
 seeds 1 to 40, and on seed 30 also in crossing_counts_every_cycle.
 
 The seed 15 failure of marker_lost_timeout was on the release 1.1 testbench.
-The release 1.2 testbench passes seed 15, so it was not reproduced here.
+The release 1.2 testbench passes seed 15, so it was not reproduced by these
+runs. It was reproduced on the release 1.1 testbench and RTL (commit 5a72cc6)
+and is a testbench fault, a lane slip of four bit times where three are
+allowed; the cause and the fix are in tb/link/README.rst.
 
 The verdicts of the same seeds before and after the two testbench fixes are
 below.

@@ -83,21 +83,92 @@ binds each of its block RAMs to a site (doc/floorplan.rst).
 A build/ folder may be a link to a cache folder, and each long stage is
 redone only when the content of its inputs changes.
 
+The member-side decoder rebuilds one channel's books from captures of its A
+and B ports and of the snapshot pair's, with the recovery procedure of the
+Functional Specification, section 10:
+
+    python3 -m mdp.member --channel 0 chanA.pcap chanB.pcap snapA.pcap snapB.pcap
+
+It reads classic libpcap files (Ethernet link type, microsecond or
+nanosecond timestamps, either byte order, frames with or without FCS) and
+the testbench's frames.log and hex frame files, and skips and counts frames
+that are not the feed's UDP datagrams. It prints the arbitration counts of
+the channel and the snapshot pair (new, duplicate, gap, restart, lost
+restart), the largest hold and W, a time-stamped log of gaps, restarts,
+starts of day and discarded snapshots, and for each of the 256 instruments
+its state, sequence, recovery time with its cause and its book. `--w-ns`
+sets W (default 40,800 ns). A bad or truncated file stops it with exit
+status 1 and a message giving the file and byte offset. The top-level
+testbench writes every A and B port of every run as
+build/tb_top/runs/CASE/capture_A0.pcap to capture_B3.pcap, port 3 being the
+snapshot pair.
+
 ## 4. Status
 
-Release 1.2 is commit c73d712. It sends a link credit of 127 in every
-message, registers every unit interface that set the core and transmit
-margins of release 1.1, and closes the open checks of release 1.1, on
-exactly the same pins, banks, clocks, PLL settings, templates, feed format
-and floorplan. Its release run of section 4.1 met every figure of the
-release, and the current RTL is the same. Release 1.1 is commit 5a72cc6
-(section 4.2) and release 1.0 commit f709a6a (section 4.3). The figures of
+Release 1.3 is commit dc519a3. It takes a new link read count only when two
+successive synchronized samples agree, in the link framer and the
+management receiver, specifies member recovery and adds the member-side
+decoder, the captures and member runs of the top-level testbench, the long
+run long_full_books that measures the snapshot cycle and W, the unit tests
+that were missing and the seed regression, on exactly the same pins, banks,
+clocks, PLL settings, templates, feed format and floorplan as release 1.0.
+Its release run of section 4.1 met every figure of the release. The RTL of
+the current commit is that of release 1.3; commit 824fb70 after it adds
+the capture counts to the decoder's printed report and two tests of its
+command line, and the later commits add run records and documents only.
+Release 1.2 is commit c73d712 (section 4.2), release 1.1 commit 5a72cc6
+(section 4.3) and release 1.0 commit f709a6a (section 4.4). The figures of
 the other rows come from the runs named in each row, on the RTL of the
 commit given there or of later commits that did not touch the unit. Only
 the checks listed in section 3 run in CI; the others are the commands named
 in the Run column.
 
-### 4.1 Release 1.2
+### 4.1 Release 1.3
+
+`make release` was run as one command on a clean clone of commit dc519a3
+with an empty build folder and an empty HOME (runs/release-1.3/record.rst).
+The release **passed**: every seed met every clock, with no allow-fail or
+allow-unconstrained option, every clock ran at least 5 % above its
+frequency on all four seeds, and every other figure met its bound, among
+them the member runs of the long set, the snapshot cycle and W, and the
+seed regression. It was the only release run of that commit. The figures
+of the run are below.
+
+| Item | Figure from the release run of commit dc519a3 |
+|---|---|
+| Sign-off rule | seeds 1 (committed), 2, 3 and 4 meet every clock |
+| core_clk (90 MHz, 5 % target 94.5) | 108.67, 103.95, 103.56 and 98.75 MHz on seeds 1 to 4 (+0.984 to +1.909 ns) |
+| tx_clk (125 MHz, target 131.25) | 157.70, 147.12, 152.95 and 147.34 MHz (+1.203 to +1.659 ns) |
+| Link word clocks (150.01 MHz, target 157.5) | 175.75 to 214.78 MHz (+0.976 to +2.010 ns) |
+| mgmt_rx_clk (125 MHz, target 131.25) | 186.60 to 207.25 MHz |
+| Hold | no violation on any seed (nextpnr prints violations only, no margin) |
+| Clock-domain crossings | every crossing of the clock plan found on seed 1 and within its bound; record FIFO read count 1.58 ns and receive read count 1.14 ns of their bounds of 6.67 and 8.00 ns |
+| Pins and clocks | 188 items equal to commit f709a6a (`scripts/check_frozen.py`) |
+| Growth, units synthesized alone | validator 6,059 to 6,533 LUT4 (+7.8 %, bar 10 %), 32 EBRs; encoder 949 to 975 LUT4 (+2.7 %), no EBR; neither unit changed |
+| Feed rate | 4.000 to 4.001 M records/s offered per channel, 20,000 of 20,000 published |
+| Worst-datagram rate | long_worst: 4.000 to 4.001 M/s offered and 4.001 to 4.002 M/s carried per channel, every record published, 2,500 frames of 244 bytes on each A and each B port |
+| Link rate | 9.376 to 9.377 M records/s over a burst longer than the FIFO (bound 9.375 M) |
+| 1 us bound | worst 687.3 ns over the long runs; planned 767.9 ns at the pins, under 800 ns; longest datagram wait 683.1 ns of 2,000 |
+| A/B start skew | 0.0 ns in every long run |
+| Snapshot cycle | 2,490.16 us with full books (bound 2,549.80 us) and 521.46 us empty (bound 583.70 us), long_full_books |
+| W | capture to pins 24,102.1 ns (bound 30,793.9 ns), W 34,102.1 ns with the assumed member skew of 10 us (bound 40,800 ns) |
+| Member runs, long set | 5 of 5 runs decoded from the first datagram, after a join and with each kind found removed from both feeds; worst recovery 3,362.8 us against 5,140.3 us for one lost snapshot, largest hold 8,728 of 20,562 entries, no book reported good while it differed |
+| Seed regression | link 100 of 100 seeds, validator, feed, transmit, management and stage 20 of 20 each, top-level short set 10 of 10 |
+| Line coverage | 95.7 % (2,850 of 2,978 lines, bound 90 %) |
+| Netlist smoke test | passed: random_small, 636.1 us, latency 639.0 ns, A/B skew 0.0 ns |
+| Four-state run | both images passed, 30 of 30 and 33 of 33 monitors, no unknown value in 21 us |
+| Pack | seed 1 packed, 1,510,092 bytes (not loaded into a device) |
+| Device use | 53,401 LUT4 (63.8 %), 43,891 flip-flops, 122 EBRs, 86 I/O, 2 PLLs on seed 1 |
+
+The open figures of the same run are below.
+
+| Item | Figure | What limits it |
+|---|---|---|
+| Margin against the third that the team aims to leave | core_clk 4.5 to 15.0 % above 94.5 MHz and tx_clk 12.1 to 20.2 % above 131.25 MHz, short of a third | paths inside units: a packer's close into its retire carry chain (seed 4), validator start-of-day clear logic (seeds 1 and 2), an encoder's close decision (seed 3), reset copies to readers and MAC byte paths on tx_clk (known issue 3) |
+| Device use against the estimates | 53,401 LUT4 against 44,400; validators 26,699 against 16,500 and 96 EBRs against 90 (routed count, known issue 22) | the estimates are not targets (known issue 4) |
+| Restart kinds in the long runs | the long runs hold no channel restart or snapshot restart mark, so those losses are removed only in the short set (29 of 29 member runs in CI) | the long cases do not reset a channel (known issue 40) |
+
+### 4.2 Release 1.2
 
 `make release` was run as one command on a clean clone of commit c73d712
 with an empty build folder (runs/release-1.2/record.rst). The release
@@ -140,7 +211,7 @@ The open figures of the same run are below.
 | Margin against the third that the team aims to leave | core_clk 10.5 to 12.9 % above 94.5 MHz and tx_clk 5.8 to 14.2 % above 131.25 MHz, short of a third | paths inside units: a validator's slot register into its event queue's almost-full flag, the management engine into the register bank, a packer's close into its retire carry chain, a reset copy's route to a reader, a MAC's byte path (known issue 3) |
 | Device use against the estimates | 53,335 LUT4 against 44,400; validators 26,691 against 16,500 and 96 EBRs against 90 (routed count, known issue 22) | the estimates are not targets (known issue 4) |
 
-### 4.2 Release 1.1
+### 4.3 Release 1.1
 
 `make release` was run once, as one command, on a clean clone of commit
 5a72cc6 with an empty build folder (runs/release-1.1/record.rst, 51
@@ -180,7 +251,7 @@ The open figures of the same run are below.
 | core_clk margin | 0.227 ns on seed 1 and 0.250 ns on seed 3 (2 % of the period), short of the third that the team aims to leave | long routes between or inside units: the snapshot walk to the validators, the snapshot slice to the pair 3 packer, a packer retire register into its stage merge (known issue 3) |
 | Device use against the estimates | 52,958 LUT4 against 44,400; validators 24,819 against 16,500 and 96 EBRs against 90; link receivers 5,979 against 4,500 (routed count, known issue 22) | the estimates are not targets (known issue 4) |
 
-### 4.3 Release 1.0
+### 4.4 Release 1.0
 
 `make release` was run once, as one command, on a clean clone of commit
 f709a6a (runs/release-1.0/record.rst). The release **passed**: every seed
@@ -216,7 +287,7 @@ The open figures of the same run are below.
 | core_clk margin | core_clk kept 0.432 to 0.970 ns (4 to 9 %) and tx_clk 0.489 to 1.132 ns | long routes between units, cut by register stages in release 1.1 (known issue 3) |
 | Device use against the estimates | 51,135 LUT4 against 44,400; validators 25,090 against 16,500 and 96 EBRs against 90; management port 3,711 against 3,000 | the estimates are not targets (known issue 4) |
 
-### 4.4 Met
+### 4.5 Met
 
 The items below are met outside the release run.
 
@@ -225,20 +296,21 @@ The items below are met outside the release run.
 | Pin, bank and clock plan | 2,243 checks of the LPF, device options and documents against the Trellis package database pass; each of 10 bad inputs fails | `scripts/check_pins.py`, tests/test_check_pins.py |
 | Pass-through image | every clock met on seeds 1 to 4, core_clk 102.62 to 113.57 MHz (113.57 MHz on seed 1), no hold violation, every crossing within its bound, packed | `make pnr-pass`, RTL of commit 80008fd, runs/pass-through-image; CI places, routes and packs it again on seed 1 without an allow-fail option |
 | Full image, earlier RTL | commit 26e3b60 met the sign-off rule with seeds 1 and 4 (core_clk 96.59 and 93.02 MHz, tx_clk 128.07 and 138.10 MHz), as did e39e705, 8d47e67 and a5a08d7 with three seeds each | `make pnr-full-signoff`, runs/full-image sections 13 to 16 |
-| Link receiver alone | word clock 225.94, 233.92, 203.21 and 231.16 MHz (margin target 200), core clock 182.52, 178.41, 182.45 and 189.39 MHz (120), seeds 1 to 4 | `make -C tb/link timing`, RTL of commit f709a6a |
-| Link credit | 127 in every message; behind a held validator the FIFO holds 126 records and a fault token finds its slot; a straggler of a word-domain reset and a marker in flight at a rejoin are seen as read within their bounds; burst 9.3786 and 9.3789 M records/s; 34 of 34 link unit tests on seeds 1 and 2 | `make -C tb/link test`, commit 108c275 |
+| Link receiver alone | word clock 212.81, 214.36, 217.91 and 213.27 MHz (margin target 200), core clock 179.21, 176.21, 168.78 and 181.13 MHz (120), seeds 1 to 4, with the two-sample read-count agreement | `make -C tb/link timing` and nextpnr-ecp5 with --seed 2 to 4 on its netlist, RTL of commit 0cd0997 |
+| Link credit | 127 in every message; behind a held validator the FIFO holds 126 records and a fault token finds its slot; a straggler of a word-domain reset and a marker in flight at a rejoin are seen as read within their bounds; burst 9.3786 and 9.3789 M records/s; 35 of 35 link unit tests on seed 1 in CI on commit dc519a3, and on seeds 1 to 100 in the release 1.3 regression | `make -C tb/link test`, `make regress` |
 | Feed pair alone | core 128.17, 130.94, 137.51 and 130.79 MHz (120), tx 186.12, 169.15, 170.27 and 187.79 MHz (167), seeds 1 to 4 | tb/tx/ooc.sh, RTL of commit de9b6dd with the reader of commit 9dc7fed |
 | Encoder alone | 124.94, 128.67 and 133.76 MHz on seeds 1 to 3 (120) | tb/feed/synth.sh, RTL of commit ce7539a |
 | Snapshot publisher, pass-through alone | 130.4 and 134.4 MHz (120) | tb/feed/synth.sh, before commit 07ed823 |
 | Validator alone | 131.11, 135.10, 139.66 and 138.95 MHz on seeds 1 to 4 (target 120 MHz), 0.706 to 1.173 ns of slack | `make pnr-validator`, RTL of commit c16898f |
 | Growth of the units synthesized alone | validator 6,533 LUT4 (+7.8 %, bar 6,664) and 32 EBRs; encoder 975 LUT4 (+2.7 %, bar 1,043) and no EBR | `make growth`, RTL of commit c16898f against runs/trade-growth (commit f709a6a) |
 | Management port alone | core_clk 127.78 to 140.35 MHz (target 120), tx_clk 181.62 to 190.44 MHz (167), mgmt_rx_clk 186.99 to 193.87 MHz, seeds 1 to 4 | tb/mgmt/ooc.sh, RTL of commit 80008fd |
-| Top-level short set on the current RTL | 37 of 37 runs pass on the RTL of commit 38df066, with held_validator and the forced channel reset; worst latency 676.7 ns (mgmt_protocol), A/B skew 0.0 ns | `make -C tb/top test` |
-| Replay protocol and validator pipeline | no error, the link model with the credit of 127 and three time bounds (6,676,918 states, and 18,681,050 with three faults and liveness); 16 broken-rule variants each fail, among them a credit one larger and each time bound dropped | `MODEL_THREADS=3 make model` on commit ffea01e, runs/model |
-| Reference model, decoder, stimulus engine | 612 tests pass (155 of them the trade tests written from the specification), decoded books equal the stimulus engine's after every datagram with trades in the stream | `python3 -m pytest tests` |
-| Planted faults | 7 of 7 rows caught in CI, one in the constraints, one in the device options and two in the trade logic; outside CI the validator unit test catches 37 of 37 of its own, the feed unit test 34 of 34, the transmit unit test 75 of 75, the stage test 3 of 3 and the link unit test 18 of 19 (known issue 8) | `scripts/mutation.py run`, runs/mutation; `make -C tb/validator mutants`, `make -C tb/feed plants`, `tb/tx/run_faults.py`, `make -C tb/stages plants`, `make -C tb/link mutants` |
+| Top-level short set on the current RTL | 40 of 40 runs pass on a clean clone of commit dc519a3 under `.ci/run` with an empty HOME; worst latency 668.0 ns (mgmt_rx_reset), A/B skew 0.0 ns | `make -C tb/top test` |
+| Member runs, short set | 29 of 29 runs decoded from the first datagram, after a join drawn from the seed and with every listed kind of datagram removed from both feeds; worst recovery 1,176.1 us (restart_after_traffic), largest hold 1,008 entries against a bound of 20,562, no book reported good while it differed | `make -C tb/top test` (tb/top/member_runs.py), the same CI run |
+| Replay protocol and validator pipeline | no error, the link model with the credit of 127 and three time bounds (6,676,918 states, and 18,681,050 with three faults and liveness); 17 broken-rule variants each fail, among them a credit one larger, each time bound dropped and a write side that sees a read ahead of the core (READ_AHEAD) | `MODEL_THREADS=3 make model` on commit 824fb70, runs/model section 7 |
+| Reference model, decoders, stimulus engine | 794 tests pass, among them 155 trade tests and 127 capture and member recovery tests written from the specification by engineers who did not write the decoder; decoded books equal the stimulus engine's after every datagram with trades in the stream | `python3 -m pytest tests`, commit 824fb70 |
+| Planted faults | 7 of 7 rows caught in CI, one in the constraints, one in the device options and two in the trade logic; outside CI the validator unit test catches 37 of 37 of its own, the feed unit test 34 of 34, the transmit unit test 75 of 75, the stage test 3 of 3 and the link unit test 20 of 20 (known issue 8) | `scripts/mutation.py run`, runs/mutation; `make -C tb/validator mutants`, `make -C tb/feed plants`, `tb/tx/run_faults.py`, `make -C tb/stages plants`, `make -C tb/link mutants` |
 
-### 4.5 Open
+### 4.6 Open
 
 The items below are open.
 
@@ -252,8 +324,8 @@ The items below are open.
 Each entry below is a missed target, a failing test, a part not yet built or
 a weakness found by a probe or by reading the design.
 
-1. Releases 1.2 (commit c73d712), 1.1 (commit 5a72cc6) and 1.0 (commit
-   f709a6a) met every clock on all four seeds, but six release runs before
+1. Releases 1.3 (commit dc519a3), 1.2 (commit c73d712), 1.1 (commit
+   5a72cc6) and 1.0 (commit f709a6a) met every clock on all four seeds, but six release runs before
    release 1.0, two of the three trials before release 1.1 and the first
    trial before release 1.2 missed on one seed each, and the placement of a
    seed changes with any change to the netlist. The image routes only with
@@ -274,20 +346,20 @@ a weakness found by a probe or by reading the design.
    183.92 MHz and core_clk 0.086 ns short (runs/full-image section 17). The
    cause was not found; both failing region trials also narrow validator
    1's RAM row. They have not been tried on the release RTL.
-3. Every clock of release 1.2 runs at least 5 % above its frequency on all
-   four seeds, but none keeps the third that the team aims to leave. tx_clk
-   is the closest, 5.8 % above 131.25 MHz on seed 2 (a MAC's byte path,
-   5.91 ns of routing) and 6.3 % on seed 1 (a reset copy's route to a
-   pair 3 reader, 6.49 ns). core_clk keeps 10.5 to 12.9 % above 94.5 MHz.
-   Its worst paths now lie inside units: a validator's slot register into
-   its event queue's almost-full flag (seeds 1 and 4, up to 15 LUT levels),
-   the management engine's bus address into the register bank (seed 2)
-   and a packer's close into its retire carry chain (seed 3). The
-   validator path cannot take a stage without growing the validator, whose
-   growth bar leaves 131 LUT4. The first trial before the release showed
-   that a stage moves the next path into view: with the unit interfaces
-   registered, the snapshot walk's FAST coding became the worst path of
-   every seed until it was coded into a register table.
+3. Every clock of release 1.3 runs at least 5 % above its frequency on all
+   four seeds, but none keeps the third that the team aims to leave.
+   core_clk is the closest, 4.5 % above 94.5 MHz on seed 4 (98.75 MHz, a
+   packer's close into its retire carry chain, 15 LUT levels, 7.60 ns of
+   route), and 9.6 to 15.0 % on the other seeds, where the worst paths are
+   a validator's start-of-day clear logic (seeds 1 and 2) and an encoder's
+   close decision (seed 3). Release 1.2 had core_clk 10.5 to 12.9 % above
+   94.5 MHz with the same unit RTL; the read-count agreement changed the
+   netlist by 66 LUT4 and 54 flip-flops and so every placement (known
+   issue 18). tx_clk keeps 12.1 to 20.2 % above 131.25 MHz (a reset copy's
+   route to a reader, 6.11 ns, or a MAC's byte path). The validator path
+   cannot take a stage without growing the validator, whose growth bar
+   leaves 131 LUT4, and the first trial before release 1.2 showed that a
+   stage moves the next path into view.
 4. The resources are above the customer's estimates, which are not targets:
    in the release 1.2 run the three validators take 26,691 LUT4 and 96 EBRs
    against 16,500 LUTs and 90 EBRs (routed count per hierarchy, known
@@ -315,13 +387,14 @@ a weakness found by a probe or by reading the design.
    with three time assumptions, which the Functional Specification, section
    3.6, states as bounds: the reads before a message's load are seen before
    the engine acts on it, a straggler of a word-domain reset is seen
-   155.6 ns after its commit, and a slot still on the link at a load is
-   seen 362.2 ns after it, all against at least 5,986.7 ns before the
-   marker that the message allows. The model cannot check those figures.
+   162.2 ns after the load, and a slot still on the link at a load is
+   seen 368.9 ns after it, all against at least 5,986.7 ns before the
+   marker that the message allows. The two-sample read-count agreement
+   adds one word cycle to each. The model cannot check those figures.
    The link unit tests word_reset_straggler and rejoin_marker_in_flight
-   measure them (58.1 to 73.0 ns and 140.8 to 242.2 ns after the load), and
-   reach the straggler only through the testbench's late-bit synchronizer
-   model (85 of 739 runs over 40 seeds). Behind a held validator the FIFO
+   measure them (64.5 to 95.2 ns and 148.0 to 300.0 ns after the load on
+   seed 1, tb/link/README.rst), and reach the straggler only through the
+   testbench's late-bit synchronizer model (83 of 749 runs over 40 seeds). Behind a held validator the FIFO
    fills to 126 records (unit tests held_validator_fill and
    crc_idle_full_window, top-level run held_validator). The drain test does
    not wait for the validator to take the last accepted record. If the
@@ -336,9 +409,11 @@ a weakness found by a probe or by reading the design.
    case needs the validator held past the 91 us timeout.
    The link unit test's burst meets 9.375 M records/s only with the
    forwarded clock held at 300.12 MHz, one step above nominal. The planted
-   row binary_count stops at the framer's full-flag assertion before any
-   test reports, so `make -C tb/link mutants` counts it missed (18 of 19
-   caught).
+   row binary_count is stopped by the framer's full-flag assertion during
+   training_power_on, after the every-cycle crossing check has printed its
+   errors, and `make -C tb/link mutants` now counts it caught because that
+   check runs through the whole simulation (20 of 20 caught, with the new
+   row read_count_any).
 9. The long rate runs hold the offered rate and the link burst to their
    bounds only with every link clock at or above nominal; the burst margin
    (9.376 of 9.375 M records/s) is only the link clocks' ppm. The
@@ -353,16 +428,21 @@ a weakness found by a probe or by reading the design.
     for by management frames and land about 1.5 us after the point a case
     names. Metastability is modelled only as a late bit: every crossing
     synchronizer except the reset synchronizers takes a bit that changed
-    since its last edge late at random (LINK_CDC_JITTER and CDC_JITTER). After
-    a stopped destination clock this model can mix a count that moved
-    several steps, which a device would not do, and the short set passes
-    with it. The link unit test shows the same effect: over 40 seeds,
-    crossing_counts_every_cycle failed once on seed 9 in the clock-loss
-    tests (read count 64, write side 65), and on the release 1.1 testbench
-    marker_lost_timeout failed once on seed 15. CI runs seed 1.
-13. Not tested: the 2^20-cycle PHY reset hold, request drops on a full
-    management receive buffer, and the items listed as planned in the Design
-    Review.
+    since its last edge late at random (LINK_CDC_JITTER and CDC_JITTER), and
+    at the first edge after a stop, start or glitch of the destination clock
+    it takes every changed bit late at random, as a runt edge can. On the
+    release 1.2 RTL that mix showed the word side a read count of 65
+    against 64 (link unit test, seed 9), a design fault now fixed by the
+    two-sample agreement (runs/seed-regression/record.rst). The agreement
+    protects against one mixed sample; two successive samples mixed to the
+    same wrong count are not covered, and are not reached by the model. The
+    release 1.1 failure of marker_lost_timeout on seed 15 was a testbench
+    fault, a lane slip of four bit-times where three are allowed, now
+    fixed. CI runs seed 1, and `make regress` the seeds of section 3.
+13. Not tested: the items listed as planned in the Design Review. The
+    2^20-cycle PHY reset hold and a request dropped on a full management
+    receive buffer are tested in the management unit test only, not at the
+    top level.
 14. The netlist smoke test and the four-state run are release checks outside
     CI, run on one short case per image. The netlist keeps no rec_valid or
     rec_ready, so record delivery on the full netlist is checked through the
@@ -558,3 +638,36 @@ a weakness found by a probe or by reading the design.
     crossings, with the receive clock at the phase of tx_clk. Half of the
     feed runs (those without stalls) repeat on every seed, beside stalled
     twins that the seed drives.
+39. The member recovery rests on the decoder and the testbench's captures
+    only; no capture from a real network card has been decoded. The
+    decoder applies the Functional Specification, section 10, as written,
+    and the cases below are allowed by it and not reached by any run. A
+    resync batch below the sequence of an instrument loaded from a
+    snapshot is skipped, so a host resync that lowers the sequence after
+    such a load leaves the snapshot's book reported good while it differs.
+    A restart whose restart datagram is lost on both feeds, fewer than nine
+    datagrams after the previous restart, puts the next datagrams inside
+    the eight-datagram copy window, so they are discarded as copies and the
+    old books stay good until the sequence passes the old one. A feed that
+    lags its twin by more than eight datagrams (at least 5.4 us at line
+    rate) is taken as a lost restart, and every instrument of the channel
+    becomes unknown; the testbench's A/B skew is 0 ns.
+40. W is the capture-to-pins bound of 30,793.9 ns plus a member skew of
+    10 us, which is assumed. The long run long_full_books measures only the
+    first term (24,102.1 ns in the release 1.3 run) and the cycle;
+    the skew between two network paths is not measured. The long run's
+    full-book snapshot frames are up to 408 bytes against the 415 bytes of
+    the Interface Budgets' bound, because its books do not fill all 16
+    levels with the longest prices. The hold bound of (1 + L) cycles is
+    loose on the short set, whose runs last well under one cycle. The long
+    runs reset no channel, so the restart kinds of the member runs (a
+    channel pair's restart datagram, a late restart and the snapshot pair's
+    restart mark removed from both feeds) are run only on the short set,
+    in CI.
+41. The crossing arguments for the transmit and core read counts rest on
+    the assumption that tx_clk and core_clk come from a locked PLL and do
+    not glitch while their reset is released; a PLL that loses lock without
+    a reset is not covered (doc/clocking.rst).
+42. The link drain testbench (tb/validator/tb_link_drain.sv) repeats the
+    link unit testbench's lane driver and framing tasks rather than sharing
+    them, so a change to the link frame format must be made in both.
