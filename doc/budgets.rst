@@ -527,6 +527,13 @@ close to the first preamble bit, port idle (latency_idle_port)    201.9
 capture to the first bit at the pins, bound                       30,793.9
 ================================================================  ==========
 
+A transmit reset stops the pair for as long as it lasts. Every snapshot
+that has been captured and not sent in full when it starts is discarded, and
+the walk captures nothing until the discard has ended (specification, section
+8.5), so the bound holds for every snapshot that reaches the pins, however
+long the reset. The discarded snapshots count in L of section 7.4, and the
+length of the reset adds to the recovery time of their instruments.
+
 In a cycle of full books the wait is close to this bound. The walk captures
 an instrument about 2.76 us after the previous datagram opened, and seven
 datagrams and the rest of the frame on the wire then lie ahead of it, about

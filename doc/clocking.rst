@@ -147,6 +147,7 @@ core_clk     tx_clk       feed buffer                                dual-clock 
 tx_clk       core_clk     retire count                               Gray count without reset, two-flop synchronizer               8.0 ns
 core_clk     tx_clk       flush request                              four-phase handshake, two-flop synchronizer                   8.0 ns
 tx_clk       core_clk     flush acknowledge                          four-phase handshake, two-flop synchronizer                   11.1 ns
+tx_clk       core_clk     snapshot pair discard request              level flag set by the reset, cleared by the flush, two flops  11.1 ns
 core_clk     tx_clk       port enable                                two-flop synchronizer                                         8.0 ns
 core_clk     tx_clk       other port register fields                 shadow copied while the port is disabled and idle             8.0 ns
 core_clk     tx_clk       counter request                            toggle handshake, two-flop synchronizer                       8.0 ns
@@ -292,6 +293,17 @@ edges they move at most one step and a mix is the old or the new count. The
 transmit stage test stops tx_clk by forcing the PLL output low with its lock
 still high, which a device does not do. It runs no link or management
 traffic, so neither count moves while the clock is stopped.
+
+Pair 3's reader sets its discard flag asynchronously with its transmit
+reset copy and clears it only when it sees pair 3's flush request, so the
+flag is a level that stays set until the core has acted on it, whatever the
+length of the reset and whether tx_clk runs. The core takes it through a
+two-flop synchronizer (g_discard.discard_synchronizer) and holds pair 3's
+packer in its flush reset while it is set. The flush request that clears it
+is the packer's own, so the flag and the request form a four-phase handshake
+with the flush acknowledge, and the packer leaves its flush only after the
+flag has fallen and the acknowledge has been seen (Functional Specification,
+section 8.5).
 
 The core clock comes from the upper-left PLL and stops only out of lock,
 which is a power reset. It asserts core_rst and every chan_rst

@@ -22,7 +22,8 @@ fail, moderate when a rate margin, a resource estimate or a check falls
 short, and minor when only the coverage of a test falls short. The reading
 of the trade plan gave T1 to T4 (section 7), that of the credit and margin
 plan C1 to C6 (section 8) and that of the member recovery and regression
-plan N1 to N5 (section 9).
+plan N1 to N5 (section 9), and that of the restart detection plan P1 to
+P5 (section 10).
 
 The status of each finding takes one of the values below.
 
@@ -952,7 +953,106 @@ below.
        read-count rule, which the link unit test must catch.
      - passed
 
-10. Budgets Recomputed
+10. Findings on the Restart Detection Plan
+==========================================
+
+The plan for restart detection and lowered resyncs was read by one engineer
+with no part in it, who had the requirements, the plan, and the released
+specification, packer, reader and member-side decoder. The reading worked
+resets of each kind at awkward moments, losses around a restart, late joins
+and lowered resyncs at each point relative to a snapshot through the plan.
+The plan as read reused the numbers of discarded datagrams and skipped a
+lowered resync before breaking on it, and both were replaced. The findings
+are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 24 26 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - P1
+     - Pair 0 is sending datagram k with k+1 and k+2 queued, and the host
+       resets channel 0. A transmit reset lands at the last FCS byte of k,
+       so port B finishes the frame while port A and the retire are cut.
+       The flush retires k, k+1 and k+2 unsent. If the restart datagram
+       reused k, a member that took k from B would discard the restart as
+       a copy and keep instrument 7 good without the updates of k+1 and
+       k+2.
+     - serious
+     - Numbers are never reused. Every pair counts from zero only after a
+       power reset, keeps counting through channel, core and transmit
+       resets and steps for every datagram closed, so a discarded datagram
+       shows as a gap (FS 5.3, 6.4, 8.3).
+     - Transmit unit test (numbers across each reset, a gap after a flush)
+       and its planted row sequence_channel_reset. Top-level run
+       tx_reset_in_flush with the cut datagram complete on one port's
+       capture, decoded by the member runs.
+     - planned
+   * - P2
+     - Instrument 7 is captured at S = 100 and queued on pair 3. The host
+       resyncs it at 50, and the transmit PLL then loses lock for 50 us.
+       The old snapshot leaves after 74 us, past the member's W window
+       after the resync, is loaded as good, and updates 51 to 60 are
+       skipped. The same stall defeats the window after a gap, a restart or
+       a start of day.
+     - serious
+     - Every transmit reset discards pair 3's queued and unretired
+       datagrams, the one being built and the walk's captured entry, with
+       no resend on that pair. Every other stall of pair 3 keeps the
+       capture-to-pins bound or is a transmit reset (FS 6.4, 8.5).
+     - Transmit unit test (pair 3 discards, a channel pair resends) and its
+       planted row snapshot_resend. Top-level run tx_reset_snapshots_queued,
+       a transmit reset held longer than the capture-to-pins bound with
+       snapshots queued, decoded by the member runs.
+     - planned
+   * - P3
+     - A late joiner holds updates 51 to 60 of instrument 7, then a resync
+       at 40 and updates 41 and 42 arrive, after which the instrument is
+       quiet. Every snapshot shows S = 42, held update 51 breaks the
+       one-step rule, and the instrument stays unknown until its sequence
+       passes 60, past the recovery bound and the hold.
+     - serious
+     - A complete resync batch is applied whatever its q and the
+       instrument's state, makes the instrument good with N = q and
+       discards the entries held for it before the batch. This replaces the
+       skip of a batch below a snapshot's S, which kept a wrong book good
+       when the batch followed the snapshot's capture (FS 10.1, 10.3).
+     - Decoder unit tests written from the specification
+       (tests/test_member_restart.py). Top-level runs
+       late_join_lowered_resync and lowered_resync_after_snapshot, decoded
+       by the member runs, and reproduced on the release 1.3 decoder.
+     - planned
+   * - P4
+     - After a power reset a member takes datagrams 0 to 5 and expects 6.
+       The core PLL loses lock, the new datagram 0 is lost on both feeds,
+       and the new 1 to 5 are discarded as copies while the old books stay
+       good.
+     - moderate
+     - After a power reset each pair sends its first datagram under every
+       number from 0 to 16. The remaining case needs the new datagrams 0
+       to e - 9 lost in a row on both feeds for a member that expected e,
+       and is listed in the known issues (FS 6.4, 10.2).
+     - Transmit unit test (17 copies, nothing before them). Top-level run
+       power_reset_restart decoded with and without its first restart
+       datagrams, and decoder unit tests.
+     - planned
+   * - P5
+     - Once pair 3 keeps its count through a host core reset, its restart
+       mark has a nonzero number, and the released decoder stops with an
+       error.
+     - moderate
+     - A restart is recognized by its single all-quarantined status entry
+       at any number, on every pair (FS 10.2).
+     - Top-level run core_reset_snapshot_mark decoded by the member runs,
+       and decoder unit tests.
+     - planned
+
+11. Budgets Recomputed
 ======================
 
 The budgets of the plan were recomputed by hand from the figures below while
@@ -1038,7 +1138,7 @@ Figures marked assumed are not fixed by the requirements.
        plus a member skew of 10 us (assumed)
      - 30.8 us bound, W = 40.8 us
 
-11. Status Summary
+12. Status Summary
 ==================
 
 The findings stand as below.

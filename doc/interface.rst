@@ -332,6 +332,13 @@ Port             Dir   Width         Seen at the port
 core_rst         in    1             core reset
 chan_rst         in    1             channel reset of the pair's channel, the
                                      core reset for pair 3
+power_rst        in    1             power reset, core domain, clears the
+                                     packet sequence and sets the restart
+                                     copies
+discard_request  out   1             pair 3 only: the reader's discard flag,
+                                     synchronized to core_clk
+entry_hold       in    1             holds the entry input's ready low
+copies_owed      out   1             restart copies not yet taken
 cfg_a, cfg_b     in    port_cfg_t    port registers, core domain
 tx_rst           in    1             transmit reset, tx_clk domain
 txc, tx_ctl      out   2 each        bit 0 port A, bit 1 port B
@@ -355,6 +362,18 @@ by a transmit reset. They are copied into the core domain by handshake, lag
 the pins by a few cycles, and their core copy is cleared by a core reset
 until the next copy arrives. A datagram whose ports are both disabled is
 retired unsent and counts in cnt_datagrams only.
+
+After a power reset the skid buffer keeps its first beat, which must be one
+whole entry with ent_last and ent_close set, for 17 takes, so the packer
+closes that entry in 17 datagrams numbered 0 to 16. The copy count is set by
+power_rst alone and is kept through channel, core and transmit resets. The
+pass-through image builds its pairs with no copies. Pair 3 is built with the
+discard of the Functional Specification, section 8.5. Its discard_request
+holds the packer and skid in their flush reset, and the top level then holds
+the snapshot walk (entry_hold and the walk's enable) and drops the beats of
+the entry whose capture it holds, until the walk is idle. When a discard hits
+pair 3 while copies are still owed, the walk sends its restart mark again, so
+the copies left are still restart marks.
 
 The enable bit of each port crosses into the transmit domain through a
 two-flop synchronizer and is sampled at the start of each datagram. The other
@@ -463,11 +482,22 @@ of the channel                  skipped, and so is an instrument whose turn
                                 comes during the reset. A filled capture is
                                 sent.
 channel reset and a transmit    The flush handshake waits until the transmit
-reset together                  reset has ended and then completes.
-transmit reset and a datagram   The frames are cut without TX_ER. After a full
-in flight                       12-byte gap the datagram is sent again from
-                                its start on both ports with the same packet
-                                sequence number.
+reset together                  reset has ended and then completes. The
+                                datagram whose frames were cut is retired
+                                unsent with the queued ones, and every one of
+                                them keeps its number.
+transmit reset and a datagram   The frames are cut without TX_ER. On a channel
+in flight                       pair, after a full 12-byte gap the datagram is
+                                sent again from its start on both ports with
+                                the same packet sequence number. On pair 3 it
+                                is discarded with every queued datagram.
+transmit reset and a snapshot   The entry is dropped to its last beat, the
+captured or being sent          walk waits until the discard has ended and
+                                goes on with the next instrument.
+transmit reset during the       The copies still owed are sent after the
+restart copies                  reset. On pair 3 the queued marks are
+                                discarded and the walk sends its mark again
+                                under the next numbers.
 port register write while the   The write is ignored and the register keeps
 port is enabled                 its value. The reply has status 0.
 enable written during a frame   The frame in progress is completed. The change

@@ -726,9 +726,15 @@ Offset  Size   Field
 
 Each entry begins with its own presence map. The template ID follows only
 where it differs from the previous entry's, the first entry's being given by
-the header. The packet sequence number of a pair starts at zero after a core
-reset, and that of a channel pair also after a channel reset. A datagram
-never has zero entries.
+the header. A datagram never has zero entries.
+
+The packet sequence number of every pair (the three channel pairs and pair 3)
+is set to zero only by the power reset (section 8.1). It is kept through
+channel, core and transmit resets and steps by one for every datagram that
+the pair's packer closes, whether or not that datagram is sent. A number is
+therefore never given to two different datagrams between two power resets,
+within 2^31 datagrams. A closed datagram that a flush retires unsent (sections
+8.3 to 8.5) keeps its number, and members see a gap.
 
 A channel datagram closes after the first of the entries below.
 
@@ -792,10 +798,12 @@ channel reset after that cycle does not stop the entry.
 
 The first datagram on pair 3 after power-on and after every core reset is the
 restart mark. It carries one InstrumentStatus entry, all quarantined with
-Reason 7 and Instrument and InstrumentSeq zero, the same bytes as the first
-datagram of a channel pair after a reset (section 6.4). It is sent when the
-host sets snapshot enable, before the first snapshot, and changes no book.
-Nothing is sent on pair 3 before snapshot enable is set.
+Reason 7 and Instrument and InstrumentSeq zero, the same entry as the restart
+datagram of a channel pair (section 6.4). It is sent when the host sets
+snapshot enable, before the first snapshot, and changes no book. After a
+power reset it is sent under the numbers 0 to 16 (section 6.4), and after a
+core reset once, under the pair's next number. Nothing is sent on pair 3
+before snapshot enable is set.
 
 Each snapshot is sent as one datagram on pair 3 that carries exactly one
 Snapshot entry, also for an instrument whose book is empty. The entry's
@@ -899,25 +907,29 @@ transmit PLL is locked. The PHY adds the clock delay in both directions.
 
 A datagram is retired in the cycle in which the last FCS byte of its frames
 enters the output cells. A transmit reset cuts the frames in progress without
-asserting TX_ER, so the PHY sends them with a wrong FCS. After a full 12-byte
-gap the oldest unretired datagram is sent again from its start on both ports,
-with the same packet sequence number. A port that had already finished that
-frame therefore sends it twice, and members discard the copy by its packet
-sequence number as they do between the A and B feeds.
+asserting TX_ER, so the PHY sends them with a wrong FCS. On a channel pair,
+after a full 12-byte gap the oldest unretired datagram is sent again from its
+start on both ports, with the same packet sequence number, unless a flush of
+the pair is under way (section 8.3). A port that had
+already finished that frame therefore sends it twice, and members discard the
+copy by its packet sequence number as they do between the A and B feeds.
 
-A channel pair restarts its packet sequence at zero after a channel or core
-reset, and its first datagram then carries only the all-quarantined status
-entry. A member takes a datagram with packet sequence zero and that single
-entry as a restart, unless zero or one is the sequence it expects next. A
-datagram one to eight below the expected sequence is a copy and is
-discarded, because the feed buffer holds at most eight unretired datagrams
-and a resend starts at the oldest of them. A datagram further below is taken
-as a restart whose restart datagram was lost on both feeds, and as a gap
-(section 10.2). A restart that directly follows another is discarded as a
-copy, which is harmless because nothing was applied between the two and
-every known instrument is already quarantined. Pair 3 follows the same
-rules, and its first datagram after a core reset is the restart mark of
-section 5.5.
+Pair 3 sends nothing again. A transmit reset discards every datagram of pair
+3 that has not retired, the cut frame included, the datagram that its packer
+is building and the Snapshot entry that the walk has captured and not yet
+sent in full. The walk waits until the discard has ended and then goes on
+with the next instrument. The discarded datagrams that had closed keep their
+numbers, so members see a gap on pair 3, which loses only the snapshots that
+it carried. Every snapshot that reaches the pins therefore keeps the
+capture-to-pins bound of section 10.6, however long the transmit reset lasts.
+
+After a channel or core reset a channel pair sends the all-quarantined status
+entry in a datagram of its own, the restart datagram, under the pair's next
+number. After a power reset every pair sends its first datagram (the restart
+datagram of a channel pair, the restart mark of pair 3) 17 times, under the
+numbers 0 to 16 and identical apart from the number, before anything else. A
+member recognizes a restart by its content, a datagram whose only entry is
+the all-quarantined status entry, at any number (section 10.2).
 
 7. Management Protocol
 ======================
@@ -1060,7 +1072,10 @@ record in flight may or may not have written its row, because every
 instrument is quarantined afterwards. The channel's feed buffer is flushed on
 both sides by a handshake with the transmit domain. The frame in progress on
 the pair is completed on both ports and every other unsent datagram is
-discarded, and the channel's packet sequence number starts again at zero.
+discarded. A datagram
+whose frames a transmit reset cuts during the flush is retired unsent too and
+is not sent again. The discarded datagrams keep their numbers, and the packet
+sequence goes on counting (section 5.3).
 
 The flush clears no descriptor count, because the transmit domain keeps
 running through the reset and would sample a cleared count as a jump of
@@ -1106,11 +1121,35 @@ reset.
 
 A transmit reset alone cuts the frames in progress on every port and holds
 TX_CTL and TXD low. The retire count of each pair is kept, so after the reset
-and a full 12-byte gap each pair sends its oldest unretired datagram again
-from its start (section 6.4) and no retired datagram is sent again. A
+and a full 12-byte gap each channel pair sends its oldest unretired datagram
+again from its start (section 6.4) and no retired datagram is sent again. A
 management reply in progress is also sent again from its start. The frame and
-datagram counters of every pair are cleared. The core domain is not affected
-apart from backpressure.
+datagram counters of every pair are cleared.
+
+Pair 3 discards instead. Its reader holds a flag from the start of the
+transmit reset until it sees pair 3's flush request, and starts no frame
+while the flag is set. The flag crosses to core_clk, where it holds pair 3's
+packer in its flush reset and the snapshot walk at its next request, and
+drops the rest of the Snapshot entry whose capture the walk holds. The flush
+handshake of section 8.3 then retires every queued descriptor of pair 3
+unsent. Apart from this and from backpressure, the core domain is not
+affected.
+
+The other ways in which pair 3 can stall keep the capture-to-pins bound of
+section 10.6, as below.
+
+=========================== ===================================================
+Stall                       Effect on pair 3
+=========================== ===================================================
+transmit reset              discard as above
+transmit PLL unlocked,      the same discard, because the unlocked PLL asserts
+tx_clk stopped              the transmit reset
+one port disabled           none, because a disabled port never holds back the
+                            other port of its pair
+both ports disabled         each datagram is retired unsent at once
+full feed buffer            none beyond the bound, which is derived for eight
+                            queued datagrams of the largest size
+=========================== ===================================================
 
 8.6 Management receive reset
 ----------------------------
@@ -1126,7 +1165,9 @@ At power-on the book RAMs and tables are zero, so every book is empty with
 last applied sequence zero. The power reset holds the core and transmit
 resets. When it ends, every channel goes through the start-up of a core
 reset. It quarantines every instrument, publishes the all-quarantined status
-entry on its pair and sends a rejoin. The snapshot walk starts at instrument 0
+entry on its pair and sends a rejoin. Every pair numbers its datagrams from
+zero again, and its first datagram goes out under the numbers 0 to 16
+(section 6.4). The snapshot walk starts at instrument 0
 of channel 0 once the host sets snapshot enable, and members then see every
 instrument as quarantined.
 
@@ -1182,11 +1223,8 @@ BookUpdate or Trade               q at or below N   skipped
 InstrumentStatus, quarantined     q at or above N   quarantined, N = q, book
                                                     kept
                                   q below N         skipped
-resync batch                      q at or above N,  book replaced by the
-                                  or N set by an    batch, good, N = q
-                                  applied entry
-                                  q below N and N   skipped
-                                  set by a snapshot
+resync batch                      any               book replaced by the
+                                                    batch, good, N = q
 InstrumentStatus, all quarantined any               every good instrument of
                                                     the channel becomes
                                                     quarantined
@@ -1196,8 +1234,9 @@ InstrumentStatus, start of day    any               every instrument of the
 ================================= ================= ===========================
 
 A resync batch is an InstrumentStatus entry with status resynced and
-sequence q, together with the BookUpdate entries of the same instrument that
-follow it to the end of its datagram (section 4.4). When the 64th entry
+sequence q, together with the BookUpdate entries of the same instrument and
+sequence q that follow it, up to the first other entry or the end of its
+datagram (section 4.4). When the 64th entry
 closes that datagram inside the batch, the batch goes on with the BookUpdate
 entries of the same instrument and sequence q at the start of the next
 datagram, up to the first other entry. The BookUpdate entries of a batch all
@@ -1209,13 +1248,19 @@ quarantined instrument until its resync, so one above N is a break there as
 well.
 
 The host may resync an instrument at any sequence, below its last applied
-one too (section 4.4). A resync batch is therefore applied whatever its q
-once N has been set by an entry applied from the channel pair, because such
-a batch is newer than everything the member holds. Only while N still comes
-from a snapshot (section 10.4) is a batch below N skipped, because it can be
-older than the snapshot. A resync below the snapshot's S that follows the
-snapshot's capture is then lost, and the instrument keeps the snapshot's
-book until its next break or resync.
+one too (section 4.4). A resync batch is the publisher's complete book of its
+instrument, and every later entry of the channel reaches the member after it
+on the arbitrated pair. A complete batch is therefore applied whatever its q
+and whatever the instrument's state, unknown included. The instrument becomes
+good with the batch's book and N = q, and the entries held for it before the
+batch are discarded. A batch that is older than a snapshot already loaded is
+followed by the same updates that took the publisher from the batch to the
+snapshot, so the book ends right in either order. A batch is complete at
+the first entry that does not belong to it, or at the end of a datagram of
+fewer than 64 entries. Until then the instrument keeps its state and book.
+When a gap follows a datagram that the 64th entry closed inside a batch, the
+batch is not complete and is not applied, and the gap makes the instrument
+unknown (section 10.3).
 
 10.2 Packet sequence and A/B arbitration
 ----------------------------------------
@@ -1233,8 +1278,6 @@ first row below that applies gives the verdict.
 Verdict       Condition                                          Datagram
 ============= ================================================== ==============
 new           d = 0                                              applied
-restart       packet sequence 0 with a single all-quarantined    applied
-              status entry, and neither 0 nor 1 expected
 copy          d from -8 to -1                                    discarded
 gap           d above 0, so d datagrams are missing on both      applied after
               feeds                                              the gap
@@ -1247,11 +1290,31 @@ plus one. The copy window of eight datagrams is the resend depth of the feed
 buffer. A pair's buffer holds at most eight unretired datagrams, and a
 transmit reset sends again from the oldest unretired one (section 6.4), so a
 resend never reaches further below the expected sequence. The window also
-takes the copy of each datagram from the later of the two feeds. A datagram
-further below the expected sequence is neither a resend nor a copy. It can
-only follow a restart whose restart datagram was lost on both feeds, and it
-is taken as that restart and as a gap, because datagrams before it may be
-lost too.
+takes the copy of each datagram from the later of the two feeds. A pair's
+numbers go back only after a power reset (section 5.3), so a datagram further
+below the expected sequence can only follow a power reset whose first
+datagrams were lost on both feeds. It is taken as a lost restart and as a
+gap, because datagrams before it may be lost too.
+
+A restart is recognized by its content and not by its number. A datagram
+whose only entry is the all-quarantined status entry is a restart datagram
+on a channel pair and the restart mark on pair 3, whatever its packet
+sequence number. On a channel pair its effect is that of its entry (section
+10.1), taken when the datagram is applied, and a copy has no effect. The
+publisher never sends the all-quarantined entry with other entries. A
+restart datagram lost on both feeds shows as an ordinary gap, because the
+restart took the pair's next number.
+
+After a power reset each pair sends its first datagram under the numbers 0 to
+16 (section 6.4). A member that expected a number e takes any of them below
+e - 8 as a lost restart, discards those from e - 8 to e - 1 as copies and
+takes number e as new. For e up to 16, number e is itself a restart datagram.
+For a larger e the restart is missed only when the new datagrams 0 to e - 9
+are all lost on both feeds, nine or more in a row. The datagrams inside the
+copy window are then discarded and number e is applied to the old books.
+Those books can be good only when e is 18 or more, because the first 17
+datagrams after the previous power reset were restart datagrams, so a wrong
+book stays good only after ten or more datagrams lost in a row.
 
 The arbitration takes the feeds as they arrive and does not wait for a late
 copy. When the member's paths for the two feeds of a pair differ by more than
@@ -1259,12 +1322,6 @@ the shortest frame time (84 bytes, 672 ns), a datagram lost on one feed can
 arrive on the other after its successor, and it is then seen as a gap. When
 they differ by eight datagrams or more, a late copy is taken as a lost
 restart. Either makes every instrument of the channel unknown.
-
-A restart whose restart datagram is lost on both feeds, and which follows the
-previous restart of the pair by at most eight datagrams, falls within the
-copy window. Its first datagrams are then discarded as copies and no gap is
-seen, so a member can keep an instrument good that the second reset
-quarantined, until the instrument's next resync.
 
 The snapshot pair follows the same rules. Its restart mark changes no book,
 and a gap or a lost restart on the snapshot pair loses only the snapshots
@@ -1281,8 +1338,10 @@ the missing datagrams carried. A break of the one-step rule makes its own
 instrument unknown.
 
 While an instrument is unknown, its BookUpdate, Trade and InstrumentStatus
-entries and its resync batches are held in arrival order and are not
-applied. After a break the held entries start with the breaking entry. A gap,
+entries are held in arrival order and are not applied. After a break the
+held entries start with the breaking entry. A complete resync batch is not
+held. It makes the instrument good at once and discards the entries held for
+it (section 10.1). A gap,
 a lost restart and an all-quarantined status entry discard every entry held
 for the channel, and its unknown instruments stay unknown. Those entries are
 not needed, because every snapshot that the member can use afterwards was
@@ -1307,13 +1366,16 @@ below. W is given in section 10.6.
 * every datagram that carries an all-quarantined or a start-of-day status
   entry
 
+A datagram discarded as a copy opens no window.
+
 A Snapshot entry that fails this test is discarded. A usable Snapshot entry
 is loaded only into an unknown instrument. The book becomes the entry's
 levels, the state becomes good for Status 0 and quarantined for Status 1,
 and N becomes S. The held entries are then applied in order by the rules of
 section 10.1, followed by every later entry. A BookUpdate or Trade at or
-below S is therefore skipped, and a quarantined status or resync batch at or
-above S is applied. A break among them makes the instrument unknown again.
+below S is therefore skipped, a quarantined status at or above S is applied
+and a resync batch is applied whatever its q. A break among them makes the
+instrument unknown again.
 
 A usable Snapshot entry of a known instrument is not applied. When the
 instrument's N equals S, the member can compare the two books and report a
@@ -1333,9 +1395,9 @@ member joins the pairs  unknown            unknown            unknown
 gap or lost restart on  stays unknown,     unknown            unknown
 the channel pair        held entries
                         discarded
-all-quarantined status  stays unknown,     quarantined        no change
-entry (restart)         held entries
-                        discarded
+restart datagram, an    stays unknown,     quarantined        no change
+all-quarantined status  held entries
+entry at any number     discarded
 start-of-day status     good, empty book,  good, empty book,  good, empty book,
 entry                   N = 0, held        N = 0              N = 0
                         entries discarded
@@ -1346,10 +1408,11 @@ BookUpdate or Trade     held               skipped at or      skipped at or
 quarantined status      held               quarantined at or  quarantined at or
                                            above N,           above N,
                                            otherwise skipped  otherwise skipped
-resync batch            held               good with the      good with the
-                                           batch's book,      batch's book,
-                                           skipped below a    skipped below a
-                                           snapshot's N       snapshot's N
+complete resync batch,  good with the      good with the      good with the
+any q                   batch's book,      batch's book,      batch's book,
+                        N = q, held        N = q              N = q
+                        entries
+                        discarded
 usable Snapshot entry   loaded, then the   not applied        not applied
                         held entries
                         applied
@@ -1385,7 +1448,9 @@ between its capture of the channel pair and of the snapshot pair. The
 first part is long because the snapshot pair's feed buffer keeps up to eight
 datagrams queued, so in a cycle of full books a captured snapshot waits
 behind about seven others. A member whose skew between the two pairs is
-above 10 us must use a larger W.
+above 10 us must use a larger W. The bound holds in every mode of the
+snapshot pair, because a transmit reset discards every snapshot that waited
+through it (section 8.5).
 
 A member recovers an unknown instrument within (1 + L) snapshot cycles plus
 W after it became unknown. L counts the snapshots of the instrument that
@@ -1396,4 +1461,5 @@ instruments, at most 4 M entries a second at the specified rate, which is
 10,363 entries for L = 0 and 10,200 more for each further cycle. The bound
 holds while the snapshot walk is enabled and no record arrives above the
 rate of the feed port, because the walk waits for validator slots that no
-record holds.
+record holds. A transmit reset adds its own length, and the snapshots that
+it discards count in L.
