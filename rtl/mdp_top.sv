@@ -58,6 +58,7 @@ module mdp_top #(
   logic       link0_word_clk;
   logic       link1_word_clk;
   logic       link2_word_clk;
+  logic       core_base_rst;
   logic       core_rst;
   logic [2:0] chan_rst;
   logic [2:0] link_reset_req;
@@ -91,6 +92,7 @@ module mdp_top #(
     .host_chan_reset (host_chan_reset),
     .host_link_reset (host_link_reset),
     .host_tx_reset   (host_tx_reset),
+    .core_base_rst   (core_base_rst),
     .core_rst        (core_rst),
     .chan_rst        (chan_rst),
     .link_reset_req  (link_reset_req),
@@ -170,6 +172,14 @@ module mdp_top #(
   logic        snapshot_enable;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // snapshot pair discard, see the walk hold below; unused in the
+  // pass-through image
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        snapshot_discard;
+  logic        snapshot_copies_owed;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        snapshot_hold;
+
   if (PASS_THROUGH) begin : core_pass
 
     for (genvar n = 0; n < 3; n++) begin : channel
@@ -200,6 +210,8 @@ module mdp_top #(
     assign ent_last[3]  = 1'b0;
     assign ent_close[3] = 1'b0;
     assign ent_tid[3]   = '0;
+
+    assign snapshot_hold = 1'b0;
 
   end else begin : core_full
 
@@ -315,15 +327,35 @@ module mdp_top #(
         .ent_tid(ent_tid[n]));
     end
 
+    // ------------------------------------------------------------------------
+    // Walk hold on a snapshot pair discard
+    // ------------------------------------------------------------------------
+    // While the pair asks for a discard, and then until the walk is idle, the
+    // walk starts nothing new and every beat that it sends is taken and
+    // dropped here, so the entry holding a capture is discarded to its last
+    // beat. A request already in a validator's stage is answered as usual,
+    // so no answer is left over for the next request. The pair's skid takes
+    // nothing while the hold is set.
+    logic snapshot_ready;
+    logic walk_idle;
+
+    always_ff @(posedge core_clk or posedge core_rst)
+      if (core_rst) snapshot_hold <= 1'b0;
+      else          snapshot_hold <= snapshot_discard || (snapshot_hold && !walk_idle);
+
     snapshot_publisher snapshot (
-      .clk(core_clk), .rst(core_rst), .enable(snapshot_enable), .chan_rst(chan_rst),
+      .clk(core_clk), .rst(core_rst), .enable(snapshot_enable && !snapshot_hold),
+      .chan_rst(chan_rst),
       .snap_req_valid(snap_req_valid), .snap_req_taken(snap_req_taken),
       .snap_instrument(snap_instrument), .snap_done(snap_done),
       .snap_iseq(snap_iseq), .snap_cseq(snap_cseq), .snap_status(snap_status),
       .snap_read_index(snap_read_index), .snap_level(snap_level),
-      .ent_valid(ent_valid[3]), .ent_ready(ent_ready[3]), .ent_data(ent_data[3]),
+      .ent_valid(ent_valid[3]), .ent_ready(snapshot_ready), .ent_data(ent_data[3]),
       .ent_bytes(ent_bytes[3]), .ent_last(ent_last[3]), .ent_close(ent_close[3]),
-      .ent_tid(ent_tid[3]));
+      .ent_tid(ent_tid[3]),
+      .mark_again(snapshot_hold && snapshot_copies_owed), .walk_idle(walk_idle));
+
+    assign snapshot_ready = ent_ready[3] || snapshot_hold;
 
   end
 
@@ -341,12 +373,25 @@ module mdp_top #(
     logic [1:0] tx_ctl;
     logic [7:0] txd;
     logic       pair_rst;
+    // read from the snapshot pair only
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic       discard_request;
+    logic       copies_owed;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // the snapshot pair follows the core reset only
     assign pair_rst = (p < 3) ? chan_rst[p % 3] : core_rst;
 
-    feed_pair #(.PAIR(p)) feed (
-      .core_clk(core_clk), .core_rst(core_rst), .chan_rst(pair_rst),
+    // The pass-through image sends no restart datagram, so it takes no
+    // copies, and its snapshot pair carries nothing to discard.
+    feed_pair #(
+      .PAIR           (p),
+      .RESTART_COPIES (PASS_THROUGH ? 0 : tx_pkg::RESTART_COPIES),
+      .DISCARD        (!PASS_THROUGH && p == 3)
+    ) feed (
+      .core_clk(core_clk), .core_rst(core_rst), .chan_rst(pair_rst), .power_rst(core_base_rst),
+      .discard_request(discard_request), .entry_hold((p == 3) ? snapshot_hold : 1'b0),
+      .copies_owed(copies_owed),
       .ent_valid(ent_valid[p]), .ent_ready(ent_ready[p]), .ent_data(ent_data[p]),
       .ent_bytes(ent_bytes[p]), .ent_last(ent_last[p]), .ent_close(ent_close[p]),
       .ent_tid(ent_tid[p]),
@@ -355,6 +400,11 @@ module mdp_top #(
       .txc(txc), .tx_ctl(tx_ctl), .txd(txd),
       .cnt_datagrams(cnt_datagrams[p]), .cnt_frames_a(cnt_frames_a[p]),
       .cnt_frames_b(cnt_frames_b[p]));
+
+    if (p == 3) begin : snapshot_link
+      assign snapshot_discard     = discard_request;
+      assign snapshot_copies_owed = copies_owed;
+    end
 
     assign feed_a_txc[p]         = txc[0];
     assign feed_a_tx_ctl[p]      = tx_ctl[0];

@@ -28,7 +28,11 @@ module snapshot_publisher
   output logic [3:0]  ent_bytes,
   output logic        ent_last,
   output logic        ent_close,
-  output logic [6:0]  ent_tid
+  output logic [6:0]  ent_tid,
+
+  // snapshot pair discard: mark sent again, walk idle for the hold
+  input  logic        mark_again = 1'b0,
+  output logic        walk_idle
 );
 
   if (SNAPSHOT_TID != TID_SNAPSHOT || INSTRUMENT_STATUS_TID != TID_STATUS) begin : template_check
@@ -118,8 +122,9 @@ module snapshot_publisher
   // ==========================================================================
   // Restart mark
   // ==========================================================================
-  // The first datagram on the pair after a reset carries one all-quarantined
-  // status entry, so members take the packet sequence restart at zero.
+  // The first datagram on the pair after a core reset carries one
+  // all-quarantined status entry, by which members know the restart at any
+  // packet sequence number.
   logic          mark_pending;
   field_source_t mark_source;
 
@@ -380,6 +385,10 @@ module snapshot_publisher
         default:
           state <= IDLE;
       endcase
+
+      // a discard of the restart copies still owed sends the mark again
+      if (mark_again)
+        mark_pending <= 1'b1;
     end
 
   // ==========================================================================
@@ -478,6 +487,27 @@ module snapshot_publisher
 
   assign {ent_data, ent_bytes, ent_last, ent_close, ent_tid} = out_beat;
 
+  // ==========================================================================
+  // Entries in flight
+  // ==========================================================================
+  // Counts the entries whose last token has been made and whose last beat
+  // has not yet left the slice. The walk is idle once it is in IDLE with
+  // none in flight, so a discard can hold it there and take every beat of
+  // its entry in hand, and the next entry starts on an entry boundary.
+  logic [2:0] entries_open;
+  logic       entry_made;
+  logic       entry_gone;
+
+  assign entry_made = token_free && ((state == FINISH) ||
+                      (state == MARK && table_ready && step == last_step));
+  assign entry_gone = ent_valid && ent_ready && ent_last;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) entries_open <= 3'd0;
+    else     entries_open <= entries_open + {2'd0, entry_made} - {2'd0, entry_gone};
+
+  assign walk_idle = (state == IDLE) && (entries_open == 3'd0);
+
 `ifndef SYNTHESIS
   // ==========================================================================
   // Chunk table check
@@ -498,6 +528,14 @@ module snapshot_publisher
       for (int c = 0; c < 3; c++)
         assert (!(request_taken[c] && !snap_req_valid[c]))
           else $error("snapshot_publisher: take of channel %0d without a request", c);
+
+  // ==========================================================================
+  // Entry count check
+  // ==========================================================================
+  always_ff @(posedge clk or posedge rst)
+    if (!rst)
+      assert (entries_open <= 3'd5 && !(entries_open == 3'd0 && entry_gone && !entry_made))
+        else $error("snapshot_publisher: %0d entries in flight", entries_open);
 
   // ==========================================================================
   // Slice checks

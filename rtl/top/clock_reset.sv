@@ -20,6 +20,7 @@ module clock_reset #(
   input  logic [2:0] host_link_reset,
   input  logic       host_tx_reset,
 
+  output logic       core_base_rst,
   output logic       core_rst,
   output logic [2:0] chan_rst,
   output logic [2:0] link_reset_req,
@@ -96,7 +97,6 @@ module clock_reset #(
   // Core reset
   // ==========================================================================
   logic       power_reset;
-  logic       core_base_rst;
   logic [3:0] core_stretch;
   logic       core_hold;
 

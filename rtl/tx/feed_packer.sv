@@ -7,6 +7,7 @@ module feed_packer
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        power_rst,
 
   // entry stream
   input  logic        ent_valid,
@@ -318,10 +319,12 @@ module feed_packer
   // Packet sequence
   // ==========================================================================
 
-  // A channel or core reset restarts the count at zero, so members see the
-  // restart together with the all-quarantined status entry that follows.
-  always_ff @(posedge clk or posedge rst)
-    if (rst)          packet_sequence <= 32'd0;
+  // Only a power reset restarts the count at zero. A flush keeps it, so a
+  // datagram retired unsent keeps its number and members see the gap. The
+  // flush resets assert just after a core_clk edge, as the write count
+  // beside it also relies on.
+  always_ff @(posedge clk or posedge power_rst)
+    if (power_rst)    packet_sequence <= 32'd0;
     else if (closing) packet_sequence <= packet_sequence + 32'd1;
 
   // ==========================================================================

@@ -3,12 +3,20 @@
 // ============================================================================
 
 module feed_pair #(
-  parameter int PAIR         = 0,
-  parameter int ROUTE_STAGES = 1
+  parameter int PAIR           = 0,
+  parameter int ROUTE_STAGES   = 1,
+  parameter int RESTART_COPIES = tx_pkg::RESTART_COPIES,
+  parameter bit DISCARD        = 1'b0
 ) (
   input  logic               core_clk,
   input  logic               core_rst,
   input  logic               chan_rst,
+  input  logic               power_rst,
+
+  // discard on a transmit reset, core domain
+  output logic               discard_request,
+  input  logic               entry_hold,
+  output logic               copies_owed,
 
   // entry stream
   input  logic               ent_valid,
@@ -53,7 +61,9 @@ module feed_pair #(
   logic                       flush_request;
   logic                       flush_acknowledge;
 
-  assign flush_rst = core_rst | chan_rst;
+  // A discard holds the packer and skid in their flush reset, as a channel
+  // reset does, until the reader has seen the flush request.
+  assign flush_rst = core_rst | chan_rst | discard_request;
 
   // ==========================================================================
   // Entry skid buffer
@@ -71,21 +81,24 @@ module feed_pair #(
   logic        packer_close;
   logic [6:0]  packer_tid;
 
-  entry_skid #(.WIDTH(ENTRY_BITS)) skid (
-    .clk       (core_clk),
-    .rst       (flush_rst),
-    .enable    (packer_open),
-    .in_valid  (ent_valid),
-    .in_ready  (ent_ready),
-    .in_data   ({ent_data, ent_bytes, ent_last, ent_close, ent_tid}),
-    .out_valid (packer_valid),
-    .out_ready (packer_ready),
-    .out_data  ({packer_data, packer_bytes, packer_last, packer_close, packer_tid})
+  entry_skid #(.WIDTH(ENTRY_BITS), .COPIES(RESTART_COPIES), .LAST_BIT(8), .CLOSE_BIT(7)) skid (
+    .clk         (core_clk),
+    .rst         (flush_rst),
+    .power_rst   (power_rst),
+    .enable      (packer_open && !entry_hold),
+    .in_valid    (ent_valid),
+    .in_ready    (ent_ready),
+    .in_data     ({ent_data, ent_bytes, ent_last, ent_close, ent_tid}),
+    .out_valid   (packer_valid),
+    .out_ready   (packer_ready),
+    .out_data    ({packer_data, packer_bytes, packer_last, packer_close, packer_tid}),
+    .copies_owed (copies_owed)
   );
 
   feed_packer packer (
     .clk               (core_clk),
     .rst               (flush_rst),
+    .power_rst         (power_rst),
     .ent_valid         (packer_valid),
     .ent_ready         (packer_ready),
     .ent_open          (packer_open),
@@ -137,7 +150,12 @@ module feed_pair #(
   logic [31:0] tx_frames_a;
   logic [31:0] tx_frames_b;
 
-  feed_reader #(.ROUTE_STAGES(ROUTE_STAGES)) reader (
+  // constant in a pair built without the discard
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic discard_pending;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  feed_reader #(.ROUTE_STAGES(ROUTE_STAGES), .DISCARD(DISCARD)) reader (
     .clk               (tx_clk),
     .rst               (tx_rst[0]),
     .descriptor_index  (descriptor_index),
@@ -146,6 +164,7 @@ module feed_pair #(
     .retire_gray       (retire_gray),
     .flush_request     (flush_request),
     .flush_acknowledge (flush_acknowledge),
+    .discard_pending   (discard_pending),
     .buffer_address    (buffer_read_address),
     .buffer_data       (buffer_read_data),
     .ready_a           (ready_a),
@@ -161,6 +180,14 @@ module feed_pair #(
     .frames_a          (tx_frames_a),
     .frames_b          (tx_frames_b)
   );
+
+  // discard request into the core domain
+  if (DISCARD) begin : g_discard
+    tx_sync #(.WIDTH(1)) discard_synchronizer (
+      .clk(core_clk), .in(discard_pending), .out(discard_request));
+  end else begin : g_no_discard
+    assign discard_request = 1'b0;
+  end
 
   // ==========================================================================
   // MACs

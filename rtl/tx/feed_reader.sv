@@ -5,7 +5,8 @@
 module feed_reader
   import tx_pkg::*;
 #(
-  parameter int ROUTE_STAGES = 1
+  parameter int ROUTE_STAGES = 1,
+  parameter bit DISCARD      = 1'b0
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -16,9 +17,10 @@ module feed_reader
   input  logic [3:0]                 write_gray,
   output logic [3:0]                 retire_gray,
 
-  // flush handshake
+  // flush handshake, and the discard that a transmit reset asks for
   input  logic        flush_request,
   output logic        flush_acknowledge,
+  output logic        discard_pending,
 
   // buffer read port
   output logic [10:0] buffer_address,
@@ -106,11 +108,24 @@ module feed_reader
   // available_q lags a retire by one cycle, so the idle state waits while a
   // retire is still in the delay line instead of taking the retiring
   // descriptor again. With the gap longer than the delay it never waits.
+  // The same wait holds the idle state while a discard is pending, so the
+  // discard adds no term to the start decision.
   logic retire_pending;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) retire_pending <= 1'b0;
-    else     retire_pending <= |{retire_delay[RETIRE_DELAY-2:0], frame_end};
+    if (rst) retire_pending <= DISCARD;
+    else     retire_pending <= |{retire_delay[RETIRE_DELAY-2:0], frame_end, discard_pending};
+
+  // ==========================================================================
+  // Discard on a transmit reset
+  // ==========================================================================
+  // With DISCARD set, every transmit reset raises a request to the core to
+  // flush the pair, and no frame starts until the flush request is seen.
+  // The flush then retires the cut frame and every queued descriptor
+  // unsent, so nothing queued before the reset is sent again.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) discard_pending <= DISCARD;
+    else     discard_pending <= discard_pending && !flush_sync;
 
   assign descriptor_index = retire[2:0];
 

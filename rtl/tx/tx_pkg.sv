@@ -13,6 +13,9 @@ package tx_pkg;
   localparam int OPEN_LIMIT     = BUFFER_WORDS - LARGEST_WORDS;
   localparam int DESCRIPTORS    = 8;
 
+  // restart datagram copies after a power reset, numbers 0 to 16
+  localparam int RESTART_COPIES = 17;
+
   // descriptor word: start word, payload bytes, payload sum
   localparam int DESCRIPTOR_BITS = 11 + 11 + 16;
 

@@ -122,7 +122,8 @@ module tb_feed;
     .snap_iseq(snap_iseq), .snap_cseq(snap_cseq), .snap_status(snap_status),
     .snap_read_index(snap_read_index), .snap_level(snap_level),
     .ent_valid(snap_valid), .ent_ready(ent_ready && mode == "snapshot"), .ent_data(snap_data),
-    .ent_bytes(snap_bytes), .ent_last(snap_last), .ent_close(snap_close), .ent_tid(snap_tid));
+    .ent_bytes(snap_bytes), .ent_last(snap_last), .ent_close(snap_close), .ent_tid(snap_tid),
+    .walk_idle());
 
   // request stage of each validator, as in the top level
   for (genvar c = 0; c < 3; c++) begin : request

@@ -61,6 +61,10 @@ OBSERVATION_FAULTS = [
     ("largest_short", "largest_frame"),
     ("reset_late", "close_in_last_cycle_seen"),
     ("ab_skipped", "ab_same_datagrams"),
+    ("restart_split", "assert:entry_skid: first entry after a power reset"),
+    ("tx_reset_number", "sequence_through_tx_reset"),
+    ("no_traffic_before_power", "sequence_before_power_reset"),
+    ("snapshot_closed_first", "snapshot_building_at_reset"),
 ]
 
 # retire word count read at this cycle's retire index, not the next one
@@ -174,8 +178,8 @@ DESIGN_FAULTS = [
      "            else                        skip  <= 1'b0;\n",
      "both_disabled_retired"),
     ("sequence_from_one", "tx/feed_packer.sv",
-     "if (rst)          packet_sequence <= 32'd0;",
-     "if (rst)          packet_sequence <= 32'd1;",
+     "if (power_rst)    packet_sequence <= 32'd0;",
+     "if (power_rst)    packet_sequence <= 32'd1;",
      "sequence_restart"),
     # The wait for a retire in flight starts the next frame after the same
     # 12 bytes, so only the assertion, which keeps the count compare that the
@@ -247,6 +251,19 @@ DESIGN_FAULTS = [
      "in_payload <= (phase == PHASE_HEADER && phase_end) ||",
      "in_payload <= (phase != PHASE_HEADER && phase_end) ||",
      "payload"),
+    # the release 1.3 rules, one row each
+    ("sequence_channel_reset", "tx/feed_packer.sv",
+     "  always_ff @(posedge clk or posedge power_rst)\n    if (power_rst)    packet_sequence",
+     "  always_ff @(posedge clk or posedge rst)\n    if (rst)          packet_sequence",
+     "sequence_through_channel_reset"),
+    ("snapshot_resend", "tx/feed_reader.sv",
+     "    if (rst) discard_pending <= DISCARD;",
+     "    if (rst) discard_pending <= 1'b0;",
+     "snapshot_discarded"),
+    ("restart_copies_removed", "tx/feed_pair.sv",
+     ".COPIES(RESTART_COPIES)",
+     ".COPIES(0)",
+     "restart_copies"),
 ]
 
 # ============================================================================

@@ -39,16 +39,18 @@ module tb_tx;
   always #(TX_HALF)   tx_clk   = ~tx_clk;
 
   // raised just after time zero so that every asynchronous reset sees an edge
-  logic core_rst = 1'b0;
-  logic chan_rst = 1'b0;
-  logic tx_rst   = 1'b0;
-  logic mgmt_rst = 1'b0;
+  logic power_rst = 1'b0;
+  logic core_rst  = 1'b0;
+  logic chan_rst  = 1'b0;
+  logic tx_rst    = 1'b0;
+  logic mgmt_rst  = 1'b0;
 
   initial begin
     #1;
-    core_rst = 1'b1;
-    tx_rst   = 1'b1;
-    mgmt_rst = 1'b1;
+    power_rst = 1'b1;
+    core_rst  = 1'b1;
+    tx_rst    = 1'b1;
+    mgmt_rst  = 1'b1;
   end
 
   // ==========================================================================
@@ -56,6 +58,8 @@ module tb_tx;
   // ==========================================================================
   logic        ent_valid = 1'b0;
   logic        ent_ready;
+  logic        ent_ready_pair [2];
+  int          target = 0;
   logic [63:0] ent_data  = '0;
   logic [3:0]  ent_bytes = '0;
   logic        ent_last  = 1'b0;
@@ -68,31 +72,75 @@ module tb_tx;
   logic [1:0]  txc;
   logic [1:0]  tx_ctl;
   logic [7:0]  txd;
+  logic [1:0]  txc_pair [2];
+  logic [1:0]  tx_ctl_pair [2];
+  logic [7:0]  txd_pair [2];
   logic [31:0] cnt_datagrams;
   logic [31:0] cnt_frames_a;
   logic [31:0] cnt_frames_b;
+  logic        snapshot_hold = 1'b0;
+
+  // The entry driver and the monitors serve the pair in target, pair 0 or
+  // the snapshot pair (pair 3, built with the discard). The other pair sees
+  // no entries and is switched only while both are idle.
+  assign ent_ready = (target == 3) ? ent_ready_pair[1] : ent_ready_pair[0];
+  assign txc       = (target == 3) ? txc_pair[1] : txc_pair[0];
+  assign tx_ctl    = (target == 3) ? tx_ctl_pair[1] : tx_ctl_pair[0];
+  assign txd       = (target == 3) ? txd_pair[1] : txd_pair[0];
 
   feed_pair #(.PAIR(0)) dut (
-    .core_clk      (core_clk),
-    .core_rst      (core_rst),
-    .chan_rst      (chan_rst),
-    .ent_valid     (ent_valid),
-    .ent_ready     (ent_ready),
-    .ent_data      (ent_data),
-    .ent_bytes     (ent_bytes),
-    .ent_last      (ent_last),
-    .ent_close     (ent_close),
-    .ent_tid       (ent_tid),
-    .cfg_a         (cfg_a),
-    .cfg_b         (cfg_b),
-    .tx_clk        (tx_clk),
-    .tx_rst        ({3{tx_rst}}),
-    .txc           (txc),
-    .tx_ctl        (tx_ctl),
-    .txd           (txd),
-    .cnt_datagrams (cnt_datagrams),
-    .cnt_frames_a  (cnt_frames_a),
-    .cnt_frames_b  (cnt_frames_b)
+    .core_clk        (core_clk),
+    .core_rst        (core_rst),
+    .chan_rst        (chan_rst),
+    .power_rst       (power_rst),
+    .discard_request (),
+    .entry_hold      (1'b0),
+    .copies_owed     (),
+    .ent_valid       (ent_valid && target == 0),
+    .ent_ready       (ent_ready_pair[0]),
+    .ent_data        (ent_data),
+    .ent_bytes       (ent_bytes),
+    .ent_last        (ent_last),
+    .ent_close       (ent_close),
+    .ent_tid         (ent_tid),
+    .cfg_a           (cfg_a),
+    .cfg_b           (cfg_b),
+    .tx_clk          (tx_clk),
+    .tx_rst          ({3{tx_rst}}),
+    .txc             (txc_pair[0]),
+    .tx_ctl          (tx_ctl_pair[0]),
+    .txd             (txd_pair[0]),
+    .cnt_datagrams   (cnt_datagrams),
+    .cnt_frames_a    (cnt_frames_a),
+    .cnt_frames_b    (cnt_frames_b)
+  );
+
+  // snapshot pair, channel reset tied off as in the top level
+  feed_pair #(.PAIR(3), .DISCARD(1'b1)) dut3 (
+    .core_clk        (core_clk),
+    .core_rst        (core_rst),
+    .chan_rst        (1'b0),
+    .power_rst       (power_rst),
+    .discard_request (),
+    .entry_hold      (snapshot_hold),
+    .copies_owed     (),
+    .ent_valid       (ent_valid && target == 3),
+    .ent_ready       (ent_ready_pair[1]),
+    .ent_data        (ent_data),
+    .ent_bytes       (ent_bytes),
+    .ent_last        (ent_last),
+    .ent_close       (ent_close),
+    .ent_tid         (ent_tid),
+    .cfg_a           (cfg_a),
+    .cfg_b           (cfg_b),
+    .tx_clk          (tx_clk),
+    .tx_rst          ({3{tx_rst}}),
+    .txc             (txc_pair[1]),
+    .tx_ctl          (tx_ctl_pair[1]),
+    .txd             (txd_pair[1]),
+    .cnt_datagrams   (),
+    .cnt_frames_a    (),
+    .cnt_frames_b    ()
   );
 
   logic       s_valid = 1'b0;
@@ -228,12 +276,29 @@ module tb_tx;
   time   close_time       = 0;
   int    ready_low_cycles = 0;
   int    next_sequence    = 0;
+  int    sequence_of [2]  = '{0, 0};
+  int    hold_cycles      = 0;
+  int    swallowed_beats  = 0;
 
   always @(posedge core_clk) begin
     if (ent_valid && ent_ready) begin
       if (ent_close) close_time = $time;
       void'(beats.pop_front());
       driving = 1'b0;
+    end
+    // A discard on the snapshot pair drops the rest of the entry in hand and
+    // holds the pair's skid until a few cycles after, as the walk does.
+    if (dut3.discard_request) begin
+      snapshot_hold <= 1'b1;
+      hold_cycles = 8;
+      if (target == 3 && beats.size() > 0) begin
+        swallowed_beats += beats.size();
+        beats.delete();
+        driving = 1'b0;
+      end
+    end else if (hold_cycles > 0) begin
+      hold_cycles--;
+      if (hold_cycles == 0) snapshot_hold <= 1'b0;
     end
     // The registered ready also refuses for a cycle after each close, so
     // only a refusal by the room check itself counts.
@@ -334,6 +399,7 @@ module tb_tx;
   int  last_sequence [2]    = '{-1, -1};
   time first_rise [3]       = '{0, 0, 0};
   bit  in_frame [3]         = '{1'b0, 1'b0, 1'b0};
+  int  numbers_seen [2][$];
 
   for (genvar p = 0; p < 3; p++) begin : g_monitor
     logic   rise_en;
@@ -512,6 +578,7 @@ module tb_tx;
       for (int i = 0; i < length; i++) if (frame[50 + i] != datagram.payload[i]) same = 1'b0;
       for (int i = 50 + length; i < full - 4; i++) if (frame[i] != 8'h00) pad_zero = 1'b0;
       sequence_number = {frame[50], frame[51], frame[52], frame[53]};
+      numbers_seen[p].push_back(sequence_number);
       check(same, "payload", $sformatf("port %0d sequence %0d, expected %0d", p, sequence_number,
                                        datagram.sequence_number));
       check(pad_zero, "pad", $sformatf("port %0d", p));
@@ -581,6 +648,19 @@ module tb_tx;
     retire_gray_last = dut.retire_gray;
   end
 
+  logic [3:0] write_gray_last3  = '0;
+  logic [3:0] retire_gray_last3 = '0;
+
+  always @(posedge core_clk) begin
+    check_gray_step("pair 3 descriptor write count", write_gray_last3, dut3.write_gray);
+    write_gray_last3 = dut3.write_gray;
+  end
+
+  always @(posedge tx_clk) begin
+    check_gray_step("pair 3 retire count", retire_gray_last3, dut3.retire_gray);
+    retire_gray_last3 = dut3.retire_gray;
+  end
+
   // ==========================================================================
   // Packer word counts
   // ==========================================================================
@@ -647,6 +727,18 @@ module tb_tx;
     return int'(4'(dut.packer.write_count - dut.packer.retired));
   endfunction
 
+  // most descriptors outstanding on each pair since the last clear
+  int peak_outstanding [2] = '{0, 0};
+
+  always @(negedge core_clk) begin
+    int pair0;
+    int pair3;
+    pair0 = outstanding_descriptors();
+    pair3 = int'(4'(dut3.packer.write_count - dut3.packer.retired));
+    if (pair0 > peak_outstanding[0]) peak_outstanding[0] = pair0;
+    if (pair3 > peak_outstanding[1]) peak_outstanding[1] = pair3;
+  end
+
   // Falling core edges until the packer closes or retires, at most 5,000.
   task automatic wait_packer(bit retire, output int cycles);
     cycles = 0;
@@ -678,7 +770,71 @@ module tb_tx;
     #1 core_rst = 1'b1;
     core_cycles(4);
     #1 core_rst = 1'b0;
+  endtask
+
+  // Moves the driver and monitors to another pair, each keeping its own
+  // packet sequence, once both pairs are idle.
+  task automatic select_pair(int pair);
+    wait_sent();
+    sequence_of[(target == 3) ? 1 : 0] = next_sequence;
+    target        = pair;
+    next_sequence = sequence_of[(pair == 3) ? 1 : 0];
+    skip_gap      = '{1'b1, 1'b1, skip_gap[2]};
+    last_sequence = '{-1, -1};
+    tx_cycles(20);
+  endtask
+
+  // The power reset comes with the core and transmit resets, as the board
+  // reset does, and the core reset is released last.
+  task automatic pulse_power_reset();
+    @(posedge core_clk);
+    #1;
+    power_rst = 1'b1;
+    core_rst  = 1'b1;
+    tx_rst    = 1'b1;
+    core_cycles(6);
+    #1 tx_rst = 1'b0;
+    core_cycles(2);
+    #1 power_rst = 1'b0;
+    core_cycles(3);
+    #1 core_rst = 1'b0;
+    sequence_of   = '{0, 0};
     next_sequence = 0;
+  endtask
+
+  // The restart entry, one beat of six bytes with last and close set, and
+  // the copies expected of it, then one ordinary datagram that must follow
+  // them.
+  task automatic queue_restart(int copies, output Datagram follower);
+    Datagram datagram;
+    beat_t   beat;
+    bytes_t  entry = {8'hA0, 8'h85, 8'h80, 8'h85, 8'h81, 8'h80};
+    beat.data  = '0;
+    foreach (entry[i]) beat.data[63 - 8*i -: 8] = entry[i];
+    beat.bytes = 4'd6;
+    beat.last  = 1'b1;
+    beat.close = 1'b1;
+    beat.tid   = 7'd5;
+    // +corrupt=restart_split sends the entry as two beats
+    if (corrupt_now("restart_split")) begin
+      beat_t head = beat;
+      head.bytes = 4'd3;
+      head.last  = 1'b0;
+      head.close = 1'b0;
+      beats.push_back(head);
+      beat.data  = {beat.data[39:0], 24'h0};
+      beat.bytes = 4'd3;
+    end
+    beats.push_back(beat);
+    for (int c = 0; c < copies; c++) begin
+      datagram = new;
+      datagram.sequence_number = next_sequence;
+      datagram.payload = {8'(next_sequence >> 24), 8'(next_sequence >> 16),
+                          8'(next_sequence >> 8), 8'(next_sequence), 8'hC0, 8'h85, 8'h81, entry};
+      next_sequence++;
+      for (int p = 0; p < 2; p++) expected[p].push_back(datagram);
+    end
+    follower = queue_datagram(3, 1, 21);
   endtask
 
   task automatic pulse_tx_reset(int cycles = 4);
@@ -856,6 +1012,10 @@ module tb_tx;
     check(truncated_seen[0] == 1 && truncated_seen[1] == 1, "one_truncated_frame",
           $sformatf("A %0d B %0d", truncated_seen[0], truncated_seen[1]));
     check(frames_seen[0] - before_a == 4, "resent_once", $sformatf("%0d frames", frames_seen[0] - before_a));
+    if (corrupt_now("tx_reset_number")) last_sequence[0]++;
+    check(last_sequence[0] == datagram.sequence_number && datagram.sequence_number > 3,
+          "sequence_through_tx_reset",
+          $sformatf("last %0d, expected %0d", last_sequence[0], datagram.sequence_number));
     check(first_rise[0] - release_time <= 24 * TX_PERIOD, "first_cycle_after_tx_reset",
           $sformatf("%0t ps", first_rise[0] - release_time));
     end_test();
@@ -912,7 +1072,6 @@ module tb_tx;
     // new datagram presented in the first cycle after the reset
     @(posedge core_clk);
     #1 chan_rst = 1'b1;
-    next_sequence = 0;
     if (!corrupt_now("late_access")) datagram = queue_datagram(3, 1, 21);
     core_cycles(3);
     #1 chan_rst = 1'b0;
@@ -943,6 +1102,9 @@ module tb_tx;
     tx_cycles(2000);
     check(frames_seen[0] - frames_before == 1, "no_old_datagram_resent",
           $sformatf("%0d frames", frames_seen[0] - frames_before));
+    check(last_sequence[0] == datagram.sequence_number && datagram.sequence_number > 0,
+          "sequence_through_channel_reset",
+          $sformatf("%0d, expected %0d", last_sequence[0], datagram.sequence_number));
     end_test();
   endtask
 
@@ -950,6 +1112,8 @@ module tb_tx;
   task automatic test_chan_reset_queued();
     Datagram datagram;
     int      frames_before;
+    int      in_progress;
+    int      queued;
     begin_test("chan_reset_with_queue");
     for (int i = 0; i < 4; i++) datagram = queue_datagram(64, 21, 21);
     while (beats.size() > 0) core_cycles(1);
@@ -959,12 +1123,14 @@ module tb_tx;
     check(in_frame[0] && expected[0].size() >= (corrupt_now("queue_state") ? 9 : 2), "reset_with_queue_state",
           $sformatf("%0d queued", expected[0].size()));
     frames_before = frames_seen[0];
+    in_progress   = expected[0][0].sequence_number;
+    queued        = expected[0].size();
     @(posedge core_clk);
     #1 chan_rst = 1'b1;
-    next_sequence = 0;
     core_cycles(3);
     #1 chan_rst = 1'b0;
-    // only the frame in progress is still due
+    // Only the frame in progress is still due. The discarded datagrams keep
+    // their numbers, so the next one leaves a gap.
     while (expected[0].size() > 1) void'(expected[0].pop_back());
     while (expected[1].size() > 1) void'(expected[1].pop_back());
     datagram = queue_datagram(2, 1, 21);
@@ -972,21 +1138,28 @@ module tb_tx;
     tx_cycles(2000);
     check(frames_seen[0] - frames_before == 2, "queued_discarded",
           $sformatf("%0d frames", frames_seen[0] - frames_before));
+    check(last_sequence[0] == in_progress + queued && last_sequence[1] == in_progress + queued,
+          "sequence_gap_after_flush",
+          $sformatf("frame in progress %0d, %0d discarded, next %0d", in_progress, queued - 1,
+                    last_sequence[0]));
     end_test();
   endtask
 
   task automatic test_core_reset();
     Datagram datagram;
+    int      in_progress;
+    int      queued;
     begin_test("core_reset_mid_traffic");
     for (int i = 0; i < 4; i++) datagram = queue_datagram(64, 21, 21);
     while (beats.size() > 0) core_cycles(1);
     wait (in_frame[0]);
     tx_cycles(50);
+    in_progress = expected[0][0].sequence_number;
+    queued      = expected[0].size();
     @(posedge core_clk);
     #1 core_rst = 1'b1;
     while (expected[0].size() > 1) void'(expected[0].pop_back());
     while (expected[1].size() > 1) void'(expected[1].pop_back());
-    next_sequence = 0;
     // presented through the reset and in the first cycle after it
     datagram = queue_datagram(5, 1, 21);
     core_cycles(3);
@@ -994,7 +1167,10 @@ module tb_tx;
     @(posedge core_clk);
     check(ent_valid, "first_cycle_access_presented", "core reset");
     wait_sent();
-    check(last_sequence[0] == 0, "sequence_restart", $sformatf("%0d", last_sequence[0]));
+    check(queued > 1 && last_sequence[0] == in_progress + queued &&
+          datagram.sequence_number == in_progress + queued, "sequence_through_core_reset",
+          $sformatf("frame in progress %0d, %0d discarded, next %0d", in_progress, queued - 1,
+                    last_sequence[0]));
     end_test();
   endtask
 
@@ -1292,16 +1468,20 @@ module tb_tx;
     end_test();
   endtask
 
-  // A datagram closes in the last core cycle frames_before a channel reset, and at
+  // A datagram closes in the last core cycle before a channel reset, and at
   // the cycles around it, over 18 clock phases. It may be discarded or sent
-  // whole once. Nothing sent frames_before it goes out again, no partial datagram
-  // leaves, and the first datagram after the reset carries sequence 0.
+  // whole once. Nothing sent before it goes out again, no partial datagram
+  // leaves, and the first datagram after the reset carries the number after
+  // the closing datagram's, or its number when the reset came before the
+  // close.
   task automatic test_close_before_chan_reset();
     Datagram datagram;
     Datagram closing_datagram;
     int      sent_whole = 0;
     int      discarded  = 0;
     int      last_cycle = 0;
+    int      never_closed = 0;
+    time     sequence_edge;
     begin_test("close_before_channel_reset");
     for (int phase = 0; phase < 18; phase++) begin
       for (int offset = -1; offset <= 3; offset++) begin
@@ -1321,14 +1501,19 @@ module tb_tx;
         closing_datagram = queue_datagram(3, 1, 21);
         closing_datagram.optional = 1'b1;
         do @(negedge core_clk); while (dut.packer.pack_state != 3'd3);
+        sequence_edge = $time;
         repeat (offset + 2 + (offset == 0 && (corrupt_now("reset_late") || corrupt == "reset_late")))
           @(posedge core_clk);
         #1;
         if (close_edge == $time - 1) last_cycle++;
         chan_rst = 1'b1;
-        next_sequence = 0;
         core_cycles(3);
         #1 chan_rst = 1'b0;
+        // a datagram that never closed takes no number
+        if (close_edge < sequence_edge) begin
+          next_sequence--;
+          never_closed++;
+        end
         datagram = queue_datagram(1, 1, 21);
         wait_sent();
         tx_cycles(200);
@@ -1343,13 +1528,152 @@ module tb_tx;
               "no_old_datagram_resent",
               $sformatf("phase %0d offset %0d, frames A %0d B %0d", phase, offset,
                         frames_seen[0] - frames_before[0], frames_seen[1] - frames_before[1]));
-        check(last_sequence[0] == 0 && last_sequence[1] == 0, "sequence_restart",
-              $sformatf("phase %0d offset %0d, %0d", phase, offset, last_sequence[0]));
+        check(last_sequence[0] == datagram.sequence_number && last_sequence[1] == datagram.sequence_number &&
+              datagram.sequence_number > 0, "sequence_through_channel_reset",
+              $sformatf("phase %0d offset %0d, %0d, expected %0d", phase, offset, last_sequence[0],
+                        datagram.sequence_number));
       end
     end
-    $display("  closing datagram sent whole %0d times, discarded %0d times, %0d closes in the last cycle",
-             sent_whole, discarded, last_cycle);
+    $display("  closing datagram sent whole %0d times, discarded %0d times (%0d before its close), %0d closes in the last cycle",
+             sent_whole, discarded, never_closed, last_cycle);
     check(last_cycle == 18, "close_in_last_cycle_seen", $sformatf("%0d of 18", last_cycle));
+    end_test();
+  endtask
+
+  // ==========================================================================
+  // Restart copies and the snapshot pair discard
+  // ==========================================================================
+
+  // After a power reset the first entry, one closing beat, goes out under the
+  // numbers 0 to 16 with nothing before it, and the next datagram follows
+  // as number 17.
+  task automatic check_restart(int pair);
+    Datagram follower;
+    int      first_index [2];
+    select_pair(pair);
+    first_index = '{numbers_seen[0].size(), numbers_seen[1].size()};
+    peak_outstanding = '{0, 0};
+    queue_restart(tx_pkg::RESTART_COPIES, follower);
+    wait_sent("restart_copies");
+    // the copies close one-entry datagrams back to back and fill the FIFO
+    $display("  pair %0d: %0d descriptors outstanding at most during the restart copies", pair,
+             peak_outstanding[(pair == 3) ? 1 : 0]);
+    check(peak_outstanding[(pair == 3) ? 1 : 0] <= 8, "descriptor_limit",
+          $sformatf("pair %0d, %0d outstanding during the restart copies", pair,
+                    peak_outstanding[(pair == 3) ? 1 : 0]));
+    for (int p = 0; p < 2; p++) begin
+      int numbers [$];
+      bit in_order;
+      for (int i = first_index[p]; i < numbers_seen[p].size(); i++) numbers.push_back(numbers_seen[p][i]);
+      in_order = (numbers.size() == tx_pkg::RESTART_COPIES + 1);
+      foreach (numbers[i]) if (numbers[i] != i) in_order = 1'b0;
+      check(in_order, "restart_copies",
+            $sformatf("pair %0d port %0d, %0d frames, numbers %p", pair, p, numbers.size(), numbers));
+      check(numbers.size() > 0 && numbers[0] == 0, "sequence_restart",
+            $sformatf("pair %0d port %0d", pair, p));
+    end
+  endtask
+
+  task automatic test_power_up_restart();
+    begin_test("power_up_restart_copies");
+    check_restart(0);
+    check_restart(3);
+    select_pair(0);
+    end_test();
+  endtask
+
+  // A power reset after traffic restarts both counts at zero, with the
+  // restart copies first.
+  task automatic test_power_reset();
+    Datagram datagram = null;
+    begin_test("power_reset_restart");
+    for (int k = 0; k < 2; k++) begin
+      select_pair(k ? 3 : 0);
+      if (!(corrupt_now("no_traffic_before_power") || corrupt == "no_traffic_before_power"))
+        for (int i = 0; i < 3; i++) datagram = queue_datagram(2, 1, 21);
+      wait_sent();
+      check(datagram != null && last_sequence[0] > 2 && last_sequence[0] == datagram.sequence_number,
+            "sequence_before_power_reset", $sformatf("pair %0d, %0d", k ? 3 : 0, last_sequence[0]));
+    end
+    select_pair(0);
+    pulse_power_reset();
+    core_cycles(50);
+    check_restart(0);
+    check_restart(3);
+    select_pair(0);
+    end_test();
+  endtask
+
+  // A transmit reset on the snapshot pair discards the frame that it cuts,
+  // the queued datagrams and the one being packed, and sends none of them
+  // again. The three closed ones keep their numbers, so the next datagram
+  // shows a gap of three. Later datagrams are sent as usual. The second
+  // round holds the reset for 3,000 tx_clk cycles, as a lost lock does.
+  task automatic test_snapshot_discard();
+    Datagram datagram;
+    begin_test("snapshot_discard_tx_reset");
+    select_pair(3);
+    allow_truncated = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      int frames_before [2];
+      int first_index [2];
+      int last_before;
+      int waited = 0;
+      bit building;
+
+      datagram = queue_datagram(2, 1, 21);
+      wait_sent();
+      last_before = datagram.sequence_number;
+      truncated_seen = '{0, 0, 0};
+      swallowed_beats = 0;
+
+      for (int i = 0; i < 3; i++) datagram = queue_datagram(64, 21, 21);
+      while (beats.size() > 0) core_cycles(1);
+      stall_percent = 90;
+      datagram = queue_datagram(64, 21, 21);
+      wait (in_frame[0]);
+      tx_cycles(100);
+      // +corrupt=snapshot_closed_first resets only once the fourth has closed
+      if (corrupt_now("snapshot_closed_first") || corrupt == "snapshot_closed_first") begin
+        while (beats.size() > 0) core_cycles(1);
+        core_cycles(20);
+      end
+      frames_before = '{frames_seen[0], frames_seen[1]};
+      first_index   = '{numbers_seen[0].size(), numbers_seen[1].size()};
+      building      = (dut3.packer.pack_state == 3'd1);
+      pulse_tx_reset((round == 0) ? 5 : 3000);
+      core_cycles(10);
+      while ((dut3.discard_request || dut3.reader.discard_pending ||
+              dut3.packer.run_state != 2'd2) && waited < 20000) begin
+        core_cycles(1);
+        waited++;
+      end
+      check(waited < 20000, "accepted_after_reset", "snapshot discard");
+      stall_percent = 0;
+      check(building && swallowed_beats > 0, "snapshot_building_at_reset",
+            $sformatf("round %0d, packer state %0d, %0d beats dropped", round,
+                      dut3.packer.pack_state, swallowed_beats));
+
+      // nothing queued before the reset is due, and the numbers go on
+      expected[0].delete();
+      expected[1].delete();
+      next_sequence = last_before + 4;
+      for (int i = 0; i < 2; i++) datagram = queue_datagram(3, 1, 21);
+      wait_sent();
+      tx_cycles(2000);
+      for (int p = 0; p < 2; p++) begin
+        int whole = frames_seen[p] - frames_before[p] - truncated_seen[p];
+        check(whole == 2 && truncated_seen[p] == 1, "snapshot_discarded",
+              $sformatf("round %0d port %0d, %0d whole frames and %0d cut after the reset", round, p,
+                        whole, truncated_seen[p]));
+        check(numbers_seen[p].size() > first_index[p] && numbers_seen[p][first_index[p]] == last_before + 4,
+              "snapshot_gap",
+              $sformatf("round %0d port %0d, last sent %0d, next %0d", round, p, last_before,
+                        (numbers_seen[p].size() > first_index[p]) ? numbers_seen[p][first_index[p]] : -1));
+      end
+    end
+    allow_truncated = 1'b0;
+    select_pair(0);
     end_test();
   endtask
 
@@ -1424,9 +1748,12 @@ module tb_tx;
     tx_rst   = 1'b0;
     mgmt_rst = 1'b0;
     @(posedge core_clk);
+    #1 power_rst = 1'b0;
+    core_cycles(3);
     #1 core_rst = 1'b0;
     core_cycles(50);
 
+    test_power_up_restart();
     test_latency();
     test_single();
     test_management();
@@ -1448,6 +1775,8 @@ module tb_tx;
     test_largest_datagram();
     test_largest_fill();
     test_close_before_chan_reset();
+    test_snapshot_discard();
+    test_power_reset();
 
     report();
   end

@@ -36,7 +36,8 @@ module tb_tx_xcheck;
 
   // both ports share one register set here, only their states are checked
   feed_pair #(.PAIR(0)) dut (
-    .core_clk (core_clk), .core_rst (core_rst), .chan_rst (1'b0),
+    .core_clk (core_clk), .core_rst (core_rst), .chan_rst (1'b0), .power_rst (core_rst),
+    .discard_request (), .entry_hold (1'b0), .copies_owed (),
     .ent_valid (ent_valid), .ent_ready (ent_ready), .ent_data (ent_data),
     .ent_bytes (ent_bytes), .ent_last (ent_last), .ent_close (ent_close), .ent_tid (7'd1),
     .cfg_a (cfg), .cfg_b (cfg),
@@ -96,7 +97,7 @@ module tb_tx_xcheck;
     watch = 1'b1;
     repeat (100) @(posedge core_clk);
 
-    // one datagram of one four-byte entry
+    // one datagram of one four-byte entry, sent as the restart copies
     #1 ent_valid = 1'b1;
     @(posedge core_clk);
     while (!ent_ready) @(posedge core_clk);
