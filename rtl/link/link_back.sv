@@ -112,22 +112,37 @@ module link_back
   // ==========================================================================
   logic [127:0] header_shift;
   logic [95:0]  payload;
-  logic [3:0]   crc_count;
+  logic [95:0]  payload_bits;
+  logic [6:0]   crc_count;
   logic [31:0]  crc;
+  logic         crc_feedback;
   logic [31:0]  crc_shift;
+
+  // The CRC is taken one bit a cycle, least significant bit of each byte
+  // first as the reflected CRC-32C takes it, so its step is one LUT level.
+  // The 96 steps end long before the CRC field is sent at bit 128.
+  assign payload = {held.kind, held.epoch, held.acknowledged, held.credit};
+
+  function automatic logic [95:0] reflect_bytes(input logic [95:0] value);
+    for (int k = 0; k < 12; k++)
+      for (int j = 0; j < 8; j++)
+        reflect_bytes[8*k + j] = value[8*k + 7 - j];
+  endfunction
+
+  always_ff @(posedge clk)
+    if (load_q)                 payload_bits <= reflect_bytes(payload);
+    else if (crc_count != 7'd0) payload_bits <= payload_bits << 1;
+
+  assign crc_feedback = crc[0] ^ payload_bits[95];
 
   always_ff @(posedge clk) begin
     if (load_q) begin
-      header_shift <= {BACK_PREAMBLE, BACK_SYNC, held.kind, held.epoch,
-                       held.acknowledged, held.credit};
-      payload      <= {held.kind, held.epoch, held.acknowledged, held.credit};
+      header_shift <= {BACK_PREAMBLE, BACK_SYNC, payload};
       crc          <= '1;
     end else begin
       if (header_step_q) header_shift <= header_shift << 1;
-      if (crc_count != 4'd0) begin
-        crc     <= crc32c_byte(crc, payload[95:88]);
-        payload <= payload << 8;
-      end
+      if (crc_count != 7'd0)
+        crc <= (crc >> 1) ^ (crc_feedback ? 32'h82F6_3B78 : 32'h0);
     end
 
     if (crc_start_q)     crc_shift <= ~crc;
@@ -136,8 +151,8 @@ module link_back
 
   always_ff @(posedge clk or posedge rst)
     if (rst)         crc_count <= '0;
-    else if (load_q) crc_count <= 4'd12;
-    else if (crc_count != 4'd0) crc_count <= crc_count - 4'd1;
+    else if (load_q) crc_count <= 7'd96;
+    else if (crc_count != 7'd0) crc_count <= crc_count - 7'd1;
 
   // ==========================================================================
   // Output register
