@@ -379,7 +379,12 @@ def parse_frame(data, preamble=True):
 # Packet sequence
 # ============================================================================
 
-NEW_PACKET, DUPLICATE, GAP, RESTART = "new", "duplicate", "gap", "restart"
+NEW_PACKET, DUPLICATE, GAP, LOST_RESTART = "new", "duplicate", "gap", "lost_restart"
+RESTART = "restart"
+
+# A pair's feed buffer holds at most eight unretired datagrams, so no resend
+# reaches further below the expected sequence.
+RESEND_DEPTH = 8
 
 
 def _sequence_diff(a, b):
@@ -388,35 +393,43 @@ def _sequence_diff(a, b):
 
 
 def is_restart(payload):
-    """True for the lone all-quarantined status datagram that opens a pair after a reset."""
-    return (payload.sequence == 0 and len(payload.entries) == 1
+    """True for a datagram whose only entry is the all-quarantined status, at any number."""
+    return (len(payload.entries) == 1
             and payload.entries[0].name == "InstrumentStatus"
             and payload.entries[0].values["Status"] == STATUS_ALL_QUARANTINED)
 
 
 class PacketSequence:
-    """Packet sequence continuity of one pair: gaps, duplicates and restarts."""
+    """Packet sequence continuity of one pair: gaps, copies and restarts.
+
+    The verdict depends on the distance from the expected sequence alone.
+    log holds (verdict, sequence, expected) for every verdict but new.
+    restart_log holds the same for every restart taken, found by content.
+    """
 
     def __init__(self):
         self.expected = None
         self.log = []
+        self.restart_log = []
 
     def check(self, payload):
-        """Classify one payload. Only a duplicate is to be skipped."""
+        """Verdict of one payload. Only a duplicate is to be skipped."""
         sequence = payload.sequence
-        if self.expected is None:
+        difference = 0 if self.expected is None else _sequence_diff(sequence, self.expected)
+        if difference == 0:
             verdict = NEW_PACKET
-        elif sequence == self.expected:
-            verdict = NEW_PACKET
-        elif sequence == 0 and is_restart(payload) and self.expected != 1:
-            verdict = RESTART
-        elif _sequence_diff(sequence, self.expected) < 0:
-            self.log.append((DUPLICATE, sequence, self.expected))
-            return DUPLICATE
-        else:
+        elif -RESEND_DEPTH <= difference < 0:
+            verdict = DUPLICATE
+        elif difference > 0:
             verdict = GAP
+        else:
+            verdict = LOST_RESTART
         if verdict != NEW_PACKET:
             self.log.append((verdict, sequence, self.expected))
+        if verdict == DUPLICATE:
+            return verdict
+        if is_restart(payload):
+            self.restart_log.append((RESTART, sequence, self.expected))
         self.expected = (sequence + 1) & 0xFFFFFFFF
         return verdict
 
@@ -426,28 +439,39 @@ class PacketSequence:
     def duplicates(self):
         return [item for item in self.log if item[0] == DUPLICATE]
 
+    def lost_restarts(self):
+        return [item for item in self.log if item[0] == LOST_RESTART]
+
+    def restarts(self):
+        return list(self.restart_log)
+
 
 def _segments(payloads):
+    # Numbers go back only after a power reset. Its copies inside the window
+    # are dropped and a longer step back opens a segment, so no segment holds
+    # a number twice.
     sequence = PacketSequence()
     segments = [{}]
     for payload in payloads:
         verdict = sequence.check(payload)
-        if verdict == RESTART:
+        if verdict == LOST_RESTART:
             segments.append({})
         if verdict != DUPLICATE:
             segments[-1].setdefault(payload.sequence, payload)
-    return segments, sequence.log
+    return segments, sequence
 
 
 def merge_feeds(feed_a, feed_b):
     """One copy of every datagram of an A/B pair, arbitrated by packet sequence.
 
     Returns (payloads, report). The report lists the sequences missing from
-    both feeds, copies that differ between A and B, and each side's log.
+    both feeds, copies that differ between A and B, each side's verdict log
+    and each side's restarts.
     """
-    segments_a, log_a = _segments(feed_a)
-    segments_b, log_b = _segments(feed_b)
-    report = {"missing": [], "differ": [], "log_a": log_a, "log_b": log_b,
+    segments_a, sequence_a = _segments(feed_a)
+    segments_b, sequence_b = _segments(feed_b)
+    report = {"missing": [], "differ": [], "log_a": sequence_a.log, "log_b": sequence_b.log,
+              "restarts_a": sequence_a.restarts(), "restarts_b": sequence_b.restarts(),
               "segments": (len(segments_a), len(segments_b))}
     merged = []
     for index in range(max(len(segments_a), len(segments_b))):
@@ -674,7 +698,8 @@ def main(argv=None):
         for data in read_frames_hex(path):
             payload = decode_payload(parse_frame(data).payload, member.templates)
             verdict = member.sequences[pair].check(payload)
-            print("packet %d %s" % (payload.sequence, verdict))
+            restart = verdict != DUPLICATE and is_restart(payload)
+            print("packet %d %s%s" % (payload.sequence, verdict, " restart" if restart else ""))
             if verdict != DUPLICATE:
                 member.apply(pair, payload)
             for entry in payload.entries:

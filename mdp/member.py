@@ -24,13 +24,21 @@ W_NS = 40800
 FEED_PORT_BASE = 20000
 FEED_GROUPS = (1, 2)
 
-NEW, DUPLICATE, GAP, RESTART, LOST_RESTART = "new", "duplicate", "gap", "restart", "lost_restart"
+NEW, DUPLICATE, GAP, LOST_RESTART = "new", "duplicate", "gap", "lost_restart"
+RESTART = "restart"
 
 
 def sequence_difference(a, b):
     """Signed 32-bit difference a - b."""
     difference = (a - b) & 0xFFFFFFFF
     return difference - (1 << 32) if difference & 0x80000000 else difference
+
+
+def is_restart(payload):
+    """True for a datagram whose only entry is the all-quarantined status, at any number."""
+    entries = payload.entries
+    return (len(entries) == 1 and entries[0].name == "InstrumentStatus"
+            and entries[0].values["Status"] == decoder.STATUS_ALL_QUARANTINED)
 
 
 # ============================================================================
@@ -126,41 +134,43 @@ def feed_datagrams(frames, pair, counts=None):
 class PairArbiter:
     """A/B arbitration and packet sequence continuity of one pair.
 
-    offer() returns "new", "duplicate", "gap", "restart" or "lost_restart".
-    Every verdict but "duplicate" is applied. A datagram more than
-    RESEND_DEPTH below the expected sequence is a restart whose restart
-    datagram was lost, which is also a gap. log holds (time_ns, verdict,
-    sequence, expected) for every verdict other than "new".
+    offer() returns "new", "duplicate", "gap" or "lost_restart", judged by
+    the signed difference to the expected sequence alone. Every verdict but
+    "duplicate" is applied. A datagram more than RESEND_DEPTH below the
+    expected sequence is a restart whose restart datagrams were lost, which
+    is also a gap. log holds (time_ns, verdict, sequence, expected) for every
+    verdict other than "new", and restarts counts the applied datagrams that
+    are restarts by their content.
     """
 
     def __init__(self, pair):
         self.pair = pair
         self.expected = None
         self.log = []
-        self.counts = {verdict: 0 for verdict in (NEW, DUPLICATE, GAP, RESTART, LOST_RESTART)}
+        self.counts = {verdict: 0 for verdict in (NEW, DUPLICATE, GAP, LOST_RESTART)}
+        self.restarts = 0
 
     def offer(self, time_ns, payload, feed):
         if feed not in ("A", "B"):
             raise ValueError("feed %r is neither A nor B" % (feed,))
         sequence = payload.sequence
         expected = self.expected
-        if expected is None or sequence == expected:
+        difference = 0 if expected is None else sequence_difference(sequence, expected)
+        if difference == 0:
             verdict = NEW
-        elif sequence == 0 and decoder.is_restart(payload) and expected not in (0, 1):
-            verdict = RESTART
+        elif -RESEND_DEPTH <= difference < 0:
+            verdict = DUPLICATE
+        elif difference > 0:
+            verdict = GAP
         else:
-            behind = sequence_difference(expected, sequence)
-            if 0 < behind <= RESEND_DEPTH:
-                verdict = DUPLICATE
-            elif behind > RESEND_DEPTH:
-                verdict = LOST_RESTART
-            else:
-                verdict = GAP
+            verdict = LOST_RESTART
         self.counts[verdict] += 1
         if verdict != NEW:
             self.log.append((time_ns, verdict, sequence, expected))
         if verdict != DUPLICATE:
             self.expected = (sequence + 1) & 0xFFFFFFFF
+            if is_restart(payload):
+                self.restarts += 1
         return verdict
 
 
@@ -173,7 +183,6 @@ class Held:
     time_ns: int
     pair_sequence: int
     entry: decoder.Entry
-    batch: object = None
 
 
 class Track:
@@ -182,9 +191,7 @@ class Track:
     def __init__(self):
         self.state = UNKNOWN
         self.held = []
-        self.batch = None
         self.interval = None
-        self.based = False
 
 
 class ChannelState:
@@ -197,8 +204,7 @@ class ChannelState:
         self.window = None
         self.epoch = 0
         self.held = 0
-        self.pending = {}
-        self.carry = None
+        self.batch = None
 
 
 class RecoveringMember:
@@ -257,6 +263,8 @@ class RecoveringMember:
             self.log.append((time_ns, verdict, channel, payload.sequence, expected))
         if verdict == DUPLICATE:
             return verdict
+        if is_restart(payload):
+            self.log.append((time_ns, RESTART, channel, payload.sequence, expected))
 
         if state.joined is None:
             state.joined = time_ns
@@ -269,25 +277,21 @@ class RecoveringMember:
             if verdict == LOST_RESTART:
                 state.epoch += 1
 
-        # A resync batch cut by the 64th entry goes on at the start of the next datagram.
-        carry = state.carry if verdict == NEW else None
-        state.carry = None
-        batches = {}
-        item = None
         for entry in payload.entries:
-            if carry is not None and not (
-                    entry.name == "BookUpdate"
-                    and entry.values["Instrument"] == carry.entry.values["Instrument"]
-                    and entry.values["InstrumentSeq"] == carry.entry.values["InstrumentSeq"]):
-                number = carry.entry.values["Instrument"]
-                if state.tracks[number].batch is carry:
-                    self._end_batch(state, number, time_ns)
-                carry = None
-            if carry is not None:
-                batches[carry.entry.values["Instrument"]] = carry
             if entry.tid == decoder.RAW_TID:
                 raise decoder.DecodeError("pass-through datagram on channel pair %d" % channel)
             item = Held(time_ns, payload.sequence, entry)
+
+            # resync batch, complete at the first entry that is not its own
+            if state.batch is not None:
+                first = state.batch[0].entry.values
+                if entry.name == "BookUpdate" \
+                        and entry.values["Instrument"] == first["Instrument"] \
+                        and entry.values["InstrumentSeq"] == first["InstrumentSeq"]:
+                    state.batch.append(item)
+                    continue
+                self._complete_batch(state, time_ns)
+
             if entry.name == "InstrumentStatus":
                 status = entry.values["Status"]
                 if status == decoder.STATUS_ALL_QUARANTINED:
@@ -304,22 +308,17 @@ class RecoveringMember:
             if not 0 <= number < decoder.INSTRUMENTS:
                 raise decoder.DecodeError("instrument %d" % number)
 
-            # a resync batch runs from its status to the end of the datagram
             if entry.name == "InstrumentStatus" and status == decoder.STATUS_RESYNCED:
-                batches[number] = item
-                item.batch = item
-            elif entry.name == "BookUpdate":
-                item.batch = batches.get(number)
-
-            track = state.tracks[number]
-            if track.state == UNKNOWN:
+                state.batch = [item]
+            elif state.tracks[number].state == UNKNOWN:
                 self._hold(state, number, item)
             else:
                 self._apply(state, number, item, time_ns)
 
-        if len(payload.entries) == CLOSE_ENTRIES and item is not None and item.batch is not None:
-            state.carry = item.batch
-        self._end_batches(state, time_ns, state.carry)
+        # A batch that the 64th entry cut goes on at the start of the next
+        # datagram. A gap before that datagram discards it.
+        if state.batch is not None and len(payload.entries) < CLOSE_ENTRIES:
+            self._complete_batch(state, time_ns)
         return verdict
 
     def _hold(self, state, number, item):
@@ -338,11 +337,10 @@ class RecoveringMember:
     def _lose(self, state, time_ns, pair_sequence, cause):
         """Every instrument of the channel unknown, after a gap."""
         state.window = time_ns
+        state.batch = None
         discarded = 0
         for number, track in enumerate(state.tracks):
             discarded += len(self._release(state, number))
-            track.batch = None
-            state.pending.pop(number, None)
             if track.state != UNKNOWN:
                 self._set_state(state, number, UNKNOWN, time_ns, pair_sequence)
                 self._open(state, number, time_ns, cause)
@@ -355,9 +353,6 @@ class RecoveringMember:
         state.window = time_ns
         discarded = 0
         for number, track in enumerate(state.tracks):
-            track.batch = None
-            track.based = False
-            state.pending.pop(number, None)
             if track.state == UNKNOWN:
                 # a usable snapshot is captured after this point and includes it
                 discarded += len(self._release(state, number))
@@ -375,9 +370,6 @@ class RecoveringMember:
         state.book.instruments = [decoder.Instrument() for _ in range(decoder.INSTRUMENTS)]
         for number, track in enumerate(state.tracks):
             discarded += len(self._release(state, number))
-            track.batch = None
-            track.based = False
-            state.pending.pop(number, None)
             if track.state == UNKNOWN:
                 self._close(state, number, time_ns, "start_of_day")
             track.state = GOOD
@@ -385,6 +377,27 @@ class RecoveringMember:
         self.log.append((time_ns, "start_of_day", state.channel, state.epoch))
         if discarded:
             self.log.append((time_ns, "held_discarded", state.channel, discarded))
+
+    def _complete_batch(self, state, time_ns):
+        """Book, state and N from a complete resync batch, in every state."""
+        items = state.batch
+        state.batch = None
+        number = items[0].entry.values["Instrument"]
+        track = state.tracks[number]
+        sequence = items[0].entry.values["InstrumentSeq"]
+
+        # entries held from before the batch
+        discarded = len(self._release(state, number))
+        if discarded:
+            self.log.append((time_ns, "held_discarded", state.channel, discarded, number))
+
+        state.book.instruments[number] = decoder.Instrument(iseq=sequence)
+        for item in items[1:]:
+            state.book.apply_update(item.entry.values)
+        if track.state == UNKNOWN:
+            self._close(state, number, time_ns, "resync")
+        track.state = GOOD
+        self._notify(state, number, time_ns, "resync", items[-1].pair_sequence)
 
     # ------------------------------------------------------------------------
     # Entries of one known instrument
@@ -399,32 +412,12 @@ class RecoveringMember:
         sequence = values["InstrumentSeq"]
         difference = sequence_difference(sequence, instrument.iseq)
 
-        # levels of a resync batch
-        if item.batch is not None and item.batch is not item:
-            if track.batch is item.batch:
-                state.book.apply_update(values)
-                state.pending[number] = item.pair_sequence
-            return True
-        if track.batch is not None:
-            self._end_batch(state, number, time_ns)
-
-        # status entries
-        # A resync below N is skipped only when N came from a snapshot, because
-        # the host can set any sequence and a live resync is always newer.
+        # quarantined status
         if entry.name == "InstrumentStatus":
-            resync = values["Status"] == decoder.STATUS_RESYNCED
-            if difference < 0 and (not resync or track.based):
+            if difference < 0:
                 return True
-            track.based = False
-            if values["Status"] == decoder.STATUS_QUARANTINED:
-                instrument.iseq = sequence
-                self._set_state(state, number, QUARANTINED, time_ns, item.pair_sequence,
-                                "status")
-                return True
-            state.book.instruments[number] = decoder.Instrument(iseq=sequence)
-            track.state = GOOD
-            track.batch = item
-            state.pending[number] = item.pair_sequence
+            instrument.iseq = sequence
+            self._set_state(state, number, QUARANTINED, time_ns, item.pair_sequence, "status")
             return True
 
         # book updates and trades
@@ -433,7 +426,6 @@ class RecoveringMember:
         if track.state != GOOD or difference != 1:
             self._break(state, number, item, time_ns)
             return False
-        track.based = False
         if entry.name == "Trade":
             mismatches = len(state.book.mismatches)
             state.book.apply_trade(values)
@@ -445,26 +437,12 @@ class RecoveringMember:
             self._notify(state, number, time_ns, "update", item.pair_sequence)
         return True
 
-    def _end_batch(self, state, number, time_ns):
-        state.tracks[number].batch = None
-        if number in state.pending:
-            self._notify(state, number, time_ns, "resync", state.pending.pop(number))
-
-    def _end_batches(self, state, time_ns, carry=None):
-        """Close every resync batch at the end of its datagram and report it once."""
-        for number in list(state.pending):
-            if carry is not None and carry.entry.values["Instrument"] == number:
-                continue
-            self._end_batch(state, number, time_ns)
-
     def _break(self, state, number, item, time_ns):
         track = state.tracks[number]
         instrument = state.book.instruments[number]
         expected = (instrument.iseq + 1) & 0xFFFFFFFF
         self.log.append((time_ns, "break", state.channel, number,
                          item.entry.values["InstrumentSeq"], expected, track.state))
-        track.batch = None
-        state.pending.pop(number, None)
         self._set_state(state, number, UNKNOWN, time_ns, item.pair_sequence)
         if track.interval is None:
             self._open(state, number, time_ns, "break")
@@ -484,9 +462,13 @@ class RecoveringMember:
             self.log.append((time_ns, verdict, SNAPSHOT_PAIR, payload.sequence, expected))
         if verdict == DUPLICATE:
             return verdict
+
+        # restart mark, which changes no book
+        if is_restart(payload):
+            self.log.append((time_ns, RESTART, SNAPSHOT_PAIR, payload.sequence, expected))
+            return verdict
+
         for entry in payload.entries:
-            if entry.name == "InstrumentStatus" and decoder.is_restart(payload):
-                continue
             if entry.name != "Snapshot":
                 raise decoder.DecodeError("%s entry on the snapshot pair" % entry.name)
             self._snapshot(time_ns, payload.sequence, entry.values)
@@ -525,8 +507,6 @@ class RecoveringMember:
                 row[index] = (element["Price"], element["Size"])
         state.book.instruments[number] = instrument
         track.state = QUARANTINED if values["Status"] else GOOD
-        track.batch = None
-        track.based = True
         self._notify(state, number, time_ns, "snapshot", pair_sequence)
 
         items = self._release(state, number)
@@ -535,8 +515,6 @@ class RecoveringMember:
                 for rest in items[index + 1:]:
                     self._hold(state, number, rest)
                 break
-        if track.batch is not None:
-            self._end_batch(state, number, time_ns)
         if track.state != UNKNOWN:
             self._close(state, number, time_ns, "snapshot")
 
@@ -651,11 +629,11 @@ def report(member, channel, out):
     arbiter = state.arbiter
     out.write("channel %d: %d new, %d duplicates, %d gaps, %d restarts, %d lost restarts\n"
               % (channel, arbiter.counts[NEW], arbiter.counts[DUPLICATE], arbiter.counts[GAP],
-                 arbiter.counts[RESTART], arbiter.counts[LOST_RESTART]))
-    counts = member.snapshot_arbiter.counts
+                 arbiter.restarts, arbiter.counts[LOST_RESTART]))
+    arbiter = member.snapshot_arbiter
     out.write("snapshot pair: %d new, %d duplicates, %d gaps, %d restarts, %d lost restarts\n"
-              % (counts[NEW], counts[DUPLICATE], counts[GAP], counts[RESTART],
-                 counts[LOST_RESTART]))
+              % (arbiter.counts[NEW], arbiter.counts[DUPLICATE], arbiter.counts[GAP],
+                 arbiter.restarts, arbiter.counts[LOST_RESTART]))
     out.write("largest hold %d entries, W %d ns\n" % (member.largest_hold[channel], member.w_ns))
 
     # captures

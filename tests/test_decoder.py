@@ -36,6 +36,9 @@ SNAPSHOT_PAYLOAD = bytes.fromhex(
     "80" "82" "01c8" "80" "02ac" "200000000080"
     "82" "07e8" "85" "f6" "86" "81" "94" "87")
 
+# restart datagram or restart mark, all quarantined, packet 0
+RESTART_PAYLOAD = bytes.fromhex("00000000c08281" "80" "80" "83" "87" "80")
+
 # pass-through, one raw record
 RAW_FRAME = bytes.fromhex("a10800c8000013880000000a00000001"
                           "000000000000000000000000b3fc7a98")
@@ -190,20 +193,35 @@ def test_member_start_of_day_empties_books():
 
 
 def test_snapshot_pair_restart_mark():
+    """The restart mark is found by its content at any number and changes no
+    book. A power reset sends it under 0 to 16 and a core reset under the
+    pair's next number (Functional Specification, sections 5.5 and 10.2)."""
     member = Member()
-    mark = bytes.fromhex("00000000c08281" "80" "80" "83" "87" "80")
-    assert member.receive(3, mark) == "new"
+    for sequence in range(17):
+        assert member.receive(3, with_sequence(RESTART_PAYLOAD, sequence)) == "new"
     assert member.books[0].view(0) == ([], [], 0, False)
-    for sequence in (1, 2, 3):
+    for sequence in (17, 18, 19):
         assert member.receive(3, with_sequence(SNAPSHOT_PAYLOAD, sequence)) == "new"
-    assert member.receive(3, mark) == "restart"
-    assert member.receive(3, with_sequence(SNAPSHOT_PAYLOAD, 1)) == "new"
+    assert member.receive(3, with_sequence(RESTART_PAYLOAD, 20)) == "new"
+    assert member.receive(3, with_sequence(SNAPSHOT_PAYLOAD, 21)) == "new"
     assert member.books[2].view(200)[2] == 300
-    # without the mark the new walk is taken as copies of the old one
+    restarts = member.sequences[3].restarts()
+    assert [item[1] for item in restarts] == list(range(17)) + [20]
+    assert restarts[-1] == ("restart", 20, 20)
+
+    # a resend of the mark is a copy, and a power reset's mark far below is a lost restart
+    assert member.receive(3, with_sequence(RESTART_PAYLOAD, 20)) == "duplicate"
+    assert member.receive(3, with_sequence(RESTART_PAYLOAD, 0)) == "lost_restart"
+    assert member.receive(3, with_sequence(RESTART_PAYLOAD, 1)) == "new"
+    assert member.sequences[3].restarts()[-2:] == [("restart", 0, 22), ("restart", 1, 1)]
+    assert member.books[2].view(200)[2] == 300
+
+    # without the mark the new walk follows on the next numbers, so it shows a gap
     member = Member()
-    for sequence in (0, 1, 2, 3):
+    for sequence in (17, 18, 19):
         member.receive(3, with_sequence(SNAPSHOT_PAYLOAD, sequence))
-    assert member.receive(3, with_sequence(SNAPSHOT_PAYLOAD, 1)) == "duplicate"
+    assert member.receive(3, with_sequence(SNAPSHOT_PAYLOAD, 21)) == "gap"
+    assert member.sequences[3].restarts() == []
 
 
 def test_member_snapshot_and_wrong_pair():
@@ -219,14 +237,40 @@ def with_sequence(payload, sequence):
 
 
 def test_packet_sequence_gap_duplicate_restart():
+    """Verdicts by the distance d from the expected number alone: new at 0,
+    copy from -8 to -1, gap above 0 and lost restart below -8. A restart is
+    found by its content and logged at any number (Functional Specification,
+    section 10.2)."""
     checker = PacketSequence()
     verdicts = [checker.check(decode_payload(with_sequence(BOOK_PAYLOAD, sequence)))
                 for sequence in (5, 6, 6, 9, 4)]
     assert verdicts == ["new", "new", "duplicate", "gap", "duplicate"]
-    restart = bytes.fromhex("00000000c08281" "80" "80" "83" "87" "80")
-    assert checker.check(decode_payload(restart)) == "restart"
-    assert checker.check(decode_payload(with_sequence(BOOK_PAYLOAD, 1))) == "new"
-    assert len(checker.gaps()) == 1 and len(checker.duplicates()) == 2
+
+    # a channel reset's restart under the next number
+    restart = decode_payload(with_sequence(RESTART_PAYLOAD, 10))
+    assert checker.check(restart) == "new"
+    assert checker.check(restart) == "duplicate"
+    assert checker.check(decode_payload(with_sequence(BOOK_PAYLOAD, 11))) == "new"
+
+    # copy window edges, then a power reset with 4 expected
+    assert checker.check(decode_payload(with_sequence(BOOK_PAYLOAD, 4))) == "duplicate"
+    assert checker.check(decode_payload(with_sequence(BOOK_PAYLOAD, 3))) == "lost_restart"
+    for sequence in range(4):
+        assert checker.check(decode_payload(with_sequence(RESTART_PAYLOAD, sequence))) == \
+            "duplicate"
+    assert checker.check(decode_payload(with_sequence(RESTART_PAYLOAD, 4))) == "new"
+    assert len(checker.gaps()) == 1 and len(checker.duplicates()) == 8
+    assert checker.lost_restarts() == [("lost_restart", 3, 12)]
+    assert checker.restarts() == [("restart", 10, 10), ("restart", 4, 4)]
+
+    # a power reset with 52 expected, its copies 0 to 4 lost on both feeds
+    checker = PacketSequence()
+    for sequence in range(40, 52):
+        checker.check(decode_payload(with_sequence(BOOK_PAYLOAD, sequence)))
+    assert checker.check(decode_payload(with_sequence(RESTART_PAYLOAD, 5))) == "lost_restart"
+    assert checker.check(decode_payload(with_sequence(RESTART_PAYLOAD, 6))) == "new"
+    assert checker.log == [("lost_restart", 5, 52)]
+    assert checker.restarts() == [("restart", 5, 52), ("restart", 6, 6)]
 
 
 def test_merge_feeds():
@@ -241,6 +285,25 @@ def test_merge_feeds():
     assert report["missing"] == [(0, 2)]
 
 
+def test_merge_feeds_across_a_power_reset():
+    """Numbers go back only after a power reset, whose first datagram goes
+    out under 0 to 16. The step back is a lost restart on each feed, and the
+    merge keeps both runs whole (Functional Specification, sections 6.4 and
+    10.2)."""
+    first = [decode_payload(with_sequence(BOOK_PAYLOAD, sequence)) for sequence in range(40, 52)]
+    copies = [decode_payload(with_sequence(RESTART_PAYLOAD, sequence)) for sequence in range(17)]
+    second = [decode_payload(with_sequence(BOOK_PAYLOAD, sequence)) for sequence in (17, 18)]
+    feed_a = first + copies + second
+    feed_b = first[:5] + first[6:] + copies[1:] + second
+    merged, report = merge_feeds(feed_a, feed_b)
+    assert [payload.sequence for payload in merged] == list(range(40, 52)) + list(range(19))
+    assert report["missing"] == [] and report["differ"] == []
+    assert report["segments"] == (2, 2)
+    assert report["log_a"] == [("lost_restart", 0, 52)]
+    assert report["log_b"] == [("gap", 46, 45), ("lost_restart", 1, 52)]
+    assert len(report["restarts_a"]) == 17 and len(report["restarts_b"]) == 16
+
+
 # ============================================================================
 # Ethernet frames
 # ============================================================================
@@ -253,8 +316,7 @@ def test_frame_parse_and_corruption():
     assert parsed.dst_ip == bytes((239, 0, 2, 2)) and parsed.src_ip == bytes((10, 0, 2, 2))
     assert parsed.dst_port == 20002 and parsed.ttl == 16
     assert parsed.dst_mac == bytes.fromhex("01005e000202")
-    restart = bytes.fromhex("00000000c08281" "80" "80" "83" "87" "80")
-    assert parse_frame(feed_frame(restart, config)).payload == restart
+    assert parse_frame(feed_frame(RESTART_PAYLOAD, config)).payload == RESTART_PAYLOAD
     for position in (0, 7, 20, 30, 50, len(frame) - 1):
         bad = bytearray(frame)
         bad[position] ^= 0x01
@@ -340,8 +402,13 @@ class CrossCheck:
                     data = self.tamper(pair, index, data)
                     if data is None:
                         continue
+                # Restarts take their pair's next number, so every datagram is
+                # new, except the first after a power reset in mid-run, whose
+                # number 0 lies far below the expected one.
                 verdict = self.member.receive(pair, data)
-                assert verdict in ("new", "restart"), (pair, index, verdict)
+                power_restart = decode_payload(data).sequence == 0 and index > 0
+                assert verdict == "new" or (power_restart and verdict == "lost_restart"), \
+                    (pair, index, verdict)
                 if pair < 3:
                     entries = [entry.values for entry in decode_payload(data).entries]
                     assert entries == self.shadow.counters[pair].datagrams[index], (pair, index)

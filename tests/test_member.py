@@ -218,7 +218,7 @@ def quarantined_instrument(base="entry"):
     ("entry", resync(7, 40), GOOD, ([], [], 40)),
     ("entry", all_quarantined(), QUARANTINED, BASE_BOOK),
     ("entry", start_of_day(), GOOD, ([], [], 0)),
-    ("snapshot", resync(7, 2, [(950, 4)]), GOOD, BASE_BOOK),
+    ("snapshot", resync(7, 2, [(950, 4)]), GOOD, RESYNC_BOOK + (2,)),
     ("snapshot", resync(7, 3, [(950, 4)]), GOOD, RESYNC_BOOK + (3,)),
     ("snapshot_update", resync(7, 2, [(950, 4)]), GOOD, RESYNC_BOOK + (2,)),
 ], ids=["update_at_n", "update_below_n", "change_n_plus_1", "delete_n_plus_1", "trade_partial",
@@ -227,6 +227,9 @@ def quarantined_instrument(base="entry"):
         "resync_below_n", "resync_empty", "all_quarantined", "start_of_day",
         "resync_below_snapshot_n", "resync_at_snapshot_n", "resync_below_n_after_snapshot"])
 def test_entry_rules_of_a_good_instrument(base, entries, state, book):
+    """Entry rules of a good instrument (Functional Specification, section
+    10.1). A complete resync batch is applied whatever its q, also below an N
+    that a snapshot set (resync_below_snapshot_n)."""
     feeds = good_instrument(base)
     feeds.send(50_000, entries)
     assert feeds.state(7) == state
@@ -247,13 +250,16 @@ def test_entry_rules_of_a_good_instrument(base, entries, state, book):
     ("entry", resync(7, 3, [(950, 4)]), GOOD, RESYNC_BOOK + (3,)),
     ("entry", all_quarantined(), QUARANTINED, BASE_BOOK),
     ("entry", start_of_day(), GOOD, ([], [], 0)),
-    ("snapshot", resync(7, 2, [(950, 4)]), QUARANTINED, BASE_BOOK),
+    ("snapshot", resync(7, 2, [(950, 4)]), GOOD, RESYNC_BOOK + (2,)),
     ("snapshot", resync(7, 3, [(950, 4)]), GOOD, RESYNC_BOOK + (3,)),
     ("snapshot_status", resync(7, 2, [(950, 4)]), GOOD, RESYNC_BOOK + (2,)),
 ], ids=["update_at_n", "update_n_plus_1", "quarantined_below_n", "quarantined_at_n",
         "resync_below_n", "resync_at_n", "all_quarantined", "start_of_day",
         "resync_below_snapshot_n", "resync_at_snapshot_n", "resync_below_n_after_snapshot"])
 def test_entry_rules_of_a_quarantined_instrument(base, entries, state, book):
+    """Entry rules of a quarantined instrument (Functional Specification,
+    section 10.1). A complete resync batch is applied whatever its q, also
+    below an N that a quarantined snapshot set (resync_below_snapshot_n)."""
     feeds = quarantined_instrument(base)
     feeds.send(50_000, entries)
     assert feeds.state(7) == state
@@ -356,15 +362,22 @@ def test_packet_sequence_wraps():
 
 
 def test_restart_datagram_and_its_late_copy():
+    """A channel reset's restart datagram takes the pair's next number, is new
+    and is a restart by its content. Its copies on B and from a resend are
+    copies by number (Functional Specification, sections 6.4 and 10.2)."""
     arbiter = PairArbiter(2)
-    restart = payload(0, all_quarantined())
+    restart = payload(302, all_quarantined())
     assert offer_all(arbiter, [(1_000, 300, "A"), (2_000, 301, "A")]) == ["new", "new"]
-    assert arbiter.offer(3_000, restart, "A") == "restart"
+    assert arbiter.offer(3_000, restart, "A") == "new"
+    assert arbiter.restarts == 1
     assert arbiter.offer(3_008, restart, "B") == "duplicate"
     assert arbiter.offer(3_100, restart, "A") == "duplicate"
-    assert arbiter.offer(4_000, payload(1, update(7, 1)), "A") == "new"
-    assert arbiter.offer(5_000, payload(2, update(7, 2)), "A") == "new"
-    assert arbiter.offer(5_100, payload(2, update(7, 2)), "A") == "duplicate"
+    assert arbiter.offer(4_000, payload(303, update(7, 1)), "A") == "new"
+    assert arbiter.offer(5_000, payload(304, update(7, 2)), "A") == "new"
+    assert arbiter.offer(5_100, payload(304, update(7, 2)), "A") == "duplicate"
+    assert arbiter.offer(5_200, restart, "B") == "duplicate"
+    assert arbiter.restarts == 1
+    assert [item[1] for item in arbiter.log] == ["duplicate"] * 4
 
 
 def test_datagrams_on_one_feed_only():
@@ -379,9 +392,13 @@ def test_datagrams_on_one_feed_only():
 
 
 def test_resends_are_copies():
+    """Resends of a restart datagram, a resync and an update after a transmit
+    reset are copies, and the restart of the channel reset takes the pair's
+    next number (Functional Specification, sections 6.4 and 10.2)."""
     feeds = known_base()
     feeds.send(2_000, update(7, 1))
-    restart = feeds.send(3_000, all_quarantined(), sequence=0)
+    restart = feeds.send(3_000, all_quarantined())
+    assert restart.sequence == 102
     assert feeds.state(7) == QUARANTINED
 
     # a transmit reset sends the restart and the resync again
@@ -396,6 +413,8 @@ def test_resends_are_copies():
     feeds.member.channel_datagram(0, 5_100, update_six, "B")
     feeds.member.channel_datagram(0, 5_200, batch, "B")
     assert (feeds.state(7), feeds.book(7)) == (GOOD, ([(900, 1)], [(910, 1)], 6))
+    assert [item[1] for item in feeds.member.log if item[1] in ("gap", "lost_restart")] == []
+    assert feeds.member.arbiter(0).restarts == 1
 
 
 # ============================================================================
@@ -403,20 +422,28 @@ def test_resends_are_copies():
 # ============================================================================
 
 def test_channel_restart_lost_on_both_feeds():
+    """The restart datagram of a channel reset takes the pair's next number,
+    so its loss on both feeds is an ordinary gap. The gap makes the channel
+    unknown, and each complete resync batch after it makes its instrument
+    good at once (Functional Specification, sections 10.1, 10.2 and 10.3)."""
     feeds = known_base(1_000, sequence=40_000)
     feeds.send(2_000, update(7, 1, BID, 1, 1000, 1), update(9, 1, ASK, 1, 2000, 1))
     feeds.send(3_000, update(7, 2, BID, 2, 990, 1))
     assert (feeds.state(7), feeds.state(9)) == (GOOD, GOOD)
 
-    # the restart datagram at sequence 0 is lost on A and B
+    # the restart datagram at 40,003 is lost on A and B
+    feeds.lose()
     restart_time = 10_000
-    feeds.send(restart_time, resync(7, 2, [(1000, 1), (990, 1)]), sequence=1)
-    assert [feeds.state(number) for number in (7, 9, 11)] == [UNKNOWN] * 3
-    assert feeds.held() == 3
+    feeds.send(restart_time, resync(7, 2, [(1000, 1), (990, 1)]))
+    assert [item[1] for item in feeds.member.log if item[1] in ("gap", "lost_restart")] == ["gap"]
+    assert (feeds.state(7), feeds.book(7)) == (GOOD, ([(1000, 1), (990, 1)], [], 2))
+    assert [feeds.state(number) for number in (9, 11)] == [UNKNOWN] * 2
+    assert feeds.held() == 0
     feeds.send(11_000, resync(9, 1, [], [(2000, 1)]))
     feeds.send(12_000, update(7, 3, ASK, 1, 1010, 4))
-    assert feeds.held() == 6
+    assert feeds.held() == 0
 
+    # snapshots of known instruments are not applied
     feeds.snapshot(restart_time + W, 7, 2, [(1000, 1), (990, 1)])
     assert (feeds.state(7), feeds.book(7)) == (GOOD, ([(1000, 1), (990, 1)], [(1010, 4)], 3))
     feeds.snapshot(restart_time + W + 3_000, 9, 1, [], [(2000, 1)])
@@ -563,14 +590,19 @@ def test_gap_discards_held_entries():
 
 
 def test_snapshot_window_after_a_restart():
+    """A snapshot captured before a channel reset and sent within W after its
+    restart datagram is discarded. The restart takes the pair's next number
+    (Functional Specification, sections 6.4 and 10.4)."""
     feeds = Feeds(sequence=50)
     feeds.send(1_000, update(7, 10), update(9, 1))
     feeds.snapshot(1_000 + W, 9, 1, [(1000, 10)])
     assert (feeds.state(7), feeds.state(9), feeds.held()) == (UNKNOWN, GOOD, 1)
 
+    # the channel reset's restart datagram under the pair's next number
     restart_time = 200_000
-    feeds.send(restart_time, all_quarantined(), sequence=0)
+    feeds.send(restart_time, all_quarantined())
     assert (feeds.state(7), feeds.state(9), feeds.held()) == (UNKNOWN, QUARANTINED, 0)
+    assert feeds.member.arbiter(0).restarts == 1
 
     # captured before the reset, sent after it
     feeds.snapshot(restart_time + W // 2, 7, 10, [(1000, 10)])
@@ -665,22 +697,35 @@ def test_lost_snapshot_delays_recovery_by_a_cycle():
 
 
 def test_held_resync_after_a_quarantined_snapshot():
+    """A complete resync batch of an unknown instrument is not held. It makes
+    the instrument good at once, the update after it is applied, and the
+    later quarantined snapshot is not loaded into the known instrument
+    (Functional Specification, sections 10.1, 10.3 and 10.4)."""
     feeds = Feeds()
     feeds.send(1_000, update(200, 1))
     feeds.send(2_000, resync(7, 100, [(700, 1)], [(710, 1)]))
+    assert (feeds.state(7), feeds.book(7), feeds.held()) == (GOOD, ([(700, 1)], [(710, 1)], 100),
+                                                              1)
     feeds.send(3_000, update(7, 101, ASK, 2, 720, 2))
-    assert feeds.held() == 5
+    assert feeds.held() == 1
     feeds.snapshot(1_000 + W, 7, 100, [(600, 1)], code=1)
     assert (feeds.state(7), feeds.book(7)) == (GOOD, ([(700, 1)], [(710, 1), (720, 2)], 101))
 
 
-def test_held_resync_below_the_snapshot_is_skipped():
+def test_held_resync_below_the_snapshot_is_applied():
+    """A resync batch that arrives while its instrument is unknown, below the
+    S of the snapshot that follows, is applied at once and not held. The
+    snapshot then finds the instrument known and is not loaded, so its ask
+    level never reaches the book (Functional Specification, sections 10.1,
+    10.3 and 10.4)."""
     feeds = Feeds()
     feeds.send(1_000, update(200, 1))
     feeds.send(2_000, resync(7, 100, [(700, 1)]))
+    assert (feeds.state(7), feeds.book(7)) == (GOOD, ([(700, 1)], [], 100))
     feeds.send(3_000, update(7, 101, BID, 2, 690, 1))
+    assert feeds.held() == 1
     feeds.snapshot(1_000 + W, 7, 101, [(700, 1), (690, 1)], [(750, 9)])
-    assert (feeds.state(7), feeds.book(7)) == (GOOD, ([(700, 1), (690, 1)], [(750, 9)], 101))
+    assert (feeds.state(7), feeds.book(7)) == (GOOD, ([(700, 1), (690, 1)], [], 101))
 
 
 def test_reject_after_a_snapshot():
@@ -912,6 +957,15 @@ def offer_channel(member, datagrams, start=0):
         member.channel_datagram(0, time, decode_payload(data), "A")
 
 
+def after_start_of_day(engine):
+    """Index of the channel datagram that follows the start of day."""
+    for index, (_, data) in enumerate(engine.datagrams[0]):
+        if any(entry.name == "InstrumentStatus" and entry.values["Status"] == STATUS_START_OF_DAY
+               for entry in decode_payload(data).entries):
+            return index + 1
+    raise AssertionError("no start of day on pair 0")
+
+
 SPLIT_BIDS = [(990, 1), (989, 2), (988, 3)]
 SPLIT_ASKS = [(1020 + index, index + 1) for index in range(8)]
 
@@ -970,16 +1024,23 @@ def test_split_resync_batch_of_a_known_instrument(open_entries):
 
 @pytest.mark.parametrize("snapshot", ["before", "after"])
 @pytest.mark.parametrize("open_entries", SPLITS, ids=SPLIT_IDS)
-def test_split_resync_batch_held_until_a_snapshot(open_entries, snapshot):
+def test_split_resync_batch_not_held_until_a_snapshot(open_entries, snapshot):
+    """A member that joined after the start of day holds instrument 7's
+    updates. The resync batch split by the 64th entry is complete at the first
+    entry after it, makes 7 good at once and discards what was held for 7, and
+    the update at 41 is applied. A snapshot from before or after the resync is
+    not loaded into the known instrument (Functional Specification, sections
+    10.1, 10.3 and 10.4)."""
     engine, (state, data) = split_resync(open_entries, snapshot)
     assert state.iseq == (2 if snapshot == "before" else 40)
 
-    # joined after the start of day, so the whole batch is held
+    join = after_start_of_day(engine)
     member = RecoveringMember(w_ns=W)
-    offer_channel(member, engine.datagrams[0], start=2)
-    assert member.state(0, 7) == UNKNOWN
-    assert member.held(0) == 2 + open_entries + 12 + 1
-    join_time = engine.datagrams[0][2][0]
+    offer_channel(member, engine.datagrams[0], start=join)
+    assert member.state(0, 7) == GOOD
+    assert member.held(0) == open_entries
+    check_books(member, engine.publisher, [7])
+    join_time = engine.datagrams[0][join][0]
     member.snapshot_datagram(max(engine.time_ns, join_time + W), decode_payload(data), "A")
     assert member.state(0, 7) == GOOD
     check_books(member, engine.publisher, [7])
@@ -1012,38 +1073,61 @@ def test_resync_across_the_wrap_on_a_known_instrument():
 
 @pytest.mark.parametrize("order", ["live", "held"])
 def test_resync_across_the_wrap_after_a_snapshot(order):
+    """A snapshot at S = 4 and a resync at 0xFFFFFFFB, which is below S by
+    the signed comparison. The complete batch is applied whether it comes
+    after the loaded snapshot ("live") or while 77 is unknown ("held"), and
+    the updates across the wrap then follow (Functional Specification,
+    sections 10.1 and 10.3)."""
     engine, (state, data), resync_index = wrap_run()
     assert state.iseq == 4
-    snapshot_book = ([(999, 1), (998, 2), (997, 3), (996, 4)], [], 4)
+    resync_book = ([(900, 1), (890, 2)], [(910, 3)], 0xFFFFFFFB)
 
-    # joined at the message that takes 77 to 4, snapshot loaded before or after the resync
+    # joined at the message that takes 77 to 4
+    join = after_start_of_day(engine)
     member = RecoveringMember(w_ns=W)
-    join_time = engine.datagrams[0][2][0]
+    join_time = engine.datagrams[0][join][0]
     channel = engine.datagrams[0][:resync_index]
+    resync_time, resync_data = channel[-1]
     if order == "held":
-        offer_channel(member, channel, start=2)
+        offer_channel(member, channel[:-1], start=join)
+        assert member.state(0, 77) == UNKNOWN
+        member.channel_datagram(0, resync_time, decode_payload(resync_data), "A")
+        assert (member.state(0, 77), member.book(0, 77)) == (GOOD, resync_book)
         member.snapshot_datagram(join_time + W, decode_payload(data), "A")
     else:
-        offer_channel(member, channel[:resync_index - 1], start=2)
+        offer_channel(member, channel[:-1], start=join)
         member.snapshot_datagram(join_time + W, decode_payload(data), "A")
-        _, resync_data = channel[-1]
+        assert (member.state(0, 77), member.book(0, 77)) == \
+            (GOOD, ([(999, 1), (998, 2), (997, 3), (996, 4)], [], 4))
         member.channel_datagram(0, join_time + W + 1_000, decode_payload(resync_data), "A")
-    assert (member.state(0, 77), member.book(0, 77)) == (GOOD, snapshot_book)
+    assert (member.state(0, 77), member.book(0, 77)) == (GOOD, resync_book)
+
+    # the updates across the wrap, delivered after the resync
+    for offset, (_, data) in enumerate(engine.datagrams[0][resync_index:], 2):
+        member.channel_datagram(0, join_time + W + offset * 1_000, decode_payload(data), "A")
+    check_books(member, engine.publisher, [77])
 
 
 def test_resync_below_a_stale_n_after_a_restart():
+    """The datagram with 7 at 4 is lost on both feeds just before a channel
+    reset. The restart datagram takes the pair's next number, so the loss
+    shows as a gap and 7 becomes unknown instead of keeping a stale N. The
+    resync at 2 is applied whatever the state (Functional Specification,
+    sections 10.1, 10.2 and 10.3)."""
     feeds = good_instrument()
 
     # the datagram with 7 at 4 is lost on both feeds just before a channel reset
     feeds.lose()
-    feeds.send(10_000, all_quarantined(), sequence=0)
-    assert (feeds.state(7), feeds.book(7)) == (QUARANTINED, BASE_BOOK)
-    assert [item[1] for item in feeds.member.log if item[1] in ("gap", "lost_restart")] == []
+    restart = feeds.send(10_000, all_quarantined())
+    assert restart.sequence == 104
+    assert [item[1] for item in feeds.member.log if item[1] in ("gap", "lost_restart")] == ["gap"]
+    assert [feeds.state(number) for number in (7, 8)] == [UNKNOWN] * 2
 
     feeds.send(11_000, resync(7, 2, [(900, 1)], [(910, 2)]))
     assert (feeds.state(7), feeds.book(7)) == (GOOD, ([(900, 1)], [(910, 2)], 2))
     feeds.send(12_000, update(7, 3, BID, 2, 890, 1))
     assert (feeds.state(7), feeds.book(7)) == (GOOD, ([(900, 1), (890, 1)], [(910, 2)], 3))
+    assert feeds.state(8) == UNKNOWN
 
 
 # ============================================================================

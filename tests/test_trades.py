@@ -9,7 +9,7 @@ import pytest
 from mdp import model, stimulus
 from mdp.book import (Book, EVENT_STATUS, EVENT_T_FIELDS, EVENT_UPDATE, REJECT_T_FIELDS,
                       event_t, reject_t)
-from mdp.decoder import (Entry, Member, MemberBook, decode_payload, parse_frame,
+from mdp.decoder import (Entry, Member, MemberBook, decode_payload, is_restart, parse_frame,
                          read_templates)
 from mdp.encoder import entry_beats, feed_budget, largest_entry_sizes, largest_payload
 from mdp.frames import default_port, feed_frame
@@ -381,15 +381,13 @@ class Harness:
         return reply
 
     def drain(self):
+        """Every datagram is new, restarts included, because each takes its
+        pair's next number (Functional Specification, section 10.2)."""
         for pair in range(4):
             payloads = self.publisher.payloads[pair]
             for index in range(self.seen[pair], len(payloads)):
                 verdict = self.member.receive(pair, payloads[index])
-                # Two restarts in a row are the same bytes, so the second reads as a copy.
-                if verdict == "duplicate":
-                    assert index > 0 and payloads[index] == payloads[index - 1], (pair, index)
-                else:
-                    assert verdict in ("new", "restart"), (pair, index, verdict)
+                assert verdict == "new", (pair, index, verdict)
             self.seen[pair] = len(payloads)
         assert len(self.publisher.payloads[0]) == self.shadow.counters[0].closed
 
@@ -734,12 +732,27 @@ def test_trades_before_start_of_day_dropped():
 
 @pytest.mark.parametrize("reset", ("channel_reset", "core_reset"))
 def test_trades_after_reset(reset):
+    """The restart datagram of a channel or core reset takes its pair's next
+    number and is new. On pairs 1 and 2 a core reset follows the power reset's
+    restart copies directly, and that second restart in a row is new as well
+    (Functional Specification, sections 6.4 and 10.2)."""
     harness = Harness()
     opened(harness)
+    before = [len(harness.publisher.payloads[pair]) for pair in range(3)]
     harness.operation({"op": reset, "channel": 0})
     [status] = harness.entries()
     assert status.values == {"Instrument": 0, "Status": STATUS_ALL_QUARANTINED, "Reason": 7,
                              "InstrumentSeq": 0}
+    for pair in ((0, 1, 2) if reset == "core_reset" else (0,)):
+        payloads = harness.publisher.payloads[pair]
+        assert len(payloads) == before[pair] + 1, pair
+        previous, restart = decode_payload(payloads[-2]), decode_payload(payloads[-1])
+        assert restart.sequence == previous.sequence + 1, pair
+        assert is_restart(restart), pair
+        assert harness.member.sequences[pair].restarts()[-1] == \
+            ("restart", restart.sequence, restart.sequence), pair
+        if pair > 0:
+            assert is_restart(previous) and previous.sequence == 16, pair
     logged = len(harness.publisher.reject_log)
     assert harness.record(TRADE, BID, 1, 1000, 1, 6) == ("dropped", 0)
     assert harness.record(TRADE, BID, 1, 1000, 1, 7) == ("dropped", 0)
@@ -759,9 +772,10 @@ def test_trades_after_reset(reset):
 # Entry bytes
 # ============================================================================
 
-# packet 3: Trade, BookUpdate after a Trade, Trade after a BookUpdate
+# packet 19, after the 17 restart copies, the start of day and one record:
+# Trade, BookUpdate after a Trade, Trade after a BookUpdate
 SHARED_BASE_PAYLOAD = bytes.fromhex(
-    "00000003" "c0" "84" "83"
+    "00000013" "c0" "84" "83"
     "80" "01c8" "80" "81" "07e8" "86" "82"                  # price 1000, delta +1000
     "c0" "81" "80" "80" "01c8" "81" "81" "85" "83"          # price 1001, delta +1
     "c0" "84" "01c8" "80" "82" "ff" "84" "84")              # price 1000, delta -1
@@ -1038,8 +1052,9 @@ class Follower:
         self.step = len(case.steps)
         for pair in range(4):
             payloads = self.publisher.payloads[pair]
+            # restarts take their pair's next number, so every datagram is new
             for data in payloads[self.seen[pair]:]:
-                assert self.member.receive(pair, data) in ("new", "restart")
+                assert self.member.receive(pair, data) == "new"
             self.seen[pair] = len(payloads)
         for channel in range(3):
             assert len(self.publisher.payloads[channel]) == case.run.counters[channel].closed
