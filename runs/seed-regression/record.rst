@@ -147,20 +147,66 @@ measured.
 The seed changes nothing in some runs, which the distinct-log column of
 summary.rst shows.
 
-* The stage testbench draws nothing at random, and its checks count tx_clk
-  edges alone. The seed reaches only the late-bit models of crossings that
-  it does not observe, and its log is the same on every seed. Its one timing
-  choice, the point in tx_clk's low phase where the clock is stopped, cannot
-  change an edge count, so it was left fixed.
-* The management testbench draws nothing at random either. It is now built
-  with CDC_JITTER, so the seed moves the late bits of the port's crossings
-  (4 to 8 late samples of the receive write count on seeds 1 to 3, in a
-  probe on the testbench of commit 6e62419), but its replies and log are
-  the same on every seed. The receive clock keeps the
-  phase of tx_clk.
+* Up to release 1.3 the stage and management testbenches drew nothing at
+  random and their logs were the same on every seed. They now draw their
+  timing from the seed (section 5).
 * 33 of the 66 feed runs, the encoder and pass-through runs without stalls,
   draw nothing at random, and each has a stalled twin that the seed drives.
 
 The regression runs outside CI, and CI runs every testbench on seed 1. The
 transmit testbench and the feed runs that named no seed used to take a new
 seed from the system at every run, and now take seed 1.
+
+5. Management and Stage Draws
+=============================
+
+The management and stage testbenches now draw their timing from the seed,
+and the first two limits of section 4 no longer hold. Seed 1 keeps the
+fixed timing of CI. Every other seed draws, in the management testbench,
+the receive clock's offset (-100 to +100 ppm) and phase, the core_clk and
+tx_clk phases, the receive data delay and the gaps before request frames,
+and in the stage testbench the clock phases, the management receive clock's
+offset, the point and length of each tx_clk stop and the requester's gaps,
+edges and holds. The tables are in the two testbenches' READMEs.
+
+The receive read count agreement of the management receiver had no planted
+row. ``tb/mgmt/plants.txt`` now holds read_count_any, which makes the
+agreement always take the new sample, and ``make -C tb/mgmt plants`` fails
+unless rx_read_count_after_stop fails with it on seeds 1, 2 and 3. That test
+gained 16 drawn stops, in which the late-bit model alone decides the first
+sample after the restart, beside its forced stop.
+
+.. code-block:: text
+
+   caught   read_count_any, seed 1: error at 4794601 ps: receive side saw 1 slots read more than the core
+   0 planted faults missed
+
+The runs below were made with ``scripts/regress.py --only mgmt`` and
+``--only stages``, seeds 1 to 20, on the work tree of commit ed890a5 with
+the changes of the team in progress. Neither is a complete regression.
+
+=========  ===================================  =====================  =====================
+Testbench  Figure                               Before                 After
+=========  ===================================  =====================  =====================
+mgmt       seeds passed                         20 of 20 (runs 6, 7)   20 of 20
+mgmt       distinct logs                        1 on seeds 1 to 3      20 of 20
+stages     seeds passed                         20 of 20 (runs 6, 7)   20 of 20
+stages     distinct logs                        1 on seeds 1 to 3      20 of 20
+mgmt       read_count_any caught                no row                 seeds 1, 2 and 3 by
+                                                                       the forced stop, 1 to
+                                                                       20 by the drawn stops
+=========  ===================================  =====================  =====================
+
+The before column of the distinct logs comes from the testbenches of commit
+ed890a5 run on seeds 1 to 3 alone, whose logs were equal byte for byte once
+the simulator's time and CPU lines were removed. No seed failed, so no
+failure was reproduced. The stage testbench's
+management receive clock, written as a half period of 3,999.68 ps, ran at
+0 ppm because a 1 ps precision rounds it to 4 ns. It is now accumulated in
+real time. Not run: the complete ``make regress``, the top-level short set
+with these testbenches, and any seed above 20.
+
+A complete ``make regress`` on the work tree of commit 6d0369d with these
+testbenches and the seven new top-level short runs passed every seed: link
+100 of 100, validator, feed, transmit, management and stage 20 of 20 each,
+and top-level short set 10 of 10, in 11.5 minutes with ten processes.

@@ -6,12 +6,15 @@ ROOT  := $(abspath ../..)
 BUILD ?= $(ROOT)/build/tb_mgmt
 SEED  ?= 1
 
+MGMT_RTL ?= $(ROOT)/rtl/mgmt
 SOURCES := $(ROOT)/rtl/mdp_pkg.sv $(ROOT)/sim/ecp5/mgmt_prims.sv $(wildcard $(ROOT)/sim/ecp5/tx_prims.sv) \
            $(ROOT)/sim/cdc/cdc_skew.sv $(ROOT)/rtl/tx/tx_pkg.sv $(filter-out %tx_pkg.sv,$(wildcard $(ROOT)/rtl/tx/*.sv)) \
-           $(ROOT)/rtl/top/reset_sync.sv $(ROOT)/rtl/mgmt/*.sv tb_mgmt.sv
+           $(ROOT)/rtl/top/reset_sync.sv $(MGMT_RTL)/*.sv tb_mgmt.sv
 
-# The testbench draws nothing at random. CDC_JITTER takes a changing bit of
-# each crossing late at random, so the seed reaches every crossing of the port.
+# The seed draws the request timing and clock phases of tb_mgmt and the stops
+# of tb_rx_stop, and CDC_JITTER takes a changing bit of each crossing late at
+# random. MGMT_RTL names the folder of the port's RTL, so that a planted copy
+# can be built.
 .PHONY: build build-rx-stop test rx-stop
 build:
 	mkdir -p $(BUILD)
@@ -24,7 +27,7 @@ test: build rx-stop
 # ============================================================================
 # Receive read count across a stopped receive clock
 # ============================================================================
-RX_STOP_SOURCES := $(ROOT)/rtl/mdp_pkg.sv $(ROOT)/sim/cdc/cdc_skew.sv $(ROOT)/rtl/mgmt/mgmt_rx.sv tb_rx_stop.sv
+RX_STOP_SOURCES := $(ROOT)/rtl/mdp_pkg.sv $(ROOT)/sim/cdc/cdc_skew.sv $(MGMT_RTL)/mgmt_rx.sv tb_rx_stop.sv
 
 build-rx-stop:
 	mkdir -p $(BUILD)/rx_stop
@@ -35,3 +38,10 @@ build-rx-stop:
 rx-stop: build-rx-stop
 	$(BUILD)/rx_stop/tb_rx_stop +verilator+seed+$(SEED) | tee $(BUILD)/rx_stop/test.log
 	grep -q '^PASS rx_read_count_after_stop$$' $(BUILD)/rx_stop/test.log
+
+# ============================================================================
+# Planted faults, each must make its named test fail
+# ============================================================================
+.PHONY: plants
+plants:
+	./plants.sh $(BUILD)/plants

@@ -18,9 +18,63 @@ module tb_mgmt;
   logic tx_rst = 1;
   logic rx_rst = 1;
 
-  always #5556 core_clk = !core_clk;
-  always #4000 tx_clk = !tx_clk;
-  always #4000 rx_clk = !rx_clk;
+  // ==========================================================================
+  // Timing drawn from the seed
+  // ==========================================================================
+  // Seed 1 keeps the fixed timing that CI has always run. Every other seed
+  // draws the receive clock's offset and phase, the clock phases, the data
+  // delay after each receive edge and the gaps between request frames.
+  int      seed         = 1;
+  bit      drawn        = 1'b0;
+  real     rx_ppm       = 0.0;
+  realtime rx_phase     = 0;
+  realtime core_phase   = 0;
+  realtime tx_phase     = 0;
+  realtime data_delay   = 2000;
+  int      gap_limit    = 0;
+  int      burst_limit  = 0;
+
+  // The offset stays inside the +/-100 ppm of a gigabit PHY clock, and the
+  // data delay keeps 1.2 ns of setup and hold at the receive pins.
+  task automatic draw_timing();
+    void'($value$plusargs("verilator+seed+%d", seed));
+    drawn = seed != 1;
+    if (!drawn) return;
+    rx_ppm      = real'(int'($urandom_range(2000))) / 10.0 - 100.0;
+    rx_phase    = realtime'($urandom_range(7999));
+    core_phase  = realtime'($urandom_range(11111));
+    tx_phase    = realtime'($urandom_range(7999));
+    data_delay  = realtime'(1200 + $urandom_range(1600));
+    gap_limit   = 200;
+    burst_limit = 4;
+  endtask
+
+  // receive clock, accumulated in real time so that the offset holds
+  realtime rx_next;
+
+  initial begin
+    draw_timing();
+    $display("timing: seed %0d, receive clock %0.1f ppm at %0.0f ps, core_clk at %0.0f ps, tx_clk at %0.0f ps, data %0.0f ps after each receive edge, request gaps 12 to %0d receive cycles (burst 12 to %0d)",
+             seed, rx_ppm, rx_phase, core_phase, tx_phase, data_delay, 12 + gap_limit, 12 + burst_limit);
+    fork
+      begin
+        #(core_phase);
+        forever #5556 core_clk = !core_clk;
+      end
+      begin
+        #(tx_phase);
+        forever #4000 tx_clk = !tx_clk;
+      end
+      begin
+        rx_next = rx_phase;
+        forever begin
+          rx_next += 4000.0 / (1.0 + rx_ppm * 1.0e-6);
+          #(rx_next - $realtime);
+          rx_clk = !rx_clk;
+        end
+      end
+    join_none
+  end
 
   // ==========================================================================
   // Device under test
@@ -80,27 +134,30 @@ module tb_mgmt;
   int  passed = 0;
   int  failed = 0;
 
-  task automatic send_frame(input byte body [$]);
+  task automatic send_frame(input byte body [$], input bit in_burst = 1'b0);
     logic [31:0] crc;
     byte line_bytes [$];
+    int  gap;
+    gap = drawn ? int'($urandom_range(in_burst ? burst_limit : gap_limit)) : 0;
+    repeat (gap) @(posedge rx_clk);
     crc = '1;
     foreach (body[i]) crc = crc32_byte(crc, body[i]);
     crc = ~crc;
     line_bytes = {8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'hD5};
     foreach (body[i]) line_bytes.push_back(body[i]);
     for (int i = 0; i < 4; i++) line_bytes.push_back(crc[8*i +: 8]);
-    // data changes midway between clock edges, as with the PHY's clock delay
+    // data changes between clock edges, as with the PHY's clock delay
     foreach (line_bytes[i]) begin
       @(negedge rx_clk);
-      #2000;
+      #(data_delay);
       rx_ctl = 1;
       rxd = line_bytes[i][3:0];
       @(posedge rx_clk);
-      #2000;
+      #(data_delay);
       rxd = line_bytes[i][7:4];
     end
     @(negedge rx_clk);
-    #2000;
+    #(data_delay);
     rx_ctl = 0;
     repeat (12) @(posedge rx_clk);
   endtask
@@ -305,10 +362,10 @@ module tb_mgmt;
   // Requests that find the receive buffer full
   // ==========================================================================
   // Eight 64-word reads of the reject log are sent back to back at line
-  // rate (672 ns apart), far faster than the port serves them, then two
-  // more, each after the reply to the one before. Words 5 to 7 of every log
-  // entry are unmapped, so each reply has status 2. The request and drop
-  // counters are read before and after.
+  // rate (672 ns apart, up to 32 ns more on drawn seeds), far faster than
+  // the port serves them, then two more, each after the reply to the one
+  // before. Words 5 to 7 of every log entry are unmapped, so each reply has
+  // status 2. The request and drop counters are read before and after.
   localparam int BURST = 8;
 
   task automatic test_receive_full();
@@ -329,7 +386,7 @@ module tb_mgmt;
     first_frame = frame_end.size();
     for (int k = 0; k < BURST; k++) begin
       udp_request(frame, 8'd1, 8'd64, 32'h0000_1000, none, 32'h5100_0000 + k);
-      send_frame(frame);
+      send_frame(frame, 1'b1);
     end
 
     // replies of the burst, then the port idle for 40 us
@@ -409,6 +466,23 @@ module tb_mgmt;
   endtask
 
   // ==========================================================================
+  // Late bits of the slot counts
+  // ==========================================================================
+  int late_rx_read  = 0;
+  int late_rx_write = 0;
+  int late_tx_write = 0;
+
+  always @(posedge rx_clk)
+    late_rx_read += $countones((dut.receive.read_slots_skew.d ^ dut.receive.read_slots_skew.d_last) &
+                               dut.receive.read_slots_skew.late);
+  always @(posedge core_clk)
+    late_rx_write += $countones((dut.receive.write_slots_skew.d ^ dut.receive.write_slots_skew.d_last) &
+                                dut.receive.write_slots_skew.late);
+  always @(posedge tx_clk)
+    late_tx_write += $countones((dut.transmit.write_slots_skew.d ^ dut.transmit.write_slots_skew.d_last) &
+                                dut.transmit.write_slots_skew.late);
+
+  // ==========================================================================
   // Tests
   // ==========================================================================
   logic [31:0] none [$];
@@ -419,7 +493,9 @@ module tb_mgmt;
     repeat (10) @(posedge core_clk);
     @(negedge core_clk);
     core_rst = 0;
+    @(negedge tx_clk);
     tx_rst = 0;
+    @(negedge rx_clk);
     rx_rst = 0;
     repeat (10) @(posedge core_clk);
 
@@ -629,6 +705,8 @@ module tb_mgmt;
     end
     check(hold_errors == 0, $sformatf("PHY resets asserted during every core reset (%0d errors)", hold_errors));
 
+    $display("crossings: %0d changed bits taken late at the receive read count, %0d at the receive write count, %0d at the transmit write count",
+             late_rx_read, late_rx_write, late_tx_write);
     $display("mgmt: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "mgmt smoke test failed");
     $finish;

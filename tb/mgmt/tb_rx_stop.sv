@@ -24,8 +24,34 @@ module tb_rx_stop;
   logic [7:0] read_data;
   logic [15:0] dropped_frames;
 
-  always #4000 if (!rx_stopped) rx_clk = !rx_clk;
-  always #5556 core_clk = !core_clk;
+  // The receive clock holds its level while stopped. A restart from low
+  // gives a rising edge at once, followed by a high phase of restart_high,
+  // so a short value makes the first edge a runt.
+  realtime restart_high = 4000;
+  realtime core_phase   = 0;
+  int      seed         = 1;
+
+  initial forever begin
+    #4000;
+    if (rx_stopped) begin
+      wait (!rx_stopped);
+      rx_clk = !rx_clk;
+      if (rx_clk) begin
+        #(restart_high);
+        rx_clk = 1'b0;
+      end
+    end else begin
+      rx_clk = !rx_clk;
+    end
+  end
+
+  // core_clk phase drawn on every seed but 1
+  initial begin
+    void'($value$plusargs("verilator+seed+%d", seed));
+    if (seed != 1) core_phase = realtime'($urandom_range(11111));
+    #(core_phase);
+    forever #5556 core_clk = !core_clk;
+  end
 
   mgmt_rx dut (
     .rx_clk         (rx_clk),
@@ -154,10 +180,71 @@ module tb_rx_stop;
     if (worst != 0) error($sformatf("receive side saw %0d slots read more than the core", worst));
     if (dut.read_slots_sync != dut.read_slots) error("receive side never caught up with the read count");
 
+    drawn_stops();
+
     if (errors == 0) $display("PASS rx_read_count_after_stop");
     else             $display("FAIL rx_read_count_after_stop (%0d errors)", errors);
     $finish;
   end
+
+  // ==========================================================================
+  // Stops drawn from the seed
+  // ==========================================================================
+  // The buffer is filled, the receive clock stops at a drawn point and the
+  // core reads 2 to 4 frames meanwhile. The clock restarts after a drawn
+  // time, from low with a first high phase of 0.3 to 4 ns, and the late-bit
+  // model alone decides the first sample. A mix ahead of the core arises in
+  // about a quarter of the stops.
+  localparam int STOPS = 16;
+
+  task automatic drawn_stops();
+    int      released;
+    int      mixes_ahead;
+    int      first_ahead;
+    realtime stopped_at;
+    realtime stop_length;
+    logic [2:0] gray_before;
+    logic [2:0] first_sample;
+
+    mixes_ahead = 0;
+    for (int stop = 0; stop < STOPS; stop++) begin
+      while (3'(dut.write_slots - dut.read_slots_sync) != 3'd4) send_frame();
+      repeat (20) @(negedge core_clk);
+
+      repeat ($urandom_range(7)) @(posedge rx_clk);
+      @(negedge rx_clk);
+      #($urandom_range(3900));
+      rx_stopped   = 1'b1;
+      stopped_at   = $realtime;
+      gray_before  = dut.read_slots_gray;
+      released     = 2 + int'($urandom_range(2));
+      restart_high = realtime'(300 + $urandom_range(3700));
+      repeat (released) release_frame();
+      repeat (2 + $urandom_range(40)) @(negedge core_clk);
+      #($urandom_range(5555));
+
+      stop_length = $realtime - stopped_at;
+      rx_stopped = 1'b0;
+      @(posedge rx_clk) #1;
+      first_sample = dut.read_slots_gray_meta;
+      first_ahead  = int'(3'(gray2bin3(first_sample) - dut.read_slots));
+      if (!(first_ahead inside {[1:3]})) first_ahead = 0;
+      if (first_ahead != 0) mixes_ahead++;
+
+      worst = 0;
+      repeat (8) begin
+        @(posedge rx_clk) #1;
+        if (ahead() inside {[1:3]} && ahead() > worst) worst = ahead();
+      end
+      $display("  stop %2d: %0d frames read in %0.1f ns, Gray %b to %b, first sample %b (%0d ahead), first high phase %0.0f ps, receive side %0d, core %0d",
+               stop, released, stop_length / 1000.0, gray_before, dut.read_slots_gray,
+               first_sample, first_ahead, restart_high, dut.read_slots_sync, dut.read_slots);
+      restart_high = 4000;
+      if (worst != 0) error($sformatf("stop %0d: receive side saw %0d slots read more than the core", stop, worst));
+      if (dut.read_slots_sync != dut.read_slots) error($sformatf("stop %0d: receive side never caught up", stop));
+    end
+    $display("  drawn stops: %0d of %0d first samples ahead of the core", mixes_ahead, STOPS);
+  endtask
 
   function automatic logic [2:0] gray2bin3(input logic [2:0] g);
     return {g[2], g[2] ^ g[1], g[2] ^ g[1] ^ g[0]};

@@ -65,18 +65,66 @@ module tb_stages;
   );
 
   // ==========================================================================
+  // Timing drawn from the seed
+  // ==========================================================================
+  // Seed 1 keeps the fixed timing that CI has always run. Every other seed
+  // draws the clock phases, the management receive clock's offset, the
+  // point where tx_clk stops, the request and stop times of each transmit
+  // reset, and the requester's gaps, edges and holds.
+  int      seed          = 1;
+  bit      drawn         = 1'b0;
+  realtime osc_phase     = 0;
+  realtime rx_phase      = 1700;
+  real     rx_ppm        = 80.0;
+  realtime stage_phase   = 0;
+
+  task automatic draw_clocks();
+    void'($value$plusargs("verilator+seed+%d", seed));
+    drawn = seed != 1;
+    if (!drawn) return;
+    osc_phase   = realtime'($urandom_range(7999));
+    rx_phase    = realtime'($urandom_range(7999));
+    rx_ppm      = real'(int'($urandom_range(2000))) / 10.0 - 100.0;
+    stage_phase = realtime'($urandom_range(11111));
+  endtask
+
+  function automatic int draw(input int low, input int high, input int fixed);
+    return drawn ? low + int'($urandom_range(high - low)) : fixed;
+  endfunction
+
+  // ==========================================================================
   // Clocks
   // ==========================================================================
+  // The management receive clock is accumulated in real time, because a
+  // half period of 3,999.68 ps rounds to 4 ns at a 1 ps precision.
+  realtime rx_next;
+  logic    stage_clk = 1'b0;
+
   initial begin
     osc_125m = 1'b0;
-    forever #4000 osc_125m = ~osc_125m;
-  end
-
-  // management receive clock, 80 ppm fast, so the management port runs
-  initial begin
     mgmt_rxc = 1'b0;
-    #1700;
-    forever #3999.68 mgmt_rxc = ~mgmt_rxc;
+    draw_clocks();
+    $display("timing: seed %0d, oscillator at %0.0f ps, management receive clock %0.1f ppm at %0.0f ps, stage clock at %0.0f ps",
+             seed, osc_phase, rx_ppm, rx_phase, stage_phase);
+    fork
+      begin
+        #(osc_phase);
+        forever #4000 osc_125m = ~osc_125m;
+      end
+      begin
+        rx_next = rx_phase;
+        #(rx_next);
+        forever begin
+          rx_next += 4000.0 / (1.0 + rx_ppm * 1.0e-6);
+          #(rx_next - $realtime);
+          mgmt_rxc = ~mgmt_rxc;
+        end
+      end
+      begin
+        #(stage_phase);
+        forever #5556 stage_clk = ~stage_clk;
+      end
+    join_none
   end
 
   // ==========================================================================
@@ -191,6 +239,10 @@ module tb_stages;
 
   task automatic stopped_reset(input int cause);
     string  name;
+    int     stop_point;
+    int     stop_wait;
+    int     stop_length;
+    realtime stopped_at;
     longint edges_at_stop;
     int     copy_edge [COPIES];
     int     load_edge [LOADS];
@@ -204,15 +256,19 @@ module tb_stages;
     check(copies == '0 && loads == '0 && !dut.tx_rst,
           {"every copy and load released before the stop, high:", list_high()});
 
-    // The PLL output is forced low just after a falling edge, so no
-    // shortened high phase reaches the design.
+    // The PLL output is forced low inside a low phase, so no shortened high
+    // phase reaches the design.
+    stop_point  = draw(100, 3900, 100);
+    stop_wait   = draw(200000, 211111, 200000);
+    stop_length = draw(1500000, 3000000, 1500000);
     @(negedge dut.tx_clk);
-    #100;
+    #(stop_point);
     force dut.clocks.tx_pll.CLKOP = 1'b0;
     stopped       = 1'b1;
     edges_at_stop = tx_edges;
     stop_falls    = 0;
-    #200000;
+    stopped_at    = $realtime;
+    #(stop_wait);
     check(copies == '0 && loads == '0, {"every copy and load still released with tx_clk stopped, high:",
                                         list_high()});
 
@@ -237,14 +293,16 @@ module tb_stages;
     end
 
     // The request has ended long before the clock returns.
-    #1500000;
-    check(copies == '1 && loads == '1, {"every copy and load still asserted after 2 us stopped, low:",
+    #(stop_length);
+    check(copies == '1 && loads == '1, {"every copy and load still asserted until the restart, low:",
                                         list_low()});
     check(tx_edges == edges_at_stop, $sformatf("no tx_clk edge while stopped (%0d seen)",
                                                tx_edges - edges_at_stop));
     check(stop_falls == 0, $sformatf("no reset fell while tx_clk was stopped (%0d falls)", stop_falls));
 
     // restart, then note the edge on which each net falls
+    $display("  tx_clk stopped %0d ps after a falling edge for %0.3f us, request %0.3f ns into the stop",
+             stop_point, ($realtime - stopped_at) / 1.0e6, stop_wait / 1000.0);
     release dut.clocks.tx_pll.CLKOP;
     stopped = 1'b0;
     for (int n = 0; n < COPIES; n++) copy_edge[n] = 0;
@@ -294,7 +352,8 @@ module tb_stages;
   // as a validator is, or in every cycle.
   localparam int REQUESTS_PER_RUN = 6;
 
-  logic       stage_clk = 1'b0;
+  int hold_seen [25];
+
   logic       stage_rst = 1'b1;
   logic       requester_valid = 1'b0;
   logic [7:0] requester_data = '0;
@@ -303,7 +362,6 @@ module tb_stages;
   logic [7:0] stage_data;
   logic       stage_ready = 1'b0;
 
-  always #5556 stage_clk = ~stage_clk;
 
   request_stage #(.WIDTH(8)) request_stage_under_test (
     .clk           (stage_clk),
@@ -361,10 +419,12 @@ module tb_stages;
 
   task automatic stage_run(input bit all_cycles, input int hold, input int phase, inout int number);
     int waited;
+    int held;
     every_cycle = all_cycles;
     slot_phase  = phase;
     for (int r = 0; r < REQUESTS_PER_RUN; r++) begin
-      repeat (1 + r % 3) @(negedge stage_clk);
+      repeat (draw(1, 8, 1 + r % 3)) @(negedge stage_clk);
+      #(draw(0, 5000, 0));
       requester_data  = 8'(number);
       requester_valid = 1'b1;
       current_taken   = 1'b0;
@@ -374,8 +434,11 @@ module tb_stages;
         waited++;
       end while (!requester_taken && waited < 64);
       if (!requester_taken) stage_error($sformatf("request %0d not taken in 64 cycles", number));
-      repeat (hold) @(posedge stage_clk);
+      held = draw(0, 24, hold);
+      hold_seen[held]++;
+      repeat (held) @(posedge stage_clk);
       @(negedge stage_clk);
+      #(draw(0, 5000, 0));
       requester_valid = 1'b0;
       number++;
     end
@@ -387,18 +450,21 @@ module tb_stages;
     int holds [9] = '{0, 1, 2, 3, 7, 8, 9, 12, 20};
     int number;
     int once;
+    string histogram;
     number = 0;
     repeat (3) @(negedge stage_clk);
     stage_rst = 1'b0;
     repeat (2) @(negedge stage_clk);
     foreach (holds[h]) begin
       stage_run(1'b1, holds[h], 0, number);
-      stage_run(1'b0, holds[h], h % 8, number);
+      stage_run(1'b0, holds[h], draw(0, 7, h % 8), number);
     end
     once = 0;
     for (int n = 0; n < number; n++) if (takes[n] == 1) once++;
-    $display("request stage: %0d requests, held 0 to 20 cycles after the take pulse, %0d takes",
-             number, take_count);
+    histogram = "";
+    foreach (hold_seen[h]) if (hold_seen[h] != 0) histogram = {histogram, $sformatf(" %0d:%0d", h, hold_seen[h])};
+    $display("request stage: %0d requests, %0d takes, holds after the take pulse (cycles:requests)%s",
+             number, take_count, histogram);
     check(stage_errors == 0, $sformatf("request stage offered and took each request once (%0d errors)",
                                        stage_errors));
     check(once == number && take_count == number,
@@ -419,9 +485,9 @@ module tb_stages;
     board_reset_n = 1'b1;
 
     // power-on release, then a transmit reset by each cause
-    #10000000;
+    #(draw(10000000, 10100000, 10000000));
     stopped_reset(CAUSE_HOST);
-    #3000000;
+    #(draw(3000000, 3100000, 3000000));
     stopped_reset(CAUSE_LOCK);
     wait (stage_test_done);
 
