@@ -26,6 +26,9 @@ UPDATE_TEMPLATES = ("BookUpdate", "Trade")
 DGRAM_ENTRIES = 64
 RAW_DGRAM_ENTRIES = 32
 
+# copies of a pair's first datagram after a power reset, numbers 0 to 16
+RESTART_COPIES = 17
+
 # preamble and SFD 8, Ethernet 14, IPv4 20, UDP 8, FCS 4, gap 12
 FIXED_WIRE_BYTES = 8 + 14 + 20 + 8 + 4 + 12
 LINE_BYTES_PER_SECOND = 125_000_000
@@ -111,10 +114,16 @@ def snapshot_values(state):
 # ============================================================================
 
 class Datagram:
-    """Open datagram of one pair with its packet sequence."""
+    """Open datagram of one pair with its packet sequence.
 
-    def __init__(self, sequence=0):
+    copies is the number of times that the next datagram closed goes out,
+    each under its own number. A power reset sets it, and only the first
+    close after it uses it up.
+    """
+
+    def __init__(self, sequence=0, copies=0):
         self.sequence = sequence
+        self.copies = copies
         self._open()
 
     def _open(self):
@@ -142,16 +151,34 @@ class Datagram:
         self.body += entry
         self.entries.append((tid, entry))
 
-    def close(self):
-        """Payload of the open datagram, or None when it has no entry."""
-        if self.count == 0:
-            return None
+    def _payload(self):
         payload = (struct.pack(">I", self.sequence) + bytes((HEADER_PMAP,))
                    + encode_uint(self.first_tid) + encode_uint(self.count)
                    + bytes(self.body))
         self.sequence = (self.sequence + 1) & 0xFFFFFFFF
+        return payload
+
+    def close(self):
+        """Payload of the open datagram, or None when it has no entry.
+        Raises when copies are owed, which close_copies gives."""
+        if self.count == 0:
+            return None
+        if self.copies > 1:
+            raise ValueError("%d copies owed, use close_copies" % self.copies)
+        self.copies = 0
+        payload = self._payload()
         self._open()
         return payload
+
+    def close_copies(self):
+        """Payloads of the open datagram, one for each copy owed and at least
+        one, numbered in turn. Empty when it has no entry."""
+        if self.count == 0:
+            return []
+        payloads = [self._payload() for _ in range(max(1, self.copies))]
+        self.copies = 0
+        self._open()
+        return payloads
 
     def discard(self):
         self._open()
@@ -176,8 +203,7 @@ class ChannelEncoder:
     def push(self, event):
         """Payloads closed by this event (zero or one)."""
         if event.kind == EVENT_CLOSE:
-            payload = self.datagram.close()
-            return [payload] if payload else []
+            return self.datagram.close_copies()
         if event.kind != EVENT_UPDATE:
             template = self.status_template
         elif event.action == ACT_TRADE:
@@ -188,12 +214,18 @@ class ChannelEncoder:
         close = bool(event.eom) or self.datagram.count == DGRAM_ENTRIES
         self.entry_log.append((template.tid, entry, close))
         if close:
-            return [self.datagram.close()]
+            return self.datagram.close_copies()
         return []
 
     def reset(self):
-        """Packer reset: drop the open datagram and restart the sequence."""
-        self.datagram = Datagram()
+        """Flush of a channel or core reset: the open datagram is dropped, and
+        the packet sequence and any copies owed are kept."""
+        self.datagram.discard()
+
+    def power_reset(self, copies=RESTART_COPIES):
+        """Power reset: the sequence starts at zero, and the first datagram
+        closed after it goes out copies times."""
+        self.datagram = Datagram(0, copies)
 
 
 class SnapshotEncoder:
@@ -203,24 +235,32 @@ class SnapshotEncoder:
         names = by_name(templates or default_templates())
         self.template = names["Snapshot"]
         self.status_template = names["InstrumentStatus"]
-        self.reset()
+        self.datagram = Datagram()
+        self.restart_pending = True
 
     def restart(self):
-        """The restart mark, once after a reset and before the first snapshot."""
+        """The restart mark, once after a reset and before the first
+        snapshot, as many times as copies are owed."""
         if not self.restart_pending:
             return []
         self.restart_pending = False
         self.datagram.add(self.status_template,
                           {"Instrument": 0, "Status": STATUS_ALL_QUARANTINED,
                            "Reason": REASON_CHANNEL, "InstrumentSeq": 0})
-        return [self.datagram.close()]
+        return self.datagram.close_copies()
 
     def push(self, state):
         self.datagram.add(self.template, snapshot_values(state))
         return self.datagram.close()
 
     def reset(self):
-        self.datagram = Datagram()
+        """Core reset: one restart mark under the next number."""
+        self.datagram.discard()
+        self.restart_pending = True
+
+    def power_reset(self, copies=RESTART_COPIES):
+        """Power reset: the mark goes out copies times from number zero."""
+        self.datagram = Datagram(0, copies)
         self.restart_pending = True
 
 
@@ -237,7 +277,13 @@ class PassThroughEncoder:
         return []
 
     def reset(self):
-        self.datagram = Datagram()
+        """Flush: the open datagram is dropped and the sequence kept."""
+        self.datagram.discard()
+
+    def power_reset(self, copies=0):
+        """Power reset: the sequence starts at zero. The pass-through image
+        has no restart datagram, so it owes no copies."""
+        self.datagram = Datagram(0, copies)
 
 
 # ============================================================================

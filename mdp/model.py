@@ -8,7 +8,7 @@ import sys
 from dataclasses import dataclass, field
 
 from .book import Book, Decision, event_t, reject_t
-from .encoder import ChannelEncoder, SnapshotEncoder, PassThroughEncoder
+from .encoder import ChannelEncoder, SnapshotEncoder, PassThroughEncoder, RESTART_COPIES
 from .frames import default_ports, feed_frame, write_frames_hex
 from .link import write_hex
 from .record import INSTRUMENTS, Record, pack_record
@@ -24,7 +24,10 @@ REPLAY = "replay"
 
 @dataclass
 class Operation:
-    """Host operation: resync, start_of_day, channel_reset, core_reset or snapshot."""
+    """Host operation: resync, start_of_day, channel_reset, core_reset,
+    power_reset, transmit_reset or snapshot. power_reset stands for the board
+    reset input or a loss of lock of the core PLL, which the host does not
+    ask for."""
     kind: str
     channel: int = 0
     instrument: int = 0
@@ -48,6 +51,10 @@ def channel_reset(channel):
 
 def core_reset():
     return Operation("core_reset")
+
+
+def power_reset():
+    return Operation("power_reset")
 
 
 def snapshot(channel, instrument):
@@ -83,7 +90,7 @@ class Publisher:
         self.reject_log = []
         self.replies = []
         if power_on:
-            self.operation(core_reset())
+            self.operation(power_reset())
 
     # ------------------------------------------------------------------------
     # Inputs
@@ -117,6 +124,15 @@ class Publisher:
     def operation(self, operation):
         """Apply a host operation. A resync returns its ResyncReply."""
         kind = operation.kind
+        if kind == "power_reset":
+            for channel in range(CHANNELS):
+                if self.pass_through:
+                    self.encoders[channel].power_reset()
+                else:
+                    self.encoders[channel].power_reset(RESTART_COPIES)
+                self._reset_channel(channel)
+            self.snapshot_encoder.power_reset(RESTART_COPIES)
+            return None
         if kind == "core_reset":
             for channel in range(CHANNELS):
                 self._reset_channel(channel)
@@ -124,6 +140,10 @@ class Publisher:
             return None
         if kind == "channel_reset":
             self._reset_channel(operation.channel)
+            return None
+        if kind == "transmit_reset":
+            # changes no book and no channel datagram; the snapshot pair's
+            # discard is not modelled here
             return None
         if self.pass_through:
             raise ValueError("%s needs the validator, absent in pass-through" % kind)

@@ -19,6 +19,7 @@ SEQ_MASK = 0xFFFFFFFF
 CSEQ_MASK = (1 << 64) - 1
 PRICE_MAX = 0xFFFFFFFF
 DATAGRAM_ENTRIES = 64
+RESTART_COPIES = 17
 
 NEW, CHANGE, DELETE, TRADE = 0, 1, 2, 3
 BID, ASK = 0, 1
@@ -290,12 +291,15 @@ class ShadowBook:
 # ============================================================================
 
 class EntryCounter:
-    """Entries of one channel pair, grouped into datagrams where the feed must close them."""
+    """Entries of one channel pair, grouped into datagrams where the feed must
+    close them. After a power reset the first datagram closed is counted once
+    for each of its copies."""
 
     def __init__(self):
         self.current = []
         self.datagrams = []
         self.pending = set()
+        self.copies = 0
 
     @property
     def open(self):
@@ -324,8 +328,16 @@ class EntryCounter:
         self.pending = set()
         self.current = []
 
+    def power_reset(self, book, copies=RESTART_COPIES):
+        """A power reset flushes like any reset and owes copies of the next
+        datagram."""
+        self.flush(book)
+        self.copies = copies
+
     def _close(self):
-        self.datagrams.append(self.current)
+        for _ in range(max(1, self.copies)):
+            self.datagrams.append(self.current)
+        self.copies = 0
         self.current = []
         self.pending = set()
 
@@ -355,7 +367,7 @@ class ShadowRun:
         self.counters = [EntryCounter() for _ in range(CHANNELS)]
         self.replies = []
         if power_on:
-            self.operation({"op": "core_reset"})
+            self.operation({"op": "power_reset"})
 
     def record(self, channel, record):
         outcome = self.books[channel].apply(record)
@@ -364,6 +376,11 @@ class ShadowRun:
 
     def operation(self, operation):
         kind = operation["op"]
+        if kind == "power_reset":
+            for channel in range(CHANNELS):
+                self.counters[channel].power_reset(self.books[channel])
+                self.counters[channel].push(self.books[channel].reset())
+            return None
         if kind == "core_reset":
             for channel in range(CHANNELS):
                 self._reset(channel)
@@ -371,6 +388,8 @@ class ShadowRun:
         channel = operation["channel"]
         if kind == "channel_reset":
             self._reset(channel)
+            return None
+        if kind == "transmit_reset":
             return None
         book = self.books[channel]
         if kind == "start_of_day":
@@ -693,8 +712,9 @@ class Case:
         """
         return self.engines[channel].bad_trade(number, reason, side, index)
 
-    def worst_message(self, channel, instruments, trade_first=True):
-        """One eight-record message that gives the largest datagram on the wire.
+    def worst_message(self, channel, instruments, trade_first=True, count=8):
+        """One eight-record message that gives the largest datagram on the wire,
+        or a message of count records built the same way.
 
         Trades and changes alternate, starting with a trade when trade_first,
         and each record goes to another instrument than the one before, so
@@ -711,7 +731,7 @@ class Case:
         self.worst_turns[channel] += 1
         records = []
         base = 0
-        for position in range(8):
+        for position in range(count):
             number = instruments[(position + turn) % len(instruments)]
             rows = engine.book(number)
             sizes = {level: rows[level[0]][level[1]][1] for level in engine.occupied(number)}
@@ -825,7 +845,7 @@ class Case:
 
     def operation(self, channel, op, **fields):
         entry = {"op": op, "channel": channel, "before": len(self.records[channel])}
-        if op == "core_reset":
+        if op in ("core_reset", "power_reset"):
             entry["before_all"] = [len(records) for records in self.records]
         entry.update(fields)
         result = self.run.operation(entry)
@@ -833,7 +853,7 @@ class Case:
             entry["expect"] = {"accepted": result[0], "highest_dropped": result[1]}
         self.operations.append(entry)
         self.steps.append(("op", len(self.operations) - 1))
-        for target in (range(CHANNELS) if op == "core_reset" else [channel]):
+        for target in (range(CHANNELS) if op in ("core_reset", "power_reset") else [channel]):
             self.checkpoint(target)
         return result
 
@@ -902,6 +922,11 @@ class Case:
 
     def core_reset(self, wait="published"):
         return self.operation(0, "core_reset", wait=wait)
+
+    def power_reset(self, wait="published"):
+        """Board reset in mid-run: a core reset that also starts every
+        pair's packet sequence again at zero."""
+        return self.operation(0, "power_reset", wait=wait)
 
     # ------------------------------------------------------------------------
     # Expectations and output
@@ -1528,6 +1553,200 @@ def build_start_of_day_books(seed):
     return case
 
 
+# ============================================================================
+# Restarts and lowered resyncs
+# ============================================================================
+
+def closed_since(case, channel, first):
+    """Datagrams of a channel pair closed since datagram first."""
+    return case.run.counters[channel].closed - first
+
+
+def fill_books(case, channel, numbers):
+    """16 levels a side on each instrument, with sizes of 2^28 and more and
+    levels 2^27 + 1 ticks apart, so that each Snapshot frame is near the
+    largest. Four eight-record messages an instrument."""
+    engine = case.engines[channel]
+    for number in numbers:
+        low = FULL_LOW + 1000 * number + channel
+        best_bid = low + (DEPTH - 1) * FULL_SPACING
+        for side in (BID, ASK):
+            for first in range(0, DEPTH, 8):
+                records = []
+                for index in range(first, first + 8):
+                    price = (best_bid - index * FULL_SPACING if side == BID
+                             else best_bid + FULL_GAP + index * FULL_SPACING)
+                    records.append(engine.record(number, NEW, side, index, price,
+                                                 case.rng.randrange(FULL_SIZE_MIN, 1 << 32)))
+                outcomes = case.message(channel, records)
+                assert all(outcome.result == ACCEPTED for outcome in outcomes), (channel, number)
+
+
+def build_restart_within_copy_window(seed):
+    case = Case("restart_within_copy_window",
+                "a channel reset four datagrams after the restart before it, then recovery", seed)
+    _opening(case)
+    pool = [20, 21, 22]
+    for _ in range(4):
+        case.random_message(1, pool, 8, RESET_TRADE_SHARE)
+    case.channel_reset(1, wait="published")
+    restart = case.run.counters[1].closed - 1
+    case.random_message(1, pool, 8)
+    for number in pool[:2]:
+        case.resync(1, number, expect=True)
+    case.random_message(1, pool[:2], 8, RESET_TRADE_SHARE)
+    spacing = closed_since(case, 1, restart)
+    assert 2 <= spacing <= 8, "the second restart follows the first by %d datagrams" % spacing
+    case.channel_reset(1, wait="published")
+    case.random_message(1, pool, 8)
+    for number in pool:
+        case.resync(1, number, expect=True)
+    for _ in range(3):
+        case.random_message(1, pool, 8, RESET_TRADE_SHARE)
+    case.random_message(0, [1, 2], 6)
+    return case
+
+
+# Eight 64-record messages of largest entries arrive every 6.8 us on the
+# link, while each of their frames takes 11 us on the wire, so a frame is on
+# the wire with two datagrams behind it once every one of them has closed.
+FLUSH_MESSAGES = 8
+FLUSH_BEHIND = 2
+FLUSH_INSTRUMENTS = (128, 129, 130, 131)
+
+
+def build_tx_reset_in_flush(seed):
+    case = Case("tx_reset_in_flush",
+                "a transmit reset during a channel reset's flush, which cuts the frame on the wire"
+                " and retires it and the two datagrams behind it unsent", seed)
+    _opening(case)
+    pool = list(FLUSH_INSTRUMENTS)
+    case.prepare_worst(0, pool)
+    for _ in range(FLUSH_MESSAGES):
+        case.worst_message(0, pool, count=64)
+    case.operation(0, "channel_reset", wait="queued", in_flush=FLUSH_BEHIND)
+    case.random_message(0, pool, 8)
+    for number in pool:
+        case.resync(0, number, expect=True)
+    for _ in range(3):
+        case.random_message(0, pool, 8)
+    case.random_message(1, [8, 9], 8)
+    return case
+
+
+# Instruments 30 to 39 of channel 0 hold full books, so the walk runs ahead
+# of the snapshot pair while it passes them and the snapshot of instrument
+# 40 waits behind theirs.
+LOWERED_FULL = tuple(range(30, 40))
+LOWERED_INSTRUMENT = 40
+
+
+def build_lowered_resync_after_snapshot(seed):
+    case = Case("lowered_resync_after_snapshot",
+                "a resync at a lower sequence written just after the walk's capture of the"
+                " instrument, whose snapshot leaves after the resync, then updates", seed)
+    _opening(case)
+    fill_books(case, 0, LOWERED_FULL)
+    engine = case.engines[0]
+    number = LOWERED_INSTRUMENT
+    for _ in range(3):
+        case.message(0, [engine.valid(number) for _ in range(6)])
+    high = engine.iseq[number]
+    engine.iseq[number] = high - 12
+    bids, asks, seq = case.host_copy(0, number)
+    accepted, _ = case.operation(0, "resync", instrument=number, bids=bids, asks=asks, seq=seq,
+                                 after_capture=number)
+    assert accepted and seq < high
+    case.message(0, [engine.valid(number) for _ in range(3)])
+    case.random_message(0, [41, 42], 8)
+    case.random_message(1, [8, 9], 8)
+    return case
+
+
+LATE_INSTRUMENT = 7
+
+
+def build_late_join_lowered_resync(seed):
+    case = Case("late_join_lowered_resync",
+                "60 updates of one instrument, a resync at 40 and two more updates, then the"
+                " instrument quiet while others trade", seed)
+    _opening(case)
+    engine = case.engines[1]
+    number = LATE_INSTRUMENT
+    others = [11, 12, 13]
+    while engine.iseq.get(number, 0) < 50:
+        case.message(1, [engine.valid(number) for _ in range(5)]
+                     + [engine.valid(case.rng.choice(others)) for _ in range(3)])
+
+    # A member that joins here holds updates 51 to 60 when the resync comes.
+    case.note(1, len(case.records[1]), "late_join", instrument=number)
+    for _ in range(2):
+        case.message(1, [engine.valid(number) for _ in range(5)])
+    assert engine.iseq[number] == 60
+    case.set_sequence(1, number, 40)
+    case.message(1, [engine.valid(number), engine.valid(number)])
+    for _ in range(6):
+        case.random_message(1, others, 8)
+    case.random_message(0, [1, 2], 6)
+    return case
+
+
+# The snapshot pair holds four datagrams or more of full books when the
+# transmit PLL loses lock for 50 us, longer than the capture-to-pins bound.
+QUEUED_FULL = tuple(range(0, 12))
+QUEUED_HOLD_NS = 50_000
+QUEUED_DATAGRAMS = 4
+
+
+def build_tx_reset_snapshots_queued(seed):
+    case = Case("tx_reset_snapshots_queued",
+                "the transmit PLL unlocked for 50 us while the snapshot pair holds snapshots of"
+                " full books, then traffic", seed)
+    _opening(case)
+    fill_books(case, 0, QUEUED_FULL)
+    case.random_message(1, [8, 9], 8)
+    case.operation(0, "transmit_reset", hold_ns=QUEUED_HOLD_NS, queued=QUEUED_DATAGRAMS)
+    for _ in range(3):
+        case.random_message(0, [20, 21], 8)
+    case.random_message(1, [8, 9], 8)
+    return case
+
+
+def build_core_reset_snapshot_mark(seed):
+    case = Case("core_reset_snapshot_mark",
+                "a core reset with full books in the walk, so the snapshot pair's restart mark"
+                " goes out under the next number, then recovery", seed)
+    _opening(case)
+    fill_books(case, 0, tuple(range(0, 6)))
+    pools = {0: [10, 11], 1: [3, 4], 2: [5, 6]}
+    for channel in range(CHANNELS):
+        case.random_message(channel, pools[channel], 8, RESET_TRADE_SHARE)
+    case.core_reset(wait="published")
+    for channel in range(CHANNELS):
+        for number in pools[channel]:
+            case.resync(channel, number, expect=True)
+        case.random_message(channel, pools[channel], 8, RESET_TRADE_SHARE)
+    return case
+
+
+def build_power_reset_restart(seed):
+    case = Case("power_reset_restart",
+                "a board reset in mid-traffic on every channel, then recovery", seed)
+    _opening(case)
+    pools = {0: [1, 2], 1: [3, 4], 2: [5, 6]}
+    for channel in range(CHANNELS):
+        for _ in range(3):
+            case.random_message(channel, pools[channel], 8, RESET_TRADE_SHARE)
+    case.power_reset(wait="published")
+    for channel in range(CHANNELS):
+        case.random_message(channel, pools[channel], 8, RESET_TRADE_SHARE)
+        for number in pools[channel]:
+            case.resync(channel, number, expect=True)
+        for _ in range(2):
+            case.random_message(channel, pools[channel], 8, RESET_TRADE_SHARE)
+    return case
+
+
 def standard_cases(seed=1):
     """Every standard case, built in a fixed order from one base seed."""
     builders = [
@@ -1561,6 +1780,13 @@ def standard_cases(seed=1):
         lambda: build_snapshot_before_reset(seed + 19),
         lambda: build_restart_after_traffic(seed + 20),
         lambda: build_message_over_datagrams(seed + 21),
+        lambda: build_restart_within_copy_window(seed + 22),
+        lambda: build_tx_reset_in_flush(seed + 23),
+        lambda: build_lowered_resync_after_snapshot(seed + 24),
+        lambda: build_late_join_lowered_resync(seed + 25),
+        lambda: build_tx_reset_snapshots_queued(seed + 26),
+        lambda: build_core_reset_snapshot_mark(seed + 27),
+        lambda: build_power_reset_restart(seed + 28),
     ]
 
     # Imported here because the trade cases import this module. A missing

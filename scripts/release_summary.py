@@ -51,6 +51,11 @@ PAIR_SKEW_NS = 10000.0
 W_NS = 40800.0
 FULL_BOOK_WALKS = 2
 
+# Member runs of the long set. Every restart kind must be removed at least
+# once, and long_restarts is the run that holds them.
+MEMBER_RUNS = ("long_restarts",)
+MEMBER_KINDS = ("channel_restart", "late_restart", "snapshot_mark")
+
 # seed regression
 REGRESS_TESTBENCHES = ("link", "validator", "feed", "tx", "mgmt", "stages", "top")
 REGRESS_SEEDS = {"link": 40}
@@ -292,21 +297,26 @@ def read_json(path, what):
 
 
 def member_figures(path):
-    """Recovery time, hold and injected losses of the long set's member runs."""
+    """Recovery time, hold, injected losses and waived checks of the long set's member runs."""
     document = read_json(path, "member summary")
     try:
         overall = document["overall"]
         worst = float(overall["worst_recovery_ns"])
-        hold = int(overall["largest_hold"])
+        worst_bound = float(overall["worst_recovery_bound_ns"])
+        hold = int(overall["hold"])
+        hold_bound = int(overall["hold_bound"])
         join_hold = int(overall["largest_hold_join"])
+        waived = int(overall["waived_checks"])
         losses = {str(kind): int(count) for kind, count in overall["losses"].items()}
+        missing = [str(kind) for kind in overall["missing_kinds"]]
         runs = document["runs"]
         cycle, window = float(document["cycle_ns"]), float(document["w_ns"])
         passed = document["passed"]
         found = set(overall["kinds_found"])
         rows = [(run["name"], "pass" if run["passed"] else "FAIL", len(run["ways"]), run["recovered"],
-                 f"{run['worst_recovery_ns'] / 1000:.1f}", run["largest_hold"], run["largest_hold_join"],
-                 run["unknown_at_end"]) for run in runs]
+                 f"{run['worst_recovery_ns'] / 1000:.1f}", f"{run['worst_recovery_bound_ns'] / 1000:.1f}",
+                 run["hold"], run["hold_bound"], run["largest_hold_join"], run["unknown_at_end"],
+                 int(run["waived_checks"])) for run in runs]
     except (KeyError, TypeError, ValueError, AttributeError) as error:
         raise SummaryError(f"member summary {path} lacks a figure: {error!r}")
     misses = []
@@ -314,24 +324,41 @@ def member_figures(path):
         misses.append(f"the member summary is of the {document.get('set')} set, not the long set")
     if not runs:
         misses.append("the member summary holds no run")
+    names = {run["name"] for run in runs}
+    for name in MEMBER_RUNS:
+        if name not in names:
+            misses.append(f"the member summary has no run {name}")
     if passed is not True:
         misses.append("member runs failed: " + (overall.get("failures") or ["no failure given"])[0])
     if round(cycle) != round(SNAPSHOT_CYCLE_FULL_US * 1000) or round(window) != round(W_NS):
         misses.append(f"the member runs used a cycle of {cycle:.0f} ns and W of {window:.0f} ns, the "
                       f"specification {SNAPSHOT_CYCLE_FULL_US * 1000:.0f} ns and {W_NS:.0f} ns")
+    if waived != 0 or any(row[-1] for row in rows):
+        misses.append(f"the member runs left {waived} good books unchecked")
+    if worst_bound <= 0 or worst > worst_bound:
+        misses.append(f"worst recovery {worst / 1000:.1f} us against a bound of {worst_bound / 1000:.1f} us")
+    if hold_bound <= 0 or hold > hold_bound:
+        misses.append(f"largest hold {hold:,} entries against a bound of {hold_bound:,}")
+    if not losses:
+        misses.append("the member runs injected no loss")
+    for kind in MEMBER_KINDS:
+        if kind not in found or kind in missing or not losses.get(kind):
+            misses.append(f"no datagram of kind {kind} was removed in the long set")
     text = textwrap.wrap("The member decoded the captures of every long run from the first datagram, "
                          "after a late join of every pair and with datagrams of each kind removed from "
                          f"both feeds, against a bound of (1 + L) cycles of {cycle / 1000:.2f} us plus W of "
-                         f"{window / 1000:.1f} us.", 78) + [""]
-    text += table(("Run", "Result", "Decodes", "Recovered", "Worst us", "Hold", "Join hold", "Unknown at end"),
-                  rows) + [""]
+                         f"{window / 1000:.1f} us. Every book held good was checked.", 78) + [""]
+    text += table(("Run", "Result", "Decodes", "Recovered", "Worst us", "Bound us", "Hold", "Bound",
+                   "Join hold", "Unknown at end", "Waived"), rows) + [""]
     text += ["The losses injected over the long set are below.", ""]
     text += table(("Kind", "Datagrams"), sorted(losses.items()) or [("none", 0)]) + [""]
-    text += textwrap.wrap(f"The worst recovery took {worst / 1000:.1f} us. The largest hold was {hold:,} "
-                          f"entries after a loss and {join_hold:,} after a join, which counts from the "
-                          "channel pair's join while the bound counts from the snapshot pair's. Kinds "
-                          f"found and removed: {', '.join(sorted(found)) or 'none'}.", 78)
-    text += ["", f"member runs: {'pass' if passed is True else 'FAIL'}", ""]
+    text += textwrap.wrap(f"The worst recovery took {worst / 1000:.1f} us against its bound of "
+                          f"{worst_bound / 1000:.1f} us. The largest hold was {hold:,} entries against a "
+                          f"bound of {hold_bound:,}, and {join_hold:,} after a join, which counts from the "
+                          "channel pair's join while the bound counts from the snapshot pair's. Waived "
+                          f"checks: {waived}. Kinds found and removed: {', '.join(sorted(found)) or 'none'}.",
+                          78)
+    text += ["", f"member runs: {'pass' if passed is True and not misses else 'FAIL'}", ""]
     return text, misses
 
 

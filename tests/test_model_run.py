@@ -16,6 +16,10 @@ from mdp.record import Record, pack_record
 NEW, CHANGE, DELETE = 0, 1, 2
 BID, ASK = 0, 1
 
+# restart datagrams of the power-on, numbers 0 to 16
+COPIES = 17
+RESTART_BODY = "c0" "82" "81" "80" "80" "83" "87" "80"
+
 
 def valid_stream(count, seed=1, instruments=16, first_cseq=1000):
     """Consistent records in engine messages of 8 to 16."""
@@ -78,7 +82,7 @@ def test_power_on_publishes_all_quarantined():
     publisher = model.Publisher()
     for channel in range(3):
         assert [payload.hex() for payload in publisher.payloads[channel]] == \
-            ["00000000" "c0" "82" "81" "80" "80" "83" "87" "80"]
+            ["%08x" % number + RESTART_BODY for number in range(COPIES)]
     assert publisher.payloads[3] == []
     frames = publisher.all_frames()
     for port, wires in frames.items():
@@ -97,9 +101,9 @@ def test_messages_close_datagrams_and_log_rejects():
                          ("dropped", 0), ("accepted", 0)]
     [entry] = publisher.reject_log
     assert (entry.channel, entry.reason, entry.iseq, entry.cseq_low) == (0, 3, 3, 3)
-    assert publisher.payloads[0][1].hex() == "00000001c08281" "8080848080"
-    payloads = publisher.payloads[0][2:]
-    assert [payload[:7].hex() for payload in payloads] == ["00000002c08183", "00000003c08181"]
+    assert publisher.payloads[0][COPIES].hex() == "00000011c08281" "8080848080"
+    payloads = publisher.payloads[0][COPIES + 1:]
+    assert [payload[:7].hex() for payload in payloads] == ["00000012c08183", "00000013c08181"]
     assert payloads[0].endswith(bytes.fromhex("c0" "82" "81" "81" "83" "82"))
 
 
@@ -110,7 +114,7 @@ def test_quiet_channel_resync_closes_datagram():
     publisher = model.run(script)
     assert publisher.replies[0].accepted
     resync = publisher.payloads[1][-1]
-    assert resync[:7].hex() == "00000003c08284"
+    assert resync[:7].hex() == "00000013c08284"
     assert resync[7:].hex() == ("80" "81" "82" "80" "82"
                                 "c0" "81" "80" "80" "81" "81" "00e4" "85" "82"
                                 "80" "80" "80" "81" "82" "f6" "81" "82"      # delta -10
@@ -126,7 +130,7 @@ def test_dropped_end_of_message_closes_datagram():
     assert [decision.result for decision in publisher.decisions[2]] == \
         ["accepted", "rejected", "accepted", "accepted", "dropped"]
     last = publisher.payloads[2][-1]
-    assert last[:7].hex() == "00000003c08182"
+    assert last[:7].hex() == "00000013c08182"
     assert publisher.events[2][-1].kind == 2
 
 
@@ -146,8 +150,8 @@ def test_resync_mid_message_and_refusal():
     assert accepted.accepted
     assert [decision.result for decision in publisher.decisions[0]] == \
         ["rejected", "dropped", "accepted", "accepted", "dropped", "accepted"]
-    assert [payload[:7].hex() for payload in publisher.payloads[0][2:]] == \
-        ["00000002c08281", "00000003c08183", "00000004c08181", "00000005c08181"]
+    assert [payload[:7].hex() for payload in publisher.payloads[0][COPIES + 1:]] == \
+        ["00000012c08281", "00000013c08183", "00000014c08181", "00000015c08181"]
 
 
 # ============================================================================
@@ -171,9 +175,9 @@ def test_channel_reset_drops_open_datagram_and_rejoins():
     publisher = model.run_streams([records, [], []],
                                   [(0, model.start_of_day(0)), (cut, model.channel_reset(0))])
     payloads = publisher.payloads[0]
-    assert payloads[2][:4] == b"\x00\x00\x00\x02"
-    assert payloads[3].hex() == "00000000c0828180808387" "80"
-    assert len(payloads) == 4
+    assert payloads[COPIES + 1][:4] == b"\x00\x00\x00\x12"
+    assert payloads[COPIES + 2].hex() == "00000013" + RESTART_BODY
+    assert len(payloads) == COPIES + 3
     assert {decision.result for decision in publisher.decisions[0][cut:]} == {"dropped"}
 
 
@@ -182,10 +186,10 @@ def test_snapshot_walk():
     publisher = model.run_streams([records, [], []], [(0, model.start_of_day(0))])
     for operation in model.snapshot_walk():
         publisher.operation(operation)
-    mark, *snapshots = publisher.payloads[3]
-    assert mark.hex() == "00000000c0828180808387" "80"
+    marks, snapshots = publisher.payloads[3][:COPIES], publisher.payloads[3][COPIES:]
+    assert [mark.hex() for mark in marks] == ["%08x" % number + RESTART_BODY for number in range(COPIES)]
     assert len(snapshots) == 768
-    assert [payload[:4] for payload in snapshots[:2]] == [b"\x00\x00\x00\x01", b"\x00\x00\x00\x02"]
+    assert [payload[:4] for payload in snapshots[:2]] == [b"\x00\x00\x00\x11", b"\x00\x00\x00\x12"]
     state = publisher.books[0].snapshot(0)
     assert state.cseq == records[-1].cseq and state.iseq == publisher.books[0].last_iseq[0]
     assert snapshots[0][7:9] == bytes.fromhex("8080")
@@ -203,6 +207,110 @@ def test_pass_through_image():
 
 
 # ============================================================================
+# Packet sequence across resets
+# ============================================================================
+
+def numbers(payloads):
+    return [int.from_bytes(payload[:4], "big") for payload in payloads]
+
+
+def test_sequence_kept_through_channel_and_core_reset():
+    records = valid_stream(60, seed=10)
+    cut = next(index for index, record in enumerate(records) if record.eom) + 1
+    publisher = model.run_streams([records[:cut], [], []],
+                                  [(0, model.start_of_day(0)), (cut, model.channel_reset(0))])
+    publisher.operation(model.core_reset())
+    payloads = publisher.payloads[0]
+    assert numbers(payloads) == list(range(len(payloads)))
+    restarts = [payload for payload in payloads[COPIES + 2:]]
+    assert [payload.hex() for payload in restarts] == \
+        ["%08x" % number + RESTART_BODY for number in (COPIES + 2, COPIES + 3)]
+    assert numbers(publisher.payloads[1]) == list(range(COPIES + 1))
+    assert publisher.payloads[1][-1].hex() == "%08x" % COPIES + RESTART_BODY
+
+
+def test_snapshot_mark_after_core_reset_takes_the_next_number():
+    publisher = model.Publisher()
+    publisher.operation(model.snapshot(1, 4))
+    publisher.operation(model.core_reset())
+    publisher.operation(model.snapshot(1, 5))
+    publisher.operation(model.snapshot(1, 6))
+    payloads = publisher.payloads[3]
+    assert numbers(payloads) == list(range(COPIES + 4))
+    assert [payload.hex() for payload in payloads[:COPIES]] == \
+        ["%08x" % number + RESTART_BODY for number in range(COPIES)]
+    assert payloads[COPIES + 1].hex() == "%08x" % (COPIES + 1) + RESTART_BODY
+    assert [decode_payload(payload).entries[0].name for payload in payloads[COPIES:]] == \
+        ["Snapshot", "InstrumentStatus", "Snapshot", "Snapshot"]
+
+
+def test_power_reset_restarts_every_pair_at_zero_with_copies():
+    records = valid_stream(40, seed=11)
+    publisher = model.run_streams([records, [], []], [(0, model.start_of_day(0))])
+    publisher.operation(model.snapshot(0, 1))
+    before = [len(payloads) for payloads in publisher.payloads]
+    publisher.operation(model.power_reset())
+    for channel in range(3):
+        after = publisher.payloads[channel][before[channel]:]
+        assert [payload.hex() for payload in after] == \
+            ["%08x" % number + RESTART_BODY for number in range(COPIES)]
+    assert publisher.payloads[3][before[3]:] == []
+    assert all(publisher.books[0].quarantined)
+
+    # the mark goes out when the walk next sends, as after power-on
+    publisher.operation(model.snapshot(0, 1))
+    marks = publisher.payloads[3][before[3]:before[3] + COPIES]
+    assert [payload.hex() for payload in marks] == \
+        ["%08x" % number + RESTART_BODY for number in range(COPIES)]
+    assert numbers(publisher.payloads[3][before[3] + COPIES:]) == [COPIES]
+
+    # the engine rejoins and records number on from the copies
+    publisher.operation(model.start_of_day(0))
+    publisher.record(0, Record(NEW, BID, 1, 0, 1, 100, 5, 1, 5000))
+    assert numbers(publisher.payloads[0][before[0]:]) == list(range(COPIES + 2))
+
+
+def test_power_reset_of_the_pass_through_image_owes_no_copies():
+    records = valid_stream(40, seed=13)
+    cut = next(index for index, record in enumerate(records) if record.eom) + 1
+    publisher = model.run_streams([records[:cut], [], []], [(cut, model.channel_reset(0))],
+                                  pass_through=True)
+    publisher.operation(model.core_reset())
+    kept = len(publisher.payloads[0])
+    assert kept > 0 and numbers(publisher.payloads[0]) == list(range(kept))
+    publisher.operation(model.power_reset())
+    assert len(publisher.payloads[0]) == kept
+    publisher.record(0, Record(0, 0, 1, 0, 1, 100, 5, 1, 7000))
+    assert numbers(publisher.payloads[0][kept:]) == [0]
+
+
+def test_copies_must_be_closed_as_copies():
+    from mdp.encoder import Datagram
+    datagram = Datagram(0, COPIES)
+    datagram.add_raw(0, bytes(32))
+    with pytest.raises(ValueError):
+        datagram.close()
+    assert numbers(datagram.close_copies()) == list(range(COPIES))
+    datagram.add_raw(0, bytes(32))
+    assert numbers([datagram.close()]) == [COPIES]
+
+
+def test_shadow_run_counts_the_copies():
+    from mdp import stimulus
+    shadow = stimulus.ShadowRun()
+    publisher = model.Publisher()
+    for operation in ({"op": "core_reset"}, {"op": "power_reset"},
+                      {"op": "channel_reset", "channel": 2}):
+        shadow.operation(operation)
+        publisher.operation(model.Operation(operation["op"], operation.get("channel", 0)))
+    for channel in range(3):
+        closed = shadow.counters[channel].closed
+        assert closed == len(publisher.payloads[channel]) == 2 * COPIES + 1 + (channel == 2)
+        assert [[entry.values for entry in decode_payload(payload).entries]
+                for payload in publisher.payloads[channel]] == shadow.counters[channel].datagrams
+
+
+# ============================================================================
 # Determinism and speed
 # ============================================================================
 
@@ -211,7 +319,7 @@ def test_deterministic():
     first = model.run_streams([records, records[:500], []], [(0, model.start_of_day(0))])
     second = model.run_streams([records, records[:500], []], [(0, model.start_of_day(0))])
     assert first.all_frames() == second.all_frames()
-    assert first.payloads[1][1:] == []
+    assert first.payloads[1][COPIES:] == []
 
 
 def test_hundred_thousand_records():
@@ -247,5 +355,5 @@ def test_case_file_round_trip(tmp_path):
     rejects = (tmp_path / "out" / "rejects.hex").read_text().split()
     assert len(rejects) == 1 and rejects[0].startswith("000303")
     lines = (tmp_path / "out" / "frames_A0.hex").read_text().split()
-    assert sum(line[0] == "1" or line[0] == "3" for line in lines) == 5
+    assert sum(line[0] == "1" or line[0] == "3" for line in lines) == COPIES + 4
     assert lines[0] == "155" and lines[7] == "0d5"

@@ -330,9 +330,13 @@ def test_summary_passes(release):
     assert "cycle, full books              2496.32 us  2549.80 us" in text
     assert "capture to pins                23861.2 ns  30793.9 ns" in text
     assert "W, with the assumed pair skew  33861.2 ns  40800.0 ns" in text
-    assert "long_full_books  pass    3        5120       2590.4    9874   16618      3" in text
+    assert "long_full_books  pass    3        5120       2590.4    2590.6    9874   10363  16618      3" in text
+    assert "long_restarts    pass    5        6144       2575.0    2590.6    9120   10363  11020      0" in text
     assert "snapshot_trigger  3" in text
-    assert "The worst recovery took 2590.4 us. The largest hold was 10,233" in text
+    assert "late_restart      2" in text
+    assert "The worst recovery took 2590.4 us against its bound of 2590.6 us. The largest\nhold was 10,233" \
+        in text
+    assert "Waived checks: 0." in text
     assert "link       40     40      -" in text
     assert "MISSING" not in text
 
@@ -498,9 +502,47 @@ def failed_member(document):
     document["overall"]["failures"] = ["long_rate: join: channel 1 instrument 7 good at sequence 9"]
 
 
+def set_overall(key, value):
+    def change(document):
+        document["overall"][key] = value
+    return change
+
+
+def set_member_run(name, key, value):
+    def change(document):
+        next(run for run in document["runs"] if run["name"] == name)[key] = value
+    return change
+
+
+def drop_kind(kind):
+    def change(document):
+        document["overall"]["kinds_found"].remove(kind)
+        del document["overall"]["losses"][kind]
+    return change
+
+
+def drop_member_run(name):
+    def change(document):
+        document["runs"] = [run for run in document["runs"] if run["name"] != name]
+    return change
+
+
 @pytest.mark.parametrize("change, message", [
     (drop_overall("worst_recovery_ns"), "member summary"),
-    (drop_overall("largest_hold"), "lacks a figure: KeyError('largest_hold')"),
+    (drop_overall("worst_recovery_bound_ns"), "lacks a figure: KeyError('worst_recovery_bound_ns')"),
+    (drop_overall("hold"), "lacks a figure: KeyError('hold')"),
+    (drop_overall("hold_bound"), "lacks a figure: KeyError('hold_bound')"),
+    (drop_overall("waived_checks"), "lacks a figure: KeyError('waived_checks')"),
+    (drop_overall("missing_kinds"), "lacks a figure: KeyError('missing_kinds')"),
+    (set_member_run("long_rate", "waived_checks", None), "lacks a figure"),
+    (set_overall("waived_checks", 3514), "the member runs left 3514 good books unchecked"),
+    (set_member_run("long_rate", "waived_checks", 2), "the member runs left 0 good books unchecked"),
+    (set_overall("worst_recovery_bound_ns", 2500000), "worst recovery 2590.4 us against a bound of 2500.0 us"),
+    (set_overall("hold_bound", 10000), "largest hold 10,233 entries against a bound of 10,000"),
+    (set_overall("losses", {}), "the member runs injected no loss"),
+    (drop_kind("late_restart"), "no datagram of kind late_restart was removed in the long set"),
+    (set_overall("missing_kinds", ["snapshot_mark"]), "no datagram of kind snapshot_mark was removed"),
+    (drop_member_run("long_restarts"), "the member summary has no run long_restarts"),
     (drop_overall("losses"), "lacks a figure: KeyError('losses')"),
     (drop_overall("largest_hold_join"), "lacks a figure: KeyError('largest_hold_join')"),
     (set_member("runs", [{"name": "long_rate"}]), "lacks a figure"),

@@ -283,3 +283,68 @@ def test_reset_cases_carry_trades_around_the_reset(name):
                                                case.decisions[places[0][0]])
                 if record["action"] == TRADE and item["result"] == ACCEPTED]
     assert accepted
+
+
+# ============================================================================
+# Restart cases
+# ============================================================================
+
+RESTART_CASES = {case.name: case for case in stimulus.standard_cases(1)
+                 if case.name in ("restart_within_copy_window", "tx_reset_in_flush",
+                                  "lowered_resync_after_snapshot", "late_join_lowered_resync",
+                                  "tx_reset_snapshots_queued", "core_reset_snapshot_mark",
+                                  "power_reset_restart")}
+
+
+def test_every_restart_case_is_built():
+    assert len(RESTART_CASES) == 7
+
+
+def test_power_reset_counts_the_restart_copies():
+    case = RESTART_CASES["power_reset_restart"]
+    [power] = [op for op in case.operations if op["op"] == "power_reset"]
+    assert power["before_all"] == [24, 24, 24]
+    for channel in range(3):
+        datagrams = case.run.counters[channel].datagrams
+        restarts = [index for index, datagram in enumerate(datagrams)
+                    if datagram == [{"Instrument": 0, "Status": stimulus.ALL_QUARANTINED,
+                                     "Reason": stimulus.CHANNEL, "InstrumentSeq": 0}]]
+        # 17 at power-on and 17 after the power reset in mid-traffic
+        assert len(restarts) == 2 * stimulus.RESTART_COPIES
+
+
+def test_second_restart_within_the_copy_window():
+    case = RESTART_CASES["restart_within_copy_window"]
+    datagrams = case.run.counters[1].datagrams
+    restarts = [index for index, datagram in enumerate(datagrams)
+                if len(datagram) == 1 and datagram[0]["Status"] == stimulus.ALL_QUARANTINED]
+    spacing = restarts[-1] - restarts[-2]
+    assert 2 <= spacing <= 8
+
+
+def test_flush_case_sends_largest_64_record_messages():
+    case = RESTART_CASES["tx_reset_in_flush"]
+    [reset] = [op for op in case.operations if op["op"] == "channel_reset"]
+    assert reset["in_flush"] == 2
+    long = [first for first, last in case.messages[0] if last - first + 1 == 64]
+    assert len(long) == 8 and long[-1] + 64 == reset["before"]
+
+
+def test_lowered_resyncs():
+    case = RESTART_CASES["lowered_resync_after_snapshot"]
+    [resync] = [op for op in case.operations if op["op"] == "resync" and "after_capture" in op]
+    previous = max(record["iseq"] for record in case.records[0][:resync["before"]]
+                   if record["instrument"] == resync["instrument"])
+    assert resync["expect"]["accepted"] and resync["seq"] < previous
+    case = RESTART_CASES["late_join_lowered_resync"]
+    [join] = [item for item in case.injections if item["kind"] == "late_join"]
+    assert case.records[1][join["index"]]["iseq"] == 51
+    [resync] = [op for op in case.operations if op["op"] == "resync"]
+    assert resync["seq"] == 40 and resync["expect"]["accepted"]
+
+
+def test_held_transmit_reset_changes_no_book():
+    case = RESTART_CASES["tx_reset_snapshots_queued"]
+    [hold] = [op for op in case.operations if op["op"] == "transmit_reset"]
+    assert hold["hold_ns"] > 30_794 and hold["queued"] >= 4
+    assert {decision["result"] for decision in case.decisions[0]} == {ACCEPTED}

@@ -19,6 +19,15 @@ GENERATOR = "python3 tb/top/long_cases.py"
 # 4 M updates a second 4,250 messages of eight last 8.5 ms.
 FULL_MESSAGES = 4250
 
+# Restarts of the long set: channel resets at these fractions of the run,
+# one host core reset, and a resync of one instrument a channel every
+# RESYNC_EVERY messages, every other one at a lower sequence.
+RESTART_MESSAGES = 3000
+RESTART_CHANNEL_RESETS = ((0.15, 0), (0.3, 1), (0.45, 2), (0.75, 0), (0.85, 1))
+RESTART_CORE_RESET = 0.6
+RESYNC_EVERY = 200
+LOWERED_BY = 5
+
 
 class LongCase(stimulus.Case):
     def document(self):
@@ -72,18 +81,61 @@ def build_worst(messages, seed):
     return case
 
 
+def build_restarts(messages, seed):
+    """Eight-record messages on every channel at 4 M updates/s, with channel
+    resets, one host core reset and resyncs, some at lower sequences. Every
+    instrument of a channel's pool is resynced right after each reset of
+    its channel, so every record is accepted."""
+    case = LongCase("restarts_4m", "eight-record messages on every channel at 4 M updates/s with"
+                    " channel resets, a core reset and lowered resyncs", seed)
+    channels = range(stimulus.CHANNELS)
+    for channel in channels:
+        case.start_of_day(channel)
+    pools = {channel: case.rng.sample(range(stimulus.INSTRUMENTS), 16) for channel in channels}
+
+    def recover(channel):
+        for number in pools[channel]:
+            case.resync(channel, number, expect=True)
+
+    resets = {round(fraction * messages): channel for fraction, channel in RESTART_CHANNEL_RESETS}
+    core = round(RESTART_CORE_RESET * messages)
+    for count in range(messages):
+        if count in resets:
+            case.channel_reset(resets[count])
+            recover(resets[count])
+        if count == core:
+            case.core_reset()
+            for channel in channels:
+                recover(channel)
+        if count and count % RESYNC_EVERY == 0:
+            for channel in channels:
+                number = case.rng.choice(pools[channel])
+                engine = case.engines[channel]
+                lowered = (count // RESYNC_EVERY) % 2 and engine.iseq.get(number, 0) > LOWERED_BY
+                if lowered:
+                    case.set_sequence(channel, number, engine.iseq[number] - LOWERED_BY)
+                else:
+                    case.resync(channel, number, expect=True)
+        for channel in channels:
+            case.random_message(channel, pools[channel], 8)
+    return case
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog=GENERATOR)
     parser.add_argument("--out", required=True)
     parser.add_argument("--messages", type=int, default=1000)
     parser.add_argument("--full-messages", type=int, default=FULL_MESSAGES,
                         help="messages a channel that keep the books full after the fill")
+    parser.add_argument("--restart-messages", type=int, default=RESTART_MESSAGES,
+                        help="messages a channel of the run with restarts")
     parser.add_argument("--seed", type=int, default=7)
     arguments = parser.parse_args(argv)
     for case in (build_rate(arguments.messages, arguments.seed),
                  build_burst(max(1, arguments.messages // 8), arguments.seed + 1),
                  build_worst(arguments.messages, arguments.seed + 2),
-                 stimulus.build_full_books(arguments.seed + 3, arguments.full_messages, GENERATOR)):
+                 stimulus.build_full_books(arguments.seed + 3, arguments.full_messages, GENERATOR),
+                 build_restarts(arguments.restart_messages, arguments.seed + 4)):
         print("%-12s %6d records  %s" % (case.name, sum(len(r) for r in case.records),
                                          case.write(arguments.out)))
     return 0

@@ -5,6 +5,8 @@
 
 import argparse
 import bisect
+import importlib
+import importlib.util
 import json
 import math
 import os
@@ -39,8 +41,11 @@ W_NS = 40_800
 
 # Functional Specification, section 10.2: the copy window of eight datagrams.
 # Section 10.6: a member holds at most 4 M entries a second over its bound.
+# Section 6.4: a pair's first datagram after a power reset goes out 17 times.
 COPY_WINDOW = 8
 HOLD_ENTRIES_PER_US = 4
+POWER_COPIES = 17
+POWER_ON = "power_reset" if hasattr(stimulus.EntryCounter, "power_reset") else "core_reset"
 
 # planted faults, each of which a check must catch
 PLANTS = {
@@ -55,12 +60,64 @@ PLANTS = {
     "hold": "a hold bound of 4 entries a millisecond instead of a microsecond",
     "update": "the last BookUpdate entry of each channel pair taken out of the datagram offered to the"
               " member",
+    "residual": "copies 0 to k of a power reset removed also where copy k + 1 falls within the copy window",
 }
 
 KINDS = ("message_first", "message_middle", "message_last", "span_first", "span_middle", "span_last",
-         "quarantined", "resync", "channel_restart", "late_restart", "snapshot_mark", "start_of_day",
-         "snapshot")
+         "quarantined", "resync", "channel_restart", "near_restart", "late_restart", "snapshot_mark",
+         "power_restart", "start_of_day", "snapshot")
 FAILURES_KEPT = 12
+
+# restart kinds that the long set must remove at least once
+LONG_KINDS = ("channel_restart", "late_restart", "snapshot_mark")
+
+# Copies 0 to k of a power reset's first datagram are removed for each k
+# below. A k whose copy k + 1 falls within the copy window of the sequence
+# that the member expects is the residual case of the specification, and it
+# is left out and reported.
+POWER_CUTS = (0, 8, 15)
+
+
+# ============================================================================
+# Decoder under test
+# ============================================================================
+
+def load_decoder(path):
+    """The member module at path, imported with the mdp package of its own
+    folder. The testbench's mdp modules are put back afterwards, so only the
+    member and what it imports come from that folder."""
+    folder = os.path.dirname(os.path.abspath(path))
+    if not os.path.isfile(path) or not os.path.isfile(os.path.join(folder, "__init__.py")):
+        raise RunError("decoder %s is not a module of an mdp package folder" % path)
+    saved = {name: module for name, module in sys.modules.items() if name == "mdp" or name.startswith("mdp.")}
+    for name in saved:
+        del sys.modules[name]
+    try:
+        spec = importlib.util.spec_from_file_location("mdp", os.path.join(folder, "__init__.py"),
+                                                      submodule_search_locations=[folder])
+        package = importlib.util.module_from_spec(spec)
+        sys.modules["mdp"] = package
+        spec.loader.exec_module(package)
+        module = importlib.import_module("mdp." + os.path.splitext(os.path.basename(path))[0])
+    finally:
+        for name in [name for name in sys.modules if name == "mdp" or name.startswith("mdp.")]:
+            del sys.modules[name]
+        sys.modules.update(saved)
+    module.source_path = os.path.abspath(path)
+    return module
+
+
+def use_decoder(path):
+    global recovery
+    if path and getattr(recovery, "source_path", None) != os.path.abspath(path):
+        recovery = load_decoder(path)
+
+
+def restart_content(payload):
+    """True for a datagram whose only entry is the all-quarantined status."""
+    entries = payload.entries
+    return (len(entries) == 1 and entries[0].name == "InstrumentStatus"
+            and entries[0].values["Status"] == decoder.STATUS_ALL_QUARANTINED)
 
 
 # ============================================================================
@@ -86,7 +143,8 @@ class TaggedCounter(stimulus.EntryCounter):
                 self.landed.append((closed, event))
             super().push([event])
             if self.closed != closed:
-                self.tags.append(self.current_tags)
+                # a power reset's first datagram closes once for each copy
+                self.tags.extend(list(self.current_tags) for _ in range(self.closed - closed))
                 self.current_tags = []
 
     def flush(self, book):
@@ -102,7 +160,7 @@ def case_steps(case):
     steps = []
     position = [0] * CHANNELS
     for op in case["operations"]:
-        if op["op"] == "core_reset":
+        if "before_all" in op:
             places = {channel: op["before_all"][channel] for channel in range(CHANNELS)}
         else:
             places = {op["channel"]: op["before"]}
@@ -116,6 +174,10 @@ def case_steps(case):
             steps.append(("record", channel, position[channel]))
             position[channel] += 1
     return steps
+
+
+def operation_channels(op):
+    return range(CHANNELS) if "before_all" in op or "channel" not in op else [op["channel"]]
 
 
 def rows_key(bids, asks):
@@ -141,8 +203,8 @@ class Expected:
         self.versions = [Versions() for _ in range(CHANNELS)]
         if case.get("power_on", True):
             for counter in run.counters:
-                counter.tag = ("op", "core_reset")
-            run.operation({"op": "core_reset"})
+                counter.tag = ("op", POWER_ON)
+            run.operation({"op": POWER_ON})
             for channel in range(CHANNELS):
                 self.land(run, channel)
 
@@ -159,14 +221,14 @@ class Expected:
                 self.land(run, channel)
                 continue
             op = step[1]
-            for channel in (range(CHANNELS) if op["op"] == "core_reset" else [op["channel"]]):
+            for channel in operation_channels(op):
                 run.counters[channel].tag = ("op", op["op"])
             reply = run.operation(dict(op))
             if op["op"] == "start_of_day":
                 self.segment_count[op["channel"]] += 1
             elif op["op"] == "resync" and reply[0]:
                 self.add_resync(op["channel"], op["instrument"], op["seq"], op["bids"], op["asks"])
-            for channel in (range(CHANNELS) if op["op"] == "core_reset" else [op["channel"]]):
+            for channel in operation_channels(op):
                 self.land(run, channel)
 
         self.datagrams = []
@@ -246,6 +308,7 @@ class Versions:
         self.history = {}
         self.keys = {}
         self.open = []
+        self.landed = {}
 
     def add(self, instrument, datagram, good, iseq, rows):
         history = self.history.setdefault(instrument, {"order": [], "datagram": [], "published": [],
@@ -258,6 +321,7 @@ class Versions:
         history["iseq"].append(iseq & stimulus.SEQ_MASK)
         self.keys.setdefault((instrument, good, iseq & stimulus.SEQ_MASK, rows), []).append(position)
         self.open.append((instrument, position, datagram))
+        self.landed.setdefault(datagram, []).append((instrument, position))
         self.order += 1
 
     def event(self, datagram, kind):
@@ -270,6 +334,11 @@ class Versions:
             if landed == datagram:
                 self.history[instrument]["published"][position] = False
         self.open = []
+
+    def unpublish(self, datagram):
+        """A closed datagram that a flush retired unsent on both ports."""
+        for instrument, position in self.landed.get(datagram, ()):
+            self.history[instrument]["published"][position] = False
 
     def close(self, closed):
         self.open = [item for item in self.open if item[2] >= closed]
@@ -331,6 +400,11 @@ class ExpectedDatagram:
     def has_status(self, code):
         return any(status == code for status, _, _ in self.statuses)
 
+    @property
+    def restart(self):
+        return len(self.statuses) == 1 and len(self.entries) == 1 \
+            and self.statuses[0][0] == decoder.STATUS_ALL_QUARANTINED
+
 
 def entries_match(payload, entries):
     if len(payload.entries) != len(entries):
@@ -352,26 +426,36 @@ def entries_match(payload, entries):
 # ============================================================================
 
 class Datagram:
-    """One captured copy of a feed datagram."""
-    __slots__ = ("time", "payload", "pair", "feed", "ident")
+    """One captured copy of a feed datagram. A copy of a power reset's first
+    datagram carries its packet sequence in copy, and its key names that copy
+    alone."""
+    __slots__ = ("time", "payload", "pair", "feed", "ident", "copy", "key")
 
-    def __init__(self, time_ns, payload, pair, feed, ident):
+    def __init__(self, time_ns, payload, pair, feed, ident, copy=None):
         self.time = time_ns
         self.payload = payload
         self.pair = pair
         self.feed = feed
         self.ident = ident
+        self.set_copy(copy)
+
+    def set_copy(self, copy):
+        self.copy = copy
+        self.key = (self.pair, self.ident) if copy is None or self.pair == SNAPSHOT_PAIR \
+            else (self.pair, self.ident, copy)
 
 
 class Captures:
     """Feed datagrams of every port, each tied to the datagram it copies: the
-    index of the case's datagram for a channel pair, and the restart count and
+    index of the case's datagram for a channel pair, and the power epoch and
     packet sequence for the snapshot pair."""
 
     def __init__(self, directory, expected, failures, plant=None):
         self.copies = {}
         self.skipped = {}
         self.sequence = {}
+        self.power = [set() for _ in range(PAIRS)]
+        self.power_resets = [[] for _ in range(PAIRS)]
         for pair in range(PAIRS):
             for feed in FEEDS:
                 port = "%s%d" % (feed, pair)
@@ -401,33 +485,115 @@ class Captures:
         for item in self.all:
             self.first_seen.setdefault((item.pair, item.ident), item.time)
 
+        # closed datagrams that a flush retired unsent on both ports
+        self.discarded = [[] for _ in range(CHANNELS)]
+        for pair in range(CHANNELS):
+            seen = [index for index in range(len(expected.datagrams[pair])) if (pair, index) in self.first_seen]
+            for index in range(max(seen, default=-1)):
+                if (pair, index) not in self.first_seen:
+                    self.discarded[pair].append(index)
+                    expected.versions[pair].unpublish(index)
+
     def align_channel(self, port, pair, expected, failures):
         """Copies in capture order against the case's datagrams. A copy equal to
-        the one before it is a resend after a transmit reset."""
+        the one before it is a resend after a transmit reset. A number that
+        jumps ahead skips the case's datagrams that a flush discarded, and a
+        restart datagram under number 0 opens a power epoch, whose copies 0 to
+        16 all stand for the case's restart datagram (or for consecutive
+        restart datagrams of the case, where it has them)."""
         items = []
         index = -1
         previous = None
+        copy = None
+        phase = None
         for time_ns, payload in self.copies[port]:
-            if previous is None or payload != previous:
-                index += 1
-                if index >= len(expected) or not entries_match(payload, expected[index].entries):
-                    failures.append("%s: datagram %d (packet %d at %d ns) is not the case's datagram %d"
-                                    % (port, index, payload.sequence, time_ns, index))
+            if previous is not None and payload == previous:
+                items.append(Datagram(time_ns, payload, pair, port[0], index, copy))
+                continue
+            sequence = payload.sequence
+            restart = restart_content(payload)
+            if restart and copy is not None and sequence == copy + 1 and sequence < POWER_COPIES:
+                # next copy of a power reset's first datagram
+                copy = sequence
+                if index + 1 < len(expected) and expected[index + 1].restart:
+                    index += 1
+                phase["indices"].add(index)
+                phase["copies"] = sequence + 1
+            elif restart and sequence == 0:
+                # power reset: the queued datagrams before it were discarded
+                self.end_phase(pair, port, phase, items)
+                copy = 0
+                found = next((candidate for candidate in range(index + 1, len(expected))
+                              if expected[candidate].restart), None)
+                if found is None:
+                    failures.append("%s: restart datagram under packet 0 at %d ns has no restart datagram"
+                                    " of the case after datagram %d" % (port, time_ns, index))
                     return items
+                index = found
+                phase = {"time": time_ns, "before": previous.sequence if previous is not None else None,
+                         "indices": {index}, "copies": 1, "start": len(items)}
+            else:
+                phase = self.end_phase(pair, port, phase, items)
+                copy = None
+                step = 1 if previous is None else recovery.sequence_difference(sequence, previous.sequence)
+                index += max(step, 1)
+            if index >= len(expected) or not entries_match(payload, expected[index].entries):
+                failures.append("%s: packet %d at %d ns is not the case's datagram %d"
+                                % (port, sequence, time_ns, index))
+                return items
             previous = payload
-            items.append(Datagram(time_ns, payload, pair, port[0], index))
-            self.sequence[(pair, index)] = payload.sequence
+            items.append(Datagram(time_ns, payload, pair, port[0], index, copy))
+            self.sequence[(pair, index)] = sequence
+        self.end_phase(pair, port, phase, items)
         return items
 
+    def end_phase(self, pair, port, phase, items):
+        """A restart under number 0 with no copy after it is a release 1.3
+        restart, not a power reset."""
+        if phase is None:
+            return None
+        if phase["copies"] > 1:
+            self.power[pair].update(phase["indices"])
+            if port[0] == "A":
+                self.power_resets[pair].append(phase)
+        else:
+            for item in items[phase["start"]:]:
+                item.set_copy(None)
+        return None
+
     def align_snapshot(self, feed):
+        """The snapshot pair's datagrams keyed by power epoch and number. Its
+        numbers go back only at a power reset, whose marks 0 to 16 are copies."""
         items = []
-        restarts = -1
+        epoch = -1
         previous = None
+        copy = None
+        starts = {}
         for time_ns, payload in self.copies["%s3" % feed]:
-            if decoder.is_restart(payload) and payload != previous:
-                restarts += 1
+            if previous is not None and payload == previous:
+                items.append(Datagram(time_ns, payload, SNAPSHOT_PAIR, feed, items[-1].ident, copy))
+                continue
+            sequence = payload.sequence
+            restart = restart_content(payload)
+            if previous is None or recovery.sequence_difference(sequence, previous.sequence) < 0:
+                epoch += 1
+                copy = 0 if restart and sequence == 0 else None
+                starts[epoch] = {"time": time_ns, "epoch": epoch,
+                                 "before": previous.sequence if previous is not None else None}
+            elif restart and copy is not None and sequence == copy + 1 and sequence < POWER_COPIES:
+                copy = sequence
+            else:
+                copy = None
             previous = payload
-            items.append(Datagram(time_ns, payload, SNAPSHOT_PAIR, feed, (restarts, payload.sequence)))
+            items.append(Datagram(time_ns, payload, SNAPSHOT_PAIR, feed, (epoch, sequence), copy))
+
+        # an epoch with a single mark under number 0 is a release 1.3 restart
+        power = {item.ident[0] for item in items if item.copy}
+        for item in items:
+            if item.ident[0] not in power:
+                item.set_copy(None)
+        if feed == "A":
+            self.power_resets[SNAPSHOT_PAIR] = [starts[epoch] for epoch in sorted(power)]
         return items
 
 
@@ -441,14 +607,13 @@ def sequence_difference(a, b):
 
 def spec_verdict(expected, payload):
     """Verdict of the table of the Functional Specification, section 10.2,
-    for a datagram offered when the member expects the given sequence."""
+    for a datagram offered when the member expects the given sequence. A
+    restart is told by its content, so its number plays no part here."""
     if expected is None:
         return "new"
     difference = sequence_difference(payload.sequence, expected)
     if difference == 0:
         return "new"
-    if payload.sequence == 0 and decoder.is_restart(payload) and expected not in (0, 1):
-        return "restart"
     if -COPY_WINDOW <= difference <= -1:
         return "duplicate"
     if difference > 0:
@@ -464,7 +629,7 @@ def held_since(member, channel, moment):
 
 
 def snapshot_position(payload):
-    if decoder.is_restart(payload) or len(payload.entries) != 1:
+    if restart_content(payload) or len(payload.entries) != 1:
         return None
     values = payload.entries[0].values
     return values.get("Channel"), values.get("Instrument")
@@ -533,7 +698,8 @@ class Decode:
         self.verdicts = {}
         self.position = [-1] * CHANNELS
         self.restarts = []
-        self.waived = {}
+        self.pending = {}
+        self.taken_keys = set()
         self.waived_checks = 0
         self.current_checks = 0
         self.entries = [[0] for _ in range(CHANNELS)]
@@ -595,7 +761,7 @@ class Decode:
                                                 observer=self.observe)
         if plan.plant == "leak":
             self.plant_leak()
-        offered = [item for item in plan.captures.all if (item.pair, item.ident) not in self.removed
+        offered = [item for item in plan.captures.all if not self.is_removed(item)
                    and item.time >= self.join.get(item.pair, 0)]
         first = {}
         for item in offered:
@@ -603,13 +769,21 @@ class Decode:
         self.hold_from = [max(first.get(channel, 0), first.get(SNAPSHOT_PAIR, 0))
                           for channel in range(CHANNELS)]
 
-        for item in offered:
+        for item in plan.captures.all:
+            if self.is_removed(item):
+                if restart_content(item.payload) and item.time >= self.join.get(item.pair, 0):
+                    self.pending.setdefault(item.pair, set()).add(item.key)
+                continue
+            if item.time < self.join.get(item.pair, 0):
+                continue
             pair = item.pair
-            predicted = spec_verdict(self.member.arbiter(pair).expected, item.payload)
+            expected = self.member.arbiter(pair).expected
+            predicted = spec_verdict(expected, item.payload)
             if pair == SNAPSHOT_PAIR:
                 verdict = self.member.snapshot_datagram(item.time, item.payload, item.feed)
                 self.verdicts["snapshot_" + verdict] = self.verdicts.get("snapshot_" + verdict, 0) + 1
                 self.check_verdict(item, verdict, predicted)
+                self.check_new(item, expected, predicted, verdict)
                 position = snapshot_position(item.payload)
                 if verdict != "duplicate" and position and position[0] < CHANNELS:
                     self.check_current(position[0], [position[1]], item.time, "snapshot")
@@ -630,16 +804,21 @@ class Decode:
             verdict = self.member.channel_datagram(pair, item.time, payload, item.feed)
             self.verdicts[verdict] = self.verdicts.get(verdict, 0) + 1
             self.check_verdict(item, verdict, predicted)
+            self.check_new(item, expected, predicted, verdict)
             if item.ident > self.position[pair]:
-                self.advance(item, verdict, predicted)
+                self.advance(item)
             if verdict == "duplicate":
                 continue
             self.taken[pair].append(item.time)
             self.entries[pair].append(self.entries[pair][-1] + len(payload.entries))
             datagram = plan.expected.datagrams[pair][item.ident]
-            if not self.windows[pair] or verdict in ("gap", "lost_restart") \
-                    or datagram.has_status(decoder.STATUS_ALL_QUARANTINED) \
-                    or datagram.has_status(decoder.STATUS_START_OF_DAY):
+            opens = not self.windows[pair] or verdict in ("gap", "lost_restart") \
+                or datagram.has_status(decoder.STATUS_ALL_QUARANTINED) \
+                or datagram.has_status(decoder.STATUS_START_OF_DAY)
+            # Windows that open within W of the last one counted (a power
+            # reset's copies) are counted once. Such a group spans less than
+            # a cycle, so it discards at most one snapshot of an instrument.
+            if opens and (not self.windows[pair] or item.time - self.windows[pair][-1] >= plan.w_ns):
                 self.windows[pair].append(item.time)
             self.check_quarantine(item, datagram)
             self.check_hold(pair, item.time)
@@ -657,24 +836,37 @@ class Decode:
             self.fail("pair %d packet %d at %d ns (%s): verdict %s, the table of the specification gives %s"
                       % (item.pair, item.payload.sequence, item.time, item.feed, verdict, predicted))
 
-    def advance(self, item, verdict, predicted):
-        """First copy of a new datagram of a channel pair. A removed restart
-        datagram before it is judged here, and the instruments of every
-        datagram up to it are checked against what the pair published."""
+    def is_removed(self, item):
+        return item.key in self.removed or (item.pair, item.ident) in self.removed
+
+    def check_new(self, item, expected, predicted, verdict):
+        """A datagram that the member has not taken before is never discarded
+        as a copy, apart from a power reset's copies below the expected
+        number. The verdict of the first one after a removed restart is kept."""
+        if item.key in self.taken_keys:
+            return
+        pending = self.pending.pop(item.pair, None)
+        if pending:
+            self.restarts.append({"pair": item.pair, "removed": sorted(str(key[1:]) for key in pending),
+                                  "sequence": item.payload.sequence, "expected": expected,
+                                  "predicted": predicted, "verdict": verdict, "time_ns": item.time})
+        later = item.pair == SNAPSHOT_PAIR or item.ident > self.position[item.pair]
+        if predicted == "duplicate" and item.copy is None and later:
+            self.fail("pair %d packet %d at %d ns (%s), not taken before, is a copy by the table of the"
+                      " specification (expected %s)%s"
+                      % (item.pair, item.payload.sequence, item.time, item.feed, expected,
+                         ", after the removed restart %s" % " ".join(sorted(str(key[1:]) for key in pending))
+                         if pending else ""))
+        if verdict != "duplicate":
+            self.taken_keys.add(item.key)
+
+    def advance(self, item):
+        """First copy of a new datagram of a channel pair. The instruments of
+        every datagram up to it are checked against what the pair published."""
         pair = item.pair
         previous = self.position[pair]
         self.position[pair] = item.ident
         datagrams = self.plan.expected.datagrams[pair]
-        for ident in range(previous + 1, item.ident):
-            if (pair, ident) in self.removed and datagrams[ident].has_status(decoder.STATUS_ALL_QUARANTINED):
-                distance = sequence_difference(item.payload.sequence,
-                                               self.plan.captures.sequence[(pair, ident - 1)] + 1)
-                self.restarts.append({"channel": pair, "datagram": ident, "distance": distance,
-                                      "predicted": predicted, "verdict": verdict, "time_ns": item.time})
-                if predicted == "duplicate":
-                    # A restart within the copy window is not seen, so the
-                    # member may keep books of the old epoch good.
-                    self.waived.setdefault(pair, item.time)
         if self.plan.expected.versions[pair].events_between(previous + 1, item.ident):
             instruments = range(stimulus.INSTRUMENTS)
         else:
@@ -686,14 +878,15 @@ class Decode:
         """Every instrument held good is in a state that the pair has
         published in its current epoch, and misses no entry it must apply."""
         position = self.position[channel]
-        if position < 0:
-            return
         versions = self.plan.expected.versions[channel]
         for instrument in instruments:
             if self.member.state(channel, instrument) != recovery.GOOD:
                 continue
-            if channel in self.waived:
+            if position < 0:
+                # a good book before the member took any datagram of its pair
                 self.waived_checks += 1
+                self.fail("channel %d instrument %d good at %d ns (%s) before the member took a datagram"
+                          " of its pair, so it is not checked" % (channel, instrument, time_ns, moment))
                 continue
             bids, asks, iseq = self.member.book(channel, instrument)
             self.current_checks += 1
@@ -802,7 +995,7 @@ class Decode:
             recovered += 1
             took = finish - start
             if worst is None or took > worst[0]:
-                worst = (took, channel, instrument, item.get("cause"))
+                worst = (took, channel, instrument, item.get("cause"), bound)
             if took > bound:
                 self.fail("channel %d instrument %d unknown for %d ns from %d ns, beyond its bound of"
                           " %d ns (%d lost, %d windows and breaks, cause %s)" % (channel, instrument, took, start,
@@ -824,17 +1017,19 @@ class Decode:
                           " %g entries a us over its longest bound of %d ns"
                           % (channel, self.hold[channel], limit, rate, longest[channel]))
         hold, limit, hold_channel = max(holds, key=lambda item: (item[0], -item[1]))
-        lost_restarts = [item for item in self.restarts if item["predicted"] == "lost_restart"]
+        shown = [item for item in self.restarts if item["verdict"] == item["predicted"]
+                 and item["verdict"] in ("gap", "lost_restart")]
         return {"passed": not self.failure_count, "failures": self.failures,
                 "hold": hold, "hold_bound": limit, "hold_channel": hold_channel,
-                "restarts": self.restarts, "lost_restarts": len(lost_restarts),
-                "lost_restarts_seen": sum(1 for item in lost_restarts if item["verdict"] == "lost_restart"),
+                "restarts": self.restarts, "restarts_removed": len(self.restarts),
+                "restarts_shown": len(shown),
+                "lost_restarts": sum(1 for item in shown if item["verdict"] == "lost_restart"),
                 "current_checks": self.current_checks, "waived_checks": self.waived_checks,
-                "waived_channels": sorted(self.waived),
                 "failure_count": self.failure_count, "offered": self.offered,
                 "compared": self.compared, "recovered": recovered,
                 "worst_recovery_ns": None if worst is None else worst[0],
-                "worst_instrument": None if worst is None else "%d/%d %s" % worst[1:],
+                "worst_recovery_bound_ns": None if worst is None else worst[4],
+                "worst_instrument": None if worst is None else "%d/%d %s" % worst[1:4],
                 "unknown_at_end": at_end, "verdicts": self.verdicts,
                 "largest_hold": max(self.member.largest_hold.values(), default=0)}
 
@@ -925,11 +1120,10 @@ class Plan:
                 hit = datagram.has_status(decoder.STATUS_QUARANTINED)
             elif kind == "resync":
                 hit = "resync" in datagram.operations
-            elif kind == "channel_restart":
-                hit = index > 0 and datagram.has_status(decoder.STATUS_ALL_QUARANTINED)
-            elif kind == "late_restart":
-                hit = (index > 0 and datagram.has_status(decoder.STATUS_ALL_QUARANTINED)
-                       and self.captures.sequence.get((channel, index - 1), 0) > COPY_WINDOW)
+            elif kind in ("channel_restart", "near_restart", "late_restart"):
+                distance = self.restart_distance(channel, index)
+                hit = (datagram.restart and index not in self.captures.power[channel] and distance is not None
+                       and (kind == "channel_restart" or (distance > COPY_WINDOW + 1) == (kind == "late_restart")))
             elif kind == "start_of_day":
                 hit = datagram.has_status(decoder.STATUS_START_OF_DAY)
             else:
@@ -941,12 +1135,61 @@ class Plan:
             found = found[1:]
         return found
 
+    def restart_distance(self, channel, index):
+        """Datagrams of the case from the pair's previous restart datagram to
+        this one, None for the first."""
+        datagrams = self.expected.datagrams[channel]
+        previous = next((earlier for earlier in range(index - 1, -1, -1) if datagrams[earlier].restart), None)
+        return None if previous is None else index - previous
+
+    def removal_ways(self, kind):
+        """(label, removed) of each decode of one kind."""
+        if kind == "power_restart":
+            return self.power_removals()
+        removed = self.removals(kind)
+        return [("removed_" + kind, removed)] if removed else []
+
+    def power_removals(self):
+        """Copies 0 to k of the first datagram of every pair after each power
+        reset that follows captured datagrams, for each k of POWER_CUTS. A k
+        that leaves copy k + 1 inside the copy window of the expected number
+        is the residual case and is reported instead."""
+        ways = []
+        self.residual = []
+        for cut in POWER_CUTS:
+            removed = set()
+            residual = []
+            for pair in range(PAIRS):
+                items = self.captures.snapshot if pair == SNAPSHOT_PAIR else self.captures.channel[pair]
+                for phase in self.captures.power_resets[pair]:
+                    if phase["before"] is None:
+                        continue
+                    expected = (phase["before"] + 1) & 0xFFFFFFFF
+                    if -COPY_WINDOW <= sequence_difference(cut + 1, expected) <= -1:
+                        residual.append("pair %d after packet %d" % (pair, phase["before"]))
+                        if self.plant != "residual":
+                            continue
+                    if pair == SNAPSHOT_PAIR:
+                        removed.update(item.key for item in items if item.ident[0] == phase["epoch"]
+                                       and item.copy is not None and item.copy <= cut)
+                    else:
+                        removed.update(item.key for item in items if item.ident in phase["indices"]
+                                       and item.copy is not None and item.copy <= cut)
+            if residual and self.plant != "residual":
+                self.residual.append("copies 0 to %d: %s" % (cut, ", ".join(residual)))
+            elif removed:
+                ways.append(("removed_power_restart_%d" % cut, sorted(removed, key=str)))
+        return ways
+
     def removals(self, kind):
         """(channel or pair, identity) of the datagrams removed for one kind."""
         removed = []
         if kind == "snapshot_mark":
+            power = {item.ident[0] for item in self.captures.snapshot if item.copy is not None and item.copy >= 1}
+            first = min((item.ident for item in self.captures.snapshot), default=None)
             marks = sorted({item.ident for item in self.captures.snapshot
-                            if decoder.is_restart(item.payload) and item.ident[0] > 0})
+                            if restart_content(item.payload) and item.ident != first
+                            and not (item.copy is not None and item.ident[0] in power)})
             if marks:
                 removed.append((SNAPSHOT_PAIR, self.rng(kind).choice(marks)))
             return removed
@@ -956,7 +1199,7 @@ class Plan:
             return self.span_removals(kind)
         for channel in range(CHANNELS):
             found = self.channel_candidates(channel, kind)
-            if kind == "late_restart":
+            if kind in ("near_restart", "late_restart"):
                 removed.extend((channel, index) for index in found)
             elif found:
                 removed.append((channel, self.rng(kind, channel).choice(found)))
@@ -1023,20 +1266,21 @@ def removal_kinds(removed, kind):
     """Losses injected by kind. The channel datagram that opens a snapshot
     removal is counted as its trigger."""
     counts = {}
-    for pair, _ in removed:
+    for key in removed:
         name = kind
-        if kind == "snapshot" and pair != SNAPSHOT_PAIR:
+        if kind == "snapshot" and key[0] != SNAPSHOT_PAIR:
             name = "snapshot_trigger"
         counts[name] = counts.get(name, 0) + 1
     return counts
 
 
 def member_run(task):
-    name, case_path, directory, seed, cycle_ns, w_ns, plant = task
+    name, case_path, directory, seed, cycle_ns, w_ns, plant, decoder_path = task
     started = time.time()
     result = {"name": name, "passed": False, "failures": [], "ways": {}, "kinds_found": [],
-              "losses": {}}
+              "losses": {}, "residual": []}
     failures = result["failures"]
+    use_decoder(decoder_path)
     if plant == "depth":
         recovery.RESEND_DEPTH = 1 << 20
     try:
@@ -1048,18 +1292,28 @@ def member_run(task):
         result["end_ns"] = plan.end
         result["skipped_frames"] = sum(plan.captures.skipped.values())
 
+        # captures that the runner edited, listed with the decode
+        edits = os.path.join(directory, "capture_edits.json")
+        if os.path.isfile(edits):
+            with open(edits) as source:
+                result["capture_edits"] = json.load(source)
+
         ways = [("first", Decode(plan))]
         join = plan.join_times()
         result["join_ns"] = {str(pair): moment for pair, moment in sorted(join.items())}
         ways.append(("join", Decode(plan, join=join)))
         for kind in KINDS:
-            removed = plan.removals(kind)
-            if not removed:
-                continue
-            result["kinds_found"].append(kind)
-            for loss, count in removal_kinds(removed, kind).items():
-                result["losses"][loss] = result["losses"].get(loss, 0) + count
-            ways.append(("removed_" + kind, Decode(plan, removed=removed)))
+            found = plan.removal_ways(kind)
+            if found:
+                result["kinds_found"].append(kind)
+            for label, removed in found:
+                for loss, count in removal_kinds(removed, kind).items():
+                    result["losses"][loss] = result["losses"].get(loss, 0) + count
+                ways.append((label, Decode(plan, removed=removed)))
+        result["residual"] = getattr(plan, "residual", [])
+        result["discarded"] = {str(pair): len(indices) for pair, indices in enumerate(plan.captures.discarded)}
+        result["power_resets"] = {str(pair): sum(1 for phase in phases if phase["before"] is not None)
+                                  for pair, phases in enumerate(plan.captures.power_resets)}
 
         for label, decode in ways:
             try:
@@ -1069,7 +1323,7 @@ def member_run(task):
                            "failures": ["decode crashed: %s: %s" % (type(problem).__name__, problem)],
                            "trace": traceback.format_exc()}
             if decode.removed:
-                figures["removed"] = sorted("%d:%s" % (pair, ident) for pair, ident in decode.removed)
+                figures["removed"] = sorted(":".join(str(part) for part in key) for key in decode.removed)
             result["ways"][label] = figures
             for text in figures["failures"]:
                 failures.append("%s: %s" % (label, text))
@@ -1080,7 +1334,9 @@ def member_run(task):
         result["trace"] = traceback.format_exc()
     ways = result["ways"].values()
     result["recovered"] = sum(way.get("recovered", 0) for way in ways)
-    result["worst_recovery_ns"] = max((way.get("worst_recovery_ns") or 0 for way in ways), default=0)
+    worst = max(ways, key=lambda way: way.get("worst_recovery_ns") or 0, default={})
+    result["worst_recovery_ns"] = worst.get("worst_recovery_ns") or 0
+    result["worst_recovery_bound_ns"] = worst.get("worst_recovery_bound_ns") or 0
     # A join decode holds from the channel pair's join until the snapshot
     # pair's, which the bound of the specification leaves out, so its hold
     # is given apart.
@@ -1090,10 +1346,8 @@ def member_run(task):
     # The bounded hold counts from the later of the two joins in every decode.
     bounded = [(way.get("hold", 0), way.get("hold_bound", 0)) for way in ways if "hold_bound" in way]
     result["hold"], result["hold_bound"] = max(bounded, key=lambda item: (item[0], -item[1]), default=(0, 0))
-    result["lost_restarts"] = sum(way.get("lost_restarts", 0) for way in ways)
-    result["lost_restarts_seen"] = sum(way.get("lost_restarts_seen", 0) for way in ways)
-    result["current_checks"] = sum(way.get("current_checks", 0) for way in ways)
-    result["waived_checks"] = sum(way.get("waived_checks", 0) for way in ways)
+    for key in ("restarts_removed", "restarts_shown", "lost_restarts", "current_checks", "waived_checks"):
+        result[key] = sum(way.get(key, 0) for way in ways)
     result["unknown_at_end"] = sum(way.get("unknown_at_end", 0) for way in ways)
     result["compared"] = sum(way.get("compared", 0) for way in ways)
     result["passed"] = not failures
@@ -1114,16 +1368,21 @@ def table(header, rows):
     return lines + [rule]
 
 
+def way_kind(label):
+    kind = label[len("removed_"):]
+    return kind if kind in KINDS else kind.rsplit("_", 1)[0]
+
+
 def by_way(results):
     """Figures of each kind of decode over the set."""
     ways = {}
     for result in results:
         for label, way in result["ways"].items():
-            item = ways.setdefault(label, {"decodes": 0, "lost_restarts": 0, "lost_restarts_seen": 0,
+            item = ways.setdefault(label, {"decodes": 0, "restarts_removed": 0, "restarts_shown": 0,
                                            "worst_recovery_ns": 0, "hold": 0, "hold_bound": None,
                                            "current_checks": 0, "waived_checks": 0, "failures": 0})
             item["decodes"] += 1
-            for key in ("lost_restarts", "lost_restarts_seen", "current_checks", "waived_checks"):
+            for key in ("restarts_removed", "restarts_shown", "current_checks", "waived_checks"):
                 item[key] += way.get(key, 0)
             item["failures"] += way.get("failure_count", 0)
             item["worst_recovery_ns"] = max(item["worst_recovery_ns"], way.get("worst_recovery_ns") or 0)
@@ -1166,16 +1425,18 @@ def write_rst(path, document):
                    [(kind, found.get(kind, 0), losses.get(kind, 0)) for kind in KINDS]
                    + [("snapshot_trigger", found.get("snapshot", 0), losses.get("snapshot_trigger", 0))])
     ways = overall["by_way"]
-    lines += ["", "The figures of each kind of decode over the set are below. Lost restarts",
-              "counts the removed channel restart datagrams that the table of the",
-              "specification makes a lost restart, and Seen those that the member took as",
-              "one. Current counts the checks of a good book against what its pair had",
-              "published, and Waived those left out after a restart within the copy window.", ""]
-    labels = ["first", "join"] + ["removed_" + kind for kind in KINDS]
-    lines += table(("Decode", "Decodes", "Lost restarts", "Seen", "Worst us", "Hold", "Bound", "Current",
+    lines += ["", "The figures of each kind of decode over the set are below. Restarts counts",
+              "the removed restart datagrams and marks (or groups of power reset copies)",
+              "whose successor reached the member, and Shown those whose successor the",
+              "member took as the gap or lost restart that the table of the specification",
+              "gives. Current counts the checks of a good book against what its pair had",
+              "published, and Waived the good books left unchecked, which must be none.", ""]
+    labels = ["first", "join"] + sorted((label for label in ways if label.startswith("removed_")),
+                                        key=lambda label: (KINDS.index(way_kind(label)), len(label), label))
+    lines += table(("Decode", "Decodes", "Restarts", "Shown", "Worst us", "Hold", "Bound", "Current",
                     "Waived"),
-                   [(label, ways[label]["decodes"], ways[label]["lost_restarts"],
-                     ways[label]["lost_restarts_seen"], "%.1f" % (ways[label]["worst_recovery_ns"] / 1000),
+                   [(label, ways[label]["decodes"], ways[label]["restarts_removed"],
+                     ways[label]["restarts_shown"], "%.1f" % (ways[label]["worst_recovery_ns"] / 1000),
                      ways[label]["hold"], ways[label]["hold_bound"] or 0, ways[label]["current_checks"],
                      ways[label]["waived_checks"]) for label in labels if label in ways])
     verdicts = overall["verdicts"]
@@ -1183,11 +1444,17 @@ def write_rst(path, document):
               "datagrams and copies, are below.", ""]
     lines += table(("Verdict", "Channel pairs", "Snapshot pair"),
                    [(verdict, verdicts.get(verdict, 0), verdicts.get("snapshot_" + verdict, 0))
-                    for verdict in ("gap", "restart", "lost_restart")])
-    lines += ["", "Over the set the worst recovery took %.1f us. The largest hold was %d entries"
-              % (overall["worst_recovery_ns"] / 1000, overall["hold"]),
-              "against a bound of %d, and %d counted from the channel pair's join."
-              % (overall["hold_bound"], overall["largest_hold_join"])]
+                    for verdict in ("gap", "lost_restart")])
+    lines += ["", "Over the set the worst recovery took %.1f us against its bound of %.1f us."
+              % (overall["worst_recovery_ns"] / 1000, overall["worst_recovery_bound_ns"] / 1000),
+              "The largest hold was %d entries against a bound of %d, and %d counted from"
+              % (overall["hold"], overall["hold_bound"], overall["largest_hold_join"]),
+              "the channel pair's join. Good books left unchecked (waived): %d." % overall["waived_checks"]]
+    if overall["residual"]:
+        lines += ["", "The power reset removals below were left out, because copy k + 1 falls",
+                  "within the copy window of the expected number (the residual case of the",
+                  "specification, section 10.2).", ""]
+        lines += ["- %s" % text for text in overall["residual"]]
     if overall["failures"]:
         lines += ["", "The runs failed for the reasons below.", ""]
         lines += ["- %s" % text for text in overall["failures"][:40]]
@@ -1210,6 +1477,8 @@ def main(argv=None):
     parser.add_argument("--every-kind", action="store_true",
                         help="fail when a kind of removed datagram is found in no run")
     parser.add_argument("--plant", choices=sorted(PLANTS), help="plant a fault that a check must catch")
+    parser.add_argument("--decoder-module", metavar="PATH",
+                        help="member module to decode with, imported with the mdp package of its folder")
     parser.add_argument("--out", help="JSON result, BUILD/runs/member.json by default")
     parser.add_argument("--rst", help="short report, BUILD/member_SET.rst by default")
     arguments = parser.parse_args(argv)
@@ -1218,6 +1487,8 @@ def main(argv=None):
     seed_folder = "" if arguments.seed == run_cases.SEED else "_seed%d" % arguments.seed
     out_root = os.path.join(arguments.build, "runs" + seed_folder)
     planted = "_" + arguments.plant if arguments.plant else ""
+    if arguments.decoder_module:
+        planted += "_decoder"
     out = arguments.out or os.path.join(out_root, "member%s.json" % planted)
     rst = arguments.rst or os.path.join(arguments.build, "member_%s%s.rst" % (arguments.set, planted))
     for path in (out, rst):
@@ -1235,8 +1506,17 @@ def main(argv=None):
     if not decoded:
         overall_failures.append("no run of the %s set has captures to decode" % arguments.set)
 
+    decoder_path = os.path.abspath(arguments.decoder_module) if arguments.decoder_module else None
+    if decoder_path:
+        try:
+            use_decoder(decoder_path)
+        except Exception as problem:                       # an unloadable decoder fails the set
+            overall_failures.append("decoder %s does not load: %s: %s"
+                                    % (decoder_path, type(problem).__name__, problem))
+            decoded = []
     tasks = [(run.name, os.path.join(arguments.cases, run.case, "case.json"),
-              os.path.join(out_root, run.name), arguments.seed, SNAPSHOT_CYCLE_NS, W_NS, arguments.plant)
+              os.path.join(out_root, run.name), arguments.seed, SNAPSHOT_CYCLE_NS, W_NS, arguments.plant,
+              decoder_path)
              for run in decoded]
     started = time.time()
     with ProcessPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
@@ -1255,20 +1535,42 @@ def main(argv=None):
             losses[kind] = losses.get(kind, 0) + count
         for text in result["failures"]:
             overall_failures.append("%s: %s" % (result["name"], text))
-    if arguments.every_kind:
-        for kind in KINDS:
-            if kind not in found:
-                overall_failures.append("no run of the %s set has a datagram of kind %s to remove"
-                                        % (arguments.set, kind))
+    # Every restart kind is removed in the long set, whose member runs the
+    # Makefile starts without --every-kind.
+    ways = by_way(results)
+    required = KINDS if arguments.every_kind else LONG_KINDS if arguments.set == "long" else ()
+    missing = []
+    for kind in required:
+        removed = sum(item["restarts_removed"] for label, item in ways.items()
+                      if label.startswith("removed_") and way_kind(label) == kind)
+        if kind not in found:
+            missing.append(kind)
+            overall_failures.append("no run of the %s set has a datagram of kind %s to remove"
+                                    % (arguments.set, kind))
+        elif kind in LONG_KINDS + ("near_restart", "power_restart") and not removed:
+            missing.append(kind)
+            overall_failures.append("no removed datagram of kind %s in the %s set is followed by one that"
+                                    " the member takes" % (kind, arguments.set))
+    waived = sum(result.get("waived_checks", 0) for result in results)
+    if waived:
+        overall_failures.append("%d good books were left unchecked" % waived)
+    residual = ["%s: %s" % (result["name"], text) for result in results for text in result.get("residual", [])]
 
     largest = max(results, key=lambda result: (result["hold"], -result["hold_bound"]),
                   default={"hold": 0, "hold_bound": 0})
+    worst = max(results, key=lambda result: result["worst_recovery_ns"],
+                default={"worst_recovery_ns": 0, "worst_recovery_bound_ns": 0})
     overall = {"runs": len(results), "passed": sum(1 for result in results if result["passed"]),
                "recovered": sum(result["recovered"] for result in results),
-               "worst_recovery_ns": max((result["worst_recovery_ns"] for result in results), default=0),
+               "worst_recovery_ns": worst["worst_recovery_ns"],
+               "worst_recovery_bound_ns": worst["worst_recovery_bound_ns"],
+               "waived_checks": waived, "required_kinds": list(required), "missing_kinds": missing,
+               "residual": residual,
+               "restarts_removed": sum(result["restarts_removed"] for result in results),
+               "restarts_shown": sum(result["restarts_shown"] for result in results),
                "largest_hold": max((result["largest_hold"] for result in results), default=0),
                "hold": largest["hold"], "hold_bound": largest["hold_bound"],
-               "by_way": by_way(results),
+               "by_way": ways,
                "largest_hold_join": max((result["largest_hold_join"] for result in results), default=0),
                "unknown_at_end": sum(result["unknown_at_end"] for result in results),
                "compared": sum(result["compared"] for result in results),
@@ -1276,6 +1578,7 @@ def main(argv=None):
                "failures": overall_failures,
                "wall_s": round(wall, 1)}
     document = {"set": arguments.set, "seed": arguments.seed, "cycle_ns": SNAPSHOT_CYCLE_NS,
+                "decoder": getattr(recovery, "source_path", os.path.abspath(recovery.__file__)),
                 "w_ns": W_NS, "plant": arguments.plant, "passed": not overall_failures, "not_decoded": passed_over,
                 "not_decoded_reason": "pass-through image, with no snapshot pair and no books",
                 "overall": overall, "runs": results}
@@ -1286,13 +1589,13 @@ def main(argv=None):
 
     for result in results:
         print("%s %-24s decodes=%d recovered=%d worst_us=%.1f hold=%d/%d join_hold=%d unknown_at_end=%d"
-              " compared=%d current=%d waived=%d lost_restarts=%d/%d wall_s=%.1f"
+              " compared=%d current=%d waived=%d restarts=%d/%d wall_s=%.1f"
               % ("PASS" if result["passed"] else "FAIL", result["name"], len(result["ways"]),
                  result["recovered"], result["worst_recovery_ns"] / 1000, result["hold"],
                  result["hold_bound"],
                  result["largest_hold_join"], result["unknown_at_end"], result["compared"],
-                 result["current_checks"], result["waived_checks"], result["lost_restarts_seen"],
-                 result["lost_restarts"], result["wall_s"]))
+                 result["current_checks"], result["waived_checks"], result["restarts_shown"],
+                 result["restarts_removed"], result["wall_s"]))
         print("     . removed: %s" % (" ".join("%s=%d" % item for item in sorted(result["losses"].items()))
                                      or "none"))
         for text in result["failures"][:8]:
@@ -1303,14 +1606,18 @@ def main(argv=None):
         if ":" not in text or text.split(":")[0] not in {result["name"] for result in results}:
             print("FAIL %s" % text)
     for label, item in overall["by_way"].items():
-        print("  %-24s decodes=%d lost_restarts=%d/%d worst_us=%.1f hold=%d/%d current=%d waived=%d"
-              % (label, item["decodes"], item["lost_restarts_seen"], item["lost_restarts"],
+        print("  %-24s decodes=%d restarts=%d/%d worst_us=%.1f hold=%d/%d current=%d waived=%d"
+              % (label, item["decodes"], item["restarts_shown"], item["restarts_removed"],
                  item["worst_recovery_ns"] / 1000, item["hold"], item["hold_bound"] or 0,
                  item["current_checks"],
                  item["waived_checks"]))
-    print("member runs took %.0f s, %d of %d runs passed, worst recovery %.1f us, largest hold %d of %d"
-          " (%d after a join)" % (wall, overall["passed"], len(results), overall["worst_recovery_ns"] / 1000,
-                                 overall["hold"], overall["hold_bound"], overall["largest_hold_join"]))
+    for text in residual:
+        print("residual case left out: %s" % text)
+    print("member runs took %.0f s, %d of %d runs passed, worst recovery %.1f us of %.1f us, largest hold"
+          " %d of %d (%d after a join), waived checks %d"
+          % (wall, overall["passed"], len(results), overall["worst_recovery_ns"] / 1000,
+             overall["worst_recovery_bound_ns"] / 1000, overall["hold"], overall["hold_bound"],
+             overall["largest_hold_join"], waived))
     if arguments.plant:
         print("planted fault: %s" % PLANTS[arguments.plant])
     print("member: %s (%s)" % ("pass" if not overall_failures else "FAIL", out))

@@ -27,11 +27,17 @@ from mdp.frames import (default_ports, feed_frame, parse_frame, FrameCheckError,
 from mdp.book import ACCEPTED                                            # noqa: E402
 from mdp.model import Publisher, Operation                               # noqa: E402
 from mdp.record import Record, RECORD_T_FIELDS, unpack_struct            # noqa: E402
-from mdp.encoder import SnapshotEncoder                                  # noqa: E402
+from mdp.encoder import SnapshotEncoder, RESTART_COPIES                  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
+
+# operations that the pass-through image takes too, and those placed on
+# every channel at once
+RESETS = ("channel_reset", "core_reset", "power_reset", "transmit_reset")
+ALL_CHANNELS = ("core_reset", "power_reset")
 CHANNELS = 3
 PAIRS = 4
+SNAPSHOT_PAIR = 3
 PORTS = ["A0", "B0", "A1", "B1", "A2", "B2", "A3", "B3"]
 
 # ============================================================================
@@ -206,6 +212,18 @@ RUNS = [
     Run("restart_after_traffic", "restart_after_traffic", "full", extra={"walk_after": True}),
     Run("message_over_datagrams", "message_over_datagrams", "full", extra={"walk_after": True}),
 
+    # full image: restarts, transmit resets and lowered resyncs
+    Run("restart_within_copy_window", "restart_within_copy_window", "full",
+        extra={"walk_after": True}),
+    Run("tx_reset_in_flush", "tx_reset_in_flush", "full",
+        extra={"unpaced": True, "complete_cut": "B0", "walk_after": True}),
+    Run("lowered_resync_after_snapshot", "lowered_resync_after_snapshot", "full",
+        extra={"walk_after": True}),
+    Run("late_join_lowered_resync", "late_join_lowered_resync", "full", extra={"walk_after": True}),
+    Run("tx_reset_snapshots_queued", "tx_reset_snapshots_queued", "full", extra={"walk_after": True}),
+    Run("core_reset_snapshot_mark", "core_reset_snapshot_mark", "full", extra={"walk_after": True}),
+    Run("power_reset_restart", "power_reset_restart", "full", extra={"walk_after": True}),
+
     # outside CI: full-length runs
     Run("long_random", "random_long", "full", sets=("long",), timeout_us=400000),
     Run("long_rate", "rate_8", "full", sets=("long",), timeout_us=400000,
@@ -216,6 +234,9 @@ RUNS = [
         extra={"burst": True, "link_clocks": RATE_LINK_CLOCKS}),
     Run("long_worst", "worst_8", "full", sets=("long",), timeout_us=400000,
         extra={"rate": True, "worst": True, "link_clocks": RATE_LINK_CLOCKS}),
+    Run("long_restarts", "restarts_4m", "full", sets=("long",), timeout_us=400000,
+        extra={"rate": True, "stretches": True, "link_clocks": RATE_LINK_CLOCKS, "opening_walks": 1,
+               "walk_after": True}),
     Run("long_full_books", "full_books", "full", sets=("long",), timeout_us=400000,
         extra={"rate": True, "link_clocks": RATE_LINK_CLOCKS, "opening_walks": 2,
                "full_books": True}),
@@ -291,7 +312,7 @@ class Plan:
                                     "size", "iseq", "cseq")})
                          for item in channel["records"]] for channel in self.channels]
         self.operations = [op for op in case["operations"]
-                           if not self.pass_through or op["op"] in ("channel_reset", "core_reset")]
+                           if not self.pass_through or op["op"] in RESETS]
         self.link_events = [item for item in case["injections"] if item["kind"] in LINK_EVENTS]
         self.tx_resets = [item for item in case["injections"] if item["kind"] == "tx_reset"]
         self.sod_waits = [item for item in case["injections"] if item["kind"] == "start_of_day_wait"]
@@ -306,13 +327,13 @@ class Plan:
     # Model
     # ------------------------------------------------------------------------
     def places(self, op):
-        if op["op"] == "core_reset":
+        if op["op"] in ALL_CHANNELS:
             return {channel: op["before_all"][channel] for channel in range(CHANNELS)}
         return {op["channel"]: op["before"]}
 
     def model_operation(self, op):
-        if op["op"] == "core_reset":
-            return Operation("core_reset")
+        if op["op"] in ALL_CHANNELS or op["op"] == "transmit_reset":
+            return Operation(op["op"])
         if op["op"] == "channel_reset":
             return Operation("channel_reset", op["channel"])
         if op["op"] == "start_of_day":
@@ -356,7 +377,7 @@ class Plan:
                     self.closing[channel][payload] = index
             else:
                 op = step[1]
-                if op["op"] == "core_reset":
+                if op["op"] in ALL_CHANNELS:
                     self.reject_base = len(model.reject_log)
                     self.counter_base = [[book.accepted_count, book.rejected_count,
                                           book.dropped_count] for book in model.books]
@@ -582,12 +603,31 @@ class Plan:
     def operation(self, op, places, release=()):
         kind = op["op"]
         channel = op["channel"]
-        if kind in ("channel_reset", "core_reset"):
+        if kind == "channel_reset" and op.get("in_flush"):
+            self.flush_transmit_reset(op, places)
+            return
+        if kind == "transmit_reset":
+            self.held_transmit_reset(op)
+            return
+        if kind == "resync" and "after_capture" in op:
+            self.resync_after_capture(op)
+            return
+        if kind in ("channel_reset", "core_reset", "power_reset"):
             # The datagrams closed before the reset leave first, and the
             # engine rejoins at the record the operation sits before.
             self.emit("quiet 3000")
             for link, before in places.items():
                 self.emit("floor %d %d" % (link, before))
+            if kind == "power_reset":
+                # The board reset also resets the management receiver, so
+                # the first access goes out when that reset ends, and the
+                # script waits for it before its next request.
+                self.arm("mgmt_rx")
+                self.emit("board_reset 300")
+                self.emit("reset_end mgmt_rx")
+                self.emit("delay 2000")
+                self.enable_snapshots()
+                return
             if kind == "channel_reset" and "capture" in op:
                 # The testbench forces the reset line for one cycle right
                 # after the validator's capture of the instrument for the walk.
@@ -627,19 +667,66 @@ class Plan:
             index = self.host.read(channel_address(channel, CHANNEL_STATUS), 1, "start-of-day poll")
             self.poll(index, STATUS_SOD_BUSY, 0)
         elif kind == "resync":
-            words = []
-            for side in ("bids", "asks"):
-                levels = [tuple(level) for level in op[side]] + [(0, 0)] * (16 - len(op[side]))
-                for price, size in levels:
-                    words.extend((price & 0xFFFFFFFF, size & 0xFFFFFFFF))
-            index = self.host.write(STAGE_BASE + CHANNEL_STRIDE * channel, words, "resync staging")
-            self.request(index)
+            self.stage_resync(op)
             index = self.host.write(channel_address(channel, RESYNC_INSTRUMENT),
                                     [op["instrument"], op["seq"] & 0xFFFFFFFF, 1], "resync command")
             self.request(index)
             index = self.host.read(channel_address(channel, RESYNC_COMMAND), 2, "resync poll")
             self.poll(index, RESYNC_DONE, RESYNC_DONE)
             self.resync_checks.append((op, index))
+
+    def flush_transmit_reset(self, op, places):
+        """Channel reset whose flush meets a transmit reset. Once a frame of
+        the pair starts with two datagrams or more queued behind it, the
+        host asks for the channel reset, and for a transmit reset as soon as
+        the reader sees the flush request, so the reset cuts that frame and
+        the flush then retires it and those behind it unsent."""
+        channel = op["channel"]
+        for link, before in places.items():
+            self.emit("floor %d %d" % (link, before))
+        written = self.counts[self.steps.index(("op", op)) - 1][channel]
+        self.emit("frame_queued %d %d %d" % (channel, op["in_flush"], written))
+        index = self.host.write(channel_address(channel, CHANNEL_CONTROL), [CHANNEL_RESET],
+                                "channel reset in the frame")
+        self.emit("mgmt %d" % index)
+        self.emit("flush_seen %d 0" % channel)
+        self.arm("tx")
+        index = self.host.write(REG_CONTROL, [CONTROL_TX_RESET | self.snapshot_bit()],
+                                "transmit reset in the flush")
+        self.emit("mgmt %d" % index)
+        self.emit("delay 3000")
+        self.emit("quiet 3000")
+
+    def held_transmit_reset(self, op):
+        """Transmit reset held by a lost lock of the transmit PLL, once the
+        snapshot pair has the datagrams asked for queued."""
+        self.emit("quiet 3000")
+        self.emit("queued %d %d" % (SNAPSHOT_PAIR, op.get("queued", 1)))
+        self.arm("tx")
+        self.emit("tx_unlock %d" % op["hold_ns"])
+        self.emit("delay 3000")
+
+    def resync_after_capture(self, op):
+        """Resync whose command is written as soon as the walk has captured
+        the instrument, so that the snapshot leaves after the resync."""
+        channel = op["channel"]
+        self.stage_resync(op)
+        index = self.host.write(channel_address(channel, RESYNC_INSTRUMENT),
+                                [op["instrument"], op["seq"] & 0xFFFFFFFF, 1], "resync command")
+        self.emit("capture_wait %d %d" % (channel, op["after_capture"]))
+        self.request(index)
+        index = self.host.read(channel_address(channel, RESYNC_COMMAND), 2, "resync poll")
+        self.poll(index, RESYNC_DONE, RESYNC_DONE)
+        self.resync_checks.append((op, index))
+
+    def stage_resync(self, op):
+        words = []
+        for side in ("bids", "asks"):
+            levels = [tuple(level) for level in op[side]] + [(0, 0)] * (16 - len(op[side]))
+            for price, size in levels:
+                words.extend((price & 0xFFFFFFFF, size & 0xFFFFFFFF))
+        index = self.host.write(STAGE_BASE + CHANNEL_STRIDE * op["channel"], words, "resync staging")
+        self.request(index)
 
     def enable_snapshots(self):
         # The functional specification has the walk running after reset, while
@@ -823,6 +910,22 @@ class Events:
     pulses: list = field(default_factory=list)
     captures: list = field(default_factory=list)
     capture_resets: list = field(default_factory=list)
+    retires: list = field(default_factory=lambda: [[] for _ in range(PAIRS)])
+    capture_waits: list = field(default_factory=list)
+    unlocks: list = field(default_factory=list)
+
+
+@dataclass
+class Retire:
+    time: int           # tx_clk edge of the retire, ps
+    discard: bool       # retired unsent by a flush
+    skip: bool          # retired without a frame
+    port_a: bool        # sent on A
+    port_b: bool        # sent on B
+
+    @property
+    def sent(self):
+        return not self.discard and (self.port_a or self.port_b)
 
 
 def read_events(path):
@@ -841,6 +944,9 @@ def read_events(path):
     pulses = []
     captures = []
     capture_resets = []
+    retires = [[] for _ in range(PAIRS)]
+    capture_waits = []
+    unlocks = []
     with open(path) as source:
         for line in source:
             parts = line.split()
@@ -880,8 +986,16 @@ def read_events(path):
             elif tag == "K":
                 capture_resets.append((int(parts[1]), parts[2], int(parts[3]), int(parts[4]),
                                        int(parts[5])))
+            elif tag == "J":
+                capture_waits.append((int(parts[1]), int(parts[2]), int(parts[3])))
+            elif tag == "U":
+                unlocks.append((int(parts[1]), int(parts[2])))
+            elif tag == "N":
+                retires[int(parts[1])].append(Retire(int(parts[2]), parts[3] == "1", parts[4] == "1",
+                                                     parts[5] == "1", parts[6] == "1"))
     return Events(deliveries, resets, sends, errors, counters, ended, end_time, requests, issues,
-                  turns, releases, back, pulses, captures, capture_resets)
+                  turns, releases, back, pulses, captures, capture_resets, retires, capture_waits,
+                  unlocks)
 
 
 def reset_windows(events, name):
@@ -924,10 +1038,13 @@ class Result:
 def clean_port_frames(frames, tx_windows, result, port):
     """Frames of a port without those cut by a transmit reset and their resends.
 
-    A frame that ends inside a transmit reset is dropped when it is cut. The
-    first frame after each transmit reset may repeat the datagram of the last
-    frame before it, which the specification allows (section 6.4).
+    A frame that ends inside a transmit reset is dropped when it is cut. On a
+    channel pair the first frame after each transmit reset may repeat the
+    datagram of the last frame before it, which the specification allows
+    (section 6.4). The snapshot pair sends nothing again, so a repeat is kept
+    there and fails the snapshot checks.
     """
+    resend = not port.endswith(str(SNAPSHOT_PAIR))
     kept = []
     after_reset = False
     for frame in frames:
@@ -948,7 +1065,7 @@ def clean_port_frames(frames, tx_windows, result, port):
             continue
         if any(start <= frame.start <= end + 16000 for start, end in tx_windows):
             after_reset = True
-        if after_reset and kept and frame.data == kept[-1].data:
+        if resend and after_reset and kept and frame.data == kept[-1].data:
             result.notes.append("%s: datagram sent again after the transmit reset" % port)
             after_reset = False
             continue
@@ -1029,6 +1146,45 @@ def check_deliveries(plan, events, result):
                 break
 
 
+def retire_table(plan, events, result):
+    """Datagrams of each channel pair that the reader retired unsent, and
+    those sent on each port, from the N lines of the event log.
+
+    The packer's write count and the reader's retire count are never reset,
+    so the n-th retire of a pair is the n-th datagram that its packer closed,
+    which is payload n of the model. A flush (channel, core or power reset,
+    or the snapshot pair's discard) retires its datagrams unsent with the
+    discard flag, and they keep their numbers. Without a retire log (gate
+    netlist) no datagram may be missing."""
+    plan.unsent = [set() for _ in range(PAIRS)]
+    plan.sent_on = {}
+    logged = "retire_log" in events.counters
+    if logged:
+        total = sum(len(items) for items in events.retires)
+        result.check(int(events.counters["retire_log"][0]) == total,
+                     "%s retires counted, %d logged" % (events.counters["retire_log"][0], total))
+    else:
+        result.notes.append("no retire log, so no datagram may be missing")
+    for channel in range(CHANNELS):
+        payloads = len(plan.model.payloads[channel])
+        retires = events.retires[channel]
+        if logged:
+            result.check(len(retires) == payloads, "pair %d: %d datagrams retired, the model closed %d"
+                         % (channel, len(retires), payloads))
+        for side in "AB":
+            plan.sent_on["%s%d" % (side, channel)] = [
+                number for number in range(payloads)
+                if not logged or (number < len(retires) and not retires[number].discard
+                                  and (retires[number].port_a if side == "A" else retires[number].port_b))]
+        plan.unsent[channel] = {number for number, item in enumerate(retires[:payloads]) if not item.sent}
+    for pair in range(PAIRS):
+        discarded = sum(1 for item in events.retires[pair] if item.discard)
+        if discarded:
+            result.metrics["discarded_%d" % pair] = discarded
+    plan.present = [[number for number in range(len(plan.model.payloads[channel]))
+                     if number not in plan.unsent[channel]] for channel in range(CHANNELS)]
+
+
 def check_feeds(plan, frames, events, result):
     tx_windows = reset_windows(events, "tx")
     clean = {}
@@ -1037,13 +1193,13 @@ def check_feeds(plan, frames, events, result):
     for channel in range(CHANNELS):
         for side in "AB":
             port = "%s%d" % (side, channel)
-            expected = plan.model.frames(port)
-            if port in plan.port_segments:
-                expected = []
-                for number, payload in enumerate(plan.model.payloads[channel]):
+            expected = []
+            for number in plan.sent_on[port]:
+                config = plan.model.ports[port]
+                if port in plan.port_segments:
                     config = [item for start, item in plan.port_segments[port] if start <= number][-1]
-                    if config is not None:
-                        expected.append(feed_frame(payload, config))
+                if config is not None and config.enable:
+                    expected.append(feed_frame(plan.model.payloads[channel][number], config))
             compare_frames(result, port, clean[port], expected, plan.model.ports[port])
     return clean
 
@@ -1076,8 +1232,11 @@ def check_latency(plan, frames, clean, events, result):
         for side in "AB":
             port = "%s%d" % (side, channel)
             previous_end = None
-            for number, frame in enumerate(clean[port]):
-                index = plan.closing[channel].get(number)
+            sent = plan.sent_on[port]
+            for position, frame in enumerate(clean[port]):
+                if position >= len(sent):
+                    break
+                index = plan.closing[channel].get(sent[position])
                 busy_until = previous_end
                 previous_end = frame.end
                 if index is None or (channel, index) in waiting:
@@ -1103,7 +1262,7 @@ def check_latency(plan, frames, clean, events, result):
                     worst = latency
                 if latency > LATENCY_LIMIT_PS:
                     result.fail("%s: datagram %d left %.0f ns after its closing record, above 1 us"
-                                % (port, number, latency / 1000))
+                                % (port, sent[position], latency / 1000))
     result.metrics["latency_ns"] = None if worst is None else round(worst / 1000, 1)
     result.metrics["latency_samples"] = measured
 
@@ -1213,7 +1372,6 @@ def check_snapshots(plan, frames, clean, events, result):
 
     taken = 0
     plan.snapshot_points = [[] for _ in range(CHANNELS)]
-    mark = SnapshotEncoder().restart()[0]
     for port in ("A3", "B3"):
         config = plan.model.ports[port]
         walk = []
@@ -1228,8 +1386,9 @@ def check_snapshots(plan, frames, clean, events, result):
                             % (port, frame.start // 1000, problem))
                 return
             if decoder.is_restart(payload):
-                if not result.check(frame.data == feed_frame(mark, config),
-                                    "%s: restart mark differs from the model bytes" % port):
+                if not result.check(frame.data == feed_frame(restart_mark(payload.sequence), config),
+                                    "%s: restart mark %d differs from the model bytes"
+                                    % (port, payload.sequence)):
                     return
                 walk.append((frame.start, None))
                 continue
@@ -1267,6 +1426,21 @@ def check_snapshots(plan, frames, clean, events, result):
         if not check_walk_order(port, walk, events, result):
             return
     result.metrics["snapshots"] = taken
+
+
+def restart_mark(sequence):
+    """Payload of the snapshot pair's restart mark under a given number."""
+    encoder = SnapshotEncoder()
+    encoder.datagram.sequence = sequence
+    return encoder.restart()[0]
+
+
+def power_windows(events):
+    """Core reset windows that a power reset made: the one of power-on and
+    each that starts inside a board reset."""
+    boards = reset_windows(events, "board")
+    return [window for number, window in enumerate(reset_windows(events, "core"))
+            if number == 0 or any(begin <= window[0] <= end for begin, end in boards)]
 
 
 def check_final_snapshots(plan, clean, events, result):
@@ -1308,26 +1482,33 @@ def check_final_snapshots(plan, clean, events, result):
 def check_walk_order(port, walk, events, result):
     """Restart marks and walk order of the snapshot pair.
 
-    Every core reset, power-on included, is followed by exactly one restart
-    mark before any snapshot. After the mark the walk starts at instrument 0
+    Every core reset is followed by one restart mark before any snapshot,
+    and every power reset, power-on included, by up to 17 copies of it,
+    fewer only where a discard took some (check_snapshot_numbers). After the mark the walk starts at instrument 0
     of channel 0 and then steps one instrument at a time, all of channel 0,
     then 1, then 2. An instrument is missing from the frames only where the
     walk's own turns show it skipped (check_walk_turns). Without a turn log
     (gate netlist) no instrument may be missing."""
     core = reset_windows(events, "core")
+    power = power_windows(events)
     walk_size = CHANNELS * 256
     logged = "walk_turns" in events.counters
     previous = None
     marked = False
+    marks_left = 0
     last_start = 0
     for start, position in walk:
-        if any(last_start < end <= start for _, end in core):
+        ended = [window for window in core if last_start < window[1] <= start]
+        if ended:
             marked = False
             previous = None
+            marks_left = RESTART_COPIES if ended[-1] in power else 1
         if position is None:
-            if not result.check(not marked, "%s: restart mark at %d ns with no core reset before it"
-                                % (port, start // 1000)):
+            if not result.check(marks_left > 0 and (not marked or previous == walk_size - 1),
+                                "%s: restart mark at %d ns after %s" % (port, start // 1000,
+                                "its copies" if marked else "no reset")):
                 return False
+            marks_left -= 1
             marked = True
             previous = walk_size - 1
             last_start = start
@@ -1361,8 +1542,12 @@ def check_walk_turns(port, walk, events, result):
     REQUEST and WAIT), so a turn without a capture must overlap a reset of
     its channel. Turns step one instrument at a time and start again at
     instrument 0 after a core reset. Every captured turn gives one frame, in
-    order, unless a core reset after the capture flushed pair 3."""
+    order, unless a core reset or a transmit reset after the capture flushed
+    or discarded it, or the capture came while the walk was held for the
+    snapshot pair's discard, which drops the entry in hand."""
     turns = events.turns
+    transmit = reset_windows(events, "tx")[1:]
+    held = reset_windows(events, "hold")
     walk_size = CHANNELS * 256
     if not result.check(int(events.counters["walk_turns"][0]) == len(turns) and turns,
                         "%s: %d walk turns counted, %d logged" % (port, int(events.counters["walk_turns"][0]),
@@ -1398,7 +1583,8 @@ def check_walk_turns(port, walk, events, result):
         if position is None:
             continue
         while index < len(taken) and taken[index][1] != position:
-            flushed = any(taken[index][0] < begin < start for begin, _ in core)
+            flushed = (any(taken[index][0] < begin < start for begin, _ in core + transmit)
+                       or any(begin <= taken[index][0] <= end for begin, end in held))
             if not flushed:
                 result.fail("%s: channel %d instrument %d captured at %d ns and never sent"
                             % (port, taken[index][1] // 256, taken[index][1] % 256,
@@ -1411,6 +1597,140 @@ def check_walk_turns(port, walk, events, result):
             return False
         index += 1
     return True
+
+
+END_MARGIN_PS = 1_000_000
+
+
+def check_snapshot_numbers(plan, clean, events, result):
+    """Packet sequence of the snapshot pair against its retire log, and no
+    snapshot sent after a transmit reset that was captured before it.
+
+    The whole frames of A3 follow the pair's retires that sent on A, in
+    order. Between two of them the number steps by one plus the datagrams
+    that the pair retired unsent in between, unless a power reset lies
+    between them, after which it starts again at zero and can have stepped
+    over at most those retired unsent. A snapshot frame whose capture
+    precedes the start of a transmit reset must start before that reset."""
+    if plan.pass_through:
+        return
+    retires = events.retires[SNAPSHOT_PAIR]
+    if "retire_log" not in events.counters:
+        result.notes.append("no retire log, so the snapshot pair's numbers are not checked")
+        return
+    power = [start for start, _ in power_windows(events)[1:]]
+    for port in ("A3", "B3"):
+        side = port[0]
+        frames = clean[port]
+        sent = [number for number, item in enumerate(retires)
+                if not item.discard and (item.port_a if side == "A" else item.port_b)]
+        # The walk never stops, so the last frame can still be leaving the
+        # pins when the simulation ends.
+        while len(sent) > len(frames) and retires[sent[-1]].time > events.end_time - END_MARGIN_PS:
+            sent.pop()
+        if not result.check(len(sent) == len(frames), "%s: %d frames, the reader sent %d"
+                            % (port, len(frames), len(sent))):
+            return
+        previous = None
+        for ordinal, frame in zip(sent, frames):
+            number = decoder.decode_payload(parse_frame(frame.data).payload).sequence
+            if previous is not None:
+                last_ordinal, last_number, last_start = previous
+                skipped = sum(1 for item in retires[last_ordinal + 1:ordinal] if not item.sent)
+                if any(last_start < moment < frame.start for moment in power):
+                    good = number <= skipped
+                else:
+                    good = number == (last_number + 1 + skipped) & 0xFFFFFFFF
+                if not result.check(good, "%s: snapshot pair datagram %d at %d ns after %d with %d"
+                                    " retired unsent between them" % (port, number, frame.start // 1000,
+                                                                      last_number, skipped)):
+                    return
+            previous = (ordinal, number, frame.start)
+
+    # After a power reset the numbers 0 to 16 are restart marks or retired
+    # unsent, and the first snapshot comes after them.
+    epochs = [end for _, end in power_windows(events)] + [events.end_time]
+    for begin, end in zip(epochs, epochs[1:]):
+        items = [decoder.decode_payload(parse_frame(frame.data).payload) for frame in clean["A3"]
+                 if begin < frame.start < end]
+        early = [payload.sequence for payload in items
+                 if payload.sequence < RESTART_COPIES and not decoder.is_restart(payload)]
+        if not result.check(not early, "A3: after the power reset at %d ns, datagrams %s are not"
+                            " restart marks" % (begin // 1000, early[:4])):
+            return
+        if items:
+            marks = sum(1 for payload in items if decoder.is_restart(payload)
+                        and payload.sequence < RESTART_COPIES)
+            result.metrics["power_marks"] = "/".join(
+                filter(None, (result.metrics.get("power_marks"), str(marks))))
+
+    sent = getattr(plan, "snapshots_sent", {})
+    for start, _ in reset_windows(events, "tx")[1:]:
+        for port, items in sent.items():
+            late = [item for item in items if item.capture < start < item.start]
+            if late:
+                item = late[0]
+                result.fail("%s: snapshot of channel %d instrument %d captured at %d ns sent at %d ns,"
+                            " after the transmit reset at %d ns" % (port, item.position // 256,
+                                                                     item.position % 256,
+                                                                     item.capture // 1000,
+                                                                     item.start // 1000, start // 1000))
+                return
+    for port, items in sent.items():
+        order = [item.capture for item in items]
+        result.check(order == sorted(order), "%s: snapshots sent out of capture order" % port)
+    result.metrics["snapshot_discards"] = sum(1 for item in retires if item.discard)
+
+
+def check_case_findings(plan, clean, events, result):
+    """The event that each restart case is built to show must have happened.
+
+    A channel reset in a flush retires the cut frame and those behind it
+    unsent. A held transmit reset lasts its time with snapshots queued and
+    discards them. A resync after a capture goes out on its channel pair
+    before the snapshot of that capture leaves."""
+    for op in plan.operations:
+        if op["op"] == "channel_reset" and op.get("in_flush"):
+            discarded = sum(1 for item in events.retires[op["channel"]] if item.discard)
+            result.check(discarded >= op["in_flush"] + 1, "pair %d: %d datagrams retired unsent by the"
+                         " flush, the cut one and %d behind it expected" % (op["channel"], discarded,
+                                                                           op["in_flush"]))
+        if op["op"] == "transmit_reset":
+            longest = max((end - start for start, end in reset_windows(events, "tx")[1:]), default=0)
+            result.metrics["tx_hold_ns"] = round(longest / 1000, 1)
+            result.check(events.unlocks and longest >= op["hold_ns"] * 1000,
+                         "transmit reset held %.1f ns, %d asked" % (longest / 1000, op["hold_ns"]))
+            result.check(any(item.discard for item in events.retires[SNAPSHOT_PAIR]),
+                         "the held transmit reset discarded no snapshot datagram")
+        if op["op"] == "resync" and "after_capture" in op:
+            check_snapshot_after_resync(plan, clean, events, result, op)
+
+
+def check_snapshot_after_resync(plan, clean, events, result, op):
+    channel, instrument = op["channel"], op["after_capture"]
+    waits = [moment for moment, wait_channel, number in events.capture_waits
+             if (wait_channel, number) == (channel, instrument)]
+    if not result.check(waits, "no capture of channel %d instrument %d waited for" % (channel, instrument)):
+        return
+    captured = waits[0]
+    snapshot = [item for item in getattr(plan, "snapshots_sent", {}).get("A3", [])
+                if item.capture == captured and item.position == channel * 256 + instrument]
+    resync = None
+    for frame in clean["A%d" % channel]:
+        if frame.start < captured:
+            continue
+        entries = decoder.decode_payload(parse_frame(frame.data).payload).entries
+        if any(entry.name == "InstrumentStatus" and entry.values["Instrument"] == instrument
+               and entry.values["Status"] == decoder.STATUS_RESYNCED for entry in entries):
+            resync = frame
+            break
+    if not result.check(snapshot and resync, "channel %d instrument %d: no snapshot of the capture at %d ns"
+                        " or no resync after it" % (channel, instrument, captured // 1000)):
+        return
+    result.metrics["snapshot_after_resync_ns"] = round((snapshot[0].start - resync.end) / 1000, 1)
+    result.check(snapshot[0].start > resync.end, "channel %d instrument %d: the snapshot captured at %d ns"
+                 " left at %d ns, before the end of the resync datagram at %d ns"
+                 % (channel, instrument, captured // 1000, snapshot[0].start // 1000, resync.end // 1000))
 
 
 # ============================================================================
@@ -1470,6 +1790,72 @@ def check_captures(directory, frames, result):
                 break
         total += len(captured)
     result.metrics["captured_frames"] = total
+
+
+def write_unsent(plan, directory):
+    """Numbers of the channel datagrams that each pair retired unsent, for
+    the member runs."""
+    numbers = {str(channel): sorted(struct.unpack(">I", plan.model.payloads[channel][number][:4])[0]
+                                    for number in plan.unsent[channel])
+               for channel in range(CHANNELS)}
+    with open(os.path.join(directory, "retired_unsent.json"), "w") as out:
+        json.dump(numbers, out, indent=1)
+
+
+def complete_cut_frame(plan, directory, frames, events, result):
+    """Stands in for a port that finished the frame which a transmit reset
+    cut during a flush. The first frame of the port cut by a transmit reset
+    whose datagram the flush then retired unsent is written whole into the
+    port's capture, with the model's bytes and the cut frame's time. The
+    capture as the testbench wrote it is kept as original_capture_<port>.pcap
+    and the edit is listed in capture_edits.json."""
+    port = plan.run.extra["complete_cut"]
+    pair = int(port[1])
+    retires = events.retires[pair]
+    target = None
+    for start, end in reset_windows(events, "tx")[1:]:
+        cut = [frame for frame in frames[port] if start - 16000 <= frame.end <= end + 16000
+               and not whole_frame(frame)]
+        following = [number for number, item in enumerate(retires) if item.time > end]
+        if cut and following and retires[following[0]].discard:
+            target = (cut[0], following[0])
+            break
+    if not result.check(target is not None, "%s: no frame cut by a transmit reset and then retired"
+                        " unsent, so no capture to complete" % port):
+        return
+    frame, number = target
+    payload = plan.model.payloads[pair][number]
+    whole = capture_data(Frame(port, 0, 0, 0, 0, feed_frame(payload, plan.model.ports[port])))
+    path = os.path.join(directory, "capture_%s.pcap" % port)
+    with open(path, "rb") as source:
+        content = source.read()
+    offset = PCAP_HEADER.size
+    records = []
+    while offset + 16 <= len(content):
+        seconds, fraction, length, _ = struct.unpack_from("<IIII", content, offset)
+        records.append((seconds * 1_000_000_000 + fraction, content[offset + 16:offset + 16 + length]))
+        offset += 16 + length
+    moment = frame.start // 1000
+    places = [index for index, (time_ns, data) in enumerate(records)
+              if time_ns == moment and data == capture_data(frame)]
+    if not result.check(len(places) == 1, "%s: the cut frame at %d ns is in the capture %d times"
+                        % (port, moment, len(places))):
+        return
+    records[places[0]] = (moment, whole)
+    os.replace(path, os.path.join(directory, "original_capture_%s.pcap" % port))
+    with open(path, "wb") as out:
+        out.write(content[:PCAP_HEADER.size])
+        for time_ns, data in records:
+            out.write(struct.pack("<IIII", time_ns // 1_000_000_000, time_ns % 1_000_000_000,
+                                  len(data), len(data)) + data)
+    sequence = struct.unpack(">I", payload[:4])[0]
+    with open(os.path.join(directory, "capture_edits.json"), "w") as out:
+        json.dump([{"port": port, "time_ns": moment, "pair": pair, "sequence": sequence,
+                    "edit": "cut frame replaced by the whole frame of the datagram retired unsent"}],
+                  out, indent=1)
+    result.metrics["completed_sequence"] = sequence
+    result.notes.append("%s: frame cut at %d ns written whole into the capture (packet %d)"
+                        % (port, moment, sequence))
 
 
 # ============================================================================
@@ -1718,7 +2104,7 @@ def check_first_access(plan, events, result):
     sees the release at the first). A forced one-cycle reset (F line) is
     placed by the testbench so that the walk's request must be offered in
     that first cycle, and every such reset of the case must show it."""
-    asked = sum(1 for op in plan.operations if op["op"] == "channel_reset")
+    asked = sum(1 for op in plan.operations if op["op"] == "channel_reset" and not op.get("in_flush"))
     forced = sum(1 for op in plan.operations if op["op"] == "channel_reset" and op.get("pulse"))
     result.check(len(events.pulses) == forced, "%d forced channel resets logged, the case has %d"
                  % (len(events.pulses), forced))
@@ -1774,7 +2160,10 @@ def check_tx_resend(plan, frames, events, result):
             cut = [frame for frame in frames[port] if start - 16000 <= frame.end <= end + 16000
                    and not whole_frame(frame)]
             after = [frame for frame in frames[port] if frame.start > end]
-            if not cut:
+            if not cut or port.endswith(str(SNAPSHOT_PAIR)):
+                continue
+            following = [item for item in events.retires[int(port[1])] if item.time > end]
+            if following and following[0].discard:
                 continue
             if not result.check(after, "%s: nothing sent after the transmit reset at %d ns"
                                 % (port, end // 1000)):
@@ -2016,6 +2405,7 @@ def check_members(plan, clean, result):
     if plan.pass_through:
         return
     compared = 0
+    skipped = 0
     for channel in range(CHANNELS):
         feed_a = []
         feed_b = []
@@ -2027,20 +2417,44 @@ def check_members(plan, clean, result):
                     result.fail("%s: datagram does not decode: %s" % (port, problem))
                     return
         merged, report = decoder.merge_feeds(feed_a, feed_b)
-        if report["missing"] or report["differ"]:
-            result.fail("pair %d: missing %s, differing %s" % (channel, report["missing"][:4],
+
+        # A datagram retired unsent leaves a gap of its own number and no other.
+        payloads = plan.model.payloads[channel]
+        gaps = {struct.unpack(">I", payloads[number][:4])[0] for number in plan.unsent[channel]}
+        missing = [sequence for _, sequence in report["missing"] if sequence not in gaps]
+        if missing or report["differ"]:
+            result.fail("pair %d: missing %s, differing %s" % (channel, missing[:4],
                                                               report["differ"][:4]))
+        present = plan.present[channel]
+        numbers = [payload.sequence for payload in merged]
+        wanted = [struct.unpack(">I", payloads[number][:4])[0] for number in present]
+        if not result.check(numbers == wanted, "pair %d: %d datagrams after A/B arbitration, %d"
+                            " expected, first difference at %d" % (channel, len(numbers), len(wanted),
+                                                                   first_difference(numbers, wanted))):
+            return
 
         # feed items in record order: (step, order, payload)
         items = []
         closed = 0
         for number, counts in enumerate(plan.counts):
-            while closed < counts[channel] and closed < len(merged):
+            while closed < len(present) and present[closed] < counts[channel]:
                 items.append((number, 0, merged[closed]))
                 closed += 1
         for point, payload in getattr(plan, "snapshot_points", [[]] * CHANNELS)[channel]:
             items.append((point, 1, payload))
         items.sort(key=lambda item: (item[0], item[1]))
+
+        # From the close of a datagram retired unsent to the reset whose flush
+        # retired it, the member lacks its entries and holds books that the
+        # reset then quarantines, so those checkpoints are not compared.
+        blind = []
+        for number in sorted(plan.unsent[channel]):
+            first = next(step for step, counts in enumerate(plan.counts) if counts[channel] > number)
+            last = next((step for step in range(first + 1, len(plan.steps))
+                         if plan.steps[step][0] == "op" and plan.steps[step][1]["op"] in
+                         ("channel_reset", "core_reset", "power_reset")
+                         and channel in plan.places(plan.steps[step][1])), len(plan.steps))
+            blind.append((first, last))
 
         expected = {}
         member = decoder.Member()
@@ -2064,6 +2478,9 @@ def check_members(plan, clean, result):
                 position += 1
             for key, book in item["instruments"].items():
                 expected[int(key)] = book
+            if any(first <= point < last for first, last in blind):
+                skipped += 1
+                continue
             for instrument, book in expected.items():
                 bids, asks, _, stale = member.books[channel].view(instrument)
                 if not book["stale"] and stale:
@@ -2079,6 +2496,8 @@ def check_members(plan, clean, result):
                                                                               instrument))
                         return
     result.metrics["member_books"] = compared
+    if skipped:
+        result.metrics["member_checkpoints_skipped"] = skipped
 
 
 def check_rates(plan, events, clean, result):
@@ -2113,6 +2532,8 @@ def check_rates(plan, events, clean, result):
             span = events.sends[channel][starts[-1]][0][0] - events.sends[channel][starts[0]][0][0]
             offered = (plan.channels[channel]["messages"][-1][0]
                        - plan.channels[channel]["messages"][0][0]) / (span / 1e12)
+            if plan.run.extra.get("stretches"):
+                offered = stretch_rate(plan, events, channel, result)
         carried = (len(seen) - 1) / ((seen[-1][0] - seen[0][0]) / 1e12)
         # rounded down to one a second, so the release check reads no rounded-up miss
         result.metrics["offered_%d" % channel] = "%.6fM" % (math.floor(offered) / 1e6)
@@ -2135,8 +2556,9 @@ def check_rates(plan, events, clean, result):
             frames = clean["A%d" % channel]
             updates = 0
             first = None
-            for number, frame in enumerate(frames):
-                if number not in plan.closing[channel]:
+            sent = plan.sent_on["A%d" % channel]
+            for position, frame in enumerate(frames):
+                if position >= len(sent) or sent[position] not in plan.closing[channel]:
                     continue
                 payload = decoder.decode_payload(parse_frame(frame.data).payload)
                 count = sum(1 for entry in payload.entries if entry.name in ("BookUpdate", "Trade"))
@@ -2163,6 +2585,43 @@ def check_rates(plan, events, clean, result):
         result.check(worst is not None and worst <= 2 * LATENCY_LIMIT_PS / 1000,
                      "a datagram waited %s ns behind its closing record, so the port falls behind"
                      % worst)
+
+
+STRETCH_MESSAGES = 100
+
+
+def stretch_rate(plan, events, channel, result):
+    """Offered rate of a run whose engine waits at each host operation: the
+    records over the time of the stretches of STRETCH_MESSAGES messages or
+    more between two operations of the channel, each timed from its first
+    to its last message start. The pacing rounds each message start to a
+    whole idle frame, so a single stretch of 200 messages can read up to
+    0.03 % low. The lowest stretch is reported only."""
+    places = sorted({before for op in plan.operations for link, before in plan.places(op).items()
+                     if link == channel})
+    messages = plan.channels[channel]["messages"]
+    stretches = [[]]
+    for first, _ in messages:
+        if stretches[-1] and any(stretches[-1][-1] < place <= first for place in places):
+            stretches.append([])
+        stretches[-1].append(first)
+    rates = []
+    records = 0
+    time = 0
+    for stretch in stretches:
+        if len(stretch) < STRETCH_MESSAGES:
+            continue
+        span = (events.sends[channel][plan.records[channel][stretch[-1]].cseq][0][0]
+                - events.sends[channel][plan.records[channel][stretch[0]].cseq][0][0])
+        rates.append((stretch[-1] - stretch[0]) / (span / 1e12))
+        records += stretch[-1] - stretch[0]
+        time += span
+    result.metrics["stretches_%d" % channel] = len(rates)
+    if not result.check(rates, "channel %d: no stretch of %d messages between operations"
+                        % (channel, STRETCH_MESSAGES)):
+        return 0.0
+    result.metrics["stretch_lowest_%d" % channel] = "%.6fM" % (math.floor(min(rates)) / 1e6)
+    return records / (time / 1e12)
 
 
 def wire_bytes(frame):
@@ -2272,6 +2731,9 @@ PLANTS = {
     "cycle": "every A3 frame after the books are full started later by a tenth of its time since",
     "stale": "the capture edge of every channel reset behind a capture moved 1 us earlier",
     "probe": "every tenth snapshot capture line removed",
+    "unsent": "the first datagram of each channel pair that a flush retired unsent logged as sent",
+    "resend3": "the last whole A3 and B3 frames before the first transmit reset after power-on sent"
+               " again after it",
 }
 
 
@@ -2406,6 +2868,23 @@ def plant_fault(plant, plan, frames, events):
                 frame.start += (frame.start - full) // 10
     elif plant == "probe":
         del events.captures[::10]
+    elif plant == "unsent":
+        for channel in range(CHANNELS):
+            for number, item in enumerate(events.retires[channel]):
+                if item.discard:
+                    events.retires[channel][number] = Retire(item.time, False, False, True, True)
+                    break
+    elif plant == "resend3":
+        windows = reset_windows(events, "tx")[1:]
+        if windows:
+            start, end = windows[0]
+            for port in ("A3", "B3"):
+                before = [frame for frame in frames[port] if frame.end < start and whole_frame(frame)]
+                if before:
+                    copy = Frame(port, end + 200_000, 0, end + 200_000 + before[-1].end - before[-1].start,
+                                 0, before[-1].data)
+                    frames[port].append(copy)
+                    frames[port].sort(key=lambda frame: frame.start)
     elif plant == "stale":
         events.capture_resets = [(moment, name, instrument, captured - 1_000_000, state)
                                  for moment, name, instrument, captured, state in events.capture_resets]
@@ -2478,11 +2957,14 @@ def execute(run, build, out_root, coverage, cases=CASES, plant=None, seed=SEED):
             plant_fault(plant, plan, frames, events)
             result.notes.append("planted fault: %s" % PLANTS[plant])
         check_deliveries(plan, events, result)
+        retire_table(plan, events, result)
         clean = check_feeds(plan, frames, events, result)
         check_skew(clean, result)
         check_latency(plan, frames, clean, events, result)
         check_snapshots(plan, frames, clean, events, result)
         check_capture_to_pins(plan, clean, events, result)
+        check_snapshot_numbers(plan, clean, events, result)
+        check_case_findings(plan, clean, events, result)
         if plan.run.extra.get("full_books"):
             check_snapshot_cycle(plan, events, result)
         if plan.run.extra.get("capture_reset"):
@@ -2501,6 +2983,9 @@ def execute(run, build, out_root, coverage, cases=CASES, plant=None, seed=SEED):
         check_first_access(plan, events, result)
         check_tx_resend(plan, frames, events, result)
         check_back_channel(plan, events, result)
+        write_unsent(plan, directory)
+        if plan.run.extra.get("complete_cut"):
+            complete_cut_frame(plan, directory, frames, events, result)
         if "held" in plan.run.extra:
             check_held(plan, events, result)
         if plan.run.extra.get("rate") or plan.run.extra.get("burst"):

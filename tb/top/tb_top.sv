@@ -444,6 +444,36 @@ module tb_top #(
   always @(dut.link0.word_rst) if (event_fd != 0) $fwrite(event_fd, "R %0.0f link0 %0d %0d\n", $realtime, dut.link0.word_rst, core_cycle);
   always @(dut.link1.word_rst) if (event_fd != 0) $fwrite(event_fd, "R %0.0f link1 %0d %0d\n", $realtime, dut.link1.word_rst, core_cycle);
   always @(dut.link2.word_rst) if (event_fd != 0) $fwrite(event_fd, "R %0.0f link2 %0d %0d\n", $realtime, dut.link2.word_rst, core_cycle);
+  always @(board_reset_n)      if (event_fd != 0) $fwrite(event_fd, "R %0.0f board %0d %0d\n", $realtime, !board_reset_n, core_cycle);
+
+  // walk hold of the snapshot pair's discard
+`ifndef GATE_NETLIST
+  if (!PASS_THROUGH) begin : hold_log
+    always @(dut.snapshot_hold)
+      if (event_fd != 0) $fwrite(event_fd, "R %0.0f hold %0d %0d\n", $realtime, dut.snapshot_hold, core_cycle);
+  end
+`endif
+
+  // ==========================================================================
+  // Reader retires
+  // ==========================================================================
+  // One N line per retire of a pair's reader, in retire order: pair, time,
+  // the discard flag of a flush, the skip flag and the ports that sent the
+  // frame. Neither the retire count nor the packer's write count is reset,
+  // so the n-th N line of a pair is the n-th datagram that its packer closed.
+  int retire_lines = 0;
+
+`ifndef GATE_NETLIST
+  for (genvar p = 0; p < 4; p++) begin : retire_log
+    always @(posedge dut.tx_clk)
+      if (dut.pair[p].feed.reader.retiring && dut.pair[p].feed.reader.retire_now && event_fd != 0) begin
+        retire_lines++;
+        $fwrite(event_fd, "N %0d %0.0f %0d %0d %0d %0d\n", p, $realtime,
+                dut.pair[p].feed.reader.discard, dut.pair[p].feed.reader.skip,
+                dut.pair[p].feed.reader.active_a, dut.pair[p].feed.reader.active_b);
+      end
+  end
+`endif
 
   // ==========================================================================
   // Port registers static while enabled
@@ -832,23 +862,13 @@ module tb_top #(
   endtask
 
   // ==========================================================================
-  // Channel reset behind a snapshot capture
+  // Walk capture wait
   // ==========================================================================
-  // Waits for the validator's capture of one instrument for the walk and
-  // forces the channel's reset line from the falling edge after it. The
-  // walk takes the capture at the next edge and the reset asserts after
-  // it, so the entry is sent after the reset. A K line gives the pulse,
-  // the instrument and the capture edge.
-  task automatic capture_channel_reset(input int channel, input int instrument, input longint limit_ns);
+  task automatic await_capture(input int channel, input int instrument, input longint limit_ns,
+                               output bit found);
 `ifndef GATE_NETLIST
     realtime deadline;
-    realtime captured;
-    int      first_state;
-
-    if (PASS_THROUGH) begin
-      error("capture channel reset: the pass-through image has no walk");
-      return;
-    end
+    found = 1'b0;
     deadline = $realtime + real'(limit_ns) * 1000.0;
     forever begin
       @(negedge dut.core_clk);
@@ -860,6 +880,32 @@ module tb_top #(
         return;
       end
     end
+    found = 1'b1;
+`else
+    found = 1'b0;
+`endif
+  endtask
+
+  // ==========================================================================
+  // Channel reset behind a snapshot capture
+  // ==========================================================================
+  // Waits for the validator's capture of one instrument for the walk and
+  // forces the channel's reset line from the falling edge after it. The
+  // walk takes the capture at the next edge and the reset asserts after
+  // it, so the entry is sent after the reset. A K line gives the pulse,
+  // the instrument and the capture edge.
+  task automatic capture_channel_reset(input int channel, input int instrument, input longint limit_ns);
+`ifndef GATE_NETLIST
+    realtime captured;
+    int      first_state;
+    bit      found;
+
+    if (PASS_THROUGH) begin
+      error("capture channel reset: the pass-through image has no walk");
+      return;
+    end
+    await_capture(channel, instrument, limit_ns, found);
+    if (!found) return;
     captured = core_edge;
 
     force_reset_pulse(channel, first_state);
@@ -872,6 +918,112 @@ module tb_top #(
       error($sformatf("capture channel reset line held %0d cycles", pulse_width));
 `else
     error("capture channel reset: not available on the gate netlist");
+`endif
+  endtask
+
+  // ==========================================================================
+  // Reader states and the transmit PLL
+  // ==========================================================================
+`ifndef GATE_NETLIST
+  function automatic int reader_queued(input int pair);
+    case (pair)
+      0: return int'(4'(dut.pair[0].feed.reader.write_count - dut.pair[0].feed.reader.retire));
+      1: return int'(4'(dut.pair[1].feed.reader.write_count - dut.pair[1].feed.reader.retire));
+      2: return int'(4'(dut.pair[2].feed.reader.write_count - dut.pair[2].feed.reader.retire));
+      default: return int'(4'(dut.pair[3].feed.reader.write_count - dut.pair[3].feed.reader.retire));
+    endcase
+  endfunction
+
+  function automatic int reader_written(input int pair);
+    case (pair)
+      0: return int'(dut.pair[0].feed.reader.write_count);
+      1: return int'(dut.pair[1].feed.reader.write_count);
+      2: return int'(dut.pair[2].feed.reader.write_count);
+      default: return int'(dut.pair[3].feed.reader.write_count);
+    endcase
+  endfunction
+
+  function automatic bit reader_starting(input int pair);
+    case (pair)
+      0: return dut.pair[0].feed.reader.phase == tx_pkg::PHASE_PREAMBLE;
+      1: return dut.pair[1].feed.reader.phase == tx_pkg::PHASE_PREAMBLE;
+      2: return dut.pair[2].feed.reader.phase == tx_pkg::PHASE_PREAMBLE;
+      default: return dut.pair[3].feed.reader.phase == tx_pkg::PHASE_PREAMBLE;
+    endcase
+  endfunction
+
+  function automatic bit reader_flush(input int pair);
+    case (pair)
+      0: return dut.pair[0].feed.reader.flush_sync;
+      1: return dut.pair[1].feed.reader.flush_sync;
+      2: return dut.pair[2].feed.reader.flush_sync;
+      default: return dut.pair[3].feed.reader.flush_sync;
+    endcase
+  endfunction
+
+  function automatic bit reader_sending(input int pair);
+    tx_pkg::phase_t phase;
+    case (pair)
+      0: phase = dut.pair[0].feed.reader.phase;
+      1: phase = dut.pair[1].feed.reader.phase;
+      2: phase = dut.pair[2].feed.reader.phase;
+      default: phase = dut.pair[3].feed.reader.phase;
+    endcase
+    return phase != tx_pkg::PHASE_IDLE && phase != tx_pkg::PHASE_GAP;
+  endfunction
+`endif
+
+  // Waits for a frame of the pair to start with at least count descriptors
+  // queued after its own and the 4-bit write count at written, for at least
+  // count queued, or for the flush request at the reader.
+  task automatic wait_reader(input string what, input int pair, input int count, input int written,
+                             input longint limit_ns);
+`ifndef GATE_NETLIST
+    realtime deadline;
+    deadline = $realtime + real'(limit_ns) * 1000.0;
+    forever begin
+      @(posedge dut.tx_clk);
+      if (what == "frame_queued" && reader_starting(pair) && reader_queued(pair) >= count + 1
+          && reader_written(pair) == written % 16) break;
+      if (what == "queued" && reader_queued(pair) >= count) break;
+      if (what == "flush_seen" && reader_flush(pair)) begin
+        if (!reader_sending(pair))
+          error($sformatf("flush request of pair %0d seen with no frame on the wire", pair));
+        break;
+      end
+      if ($realtime > deadline) begin
+        error($sformatf("time-out waiting for %s of pair %0d (%0d)", what, pair, count));
+        break;
+      end
+    end
+    $fwrite(event_fd, "G %0.0f %s %0d %0d\n", $realtime, what, pair, reader_queued(pair));
+`else
+    error($sformatf("%s: not available on the gate netlist", what));
+`endif
+  endtask
+
+  // The PLL model keeps its clock running, so a lost lock is made by
+  // forcing the lock output low. The transmit reset follows it.
+  task automatic unlock_tx_pll(input real duration_ns);
+`ifndef GATE_NETLIST
+    $fwrite(event_fd, "U %0.0f %0.0f\n", $realtime, duration_ns * 1000.0);
+    force dut.clocks.tx_lock = 1'b0;
+    #(duration_ns * 1000.0);
+    release dut.clocks.tx_lock;
+`else
+    error("transmit PLL unlock: not available on the gate netlist");
+`endif
+  endtask
+
+  // Waits for the validator's capture of one instrument for the walk.
+  task automatic wait_capture(input int channel, input int instrument, input longint limit_ns);
+`ifndef GATE_NETLIST
+    bit found;
+    await_capture(channel, instrument, limit_ns, found);
+    if (!found) return;
+    $fwrite(event_fd, "J %0.0f %0d %0d\n", core_edge, channel, instrument);
+`else
+    error("capture wait: not available on the gate netlist");
 `endif
   endtask
 
@@ -920,6 +1072,7 @@ module tb_top #(
             engine2.markers_sent);
 `ifndef GATE_NETLIST
     if (!PASS_THROUGH) $fwrite(event_fd, "C walk_turns %0d\n", walk_turns);
+    $fwrite(event_fd, "C retire_log %0d\n", retire_lines);
 `endif
     $fwrite(event_fd, "C mdio %0d %0d %0.0f %04x\n", phy.writes, phy.reads, phy.shortest,
             phy.registers[4]);
@@ -1097,6 +1250,20 @@ module tb_top #(
         "walk_at": begin
           fields = $sscanf(line, "%s %d %d", command, arg0, arg1);
           wait_walk(arg0, arg1, timeout_ns);
+        end
+        "frame_queued", "queued", "flush_seen": begin
+          int written;
+          written = 0;
+          fields = $sscanf(line, "%s %d %d %d", command, arg0, arg1, written);
+          wait_reader(command, arg0, arg1, written, timeout_ns);
+        end
+        "tx_unlock": begin
+          fields = $sscanf(line, "%s %d", command, arg0);
+          unlock_tx_pll(real'(arg0));
+        end
+        "capture_wait": begin
+          fields = $sscanf(line, "%s %d %d", command, arg0, arg1);
+          wait_capture(arg0, arg1, timeout_ns);
         end
         "reset_end": begin
           string name;
