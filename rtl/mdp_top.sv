@@ -379,8 +379,11 @@ module mdp_top #(
     logic       copies_owed;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    logic       entry_hold;
+
     // the snapshot pair follows the core reset only
-    assign pair_rst = (p < 3) ? chan_rst[p % 3] : core_rst;
+    assign pair_rst   = (p < 3) ? chan_rst[p % 3] : core_rst;
+    assign entry_hold = (p == 3) ? snapshot_hold : 1'b0;
 
     // The pass-through image sends no restart datagram, so it takes no
     // copies, and its snapshot pair carries nothing to discard.
@@ -390,7 +393,7 @@ module mdp_top #(
       .DISCARD        (!PASS_THROUGH && p == 3)
     ) feed (
       .core_clk(core_clk), .core_rst(core_rst), .chan_rst(pair_rst), .power_rst(core_base_rst),
-      .discard_request(discard_request), .entry_hold((p == 3) ? snapshot_hold : 1'b0),
+      .discard_request(discard_request), .entry_hold(entry_hold),
       .copies_owed(copies_owed),
       .ent_valid(ent_valid[p]), .ent_ready(ent_ready[p]), .ent_data(ent_data[p]),
       .ent_bytes(ent_bytes[p]), .ent_last(ent_last[p]), .ent_close(ent_close[p]),
