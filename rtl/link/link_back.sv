@@ -82,7 +82,6 @@ module link_back
   // shift registers before they hold a message.
   logic load_q;
   logic header_step_q;
-  logic crc_start_q;
   logic crc_step_q;
   logic crc_select_q;
   logic held_q;
@@ -92,7 +91,6 @@ module link_back
     if (rst) begin
       load_q        <= 1'b0;
       header_step_q <= 1'b0;
-      crc_start_q   <= 1'b0;
       crc_step_q    <= 1'b0;
       crc_select_q  <= 1'b0;
       held_q        <= 1'b0;
@@ -100,7 +98,6 @@ module link_back
     end else begin
       load_q        <= load;
       header_step_q <= bit_end && !bit_index[7] && !load;
-      crc_start_q   <= bit_end && bit_index == 8'd127;
       crc_step_q    <= bit_end && bit_index[7];
       crc_select_q  <= bit_index[7];
       held_q        <= bundle_held;
@@ -114,13 +111,17 @@ module link_back
   logic [95:0]  payload;
   logic [95:0]  payload_bits;
   logic [6:0]   crc_count;
+  logic         crc_capture;
   logic [31:0]  crc;
   logic         crc_feedback;
   logic [31:0]  crc_shift;
 
   // The CRC is taken one bit a cycle, least significant bit of each byte
   // first as the reflected CRC-32C takes it, so its step is one LUT level.
-  // The 96 steps end long before the CRC field is sent at bit 128.
+  // The CRC and the payload bits run with no enable, and the CRC is copied
+  // to its shift register in the cycle after its 96th step, because an
+  // enable fanned out to 128 flip-flops routed at 10 ns in the full image.
+  // The copy is made long before the CRC field is sent at bit 128.
   assign payload = {held.kind, held.epoch, held.acknowledged, held.credit};
 
   function automatic logic [95:0] reflect_bytes(input logic [95:0] value);
@@ -129,30 +130,32 @@ module link_back
         reflect_bytes[8*k + j] = value[8*k + 7 - j];
   endfunction
 
-  always_ff @(posedge clk)
-    if (load_q)                 payload_bits <= reflect_bytes(payload);
-    else if (crc_count != 7'd0) payload_bits <= payload_bits << 1;
-
   assign crc_feedback = crc[0] ^ payload_bits[95];
 
   always_ff @(posedge clk) begin
     if (load_q) begin
       header_shift <= {BACK_PREAMBLE, BACK_SYNC, payload};
+      payload_bits <= reflect_bytes(payload);
       crc          <= '1;
     end else begin
       if (header_step_q) header_shift <= header_shift << 1;
-      if (crc_count != 7'd0)
-        crc <= (crc >> 1) ^ (crc_feedback ? 32'h82F6_3B78 : 32'h0);
+      payload_bits <= payload_bits << 1;
+      crc          <= (crc >> 1) ^ (crc_feedback ? 32'h82F6_3B78 : 32'h0);
     end
 
-    if (crc_start_q)     crc_shift <= ~crc;
+    if (crc_capture)     crc_shift <= ~crc;
     else if (crc_step_q) crc_shift <= crc_shift << 1;
   end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)         crc_count <= '0;
-    else if (load_q) crc_count <= 7'd96;
-    else if (crc_count != 7'd0) crc_count <= crc_count - 7'd1;
+    if (rst) begin
+      crc_count   <= '0;
+      crc_capture <= 1'b0;
+    end else begin
+      crc_capture <= (crc_count == 7'd1);
+      if (load_q)                 crc_count <= 7'd96;
+      else if (crc_count != 7'd0) crc_count <= crc_count - 7'd1;
+    end
 
   // ==========================================================================
   // Output register
