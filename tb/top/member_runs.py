@@ -1096,6 +1096,22 @@ class Plan:
                 join[pair] = self.rng("join", pair).choice(times)
         return join
 
+    def late_join_times(self):
+        """Every pair joined at the channel datagram that carries the record
+        named by the case's late_join note, or None without such a note."""
+        notes = [item for item in self.case.get("injections", []) if item["kind"] == "late_join"]
+        if not notes:
+            return None
+        channel, index = notes[0]["channel"], notes[0]["index"]
+        idents = [ident for ident, datagram in enumerate(self.expected.datagrams[channel])
+                  if any(record[0] == index for record in datagram.records)]
+        if not idents:
+            raise RunError("late_join: no datagram of channel %d carries record %d" % (channel, index))
+        times = [item.time for item in self.captures.channel[channel] if item.ident == idents[0]]
+        if not times:
+            raise RunError("late_join: datagram %d of channel %d was not captured" % (idents[0], channel))
+        return {pair: min(times) for pair in range(PAIRS)}
+
     # ------------------------------------------------------------------------
     # Removed datagrams
     # ------------------------------------------------------------------------
@@ -1302,6 +1318,10 @@ def member_run(task):
         join = plan.join_times()
         result["join_ns"] = {str(pair): moment for pair, moment in sorted(join.items())}
         ways.append(("join", Decode(plan, join=join)))
+        late = plan.late_join_times()
+        if late is not None:
+            result["late_join_ns"] = late[0]
+            ways.append(("late_join", Decode(plan, join=late)))
         for kind in KINDS:
             found = plan.removal_ways(kind)
             if found:
