@@ -93,9 +93,11 @@ It reads classic libpcap files (Ethernet link type, microsecond or
 nanosecond timestamps, either byte order, frames with or without FCS) and
 the testbench's frames.log and hex frame files, and skips and counts frames
 that are not the feed's UDP datagrams. It prints the arbitration counts of
-the channel and the snapshot pair (new, duplicate, gap, restart, lost
-restart), the largest hold and W, a time-stamped log of gaps, restarts,
-starts of day and discarded snapshots, and for each of the 256 instruments
+the channel and the snapshot pair (new, duplicate, gap and lost restart,
+judged by the packet sequence alone, and the restarts recognized by their
+content at any number), the largest hold and W, a time-stamped log of gaps,
+restarts, starts of day, held entries discarded by a resync and discarded
+snapshots, and for each of the 256 instruments
 its state, sequence, recovery time with its cause and its book. `--w-ns`
 sets W (default 40,800 ns). A bad or truncated file stops it with exit
 status 1 and a message giving the file and byte offset. The top-level
@@ -559,11 +561,19 @@ a weakness found by a probe or by reading the design.
     in flip-flops instead gave no better timing (feed pair alone, core_clk
     122.65 to 130.99 MHz). The added stages add 32 ns to every
     datagram's latency (worst 649.4 ns in the release's long runs).
-27. The link receiver alone meets its 200 MHz word-clock margin target on
-    every seed of the release RTL (203.21 to 233.92 MHz), but missed it on
-    seeds 1 and 4 of commit 6e927de (197.67 and 195.85 MHz) through the
-    back channel's CRC-32C byte step, six LUT levels, which the release
-    does not change. The margin on that path depends on placement.
+27. The back channel's CRC-32C byte step (six LUT levels) missed the link
+    receiver's 200 MHz margin target alone on seeds 1 and 4 of commit
+    6e927de, and in the full image of the first trial before release 1.4
+    it set link 0's word clock at 156.99 MHz on seed 1, below the 157.5 MHz
+    target. The CRC is now taken one bit a cycle with no enable (commits
+    d3bf358 and 2290614); a first bit-serial version with an enable on 128
+    flip-flops routed that enable at up to 8.3 ns and failed three seeds of
+    the second trial. The link receiver alone with the new CRC reached
+    214.78 MHz on its word clock after routing, seed 1 (`make -C tb/link
+    timing`, margin target 200 MHz).
+    Link 0's word clock was the lowest of the three in the first trial
+    also on the word framer's deskew and frame decision paths (161.39 and
+    166.53 MHz on seeds 3 and 4).
 28. A pair built with ROUTE_STAGES above 1 sends back-to-back frames with a
     gap of 11 + ROUTE_STAGES bytes, because the reader waits for the frame
     before to retire; with ROUTE_STAGES 2 the transmit unit test fails
@@ -631,27 +641,34 @@ a weakness found by a probe or by reading the design.
     requests faster than the port serves them loses whole requests, counted
     in DROPPED_FRAMES, and serves the rest in order, but not how many are
     lost. The RTL holds four frames, and four of eight were dropped.
-38. The seed regression cannot vary what a testbench does not draw. The
-    stage testbench draws nothing at random and counts tx_clk edges only,
-    so its log is the same on every seed. The management testbench draws
-    nothing either, and the seed reaches only the late-bit model of its
-    crossings, with the receive clock at the phase of tx_clk. Half of the
-    feed runs (those without stalls) repeat on every seed, beside stalled
-    twins that the seed drives.
+38. The management and stage testbenches draw their timing from the seed
+    (runs/seed-regression/record.rst, section 5), with these limits. The
+    management testbench never stops the receive clock, which only
+    tb_rx_stop does on the receiver alone, and no drawn stop is longer than
+    the monitor's 711 ns, so the receive reset is never reached there. Its
+    burst gives the same result on every seed (requests 0 to 3 served, 4 to
+    7 dropped). The drawn receive clock offset is constant, with no wander.
+    The stage testbench's reset checks count tx_clk edges, so the release
+    edges are the same on every seed. Half of the feed runs (those without
+    stalls) still repeat on every seed, beside stalled twins that the seed
+    drives.
 39. The member recovery rests on the decoder and the testbench's captures
-    only; no capture from a real network card has been decoded. The
-    decoder applies the Functional Specification, section 10, as written,
-    and the cases below are allowed by it and not reached by any run. A
-    resync batch below the sequence of an instrument loaded from a
-    snapshot is skipped, so a host resync that lowers the sequence after
-    such a load leaves the snapshot's book reported good while it differs.
-    A restart whose restart datagram is lost on both feeds, fewer than nine
-    datagrams after the previous restart, puts the next datagrams inside
-    the eight-datagram copy window, so they are discarded as copies and the
-    old books stay good until the sequence passes the old one. A feed that
-    lags its twin by more than eight datagrams (at least 5.4 us at line
-    rate) is taken as a lost restart, and every instrument of the channel
-    becomes unknown; the testbench's A/B skew is 0 ns.
+    only; no capture from a real network card has been decoded. Cases that
+    the Functional Specification, section 10.2, allows and that no run
+    reaches remain. A member that expected a number e above 16 when a power
+    reset came misses the restart if the new datagrams 0 to e - 9 are all
+    lost on both feeds, nine in a row for e = 17 and more for a larger e,
+    and its old books can then stay good from e = 18 (the review of the
+    plan put it at nine datagrams lost within 17 datagrams of the previous
+    power reset). The member runs leave this residual out of their removals
+    and decode it only under their planted fault residual. A feed that lags
+    its twin by eight datagrams or more (at least 5.4 us at line rate) is
+    taken as a lost restart, and every instrument of the channel becomes
+    unknown; the testbench's A/B skew is 0 ns. While a resync batch cut by
+    the 64th entry waits for its next datagram, the member shows the
+    instrument with its old book, which the publisher has already replaced.
+    The plain decoder (mdp/decoder.py) used by the testbench's own checks
+    merges the A and B feeds without capture times and does no recovery.
 40. W is the capture-to-pins bound of 30,793.9 ns plus a member skew of
     10 us, which is assumed. The long run long_full_books measures only the
     first term (24,102.1 ns in the release 1.3 run) and the cycle;
@@ -659,11 +676,10 @@ a weakness found by a probe or by reading the design.
     full-book snapshot frames are up to 408 bytes against the 415 bytes of
     the Interface Budgets' bound, because its books do not fill all 16
     levels with the longest prices. The hold bound of (1 + L) cycles is
-    loose on the short set, whose runs last well under one cycle. The long
-    runs reset no channel, so the restart kinds of the member runs (a
-    channel pair's restart datagram, a late restart and the snapshot pair's
-    restart mark removed from both feeds) are run only on the short set,
-    in CI.
+    loose on the short set, whose runs last well under one cycle, and the
+    member runs count restart windows that open within W of each other
+    once in L, or the 17 power-up restart datagrams would loosen it about
+    eighteen times.
 41. The crossing arguments for the transmit and core read counts rest on
     the assumption that tx_clk and core_clk come from a locked PLL and do
     not glitch while their reset is released; a PLL that loses lock without
@@ -671,3 +687,33 @@ a weakness found by a probe or by reading the design.
 42. The link drain testbench (tb/validator/tb_link_drain.sv) repeats the
     link unit testbench's lane driver and framing tasks rather than sharing
     them, so a change to the link frame format must be made in both.
+43. The snapshot pair's discard rests on these checks, each with a limit.
+    The walk hold and the dropping of the walk's entry sit in the top level
+    and the snapshot walk, so only the top-level runs tx_reset_snapshots_queued,
+    core_reset_snapshot_mark and long_restarts drive them; the transmit unit
+    test emulates the walk. The walk's new entry-count assertion has not been
+    seen to fail. A discard that hits while the restart mark of a core reset
+    is still inside the walk, with no power-up copies owed, drops the mark,
+    which a member then never sees on pair 3. Pair 3's packer can close a
+    datagram in the few core cycles before the synchronized discard request
+    arrives, and if the transmit reset ends before that datagram's count
+    crosses, it is sent once after the flush; no run reaches this and its
+    age is not measured. A stopped or glitching tx_clk is not simulated at
+    the top level, where the transmit PLL's lock is forced low with the
+    clock running.
+44. The restart copies and the testbench's view of them have these limits.
+    Both ports of a pair take the same transmit reset, so no simulation
+    shows one port finishing a frame that the other loses; the run
+    tx_reset_in_flush writes the cut frame whole into port B's capture
+    instead. The reference model closes all 17 copies at once, and a channel
+    reset during the copies or a transmit reset that discards copies still
+    owed is neither modelled nor driven by any run. On the gate netlist the
+    testbench has no retire log, so no datagram may be missing there and the
+    pair 3 number check is skipped with a note.
+45. Some decoder unit tests of the restart rules have not been seen to fail
+    on a bad input: the capture test of a transmit reset during a flush, a
+    batch older than a snapshot with the batch first, a restart datagram
+    after a gap, a datagram with the all-quarantined entry among others, a
+    restart taken under the expected number, and the verdicts for d = 0,
+    -100, 1, 5 and 2^31 - 1. Three rewritten member tests tell the release
+    1.3 decoder apart only by its restart count.
