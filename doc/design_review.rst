@@ -42,26 +42,29 @@ work tree.
 =========================  ====================================================
 Run                        Result
 =========================  ====================================================
-top-level short set        ``make -C tb/top test`` under ``.ci/run`` on a clean
-                           clone of commit dc519a3, both images, 40 runs
-                           passed and 0 failed, and 29 of 29 member runs
+top-level short set        ``make regress`` in the release 1.4 run, seeds 1 to
+                           10, both images, 47 runs and 36 member runs on
+                           every seed, all passed
 top-level long set         long_rate, long_worst, long_link_burst,
-                           long_random, long_pass_rate and long_full_books
-                           with their member runs, figures in the Release
-                           1.3 Run Record
-seed regression            ``make regress`` in the release 1.3 run: link
+                           long_random, long_pass_rate, long_full_books and
+                           long_restarts with their member runs, figures in
+                           the Release 1.4 Run Record
+seed regression            ``make regress`` in the release 1.4 run: link
                            seeds 1 to 100, validator, feed, transmit,
                            management and stage seeds 1 to 20, top-level
                            short set seeds 1 to 10, every seed passed
 link unit test             tb/link, 35 passed, 0 failed
 validator unit test        tb/validator, 26 passed, 0 failed, and the link
                            drain test, 4 passed, 0 failed
-transmit unit test         tb/tx, 21 passed, 0 failed
+transmit unit test         tb/tx, 24 passed, 0 failed, and its planted rows
+                           sequence_channel_reset and snapshot_resend caught
 feed unit test             tb/feed, 107,509 checks passed, 0 failed
-management unit test       tb/mgmt, 65 passed, 0 failed, and the receive
-                           read count across a stopped clock
-pytest                     ``python3 -m pytest tests``, 794 passed, commit
-                           824fb70
+management unit test       tb/mgmt, 65 passed, 0 failed, the receive read
+                           count across a stopped clock, and the planted row
+                           read_count_any caught on seeds 1 to 3
+pytest                     ``python3 -m pytest tests``, 908 passed, commit
+                           0b5478b, among them 67 restart and resync tests
+                           written from the specification
 Murphi models              ``make model``, no error, all 17 variants caught
                            (run record Model Checks, section 7)
 =========================  ====================================================
@@ -992,7 +995,7 @@ are below.
        and its planted row sequence_channel_reset. Top-level run
        tx_reset_in_flush with the cut datagram complete on one port's
        capture, decoded by the member runs.
-     - planned
+     - passed
    * - P2
      - Instrument 7 is captured at S = 100 and queued on pair 3. The host
        resyncs it at 50, and the transmit PLL then loses lock for 50 us.
@@ -1009,7 +1012,7 @@ are below.
        planted row snapshot_resend. Top-level run tx_reset_snapshots_queued,
        a transmit reset held longer than the capture-to-pins bound with
        snapshots queued, decoded by the member runs.
-     - planned
+     - passed
    * - P3
      - A late joiner holds updates 51 to 60 of instrument 7, then a resync
        at 40 and updates 41 and 42 arrive, after which the instrument is
@@ -1026,7 +1029,7 @@ are below.
        (tests/test_member_restart.py). Top-level runs
        late_join_lowered_resync and lowered_resync_after_snapshot, decoded
        by the member runs, and reproduced on the release 1.3 decoder.
-     - planned
+     - passed
    * - P4
      - After a power reset a member takes datagrams 0 to 5 and expects 6.
        The core PLL loses lock, the new datagram 0 is lost on both feeds,
@@ -1040,7 +1043,7 @@ are below.
      - Transmit unit test (17 copies, nothing before them). Top-level run
        power_reset_restart decoded with and without its first restart
        datagrams, and decoder unit tests.
-     - planned
+     - passed
    * - P5
      - Once pair 3 keeps its count through a host core reset, its restart
        mark has a nonzero number, and the released decoder stops with an
@@ -1050,7 +1053,7 @@ are below.
        at any number, on every pair (FS 10.2).
      - Top-level run core_reset_snapshot_mark decoded by the member runs,
        and decoder unit tests.
-     - planned
+     - passed
 
 11. Budgets Recomputed
 ======================
@@ -1146,8 +1149,8 @@ The findings stand as below.
 ==========  =====  ==============================================================
 Status      Count  Findings
 ==========  =====  ==============================================================
-passed      57     R1 to R13, S1 to S6, D1 to D8, M3 to M5, M7, M8, B1 to
-                   B8, B10, B11, T1 to T4, C1 to C6, N1 to N5
+passed      62     R1 to R13, S1 to S6, D1 to D8, M3 to M5, M7, M8, B1 to
+                   B8, B10, B11, T1 to T4, C1 to C6, N1 to N5, P1 to P5
 in place    1      B9
 planned     0
 failing     0

@@ -107,25 +107,88 @@ snapshot pair.
 
 ## 4. Status
 
-Release 1.3 is commit dc519a3. It takes a new link read count only when two
-successive synchronized samples agree, in the link framer and the
-management receiver, specifies member recovery and adds the member-side
-decoder, the captures and member runs of the top-level testbench, the long
-run long_full_books that measures the snapshot cycle and W, the unit tests
-that were missing and the seed regression, on exactly the same pins, banks,
-clocks, PLL settings, templates, feed format and floorplan as release 1.0.
-Its release run of section 4.1 met every figure of the release. The RTL of
-the current commit is that of release 1.3; commit 824fb70 after it adds
-the capture counts to the decoder's printed report and two tests of its
-command line, and the later commits add run records and documents only.
-Release 1.2 is commit c73d712 (section 4.2), release 1.1 commit 5a72cc6
-(section 4.3) and release 1.0 commit f709a6a (section 4.4). The figures of
+Release 1.4 is commit 0b5478b. It makes restarts and resyncs that a member
+can never mistake: every pair counts its packet sequence from zero only
+after a power reset and sends its first datagram after one under the
+numbers 0 to 16, a restart is recognized by its content at any number, a
+complete resync batch is applied whatever its sequence, and every transmit
+reset discards the snapshot pair's queued datagrams and the walk's captured
+entry. It also takes the back channel's CRC one bit a cycle, draws the
+management and stage testbenches' timing from the seed, and adds seven
+short runs and the long run long_restarts, on exactly the same pins, banks,
+clocks, PLL settings, templates, datagram layout and floorplan as release
+1.0. Its release run of section 4.1 met every figure of the release. The
+RTL of the current commit is that of release 1.4, and the commits after it
+add run records and documents only. Release 1.3 is commit dc519a3 (section
+4.2), release 1.2 commit c73d712 (section 4.3), release 1.1 commit 5a72cc6
+(section 4.4) and release 1.0 commit f709a6a (section 4.5). The figures of
 the other rows come from the runs named in each row, on the RTL of the
 commit given there or of later commits that did not touch the unit. Only
 the checks listed in section 3 run in CI; the others are the commands named
 in the Run column.
 
-### 4.1 Release 1.3
+### 4.1 Release 1.4
+
+`make release` was run as one command on a clean clone of commit 0b5478b
+with an empty build folder and an empty HOME (runs/release-1.4/record.rst,
+57 minutes). The release **passed**: every seed met every clock, with no
+allow-fail or allow-unconstrained option, every clock ran at least 5 %
+above its frequency on all four seeds, and every other figure met its
+bound, among them the member runs of the long set with every restart kind
+removed and no check waived. It was the only release run of that commit;
+three place-and-route trials before it are in the run record, section 12.
+The release 1.3 faults that it closes are reproduced in
+runs/release-1.4/reproductions.rst. The figures of the run are below.
+
+| Item | Figure from the release run of commit 0b5478b |
+|---|---|
+| Sign-off rule | seeds 1 (committed), 2, 3 and 4 meet every clock |
+| core_clk (90 MHz, 5 % target 94.5) | 100.99, 104.67, 107.79 and 102.65 MHz on seeds 1 to 4 (+1.209 to +1.834 ns) |
+| tx_clk (125 MHz, target 131.25) | 160.46, 150.11, 140.19 and 133.71 MHz (+0.521 to +1.768 ns) |
+| Link word clocks (150.01 MHz, target 157.5) | 162.36 to 222.12 MHz (+0.507 to +2.164 ns) |
+| mgmt_rx_clk (125 MHz, target 131.25) | 170.24 to 186.43 MHz |
+| Hold | no violation on any seed (nextpnr prints violations only, no margin) |
+| Clock-domain crossings | every crossing of the clock plan found on seed 1 and within its bound, the new snapshot pair discard request 0.94 ns of 11.10 ns |
+| Pins and clocks | 188 items equal to commit f709a6a (`scripts/check_frozen.py`) |
+| Growth, units synthesized alone | validator 6,059 to 6,533 LUT4 (+7.8 %, bar 10 %), 32 EBRs; encoder 949 to 975 LUT4 (+2.7 %), no EBR; neither unit changed |
+| Feed rate | 4.000 to 4.001 M records/s offered per channel, 20,000 of 20,000 published |
+| Worst-datagram rate | long_worst: 4.000 to 4.001 M/s offered and 4.001 to 4.002 M/s carried per channel, every record published, 2,500 frames of 244 bytes on each A and each B port |
+| Restarts at full rate | long_restarts: 4.0005 to 4.0010 M/s offered per channel between host operations, five channel resets, one host core reset and resyncs, some lowered, 24,000 of 24,000 records published per channel |
+| Link rate | 9.375 to 9.377 M records/s over a burst longer than the FIFO (bound 9.375 M) |
+| 1 us bound | worst 686.7 ns over the long runs; planned 767.9 ns at the pins, under 800 ns; longest datagram wait 681.4 ns of 2,000 |
+| A/B start skew | 0.0 ns in every long run |
+| Snapshot cycle | 2,490.22 us with full books (bound 2,549.80 us) and 516.10 us empty (bound 583.70 us), long_full_books |
+| W | capture to pins 24,095.0 ns (bound 30,793.9 ns), W 34,095.0 ns with the assumed member skew of 10 us (bound 40,800 ns); through a 50 us transmit reset the queued snapshots are discarded and the longest capture to pins is 11,855.5 ns (tx_reset_snapshots_queued, seed 1 of the regression) |
+| Member runs, long set | 6 of 6 runs decoded from the first datagram, after a join and with each kind found removed from both feeds, 3 channel restart datagrams, 8 late restarts and 1 snapshot restart mark among them; no check waived; worst recovery 3,357.0 us against 5,140.4 us, largest hold 8,808 of 20,562 entries |
+| Member runs, short set | 36 of 36 runs on each of seeds 1 to 10, no check waived, worst recovery 1,181.5 us against 7,690.2 us, largest hold 1,008 of 20,562 |
+| Seed regression | link 100 of 100 seeds, validator, feed, transmit, management and stage 20 of 20 each, top-level short set 10 of 10, every testbench's logs distinct per seed |
+| Line coverage | 95.8 % (2,885 of 3,012 lines, bound 90 %) |
+| Netlist smoke test | passed: random_small, 636.1 us, latency 639.0 ns, A/B skew 0.0 ns |
+| Four-state run | both images passed, 30 of 30 and 33 of 33 monitors, no unknown value in 21 us |
+| Pack | seed 1 packed, 1,506,999 bytes (not loaded into a device) |
+| Device use | 53,344 LUT4 (63.8 %), 43,978 flip-flops, 122 EBRs, 86 I/O, 2 PLLs on seed 1 |
+
+The open figures of the same run are below.
+
+| Item | Figure | What limits it |
+|---|---|---|
+| Margin against the third that the team aims to leave | tx_clk 1.9 to 22.3 % above 131.25 MHz, link 0's word clock 3.1 to 21.1 % above 157.5 MHz and core_clk 6.9 to 14.1 % above 94.5 MHz, short of a third | paths inside units: a MAC's byte path and a reset copy's route on tx_clk, link 0's back-channel controls to the enables of its 128-bit header shift register, a packer's close into its retire carry chain and the management register bank on core_clk (known issue 3) |
+| Device use against the estimates | 53,344 LUT4 against 44,400; validators 26,686 against 16,500 and 96 EBRs against 90 (routed count, known issue 22) | the estimates are not targets (known issue 4) |
+| Power-up residual | a member that expected number e misses a power reset's restart only if the new datagrams 0 to e - 9 are all lost on both feeds, and its old books can then stay good from e = 18 | the 17 restart datagrams are the specification's limit (known issue 39) |
+
+The changes that members see are below.
+
+| Change | What a member does |
+|---|---|
+| Packet sequence | every pair counts from zero only after a power reset and keeps counting through channel, core and transmit resets; a number is never given to two datagrams, and a datagram discarded by a flush shows as a gap |
+| Power reset | each pair sends its first datagram (the restart datagram, or pair 3's restart mark) under the numbers 0 to 16 before anything else |
+| Restart | recognized by its content, a datagram whose only entry is the all-quarantined status entry, at any number, on the channel pairs and on pair 3; there is no longer a restart by number |
+| Resync batch | a complete batch is applied whatever its InstrumentSeq and the instrument's state, makes the instrument good and discards the entries held for it |
+| Snapshot pair | a transmit reset discards its queued and unsent snapshots, with a gap and no resend, so every snapshot that arrives keeps the capture-to-pins bound and W holds in every mode |
+
+The datagram layout, templates, port addresses and W are unchanged.
+
+### 4.2 Release 1.3
 
 `make release` was run as one command on a clean clone of commit dc519a3
 with an empty build folder and an empty HOME (runs/release-1.3/record.rst).
@@ -170,7 +233,7 @@ The open figures of the same run are below.
 | Device use against the estimates | 53,401 LUT4 against 44,400; validators 26,699 against 16,500 and 96 EBRs against 90 (routed count, known issue 22) | the estimates are not targets (known issue 4) |
 | Restart kinds in the long runs | the long runs hold no channel restart or snapshot restart mark, so those losses are removed only in the short set (29 of 29 member runs in CI) | the long cases do not reset a channel (known issue 40) |
 
-### 4.2 Release 1.2
+### 4.3 Release 1.2
 
 `make release` was run as one command on a clean clone of commit c73d712
 with an empty build folder (runs/release-1.2/record.rst). The release
@@ -213,7 +276,7 @@ The open figures of the same run are below.
 | Margin against the third that the team aims to leave | core_clk 10.5 to 12.9 % above 94.5 MHz and tx_clk 5.8 to 14.2 % above 131.25 MHz, short of a third | paths inside units: a validator's slot register into its event queue's almost-full flag, the management engine into the register bank, a packer's close into its retire carry chain, a reset copy's route to a reader, a MAC's byte path (known issue 3) |
 | Device use against the estimates | 53,335 LUT4 against 44,400; validators 26,691 against 16,500 and 96 EBRs against 90 (routed count, known issue 22) | the estimates are not targets (known issue 4) |
 
-### 4.3 Release 1.1
+### 4.4 Release 1.1
 
 `make release` was run once, as one command, on a clean clone of commit
 5a72cc6 with an empty build folder (runs/release-1.1/record.rst, 51
@@ -253,7 +316,7 @@ The open figures of the same run are below.
 | core_clk margin | 0.227 ns on seed 1 and 0.250 ns on seed 3 (2 % of the period), short of the third that the team aims to leave | long routes between or inside units: the snapshot walk to the validators, the snapshot slice to the pair 3 packer, a packer retire register into its stage merge (known issue 3) |
 | Device use against the estimates | 52,958 LUT4 against 44,400; validators 24,819 against 16,500 and 96 EBRs against 90; link receivers 5,979 against 4,500 (routed count, known issue 22) | the estimates are not targets (known issue 4) |
 
-### 4.4 Release 1.0
+### 4.5 Release 1.0
 
 `make release` was run once, as one command, on a clean clone of commit
 f709a6a (runs/release-1.0/record.rst). The release **passed**: every seed
@@ -289,7 +352,7 @@ The open figures of the same run are below.
 | core_clk margin | core_clk kept 0.432 to 0.970 ns (4 to 9 %) and tx_clk 0.489 to 1.132 ns | long routes between units, cut by register stages in release 1.1 (known issue 3) |
 | Device use against the estimates | 51,135 LUT4 against 44,400; validators 25,090 against 16,500 and 96 EBRs against 90; management port 3,711 against 3,000 | the estimates are not targets (known issue 4) |
 
-### 4.5 Met
+### 4.6 Met
 
 The items below are met outside the release run.
 
@@ -298,21 +361,21 @@ The items below are met outside the release run.
 | Pin, bank and clock plan | 2,243 checks of the LPF, device options and documents against the Trellis package database pass; each of 10 bad inputs fails | `scripts/check_pins.py`, tests/test_check_pins.py |
 | Pass-through image | every clock met on seeds 1 to 4, core_clk 102.62 to 113.57 MHz (113.57 MHz on seed 1), no hold violation, every crossing within its bound, packed | `make pnr-pass`, RTL of commit 80008fd, runs/pass-through-image; CI places, routes and packs it again on seed 1 without an allow-fail option |
 | Full image, earlier RTL | commit 26e3b60 met the sign-off rule with seeds 1 and 4 (core_clk 96.59 and 93.02 MHz, tx_clk 128.07 and 138.10 MHz), as did e39e705, 8d47e67 and a5a08d7 with three seeds each | `make pnr-full-signoff`, runs/full-image sections 13 to 16 |
-| Link receiver alone | word clock 212.81, 214.36, 217.91 and 213.27 MHz (margin target 200), core clock 179.21, 176.21, 168.78 and 181.13 MHz (120), seeds 1 to 4, with the two-sample read-count agreement | `make -C tb/link timing` and nextpnr-ecp5 with --seed 2 to 4 on its netlist, RTL of commit 0cd0997 |
-| Link credit | 127 in every message; behind a held validator the FIFO holds 126 records and a fault token finds its slot; a straggler of a word-domain reset and a marker in flight at a rejoin are seen as read within their bounds; burst 9.3786 and 9.3789 M records/s; 35 of 35 link unit tests on seed 1 in CI on commit dc519a3, and on seeds 1 to 100 in the release 1.3 regression | `make -C tb/link test`, `make regress` |
+| Link receiver alone | word clock 214.78 MHz (margin target 200) and core clock 180.73 MHz (120) on seed 1 with the bit-serial back-channel CRC; before it, with the byte-wide CRC, 212.81 to 217.91 MHz and 168.78 to 181.13 MHz on seeds 1 to 4 | `make -C tb/link timing`, RTL of commit 2290614 (seed 1 only) and of commit 0cd0997 (seeds 1 to 4) |
+| Link credit | 127 in every message; behind a held validator the FIFO holds 126 records and a fault token finds its slot; a straggler of a word-domain reset and a marker in flight at a rejoin are seen as read within their bounds; burst 9.3786 and 9.3789 M records/s; 35 of 35 link unit tests on seed 1, and on seeds 1 to 100 in the release 1.4 regression | `make -C tb/link test`, `make regress` |
 | Feed pair alone | core 128.17, 130.94, 137.51 and 130.79 MHz (120), tx 186.12, 169.15, 170.27 and 187.79 MHz (167), seeds 1 to 4 | tb/tx/ooc.sh, RTL of commit de9b6dd with the reader of commit 9dc7fed |
 | Encoder alone | 124.94, 128.67 and 133.76 MHz on seeds 1 to 3 (120) | tb/feed/synth.sh, RTL of commit ce7539a |
 | Snapshot publisher, pass-through alone | 130.4 and 134.4 MHz (120) | tb/feed/synth.sh, before commit 07ed823 |
 | Validator alone | 131.11, 135.10, 139.66 and 138.95 MHz on seeds 1 to 4 (target 120 MHz), 0.706 to 1.173 ns of slack | `make pnr-validator`, RTL of commit c16898f |
 | Growth of the units synthesized alone | validator 6,533 LUT4 (+7.8 %, bar 6,664) and 32 EBRs; encoder 975 LUT4 (+2.7 %, bar 1,043) and no EBR | `make growth`, RTL of commit c16898f against runs/trade-growth (commit f709a6a) |
 | Management port alone | core_clk 127.78 to 140.35 MHz (target 120), tx_clk 181.62 to 190.44 MHz (167), mgmt_rx_clk 186.99 to 193.87 MHz, seeds 1 to 4 | tb/mgmt/ooc.sh, RTL of commit 80008fd |
-| Top-level short set on the current RTL | 40 of 40 runs pass on a clean clone of commit dc519a3 under `.ci/run` with an empty HOME; worst latency 668.0 ns (mgmt_rx_reset), A/B skew 0.0 ns | `make -C tb/top test` |
-| Member runs, short set | 29 of 29 runs decoded from the first datagram, after a join drawn from the seed and with every listed kind of datagram removed from both feeds; worst recovery 1,176.1 us (restart_after_traffic), largest hold 1,008 entries against a bound of 20,562, no book reported good while it differed | `make -C tb/top test` (tb/top/member_runs.py), the same CI run |
+| Top-level short set on the current RTL | 47 of 47 runs pass on seeds 1 to 10, among them restart_within_copy_window, tx_reset_in_flush, lowered_resync_after_snapshot, late_join_lowered_resync, tx_reset_snapshots_queued, core_reset_snapshot_mark and power_reset_restart | `make regress` in the release 1.4 run, commit 0b5478b; CI runs seed 1 (`make -C tb/top test`) |
+| Member runs, short set | 36 of 36 runs on every seed 1 to 10, decoded from the first datagram, after a join drawn from the seed, at the late_join record where the case names one, and with every listed kind of datagram removed from both feeds, a restart within the copy window and a power reset's first restart datagrams among them; no check waived; worst recovery 1,181.5 us against 7,690.2 us, largest hold 1,008 entries against 20,562 | the same regression (tb/top/member_runs.py) |
 | Replay protocol and validator pipeline | no error, the link model with the credit of 127 and three time bounds (6,676,918 states, and 18,681,050 with three faults and liveness); 17 broken-rule variants each fail, among them a credit one larger, each time bound dropped and a write side that sees a read ahead of the core (READ_AHEAD) | `MODEL_THREADS=3 make model` on commit 824fb70, runs/model section 7 |
-| Reference model, decoders, stimulus engine | 794 tests pass, among them 155 trade tests and 127 capture and member recovery tests written from the specification by engineers who did not write the decoder; decoded books equal the stimulus engine's after every datagram with trades in the stream | `python3 -m pytest tests`, commit 824fb70 |
-| Planted faults | 7 of 7 rows caught in CI, one in the constraints, one in the device options and two in the trade logic; outside CI the validator unit test catches 37 of 37 of its own, the feed unit test 34 of 34, the transmit unit test 75 of 75, the stage test 3 of 3 and the link unit test 20 of 20 (known issue 8) | `scripts/mutation.py run`, runs/mutation; `make -C tb/validator mutants`, `make -C tb/feed plants`, `tb/tx/run_faults.py`, `make -C tb/stages plants`, `make -C tb/link mutants` |
+| Reference model, decoders, stimulus engine | 908 tests pass, among them 155 trade tests, 127 capture and member recovery tests and 67 restart and resync tests written from the specification by engineers who did not write the decoder; decoded books equal the stimulus engine's after every datagram with trades in the stream; 35 of the 67 fail on the release 1.3 decoder | `python3 -m pytest tests`, commit 0b5478b |
+| Planted faults | 7 of 7 rows caught in CI, one in the constraints, one in the device options and two in the trade logic; outside CI the validator unit test catches 37 of 37 of its own, the feed unit test 34 of 34, the transmit unit test 82 of 82 (with sequence_channel_reset and snapshot_resend), the stage test 3 of 3, the management unit test 1 of 1 (read_count_any, seeds 1 to 3) and the link unit test 20 of 20, run again with the bit-serial CRC (known issue 8) | `scripts/mutation.py run`, runs/mutation; `make -C tb/validator mutants`, `make -C tb/feed plants`, `tb/tx/run_faults.py`, `make -C tb/stages plants`, `make -C tb/mgmt plants`, `make -C tb/link mutants` |
 
-### 4.6 Open
+### 4.7 Open
 
 The items below are open.
 
@@ -326,10 +389,11 @@ The items below are open.
 Each entry below is a missed target, a failing test, a part not yet built or
 a weakness found by a probe or by reading the design.
 
-1. Releases 1.3 (commit dc519a3), 1.2 (commit c73d712), 1.1 (commit
-   5a72cc6) and 1.0 (commit f709a6a) met every clock on all four seeds, but six release runs before
-   release 1.0, two of the three trials before release 1.1 and the first
-   trial before release 1.2 missed on one seed each, and the placement of a
+1. Releases 1.4 (commit 0b5478b), 1.3 (commit dc519a3), 1.2 (commit
+   c73d712), 1.1 (commit 5a72cc6) and 1.0 (commit f709a6a) met every clock
+   on all four seeds, but six release runs before release 1.0, two of the
+   three trials before release 1.1, the first trial before release 1.2 and
+   the first two trials before release 1.4 missed on one seed or more, and the placement of a
    seed changes with any change to the netlist. The image routes only with
    `flow/floorplan.py` (block RAM rows). The heap placer finds no legal
    place for some flip-flops, so only the static placer is used. A seed
@@ -348,20 +412,22 @@ a weakness found by a probe or by reading the design.
    183.92 MHz and core_clk 0.086 ns short (runs/full-image section 17). The
    cause was not found; both failing region trials also narrow validator
    1's RAM row. They have not been tried on the release RTL.
-3. Every clock of release 1.3 runs at least 5 % above its frequency on all
+3. Every clock of release 1.4 runs at least 5 % above its frequency on all
    four seeds, but none keeps the third that the team aims to leave.
-   core_clk is the closest, 4.5 % above 94.5 MHz on seed 4 (98.75 MHz, a
-   packer's close into its retire carry chain, 15 LUT levels, 7.60 ns of
-   route), and 9.6 to 15.0 % on the other seeds, where the worst paths are
-   a validator's start-of-day clear logic (seeds 1 and 2) and an encoder's
-   close decision (seed 3). Release 1.2 had core_clk 10.5 to 12.9 % above
-   94.5 MHz with the same unit RTL; the read-count agreement changed the
-   netlist by 66 LUT4 and 54 flip-flops and so every placement (known
-   issue 18). tx_clk keeps 12.1 to 20.2 % above 131.25 MHz (a reset copy's
-   route to a reader, 6.11 ns, or a MAC's byte path). The validator path
-   cannot take a stage without growing the validator, whose growth bar
-   leaves 131 LUT4, and the first trial before release 1.2 showed that a
-   stage moves the next path into view.
+   tx_clk is the closest, 1.9 % above 131.25 MHz on seed 4 (133.71 MHz, a
+   MAC's tail byte path, 5 LUT levels, 6.18 ns of route) and 6.8 % on seed 3
+   (a reset copy's route to a reader, 6.45 ns). Link 0's word clock keeps
+   3.1 and 6.8 % on seeds 2 and 3, on one-level routes from the back
+   channel's header step and load registers to the enables of its 128-bit
+   header shift register, which the release does not change. core_clk keeps
+   6.9 to 14.1 % (a packer's close into its retire carry chain on seed 1,
+   the management register bank on seeds 2 and 4, a validator's host
+   sequence compare on seed 3). Release 1.3 had core_clk 4.5 % on seed 4
+   and tx_clk 12.1 to 20.2 % with the same MAC RTL; the netlist changed and
+   so every placement (known issue 18). The validator path cannot take a
+   stage without growing the validator, whose growth bar leaves 131 LUT4,
+   and the first trial before release 1.2 showed that a stage moves the
+   next path into view.
 4. The resources are above the customer's estimates, which are not targets:
    in the release 1.2 run the three validators take 26,691 LUT4 and 96 EBRs
    against 16,500 LUTs and 90 EBRs (routed count per hierarchy, known
@@ -671,7 +737,7 @@ a weakness found by a probe or by reading the design.
     merges the A and B feeds without capture times and does no recovery.
 40. W is the capture-to-pins bound of 30,793.9 ns plus a member skew of
     10 us, which is assumed. The long run long_full_books measures only the
-    first term (24,102.1 ns in the release 1.3 run) and the cycle;
+    first term (24,095.0 ns in the release 1.4 run) and the cycle;
     the skew between two network paths is not measured. The long run's
     full-book snapshot frames are up to 408 bytes against the 415 bytes of
     the Interface Budgets' bound, because its books do not fill all 16
@@ -717,3 +783,17 @@ a weakness found by a probe or by reading the design.
     restart taken under the expected number, and the verdicts for d = 0,
     -100, 1, 5 and 2^31 - 1. Three rewritten member tests tell the release
     1.3 decoder apart only by its restart count.
+46. The reproductions of the release 1.3 faults (runs/release-1.4/
+    reproductions.rst) have these limits. late_join_lowered_resync ends
+    588.8 us after the join, so on the release 1.3 member the instrument
+    stays unknown to the end of the capture but no run passes its recovery
+    bound; the blocked recovery past the bound is shown by the decoder unit
+    test only. tx_reset_snapshots_queued sends snapshots 55.9 us after their
+    capture on the release 1.3 RTL, and a member loads them after W, but the
+    case changes none of those instruments after the capture, so no wrong
+    book is reported there; the wrong book of that finding is shown by the
+    decoder unit test with the review's datagrams. Release 1.3 captures are
+    decoded by the member runs only with the expected power-on changed to
+    one restart datagram, which the runs have no option for. The long
+    set's rate table in long.rst does not list long_restarts, whose figures
+    are in its line of summary.json and in the run record.
