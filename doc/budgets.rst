@@ -541,7 +541,10 @@ datagrams and the rest of the frame on the wire then lie ahead of it, about
 
 A member compares the capture times of its own frames, so W adds the
 difference between its delay from the pins to its capture for the channel
-pair and for the snapshot pair. That difference also has to cover a capture
+pair and for the snapshot pair. The member times the later feed of each pair
+by its capture time less the feed's measured lag behind the other
+(specification, section 10.2), so the difference is that between the earlier
+feeds of the two pairs. That difference also has to cover a capture
 that stamps the end of a frame rather than its start, up to 2.65 us between
 a largest Snapshot frame and a smallest channel frame.
 
@@ -557,21 +560,26 @@ W, rounded up to 0.1 us                                           40,800
 --------------------------
 
 An unknown instrument is loaded from the first snapshot of it whose frame
-is captured at least W after the event that made it unknown. That snapshot
+is timed at least W after the event that made it unknown. That snapshot
 arrives at most one cycle after that time, and each snapshot lost on both
 snapshot feeds or discarded after a further gap, restart or break adds one
-cycle. With L such snapshots the instrument recovers within (1 + L) cycles
-plus W. The member holds every entry of its channel's unknown instruments
-meanwhile, so at the 4 M entries a second of the requirements the hold per
-channel is at most the figures below, for full books.
+cycle. The A/B arbitration adds up to 2T with the allowance T of 10 us
+(specification, section 10.2). The snapshot can wait in the arbitration hold
+for T, and a snapshot feed whose lag is not measured has its times taken T
+early, which delays the first usable snapshot by up to T. With L such
+snapshots the instrument recovers within (1 + L) cycles plus W plus 2T. The
+member holds every entry of its channel's unknown instruments meanwhile, so
+at the 4 M entries a second of the requirements the hold per channel is at
+most the figures below, for full books.
 
-=====  =======================================  ============================
-L      Recovery bound                           Hold per channel, entries
-=====  =======================================  ============================
-0      2,549.8 + 40.8 = 2,590.6 us              10,363
-1      2 x 2,549.8 + 40.8 = 5,140.3 us          20,562
-2      3 x 2,549.8 + 40.8 = 7,690.1 us          30,761
-=====  =======================================  ============================
+=====  =============================================  ======================
+L      Recovery bound                                 Hold per channel
+=====  =============================================  ======================
+0      2,549.8 + 40.8 + 20.0 = 2,610.6 us             10,443
+1      2 x 2,549.8 + 40.8 + 20.0 = 5,160.4 us         20,642
+2      3 x 2,549.8 + 40.8 + 20.0 = 7,710.2 us         30,841
+=====  =============================================  ======================
 
-Each further cycle adds 10,200 entries. Status entries and resync batches
+The arbitration hold itself holds the datagrams of one pair for at most T,
+which is 40 entries at 4 M entries a second. Each further cycle adds 10,200 entries. Status entries and resync batches
 come on top of the book updates and are rare in normal operation.

@@ -1265,36 +1265,88 @@ unknown (section 10.3).
 10.2 Packet sequence and A/B arbitration
 ----------------------------------------
 
-A member takes the datagrams of both feeds of a pair in the order of their
-capture times, A before B at equal times, and keeps the packet sequence
-number that it expects next. Only frames with a good FCS are taken, as a
-network interface takes them, so a frame cut by a transmit reset (section
-6.4) is never seen. The first datagram after the member joins the
-pair is new. Every later datagram is judged by d, the signed 32-bit
-difference between its packet sequence number and the expected one. The
-first row below that applies gives the verdict.
+Each feed of a pair is sent by its own MAC and carried by its own network
+path, so the two copies of a datagram reach the member at different times.
+The member merges them by the numbers that each feed has delivered and not
+by arrival order alone. A datagram lost on one feed is then taken from the
+other whatever the difference between the two paths, up to the arbitration
+allowance T. T is a member setting. Its default of 10 us equals the member
+path skew that W assumes (section 10.6).
 
-============= ================================================== ==============
-Verdict       Condition                                          Datagram
-============= ================================================== ==============
-new           d = 0                                              applied
-copy          d from -8 to -1                                    discarded
-gap           d above 0, so d datagrams are missing on both      applied after
-              feeds                                              the gap
-lost restart  d below -8                                         applied after
-                                                                 the gap
-============= ================================================== ==============
+The rules rest on one assumption. Each feed delivers its datagrams in the
+order of their numbers, apart from a resend after a transmit reset, which
+goes back by at most the resend depth of eight datagrams (section 6.4), and
+apart from a power reset, after which the numbers start again from zero
+(section 5.3). Only frames with a good FCS are taken, as a network
+interface takes them, so a frame cut by a transmit reset is never seen.
+Every comparison of numbers below is the signed 32-bit difference of
+section 2.3.
 
-Every verdict except copy sets the expected sequence to the datagram's own
-plus one. The copy window of eight datagrams is the resend depth of the feed
-buffer. A pair's buffer holds at most eight unretired datagrams, and a
-transmit reset sends again from the oldest unretired one (section 6.4), so a
-resend never reaches further below the expected sequence. The window also
-takes the copy of each datagram from the later of the two feeds. A pair's
-numbers go back only after a power reset (section 5.3), so a datagram further
-below the expected sequence can only follow a power reset whose first
-datagrams were lost on both feeds. It is taken as a lost restart and as a
-gap, because datagrams before it may be lost too.
+For each pair the member keeps the number e that it expects next, and for
+each feed f the highest number L_f taken from that feed since the pair's
+last restart. A feed is up or down. A feed goes down only when it has failed
+to deliver, within T, a number that the other feed delivered, that is when
+the other feed delivered number n at time t and L_f is still below n at
+t + T. Silence alone never makes a feed down, because a quiet channel sends
+nothing on either feed. A feed that goes down loses its L_f, so that an
+outage across more than 2^31 numbers cannot be taken for a power reset. A
+down feed is up again with the first datagram that it delivers, and L_f is
+then that datagram's number. Both feeds are down before the member's first
+datagram of the pair.
+
+A datagram with number n delivered on feed f at time t is judged by the
+first row below that applies, and L_f then becomes n where n is above it.
+
+=========================== ================================== ===============
+Case                        Verdict                            Datagram
+=========================== ================================== ===============
+both feeds down             join, e = n                        applied
+f behind a restart, n more  f has reached the restart, the     judged again by
+than 8 below L_f            flag is cleared and L_f = n        the rows below
+f behind a restart,         before the restart                 discarded
+otherwise
+f up, n more than 8 below   lost restart, a gap                applied
+L_f
+n below e                   copy                               discarded
+n equal to e                new                                applied, then
+                                                               the held ones
+                                                               now in order
+n above e, the other feed   gap, the datagrams from e to n - 1 applied
+down or past e              are lost on both feeds
+n above e otherwise         held until the gap is declared or  held
+                            the missing datagrams arrive
+=========================== ================================== ===============
+
+A feed that has passed e has delivered a number above e. A feed behind a
+restart has passed no number of the new numbering. Because each feed
+delivers in order, a number that both feeds have passed without delivering
+it will not come. A held datagram waits for the missing numbers below it.
+Where they arrive they are applied in order, followed by the held ones. The
+gap is declared when every feed that is up has passed the first missing
+number, or when T has passed since the first held datagram arrived. At that
+moment a feed that did not deliver the held number within T goes down. The
+declared datagrams are then applied in order as after a gap, and the rules
+start again with the next missing number. A copy is discarded however late
+it arrives, and a resend after a transmit reset on one feed is a copy.
+
+A feed can only go back by more than the resend depth after a power reset,
+so a datagram more than 8 below L_f on a feed that is up is taken as a
+restart whose restart datagrams were lost on that feed, which is a gap as
+well. The held datagrams are dropped, e and L_f become n, and the datagram
+is applied. The other feed can still deliver datagrams from before the power
+reset, however late. It is therefore marked as behind the restart when its
+L is more than 8 above n, or when it is down, in which case its L is set to
+the e that the member expected before the restart less one. A feed behind
+the restart has its datagrams discarded until one of them is more than 8
+below its L, which is its own view of the power reset. A feed behind a
+restart keeps its L when it goes down. Datagrams from before a restart are
+thus never applied.
+
+When both feeds of a pair are down, the next datagram is taken as a new
+join of the pair. For a channel pair a join is a gap for every instrument
+of the channel (section 10.3). Under the rules above a feed goes down only
+while the other feed delivers, so both feeds are down only before the
+member's first datagram of the pair.
 
 A restart is recognized by its content and not by its number. A datagram
 whose only entry is the all-quarantined status entry is a restart datagram
@@ -1305,23 +1357,41 @@ publisher never sends the all-quarantined entry with other entries. A
 restart datagram lost on both feeds shows as an ordinary gap, because the
 restart took the pair's next number.
 
-After a power reset each pair sends its first datagram under the numbers 0 to
-16 (section 6.4). A member that expected a number e takes any of them below
-e - 8 as a lost restart, discards those from e - 8 to e - 1 as copies and
-takes number e as new. For e up to 16, number e is itself a restart datagram.
-For a larger e the restart is missed only when the new datagrams 0 to e - 9
-are all lost on both feeds, nine or more in a row. The datagrams inside the
-copy window are then discarded and number e is applied to the old books.
-Those books can be good only when e is 18 or more, because the first 17
-datagrams after the previous power reset were restart datagrams, so a wrong
-book stays good only after ten or more datagrams lost in a row.
+After a power reset each pair sends its first datagram under the numbers 0
+to 16 (section 6.4). A feed that is up with L_f = L takes the first of the
+new datagrams 0 to L - 9 that it delivers as a lost restart. The power reset
+is missed only when those datagrams are all lost on every feed that is up,
+nine or more in a row for L = 17. The later copies are then discarded as
+copies and number e is applied to the old books. Those books can be good
+only when e is 18 or more, because the first 17 datagrams after the previous
+power reset were restart datagrams, so a wrong book stays good only after
+ten or more datagrams lost in a row.
 
-The arbitration takes the feeds as they arrive and does not wait for a late
-copy. When the member's paths for the two feeds of a pair differ by more than
-the shortest frame time (84 bytes, 672 ns), a datagram lost on one feed can
-arrive on the other after its successor, and it is then seen as a gap. When
-they differ by eight datagrams or more, a late copy is taken as a lost
-restart. Either makes every instrument of the channel unknown.
+The table below gives what a member sees for the path skew s between the
+two feeds of a pair, the later copy of each datagram arriving s after the
+earlier.
+
+======================== ======================================================
+Skew                     Effect of a datagram lost on one feed
+======================== ======================================================
+s up to T                taken from the other feed, the later datagrams held
+                         for at most s, no instrument made unknown
+s above T                a gap declared T after the next datagram, and the
+                         later feed down. Every instrument of the channel is
+                         unknown until its next usable snapshot
+======================== ======================================================
+
+Holding the datagrams of a channel pair for T at the specified 4 M updates a
+second takes about 40 entries. The member times each datagram by the
+capture time of its frame. It measures the lag of each feed behind the other
+from the last number taken on both, the capture time on the later feed less
+that on the earlier. The datagrams of the later feed are timed by their
+capture time less that lag for the W rules of section 10.4, so that the skew
+term of W is only the skew between the earlier feeds of two pairs. On the
+snapshot pair a feed whose lag has not been measured since the pair's join
+or last restart is taken as lagging by T. On a channel pair such a feed is
+not corrected, because a later time for a channel datagram only widens the
+windows of section 10.4.
 
 The snapshot pair follows the same rules. Its restart mark changes no book,
 and a gap or a lost restart on the snapshot pair loses only the snapshots
@@ -1331,9 +1401,9 @@ that it carried.
 ------------------------
 
 Every instrument of a channel is unknown when the member joins the channel
-pair and the snapshot pair. A gap or a lost restart on the channel pair makes
-every instrument of the channel unknown before the entries of the datagram
-that showed it are taken, because the member cannot tell which instruments
+pair and the snapshot pair. A gap, a lost restart or a new join on the
+channel pair (section 10.2) makes every instrument of the channel unknown
+before the entries of the datagram that showed it are taken, because the member cannot tell which instruments
 the missing datagrams carried. A break of the one-step rule makes its own
 instrument unknown.
 
@@ -1357,16 +1427,27 @@ one point of the channel's record order (section 5.5). A snapshot can be
 captured before a lost datagram, a channel reset or a start of day and still
 arrive after it, because the walk sends an entry whose capture is filled and
 the snapshot pair queues its datagrams apart from the channel pair. A member
-therefore uses a Snapshot entry only when the capture time of its frame is at
-least W after the capture time of each datagram of its channel pair listed
-below. W is given in section 10.6.
+that joins can likewise take a snapshot captured before a resync that
+lowered an instrument's sequence just before the join. The member therefore
+judges a Snapshot entry when its datagram leaves the arbitration hold of the
+snapshot pair, and discards it when its channel pair has not yet delivered
+a datagram, or when one of the events below was declared on its channel
+pair before the entry is applied with a time at or after the entry's time
+less W. Times are the capture times corrected by the feed lag of section
+10.2, and W is given in section 10.6.
 
-* the first datagram that the member took from the channel pair
-* every datagram that showed a gap or a lost restart
+* the first datagram that the member took from the channel pair, and a new
+  join after both feeds were down
+* every datagram that showed a gap or a lost restart, including a gap
+  declared when T expired, which has the time of the held datagram that
+  showed it
 * every datagram that carries an all-quarantined or a start-of-day status
   entry
 
-A datagram discarded as a copy opens no window.
+A datagram discarded as a copy or from before a restart opens no window.
+An event that is declared while a snapshot waits in the hold discards the
+snapshot whatever the order of their times, because the snapshot may have
+been captured before the datagrams that the event stands for.
 
 A Snapshot entry that fails this test is discarded. A usable Snapshot entry
 is loaded only into an unknown instrument. The book becomes the entry's
@@ -1391,7 +1472,7 @@ section 10.1, with q the entry's InstrumentSeq.
 ======================= ================== ================== ==================
 Event                   Unknown            Good               Quarantined
 ======================= ================== ================== ==================
-member joins the pairs  unknown            unknown            unknown
+join or rejoin of pairs unknown            unknown            unknown
 gap or lost restart on  stays unknown,     unknown            unknown
 the channel pair        held entries
                         discarded
@@ -1440,6 +1521,8 @@ snapshot cycle, every book empty           516.1 to 583.7 us
 capture to first bit at the pins, bound    30.8 us
 member skew between two pairs, assumed     10 us
 W                                          40.8 us (40,800 ns)
+arbitration allowance T, default           10 us
+recovery with L = 0, every book full       2,610.6 us
 ========================================== ====================================
 
 W is the longest time from a snapshot's capture to the first bit of its
@@ -1447,19 +1530,25 @@ frame at the pins, plus the difference that a member is assumed to have
 between its capture of the channel pair and of the snapshot pair. The
 first part is long because the snapshot pair's feed buffer keeps up to eight
 datagrams queued, so in a cycle of full books a captured snapshot waits
-behind about seven others. A member whose skew between the two pairs is
-above 10 us must use a larger W. The bound holds in every mode of the
+behind about seven others. A member whose skew between the earlier feeds of two pairs is
+above 10 us must use a larger W. The skew between the two feeds of one
+pair is not part of W, because the member corrects the later feed's times
+by its measured lag (section 10.2). The bound holds in every mode of the
 snapshot pair, because a transmit reset discards every snapshot that waited
 through it (section 8.5).
 
 A member recovers an unknown instrument within (1 + L) snapshot cycles plus
-W after it became unknown. L counts the snapshots of the instrument that
-are lost on both snapshot feeds or discarded because a later gap, restart or
-break made the instrument unknown again. With full books and L = 0 this is
-2,590.6 us. Meanwhile the member holds the entries of the channel's unknown
-instruments, at most 4 M entries a second at the specified rate, which is
-10,363 entries for L = 0 and 10,200 more for each further cycle. The bound
-holds while the snapshot walk is enabled and no record arrives above the
-rate of the feed port, because the walk waits for validator slots that no
-record holds. A transmit reset adds its own length, and the snapshots that
-it discards count in L.
+W plus 2T after it became unknown. One T is the longest time that the
+arbitration holds the snapshot that recovers it, and the other is the
+correction of a snapshot feed whose lag is not measured (section 10.2). L
+counts the snapshots of the instrument that are lost on both snapshot feeds
+or discarded because a later gap, restart or break made the instrument
+unknown again. With full books, L = 0 and T = 10 us this is 2,610.6 us.
+Meanwhile the member holds the entries of the channel's unknown instruments,
+at most 4 M entries a second at the specified rate, which is 10,443 entries
+for L = 0 and 10,200 more for each further cycle, besides the datagrams of
+about 40 entries that the arbitration holds. The bound holds while the
+snapshot walk is enabled and no record arrives above the rate of the feed
+port, because the walk waits for validator slots that no record holds. A
+transmit reset adds its own length, and the snapshots that it discards
+count in L.
