@@ -1055,7 +1055,116 @@ are below.
        and decoder unit tests.
      - passed
 
-11. Budgets Recomputed
+11. Findings on the A/B Arbitration Plan
+========================================
+
+The plan for A/B arbitration across path skew was read by one engineer with
+no part in it, who had the requirements and the plan. The reading worked
+single-feed losses at a few microseconds of skew, joins, power, channel and
+transmit resets with one feed lagging, a feed down and back, skew above the
+allowance and the sequence wrap through the plan, and recomputed the
+windows. The first row is a fault of the released member rules that the
+plan itself describes, and A2 is another. The findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 24 26 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - A0
+     - The released arbitration judges each datagram only against the
+       merged expected number. B lags A by 1 us and datagram k is lost on
+       A. A's k+1 arrives before B's k and is taken as a gap, and every
+       instrument of the channel becomes unknown. With B 5.4 us late, B's
+       copies are eight datagrams below the expected number and are taken
+       as a lost restart.
+     - serious
+     - Per-feed arbitration with the highest number of each feed, a hold
+       of at most the allowance T (10 us by default), a feed down only when
+       it fails within T to deliver a number its twin delivered, and a
+       copy discarded however late (FS 10.2).
+     - Decoder unit tests of every row of the arbitration table, failing on
+       the release 1.4 decoder. Member runs with B shifted against A by
+       skews from 0 to 2T and one-feed losses. Feed recovery model, variant
+       with the released window.
+     - open
+   * - A1
+     - T is 10 us, SB lags SA by 9 us and CB lags CA by 1 us. Snapshot
+       datagram k is lost on SA, so SA's k+1 (instrument X, S = 500,
+       captured before channel datagram g) is held until SB's k arrives
+       8.24 us later. Datagram g, a resync that lowers X to 400, is lost on
+       both channel feeds and the gap is declared at 3 us. The snapshot
+       arrived before the gap, so a window after the gap does not discard
+       it, and X is loaded good at 500.
+     - serious
+     - A snapshot is judged when it leaves the hold and is discarded when
+       a gap, restart or start of day of its channel was declared before
+       it is applied with a time at or after the snapshot's time less W
+       (FS 10.4).
+     - Decoder unit test of this case. Member runs with skew and one-feed
+       losses on the snapshot pair.
+     - open
+   * - A2
+     - Datagram g lowers X from 500 to 400 by a resync. A member joins
+       3 us later and takes g+1 first. The snapshot of X captured before g
+       (S = 500) arrives after the join, and the member has seen no gap,
+       restart or start of day, so it loads X good at 500 and skips 401.
+       This is a fault of the released rules.
+     - serious
+     - A join is a window event. Every snapshot of a channel that arrives
+       before, or within W after, the first datagram taken from its channel
+       pair is discarded (FS 10.4).
+     - Short top-level run join_after_lowered_resync decoded by the member
+       runs with the member joined after the resync. Decoder unit test,
+       failing on the release 1.4 decoder. Model variant with the released
+       join rule.
+     - open
+   * - A3
+     - Every B feed lags A by 25 us. SA delivers nothing for 100 us, so
+       snapshots come from SB. Datagram g, which lowers X, is lost on both
+       channel feeds and CA's g+1 shows the gap at t. A snapshot of X
+       captured before g reaches the member on SB at t + 23 us after its
+       bound, past W, and X is loaded good.
+     - serious
+     - Each feed's lag behind its twin is measured from numbers taken on
+       both, and the later feed's times are corrected by it. A snapshot
+       feed of unmeasured lag is taken as lagging by T. A never-measured
+       lag above T with the twin down remains and is listed in the known
+       issues (FS 10.2, 10.4).
+     - Decoder unit test. Member runs with B lagging beyond T and one
+       snapshot feed silent.
+     - open
+   * - A4
+     - Channel 0 has been quiet for 1 ms and B lags A by 5 us. Datagrams
+       1000 to 1002 leave 2 us apart and A loses 1001. If B were down after
+       1 ms of silence the gap would be declared at once, although B's 1001
+       arrives at 7 us.
+     - moderate
+     - A feed is down only when it fails to deliver, within T, a number
+       that its twin delivered, never by silence (FS 10.2).
+     - Decoder unit test after a quiet spell. Member runs with one feed
+       silent for a stretch.
+     - open
+   * - A5
+     - At 0.5 M datagrams a second network B fails for 80 minutes and the
+       count advances by more than 2^31. B's first datagram on return
+       compares as far below L_B and is taken as a power reset, every
+       instrument goes unknown and e goes back.
+     - moderate
+     - A down feed's L is cleared, the going-back row applies only to a
+       feed that is up, and when both feeds are down the next datagram is
+       a new join (FS 10.2).
+     - Decoder unit tests with a feed down across more than 2^31 numbers
+       and with both feeds down across a power reset. Feed recovery model
+       with a small number range.
+     - open
+
+12. Budgets Recomputed
 ======================
 
 The budgets of the plan were recomputed by hand from the figures below while
@@ -1141,7 +1250,7 @@ Figures marked assumed are not fixed by the requirements.
        plus a member skew of 10 us (assumed)
      - 30.8 us bound, W = 40.8 us
 
-12. Status Summary
+13. Status Summary
 ==================
 
 The findings stand as below.
@@ -1152,6 +1261,7 @@ Status      Count  Findings
 passed      62     R1 to R13, S1 to S6, D1 to D8, M3 to M5, M7, M8, B1 to
                    B8, B10, B11, T1 to T4, C1 to C6, N1 to N5, P1 to P5
 in place    1      B9
+open        6      A0 to A5
 planned     0
 failing     0
 ==========  =====  ==============================================================

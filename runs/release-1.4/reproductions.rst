@@ -31,8 +31,8 @@ commit. The commands were as below.
   cp tb/top/Makefile tb/top/*.sv build/repro14/src13/tb/top/
   # the hold_log block of tb_top.sv deleted from the copy
   make -C build/repro14/src13/tb/top build-full build-pass \
-    BUILD=/work/main/build/repro14/rtl13 JOBS=6
-  cd tb/top && python3 run_cases.py --build /work/main/build/repro14/rtl13 \
+    BUILD=$(pwd)/build/repro14/rtl13 JOBS=6
+  cd tb/top && python3 run_cases.py --build ../../build/repro14/rtl13 \
     --jobs 6 --run restart_within_copy_window \
     --run lowered_resync_after_snapshot --run late_join_lowered_resync \
     --run tx_reset_snapshots_queued --run core_reset_snapshot_mark
