@@ -119,9 +119,9 @@ short runs and the long run long_restarts, on exactly the same pins, banks,
 clocks, PLL settings, templates, datagram layout and floorplan as release
 1.0. Its release run of section 4.1 met every figure of the release. The
 RTL of the current commit is that of release 1.4, and the commits after it
-add run records and documents only. Release 1.3 is commit dc519a3 (section
-4.2), release 1.2 commit c73d712 (section 4.3), release 1.1 commit 5a72cc6
-(section 4.4) and release 1.0 commit f709a6a (section 4.5). The figures of
+add run records and documents only. Releases 1.3 (commit dc519a3), 1.2
+(commit c73d712), 1.1 (commit 5a72cc6) and 1.0 (commit f709a6a) are in
+section 4.2. The figures of
 the other rows come from the runs named in each row, on the RTL of the
 commit given there or of later commits that did not touch the unit. Only
 the checks listed in section 3 run in CI; the others are the commands named
@@ -188,171 +188,29 @@ The changes that members see are below.
 
 The datagram layout, templates, port addresses and W are unchanged.
 
-### 4.2 Release 1.3
+### 4.2 Earlier releases
 
-`make release` was run as one command on a clean clone of commit dc519a3
-with an empty build folder and an empty HOME (runs/release-1.3/record.rst).
-The release **passed**: every seed met every clock, with no allow-fail or
-allow-unconstrained option, every clock ran at least 5 % above its
-frequency on all four seeds, and every other figure met its bound, among
-them the member runs of the long set, the snapshot cycle and W, and the
-seed regression. It was the only release run of that commit. The figures
-of the run are below.
+Each earlier release was built by `make release` as one command from a clean
+clone, and its figures are in its run record.
 
-| Item | Figure from the release run of commit dc519a3 |
-|---|---|
-| Sign-off rule | seeds 1 (committed), 2, 3 and 4 meet every clock |
-| core_clk (90 MHz, 5 % target 94.5) | 108.67, 103.95, 103.56 and 98.75 MHz on seeds 1 to 4 (+0.984 to +1.909 ns) |
-| tx_clk (125 MHz, target 131.25) | 157.70, 147.12, 152.95 and 147.34 MHz (+1.203 to +1.659 ns) |
-| Link word clocks (150.01 MHz, target 157.5) | 175.75 to 214.78 MHz (+0.976 to +2.010 ns) |
-| mgmt_rx_clk (125 MHz, target 131.25) | 186.60 to 207.25 MHz |
-| Hold | no violation on any seed (nextpnr prints violations only, no margin) |
-| Clock-domain crossings | every crossing of the clock plan found on seed 1 and within its bound; record FIFO read count 1.58 ns and receive read count 1.14 ns of their bounds of 6.67 and 8.00 ns |
-| Pins and clocks | 188 items equal to commit f709a6a (`scripts/check_frozen.py`) |
-| Growth, units synthesized alone | validator 6,059 to 6,533 LUT4 (+7.8 %, bar 10 %), 32 EBRs; encoder 949 to 975 LUT4 (+2.7 %), no EBR; neither unit changed |
-| Feed rate | 4.000 to 4.001 M records/s offered per channel, 20,000 of 20,000 published |
-| Worst-datagram rate | long_worst: 4.000 to 4.001 M/s offered and 4.001 to 4.002 M/s carried per channel, every record published, 2,500 frames of 244 bytes on each A and each B port |
-| Link rate | 9.376 to 9.377 M records/s over a burst longer than the FIFO (bound 9.375 M) |
-| 1 us bound | worst 687.3 ns over the long runs; planned 767.9 ns at the pins, under 800 ns; longest datagram wait 683.1 ns of 2,000 |
-| A/B start skew | 0.0 ns in every long run |
-| Snapshot cycle | 2,490.16 us with full books (bound 2,549.80 us) and 521.46 us empty (bound 583.70 us), long_full_books |
-| W | capture to pins 24,102.1 ns (bound 30,793.9 ns), W 34,102.1 ns with the assumed member skew of 10 us (bound 40,800 ns) |
-| Member runs, long set | 5 of 5 runs decoded from the first datagram, after a join and with each kind found removed from both feeds; worst recovery 3,362.8 us against 5,140.3 us for one lost snapshot, largest hold 8,728 of 20,562 entries, no book reported good while it differed |
-| Seed regression | link 100 of 100 seeds, validator, feed, transmit, management and stage 20 of 20 each, top-level short set 10 of 10 |
-| Line coverage | 95.7 % (2,850 of 2,978 lines, bound 90 %) |
-| Netlist smoke test | passed: random_small, 636.1 us, latency 639.0 ns, A/B skew 0.0 ns |
-| Four-state run | both images passed, 30 of 30 and 33 of 33 monitors, no unknown value in 21 us |
-| Pack | seed 1 packed, 1,510,092 bytes (not loaded into a device) |
-| Device use | 53,401 LUT4 (63.8 %), 43,891 flip-flops, 122 EBRs, 86 I/O, 2 PLLs on seed 1 |
+Release 1.3 is commit dc519a3. It **passed** on its only release run
+(runs/release-1.3/record.rst), with every clock at least 5 % above its
+frequency on all four seeds and the member runs of the long set added to the
+release.
 
-The open figures of the same run are below.
+Release 1.2 is commit c73d712. It **passed** (runs/release-1.2/record.rst,
+section 10 for two place-and-route trials before it). An earlier run of the
+same command on commit 108c275 failed only its Icarus four-state run.
 
-| Item | Figure | What limits it |
-|---|---|---|
-| Margin against the third that the team aims to leave | core_clk 4.5 to 15.0 % above 94.5 MHz and tx_clk 12.1 to 20.2 % above 131.25 MHz, short of a third | paths inside units: a packer's close into its retire carry chain (seed 4), validator start-of-day clear logic (seeds 1 and 2), an encoder's close decision (seed 3), reset copies to readers and MAC byte paths on tx_clk (known issue 3) |
-| Device use against the estimates | 53,401 LUT4 against 44,400; validators 26,699 against 16,500 and 96 EBRs against 90 (routed count, known issue 22) | the estimates are not targets (known issue 4) |
-| Restart kinds in the long runs | the long runs hold no channel restart or snapshot restart mark, so those losses are removed only in the short set (29 of 29 member runs in CI) | the long cases do not reset a channel (known issue 40) |
+Release 1.1 is commit 5a72cc6. It **passed** on its only complete run
+(runs/release-1.1/record.rst, section 10 for three place-and-route trials
+before it).
 
-### 4.3 Release 1.2
+Release 1.0 is commit f709a6a, the commit whose pins and clocks every later
+release keeps. It **passed** (runs/release-1.0/record.rst) after six earlier
+release runs on the way to that commit had failed.
 
-`make release` was run as one command on a clean clone of commit c73d712
-with an empty build folder (runs/release-1.2/record.rst). The release
-**passed**: every seed met every clock, with no allow-fail or
-allow-unconstrained option, every clock ran at least 5 % above its
-frequency on all four seeds, and every other figure met its bound. An
-earlier run of the same command on commit 108c275 failed only its Icarus
-four-state run, which did not elaborate the snapshot walk's chunk table; the
-fix rewrites the Icarus copy alone and leaves the RTL and every routed figure
-unchanged. Two place-and-route trials before it are in the run record,
-section 10. The figures of the run are below.
-
-| Item | Figure from the release run of commit c73d712 |
-|---|---|
-| Sign-off rule | seeds 1 (committed), 2, 3 and 4 meet every clock |
-| core_clk (90 MHz, 5 % target 94.5) | 104.46, 106.32, 105.70 and 106.72 MHz on seeds 1 to 4 (+1.538 to +1.741 ns) |
-| tx_clk (125 MHz, target 131.25) | 139.51, 138.87, 149.86 and 147.67 MHz (+0.799 to +1.327 ns) |
-| Link word clocks (150.01 MHz, target 157.5) | 169.35 to 212.00 MHz (+0.761 to +1.949 ns) |
-| mgmt_rx_clk (125 MHz, target 131.25) | 185.70 to 194.44 MHz |
-| Hold | no violation on any seed (nextpnr prints violations only, no margin) |
-| Clock-domain crossings | every crossing of the clock plan found on seed 1 and within its bound |
-| Pins and clocks | 188 items equal to commit f709a6a (`scripts/check_frozen.py`) |
-| Link credit | 127 in every message; the link model passes with the three time bounds of the Functional Specification, section 3.6, and fails with a credit one larger or any bound dropped; the FIFO fills to 126 records behind a held validator in the link unit test and in the top-level run held_validator |
-| Growth, units synthesized alone | validator 6,059 to 6,533 LUT4 (+7.8 %, bar 10 %), 32 EBRs; encoder 949 to 975 LUT4 (+2.7 %), no EBR; every new stage sits outside both |
-| Feed rate | 4.000 to 4.001 M records/s offered per channel, 20,000 of 20,000 published |
-| Worst-datagram rate | long_worst: 4.000 to 4.001 M/s offered and 4.001 to 4.002 M/s carried per channel, every record published, 2,500 frames of 244 bytes on each A and each B port |
-| Link rate | 9.376 to 9.377 M records/s over a burst longer than the FIFO (bound 9.375 M) |
-| 1 us bound | worst 687.8 ns over the long runs (planned 767.9 ns at the pins); longest datagram wait 686.9 ns of 2,000 |
-| A/B start skew | 0.0 ns in every long run |
-| Line coverage | 95.7 % (2,836 of 2,964 lines, bound 90 %) |
-| Netlist smoke test | passed: random_small, 636.1 us, latency 639.0 ns, A/B skew 0.0 ns |
-| Four-state run | both images passed, 30 of 30 and 33 of 33 monitors, no unknown value in 21 us |
-| Pack | seed 1 packed, 1,509,061 bytes (not loaded into a device) |
-| Device use | 53,335 LUT4 (63.8 %), 43,837 flip-flops, 122 EBRs, 86 I/O, 2 PLLs on seed 1 |
-
-The open figures of the same run are below.
-
-| Item | Figure | What limits it |
-|---|---|---|
-| Margin against the third that the team aims to leave | core_clk 10.5 to 12.9 % above 94.5 MHz and tx_clk 5.8 to 14.2 % above 131.25 MHz, short of a third | paths inside units: a validator's slot register into its event queue's almost-full flag, the management engine into the register bank, a packer's close into its retire carry chain, a reset copy's route to a reader, a MAC's byte path (known issue 3) |
-| Device use against the estimates | 53,335 LUT4 against 44,400; validators 26,691 against 16,500 and 96 EBRs against 90 (routed count, known issue 22) | the estimates are not targets (known issue 4) |
-
-### 4.4 Release 1.1
-
-`make release` was run once, as one command, on a clean clone of commit
-5a72cc6 with an empty build folder (runs/release-1.1/record.rst, 51
-minutes). The release **passed**: every seed met every clock, with no
-allow-fail or allow-unconstrained option, and every other figure met its
-bound. An earlier start of the same command stopped before any stage,
-because its log had been written into the clone. Three place-and-route
-trials before it are in the run record, section 10. The figures of the run
-are below.
-
-| Item | Figure from the release run of commit 5a72cc6 |
-|---|---|
-| Sign-off rule | seeds 1 (committed), 2, 3 and 4 meet every clock |
-| core_clk (90 MHz) | 91.88, 102.82, 92.07 and 100.68 MHz on seeds 1 to 4 (+0.227 to +1.385 ns) |
-| tx_clk (125 MHz) | 136.95, 131.61, 135.37 and 132.07 MHz (+0.402 to +0.698 ns) |
-| Link word clocks (150.01 MHz) | 181.06 to 213.17 MHz (+1.143 to +1.975 ns) |
-| mgmt_rx_clk (125 MHz) | 188.79 to 203.09 MHz |
-| Hold | no violation on any seed (nextpnr prints violations only, no margin) |
-| Clock-domain crossings | every crossing of the clock plan found on seed 1 and within its bound |
-| Pins and clocks | 188 items (LPF, device options, both PLLs and the link word divider) equal to commit f709a6a (`scripts/check_frozen.py`) |
-| Growth, units synthesized alone | validator 6,059 to 6,533 LUT4 (+7.8 %, bar 10 %), 32 EBRs; encoder 949 to 975 LUT4 (+2.7 %), no EBR (`make growth`) |
-| Feed rate | 4.000 to 4.001 M records/s offered per channel, 20,000 of 20,000 published |
-| Worst-datagram rate | long_worst: 4.000 to 4.001 M/s offered and 4.001 to 4.002 M/s carried per channel, every record published, 2,500 frames of 244 bytes on each A and each B port |
-| Link rate | 9.376 to 9.377 M records/s over a burst longer than the FIFO (bound 9.375 M) |
-| 1 us bound | worst 674.1 ns over the long runs; longest datagram wait 674.7 ns of 2,000 |
-| A/B start skew | 0.0 ns in every long run |
-| Line coverage | 95.4 % (2,738 of 2,871 lines, bound 90 %) |
-| Netlist smoke test | passed: random_small, 636.1 us, latency 645.9 ns, A/B skew 0.0 ns |
-| Four-state run | both images passed, 30 of 30 and 33 of 33 monitors, no unknown value in 21 us |
-| Pack | seed 1 packed, 1,511,287 bytes (not loaded into a device) |
-| Device use | 52,958 LUT4 (63.3 %), 42,967 flip-flops, 122 EBRs, 86 I/O, 2 PLLs on seed 1 |
-
-The open figures of the same run are below.
-
-| Item | Figure | What limits it |
-|---|---|---|
-| core_clk margin | 0.227 ns on seed 1 and 0.250 ns on seed 3 (2 % of the period), short of the third that the team aims to leave | long routes between or inside units: the snapshot walk to the validators, the snapshot slice to the pair 3 packer, a packer retire register into its stage merge (known issue 3) |
-| Device use against the estimates | 52,958 LUT4 against 44,400; validators 24,819 against 16,500 and 96 EBRs against 90; link receivers 5,979 against 4,500 (routed count, known issue 22) | the estimates are not targets (known issue 4) |
-
-### 4.5 Release 1.0
-
-`make release` was run once, as one command, on a clean clone of commit
-f709a6a (runs/release-1.0/record.rst). The release **passed**: every seed
-met every clock, with no allow-fail or allow-unconstrained option, and every
-other figure met its bound. Six earlier release runs on the way to this
-commit failed (Release 1.0 Run Record, section 10). The figures of the run
-are below.
-
-| Item | Figure from the release run of commit f709a6a |
-|---|---|
-| Sign-off rule | seeds 1 (committed), 2, 3 and 4 meet every clock |
-| core_clk (90 MHz) | 97.84, 93.64, 95.48 and 98.61 MHz on seeds 1 to 4 (+0.432 to +0.970 ns) |
-| tx_clk (125 MHz) | 133.14, 133.21, 134.34 and 145.60 MHz (+0.489 to +1.132 ns) |
-| Link word clocks (150.01 MHz) | 171.32 to 216.87 MHz (+0.829 to +2.055 ns) |
-| mgmt_rx_clk (125 MHz) | 179.02 to 201.29 MHz |
-| Hold | no violation on any seed (nextpnr prints violations only, no margin) |
-| Clock-domain crossings | every crossing of the clock plan found on seed 1 and within its bound |
-| Feed rate | 4.001, 4.001 and 4.000 M records/s offered per channel (bound 4 M, no window), 20,000 of 20,000 published on every channel |
-| Link rate | 9.376, 9.377 and 9.376 M records/s over a burst longer than the FIFO (bound 9.375 M) |
-| 1 us bound | worst 649.4 ns over the long runs (10,116 datagrams of long_random); longest datagram wait 651.2 ns of 2,000 |
-| A/B start skew | 0.0 ns in every long run |
-| Line coverage | 95.2 % (2,640 of 2,772 lines, bound 90 %) |
-| Netlist smoke test | passed: random_small, 635.9 us, latency 610.4 ns, A/B skew 0.0 ns |
-| Four-state run | both images passed, 30 of 30 and 33 of 33 monitors, no unknown value in 21 us |
-| Pack | seed 1 packed, 1,460,929 bytes (not loaded into a device) |
-| Device use | 51,135 LUT4 (61.1 %), 41,531 flip-flops, 122 EBRs, 86 I/O, 2 PLLs on seed 1 |
-| Baseline per hierarchy | validators 7,810, 7,756 and 9,524 LUT4 with 32 EBRs each; encoders 1,012, 1,006 and 996 LUT4; packers 1,098 to 1,127 LUT4 with 3 EBRs each (runs/release-1.0/hierarchy.tsv) |
-
-The open figures of the same run are below.
-
-| Item | Figure | What limits it |
-|---|---|---|
-| core_clk margin | core_clk kept 0.432 to 0.970 ns (4 to 9 %) and tx_clk 0.489 to 1.132 ns | long routes between units, cut by register stages in release 1.1 (known issue 3) |
-| Device use against the estimates | 51,135 LUT4 against 44,400; validators 25,090 against 16,500 and 96 EBRs against 90; management port 3,711 against 3,000 | the estimates are not targets (known issue 4) |
-
-### 4.6 Met
+### 4.3 Met
 
 The items below are met outside the release run.
 
@@ -375,7 +233,7 @@ The items below are met outside the release run.
 | Reference model, decoders, stimulus engine | 908 tests pass, among them 155 trade tests, 127 capture and member recovery tests and 67 restart and resync tests written from the specification by engineers who did not write the decoder; decoded books equal the stimulus engine's after every datagram with trades in the stream; 35 of the 67 fail on the release 1.3 decoder | `python3 -m pytest tests`, commit 0b5478b |
 | Planted faults | 7 of 7 rows caught in CI, one in the constraints, one in the device options and two in the trade logic; outside CI the validator unit test catches 37 of 37 of its own, the feed unit test 34 of 34, the transmit unit test 82 of 82 (with sequence_channel_reset and snapshot_resend), the stage test 3 of 3, the management unit test 1 of 1 (read_count_any, seeds 1 to 3) and the link unit test 20 of 20, run again with the bit-serial CRC (known issue 8) | `scripts/mutation.py run`, runs/mutation; `make -C tb/validator mutants`, `make -C tb/feed plants`, `tb/tx/run_faults.py`, `make -C tb/stages plants`, `make -C tb/mgmt plants`, `make -C tb/link mutants` |
 
-### 4.7 Open
+### 4.4 Open
 
 The items below are open.
 
