@@ -233,12 +233,21 @@ flow-release-regress:
 	JOBS=$(REGRESS_JOBS) $(STAGE) $(RELEASE_DIR)/regress.stamp $(TB_TOOLS) $(REGRESS_INPUTS) -- \
 	  $(SHELL) -c 'rm -rf $(REGRESS_DIR) && $(PYTHON) scripts/regress.py --build $(REGRESS_DIR)'
 
+# The Murphi models need rumur and a C compiler, which the release machine
+# must have; CI does not run them.
+MODEL_INPUTS  := $(sort $(wildcard models/*))
+MODEL_THREADS ?= 3
+
+flow-release-model:
+	MODEL_THREADS=$(MODEL_THREADS) $(STAGE) $(RELEASE_DIR)/model.stamp --tool rumur $(MODEL_INPUTS) -- \
+	  $(SHELL) -c 'rm -rf $(RELEASE_BUILD)/model && $(TB_MAKE) -C models BUILD=$(RELEASE_BUILD)/model'
+
 $(foreach seed,$(SEEDS),$(eval flow-release-seed$(seed): flow-pnr-full-seed$(seed) ; \
   -$$(call pnr_report,full,$(seed))))
 
 RELEASE_STAGES := $(foreach seed,$(SEEDS),flow-release-seed$(seed)) flow-release-long \
                   flow-release-coverage flow-release-smoke flow-release-four-state growth \
-                  flow-release-regress
+                  flow-release-regress flow-release-model
 
 flow-release-summary:
 	mkdir -p $(RELEASE_DIR)
@@ -258,7 +267,7 @@ flow-release-summary:
 	  --smoke $(NETLIST_BUILD)/smoke/runs/summary.json --four-state $(RELEASE_DIR)/four_state.log \
 	  --bitstream $(FLOW_DIR)/full/mdp_top.bit --growth $(GROWTH_DIR)/growth.txt \
 	  --frozen $(RELEASE_DIR)/frozen.txt --regress $(REGRESS_DIR)/summary.json \
-	  --member $(RELEASE_DIR)/long/runs/member.json \
+	  --member $(RELEASE_DIR)/long/runs/member.json --model $(RELEASE_BUILD)/model/summary.txt \
 	  --out $(RELEASE_DIR)/summary.rst > /dev/null || status=1; \
 	test $$status = 0 && echo "release: every check passed, summary in $(RELEASE_DIR)/summary.rst" || \
 	  echo "release: FAILED, the reasons are listed in $(RELEASE_DIR)/summary.rst"; \

@@ -23,6 +23,7 @@ VERSION_OPTIONS = {
     "ecppack": ["--version"],
     "verilator": ["--version"],
     "iverilog": ["-V"],
+    "rumur": ["--version"],
 }
 
 

@@ -563,6 +563,46 @@ def section_pack(path):
     return [f"ecppack packed the committed seed into {path.name}, {path.stat().st_size:,} bytes.", ""], []
 
 
+# ============================================================================
+# Protocol models
+# ============================================================================
+MODEL_LINE = re.compile(r"^(?P<verdict>PASS|CAUGHT|FAIL) (?P<name>[A-Za-z0-9_]+): (?P<detail>.*)$")
+MODEL_STATES = re.compile(r"(?P<states>[0-9]+) states, [0-9]+ rules fired, (?P<wall>[0-9]+) s wall")
+MODEL_CHECKS = ("link_replay", "validator_pipeline", "feed_recovery")
+
+
+def model_figures(path):
+    """The model checks of make model, from the summary that models/run.sh writes."""
+    lines = [line for line in read_text(path, "model summary").splitlines() if line.strip()]
+    misses = []
+    rows = []
+    passed = set()
+    for line in lines:
+        match = MODEL_LINE.match(line)
+        if not match:
+            raise SummaryError(f"model summary {path} has an unparsed line: {line}")
+        figures = MODEL_STATES.search(match["detail"])
+        if match["verdict"] == "FAIL":
+            misses.append(f"{match['name']}: {match['detail']}")
+        elif figures is None:
+            raise SummaryError(f"model summary {path} gives no state count for {match['name']}")
+        if match["verdict"] == "PASS":
+            passed.add(match["name"])
+        rows.append((match["name"], match["verdict"].lower(),
+                     f"{int(figures['states']):,}" if figures else "-", figures["wall"] if figures else "-"))
+    if not rows:
+        raise SummaryError(f"model summary {path} holds no check")
+    for name in MODEL_CHECKS:
+        if name not in passed:
+            misses.append(f"the model {name} as committed did not pass")
+    caught = sum(1 for row in rows if row[1] == "caught")
+    text = [f"make model ran {len(rows)} checks, {len(passed)} passing as committed and {caught} "
+            "variants with a broken rule caught.", ""]
+    text += table(("Check", "Result", "States", "Wall s"), rows) + [""]
+    return text, misses
+
+
+
 def summary(options):
     sections = [
         ("Commit", section_commit),
@@ -582,6 +622,7 @@ def summary(options):
                                                                  "frozen pins and clocks: pass")),
         ("Member Recovery", lambda: member_figures(options.member)),
         ("Seed Regression", lambda: regress_figures(options.regress)),
+        ("Protocol Models", lambda: model_figures(options.model)),
     ]
     body = []
     misses = []
@@ -620,7 +661,7 @@ def parse(argv):
     coverage_command.add_argument("--out")
     summary_command = commands.add_parser("summary")
     for name in ("--lpf", "--crossings", "--hierarchy", "--long", "--coverage", "--smoke",
-                 "--four-state", "--bitstream", "--growth", "--frozen", "--member", "--regress", "--out"):
+                 "--four-state", "--bitstream", "--growth", "--frozen", "--member", "--regress", "--model", "--out"):
         summary_command.add_argument(name, required=True)
     summary_command.add_argument("--committed", type=int, required=True)
     summary_command.add_argument("--seeds", nargs="+", required=True)

@@ -297,7 +297,8 @@ def release(tmp_path, monkeypatch):
                  "--smoke": str(CASES / "smoke_summary.json"), "--four-state": str(CASES / "four_state.log"),
                  "--bitstream": str(tmp_path / "mdp_top.bit"), "--growth": str(tmp_path / "growth.txt"),
                  "--frozen": str(tmp_path / "frozen.txt"), "--member": str(CASES / "member.json"),
-                 "--regress": str(CASES / "regress.json"), "--out": str(tmp_path / "summary.rst")}
+                 "--regress": str(CASES / "regress.json"), "--model": str(CASES / "model_summary.txt"),
+                 "--out": str(tmp_path / "summary.rst")}
     return tmp_path, arguments, seeds, good
 
 
@@ -317,7 +318,7 @@ def test_summary_passes(release):
                                     "Netlist Smoke Test", "Four-State Run", "Bitstream",
                                     "Growth of the Validator and Encoder",
                                     "Pins and Clocks Against Release 1.0", "Member Recovery",
-                                    "Seed Regression"), 2):
+                                    "Seed Regression", "Protocol Models"), 2):
         assert f"{number}. {title}" in text
     assert "Seed 4 MHz / ns" in text
     assert "seeds passed, so the set\nmeets the sign-off rule." in text
@@ -742,3 +743,44 @@ def test_stage_reads_every_listed_tool():
     for line, start in zip(lines, ("Yosys ", "\"nextpnr-ecp5\"", "Project Trellis ecppack", "Verilator ",
                                    "Icarus Verilog version", "Python 3")):
         assert line.startswith(start), line
+
+
+# ============================================================================
+# Protocol models
+# ============================================================================
+def model_summary(tmp_path, change):
+    lines = (CASES / "model_summary.txt").read_text().splitlines()
+    path = tmp_path / "model_summary.txt"
+    path.write_text("\n".join(change(lines)) + "\n")
+    return str(path)
+
+
+def test_summary_model_table(release):
+    tmp_path, arguments, seeds, good = release
+    assert run_summary(arguments, seeds) == 0
+    text = (tmp_path / "summary.rst").read_text()
+    assert "Protocol Models" in text and "feed_recovery" in text and "912,004" in text
+
+
+@pytest.mark.parametrize("change, message", [
+    (lambda lines: lines + ["FAIL feed_recovery_HOLD_false: variant did not report \"x\" (status 0)"],
+     "feed_recovery_HOLD_false"),
+    (lambda lines: [line for line in lines if not line.startswith("PASS feed_recovery")],
+     "the model feed_recovery as committed did not pass"),
+    (lambda lines: lines + ["model checks: all passed, or so"], "unparsed line"),
+    (lambda lines: [lines[0].replace("6676918 states, 27514121 rules fired, ", "")] + lines[1:],
+     "no state count"),
+    (lambda lines: [], "is empty"),
+])
+def test_summary_model_misses_fail(change, message, release):
+    tmp_path, arguments, seeds, good = release
+    arguments["--model"] = model_summary(tmp_path, change)
+    assert run_summary(arguments, seeds) == 1
+    assert message in (tmp_path / "summary.rst").read_text()
+
+
+def test_summary_model_missing_fails(release):
+    tmp_path, arguments, seeds, good = release
+    arguments["--model"] = str(tmp_path / "none.txt")
+    assert run_summary(arguments, seeds) == 1
+    assert "Protocol Models: model summary" in (tmp_path / "summary.rst").read_text()
