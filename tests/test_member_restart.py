@@ -398,11 +398,13 @@ SNAPSHOT_BOOK = ([(905, 2), (900, 4)], [(910, 1), (915, 3)], 100)
 
 @pytest.mark.parametrize("order", ["snapshot_first", "batch_first"])
 def test_batch_older_than_a_snapshot_ends_at_the_snapshot_book(order):
-    """Functional Specification, sections 10.1 and 10.4.
+    """Functional Specification, sections 10.1, 10.3 and 10.4.
 
     The publisher resyncs 7 at 97 and updates it to 100, where the snapshot
     is captured. Whether the snapshot is loaded before the batch arrives or
-    the batch comes first, the book ends equal to the snapshot's.
+    the batch comes first, the book ends equal to the snapshot's. A batch
+    that comes first is not held for the snapshot, so 7 is good at 100
+    before the snapshot arrives.
     """
     member = late_member(100, time_ns=1_000)
     channel = [resync(7, 97, [(900, 1)], [(910, 1)]),
@@ -415,9 +417,10 @@ def test_batch_older_than_a_snapshot_ends_at_the_snapshot_book(order):
         assert (member.state(7), member.book(7)) == (GOOD, SNAPSHOT_BOOK)
     for index, entries in enumerate(channel):
         member.send(time + 1_000 * index, 101 + index, entries)
+    assert (member.state(7), member.book(7)) == (GOOD, SNAPSHOT_BOOK)
     if order == "batch_first":
         member.snapshot(time + 10_000, 900, 7, 100, SNAPSHOT_BOOK[0], SNAPSHOT_BOOK[1])
-    assert (member.state(7), member.book(7)) == (GOOD, SNAPSHOT_BOOK)
+        assert (member.state(7), member.book(7)) == (GOOD, SNAPSHOT_BOOK)
 
     member.send(time + 20_000, 105, update(7, 101, ASK, 1, 0, 0, DELETE))
     assert member.book(7) == (SNAPSHOT_BOOK[0], [(915, 3)], 101)
@@ -699,7 +702,8 @@ def test_all_quarantined_entry_with_other_entries_is_not_a_restart_datagram():
     A datagram that carries the all-quarantined status entry after another
     entry is not a restart datagram. It is judged by its number like any
     other, and its entries are applied in order, so the update of 7 lands
-    before every good instrument is quarantined.
+    before every good instrument is quarantined. It is not counted as a
+    restart.
     """
     member = known_member(400)
     verdict = member.send(100_000, 400, update(7, 3, BID, 2, 990, 1), all_quarantined())
@@ -707,6 +711,7 @@ def test_all_quarantined_entry_with_other_entries_is_not_a_restart_datagram():
     assert (member.state(7), member.book(7)) == (QUARANTINED, ([(1000, 5), (990, 1)],
                                                                [(1010, 6)], 3))
     assert (member.state(8), member.state(9), member.held()) == (QUARANTINED, UNKNOWN, 0)
+    assert member.member.arbiter(0).restarts == 0
 
 
 # ============================================================================

@@ -1,0 +1,232 @@
+# ============================================================================
+# test_member_mutants.py : restart-rule mutants that member tests must catch
+# ============================================================================
+
+import os
+import shutil
+import subprocess
+import sys
+from dataclasses import dataclass
+from xml.etree import ElementTree
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+TESTS = os.path.join(ROOT, "tests")
+DECODER = os.path.join(ROOT, "mdp", "member.py")
+
+
+@dataclass(frozen=True)
+class Mutant:
+    name: str
+    rule: str
+    substitutions: tuple
+    tests: tuple
+
+
+# ============================================================================
+# Mutants
+# ============================================================================
+
+# Each substitution must match mdp/member.py exactly once. One that no longer
+# matches fails its row, so a rewrite of the decoder shows which rows to carry
+# over instead of passing them silently.
+FLUSH_CAPTURES = "test_member_restart.py::test_transmit_reset_during_a_flush_from_captures"
+BATCH_FIRST = ("test_member_restart.py::"
+               "test_batch_older_than_a_snapshot_ends_at_the_snapshot_book[batch_first]")
+RESTART_AFTER_GAP = "test_member_restart.py::test_restart_datagram_after_a_gap"
+AMONG_OTHERS = ("test_member_restart.py::"
+                "test_all_quarantined_entry_with_other_entries_is_not_a_restart_datagram")
+UNDER_EXPECTED = "test_member_restart.py::test_restart_content_under_the_expected_number_is_taken"
+
+
+def verdict_test(difference, verdict):
+    return "test_member_restart.py::test_verdict_by_difference[%d-%s]" % (difference, verdict)
+
+
+MUTANTS = [
+    Mutant("cut_frame_taken",
+           "a frame that fails its FCS is taken when its IPv4 length fits inside it",
+           (("            if not _frame_fits(data, total):\n"
+             "                kind = \"damaged\"\n",
+             "            if len(data) < 14 + total:\n"
+             "                kind = \"damaged\"\n"),),
+           (FLUSH_CAPTURES,)),
+    Mutant("restart_new_at_any_number",
+           "a restart datagram is new whatever its number, so it never shows a gap",
+           (("        if difference == 0:\n"
+             "            verdict = NEW\n",
+             "        if difference == 0 or is_restart(payload):\n"
+             "            verdict = NEW\n"),),
+           (FLUSH_CAPTURES, RESTART_AFTER_GAP)),
+    Mutant("restart_gap_keeps_books",
+           "a restart datagram that shows a gap makes no instrument unknown",
+           (("        elif verdict in (GAP, LOST_RESTART):\n",
+             "        elif verdict in (GAP, LOST_RESTART) and not is_restart(payload):\n"),),
+           (RESTART_AFTER_GAP, FLUSH_CAPTURES)),
+    Mutant("batch_levels_as_updates",
+           "a resync batch ends at its status entry, and its levels go to the entry rules",
+           (("                state.batch = [item]\n",
+             "                state.batch = [item]\n"
+             "                self._complete_batch(state, time_ns)\n"),),
+           (BATCH_FIRST,)),
+    Mutant("batch_of_unknown_ignored",
+           "a complete resync batch of an unknown instrument is not applied",
+           (("        # entries held from before the batch\n",
+             "        if track.state == UNKNOWN:\n"
+             "            return\n"
+             "\n"
+             "        # entries held from before the batch\n"),),
+           (BATCH_FIRST,)),
+    Mutant("status_entries_first",
+           "the status entries of a datagram take effect ahead of its other entries",
+           (("        for entry in payload.entries:\n"
+             "            if entry.tid == decoder.RAW_TID:\n",
+             "        for entry in sorted(payload.entries,\n"
+             "                            key=lambda entry: entry.name != \"InstrumentStatus\"):\n"
+             "            if entry.tid == decoder.RAW_TID:\n"),),
+           (AMONG_OTHERS,)),
+    Mutant("restart_among_others",
+           "a datagram with the all-quarantined entry among others is a restart datagram",
+           (("    return (len(entries) == 1 and entries[0].name == \"InstrumentStatus\"\n"
+             "            and entries[0].values[\"Status\"] == decoder.STATUS_ALL_QUARANTINED)\n",
+             "    return any(entry.name == \"InstrumentStatus\"\n"
+             "               and entry.values[\"Status\"] == decoder.STATUS_ALL_QUARANTINED\n"
+             "               for entry in entries)\n"),),
+           (AMONG_OTHERS,)),
+    Mutant("restart_near_restart_is_copy",
+           "a restart datagram within eight numbers of the previous restart is a copy",
+           (("        if difference == 0:\n"
+             "            verdict = NEW\n",
+             "        last = getattr(self, \"last_restart\", None)\n"
+             "        if is_restart(payload) and last is not None \\\n"
+             "                and 0 < sequence_difference(sequence, last) <= RESEND_DEPTH:\n"
+             "            verdict = DUPLICATE\n"
+             "        elif difference == 0:\n"
+             "            verdict = NEW\n"),
+            ("                self.restarts += 1\n",
+             "                self.restarts += 1\n"
+             "                self.last_restart = sequence\n")),
+           (UNDER_EXPECTED,)),
+    Mutant("copy_window_reaches_zero",
+           "the copy row is taken first and reaches d = 0",
+           (("        if difference == 0:\n"
+             "            verdict = NEW\n"
+             "        elif -RESEND_DEPTH <= difference < 0:\n"
+             "            verdict = DUPLICATE\n",
+             "        if expected is not None and -RESEND_DEPTH <= difference <= 0:\n"
+             "            verdict = DUPLICATE\n"
+             "        elif difference == 0:\n"
+             "            verdict = NEW\n"),),
+           (verdict_test(0, "new"),)),
+    Mutant("copy_window_unbounded",
+           "every datagram below the expected number is a copy",
+           (("        elif -RESEND_DEPTH <= difference < 0:\n",
+             "        elif difference < 0:\n"),),
+           (verdict_test(-100, "lost_restart"),)),
+    Mutant("lost_restart_keeps_books",
+           "a lost restart makes no instrument unknown",
+           (("        elif verdict in (GAP, LOST_RESTART):\n",
+             "        elif verdict == GAP:\n"),),
+           (verdict_test(-100, "lost_restart"),)),
+    Mutant("gap_of_one_is_new",
+           "one datagram missing on both feeds is taken as new",
+           (("        if difference == 0:\n",
+             "        if difference in (0, 1):\n"),),
+           (verdict_test(1, "gap"),)),
+    Mutant("copy_window_both_sides",
+           "the copy window reaches eight datagrams above the expected number too",
+           (("        elif -RESEND_DEPTH <= difference < 0:\n",
+             "        elif 0 < abs(difference) <= RESEND_DEPTH:\n"),),
+           (verdict_test(5, "gap"), verdict_test(1, "gap"))),
+    Mutant("sign_boundary_moved",
+           "the signed 32-bit difference turns negative one step early, at 2^31 - 1",
+           (("    return difference - (1 << 32) if difference & 0x80000000 else difference\n",
+             "    return difference - (1 << 32) if difference >= 0x7FFFFFFF else difference\n"),),
+           (verdict_test((1 << 31) - 1, "gap"),)),
+]
+
+
+# ============================================================================
+# Copies of the package
+# ============================================================================
+
+def mutated_source(mutant):
+    with open(DECODER) as source_file:
+        source = source_file.read()
+    for original, replacement in mutant.substitutions:
+        count = source.count(original)
+        if count != 1:
+            pytest.fail("mutant %s no longer applies: its original text is found %d times in "
+                        "mdp/member.py, not once:\n%s" % (mutant.name, count, original))
+        source = source.replace(original, replacement)
+    return source
+
+
+def package_copy(directory, member_source=None):
+    """Copy of mdp and its templates under directory, with member.py replaced if given."""
+    ignore = shutil.ignore_patterns("__pycache__")
+    shutil.copytree(os.path.join(ROOT, "mdp"), os.path.join(directory, "mdp"), ignore=ignore)
+    shutil.copytree(os.path.join(ROOT, "templates"), os.path.join(directory, "templates"),
+                    ignore=ignore)
+    if member_source is not None:
+        with open(os.path.join(directory, "mdp", "member.py"), "w") as member_file:
+            member_file.write(member_source)
+    return directory
+
+
+def run_tests(directory, nodes):
+    """Outcome and report text of each node, run by pytest on the copy in directory.
+
+    The copy comes first on the path and the run starts inside it, so the
+    tests import the copy's mdp exactly as they import the tree's own.
+    """
+    report = os.path.join(directory, "report.xml")
+    environment = dict(os.environ, PYTHONPATH=directory, PYTHONDONTWRITEBYTECODE="1")
+    command = [sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider",
+               "--rootdir", TESTS, "--junitxml", report]
+    command += [os.path.join(TESTS, node) for node in nodes]
+    result = subprocess.run(command, cwd=directory, env=environment, capture_output=True,
+                            text=True, timeout=300)
+    if result.returncode not in (0, 1) or not os.path.exists(report):
+        pytest.fail("pytest on the copy exited %d:\n%s%s"
+                    % (result.returncode, result.stdout, result.stderr))
+
+    outcomes = {}
+    for case in ElementTree.parse(report).getroot().iter("testcase"):
+        node = "%s.py::%s" % (case.get("classname").replace(".", "/"), case.get("name"))
+        outcome, text = "passed", ""
+        for kind in ("failure", "error", "skipped"):
+            element = case.find(kind)
+            if element is not None:
+                outcome, text = kind, (element.get("message") or "") + "\n" + (element.text or "")
+                break
+        outcomes[node] = (outcome, text)
+    missing = [node for node in nodes if node not in outcomes]
+    if missing:
+        pytest.fail("pytest on the copy did not run %s:\n%s" % (missing, result.stdout))
+    return outcomes
+
+
+# ============================================================================
+# Tests
+# ============================================================================
+
+def test_listed_tests_pass_on_an_unchanged_copy(tmp_path):
+    nodes = sorted({node for mutant in MUTANTS for node in mutant.tests})
+    outcomes = run_tests(package_copy(str(tmp_path)), nodes)
+    assert {node: outcome for node, (outcome, _) in outcomes.items()} == \
+        {node: "passed" for node in nodes}
+
+
+@pytest.mark.parametrize("mutant", MUTANTS, ids=[mutant.name for mutant in MUTANTS])
+def test_mutant_is_caught(mutant, tmp_path):
+    source = mutated_source(mutant)
+    outcomes = run_tests(package_copy(str(tmp_path), source), mutant.tests)
+
+    # every named test fails by one of its own checks
+    for node in mutant.tests:
+        outcome, text = outcomes[node]
+        assert outcome == "failure", "%s %s on mutant %s" % (node, outcome, mutant.name)
+        assert "AssertionError" in text, "%s failed on mutant %s without an assertion:\n%s" \
+            % (node, mutant.name, text)
