@@ -361,21 +361,50 @@ def test_packet_sequence_wraps():
     assert verdicts == ["new", "new", "new", "duplicate", "new", "gap"]
 
 
-def test_restart_datagram_and_its_late_copy():
-    """A channel reset's restart datagram takes the pair's next number, is new
-    and is a restart by its content. Its copies on B and from a resend are
-    copies by number (Functional Specification, sections 6.4 and 10.2)."""
-    arbiter = PairArbiter(2)
-    restart = payload(302, all_quarantined())
-    assert offer_all(arbiter, [(1_000, 300, "A"), (2_000, 301, "A")]) == ["new", "new"]
-    assert arbiter.offer(3_000, restart, "A") == "new"
-    assert arbiter.restarts == 1
-    assert arbiter.offer(3_008, restart, "B") == "duplicate"
-    assert arbiter.offer(3_100, restart, "A") == "duplicate"
-    assert arbiter.offer(4_000, payload(303, update(7, 1)), "A") == "new"
-    assert arbiter.offer(5_000, payload(304, update(7, 2)), "A") == "new"
-    assert arbiter.offer(5_100, payload(304, update(7, 2)), "A") == "duplicate"
-    assert arbiter.offer(5_200, restart, "B") == "duplicate"
+@pytest.mark.parametrize("first", [300, MASK - 1], ids=["channel_reset", "after_wrap"])
+def test_restart_datagram_and_its_late_copy(first):
+    """A channel reset's restart datagram takes the pair's next number (302,
+    or 0 once the count has wrapped), is new and is a restart by its content,
+    so every good instrument becomes quarantined. Its copies on B and from a
+    resend are copies by number and change no book, also the one that
+    arrives on B after the host's resync (Functional Specification, sections
+    6.4, 10.2 and 10.5)."""
+    feeds = Feeds(channel=2)
+    arbiter = feeds.member.arbiter(2)
+
+    def offer(time_ns, number, *groups, feed="A"):
+        data = payload(number & MASK, *groups)
+        return data, feeds.member.channel_datagram(2, time_ns, data, feed)
+
+    def books():
+        return feeds.state(7), feeds.book(7), feeds.state(8)
+
+    assert offer(1_000, first, start_of_day())[1] == "new"
+    assert offer(2_000, first + 1, update(7, 1, BID, 1, 1000, 5))[1] == "new"
+    quarantined = (QUARANTINED, ([(1000, 5)], [], 1), QUARANTINED)
+
+    # restart on A, its copy on B and a resend on A
+    restart, verdict = offer(3_000, first + 2, all_quarantined())
+    assert restart.sequence == (first + 2) & MASK
+    assert books() == quarantined
+    assert verdict == "new"
+    for time_ns, feed in ((3_008, "B"), (3_100, "A")):
+        verdict = feeds.member.channel_datagram(2, time_ns, restart, feed)
+        assert books() == quarantined
+        assert verdict == "duplicate"
+
+    # the host's resync of 7 and an update with its copy
+    assert offer(4_000, first + 3, resync(7, 5, [(900, 1)]))[1] == "new"
+    update_six, verdict = offer(5_000, first + 4, update(7, 6, ASK, 1, 910, 1))
+    assert verdict == "new"
+    assert feeds.member.channel_datagram(2, 5_100, update_six, "A") == "duplicate"
+    resynced = (GOOD, ([(900, 1)], [(910, 1)], 6), QUARANTINED)
+    assert books() == resynced
+
+    # a late copy of the restart, behind the resync
+    verdict = feeds.member.channel_datagram(2, 5_200, restart, "B")
+    assert books() == resynced
+    assert verdict == "duplicate"
     assert arbiter.restarts == 1
     assert [item[1] for item in arbiter.log] == ["duplicate"] * 4
 
@@ -391,28 +420,33 @@ def test_datagrams_on_one_feed_only():
     assert feeds.state(8) == GOOD
 
 
-def test_resends_are_copies():
+@pytest.mark.parametrize("first", [100, MASK - 1], ids=["channel_reset", "after_wrap"])
+def test_resends_are_copies(first):
     """Resends of a restart datagram, a resync and an update after a transmit
     reset are copies, and the restart of the channel reset takes the pair's
-    next number (Functional Specification, sections 6.4 and 10.2)."""
-    feeds = known_base()
+    next number (102, or 0 once the count has wrapped). B's copy of the
+    resent restart arrives behind A's resync, and no copy changes a book
+    (Functional Specification, sections 6.4, 10.2 and 10.5)."""
+    feeds = known_base(sequence=first)
     feeds.send(2_000, update(7, 1))
     restart = feeds.send(3_000, all_quarantined())
-    assert restart.sequence == 102
-    assert feeds.state(7) == QUARANTINED
+    assert restart.sequence == (first + 2) & MASK
+    assert (feeds.state(7), feeds.book(7), feeds.state(8)) == \
+        (QUARANTINED, ([(1000, 10)], [], 1), QUARANTINED)
 
     # a transmit reset sends the restart and the resync again
     feeds.member.channel_datagram(0, 3_100, restart, "A")
-    feeds.member.channel_datagram(0, 3_108, restart, "B")
+    assert (feeds.state(7), feeds.state(8)) == (QUARANTINED, QUARANTINED)
     batch = feeds.send(4_000, resync(7, 5, [(900, 1)]))
-    feeds.member.channel_datagram(0, 4_100, batch, "A")
-    feeds.member.channel_datagram(0, 4_108, batch, "B")
-    assert (feeds.state(7), feeds.book(7), feeds.state(8)) == (GOOD, ([(900, 1)], [], 5),
-                                                               QUARANTINED)
+    resynced = (GOOD, ([(900, 1)], [], 5), QUARANTINED)
+    for time_ns, data, feed in ((4_050, restart, "B"), (4_100, batch, "A"), (4_108, batch, "B")):
+        feeds.member.channel_datagram(0, time_ns, data, feed)
+        assert (feeds.state(7), feeds.book(7), feeds.state(8)) == resynced
     update_six = feeds.send(5_000, update(7, 6, ASK, 1, 910, 1))
     feeds.member.channel_datagram(0, 5_100, update_six, "B")
     feeds.member.channel_datagram(0, 5_200, batch, "B")
-    assert (feeds.state(7), feeds.book(7)) == (GOOD, ([(900, 1)], [(910, 1)], 6))
+    assert (feeds.state(7), feeds.book(7), feeds.state(8)) == \
+        (GOOD, ([(900, 1)], [(910, 1)], 6), QUARANTINED)
     assert [item[1] for item in feeds.member.log if item[1] in ("gap", "lost_restart")] == []
     assert feeds.member.arbiter(0).restarts == 1
 
@@ -589,20 +623,35 @@ def test_gap_discards_held_entries():
     assert feeds.book(7) == ([(1001, 1), (1000, 10)], [(1010, 1)], 4)
 
 
-def test_snapshot_window_after_a_restart():
-    """A snapshot captured before a channel reset and sent within W after its
-    restart datagram is discarded. The restart takes the pair's next number
-    (Functional Specification, sections 6.4 and 10.4)."""
+@pytest.mark.parametrize("reset", ["channel", "power"])
+def test_snapshot_window_after_a_restart(reset):
+    """A snapshot captured before a reset and sent within W after its restart
+    datagrams is discarded. A channel reset's restart takes the pair's next
+    number and quarantines every good instrument. After a power reset a
+    member that expects 51 takes restart datagram 0 as a lost restart, which
+    makes every instrument unknown, and 1 to 16 as new restarts (Functional
+    Specification, sections 6.4, 10.2, 10.4 and 10.5)."""
     feeds = Feeds(sequence=50)
     feeds.send(1_000, update(7, 10), update(9, 1))
     feeds.snapshot(1_000 + W, 9, 1, [(1000, 10)])
     assert (feeds.state(7), feeds.state(9), feeds.held()) == (UNKNOWN, GOOD, 1)
 
-    # the channel reset's restart datagram under the pair's next number
+    # the channel reset's restart under the pair's next number, or the power
+    # reset's 17 restart datagrams
     restart_time = 200_000
-    feeds.send(restart_time, all_quarantined())
-    assert (feeds.state(7), feeds.state(9), feeds.held()) == (UNKNOWN, QUARANTINED, 0)
-    assert feeds.member.arbiter(0).restarts == 1
+    if reset == "channel":
+        feeds.send(restart_time, all_quarantined())
+        assert (feeds.state(9), feeds.book(9)) == (QUARANTINED, ([(1000, 10)], [], 1))
+        losses, restarts = [], 1
+    else:
+        for number in range(17):
+            restart_time = 200_000 + 1_000 * number
+            feeds.send(restart_time, all_quarantined(), sequence=number)
+        assert feeds.state(9) == UNKNOWN
+        losses, restarts = ["lost_restart"], 17
+    assert (feeds.state(7), feeds.held()) == (UNKNOWN, 0)
+    assert [item[1] for item in feeds.member.log if item[1] in ("gap", "lost_restart")] == losses
+    assert feeds.member.arbiter(0).restarts == restarts
 
     # captured before the reset, sent after it
     feeds.snapshot(restart_time + W // 2, 7, 10, [(1000, 10)])
