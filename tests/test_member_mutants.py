@@ -40,6 +40,11 @@ AMONG_OTHERS = ("test_member_restart.py::"
 UNDER_EXPECTED = "test_member_restart.py::test_restart_content_under_the_expected_number_is_taken"
 
 
+LATE_COPY_AFTER_WRAP = "test_member.py::test_restart_datagram_and_its_late_copy[after_wrap]"
+RESENDS_AFTER_WRAP = "test_member.py::test_resends_are_copies[after_wrap]"
+WINDOW_AFTER_POWER = "test_member.py::test_snapshot_window_after_a_restart[power]"
+
+
 def verdict_test(difference, verdict):
     return "test_member_restart.py::test_verdict_by_difference[%d-%s]" % (difference, verdict)
 
@@ -108,6 +113,15 @@ MUTANTS = [
              "                self.restarts += 1\n"
              "                self.last_restart = sequence\n")),
            (UNDER_EXPECTED,)),
+    Mutant("restart_by_number_zero",
+           "a restart datagram under number 0 is new unless 0 or 1 is expected, as in release 1.3",
+           (("        if difference == 0:\n"
+             "            verdict = NEW\n",
+             "        if difference == 0:\n"
+             "            verdict = NEW\n"
+             "        elif sequence == 0 and is_restart(payload) and expected not in (0, 1):\n"
+             "            verdict = NEW\n"),),
+           (LATE_COPY_AFTER_WRAP, RESENDS_AFTER_WRAP, WINDOW_AFTER_POWER)),
     Mutant("copy_window_reaches_zero",
            "the copy row is taken first and reaches d = 0",
            (("        if difference == 0:\n"
@@ -182,7 +196,8 @@ def run_tests(directory, nodes):
     tests import the copy's mdp exactly as they import the tree's own.
     """
     report = os.path.join(directory, "report.xml")
-    environment = dict(os.environ, PYTHONPATH=directory, PYTHONDONTWRITEBYTECODE="1")
+    search = os.pathsep.join(part for part in (directory, os.environ.get("PYTHONPATH")) if part)
+    environment = dict(os.environ, PYTHONPATH=search, PYTHONDONTWRITEBYTECODE="1")
     command = [sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider",
                "--rootdir", TESTS, "--junitxml", report]
     command += [os.path.join(TESTS, node) for node in nodes]
