@@ -776,13 +776,26 @@ a weakness found by a probe or by reading the design.
     owed is neither modelled nor driven by any run. On the gate netlist the
     testbench has no retire log, so no datagram may be missing there and the
     pair 3 number check is skipped with a note.
-45. Some decoder unit tests of the restart rules have not been seen to fail
-    on a bad input: the capture test of a transmit reset during a flush, a
-    batch older than a snapshot with the batch first, a restart datagram
-    after a gap, a datagram with the all-quarantined entry among others, a
-    restart taken under the expected number, and the verdicts for d = 0,
-    -100, 1, 5 and 2^31 - 1. Three rewritten member tests tell the release
-    1.3 decoder apart only by its restart count.
+45. The decoder unit tests of the restart rules that had not been seen to
+    fail on a bad input are each run against a mutant of the member decoder
+    by tests/test_member_mutants.py, 15 described substitutions in
+    mdp/member.py, and each is caught (`make pytest` on commit 3b96c3e, 927
+    tests passed). The batch-first case of a batch older than a snapshot
+    passed a decoder that never applies an unknown instrument's batch,
+    because the snapshot brings the same book, and the case of the
+    all-quarantined entry among others passed one that counts that datagram
+    as a restart. Both now check what they missed. The catch has these
+    limits. The verdict case for d = 0 fails only in its setup, because
+    every datagram before it is at d = 0 too. On a channel pair a restart
+    datagram differs from others only in the restart count and the log,
+    since its effect is that of its entry, so a wrong restart test is caught
+    by the count alone. The mutants are written by hand, not drawn from a
+    list of operators, and the seven in the pair arbiter stop matching when
+    the arbitration is rewritten and fail until they are carried over. The
+    three rewritten member restart tests fail on the release 1.3 decoder by
+    book state only in their wrapped-count and power reset cases. In their
+    channel reset cases release 1.3 gives the same books and is told apart
+    only by its restart count.
 46. The reproductions of the release 1.3 faults (runs/release-1.4/
     reproductions.rst) have these limits. late_join_lowered_resync ends
     588.8 us after the join, so on the release 1.3 member the instrument
