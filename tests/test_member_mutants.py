@@ -28,9 +28,6 @@ class Mutant:
 # Mutants
 # ============================================================================
 
-# Each substitution must match mdp/member.py exactly once. One that no longer
-# matches fails its row, so a rewrite of the decoder shows which rows to carry
-# over instead of passing them silently.
 FLUSH_CAPTURES = "test_member_restart.py::test_transmit_reset_during_a_flush_from_captures"
 BATCH_FIRST = ("test_member_restart.py::"
                "test_batch_older_than_a_snapshot_ends_at_the_snapshot_book[batch_first]")
@@ -38,8 +35,6 @@ RESTART_AFTER_GAP = "test_member_restart.py::test_restart_datagram_after_a_gap"
 AMONG_OTHERS = ("test_member_restart.py::"
                 "test_all_quarantined_entry_with_other_entries_is_not_a_restart_datagram")
 UNDER_EXPECTED = "test_member_restart.py::test_restart_content_under_the_expected_number_is_taken"
-
-
 LATE_COPY_AFTER_WRAP = "test_member.py::test_restart_datagram_and_its_late_copy[after_wrap]"
 RESENDS_AFTER_WRAP = "test_member.py::test_resends_are_copies[after_wrap]"
 WINDOW_AFTER_POWER = "test_member.py::test_snapshot_window_after_a_restart[power]"
@@ -49,6 +44,9 @@ def verdict_test(difference, verdict):
     return "test_member_restart.py::test_verdict_by_difference[%d-%s]" % (difference, verdict)
 
 
+# Each substitution must match mdp/member.py exactly once. One that no longer
+# matches fails its row, so a rewrite of the decoder shows which rows to carry
+# over instead of passing them silently.
 MUTANTS = [
     Mutant("cut_frame_taken",
            "a frame that fails its FCS is taken when its IPv4 length fits inside it",
