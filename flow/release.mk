@@ -267,7 +267,7 @@ flow-release-summary:
 	  --smoke $(NETLIST_BUILD)/smoke/runs/summary.json --four-state $(RELEASE_DIR)/four_state.log \
 	  --bitstream $(FLOW_DIR)/full/mdp_top.bit --growth $(GROWTH_DIR)/growth.txt \
 	  --frozen $(RELEASE_DIR)/frozen.txt --regress $(REGRESS_DIR)/summary.json \
-	  --member $(RELEASE_DIR)/long/runs/member.json --model $(RELEASE_BUILD)/model/summary.txt \
+	  --member $(RELEASE_DIR)/long/runs/member.json --model $(RELEASE_DIR)/model/summary.txt \
 	  --out $(RELEASE_DIR)/summary.rst > /dev/null || status=1; \
 	test $$status = 0 && echo "release: every check passed, summary in $(RELEASE_DIR)/summary.rst" || \
 	  echo "release: FAILED, the reasons are listed in $(RELEASE_DIR)/summary.rst"; \

@@ -624,7 +624,8 @@ def test_release_dry_run_has_every_stage():
     assert "--timing-allow-fail" not in text and "allow-unconstrained" not in text
     for command in ("-C tb/top long", "-C tb/top coverage", "-C tb/netlist smoke IMAGE=full",
                     "-C tb/netlist four-state", "scripts/crossing_check.py", "ecppack --compress",
-                    "scripts/hierarchy_report.py", "scripts/release_summary.py summary"):
+                    "scripts/hierarchy_report.py", "scripts/release_summary.py summary", "-C models",
+                    "--model build/flow/release/model/summary.txt"):
         assert command in text, command
     assert text.count("yosys -q -l build/flow/full/synth.log") == 1
 
@@ -646,6 +647,7 @@ def test_release_dry_run_has_every_stage():
         "build/flow/release/smoke.stamp": {python, "verilator"},
         "build/flow/release/four_state.stamp": {python, "iverilog"},
         "build/flow/release/regress.stamp": {python, "verilator"},
+        "build/flow/release/model.stamp": {"rumur"},
     }
     tools.update({f"build/flow/full/seed{seed}/pnr.stamp": {"nextpnr-ecp5"} for seed in range(1, 5)})
     assert stages == tools
