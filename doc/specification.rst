@@ -1286,13 +1286,16 @@ For each pair the member keeps the number e that it expects next, and for
 each feed f the highest number L_f taken from that feed since the pair's
 last restart. A feed is up or down. A feed goes down only when it has failed
 to deliver, within T, a number that the other feed delivered, that is when
-the other feed delivered number n at time t and L_f is still below n at
-t + T. Silence alone never makes a feed down, because a quiet channel sends
+the other feed delivered number n at time t and L_f is still below n after
+t + T. A copy that arrives exactly T after the first is in time. Silence alone never makes a feed down, because a quiet channel sends
 nothing on either feed. A feed that goes down loses its L_f, so that an
 outage across more than 2^31 numbers cannot be taken for a power reset. A
 down feed is up again with the first datagram that it delivers, and L_f is
 then that datagram's number. Both feeds are down before the member's first
-datagram of the pair.
+datagram of the pair. The datagram that joins the pair makes its own feed
+up, and the other feed up with no L, so that it has passed no number and a
+loss on the first feed just after the join waits for the other feed's copy
+as at any other time.
 
 A datagram with number n delivered on feed f at time t is judged by the
 first row below that applies, and L_f then becomes n where n is above it.
@@ -1318,7 +1321,9 @@ n above e otherwise         held until the gap is declared or  held
 =========================== ================================== ===============
 
 A feed that has passed e has delivered a number above e. A feed behind a
-restart has passed no number of the new numbering. Because each feed
+restart has passed no number of the new numbering. A datagram whose number
+is already held is a copy, and its feed has then passed every number below
+it. Because each feed
 delivers in order, a number that both feeds have passed without delivering
 it will not come. A held datagram waits for the missing numbers below it.
 Where they arrive they are applied in order, followed by the held ones. The
@@ -1337,10 +1342,14 @@ is applied. The other feed can still deliver datagrams from before the power
 reset, however late. It is therefore marked as behind the restart when its
 L is more than 8 above n, or when it is down, in which case its L is set to
 the e that the member expected before the restart less one. A feed behind
-the restart has its datagrams discarded until one of them is more than 8
-below its L, which is its own view of the power reset. A feed behind a
-restart keeps its L when it goes down. Datagrams from before a restart are
-thus never applied.
+the restart has its datagrams discarded until it delivers a number m that
+is not more than 8 above the other feed's L and is either more than 8
+below its own L (its own view of the power reset) or not more than 8 below
+the other feed's L (a feed that had already changed to the new numbering,
+having lost the datagrams that would have shown it the reset). Datagrams
+from before a restart lie far above the numbers delivered since it, so they
+are discarded however late they come. A feed behind a restart keeps its L
+when it goes down.
 
 When both feeds of a pair are down, the next datagram is taken as a new
 join of the pair. For a channel pair a join is a gap for every instrument
@@ -1365,7 +1374,18 @@ nine or more in a row for L = 17. The later copies are then discarded as
 copies and number e is applied to the old books. Those books can be good
 only when e is 18 or more, because the first 17 datagrams after the previous
 power reset were restart datagrams, so a wrong book stays good only after
-ten or more datagrams lost in a row.
+ten or more datagrams lost in a row. A feed that lost them while its twin
+saw the reset takes at most the twin's lag of new datagrams from e onward
+into the old books, and is then marked behind and changes over as above.
+
+The numbers of two power cycles overlap when a power reset comes within
+about 8 datagrams plus the later feed's lag after the previous one's last
+restart copy. The later feed's datagrams from before the second power reset
+can then be taken in the new numbering, and the leading feed's new
+datagrams under the same numbers are discarded as copies until the later
+feed shows the reset. No book is good meanwhile, because every instrument
+is quarantined or unknown from the first power reset, and the documents
+list the case.
 
 The table below gives what a member sees for the path skew s between the
 two feeds of a pair, the later copy of each datagram arriving s after the
@@ -1376,9 +1396,10 @@ Skew                     Effect of a datagram lost on one feed
 ======================== ======================================================
 s up to T                taken from the other feed, the later datagrams held
                          for at most s, no instrument made unknown
-s above T                a gap declared T after the next datagram, and the
-                         later feed down. Every instrument of the channel is
-                         unknown until its next usable snapshot
+s above T                the later feed down, so the gap is declared with
+                         the next datagram or at most T after it. Every
+                         instrument of the channel is unknown until its
+                         next usable snapshot
 ======================== ======================================================
 
 Holding the datagrams of a channel pair for T at the specified 4 M updates a
