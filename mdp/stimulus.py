@@ -1651,12 +1651,22 @@ def build_lowered_resync_after_snapshot(seed):
     number = LOWERED_INSTRUMENT
     for _ in range(3):
         case.message(0, [engine.valid(number) for _ in range(6)])
+    return lower_after_capture(case, number, engine.iseq[number] - 12)
+
+
+def lower_after_capture(case, number, low, join=False):
+    """A resync of a channel 0 instrument at the lower sequence low, written
+    just after the walk's capture of it, then three updates and other
+    traffic. join notes a late join at the first record after the resync."""
+    engine = case.engines[0]
     high = engine.iseq[number]
-    engine.iseq[number] = high - 12
+    engine.iseq[number] = low
     bids, asks, seq = case.host_copy(0, number)
     accepted, _ = case.operation(0, "resync", instrument=number, bids=bids, asks=asks, seq=seq,
                                  after_capture=number)
     assert accepted and seq < high
+    if join:
+        case.note(0, len(case.records[0]), "late_join", instrument=number)
     case.message(0, [engine.valid(number) for _ in range(3)])
     case.random_message(0, [41, 42], 8)
     case.random_message(1, [8, 9], 8)
@@ -1689,6 +1699,28 @@ def build_late_join_lowered_resync(seed):
         case.random_message(1, others, 8)
     case.random_message(0, [1, 2], 6)
     return case
+
+
+# Instrument 40 of channel 0 goes from 500 to 400 by a resync written just
+# after the walk's capture of it, which waits behind the full books of 30 to
+# 39, and a member joins at the datagram after the resync's.
+JOIN_HIGH = 500
+JOIN_LOW = 400
+
+
+def build_join_after_lowered_resync(seed):
+    case = Case("join_after_lowered_resync",
+                "a join at the datagram after a resync that lowers an instrument from 500 to 400,"
+                " with its snapshot captured before the resync still queued", seed)
+    _opening(case)
+    fill_books(case, 0, LOWERED_FULL)
+    engine = case.engines[0]
+    number = LOWERED_INSTRUMENT
+    case.message(0, [engine.valid(number) for _ in range(6)])
+    case.set_sequence(0, number, JOIN_HIGH - 3)
+    case.message(0, [engine.valid(number) for _ in range(3)])
+    assert engine.iseq[number] == JOIN_HIGH
+    return lower_after_capture(case, number, JOIN_LOW, join=True)
 
 
 # The snapshot pair holds four datagrams or more of full books when the
@@ -1784,6 +1816,7 @@ def standard_cases(seed=1):
         lambda: build_tx_reset_in_flush(seed + 23),
         lambda: build_lowered_resync_after_snapshot(seed + 24),
         lambda: build_late_join_lowered_resync(seed + 25),
+        lambda: build_join_after_lowered_resync(seed + 29),
         lambda: build_tx_reset_snapshots_queued(seed + 26),
         lambda: build_core_reset_snapshot_mark(seed + 27),
         lambda: build_power_reset_restart(seed + 28),

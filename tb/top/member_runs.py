@@ -265,7 +265,7 @@ class Expected:
                 versions.add(number, datagram, False, iseq, rows_key(state.bids, state.asks))
             elif status == decoder.STATUS_RESYNCED:
                 batch = (number, [], [])
-                versions.add(number, datagram, True, iseq, EMPTY_BOOK)
+                versions.add(number, datagram, True, iseq, EMPTY_BOOK, resync=True)
             elif status == decoder.STATUS_ALL_QUARANTINED:
                 versions.event(datagram, "restart")
             elif status == decoder.STATUS_START_OF_DAY:
@@ -310,15 +310,16 @@ class Versions:
         self.open = []
         self.landed = {}
 
-    def add(self, instrument, datagram, good, iseq, rows):
+    def add(self, instrument, datagram, good, iseq, rows, resync=False):
         history = self.history.setdefault(instrument, {"order": [], "datagram": [], "published": [],
-                                                       "good": [], "iseq": []})
+                                                       "good": [], "iseq": [], "resync": []})
         position = len(history["order"])
         history["order"].append(self.order)
         history["datagram"].append(datagram)
         history["published"].append(True)
         history["good"].append(good)
         history["iseq"].append(iseq & stimulus.SEQ_MASK)
+        history["resync"].append(resync)
         self.keys.setdefault((instrument, good, iseq & stimulus.SEQ_MASK, rows), []).append(position)
         self.open.append((instrument, position, datagram))
         self.landed.setdefault(datagram, []).append((instrument, position))
@@ -360,7 +361,7 @@ class Versions:
         stop = self.events[index + 2][0] if index + 2 < len(self.events) else self.order + 1
         kind = self.events[index][2] if index >= 0 else "power-on"
         history = self.history.get(instrument, {"order": [], "datagram": [], "published": [],
-                                                "good": [], "iseq": []})
+                                                "good": [], "iseq": [], "resync": []})
         matched = None
         for candidate in reversed(self.keys.get((instrument, True, iseq, rows), [])):
             order = history["order"][candidate]
@@ -381,6 +382,11 @@ class Versions:
             if not history["published"][later]:
                 continue
             other = history["iseq"][later]
+            # A complete resync batch is applied whatever its sequence, so a
+            # book from before one is old even when its sequence is higher.
+            if history["resync"][later]:
+                return ("a book older than the resync batch at sequence %d in datagram %d"
+                        % (other, history["datagram"][later]))
             if history["good"][later] and stimulus.seq_above(other, iseq):
                 return "missed the entry at sequence %d in datagram %d" % (other, history["datagram"][later])
             if not history["good"][later] and not stimulus.seq_above(iseq, other):

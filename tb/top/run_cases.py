@@ -220,6 +220,7 @@ RUNS = [
     Run("lowered_resync_after_snapshot", "lowered_resync_after_snapshot", "full",
         extra={"walk_after": True}),
     Run("late_join_lowered_resync", "late_join_lowered_resync", "full", extra={"walk_after": True}),
+    Run("join_after_lowered_resync", "join_after_lowered_resync", "full", extra={"walk_after": True}),
     Run("tx_reset_snapshots_queued", "tx_reset_snapshots_queued", "full", extra={"walk_after": True}),
     Run("core_reset_snapshot_mark", "core_reset_snapshot_mark", "full", extra={"walk_after": True}),
     Run("power_reset_restart", "power_reset_restart", "full", extra={"walk_after": True}),
@@ -1704,6 +1705,10 @@ def check_case_findings(plan, clean, events, result):
                          "the held transmit reset discarded no snapshot datagram")
         if op["op"] == "resync" and "after_capture" in op:
             check_snapshot_after_resync(plan, clean, events, result, op)
+            joins = [item for item in plan.case["injections"] if item["kind"] == "late_join"
+                     and item["channel"] == op["channel"] and item["index"] >= op["before"]]
+            if joins:
+                check_snapshot_after_join(plan, clean, events, result, op, joins[0])
 
 
 def check_snapshot_after_resync(plan, clean, events, result, op):
@@ -1731,6 +1736,51 @@ def check_snapshot_after_resync(plan, clean, events, result, op):
     result.check(snapshot[0].start > resync.end, "channel %d instrument %d: the snapshot captured at %d ns"
                  " left at %d ns, before the end of the resync datagram at %d ns"
                  % (channel, instrument, captured // 1000, snapshot[0].start // 1000, resync.end // 1000))
+
+
+def check_snapshot_after_join(plan, clean, events, result, op, note):
+    """A member that joins at the datagram after a lowering resync must take
+    the snapshot captured before the resync after its join. The join
+    datagram carries the note's record, and the snapshot is the one of the
+    waited capture, whose InstrumentSeq lies above the resync's."""
+    channel, instrument = op["channel"], op["after_capture"]
+    record = plan.records[note["channel"]][note["index"]]
+    waits = [moment for moment, wait_channel, number in events.capture_waits
+             if (wait_channel, number) == (channel, instrument)]
+    if not waits:
+        return
+    captured = waits[0]
+
+    # first copy of the join datagram on either port of the channel pair
+    join = None
+    for port in ("A%d" % channel, "B%d" % channel):
+        for frame in clean[port]:
+            if frame.start < captured:
+                continue
+            entries = decoder.decode_payload(parse_frame(frame.data).payload).entries
+            if any(entry.name in ("BookUpdate", "Trade") and entry.values["Instrument"] == record.instrument
+                   and entry.values["InstrumentSeq"] == record.iseq for entry in entries):
+                join = frame.start if join is None else min(join, frame.start)
+                break
+    snapshots = []
+    for port in ("A3", "B3"):
+        for item in getattr(plan, "snapshots_sent", {}).get(port, []):
+            if item.capture == captured and item.position == channel * 256 + instrument:
+                frame = next(frame for frame in clean[port] if frame.start == item.start)
+                values = decoder.decode_payload(parse_frame(frame.data).payload).entries[0].values
+                snapshots.append((item.start, port, values["InstrumentSeq"]))
+    if not result.check(join is not None and len(snapshots) == 2,
+                        "channel %d: no join datagram with instrument %d at %d, or no snapshot of the capture"
+                        " at %d ns on A3 and B3" % (channel, record.instrument, record.iseq, captured // 1000)):
+        return
+    first = min(snapshots)
+    result.metrics["snapshot_after_join_ns"] = round((first[0] - join) / 1000, 1)
+    result.check(first[0] > join, "channel %d instrument %d: the snapshot captured at %d ns before the resync"
+                 " starts on %s at %d ns, before the join datagram at %d ns"
+                 % (channel, instrument, captured // 1000, first[1], first[0] // 1000, join // 1000))
+    lowered = (first[2] - op["seq"]) & 0xFFFFFFFF
+    result.check(0 < lowered < 1 << 31, "channel %d instrument %d: the snapshot before the resync shows"
+                 " InstrumentSeq %d, not above the resync's %d" % (channel, instrument, first[2], op["seq"]))
 
 
 # ============================================================================
@@ -2734,6 +2784,8 @@ PLANTS = {
     "unsent": "the first datagram of each channel pair that a flush retired unsent logged as sent",
     "resend3": "the last whole A3 and B3 frames before the first transmit reset after power-on sent"
                " again after it",
+    "join": "the late_join note of each channel moved to the channel's last record",
+    "raised": "every resync after a capture taken 200 above its sequence in the checks",
 }
 
 
@@ -2888,6 +2940,14 @@ def plant_fault(plant, plan, frames, events):
     elif plant == "stale":
         events.capture_resets = [(moment, name, instrument, captured - 1_000_000, state)
                                  for moment, name, instrument, captured, state in events.capture_resets]
+    elif plant == "join":
+        for item in plan.case["injections"]:
+            if item["kind"] == "late_join":
+                item["index"] = len(plan.records[item["channel"]]) - 1
+    elif plant == "raised":
+        for op in plan.operations:
+            if op["op"] == "resync" and "after_capture" in op:
+                op["seq"] += 200
     elif plant == "sod_wait":
         for channel in range(CHANNELS):
             arrivals = {cseq: times[0][1] for cseq, times in events.sends[channel].items()}
