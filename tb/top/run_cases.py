@@ -65,6 +65,10 @@ HOLD_RESETS = 30                    # transmit resets of the hold
 HOLD_PERIOD_NS = 2000               # between them, below the held channel's shortest frame
 CORE_PERIOD_PS = 11_111             # 90 MHz
 CAPTURE_RESET_CYCLES = 4            # capture edge to the channel reset's assertion
+PHY_HOLD_CYCLES = 1 << 20           # PHY resets after the power reset and every core reset
+PHY_SYNC_CYCLES = 6                 # core_power_sync and core_host_sync, three flops each
+PHY_RELEASE_NS = 12_000_000         # latest release of the PHY resets after power-up
+RECEIVE_BURST = 8                   # 64-word reads sent back to back
 WALK_SCAN = 3                       # walk state after a taken capture
 
 # ============================================================================
@@ -84,6 +88,7 @@ SNAPSHOT_CAPTURE_TO_PINS_NS = 30793.9
 REG_ID = 0x0000
 REG_CONTROL = 0x0003
 REG_MDIO = 0x0005
+REG_REQUESTS = 0x0006
 REG_LOG_TOTAL = 0x000A
 CHANNEL_BASE = 0x0100
 CHANNEL_STRIDE = 0x40
@@ -173,6 +178,7 @@ RUNS = [
     Run("pass_core_reset", "core_reset", "pass"),
     Run("pass_mgmt_rx_reset", "crc_in_message", "pass", extra={"mgmt_rx_reset": True}),
     Run("pass_random_small", "random_small", "pass"),
+    Run("pass_phy_reset_hold", "random_small", "pass", timeout_us=14000, extra={"phy_hold": True}),
 
     # full image: every standard case
     Run("rejects_each_reason", "rejects_each_reason", "full"),
@@ -195,6 +201,7 @@ RUNS = [
     Run("mgmt_rx_reset", "crc_in_message", "full", extra={"mgmt_rx_reset": True}),
     Run("random_small", "random_small", "full"),
     Run("mgmt_protocol", "random_small", "full", extra={"mgmt_protocol": True}),
+    Run("mgmt_receive_full", "random_small", "full", extra={"receive_full": True}),
     Run("held_validator", "held_validator", "full", extra={"unpaced": True, "held": 0}),
 
     # full image: trades
@@ -553,6 +560,8 @@ class Plan:
                         self.emit("frames_more A3 %d" % (walks * WALK_INSTRUMENTS + 3))
                         if self.run.extra.get("mgmt_protocol"):
                             self.management_protocol(self.counts[self.steps.index(("op", item))])
+                        if self.run.extra.get("receive_full"):
+                            self.receive_full()
                         for channel in range(CHANNELS):
                             self.emit("hold %d %d" % (channel, self.next_place(actions, channel, opening)))
                     continue
@@ -579,6 +588,8 @@ class Plan:
             if self.run.extra.get("final_snapshots"):
                 self.emit("delay %d" % (FINAL_SNAPSHOT_PS // 1000))
             self.emit("frames_more A3 %d" % (3 * 256 + 3))
+        if self.run.extra.get("phy_hold"):
+            self.emit("phy_release %d" % PHY_RELEASE_NS)
         index = self.host.read(REG_ID, 3, "identity")
         self.final_reads["identity"] = index
         self.request(index)
@@ -842,6 +853,27 @@ class Plan:
                 ("other IPv4 address", udp(read, dst_ip=bytes((10, 0, 3, 2)))),
                 ("FCS error", bytes(bad_fcs))]
 
+    def receive_full(self):
+        """64-word reads sent back to back, far faster than the port answers
+        them, so that some find the receive buffer full, then two more, each
+        after the reply to the one before, between two reads of REQUESTS,
+        DROPPED_FRAMES and DROPPED_REQUESTS (functional specification,
+        section 7.2)."""
+        host = self.host
+        prefix = {"status": mgmt.STATUS_UNMAPPED, "prefix": [DEVICE_ID, MAP_VERSION]}
+        before = host.read(REG_REQUESTS, 3, "counters before the burst")
+        self.request(before)
+        burst = []
+        for number in range(RECEIVE_BURST):
+            burst.append(host.read(REG_ID, 64, "burst %d" % number, dict(prefix, burst=True)))
+            self.emit("mgmt %d" % burst[-1])
+        self.emit("quiet 10000")
+        for number in range(2):
+            self.request(host.read(REG_ID, 64, "after the burst %d" % number, dict(prefix)))
+        after = host.read(REG_REQUESTS, 3, "counters after the burst")
+        self.request(after)
+        self.receive_burst = (before, burst, after)
+
     def request_raw(self, index):
         self.emit("mgmt %d" % index)
         self.emit("replies_more 1")
@@ -914,6 +946,7 @@ class Events:
     retires: list = field(default_factory=lambda: [[] for _ in range(PAIRS)])
     capture_waits: list = field(default_factory=list)
     unlocks: list = field(default_factory=list)
+    reset_edges: list = field(default_factory=list)
 
 
 @dataclass
@@ -948,6 +981,7 @@ def read_events(path):
     retires = [[] for _ in range(PAIRS)]
     capture_waits = []
     unlocks = []
+    reset_edges = []
     with open(path) as source:
         for line in source:
             parts = line.split()
@@ -962,6 +996,7 @@ def read_events(path):
                 issues[int(parts[1])].append((int(parts[2]), fields))
             elif tag == "R":
                 resets.append((int(parts[1]), parts[2], int(parts[3])))
+                reset_edges.append((int(parts[1]), parts[2], int(parts[3]), int(parts[4])))
             elif tag == "S":
                 sends[int(parts[1])].setdefault(int(parts[2]), []).append((int(parts[4]), int(parts[5])))
             elif tag in ("E", "A"):
@@ -996,7 +1031,7 @@ def read_events(path):
                                                      parts[5] == "1", parts[6] == "1"))
     return Events(deliveries, resets, sends, errors, counters, ended, end_time, requests, issues,
                   turns, releases, back, pulses, captures, capture_resets, retires, capture_waits,
-                  unlocks)
+                  unlocks, reset_edges)
 
 
 def reset_windows(events, name):
@@ -2307,7 +2342,7 @@ def check_management(plan, frames, result):
         if "arp" in expect:
             result.check(expect["arp"] in arp, "no ARP reply, or one that differs from the model")
             continue
-        if expect.get("reply") is False:
+        if expect.get("reply") is False or expect.get("burst"):
             continue
         if not items:
             result.fail("no reply to request %d (%s)" % (index, purpose))
@@ -2440,6 +2475,100 @@ def check_management(plan, frames, result):
                          % (reason, logged))
         if plan.run.extra.get("log_reasons"):
             result.metrics["log_reasons"] = "/".join(str(reason) for reason in logged)
+
+
+def check_receive_full(plan, frames, result):
+    """Each request of the burst is served once, in request order, or
+    dropped whole with no reply. At least one is dropped, the first is
+    served and the dropped ones are one run. Between the two counter reads
+    DROPPED_FRAMES grows by the dropped requests, REQUESTS by the served
+    ones and the three requests after the burst, the last read included,
+    and DROPPED_REQUESTS not at all."""
+    before, burst, after = plan.receive_burst
+    replies = {}
+    order = []
+    for frame in frames["M"]:
+        try:
+            parsed = parse_frame(frame.data)
+            if parsed.ethertype == 0x0806:
+                continue
+            reply = mgmt.decode_reply(parsed.payload)
+        except (FrameCheckError, ValueError, struct.error):
+            continue
+        replies.setdefault(reply.tag, []).append(reply)
+        order.append(reply.tag)
+
+    tags = [plan.host.tag(index) for index in burst]
+    served = [number for number, tag in enumerate(tags) if tag in replies]
+    dropped = [number for number in range(len(tags)) if number not in served]
+    result.metrics["burst_served"] = "/".join(str(number) for number in served)
+    result.check([tag for tag in order if tag in tags] == [tags[number] for number in served],
+                 "burst replies out of request order or repeated: %s"
+                 % [tags.index(tag) for tag in order if tag in tags])
+    for number in served:
+        reply = replies[tags[number]][0]
+        result.check(reply.status == mgmt.STATUS_UNMAPPED and len(reply.data) == 64
+                     and reply.data[:2] == [DEVICE_ID, MAP_VERSION],
+                     "burst reply %d has status %d and %d words" % (number, reply.status, len(reply.data)))
+    result.check(dropped, "no request of the burst found the receive buffer full, %d of %d served"
+                 % (len(served), len(tags)))
+    result.check(served[:1] == [0] and dropped == list(range(dropped[0], dropped[0] + len(dropped))),
+                 "burst requests %s served, the first must be and the dropped ones must be one run" % served)
+
+    first, last = replies.get(plan.host.tag(before)), replies.get(plan.host.tag(after))
+    if not result.check(first and last, "no reply to a counter read around the burst"):
+        return
+    counts = (first[-1].data, last[-1].data)
+    grown = [(counts[1][k] - counts[0][k]) & mask for k, mask in enumerate((0xFFFFFFFF, 0xFFFF, 0xFFFFFFFF))]
+    result.metrics["dropped_frames"] = "%d/%d" % (counts[0][1], counts[1][1])
+    result.check(grown[0] == len(served) + 3, "REQUESTS grew by %d for %d served requests and 3 after the burst"
+                 % (grown[0], len(served)))
+    result.check(grown[1] == len(dropped), "DROPPED_FRAMES grew by %d for %d requests of the burst with no reply"
+                 % (grown[1], len(dropped)))
+    result.check(grown[2] == 0, "DROPPED_REQUESTS grew by %d, no reply slot was missing" % grown[2])
+
+
+def check_phy_resets(plan, events, result):
+    """PHY reset pins of the Interface Specification, sections 1.4 and 4.1:
+    low from power-up and in every core reset, and released exactly 2^20
+    core cycles after the core reset ends. After power-up that is 2^20 to
+    2^20 + 6 cycles after the power reset ends, the six being the flops of
+    the two core reset synchronizers (Clock and Reset Plan, section 5)."""
+    edges = events.reset_edges
+    cores = [(moment, level, cycle) for moment, name, level, cycle in edges if name == "core"]
+    powers = [(moment, level, cycle) for moment, name, level, cycle in edges if name == "power"]
+
+    def level_at(lines, moment):
+        before = [item for item in lines if item[0] <= moment]
+        return before[-1] if before else None
+
+    for pin in range(3):
+        lines = [(moment, level, cycle) for moment, name, level, cycle in edges if name == "phy%d" % pin]
+        if not result.check(lines and lines[0][:2] == (0, 1), "PHY reset pin %d not low at power-up" % pin):
+            continue
+        for moment, level, _ in cores:
+            seen = level_at(lines, moment + CORE_PERIOD_PS)
+            if level and seen[1] != 1:
+                result.fail("PHY reset pin %d high in the core reset at %d ns" % (pin, moment // 1000))
+        releases = [item for item in lines[1:] if item[1] == 0]
+        if plan.run.extra.get("phy_hold"):
+            result.check(releases, "PHY reset pin %d never released" % pin)
+        for moment, _, cycle in releases:
+            core = level_at(cores, moment)
+            if core is None or core[1]:
+                result.fail("PHY reset pin %d released at %d ns outside the end of a core reset" % (pin, moment // 1000))
+                continue
+            result.check(cycle - core[2] == PHY_HOLD_CYCLES, "PHY reset pin %d released %d core cycles after the"
+                         " core reset ended, not %d" % (pin, cycle - core[2], PHY_HOLD_CYCLES))
+            power = level_at(powers, moment)
+            if power is None or power[1] or any(item[0] > power[0] for item in cores if item[1]):
+                continue
+            held = cycle - power[2]
+            result.metrics["phy_hold_cycles_%d" % pin] = held
+            result.metrics["phy_release_us_%d" % pin] = round(moment / 1e6, 3)
+            result.check(PHY_HOLD_CYCLES <= held <= PHY_HOLD_CYCLES + PHY_SYNC_CYCLES,
+                         "PHY reset pin %d released %d core cycles after the power reset ended at %d ns, not %d to"
+                         " %d" % (pin, held, power[0] // 1000, PHY_HOLD_CYCLES, PHY_HOLD_CYCLES + PHY_SYNC_CYCLES))
 
 
 def check_members(plan, clean, result):
@@ -2786,6 +2915,8 @@ PLANTS = {
                " again after it",
     "join": "the late_join note of each channel moved to the channel's last record",
     "raised": "every resync after a capture taken 200 above its sequence in the checks",
+    "phy": "the first release of PHY reset pin 1 logged 2^19 core cycles earlier",
+    "receive": "the reply to the second request of the receive burst taken out of the management frames",
 }
 
 
@@ -2948,6 +3079,21 @@ def plant_fault(plant, plan, frames, events):
         for op in plan.operations:
             if op["op"] == "resync" and "after_capture" in op:
                 op["seq"] += 200
+    elif plant == "phy":
+        for number, (moment, name, level, cycle) in enumerate(events.reset_edges):
+            if name == "phy1" and not level:
+                events.reset_edges[number] = (moment - (1 << 19) * CORE_PERIOD_PS, name, level, cycle - (1 << 19))
+                break
+    elif plant == "receive":
+        tag = plan.host.tag(plan.receive_burst[1][1]) if hasattr(plan, "receive_burst") else None
+        for frame in frames["M"]:
+            try:
+                reply = decode_reply(frame)
+            except (FrameCheckError, ValueError, struct.error):
+                continue
+            if reply.tag == tag:
+                frames["M"].remove(frame)
+                break
     elif plant == "sod_wait":
         for channel in range(CHANNELS):
             arrivals = {cseq: times[0][1] for cseq, times in events.sends[channel].items()}
@@ -3038,6 +3184,9 @@ def execute(run, build, out_root, coverage, cases=CASES, plant=None, seed=SEED):
         if plan.run.extra.get("forwarding"):
             check_forwarding(plan, events, result)
         check_management(plan, frames, result)
+        if plan.run.extra.get("receive_full"):
+            check_receive_full(plan, frames, result)
+        check_phy_resets(plan, events, result)
         check_members(plan, clean, result)
         check_link_events(plan, events, frames, result)
         check_first_access(plan, events, result)

@@ -454,6 +454,21 @@ module tb_top #(
   end
 `endif
 
+  // PHY reset pins, asserted when low, and the power reset behind them. No
+  // change announces the levels at power-up, so they are written once first.
+`ifndef GATE_NETLIST
+  always @(dut.clocks.power_reset)
+    if (event_fd != 0) $fwrite(event_fd, "R %0.0f power %0d %0d\n", $realtime, dut.clocks.power_reset, core_cycle);
+`endif
+  for (genvar k = 0; k < 3; k++) begin : phy_log
+    initial begin
+      wait (event_fd != 0);
+      $fwrite(event_fd, "R %0.0f phy%0d %0d %0d\n", $realtime, k, !phy_reset_n[k], core_cycle);
+    end
+    always @(phy_reset_n[k])
+      if (event_fd != 0 && $realtime > 0) $fwrite(event_fd, "R %0.0f phy%0d %0d %0d\n", $realtime, k, !phy_reset_n[k], core_cycle);
+  end
+
   // ==========================================================================
   // Reader retires
   // ==========================================================================
@@ -1273,6 +1288,13 @@ module tb_top #(
         "mgmt_clock_stop": begin
           fields = $sscanf(line, "%s %d", command, arg0);
           stop_mgmt_clock(real'(arg0));
+        end
+        "phy_release": begin
+          realtime deadline;
+          fields   = $sscanf(line, "%s %d", command, arg0);
+          deadline = real'(arg0) * 1000.0;
+          while (phy_reset_n != 3'b111 && $realtime < deadline) #10000;
+          if (phy_reset_n != 3'b111) error($sformatf("PHY resets %b at %0d ns", phy_reset_n, arg0));
         end
         "finish": begin
           fields = $sscanf(line, "%s %d", command, arg0);
