@@ -507,10 +507,14 @@ a weakness found by a probe or by reading the design.
     release 1.1 failure of marker_lost_timeout on seed 15 was a testbench
     fault, a lane slip of four bit-times where three are allowed, now
     fixed. CI runs seed 1, and `make regress` the seeds of section 3.
-13. Not tested: the items listed as planned in the Design Review. The
-    2^20-cycle PHY reset hold and a request dropped on a full management
-    receive buffer are tested in the management unit test only, not at the
-    top level.
+13. Not tested: the items listed as planned in the Design Review. At the
+    top level the 2^20-cycle PHY reset hold is seen at the pins only after
+    power-up and only on the pass-through image (pass_phy_reset_hold,
+    released 2^20 + 6 core cycles after the power reset, 11.7 ms simulated
+    in 141 s); its release after a host core reset and the outputs'
+    following of PHY_RESET are tested in the management unit test only.
+    Requests dropped on a full management receive buffer are driven at the
+    top level by mgmt_receive_full (known issue 37).
 14. The netlist smoke test and the four-state run are release checks outside
     CI, run on one short case per image. The netlist keeps no rec_valid or
     rec_ready, so record delivery on the full netlist is checked through the
@@ -706,7 +710,9 @@ a weakness found by a probe or by reading the design.
     receive buffer, so the management unit test checks that a burst of
     requests faster than the port serves them loses whole requests, counted
     in DROPPED_FRAMES, and serves the rest in order, but not how many are
-    lost. The RTL holds four frames, and four of eight were dropped.
+    lost. The RTL holds four frames, and four of eight were dropped. The
+    top-level run mgmt_receive_full checks the same way, with the same
+    result (DROPPED_FRAMES 0 to 4).
 38. The management and stage testbenches draw their timing from the seed
     (runs/seed-regression/record.rst, section 5), with these limits. The
     management testbench never stops the receive clock, which only
@@ -797,3 +803,13 @@ a weakness found by a probe or by reading the design.
     one restart datagram, which the runs have no option for. The long
     set's rate table in long.rst does not list long_restarts, whose figures
     are in its line of summary.json and in the run record.
+47. Design review finding A2 (a join opens no W window) is not a fault of
+    the member of release 1.4, whose first datagram of a channel pair
+    already opens the window (Functional Specification, section 10.4). The
+    short run join_after_lowered_resync, a join at the datagram after a
+    resync that lowers instrument 40 from 500 to 400 with the snapshot of
+    500 still queued, passes on that member, which discards the snapshot
+    1,944 ns after the join. It fails only on a member whose join opens no
+    window, and no decoder test can fail on the release 1.4 member for this
+    case. The snapshot follows the join by only 1.9 to 2.0 us on seeds 1 to
+    3 (tb/top/README.rst, section 7).
