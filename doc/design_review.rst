@@ -1064,7 +1064,7 @@ single-feed losses at a few microseconds of skew, joins, power, channel and
 transmit resets with one feed lagging, a feed down and back, skew above the
 allowance and the sequence wrap through the plan, and recomputed the
 windows. The first row is a fault of the released member rules that the
-plan itself describes, and A2 is another. The findings are below.
+plan itself describes. The findings are below.
 
 .. list-table::
    :header-rows: 1
@@ -1112,17 +1112,20 @@ plan itself describes, and A2 is another. The findings are below.
    * - A2
      - Datagram g lowers X from 500 to 400 by a resync. A member joins
        3 us later and takes g+1 first. The snapshot of X captured before g
-       (S = 500) arrives after the join, and the member has seen no gap,
-       restart or start of day, so it loads X good at 500 and skips 401.
-       This is a fault of the released rules.
+       (S = 500) arrives after the join. A member that opened no window at
+       its join would load X good at 500 and skip 401. The reading had only
+       the plan, and took this for a fault of the released rules.
      - serious
-     - A join is a window event. Every snapshot of a channel that arrives
-       before, or within W after, the first datagram taken from its channel
-       pair is discarded (FS 10.4).
-     - Short top-level run join_after_lowered_resync decoded by the member
-       runs with the member joined after the resync. Decoder unit test,
-       failing on the release 1.4 decoder. Model variant with the released
-       join rule.
+     - A join is a window event, as the released specification already
+       had it (FS 10.4 of release 1.4), and it stays one under the hold:
+       every snapshot of a channel that arrives before, or within W after,
+       the first datagram taken from its channel pair is discarded
+       (FS 10.4).
+     - Short top-level run join_after_lowered_resync, decoded by the member
+       runs with the member joined after the resync, which fail on a
+       decoder whose join opens no window. The release 1.4 decoder passes
+       the run, because it has the window. Decoder unit test. Model variant
+       with no window at the join.
      - open
    * - A3
      - Every B feed lags A by 25 us. SA delivers nothing for 100 us, so
