@@ -5,6 +5,7 @@
 import argparse
 import struct
 import sys
+from collections import OrderedDict, deque
 from dataclasses import dataclass
 
 from mdp import decoder
@@ -21,10 +22,15 @@ CLOSE_ENTRIES = 64
 # capture-to-pins bound of 30.8 us and an assumed skew of 10 us between pairs
 W_NS = 40800
 
+# arbitration allowance, the member path skew that W assumes
+T_NS = 10000
+
 FEED_PORT_BASE = 20000
 FEED_GROUPS = (1, 2)
 
 NEW, DUPLICATE, GAP, LOST_RESTART = "new", "duplicate", "gap", "lost_restart"
+HELD, BEFORE_RESTART, JOIN = "held", "before_restart", "join"
+VERDICTS = (NEW, DUPLICATE, GAP, LOST_RESTART, HELD, BEFORE_RESTART, JOIN)
 RESTART = "restart"
 
 
@@ -131,47 +137,339 @@ def feed_datagrams(frames, pair, counts=None):
 # A/B arbitration
 # ============================================================================
 
-class PairArbiter:
-    """A/B arbitration and packet sequence continuity of one pair.
+FEEDS = ("A", "B")
+TWIN = {"A": "B", "B": "A"}
 
-    offer() returns "new", "duplicate", "gap" or "lost_restart", judged by
-    the signed difference to the expected sequence alone. Every verdict but
-    "duplicate" is applied. A datagram more than RESEND_DEPTH below the
-    expected sequence is a restart whose restart datagrams were lost, which
-    is also a gap. log holds (time_ns, verdict, sequence, expected) for every
-    verdict other than "new", and restarts counts the applied datagrams that
-    are restarts by their content.
+# numbers kept per feed for the lag measurement
+LAG_NUMBERS = 4096
+
+
+@dataclass
+class Waiting:
+    arrival_ns: int
+    corrected_ns: int
+    feed: str
+    payload: object
+    tag: object
+
+
+@dataclass
+class Taken:
+    """A datagram that the arbitration passes on, in number order."""
+    verdict: str
+    time_ns: int
+    arrival_ns: int
+    corrected_ns: int
+    sequence: int
+    expected: object
+    feed: str
+    payload: object
+    tag: object
+    released: bool
+
+
+class PairArbiter:
+    """Per-feed A/B arbitration of one pair.
+
+    offer() judges a datagram and returns its verdict when offered. Every
+    datagram to apply is passed to taken() in number order, at once or when
+    it leaves the hold. advance() processes the feed-down deadlines and the
+    hold expiry due at or before a time, and offer() calls it first.
     """
 
-    def __init__(self, pair):
+    def __init__(self, pair, t_ns=T_NS, taken=None, down=None):
         self.pair = pair
+        self.t_ns = t_ns
+        self.taken = taken
+        self.down = down
         self.expected = None
-        self.log = []
-        self.counts = {verdict: 0 for verdict in (NEW, DUPLICATE, GAP, LOST_RESTART)}
+        self.last = {feed: None for feed in FEEDS}
+        self.up = {feed: False for feed in FEEDS}
+        self.behind = {feed: False for feed in FEEDS}
+        self.lag_ns = None
+        self.counts = {verdict: 0 for verdict in VERDICTS}
         self.restarts = 0
+        self.decisions = []
+        self.log = []
+        self.largest_hold = 0
+        self._guessed = {feed: False for feed in FEEDS}
+        self._hold = {}
+        self._deadlines = {feed: deque() for feed in FEEDS}
+        self._first = {feed: OrderedDict() for feed in FEEDS}
+        self._offered = None
+        self._offered_verdict = None
 
-    def offer(self, time_ns, payload, feed):
-        if feed not in ("A", "B"):
+    # ------------------------------------------------------------------------
+    # Queries
+    # ------------------------------------------------------------------------
+
+    @property
+    def held(self):
+        return sorted(self._hold, key=self._distance)
+
+    def _distance(self, sequence):
+        return sequence_difference(sequence, self.expected)
+
+    def _has(self, feed, sequence):
+        """True when the feed has delivered the number in the current numbering."""
+        last = self.last[feed]
+        return not self.behind[feed] and last is not None \
+            and sequence_difference(last, sequence) >= 0
+
+    def _passed(self, feed, sequence):
+        last = self.last[feed]
+        return not self.behind[feed] and last is not None \
+            and sequence_difference(last, sequence) > 0
+
+    def corrected(self, feed, time_ns):
+        """Capture time less the feed's lag behind its twin."""
+        if self.lag_ns is None:
+            return time_ns - self.t_ns if self.pair == SNAPSHOT_PAIR else time_ns
+        if (self.lag_ns > 0 and feed == "B") or (self.lag_ns < 0 and feed == "A"):
+            return time_ns - abs(self.lag_ns)
+        return time_ns
+
+    def next_due(self):
+        """Time of the earliest deadline or hold expiry, or None."""
+        times = [queue[0][0] for queue in self._deadlines.values() if queue]
+        if self._hold:
+            times.append(min(item.arrival_ns for item in self._hold.values()) + self.t_ns)
+        return min(times) if times else None
+
+    # ------------------------------------------------------------------------
+    # Offer
+    # ------------------------------------------------------------------------
+
+    def offer(self, time_ns, payload, feed, tag=None):
+        if feed not in FEEDS:
             raise ValueError("feed %r is neither A nor B" % (feed,))
+        self.advance(time_ns)
         sequence = payload.sequence
         expected = self.expected
-        difference = 0 if expected is None else sequence_difference(sequence, expected)
-        if difference == 0:
-            verdict = NEW
-        elif -RESEND_DEPTH <= difference < 0:
-            verdict = DUPLICATE
-        elif difference > 0:
-            verdict = GAP
+        decisions, logged = len(self.decisions), len(self.log)
+        self._offered = None
+        self._offered_verdict = None
+
+        verdict = None
+        if not self.up["A"] and not self.up["B"]:
+            verdict = JOIN
+            self._join(time_ns, payload, feed, tag)
         else:
-            verdict = LOST_RESTART
+            verdict = self._judge(time_ns, payload, feed, tag)
+        self._offered = None
+        if verdict is None:
+            verdict = self._offered_verdict or HELD
+
+        # the offer's own decision ahead of the releases it caused
         self.counts[verdict] += 1
+        self.decisions.insert(decisions, {"time_ns": time_ns, "feed": feed, "sequence": sequence,
+                                          "expected": expected, "verdict": verdict})
         if verdict != NEW:
-            self.log.append((time_ns, verdict, sequence, expected))
-        if verdict != DUPLICATE:
-            self.expected = (sequence + 1) & 0xFFFFFFFF
-            if is_restart(payload):
-                self.restarts += 1
+            self.log.insert(logged, (time_ns, verdict, sequence, expected))
+        self.largest_hold = max(self.largest_hold, len(self._hold))
         return verdict
+
+    def _judge(self, time_ns, payload, feed, tag):
+        """Verdict of a datagram once both feeds are not down, or None while undecided."""
+        sequence = payload.sequence
+        last = self.last[feed]
+
+        # behind a restart
+        if self.behind[feed]:
+            if last is not None and sequence_difference(sequence, last) < -RESEND_DEPTH \
+                    and self._reached(feed, sequence):
+                self.behind[feed] = False
+                self._guessed[feed] = False
+                self.last[feed] = None
+            else:
+                if last is None or sequence_difference(sequence, last) > 0:
+                    self.last[feed] = sequence
+                self.up[feed] = True
+                return BEFORE_RESTART
+
+        # power reset seen on this feed
+        last = self.last[feed]
+        if self.up[feed] and last is not None \
+                and sequence_difference(sequence, last) < -RESEND_DEPTH:
+            self._restart(time_ns, payload, feed, tag)
+            return LOST_RESTART
+
+        difference = sequence_difference(sequence, self.expected)
+        if difference < 0 or sequence in self._hold:
+            verdict = DUPLICATE
+        elif difference == 0:
+            verdict = NEW
+        else:
+            verdict = None
+        self._deliver(time_ns, sequence, feed)
+        if verdict == NEW:
+            self._pass(NEW, time_ns, time_ns, self.corrected(feed, time_ns), payload, feed, tag,
+                       released=False)
+        elif verdict is None:
+            self._offered = Waiting(time_ns, self.corrected(feed, time_ns), feed, payload, tag)
+            self._hold[sequence] = self._offered
+        self._settle(time_ns)
+        return verdict
+
+    def _reached(self, feed, sequence):
+        """True when a datagram of a feed behind a restart is of the new numbering.
+
+        A feed that was down at the restart has its L set from e, above its own
+        position when it lags, so its late datagrams from before the restart
+        fall more than the resend depth below L too. Those are told apart by
+        lying above the numbers that the twin has delivered since the restart.
+        """
+        if not self._guessed[feed]:
+            return True
+        twin = TWIN[feed]
+        reference = self.last[twin]
+        if reference is None or self.behind[twin]:
+            reference = (self.expected - 1) & 0xFFFFFFFF
+        return sequence_difference(sequence, reference) <= RESEND_DEPTH
+
+    def _deliver(self, time_ns, sequence, feed):
+        """L, up, deadline and lag after a datagram taken from a feed."""
+        self.up[feed] = True
+        last = self.last[feed]
+        if last is not None and sequence_difference(sequence, last) <= 0:
+            return
+        self.last[feed] = sequence
+        twin = TWIN[feed]
+
+        # the twin must deliver this number within T
+        self._deadlines[feed].append((time_ns + self.t_ns, sequence))
+        queue = self._deadlines[twin]
+        while queue and sequence_difference(queue[0][1], sequence) <= 0:
+            queue.popleft()
+
+        # lag from the first delivery of one number on both feeds
+        first = self._first[feed]
+        if sequence not in first:
+            first[sequence] = time_ns
+            if len(first) > LAG_NUMBERS:
+                first.popitem(last=False)
+        other = self._first[twin].get(sequence)
+        if other is not None:
+            self.lag_ns = time_ns - other if feed == "B" else other - time_ns
+
+    # ------------------------------------------------------------------------
+    # Join and restart
+    # ------------------------------------------------------------------------
+
+    def _forget(self):
+        self._hold.clear()
+        for feed in FEEDS:
+            self._deadlines[feed].clear()
+            self._first[feed].clear()
+        self.lag_ns = None
+
+    def _join(self, time_ns, payload, feed, tag):
+        self._forget()
+        for each in FEEDS:
+            self.last[each] = None
+            self.behind[each] = False
+            self._guessed[each] = False
+        self.expected = payload.sequence
+        self._deliver(time_ns, payload.sequence, feed)
+        self._pass(JOIN, time_ns, time_ns, self.corrected(feed, time_ns), payload, feed, tag,
+                   released=False)
+
+    def _restart(self, time_ns, payload, feed, tag):
+        """A feed went back by more than the resend depth, which only a power reset does."""
+        sequence = payload.sequence
+        previous = self.expected
+        dropped = len(self._hold)
+        self._forget()
+        twin = TWIN[feed]
+        if not self.up[twin]:
+            self.behind[twin] = True
+            self._guessed[twin] = True
+            self.last[twin] = (previous - 1) & 0xFFFFFFFF
+        elif self.last[twin] is not None \
+                and sequence_difference(self.last[twin], sequence) > RESEND_DEPTH:
+            self.behind[twin] = True
+        self.last[feed] = None
+        self.expected = sequence
+        self._deliver(time_ns, sequence, feed)
+        if dropped:
+            self.log.append((time_ns, "held_dropped", dropped, previous))
+        self._pass(LOST_RESTART, time_ns, time_ns, self.corrected(feed, time_ns), payload, feed,
+                   tag, released=False)
+
+    # ------------------------------------------------------------------------
+    # Deadlines and hold
+    # ------------------------------------------------------------------------
+
+    def advance(self, time_ns):
+        """Process every deadline and hold expiry at or before time_ns, in time order."""
+        while True:
+            due = self.next_due()
+            if due is None or due > time_ns:
+                return
+            self.expire(due)
+
+    def expire(self, time_ns):
+        """Process the deadlines and the hold expiry due at time_ns."""
+        for feed in FEEDS:
+            queue = self._deadlines[feed]
+            twin = TWIN[feed]
+            while queue and queue[0][0] <= time_ns:
+                _, sequence = queue.popleft()
+                if self.up[twin] and not self._has(twin, sequence):
+                    self._go_down(twin, time_ns)
+        self._settle(time_ns)
+
+    def _go_down(self, feed, time_ns):
+        if not self.up[feed]:
+            return
+        self.up[feed] = False
+        if not self.behind[feed]:
+            self.last[feed] = None
+        self.decisions.append({"time_ns": time_ns, "feed": feed, "event": "down"})
+        if self.down is not None:
+            self.down(self.pair, feed, time_ns)
+
+    def _settle(self, time_ns):
+        """Release the held datagrams that are in order or follow a declared gap."""
+        while self._hold:
+            sequence = min(self._hold, key=self._distance)
+            item = self._hold[sequence]
+            difference = self._distance(sequence)
+            if difference == 0:
+                verdict = NEW
+            elif all(self._passed(feed, self.expected) for feed in FEEDS if self.up[feed]):
+                verdict = GAP
+            elif min(held.arrival_ns for held in self._hold.values()) + self.t_ns <= time_ns:
+                # the twin that missed the held number within T goes down with the gap
+                for feed in FEEDS:
+                    if self.up[feed] and not self._has(feed, sequence):
+                        self._go_down(feed, time_ns)
+                verdict = GAP
+            else:
+                return
+            del self._hold[sequence]
+            if item is self._offered:
+                self._offered_verdict = verdict
+                self._pass(verdict, time_ns, item.arrival_ns, item.corrected_ns, item.payload,
+                           item.feed, item.tag, released=False)
+                continue
+            self.counts[verdict] += 1
+            self.decisions.append({"time_ns": time_ns, "feed": item.feed, "sequence": sequence,
+                                   "expected": self.expected, "verdict": verdict,
+                                   "released": True})
+            if verdict != NEW:
+                self.log.append((time_ns, verdict, sequence, self.expected))
+            self._pass(verdict, time_ns, item.arrival_ns, item.corrected_ns, item.payload,
+                       item.feed, item.tag, released=True)
+
+    def _pass(self, verdict, time_ns, arrival_ns, corrected_ns, payload, feed, tag, released):
+        expected = self.expected
+        self.expected = (payload.sequence + 1) & 0xFFFFFFFF
+        if is_restart(payload):
+            self.restarts += 1
+        if self.taken is not None:
+            self.taken(Taken(verdict, time_ns, arrival_ns, corrected_ns, payload.sequence,
+                             expected, feed, payload, tag, released))
 
 
 # ============================================================================
@@ -195,13 +493,14 @@ class Track:
 
 
 class ChannelState:
-    def __init__(self, channel):
+    def __init__(self, channel, arbiter):
         self.channel = channel
-        self.arbiter = PairArbiter(channel)
+        self.arbiter = arbiter
         self.book = decoder.MemberBook(channel)
         self.tracks = [Track() for _ in range(decoder.INSTRUMENTS)]
         self.joined = None
         self.window = None
+        self.events = 0
         self.epoch = 0
         self.held = 0
         self.batch = None
@@ -210,20 +509,25 @@ class ChannelState:
 class RecoveringMember:
     """Books of a member that joins late or loses datagrams on both feeds.
 
-    Every instrument starts unknown. A channel's join, a gap and a restart
-    open a window of w_ns in which that channel's snapshots are discarded,
-    and so does a start of day.
+    Every instrument starts unknown. A channel's join, a gap, a lost restart,
+    a restart and a start of day are window events, and a snapshot of that
+    channel is discarded when one was declared before the snapshot is applied
+    with a time at or after the snapshot's less w_ns, or while the snapshot
+    waited in the arbitration hold.
     """
 
-    def __init__(self, channels=(0, 1, 2), w_ns=W_NS, observer=None):
+    def __init__(self, channels=(0, 1, 2), w_ns=W_NS, observer=None, t_ns=T_NS):
         self.w_ns = w_ns
+        self.t_ns = t_ns
         self.observer = observer
         self.channels = {}
-        for channel in channels:
+        for channel in sorted(channels):
             if not 0 <= channel < decoder.CHANNELS:
                 raise ValueError("channel %d" % channel)
-            self.channels[channel] = ChannelState(channel)
-        self.snapshot_arbiter = PairArbiter(SNAPSHOT_PAIR)
+            arbiter = PairArbiter(channel, t_ns, self._taker(channel), self._feed_down)
+            self.channels[channel] = ChannelState(channel, arbiter)
+        self.snapshot_arbiter = PairArbiter(SNAPSHOT_PAIR, t_ns, self._snapshot_taken,
+                                            self._feed_down)
         self.largest_hold = {channel: 0 for channel in self.channels}
         self.recoveries = []
         self.log = []
@@ -248,39 +552,93 @@ class RecoveringMember:
     def arbiter(self, pair):
         return self.snapshot_arbiter if pair == SNAPSHOT_PAIR else self.channels[pair].arbiter
 
+    @property
+    def arbitration_hold(self):
+        """Largest number of datagrams that each pair's arbitration held at once."""
+        hold = {channel: state.arbiter.largest_hold for channel, state in self.channels.items()}
+        hold[SNAPSHOT_PAIR] = self.snapshot_arbiter.largest_hold
+        return hold
+
+    # ------------------------------------------------------------------------
+    # Time
+    # ------------------------------------------------------------------------
+
+    def advance(self, time_ns):
+        """Process every hold expiry and feed-down deadline at or before time_ns.
+
+        They are taken in time order across all pairs, and the channel pairs
+        go before the snapshot pair at equal times, so that a snapshot that an
+        expiry releases sees exactly the declarations made before it.
+        """
+        arbiters = [state.arbiter for state in self.channels.values()]
+        arbiters.append(self.snapshot_arbiter)
+        while True:
+            earliest, chosen = None, None
+            for arbiter in arbiters:
+                due = arbiter.next_due()
+                if due is not None and due <= time_ns and (earliest is None or due < earliest):
+                    earliest, chosen = due, arbiter
+            if chosen is None:
+                return
+            chosen.expire(earliest)
+
+    def _taker(self, channel):
+        return lambda taken: self._channel_taken(channel, taken)
+
+    def _feed_down(self, pair, feed, time_ns):
+        self.log.append((time_ns, "down", pair, feed))
+
     # ------------------------------------------------------------------------
     # Channel pairs
     # ------------------------------------------------------------------------
 
     def channel_datagram(self, channel, time_ns, payload, feed="A"):
-        """Arbitrate one datagram of a channel pair and apply it. Returns the verdict."""
+        """Offer one datagram of a channel pair. Returns its verdict when offered."""
         if channel not in self.channels:
             raise ValueError("channel %d is not followed" % channel)
-        state = self.channels[channel]
-        expected = state.arbiter.expected
-        verdict = state.arbiter.offer(time_ns, payload, feed)
+        self.advance(time_ns)
+        arbiter = self.channels[channel].arbiter
+        expected = arbiter.expected
+        verdict = arbiter.offer(time_ns, payload, feed)
         if verdict != NEW:
             self.log.append((time_ns, verdict, channel, payload.sequence, expected))
-        if verdict == DUPLICATE:
-            return verdict
-        if is_restart(payload):
-            self.log.append((time_ns, RESTART, channel, payload.sequence, expected))
+        return verdict
 
-        if state.joined is None:
-            state.joined = time_ns
+    def _event(self, state, time_ns):
+        """A window event of the channel, at a corrected capture time."""
+        state.events += 1
+        if state.window is None or time_ns > state.window:
             state.window = time_ns
+
+    def _channel_taken(self, channel, taken):
+        """Apply one channel datagram that the arbitration passed on.
+
+        Its entries take the release time, and its window events the corrected
+        capture time.
+        """
+        state = self.channels[channel]
+        payload = taken.payload
+        time_ns = taken.time_ns
+        if taken.released and taken.verdict != NEW:
+            self.log.append((time_ns, taken.verdict, channel, taken.sequence, taken.expected))
+        if is_restart(payload):
+            self.log.append((time_ns, RESTART, channel, taken.sequence, taken.expected))
+
+        if taken.verdict == JOIN and state.joined is None:
+            state.joined = time_ns
+            self._event(state, taken.corrected_ns)
             for number, track in enumerate(state.tracks):
                 if track.state == UNKNOWN and track.interval is None:
                     self._open(state, number, time_ns, "join")
-        elif verdict in (GAP, LOST_RESTART):
-            self._lose(state, time_ns, payload.sequence, verdict)
-            if verdict == LOST_RESTART:
+        elif taken.verdict in (GAP, LOST_RESTART, JOIN):
+            self._lose(state, time_ns, taken.sequence, taken.verdict, taken.corrected_ns)
+            if taken.verdict == LOST_RESTART:
                 state.epoch += 1
 
         for entry in payload.entries:
             if entry.tid == decoder.RAW_TID:
                 raise decoder.DecodeError("pass-through datagram on channel pair %d" % channel)
-            item = Held(time_ns, payload.sequence, entry)
+            item = Held(time_ns, taken.sequence, entry)
 
             # resync batch, complete at the first entry that is not its own
             if state.batch is not None:
@@ -295,10 +653,10 @@ class RecoveringMember:
             if entry.name == "InstrumentStatus":
                 status = entry.values["Status"]
                 if status == decoder.STATUS_ALL_QUARANTINED:
-                    self._all_quarantined(state, item)
+                    self._all_quarantined(state, item, taken.corrected_ns)
                     continue
                 if status == decoder.STATUS_START_OF_DAY:
-                    self._start_of_day(state, item)
+                    self._start_of_day(state, item, taken.corrected_ns)
                     continue
                 if status not in (decoder.STATUS_QUARANTINED, decoder.STATUS_RESYNCED):
                     raise decoder.DecodeError("instrument status %d" % status)
@@ -319,7 +677,6 @@ class RecoveringMember:
         # datagram. A gap before that datagram discards it.
         if state.batch is not None and len(payload.entries) < CLOSE_ENTRIES:
             self._complete_batch(state, time_ns)
-        return verdict
 
     def _hold(self, state, number, item):
         state.tracks[number].held.append(item)
@@ -334,9 +691,9 @@ class RecoveringMember:
         state.held -= len(items)
         return items
 
-    def _lose(self, state, time_ns, pair_sequence, cause):
-        """Every instrument of the channel unknown, after a gap."""
-        state.window = time_ns
+    def _lose(self, state, time_ns, pair_sequence, cause, event_ns):
+        """Every instrument of the channel unknown, after a gap, a lost restart or a rejoin."""
+        self._event(state, event_ns)
         state.batch = None
         discarded = 0
         for number, track in enumerate(state.tracks):
@@ -347,10 +704,10 @@ class RecoveringMember:
         if discarded:
             self.log.append((time_ns, "held_discarded", state.channel, discarded))
 
-    def _all_quarantined(self, state, item):
+    def _all_quarantined(self, state, item, event_ns):
         time_ns = item.time_ns
         state.epoch += 1
-        state.window = time_ns
+        self._event(state, event_ns)
         discarded = 0
         for number, track in enumerate(state.tracks):
             if track.state == UNKNOWN:
@@ -362,10 +719,10 @@ class RecoveringMember:
         if discarded:
             self.log.append((time_ns, "held_discarded", state.channel, discarded))
 
-    def _start_of_day(self, state, item):
+    def _start_of_day(self, state, item, event_ns):
         time_ns = item.time_ns
         state.epoch += 1
-        state.window = time_ns
+        self._event(state, event_ns)
         discarded = 0
         state.book.instruments = [decoder.Instrument() for _ in range(decoder.INSTRUMENTS)]
         for number, track in enumerate(state.tracks):
@@ -455,26 +812,36 @@ class RecoveringMember:
     # ------------------------------------------------------------------------
 
     def snapshot_datagram(self, time_ns, payload, feed="A"):
-        """Arbitrate one datagram of the snapshot pair and load its entry. Returns the verdict."""
+        """Offer one datagram of the snapshot pair. Returns its verdict when offered."""
+        self.advance(time_ns)
         expected = self.snapshot_arbiter.expected
-        verdict = self.snapshot_arbiter.offer(time_ns, payload, feed)
+        events = {channel: state.events for channel, state in self.channels.items()}
+        verdict = self.snapshot_arbiter.offer(time_ns, payload, feed, events)
         if verdict != NEW:
             self.log.append((time_ns, verdict, SNAPSHOT_PAIR, payload.sequence, expected))
-        if verdict == DUPLICATE:
-            return verdict
+        return verdict
+
+    def _snapshot_taken(self, taken):
+        """Judge and load the entries of a snapshot datagram as it leaves the hold."""
+        payload = taken.payload
+        if taken.released and taken.verdict != NEW:
+            self.log.append((taken.time_ns, taken.verdict, SNAPSHOT_PAIR, taken.sequence,
+                             taken.expected))
 
         # restart mark, which changes no book
         if is_restart(payload):
-            self.log.append((time_ns, RESTART, SNAPSHOT_PAIR, payload.sequence, expected))
-            return verdict
+            self.log.append((taken.time_ns, RESTART, SNAPSHOT_PAIR, taken.sequence,
+                             taken.expected))
+            return
 
         for entry in payload.entries:
             if entry.name != "Snapshot":
                 raise decoder.DecodeError("%s entry on the snapshot pair" % entry.name)
-            self._snapshot(time_ns, payload.sequence, entry.values)
-        return verdict
+            self._snapshot(taken, entry.values)
 
-    def _snapshot(self, time_ns, pair_sequence, values):
+    def _snapshot(self, taken, values):
+        time_ns = taken.time_ns
+        pair_sequence = taken.sequence
         channel = values["Channel"]
         number = values["Instrument"]
         if channel not in self.channels:
@@ -486,12 +853,16 @@ class RecoveringMember:
         track = state.tracks[number]
 
         # usable snapshot
+        reason = None
         if state.joined is None:
-            self.log.append((time_ns, "snapshot_discarded", channel, number, "before join"))
-            return
-        if time_ns - state.window < self.w_ns:
-            self.log.append((time_ns, "snapshot_discarded", channel, number, "window"))
-            if track.interval is not None:
+            reason = "before join"
+        elif state.events != taken.tag[channel]:
+            reason = "declared while held"
+        elif state.window is not None and state.window >= taken.corrected_ns - self.w_ns:
+            reason = "window"
+        if reason is not None:
+            self.log.append((time_ns, "snapshot_discarded", channel, number, reason))
+            if track.interval is not None and state.joined is not None:
                 track.interval["discarded"] += 1
             return
         if track.state != UNKNOWN:
@@ -566,7 +937,8 @@ class RecoveringMember:
             "pair_sequence": pair_sequence})
 
     def finish(self, time_ns):
-        """Close the unknown intervals still open at the end of the capture."""
+        """Process what is due by time_ns and close the unknown intervals still open."""
+        self.advance(time_ns)
         self.end_ns = time_ns
         for state in self.channels.values():
             for track in state.tracks:
@@ -580,7 +952,7 @@ class RecoveringMember:
 # ============================================================================
 
 def decode_pair(channel_a, channel_b, snapshot_a, snapshot_b, channel, w_ns=W_NS,
-                observer=None):
+                observer=None, t_ns=T_NS):
     """Member of one channel rebuilt from four captures, offered in capture-time order.
 
     Datagrams at equal times are offered channel A, channel B, snapshot A,
@@ -588,7 +960,7 @@ def decode_pair(channel_a, channel_b, snapshot_a, snapshot_b, channel, w_ns=W_NS
     frames of the port named by feed and pair (A0 to B3) are taken. The
     member's counts attribute holds the frame counts of each capture.
     """
-    member = RecoveringMember((channel,), w_ns, observer)
+    member = RecoveringMember((channel,), w_ns, observer, t_ns)
     member.counts = {}
     arrivals = []
     sources = ((channel_a, channel, "A"), (channel_b, channel, "B"),
@@ -624,17 +996,29 @@ def _microseconds(time_ns):
     return "%.3f us" % (time_ns / 1000.0)
 
 
+def _counts(arbiter):
+    counts = arbiter.counts
+    downs = sum(1 for decision in arbiter.decisions if decision.get("event") == "down")
+    return ("%d new, %d duplicates, %d gaps, %d restarts, %d lost restarts, %d joins, %d held, "
+            "%d before a restart, %d feed downs"
+            % (counts[NEW], counts[DUPLICATE], counts[GAP], arbiter.restarts,
+               counts[LOST_RESTART], counts[JOIN], counts[HELD], counts[BEFORE_RESTART], downs))
+
+
+def _lag(arbiter):
+    return "not measured" if arbiter.lag_ns is None else "%d ns" % arbiter.lag_ns
+
+
 def report(member, channel, out):
     state = member.channels[channel]
-    arbiter = state.arbiter
-    out.write("channel %d: %d new, %d duplicates, %d gaps, %d restarts, %d lost restarts\n"
-              % (channel, arbiter.counts[NEW], arbiter.counts[DUPLICATE], arbiter.counts[GAP],
-                 arbiter.restarts, arbiter.counts[LOST_RESTART]))
-    arbiter = member.snapshot_arbiter
-    out.write("snapshot pair: %d new, %d duplicates, %d gaps, %d restarts, %d lost restarts\n"
-              % (arbiter.counts[NEW], arbiter.counts[DUPLICATE], arbiter.counts[GAP],
-                 arbiter.restarts, arbiter.counts[LOST_RESTART]))
-    out.write("largest hold %d entries, W %d ns\n" % (member.largest_hold[channel], member.w_ns))
+    out.write("channel %d: %s\n" % (channel, _counts(state.arbiter)))
+    out.write("snapshot pair: %s\n" % _counts(member.snapshot_arbiter))
+    hold = member.arbitration_hold
+    out.write("largest hold %d entries, W %d ns, T %d ns\n"
+              % (member.largest_hold[channel], member.w_ns, member.t_ns))
+    out.write("arbitration hold %d and %d datagrams, lag of B behind A %s and %s\n"
+              % (hold[channel], hold[SNAPSHOT_PAIR], _lag(state.arbiter),
+                 _lag(member.snapshot_arbiter)))
 
     # captures
     for path, counts in getattr(member, "counts", {}).items():
@@ -686,12 +1070,13 @@ def main(argv=None):
                     "snapshot pair's, with the member recovery procedure.")
     parser.add_argument("--channel", type=int, required=True, choices=range(decoder.CHANNELS))
     parser.add_argument("--w-ns", type=int, default=W_NS)
+    parser.add_argument("--t-ns", type=int, default=T_NS)
     parser.add_argument("captures", nargs=4, metavar="CAPTURE",
                         help="channel A, channel B, snapshot A, snapshot B")
     arguments = parser.parse_args(argv)
     try:
         member = decode_pair(*arguments.captures, channel=arguments.channel,
-                             w_ns=arguments.w_ns)
+                             w_ns=arguments.w_ns, t_ns=arguments.t_ns)
     except (CaptureError, decoder.DecodeError) as error:
         print("mdp.member: %s" % error, file=sys.stderr)
         return 1
