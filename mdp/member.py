@@ -276,8 +276,7 @@ class PairArbiter:
 
         # behind a restart
         if self.behind[feed]:
-            if last is not None and sequence_difference(sequence, last) < -RESEND_DEPTH \
-                    and self._reached(feed, sequence):
+            if self._reached(feed, sequence):
                 self.behind[feed] = False
                 self._guessed[feed] = False
                 self.last[feed] = None
@@ -314,18 +313,22 @@ class PairArbiter:
     def _reached(self, feed, sequence):
         """True when a datagram of a feed behind a restart is of the new numbering.
 
+        Besides going back by more than the resend depth, a datagram is taken as
+        new when it is at most the resend depth above the number that the twin
+        last delivered since the restart. Late datagrams from before the restart
+        lie far above that unless the old numbering was shorter than the lag.
         A feed that was down at the restart has its L set from e, above its own
-        position when it lags, so its late datagrams from before the restart
-        fall more than the resend depth below L too. Those are told apart by
-        lying above the numbers that the twin has delivered since the restart.
+        position when it lags, so for it only the second test holds.
         """
-        if not self._guessed[feed]:
-            return True
         twin = TWIN[feed]
         reference = self.last[twin]
         if reference is None or self.behind[twin]:
             reference = (self.expected - 1) & 0xFFFFFFFF
-        return sequence_difference(sequence, reference) <= RESEND_DEPTH
+        if sequence_difference(sequence, reference) <= RESEND_DEPTH:
+            return True
+        last = self.last[feed]
+        return not self._guessed[feed] and last is not None \
+            and sequence_difference(sequence, last) < -RESEND_DEPTH
 
     def _deliver(self, time_ns, sequence, feed):
         """L, up, deadline and lag after a datagram taken from a feed."""
