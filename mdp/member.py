@@ -14,7 +14,7 @@ from mdp.capture import CaptureError, read_capture, strip_fcs
 UNKNOWN, GOOD, QUARANTINED = "unknown", "good", "quarantined"
 
 # The feed buffer holds at most eight unretired datagrams, so no resend
-# reaches further below the expected sequence.
+# reaches further below the highest number that its feed has delivered.
 RESEND_DEPTH = 8
 SNAPSHOT_PAIR = 3
 CLOSE_ENTRIES = 64
@@ -602,9 +602,10 @@ class RecoveringMember:
         self.advance(time_ns)
         arbiter = self.channels[channel].arbiter
         expected = arbiter.expected
+        logged = len(self.log)
         verdict = arbiter.offer(time_ns, payload, feed)
         if verdict != NEW:
-            self.log.append((time_ns, verdict, channel, payload.sequence, expected))
+            self.log.insert(logged, (time_ns, verdict, channel, payload.sequence, expected))
         return verdict
 
     def _event(self, state, time_ns):
@@ -819,9 +820,10 @@ class RecoveringMember:
         self.advance(time_ns)
         expected = self.snapshot_arbiter.expected
         events = {channel: state.events for channel, state in self.channels.items()}
+        logged = len(self.log)
         verdict = self.snapshot_arbiter.offer(time_ns, payload, feed, events)
         if verdict != NEW:
-            self.log.append((time_ns, verdict, SNAPSHOT_PAIR, payload.sequence, expected))
+            self.log.insert(logged, (time_ns, verdict, SNAPSHOT_PAIR, payload.sequence, expected))
         return verdict
 
     def _snapshot_taken(self, taken):
