@@ -92,14 +92,18 @@ Functional Specification, section 10:
 It reads classic libpcap files (Ethernet link type, microsecond or
 nanosecond timestamps, either byte order, frames with or without FCS) and
 the testbench's frames.log and hex frame files, and skips and counts frames
-that are not the feed's UDP datagrams. It prints the arbitration counts of
-the channel and the snapshot pair (new, duplicate, gap and lost restart,
-judged by the packet sequence alone, and the restarts recognized by their
-content at any number), the largest hold and W, a time-stamped log of gaps,
-restarts, starts of day, held entries discarded by a resync and discarded
-snapshots, and for each of the 256 instruments
-its state, sequence, recovery time with its cause and its book. `--w-ns`
-sets W (default 40,800 ns). A bad or truncated file stops it with exit
+that are not the feed's UDP datagrams. It merges A and B by the numbers
+that each feed has delivered, holding a datagram for up to the arbitration
+allowance T while the other feed may still deliver the missing one. It
+prints the arbitration counts of the channel and the snapshot pair (new,
+duplicate, gap, restart, lost restart, join, held, before a restart and
+feeds gone down), the largest hold, W and T, the largest number of datagrams
+that each arbitration held and the measured lag of B behind A, a
+time-stamped log of gaps, feeds gone down, restarts, starts of day, held
+entries discarded by a resync and discarded snapshots, and for each of the
+256 instruments its state, sequence, recovery time with its cause and its
+book. `--w-ns` sets W (default 40,800 ns) and `--t-ns` sets T (default
+10,000 ns). A bad or truncated file stops it with exit
 status 1 and a message giving the file and byte offset. The top-level
 testbench writes every A and B port of every run as
 build/tb_top/runs/CASE/capture_A0.pcap to capture_B3.pcap, port 3 being the
