@@ -1285,10 +1285,14 @@ section 2.3.
 For each pair the member keeps the number e that it expects next, and for
 each feed f the highest number L_f taken from that feed since the pair's
 last restart. A feed is up or down. A feed goes down only when it has failed
-to deliver, within T, a number that the other feed delivered, that is when
-the other feed delivered number n at time t and L_f is still below n after
-t + T. A copy that arrives exactly T after the first is in time. Silence alone never makes a feed down, because a quiet channel sends
-nothing on either feed. A feed that goes down loses its L_f, so that an
+to deliver, within T, a number that the other feed delivered after a time T
+in which the feed delivered nothing, that is when the other feed delivered
+number n at time t, feed f delivered no datagram from t - T to t, and L_f is
+still below n after t + T. A copy that arrives exactly T after the first is
+in time. Silence alone never makes a feed down, because a quiet channel
+sends nothing on either feed. A feed that delivers within the T before a
+number lags or has lost single datagrams, and a loss on the other feed then
+still waits for its copy, also after a quiet spell. A feed that goes down loses its L_f, so that an
 outage across more than 2^31 numbers cannot be taken for a power reset. A
 down feed is up again with the first datagram that it delivers, and L_f is
 then that datagram's number. Both feeds are down before the member's first
@@ -1328,8 +1332,7 @@ delivers in order, a number that both feeds have passed without delivering
 it will not come. A held datagram waits for the missing numbers below it.
 Where they arrive they are applied in order, followed by the held ones. The
 gap is declared when every feed that is up has passed the first missing
-number, or when T has passed since the first held datagram arrived. At that
-moment a feed that did not deliver the held number within T goes down. The
+number, or when T has passed since the first held datagram arrived. The
 declared datagrams are then applied in order as after a gap, and the rules
 start again with the next missing number. A copy is discarded however late
 it arrives, and a resend after a transmit reset on one feed is a copy.
@@ -1342,14 +1345,17 @@ is applied. The other feed can still deliver datagrams from before the power
 reset, however late. It is therefore marked as behind the restart when its
 L is more than 8 above n, or when it is down, in which case its L is set to
 the e that the member expected before the restart less one. A feed behind
-the restart has its datagrams discarded until it delivers a number m that
-is not more than 8 above the other feed's L and is either more than 8
-below its own L (its own view of the power reset) or not more than 8 below
-the other feed's L (a feed that had already changed to the new numbering,
-having lost the datagrams that would have shown it the reset). Datagrams
-from before a restart lie far above the numbers delivered since it, so they
-are discarded however late they come. A feed behind a restart keeps its L
-when it goes down.
+the restart has its datagrams discarded until it delivers a number that is
+not more than 8 above the other feed's L in the new numbering (e less one
+while the other feed has none), or, where its L is its own, a number more
+than 8 below its L, which is its own view of the power reset. The first
+test also takes a feed that had changed to the new numbering without seeing
+the reset, because it lost the datagrams that would have shown it. The
+second is not applied to an L set from e, because a down feed usually lags,
+and its late datagrams from before the restart then lie more than 8 below
+that L. Datagrams from before a restart lie far above the numbers
+delivered since it, so they are discarded however late they come. A feed
+behind a restart keeps its L when it goes down.
 
 When both feeds of a pair are down, the next datagram is taken as a new
 join of the pair. For a channel pair a join is a gap for every instrument

@@ -196,6 +196,7 @@ class PairArbiter:
         self._hold = {}
         self._deadlines = {feed: deque() for feed in FEEDS}
         self._first = {feed: OrderedDict() for feed in FEEDS}
+        self._delivered_ns = {feed: None for feed in FEEDS}
         self._offered = None
         self._offered_verdict = None
 
@@ -243,7 +244,7 @@ class PairArbiter:
     def offer(self, time_ns, payload, feed, tag=None):
         if feed not in FEEDS:
             raise ValueError("feed %r is neither A nor B" % (feed,))
-        self.advance(time_ns)
+        self.advance(time_ns, before=True)
         sequence = payload.sequence
         expected = self.expected
         decisions, logged = len(self.decisions), len(self.log)
@@ -267,6 +268,7 @@ class PairArbiter:
         if verdict != NEW:
             self.log.insert(logged, (time_ns, verdict, sequence, expected))
         self.largest_hold = max(self.largest_hold, len(self._hold))
+        self._delivered_ns[feed] = time_ns
         return verdict
 
     def _judge(self, time_ns, payload, feed, tag):
@@ -339,8 +341,12 @@ class PairArbiter:
         self.last[feed] = sequence
         twin = TWIN[feed]
 
-        # the twin must deliver this number within T
-        self._deadlines[feed].append((time_ns + self.t_ns, sequence))
+        # The twin must deliver this number within T. A twin that delivered
+        # anything in the T before it is lagging or lost single datagrams, so
+        # it does not go down for this number.
+        delivered = self._delivered_ns[twin]
+        silent = delivered is None or delivered < time_ns - self.t_ns
+        self._deadlines[feed].append((time_ns + self.t_ns, sequence, silent))
         queue = self._deadlines[twin]
         while queue and sequence_difference(queue[0][1], sequence) <= 0:
             queue.popleft()
@@ -373,6 +379,7 @@ class PairArbiter:
             self.behind[each] = False
             self._guessed[each] = False
         self.expected = payload.sequence
+        self.up[TWIN[feed]] = True
         self._deliver(time_ns, payload.sequence, feed)
         self._pass(JOIN, time_ns, time_ns, self.corrected(feed, time_ns), payload, feed, tag,
                    released=False)
@@ -403,11 +410,15 @@ class PairArbiter:
     # Deadlines and hold
     # ------------------------------------------------------------------------
 
-    def advance(self, time_ns):
-        """Process every deadline and hold expiry at or before time_ns, in time order."""
+    def advance(self, time_ns, before=False):
+        """Process every deadline and hold expiry at or before time_ns, in time order.
+
+        With before, only those before time_ns are processed, because a
+        datagram that arrives exactly T after its twin's copy is in time.
+        """
         while True:
             due = self.next_due()
-            if due is None or due > time_ns:
+            if due is None or due > time_ns or (before and due == time_ns):
                 return
             self.expire(due)
 
@@ -417,8 +428,8 @@ class PairArbiter:
             queue = self._deadlines[feed]
             twin = TWIN[feed]
             while queue and queue[0][0] <= time_ns:
-                _, sequence = queue.popleft()
-                if self.up[twin] and not self._has(twin, sequence):
+                _, sequence, silent = queue.popleft()
+                if silent and self.up[twin] and not self._has(twin, sequence):
                     self._go_down(twin, time_ns)
         self._settle(time_ns)
 
@@ -443,10 +454,6 @@ class PairArbiter:
             elif all(self._passed(feed, self.expected) for feed in FEEDS if self.up[feed]):
                 verdict = GAP
             elif min(held.arrival_ns for held in self._hold.values()) + self.t_ns <= time_ns:
-                # the twin that missed the held number within T goes down with the gap
-                for feed in FEEDS:
-                    if self.up[feed] and not self._has(feed, sequence):
-                        self._go_down(feed, time_ns)
                 verdict = GAP
             else:
                 return
@@ -566,8 +573,11 @@ class RecoveringMember:
     # Time
     # ------------------------------------------------------------------------
 
-    def advance(self, time_ns):
+    def advance(self, time_ns, before=False):
         """Process every hold expiry and feed-down deadline at or before time_ns.
+
+        With before, only those before time_ns, because a datagram that
+        arrives exactly T after its twin's copy is in time.
 
         They are taken in time order across all pairs, and the channel pairs
         go before the snapshot pair at equal times, so that a snapshot that an
@@ -579,7 +589,9 @@ class RecoveringMember:
             earliest, chosen = None, None
             for arbiter in arbiters:
                 due = arbiter.next_due()
-                if due is not None and due <= time_ns and (earliest is None or due < earliest):
+                if due is None or due > time_ns or (before and due == time_ns):
+                    continue
+                if earliest is None or due < earliest:
                     earliest, chosen = due, arbiter
             if chosen is None:
                 return
@@ -599,7 +611,7 @@ class RecoveringMember:
         """Offer one datagram of a channel pair. Returns its verdict when offered."""
         if channel not in self.channels:
             raise ValueError("channel %d is not followed" % channel)
-        self.advance(time_ns)
+        self.advance(time_ns, before=True)
         arbiter = self.channels[channel].arbiter
         expected = arbiter.expected
         logged = len(self.log)
@@ -817,7 +829,7 @@ class RecoveringMember:
 
     def snapshot_datagram(self, time_ns, payload, feed="A"):
         """Offer one datagram of the snapshot pair. Returns its verdict when offered."""
-        self.advance(time_ns)
+        self.advance(time_ns, before=True)
         expected = self.snapshot_arbiter.expected
         events = {channel: state.events for channel, state in self.channels.items()}
         logged = len(self.log)
