@@ -33,9 +33,9 @@ test: $(SIM)/Vlink_rx_tb
 	  grep -Eq '^[0-9]+ passed, 0 failed$$' || \
 	  { echo "link_rx unit test failed"; exit 1; }
 
-$(SIM)/Vlink_rx_tb: $(RTL) $(PRIMS) link_rx_tb.sv lint.vlt
+$(SIM)/Vlink_rx_tb: $(RTL) $(PRIMS) link_rx_tb.sv link_engine.svh lint.vlt
 	mkdir -p $(SIM)
-	verilator --binary $(VFLAGS) -CFLAGS "$(CFLAGS)" +define+LINK_CDC_JITTER \
+	verilator --binary $(VFLAGS) -CFLAGS "$(CFLAGS)" +define+LINK_CDC_JITTER +incdir+$(ROOT)/tb/link \
 	  --top-module link_rx_tb -Mdir $(SIM) lint.vlt $(RTL) $(PRIMS) link_rx_tb.sv
 
 # ============================================================================

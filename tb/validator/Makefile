@@ -65,7 +65,8 @@ mutants:
 # Link drain behind a validator that holds its record
 # ============================================================================
 # The link receiver and the validator together, because the drain that the
-# test drives is in the link core. It runs before the unit test.
+# test drives is in the link core. It runs before the unit test. The engine
+# model, lanes and back channel are included from the link unit testbench.
 DRAIN_RTL := $(ROOT)/rtl/mdp_pkg.sv \
              $(addprefix $(ROOT)/rtl/link/,link_pkg.sv link_sync.sv link_reset_sync.sv \
                link_deskew.sv link_frame.sv link_back.sv link_fifo_ram.sv link_core.sv link_rx.sv) \
@@ -75,11 +76,12 @@ DRAIN_RTL := $(ROOT)/rtl/mdp_pkg.sv \
 
 .PHONY: drain
 
-$(BUILD)/drain/Vtb_link_drain: $(DRAIN_RTL) $(wildcard $(ROOT)/sim/ecp5/*.sv) tb_link_drain.sv Makefile
+$(BUILD)/drain/Vtb_link_drain: $(DRAIN_RTL) $(wildcard $(ROOT)/sim/ecp5/*.sv) tb_link_drain.sv \
+                               $(ROOT)/tb/link/link_engine.svh Makefile
 	mkdir -p $(BUILD)/drain
-	verilator --binary --timing --top-module tb_link_drain -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --no-sched-zero-delay --top-module tb_link_drain -Wno-fatal -Wno-lint -Wno-style \
 	  --timescale 1ps/1ps -O2 -j 3 +define+LINK_CDC_JITTER -CFLAGS -O1 --Mdir $(BUILD)/drain \
-	  -o Vtb_link_drain $(wildcard $(ROOT)/sim/ecp5/*.sv) $(DRAIN_RTL) tb_link_drain.sv \
+	  +incdir+$(ROOT)/tb/link -o Vtb_link_drain $(wildcard $(ROOT)/sim/ecp5/*.sv) $(DRAIN_RTL) tb_link_drain.sv \
 	  > $(BUILD)/drain/build.log 2>&1 || { tail -40 $(BUILD)/drain/build.log; exit 1; }
 
 drain: $(BUILD)/drain/Vtb_link_drain

@@ -159,196 +159,14 @@ module tb_link_drain;
     return r;
   endfunction
 
-  function automatic logic [31:0] frame_crc(input logic [31:0] words [8]);
-    logic [31:0] crc;
-    crc = '1;
-    for (int w = 0; w < 7; w++)
-      for (int b = 3; b >= 0; b--)
-        crc = crc32c_byte(crc, words[w][8*b +: 8]);
-    return ~crc;
-  endfunction
-
   // ==========================================================================
-  // Engine
+  // Link engine
   // ==========================================================================
-  // The engine keeps to the rules of the link: it never sends a record above
-  // its limit, answers a resume or rejoin of a new epoch with training, the
-  // marker and the records from the acknowledged sequence plus one, and
-  // takes absolute values from every message. marker_hold keeps it training
-  // after it has acted on a message, which an engine may do for as long as
-  // it likes.
-  longint unsigned engine_next;
-  longint unsigned engine_stop;
-  longint unsigned engine_limit;
-  longint unsigned engine_rejoin_seq;
-  bit              engine_limit_valid;
-  bit              engine_acted;
-  bit              engine_first;
-  logic [7:0]      engine_epoch;
-  int              engine_training;
-  bit              engine_marker_pending;
-  bit              marker_hold;
-  logic [31:0]     engine_frame [8];
-  int              engine_frame_pos;
-  longint unsigned epoch_start_seq [256];
+  // The engine, lanes and back-channel receiver are those of the link unit
+  // testbench, with every knob off, no lane delay and no clock drift.
+  localparam int WINDOW = 127;   // credit in every message
 
-  function automatic void build_record(input longint unsigned seq);
-    record_t r;
-    r = expected_record(seq);
-    engine_frame[0] = {FRAME_RECORD, 2'b0, r.action, r.side, 2'b0, r.eom, 4'b0, r.level, r.instrument};
-    engine_frame[1] = r.price;
-    engine_frame[2] = r.size;
-    engine_frame[3] = r.iseq;
-    engine_frame[4] = seq[63:32];
-    engine_frame[5] = seq[31:0];
-    engine_frame[6] = '0;
-    engine_frame[7] = frame_crc(engine_frame);
-  endfunction
-
-  function automatic void build_simple(input logic [7:0] kind, input logic [7:0] epoch,
-                                       input longint unsigned seq);
-    engine_frame[0] = {kind, 24'd0};
-    engine_frame[1] = {24'd0, epoch};
-    for (int w = 2; w < 8; w++) engine_frame[w] = '0;
-    engine_frame[4] = seq[63:32];
-    engine_frame[5] = seq[31:0];
-    engine_frame[7] = frame_crc(engine_frame);
-  endfunction
-
-  function automatic logic [31:0] engine_word();
-    if (engine_frame_pos < 8) begin
-      engine_frame_pos++;
-      return engine_frame[engine_frame_pos - 1];
-    end
-    if (engine_training > 0 || (engine_marker_pending && marker_hold)) begin
-      if (engine_training > 0) engine_training--;
-      return TRAIN_WORD;
-    end
-    if (engine_marker_pending) begin
-      engine_marker_pending = 1'b0;
-      epoch_start_seq[engine_epoch] = engine_next;
-      build_simple(FRAME_MARKER, engine_epoch, engine_next);
-    end else if (engine_acted && engine_limit_valid && engine_next <= engine_limit &&
-                 engine_next <= engine_stop) begin
-      build_record(engine_next);
-      engine_next++;
-    end else begin
-      build_simple(FRAME_IDLE, 8'd0, 64'd0);
-    end
-    engine_frame_pos = 1;
-    return engine_frame[0];
-  endfunction
-
-  function automatic void engine_start_epoch(input logic [7:0] epoch);
-    engine_acted          = 1'b1;
-    engine_epoch          = epoch;
-    engine_training       = engine_first ? 256 : 128;
-    engine_first          = 1'b0;
-    engine_marker_pending = 1'b1;
-    engine_limit_valid    = 1'b0;
-  endfunction
-
-  // ==========================================================================
-  // Lanes, 300 MHz forwarded clock, both edges centred in the data
-  // ==========================================================================
-  initial begin
-    logic [31:0] lane_word;
-    logic [15:0] lane_half;
-    int          bit_in_half;
-    bit          high_half;
-    bit_in_half = 0;
-    high_half   = 1'b1;
-    forever begin
-      if (bit_in_half == 0) begin
-        if (high_half) begin
-          lane_word = engine_word();
-          lane_half = lane_word[31:16];
-        end else begin
-          lane_half = lane_word[15:0];
-        end
-        high_half = !high_half;
-      end
-      for (int l = 0; l < 4; l++) pin_data[l] = lane_half[4*l + 3 - bit_in_half];
-      bit_in_half = (bit_in_half + 1) % 4;
-      #833;
-      pin_clk = ~pin_clk;
-      #833;
-    end
-  end
-
-  // ==========================================================================
-  // Back-channel receiver, eight samples a bit
-  // ==========================================================================
-  logic         back_last;
-  int           back_phase;
-  logic [31:0]  sync_window;
-  logic [127:0] message;
-  int           message_bits;
-  bit           in_message;
-  int           credit_errors;
-
-  task automatic handle_message(input logic [127:0] m);
-    logic [7:0]      kind;
-    logic [7:0]      epoch;
-    longint unsigned ack;
-    logic [15:0]     credit;
-    logic [31:0]     crc;
-    kind   = m[127:120];
-    epoch  = m[119:112];
-    ack    = m[111:48];
-    credit = m[47:32];
-    crc    = '1;
-    for (int b = 15; b >= 4; b--) crc = crc32c_byte(crc, m[8*b +: 8]);
-    if (~crc != m[31:0]) return;
-    if (credit != CREDIT) credit_errors++;
-    case (kind)
-      BACK_RESUME: begin
-        if (!engine_acted || epoch != engine_epoch) begin
-          engine_start_epoch(epoch);
-          engine_next = ack + 64'd1;
-        end
-        engine_limit       = ack + 64'(credit);
-        engine_limit_valid = 1'b1;
-      end
-      BACK_REJOIN: begin
-        if (!engine_acted || epoch != engine_epoch) begin
-          engine_start_epoch(epoch);
-          engine_rejoin_seq = engine_next;
-        end
-        engine_limit       = engine_rejoin_seq - 64'd1 + 64'(credit);
-        engine_limit_valid = 1'b1;
-      end
-      BACK_CREDIT:
-        if (engine_acted && epoch == engine_epoch) begin
-          engine_limit       = ack + 64'(credit);
-          engine_limit_valid = 1'b1;
-        end
-      default: ;
-    endcase
-  endtask
-
-  always @(negedge pin_clk) begin
-    if (pin_back !== back_last) back_phase = 0;
-    else                        back_phase = (back_phase + 1) % 8;
-    back_last = pin_back;
-    if (back_phase == 4) begin
-      if (!in_message) begin
-        sync_window = {sync_window[30:0], pin_back};
-        if (sync_window == {BACK_PREAMBLE, BACK_SYNC}) begin
-          in_message   = 1'b1;
-          message_bits = 0;
-        end
-      end else begin
-        message = {message[126:0], pin_back};
-        message_bits++;
-        if (message_bits == 128) begin
-          in_message  = 1'b0;
-          sync_window = '0;
-          handle_message(message);
-        end
-      end
-    end
-  end
+  `include "link_engine.svh"
 
   // ==========================================================================
   // Scoreboard at the validator's record input
@@ -635,6 +453,7 @@ module tb_link_drain;
     engine_stop      = 64'd0;
     engine_first     = 1'b1;
     engine_frame_pos = 8;
+    drift_hold       = 1'b1;
 
     // power-on, sweep, start of day, then the link
     start_errors = errors;
