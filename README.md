@@ -750,9 +750,19 @@ a weakness found by a probe or by reading the design.
     the assumption that tx_clk and core_clk come from a locked PLL and do
     not glitch while their reset is released; a PLL that loses lock without
     a reset is not covered (doc/clocking.rst).
-42. The link drain testbench (tb/validator/tb_link_drain.sv) repeats the
-    link unit testbench's lane driver and framing tasks rather than sharing
-    them, so a change to the link frame format must be made in both.
+42. The link unit testbench and the link drain testbench include one
+    engine model, lane driver and back-channel receiver
+    (tb/link/link_engine.svh). The file compiles only inside a testbench
+    module that declares the pins, expected_record() and WINDOW, and both
+    testbenches still keep their own pin declarations, link_rx instance,
+    result tasks and delivery wait. At time 0 the lane driver takes its
+    first word before the test sequence sets engine_frame_pos, so one word
+    of the unset frame buffer (zero in Verilator) goes out while the word
+    domain is held in reset. Verilator runs the two initial blocks in that
+    order, and another simulator may not.
+    The sharing left both testbenches' logs and the hashes of their pins
+    unchanged on 12 seeds, checked with a probe that the repository does
+    not keep (tb/link/README.rst, section 7).
 43. The snapshot pair's discard rests on these checks, each with a limit.
     The walk hold and the dropping of the walk's entry sit in the top level
     and the snapshot walk, so only the top-level runs tx_reset_snapshots_queued,
