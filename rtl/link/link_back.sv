@@ -81,7 +81,7 @@ module link_back
   // stays low until the first message is loaded, so it never shows the
   // shift registers before they hold a message.
   logic load_q;
-  logic header_step_q;
+  logic header_enable_q;
   logic crc_step_q;
   logic crc_select_q;
   logic held_q;
@@ -89,18 +89,18 @@ module link_back
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      load_q        <= 1'b0;
-      header_step_q <= 1'b0;
-      crc_step_q    <= 1'b0;
-      crc_select_q  <= 1'b0;
-      held_q        <= 1'b0;
-      sending       <= 1'b0;
+      load_q          <= 1'b0;
+      header_enable_q <= 1'b0;
+      crc_step_q      <= 1'b0;
+      crc_select_q    <= 1'b0;
+      held_q          <= 1'b0;
+      sending         <= 1'b0;
     end else begin
-      load_q        <= load;
-      header_step_q <= bit_end && !bit_index[7] && !load;
-      crc_step_q    <= bit_end && bit_index[7];
-      crc_select_q  <= bit_index[7];
-      held_q        <= bundle_held;
+      load_q          <= load;
+      header_enable_q <= load || (bit_end && !bit_index[7]);
+      crc_step_q      <= bit_end && bit_index[7];
+      crc_select_q    <= bit_index[7];
+      held_q          <= bundle_held;
       if (load_q) sending <= 1'b1;
     end
 
@@ -132,13 +132,18 @@ module link_back
 
   assign crc_feedback = crc[0] ^ payload_bits[95];
 
+  // The header's enable comes straight from a register, with the load
+  // folded in, because a gate between the two controls and the 128 enables
+  // was placed across the device and missed the word clock on one seed.
+  always_ff @(posedge clk)
+    if (header_enable_q)
+      header_shift <= load_q ? {BACK_PREAMBLE, BACK_SYNC, payload} : header_shift << 1;
+
   always_ff @(posedge clk) begin
     if (load_q) begin
-      header_shift <= {BACK_PREAMBLE, BACK_SYNC, payload};
       payload_bits <= reflect_bytes(payload);
       crc          <= '1;
     end else begin
-      if (header_step_q) header_shift <= header_shift << 1;
       payload_bits <= payload_bits << 1;
       crc          <= (crc >> 1) ^ (crc_feedback ? 32'h82F6_3B78 : 32'h0);
     end
