@@ -1,0 +1,1459 @@
+# ============================================================================
+# test_member_arbitration.py : per-feed A/B arbitration across path skew
+# ============================================================================
+
+import inspect
+import os
+import subprocess
+import sys
+
+import pytest
+
+from mdp import member as member_module
+from mdp.capture import write_pcap
+from mdp.frames import default_ports, feed_frame
+from mdp.member import GOOD, QUARANTINED, UNKNOWN, RecoveringMember, decode_pair
+
+# entry builders shared with the member tests
+from test_member import (all_quarantined, payload, resync, snapshot_entry, start_of_day,
+                         update)
+from test_member_restart import encode
+
+MASK = 0xFFFFFFFF
+
+T = 10_000
+W = 40_800
+FRAME = 672
+
+BID, ASK = 0, 1
+NEW, CHANGE = 0, 1
+
+APPLIED = ("new", "gap", "join", "lost_restart")
+VERDICTS = ("new", "duplicate", "gap", "lost_restart", "held", "before_restart", "join")
+
+
+# ============================================================================
+# Member fed in capture-time order
+# ============================================================================
+
+class Run:
+    """Member of channel 0 and the snapshot pair, fed in capture-time order.
+
+    Each datagram is scheduled on A, B or both at the capture times of the
+    test's choice, and run() offers everything due in time order, the copy
+    scheduled first going first at equal times.
+    """
+
+    def __init__(self, **options):
+        self.member = RecoveringMember(**options)
+        self.pending = []
+        self.offered = []
+        self.count = 0
+
+    def datagram(self, pair, sequence, groups, a=None, b=None, first="A"):
+        times = {"A": a, "B": b}
+        for feed in (first, "B" if first == "A" else "A"):
+            if times[feed] is not None:
+                self.pending.append((times[feed], self.count, pair, feed,
+                                     payload(sequence, *groups)))
+                self.count += 1
+
+    def channel(self, sequence, groups, a=None, b=None, first="A"):
+        self.datagram(0, sequence, groups, a, b, first)
+
+    def snapshot(self, sequence, groups, a=None, b=None, first="A"):
+        self.datagram(3, sequence, groups, a, b, first)
+
+    def run(self, until=None):
+        self.pending.sort(key=lambda item: item[:2])
+        while self.pending and (until is None or self.pending[0][0] <= until):
+            time_ns, _, pair, feed, data = self.pending.pop(0)
+            assert not self.offered or time_ns >= self.offered[-1][0], "offered out of order"
+            if pair == 3:
+                verdict = self.member.snapshot_datagram(time_ns, data, feed)
+            else:
+                verdict = self.member.channel_datagram(pair, time_ns, data, feed)
+            self.offered.append((time_ns, pair, feed, data.sequence, verdict))
+
+    def wait(self, time_ns):
+        """Offer everything due, then bring the member's clock to time_ns."""
+        self.run(time_ns)
+        self.member.advance(time_ns)
+
+    def verdict(self, pair, feed, sequence, nth=0):
+        found = [item[4] for item in self.offered if item[1:4] == (pair, feed, sequence & MASK)]
+        return found[nth]
+
+    def verdicts(self, pair, feed, numbers):
+        return [self.verdict(pair, feed, number) for number in numbers]
+
+    def arbiter(self, pair=0):
+        return self.member.arbiter(pair)
+
+    def state(self, instrument, channel=0):
+        return self.member.state(channel, instrument)
+
+    def states(self, instruments=(0, 7, 8, 255)):
+        return [self.state(number) for number in instruments]
+
+    def book(self, instrument, channel=0):
+        bids, asks, iseq = self.member.book(channel, instrument)
+        return [tuple(level) for level in bids], [tuple(level) for level in asks], iseq
+
+
+def other(feed):
+    return "B" if feed == "A" else "A"
+
+
+def traffic(run, first, count, start, lag=0, lead="A", spacing=FRAME, lost=(), base=1,
+            pair=0):
+    """Datagrams first to first + count - 1 on both feeds, lead's copy lag ahead.
+
+    Datagram first + index carries update base + index of instrument 7 on bid
+    level 1, whose size is its sequence. Lost is a set of (feed, number).
+    """
+    for index in range(count):
+        number = (first + index) & MASK
+        iseq = base + index
+        groups = [update(7, iseq, BID, 1, 1000, iseq, NEW if iseq == 1 else CHANGE)]
+        times = {lead: start + index * spacing, other(lead): start + index * spacing + lag}
+        for feed in "AB":
+            if (feed, number) in lost:
+                times[feed] = None
+        run.datagram(pair, number, groups, a=times["A"], b=times["B"], first=lead)
+
+
+def seven(iseq):
+    """Book of instrument 7 after update iseq of traffic()."""
+    return [(1000, iseq)], [], iseq
+
+
+def applied(arbiter):
+    """Numbers applied in order, offered or released."""
+    return [item["sequence"] for item in arbiter.decisions if item.get("verdict") in APPLIED]
+
+
+def applied_verdicts(arbiter):
+    return [(item["sequence"], item["verdict"]) for item in arbiter.decisions
+            if item.get("verdict") in APPLIED]
+
+
+def releases(arbiter):
+    return [(item["time_ns"], item["feed"], item["sequence"], item["expected"], item["verdict"])
+            for item in arbiter.decisions if item.get("released")]
+
+
+def downs(arbiter, since=0):
+    return [(item["time_ns"], item["feed"]) for item in arbiter.decisions
+            if item.get("event") == "down" and item["time_ns"] >= since]
+
+
+def numbers(first, last):
+    return [number & MASK for number in range(first, last + 1)]
+
+
+def recovered(member, instrument, channel=0):
+    return [item["recovered_ns"] for item in member.recoveries
+            if (item["channel"], item["instrument"]) == (channel, instrument)
+            and item["recovered_ns"] is not None]
+
+
+P_BOOK = ([(1000, 5)], [(1010, 6)])
+Q_AFTER = ([(900, 4), (890, 1)], [(910, 2)])
+
+
+def neutral(instrument=0):
+    """Snapshot entry of channel 1, which this member never takes, so it changes no book."""
+    return [snapshot_entry(1, instrument, 0)]
+
+
+# ============================================================================
+# Arbitration table, both feeds down and the join
+# ============================================================================
+
+@pytest.mark.parametrize("first", ["A", "B"])
+def test_join_when_both_feeds_are_down(first):
+    """Functional Specification, section 10.2, row "both feeds down".
+
+    Both feeds are down before the member's first datagram of the pair. The
+    first datagram, on either feed, is a join: it is applied and e becomes
+    its number plus one. Its feed is up and the other stays down until it
+    delivers.
+    """
+    run = Run()
+    arbiter = run.arbiter()
+    assert arbiter.expected is None
+    assert arbiter.up == {"A": False, "B": False}
+    assert arbiter.last == {"A": None, "B": None}
+
+    times = {first: 5_000, other(first): 7_000}
+    run.channel(4_000, [update(7, 12), update(8, 3)], a=times["A"], b=times["B"])
+    run.run(6_000)
+    assert run.verdict(0, first, 4_000) == "join"
+    assert arbiter.expected == 4_001
+    assert arbiter.up == {first: True, other(first): False}
+    assert arbiter.last == {first: 4_000, other(first): None}
+    assert run.states() == [UNKNOWN] * 4
+    assert run.member.held(0) == 2
+
+    run.run()
+    assert run.verdict(0, other(first), 4_000) == "duplicate"
+    assert arbiter.up == {"A": True, "B": True}
+    assert arbiter.last == {"A": 4_000, "B": 4_000}
+    assert arbiter.lag_ns == (2_000 if first == "A" else -2_000)
+    assert applied(arbiter) == [4_000]
+    assert (arbiter.counts["join"], arbiter.counts["duplicate"]) == (1, 1)
+    assert [(item["time_ns"], item["feed"], item["sequence"], item["verdict"])
+            for item in arbiter.decisions] == [(5_000, first, 4_000, "join"),
+                                                (7_000, other(first), 4_000, "duplicate")]
+    assert arbiter.decisions[1]["expected"] == 4_001
+    assert run.member.held(0) == 2
+
+
+@pytest.mark.parametrize("below, verdict", [(1, "duplicate"), (8, "duplicate"),
+                                            (9, "lost_restart"), (1_000, "lost_restart"),
+                                            (1 << 30, "lost_restart")])
+def test_going_back_on_a_feed_that_is_up(below, verdict):
+    """Functional Specification, section 10.2, rows "f up, n more than 8 below
+    L_f" and "n below e".
+
+    Both feeds are up at 129. A datagram 8 or fewer below L_A is a copy and
+    changes nothing. One further below is a lost restart: a gap, the datagram
+    applied, e and L_A from it, and B, whose L is more than 8 above it,
+    behind the restart, so B's next datagram of the old numbering is
+    discarded.
+    """
+    run = Run()
+    run.channel(100, [start_of_day()], a=0, b=1_000)
+    traffic(run, 101, 29, 10_000, lag=1_000)
+    run.run()
+    arbiter = run.arbiter()
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(29))
+    assert (arbiter.last, arbiter.expected) == ({"A": 129, "B": 129}, 130)
+
+    number = (129 - below) & MASK
+    run.channel(number, [update(8, 1)], a=100_000)
+    run.run()
+    assert run.verdict(0, "A", number) == verdict
+    if verdict == "duplicate":
+        assert run.states() == [GOOD] * 4
+        assert (run.book(7), run.book(8)) == (seven(29), ([], [], 0))
+        assert (arbiter.expected, arbiter.last) == (130, {"A": 129, "B": 129})
+        assert arbiter.behind == {"A": False, "B": False}
+        return
+
+    assert run.states() == [UNKNOWN] * 4
+    assert run.member.held(0) == 1
+    assert (arbiter.expected, arbiter.last["A"]) == ((number + 1) & MASK, number)
+    assert arbiter.behind == {"A": False, "B": True}
+    assert arbiter.counts["lost_restart"] == 1
+    assert (100_000, "lost_restart", number, 130) in arbiter.log
+
+    run.channel(130, [update(7, 30, BID, 1, 1000, 30, CHANGE)], b=101_000)
+    run.run()
+    assert run.verdict(0, "B", 130) == "before_restart"
+    assert applied(arbiter)[-1] == number
+    assert (run.state(7), run.member.held(0)) == (UNKNOWN, 1)
+
+
+def test_copies_from_a_feed_far_behind():
+    """Functional Specification, section 10.2, row "n below e otherwise".
+
+    B is the earlier feed and A lags it by 8,164 ns, twelve datagrams at line
+    rate and within T. Every copy from A is a copy however far below e it is,
+    because it is within 8 of L_A, and no instrument becomes unknown.
+    """
+    run = Run()
+    run.channel(100, [start_of_day()], b=0, a=8_164, first="B")
+    traffic(run, 101, 30, 20_000, lag=8_164, lead="B")
+    run.run(20_000 + 24 * FRAME)
+    arbiter = run.arbiter()
+    assert run.states() == [GOOD] * 4
+    assert (arbiter.expected, arbiter.last["A"]) == (126, 112)
+    run.run()
+
+    assert run.verdicts(0, "A", numbers(100, 130)) == ["duplicate"] * 31
+    assert run.verdicts(0, "B", numbers(101, 130)) == ["new"] * 30
+    assert run.states() == [GOOD] * 4
+    assert run.book(7) == seven(30)
+    assert applied(arbiter) == numbers(100, 130)
+    assert arbiter.counts["lost_restart"] == arbiter.counts["gap"] == 0
+    assert arbiter.lag_ns == -8_164
+    assert downs(arbiter) == []
+
+
+def test_held_until_t_then_a_gap_and_the_silent_feed_down():
+    """Functional Specification, section 10.2, row "n above e otherwise".
+
+    B is up and silent after 101, and 102 is lost on both feeds. A's 103 is
+    held. When T has passed since it arrived the gap is declared, B, which
+    did not deliver 103 within T, goes down and loses L_B, and 103 is applied
+    as after a gap. B is up again with its next datagram.
+    """
+    run = Run()
+    run.channel(100, [start_of_day()], a=0, b=2_000)
+    run.channel(101, [update(7, 1, BID, 1, 1000, 1)], a=10_000, b=12_000)
+    run.channel(103, [update(7, 3, BID, 1, 1000, 3, CHANGE)], a=50_000)
+    run.run()
+    arbiter = run.arbiter()
+    assert run.verdict(0, "A", 103) == "held"
+    assert (arbiter.held, arbiter.expected) == ([103], 102)
+    assert (50_000, "held", 103, 102) in arbiter.log
+
+    run.wait(50_000 + T - 1)
+    assert arbiter.held == [103]
+    assert arbiter.up == {"A": True, "B": True}
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(1))
+
+    run.wait(50_000 + T)
+    assert arbiter.held == []
+    assert releases(arbiter) == [(50_000 + T, "A", 103, 102, "gap")]
+    assert downs(arbiter) == [(50_000 + T, "B")]
+    assert (arbiter.up, arbiter.last) == ({"A": True, "B": False}, {"A": 103, "B": None})
+    assert arbiter.expected == 104
+    assert run.states() == [UNKNOWN] * 4
+    assert run.member.held(0) == 1
+
+    run.channel(104, [update(8, 1)], a=61_000, b=63_000)
+    run.run()
+    assert run.verdicts(0, "A", [104]) + run.verdicts(0, "B", [104]) == ["new", "duplicate"]
+    assert (arbiter.up, arbiter.last) == ({"A": True, "B": True}, {"A": 104, "B": 104})
+    assert applied_verdicts(arbiter) == [(100, "join"), (101, "new"), (103, "gap"), (104, "new")]
+
+
+def test_gap_at_once_when_the_other_feed_is_down():
+    """Functional Specification, section 10.2, row "n above e, the other feed
+    down". B has never delivered, so A's 103 after the loss of 102 is a gap
+    at once, with nothing held."""
+    run = Run()
+    run.channel(100, [start_of_day()], a=0)
+    run.channel(101, [update(7, 1, BID, 1, 1000, 1)], a=1_000)
+    run.channel(103, [update(7, 3, BID, 1, 1000, 3, CHANGE)], a=2_000)
+    run.run()
+    arbiter = run.arbiter()
+    assert run.verdicts(0, "A", [100, 101, 103]) == ["join", "new", "gap"]
+    assert (2_000, "gap", 103, 102) in arbiter.log
+    assert (arbiter.held, arbiter.expected, arbiter.counts["held"]) == ([], 104, 0)
+    assert run.states() == [UNKNOWN] * 4
+
+
+def test_gap_when_the_other_feed_passes_the_missing_number():
+    """Functional Specification, section 10.2, rows "n above e, the other
+    feed past e" and "held".
+
+    B lags A by 2 us. 10 is lost on both feeds, 11 and 12 on A only. A's 13
+    is held. B's 11 passes 10, which both feeds have now passed, so the gap
+    is declared at once and 11 is applied as after a gap. The rules start
+    again with 12, which A has passed and B has not, so 13 stays held until
+    B's 12 arrives, and nothing is declared lost that B delivers.
+    """
+    run = Run()
+    run.channel(8, [start_of_day()], a=0, b=2_000)
+    traffic(run, 9, 5, 6_048, lag=2_000,
+            lost={("A", 10), ("B", 10), ("A", 11), ("A", 12)})
+    run.run(9_392 - 1)
+    arbiter = run.arbiter()
+    assert run.verdict(0, "A", 13) == "held"
+    assert (arbiter.held, arbiter.expected) == ([13], 10)
+    assert run.states() == [GOOD] * 4
+
+    run.run(9_392)
+    assert arbiter.expected == 12
+    assert arbiter.held == [13]
+    assert run.states() == [UNKNOWN] * 4
+
+    run.run()
+    assert applied_verdicts(arbiter) == [(8, "join"), (9, "new"), (11, "gap"), (12, "new"),
+                                         (13, "new")]
+    assert run.verdicts(0, "B", [12, 13]) == ["new", "duplicate"]
+    assert releases(arbiter) == [(10_064, "A", 13, 13, "new")]
+    assert (arbiter.expected, arbiter.counts["gap"]) == (14, 1)
+
+
+def test_gap_when_both_copies_of_a_held_number_arrive():
+    """Functional Specification, section 10.2, row "n above e, the other feed
+    past e". B is the earlier feed, and 102 is lost on both. B's 103 is held
+    until A's 103 passes 102, and 103 is then applied once as after a gap."""
+    run = Run()
+    run.channel(100, [start_of_day()], b=0, a=3_000, first="B")
+    traffic(run, 101, 3, 10_000, lag=3_000, lead="B", lost={("A", 102), ("B", 102)})
+    run.run(11_344 + 3_000 - 1)
+    arbiter = run.arbiter()
+    assert run.verdict(0, "B", 103) == "held"
+    assert (arbiter.held, run.states()) == ([103], [GOOD] * 4)
+
+    run.run()
+    assert applied_verdicts(arbiter) == [(100, "join"), (101, "new"), (103, "gap")]
+    assert (arbiter.held, arbiter.expected) == ([], 104)
+    assert run.states() == [UNKNOWN] * 4
+    assert run.member.held(0) == 1
+
+
+def test_a_feed_goes_down_only_by_failing_to_deliver():
+    """Functional Specification, section 10.2, the feed state.
+
+    B delivers 201 within T of A and stays up. A's 202 is never delivered on
+    B, so B goes down T after A delivered it, and loses L_B. A feed that
+    sends nothing while the other sends nothing never goes down.
+    """
+    run = Run()
+    run.channel(200, [start_of_day()], a=0, b=9_999)
+    run.channel(201, [update(7, 1, BID, 1, 1000, 1)], a=20_000, b=29_999)
+    run.channel(202, [update(7, 2, BID, 1, 1000, 2, CHANGE)], a=40_000)
+    run.wait(40_000 + T - 1)
+    arbiter = run.arbiter()
+    assert downs(arbiter) == []
+    assert arbiter.up == {"A": True, "B": True}
+
+    run.wait(40_000 + T)
+    assert downs(arbiter) == [(40_000 + T, "B")]
+    assert (arbiter.up, arbiter.last) == ({"A": True, "B": False}, {"A": 202, "B": None})
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(2))
+
+    # a long silence on both feeds marks neither down
+    run.channel(203, [update(7, 3, BID, 1, 1000, 3, CHANGE)], a=1_000_000, b=1_005_000)
+    run.run()
+    run.wait(10_000_000)
+    assert downs(arbiter) == [(40_000 + T, "B")]
+    assert (arbiter.up, arbiter.last) == ({"A": True, "B": True}, {"A": 203, "B": 203})
+    assert run.book(7) == seven(3)
+
+
+def at(lead, time_ns, lag):
+    """Capture times of one datagram with lead's copy lag ahead of the other."""
+    return {lead.lower(): time_ns, other(lead).lower(): time_ns + lag, "first": lead}
+
+
+# ============================================================================
+# A datagram lost on one feed, skew up to T
+# ============================================================================
+
+def single_loss(lag, lead, lost_on, origin=1_000):
+    """Start of day at origin, then origin + 1 to origin + 40 at line rate.
+
+    Datagram origin + 20 is lost on the earlier (lead) or the later feed.
+    Returns the run, the lost number and its capture time on the lead feed.
+    """
+    run = Run()
+    run.channel(origin, [start_of_day()], **at(lead, 0, lag))
+    lost = (lead if lost_on == "earlier" else other(lead), (origin + 20) & MASK)
+    traffic(run, origin + 1, 40, 20_000, lag=lag, lead=lead, lost={lost})
+    return run, lost[1], 20_000 + 19 * FRAME
+
+
+def check_single_loss(run, lag, lead, lost_on, number, lost_ns, origin=1_000):
+    arbiter = run.arbiter()
+    later = other(lead)
+    hold = len([index for index in range(1, 40) if index * FRAME < lag]) \
+        if lost_on == "earlier" else 0
+
+    # while the later copy is on its way
+    if hold:
+        run.run(lost_ns + FRAME)
+        assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(19))
+        assert run.verdict(0, lead, number + 1) == "held"
+        assert arbiter.held == [(number + 1) & MASK]
+
+    run.run()
+    assert run.states() == [GOOD] * 4
+    assert (run.book(7), run.book(8)) == (seven(40), ([], [], 0))
+    assert applied(arbiter) == numbers(origin, origin + 40)
+    assert (arbiter.counts["gap"], arbiter.counts["lost_restart"]) == (0, 0)
+    assert run.member.arbitration_hold[0] == hold
+    assert arbiter.counts["held"] == hold
+    assert arbiter.lag_ns == (lag if lead == "A" else -lag)
+    assert arbiter.up == {"A": True, "B": True}
+    assert arbiter.last == {"A": (origin + 40) & MASK, "B": (origin + 40) & MASK}
+    if lost_on == "earlier":
+        assert run.verdict(0, later, number) == "new"
+        assert releases(arbiter) == [(lost_ns + lag, lead, (number + index) & MASK,
+                                      (number + index) & MASK, "new")
+                                     for index in range(1, hold + 1)]
+        assert downs(arbiter, 1) == []
+    else:
+        assert run.verdict(0, lead, number) == "new"
+        assert run.verdict(0, later, number + 1) == "duplicate"
+        assert releases(arbiter) == []
+
+        # the later feed misses the deadline of the lost number when its next
+        # datagram comes more than T after the lead's copy of the lost one
+        late = FRAME + lag > T
+        assert downs(arbiter, 1) == ([(lost_ns + T, later)] if late else [])
+
+
+@pytest.mark.parametrize("lost_on", ["earlier", "later"])
+@pytest.mark.parametrize("lead", ["A", "B"])
+@pytest.mark.parametrize("lag", [0, 1_000, 5_400, T - 1], ids=["0", "1us", "5.4us", "T-1ns"])
+def test_datagram_lost_on_one_feed(lag, lead, lost_on):
+    """Functional Specification, section 10.2, the skew table, s up to T.
+
+    A datagram lost on one feed is taken from the other at skews of 0, 1 us,
+    5.4 us (eight datagrams held) and just under T, whichever feed is the
+    earlier and whichever loses it. No instrument becomes unknown, every
+    datagram is applied once and in order, and the hold is the number of
+    datagrams that the earlier feed delivers before the later copy arrives.
+    """
+    run, number, lost_ns = single_loss(lag, lead, lost_on)
+    check_single_loss(run, lag, lead, lost_on, number, lost_ns)
+
+
+@pytest.mark.parametrize("lead", ["A", "B"])
+def test_datagram_lost_on_one_feed_across_the_wrap(lead):
+    """Functional Specification, sections 2.3 and 10.2: 0 lost on the earlier
+    feed after 0xFFFFFFFF, at 5.4 us, with every comparison signed."""
+    run, number, lost_ns = single_loss(5_400, lead, "earlier", origin=0xFFFFFFEC)
+    assert number == 0
+    check_single_loss(run, 5_400, lead, "earlier", number, lost_ns, origin=0xFFFFFFEC)
+
+
+# ============================================================================
+# Released fault of the capture-order arbitration
+# ============================================================================
+
+@pytest.mark.parametrize("lag", [700, 1_000, 5_400])
+def test_released_fault_single_feed_loss_above_one_frame(lag):
+    """Functional Specification, section 10.2, the skew table.
+
+    B lags A by more than one shortest frame (672 ns). A loses 1020, so A's
+    1021 arrives before B's 1020. Judging each datagram only against the
+    merged expected number shows a gap here and makes the whole channel
+    unknown. The per-feed arbitration holds 1021 and takes 1020 from B.
+    """
+    run, number, lost_ns = single_loss(lag, "A", "earlier")
+    run.run()
+    assert run.states() == [GOOD] * 4
+    assert run.book(7) == seven(40)
+    assert run.verdict(0, "A", number + 1) == "held"
+    assert run.verdict(0, "B", number) == "new"
+
+
+@pytest.mark.parametrize("lag", [5_400, 9_400])
+def test_released_fault_copies_eight_or_more_late(lag):
+    """Functional Specification, section 10.2, row "n below e".
+
+    B lags A by 5.4 us or 9.4 us, so each B copy arrives nine or fourteen
+    datagrams below e, with nothing lost. A copy is discarded however late it
+    comes within T, and is never a lost restart.
+    """
+    run = Run()
+    run.channel(1_000, [start_of_day()], a=0, b=lag)
+    traffic(run, 1_001, 40, 20_000, lag=lag)
+    run.run()
+    arbiter = run.arbiter()
+    assert run.states() == [GOOD] * 4
+    assert run.book(7) == seven(40)
+    assert run.verdicts(0, "B", numbers(1_000, 1_040)) == ["duplicate"] * 41
+    assert (arbiter.counts["lost_restart"], arbiter.counts["gap"]) == (0, 0)
+    assert applied(arbiter) == numbers(1_000, 1_040)
+
+
+def test_restart_datagram_lost_on_one_feed():
+    """Functional Specification, sections 10.1 and 10.2.
+
+    The restart datagram of a channel reset (102) is lost on A, and B lags by
+    5.4 us. A's 103 (a resync of 7) and 104 are held until B's 102 arrives,
+    and all three are applied in order with no gap: every good instrument is
+    quarantined and 7 is resynced.
+    """
+    run = Run()
+    run.channel(100, [start_of_day()], a=0, b=5_400)
+    run.channel(101, [update(7, 1, BID, 1, 1000, 1)], a=10_000, b=15_400)
+    run.channel(102, [all_quarantined()], b=25_400)
+    run.channel(103, [resync(7, 9, [(950, 4)])], a=20_672, b=26_072)
+    run.channel(104, [update(7, 10, ASK, 1, 960, 1)], a=21_344, b=26_744)
+    run.run(25_399)
+    arbiter = run.arbiter()
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(1))
+    assert run.verdicts(0, "A", [103, 104]) == ["held", "held"]
+    assert arbiter.held == [103, 104]
+
+    run.run()
+    assert (run.state(7), run.book(7)) == (GOOD, ([(950, 4)], [(960, 1)], 10))
+    assert run.states((0, 8, 255)) == [QUARANTINED] * 3
+    assert arbiter.restarts == 1
+    assert applied_verdicts(arbiter) == [(number, "join" if number == 100 else "new")
+                                         for number in range(100, 105)]
+
+
+# ============================================================================
+# Skew above T
+# ============================================================================
+
+def test_skew_above_t_declares_the_gap_t_after_the_next_datagram():
+    """Functional Specification, sections 10.2 and 10.4, the skew table, s
+    above T.
+
+    B lags A by 12 us. 502 is lost on A, and B's copy would arrive 11 us
+    after A's 503. The gap is declared T after A's 503 arrived, B goes down,
+    and every instrument is unknown until a snapshot that passes the window
+    of the gap, which has the time of A's 503. B's late 502 is a copy.
+    """
+    run = Run()
+    run.channel(500, [start_of_day()], a=0, b=12_000)
+    run.snapshot(900, neutral(), a=50_000, b=50_000)
+    run.channel(501, [update(7, 1, BID, 1, 1000, 1)], a=100_000, b=112_000)
+    run.channel(502, [update(7, 2, BID, 1, 1000, 2, CHANGE)], b=212_000)
+    run.channel(503, [update(7, 3, BID, 1, 1000, 3, CHANGE)], a=201_000, b=213_000)
+    run.wait(211_000 - 1)
+    arbiter = run.arbiter()
+    assert arbiter.held == [503]
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(1))
+    assert downs(arbiter, 50_000) == [(110_000, "B")]
+
+    run.wait(211_000)
+    assert releases(arbiter) == [(211_000, "A", 503, 502, "gap")]
+    assert downs(arbiter, 50_000) == [(110_000, "B"), (211_000, "B")]
+    assert arbiter.up["B"] is False
+    assert run.states() == [UNKNOWN] * 4
+
+    run.run()
+    assert run.verdicts(0, "B", [502, 503]) == ["duplicate", "duplicate"]
+    assert applied(arbiter) == [500, 501, 503]
+    assert (arbiter.up["B"], arbiter.last["B"]) == (True, 503)
+
+    # the window runs from A's 503
+    run.snapshot(901, [snapshot_entry(0, 7, 3, [(1000, 3)])], a=201_000 + W, b=201_000 + W)
+    run.run()
+    assert run.state(7) == UNKNOWN
+    run.snapshot(902, [snapshot_entry(0, 7, 3, [(1000, 3)])], a=201_001 + W, b=201_001 + W)
+    run.run()
+    assert (run.state(7), run.book(7)) == (GOOD, seven(3))
+    assert run.state(8) == UNKNOWN
+
+
+def test_skew_above_t_at_line_rate():
+    """Functional Specification, section 10.2, the skew table, s above T.
+
+    B lags A by 12 us at line rate, so B misses the deadline of every number
+    and is down whenever it has not just delivered. A loses 1020. The gap is
+    declared no later than T after A's 1021, 1020 is never applied, B's copy
+    of it is discarded, and the whole channel is unknown.
+    """
+    run, number, lost_ns = single_loss(12_000, "A", "earlier")
+    run.run()
+    arbiter = run.arbiter()
+    gaps = [item for item in arbiter.decisions if item.get("verdict") == "gap"]
+    assert [item["sequence"] for item in gaps] == [number + 1]
+    assert gaps[0]["time_ns"] <= lost_ns + FRAME + T
+    assert downs(arbiter, 20_000)
+    assert run.verdict(0, "B", number) == "duplicate"
+    assert applied(arbiter) == [item for item in numbers(1_000, 1_040) if item != number]
+    assert arbiter.counts["lost_restart"] == 0
+    assert run.states() == [UNKNOWN] * 4
+
+
+def test_allowance_is_a_member_setting():
+    """Functional Specification, section 10.2: with T set to 15 us the same
+    12 us skew loses nothing, and 17 datagrams are held."""
+    run = Run(t_ns=15_000)
+    run.channel(1_000, [start_of_day()], a=0, b=12_000)
+    traffic(run, 1_001, 40, 20_000, lag=12_000, lost={("A", 1_020)})
+    run.run()
+    arbiter = run.arbiter()
+    assert arbiter.t_ns == 15_000
+    assert run.states() == [GOOD] * 4
+    assert run.book(7) == seven(40)
+    assert run.member.arbitration_hold[0] == 17
+    assert downs(arbiter) == []
+
+
+# ============================================================================
+# A feed down and back, both feeds silent
+# ============================================================================
+
+def test_feed_down_and_back():
+    """Functional Specification, section 10.2, the feed state.
+
+    B's path fails after 301 and B goes down T after A's 302. While B is down
+    a datagram lost on A is a gap at once. B is up again with its first
+    datagram, and a later loss on A is taken from B.
+    """
+    run = Run()
+    run.channel(300, [start_of_day()], a=0, b=2_000)
+    run.channel(301, [update(7, 1, BID, 1, 1000, 1)], a=10_000, b=12_000)
+    run.channel(302, [update(7, 2, BID, 1, 1000, 2, CHANGE)], a=20_000)
+    run.wait(30_000 - 1)
+    arbiter = run.arbiter()
+    assert (arbiter.up, arbiter.last) == ({"A": True, "B": True}, {"A": 302, "B": 301})
+
+    run.wait(30_000)
+    assert (arbiter.up, arbiter.last) == ({"A": True, "B": False}, {"A": 302, "B": None})
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(2))
+
+    # 303 lost on both while B is down
+    run.channel(304, [update(8, 1)], a=40_000)
+    run.channel(305, [resync(7, 50, [(900, 1)])], a=50_000, b=52_000)
+    run.channel(306, [update(7, 51, BID, 2, 890, 1)], b=62_000)
+    run.channel(307, [update(7, 52, BID, 2, 890, 5, CHANGE)], a=61_000, b=63_000)
+    run.run(40_000)
+    assert run.verdict(0, "A", 304) == "gap"
+    assert run.states() == [UNKNOWN] * 4
+
+    run.run()
+    summary = [(item["time_ns"], item["feed"], item.get("sequence"),
+                "down" if item.get("event") == "down"
+                else item["verdict"] + (" released" if item.get("released") else ""))
+               for item in arbiter.decisions if item["time_ns"] >= 20_000]
+    assert summary == [(20_000, "A", 302, "new"), (30_000, "B", None, "down"),
+                       (40_000, "A", 304, "gap"), (50_000, "A", 305, "new"),
+                       (52_000, "B", 305, "duplicate"), (61_000, "A", 307, "held"),
+                       (62_000, "B", 306, "new"), (62_000, "A", 307, "new released"),
+                       (63_000, "B", 307, "duplicate")]
+    assert (arbiter.up, arbiter.last) == ({"A": True, "B": True}, {"A": 307, "B": 307})
+    assert (run.state(7), run.book(7)) == (GOOD, ([(900, 1), (890, 5)], [], 52))
+    assert run.state(8) == UNKNOWN
+
+
+def test_silence_on_both_feeds_marks_neither_down():
+    """Functional Specification, section 10.2, the feed state.
+
+    Both paths fail for a second. Silence never makes a feed down, so both
+    feeds are never down after the join and the datagram after the outage is
+    no join. 404 to 409 are lost on both feeds, and A's 410 is held until B's
+    410 passes 404, which shows the gap.
+    """
+    run = Run()
+    run.channel(400, [start_of_day()], a=0, b=1_000)
+    traffic(run, 401, 3, 5_000, lag=1_000)
+    run.wait(1_000_000_000)
+    arbiter = run.arbiter()
+    assert downs(arbiter) == []
+    assert (arbiter.up, arbiter.last) == ({"A": True, "B": True}, {"A": 403, "B": 403})
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(3))
+
+    run.channel(410, [update(8, 5)], a=1_000_000_001, b=1_000_001_001)
+    run.run(1_000_000_001)
+    assert run.verdict(0, "A", 410) == "held"
+    run.run()
+    assert [verdict for _, verdict in applied_verdicts(arbiter)] == \
+        ["join", "new", "new", "new", "gap"]
+    assert applied(arbiter)[-1] == 410
+    assert run.states() == [UNKNOWN] * 4
+    assert run.member.held(0) == 1
+
+
+# ============================================================================
+# Join on either feed
+# ============================================================================
+
+@pytest.mark.parametrize("lead", ["A", "B"])
+def test_join_on_the_later_feed(lead):
+    """Functional Specification, section 10.2, rows "both feeds down" and
+    "held".
+
+    A member starts capturing at 13 us while the lead feed is 3 us ahead, so
+    its first datagram is the later feed's 700, a join, and the lead's first
+    is 705. 705 to 708 are held until the later feed's 704 arrives, and no
+    datagram is lost.
+    """
+    run = Run()
+    later = other(lead)
+    for number in range(700, 721):
+        groups = [start_of_day()] if number == 700 else \
+            [update(7, number - 700, BID, 1, 1000, number - 700, NEW if number == 701 else CHANGE)]
+        lead_ns = 10_000 + (number - 700) * FRAME
+        times = {lead: lead_ns if lead_ns >= 13_000 else None, later: lead_ns + 3_000}
+        run.channel(number, groups, a=times["A"], b=times["B"], first=lead)
+    run.run(13_360)
+    arbiter = run.arbiter()
+    assert run.verdict(0, later, 700) == "join"
+    assert run.verdict(0, lead, 705) == "held"
+    assert (arbiter.held, arbiter.expected) == ([705], 701)
+    assert arbiter.up == {"A": True, "B": True}
+
+    run.run()
+    assert applied(arbiter) == list(range(700, 721))
+    assert run.member.arbitration_hold[0] == 4
+    assert releases(arbiter) == [(15_688, lead, number, number, "new")
+                                 for number in range(705, 709)]
+    assert run.states() == [GOOD] * 4
+    assert run.book(7) == seven(20)
+    assert arbiter.counts["gap"] == 0
+    assert arbiter.lag_ns == (3_000 if lead == "A" else -3_000)
+
+
+# ============================================================================
+# Transmit reset resend on one feed
+# ============================================================================
+
+@pytest.mark.parametrize("cut", ["A", "B"])
+def test_transmit_reset_resend(cut):
+    """Functional Specification, sections 6.4 and 10.2.
+
+    B lags A by 3 us, and A lost 605, which B fills. A transmit reset cuts
+    610 on one port, and both ports send 603 to 610 again, so the other port
+    sends 603 to 610 twice. Every resent datagram is a copy, L does not go
+    back, and nothing is lost or applied twice.
+    """
+    run = Run()
+    run.channel(600, [start_of_day()], a=0, b=3_000)
+    traffic(run, 601, 10, 20_000, lag=3_000, lost={("A", 605), (cut, 610)})
+    traffic(run, 603, 8, 27_000, lag=3_000, base=3)
+    traffic(run, 611, 2, 27_000 + 8 * FRAME, lag=3_000, base=11)
+    run.run(27_000 + 3 * FRAME)
+    arbiter = run.arbiter()
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(10 if cut == "B" else 9))
+    assert arbiter.last["A"] == (610 if cut == "B" else 609)
+    assert arbiter.expected == (611 if cut == "B" else 610)
+
+    run.run()
+    for feed, start in (("A", 27_000), ("B", 30_000)):
+        resent = [item[4] for item in run.offered
+                  if item[1:3] == (0, feed) and item[0] >= start and item[3] <= 610]
+        assert resent == ["duplicate"] * 8
+    assert applied(arbiter) == list(range(600, 613))
+    assert run.member.arbitration_hold[0] == 4
+    assert (arbiter.counts["gap"], arbiter.counts["lost_restart"]) == (0, 0)
+    assert run.states() == [GOOD] * 4
+    assert run.book(7) == seven(12)
+    assert arbiter.last == {"A": 612, "B": 612}
+
+
+# ============================================================================
+# Power reset with one feed lagging
+# ============================================================================
+
+RESTART_NS = 34_000
+NEW_DAY = ([(500, 2)], [], 2)
+
+
+def power_reset(lead, lag, outage=()):
+    """Start of day at 980 and 981 to 1000 at line rate, then a power reset.
+
+    The lead feed is lag ahead. The restart datagrams 0 to 16 start 1.2 us
+    after the lead's 1000, followed by a start of day (17) and updates of 7
+    (18, 19). Outage lists old numbers lost on the later feed.
+    """
+    run = Run()
+    run.channel(980, [start_of_day()], **at(lead, 0, lag))
+    traffic(run, 981, 20, 20_000, lag=lag, lead=lead,
+            lost={(other(lead), number) for number in outage})
+    new_day = {17: [start_of_day()], 18: [update(7, 1, BID, 1, 500, 1)],
+               19: [update(7, 2, BID, 1, 500, 2, CHANGE)]}
+    for number in range(20):
+        run.channel(number, new_day.get(number, [all_quarantined()]),
+                    **at(lead, RESTART_NS + number * FRAME, lag))
+    return run
+
+
+@pytest.mark.parametrize("lag", [5_400, 9_000])
+@pytest.mark.parametrize("lead", ["A", "B"])
+def test_power_reset_seen_first_on_either_feed(lead, lag):
+    """Functional Specification, sections 5.3, 6.4 and 10.2, rows "f behind a
+    restart".
+
+    The lead feed's restart datagram 0 is more than 8 below its L, a lost
+    restart. The later feed's L is more than 8 above 0, so it is behind the
+    restart, and its datagrams from before the restart are discarded however
+    late they come, until its own 0, which is more than 8 below its L and
+    is then judged as a copy. Nothing from before the restart is applied
+    after it, and the new day's books are right.
+    """
+    run = power_reset(lead, lag)
+    later = other(lead)
+    old_last = max(number for number in range(981, 1_001)
+                   if 20_000 + (number - 981) * FRAME + lag <= RESTART_NS)
+    run.run(RESTART_NS - 1)
+    arbiter = run.arbiter()
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(20))
+    assert arbiter.behind == {"A": False, "B": False}
+    assert arbiter.last == {lead: 1_000, later: old_last}
+
+    run.run(RESTART_NS)
+    assert run.verdict(0, lead, 0) == "lost_restart"
+    assert run.states() == [UNKNOWN] * 4
+    assert arbiter.expected == 1
+    assert arbiter.behind == {lead: False, later: True}
+    assert arbiter.last == {lead: 0, later: old_last}
+
+    run.run()
+    assert (run.state(7), run.book(7)) == (GOOD, NEW_DAY)
+    assert run.verdicts(0, later, range(old_last + 1, 1_001)) == \
+        ["before_restart"] * (1_000 - old_last)
+    assert run.verdicts(0, later, range(20)) == ["duplicate"] * 20
+    assert run.verdicts(0, lead, range(1, 20)) == ["new"] * 19
+    assert applied(arbiter) == list(range(980, 1_001)) + list(range(20))
+    assert arbiter.counts["before_restart"] == 1_000 - old_last
+    assert (arbiter.behind, arbiter.last) == ({"A": False, "B": False}, {"A": 19, "B": 19})
+    assert arbiter.restarts == 17
+    assert (run.state(7), run.book(7)) == (GOOD, NEW_DAY)
+    assert (run.state(8), run.book(8)) == (GOOD, ([], [], 0))
+    assert arbiter.lag_ns == (lag if lead == "A" else -lag)
+
+
+def test_power_reset_with_the_lagging_feed_down():
+    """Functional Specification, section 10.2, a down feed behind a restart.
+
+    B lags A by 9 us and loses 981 to 988, so it goes down T after A's 981.
+    A's restart datagram 0 arrives while B is down, which marks B behind the
+    restart with L_B = 1000, the e expected before it less one. B then
+    delivers 989 to 1000 from before the restart, the first of them 11 below
+    L_B. None of them may be applied, and the new day must be taken.
+    """
+    run = power_reset("A", 9_000, outage=range(981, 989))
+    run.wait(30_000)
+    arbiter = run.arbiter()
+    assert downs(arbiter, 1) == [(30_000, "B")]
+
+    run.run(RESTART_NS)
+    assert run.verdict(0, "A", 0) == "lost_restart"
+    assert (arbiter.behind, arbiter.last) == ({"A": False, "B": True}, {"A": 0, "B": 1_000})
+
+    run.run()
+    assert run.verdicts(0, "B", range(989, 1_001)) == ["before_restart"] * 12
+    assert applied(arbiter) == list(range(980, 1_001)) + list(range(20))
+    assert (run.state(7), run.book(7)) == (GOOD, NEW_DAY)
+
+
+def test_power_reset_on_the_snapshot_pair_with_a_lagging_feed():
+    """Functional Specification, sections 5.5 and 10.2.
+
+    SB lags SA by 9 us, and SA loses snapshots 3008 to 3010. SA's restart
+    mark 0 is a lost restart on pair 3, which changes no book. SB is behind
+    the restart, so its snapshots 3002 to 3010 from before it are discarded
+    and 28 to 30 stay unknown, until SA's snapshot 17 of the new numbering.
+    """
+    run = Run()
+    run.channel(800, [update(200, 1)], a=0, b=1_000)
+    for index in range(11):
+        time_ns = 100_000 + index * 1_000
+        run.snapshot(3_000 + index, [snapshot_entry(0, 20 + index, 1, [(100 + index, 1)])],
+                     a=None if index >= 8 else time_ns, b=time_ns + 9_000)
+    for number in range(18):
+        groups = [snapshot_entry(0, 28, 2, [(300, 2)])] if number == 17 else [all_quarantined()]
+        run.snapshot(number, groups, a=110_500 + number * FRAME,
+                     b=110_500 + number * FRAME + 9_000)
+    run.run(110_500)
+    arbiter = run.arbiter(3)
+    assert run.verdict(3, "A", 0) == "lost_restart"
+    assert (arbiter.behind, arbiter.last["B"]) == ({"A": False, "B": True}, 3_001)
+
+    run.run(110_500 + 17 * FRAME - 1)
+    assert run.verdicts(3, "B", range(3_002, 3_011)) == ["before_restart"] * 9
+    assert run.states(range(20, 28)) == [GOOD] * 8
+    assert run.states(range(28, 31)) == [UNKNOWN] * 3
+    assert run.book(25) == ([(105, 1)], [], 1)
+
+    run.run()
+    assert run.verdict(3, "B", 0) == "duplicate"
+    assert arbiter.behind == {"A": False, "B": False}
+    assert (run.state(28), run.book(28)) == (GOOD, ([(300, 2)], [], 2))
+    assert run.states((29, 30)) == [UNKNOWN] * 2
+
+
+# ============================================================================
+# Review findings A1 to A5
+# ============================================================================
+
+def test_review_a1_snapshot_held_by_the_arbitration_after_a_gap():
+    """Design review A1, Functional Specification, sections 10.2 and 10.4.
+
+    T is 10 us, SB lags SA by 9 us and channel B by 1 us. Snapshot datagram
+    901 is lost on SA, so SA's 902, a snapshot of 7 at S = 500 captured
+    before channel datagram 102, is held until SB's 901 arrives 8.24 us
+    later. 102, a resync that lowers 7 to 400, is lost on both channel
+    feeds, and the gap is declared at 4 us. The snapshot is judged when it
+    leaves the hold, after the gap, and is discarded, so 7 stays unknown
+    until a snapshot captured after the gap.
+    """
+    run = Run()
+    run.channel(100, [start_of_day()], a=0, b=1_000)
+    run.channel(101, [resync(7, 500, *P_BOOK)], a=10_000, b=11_000)
+    run.snapshot(900, neutral(0), a=20_000, b=29_000)
+    tau = 200_000
+    run.snapshot(901, neutral(1), b=tau + 8_240)
+    run.snapshot(902, [snapshot_entry(0, 7, 500, *P_BOOK)], a=tau, b=tau + 9_000)
+    run.channel(103, [update(7, 401, BID, 2, 890, 1)], a=tau + 3_000, b=tau + 4_000)
+    run.run(tau + 3_999)
+    assert (run.state(7), run.book(7)) == (GOOD, P_BOOK + (500,))
+    assert run.verdict(3, "A", 902) == "held"
+    assert run.arbiter(3).held == [902]
+
+    run.run(tau + 8_240 - 1)
+    assert run.states() == [UNKNOWN] * 4
+    assert run.arbiter(3).held == [902]
+
+    run.run(tau + 8_240)
+    assert run.state(7) == UNKNOWN
+    assert run.member.held(0) == 1
+    assert releases(run.arbiter(3)) == [(tau + 8_240, "A", 902, 902, "new")]
+
+    run.snapshot(903, [snapshot_entry(0, 7, 401, *Q_AFTER)], a=tau + 3_001 + W,
+                 b=tau + 12_001 + W)
+    run.run()
+    assert (run.state(7), run.book(7)) == (GOOD, Q_AFTER + (401,))
+    assert run.verdict(3, "B", 902) == "duplicate"
+
+
+@pytest.mark.parametrize("arrival", ["before_the_join", "after_the_join",
+                                     "snapshot_pair_first", "on_a_feed_of_unmeasured_lag"])
+def test_review_a2_join_after_a_lowering_resync(arrival):
+    """Design review A2, Functional Specification, sections 10.2 and 10.4.
+
+    Channel datagram 102 lowers 7 from 500 to 400 by a resync, and the member
+    joins on 103, which holds 7's update 401. A snapshot of 7 at S = 500,
+    captured before 102, arrives just before or 5 us after the join, or
+    after a join of the snapshot pair long before. The join counts as a gap
+    for W, so the snapshot is discarded, and 7 is good only with a snapshot
+    taken after the resync.
+
+    In the last case SA has delivered nothing since the member joined pair 3
+    and SB lags it by up to T, so the old snapshot reaches the member on SB
+    45 us after the join, W + 4.2 us. SB's lag has not been measured and is
+    taken as T, which puts the snapshot inside W.
+    """
+    run = Run()
+    tau = 200_000
+    unmeasured = arrival == "on_a_feed_of_unmeasured_lag"
+    if arrival == "snapshot_pair_first":
+        run.snapshot(899, neutral(), a=tau - 100_000, b=tau - 98_000)
+    if unmeasured:
+        run.snapshot(899, neutral(), b=tau - 50_000)
+    run.channel(103, [update(7, 401, BID, 2, 890, 1)], a=tau, b=tau + 1_000)
+    stale_ns = {"before_the_join": tau - 2_000,
+                "on_a_feed_of_unmeasured_lag": tau + 45_000}.get(arrival, tau + 5_000)
+    stale = {"b": stale_ns} if unmeasured else {"a": stale_ns, "b": stale_ns + 2_000}
+    run.snapshot(900, [snapshot_entry(0, 7, 500, *P_BOOK)], **stale)
+    run.run()
+    assert run.state(7) == UNKNOWN
+    assert run.member.held(0) == 1
+
+    fresh = tau + W + T + 1
+    run.snapshot(901, [snapshot_entry(0, 7, 401, *Q_AFTER)],
+                 **({"b": fresh} if unmeasured else {"a": fresh, "b": fresh + 2_000}))
+    run.run()
+    assert (run.state(7), run.book(7)) == (GOOD, Q_AFTER + (401,))
+    assert run.member.held(0) == 0
+
+
+def test_review_a2_join_after_a_channel_restart():
+    """Design review A2, Functional Specification, section 10.4.
+
+    A channel reset quarantines 7 just before the member joins on the
+    datagram after the restart datagram. A snapshot of 7 as good, captured
+    before the reset, arrives 5 us after the join and is discarded, so 7
+    never shows good while the publisher holds it quarantined.
+    """
+    run = Run()
+    tau = 200_000
+    run.channel(103, [resync(9, 3, [(700, 1)])], a=tau, b=tau + 1_000)
+    run.snapshot(900, [snapshot_entry(0, 7, 500, *P_BOOK)], a=tau + 5_000, b=tau + 7_000)
+    run.run()
+    assert run.state(7) == UNKNOWN
+    assert (run.state(9), run.book(9)) == (GOOD, ([(700, 1)], [], 3))
+
+    run.snapshot(901, [snapshot_entry(0, 7, 500, *P_BOOK, code=1)], a=tau + W + T + 1,
+                 b=tau + W + T + 2_001)
+    run.run()
+    assert (run.state(7), run.book(7)) == (QUARANTINED, P_BOOK + (500,))
+
+
+def test_review_a3_lag_above_t_with_one_snapshot_feed_silent():
+    """Design review A3, Functional Specification, sections 10.2 and 10.4.
+
+    Every B feed lags its A by 25 us, above T. SA falls silent after 901 and
+    snapshots come from SB alone. 102, a resync lowering 7 from 500 to 400,
+    is lost on both channel feeds, and A's 103 shows the gap at 300 us. A
+    snapshot of 7 captured before 102 leaves the pins 28.8 us after the gap
+    and reaches the member on SB at 353.8 us, past W. Timed by its capture
+    less SB's measured lag it is inside W, so it is discarded.
+    """
+    lag = 25_000
+    run = Run()
+    run.channel(100, [start_of_day()], a=0, b=lag)
+    run.channel(101, [resync(7, 500, *P_BOOK)], a=5_000, b=5_000 + lag)
+    run.snapshot(900, neutral(0), a=20_000, b=20_000 + lag)
+    run.snapshot(901, neutral(1), a=60_000, b=60_000 + lag)
+    run.snapshot(902, neutral(2), b=125_000 + lag)
+    tau = 300_000
+    run.channel(103, [update(7, 401, BID, 2, 890, 1)], a=tau, b=tau + lag)
+    run.snapshot(903, [snapshot_entry(0, 7, 500, *P_BOOK)], b=tau + 28_800 + lag)
+    run.run()
+    arbiter = run.arbiter(3)
+    assert run.state(7) == UNKNOWN
+    assert run.verdict(3, "B", 903) == "new"
+    assert (arbiter.lag_ns, arbiter.up["A"]) == (lag, False)
+
+    run.snapshot(904, [snapshot_entry(0, 7, 401, *Q_AFTER)], b=tau + W + 1 + lag)
+    run.run()
+    assert (run.state(7), run.book(7)) == (GOOD, Q_AFTER + (401,))
+
+
+def test_review_a4_quiet_spell_then_a_loss_on_one_feed():
+    """Design review A4, Functional Specification, section 10.2.
+
+    Channel 0 has been quiet for 1 ms and B lags A by 5 us. 1000 to 1002
+    leave 2 us apart and A loses 1001. B delivered nothing for 1 ms but is
+    not down, so A's 1002 is held until B's 1001 arrives 3 us later, and
+    nothing becomes unknown.
+    """
+    run = Run()
+    run.channel(998, [start_of_day()], a=0, b=5_000)
+    run.channel(999, [update(7, 1, BID, 1, 1000, 1)], a=10_000, b=15_000)
+    start = 1_015_000
+    run.wait(start - 1)
+    arbiter = run.arbiter()
+    assert (arbiter.up, downs(arbiter)) == ({"A": True, "B": True}, [])
+
+    traffic(run, 1_000, 3, start, lag=5_000, spacing=2_000, base=2, lost={("A", 1_001)})
+    run.run(start + 4_000)
+    assert run.verdict(0, "A", 1_002) == "held"
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(2))
+
+    run.run()
+    assert releases(arbiter) == [(start + 7_000, "A", 1_002, 1_002, "new")]
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(4))
+    assert arbiter.counts["gap"] == 0
+    assert downs(arbiter) == []
+
+
+def test_review_a5_feed_down_across_more_than_2_31_numbers():
+    """Design review A5, Functional Specification, section 10.2.
+
+    B goes down after 101, and A's numbers then advance by 3 x 2^30 (each
+    step a gap, since B is down), to a start of day. B's first datagram on
+    return is more than 2^31 from its last number, but a down feed has lost
+    its L, so it is a copy and not a power reset, and B then fills a loss on
+    A.
+    """
+    run = Run()
+    run.channel(100, [start_of_day()], a=0, b=1_000)
+    run.channel(101, [update(7, 1, BID, 1, 1000, 1)], a=10_000, b=11_000)
+    run.channel(102, [update(8, 1)], a=20_000)
+    run.wait(30_000)
+    arbiter = run.arbiter()
+    assert (arbiter.up["B"], arbiter.last["B"]) == (False, None)
+
+    for step in (1, 2):
+        run.channel(102 + step * (1 << 30), [update(8, 2)], a=30_000 + step * 10_000)
+    top = (102 + 3 * (1 << 30)) & MASK
+    run.channel(top, [start_of_day()], a=60_000)
+    traffic(run, top + 1, 4, 70_000, lag=2_000, spacing=10_000, lost={("A", top + 3)})
+    run.run()
+    assert run.verdict(0, "B", top + 1) == "duplicate"
+    assert run.verdict(0, "B", top + 3) == "new"
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(4))
+    assert (arbiter.counts["gap"], arbiter.counts["lost_restart"]) == (3, 0)
+    assert arbiter.last == {"A": (top + 4) & MASK, "B": (top + 4) & MASK}
+
+
+OLD_DAY = seven(3)
+
+
+def outage(b_down_first):
+    """Start of day at 5000 and 5001 to 5003, then both paths fail.
+
+    With b_down_first, B loses 5002 and 5003 and goes down first. Every
+    pair then takes a power reset whose datagrams 0 to 19 are lost on both
+    feeds.
+    """
+    run = Run()
+    run.channel(5_000, [start_of_day()], a=0, b=1_000)
+    run.snapshot(900, neutral(), a=2_000, b=2_000)
+    lost = {("B", 5_002), ("B", 5_003)} if b_down_first else set()
+    traffic(run, 5_001, 3, 10_000, lag=1_000, lost=lost)
+    run.wait(500_000)
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, OLD_DAY)
+    assert run.arbiter().up == {"A": True, "B": not b_down_first}
+    return run
+
+
+RETURN_NS = 1_000_000
+
+
+@pytest.mark.parametrize("lead", ["A", "B"])
+def test_review_a5_both_feeds_out_across_a_power_reset(lead):
+    """Design review A5, Functional Specification, section 10.2.
+
+    Both paths fail, so neither feed is down, and every pair takes a power
+    reset whose first twenty datagrams are lost. The first datagram back,
+    20 on either feed, is more than 8 below that feed's L, a lost restart,
+    and the other feed is behind the restart until its own 20. No old book
+    stays good, and a snapshot after the window loads 7.
+    """
+    run = outage(b_down_first=False)
+    traffic(run, 20, 2, RETURN_NS, lag=1_000, lead=lead, base=3)
+    run.snapshot(40, neutral(), **at(lead, RETURN_NS + 500, 1_000))
+    run.run(RETURN_NS)
+    arbiter = run.arbiter()
+    assert run.verdict(0, lead, 20) == "lost_restart"
+    assert arbiter.behind == {lead: False, other(lead): True}
+    assert run.states() == [UNKNOWN] * 4
+
+    run.run()
+    assert run.verdict(0, other(lead), 20) == "duplicate"
+    assert run.verdict(3, lead, 40) == "lost_restart"
+    assert arbiter.behind == {"A": False, "B": False}
+    assert applied(arbiter)[-2:] == [20, 21]
+    assert run.state(7) == UNKNOWN
+
+    run.snapshot(41, [snapshot_entry(0, 7, 4, [(1000, 4)])],
+                 **at(lead, RETURN_NS + W + T + 1, 1_000))
+    run.run()
+    assert (run.state(7), run.book(7)) == (GOOD, seven(4))
+
+
+def test_review_a5_power_reset_after_one_feed_went_down():
+    """Design review A5, Functional Specification, section 10.2.
+
+    B goes down, then A's path fails as well, and a power reset follows. A
+    returns first with 20, a lost restart, which marks the down B behind the
+    restart with L_B = 5003. B's own 20 is more than 8 below that, so B has
+    reached the restart and its datagram is a copy. B then fills a loss on
+    A with no gap.
+    """
+    run = outage(b_down_first=True)
+    traffic(run, 20, 4, RETURN_NS, lag=1_000, base=3, lost={("A", 22)})
+    run.run(RETURN_NS)
+    arbiter = run.arbiter()
+    assert run.verdict(0, "A", 20) == "lost_restart"
+    assert (arbiter.behind, arbiter.last) == ({"A": False, "B": True}, {"A": 20, "B": 5_003})
+
+    run.run()
+    assert run.verdicts(0, "B", [20, 21, 22, 23]) == ["duplicate", "duplicate", "new",
+                                                      "duplicate"]
+    assert run.verdict(0, "A", 23) == "held"
+    assert (arbiter.behind, arbiter.up) == ({"A": False, "B": False}, {"A": True, "B": True})
+    assert applied(arbiter) == [5_000, 5_001, 5_002, 5_003, 20, 21, 22, 23]
+    assert (arbiter.counts["gap"], arbiter.counts["lost_restart"]) == (0, 1)
+
+
+def test_review_a5_power_reset_with_the_down_feed_back_first():
+    """Design review A5, Functional Specification, section 10.2.
+
+    B goes down, A's path fails as well, and a power reset follows. B comes
+    back first with the new day: its start of day (17) and two updates of 7.
+    A is silent but up with its old L. The member must not keep 7 good with
+    the old day's book once the new day's datagrams have been delivered.
+    """
+    run = outage(b_down_first=True)
+    run.channel(17, [start_of_day()], b=RETURN_NS)
+    run.channel(18, [update(7, 1, BID, 1, 500, 1)], b=RETURN_NS + FRAME)
+    run.channel(19, [update(7, 2, BID, 1, 500, 2, CHANGE)], b=RETURN_NS + 2 * FRAME)
+    run.run()
+    assert run.state(7) == UNKNOWN or run.book(7) == NEW_DAY
+    assert not (run.state(7) == GOOD and run.book(7) == OLD_DAY)
+
+
+# ============================================================================
+# Snapshot window and recovery under the hold
+# ============================================================================
+
+@pytest.mark.parametrize("offset, loaded", [(0, False), (1, True)])
+def test_held_snapshot_judged_by_its_capture_time(offset, loaded):
+    """Functional Specification, sections 10.2, 10.4 and 10.6.
+
+    Channel datagram 802 shows a gap at 100 us. SA's snapshot 902 of 7,
+    captured W + offset after it, is held while SB's 901 is 3.3 us on its
+    way. When it leaves the hold it is judged by its own capture time, so it
+    is discarded at offset 0 and loaded at offset 1, and 7 recovers at the
+    release time.
+    """
+    run = Run()
+    run.channel(800, [update(200, 1)], a=0, b=1_000)
+    run.snapshot(900, neutral(), a=20_000, b=24_000)
+    run.channel(802, [update(201, 1)], a=100_000, b=101_000)
+    captured = 100_000 + W + offset
+    release = captured - FRAME + 4_000
+    run.snapshot(901, neutral(1), b=release)
+    run.snapshot(902, [snapshot_entry(0, 7, 5, [(1000, 5)])], a=captured, b=captured + 4_000)
+    run.run(captured)
+    assert run.state(7) == UNKNOWN
+    assert run.verdict(3, "A", 902) == "held"
+    assert run.arbiter(3).held == [902]
+
+    run.run()
+    assert releases(run.arbiter(3)) == [(release, "A", 902, 902, "new")]
+    run.member.finish(300_000)
+    if loaded:
+        assert (run.state(7), run.book(7)) == (GOOD, ([(1000, 5)], [], 5))
+        assert recovered(run.member, 7) == [release]
+    else:
+        assert run.state(7) == UNKNOWN
+        assert recovered(run.member, 7) == []
+
+
+@pytest.mark.parametrize("offset, loaded", [(0, False), (1, True)])
+def test_later_snapshot_feed_timed_by_its_measured_lag(offset, loaded):
+    """Functional Specification, sections 10.2 and 10.4.
+
+    SB lags SA by 6 us, measured on snapshot datagram 900. Snapshot 901 of 7
+    is lost on SA and taken from SB W + 6 us + offset after a gap, which is
+    W + offset after it less the lag.
+    """
+    run = Run()
+    run.channel(800, [update(200, 1)], a=0, b=1_000)
+    run.snapshot(900, neutral(), a=20_000, b=26_000)
+    run.channel(802, [update(201, 1)], a=100_000, b=101_000)
+    run.snapshot(901, [snapshot_entry(0, 7, 5, [(1000, 5)])], b=100_000 + W + 6_000 + offset)
+    run.run()
+    assert run.state(7) == (GOOD if loaded else UNKNOWN)
+    assert run.verdict(3, "B", 901) == "new"
+    assert run.arbiter(3).lag_ns == 6_000
+
+
+@pytest.mark.parametrize("offset, loaded", [(0, False), (1, True)])
+def test_gap_at_t_timed_by_the_held_datagram_less_the_lag(offset, loaded):
+    """Functional Specification, sections 10.2 and 10.4.
+
+    Channel B lags A by 4 us, A's path fails after 800 and 801 is lost on
+    both feeds. B's 802 is held, and the gap is declared T later, when A
+    goes down. The window runs from B's 802 less the lag, not from the
+    declaration.
+    """
+    run = Run()
+    run.channel(800, [update(200, 1)], a=0, b=4_000)
+    run.snapshot(900, neutral(), a=20_000, b=20_000)
+    run.channel(802, [update(201, 1)], b=103_000)
+    run.wait(113_000)
+    arbiter = run.arbiter()
+    assert releases(arbiter) == [(113_000, "B", 802, 801, "gap")]
+    assert downs(arbiter) == [(113_000, "A")]
+    assert arbiter.lag_ns == 4_000
+
+    run.snapshot(901, [snapshot_entry(0, 7, 5, [(1000, 5)])], a=99_000 + W + offset,
+                 b=99_000 + W + offset)
+    run.run()
+    assert run.state(7) == (GOOD if loaded else UNKNOWN)
+
+
+@pytest.mark.parametrize("offset, loaded", [(0, False), (1, True)])
+@pytest.mark.parametrize("snapshot_feeds", ["A", "AB"])
+def test_unmeasured_lag(snapshot_feeds, offset, loaded):
+    """Functional Specification, sections 10.2 and 10.4.
+
+    Channel B never delivers, and A's 803 shows a gap at once at 100 us. A
+    channel feed of unmeasured lag is not corrected. A snapshot feed of
+    unmeasured lag (SB silent since the join) is taken as lagging by T, so a
+    snapshot on SA alone must arrive more than W + T after the gap, and one
+    on both feeds with a lag of 0 more than W.
+    """
+    run = Run()
+    run.channel(800, [update(200, 1)], a=0)
+    run.channel(801, [update(201, 1)], a=1_000)
+    run.channel(803, [update(202, 1)], a=100_000)
+    both = snapshot_feeds == "AB"
+    run.snapshot(900, neutral(), a=20_000, b=20_000 if both else None)
+    arrival = 100_000 + W + offset + (0 if both else T)
+    run.snapshot(901, [snapshot_entry(0, 7, 5, [(1000, 5)])], a=arrival,
+                 b=arrival if both else None)
+    run.run()
+    assert run.verdict(0, "A", 803) == "gap"
+    assert run.state(7) == (GOOD if loaded else UNKNOWN)
+    assert run.arbiter(3).lag_ns == (0 if both else None)
+
+
+def test_copy_opens_no_window():
+    """Functional Specification, section 10.4.
+
+    The restart datagram 102 opens a window at 100 us. Its copy resent on B
+    after a transmit reset, 30 us later, is discarded and opens none, so a
+    snapshot captured W + 1 ns after the restart is loaded.
+    """
+    run = Run()
+    run.channel(100, [start_of_day()], a=0, b=1_000)
+    run.channel(101, [update(9, 5)], a=10_000, b=11_000)
+    run.snapshot(900, neutral(), a=20_000, b=20_000)
+    run.channel(102, [all_quarantined()], a=100_000, b=101_000)
+    run.channel(102, [all_quarantined()], b=130_000)
+    run.snapshot(901, [snapshot_entry(0, 9, 5, [(700, 1)], code=1)], a=100_001 + W,
+                 b=100_001 + W)
+    run.run()
+    assert run.verdict(0, "B", 102, nth=1) == "duplicate"
+    assert (run.state(9), run.book(9)) == (QUARANTINED, ([(700, 1)], [], 5))
+    assert run.states((0, 7, 8)) == [QUARANTINED] * 3
+
+
+@pytest.mark.parametrize("channel_first", [True, False])
+def test_expiries_in_time_order_across_pairs(channel_first):
+    """Functional Specification, sections 10.2 and 10.4.
+
+    Both B paths fail. A channel datagram and a snapshot of 7 are each held
+    on A, and one advance passes both expiries. When the channel's gap is
+    declared first, the snapshot leaves the hold after it and is discarded.
+    When the snapshot leaves first, 7 is loaded and the gap then makes it
+    unknown again.
+    """
+    run = Run()
+    run.channel(800, [start_of_day()], a=0, b=1_000)
+    run.channel(801, [update(7, 5)], a=10_000, b=11_000)
+    run.snapshot(900, neutral(), a=20_000, b=20_000)
+    channel_ns, snapshot_ns = (200_000, 201_000) if channel_first else (201_000, 200_000)
+    run.channel(803, [update(8, 1)], a=channel_ns)
+    run.snapshot(902, [snapshot_entry(0, 7, 5, [(1000, 5)])], a=snapshot_ns)
+    run.run()
+    assert run.state(7) == UNKNOWN
+    assert (run.verdict(0, "A", 803), run.verdict(3, "A", 902)) == ("held", "held")
+    assert (run.arbiter(0).held, run.arbiter(3).held) == ([803], [902])
+
+    run.wait(220_000)
+    assert releases(run.arbiter(0)) == [(channel_ns + T, "A", 803, 802, "gap")]
+    assert releases(run.arbiter(3)) == [(snapshot_ns + T, "A", 902, 901, "gap")]
+    assert run.state(7) == UNKNOWN
+    run.member.finish(220_000)
+    assert recovered(run.member, 7) == ([] if channel_first else [snapshot_ns + T])
+
+
+# ============================================================================
+# Interface
+# ============================================================================
+
+def test_defaults_and_verdict_names():
+    """Functional Specification, sections 6.4 and 10.6: T defaults to 10 us,
+    W to 40.8 us and the resend depth is 8."""
+    assert (member_module.T_NS, member_module.W_NS) == (10_000, 40_800)
+    assert (member_module.RESEND_DEPTH, member_module.SNAPSHOT_PAIR) == (8, 3)
+    names = ("NEW", "DUPLICATE", "GAP", "LOST_RESTART", "HELD", "BEFORE_RESTART", "JOIN")
+    assert tuple(getattr(member_module, name) for name in names) == VERDICTS
+    assert inspect.signature(RecoveringMember).parameters["t_ns"].default == 10_000
+    assert inspect.signature(decode_pair).parameters["t_ns"].default == 10_000
+    member = RecoveringMember()
+    assert [member.arbiter(pair).t_ns for pair in (0, 1, 2, 3)] == [10_000] * 4
+    assert member.arbiter(3).pair == 3
+    assert set(member.arbiter(0).counts) == set(VERDICTS)
+    assert [member.arbitration_hold[pair] for pair in (0, 1, 2, 3)] == [0] * 4
+
+
+def captures(directory, lag=12_000, lost=110):
+    """Captures of pairs 0 and 3 with B 12 us behind A and 110 lost on A."""
+    ports = default_ports()
+    frames = {name: [] for name in ("A0", "B0", "A3", "B3")}
+    channel = [(1_000, 100, [start_of_day()])] + [
+        (20_000 + index * FRAME, 101 + index,
+         [update(7, 1 + index, BID, 1, 1000, 1 + index, NEW if index == 0 else CHANGE)])
+        for index in range(20)]
+    for time_ns, sequence, groups in channel:
+        data = encode(sequence, *groups)
+        if sequence != lost:
+            frames["A0"].append((time_ns, feed_frame(data, ports["A0"], preamble=False)))
+        frames["B0"].append((time_ns + lag, feed_frame(data, ports["B0"], preamble=False)))
+    mark = encode(900, *neutral())
+    for name in ("A3", "B3"):
+        frames[name].append((2_000, feed_frame(mark, ports[name], preamble=False)))
+    paths = []
+    for name in ("A0", "B0", "A3", "B3"):
+        path = directory / ("capture_%s.pcap" % name)
+        write_pcap(path, frames[name])
+        paths.append(str(path))
+    return paths
+
+
+@pytest.mark.parametrize("t_ns, state", [(None, UNKNOWN), (15_000, GOOD)])
+def test_decode_pair_takes_the_allowance(tmp_path, t_ns, state):
+    """Functional Specification, section 10.2: a 12 us skew at line rate loses
+    the datagram under the default T and keeps it under T = 15 us."""
+    options = {} if t_ns is None else {"t_ns": t_ns}
+    member = decode_pair(*captures(tmp_path), channel=0, **options)
+    assert member.state(0, 7) == state
+    if state == GOOD:
+        bids, asks, iseq = member.book(0, 7)
+        assert ([tuple(level) for level in bids], list(asks), iseq) == seven(20)
+
+
+def test_command_line_takes_the_allowance(tmp_path):
+    root = os.path.dirname(os.path.dirname(os.path.abspath(member_module.__file__)))
+    command = [sys.executable, "-m", "mdp.member", "--channel", "0", "--t-ns", "15000"]
+    result = subprocess.run(command + captures(tmp_path), cwd=root, capture_output=True,
+                            text=True)
+    assert result.returncode == 0, result.stderr
+    assert result.stdout
