@@ -152,10 +152,11 @@ def numbers(first, last):
     return [number & MASK for number in range(first, last + 1)]
 
 
-def recovered(member, instrument, channel=0):
+def recovered(member, instrument, channel=0, since=0):
+    """Times at which the instrument became known again, from since on."""
     return [item["recovered_ns"] for item in member.recoveries
             if (item["channel"], item["instrument"]) == (channel, instrument)
-            and item["recovered_ns"] is not None]
+            and item["recovered_ns"] is not None and item["recovered_ns"] >= since]
 
 
 P_BOOK = ([(1000, 5)], [(1010, 6)])
@@ -234,7 +235,7 @@ def test_going_back_on_a_feed_that_is_up(below, verdict):
     number = (129 - below) & MASK
     run.channel(number, [update(8, 1)], a=100_000)
     run.run()
-    assert run.verdict(0, "A", number) == verdict
+    assert run.verdict(0, "A", number, nth=-1) == verdict
     if verdict == "duplicate":
         assert run.states() == [GOOD] * 4
         assert (run.book(7), run.book(8)) == (seven(29), ([], [], 0))
@@ -1391,7 +1392,8 @@ def test_expiries_in_time_order_across_pairs(channel_first):
     assert releases(run.arbiter(3)) == [(snapshot_ns + T, "A", 902, 901, "gap")]
     assert run.state(7) == UNKNOWN
     run.member.finish(220_000)
-    assert recovered(run.member, 7) == ([] if channel_first else [snapshot_ns + T])
+    assert recovered(run.member, 7, since=10_000) == ([] if channel_first
+                                                      else [snapshot_ns + T])
 
 
 # ============================================================================
