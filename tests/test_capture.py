@@ -350,7 +350,8 @@ def test_command_line_counts_skipped_frames(tmp_path, capsys):
     assert main(["--channel", "0", str(channel_a), str(channel_b), str(snapshot_a),
                  str(snapshot_b)]) == 0
     out = capsys.readouterr().out
-    assert "channel 0: 2 new, 1 duplicates, 0 gaps" in out
+    assert "channel 0: 1 new, 1 duplicates, 0 gaps" in out
+    assert " 1 joins," in out
     assert "capture %s: 3 frames, 2 datagrams, 1 skipped (0 damaged)" % channel_a in out
     assert "capture %s: 1 frames, 0 datagrams, 1 skipped (0 damaged)" % snapshot_b in out
     assert "\n    7 " in out

@@ -23,7 +23,13 @@ TEMPLATES = by_name(default_templates())
 MASK = 0xFFFFFFFF
 
 W = 20_000
+T = 10_000
 CYCLE = 600_000
+
+# The snapshot pair is fed on A alone, so its lag is never measured and every
+# snapshot is timed T early. USABLE after a window event is the first capture
+# time at which a snapshot is used.
+USABLE = W + T + 1
 
 BID, ASK = 0, 1
 NEW, CHANGE, DELETE = 0, 1, 2
@@ -142,10 +148,10 @@ def known_base(time_ns=1_000, sequence=100):
 
 
 def snapshot_base(instrument=7, iseq=100, bids=((1000, 5),), asks=((1010, 6),), code=0):
-    """Member that joined at 1 us and loaded one snapshot after W."""
+    """Member that joined at 1 us and loaded one snapshot after the window."""
     feeds = Feeds()
     feeds.send(1_000, update(200, 1))
-    feeds.snapshot(1_000 + W + 1_000, instrument, iseq, bids, asks, code)
+    feeds.snapshot(1_000 + USABLE + 1_000, instrument, iseq, bids, asks, code)
     return feeds
 
 
@@ -170,12 +176,12 @@ def good_instrument(base="entry"):
     elif base == "snapshot":
         feeds = Feeds()
         feeds.send(1_000, update(200, 1))
-        feeds.snapshot(1_000 + W, 7, 3, BASE_BOOK[0], BASE_BOOK[1])
+        feeds.snapshot(1_000 + USABLE, 7, 3, BASE_BOOK[0], BASE_BOOK[1])
     else:
         feeds = Feeds()
         feeds.send(1_000, update(200, 1))
-        feeds.snapshot(1_000 + W, 7, 2, [(1000, 1)], [(1010, 3)])
-        feeds.send(30_000, update(7, 3, BID, 1, 1001, 2))
+        feeds.snapshot(1_000 + USABLE, 7, 2, [(1000, 1)], [(1010, 3)])
+        feeds.send(35_000, update(7, 3, BID, 1, 1001, 2))
     assert (feeds.state(7), feeds.book(7)) == (GOOD, BASE_BOOK)
     return feeds
 
@@ -190,7 +196,7 @@ def quarantined_instrument(base="entry"):
     if base == "snapshot":
         feeds = Feeds()
         feeds.send(1_000, update(200, 1))
-        feeds.snapshot(1_000 + W, 7, 3, BASE_BOOK[0], BASE_BOOK[1], code=1)
+        feeds.snapshot(1_000 + USABLE, 7, 3, BASE_BOOK[0], BASE_BOOK[1], code=1)
     else:
         feeds = good_instrument("snapshot" if base == "snapshot_status" else "entry")
         feeds.send(40_000, quarantined(7, 3))
@@ -289,18 +295,18 @@ def test_late_join():
     assert feeds.held() == 4
 
     # snapshot captured after sequence 11
-    feeds.snapshot(1_000 + W + 500, 7, 11, [(1000, 5)])
+    feeds.snapshot(1_000 + USABLE + 500, 7, 11, [(1000, 5)])
     assert feeds.state(7) == GOOD
     assert feeds.book(7) == ([(1001, 2), (1000, 5)], [(1010, 6)], 13)
     assert feeds.held() == 1
     assert feeds.member.largest_hold[0] == 4
 
-    feeds.send(30_000, update(7, 14, ASK, 2, 1011, 3), update(8, 5, BID, 1, 501, 1))
+    feeds.send(40_000, update(7, 14, ASK, 2, 1011, 3), update(8, 5, BID, 1, 501, 1))
     assert feeds.book(7) == ([(1001, 2), (1000, 5)], [(1010, 6), (1011, 3)], 14)
     assert (feeds.state(8), feeds.held()) == (UNKNOWN, 2)
 
     # both held entries of instrument 8 are at or below its snapshot
-    feeds.snapshot(31_000, 8, 5, [(501, 1), (500, 1)])
+    feeds.snapshot(41_000, 8, 5, [(501, 1), (500, 1)])
     assert (feeds.state(8), feeds.book(8)) == (GOOD, ([(501, 1), (500, 1)], [], 5))
     assert feeds.held() == 0
     assert feeds.state(9) == UNKNOWN
@@ -309,7 +315,7 @@ def test_late_join():
 def test_late_join_on_a_quarantined_snapshot():
     feeds = Feeds()
     feeds.send(1_000, update(7, 41), quarantined(7, 41, reason=2))
-    feeds.snapshot(1_000 + W, 7, 41, [(1000, 10)], code=1)
+    feeds.snapshot(1_000 + USABLE, 7, 41, [(1000, 10)], code=1)
     assert (feeds.state(7), feeds.book(7)) == (QUARANTINED, ([(1000, 10)], [], 41))
 
 
@@ -330,17 +336,24 @@ def test_resend_depth():
     (1, "duplicate"), (2, "duplicate"), (8, "duplicate"),
     (9, "lost_restart"), (100, "lost_restart"), (40_000, "lost_restart")])
 def test_copy_window_and_lost_restart(below, verdict):
+    """Functional Specification, section 10.2: a datagram up to 8 below the
+    highest number L_B taken from its own feed is a copy, and one further
+    below on a feed that is up is a lost restart."""
     arbiter = PairArbiter(0)
-    offer_all(arbiter, [(1_000 * index, 40_000 + index, "A") for index in range(20)])
+    offer_all(arbiter, [(1_000 * index + offset, 40_000 + index, feed)
+                        for index in range(20) for feed, offset in (("A", 0), ("B", 10))])
     expected = 40_020
-    sequence = expected - below
+    sequence = 40_019 - below
     assert arbiter.offer(50_000, payload(sequence, update(7, 1)), "B") == verdict
     assert (50_000, verdict, sequence, expected) in arbiter.log
     following = (sequence + 1) if verdict == "lost_restart" else expected
-    assert arbiter.offer(51_000, payload(following, update(7, 1)), "A") == "new"
+    assert arbiter.offer(51_000, payload(following, update(7, 1)), "B") == "new"
 
 
 def test_arbitration_of_a_and_b():
+    """Functional Specification, section 10.2. The first datagram is a join.
+    9 is lost on both feeds, so A's 10 is held until B's 10 passes 9, which
+    declares the gap, and B's copy and its late 9 are discarded."""
     arbiter = PairArbiter(1)
     verdicts = offer_all(arbiter, [
         (1_000, 5, "A"), (1_008, 5, "B"),
@@ -349,16 +362,21 @@ def test_arbitration_of_a_and_b():
         (4_000, 8, "B"), (4_008, 8, "A"),
         (5_000, 10, "A"), (5_008, 10, "B"),
         (6_000, 9, "B")])
-    assert verdicts == ["new", "duplicate", "new", "new", "new", "duplicate",
-                        "gap", "duplicate", "duplicate"]
-    assert (5_000, "gap", 10, 9) in arbiter.log
+    assert verdicts == ["join", "duplicate", "new", "new", "new", "duplicate",
+                        "held", "duplicate", "duplicate"]
+    assert (5_008, "gap", 10, 9) in arbiter.log
 
 
 def test_packet_sequence_wraps():
-    arbiter = PairArbiter(0)
-    verdicts = offer_all(arbiter, [(1_000, MASK - 1, "A"), (2_000, MASK, "A"), (3_000, 0, "A"),
-                                   (3_010, MASK, "B"), (4_000, 1, "A"), (5_000, 3, "A")])
-    assert verdicts == ["new", "new", "new", "duplicate", "new", "gap"]
+    """Functional Specification, sections 2.3 and 10.2. B is down by 15 us,
+    T after A's 1, which it never delivered, so A's 3 is a gap at once."""
+    member = RecoveringMember(w_ns=W)
+    verdicts = [member.channel_datagram(0, time, payload(sequence, update(7, 1)), feed)
+                for time, sequence, feed in [(1_000, MASK - 1, "A"), (2_000, MASK, "A"),
+                                             (3_000, 0, "A"), (3_010, MASK, "B"),
+                                             (4_000, 1, "A"), (15_000, 3, "A")]]
+    assert verdicts == ["join", "new", "new", "duplicate", "new", "gap"]
+    assert (15_000, "gap", 3, 2) in member.arbiter(0).log
 
 
 def test_restart_datagram_and_its_late_copy():
@@ -367,7 +385,7 @@ def test_restart_datagram_and_its_late_copy():
     copies by number (Functional Specification, sections 6.4 and 10.2)."""
     arbiter = PairArbiter(2)
     restart = payload(302, all_quarantined())
-    assert offer_all(arbiter, [(1_000, 300, "A"), (2_000, 301, "A")]) == ["new", "new"]
+    assert offer_all(arbiter, [(1_000, 300, "A"), (2_000, 301, "A")]) == ["join", "new"]
     assert arbiter.offer(3_000, restart, "A") == "new"
     assert arbiter.restarts == 1
     assert arbiter.offer(3_008, restart, "B") == "duplicate"
@@ -377,7 +395,7 @@ def test_restart_datagram_and_its_late_copy():
     assert arbiter.offer(5_100, payload(304, update(7, 2)), "A") == "duplicate"
     assert arbiter.offer(5_200, restart, "B") == "duplicate"
     assert arbiter.restarts == 1
-    assert [item[1] for item in arbiter.log] == ["duplicate"] * 4
+    assert [item[1] for item in arbiter.log] == ["join"] + ["duplicate"] * 4
 
 
 def test_datagrams_on_one_feed_only():
@@ -455,26 +473,26 @@ def test_channel_restart_lost_verdicts():
     arbiter = PairArbiter(0)
     restart_lost = offer_all(arbiter, [(1_000, 40_000, "A"), (2_000, 40_001, "A"),
                                        (3_000, 1, "A"), (3_008, 1, "B"), (4_000, 2, "A")])
-    assert restart_lost == ["new", "new", "lost_restart", "duplicate", "new"]
+    assert restart_lost == ["join", "new", "lost_restart", "duplicate", "new"]
     assert (3_000, "lost_restart", 1, 40_002) in arbiter.log
 
 
 def test_snapshot_restart_mark_lost_on_both_feeds():
     feeds = Feeds()
     feeds.send(1_000, update(5, 20), update(7, 5), update(8, 3))
-    feeds.snapshot(1_000 + W, 5, 20, [(1000, 10)], sequence=2_999)
+    feeds.snapshot(1_000 + USABLE, 5, 20, [(1000, 10)], sequence=2_999)
     assert feeds.state(5) == GOOD
 
     # the restart mark at sequence 0 is lost on A and B
-    feeds.snapshot(1_000 + W + 3_000, 7, 5, [(1000, 10)], sequence=1)
-    feeds.snapshot(1_000 + W + 6_000, 8, 3, [], [(1200, 2)])
+    feeds.snapshot(1_000 + USABLE + 3_000, 7, 5, [(1000, 10)], sequence=1)
+    feeds.snapshot(1_000 + USABLE + 6_000, 8, 3, [], [(1200, 2)])
     assert [feeds.state(number) for number in (5, 7, 8)] == [GOOD] * 3
     assert feeds.book(8) == ([], [(1200, 2)], 3)
 
     arbiter = PairArbiter(3)
     verdicts = [arbiter.offer(time, payload(sequence, snapshot_entry(0, 7, 5)), "A")
                 for time, sequence in ((1_000, 2_999), (4_000, 1), (7_000, 2))]
-    assert verdicts == ["new", "lost_restart", "new"]
+    assert verdicts == ["join", "lost_restart", "new"]
 
 
 def test_lost_snapshot_pair_datagrams_change_no_book():
@@ -500,7 +518,7 @@ def test_held_quarantined_status_at_the_snapshot_sequence():
     feeds = Feeds()
     feeds.send(1_000, update(200, 1))
     feeds.send(2_000, quarantined(7, 100, reason=3))
-    feeds.snapshot(1_000 + W + 1_000, 7, 100, [(1000, 5)], [(1010, 6)])
+    feeds.snapshot(1_000 + USABLE + 1_000, 7, 100, [(1000, 5)], [(1010, 6)])
     assert (feeds.state(7), feeds.book(7)) == (QUARANTINED, ([(1000, 5)], [(1010, 6)], 100))
 
 
@@ -545,11 +563,11 @@ def test_break_inside_the_held_entries():
     feeds.send(3_000, update(7, 104, BID, 4, 970, 1), update(7, 105, BID, 5, 960, 1))
     assert feeds.held() == 5
 
-    feeds.snapshot(1_000 + W, 7, 100, [(1000, 5)], [(1010, 6)])
+    feeds.snapshot(1_000 + USABLE, 7, 100, [(1000, 5)], [(1010, 6)])
     assert feeds.state(7) == UNKNOWN
     assert feeds.held() == 3
 
-    feeds.snapshot(1_000 + W + 5_000, 7, 104, [(1000, 5), (990, 1), (980, 1), (970, 1)],
+    feeds.snapshot(1_000 + USABLE + 5_000, 7, 104, [(1000, 5), (990, 1), (980, 1), (970, 1)],
                    [(1010, 6)])
     assert feeds.state(7) == GOOD
     assert feeds.book(7) == ([(1000, 5), (990, 1), (980, 1), (970, 1), (960, 1)],
@@ -572,9 +590,9 @@ def test_snapshot_window_after_a_gap():
 
     feeds.snapshot(gap_time + W // 2, 7, 2, [(1000, 10)])
     assert feeds.state(7) == UNKNOWN
-    feeds.snapshot(gap_time + W - 1, 7, 2, [(1000, 10)])
+    feeds.snapshot(gap_time + USABLE - 1, 7, 2, [(1000, 10)])
     assert feeds.state(7) == UNKNOWN
-    feeds.snapshot(gap_time + W, 7, 2, [(1000, 10)])
+    feeds.snapshot(gap_time + USABLE, 7, 2, [(1000, 10)])
     assert (feeds.state(7), feeds.book(7)) == (GOOD, ([(1001, 1), (1000, 10)], [], 3))
 
 
@@ -585,7 +603,7 @@ def test_gap_discards_held_entries():
     feeds.lose()
     feeds.send(2_000, update(7, 4, BID, 1, 1001, 1))
     assert feeds.held() == 1
-    feeds.snapshot(2_000 + W, 7, 3, [(1000, 10)], [(1010, 1)])
+    feeds.snapshot(2_000 + USABLE, 7, 3, [(1000, 10)], [(1010, 1)])
     assert feeds.book(7) == ([(1001, 1), (1000, 10)], [(1010, 1)], 4)
 
 
@@ -595,7 +613,7 @@ def test_snapshot_window_after_a_restart():
     (Functional Specification, sections 6.4 and 10.4)."""
     feeds = Feeds(sequence=50)
     feeds.send(1_000, update(7, 10), update(9, 1))
-    feeds.snapshot(1_000 + W, 9, 1, [(1000, 10)])
+    feeds.snapshot(1_000 + USABLE, 9, 1, [(1000, 10)])
     assert (feeds.state(7), feeds.state(9), feeds.held()) == (UNKNOWN, GOOD, 1)
 
     # the channel reset's restart datagram under the pair's next number
@@ -607,7 +625,7 @@ def test_snapshot_window_after_a_restart():
     # captured before the reset, sent after it
     feeds.snapshot(restart_time + W // 2, 7, 10, [(1000, 10)])
     assert feeds.state(7) == UNKNOWN
-    feeds.snapshot(restart_time + W + 1, 7, 10, [(1000, 10)], code=1)
+    feeds.snapshot(restart_time + USABLE, 7, 10, [(1000, 10)], code=1)
     assert (feeds.state(7), feeds.book(7)) == (QUARANTINED, ([(1000, 10)], [], 10))
 
 
@@ -623,7 +641,7 @@ def test_snapshot_window_after_start_of_day():
     # a snapshot of the previous day
     feeds.snapshot(sod_time + W // 2, 7, 500, [(1000, 10)])
     assert feeds.state(7) == UNKNOWN
-    feeds.snapshot(sod_time + W, 7, 2, [(100, 1)], [(110, 1)])
+    feeds.snapshot(sod_time + USABLE, 7, 2, [(100, 1)], [(110, 1)])
     assert (feeds.state(7), feeds.book(7)) == (GOOD, ([(101, 1), (100, 1)], [(110, 1)], 3))
 
 
@@ -631,9 +649,9 @@ def test_snapshot_window_after_the_join():
     feeds = Feeds()
     join_time = 5_000
     feeds.send(join_time, update(7, 10))
-    feeds.snapshot(join_time + W - 1, 7, 9)
+    feeds.snapshot(join_time + USABLE - 1, 7, 9)
     assert feeds.state(7) == UNKNOWN
-    feeds.snapshot(join_time + W, 7, 9)
+    feeds.snapshot(join_time + USABLE, 7, 9)
     assert (feeds.state(7), feeds.book(7)) == (GOOD, ([(1000, 10)], [], 10))
 
 
@@ -744,15 +762,15 @@ def test_instrument_sequence_wraps():
     feeds.send(1_000, update(7, top - 3, BID, 1, 1000, 1), update(7, top - 2, BID, 1, 1001, 1))
     feeds.send(2_000, update(7, top - 1, BID, 1, 1002, 1), update(7, 0, BID, 1, 1003, 1))
     feeds.send(3_000, update(7, 1, BID, 1, 1004, 1))
-    feeds.snapshot(1_000 + W, 7, top - 2, [(1001, 1), (1000, 1)])
+    feeds.snapshot(1_000 + USABLE, 7, top - 2, [(1001, 1), (1000, 1)])
     assert feeds.state(7) == GOOD
     assert feeds.book(7) == ([(1004, 1), (1003, 1), (1002, 1), (1001, 1), (1000, 1)], [], 1)
 
-    feeds.send(30_000, update(7, top - 1, ASK, 1, 2000, 1))
-    feeds.send(31_000, quarantined(7, top - 5))
+    feeds.send(40_000, update(7, top - 1, ASK, 1, 2000, 1))
+    feeds.send(41_000, quarantined(7, top - 5))
     assert (feeds.state(7), feeds.book(7)[2]) == (GOOD, 1)
-    feeds.send(32_000, update(7, 2, ASK, 1, 2000, 1))
-    feeds.send(33_000, quarantined(7, 2))
+    feeds.send(42_000, update(7, 2, ASK, 1, 2000, 1))
+    feeds.send(43_000, quarantined(7, 2))
     assert (feeds.state(7), feeds.book(7)) == (
         QUARANTINED, ([(1004, 1), (1003, 1), (1002, 1), (1001, 1), (1000, 1)], [(2000, 1)], 2))
 
@@ -769,7 +787,7 @@ def test_packet_sequence_wraps_without_a_gap():
 def test_start_of_day_is_a_complete_base():
     feeds = Feeds()
     feeds.send(1_000, update(7, 30), update(8, 4), quarantined(9, 2))
-    feeds.snapshot(1_000 + W, 10, 6, [(500, 1)], code=1)
+    feeds.snapshot(1_000 + USABLE, 10, 6, [(500, 1)], code=1)
     assert (feeds.held(), feeds.state(10)) == (3, QUARANTINED)
 
     feeds.send(50_000, start_of_day())
@@ -806,14 +824,14 @@ def test_observer_sees_state_changes():
     feeds = Feeds(observer=lambda channel, instrument, info: calls.append(
         (channel, instrument, dict(info))))
     feeds.send(1_000, update(7, 10))
-    feeds.snapshot(1_000 + W, 7, 9)
-    feeds.send(30_000, update(7, 11, ASK, 1, 1100, 1))
+    feeds.snapshot(1_000 + USABLE, 7, 9)
+    feeds.send(40_000, update(7, 11, ASK, 1, 1100, 1))
     mine = [info for channel, instrument, info in calls if (channel, instrument) == (0, 7)]
     assert any(info["kind"] in ("snapshot", "state") and info["state"] == GOOD
                for info in mine)
     last = mine[-1]
     assert (last["kind"], last["iseq"], last["time_ns"], last["state"]) == \
-        ("update", 11, 30_000, GOOD)
+        ("update", 11, 40_000, GOOD)
     for key in ("epoch", "pair_sequence"):
         assert key in last
 
@@ -1093,18 +1111,19 @@ def test_resync_across_the_wrap_after_a_snapshot(order):
         assert member.state(0, 77) == UNKNOWN
         member.channel_datagram(0, resync_time, decode_payload(resync_data), "A")
         assert (member.state(0, 77), member.book(0, 77)) == (GOOD, resync_book)
-        member.snapshot_datagram(join_time + W, decode_payload(data), "A")
+        member.snapshot_datagram(join_time + USABLE, decode_payload(data), "A")
     else:
         offer_channel(member, channel[:-1], start=join)
-        member.snapshot_datagram(join_time + W, decode_payload(data), "A")
+        member.snapshot_datagram(join_time + USABLE, decode_payload(data), "A")
         assert (member.state(0, 77), member.book(0, 77)) == \
             (GOOD, ([(999, 1), (998, 2), (997, 3), (996, 4)], [], 4))
-        member.channel_datagram(0, join_time + W + 1_000, decode_payload(resync_data), "A")
+        member.channel_datagram(0, join_time + USABLE + 1_000, decode_payload(resync_data), "A")
     assert (member.state(0, 77), member.book(0, 77)) == (GOOD, resync_book)
 
     # the updates across the wrap, delivered after the resync
     for offset, (_, data) in enumerate(engine.datagrams[0][resync_index:], 2):
-        member.channel_datagram(0, join_time + W + offset * 1_000, decode_payload(data), "A")
+        member.channel_datagram(0, join_time + USABLE + offset * 1_000, decode_payload(data),
+                                "A")
     check_books(member, engine.publisher, [77])
 
 

@@ -18,6 +18,12 @@ TEMPLATES = by_name(default_templates())
 MASK = 0xFFFFFFFF
 
 W = 40_800
+T = 10_000
+
+# The snapshot pair is fed on A alone, so its lag is never measured and every
+# snapshot is timed T early. USABLE after a window event is the first capture
+# time at which a snapshot is used.
+USABLE = W + T + 1
 
 BID, ASK = 0, 1
 NEW, CHANGE, DELETE = 0, 1, 2
@@ -96,7 +102,7 @@ def known_member(expected, time_ns=1_000):
     breaks the one-step rule, so one entry is held.
     """
     member = Member()
-    assert member.send(time_ns, expected - 3, start_of_day()) == "new"
+    assert member.send(time_ns, expected - 3, start_of_day()) == "join"
     member.send(time_ns + 1_000, expected - 2, update(7, 1, BID, 1, 1000, 5), update(9, 5))
     member.send(time_ns + 2_000, expected - 1, update(7, 2, ASK, 1, 1010, 6))
     assert (member.state(7), member.book(7)) == (GOOD, OLD_BOOK)
@@ -107,26 +113,36 @@ def known_member(expected, time_ns=1_000):
 def late_member(sequence=100, time_ns=1_000):
     """Member that joined on a datagram of instrument 200, whose entry is held."""
     member = Member()
-    assert member.send(time_ns, sequence, update(200, 1)) == "new"
+    assert member.send(time_ns, sequence, update(200, 1)) == "join"
     assert member.held() == 1
     return member
 
 
+def signed(difference):
+    return ((difference + (1 << 31)) & MASK) - (1 << 31)
+
+
 def reference_verdicts(expected, numbers):
-    """Verdicts of the arbitration table for numbers taken in order."""
+    """Verdicts of the arbitration table for numbers taken in order on feed A.
+
+    L_A starts at expected - 1. A number more than 8 below L_A is a lost
+    restart, one below e otherwise a copy, and one above e a gap, because B
+    has delivered nothing before the first of them.
+    """
+    last = (expected - 1) & MASK
     verdicts = []
     for number in numbers:
-        difference = ((number - expected + (1 << 31)) & MASK) - (1 << 31)
-        if difference == 0:
-            verdict = "new"
-        elif -8 <= difference <= -1:
-            verdict = COPY
-        elif difference > 0:
-            verdict = GAP
-        else:
+        difference = signed(number - expected)
+        if signed(number - last) < -8:
             verdict = LOST_RESTART
+        elif difference < 0:
+            verdict = COPY
+        elif difference == 0:
+            verdict = "new"
+        else:
+            verdict = GAP
         if verdict != COPY:
-            expected = (number + 1) & MASK
+            expected, last = (number + 1) & MASK, number
         verdicts.append(verdict)
     return verdicts
 
@@ -160,21 +176,23 @@ def test_transmit_reset_during_a_flush_shows_a_gap(seen_on):
         assert (member.state(7), member.book(7)) == (GOOD, ([(1000, 5), (990, 1)],
                                                             [(1010, 6)], 3))
 
-    # restart under k+3
+    # restart under k+3, held on A until B passes the missing numbers
     restart_time = 10_000
     verdicts = member.send_both(restart_time, 506, all_quarantined())
-    assert verdicts == [GAP, COPY]
+    assert verdicts == ["held", COPY]
+    expected = 503 if seen_on == "neither" else 504
+    assert (restart_time + 8, GAP, 506, expected) in member.member.arbiter(0).log
     assert [member.state(number) for number in (0, 7, 8, 255)] == [UNKNOWN] * 4
     assert member.held() == 0
 
-    # a snapshot inside W of the restart is not used
-    member.snapshot(restart_time + W - 1, 900, 7, 3, [(1000, 5), (990, 1)], [(1010, 6)])
+    # a snapshot inside the window of the restart is not used
+    member.snapshot(restart_time + USABLE - 1, 900, 7, 3, [(1000, 5), (990, 1)], [(1010, 6)])
     assert member.state(7) == UNKNOWN
-    member.snapshot(restart_time + W, 901, 8, 1, [], [(2000, 1)], code=1)
+    member.snapshot(restart_time + USABLE, 901, 8, 1, [], [(2000, 1)], code=1)
     assert (member.state(8), member.book(8)) == (QUARANTINED, ([], [(2000, 1)], 1))
 
     # 7 comes back only by its resync
-    member.send_both(restart_time + W + 5_000, 507, resync(7, 20, [(950, 1)], [(960, 2)]))
+    member.send_both(restart_time + USABLE + 5_000, 507, resync(7, 20, [(950, 1)], [(960, 2)]))
     assert (member.state(7), member.book(7)) == (GOOD, ([(950, 1)], [(960, 2)], 20))
 
 
@@ -191,9 +209,10 @@ def test_transmit_reset_during_a_flush_from_captures(tmp_path):
                (3_000, encode(502, update(7, 2, ASK, 1, 1010, 6))),
                (4_000, encode(503, update(7, 3, BID, 2, 990, 1))),
                (10_000, encode(506, all_quarantined()))]
+    # 901 follows B's copy of 900, which measures the snapshot pair's lag
     snapshots = [(10_000 + W - 1, encode(900, snapshot_entry(0, 7, 3, [(1000, 5), (990, 1)],
                                                              [(1010, 6)]))),
-                 (10_000 + W, encode(901, snapshot_entry(0, 8, 1, [(1000, 10)], code=1)))]
+                 (10_000 + W + 8, encode(901, snapshot_entry(0, 8, 1, [(1000, 10)], code=1)))]
 
     captures = {}
     for name, items in (("A0", channel), ("B0", channel), ("A3", snapshots), ("B3", snapshots)):
@@ -265,18 +284,19 @@ WINDOW_EVENTS = {"join": window_after_join, "gap": window_after_gap,
 def test_snapshot_window_on_both_sides_of_w(event):
     """Functional Specification, sections 10.4 and 10.6.
 
-    A Snapshot entry whose frame is captured less than W (40,800 ns) after the
-    first datagram taken, a gap, a lost restart, an all-quarantined or a
-    start-of-day entry on its channel is discarded. One captured W or more
-    after it is loaded into the unknown instrument.
+    A Snapshot entry whose time is W (40,800 ns) or less after the first
+    datagram taken, a gap, a lost restart, an all-quarantined or a
+    start-of-day entry on its channel is discarded, and one timed later is
+    loaded into the unknown instrument. The snapshots here come on A alone,
+    so their lag is not measured and they are timed T (10 us) early.
     """
     member, event_time = WINDOW_EVENTS[event]()
     assert member.state(7) == UNKNOWN
 
-    member.snapshot(event_time + W - 1, 900, 7, 5, [(1000, 1)], [(1010, 2)])
+    member.snapshot(event_time + USABLE - 1, 900, 7, 5, [(1000, 1)], [(1010, 2)])
     assert member.state(7) == UNKNOWN
 
-    member.snapshot(event_time + W, 901, 7, 5, [(1000, 1)], [(1010, 2)])
+    member.snapshot(event_time + USABLE, 901, 7, 5, [(1000, 1)], [(1010, 2)])
     assert (member.state(7), member.book(7)) == (GOOD, ([(1000, 1)], [(1010, 2)], 5))
 
 
@@ -286,9 +306,9 @@ def test_snapshot_window_runs_from_the_latest_event():
     gap_time = 1_000 + W // 2
     assert member.send(gap_time, 105, update(201, 1)) == GAP
 
-    member.snapshot(1_000 + W, 900, 7, 5, [(1000, 1)])
+    member.snapshot(1_000 + USABLE, 900, 7, 5, [(1000, 1)])
     assert member.state(7) == UNKNOWN
-    member.snapshot(gap_time + W, 901, 7, 5, [(1000, 1)])
+    member.snapshot(gap_time + USABLE, 901, 7, 5, [(1000, 1)])
     assert (member.state(7), member.book(7)) == (GOOD, ([(1000, 1)], [], 5))
 
 
@@ -321,9 +341,9 @@ def test_snapshot_pair_gap_opens_no_channel_window():
     once.
     """
     member = late_member(100, time_ns=1_000)
-    member.snapshot(1_000 + W, 900, 8, 3)
+    member.snapshot(1_000 + USABLE, 900, 8, 3)
     assert member.state(8) == GOOD
-    member.snapshot(1_000 + W + 1_000, 950, 7, 5, [(1000, 1)])
+    member.snapshot(1_000 + USABLE + 1_000, 950, 7, 5, [(1000, 1)])
     assert (member.state(7), member.book(7)) == (GOOD, ([(1000, 1)], [], 5))
 
 
@@ -383,12 +403,12 @@ def test_lowered_resync_after_a_loaded_snapshot():
     is good with the batch's book and the updates at N = 53.
     """
     member = late_member(100, time_ns=1_000)
-    member.snapshot(1_000 + W, 900, 7, 100, [(1000, 5)], [(1010, 6)])
+    member.snapshot(1_000 + USABLE, 900, 7, 100, [(1000, 5)], [(1010, 6)])
     assert (member.state(7), member.book(7)) == (GOOD, ([(1000, 5)], [(1010, 6)], 100))
 
-    member.send(1_000 + W + 1_000, 101, resync(7, 50, [(900, 1), (890, 2)], [(910, 3)]))
+    member.send(1_000 + USABLE + 1_000, 101, resync(7, 50, [(900, 1), (890, 2)], [(910, 3)]))
     assert (member.state(7), member.book(7)) == (GOOD, ([(900, 1), (890, 2)], [(910, 3)], 50))
-    member.send(1_000 + W + 2_000, 102, update(7, 51, BID, 1, 901, 4),
+    member.send(1_000 + USABLE + 2_000, 102, update(7, 51, BID, 1, 901, 4),
                 update(7, 52, ASK, 1, 0, 0, DELETE), update(7, 53, BID, 2, 900, 7, CHANGE))
     assert (member.state(7), member.book(7)) == (GOOD, ([(901, 4), (900, 7), (890, 2)], [], 53))
 
@@ -409,9 +429,9 @@ def test_batch_older_than_a_snapshot_ends_at_the_snapshot_book(order):
                update(7, 98, BID, 1, 905, 2),
                update(7, 99, ASK, 2, 915, 3),
                update(7, 100, BID, 2, 900, 4, CHANGE)]
-    time = 1_000 + W + 1_000
+    time = 1_000 + USABLE + 1_000
     if order == "snapshot_first":
-        member.snapshot(1_000 + W, 900, 7, 100, SNAPSHOT_BOOK[0], SNAPSHOT_BOOK[1])
+        member.snapshot(1_000 + USABLE, 900, 7, 100, SNAPSHOT_BOOK[0], SNAPSHOT_BOOK[1])
         assert (member.state(7), member.book(7)) == (GOOD, SNAPSHOT_BOOK)
     for index, entries in enumerate(channel):
         member.send(time + 1_000 * index, 101 + index, entries)
@@ -518,7 +538,7 @@ def test_power_reset_with_expected_40():
 
 
 @pytest.mark.parametrize("expected, first", [
-    (5, 3), (5, 5), (5, 6), (5, 17), (8, 0), (9, 0), (17, 0), (17, 8), (20, 11),
+    (5, 3), (5, 5), (5, 6), (5, 17), (8, 0), (9, 0), (17, 0), (17, 7), (20, 10),
     (40, 1), (40, 9), (40, 16), (40, 17)])
 def test_power_reset_with_first_restart_datagrams_lost(expected, first):
     """Functional Specification, section 10.2.
@@ -540,28 +560,28 @@ def test_power_reset_with_first_restart_datagrams_lost(expected, first):
 
 
 @pytest.mark.parametrize("expected", [18, 20])
-def test_listed_residual_power_reset_missed_when_datagrams_0_to_e_minus_9_lost(expected):
+def test_listed_residual_power_reset_missed_when_datagrams_0_to_e_minus_10_lost(expected):
     """Functional Specification, section 10.2, the listed residual case.
 
     This test documents the residual that the specification states, not a
-    safe outcome. A member expects e, and the new datagrams 0 to e - 9 are
-    all lost on both feeds after a power reset. The rest of the restart
-    datagrams and the new datagrams up to e - 1 fall inside the copy window
-    and are discarded, and number e is applied to the old books, which stay
-    good while they differ from the publisher's.
+    safe outcome. A member expects e, so L_A is e - 1, and the new datagrams
+    0 to L_A - 9 are all lost on both feeds after a power reset. The rest of
+    the restart datagrams and the new datagrams up to e - 1 fall inside the
+    copy window and are discarded, and number e is applied to the old books,
+    which stay good while they differ from the publisher's.
     """
     member = known_member(expected)
     new_day = {17: start_of_day(), 18: update(7, 1, BID, 1, 500, 1),
                19: update(7, 2, ASK, 1, 510, 1), 20: update(7, 3, BID, 2, 490, 1)}
     verdicts = []
     time = 100_000
-    for number in range(expected - 8, 21):
+    for number in range(expected - 9, 21):
         entries = new_day.get(number, all_quarantined())
         verdicts.append(member.send_both(time, number, entries)[0])
         time += 1_000
 
-    assert verdicts[:8] == [COPY] * 8
-    assert [normal(verdict) for verdict in verdicts[8:]] == ["new"] * (21 - expected)
+    assert verdicts[:9] == [COPY] * 9
+    assert [normal(verdict) for verdict in verdicts[9:]] == ["new"] * (21 - expected)
     assert member.state(7) == GOOD
     assert member.book(7) == ([(1000, 5), (490, 1)], [(1010, 6)], 3)
     assert member.book(7) != ([(500, 1), (490, 1)], [(510, 1)], 3)
@@ -579,34 +599,34 @@ def test_restart_mark_at_a_nonzero_number():
     not stop the decoder, and the next snapshot is used as usual.
     """
     member = late_member(100, time_ns=1_000)
-    member.snapshot(1_000 + W, 1233, 7, 5, [(1000, 1)])
+    member.snapshot(1_000 + USABLE, 1233, 7, 5, [(1000, 1)])
     assert (member.state(7), member.book(7)) == (GOOD, ([(1000, 1)], [], 5))
-    member.send(1_000 + W + 500, 101, update(8, 3))
+    member.send(1_000 + USABLE + 500, 101, update(8, 3))
     assert member.held() == 2
 
-    assert member.mark(1_000 + W + 1_000, 1234) in TAKEN
+    assert member.mark(1_000 + USABLE + 1_000, 1234) in TAKEN
     assert (member.state(7), member.book(7)) == (GOOD, ([(1000, 1)], [], 5))
     assert (member.state(8), member.held()) == (UNKNOWN, 2)
 
-    member.snapshot(1_000 + W + 2_000, 1235, 8, 3, [(500, 1)])
+    member.snapshot(1_000 + USABLE + 2_000, 1235, 8, 3, [(500, 1)])
     assert (member.state(8), member.book(8)) == (GOOD, ([(500, 1)], [], 3))
 
 
 def test_restart_mark_first_on_the_snapshot_pair():
     """Functional Specification, sections 5.5 and 10.2: a mark at 1234 as the first datagram."""
     member = late_member(100, time_ns=1_000)
-    assert member.mark(2_000, 1234) in TAKEN
-    member.snapshot(1_000 + W, 1235, 7, 5, [(1000, 1)])
+    assert member.mark(2_000, 1234) == "join"
+    member.snapshot(1_000 + USABLE, 1235, 7, 5, [(1000, 1)])
     assert (member.state(7), member.book(7)) == (GOOD, ([(1000, 1)], [], 5))
 
 
 def test_restart_mark_after_a_gap_on_the_snapshot_pair():
     """Functional Specification, section 10.2: a mark that shows a gap loses only snapshots."""
     member = late_member(100, time_ns=1_000)
-    member.snapshot(1_000 + W, 1233, 7, 5, [(1000, 1)])
-    assert member.mark(1_000 + W + 1_000, 2000) == GAP
+    member.snapshot(1_000 + USABLE, 1233, 7, 5, [(1000, 1)])
+    assert member.mark(1_000 + USABLE + 1_000, 2000) == GAP
     assert (member.state(7), member.book(7)) == (GOOD, ([(1000, 1)], [], 5))
-    member.snapshot(1_000 + W + 2_000, 2001, 8, 3, [(500, 1)])
+    member.snapshot(1_000 + USABLE + 2_000, 2001, 8, 3, [(500, 1)])
     assert (member.state(8), member.book(8)) == (GOOD, ([(500, 1)], [], 3))
 
 
@@ -617,12 +637,13 @@ def test_power_reset_restart_marks_on_the_snapshot_pair():
     16 as new. None changes a book, and snapshot 17 is used.
     """
     member = late_member(100, time_ns=1_000)
-    member.snapshot(1_000 + W, 2999, 7, 5, [(1000, 1)])
-    verdicts = [member.mark(1_000 + W + 1_000 * (1 + number), number) for number in range(17)]
+    member.snapshot(1_000 + USABLE, 2999, 7, 5, [(1000, 1)])
+    verdicts = [member.mark(1_000 + USABLE + 1_000 * (1 + number), number)
+                for number in range(17)]
     assert verdicts[0] == LOST_RESTART
     assert [normal(verdict) for verdict in verdicts[1:]] == ["new"] * 16
     assert (member.state(7), member.book(7)) == (GOOD, ([(1000, 1)], [], 5))
-    member.snapshot(1_000 + W + 20_000, 17, 8, 3, [(500, 1)])
+    member.snapshot(1_000 + USABLE + 20_000, 17, 8, 3, [(500, 1)])
     assert (member.state(8), member.book(8)) == (GOOD, ([(500, 1)], [], 3))
 
 
@@ -650,7 +671,8 @@ def test_channel_reset_soon_after_a_restart_with_its_restart_lost(between):
 
     # second restart under 303 + between, lost on both feeds
     verdicts = member.send_both(50_000, 304 + between, resync(9, 6, [(700, 1)]))
-    assert verdicts == [GAP, COPY]
+    assert verdicts == ["held", COPY]
+    assert (50_008, GAP, 304 + between, 303 + between) in member.member.arbiter(0).log
     assert [member.state(number) for number in (7, 8, 31, 255)] == [UNKNOWN] * 4
     assert (member.state(9), member.book(9)) == (GOOD, ([(700, 1)], [], 6))
     assert member.held() == 0
@@ -676,9 +698,9 @@ def test_restart_datagram_at_any_number(number):
     assert [member.state(instrument) for instrument in (0, 8, 255)] == [QUARANTINED] * 3
     assert (member.state(9), member.held()) == (UNKNOWN, 0)
 
-    member.snapshot(restart_time + W - 1, 900, 9, 5, [(1000, 1)])
+    member.snapshot(restart_time + USABLE - 1, 900, 9, 5, [(1000, 1)])
     assert member.state(9) == UNKNOWN
-    member.snapshot(restart_time + W, 901, 9, 5, [(1000, 1)])
+    member.snapshot(restart_time + USABLE, 901, 9, 5, [(1000, 1)])
     assert (member.state(9), member.book(9)) == (GOOD, ([(1000, 1)], [], 5))
 
 
@@ -714,15 +736,19 @@ def test_all_quarantined_entry_with_other_entries_is_not_a_restart_datagram():
 # ============================================================================
 
 @pytest.mark.parametrize("difference, verdict", [
-    (0, "new"), (-1, COPY), (-8, COPY), (-9, LOST_RESTART), (-100, LOST_RESTART),
-    (-(1 << 31), LOST_RESTART), (1, GAP), (5, GAP), ((1 << 31) - 1, GAP)])
+    (0, "new"), (-1, COPY), (-8, COPY), (-9, COPY), (-10, LOST_RESTART), (-100, LOST_RESTART),
+    (-(1 << 31), LOST_RESTART), (1, GAP), (5, GAP), ((1 << 31) - 2, GAP),
+    ((1 << 31) - 1, LOST_RESTART)])
 def test_verdict_by_difference(difference, verdict):
     """Functional Specification, section 10.2.
 
+    The member has taken 100 to 102 on A alone, so L_A is 102 and B is down.
     The verdict is set by d, the signed 32-bit difference from the expected
-    number. A copy changes nothing and keeps the expected number. Every
-    other verdict applies the datagram and expects its number plus one, and
-    a gap or a lost restart makes every instrument unknown first.
+    number, and by the difference from L_A: more than 8 below L_A (d below
+    -9, or d = 2^31 - 1, which is 2^31 above L_A) is a lost restart. A copy
+    changes nothing and keeps the expected number. Every other verdict
+    applies the datagram and expects its number plus one, and a gap or a
+    lost restart makes every instrument unknown first.
     """
     member = known_member(103)
     number = (103 + difference) & MASK
@@ -776,9 +802,10 @@ def test_restart_content_under_the_expected_number_is_taken():
     assert (member.state(7), member.book(7)) == (QUARANTINED, ([(900, 1)], [], 5))
 
 
-def test_restart_content_nine_below_is_a_lost_restart():
-    """Functional Specification, section 10.2: the same content at d = -9 is a lost restart."""
+def test_restart_content_nine_below_its_feed_is_a_lost_restart():
+    """Functional Specification, section 10.2: the same content nine below L_A
+    (d = -10) is a lost restart."""
     member = known_member(103)
-    assert member.send(10_000, 94, all_quarantined()) == LOST_RESTART
+    assert member.send(10_000, 93, all_quarantined()) == LOST_RESTART
     assert [member.state(number) for number in (7, 8, 9)] == [UNKNOWN] * 3
-    assert member.send(11_000, 95, update(8, 1)) == "new"
+    assert member.send(11_000, 94, update(8, 1)) == "new"
