@@ -1287,15 +1287,22 @@ each feed f the highest number L_f taken from that feed since the pair's
 last restart. A feed is up or down. A feed goes down only when it has failed
 to deliver, within T, a number that the other feed delivered after a time T
 in which the feed delivered nothing, that is when the other feed delivered
-number n at time t, feed f delivered no datagram from t - T to t, and L_f is
-still below n after t + T. A copy that arrives exactly T after the first is
-in time. Silence alone never makes a feed down, because a quiet channel
+number n at time t, feed f delivered no datagram from t - T to t, and f
+delivers no datagram numbered n or above from t to t + T. A copy that
+arrives exactly T after the first is in time. The test looks at what f
+delivers around t and not at L_f, because after a long silence L_f can
+belong to an earlier numbering. Silence alone never makes a feed down, because a quiet channel
 sends nothing on either feed. A feed that delivers within the T before a
 number lags or has lost single datagrams, and a loss on the other feed then
 still waits for its copy, also after a quiet spell. A feed that goes down loses its L_f, so that an
 outage across more than 2^31 numbers cannot be taken for a power reset. A
-down feed is up again with the first datagram that it delivers, and L_f is
-then that datagram's number. Both feeds are down before the member's first
+down feed is up again with the first datagram that it delivers in time,
+that is with a number that the other feed has not delivered or delivered at
+most T before, and L_f is then that datagram's number. Its other datagrams
+are copies, and it stays down. A feed that lags by more than T therefore
+stays down, and one that returns alone after a power reset, whose numbers
+the other feed delivered long before, stays down until the other feed goes
+down too. Both feeds are down before the member's first
 datagram of the pair. The datagram that joins the pair makes its own feed
 up, and the other feed up with no L, so that it has passed no number and a
 loss on the first feed just after the join waits for the other feed's copy
@@ -1359,9 +1366,12 @@ behind a restart keeps its L when it goes down.
 
 When both feeds of a pair are down, the next datagram is taken as a new
 join of the pair. For a channel pair a join is a gap for every instrument
-of the channel (section 10.3). Under the rules above a feed goes down only
-while the other feed delivers, so both feeds are down only before the
-member's first datagram of the pair.
+of the channel (section 10.3). Both feeds are down before the member's
+first datagram, and when a feed that is down delivers while the other has
+gone silent, for example after one path failed and then the other, across
+a power reset. The returning feed's datagrams are then copies of numbers
+that the silent feed delivered long before, and the silent feed goes down
+T after the first of them, so the next datagram joins the pair again.
 
 A restart is recognized by its content and not by its number. A datagram
 whose only entry is the all-quarantined status entry is a restart datagram

@@ -197,6 +197,7 @@ class PairArbiter:
         self._deadlines = {feed: deque() for feed in FEEDS}
         self._first = {feed: OrderedDict() for feed in FEEDS}
         self._delivered_ns = {feed: None for feed in FEEDS}
+        self._recent = {feed: deque() for feed in FEEDS}
         self._offered = None
         self._offered_verdict = None
 
@@ -269,6 +270,10 @@ class PairArbiter:
             self.log.insert(logged, (time_ns, verdict, sequence, expected))
         self.largest_hold = max(self.largest_hold, len(self._hold))
         self._delivered_ns[feed] = time_ns
+        recent = self._recent[feed]
+        recent.append((time_ns, sequence))
+        while recent and recent[0][0] < time_ns - 2 * self.t_ns:
+            recent.popleft()
         return verdict
 
     def _judge(self, time_ns, payload, feed, tag):
@@ -287,6 +292,13 @@ class PairArbiter:
                     self.last[feed] = sequence
                 self.up[feed] = True
                 return BEFORE_RESTART
+
+        # A down feed comes up again only with a number that its twin has not
+        # delivered or delivered at most T before, so that a feed that lags
+        # beyond T, or that returns alone after a power reset, stays down.
+        if not self.up[feed] and not self._in_time(time_ns, sequence, feed):
+            self._measure(time_ns, sequence, feed)
+            return DUPLICATE
 
         # power reset seen on this feed
         last = self.last[feed]
@@ -311,6 +323,19 @@ class PairArbiter:
             self._hold[sequence] = self._offered
         self._settle(time_ns)
         return verdict
+
+    def _in_time(self, time_ns, sequence, feed):
+        twin = TWIN[feed]
+        first = self._first[twin].get(sequence)
+        if first is not None:
+            return time_ns - first <= self.t_ns
+        return self.up[twin] and self.last[twin] is not None \
+            and sequence_difference(sequence, self.last[twin]) > 0
+
+    def _fresh(self, feed, sequence, since_ns):
+        """True when the feed delivered the number or a later one since since_ns."""
+        return any(time >= since_ns and sequence_difference(number, sequence) >= 0
+                   for time, number in self._recent[feed])
 
     def _reached(self, feed, sequence):
         """True when a datagram of a feed behind a restart is of the new numbering.
@@ -351,7 +376,11 @@ class PairArbiter:
         while queue and sequence_difference(queue[0][1], sequence) <= 0:
             queue.popleft()
 
-        # lag from the first delivery of one number on both feeds
+        self._measure(time_ns, sequence, feed)
+
+    def _measure(self, time_ns, sequence, feed):
+        """Lag from the first delivery of one number on both feeds."""
+        twin = TWIN[feed]
         first = self._first[feed]
         if sequence not in first:
             first[sequence] = time_ns
@@ -428,8 +457,8 @@ class PairArbiter:
             queue = self._deadlines[feed]
             twin = TWIN[feed]
             while queue and queue[0][0] <= time_ns:
-                _, sequence, silent = queue.popleft()
-                if silent and self.up[twin] and not self._has(twin, sequence):
+                due, sequence, silent = queue.popleft()
+                if silent and self.up[twin] and not self._fresh(twin, sequence, due - self.t_ns):
                     self._go_down(twin, time_ns)
         self._settle(time_ns)
 
