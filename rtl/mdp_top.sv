@@ -176,7 +176,7 @@ module mdp_top #(
   // pass-through image
   /* verilator lint_off UNUSEDSIGNAL */
   logic        snapshot_discard;
-  logic        snapshot_copies_owed;
+  logic        snapshot_mark_owed;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        snapshot_hold;
 
@@ -353,7 +353,7 @@ module mdp_top #(
       .ent_valid(ent_valid[3]), .ent_ready(snapshot_ready), .ent_data(ent_data[3]),
       .ent_bytes(ent_bytes[3]), .ent_last(ent_last[3]), .ent_close(ent_close[3]),
       .ent_tid(ent_tid[3]),
-      .mark_again(snapshot_hold && snapshot_copies_owed), .walk_idle(walk_idle));
+      .mark_again(snapshot_hold && snapshot_mark_owed), .walk_idle(walk_idle));
 
     assign snapshot_ready = ent_ready[3] || snapshot_hold;
 
@@ -376,7 +376,7 @@ module mdp_top #(
     // read from the snapshot pair only
     /* verilator lint_off UNUSEDSIGNAL */
     logic       discard_request;
-    logic       copies_owed;
+    logic       mark_owed;
     /* verilator lint_on UNUSEDSIGNAL */
 
     logic       entry_hold;
@@ -394,7 +394,7 @@ module mdp_top #(
     ) feed (
       .core_clk(core_clk), .core_rst(core_rst), .chan_rst(pair_rst), .power_rst(core_base_rst),
       .discard_request(discard_request), .entry_hold(entry_hold),
-      .copies_owed(copies_owed),
+      .mark_owed(mark_owed),
       .ent_valid(ent_valid[p]), .ent_ready(ent_ready[p]), .ent_data(ent_data[p]),
       .ent_bytes(ent_bytes[p]), .ent_last(ent_last[p]), .ent_close(ent_close[p]),
       .ent_tid(ent_tid[p]),
@@ -406,7 +406,7 @@ module mdp_top #(
 
     if (p == 3) begin : snapshot_link
       assign snapshot_discard     = discard_request;
-      assign snapshot_copies_owed = copies_owed;
+      assign snapshot_mark_owed   = mark_owed;
     end
 
     assign feed_a_txc[p]         = txc[0];

@@ -386,7 +386,8 @@ module snapshot_publisher
           state <= IDLE;
       endcase
 
-      // a discard of the restart copies still owed sends the mark again
+      // a discard that may have taken the mark, or copies still owed, sends
+      // the mark again
       if (mark_again)
         mark_pending <= 1'b1;
     end

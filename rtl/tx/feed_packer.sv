@@ -32,7 +32,10 @@ module feed_packer
 
   // flush handshake
   output logic        flush_request,
-  input  logic        flush_acknowledge
+  input  logic        flush_acknowledge,
+
+  // a datagram retired outside the flush
+  output logic        run_retire
 );
 
   typedef enum logic [1:0] {
@@ -369,6 +372,7 @@ module feed_packer
   assign descriptor    = descriptor_ram[descriptor_index];
   assign write_gray    = write_gray_q;
   assign flush_request = (run_state == FLUSH_REQUEST);
+  assign run_retire    = retiring;
 
 `ifndef SYNTHESIS
   // ==========================================================================

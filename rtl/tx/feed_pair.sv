@@ -16,7 +16,7 @@ module feed_pair #(
   // discard on a transmit reset, core domain
   output logic               discard_request,
   input  logic               entry_hold,
-  output logic               copies_owed,
+  output logic               mark_owed,
 
   // entry stream
   input  logic               ent_valid,
@@ -60,6 +60,12 @@ module feed_pair #(
   logic [3:0]                 retire_gray;
   logic                       flush_request;
   logic                       flush_acknowledge;
+  logic                       copies_owed;
+
+  // read only in a pair built with the discard
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                       run_retire;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // A discard holds the packer and skid in their flush reset, as a channel
   // reset does, until the reader has seen the flush request.
@@ -115,8 +121,29 @@ module feed_pair #(
     .write_gray        (write_gray),
     .retire_gray       (retire_gray),
     .flush_request     (flush_request),
-    .flush_acknowledge (flush_acknowledge)
+    .flush_acknowledge (flush_acknowledge),
+    .run_retire        (run_retire)
   );
+
+  // ==========================================================================
+  // Restart mark owed
+  // ==========================================================================
+  // The first datagram that retires outside a flush after a core reset is
+  // pair 3's restart mark, and such a retire means that its frames left
+  // whole or that both ports were disabled. Until then a discard may have
+  // taken the mark, so it is owed, as it is while power-up copies are still
+  // to be taken.
+  logic mark_unretired;
+
+  if (DISCARD) begin : g_mark
+    always_ff @(posedge core_clk or posedge core_rst)
+      if (core_rst)        mark_unretired <= 1'b1;
+      else if (run_retire) mark_unretired <= 1'b0;
+  end else begin : g_no_mark
+    assign mark_unretired = 1'b0;
+  end
+
+  assign mark_owed = copies_owed || mark_unretired;
 
   // ==========================================================================
   // Feed buffer

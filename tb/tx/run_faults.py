@@ -264,6 +264,16 @@ DESIGN_FAULTS = [
      ".COPIES(RESTART_COPIES)",
      ".COPIES(0)",
      "restart_copies"),
+    # the restart mark owed only while copies are, the release 1.4 rule
+    ("mark_owed_copies_only", "tx/feed_pair.sv",
+     "assign mark_owed = copies_owed || mark_unretired;",
+     "assign mark_owed = copies_owed;",
+     "mark_owed_after_core_reset"),
+    # a retire of the flush clears the mark too
+    ("mark_cleared_by_flush", "tx/feed_packer.sv",
+     "assign run_retire    = retiring;",
+     "assign run_retire    = retired != retire_count;",
+     "mark_owed_through_discard"),
 ]
 
 # ============================================================================

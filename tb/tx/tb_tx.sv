@@ -95,7 +95,7 @@ module tb_tx;
     .power_rst       (power_rst),
     .discard_request (),
     .entry_hold      (1'b0),
-    .copies_owed     (),
+    .mark_owed       (),
     .ent_valid       (ent_valid && target == 0),
     .ent_ready       (ent_ready_pair[0]),
     .ent_data        (ent_data),
@@ -123,7 +123,7 @@ module tb_tx;
     .power_rst       (power_rst),
     .discard_request (),
     .entry_hold      (snapshot_hold),
-    .copies_owed     (),
+    .mark_owed       (),
     .ent_valid       (ent_valid && target == 3),
     .ent_ready       (ent_ready_pair[1]),
     .ent_data        (ent_data),
@@ -1604,6 +1604,19 @@ module tb_tx;
     end_test();
   endtask
 
+  // Core cycles until a discard of the snapshot pair has ended and its
+  // packer runs again, at most 20,000.
+  task automatic wait_discard(output bit ended);
+    int waited = 0;
+    core_cycles(10);
+    while ((dut3.discard_request || dut3.reader.discard_pending ||
+            dut3.packer.run_state != 2'd2) && waited < 20000) begin
+      core_cycles(1);
+      waited++;
+    end
+    ended = waited < 20000;
+  endtask
+
   // A transmit reset on the snapshot pair discards the frame that it cuts,
   // the queued datagrams and the one being packed, and sends none of them
   // again. The three closed ones keep their numbers, so the next datagram
@@ -1618,8 +1631,8 @@ module tb_tx;
       int frames_before [2];
       int first_index [2];
       int last_before;
-      int waited = 0;
       bit building;
+      bit ended;
 
       datagram = queue_datagram(2, 1, 21);
       wait_sent();
@@ -1642,13 +1655,8 @@ module tb_tx;
       first_index   = '{numbers_seen[0].size(), numbers_seen[1].size()};
       building      = (dut3.packer.pack_state == 3'd1);
       pulse_tx_reset((round == 0) ? 5 : 3000);
-      core_cycles(10);
-      while ((dut3.discard_request || dut3.reader.discard_pending ||
-              dut3.packer.run_state != 2'd2) && waited < 20000) begin
-        core_cycles(1);
-        waited++;
-      end
-      check(waited < 20000, "accepted_after_reset", "snapshot discard");
+      wait_discard(ended);
+      check(ended, "accepted_after_reset", "snapshot discard");
       stall_percent = 0;
       check(building && swallowed_beats > 0, "snapshot_building_at_reset",
             $sformatf("round %0d, packer state %0d, %0d beats dropped", round,
@@ -1671,6 +1679,55 @@ module tb_tx;
               $sformatf("round %0d port %0d, last sent %0d, next %0d", round, p, last_before,
                         (numbers_seen[p].size() > first_index[p]) ? numbers_seen[p][first_index[p]] : -1));
       end
+    end
+    allow_truncated = 1'b0;
+    select_pair(0);
+    end_test();
+  endtask
+
+  // A core reset owes the snapshot pair its restart mark until a datagram
+  // retires outside a flush. A discard that cuts the first datagram after
+  // the reset keeps the mark owed, and a discard after that datagram has
+  // retired does not. The first datagram stands for the mark here.
+  task automatic test_mark_owed();
+    Datagram datagram;
+    bit      ended;
+    begin_test("snapshot_mark_owed");
+    select_pair(3);
+    allow_truncated = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      int cut;
+
+      pulse_core_reset();
+      core_cycles(2);
+      check(dut3.mark_owed, "mark_owed_after_core_reset", $sformatf("round %0d", round));
+      wait_discard(ended);
+
+      // round 0 cuts the first datagram, round 1 one after it has retired
+      if (round == 1) begin
+        datagram = queue_datagram(3, 1, 21);
+        wait_sent();
+        check(!dut3.mark_owed, "mark_retired", "first datagram sent whole");
+      end
+      datagram = queue_datagram(64, 21, 21);
+      cut = datagram.sequence_number;
+      wait (in_frame[0]);
+      tx_cycles(100);
+      check(dut3.mark_owed == (round == 0), "mark_owed_on_the_wire",
+            $sformatf("round %0d, owed %0d", round, dut3.mark_owed));
+      pulse_tx_reset(5);
+      wait_discard(ended);
+      check(ended, "accepted_after_reset", "mark owed");
+      check(dut3.mark_owed == (round == 0), "mark_owed_through_discard",
+            $sformatf("round %0d, owed %0d", round, dut3.mark_owed));
+
+      // the datagram after the discard retires and clears it
+      expected[0].delete();
+      expected[1].delete();
+      next_sequence = cut + 1;
+      datagram = queue_datagram(3, 1, 21);
+      wait_sent();
+      check(!dut3.mark_owed, "mark_retired", $sformatf("round %0d, after the discard", round));
     end
     allow_truncated = 1'b0;
     select_pair(0);
@@ -1776,6 +1833,7 @@ module tb_tx;
     test_largest_fill();
     test_close_before_chan_reset();
     test_snapshot_discard();
+    test_mark_owed();
     test_power_reset();
 
     report();

@@ -37,7 +37,7 @@ module tb_tx_xcheck;
   // both ports share one register set here, only their states are checked
   feed_pair #(.PAIR(0)) dut (
     .core_clk (core_clk), .core_rst (core_rst), .chan_rst (1'b0), .power_rst (core_rst),
-    .discard_request (), .entry_hold (1'b0), .copies_owed (),
+    .discard_request (), .entry_hold (1'b0), .mark_owed (),
     .ent_valid (ent_valid), .ent_ready (ent_ready), .ent_data (ent_data),
     .ent_bytes (ent_bytes), .ent_last (ent_last), .ent_close (ent_close), .ent_tid (7'd1),
     .cfg_a (cfg), .cfg_b (cfg),
