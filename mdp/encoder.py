@@ -124,6 +124,7 @@ class Datagram:
     def __init__(self, sequence=0, copies=0):
         self.sequence = sequence
         self.copies = copies
+        self.copied = 0
         self._open()
 
     def _open(self):
@@ -166,6 +167,7 @@ class Datagram:
         if self.copies > 1:
             raise ValueError("%d copies owed, use close_copies" % self.copies)
         self.copies = 0
+        self.copied = 0
         payload = self._payload()
         self._open()
         return payload
@@ -173,12 +175,33 @@ class Datagram:
     def close_copies(self):
         """Payloads of the open datagram, one for each copy owed and at least
         one, numbered in turn. Empty when it has no entry."""
+        return self.close_some(max(1, self.copies))
+
+    def close_some(self, count):
+        """Payloads of the first count copies of the open datagram, the rest
+        still owed. Empty when it has no entry."""
         if self.count == 0:
             return []
-        payloads = [self._payload() for _ in range(max(1, self.copies))]
-        self.copies = 0
-        self._open()
+        if not 0 < count <= max(1, self.copies):
+            raise ValueError("%d of %d copies closed" % (count, self.copies))
+        payloads = [self._payload() for _ in range(count)]
+        self.copied = count if self.copies > 1 else 0
+        self.copies = max(0, self.copies - count)
+        if self.copies == 0:
+            self._open()
         return payloads
+
+    def take_back(self, closed):
+        """A reset that came when only the first closed of the copies just
+        closed had been closed owes the rest to the next datagram, under the
+        same numbers. Returns how many payloads it takes back."""
+        if not 0 < closed <= self.copied:
+            raise ValueError("%d of %d copies closed" % (closed, self.copied))
+        owed = self.copied - closed
+        self.sequence = (self.sequence - owed) & 0xFFFFFFFF
+        self.copies = owed
+        self.copied = 0
+        return owed
 
     def discard(self):
         self._open()
@@ -217,10 +240,14 @@ class ChannelEncoder:
             return self.datagram.close_copies()
         return []
 
-    def reset(self):
+    def reset(self, copies=None):
         """Flush of a channel or core reset: the open datagram is dropped, and
-        the packet sequence and any copies owed are kept."""
+        the packet sequence and any copies owed are kept. A reset that came
+        when only copies of the power-up restart datagram had closed owes the
+        rest to the next datagram and returns how many it takes back."""
+        owed = 0 if copies is None else self.datagram.take_back(copies)
         self.datagram.discard()
+        return owed
 
     def power_reset(self, copies=RESTART_COPIES):
         """Power reset: the sequence starts at zero, and the first datagram
@@ -244,10 +271,14 @@ class SnapshotEncoder:
         if not self.restart_pending:
             return []
         self.restart_pending = False
-        self.datagram.add(self.status_template,
-                          {"Instrument": 0, "Status": STATUS_ALL_QUARANTINED,
-                           "Reason": REASON_CHANNEL, "InstrumentSeq": 0})
+        if not self.datagram.count:
+            self.datagram.add(self.status_template, self._mark_values())
         return self.datagram.close_copies()
+
+    @staticmethod
+    def _mark_values():
+        return {"Instrument": 0, "Status": STATUS_ALL_QUARANTINED,
+                "Reason": REASON_CHANNEL, "InstrumentSeq": 0}
 
     def push(self, state):
         self.datagram.add(self.template, snapshot_values(state))
@@ -257,6 +288,21 @@ class SnapshotEncoder:
         """Core reset: one restart mark under the next number."""
         self.datagram.discard()
         self.restart_pending = True
+
+    def discard(self, copies=0, retired=False):
+        """Transmit reset: copies is the number of the restart marks still
+        owed that the packer had closed when the discard came, and retired
+        whether a datagram of the pair had left whole since the reset. The
+        closed marks keep their numbers, the copies not yet closed are owed
+        to the mark sent again, and the mark is sent again too when nothing
+        had retired. Returns the payloads closed."""
+        if not self.restart_pending or not copies:
+            return []
+        if not self.datagram.count:
+            self.datagram.add(self.status_template, self._mark_values())
+        payloads = self.datagram.close_some(copies)
+        self.restart_pending = self.datagram.copies > 0 or not retired
+        return payloads
 
     def power_reset(self, copies=RESTART_COPIES):
         """Power reset: the mark goes out copies times from number zero."""
@@ -276,9 +322,13 @@ class PassThroughEncoder:
             return [self.datagram.close()]
         return []
 
-    def reset(self):
-        """Flush: the open datagram is dropped and the sequence kept."""
+    def reset(self, copies=None):
+        """Flush: the open datagram is dropped and the sequence kept. The
+        image owes no copies, so copies must be None."""
+        if copies is not None:
+            raise ValueError("the pass-through image has no restart copies")
         self.datagram.discard()
+        return 0
 
     def power_reset(self, copies=0):
         """Power reset: the sequence starts at zero. The pass-through image

@@ -27,13 +27,22 @@ class Operation:
     """Host operation: resync, start_of_day, channel_reset, core_reset,
     power_reset, transmit_reset or snapshot. power_reset stands for the board
     reset input or a loss of lock of the core PLL, which the host does not
-    ask for."""
+    ask for.
+
+    copies places a reset among the restart datagrams of its pair: for a
+    channel reset, the power-up copies that the channel's packer had closed
+    when the reset came (None when none were still owed), and for a transmit
+    reset, the restart marks still owed that pair 3's packer had closed when
+    its discard came, with retired telling whether a datagram of pair 3 had
+    left whole since the last core reset."""
     kind: str
     channel: int = 0
     instrument: int = 0
     bids: list = field(default_factory=list)
     asks: list = field(default_factory=list)
     seq: int = 0
+    copies: int = None
+    retired: bool = False
 
 
 def resync(channel, instrument, bids, asks, seq):
@@ -45,8 +54,12 @@ def start_of_day(channel):
     return Operation("start_of_day", channel)
 
 
-def channel_reset(channel):
-    return Operation("channel_reset", channel)
+def channel_reset(channel, copies=None):
+    return Operation("channel_reset", channel, copies=copies)
+
+
+def transmit_reset(copies=None, retired=False):
+    return Operation("transmit_reset", copies=copies, retired=retired)
 
 
 def core_reset():
@@ -139,11 +152,14 @@ class Publisher:
             self.snapshot_encoder.reset()
             return None
         if kind == "channel_reset":
-            self._reset_channel(operation.channel)
+            self._reset_channel(operation.channel, operation.copies)
             return None
         if kind == "transmit_reset":
-            # changes no book and no channel datagram; the snapshot pair's
-            # discard is not modelled here
+            # changes no book and no channel datagram; on pair 3 only the
+            # restart marks are modelled, the walk's own discards are not
+            if not self.pass_through:
+                self.payloads[SNAPSHOT_PAIR].extend(
+                    self.snapshot_encoder.discard(operation.copies, operation.retired))
             return None
         if self.pass_through:
             raise ValueError("%s needs the validator, absent in pass-through" % kind)
@@ -182,8 +198,10 @@ class Publisher:
     # Helpers
     # ------------------------------------------------------------------------
 
-    def _reset_channel(self, channel):
-        self.encoders[channel].reset()
+    def _reset_channel(self, channel, copies=None):
+        owed = self.encoders[channel].reset(copies)
+        if owed:
+            del self.payloads[channel][-owed:]
         self.next_cseq[channel] = None
         if not self.pass_through:
             self._publish(channel, self.books[channel].reset())

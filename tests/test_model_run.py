@@ -295,6 +295,73 @@ def test_copies_must_be_closed_as_copies():
     assert numbers([datagram.close()]) == [COPIES]
 
 
+def test_channel_reset_during_the_copies_hands_them_on():
+    from mdp import stimulus
+    for closed in (1, 10, COPIES):
+        publisher = model.Publisher()
+        shadow = stimulus.ShadowRun()
+        publisher.operation(model.channel_reset(1, copies=closed))
+        shadow.operation({"op": "channel_reset", "channel": 1, "copies": closed})
+        publisher.operation(model.start_of_day(1))
+        shadow.operation({"op": "start_of_day", "channel": 1})
+        payloads = publisher.payloads[1]
+        restarts = COPIES if closed < COPIES else COPIES + 1
+        assert numbers(payloads) == list(range(restarts + 1))
+        assert [payload.hex() for payload in payloads[:restarts]] == \
+            ["%08x" % number + RESTART_BODY for number in range(restarts)]
+        assert decode_payload(payloads[-1]).entries[0].values["Status"] == 4
+        assert shadow.counters[1].closed == len(payloads)
+        assert len(publisher.payloads[0]) == COPIES
+
+
+def test_channel_reset_cannot_take_back_more_than_the_copies():
+    publisher = model.Publisher()
+    publisher.operation(model.start_of_day(0))
+    with pytest.raises(ValueError):
+        publisher.operation(model.channel_reset(0, copies=3))
+
+
+def test_discard_of_an_unretired_mark_sends_it_again():
+    publisher = model.Publisher()
+    publisher.operation(model.snapshot(0, 1))
+    publisher.operation(model.core_reset())
+    # the mark inside the walk had no number, so nothing changes
+    publisher.operation(model.transmit_reset(copies=0))
+    # the mark closed and cut on the wire keeps its number and goes out again
+    publisher.operation(model.transmit_reset(copies=1, retired=False))
+    publisher.operation(model.snapshot(0, 2))
+    payloads = publisher.payloads[3][COPIES + 1:]
+    assert numbers(payloads) == [COPIES + 1, COPIES + 2, COPIES + 3]
+    assert [payload.hex() for payload in payloads[:2]] == \
+        ["%08x" % number + RESTART_BODY for number in (COPIES + 1, COPIES + 2)]
+    assert decode_payload(payloads[2]).entries[0].name == "Snapshot"
+
+    # a mark that has left whole is not sent again
+    publisher.operation(model.core_reset())
+    publisher.operation(model.transmit_reset(copies=1, retired=True))
+    publisher.operation(model.snapshot(0, 3))
+    assert [decode_payload(payload).entries[0].name for payload in publisher.payloads[3][-2:]] == \
+        ["InstrumentStatus", "Snapshot"]
+    assert numbers(publisher.payloads[3][-2:]) == [COPIES + 4, COPIES + 5]
+
+
+def test_discard_during_the_power_up_marks_owes_the_rest():
+    publisher = model.Publisher()
+    publisher.operation(model.transmit_reset(copies=12, retired=True))
+    publisher.operation(model.snapshot(0, 1))
+    payloads = publisher.payloads[3]
+    assert [payload.hex() for payload in payloads[:COPIES]] == \
+        ["%08x" % number + RESTART_BODY for number in range(COPIES)]
+    assert numbers(payloads[COPIES:]) == [COPIES]
+
+    # with every copy closed and one retired, the mark is not owed again
+    publisher = model.Publisher()
+    publisher.operation(model.transmit_reset(copies=COPIES, retired=True))
+    publisher.operation(model.snapshot(0, 1))
+    assert numbers(publisher.payloads[3]) == list(range(COPIES + 1))
+    assert decode_payload(publisher.payloads[3][COPIES]).entries[0].name == "Snapshot"
+
+
 def test_shadow_run_counts_the_copies():
     from mdp import stimulus
     shadow = stimulus.ShadowRun()

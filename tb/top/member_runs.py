@@ -147,10 +147,11 @@ class TaggedCounter(stimulus.EntryCounter):
                 self.tags.extend(list(self.current_tags) for _ in range(self.closed - closed))
                 self.current_tags = []
 
-    def flush(self, book):
+    def flush(self, book, copies=None):
         if self.current:
             self.flushed.append(self.closed)
-        super().flush(book)
+        super().flush(book, copies)
+        del self.tags[self.closed:]
         self.current_tags = []
 
 
