@@ -363,6 +363,11 @@ module feed_packer
     if (rst) counting <= 1'b0;
     else     counting <= 1'b1;
 
+  // retire outside the flush, a cycle late, for the snapshot pair's mark
+  always_ff @(posedge clk or posedge rst)
+    if (rst) run_retire <= 1'b0;
+    else     run_retire <= retiring;
+
   always_ff @(posedge clk) begin
     if (counting) write_count <= write_count_next;
     published_count <= write_count;
@@ -372,7 +377,6 @@ module feed_packer
   assign descriptor    = descriptor_ram[descriptor_index];
   assign write_gray    = write_gray_q;
   assign flush_request = (run_state == FLUSH_REQUEST);
-  assign run_retire    = retiring;
 
 `ifndef SYNTHESIS
   // ==========================================================================

@@ -271,8 +271,8 @@ DESIGN_FAULTS = [
      "mark_owed_after_core_reset"),
     # a retire of the flush clears the mark too
     ("mark_cleared_by_flush", "tx/feed_packer.sv",
-     "assign run_retire    = retiring;",
-     "assign run_retire    = retired != retire_count;",
+     "    else     run_retire <= retiring;",
+     "    else     run_retire <= retired != retire_count;",
      "mark_owed_through_discard"),
 ]
 
