@@ -1773,6 +1773,64 @@ def build_power_reset_restart(seed):
     return case
 
 
+# A transmit reset meets the restart mark of a host core reset, first while
+# the mark is in the walk and then while its frame is on the wire. Either
+# discard may take the mark, which pair 3 must then send again.
+MARK_HOLD_NS = 2000
+
+
+def build_core_reset_mark_discard(seed):
+    case = Case("core_reset_mark_discard",
+                "host core resets whose restart mark a transmit reset meets in the walk and then"
+                " on the wire, then recovery", seed)
+    _opening(case)
+    pools = {0: [10, 11], 1: [3, 4], 2: [5, 6]}
+    for channel in range(CHANNELS):
+        case.random_message(channel, pools[channel], 8, RESET_TRADE_SHARE)
+    for where in ("walk", "wire"):
+        case.core_reset(wait="published")
+        case.operation(0, "transmit_reset", mark=where, hold_ns=MARK_HOLD_NS)
+        for channel in range(CHANNELS):
+            for number in pools[channel]:
+                case.resync(channel, number, expect=True)
+            case.random_message(channel, pools[channel], 8, RESET_TRADE_SHARE)
+    return case
+
+
+# From the ninth power-up copy on, a packer takes the next copy only after
+# a retire, so a reset placed just after a close finds none taken and not
+# closed. Both resets come before the 17th copy has closed.
+COPIES_CLOSED = 14
+MARKS_CLOSED = 12
+
+
+def build_channel_reset_in_copies(seed):
+    case = Case("channel_reset_in_copies",
+                "a channel reset of channel 1 after %d of its power-up restart datagrams have"
+                " closed, then traffic" % COPIES_CLOSED, seed)
+    assert 8 < COPIES_CLOSED < RESTART_COPIES
+    case.operation(1, "channel_reset", copies=COPIES_CLOSED)
+    _opening(case)
+    pool = [20, 21, 22]
+    for _ in range(4):
+        case.random_message(1, pool, 8, RESET_TRADE_SHARE)
+    case.random_message(0, [1, 2], 6)
+    return case
+
+
+def build_transmit_reset_in_copies(seed):
+    case = Case("transmit_reset_in_copies",
+                "the transmit PLL unlocked after %d of the snapshot pair's power-up restart marks"
+                " have closed, then traffic" % MARKS_CLOSED, seed)
+    assert 8 < MARKS_CLOSED < RESTART_COPIES
+    case.operation(0, "transmit_reset", copies=MARKS_CLOSED, hold_ns=MARK_HOLD_NS)
+    _opening(case)
+    for channel in range(CHANNELS):
+        for _ in range(2):
+            case.random_message(channel, [30 + channel, 40 + channel], 8, RESET_TRADE_SHARE)
+    return case
+
+
 def standard_cases(seed=1):
     """Every standard case, built in a fixed order from one base seed."""
     builders = [
@@ -1813,6 +1871,9 @@ def standard_cases(seed=1):
         lambda: build_tx_reset_snapshots_queued(seed + 26),
         lambda: build_core_reset_snapshot_mark(seed + 27),
         lambda: build_power_reset_restart(seed + 28),
+        lambda: build_core_reset_mark_discard(seed + 29),
+        lambda: build_channel_reset_in_copies(seed + 30),
+        lambda: build_transmit_reset_in_copies(seed + 31),
     ]
 
     # Imported here because the trade cases import this module. A missing

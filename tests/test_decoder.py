@@ -352,7 +352,7 @@ def model_operation(item):
         return model.core_reset()
     if kind == "snapshot":
         return model.snapshot(item["channel"], item["instrument"])
-    return model.Operation(kind, item["channel"])
+    return model.Operation(kind, item["channel"], **stimulus.model_placement(item))
 
 
 class CrossCheck:

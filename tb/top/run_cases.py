@@ -28,6 +28,7 @@ from mdp.book import ACCEPTED                                            # noqa:
 from mdp.model import Publisher, Operation                               # noqa: E402
 from mdp.record import Record, RECORD_T_FIELDS, unpack_struct            # noqa: E402
 from mdp.encoder import SnapshotEncoder, RESTART_COPIES                  # noqa: E402
+from mdp.stimulus import model_placement                                 # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
 
@@ -224,6 +225,11 @@ RUNS = [
     Run("core_reset_snapshot_mark", "core_reset_snapshot_mark", "full", extra={"walk_after": True}),
     Run("power_reset_restart", "power_reset_restart", "full", extra={"walk_after": True}),
 
+    # full image: restart marks and copies met by resets
+    Run("core_reset_mark_discard", "core_reset_mark_discard", "full", extra={"walk_after": True}),
+    Run("channel_reset_in_copies", "channel_reset_in_copies", "full", extra={"walk_after": True}),
+    Run("transmit_reset_in_copies", "transmit_reset_in_copies", "full", extra={"walk_after": True}),
+
     # outside CI: full-length runs
     Run("long_random", "random_long", "full", sets=("long",), timeout_us=400000),
     Run("long_rate", "rate_8", "full", sets=("long",), timeout_us=400000,
@@ -332,10 +338,12 @@ class Plan:
         return {op["channel"]: op["before"]}
 
     def model_operation(self, op):
-        if op["op"] in ALL_CHANNELS or op["op"] == "transmit_reset":
+        if op["op"] in ALL_CHANNELS:
             return Operation(op["op"])
+        if op["op"] == "transmit_reset":
+            return Operation(op["op"], **model_placement(op))
         if op["op"] == "channel_reset":
-            return Operation("channel_reset", op["channel"])
+            return Operation("channel_reset", op["channel"], **model_placement(op))
         if op["op"] == "start_of_day":
             return Operation("start_of_day", op["channel"])
         return Operation("resync", op["channel"], op["instrument"],
@@ -533,6 +541,14 @@ class Plan:
         # walk_first the engines wait for one whole snapshot walk after the
         # opening operations, so that members hold every book before traffic.
         # A rate run waits only when it asks for opening walks.
+        # A transmit reset that meets a core reset's restart mark is armed
+        # before the snapshot enable that sends the mark.
+        self.mark_discards = {}
+        for (kind, item, _), following in zip(actions, actions[1:]):
+            if (kind == "op" and item["op"] == "core_reset" and following[0] == "op"
+                    and following[1]["op"] == "transmit_reset" and "mark" in following[1]):
+                self.mark_discards[id(item)] = following[1]
+
         opening = 0
         walks = self.run.extra.get("opening_walks", 0 if self.run.extra.get("rate") else 1)
         if not self.pass_through and walks:
@@ -606,6 +622,19 @@ class Plan:
         if kind == "channel_reset" and op.get("in_flush"):
             self.flush_transmit_reset(op, places)
             return
+        if kind == "channel_reset" and "copies" in op:
+            self.copies_channel_reset(op, places)
+            return
+        if kind == "transmit_reset" and "copies" in op:
+            self.arm("tx")
+            self.emit("copies_unlock %d %d %d" % (SNAPSHOT_PAIR, op["copies"], op["hold_ns"]))
+            self.emit("delay 3000")
+            return
+        if kind == "transmit_reset" and "mark" in op:
+            # armed with the core reset before it
+            self.emit("delay 3000")
+            self.emit("quiet 3000")
+            return
         if kind == "transmit_reset":
             self.held_transmit_reset(op)
             return
@@ -655,6 +684,10 @@ class Plan:
             self.request(index)
             self.emit("delay 2000")
             if kind == "core_reset":
+                following = self.mark_discards.get(id(op))
+                if following is not None:
+                    self.arm("tx")
+                    self.emit("mark_unlock %s %d" % (following["mark"], following["hold_ns"]))
                 self.enable_snapshots()
         elif kind == "start_of_day":
             index = self.host.write(channel_address(channel, CHANNEL_CONTROL), [CHANNEL_START_OF_DAY],
@@ -696,6 +729,16 @@ class Plan:
         self.emit("mgmt %d" % index)
         self.emit("delay 3000")
         self.emit("quiet 3000")
+
+    def copies_channel_reset(self, op, places):
+        """Channel reset forced by the testbench once the channel's packer has
+        closed the number of power-up copies that the case names."""
+        channel = op["channel"]
+        for link, before in places.items():
+            self.emit("floor %d %d" % (link, before))
+        self.arm("chan%d" % channel)
+        self.emit("copies_reset %d %d" % (channel, op["copies"]))
+        self.emit("delay 2000")
 
     def held_transmit_reset(self, op):
         """Transmit reset held by a lost lock of the transmit PLL, once the
@@ -913,6 +956,20 @@ class Events:
     retires: list = field(default_factory=lambda: [[] for _ in range(PAIRS)])
     capture_waits: list = field(default_factory=list)
     unlocks: list = field(default_factory=list)
+    placements: list = field(default_factory=list)
+    waits: list = field(default_factory=list)
+
+
+@dataclass
+class Placement:
+    time: int           # ps
+    pair: int
+    what: str           # chan (reset asserted), core (core reset ended), discard (request rose)
+    closed: int         # datagrams the packer closed since the power reset
+    taken: int          # restart copies that the skid handed out
+    unretired: bool     # pair 3's restart mark still owed for want of a retire
+    pending: bool       # the walk's restart mark not yet started
+    entries_open: int   # walk entries whose last beat has not left the walk
 
 
 @dataclass
@@ -947,6 +1004,8 @@ def read_events(path):
     retires = [[] for _ in range(PAIRS)]
     capture_waits = []
     unlocks = []
+    placements = []
+    waits = []
     with open(path) as source:
         for line in source:
             parts = line.split()
@@ -990,12 +1049,18 @@ def read_events(path):
                 capture_waits.append((int(parts[1]), int(parts[2]), int(parts[3])))
             elif tag == "U":
                 unlocks.append((int(parts[1]), int(parts[2])))
+            elif tag == "O":
+                placements.append(Placement(int(parts[1]), int(parts[2]), parts[3],
+                                            *(int(part) for part in parts[4:6]),
+                                            parts[6] == "1", parts[7] == "1", int(parts[8])))
+            elif tag == "G":
+                waits.append((int(parts[1]), parts[2], int(parts[3]), int(parts[4])))
             elif tag == "N":
                 retires[int(parts[1])].append(Retire(int(parts[2]), parts[3] == "1", parts[4] == "1",
                                                      parts[5] == "1", parts[6] == "1"))
     return Events(deliveries, resets, sends, errors, counters, ended, end_time, requests, issues,
                   turns, releases, back, pulses, captures, capture_resets, retires, capture_waits,
-                  unlocks)
+                  unlocks, placements, waits)
 
 
 def reset_windows(events, name):
@@ -1482,30 +1547,40 @@ def check_final_snapshots(plan, clean, events, result):
 def check_walk_order(port, walk, events, result):
     """Restart marks and walk order of the snapshot pair.
 
-    Every core reset is followed by one restart mark before any snapshot,
-    and every power reset, power-on included, by up to 17 copies of it,
-    fewer only where a discard took some (check_snapshot_numbers). After the mark the walk starts at instrument 0
-    of channel 0 and then steps one instrument at a time, all of channel 0,
-    then 1, then 2. An instrument is missing from the frames only where the
-    walk's own turns show it skipped (check_walk_turns). Without a turn log
-    (gate netlist) no instrument may be missing."""
+    Every core reset is followed by one whole restart mark or more before
+    any snapshot, and every power reset, power-on included, by up to 17
+    copies of it, fewer only where a discard took some
+    (check_snapshot_numbers). A transmit reset after the reset and before
+    the first snapshot may send the mark once more. After the mark the walk
+    starts at instrument 0 of channel 0 and then steps one instrument at a
+    time, all of channel 0, then 1, then 2. An instrument is missing from the
+    frames only where the walk's own turns show it skipped
+    (check_walk_turns). Without a turn log (gate netlist) no instrument may
+    be missing."""
     core = reset_windows(events, "core")
     power = power_windows(events)
+    transmit = reset_windows(events, "tx")
     walk_size = CHANNELS * 256
     logged = "walk_turns" in events.counters
     previous = None
     marked = False
+    snapshot_sent = False
     marks_left = 0
     last_start = 0
     for start, position in walk:
         ended = [window for window in core if last_start < window[1] <= start]
         if ended:
             marked = False
+            snapshot_sent = False
             previous = None
             marks_left = RESTART_COPIES if ended[-1] in power else 1
+        if not snapshot_sent:
+            after = max([last_start] + [window[1] for window in ended])
+            marks_left += sum(1 for begin, _ in transmit if after < begin <= start)
         if position is None:
-            if not result.check(marks_left > 0 and (not marked or previous == walk_size - 1),
+            if not result.check(marks_left > 0 and not snapshot_sent,
                                 "%s: restart mark at %d ns after %s" % (port, start // 1000,
+                                "a snapshot" if snapshot_sent else
                                 "its copies" if marked else "no reset")):
                 return False
             marks_left -= 1
@@ -1513,6 +1588,7 @@ def check_walk_order(port, walk, events, result):
             previous = walk_size - 1
             last_start = start
             continue
+        snapshot_sent = True
         if not result.check(marked, "%s: snapshot at %d ns before the restart mark"
                             % (port, start // 1000)):
             return False
@@ -1700,10 +1776,65 @@ def check_case_findings(plan, clean, events, result):
             result.metrics["tx_hold_ns"] = round(longest / 1000, 1)
             result.check(events.unlocks and longest >= op["hold_ns"] * 1000,
                          "transmit reset held %.1f ns, %d asked" % (longest / 1000, op["hold_ns"]))
-            result.check(any(item.discard for item in events.retires[SNAPSHOT_PAIR]),
-                         "the held transmit reset discarded no snapshot datagram")
+            if "queued" in op:
+                result.check(any(item.discard for item in events.retires[SNAPSHOT_PAIR]),
+                             "the held transmit reset discarded no snapshot datagram")
+        if "copies" in op or "mark" in op:
+            check_placement(plan, events, result, op)
         if op["op"] == "resync" and "after_capture" in op:
             check_snapshot_after_resync(plan, clean, events, result, op)
+
+
+def check_placement(plan, events, result, op):
+    """A reset that the case places among the restart datagrams must have met
+    them where the model takes it (O lines of the event log).
+
+    A channel reset or pair 3's discard placed after copies closed must find
+    exactly that many closed, none taken and not closed, and on pair 3 a
+    retire already seen. A discard placed at a core reset's restart mark must
+    find the mark started by the walk and not yet closed ("walk"), or closed
+    once and not retired ("wire")."""
+    if op["op"] == "channel_reset":
+        pair, what = op["channel"], "chan"
+    else:
+        pair, what = SNAPSHOT_PAIR, "discard"
+    if "copies" in op:
+        waits = [moment for moment, name, wait_pair, _ in events.waits
+                 if name == "closed" and wait_pair == pair]
+        if not result.check(waits, "pair %d: no wait for %d copies closed logged" % (pair, op["copies"])):
+            return
+        start = waits[0]
+        wanted = (op["copies"], op["copies"], False)
+    else:
+        waits = [moment for moment, name, _, _ in events.waits if name == "mark_" + op["mark"]]
+        number = sum(1 for item in plan.operations[:plan.operations.index(op)]
+                     if item.get("mark") == op["mark"])
+        if not result.check(number < len(waits), "no wait for the restart mark in the %s logged"
+                            % op["mark"]):
+            return
+        start = waits[number]
+        cores = [item for item in events.placements if item.what == "core" and item.time < start]
+        if not result.check(cores, "no core reset before the wait for the restart mark"):
+            return
+        closed = cores[-1].closed + (op["mark"] == "wire")
+        wanted = (closed, cores[-1].taken, True)
+    found = [item for item in events.placements
+             if item.pair == pair and item.what == what and item.time >= start]
+    if not result.check(found, "pair %d: no %s logged for the reset placed among the restart"
+                        " datagrams" % (pair, what)):
+        return
+    item = found[0]
+    seen = (item.closed, item.taken, item.unretired)
+    if pair != SNAPSHOT_PAIR:
+        seen, wanted = seen[:2], wanted[:2]
+    name = "placement_%s" % (op.get("mark") or "copies_%d" % pair)
+    result.metrics[name] = "%d/%d/%d/%d/%d" % (item.closed, item.taken, item.unretired, item.pending,
+                                               item.entries_open)
+    result.check(seen == wanted and (op.get("mark") != "walk" or not item.pending),
+                 "pair %d: %s at %d ns found %s (closed, copies taken, mark owed) and walk mark"
+                 " pending %d; the case places it at %s%s"
+                 % (pair, what, item.time // 1000, seen, item.pending, wanted,
+                    " with the mark started" if op.get("mark") == "walk" else ""))
 
 
 def check_snapshot_after_resync(plan, clean, events, result, op):
@@ -2104,7 +2235,8 @@ def check_first_access(plan, events, result):
     sees the release at the first). A forced one-cycle reset (F line) is
     placed by the testbench so that the walk's request must be offered in
     that first cycle, and every such reset of the case must show it."""
-    asked = sum(1 for op in plan.operations if op["op"] == "channel_reset" and not op.get("in_flush"))
+    asked = sum(1 for op in plan.operations if op["op"] == "channel_reset" and not op.get("in_flush")
+                and "copies" not in op)
     forced = sum(1 for op in plan.operations if op["op"] == "channel_reset" and op.get("pulse"))
     result.check(len(events.pulses) == forced, "%d forced channel resets logged, the case has %d"
                  % (len(events.pulses), forced))
@@ -2734,6 +2866,8 @@ PLANTS = {
     "unsent": "the first datagram of each channel pair that a flush retired unsent logged as sent",
     "resend3": "the last whole A3 and B3 frames before the first transmit reset after power-on sent"
                " again after it",
+    "mark_late": "the last restart mark of A3 before its first snapshot sent again after that"
+                 " snapshot",
 }
 
 
@@ -2804,6 +2938,17 @@ def plant_fault(plant, plan, frames, events):
             frames["A3"][1], frames["A3"][2] = frames["A3"][2], frames["A3"][1]
     elif plant == "mark":
         del frames["A3"][:1]
+    elif plant == "mark_late":
+        marks = [index for index, frame in enumerate(frames["A3"])
+                 if decoder.is_restart(decoder.decode_payload(parse_frame(frame.data).payload))]
+        first = next((index for index in range(len(frames["A3"])) if index not in marks), None)
+        earlier = [index for index in marks if first is not None and index < first]
+        if earlier:
+            mark = frames["A3"][earlier[-1]]
+            snapshot = frames["A3"][first]
+            frames["A3"].insert(first + 1, Frame("A3", snapshot.end + 96_000, snapshot.cycle,
+                                                 snapshot.end + 96_000 + mark.end - mark.start,
+                                                 mark.error, mark.data))
     elif plant == "enable":
         if frames["A3"]:
             frames["A3"][0].start = 1_000_000

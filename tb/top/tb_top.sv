@@ -455,6 +455,40 @@ module tb_top #(
 `endif
 
   // ==========================================================================
+  // Restart placement
+  // ==========================================================================
+  // One O line when a channel reset asserts on pair n (n = 0 to 2), and on
+  // pair 3 when a core reset ends and when the discard request rises: the
+  // datagrams that the packer has closed since the power reset, the restart
+  // copies that its skid has handed out, and on pair 3 the mark-owed flag
+  // and the walk's own pending mark and entries in flight, so that the
+  // runner can see where a reset met the restart datagrams.
+`ifndef GATE_NETLIST
+  if (!PASS_THROUGH) begin : placement_log
+    task automatic placement(input int pair, input string what);
+      int closed;
+      int taken;
+      case (pair)
+        0: begin closed = int'(dut.pair[0].feed.packer.packet_sequence); taken = int'(dut.pair[0].feed.skid.copy_count); end
+        1: begin closed = int'(dut.pair[1].feed.packer.packet_sequence); taken = int'(dut.pair[1].feed.skid.copy_count); end
+        2: begin closed = int'(dut.pair[2].feed.packer.packet_sequence); taken = int'(dut.pair[2].feed.skid.copy_count); end
+        default: begin closed = int'(dut.pair[3].feed.packer.packet_sequence); taken = int'(dut.pair[3].feed.skid.copy_count); end
+      endcase
+      if (event_fd != 0)
+        $fwrite(event_fd, "O %0.0f %0d %s %0d %0d %0d %0d %0d\n", $realtime, pair, what, closed,
+                tx_pkg::RESTART_COPIES - taken, dut.pair[3].feed.mark_unretired,
+                dut.core_full.snapshot.mark_pending, dut.core_full.snapshot.entries_open);
+    endtask
+
+    always @(posedge dut.chan_rst[0]) placement(0, "chan");
+    always @(posedge dut.chan_rst[1]) placement(1, "chan");
+    always @(posedge dut.chan_rst[2]) placement(2, "chan");
+    always @(negedge dut.core_rst)    placement(3, "core");
+    always @(posedge dut.snapshot_discard) placement(3, "discard");
+  end
+`endif
+
+  // ==========================================================================
   // Reader retires
   // ==========================================================================
   // One N line per retire of a pair's reader, in retire order: pair, time,
@@ -806,6 +840,17 @@ module tb_top #(
 `endif
   endtask
 
+  // Waits for the end of a forced reset and checks that its line was held
+  // for one cycle.
+  task automatic end_forced_reset(input int channel, input string what);
+`ifndef GATE_NETLIST
+    if (dut.chan_rst[channel]) @(negedge dut.chan_rst[channel]);
+    repeat (4) @(posedge dut.core_clk);
+    if (pulse_width != 1)
+      error($sformatf("%s line held %0d cycles", what, pulse_width));
+`endif
+  endtask
+
   task automatic pulse_channel_reset(input int channel, input int below, input longint limit_ns);
 `ifndef GATE_NETLIST
     realtime deadline;
@@ -849,10 +894,7 @@ module tb_top #(
       error($sformatf("forced channel reset found the walk in state %0d at its first edge, %0d planned",
                       first_state, planned));
 
-    if (dut.chan_rst[channel]) @(negedge dut.chan_rst[channel]);
-    repeat (4) @(posedge dut.core_clk);
-    if (pulse_width != 1)
-      error($sformatf("forced channel reset line held %0d cycles", pulse_width));
+    end_forced_reset(channel, "forced channel reset");
     if (!PASS_THROUGH && pulse_length != length)
       error($sformatf("forced channel reset held %0d edges, its phase was set for %0d",
                       pulse_length, length));
@@ -912,10 +954,7 @@ module tb_top #(
     $fwrite(event_fd, "K %0.0f chan%0d %0d %0.0f %0d\n", $realtime, channel, instrument, captured,
             first_state);
 
-    if (dut.chan_rst[channel]) @(negedge dut.chan_rst[channel]);
-    repeat (4) @(posedge dut.core_clk);
-    if (pulse_width != 1)
-      error($sformatf("capture channel reset line held %0d cycles", pulse_width));
+    end_forced_reset(channel, "capture channel reset");
 `else
     error("capture channel reset: not available on the gate netlist");
 `endif
@@ -1012,6 +1051,94 @@ module tb_top #(
     release dut.clocks.tx_lock;
 `else
     error("transmit PLL unlock: not available on the gate netlist");
+`endif
+  endtask
+
+  function automatic int packer_closed(input int pair);
+`ifndef GATE_NETLIST
+    case (pair)
+      0: return int'(dut.pair[0].feed.packer.packet_sequence);
+      1: return int'(dut.pair[1].feed.packer.packet_sequence);
+      2: return int'(dut.pair[2].feed.packer.packet_sequence);
+      default: return int'(dut.pair[3].feed.packer.packet_sequence);
+    endcase
+`else
+    return 0;
+`endif
+  endfunction
+
+  // Waits until the pair's packer has closed count datagrams since the
+  // power reset, read at the falling core edge after each close.
+  task automatic wait_closed(input int pair, input int count, input longint limit_ns);
+    realtime deadline;
+    deadline = $realtime + real'(limit_ns) * 1000.0;
+    while (packer_closed(pair) < count) begin
+      @(negedge dut.core_clk);
+      if ($realtime > deadline) begin
+        error($sformatf("time-out waiting for %0d datagrams closed on pair %0d", count, pair));
+        break;
+      end
+    end
+    $fwrite(event_fd, "G %0.0f closed %0d %0d\n", $realtime, pair, packer_closed(pair));
+  endtask
+
+  // Channel reset forced once the channel's packer has closed count of
+  // its power-up copies. From the ninth copy on the packer waits for a
+  // retire before it takes the next, so the reset finds no copy taken and
+  // not closed.
+  task automatic copies_channel_reset(input int channel, input int count, input longint limit_ns);
+`ifndef GATE_NETLIST
+    int first_state;
+    wait_closed(channel, count, limit_ns);
+    force_reset_pulse(channel, first_state);
+    end_forced_reset(channel, "copies channel reset");
+`else
+    error("copies channel reset: not available on the gate netlist");
+`endif
+  endtask
+
+  // Transmit PLL unlocked once the snapshot pair's packer has closed count
+  // datagrams since the power reset.
+  task automatic copies_unlock(input int pair, input int count, input real duration_ns,
+                               input longint limit_ns);
+    wait_closed(pair, count, limit_ns);
+    unlock_tx_pll(duration_ns);
+  endtask
+
+  // Transmit PLL unlocked, from a watcher started before the snapshot
+  // enable, when the restart mark of the core reset is in the walk (walk
+  // state MARK, 12) or when its frame is on the wire (the first frame of
+  // pair 3 after the watcher starts, 24 tx_clk cycles into its preamble).
+  localparam int WALK_MARK = 12;
+
+  task automatic mark_unlock(input string where, input real duration_ns, input longint limit_ns);
+`ifndef GATE_NETLIST
+    fork
+      begin
+        realtime deadline;
+        deadline = $realtime + real'(limit_ns) * 1000.0;
+        forever begin
+          if (where == "walk") begin
+            @(negedge dut.core_clk);
+            if (int'(walk_state) == WALK_MARK) break;
+          end else begin
+            @(posedge dut.tx_clk);
+            if (reader_starting(3)) begin
+              repeat (24) @(posedge dut.tx_clk);
+              break;
+            end
+          end
+          if ($realtime > deadline) begin
+            error($sformatf("time-out waiting for the restart mark in the %s", where));
+            break;
+          end
+        end
+        $fwrite(event_fd, "G %0.0f mark_%s 3 %0d\n", $realtime, where, packer_closed(3));
+        unlock_tx_pll(duration_ns);
+      end
+    join_none
+`else
+    error("mark unlock: not available on the gate netlist");
 `endif
   endtask
 
@@ -1260,6 +1387,20 @@ module tb_top #(
         "tx_unlock": begin
           fields = $sscanf(line, "%s %d", command, arg0);
           unlock_tx_pll(real'(arg0));
+        end
+        "copies_reset": begin
+          fields = $sscanf(line, "%s %d %d", command, arg0, arg1);
+          copies_channel_reset(arg0, arg1, timeout_ns);
+        end
+        "copies_unlock": begin
+          int hold;
+          fields = $sscanf(line, "%s %d %d %d", command, arg0, arg1, hold);
+          copies_unlock(arg0, arg1, real'(hold), timeout_ns);
+        end
+        "mark_unlock": begin
+          string where;
+          fields = $sscanf(line, "%s %s %d", command, where, arg0);
+          mark_unlock(where, real'(arg0), timeout_ns);
         end
         "capture_wait": begin
           fields = $sscanf(line, "%s %d %d", command, arg0, arg1);
