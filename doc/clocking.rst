@@ -303,7 +303,9 @@ packer in its flush reset while it is set. The flush request that clears it
 is the packer's own, so the flag and the request form a four-phase handshake
 with the flush acknowledge, and the packer leaves its flush only after the
 flag has fallen and the acknowledge has been seen (Functional Specification,
-section 8.5).
+section 8.5). Whether the discard may have taken the restart mark is decided
+in the core domain from the retire count that the packer already takes, so
+the mark sent again after a discard adds no crossing.
 
 The core clock comes from the upper-left PLL and stops only out of lock,
 which is a power reset. It asserts core_rst and every chan_rst

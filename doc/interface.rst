@@ -338,7 +338,9 @@ power_rst        in    1             power reset, core domain, clears the
 discard_request  out   1             pair 3 only: the reader's discard flag,
                                      synchronized to core_clk
 entry_hold       in    1             holds the entry input's ready low
-copies_owed      out   1             restart copies not yet taken
+mark_owed        out   1             restart copies not yet taken, and on
+                                     pair 3 also no datagram retired outside
+                                     a flush since the core reset
 cfg_a, cfg_b     in    port_cfg_t    port registers, core domain
 tx_rst           in    1             transmit reset, tx_clk domain
 txc, tx_ctl      out   2 each        bit 0 port A, bit 1 port B
@@ -371,9 +373,13 @@ pass-through image builds its pairs with no copies. Pair 3 is built with the
 discard of the Functional Specification, section 8.5. Its discard_request
 holds the packer and skid in their flush reset, and the top level then holds
 the snapshot walk (entry_hold and the walk's enable) and drops the beats of
-the entry whose capture it holds, until the walk is idle. When a discard hits
-pair 3 while copies are still owed, the walk sends its restart mark again, so
-the copies left are still restart marks.
+the entry that it holds, until the walk is idle. When a discard hits pair 3
+while mark_owed is high, the walk sends its restart mark again, so a mark that
+the discard may have taken goes out again and the copies left are still
+restart marks. A flip-flop reset by core_rst holds the second term of
+mark_owed and is cleared two core cycles after the packer retires a datagram
+outside its flush. It reads the retire count that already crosses from the
+transmit domain, so it adds no crossing.
 
 The enable bit of each port crosses into the transmit domain through a
 two-flop synchronizer and is sampled at the start of each datagram. The other
@@ -495,9 +501,18 @@ transmit reset and a snapshot   The entry is dropped to its last beat, the
 captured or being sent          walk waits until the discard has ended and
                                 goes on with the next instrument.
 transmit reset during the       The copies still owed are sent after the
-restart copies                  reset. On pair 3 the queued marks are
+restart copies                  reset. On pair 3 the marks not retired are
                                 discarded and the walk sends its mark again
-                                under the next numbers.
+                                under the numbers left up to 16.
+channel reset during the        The copies queued are discarded. The restart
+restart copies                  datagram of the reset takes the numbers left
+                                up to 16. A copy taken by the packer and not
+                                yet closed is lost with no number.
+transmit reset and the restart  The mark is sent again under the next number
+mark of a core reset            when no datagram of pair 3 has retired since
+                                the core reset, before any snapshot. A mark
+                                that retired a few cycles before the reset
+                                can go out twice.
 port register write while the   The write is ignored and the register keeps
 port is enabled                 its value. The reply has status 0.
 enable written during a frame   The frame in progress is completed. The change

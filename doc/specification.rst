@@ -796,14 +796,36 @@ at one point of the record order, and InstrumentSeq, ChannelSeq and Status
 are taken at that point, in the cycle in which the capture is filled. A
 channel reset after that cycle does not stop the entry.
 
-The first datagram on pair 3 after power-on and after every core reset is the
-restart mark. It carries one InstrumentStatus entry, all quarantined with
-Reason 7 and Instrument and InstrumentSeq zero, the same entry as the restart
-datagram of a channel pair (section 6.4). It is sent when the host sets
-snapshot enable, before the first snapshot, and changes no book. After a
-power reset it is sent under the numbers 0 to 16 (section 6.4), and after a
-core reset once, under the pair's next number. Nothing is sent on pair 3
-before snapshot enable is set.
+After power-on and after every core reset, pair 3 starts with the restart
+mark. It carries one InstrumentStatus entry, all quarantined with Reason 7
+and Instrument and InstrumentSeq zero, the same entry as the restart datagram
+of a channel pair (section 6.4), and changes no book. The walk sends it when
+the host sets snapshot enable, before its first snapshot. After a power reset
+it is sent under the numbers 0 to 16 (section 6.4), and after a core reset
+under the pair's next number. Nothing is sent on pair 3 before snapshot
+enable is set.
+
+After every power reset and every core reset, at least one restart mark leaves
+pair 3 whole, on each port enabled at that time, before any Snapshot datagram
+of an instrument captured after that reset. After a transmit reset whose
+discard (section 8.5) may have taken the mark, the walk therefore sends it
+again, under the pair's next number and before any snapshot. The mark counts
+as possibly taken from the reset until a datagram of pair 3 retires outside a
+flush, which is the mark itself, and for as long as power-up copies are still
+owed (section 6.4). A port that is disabled while the mark is sent misses it,
+and a mark that retires while both ports of pair 3 are disabled counts as sent
+and is not sent again.
+
+The mark can leave whole twice, under two numbers and with no Snapshot
+datagram between them. This happens when the transmit reset comes within a
+few core cycles after the mark retired, before the retire count has reached
+the core domain, or when the mark is the datagram that a short transmit
+reset lets out after the discard (section 8.5). That short reset is also the
+one case outside the rule above. When the mark was taken by the discard and
+the datagram let out is a Snapshot datagram, that snapshot reaches the pins
+ahead of the mark sent again. Only a lock glitch of the transmit PLL gives a
+reset that short, because every transmit reset that the host requests lasts
+at least 16 core cycles.
 
 Each snapshot is sent as one datagram on pair 3 that carries exactly one
 Snapshot entry, also for an instrument whose book is empty. The entry's
@@ -914,14 +936,15 @@ the pair is under way (section 8.3). A port that had
 already finished that frame therefore sends it twice, and members discard the
 copy by its packet sequence number as they do between the A and B feeds.
 
-Pair 3 sends nothing again. A transmit reset discards every datagram of pair
-3 that has not retired, the cut frame included, the datagram that its packer
-is building and the Snapshot entry that the walk has captured and not yet
-sent in full. The walk waits until the discard has ended and then goes on
-with the next instrument. The discarded datagrams that had closed keep their
-numbers, so members see a gap on pair 3, which loses only the snapshots that
-it carried. Every snapshot that reaches the pins therefore keeps the
-capture-to-pins bound of section 10.6, however long the transmit reset lasts.
+Pair 3 sends no datagram again. A transmit reset discards every datagram of
+pair 3 that has not retired, the cut frame included, the datagram that its
+packer is building and the entry that the walk holds and has not yet sent in
+full. The walk waits until the discard has ended and then goes on with the
+next instrument, after a new restart mark where section 5.5 owes one. The
+discarded datagrams that had closed keep their numbers, so members see a gap
+on pair 3, which loses only the snapshots that it carried. Every snapshot
+that reaches the pins therefore keeps the capture-to-pins bound of section
+10.6, however long the transmit reset lasts.
 
 After a channel or core reset a channel pair sends the all-quarantined status
 entry in a datagram of its own, the restart datagram, under the pair's next
@@ -930,6 +953,32 @@ datagram of a channel pair, the restart mark of pair 3) 17 times, under the
 numbers 0 to 16 and identical apart from the number, before anything else. A
 member recognizes a restart by its content, a datagram whose only entry is
 the all-quarantined status entry, at any number (section 10.2).
+
+The packer counts the copies as it takes them from the entry stream, and
+only a power reset sets the count again. A reset during the copies leaves
+those not yet taken to the pair's next restart datagram, as below.
+
+=============================== ================================================
+Reset during the copies         Effect
+=============================== ================================================
+channel reset, on a channel     the copies queued are discarded (section 8.3),
+pair                            and the restart datagram of the reset goes out
+                                under the numbers left up to 16, with no number
+                                of its own
+transmit reset, on pair 3       the marks not retired are discarded, and the
+                                mark sent again (section 5.5) goes out under
+                                the numbers left up to 16
+transmit reset, on a channel    the copies still owed are sent after the reset,
+pair                            the cut one sent again
+=============================== ================================================
+
+The numbers 0 to 16 therefore still carry the restart datagram or show as
+gaps, and the next datagram of the pair is number 17. A channel reset or a
+discard that comes in the few core cycles between the packer's take of a
+copy and its close loses that copy with no number, so the copies then end at
+number 15 and the next datagram is number 16. A channel reset after the last
+copy was taken sends its restart datagram under the next number, as any
+channel reset does.
 
 7. Management Protocol
 ======================
@@ -1130,10 +1179,17 @@ Pair 3 discards instead. Its reader holds a flag from the start of the
 transmit reset until it sees pair 3's flush request, and starts no frame
 while the flag is set. The flag crosses to core_clk, where it holds pair 3's
 packer in its flush reset and the snapshot walk at its next request, and
-drops the rest of the Snapshot entry whose capture the walk holds. The flush
-handshake of section 8.3 then retires every queued descriptor of pair 3
-unsent. Apart from this and from backpressure, the core domain is not
+drops the rest of the entry that the walk holds. The flush handshake of
+section 8.3 then retires every queued descriptor of pair 3 unsent. When the
+restart mark is still owed (section 5.5), the walk sends it again before its
+next snapshot. Apart from this and from backpressure, the core domain is not
 affected.
+
+A datagram that pair 3's packer closes in the few core cycles before the
+synchronized flag arrives is counted before the flush. It is retired unsent
+with the others unless the transmit reset ends before its write count has
+reached the transmit domain. The reader then acknowledges the flush first and
+sends that datagram once, after the discard.
 
 The other ways in which pair 3 can stall keep the capture-to-pins bound of
 section 10.6, as below.
@@ -1314,7 +1370,10 @@ are all lost on both feeds, nine or more in a row. The datagrams inside the
 copy window are then discarded and number e is applied to the old books.
 Those books can be good only when e is 18 or more, because the first 17
 datagrams after the previous power reset were restart datagrams, so a wrong
-book stays good only after ten or more datagrams lost in a row.
+book stays good only after ten or more datagrams lost in a row. Where a reset
+during the copies lost one (section 6.4), the copies end at 15, so number e is
+a restart datagram only for e up to 15. At the next power reset the books can
+then be good from e = 17, and nine datagrams lost in a row are enough.
 
 The arbitration takes the feeds as they arrive and does not wait for a late
 copy. When the member's paths for the two feeds of a pair differ by more than
