@@ -343,6 +343,35 @@ def test_lowered_resyncs():
     assert resync["seq"] == 40 and resync["expect"]["accepted"]
 
 
+PLACED_CASES = {case.name: case for case in stimulus.standard_cases(1)
+                if case.name in ("core_reset_mark_discard", "channel_reset_in_copies",
+                                 "transmit_reset_in_copies")}
+
+
+def test_resets_placed_among_the_restart_datagrams():
+    case = PLACED_CASES["core_reset_mark_discard"]
+    marks = [op for op in case.operations if op["op"] == "transmit_reset"]
+    assert [op["mark"] for op in marks] == ["walk", "wire"]
+    for op in marks:
+        before = case.operations[case.operations.index(op) - 1]
+        assert before["op"] == "core_reset" and before["before_all"][0] == op["before"]
+
+    # the channel reset's restart datagram takes the copies left, no number of its own
+    case = PLACED_CASES["channel_reset_in_copies"]
+    [reset] = [op for op in case.operations if op["op"] == "channel_reset"]
+    assert 8 < reset["copies"] < stimulus.RESTART_COPIES and reset["before"] == 0
+    datagrams = case.run.counters[1].datagrams
+    restart = [{"Instrument": 0, "Status": stimulus.ALL_QUARANTINED, "Reason": stimulus.CHANNEL,
+                "InstrumentSeq": 0}]
+    assert datagrams[:stimulus.RESTART_COPIES] == [restart] * stimulus.RESTART_COPIES
+    assert datagrams[stimulus.RESTART_COPIES] != restart
+
+    case = PLACED_CASES["transmit_reset_in_copies"]
+    [reset] = [op for op in case.operations if op["op"] == "transmit_reset"]
+    assert 8 < reset["copies"] < stimulus.RESTART_COPIES
+    assert stimulus.model_placement(reset) == {"copies": reset["copies"], "retired": True}
+
+
 def test_held_transmit_reset_changes_no_book():
     case = RESTART_CASES["tx_reset_snapshots_queued"]
     [hold] = [op for op in case.operations if op["op"] == "transmit_reset"]
