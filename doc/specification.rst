@@ -961,10 +961,10 @@ those not yet taken to the pair's next restart datagram, as below.
 =============================== ================================================
 Reset during the copies         Effect
 =============================== ================================================
-channel reset, on a channel     the copies queued are discarded (section 8.3),
-pair                            and the restart datagram of the reset goes out
-                                under the numbers left up to 16, with no number
-                                of its own
+channel or core reset           the copies queued are discarded (section 8.3),
+                                and the restart datagram or mark of the reset
+                                goes out under the numbers left up to 16, with
+                                no number of its own
 transmit reset, on pair 3       the marks not retired are discarded, and the
                                 mark sent again (section 5.5) goes out under
                                 the numbers left up to 16

@@ -269,6 +269,11 @@ DESIGN_FAULTS = [
      "assign mark_owed = copies_owed || mark_unretired;",
      "assign mark_owed = copies_owed;",
      "mark_owed_after_core_reset"),
+    # the mark owed until the next core reset
+    ("mark_never_cleared", "tx/feed_pair.sv",
+     "      else if (run_retire) mark_unretired <= 1'b0;",
+     "      else if (1'b0)       mark_unretired <= 1'b0;",
+     "mark_retired"),
     # a retire of the flush clears the mark too
     ("mark_cleared_by_flush", "tx/feed_packer.sv",
      "    else     run_retire <= retiring;",
