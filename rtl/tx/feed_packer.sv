@@ -32,7 +32,10 @@ module feed_packer
 
   // flush handshake
   output logic        flush_request,
-  input  logic        flush_acknowledge
+  input  logic        flush_acknowledge,
+
+  // a datagram retired outside the flush
+  output logic        run_retire
 );
 
   typedef enum logic [1:0] {
@@ -359,6 +362,11 @@ module feed_packer
   always_ff @(posedge clk or posedge rst)
     if (rst) counting <= 1'b0;
     else     counting <= 1'b1;
+
+  // retire outside the flush, a cycle late, for the snapshot pair's mark
+  always_ff @(posedge clk or posedge rst)
+    if (rst) run_retire <= 1'b0;
+    else     run_retire <= retiring;
 
   always_ff @(posedge clk) begin
     if (counting) write_count <= write_count_next;
