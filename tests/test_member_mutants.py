@@ -3,6 +3,7 @@
 # ============================================================================
 
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -44,9 +45,10 @@ def verdict_test(difference, verdict):
     return "test_member_restart.py::test_verdict_by_difference[%d-%s]" % (difference, verdict)
 
 
-# Each substitution must match mdp/member.py exactly once. One that no longer
-# matches fails its row, so a rewrite of the decoder shows which rows to carry
-# over instead of passing them silently.
+# Each original text must start exactly one line of mdp/member.py. One that
+# no longer matches fails its row, so a rewrite of the decoder shows which
+# rows to carry over instead of passing them silently. A text that matches
+# only inside a longer line, such as a deeper-indented copy, does not count.
 MUTANTS = [
     Mutant("cut_frame_taken",
            "a frame that fails its FCS is taken when its IPv4 length fits inside it",
@@ -164,14 +166,15 @@ MUTANTS = [
 # ============================================================================
 
 def mutated_source(mutant):
+    """mdp/member.py with each original text replaced where it starts a line."""
     with open(DECODER) as source_file:
         source = source_file.read()
     for original, replacement in mutant.substitutions:
-        count = source.count(original)
-        if count != 1:
-            pytest.fail("mutant %s no longer applies: its original text is found %d times in "
-                        "mdp/member.py, not once:\n%s" % (mutant.name, count, original))
-        source = source.replace(original, replacement)
+        starts = [match.start() for match in re.finditer("(?m)^" + re.escape(original), source)]
+        if len(starts) != 1:
+            pytest.fail("mutant %s no longer applies: its original text starts %d lines of "
+                        "mdp/member.py, not one:\n%s" % (mutant.name, len(starts), original))
+        source = source[:starts[0]] + replacement + source[starts[0] + len(original):]
     return source
 
 
@@ -187,18 +190,23 @@ def package_copy(directory, member_source=None):
     return directory
 
 
-def run_tests(directory, nodes):
+def run_tests(directory, nodes, whole_files=False):
     """Outcome and report text of each node, run by pytest on the copy in directory.
 
     The copy comes first on the path and the run starts inside it, so the
-    tests import the copy's mdp exactly as they import the tree's own.
+    tests import the copy's mdp exactly as they import the tree's own. With
+    whole_files, the files that hold the nodes are run in full, and a node
+    that they do not collect has the outcome "not collected".
     """
     report = os.path.join(directory, "report.xml")
     search = os.pathsep.join(part for part in (directory, os.environ.get("PYTHONPATH")) if part)
     environment = dict(os.environ, PYTHONPATH=search, PYTHONDONTWRITEBYTECODE="1")
     command = [sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider",
                "--rootdir", TESTS, "--junitxml", report]
-    command += [os.path.join(TESTS, node) for node in nodes]
+    if whole_files:
+        command += sorted({os.path.join(TESTS, node.split("::")[0]) for node in nodes})
+    else:
+        command += [os.path.join(TESTS, node) for node in nodes]
     result = subprocess.run(command, cwd=directory, env=environment, capture_output=True,
                             text=True, timeout=300)
     if result.returncode not in (0, 1) or not os.path.exists(report):
@@ -216,6 +224,8 @@ def run_tests(directory, nodes):
                 break
         outcomes[node] = (outcome, text)
     missing = [node for node in nodes if node not in outcomes]
+    if whole_files:
+        return {node: outcomes.get(node, ("not collected", "")) for node in nodes}
     if missing:
         pytest.fail("pytest on the copy did not run %s:\n%s" % (missing, result.stdout))
     return outcomes
@@ -225,16 +235,28 @@ def run_tests(directory, nodes):
 # Tests
 # ============================================================================
 
-def test_listed_tests_pass_on_an_unchanged_copy(tmp_path):
+@pytest.fixture(scope="module")
+def unchanged(tmp_path_factory):
+    """Outcome of every named test on an unchanged copy of the package."""
     nodes = sorted({node for mutant in MUTANTS for node in mutant.tests})
-    outcomes = run_tests(package_copy(str(tmp_path)), nodes)
-    assert {node: outcome for node, (outcome, _) in outcomes.items()} == \
-        {node: "passed" for node in nodes}
+    return run_tests(package_copy(str(tmp_path_factory.mktemp("unchanged"))), nodes,
+                     whole_files=True)
+
+
+def test_listed_tests_pass_on_an_unchanged_copy(unchanged):
+    assert {node: outcome for node, (outcome, _) in unchanged.items()} == \
+        {node: "passed" for node in unchanged}
 
 
 @pytest.mark.parametrize("mutant", MUTANTS, ids=[mutant.name for mutant in MUTANTS])
-def test_mutant_is_caught(mutant, tmp_path):
+def test_mutant_is_caught(mutant, tmp_path, unchanged):
     source = mutated_source(mutant)
+
+    # A test that already fails on the unchanged decoder shows nothing.
+    failing = [node for node in mutant.tests if unchanged[node][0] != "passed"]
+    assert not failing, "%s fail on the unchanged decoder, so they cannot catch mutant %s" \
+        % (failing, mutant.name)
+
     outcomes = run_tests(package_copy(str(tmp_path), source), mutant.tests)
 
     # every named test fails by one of its own checks
