@@ -36,19 +36,30 @@ RESTART_AFTER_GAP = "test_member_restart.py::test_restart_datagram_after_a_gap"
 AMONG_OTHERS = ("test_member_restart.py::"
                 "test_all_quarantined_entry_with_other_entries_is_not_a_restart_datagram")
 UNDER_EXPECTED = "test_member_restart.py::test_restart_content_under_the_expected_number_is_taken"
+WINDOW_AFTER_GAP = "test_member_restart.py::test_snapshot_window_on_both_sides_of_w[gap]"
+LATEST_EVENT = "test_member_restart.py::test_snapshot_window_runs_from_the_latest_event"
+LATE_COPY = "test_member.py::test_restart_datagram_and_its_late_copy[channel_reset]"
 LATE_COPY_AFTER_WRAP = "test_member.py::test_restart_datagram_and_its_late_copy[after_wrap]"
 RESENDS_AFTER_WRAP = "test_member.py::test_resends_are_copies[after_wrap]"
 WINDOW_AFTER_POWER = "test_member.py::test_snapshot_window_after_a_restart[power]"
+A_AND_B = "test_member.py::test_arbitration_of_a_and_b"
 
 
 def verdict_test(difference, verdict):
     return "test_member_restart.py::test_verdict_by_difference[%d-%s]" % (difference, verdict)
 
 
+def going_back_test(below, verdict):
+    return "test_member_arbitration.py::test_going_back_on_a_feed_that_is_up[%d-%s]" \
+        % (below, verdict)
+
+
 # Each original text must start exactly one line of mdp/member.py. One that
 # no longer matches fails its row, so a rewrite of the decoder shows which
 # rows to carry over instead of passing them silently. A text that matches
 # only inside a longer line, such as a deeper-indented copy, does not count.
+# A row whose rule the specification has dropped keeps its name with a suffix
+# and breaks the nearest rule that it has now, as its description says.
 MUTANTS = [
     Mutant("cut_frame_taken",
            "a frame that fails its FCS is taken when its IPv4 length fits inside it",
@@ -58,16 +69,22 @@ MUTANTS = [
              "                kind = \"damaged\"\n"),),
            (FLUSH_CAPTURES,)),
     Mutant("restart_new_at_any_number",
-           "a restart datagram is new whatever its number, so it never shows a gap",
-           (("        if difference == 0:\n"
+           "a restart datagram is new whatever its number, ahead of the copy and hold rows, "
+           "so it never shows a gap",
+           (("        if difference < 0 or sequence in self._hold:\n"
+             "            verdict = DUPLICATE\n"
+             "        elif difference == 0:\n"
              "            verdict = NEW\n",
              "        if difference == 0 or is_restart(payload):\n"
-             "            verdict = NEW\n"),),
-           (FLUSH_CAPTURES, RESTART_AFTER_GAP)),
+             "            verdict = NEW\n"
+             "        elif difference < 0 or sequence in self._hold:\n"
+             "            verdict = DUPLICATE\n"),),
+           (FLUSH_CAPTURES, RESTART_AFTER_GAP, LATE_COPY)),
     Mutant("restart_gap_keeps_books",
            "a restart datagram that shows a gap makes no instrument unknown",
-           (("        elif verdict in (GAP, LOST_RESTART):\n",
-             "        elif verdict in (GAP, LOST_RESTART) and not is_restart(payload):\n"),),
+           (("        elif taken.verdict in (GAP, LOST_RESTART, JOIN):\n",
+             "        elif taken.verdict in (GAP, LOST_RESTART, JOIN) \\\n"
+             "                and not is_restart(payload):\n"),),
            (RESTART_AFTER_GAP, FLUSH_CAPTURES)),
     Mutant("batch_levels_as_updates",
            "a resync batch ends at its status entry, and its levels go to the entry rules",
@@ -101,63 +118,66 @@ MUTANTS = [
            (AMONG_OTHERS,)),
     Mutant("restart_near_restart_is_copy",
            "a restart datagram within eight numbers of the previous restart is a copy",
-           (("        if difference == 0:\n"
-             "            verdict = NEW\n",
-             "        last = getattr(self, \"last_restart\", None)\n"
-             "        if is_restart(payload) and last is not None \\\n"
-             "                and 0 < sequence_difference(sequence, last) <= RESEND_DEPTH:\n"
+           (("        difference = sequence_difference(sequence, self.expected)\n"
+             "        if difference < 0 or sequence in self._hold:\n",
+             "        difference = sequence_difference(sequence, self.expected)\n"
+             "        last_restart = getattr(self, \"last_restart\", None)\n"
+             "        if is_restart(payload) and last_restart is not None \\\n"
+             "                and 0 < sequence_difference(sequence, last_restart) \\\n"
+             "                <= RESEND_DEPTH:\n"
              "            verdict = DUPLICATE\n"
-             "        elif difference == 0:\n"
-             "            verdict = NEW\n"),
-            ("                self.restarts += 1\n",
-             "                self.restarts += 1\n"
-             "                self.last_restart = sequence\n")),
+             "        elif difference < 0 or sequence in self._hold:\n"),
+            ("            self.restarts += 1\n",
+             "            self.restarts += 1\n"
+             "            self.last_restart = payload.sequence\n")),
            (UNDER_EXPECTED,)),
     Mutant("restart_by_number_zero",
            "a restart datagram under number 0 is new unless 0 or 1 is expected, as in release 1.3",
-           (("        if difference == 0:\n"
-             "            verdict = NEW\n",
-             "        if difference == 0:\n"
-             "            verdict = NEW\n"
-             "        elif sequence == 0 and is_restart(payload) and expected not in (0, 1):\n"
-             "            verdict = NEW\n"),),
+           (("        # power reset seen on this feed\n"
+             "        last = self.last[feed]\n",
+             "        # power reset seen on this feed\n"
+             "        last = self.last[feed]\n"
+             "        if sequence == 0 and is_restart(payload) and self.expected not in (0, 1):\n"
+             "            self.expected, self.last[feed], last = 0, None, None\n"),),
            (LATE_COPY_AFTER_WRAP, RESENDS_AFTER_WRAP, WINDOW_AFTER_POWER)),
     Mutant("copy_window_reaches_zero",
-           "the copy row is taken first and reaches d = 0",
-           (("        if difference == 0:\n"
-             "            verdict = NEW\n"
-             "        elif -RESEND_DEPTH <= difference < 0:\n"
-             "            verdict = DUPLICATE\n",
-             "        if expected is not None and -RESEND_DEPTH <= difference <= 0:\n"
-             "            verdict = DUPLICATE\n"
-             "        elif difference == 0:\n"
-             "            verdict = NEW\n"),),
-           (verdict_test(0, "new"),)),
-    Mutant("copy_window_unbounded",
-           "every datagram below the expected number is a copy",
-           (("        elif -RESEND_DEPTH <= difference < 0:\n",
-             "        elif difference < 0:\n"),),
-           (verdict_test(-100, "lost_restart"),)),
+           "the copy row reaches d = 0, so the expected number is discarded as a copy",
+           (("        if difference < 0 or sequence in self._hold:\n",
+             "        if difference <= 0 or sequence in self._hold:\n"),),
+           (verdict_test(0, "new"), A_AND_B)),
+    Mutant("copy_window_unbounded_per_feed",
+           "a datagram on a feed that is up is a copy however far below its own feed's highest "
+           "number it is, so going back by more than 8 is never a lost restart (the released "
+           "copy window of d from -8 to -1 against e is gone, and this breaks the per-feed "
+           "go-back that replaced it)",
+           (("                and sequence_difference(sequence, last) < -RESEND_DEPTH:\n",
+             "                and sequence_difference(sequence, last) < -(1 << 31):\n"),),
+           (verdict_test(-10, "lost_restart"), verdict_test(-100, "lost_restart"),
+            going_back_test(9, "lost_restart"))),
     Mutant("lost_restart_keeps_books",
            "a lost restart makes no instrument unknown",
-           (("        elif verdict in (GAP, LOST_RESTART):\n",
-             "        elif verdict == GAP:\n"),),
-           (verdict_test(-100, "lost_restart"),)),
+           (("        elif taken.verdict in (GAP, LOST_RESTART, JOIN):\n",
+             "        elif taken.verdict in (GAP, JOIN):\n"),),
+           (verdict_test(-100, "lost_restart"), going_back_test(9, "lost_restart"))),
     Mutant("gap_of_one_is_new",
-           "one datagram missing on both feeds is taken as new",
-           (("        if difference == 0:\n",
-             "        if difference in (0, 1):\n"),),
-           (verdict_test(1, "gap"),)),
+           "one datagram missing on both feeds is taken as new when the next is offered, "
+           "where it would be held or a gap at once",
+           (("        elif difference == 0:\n"
+             "            verdict = NEW\n",
+             "        elif difference in (0, 1):\n"
+             "            verdict = NEW\n"),),
+           (A_AND_B, WINDOW_AFTER_GAP)),
     Mutant("copy_window_both_sides",
-           "the copy window reaches eight datagrams above the expected number too",
-           (("        elif -RESEND_DEPTH <= difference < 0:\n",
-             "        elif 0 < abs(difference) <= RESEND_DEPTH:\n"),),
-           (verdict_test(5, "gap"), verdict_test(1, "gap"))),
+           "a datagram up to eight above the expected number is a copy too",
+           (("        if difference < 0 or sequence in self._hold:\n",
+             "        if difference < 0 or 0 < difference <= RESEND_DEPTH "
+             "or sequence in self._hold:\n"),),
+           (RESTART_AFTER_GAP, LATEST_EVENT, A_AND_B)),
     Mutant("sign_boundary_moved",
            "the signed 32-bit difference turns negative one step early, at 2^31 - 1",
            (("    return difference - (1 << 32) if difference & 0x80000000 else difference\n",
              "    return difference - (1 << 32) if difference >= 0x7FFFFFFF else difference\n"),),
-           (verdict_test((1 << 31) - 1, "gap"),)),
+           (verdict_test((1 << 31) - 2, "gap"),)),
 ]
 
 
