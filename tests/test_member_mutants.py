@@ -1,5 +1,5 @@
 # ============================================================================
-# test_member_mutants.py : restart-rule mutants that member tests must catch
+# test_member_mutants.py : decoder rule mutants that member tests must catch
 # ============================================================================
 
 import os
@@ -49,6 +49,10 @@ def verdict_test(difference, verdict):
     return "test_member_restart.py::test_verdict_by_difference[%d-%s]" % (difference, verdict)
 
 
+def arbitration(name):
+    return "test_member_arbitration.py::" + name
+
+
 def going_back_test(below, verdict):
     return "test_member_arbitration.py::test_going_back_on_a_feed_that_is_up[%d-%s]" \
         % (below, verdict)
@@ -61,6 +65,7 @@ def going_back_test(below, verdict):
 # A row whose rule the specification has dropped keeps its name with a suffix
 # and breaks the nearest rule that it has now, as its description says.
 MUTANTS = [
+    # restart rules of the released decoder
     Mutant("cut_frame_taken",
            "a frame that fails its FCS is taken when its IPv4 length fits inside it",
            (("            if not _frame_fits(data, total):\n"
@@ -160,8 +165,8 @@ MUTANTS = [
              "        elif taken.verdict in (GAP, JOIN):\n"),),
            (verdict_test(-100, "lost_restart"), going_back_test(9, "lost_restart"))),
     Mutant("gap_of_one_is_new",
-           "one datagram missing on both feeds is taken as new when the next is offered, "
-           "where it would be held or a gap at once",
+           "a datagram one above e is new when offered, so one datagram missing on both "
+           "feeds is skipped with no gap",
            (("        elif difference == 0:\n"
              "            verdict = NEW\n",
              "        elif difference in (0, 1):\n"
@@ -178,6 +183,213 @@ MUTANTS = [
            (("    return difference - (1 << 32) if difference & 0x80000000 else difference\n",
              "    return difference - (1 << 32) if difference >= 0x7FFFFFFF else difference\n"),),
            (verdict_test((1 << 31) - 2, "gap"),)),
+
+    # boundaries of the per-feed rows
+    Mutant("sign_boundary_moved_late",
+           "the signed 32-bit difference turns negative one step late, above 2^31",
+           (("    return difference - (1 << 32) if difference & 0x80000000 else difference\n",
+             "    return difference - (1 << 32) if difference > 0x80000000 else difference\n"),),
+           (verdict_test((1 << 31) - 1, "lost_restart"),)),
+    Mutant("copy_window_against_e",
+           "going back is measured from e and not from the feed's own highest number, so a "
+           "copy more than 8 below e is a lost restart, as in release 1.4",
+           (("                and sequence_difference(sequence, last) < -RESEND_DEPTH:\n",
+             "                and sequence_difference(sequence, self.expected) "
+             "< -RESEND_DEPTH:\n"),),
+           (arbitration("test_released_fault_copies_eight_or_more_late[5400]"),
+            arbitration("test_copies_from_a_feed_far_behind"))),
+    Mutant("going_back_by_eight",
+           "a datagram exactly 8 below its feed's highest number is already a lost restart",
+           (("                and sequence_difference(sequence, last) < -RESEND_DEPTH:\n",
+             "                and sequence_difference(sequence, last) <= -RESEND_DEPTH:\n"),),
+           (going_back_test(8, "duplicate"), verdict_test(-9, "duplicate"),
+            "test_member.py::test_copy_window_and_lost_restart[8-duplicate]")),
+    Mutant("held_copy_is_new",
+           "a datagram whose number is already held is not a copy and is held again",
+           (("        if difference < 0 or sequence in self._hold:\n",
+             "        if difference < 0:\n"),),
+           (A_AND_B, "test_member_restart.py::test_transmit_reset_during_a_flush_shows_a_gap[B]")),
+
+    # hold released in order
+    Mutant("hold_waits_past_the_missing_number",
+           "held datagrams are not released when the missing numbers below them arrive, and "
+           "wait for the gap rules",
+           (("            if difference == 0:\n"
+             "                verdict = NEW\n",
+             "            if difference == 0 and item is self._offered:\n"
+             "                verdict = NEW\n"),),
+           (arbitration("test_datagram_lost_on_one_feed[5.4us-A-earlier]"),
+            arbitration("test_join_on_the_later_feed[A]"),
+            arbitration("test_gap_when_the_other_feed_passes_the_missing_number"))),
+    Mutant("gap_of_one_released_as_new",
+           "a held datagram one above e is released as new when its gap is declared",
+           (("            if difference == 0:\n"
+             "                verdict = NEW\n",
+             "            if difference in (0, 1):\n"
+             "                verdict = NEW\n"),),
+           (arbitration("test_held_until_t_then_a_gap_and_the_silent_feed_down"),
+            arbitration("test_gap_when_both_copies_of_a_held_number_arrive"))),
+
+    # gap when every feed that is up has passed e
+    Mutant("gap_when_any_feed_passed",
+           "the gap is declared when any feed that is up has passed e, so a datagram lost on "
+           "the earlier feed is never taken from the later one",
+           (("            elif all(self._passed(feed, self.expected) for feed in FEEDS "
+             "if self.up[feed]):\n",
+             "            elif any(self._passed(feed, self.expected) for feed in FEEDS "
+             "if self.up[feed]):\n"),),
+           (arbitration("test_datagram_lost_on_one_feed[5.4us-B-earlier]"),
+            arbitration("test_review_a4_quiet_spell_then_a_loss_on_one_feed"),
+            arbitration("test_restart_datagram_lost_on_one_feed"))),
+    Mutant("gap_only_at_t",
+           "the gap is declared only when T expires, never when every feed that is up has "
+           "passed e",
+           (("            elif all(self._passed(feed, self.expected) for feed in FEEDS "
+             "if self.up[feed]):\n",
+             "            elif False:\n"),),
+           (arbitration("test_gap_when_the_other_feed_passes_the_missing_number"),
+            arbitration("test_gap_when_both_copies_of_a_held_number_arrive"), A_AND_B)),
+    Mutant("gap_waits_for_a_down_feed",
+           "a feed that is down must pass e too, so a datagram above e is held while the "
+           "other feed is down",
+           (("            elif all(self._passed(feed, self.expected) for feed in FEEDS "
+             "if self.up[feed]):\n",
+             "            elif all(self._passed(feed, self.expected) for feed in FEEDS):\n"),),
+           (WINDOW_AFTER_GAP, "test_member.py::test_packet_sequence_wraps")),
+
+    # allowance T
+    Mutant("allowance_fixed_at_default",
+           "every pair uses the default T of 10 us whatever the member sets",
+           (("        self.t_ns = t_ns\n"
+             "        self.taken = taken\n",
+             "        self.t_ns = T_NS\n"
+             "        self.taken = taken\n"),),
+           (arbitration("test_allowance_is_a_member_setting"),
+            arbitration("test_decode_pair_takes_the_allowance[15000-good]"))),
+
+    # a feed going down and its L
+    Mutant("feed_never_down",
+           "a feed never goes down, so a datagram above e waits for it until T expires",
+           (("                    self._go_down(twin, time_ns)\n",
+             "                    pass\n"),),
+           (arbitration("test_held_until_t_then_a_gap_and_the_silent_feed_down"),
+            arbitration("test_a_feed_goes_down_only_by_failing_to_deliver"))),
+    Mutant("feed_down_after_any_loss",
+           "a feed goes down for a number that it misses within T even when it delivered in "
+           "the T before that number",
+           (("        silent = delivered is None or delivered < time_ns - self.t_ns\n",
+             "        silent = True\n"),),
+           (arbitration("test_review_a4_quiet_spell_then_a_loss_on_one_feed"),
+            arbitration("test_silence_on_both_feeds_marks_neither_down"),
+            arbitration("test_a_feed_goes_down_only_by_failing_to_deliver"))),
+    Mutant("down_feed_keeps_its_last",
+           "a feed that goes down keeps its highest number",
+           (("        if not self.behind[feed]:\n"
+             "            self.last[feed] = None\n",
+             "        if False:\n"
+             "            self.last[feed] = None\n"),),
+           (arbitration("test_a_feed_goes_down_only_by_failing_to_deliver"),
+            arbitration("test_held_until_t_then_a_gap_and_the_silent_feed_down"))),
+
+    # behind a restart
+    Mutant("twin_not_behind_a_restart",
+           "a lost restart never marks the other feed as behind the restart, so its late "
+           "datagrams of the old numbering are judged as any other",
+           (("        if not self.up[twin]:\n"
+             "            self.behind[twin] = True\n",
+             "        if not self.up[twin]:\n"
+             "            self.behind[twin] = False\n"),
+            ("                and sequence_difference(self.last[twin], sequence) > RESEND_DEPTH:\n"
+             "            self.behind[twin] = True\n",
+             "                and sequence_difference(self.last[twin], sequence) > RESEND_DEPTH:\n"
+             "            self.behind[twin] = False\n")),
+           (going_back_test(9, "lost_restart"),
+            arbitration("test_power_reset_seen_first_on_either_feed[A-5400]"),
+            arbitration("test_power_reset_with_the_lagging_feed_down"))),
+    Mutant("behind_takes_old_datagrams",
+           "a feed behind a restart leaves that state with its next datagram, whatever its "
+           "number",
+           (("                self.up[feed] = True\n"
+             "                return BEFORE_RESTART\n",
+             "                self.behind[feed] = False\n"),),
+           (arbitration("test_power_reset_seen_first_on_either_feed[B-9000]"),
+            arbitration("test_power_reset_on_the_snapshot_pair_with_a_lagging_feed"))),
+    Mutant("behind_guessed_last_taken_as_own",
+           "an L set from e at a restart is taken as the feed's own, so a down feed's late "
+           "datagram more than 8 below it ends the restart",
+           (("        return not self._guessed[feed] and last is not None \\\n",
+             "        return last is not None \\\n"),),
+           (arbitration("test_power_reset_with_the_lagging_feed_down"),)),
+
+    # join when both feeds are down
+    Mutant("join_when_one_feed_down",
+           "a datagram is taken as a join when either feed is down, not only when both are",
+           (("        if not self.up[\"A\"] and not self.up[\"B\"]:\n",
+             "        if not self.up[\"A\"] or not self.up[\"B\"]:\n"),),
+           (arbitration("test_held_until_t_then_a_gap_and_the_silent_feed_down"),
+            "test_member.py::test_packet_sequence_wraps")),
+
+    # lag correction
+    Mutant("lag_not_corrected",
+           "a datagram from the later feed is timed by its capture time, not less the measured "
+           "lag",
+           (("            return time_ns - abs(self.lag_ns)\n",
+             "            return time_ns\n"),),
+           (arbitration("test_later_snapshot_feed_timed_by_its_measured_lag[0-False]"),
+            arbitration("test_review_a3_lag_above_t_with_one_snapshot_feed_silent"))),
+    Mutant("unmeasured_lag_taken_as_zero",
+           "a snapshot feed whose lag has not been measured is not taken as lagging by T",
+           (("            return time_ns - self.t_ns if self.pair == SNAPSHOT_PAIR else time_ns\n",
+             "            return time_ns\n"),),
+           (arbitration("test_unmeasured_lag[A-0-False]"),
+            arbitration("test_review_a2_join_after_a_lowering_resync"
+                        "[on_a_feed_of_unmeasured_lag]"))),
+    Mutant("lag_not_measured_on_copies_of_a_down_feed",
+           "the copies that a down feed delivers do not measure its lag",
+           (("            self._measure(time_ns, sequence, feed)\n"
+             "            return DUPLICATE\n",
+             "            return DUPLICATE\n"),),
+           (arbitration("test_review_a3_lag_above_t_with_one_snapshot_feed_silent"),)),
+    Mutant("gap_at_t_timed_by_its_declaration",
+           "a gap declared from the hold opens the snapshot window at the time of its "
+           "declaration, not at the held datagram's corrected capture time",
+           (("            self._pass(verdict, time_ns, item.arrival_ns, item.corrected_ns, "
+             "item.payload,\n"
+             "                       item.feed, item.tag, released=True)\n",
+             "            self._pass(verdict, time_ns, item.arrival_ns, time_ns, item.payload,\n"
+             "                       item.feed, item.tag, released=True)\n"),),
+           (arbitration("test_gap_at_t_timed_by_the_held_datagram_less_the_lag[1-True]"),)),
+
+    # snapshot judged when it leaves the hold
+    Mutant("snapshot_judged_on_arrival",
+           "a snapshot is judged by the join and window events declared before it arrived, "
+           "not by those declared while it waited in the hold",
+           (("        events = {channel: state.events for channel, state in "
+             "self.channels.items()}\n",
+             "        events = {channel: (state.joined, state.window)\n"
+             "                  for channel, state in self.channels.items()}\n"),
+            ("        reason = None\n"
+             "        if state.joined is None:\n"
+             "            reason = \"before join\"\n"
+             "        elif state.events != taken.tag[channel]:\n"
+             "            reason = \"declared while held\"\n"
+             "        elif state.window is not None and state.window >= taken.corrected_ns "
+             "- self.w_ns:\n",
+             "        reason = None\n"
+             "        joined, window = taken.tag[channel]\n"
+             "        if joined is None:\n"
+             "            reason = \"before join\"\n"
+             "        elif window is not None and window >= taken.corrected_ns - self.w_ns:\n")),
+           (arbitration("test_review_a1_snapshot_held_by_the_arbitration_after_a_gap"),
+            arbitration("test_expiries_in_time_order_across_pairs[True]"))),
+    Mutant("snapshot_timed_by_its_release",
+           "a snapshot that leaves the hold is timed by its release, not by its corrected "
+           "capture time",
+           (("        elif state.window is not None and state.window >= taken.corrected_ns "
+             "- self.w_ns:\n",
+             "        elif state.window is not None and state.window >= taken.time_ns "
+             "- self.w_ns:\n"),),
+           (arbitration("test_held_snapshot_judged_by_its_capture_time[0-False]"),)),
 ]
 
 
