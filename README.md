@@ -654,26 +654,63 @@ a weakness found by a probe or by reading the design.
     owed is neither modelled nor driven by any run. On the gate netlist the
     testbench has no retire log, so no datagram may be missing there and the
     pair 3 number check is skipped with a note.
-45. The decoder unit tests of the restart rules that had not been seen to
-    fail on a bad input are each run against a mutant of the member decoder
-    by tests/test_member_mutants.py, 15 described substitutions in
-    mdp/member.py, and each is caught (`make pytest` on commit 3b96c3e, 927
-    tests passed). The batch-first case of a batch older than a snapshot
-    passed a decoder that never applies an unknown instrument's batch,
-    because the snapshot brings the same book, and the case of the
-    all-quarantined entry among others passed one that counts that datagram
-    as a restart. Both now check what they missed. The catch has these
-    limits. The verdict case for d = 0 fails only in its setup, because
-    every datagram before it is at d = 0 too. On a channel pair a restart
-    datagram differs from others only in the restart count and the log,
-    since its effect is that of its entry, so a wrong restart test is caught
-    by the count alone. The mutants are written by hand, not drawn from a
-    list of operators, and the seven in the pair arbiter stop matching when
-    the arbitration is rewritten and fail until they are carried over. The
-    three rewritten member restart tests fail on the release 1.3 decoder by
-    book state only in their wrapped-count and power reset cases. In their
-    channel reset cases release 1.3 gives the same books and is told apart
-    only by its restart count.
+45. The member decoder tests are run against 38 described substitutions in
+    mdp/member.py by tests/test_member_mutants.py, one broken rule each. A
+    row is caught only when every test that it names passes on an unchanged
+    copy and fails on the mutant by an assertion, and each original text
+    must start exactly one line of the decoder. On commit d95ceb7 37 rows
+    are caught and sign_boundary_moved is not (`python3 -m pytest -q
+    tests/test_member_mutants.py`, 37 passed and 2 failed). Fifteen rows
+    break the restart rules of the released decoder, carried over to the
+    per-feed arbitration of the Functional Specification, section 10.2.
+    That section has no copy window of d from -8 to -1 against e, so the
+    row of that window, now copy_window_unbounded_per_feed, breaks the
+    per-feed go-back of more than 8 below L_f instead. The other 23 rows
+    break the per-feed rules: the sign boundary one step late, going back
+    measured from e (the release 1.4 rule) or at exactly 8, a held number
+    that is not taken as a copy, the release of the hold in order, the gap
+    when every feed that is up has passed e, T as a member setting, a feed
+    going down and losing its L, a feed behind a restart, the join when
+    both feeds are down, the lag correction of snapshot and gap times, and
+    a snapshot judged when it leaves the hold.
+    The catch has these limits. The only test at a difference of 2^31 - 1
+    from L_A, the verdict case at d = 2^31 - 2, fails on the unchanged
+    decoder, because it expects a gap at once where the per-feed decoder
+    holds the datagram for the other feed, which is up with no L after the
+    join. sign_boundary_moved and the control test, which runs every named
+    test on an unchanged copy, fail for that reason. On the same commit 21
+    of the 247 tests of tests/test_member.py, tests/test_member_restart.py
+    and tests/test_member_arbitration.py fail on the unchanged decoder, and
+    no other row names any of them. No test that passes on this decoder
+    catches a mutant of these rules, found by a sweep of hand-written
+    mutants that the repository does not keep: the gap declared when T has
+    passed since the first held datagram arrived, a copy that arrives
+    exactly T after its twin's copy taken as in time, a feed going down by
+    what it delivers from t to t + T and not by L_f, a down feed coming up
+    only with a datagram in time, a new join after both feeds went down, the
+    other feed up with no L after a join, and each of the two tests by which
+    a feed behind a restart reaches it, taken alone. In the three passing
+    tests read that reach the hold expiry (the silent feed's gap, the gap
+    timed by the held datagram and the expiries across pairs), the silent
+    feed goes down at the same time and declares the gap itself. The discard
+    of a snapshot for an event declared while it waited in the hold changes
+    no test's outcome. By reasoning it decides only where the lag taken off
+    a channel datagram's capture time exceeds the lag taken off the
+    snapshot's by more than W - T (30.8 us), which no test reaches. The
+    mutants are written by hand, not drawn from a list of operators, and the
+    27 rows in the pair arbiter stop matching when it is rewritten and fail
+    until they are carried over. The verdict case for d = 0 fails only in
+    its setup, because every datagram before it is at d = 0 too, so its row
+    also names test_arbitration_of_a_and_b, which checks that verdict
+    itself. On a channel pair a restart datagram differs from others only in
+    the restart count and the log, since its effect is that of its entry, so
+    a wrong restart test is caught by the count alone. The batch-first case
+    of a batch older than a snapshot and the case of the all-quarantined
+    entry among others were given the checks that their first mutants
+    passed. The three rewritten member restart tests fail on the release 1.3
+    decoder by book state only in their wrapped-count and power reset cases.
+    In their channel reset cases release 1.3 gives the same books and is
+    told apart only by its restart count.
 46. The reproductions of the release 1.3 faults (runs/release-1.4/
     reproductions.rst) have these limits. late_join_lowered_resync ends
     588.8 us after the join, so on the release 1.3 member the instrument
