@@ -477,7 +477,9 @@ def test_channel_restart_lost_on_both_feeds():
     """The restart datagram of a channel reset takes the pair's next number,
     so its loss on both feeds is an ordinary gap. The gap makes the channel
     unknown, and each complete resync batch after it makes its instrument
-    good at once (Functional Specification, sections 10.1, 10.2 and 10.3)."""
+    good at once. B never delivers, so it is down T after the join and the
+    gap is declared at once (Functional Specification, sections 10.1, 10.2
+    and 10.3)."""
     feeds = known_base(1_000, sequence=40_000)
     feeds.send(2_000, update(7, 1, BID, 1, 1000, 1), update(9, 1, ASK, 1, 2000, 1))
     feeds.send(3_000, update(7, 2, BID, 2, 990, 1))
@@ -485,14 +487,15 @@ def test_channel_restart_lost_on_both_feeds():
 
     # the restart datagram at 40,003 is lost on A and B
     feeds.lose()
-    restart_time = 10_000
+    restart_time = 1_000 + T + 1_000
     feeds.send(restart_time, resync(7, 2, [(1000, 1), (990, 1)]))
+    assert feeds.member.arbiter(0).up == {"A": True, "B": False}
     assert [item[1] for item in feeds.member.log if item[1] in ("gap", "lost_restart")] == ["gap"]
     assert (feeds.state(7), feeds.book(7)) == (GOOD, ([(1000, 1), (990, 1)], [], 2))
     assert [feeds.state(number) for number in (9, 11)] == [UNKNOWN] * 2
     assert feeds.held() == 0
-    feeds.send(11_000, resync(9, 1, [], [(2000, 1)]))
-    feeds.send(12_000, update(7, 3, ASK, 1, 1010, 4))
+    feeds.send(restart_time + 1_000, resync(9, 1, [], [(2000, 1)]))
+    feeds.send(restart_time + 2_000, update(7, 3, ASK, 1, 1010, 4))
     assert feeds.held() == 0
 
     # snapshots of known instruments are not applied
@@ -530,10 +533,17 @@ def test_snapshot_restart_mark_lost_on_both_feeds():
 
 
 def test_lost_snapshot_pair_datagrams_change_no_book():
+    """Snapshots 501 to 899 are lost on both snapshot feeds after SB, which
+    never delivers, went down T after the snapshot pair's join. 900 is a gap
+    at once that loses only the snapshots it carried (Functional
+    Specification, section 10.2)."""
     feeds = snapshot_base()
-    feeds.snapshot(40_000, 8, 3, sequence=900)
+    join_time = 1_000 + USABLE + 1_000
+    feeds.snapshot(join_time + T + 1_000, 8, 3, sequence=900)
+    assert feeds.member.arbiter(3).up == {"A": True, "B": False}
+    assert feeds.member.arbiter(3).counts["gap"] == 1
     assert (feeds.state(7), feeds.state(8)) == (GOOD, GOOD)
-    feeds.send(41_000, update(7, 101, ASK, 2, 1020, 1))
+    feeds.send(join_time + T + 2_000, update(7, 101, ASK, 2, 1020, 1))
     assert feeds.book(7) == ([(1000, 5)], [(1010, 6), (1020, 1)], 101)
 
 
@@ -631,13 +641,18 @@ def test_snapshot_window_after_a_gap():
 
 
 def test_gap_discards_held_entries():
+    """A gap, declared at once because B never delivered and is down T after
+    the join, discards the entries held for unknown instruments (Functional
+    Specification, sections 10.2 and 10.3)."""
     feeds = Feeds(sequence=10)
     feeds.send(1_000, update(7, 1), update(7, 2, ASK, 1, 1010, 1))
     assert feeds.held() == 2
     feeds.lose()
-    feeds.send(2_000, update(7, 4, BID, 1, 1001, 1))
+    gap_time = 1_000 + T + 1_000
+    feeds.send(gap_time, update(7, 4, BID, 1, 1001, 1))
+    assert feeds.member.arbiter(0).counts["gap"] == 1
     assert feeds.held() == 1
-    feeds.snapshot(2_000 + USABLE, 7, 3, [(1000, 10)], [(1010, 1)])
+    feeds.snapshot(gap_time + USABLE, 7, 3, [(1000, 10)], [(1010, 1)])
     assert feeds.book(7) == ([(1001, 1), (1000, 10)], [(1010, 1)], 4)
 
 
@@ -848,10 +863,14 @@ def test_start_of_day_is_a_complete_base():
 
 
 def test_start_of_day_after_a_gap():
+    """The datagram that shows a gap, declared at once because B is down T
+    after the join, ends with a start of day, which is a complete base
+    (Functional Specification, sections 10.1 and 10.3)."""
     feeds = known_base(1_000, sequence=10)
     feeds.send(2_000, update(7, 1))
     feeds.lose(3)
-    feeds.send(3_000, update(7, 2), update(7, 3, ASK, 1, 1100, 1), start_of_day())
+    feeds.send(1_000 + T + 2_000, update(7, 2), update(7, 3, ASK, 1, 1100, 1), start_of_day())
+    assert feeds.member.arbiter(0).counts["gap"] == 1
     assert (feeds.held(), feeds.state(7), feeds.book(7)) == (0, GOOD, ([], [], 0))
 
 
@@ -1181,19 +1200,21 @@ def test_resync_below_a_stale_n_after_a_restart():
     reset. The restart datagram takes the pair's next number, so the loss
     shows as a gap and 7 becomes unknown instead of keeping a stale N. The
     resync at 2 is applied whatever the state (Functional Specification,
-    sections 10.1, 10.2 and 10.3)."""
+    sections 10.1, 10.2 and 10.3). B never delivers, so it is down T after
+    the join and the gap is declared at once."""
     feeds = good_instrument()
 
     # the datagram with 7 at 4 is lost on both feeds just before a channel reset
     feeds.lose()
-    restart = feeds.send(10_000, all_quarantined())
+    restart_time = 1_000 + T + 1_000
+    restart = feeds.send(restart_time, all_quarantined())
     assert restart.sequence == 104
     assert [item[1] for item in feeds.member.log if item[1] in ("gap", "lost_restart")] == ["gap"]
     assert [feeds.state(number) for number in (7, 8)] == [UNKNOWN] * 2
 
-    feeds.send(11_000, resync(7, 2, [(900, 1)], [(910, 2)]))
+    feeds.send(restart_time + 1_000, resync(7, 2, [(900, 1)], [(910, 2)]))
     assert (feeds.state(7), feeds.book(7)) == (GOOD, ([(900, 1)], [(910, 2)], 2))
-    feeds.send(12_000, update(7, 3, BID, 2, 890, 1))
+    feeds.send(restart_time + 2_000, update(7, 3, BID, 2, 890, 1))
     assert (feeds.state(7), feeds.book(7)) == (GOOD, ([(900, 1), (890, 1)], [(910, 2)], 3))
     assert feeds.state(8) == UNKNOWN
 

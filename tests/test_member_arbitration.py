@@ -178,8 +178,8 @@ def test_join_when_both_feeds_are_down(first):
 
     Both feeds are down before the member's first datagram of the pair. The
     first datagram, on either feed, is a join: it is applied and e becomes
-    its number plus one. Its feed is up and the other stays down until it
-    delivers.
+    its number plus one. Its feed is up with L at its number, and the other
+    feed is up with no L, so that it has passed no number.
     """
     run = Run()
     arbiter = run.arbiter()
@@ -192,8 +192,9 @@ def test_join_when_both_feeds_are_down(first):
     run.run(6_000)
     assert run.verdict(0, first, 4_000) == "join"
     assert arbiter.expected == 4_001
-    assert arbiter.up == {first: True, other(first): False}
+    assert arbiter.up == {"A": True, "B": True}
     assert arbiter.last == {first: 4_000, other(first): None}
+    assert downs(arbiter) == []
     assert run.states() == [UNKNOWN] * 4
     assert run.member.held(0) == 2
 
@@ -324,18 +325,29 @@ def test_held_until_t_then_a_gap_and_the_silent_feed_down():
 
 def test_gap_at_once_when_the_other_feed_is_down():
     """Functional Specification, section 10.2, row "n above e, the other feed
-    down". B has never delivered, so A's 103 after the loss of 102 is a gap
-    at once, with nothing held."""
+    down".
+
+    B never delivers, so it goes down T after A's 100, the join. A's 103
+    after the loss of 102 then comes while B is down, and it is a gap at
+    once, with nothing held.
+    """
     run = Run()
     run.channel(100, [start_of_day()], a=0)
     run.channel(101, [update(7, 1, BID, 1, 1000, 1)], a=1_000)
-    run.channel(103, [update(7, 3, BID, 1, 1000, 3, CHANGE)], a=2_000)
-    run.run()
+    run.channel(103, [update(7, 3, BID, 1, 1000, 3, CHANGE)], a=20_000)
+    run.wait(20_000 - 1)
     arbiter = run.arbiter()
+    assert downs(arbiter) == [(T, "B")]
+    assert (arbiter.up, arbiter.last) == ({"A": True, "B": False}, {"A": 101, "B": None})
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(1))
+
+    run.run()
     assert run.verdicts(0, "A", [100, 101, 103]) == ["join", "new", "gap"]
-    assert (2_000, "gap", 103, 102) in arbiter.log
+    assert (20_000, "gap", 103, 102) in arbiter.log
     assert (arbiter.held, arbiter.expected, arbiter.counts["held"]) == ([], 104, 0)
+    assert releases(arbiter) == []
     assert run.states() == [UNKNOWN] * 4
+    assert run.member.held(0) == 1
 
 
 def test_gap_when_the_other_feed_passes_the_missing_number():
@@ -476,23 +488,26 @@ def check_single_loss(run, lag, lead, lost_on, number, lost_ns, origin=1_000):
         assert run.verdict(0, later, number + 1) == "duplicate"
         assert releases(arbiter) == []
 
-        # the later feed misses the deadline of the lost number when its next
-        # datagram comes more than T after the lead's copy of the lost one
-        late = FRAME + lag > T
-        assert downs(arbiter, 1) == ([(lost_ns + T, later)] if late else [])
+        # the later feed delivered within the T before the lost number, so a
+        # single loss never takes it down, however late its next datagram
+        assert downs(arbiter, 1) == []
 
 
 @pytest.mark.parametrize("lost_on", ["earlier", "later"])
 @pytest.mark.parametrize("lead", ["A", "B"])
-@pytest.mark.parametrize("lag", [0, 1_000, 5_400, T - 1], ids=["0", "1us", "5.4us", "T-1ns"])
+@pytest.mark.parametrize("lag", [0, 1_000, 5_400, T - 1, T],
+                         ids=["0", "1us", "5.4us", "T-1ns", "T"])
 def test_datagram_lost_on_one_feed(lag, lead, lost_on):
     """Functional Specification, section 10.2, the skew table, s up to T.
 
     A datagram lost on one feed is taken from the other at skews of 0, 1 us,
-    5.4 us (eight datagrams held) and just under T, whichever feed is the
-    earlier and whichever loses it. No instrument becomes unknown, every
-    datagram is applied once and in order, and the hold is the number of
-    datagrams that the earlier feed delivers before the later copy arrives.
+    5.4 us (eight datagrams held), just under T and exactly T, whichever
+    feed is the earlier and whichever loses it. No instrument becomes
+    unknown, every datagram is applied once and in order, and the hold is
+    the number of datagrams that the earlier feed delivers before the later
+    copy arrives. At a skew of exactly T the later feed delivers nothing in
+    the T before each of the first numbers, and each of its copies arrives
+    exactly T after the earlier one, which is in time.
     """
     run, number, lost_ns = single_loss(lag, lead, lost_on)
     check_single_loss(run, lag, lead, lost_on, number, lost_ns)
@@ -584,39 +599,44 @@ def test_skew_above_t_declares_the_gap_t_after_the_next_datagram():
     """Functional Specification, sections 10.2 and 10.4, the skew table, s
     above T.
 
-    B lags A by 12 us. 502 is lost on A, and B's copy would arrive 11 us
-    after A's 503. The gap is declared T after A's 503 arrived, B goes down,
-    and every instrument is unknown until a snapshot that passes the window
-    of the gap, which has the time of A's 503. B's late 502 is a copy.
+    B lags A by 12 us. The member's capture of A starts after A's 500 went
+    by, so B's 500 is the join and A is up with no L. B delivers within the
+    T before each of A's numbers and stays up. 502 is lost on A, and B's
+    copy arrives 11 us after A's 503. A's 503 is held, the gap is declared
+    T after it arrived, and B's late 502 is a copy. Every instrument is
+    unknown until a snapshot that passes the window of the gap, which has
+    the time of A's 503.
     """
     run = Run()
-    run.channel(500, [start_of_day()], a=0, b=12_000)
-    run.snapshot(900, neutral(), a=50_000, b=50_000)
-    run.channel(501, [update(7, 1, BID, 1, 1000, 1)], a=100_000, b=112_000)
-    run.channel(502, [update(7, 2, BID, 1, 1000, 2, CHANGE)], b=212_000)
-    run.channel(503, [update(7, 3, BID, 1, 1000, 3, CHANGE)], a=201_000, b=213_000)
-    run.wait(211_000 - 1)
+    run.channel(500, [start_of_day()], b=0)
+    run.snapshot(900, neutral(), a=300, b=300)
+    run.channel(501, [update(7, 1, BID, 1, 1000, 1)], a=1_000, b=13_000)
+    run.channel(502, [update(7, 2, BID, 1, 1000, 2, CHANGE)], b=26_000)
+    run.channel(503, [update(7, 3, BID, 1, 1000, 3, CHANGE)], a=15_000, b=27_000)
+    run.wait(25_000 - 1)
     arbiter = run.arbiter()
-    assert arbiter.held == [503]
+    assert run.verdicts(0, "B", [500, 501]) == ["join", "duplicate"]
+    assert run.verdict(0, "A", 503) == "held"
+    assert (arbiter.held, arbiter.expected) == ([503], 502)
+    assert (arbiter.up, arbiter.last) == ({"A": True, "B": True}, {"A": 503, "B": 501})
+    assert arbiter.lag_ns == 12_000
     assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(1))
-    assert downs(arbiter, 50_000) == [(110_000, "B")]
 
-    run.wait(211_000)
-    assert releases(arbiter) == [(211_000, "A", 503, 502, "gap")]
-    assert downs(arbiter, 50_000) == [(110_000, "B"), (211_000, "B")]
-    assert arbiter.up["B"] is False
+    run.wait(25_000)
+    assert releases(arbiter) == [(25_000, "A", 503, 502, "gap")]
+    assert downs(arbiter) == []
     assert run.states() == [UNKNOWN] * 4
+    assert run.member.held(0) == 1
 
-    run.run()
+    run.run(27_000)
     assert run.verdicts(0, "B", [502, 503]) == ["duplicate", "duplicate"]
-    assert applied(arbiter) == [500, 501, 503]
-    assert (arbiter.up["B"], arbiter.last["B"]) == (True, 503)
+    assert applied_verdicts(arbiter) == [(500, "join"), (501, "new"), (503, "gap")]
 
     # the window runs from A's 503
-    run.snapshot(901, [snapshot_entry(0, 7, 3, [(1000, 3)])], a=201_000 + W, b=201_000 + W)
+    run.snapshot(901, [snapshot_entry(0, 7, 3, [(1000, 3)])], a=15_000 + W, b=15_000 + W)
     run.run()
     assert run.state(7) == UNKNOWN
-    run.snapshot(902, [snapshot_entry(0, 7, 3, [(1000, 3)])], a=201_001 + W, b=201_001 + W)
+    run.snapshot(902, [snapshot_entry(0, 7, 3, [(1000, 3)])], a=15_001 + W, b=15_001 + W)
     run.run()
     assert (run.state(7), run.book(7)) == (GOOD, seven(3))
     assert run.state(8) == UNKNOWN
@@ -625,22 +645,28 @@ def test_skew_above_t_declares_the_gap_t_after_the_next_datagram():
 def test_skew_above_t_at_line_rate():
     """Functional Specification, section 10.2, the skew table, s above T.
 
-    B lags A by 12 us at line rate, so B misses the deadline of every number
-    and is down whenever it has not just delivered. A loses 1020. The gap is
-    declared no later than T after A's 1021, 1020 is never applied, B's copy
-    of it is discarded, and the whole channel is unknown.
+    B lags A by 12 us at line rate. B's copy of the join arrives more than T
+    after A's, so B goes down T after the join, and every later copy is
+    more than T late, so B stays down, while its copies still measure the
+    lag. A loses 1020, and the gap is declared with A's 1021, at once. 1020
+    is never applied, B's copy of it is discarded, and the whole channel is
+    unknown.
     """
     run, number, lost_ns = single_loss(12_000, "A", "earlier")
     run.run()
     arbiter = run.arbiter()
     gaps = [item for item in arbiter.decisions if item.get("verdict") == "gap"]
-    assert [item["sequence"] for item in gaps] == [number + 1]
-    assert gaps[0]["time_ns"] <= lost_ns + FRAME + T
-    assert downs(arbiter, 20_000)
-    assert run.verdict(0, "B", number) == "duplicate"
+    assert [(item["time_ns"], item["sequence"], item.get("released", False))
+            for item in gaps] == [(lost_ns + FRAME, number + 1, False)]
+    assert downs(arbiter) == [(T, "B")]
+    assert (arbiter.up, arbiter.last["B"]) == ({"A": True, "B": False}, None)
+    assert (arbiter.held, run.member.arbitration_hold[0]) == ([], 0)
+    assert run.verdicts(0, "B", numbers(1_000, 1_040)) == ["duplicate"] * 41
+    assert arbiter.lag_ns == 12_000
     assert applied(arbiter) == [item for item in numbers(1_000, 1_040) if item != number]
     assert arbiter.counts["lost_restart"] == 0
     assert run.states() == [UNKNOWN] * 4
+    assert run.member.held(0) == 20
 
 
 def test_allowance_is_a_member_setting():
@@ -665,28 +691,30 @@ def test_allowance_is_a_member_setting():
 def test_feed_down_and_back():
     """Functional Specification, section 10.2, the feed state.
 
-    B's path fails after 301 and B goes down T after A's 302. While B is down
-    a datagram lost on A is a gap at once. B is up again with its first
-    datagram, and a later loss on A is taken from B.
+    B's path fails after 301. A's 302 comes 18 us after B's 301, so B has
+    delivered nothing in the T before it, and B goes down T after A's 302.
+    While B is down a datagram lost on A is a gap at once. B is up again
+    with its first datagram in time, 2 us after A's copy, and a later loss
+    on A is taken from B.
     """
     run = Run()
     run.channel(300, [start_of_day()], a=0, b=2_000)
     run.channel(301, [update(7, 1, BID, 1, 1000, 1)], a=10_000, b=12_000)
-    run.channel(302, [update(7, 2, BID, 1, 1000, 2, CHANGE)], a=20_000)
-    run.wait(30_000 - 1)
+    run.channel(302, [update(7, 2, BID, 1, 1000, 2, CHANGE)], a=30_000)
+    run.wait(40_000 - 1)
     arbiter = run.arbiter()
     assert (arbiter.up, arbiter.last) == ({"A": True, "B": True}, {"A": 302, "B": 301})
 
-    run.wait(30_000)
+    run.wait(40_000)
     assert (arbiter.up, arbiter.last) == ({"A": True, "B": False}, {"A": 302, "B": None})
     assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(2))
 
     # 303 lost on both while B is down
-    run.channel(304, [update(8, 1)], a=40_000)
-    run.channel(305, [resync(7, 50, [(900, 1)])], a=50_000, b=52_000)
-    run.channel(306, [update(7, 51, BID, 2, 890, 1)], b=62_000)
-    run.channel(307, [update(7, 52, BID, 2, 890, 5, CHANGE)], a=61_000, b=63_000)
-    run.run(40_000)
+    run.channel(304, [update(8, 1)], a=50_000)
+    run.channel(305, [resync(7, 50, [(900, 1)])], a=60_000, b=62_000)
+    run.channel(306, [update(7, 51, BID, 2, 890, 1)], b=72_000)
+    run.channel(307, [update(7, 52, BID, 2, 890, 5, CHANGE)], a=71_000, b=73_000)
+    run.run(50_000)
     assert run.verdict(0, "A", 304) == "gap"
     assert run.states() == [UNKNOWN] * 4
 
@@ -694,12 +722,12 @@ def test_feed_down_and_back():
     summary = [(item["time_ns"], item["feed"], item.get("sequence"),
                 "down" if item.get("event") == "down"
                 else item["verdict"] + (" released" if item.get("released") else ""))
-               for item in arbiter.decisions if item["time_ns"] >= 20_000]
-    assert summary == [(20_000, "A", 302, "new"), (30_000, "B", None, "down"),
-                       (40_000, "A", 304, "gap"), (50_000, "A", 305, "new"),
-                       (52_000, "B", 305, "duplicate"), (61_000, "A", 307, "held"),
-                       (62_000, "B", 306, "new"), (62_000, "A", 307, "new released"),
-                       (63_000, "B", 307, "duplicate")]
+               for item in arbiter.decisions if item["time_ns"] >= 30_000]
+    assert summary == [(30_000, "A", 302, "new"), (40_000, "B", None, "down"),
+                       (50_000, "A", 304, "gap"), (60_000, "A", 305, "new"),
+                       (62_000, "B", 305, "duplicate"), (71_000, "A", 307, "held"),
+                       (72_000, "B", 306, "new"), (72_000, "A", 307, "new released"),
+                       (73_000, "B", 307, "duplicate")]
     assert (arbiter.up, arbiter.last) == ({"A": True, "B": True}, {"A": 307, "B": 307})
     assert (run.state(7), run.book(7)) == (GOOD, ([(900, 1), (890, 5)], [], 52))
     assert run.state(8) == UNKNOWN
@@ -1111,51 +1139,59 @@ def test_review_a4_quiet_spell_then_a_loss_on_one_feed():
 def test_review_a5_feed_down_across_more_than_2_31_numbers():
     """Design review A5, Functional Specification, section 10.2.
 
-    B goes down after 101, and A's numbers then advance by 3 x 2^30 (each
+    B's path fails after 101, and B goes down T after A's 102, which comes
+    more than T after B's 101. A's numbers then advance by 3 x 2^30 (each
     step a gap, since B is down), to a start of day. B's first datagram on
     return is more than 2^31 from its last number, but a down feed has lost
-    its L, so it is a copy and not a power reset, and B then fills a loss on
-    A.
+    its L, so it is a copy in time, which brings B up and is no power reset,
+    and B then fills a loss on A.
     """
     run = Run()
     run.channel(100, [start_of_day()], a=0, b=1_000)
     run.channel(101, [update(7, 1, BID, 1, 1000, 1)], a=10_000, b=11_000)
-    run.channel(102, [update(8, 1)], a=20_000)
-    run.wait(30_000)
+    run.channel(102, [update(8, 1)], a=30_000)
+    run.wait(40_000)
     arbiter = run.arbiter()
+    assert downs(arbiter) == [(40_000, "B")]
     assert (arbiter.up["B"], arbiter.last["B"]) == (False, None)
 
     for step in (1, 2):
-        run.channel(102 + step * (1 << 30), [update(8, 2)], a=30_000 + step * 10_000)
+        run.channel(102 + step * (1 << 30), [update(8, 2)], a=40_000 + step * 10_000)
     top = (102 + 3 * (1 << 30)) & MASK
-    run.channel(top, [start_of_day()], a=60_000)
-    traffic(run, top + 1, 4, 70_000, lag=2_000, spacing=10_000, lost={("A", top + 3)})
+    run.channel(top, [start_of_day()], a=70_000)
+    traffic(run, top + 1, 4, 80_000, lag=2_000, spacing=10_000, lost={("A", top + 3)})
     run.run()
     assert run.verdict(0, "B", top + 1) == "duplicate"
     assert run.verdict(0, "B", top + 3) == "new"
     assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(4))
     assert (arbiter.counts["gap"], arbiter.counts["lost_restart"]) == (3, 0)
     assert arbiter.last == {"A": (top + 4) & MASK, "B": (top + 4) & MASK}
+    assert (arbiter.up, downs(arbiter)) == ({"A": True, "B": True}, [(40_000, "B")])
 
 
 OLD_DAY = seven(3)
 
 
-def outage(b_down_first):
-    """Start of day at 5000 and 5001 to 5003, then both paths fail.
+DOWN_NS = 20_000 + FRAME + T
 
-    With b_down_first, B loses 5002 and 5003 and goes down first. Every
-    pair then takes a power reset whose datagrams 0 to 19 are lost on both
-    feeds.
+
+def outage(b_down_first):
+    """Start of day at 5000 and 5001 to 5003 from 20 us, then both paths fail.
+
+    With b_down_first, B loses 5002 and 5003 and goes down first: it
+    delivered nothing in the T before A's 5002 and delivers nothing from
+    5002 on. Every pair then takes a power reset whose datagrams 0 to 19
+    are lost on both feeds.
     """
     run = Run()
     run.channel(5_000, [start_of_day()], a=0, b=1_000)
     run.snapshot(900, neutral(), a=2_000, b=2_000)
     lost = {("B", 5_002), ("B", 5_003)} if b_down_first else set()
-    traffic(run, 5_001, 3, 10_000, lag=1_000, lost=lost)
+    traffic(run, 5_001, 3, 20_000, lag=1_000, lost=lost)
     run.wait(500_000)
     assert (run.states(), run.book(7)) == ([GOOD] * 4, OLD_DAY)
     assert run.arbiter().up == {"A": True, "B": not b_down_first}
+    assert downs(run.arbiter()) == ([(DOWN_NS, "B")] if b_down_first else [])
     return run
 
 
@@ -1199,9 +1235,10 @@ def test_review_a5_power_reset_after_one_feed_went_down():
 
     B goes down, then A's path fails as well, and a power reset follows. A
     returns first with 20, a lost restart, which marks the down B behind the
-    restart with L_B = 5003. B's own 20 is more than 8 below that, so B has
-    reached the restart and its datagram is a copy. B then fills a loss on
-    A with no gap.
+    restart with L_B = 5003, the e expected before it less one. B's own 20
+    is not more than 8 above L_A, so B has reached the restart, and its
+    datagram is a copy in time, which brings B up. B then fills a loss on A
+    with no gap.
     """
     run = outage(b_down_first=True)
     traffic(run, 20, 4, RETURN_NS, lag=1_000, base=3, lost={("A", 22)})
@@ -1220,20 +1257,51 @@ def test_review_a5_power_reset_after_one_feed_went_down():
 
 
 def test_review_a5_power_reset_with_the_down_feed_back_first():
-    """Design review A5, Functional Specification, section 10.2.
+    """Design review A5, Functional Specification, section 10.2, both feeds
+    down.
 
     B goes down, A's path fails as well, and a power reset follows. B comes
-    back first with the new day: its start of day (17) and two updates of 7.
-    A is silent but up with its old L. The member must not keep 7 good with
-    the old day's book once the new day's datagrams have been delivered.
+    back first with the new day: its start of day (17) and updates of 7.
+    A is silent but up with its L of the old day. B's datagrams are numbers
+    that A passed long before, so they are copies, B stays down and 7 keeps
+    the old day's book for now. A delivered nothing in the T before B's 17
+    and delivers nothing after it, so A goes down T after B's 17. Both feeds
+    are then down, and B's next datagram joins the pair again, which makes
+    every instrument unknown and opens a window. 7 is recovered with the
+    new day's book by a snapshot after the window.
     """
     run = outage(b_down_first=True)
-    run.channel(17, [start_of_day()], b=RETURN_NS)
-    run.channel(18, [update(7, 1, BID, 1, 500, 1)], b=RETURN_NS + FRAME)
-    run.channel(19, [update(7, 2, BID, 1, 500, 2, CHANGE)], b=RETURN_NS + 2 * FRAME)
+    new_day = [(17, [start_of_day()])] + [
+        (17 + iseq, [update(7, iseq, BID, 1, 500, iseq, NEW if iseq == 1 else CHANGE)])
+        for iseq in range(1, 6)]
+    for index, (number, groups) in enumerate(new_day):
+        run.channel(number, groups, b=RETURN_NS + index * 4_000)
+    run.run(RETURN_NS + 8_000)
+    arbiter = run.arbiter()
+    assert run.verdicts(0, "B", [17, 18, 19]) == ["duplicate"] * 3
+    assert (arbiter.up, arbiter.expected) == ({"A": True, "B": False}, 5_004)
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, OLD_DAY)
+
+    run.wait(RETURN_NS + T)
+    assert downs(arbiter, RETURN_NS) == [(RETURN_NS + T, "A")]
+    assert arbiter.up == {"A": False, "B": False}
+    assert arbiter.last["A"] is None
+
     run.run()
-    assert run.state(7) == UNKNOWN or run.book(7) == NEW_DAY
+    assert run.verdicts(0, "B", [20, 21, 22]) == ["join", "new", "new"]
+    assert (arbiter.expected, arbiter.last["B"]) == (23, 22)
+    assert arbiter.up == {"A": True, "B": True}
+    assert applied(arbiter) == [5_000, 5_001, 5_002, 5_003, 20, 21, 22]
+    assert run.states() == [UNKNOWN] * 4
     assert not (run.state(7) == GOOD and run.book(7) == OLD_DAY)
+    assert run.member.held(0) == 3
+
+    run.snapshot(41, [snapshot_entry(0, 7, 4, [(500, 4)])],
+                 b=RETURN_NS + 3 * 4_000 + W + T + 1)
+    run.run()
+    assert (run.state(7), run.book(7)) == (GOOD, ([(500, 5)], [], 5))
+    assert run.member.held(0) == 0
+    assert run.state(8) == UNKNOWN
 
 
 # ============================================================================

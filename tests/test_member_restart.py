@@ -338,12 +338,15 @@ def test_snapshot_pair_gap_opens_no_channel_window():
 
     A gap on the snapshot pair loses only the snapshots that it carried. It
     is not a datagram of the channel pair, so the next snapshot is used at
-    once.
+    once. SB never delivers, so it is down T after the snapshot pair's join,
+    and 950 is a gap at once.
     """
     member = late_member(100, time_ns=1_000)
     member.snapshot(1_000 + USABLE, 900, 8, 3)
     assert member.state(8) == GOOD
-    member.snapshot(1_000 + USABLE + 1_000, 950, 7, 5, [(1000, 1)])
+    assert member.member.snapshot_datagram(1_000 + USABLE + T + 1_000,
+                                           payload(950, snapshot_entry(0, 7, 5, [(1000, 1)])),
+                                           "A") == GAP
     assert (member.state(7), member.book(7)) == (GOOD, ([(1000, 1)], [], 5))
 
 
@@ -624,12 +627,14 @@ def test_restart_mark_first_on_the_snapshot_pair():
 
 
 def test_restart_mark_after_a_gap_on_the_snapshot_pair():
-    """Functional Specification, section 10.2: a mark that shows a gap loses only snapshots."""
+    """Functional Specification, section 10.2: a mark that shows a gap loses
+    only snapshots. SB never delivers, so it is down T after the snapshot
+    pair's join, and the mark is a gap at once."""
     member = late_member(100, time_ns=1_000)
     member.snapshot(1_000 + USABLE, 1233, 7, 5, [(1000, 1)])
-    assert member.mark(1_000 + USABLE + 1_000, 2000) == GAP
+    assert member.mark(1_000 + USABLE + T + 1_000, 2000) == GAP
     assert (member.state(7), member.book(7)) == (GOOD, ([(1000, 1)], [], 5))
-    member.snapshot(1_000 + USABLE + 2_000, 2001, 8, 3, [(500, 1)])
+    member.snapshot(1_000 + USABLE + T + 2_000, 2001, 8, 3, [(500, 1)])
     assert (member.state(8), member.book(8)) == (GOOD, ([(500, 1)], [], 3))
 
 
@@ -747,8 +752,9 @@ def test_all_quarantined_entry_with_other_entries_is_not_a_restart_datagram():
 def test_verdict_by_difference(difference, verdict):
     """Functional Specification, section 10.2.
 
-    The member has taken 100 to 102 on A alone, so L_A is 102 and B is down.
-    The verdict is set by d, the signed 32-bit difference from the expected
+    The member has taken 100 to 102 on A alone, so L_A is 102, and B, which
+    never delivers, is down T after the join at 100, before the datagram
+    judged. The verdict is set by d, the signed 32-bit difference from the expected
     number, and by the difference from L_A: more than 8 below L_A (d below
     -9, or d = 2^31 - 1, which is 2^31 above L_A) is a lost restart. A copy
     changes nothing and keeps the expected number. Every other verdict
@@ -757,19 +763,20 @@ def test_verdict_by_difference(difference, verdict):
     """
     member = known_member(103)
     number = (103 + difference) & MASK
-    assert member.send(10_000, number, update(7, 3, BID, 2, 990, 1)) == verdict
+    assert member.send(20_000, number, update(7, 3, BID, 2, 990, 1)) == verdict
+    assert member.member.arbiter(0).up == {"A": True, "B": False}
 
     if verdict == COPY:
         assert (member.state(7), member.book(7), member.state(8)) == (GOOD, OLD_BOOK, GOOD)
-        assert member.send(11_000, 103, update(8, 1)) == "new"
+        assert member.send(21_000, 103, update(8, 1)) == "new"
     elif verdict == "new":
         assert (member.state(7), member.book(7)) == (GOOD, ([(1000, 5), (990, 1)],
                                                             [(1010, 6)], 3))
-        assert member.send(11_000, 104, update(8, 1)) == "new"
+        assert member.send(21_000, 104, update(8, 1)) == "new"
     else:
         assert [member.state(instrument) for instrument in (0, 7, 8)] == [UNKNOWN] * 3
         assert member.held() == 1
-        assert member.send(11_000, (number + 1) & MASK, update(8, 1)) == "new"
+        assert member.send(21_000, (number + 1) & MASK, update(8, 1)) == "new"
 
 
 @pytest.mark.parametrize("after", [0, 1, 7])
