@@ -402,6 +402,46 @@ def test_gap_when_both_copies_of_a_held_number_arrive():
     assert run.member.held(0) == 1
 
 
+def test_copy_of_a_held_number():
+    """Functional Specification, sections 10.2 and 10.4, a copy of a held
+    number.
+
+    B lags A by 3 us. 102 and 103 are lost on A and 103 on B as well, so A's
+    104 to 106 are held. B's 102 is applied, and B's 104 is a copy of a held
+    number: B has then passed 103, which both feeds have passed, so the gap
+    is declared at once, and 104 is applied as after a gap, followed by 105
+    and 106. The window of the gap has the time of A's 104.
+    """
+    run = Run()
+    run.channel(100, [start_of_day()], a=0, b=3_000)
+    run.snapshot(900, neutral(), a=1_000, b=1_000)
+    traffic(run, 101, 6, 20_000, lag=3_000, lost={("A", 102), ("A", 103), ("B", 103)})
+    run.run(25_016 - 1)
+    arbiter = run.arbiter()
+    assert (arbiter.held, arbiter.expected) == ([104, 105, 106], 103)
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(2))
+
+    run.run(25_016)
+    assert run.verdict(0, "B", 104) == "duplicate"
+    assert releases(arbiter) == [(25_016, "A", 104, 103, "gap"), (25_016, "A", 105, 105, "new"),
+                                 (25_016, "A", 106, 106, "new")]
+    assert [item.get("released", False) for item in arbiter.decisions[-4:]] == \
+        [False, True, True, True]
+    assert (arbiter.held, arbiter.expected, arbiter.counts["gap"]) == ([], 107, 1)
+    assert applied(arbiter) == [100, 101, 102, 104, 105, 106]
+    assert run.states() == [UNKNOWN] * 4
+    assert run.member.held(0) == 3
+
+    run.run()
+    assert run.verdicts(0, "B", [105, 106]) == ["duplicate", "duplicate"]
+    run.snapshot(901, [snapshot_entry(0, 7, 6, [(1000, 6)])], a=22_016 + W, b=22_016 + W)
+    run.run()
+    assert run.state(7) == UNKNOWN
+    run.snapshot(902, [snapshot_entry(0, 7, 6, [(1000, 6)])], a=22_017 + W, b=22_017 + W)
+    run.run()
+    assert (run.state(7), run.book(7), run.member.held(0)) == (GOOD, seven(6), 0)
+
+
 def test_a_feed_goes_down_only_by_failing_to_deliver():
     """Functional Specification, section 10.2, the feed state.
 
@@ -592,6 +632,111 @@ def test_restart_datagram_lost_on_one_feed():
 
 
 # ============================================================================
+# Copies at exactly T
+# ============================================================================
+
+def exact_deadline(offset):
+    """B delivered nothing in the T before A's 101, and its copies of 101 to
+    103 arrive T + offset after A's. 103 is lost on A."""
+    run = Run()
+    run.channel(100, [start_of_day()], a=0, b=2_000)
+    for number, a_ns in ((101, 100_000), (102, 108_000), (103, 116_000), (104, 124_000)):
+        iseq = number - 100
+        run.channel(number, [update(7, iseq, BID, 1, 1000, iseq, NEW if iseq == 1 else CHANGE)],
+                    a=None if number == 103 else a_ns,
+                    b=None if number == 104 else a_ns + T + offset)
+    return run
+
+
+def exact_hold(offset):
+    """B lags A by 12 us, and the member joined on B's 500, so B delivers
+    within the T before each of A's numbers and stays up. 503 is lost on A,
+    and B's copy arrives T + offset after A's 504 was held."""
+    run = Run()
+    run.channel(500, [start_of_day()], b=0)
+    for number, a_ns in ((501, 2_000), (502, 4_000), (503, 6_000), (504, 8_000)):
+        iseq = number - 500
+        run.channel(number, [update(7, iseq, BID, 1, 1000, iseq, NEW if iseq == 1 else CHANGE)],
+                    a=None if number == 503 else a_ns,
+                    b=a_ns + 12_000 + (offset if number == 503 else 0))
+    run.channel(505, [update(7, 5, BID, 1, 1000, 5, CHANGE)], a=21_000)
+    return run
+
+
+def exact_up_again(offset):
+    """B never delivers before its copy of 101, which arrives T + offset after
+    A's while B is down. 102 is lost on A."""
+    run = Run()
+    run.channel(100, [start_of_day()], a=0)
+    for number, a_ns in ((101, 50_000), (102, 61_000), (103, 62_000)):
+        iseq = number - 100
+        run.channel(number, [update(7, iseq, BID, 1, 1000, iseq, NEW if iseq == 1 else CHANGE)],
+                    a=None if number == 102 else a_ns,
+                    b=a_ns + (T + offset if number == 101 else 10_000))
+    return run
+
+
+# edge: time of the deadline, expiry or copy; held: A's held datagram and its
+# release when the copy is in time; last: the update of 7 applied last
+EXACT = {
+    "deadline": {"build": exact_deadline, "edge": 110_000, "held": (124_000, 104, 126_000),
+                 "last": 4},
+    "hold": {"build": exact_hold, "edge": 18_000, "held": (8_000, 504, 18_000), "last": 5},
+    "up_again": {"build": exact_up_again, "edge": 60_000, "held": (62_000, 103, 71_000),
+                 "last": 3},
+}
+
+
+@pytest.mark.parametrize("offset", [0, 1])
+@pytest.mark.parametrize("boundary", ["deadline", "hold", "up_again"])
+def test_copy_exactly_t_after_is_in_time(boundary, offset):
+    """Functional Specification, section 10.2.
+
+    A copy that arrives exactly T after the first is in time, because a
+    deadline or hold expiry at a datagram's own time is taken after that
+    datagram. At offset 0 the later feed is not taken down by a number that
+    it delivers exactly T late, a held datagram is released by a copy that
+    arrives exactly T after it, and a down feed comes up with a copy exactly
+    T late, so that a later loss on A is taken from B. One nanosecond later
+    each is too late, and the loss is a gap.
+    """
+    case = EXACT[boundary]
+    run = case["build"](offset)
+    arbiter = run.arbiter()
+    held_ns, held, release_ns = case["held"]
+    run.run(case["edge"] + offset)
+    if boundary == "deadline":
+        assert downs(arbiter) == ([] if offset == 0 else [(case["edge"], "B")])
+        assert arbiter.up == {"A": True, "B": offset == 0}
+    elif boundary == "hold":
+        assert downs(arbiter) == []
+        assert arbiter.up == {"A": True, "B": True}
+        assert arbiter.held == []
+        assert run.verdict(0, "B", held - 1) == ("new" if offset == 0 else "duplicate")
+    else:
+        assert run.verdict(0, "B", 101) == "duplicate"
+        assert downs(arbiter) == [(T, "B")]
+        assert (arbiter.up["B"], arbiter.last["B"]) == ((True, 101) if offset == 0
+                                                         else (False, None))
+
+    run.run()
+    if offset == 0:
+        assert (held_ns, "held", held, held - 1) in arbiter.log
+        assert releases(arbiter) == [(release_ns, "A", held, held, "new")]
+        assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(case["last"]))
+        assert arbiter.counts["gap"] == 0
+        return
+
+    gaps = [(item["time_ns"], item["sequence"], item.get("released", False))
+            for item in arbiter.decisions if item.get("verdict") == "gap"]
+    if boundary == "hold":
+        assert gaps == [(case["edge"], held, True)]
+    else:
+        assert gaps == [(held_ns, held, False)]
+    assert run.states() == [UNKNOWN] * 4
+
+
+# ============================================================================
 # Skew above T
 # ============================================================================
 
@@ -667,6 +812,44 @@ def test_skew_above_t_at_line_rate():
     assert arbiter.counts["lost_restart"] == 0
     assert run.states() == [UNKNOWN] * 4
     assert run.member.held(0) == 20
+
+
+def test_down_feed_lagging_beyond_t_stays_down_until_its_lag_is_below_t():
+    """Functional Specification, section 10.2, the feed state.
+
+    B lags A by 12 us at line rate, so B goes down T after the join and
+    every copy it delivers is more than T late: each is discarded, B stays
+    down, and the copies still measure its lag. After an 8 us pause B's
+    path shortens to a lag of 5 us. B's 1021 arrives 5 us after A's, in
+    time, so B is up again, and a loss on A of 1030 is then taken from B.
+    """
+    run = Run()
+    run.channel(1_000, [start_of_day()], a=0, b=12_000)
+    traffic(run, 1_001, 20, 20_000, lag=12_000)
+    resume = 20_000 + 19 * FRAME + 8_000 + FRAME
+    traffic(run, 1_021, 20, resume, lag=5_000, base=21, lost={("A", 1_030)})
+    run.run(resume + 5_000 - 1)
+    arbiter = run.arbiter()
+    assert downs(arbiter) == [(T, "B")]
+    assert (arbiter.up["B"], arbiter.last["B"]) == (False, None)
+    assert run.verdicts(0, "B", numbers(1_000, 1_020)) == ["duplicate"] * 21
+    assert arbiter.lag_ns == 12_000
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(28))
+
+    run.run(resume + 5_000)
+    assert run.verdict(0, "B", 1_021) == "duplicate"
+    assert (arbiter.up["B"], arbiter.last["B"]) == (True, 1_021)
+    assert arbiter.lag_ns == 5_000
+
+    run.run()
+    assert run.verdict(0, "B", 1_030) == "new"
+    assert releases(arbiter) == [(resume + 9 * FRAME + 5_000, "A", number, number, "new")
+                                 for number in range(1_031, 1_038)]
+    assert applied(arbiter) == numbers(1_000, 1_040)
+    assert arbiter.counts["gap"] == 0
+    assert downs(arbiter) == [(T, "B")]
+    assert (arbiter.up, arbiter.last) == ({"A": True, "B": True}, {"A": 1_040, "B": 1_040})
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(40))
 
 
 def test_allowance_is_a_member_setting():
@@ -761,6 +944,40 @@ def test_silence_on_both_feeds_marks_neither_down():
     assert run.member.held(0) == 1
 
 
+def test_single_losses_before_a_quiet_spell():
+    """Functional Specification, section 10.2, the feed state.
+
+    B leads A by 4.4 us. After a quiet spell 19 to 21 come on both feeds,
+    then 22 and 23 are lost on A, and the channel is quiet for 23 us. A
+    delivered 21 within the T before B's 22 and 23, so it lags or lost
+    single datagrams and does not go down. 24 is lost on B, so B's 25 is
+    held until A's 24 arrives 1.4 us later, and nothing is lost.
+    """
+    run = Run()
+    run.channel(18, [start_of_day()], b=0, a=4_400, first="B")
+    schedule = {19: (929_300, 933_700), 20: (930_000, 934_400), 21: (930_700, 935_100),
+                22: (936_700, None), 23: (937_400, None), 24: (None, 961_800),
+                25: (960_400, 964_800)}
+    for number, (b_ns, a_ns) in schedule.items():
+        iseq = number - 18
+        run.channel(number, [update(7, iseq, BID, 1, 1000, iseq, NEW if iseq == 1 else CHANGE)],
+                    a=a_ns, b=b_ns, first="B")
+    run.wait(960_400)
+    arbiter = run.arbiter()
+    assert downs(arbiter) == []
+    assert (arbiter.up, arbiter.last) == ({"A": True, "B": True}, {"A": 21, "B": 25})
+    assert run.verdict(0, "B", 25) == "held"
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(5))
+
+    run.run()
+    assert run.verdicts(0, "A", [24, 25]) == ["new", "duplicate"]
+    assert releases(arbiter) == [(961_800, "B", 25, 25, "new")]
+    assert applied(arbiter) == numbers(18, 25)
+    assert arbiter.counts["gap"] == 0
+    assert downs(arbiter) == []
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(7))
+
+
 # ============================================================================
 # Join on either feed
 # ============================================================================
@@ -799,6 +1016,61 @@ def test_join_on_the_later_feed(lead):
     assert run.book(7) == seven(20)
     assert arbiter.counts["gap"] == 0
     assert arbiter.lag_ns == (3_000 if lead == "A" else -3_000)
+
+
+@pytest.mark.parametrize("lead", ["A", "B"])
+def test_loss_just_after_a_join_waits_for_the_other_feed(lead):
+    """Functional Specification, section 10.2, the join.
+
+    The member joins on the lead feed's 100, and the other feed, 3 us
+    behind, is up with no L. The lead feed loses 101 at once, so its 102 to
+    105 are held until the other feed's 101 arrives, and nothing is lost.
+    """
+    run = Run()
+    later = other(lead)
+    run.channel(100, [start_of_day()], **at(lead, 0, 3_000))
+    traffic(run, 101, 10, FRAME, lag=3_000, lead=lead, lost={(lead, 101)})
+    run.run(2 * FRAME)
+    arbiter = run.arbiter()
+    assert run.verdicts(0, lead, [100, 102]) == ["join", "held"]
+    assert (arbiter.up, arbiter.last) == ({"A": True, "B": True}, {lead: 102, later: None})
+    assert (arbiter.held, arbiter.expected) == ([102], 101)
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, ([], [], 0))
+
+    run.run()
+    assert run.verdicts(0, later, [100, 101]) == ["duplicate", "new"]
+    assert releases(arbiter) == [(3_000 + FRAME, lead, number, number, "new")
+                                 for number in range(102, 106)]
+    assert applied(arbiter) == numbers(100, 110)
+    assert (arbiter.counts["gap"], run.member.arbitration_hold[0]) == (0, 4)
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(10))
+    assert downs(arbiter) == []
+    assert arbiter.lag_ns == (3_000 if lead == "A" else -3_000)
+
+
+def test_loss_just_after_a_join_with_the_other_feed_silent():
+    """Functional Specification, section 10.2, the join and the feed state.
+
+    The member joins on A's 100, B is up with no L and never delivers. A
+    loses 102, so its 103 is held. B goes down T after A's 100, and A, the
+    only feed up, has then passed 102, so the gap is declared at that time.
+    """
+    run = Run()
+    run.channel(100, [start_of_day()], a=0)
+    run.channel(101, [update(7, 1, BID, 1, 1000, 1)], a=1_000)
+    run.channel(103, [update(7, 3, BID, 1, 1000, 3, CHANGE)], a=2_000)
+    run.wait(T - 1)
+    arbiter = run.arbiter()
+    assert run.verdict(0, "A", 103) == "held"
+    assert (arbiter.held, arbiter.up) == ([103], {"A": True, "B": True})
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(1))
+
+    run.wait(T)
+    assert downs(arbiter) == [(T, "B")]
+    assert releases(arbiter) == [(T, "A", 103, 102, "gap")]
+    assert (arbiter.held, arbiter.expected) == ([], 104)
+    assert run.states() == [UNKNOWN] * 4
+    assert run.member.held(0) == 1
 
 
 # ============================================================================
@@ -968,6 +1240,211 @@ def test_power_reset_on_the_snapshot_pair_with_a_lagging_feed():
     assert arbiter.behind == {"A": False, "B": False}
     assert (run.state(28), run.book(28)) == (GOOD, ([(300, 2)], [], 2))
     assert run.states((29, 30)) == [UNKNOWN] * 2
+
+
+def new_day_groups(number):
+    """Entries of new datagram number after a power reset: restart datagrams
+    0 to 16, a start of day at 17 and updates of 7 at price 500 from 18."""
+    if number < 17:
+        return [all_quarantined()]
+    if number == 17:
+        return [start_of_day()]
+    iseq = number - 17
+    return [update(7, iseq, BID, 1, 500, iseq, NEW if iseq == 1 else CHANGE)]
+
+
+def old_day_groups(number, start):
+    """Start of day at start, then updates of 7 at price 1000."""
+    if number == start:
+        return [start_of_day()]
+    iseq = number - start
+    return [update(7, iseq, BID, 1, 1000, iseq, NEW if iseq == 1 else CHANGE)]
+
+
+def microsecond_days(start, last, count, lag, lost_on_a=()):
+    """Old day from a start of day at start (at 0) to last, then new datagrams
+    0 to count - 1 after a power reset, all 1 us apart, with B lag behind A.
+    Lost_on_a lists new numbers lost on A."""
+    run = Run()
+    for number in range(start, last + 1):
+        a_ns = (number - start) * 1_000
+        run.channel(number, old_day_groups(number, start), a=a_ns, b=a_ns + lag)
+    for number in range(count):
+        a_ns = (last - start + 1 + number) * 1_000
+        run.channel(number, new_day_groups(number), a=None if number in lost_on_a else a_ns,
+                    b=a_ns + lag)
+    return run
+
+
+def test_power_reset_with_the_twin_down_and_lagging_beyond_t():
+    """Functional Specification, section 10.2, a feed behind a restart.
+
+    A sends one datagram a microsecond and B lags by 25.5 us, so B is down
+    from T after the join, its copies more than T late. A's restart datagram
+    0 arrives while B is down, which marks B behind the restart with
+    L_B = 1000, the e expected before it less one. B's late datagrams 976
+    to 1000 from before the restart lie far above the numbers delivered
+    since it, so they are discarded. B's own 0 is not more than 8 above
+    L_A, so B has reached the restart, and its datagrams are copies. Every
+    new datagram is applied once and no old one after the restart.
+    """
+    lag = 25_500
+    run = microsecond_days(960, 1_000, 60, lag)
+    run.run(41_000)
+    arbiter = run.arbiter()
+    assert run.verdict(0, "A", 0) == "lost_restart"
+    assert (arbiter.behind, arbiter.last) == ({"A": False, "B": True}, {"A": 0, "B": 1_000})
+    assert (arbiter.up, arbiter.expected) == ({"A": True, "B": False}, 1)
+    assert run.states() == [UNKNOWN] * 4
+
+    # B's capture ends while A still delivers
+    run.run(110_000)
+    assert run.verdicts(0, "B", range(960, 976)) == ["duplicate"] * 16
+    assert run.verdicts(0, "B", range(976, 1_001)) == ["before_restart"] * 25
+    assert run.verdicts(0, "B", range(44)) == ["duplicate"] * 44
+    assert applied(arbiter) == list(range(960, 1_001)) + list(range(60))
+    assert (arbiter.counts["lost_restart"], arbiter.counts["gap"]) == (1, 0)
+    assert arbiter.counts["before_restart"] == 25
+    assert arbiter.behind == {"A": False, "B": False}
+    assert (arbiter.up["A"], downs(arbiter)) == (True, [(T, "B")])
+    assert arbiter.lag_ns == lag
+    assert (run.state(7), run.book(7)) == (GOOD, ([(500, 42)], [], 42))
+    assert (run.state(8), run.book(8)) == (GOOD, ([], [], 0))
+
+
+def test_feed_that_missed_a_power_reset_changes_over():
+    """Functional Specification, section 10.2, a feed behind a restart.
+
+    e is 21 with L_A = L_B = 20, datagrams leave 1 us apart and B lags by
+    5.5 us. After a power reset the new datagrams 0 to 11 are lost on A
+    only. B's 0 is a lost restart, and A, whose L is more than 8 above it,
+    is behind the restart. A's 12 is only 8 below L_A, but it is not more
+    than 8 above L_B in the new numbering, so A has reached the restart. A's
+    12 to 16 are held until B's 11, and A is used again from then on.
+    """
+    lag = 5_500
+    run = microsecond_days(10, 20, 41, lag, lost_on_a=range(12))
+    run.run(11_000 + lag)
+    arbiter = run.arbiter()
+    assert run.verdict(0, "B", 0) == "lost_restart"
+    assert (arbiter.behind, arbiter.last) == ({"A": True, "B": False}, {"A": 20, "B": 0})
+    assert run.states() == [UNKNOWN] * 4
+
+    run.run(23_000)
+    assert run.verdict(0, "A", 12, nth=-1) == "held"
+    assert (arbiter.behind, arbiter.last["A"], arbiter.held) == ({"A": False, "B": False}, 12,
+                                                                [12])
+
+    run.run()
+    assert [run.verdict(0, "A", number, nth=-1) for number in range(13, 41)] == \
+        ["held"] * 4 + ["new"] * 24
+    assert releases(arbiter) == [(27_500, "A", number, number, "new") for number in range(12, 17)]
+    assert [run.verdict(0, "B", number, nth=-1) for number in range(12, 41)] == \
+        ["duplicate"] * 29
+    assert applied(arbiter) == list(range(10, 21)) + list(range(41))
+    assert (arbiter.counts["lost_restart"], arbiter.counts["gap"]) == (1, 0)
+    assert arbiter.counts["before_restart"] == 0
+    assert (arbiter.up, downs(arbiter)) == ({"A": True, "B": True}, [])
+    assert arbiter.last == {"A": 40, "B": 40}
+    assert (run.state(7), run.book(7)) == (GOOD, ([(500, 23)], [], 23))
+
+
+def test_down_feed_returns_after_the_new_numbering_passed_its_l():
+    """Functional Specification, section 10.2, a feed behind a restart.
+
+    B's path fails after 33 and B goes down. A's restart datagram 0 is a
+    lost restart, which marks B behind the restart with L_B = 39, the e
+    expected before it less one. B comes back 2.5 us behind A with the new
+    35, 4 below L_B, which is not more than 8 above L_A, so B has reached
+    the restart and is up again with that copy. It then fills a loss on A
+    with no gap.
+    """
+    lag = 2_500
+    run = Run()
+    old_times = {30: 0, 31: 10_000, 32: 11_000, 33: 12_000, 34: 13_000, 35: 14_000, 36: 15_000,
+                 37: 16_000, 38: 30_000, 39: 31_000}
+    for number, a_ns in old_times.items():
+        run.channel(number, old_day_groups(number, 30), a=a_ns,
+                    b=a_ns + lag if number <= 33 else None)
+    for number in range(51):
+        a_ns = 100_000 + number * 1_000
+        run.channel(number, new_day_groups(number), a=None if number == 45 else a_ns,
+                    b=a_ns + lag if number >= 35 else None)
+    run.run(100_000)
+    arbiter = run.arbiter()
+    assert downs(arbiter) == [(40_000, "B")]
+    assert run.verdict(0, "A", 0) == "lost_restart"
+    assert (arbiter.behind, arbiter.last) == ({"A": False, "B": True}, {"A": 0, "B": 39})
+
+    run.run(135_000 + lag)
+    assert run.verdict(0, "B", 35) == "duplicate"
+    assert (arbiter.behind, arbiter.up) == ({"A": False, "B": False}, {"A": True, "B": True})
+    assert arbiter.last["B"] == 35
+
+    run.run()
+    assert run.verdicts(0, "A", [46, 47]) == ["held", "held"]
+    assert run.verdict(0, "B", 45) == "new"
+    assert releases(arbiter) == [(145_000 + lag, "A", 46, 46, "new"),
+                                 (145_000 + lag, "A", 47, 47, "new")]
+    assert applied(arbiter) == list(range(30, 40)) + list(range(51))
+    assert (arbiter.counts["lost_restart"], arbiter.counts["gap"]) == (1, 0)
+    assert downs(arbiter) == [(40_000, "B")]
+    assert (run.state(7), run.book(7)) == (GOOD, ([(500, 33)], [], 33))
+
+
+def test_feed_behind_a_restart_goes_down_by_what_it_delivers():
+    """Functional Specification, section 10.2, the feed state.
+
+    B lags A by 5.4 us and is behind A's power reset with its own L of the
+    old day, 993 and then 1000 with its late datagrams from before the
+    restart. B's path fails at the power reset, so after those it delivers
+    nothing. A feed goes down by what it delivers
+    around the other feed's numbers and not by its L, so B goes down T after
+    A's 22, the first number that B delivered nothing in the T before. A
+    loss on A is then a gap at once. B keeps its L while down and comes up
+    again with its copy of 41, in time, and a later loss on A is taken from
+    B. A resync of 7 in 45 makes it good again.
+    """
+    lag = 5_400
+    run = Run()
+    run.channel(980, [start_of_day()], a=0, b=lag)
+    for number in range(981, 1_001):
+        run.channel(number, old_day_groups(number, 980), a=20_000 + (number - 981) * FRAME,
+                    b=20_000 + (number - 981) * FRAME + lag)
+    for number in range(61):
+        groups = [resync(7, 28, [(500, 28)])] if number == 45 else new_day_groups(number)
+        a_ns = RESTART_NS + number * FRAME
+        run.channel(number, groups, a=None if number in (40, 50) else a_ns,
+                    b=a_ns + lag if number >= 41 else None)
+    run.run(RESTART_NS)
+    arbiter = run.arbiter()
+    assert run.verdict(0, "A", 0) == "lost_restart"
+    assert (arbiter.behind, arbiter.last) == ({"A": False, "B": True}, {"A": 0, "B": 993})
+
+    down_ns = RESTART_NS + 22 * FRAME + T
+    run.wait(down_ns - 1)
+    assert downs(arbiter) == []
+    run.wait(down_ns)
+    assert downs(arbiter) == [(down_ns, "B")]
+    assert (arbiter.up["B"], arbiter.behind["B"], arbiter.last["B"]) == (False, True, 1_000)
+
+    run.run(RESTART_NS + 41 * FRAME)
+    assert run.verdict(0, "A", 41) == "gap"
+    assert run.states() == [UNKNOWN] * 4
+
+    run.run(RESTART_NS + 41 * FRAME + lag)
+    assert run.verdict(0, "B", 41) == "duplicate"
+    assert (arbiter.up["B"], arbiter.behind["B"], arbiter.last["B"]) == (True, False, 41)
+
+    run.run()
+    assert run.verdict(0, "B", 50) == "new"
+    assert releases(arbiter) == [(RESTART_NS + 50 * FRAME + lag, "A", number, number, "new")
+                                 for number in range(51, 59)]
+    assert applied(arbiter) == list(range(980, 1_001)) + list(range(40)) + list(range(41, 61))
+    assert (arbiter.counts["lost_restart"], arbiter.counts["gap"]) == (1, 1)
+    assert downs(arbiter) == [(down_ns, "B")]
+    assert (run.state(7), run.book(7)) == (GOOD, ([(500, 43)], [], 43))
+    assert run.state(8) == UNKNOWN
 
 
 # ============================================================================
