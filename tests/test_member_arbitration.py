@@ -1447,6 +1447,69 @@ def test_feed_behind_a_restart_goes_down_by_what_it_delivers():
     assert run.state(8) == UNKNOWN
 
 
+@pytest.mark.parametrize("old_cycle", ["updates", "start_of_day"])
+def test_overlapping_power_cycles(old_cycle):
+    """Functional Specification, section 10.2, two power cycles that overlap.
+
+    Datagrams leave 700 ns apart and B lags A by 9.85 us, within T. A power
+    reset is followed by a second one six datagrams after its restart
+    datagrams 0 to 16, while B is still delivering those. A's second 0 is a
+    lost restart, and B, whose L is not more than 8 above it, is not behind,
+    so B's datagrams 9 to 22 of the first cycle are taken in the new
+    numbering, and A's new datagrams under the same numbers are discarded as
+    copies until B's own 0 shows the reset. No book may be good from the second power reset until
+    then, whether the first cycle's 17 to 22 carry updates of quarantined
+    instruments or a start of day and updates of 7. The new day's books are
+    right afterwards.
+    """
+    lag = 9_850
+    run = Run()
+    run.channel(4_990, [start_of_day()], a=0, b=lag)
+    traffic(run, 4_991, 10, 700, lag=lag, spacing=700)
+    first_ns = 100_000
+    for number in range(23):
+        if number < 17:
+            groups = [all_quarantined()]
+        elif old_cycle == "updates":
+            groups = [update(100 + number, 1)]
+        else:
+            groups = old_day_groups(number, 17)
+        run.channel(number, groups, a=first_ns + number * 700, b=first_ns + number * 700 + lag)
+    second_ns = first_ns + 23 * 700
+    for number in range(40):
+        if number < 18:
+            groups = new_day_groups(number)
+        else:
+            groups = [update(8, number - 17, ASK, 1, 2000, number - 17,
+                             NEW if number == 18 else CHANGE)]
+        run.channel(number, groups, a=second_ns + number * 700,
+                    b=second_ns + number * 700 + lag)
+
+    watched = (7, 8, 9) + tuple(range(117, 123))
+    good = []
+    while run.pending and run.pending[0][0] < second_ns + lag:
+        run.run(run.pending[0][0])
+        time_ns = run.offered[-1][0]
+        if time_ns >= second_ns:
+            good += [(time_ns, number) for number in watched if run.state(number) == GOOD]
+    arbiter = run.arbiter()
+    assert run.verdict(0, "A", 0, nth=-1) == "lost_restart"
+    assert run.verdicts(0, "B", range(9, 23)) == ["held"] * 8 + ["new"] * 6
+    assert [run.verdict(0, "A", number, nth=-1) for number in range(9, 15)] == \
+        ["duplicate"] * 6
+    assert good == []
+
+    run.run()
+    assert run.verdict(0, "B", 0, nth=-1) == "lost_restart"
+    assert arbiter.counts["lost_restart"] == 3
+
+    # A, 14 datagrams ahead of L_B, is behind B's restart while the channel is busy
+    assert arbiter.behind == {"A": True, "B": False}
+    assert (run.state(8), run.book(8)) == (GOOD, ([], [(2000, 22)], 22))
+    assert [(run.state(number), run.book(number)) for number in (7, 9, 117)] == \
+        [(GOOD, ([], [], 0))] * 3
+
+
 # ============================================================================
 # Review findings A1 to A5
 # ============================================================================
