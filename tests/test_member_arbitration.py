@@ -178,8 +178,8 @@ def test_join_when_both_feeds_are_down(first):
 
     Both feeds are down before the member's first datagram of the pair. The
     first datagram, on either feed, is a join: it is applied and e becomes
-    its number plus one. Its feed is up and the other stays down until it
-    delivers.
+    its number plus one. Its feed is up with L at its number, and the other
+    feed is up with no L, so that it has passed no number.
     """
     run = Run()
     arbiter = run.arbiter()
@@ -192,8 +192,9 @@ def test_join_when_both_feeds_are_down(first):
     run.run(6_000)
     assert run.verdict(0, first, 4_000) == "join"
     assert arbiter.expected == 4_001
-    assert arbiter.up == {first: True, other(first): False}
+    assert arbiter.up == {"A": True, "B": True}
     assert arbiter.last == {first: 4_000, other(first): None}
+    assert downs(arbiter) == []
     assert run.states() == [UNKNOWN] * 4
     assert run.member.held(0) == 2
 
@@ -324,18 +325,29 @@ def test_held_until_t_then_a_gap_and_the_silent_feed_down():
 
 def test_gap_at_once_when_the_other_feed_is_down():
     """Functional Specification, section 10.2, row "n above e, the other feed
-    down". B has never delivered, so A's 103 after the loss of 102 is a gap
-    at once, with nothing held."""
+    down".
+
+    B never delivers, so it goes down T after A's 100, the join. A's 103
+    after the loss of 102 then comes while B is down, and it is a gap at
+    once, with nothing held.
+    """
     run = Run()
     run.channel(100, [start_of_day()], a=0)
     run.channel(101, [update(7, 1, BID, 1, 1000, 1)], a=1_000)
-    run.channel(103, [update(7, 3, BID, 1, 1000, 3, CHANGE)], a=2_000)
-    run.run()
+    run.channel(103, [update(7, 3, BID, 1, 1000, 3, CHANGE)], a=20_000)
+    run.wait(20_000 - 1)
     arbiter = run.arbiter()
+    assert downs(arbiter) == [(T, "B")]
+    assert (arbiter.up, arbiter.last) == ({"A": True, "B": False}, {"A": 101, "B": None})
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(1))
+
+    run.run()
     assert run.verdicts(0, "A", [100, 101, 103]) == ["join", "new", "gap"]
-    assert (2_000, "gap", 103, 102) in arbiter.log
+    assert (20_000, "gap", 103, 102) in arbiter.log
     assert (arbiter.held, arbiter.expected, arbiter.counts["held"]) == ([], 104, 0)
+    assert releases(arbiter) == []
     assert run.states() == [UNKNOWN] * 4
+    assert run.member.held(0) == 1
 
 
 def test_gap_when_the_other_feed_passes_the_missing_number():
@@ -388,6 +400,46 @@ def test_gap_when_both_copies_of_a_held_number_arrive():
     assert (arbiter.held, arbiter.expected) == ([], 104)
     assert run.states() == [UNKNOWN] * 4
     assert run.member.held(0) == 1
+
+
+def test_copy_of_a_held_number():
+    """Functional Specification, sections 10.2 and 10.4, a copy of a held
+    number.
+
+    B lags A by 3 us. 102 and 103 are lost on A and 103 on B as well, so A's
+    104 to 106 are held. B's 102 is applied, and B's 104 is a copy of a held
+    number: B has then passed 103, which both feeds have passed, so the gap
+    is declared at once, and 104 is applied as after a gap, followed by 105
+    and 106. The window of the gap has the time of A's 104.
+    """
+    run = Run()
+    run.channel(100, [start_of_day()], a=0, b=3_000)
+    run.snapshot(900, neutral(), a=1_000, b=1_000)
+    traffic(run, 101, 6, 20_000, lag=3_000, lost={("A", 102), ("A", 103), ("B", 103)})
+    run.run(25_016 - 1)
+    arbiter = run.arbiter()
+    assert (arbiter.held, arbiter.expected) == ([104, 105, 106], 103)
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(2))
+
+    run.run(25_016)
+    assert run.verdict(0, "B", 104) == "duplicate"
+    assert releases(arbiter) == [(25_016, "A", 104, 103, "gap"), (25_016, "A", 105, 105, "new"),
+                                 (25_016, "A", 106, 106, "new")]
+    assert [item.get("released", False) for item in arbiter.decisions[-4:]] == \
+        [False, True, True, True]
+    assert (arbiter.held, arbiter.expected, arbiter.counts["gap"]) == ([], 107, 1)
+    assert applied(arbiter) == [100, 101, 102, 104, 105, 106]
+    assert run.states() == [UNKNOWN] * 4
+    assert run.member.held(0) == 3
+
+    run.run()
+    assert run.verdicts(0, "B", [105, 106]) == ["duplicate", "duplicate"]
+    run.snapshot(901, [snapshot_entry(0, 7, 6, [(1000, 6)])], a=22_016 + W, b=22_016 + W)
+    run.run()
+    assert run.state(7) == UNKNOWN
+    run.snapshot(902, [snapshot_entry(0, 7, 6, [(1000, 6)])], a=22_017 + W, b=22_017 + W)
+    run.run()
+    assert (run.state(7), run.book(7), run.member.held(0)) == (GOOD, seven(6), 0)
 
 
 def test_a_feed_goes_down_only_by_failing_to_deliver():
@@ -476,23 +528,26 @@ def check_single_loss(run, lag, lead, lost_on, number, lost_ns, origin=1_000):
         assert run.verdict(0, later, number + 1) == "duplicate"
         assert releases(arbiter) == []
 
-        # the later feed misses the deadline of the lost number when its next
-        # datagram comes more than T after the lead's copy of the lost one
-        late = FRAME + lag > T
-        assert downs(arbiter, 1) == ([(lost_ns + T, later)] if late else [])
+        # the later feed delivered within the T before the lost number, so a
+        # single loss never takes it down, however late its next datagram
+        assert downs(arbiter, 1) == []
 
 
 @pytest.mark.parametrize("lost_on", ["earlier", "later"])
 @pytest.mark.parametrize("lead", ["A", "B"])
-@pytest.mark.parametrize("lag", [0, 1_000, 5_400, T - 1], ids=["0", "1us", "5.4us", "T-1ns"])
+@pytest.mark.parametrize("lag", [0, 1_000, 5_400, T - 1, T],
+                         ids=["0", "1us", "5.4us", "T-1ns", "T"])
 def test_datagram_lost_on_one_feed(lag, lead, lost_on):
     """Functional Specification, section 10.2, the skew table, s up to T.
 
     A datagram lost on one feed is taken from the other at skews of 0, 1 us,
-    5.4 us (eight datagrams held) and just under T, whichever feed is the
-    earlier and whichever loses it. No instrument becomes unknown, every
-    datagram is applied once and in order, and the hold is the number of
-    datagrams that the earlier feed delivers before the later copy arrives.
+    5.4 us (eight datagrams held), just under T and exactly T, whichever
+    feed is the earlier and whichever loses it. No instrument becomes
+    unknown, every datagram is applied once and in order, and the hold is
+    the number of datagrams that the earlier feed delivers before the later
+    copy arrives. At a skew of exactly T the later feed delivers nothing in
+    the T before each of the first numbers, and each of its copies arrives
+    exactly T after the earlier one, which is in time.
     """
     run, number, lost_ns = single_loss(lag, lead, lost_on)
     check_single_loss(run, lag, lead, lost_on, number, lost_ns)
@@ -577,6 +632,111 @@ def test_restart_datagram_lost_on_one_feed():
 
 
 # ============================================================================
+# Copies at exactly T
+# ============================================================================
+
+def exact_deadline(offset):
+    """B delivered nothing in the T before A's 101, and its copies of 101 to
+    103 arrive T + offset after A's. 103 is lost on A."""
+    run = Run()
+    run.channel(100, [start_of_day()], a=0, b=2_000)
+    for number, a_ns in ((101, 100_000), (102, 108_000), (103, 116_000), (104, 124_000)):
+        iseq = number - 100
+        run.channel(number, [update(7, iseq, BID, 1, 1000, iseq, NEW if iseq == 1 else CHANGE)],
+                    a=None if number == 103 else a_ns,
+                    b=None if number == 104 else a_ns + T + offset)
+    return run
+
+
+def exact_hold(offset):
+    """B lags A by 12 us, and the member joined on B's 500, so B delivers
+    within the T before each of A's numbers and stays up. 503 is lost on A,
+    and B's copy arrives T + offset after A's 504 was held."""
+    run = Run()
+    run.channel(500, [start_of_day()], b=0)
+    for number, a_ns in ((501, 2_000), (502, 4_000), (503, 6_000), (504, 8_000)):
+        iseq = number - 500
+        run.channel(number, [update(7, iseq, BID, 1, 1000, iseq, NEW if iseq == 1 else CHANGE)],
+                    a=None if number == 503 else a_ns,
+                    b=a_ns + 12_000 + (offset if number == 503 else 0))
+    run.channel(505, [update(7, 5, BID, 1, 1000, 5, CHANGE)], a=21_000)
+    return run
+
+
+def exact_up_again(offset):
+    """B never delivers before its copy of 101, which arrives T + offset after
+    A's while B is down. 102 is lost on A."""
+    run = Run()
+    run.channel(100, [start_of_day()], a=0)
+    for number, a_ns in ((101, 50_000), (102, 61_000), (103, 62_000)):
+        iseq = number - 100
+        run.channel(number, [update(7, iseq, BID, 1, 1000, iseq, NEW if iseq == 1 else CHANGE)],
+                    a=None if number == 102 else a_ns,
+                    b=a_ns + (T + offset if number == 101 else 10_000))
+    return run
+
+
+# edge: time of the deadline, expiry or copy; held: A's held datagram and its
+# release when the copy is in time; last: the update of 7 applied last
+EXACT = {
+    "deadline": {"build": exact_deadline, "edge": 110_000, "held": (124_000, 104, 126_000),
+                 "last": 4},
+    "hold": {"build": exact_hold, "edge": 18_000, "held": (8_000, 504, 18_000), "last": 5},
+    "up_again": {"build": exact_up_again, "edge": 60_000, "held": (62_000, 103, 71_000),
+                 "last": 3},
+}
+
+
+@pytest.mark.parametrize("offset", [0, 1])
+@pytest.mark.parametrize("boundary", ["deadline", "hold", "up_again"])
+def test_copy_exactly_t_after_is_in_time(boundary, offset):
+    """Functional Specification, section 10.2.
+
+    A copy that arrives exactly T after the first is in time, because a
+    deadline or hold expiry at a datagram's own time is taken after that
+    datagram. At offset 0 the later feed is not taken down by a number that
+    it delivers exactly T late, a held datagram is released by a copy that
+    arrives exactly T after it, and a down feed comes up with a copy exactly
+    T late, so that a later loss on A is taken from B. One nanosecond later
+    each is too late, and the loss is a gap.
+    """
+    case = EXACT[boundary]
+    run = case["build"](offset)
+    arbiter = run.arbiter()
+    held_ns, held, release_ns = case["held"]
+    run.run(case["edge"] + offset)
+    if boundary == "deadline":
+        assert downs(arbiter) == ([] if offset == 0 else [(case["edge"], "B")])
+        assert arbiter.up == {"A": True, "B": offset == 0}
+    elif boundary == "hold":
+        assert downs(arbiter) == []
+        assert arbiter.up == {"A": True, "B": True}
+        assert arbiter.held == []
+        assert run.verdict(0, "B", held - 1) == ("new" if offset == 0 else "duplicate")
+    else:
+        assert run.verdict(0, "B", 101) == "duplicate"
+        assert downs(arbiter) == [(T, "B")]
+        assert (arbiter.up["B"], arbiter.last["B"]) == ((True, 101) if offset == 0
+                                                         else (False, None))
+
+    run.run()
+    if offset == 0:
+        assert (held_ns, "held", held, held - 1) in arbiter.log
+        assert releases(arbiter) == [(release_ns, "A", held, held, "new")]
+        assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(case["last"]))
+        assert arbiter.counts["gap"] == 0
+        return
+
+    gaps = [(item["time_ns"], item["sequence"], item.get("released", False))
+            for item in arbiter.decisions if item.get("verdict") == "gap"]
+    if boundary == "hold":
+        assert gaps == [(case["edge"], held, True)]
+    else:
+        assert gaps == [(held_ns, held, False)]
+    assert run.states() == [UNKNOWN] * 4
+
+
+# ============================================================================
 # Skew above T
 # ============================================================================
 
@@ -584,39 +744,44 @@ def test_skew_above_t_declares_the_gap_t_after_the_next_datagram():
     """Functional Specification, sections 10.2 and 10.4, the skew table, s
     above T.
 
-    B lags A by 12 us. 502 is lost on A, and B's copy would arrive 11 us
-    after A's 503. The gap is declared T after A's 503 arrived, B goes down,
-    and every instrument is unknown until a snapshot that passes the window
-    of the gap, which has the time of A's 503. B's late 502 is a copy.
+    B lags A by 12 us. The member's capture of A starts after A's 500 went
+    by, so B's 500 is the join and A is up with no L. B delivers within the
+    T before each of A's numbers and stays up. 502 is lost on A, and B's
+    copy arrives 11 us after A's 503. A's 503 is held, the gap is declared
+    T after it arrived, and B's late 502 is a copy. Every instrument is
+    unknown until a snapshot that passes the window of the gap, which has
+    the time of A's 503.
     """
     run = Run()
-    run.channel(500, [start_of_day()], a=0, b=12_000)
-    run.snapshot(900, neutral(), a=50_000, b=50_000)
-    run.channel(501, [update(7, 1, BID, 1, 1000, 1)], a=100_000, b=112_000)
-    run.channel(502, [update(7, 2, BID, 1, 1000, 2, CHANGE)], b=212_000)
-    run.channel(503, [update(7, 3, BID, 1, 1000, 3, CHANGE)], a=201_000, b=213_000)
-    run.wait(211_000 - 1)
+    run.channel(500, [start_of_day()], b=0)
+    run.snapshot(900, neutral(), a=300, b=300)
+    run.channel(501, [update(7, 1, BID, 1, 1000, 1)], a=1_000, b=13_000)
+    run.channel(502, [update(7, 2, BID, 1, 1000, 2, CHANGE)], b=26_000)
+    run.channel(503, [update(7, 3, BID, 1, 1000, 3, CHANGE)], a=15_000, b=27_000)
+    run.wait(25_000 - 1)
     arbiter = run.arbiter()
-    assert arbiter.held == [503]
+    assert run.verdicts(0, "B", [500, 501]) == ["join", "duplicate"]
+    assert run.verdict(0, "A", 503) == "held"
+    assert (arbiter.held, arbiter.expected) == ([503], 502)
+    assert (arbiter.up, arbiter.last) == ({"A": True, "B": True}, {"A": 503, "B": 501})
+    assert arbiter.lag_ns == 12_000
     assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(1))
-    assert downs(arbiter, 50_000) == [(110_000, "B")]
 
-    run.wait(211_000)
-    assert releases(arbiter) == [(211_000, "A", 503, 502, "gap")]
-    assert downs(arbiter, 50_000) == [(110_000, "B"), (211_000, "B")]
-    assert arbiter.up["B"] is False
+    run.wait(25_000)
+    assert releases(arbiter) == [(25_000, "A", 503, 502, "gap")]
+    assert downs(arbiter) == []
     assert run.states() == [UNKNOWN] * 4
+    assert run.member.held(0) == 1
 
-    run.run()
+    run.run(27_000)
     assert run.verdicts(0, "B", [502, 503]) == ["duplicate", "duplicate"]
-    assert applied(arbiter) == [500, 501, 503]
-    assert (arbiter.up["B"], arbiter.last["B"]) == (True, 503)
+    assert applied_verdicts(arbiter) == [(500, "join"), (501, "new"), (503, "gap")]
 
     # the window runs from A's 503
-    run.snapshot(901, [snapshot_entry(0, 7, 3, [(1000, 3)])], a=201_000 + W, b=201_000 + W)
+    run.snapshot(901, [snapshot_entry(0, 7, 3, [(1000, 3)])], a=15_000 + W, b=15_000 + W)
     run.run()
     assert run.state(7) == UNKNOWN
-    run.snapshot(902, [snapshot_entry(0, 7, 3, [(1000, 3)])], a=201_001 + W, b=201_001 + W)
+    run.snapshot(902, [snapshot_entry(0, 7, 3, [(1000, 3)])], a=15_001 + W, b=15_001 + W)
     run.run()
     assert (run.state(7), run.book(7)) == (GOOD, seven(3))
     assert run.state(8) == UNKNOWN
@@ -625,22 +790,66 @@ def test_skew_above_t_declares_the_gap_t_after_the_next_datagram():
 def test_skew_above_t_at_line_rate():
     """Functional Specification, section 10.2, the skew table, s above T.
 
-    B lags A by 12 us at line rate, so B misses the deadline of every number
-    and is down whenever it has not just delivered. A loses 1020. The gap is
-    declared no later than T after A's 1021, 1020 is never applied, B's copy
-    of it is discarded, and the whole channel is unknown.
+    B lags A by 12 us at line rate. B's copy of the join arrives more than T
+    after A's, so B goes down T after the join, and every later copy is
+    more than T late, so B stays down, while its copies still measure the
+    lag. A loses 1020, and the gap is declared with A's 1021, at once. 1020
+    is never applied, B's copy of it is discarded, and the whole channel is
+    unknown.
     """
     run, number, lost_ns = single_loss(12_000, "A", "earlier")
     run.run()
     arbiter = run.arbiter()
     gaps = [item for item in arbiter.decisions if item.get("verdict") == "gap"]
-    assert [item["sequence"] for item in gaps] == [number + 1]
-    assert gaps[0]["time_ns"] <= lost_ns + FRAME + T
-    assert downs(arbiter, 20_000)
-    assert run.verdict(0, "B", number) == "duplicate"
+    assert [(item["time_ns"], item["sequence"], item.get("released", False))
+            for item in gaps] == [(lost_ns + FRAME, number + 1, False)]
+    assert downs(arbiter) == [(T, "B")]
+    assert (arbiter.up, arbiter.last["B"]) == ({"A": True, "B": False}, None)
+    assert (arbiter.held, run.member.arbitration_hold[0]) == ([], 0)
+    assert run.verdicts(0, "B", numbers(1_000, 1_040)) == ["duplicate"] * 41
+    assert arbiter.lag_ns == 12_000
     assert applied(arbiter) == [item for item in numbers(1_000, 1_040) if item != number]
     assert arbiter.counts["lost_restart"] == 0
     assert run.states() == [UNKNOWN] * 4
+    assert run.member.held(0) == 20
+
+
+def test_down_feed_lagging_beyond_t_stays_down_until_its_lag_is_below_t():
+    """Functional Specification, section 10.2, the feed state.
+
+    B lags A by 12 us at line rate, so B goes down T after the join and
+    every copy it delivers is more than T late: each is discarded, B stays
+    down, and the copies still measure its lag. After an 8 us pause B's
+    path shortens to a lag of 5 us. B's 1021 arrives 5 us after A's, in
+    time, so B is up again, and a loss on A of 1030 is then taken from B.
+    """
+    run = Run()
+    run.channel(1_000, [start_of_day()], a=0, b=12_000)
+    traffic(run, 1_001, 20, 20_000, lag=12_000)
+    resume = 20_000 + 19 * FRAME + 8_000 + FRAME
+    traffic(run, 1_021, 20, resume, lag=5_000, base=21, lost={("A", 1_030)})
+    run.run(resume + 5_000 - 1)
+    arbiter = run.arbiter()
+    assert downs(arbiter) == [(T, "B")]
+    assert (arbiter.up["B"], arbiter.last["B"]) == (False, None)
+    assert run.verdicts(0, "B", numbers(1_000, 1_020)) == ["duplicate"] * 21
+    assert arbiter.lag_ns == 12_000
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(28))
+
+    run.run(resume + 5_000)
+    assert run.verdict(0, "B", 1_021) == "duplicate"
+    assert (arbiter.up["B"], arbiter.last["B"]) == (True, 1_021)
+    assert arbiter.lag_ns == 5_000
+
+    run.run()
+    assert run.verdict(0, "B", 1_030) == "new"
+    assert releases(arbiter) == [(resume + 9 * FRAME + 5_000, "A", number, number, "new")
+                                 for number in range(1_031, 1_038)]
+    assert applied(arbiter) == numbers(1_000, 1_040)
+    assert arbiter.counts["gap"] == 0
+    assert downs(arbiter) == [(T, "B")]
+    assert (arbiter.up, arbiter.last) == ({"A": True, "B": True}, {"A": 1_040, "B": 1_040})
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(40))
 
 
 def test_allowance_is_a_member_setting():
@@ -665,28 +874,30 @@ def test_allowance_is_a_member_setting():
 def test_feed_down_and_back():
     """Functional Specification, section 10.2, the feed state.
 
-    B's path fails after 301 and B goes down T after A's 302. While B is down
-    a datagram lost on A is a gap at once. B is up again with its first
-    datagram, and a later loss on A is taken from B.
+    B's path fails after 301. A's 302 comes 18 us after B's 301, so B has
+    delivered nothing in the T before it, and B goes down T after A's 302.
+    While B is down a datagram lost on A is a gap at once. B is up again
+    with its first datagram in time, 2 us after A's copy, and a later loss
+    on A is taken from B.
     """
     run = Run()
     run.channel(300, [start_of_day()], a=0, b=2_000)
     run.channel(301, [update(7, 1, BID, 1, 1000, 1)], a=10_000, b=12_000)
-    run.channel(302, [update(7, 2, BID, 1, 1000, 2, CHANGE)], a=20_000)
-    run.wait(30_000 - 1)
+    run.channel(302, [update(7, 2, BID, 1, 1000, 2, CHANGE)], a=30_000)
+    run.wait(40_000 - 1)
     arbiter = run.arbiter()
     assert (arbiter.up, arbiter.last) == ({"A": True, "B": True}, {"A": 302, "B": 301})
 
-    run.wait(30_000)
+    run.wait(40_000)
     assert (arbiter.up, arbiter.last) == ({"A": True, "B": False}, {"A": 302, "B": None})
     assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(2))
 
     # 303 lost on both while B is down
-    run.channel(304, [update(8, 1)], a=40_000)
-    run.channel(305, [resync(7, 50, [(900, 1)])], a=50_000, b=52_000)
-    run.channel(306, [update(7, 51, BID, 2, 890, 1)], b=62_000)
-    run.channel(307, [update(7, 52, BID, 2, 890, 5, CHANGE)], a=61_000, b=63_000)
-    run.run(40_000)
+    run.channel(304, [update(8, 1)], a=50_000)
+    run.channel(305, [resync(7, 50, [(900, 1)])], a=60_000, b=62_000)
+    run.channel(306, [update(7, 51, BID, 2, 890, 1)], b=72_000)
+    run.channel(307, [update(7, 52, BID, 2, 890, 5, CHANGE)], a=71_000, b=73_000)
+    run.run(50_000)
     assert run.verdict(0, "A", 304) == "gap"
     assert run.states() == [UNKNOWN] * 4
 
@@ -694,12 +905,12 @@ def test_feed_down_and_back():
     summary = [(item["time_ns"], item["feed"], item.get("sequence"),
                 "down" if item.get("event") == "down"
                 else item["verdict"] + (" released" if item.get("released") else ""))
-               for item in arbiter.decisions if item["time_ns"] >= 20_000]
-    assert summary == [(20_000, "A", 302, "new"), (30_000, "B", None, "down"),
-                       (40_000, "A", 304, "gap"), (50_000, "A", 305, "new"),
-                       (52_000, "B", 305, "duplicate"), (61_000, "A", 307, "held"),
-                       (62_000, "B", 306, "new"), (62_000, "A", 307, "new released"),
-                       (63_000, "B", 307, "duplicate")]
+               for item in arbiter.decisions if item["time_ns"] >= 30_000]
+    assert summary == [(30_000, "A", 302, "new"), (40_000, "B", None, "down"),
+                       (50_000, "A", 304, "gap"), (60_000, "A", 305, "new"),
+                       (62_000, "B", 305, "duplicate"), (71_000, "A", 307, "held"),
+                       (72_000, "B", 306, "new"), (72_000, "A", 307, "new released"),
+                       (73_000, "B", 307, "duplicate")]
     assert (arbiter.up, arbiter.last) == ({"A": True, "B": True}, {"A": 307, "B": 307})
     assert (run.state(7), run.book(7)) == (GOOD, ([(900, 1), (890, 5)], [], 52))
     assert run.state(8) == UNKNOWN
@@ -731,6 +942,40 @@ def test_silence_on_both_feeds_marks_neither_down():
     assert applied(arbiter)[-1] == 410
     assert run.states() == [UNKNOWN] * 4
     assert run.member.held(0) == 1
+
+
+def test_single_losses_before_a_quiet_spell():
+    """Functional Specification, section 10.2, the feed state.
+
+    B leads A by 4.4 us. After a quiet spell 19 to 21 come on both feeds,
+    then 22 and 23 are lost on A, and the channel is quiet for 23 us. A
+    delivered 21 within the T before B's 22 and 23, so it lags or lost
+    single datagrams and does not go down. 24 is lost on B, so B's 25 is
+    held until A's 24 arrives 1.4 us later, and nothing is lost.
+    """
+    run = Run()
+    run.channel(18, [start_of_day()], b=0, a=4_400, first="B")
+    schedule = {19: (929_300, 933_700), 20: (930_000, 934_400), 21: (930_700, 935_100),
+                22: (936_700, None), 23: (937_400, None), 24: (None, 961_800),
+                25: (960_400, 964_800)}
+    for number, (b_ns, a_ns) in schedule.items():
+        iseq = number - 18
+        run.channel(number, [update(7, iseq, BID, 1, 1000, iseq, NEW if iseq == 1 else CHANGE)],
+                    a=a_ns, b=b_ns, first="B")
+    run.wait(960_400)
+    arbiter = run.arbiter()
+    assert downs(arbiter) == []
+    assert (arbiter.up, arbiter.last) == ({"A": True, "B": True}, {"A": 21, "B": 25})
+    assert run.verdict(0, "B", 25) == "held"
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(5))
+
+    run.run()
+    assert run.verdicts(0, "A", [24, 25]) == ["new", "duplicate"]
+    assert releases(arbiter) == [(961_800, "B", 25, 25, "new")]
+    assert applied(arbiter) == numbers(18, 25)
+    assert arbiter.counts["gap"] == 0
+    assert downs(arbiter) == []
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(7))
 
 
 # ============================================================================
@@ -771,6 +1016,61 @@ def test_join_on_the_later_feed(lead):
     assert run.book(7) == seven(20)
     assert arbiter.counts["gap"] == 0
     assert arbiter.lag_ns == (3_000 if lead == "A" else -3_000)
+
+
+@pytest.mark.parametrize("lead", ["A", "B"])
+def test_loss_just_after_a_join_waits_for_the_other_feed(lead):
+    """Functional Specification, section 10.2, the join.
+
+    The member joins on the lead feed's 100, and the other feed, 3 us
+    behind, is up with no L. The lead feed loses 101 at once, so its 102 to
+    105 are held until the other feed's 101 arrives, and nothing is lost.
+    """
+    run = Run()
+    later = other(lead)
+    run.channel(100, [start_of_day()], **at(lead, 0, 3_000))
+    traffic(run, 101, 10, FRAME, lag=3_000, lead=lead, lost={(lead, 101)})
+    run.run(2 * FRAME)
+    arbiter = run.arbiter()
+    assert run.verdicts(0, lead, [100, 102]) == ["join", "held"]
+    assert (arbiter.up, arbiter.last) == ({"A": True, "B": True}, {lead: 102, later: None})
+    assert (arbiter.held, arbiter.expected) == ([102], 101)
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, ([], [], 0))
+
+    run.run()
+    assert run.verdicts(0, later, [100, 101]) == ["duplicate", "new"]
+    assert releases(arbiter) == [(3_000 + FRAME, lead, number, number, "new")
+                                 for number in range(102, 106)]
+    assert applied(arbiter) == numbers(100, 110)
+    assert (arbiter.counts["gap"], run.member.arbitration_hold[0]) == (0, 4)
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(10))
+    assert downs(arbiter) == []
+    assert arbiter.lag_ns == (3_000 if lead == "A" else -3_000)
+
+
+def test_loss_just_after_a_join_with_the_other_feed_silent():
+    """Functional Specification, section 10.2, the join and the feed state.
+
+    The member joins on A's 100, B is up with no L and never delivers. A
+    loses 102, so its 103 is held. B goes down T after A's 100, and A, the
+    only feed up, has then passed 102, so the gap is declared at that time.
+    """
+    run = Run()
+    run.channel(100, [start_of_day()], a=0)
+    run.channel(101, [update(7, 1, BID, 1, 1000, 1)], a=1_000)
+    run.channel(103, [update(7, 3, BID, 1, 1000, 3, CHANGE)], a=2_000)
+    run.wait(T - 1)
+    arbiter = run.arbiter()
+    assert run.verdict(0, "A", 103) == "held"
+    assert (arbiter.held, arbiter.up) == ([103], {"A": True, "B": True})
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(1))
+
+    run.wait(T)
+    assert downs(arbiter) == [(T, "B")]
+    assert releases(arbiter) == [(T, "A", 103, 102, "gap")]
+    assert (arbiter.held, arbiter.expected) == ([], 104)
+    assert run.states() == [UNKNOWN] * 4
+    assert run.member.held(0) == 1
 
 
 # ============================================================================
@@ -942,6 +1242,274 @@ def test_power_reset_on_the_snapshot_pair_with_a_lagging_feed():
     assert run.states((29, 30)) == [UNKNOWN] * 2
 
 
+def new_day_groups(number):
+    """Entries of new datagram number after a power reset: restart datagrams
+    0 to 16, a start of day at 17 and updates of 7 at price 500 from 18."""
+    if number < 17:
+        return [all_quarantined()]
+    if number == 17:
+        return [start_of_day()]
+    iseq = number - 17
+    return [update(7, iseq, BID, 1, 500, iseq, NEW if iseq == 1 else CHANGE)]
+
+
+def old_day_groups(number, start):
+    """Start of day at start, then updates of 7 at price 1000."""
+    if number == start:
+        return [start_of_day()]
+    iseq = number - start
+    return [update(7, iseq, BID, 1, 1000, iseq, NEW if iseq == 1 else CHANGE)]
+
+
+def microsecond_days(start, last, count, lag, lost_on_a=()):
+    """Old day from a start of day at start (at 0) to last, then new datagrams
+    0 to count - 1 after a power reset, all 1 us apart, with B lag behind A.
+    Lost_on_a lists new numbers lost on A."""
+    run = Run()
+    for number in range(start, last + 1):
+        a_ns = (number - start) * 1_000
+        run.channel(number, old_day_groups(number, start), a=a_ns, b=a_ns + lag)
+    for number in range(count):
+        a_ns = (last - start + 1 + number) * 1_000
+        run.channel(number, new_day_groups(number), a=None if number in lost_on_a else a_ns,
+                    b=a_ns + lag)
+    return run
+
+
+def test_power_reset_with_the_twin_down_and_lagging_beyond_t():
+    """Functional Specification, section 10.2, a feed behind a restart.
+
+    A sends one datagram a microsecond and B lags by 25.5 us, so B is down
+    from T after the join, its copies more than T late. A's restart datagram
+    0 arrives while B is down, which marks B behind the restart with
+    L_B = 1000, the e expected before it less one. B's late datagrams 976
+    to 1000 from before the restart lie far above the numbers delivered
+    since it, so they are discarded. B's own 0 is not more than 8 above
+    L_A, so B has reached the restart, and its datagrams are copies. Every
+    new datagram is applied once and no old one after the restart.
+    """
+    lag = 25_500
+    run = microsecond_days(960, 1_000, 60, lag)
+    run.run(41_000)
+    arbiter = run.arbiter()
+    assert run.verdict(0, "A", 0) == "lost_restart"
+    assert (arbiter.behind, arbiter.last) == ({"A": False, "B": True}, {"A": 0, "B": 1_000})
+    assert (arbiter.up, arbiter.expected) == ({"A": True, "B": False}, 1)
+    assert run.states() == [UNKNOWN] * 4
+
+    # B's capture ends while A still delivers
+    run.run(110_000)
+    assert run.verdicts(0, "B", range(960, 976)) == ["duplicate"] * 16
+    assert run.verdicts(0, "B", range(976, 1_001)) == ["before_restart"] * 25
+    assert run.verdicts(0, "B", range(44)) == ["duplicate"] * 44
+    assert applied(arbiter) == list(range(960, 1_001)) + list(range(60))
+    assert (arbiter.counts["lost_restart"], arbiter.counts["gap"]) == (1, 0)
+    assert arbiter.counts["before_restart"] == 25
+    assert arbiter.behind == {"A": False, "B": False}
+    assert (arbiter.up["A"], downs(arbiter)) == (True, [(T, "B")])
+    assert arbiter.lag_ns == lag
+    assert (run.state(7), run.book(7)) == (GOOD, ([(500, 42)], [], 42))
+    assert (run.state(8), run.book(8)) == (GOOD, ([], [], 0))
+
+
+def test_feed_that_missed_a_power_reset_changes_over():
+    """Functional Specification, section 10.2, a feed behind a restart.
+
+    e is 21 with L_A = L_B = 20, datagrams leave 1 us apart and B lags by
+    5.5 us. After a power reset the new datagrams 0 to 11 are lost on A
+    only. B's 0 is a lost restart, and A, whose L is more than 8 above it,
+    is behind the restart. A's 12 is only 8 below L_A, but it is not more
+    than 8 above L_B in the new numbering, so A has reached the restart. A's
+    12 to 16 are held until B's 11, and A is used again from then on.
+    """
+    lag = 5_500
+    run = microsecond_days(10, 20, 41, lag, lost_on_a=range(12))
+    run.run(11_000 + lag)
+    arbiter = run.arbiter()
+    assert run.verdict(0, "B", 0) == "lost_restart"
+    assert (arbiter.behind, arbiter.last) == ({"A": True, "B": False}, {"A": 20, "B": 0})
+    assert run.states() == [UNKNOWN] * 4
+
+    run.run(23_000)
+    assert run.verdict(0, "A", 12, nth=-1) == "held"
+    assert (arbiter.behind, arbiter.last["A"], arbiter.held) == ({"A": False, "B": False}, 12,
+                                                                [12])
+
+    run.run()
+    assert [run.verdict(0, "A", number, nth=-1) for number in range(13, 41)] == \
+        ["held"] * 4 + ["new"] * 24
+    assert releases(arbiter) == [(27_500, "A", number, number, "new") for number in range(12, 17)]
+    assert [run.verdict(0, "B", number, nth=-1) for number in range(12, 41)] == \
+        ["duplicate"] * 29
+    assert applied(arbiter) == list(range(10, 21)) + list(range(41))
+    assert (arbiter.counts["lost_restart"], arbiter.counts["gap"]) == (1, 0)
+    assert arbiter.counts["before_restart"] == 0
+    assert (arbiter.up, downs(arbiter)) == ({"A": True, "B": True}, [])
+    assert arbiter.last == {"A": 40, "B": 40}
+    assert (run.state(7), run.book(7)) == (GOOD, ([(500, 23)], [], 23))
+
+
+def test_down_feed_returns_after_the_new_numbering_passed_its_l():
+    """Functional Specification, section 10.2, a feed behind a restart.
+
+    B's path fails after 33 and B goes down. A's restart datagram 0 is a
+    lost restart, which marks B behind the restart with L_B = 39, the e
+    expected before it less one. B comes back 2.5 us behind A with the new
+    35, 4 below L_B, which is not more than 8 above L_A, so B has reached
+    the restart and is up again with that copy. It then fills a loss on A
+    with no gap.
+    """
+    lag = 2_500
+    run = Run()
+    old_times = {30: 0, 31: 10_000, 32: 11_000, 33: 12_000, 34: 13_000, 35: 14_000, 36: 15_000,
+                 37: 16_000, 38: 30_000, 39: 31_000}
+    for number, a_ns in old_times.items():
+        run.channel(number, old_day_groups(number, 30), a=a_ns,
+                    b=a_ns + lag if number <= 33 else None)
+    for number in range(51):
+        a_ns = 100_000 + number * 1_000
+        run.channel(number, new_day_groups(number), a=None if number == 45 else a_ns,
+                    b=a_ns + lag if number >= 35 else None)
+    run.run(100_000)
+    arbiter = run.arbiter()
+    assert downs(arbiter) == [(40_000, "B")]
+    assert run.verdict(0, "A", 0) == "lost_restart"
+    assert (arbiter.behind, arbiter.last) == ({"A": False, "B": True}, {"A": 0, "B": 39})
+
+    run.run(135_000 + lag)
+    assert run.verdict(0, "B", 35) == "duplicate"
+    assert (arbiter.behind, arbiter.up) == ({"A": False, "B": False}, {"A": True, "B": True})
+    assert arbiter.last["B"] == 35
+
+    run.run()
+    assert run.verdicts(0, "A", [46, 47]) == ["held", "held"]
+    assert run.verdict(0, "B", 45) == "new"
+    assert releases(arbiter) == [(145_000 + lag, "A", 46, 46, "new"),
+                                 (145_000 + lag, "A", 47, 47, "new")]
+    assert applied(arbiter) == list(range(30, 40)) + list(range(51))
+    assert (arbiter.counts["lost_restart"], arbiter.counts["gap"]) == (1, 0)
+    assert downs(arbiter) == [(40_000, "B")]
+    assert (run.state(7), run.book(7)) == (GOOD, ([(500, 33)], [], 33))
+
+
+def test_feed_behind_a_restart_goes_down_by_what_it_delivers():
+    """Functional Specification, section 10.2, the feed state.
+
+    B lags A by 5.4 us and is behind A's power reset with its own L of the
+    old day, 993 and then 1000 with its late datagrams from before the
+    restart. B's path fails at the power reset, so after those it delivers
+    nothing. A feed goes down by what it delivers
+    around the other feed's numbers and not by its L, so B goes down T after
+    A's 22, the first number that B delivered nothing in the T before. A
+    loss on A is then a gap at once. B keeps its L while down and comes up
+    again with its copy of 41, in time, and a later loss on A is taken from
+    B. A resync of 7 in 45 makes it good again.
+    """
+    lag = 5_400
+    run = Run()
+    run.channel(980, [start_of_day()], a=0, b=lag)
+    for number in range(981, 1_001):
+        run.channel(number, old_day_groups(number, 980), a=20_000 + (number - 981) * FRAME,
+                    b=20_000 + (number - 981) * FRAME + lag)
+    for number in range(61):
+        groups = [resync(7, 28, [(500, 28)])] if number == 45 else new_day_groups(number)
+        a_ns = RESTART_NS + number * FRAME
+        run.channel(number, groups, a=None if number in (40, 50) else a_ns,
+                    b=a_ns + lag if number >= 41 else None)
+    run.run(RESTART_NS)
+    arbiter = run.arbiter()
+    assert run.verdict(0, "A", 0) == "lost_restart"
+    assert (arbiter.behind, arbiter.last) == ({"A": False, "B": True}, {"A": 0, "B": 993})
+
+    down_ns = RESTART_NS + 22 * FRAME + T
+    run.wait(down_ns - 1)
+    assert downs(arbiter) == []
+    run.wait(down_ns)
+    assert downs(arbiter) == [(down_ns, "B")]
+    assert (arbiter.up["B"], arbiter.behind["B"], arbiter.last["B"]) == (False, True, 1_000)
+
+    run.run(RESTART_NS + 41 * FRAME)
+    assert run.verdict(0, "A", 41) == "gap"
+    assert run.states() == [UNKNOWN] * 4
+
+    run.run(RESTART_NS + 41 * FRAME + lag)
+    assert run.verdict(0, "B", 41) == "duplicate"
+    assert (arbiter.up["B"], arbiter.behind["B"], arbiter.last["B"]) == (True, False, 41)
+
+    run.run()
+    assert run.verdict(0, "B", 50) == "new"
+    assert releases(arbiter) == [(RESTART_NS + 50 * FRAME + lag, "A", number, number, "new")
+                                 for number in range(51, 59)]
+    assert applied(arbiter) == list(range(980, 1_001)) + list(range(40)) + list(range(41, 61))
+    assert (arbiter.counts["lost_restart"], arbiter.counts["gap"]) == (1, 1)
+    assert downs(arbiter) == [(down_ns, "B")]
+    assert (run.state(7), run.book(7)) == (GOOD, ([(500, 43)], [], 43))
+    assert run.state(8) == UNKNOWN
+
+
+@pytest.mark.parametrize("old_cycle", ["updates", "start_of_day"])
+def test_overlapping_power_cycles(old_cycle):
+    """Functional Specification, section 10.2, two power cycles that overlap.
+
+    Datagrams leave 700 ns apart and B lags A by 9.85 us, within T. A power
+    reset is followed by a second one six datagrams after its restart
+    datagrams 0 to 16, while B is still delivering those. A's second 0 is a
+    lost restart, and B, whose L is not more than 8 above it, is not behind,
+    so B's datagrams 9 to 22 of the first cycle are taken in the new
+    numbering, and A's new datagrams under the same numbers are discarded as
+    copies until B's own 0 shows the reset. No book may be good from the second power reset until
+    then, whether the first cycle's 17 to 22 carry updates of quarantined
+    instruments or a start of day and updates of 7. The new day's books are
+    right afterwards.
+    """
+    lag = 9_850
+    run = Run()
+    run.channel(4_990, [start_of_day()], a=0, b=lag)
+    traffic(run, 4_991, 10, 700, lag=lag, spacing=700)
+    first_ns = 100_000
+    for number in range(23):
+        if number < 17:
+            groups = [all_quarantined()]
+        elif old_cycle == "updates":
+            groups = [update(100 + number, 1)]
+        else:
+            groups = old_day_groups(number, 17)
+        run.channel(number, groups, a=first_ns + number * 700, b=first_ns + number * 700 + lag)
+    second_ns = first_ns + 23 * 700
+    for number in range(40):
+        if number < 18:
+            groups = new_day_groups(number)
+        else:
+            groups = [update(8, number - 17, ASK, 1, 2000, number - 17,
+                             NEW if number == 18 else CHANGE)]
+        run.channel(number, groups, a=second_ns + number * 700,
+                    b=second_ns + number * 700 + lag)
+
+    watched = (7, 8, 9) + tuple(range(117, 123))
+    good = []
+    while run.pending and run.pending[0][0] < second_ns + lag:
+        run.run(run.pending[0][0])
+        time_ns = run.offered[-1][0]
+        if time_ns >= second_ns:
+            good += [(time_ns, number) for number in watched if run.state(number) == GOOD]
+    arbiter = run.arbiter()
+    assert run.verdict(0, "A", 0, nth=-1) == "lost_restart"
+    assert run.verdicts(0, "B", range(9, 23)) == ["held"] * 8 + ["new"] * 6
+    assert [run.verdict(0, "A", number, nth=-1) for number in range(9, 15)] == \
+        ["duplicate"] * 6
+    assert good == []
+
+    run.run()
+    assert run.verdict(0, "B", 0, nth=-1) == "lost_restart"
+    assert arbiter.counts["lost_restart"] == 3
+
+    # A, 14 datagrams ahead of L_B, is behind B's restart while the channel is busy
+    assert arbiter.behind == {"A": True, "B": False}
+    assert (run.state(8), run.book(8)) == (GOOD, ([], [(2000, 22)], 22))
+    assert [(run.state(number), run.book(number)) for number in (7, 9, 117)] == \
+        [(GOOD, ([], [], 0))] * 3
+
+
 # ============================================================================
 # Review findings A1 to A5
 # ============================================================================
@@ -1111,51 +1679,59 @@ def test_review_a4_quiet_spell_then_a_loss_on_one_feed():
 def test_review_a5_feed_down_across_more_than_2_31_numbers():
     """Design review A5, Functional Specification, section 10.2.
 
-    B goes down after 101, and A's numbers then advance by 3 x 2^30 (each
+    B's path fails after 101, and B goes down T after A's 102, which comes
+    more than T after B's 101. A's numbers then advance by 3 x 2^30 (each
     step a gap, since B is down), to a start of day. B's first datagram on
     return is more than 2^31 from its last number, but a down feed has lost
-    its L, so it is a copy and not a power reset, and B then fills a loss on
-    A.
+    its L, so it is a copy in time, which brings B up and is no power reset,
+    and B then fills a loss on A.
     """
     run = Run()
     run.channel(100, [start_of_day()], a=0, b=1_000)
     run.channel(101, [update(7, 1, BID, 1, 1000, 1)], a=10_000, b=11_000)
-    run.channel(102, [update(8, 1)], a=20_000)
-    run.wait(30_000)
+    run.channel(102, [update(8, 1)], a=30_000)
+    run.wait(40_000)
     arbiter = run.arbiter()
+    assert downs(arbiter) == [(40_000, "B")]
     assert (arbiter.up["B"], arbiter.last["B"]) == (False, None)
 
     for step in (1, 2):
-        run.channel(102 + step * (1 << 30), [update(8, 2)], a=30_000 + step * 10_000)
+        run.channel(102 + step * (1 << 30), [update(8, 2)], a=40_000 + step * 10_000)
     top = (102 + 3 * (1 << 30)) & MASK
-    run.channel(top, [start_of_day()], a=60_000)
-    traffic(run, top + 1, 4, 70_000, lag=2_000, spacing=10_000, lost={("A", top + 3)})
+    run.channel(top, [start_of_day()], a=70_000)
+    traffic(run, top + 1, 4, 80_000, lag=2_000, spacing=10_000, lost={("A", top + 3)})
     run.run()
     assert run.verdict(0, "B", top + 1) == "duplicate"
     assert run.verdict(0, "B", top + 3) == "new"
     assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(4))
     assert (arbiter.counts["gap"], arbiter.counts["lost_restart"]) == (3, 0)
     assert arbiter.last == {"A": (top + 4) & MASK, "B": (top + 4) & MASK}
+    assert (arbiter.up, downs(arbiter)) == ({"A": True, "B": True}, [(40_000, "B")])
 
 
 OLD_DAY = seven(3)
 
 
-def outage(b_down_first):
-    """Start of day at 5000 and 5001 to 5003, then both paths fail.
+DOWN_NS = 20_000 + FRAME + T
 
-    With b_down_first, B loses 5002 and 5003 and goes down first. Every
-    pair then takes a power reset whose datagrams 0 to 19 are lost on both
-    feeds.
+
+def outage(b_down_first):
+    """Start of day at 5000 and 5001 to 5003 from 20 us, then both paths fail.
+
+    With b_down_first, B loses 5002 and 5003 and goes down first: it
+    delivered nothing in the T before A's 5002 and delivers nothing from
+    5002 on. Every pair then takes a power reset whose datagrams 0 to 19
+    are lost on both feeds.
     """
     run = Run()
     run.channel(5_000, [start_of_day()], a=0, b=1_000)
     run.snapshot(900, neutral(), a=2_000, b=2_000)
     lost = {("B", 5_002), ("B", 5_003)} if b_down_first else set()
-    traffic(run, 5_001, 3, 10_000, lag=1_000, lost=lost)
+    traffic(run, 5_001, 3, 20_000, lag=1_000, lost=lost)
     run.wait(500_000)
     assert (run.states(), run.book(7)) == ([GOOD] * 4, OLD_DAY)
     assert run.arbiter().up == {"A": True, "B": not b_down_first}
+    assert downs(run.arbiter()) == ([(DOWN_NS, "B")] if b_down_first else [])
     return run
 
 
@@ -1199,9 +1775,10 @@ def test_review_a5_power_reset_after_one_feed_went_down():
 
     B goes down, then A's path fails as well, and a power reset follows. A
     returns first with 20, a lost restart, which marks the down B behind the
-    restart with L_B = 5003. B's own 20 is more than 8 below that, so B has
-    reached the restart and its datagram is a copy. B then fills a loss on
-    A with no gap.
+    restart with L_B = 5003, the e expected before it less one. B's own 20
+    is not more than 8 above L_A, so B has reached the restart, and its
+    datagram is a copy in time, which brings B up. B then fills a loss on A
+    with no gap.
     """
     run = outage(b_down_first=True)
     traffic(run, 20, 4, RETURN_NS, lag=1_000, base=3, lost={("A", 22)})
@@ -1220,20 +1797,51 @@ def test_review_a5_power_reset_after_one_feed_went_down():
 
 
 def test_review_a5_power_reset_with_the_down_feed_back_first():
-    """Design review A5, Functional Specification, section 10.2.
+    """Design review A5, Functional Specification, section 10.2, both feeds
+    down.
 
     B goes down, A's path fails as well, and a power reset follows. B comes
-    back first with the new day: its start of day (17) and two updates of 7.
-    A is silent but up with its old L. The member must not keep 7 good with
-    the old day's book once the new day's datagrams have been delivered.
+    back first with the new day: its start of day (17) and updates of 7.
+    A is silent but up with its L of the old day. B's datagrams are numbers
+    that A passed long before, so they are copies, B stays down and 7 keeps
+    the old day's book for now. A delivered nothing in the T before B's 17
+    and delivers nothing after it, so A goes down T after B's 17. Both feeds
+    are then down, and B's next datagram joins the pair again, which makes
+    every instrument unknown and opens a window. 7 is recovered with the
+    new day's book by a snapshot after the window.
     """
     run = outage(b_down_first=True)
-    run.channel(17, [start_of_day()], b=RETURN_NS)
-    run.channel(18, [update(7, 1, BID, 1, 500, 1)], b=RETURN_NS + FRAME)
-    run.channel(19, [update(7, 2, BID, 1, 500, 2, CHANGE)], b=RETURN_NS + 2 * FRAME)
+    new_day = [(17, [start_of_day()])] + [
+        (17 + iseq, [update(7, iseq, BID, 1, 500, iseq, NEW if iseq == 1 else CHANGE)])
+        for iseq in range(1, 6)]
+    for index, (number, groups) in enumerate(new_day):
+        run.channel(number, groups, b=RETURN_NS + index * 4_000)
+    run.run(RETURN_NS + 8_000)
+    arbiter = run.arbiter()
+    assert run.verdicts(0, "B", [17, 18, 19]) == ["duplicate"] * 3
+    assert (arbiter.up, arbiter.expected) == ({"A": True, "B": False}, 5_004)
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, OLD_DAY)
+
+    run.wait(RETURN_NS + T)
+    assert downs(arbiter, RETURN_NS) == [(RETURN_NS + T, "A")]
+    assert arbiter.up == {"A": False, "B": False}
+    assert arbiter.last["A"] is None
+
     run.run()
-    assert run.state(7) == UNKNOWN or run.book(7) == NEW_DAY
+    assert run.verdicts(0, "B", [20, 21, 22]) == ["join", "new", "new"]
+    assert (arbiter.expected, arbiter.last["B"]) == (23, 22)
+    assert arbiter.up == {"A": True, "B": True}
+    assert applied(arbiter) == [5_000, 5_001, 5_002, 5_003, 20, 21, 22]
+    assert run.states() == [UNKNOWN] * 4
     assert not (run.state(7) == GOOD and run.book(7) == OLD_DAY)
+    assert run.member.held(0) == 3
+
+    run.snapshot(41, [snapshot_entry(0, 7, 4, [(500, 4)])],
+                 b=RETURN_NS + 3 * 4_000 + W + T + 1)
+    run.run()
+    assert (run.state(7), run.book(7)) == (GOOD, ([(500, 5)], [], 5))
+    assert run.member.held(0) == 0
+    assert run.state(8) == UNKNOWN
 
 
 # ============================================================================
