@@ -1,0 +1,373 @@
+# ============================================================================
+# arbitration.py : A/B arbitration and snapshot rules for the member checks
+# ============================================================================
+
+import heapq
+
+RESEND_DEPTH = 8
+T_NS = 10_000
+SNAPSHOT_PAIR = 3
+MASK = 0xFFFFFFFF
+
+NEW, DUPLICATE, GAP, LOST_RESTART = "new", "duplicate", "gap", "lost_restart"
+HELD, BEFORE_RESTART, JOIN = "held", "before_restart", "join"
+APPLIED = (NEW, GAP, LOST_RESTART, JOIN)
+VERDICTS = (NEW, DUPLICATE, GAP, LOST_RESTART, HELD, BEFORE_RESTART, JOIN)
+
+
+def signed(a, b):
+    """Signed 32-bit difference a - b."""
+    difference = (a - b) & MASK
+    return difference - (1 << 32) if difference & 0x80000000 else difference
+
+
+def other(feed):
+    return "B" if feed == "A" else "A"
+
+
+# ============================================================================
+# One pair
+# ============================================================================
+
+class Feed:
+    __slots__ = ("last", "up", "behind")
+
+    def __init__(self):
+        self.last = None
+        self.up = False
+        self.behind = False
+
+
+class Arrival:
+    """One datagram as a feed delivered it."""
+    __slots__ = ("time", "feed", "number", "item", "corrected", "marks", "restart", "window")
+
+    def __init__(self, time_ns, feed, number, item, restart=False, window=False):
+        self.time = time_ns
+        self.feed = feed
+        self.number = number
+        self.item = item
+        self.restart = restart
+        self.window = window
+        self.corrected = time_ns
+        self.marks = None
+
+
+class PairRules:
+    """The arbitration of one pair by the table of the Functional
+    Specification, section 10.2. Decisions are kept in the form that the
+    member gives them, and every datagram applied is passed to applied()."""
+
+    def __init__(self, pair, t_ns=T_NS, applied=None, held=None):
+        self.pair = pair
+        self.t_ns = t_ns
+        self.expected = None
+        self.feeds = {"A": Feed(), "B": Feed()}
+        self.held = {}
+        self.downs = []
+        self.order = 0
+        self.lag = None
+        self.first = {}
+        self.decisions = []
+        self.offered_expected = None
+        self.largest_held = 0
+        self.longest_hold_ns = 0
+        self.on_applied = applied
+        self.on_held = held
+
+    # ------------------------------------------------------------------------
+    # Deadlines
+    # ------------------------------------------------------------------------
+    def next_deadline(self):
+        """(time, kind) of the earliest pending hold expiry or feed-down check."""
+        best = None
+        if self.held:
+            best = (min(arrival.time for arrival in self.held.values()) + self.t_ns, 0)
+        if self.downs and (best is None or self.downs[0][0] < best[0]):
+            best = (self.downs[0][0], 1)
+        return best
+
+    def step(self, now):
+        """Process the earliest deadline, which is at now."""
+        deadline = self.next_deadline()
+        if deadline[1] == 0:
+            self.declare(now)
+            return
+        _, _, feed, number = heapq.heappop(self.downs)
+        state = self.feeds[feed]
+        if state.up and (state.behind or state.last is None or signed(state.last, number) < 0):
+            state.up = False
+            if not state.behind:
+                state.last = None
+            self.decisions.append({"time_ns": now, "feed": feed, "event": "down"})
+            while self.held and self.passed():
+                self.declare(now)
+
+    def advance(self, now):
+        while True:
+            deadline = self.next_deadline()
+            if deadline is None or deadline[0] > now:
+                return
+            self.step(deadline[0])
+
+    # ------------------------------------------------------------------------
+    # Offered datagram
+    # ------------------------------------------------------------------------
+    def offer(self, arrival):
+        """Judge one datagram; deadlines up to its time must have been processed."""
+        now = arrival.time
+        feed = self.feeds[arrival.feed]
+        twin = self.feeds[other(arrival.feed)]
+        number = arrival.number
+        self.offered_expected = self.expected
+
+        # join
+        if not feed.up and not twin.up:
+            self.first = {}
+            self.lag = None
+            self.record(arrival, JOIN)
+            self.expected = number
+            feed.up, feed.last, feed.behind = True, number, False
+            self.measure(arrival)
+            self.apply(arrival, JOIN, now)
+            self.watch(arrival)
+            return JOIN
+
+        # a down feed comes up
+        first = not feed.up or feed.last is None or signed(number, feed.last) > 0
+        if not feed.up:
+            feed.up = True
+            if not feed.behind:
+                feed.last = number
+
+        # behind a restart
+        if feed.behind:
+            if signed(feed.last, number) > RESEND_DEPTH:
+                feed.behind = False
+                feed.last = number
+            else:
+                if signed(number, feed.last) > 0:
+                    feed.last = number
+                self.record(arrival, BEFORE_RESTART)
+                return BEFORE_RESTART
+
+        # numbers gone back: a restart whose restart datagrams were lost
+        if signed(feed.last, number) > RESEND_DEPTH:
+            # Pending feed-down checks compare numbers of the old numbering,
+            # which the restart has made meaningless, so they are dropped.
+            before = self.expected
+            self.held = {}
+            self.downs = []
+            self.first = {}
+            self.lag = None
+            self.record(arrival, LOST_RESTART)
+            self.expected = number
+            feed.last = number
+            if not twin.up:
+                twin.behind = True
+                twin.last = (before - 1) & MASK
+            elif signed(twin.last, number) > RESEND_DEPTH:
+                twin.behind = True
+            self.measure(arrival)
+            self.apply(arrival, LOST_RESTART, now)
+            self.watch(arrival)
+            return LOST_RESTART
+
+        self.measure(arrival)
+        if signed(number, feed.last) > 0:
+            feed.last = number
+        verdict = self.judge(arrival, now)
+        if first:
+            self.watch(arrival)
+        return verdict
+
+    def judge(self, arrival, now):
+        number = arrival.number
+        difference = signed(number, self.expected)
+        if difference > 0:
+            # this feed has passed e, which may declare the gap of held ones
+            while self.held and self.passed():
+                lowest = min(self.held, key=lambda held: signed(held, self.expected))
+                if signed(lowest, number) > 0:
+                    break
+                self.declare(now)
+            difference = signed(number, self.expected)
+        if difference < 0:
+            self.record(arrival, DUPLICATE)
+            return DUPLICATE
+        if difference == 0:
+            self.record(arrival, NEW)
+            self.apply(arrival, NEW, now)
+            self.release(now)
+            return NEW
+        if self.passed():
+            self.record(arrival, GAP)
+            self.apply(arrival, GAP, now)
+            self.release(now)
+            return GAP
+        self.record(arrival, HELD)
+        self.held[number] = arrival
+        self.largest_held = max(self.largest_held, len(self.held))
+        if self.on_held is not None:
+            self.on_held(self, arrival)
+        return HELD
+
+    def passed(self):
+        """True when every feed that is up has passed the expected number."""
+        for state in self.feeds.values():
+            if not state.up:
+                continue
+            if state.behind or state.last is None or signed(state.last, self.expected) <= 0:
+                return False
+        return True
+
+    # ------------------------------------------------------------------------
+    # Hold
+    # ------------------------------------------------------------------------
+    def declare(self, now):
+        """The gap before the lowest held datagram, then the held ones in order."""
+        lowest = min(self.held, key=lambda held: signed(held, self.expected))
+        arrival = self.held.pop(lowest)
+        self.record(arrival, GAP, now)
+        self.apply(arrival, GAP, now)
+        self.release(now)
+
+    def release(self, now):
+        while self.expected in self.held:
+            arrival = self.held.pop(self.expected)
+            self.record(arrival, NEW, now)
+            self.apply(arrival, NEW, now)
+
+    def apply(self, arrival, verdict, now):
+        self.expected = (arrival.number + 1) & MASK
+        if now != arrival.time:
+            self.longest_hold_ns = max(self.longest_hold_ns, now - arrival.time)
+        if self.on_applied is not None:
+            self.on_applied(self, arrival, verdict, now)
+
+    # ------------------------------------------------------------------------
+    # Lag and feed-down watch
+    # ------------------------------------------------------------------------
+    def measure(self, arrival):
+        """Lag from the last number delivered on both feeds, and the time of
+        this datagram less that lag where it comes on the later feed."""
+        seen = self.first.get(arrival.number)
+        if seen is None:
+            self.first[arrival.number] = (arrival.feed, arrival.time)
+            if len(self.first) > 1024:
+                newest = arrival.number
+                self.first = {number: value for number, value in self.first.items()
+                              if 0 <= signed(newest, number) < 256}
+        elif seen[0] == other(arrival.feed):
+            times = {seen[0]: seen[1], arrival.feed: arrival.time}
+            self.lag = times["B"] - times["A"]
+            self.first[arrival.number] = ("both", None)
+        arrival.corrected = self.corrected(arrival.feed, arrival.time)
+
+    def corrected(self, feed, time_ns):
+        if self.lag is None:
+            return time_ns - self.t_ns if self.pair == SNAPSHOT_PAIR else time_ns
+        if (self.lag > 0 and feed == "B") or (self.lag < 0 and feed == "A"):
+            return time_ns - abs(self.lag)
+        return time_ns
+
+    def watch(self, arrival):
+        self.order += 1
+        heapq.heappush(self.downs, (arrival.time + self.t_ns, self.order, other(arrival.feed), arrival.number))
+
+    def record(self, arrival, verdict, released=None):
+        expected = self.offered_expected if released is None else self.expected
+        decision = {"time_ns": arrival.time if released is None else released, "feed": arrival.feed,
+                    "sequence": arrival.number, "expected": expected, "verdict": verdict}
+        if released is not None:
+            decision["released"] = True
+        self.decisions.append(decision)
+
+
+# ============================================================================
+# Member
+# ============================================================================
+
+class Judgement:
+    """What the snapshot rules of section 10.4 make of one Snapshot entry."""
+    __slots__ = ("arrival", "channel", "instrument", "usable", "reason", "margin", "lag_decides", "time")
+
+    def __init__(self, arrival, channel, instrument, usable, reason, margin, lag_decides, time_ns):
+        self.arrival = arrival
+        self.channel = channel
+        self.instrument = instrument
+        self.usable = usable
+        self.reason = reason
+        self.margin = margin
+        self.lag_decides = lag_decides
+        self.time = time_ns
+
+
+class MemberRules:
+    """The four pairs of a member, their deadlines processed in time order
+    across pairs, and the window events of each channel that decide whether
+    a Snapshot entry is usable."""
+
+    def __init__(self, channels, w_ns, t_ns=T_NS, snapshot_position=None):
+        self.w_ns = w_ns
+        self.t_ns = t_ns
+        self.pairs = {}
+        for pair in list(channels) + [SNAPSHOT_PAIR]:
+            self.pairs[pair] = PairRules(pair, t_ns, applied=self.applied, held=self.held)
+        self.snapshot_position = snapshot_position
+        self.joined = {channel: False for channel in channels}
+        self.events = {channel: 0 for channel in channels}
+        self.latest = {channel: None for channel in channels}
+        self.latest_raw = {channel: None for channel in channels}
+        self.applications = []
+        self.judgements = []
+
+    def advance(self, now):
+        while True:
+            best = None
+            for pair, rules in self.pairs.items():
+                deadline = rules.next_deadline()
+                if deadline is not None and deadline[0] <= now and (best is None or deadline < best[0]):
+                    best = (deadline, rules)
+            if best is None:
+                return
+            best[1].step(best[0][0])
+
+    def offer(self, pair, time_ns, feed, number, item, restart=False, window=False):
+        self.advance(time_ns)
+        arrival = Arrival(time_ns, feed, number, item, restart, window)
+        return self.pairs[pair].offer(arrival)
+
+    def held(self, rules, arrival):
+        if rules.pair == SNAPSHOT_PAIR:
+            arrival.marks = dict(self.events)
+
+    def applied(self, rules, arrival, verdict, now):
+        self.applications.append((rules.pair, arrival, verdict, now))
+        if rules.pair != SNAPSHOT_PAIR:
+            channel = rules.pair
+            self.joined[channel] = True
+            if verdict in (GAP, LOST_RESTART, JOIN) or arrival.window:
+                self.events[channel] += 1
+                if self.latest[channel] is None or arrival.corrected > self.latest[channel]:
+                    self.latest[channel] = arrival.corrected
+                if self.latest_raw[channel] is None or arrival.time > self.latest_raw[channel]:
+                    self.latest_raw[channel] = arrival.time
+            return
+        if self.snapshot_position is None:
+            return
+        position = self.snapshot_position(arrival.item)
+        if position is None or position[0] not in self.joined:
+            return
+        channel, instrument = position
+        if not self.joined[channel]:
+            usable, reason, margin, decides = False, "before join", None, False
+        elif arrival.marks is not None and arrival.marks[channel] != self.events[channel]:
+            usable, reason, margin, decides = False, "event while held", None, False
+        elif self.latest[channel] is not None and self.latest[channel] >= arrival.corrected - self.w_ns:
+            margin = self.latest[channel] - (arrival.corrected - self.w_ns)
+            decides = self.latest_raw[channel] < arrival.time - self.w_ns
+            usable, reason = False, "window"
+        else:
+            usable, reason, margin, decides = True, None, None, False
+        self.judgements.append(Judgement(arrival, channel, instrument, usable, reason, margin, decides, now))

@@ -1,0 +1,264 @@
+# ============================================================================
+# test_arbitration_rules.py : arbitration rules of the member checks
+# ============================================================================
+
+import pathlib
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "tb" / "top"))
+
+import arbitration  # noqa: E402
+from arbitration import (BEFORE_RESTART, DUPLICATE, GAP, HELD, JOIN, LOST_RESTART, NEW,  # noqa: E402
+                         MemberRules, signed)
+
+T = 10_000
+W = 40_800
+SPACING = 1_000
+
+
+def rules(channels=(0,), position=None):
+    return MemberRules(channels, W, T, snapshot_position=position)
+
+
+def offer(member, time_ns, feed, number, pair=0, item=None, window=False):
+    return member.offer(pair, time_ns, feed, number, item, window=window)
+
+
+def verdicts(member, pair=0):
+    return [(item["feed"], item["sequence"], item["verdict"], bool(item.get("released")))
+            for item in member.pairs[pair].decisions if "verdict" in item]
+
+
+def downs(member, pair=0):
+    return [(item["time_ns"], item["feed"]) for item in member.pairs[pair].decisions if "event" in item]
+
+
+def feed_pair(member, numbers, skew, lost_a=(), lost_b=(), start=0, pair=0):
+    """Datagrams 'numbers' sent SPACING apart, B later than A by skew."""
+    arrivals = []
+    for index, number in enumerate(numbers):
+        sent = start + index * SPACING
+        if number not in lost_a:
+            arrivals.append((sent, "A", number))
+        if number not in lost_b:
+            arrivals.append((sent + skew, "B", number))
+    for time_ns, feed, number in sorted(arrivals):
+        offer(member, time_ns, feed, number, pair)
+    return arrivals
+
+
+# ============================================================================
+# Rows of the table
+# ============================================================================
+def test_join_then_copy_then_new():
+    member = rules()
+    assert offer(member, 0, "A", 500) == JOIN
+    assert member.pairs[0].expected == 501
+    assert offer(member, 10, "B", 500) == DUPLICATE
+    assert offer(member, 1000, "A", 501) == NEW
+    assert member.pairs[0].feeds["B"].up
+
+
+def test_one_feed_loss_within_allowance_taken_from_other_feed():
+    member = rules()
+    feed_pair(member, range(10, 40), 4_000, lost_a={30})
+    assert ("A", 31, HELD, False) in verdicts(member)
+    assert ("B", 30, NEW, False) in verdicts(member)
+    assert ("A", 31, NEW, True) in verdicts(member)
+    assert all(verdict != GAP for _, _, verdict, _ in verdicts(member))
+    assert member.pairs[0].longest_hold_ns <= 4_000
+
+
+def test_one_feed_loss_beyond_allowance_is_gap_and_later_feed_down():
+    member = rules()
+    feed_pair(member, range(10, 60), 15_000, lost_a={40})
+    # The later feed goes down T after each datagram it has not yet
+    # delivered, so the gap can be declared as soon as the next one arrives.
+    gaps = [item for item in member.pairs[0].decisions if item.get("verdict") == GAP]
+    assert [item["sequence"] for item in gaps] == [41]
+    assert gaps[0]["time_ns"] <= 31 * SPACING + T
+    assert ("B", 40, DUPLICATE, False) in verdicts(member)
+    assert any(feed == "B" for _, feed in downs(member))
+
+
+def test_loss_on_both_feeds_is_gap_when_the_other_feed_passes():
+    member = rules()
+    feed_pair(member, range(10, 40), 2_000, lost_a={30}, lost_b={30})
+    released = [item for item in member.pairs[0].decisions if item.get("released")]
+    assert [(item["sequence"], item["verdict"], item["time_ns"]) for item in released][:2] \
+        == [(31, GAP, 23 * SPACING), (32, NEW, 23 * SPACING)]
+    assert ("B", 31, DUPLICATE, False) in verdicts(member)
+
+
+def test_gap_at_once_when_the_other_feed_is_down():
+    member = rules()
+    offer(member, 0, "A", 1)
+    offer(member, 1000, "A", 2)
+    assert not member.pairs[0].feeds["B"].up
+    assert offer(member, 2000, "A", 4) == GAP
+
+
+def test_silence_alone_never_makes_a_feed_down():
+    member = rules()
+    offer(member, 0, "A", 1)
+    offer(member, 5, "B", 1)
+    member.advance(10_000_000)
+    assert downs(member) == []
+    assert offer(member, 10_000_000, "B", 2) == NEW
+
+
+def test_feed_down_when_it_fails_to_deliver_within_allowance():
+    member = rules()
+    offer(member, 0, "A", 1)
+    offer(member, 5, "B", 1)
+    offer(member, 1000, "A", 2)
+    member.advance(1000 + T)
+    assert downs(member) == [(1000 + T, "B")]
+    assert member.pairs[0].feeds["B"].last is None
+    # up again with its next datagram, which is then a copy
+    assert offer(member, 20_000, "B", 2) == DUPLICATE
+    assert member.pairs[0].feeds["B"].up and member.pairs[0].feeds["B"].last == 2
+
+
+def test_held_numbers_arriving_first_are_applied_in_order():
+    member = rules()
+    offer(member, 0, "A", 1)
+    offer(member, 5, "B", 1)
+    assert offer(member, 100, "A", 3) == HELD
+    assert offer(member, 200, "A", 4) == HELD
+    assert offer(member, 300, "B", 2) == NEW
+    assert verdicts(member)[-2:] == [("A", 3, NEW, True), ("A", 4, NEW, True)]
+    assert member.pairs[0].expected == 5
+
+
+def test_resend_after_a_transmit_reset_is_a_copy():
+    member = rules()
+    for number in range(20, 30):
+        offer(member, number * 1000, "A", number)
+        offer(member, number * 1000 + 5, "B", number)
+    for index, number in enumerate(range(21, 30)):
+        assert offer(member, 40_000 + index * 1000, "A", number) == DUPLICATE
+
+
+# ============================================================================
+# Restarts
+# ============================================================================
+def offer_sorted(member, arrivals):
+    return {(feed, number, time_ns): offer(member, time_ns, feed, number)
+            for time_ns, feed, number in sorted(arrivals)}
+
+
+def test_power_reset_seen_first_on_a_with_b_lagging():
+    member = rules()
+    arrivals = [(number * 1000 + lag, feed, number) for number in range(100, 110)
+                for feed, lag in (("A", 0), ("B", 5_000))]
+    arrivals += [(110_000, "A", 0), (111_000, "A", 1), (115_000, "B", 0)]
+    results = offer_sorted(member, arrivals)
+    assert results[("A", 0, 110_000)] == LOST_RESTART
+    # B's datagrams from before the restart are never applied
+    assert [results[("B", number, number * 1000 + 5_000)] for number in range(105, 110)] \
+        == [BEFORE_RESTART] * 5
+    assert results[("A", 1, 111_000)] == NEW
+    assert results[("B", 0, 115_000)] == DUPLICATE
+    assert not member.pairs[0].feeds["B"].behind
+
+
+def test_lost_restart_with_the_twin_down_marks_it_behind():
+    member = rules()
+    for number in range(100, 105):
+        offer(member, number * 1000, "A", number)
+    assert not member.pairs[0].feeds["B"].up
+    assert offer(member, 200_000, "A", 3) == LOST_RESTART
+    assert member.pairs[0].feeds["B"].behind
+    assert member.pairs[0].feeds["B"].last == 104
+    assert offer(member, 201_000, "B", 103) == BEFORE_RESTART
+
+
+def test_feed_down_across_the_comparison_range_is_no_power_reset():
+    member = rules()
+    offer(member, 0, "A", 10)
+    offer(member, 5, "B", 10)
+    offer(member, 1000, "A", 11)
+    member.advance(20_000)
+    assert not member.pairs[0].feeds["B"].up
+    number = 11
+    for step in range(3):
+        number = (number + (1 << 30)) & arbitration.MASK
+        assert offer(member, 30_000 + step * 1000, "A", number) == GAP
+    assert offer(member, 40_000, "B", number) == DUPLICATE
+    assert all(verdict != LOST_RESTART for _, _, verdict, _ in verdicts(member))
+
+
+def test_signed_difference():
+    assert signed(0, 0xFFFFFFFF) == 1
+    assert signed(0xFFFFFFFF, 0) == -1
+    assert signed(5, 3) == 2
+
+
+# ============================================================================
+# Snapshot rules
+# ============================================================================
+def snapshot_member():
+    return rules(position=lambda item: item)
+
+
+def test_snapshot_within_w_of_a_gap_is_discarded_and_after_it_usable():
+    member = snapshot_member()
+    offer(member, 0, "A", 1, item=None)
+    offer(member, 1, "B", 1)
+    offer(member, 0, "A", 7, pair=3, item=None)
+    offer(member, 2, "B", 7, pair=3)
+    offer(member, 1000, "A", 3)                     # gap once B passes 2
+    offer(member, 1001, "B", 3)
+    offer(member, 30_000, "A", 8, pair=3, item=(0, 5))
+    offer(member, 30_001, "B", 8, pair=3, item=(0, 5))
+    offer(member, 50_000, "A", 9, pair=3, item=(0, 6))
+    judged = {item.instrument: item for item in member.judgements}
+    assert not judged[5].usable and judged[5].reason == "window"
+    assert judged[6].usable
+
+
+def test_snapshot_from_the_later_feed_is_timed_less_its_lag():
+    member = snapshot_member()
+    offer(member, 0, "A", 1)
+    offer(member, 1, "B", 1)
+    # snapshot pair with B 8 us late, lag measured on datagram 7
+    offer(member, 0, "A", 7, pair=3)
+    offer(member, 8_000, "B", 7, pair=3)
+    offer(member, 20_000, "A", 3)                   # gap on channel 0 at 20 us
+    offer(member, 20_001, "B", 3)
+    # A loses 8, sent at 55 us: inside W after the gap by its corrected time only
+    assert offer(member, 56_000, "A", 9, pair=3, item=(0, 2)) == HELD
+    offer(member, 63_000, "B", 8, pair=3, item=(0, 1))
+    judged = {item.instrument: item for item in member.judgements}
+    assert not judged[1].usable and judged[1].reason == "window" and judged[1].lag_decides
+    assert judged[1].arrival.corrected == 55_000
+    assert not judged[2].usable and not judged[2].lag_decides
+
+
+def test_snapshot_of_unmeasured_lag_is_taken_t_early():
+    member = snapshot_member()
+    offer(member, 0, "A", 1)
+    offer(member, 5_000, "A", 4, pair=3, item=(0, 3))
+    assert member.judgements[0].arrival.corrected == 5_000 - T
+
+
+def test_event_declared_while_a_snapshot_is_held_discards_it():
+    member = snapshot_member()
+    offer(member, 0, "A", 1)
+    offer(member, 1, "B", 1)
+    offer(member, 100_000, "A", 7, pair=3)
+    offer(member, 100_001, "B", 7, pair=3)
+    assert offer(member, 200_000, "A", 9, pair=3, item=(0, 4)) == HELD
+    offer(member, 201_000, "A", 5)                  # gap on channel 0 while 9 waits
+    offer(member, 201_001, "B", 5)
+    member.advance(200_000 + T)
+    judged = member.judgements[-1]
+    assert judged.instrument == 4 and not judged.usable and judged.reason == "event while held"
+
+
+def test_snapshot_before_the_channel_join_is_discarded():
+    member = snapshot_member()
+    offer(member, 0, "A", 7, pair=3, item=(0, 2))
+    assert member.judgements[0].reason == "before join"
