@@ -23,6 +23,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from mdp import decoder, stimulus                                        # noqa: E402
 from mdp import member as recovery                                       # noqa: E402
 from mdp.capture import CaptureError, read_capture                       # noqa: E402
+import arbitration                                                       # noqa: E402
 import run_cases                                                         # noqa: E402
 
 CHANNELS = 3
@@ -34,17 +35,35 @@ FEEDS = "AB"
 # Bounds
 # ============================================================================
 # Functional Specification, section 10.6, derived in the Interface Budgets,
-# section 7: the cycle of 768 full-book Snapshot frames, and W, the
-# capture-to-pins bound plus the member skew between pairs (assumed).
+# section 7: the cycle of 768 full-book Snapshot frames, W (the
+# capture-to-pins bound plus the member skew between pairs, assumed) and the
+# arbitration allowance T of section 10.2, which the recovery bound counts
+# twice.
 SNAPSHOT_CYCLE_NS = 2_549_800
 W_NS = 40_800
+T_NS = arbitration.T_NS
 
-# Functional Specification, section 10.2: the copy window of eight datagrams.
 # Section 10.6: a member holds at most 4 M entries a second over its bound.
 # Section 6.4: a pair's first datagram after a power reset goes out 17 times.
-COPY_WINDOW = 8
 HOLD_ENTRIES_PER_US = 4
 POWER_COPIES = 17
+
+# Path skews of B against A: B later and B earlier, up to T and above it up
+# to 2T. Each skew decode silences one feed of the pair below in turn.
+SKEW_CLASSES = ((1, 0, T_NS), (-1, 0, T_NS), (1, T_NS + 1, 2 * T_NS), (-1, T_NS + 1, 2 * T_NS))
+SKEW_DRAWS = 8
+SILENT_PAIRS = (SNAPSHOT_PAIR, 0, 1, 2)
+
+# A snapshot is held to the window rule only when it lies 1 us or more
+# inside W, because members may differ by the A/B start skew in the lag they
+# measure.
+SNAPSHOT_TOLERANCE_NS = 1_000
+
+# A feed that lost a datagram goes down T after its twin delivered it and
+# stays down until its own next datagram, and a loss on the twin meanwhile
+# is a gap under the rules. Losses on opposite feeds of a pair are therefore
+# kept this far apart in the one-feed decodes.
+ONE_FEED_SPACING_NS = 2 * T_NS + 20_000
 POWER_ON = "power_reset" if hasattr(stimulus.EntryCounter, "power_reset") else "core_reset"
 
 # planted faults, each of which a check must catch
@@ -61,7 +80,14 @@ PLANTS = {
     "update": "the last BookUpdate entry of each channel pair taken out of the datagram offered to the"
               " member",
     "residual": "copies 0 to k of a power reset removed also where copy k + 1 falls within the copy window",
+    "allowance": "T of zero given to the member, while the checks keep T of 10 us",
+    "lag": "the member's feed lag correction removed, so datagrams of the later feed keep their capture times",
+    "both": "every datagram meant for removal from one feed only removed from both feeds",
+    "draws": "every skew drawn at or below T",
 }
+
+# restarts within eight datagrams of the one before, which release 1.3 took as copies
+COPY_WINDOW = arbitration.RESEND_DEPTH
 
 KINDS = ("message_first", "message_middle", "message_last", "span_first", "span_middle", "span_last",
          "quarantined", "resync", "channel_restart", "near_restart", "late_restart", "snapshot_mark",
@@ -348,16 +374,18 @@ class Versions:
         index = bisect.bisect_left(self.event_datagrams, first)
         return index < len(self.event_datagrams) and self.event_datagrams[index] <= last
 
-    def check(self, instrument, position, iseq, rows):
+    def check(self, instrument, position, iseq, rows, ahead=None):
         """None when a book held good at sequence iseq with these rows, by a
         member that has received the pair's datagrams up to position, is a
-        state of the channel's current epoch or the next one (a snapshot can
-        come ahead of the pair's restart or start of day), and misses none of
-        the entries published up to there that it must apply. Otherwise the
+        state of the channel's current epoch or of a later one that the pair
+        had begun by datagram ahead, or the next one (a snapshot can come
+        ahead of the pair's restart or start of day), and misses none of the
+        entries published up to there that it must apply. Otherwise the
         reason."""
         index = bisect.bisect_right(self.event_datagrams, position) - 1
+        last = max(index + 1, bisect.bisect_right(self.event_datagrams, max(position, ahead or -1)) - 1)
         start = self.events[index][0] if index >= 0 else -1
-        stop = self.events[index + 2][0] if index + 2 < len(self.events) else self.order + 1
+        stop = self.events[last + 1][0] if last + 1 < len(self.events) else self.order + 1
         kind = self.events[index][2] if index >= 0 else "power-on"
         history = self.history.get(instrument, {"order": [], "datagram": [], "published": [],
                                                 "good": [], "iseq": []})
@@ -369,7 +397,7 @@ class Versions:
                     matched = candidate + 1
                 break
         if iseq == 0 and rows == EMPTY_BOOK:
-            for event in self.events[max(index, 0):index + 2]:
+            for event in self.events[max(index, 0):last + 1]:
                 if event[2] == "start of day" and event[0] >= start:
                     matched = max(matched or 0, bisect.bisect_right(history["order"], event[0]))
         if matched is None:
@@ -601,24 +629,12 @@ class RunError(Exception):
     pass
 
 
+def other_feed(feed):
+    return "B" if feed == "A" else "A"
+
+
 def sequence_difference(a, b):
-    return recovery.sequence_difference(a & 0xFFFFFFFF, b & 0xFFFFFFFF)
-
-
-def spec_verdict(expected, payload):
-    """Verdict of the table of the Functional Specification, section 10.2,
-    for a datagram offered when the member expects the given sequence. A
-    restart is told by its content, so its number plays no part here."""
-    if expected is None:
-        return "new"
-    difference = sequence_difference(payload.sequence, expected)
-    if difference == 0:
-        return "new"
-    if -COPY_WINDOW <= difference <= -1:
-        return "duplicate"
-    if difference > 0:
-        return "gap"
-    return "lost_restart"
+    return arbitration.signed(a & 0xFFFFFFFF, b & 0xFFFFFFFF)
 
 
 def held_since(member, channel, moment):
@@ -626,6 +642,20 @@ def held_since(member, channel, moment):
     member gives only its total, so its tracks are read here."""
     return sum(1 for track in member.channels[channel].tracks for item in track.held
                if item.time_ns >= moment)
+
+
+def plant_lag(member, decode):
+    """The member's lag correction removed: every pair's measured lag is
+    kept at zero, so no datagram's time is corrected."""
+    found = False
+    for pair in range(PAIRS):
+        arbiter = member.arbiter(pair)
+        if hasattr(arbiter, "lag_ns"):
+            arbiter.__class__ = type("NoLag" + arbiter.__class__.__name__, (arbiter.__class__,),
+                                     {"lag_ns": property(lambda self: 0, lambda self, value: None)})
+            found = True
+    if not found:
+        decode.fail("the lag plant found no feed lag (PairArbiter.lag_ns) in the member to remove")
 
 
 def snapshot_position(payload):
@@ -683,23 +713,33 @@ class RunEvents:
 class Decode:
     """A member of the three channel pairs and the snapshot pair, offered the
     captured copies minus the removed datagrams and those before each pair's
-    join time, and checked against the case's books."""
+    join time, and checked against the case's books and, decision by
+    decision, against the arbitration rules of arbitration.py.
 
-    def __init__(self, plan, removed=(), join=None):
+    shift moves the B feed of every pair later (positive) or earlier
+    (negative) against A. one_feed names datagrams removed from one feed
+    only, and silent a stretch of capture time in which one feed of a pair
+    delivers nothing."""
+
+    def __init__(self, plan, removed=(), join=None, shift=0, one_feed=None, silent=None, label=None):
         self.plan = plan
         self.removed = set(removed)
         self.join = join or {}
+        self.shift = shift
+        self.one_feed = dict(one_feed or {})
+        self.silent = silent
+        self.label = label
         self.failures = []
         self.failure_count = 0
         self.compared = 0
         self.windows = [[] for _ in range(CHANNELS)]
         self.taken = [[] for _ in range(CHANNELS)]
+        self.sent_after = [None] * CHANNELS
         self.lost = None
         self.verdicts = {}
         self.position = [-1] * CHANNELS
         self.restarts = []
         self.pending = {}
-        self.taken_keys = set()
         self.waived_checks = 0
         self.current_checks = 0
         self.entries = [[0] for _ in range(CHANNELS)]
@@ -707,14 +747,387 @@ class Decode:
         self.recoveries_seen = 0
         self.hold = [0] * CHANNELS
         self.hold_from = [0] * CHANNELS
+        self.applied_keys = set()
+        self.step_judgements = {}
+        self.step_span = {}
+        self.diverged = set()
+        self.decisions_checked = 0
+        self.decisions_equivalent = 0
+        self.snapshot_checks = 0
+        self.lag_decided = 0
+        self.one_feed_gaps = [0] * PAIRS
+        self.one_feed_unknowns = 0
+        self.arbitration_hold_ns = 0
+        self.arbitration_hold_entries = 0
+        self.offered_item = None
+        self.latest_applied = {}
+        self.rules_latest = {}
+        self.rules_before_restart = 0
+        self.held_now = {pair: {} for pair in range(PAIRS)}
+        self.arbitration_held = 0
+        self.last_snapshot = {}
+        self.synthesized = False
 
     def fail(self, text):
         self.failure_count += 1
         if len(self.failures) < FAILURES_KEPT:
             self.failures.append(text)
 
-    def segment(self, channel, time_ns):
-        return bisect.bisect_right(self.plan.sod_times[channel], time_ns)
+    # ------------------------------------------------------------------------
+    # Offered datagrams
+    # ------------------------------------------------------------------------
+    def time_of(self, item):
+        """Capture time of a copy at the member, with the B feed shifted."""
+        if self.shift > 0 and item.feed == "B":
+            return item.time + self.shift
+        if self.shift < 0 and item.feed == "A":
+            return item.time - self.shift
+        return item.time
+
+    def is_removed(self, item):
+        if item.key in self.removed or (item.pair, item.ident) in self.removed:
+            return True
+        feed = self.one_feed.get(item.key, self.one_feed.get((item.pair, item.ident)))
+        if feed == item.feed or (feed is not None and self.plan.plant == "both"):
+            return True
+        return self.is_silenced(item)
+
+    def is_silenced(self, item):
+        silent = self.silent
+        return (silent is not None and item.pair == silent["pair"] and item.feed == silent["feed"]
+                and silent["start_ns"] <= item.time < silent["end_ns"])
+
+    def offered_items(self):
+        items = []
+        for item in self.plan.captures.all:
+            time_ns = self.time_of(item)
+            if self.is_removed(item):
+                if restart_content(item.payload) and time_ns >= self.join.get(item.pair, 0) \
+                        and (item.key in self.removed or (item.pair, item.ident) in self.removed):
+                    self.pending.setdefault(item.pair, []).append((item.time, item.key))
+                continue
+            if time_ns < self.join.get(item.pair, 0):
+                continue
+            items.append((time_ns, item))
+        items.sort(key=lambda entry: (entry[0], entry[1].feed, entry[1].pair))
+        for pending in self.pending.values():
+            pending.sort(key=lambda entry: entry[0])
+
+        # datagrams lost on one feed only, for the gaps
+        self.planned_idents = {}
+        for item in self.plan.captures.all:
+            if item.key in self.removed or (item.pair, item.ident) in self.removed:
+                continue
+            if item.key not in self.plan.twins:
+                continue
+            if self.one_feed.get(item.key, self.one_feed.get((item.pair, item.ident))) == item.feed \
+                    or self.is_silenced(item):
+                self.planned_idents.setdefault(item.pair, set()).add(item.ident)
+        return items
+
+    def planted_payload(self, item):
+        plan = self.plan
+        payload = item.payload
+        pair = item.pair
+        if pair == SNAPSHOT_PAIR:
+            return payload
+        if plan.plant == "status":
+            payload = decoder.Payload(payload.sequence, payload.tid,
+                                      [entry for entry in payload.entries if entry.name != "InstrumentStatus"
+                                       or entry.values["Status"] != decoder.STATUS_QUARANTINED])
+        elif plan.plant == "update" and item.ident == plan.last_update[pair]:
+            entries = list(payload.entries)
+            last = max(index for index, entry in enumerate(entries) if entry.name == "BookUpdate")
+            payload = decoder.Payload(payload.sequence, payload.tid, entries[:last] + entries[last + 1:])
+        elif plan.plant == "crash" and not self.taken[pair]:
+            snapshot = next(copy.payload.entries[0] for copy in plan.captures.snapshot
+                            if snapshot_position(copy.payload))
+            payload = decoder.Payload(payload.sequence, payload.tid, payload.entries + [snapshot])
+        return payload
+
+    # ------------------------------------------------------------------------
+    # Run
+    # ------------------------------------------------------------------------
+    def run(self):
+        plan = self.plan
+        self.member = make_member(0 if plan.plant == "window" else plan.w_ns, self.observe,
+                                  0 if plan.plant == "allowance" else plan.t_ns, self)
+        if plan.plant == "leak":
+            self.plant_leak()
+        if plan.plant == "lag":
+            plant_lag(self.member, self)
+        self.rules = arbitration.MemberRules(range(CHANNELS), plan.w_ns, plan.t_ns,
+                                             snapshot_position=lambda item: snapshot_position(item.payload))
+        offered = self.offered_items()
+        first = {}
+        for time_ns, item in offered:
+            first.setdefault(item.pair, time_ns)
+        self.hold_from = [max(first.get(channel, 0), first.get(SNAPSHOT_PAIR, 0)) for channel in range(CHANNELS)]
+        self.offered_at = {}
+
+        for time_ns, item in offered:
+            self.step(time_ns, item)
+        self.end = max([plan.end] + [time_ns for time_ns, _ in offered[-1:]])
+        self.finish_step(self.end)
+        for channel in range(CHANNELS):
+            self.check_current(channel, range(stimulus.INSTRUMENTS), self.end, "end")
+        self.offered = len(offered)
+        self.check_one_feed()
+        return self.summarize()
+
+    def arbiters(self):
+        return {pair: self.member.arbiter(pair) for pair in range(PAIRS)}
+
+    def marks(self):
+        return {pair: len(getattr(arbiter, "decisions", ())) for pair, arbiter in self.arbiters().items()}
+
+    def step(self, time_ns, item):
+        pair = item.pair
+        payload = self.planted_payload(item)
+        restart = restart_content(payload)
+        window = pair != SNAPSHOT_PAIR and any(
+            entry.name == "InstrumentStatus" and entry.values.get("Status") in
+            (decoder.STATUS_ALL_QUARANTINED, decoder.STATUS_START_OF_DAY) for entry in payload.entries)
+        self.offered_at[(pair, item.feed, payload.sequence)] = (time_ns, item)
+        self.offered_item = item
+        if pair == SNAPSHOT_PAIR and snapshot_position(payload):
+            self.last_snapshot[snapshot_position(payload)] = item
+
+        # the rules first, so that the observer can read their judgement
+        model_marks = {pair: len(rules.decisions) for pair, rules in self.rules.pairs.items()}
+        judged = len(self.rules.judgements)
+        applied = len(self.rules.applications)
+        self.rules.offer(pair, time_ns, item.feed, payload.sequence, item, restart, window)
+        self.step_judgements = {(judgement.channel, judgement.instrument): judgement
+                                for judgement in self.rules.judgements[judged:]}
+        self.step_span = {}
+        self.rules_applied(self.rules.applications[applied:])
+        for rules_pair, arrival, verdict, now in self.rules.applications[applied:]:
+            if rules_pair != SNAPSHOT_PAIR and arrival.item is not None:
+                low, high = self.step_span.get(rules_pair, (arrival.item.ident, arrival.item.ident))
+                self.step_span[rules_pair] = (min(low, arrival.item.ident), max(high, arrival.item.ident))
+
+        marks = self.marks()
+        expected = self.member.arbiter(pair).expected
+        recoveries = len(self.member.recoveries)
+        if pair == SNAPSHOT_PAIR:
+            verdict = self.member.snapshot_datagram(time_ns, payload, item.feed)
+        else:
+            verdict = self.member.channel_datagram(pair, time_ns, payload, item.feed)
+        decisions = self.new_decisions(marks, pair, time_ns, item, expected, verdict)
+        self.compare(decisions, model_marks)
+        self.take(decisions, recoveries, time_ns)
+
+    def finish_step(self, time_ns):
+        model_marks = {pair: len(rules.decisions) for pair, rules in self.rules.pairs.items()}
+        judged = len(self.rules.judgements)
+        applied = len(self.rules.applications)
+        self.rules.advance(time_ns)
+        self.rules_applied(self.rules.applications[applied:])
+        self.step_judgements = {(judgement.channel, judgement.instrument): judgement
+                                for judgement in self.rules.judgements[judged:]}
+        self.step_span = {}
+        self.offered_item = None
+        marks = self.marks()
+        recoveries = len(self.member.recoveries)
+        self.member.finish(time_ns)
+        decisions = self.new_decisions(marks, None, time_ns, None, None, None)
+        self.compare(decisions, model_marks)
+        self.take(decisions, recoveries, time_ns)
+
+    def new_decisions(self, marks, pair, time_ns, item, expected, verdict):
+        """The member's decisions of this step, by pair. A member that keeps
+        none is judged by the verdicts it returns, and that is a failure."""
+        found = {}
+        for number, arbiter in self.arbiters().items():
+            decisions = getattr(arbiter, "decisions", None)
+            if decisions is None:
+                if not self.synthesized:
+                    self.synthesized = True
+                    self.fail("the member keeps no decisions (PairArbiter.decisions), so each datagram is"
+                              " judged by the verdict it returns")
+                found[number] = []
+                continue
+            found[number] = list(decisions[marks[number]:])
+        if self.synthesized and pair is not None:
+            found[pair] = [{"time_ns": time_ns, "feed": item.feed, "sequence": item.payload.sequence,
+                            "expected": expected, "verdict": verdict}]
+        return found
+
+    # ------------------------------------------------------------------------
+    # Decisions against the rules
+    # ------------------------------------------------------------------------
+    def compare(self, decisions, model_marks):
+        for pair, found in decisions.items():
+            wanted = self.rules.pairs[pair].decisions[model_marks[pair]:]
+            if pair in self.diverged or not (found or wanted):
+                continue
+            self.decisions_checked += len(wanted)
+            if canonical(found) == canonical(wanted):
+                continue
+            if effects(found) == effects(wanted):
+                self.decisions_equivalent += 1
+                continue
+            self.diverged.add(pair)
+            self.fail("pair %d: the member decided %s where the rules of section 10.2 give %s; the decisions"
+                      " of this pair are not compared further"
+                      % (pair, describe(found), describe(wanted)))
+
+    # ------------------------------------------------------------------------
+    # Datagrams applied
+    # ------------------------------------------------------------------------
+    def take(self, decisions, recoveries, time_ns):
+        applied = []
+        for pair, found in decisions.items():
+            for decision in found:
+                if "verdict" not in decision:
+                    continue
+                verdict = decision["verdict"]
+                key = ("snapshot_" if pair == SNAPSHOT_PAIR else "") + verdict
+                self.verdicts[key] = self.verdicts.get(key, 0) + 1
+                origin = self.offered_at.get((pair, decision["feed"], decision["sequence"]))
+                if origin is None:
+                    self.fail("pair %d: the member decided on packet %d from feed %s, which was not offered"
+                              % (pair, decision["sequence"], decision["feed"]))
+                    continue
+                held = self.held_now[pair]
+                if verdict == arbitration.HELD:
+                    held[decision["sequence"]] = origin
+                    entries = sum(len(value[1].payload.entries) for value in held.values())
+                    self.arbitration_hold_entries = max(self.arbitration_hold_entries, entries)
+                    self.arbitration_held = max(self.arbitration_held, len(held))
+                    continue
+                if decision.get("released"):
+                    held.pop(decision["sequence"], None)
+                    self.arbitration_hold_ns = max(self.arbitration_hold_ns, decision["time_ns"] - origin[0])
+                    if decision["time_ns"] - origin[0] > self.plan.t_ns:
+                        self.fail("pair %d packet %d held from %d ns to %d ns, longer than T"
+                                  % (pair, decision["sequence"], origin[0], decision["time_ns"]))
+                if verdict == arbitration.LOST_RESTART:
+                    held.clear()
+                if verdict in arbitration.APPLIED:
+                    applied.append((decision["time_ns"], pair, decision, origin[1]))
+        applied.sort(key=lambda entry: entry[0])
+
+        changed = {}
+        for index, (moment, pair, decision, item) in enumerate(applied):
+            self.applied_keys.add(item.key)
+            if self.before_restart(pair, item, self.latest_applied):
+                self.fail("pair %d: packet %d sent at %d ns, before a power reset, applied at %d ns after"
+                          " the member took a datagram sent after that reset"
+                          % (pair, item.payload.sequence, item.time, moment))
+            self.latest_applied[pair] = max(self.latest_applied.get(pair, 0), item.time)
+            self.note_restart(pair, decision, item)
+            if pair == SNAPSHOT_PAIR:
+                position = snapshot_position(item.payload)
+                if position and position[0] < CHANNELS:
+                    changed.setdefault(position[0], set()).add(position[1])
+                continue
+            verdict = decision["verdict"]
+            self.taken[pair].append(moment)
+            self.sent_after[pair] = max(self.sent_after[pair] or 0, item.time)
+            self.entries[pair].append(self.entries[pair][-1] + len(item.payload.entries))
+            datagram = self.plan.expected.datagrams[pair][item.ident]
+            opens = not self.windows[pair] or verdict in (arbitration.GAP, arbitration.LOST_RESTART,
+                                                          arbitration.JOIN) \
+                or datagram.has_status(decoder.STATUS_ALL_QUARANTINED) \
+                or datagram.has_status(decoder.STATUS_START_OF_DAY)
+            # Windows that open within W of the last one counted (a power
+            # reset's copies) are counted once. Such a group spans less than
+            # a cycle, so it discards at most one snapshot of an instrument.
+            if opens and (not self.windows[pair] or moment - self.windows[pair][-1] >= self.plan.w_ns):
+                self.windows[pair].append(moment)
+            if verdict == arbitration.GAP and self.one_feed_loss(pair, decision, item):
+                self.one_feed_gaps[pair] += 1
+                self.one_feed_unknowns += sum(
+                    1 for interval in self.member.recoveries[recoveries:]
+                    if interval["channel"] == pair and interval.get("cause") == "gap")
+            if item.ident > self.position[pair]:
+                self.advance(pair, item.ident, moment)
+            later = [entry for entry in applied[index + 1:] if entry[1] == pair]
+            self.check_quarantine(pair, item, datagram, later)
+        for pair in sorted({entry[1] for entry in applied if entry[1] != SNAPSHOT_PAIR}):
+            self.check_hold(pair, time_ns)
+        for channel, instruments in changed.items():
+            self.check_current(channel, sorted(instruments), time_ns, "snapshot")
+
+    def before_restart(self, pair, item, latest):
+        """True when a datagram sent before a power reset of its pair is applied
+        after one sent after that reset."""
+        return any(item.time < reset <= latest.get(pair, -1) for reset in self.plan.power_times[pair])
+
+    def rules_applied(self, applications):
+        """Datagrams from before a power reset that the rules themselves apply."""
+        for pair, arrival, verdict, now in applications:
+            item = arrival.item
+            if item is None:
+                continue
+            if self.before_restart(pair, item, self.rules_latest):
+                self.rules_before_restart += 1
+            self.rules_latest[pair] = max(self.rules_latest.get(pair, 0), item.time)
+
+    def one_feed_loss(self, pair, decision, item):
+        """True when a gap's missing numbers hold a datagram removed from
+        one feed only or silenced on one. Each missing number is the
+        latest datagram of that number before the one that shows the gap,
+        because numbers start again after a power reset."""
+        planned = self.planned_idents.get(pair)
+        expected = decision.get("expected")
+        if not planned or expected is None:
+            return False
+        count = sequence_difference(decision["sequence"], expected)
+        for offset in range(max(0, min(count, 256))):
+            number = (expected + offset) & 0xFFFFFFFF
+            if pair == SNAPSHOT_PAIR:
+                ident = (item.ident[0], number)
+            else:
+                earlier = [ident for ident in self.plan.idents_by_number[pair].get(number, ()) if ident < item.ident]
+                if not earlier:
+                    continue
+                ident = max(earlier)
+            if ident in planned:
+                return True
+        return False
+
+    def note_restart(self, pair, decision, item):
+        """The verdict of the first datagram that the member takes after each
+        removed restart."""
+        pending = self.pending.get(pair)
+        moment = item.time
+        group = set()
+        while pending and pending[0][0] < moment:
+            group.add(pending.pop(0)[1])
+        if not group:
+            return
+        # the later copy of a restart removed from both feeds is the same loss
+        pending[:] = [entry for entry in pending if entry[1] not in group]
+        predicted = self.rules.pairs[pair].decisions
+        self.restarts.append({"pair": pair, "removed": sorted(str(key[1:]) for key in group),
+                              "sequence": decision["sequence"], "expected": decision.get("expected"),
+                              "verdict": decision["verdict"], "time_ns": decision["time_ns"],
+                              "predicted": next((entry["verdict"] for entry in reversed(predicted)
+                                                 if entry.get("sequence") == decision["sequence"]
+                                                 and entry.get("verdict") in arbitration.APPLIED),
+                                                None)})
+
+    def advance(self, pair, ident, time_ns):
+        """A new datagram of a channel pair applied. The instruments of every
+        datagram up to it are checked against what the pair published."""
+        previous = self.position[pair]
+        self.position[pair] = ident
+        datagrams = self.plan.expected.datagrams[pair]
+        if self.plan.expected.versions[pair].events_between(previous + 1, ident):
+            instruments = range(stimulus.INSTRUMENTS)
+        else:
+            instruments = sorted({entry["Instrument"] for number in range(previous + 1, ident + 1)
+                                  for entry in datagrams[number].entries})
+        self.check_current(pair, instruments, time_ns, "datagram")
+
+    # ------------------------------------------------------------------------
+    # Books
+    # ------------------------------------------------------------------------
+    def segment(self, channel, ident):
+        return bisect.bisect_right(self.plan.sod_idents[channel], ident)
 
     def observe(self, channel, instrument, info):
         if info.get("state") != recovery.GOOD:
@@ -722,157 +1135,60 @@ class Decode:
         bids, asks, iseq = self.member.book(channel, instrument)
         seen = rows_key(bids, asks)
         time_ns = info["time_ns"]
-        segment = self.segment(channel, time_ns)
-        allowed = self.plan.expected.books(channel, instrument, segment, iseq)
-        following = self.plan.sod_times[channel][segment:segment + 1]
-        if seen not in allowed and following and following[0] - time_ns <= self.plan.w_ns:
-            allowed = allowed | self.plan.expected.books(channel, instrument, segment + 1, iseq)
+        low = self.position[channel]
+        high = max([low, self.step_span.get(channel, (low, low))[1]]
+                   + [origin[1].ident for origin in self.held_now[channel].values()]
+                   + ([self.offered_item.ident] if self.offered_item is not None
+                      and self.offered_item.pair == channel else []))
+        segments = range(self.segment(channel, low), self.segment(channel, high) + 1)
+        allowed = set()
+        for segment in segments:
+            allowed |= self.plan.expected.books(channel, instrument, segment, iseq)
+        following = self.plan.sod_idents[channel][segments[-1]:segments[-1] + 1]
+        if seen not in allowed and following and info.get("kind") == "snapshot":
+            arrival = self.plan.captures.first_seen.get((channel, following[0]))
+            if arrival is not None and arrival - time_ns <= self.plan.w_ns + 2 * self.plan.t_ns:
+                allowed |= self.plan.expected.books(channel, instrument, segments[-1] + 1, iseq)
         self.compared += 1
         if seen not in allowed:
             self.fail("channel %d instrument %d good at sequence %d at %d ns (%s) with a book that"
                       " the engine never had at that sequence" % (channel, instrument, iseq, time_ns,
                                                                   info.get("kind")))
-        if info.get("kind") == "snapshot":
-            self.check_stale(channel, instrument, time_ns)
+        if info.get("kind") == "snapshot" and time_ns != self.plan.end:
+            self.check_snapshot(channel, instrument, time_ns)
 
-    def check_stale(self, channel, instrument, time_ns):
-        """A snapshot made good is not one captured before a channel reset
-        that the member has seen on the channel pair."""
-        captured = self.plan.events.capture_before(channel, instrument, time_ns)
+    def check_snapshot(self, channel, instrument, time_ns):
+        """A snapshot made good is one that the rules of section 10.4 apply in
+        this step and find usable, and it was not captured before a channel
+        reset that the member has seen on the channel pair."""
+        judgement = self.step_judgements.get((channel, instrument))
+        self.snapshot_checks += 1
+        item = judgement.arrival.item if judgement is not None else self.last_snapshot.get((channel, instrument))
+        if judgement is None:
+            if not self.diverged & {channel, SNAPSHOT_PAIR}:
+                self.fail("channel %d instrument %d loaded from a snapshot at %d ns, in a step in which the"
+                          " rules apply no snapshot of it" % (channel, instrument, time_ns))
+        elif not judgement.usable and (judgement.margin is None or judgement.margin >= SNAPSHOT_TOLERANCE_NS):
+            self.fail("channel %d instrument %d loaded at %d ns from snapshot packet %d (%s at %d ns), which the"
+                      " rules of section 10.4 discard (%s%s)"
+                      % (channel, instrument, time_ns, judgement.arrival.number, judgement.arrival.feed,
+                         judgement.arrival.time, judgement.reason,
+                         "" if judgement.margin is None else ", %d ns inside W" % judgement.margin))
+        if item is None:
+            return
+        captured = self.plan.events.capture_before(channel, instrument, item.time)
         if captured is None:
             self.fail("channel %d instrument %d loaded from the snapshot at %d ns, which has no capture"
-                      " line" % (channel, instrument, time_ns))
+                      " line" % (channel, instrument, item.time))
             return
-        taken = self.taken[channel]
         for reset in self.plan.events.resets[channel]:
-            if captured < reset < time_ns:
-                seen = taken[bisect.bisect_right(taken, reset):bisect.bisect_right(taken, time_ns)]
-                if seen:
-                    self.fail("channel %d instrument %d made good at %d ns by a snapshot captured at %d ns,"
-                              " before the channel reset at %d ns, after the member took the pair's"
-                              " datagram at %d ns" % (channel, instrument, time_ns, captured, reset,
-                                                      seen[0]))
-                    return
-
-    def run(self):
-        plan = self.plan
-        self.member = recovery.RecoveringMember(channels=tuple(range(CHANNELS)),
-                                                w_ns=0 if plan.plant == "window" else plan.w_ns,
-                                                observer=self.observe)
-        if plan.plant == "leak":
-            self.plant_leak()
-        offered = [item for item in plan.captures.all if not self.is_removed(item)
-                   and item.time >= self.join.get(item.pair, 0)]
-        first = {}
-        for item in offered:
-            first.setdefault(item.pair, item.time)
-        self.hold_from = [max(first.get(channel, 0), first.get(SNAPSHOT_PAIR, 0))
-                          for channel in range(CHANNELS)]
-
-        for item in plan.captures.all:
-            if self.is_removed(item):
-                if restart_content(item.payload) and item.time >= self.join.get(item.pair, 0):
-                    self.pending.setdefault(item.pair, set()).add(item.key)
-                continue
-            if item.time < self.join.get(item.pair, 0):
-                continue
-            pair = item.pair
-            expected = self.member.arbiter(pair).expected
-            predicted = spec_verdict(expected, item.payload)
-            if pair == SNAPSHOT_PAIR:
-                verdict = self.member.snapshot_datagram(item.time, item.payload, item.feed)
-                self.verdicts["snapshot_" + verdict] = self.verdicts.get("snapshot_" + verdict, 0) + 1
-                self.check_verdict(item, verdict, predicted)
-                self.check_new(item, expected, predicted, verdict)
-                position = snapshot_position(item.payload)
-                if verdict != "duplicate" and position and position[0] < CHANNELS:
-                    self.check_current(position[0], [position[1]], item.time, "snapshot")
-                continue
-            payload = item.payload
-            if plan.plant == "status":
-                payload = decoder.Payload(payload.sequence, payload.tid,
-                                          [entry for entry in payload.entries if entry.name != "InstrumentStatus"
-                                           or entry.values["Status"] != decoder.STATUS_QUARANTINED])
-            elif plan.plant == "update" and item.ident == plan.last_update[pair]:
-                entries = list(payload.entries)
-                last = max(index for index, entry in enumerate(entries) if entry.name == "BookUpdate")
-                payload = decoder.Payload(payload.sequence, payload.tid, entries[:last] + entries[last + 1:])
-            elif plan.plant == "crash" and not self.taken[pair]:
-                snapshot = next(copy.payload.entries[0] for copy in plan.captures.snapshot
-                                if snapshot_position(copy.payload))
-                payload = decoder.Payload(payload.sequence, payload.tid, payload.entries + [snapshot])
-            verdict = self.member.channel_datagram(pair, item.time, payload, item.feed)
-            self.verdicts[verdict] = self.verdicts.get(verdict, 0) + 1
-            self.check_verdict(item, verdict, predicted)
-            self.check_new(item, expected, predicted, verdict)
-            if item.ident > self.position[pair]:
-                self.advance(item)
-            if verdict == "duplicate":
-                continue
-            self.taken[pair].append(item.time)
-            self.entries[pair].append(self.entries[pair][-1] + len(payload.entries))
-            datagram = plan.expected.datagrams[pair][item.ident]
-            opens = not self.windows[pair] or verdict in ("gap", "lost_restart") \
-                or datagram.has_status(decoder.STATUS_ALL_QUARANTINED) \
-                or datagram.has_status(decoder.STATUS_START_OF_DAY)
-            # Windows that open within W of the last one counted (a power
-            # reset's copies) are counted once. Such a group spans less than
-            # a cycle, so it discards at most one snapshot of an instrument.
-            if opens and (not self.windows[pair] or item.time - self.windows[pair][-1] >= plan.w_ns):
-                self.windows[pair].append(item.time)
-            self.check_quarantine(item, datagram)
-            self.check_hold(pair, item.time)
-        self.member.finish(plan.end)
-        for channel in range(CHANNELS):
-            self.check_current(channel, range(stimulus.INSTRUMENTS), plan.end, "end")
-        self.offered = len(offered)
-        return self.summarize()
-
-    # ------------------------------------------------------------------------
-    # Verdicts and restarts
-    # ------------------------------------------------------------------------
-    def check_verdict(self, item, verdict, predicted):
-        if verdict != predicted:
-            self.fail("pair %d packet %d at %d ns (%s): verdict %s, the table of the specification gives %s"
-                      % (item.pair, item.payload.sequence, item.time, item.feed, verdict, predicted))
-
-    def is_removed(self, item):
-        return item.key in self.removed or (item.pair, item.ident) in self.removed
-
-    def check_new(self, item, expected, predicted, verdict):
-        """A datagram that the member has not taken before is never discarded
-        as a copy, apart from a power reset's copies below the expected
-        number. The verdict of the first one after a removed restart is kept."""
-        if item.key in self.taken_keys:
-            return
-        pending = self.pending.pop(item.pair, None)
-        if pending:
-            self.restarts.append({"pair": item.pair, "removed": sorted(str(key[1:]) for key in pending),
-                                  "sequence": item.payload.sequence, "expected": expected,
-                                  "predicted": predicted, "verdict": verdict, "time_ns": item.time})
-        later = item.pair == SNAPSHOT_PAIR or item.ident > self.position[item.pair]
-        if predicted == "duplicate" and item.copy is None and later:
-            self.fail("pair %d packet %d at %d ns (%s), not taken before, is a copy by the table of the"
-                      " specification (expected %s)%s"
-                      % (item.pair, item.payload.sequence, item.time, item.feed, expected,
-                         ", after the removed restart %s" % " ".join(sorted(str(key[1:]) for key in pending))
-                         if pending else ""))
-        if verdict != "duplicate":
-            self.taken_keys.add(item.key)
-
-    def advance(self, item):
-        """First copy of a new datagram of a channel pair. The instruments of
-        every datagram up to it are checked against what the pair published."""
-        pair = item.pair
-        previous = self.position[pair]
-        self.position[pair] = item.ident
-        datagrams = self.plan.expected.datagrams[pair]
-        if self.plan.expected.versions[pair].events_between(previous + 1, item.ident):
-            instruments = range(stimulus.INSTRUMENTS)
-        else:
-            instruments = sorted({entry["Instrument"] for ident in range(previous + 1, item.ident + 1)
-                                  for entry in datagrams[ident].entries})
-        self.check_current(pair, instruments, item.time, "datagram")
+            if captured < reset < time_ns and self.sent_after[channel] is not None \
+                    and self.sent_after[channel] > reset:
+                self.fail("channel %d instrument %d made good at %d ns by a snapshot captured at %d ns,"
+                          " before the channel reset at %d ns, after the member took a datagram of the pair"
+                          " sent at %d ns" % (channel, instrument, time_ns, captured, reset,
+                                              self.sent_after[channel]))
+                return
 
     def check_current(self, channel, instruments, time_ns, moment):
         """Every instrument held good is in a state that the pair has
@@ -890,10 +1206,52 @@ class Decode:
                 continue
             bids, asks, iseq = self.member.book(channel, instrument)
             self.current_checks += 1
-            problem = versions.check(instrument, position, iseq, rows_key(bids, asks))
+            problem = versions.check(instrument, position, iseq, rows_key(bids, asks),
+                                     self.plan.published_by(channel, time_ns))
             if problem:
                 self.fail("channel %d instrument %d good at sequence %d at %d ns (%s, after datagram %d)"
                           " with %s" % (channel, instrument, iseq, time_ns, moment, position, problem))
+
+    def check_quarantine(self, pair, item, datagram, later):
+        """An instrument whose quarantined status was just applied is not good
+        at or below the status's sequence, unless a datagram applied after it
+        in the same step carries an entry of the instrument."""
+        touched = {entry["Instrument"] for _, _, _, other in later
+                   for entry in self.plan.expected.datagrams[pair][other.ident].entries}
+        for status, instrument, iseq in datagram.statuses:
+            if status != decoder.STATUS_QUARANTINED or instrument in touched:
+                continue
+            if self.member.state(pair, instrument) != recovery.GOOD:
+                continue
+            held = self.member.book(pair, instrument)[2]
+            if not stimulus.seq_above(held, iseq):
+                self.fail("channel %d instrument %d good at sequence %d after its quarantined status"
+                          " at %d (%d ns)" % (pair, instrument, held, iseq, item.time))
+
+    # ------------------------------------------------------------------------
+    # One-feed losses
+    # ------------------------------------------------------------------------
+    def check_one_feed(self):
+        """With a skew up to T every datagram removed from one feed only, or
+        silenced on one, is taken from the other feed, and no gap holds one."""
+        planned = [item for item in self.plan.captures.all if item.key not in self.removed
+                   and (item.pair, item.ident) not in self.removed and item.key in self.plan.twins
+                   and (self.one_feed.get(item.key, self.one_feed.get((item.pair, item.ident))) == item.feed
+                        or self.is_silenced(item))]
+        self.one_feed_planned = len({item.key for item in planned})
+        missed = sorted({item.key for item in planned if item.key not in self.applied_keys
+                         and item.copy is None}, key=str)
+        self.one_feed_missed = len(missed)
+        if abs(self.shift) > self.plan.t_ns:
+            return
+        if missed:
+            self.fail("%d datagrams lost on one feed only at a skew of %d ns were never taken from the other"
+                      " feed, the first %s" % (len(missed), self.shift, missed[0]))
+        gaps = sum(self.one_feed_gaps)
+        if gaps or self.one_feed_unknowns:
+            self.fail("%d gaps (%s by pair) from datagrams lost on one feed only at a skew of %d ns, which"
+                      " made %d instruments unknown" % (gaps, "/".join(map(str, self.one_feed_gaps)),
+                                                        self.shift, self.one_feed_unknowns))
 
     # ------------------------------------------------------------------------
     # Hold
@@ -936,32 +1294,23 @@ class Decode:
             return items
         member._release = leaky
 
-    def check_quarantine(self, item, datagram):
-        """An instrument whose quarantined status was just applied is not good
-        at or below the status's sequence."""
-        for status, instrument, iseq in datagram.statuses:
-            if status != decoder.STATUS_QUARANTINED:
-                continue
-            if self.member.state(item.pair, instrument) != recovery.GOOD:
-                continue
-            held = self.member.book(item.pair, instrument)[2]
-            if not stimulus.seq_above(held, iseq):
-                self.fail("channel %d instrument %d good at sequence %d after its quarantined status"
-                          " at %d (%d ns)" % (item.pair, instrument, held, iseq, item.time))
-
     def losses(self, channel, instrument, start, end):
-        """Lost snapshots of the instrument, removed or skipped by the walk,
-        and windows opened on its channel after the start of an unknown
-        interval."""
+        """Snapshots of the instrument that the member never applied, or that
+        the walk skipped, and windows opened on its channel after the start
+        of an unknown interval."""
         if self.lost is None:
             self.lost = {}
-            for key in self.removed:
-                if key[0] == SNAPSHOT_PAIR:
-                    position = self.plan.snapshot_of.get(key[1])
-                    self.lost.setdefault(position, []).append(self.plan.captures.first_seen[key])
+            for item in self.plan.captures.snapshot:
+                if item.key in self.applied_keys:
+                    continue
+                position = snapshot_position(item.payload)
+                if position:
+                    self.lost.setdefault(position, {})
+                    moment = self.time_of(item)
+                    self.lost[position][item.key] = min(self.lost[position].get(item.key, moment), moment)
             for moment, skip_channel, skip_instrument in self.plan.skips:
-                self.lost.setdefault((skip_channel, skip_instrument), []).append(moment)
-        lost = sum(1 for moment in self.lost.get((channel, instrument), ()) if start < moment <= end)
+                self.lost.setdefault((skip_channel, skip_instrument), {})[("skip", moment)] = moment
+        lost = sum(1 for moment in self.lost.get((channel, instrument), {}).values() if start < moment <= end)
         windows = sum(1 for moment in self.windows[channel] if start < moment <= end)
         return lost, windows
 
@@ -972,17 +1321,18 @@ class Decode:
         at_end = 0
         # The member holds no base before it has joined the snapshot pair too.
         joined = self.join.get(SNAPSHOT_PAIR, 0)
-        longest = [plan.cycle_ns + plan.w_ns] * CHANNELS
+        extra = plan.w_ns + 2 * plan.t_ns
+        longest = [plan.cycle_ns + extra] * CHANNELS
         for item in self.member.recoveries:
             channel, instrument = item["channel"], item["instrument"]
             start, finish = max(item["unknown_ns"], joined), item.get("recovered_ns")
             if finish is not None and finish <= start:
                 recovered += 1
                 continue
-            end = plan.end if finish is None else finish
+            end = self.end if finish is None else finish
             lost, windows = self.losses(channel, instrument, start, end)
             windows += item.get("breaks", 0)
-            bound = (1 + lost + windows) * plan.cycle_ns + plan.w_ns
+            bound = (1 + lost + windows) * plan.cycle_ns + extra
             longest[channel] = max(longest[channel], bound)
             if finish is None:
                 if end - start >= bound:
@@ -1019,6 +1369,8 @@ class Decode:
         hold, limit, hold_channel = max(holds, key=lambda item: (item[0], -item[1]))
         shown = [item for item in self.restarts if item["verdict"] == item["predicted"]
                  and item["verdict"] in ("gap", "lost_restart")]
+        self.lag_decided = sum(1 for judgement in self.rules.judgements if judgement.lag_decides)
+        largest = getattr(self.member, "largest_hold", {})
         return {"passed": not self.failure_count, "failures": self.failures,
                 "hold": hold, "hold_bound": limit, "hold_channel": hold_channel,
                 "restarts": self.restarts, "restarts_removed": len(self.restarts),
@@ -1031,7 +1383,80 @@ class Decode:
                 "worst_recovery_bound_ns": None if worst is None else worst[4],
                 "worst_instrument": None if worst is None else "%d/%d %s" % worst[1:4],
                 "unknown_at_end": at_end, "verdicts": self.verdicts,
-                "largest_hold": max(self.member.largest_hold.values(), default=0)}
+                "largest_hold": max(largest.values(), default=0),
+                "decisions_checked": self.decisions_checked, "decisions_equivalent": self.decisions_equivalent,
+                "decisions_diverged": sorted(self.diverged), "snapshot_checks": self.snapshot_checks,
+                "snapshots_judged": len(self.rules.judgements), "lag_decided": self.lag_decided,
+                "arbitration_hold_ns": self.arbitration_hold_ns,
+                "arbitration_hold_entries": self.arbitration_hold_entries,
+                "arbitration_hold": self.arbitration_held,
+                "rules_before_restart": self.rules_before_restart,
+                "skew_ns": self.shift, "one_feed_planned": self.one_feed_planned,
+                "one_feed_removed": len(self.one_feed), "silent": self.silent,
+                "one_feed_missed": self.one_feed_missed, "one_feed_gaps": list(self.one_feed_gaps),
+                "one_feed_unknowns": self.one_feed_unknowns, "both_removed": len(self.removed)}
+
+
+def canonical(decisions):
+    """Decisions as comparable tuples, in order within each time."""
+    items = []
+    for decision in decisions:
+        if "event" in decision:
+            items.append((decision["time_ns"], 0, decision["feed"], decision["event"]))
+        else:
+            items.append((decision["time_ns"], 1, decision["feed"], decision["sequence"] & 0xFFFFFFFF,
+                          decision.get("expected"), decision["verdict"], bool(decision.get("released"))))
+    return sorted(items, key=str)
+
+
+def effects(decisions):
+    """What the decisions do, whichever copy of a number is applied: the
+    numbers applied with their verdict and the number expected before, the
+    feeds going down, and the verdict of every copy that is not applied.
+    When a feed passes a held number, the held copy may be released as the
+    gap and the passing copy discarded, or the passing copy taken as the gap
+    and the held one dropped. The two differ only in which copy is named."""
+    applied = []
+    other = []
+    for decision in decisions:
+        if "event" in decision:
+            other.append((decision["time_ns"], decision["feed"], decision["event"]))
+            continue
+        key = (decision["time_ns"], decision["sequence"] & 0xFFFFFFFF)
+        if decision["verdict"] in arbitration.APPLIED:
+            applied.append(key + (decision["verdict"], decision.get("expected")))
+        elif not decision.get("released"):
+            other.append((decision["time_ns"], decision["feed"], decision["sequence"] & 0xFFFFFFFF,
+                          decision["verdict"]))
+    numbers = {(entry[0], entry[1]) for entry in applied}
+    other = [entry for entry in other if len(entry) == 3 or entry[3] != arbitration.DUPLICATE
+             or (entry[0], entry[2]) not in numbers]
+    return sorted(applied, key=str), sorted(other, key=str)
+
+
+def describe(decisions):
+    if not decisions:
+        return "nothing"
+    parts = []
+    for decision in decisions[:6]:
+        if "event" in decision:
+            parts.append("%s %s at %d" % (decision["feed"], decision["event"], decision["time_ns"]))
+        else:
+            parts.append("%s%s %d %s (e %s) at %d" % ("released " if decision.get("released") else "",
+                                                      decision["feed"], decision["sequence"],
+                                                      decision["verdict"], decision.get("expected"),
+                                                      decision["time_ns"]))
+    return "[" + "; ".join(parts) + ("; ..." if len(decisions) > 6 else "") + "]"
+
+
+def make_member(w_ns, observer, t_ns, decode):
+    """The member under test, with the allowance T where it takes one."""
+    try:
+        return recovery.RecoveringMember(channels=tuple(range(CHANNELS)), w_ns=w_ns, observer=observer,
+                                         t_ns=t_ns)
+    except TypeError:
+        decode.fail("the member takes no arbitration allowance (t_ns)")
+        return recovery.RecoveringMember(channels=tuple(range(CHANNELS)), w_ns=w_ns, observer=observer)
 
 
 # ============================================================================
@@ -1047,6 +1472,7 @@ class Plan:
         self.plant = plant
         self.cycle_ns = 100_000 if plant == "cycle" else cycle_ns
         self.w_ns = w_ns
+        self.t_ns = T_NS
         self.expected = Expected(case)
         if plant == "book":
             self.expected.states = {key: {(((bids[0][0], bids[0][1] + 1),) + bids[1:], asks) if bids
@@ -1079,6 +1505,32 @@ class Plan:
                 failures.append("channel %d: %d start-of-day datagrams captured, the case has %d"
                                 % (channel, len(times), wanted))
             self.sod_times.append(times)
+        self.sent = [sorted((moment, ident) for (number, ident), moment in self.captures.first_seen.items()
+                            if number == channel) for channel in range(CHANNELS)]
+        self.power_times = [sorted(phase["time"] for phase in self.captures.power_resets[pair]
+                                   if phase["before"] is not None) for pair in range(PAIRS)]
+        self.pair_start = {}
+        feeds = {}
+        for item in self.captures.all:
+            self.pair_start.setdefault(item.pair, item.time)
+            feeds.setdefault(item.key, set()).add(item.feed)
+            feeds.setdefault((item.pair, item.ident), set()).add(item.feed)
+        self.idents_by_number = [{} for _ in range(CHANNELS)]
+        for channel in range(CHANNELS):
+            for item in self.captures.channel[channel]:
+                found = self.idents_by_number[channel].setdefault(item.payload.sequence, [])
+                if item.ident not in found:
+                    found.append(item.ident)
+        # datagrams captured on both feeds, the only ones that a one-feed loss can take
+        self.twins = {key for key, found in feeds.items() if len(found) == 2}
+        self.one_feed_kinds = {}
+        self.sod_idents = [[index for index, datagram in enumerate(self.expected.datagrams[channel])
+                            if datagram.has_status(decoder.STATUS_START_OF_DAY)] for channel in range(CHANNELS)]
+
+    def published_by(self, channel, time_ns):
+        """The last datagram of the channel pair captured at or before time_ns."""
+        index = bisect.bisect_right(self.sent[channel], (time_ns, 1 << 62)) - 1
+        return self.sent[channel][index][1] if index >= 0 else -1
 
     def rng(self, *labels):
         return random.Random(":".join(str(label) for label in (self.seed, self.name) + labels))
@@ -1168,37 +1620,53 @@ class Plan:
     def power_removals(self):
         """Copies 0 to k of the first datagram of every pair after each power
         reset that follows captured datagrams, for each k of POWER_CUTS. A k
-        that leaves copy k + 1 inside the copy window of the expected number
-        is the residual case and is reported instead."""
+        whose copy k + 1 the member would take as a copy is the residual case
+        and is reported instead."""
         ways = []
         self.residual = []
         for cut in POWER_CUTS:
-            removed = set()
-            residual = []
-            for pair in range(PAIRS):
-                items = self.captures.snapshot if pair == SNAPSHOT_PAIR else self.captures.channel[pair]
-                for phase in self.captures.power_resets[pair]:
-                    if phase["before"] is None:
-                        continue
-                    expected = (phase["before"] + 1) & 0xFFFFFFFF
-                    if -COPY_WINDOW <= sequence_difference(cut + 1, expected) <= -1:
-                        residual.append("pair %d after packet %d" % (pair, phase["before"]))
-                        if self.plant != "residual":
-                            continue
-                    if pair == SNAPSHOT_PAIR:
-                        removed.update(item.key for item in items if item.ident[0] == phase["epoch"]
-                                       and item.copy is not None and item.copy <= cut)
-                    else:
-                        removed.update(item.key for item in items if item.ident in phase["indices"]
-                                       and item.copy is not None and item.copy <= cut)
+            removed, residual = self.power_keys(cut)
             if residual and self.plant != "residual":
                 self.residual.append("copies 0 to %d: %s" % (cut, ", ".join(residual)))
             elif removed:
                 ways.append(("removed_power_restart_%d" % cut, sorted(removed, key=str)))
         return ways
 
-    def removals(self, kind):
-        """(channel or pair, identity) of the datagrams removed for one kind."""
+    def power_keys(self, cut, keep_residual=False, others=()):
+        """Keys of copies 0 to cut after every power reset, and the resets at
+        which that removal is the residual case. A feed that is up with L as
+        its highest number takes a new number n as a lost restart only when
+        n is more than 8 below L, so copy cut + 1 falls in the residual case
+        from L - 8 up to L. L is the number of the last datagram before the
+        reset that is not among the others removed with it."""
+        removed = set()
+        residual = []
+        others = set(others)
+        for pair in range(PAIRS):
+            items = self.captures.snapshot if pair == SNAPSHOT_PAIR else self.captures.channel[pair]
+            for phase in self.captures.power_resets[pair]:
+                if phase["before"] is None:
+                    continue
+                kept = [item.payload.sequence for item in items if item.feed == "A" and item.time < phase["time"]
+                        and item.key not in others and (item.pair, item.ident) not in others]
+                if not kept:
+                    continue
+                below = arbitration.signed(kept[-1], cut + 1)
+                if 0 <= below <= arbitration.RESEND_DEPTH:
+                    residual.append("pair %d after packet %d" % (pair, phase["before"]))
+                    if self.plant != "residual" and not keep_residual:
+                        continue
+                if pair == SNAPSHOT_PAIR:
+                    removed.update(item.key for item in items if item.ident[0] == phase["epoch"]
+                                   and item.copy is not None and item.copy <= cut)
+                else:
+                    removed.update(item.key for item in items if item.ident in phase["indices"]
+                                   and item.copy is not None and item.copy <= cut)
+        return removed, residual
+
+    def removals(self, kind, salt=()):
+        """(channel or pair, identity) of the datagrams removed for one kind,
+        drawn with the salt labels, which the plain decodes leave empty."""
         removed = []
         if kind == "snapshot_mark":
             power = {item.ident[0] for item in self.captures.snapshot if item.copy is not None and item.copy >= 1}
@@ -1207,21 +1675,21 @@ class Plan:
                             if restart_content(item.payload) and item.ident != first
                             and not (item.copy is not None and item.ident[0] in power)})
             if marks:
-                removed.append((SNAPSHOT_PAIR, self.rng(kind).choice(marks)))
+                removed.append((SNAPSHOT_PAIR, self.rng(*salt, kind).choice(marks)))
             return removed
         if kind == "snapshot":
             return self.snapshot_removals()
         if kind.startswith("span_"):
-            return self.span_removals(kind)
+            return self.span_removals(kind, salt)
         for channel in range(CHANNELS):
             found = self.channel_candidates(channel, kind)
             if kind in ("near_restart", "late_restart"):
                 removed.extend((channel, index) for index in found)
             elif found:
-                removed.append((channel, self.rng(kind, channel).choice(found)))
+                removed.append((channel, self.rng(*salt, kind, channel).choice(found)))
         return removed
 
-    def span_removals(self, kind):
+    def span_removals(self, kind, salt=()):
         """The first, a middle or the last datagram of an engine message that
         spans three datagrams or more, one message drawn per channel."""
         removed = []
@@ -1239,14 +1707,14 @@ class Plan:
                                       for index in range(min(indices), max(indices) + 1)))
             if not messages:
                 continue
-            indices = spans[self.rng("span", channel).choice(messages)]
+            indices = spans[self.rng(*salt, "span", channel).choice(messages)]
             if kind == "span_first":
                 removed.append((channel, min(indices)))
             elif kind == "span_last":
                 removed.append((channel, max(indices)))
             else:
                 middle = list(range(min(indices) + 1, max(indices)))
-                removed.append((channel, self.rng(kind, channel).choice(middle)))
+                removed.append((channel, self.rng(*salt, kind, channel).choice(middle)))
         return removed
 
     def snapshot_removals(self):
@@ -1278,6 +1746,136 @@ class Plan:
         return removed
 
 
+    # ------------------------------------------------------------------------
+    # Path skew
+    # ------------------------------------------------------------------------
+    def skew_draws(self, count):
+        """Skews of B against A, in turn B later and B earlier, up to T and
+        above T up to 2T."""
+        rng = self.rng("skew")
+        draws = []
+        for index in range(count):
+            sign, low, high = SKEW_CLASSES[index % len(SKEW_CLASSES)]
+            if self.plant == "draws":
+                low, high = 0, self.t_ns
+            draws.append(sign * rng.randint(low, high))
+        return draws
+
+    def skew_ways(self, index, skew):
+        """(label, options) of the two decodes of one skew: datagrams of
+        every kind removed from one feed only with one feed of a pair silent
+        for a stretch, and datagrams of every kind removed from both feeds."""
+        silent, constellation = self.silent_stretch(index, skew)
+        one_feed = self.one_feed_plan(index, silent, constellation)
+        both = set()
+        for kind in KINDS:
+            if kind != "power_restart":
+                both.update(self.removals(kind, ("both", index)))
+        both.update(self.power_keys(POWER_CUTS[index % len(POWER_CUTS)], others=both)[0])
+        return [("skew%d" % index, {"shift": skew, "one_feed": one_feed, "silent": silent,
+                                    "removed": constellation}),
+                ("skew%d_both" % index, {"shift": skew, "removed": sorted(both, key=str)})]
+
+    def one_feed_plan(self, index, silent, constellation):
+        """Datagrams of every kind, each removed from a feed drawn for it. None
+        lies in the first 2T + 20 us of its pair, where the later feed has
+        not yet delivered, near the silent stretch of its pair, next to the
+        datagram removed from both feeds, or within 2T + 20 us of one removed
+        from the other feed of its pair."""
+        plan = {}
+        kinds = {}
+        placed = {}
+        near = {(key[0], key[1] + offset) for key in constellation for offset in range(-2, 3)}
+        for kind in KINDS:
+            if kind == "power_restart":
+                keys = self.power_keys(POWER_CUTS[index % len(POWER_CUTS)], keep_residual=True)[0]
+            else:
+                keys = self.removals(kind, ("one", index))
+            for key in sorted(keys, key=str):
+                pair = key[0]
+                moment = self.captures.first_seen.get((pair, key[1]))
+                if key not in self.twins:
+                    continue
+                if moment is None or moment < self.pair_start[pair] + 2 * self.t_ns + 20_000:
+                    continue
+                # a datagram just before a power reset that is lost on the
+                # earlier feed reaches the later one after the restart, and
+                # the rules discard it as from before the restart
+                if any(0 <= phase["time"] - moment < 2 * self.t_ns + 20_000
+                       for phase in self.captures.power_resets[pair] if phase["before"] is not None):
+                    continue
+                if silent is not None and pair == silent["pair"] \
+                        and silent["start_ns"] - 3 * self.t_ns <= moment < silent["end_ns"] + 3 * self.t_ns:
+                    continue
+                if pair != SNAPSHOT_PAIR and (pair, key[1]) in near:
+                    continue
+                if key in plan:
+                    continue
+                feed = self.rng("feed", index, str(key)).choice(FEEDS)
+                if any(abs(moment - other) < ONE_FEED_SPACING_NS for other in placed.get((pair, other_feed(feed)), ())):
+                    continue
+                plan[key] = feed
+                placed.setdefault((pair, feed), []).append(moment)
+                kinds[kind] = kinds.get(kind, 0) + 1
+        self.one_feed_kinds[index] = kinds
+        return plan
+
+    def silent_stretch(self, index, skew):
+        """One feed of a pair silent for a stretch, and the channel datagram
+        removed from both feeds inside it. On the snapshot pair the earlier
+        feed is silenced around a gap of a channel, so that the later feed
+        alone carries snapshots that fall inside W after the gap by their
+        times corrected for the lag and outside it by their capture times."""
+        pair = SILENT_PAIRS[index % len(SILENT_PAIRS)]
+        rng = self.rng("silent", index)
+        items = self.captures.snapshot if pair == SNAPSHOT_PAIR else self.captures.channel[pair]
+        times = sorted({item.time for item in items})
+        earliest = self.pair_start[pair] + 2 * self.t_ns + 20_000
+        resets = [phase["time"] for phase in self.captures.power_resets[pair] if phase["before"] is not None]
+        if len(times) < 2 or times[-1] - earliest < 100_000:
+            return None, []
+
+        def clear(start, end):
+            return start >= earliest and not any(start - 3 * self.t_ns <= reset <= end + 3 * self.t_ns
+                                                 for reset in resets)
+
+        if pair != SNAPSHOT_PAIR:
+            for _ in range(20):
+                start = rng.randint(earliest, times[-1] - 100_000)
+                end = start + rng.randint(20_000, 200_000)
+                if clear(start, end):
+                    return {"pair": pair, "feed": rng.choice(FEEDS), "start_ns": start, "end_ns": end}, []
+            return None, []
+
+        feed = "A" if skew >= 0 else "B"
+        band = (abs(skew) - 2 * SNAPSHOT_TOLERANCE_NS)
+        candidates = []
+        for channel in range(CHANNELS):
+            snapshots = sorted(item.time for item in self.captures.snapshot if item.feed == feed
+                               and (snapshot_position(item.payload) or (None,))[0] == channel)
+            order = sorted((moment, ident) for (number, ident), moment in self.captures.first_seen.items()
+                           if number == channel)
+            for (moment, ident), (following, _) in zip(order, order[1:]):
+                if moment < earliest + 20_000 or following <= moment:
+                    continue
+                low = following + self.w_ns - abs(skew) + SNAPSHOT_TOLERANCE_NS
+                high = following + self.w_ns - SNAPSHOT_TOLERANCE_NS
+                position = bisect.bisect_right(snapshots, low)
+                inside = band > 0 and position < len(snapshots) and snapshots[position] < high
+                candidates.append((not inside, channel, ident, moment, following))
+        for _ in range(20):
+            if not candidates:
+                break
+            best = [entry for entry in candidates if entry[0] == min(item[0] for item in candidates)]
+            _, channel, ident, moment, following = rng.choice(best)
+            start = moment - rng.randint(5_000, 20_000)
+            end = following + self.w_ns + 2 * self.t_ns + rng.randint(0, 100_000)
+            if clear(start, end):
+                return ({"pair": pair, "feed": feed, "start_ns": start, "end_ns": end, "channel": channel,
+                         "gap_ident": ident}, [(channel, ident)])
+            candidates.remove(next(entry for entry in candidates if entry[2] == ident and entry[1] == channel))
+        return None, []
+
 def removal_kinds(removed, kind):
     """Losses injected by kind. The channel datagram that opens a snapshot
     removal is counted as its trigger."""
@@ -1291,7 +1889,7 @@ def removal_kinds(removed, kind):
 
 
 def member_run(task):
-    name, case_path, directory, seed, cycle_ns, w_ns, plant, decoder_path = task
+    name, case_path, directory, seed, cycle_ns, w_ns, plant, decoder_path, skews = task
     started = time.time()
     result = {"name": name, "passed": False, "failures": [], "ways": {}, "kinds_found": [],
               "losses": {}, "residual": []}
@@ -1330,6 +1928,11 @@ def member_run(task):
                 for loss, count in removal_kinds(removed, kind).items():
                     result["losses"][loss] = result["losses"].get(loss, 0) + count
                 ways.append((label, Decode(plan, removed=removed)))
+        result["skews_ns"] = plan.skew_draws(skews)
+        for index, skew in enumerate(result["skews_ns"]):
+            for label, options in plan.skew_ways(index, skew):
+                ways.append((label, Decode(plan, label=label, **options)))
+        result["one_feed_kinds"] = {str(index): kinds for index, kinds in plan.one_feed_kinds.items()}
         result["residual"] = getattr(plan, "residual", [])
         result["discarded"] = {str(pair): len(indices) for pair, indices in enumerate(plan.captures.discarded)}
         result["power_resets"] = {str(pair): sum(1 for phase in phases if phase["before"] is not None)
@@ -1370,9 +1973,67 @@ def member_run(task):
         result[key] = sum(way.get(key, 0) for way in ways)
     result["unknown_at_end"] = sum(way.get("unknown_at_end", 0) for way in ways)
     result["compared"] = sum(way.get("compared", 0) for way in ways)
+    for key in ("decisions_checked", "decisions_equivalent", "snapshot_checks", "snapshots_judged",
+                "lag_decided"):
+        result[key] = sum(way.get(key, 0) for way in ways)
+    result["skew"] = [skew_row(label, way) for label, way in result["ways"].items() if label.startswith("skew")]
+    result["skew_summary"] = skew_summary(result.get("skews_ns", []), result["skew"])
+    draws = result.get("skews_ns", [])
+    if skews and draws:
+        classes = {(skew >= 0, abs(skew) > T_NS) for skew in draws}
+        for later in (True, False):
+            for above in (False, True):
+                if (later, above) not in classes:
+                    failures.append("no skew with B %s %s T among the draws %s"
+                                    % ("later" if later else "earlier", "above" if above else "up to",
+                                       " ".join(str(skew) for skew in draws)))
     result["passed"] = not failures
     result["wall_s"] = round(time.time() - started, 1)
     return result
+
+
+def skew_row(label, way):
+    """Figures of one skew decode for the report."""
+    silent = way.get("silent") or {}
+    return {"decode": label, "passed": way.get("passed", False), "skew_ns": way.get("skew_ns"),
+            "one_feed_removed": way.get("one_feed_removed", 0), "one_feed_planned": way.get("one_feed_planned", 0),
+            "silent": "%s%d %.0f us" % (silent["feed"], silent["pair"], (silent["end_ns"] - silent["start_ns"]) / 1000)
+            if silent else "-",
+            "both_removed": way.get("both_removed", 0), "one_feed_missed": way.get("one_feed_missed", 0),
+            "one_feed_gaps": sum(way.get("one_feed_gaps") or [0]), "one_feed_unknowns": way.get("one_feed_unknowns", 0),
+            "decisions_checked": way.get("decisions_checked", 0),
+            "book_checks": way.get("current_checks", 0) + way.get("compared", 0),
+            "snapshot_checks": way.get("snapshot_checks", 0), "lag_decided": way.get("lag_decided", 0),
+            "worst_recovery_ns": way.get("worst_recovery_ns") or 0,
+            "worst_recovery_bound_ns": way.get("worst_recovery_bound_ns") or 0,
+            "hold": way.get("hold", 0), "hold_bound": way.get("hold_bound", 0),
+            "arbitration_hold": way.get("arbitration_hold", 0),
+            "arbitration_hold_ns": way.get("arbitration_hold_ns", 0)}
+
+
+def skew_summary(draws, rows):
+    """Figures of one run's skew decodes together."""
+    within = [row for row in rows if row["skew_ns"] is not None and abs(row["skew_ns"]) <= T_NS]
+    beyond = [row for row in rows if row["skew_ns"] is not None and abs(row["skew_ns"]) > T_NS]
+    worst = max(rows, key=lambda row: row["worst_recovery_ns"], default={})
+    hold = max(rows, key=lambda row: (row["hold"], -row["hold_bound"]), default={})
+    return {"skews_ns": list(draws), "decodes": len(rows),
+            "one_feed_losses": sum(row["one_feed_planned"] for row in rows),
+            "both_feed_losses": sum(row["both_removed"] for row in rows),
+            "gaps_within": sum(row["one_feed_gaps"] for row in within),
+            "unknowns_within": sum(row["one_feed_unknowns"] for row in within),
+            "missed_within": sum(row["one_feed_missed"] for row in within),
+            "gaps_beyond": sum(row["one_feed_gaps"] for row in beyond),
+            "unknowns_beyond": sum(row["one_feed_unknowns"] for row in beyond),
+            "decisions_checked": sum(row["decisions_checked"] for row in rows),
+            "book_checks": sum(row["book_checks"] for row in rows),
+            "snapshot_checks": sum(row["snapshot_checks"] for row in rows),
+            "lag_decided": sum(row["lag_decided"] for row in rows),
+            "worst_recovery_ns": worst.get("worst_recovery_ns", 0),
+            "worst_recovery_bound_ns": worst.get("worst_recovery_bound_ns", 0),
+            "hold": hold.get("hold", 0), "hold_bound": hold.get("hold_bound", 0),
+            "arbitration_hold": max((row["arbitration_hold"] for row in rows), default=0),
+            "arbitration_hold_ns": max((row["arbitration_hold_ns"] for row in rows), default=0)}
 
 
 # ============================================================================
@@ -1412,6 +2073,43 @@ def by_way(results):
     return ways
 
 
+def skew_rows(document):
+    """One row a run: its skews, one-feed losses, unknowns, worst recovery and hold."""
+    rows = []
+    for run in document["runs"]:
+        summary = run.get("skew_summary") or {}
+        if not summary.get("decodes"):
+            rows.append((run["name"], "-", 0, "-", "-", 0, "-", "-", "-", "-"))
+            continue
+        rows.append((run["name"], " ".join("%+.1f" % (skew / 1000) for skew in summary["skews_ns"]),
+                     summary["one_feed_losses"], summary["unknowns_within"], summary["unknowns_beyond"],
+                     summary["decisions_checked"], "%.1f" % (summary["worst_recovery_ns"] / 1000),
+                     "%.1f" % (summary["worst_recovery_bound_ns"] / 1000), summary["hold"],
+                     summary["hold_bound"]))
+    return rows
+
+
+SKEW_HEADER = ("Run", "Skews us", "One-feed losses", "Unknown up to T", "Unknown above T", "Decisions",
+               "Worst us", "Bound us", "Hold", "Bound")
+
+
+def skew_table(document):
+    lines = ["", "Each skew was decoded once with datagrams of every kind removed from one feed",
+             "only and one feed of a pair silent for a stretch, and once with datagrams of",
+             "every kind removed from both feeds. One-feed losses counts the datagrams",
+             "removed from one feed or silenced, over both decodes of every skew, and the",
+             "unknown columns count the instruments that a gap from such a loss made",
+             "unknown, which must be none at a skew up to T. Decisions counts the",
+             "member's decisions checked against the rules of section 10.2.", ""]
+    lines += table(SKEW_HEADER, skew_rows(document))
+    overall = document["overall"]
+    lines += ["", "Over the set %d snapshots were judged by the window rule, %d of them decided"
+              % (overall.get("snapshots_judged", 0), overall.get("lag_decided", 0)),
+              "by the feed lag correction, and the rules of section 10.2 as written applied",
+              "%d datagrams from before a power reset." % overall.get("rules_before_restart", 0)]
+    return lines
+
+
 def write_rst(path, document):
     rows = []
     for run in document["runs"]:
@@ -1425,11 +2123,12 @@ def write_rst(path, document):
     title = "Member Runs, %s Set" % document["set"].capitalize()
     lines = [title, "=" * len(title), ""]
     lines += ["Each run's captures were decoded by the member from the first datagram, after",
-              "a join of every pair at a datagram drawn from the run's seed (%d), and once for" % document["seed"],
-              "each kind of datagram removed from both feeds. A book is compared wherever",
-              "the member holds it good. The bound of an unknown instrument is (1 + L)",
-              "cycles plus W, with a cycle of %.1f us and W of %.1f us. Recovered counts"
-              % (document["cycle_ns"] / 1000, document["w_ns"] / 1000),
+              "a join of every pair at a datagram drawn from the run's seed (%d), once for" % document["seed"],
+              "each kind of datagram removed from both feeds, and twice for each path skew",
+              "of B against A drawn from the seed. A book is compared wherever the member",
+              "holds it good. The bound of an unknown instrument is (1 + L) cycles plus W",
+              "plus 2T, with a cycle of %.1f us, W of %.1f us and T of %.1f us. Recovered counts"
+              % (document["cycle_ns"] / 1000, document["w_ns"] / 1000, document["t_ns"] / 1000),
               "the unknown intervals that ended, over every decode of the run, and",
               "unknown at end those still open at the end of the capture within their",
               "bound. Hold is the largest count of entries held for one channel that",
@@ -1464,7 +2163,8 @@ def write_rst(path, document):
               "datagrams and copies, are below.", ""]
     lines += table(("Verdict", "Channel pairs", "Snapshot pair"),
                    [(verdict, verdicts.get(verdict, 0), verdicts.get("snapshot_" + verdict, 0))
-                    for verdict in ("gap", "lost_restart")])
+                    for verdict in ("gap", "lost_restart", "held", "before_restart", "join")])
+    lines += skew_table(document)
     lines += ["", "Over the set the worst recovery took %.1f us against its bound of %.1f us."
               % (overall["worst_recovery_ns"] / 1000, overall["worst_recovery_bound_ns"] / 1000),
               "The largest hold was %d entries against a bound of %d, and %d counted from"
@@ -1497,6 +2197,8 @@ def main(argv=None):
     parser.add_argument("--every-kind", action="store_true",
                         help="fail when a kind of removed datagram is found in no run")
     parser.add_argument("--plant", choices=sorted(PLANTS), help="plant a fault that a check must catch")
+    parser.add_argument("--skews", type=int, default=SKEW_DRAWS,
+                        help="path skews drawn per run, each decoded twice (%d by default)" % SKEW_DRAWS)
     parser.add_argument("--decoder-module", metavar="PATH",
                         help="member module to decode with, imported with the mdp package of its folder")
     parser.add_argument("--out", help="JSON result, BUILD/runs/member.json by default")
@@ -1536,7 +2238,7 @@ def main(argv=None):
             decoded = []
     tasks = [(run.name, os.path.join(arguments.cases, run.case, "case.json"),
               os.path.join(out_root, run.name), arguments.seed, SNAPSHOT_CYCLE_NS, W_NS, arguments.plant,
-              decoder_path)
+              decoder_path, arguments.skews)
              for run in decoded]
     started = time.time()
     with ProcessPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
@@ -1574,6 +2276,13 @@ def main(argv=None):
     waived = sum(result.get("waived_checks", 0) for result in results)
     if waived:
         overall_failures.append("%d good books were left unchecked" % waived)
+    lag_decided = sum(row["lag_decided"] for result in results for row in result.get("skew", []))
+    if arguments.skews and results and not lag_decided:
+        overall_failures.append("no skew decode of the %s set has a snapshot that the feed lag correction"
+                                " decides, so the correction is not checked" % arguments.set)
+    for result in results:
+        if arguments.skews and not result.get("skew") and result["passed"]:
+            overall_failures.append("%s: no skew decode" % result["name"])
     residual = ["%s: %s" % (result["name"], text) for result in results for text in result.get("residual", [])]
 
     largest = max(results, key=lambda result: (result["hold"], -result["hold_bound"]),
@@ -1595,9 +2304,15 @@ def main(argv=None):
                "unknown_at_end": sum(result["unknown_at_end"] for result in results),
                "compared": sum(result["compared"] for result in results),
                "losses": losses, "kinds_found": sorted(found), "verdicts": verdicts,
+               "skews": arguments.skews, "lag_decided": lag_decided,
+               "snapshots_judged": sum(result.get("snapshots_judged", 0) for result in results),
+               "decisions_checked": sum(result.get("decisions_checked", 0) for result in results),
+               "rules_before_restart": sum(way.get("rules_before_restart", 0) for result in results
+                                           for way in result["ways"].values()),
+               "skew": skew_summary([], [row for result in results for row in result.get("skew", [])]),
                "failures": overall_failures,
                "wall_s": round(wall, 1)}
-    document = {"set": arguments.set, "seed": arguments.seed, "cycle_ns": SNAPSHOT_CYCLE_NS,
+    document = {"set": arguments.set, "seed": arguments.seed, "cycle_ns": SNAPSHOT_CYCLE_NS, "t_ns": T_NS,
                 "decoder": getattr(recovery, "source_path", os.path.abspath(recovery.__file__)),
                 "w_ns": W_NS, "plant": arguments.plant, "passed": not overall_failures, "not_decoded": passed_over,
                 "not_decoded_reason": "pass-through image, with no snapshot pair and no books",
@@ -1618,6 +2333,15 @@ def main(argv=None):
                  result["restarts_removed"], result["wall_s"]))
         print("     . removed: %s" % (" ".join("%s=%d" % item for item in sorted(result["losses"].items()))
                                      or "none"))
+        summary = result.get("skew_summary") or {}
+        if summary.get("decodes"):
+            print("     . skews_us=%s one_feed=%d unknown_within_t=%d unknown_beyond_t=%d decisions=%d"
+                  " books=%d worst_us=%.1f/%.1f hold=%d/%d arbitration_hold=%d"
+                  % (",".join("%+.1f" % (skew / 1000) for skew in summary["skews_ns"]),
+                     summary["one_feed_losses"], summary["unknowns_within"], summary["unknowns_beyond"],
+                     summary["decisions_checked"], summary["book_checks"],
+                     summary["worst_recovery_ns"] / 1000, summary["worst_recovery_bound_ns"] / 1000,
+                     summary["hold"], summary["hold_bound"], summary["arbitration_hold"]))
         for text in result["failures"][:8]:
             print("     - %s" % text)
     if passed_over:
