@@ -51,6 +51,12 @@ PAIR_SKEW_NS = 10000.0
 W_NS = 40800.0
 FULL_BOOK_WALKS = 2
 
+# Arbitration allowance T (Functional Specification, section 10.2). The
+# member runs decode every long run at path skews of B against A up to T and
+# above it, B later and B earlier, and a loss on one feed at a skew up to T
+# must make no instrument unknown.
+T_NS = 10000.0
+
 # Member runs of the long set. Every restart kind must be removed at least
 # once, and long_restarts is the run that holds them.
 MEMBER_RUNS = ("long_restarts",)
@@ -311,6 +317,17 @@ def member_figures(path):
         missing = [str(kind) for kind in overall["missing_kinds"]]
         runs = document["runs"]
         cycle, window = float(document["cycle_ns"]), float(document["w_ns"])
+        allowance = float(document["t_ns"])
+        lag_decided = int(overall["lag_decided"])
+        skew_rows = []
+        for run in runs:
+            summary = run["skew_summary"]
+            skew_rows.append((run["name"], [int(skew) for skew in summary["skews_ns"]], int(summary["decodes"]),
+                              int(summary["one_feed_losses"]), int(summary["unknowns_within"]),
+                              int(summary["gaps_within"]), int(summary["missed_within"]),
+                              int(summary["unknowns_beyond"]), int(summary["decisions_checked"]),
+                              float(summary["worst_recovery_ns"]), float(summary["worst_recovery_bound_ns"]),
+                              int(summary["hold"]), int(summary["hold_bound"])))
         passed = document["passed"]
         found = set(overall["kinds_found"])
         rows = [(run["name"], "pass" if run["passed"] else "FAIL", len(run["ways"]), run["recovered"],
@@ -333,8 +350,11 @@ def member_figures(path):
     if round(cycle) != round(SNAPSHOT_CYCLE_FULL_US * 1000) or round(window) != round(W_NS):
         misses.append(f"the member runs used a cycle of {cycle:.0f} ns and W of {window:.0f} ns, the "
                       f"specification {SNAPSHOT_CYCLE_FULL_US * 1000:.0f} ns and {W_NS:.0f} ns")
+    if round(allowance) != round(T_NS):
+        misses.append(f"the member runs used T of {allowance:.0f} ns, the specification {T_NS:.0f} ns")
     if waived != 0 or any(row[-1] for row in rows):
         misses.append(f"the member runs left {waived} good books unchecked")
+    misses += skew_misses(skew_rows, lag_decided)
     if worst_bound <= 0 or worst > worst_bound:
         misses.append(f"worst recovery {worst / 1000:.1f} us against a bound of {worst_bound / 1000:.1f} us")
     if hold_bound <= 0 or hold > hold_bound:
@@ -347,11 +367,23 @@ def member_figures(path):
     text = textwrap.wrap("The member decoded the captures of every long run from the first datagram, "
                          "after a late join of every pair and with datagrams of each kind removed from "
                          f"both feeds, against a bound of (1 + L) cycles of {cycle / 1000:.2f} us plus W of "
-                         f"{window / 1000:.1f} us. Every book held good was checked.", 78) + [""]
+                         f"{window / 1000:.1f} us plus 2T. Every book held good was checked.", 78) + [""]
     text += table(("Run", "Result", "Decodes", "Recovered", "Worst us", "Bound us", "Hold", "Bound",
                    "Join hold", "Unknown at end", "Waived"), rows) + [""]
     text += ["The losses injected over the long set are below.", ""]
     text += table(("Kind", "Datagrams"), sorted(losses.items()) or [("none", 0)]) + [""]
+    text += textwrap.wrap("Every long run was decoded again at each path skew of B against A below, "
+                          "once with datagrams of every kind removed from one feed only and one feed of "
+                          "a pair silent for a stretch, and once with datagrams of every kind removed "
+                          f"from both feeds, against the rules of section 10.2 with T of {allowance / 1000:.1f} "
+                          "us. The unknown columns count the instruments made unknown by a loss on one "
+                          "feed only, which must be none at a skew up to T.", 78) + [""]
+    text += table(("Run", "Skews us", "One-feed losses", "Unknown up to T", "Unknown above T", "Decisions",
+                   "Worst us", "Bound us", "Hold", "Bound"),
+                  [(name, " ".join(f"{skew / 1000:+.1f}" for skew in skews) or "-", losses_one, within, beyond,
+                    decisions, f"{worst_skew / 1000:.1f}", f"{bound_skew / 1000:.1f}", hold_skew, hold_skew_bound)
+                   for (name, skews, decodes, losses_one, within, gaps, missed, beyond, decisions, worst_skew,
+                        bound_skew, hold_skew, hold_skew_bound) in skew_rows]) + [""]
     text += textwrap.wrap(f"The worst recovery took {worst / 1000:.1f} us against its bound of "
                           f"{worst_bound / 1000:.1f} us. The largest hold was {hold:,} entries against a "
                           f"bound of {hold_bound:,}, and {join_hold:,} after a join, which counts from the "
@@ -360,6 +392,37 @@ def member_figures(path):
                           78)
     text += ["", f"member runs: {'pass' if passed is True and not misses else 'FAIL'}", ""]
     return text, misses
+
+
+def skew_misses(rows, lag_decided):
+    """Every run decoded at skews up to T and above it, B later and earlier,
+    with no instrument made unknown by a one-feed loss up to T, every
+    decision checked, and recovery and hold within their bounds."""
+    misses = []
+    for (name, skews, decodes, losses_one, within, gaps, missed, beyond, decisions, worst, bound, hold,
+         hold_bound) in rows:
+        if not decodes or not skews:
+            misses.append(f"{name} has no skew decodes")
+            continue
+        classes = {(skew >= 0, abs(skew) > T_NS) for skew in skews}
+        if len(classes) < 4:
+            misses.append(f"{name}: the skews {' '.join(map(str, skews))} ns do not hold B later and B earlier, "
+                          "each up to T and above it")
+        if not losses_one:
+            misses.append(f"{name}: no datagram was lost on one feed only")
+        if within or gaps or missed:
+            misses.append(f"{name}: at skews up to T, losses on one feed only gave {gaps} gaps, {missed} datagrams "
+                          f"never taken from the other feed and {within} instruments unknown")
+        if not decisions:
+            misses.append(f"{name}: no decision of the member was checked at a skew")
+        if bound <= 0 or worst > bound:
+            misses.append(f"{name}: worst recovery at a skew {worst / 1000:.1f} us against a bound of "
+                          f"{bound / 1000:.1f} us")
+        if hold_bound <= 0 or hold > hold_bound:
+            misses.append(f"{name}: largest hold at a skew {hold:,} entries against a bound of {hold_bound:,}")
+    if not lag_decided:
+        misses.append("no snapshot of the skew decodes was decided by the feed lag correction")
+    return misses
 
 
 # ============================================================================

@@ -527,6 +527,22 @@ def drop_member_run(name):
     return change
 
 
+def set_skew(name, key, value):
+    def change(document):
+        next(run for run in document["runs"] if run["name"] == name)["skew_summary"][key] = value
+    return change
+
+
+def drop_skew(name, key=None):
+    def change(document):
+        run = next(run for run in document["runs"] if run["name"] == name)
+        if key is None:
+            del run["skew_summary"]
+        else:
+            del run["skew_summary"][key]
+    return change
+
+
 @pytest.mark.parametrize("change, message", [
     (drop_overall("worst_recovery_ns"), "member summary"),
     (drop_overall("worst_recovery_bound_ns"), "lacks a figure: KeyError('worst_recovery_bound_ns')"),
@@ -550,6 +566,25 @@ def drop_member_run(name):
     (set_member("set", "short"), "the member summary is of the short set, not the long set"),
     (set_member("runs", []), "the member summary holds no run"),
     (set_member("w_ns", 20000), "the member runs used a cycle of 2549800 ns and W of 20000 ns"),
+    (drop_skew("long_rate"), "lacks a figure: KeyError('skew_summary')"),
+    (drop_skew("long_rate", "unknowns_within"), "lacks a figure: KeyError('unknowns_within')"),
+    (drop_skew("long_rate", "worst_recovery_bound_ns"), "lacks a figure: KeyError('worst_recovery_bound_ns')"),
+    (drop_overall("lag_decided"), "lacks a figure: KeyError('lag_decided')"),
+    (set_member("t_ns", 0), "the member runs used T of 0 ns, the specification 10000 ns"),
+    (set_skew("long_rate", "decodes", 0), "long_rate has no skew decodes"),
+    (set_skew("long_rate", "skews_ns", []), "long_rate has no skew decodes"),
+    (set_skew("long_rate", "skews_ns", [100, -100, 12000]),
+     "long_rate: the skews 100 -100 12000 ns do not hold B later and B earlier"),
+    (set_skew("long_rate", "unknowns_within", 256), "gave 0 gaps, 0 datagrams never taken from the other feed and"
+                                                    " 256 instruments unknown"),
+    (set_skew("long_rate", "gaps_within", 1), "losses on one feed only gave 1 gaps"),
+    (set_skew("long_rate", "missed_within", 2), "2 datagrams never taken from the other feed"),
+    (set_skew("long_rate", "one_feed_losses", 0), "long_rate: no datagram was lost on one feed only"),
+    (set_skew("long_rate", "decisions_checked", 0), "long_rate: no decision of the member was checked"),
+    (set_skew("long_rate", "worst_recovery_ns", 5200000), "worst recovery at a skew 5200.0 us against a bound"
+                                                          " of 5160.4 us"),
+    (set_skew("long_rate", "hold", 30000), "largest hold at a skew 30,000 entries against a bound of 20,642"),
+    (set_overall("lag_decided", 0), "no snapshot of the skew decodes was decided by the feed lag correction"),
 ])
 def test_summary_member_misses_fail(change, message, release):
     tmp_path, arguments, seeds, good = release
@@ -558,6 +593,14 @@ def test_summary_member_misses_fail(change, message, release):
     text = (tmp_path / "summary.rst").read_text()
     assert "The release failed for the reasons below." in text
     assert message in text
+
+
+def test_summary_member_skew_table(release):
+    tmp_path, arguments, seeds, good = release
+    assert run_summary(arguments, seeds) == 0
+    text = (tmp_path / "summary.rst").read_text()
+    assert "Skews us" in text and "Unknown up to T" in text
+    assert "+7.5 -1.0 +12.5 -13.0 +2.1 -1.2 +16.6 -18.3" in text
 
 
 def test_summary_member_not_json(release):
