@@ -1548,9 +1548,10 @@ class Plan:
                 join[pair] = self.rng("join", pair).choice(times)
         return join
 
-    def late_join_times(self):
+    def late_join_times(self, shift=0):
         """Every pair joined at the channel datagram that carries the record
-        named by the case's late_join note, or None without such a note."""
+        named by the case's late_join note, or None without such a note. With
+        a skew the join is at the earlier copy of that datagram."""
         notes = [item for item in self.case.get("injections", []) if item["kind"] == "late_join"]
         if not notes:
             return None
@@ -1559,7 +1560,9 @@ class Plan:
                   if any(record[0] == index for record in datagram.records)]
         if not idents:
             raise RunError("late_join: no datagram of channel %d carries record %d" % (channel, index))
-        times = [item.time for item in self.captures.channel[channel] if item.ident == idents[0]]
+        times = [item.time + (shift if item.feed == "B" and shift > 0 else 0)
+                 + (-shift if item.feed == "A" and shift < 0 else 0)
+                 for item in self.captures.channel[channel] if item.ident == idents[0]]
         if not times:
             raise RunError("late_join: datagram %d of channel %d was not captured" % (idents[0], channel))
         return {pair: min(times) for pair in range(PAIRS)}
@@ -1932,6 +1935,11 @@ def member_run(task):
         for index, skew in enumerate(result["skews_ns"]):
             for label, options in plan.skew_ways(index, skew):
                 ways.append((label, Decode(plan, label=label, **options)))
+            # the declared join again with B later by up to T and above it
+            if late is not None and index in (0, 2):
+                ways.append(("skew%d_late_join" % index,
+                             Decode(plan, join=plan.late_join_times(skew), shift=skew,
+                                    label="skew%d_late_join" % index)))
         result["one_feed_kinds"] = {str(index): kinds for index, kinds in plan.one_feed_kinds.items()}
         result["residual"] = getattr(plan, "residual", [])
         result["discarded"] = {str(pair): len(indices) for pair, indices in enumerate(plan.captures.discarded)}
