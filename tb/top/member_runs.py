@@ -1831,26 +1831,42 @@ class Plan:
         times corrected for the lag and outside it by their capture times."""
         pair = SILENT_PAIRS[index % len(SILENT_PAIRS)]
         rng = self.rng("silent", index)
+        earlier = "A" if skew >= 0 else "B"
+        if pair != SNAPSHOT_PAIR:
+            silent = self.plain_stretch(pair, rng.choice(FEEDS), rng)
+            return (silent, []) if silent else (self.plain_stretch(SNAPSHOT_PAIR, earlier, rng), [])
+        found = self.gap_stretch(skew, earlier, rng)
+        return found if found[0] else (self.plain_stretch(SNAPSHOT_PAIR, earlier, rng), [])
+
+    def stretch_clear(self, pair, start, end):
+        """True when a stretch starts after its pair's lag is measured and holds
+        no power reset of the pair."""
+        earliest = self.pair_start.get(pair, 0) + 2 * self.t_ns + 20_000
+        return start >= earliest and not any(start - 3 * self.t_ns <= reset <= end + 3 * self.t_ns
+                                             for reset in self.power_times[pair])
+
+    def plain_stretch(self, pair, feed, rng):
+        """A feed silent for 20 to 200 us from just before a datagram of the
+        pair drawn from the seed, or None when the pair has too few."""
         items = self.captures.snapshot if pair == SNAPSHOT_PAIR else self.captures.channel[pair]
-        times = sorted({item.time for item in items})
-        earliest = self.pair_start[pair] + 2 * self.t_ns + 20_000
-        resets = [phase["time"] for phase in self.captures.power_resets[pair] if phase["before"] is not None]
-        if len(times) < 2 or times[-1] - earliest < 100_000:
-            return None, []
+        earliest = self.pair_start.get(pair, 0) + 2 * self.t_ns + 20_000
+        times = sorted({item.time for item in items if item.time >= earliest + 20_000})
+        for _ in range(20 if times else 0):
+            start = rng.choice(times) - rng.randint(0, 20_000)
+            end = start + rng.randint(20_000, 200_000)
+            if self.stretch_clear(pair, start, end):
+                return {"pair": pair, "feed": feed, "start_ns": start, "end_ns": end}
+        return None
+
+    def gap_stretch(self, skew, feed, rng):
+        """The snapshot pair's earlier feed silent around a channel datagram
+        removed from both feeds, or (None, []) when no channel has one."""
+        pair = SNAPSHOT_PAIR
+        earliest = self.pair_start.get(pair, 0) + 2 * self.t_ns + 20_000
 
         def clear(start, end):
-            return start >= earliest and not any(start - 3 * self.t_ns <= reset <= end + 3 * self.t_ns
-                                                 for reset in resets)
+            return self.stretch_clear(pair, start, end)
 
-        if pair != SNAPSHOT_PAIR:
-            for _ in range(20):
-                start = rng.randint(earliest, times[-1] - 100_000)
-                end = start + rng.randint(20_000, 200_000)
-                if clear(start, end):
-                    return {"pair": pair, "feed": rng.choice(FEEDS), "start_ns": start, "end_ns": end}, []
-            return None, []
-
-        feed = "A" if skew >= 0 else "B"
         band = (abs(skew) - 2 * SNAPSHOT_TOLERANCE_NS)
         candidates = []
         for channel in range(CHANNELS):
@@ -1878,6 +1894,7 @@ class Plan:
                          "gap_ident": ident}, [(channel, ident)])
             candidates.remove(next(entry for entry in candidates if entry[2] == ident and entry[1] == channel))
         return None, []
+
 
 def removal_kinds(removed, kind):
     """Losses injected by kind. The channel datagram that opens a snapshot
