@@ -2301,6 +2301,9 @@ def main(argv=None):
     waived = sum(result.get("waived_checks", 0) for result in results)
     if waived:
         overall_failures.append("%d good books were left unchecked" % waived)
+    if arguments.skews < len(SKEW_CLASSES):
+        overall_failures.append("%d skews a run, fewer than the %d classes of skew" % (arguments.skews,
+                                                                                   len(SKEW_CLASSES)))
     lag_decided = sum(row["lag_decided"] for result in results for row in result.get("skew", []))
     if arguments.skews and results and not lag_decided:
         overall_failures.append("no skew decode of the %s set has a snapshot that the feed lag correction"

@@ -801,3 +801,33 @@ a weakness found by a probe or by reading the design.
     one restart datagram, which the runs have no option for. The long
     set's rate table in long.rst does not list long_restarts, whose figures
     are in its line of summary.json and in the run record.
+47. Two losses on opposite feeds of one pair, each on one feed only, can
+    give a gap at a skew up to T under the Functional Specification, section
+    10.2. A feed that loses a datagram goes down T after its twin delivered
+    it when its own next datagram comes later than that, and stays down
+    until it delivers again, so a loss on the twin meanwhile is declared at
+    once. In resync_race at a skew of -9.5 us (A later), datagram 23 lost on
+    A and datagram 24 lost on B made every instrument of channel 1 unknown
+    (256), although A delivered 24 5.6 us after the gap; the decoder and the
+    member runs' rules agree on it. The member runs keep losses on opposite
+    feeds of a pair 2T + 20 us apart, so the promise of section 10.2 for a
+    skew up to T is checked only for a loss that stands alone.
+48. The rule for a feed behind a restart in the Functional Specification,
+    section 10.2, and the decoder disagree, and each applies datagrams from
+    before a power reset in some case. A twin that was down at the restart
+    has its L set to e less one, so its own late datagrams more than 8 below
+    that are taken as the new numbering: at skews above T the rules as
+    written apply 86 snapshot datagrams of the short set from before the
+    power reset of power_reset_restart (over all decodes), where the decoder
+    discards them. The decoder instead takes a datagram of a behind feed as
+    new when it lies at most 8 above the twin's number since the restart,
+    which in power_reset_restart at a skew of 18.3 us applies datagrams 19
+    and 20 of channels 0 to 2 sent before the reset, because the old
+    numbering was only 20 long. power_reset_restart therefore fails the
+    member runs of `make top` at every skew above T (decisions and the
+    check of datagrams from before a power reset), and the specification's
+    rule needs a fix that both the decoder and the member runs' rules then
+    follow.
+49. The member runs' skew decodes take 51 s of the short set's member runs
+    (4 s before them) and about 12 minutes of the long set's (76 s before),
+    both with four processes. CI runs all eight skews of every run.
