@@ -298,6 +298,15 @@ class PairArbiter:
         # beyond T, or that returns alone after a power reset, stays down.
         if not self.up[feed] and not self._in_time(time_ns, sequence, feed):
             self._measure(time_ns, sequence, feed)
+
+            # A number that the twin never delivered still asks the twin for
+            # it, so a twin that has gone silent goes down and both feeds
+            # down make the next datagram a join.
+            twin = TWIN[feed]
+            if self.up[twin] and sequence not in self._first[twin]:
+                delivered = self._delivered_ns[twin]
+                silent = delivered is None or delivered < time_ns - self.t_ns
+                self._deadlines[feed].append((time_ns + self.t_ns, sequence, silent))
             return DUPLICATE
 
         # power reset seen on this feed
