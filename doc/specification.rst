@@ -1355,7 +1355,10 @@ outage across more than 2^31 numbers cannot be taken for a power reset. A
 down feed is up again with the first datagram that it delivers in time,
 that is with a number that the other feed has not delivered or delivered at
 most T before, and L_f is then that datagram's number. Its other datagrams
-are copies, and it stays down. A feed that lags by more than T therefore
+are copies, and it stays down. A copy from a down feed of a number that the
+other feed has not delivered since the pair's join or last restart still
+asks the other feed for that number, as a delivered number does, so that
+the other feed goes down by the rule above when it has gone silent. A feed that lags by more than T therefore
 stays down, and one that returns alone after a power reset, whose numbers
 the other feed delivered long before, stays down until the other feed goes
 down too. Both feeds are down before the member's first
@@ -1458,9 +1461,13 @@ about 8 datagrams plus the later feed's lag after the previous one's last
 restart copy. The later feed's datagrams from before the second power reset
 can then be taken in the new numbering, and the leading feed's new
 datagrams under the same numbers are discarded as copies until the later
-feed shows the reset. No book is good meanwhile, because every instrument
-is quarantined or unknown from the first power reset, and the documents
-list the case.
+feed shows the reset. Where the earlier power cycle carried only restart
+datagrams and updates of quarantined instruments, no book is good
+meanwhile. Where it carried a start of day, the later feed's start of day
+from before the second power reset can be taken in the new numbering, and
+the channel's books are then shown good with that day's books, while the
+publisher holds them quarantined, for up to the later feed's lag. The
+documents list the case.
 
 The table below gives what a member sees for the path skew s between the
 two feeds of a pair, the later copy of each datagram arriving s after the
