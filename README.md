@@ -589,31 +589,36 @@ a weakness found by a probe or by reading the design.
 39. The member recovery rests on the decoder and the testbench's captures
     only; no capture from a real network card has been decoded. Cases that
     the Functional Specification, section 10.2, allows and that no run
-    reaches remain. A member that expected a number e above 16 when a power
-    reset came misses the restart if the new datagrams 0 to e - 9 are all
-    lost on both feeds, nine in a row for e = 17 and more for a larger e,
-    and its old books can then stay good from e = 18 (the review of the
-    plan put it at nine datagrams lost within 17 datagrams of the previous
-    power reset). The member runs leave this residual out of their removals
-    and decode it only under their planted fault residual. A feed that lags
-    its twin by eight datagrams or more (at least 5.4 us at line rate) is
-    taken as a lost restart, and every instrument of the channel becomes
-    unknown; the testbench's A/B skew is 0 ns. While a resync batch cut by
+    reaches remain. A feed that is up with highest number L misses a power
+    reset only when the new datagrams 0 to L - 9 are all lost on every feed
+    that is up, nine in a row for L = 17, and the old books can then stay
+    good from e = 18. Two power cycles whose numbers overlap (a power reset
+    within about 8 datagrams plus the later feed's lag after the previous
+    one's last restart copy) take the later feed's datagrams from before
+    the second power reset in the new numbering; after a start of day in
+    the earlier cycle the books are shown good with that day's books for up
+    to the later feed's lag while the publisher holds them quarantined. The
+    decoder unit test of that case (test_overlapping_power_cycles, start of
+    day) is a listed miss, marked as an expected failure. The member runs
+    leave both residuals out of their removals. While a resync batch cut by
     the 64th entry waits for its next datagram, the member shows the
     instrument with its old book, which the publisher has already replaced.
     The plain decoder (mdp/decoder.py) used by the testbench's own checks
     merges the A and B feeds without capture times and does no recovery.
 40. W is the capture-to-pins bound of 30,793.9 ns plus a member skew of
-    10 us, which is assumed. The long run long_full_books measures only the
-    first term (24,095.0 ns in the release 1.4 run) and the cycle;
-    the skew between two network paths is not measured. The long run's
-    full-book snapshot frames are up to 408 bytes against the 415 bytes of
-    the Interface Budgets' bound, because its books do not fill all 16
-    levels with the longest prices. The hold bound of (1 + L) cycles is
-    loose on the short set, whose runs last well under one cycle, and the
-    member runs count restart windows that open within W of each other
-    once in L, or the 17 power-up restart datagrams would loosen it about
-    eighteen times.
+    10 us between the earlier feeds of two pairs, which is assumed; the
+    member corrects the later feed of each pair by its measured lag. A
+    snapshot feed whose lag was never measured is taken as lagging by T, so
+    a never-measured lag above T on a snapshot pair whose other feed is down
+    can still let a snapshot captured before a gap through (design review
+    finding A3); no run constructs it. The long run long_full_books
+    measures only the first term and the cycle. Its full-book snapshot
+    frames are up to 408 bytes against the 415 bytes of the Interface
+    Budgets' bound, because its books do not fill all 16 levels with the
+    longest prices. The hold bound of (1 + L) cycles is loose on the short
+    set, whose runs last well under one cycle, and the member runs count
+    restart windows that open within W of each other once in L, or the 17
+    power-up restart datagrams would loosen it about eighteen times.
 41. The crossing arguments for the transmit and core read counts rest on
     the assumption that tx_clk and core_clk come from a locked PLL and do
     not glitch while their reset is released; a PLL that loses lock without
@@ -631,29 +636,35 @@ a weakness found by a probe or by reading the design.
     The sharing left both testbenches' logs and the hashes of their pins
     unchanged on 12 seeds, checked with a probe that the repository does
     not keep (tb/link/README.rst, section 7).
-43. The snapshot pair's discard rests on these checks, each with a limit.
-    The walk hold and the dropping of the walk's entry sit in the top level
-    and the snapshot walk, so only the top-level runs tx_reset_snapshots_queued,
-    core_reset_snapshot_mark and long_restarts drive them; the transmit unit
-    test emulates the walk. The walk's new entry-count assertion has not been
-    seen to fail. A discard that hits while the restart mark of a core reset
-    is still inside the walk, with no power-up copies owed, drops the mark,
-    which a member then never sees on pair 3. Pair 3's packer can close a
-    datagram in the few core cycles before the synchronized discard request
-    arrives, and if the transmit reset ends before that datagram's count
-    crosses, it is sent once after the flush; no run reaches this and its
-    age is not measured. A stopped or glitching tx_clk is not simulated at
-    the top level, where the transmit PLL's lock is forced low with the
-    clock running.
+43. The snapshot pair's discard and restart mark rest on these checks, each
+    with a limit. The walk hold and the dropping of the walk's entry sit in
+    the top level and the snapshot walk, so only the top-level runs drive
+    them; the transmit unit test emulates the walk. The restart mark is owed
+    from every core reset until a datagram of pair 3 retires outside a
+    flush, and a discard while it is owed sends it again, so a member can
+    see it twice; no run shows the double mark, and the walk check allows
+    one extra mark per transmit reset. A port disabled while the mark is
+    sent misses it, and a mark retired with both ports disabled is not sent
+    again; neither is driven. A transmit reset so short (a PLL lock glitch)
+    that a datagram closed just before the discard request crosses goes out
+    after it can put a snapshot ahead of the resent mark; no run reaches it
+    and its age is not measured. A stopped or glitching tx_clk is not
+    simulated at the top level, where the transmit PLL's lock is forced low
+    with the clock running.
 44. The restart copies and the testbench's view of them have these limits.
     Both ports of a pair take the same transmit reset, so no simulation
     shows one port finishing a frame that the other loses; the run
     tx_reset_in_flush writes the cut frame whole into port B's capture
-    instead. The reference model closes all 17 copies at once, and a channel
-    reset during the copies or a transmit reset that discards copies still
-    owed is neither modelled nor driven by any run. On the gate netlist the
-    testbench has no retire log, so no datagram may be missing there and the
-    pair 3 number check is skipped with a note.
+    instead. A channel reset and a transmit reset during the 17 copies are
+    each driven at one place on seed 1 (channel_reset_in_copies,
+    transmit_reset_in_copies), and the reference model knows the place only
+    from the case; a core reset during the copies is neither modelled nor
+    driven. A reset between the packer's take of a copy and its close loses
+    that copy, so the copies end at 15 and nine datagrams lost in a row are
+    then enough for the power-up residual; this is not modelled. On the gate
+    netlist the testbench has no retire or placement log, so no datagram may
+    be missing there, the pair 3 number check is skipped with a note and the
+    new placed-reset cases do not run.
 45. The member decoder tests are run against 38 described substitutions in
     mdp/member.py by tests/test_member_mutants.py, one broken rule each. A
     row is caught only when every test that it names passes on an unchanged
