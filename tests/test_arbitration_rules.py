@@ -95,8 +95,20 @@ def test_gap_at_once_when_the_other_feed_is_down():
     member = rules()
     offer(member, 0, "A", 1)
     offer(member, 1000, "A", 2)
-    assert not member.pairs[0].feeds["B"].up
-    assert offer(member, 2000, "A", 4) == GAP
+    member.advance(T)
+    assert downs(member) == [(T, "B")]
+    assert offer(member, 12_000, "A", 4) == GAP
+
+
+def test_loss_just_after_a_join_waits_for_the_other_feed():
+    member = rules()
+    assert offer(member, 0, "A", 10) == JOIN
+    assert member.pairs[0].feeds["B"].up and member.pairs[0].feeds["B"].last is None
+    assert offer(member, 2000, "A", 12) == HELD
+    assert offer(member, 5000, "B", 10) == DUPLICATE
+    assert offer(member, 6000, "B", 11) == NEW
+    assert verdicts(member)[-1] == ("A", 12, NEW, True)
+    assert downs(member) == []
 
 
 def test_silence_alone_never_makes_a_feed_down():
@@ -112,13 +124,54 @@ def test_feed_down_when_it_fails_to_deliver_within_allowance():
     member = rules()
     offer(member, 0, "A", 1)
     offer(member, 5, "B", 1)
-    offer(member, 1000, "A", 2)
-    member.advance(1000 + T)
-    assert downs(member) == [(1000 + T, "B")]
+    offer(member, 100_000, "A", 2)
+    member.advance(100_000 + T)
+    assert downs(member) == [(100_000 + T, "B")]
     assert member.pairs[0].feeds["B"].last is None
-    # up again with its next datagram, which is then a copy
-    assert offer(member, 20_000, "B", 2) == DUPLICATE
-    assert member.pairs[0].feeds["B"].up and member.pairs[0].feeds["B"].last == 2
+    # a late copy keeps it down, a number the twin has not delivered brings it up
+    assert offer(member, 120_000, "B", 2) == DUPLICATE
+    assert not member.pairs[0].feeds["B"].up
+    assert offer(member, 121_000, "B", 3) == NEW
+    assert member.pairs[0].feeds["B"].up and member.pairs[0].feeds["B"].last == 3
+
+
+def test_copy_exactly_t_late_is_in_time():
+    member = rules()
+    offer(member, 0, "A", 1)
+    offer(member, 5, "B", 1)
+    assert offer(member, 1000, "A", 3) == HELD
+    assert offer(member, 1000 + T, "B", 2) == NEW
+    assert verdicts(member)[-1] == ("A", 3, NEW, True)
+    offer(member, 100_000, "A", 4)
+    offer(member, 100_000 + T, "B", 4)
+    member.advance(200_000)
+    assert downs(member) == []
+
+
+def test_single_losses_before_a_quiet_spell_leave_the_feed_up():
+    member = rules()
+    # B leads A by 4.4 us; A loses 22 and 23, then the channel is quiet
+    for number in range(15, 24):
+        offer(member, number * 1000, "B", number)
+        if number < 22:
+            offer(member, number * 1000 + 4_400, "A", number)
+    member.advance(60_000)
+    assert downs(member) == []
+    # B loses 24, A's copy comes within the skew
+    assert offer(member, 60_000, "B", 25) == HELD
+    assert offer(member, 61_400, "A", 24) == NEW
+    assert verdicts(member)[-1] == ("B", 25, NEW, True)
+
+
+def test_feed_that_delivers_a_later_number_stays_up():
+    member = rules()
+    offer(member, 0, "A", 1)
+    offer(member, 5, "B", 1)
+    offer(member, 100_000, "A", 2)
+    offer(member, 101_000, "A", 3)
+    assert offer(member, 103_000, "B", 3) == DUPLICATE
+    member.advance(200_000)
+    assert downs(member) == []
 
 
 def test_held_numbers_arriving_first_are_applied_in_order():
@@ -168,6 +221,7 @@ def test_lost_restart_with_the_twin_down_marks_it_behind():
     member = rules()
     for number in range(100, 105):
         offer(member, number * 1000, "A", number)
+    member.advance(120_000)
     assert not member.pairs[0].feeds["B"].up
     assert offer(member, 200_000, "A", 3) == LOST_RESTART
     assert member.pairs[0].feeds["B"].behind
@@ -175,19 +229,95 @@ def test_lost_restart_with_the_twin_down_marks_it_behind():
     assert offer(member, 201_000, "B", 103) == BEFORE_RESTART
 
 
+def test_late_datagrams_of_a_down_feed_behind_a_restart_are_never_applied():
+    # B lags by 25 us and is down; its datagrams from before the restart lie
+    # more than 8 below the L set from e, which is not its own
+    member = rules()
+    for number in range(990, 1001):
+        offer(member, number * 1000, "A", number)
+    member.advance(1_020_000)
+    assert not member.pairs[0].feeds["B"].up
+    assert offer(member, 1_030_000, "A", 0) == LOST_RESTART
+    assert member.pairs[0].feeds["B"].last == 1000 and not member.pairs[0].feeds["B"].own
+    assert offer(member, 1_031_000, "B", 976) == BEFORE_RESTART
+    assert offer(member, 1_031_500, "A", 1) == NEW
+    assert offer(member, 1_032_000, "B", 977) == BEFORE_RESTART
+    assert offer(member, 1_033_000, "B", 1000) == BEFORE_RESTART
+    assert offer(member, 1_034_000, "B", 1) == DUPLICATE
+    assert not member.pairs[0].feeds["B"].behind
+    assert all(verdict != LOST_RESTART for _, number, verdict, _ in verdicts(member) if number != 0)
+
+
+def test_feed_behind_a_restart_changes_over_by_the_other_feeds_number():
+    # e = 21, B 5 us late, new 0 to 11 lost on A: A's own L is not passed by
+    # 8, so only the other feed's L takes it to the new numbering
+    member = rules()
+    arrivals = [(number * 1000 + lag, feed, number) for number in range(15, 21)
+                for feed, lag in (("A", 0), ("B", 5_000))]
+    arrivals += [(30_000 + number * 1000 + 5_000, "B", number) for number in range(0, 16)]
+    arrivals += [(30_000 + number * 1000, "A", number) for number in range(12, 16)]
+    results = offer_sorted(member, arrivals)
+    assert results[("B", 0, 35_000)] == LOST_RESTART
+    assert results[("A", 12, 42_000)] == HELD
+    assert results[("B", 12, 47_000)] == DUPLICATE
+    assert not member.pairs[0].feeds["A"].behind
+    assert ("A", 12, NEW, True) in verdicts(member)
+    assert [verdict for _, number, verdict, _ in verdicts(member) if verdict in (GAP, LOST_RESTART)] \
+        == [LOST_RESTART]
+
+
 def test_feed_down_across_the_comparison_range_is_no_power_reset():
     member = rules()
     offer(member, 0, "A", 10)
     offer(member, 5, "B", 10)
-    offer(member, 1000, "A", 11)
-    member.advance(20_000)
+    offer(member, 100_000, "A", 11)
+    member.advance(120_000)
     assert not member.pairs[0].feeds["B"].up
     number = 11
     for step in range(3):
         number = (number + (1 << 30)) & arbitration.MASK
-        assert offer(member, 30_000 + step * 1000, "A", number) == GAP
-    assert offer(member, 40_000, "B", number) == DUPLICATE
+        assert offer(member, 130_000 + step * 1000, "A", number) == GAP
+    assert offer(member, 140_000, "B", (number + 1) & arbitration.MASK) == NEW
+    assert member.pairs[0].feeds["B"].up
     assert all(verdict != LOST_RESTART for _, _, verdict, _ in verdicts(member))
+
+
+# ============================================================================
+# Both feeds down
+# ============================================================================
+def test_down_feed_returning_alone_joins_the_pair_again():
+    # B went down, A's path then fails, and a power reset's first datagrams
+    # are lost on both: B's copies of numbers A never delivered ask A for
+    # them, so A goes down and the next datagram joins the pair
+    member = rules()
+    offer(member, 0, "A", 5000)
+    offer(member, 300, "B", 5000)
+    offer(member, 7_000, "A", 5001)
+    offer(member, 7_300, "B", 5001)
+    offer(member, 20_700, "A", 5002)
+    offer(member, 21_300, "A", 5003)
+    member.advance(40_000)
+    assert downs(member) == [(30_700, "B")]
+    assert offer(member, 1_000_000, "B", 17) == DUPLICATE
+    assert offer(member, 1_004_000, "B", 18) == DUPLICATE
+    member.advance(1_010_000)
+    assert downs(member)[-1] == (1_010_000, "A")
+    assert offer(member, 1_012_000, "B", 20) == JOIN
+    assert member.pairs[0].expected == 21
+
+
+def test_late_copies_of_a_down_feed_still_measure_the_lag():
+    member = rules()
+    offer(member, 0, "A", 1)
+    offer(member, 12_000, "B", 1)
+    assert not member.pairs[0].feeds["B"].up
+    assert member.pairs[0].lag == 12_000
+    assert offer(member, 20_000, "A", 2) == NEW
+    assert offer(member, 33_000, "B", 2) == DUPLICATE
+    assert member.pairs[0].lag == 13_000
+    # nor does a copy of a number A delivered ask A for it
+    member.advance(100_000)
+    assert [feed for _, feed in downs(member)] == ["B"]
 
 
 def test_signed_difference():

@@ -2,6 +2,7 @@
 # arbitration.py : A/B arbitration and snapshot rules for the member checks
 # ============================================================================
 
+import bisect
 import heapq
 
 RESEND_DEPTH = 8
@@ -30,12 +31,61 @@ def other(feed):
 # ============================================================================
 
 class Feed:
-    __slots__ = ("last", "up", "behind")
+    __slots__ = ("last", "up", "behind", "own", "times", "numbers", "delivered")
 
     def __init__(self):
         self.last = None
         self.up = False
         self.behind = False
+        self.own = True
+        self.times = []
+        self.numbers = []
+        self.delivered = {}
+
+    def set_last(self, number, own=True):
+        self.last = number
+        self.own = own
+
+    def raise_last(self, number):
+        if self.last is None or signed(number, self.last) > 0:
+            self.last = number
+            self.own = True
+
+    def clear_last(self):
+        self.last = None
+        self.own = True
+
+    def passed(self, number):
+        """True when this feed has delivered a number above number. A feed
+        behind a restart has passed no number of the new numbering."""
+        return not self.behind and self.last is not None and signed(self.last, number) > 0
+
+    def deliver(self, time_ns, number, numbered=True):
+        self.times.append(time_ns)
+        self.numbers.append(number)
+        if numbered:
+            self.delivered.setdefault(number, time_ns)
+
+    def forget(self, before_ns):
+        cut = bisect.bisect_left(self.times, before_ns)
+        if cut > 256:
+            del self.times[:cut]
+            del self.numbers[:cut]
+
+    def silent(self, start_ns, end_ns):
+        """True when the feed delivered no datagram from start_ns to end_ns."""
+        index = bisect.bisect_left(self.times, start_ns)
+        return index == len(self.times) or self.times[index] > end_ns
+
+    def reaches(self, number, start_ns, end_ns):
+        """True when the feed delivered a datagram numbered number or above
+        from start_ns to end_ns."""
+        index = bisect.bisect_left(self.times, start_ns)
+        while index < len(self.times) and self.times[index] <= end_ns:
+            if signed(self.numbers[index], number) >= 0:
+                return True
+            index += 1
+        return False
 
 
 class Arrival:
@@ -64,12 +114,13 @@ class PairRules:
         self.expected = None
         self.feeds = {"A": Feed(), "B": Feed()}
         self.held = {}
-        self.downs = []
+        self.asks = []
         self.order = 0
         self.lag = None
         self.first = {}
         self.decisions = []
         self.offered_expected = None
+        self.fresh = False
         self.largest_held = 0
         self.longest_hold_ns = 0
         self.on_applied = applied
@@ -83,8 +134,8 @@ class PairRules:
         best = None
         if self.held:
             best = (min(arrival.time for arrival in self.held.values()) + self.t_ns, 0)
-        if self.downs and (best is None or self.downs[0][0] < best[0]):
-            best = (self.downs[0][0], 1)
+        if self.asks and (best is None or self.asks[0][0] < best[0]):
+            best = (self.asks[0][0], 1)
         return best
 
     def step(self, now):
@@ -92,118 +143,150 @@ class PairRules:
         deadline = self.next_deadline()
         if deadline[1] == 0:
             self.declare(now)
+            self.settle(now)
             return
-        _, _, feed, number = heapq.heappop(self.downs)
-        state = self.feeds[feed]
-        if state.up and (state.behind or state.last is None or signed(state.last, number) < 0):
-            state.up = False
-            if not state.behind:
-                state.last = None
-            self.decisions.append({"time_ns": now, "feed": feed, "event": "down"})
-            while self.held and self.passed():
-                self.declare(now)
+        _, _, name, number, asked = heapq.heappop(self.asks)
+        state = self.feeds[name]
+        if not state.up:
+            return
+        if not state.silent(asked - self.t_ns, asked) or state.reaches(number, asked, now):
+            return
+        state.up = False
+        if not state.behind:
+            state.clear_last()
+        self.decisions.append({"time_ns": now, "feed": name, "event": "down"})
+        self.settle(now)
 
-    def advance(self, now):
+    def advance(self, now, before=False):
+        """Process every deadline at or before now, or before now only."""
         while True:
             deadline = self.next_deadline()
-            if deadline is None or deadline[0] > now:
-                return
+            if deadline is None or deadline[0] > now or (before and deadline[0] == now):
+                break
             self.step(deadline[0])
+        for state in self.feeds.values():
+            state.forget(now - 3 * self.t_ns)
+
+    def ask(self, name, number, time_ns):
+        """The other feed delivered number at time_ns: feed name goes down at
+        time_ns + T when it delivered nothing in the T before and delivers
+        nothing numbered number or above by then."""
+        if not self.feeds[name].silent(time_ns - self.t_ns, time_ns):
+            return
+        self.order += 1
+        heapq.heappush(self.asks, (time_ns + self.t_ns, self.order, name, number, time_ns))
 
     # ------------------------------------------------------------------------
     # Offered datagram
     # ------------------------------------------------------------------------
     def offer(self, arrival):
-        """Judge one datagram; deadlines up to its time must have been processed."""
+        """Judge one datagram; deadlines before its time must have been processed."""
         now = arrival.time
-        feed = self.feeds[arrival.feed]
-        twin = self.feeds[other(arrival.feed)]
+        name = arrival.feed
+        feed = self.feeds[name]
+        twin = self.feeds[other(name)]
         number = arrival.number
         self.offered_expected = self.expected
 
         # join
         if not feed.up and not twin.up:
-            self.first = {}
-            self.lag = None
-            self.record(arrival, JOIN)
-            self.expected = number
-            feed.up, feed.last, feed.behind = True, number, False
-            self.measure(arrival)
-            self.apply(arrival, JOIN, now)
-            self.watch(arrival)
+            self.join(arrival)
             return JOIN
 
-        # a down feed comes up
-        first = not feed.up or feed.last is None or signed(number, feed.last) > 0
+        # a down feed is up again only with a datagram in time
         if not feed.up:
+            delivered = twin.delivered.get(number)
+            if twin.passed(number) if delivered is None else now - delivered > self.t_ns:
+                self.measure(arrival)
+                self.record(arrival, DUPLICATE)
+                if number not in twin.delivered:
+                    self.ask(other(name), number, now)
+                feed.deliver(now, number, True)
+                return DUPLICATE
             feed.up = True
             if not feed.behind:
-                feed.last = number
+                feed.clear_last()
+
+        self.fresh = False
+        verdict = self.judge(arrival, feed, twin)
+        if self.fresh:
+            self.ask(other(name), number, now)
+        feed.deliver(now, number, self.fresh)
+        return verdict
+
+    def join(self, arrival):
+        now = arrival.time
+        feed = self.feeds[arrival.feed]
+        twin = self.feeds[other(arrival.feed)]
+        self.held = {}
+        self.asks = []
+        self.first = {}
+        self.lag = None
+        for state in (feed, twin):
+            state.up, state.behind = True, False
+            state.clear_last()
+            state.delivered = {}
+        feed.set_last(arrival.number)
+        self.measure(arrival)
+        self.record(arrival, JOIN)
+        self.expected = arrival.number
+        self.apply(arrival, JOIN, now)
+        self.ask(other(arrival.feed), arrival.number, now)
+        feed.deliver(now, arrival.number, True)
+
+    def judge(self, arrival, feed, twin):
+        now = arrival.time
+        number = arrival.number
 
         # behind a restart
         if feed.behind:
-            if signed(feed.last, number) > RESEND_DEPTH:
+            reference = twin.last if twin.last is not None and not twin.behind \
+                else (self.expected - 1) & MASK
+            if signed(number, reference) <= RESEND_DEPTH \
+                    or (feed.own and signed(feed.last, number) > RESEND_DEPTH):
                 feed.behind = False
-                feed.last = number
+                feed.clear_last()
             else:
-                if signed(number, feed.last) > 0:
-                    feed.last = number
+                feed.raise_last(number)
                 self.record(arrival, BEFORE_RESTART)
                 return BEFORE_RESTART
 
         # numbers gone back: a restart whose restart datagrams were lost
-        if signed(feed.last, number) > RESEND_DEPTH:
-            # Pending feed-down checks compare numbers of the old numbering,
-            # which the restart has made meaningless, so they are dropped.
-            before = self.expected
-            self.held = {}
-            self.downs = []
-            self.first = {}
-            self.lag = None
-            self.record(arrival, LOST_RESTART)
-            self.expected = number
-            feed.last = number
-            if not twin.up:
-                twin.behind = True
-                twin.last = (before - 1) & MASK
-            elif signed(twin.last, number) > RESEND_DEPTH:
-                twin.behind = True
-            self.measure(arrival)
-            self.apply(arrival, LOST_RESTART, now)
-            self.watch(arrival)
+        if feed.last is not None and signed(feed.last, number) > RESEND_DEPTH:
+            self.fresh = True
+            self.restart(arrival, feed, twin)
             return LOST_RESTART
 
-        self.measure(arrival)
-        if signed(number, feed.last) > 0:
-            feed.last = number
-        verdict = self.judge(arrival, now)
-        if first:
-            self.watch(arrival)
-        return verdict
-
-    def judge(self, arrival, now):
-        number = arrival.number
-        difference = signed(number, self.expected)
-        if difference > 0:
-            # this feed has passed e, which may declare the gap of held ones
-            while self.held and self.passed():
-                lowest = min(self.held, key=lambda held: signed(held, self.expected))
-                if signed(lowest, number) > 0:
+        # A number is delivered when the feed takes it for the first time,
+        # which asks the twin for it and measures the lag. A resend, or a
+        # datagram from before a restart, delivers no number.
+        self.fresh = feed.last is None or signed(number, feed.last) > 0
+        if self.fresh:
+            self.measure(arrival)
+        else:
+            arrival.corrected = self.corrected(arrival.feed, arrival.time)
+        feed.raise_last(number)
+        if signed(number, self.expected) > 0:
+            # the feed has passed every number below, which can declare a gap
+            while self.held and self.all_passed():
+                if signed(self.lowest(), number) > 0:
                     break
                 self.declare(now)
-            difference = signed(number, self.expected)
-        if difference < 0:
+        difference = signed(number, self.expected)
+        if difference < 0 or number in self.held:
             self.record(arrival, DUPLICATE)
             return DUPLICATE
         if difference == 0:
             self.record(arrival, NEW)
             self.apply(arrival, NEW, now)
             self.release(now)
+            self.settle(now)
             return NEW
-        if self.passed():
+        if self.all_passed():
             self.record(arrival, GAP)
             self.apply(arrival, GAP, now)
             self.release(now)
+            self.settle(now)
             return GAP
         self.record(arrival, HELD)
         self.held[number] = arrival
@@ -212,25 +295,52 @@ class PairRules:
             self.on_held(self, arrival)
         return HELD
 
-    def passed(self):
+    def restart(self, arrival, feed, twin):
+        now = arrival.time
+        before = self.expected
+
+        # Numbers asked for before the restart belong to the old numbering,
+        # so those requests lapse with the held datagrams.
+        self.held = {}
+        self.asks = []
+        self.first = {}
+        self.lag = None
+        feed.delivered = {}
+        twin.delivered = {}
+        feed.set_last(arrival.number)
+        if not twin.up:
+            twin.behind = True
+            twin.set_last((before - 1) & MASK, own=False)
+        elif twin.last is not None and signed(twin.last, arrival.number) > RESEND_DEPTH:
+            twin.behind = True
+        self.measure(arrival)
+        self.record(arrival, LOST_RESTART)
+        self.expected = arrival.number
+        self.apply(arrival, LOST_RESTART, now)
+
+    def all_passed(self):
         """True when every feed that is up has passed the expected number."""
         for state in self.feeds.values():
-            if not state.up:
-                continue
-            if state.behind or state.last is None or signed(state.last, self.expected) <= 0:
+            if state.up and (state.behind or state.last is None or signed(state.last, self.expected) <= 0):
                 return False
         return True
+
+    def lowest(self):
+        return min(self.held, key=lambda held: signed(held, self.expected))
 
     # ------------------------------------------------------------------------
     # Hold
     # ------------------------------------------------------------------------
     def declare(self, now):
         """The gap before the lowest held datagram, then the held ones in order."""
-        lowest = min(self.held, key=lambda held: signed(held, self.expected))
-        arrival = self.held.pop(lowest)
+        arrival = self.held.pop(self.lowest())
         self.record(arrival, GAP, now)
         self.apply(arrival, GAP, now)
         self.release(now)
+
+    def settle(self, now):
+        while self.held and self.all_passed():
+            self.declare(now)
 
     def release(self, now):
         while self.expected in self.held:
@@ -246,7 +356,7 @@ class PairRules:
             self.on_applied(self, arrival, verdict, now)
 
     # ------------------------------------------------------------------------
-    # Lag and feed-down watch
+    # Lag
     # ------------------------------------------------------------------------
     def measure(self, arrival):
         """Lag from the last number delivered on both feeds, and the time of
@@ -270,10 +380,6 @@ class PairRules:
         if (self.lag > 0 and feed == "B") or (self.lag < 0 and feed == "A"):
             return time_ns - abs(self.lag)
         return time_ns
-
-    def watch(self, arrival):
-        self.order += 1
-        heapq.heappush(self.downs, (arrival.time + self.t_ns, self.order, other(arrival.feed), arrival.number))
 
     def record(self, arrival, verdict, released=None):
         expected = self.offered_expected if released is None else self.expected
@@ -322,19 +428,26 @@ class MemberRules:
         self.applications = []
         self.judgements = []
 
-    def advance(self, now):
+    def advance(self, now, before=False):
+        """Every deadline at or before now across the pairs in time order, or
+        before now only. A deadline at a datagram's own time is processed
+        after it, because a copy that arrives exactly T late is in time."""
         while True:
             best = None
             for pair, rules in self.pairs.items():
                 deadline = rules.next_deadline()
-                if deadline is not None and deadline[0] <= now and (best is None or deadline < best[0]):
+                if deadline is None or deadline[0] > now or (before and deadline[0] == now):
+                    continue
+                if best is None or deadline < best[0]:
                     best = (deadline, rules)
             if best is None:
-                return
+                break
             best[1].step(best[0][0])
+        for rules in self.pairs.values():
+            rules.advance(now, before=True)
 
     def offer(self, pair, time_ns, feed, number, item, restart=False, window=False):
-        self.advance(time_ns)
+        self.advance(time_ns, before=True)
         arrival = Arrival(time_ns, feed, number, item, restart, window)
         return self.pairs[pair].offer(arrival)
 

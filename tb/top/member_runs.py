@@ -758,6 +758,7 @@ class Decode:
         self.step_judgements = {}
         self.step_span = {}
         self.diverged = set()
+        self.pending = {}
         self.decisions_checked = 0
         self.decisions_equivalent = 0
         self.snapshot_checks = 0
@@ -922,7 +923,7 @@ class Decode:
         else:
             verdict = self.member.channel_datagram(pair, time_ns, payload, item.feed)
         decisions = self.new_decisions(marks, pair, time_ns, item, expected, verdict)
-        self.compare(decisions, model_marks)
+        self.compare(decisions, model_marks, time_ns)
         self.take(decisions, recoveries, time_ns)
 
     def finish_step(self, time_ns):
@@ -964,9 +965,20 @@ class Decode:
     # ------------------------------------------------------------------------
     # Decisions against the rules
     # ------------------------------------------------------------------------
-    def compare(self, decisions, model_marks):
+    def compare(self, decisions, model_marks, now=None):
+        """Decisions are compared once settled, that is before the time of the
+        datagram now offered, or all of them at the end. A hold expiry or
+        deadline at a datagram's own time is processed after that datagram,
+        and a member may do so within the same offer or at the next one."""
         for pair, found in decisions.items():
-            wanted = self.rules.pairs[pair].decisions[model_marks[pair]:]
+            pending = self.pending.setdefault(pair, ([], []))
+            pending[0].extend(found)
+            pending[1].extend(self.rules.pairs[pair].decisions[model_marks[pair]:])
+            settled = []
+            for index, side in enumerate(pending):
+                settled.append([decision for decision in side if now is None or decision["time_ns"] < now])
+                pending[index][:] = [decision for decision in side if now is not None and decision["time_ns"] >= now]
+            found, wanted = settled
             if pair in self.diverged or not (found or wanted):
                 continue
             self.decisions_checked += len(wanted)
@@ -1404,10 +1416,29 @@ class Decode:
                 "one_feed_unknowns": self.one_feed_unknowns, "both_removed": len(self.removed)}
 
 
+def merged(decisions):
+    """A datagram held when offered and released at its own arrival time
+    (a hold expiry at that time, which is processed after the datagram)
+    stands as one decision with the verdict of its release, the way a member
+    that settles the hold within the same offer records it."""
+    released = {(decision["time_ns"], decision["feed"], decision["sequence"]): decision
+                for decision in decisions if decision.get("released")}
+    held = {(decision["time_ns"], decision["feed"], decision["sequence"]) for decision in decisions
+            if decision.get("verdict") == arbitration.HELD and not decision.get("released")}
+    result = []
+    for decision in decisions:
+        key = (decision["time_ns"], decision.get("feed"), decision.get("sequence"))
+        if key not in held or key not in released:
+            result.append(decision)
+        elif not decision.get("released"):
+            result.append(dict(decision, verdict=released[key]["verdict"]))
+    return result
+
+
 def canonical(decisions):
     """Decisions as comparable tuples, in order within each time."""
     items = []
-    for decision in decisions:
+    for decision in merged(decisions):
         if "event" in decision:
             items.append((decision["time_ns"], 0, decision["feed"], decision["event"]))
         else:
@@ -1425,7 +1456,7 @@ def effects(decisions):
     and the held one dropped. The two differ only in which copy is named."""
     applied = []
     other = []
-    for decision in decisions:
+    for decision in merged(decisions):
         if "event" in decision:
             other.append((decision["time_ns"], decision["feed"], decision["event"]))
             continue
