@@ -174,6 +174,45 @@ def test_feed_that_delivers_a_later_number_stays_up():
     assert downs(member) == []
 
 
+def test_resend_of_the_twin_asks_for_no_number():
+    # B resends 25 to 29 after a quiet spell; A delivered them long before
+    member = rules()
+    for number in range(20, 30):
+        offer(member, number * 1000, "A", number)
+        offer(member, number * 1000 + 5, "B", number)
+    for index, number in enumerate(range(25, 30)):
+        assert offer(member, 100_000 + index * 700, "B", number) == DUPLICATE
+    member.advance(200_000)
+    assert downs(member) == []
+
+
+def test_delivery_at_the_twins_own_time_counts_as_before_it():
+    # A's 12 and B's 10 are captured at the same time, A's first: B did
+    # deliver within the T before A's 12, so it stays up
+    member = rules()
+    offer(member, 0, "A", 10)
+    offer(member, 5_000, "A", 11)
+    offer(member, 10_000, "A", 12)
+    offer(member, 10_000, "B", 10)
+    offer(member, 15_000, "B", 11)
+    member.advance(100_000)
+    assert downs(member) == []
+
+
+def test_down_feed_copy_of_a_number_the_twin_passed_is_no_return():
+    member = rules()
+    offer(member, 0, "A", 1)
+    offer(member, 100_000, "A", 2)
+    offer(member, 100_500, "A", 4)
+    member.advance(100_000 + T)
+    assert downs(member) == [(T, "B")]
+    # A never delivered 3 but passed it: B's 3 is a copy, its 4 is in time
+    assert offer(member, 105_000, "B", 3) == DUPLICATE
+    assert not member.pairs[0].feeds["B"].up
+    assert offer(member, 106_000, "B", 4) == DUPLICATE
+    assert member.pairs[0].feeds["B"].up
+
+
 def test_held_numbers_arriving_first_are_applied_in_order():
     member = rules()
     offer(member, 0, "A", 1)

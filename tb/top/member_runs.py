@@ -758,7 +758,10 @@ class Decode:
         self.step_judgements = {}
         self.step_span = {}
         self.diverged = set()
-        self.pending = {}
+        self.unsettled = {}
+        self.newest = {}
+        self.overlapping = set()
+        self.overlaps = []
         self.decisions_checked = 0
         self.decisions_equivalent = 0
         self.snapshot_checks = 0
@@ -898,6 +901,7 @@ class Decode:
             (decoder.STATUS_ALL_QUARANTINED, decoder.STATUS_START_OF_DAY) for entry in payload.entries)
         self.offered_at[(pair, item.feed, payload.sequence)] = (time_ns, item)
         self.offered_item = item
+        self.note_overlap(pair, item)
         if pair == SNAPSHOT_PAIR and snapshot_position(payload):
             self.last_snapshot[snapshot_position(payload)] = item
 
@@ -971,7 +975,7 @@ class Decode:
         deadline at a datagram's own time is processed after that datagram,
         and a member may do so within the same offer or at the next one."""
         for pair, found in decisions.items():
-            pending = self.pending.setdefault(pair, ([], []))
+            pending = self.unsettled.setdefault(pair, ([], []))
             pending[0].extend(found)
             pending[1].extend(self.rules.pairs[pair].decisions[model_marks[pair]:])
             settled = []
@@ -1032,9 +1036,13 @@ class Decode:
         for index, (moment, pair, decision, item) in enumerate(applied):
             self.applied_keys.add(item.key)
             if self.before_restart(pair, item, self.latest_applied):
-                self.fail("pair %d: packet %d sent at %d ns, before a power reset, applied at %d ns after"
-                          " the member took a datagram sent after that reset"
-                          % (pair, item.payload.sequence, item.time, moment))
+                text = ("pair %d: packet %d sent at %d ns, before a power reset, applied at %d ns after"
+                        " the member took a datagram sent after that reset"
+                        % (pair, item.payload.sequence, item.time, moment))
+                if item.key in self.overlapping:
+                    self.overlaps.append(text)
+                else:
+                    self.fail(text)
             self.latest_applied[pair] = max(self.latest_applied.get(pair, 0), item.time)
             self.note_restart(pair, decision, item)
             if pair == SNAPSHOT_PAIR:
@@ -1069,6 +1077,27 @@ class Decode:
             self.check_hold(pair, time_ns)
         for channel, instruments in changed.items():
             self.check_current(channel, sorted(instruments), time_ns, "snapshot")
+
+    def note_overlap(self, pair, item):
+        """Two power cycles overlap where a datagram sent before a power reset
+        arrives no more than 8 above the newest number of the new cycle that
+        the member has been offered (Functional Specification, section 10.2,
+        a listed residual case), and the later datagrams of that feed from
+        before the reset follow it. Such a datagram, applied after the reset,
+        is reported and not failed."""
+        resets = self.plan.power_times[pair]
+        since = [reset for reset in resets if reset <= item.time]
+        if since:
+            newest = self.newest.get((pair, since[-1]))
+            if newest is None or sequence_difference(item.payload.sequence, newest) > 0:
+                self.newest[(pair, since[-1])] = item.payload.sequence
+        following = [reset for reset in resets if reset > item.time]
+        if following:
+            newest = self.newest.get((pair, following[0]))
+            cycle = (pair, item.feed, following[0])
+            if cycle in self.overlapping or (newest is not None
+                                             and sequence_difference(item.payload.sequence, newest) <= COPY_WINDOW):
+                self.overlapping.update((cycle, item.key))
 
     def before_restart(self, pair, item, latest):
         """True when a datagram sent before a power reset of its pair is applied
@@ -1409,7 +1438,7 @@ class Decode:
                 "arbitration_hold_ns": self.arbitration_hold_ns,
                 "arbitration_hold_entries": self.arbitration_hold_entries,
                 "arbitration_hold": self.arbitration_held,
-                "rules_before_restart": self.rules_before_restart,
+                "rules_before_restart": self.rules_before_restart, "overlaps": self.overlaps,
                 "skew_ns": self.shift, "one_feed_planned": self.one_feed_planned,
                 "one_feed_removed": len(self.one_feed), "silent": self.silent,
                 "one_feed_missed": self.one_feed_missed, "one_feed_gaps": list(self.one_feed_gaps),
@@ -1950,7 +1979,7 @@ def member_run(task):
     name, case_path, directory, seed, cycle_ns, w_ns, plant, decoder_path, skews = task
     started = time.time()
     result = {"name": name, "passed": False, "failures": [], "ways": {}, "kinds_found": [],
-              "losses": {}, "residual": []}
+              "losses": {}, "residual": [], "overlaps": []}
     failures = result["failures"]
     use_decoder(decoder_path)
     if plant == "depth":
@@ -2013,6 +2042,8 @@ def member_run(task):
             result["ways"][label] = figures
             for text in figures["failures"]:
                 failures.append("%s: %s" % (label, text))
+            for text in figures.get("overlaps", []):
+                result["overlaps"].append("%s: %s" % (label, text))
     except (RunError, CaptureError) as problem:
         failures.append(str(problem))
     except Exception as problem:                           # a crashed run is a failure
@@ -2238,6 +2269,11 @@ def write_rst(path, document):
                   "within the copy window of the expected number (the residual case of the",
                   "specification, section 10.2).", ""]
         lines += ["- %s" % text for text in overall["residual"]]
+    if overall.get("overlaps"):
+        lines += ["", "The datagrams below were sent before a power reset and applied after it,",
+                  "where two power cycles overlap, which the specification lists as a residual",
+                  "case (section 10.2).", ""]
+        lines += ["- %s" % text for text in overall["overlaps"]]
     if overall["failures"]:
         lines += ["", "The runs failed for the reasons below.", ""]
         lines += ["- %s" % text for text in overall["failures"][:40]]
@@ -2350,6 +2386,7 @@ def main(argv=None):
         if arguments.skews and not result.get("skew") and result["passed"]:
             overall_failures.append("%s: no skew decode" % result["name"])
     residual = ["%s: %s" % (result["name"], text) for result in results for text in result.get("residual", [])]
+    overlaps = ["%s: %s" % (result["name"], text) for result in results for text in result.get("overlaps", [])]
 
     largest = max(results, key=lambda result: (result["hold"], -result["hold_bound"]),
                   default={"hold": 0, "hold_bound": 0})
@@ -2361,6 +2398,7 @@ def main(argv=None):
                "worst_recovery_bound_ns": worst["worst_recovery_bound_ns"],
                "waived_checks": waived, "required_kinds": list(required), "missing_kinds": missing,
                "residual": residual,
+               "overlaps": overlaps,
                "restarts_removed": sum(result["restarts_removed"] for result in results),
                "restarts_shown": sum(result["restarts_shown"] for result in results),
                "largest_hold": max((result["largest_hold"] for result in results), default=0),
@@ -2423,6 +2461,8 @@ def main(argv=None):
                  item["waived_checks"]))
     for text in residual:
         print("residual case left out: %s" % text)
+    for text in overlaps:
+        print("residual case reported: %s" % text)
     print("member runs took %.0f s, %d of %d runs passed, worst recovery %.1f us of %.1f us, largest hold"
           " %d of %d (%d after a join), waived checks %d"
           % (wall, overall["passed"], len(results), overall["worst_recovery_ns"] / 1000,
