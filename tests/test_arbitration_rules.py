@@ -91,6 +91,21 @@ def test_loss_on_both_feeds_is_gap_when_the_other_feed_passes():
     assert ("B", 31, DUPLICATE, False) in verdicts(member)
 
 
+def test_hold_expires_t_after_the_held_datagram_with_the_twin_up():
+    # B's lag grows from 5 us to 15 us while it keeps delivering, so it stays
+    # up; 20 is lost on both feeds and the gap waits T, not for B's 21
+    member = rules()
+    arrivals = []
+    for number in range(1, 30):
+        if number != 20:
+            arrivals += [(number * 1000, "A", number), (number * 1000 + min(5000 + number * 500, 15000), "B", number)]
+    for time_ns, feed, number in sorted(arrivals):
+        offer(member, time_ns, feed, number)
+    assert downs(member) == []
+    released = [item for item in member.pairs[0].decisions if item.get("released")]
+    assert [(item["sequence"], item["verdict"], item["time_ns"]) for item in released][0] == (21, GAP, 21_000 + T)
+
+
 def test_gap_at_once_when_the_other_feed_is_down():
     member = rules()
     offer(member, 0, "A", 1)
@@ -224,6 +239,17 @@ def test_held_numbers_arriving_first_are_applied_in_order():
     assert member.pairs[0].expected == 5
 
 
+def test_resend_of_a_held_number_is_a_copy():
+    member = rules()
+    offer(member, 0, "A", 1)
+    offer(member, 5, "B", 1)
+    assert offer(member, 1000, "A", 3) == HELD
+    assert offer(member, 2000, "A", 4) == HELD
+    assert offer(member, 3000, "A", 3) == DUPLICATE
+    assert offer(member, 4000, "B", 2) == NEW
+    assert verdicts(member)[-2:] == [("A", 3, NEW, True), ("A", 4, NEW, True)]
+
+
 def test_resend_after_a_transmit_reset_is_a_copy():
     member = rules()
     for number in range(20, 30):
@@ -254,6 +280,19 @@ def test_power_reset_seen_first_on_a_with_b_lagging():
     assert results[("A", 1, 111_000)] == NEW
     assert results[("B", 0, 115_000)] == DUPLICATE
     assert not member.pairs[0].feeds["B"].behind
+
+
+def test_numbers_asked_before_a_restart_lapse_with_it():
+    # B's 101 asks the quiet A for it, and A shows a power reset instead
+    member = rules()
+    offer(member, 0, "A", 100)
+    offer(member, 1000, "B", 100)
+    offer(member, 100_000, "B", 101)
+    assert offer(member, 101_000, "A", 0) == LOST_RESTART
+    assert member.pairs[0].feeds["B"].behind
+    offer(member, 102_000, "A", 1)
+    member.advance(200_000)
+    assert downs(member) == []
 
 
 def test_lost_restart_with_the_twin_down_marks_it_behind():
