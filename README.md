@@ -737,31 +737,50 @@ a weakness found by a probe or by reading the design.
     3 (tb/top/README.rst, section 7).
 48. Two losses on opposite feeds of one pair, each on one feed only, can
     give a gap at a skew up to T under the Functional Specification, section
-    10.2. A feed that loses a datagram goes down T after its twin delivered
-    it when its own next datagram comes later than that, and stays down
-    until it delivers again, so a loss on the twin meanwhile is declared at
-    once. In resync_race at a skew of -9.5 us (A later), datagram 23 lost on
-    A and datagram 24 lost on B made every instrument of channel 1 unknown
-    (256), although A delivered 24 5.6 us after the gap; the decoder and the
-    member runs' rules agree on it. The member runs keep losses on opposite
-    feeds of a pair 2T + 20 us apart, so the promise of section 10.2 for a
-    skew up to T is checked only for a loss that stands alone.
-49. The rule for a feed behind a restart in the Functional Specification,
-    section 10.2, and the decoder disagree, and each applies datagrams from
-    before a power reset in some case. A twin that was down at the restart
-    has its L set to e less one, so its own late datagrams more than 8 below
-    that are taken as the new numbering: at skews above T the rules as
-    written apply 86 snapshot datagrams of the short set from before the
-    power reset of power_reset_restart (over all decodes), where the decoder
-    discards them. The decoder instead takes a datagram of a behind feed as
-    new when it lies at most 8 above the twin's number since the restart,
-    which in power_reset_restart at a skew of 18.3 us applies datagrams 19
-    and 20 of channels 0 to 2 sent before the reset, because the old
-    numbering was only 20 long. power_reset_restart therefore fails the
-    member runs of `make top` at every skew above T (decisions and the
-    check of datagrams from before a power reset), and the specification's
-    rule needs a fix that both the decoder and the member runs' rules then
-    follow.
-50. The member runs' skew decodes take 51 s of the short set's member runs
-    (4 s before them) and about 12 minutes of the long set's (76 s before),
-    both with four processes. CI runs all eight skews of every run.
+    10.2. A feed goes down for a datagram that it lost when it delivered
+    nothing in the T before its twin's copy, as in sparse traffic, and a loss
+    on the twin before its own next datagram is then declared at once. In
+    resync_race at a skew of -9.5 us (A later), with datagrams 10 to 30 us
+    apart, A lost 23, delivered nothing in the T before B's 23 at 628.9 us
+    and went down at 638.9 us, which declared B's loss of 24 as a gap and made
+    every instrument of channel 1 unknown (256), although A delivered 24
+    5.6 us later. The decoder and the member runs' rules agree on it. The
+    member runs keep losses on opposite feeds of a pair 2T + 20 us apart, so
+    the promise of section 10.2 for a skew up to T is checked only for a
+    loss that stands alone. Without that spacing (a scratch run of the
+    short set's member runs) 8 such gaps in 7 of the 41 runs made 1,794
+    instruments unknown, and in 3 more runs snapshot datagrams lost on one
+    feed of pair 3 were not taken, 20 losses not taken in all.
+49. Two power cycles overlap in power_reset_restart, whose power reset
+    comes four datagrams after the last restart copy of the previous cycle
+    (a start of day at 17 and updates at 18 to 20). The Functional
+    Specification, section 10.2, lists this case. At a skew of 18.3 us (B
+    later) the later feed's datagrams 19 and 20 of pair 2, sent before the
+    reset, are taken in the new numbering, because 19 lies within 8 of the
+    leading feed's number since the reset, and the decoder and the member
+    runs' rules agree on every decision. Their updates are of instruments
+    that the new cycle has quarantined, so no book is shown good, and the
+    member runs report such datagrams as the residual case and do not fail
+    the run. A datagram from before a power reset that lies further above
+    the new numbering still fails it: a copy of the decoder whose feed
+    behind a restart also changes over by an L set from e applies snapshot
+    datagrams 818 onward of pair 3 and fails 6 decodes of the run. No run
+    drives the overlap with a start of day inside it, where the
+    specification allows the old day's books to show good for up to the
+    later feed's lag. The residual of a power reset whose restart datagrams
+    are all lost on every feed that is up stays out of the power_restart
+    removals (copies 0 to 15 in power_reset_restart).
+50. The member runs' rules (tb/top/arbitration.py) read the Functional
+    Specification, section 10.2, where it leaves a choice, as tb/top/
+    README.rst, section 5.2, lists: a feed delivers a number when it takes it
+    above its L (a resend asks its twin for nothing), a down feed's datagram
+    is in time when the twin has not passed its number or delivered it first
+    at most T before, and requests pending at a lost restart or join lapse.
+    The decoder shares these readings, so they are not checked against
+    another. The decoder decides whether a feed delivered nothing in the T
+    before its twin's number when the twin's datagram is offered, so a
+    datagram of the feed captured at the same nanosecond but offered after
+    it is missed and the feed can go down where the rules keep it up. No run
+    of the short or long set reached this. The member runs take 58 s of the
+    short set's `make top` and 715 s of the long set, both with four
+    processes, and CI runs all eight skews of every run.
