@@ -781,6 +781,7 @@ a weakness found by a probe or by reading the design.
     before its twin's number when the twin's datagram is offered, so a
     datagram of the feed captured at the same nanosecond but offered after
     it is missed and the feed can go down where the rules keep it up. No run
-    of the short or long set reached this. The member runs take 58 s of the
-    short set's `make top` and 715 s of the long set, both with four
-    processes, and CI runs all eight skews of every run.
+    of the short or long set reached this. The member runs take 58 to 64 s of
+    the short set's `make top` (4 min 14 s in all with the images built)
+    and 715 s of the long set, both with four processes, and CI runs all
+    eight skews of every run.
