@@ -298,15 +298,7 @@ class PairArbiter:
         # beyond T, or that returns alone after a power reset, stays down.
         if not self.up[feed] and not self._in_time(time_ns, sequence, feed):
             self._measure(time_ns, sequence, feed)
-
-            # A number that the twin never delivered still asks the twin for
-            # it, so a twin that has gone silent goes down and both feeds
-            # down make the next datagram a join.
-            twin = TWIN[feed]
-            if self.up[twin] and sequence not in self._first[twin]:
-                delivered = self._delivered_ns[twin]
-                silent = delivered is None or delivered < time_ns - self.t_ns
-                self._deadlines[feed].append((time_ns + self.t_ns, sequence, silent))
+            self._ask(time_ns, sequence, feed)
             return DUPLICATE
 
         # power reset seen on this feed
@@ -333,6 +325,14 @@ class PairArbiter:
         self._settle(time_ns)
         return verdict
 
+    def _ask(self, time_ns, sequence, feed):
+        """A down feed's copy of a number that the twin never delivered still
+        asks the twin for it, so a twin that has gone silent goes down and
+        both feeds down make the next datagram a join."""
+        twin = TWIN[feed]
+        if self.up[twin] and sequence not in self._first[twin]:
+            self._deadlines[feed].append((time_ns + self.t_ns, sequence))
+
     def _in_time(self, time_ns, sequence, feed):
         twin = TWIN[feed]
         first = self._first[twin].get(sequence)
@@ -340,6 +340,16 @@ class PairArbiter:
             return time_ns - first <= self.t_ns
         return self.up[twin] and self.last[twin] is not None \
             and sequence_difference(sequence, self.last[twin]) > 0
+
+    def _silent(self, feed, asked_ns):
+        """True when the feed delivered nothing in the T up to asked_ns.
+
+        A feed that delivered in that time lags or lost single datagrams, so
+        it does not go down for this number. Datagrams at asked_ns count,
+        whichever of the two was offered first.
+        """
+        return not any(asked_ns - self.t_ns <= time <= asked_ns
+                       for time, _ in self._recent[feed])
 
     def _fresh(self, feed, sequence, since_ns):
         """True when the feed delivered the number or a later one since since_ns."""
@@ -375,12 +385,7 @@ class PairArbiter:
         self.last[feed] = sequence
         twin = TWIN[feed]
 
-        # The twin must deliver this number within T. A twin that delivered
-        # anything in the T before it is lagging or lost single datagrams, so
-        # it does not go down for this number.
-        delivered = self._delivered_ns[twin]
-        silent = delivered is None or delivered < time_ns - self.t_ns
-        self._deadlines[feed].append((time_ns + self.t_ns, sequence, silent))
+        self._deadlines[feed].append((time_ns + self.t_ns, sequence))
         queue = self._deadlines[twin]
         while queue and sequence_difference(queue[0][1], sequence) <= 0:
             queue.popleft()
@@ -466,8 +471,10 @@ class PairArbiter:
             queue = self._deadlines[feed]
             twin = TWIN[feed]
             while queue and queue[0][0] <= time_ns:
-                due, sequence, silent = queue.popleft()
-                if silent and self.up[twin] and not self._fresh(twin, sequence, due - self.t_ns):
+                due, sequence = queue.popleft()
+                asked = due - self.t_ns
+                if self.up[twin] and self._silent(twin, asked) \
+                        and not self._fresh(twin, sequence, asked):
                     self._go_down(twin, time_ns)
         self._settle(time_ns)
 

@@ -631,7 +631,7 @@ def section_pack(path):
 # ============================================================================
 MODEL_LINE = re.compile(r"^(?P<verdict>PASS|CAUGHT|FAIL) (?P<name>[A-Za-z0-9_]+): (?P<detail>.*)$")
 MODEL_STATES = re.compile(r"(?P<states>[0-9]+) states, [0-9]+ rules fired, (?P<wall>[0-9]+) s wall")
-MODEL_CHECKS = ("link_replay", "validator_pipeline", "feed_recovery")
+MODEL_DIR = pathlib.Path(__file__).resolve().parent.parent / "models"
 
 
 def model_figures(path):
@@ -655,7 +655,11 @@ def model_figures(path):
                      f"{int(figures['states']):,}" if figures else "-", figures["wall"] if figures else "-"))
     if not rows:
         raise SummaryError(f"model summary {path} holds no check")
-    for name in MODEL_CHECKS:
+    # every model committed must pass as committed
+    checks = sorted(path.stem for path in MODEL_DIR.glob("*.m"))
+    if not checks:
+        raise SummaryError(f"no model found in {MODEL_DIR}")
+    for name in checks:
         if name not in passed:
             misses.append(f"the model {name} as committed did not pass")
     caught = sum(1 for row in rows if row[1] == "caught")

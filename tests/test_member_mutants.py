@@ -277,8 +277,8 @@ MUTANTS = [
     Mutant("feed_down_after_any_loss",
            "a feed goes down for a number that it misses within T even when it delivered in "
            "the T before that number",
-           (("        silent = delivered is None or delivered < time_ns - self.t_ns\n",
-             "        silent = True\n"),),
+           (("        return not any(asked_ns - self.t_ns <= time <= asked_ns\n",
+             "        return True or not any(asked_ns - self.t_ns <= time <= asked_ns\n"),),
            (arbitration("test_review_a4_quiet_spell_then_a_loss_on_one_feed"),
             arbitration("test_silence_on_both_feeds_marks_neither_down"),
             arbitration("test_a_feed_goes_down_only_by_failing_to_deliver"))),
@@ -347,8 +347,8 @@ MUTANTS = [
     Mutant("lag_not_measured_on_copies_of_a_down_feed",
            "the copies that a down feed delivers do not measure its lag",
            (("            self._measure(time_ns, sequence, feed)\n"
-             "            return DUPLICATE\n",
-             "            return DUPLICATE\n"),),
+             "            self._ask(time_ns, sequence, feed)\n",
+             "            self._ask(time_ns, sequence, feed)\n"),),
            (arbitration("test_review_a3_lag_above_t_with_one_snapshot_feed_silent"),)),
     Mutant("gap_at_t_timed_by_its_declaration",
            "a gap declared from the hold opens the snapshot window at the time of its "

@@ -810,8 +810,8 @@ def test_summary_model_table(release):
 @pytest.mark.parametrize("change, message", [
     (lambda lines: lines + ["FAIL feed_recovery_HOLD_false: variant did not report \"x\" (status 0)"],
      "feed_recovery_HOLD_false"),
-    (lambda lines: [line for line in lines if not line.startswith("PASS feed_recovery")],
-     "the model feed_recovery as committed did not pass"),
+    (lambda lines: [line for line in lines if not line.startswith("PASS link_replay")],
+     "the model link_replay as committed did not pass"),
     (lambda lines: lines + ["model checks: all passed, or so"], "unparsed line"),
     (lambda lines: [lines[0].replace("6676918 states, 27514121 rules fired, ", "")] + lines[1:],
      "no state count"),

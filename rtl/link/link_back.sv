@@ -26,6 +26,7 @@ module link_back
   // every bundle taken after the reset was captured after it.
   // The identifier of the held bundle is read only by the testbench, which
   // checks that every bundle sent after a reset is fresh. Synthesis prunes it.
+  logic         ack_synced;
   logic         ack_seen;
   /* verilator lint_off UNUSEDSIGNAL */
   link_bundle_t held;
@@ -35,8 +36,16 @@ module link_back
     .clk (clk),
     .rst (rst),
     .d   (bundle_ack),
-    .q   (ack_seen)
+    .q   (ack_synced)
   );
+
+  // The synchronizer is placed near the core, where the acknowledge comes
+  // from, so one more register is taken beside the handshake. Its gate to
+  // bundle_held's enable crossed the device on one seed and missed the word
+  // clock. The handshake is four-phase, so the extra cycle only delays it.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) ack_seen <= 1'b1;
+    else     ack_seen <= ack_synced;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
