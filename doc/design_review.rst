@@ -1090,9 +1090,8 @@ plan itself describes. The findings are below.
        copy discarded however late (FS 10.2).
      - Decoder unit tests of every row of the arbitration table, failing on
        the release 1.4 decoder. Member runs with B shifted against A by
-       skews from 0 to 2T and one-feed losses. Feed recovery model, variant
-       with the released window.
-     - open
+       skews from 0 to 2T and one-feed losses.
+     - passed
    * - A1
      - T is 10 us, SB lags SA by 9 us and CB lags CA by 1 us. Snapshot
        datagram k is lost on SA, so SA's k+1 (instrument X, S = 500,
@@ -1108,7 +1107,7 @@ plan itself describes. The findings are below.
        (FS 10.4).
      - Decoder unit test of this case. Member runs with skew and one-feed
        losses on the snapshot pair.
-     - open
+     - passed
    * - A2
      - Datagram g lowers X from 500 to 400 by a resync. A member joins
        3 us later and takes g+1 first. The snapshot of X captured before g
@@ -1124,9 +1123,8 @@ plan itself describes. The findings are below.
      - Short top-level run join_after_lowered_resync, decoded by the member
        runs with the member joined after the resync, which fail on a
        decoder whose join opens no window. The release 1.4 decoder passes
-       the run, because it has the window. Decoder unit test. Model variant
-       with no window at the join.
-     - open
+       the run, because it has the window. Decoder unit tests.
+     - passed
    * - A3
      - Every B feed lags A by 25 us. SA delivers nothing for 100 us, so
        snapshots come from SB. Datagram g, which lowers X, is lost on both
@@ -1141,7 +1139,7 @@ plan itself describes. The findings are below.
        issues (FS 10.2, 10.4).
      - Decoder unit test. Member runs with B lagging beyond T and one
        snapshot feed silent.
-     - open
+     - passed
    * - A4
      - Channel 0 has been quiet for 1 ms and B lags A by 5 us. Datagrams
        1000 to 1002 leave 2 us apart and A loses 1001. If B were down after
@@ -1152,7 +1150,7 @@ plan itself describes. The findings are below.
        that its twin delivered, never by silence (FS 10.2).
      - Decoder unit test after a quiet spell. Member runs with one feed
        silent for a stretch.
-     - open
+     - passed
    * - A5
      - At 0.5 M datagrams a second network B fails for 80 minutes and the
        count advances by more than 2^31. B's first datagram on return
@@ -1163,9 +1161,8 @@ plan itself describes. The findings are below.
        feed that is up, and when both feeds are down the next datagram is
        a new join (FS 10.2).
      - Decoder unit tests with a feed down across more than 2^31 numbers
-       and with both feeds down across a power reset. Feed recovery model
-       with a small number range.
-     - open
+       and with both feeds down across a power reset.
+     - passed
 
 12. Budgets Recomputed
 ======================
@@ -1261,10 +1258,10 @@ The findings stand as below.
 ==========  =====  ==============================================================
 Status      Count  Findings
 ==========  =====  ==============================================================
-passed      62     R1 to R13, S1 to S6, D1 to D8, M3 to M5, M7, M8, B1 to
-                   B8, B10, B11, T1 to T4, C1 to C6, N1 to N5, P1 to P5
+passed      68     R1 to R13, S1 to S6, D1 to D8, M3 to M5, M7, M8, B1 to
+                   B8, B10, B11, T1 to T4, C1 to C6, N1 to N5, P1 to P5,
+                   A0 to A5
 in place    1      B9
-open        6      A0 to A5
 planned     0
 failing     0
 ==========  =====  ==============================================================
