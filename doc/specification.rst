@@ -1478,8 +1478,9 @@ Skew                     Effect of a datagram lost on one feed
 ======================== ======================================================
 s up to T                taken from the other feed, the later datagrams held
                          for at most s, no instrument made unknown
-s above T                the later feed down, so the gap is declared with
-                         the next datagram or at most T after it. Every
+s above T                a gap, declared with the next datagram where the
+                         later feed has gone down, or T after it where the
+                         later feed still delivers within each T. Every
                          instrument of the channel is unknown until its
                          next usable snapshot
 ======================== ======================================================

@@ -669,9 +669,9 @@ a weakness found by a probe or by reading the design.
     mdp/member.py by tests/test_member_mutants.py, one broken rule each. A
     row is caught only when every test that it names passes on an unchanged
     copy and fails on the mutant by an assertion, and each original text
-    must start exactly one line of the decoder. On commit d95ceb7 37 rows
-    are caught and sign_boundary_moved is not (`python3 -m pytest -q
-    tests/test_member_mutants.py`, 37 passed and 2 failed). Fifteen rows
+    must start exactly one line of the decoder. On commit e7aed74 every row
+    is caught (`python3 -m pytest -q tests/test_member_mutants.py`, 39
+    passed with the control test). Fifteen rows
     break the restart rules of the released decoder, carried over to the
     per-feed arbitration of the Functional Specification, section 10.2.
     That section has no copy window of d from -8 to -1 against e, so the
@@ -684,23 +684,18 @@ a weakness found by a probe or by reading the design.
     going down and losing its L, a feed behind a restart, the join when
     both feeds are down, the lag correction of snapshot and gap times, and
     a snapshot judged when it leaves the hold.
-    The catch has these limits. The only test at a difference of 2^31 - 1
-    from L_A, the verdict case at d = 2^31 - 2, fails on the unchanged
-    decoder, because it expects a gap at once where the per-feed decoder
-    holds the datagram for the other feed, which is up with no L after the
-    join. sign_boundary_moved and the control test, which runs every named
-    test on an unchanged copy, fail for that reason. On the same commit 21
-    of the 247 tests of tests/test_member.py, tests/test_member_restart.py
-    and tests/test_member_arbitration.py fail on the unchanged decoder, and
-    no other row names any of them. No test that passes on this decoder
-    catches a mutant of these rules, found by a sweep of hand-written
-    mutants that the repository does not keep: the gap declared when T has
-    passed since the first held datagram arrived, a copy that arrives
-    exactly T after its twin's copy taken as in time, a feed going down by
-    what it delivers from t to t + T and not by L_f, a down feed coming up
-    only with a datagram in time, a new join after both feeds went down, the
-    other feed up with no L after a join, and each of the two tests by which
-    a feed behind a restart reaches it, taken alone. In the three passing
+    The catch has these limits. A sweep of hand-written mutants that the
+    repository does not keep, made before the last changes of the rules,
+    found no passing test that caught a mutant of these rules; tests for
+    each were added since, but no row of the table plants them: the gap
+    declared when T has passed since the first held datagram arrived, a
+    copy that arrives exactly T after its twin's copy taken as in time, a
+    feed going down by what it delivers from t to t + T and not by L_f, a
+    down feed coming up only with a datagram in time, a new join after both
+    feeds went down, the other feed up with no L after a join, and each of
+    the two tests by which a feed behind a restart reaches it, taken alone.
+    A later operator sweep (scripts/member_baseline.py --mutants) left 144
+    of 449 mutants alive, not classified. In the three passing
     tests read that reach the hold expiry (the silent feed's gap, the gap
     timed by the held datagram and the expiries across pairs), the silent
     feed goes down at the same time and declares the gap itself. The discard
@@ -788,11 +783,23 @@ a weakness found by a probe or by reading the design.
     is in time when the twin has not passed its number or delivered it first
     at most T before, and requests pending at a lost restart or join lapse.
     The decoder shares these readings, so they are not checked against
-    another. The decoder decides whether a feed delivered nothing in the T
-    before its twin's number when the twin's datagram is offered, so a
-    datagram of the feed captured at the same nanosecond but offered after
-    it is missed and the feed can go down where the rules keep it up. No run
-    of the short or long set reached this. The member runs take 58 to 64 s of
+    another. The decoder once decided whether a feed delivered nothing in
+    the T before its twin's number when the twin's datagram was offered, so
+    a datagram captured at the same nanosecond but offered after it was
+    missed; it now judges that at the deadline, and the rules' unit test of
+    the case passes. The member runs take 58 to 64 s of
     the short set's `make top` (4 min 14 s in all with the images built)
     and 715 s of the long set, both with four processes, and CI runs all
     eight skews of every run.
+51. The member decoder (mdp/member.py) has these further limits. A feed
+    behind a restart whose new datagrams lead its twin by more than eight
+    stays behind while the channel is busy, so the pair runs on one feed
+    until the next quiet moment. The measured lag keeps its last value
+    across an outage, and numbers are matched for it over the last 4,096 of
+    each feed. decode_pair ends at the last captured datagram, so a datagram
+    still held by the arbitration then is never applied. A never-measured
+    lag above T on a snapshot pair whose other feed is down is the remaining
+    case of design review finding A3 (known issue 40). The rules were
+    settled in several steps while the decoder and its tests were written,
+    and the cases that decided each step are kept only as decoder unit
+    tests.
