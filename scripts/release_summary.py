@@ -630,7 +630,7 @@ def section_pack(path):
 # Protocol models
 # ============================================================================
 MODEL_LINE = re.compile(r"^(?P<verdict>PASS|CAUGHT|FAIL) (?P<name>[A-Za-z0-9_]+): (?P<detail>.*)$")
-MODEL_STATES = re.compile(r"(?P<states>[0-9]+) states, [0-9]+ rules fired, (?P<wall>[0-9]+) s wall")
+MODEL_STATES = re.compile(r"(?P<states>[0-9]+) states, [0-9]+ rules fired in [0-9]+s, (?P<wall>[0-9]+) s wall")
 MODEL_DIR = pathlib.Path(__file__).resolve().parent.parent / "models"
 
 

@@ -804,7 +804,7 @@ def test_summary_model_table(release):
     tmp_path, arguments, seeds, good = release
     assert run_summary(arguments, seeds) == 0
     text = (tmp_path / "summary.rst").read_text()
-    assert "Protocol Models" in text and "feed_recovery" in text and "912,004" in text
+    assert "Protocol Models" in text and "validator_pipeline" in text and "6,676,918" in text
 
 
 @pytest.mark.parametrize("change, message", [
@@ -813,7 +813,7 @@ def test_summary_model_table(release):
     (lambda lines: [line for line in lines if not line.startswith("PASS link_replay")],
      "the model link_replay as committed did not pass"),
     (lambda lines: lines + ["model checks: all passed, or so"], "unparsed line"),
-    (lambda lines: [lines[0].replace("6676918 states, 27514121 rules fired, ", "")] + lines[1:],
+    (lambda lines: [lines[0].replace("6676918 states, 26733410 rules fired in 58s, ", "")] + lines[1:],
      "no state count"),
     (lambda lines: [], "is empty"),
 ])
