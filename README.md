@@ -121,9 +121,20 @@ entry. It also takes the back channel's CRC one bit a cycle, draws the
 management and stage testbenches' timing from the seed, and adds seven
 short runs and the long run long_restarts, on exactly the same pins, banks,
 clocks, PLL settings, templates, datagram layout and floorplan as release
-1.0. Its release run of section 4.1 met every figure of the release. The
-RTL of the current commit is that of release 1.4, and the commits after it
-add run records and documents only. Releases 1.3 (commit dc519a3), 1.2
+1.0. Its release run of section 4.1 met every figure of the release.
+
+The current commit is not a release. It takes the member's A/B feeds by the
+numbers that each feed delivers, with a hold of at most the allowance T
+(10 us), so that a datagram lost on one feed is taken from the other at a
+path skew up to T (Functional Specification, section 10.2), judges
+snapshots as they leave that hold, owes pair 3's restart mark from every
+core reset until a datagram retires, and adds registers to two back-channel
+controls. Its RTL is that of commit e7aed74, whose release run failed on
+three checks (section 4.2 and runs/release-1.5/record.rst): a top-level
+placement check and the member runs on some seeds of the regression, and
+the release summary's reading of the model stage. Every clock of that run
+met the 5 % target on all four seeds. The commits after e7aed74 change
+documents, the release summary's model parser and its test only. Releases 1.3 (commit dc519a3), 1.2
 (commit c73d712), 1.1 (commit 5a72cc6) and 1.0 (commit f709a6a) are in
 section 4.2. The figures of
 the other rows come from the runs named in each row, on the RTL of the
@@ -192,10 +203,22 @@ The changes that members see are below.
 
 The datagram layout, templates, port addresses and W are unchanged.
 
-### 4.2 Earlier releases
+### 4.2 Earlier releases and runs
 
 Each earlier release was built by `make release` as one command from a clean
 clone, and its figures are in its run record.
+
+Release 1.5 was attempted on commit e7aed74 and **failed**
+(runs/release-1.5/record.rst, 70 minutes). Every seed met every clock, every
+clock ran at least 5 % above its frequency on all four seeds (core_clk 96.68
+to 105.08 MHz, tx_clk 133.30 to 149.10 MHz, links 165.21 to 226.14 MHz),
+and the long member runs passed at eight path skews each with no instrument
+made unknown by a one-feed loss up to T. It failed because
+core_reset_mark_discard's placement check fails on 7 of 10 seeds, the member
+runs of seeds 4 and 5 made a channel unknown after a single-feed loss in
+sparse traffic (known issue 48), and the summary could not read the model
+stage, two of whose checks also timed out under the run's load (known
+issue 52).
 
 Release 1.3 is commit dc519a3. It **passed** on its only release run
 (runs/release-1.3/record.rst), with every clock at least 5 % above its
@@ -234,7 +257,7 @@ The items below are met outside the release run.
 | Top-level short set on the current RTL | 47 of 47 runs pass on seeds 1 to 10, among them restart_within_copy_window, tx_reset_in_flush, lowered_resync_after_snapshot, late_join_lowered_resync, tx_reset_snapshots_queued, core_reset_snapshot_mark and power_reset_restart | `make regress` in the release 1.4 run, commit 0b5478b; CI runs seed 1 (`make -C tb/top test`) |
 | Member runs, short set | 36 of 36 runs on every seed 1 to 10, decoded from the first datagram, after a join drawn from the seed, at the late_join record where the case names one, and with every listed kind of datagram removed from both feeds, a restart within the copy window and a power reset's first restart datagrams among them; no check waived; worst recovery 1,181.5 us against 7,690.2 us, largest hold 1,008 entries against 20,562 | the same regression (tb/top/member_runs.py) |
 | Replay protocol and validator pipeline | no error, the link model with the credit of 127 and three time bounds (6,676,918 states, and 18,681,050 with three faults and liveness); 17 broken-rule variants each fail, among them a credit one larger, each time bound dropped and a write side that sees a read ahead of the core (READ_AHEAD) | `MODEL_THREADS=3 make model` on commit 824fb70, runs/model section 7 |
-| Reference model, decoders, stimulus engine | 908 tests pass, among them 155 trade tests, 127 capture and member recovery tests and 67 restart and resync tests written from the specification by engineers who did not write the decoder; decoded books equal the stimulus engine's after every datagram with trades in the stream; 35 of the 67 fail on the release 1.3 decoder | `python3 -m pytest tests`, commit 0b5478b |
+| Reference model, decoders, stimulus engine | 1,128 tests pass and 1 is a listed expected failure (known issue 39), among them the A/B arbitration tests of tests/test_member_arbitration.py written from the specification by engineers who did not write the decoder, 76 of whose 82 first tests fail on the release 1.4 decoder, and 38 decoder mutants each caught (known issue 45); decoded books equal the stimulus engine's after every datagram with trades in the stream | `python3 -m pytest tests`, commit 9f61dd5 |
 | Planted faults | 7 of 7 rows caught in CI, one in the constraints, one in the device options and two in the trade logic; outside CI the validator unit test catches 37 of 37 of its own, the feed unit test 34 of 34, the transmit unit test 82 of 82 (with sequence_channel_reset and snapshot_resend), the stage test 3 of 3, the management unit test 1 of 1 (read_count_any, seeds 1 to 3) and the link unit test 20 of 20, run again with the bit-serial CRC (known issue 8) | `scripts/mutation.py run`, runs/mutation; `make -C tb/validator mutants`, `make -C tb/feed plants`, `tb/tx/run_faults.py`, `make -C tb/stages plants`, `make -C tb/mgmt plants`, `make -C tb/link mutants` |
 
 ### 4.4 Open
@@ -803,3 +826,21 @@ a weakness found by a probe or by reading the design.
     settled in several steps while the decoder and its tests were written,
     and the cases that decided each step are kept only as decoder unit
     tests.
+52. The release 1.5 run on commit e7aed74 failed (runs/release-1.5/
+    record.rst). core_reset_mark_discard waits for the host core reset
+    rather than for the walk to start the restart mark, so on seeds 2, 3 and
+    6 to 10 and in the coverage image its discard meets the mark still
+    pending and the placement check fails; the mark rule holds there, but
+    the case then does not cut a mark inside the walk. The member runs of
+    seeds 4 (start_of_day_books) and 5 (restart_after_traffic) lost one
+    datagram on one feed at skews of 7.7, -3.5 and -7.9 us and made the
+    channel unknown, the sparse-traffic case of known issue 48, which needs
+    the down rule of the Functional Specification, section 10.2, changed.
+    The release's model stage ran validator_pipeline and link_replay with
+    three faults past the 300 s limit under the load of the other stages,
+    and the summary's parser did not know the lines that the stage writes
+    (fixed on commit 9f61dd5). Run alone on the models of commit e7aed74,
+    `make model` passed all 21 checks. The feed recovery model of the
+    member rules is not committed,
+    so the member's ordering and replay rules have not been model-checked,
+    and the decoder was changed before them.
