@@ -1090,8 +1090,10 @@ plan itself describes. The findings are below.
        copy discarded however late (FS 10.2).
      - Decoder unit tests of every row of the arbitration table, failing on
        the release 1.4 decoder. Member runs with B shifted against A by
-       skews from 0 to 2T and one-feed losses.
-     - passed
+       skews from 0 to 2T and one-feed losses, which in the release 1.5
+       run failed on regression seeds 4 and 5: a single-feed loss in sparse
+       traffic became a gap (README known issue 48).
+     - failing
    * - A1
      - T is 10 us, SB lags SA by 9 us and CB lags CA by 1 us. Snapshot
        datagram k is lost on SA, so SA's k+1 (instrument X, S = 500,
@@ -1149,8 +1151,10 @@ plan itself describes. The findings are below.
      - A feed is down only when it fails to deliver, within T, a number
        that its twin delivered, never by silence (FS 10.2).
      - Decoder unit test after a quiet spell. Member runs with one feed
-       silent for a stretch.
-     - passed
+       silent for a stretch. A feed that lost the datagram before a quiet
+       spell still goes down, and the twin's next loss is then a gap
+       (release 1.5 run, seeds 4 and 5).
+     - failing
    * - A5
      - At 0.5 M datagrams a second network B fails for 80 minutes and the
        count advances by more than 2^31. B's first datagram on return
@@ -1258,10 +1262,10 @@ The findings stand as below.
 ==========  =====  ==============================================================
 Status      Count  Findings
 ==========  =====  ==============================================================
-passed      68     R1 to R13, S1 to S6, D1 to D8, M3 to M5, M7, M8, B1 to
+passed      66     R1 to R13, S1 to S6, D1 to D8, M3 to M5, M7, M8, B1 to
                    B8, B10, B11, T1 to T4, C1 to C6, N1 to N5, P1 to P5,
-                   A0 to A5
+                   A1 to A3, A5
 in place    1      B9
 planned     0
-failing     0
+failing     2      A0, A4
 ==========  =====  ==============================================================
