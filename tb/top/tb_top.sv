@@ -284,17 +284,19 @@ module tb_top #(
   logic [7:0] walk_instrument;
   logic [3:0] walk_state;
   logic       walk_token_free;
+  logic       walk_mark_pending;
   logic [2:0] walk_captured;
   int         walk_turns = 0;
 
 `ifndef GATE_NETLIST
   if (!PASS_THROUGH) begin : walk_log
-    assign walk_channel    = dut.core_full.snapshot.channel;
-    assign walk_instrument = dut.core_full.snapshot.snap_instrument;
-    assign walk_state      = dut.core_full.snapshot.state;
-    assign walk_token_free = dut.core_full.snapshot.token_free;
-    assign walk_captured   = {dut.core_full.snap_done[2], dut.core_full.snap_done[1],
-                              dut.core_full.snap_done[0]};
+    assign walk_channel      = dut.core_full.snapshot.channel;
+    assign walk_instrument   = dut.core_full.snapshot.snap_instrument;
+    assign walk_state        = dut.core_full.snapshot.state;
+    assign walk_token_free   = dut.core_full.snapshot.token_free;
+    assign walk_mark_pending = dut.core_full.snapshot.mark_pending;
+    assign walk_captured     = {dut.core_full.snap_done[2], dut.core_full.snap_done[1],
+                                dut.core_full.snap_done[0]};
 
     realtime turn_start = 0;
     bit      captured   = 1'b0;
@@ -324,11 +326,12 @@ module tb_top #(
           $fwrite(event_fd, "P %0.0f %0d %0d\n", core_edge, n, dut.core_full.snapshot.snap_instrument);
     end
   end else begin : no_walk_log
-    assign walk_channel    = '0;
-    assign walk_instrument = '0;
-    assign walk_state      = '0;
-    assign walk_token_free = 1'b0;
-    assign walk_captured   = '0;
+    assign walk_channel      = '0;
+    assign walk_instrument   = '0;
+    assign walk_state        = '0;
+    assign walk_token_free   = 1'b0;
+    assign walk_mark_pending = 1'b0;
+    assign walk_captured     = '0;
   end
 
   // ==========================================================================
@@ -1121,9 +1124,12 @@ module tb_top #(
   endtask
 
   // Transmit PLL unlocked, from a watcher started before the snapshot
-  // enable, when the restart mark of the core reset is in the walk (walk
-  // state MARK, 12) or when its frame is on the wire (the first frame of
-  // pair 3 after the watcher starts, 24 tx_clk cycles into its preamble).
+  // enable, when the restart mark of the core reset has been started by the
+  // walk (state MARK, 12, left with its last token made) or when its frame
+  // is on the wire (the first frame of pair 3 after the watcher starts, 24
+  // tx_clk cycles into its preamble). The walk step waits for the mark's
+  // last token, not for the state alone, because on some clock draws the
+  // discard then reached the walk with the mark still pending.
   localparam int WALK_MARK = 12;
 
   task automatic mark_unlock(input string where, input real duration_ns, input longint limit_ns);
@@ -1131,11 +1137,14 @@ module tb_top #(
     fork
       begin
         realtime deadline;
+        bit      marking;
         deadline = $realtime + real'(limit_ns) * 1000.0;
+        marking  = 1'b0;
         forever begin
           if (where == "walk") begin
             @(negedge dut.core_clk);
-            if (int'(walk_state) == WALK_MARK) break;
+            if (int'(walk_state) == WALK_MARK) marking = 1'b1;
+            if (marking && !walk_mark_pending) break;
           end else begin
             @(posedge dut.tx_clk);
             if (reader_starting(3)) begin
