@@ -134,7 +134,8 @@ three checks (section 4.2 and runs/release-1.5/record.rst): a top-level
 placement check and the member runs on some seeds of the regression, and
 the release summary's reading of the model stage. Every clock of that run
 met the 5 % target on all four seeds. The commits after e7aed74 change
-documents, the release summary's model parser and its test only. Releases 1.3 (commit dc519a3), 1.2
+documents, the release summary's model parser and its test, and the
+top-level testbench's wait for the restart mark in the walk. Releases 1.3 (commit dc519a3), 1.2
 (commit c73d712), 1.1 (commit 5a72cc6) and 1.0 (commit f709a6a) are in
 section 4.2. The figures of
 the other rows come from the runs named in each row, on the RTL of the
@@ -827,11 +828,14 @@ a weakness found by a probe or by reading the design.
     and the cases that decided each step are kept only as decoder unit
     tests.
 52. The release 1.5 run on commit e7aed74 failed (runs/release-1.5/
-    record.rst). core_reset_mark_discard waits for the host core reset
-    rather than for the walk to start the restart mark, so on seeds 2, 3 and
-    6 to 10 and in the coverage image its discard meets the mark still
-    pending and the placement check fails; the mark rule holds there, but
-    the case then does not cut a mark inside the walk. The member runs of
+    record.rst). core_reset_mark_discard forced its transmit reset when the
+    walk entered its mark state, before the mark's last token, so on seeds
+    2, 3 and 6 to 10 and in the coverage image its discard met the mark
+    still pending and the placement check failed. The testbench now waits
+    for the mark's last token, and the case passes on seeds 1 to 10 and on
+    the coverage image (tb/top/README.rst); the discard then lands 22 to
+    33 ns into a window of about 89 ns before the packer closes the mark,
+    which a slower unlock path would miss. The member runs of
     seeds 4 (start_of_day_books) and 5 (restart_after_traffic) lost one
     datagram on one feed at skews of 7.7, -3.5 and -7.9 us and made the
     channel unknown, the sparse-traffic case of known issue 48, which needs
