@@ -122,8 +122,9 @@ discard meets the mark started, as the case wants. On seeds 2, 3 and 6 to
 the mark is still pending in the walk, and the placement check fails. The
 rule itself holds on those seeds, because a pending mark is sent after the
 discard, but the case does not then exercise a mark cut inside the walk.
-The testbench's wait for the mark must follow the walk rather than the
-core reset.
+After the run the testbench's wait was moved to the mark's last token in
+the walk (commit 48d9905), and the case passed on seeds 1 to 10 and on the
+coverage image; that was not a release run.
 
 The member runs failed on two seeds. On seed 4 start_of_day_books lost
 datagram 18 of pair 1 on one feed at skews of +7.7 us and -3.5 us, and on
