@@ -97,6 +97,10 @@ variant () {
 # ============================================================================
 check link_replay        "$here/link_replay.m"        pass
 check validator_pipeline "$here/validator_pipeline.m" pass
+check feed_recovery      "$here/feed_recovery.m"      pass
+
+# two publisher events on one instrument with no loss
+variant feed_recovery EVENTS=2 LOSSES=0 INSTRUMENTS=1 pass
 
 # three faults a run, with and without the liveness property
 variant link_replay FAULTS=3 CHECK_LIVE=false pass
@@ -130,6 +134,26 @@ variant validator_pipeline SNAPSHOT_STALL=false 'is stale'
 variant validator_pipeline HOST_STALL=false 'host write refusal differs from the reference'
 variant validator_pipeline RECORD_STALL=false 'differs from the reference'
 variant validator_pipeline SIGNED_COMPARE=false 'host write refusal differs from the reference'
+
+# Released rules and release 1.3 rules put back. Each needs two events.
+variant feed_recovery PER_FEED=false 'channel datagram applied twice or out of order'
+variant feed_recovery EVENTS=2 LOSSES=0 JOIN_WINDOW=false \
+  'good instrument differs from the publisher'
+variant feed_recovery EVENTS=2 LOSSES=0 NUMBER_KEPT=false \
+  'an instrument has not recovered within the recovery bound'
+variant feed_recovery EVENTS=2 LOSSES=0 RESYNC_ANY=false \
+  'good instrument differs from the publisher'
+variant feed_recovery EVENTS=2 LOSSES=0 SNAPSHOT_DISCARD=false \
+  'good instrument differs from the publisher'
+variant feed_recovery RESTART_CONTENT=false 'all-quarantined entry outside a restart'
+
+# rule changes found by the model, and the overlaps that the specification lists
+variant feed_recovery EVENTS=2 LOSSES=0 BEHIND_NO_L=false \
+  'channel datagram applied twice or out of order'
+variant feed_recovery EVENTS=2 LOSSES=1 INSTRUMENTS=1 HELD_WINDOW=false \
+  'good instrument differs from the publisher'
+variant feed_recovery EVENTS=2 LOSSES=0 OLD_CHOICE=0 \
+  'channel datagram applied twice or out of order'
 
 if [ $failures -ne 0 ]; then
   echo "model checks: $failures failed"
