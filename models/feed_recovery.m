@@ -38,11 +38,13 @@ const
                             -- a join on a restart datagram included
   HELD_WINDOW     : true;   -- a load discards the held entries that arrived
                             -- more than W before the snapshot
+  BOUND_AFTER_DATAGRAM : true; -- the recovery bound runs from the channel
+                            -- pair's first datagram after a join
 
   -- derived sizes
   W_STEPS         : CAPTURE_MAX + SKEW;
   DELAY_MAX       : SKEW + LAG_MAX;
-  RECOVERY        : DELAY_MAX + W_STEPS + 2 * T_STEPS + INSTRUMENTS + 2;
+  RECOVERY        : 1 + DELAY_MAX + INSTRUMENTS * CAPTURE_MAX + W_STEPS + 2 * T_STEPS;
   RECENT          : LAG_MAX + 1;
   HOLD            : T_STEPS + 2;
   ENTRIES         : EVENTS;
@@ -190,6 +192,7 @@ var
   -- member position, ghost
   pos_valid   : boolean;
   pos         : id_t;
+  last_sent   : id_t;             -- newest channel datagram sent, ghost
 
 -- ============================================================================
 -- Comparisons
@@ -522,6 +525,11 @@ begin
     queued := queued - 1;
   endif;
   if !isundefined(dg.kind) then
+    if isundefined(last_sent) then
+      last_sent := dg.id;
+    elsif dg.id > last_sent then
+      last_sent := dg.id;
+    endif;
     pins[0][0].valid  := true;
     pins[0][0].dg     := dg;
     pins[0][0].cut[0] := false;
@@ -1222,6 +1230,7 @@ begin
     endfor;
   endfor;
   if pos_valid then live[pos] := true; endif;
+  if !isundefined(last_sent) then live[last_sent] := true; endif;
 
   base := next_id;
   for k := IDS - 1 to 0 by -1 do
@@ -1259,6 +1268,7 @@ begin
     endfor;
   endfor;
   if pos_valid then pos := pos - base; endif;
+  if !isundefined(last_sent) then last_sent := last_sent - base; endif;
 end;
 
 -- ============================================================================
@@ -1335,6 +1345,7 @@ begin
   endfor;
   pos_valid := false;
   undefine pos;
+  undefine last_sent;
 end;
 endruleset;
 
@@ -1367,11 +1378,23 @@ begin
   endfor;
 end;
 
+-- A datagram that the member never takes is shown only by the next one, so
+-- the recovery bound runs once the member has taken the newest datagram
+-- that the channel pair sent.
+function caught_up () : boolean;
+begin
+  if isundefined(last_sent) then
+    return true;
+  endif;
+  return pos_valid & pos = last_sent;
+end;
+
 procedure step (kind : event_t; inst : inst_t; cut : 0..3; old : number_t;
                 resume : boolean);
 begin
   tick();
-  if kind != E_NONE | stalled | marks > 0 | copies > 0 | !e_valid[0] then
+  if kind != E_NONE | stalled | marks > 0 | copies > 0 | !joined | !caught_up()
+     | (BOUND_AFTER_DATAGRAM & !e_valid[0]) then
     calm := 0;
   elsif calm < RECOVERY then
     calm := calm + 1;

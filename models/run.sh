@@ -135,7 +135,7 @@ variant validator_pipeline HOST_STALL=false 'host write refusal differs from the
 variant validator_pipeline RECORD_STALL=false 'differs from the reference'
 variant validator_pipeline SIGNED_COMPARE=false 'host write refusal differs from the reference'
 
-# Released rules and release 1.3 rules put back. Each needs two events.
+# Released rules and release 1.3 rules put back, most with two events
 variant feed_recovery PER_FEED=false 'channel datagram applied twice or out of order'
 variant feed_recovery EVENTS=2 LOSSES=0 JOIN_WINDOW=false \
   'good instrument differs from the publisher'
@@ -154,6 +154,8 @@ variant feed_recovery EVENTS=2 LOSSES=1 INSTRUMENTS=1 HELD_WINDOW=false \
   'good instrument differs from the publisher'
 variant feed_recovery EVENTS=2 LOSSES=0 OLD_CHOICE=0 \
   'channel datagram applied twice or out of order'
+variant feed_recovery BOUND_AFTER_DATAGRAM=false \
+  'an instrument has not recovered within the recovery bound'
 
 if [ $failures -ne 0 ]; then
   echo "model checks: $failures failed"
