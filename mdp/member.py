@@ -197,6 +197,7 @@ class PairArbiter:
         self._deadlines = {feed: deque() for feed in FEEDS}
         self._first = {feed: OrderedDict() for feed in FEEDS}
         self._delivered_ns = {feed: None for feed in FEEDS}
+        self._recent = {feed: deque() for feed in FEEDS}
         self._offered = None
         self._offered_verdict = None
 
@@ -269,6 +270,10 @@ class PairArbiter:
             self.log.insert(logged, (time_ns, verdict, sequence, expected))
         self.largest_hold = max(self.largest_hold, len(self._hold))
         self._delivered_ns[feed] = time_ns
+        recent = self._recent[feed]
+        recent.append((time_ns, sequence))
+        while recent and recent[0][0] < time_ns - 2 * self.t_ns:
+            recent.popleft()
         return verdict
 
     def _judge(self, time_ns, payload, feed, tag):
@@ -287,6 +292,14 @@ class PairArbiter:
                     self.last[feed] = sequence
                 self.up[feed] = True
                 return BEFORE_RESTART
+
+        # A down feed comes up again only with a number that its twin has not
+        # delivered or delivered at most T before, so that a feed that lags
+        # beyond T, or that returns alone after a power reset, stays down.
+        if not self.up[feed] and not self._in_time(time_ns, sequence, feed):
+            self._measure(time_ns, sequence, feed)
+            self._ask(time_ns, sequence, feed)
+            return DUPLICATE
 
         # power reset seen on this feed
         last = self.last[feed]
@@ -311,6 +324,37 @@ class PairArbiter:
             self._hold[sequence] = self._offered
         self._settle(time_ns)
         return verdict
+
+    def _ask(self, time_ns, sequence, feed):
+        """A down feed's copy of a number that the twin never delivered still
+        asks the twin for it, so a twin that has gone silent goes down and
+        both feeds down make the next datagram a join."""
+        twin = TWIN[feed]
+        if self.up[twin] and sequence not in self._first[twin]:
+            self._deadlines[feed].append((time_ns + self.t_ns, sequence))
+
+    def _in_time(self, time_ns, sequence, feed):
+        twin = TWIN[feed]
+        first = self._first[twin].get(sequence)
+        if first is not None:
+            return time_ns - first <= self.t_ns
+        return self.up[twin] and self.last[twin] is not None \
+            and sequence_difference(sequence, self.last[twin]) > 0
+
+    def _silent(self, feed, asked_ns):
+        """True when the feed delivered nothing in the T up to asked_ns.
+
+        A feed that delivered in that time lags or lost single datagrams, so
+        it does not go down for this number. Datagrams at asked_ns count,
+        whichever of the two was offered first.
+        """
+        return not any(asked_ns - self.t_ns <= time <= asked_ns
+                       for time, _ in self._recent[feed])
+
+    def _fresh(self, feed, sequence, since_ns):
+        """True when the feed delivered the number or a later one since since_ns."""
+        return any(time >= since_ns and sequence_difference(number, sequence) >= 0
+                   for time, number in self._recent[feed])
 
     def _reached(self, feed, sequence):
         """True when a datagram of a feed behind a restart is of the new numbering.
@@ -341,17 +385,16 @@ class PairArbiter:
         self.last[feed] = sequence
         twin = TWIN[feed]
 
-        # The twin must deliver this number within T. A twin that delivered
-        # anything in the T before it is lagging or lost single datagrams, so
-        # it does not go down for this number.
-        delivered = self._delivered_ns[twin]
-        silent = delivered is None or delivered < time_ns - self.t_ns
-        self._deadlines[feed].append((time_ns + self.t_ns, sequence, silent))
+        self._deadlines[feed].append((time_ns + self.t_ns, sequence))
         queue = self._deadlines[twin]
         while queue and sequence_difference(queue[0][1], sequence) <= 0:
             queue.popleft()
 
-        # lag from the first delivery of one number on both feeds
+        self._measure(time_ns, sequence, feed)
+
+    def _measure(self, time_ns, sequence, feed):
+        """Lag from the first delivery of one number on both feeds."""
+        twin = TWIN[feed]
         first = self._first[feed]
         if sequence not in first:
             first[sequence] = time_ns
@@ -428,8 +471,10 @@ class PairArbiter:
             queue = self._deadlines[feed]
             twin = TWIN[feed]
             while queue and queue[0][0] <= time_ns:
-                _, sequence, silent = queue.popleft()
-                if silent and self.up[twin] and not self._has(twin, sequence):
+                due, sequence = queue.popleft()
+                asked = due - self.t_ns
+                if self.up[twin] and self._silent(twin, asked) \
+                        and not self._fresh(twin, sequence, asked):
                     self._go_down(twin, time_ns)
         self._settle(time_ns)
 

@@ -121,9 +121,20 @@ entry. It also takes the back channel's CRC one bit a cycle, draws the
 management and stage testbenches' timing from the seed, and adds seven
 short runs and the long run long_restarts, on exactly the same pins, banks,
 clocks, PLL settings, templates, datagram layout and floorplan as release
-1.0. Its release run of section 4.1 met every figure of the release. The
-RTL of the current commit is that of release 1.4, and the commits after it
-add run records and documents only. Releases 1.3 (commit dc519a3), 1.2
+1.0. Its release run of section 4.1 met every figure of the release.
+
+The current commit is not a release. It takes the member's A/B feeds by the
+numbers that each feed delivers, with a hold of at most the allowance T
+(10 us), so that a datagram lost on one feed is taken from the other at a
+path skew up to T (Functional Specification, section 10.2), judges
+snapshots as they leave that hold, owes pair 3's restart mark from every
+core reset until a datagram retires, and adds registers to two back-channel
+controls. Its RTL is that of commit e7aed74, whose release run failed on
+three checks (section 4.2 and runs/release-1.5/record.rst): a top-level
+placement check and the member runs on some seeds of the regression, and
+the release summary's reading of the model stage. Every clock of that run
+met the 5 % target on all four seeds. The commits after e7aed74 change
+documents, the release summary's model parser and its test only. Releases 1.3 (commit dc519a3), 1.2
 (commit c73d712), 1.1 (commit 5a72cc6) and 1.0 (commit f709a6a) are in
 section 4.2. The figures of
 the other rows come from the runs named in each row, on the RTL of the
@@ -192,10 +203,22 @@ The changes that members see are below.
 
 The datagram layout, templates, port addresses and W are unchanged.
 
-### 4.2 Earlier releases
+### 4.2 Earlier releases and runs
 
 Each earlier release was built by `make release` as one command from a clean
 clone, and its figures are in its run record.
+
+Release 1.5 was attempted on commit e7aed74 and **failed**
+(runs/release-1.5/record.rst, 70 minutes). Every seed met every clock, every
+clock ran at least 5 % above its frequency on all four seeds (core_clk 96.68
+to 105.08 MHz, tx_clk 133.30 to 149.10 MHz, links 165.21 to 226.14 MHz),
+and the long member runs passed at eight path skews each with no instrument
+made unknown by a one-feed loss up to T. It failed because
+core_reset_mark_discard's placement check fails on 7 of 10 seeds, the member
+runs of seeds 4 and 5 made a channel unknown after a single-feed loss in
+sparse traffic (known issue 48), and the summary could not read the model
+stage, two of whose checks also timed out under the run's load (known
+issue 52).
 
 Release 1.3 is commit dc519a3. It **passed** on its only release run
 (runs/release-1.3/record.rst), with every clock at least 5 % above its
@@ -234,7 +257,7 @@ The items below are met outside the release run.
 | Top-level short set on the current RTL | 47 of 47 runs pass on seeds 1 to 10, among them restart_within_copy_window, tx_reset_in_flush, lowered_resync_after_snapshot, late_join_lowered_resync, tx_reset_snapshots_queued, core_reset_snapshot_mark and power_reset_restart | `make regress` in the release 1.4 run, commit 0b5478b; CI runs seed 1 (`make -C tb/top test`) |
 | Member runs, short set | 36 of 36 runs on every seed 1 to 10, decoded from the first datagram, after a join drawn from the seed, at the late_join record where the case names one, and with every listed kind of datagram removed from both feeds, a restart within the copy window and a power reset's first restart datagrams among them; no check waived; worst recovery 1,181.5 us against 7,690.2 us, largest hold 1,008 entries against 20,562 | the same regression (tb/top/member_runs.py) |
 | Replay protocol and validator pipeline | no error, the link model with the credit of 127 and three time bounds (6,676,918 states, and 18,681,050 with three faults and liveness); 17 broken-rule variants each fail, among them a credit one larger, each time bound dropped and a write side that sees a read ahead of the core (READ_AHEAD) | `MODEL_THREADS=3 make model` on commit 824fb70, runs/model section 7 |
-| Reference model, decoders, stimulus engine | 908 tests pass, among them 155 trade tests, 127 capture and member recovery tests and 67 restart and resync tests written from the specification by engineers who did not write the decoder; decoded books equal the stimulus engine's after every datagram with trades in the stream; 35 of the 67 fail on the release 1.3 decoder | `python3 -m pytest tests`, commit 0b5478b |
+| Reference model, decoders, stimulus engine | 1,128 tests pass and 1 is a listed expected failure (known issue 39), among them the A/B arbitration tests of tests/test_member_arbitration.py written from the specification by engineers who did not write the decoder, 76 of whose 82 first tests fail on the release 1.4 decoder, and 38 decoder mutants each caught (known issue 45); decoded books equal the stimulus engine's after every datagram with trades in the stream | `python3 -m pytest tests`, commit 9f61dd5 |
 | Planted faults | 7 of 7 rows caught in CI, one in the constraints, one in the device options and two in the trade logic; outside CI the validator unit test catches 37 of 37 of its own, the feed unit test 34 of 34, the transmit unit test 82 of 82 (with sequence_channel_reset and snapshot_resend), the stage test 3 of 3, the management unit test 1 of 1 (read_count_any, seeds 1 to 3) and the link unit test 20 of 20, run again with the bit-serial CRC (known issue 8) | `scripts/mutation.py run`, runs/mutation; `make -C tb/validator mutants`, `make -C tb/feed plants`, `tb/tx/run_faults.py`, `make -C tb/stages plants`, `make -C tb/mgmt plants`, `make -C tb/link mutants` |
 
 ### 4.4 Open
@@ -589,31 +612,36 @@ a weakness found by a probe or by reading the design.
 39. The member recovery rests on the decoder and the testbench's captures
     only; no capture from a real network card has been decoded. Cases that
     the Functional Specification, section 10.2, allows and that no run
-    reaches remain. A member that expected a number e above 16 when a power
-    reset came misses the restart if the new datagrams 0 to e - 9 are all
-    lost on both feeds, nine in a row for e = 17 and more for a larger e,
-    and its old books can then stay good from e = 18 (the review of the
-    plan put it at nine datagrams lost within 17 datagrams of the previous
-    power reset). The member runs leave this residual out of their removals
-    and decode it only under their planted fault residual. A feed that lags
-    its twin by eight datagrams or more (at least 5.4 us at line rate) is
-    taken as a lost restart, and every instrument of the channel becomes
-    unknown; the testbench's A/B skew is 0 ns. While a resync batch cut by
+    reaches remain. A feed that is up with highest number L misses a power
+    reset only when the new datagrams 0 to L - 9 are all lost on every feed
+    that is up, nine in a row for L = 17, and the old books can then stay
+    good from e = 18. Two power cycles whose numbers overlap (a power reset
+    within about 8 datagrams plus the later feed's lag after the previous
+    one's last restart copy) take the later feed's datagrams from before
+    the second power reset in the new numbering; after a start of day in
+    the earlier cycle the books are shown good with that day's books for up
+    to the later feed's lag while the publisher holds them quarantined. The
+    decoder unit test of that case (test_overlapping_power_cycles, start of
+    day) is a listed miss, marked as an expected failure. The member runs
+    leave both residuals out of their removals. While a resync batch cut by
     the 64th entry waits for its next datagram, the member shows the
     instrument with its old book, which the publisher has already replaced.
     The plain decoder (mdp/decoder.py) used by the testbench's own checks
     merges the A and B feeds without capture times and does no recovery.
 40. W is the capture-to-pins bound of 30,793.9 ns plus a member skew of
-    10 us, which is assumed. The long run long_full_books measures only the
-    first term (24,095.0 ns in the release 1.4 run) and the cycle;
-    the skew between two network paths is not measured. The long run's
-    full-book snapshot frames are up to 408 bytes against the 415 bytes of
-    the Interface Budgets' bound, because its books do not fill all 16
-    levels with the longest prices. The hold bound of (1 + L) cycles is
-    loose on the short set, whose runs last well under one cycle, and the
-    member runs count restart windows that open within W of each other
-    once in L, or the 17 power-up restart datagrams would loosen it about
-    eighteen times.
+    10 us between the earlier feeds of two pairs, which is assumed; the
+    member corrects the later feed of each pair by its measured lag. A
+    snapshot feed whose lag was never measured is taken as lagging by T, so
+    a never-measured lag above T on a snapshot pair whose other feed is down
+    can still let a snapshot captured before a gap through (design review
+    finding A3); no run constructs it. The long run long_full_books
+    measures only the first term and the cycle. Its full-book snapshot
+    frames are up to 408 bytes against the 415 bytes of the Interface
+    Budgets' bound, because its books do not fill all 16 levels with the
+    longest prices. The hold bound of (1 + L) cycles is loose on the short
+    set, whose runs last well under one cycle, and the member runs count
+    restart windows that open within W of each other once in L, or the 17
+    power-up restart datagrams would loosen it about eighteen times.
 41. The crossing arguments for the transmit and core read counts rest on
     the assumption that tx_clk and core_clk come from a locked PLL and do
     not glitch while their reset is released; a PLL that loses lock without
@@ -631,49 +659,87 @@ a weakness found by a probe or by reading the design.
     The sharing left both testbenches' logs and the hashes of their pins
     unchanged on 12 seeds, checked with a probe that the repository does
     not keep (tb/link/README.rst, section 7).
-43. The snapshot pair's discard rests on these checks, each with a limit.
-    The walk hold and the dropping of the walk's entry sit in the top level
-    and the snapshot walk, so only the top-level runs tx_reset_snapshots_queued,
-    core_reset_snapshot_mark and long_restarts drive them; the transmit unit
-    test emulates the walk. The walk's new entry-count assertion has not been
-    seen to fail. A discard that hits while the restart mark of a core reset
-    is still inside the walk, with no power-up copies owed, drops the mark,
-    which a member then never sees on pair 3. Pair 3's packer can close a
-    datagram in the few core cycles before the synchronized discard request
-    arrives, and if the transmit reset ends before that datagram's count
-    crosses, it is sent once after the flush; no run reaches this and its
-    age is not measured. A stopped or glitching tx_clk is not simulated at
-    the top level, where the transmit PLL's lock is forced low with the
-    clock running.
+43. The snapshot pair's discard and restart mark rest on these checks, each
+    with a limit. The walk hold and the dropping of the walk's entry sit in
+    the top level and the snapshot walk, so only the top-level runs drive
+    them; the transmit unit test emulates the walk. The restart mark is owed
+    from every core reset until a datagram of pair 3 retires outside a
+    flush, and a discard while it is owed sends it again, so a member can
+    see it twice; no run shows the double mark, and the walk check allows
+    one extra mark per transmit reset. A port disabled while the mark is
+    sent misses it, and a mark retired with both ports disabled is not sent
+    again; neither is driven. A transmit reset so short (a PLL lock glitch)
+    that a datagram closed just before the discard request crosses goes out
+    after it can put a snapshot ahead of the resent mark; no run reaches it
+    and its age is not measured. A stopped or glitching tx_clk is not
+    simulated at the top level, where the transmit PLL's lock is forced low
+    with the clock running.
 44. The restart copies and the testbench's view of them have these limits.
     Both ports of a pair take the same transmit reset, so no simulation
     shows one port finishing a frame that the other loses; the run
     tx_reset_in_flush writes the cut frame whole into port B's capture
-    instead. The reference model closes all 17 copies at once, and a channel
-    reset during the copies or a transmit reset that discards copies still
-    owed is neither modelled nor driven by any run. On the gate netlist the
-    testbench has no retire log, so no datagram may be missing there and the
-    pair 3 number check is skipped with a note.
-45. The decoder unit tests of the restart rules that had not been seen to
-    fail on a bad input are each run against a mutant of the member decoder
-    by tests/test_member_mutants.py, 15 described substitutions in
-    mdp/member.py, and each is caught (`make pytest` on commit 3b96c3e, 927
-    tests passed). The batch-first case of a batch older than a snapshot
-    passed a decoder that never applies an unknown instrument's batch,
-    because the snapshot brings the same book, and the case of the
-    all-quarantined entry among others passed one that counts that datagram
-    as a restart. Both now check what they missed. The catch has these
-    limits. The verdict case for d = 0 fails only in its setup, because
-    every datagram before it is at d = 0 too. On a channel pair a restart
-    datagram differs from others only in the restart count and the log,
-    since its effect is that of its entry, so a wrong restart test is caught
-    by the count alone. The mutants are written by hand, not drawn from a
-    list of operators, and the seven in the pair arbiter stop matching when
-    the arbitration is rewritten and fail until they are carried over. The
-    three rewritten member restart tests fail on the release 1.3 decoder by
-    book state only in their wrapped-count and power reset cases. In their
-    channel reset cases release 1.3 gives the same books and is told apart
-    only by its restart count.
+    instead. A channel reset and a transmit reset during the 17 copies are
+    each driven at one place on seed 1 (channel_reset_in_copies,
+    transmit_reset_in_copies), and the reference model knows the place only
+    from the case; a core reset during the copies is neither modelled nor
+    driven. A reset between the packer's take of a copy and its close loses
+    that copy, so the copies end at 15 and nine datagrams lost in a row are
+    then enough for the power-up residual; this is not modelled. On the gate
+    netlist the testbench has no retire or placement log, so no datagram may
+    be missing there, the pair 3 number check is skipped with a note and the
+    new placed-reset cases do not run.
+45. The member decoder tests are run against 38 described substitutions in
+    mdp/member.py by tests/test_member_mutants.py, one broken rule each. A
+    row is caught only when every test that it names passes on an unchanged
+    copy and fails on the mutant by an assertion, and each original text
+    must start exactly one line of the decoder. On commit e7aed74 every row
+    is caught (`python3 -m pytest -q tests/test_member_mutants.py`, 39
+    passed with the control test). Fifteen rows
+    break the restart rules of the released decoder, carried over to the
+    per-feed arbitration of the Functional Specification, section 10.2.
+    That section has no copy window of d from -8 to -1 against e, so the
+    row of that window, now copy_window_unbounded_per_feed, breaks the
+    per-feed go-back of more than 8 below L_f instead. The other 23 rows
+    break the per-feed rules: the sign boundary one step late, going back
+    measured from e (the release 1.4 rule) or at exactly 8, a held number
+    that is not taken as a copy, the release of the hold in order, the gap
+    when every feed that is up has passed e, T as a member setting, a feed
+    going down and losing its L, a feed behind a restart, the join when
+    both feeds are down, the lag correction of snapshot and gap times, and
+    a snapshot judged when it leaves the hold.
+    The catch has these limits. A sweep of hand-written mutants that the
+    repository does not keep, made before the last changes of the rules,
+    found no passing test that caught a mutant of these rules; tests for
+    each were added since, but no row of the table plants them: the gap
+    declared when T has passed since the first held datagram arrived, a
+    copy that arrives exactly T after its twin's copy taken as in time, a
+    feed going down by what it delivers from t to t + T and not by L_f, a
+    down feed coming up only with a datagram in time, a new join after both
+    feeds went down, the other feed up with no L after a join, and each of
+    the two tests by which a feed behind a restart reaches it, taken alone.
+    A later operator sweep (scripts/member_baseline.py --mutants) left 144
+    of 449 mutants alive, not classified. In the three passing
+    tests read that reach the hold expiry (the silent feed's gap, the gap
+    timed by the held datagram and the expiries across pairs), the silent
+    feed goes down at the same time and declares the gap itself. The discard
+    of a snapshot for an event declared while it waited in the hold changes
+    no test's outcome. By reasoning it decides only where the lag taken off
+    a channel datagram's capture time exceeds the lag taken off the
+    snapshot's by more than W - T (30.8 us), which no test reaches. The
+    mutants are written by hand, not drawn from a list of operators, and the
+    27 rows in the pair arbiter stop matching when it is rewritten and fail
+    until they are carried over. The verdict case for d = 0 fails only in
+    its setup, because every datagram before it is at d = 0 too, so its row
+    also names test_arbitration_of_a_and_b, which checks that verdict
+    itself. On a channel pair a restart datagram differs from others only in
+    the restart count and the log, since its effect is that of its entry, so
+    a wrong restart test is caught by the count alone. The batch-first case
+    of a batch older than a snapshot and the case of the all-quarantined
+    entry among others were given the checks that their first mutants
+    passed. The three rewritten member restart tests fail on the release 1.3
+    decoder by book state only in their wrapped-count and power reset cases.
+    In their channel reset cases release 1.3 gives the same books and is
+    told apart only by its restart count.
 46. The reproductions of the release 1.3 faults (runs/release-1.4/
     reproductions.rst) have these limits. late_join_lowered_resync ends
     588.8 us after the join, so on the release 1.3 member the instrument
@@ -698,3 +764,83 @@ a weakness found by a probe or by reading the design.
     window, and no decoder test can fail on the release 1.4 member for this
     case. The snapshot follows the join by only 1.9 to 2.0 us on seeds 1 to
     3 (tb/top/README.rst, section 7).
+48. Two losses on opposite feeds of one pair, each on one feed only, can
+    give a gap at a skew up to T under the Functional Specification, section
+    10.2. A feed goes down for a datagram that it lost when it delivered
+    nothing in the T before its twin's copy, as in sparse traffic, and a loss
+    on the twin before its own next datagram is then declared at once. In
+    resync_race at a skew of -9.5 us (A later), with datagrams 10 to 30 us
+    apart, A lost 23, delivered nothing in the T before B's 23 at 628.9 us
+    and went down at 638.9 us, which declared B's loss of 24 as a gap and made
+    every instrument of channel 1 unknown (256), although A delivered 24
+    5.6 us later. The decoder and the member runs' rules agree on it. The
+    member runs keep losses on opposite feeds of a pair 2T + 20 us apart, so
+    the promise of section 10.2 for a skew up to T is checked only for a
+    loss that stands alone. Without that spacing (a scratch run of the
+    short set's member runs) 8 such gaps in 7 of the 41 runs made 1,794
+    instruments unknown, and in 3 more runs snapshot datagrams lost on one
+    feed of pair 3 were not taken, 20 losses not taken in all.
+49. Two power cycles overlap in power_reset_restart, whose power reset
+    comes four datagrams after the last restart copy of the previous cycle
+    (a start of day at 17 and updates at 18 to 20). The Functional
+    Specification, section 10.2, lists this case. At a skew of 18.3 us (B
+    later) the later feed's datagrams 19 and 20 of pair 2, sent before the
+    reset, are taken in the new numbering, because 19 lies within 8 of the
+    leading feed's number since the reset, and the decoder and the member
+    runs' rules agree on every decision. Their updates are of instruments
+    that the new cycle has quarantined, so no book is shown good, and the
+    member runs report such datagrams as the residual case and do not fail
+    the run. A datagram from before a power reset that lies further above
+    the new numbering still fails it: a copy of the decoder whose feed
+    behind a restart also changes over by an L set from e applies snapshot
+    datagrams 818 onward of pair 3 and fails 6 decodes of the run. No run
+    drives the overlap with a start of day inside it, where the
+    specification allows the old day's books to show good for up to the
+    later feed's lag. The residual of a power reset whose restart datagrams
+    are all lost on every feed that is up stays out of the power_restart
+    removals (copies 0 to 15 in power_reset_restart).
+50. The member runs' rules (tb/top/arbitration.py) read the Functional
+    Specification, section 10.2, where it leaves a choice, as tb/top/
+    README.rst, section 5.2, lists: a feed delivers a number when it takes it
+    above its L (a resend asks its twin for nothing), a down feed's datagram
+    is in time when the twin has not passed its number or delivered it first
+    at most T before, and requests pending at a lost restart or join lapse.
+    The decoder shares these readings, so they are not checked against
+    another. The decoder once decided whether a feed delivered nothing in
+    the T before its twin's number when the twin's datagram was offered, so
+    a datagram captured at the same nanosecond but offered after it was
+    missed; it now judges that at the deadline, and the rules' unit test of
+    the case passes. The member runs take 58 to 64 s of
+    the short set's `make top` (4 min 14 s in all with the images built)
+    and 715 s of the long set, both with four processes, and CI runs all
+    eight skews of every run.
+51. The member decoder (mdp/member.py) has these further limits. A feed
+    behind a restart whose new datagrams lead its twin by more than eight
+    stays behind while the channel is busy, so the pair runs on one feed
+    until the next quiet moment. The measured lag keeps its last value
+    across an outage, and numbers are matched for it over the last 4,096 of
+    each feed. decode_pair ends at the last captured datagram, so a datagram
+    still held by the arbitration then is never applied. A never-measured
+    lag above T on a snapshot pair whose other feed is down is the remaining
+    case of design review finding A3 (known issue 40). The rules were
+    settled in several steps while the decoder and its tests were written,
+    and the cases that decided each step are kept only as decoder unit
+    tests.
+52. The release 1.5 run on commit e7aed74 failed (runs/release-1.5/
+    record.rst). core_reset_mark_discard waits for the host core reset
+    rather than for the walk to start the restart mark, so on seeds 2, 3 and
+    6 to 10 and in the coverage image its discard meets the mark still
+    pending and the placement check fails; the mark rule holds there, but
+    the case then does not cut a mark inside the walk. The member runs of
+    seeds 4 (start_of_day_books) and 5 (restart_after_traffic) lost one
+    datagram on one feed at skews of 7.7, -3.5 and -7.9 us and made the
+    channel unknown, the sparse-traffic case of known issue 48, which needs
+    the down rule of the Functional Specification, section 10.2, changed.
+    The release's model stage ran validator_pipeline and link_replay with
+    three faults past the 300 s limit under the load of the other stages,
+    and the summary's parser did not know the lines that the stage writes
+    (fixed on commit 9f61dd5). Run alone on the models of commit e7aed74,
+    `make model` passed all 21 checks. The feed recovery model of the
+    member rules is not committed,
+    so the member's ordering and replay rules have not been model-checked,
+    and the decoder was changed before them.
