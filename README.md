@@ -844,7 +844,16 @@ a weakness found by a probe or by reading the design.
     three faults past the 300 s limit under the load of the other stages,
     and the summary's parser did not know the lines that the stage writes
     (fixed on commit 9f61dd5). Run alone on the models of commit e7aed74,
-    `make model` passed all 21 checks. The feed recovery model of the
-    member rules is not committed,
-    so the member's ordering and replay rules have not been model-checked,
-    and the decoder was changed before them.
+    `make model` passed all 21 checks.
+53. The feed recovery model (models/feed_recovery.m, a channel pair, the
+    snapshot pair and a member at scaled sizes) is committed unfinished. It
+    was written after the decoder had been changed, not before. Its run
+    outside CI gave no error as committed (7,885,295 states, 111 s) and
+    caught its variants with the per-feed arbitration, the join window, the
+    resync base, the snapshot discard, the restart by content, the behind
+    rule and the held-snapshot window each removed, but the variant that
+    reuses numbers after a flush ran past the 300 s limit, so `make model`
+    fails on it. The Protocol Models document has no section on the model
+    yet, its sizes and what it leaves out are not written down, and the
+    variants for the released join rule and for snapshots resent after a
+    transmit reset were not seen in that run.
