@@ -848,12 +848,13 @@ a weakness found by a probe or by reading the design.
 53. The feed recovery model (models/feed_recovery.m, a channel pair, the
     snapshot pair and a member at scaled sizes) is committed unfinished. It
     was written after the decoder had been changed, not before. Its run
-    outside CI gave no error as committed (7,885,295 states, 111 s) and
-    caught its variants with the per-feed arbitration, the join window, the
-    resync base, the snapshot discard, the restart by content, the behind
-    rule and the held-snapshot window each removed, but the variant that
-    reuses numbers after a flush ran past the 300 s limit, so `make model`
-    fails on it. The Protocol Models document has no section on the model
-    yet, its sizes and what it leaves out are not written down, and the
-    variants for the released join rule and for snapshots resent after a
-    transmit reset were not seen in that run.
+    outside CI gave no error as committed (7,885,295 states, 111 s). Of the
+    variants, the released cross-feed window, the released join rule (no
+    window at the join), a resync below a snapshot's S skipped, snapshots
+    not discarded after a transmit reset, a restart recognized by number,
+    the behind rule, the held-snapshot window and the old change-over were
+    each caught, but the variant that reuses numbers after a flush ran past
+    the 300 s limit, so `make model` fails on it, and the result of the
+    recovery-bound variant was not seen. The Protocol Models document has no
+    section on the model yet, and its sizes, the reasons for them and what
+    it leaves out are not written down.
