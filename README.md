@@ -851,10 +851,14 @@ a weakness found by a probe or by reading the design.
     outside CI gave no error as committed (7,885,295 states, 111 s). Of the
     variants, the released cross-feed window, the released join rule (no
     window at the join), a resync below a snapshot's S skipped, snapshots
-    not discarded after a transmit reset, a restart recognized by number,
-    the behind rule, the held-snapshot window and the old change-over were
-    each caught, but the variant that reuses numbers after a flush ran past
+    kept through a transmit reset, a restart recognized by number, and the
+    model's BEHIND_NO_L, HELD_WINDOW and OLD_CHOICE switches were each
+    caught, but the variant that reuses numbers after a flush ran past
     the 300 s limit, so `make model` fails on it, and the result of the
     recovery-bound variant was not seen. The Protocol Models document has no
     section on the model yet, and its sizes, the reasons for them and what
-    it leaves out are not written down.
+    it leaves out are not written down. Two switches carry rules that the
+    Functional Specification does not state: a twin with no L is behind
+    every restart taken (BEHIND_NO_L), and a snapshot load discards held
+    entries that arrived before it (HELD_WINDOW); whether the decoder
+    follows them has not been checked.
