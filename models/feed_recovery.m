@@ -192,7 +192,6 @@ var
   -- member position, ghost
   pos_valid   : boolean;
   pos         : id_t;
-  last_sent   : id_t;             -- newest channel datagram sent, ghost
 
 -- ============================================================================
 -- Comparisons
@@ -525,11 +524,6 @@ begin
     queued := queued - 1;
   endif;
   if !isundefined(dg.kind) then
-    if isundefined(last_sent) then
-      last_sent := dg.id;
-    elsif dg.id > last_sent then
-      last_sent := dg.id;
-    endif;
     pins[0][0].valid  := true;
     pins[0][0].dg     := dg;
     pins[0][0].cut[0] := false;
@@ -1230,7 +1224,6 @@ begin
     endfor;
   endfor;
   if pos_valid then live[pos] := true; endif;
-  if !isundefined(last_sent) then live[last_sent] := true; endif;
 
   base := next_id;
   for k := IDS - 1 to 0 by -1 do
@@ -1268,7 +1261,6 @@ begin
     endfor;
   endfor;
   if pos_valid then pos := pos - base; endif;
-  if !isundefined(last_sent) then last_sent := last_sent - base; endif;
 end;
 
 -- ============================================================================
@@ -1345,7 +1337,6 @@ begin
   endfor;
   pos_valid := false;
   undefine pos;
-  undefine last_sent;
 end;
 endruleset;
 
@@ -1379,14 +1370,11 @@ begin
 end;
 
 -- A datagram that the member never takes is shown only by the next one, so
--- the recovery bound runs once the member has taken the newest datagram
--- that the channel pair sent.
+-- the recovery bound runs once the member expects the channel pair's next
+-- number, that is once every datagram closed has been taken or shown lost.
 function caught_up () : boolean;
 begin
-  if isundefined(last_sent) then
-    return true;
-  endif;
-  return pos_valid & pos = last_sent;
+  return !e_valid[0] | e[0] = count;
 end;
 
 procedure step (kind : event_t; inst : inst_t; cut : 0..3; old : number_t;

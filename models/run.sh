@@ -139,7 +139,7 @@ variant validator_pipeline SIGNED_COMPARE=false 'host write refusal differs from
 variant feed_recovery PER_FEED=false 'channel datagram applied twice or out of order'
 variant feed_recovery EVENTS=2 LOSSES=0 JOIN_WINDOW=false \
   'good instrument differs from the publisher'
-variant feed_recovery EVENTS=2 LOSSES=0 NUMBER_KEPT=false \
+variant feed_recovery EVENTS=2 LOSSES=0 INSTRUMENTS=1 NUMBER_KEPT=false \
   'an instrument has not recovered within the recovery bound'
 variant feed_recovery EVENTS=2 LOSSES=0 RESYNC_ANY=false \
   'good instrument differs from the publisher'
