@@ -9,18 +9,19 @@ planigale-mdp Protocol Models
 1. Models
 =========
 
-Two Murphi models are checked with rumur before the link receiver and the
-validator are written. The link replay model holds the engine, the wire, the
-word domain, the record FIFO, the core and the back channel as message-passing
-actors. The validator pipeline model steps the validator slot cycle by cycle,
-with its block RAM and distributed RAM tables and an in-order reference book.
-Both are built at the smallest size at which requests collide, and each checks
-ownership, data, order and deadlock.
+Three Murphi models are checked with rumur. The link replay model holds the
+engine, the wire, the word domain, the record FIFO, the core and the back
+channel as message-passing actors. The validator pipeline model steps the
+validator slot cycle by cycle, with its block RAM and distributed RAM tables
+and an in-order reference book. The feed recovery model (section 7) holds the
+numbering of a channel pair and pair 3, their four feeds and a member that
+rebuilds the books from them. Each is built at the smallest size at which
+requests collide, and each checks ownership, data, order and deadlock.
 
 ``make model`` runs ``models/run.sh``, which generates each verifier with
 rumur, compiles it with ``cc -O2 -mcx16 ... -lpthread`` in ``build/model``,
-runs it with a limit of 300 s and then runs the variants of section 5, each
-of which must fail with its expected error. ``MODEL_THREADS`` sets the
+runs it with a limit of 300 s and then runs the variants of sections 5 and
+7.5, each of which must fail with its expected error. ``MODEL_THREADS`` sets the
 verifier threads (3 by default) and ``MODEL_TIMEOUT`` the limit. A
 time-out, a missing state count, a verifier that does not compile or a
 variant that passes fails the target. The checks are not part of CI.
@@ -28,7 +29,8 @@ variant that passes fails the target. The checks are not part of CI.
 The link model as committed holds the rules of the Functional Specification
 and the read order and two time bounds that it states (section 2.4), and it
 passes with every property. The results below are from the run of the run
-record Model Checks, section 6 (rumur v2025.02.02, 3 threads).
+record Model Checks, section 6, and for the feed recovery model section 8.2
+(rumur v2025.02.02, 3 threads).
 
 ========================== ============ ============= ======== ================
 Model                      States       Rules fired   Time     Result
@@ -38,6 +40,8 @@ link replay, 3 faults      18,681,050   90,549,411    168 s    No error found
 link replay, 3 faults,     18,681,050   90,549,411    45 s     No error found
 safety only
 validator pipeline         2,829,009    5,946,561     169 s    No error found
+feed recovery              7,885,295    12,914,566    120 s    No error found
+feed recovery, 2 events    11,101,657   17,200,360    159 s    No error found
 ========================== ============ ============= ======== ================
 
 2. Link Replay Model
@@ -603,4 +607,340 @@ property of the link model is held in part by the core's own sequence test,
 so its value lies mainly in the liveness, overflow, ownership and unexpected
 message checks. The pipeline model checks the rules of the specification
 against a reference written from the same checks, so it cannot find a check
-that the specification itself gets wrong.
+that the specification itself gets wrong. The feed recovery model checks
+the member against the publisher's own books, so it can find a rule of the
+specification that is wrong, and it did (section 7.4). A pass covers its
+sizes of section 7.2 and what section 7.6 leaves out.
+
+7. Feed Recovery Model
+======================
+
+7.1 Contents
+------------
+
+The feed recovery model holds the publisher's side of one channel pair and
+of pair 3, four feeds, and one member that follows the Functional
+Specification, section 10, with the publisher rules of sections 2.3, 4.4,
+5.3, 5.5, 6.4, 8.3 to 8.5 and 9. It follows section 10.2 as committed in
+e60272d. Time is counted in datagram steps, the time of the shortest frame
+(672 ns in the design). In each step the member first takes the deadlines
+and hold expiries that fall due, then the publisher acts, and then every
+datagram due on a feed is delivered or lost, in any order of the feeds. The
+actors are listed below.
+
+=============== ===============================================================
+Actor           Behaviour
+=============== ===============================================================
+publisher       One or two instruments, each with a status, a last applied
+                sequence and a book version (a ghost count that steps at every
+                change of book or status). In a step it may make one event:
+                an accepted record, a rejected record (quarantine), a resync
+                that lowers or raises the sequence by one, a start of day, a
+                channel reset, a channel reset during which a transmit reset
+                cuts the frame in progress on A, B or both, a core reset, a
+                power reset, or a transmit reset that cuts the frame in
+                progress. Each closes at most one datagram, except the power
+                reset.
+channel pair    Numbers modulo 32. One datagram leaves the pins a step. A
+                power reset sets the count to zero and sends the restart
+                datagram under numbers 0 to COPIES - 1. A channel or core
+                reset completes the frame in progress, discards every queued
+                datagram, which keeps its number, and closes the restart
+                datagram under the next number. A transmit reset stops the
+                pins until it ends, and the cut frame is sent again ahead of
+                the queue, unless a flush is under way.
+pair 3          The walk captures the next instrument (S, status and book
+                version) as soon as the pair has room, and the snapshot
+                leaves the pins CAPTURE_MAX steps later. Marks go out first
+                after a power or core reset. A transmit reset discards the
+                captured snapshot, which keeps its number.
+feeds           Each feed has its own delay, fixed for the run, so it keeps
+                order. B lags A by 0 to LAG_MAX steps on each pair, and the A
+                feeds of the two pairs differ by up to SKEW steps (the
+                assumed skew of W). Any delivered datagram may be lost, up to
+                LOSSES in a run, and the member starts capturing at any step.
+member          The per-feed arbitration of section 10.2 with e, L_A, L_B,
+                up and down feeds, the quiet-T down rule, the hold and its
+                allowance T, the behind flags and their change-over tests,
+                lag measurement and correction. The entry rules of 10.1 and
+                10.3, the snapshot rules of 10.4 with the W window, and the
+                events of 10.5.
+=============== ===============================================================
+
+Datagrams carry one entry each. Every channel datagram also carries a ghost
+identity, and the publisher keeps the book versions of every instrument
+after each identity, so that the member's position in the channel (the
+identity of the last datagram it applied) names a publisher book. Pair 3
+numbers are kept relative to the pair's next number, and the identities are
+moved down to the oldest still in use, so that runs that differ only in
+history already passed are one state. A power reset comes with the pairs'
+count at one of three classes (section 7.2). The instruments are a
+scalarset.
+
+7.2 Size
+--------
+
+The model runs at the sizes below, chosen so that each comparison of the
+rules meets its boundary.
+
+=============== ======= =======================================================
+Constant        Value   Reason
+=============== ======= =======================================================
+DEPTH           1       resend depth (8). A resend repeats the cut frame, and
+                        a number more than 1 below L is a lost restart, so
+                        both sides of the test are reached.
+COPIES          3       power-up restart datagrams (17), 2 x DEPTH + 1 as in
+                        the design, so a feed with L = 2 takes copy 0 as a
+                        lost restart and one with L = 1 takes copy 2 as new.
+NUMBERS         32      packet numbers with the signed comparison (2^32). The
+                        channel starts at 30, so a run passes the wrap, and
+                        the count at a power reset is a choice (below).
+T               1 step  arbitration allowance (10 us).
+LAG_MAX         2 steps B behind A on each pair: 0, exactly T and beyond T.
+                        A lag of 2 puts B's copies more than DEPTH below the
+                        merged number of the released rule.
+SKEW            1 step  skew between the A feeds of the two pairs, either way,
+                        so a snapshot can arrive before or after the channel
+                        datagrams closed around its capture.
+CAPTURE_MAX     2 steps capture to pins bound, so a transmit reset can meet a
+                        captured snapshot. W = CAPTURE_MAX + SKEW = 3 steps.
+INSTRUMENTS     2, 1    two instruments in the first check, one in the second
+EVENTS          1, 2    publisher events in a run
+LOSSES          2, 0    single-feed losses in a run (two make a loss on both
+                        feeds)
+POWER_RESETS    1       power resets in a run
+=============== ======= =======================================================
+
+The power reset takes the pairs' count before it as a choice. Counts within
+SPAN = COPIES + EVENTS + LAG_MAX + LOSSES + DEPTH above zero, where the old
+and the new numbers meet, and within SPAN of 16 above the new numbers, where
+the signed comparison turns over, are left out (section 7.4, F3). Every
+count between compares alike, so one count of each class is taken: SPAN + 1
+(the new numbers go back), 16 + SPAN (they jump ahead) and 31 (they follow
+the old ones, as after a channel reset).
+
+The sizes were cut to stay within the limit. With two instruments, one
+event and two losses the check takes about two minutes, and so does one
+instrument with two events and no loss. A run with two events and one loss
+(one instrument) ended with no error found after 95,154,270 states in
+1,376 s, past the limit, and is not part of ``make model``. Three events were not run. rumur's
+liveness pass was tried on the first check and left about one million
+constraints unproved after four minutes, so the model checks recovery with a
+bound instead (section 7.3).
+
+The scaled times differ from the design in one way that matters. W and T
+are a few steps, as is the snapshot cycle (INSTRUMENTS x CAPTURE_MAX steps),
+while in the design the cycle (2.6 ms) is far longer than W (40.8 us). An
+instrument stays unknown for long after its window only when its snapshots
+are lost, so such cases need the model's losses.
+
+7.3 Properties
+--------------
+
+The checker proves the properties below on every reachable state, the book
+property also after every datagram applied within a step.
+
+================================== ============================================
+Property                           Form
+================================== ============================================
+book                               an instrument held good has a book version
+                                   that the publisher had at or after the
+                                   member's position in the channel and not
+                                   after the publisher's current point
+no datagram applied twice          the identities of the channel datagrams
+                                   applied rise strictly, so none is applied
+                                   twice or after a later one, and none from
+                                   before a restart after one from after it
+recovery                           once the channel pair has delivered a
+                                   datagram and the member expects its next
+                                   number, RECOVERY steps with no
+                                   event, loss or stall leave every instrument
+                                   good, or quarantined where the publisher
+                                   holds it so
+no deadlock                        every state has a successor (rumur)
+unexpected datagram                an all-quarantined entry outside a restart
+                                   (released rule only) and a snapshot on the
+                                   channel pair are errors
+model size                         the hold, the held entries and the channel
+                                   queue never overflow
+================================== ============================================
+
+RECOVERY = 1 + DELAY_MAX + INSTRUMENTS x CAPTURE_MAX + W + 2T steps (13 at
+the first check's size): the event's datagram leaves the pins a step after
+the event and reaches the member at most DELAY_MAX = SKEW + LAG_MAX steps
+later, and the bound of section 10.6 (a cycle plus W plus 2T) follows.
+
+7.4 Counterexamples of the Rules and the Changes They Forced
+------------------------------------------------------------
+
+The model found the counterexamples below in the rules as specified. Each
+change is in the model behind a switch, the final model passes with it, and
+the old value is a variant of section 7.5 that must fail. The step-by-step
+traces and the design figures are kept with the run record.
+
+=== ============================================== ============================
+No. Counterexample                                 Change in the model
+=== ============================================== ============================
+F1  A member starts capturing between A's last     BEHIND_NO_L: a twin with no
+    datagram before a power reset and B's, which   L is behind every restart
+    lags. It joins on A's restart datagram 0, and  taken, and a join on a
+    the twin is up with no L, so B's old start of  restart datagram marks the
+    day is held and applied at T, or B's own new   twin behind with its L set
+    0 is a second lost restart and the copies are  to the joining number
+    applied twice. The same follows a join just
+    before the power reset.
+F2  An instrument holds an update from before a    HELD_WINDOW: a load discards
+    resync that lowered it by one. The resync is   the held entries that
+    lost (on B, with A's copy passed before the    arrived more than W before
+    member started), the channel goes quiet, and   the snapshot, whose
+    the snapshot captured after the resync is      datagrams left the pins
+    loaded with the held update applied on top.    before its capture
+F3  A power reset with the count just after the    listed with the overlap of
+    wrap applies the old start of day as new       section 10.2, and left out by
+    after the new restart datagram. With the       the power reset's count
+    count 16 above the new numbers, A takes a      (OLD_CHOICE)
+    lost restart, B is not marked behind (-16
+    has no positive twin) and takes a second one.
+F4  A member that joins a quiet channel discards   the bound of section 10.6
+    every snapshot, because the channel pair has   runs from the channel pair's
+    delivered nothing, and never recovers.         first datagram
+                                                   (BOUND_AFTER_DATAGRAM)
+F5  A datagram lost on B and passed on A before    the bound runs from the
+    the member started is shown only by the next   datagram after the last one
+    channel datagram, so a quiet channel keeps     lost on both feeds (ghost:
+    books good that the publisher has quarantined. the member expects the
+                                                   pair's next number)
+=== ============================================== ============================
+
+F2 has a remaining case that the change does not remove and the model does
+not reach at its sizes: an entry held from a datagram that arrived within W
+before the snapshot, a lowering resync or a start of day after it lost on
+both feeds, and no later channel datagram before the load. The member cannot
+tell such an entry from one after the capture without the snapshot's
+capture point in the channel pair's numbering. By the same reasoning, a
+snapshot that overtakes by more than one datagram an update and a lowering
+resync after it, both of its instrument, loads a book that the update then
+breaks until the resync arrives. The model's skew of one step cannot reach
+that case, and a run of an earlier version with a skew of two (one
+instrument, two events, no loss) ran out of time with no error found.
+
+Writing the model required the decisions below, beside those of section 4.
+
+=== ===================================================== =====================
+No. Decision                                              Specification
+=== ===================================================== =====================
+M19 Deadlines and hold expiries at exactly t + T are      section 10.2, stated
+    taken after the datagrams that arrive at t + T.
+M20 The deliveries that set deadlines and the lag are     not stated (the
+    forgotten at a join and at a lost restart.            decoder does it)
+M21 Every offered datagram, one discarded as from before  not stated
+    a restart included, counts as a delivery of its feed
+    for the quiet T of the down rule.
+M22 A datagram whose number is held is a copy.            section 10.2, stated
+M23 A gap declared when every up feed has passed the      section 10.4, stated
+    missing number has the time of the datagram released  for a gap at T
+    after it.
+M24 "Since the pair's join or last restart" means a join  not stated
+    or a lost restart.
+=== ===================================================== =====================
+
+7.5 Variants
+------------
+
+Each variant below puts one rule back and must fail with the error shown.
+The first six are the released and release 1.3 rules that section 12.4 of
+the plan names, the rest the changes of section 7.4.
+
+================================ =========================================== ===============================
+Variant                          Counterexample                              Error
+================================ =========================================== ===============================
+PER_FEED false (one merged       Power reset. B lags A by one step. The      channel datagram applied twice
+number, copies within DEPTH      member joins on A's copy 1 (e = 2), and     or out of order
+below it, lost restart below     B's copy 0, two below e, is taken as a
+that, no hold)                   lost restart and applied after copy 1.
+JOIN_WINDOW false, 2 events      Start of day, then an update. The member    good instrument differs from
+                                 joins on the update, and a snapshot         the publisher's book
+                                 captured before the start of day arrives
+                                 and is loaded with the previous day's book.
+NUMBER_KEPT false, 2 events,     A transmit reset during a channel reset     an instrument has not recovered
+                                 cuts the start of day on A. The flush       within the recovery bound
+1 instrument                     gives its number to the restart datagram,
+                                 which the member discards as a copy of B's
+                                 start of day, and the instrument stays
+                                 good while the publisher has it
+                                 quarantined.
+RESYNC_ANY false, 2 events       The member joins on an update of Y. A       good instrument differs from
+                                 resync lowers X and is held (X unknown),    the publisher's book
+                                 a snapshot of X captured before it loads
+                                 S = 14, and the held resync at 13 is
+                                 skipped.
+SNAPSHOT_DISCARD false, 2        A snapshot of Y waits in the walk. A        good instrument differs from
+events                           transmit reset during a channel reset       the publisher's book
+                                 keeps it through a stall of four steps,
+                                 and it arrives after the join's window and
+                                 is loaded without the update that the
+                                 member applied at the join.
+RESTART_CONTENT false            A core reset sends pair 3's restart mark    all-quarantined entry outside a
+                                 under the next number, not zero.            restart
+BEHIND_NO_L false, 2 events      F1 (the join on restart datagram 0).        channel datagram applied twice
+                                                                             or out of order
+HELD_WINDOW false, 2 events,     F2.                                         good instrument differs from
+1 loss, 1 instrument                                                         the publisher's book
+OLD_CHOICE 0, 2 events           F3 (a count just after the wrap).           channel datagram applied twice
+                                                                             or out of order
+BOUND_AFTER_DATAGRAM false       F4.                                         an instrument has not recovered
+                                                                             within the recovery bound
+================================ =========================================== ===============================
+
+7.6 Left out
+------------
+
+The model leaves out the items below.
+
+* Datagrams of more than one entry, a resync batch split across two
+  datagrams, and capture points inside a datagram. A channel datagram
+  carries one entry and a snapshot is captured between datagrams.
+* Changes of a feed's delay within a run (jitter, a path change). The lag is
+  fixed, so the measured lag is the true one except after a resend.
+* Two power resets in a run, and power resets with the count in the
+  overlaps of F3. The 17 copies and the nine losses in a row of section 10.2
+  are scaled to 3 copies, and the losses needed to miss them are beyond
+  LOSSES.
+* The snapshot enable delay after a power or core reset (the mark goes out
+  at once), a restart mark discarded by a transmit reset, and the cut of a
+  frame in progress on pair 3 or at a power reset (those frames complete).
+* Lags above LAG_MAX, so the case of a lag above T never measured on the
+  pair whose other feed is down (section 10.2) is not reached, and a join
+  whose lagging feed still carries datagrams from before a power reset
+  beyond the restart copies.
+* More than two events, losses beyond the sizes of section 7.2 and three or
+  more instruments.
+* The rules changed after e60272d: the down rule judged by what a feed
+  delivers around t, a down feed up again only with a datagram in time,
+  copies from a down feed that ask the other feed for a number, both feeds
+  down after one path failed and then the other, the restart mark sent
+  again after a transmit reset (section 5.5) and the copies lost to a reset
+  during them (section 6.4).
+
+7.7 Run
+-------
+
+``MODEL_THREADS=3 make model`` was run on commit f20dea7 with rumur
+v2025.02.02 and gcc 12.4, three threads a verifier, beside the one-off run of
+section 7.2 (run record Model Checks, section 8.2). It ended with
+``model checks: all passed``. The feed recovery checks of that run are
+below.
+
+================================ ============ ============= ======== ================
+Check                            States       Rules fired   Time     Result
+================================ ============ ============= ======== ================
+2 instruments, 1 event, 2 losses 7,885,295    12,914,566    120 s    No error found
+1 instrument, 2 events, no loss  11,101,657   17,200,360    159 s    No error found
+1 instrument, 2 events, 1 loss   95,154,270   155,297,389   1,376 s  No error found,
+(by hand, not in make model)                                         past the limit
+================================ ============ ============= ======== ================
+
+The ten variants of section 7.5 were caught in 0 to 122 s. The slowest
+were HELD_WINDOW false (11,144,909 states, 122 s) and NUMBER_KEPT false
+(5,247,616 states, 68 s), which needs a transmit reset, a channel reset, a
+start of day and the member's join in one order.

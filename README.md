@@ -26,7 +26,7 @@ The design is described by the documents below.
 | doc/budgets.rst | link, RGMII, back channel, A/B skew, 1 us latency, feed rate |
 | doc/floorplan.rst | block RAM rows of the validators, how the floorplan is applied |
 | doc/design_review.rst | review findings, fixes and the tests that cover them |
-| doc/models.rst | Murphi models of the replay protocol and validator pipeline |
+| doc/models.rst | Murphi models of the replay protocol, the validator pipeline and member recovery |
 | templates/mdp_templates.xml | the FAST template file |
 
 ## 2. Layout
@@ -257,6 +257,7 @@ The items below are met outside the release run.
 | Top-level short set on the current RTL | 47 of 47 runs pass on seeds 1 to 10, among them restart_within_copy_window, tx_reset_in_flush, lowered_resync_after_snapshot, late_join_lowered_resync, tx_reset_snapshots_queued, core_reset_snapshot_mark and power_reset_restart | `make regress` in the release 1.4 run, commit 0b5478b; CI runs seed 1 (`make -C tb/top test`) |
 | Member runs, short set | 36 of 36 runs on every seed 1 to 10, decoded from the first datagram, after a join drawn from the seed, at the late_join record where the case names one, and with every listed kind of datagram removed from both feeds, a restart within the copy window and a power reset's first restart datagrams among them; no check waived; worst recovery 1,181.5 us against 7,690.2 us, largest hold 1,008 entries against 20,562 | the same regression (tb/top/member_runs.py) |
 | Replay protocol and validator pipeline | no error, the link model with the credit of 127 and three time bounds (6,676,918 states, and 18,681,050 with three faults and liveness); 17 broken-rule variants each fail, among them a credit one larger, each time bound dropped and a write side that sees a read ahead of the core (READ_AHEAD) | `MODEL_THREADS=3 make model` on commit 824fb70, runs/model section 7 |
+| Member ordering and replay rules | no error at two sizes (7,885,295 states with two instruments, one event and two losses; 11,101,657 with one instrument and two events), and 95,154,270 states with two events and one loss by hand; the released cross-feed window, the released join rule and four release 1.3 rules put back each fail, and so do the five rule changes the model forced (Protocol Models, section 7.4) | `MODEL_THREADS=3 make model` on commit f20dea7, runs/model section 8 |
 | Reference model, decoders, stimulus engine | 1,128 tests pass and 1 is a listed expected failure (known issue 39), among them the A/B arbitration tests of tests/test_member_arbitration.py written from the specification by engineers who did not write the decoder, 76 of whose 82 first tests fail on the release 1.4 decoder, and 38 decoder mutants each caught (known issue 45); decoded books equal the stimulus engine's after every datagram with trades in the stream | `python3 -m pytest tests`, commit 9f61dd5 |
 | Planted faults | 7 of 7 rows caught in CI, one in the constraints, one in the device options and two in the trade logic; outside CI the validator unit test catches 37 of 37 of its own, the feed unit test 34 of 34, the transmit unit test 82 of 82 (with sequence_channel_reset and snapshot_resend), the stage test 3 of 3, the management unit test 1 of 1 (read_count_any, seeds 1 to 3) and the link unit test 20 of 20, run again with the bit-serial CRC (known issue 8) | `scripts/mutation.py run`, runs/mutation; `make -C tb/validator mutants`, `make -C tb/feed plants`, `tb/tx/run_faults.py`, `make -C tb/stages plants`, `make -C tb/mgmt plants`, `make -C tb/link mutants` |
 
@@ -826,6 +827,41 @@ a weakness found by a probe or by reading the design.
     settled in several steps while the decoder and its tests were written,
     and the cases that decided each step are kept only as decoder unit
     tests.
+52. The release 1.5 run on commit e7aed74 failed (runs/release-1.5/
+    record.rst). core_reset_mark_discard waits for the host core reset
+    rather than for the walk to start the restart mark, so on seeds 2, 3 and
+    6 to 10 and in the coverage image its discard meets the mark still
+    pending and the placement check fails; the mark rule holds there, but
+    the case then does not cut a mark inside the walk. The member runs of
+    seeds 4 (start_of_day_books) and 5 (restart_after_traffic) lost one
+    datagram on one feed at skews of 7.7, -3.5 and -7.9 us and made the
+    channel unknown, the sparse-traffic case of known issue 48, which needs
+    the down rule of the Functional Specification, section 10.2, changed.
+    The release's model stage ran validator_pipeline and link_replay with
+    three faults past the 300 s limit under the load of the other stages,
+    and the summary's parser did not know the lines that the stage writes
+    (fixed on commit 9f61dd5). Run alone on the models of commit e7aed74,
+    `make model` passed all 21 checks. The feed recovery model of the
+    member rules is not committed,
+    so the member's ordering and replay rules have not been model-checked,
+    and the decoder was changed before them.
+53. The feed recovery model (Protocol Models, section 7) follows section 10.2
+    of the Functional Specification as committed in e60272d, not the later
+    down rule, up-again rule and restart-mark rules. It found five cases in
+    the rules, and the changes it carries for them (a twin with no L is
+    behind every restart, held entries older than W before a loaded
+    snapshot are discarded, and three statements of limits and of the
+    recovery bound) are not yet in the specification or the decoder. F2
+    leaves a case that the model does not reach: an update held from
+    within W before a snapshot, a lowering resync or start of day after it
+    lost on both feeds, and a quiet channel. A snapshot that overtakes an
+    update and a lowering resync after it shows a wrong book until the
+    resync arrives, and the model's skew of one step cannot reach it. The
+    model runs at small sizes (one or two events, at most two losses, one
+    or two instruments, one power reset, one entry a datagram, fixed path
+    delays), checks recovery by a bound rather than rumur's liveness pass,
+    and its run with two events and one loss (1,376 s) is outside `make
+    model`.
 52. The release 1.5 run on commit e7aed74 failed (runs/release-1.5/
     record.rst). core_reset_mark_discard waits for the host core reset
     rather than for the walk to start the restart mark, so on seeds 2, 3 and
