@@ -1385,20 +1385,25 @@ n equal to e                new                                applied, then
                                                                the held ones
                                                                now in order
 n above e, the other feed   gap, the datagrams from e to n - 1 applied
-down or past e              are lost on both feeds
+up and past e               are lost on both feeds
 n above e otherwise         held until the gap is declared or  held
                             the missing datagrams arrive
 =========================== ================================== ===============
 
-A feed that has passed e has delivered a number above e. A feed behind a
-restart has passed no number of the new numbering. A datagram whose number
+A feed that has passed e has delivered a number above e. A feed that is
+down has passed no number, and a feed behind a restart has passed no number
+of the new numbering. A datagram whose number
 is already held is a copy, and its feed has then passed every number below
 it. Because each feed
 delivers in order, a number that both feeds have passed without delivering
 it will not come. A held datagram waits for the missing numbers below it.
 Where they arrive they are applied in order, followed by the held ones. The
-gap is declared when every feed that is up has passed the first missing
-number, or when T has passed since the first held datagram arrived. The
+gap is declared when both feeds have passed the first missing number, or
+when T has passed since the first held datagram arrived. A feed that is
+down therefore still has T to deliver a number that the other feed lost. In
+sparse traffic a feed that loses one datagram after a quiet spell goes down
+by the rule above although its path is whole, and its copy of the next
+datagram that the other feed loses arrives within the skew. The
 declared datagrams are then applied in order as after a gap, and the rules
 start again with the next missing number. A copy is discarded however late
 it arrives, and a resend after a transmit reset on one feed is a copy.
@@ -1407,10 +1412,17 @@ A feed can only go back by more than the resend depth after a power reset,
 so a datagram more than 8 below L_f on a feed that is up is taken as a
 restart whose restart datagrams were lost on that feed, which is a gap as
 well. The held datagrams are dropped, e and L_f become n, and the datagram
-is applied. The other feed can still deliver datagrams from before the power
-reset, however late. It is therefore marked as behind the restart when its
-L is more than 8 above n, or when it is down, in which case its L is set to
-the e that the member expected before the restart less one. A feed behind
+is applied. As at a join, the member also forgets the times at which each
+feed delivered its numbers, with the requests that they made of the other
+feed and the measured lag, because they belong to the old numbering. The other feed can still deliver datagrams from before the power
+reset, however late. It is therefore marked as behind the restart when n
+is more than 8 below its L, the same test as for the restart itself, or when
+it is down or has no L, in which case its L is set to the e that the member
+expected before the restart less one. A join on a restart datagram marks the
+other feed as behind that restart in the same way, with its L set to the
+joining number, because the member may have started to capture between the
+two feeds' copies of a power reset's first datagram, and the other feed's
+datagrams from before the reset are then still to come. A feed behind
 the restart has its datagrams discarded until it delivers a number that is
 not more than 8 above the other feed's L in the new numbering (e less one
 while the other feed has none), or, where its L is its own, a number more
@@ -1458,7 +1470,9 @@ lost in a row are enough.
 
 The numbers of two power cycles overlap when a power reset comes within
 about 8 datagrams plus the later feed's lag after the previous one's last
-restart copy. The later feed's datagrams from before the second power reset
+restart copy, after the count wrapped from 2^32 - 1 to 0, or with the count
+that far either side of 2^31, where the signed difference of the old and
+the new numbers changes sign. The later feed's datagrams from before the second power reset
 can then be taken in the new numbering, and the leading feed's new
 datagrams under the same numbers are discarded as copies until the later
 feed shows the reset. Where the earlier power cycle carried only restart
@@ -1478,11 +1492,9 @@ Skew                     Effect of a datagram lost on one feed
 ======================== ======================================================
 s up to T                taken from the other feed, the later datagrams held
                          for at most s, no instrument made unknown
-s above T                a gap, declared with the next datagram where the
-                         later feed has gone down, or T after it where the
-                         later feed still delivers within each T. Every
-                         instrument of the channel is unknown until its
-                         next usable snapshot
+s above T                a gap, declared T after the next datagram of the
+                         earlier feed arrived. Every instrument of the
+                         channel is unknown until its next usable snapshot
 ======================== ======================================================
 
 Holding the datagrams of a channel pair for T at the specified 4 M updates a
@@ -1556,8 +1568,13 @@ been captured before the datagrams that the event stands for.
 A Snapshot entry that fails this test is discarded. A usable Snapshot entry
 is loaded only into an unknown instrument. The book becomes the entry's
 levels, the state becomes good for Status 0 and quarantined for Status 1,
-and N becomes S. The held entries are then applied in order by the rules of
-section 10.1, followed by every later entry. A BookUpdate or Trade at or
+and N becomes S. The held entries whose datagrams arrived more than W before
+the entry's time are then discarded, because those datagrams left the pins
+before the snapshot was captured and the snapshot holds them already. Where
+a resync that lowered the instrument's sequence after them was lost on both
+feeds, they would otherwise continue on the snapshot a book that the
+publisher no longer has. The other held entries are applied in order by the
+rules of section 10.1, followed by every later entry. A BookUpdate or Trade at or
 below S is therefore skipped, a quarantined status at or above S is applied
 and a resync batch is applied whatever its q. A break among them makes the
 instrument unknown again.
@@ -1566,6 +1583,23 @@ A usable Snapshot entry of a known instrument is not applied. When the
 instrument's N equals S, the member can compare the two books and report a
 difference. A snapshot lost on both feeds of the snapshot pair delays its
 instrument by one snapshot cycle.
+
+Two cases remain in which a book can be shown good while it differs from
+the publisher's, because a snapshot does not carry its capture point in the
+channel pair's numbering. The documents list both.
+
+* An entry held from a datagram that arrived within W before the snapshot,
+  followed by a resync that lowered the instrument's sequence and was lost
+  on both feeds, with no later datagram of the channel pair before the
+  load. The entry is applied on the snapshot, and the instrument is good
+  with it until the next datagram of the channel pair shows the gap. The
+  same holds for a start of day lost on both feeds.
+* A snapshot captured after an update and a later resync that lowered the
+  same instrument, which arrives before both of their datagrams because the
+  snapshot pair's path is the faster or the channel pair's datagrams waited
+  in its feed buffer. The snapshot is loaded at the resync's S, the late
+  update is applied at N + 1, and the book is good with it until the
+  resync's datagram arrives.
 
 10.5 Events
 -----------
@@ -1642,7 +1676,13 @@ snapshot pair, because a transmit reset discards every snapshot that waited
 through it (section 8.5).
 
 A member recovers an unknown instrument within (1 + L) snapshot cycles plus
-W plus 2T after it became unknown. One T is the longest time that the
+W plus 2T after it became unknown. For a member that joins, the time runs
+from the first datagram that it takes from the channel pair, because a
+snapshot is discarded until then (section 10.4) and a quiet channel pair
+delivers none. After datagrams lost on both feeds it runs from the
+datagram that follows the last of them, because a lost datagram shows only
+when a later one arrives, and until then the member shows the books as
+they were before it. One T is the longest time that the
 arbitration holds the snapshot that recovers it, and the other is the
 correction of a snapshot feed whose lag is not measured (section 10.2). L
 counts the snapshots of the instrument that are lost on both snapshot feeds

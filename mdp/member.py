@@ -422,7 +422,14 @@ class PairArbiter:
             self.behind[each] = False
             self._guessed[each] = False
         self.expected = payload.sequence
-        self.up[TWIN[feed]] = True
+        twin = TWIN[feed]
+        self.up[twin] = True
+        if is_restart(payload):
+            # the capture may have started between the two copies of a power
+            # reset's first datagram, so the twin's older datagrams still come
+            self.behind[twin] = True
+            self._guessed[twin] = True
+            self.last[twin] = payload.sequence
         self._deliver(time_ns, payload.sequence, feed)
         self._pass(JOIN, time_ns, time_ns, self.corrected(feed, time_ns), payload, feed, tag,
                    released=False)
@@ -434,12 +441,12 @@ class PairArbiter:
         dropped = len(self._hold)
         self._forget()
         twin = TWIN[feed]
-        if not self.up[twin]:
+        if not self.up[twin] or self.last[twin] is None:
+            # down or no L: it can still deliver datagrams from before the reset
             self.behind[twin] = True
             self._guessed[twin] = True
             self.last[twin] = (previous - 1) & 0xFFFFFFFF
-        elif self.last[twin] is not None \
-                and sequence_difference(self.last[twin], sequence) > RESEND_DEPTH:
+        elif sequence_difference(sequence, self.last[twin]) < -RESEND_DEPTH:
             self.behind[twin] = True
         self.last[feed] = None
         self.expected = sequence
@@ -496,7 +503,9 @@ class PairArbiter:
             difference = self._distance(sequence)
             if difference == 0:
                 verdict = NEW
-            elif all(self._passed(feed, self.expected) for feed in FEEDS if self.up[feed]):
+            elif all(self._passed(feed, self.expected) for feed in FEEDS):
+                # both feeds past e; a down feed has passed nothing, so a
+                # loss on the other waits up to T for it
                 verdict = GAP
             elif min(held.arrival_ns for held in self._hold.values()) + self.t_ns <= time_ns:
                 verdict = GAP
@@ -536,6 +545,7 @@ class Held:
     time_ns: int
     pair_sequence: int
     entry: decoder.Entry
+    corrected_ns: int = None
 
 
 class Track:
@@ -699,7 +709,7 @@ class RecoveringMember:
         for entry in payload.entries:
             if entry.tid == decoder.RAW_TID:
                 raise decoder.DecodeError("pass-through datagram on channel pair %d" % channel)
-            item = Held(time_ns, taken.sequence, entry)
+            item = Held(time_ns, taken.sequence, entry, taken.corrected_ns)
 
             # resync batch, complete at the first entry that is not its own
             if state.batch is not None:
@@ -942,7 +952,15 @@ class RecoveringMember:
         track.state = QUARANTINED if values["Status"] else GOOD
         self._notify(state, number, time_ns, "snapshot", pair_sequence)
 
+        # held entries that arrived more than W before the snapshot left the
+        # pins before its capture, so the snapshot holds them already
         items = self._release(state, number)
+        kept = [item for item in items if item.corrected_ns is None
+                or item.corrected_ns >= taken.corrected_ns - self.w_ns]
+        if len(kept) != len(items):
+            self.log.append((time_ns, "held_before_snapshot", channel, number,
+                             len(items) - len(kept)))
+            items = kept
         for index, item in enumerate(items):
             if not self._apply(state, number, item, time_ns):
                 for rest in items[index + 1:]:

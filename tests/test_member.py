@@ -294,8 +294,10 @@ def test_late_join():
     assert [feeds.state(number) for number in (0, 7, 8, 255)] == [UNKNOWN] * 4
     assert feeds.held() == 4
 
-    # snapshot captured after sequence 11
-    feeds.snapshot(1_000 + USABLE + 500, 7, 11, [(1000, 5)])
+    # Snapshot captured after sequence 12. The join datagram arrived more than
+    # W before it, so the snapshot holds its entries (section 10.4) and only
+    # the held 13 is applied on top.
+    feeds.snapshot(1_000 + USABLE + 500, 7, 12, [(1000, 5)], [(1010, 6)])
     assert feeds.state(7) == GOOD
     assert feeds.book(7) == ([(1001, 2), (1000, 5)], [(1010, 6)], 13)
     assert feeds.held() == 1
