@@ -16,6 +16,7 @@ SUBMAKE        := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 .PHONY: growth growth-baseline pnr-full-signoff flow-synth-validator flow-synth-pass flow-synth-full \
         flow-netlist-full flow-check-tree flow-release-long flow-release-coverage \
         flow-release-smoke flow-release-four-state flow-release-regress flow-release-summary \
+        flow-release-chain flow-release-model \
         $(foreach seed,$(SEEDS),flow-release-seed$(seed))
 
 # ============================================================================
@@ -245,9 +246,20 @@ flow-release-model:
 $(foreach seed,$(SEEDS),$(eval flow-release-seed$(seed): flow-pnr-full-seed$(seed) ; \
   -$$(call pnr_report,full,$(seed))))
 
-RELEASE_STAGES := $(foreach seed,$(SEEDS),flow-release-seed$(seed)) flow-release-long \
-                  flow-release-coverage flow-release-smoke flow-release-four-state growth \
-                  flow-release-regress flow-release-model
+# The protocol model checks are timed (five minutes each), so they run first,
+# beside the four routers only, and the simulation stages follow them in the
+# same chain. The chain waits for the full synthesis, which the routers and
+# the smoke test share, so that one make builds it once.
+RELEASE_CHAIN  := flow-release-long flow-release-coverage flow-release-smoke flow-release-four-state \
+                  growth flow-release-regress
+
+flow-release-chain: flow-synth-full
+	+status=0; \
+	$(SUBMAKE) flow-release-model || status=1; \
+	$(SUBMAKE) -k $(RELEASE_CHAIN) || status=1; \
+	exit $$status
+
+RELEASE_STAGES := $(foreach seed,$(SEEDS),flow-release-seed$(seed)) flow-release-chain
 
 flow-release-summary:
 	mkdir -p $(RELEASE_DIR)

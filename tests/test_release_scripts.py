@@ -670,7 +670,14 @@ def test_release_dry_run_has_every_stage():
                     "scripts/hierarchy_report.py", "scripts/release_summary.py summary", "-C models",
                     "--model build/flow/release/model/summary.txt"):
         assert command in text, command
-    assert text.count("yosys -q -l build/flow/full/synth.log") == 1
+    # The full synthesis is built once by the outer make, before the chain of
+    # the model and simulation stages starts (the chain depends on it); the
+    # chain's own make lists it again in a dry run and skips it by its stamp.
+    assert text.count("yosys -q -l build/flow/full/synth.log") == 2
+    assert text.count("flow/stage.py build/flow/full/synth.stamp") == 2
+    with open(os.path.join(ROOT, "flow", "release.mk")) as handle:
+        assert "flow-release-chain: flow-synth-full" in handle.read()
+    assert text.index("-C models") < text.index("-C tb/top long")
 
     stages = {}
     for line in text.splitlines():
