@@ -1353,8 +1353,10 @@ number lags or has lost single datagrams, and a loss on the other feed then
 still waits for its copy, also after a quiet spell. A feed that goes down loses its L_f, so that an
 outage across more than 2^31 numbers cannot be taken for a power reset. A
 down feed is up again with the first datagram that it delivers in time,
-that is with a number that the other feed has not delivered or delivered at
-most T before, and L_f is then that datagram's number. Its other datagrams
+that is with a number that the other feed delivered at most T before, or
+one that the other feed has not delivered and the member still expects (e
+or above), as where the other feed lost it. L_f is then that datagram's
+number. Its other datagrams
 are copies, and it stays down. A copy from a down feed of a number that the
 other feed has not delivered since the pair's join or last restart still
 asks the other feed for that number, as a delivered number does, so that

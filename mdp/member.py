@@ -338,8 +338,9 @@ class PairArbiter:
         first = self._first[twin].get(sequence)
         if first is not None:
             return time_ns - first <= self.t_ns
-        return self.up[twin] and self.last[twin] is not None \
-            and sequence_difference(sequence, self.last[twin]) > 0
+        # not delivered by the twin: in time while the member still expects it,
+        # also where the twin has passed it by losing it
+        return sequence_difference(sequence, self.expected) >= 0
 
     def _silent(self, feed, asked_ns):
         """True when the feed delivered nothing in the T up to asked_ns.
