@@ -323,17 +323,24 @@ def test_held_until_t_then_a_gap_and_the_silent_feed_down():
     assert applied_verdicts(arbiter) == [(100, "join"), (101, "new"), (103, "gap"), (104, "new")]
 
 
-def test_gap_at_once_when_the_other_feed_is_down():
-    """Functional Specification, section 10.2, row "n above e, the other feed
-    down".
+@pytest.mark.parametrize("copy_ns, taken", [(None, False), (20_000 + T, True),
+                                             (20_000 + T + 1, False)],
+                         ids=["none", "T", "T+1ns"])
+def test_gap_waits_t_for_a_down_feed(copy_ns, taken):
+    """Functional Specification, section 10.2, rows "n above e, the other feed
+    up and past e" and "held".
 
-    B never delivers, so it goes down T after A's 100, the join. A's 103
-    after the loss of 102 then comes while B is down, and it is a gap at
-    once, with nothing held.
+    B delivers nothing after the join, so it goes down T after A's 100. A
+    loses 102, and A's 103 then comes while B is down. A down feed has passed
+    no number, so 103 is held, and B still has T to deliver 102. B's copy
+    exactly T after A's 103 is in time: B is up again with it and nothing is
+    lost. With no copy, or one 1 ns later, the gap is declared T after 103
+    arrived, and the late copy is discarded.
     """
     run = Run()
     run.channel(100, [start_of_day()], a=0)
     run.channel(101, [update(7, 1, BID, 1, 1000, 1)], a=1_000)
+    run.channel(102, [update(7, 2, BID, 1, 1000, 2, CHANGE)], b=copy_ns)
     run.channel(103, [update(7, 3, BID, 1, 1000, 3, CHANGE)], a=20_000)
     run.wait(20_000 - 1)
     arbiter = run.arbiter()
@@ -341,13 +348,32 @@ def test_gap_at_once_when_the_other_feed_is_down():
     assert (arbiter.up, arbiter.last) == ({"A": True, "B": False}, {"A": 101, "B": None})
     assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(1))
 
-    run.run()
-    assert run.verdicts(0, "A", [100, 101, 103]) == ["join", "new", "gap"]
-    assert (20_000, "gap", 103, 102) in arbiter.log
-    assert (arbiter.held, arbiter.expected, arbiter.counts["held"]) == ([], 104, 0)
+    run.wait(20_000 + T - 1)
+    assert run.verdicts(0, "A", [100, 101, 103]) == ["join", "new", "held"]
+    assert (20_000, "held", 103, 102) in arbiter.log
+    assert (arbiter.held, arbiter.expected, arbiter.counts["held"]) == ([103], 102, 1)
     assert releases(arbiter) == []
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(1))
+
+    run.wait(20_000 + T)
+    if taken:
+        assert run.verdict(0, "B", 102) == "new"
+        assert releases(arbiter) == [(20_000 + T, "A", 103, 103, "new")]
+        assert (arbiter.up, arbiter.last) == ({"A": True, "B": True}, {"A": 103, "B": 102})
+        assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(3))
+        assert arbiter.counts["gap"] == 0
+        return
+
+    assert releases(arbiter) == [(20_000 + T, "A", 103, 102, "gap")]
+    assert (arbiter.held, arbiter.expected) == ([], 104)
     assert run.states() == [UNKNOWN] * 4
     assert run.member.held(0) == 1
+    run.run()
+    assert applied_verdicts(arbiter) == [(100, "join"), (101, "new"), (103, "gap")]
+    if copy_ns is not None:
+        assert run.verdict(0, "B", 102) == "duplicate"
+        assert run.states() == [UNKNOWN] * 4
+        assert run.member.held(0) == 1
 
 
 def test_gap_when_the_other_feed_passes_the_missing_number():
@@ -677,13 +703,15 @@ def exact_up_again(offset):
 
 
 # edge: time of the deadline, expiry or copy; held: A's held datagram and its
-# release when the copy is in time; last: the update of 7 applied last
+# release when the copy is in time; last: the update of 7 applied last;
+# later: L of the later feed at the end
 EXACT = {
     "deadline": {"build": exact_deadline, "edge": 110_000, "held": (124_000, 104, 126_000),
-                 "last": 4},
-    "hold": {"build": exact_hold, "edge": 18_000, "held": (8_000, 504, 18_000), "last": 5},
+                 "last": 4, "later": 103},
+    "hold": {"build": exact_hold, "edge": 18_000, "held": (8_000, 504, 18_000), "last": 5,
+             "later": 504},
     "up_again": {"build": exact_up_again, "edge": 60_000, "held": (62_000, 103, 71_000),
-                 "last": 3},
+                 "last": 3, "later": 103},
 }
 
 
@@ -698,7 +726,11 @@ def test_copy_exactly_t_after_is_in_time(boundary, offset):
     it delivers exactly T late, a held datagram is released by a copy that
     arrives exactly T after it, and a down feed comes up with a copy exactly
     T late, so that a later loss on A is taken from B. One nanosecond later
-    each is too late, and the loss is a gap.
+    each is too late: the later feed goes down at the deadline, its copy of
+    101 does not bring it up again, and the held datagram's expiry declares
+    the gap. A down feed still has T to deliver a number that A lost, so in
+    the first and last cases B's copy of that number, 2 us and 9 us after
+    A's held datagram, is taken and brings B up again, and nothing is lost.
     """
     case = EXACT[boundary]
     run = case["build"](offset)
@@ -719,20 +751,29 @@ def test_copy_exactly_t_after_is_in_time(boundary, offset):
         assert (arbiter.up["B"], arbiter.last["B"]) == ((True, 101) if offset == 0
                                                          else (False, None))
 
-    run.run()
-    if offset == 0:
+    if offset == 1 and boundary != "hold":
+        release_ns += offset if boundary == "deadline" else 0
+        run.run(release_ns - 1)
+        assert (held_ns, "held", held, held - 1) in arbiter.log
+        assert arbiter.held == [held]
+        assert (arbiter.up["B"], arbiter.last["B"]) == (False, None)
+        assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(held - 102))
+        if boundary == "deadline":
+            assert run.verdicts(0, "B", [101, 102]) == ["duplicate", "duplicate"]
+
+    run.wait(200_000)
+    if offset == 0 or boundary != "hold":
         assert (held_ns, "held", held, held - 1) in arbiter.log
         assert releases(arbiter) == [(release_ns, "A", held, held, "new")]
+        assert run.verdict(0, "B", held - 1) == "new"
+        assert (arbiter.up["B"], arbiter.last["B"]) == (True, case["later"])
         assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(case["last"]))
         assert arbiter.counts["gap"] == 0
         return
 
     gaps = [(item["time_ns"], item["sequence"], item.get("released", False))
             for item in arbiter.decisions if item.get("verdict") == "gap"]
-    if boundary == "hold":
-        assert gaps == [(case["edge"], held, True)]
-    else:
-        assert gaps == [(held_ns, held, False)]
+    assert gaps == [(case["edge"], held, True)]
     assert run.states() == [UNKNOWN] * 4
 
 
@@ -793,19 +834,28 @@ def test_skew_above_t_at_line_rate():
     B lags A by 12 us at line rate. B's copy of the join arrives more than T
     after A's, so B goes down T after the join, and every later copy is
     more than T late, so B stays down, while its copies still measure the
-    lag. A loses 1020, and the gap is declared with A's 1021, at once. 1020
-    is never applied, B's copy of it is discarded, and the whole channel is
-    unknown.
+    lag. A loses 1020. B, being down, has passed no number, so A's 1021 to
+    1035 are held, and the gap is declared T after A's 1021 arrived, before
+    B's copy of 1020 comes 1.3 us later. 1020 is never applied, B's copy of
+    it is discarded, and the whole channel is unknown.
     """
     run, number, lost_ns = single_loss(12_000, "A", "earlier")
-    run.run()
+    run.run(lost_ns + FRAME + T - 1)
     arbiter = run.arbiter()
+    assert run.verdict(0, "A", number + 1) == "held"
+    assert arbiter.held == numbers(number + 1, number + 15)
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(19))
+
+    run.run()
     gaps = [item for item in arbiter.decisions if item.get("verdict") == "gap"]
     assert [(item["time_ns"], item["sequence"], item.get("released", False))
-            for item in gaps] == [(lost_ns + FRAME, number + 1, False)]
+            for item in gaps] == [(lost_ns + FRAME + T, number + 1, True)]
+    assert releases(arbiter)[1:] == [(lost_ns + FRAME + T, "A", sequence, sequence, "new")
+                                     for sequence in numbers(number + 2, number + 15)]
     assert downs(arbiter) == [(T, "B")]
     assert (arbiter.up, arbiter.last["B"]) == ({"A": True, "B": False}, None)
-    assert (arbiter.held, run.member.arbitration_hold[0]) == ([], 0)
+    assert (arbiter.held, run.member.arbitration_hold[0]) == ([], 15)
+    assert arbiter.counts["held"] == 15
     assert run.verdicts(0, "B", numbers(1_000, 1_040)) == ["duplicate"] * 41
     assert arbiter.lag_ns == 12_000
     assert applied(arbiter) == [item for item in numbers(1_000, 1_040) if item != number]
@@ -876,9 +926,10 @@ def test_feed_down_and_back():
 
     B's path fails after 301. A's 302 comes 18 us after B's 301, so B has
     delivered nothing in the T before it, and B goes down T after A's 302.
-    While B is down a datagram lost on A is a gap at once. B is up again
-    with its first datagram in time, 2 us after A's copy, and a later loss
-    on A is taken from B.
+    While B is down, 303, lost on both feeds, is held for T after A's 304,
+    because a down feed still has T to deliver it, and the gap is then
+    declared. B is up again with its first datagram in time, 2 us after A's
+    copy, and a later loss on A is taken from B.
     """
     run = Run()
     run.channel(300, [start_of_day()], a=0, b=2_000)
@@ -897,17 +948,28 @@ def test_feed_down_and_back():
     run.channel(305, [resync(7, 50, [(900, 1)])], a=60_000, b=62_000)
     run.channel(306, [update(7, 51, BID, 2, 890, 1)], b=72_000)
     run.channel(307, [update(7, 52, BID, 2, 890, 5, CHANGE)], a=71_000, b=73_000)
-    run.run(50_000)
-    assert run.verdict(0, "A", 304) == "gap"
-    assert run.states() == [UNKNOWN] * 4
+    run.run(60_000 - 1)
+    assert run.verdict(0, "A", 304) == "held"
+    assert (arbiter.held, arbiter.expected) == ([304], 303)
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(2))
+
+    # the expiry at 60 us comes after A's 305 of that time, so 305 follows the gap
+    run.wait(60_000)
+    assert releases(arbiter)[0] == (60_000, "A", 304, 303, "gap")
+    assert [(item["verdict"], item.get("released", False)) for item in arbiter.decisions
+            if item.get("sequence") == 305 and item["feed"] == "A"] in \
+        ([("new", False)], [("held", False), ("new", True)])
+    assert run.states((0, 8, 255)) == [UNKNOWN] * 3
+    assert (run.state(7), run.book(7)) == (GOOD, ([(900, 1)], [], 50))
 
     run.run()
     summary = [(item["time_ns"], item["feed"], item.get("sequence"),
                 "down" if item.get("event") == "down"
                 else item["verdict"] + (" released" if item.get("released") else ""))
-               for item in arbiter.decisions if item["time_ns"] >= 30_000]
+               for item in arbiter.decisions if item["time_ns"] >= 30_000
+               and (item["feed"], item.get("sequence")) != ("A", 305)]
     assert summary == [(30_000, "A", 302, "new"), (40_000, "B", None, "down"),
-                       (50_000, "A", 304, "gap"), (60_000, "A", 305, "new"),
+                       (50_000, "A", 304, "held"), (60_000, "A", 304, "gap released"),
                        (62_000, "B", 305, "duplicate"), (71_000, "A", 307, "held"),
                        (72_000, "B", 306, "new"), (72_000, "A", 307, "new released"),
                        (73_000, "B", 307, "duplicate")]
@@ -1052,8 +1114,9 @@ def test_loss_just_after_a_join_with_the_other_feed_silent():
     """Functional Specification, section 10.2, the join and the feed state.
 
     The member joins on A's 100, B is up with no L and never delivers. A
-    loses 102, so its 103 is held. B goes down T after A's 100, and A, the
-    only feed up, has then passed 102, so the gap is declared at that time.
+    loses 102, so its 103 is held. B goes down T after A's 100, and a down
+    feed has passed no number, so the gap is declared only T after A's 103
+    arrived.
     """
     run = Run()
     run.channel(100, [start_of_day()], a=0)
@@ -1065,9 +1128,14 @@ def test_loss_just_after_a_join_with_the_other_feed_silent():
     assert (arbiter.held, arbiter.up) == ([103], {"A": True, "B": True})
     assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(1))
 
-    run.wait(T)
+    run.wait(2_000 + T - 1)
     assert downs(arbiter) == [(T, "B")]
-    assert releases(arbiter) == [(T, "A", 103, 102, "gap")]
+    assert (arbiter.held, arbiter.up) == ([103], {"A": True, "B": False})
+    assert releases(arbiter) == []
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(1))
+
+    run.wait(2_000 + T)
+    assert releases(arbiter) == [(2_000 + T, "A", 103, 102, "gap")]
     assert (arbiter.held, arbiter.expected) == ([], 104)
     assert run.states() == [UNKNOWN] * 4
     assert run.member.held(0) == 1
@@ -1400,10 +1468,13 @@ def test_feed_behind_a_restart_goes_down_by_what_it_delivers():
     restart. B's path fails at the power reset, so after those it delivers
     nothing. A feed goes down by what it delivers
     around the other feed's numbers and not by its L, so B goes down T after
-    A's 22, the first number that B delivered nothing in the T before. A
-    loss on A is then a gap at once. B keeps its L while down and comes up
-    again with its copy of 41, in time, and a later loss on A is taken from
-    B. A resync of 7 in 45 makes it good again.
+    A's 22, the first number that B delivered nothing in the T before. B
+    keeps its L while down. A then loses 40, and B, being down, has passed
+    no number, so A's 41 to 49 are held. B's copy of 41 is in time and of
+    the new numbering, so B is up again with it, and as a copy of a held
+    number it shows that B has passed 40 as well. Both feeds have then
+    passed 40, so the gap is declared at once. A later loss on A is taken
+    from B, and a resync of 7 in 45 makes it good again.
     """
     lag = 5_400
     run = Run()
@@ -1428,18 +1499,25 @@ def test_feed_behind_a_restart_goes_down_by_what_it_delivers():
     assert downs(arbiter) == [(down_ns, "B")]
     assert (arbiter.up["B"], arbiter.behind["B"], arbiter.last["B"]) == (False, True, 1_000)
 
-    run.run(RESTART_NS + 41 * FRAME)
-    assert run.verdict(0, "A", 41) == "gap"
-    assert run.states() == [UNKNOWN] * 4
+    shown_ns = RESTART_NS + 41 * FRAME + lag
+    run.run(shown_ns - 1)
+    assert run.verdicts(0, "A", range(41, 50)) == ["held"] * 9
+    assert (arbiter.held, arbiter.expected) == (list(range(41, 50)), 40)
+    assert (arbiter.up["B"], arbiter.behind["B"]) == (False, True)
+    assert (run.states(), run.book(7)) == ([GOOD] * 4, ([(500, 22)], [], 22))
 
-    run.run(RESTART_NS + 41 * FRAME + lag)
+    run.run(shown_ns)
     assert run.verdict(0, "B", 41) == "duplicate"
     assert (arbiter.up["B"], arbiter.behind["B"], arbiter.last["B"]) == (True, False, 41)
+    assert releases(arbiter) == [(shown_ns, "A", 41, 40, "gap")] + \
+        [(shown_ns, "A", number, number, "new") for number in range(42, 50)]
+    assert run.states((0, 8, 255)) == [UNKNOWN] * 3
+    assert (run.state(7), run.book(7)) == (GOOD, ([(500, 32)], [], 32))
 
     run.run()
     assert run.verdict(0, "B", 50) == "new"
-    assert releases(arbiter) == [(RESTART_NS + 50 * FRAME + lag, "A", number, number, "new")
-                                 for number in range(51, 59)]
+    assert releases(arbiter)[9:] == [(RESTART_NS + 50 * FRAME + lag, "A", number, number, "new")
+                                     for number in range(51, 59)]
     assert applied(arbiter) == list(range(980, 1_001)) + list(range(40)) + list(range(41, 61))
     assert (arbiter.counts["lost_restart"], arbiter.counts["gap"]) == (1, 1)
     assert downs(arbiter) == [(down_ns, "B")]
@@ -1684,11 +1762,11 @@ def test_review_a5_feed_down_across_more_than_2_31_numbers():
     """Design review A5, Functional Specification, section 10.2.
 
     B's path fails after 101, and B goes down T after A's 102, which comes
-    more than T after B's 101. A's numbers then advance by 3 x 2^30 (each
-    step a gap, since B is down), to a start of day. B's first datagram on
-    return is more than 2^31 from its last number, but a down feed has lost
-    its L, so it is a copy in time, which brings B up and is no power reset,
-    and B then fills a loss on A.
+    more than T after B's 101. A's numbers then advance by 3 x 2^30, each
+    step a gap declared T after it because B is down, to a start of day.
+    B's first datagram on return is more than 2^31 from its last number,
+    but a down feed has lost its L, so it is a copy in time, which brings B
+    up and is no power reset, and B then fills a loss on A.
     """
     run = Run()
     run.channel(100, [start_of_day()], a=0, b=1_000)
@@ -1935,7 +2013,8 @@ def test_gap_at_t_timed_by_the_held_datagram_less_the_lag(offset, loaded):
 def test_unmeasured_lag(snapshot_feeds, offset, loaded):
     """Functional Specification, sections 10.2 and 10.4.
 
-    Channel B never delivers, and A's 803 shows a gap at once at 100 us. A
+    Channel B never delivers and is down. A's 803 at 100 us is held, and the
+    gap that it shows is declared T later with the time of A's 803. A
     channel feed of unmeasured lag is not corrected. A snapshot feed of
     unmeasured lag (SB silent since the join) is taken as lagging by T, so a
     snapshot on SA alone must arrive more than W + T after the gap, and one
@@ -1951,7 +2030,8 @@ def test_unmeasured_lag(snapshot_feeds, offset, loaded):
     run.snapshot(901, [snapshot_entry(0, 7, 5, [(1000, 5)])], a=arrival,
                  b=arrival if both else None)
     run.run()
-    assert run.verdict(0, "A", 803) == "gap"
+    assert run.verdict(0, "A", 803) == "held"
+    assert releases(run.arbiter()) == [(100_000 + T, "A", 803, 802, "gap")]
     assert run.state(7) == (GOOD if loaded else UNKNOWN)
     assert run.arbiter(3).lag_ns == (0 if both else None)
 
