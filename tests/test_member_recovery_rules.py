@@ -536,16 +536,17 @@ def test_loss_on_both_feeds_recovers_from_the_next_datagram():
     """Functional Specification, section 10.6, the recovery bound.
 
     7 is good when 1002 is lost on both feeds and the channel is quiet for
-    1 ms. The loss shows with 1003, when B's copy passes the missing number,
-    and 7 is recovered by the snapshot of the next full-book cycle after
-    W, within 2,610.6 us of that datagram.
+    1 ms. The loss shows with 1003, when B's copy passes the missing number.
+    A snapshot of 7 20 us later is inside the gap's window, and 7 is
+    recovered by the snapshot of the next full-book cycle, within 2,610.6 us
+    of that datagram.
     """
     run = Run()
     run.channel(1_000, [start_of_day()], a=0, b=1_000)
     run.channel(1_001, update_of_seven(1), a=10_000, b=11_000)
     shown_ns = 1_000_000
     run.channel(1_003, update_of_seven(3), a=shown_ns, b=shown_ns + 1_000)
-    snapshots_of_seven(run, 3 * CYCLE, start_ns=shown_ns + 1_000 + 20_000)
+    snapshots_of_seven(run, 3 * CYCLE, start_ns=shown_ns + 20_000)
     run.wait(shown_ns + 1_000 - 1)
     assert (run.state(7), run.book(7)) == (GOOD, seven(1))
 
@@ -554,5 +555,5 @@ def test_loss_on_both_feeds_recovers_from_the_next_datagram():
     run.wait(shown_ns + 1_000 + BOUND)
     assert (run.state(7), run.book(7)) == (GOOD, ([(1000, 5)], [], 5))
     recoveries = recoveries_of_seven(run.member)
-    assert recoveries[-1][0] == shown_ns + 1_000
-    assert shown_ns < recoveries[-1][1] <= shown_ns + BOUND
+    assert recoveries[-1] == (shown_ns + 1_000, shown_ns + 20_000 + CYCLE)
+    assert recoveries[-1][1] <= shown_ns + BOUND
