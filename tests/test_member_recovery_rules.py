@@ -7,9 +7,8 @@ import pytest
 from mdp.member import GOOD, UNKNOWN
 
 from test_member import resync, snapshot_entry, start_of_day, update
-from test_member_arbitration import (BID, CHANGE, FRAME, MASK, NEW, T, W, Run, applied,
-                                     applied_verdicts, downs, neutral, new_day_groups, other,
-                                     releases, seven)
+from test_member_arbitration import (BID, CHANGE, FRAME, MASK, NEW, T, W, Run, applied, downs,
+                                     neutral, new_day_groups, other, releases, seven)
 
 CYCLE = 2_549_800
 BOUND = CYCLE + W + 2 * T
@@ -440,7 +439,7 @@ def test_residual_held_entry_within_w_before_the_snapshot():
     The member joins on 999 at 100 us. Updates 401 to 410 of 7 come from
     130 us, a resync that lowers 7 to 400 follows and is lost on both feeds,
     and the channel is then quiet. The snapshot of 7 captured after the
-    resync (S = 400) arrives 160 us, after the join's window and within W
+    resync (S = 400) arrives at 160 us, after the join's window and within W
     after every held update, so they are all applied on it. A correct
     member never shows 7 good with a book that the publisher never had.
     """
