@@ -359,7 +359,10 @@ def test_gap_waits_t_for_a_down_feed(copy_ns, taken):
     if taken:
         assert run.verdict(0, "B", 102) == "new"
         assert releases(arbiter) == [(20_000 + T, "A", 103, 103, "new")]
-        assert (arbiter.up, arbiter.last) == ({"A": True, "B": True}, {"A": 103, "B": 102})
+        # B delivered nothing numbered 103 or above in the T after A's 103,
+        # so it goes down again at that deadline, after its copy was taken
+        assert downs(arbiter) == [(T, "B"), (20_000 + T, "B")]
+        assert (arbiter.up, arbiter.last) == ({"A": True, "B": False}, {"A": 103, "B": None})
         assert (run.states(), run.book(7)) == ([GOOD] * 4, seven(3))
         assert arbiter.counts["gap"] == 0
         return
