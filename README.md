@@ -865,18 +865,3 @@ a weakness found by a probe or by reading the design.
     model`. The model was written after the decoder had been
     changed, not before. `make model` on the model's last commit (59b4977)
     passed all 33 checks (runs/model/record.rst, section 8).
-54. The decoder does not take a down feed's copy of a number that the other
-    feed lost once the other feed has delivered a later number, although
-    the Functional Specification, section 10.2, gives a down feed T to
-    deliver it. It takes such a copy as in time only when its number is
-    above the other feed's L, so in the sparse-traffic case of known issue
-    48 the held datagram still becomes a gap, now T after it arrived
-    instead of at once. Six decoder tests fail on it:
-    test_sparse_traffic_copy_from_the_down_feed_is_taken at 7.7, -3.5 and
-    -7.9 us, test_gap_waits_t_for_a_down_feed[T] and
-    test_copy_exactly_t_after_is_in_time[deadline-1] and [up_again-1]. The
-    section's definition of a copy in time ("a number that the other feed
-    has not delivered") also reads, word for word, as bringing a feed that
-    lags beyond T up again with its copy of a number already declared lost
-    after the gap, which its own statement that such a feed stays down
-    contradicts. The tests take the narrower reading there.
