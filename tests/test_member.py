@@ -370,15 +370,28 @@ def test_arbitration_of_a_and_b():
 
 
 def test_packet_sequence_wraps():
-    """Functional Specification, sections 2.3 and 10.2. B is down by 15 us,
-    T after A's 1, which it never delivered, so A's 3 is a gap at once."""
+    """Functional Specification, sections 2.3 and 10.2. The numbers run on
+    across the wrap, and B's MASK after A's 0 is a copy. B delivered nothing
+    from T before A's 0 and nothing from 0 upward within T after it, so it
+    is down by 15 us. A down feed has passed no number, so A's 3 is held and
+    the loss of 2 is declared a gap when T has passed since 3 arrived."""
     member = RecoveringMember(w_ns=W)
+    arbiter = member.arbiter(0)
     verdicts = [member.channel_datagram(0, time, payload(sequence, update(7, 1)), feed)
                 for time, sequence, feed in [(1_000, MASK - 1, "A"), (2_000, MASK, "A"),
                                              (3_000, 0, "A"), (3_010, MASK, "B"),
                                              (4_000, 1, "A"), (15_000, 3, "A")]]
-    assert verdicts == ["join", "new", "new", "duplicate", "new", "gap"]
-    assert (15_000, "gap", 3, 2) in member.arbiter(0).log
+    assert verdicts == ["join", "new", "new", "duplicate", "new", "held"]
+    assert arbiter.up == {"A": True, "B": False}
+    assert (arbiter.held, arbiter.expected) == ([3], 2)
+
+    member.advance(15_000 + T - 1)
+    assert arbiter.held == [3]
+    assert arbiter.counts["gap"] == 0
+
+    member.advance(15_000 + T)
+    assert (15_000 + T, "gap", 3, 2) in arbiter.log
+    assert (arbiter.held, arbiter.expected) == ([], 4)
 
 
 @pytest.mark.parametrize("first", [300, MASK - 1], ids=["channel_reset", "after_wrap"])
@@ -479,19 +492,24 @@ def test_channel_restart_lost_on_both_feeds():
     """The restart datagram of a channel reset takes the pair's next number,
     so its loss on both feeds is an ordinary gap. The gap makes the channel
     unknown, and each complete resync batch after it makes its instrument
-    good at once. B never delivers, so it is down T after the join and the
-    gap is declared at once (Functional Specification, sections 10.1, 10.2
-    and 10.3)."""
+    good at once. Both feeds deliver from 40,001 on, so A's 40,004 is held
+    until B's copy passes 40,003, and the gap is declared then (Functional
+    Specification, sections 10.1, 10.2 and 10.3)."""
     feeds = known_base(1_000, sequence=40_000)
-    feeds.send(2_000, update(7, 1, BID, 1, 1000, 1), update(9, 1, ASK, 1, 2000, 1))
-    feeds.send(3_000, update(7, 2, BID, 2, 990, 1))
+    feeds.send(2_000, update(7, 1, BID, 1, 1000, 1), update(9, 1, ASK, 1, 2000, 1), feeds="AB")
+    feeds.send(3_000, update(7, 2, BID, 2, 990, 1), feeds="AB")
     assert (feeds.state(7), feeds.state(9)) == (GOOD, GOOD)
 
     # the restart datagram at 40,003 is lost on A and B
     feeds.lose()
-    restart_time = 1_000 + T + 1_000
-    feeds.send(restart_time, resync(7, 2, [(1000, 1), (990, 1)]))
-    assert feeds.member.arbiter(0).up == {"A": True, "B": False}
+    restart_time = 4_000
+    data = feeds.send(restart_time, resync(7, 2, [(1000, 1), (990, 1)]))
+    arbiter = feeds.member.arbiter(0)
+    assert (arbiter.held, arbiter.counts["gap"]) == ([40_004], 0)
+    assert [feeds.state(number) for number in (7, 9, 11)] == [GOOD] * 3
+    assert feeds.member.channel_datagram(0, restart_time + 8, data, "B") == "duplicate"
+    assert arbiter.up == {"A": True, "B": True}
+    assert (restart_time + 8, "gap", 40_004, 40_003) in arbiter.log
     assert [item[1] for item in feeds.member.log if item[1] in ("gap", "lost_restart")] == ["gap"]
     assert (feeds.state(7), feeds.book(7)) == (GOOD, ([(1000, 1), (990, 1)], [], 2))
     assert [feeds.state(number) for number in (9, 11)] == [UNKNOWN] * 2
@@ -536,16 +554,25 @@ def test_snapshot_restart_mark_lost_on_both_feeds():
 
 def test_lost_snapshot_pair_datagrams_change_no_book():
     """Snapshots 501 to 899 are lost on both snapshot feeds after SB, which
-    never delivers, went down T after the snapshot pair's join. 900 is a gap
-    at once that loses only the snapshots it carried (Functional
-    Specification, section 10.2)."""
+    never delivers, went down T after the snapshot pair's join. A down feed
+    has passed no number, so 900 is held, and when T has passed since it
+    arrived it is a gap that loses only the snapshots it carried. 900 itself
+    is then loaded (Functional Specification, sections 10.2 and 10.4)."""
     feeds = snapshot_base()
+    arbiter = feeds.member.arbiter(3)
     join_time = 1_000 + USABLE + 1_000
-    feeds.snapshot(join_time + T + 1_000, 8, 3, sequence=900)
-    assert feeds.member.arbiter(3).up == {"A": True, "B": False}
-    assert feeds.member.arbiter(3).counts["gap"] == 1
+    arrival = join_time + T + 1_000
+    feeds.snapshot(arrival, 8, 3, sequence=900)
+    assert arbiter.up == {"A": True, "B": False}
+    assert (arbiter.held, arbiter.counts["gap"]) == ([900], 0)
+    assert (feeds.state(7), feeds.state(8)) == (GOOD, UNKNOWN)
+
+    feeds.member.advance(arrival + T - 1)
+    assert (arbiter.held, feeds.state(8)) == ([900], UNKNOWN)
+    feeds.member.advance(arrival + T)
+    assert (arrival + T, "gap", 900, 501) in arbiter.log
     assert (feeds.state(7), feeds.state(8)) == (GOOD, GOOD)
-    feeds.send(join_time + T + 2_000, update(7, 101, ASK, 2, 1020, 1))
+    feeds.send(arrival + T + 1_000, update(7, 101, ASK, 2, 1020, 1))
     assert feeds.book(7) == ([(1000, 5)], [(1010, 6), (1020, 1)], 101)
 
 
@@ -561,10 +588,16 @@ def test_quarantined_status_at_the_snapshot_sequence():
 
 
 def test_held_quarantined_status_at_the_snapshot_sequence():
+    """A held quarantined status at q = S is applied after the snapshot is
+    loaded (Functional Specification, sections 10.1 and 10.4)."""
     feeds = Feeds()
     feeds.send(1_000, update(200, 1))
     feeds.send(2_000, quarantined(7, 100, reason=3))
-    feeds.snapshot(1_000 + USABLE + 1_000, 7, 100, [(1000, 5)], [(1010, 6)])
+
+    # A good snapshot is captured before the status left the pins, so the
+    # status arrives within W before the snapshot's time. One that arrived
+    # earlier would be in a quarantined snapshot, and is discarded at the load.
+    feeds.snapshot(1_000 + USABLE, 7, 100, [(1000, 5)], [(1010, 6)])
     assert (feeds.state(7), feeds.book(7)) == (QUARANTINED, ([(1000, 5)], [(1010, 6)], 100))
 
 
@@ -603,8 +636,16 @@ def test_one_step_break_by_a_trade():
 
 
 def test_break_inside_the_held_entries():
+    """The held entries after a snapshot are applied in order, a break among
+    them makes the instrument unknown again with the breaking entry held, and
+    the next snapshot applies the rest (Functional Specification, sections
+    10.3 and 10.4)."""
+    # Instrument 7's entries come after the join datagram, and each snapshot
+    # within W of them. An entry that arrived more than W before a snapshot
+    # left the pins before its capture, and the snapshot would hold it.
     feeds = Feeds()
-    feeds.send(1_000, update(7, 101, BID, 2, 990, 1), update(8, 1))
+    feeds.send(1_000, update(8, 1))
+    feeds.send(1_500, update(7, 101, BID, 2, 990, 1))
     feeds.send(2_000, update(7, 102, BID, 3, 980, 1))
     feeds.send(3_000, update(7, 104, BID, 4, 970, 1), update(7, 105, BID, 5, 960, 1))
     assert feeds.held() == 5
@@ -613,7 +654,7 @@ def test_break_inside_the_held_entries():
     assert feeds.state(7) == UNKNOWN
     assert feeds.held() == 3
 
-    feeds.snapshot(1_000 + USABLE + 5_000, 7, 104, [(1000, 5), (990, 1), (980, 1), (970, 1)],
+    feeds.snapshot(1_000 + USABLE + 1_000, 7, 104, [(1000, 5), (990, 1), (980, 1), (970, 1)],
                    [(1010, 6)])
     assert feeds.state(7) == GOOD
     assert feeds.book(7) == ([(1000, 5), (990, 1), (980, 1), (970, 1), (960, 1)],
@@ -626,36 +667,60 @@ def test_break_inside_the_held_entries():
 # ============================================================================
 
 def test_snapshot_window_after_a_gap():
+    """12 is lost on both feeds. B never delivers and is down, so 13 and 14
+    are held, and when T has passed since 13 arrived the gap is declared and
+    both are applied. The gap has the time of 13, and a snapshot is used only
+    when its time is more than W after it (Functional Specification,
+    sections 10.2, 10.3 and 10.4)."""
     feeds = known_base(1_000, sequence=10)
     feeds.send(2_000, update(7, 1))
     feeds.lose()
     gap_time = 100_000
     feeds.send(gap_time, update(7, 3, BID, 1, 1001, 1))
+    feeds.send(gap_time + 1_000, update(7, 4, BID, 1, 1002, 1))
+    assert feeds.member.arbiter(0).held == [13, 14]
+    assert [feeds.state(number) for number in (7, 8)] == [GOOD] * 2
+
+    feeds.member.advance(gap_time + T - 1)
+    assert [feeds.state(number) for number in (7, 8)] == [GOOD] * 2
+    feeds.member.advance(gap_time + T)
     assert [feeds.state(number) for number in (7, 8)] == [UNKNOWN] * 2
-    assert feeds.held() == 1
+    assert feeds.held() == 2
 
     feeds.snapshot(gap_time + W // 2, 7, 2, [(1000, 10)])
     assert feeds.state(7) == UNKNOWN
     feeds.snapshot(gap_time + USABLE - 1, 7, 2, [(1000, 10)])
     assert feeds.state(7) == UNKNOWN
-    feeds.snapshot(gap_time + USABLE, 7, 2, [(1000, 10)])
-    assert (feeds.state(7), feeds.book(7)) == (GOOD, ([(1001, 1), (1000, 10)], [], 3))
+
+    # captured after 13 left the pins, so S is 3
+    feeds.snapshot(gap_time + USABLE, 7, 3, [(1001, 1), (1000, 10)])
+    assert (feeds.state(7), feeds.book(7)) == (GOOD, ([(1002, 1), (1001, 1), (1000, 10)], [],
+                                                      4))
 
 
 def test_gap_discards_held_entries():
-    """A gap, declared at once because B never delivered and is down T after
-    the join, discards the entries held for unknown instruments (Functional
-    Specification, sections 10.2 and 10.3)."""
+    """A gap discards the entries held for unknown instruments. B never
+    delivers and is down T after the join, so 12 is held and the gap is
+    declared when T has passed since it arrived (Functional Specification,
+    sections 10.2 and 10.3)."""
     feeds = Feeds(sequence=10)
     feeds.send(1_000, update(7, 1), update(7, 2, ASK, 1, 1010, 1))
     assert feeds.held() == 2
     feeds.lose()
     gap_time = 1_000 + T + 1_000
-    feeds.send(gap_time, update(7, 4, BID, 1, 1001, 1))
+    feeds.send(gap_time, update(7, 3, BID, 2, 990, 1))
+    assert feeds.member.arbiter(0).up == {"A": True, "B": False}
+    assert (feeds.member.arbiter(0).counts["gap"], feeds.held()) == (0, 2)
+    feeds.member.advance(gap_time + T)
     assert feeds.member.arbiter(0).counts["gap"] == 1
     assert feeds.held() == 1
-    feeds.snapshot(gap_time + USABLE, 7, 3, [(1000, 10)], [(1010, 1)])
-    assert feeds.book(7) == ([(1001, 1), (1000, 10)], [(1010, 1)], 4)
+
+    # 12 arrived more than W before the snapshot, which therefore holds 7 at
+    # 3, and 13 within W before it
+    feeds.send(gap_time + T + 1_000, update(7, 4, BID, 1, 1001, 1))
+    assert feeds.held() == 2
+    feeds.snapshot(gap_time + USABLE, 7, 3, [(1000, 10), (990, 1)], [(1010, 1)])
+    assert feeds.book(7) == ([(1001, 1), (1000, 10), (990, 1)], [(1010, 1)], 4)
 
 
 @pytest.mark.parametrize("reset", ["channel", "power"])
@@ -712,33 +777,49 @@ def test_snapshot_window_after_start_of_day():
 
 
 def test_snapshot_window_after_the_join():
+    """A snapshot is used only when its time is more than W after the first
+    datagram taken from the channel pair (Functional Specification, section
+    10.4)."""
     feeds = Feeds()
     join_time = 5_000
     feeds.send(join_time, update(7, 10))
+    feeds.send(join_time + W, update(7, 11, ASK, 1, 1010, 2))
     feeds.snapshot(join_time + USABLE - 1, 7, 9)
     assert feeds.state(7) == UNKNOWN
-    feeds.snapshot(join_time + USABLE, 7, 9)
-    assert (feeds.state(7), feeds.book(7)) == (GOOD, ([(1000, 10)], [], 10))
+
+    # A usable snapshot comes more than W after the join datagram, so it
+    # holds 7 at 10. The update at 11 arrived within W before it.
+    feeds.snapshot(join_time + USABLE, 7, 10, [(1000, 10)])
+    assert (feeds.state(7), feeds.book(7)) == (GOOD, ([(1000, 10)], [(1010, 2)], 11))
 
 
 def test_channels_keep_their_own_windows():
+    """A gap on channel 0 opens a snapshot window on channel 0 alone. Its
+    held datagram is declared a gap when T has passed since it arrived,
+    because channel 0's B never delivers and is down, and the window has the
+    held datagram's time (Functional Specification, sections 10.2 and
+    10.4)."""
     first = known_base(1_000, sequence=10)
     second = Feeds(channel=1, sequence=70)
     second.member = first.member
     second.send(1_000, start_of_day())
-    second.send(2_000, update(7, 1), update(7, 3, BID, 1, 1001, 1))
+
+    # 7's held update arrives within W before the snapshot that loads 7
+    gap_time = 100_000
+    second.send(gap_time - 1_000, update(7, 1), update(7, 3, BID, 1, 1001, 1))
     assert (second.state(7), second.held()) == (UNKNOWN, 1)
 
     first.lose()
-    gap_time = 100_000
     first.send(gap_time, update(9, 1))
+    assert first.state(7) == GOOD
+    first.member.advance(gap_time + T)
     assert (first.state(7), second.state(8)) == (UNKNOWN, GOOD)
 
     # one snapshot pair carries both channels
     second.snapshot_sequence = first.snapshot_sequence
-    second.snapshot(gap_time + 1_000, 7, 2, [(1000, 10)])
+    second.snapshot(gap_time + T + 1_000, 7, 2, [(1000, 10)])
     first.snapshot_sequence = second.snapshot_sequence
-    first.snapshot(gap_time + 2_000, 7, 2, [(1000, 10)])
+    first.snapshot(gap_time + T + 2_000, 7, 2, [(1000, 10)])
     assert (second.state(7), second.book(7)) == (GOOD, ([(1001, 1), (1000, 10)], [], 3))
     assert first.state(7) == UNKNOWN
 
@@ -760,22 +841,35 @@ def test_snapshot_never_loaded_into_a_known_instrument():
 # ============================================================================
 
 def test_lost_snapshot_delays_recovery_by_a_cycle():
+    """A snapshot inside the window of a gap is discarded and the next one
+    of 7 is lost on both snapshot feeds, so 7 recovers one cycle later. B and
+    SB never deliver and are down, so the channel's gap is declared when T
+    has passed since 13 arrived, and snapshot 702, which follows the lost
+    701, is held for T before it is loaded (Functional Specification,
+    sections 10.2, 10.4 and 10.6)."""
     feeds = known_base(1_000, sequence=10)
     feeds.send(2_000, update(7, 1), update(8, 1))
     feeds.lose()
     gap_time = 100_000
     feeds.send(gap_time, update(9, 1))
+    feeds.member.advance(gap_time + T)
+    assert [feeds.state(number) for number in (7, 8)] == [UNKNOWN] * 2
 
     # inside the window, then lost on both feeds, then the next cycle
-    feeds.snapshot(gap_time + 1_000, 7, 1, [(1000, 10)], sequence=700)
-    feeds.snapshot(gap_time + 1_000 + 2 * CYCLE, 7, 1, [(1000, 10)], sequence=702)
+    feeds.snapshot(gap_time + T + 1_000, 7, 1, [(1000, 10)], sequence=700)
+    assert feeds.state(7) == UNKNOWN
+    recovery_time = gap_time + 1_000 + 2 * CYCLE
+    feeds.snapshot(recovery_time, 7, 1, [(1000, 10)], sequence=702)
+    assert (feeds.member.arbiter(3).held, feeds.state(7)) == ([702], UNKNOWN)
+    feeds.member.advance(recovery_time + T)
     assert feeds.state(7) == GOOD
     end_time = gap_time + 3 * CYCLE
     feeds.member.finish(end_time)
 
+    # unknown from the gap, whether timed by 13 or by its declaration
     intervals = {item["instrument"]: item for item in feeds.member.recoveries
-                 if item["channel"] == 0 and item["unknown_ns"] == gap_time}
-    assert intervals[7]["recovered_ns"] == gap_time + 1_000 + 2 * CYCLE
+                 if item["channel"] == 0 and gap_time <= item["unknown_ns"] <= gap_time + T}
+    assert intervals[7]["recovered_ns"] == recovery_time + T
     assert intervals[8]["recovered_ns"] is None
     assert feeds.state(8) == UNKNOWN
 
@@ -865,14 +959,19 @@ def test_start_of_day_is_a_complete_base():
 
 
 def test_start_of_day_after_a_gap():
-    """The datagram that shows a gap, declared at once because B is down T
-    after the join, ends with a start of day, which is a complete base
-    (Functional Specification, sections 10.1 and 10.3)."""
+    """The datagram that shows a gap ends with a start of day, which is a
+    complete base. 12 to 14 are lost on both feeds, so A's 15 is held and
+    B's copy, which passes 12, declares the gap (Functional Specification,
+    sections 10.1, 10.2 and 10.3)."""
     feeds = known_base(1_000, sequence=10)
-    feeds.send(2_000, update(7, 1))
+    feeds.send(2_000, update(7, 1), feeds="AB")
     feeds.lose(3)
-    feeds.send(1_000 + T + 2_000, update(7, 2), update(7, 3, ASK, 1, 1100, 1), start_of_day())
-    assert feeds.member.arbiter(0).counts["gap"] == 1
+    data = feeds.send(5_000, update(7, 2), update(7, 3, ASK, 1, 1100, 1), start_of_day())
+    arbiter = feeds.member.arbiter(0)
+    assert (arbiter.held, arbiter.counts["gap"]) == ([15], 0)
+    assert (feeds.state(7), feeds.book(7)) == (GOOD, ([(1000, 10)], [], 1))
+    assert feeds.member.channel_datagram(0, 5_008, data, "B") == "duplicate"
+    assert arbiter.counts["gap"] == 1
     assert (feeds.held(), feeds.state(7), feeds.book(7)) == (0, GOOD, ([], [], 0))
 
 
@@ -894,7 +993,9 @@ def test_observer_sees_state_changes():
     feeds = Feeds(observer=lambda channel, instrument, info: calls.append(
         (channel, instrument, dict(info))))
     feeds.send(1_000, update(7, 10))
-    feeds.snapshot(1_000 + USABLE, 7, 9)
+
+    # usable more than W after the join datagram, so the snapshot holds 7 at 10
+    feeds.snapshot(1_000 + USABLE, 7, 10, [(1000, 10)])
     feeds.send(40_000, update(7, 11, ASK, 1, 1100, 1))
     mine = [info for channel, instrument, info in calls if (channel, instrument) == (0, 7)]
     assert any(info["kind"] in ("snapshot", "state") and info["state"] == GOOD
@@ -1203,7 +1304,8 @@ def test_resync_below_a_stale_n_after_a_restart():
     shows as a gap and 7 becomes unknown instead of keeping a stale N. The
     resync at 2 is applied whatever the state (Functional Specification,
     sections 10.1, 10.2 and 10.3). B never delivers, so it is down T after
-    the join and the gap is declared at once."""
+    the join. The restart datagram is held, with 7 still good at 3, and the
+    gap is declared when T has passed since it arrived."""
     feeds = good_instrument()
 
     # the datagram with 7 at 4 is lost on both feeds just before a channel reset
@@ -1211,12 +1313,16 @@ def test_resync_below_a_stale_n_after_a_restart():
     restart_time = 1_000 + T + 1_000
     restart = feeds.send(restart_time, all_quarantined())
     assert restart.sequence == 104
+    assert feeds.member.arbiter(0).held == [104]
+    feeds.member.advance(restart_time + T - 1)
+    assert (feeds.state(7), feeds.book(7), feeds.state(8)) == (GOOD, BASE_BOOK, GOOD)
+    feeds.member.advance(restart_time + T)
     assert [item[1] for item in feeds.member.log if item[1] in ("gap", "lost_restart")] == ["gap"]
     assert [feeds.state(number) for number in (7, 8)] == [UNKNOWN] * 2
 
-    feeds.send(restart_time + 1_000, resync(7, 2, [(900, 1)], [(910, 2)]))
+    feeds.send(restart_time + T + 1_000, resync(7, 2, [(900, 1)], [(910, 2)]))
     assert (feeds.state(7), feeds.book(7)) == (GOOD, ([(900, 1)], [(910, 2)], 2))
-    feeds.send(restart_time + 2_000, update(7, 3, BID, 2, 890, 1))
+    feeds.send(restart_time + T + 2_000, update(7, 3, BID, 2, 890, 1))
     assert (feeds.state(7), feeds.book(7)) == (GOOD, ([(900, 1), (890, 1)], [(910, 2)], 3))
     assert feeds.state(8) == UNKNOWN
 
