@@ -123,11 +123,12 @@ def signed(difference):
 
 
 def reference_verdicts(expected, numbers):
-    """Verdicts of the arbitration table for numbers taken in order on feed A.
+    """Verdicts of the arbitration table for numbers taken in order on A and B.
 
     L_A starts at expected - 1. A number more than 8 below L_A is a lost
-    restart, one below e otherwise a copy, and one above e a gap, because B
-    has delivered nothing before the first of them.
+    restart, one below e otherwise a copy, and one above e a gap, because it
+    is lost on both feeds. Its A copy is held, since B is down, and B's copy
+    passes e and declares the gap.
     """
     last = (expected - 1) & MASK
     verdicts = []
@@ -248,8 +249,13 @@ def window_after_join():
 
 
 def window_after_gap():
+    """101 lost on both feeds, B down, and the gap declared T after 102 arrived."""
     member = late_member(100)
-    assert member.send(200_000, 102, update(201, 1)) == GAP
+    assert member.send(200_000, 102, update(201, 1)) == "held"
+    member.member.advance(200_000 + T - 1)
+    assert member.member.arbiter(0).counts[GAP] == 0
+    member.member.advance(200_000 + T)
+    assert (200_000 + T, GAP, 102, 101) in member.member.arbiter(0).log
     return member, 200_000
 
 
@@ -288,7 +294,9 @@ def test_snapshot_window_on_both_sides_of_w(event):
     datagram taken, a gap, a lost restart, an all-quarantined or a
     start-of-day entry on its channel is discarded, and one timed later is
     loaded into the unknown instrument. The snapshots here come on A alone,
-    so their lag is not measured and they are timed T (10 us) early.
+    so their lag is not measured and they are timed T (10 us) early. A gap
+    declared when T expired has the time of the held datagram that showed
+    it, not that of its declaration.
     """
     member, event_time = WINDOW_EVENTS[event]()
     assert member.state(7) == UNKNOWN
@@ -301,10 +309,14 @@ def test_snapshot_window_on_both_sides_of_w(event):
 
 
 def test_snapshot_window_runs_from_the_latest_event():
-    """Functional Specification, section 10.4: each listed datagram opens its own window."""
+    """Functional Specification, sections 10.2 and 10.4: each listed datagram
+    opens its own window. B never delivers and is down, so 105 is held and
+    the gap is declared when T has passed since it arrived."""
     member = late_member(100, time_ns=1_000)
     gap_time = 1_000 + W // 2
-    assert member.send(gap_time, 105, update(201, 1)) == GAP
+    assert member.send(gap_time, 105, update(201, 1)) == "held"
+    member.member.advance(gap_time + T)
+    assert (gap_time + T, GAP, 105, 101) in member.member.arbiter(0).log
 
     member.snapshot(1_000 + USABLE, 900, 7, 5, [(1000, 1)])
     assert member.state(7) == UNKNOWN
@@ -337,16 +349,22 @@ def test_snapshot_pair_gap_opens_no_channel_window():
     """Functional Specification, sections 10.2 and 10.4.
 
     A gap on the snapshot pair loses only the snapshots that it carried. It
-    is not a datagram of the channel pair, so the next snapshot is used at
-    once. SB never delivers, so it is down T after the snapshot pair's join,
-    and 950 is a gap at once.
+    is not a datagram of the channel pair, so the snapshot that shows it is
+    used. SB never delivers, so it is down T after the snapshot pair's join.
+    950 is held, and it is declared a gap and loaded when T has passed since
+    it arrived.
     """
     member = late_member(100, time_ns=1_000)
     member.snapshot(1_000 + USABLE, 900, 8, 3)
     assert member.state(8) == GOOD
-    assert member.member.snapshot_datagram(1_000 + USABLE + T + 1_000,
+    arrival = 1_000 + USABLE + T + 1_000
+    assert member.member.snapshot_datagram(arrival,
                                            payload(950, snapshot_entry(0, 7, 5, [(1000, 1)])),
-                                           "A") == GAP
+                                           "A") == "held"
+    member.member.advance(arrival + T - 1)
+    assert member.state(7) == UNKNOWN
+    member.member.advance(arrival + T)
+    assert (arrival + T, GAP, 950, 901) in member.member.arbiter(3).log
     assert (member.state(7), member.book(7)) == (GOOD, ([(1000, 1)], [], 5))
 
 
@@ -468,8 +486,9 @@ def test_split_resync_batch_with_its_second_datagram_lost(base):
     """Functional Specification, sections 10.1 and 10.3.
 
     The 64th entry closes datagram k inside a resync batch, and k+1 is lost
-    on both feeds. The batch is not complete, is not applied, and the gap
-    makes 7 unknown.
+    on both feeds. B never delivers and is down, so k+2 is held, and the
+    gap is declared when T has passed since it arrived. The batch is not
+    complete, is not applied, and the gap makes 7 unknown.
     """
     member = known_member(300) if base == "known" else late_member(299)
     first, second = split_batch_datagrams()
@@ -479,7 +498,11 @@ def test_split_resync_batch_with_its_second_datagram_lost(base):
     # the batch is still open at the end of k
     assert (member.state(7), member.book(7) if base == "known" else None) == before
 
-    assert member.send(12_000, 302, update(20, 2)) == GAP
+    assert member.send(12_000, 302, update(20, 2)) == "held"
+    member.member.advance(12_000 + T - 1)
+    assert (member.state(7), member.book(7) if base == "known" else None) == before
+    member.member.advance(12_000 + T)
+    assert (12_000 + T, GAP, 302, 301) in member.member.arbiter(0).log
     assert [member.state(number) for number in (7, 20, 74)] == [UNKNOWN] * 3
     assert member.held() == 1
 
@@ -552,12 +575,20 @@ def test_power_reset_with_first_restart_datagrams_lost(expected, first):
     Restart datagrams 0 to first - 1 are lost on both feeds. Each verdict
     follows the arbitration table, and 7 ends quarantined when a restart
     datagram is taken as new and unknown after a gap or a lost restart. It
-    is never left good.
+    is never left good. B is down before the power reset, so the A copy of a
+    gap is held, and B's copy 8 ns later, which passes the missing number,
+    declares the gap.
     """
     member, verdicts = power_reset(expected, first)
     numbers = list(range(first, 18))
     reference = reference_verdicts(expected, numbers)
-    assert [normal(verdict) for verdict in verdicts] == reference
+    assert [normal(verdict) for verdict in verdicts] == \
+        ["held" if verdict == GAP else verdict for verdict in reference]
+    gaps = [(time, number) for time, verdict, number, _ in member.member.arbiter(0).log
+            if verdict == GAP]
+    assert gaps == [(100_000 + 1_000 * index + 8, number)
+                    for index, (number, verdict) in enumerate(zip(numbers, reference))
+                    if verdict == GAP]
 
     broken = GAP in reference or LOST_RESTART in reference
     assert broken or "new" in reference[:-1]
@@ -629,12 +660,16 @@ def test_restart_mark_first_on_the_snapshot_pair():
 def test_restart_mark_after_a_gap_on_the_snapshot_pair():
     """Functional Specification, section 10.2: a mark that shows a gap loses
     only snapshots. SB never delivers, so it is down T after the snapshot
-    pair's join, and the mark is a gap at once."""
+    pair's join, the mark is held, and it is declared a gap when T has
+    passed since it arrived."""
     member = late_member(100, time_ns=1_000)
     member.snapshot(1_000 + USABLE, 1233, 7, 5, [(1000, 1)])
-    assert member.mark(1_000 + USABLE + T + 1_000, 2000) == GAP
+    arrival = 1_000 + USABLE + T + 1_000
+    assert member.mark(arrival, 2000) == "held"
+    member.member.advance(arrival + T)
+    assert (arrival + T, GAP, 2000, 1234) in member.member.arbiter(3).log
     assert (member.state(7), member.book(7)) == (GOOD, ([(1000, 1)], [], 5))
-    member.snapshot(1_000 + USABLE + T + 2_000, 2001, 8, 3, [(500, 1)])
+    member.snapshot(arrival + T + 1_000, 2001, 8, 3, [(500, 1)])
     assert (member.state(8), member.book(8)) == (GOOD, ([(500, 1)], [], 3))
 
 
@@ -715,10 +750,17 @@ def test_restart_datagram_at_any_number(number):
 def test_restart_datagram_after_a_gap():
     """Functional Specification, sections 10.3 and 10.5.
 
-    A restart datagram that shows a gap leaves every instrument unknown.
+    A restart datagram that shows a gap leaves every instrument unknown. B
+    never delivers and is down, so the restart datagram is held, and the gap
+    is declared when T has passed since it arrived.
     """
     member = known_member(777)
-    assert member.send(100_000, 780, all_quarantined()) == GAP
+    assert member.send(100_000, 780, all_quarantined()) == "held"
+    member.member.advance(100_000 + T - 1)
+    assert (member.state(7), member.book(7), member.state(8)) == (GOOD, OLD_BOOK, GOOD)
+    assert member.held() == 1
+    member.member.advance(100_000 + T)
+    assert (100_000 + T, GAP, 780, 777) in member.member.arbiter(0).log
     assert [member.state(number) for number in (0, 7, 8, 9)] == [UNKNOWN] * 4
     assert member.held() == 0
 
@@ -757,14 +799,22 @@ def test_verdict_by_difference(difference, verdict):
     judged. The verdict is set by d, the signed 32-bit difference from the expected
     number, and by the difference from L_A: more than 8 below L_A (d below
     -9, or d = 2^31 - 1, which is 2^31 above L_A) is a lost restart. A copy
-    changes nothing and keeps the expected number. Every other verdict
-    applies the datagram and expects its number plus one, and a gap or a
-    lost restart makes every instrument unknown first.
+    changes nothing and keeps the expected number. A down feed has passed no
+    number, so a datagram above e is held, and it is a gap when T has passed
+    since it arrived. Every other verdict applies the datagram and expects
+    its number plus one, and a gap or a lost restart makes every instrument
+    unknown first.
     """
     member = known_member(103)
     number = (103 + difference) & MASK
-    assert member.send(20_000, number, update(7, 3, BID, 2, 990, 1)) == verdict
+    offered = "held" if verdict == GAP else verdict
+    assert member.send(20_000, number, update(7, 3, BID, 2, 990, 1)) == offered
     assert member.member.arbiter(0).up == {"A": True, "B": False}
+    if verdict == GAP:
+        member.member.advance(20_000 + T - 1)
+        assert (member.state(7), member.book(7), member.state(8)) == (GOOD, OLD_BOOK, GOOD)
+        member.member.advance(20_000 + T)
+        assert (20_000 + T, GAP, number, 103) in member.member.arbiter(0).log
 
     if verdict == COPY:
         assert (member.state(7), member.book(7), member.state(8)) == (GOOD, OLD_BOOK, GOOD)
@@ -776,7 +826,7 @@ def test_verdict_by_difference(difference, verdict):
     else:
         assert [member.state(instrument) for instrument in (0, 7, 8)] == [UNKNOWN] * 3
         assert member.held() == 1
-        assert member.send(21_000, (number + 1) & MASK, update(8, 1)) == "new"
+        assert member.send(20_000 + T + 1_000, (number + 1) & MASK, update(8, 1)) == "new"
 
 
 @pytest.mark.parametrize("after", [0, 1, 7])
