@@ -230,32 +230,44 @@ MUTANTS = [
            (arbitration("test_held_until_t_then_a_gap_and_the_silent_feed_down"),
             arbitration("test_gap_when_both_copies_of_a_held_number_arrive"))),
 
-    # gap when every feed that is up has passed e
+    # gap when both feeds have passed e, or when T has passed
     Mutant("gap_when_any_feed_passed",
-           "the gap is declared when any feed that is up has passed e, so a datagram lost on "
-           "the earlier feed is never taken from the later one",
-           (("            elif all(self._passed(feed, self.expected) for feed in FEEDS "
-             "if self.up[feed]):\n",
-             "            elif any(self._passed(feed, self.expected) for feed in FEEDS "
-             "if self.up[feed]):\n"),),
+           "the gap is declared when either feed has passed e, so a datagram lost on the "
+           "earlier feed is never taken from the later one",
+           (("            elif all(self._passed(feed, self.expected) for feed in FEEDS):\n",
+             "            elif any(self._passed(feed, self.expected) for feed in FEEDS):\n"),),
            (arbitration("test_datagram_lost_on_one_feed[5.4us-B-earlier]"),
             arbitration("test_review_a4_quiet_spell_then_a_loss_on_one_feed"),
             arbitration("test_restart_datagram_lost_on_one_feed"))),
     Mutant("gap_only_at_t",
-           "the gap is declared only when T expires, never when every feed that is up has "
-           "passed e",
-           (("            elif all(self._passed(feed, self.expected) for feed in FEEDS "
-             "if self.up[feed]):\n",
+           "the gap is declared only when T expires, never when both feeds have passed e",
+           (("            elif all(self._passed(feed, self.expected) for feed in FEEDS):\n",
              "            elif False:\n"),),
            (arbitration("test_gap_when_the_other_feed_passes_the_missing_number"),
             arbitration("test_gap_when_both_copies_of_a_held_number_arrive"), A_AND_B)),
-    Mutant("gap_waits_for_a_down_feed",
-           "a feed that is down must pass e too, so a datagram above e is held while the "
-           "other feed is down",
-           (("            elif all(self._passed(feed, self.expected) for feed in FEEDS "
-             "if self.up[feed]):\n",
-             "            elif all(self._passed(feed, self.expected) for feed in FEEDS):\n"),),
-           (WINDOW_AFTER_GAP, "test_member.py::test_packet_sequence_wraps")),
+    Mutant("gap_waits_for_a_down_feed_past_t",
+           "a datagram above e waits for a down feed for 2T, not T (that it waits for a down "
+           "feed at all is now the rule, and this breaks the bound on the wait)",
+           (("            times.append(min(item.arrival_ns for item in self._hold.values()) "
+             "+ self.t_ns)\n",
+             "            times.append(min(item.arrival_ns for item in self._hold.values())\n"
+             "                         + self.t_ns * (1 if all(self.up.values()) else 2))\n"),
+            ("            elif min(held.arrival_ns for held in self._hold.values()) + self.t_ns "
+             "<= time_ns:\n",
+             "            elif min(held.arrival_ns for held in self._hold.values()) \\\n"
+             "                    + self.t_ns * (1 if all(self.up.values()) else 2) "
+             "<= time_ns:\n")),
+           (WINDOW_AFTER_GAP, verdict_test(5, "gap"),
+            "test_member.py::test_packet_sequence_wraps")),
+    Mutant("gap_at_once_with_a_down_feed",
+           "the gap is declared when every feed that is up has passed e, so a loss on one feed "
+           "while the other is down is a gap at once, as in the release 1.5 run",
+           (("            elif all(self._passed(feed, self.expected) for feed in FEEDS):\n",
+             "            elif all(self._passed(feed, self.expected) for feed in FEEDS "
+             "if self.up[feed]):\n"),),
+           (WINDOW_AFTER_GAP, RESTART_AFTER_GAP, verdict_test(1, "gap"),
+            "test_member.py::test_packet_sequence_wraps",
+            "test_member.py::test_snapshot_window_after_a_gap")),
 
     # allowance T
     Mutant("allowance_fixed_at_default",
@@ -295,13 +307,14 @@ MUTANTS = [
     Mutant("twin_not_behind_a_restart",
            "a lost restart never marks the other feed as behind the restart, so its late "
            "datagrams of the old numbering are judged as any other",
-           (("        if not self.up[twin]:\n"
+           (("        if not self.up[twin] or self.last[twin] is None:\n"
+             "            # down or no L: it can still deliver datagrams from before the reset\n"
              "            self.behind[twin] = True\n",
-             "        if not self.up[twin]:\n"
+             "        if not self.up[twin] or self.last[twin] is None:\n"
              "            self.behind[twin] = False\n"),
-            ("                and sequence_difference(self.last[twin], sequence) > RESEND_DEPTH:\n"
+            ("        elif sequence_difference(sequence, self.last[twin]) < -RESEND_DEPTH:\n"
              "            self.behind[twin] = True\n",
-             "                and sequence_difference(self.last[twin], sequence) > RESEND_DEPTH:\n"
+             "        elif sequence_difference(sequence, self.last[twin]) < -RESEND_DEPTH:\n"
              "            self.behind[twin] = False\n")),
            (going_back_test(9, "lost_restart"),
             arbitration("test_power_reset_seen_first_on_either_feed[A-5400]"),
