@@ -662,6 +662,37 @@ def test_break_inside_the_held_entries():
     assert feeds.held() == 1
 
 
+@pytest.mark.parametrize("before", [W + 1, W], ids=["more_than_w", "exactly_w"])
+def test_held_entries_older_than_w_discarded_at_the_load(before):
+    """Held entries whose datagram arrived more than W before a snapshot's
+    time left the pins before its capture, and are discarded when it is
+    loaded. Others are applied on it (Functional Specification, section
+    10.4).
+
+    more_than_w: 7 at 41 is held, then a resync that lowers 7 to 40 is lost
+    on both feeds, and the snapshot captured after it arrives before any
+    later channel datagram. Applying 41 would continue the resync's book
+    with an update that the publisher no longer has. exactly_w: no resync,
+    and the snapshot was captured before 41.
+    """
+    feeds = Feeds()
+    feeds.send(1_000, update(200, 1))
+    held_time = 2_000
+    feeds.send(held_time, update(7, 41, BID, 1, 1010, 3))
+    assert (feeds.state(7), feeds.held()) == (UNKNOWN, 2)
+
+    # the snapshot pair is fed on A alone, so its time is its arrival less T
+    arrival = held_time + before + T
+    if before > W:
+        feeds.lose()
+        feeds.snapshot(arrival, 7, 40, [(900, 1)])
+        assert (feeds.state(7), feeds.book(7)) == (GOOD, ([(900, 1)], [], 40))
+    else:
+        feeds.snapshot(arrival, 7, 40, [(1000, 5)])
+        assert (feeds.state(7), feeds.book(7)) == (GOOD, ([(1010, 3), (1000, 5)], [], 41))
+    assert feeds.held() == 1
+
+
 # ============================================================================
 # Snapshot window after a gap, restart, start of day or join
 # ============================================================================

@@ -373,6 +373,22 @@ MUTANTS = [
              "                       item.feed, item.tag, released=True)\n"),),
            (arbitration("test_gap_at_t_timed_by_the_held_datagram_less_the_lag[1-True]"),)),
 
+    # held entries at a snapshot load
+    Mutant("held_entries_before_w_applied",
+           "every held entry is applied on a loaded snapshot, also those whose datagram "
+           "arrived more than W before it",
+           (("                or item.corrected_ns >= taken.corrected_ns - self.w_ns]\n",
+             "                or True]\n"),),
+           ("test_member.py::test_held_entries_older_than_w_discarded_at_the_load"
+            "[more_than_w]",)),
+    Mutant("held_entries_at_w_discarded",
+           "a held entry whose datagram arrived exactly W before a loaded snapshot is "
+           "discarded",
+           (("                or item.corrected_ns >= taken.corrected_ns - self.w_ns]\n",
+             "                or item.corrected_ns > taken.corrected_ns - self.w_ns]\n"),),
+           ("test_member.py::test_held_entries_older_than_w_discarded_at_the_load"
+            "[exactly_w]",)),
+
     # snapshot judged when it leaves the hold
     Mutant("snapshot_judged_on_arrival",
            "a snapshot is judged by the join and window events declared before it arrived, "
