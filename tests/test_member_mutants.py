@@ -49,6 +49,9 @@ def verdict_test(difference, verdict):
     return "test_member_restart.py::test_verdict_by_difference[%d-%s]" % (difference, verdict)
 
 
+RECOVERY_RULES = "test_member_recovery_rules.py::"
+
+
 def arbitration(name):
     return "test_member_arbitration.py::" + name
 
@@ -374,6 +377,40 @@ MUTANTS = [
            (arbitration("test_gap_at_t_timed_by_the_held_datagram_less_the_lag[1-True]"),)),
 
     # held entries at a snapshot load
+    # rules forced by the feed recovery model and the release 1.5 run
+    Mutant("twin_without_l_not_behind",
+           "a lost restart marks the other feed behind only when it is down, not when it is "
+           "up with no L",
+           (("        if not self.up[twin] or self.last[twin] is None:\n",
+             "        if not self.up[twin]:\n"),
+            ("        elif sequence_difference(sequence, self.last[twin]) < -RESEND_DEPTH:\n",
+             "        elif self.last[twin] is not None \\\n"
+             "                and sequence_difference(sequence, self.last[twin]) < -RESEND_DEPTH:\n")),
+           (RECOVERY_RULES + "test_lost_restart_while_the_twin_has_no_l[A]",
+            RECOVERY_RULES + "test_lost_restart_while_the_twin_has_no_l[B]")),
+    Mutant("join_on_restart_marks_no_twin",
+           "a join on a restart datagram leaves the other feed up with no L, not behind the "
+           "restart",
+           (("        if is_restart(payload):\n"
+             "            # the capture may have started between the two copies of a power\n",
+             "        if False:\n"
+             "            # the capture may have started between the two copies of a power\n"),),
+           (RECOVERY_RULES + "test_join_on_a_restart_datagram_with_the_old_start_of_day_to_come"
+            "[A-5us]",)),
+    Mutant("behind_test_as_l_above_n",
+           "the other feed is behind a lost restart when its L is more than 8 above n, which "
+           "differs from n more than 8 below L at exactly 2^31",
+           (("        elif sequence_difference(sequence, self.last[twin]) < -RESEND_DEPTH:\n",
+             "        elif sequence_difference(self.last[twin], sequence) > RESEND_DEPTH:\n"),),
+           (RECOVERY_RULES + "test_twin_exactly_2_31_above_a_lost_restart_is_behind[2^31]",)),
+    Mutant("down_copy_in_time_only_above_twin_l",
+           "a down feed's datagram that the other feed did not deliver is in time only above "
+           "the other feed's L, so its copy of a number that the other feed lost is discarded",
+           (("        return sequence_difference(sequence, self.expected) >= 0\n",
+             "        return self.last[twin] is not None \\\n"
+             "            and sequence_difference(sequence, self.last[twin]) > 0\n"),),
+           (RECOVERY_RULES + "test_sparse_traffic_copy_from_the_down_feed_is_taken[B+7.7us]",
+            arbitration("test_gap_waits_t_for_a_down_feed[T]"))),
     Mutant("held_entries_before_w_applied",
            "every held entry is applied on a loaded snapshot, also those whose datagram "
            "arrived more than W before it",
