@@ -703,7 +703,8 @@ class RecoveringMember:
                 if track.state == UNKNOWN and track.interval is None:
                     self._open(state, number, time_ns, "join")
         elif taken.verdict in (GAP, LOST_RESTART, JOIN):
-            self._lose(state, time_ns, taken.sequence, taken.verdict, taken.corrected_ns)
+            self._lose(state, time_ns, taken.sequence, taken.verdict, taken.corrected_ns,
+                       taken.arrival_ns)
             if taken.verdict == LOST_RESTART:
                 state.epoch += 1
 
@@ -763,8 +764,14 @@ class RecoveringMember:
         state.held -= len(items)
         return items
 
-    def _lose(self, state, time_ns, pair_sequence, cause, event_ns):
-        """Every instrument of the channel unknown, after a gap, a lost restart or a rejoin."""
+    def _lose(self, state, time_ns, pair_sequence, cause, event_ns, opened_ns=None):
+        """Every instrument of the channel unknown, after a gap, a lost restart or a rejoin.
+
+        The recovery interval opens at opened_ns, the arrival of the datagram
+        that showed the gap, from which the recovery bound runs, however long
+        the arbitration held it.
+        """
+        opened_ns = time_ns if opened_ns is None else opened_ns
         self._event(state, event_ns)
         state.batch = None
         discarded = 0
@@ -772,7 +779,7 @@ class RecoveringMember:
             discarded += len(self._release(state, number))
             if track.state != UNKNOWN:
                 self._set_state(state, number, UNKNOWN, time_ns, pair_sequence)
-                self._open(state, number, time_ns, cause)
+                self._open(state, number, opened_ns, cause)
         if discarded:
             self.log.append((time_ns, "held_discarded", state.channel, discarded))
 

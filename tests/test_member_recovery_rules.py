@@ -554,5 +554,7 @@ def test_loss_on_both_feeds_recovers_from_the_next_datagram():
     run.wait(shown_ns + 1_000 + BOUND)
     assert (run.state(7), run.book(7)) == (GOOD, ([(1000, 5)], [], 5))
     recoveries = recoveries_of_seven(run.member)
-    assert recoveries[-1] == (shown_ns + 1_000, shown_ns + 20_000 + CYCLE)
+    # the recovery is recorded from the arrival of 1003, which showed the gap
+    # and from which the bound runs, not from the gap's declaration 1 us later
+    assert recoveries[-1] == (shown_ns, shown_ns + 20_000 + CYCLE)
     assert recoveries[-1][1] <= shown_ns + BOUND
