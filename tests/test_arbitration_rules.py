@@ -75,9 +75,10 @@ def test_one_feed_loss_beyond_allowance_is_gap_and_later_feed_down():
     feed_pair(member, range(10, 60), 15_000, lost_a={40})
     # The later feed goes down T after each datagram it has not yet
     # delivered, so the gap can be declared as soon as the next one arrives.
+    # The gap is declared T after the next datagram of the earlier feed.
     gaps = [item for item in member.pairs[0].decisions if item.get("verdict") == GAP]
     assert [item["sequence"] for item in gaps] == [41]
-    assert gaps[0]["time_ns"] <= 31 * SPACING + T
+    assert gaps[0]["time_ns"] == 31 * SPACING + T
     assert ("B", 40, DUPLICATE, False) in verdicts(member)
     assert any(feed == "B" for _, feed in downs(member))
 
@@ -106,13 +107,34 @@ def test_hold_expires_t_after_the_held_datagram_with_the_twin_up():
     assert [(item["sequence"], item["verdict"], item["time_ns"]) for item in released][0] == (21, GAP, 21_000 + T)
 
 
-def test_gap_at_once_when_the_other_feed_is_down():
+def test_gap_waits_t_while_the_other_feed_is_down():
     member = rules()
     offer(member, 0, "A", 1)
     offer(member, 1000, "A", 2)
     member.advance(T)
     assert downs(member) == [(T, "B")]
-    assert offer(member, 12_000, "A", 4) == GAP
+    assert offer(member, 12_000, "A", 4) == HELD
+    member.advance(12_000 + T)
+    released = [item for item in member.pairs[0].decisions if item.get("released")]
+    assert [(item["sequence"], item["verdict"], item["time_ns"]) for item in released] == [(4, GAP, 12_000 + T)]
+
+
+def test_single_loss_after_a_quiet_spell_is_taken_from_the_down_feed():
+    # B lags by 5 us and loses 10 after a quiet spell, so it goes down with
+    # its path whole; A then loses 11, and B's copy of 11 is still taken
+    member = rules()
+    offer(member, 0, "A", 9)
+    offer(member, 5_000, "B", 9)
+    offer(member, 100_000, "A", 10)
+    member.advance(100_000 + T)
+    assert downs(member) == [(100_000 + T, "B")]
+    assert offer(member, 120_000, "A", 12) == HELD
+    assert offer(member, 121_000, "A", 13) == HELD
+    assert offer(member, 125_000, "B", 11) == NEW
+    assert member.pairs[0].feeds["B"].up
+    assert verdicts(member)[-2:] == [("A", 12, NEW, True), ("A", 13, NEW, True)]
+    assert offer(member, 125_500, "B", 12) == DUPLICATE
+    assert all(verdict != GAP for _, _, verdict, _ in verdicts(member))
 
 
 def test_loss_just_after_a_join_waits_for_the_other_feed():
@@ -214,17 +236,32 @@ def test_delivery_at_the_twins_own_time_counts_as_before_it():
     assert downs(member) == []
 
 
-def test_down_feed_copy_of_a_number_the_twin_passed_is_no_return():
+def test_down_feed_copy_of_a_number_the_twin_lost_is_in_time_while_awaited():
     member = rules()
     offer(member, 0, "A", 1)
     offer(member, 100_000, "A", 2)
-    offer(member, 100_500, "A", 4)
+    assert offer(member, 100_500, "A", 4) == HELD
     member.advance(100_000 + T)
     assert downs(member) == [(T, "B")]
-    # A never delivered 3 but passed it: B's 3 is a copy, its 4 is in time
-    assert offer(member, 105_000, "B", 3) == DUPLICATE
-    assert not member.pairs[0].feeds["B"].up
+    # A never delivered 3 but passed it, and 4 waits for it
+    assert offer(member, 105_000, "B", 3) == NEW
+    assert member.pairs[0].feeds["B"].up
+    assert verdicts(member)[-1] == ("A", 4, NEW, True)
     assert offer(member, 106_000, "B", 4) == DUPLICATE
+
+
+def test_down_feed_copy_of_a_number_given_up_is_no_return():
+    member = rules()
+    offer(member, 0, "A", 1)
+    offer(member, 100_000, "A", 2)
+    assert offer(member, 100_500, "A", 4) == HELD
+    member.advance(100_500 + T)
+    assert verdicts(member)[-1] == ("A", 4, GAP, True)
+    # 3 was declared lost and A delivered 4 more than T before
+    assert offer(member, 111_000, "B", 3) == DUPLICATE
+    assert offer(member, 112_000, "B", 4) == DUPLICATE
+    assert not member.pairs[0].feeds["B"].up
+    assert offer(member, 113_000, "B", 5) == NEW
     assert member.pairs[0].feeds["B"].up
 
 
@@ -307,6 +344,78 @@ def test_lost_restart_with_the_twin_down_marks_it_behind():
     assert offer(member, 201_000, "B", 103) == BEFORE_RESTART
 
 
+def test_lost_restart_with_a_twin_of_no_l_marks_it_behind():
+    # B has been up with no L since the join and lags A by 6 us
+    member = rules()
+    for number in range(100, 104):
+        offer(member, number * 1000 - 100_000, "A", number)
+    assert member.pairs[0].feeds["B"].last is None
+    assert offer(member, 4_500, "A", 2) == LOST_RESTART
+    state = member.pairs[0].feeds["B"]
+    assert state.behind and state.last == 103 and not state.own
+    assert offer(member, 6_000, "B", 100) == BEFORE_RESTART
+    assert offer(member, 9_000, "B", 103) == BEFORE_RESTART
+    assert offer(member, 10_500, "B", 2) == DUPLICATE
+    assert not state.behind
+
+
+def test_join_on_a_restart_datagram_marks_the_twin_behind():
+    # capture starts between the two copies of a power reset's first
+    # datagram; B lags and still delivers the old numbering
+    member = rules()
+    assert member.offer(0, 0, "A", 0, None, restart=True) == JOIN
+    state = member.pairs[0].feeds["B"]
+    assert state.behind and state.last == 0 and not state.own
+    assert offer(member, 1_000, "A", 1) == NEW
+    assert offer(member, 2_000, "B", 7000) == BEFORE_RESTART
+    assert offer(member, 3_000, "B", 7001) == BEFORE_RESTART
+    assert offer(member, 4_000, "B", 0) == DUPLICATE
+    assert not state.behind
+    assert offer(member, 5_000, "B", 1) == DUPLICATE
+    assert offer(member, 6_000, "B", 2) == NEW
+
+
+def test_join_on_another_datagram_leaves_the_twin_with_no_l():
+    member = rules()
+    assert member.offer(0, 0, "A", 0, None, restart=False) == JOIN
+    state = member.pairs[0].feeds["B"]
+    assert state.up and not state.behind and state.last is None
+
+
+def test_behind_test_takes_n_more_than_8_below_the_twins_l_at_half_range():
+    # B leads and has delivered 2^31, A's 0 shows the restart: 0 is exactly
+    # 2^31 below B's L, which the signed difference 0 - 2^31 puts below
+    half = 1 << 31
+    member = rules()
+    for number in range(half - 3, half):
+        offer(member, number - half + 10_000, "A", number)
+        offer(member, number - half + 10_000, "B", number)
+    offer(member, 10_000, "B", half)
+    assert offer(member, 10_500, "A", 0) == LOST_RESTART
+    assert member.pairs[0].feeds["B"].behind
+
+
+def test_lost_restart_forgets_delivery_times_requests_and_lag():
+    member = rules()
+    offer(member, 0, "A", 5)
+    offer(member, 3_000, "B", 5)
+    assert member.pairs[0].lag == 3_000
+    for number in range(6, 23):
+        offer(member, 100_000 + number * 100, "A", number)
+    # B lost 6 to 22 and goes down; A then shows a power reset
+    member.advance(120_000)
+    assert not member.pairs[0].feeds["B"].up
+    assert offer(member, 200_000, "A", 5) == LOST_RESTART
+    pair = member.pairs[0]
+    assert pair.lag is None
+    assert [(name, number) for _, _, name, number, _ in pair.asks] == [("B", 5)]
+    assert pair.feeds["B"].behind
+    # B's 6 of the new numbering is in time, although A delivered a 6 long
+    # before the reset, and it is applied
+    assert offer(member, 201_000, "B", 6) == NEW
+    assert pair.feeds["B"].up and not pair.feeds["B"].behind
+
+
 def test_late_datagrams_of_a_down_feed_behind_a_restart_are_never_applied():
     # B lags by 25 us and is down; its datagrams from before the restart lie
     # more than 8 below the L set from e, which is not its own
@@ -354,8 +463,10 @@ def test_feed_down_across_the_comparison_range_is_no_power_reset():
     number = 11
     for step in range(3):
         number = (number + (1 << 30)) & arbitration.MASK
-        assert offer(member, 130_000 + step * 1000, "A", number) == GAP
-    assert offer(member, 140_000, "B", (number + 1) & arbitration.MASK) == NEW
+        assert offer(member, 130_000 + step * 2 * T, "A", number) == HELD
+        member.advance(130_000 + step * 2 * T + T)
+        assert verdicts(member)[-1] == ("A", number, GAP, True)
+    assert offer(member, 200_000, "B", (number + 1) & arbitration.MASK) == NEW
     assert member.pairs[0].feeds["B"].up
     assert all(verdict != LOST_RESTART for _, _, verdict, _ in verdicts(member))
 

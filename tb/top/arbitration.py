@@ -57,8 +57,13 @@ class Feed:
 
     def passed(self, number):
         """True when this feed has delivered a number above number. A feed
-        behind a restart has passed no number of the new numbering."""
-        return not self.behind and self.last is not None and signed(self.last, number) > 0
+        that is down has passed no number, and one behind a restart has
+        passed no number of the new numbering."""
+        return self.up and not self.behind and self.last is not None and signed(self.last, number) > 0
+
+    def below(self, number):
+        """True when number is more than the resend depth below this feed's L."""
+        return self.last is not None and signed(number, self.last) < -RESEND_DEPTH
 
     def deliver(self, time_ns, number, numbered=True):
         self.times.append(time_ns)
@@ -193,10 +198,15 @@ class PairRules:
             self.join(arrival)
             return JOIN
 
-        # a down feed is up again only with a datagram in time
+        # A down feed is up again with a number that its twin has not
+        # delivered, or delivered at most T before. A number that the twin
+        # lost is in time while the member still waits for it, because the
+        # gap before a held datagram waits T for the down feed, and a copy
+        # once the member has gone past it, so that a feed returning alone
+        # after a power reset stays down.
         if not feed.up:
             delivered = twin.delivered.get(number)
-            if twin.passed(number) if delivered is None else now - delivered > self.t_ns:
+            if now - delivered > self.t_ns if delivered is not None else signed(number, self.expected) < 0:
                 self.measure(arrival)
                 self.record(arrival, DUPLICATE)
                 if number not in twin.delivered:
@@ -227,6 +237,13 @@ class PairRules:
             state.clear_last()
             state.delivered = {}
         feed.set_last(arrival.number)
+
+        # The capture may have started between the two copies of a power
+        # reset's first datagram, so the twin's datagrams from before the
+        # reset are still to come.
+        if arrival.restart:
+            twin.behind = True
+            twin.set_last(arrival.number, own=False)
         self.measure(arrival)
         self.record(arrival, JOIN)
         self.expected = arrival.number
@@ -243,7 +260,7 @@ class PairRules:
             reference = twin.last if twin.last is not None and not twin.behind \
                 else (self.expected - 1) & MASK
             if signed(number, reference) <= RESEND_DEPTH \
-                    or (feed.own and signed(feed.last, number) > RESEND_DEPTH):
+                    or (feed.own and feed.below(number)):
                 feed.behind = False
                 feed.clear_last()
             else:
@@ -252,7 +269,7 @@ class PairRules:
                 return BEFORE_RESTART
 
         # numbers gone back: a restart whose restart datagrams were lost
-        if feed.last is not None and signed(feed.last, number) > RESEND_DEPTH:
+        if feed.below(number):
             self.fresh = True
             self.restart(arrival, feed, twin)
             return LOST_RESTART
@@ -308,10 +325,10 @@ class PairRules:
         feed.delivered = {}
         twin.delivered = {}
         feed.set_last(arrival.number)
-        if not twin.up:
+        if not twin.up or twin.last is None:
             twin.behind = True
             twin.set_last((before - 1) & MASK, own=False)
-        elif twin.last is not None and signed(twin.last, arrival.number) > RESEND_DEPTH:
+        elif twin.below(arrival.number):
             twin.behind = True
         self.measure(arrival)
         self.record(arrival, LOST_RESTART)
@@ -319,11 +336,8 @@ class PairRules:
         self.apply(arrival, LOST_RESTART, now)
 
     def all_passed(self):
-        """True when every feed that is up has passed the expected number."""
-        for state in self.feeds.values():
-            if state.up and (state.behind or state.last is None or signed(state.last, self.expected) <= 0):
-                return False
-        return True
+        """True when both feeds have passed the expected number."""
+        return all(state.passed(self.expected) for state in self.feeds.values())
 
     def lowest(self):
         return min(self.held, key=lambda held: signed(held, self.expected))
