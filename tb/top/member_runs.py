@@ -778,6 +778,12 @@ class Decode:
         self.arbitration_held = 0
         self.last_snapshot = {}
         self.synthesized = False
+        self.channel_times = {}
+        self.held_at_load = {}
+        self.loaded_now = set()
+        self.log_mark = 0
+        self.held_loads = 0
+        self.held_discards = 0
 
     def fail(self, text):
         self.failure_count += 1
@@ -918,6 +924,7 @@ class Decode:
             if rules_pair != SNAPSHOT_PAIR and arrival.item is not None:
                 low, high = self.step_span.get(rules_pair, (arrival.item.ident, arrival.item.ident))
                 self.step_span[rules_pair] = (min(low, arrival.item.ident), max(high, arrival.item.ident))
+        self.note_held_at_load(self.rules.applications[applied:])
 
         marks = self.marks()
         expected = self.member.arbiter(pair).expected
@@ -929,6 +936,7 @@ class Decode:
         decisions = self.new_decisions(marks, pair, time_ns, item, expected, verdict)
         self.compare(decisions, model_marks, time_ns)
         self.take(decisions, recoveries, time_ns)
+        self.check_held_at_load(time_ns)
 
     def finish_step(self, time_ns):
         model_marks = {pair: len(rules.decisions) for pair, rules in self.rules.pairs.items()}
@@ -940,12 +948,14 @@ class Decode:
                                 for judgement in self.rules.judgements[judged:]}
         self.step_span = {}
         self.offered_item = None
+        self.note_held_at_load(self.rules.applications[applied:])
         marks = self.marks()
         recoveries = len(self.member.recoveries)
         self.member.finish(time_ns)
         decisions = self.new_decisions(marks, None, time_ns, None, None, None)
         self.compare(decisions, model_marks)
         self.take(decisions, recoveries, time_ns)
+        self.check_held_at_load(time_ns)
 
     def new_decisions(self, marks, pair, time_ns, item, expected, verdict):
         """The member's decisions of this step, by pair. A member that keeps
@@ -1178,6 +1188,8 @@ class Decode:
         return bisect.bisect_right(self.plan.sod_idents[channel], ident)
 
     def observe(self, channel, instrument, info):
+        if info.get("kind") == "snapshot":
+            self.loaded_now.add((channel, instrument))
         if info.get("state") != recovery.GOOD:
             return
         bids, asks, iseq = self.member.book(channel, instrument)
@@ -1204,6 +1216,54 @@ class Decode:
                                                                   info.get("kind")))
         if info.get("kind") == "snapshot" and time_ns != self.plan.end:
             self.check_snapshot(channel, instrument, time_ns)
+
+    # ------------------------------------------------------------------------
+    # Held entries at a snapshot load
+    # ------------------------------------------------------------------------
+    def note_held_at_load(self, applications):
+        """Corrected times of the channel datagrams that the rules apply, and
+        the entries that the member holds for each instrument that the rules
+        find a usable snapshot of in this step."""
+        for pair, arrival, verdict, now in applications:
+            if pair != SNAPSHOT_PAIR:
+                self.channel_times[(pair, arrival.number & 0xFFFFFFFF)] = arrival.corrected
+        self.loaded_now = set()
+        self.log_mark = len(getattr(self.member, "log", ()))
+        self.held_at_load = {}
+        for (channel, instrument), judgement in self.step_judgements.items():
+            if judgement.usable:
+                track = self.member.channels[channel].tracks[instrument]
+                self.held_at_load[(channel, instrument)] = (judgement, [item.pair_sequence for item in track.held])
+
+    def check_held_at_load(self, time_ns):
+        """At a snapshot load the entries held from datagrams that arrived
+        more than W before the snapshot, by corrected times, are discarded
+        and the others applied. An entry within 1 us of that limit may go
+        either way. The member names what it discarded in its log."""
+        logged = {}
+        for record in getattr(self.member, "log", ())[self.log_mark:]:
+            if len(record) == 5 and record[1] == "held_before_snapshot":
+                key = (record[2], record[3])
+                logged[key] = logged.get(key, 0) + record[4]
+        for key, (judgement, sequences) in self.held_at_load.items():
+            if key not in self.loaded_now or not sequences:
+                continue
+            self.held_loads += 1
+            limit = judgement.arrival.corrected - self.plan.w_ns
+            older = either = 0
+            for sequence in sequences:
+                corrected = self.channel_times.get((key[0], sequence & 0xFFFFFFFF))
+                if corrected is None or abs(corrected - limit) < SNAPSHOT_TOLERANCE_NS:
+                    either += 1
+                elif corrected < limit:
+                    older += 1
+            found = logged.get(key, 0)
+            self.held_discards += found
+            if not older <= found <= older + either:
+                self.fail("channel %d instrument %d loaded at %d ns from snapshot packet %d discarded %d of its %d"
+                          " held entries, where %d arrived more than W before the snapshot and %d lie within"
+                          " 1 us of that limit" % (key[0], key[1], time_ns, judgement.arrival.number, found,
+                                                   len(sequences), older, either))
 
     def check_snapshot(self, channel, instrument, time_ns):
         """A snapshot made good is one that the rules of section 10.4 apply in
@@ -1442,7 +1502,8 @@ class Decode:
                 "skew_ns": self.shift, "one_feed_planned": self.one_feed_planned,
                 "one_feed_removed": len(self.one_feed), "silent": self.silent,
                 "one_feed_missed": self.one_feed_missed, "one_feed_gaps": list(self.one_feed_gaps),
-                "one_feed_unknowns": self.one_feed_unknowns, "both_removed": len(self.removed)}
+                "one_feed_unknowns": self.one_feed_unknowns, "both_removed": len(self.removed),
+                "held_loads": self.held_loads, "held_discards": self.held_discards}
 
 
 def merged(decisions):
@@ -2068,7 +2129,7 @@ def member_run(task):
     result["unknown_at_end"] = sum(way.get("unknown_at_end", 0) for way in ways)
     result["compared"] = sum(way.get("compared", 0) for way in ways)
     for key in ("decisions_checked", "decisions_equivalent", "snapshot_checks", "snapshots_judged",
-                "lag_decided"):
+                "lag_decided", "held_loads", "held_discards"):
         result[key] = sum(way.get(key, 0) for way in ways)
     result["skew"] = [skew_row(label, way) for label, way in result["ways"].items() if label.startswith("skew")]
     result["skew_summary"] = skew_summary(result.get("skews_ns", []), result["skew"])
@@ -2411,6 +2472,8 @@ def main(argv=None):
                "skews": arguments.skews, "lag_decided": lag_decided,
                "snapshots_judged": sum(result.get("snapshots_judged", 0) for result in results),
                "decisions_checked": sum(result.get("decisions_checked", 0) for result in results),
+               "held_loads": sum(result.get("held_loads", 0) for result in results),
+               "held_discards": sum(result.get("held_discards", 0) for result in results),
                "rules_before_restart": sum(way.get("rules_before_restart", 0) for result in results
                                            for way in result["ways"].values()),
                "skew": skew_summary([], [row for result in results for row in result.get("skew", [])]),
@@ -2468,6 +2531,8 @@ def main(argv=None):
           % (wall, overall["passed"], len(results), overall["worst_recovery_ns"] / 1000,
              overall["worst_recovery_bound_ns"] / 1000, overall["hold"], overall["hold_bound"],
              overall["largest_hold_join"], waived))
+    print("snapshot loads with held entries checked %d, held entries discarded at them %d"
+          % (overall["held_loads"], overall["held_discards"]))
     if arguments.plant:
         print("planted fault: %s" % PLANTS[arguments.plant])
     print("member: %s (%s)" % ("pass" if not overall_failures else "FAIL", out))
