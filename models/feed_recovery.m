@@ -22,24 +22,27 @@ const
   LOSSES          : 2;      -- datagrams lost on one feed in one run
 
   -- Rule switches. The committed values are the rules of the specification.
-  -- Each other value is a variant that must give a counterexample.
+  -- Each other value puts an earlier rule back and is a variant that must
+  -- give a counterexample.
   PER_FEED        : true;   -- false: one merged number, copies within DEPTH
                             -- below it, a lost restart below that, no hold
-  JOIN_WINDOW     : true;   -- a join opens a W window
+  JOIN_WINDOW     : true;   -- false: a join opens no W window
   NUMBER_KEPT     : true;   -- false: a flush gives the discarded numbers again
   RESYNC_ANY      : true;   -- false: a resync below a snapshot's S is skipped
   SNAPSHOT_DISCARD: true;   -- false: pair 3 keeps its snapshots through a
                             -- transmit reset
   RESTART_CONTENT : true;   -- false: a restart is recognized at number zero
+  BEHIND_NO_L     : true;   -- false: a twin with no L is not behind a restart
+  HELD_WINDOW     : true;   -- false: a load keeps every held entry
+  BOUND_AFTER_DATAGRAM : true; -- false: the recovery bound runs from the join
+  GAP_BOTH_PASSED : true;   -- false: a gap at once when the other feed is down
+  IN_TIME_PASSED  : true;   -- false: a number below the twin's L that the
+                            -- twin passed is taken as delivered long before
 
-  -- Rule changes that the model found necessary. The old value of each is a
-  -- variant that reproduces the counterexample.
-  BEHIND_NO_L     : true;   -- a twin with no L is behind every restart taken,
-                            -- a join on a restart datagram included
-  HELD_WINDOW     : true;   -- a load discards the held entries that arrived
-                            -- more than W before the snapshot
-  BOUND_AFTER_DATAGRAM : true; -- the recovery bound runs from the channel
-                            -- pair's first datagram after a join
+  -- Rule change that the model found necessary and the specification does
+  -- not state yet. The other value is the rule as stated, a variant that
+  -- must give a counterexample.
+  COPY_ASKS       : false;  -- true: a copy above its feed's L asks the twin
 
   -- derived sizes
   W_STEPS         : CAPTURE_MAX + SKEW;
@@ -107,11 +110,13 @@ type
                   age         : age_t;
                 end;
 
+  -- first delivery of a number on a feed, and its request of the twin
   recent_t    : record
                   valid       : boolean;
                   number      : number_t;
                   age         : age_t;
                   silent      : boolean;      -- twin quiet for T before it
+                  ask         : boolean;      -- request of the twin open
                 end;
 
   entry_t     : record
@@ -189,9 +194,11 @@ var
   m_snapshot  : array [inst_t] of boolean;    -- sequence from a snapshot
   entries     : array [inst_t] of array [0..ENTRIES - 1] of entry_t;
 
-  -- member position, ghost
+  -- member position and the first later datagram discarded, ghost
   pos_valid   : boolean;
   pos         : id_t;
+  drop_valid  : boolean;
+  drop        : id_t;
 
 -- ============================================================================
 -- Comparisons
@@ -730,6 +737,10 @@ begin
   endif;
   pos_valid := true;
   pos := dg.id;
+  if drop_valid & drop <= pos then
+    drop_valid := false;
+    undefine drop;
+  endif;
 
   -- released rule: number zero is a restart, whatever the datagram holds
   if !RESTART_CONTENT & dg.number = 0 then
@@ -879,33 +890,31 @@ begin
   endif;
 end;
 
--- the feed has delivered number n in the current numbering
-function has (p : pair_t; f : feed_t; n : number_t) : boolean;
-begin
-  return !behind[p][f] & !isundefined(last[p][f]) & ndiff(last[p][f], n) >= 0;
-end;
-
 function passed (p : pair_t; f : feed_t) : boolean;
 begin
   return !behind[p][f] & !isundefined(last[p][f]) & ndiff(last[p][f], e[p]) > 0;
 end;
 
--- L, up, deadline and lag after a datagram taken from a feed. A number
--- above the feed's L sets a deadline for the twin, which counts only when
--- the twin delivered nothing in the T before it. The lag is measured from
--- the first delivery of one number on both feeds.
-procedure deliver (p : pair_t; f : feed_t; n : number_t);
+function recorded (p : pair_t; f : feed_t; n : number_t) : boolean;
+begin
+  for j : 0..RECENT - 1 do
+    if recent[p][f][j].valid & recent[p][f][j].number = n then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- The first delivery of a number on a feed is kept for the lag, the in-time
+-- test and its request of the twin. A request counts only when the twin
+-- delivered nothing in the T before it.
+procedure remember (p : pair_t; f : feed_t; n : number_t; ask : boolean);
 var o : feed_t;
 begin
   o := 1 - f;
-  up[p][f] := true;
-  if !isundefined(last[p][f]) then
-    if ndiff(n, last[p][f]) <= 0 then
-      return;
-    endif;
+  if recorded(p, f, n) then
+    return;
   endif;
-  last[p][f] := n;
-
   for j := RECENT - 1 to 1 by -1 do
     recent[p][f][j] := recent[p][f][j - 1];
   endfor;
@@ -913,6 +922,7 @@ begin
   recent[p][f][0].number := n;
   recent[p][f][0].age    := 0;
   recent[p][f][0].silent := isundefined(quiet[p][o]) | quiet[p][o] > T_STEPS;
+  recent[p][f][0].ask    := ask;
 
   for j := RECENT - 1 to 0 by -1 do
     if recent[p][o][j].valid & recent[p][o][j].number = n then
@@ -926,6 +936,100 @@ begin
   endfor;
 end;
 
+-- Any datagram offered on a feed answers the twin's requests for its number
+-- and below, and a datagram in the step of a request makes it not silent.
+procedure answer (p : pair_t; f : feed_t; n : number_t);
+var o : feed_t;
+begin
+  o := 1 - f;
+  quiet[p][f] := 0;
+  for j : 0..RECENT - 1 do
+    if recent[p][o][j].valid & recent[p][o][j].age <= T_STEPS + 1 then
+      if ndiff(n, recent[p][o][j].number) >= 0 then
+        recent[p][o][j].ask := false;
+      endif;
+      if recent[p][o][j].age = 0 then
+        recent[p][o][j].silent := false;
+      endif;
+    endif;
+  endfor;
+end;
+
+-- L and up after a datagram taken from a feed. A number above the feed's L
+-- that the member takes or holds asks the twin for it.
+procedure deliver (p : pair_t; f : feed_t; n : number_t; ask : boolean);
+begin
+  up[p][f] := true;
+  if !isundefined(last[p][f]) then
+    if ndiff(n, last[p][f]) <= 0 then
+      return;
+    endif;
+  endif;
+  last[p][f] := n;
+  remember(p, f, n, ask);
+end;
+
+-- A down feed comes up only with a number that the twin has not delivered,
+-- or delivered at most T before. A number at or below the twin's L that the
+-- twin passed without delivering it is not delivered.
+function in_time (p : pair_t; f : feed_t; n : number_t) : boolean;
+var o : feed_t;
+begin
+  o := 1 - f;
+  for j : 0..RECENT - 1 do
+    if recent[p][o][j].valid & recent[p][o][j].number = n then
+      return recent[p][o][j].age <= T_STEPS;
+    endif;
+  endfor;
+  if isundefined(last[p][o]) then
+    return true;
+  endif;
+  if ndiff(n, last[p][o]) > 0 then
+    return true;
+  endif;
+  if IN_TIME_PASSED then
+    for j : 0..RECENT - 1 do
+      if recent[p][o][j].valid & ndiff(recent[p][o][j].number, n) < 0 then
+        return true;
+      endif;
+    endfor;
+  endif;
+  return false;
+end;
+
+-- A channel datagram discarded as a copy before the member applied it,
+-- kept while B lags by T or less
+procedure dropped (id : id_t);
+begin
+  if delay[0][1] - delay[0][0] <= T_STEPS & id > pos & (!drop_valid | id < drop) then
+    drop_valid := true;
+    drop := id;
+  endif;
+end;
+
+-- A channel datagram between the member's position and id that a feed
+-- delivered and the member discarded, or that a feed still delivers, the
+-- cut frame sent again included
+function on_the_way (id : id_t) : boolean;
+begin
+  if drop_valid & drop < id then
+    return true;
+  endif;
+  if resend.valid & resend.dg.id > pos & resend.dg.id < id then
+    return true;
+  endif;
+  for g : feed_t do
+    for k : delay_t do
+      if pins[0][k].valid & !pins[0][k].cut[g]
+         & (k < delay[0][g] | (k = delay[0][g] & due[0][g]))
+         & pins[0][k].dg.id > pos & pins[0][k].dg.id < id then
+        return true;
+      endif;
+    endfor;
+  endfor;
+  return false;
+end;
+
 function hold_expired (p : pair_t) : boolean;
 begin
   for j : 0..HOLD - 1 do
@@ -936,8 +1040,9 @@ begin
   return false;
 end;
 
--- The gap is declared when every feed that is up has passed the first
--- missing number or when T has passed since the first held datagram arrived.
+-- The gap is declared when both feeds have passed the first missing number
+-- or when T has passed since the first held datagram arrived. A down feed
+-- has passed no number.
 procedure release (p : pair_t);
 var h : held_t;
 var go : boolean;
@@ -945,8 +1050,8 @@ begin
   go := true;
   while go & held[p][0].valid do
     h := held[p][0];
-    if h.dg.number = e[p] | hold_expired(p)
-       | ((!up[p][0] | passed(p, 0)) & (!up[p][1] | passed(p, 1))) then
+    if h.dg.number = e[p] | hold_expired(p) | (passed(p, 0) & passed(p, 1))
+       | (!GAP_BOTH_PASSED & (!up[p][0] | passed(p, 0)) & (!up[p][1] | passed(p, 1))) then
       for j := 0 to HOLD - 2 do
         held[p][j] := held[p][j + 1];
       endfor;
@@ -955,6 +1060,11 @@ begin
       if h.dg.number = e[p] then
         take(p, h.feed, h.dg, h.age, V_NEW);
       else
+        -- With B lagging by T or less, a datagram lost on one feed is
+        -- taken from the other and is never declared lost.
+        if p = 0 & pos_valid & delay[0][1] - delay[0][0] <= T_STEPS then
+          assert !on_the_way(h.dg.id) "gap declared for a datagram that a feed delivers within T";
+        endif;
         take(p, h.feed, h.dg, h.age, V_GAP);
       endif;
     else
@@ -1044,7 +1154,7 @@ begin
   endif;
   o := 1 - f;
   n := dg.number;
-  quiet[p][f] := 0;
+  answer(p, f, n);
 
   -- both feeds down: a join, after which the twin is up with no L
   if !up[p][0] & !up[p][1] then
@@ -1065,7 +1175,7 @@ begin
     endif;
     e_valid[p] := true;
     e[p] := n;
-    deliver(p, f, n);
+    deliver(p, f, n, true);
     take(p, f, dg, 0, V_JOIN);
     return;
   endif;
@@ -1085,6 +1195,16 @@ begin
     endif;
   endif;
 
+  -- A down feed's other datagrams are copies. One of a number that the twin
+  -- has not delivered since the join or restart still asks the twin for it.
+  if !up[p][f] & !in_time(p, f, n) then
+    remember(p, f, n, up[p][o] & !recorded(p, o, n));
+    if p = 0 & pos_valid then
+      dropped(dg.id);
+    endif;
+    return;
+  endif;
+
   -- this feed went back, which only a power reset does: a lost restart
   if up[p][f] & !isundefined(last[p][f]) then
     if ndiff(n, last[p][f]) < -DEPTH then
@@ -1095,13 +1215,13 @@ begin
         guessed[p][o] := true;
         last[p][o]    := (expected + NUMBERS - 1) % NUMBERS;
       elsif !isundefined(last[p][o]) then
-        if ndiff(last[p][o], n) > DEPTH then
+        if ndiff(n, last[p][o]) < -DEPTH then
           behind[p][o] := true;
         endif;
       endif;
       undefine last[p][f];
       e[p] := n;
-      deliver(p, f, n);
+      deliver(p, f, n, true);
       take(p, f, dg, 0, V_LOST_RESTART);
       return;
     endif;
@@ -1109,21 +1229,24 @@ begin
 
   -- a copy below e or of a held number, new, or held above e
   if ndiff(n, e[p]) < 0 | is_held(p, n) then
-    deliver(p, f, n);
+    deliver(p, f, n, COPY_ASKS);
+    if p = 0 & pos_valid then
+      dropped(dg.id);
+    endif;
   elsif n = e[p] then
-    deliver(p, f, n);
+    deliver(p, f, n, true);
     take(p, f, dg, 0, V_NEW);
   else
-    deliver(p, f, n);
+    deliver(p, f, n, true);
     hold(p, f, dg);
   endif;
   release(p);
 end;
 
 -- Deadlines after the datagrams of the last step: a feed goes down for a
--- number that its twin delivered T ago, after a time T in which the feed
--- delivered nothing, when it has still not delivered it. Then the hold is
--- released.
+-- number that its twin delivered or asked for T ago, after a time T in which
+-- the feed delivered nothing, when it has since delivered no datagram of
+-- that number or above. Then the hold is released.
 procedure advance ();
 var late : boolean;
 begin
@@ -1134,8 +1257,7 @@ begin
           late := false;
           for j : 0..RECENT - 1 do
             if recent[p][1 - f][j].valid & recent[p][1 - f][j].age = T_STEPS + 1 then
-              if recent[p][1 - f][j].silent
-                 & !has(p, f, recent[p][1 - f][j].number) then
+              if recent[p][1 - f][j].silent & recent[p][1 - f][j].ask then
                 late := true;
               endif;
             endif;
@@ -1171,6 +1293,7 @@ begin
           recent[p][f][j].age := older(recent[p][f][j].age);
           if recent[p][f][j].age > T_STEPS + 1 then
             undefine recent[p][f][j].silent;
+            undefine recent[p][f][j].ask;
           endif;
         endif;
       endfor;
@@ -1224,6 +1347,7 @@ begin
     endfor;
   endfor;
   if pos_valid then live[pos] := true; endif;
+  if drop_valid then live[drop] := true; endif;
 
   base := next_id;
   for k := IDS - 1 to 0 by -1 do
@@ -1261,6 +1385,7 @@ begin
     endfor;
   endfor;
   if pos_valid then pos := pos - base; endif;
+  if drop_valid then drop := drop - base; endif;
 end;
 
 -- ============================================================================
@@ -1337,6 +1462,8 @@ begin
   endfor;
   pos_valid := false;
   undefine pos;
+  drop_valid := false;
+  undefine drop;
 end;
 endruleset;
 
