@@ -157,6 +157,15 @@ variant feed_recovery EVENTS=2 LOSSES=0 OLD_CHOICE=0 \
 variant feed_recovery BOUND_AFTER_DATAGRAM=false \
   'an instrument has not recovered within the recovery bound'
 
+# the gap at once beside a down feed, the in-time test judged by L alone,
+# and a copy that asks the other feed for its number
+variant feed_recovery GAP_BOTH_PASSED=false \
+  'gap declared for a datagram that a feed delivers within T'
+variant feed_recovery IN_TIME_PASSED=false \
+  'gap declared for a datagram that a feed delivers within T'
+variant feed_recovery COPY_ASKS=true \
+  'an instrument has not recovered within the recovery bound'
+
 if [ $failures -ne 0 ]; then
   echo "model checks: $failures failed"
   exit 1
