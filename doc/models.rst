@@ -29,7 +29,7 @@ variant that passes fails the target. The checks are not part of CI.
 The link model as committed holds the rules of the Functional Specification
 and the read order and two time bounds that it states (section 2.4), and it
 passes with every property. The results below are from the run of the run
-record Model Checks, section 6, and for the feed recovery model section 8.2
+record Model Checks, section 6, and for the feed recovery model section 8.4
 (rumur v2025.02.02, 3 threads).
 
 ========================== ============ ============= ======== ================
@@ -40,8 +40,8 @@ link replay, 3 faults      18,681,050   90,549,411    168 s    No error found
 link replay, 3 faults,     18,681,050   90,549,411    45 s     No error found
 safety only
 validator pipeline         2,829,009    5,946,561     169 s    No error found
-feed recovery              7,885,295    12,914,566    120 s    No error found
-feed recovery, 2 events    11,101,657   17,200,360    159 s    No error found
+feed recovery              6,186,206    10,016,238    103 s    No error found
+feed recovery, 2 events    8,950,528    13,739,627    137 s    No error found
 ========================== ============ ============= ======== ================
 
 2. Link Replay Model
@@ -621,9 +621,10 @@ sizes of section 7.2 and what section 7.6 leaves out.
 The feed recovery model holds the publisher's side of one channel pair and
 of pair 3, four feeds, and one member that follows the Functional
 Specification, section 10, with the publisher rules of sections 2.3, 4.4,
-5.3, 5.5, 6.4, 8.3 to 8.5 and 9. It follows section 10.2 as committed in
-e60272d. Time is counted in datagram steps, the time of the shortest frame
-(672 ns in the design). In each step the member first takes the deadlines
+5.3, 5.5, 6.4, 8.3 to 8.5 and 9. It follows section 10 as it now stands,
+with one change that the model found in it (section 7.4, F6). Time is
+counted in datagram steps, the time of the shortest frame (672 ns in the
+design). In each step the member first takes the deadlines
 and hold expiries that fall due, then the publisher acts, and then every
 datagram due on a feed is delivered or lost, in any order of the feeds. The
 actors are listed below.
@@ -660,10 +661,15 @@ feeds           Each feed has its own delay, fixed for the run, so it keeps
                 assumed skew of W). Any delivered datagram may be lost, up to
                 LOSSES in a run, and the member starts capturing at any step.
 member          The per-feed arbitration of section 10.2 with e, L_A, L_B,
-                up and down feeds, the quiet-T down rule, the hold and its
-                allowance T, the behind flags and their change-over tests,
-                lag measurement and correction. The entry rules of 10.1 and
-                10.3, the snapshot rules of 10.4 with the W window, and the
+                up and down feeds, the down rule judged by what a feed
+                delivers around a request after a quiet T, the in-time test
+                that brings a down feed up, the requests made by a down
+                feed's copies, the hold and its allowance T, the gap declared
+                when both feeds have passed e or T has expired, the behind
+                flags and their change-over tests, a new join after both
+                feeds went down, lag measurement and correction. The entry
+                rules of 10.1 and 10.3, the snapshot rules of 10.4 with the W
+                window and the discard of held entries at a load, and the
                 events of 10.5.
 =============== ===============================================================
 
@@ -676,6 +682,16 @@ moved down to the oldest still in use, so that runs that differ only in
 history already passed are one state. A power reset comes with the pairs'
 count at one of three classes (section 7.2). The instruments are a
 scalarset.
+
+For each feed the member records the first delivery of each of its last
+RECENT = LAG_MAX + 1 numbers since the join or the last restart, with its
+age, whether the other feed had been silent for T before it, and whether
+its request of the other feed is still open. The records serve the down
+rule, the in-time test and the lag. A feed records at most one number a
+step, and its copy of a number arrives at most LAG_MAX steps after the
+other feed's, so a number at or below the other feed's L that has no
+record was either passed by that feed without being delivered (a record
+lies below it) or delivered before its records began.
 
 7.2 Size
 --------
@@ -695,10 +711,13 @@ COPIES          3       power-up restart datagrams (17), 2 x DEPTH + 1 as in
 NUMBERS         32      packet numbers with the signed comparison (2^32). The
                         channel starts at 30, so a run passes the wrap, and
                         the count at a power reset is a choice (below).
-T               1 step  arbitration allowance (10 us).
+T               1 step  arbitration allowance (10 us). A copy T after its
+                        twin's is in time, and one 2 steps after it is not.
 LAG_MAX         2 steps B behind A on each pair: 0, exactly T and beyond T.
                         A lag of 2 puts B's copies more than DEPTH below the
                         merged number of the released rule.
+RECENT          3       numbers recorded for each feed, LAG_MAX + 1 (section
+                        7.1).
 SKEW            1 step  skew between the A feeds of the two pairs, either way,
                         so a snapshot can arrive before or after the channel
                         datagrams closed around its capture.
@@ -720,10 +739,10 @@ count between compares alike, so one count of each class is taken: SPAN + 1
 the old ones, as after a channel reset).
 
 The sizes were cut to stay within the limit. With two instruments, one
-event and two losses the check takes about two minutes, and so does one
-instrument with two events and no loss. A run with two events and one loss
-(one instrument) ended with no error found after 95,154,270 states in
-1,376 s, past the limit, and is not part of ``make model``. Three events were not run. rumur's
+event and two losses the check takes under two minutes on three threads,
+and one instrument with two events and no loss under two and a half. A run
+with two events and one loss (one instrument) is past the limit and is run
+by hand (section 7.7). Three events were not run on the whole model. rumur's
 liveness pass was tried on the first check and left about one million
 constraints unproved after four minutes, so the model checks recovery with a
 bound instead (section 7.3).
@@ -757,6 +776,12 @@ recovery                           once the channel pair has delivered a
                                    event, loss or stall leave every instrument
                                    good, or quarantined where the publisher
                                    holds it so
+no gap within T                    while channel B lags A by T or less, no gap
+                                   is declared for a channel datagram that a
+                                   feed has delivered and the member
+                                   discarded, or that is still on its way to
+                                   a feed (in a path or sent again after a
+                                   transmit reset)
 no deadlock                        every state has a successor (rumur)
 unexpected datagram                an all-quarantined entry outside a restart
                                    (released rule only) and a snapshot on the
@@ -770,31 +795,38 @@ the first check's size): the event's datagram leaves the pins a step after
 the event and reaches the member at most DELAY_MAX = SKEW + LAG_MAX steps
 later, and the bound of section 10.6 (a cycle plus W plus 2T) follows.
 
+The gap property is the first row of the skew table of section 10.2, checked
+on the channel pair. Pair 3 is not checked by it, because a gap there loses
+only snapshots, and the recovery property covers those.
+
 7.4 Counterexamples of the Rules and the Changes They Forced
 ------------------------------------------------------------
 
-The model found the counterexamples below in the rules as specified. Each
-change is in the model behind a switch, the final model passes with it, and
-the old value is a variant of section 7.5 that must fail. The step-by-step
-traces and the design figures are kept with the run record.
+The model found the counterexamples below. F1 to F5 were found in section
+10 as committed in e60272d, and the specification now states their changes
+(sections 10.2, 10.4 and 10.6). F6 and F7 were found in section 10 as it now
+stands. Each change is in the model behind a switch or in the bound, the
+final model passes with it, and the old rule is a variant of section 7.5
+that must fail. The step-by-step traces and the design figures are kept
+with the run record.
 
 === ============================================== ============================
-No. Counterexample                                 Change in the model
+No. Counterexample                                 Change
 === ============================================== ============================
-F1  A member starts capturing between A's last     BEHIND_NO_L: a twin with no
-    datagram before a power reset and B's, which   L is behind every restart
-    lags. It joins on A's restart datagram 0, and  taken, and a join on a
-    the twin is up with no L, so B's old start of  restart datagram marks the
-    day is held and applied at T, or B's own new   twin behind with its L set
-    0 is a second lost restart and the copies are  to the joining number
-    applied twice. The same follows a join just
+F1  A member starts capturing between A's last     a twin with no L is behind
+    datagram before a power reset and B's, which   every restart taken, and a
+    lags. It joins on A's restart datagram 0, and  join on a restart datagram
+    the twin is up with no L, so B's old start of  marks the twin behind with
+    day is held and applied at T, or B's own new   its L set to the joining
+    0 is a second lost restart and the copies are  number (section 10.2,
+    applied twice. The same follows a join just    BEHIND_NO_L)
     before the power reset.
-F2  An instrument holds an update from before a    HELD_WINDOW: a load discards
-    resync that lowered it by one. The resync is   the held entries that
-    lost (on B, with A's copy passed before the    arrived more than W before
-    member started), the channel goes quiet, and   the snapshot, whose
-    the snapshot captured after the resync is      datagrams left the pins
-    loaded with the held update applied on top.    before its capture
+F2  An instrument holds an update from before a    a load discards the held
+    resync that lowered it by one. The resync is   entries that arrived more
+    lost (on B, with A's copy passed before the    than W before the snapshot,
+    member started), the channel goes quiet, and   whose datagrams left the pins
+    the snapshot captured after the resync is      before its capture (section
+    loaded with the held update applied on top.    10.4, HELD_WINDOW)
 F3  A power reset with the count just after the    listed with the overlap of
     wrap applies the old start of day as new       section 10.2, and left out by
     after the new restart datagram. With the       the power reset's count
@@ -807,10 +839,37 @@ F4  A member that joins a quiet channel discards   the bound of section 10.6
                                                    (BOUND_AFTER_DATAGRAM)
 F5  A datagram lost on B and passed on A before    the bound runs from the
     the member started is shown only by the next   datagram after the last one
-    channel datagram, so a quiet channel keeps     lost on both feeds (ghost:
-    books good that the publisher has quarantined. the member expects the
-                                                   pair's next number)
+    channel datagram, so a quiet channel keeps     lost on both feeds (section
+    books good that the publisher has quarantined. 10.6; ghost: the member
+                                                   expects the pair's next
+                                                   number)
+F6  B lags A by more than T. A member starts       a copy asks the other feed
+    capturing between A's and B's copies of the    for nothing, because its
+    last datagram before a power reset and joins   number is already taken or
+    on B's. A has no L, so its restart datagram 0  declared lost. B then keeps
+    is a copy below e and asks B for 0. B goes     L_B and takes its own 0 as a
+    down at T and loses L_B, its later datagrams   lost restart (COPY_ASKS, not
+    are copies not in time, and A's are all below  yet in the specification)
+    e, so the member takes no datagram of the
+    pair until the count passes e.
+F7  A feed goes down after a quiet T, the other    a number at or below the
+    feed loses the next datagram, and the down     other feed's L that it
+    feed's copy arrives after the other feed's     passed without delivering it
+    following datagram. Read as "above the other   counts as not delivered, so
+    feed's L", the in-time test takes the copy as  the copy is in time
+    delivered long before and discards it, and     (IN_TIME_PASSED, the words
+    the gap is declared at T.                      of section 10.2)
 === ============================================== ============================
+
+The model reaches F6 only with B lagging beyond T. With LAG_MAX = 1 the
+first check's sizes pass with the rule as stated (1,006,328 states, one
+thread). In the design, by the same trace, B losing every datagram in the T
+after A's first request reaches it with any lag.
+
+F7 is the sparse-traffic failure of the release 1.5 member runs in another
+place: the rule that now waits T beside a down feed is undone when the
+down feed's copy is judged by the other feed's L alone, which is how the
+member decoder reads the in-time test.
 
 F2 has a remaining case that the change does not remove and the model does
 not reach at its sizes: an entry held from a datagram that arrived within W
@@ -831,17 +890,21 @@ No. Decision                                              Specification
 === ===================================================== =====================
 M19 Deadlines and hold expiries at exactly t + T are      section 10.2, stated
     taken after the datagrams that arrive at t + T.
-M20 The deliveries that set deadlines and the lag are     not stated (the
-    forgotten at a join and at a lost restart.            decoder does it)
+M20 The deliveries that set deadlines and the lag are     section 10.2, stated
+    forgotten at a join and at a lost restart.
 M21 Every offered datagram, one discarded as from before  not stated
-    a restart included, counts as a delivery of its feed
-    for the quiet T of the down rule.
+    a restart or as a copy included, counts as a delivery
+    of its feed for the quiet T of the down rule and for
+    the datagrams numbered n or above that answer a
+    request.
 M22 A datagram whose number is held is a copy.            section 10.2, stated
-M23 A gap declared when every up feed has passed the      section 10.4, stated
+M23 A gap declared when both feeds have passed the        section 10.4, stated
     missing number has the time of the datagram released  for a gap at T
     after it.
 M24 "Since the pair's join or last restart" means a join  not stated
     or a lost restart.
+M25 A down feed's copy of a number that its own feed      not stated
+    delivered before (a resend) makes no second request.
 === ===================================================== =====================
 
 7.5 Variants
@@ -849,7 +912,8 @@ M24 "Since the pair's join or last restart" means a join  not stated
 
 Each variant below puts one rule back and must fail with the error shown.
 The first six are the released and release 1.3 rules that section 12.4 of
-the plan names, the rest the changes of section 7.4.
+the plan names, the next four the changes of F1 to F4, then the gap rule of
+section 10.2 before both feeds had to pass e, and the rules of F7 and F6.
 
 ================================ =========================================== ===============================
 Variant                          Counterexample                              Error
@@ -890,6 +954,17 @@ OLD_CHOICE 0, 2 events           F3 (a count just after the wrap).           cha
                                                                              or out of order
 BOUND_AFTER_DATAGRAM false       F4.                                         an instrument has not recovered
                                                                              within the recovery bound
+GAP_BOTH_PASSED false (a gap at  Power reset, channel B lags by T. The       gap declared for a datagram that
+once when the other feed is      member joins on A's restart copy 0, and B,  a feed delivers within T
+down)                            silent before, loses its 0 and goes down at
+                                 T. A loses copy 1, and A's copy 2 arrives
+                                 in the step of B's copy 1, so the gap for 1
+                                 is declared at once.
+IN_TIME_PASSED false             F7, the same datagrams. B's copy 1 is       gap declared for a datagram that
+                                 discarded, A's L being 2, and the gap for 1 a feed delivers within T
+                                 is declared when B's copy 2 arrives.
+COPY_ASKS true                   F6 on pair 3, B lagging by 2 steps and      an instrument has not recovered
+                                 losing the first two restart marks.         within the recovery bound
 ================================ =========================================== ===============================
 
 7.6 Left out
@@ -915,32 +990,41 @@ The model leaves out the items below.
   beyond the restart copies.
 * More than two events, losses beyond the sizes of section 7.2 and three or
   more instruments.
-* The rules changed after e60272d: the down rule judged by what a feed
-  delivers around t, a down feed up again only with a datagram in time,
-  copies from a down feed that ask the other feed for a number, both feeds
-  down after one path failed and then the other, the restart mark sent
-  again after a transmit reset (section 5.5) and the copies lost to a reset
-  during them (section 6.4).
+* The publisher rules changed after e60272d: the restart mark sent again
+  after a transmit reset (section 5.5), which the model never discards, and
+  the restart copies left to a reset during them (section 6.4). The model
+  sends a channel or core reset's restart datagram under the pair's next
+  number and leaves the numbers of the copies not sent as a gap.
+* Both feeds down after one path failed and then the other across a power
+  reset (section 10.2). That needs each feed to lose more datagrams in a row
+  than LOSSES allows. The rejoin itself is in the model, but no run shows
+  whether it was reached.
+* A quiet spell between channel datagrams after the member has taken some.
+  The model reaches the sparse-traffic case of GAP_BOTH_PASSED with the
+  spell before the member's first datagram, which leaves the down feed as a
+  spell in mid-stream does (down, with no L). A spell in mid-stream needs
+  four channel datagrams, so four events.
+* The gap property on pair 3, and numbers delivered before a feed's last
+  RECENT records, which the in-time test takes as delivered long before.
 
 7.7 Run
 -------
 
-``MODEL_THREADS=3 make model`` was run on commit f20dea7 with rumur
-v2025.02.02 and gcc 12.4, three threads a verifier, beside the one-off run of
-section 7.2 (run record Model Checks, section 8.2). It ended with
-``model checks: all passed``. The feed recovery checks of that run are
-below.
+``MODEL_THREADS=3 make model`` was run on commit f603e1e with rumur
+v2025.02.02 and gcc 12.4, three threads a verifier, on a machine shared with
+other work (run record Model Checks, section 8.4). It ended with
+``model checks: all passed`` after 36 checks. The feed recovery checks of
+that run are below.
 
 ================================ ============ ============= ======== ================
 Check                            States       Rules fired   Time     Result
 ================================ ============ ============= ======== ================
-2 instruments, 1 event, 2 losses 7,885,295    12,914,566    120 s    No error found
-1 instrument, 2 events, no loss  11,101,657   17,200,360    159 s    No error found
-1 instrument, 2 events, 1 loss   95,154,270   155,297,389   1,376 s  No error found,
-(by hand, not in make model)                                         past the limit
+2 instruments, 1 event, 2 losses 6,186,206    10,016,238    103 s    No error found
+1 instrument, 2 events, no loss  8,950,528    13,739,627    137 s    No error found
 ================================ ============ ============= ======== ================
 
-The ten variants of section 7.5 were caught in 0 to 122 s. The slowest
-were HELD_WINDOW false (11,144,909 states, 122 s) and NUMBER_KEPT false
-(5,247,616 states, 68 s), which needs a transmit reset, a channel reset, a
-start of day and the member's join in one order.
+The thirteen variants of section 7.5 were caught in 0 to 126 s. The slowest
+were HELD_WINDOW false (10,323,197 states, 126 s), COPY_ASKS true
+(7,002,375 states, 110 s) and NUMBER_KEPT false (4,893,735 states, 66 s),
+which needs a transmit reset, a channel reset, a start of day and the
+member's join in one order.
