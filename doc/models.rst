@@ -967,6 +967,14 @@ COPY_ASKS true                   F6 on pair 3, B lagging by 2 steps and      an 
                                  losing the first two restart marks.         within the recovery bound
 ================================ =========================================== ===============================
 
+The gap at once beside a down feed fails at the first check's sizes with the
+quiet spell before the member's first datagram. A copy restricted to record
+updates, with four events, one instrument and two losses, reaches it with
+the spell in mid-stream (1,965,285 states, 65 s, one thread, run by hand).
+The same copy with the rule as it now stands was stopped by its 1,800 s
+limit with no error found and states still queued (run record Model
+Checks, section 8.4).
+
 7.6 Left out
 ------------
 
@@ -999,11 +1007,9 @@ The model leaves out the items below.
   reset (section 10.2). That needs each feed to lose more datagrams in a row
   than LOSSES allows. The rejoin itself is in the model, but no run shows
   whether it was reached.
-* A quiet spell between channel datagrams after the member has taken some.
-  The model reaches the sparse-traffic case of GAP_BOTH_PASSED with the
-  spell before the member's first datagram, which leaves the down feed as a
-  spell in mid-stream does (down, with no L). A spell in mid-stream needs
-  four channel datagrams, so four events.
+* A quiet spell between channel datagrams after the member has taken some,
+  in ``make model``. It needs four channel datagrams, so four events, and
+  only the restricted copies of section 7.5 reach it.
 * The gap property on pair 3, and numbers delivered before a feed's last
   RECENT records, which the in-time test takes as delivered long before.
 
@@ -1014,13 +1020,15 @@ The model leaves out the items below.
 v2025.02.02 and gcc 12.4, three threads a verifier, on a machine shared with
 other work (run record Model Checks, section 8.4). It ended with
 ``model checks: all passed`` after 36 checks. The feed recovery checks of
-that run are below.
+that run are below, with the run by hand of section 7.2 beside it.
 
 ================================ ============ ============= ======== ================
 Check                            States       Rules fired   Time     Result
 ================================ ============ ============= ======== ================
 2 instruments, 1 event, 2 losses 6,186,206    10,016,238    103 s    No error found
 1 instrument, 2 events, no loss  8,950,528    13,739,627    137 s    No error found
+1 instrument, 2 events, 1 loss   76,323,231   122,972,822   1,210 s  No error found,
+(by hand, not in make model)                                         past the limit
 ================================ ============ ============= ======== ================
 
 The thirteen variants of section 7.5 were caught in 0 to 126 s. The slowest
