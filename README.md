@@ -846,22 +846,28 @@ a weakness found by a probe or by reading the design.
     and the summary's parser did not know the lines that the stage writes
     (fixed on commit 9f61dd5). Run alone on the models of commit e7aed74,
     `make model` passed all 21 checks.
-53. The feed recovery model (Protocol Models, section 7) follows section 10.2
-    of the Functional Specification as committed in e60272d, not the later
-    down rule, up-again rule and restart-mark rules. It found five cases in
-    the rules, and the changes it carries for them (a twin with no L is
-    behind every restart, held entries older than W before a loaded
-    snapshot are discarded, and three statements of limits and of the
-    recovery bound) are not yet in the specification or the decoder. F2
-    leaves a case that the model does not reach: an update held from
-    within W before a snapshot, a lowering resync or start of day after it
-    lost on both feeds, and a quiet channel. A snapshot that overtakes an
-    update and a lowering resync after it shows a wrong book until the
-    resync arrives, and the model's skew of one step cannot reach it. The
-    model runs at small sizes (one or two events, at most two losses, one
-    or two instruments, one power reset, one entry a datagram, fixed path
-    delays), checks recovery by a bound rather than rumur's liveness pass,
-    and its run with two events and one loss (1,376 s) is outside `make
-    model`. The model was written after the decoder had been
-    changed, not before. `make model` on the model's last commit (59b4977)
-    passed all 33 checks (runs/model/record.rst, section 8).
+53. The feed recovery model (Protocol Models, section 7) follows section 10
+    of the Functional Specification as it now stands, with one change that
+    the specification does not yet state: a copy asks the other feed for
+    nothing (F6). Under the rule as stated, a member that joins on the later
+    feed's last datagram before a power reset, with that feed lagging
+    beyond T, takes no datagram of the pair until the count passes its e.
+    The model also found that the in-time test read as "above the other
+    feed's L", as the member decoder reads it, discards a down feed's copy
+    of a datagram that the other feed lost and declares the gap at T, the
+    sparse-traffic failure of known issue 52 (F7). Neither is fixed in the
+    specification or the decoder. F2 leaves a case that the model does not
+    reach: an update held from within W before a snapshot, a lowering
+    resync or start of day after it lost on both feeds, and a quiet
+    channel. A snapshot that overtakes an update and a lowering resync
+    after it shows a wrong book until the resync arrives, and the model's
+    skew of one step cannot reach it. The model runs at small sizes (one or
+    two events, at most two losses, one or two instruments, one power
+    reset, one entry a datagram, fixed path delays), checks recovery by a
+    bound rather than rumur's liveness pass, checks the gap rule on the
+    channel pair only, and leaves out the restart mark sent again after a
+    transmit reset and the restart copies left to a reset during them. Its
+    runs with two events and one loss are outside `make model`. The model
+    was written after the decoder had been changed, not before. `make
+    model` on commit f603e1e passed all 36 checks (runs/model/record.rst,
+    section 8.4).
