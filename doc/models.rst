@@ -861,16 +861,6 @@ F7  A feed goes down after a quiet T, the other    a number at or below the
     the gap is declared at T.                      of section 10.2)
 === ============================================== ============================
 
-The model reaches F6 only with B lagging beyond T. With LAG_MAX = 1 the
-first check's sizes pass with the rule as stated (1,006,328 states, one
-thread). In the design, by the same trace, B losing every datagram in the T
-after A's first request reaches it with any lag.
-
-F7 is the sparse-traffic failure of the release 1.5 member runs in another
-place: the rule that now waits T beside a down feed is undone when the
-down feed's copy is judged by the other feed's L alone, which is how the
-member decoder reads the in-time test.
-
 F2 has a remaining case that the change does not remove and the model does
 not reach at its sizes: an entry held from a datagram that arrived within W
 before the snapshot, a lowering resync or a start of day after it lost on
@@ -882,6 +872,16 @@ resync after it, both of its instrument, loads a book that the update then
 breaks until the resync arrives. The model's skew of one step cannot reach
 that case, and a run of an earlier version with a skew of two (one
 instrument, two events, no loss) ran out of time with no error found.
+
+At the first check's sizes the model reaches F6 only with B lagging beyond
+T. With LAG_MAX = 1 those sizes pass with the rule as stated (1,006,328
+states, one thread). In the design, by the same trace, B losing every datagram in the T
+after A's first request reaches it with any lag.
+
+F7 is the sparse-traffic failure of the release 1.5 member runs in another
+place: the rule that now waits T beside a down feed is undone when the
+down feed's copy is judged by the other feed's L alone, which is how the
+member decoder reads the in-time test.
 
 Writing the model required the decisions below, beside those of section 4.
 
