@@ -1396,7 +1396,12 @@ A feed that has passed e has delivered a number above e. A feed that is
 down has passed no number, and a feed behind a restart has passed no number
 of the new numbering. A datagram whose number
 is already held is a copy, and its feed has then passed every number below
-it. Because each feed
+it. A copy on a feed that is up raises its L but asks the other feed for
+no number, because its number is already taken or declared lost. Were it to
+ask, a member that joins on the later feed's last datagram before a power
+reset, with that feed lagging by more than T, would take the later feed
+down with the leading feed's first restart datagram, and both feeds would
+then discard the new numbering until it passed e. Because each feed
 delivers in order, a number that both feeds have passed without delivering
 it will not come. A held datagram waits for the missing numbers below it.
 Where they arrive they are applied in order, followed by the held ones. The

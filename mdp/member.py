@@ -315,7 +315,9 @@ class PairArbiter:
             verdict = NEW
         else:
             verdict = None
-        self._deliver(time_ns, sequence, feed)
+        # a copy's number is already taken or declared lost, so it asks the
+        # twin for nothing
+        self._deliver(time_ns, sequence, feed, ask=verdict != DUPLICATE)
         if verdict == NEW:
             self._pass(NEW, time_ns, time_ns, self.corrected(feed, time_ns), payload, feed, tag,
                        released=False)
@@ -377,7 +379,7 @@ class PairArbiter:
         return not self._guessed[feed] and last is not None \
             and sequence_difference(sequence, last) < -RESEND_DEPTH
 
-    def _deliver(self, time_ns, sequence, feed):
+    def _deliver(self, time_ns, sequence, feed, ask=True):
         """L, up, deadline and lag after a datagram taken from a feed."""
         self.up[feed] = True
         last = self.last[feed]
@@ -386,7 +388,8 @@ class PairArbiter:
         self.last[feed] = sequence
         twin = TWIN[feed]
 
-        self._deadlines[feed].append((time_ns + self.t_ns, sequence))
+        if ask:
+            self._deadlines[feed].append((time_ns + self.t_ns, sequence))
         queue = self._deadlines[twin]
         while queue and sequence_difference(queue[0][1], sequence) <= 0:
             queue.popleft()

@@ -36,12 +36,8 @@ const
   HELD_WINDOW     : true;   -- false: a load keeps every held entry
   BOUND_AFTER_DATAGRAM : true; -- false: the recovery bound runs from the join
   GAP_BOTH_PASSED : true;   -- false: a gap at once when the other feed is down
-  IN_TIME_PASSED  : true;   -- false: a number below the twin's L that the
-                            -- twin passed is taken as delivered long before
-
-  -- Rule change that the model found necessary and the specification does
-  -- not state yet. The other value is the rule as stated, a variant that
-  -- must give a counterexample.
+  IN_TIME_PASSED  : true;   -- false: a number that the twin did not deliver
+                            -- is in time only above the twin's L
   COPY_ASKS       : false;  -- true: a copy above its feed's L asks the twin
 
   -- derived sizes
@@ -969,9 +965,9 @@ begin
   remember(p, f, n, ask);
 end;
 
--- A down feed comes up only with a number that the twin has not delivered,
--- or delivered at most T before. A number at or below the twin's L that the
--- twin passed without delivering it is not delivered.
+-- A down feed comes up only with a number that the twin delivered at most T
+-- before, or one that the twin has not delivered and the member still
+-- expects (e or above), as where the twin lost it.
 function in_time (p : pair_t; f : feed_t; n : number_t) : boolean;
 var o : feed_t;
 begin
@@ -981,20 +977,16 @@ begin
       return recent[p][o][j].age <= T_STEPS;
     endif;
   endfor;
+  -- not delivered by the twin: in time while the member still expects it,
+  -- also where the twin passed it by losing it
+  if IN_TIME_PASSED then
+    return ndiff(n, e[p]) >= 0;
+  endif;
+  -- variant: judged by the twin's L alone
   if isundefined(last[p][o]) then
     return true;
   endif;
-  if ndiff(n, last[p][o]) > 0 then
-    return true;
-  endif;
-  if IN_TIME_PASSED then
-    for j : 0..RECENT - 1 do
-      if recent[p][o][j].valid & ndiff(recent[p][o][j].number, n) < 0 then
-        return true;
-      endif;
-    endfor;
-  endif;
-  return false;
+  return ndiff(n, last[p][o]) > 0;
 end;
 
 -- A channel datagram discarded as a copy before the member applied it,

@@ -294,9 +294,8 @@ MUTANTS = [
            "the T before that number",
            (("        return not any(asked_ns - self.t_ns <= time <= asked_ns\n",
              "        return True or not any(asked_ns - self.t_ns <= time <= asked_ns\n"),),
-           (arbitration("test_review_a4_quiet_spell_then_a_loss_on_one_feed"),
-            arbitration("test_silence_on_both_feeds_marks_neither_down"),
-            arbitration("test_a_feed_goes_down_only_by_failing_to_deliver"))),
+           (arbitration("test_single_losses_before_a_quiet_spell"),
+            arbitration("test_datagram_lost_on_one_feed[T-B-later]"))),
     Mutant("down_feed_keeps_its_last",
            "a feed that goes down keeps its highest number",
            (("        if not self.behind[feed]:\n"
