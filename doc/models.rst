@@ -622,7 +622,7 @@ The feed recovery model holds the publisher's side of one channel pair and
 of pair 3, four feeds, and one member that follows the Functional
 Specification, section 10, with the publisher rules of sections 2.3, 4.4,
 5.3, 5.5, 6.4, 8.3 to 8.5 and 9. It follows section 10 as it now stands,
-with one change that the model found in it (section 7.4, F6). Time is
+which states the changes that the model found in it (section 7.4). Time is
 counted in datagram steps, the time of the shortest frame (672 ns in the
 design). In each step the member first takes the deadlines
 and hold expiries that fall due, then the publisher acts, and then every
@@ -804,8 +804,9 @@ only snapshots, and the recovery property covers those.
 
 The model found the counterexamples below. F1 to F5 were found in section
 10 as committed in e60272d, and the specification now states their changes
-(sections 10.2, 10.4 and 10.6). F6 and F7 were found in section 10 as it now
-stands. Each change is in the model behind a switch or in the bound, the
+(sections 10.2, 10.4 and 10.6). F6 and F7 were found in section 10 as it
+stood on commit 3ccb3cb, and the specification and the decoder took their
+changes on commits 58063c5 and c2fd923. Each change is in the model behind a switch or in the bound, the
 final model passes with it, and the old rule is a variant of section 7.5
 that must fail. The step-by-step traces and the design figures are kept
 with the run record.
@@ -848,17 +849,17 @@ F6  B lags A by more than T. A member starts       a copy asks the other feed
     last datagram before a power reset and joins   number is already taken or
     on B's. A has no L, so its restart datagram 0  declared lost. B then keeps
     is a copy below e and asks B for 0. B goes     L_B and takes its own 0 as a
-    down at T and loses L_B, its later datagrams   lost restart (COPY_ASKS, not
-    are copies not in time, and A's are all below  yet in the specification)
+    down at T and loses L_B, its later datagrams   lost restart (section 10.2,
+    are copies not in time, and A's are all below  COPY_ASKS)
     e, so the member takes no datagram of the
     pair until the count passes e.
-F7  A feed goes down after a quiet T, the other    a number at or below the
-    feed loses the next datagram, and the down     other feed's L that it
-    feed's copy arrives after the other feed's     passed without delivering it
-    following datagram. Read as "above the other   counts as not delivered, so
-    feed's L", the in-time test takes the copy as  the copy is in time
-    delivered long before and discards it, and     (IN_TIME_PASSED, the words
-    the gap is declared at T.                      of section 10.2)
+F7  A feed goes down after a quiet T, the other    a number that the other
+    feed loses the next datagram, and the down     feed has not delivered is in
+    feed's copy arrives after the other feed's     time while the member still
+    following datagram. Read as "above the other   expects it (e or above), also
+    feed's L", the in-time test takes the copy as  where the other feed passed
+    delivered long before and discards it, and     it by losing it (section
+    the gap is declared at T.                      10.2, IN_TIME_PASSED)
 === ============================================== ============================
 
 F2 has a remaining case that the change does not remove and the model does
@@ -875,13 +876,13 @@ instrument, two events, no loss) ran out of time with no error found.
 
 At the first check's sizes the model reaches F6 only with B lagging beyond
 T. With LAG_MAX = 1 those sizes pass with the rule as stated (1,006,328
-states, one thread). In the design, by the same trace, B losing every datagram in the T
-after A's first request reaches it with any lag.
+states, one thread). Under the rule as it stood, in the design, B losing
+every datagram in the T after A's first request reached it with any lag.
 
 F7 is the sparse-traffic failure of the release 1.5 member runs in another
 place: the rule that now waits T beside a down feed is undone when the
 down feed's copy is judged by the other feed's L alone, which is how the
-member decoder reads the in-time test.
+member decoder read the in-time test before commit c2fd923.
 
 Writing the model required the decisions below, beside those of section 4.
 
