@@ -804,22 +804,29 @@ a weakness found by a probe or by reading the design.
 50. The member runs' rules (tb/top/arbitration.py) read the Functional
     Specification, section 10.2, where it leaves a choice, as tb/top/
     README.rst, section 5.2, lists: a feed delivers a number when it takes it
-    above its L (a resend asks its twin for nothing), a down feed's datagram
-    is in time when the twin has not passed its number or delivered it first
-    at most T before, and requests pending at a lost restart or join lapse.
-    The decoder shares these readings, so they are not checked against
-    another. The decoder once decided whether a feed delivered nothing in
-    the T before its twin's number when the twin's datagram was offered, so
-    a datagram captured at the same nanosecond but offered after it was
-    missed; it now judges that at the deadline, and the rules' unit test of
-    the case passes. The member runs take 58 to 64 s of
-    the short set's `make top` (4 min 14 s in all with the images built)
-    and 715 s of the long set, both with four processes, and CI runs all
+    above its L (a resend asks its twin for nothing, nor does a copy on a
+    feed that is up), a down feed's datagram is in time when the twin
+    delivered its number at most T before, or has not delivered it while
+    the member still expects it, and requests pending at a lost restart or
+    join lapse. The decoder shares these readings. Its first reading of the
+    in-time test (above the twin's L) was found by the decoder tests written
+    from the specification, by the member runs' rules and by the feed
+    recovery model (F7) at once, and was changed on commit c2fd923. The
+    decoder once decided whether a feed delivered nothing in the T before
+    its twin's number when the twin's datagram was offered, so a datagram
+    captured at the same nanosecond but offered after it was missed; it now
+    judges that at the deadline, and the rules' unit test of the case
+    passes. The member runs take about 150 s a seed of the short set with
+    two processes and 860 s of the long set with four, and CI runs all
     eight skews of every run.
 51. The member decoder (mdp/member.py) has these further limits. A feed
     behind a restart whose new datagrams lead its twin by more than eight
     stays behind while the channel is busy, so the pair runs on one feed
-    until the next quiet moment. The measured lag keeps its last value
+    until the next quiet moment. The same holds for the other feed after a
+    join on a restart datagram, where that feed leads by more than eight
+    datagrams (a capture that starts inside the restart copies with the
+    earlier feed more than 5.4 us ahead), and a loss on the joining feed is
+    then a gap. The measured lag keeps its last value
     across an outage, and numbers are matched for it over the last 4,096 of
     each feed. decode_pair ends at the last captured datagram, so a datagram
     still held by the arbitration then is never applied. A never-measured
@@ -847,27 +854,34 @@ a weakness found by a probe or by reading the design.
     (fixed on commit 9f61dd5). Run alone on the models of commit e7aed74,
     `make model` passed all 21 checks.
 53. The feed recovery model (Protocol Models, section 7) follows section 10
-    of the Functional Specification as it now stands, with one change that
-    the specification does not yet state: a copy asks the other feed for
-    nothing (F6). Under the rule as stated, a member that joins on the later
-    feed's last datagram before a power reset, with that feed lagging
-    beyond T, takes no datagram of the pair until the count passes its e.
-    The model also found that the in-time test read as "above the other
-    feed's L", as the member decoder reads it, discards a down feed's copy
-    of a datagram that the other feed lost and declares the gap at T, the
-    sparse-traffic failure of known issue 52 (F7). Neither is fixed in the
-    specification or the decoder. F2 leaves a case that the model does not
-    reach: an update held from within W before a snapshot, a lowering
-    resync or start of day after it lost on both feeds, and a quiet
-    channel. A snapshot that overtakes an update and a lowering resync
-    after it shows a wrong book until the resync arrives, and the model's
-    skew of one step cannot reach it. The model runs at small sizes (one or
-    two events, at most two losses, one or two instruments, one power
-    reset, one entry a datagram, fixed path delays), checks recovery by a
-    bound rather than rumur's liveness pass, checks the gap rule on the
-    channel pair only, and leaves out the restart mark sent again after a
-    transmit reset and the restart copies left to a reset during them. Its
-    runs with two events and one loss are outside `make model`. The model
-    was written after the decoder had been changed, not before. `make
-    model` on commit f603e1e passed all 36 checks (runs/model/record.rst,
-    section 8.4).
+    of the Functional Specification as it stands on commit 58063c5, whose
+    rules for a twin with no L, a join on a restart datagram, held entries
+    older than W at a load, the start of the recovery bound, a copy that
+    asks for nothing (F6) and the in-time test (F7) came from its
+    counterexamples. It does not reach the two remaining cases of section
+    10.4 (known issue 54). It runs at small sizes (one or two events, at
+    most two losses, one or two instruments, one power reset, one entry a
+    datagram, fixed path delays), checks recovery by a bound rather than
+    rumur's liveness pass, checks the gap property on the channel pair
+    only, does not reach both feeds down after each path failed in turn
+    across a power reset, and leaves out the restart mark sent again after
+    a transmit reset and the restart copies left to a reset during them.
+    Its runs with two events and one loss are outside `make model`. The
+    model was written after the decoder had been changed, not before. `make
+    model` on commit 58063c5 passed all 36 checks (runs/model/record.rst,
+    section 8.5).
+54. The Functional Specification lists cases in which a member can show a
+    book good while it differs from the publisher's. Section 10.2: the
+    numbers of two power cycles overlap after a power reset within about 8
+    datagrams plus the later feed's lag after the previous restart copies
+    (known issue 49), after the count wrapped to 0, or with the count that
+    far either side of 2^31. Section 10.4: an entry
+    held from a datagram that arrived within W before a snapshot, followed
+    by a lowering resync lost on both feeds and no later datagram before the
+    load; and a snapshot that overtakes an update and a later lowering
+    resync of the same instrument. The decoder tests keep a strict expected
+    failure for the overlap with a start of day, for the wrap and for each
+    case of section 10.4 (tests/test_member_arbitration.py
+    and tests/test_member_recovery_rules.py), so that a change that closes one shows.
+    The overlap either side of 2^31 has no such test, and neither case of
+    section 10.4 is driven by a top-level run.
