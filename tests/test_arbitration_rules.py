@@ -453,6 +453,27 @@ def test_feed_behind_a_restart_changes_over_by_the_other_feeds_number():
         == [LOST_RESTART]
 
 
+def test_copy_on_an_up_feed_asks_for_nothing():
+    # B's lag grows from 5.5 us to 15 us while it keeps delivering, so it
+    # stays up. A loses 20, its 21 is the last before a quiet spell, and the
+    # gap is declared T after 21. B's copies from 18 on arrive more than T
+    # after A's 21, and being copies they ask the quiet A for nothing.
+    member = rules()
+    arrivals = []
+    for number in range(1, 22):
+        if number != 20:
+            arrivals.append((number * 1000, "A", number))
+        arrivals.append((number * 1000 + min(5000 + number * 500, 15000), "B", number))
+    results = offer_sorted(member, arrivals)
+    member.advance(200_000)
+    released = [item for item in member.pairs[0].decisions if item.get("released")]
+    assert [(item["sequence"], item["verdict"], item["time_ns"]) for item in released] == [(21, GAP, 21_000 + T)]
+    assert results[("B", 20, 35_000)] == DUPLICATE
+    assert results[("B", 21, 36_000)] == DUPLICATE
+    assert member.pairs[0].feeds["B"].last == 21
+    assert downs(member) == []
+
+
 def test_feed_down_across_the_comparison_range_is_no_power_reset():
     member = rules()
     offer(member, 0, "A", 10)

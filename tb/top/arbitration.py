@@ -217,9 +217,11 @@ class PairRules:
             if not feed.behind:
                 feed.clear_last()
 
+        # A copy's number is already taken or declared lost, so a copy on an
+        # up feed raises its L and asks the twin for nothing.
         self.fresh = False
         verdict = self.judge(arrival, feed, twin)
-        if self.fresh:
+        if self.fresh and verdict != DUPLICATE:
             self.ask(other(name), number, now)
         feed.deliver(now, number, self.fresh)
         return verdict
