@@ -558,3 +558,105 @@ def test_loss_on_both_feeds_recovers_from_the_next_datagram():
     # and from which the bound runs, not from the gap's declaration 1 us later
     assert recoveries[-1] == (shown_ns, shown_ns + 20_000 + CYCLE)
     assert recoveries[-1][1] <= shown_ns + BOUND
+
+
+# ============================================================================
+# Feed recovery model F6: a join on the later feed before a power reset
+# ============================================================================
+
+F6_LAG = 15_000
+F6_JOIN_NS = 15_000
+
+
+@pytest.mark.parametrize("restart_ns, join_number", [(20_000, None), (1_015_000, 15)],
+                         ids=["A0-5us-after-join", "A0-1ms-after-join"])
+def test_join_on_the_later_feed_before_a_power_reset(restart_ns, join_number):
+    """Feed recovery model F6, Functional Specification, section 10.2.
+
+    B lags A by 15 us, T = 10 us. The member starts capturing between A's
+    and B's copies of 5000, a start of day and the last datagram before a
+    power reset, and joins on B's 5000 (e = 5001, A up with no L). A's
+    restart datagrams 0 to 16 follow at line rate with a start of day at 17
+    and updates of 7 after it, and B's copies come 15 us later.
+
+    The join asks A for 5000, and A, silent in the T before and delivering
+    no number at or above 5000, goes down T after the join. Where A's 0
+    arrives 5 us after the join, A's first copies come while it is up, and
+    B's own 0 is a lost restart. Where it arrives 1 ms later, A is down, and
+    its copy of 0, a number that B has not delivered since the join, asks B
+    for it. B goes down before its own 0, and the next datagram joins the
+    pair again. In both no datagram is applied twice, the new numbering is
+    taken, no instrument is good from the datagram that shows the reset to
+    the new day's start of day, and that start of day makes every
+    instrument good as it arrives. Until the reset shows, the old day's
+    books stay good, for B's lag in the first case and 15 frames in the
+    second.
+    """
+    if join_number is None:
+        shown_ns, taken_ns = restart_ns + F6_LAG, restart_ns + 17 * FRAME + F6_LAG
+    else:
+        shown_ns, taken_ns = restart_ns + join_number * FRAME, restart_ns + 17 * FRAME
+    wrong_good = []
+
+    def check(run, time_ns):
+        if shown_ns <= time_ns < taken_ns:
+            wrong_good.extend(good_books(run, (0, 7, 8, 255)))
+
+    run = Watched(check)
+    run.channel(5_000, [start_of_day()], b=F6_JOIN_NS)
+    for number in range(40):
+        lead_ns = restart_ns + number * FRAME
+        run.channel(number, new_day_groups(number), a=lead_ns, b=lead_ns + F6_LAG)
+    run.run(F6_JOIN_NS)
+    arbiter = run.arbiter()
+    assert run.verdict(0, "B", 5_000) == "join"
+    assert (arbiter.expected, arbiter.last) == (5_001, {"A": None, "B": 5_000})
+    assert run.states() == [GOOD] * 4
+
+    run.wait(F6_JOIN_NS + T)
+    assert downs(arbiter) == [(F6_JOIN_NS + T, "A")]
+
+    run.run(taken_ns - 1)
+    assert run.states() == [UNKNOWN] * 4
+    run.run(taken_ns)
+    assert run.states() == [GOOD] * 4
+
+    run.wait(restart_ns + 40 * FRAME + F6_LAG + 3 * T)
+    numbers = applied(arbiter)
+    assert len(numbers) == len(set(numbers))
+    if join_number is None:
+        assert run.verdict(0, "B", 0) == "lost_restart"
+        assert numbers == [5_000] + list(range(40))
+        assert run.verdicts(0, "B", range(1, 40)) == ["new"] * 39
+    else:
+        assert downs(arbiter)[1] == (restart_ns + T, "B")
+        assert run.verdict(0, "A", join_number) == "join"
+        assert run.verdict(0, "B", 0) == "duplicate"
+        assert numbers == [5_000] + list(range(join_number, 40))
+    assert (arbiter.counts["gap"], arbiter.counts["held"]) == (0, 0)
+    assert wrong_good == []
+    assert (run.state(7), run.book(7)) == (GOOD, ([(500, 22)], [], 22))
+    assert (run.state(8), run.book(8)) == (GOOD, ([], [], 0))
+
+
+def test_copies_on_an_up_feed_ask_for_nothing():
+    """Functional Specification, section 10.2, a copy on a feed that is up.
+
+    B's lag grows from 5.5 us to 15 us while it keeps delivering, so it
+    stays up. A loses 20, and its 21, the last datagram before a quiet
+    spell, is held and then applied as a gap T after it arrived, because
+    B's 20 comes 14 us later. B's copies from 18 on arrive more than T after
+    A's 21. They raise L_B but ask the quiet A for nothing, so A, which
+    delivered every number but the lost one, stays up.
+    """
+    run = Run()
+    for number in range(1, 22):
+        run.channel(number, update_of_seven(number), a=None if number == 20 else number * 1_000,
+                    b=number * 1_000 + min(5_000 + number * 500, 15_000))
+    run.wait(200_000)
+    arbiter = run.arbiter()
+    assert releases(arbiter) == [(21_000 + T, "A", 21, 20, "gap")]
+    assert run.verdicts(0, "B", range(18, 22)) == ["duplicate"] * 4
+    assert arbiter.last == {"A": 21, "B": 21}
+    assert downs(arbiter) == []
+    assert arbiter.up == {"A": True, "B": True}
