@@ -59,11 +59,6 @@ SILENT_PAIRS = (SNAPSHOT_PAIR, 0, 1, 2)
 # measure.
 SNAPSHOT_TOLERANCE_NS = 1_000
 
-# A feed that lost a datagram goes down T after its twin delivered it and
-# stays down until its own next datagram, and a loss on the twin meanwhile
-# is a gap under the rules. Losses on opposite feeds of a pair are therefore
-# kept this far apart in the one-feed decodes.
-ONE_FEED_SPACING_NS = 2 * T_NS + 20_000
 POWER_ON = "power_reset" if hasattr(stimulus.EntryCounter, "power_reset") else "core_reset"
 
 # planted faults, each of which a check must catch
@@ -634,10 +629,6 @@ class Captures:
 
 class RunError(Exception):
     pass
-
-
-def other_feed(feed):
-    return "B" if feed == "A" else "A"
 
 
 def sequence_difference(a, b):
@@ -1910,12 +1901,11 @@ class Plan:
     def one_feed_plan(self, index, silent, constellation):
         """Datagrams of every kind, each removed from a feed drawn for it. None
         lies in the first 2T + 20 us of its pair, where the later feed has
-        not yet delivered, near the silent stretch of its pair, next to the
-        datagram removed from both feeds, or within 2T + 20 us of one removed
-        from the other feed of its pair."""
+        not yet delivered, near the silent stretch of its pair or next to the
+        datagram removed from both feeds. Losses on opposite feeds of a pair
+        may lie side by side, because a gap waits T beside a down feed."""
         plan = {}
         kinds = {}
-        placed = {}
         near = {(key[0], key[1] + offset) for key in constellation for offset in range(-2, 3)}
         for kind in KINDS:
             if kind == "power_restart":
@@ -1942,11 +1932,7 @@ class Plan:
                     continue
                 if key in plan:
                     continue
-                feed = self.rng("feed", index, str(key)).choice(FEEDS)
-                if any(abs(moment - other) < ONE_FEED_SPACING_NS for other in placed.get((pair, other_feed(feed)), ())):
-                    continue
-                plan[key] = feed
-                placed.setdefault((pair, feed), []).append(moment)
+                plan[key] = self.rng("feed", index, str(key)).choice(FEEDS)
                 kinds[kind] = kinds.get(kind, 0) + 1
         self.one_feed_kinds[index] = kinds
         return plan
