@@ -776,12 +776,15 @@ a weakness found by a probe or by reading the design.
     and went down at 638.9 us, which declared B's loss of 24 as a gap and made
     every instrument of channel 1 unknown (256), although A delivered 24
     5.6 us later. The decoder and the member runs' rules agree on it. The
-    member runs keep losses on opposite feeds of a pair 2T + 20 us apart, so
-    the promise of section 10.2 for a skew up to T is checked only for a
-    loss that stands alone. Without that spacing (a scratch run of the
-    short set's member runs) 8 such gaps in 7 of the 41 runs made 1,794
-    instruments unknown, and in 3 more runs snapshot datagrams lost on one
-    feed of pair 3 were not taken, 20 losses not taken in all.
+    member runs then kept losses on opposite feeds of a pair 2T + 20 us
+    apart. Without that spacing (a scratch run of the short set's member
+    runs) 8 such gaps in 7 of the 41 runs made 1,794 instruments unknown,
+    and in 3 more runs snapshot datagrams lost on one feed of pair 3 were
+    not taken, 20 losses not taken in all. Since a gap waits T beside a
+    down feed, the member runs no longer space such losses, and on the
+    release 1.5 captures (short set, seeds 1 to 10, 24,809 to 27,395
+    one-feed losses a seed) no one-feed loss at a skew up to T became a gap
+    (tb/top/README.rst, section 5.1).
 49. Two power cycles overlap in power_reset_restart, whose power reset
     comes four datagrams after the last restart copy of the previous cycle
     (a start of day at 17 and updates at 18 to 20). The Functional
@@ -871,3 +874,26 @@ a weakness found by a probe or by reading the design.
     was written after the decoder had been changed, not before. `make
     model` on commit f603e1e passed all 36 checks (runs/model/record.rst,
     section 8.4).
+54. The case that the Functional Specification, section 10.2, gives for a
+    copy on an up feed asking for nothing (a join on the later feed's last
+    datagram before a power reset, that feed lagging beyond T) is not
+    reached in continuous time. The join itself asks the leading feed for
+    its number, and that feed, silent in the T before the join and with no
+    number at or above it to come, goes down T after the join. Its restart
+    copies are then a down feed's copies, which still ask the later feed.
+    With B 15 us late and the join on B's 5000 (tests/test_member_recovery_rules.py,
+    test_join_on_the_later_feed_before_a_power_reset), B's 0 is a lost
+    restart when A's 0 comes within 5 us of the join. When it comes 6 us
+    or more after, B goes down before its own 0 and the pair joins again on
+    a later datagram (15 to 21 of the new numbering at line rate). Where
+    that is after the new start of day (A's 0 6 to 8 us after the join),
+    the channel's instruments wait for their snapshots. The decoders of
+    commits 9bf2e9f and 58063c5 gave the same verdicts for A's 0 at every
+    whole microsecond from 1 to 40 us after A's 5000, and the test passes
+    on both. A copy of 9bf2e9f whose join asks nothing, with A's 0 15 us or
+    1 ms after the join, took B down, applied no datagram after 5000 and
+    kept the old day's books good, and the same copy of 58063c5 took B's 0
+    as a lost restart. After that lost restart A, 22 frames
+    ahead at line rate, is behind the restart and its datagrams are
+    discarded until it comes within 8 of B's L, so a loss on B meanwhile
+    is a gap at T.
