@@ -1090,10 +1090,13 @@ plan itself describes. The findings are below.
        copy discarded however late (FS 10.2).
      - Decoder unit tests of every row of the arbitration table, failing on
        the release 1.4 decoder. Member runs with B shifted against A by
-       skews from 0 to 2T and one-feed losses, which in the release 1.5
-       run failed on regression seeds 4 and 5: a single-feed loss in sparse
-       traffic became a gap (README known issue 48).
-     - failing
+       skews from 0 to 2T and one-feed losses, which in the first release
+       1.5 run (commit e7aed74) failed on regression seeds 4 and 5: a
+       single-feed loss in sparse traffic became a gap. After the change of
+       A4 the same captures pass on seeds 1 to 10 and the long set with
+       losses on opposite feeds no longer spaced apart, and the second
+       release 1.5 run (commit 08d2738) decoded its own captures.
+     - passed
    * - A1
      - T is 10 us, SB lags SA by 9 us and CB lags CA by 1 us. Snapshot
        datagram k is lost on SA, so SA's k+1 (instrument X, S = 500,
@@ -1149,12 +1152,18 @@ plan itself describes. The findings are below.
        arrives at 7 us.
      - moderate
      - A feed is down only when it fails to deliver, within T, a number
-       that its twin delivered, never by silence (FS 10.2).
-     - Decoder unit test after a quiet spell. Member runs with one feed
-       silent for a stretch. A feed that lost the datagram before a quiet
-       spell still goes down, and the twin's next loss is then a gap
-       (release 1.5 run, seeds 4 and 5).
-     - failing
+       that its twin delivered after a T of its own silence, never by
+       silence alone. Because a feed that lost one datagram after a quiet
+       spell still goes down although its path is whole, a down feed no
+       longer lets a gap be declared at once: the gap waits until both
+       feeds have passed the number or T expires, and a down feed's
+       datagram that the other feed lost is in time while the member still
+       expects it (FS 10.2).
+     - Decoder unit tests after a quiet spell, among them the three
+       sparse-traffic traces of the first release 1.5 run (lags 7.7, -3.5
+       and -7.9 us), which fail on the decoder of that run. Member runs with
+       one feed silent for a stretch and losses on opposite feeds adjacent.
+     - passed
    * - A5
      - At 0.5 M datagrams a second network B fails for 80 minutes and the
        count advances by more than 2^31. B's first datagram on return
@@ -1262,10 +1271,10 @@ The findings stand as below.
 ==========  =====  ==============================================================
 Status      Count  Findings
 ==========  =====  ==============================================================
-passed      66     R1 to R13, S1 to S6, D1 to D8, M3 to M5, M7, M8, B1 to
+passed      68     R1 to R13, S1 to S6, D1 to D8, M3 to M5, M7, M8, B1 to
                    B8, B10, B11, T1 to T4, C1 to C6, N1 to N5, P1 to P5,
-                   A1 to A3, A5
+                   A0 to A5
 in place    1      B9
 planned     0
-failing     2      A0, A4
+failing     0
 ==========  =====  ==============================================================

@@ -111,96 +111,83 @@ snapshot pair.
 
 ## 4. Status
 
-Release 1.4 is commit 0b5478b. It makes restarts and resyncs that a member
-can never mistake: every pair counts its packet sequence from zero only
-after a power reset and sends its first datagram after one under the
-numbers 0 to 16, a restart is recognized by its content at any number, a
-complete resync batch is applied whatever its sequence, and every transmit
-reset discards the snapshot pair's queued datagrams and the walk's captured
-entry. It also takes the back channel's CRC one bit a cycle, draws the
-management and stage testbenches' timing from the seed, and adds seven
-short runs and the long run long_restarts, on exactly the same pins, banks,
-clocks, PLL settings, templates, datagram layout and floorplan as release
-1.0. Its release run of section 4.1 met every figure of the release.
+Release 1.5 is commit 08d2738. It makes the member's A/B pair do its job
+across real path skew: each feed is judged by the numbers that it has
+delivered, a datagram lost on one feed is taken from the other at a path
+skew up to the allowance T (10 us), a gap waits up to T for a feed that is
+down, snapshots are judged as they leave that hold, each feed's lag is
+measured and corrected for the W rules, and a join opens a W window
+(Functional Specification, sections 10.2 to 10.6). The member rules were
+model-checked in Murphi (Protocol Models, section 7), whose counterexamples
+changed them, and the decoder's tests were written from the specification
+by engineers who did not write it. In the RTL, pair 3's restart mark is
+owed from every core reset until a datagram retires outside a flush, and
+two back-channel controls gained a register. Pins, banks, clocks, PLL
+settings, templates, datagram layout and floorplan are exactly those of
+release 1.0. Its release run of section 4.1 met every figure of the
+release. The figures of the other rows come from the runs named in each
+row, on the RTL of the commit given there or of later commits that did not
+touch the unit. Only the checks listed in section 3 run in CI; the others
+are the commands named in the Run column. The commits after 08d2738 change
+documents and run records only.
 
-The current commit is not a release. It takes the member's A/B feeds by the
-numbers that each feed delivers, with a hold of at most the allowance T
-(10 us), so that a datagram lost on one feed is taken from the other at a
-path skew up to T (Functional Specification, section 10.2), judges
-snapshots as they leave that hold, owes pair 3's restart mark from every
-core reset until a datagram retires, and adds registers to two back-channel
-controls. Its RTL is that of commit e7aed74, whose release run failed on
-three checks (section 4.2 and runs/release-1.5/record.rst): a top-level
-placement check and the member runs on some seeds of the regression, and
-the release summary's reading of the model stage. Every clock of that run
-met the 5 % target on all four seeds. The commits after e7aed74 change
-documents, the release summary's model parser and its test, and the
-top-level testbench's wait for the restart mark in the walk. Releases 1.3 (commit dc519a3), 1.2
-(commit c73d712), 1.1 (commit 5a72cc6) and 1.0 (commit f709a6a) are in
-section 4.2. The figures of
-the other rows come from the runs named in each row, on the RTL of the
-commit given there or of later commits that did not touch the unit. Only
-the checks listed in section 3 run in CI; the others are the commands named
-in the Run column.
+### 4.1 Release 1.5
 
-### 4.1 Release 1.4
-
-`make release` was run as one command on a clean clone of commit 0b5478b
-with an empty build folder and an empty HOME (runs/release-1.4/record.rst,
-57 minutes). The release **passed**: every seed met every clock, with no
+`make release` was run as one command on a clean clone of commit 08d2738
+with an empty build folder and an empty HOME (runs/release-1.5/record.rst,
+67 minutes). The release **passed**: every seed met every clock, with no
 allow-fail or allow-unconstrained option, every clock ran at least 5 %
 above its frequency on all four seeds, and every other figure met its
-bound, among them the member runs of the long set with every restart kind
-removed and no check waived. It was the only release run of that commit;
-three place-and-route trials before it are in the run record, section 12.
-The release 1.3 faults that it closes are reproduced in
-runs/release-1.4/reproductions.rst. The figures of the run are below.
+bound, among them the member runs of the long and short sets decoded at
+eight path skews each and the protocol models, with no check waived. A
+first run of the same RTL on commit e7aed74 failed (section 4.2). The
+figures of the run are below.
 
-| Item | Figure from the release run of commit 0b5478b |
+| Item | Figure from the release run of commit 08d2738 |
 |---|---|
 | Sign-off rule | seeds 1 (committed), 2, 3 and 4 meet every clock |
-| core_clk (90 MHz, 5 % target 94.5) | 100.99, 104.67, 107.79 and 102.65 MHz on seeds 1 to 4 (+1.209 to +1.834 ns) |
-| tx_clk (125 MHz, target 131.25) | 160.46, 150.11, 140.19 and 133.71 MHz (+0.521 to +1.768 ns) |
-| Link word clocks (150.01 MHz, target 157.5) | 162.36 to 222.12 MHz (+0.507 to +2.164 ns) |
-| mgmt_rx_clk (125 MHz, target 131.25) | 170.24 to 186.43 MHz |
+| core_clk (90 MHz, 5 % target 94.5) | 96.68, 104.83, 105.08 and 104.66 MHz on seeds 1 to 4 (+0.768 to +1.594 ns) |
+| tx_clk (125 MHz, target 131.25) | 133.30, 146.52, 149.10 and 137.02 MHz (+0.498 to +1.293 ns) |
+| Link word clocks (150.01 MHz, target 157.5) | 165.21 to 226.14 MHz (+0.613 to +2.244 ns) |
+| mgmt_rx_clk (125 MHz, target 131.25) | 193.42 to 214.22 MHz |
 | Hold | no violation on any seed (nextpnr prints violations only, no margin) |
-| Clock-domain crossings | every crossing of the clock plan found on seed 1 and within its bound, the new snapshot pair discard request 0.94 ns of 11.10 ns |
+| Clock-domain crossings | every crossing of the clock plan found on seed 1 and within its bound, the bundle acknowledge 0.92 to 1.11 ns of 6.67 ns |
 | Pins and clocks | 188 items equal to commit f709a6a (`scripts/check_frozen.py`) |
-| Growth, units synthesized alone | validator 6,059 to 6,533 LUT4 (+7.8 %, bar 10 %), 32 EBRs; encoder 949 to 975 LUT4 (+2.7 %), no EBR; neither unit changed |
+| Growth, units synthesized alone | validator 6,059 to 6,533 LUT4 (+7.8 %, bar 10 %), 32 EBRs; encoder 949 to 975 LUT4 (+2.7 %), no EBR |
 | Feed rate | 4.000 to 4.001 M records/s offered per channel, 20,000 of 20,000 published |
 | Worst-datagram rate | long_worst: 4.000 to 4.001 M/s offered and 4.001 to 4.002 M/s carried per channel, every record published, 2,500 frames of 244 bytes on each A and each B port |
-| Restarts at full rate | long_restarts: 4.0005 to 4.0010 M/s offered per channel between host operations, five channel resets, one host core reset and resyncs, some lowered, 24,000 of 24,000 records published per channel |
-| Link rate | 9.375 to 9.377 M records/s over a burst longer than the FIFO (bound 9.375 M) |
-| 1 us bound | worst 686.7 ns over the long runs; planned 767.9 ns at the pins, under 800 ns; longest datagram wait 681.4 ns of 2,000 |
+| Link rate | 9.376 to 9.377 M records/s over a burst longer than the FIFO (bound 9.375 M) |
+| 1 us bound | worst 686.1 ns over the long runs; longest datagram wait 683.9 ns of 2,000 |
 | A/B start skew | 0.0 ns in every long run |
 | Snapshot cycle | 2,490.22 us with full books (bound 2,549.80 us) and 516.10 us empty (bound 583.70 us), long_full_books |
-| W | capture to pins 24,095.0 ns (bound 30,793.9 ns), W 34,095.0 ns with the assumed member skew of 10 us (bound 40,800 ns); through a 50 us transmit reset the queued snapshots are discarded and the longest capture to pins is 11,855.5 ns (tx_reset_snapshots_queued, seed 1 of the regression) |
-| Member runs, long set | 6 of 6 runs decoded from the first datagram, after a join and with each kind found removed from both feeds, 3 channel restart datagrams, 8 late restarts and 1 snapshot restart mark among them; no check waived; worst recovery 3,357.0 us against 5,140.4 us, largest hold 8,808 of 20,562 entries |
-| Member runs, short set | 36 of 36 runs on each of seeds 1 to 10, no check waived, worst recovery 1,181.5 us against 7,690.2 us, largest hold 1,008 of 20,562 |
-| Seed regression | link 100 of 100 seeds, validator, feed, transmit, management and stage 20 of 20 each, top-level short set 10 of 10, every testbench's logs distinct per seed |
-| Line coverage | 95.8 % (2,885 of 3,012 lines, bound 90 %) |
-| Netlist smoke test | passed: random_small, 636.1 us, latency 639.0 ns, A/B skew 0.0 ns |
+| W | capture to pins 24,097.4 ns (bound 30,793.9 ns), W 34,097.4 ns with the assumed member skew of 10 us (bound 40,800 ns) |
+| Member runs, long set | 6 of 6 runs decoded from the first datagram, after a join and with each kind found removed from both feeds; each decoded again at eight path skews of B against A drawn from the seed (-19.7 to +19.9 us), with datagrams removed from one feed only, adjacent losses on opposite feeds and one feed silent for a stretch: 11,606 one-feed losses, no instrument made unknown by one at a skew up to T; no check waived; worst recovery 5,437.8 us against 15,359.6 us, largest hold 8,816 of 20,642 entries |
+| Member runs, short set | 41 of 41 runs on each of seeds 1 to 10, each at eight skews: 24,809 to 27,393 one-feed losses a seed and none a gap at a skew up to T; worst recovery 1,662.5 us against 10,260.0 us, largest hold 1,008 of 20,642, at most 15 datagrams held by the arbitration |
+| Protocol models | 36 of 36 checks: link replay, validator pipeline and feed recovery find no error (feed recovery 6,186,206 and 8,950,528 states, 96 and 133 s), and 30 variants with a broken rule each give their counterexample, the six required member variants and seven that the model forced among them |
+| Seed regression | link 100 of 100 seeds, validator, feed, transmit, management and stage 20 of 20 each, top-level short set 10 of 10 |
+| Line coverage | 95.9 % (2,898 of 3,022 lines, bound 90 %) |
+| Netlist smoke test | passed: random_small, 636.1 us, latency 644.1 ns, A/B skew 0.0 ns |
 | Four-state run | both images passed, 30 of 30 and 33 of 33 monitors, no unknown value in 21 us |
-| Pack | seed 1 packed, 1,506,999 bytes (not loaded into a device) |
-| Device use | 53,344 LUT4 (63.8 %), 43,978 flip-flops, 122 EBRs, 86 I/O, 2 PLLs on seed 1 |
+| Pack | seed 1 packed, 1,508,198 bytes (not loaded into a device) |
+| Device use | 53,437 LUT4 (63.9 %), 43,983 flip-flops, 122 EBRs, 86 I/O, 2 PLLs on seed 1 |
 
 The open figures of the same run are below.
 
 | Item | Figure | What limits it |
 |---|---|---|
-| Margin against the third that the team aims to leave | tx_clk 1.9 to 22.3 % above 131.25 MHz, link 0's word clock 3.1 to 21.1 % above 157.5 MHz and core_clk 6.9 to 14.1 % above 94.5 MHz, short of a third | paths inside units: a MAC's byte path and a reset copy's route on tx_clk, link 0's back-channel controls to the enables of its 128-bit header shift register, a packer's close into its retire carry chain and the management register bank on core_clk (known issue 3) |
-| Device use against the estimates | 53,344 LUT4 against 44,400; validators 26,686 against 16,500 and 96 EBRs against 90 (routed count, known issue 22) | the estimates are not targets (known issue 4) |
-| Power-up residual | a member that expected number e misses a power reset's restart only if the new datagrams 0 to e - 9 are all lost on both feeds, and its old books can then stay good from e = 18 | the 17 restart datagrams are the specification's limit (known issue 39) |
+| Margin against the third that the team aims to leave | tx_clk 1.6 to 13.6 % above 131.25 MHz, link 0's word clock 4.9 to 20.1 % above 157.5 MHz and core_clk 2.3 to 11.2 % above 94.5 MHz, short of a third | paths inside units with most of their delay in routing: a MAC's byte path on tx_clk (seed 1, 6.21 of 7.50 ns), link 0's deskew into its word-trained logic (seed 4) and an encoder's source register through 12 levels on core_clk (seed 1, 7.79 of 10.34 ns) (known issue 3) |
+| Device use against the estimates | 53,437 LUT4 against 44,400; validators 26,666 against 16,500 and 96 EBRs against 90 | the estimates are not targets (known issue 4) |
+| Cases the specification lists | a book shown good while it differs: overlapping power cycles, a held entry within W of a snapshot with a lowering resync lost on both feeds, and a snapshot that overtakes an update and a lowering resync | a snapshot carries no capture point in the channel pair's numbering (known issues 48 and 52) |
 
 The changes that members see are below.
 
 | Change | What a member does |
 |---|---|
-| Packet sequence | every pair counts from zero only after a power reset and keeps counting through channel, core and transmit resets; a number is never given to two datagrams, and a datagram discarded by a flush shows as a gap |
-| Power reset | each pair sends its first datagram (the restart datagram, or pair 3's restart mark) under the numbers 0 to 16 before anything else |
-| Restart | recognized by its content, a datagram whose only entry is the all-quarantined status entry, at any number, on the channel pairs and on pair 3; there is no longer a restart by number |
-| Resync batch | a complete batch is applied whatever its InstrumentSeq and the instrument's state, makes the instrument good and discards the entries held for it |
-| Snapshot pair | a transmit reset discards its queued and unsent snapshots, with a gap and no resend, so every snapshot that arrives keeps the capture-to-pins bound and W holds in every mode |
+| Per-feed arbitration | keeps the highest number L of each feed; a datagram more than 8 below L on a feed that is up is a lost restart, below e a copy however late, above e held until both feeds have passed the missing number or T (10 us by default, a member setting) has passed |
+| Feed down and up | a feed is down only when it fails within T to deliver a number its twin delivered after a T of its own silence; it loses its L, comes up with a datagram in time, and both feeds down make the next datagram a join |
+| Restart | the other feed is behind a lost restart when the new number is more than 8 below its L, or it is down or has no L, and after a join on a restart datagram; its datagrams from before the restart are discarded |
+| Snapshots | judged when they leave the hold; a join, gap, lost restart, quarantine or start of day within W discards them; the later feed's times are corrected by its measured lag; held entries older than W at a load are discarded |
+| Recovery bound | (1 + L) snapshot cycles plus W plus 2T, 2,610.6 us with full books and L = 0, from the first datagram for a join and from the datagram after a loss on both feeds |
 
 The datagram layout, templates, port addresses and W are unchanged.
 
@@ -209,17 +196,18 @@ The datagram layout, templates, port addresses and W are unchanged.
 Each earlier release was built by `make release` as one command from a clean
 clone, and its figures are in its run record.
 
-Release 1.5 was attempted on commit e7aed74 and **failed**
-(runs/release-1.5/record.rst, 70 minutes). Every seed met every clock, every
-clock ran at least 5 % above its frequency on all four seeds (core_clk 96.68
-to 105.08 MHz, tx_clk 133.30 to 149.10 MHz, links 165.21 to 226.14 MHz),
-and the long member runs passed at eight path skews each with no instrument
-made unknown by a one-feed loss up to T. It failed because
-core_reset_mark_discard's placement check fails on 7 of 10 seeds, the member
-runs of seeds 4 and 5 made a channel unknown after a single-feed loss in
-sparse traffic (known issue 48), and the summary could not read the model
-stage, two of whose checks also timed out under the run's load (known
-issue 52).
+The first release 1.5 run, on commit e7aed74 with the RTL of release 1.5,
+**failed** (runs/release-1.5/record.rst, section 8). Every clock met its
+target with the figures of section 4.1, but core_reset_mark_discard's
+placement check failed on 7 of 10 seeds, the member runs of seeds 4 and 5
+made a channel unknown after a single-feed loss in sparse traffic, and the
+summary could not read the model stage, two of whose checks also timed out
+under the run's load.
+
+Release 1.4 is commit 0b5478b. It **passed** on its only release run
+(runs/release-1.4/record.rst, 57 minutes), with every clock at least 5 %
+above its frequency on all four seeds; the release 1.3 faults that it
+closes are reproduced in runs/release-1.4/reproductions.rst.
 
 Release 1.3 is commit dc519a3. It **passed** on its only release run
 (runs/release-1.3/record.rst), with every clock at least 5 % above its
@@ -255,11 +243,11 @@ The items below are met outside the release run.
 | Validator alone | 131.11, 135.10, 139.66 and 138.95 MHz on seeds 1 to 4 (target 120 MHz), 0.706 to 1.173 ns of slack | `make pnr-validator`, RTL of commit c16898f |
 | Growth of the units synthesized alone | validator 6,533 LUT4 (+7.8 %, bar 6,664) and 32 EBRs; encoder 975 LUT4 (+2.7 %, bar 1,043) and no EBR | `make growth`, RTL of commit c16898f against runs/trade-growth (commit f709a6a) |
 | Management port alone | core_clk 127.78 to 140.35 MHz (target 120), tx_clk 181.62 to 190.44 MHz (167), mgmt_rx_clk 186.99 to 193.87 MHz, seeds 1 to 4 | tb/mgmt/ooc.sh, RTL of commit 80008fd |
-| Top-level short set on the current RTL | 47 of 47 runs pass on seeds 1 to 10, among them restart_within_copy_window, tx_reset_in_flush, lowered_resync_after_snapshot, late_join_lowered_resync, tx_reset_snapshots_queued, core_reset_snapshot_mark and power_reset_restart | `make regress` in the release 1.4 run, commit 0b5478b; CI runs seed 1 (`make -C tb/top test`) |
-| Member runs, short set | 36 of 36 runs on every seed 1 to 10, decoded from the first datagram, after a join drawn from the seed, at the late_join record where the case names one, and with every listed kind of datagram removed from both feeds, a restart within the copy window and a power reset's first restart datagrams among them; no check waived; worst recovery 1,181.5 us against 7,690.2 us, largest hold 1,008 entries against 20,562 | the same regression (tb/top/member_runs.py) |
+| Top-level short set on the current RTL | 53 of 53 runs pass on seeds 1 to 10, among them core_reset_mark_discard, channel_reset_in_copies, transmit_reset_in_copies, join_after_lowered_resync, pass_phy_reset_hold, mgmt_receive_full, restart_within_copy_window, tx_reset_in_flush and power_reset_restart | `make regress` in the release 1.5 run, commit 08d2738; CI runs seed 1 (`make -C tb/top test`) |
+| Member runs, short set | 41 of 41 runs on every seed 1 to 10, decoded from the first datagram, after a join drawn from the seed, at the late_join record where the case names one, with every listed kind of datagram removed from both feeds, and again at eight path skews with one-feed losses; no check waived; worst recovery 1,662.5 us against 10,260.0 us, largest hold 1,008 entries against 20,642 | the same regression (tb/top/member_runs.py) |
 | Replay protocol and validator pipeline | no error, the link model with the credit of 127 and three time bounds (6,676,918 states, and 18,681,050 with three faults and liveness); 17 broken-rule variants each fail, among them a credit one larger, each time bound dropped and a write side that sees a read ahead of the core (READ_AHEAD) | `MODEL_THREADS=3 make model` on commit 824fb70, runs/model section 7 |
-| Member ordering and replay rules | no error at two sizes (7,885,295 states with two instruments, one event and two losses; 11,101,657 with one instrument and two events), and 95,154,270 states with two events and one loss by hand; the released cross-feed window, the released join rule and four release 1.3 rules put back each fail, and so do the five rule changes the model forced (Protocol Models, section 7.4) | `MODEL_THREADS=3 make model` on commit f20dea7, runs/model section 8 |
-| Reference model, decoders, stimulus engine | 1,128 tests pass and 1 is a listed expected failure (known issue 39), among them the A/B arbitration tests of tests/test_member_arbitration.py written from the specification by engineers who did not write the decoder, 76 of whose 82 first tests fail on the release 1.4 decoder, and 38 decoder mutants each caught (known issue 45); decoded books equal the stimulus engine's after every datagram with trades in the stream | `python3 -m pytest tests`, commit 9f61dd5 |
+| Member ordering and replay rules | no error at two sizes (6,186,206 states with two instruments, one event and two losses; 8,950,528 with one instrument and two events), and 76,323,231 states with two events and one loss by hand on commit f603e1e; the released cross-feed window, the released join rule and four release 1.3 rules put back each fail, and so do the seven rule changes the model forced and the gap at once beside a down feed (Protocol Models, section 7.4) | `make model` in the release 1.5 run, commit 08d2738; runs/model section 8 |
+| Reference model, decoders, stimulus engine | 1,169 tests pass and 4 are listed strict expected failures (known issues 48 and 52), among them the A/B arbitration and recovery rule tests of tests/test_member_arbitration.py and tests/test_member_recovery_rules.py written from the specification by engineers who did not write the decoder, and 45 decoder mutants each caught (known issue 45); decoded books equal the stimulus engine's after every datagram with trades in the stream | `python3 -m pytest tests`, commit 08d2738 |
 | Planted faults | 7 of 7 rows caught in CI, one in the constraints, one in the device options and two in the trade logic; outside CI the validator unit test catches 37 of 37 of its own, the feed unit test 34 of 34, the transmit unit test 82 of 82 (with sequence_channel_reset and snapshot_resend), the stage test 3 of 3, the management unit test 1 of 1 (read_count_any, seeds 1 to 3) and the link unit test 20 of 20, run again with the bit-serial CRC (known issue 8) | `scripts/mutation.py run`, runs/mutation; `make -C tb/validator mutants`, `make -C tb/feed plants`, `tb/tx/run_faults.py`, `make -C tb/stages plants`, `make -C tb/mgmt plants`, `make -C tb/link mutants` |
 
 ### 4.4 Open
@@ -276,15 +264,16 @@ The items below are open.
 Each entry below is a missed target, a failing test, a part not yet built or
 a weakness found by a probe or by reading the design.
 
-1. Releases 1.4 (commit 0b5478b), 1.3 (commit dc519a3), 1.2 (commit
-   c73d712), 1.1 (commit 5a72cc6) and 1.0 (commit f709a6a) met every clock
-   on all four seeds, but six release runs before release 1.0, two of the
-   three trials before release 1.1, the first trial before release 1.2 and
-   the first two trials before release 1.4 missed on one seed or more, and the placement of a
+1. Releases 1.5 (commit 08d2738), 1.4 (commit 0b5478b), 1.3 (commit
+   dc519a3), 1.2 (commit c73d712), 1.1 (commit 5a72cc6) and 1.0 (commit
+   f709a6a) met every clock on all four seeds, but six release runs before
+   release 1.0, two of the three trials before release 1.1, the first trial
+   before release 1.2, the first two trials before release 1.4 and both
+   trials before release 1.5 missed on one seed or more, and the placement of a
    seed changes with any change to the netlist. The image routes only with
    `flow/floorplan.py` (block RAM rows). The heap placer finds no legal
    place for some flip-flops, so only the static placer is used. A seed
-   takes 39 to 50 minutes with four side by side, and seeds of earlier runs
+   takes 30 to 58 minutes with four side by side, and seeds of earlier runs
    took up to 3.5 hours (Release 1.0 Run Record, section 10). The A ports of
    every pair leave from the top left of the die and the B ports from the
    bottom right, so each pair's logic is stretched across the die, and the
@@ -299,17 +288,17 @@ a weakness found by a probe or by reading the design.
    183.92 MHz and core_clk 0.086 ns short (runs/full-image section 17). The
    cause was not found; both failing region trials also narrow validator
    1's RAM row. They have not been tried on the release RTL.
-3. Every clock of release 1.4 runs at least 5 % above its frequency on all
+3. Every clock of release 1.5 runs at least 5 % above its frequency on all
    four seeds, but none keeps the third that the team aims to leave.
-   tx_clk is the closest, 1.9 % above 131.25 MHz on seed 4 (133.71 MHz, a
-   MAC's tail byte path, 5 LUT levels, 6.18 ns of route) and 6.8 % on seed 3
-   (a reset copy's route to a reader, 6.45 ns). Link 0's word clock keeps
-   3.1 and 6.8 % on seeds 2 and 3, on one-level routes from the back
-   channel's header step and load registers to the enables of its 128-bit
-   header shift register, which the release does not change. core_clk keeps
-   6.9 to 14.1 % (a packer's close into its retire carry chain on seed 1,
-   the management register bank on seeds 2 and 4, a validator's host
-   sequence compare on seed 3). Release 1.3 had core_clk 4.5 % on seed 4
+   tx_clk is the closest, 1.6 % above 131.25 MHz on seed 1 (133.30 MHz, a
+   MAC's tail byte path, 5 LUT levels, 6.21 ns of route of 7.50 ns), and
+   core_clk keeps 2.3 % on seed 1 (96.68 MHz, an encoder's source register
+   through 12 levels, 7.79 ns of route of 10.34 ns). Link 0's word clock
+   keeps 4.9 % on seed 4 (165.21 MHz, its deskew into the word-trained
+   logic). In release 1.4 tx_clk kept 1.9 % on seed 4, link 0's word clock
+   3.1 % on seed 2, on routes from the back channel's header step to the
+   enables of its 128-bit header shift register, which release 1.5 drives
+   from one register, and core_clk 6.9 to 14.1 %. Release 1.3 had core_clk 4.5 % on seed 4
    and tx_clk 12.1 to 20.2 % with the same MAC RTL; the netlist changed and
    so every placement (known issue 18). The validator path cannot take a
    stage without growing the validator, whose growth bar leaves 131 LUT4,
@@ -690,13 +679,18 @@ a weakness found by a probe or by reading the design.
     netlist the testbench has no retire or placement log, so no datagram may
     be missing there, the pair 3 number check is skipped with a note and the
     new placed-reset cases do not run.
-45. The member decoder tests are run against 38 described substitutions in
+45. The member decoder tests are run against 45 described substitutions in
     mdp/member.py by tests/test_member_mutants.py, one broken rule each. A
     row is caught only when every test that it names passes on an unchanged
     copy and fails on the mutant by an assertion, and each original text
-    must start exactly one line of the decoder. On commit e7aed74 every row
-    is caught (`python3 -m pytest -q tests/test_member_mutants.py`, 39
-    passed with the control test). Fifteen rows
+    must start exactly one line of the decoder. On commit 08d2738 every row
+    is caught (`python3 -m pytest -q tests/test_member_mutants.py`, 46
+    passed with the control test). Seven rows added since release 1.5's
+    first run plant the rules that the feed recovery model and that run
+    forced (a gap at once beside a down feed, a twin with no L or the twin
+    of a join on a restart datagram not behind, the behind test as L - n,
+    the in-time test by the other feed's L, held entries older than W
+    applied at a load or one exactly W old discarded). Fifteen rows
     break the restart rules of the released decoder, carried over to the
     per-feed arbitration of the Functional Specification, section 10.2.
     That section has no copy window of d from -8 to -1 against e, so the
@@ -705,7 +699,7 @@ a weakness found by a probe or by reading the design.
     break the per-feed rules: the sign boundary one step late, going back
     measured from e (the release 1.4 rule) or at exactly 8, a held number
     that is not taken as a copy, the release of the hold in order, the gap
-    when every feed that is up has passed e, T as a member setting, a feed
+    when both feeds have passed e, T as a member setting, a feed
     going down and losing its L, a feed behind a restart, the join when
     both feeds are down, the lag correction of snapshot and gap times, and
     a snapshot judged when it leaves the hold.
@@ -766,26 +760,7 @@ a weakness found by a probe or by reading the design.
     window, and no decoder test can fail on the release 1.4 member for this
     case. The snapshot follows the join by only 1.9 to 2.0 us on seeds 1 to
     3 (tb/top/README.rst, section 7).
-48. Two losses on opposite feeds of one pair, each on one feed only, can
-    give a gap at a skew up to T under the Functional Specification, section
-    10.2. A feed goes down for a datagram that it lost when it delivered
-    nothing in the T before its twin's copy, as in sparse traffic, and a loss
-    on the twin before its own next datagram is then declared at once. In
-    resync_race at a skew of -9.5 us (A later), with datagrams 10 to 30 us
-    apart, A lost 23, delivered nothing in the T before B's 23 at 628.9 us
-    and went down at 638.9 us, which declared B's loss of 24 as a gap and made
-    every instrument of channel 1 unknown (256), although A delivered 24
-    5.6 us later. The decoder and the member runs' rules agree on it. The
-    member runs then kept losses on opposite feeds of a pair 2T + 20 us
-    apart. Without that spacing (a scratch run of the short set's member
-    runs) 8 such gaps in 7 of the 41 runs made 1,794 instruments unknown,
-    and in 3 more runs snapshot datagrams lost on one feed of pair 3 were
-    not taken, 20 losses not taken in all. Since a gap waits T beside a
-    down feed, the member runs no longer space such losses, and on the
-    release 1.5 captures (short set, seeds 1 to 10, 24,809 to 27,395
-    one-feed losses a seed) no one-feed loss at a skew up to T became a gap
-    (tb/top/README.rst, section 5.1).
-49. Two power cycles overlap in power_reset_restart, whose power reset
+48. Two power cycles overlap in power_reset_restart, whose power reset
     comes four datagrams after the last restart copy of the previous cycle
     (a start of day at 17 and updates at 18 to 20). The Functional
     Specification, section 10.2, lists this case. At a skew of 18.3 us (B
@@ -804,7 +779,7 @@ a weakness found by a probe or by reading the design.
     later feed's lag. The residual of a power reset whose restart datagrams
     are all lost on every feed that is up stays out of the power_restart
     removals (copies 0 to 15 in power_reset_restart).
-50. The member runs' rules (tb/top/arbitration.py) read the Functional
+49. The member runs' rules (tb/top/arbitration.py) read the Functional
     Specification, section 10.2, where it leaves a choice, as tb/top/
     README.rst, section 5.2, lists: a feed delivers a number when it takes it
     above its L (a resend asks its twin for nothing, nor does a copy on a
@@ -822,7 +797,7 @@ a weakness found by a probe or by reading the design.
     passes. The member runs take about 150 s a seed of the short set with
     two processes and 860 s of the long set with four, and CI runs all
     eight skews of every run.
-51. The member decoder (mdp/member.py) has these further limits. A feed
+50. The member decoder (mdp/member.py) has these further limits. A feed
     behind a restart whose new datagrams lead its twin by more than eight
     stays behind while the channel is busy, so the pair runs on one feed
     until the next quiet moment. The same holds for the other feed after a
@@ -838,31 +813,13 @@ a weakness found by a probe or by reading the design.
     settled in several steps while the decoder and its tests were written,
     and the cases that decided each step are kept only as decoder unit
     tests.
-52. The release 1.5 run on commit e7aed74 failed (runs/release-1.5/
-    record.rst). core_reset_mark_discard forced its transmit reset when the
-    walk entered its mark state, before the mark's last token, so on seeds
-    2, 3 and 6 to 10 and in the coverage image its discard met the mark
-    still pending and the placement check failed. The testbench now waits
-    for the mark's last token, and the case passes on seeds 1 to 10 and on
-    the coverage image (tb/top/README.rst); the discard then lands 22 to
-    33 ns into a window of about 89 ns before the packer closes the mark,
-    which a slower unlock path would miss. The member runs of
-    seeds 4 (start_of_day_books) and 5 (restart_after_traffic) lost one
-    datagram on one feed at skews of 7.7, -3.5 and -7.9 us and made the
-    channel unknown, the sparse-traffic case of known issue 48, which needs
-    the down rule of the Functional Specification, section 10.2, changed.
-    The release's model stage ran validator_pipeline and link_replay with
-    three faults past the 300 s limit under the load of the other stages,
-    and the summary's parser did not know the lines that the stage writes
-    (fixed on commit 9f61dd5). Run alone on the models of commit e7aed74,
-    `make model` passed all 21 checks.
-53. The feed recovery model (Protocol Models, section 7) follows section 10
+51. The feed recovery model (Protocol Models, section 7) follows section 10
     of the Functional Specification as it stands on commit 58063c5, whose
     rules for a twin with no L, a join on a restart datagram, held entries
     older than W at a load, the start of the recovery bound, a copy that
     asks for nothing (F6) and the in-time test (F7) came from its
     counterexamples. It does not reach the two remaining cases of section
-    10.4 (known issue 54). It runs at small sizes (one or two events, at
+    10.4 (known issue 52). It runs at small sizes (one or two events, at
     most two losses, one or two instruments, one power reset, one entry a
     datagram, fixed path delays), checks recovery by a bound rather than
     rumur's liveness pass, checks the gap property on the channel pair
@@ -873,11 +830,11 @@ a weakness found by a probe or by reading the design.
     model was written after the decoder had been changed, not before. `make
     model` on commit 58063c5 passed all 36 checks (runs/model/record.rst,
     section 8.5).
-54. The Functional Specification lists cases in which a member can show a
+52. The Functional Specification lists cases in which a member can show a
     book good while it differs from the publisher's. Section 10.2: the
     numbers of two power cycles overlap after a power reset within about 8
     datagrams plus the later feed's lag after the previous restart copies
-    (known issue 49), after the count wrapped to 0, or with the count that
+    (known issue 48), after the count wrapped to 0, or with the count that
     far either side of 2^31. Section 10.4: an entry
     held from a datagram that arrived within W before a snapshot, followed
     by a lowering resync lost on both feeds and no later datagram before the
@@ -888,7 +845,7 @@ a weakness found by a probe or by reading the design.
     and tests/test_member_recovery_rules.py), so that a change that closes one shows.
     The overlap either side of 2^31 has no such test, and neither case of
     section 10.4 is driven by a top-level run.
-55. The case that the Functional Specification, section 10.2, gives for a
+53. The case that the Functional Specification, section 10.2, gives for a
     copy on an up feed asking for nothing (a join on the later feed's last
     datagram before a power reset, that feed lagging beyond T) is not
     reached in continuous time. The join itself asks the leading feed for
