@@ -15,13 +15,13 @@ LPF        := constraints/mdp.lpf
 CELLS      := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 EBR_BB     := flow/ebr_blackbox.sv
 
-.PHONY: test lint pytest unit top pins synth synth-full synth-pass pack-pass mutation \
+.PHONY: test lint resets pytest unit top pins synth synth-full synth-pass pack-pass mutation \
         model regress pnr-validator pnr-pass pnr-full release clean
 
 # ============================================================================
 # CI test command
 # ============================================================================
-test: pins pytest lint unit top synth-full pack-pass mutation
+test: pins pytest lint resets unit top synth-full pack-pass mutation
 
 # ============================================================================
 # Checks
@@ -37,6 +37,15 @@ lint:
 	  flow/lint.vlt $(SIM_PRIMS) $(RTL_ALL)
 	verilator --lint-only -Wall -Wno-ZERODLY --timescale 1ps/1ps --top-module mdp_top -GPASS_THROUGH=1 \
 	  flow/lint.vlt $(SIM_PRIMS) $(RTL_ALL)
+
+# every register kept through an asynchronous reset, checked in the gate netlist
+$(BUILD)/resets/gates.json: $(RTL_ALL) $(EBR_BB)
+	mkdir -p $(BUILD)/resets
+	yosys -q -l $(BUILD)/resets/prep.log -p "read_slang -v $(CELLS) -v $(EBR_BB) --top mdp_top -G PASS_THROUGH=0 $(RTL_ALL); \
+	  prep -top mdp_top -flatten; techmap; opt_clean; write_json $@"
+
+resets: $(BUILD)/resets/gates.json flow/reset_waivers.txt
+	$(PYTHON) scripts/reset_cone_check.py $< flow/reset_waivers.txt $(BUILD)/resets/report.txt
 
 UNITS := link validator feed tx mgmt stages
 

@@ -450,3 +450,51 @@ and the retire count never moves twice between two core_clk edges.
 
 The top-level testbench checks every count of the table at every source edge
 (Top-Level Testbench, section 4).
+
+A count that a reset keeps steps only from flops that this reset does not
+clear, so the reset reaches the count through a clock edge, and a reset that
+asserts inside the count's setup window leaves the old or the new value,
+never a mix of the two. The kept counts and the flags that step them are
+below.
+
+=======================  ===========  ===========================  ===============================================
+Count                    Clock        Kept through                 Stepped by
+=======================  ===========  ===========================  ===============================================
+record FIFO write        link_clk[n]  word-domain reset            the evaluation, FIFO write and fault-token
+                                                                   flags, which have no reset
+descriptor write,        core_clk     channel, core and power      the descriptor write flag, which has no reset
+packet sequence                       resets (the sequence: all
+                                      but power)
+retire                   tx_clk       transmit reset               the last stage of the retire delay and the skip
+                                                                   flag, which have no reset, beside the MACs'
+                                                                   last output stage, which has none either
+reply read, reply sent   tx_clk       transmit reset               the reply retire flag, cleared only by the
+                                                                   reply flush
+receive slot,            mgmt_rx_clk  receive reset                two step flags, cleared only by the receive
+receive drop                                                       flush
+=======================  ===========  ===========================  ===============================================
+
+A datagram of a feed pair retires on the edge at which the last FCS byte of
+its frames enters the output cells. The byte comes from the MACs' last output
+stage, which has no reset, so from the edge before, when the byte enters that
+stage, a transmit reset no longer cuts the frame. A management reply retires
+on the flag that samples the MAC's frame end on the edge at which the output
+cells take its last FCS byte. Either way a transmit reset cuts a frame and
+sends it again whole, or leaves it whole and retired. The frame and datagram counters of the feed pairs are cleared by the
+transmit reset through a clock edge, so the copy that the core takes of them
+is never a mix of the old count and zero. A core reset also ends the frame
+that the management receiver is taking, so that no frame is committed into a
+slot that the flush has handed back.
+
+``make resets``, part of the test command, checks the rule on the gate
+netlist of the whole design (``scripts/reset_cone_check.py``). It lists every
+register that holds state through a reset while its input depends on a flop
+of the same clock that this reset clears, and fails on each one that is not
+listed in ``flow/reset_waivers.txt`` with its reason. The waivers are data
+registers that are loaded again before they are read after every reset, and
+core-domain state kept through a channel, core or pair 3 discard reset. Those
+resets leave core_clk flops, so they assert a clock-to-output and routed
+delay after a core_clk edge, and the snapshot walk, the link status, resync
+and reject-log registers of the management port and the power-up copy count
+rely on that delay being shorter than a core_clk period less setup. No timing
+report bounds it (README, known issues).

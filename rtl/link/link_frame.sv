@@ -153,9 +153,17 @@ module link_frame
 
   // Evaluation at half-word 15, registered from half-word 14. The mode holds
   // through that step, because it changes only at an evaluation or a start.
-  always_ff @(posedge clk or posedge rst)
-    if (rst) evaluate <= 1'b0;
-    else     evaluate <= (mode == MARKER || mode == EPOCH) && half_index == 4'd14;
+  // The flag has no reset, like every other term of the commit and the FIFO
+  // write beside it, so a word-domain reset reaches the write count only
+  // through a clock edge and the count takes a whole step or none.
+  /* verilator lint_off PROCASSINIT */
+  logic fault_last = 1'b0;
+  initial evaluate   = 1'b0;
+  initial fifo_write = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk)
+    evaluate <= (mode == MARKER || mode == EPOCH) && half_index == 4'd14;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk or posedge rst)
@@ -195,7 +203,9 @@ module link_frame
 
   // The count moves on the edge that writes the last word. The core sees it
   // two core edges later at the earliest, so the word is in the RAM by then.
-  assign commit = (evaluate && frame_ok) || (fault_writing && fault_beat == 4'd8);
+  // A fault token commits with its eighth word unless a frame start ends the
+  // fault write first, in which case the token is written again later.
+  assign commit = (evaluate && frame_ok) || fault_last;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -247,7 +257,7 @@ module link_frame
           end
       endcase
 
-      if (fault_writing && fault_beat == 4'd8) fault_pending <= 1'b0;
+      if (fault_last) fault_pending <= 1'b0;
     end
 
   // The flag only crosses to the core, so it leaves from a register of its
@@ -335,10 +345,11 @@ module link_frame
     else if (fault_writing) fault_beat <= fault_beat + 4'd1;
     else                    fault_beat <= '0;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) fifo_write <= 1'b0;
-    else     fifo_write <= (in_frame && !half_index[0] && word_space) ||
-                           (fault_writing && !fault_beat[3]);
+  always_ff @(posedge clk) begin
+    fifo_write <= (in_frame && !half_index[0] && word_space) ||
+                  (fault_writing && !fault_beat[3]);
+    fault_last <= fault_writing && fault_beat == 4'd7 && !(mode == TRAIN && start);
+  end
 
   always_ff @(posedge clk)
     if (fault_writing) begin

@@ -200,6 +200,7 @@ module mgmt_core (
   logic [16:0] ip_halves;
   logic [15:0] ip_expected;
   logic [15:0] frame_needed;
+  logic        arp_ipv4;
   logic [15:0] write_length;
   logic        udp_checksum_present;
 
@@ -209,6 +210,7 @@ module mgmt_core (
     ip_halves            <= add_halves(ip_sum);
     ip_expected          <= udp_length + 16'd20;
     frame_needed         <= ip_total + 16'd14;
+    arp_ipv4             <= ip_total == 16'h0800;
     write_length         <= 16'd20 + {6'd0, word_count, 2'b00};
     udp_checksum_present <= udp_checksum_field != 16'h0000;
   end
@@ -231,7 +233,8 @@ module mgmt_core (
     ip_sum_good       <= folds_to_ones(ip_halves);
     lengths_good      <= ip_total == ip_expected && {7'd0, frame_length} >= frame_needed &&
                          udp_length >= 16'd20;
-    is_arp_frame      <= ether_type == 16'h0806 && arp_operation == 16'd1 && target_ip == own_ip;
+    is_arp_frame      <= ether_type == 16'h0806 && arp_ipv4 && arp_operation == 16'd1 &&
+                         target_ip == own_ip;
     is_udp_for_us     <= ether_type == 16'h0800 && ip_version == 8'h45 && ip_protocol == 8'd17 &&
                          destination_mac == own_mac && target_ip == own_ip &&
                          local_port == REGISTER_PORT;

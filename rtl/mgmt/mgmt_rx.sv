@@ -93,21 +93,34 @@ module mgmt_rx (
   assign body_length = count[8:0] - 9'd4;
 
   // The slot and drop counts are cleared only together with the core side,
-  // so a receive reset alone never moves one side of the crossing.
+  // so a receive reset alone never moves one side of the crossing. They step
+  // from flags that only the flush clears, so a receive reset reaches them
+  // only through a clock edge and they take a whole step or none. A core
+  // reset also ends the frame being received, so that no frame is committed
+  // into a slot that the flush has already handed back.
   logic slot_commit;
   logic frame_drop;
+  logic commit_step;
+  logic drop_step;
+  logic framing_rst;
+
+  assign framing_rst = rx_rst || rx_flush;
 
   always_ff @(posedge rx_clk or posedge rx_flush)
     if (rx_flush) begin
+      commit_step <= 1'b0;
+      drop_step   <= 1'b0;
       write_slots <= '0;
       drop_count  <= '0;
     end else begin
-      if (slot_commit) write_slots <= write_slots + 3'd1;
-      if (frame_drop)  drop_count  <= drop_count + 16'd1;
+      commit_step <= slot_commit;
+      drop_step   <= frame_drop;
+      if (commit_step) write_slots <= write_slots + 3'd1;
+      if (drop_step)   drop_count  <= drop_count + 16'd1;
     end
 
-  always_ff @(posedge rx_clk or posedge rx_rst)
-    if (rx_rst) begin
+  always_ff @(posedge rx_clk or posedge framing_rst)
+    if (framing_rst) begin
       state        <= HUNT;
       count        <= '0;
       crc          <= '1;

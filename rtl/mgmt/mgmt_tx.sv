@@ -37,7 +37,8 @@ module mgmt_tx (
   logic [2:0]  read_slots_sync;
   logic        tx_flush;
   logic        reader_rst;
-  logic        slot_done;
+  logic        frame_end;
+  logic        slot_sent;
   logic [2:0]  read_slots_gray_sampled;
   logic [2:0]  write_slots_gray_sampled;
   logic [15:0] sent_gray_sampled;
@@ -106,11 +107,21 @@ module mgmt_tx (
 
   assign reader_rst = tx_rst || tx_flush;
 
+  // A reply retires on the edge at which the output cells take its last FCS
+  // byte, so a transmit reset before that edge cuts the frame and sends it
+  // again, and one after it cannot cut it. The retire flag samples the MAC's
+  // frame end on that same edge and is cleared only with the counts, so the
+  // transmit reset reaches the counts only through a clock edge and they
+  // always take a whole step or none.
+  always_ff @(posedge tx_clk or posedge tx_flush)
+    if (tx_flush) slot_sent <= 1'b0;
+    else          slot_sent <= frame_end;
+
   always_ff @(posedge tx_clk or posedge tx_flush)
     if (tx_flush) begin
       read_slots <= '0;
       sent_count <= '0;
-    end else if (slot_done) begin
+    end else if (slot_sent) begin
       read_slots <= read_slots + 3'd1;
       sent_count <= sent_count + 16'd1;
     end
@@ -118,17 +129,21 @@ module mgmt_tx (
   // The length array is written a full synchronizer delay before the slot
   // count that publishes it can arrive here, so it is read without a second
   // synchronizer. s_last is a flag kept beside the index, so the length
-  // compare stays off the path from the MAC's ready.
+  // compare stays off the path from the MAC's ready. After the last byte the
+  // reader waits for the retire, so the next slot is chosen from the new
+  // read count.
+  logic waiting;
+
   always_ff @(posedge tx_clk or posedge reader_rst)
     if (reader_rst) begin
       active     <= 1'b0;
       primed     <= 1'b0;
+      waiting    <= 1'b0;
       index      <= '0;
       last_index <= '0;
       s_last     <= 1'b0;
-      slot_done  <= 1'b0;
-    end else if (slot_done) begin
-      slot_done <= 1'b0;
+    end else if (waiting) begin
+      waiting <= !slot_sent;
     end else if (!active) begin
       if (write_slots_sync != read_slots) begin
         active     <= 1'b1;
@@ -143,8 +158,8 @@ module mgmt_tx (
       index  <= index + 9'd1;
       s_last <= index + 9'd1 == last_index;
       if (s_last) begin
-        active    <= 1'b0;
-        slot_done <= 1'b1;
+        active  <= 1'b0;
+        waiting <= 1'b1;
       end
     end
 
@@ -165,7 +180,7 @@ module mgmt_tx (
   mac_frame_tx mac (
     .clk(tx_clk), .rst(reader_rst),
     .s_valid(s_valid), .s_ready(s_ready), .s_data(read_data), .s_last(s_last),
-    .txc(txc), .tx_ctl(tx_ctl), .txd(txd));
+    .frame_end(frame_end), .txc(txc), .tx_ctl(tx_ctl), .txd(txd));
 
   // ==========================================================================
   // Sent frame count to the core

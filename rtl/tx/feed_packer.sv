@@ -75,6 +75,7 @@ module feed_packer
   /* verilator lint_off PROCASSINIT */
   logic [3:0]  write_count = '0;
   logic [3:0]  write_gray_q = '0;
+  logic        descriptor_write = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   logic [DESCRIPTOR_BITS-1:0] descriptor_ram [0:DESCRIPTORS-1];
@@ -174,7 +175,7 @@ module feed_packer
   assign close_words      = 9'((length + 11'd3) >> 2);
   assign used_next        = used + (closing ? 11'(close_words) : 11'd0)
                                  - (retiring ? 11'(retire_words) : 11'd0);
-  assign write_count_next = write_count + (closing ? 4'd1 : 4'd0);
+  assign write_count_next = write_count + ((closing || descriptor_write) ? 4'd1 : 4'd0);
   assign retired_next     = retired + (retiring ? 4'd1 : 4'd0);
 
   // Retire word count: the words RAM entry at the retire index, read one
@@ -324,11 +325,11 @@ module feed_packer
 
   // Only a power reset restarts the count at zero. A flush keeps it, so a
   // datagram retired unsent keeps its number and members see the gap. The
-  // flush resets assert just after a core_clk edge, as the write count
-  // beside it also relies on.
+  // count steps on the descriptor write flag, a cycle after the close, like
+  // the write count below.
   always_ff @(posedge clk or posedge power_rst)
-    if (power_rst)    packet_sequence <= 32'd0;
-    else if (closing) packet_sequence <= packet_sequence + 32'd1;
+    if (power_rst)             packet_sequence <= 32'd0;
+    else if (descriptor_write) packet_sequence <= packet_sequence + 32'd1;
 
   // ==========================================================================
   // Descriptor FIFO
@@ -338,7 +339,6 @@ module feed_packer
   // at the RAM. The stage keeps no reset, because a close just before a
   // reset is already counted and its descriptor must still land.
   /* verilator lint_off PROCASSINIT */
-  logic                       descriptor_write = 1'b0;
   logic [3:0]                 published_count  = '0;
   /* verilator lint_on PROCASSINIT */
   logic [2:0]                 descriptor_slot;
@@ -352,16 +352,14 @@ module feed_packer
     if (closing)          words_ram[write_count[2:0]]     <= close_words;
   end
 
-  // The Gray count is published two cycles after the close, one after the
-  // descriptor write, so the entry is settled before the reader can see it.
-  // The count keeps no reset, so both sides agree through the flush
-  // handshake, and it holds until the packer has left reset so that nothing
-  // is counted before the packer state is known.
-  logic counting;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) counting <= 1'b0;
-    else     counting <= 1'b1;
+  // The write count steps with the descriptor write, a cycle after the
+  // close, and its Gray copy follows a cycle later, so the entry is settled
+  // before the reader can see it. The count keeps no reset, so
+  // both sides agree through the flush handshake. The descriptor write flag
+  // has no reset either and samples the close on the same edge as the
+  // descriptor word, so a flush reset or a power reset reaches the write
+  // count and the packet sequence only through a clock edge. Both then take
+  // a whole step or none, together with the descriptor.
 
   // retire outside the flush, a cycle late, for the snapshot pair's mark
   always_ff @(posedge clk or posedge rst)
@@ -369,8 +367,8 @@ module feed_packer
     else     run_retire <= retiring;
 
   always_ff @(posedge clk) begin
-    if (counting) write_count <= write_count_next;
-    published_count <= write_count;
+    write_count     <= write_count + (descriptor_write ? 4'd1 : 4'd0);
+    published_count <= write_count + (descriptor_write ? 4'd1 : 4'd0);
     write_gray_q    <= bin2gray4(published_count);
   end
 

@@ -64,6 +64,8 @@ module feed_reader
   logic [3:0] write_count = '0;
   logic [3:0] retire = '0;
   logic [3:0] retire_gray_q = '0;
+  logic       retire_last = 1'b0;
+  logic       skip = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk)
@@ -92,8 +94,8 @@ module feed_reader
   logic [3:0]  retire_next;
   logic        frame_end;
   logic        retire_now;
-  logic        skip;
-  logic [RETIRE_DELAY-1:0] retire_delay;
+  logic        skip_next;
+  logic [RETIRE_DELAY-2:0] retire_delay;
   logic        phase_end;
   logic        phase_end_next;
   logic [10:0] payload_penultimate;
@@ -103,7 +105,7 @@ module feed_reader
 
   assign available  = available_q && !flush_sync;
   assign frame_end  = (phase == PHASE_FCS) && phase_end;
-  assign retire_now = retire_delay[RETIRE_DELAY-1] || skip;
+  assign retire_now = retire_last || skip;
 
   // available_q lags a retire by one cycle, so the idle state waits while a
   // retire is still in the delay line instead of taking the retiring
@@ -114,7 +116,7 @@ module feed_reader
 
   always_ff @(posedge clk or posedge rst)
     if (rst) retire_pending <= DISCARD;
-    else     retire_pending <= |{retire_delay[RETIRE_DELAY-2:0], frame_end, discard_pending};
+    else     retire_pending <= |{retire_delay, frame_end, discard_pending};
 
   // ==========================================================================
   // Discard on a transmit reset
@@ -204,11 +206,9 @@ module feed_reader
       frame_sum         <= '0;
       active_a          <= 1'b0;
       active_b          <= 1'b0;
-      skip              <= 1'b0;
       discard           <= 1'b0;
       flush_acknowledge <= 1'b0;
     end else begin
-      skip    <= 1'b0;
       discard <= 1'b0;
       if (!flush_sync) flush_acknowledge <= 1'b0;
 
@@ -220,7 +220,6 @@ module feed_reader
           count <= '0;
           if (flush_sync && !skip && !retire_pending) begin
             if (available_q) begin
-              skip    <= 1'b1;
               discard <= 1'b1;
             end else begin
               flush_acknowledge <= 1'b1;
@@ -230,7 +229,6 @@ module feed_reader
             active_a <= ready_a_q;
             active_b <= ready_b_q;
             if (ready_a_q || ready_b_q) phase <= PHASE_PREAMBLE;
-            else                        skip  <= 1'b1;
           end
         end
 
@@ -363,26 +361,30 @@ module feed_reader
   // Retirement
   // ==========================================================================
 
-  // A frame retires in the cycle that its last FCS byte enters the ODDRX1F
-  // cells, so a reset before then sends it again and a reset after it cannot.
+  // A frame retires on the edge at which its last FCS byte enters the
+  // ODDRX1F cells, so a reset before then sends it again and a reset after
+  // it cannot. The byte comes from the MACs' last output stage and the retire
+  // from the last stage of the delay line and the skip flag, and these have
+  // no reset. They take their values on the edge before, so the transmit
+  // reset reaches the pins and the retire count only through a clock edge.
+  // The count then always takes a whole step or none, and a frame whose last
+  // byte is in the last output stage leaves whole and retires.
   always_ff @(posedge clk or posedge rst)
     if (rst) retire_delay <= '0;
-    else     retire_delay <= {retire_delay[RETIRE_DELAY-2:0], frame_end};
+    else     retire_delay <= {retire_delay[RETIRE_DELAY-3:0], frame_end};
 
-  assign retire_next = retire + {3'd0, retire_now};
-
-  // held until the sequencer has left reset, so nothing is retired before its
-  // state is known
-  logic retiring;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) retiring <= 1'b0;
-    else     retiring <= 1'b1;
+  // the skip decision of the idle state, kept out of the sequencer's reset
+  assign skip_next = (phase == PHASE_IDLE) && !skip && !retire_pending && available_q &&
+                     (flush_sync || !(ready_a_q || ready_b_q));
 
   always_ff @(posedge clk) begin
-    if (retiring) retire <= retire_next;
+    retire_last   <= retire_delay[RETIRE_DELAY-2];
+    skip          <= skip_next;
+    retire        <= retire_next;
     retire_gray_q <= bin2gray4(retire);
   end
+
+  assign retire_next = retire + {3'd0, retire_now};
 
   // Compared with the next retire count, so it is exact in every cycle
   // except the one after a skip, which the sequencer does not load in.
@@ -439,24 +441,33 @@ module feed_reader
   // ==========================================================================
   // The counters step one cycle after the retirement, from registers, so
   // that the retire decision does not have to reach them across the die.
-  logic count_datagram, count_a, count_b;
+  // The transmit reset clears them through a clock edge, so that a copy
+  // taken for the core is never a mix of the old count and zero.
+  /* verilator lint_off PROCASSINIT */
+  logic count_clear    = 1'b1;
+  logic count_datagram = 1'b0;
+  logic count_a        = 1'b0;
+  logic count_b        = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      count_datagram <= 1'b0;
-      count_a        <= 1'b0;
-      count_b        <= 1'b0;
-      datagrams      <= '0;
-      frames_a       <= '0;
-      frames_b       <= '0;
+  // the reset is sampled here as data, on purpose
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk) begin
+    count_clear    <= rst;
+    count_datagram <= retire_now && !discard;
+    count_a        <= retire_now && active_a;
+    count_b        <= retire_now && active_b;
+    if (count_clear) begin
+      datagrams <= '0;
+      frames_a  <= '0;
+      frames_b  <= '0;
     end else begin
-      count_datagram <= retire_now && !discard;
-      count_a        <= retire_now && active_a;
-      count_b        <= retire_now && active_b;
       if (count_datagram) datagrams <= datagrams + 32'd1;
       if (count_a)        frames_a  <= frames_a + 32'd1;
       if (count_b)        frames_b  <= frames_b + 32'd1;
     end
+  end
+  /* verilator lint_on SYNCASYNCNET */
 
 `ifndef SYNTHESIS
   // ==========================================================================

@@ -9,6 +9,7 @@ module mac_frame_tx (
   output logic       s_ready,
   input  logic [7:0] s_data,
   input  logic       s_last,
+  output logic       frame_end,
   output logic       txc,
   output logic       tx_ctl,
   output logic [3:0] txd
@@ -34,6 +35,7 @@ module mac_frame_tx (
   logic       byte_er;
   logic       byte_crc;
   logic       byte_fcs;
+  logic       byte_end;
   logic [7:0] byte_data;
 
   assign s_ready = (state == DATA);
@@ -53,12 +55,14 @@ module mac_frame_tx (
       byte_er   <= 1'b0;
       byte_crc  <= 1'b0;
       byte_fcs  <= 1'b0;
+      byte_end  <= 1'b0;
       byte_data <= 8'h00;
     end else begin
       byte_en   <= 1'b0;
       byte_er   <= 1'b0;
       byte_crc  <= 1'b0;
       byte_fcs  <= 1'b0;
+      byte_end  <= 1'b0;
       byte_data <= 8'h00;
 
       unique case (state)
@@ -102,6 +106,7 @@ module mac_frame_tx (
           byte_fcs <= 1'b1;
           count    <= count + 6'd1;
           if (count == 6'd3) begin
+            byte_end <= 1'b1;
             state <= GAP;
             count <= '0;
           end
@@ -115,6 +120,16 @@ module mac_frame_tx (
         default: state <= IDLE;
       endcase
     end
+
+  // ==========================================================================
+  // Frame end
+  // ==========================================================================
+  // High in the cycle in which the last FCS byte waits at the ODDRX1F inputs,
+  // so the cells take it on the edge that ends the cycle. The flag follows
+  // the byte through the tail's output register.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) frame_end <= 1'b0;
+    else     frame_end <= byte_end;
 
   // ==========================================================================
   // FCS and pins

@@ -58,7 +58,9 @@ module mac_tail #(
   // ==========================================================================
   // The FCS logic can land far from the pins, so the finished byte passes
   // OUTPUT_STAGES plain registers, and the path that crosses the die carries
-  // no logic.
+  // no logic. The last stage has no reset, so a reset reaches the pins only
+  // through a clock edge and a byte in that stage always leaves. The feed
+  // reader retires a frame on that rule.
   logic       pin_en;
   logic       pin_er;
   logic [7:0] pin_byte;
@@ -68,17 +70,29 @@ module mac_tail #(
     assign pin_er   = out_er;
     assign pin_byte = out_byte;
   end else begin : g_staged
-    logic [9:0] stage [OUTPUT_STAGES];
+    /* verilator lint_off PROCASSINIT */
+    logic [9:0] pin_stage = '0;
+    /* verilator lint_on PROCASSINIT */
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
-        for (int s = 0; s < OUTPUT_STAGES; s++) stage[s] <= '0;
-      end else begin
-        stage[0] <= {out_en, out_er, out_byte};
-        for (int s = 1; s < OUTPUT_STAGES; s++) stage[s] <= stage[s-1];
-      end
+    if (OUTPUT_STAGES == 1) begin : g_single
+      always_ff @(posedge clk)
+        pin_stage <= {out_en, out_er, out_byte};
+    end else begin : g_chain
+      logic [9:0] stage [OUTPUT_STAGES-1];
 
-    assign {pin_en, pin_er, pin_byte} = stage[OUTPUT_STAGES-1];
+      always_ff @(posedge clk or posedge rst)
+        if (rst) begin
+          for (int s = 0; s < OUTPUT_STAGES - 1; s++) stage[s] <= '0;
+        end else begin
+          stage[0] <= {out_en, out_er, out_byte};
+          for (int s = 1; s < OUTPUT_STAGES - 1; s++) stage[s] <= stage[s-1];
+        end
+
+      always_ff @(posedge clk)
+        pin_stage <= stage[OUTPUT_STAGES-2];
+    end
+
+    assign {pin_en, pin_er, pin_byte} = pin_stage;
   end
 
   // ==========================================================================

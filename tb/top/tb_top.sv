@@ -518,7 +518,7 @@ module tb_top #(
 `ifndef GATE_NETLIST
   for (genvar p = 0; p < 4; p++) begin : retire_log
     always @(posedge dut.tx_clk)
-      if (dut.pair[p].feed.reader.retiring && dut.pair[p].feed.reader.retire_now && event_fd != 0) begin
+      if (dut.pair[p].feed.reader.retire_now && event_fd != 0) begin
         retire_lines++;
         $fwrite(event_fd, "N %0d %0.0f %0d %0d %0d %0d\n", p, $realtime,
                 dut.pair[p].feed.reader.discard, dut.pair[p].feed.reader.skip,

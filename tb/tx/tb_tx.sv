@@ -682,9 +682,11 @@ module tb_tx;
     outstanding  = 0;
     retire_index = dut.packer.retired[2:0];
 
-    // used words and retire word count while running
+    // used words and retire word count while running; the write count steps
+    // a cycle after the close, with the descriptor write
     if (dut.packer.run_state == 2'd2) begin
-      for (logic [3:0] i = dut.packer.retired; i != dut.packer.write_count; i++)
+      for (logic [3:0] i = dut.packer.retired;
+           i != 4'(dut.packer.write_count + 4'(dut.packer.descriptor_write)); i++)
         outstanding += closed_words[i[2:0]];
       check(dut.packer.used == 11'(outstanding), "buffer_words",
             $sformatf("used %0d, closed and unretired %0d", dut.packer.used, outstanding));
