@@ -133,8 +133,9 @@ place at a rising edge where both are high. Once valid is high, valid and the
 data hold until the transfer, and ready never waits for valid. Every ready
 output is low while the logic behind it is in reset and stays low until any
 start-up step of the Functional Specification, section 8.1, has ended. A
-ready output is also low in the first cycle after its reset ends, so a
-transfer offered in that cycle is taken in a later one. The
+ready output is also low in the first cycle after its reset ends (the
+cycle that starts at the clock edge at which the synchronized reset falls),
+so a transfer offered in that cycle is taken in a later one. The
 types record_t, event_t, reject_t, level_t, link_status_t and port_cfg_t are
 those of the shared package (mdp_pkg), and every field has the coding of the
 matching frame field in the Functional Specification.
@@ -531,7 +532,10 @@ two rejects in one cycle from   Both are logged. Their order in the ring is
 different channels              free. Entries of one channel keep their order.
 reject-log read and a new       Reading word 0 of an entry latches words 1 to
 entry on the same slot          4, so one read of the five words returns one
-                                entry. Which entry it returns is free.
+                                entry. Which entry it returns is free. A read
+                                of words 1 to 4 alone returns those latched by
+                                the last read of word 0, whichever entry that
+                                was.
 bundle load and a FIFO read in  The order is free. The credit is 127
 the same cycle                  whatever the FIFO holds, and the
                                 acknowledged sequence of the bundle covers
@@ -591,12 +595,18 @@ Address Name              Type  Reset      Content
 0x0005  MDIO              RW    0x00000000 write: bit 28 read, bits 25:21 PHY,
                                            bits 20:16 register, bits 15:0 data,
                                            starts a transfer; read: bit 31
-                                           busy, bits 15:0 last read data
-0x0006  REQUESTS          RO    0          requests served
-0x0007  DROPPED_FRAMES    RO    0          received frames dropped (FCS, error,
-                                           overflow), 16 bits
+                                           busy, bits 15:0 last read data; a
+                                           write while bit 31 is set is ignored
+0x0006  REQUESTS          RO    0          UDP requests answered, whatever the
+                                           status, the reading request included
+0x0007  DROPPED_FRAMES    RO    0          received frames dropped for a bad
+                                           FCS, RX_ER or a full receive buffer,
+                                           16 bits; frames filtered by address,
+                                           port or header are not counted
 0x0008  DROPPED_REQUESTS  RO    0          requests dropped with no reply slot
-0x0009  REPLIES           RO    0          reply frames sent, 16 bits
+0x0009  REPLIES           RO    0          frames sent, ARP replies included,
+                                           not the reply that carries the
+                                           value
 0x000A  LOG_TOTAL         RO    0          reject-log entries written
 0x0010  MAC_HIGH          RW    0x00000200 own MAC address, bits 47:32
 0x0011  MAC_LOW           RW    0x00000C00 own MAC address, bits 31:0
@@ -629,12 +639,18 @@ Offset Name                  Type  Reset  Content
 0x05   CRC_FAULTS            RO    0      16 bits
 0x06   FRAMING_FAULTS        RO    0      16 bits
 0x07   CLOCK_LOSSES          RO    0      16 bits
-0x08   SEQUENCE_FAULTS       RO    0      16 bits
-0x09   EPOCHS                RO    0      epochs started, 16 bits
+0x08   SEQUENCE_FAULTS       RO    0      records out of channel sequence and
+                                          resume markers with a wrong sequence,
+                                          16 bits
+0x09   EPOCHS                RO    0      epochs started, the rejoin epoch
+                                          after every reset included, whether
+                                          or not the word side has taken its
+                                          message, 16 bits
 0x0A   MARKER_TIMEOUTS       RO    0      16 bits
 0x0B   ACCEPTED              RO    0      records applied to the book
 0x0C   REJECTED              RO    0      records rejected
-0x0D   DROPPED               RO    0      records dropped while quarantined
+0x0D   DROPPED               RO    0      records dropped, in quarantine or at
+                                          or below S while resynced
 0x0E   TRADES                RO    0      trades applied to the book
 0x10   RESYNC_INSTRUMENT     RW    0      bits 7:0 instrument of the next
                                           resync
@@ -650,8 +666,9 @@ Offset Name                  Type  Reset  Content
 The staged rows of a resync are written at 0x0800 + 0x40 n + 2 i (price) and
 0x0800 + 0x40 n + 2 i + 1 (size) for level index i, where i 0 to 15 are bid
 levels 1 to 16 and i 16 to 31 ask levels 1 to 16. The price word must be
-written first, and the write of the size word stages the level. A write of
-RESYNC_COMMAND while a resync is busy is ignored.
+written first, and the write of the size word stages the level. They are
+write-only and read as zero with status 0. A write of RESYNC_COMMAND while
+a resync is busy is ignored.
 
 4.3 Feed port registers
 -----------------------

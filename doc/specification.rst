@@ -907,7 +907,10 @@ is disabled. The write is ignored while the port is enabled and the register
 keeps its value. The host must write these fields while the port is disabled,
 in a write before the one that sets enable, because the transmit side copies
 them only while the port is disabled and idle. The port is ready about five
-tx_clk cycles after the enable has crossed into the transmit domain.
+tx_clk cycles after the enable has crossed into the transmit domain. A core
+reset returns these registers to their reset values, but a port that stays
+enabled through it keeps sending with the fields it copied before, until it
+is next disabled.
 
 Enable and disable act at the start of the next datagram, and a frame in
 progress is completed. A disabled port sends nothing and never holds back the
@@ -938,11 +941,12 @@ copy by its packet sequence number as they do between the A and B feeds.
 
 Pair 3 sends no datagram again. A transmit reset discards every datagram of
 pair 3 that has not retired, the cut frame included, the datagram that its
-packer is building and the entry that the walk holds and has not yet sent in
-full. The walk waits until the discard has ended and then goes on with the
-next instrument, after a new restart mark where section 5.5 owes one. The
-discarded datagrams that had closed keep their numbers, so members see a gap
-on pair 3, which loses only the snapshots that it carried. Every snapshot
+packer is building and every entry between the walk and the packer (at most
+six, Interface Budgets, section 7.3), which have no number. The walk waits
+until the discard has ended and then goes on with the next instrument, after
+a new restart mark where section 5.5 owes one. The discarded datagrams that
+had closed keep their numbers, so members see a gap for the discarded
+datagrams that had closed. Every snapshot
 that reaches the pins therefore keeps the capture-to-pins bound of section
 10.6, however long the transmit reset lasts.
 
@@ -989,15 +993,17 @@ channel reset does.
 The management port answers ARP requests for its own IPv4 address and UDP
 requests to port 5555. Its own addresses reset to MAC 02:00:00:00:0C:00 and
 IPv4 10.0.3.1. A reply goes to the MAC, IPv4 address and UDP port that the
-request came from, with source port 5555 and TTL 64. The port runs at
+request came from, with source port 5555 and TTL 64. The reply to a write of
+MAC_HIGH, MAC_LOW or IP leaves from the new address. The port runs at
 1000 Mb/s.
 
-An ARP request is answered when its target is the port's own IPv4 address. A
-UDP request is served when it is addressed to the port's own MAC and IPv4
-addresses and to port 5555, and when its FCS, IPv4 header (version 4, IHL 5,
-protocol 17, header checksum and total length) and UDP length and checksum are
-correct. A UDP checksum of zero counts as wrong, so the host must send one.
-Every other frame is dropped.
+An ARP request is answered when its target is the port's own IPv4 address and
+its protocol type is IPv4 (0x0800). A UDP request is served when it is
+addressed to the port's own MAC and IPv4 addresses and to port 5555, and when
+its FCS, IPv4 header (version 4, IHL 5, protocol 17, header checksum and total
+length) and UDP length and checksum are correct. A UDP checksum of zero counts
+as wrong, so the host must send one. The fragment fields are not checked, so
+the host must not fragment a request. Every other frame is dropped.
 
 7.2 Request and reply
 ---------------------
@@ -1156,7 +1162,8 @@ snapshot walk at instrument 0 of channel 0 and returns every register to its
 default. Snapshot enable is then 0, so the walk waits until the host sets it.
 The management receive buffer and the reply path are emptied on both sides,
 so a request or reply in progress is lost. A core reset that the host
-requests starts after the reply to that write has been sent.
+requests starts after the reply to that write has been sent. A request whose
+frame starts less than 1 us after the end of that reply can be lost.
 
 Books, sequences and the last accepted channel sequences are kept. The
 counters of the links, the validators and the management port are cleared.
@@ -1172,7 +1179,9 @@ A transmit reset alone cuts the frames in progress on every port and holds
 TX_CTL and TXD low. The retire count of each pair is kept, so after the reset
 and a full 12-byte gap each channel pair sends its oldest unretired datagram
 again from its start (section 6.4) and no retired datagram is sent again. A
-management reply in progress is also sent again from its start. The frame and
+management reply in progress is also sent again from its start. A reply
+retires when its last FCS byte enters the output cells, so a reply cut by a
+transmit reset is sent again whole and none goes out twice. The frame and
 datagram counters of every pair are cleared.
 
 Pair 3 discards instead. Its reader holds a flag from the start of the
