@@ -466,6 +466,315 @@ module tb_mgmt;
   endtask
 
   // ==========================================================================
+  // Transmit pins
+  // ==========================================================================
+  // The pins are sampled 2 ns after each TXC edge, as a PHY that adds its
+  // own clock delay does. A frame is whole when its preamble and FCS are
+  // good and TX_ER never shows, and a frame that TX_EN ends early is kept as
+  // cut.
+  localparam longint TX_PERIOD  = 8000;
+  localparam longint TX_QUARTER = 2000;
+
+  class PinFrame;
+    byte    data [$];
+    longint start;
+    bit     whole;
+  endclass
+
+  PinFrame    pin_frames [$];
+  bit         pin_active = 1'b0;
+  logic       pin_enable = 1'b0;
+  logic [3:0] pin_low    = '0;
+  byte        pin_bytes [$];
+  longint     pin_start  = 0;
+  bit         pin_error  = 1'b0;
+
+  // bitwise, apart from the RTL's byte function
+  function automatic logic [31:0] fcs_of(input byte q [$], input int first, input int last);
+    logic [31:0] crc;
+    logic        bit_in;
+    crc = '1;
+    for (int i = first; i <= last; i++)
+      for (int b = 0; b < 8; b++) begin
+        bit_in = q[i][b] ^ crc[0];
+        crc    = crc >> 1;
+        if (bit_in) crc = crc ^ 32'hEDB8_8320;
+      end
+    return ~crc;
+  endfunction
+
+  function automatic bit frame_whole(input byte q [$], input bit error_seen);
+    int n;
+    n = q.size();
+    if (error_seen || n < 8 + 60 + 4) return 1'b0;
+    for (int i = 0; i < 7; i++) if (q[i] != 8'h55) return 1'b0;
+    if (q[7] != 8'hD5) return 1'b0;
+    return {q[n - 1], q[n - 2], q[n - 3], q[n - 4]} == fcs_of(q, 8, n - 5);
+  endfunction
+
+  always @(posedge txc) begin
+    #(TX_QUARTER);
+    if (tx_ctl && !pin_active) begin
+      pin_active = 1'b1;
+      pin_start  = longint'($time) - TX_QUARTER;
+      pin_error  = 1'b0;
+      pin_bytes  = {};
+    end else if (!tx_ctl && pin_active) begin
+      PinFrame done;
+      done       = new;
+      done.data  = pin_bytes;
+      done.start = pin_start;
+      done.whole = frame_whole(pin_bytes, pin_error);
+      pin_frames.push_back(done);
+      pin_active = 1'b0;
+    end
+    pin_enable = tx_ctl;
+    pin_low    = txd;
+  end
+
+  always @(negedge txc) begin
+    #(TX_QUARTER);
+    if (pin_enable) begin
+      pin_bytes.push_back({txd, pin_low});
+      if (tx_ctl != pin_enable) pin_error = 1'b1;
+    end
+  end
+
+  // whole replies at the pins, known by their tag or ARP target
+  function automatic bit is_reply(input PinFrame f, input logic [31:0] tag, input int length);
+    return f.whole && f.data.size() == 8 + ((length < 60) ? 60 : length) + 4 &&
+           f.data[20] == 8'h08 && f.data[21] == 8'h00 && get32(f.data, 8 + 46) == tag;
+  endfunction
+
+  function automatic bit is_arp_reply(input PinFrame f, input logic [7:0] host);
+    return f.whole && f.data.size() == 8 + 60 + 4 && f.data[20] == 8'h08 && f.data[21] == 8'h06 &&
+           f.data[28] == 8'h00 && f.data[29] == 8'h02 &&
+           get32(f.data, 8 + 28) == {8'd10, 8'd0, 8'd3, 8'd1} &&
+           get32(f.data, 8 + 38) == {8'd10, 8'd0, 8'd3, host};
+  endfunction
+
+  function automatic string describe(input PinFrame f);
+    if (!f.whole) return $sformatf("a cut frame of %0d bytes", f.data.size());
+    if (f.data[20] == 8'h08 && f.data[21] == 8'h06)
+      return $sformatf("an ARP reply to 10.0.3.%0d", $unsigned(f.data[8 + 41]));
+    return $sformatf("a reply of %0d bytes with tag %08x", f.data.size(), get32(f.data, 8 + 46));
+  endfunction
+
+  function automatic void arp_request(ref byte q [$], input logic [15:0] protocol, input logic [7:0] host);
+    q = {8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'h02, 8'h11, 8'h22, 8'h33, 8'h44, 8'h55,
+         8'h08, 8'h06, 8'h00, 8'h01, protocol[15:8], protocol[7:0], 8'h06, 8'h04, 8'h00, 8'h01,
+         8'h02, 8'h11, 8'h22, 8'h33, 8'h44, 8'h55, 8'd10, 8'd0, 8'd3, host,
+         8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'd10, 8'd0, 8'd3, 8'd1};
+    while (q.size() < 60) q.push_back(8'h00);
+  endfunction
+
+  // one read and its reply at the pins
+  task automatic pin_read(input logic [31:0] address, input logic [31:0] tag, output logic [31:0] value);
+    int first;
+    int waited;
+    int found;
+    first = pin_frames.size();
+    udp_request(frame, 8'd1, 8'd1, address, none, tag);
+    send_frame(frame);
+    found  = -1;
+    waited = 0;
+    while (found < 0 && waited < 20000) begin
+      @(posedge core_clk);
+      waited++;
+      for (int n = first; n < pin_frames.size(); n++)
+        if (found < 0 && is_reply(pin_frames[n], tag, 58)) found = n;
+    end
+    check(found >= 0, $sformatf("reply to the read of %04x at the pins", address));
+    value = (found >= 0) ? get32(pin_frames[found].data, 8 + 54) : 32'hXXXX_XXXX;
+  endtask
+
+  // ==========================================================================
+  // ARP protocol type
+  // ==========================================================================
+  // An ARP request for 10.0.3.1 whose protocol type is IPv6 gets no reply,
+  // and the next reply at the pins is the one to the IPv4 request after it.
+  task automatic test_arp_protocol();
+    int first;
+    int waited;
+    first = pin_frames.size();
+    arp_request(frame, 16'h86DD, 8'd9);
+    send_frame(frame);
+    repeat (2000) @(posedge core_clk);
+    check(pin_frames.size() == first,
+          $sformatf("ARP request of protocol type 0x86DD unanswered, %0d frames sent%s",
+                    pin_frames.size() - first,
+                    (pin_frames.size() > first) ? {", ", describe(pin_frames[first])} : ""));
+
+    arp_request(frame, 16'h0800, 8'd7);
+    send_frame(frame);
+    waited = 0;
+    while (pin_frames.size() <= first && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    repeat (400) @(posedge core_clk);
+    check(pin_frames.size() > first && is_arp_reply(pin_frames[first], 8'd7),
+          $sformatf("first reply after the 0x86DD request answers the IPv4 request from 10.0.3.7, %s",
+                    (pin_frames.size() > first) ? describe(pin_frames[first]) : "none seen"));
+  endtask
+
+  // ==========================================================================
+  // Replies cut by a transmit reset
+  // ==========================================================================
+  // Each round holds the transmit side in reset while two requests are
+  // served, so that the second reply waits behind the first. It releases
+  // the reset and asserts it again a quarter period after the tx_clk edge
+  // that lies the offset in cycles after the edge on which the first reply's
+  // TX_EN rose at the pins, so that byte number offset of the frame is the
+  // last to leave. The first reply must then be seen whole exactly once,
+  // before the second, and the second once.
+  localparam int REPLY_HOLD = 1000;
+
+  int     cut_serial       = 0;
+  int     cut_whole        = 0;
+  longint cut_shortest_gap = 1000;
+  bit     duplicate_reply  = 1'b0;
+
+  task automatic cut_round(input bit arp, input int offset, input int last_fcs, input string what);
+    logic [31:0] tag_first;
+    logic [31:0] tag_second;
+    logic [7:0]  host;
+    int          first;
+    int          waited;
+    int          whole_first;
+    int          whole_second;
+    int          cut;
+    int          other;
+    int          first_at;
+    int          second_at;
+    bit          second_seen;
+    longint      delay;
+    longint      gap;
+    string       seen;
+
+    tag_first  = 32'h5300_0000 + cut_serial;
+    tag_second = 32'h5380_0000 + cut_serial;
+    host       = 8'(100 + cut_serial % 100);
+    cut_serial++;
+
+    // both requests served with the transmit side held
+    @(posedge tx_clk);
+    #(TX_QUARTER);
+    tx_rst = 1;
+    first = pin_frames.size();
+    if (arp) arp_request(frame, 16'h0800, host);
+    else     udp_request(frame, 8'd1, 8'd16, 32'h0000_0800, none, tag_first);
+    send_frame(frame);
+    udp_request(frame, 8'd1, 8'd1, 32'h0000_0000, none, tag_second);
+    send_frame(frame);
+    repeat (REPLY_HOLD) @(posedge core_clk);
+    @(negedge tx_clk);
+    tx_rst = 0;
+
+    // reset placed from the first reply's start at the pins
+    waited = 0;
+    while (!pin_active && waited < 2000) begin
+      @(posedge tx_clk);
+      waited++;
+    end
+    if (pin_active) begin
+      delay = pin_start + offset * TX_PERIOD + TX_QUARTER - longint'($time);
+      if (delay > 0) #(delay);
+      tx_rst = 1;
+      repeat (4) @(posedge tx_clk);
+      @(negedge tx_clk);
+      tx_rst = 0;
+    end
+
+    // both replies, then a quiet spell
+    second_seen = 1'b0;
+    waited      = 0;
+    while (!second_seen && waited < 6000) begin
+      @(posedge core_clk);
+      waited++;
+      for (int n = first; n < pin_frames.size(); n++)
+        if (is_reply(pin_frames[n], tag_second, 58)) second_seen = 1'b1;
+    end
+    repeat (400) @(posedge tx_clk);
+
+    // +duplicate_reply shows the first reply twice, once after its FCS has left
+    if (duplicate_reply && offset == last_fcs + 1)
+      for (int n = first; n < pin_frames.size(); n++)
+        if (pin_frames[n].whole) begin
+          pin_frames.insert(n + 1, pin_frames[n]);
+          break;
+        end
+
+    whole_first  = 0;
+    whole_second = 0;
+    cut          = 0;
+    other        = 0;
+    first_at     = -1;
+    second_at    = -1;
+    seen         = "";
+    for (int n = first; n < pin_frames.size(); n++) begin
+      seen = {seen, (n == first) ? "" : ", ", describe(pin_frames[n])};
+      if (n > first) begin
+        gap = (pin_frames[n].start - pin_frames[n - 1].start) / TX_PERIOD - pin_frames[n - 1].data.size();
+        if (gap < cut_shortest_gap) cut_shortest_gap = gap;
+      end
+      if (!pin_frames[n].whole) begin
+        cut++;
+      end else if (arp ? is_arp_reply(pin_frames[n], host) : is_reply(pin_frames[n], tag_first, 118)) begin
+        whole_first++;
+        if (first_at < 0) first_at = n;
+      end else if (is_reply(pin_frames[n], tag_second, 58)) begin
+        whole_second++;
+        if (second_at < 0) second_at = n;
+      end else begin
+        other++;
+      end
+    end
+    cut_whole += whole_first + whole_second;
+
+    check(cut == ((offset < last_fcs) ? 1 : 0),
+          $sformatf("%s, transmit reset %0d cycles after TX_EN: %0d frames cut, expected %0d (%s)",
+                    what, offset, cut, (offset < last_fcs) ? 1 : 0, seen));
+    check(whole_first == 1,
+          $sformatf("%s, transmit reset %0d cycles after TX_EN: reply seen whole %0d times, expected once (%s)",
+                    what, offset, whole_first, seen));
+    check(whole_second == 1 && other == 0 && first_at >= 0 && second_at > first_at,
+          $sformatf("%s, transmit reset %0d cycles after TX_EN: the later reply once after it and no other frame (%s)",
+                    what, offset, seen));
+  endtask
+
+  // Offsets run from four cycles before the last payload byte leaves the
+  // pins to four cycles after the last FCS byte.
+  task automatic cut_sweep(input bit arp, input int length, input string what);
+    int last_payload;
+    int last_fcs;
+    int failed_before;
+    last_payload  = 8 + length - 1;
+    last_fcs      = 8 + ((length < 60) ? 60 : length) + 3;
+    failed_before = failed;
+    for (int offset = last_payload - 4; offset <= last_fcs + 4; offset++)
+      cut_round(arp, offset, last_fcs, what);
+    $display("%s cut by a transmit reset: offsets %0d to %0d (last payload byte %0d, last FCS byte %0d), %0d checks failed",
+             what, last_payload - 4, last_fcs + 4, last_payload, last_fcs, failed - failed_before);
+  endtask
+
+  task automatic test_reply_cut();
+    logic [31:0] replies_before;
+    logic [31:0] replies_after;
+    duplicate_reply = $test$plusargs("duplicate_reply");
+    pin_read(32'h0000_0009, 32'h5400_0000, replies_before);
+    cut_whole = 0;
+    cut_sweep(1'b0, 42 + 12 + 64, "16-word read reply");
+    cut_sweep(1'b1, 42, "ARP reply");
+    pin_read(32'h0000_0009, 32'h5400_0001, replies_after);
+    $display("reply cut: REPLIES %0d to %0d, %0d replies seen whole, shortest gap after a frame %0d bytes",
+             replies_before, replies_after, cut_whole, cut_shortest_gap);
+    check(16'(replies_after - replies_before) == 16'(cut_whole + 1),
+          $sformatf("REPLIES grew by %0d over the sweeps, replies seen whole at the pins %0d",
+                    16'(replies_after - replies_before), cut_whole + 1));
+  endtask
+
+  // ==========================================================================
   // Late bits of the slot counts
   // ==========================================================================
   int late_rx_read  = 0;
@@ -704,6 +1013,9 @@ module tb_mgmt;
       check(phy_reset_n == 3'b111, $sformatf("PHY resets %b after the hold with PHY_RESET 7", phy_reset_n));
     end
     check(hold_errors == 0, $sformatf("PHY resets asserted during every core reset (%0d errors)", hold_errors));
+
+    test_arp_protocol();
+    test_reply_cut();
 
     $display("crossings: %0d changed bits taken late at the receive read count, %0d at the receive write count, %0d at the transmit write count",
              late_rx_read, late_rx_write, late_tx_write);

@@ -1046,6 +1046,83 @@ module tb_tx;
     end_test();
   endtask
 
+  // A transmit-domain reset on every cycle of a datagram's tail, from four
+  // cycles before its last payload byte leaves the pins to four cycles after
+  // its last FCS byte, for a padded and an unpadded frame. The reset is
+  // asserted a quarter period after the tx_clk edge that lies the offset in
+  // cycles after the edge on which TX_EN rose, so byte number offset is the
+  // last to leave, unless the MACs' last output stage already holds the next
+  // one, which has no reset and leaves too. A second datagram waits behind
+  // the first. Both must arrive whole exactly once on A and on B, and the
+  // first is cut exactly when the reset comes before its last FCS byte has
+  // entered that stage, one cycle before it leaves.
+  task automatic tail_sweep(int entries, int entry_length, string what);
+    Datagram datagram;
+    Datagram follower;
+    int      header;
+    int      last_payload;
+    int      last_fcs;
+    int      shift;
+    int      cut [2];
+    time     start;
+    time     target_time;
+    header       = 8 + 42 + 7;
+    last_payload = header + entries * entry_length - 1;
+    last_fcs     = 8 + ((header - 8 + entries * entry_length < 60) ? 60 : header - 8 + entries * entry_length) + 3;
+    shift        = (corrupt_now("tail_early") || corrupt == "tail_early") ? 30 : 0;
+    cut          = '{0, 0};
+    for (int offset = last_payload - 4; offset <= last_fcs + 4; offset++) begin
+      int before_frames [2];
+      int before_cut [2];
+      before_frames = '{frames_seen[0], frames_seen[1]};
+      before_cut    = '{truncated_seen[0], truncated_seen[1]};
+      datagram = queue_datagram(entries, entry_length, entry_length);
+      follower = queue_datagram(entries, entry_length, entry_length);
+      @(posedge in_frame[0]);
+      start       = $time - TX_HALF - SAMPLE;
+      target_time = start + time'(offset - shift) * TX_PERIOD + TX_PERIOD / 4;
+      if (target_time > $time) #(target_time - $time);
+      tx_rst = 1'b1;
+      tx_cycles(3);
+      #1 tx_rst = 1'b0;
+      wait_sent();
+
+      // a frame sent again starts within a gap of the one before
+      begin
+        int idle = 0;
+        while (idle < 64) begin
+          tx_cycles(1);
+          idle = (in_frame[0] || in_frame[1]) ? 0 : idle + 1;
+        end
+      end
+
+      for (int p = 0; p < 2; p++) begin
+        int whole;
+        int cuts;
+        cuts  = truncated_seen[p] - before_cut[p];
+        whole = frames_seen[p] - before_frames[p] - cuts;
+        cut[p] += cuts;
+        check(whole == 2, "tail_whole_once",
+              $sformatf("%s port %0d offset %0d, %0d frames whole for 2 datagrams", what, p, offset, whole));
+        check(cuts == ((offset < last_fcs - 1) ? 1 : 0), "tail_cut_at_pins",
+              $sformatf("%s port %0d offset %0d, %0d cut, last FCS byte %0d", what, p, offset, cuts, last_fcs));
+      end
+    end
+    $display("  %s: offsets %0d to %0d (last payload byte %0d, last FCS byte %0d), A %0d cut, B %0d cut",
+             what, last_payload - 4, last_fcs + 4, last_payload, last_fcs, cut[0], cut[1]);
+  endtask
+
+  task automatic test_tx_reset_tail();
+    begin_test("tx_reset_tail_sweep");
+    select_pair(0);
+    allow_truncated = 1'b1;
+    truncated_seen  = '{0, 0, 0};
+    tail_sweep(1, 4, "padded frame");
+    tail_sweep(8, 21, "unpadded frame");
+    allow_truncated = 1'b0;
+    end_test();
+  endtask
+
   // The descriptor FIFO stands at 5 on both sides when the channel resets.
   task automatic test_chan_reset_case4();
     Datagram datagram;
@@ -1837,6 +1914,7 @@ module tb_tx;
     test_snapshot_discard();
     test_mark_owed();
     test_power_reset();
+    test_tx_reset_tail();
 
     report();
   end

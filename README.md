@@ -51,8 +51,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the pin check, pytest, lint, the unit testbenches, the short
-top-level testbench, synthesis of the whole design, place, route and pack of
+It runs the pin check, pytest, lint, the check of registers kept through
+an asynchronous reset (`make resets`, Clock and Reset Plan, section 5), the
+unit testbenches, the short top-level testbench, synthesis of the whole design, place, route and pack of
 the pass-through image, and the planted-fault table, in about 5 to 11 minutes on
 a clean clone of this machine when it is otherwise idle, and in 14 to 18
 minutes with eight place-and-route runs beside it. The tools are those of
@@ -868,3 +869,39 @@ a weakness found by a probe or by reading the design.
     ahead at line rate, is behind the restart and its datagrams are
     discarded until it comes within 8 of B's L, so a loss on B meanwhile
     is a gap at T.
+54. After a transmit reset the management transmit side starts its next
+    frame 9 idle bytes after the previous one ended, when a reset of four
+    cycles cut that frame, and 9 to 11 bytes after a whole frame when the
+    reset falls just after its last FCS byte. The feed ports keep a full
+    12-byte gap after a transmit reset (Functional Specification, section
+    6.4), and the specification gives no gap for the management port. The
+    management unit test prints the shortest gap and does not check it.
+55. The counts that a reset keeps step only from flops that the reset does
+    not clear (Clock and Reset Plan, section 5), and `make resets` checks
+    that rule on the gate netlist. Its 718 waived findings rest on two
+    arguments that no tool checks. The data registers listed in
+    flow/reset_waivers.txt are taken, from reading the RTL, to be loaded
+    again before they are read after every reset. The core-domain state kept
+    through a channel, core or pair 3 discard reset (the snapshot walk, the
+    link status, resync and reject-log registers of the management port and
+    the power-up copy count) sees those resets change its inputs only a
+    routed delay after a core_clk edge, because each reset leaves a core_clk
+    flop, and nextpnr does not time that delay through the asynchronous set
+    of the reset synchronizer. A reset that lands inside the setup window of
+    the one edge at which a frame's last FCS byte enters the MACs' last
+    output stage (feed) or the output cells (management) can still resolve
+    differently in the frame's flops and in the retire flag; the count stays
+    whole, but the frame can then go out once more or be cut and counted,
+    which a member sees as a copy or a gap. The check names a bit by the
+    deepest and widest net that holds it, which is sometimes a port of the
+    module that reads the register (link0.core.write_count_sync.d for the
+    Gray copy of the record FIFO write count).
+56. The capture-to-pins bound of the Interface Budgets, section 7.3, takes
+    201.9 ns from the transmit unit test latency_idle_port, but that test
+    measures 217.5 ns (27 tx cycles) on the RTL of commits d0a0135 and
+    f3eaa17, which has the skid buffer that the Interface Budgets, section
+    2, add in front of each packer (11.1 ns). With it the bound is
+    30,809.5 ns and W would be 40,809.5 ns, 9.5 ns above the 40.8 us that
+    the Functional Specification, section 10.6, gives and that members use.
+    The measured capture-to-pins time of the long run long_full_books stays
+    far below either figure. W is left as specified.
