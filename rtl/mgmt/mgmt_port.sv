@@ -208,16 +208,16 @@ module mgmt_port (
       host_core_reset <= 1'b0;
       if (reply_commit) commits <= commits + 16'd1;
 
-      // The sent count moves when the last byte leaves the reader, and the
-      // MAC still adds pad, FCS and gap (at most 34 transmit cycles), so the
-      // reset waits another 96 core cycles.
+      // The sent count moves once the reply's last FCS byte is in the output
+      // cells, and the reset then waits another 32 core cycles, past the gap
+      // that follows, so that a request sent 1 us after the reply is taken.
       if (core_reset_request) begin
         reset_pending <= 1'b1;
         reset_after   <= commits + 16'd1;
         reset_delay   <= '0;
       end else if (reset_pending && replies_sent == reset_after) begin
         reset_delay <= reset_delay + 7'd1;
-        if (reset_delay == 7'd95) begin
+        if (reset_delay == 7'd31) begin
           reset_pending   <= 1'b0;
           host_core_reset <= 1'b1;
         end

@@ -775,6 +775,238 @@ module tb_mgmt;
   endtask
 
   // ==========================================================================
+  // Request after a core-reset reply
+  // ==========================================================================
+  // Each round writes the core reset bit to CONTROL and sends a read of ID
+  // whose frame starts a set time after the end of the CONTROL reply at the
+  // pins. The offsets of 1.0 and 1.2 us must be answered. The scan from
+  // 300 ns in steps of 50 ns only prints the first offset answered.
+
+  task automatic test_request_after_core_reset();
+    realtime     offsets [$];
+    int          checked;
+    byte         pin_log [$];
+    int          pin_end [$];
+    realtime     pin_time [$];
+    bit          watching;
+    int          scan_answered;
+    realtime     scan_start;
+    realtime     scan_lost;
+    realtime     reset_earliest;
+    realtime     reset_latest;
+
+    // Replies are rebuilt at the transmit pins, one byte a tx_clk cycle. A
+    // frame ends on the rising edge at which TX_EN falls.
+    watching = 1'b1;
+    fork
+      begin
+        bit      enable;
+        bit      in_frame;
+        realtime rise;
+        logic [3:0] low;
+        in_frame = 1'b0;
+        while (watching) begin
+          @(posedge tx_clk);
+          rise = $realtime;
+          #1000;
+          enable = tx_ctl;
+          low    = txd;
+          @(negedge tx_clk);
+          #1000;
+          if (enable) pin_log.push_back({txd, low});
+          else if (in_frame) begin
+            pin_end.push_back(pin_log.size());
+            pin_time.push_back(rise);
+          end
+          in_frame = enable;
+        end
+      end
+    join_none
+
+    // register defaults, so that the CONTROL write finds 10.0.3.1
+    @(negedge core_clk);
+    core_rst = 1;
+    repeat (4) @(negedge core_clk);
+    core_rst = 0;
+    repeat (10) @(posedge core_clk);
+
+    offsets = {1000.0e3, 1200.0e3};
+    checked = offsets.size();
+    scan_answered = -1;
+    scan_start = 0;
+    scan_lost = 0;
+    reset_earliest = 0;
+    reset_latest = 0;
+    for (int n = 0; n < 44; n++) offsets.push_back(realtime'(300.0e3 + 50.0e3 * n));
+
+    for (int round = 0; round < offsets.size(); round++) begin
+      int      first;
+      int      request_frame;
+      realtime reply_end;
+      realtime reset_start;
+      realtime request_start;
+      bit      reset_seen;
+      bit      control_good;
+      bit      answered;
+      int      cut;
+      byte     line [$];
+      logic [31:0] crc;
+      logic [31:0] tag;
+      string   outcome;
+      bit      measured;
+
+      if (round >= checked && scan_answered >= 0) break;
+      tag = 32'h5300_0000 + round;
+      first = pin_end.size();
+      reset_seen = 1'b0;
+      control_good = 1'b0;
+      answered = 1'b0;
+      reply_end = 0;
+      reset_start = 0;
+      request_start = 0;
+
+      fork
+        // The clock and reset block asserts the reset on the core edge after
+        // the pulse and releases it 18 edges later (15 of its stretch and 3
+        // of its synchronizer), which is modelled here.
+        begin
+          int waited;
+          waited = 0;
+          while (!reset_seen && waited < 4000) begin
+            @(posedge core_clk);
+            #100;
+            reset_seen = host_core_reset;
+            waited++;
+          end
+          if (reset_seen) begin
+            @(posedge core_clk);
+            #100;
+            core_rst = 1;
+            reset_start = $realtime;
+            repeat (18) @(posedge core_clk);
+            #100;
+            core_rst = 0;
+          end
+        end
+
+        // CONTROL write, its reply, then the read at the offset
+        begin
+          int waited;
+          udp_request(frame, 8'd2, 8'd1, 32'h0000_0003, '{32'h0000_0001}, tag);
+          send_frame(frame);
+          waited = 0;
+          while (pin_end.size() == first && waited < 4000) begin
+            @(posedge core_clk);
+            waited++;
+          end
+          if (pin_end.size() > first) begin
+            int start;
+            start = (first == 0) ? 0 : pin_end[first - 1];
+            reply_end = pin_time[first];
+            control_good = pin_end[first] - start == 8 + 60 + 4 && pin_log[start + 8 + 44] == 8'h82 &&
+                           pin_log[start + 8 + 45] == 8'h00 && get32(pin_log, start + 8 + 46) == tag;
+
+            udp_request(frame, 8'd1, 8'd1, 32'h0000_0000, none, tag | 32'h0080_0000);
+            crc = '1;
+            foreach (frame[i]) crc = crc32_byte(crc, frame[i]);
+            crc = ~crc;
+            line = {8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'hD5};
+            foreach (frame[i]) line.push_back(frame[i]);
+            for (int i = 0; i < 4; i++) line.push_back(crc[8*i +: 8]);
+
+            // first nibble on the first receive cycle at or after the offset
+            do @(negedge rx_clk); while ($realtime + data_delay < reply_end + offsets[round]);
+            request_start = $realtime + data_delay;
+            request_frame = pin_end.size();
+            foreach (line[i]) begin
+              if (i != 0) @(negedge rx_clk);
+              #(data_delay);
+              rx_ctl = 1;
+              rxd = line[i][3:0];
+              @(posedge rx_clk);
+              #(data_delay);
+              rxd = line[i][7:4];
+            end
+            @(negedge rx_clk);
+            #(data_delay);
+            rx_ctl = 0;
+            repeat (12) @(posedge rx_clk);
+          end
+        end
+      join
+
+      // Replies are looked for at the pins for 5 us, twice the time that the
+      // port takes to answer. A reply cut by the reset fails its FCS.
+      cut = 0;
+      if (request_start > 0) begin
+        int seen;
+        int waited;
+        seen = request_frame;
+        waited = 0;
+        while (!answered && waited < 450) begin
+          @(posedge core_clk);
+          waited++;
+          while (!answered && seen < pin_end.size()) begin
+            byte answer [$];
+            int  start;
+            logic [31:0] fcs;
+            start = (seen == 0) ? 0 : pin_end[seen - 1];
+            answer = pin_log[start + 8 : pin_end[seen] - 1];
+            fcs = '1;
+            for (int i = 0; i < answer.size() - 4; i++) fcs = crc32_byte(fcs, answer[i]);
+            fcs = ~fcs;
+            if (answer.size() != 64 || get32(answer, 60) != {fcs[7:0], fcs[15:8], fcs[23:16], fcs[31:24]})
+              cut++;
+            else if (answer[44] == 8'h81 && answer[45] == 8'h00 && get32(answer, 46) == (tag | 32'h0080_0000) &&
+                     get32(answer, 54) == 32'h4D44_5031)
+              answered = 1'b1;
+            seen++;
+          end
+        end
+      end
+
+      if (!control_good)                  outcome = "CONTROL reply missing or bad";
+      else if (!reset_seen)               outcome = "no core reset requested";
+      else if (reset_start <= reply_end)  outcome = "core reset before the reply end";
+      else if (answered)                  outcome = "answered";
+      else                                outcome = "lost";
+      if (cut > 0) outcome = {outcome, $sformatf(", %0d reply frames cut", cut)};
+      measured = control_good && reset_seen && reset_start > reply_end;
+      if (measured) begin
+        if (reset_earliest == 0 || reset_start - reply_end < reset_earliest) reset_earliest = reset_start - reply_end;
+        if (reset_start - reply_end > reset_latest) reset_latest = reset_start - reply_end;
+      end
+
+      if (round < checked) begin
+        $display("core-reset reply: request %0.0f ns after the reply end, core reset %0.0f ns after it, %s",
+                 (request_start - reply_end) / 1000.0, (reset_start - reply_end) / 1000.0, outcome);
+        check(measured && answered, $sformatf("request %0.0f ns after a core-reset reply answered (%s)",
+                                              offsets[round] / 1000.0, outcome));
+      end else if (measured && answered) begin
+        scan_answered = round;
+        scan_start    = request_start - reply_end;
+      end else if (measured) begin
+        scan_lost = request_start - reply_end;
+      end else begin
+        $display("core-reset reply: scan offset %0.0f ns not measured (%s)", offsets[round] / 1000.0, outcome);
+      end
+    end
+
+    // scan result, a measurement only
+    if (scan_answered < 0) begin
+      $display("core-reset reply: no request answered at offsets up to %0.0f ns", offsets[$] / 1000.0);
+    end else begin
+      string last_lost;
+      last_lost = "none lost";
+      if (scan_lost > 0) last_lost = $sformatf("last lost at %0.0f ns", scan_lost / 1000.0);
+      $display("core-reset reply: first request answered at offset %0.0f ns (frame %0.0f ns after the reply end), %s, core reset %0.0f to %0.0f ns after the reply end",
+               offsets[scan_answered] / 1000.0, scan_start / 1000.0, last_lost,
+               reset_earliest / 1000.0, reset_latest / 1000.0);
+    end
+    watching = 1'b0;
+  endtask
+
+  // ==========================================================================
   // Late bits of the slot counts
   // ==========================================================================
   int late_rx_read  = 0;
@@ -1016,6 +1248,8 @@ module tb_mgmt;
 
     test_arp_protocol();
     test_reply_cut();
+    // requests after the reply to a host core reset
+    test_request_after_core_reset();
 
     $display("crossings: %0d changed bits taken late at the receive read count, %0d at the receive write count, %0d at the transmit write count",
              late_rx_read, late_rx_write, late_tx_write);

@@ -905,3 +905,14 @@ a weakness found by a probe or by reading the design.
     the Functional Specification, section 10.6, gives and that members use.
     The measured capture-to-pins time of the long run long_full_books stays
     far below either figure. W is left as specified.
+57. The host core reset starts 32 core cycles after the sent count of the
+    reply to its CONTROL write comes back, and those cycles are counted only
+    while the sent count equals the number of replies committed up to the
+    write. A reply that retires in between moves the count past it, and the
+    reset then waits until the 16-bit count wraps; no test sends a reply behind the
+    CONTROL write within those cycles. A core reset also holds the
+    management PHY in reset for 2^20 core cycles (Interface Specification,
+    section 4.1), so on a board no request reaches the port within 11.7 ms
+    of a core reset, which the Functional Specification, section 8.4, does
+    not say. The management unit test has no PHY and measures the loss
+    window at the pins of the port alone (tb/mgmt/README.rst).
