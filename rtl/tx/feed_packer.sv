@@ -76,7 +76,9 @@ module feed_packer
   logic [3:0]  write_count = '0;
   logic [3:0]  write_gray_q = '0;
   logic        descriptor_write = 1'b0;
+  logic        count_enable = 1'b0;
   /* verilator lint_on PROCASSINIT */
+  logic        write_step;
 
   logic [DESCRIPTOR_BITS-1:0] descriptor_ram [0:DESCRIPTORS-1];
   logic [8:0]                 words_ram      [0:DESCRIPTORS-1];
@@ -329,7 +331,7 @@ module feed_packer
   // the write count below.
   always_ff @(posedge clk or posedge power_rst)
     if (power_rst)             packet_sequence <= 32'd0;
-    else if (descriptor_write) packet_sequence <= packet_sequence + 32'd1;
+    else if (write_step)       packet_sequence <= packet_sequence + 32'd1;
 
   // ==========================================================================
   // Descriptor FIFO
@@ -366,11 +368,19 @@ module feed_packer
     if (rst) run_retire <= 1'b0;
     else     run_retire <= retiring;
 
+  // The counts hold from the configuration until the reset has been seen,
+  // so they start from their configuration values. The reset is sampled here
+  // as data, through a clock edge.
+  assign write_step = count_enable && descriptor_write;
+
+  /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge clk) begin
-    write_count     <= write_count + (descriptor_write ? 4'd1 : 4'd0);
-    published_count <= write_count + (descriptor_write ? 4'd1 : 4'd0);
+    count_enable    <= !rst;
+    write_count     <= write_count + (write_step ? 4'd1 : 4'd0);
+    published_count <= write_count + (write_step ? 4'd1 : 4'd0);
     write_gray_q    <= bin2gray4(published_count);
   end
+  /* verilator lint_on SYNCASYNCNET */
 
   assign descriptor    = descriptor_ram[descriptor_index];
   assign write_gray    = write_gray_q;

@@ -66,6 +66,7 @@ module feed_reader
   logic [3:0] retire_gray_q = '0;
   logic       retire_last = 1'b0;
   logic       skip = 1'b0;
+  logic       retire_enable = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk)
@@ -374,15 +375,26 @@ module feed_reader
     else     retire_delay <= {retire_delay[RETIRE_DELAY-3:0], frame_end};
 
   // the skip decision of the idle state, kept out of the sequencer's reset
-  assign skip_next = (phase == PHASE_IDLE) && !skip && !retire_pending && available_q &&
-                     (flush_sync || !(ready_a_q || ready_b_q));
+  always_comb begin
+    skip_next = 1'b0;
+    if (phase == PHASE_IDLE && !skip && !retire_pending && available_q) begin
+      if (flush_sync)                     skip_next = 1'b1;
+      else if (!(ready_a_q || ready_b_q)) skip_next = 1'b1;
+    end
+  end
 
+  // The count holds from the configuration until the reset has been seen,
+  // so it starts from its configuration value. The reset is sampled here
+  // as data, through a clock edge like everything else that moves the count.
+  /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge clk) begin
+    retire_enable <= !rst;
     retire_last   <= retire_delay[RETIRE_DELAY-2];
     skip          <= skip_next;
-    retire        <= retire_next;
+    if (retire_enable) retire <= retire_next;
     retire_gray_q <= bin2gray4(retire);
   end
+  /* verilator lint_on SYNCASYNCNET */
 
   assign retire_next = retire + {3'd0, retire_now};
 
@@ -443,20 +455,26 @@ module feed_reader
   // that the retire decision does not have to reach them across the die.
   // The transmit reset clears them through a clock edge, so that a copy
   // taken for the core is never a mix of the old count and zero.
+  // The ports of the frame are taken from copies without reset, so a frame
+  // that leaves whole in the first cycle of a reset still counts.
   /* verilator lint_off PROCASSINIT */
   logic count_clear    = 1'b1;
   logic count_datagram = 1'b0;
   logic count_a        = 1'b0;
   logic count_b        = 1'b0;
+  logic sending_a      = 1'b0;
+  logic sending_b      = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   // the reset is sampled here as data, on purpose
   /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge clk) begin
     count_clear    <= rst;
+    sending_a      <= active_a;
+    sending_b      <= active_b;
     count_datagram <= retire_now && !discard;
-    count_a        <= retire_now && active_a;
-    count_b        <= retire_now && active_b;
+    count_a        <= retire_now && sending_a;
+    count_b        <= retire_now && sending_b;
     if (count_clear) begin
       datagrams <= '0;
       frames_a  <= '0;

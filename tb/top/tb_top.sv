@@ -522,7 +522,7 @@ module tb_top #(
         retire_lines++;
         $fwrite(event_fd, "N %0d %0.0f %0d %0d %0d %0d\n", p, $realtime,
                 dut.pair[p].feed.reader.discard, dut.pair[p].feed.reader.skip,
-                dut.pair[p].feed.reader.active_a, dut.pair[p].feed.reader.active_b);
+                dut.pair[p].feed.reader.sending_a, dut.pair[p].feed.reader.sending_b);
       end
   end
 `endif
