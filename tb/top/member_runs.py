@@ -775,6 +775,7 @@ class Decode:
         self.log_mark = 0
         self.held_loads = 0
         self.held_discards = 0
+        self.deferred_loads = []
 
     def fail(self, text):
         self.failure_count += 1
@@ -911,6 +912,7 @@ class Decode:
                                 for judgement in self.rules.judgements[judged:]}
         self.step_span = {}
         self.rules_applied(self.rules.applications[applied:])
+        self.check_deferred_loads()
         for rules_pair, arrival, verdict, now in self.rules.applications[applied:]:
             if rules_pair != SNAPSHOT_PAIR and arrival.item is not None:
                 low, high = self.step_span.get(rules_pair, (arrival.item.ident, arrival.item.ident))
@@ -939,6 +941,7 @@ class Decode:
                                 for judgement in self.rules.judgements[judged:]}
         self.step_span = {}
         self.offered_item = None
+        self.check_deferred_loads()
         self.note_held_at_load(self.rules.applications[applied:])
         marks = self.marks()
         recoveries = len(self.member.recoveries)
@@ -1263,7 +1266,12 @@ class Decode:
         judgement = self.step_judgements.get((channel, instrument))
         self.snapshot_checks += 1
         item = judgement.arrival.item if judgement is not None else self.last_snapshot.get((channel, instrument))
-        if judgement is None:
+        if judgement is None and self.rules.pairs[SNAPSHOT_PAIR].next_deadline() == (time_ns, 0):
+            # A hold expiry at the offered datagram's own time is processed
+            # after it, by the member within this offer or by the rules at
+            # the next step, so the load is judged there.
+            self.deferred_loads.append((channel, instrument, time_ns))
+        elif judgement is None:
             if not self.diverged & {channel, SNAPSHOT_PAIR}:
                 self.fail("channel %d instrument %d loaded from a snapshot at %d ns, in a step in which the"
                           " rules apply no snapshot of it" % (channel, instrument, time_ns))
@@ -1288,6 +1296,20 @@ class Decode:
                           " sent at %d ns" % (channel, instrument, time_ns, captured, reset,
                                               self.sent_after[channel]))
                 return
+
+    def check_deferred_loads(self):
+        deferred, self.deferred_loads = self.deferred_loads, []
+        for channel, instrument, time_ns in deferred:
+            judgement = self.step_judgements.get((channel, instrument))
+            if judgement is None or judgement.time != time_ns:
+                if not self.diverged & {channel, SNAPSHOT_PAIR}:
+                    self.fail("channel %d instrument %d loaded from a snapshot at %d ns by a hold expiry at"
+                              " that time, which the rules do not apply at it" % (channel, instrument, time_ns))
+            elif not judgement.usable and (judgement.margin is None or judgement.margin >= SNAPSHOT_TOLERANCE_NS):
+                self.fail("channel %d instrument %d loaded at %d ns from snapshot packet %d (%s at %d ns), which"
+                          " the rules of section 10.4 discard (%s)"
+                          % (channel, instrument, time_ns, judgement.arrival.number, judgement.arrival.feed,
+                             judgement.arrival.time, judgement.reason))
 
     def check_current(self, channel, instruments, time_ns, moment):
         """Every instrument held good is in a state that the pair has
