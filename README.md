@@ -112,90 +112,94 @@ snapshot pair.
 
 ## 4. Status
 
-Release 1.5 is commit 08d2738. It makes the member's A/B pair do its job
-across real path skew: each feed is judged by the numbers that it has
-delivered, a datagram lost on one feed is taken from the other at a path
-skew up to the allowance T (10 us), a gap waits up to T for a feed that is
-down, snapshots are judged as they leave that hold, each feed's lag is
-measured and corrected for the W rules, and a join opens a W window
-(Functional Specification, sections 10.2 to 10.6). The member rules were
-model-checked in Murphi (Protocol Models, section 7), whose counterexamples
-changed them, and the decoder's tests were written from the specification
-by engineers who did not write it. In the RTL, pair 3's restart mark is
-owed from every core reset until a datagram retires outside a flush, and
-two back-channel controls gained a register. Pins, banks, clocks, PLL
-settings, templates, datagram layout and floorplan are exactly those of
-release 1.0. Its release run of section 4.1 met every figure of the
-release. The figures of the other rows come from the runs named in each
-row, on the RTL of the commit given there or of later commits that did not
-touch the unit. Only the checks listed in section 3 run in CI; the others
-are the commands named in the Run column. The commits after 08d2738 change
-documents and run records only.
+Release 1.6 is commit be56b74. It mends three faults of the release 1.5
+RTL: a management reply cut by a transmit reset in its pad or FCS was never
+sent again, a count kept through an asynchronous reset could take a value
+that it never held when the reset asserted inside its setup window, and an
+ARP request was answered whatever its protocol type. Every kept count now
+steps only from flops that its reset does not clear, and `make resets`
+checks that rule on the gate netlist (Clock and Reset Plan, section 5). A
+host core reset now starts 32 core cycles after its reply instead of 96, so
+that a request 1 us after the reply is taken (Functional Specification,
+section 8.4). Pins, banks, clocks, PLL settings, templates, datagram layout
+and floorplan are exactly those of release 1.0. Its release run of section
+4.1 passed every check of the release, but core_clk
+missed its 5 % margin target on all four seeds (known issue 3). The figures of the other rows come from the runs named in
+each row, on the RTL of the commit given there or of later commits that did
+not touch the unit. Only the checks listed in section 3 run in CI; the
+others are the commands named in the Run column. The commits after be56b74
+change documents and run records only.
 
-### 4.1 Release 1.5
+### 4.1 Release 1.6
 
-`make release` was run as one command on a clean clone of commit 08d2738
-with an empty build folder and an empty HOME (runs/release-1.5/record.rst,
-67 minutes). The release **passed**: every seed met every clock, with no
-allow-fail or allow-unconstrained option, every clock ran at least 5 %
-above its frequency on all four seeds, and every other figure met its
-bound, among them the member runs of the long and short sets decoded at
-eight path skews each and the protocol models, with no check waived. A
-first run of the same RTL on commit e7aed74 failed (section 4.2). The
-figures of the run are below.
+`make release` was run as one command on a clean clone of commit be56b74
+with an empty build folder and an empty HOME (runs/release-1.6/record.rst,
+79 minutes). The release **passed**: every seed met every clock, with no
+allow-fail or allow-unconstrained option, and every other figure met its
+bound, with no check waived. core_clk ran only 91.17 to 93.98 MHz, **short of
+the 5 % target** of 94.5 MHz on every seed, and link 1's word clock 155.42
+MHz on seed 3 against 157.5. An earlier run on commit 6afcfdf failed three
+checks (section 4.2). The figures of the run are below.
 
-| Item | Figure from the release run of commit 08d2738 |
+| Item | Figure from the release run of commit be56b74 |
 |---|---|
 | Sign-off rule | seeds 1 (committed), 2, 3 and 4 meet every clock |
-| core_clk (90 MHz, 5 % target 94.5) | 96.68, 104.83, 105.08 and 104.66 MHz on seeds 1 to 4 (+0.768 to +1.594 ns) |
-| tx_clk (125 MHz, target 131.25) | 133.30, 146.52, 149.10 and 137.02 MHz (+0.498 to +1.293 ns) |
-| Link word clocks (150.01 MHz, target 157.5) | 165.21 to 226.14 MHz (+0.613 to +2.244 ns) |
-| mgmt_rx_clk (125 MHz, target 131.25) | 193.42 to 214.22 MHz |
+| core_clk (90 MHz, 5 % target 94.5) | 93.98, 91.63, 91.21 and 91.17 MHz on seeds 1 to 4 (+0.142 to +0.471 ns), short of the target |
+| tx_clk (125 MHz, target 131.25) | 148.77, 152.72, 144.76 and 144.84 MHz (+1.092 to +1.452 ns) |
+| Link word clocks (150.01 MHz, target 157.5) | 155.42 to 217.91 MHz (+0.232 to +2.077 ns); link 1 on seed 3 short of the target |
+| mgmt_rx_clk (125 MHz, target 131.25) | 168.01 to 183.82 MHz |
 | Hold | no violation on any seed (nextpnr prints violations only, no margin) |
-| Clock-domain crossings | every crossing of the clock plan found on seed 1 and within its bound, the bundle acknowledge 0.92 to 1.11 ns of 6.67 ns |
+| Clock-domain crossings | every crossing of the clock plan found on seed 1 and within its bound |
 | Pins and clocks | 188 items equal to commit f709a6a (`scripts/check_frozen.py`) |
 | Growth, units synthesized alone | validator 6,059 to 6,533 LUT4 (+7.8 %, bar 10 %), 32 EBRs; encoder 949 to 975 LUT4 (+2.7 %), no EBR |
 | Feed rate | 4.000 to 4.001 M records/s offered per channel, 20,000 of 20,000 published |
 | Worst-datagram rate | long_worst: 4.000 to 4.001 M/s offered and 4.001 to 4.002 M/s carried per channel, every record published, 2,500 frames of 244 bytes on each A and each B port |
 | Link rate | 9.376 to 9.377 M records/s over a burst longer than the FIFO (bound 9.375 M) |
-| 1 us bound | worst 686.1 ns over the long runs; longest datagram wait 683.9 ns of 2,000 |
+| 1 us bound | worst 681.5 ns over the long runs |
 | A/B start skew | 0.0 ns in every long run |
 | Snapshot cycle | 2,490.22 us with full books (bound 2,549.80 us) and 516.10 us empty (bound 583.70 us), long_full_books |
-| W | capture to pins 24,097.4 ns (bound 30,793.9 ns), W 34,097.4 ns with the assumed member skew of 10 us (bound 40,800 ns) |
-| Member runs, long set | 6 of 6 runs decoded from the first datagram, after a join and with each kind found removed from both feeds; each decoded again at eight path skews of B against A drawn from the seed (-19.7 to +19.9 us), with datagrams removed from one feed only, adjacent losses on opposite feeds and one feed silent for a stretch: 11,606 one-feed losses, no instrument made unknown by one at a skew up to T; no check waived; worst recovery 5,437.8 us against 15,359.6 us, largest hold 8,816 of 20,642 entries |
-| Member runs, short set | 41 of 41 runs on each of seeds 1 to 10, each at eight skews: 24,809 to 27,393 one-feed losses a seed and none a gap at a skew up to T; worst recovery 1,662.5 us against 10,260.0 us, largest hold 1,008 of 20,642, at most 15 datagrams held by the arbitration |
-| Protocol models | 36 of 36 checks: link replay, validator pipeline and feed recovery find no error (feed recovery 6,186,206 and 8,950,528 states, 96 and 133 s), and 30 variants with a broken rule each give their counterexample, the six required member variants and seven that the model forced among them |
+| W | capture to pins 24,097.4 ns (bound 30,793.9 ns, known issue 56), W 34,097.4 ns with the assumed member skew of 10 us (bound 40,800 ns) |
+| Member runs, long set | 6 of 6 runs decoded from the first datagram, after a join, with each kind found removed from both feeds and again at eight path skews each; no instrument made unknown by a one-feed loss at a skew up to T; no check waived; worst recovery 5,437.8 us against 15,359.6 us, largest hold 8,816 of 20,642 entries |
+| Member runs, short set | 41 of 41 runs on each of seeds 1 to 10, each at eight skews (seed regression) |
+| Protocol models | 36 of 36 checks: link replay, validator pipeline and feed recovery find no error, and 30 variants with a broken rule each give their counterexample |
 | Seed regression | link 100 of 100 seeds, validator, feed, transmit, management and stage 20 of 20 each, top-level short set 10 of 10 |
-| Line coverage | 95.9 % (2,898 of 3,022 lines, bound 90 %) |
-| Netlist smoke test | passed: random_small, 636.1 us, latency 644.1 ns, A/B skew 0.0 ns |
+| Line coverage | 96.0 % (2,927 of 3,050 lines, bound 90 %) |
+| Netlist smoke test | passed: random_small, 636.8 us, latency 645.4 ns, A/B skew 0.0 ns |
 | Four-state run | both images passed, 30 of 30 and 33 of 33 monitors, no unknown value in 21 us |
-| Pack | seed 1 packed, 1,508,198 bytes (not loaded into a device) |
-| Device use | 53,437 LUT4 (63.9 %), 43,983 flip-flops, 122 EBRs, 86 I/O, 2 PLLs on seed 1 |
+| Pack | seed 1 packed, 1,510,010 bytes (not loaded into a device) |
+| Device use | 53,547 LUT4 (64.0 %), 43,991 flip-flops, 122 EBRs, 86 I/O, 2 PLLs on seed 1 |
 
 The open figures of the same run are below.
 
 | Item | Figure | What limits it |
 |---|---|---|
-| Margin against the third that the team aims to leave | tx_clk 1.6 to 13.6 % above 131.25 MHz, link 0's word clock 4.9 to 20.1 % above 157.5 MHz and core_clk 2.3 to 11.2 % above 94.5 MHz, short of a third | paths inside units with most of their delay in routing: a MAC's byte path on tx_clk (seed 1, 6.21 of 7.50 ns), link 0's deskew into its word-trained logic (seed 4) and an encoder's source register through 12 levels on core_clk (seed 1, 7.79 of 10.34 ns) (known issue 3) |
-| Device use against the estimates | 53,437 LUT4 against 44,400; validators 26,666 against 16,500 and 96 EBRs against 90 | the estimates are not targets (known issue 4) |
+| core_clk 5 % margin | 91.17 to 93.98 MHz against 94.5 MHz on every seed | the core reset's route from clocks.core_host_sync to LSR inputs across the die, 9.60 to 9.93 ns of route of 10.64 to 10.97 ns (known issue 3) |
+| Margin against the third that the team aims to leave | no clock keeps a third on every seed | as above, and routes inside units (known issue 3) |
+| Device use against the estimates | 53,547 LUT4 against 44,400 | the estimates are not targets (known issue 4) |
 | Cases the specification lists | a book shown good while it differs: overlapping power cycles, a held entry within W of a snapshot with a lowering resync lost on both feeds, and a snapshot that overtakes an update and a lowering resync | a snapshot carries no capture point in the channel pair's numbering (known issues 48 and 52) |
 
-The changes that members see are below.
-
-| Change | What a member does |
-|---|---|
-| Per-feed arbitration | keeps the highest number L of each feed; a datagram more than 8 below L on a feed that is up is a lost restart, below e a copy however late, above e held until both feeds have passed the missing number or T (10 us by default, a member setting) has passed |
-| Feed down and up | a feed is down only when it fails within T to deliver a number its twin delivered after a T of its own silence; it loses its L, comes up with a datagram in time, and both feeds down make the next datagram a join |
-| Restart | the other feed is behind a lost restart when the new number is more than 8 below its L, or it is down or has no L, and after a join on a restart datagram; its datagrams from before the restart are discarded |
-| Snapshots | judged when they leave the hold; a join, gap, lost restart, quarantine or start of day within W discards them; the later feed's times are corrected by its measured lag; held entries older than W at a load are discarded |
-| Recovery bound | (1 + L) snapshot cycles plus W plus 2T, 2,610.6 us with full books and L = 0, from the first datagram for a join and from the datagram after a loss on both feeds |
-
-The datagram layout, templates, port addresses and W are unchanged.
+What members see is unchanged apart from the management port: ARP is
+answered for IPv4 only, and a request sent 1 us or more after the reply to
+a core-reset write is taken.
 
 ### 4.2 Earlier releases and runs
 
 Each earlier release was built by `make release` as one command from a clean
 clone, and its figures are in its run record.
+
+The first release 1.6 run, on commit 6afcfdf, **failed** (runs/release-1.6/
+record.rst, section 6). Every clock ran at least 5 % above its frequency on
+all four seeds (core_clk 95.72 to 105.13 MHz), but the four-state run showed
+the retire counts unknown, the seed regression's tx_reset and held_validator
+counted a pair 3 frame that left whole in the first cycle of a transmit reset
+on neither port, and a member-run check did not follow a load at a hold
+expiry tied with an arrival. A second run on commit ff0a651 was stopped by
+hand in place and route.
+
+Release 1.5 is commit 08d2738. It **passed** on its second run
+(runs/release-1.5/record.rst, 67 minutes), with every clock at least 5 %
+above its frequency on all four seeds (core_clk 96.68 to 105.08 MHz), and
+brought the per-feed A/B arbitration and the feed recovery model.
 
 The first release 1.5 run, on commit e7aed74 with the RTL of release 1.5,
 **failed** (runs/release-1.5/record.rst, section 8). Every clock met its
@@ -244,12 +248,12 @@ The items below are met outside the release run.
 | Validator alone | 131.11, 135.10, 139.66 and 138.95 MHz on seeds 1 to 4 (target 120 MHz), 0.706 to 1.173 ns of slack | `make pnr-validator`, RTL of commit c16898f |
 | Growth of the units synthesized alone | validator 6,533 LUT4 (+7.8 %, bar 6,664) and 32 EBRs; encoder 975 LUT4 (+2.7 %, bar 1,043) and no EBR | `make growth`, RTL of commit c16898f against runs/trade-growth (commit f709a6a) |
 | Management port alone | core_clk 127.78 to 140.35 MHz (target 120), tx_clk 181.62 to 190.44 MHz (167), mgmt_rx_clk 186.99 to 193.87 MHz, seeds 1 to 4 | tb/mgmt/ooc.sh, RTL of commit 80008fd |
-| Top-level short set on the current RTL | 53 of 53 runs pass on seeds 1 to 10, among them core_reset_mark_discard, channel_reset_in_copies, transmit_reset_in_copies, join_after_lowered_resync, pass_phy_reset_hold, mgmt_receive_full, restart_within_copy_window, tx_reset_in_flush and power_reset_restart | `make regress` in the release 1.5 run, commit 08d2738; CI runs seed 1 (`make -C tb/top test`) |
-| Member runs, short set | 41 of 41 runs on every seed 1 to 10, decoded from the first datagram, after a join drawn from the seed, at the late_join record where the case names one, with every listed kind of datagram removed from both feeds, and again at eight path skews with one-feed losses; no check waived; worst recovery 1,662.5 us against 10,260.0 us, largest hold 1,008 entries against 20,642 | the same regression (tb/top/member_runs.py) |
+| Top-level short set on the current RTL | 53 of 53 runs pass on seeds 1 to 10, among them core_reset_mark_discard, channel_reset_in_copies, transmit_reset_in_copies, join_after_lowered_resync, pass_phy_reset_hold, mgmt_receive_full, restart_within_copy_window, tx_reset_in_flush and power_reset_restart | `make regress` in the release 1.6 run, commit be56b74; CI runs seed 1 (`make -C tb/top test`) |
+| Member runs, short set | 41 of 41 runs on every seed 1 to 10, decoded from the first datagram, after a join drawn from the seed, at the late_join record where the case names one, with every listed kind of datagram removed from both feeds, and again at eight path skews with one-feed losses; no check waived; worst recovery 1,661.8 us against 10,260.0 us, largest hold 1,008 entries against 20,642 | the same regression (tb/top/member_runs.py) |
 | Replay protocol and validator pipeline | no error, the link model with the credit of 127 and three time bounds (6,676,918 states, and 18,681,050 with three faults and liveness); 17 broken-rule variants each fail, among them a credit one larger, each time bound dropped and a write side that sees a read ahead of the core (READ_AHEAD) | `MODEL_THREADS=3 make model` on commit 824fb70, runs/model section 7 |
-| Member ordering and replay rules | no error at two sizes (6,186,206 states with two instruments, one event and two losses; 8,950,528 with one instrument and two events), and 76,323,231 states with two events and one loss by hand on commit f603e1e; the released cross-feed window, the released join rule and four release 1.3 rules put back each fail, and so do the seven rule changes the model forced and the gap at once beside a down feed (Protocol Models, section 7.4) | `make model` in the release 1.5 run, commit 08d2738; runs/model section 8 |
-| Reference model, decoders, stimulus engine | 1,169 tests pass and 4 are listed strict expected failures (known issues 48 and 52), among them the A/B arbitration and recovery rule tests of tests/test_member_arbitration.py and tests/test_member_recovery_rules.py written from the specification by engineers who did not write the decoder, and 45 decoder mutants each caught (known issue 45); decoded books equal the stimulus engine's after every datagram with trades in the stream | `python3 -m pytest tests`, commit 08d2738 |
-| Planted faults | 7 of 7 rows caught in CI, one in the constraints, one in the device options and two in the trade logic; outside CI the validator unit test catches 37 of 37 of its own, the feed unit test 34 of 34, the transmit unit test 82 of 82 (with sequence_channel_reset and snapshot_resend), the stage test 3 of 3, the management unit test 1 of 1 (read_count_any, seeds 1 to 3) and the link unit test 20 of 20, run again with the bit-serial CRC (known issue 8) | `scripts/mutation.py run`, runs/mutation; `make -C tb/validator mutants`, `make -C tb/feed plants`, `tb/tx/run_faults.py`, `make -C tb/stages plants`, `make -C tb/mgmt plants`, `make -C tb/link mutants` |
+| Member ordering and replay rules | no error at two sizes (6,186,206 states with two instruments, one event and two losses; 8,950,528 with one instrument and two events), and 76,323,231 states with two events and one loss by hand on commit f603e1e; the released cross-feed window, the released join rule and four release 1.3 rules put back each fail, and so do the seven rule changes the model forced and the gap at once beside a down feed (Protocol Models, section 7.4) | `make model` in the release 1.6 run, commit be56b74; runs/model section 8 |
+| Reference model, decoders, stimulus engine, flow scripts | 1,197 tests pass and 4 are listed strict expected failures (known issues 48 and 52), among them the 28 tests of the reset check (tests/test_reset_cone_check.py) and the A/B arbitration and recovery rule tests of tests/test_member_arbitration.py and tests/test_member_recovery_rules.py written from the specification by engineers who did not write the decoder, and 45 decoder mutants each caught (known issue 45); decoded books equal the stimulus engine's after every datagram with trades in the stream | `python3 -m pytest tests`, commit be56b74 |
+| Planted faults | 7 of 7 rows caught in CI, one in the constraints, one in the device options and two in the trade logic; outside CI the validator unit test catches 37 of 37 of its own, the feed unit test 34 of 34, the transmit unit test 88 of 88 (with sequence_channel_reset, snapshot_resend and the tail sweep rows tail_early, retire_one_cycle_early_tail and retire_one_cycle_late; the whole table ran on commit f3eaa17, where 9 rows followed their rewritten lines and were each caught by `--only`, and the 7 rows whose lines commit ff0a651 rewrote again were each caught by `--only` on that commit, the other 81 rows were not run again there), the stage test 3 of 3, the management unit test 1 of 1 (read_count_any, seeds 1 to 3) and the link unit test 20 of 20, run again with the bit-serial CRC (known issue 8) | `scripts/mutation.py run`, runs/mutation; `make -C tb/validator mutants`, `make -C tb/feed plants`, `tb/tx/run_faults.py`, `make -C tb/stages plants`, `make -C tb/mgmt plants`, `make -C tb/link mutants` |
 
 ### 4.4 Open
 
@@ -265,7 +269,7 @@ The items below are open.
 Each entry below is a missed target, a failing test, a part not yet built or
 a weakness found by a probe or by reading the design.
 
-1. Releases 1.5 (commit 08d2738), 1.4 (commit 0b5478b), 1.3 (commit
+1. Releases 1.6 (commit be56b74), 1.5 (commit 08d2738), 1.4 (commit 0b5478b), 1.3 (commit
    dc519a3), 1.2 (commit c73d712), 1.1 (commit 5a72cc6) and 1.0 (commit
    f709a6a) met every clock on all four seeds, but six release runs before
    release 1.0, two of the three trials before release 1.1, the first trial
@@ -289,9 +293,22 @@ a weakness found by a probe or by reading the design.
    183.92 MHz and core_clk 0.086 ns short (runs/full-image section 17). The
    cause was not found; both failing region trials also narrow validator
    1's RAM row. They have not been tried on the release RTL.
-3. Every clock of release 1.5 runs at least 5 % above its frequency on all
-   four seeds, but none keeps the third that the team aims to leave.
-   tx_clk is the closest, 1.6 % above 131.25 MHz on seed 1 (133.30 MHz, a
+3. In release 1.6 core_clk misses the 5 % margin target on all four seeds
+   (91.17 to 93.98 MHz against 94.5 MHz) and link 1's word clock on seed 3
+   (155.42 MHz against 157.5), while every seed meets every clock. Every
+   seed's worst core_clk path is the core reset, from the last stage of
+   clocks.core_host_sync through two LUT levels to LSR inputs across the die
+   (link0.core on seeds 1 to 3, pair 1's packer on seed 4), with 9.60 to
+   9.93 ns of route of 10.64 to 10.97 ns. The first release 1.6 run, whose
+   netlist differs only by commit ff0a651 (the unreset count gates and the
+   port-flag copies of the feed reader and packer), kept 95.72 to 105.13 MHz,
+   and the trial on commit f3eaa17 99.23 to 108.67 MHz, so the miss follows
+   the placement of the reset tree. No fix was tried before the release run
+   closed; copies of the core reset's last synchronizer stage per distant
+   group, as the transmit reset has, are the planned change. Release 1.5
+   ran every clock at least 5 % above its frequency on all four seeds, but
+   none kept the third that the team aims to leave. There tx_clk was the
+   closest, 1.6 % above 131.25 MHz on seed 1 (133.30 MHz, a
    MAC's tail byte path, 5 LUT levels, 6.21 ns of route of 7.50 ns), and
    core_clk keeps 2.3 % on seed 1 (96.68 MHz, an encoder's source register
    through 12 levels, 7.79 ns of route of 10.34 ns). Link 0's word clock
@@ -916,3 +933,11 @@ a weakness found by a probe or by reading the design.
     of a core reset, which the Functional Specification, section 8.4, does
     not say. The management unit test has no PHY and measures the loss
     window at the pins of the port alone (tb/mgmt/README.rst).
+58. The member decoder declares a gap whose hold expires at the arrival
+    time of another datagram within the offer of that datagram (mdp/member.py,
+    the settle step of each judgement). If the missing datagram's copy on
+    the other feed arrives at that same nanosecond and is offered after it,
+    the decoder discards it as a copy while the rules of the Functional
+    Specification, section 10.2, would take it in time. No run has built
+    that tie; the member runs' check of snapshot loads at such a tie follows
+    the rules' next step (tb/top/member_runs.py).
