@@ -203,7 +203,7 @@ brought the per-feed A/B arbitration and the feed recovery model.
 
 The first release 1.5 run, on commit e7aed74 with the RTL of release 1.5,
 **failed** (runs/release-1.5/record.rst, section 8). Every clock met its
-target with the figures of section 4.1, but core_reset_mark_discard's
+target with the figures of release 1.5, but core_reset_mark_discard's
 placement check failed on 7 of 10 seeds, the member runs of seeds 4 and 5
 made a channel unknown after a single-feed loss in sparse traffic, and the
 summary could not read the model stage, two of whose checks also timed out
