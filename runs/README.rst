@@ -90,6 +90,11 @@ their result. No sign-off run uses ``--timing-allow-fail`` or
 one run that uses ``--timing-allow-fail``, and its report states that it is
 not a sign-off run.
 
+A release also needs margin on every seed. Each clock must run at least
+5 % above its constrained frequency on all four seeds, which is 94.5 MHz
+for core_clk, 131.25 MHz for tx_clk and mgmt_rx_clk and 157.5 MHz for the
+link word clocks, and the release summary fails on any seed short of it.
+
 nextpnr-ecp5 0.11.1 checks hold after routing on paths within one clock or
 between related clocks, and prints only the violations. A run without a hold
 violation therefore has no hold figure, and the records say that the hold

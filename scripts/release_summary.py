@@ -17,6 +17,7 @@ each missing or failing section named at its top.
 
 import argparse
 import json
+import math
 import pathlib
 import re
 import subprocess
@@ -36,6 +37,11 @@ LINK_RATE = 9.375e6             # records a second on a full link
 LATENCY_NS = 1000.0             # closing record to first bit, idle port
 SKEW_NS = 16.0                  # A/B start skew
 COVERAGE_PERCENT = 90.0
+
+# every clock at least 5 % above its constrained frequency on every seed
+# (Run Records, section 4)
+MARGIN = 1.05
+MARGIN_SEEDS = 4
 
 LONG_RUNS = ("long_random", "long_rate", "long_worst", "long_pass_rate", "long_link_burst",
              "long_full_books")
@@ -480,6 +486,7 @@ def section_commit():
 
 
 def section_timing(options):
+    read_text(options.lpf, "LPF")
     arguments = ["summary", *options.seeds, "--out", "-", "--scope", "image", "--lpf", options.lpf,
                  "--committed", str(options.committed)]
     report_options = timing_report.parse(arguments)
@@ -526,6 +533,10 @@ def section_timing(options):
                      result["seconds"], causes))
     text += ["The result of each seed is below.", ""]
     text += table(("Seed", "Result", "Hold viol.", "Seconds", "Cause"), rows) + [""]
+
+    margin_text, margin_misses = margin_check(results, constrained_nets(options.lpf))
+    text += margin_text
+    misses += margin_misses
     passed = {seed for seed in seeds if results[seed]["passed"]}
     verdict = options.committed in passed and len(passed - {options.committed}) >= 1
     if not verdict:
@@ -557,6 +568,58 @@ def section_timing(options):
                  "requirements for the complete image.", ""]
         text += table(("Resource", "Used", "Available", "Use", "Estimate"), rows) + [""]
     return text, misses
+
+
+def constrained_nets(lpf):
+    """Clock nets of the LPF's FREQUENCY NET lines, with their MHz."""
+    nets = {}
+    for line in read_text(lpf, "LPF").splitlines():
+        match = timing_report.LPF_FREQUENCY.match(line)
+        if match and match[1] == "NET":
+            nets[match["net"]] = float(match["mhz"])
+    if not nets:
+        raise SummaryError(f"{lpf} constrains no clock net")
+    return nets
+
+
+def margin_check(results, constrained):
+    """Each clock of each seed against MARGIN times its LPF frequency."""
+    misses = []
+    rows = []
+    seeds = sorted(results)
+    if len(seeds) < MARGIN_SEEDS:
+        misses.append(f"the margin needs {MARGIN_SEEDS} seeds and {len(seeds)} have a result")
+    reported = {clock[0] for result in results.values() for clock in result["clocks"]}
+    for net in sorted(reported - set(constrained)):
+        misses.append(f"{net} has no LPF frequency, so its margin target is unknown")
+    for net in sorted(constrained):
+        target = round(MARGIN * constrained[net], 2)
+        row = [net, f"{target:.2f}"]
+        short = []
+        absent = []
+        for seed in seeds:
+            figures = next((clock for clock in results[seed]["clocks"] if clock[0] == net), None)
+            if figures is None:
+                row.append("missing")
+                absent.append(f"seed {seed}")
+            elif figures[2] < target:
+                shown = figures[2] if round(figures[2], 2) < target else math.floor(100 * figures[2]) / 100
+                row.append(f"{shown:.2f} SHORT")
+                short.append(f"seed {seed} {shown:.2f} MHz")
+            else:
+                row.append(f"{figures[2]:.2f}")
+        row.append("FAIL" if short or absent else "pass")
+        rows.append(row)
+        if short:
+            misses.append(f"{net} is short of its 5 % target of {target:.2f} MHz on " + ", ".join(short))
+        if len(absent) == len(seeds):
+            misses.append(f"{net} has no Fmax on any seed, so its margin is unknown")
+        elif absent:
+            misses.append(f"{net} has no Fmax on " + ", ".join(absent) + ", so its margin is unknown there")
+    text = textwrap.wrap(f"Each clock must run at least {100 * (MARGIN - 1):.0f} % above its constrained "
+                         "frequency on every seed. The margin of each clock is below.", 78) + [""]
+    text += table(["Clock", "5 % target MHz"] + [f"Seed {seed} MHz" for seed in seeds] + ["Result"], rows)
+    return text + [""], misses
 
 
 def embedded(path, what, verdict=None):

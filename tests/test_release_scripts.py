@@ -5,6 +5,7 @@
 import json
 import os
 import pathlib
+import re
 import shutil
 import subprocess
 import sys
@@ -275,23 +276,52 @@ def test_coverage_missing_report(tmp_path, capsys):
 # ============================================================================
 # Summary
 # ============================================================================
+# 5 % margin targets of the release clocks in MHz
+TARGETS = {"core_clk": 94.5, "tx_clk": 131.25, "mgmt_rx_clk": 131.25,
+           "link0_word_clk": 157.5, "link1_word_clk": 157.5, "link2_word_clk": 157.5}
+
+
+def seed_case(figures):
+    """The release seed case with the routed Fmax of each clock in figures set
+    in its log and report, or dropped from both where the figure is None."""
+    case = load_case("timing_release_clocks.json")
+    fmax = case["report"]["fmax"]
+    routed = case["log"].index("Info: Routing complete.")
+    for net, mhz in figures.items():
+        name = next(name for name in fmax if name.removeprefix("$glbnet$") == net)
+        index = next(index for index, line in enumerate(case["log"]) if index > routed and f"'{name}':" in line)
+        if mhz is None:
+            del fmax[name]
+            del case["log"][index]
+            continue
+        constraint = fmax[name]["constraint"]
+        fmax[name]["achieved"] = mhz
+        line = case["log"][index]
+        clock = line[line.index(" Max frequency"):line.index("':") + 2]
+        if mhz >= constraint:
+            case["log"][index] = f"Info:{clock} {mhz:.2f} MHz (PASS at {constraint:.2f} MHz)"
+        else:
+            case["log"][index] = f"ERROR:{clock} {mhz:.2f} MHz (FAIL at {constraint:.2f} MHz)"
+            case["status"] = "exit 1 seconds 45"
+    return case
+
+
 @pytest.fixture
 def release(tmp_path, monkeypatch):
-    """Inputs of a passing release: seeds 1 and 2 meet timing, 3 and 4 do not."""
+    """Inputs of a passing release: all four seeds meet every clock of the LPF
+    with 5 % to spare."""
     monkeypatch.setattr(release_summary, "section_commit", lambda: (["The release was built from commit c0ffee.", ""], []))
-    good = load_case("timing_good.json")
-    fail = load_case("timing_fmax_fail.json")
+    good = seed_case({})
     seeds = []
-    for seed, case in enumerate((good, good, fail, fail), 1):
-        write_run(case, tmp_path / f"seed{seed}")
+    for seed in range(1, 5):
+        write_run(good, tmp_path / f"seed{seed}")
         seeds.append(str(tmp_path / f"seed{seed}"))
     hierarchy_report.main([str(CASES / "placement.tsv"), "--out", str(tmp_path / "hierarchy.rst")])
     shutil.copytree(CASES / "coverage", tmp_path / "coverage")
     (tmp_path / "mdp_top.bit").write_bytes(b"\xff" * 64)
     (tmp_path / "growth.txt").write_text("Unit synthesized alone.\n\nvalidator LUT4 6059 6300\n\ngrowth bar: pass\n")
     (tmp_path / "frozen.txt").write_text("No difference.\nfrozen pins and clocks: pass\n")
-    (tmp_path / "case.lpf").write_text('FREQUENCY NET "core_clk" 90 MHz;\nFREQUENCY NET "tx_clk" 125 MHz;\n')
-    arguments = {"--lpf": str(tmp_path / "case.lpf"), "--committed": "1",
+    arguments = {"--lpf": str(CASES / "clocks.lpf"), "--committed": "1",
                  "--crossings": str(CASES / "crossings.rst"), "--hierarchy": str(tmp_path / "hierarchy.rst"),
                  "--long": str(CASES / "long_summary.json"), "--coverage": str(tmp_path / "coverage" / "coverage.txt"),
                  "--smoke": str(CASES / "smoke_summary.json"), "--four-state": str(CASES / "four_state.log"),
@@ -387,9 +417,91 @@ def test_summary_missing_seed_fails(release):
 
 def test_summary_signoff_rule_fails(release):
     tmp_path, arguments, seeds, good = release
-    write_run(load_case("timing_fmax_fail.json"), tmp_path / "seed2")
+    for seed in (2, 3, 4):
+        write_run(seed_case({"core_clk": 85.20}), tmp_path / f"seed{seed}")
     assert run_summary(arguments, seeds) == 1
     assert "does not meet the sign-off rule" in (tmp_path / "summary.rst").read_text()
+
+
+# ============================================================================
+# Clock margin
+# ============================================================================
+# Fmax in MHz on seeds 1 to 4 of the third release 1.6 run
+RELEASE_1_6 = {
+    "core_clk":       (93.98, 91.63, 91.21, 91.17),
+    "tx_clk":         (148.77, 152.72, 144.76, 144.84),
+    "mgmt_rx_clk":    (169.78, 175.28, 168.01, 183.82),
+    "link0_word_clk": (167.14, 167.06, 202.14, 189.75),
+    "link1_word_clk": (215.52, 197.04, 155.42, 185.80),
+    "link2_word_clk": (202.35, 217.91, 206.83, 210.22),
+}
+
+
+def verdict(tmp_path):
+    text = (tmp_path / "summary.rst").read_text()
+    return [line[2:] for line in text[:text.index("2. Commit")].splitlines() if line.startswith("- ")]
+
+
+def test_summary_margin_release_1_6(release):
+    tmp_path, arguments, seeds, good = release
+    for seed in range(1, 5):
+        write_run(seed_case({net: figures[seed - 1] for net, figures in RELEASE_1_6.items()}),
+                  tmp_path / f"seed{seed}")
+    assert run_summary(arguments, seeds) == 1
+    text = (tmp_path / "summary.rst").read_text()
+    assert re.search(r"\bmeets\s+the\s+sign-off\s+rule", text)
+
+    misses = verdict(tmp_path)
+    assert len(misses) == 2, misses
+    core = next(line for line in misses if "core_clk" in line)
+    assert all(f"seed {seed}" in core and f"{mhz:.2f}" in core
+               for seed, mhz in enumerate(RELEASE_1_6["core_clk"], 1)), core
+    link = next(line for line in misses if "link1_word_clk" in line)
+    assert "seed 3" in link and "155.42" in link, link
+    assert not any(f"seed {seed}" in link for seed in (1, 2, 4)), link
+
+    for net, target in TARGETS.items():
+        row = next((line for line in text.splitlines() if line.startswith(net + " ") and f"{target:g}" in line), "")
+        assert all(f"{mhz:.2f}" in row for mhz in RELEASE_1_6[net]), (net, row)
+
+
+@pytest.mark.parametrize("net, target", TARGETS.items())
+@pytest.mark.parametrize("below", [0.0, 0.01])
+def test_summary_margin_boundary(net, target, below, release):
+    tmp_path, arguments, seeds, good = release
+    mhz = round(target - below, 2)
+    write_run(seed_case({net: mhz}), tmp_path / "seed4")
+    code = run_summary(arguments, seeds)
+    misses = verdict(tmp_path)
+    if below == 0.0:
+        assert code == 0 and misses == [], misses
+    else:
+        assert code == 1 and len(misses) == 1
+        assert net in misses[0] and "seed 4" in misses[0] and f"{mhz:.2f}" in misses[0], misses
+
+
+@pytest.mark.parametrize("net, dropped", [
+    ("mgmt_rx_clk", (1, 2, 3, 4)),
+    ("link2_word_clk", (3,)),
+])
+def test_summary_margin_without_figure_fails(net, dropped, release):
+    tmp_path, arguments, seeds, good = release
+    for seed in dropped:
+        write_run(seed_case({net: None}), tmp_path / f"seed{seed}")
+    assert run_summary(arguments, seeds) == 1
+    named = [line for line in verdict(tmp_path) if net in line]
+    assert named, verdict(tmp_path)
+    if len(dropped) < 4:
+        assert all(any(f"seed {seed}" in line for line in named) for seed in dropped), named
+
+
+def test_summary_margin_table_lists_every_lpf_clock(release):
+    tmp_path, arguments, seeds, good = release
+    for seed in range(1, 5):
+        write_run(seed_case({"mgmt_rx_clk": None}), tmp_path / f"seed{seed}")
+    run_summary(arguments, seeds)
+    lines = (tmp_path / "summary.rst").read_text().splitlines()
+    assert any(line.startswith("mgmt_rx_clk ") and "131.25" in line for line in lines)
 
 
 def test_summary_crossing_verdict_missing(release):
