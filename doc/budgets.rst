@@ -191,6 +191,12 @@ not idle. The planned total becomes 756.8 + 11.1 = 767.9 ns at the FPGA pins,
 under the 800 ns that the line-side reading needs, and 967.9 ns at the line
 side with the PHY figure of 200 ns (A).
 
+The validator's event queue registers its pushes before its count and
+storage, because they come from stages spread along the validator's block
+RAM row, so every event reaches the encoder one core_clk cycle later
+(11.1 ns). The planned total becomes 767.9 + 11.1 = 779.0 ns at the FPGA
+pins and 979.0 ns at the line side.
+
 The transmit part is 35 ns above its plan (packer close, descriptor crossing,
 reader start, the MAC's tail stage and output cell) and its worst case is
 about 200 ns, while the end-to-end figures stay at least 370 ns inside the

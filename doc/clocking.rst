@@ -368,12 +368,16 @@ Synchronizer                    Clock         Flops   Asynchronous input
 ==============================  ============  ======  ==========================================
 clocks.core_power_sync          core_clk      3       board_reset_n low, core PLL unlocked
 clocks.core_host_sync           core_clk      3       power reset, stretched host core reset
+clocks.core_host_sync.copy[k]   core_clk      3 each  the same request as clocks.core_host_sync
 clocks.channel[n].chan_sync     core_clk      3       core_rst, stretched host channel reset
+clocks.channel[n].chan_sync     core_clk      3 each  the same request as
+.copy[k]                                              clocks.channel[n].chan_sync
 clocks.tx_sync                  tx_clk        3       power reset, transmit PLL unlocked,
                                                       stretched host transmit reset
 clocks.tx_sync.copy[k].stage    tx_clk        1 each  the same request as clocks.tx_sync
 clocks.mgmt_rx_sync             mgmt_rx_clk   3       power reset, management clock lost
 link[n].word_reset_sync         link_clk[n]   2       link_reset_req, chan_rst, core_rst
+link[n].word_reset_sync.copy    link_clk[n]   1       the same request as link[n].word_reset_sync
 link[n].word_fifo_reset_sync    link_clk[n]   2       chan_rst, core_rst
 mgmt.rx_flush_sync              mgmt_rx_clk   3       core_rst
 mgmt.transmit.flush_sync        tx_clk        3       core_rst
@@ -397,6 +401,37 @@ Copy        Loads
 
 The synchronizer's own last stage (tx_rst) drives no logic in the image and
 is kept for the testbench.
+
+The core and channel resets reach every unit of the die too, so their
+synchronizers carry copies, but each copy is a three-flop chain of its own
+with the same asynchronous request. A copy fed from the second stage of the
+chain it copies would be placed beside that chain, far from its loads.
+Every request of the core and channel synchronizers leaves a core_clk flop,
+so all chains of one request release on the same core_clk edge. Each unit
+takes its reset straight from a copy, with at most one gate between the copy
+and its loads. A unit that takes both resets may treat them as one, because
+chan_rst[n] is set by core_rst and released no earlier. The copies serve the
+groups below.
+
+=====================================  ==============================================
+Copy                                   Loads
+=====================================  ==============================================
+core_host_sync.copy[n]                 link core of link n (n = 0 to 2)
+core_host_sync.copy[3 + n]             validator, record stage and request stages of
+                                       channel n
+core_host_sync.copy[6 + p]             feed pair p (p = 0 to 3), both resets of pair 3
+core_host_sync.copy[10]                snapshot publisher and its walk hold
+core_host_sync.copy[11]                management port
+channel[n].chan_sync.copy[0]           link core of link n
+channel[n].chan_sync.copy[1]           validator, record stage, request stages and
+                                       encoder of channel n
+channel[n].chan_sync.copy[2]           feed pair n
+=====================================  ==============================================
+
+The stages core_rst and chan_rst[n] themselves drive the reset requests of
+clocks, and the snapshot walk reads chan_rst[n] as data. In the word domain
+of each link the back channel takes link[n].word_reset_sync.copy and the
+deskew and framing take the stage itself.
 
 A host request is stretched to 15 core cycles in a flop before it reaches
 its synchronizer, so every reset that the host asks for lasts at least 16

@@ -813,7 +813,7 @@ and the released specification, budgets, link model, link RTL and release
        line-side latency reading with the 200 ns PHY figure (assumed).
      - minor
      - The planned total stays at or below 800 ns at the FPGA pins.
-     - Latency budget (Interface Budgets, section 2), 767.9 ns planned at
+     - Latency budget (Interface Budgets, section 2), 779.0 ns planned at
        the pins, and the long runs of the release, worst 687.8 ns.
      - passed
    * - C5
@@ -827,7 +827,9 @@ and the released specification, budgets, link model, link RTL and release
      - Stage test (tb/stages): transmit reset with tx_clk stopped, by the
        host and by PLL unlock, every reader and MAC in reset and every copy
        released on one edge. A planted synchronous copy and a copy taken
-       from the last stage both fail it.
+       from the last stage both fail it. The core and channel copies,
+       separate chains of the same request, are tested the same way with
+       core_clk stopped, and two planted copies fail that test.
      - passed
    * - C6
      - Skid buffers inside the validator or encoder would fail the growth

@@ -59,13 +59,16 @@ module mdp_top #(
   logic       link1_word_clk;
   logic       link2_word_clk;
   logic       core_base_rst;
+  logic [2:0] link_reset_req;
+  // The synchronizers' own last stages drive little logic here, their copies
+  // do. Only the snapshot walk reads the channel resets.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic       core_rst;
   logic [2:0] chan_rst;
-  logic [2:0] link_reset_req;
-  // the synchronizer's own last stage drives no logic, its copies do
-  /* verilator lint_off UNUSEDSIGNAL */
   logic       tx_rst;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [11:0] core_rst_copies;
+  logic [8:0]  chan_rst_copies;
   logic [12:0] tx_rst_copies;
   logic       mgmt_rx_rst;
   logic [2:0] link_clock_ok;
@@ -94,7 +97,9 @@ module mdp_top #(
     .host_tx_reset   (host_tx_reset),
     .core_base_rst   (core_base_rst),
     .core_rst        (core_rst),
+    .core_rst_copies (core_rst_copies),
     .chan_rst        (chan_rst),
+    .chan_rst_copies (chan_rst_copies),
     .link_reset_req  (link_reset_req),
     .tx_rst          (tx_rst),
     .tx_rst_copies   (tx_rst_copies),
@@ -103,6 +108,18 @@ module mdp_top #(
     .mgmt_clock_ok   (mgmt_clock_ok),
     .pll_locked      (pll_locked)
   );
+
+  // Reset copies, each placed beside the unit that it resets. The channel
+  // reset is asserted whenever the core reset is, and is released no
+  // earlier, so a unit that takes both sees the channel copy's timing.
+  localparam int CORE_COPY_LINK     = 0;   // + link number
+  localparam int CORE_COPY_BOOK     = 3;   // + channel
+  localparam int CORE_COPY_PAIR     = 6;   // + pair
+  localparam int CORE_COPY_SNAPSHOT = 10;
+  localparam int CORE_COPY_MGMT     = 11;
+  localparam int CHAN_COPY_LINK     = 0;   // + 3 x channel
+  localparam int CHAN_COPY_BOOK     = 1;
+  localparam int CHAN_COPY_PAIR     = 2;
 
   // ==========================================================================
   // Link receivers
@@ -114,7 +131,8 @@ module mdp_top #(
 
   link_rx #(.CHANNEL(0)) link0 (
     .pin_clk(link0_clk_p), .pin_data(link0_data_p), .pin_back(link0_back_p),
-    .core_clk(core_clk), .core_rst(core_rst), .chan_rst(chan_rst[0]),
+    .core_clk(core_clk), .core_rst(core_rst_copies[CORE_COPY_LINK + 0]),
+    .chan_rst(chan_rst_copies[3*0 + CHAN_COPY_LINK]),
     .link_reset_req(link_reset_req[0]), .link_clock_ok(link_clock_ok[0]),
     .word_clk(link0_word_clk),
     .rec_valid(rec_valid[0]), .rec_ready(rec_ready[0]), .rec(rec[0]),
@@ -122,7 +140,8 @@ module mdp_top #(
 
   link_rx #(.CHANNEL(1), .BRIDGE(1'b1)) link1 (
     .pin_clk(link1_clk_p), .pin_data(link1_data_p), .pin_back(link1_back_p),
-    .core_clk(core_clk), .core_rst(core_rst), .chan_rst(chan_rst[1]),
+    .core_clk(core_clk), .core_rst(core_rst_copies[CORE_COPY_LINK + 1]),
+    .chan_rst(chan_rst_copies[3*1 + CHAN_COPY_LINK]),
     .link_reset_req(link_reset_req[1]), .link_clock_ok(link_clock_ok[1]),
     .word_clk(link1_word_clk),
     .rec_valid(rec_valid[1]), .rec_ready(rec_ready[1]), .rec(rec[1]),
@@ -130,7 +149,8 @@ module mdp_top #(
 
   link_rx #(.CHANNEL(2)) link2 (
     .pin_clk(link2_clk_p), .pin_data(link2_data_p), .pin_back(link2_back_p),
-    .core_clk(core_clk), .core_rst(core_rst), .chan_rst(chan_rst[2]),
+    .core_clk(core_clk), .core_rst(core_rst_copies[CORE_COPY_LINK + 2]),
+    .chan_rst(chan_rst_copies[3*2 + CHAN_COPY_LINK]),
     .link_reset_req(link_reset_req[2]), .link_clock_ok(link_clock_ok[2]),
     .word_clk(link2_word_clk),
     .rec_valid(rec_valid[2]), .rec_ready(rec_ready[2]), .rec(rec[2]),
@@ -184,7 +204,7 @@ module mdp_top #(
 
     for (genvar n = 0; n < 3; n++) begin : channel
       pass_through pass (
-        .clk(core_clk), .rst(chan_rst[n]),
+        .clk(core_clk), .rst(chan_rst_copies[3*n + CHAN_COPY_BOOK]),
         .rec_valid(rec_valid[n]), .rec_ready(rec_ready[n]), .rec(rec[n]),
         .ent_valid(ent_valid[n]), .ent_ready(ent_ready[n]), .ent_data(ent_data[n]),
         .ent_bytes(ent_bytes[n]), .ent_last(ent_last[n]), .ent_close(ent_close[n]),
@@ -229,6 +249,8 @@ module mdp_top #(
     level_t      snap_level [3];
 
     for (genvar n = 0; n < 3; n++) begin : channel
+      logic    book_core_rst;
+      logic    book_chan_rst;
       logic    stage_rst;
       logic    stage_ready;
       logic    stage_open;
@@ -251,7 +273,9 @@ module mdp_top #(
       // and valid are flip-flops. The stage opens at the validator's first
       // ready after a reset and takes nothing while a start of day is pending
       // or running, so records after the start wait in the link FIFO.
-      assign stage_rst    = core_rst | chan_rst[n];
+      assign book_core_rst = core_rst_copies[CORE_COPY_BOOK + n];
+      assign book_chan_rst = chan_rst_copies[3*n + CHAN_COPY_BOOK];
+      assign stage_rst    = book_core_rst | book_chan_rst;
       assign rec_ready[n] = stage_ready;
       assign stage_take   = rec_valid[n] && stage_ready;
       assign stage_next   = stage_take || (book_valid && !book_ready);
@@ -301,7 +325,7 @@ module mdp_top #(
         .stage_ready(book_hw_ready));
 
       validator #(.CHANNEL(n)) book (
-        .clk(core_clk), .core_rst(core_rst), .chan_rst(chan_rst[n]),
+        .clk(core_clk), .core_rst(book_core_rst), .chan_rst(book_chan_rst),
         .rec_valid(book_valid), .rec_ready(book_ready), .rec(book_rec),
         .ev_valid(ev_valid[n]), .ev_ready(ev_ready[n]), .ev(ev[n]),
         .rej_valid(rej_valid[n]), .rej(rej[n]),
@@ -320,7 +344,7 @@ module mdp_top #(
         .cnt_dropped(cnt_dropped[n]), .cnt_trades(cnt_trades[n]));
 
       feed_encoder encoder (
-        .clk(core_clk), .rst(chan_rst[n]),
+        .clk(core_clk), .rst(book_chan_rst),
         .ev_valid(ev_valid[n]), .ev_ready(ev_ready[n]), .ev(ev[n]),
         .ent_valid(ent_valid[n]), .ent_ready(ent_ready[n]), .ent_data(ent_data[n]),
         .ent_bytes(ent_bytes[n]), .ent_last(ent_last[n]), .ent_close(ent_close[n]),
@@ -336,15 +360,18 @@ module mdp_top #(
     // beat. A request already in a validator's stage is answered as usual,
     // so no answer is left over for the next request. The pair's skid takes
     // nothing while the hold is set.
+    logic snapshot_rst;
     logic snapshot_ready;
     logic walk_idle;
 
-    always_ff @(posedge core_clk or posedge core_rst)
-      if (core_rst) snapshot_hold <= 1'b0;
+    assign snapshot_rst = core_rst_copies[CORE_COPY_SNAPSHOT];
+
+    always_ff @(posedge core_clk or posedge snapshot_rst)
+      if (snapshot_rst) snapshot_hold <= 1'b0;
       else          snapshot_hold <= snapshot_discard || (snapshot_hold && !walk_idle);
 
     snapshot_publisher snapshot (
-      .clk(core_clk), .rst(core_rst), .enable(snapshot_enable && !snapshot_hold),
+      .clk(core_clk), .rst(snapshot_rst), .enable(snapshot_enable && !snapshot_hold),
       .chan_rst(chan_rst),
       .snap_req_valid(snap_req_valid), .snap_req_taken(snap_req_taken),
       .snap_instrument(snap_instrument), .snap_done(snap_done),
@@ -372,6 +399,7 @@ module mdp_top #(
     logic [1:0] txc;
     logic [1:0] tx_ctl;
     logic [7:0] txd;
+    logic       pair_core_rst;
     logic       pair_rst;
     // read from the snapshot pair only
     /* verilator lint_off UNUSEDSIGNAL */
@@ -382,7 +410,8 @@ module mdp_top #(
     logic       entry_hold;
 
     // the snapshot pair follows the core reset only
-    assign pair_rst   = (p < 3) ? chan_rst[p % 3] : core_rst;
+    assign pair_core_rst = core_rst_copies[CORE_COPY_PAIR + p];
+    assign pair_rst      = (p < 3) ? chan_rst_copies[3*(p % 3) + CHAN_COPY_PAIR] : pair_core_rst;
     assign entry_hold = (p == 3) ? snapshot_hold : 1'b0;
 
     // The pass-through image sends no restart datagram, so it takes no
@@ -392,7 +421,7 @@ module mdp_top #(
       .RESTART_COPIES (PASS_THROUGH ? 0 : tx_pkg::RESTART_COPIES),
       .DISCARD        (!PASS_THROUGH && p == 3)
     ) feed (
-      .core_clk(core_clk), .core_rst(core_rst), .chan_rst(pair_rst), .power_rst(core_base_rst),
+      .core_clk(core_clk), .core_rst(pair_core_rst), .chan_rst(pair_rst), .power_rst(core_base_rst),
       .discard_request(discard_request), .entry_hold(entry_hold),
       .mark_owed(mark_owed),
       .ent_valid(ent_valid[p]), .ent_ready(ent_ready[p]), .ent_data(ent_data[p]),
@@ -424,7 +453,7 @@ module mdp_top #(
   logic mdio_oe;
 
   mgmt_port mgmt (
-    .core_clk(core_clk), .core_rst(core_rst),
+    .core_clk(core_clk), .core_rst(core_rst_copies[CORE_COPY_MGMT]),
     .tx_clk(tx_clk), .tx_rst(tx_rst_copies[12]),
     .mgmt_rx_clk(mgmt_rx_clk), .mgmt_rx_rst(mgmt_rx_rst),
     .rx_ctl(mgmt_rx_ctl), .rxd(mgmt_rxd),

@@ -41,22 +41,55 @@ module link_back
 
   // The synchronizer is placed near the core, where the acknowledge comes
   // from, so one more register is taken beside the handshake. Its gate to
-  // bundle_held's enable crossed the device on one seed and missed the word
+  // the held flag's enable crossed the device on one seed and missed the word
   // clock. The handshake is four-phase, so the extra cycle only delays it.
   always_ff @(posedge clk or posedge rst)
     if (rst) ack_seen <= 1'b1;
     else     ack_seen <= ack_synced;
 
+  logic request_next;
+  logic held_next;
+  logic holding;
+
+  always_comb begin
+    request_next = bundle_request;
+    held_next    = holding;
+    if (!bundle_request && !ack_seen) begin
+      request_next = 1'b1;
+    end else if (bundle_request && ack_seen) begin
+      request_next = 1'b0;
+      held_next    = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       bundle_request <= 1'b0;
-      bundle_held    <= 1'b0;
-    end else if (!bundle_request && !ack_seen) begin
-      bundle_request <= 1'b1;
-    end else if (bundle_request && ack_seen) begin
-      bundle_request <= 1'b0;
-      bundle_held    <= 1'b1;
+      holding        <= 1'b0;
+    end else begin
+      bundle_request <= request_next;
+      holding        <= held_next;
     end
+
+  // The flag to the core is a kept copy of holding, so that the route to
+  // the core's synchronizer and the message timing that holding enables
+  // each have a register of their own.
+  (* keep *)
+  TRELLIS_FF #(
+    .GSR    ("DISABLED"),
+    .CEMUX  ("1"),
+    .CLKMUX ("CLK"),
+    .LSRMUX ("LSR"),
+    .REGSET ("RESET"),
+    .SRMODE ("ASYNC")
+  ) held_copy (
+    .CLK (clk),
+    .LSR (rst),
+    .CE  (1'b1),
+    .DI  (held_next),
+    .M   (1'b0),
+    .Q   (bundle_held)
+  );
 
   always_ff @(posedge clk)
     if (bundle_request && ack_seen) held <= bundle;
@@ -70,13 +103,13 @@ module link_back
   logic       bit_end;
 
   assign bit_end = sub == 2'd3;
-  assign load    = bundle_held && bit_end && bit_index == 8'd159;
+  assign load    = holding && bit_end && bit_index == 8'd159;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       sub       <= 2'd3;
       bit_index <= 8'd159;
-    end else if (bundle_held) begin
+    end else if (holding) begin
       sub <= sub + 2'd1;
       if (bit_end) bit_index <= load ? 8'd0 : bit_index + 8'd1;
     end
@@ -90,6 +123,7 @@ module link_back
   // stays low until the first message is loaded, so it never shows the
   // shift registers before they hold a message.
   logic load_q;
+  logic load_payload_q;
   logic header_enable_q;
   logic crc_step_q;
   logic crc_select_q;
@@ -109,9 +143,28 @@ module link_back
       header_enable_q <= load || (bit_end && !bit_index[7]);
       crc_step_q      <= bit_end && bit_index[7];
       crc_select_q    <= bit_index[7];
-      held_q          <= bundle_held;
+      held_q          <= holding;
       if (load_q) sending <= 1'b1;
     end
+
+  // The payload bits and the CRC take their own copy of load_q, kept so
+  // that synthesis does not merge it back, which halves its fan-out.
+  (* keep *)
+  TRELLIS_FF #(
+    .GSR    ("DISABLED"),
+    .CEMUX  ("1"),
+    .CLKMUX ("CLK"),
+    .LSRMUX ("LSR"),
+    .REGSET ("RESET"),
+    .SRMODE ("ASYNC")
+  ) load_copy (
+    .CLK (clk),
+    .LSR (rst),
+    .CE  (1'b1),
+    .DI  (load),
+    .M   (1'b0),
+    .Q   (load_payload_q)
+  );
 
   // ==========================================================================
   // Message shift registers and CRC-32C
@@ -149,7 +202,7 @@ module link_back
       header_shift <= load_q ? {BACK_PREAMBLE, BACK_SYNC, payload} : header_shift << 1;
 
   always_ff @(posedge clk) begin
-    if (load_q) begin
+    if (load_payload_q) begin
       payload_bits <= reflect_bytes(payload);
       crc          <= '1;
     end else begin

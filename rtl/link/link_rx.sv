@@ -90,14 +90,16 @@ module link_rx
   // or core reset clears, together with the read count.
   logic chan_reset;
   logic word_rst;
+  logic back_rst;
   logic word_fifo_rst;
 
   assign chan_reset = core_rst | chan_rst;
 
-  link_reset_sync word_reset_sync (
+  // the back channel sits at its output pin, apart from the receive path
+  link_reset_sync #(.COPIES(2)) word_reset_sync (
     .clk       (word_clk),
     .async_rst (link_reset_req | chan_reset),
-    .rst       (word_rst)
+    .rst       ({back_rst, word_rst})
   );
 
   link_reset_sync word_fifo_reset_sync (
@@ -165,7 +167,7 @@ module link_rx
 
   link_back back (
     .clk            (word_clk),
-    .rst            (word_rst),
+    .rst            (back_rst),
     .bundle_request (bundle_request),
     .bundle_ack     (bundle_ack),
     .bundle         (bundle),

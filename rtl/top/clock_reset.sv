@@ -3,7 +3,9 @@
 // ============================================================================
 
 module clock_reset #(
-  parameter int TX_RESET_COPIES = 13
+  parameter int TX_RESET_COPIES   = 13,
+  parameter int CORE_RESET_COPIES = 12,
+  parameter int CHAN_RESET_COPIES = 3
 ) (
   input  logic       osc_125m_left,
   input  logic       osc_125m_right,
@@ -22,7 +24,9 @@ module clock_reset #(
 
   output logic       core_base_rst,
   output logic       core_rst,
+  output logic [CORE_RESET_COPIES-1:0] core_rst_copies,
   output logic [2:0] chan_rst,
+  output logic [3*CHAN_RESET_COPIES-1:0] chan_rst_copies,
   output logic [2:0] link_reset_req,
   output logic       tx_rst,
   output logic [TX_RESET_COPIES-1:0] tx_rst_copies,
@@ -121,8 +125,11 @@ module clock_reset #(
       core_hold <= host_core_reset || core_stretch > 4'd1;
     end
 
-  reset_sync core_host_sync (
-    .clk(core_clk), .async_reset(core_base_rst || core_hold), .sync_reset(core_rst));
+  // The core reset reaches every unit of the die, so each unit takes its own
+  // copy, a synchronizer chain placed beside its loads.
+  reset_sync_copies #(.COPIES(CORE_RESET_COPIES), .SEPARATE_CHAINS(1'b1)) core_host_sync (
+    .clk(core_clk), .async_reset(core_base_rst || core_hold), .sync_reset(core_rst),
+    .sync_copies(core_rst_copies));
 
   // ==========================================================================
   // Channel and word-domain reset requests
@@ -148,8 +155,10 @@ module clock_reset #(
         link_hold <= chan_rst[n] || host_link_reset[n] || link_stretch > 4'd1 || !link_clock_ok[n];
       end
 
-    reset_sync chan_sync (
-      .clk(core_clk), .async_reset(core_rst || chan_hold), .sync_reset(chan_rst[n]));
+    // one copy each for the link core, the validator and the feed pair
+    reset_sync_copies #(.COPIES(CHAN_RESET_COPIES), .SEPARATE_CHAINS(1'b1)) chan_sync (
+      .clk(core_clk), .async_reset(core_rst || chan_hold), .sync_reset(chan_rst[n]),
+      .sync_copies(chan_rst_copies[CHAN_RESET_COPIES*n +: CHAN_RESET_COPIES]));
 
     // released inside the link receiver in step with its word clock
     assign link_reset_req[n] = link_hold;

@@ -1,5 +1,5 @@
 // ============================================================================
-// tb_stages.sv : transmit reset copies and a request stage
+// tb_stages.sv : reset synchronizer copies and a request stage
 // ============================================================================
 
 module tb_stages;
@@ -69,8 +69,9 @@ module tb_stages;
   // ==========================================================================
   // Seed 1 keeps the fixed timing that CI has always run. Every other seed
   // draws the clock phases, the management receive clock's offset, the
-  // point where tx_clk stops, the request and stop times of each transmit
-  // reset, and the requester's gaps, edges and holds.
+  // points where tx_clk and core_clk stop, the request and stop times of
+  // each reset, the gaps between tests, the order of the channel resets,
+  // and the requester's gaps, edges and holds.
   int      seed          = 1;
   bit      drawn         = 1'b0;
   realtime osc_phase     = 0;
@@ -343,6 +344,498 @@ module tb_stages;
   endtask
 
   // ==========================================================================
+  // Core and channel reset nets under test
+  // ==========================================================================
+  // Every net belongs to a group, -1 for the nets that follow core_rst and n
+  // for those that follow chan_rst[n]. Link n's core reset and the flush
+  // reset of pair n take both copies, so they follow chan_rst[n].
+  localparam int CHANNELS       = 3;
+  localparam int CORE_COPIES    = 12;
+  localparam int CHAN_COPIES    = 3 * CHANNELS;
+  localparam int CORE_GROUP     = -1;
+  localparam int ANY_GROUP      = -2;
+
+  // net index
+  localparam int STAGE_CORE     = 0;
+  localparam int STAGE_CHAN     = 1;
+  localparam int COPY_CORE      = STAGE_CHAN + CHANNELS;
+  localparam int COPY_CHAN      = COPY_CORE + CORE_COPIES;
+  localparam int LOAD_FIRST     = COPY_CHAN + CHAN_COPIES;
+
+  // load index, from LOAD_FIRST
+  localparam int LOAD_LINK      = 0;
+  localparam int LOAD_EPOCH     = 3;
+  localparam int LOAD_PASS      = 6;
+  localparam int LOAD_PAIR      = 9;
+  localparam int LOAD_PAIR_CHAN = 13;
+  localparam int LOAD_FLUSH     = 17;
+  localparam int LOAD_MGMT      = 21;
+  localparam int CORE_LOADS     = 22;
+  localparam int RESET_NETS     = LOAD_FIRST + CORE_LOADS;
+
+  logic [RESET_NETS-1:0] reset_nets;
+  string                 net_name  [RESET_NETS];
+  int                    net_group [RESET_NETS];
+
+  assign reset_nets[STAGE_CORE]               = dut.core_rst;
+  assign reset_nets[STAGE_CHAN +: CHANNELS]   = dut.chan_rst;
+  assign reset_nets[COPY_CORE +: CORE_COPIES] = dut.core_rst_copies;
+  assign reset_nets[COPY_CHAN +: CHAN_COPIES] = dut.chan_rst_copies;
+
+  // loads of the pass-through image
+  assign reset_nets[LOAD_FIRST + LOAD_LINK + 0]  = dut.link0.core.rst;
+  assign reset_nets[LOAD_FIRST + LOAD_LINK + 1]  = dut.link1.core.rst;
+  assign reset_nets[LOAD_FIRST + LOAD_LINK + 2]  = dut.link2.core.rst;
+  assign reset_nets[LOAD_FIRST + LOAD_EPOCH + 0] = dut.link0.core.epoch_rst;
+  assign reset_nets[LOAD_FIRST + LOAD_EPOCH + 1] = dut.link1.core.epoch_rst;
+  assign reset_nets[LOAD_FIRST + LOAD_EPOCH + 2] = dut.link2.core.epoch_rst;
+
+  for (genvar n = 0; n < CHANNELS; n++) begin : pass_load
+    assign reset_nets[LOAD_FIRST + LOAD_PASS + n] = dut.core_pass.channel[n].pass.rst;
+  end
+
+  for (genvar p = 0; p < PAIRS; p++) begin : pair_core_load
+    assign reset_nets[LOAD_FIRST + LOAD_PAIR + p]      = dut.pair[p].feed.core_rst;
+    assign reset_nets[LOAD_FIRST + LOAD_PAIR_CHAN + p] = dut.pair[p].feed.chan_rst;
+    assign reset_nets[LOAD_FIRST + LOAD_FLUSH + p]     = dut.pair[p].feed.flush_rst;
+  end
+
+  assign reset_nets[LOAD_FIRST + LOAD_MGMT] = dut.mgmt.core_rst;
+
+  initial begin
+    net_name[STAGE_CORE]  = "core_rst";
+    net_group[STAGE_CORE] = CORE_GROUP;
+    for (int n = 0; n < CHANNELS; n++) begin
+      net_name[STAGE_CHAN + n]  = $sformatf("chan_rst[%0d]", n);
+      net_group[STAGE_CHAN + n] = n;
+    end
+    for (int k = 0; k < CORE_COPIES; k++) begin
+      net_name[COPY_CORE + k]  = $sformatf("core copy %0d", k);
+      net_group[COPY_CORE + k] = CORE_GROUP;
+    end
+    for (int k = 0; k < CHAN_COPIES; k++) begin
+      net_name[COPY_CHAN + k]  = $sformatf("chan copy %0d", k);
+      net_group[COPY_CHAN + k] = k / 3;
+    end
+    for (int n = 0; n < CHANNELS; n++) begin
+      net_name[LOAD_FIRST + LOAD_LINK + n]   = $sformatf("link %0d core reset", n);
+      net_group[LOAD_FIRST + LOAD_LINK + n]  = n;
+      net_name[LOAD_FIRST + LOAD_EPOCH + n]  = $sformatf("link %0d epoch reset", n);
+      net_group[LOAD_FIRST + LOAD_EPOCH + n] = CORE_GROUP;
+      net_name[LOAD_FIRST + LOAD_PASS + n]   = $sformatf("pass-through %0d reset", n);
+      net_group[LOAD_FIRST + LOAD_PASS + n]  = n;
+    end
+    for (int p = 0; p < PAIRS; p++) begin
+      net_name[LOAD_FIRST + LOAD_PAIR + p]       = $sformatf("pair %0d core reset", p);
+      net_group[LOAD_FIRST + LOAD_PAIR + p]      = CORE_GROUP;
+      net_name[LOAD_FIRST + LOAD_PAIR_CHAN + p]  = $sformatf("pair %0d channel reset", p);
+      net_group[LOAD_FIRST + LOAD_PAIR_CHAN + p] = (p < CHANNELS) ? p : CORE_GROUP;
+      net_name[LOAD_FIRST + LOAD_FLUSH + p]      = $sformatf("pair %0d flush reset", p);
+      net_group[LOAD_FIRST + LOAD_FLUSH + p]     = (p < CHANNELS) ? p : CORE_GROUP;
+    end
+    net_name[LOAD_FIRST + LOAD_MGMT]  = "management core reset";
+    net_group[LOAD_FIRST + LOAD_MGMT] = CORE_GROUP;
+  end
+
+  function automatic int stage_of(input int n);
+    return (net_group[n] == CORE_GROUP) ? STAGE_CORE : STAGE_CHAN + net_group[n];
+  endfunction
+
+  // ==========================================================================
+  // Core stop watch and edge record
+  // ==========================================================================
+  // A rise is counted at any time, so a glitch between edges is seen too.
+  bit     core_stopped    = 1'b0;
+  longint core_edges      = 0;
+  int     core_stop_falls = 0;
+  int     net_rises [RESET_NETS];
+  int     tx_copy_rises   = 0;
+
+  always @(posedge dut.core_clk) core_edges++;
+
+  for (genvar n = 0; n < RESET_NETS; n++) begin : net_watch
+    initial net_rises[n] = 0;
+    always @(posedge reset_nets[n]) net_rises[n]++;
+    always @(negedge reset_nets[n])
+      if (core_stopped) begin
+        core_stop_falls++;
+        $display("  %s fell at %0.1f ns with core_clk stopped", net_name[n], $realtime / 1000.0);
+      end
+  end
+
+  for (genvar n = 0; n < COPIES; n++) begin : tx_copy_watch
+    always @(posedge copies[n]) tx_copy_rises++;
+  end
+
+  // First core_clk edge on which each net was seen high, and the first one
+  // after it on which it was seen low, sampled 0.1 ns after each rising
+  // edge. Edge 0 is the sample taken before the first edge, and -1 means
+  // never.
+  int high_edge [RESET_NETS];
+  int low_edge  [RESET_NETS];
+  int rises_at  [RESET_NETS];
+
+  function automatic void mark_rises();
+    for (int n = 0; n < RESET_NETS; n++) rises_at[n] = net_rises[n];
+  endfunction
+
+  task automatic record_core_edges(input int edges);
+    for (int n = 0; n < RESET_NETS; n++) begin
+      high_edge[n] = reset_nets[n] ? 0 : -1;
+      low_edge[n]  = -1;
+    end
+    for (int edge_number = 1; edge_number <= edges; edge_number++) begin
+      @(posedge dut.core_clk);
+      #100;
+      for (int n = 0; n < RESET_NETS; n++) begin
+        if (high_edge[n] < 0 && reset_nets[n]) high_edge[n] = edge_number;
+        if (high_edge[n] >= 0 && low_edge[n] < 0 && !reset_nets[n]) low_edge[n] = edge_number;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Core and channel results
+  // ==========================================================================
+  function automatic string listed(input string text);
+    return (text == "") ? " none" : text;
+  endfunction
+
+  function automatic string nets_not(input bit value, input int first, input int last);
+    string text = "";
+    for (int n = first; n <= last; n++)
+      if (reset_nets[n] != value) text = {text, " (", net_name[n], ")"};
+    return text;
+  endfunction
+
+  // nets of a group whose edge differs from their stage's
+  function automatic string off_edge(input bit release_edge, input int group, input int first,
+                                     input int last);
+    string text = "";
+    int    stage;
+    int    seen;
+    int    wanted;
+    for (int n = first; n <= last; n++) begin
+      if (group != ANY_GROUP && net_group[n] != group) continue;
+      stage  = stage_of(n);
+      seen   = release_edge ? low_edge[n] : high_edge[n];
+      wanted = release_edge ? low_edge[stage] : high_edge[stage];
+      if (seen < 0)
+        text = {text, $sformatf(" (%s never %s)", net_name[n], release_edge ? "released" : "asserted")};
+      else if (seen != wanted)
+        text = {text, $sformatf(" (%s %s on %0d)", net_name[n], release_edge ? "released" : "asserted", seen)};
+    end
+    return text;
+  endfunction
+
+  function automatic string risen(input int group, input bit in_group, input int first, input int last);
+    string text = "";
+    for (int n = first; n <= last; n++)
+      if ((net_group[n] == group) == in_group && net_rises[n] != rises_at[n])
+        text = {text, $sformatf(" (%s)", net_name[n])};
+    return text;
+  endfunction
+
+  function automatic string not_once(input int group, input int first, input int last);
+    string text = "";
+    for (int n = first; n <= last; n++)
+      if ((group == ANY_GROUP || net_group[n] == group) && net_rises[n] - rises_at[n] != 1)
+        text = {text, $sformatf(" (%s %0d)", net_name[n], net_rises[n] - rises_at[n])};
+    return text;
+  endfunction
+
+  function automatic void show_edges(input bit asserted, input int first, input int last);
+    for (int n = first; n <= last; n++)
+      if (asserted)
+        $display("  %s asserted on core_clk edge %0d, released on edge %0d", net_name[n], high_edge[n],
+                 low_edge[n]);
+      else
+        $display("  %s released on core_clk edge %0d after the restart", net_name[n], low_edge[n]);
+  endfunction
+
+  // ==========================================================================
+  // Power reset with core_clk stopped
+  // ==========================================================================
+  task automatic power_reset_stopped();
+    int      stop_point;
+    int      stop_wait;
+    int      reset_length;
+    int      stop_length;
+    realtime stopped_at;
+    longint  edges_at_stop;
+    bit      ordered;
+    string   missed;
+
+    $display("%0.1f ns: power reset with core_clk stopped", $realtime / 1000.0);
+    check(reset_nets == '0, {"every core and channel net released before the stop, high:",
+                             listed(nets_not(1'b0, 0, RESET_NETS - 1))});
+
+    // The PLL output is forced low inside a low phase, as for tx_clk.
+    stop_point   = draw(100, 5400, 100);
+    stop_wait    = draw(200000, 211111, 200000);
+    reset_length = draw(500000, 1500000, 1000000);
+    stop_length  = draw(1500000, 3000000, 1500000);
+    @(negedge dut.core_clk);
+    #(stop_point);
+    force dut.clocks.core_pll.CLKOP = 1'b0;
+    core_stopped    = 1'b1;
+    edges_at_stop   = core_edges;
+    core_stop_falls = 0;
+    stopped_at      = $realtime;
+    #(stop_wait);
+    check(reset_nets == '0, {"every core and channel net still released with core_clk stopped, high:",
+                             listed(nets_not(1'b0, 0, RESET_NETS - 1))});
+
+    // board reset, which ends while the clock is still stopped
+    mark_rises();
+    board_reset_n = 1'b0;
+    #200000;
+    check(reset_nets[STAGE_CORE] && reset_nets[COPY_CORE +: CORE_COPIES] == '1,
+          {"core_rst and every core copy asserted 200 ns into the board reset, low:",
+           listed({nets_not(1'b1, STAGE_CORE, STAGE_CORE), nets_not(1'b1, COPY_CORE, COPY_CHAN - 1)})});
+    check(reset_nets[STAGE_CHAN +: CHANNELS] == '1 && reset_nets[COPY_CHAN +: CHAN_COPIES] == '1,
+          {"every chan_rst and channel copy asserted 200 ns into the board reset, low:",
+           listed({nets_not(1'b1, STAGE_CHAN, COPY_CORE - 1), nets_not(1'b1, COPY_CHAN, LOAD_FIRST - 1)})});
+    check(reset_nets[LOAD_FIRST +: CORE_LOADS] == '1,
+          {"every link core, pass-through, feed pair and management reset input asserted, not:",
+           listed(nets_not(1'b1, LOAD_FIRST, RESET_NETS - 1))});
+
+    #(reset_length - 200000);
+    board_reset_n = 1'b1;
+    #(stop_length);
+    check(reset_nets == '1, {"every core and channel net still asserted until the restart, low:",
+                             listed(nets_not(1'b1, 0, RESET_NETS - 1))});
+    check(core_edges == edges_at_stop, $sformatf("no core_clk edge while stopped (%0d seen)",
+                                                 core_edges - edges_at_stop));
+    check(core_stop_falls == 0, $sformatf("no core or channel net fell while core_clk was stopped (%0d falls)",
+                                          core_stop_falls));
+
+    // restart, then note the edge on which each net falls
+    $display("  core_clk stopped %0d ps after a falling edge for %0.3f us, board reset %0.3f ns into the stop for %0.3f us",
+             stop_point, ($realtime - stopped_at) / 1.0e6, stop_wait / 1000.0, reset_length / 1.0e6);
+    release dut.clocks.core_pll.CLKOP;
+    core_stopped = 1'b0;
+    record_core_edges(16);
+    show_edges(1'b0, 0, RESET_NETS - 1);
+
+    missed = off_edge(1'b1, CORE_GROUP, COPY_CORE, COPY_CHAN - 1);
+    check(low_edge[STAGE_CORE] > 0 && missed == "",
+          $sformatf("every core copy released on the edge of core_rst (edge %0d), not:%s", low_edge[STAGE_CORE],
+                    listed(missed)));
+    for (int n = 0; n < CHANNELS; n++) begin
+      missed = off_edge(1'b1, n, COPY_CHAN, LOAD_FIRST - 1);
+      check(low_edge[STAGE_CHAN + n] > 0 && missed == "",
+            $sformatf("channel %0d copies released on the edge of chan_rst[%0d] (edge %0d), not:%s", n, n,
+                      low_edge[STAGE_CHAN + n], listed(missed)));
+    end
+
+    ordered = low_edge[STAGE_CORE] > 0;
+    for (int n = 0; n < CHANNELS; n++)
+      if (low_edge[STAGE_CHAN + n] < low_edge[STAGE_CORE]) ordered = 1'b0;
+    check(ordered, $sformatf("no chan_rst released before core_rst (edges %0d, %0d and %0d against %0d)",
+                             low_edge[STAGE_CHAN], low_edge[STAGE_CHAN + 1], low_edge[STAGE_CHAN + 2],
+                             low_edge[STAGE_CORE]));
+
+    missed = off_edge(1'b1, ANY_GROUP, LOAD_FIRST, RESET_NETS - 1);
+    check(missed == "", {"every load released on the edge of its copy, not:", listed(missed)});
+    missed = not_once(ANY_GROUP, 0, RESET_NETS - 1);
+    check(missed == "", {"every core and channel net asserted exactly once, not:", listed(missed)});
+
+    #2000000;
+    check(reset_nets == '0, {"every core and channel net released 2 us after the restart, high:",
+                             listed(nets_not(1'b0, 0, RESET_NETS - 1))});
+  endtask
+
+  // ==========================================================================
+  // Host core reset in normal running
+  // ==========================================================================
+  task automatic host_core_reset_running();
+    string missed;
+
+    $display("%0.1f ns: host core reset", $realtime / 1000.0);
+    check(reset_nets == '0, {"every core and channel net released before the request, high:",
+                             listed(nets_not(1'b0, 0, RESET_NETS - 1))});
+
+    // one core cycle of the request, falling edge to falling edge
+    mark_rises();
+    tx_copy_rises = 0;
+    @(negedge dut.core_clk);
+    force dut.host_core_reset = 1'b1;
+    fork
+      begin
+        @(negedge dut.core_clk);
+        release dut.host_core_reset;
+      end
+    join_none
+    record_core_edges(40);
+    show_edges(1'b1, 0, RESET_NETS - 1);
+
+    missed = {off_edge(1'b0, CORE_GROUP, COPY_CORE, COPY_CHAN - 1),
+              off_edge(1'b1, CORE_GROUP, COPY_CORE, COPY_CHAN - 1)};
+    check(high_edge[STAGE_CORE] > 0 && low_edge[STAGE_CORE] > 0 && missed == "",
+          $sformatf("every core copy asserted and released with core_rst (edges %0d and %0d), not:%s",
+                    high_edge[STAGE_CORE], low_edge[STAGE_CORE], listed(missed)));
+    for (int n = 0; n < CHANNELS; n++) begin
+      missed = {off_edge(1'b0, n, COPY_CHAN, LOAD_FIRST - 1), off_edge(1'b1, n, COPY_CHAN, LOAD_FIRST - 1)};
+      check(high_edge[STAGE_CHAN + n] > 0 && low_edge[STAGE_CHAN + n] > 0 && missed == "",
+            $sformatf("channel %0d copies asserted and released with chan_rst[%0d] (edges %0d and %0d), not:%s",
+                      n, n, high_edge[STAGE_CHAN + n], low_edge[STAGE_CHAN + n], listed(missed)));
+    end
+
+    missed = {off_edge(1'b0, ANY_GROUP, LOAD_FIRST, RESET_NETS - 1),
+              off_edge(1'b1, ANY_GROUP, LOAD_FIRST, RESET_NETS - 1)};
+    check(missed == "", {"every load asserted and released with its copy, not:", listed(missed)});
+    missed = not_once(ANY_GROUP, 0, RESET_NETS - 1);
+    check(missed == "", {"every core and channel net asserted exactly once, not:", listed(missed)});
+    check(low_edge[STAGE_CORE] - high_edge[STAGE_CORE] >= 16,
+          $sformatf("core_rst held for at least 16 core cycles (%0d)", low_edge[STAGE_CORE] - high_edge[STAGE_CORE]));
+    check(tx_copy_rises == 0, $sformatf("no transmit copy asserted by the host core reset (%0d rises)",
+                                        tx_copy_rises));
+
+    #2000000;
+    check(reset_nets == '0, {"every core and channel net released 2 us after the request, high:",
+                             listed(nets_not(1'b0, 0, RESET_NETS - 1))});
+  endtask
+
+  // ==========================================================================
+  // Host channel reset in normal running
+  // ==========================================================================
+  task automatic host_channel_reset_running(input int channel);
+    int    stage;
+    string missed;
+
+    stage = STAGE_CHAN + channel;
+    $display("%0.1f ns: host channel reset of channel %0d", $realtime / 1000.0, channel);
+    check(reset_nets == '0, {"every core and channel net released before the request, high:",
+                             listed(nets_not(1'b0, 0, RESET_NETS - 1))});
+
+    // one core cycle of the request, falling edge to falling edge
+    mark_rises();
+    @(negedge dut.core_clk);
+    force dut.host_chan_reset = 3'b001 << channel;
+    fork
+      begin
+        @(negedge dut.core_clk);
+        release dut.host_chan_reset;
+      end
+    join_none
+    record_core_edges(40);
+    for (int n = 0; n < RESET_NETS; n++)
+      if (net_group[n] == channel) show_edges(1'b1, n, n);
+
+    missed = {off_edge(1'b0, channel, COPY_CHAN, LOAD_FIRST - 1), off_edge(1'b1, channel, COPY_CHAN, LOAD_FIRST - 1)};
+    check(high_edge[stage] > 0 && low_edge[stage] > 0 && missed == "",
+          $sformatf("channel %0d copies asserted and released with chan_rst[%0d] (edges %0d and %0d), not:%s",
+                    channel, channel, high_edge[stage], low_edge[stage], listed(missed)));
+    check(low_edge[stage] - high_edge[stage] >= 16,
+          $sformatf("chan_rst[%0d] held for at least 16 core cycles (%0d)", channel, low_edge[stage] - high_edge[stage]));
+    missed = {risen(channel, 1'b0, STAGE_CHAN, COPY_CORE - 1), risen(channel, 1'b0, COPY_CHAN, LOAD_FIRST - 1)};
+    check(missed == "", {"other channels' chan_rst and copies stayed low, asserted:", listed(missed)});
+    missed = risen(CORE_GROUP, 1'b1, STAGE_CORE, LOAD_FIRST - 1);
+    check(missed == "", {"core_rst and every core copy stayed low, asserted:", listed(missed)});
+
+    missed = {off_edge(1'b0, channel, LOAD_FIRST, RESET_NETS - 1), off_edge(1'b1, channel, LOAD_FIRST, RESET_NETS - 1)};
+    check(missed == "", $sformatf("channel %0d loads asserted and released with chan_rst[%0d], not:%s", channel,
+                                  channel, listed(missed)));
+    missed = risen(channel, 1'b0, LOAD_FIRST, RESET_NETS - 1);
+    check(missed == "", {"every other load stayed out of reset, asserted:", listed(missed)});
+    missed = not_once(channel, 0, RESET_NETS - 1);
+    check(missed == "", {"every net of the channel asserted exactly once, not:", listed(missed)});
+
+    #2000000;
+    check(reset_nets == '0, {"every core and channel net released 2 us after the request, high:",
+                             listed(nets_not(1'b0, 0, RESET_NETS - 1))});
+  endtask
+
+  // ==========================================================================
+  // Copy map
+  // ==========================================================================
+  // Loads that each copy drives in the pass-through image, one bit a load.
+  // Core copies 3 to 5 (validators) and 10 (snapshot publisher) have no load
+  // in this image.
+  function automatic logic [CORE_LOADS-1:0] core_copy_loads(input int k);
+    logic [CORE_LOADS-1:0] loads_of = '0;
+    if (k < CHANNELS) begin
+      loads_of[LOAD_LINK + k]  = 1'b1;
+      loads_of[LOAD_EPOCH + k] = 1'b1;
+    end else if (k >= 6 && k < 6 + PAIRS) begin
+      loads_of[LOAD_PAIR + k - 6]  = 1'b1;
+      loads_of[LOAD_FLUSH + k - 6] = 1'b1;
+      if (k - 6 == PAIRS - 1) loads_of[LOAD_PAIR_CHAN + k - 6] = 1'b1;
+    end else if (k == 11) begin
+      loads_of[LOAD_MGMT] = 1'b1;
+    end
+    return loads_of;
+  endfunction
+
+  function automatic logic [CORE_LOADS-1:0] chan_copy_loads(input int k);
+    logic [CORE_LOADS-1:0] loads_of = '0;
+    int channel = k / 3;
+    case (k % 3)
+      0: loads_of[LOAD_LINK + channel] = 1'b1;
+      1: loads_of[LOAD_PASS + channel] = 1'b1;
+      default: begin
+        loads_of[LOAD_PAIR_CHAN + channel] = 1'b1;
+        loads_of[LOAD_FLUSH + channel]     = 1'b1;
+      end
+    endcase
+    return loads_of;
+  endfunction
+
+  function automatic string load_list(input logic [CORE_LOADS-1:0] loads_of);
+    string text = "";
+    for (int n = 0; n < CORE_LOADS; n++)
+      if (loads_of[n]) text = {text, " (", net_name[LOAD_FIRST + n], ")"};
+    return listed(text);
+  endfunction
+
+  // Each copy is forced high alone for two core cycles in normal running,
+  // and the loads that follow it are compared with its row of the table.
+  task automatic copy_map();
+    logic [CORE_LOADS-1:0] seen;
+    logic [CORE_LOADS-1:0] wanted;
+    string                 wrong;
+
+    $display("%0.1f ns: copy map, each copy forced high alone", $realtime / 1000.0);
+    check(reset_nets == '0, {"every core and channel net released before the map, high:",
+                             listed(nets_not(1'b0, 0, RESET_NETS - 1))});
+
+    wrong = "";
+    for (int k = 0; k < CORE_COPIES; k++) begin
+      @(negedge dut.core_clk);
+      force dut.core_rst_copies = CORE_COPIES'(1) << k;
+      #1000;
+      seen   = reset_nets[LOAD_FIRST +: CORE_LOADS];
+      wanted = core_copy_loads(k);
+      $display("  core copy %0d drives%s", k, load_list(seen));
+      if (seen != wanted) wrong = {wrong, $sformatf(" (core copy %0d)", k)};
+      @(negedge dut.core_clk);
+      @(negedge dut.core_clk);
+      release dut.core_rst_copies;
+    end
+    check(wrong == "", {"every core copy drives exactly the loads of its row, not:", listed(wrong)});
+
+    wrong = "";
+    for (int k = 0; k < CHAN_COPIES; k++) begin
+      @(negedge dut.core_clk);
+      force dut.chan_rst_copies = CHAN_COPIES'(1) << k;
+      #1000;
+      seen   = reset_nets[LOAD_FIRST +: CORE_LOADS];
+      wanted = chan_copy_loads(k);
+      $display("  chan copy %0d drives%s", k, load_list(seen));
+      if (seen != wanted) wrong = {wrong, $sformatf(" (chan copy %0d)", k)};
+      @(negedge dut.core_clk);
+      @(negedge dut.core_clk);
+      release dut.chan_rst_copies;
+    end
+    check(wrong == "", {"every channel copy drives exactly the loads of its row, not:", listed(wrong)});
+
+    #1000000;
+    check(reset_nets == '0, {"every core and channel net released 1 us after the map, high:",
+                             listed(nets_not(1'b0, 0, RESET_NETS - 1))});
+  endtask
+
+  // ==========================================================================
   // Request stage against a requester that holds its valid
   // ==========================================================================
   // One request_stage alone, with its own 90 MHz clock. The requester raises
@@ -476,6 +969,8 @@ module tb_stages;
   // ==========================================================================
   // Sequence
   // ==========================================================================
+  int first_channel;
+
   initial begin
     board_reset_n = 1'b0;
     fork
@@ -489,6 +984,19 @@ module tb_stages;
     stopped_reset(CAUSE_HOST);
     #(draw(3000000, 3100000, 3000000));
     stopped_reset(CAUSE_LOCK);
+
+    // core and channel resets, the channels in an order drawn from the seed
+    #(draw(3000000, 3100000, 3000000));
+    power_reset_stopped();
+    #(draw(3000000, 3100000, 3000000));
+    host_core_reset_running();
+    first_channel = draw(0, CHANNELS - 1, 0);
+    for (int n = 0; n < CHANNELS; n++) begin
+      #(draw(3000000, 3100000, 3000000));
+      host_channel_reset_running((first_channel + n) % CHANNELS);
+    end
+    #(draw(3000000, 3100000, 3000000));
+    copy_map();
     wait (stage_test_done);
 
     $display("tb_stages: %0d checks, %0d failed", checks, failures);
