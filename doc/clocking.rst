@@ -410,8 +410,9 @@ Every request of the core and channel synchronizers leaves a core_clk flop,
 so all chains of one request release on the same core_clk edge. Each unit
 takes its reset straight from a copy, with at most one gate between the copy
 and its loads. A unit that takes both resets may treat them as one, because
-chan_rst[n] is set by core_rst and released no earlier. The copies serve the
-groups below.
+chan_rst[n] is set by core_rst and released no earlier, and the flush reset
+of feed pairs 0 to 2 is therefore their channel copy alone, with no gate
+(feed_pair CHAN_HOLDS_CORE). The copies serve the groups below.
 
 =====================================  ==============================================
 Copy                                   Loads

@@ -417,9 +417,10 @@ module mdp_top #(
     // The pass-through image sends no restart datagram, so it takes no
     // copies, and its snapshot pair carries nothing to discard.
     feed_pair #(
-      .PAIR           (p),
-      .RESTART_COPIES (PASS_THROUGH ? 0 : tx_pkg::RESTART_COPIES),
-      .DISCARD        (!PASS_THROUGH && p == 3)
+      .PAIR            (p),
+      .RESTART_COPIES  (PASS_THROUGH ? 0 : tx_pkg::RESTART_COPIES),
+      .DISCARD         (!PASS_THROUGH && p == 3),
+      .CHAN_HOLDS_CORE (1'b1)
     ) feed (
       .core_clk(core_clk), .core_rst(pair_core_rst), .chan_rst(pair_rst), .power_rst(core_base_rst),
       .discard_request(discard_request), .entry_hold(entry_hold),

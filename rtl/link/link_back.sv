@@ -122,13 +122,13 @@ module link_back
   // bit timing above. The pin shows the same waveform one cycle later, and
   // stays low until the first message is loaded, so it never shows the
   // shift registers before they hold a message.
-  logic load_q;
-  logic load_payload_q;
-  logic header_enable_q;
-  logic crc_step_q;
-  logic crc_select_q;
-  logic held_q;
-  logic sending;
+  logic       load_q;
+  logic [1:0] load_copies;
+  logic       header_enable_q;
+  logic       crc_step_q;
+  logic       crc_select_q;
+  logic       held_q;
+  logic       sending;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -147,24 +147,27 @@ module link_back
       if (load_q) sending <= 1'b1;
     end
 
-  // The payload bits and the CRC take their own copy of load_q, kept so
-  // that synthesis does not merge it back, which halves its fan-out.
-  (* keep *)
-  TRELLIS_FF #(
-    .GSR    ("DISABLED"),
-    .CEMUX  ("1"),
-    .CLKMUX ("CLK"),
-    .LSRMUX ("LSR"),
-    .REGSET ("RESET"),
-    .SRMODE ("ASYNC")
-  ) load_copy (
-    .CLK (clk),
-    .LSR (rst),
-    .CE  (1'b1),
-    .DI  (load),
-    .M   (1'b0),
-    .Q   (load_payload_q)
-  );
+  // The payload bits with the CRC (copy 0) and the header shift register
+  // (copy 1) take kept copies of load_q, so that synthesis does not merge
+  // them back and no copy drives more than 128 flip-flops.
+  for (genvar c = 0; c < 2; c++) begin : load_copy
+    (* keep *)
+    TRELLIS_FF #(
+      .GSR    ("DISABLED"),
+      .CEMUX  ("1"),
+      .CLKMUX ("CLK"),
+      .LSRMUX ("LSR"),
+      .REGSET ("RESET"),
+      .SRMODE ("ASYNC")
+    ) stage (
+      .CLK (clk),
+      .LSR (rst),
+      .CE  (1'b1),
+      .DI  (load),
+      .M   (1'b0),
+      .Q   (load_copies[c])
+    );
+  end
 
   // ==========================================================================
   // Message shift registers and CRC-32C
@@ -199,10 +202,10 @@ module link_back
   // was placed across the device and missed the word clock on one seed.
   always_ff @(posedge clk)
     if (header_enable_q)
-      header_shift <= load_q ? {BACK_PREAMBLE, BACK_SYNC, payload} : header_shift << 1;
+      header_shift <= load_copies[1] ? {BACK_PREAMBLE, BACK_SYNC, payload} : header_shift << 1;
 
   always_ff @(posedge clk) begin
-    if (load_payload_q) begin
+    if (load_copies[0]) begin
       payload_bits <= reflect_bytes(payload);
       crc          <= '1;
     end else begin

@@ -3,10 +3,13 @@
 // ============================================================================
 
 module feed_pair #(
-  parameter int PAIR           = 0,
-  parameter int ROUTE_STAGES   = 1,
-  parameter int RESTART_COPIES = tx_pkg::RESTART_COPIES,
-  parameter bit DISCARD        = 1'b0
+  parameter int PAIR            = 0,
+  parameter int ROUTE_STAGES    = 1,
+  parameter int RESTART_COPIES  = tx_pkg::RESTART_COPIES,
+  parameter bit DISCARD         = 1'b0,
+  // set where chan_rst is asserted whenever core_rst is and released no
+  // earlier, so that the flush reset is chan_rst with no gate
+  parameter bit CHAN_HOLDS_CORE = 1'b0
 ) (
   input  logic               core_clk,
   input  logic               core_rst,
@@ -69,7 +72,7 @@ module feed_pair #(
 
   // A discard holds the packer and skid in their flush reset, as a channel
   // reset does, until the reader has seen the flush request.
-  assign flush_rst = core_rst | chan_rst | discard_request;
+  assign flush_rst = (CHAN_HOLDS_CORE ? 1'b0 : core_rst) | chan_rst | discard_request;
 
   // ==========================================================================
   // Entry skid buffer

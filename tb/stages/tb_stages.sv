@@ -759,9 +759,12 @@ module tb_stages;
       loads_of[LOAD_LINK + k]  = 1'b1;
       loads_of[LOAD_EPOCH + k] = 1'b1;
     end else if (k >= 6 && k < 6 + PAIRS) begin
-      loads_of[LOAD_PAIR + k - 6]  = 1'b1;
-      loads_of[LOAD_FLUSH + k - 6] = 1'b1;
-      if (k - 6 == PAIRS - 1) loads_of[LOAD_PAIR_CHAN + k - 6] = 1'b1;
+      // pairs 0 to 2 take their flush reset from the channel copy alone
+      loads_of[LOAD_PAIR + k - 6] = 1'b1;
+      if (k - 6 == PAIRS - 1) begin
+        loads_of[LOAD_FLUSH + k - 6]     = 1'b1;
+        loads_of[LOAD_PAIR_CHAN + k - 6] = 1'b1;
+      end
     end else if (k == 11) begin
       loads_of[LOAD_MGMT] = 1'b1;
     end
