@@ -256,8 +256,8 @@ The rules below apply at these ports.
   hw_done. hw_accepted, hw_highest_dropped and hw_dropped_valid are valid in
   the hw_done cycle and hold until the next request is taken.
 * sod_busy rises in the cycle after sod_req and falls after the last row has
-  been cleared. The start-of-day status event enters the event queue at the
-  clock edge at which sod_busy falls. A sod_req while sod_busy is high, or
+  been cleared. The start-of-day status event is pushed to the event queue
+  at the clock edge at which sod_busy falls. A sod_req while sod_busy is high, or
   during the reset sweep after a channel or core reset, is ignored. From the
   first slot in which nothing issues until sod_busy falls, rec_ready,
   hw_req_ready and snap_req_ready are low.
