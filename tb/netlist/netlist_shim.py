@@ -250,7 +250,20 @@ def plant_target(path):
     return None
 
 
-def build_wrapper(names, driven, pass_through, plant_net=None):
+def copy_outputs(path):
+    """Q nets of the last flops of each channel synchronizer's link copy."""
+    with open(path) as source:
+        text = source.read()
+    nets = []
+    for channel in range(3):
+        instance = re.escape("\\clocks.channel[%d].chan_sync.copy[0].stage[2].flop" % channel)
+        match = re.search(r"\n  \) " + instance + r"\s*\((.*?)\);", text, re.S)
+        pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(1))) if match else {}
+        nets.append(pins.get("Q", "").strip() or None)
+    return nets
+
+
+def build_wrapper(names, driven, pass_through, plant_net=None, chan_copies=(None, None, None)):
     probes = Probes(names, driven)
     out = []
     out.append("// " + "=" * 76)
@@ -333,8 +346,16 @@ def build_wrapper(names, driven, pass_through, plant_net=None):
         probes.report.append("%-44s %s" % ("tx_rst", "tx_rst_copies[0]"))
     else:
         probes.fail("tx_rst", "tx_rst or tx_rst_copies[0]")
+    # The channel synchronizers' own stages may be renamed after a net of
+    # the snapshot walk, so a channel reset is read from its link copy,
+    # which releases on the same edge.
     if not probes.direct("chan_rst", "chan_rst", 3):
-        probes.fail("chan_rst", "chan_rst")
+        if all(chan_copies):
+            for channel, net in enumerate(chan_copies):
+                probes.lines.append("  assign chan_rst[%d] = gate.%s;" % (channel, net))
+                probes.report.append("%-44s %s" % ("chan_rst[%d]" % channel, net))
+        else:
+            probes.fail("chan_rst", "chan_rst or the Q of clocks.channel[n].chan_sync.copy[0].stage[2].flop")
     out.extend(probes.lines)
     probes.lines = []
 
@@ -541,7 +562,8 @@ def main(argv=None):
             arguments.netlist, "pass-through" if arguments.pass_through else "full"))
 
     driven = driven_bits(arguments.netlist, names)
-    text, probes = build_wrapper(names, driven, arguments.pass_through, plant_target(arguments.netlist))
+    text, probes = build_wrapper(names, driven, arguments.pass_through, plant_target(arguments.netlist),
+                                 copy_outputs(arguments.netlist))
     with open(arguments.probes, "w") as out:
         out.write("probe                                        netlist source\n")
         for line in probes.report:
