@@ -112,80 +112,95 @@ snapshot pair.
 
 ## 4. Status
 
-Release 1.6 is commit be56b74. It mends three faults of the release 1.5
-RTL: a management reply cut by a transmit reset in its pad or FCS was never
-sent again, a count kept through an asynchronous reset could take a value
-that it never held when the reset asserted inside its setup window, and an
-ARP request was answered whatever its protocol type. Every kept count now
-steps only from flops that its reset does not clear, and `make resets`
-checks that rule on the gate netlist (Clock and Reset Plan, section 5). A
-host core reset now starts 32 core cycles after its reply instead of 96, so
-that a request 1 us after the reply is taken (Functional Specification,
-section 8.4). Pins, banks, clocks, PLL settings, templates, datagram layout
-and floorplan are exactly those of release 1.0. Its release run of section
-4.1 passed every check of the release, but core_clk
-missed its 5 % margin target on all four seeds (known issue 3). The figures of the other rows come from the runs named in
-each row, on the RTL of the commit given there or of later commits that did
-not touch the unit. Only the checks listed in section 3 run in CI; the
-others are the commands named in the Run column. The commits after be56b74
-change documents and run records only.
+Release 1.7 is built from commit c276c66 and has not passed a whole
+release run, so the last release that passed is 1.6 (section 4.2). Release
+1.7 restores the 5 % margin on every clock that release 1.6 missed on
+core_clk and on link 1's word clock. The core
+reset and the three channel resets reach their units through copies, each
+a synchronizer chain of its own, instead of one stage through gates shared
+by three units (Clock and Reset Plan, section 5). The feed pairs take their
+flush reset from the channel copy with no gate, the validator's event queue
+registers its pushes before its count (one core_clk cycle more per event,
+Interface Budgets, section 2), and the back channel keeps copies of its
+word reset and its load and held flags. The release summary now fails a
+clock short of 5 % above its frequency on any seed (runs/README.rst,
+section 4). Every repair of release 1.6 stays and `make resets` passes.
+Pins, banks, clocks, PLL settings, templates, datagram layout and floorplan
+are exactly those of release 1.0. The figures of the other rows come from
+the runs named in each row, on the RTL of the commit given there or of
+later commits that did not touch the unit. Only the checks listed in
+section 3 run in CI; the others are the commands named in the Run column.
+The commits after c276c66 change documents and run records only.
 
-### 4.1 Release 1.6
+### 4.1 Release 1.7
 
-`make release` was run as one command on a clean clone of commit be56b74
-with an empty build folder and an empty HOME (runs/release-1.6/record.rst,
-79 minutes). The release **passed**: every seed met every clock, with no
-allow-fail or allow-unconstrained option, and every other figure met its
-bound, with no check waived. core_clk ran only 91.17 to 93.98 MHz, **short of
-the 5 % target** of 94.5 MHz on every seed, and link 1's word clock 155.42
-MHz on seed 3 against 157.5. An earlier run on commit 6afcfdf failed three
-checks (section 4.2). The figures of the run are below.
+`make release` was run as one command on a clean clone of commit 7a3657d
+with an empty build folder and an empty HOME (runs/release-1.7/record.rst,
+96 minutes). It **failed** only its netlist smoke test, whose wrapper found
+no net named chan_rst in the gate netlist; every seed met every clock with
+at least 5 % to spare, with no allow-fail or allow-unconstrained option,
+and every other figure met its bound, with no check waived. Commit c276c66
+changes only the wrapper (tb/netlist/netlist_shim.py). Its release run
+from a clean clone was stopped by hand in place and route after 57
+minutes, with no figure, so no release run has passed all of its checks on
+one commit (known issue 63). The figures of the run on commit 7a3657d are
+below.
 
-| Item | Figure from the release run of commit be56b74 |
+| Item | Figure from the release run of commit 7a3657d |
 |---|---|
 | Sign-off rule | seeds 1 (committed), 2, 3 and 4 meet every clock |
-| core_clk (90 MHz, 5 % target 94.5) | 93.98, 91.63, 91.21 and 91.17 MHz on seeds 1 to 4 (+0.142 to +0.471 ns), short of the target |
-| tx_clk (125 MHz, target 131.25) | 148.77, 152.72, 144.76 and 144.84 MHz (+1.092 to +1.452 ns) |
-| Link word clocks (150.01 MHz, target 157.5) | 155.42 to 217.91 MHz (+0.232 to +2.077 ns); link 1 on seed 3 short of the target |
-| mgmt_rx_clk (125 MHz, target 131.25) | 168.01 to 183.82 MHz |
+| core_clk (90 MHz, 5 % target 94.5) | 104.48, 103.14, 107.53 and 99.17 MHz on seeds 1 to 4 |
+| tx_clk (125 MHz, target 131.25) | 148.39, 149.01, 145.82 and 146.93 MHz |
+| Link word clocks (150.01 MHz, target 157.5) | 179.21 to 229.10 MHz |
+| mgmt_rx_clk (125 MHz, target 131.25) | 156.15 to 182.18 MHz |
 | Hold | no violation on any seed (nextpnr prints violations only, no margin) |
 | Clock-domain crossings | every crossing of the clock plan found on seed 1 and within its bound |
 | Pins and clocks | 188 items equal to commit f709a6a (`scripts/check_frozen.py`) |
-| Growth, units synthesized alone | validator 6,059 to 6,533 LUT4 (+7.8 %, bar 10 %), 32 EBRs; encoder 949 to 975 LUT4 (+2.7 %), no EBR |
+| Growth, units synthesized alone | validator 6,059 to 6,444 LUT4 (+6.4 %, bar 10 %), 32 EBRs; encoder 949 to 975 LUT4 (+2.7 %), no EBR |
 | Feed rate | 4.000 to 4.001 M records/s offered per channel, 20,000 of 20,000 published |
 | Worst-datagram rate | long_worst: 4.000 to 4.001 M/s offered and 4.001 to 4.002 M/s carried per channel, every record published, 2,500 frames of 244 bytes on each A and each B port |
 | Link rate | 9.376 to 9.377 M records/s over a burst longer than the FIFO (bound 9.375 M) |
-| 1 us bound | worst 681.5 ns over the long runs |
+| 1 us bound | worst 699.2 ns over the long runs |
 | A/B start skew | 0.0 ns in every long run |
 | Snapshot cycle | 2,490.22 us with full books (bound 2,549.80 us) and 516.10 us empty (bound 583.70 us), long_full_books |
-| W | capture to pins 24,097.4 ns (bound 30,793.9 ns, known issue 56), W 34,097.4 ns with the assumed member skew of 10 us (bound 40,800 ns) |
-| Member runs, long set | 6 of 6 runs decoded from the first datagram, after a join, with each kind found removed from both feeds and again at eight path skews each; no instrument made unknown by a one-feed loss at a skew up to T; no check waived; worst recovery 5,437.8 us against 15,359.6 us, largest hold 8,816 of 20,642 entries |
+| W | capture to pins 24,095.1 ns (bound 30,793.9 ns, known issue 56), W 34,095.1 ns with the assumed member skew of 10 us (bound 40,800 ns) |
+| Member runs, long set | 6 of 6 runs decoded from the first datagram, after a join, with each kind found removed from both feeds and again at eight path skews each; no instrument made unknown by a one-feed loss at a skew up to T; no check waived; worst recovery 5,439.0 us against 15,359.6 us, largest hold 8,808 of 20,642 entries |
 | Member runs, short set | 41 of 41 runs on each of seeds 1 to 10, each at eight skews (seed regression) |
 | Protocol models | 36 of 36 checks: link replay, validator pipeline and feed recovery find no error, and 30 variants with a broken rule each give their counterexample |
 | Seed regression | link 100 of 100 seeds, validator, feed, transmit, management and stage 20 of 20 each, top-level short set 10 of 10 |
-| Line coverage | 96.0 % (2,927 of 3,050 lines, bound 90 %) |
-| Netlist smoke test | passed: random_small, 636.8 us, latency 645.4 ns, A/B skew 0.0 ns |
+| Line coverage | 96.0 % (2,941 of 3,064 lines, bound 90 %) |
+| Netlist smoke test | not run: the wrapper stopped on the missing chan_rst probe (open) |
 | Four-state run | both images passed, 30 of 30 and 33 of 33 monitors, no unknown value in 21 us |
-| Pack | seed 1 packed, 1,510,010 bytes (not loaded into a device) |
-| Device use | 53,547 LUT4 (64.0 %), 43,991 flip-flops, 122 EBRs, 86 I/O, 2 PLLs on seed 1 |
+| Pack | seed 1 packed, 1,526,766 bytes (not loaded into a device) |
+| Device use | 53,202 LUT4 (63.6 %), 44,432 flip-flops, 122 EBRs, 86 I/O, 2 PLLs |
 
 The open figures of the same run are below.
 
 | Item | Figure | What limits it |
 |---|---|---|
-| core_clk 5 % margin | 91.17 to 93.98 MHz against 94.5 MHz on every seed | the core reset's route from clocks.core_host_sync to LSR inputs across the die, 9.60 to 9.93 ns of route of 10.64 to 10.97 ns (known issue 3) |
-| Margin against the third that the team aims to leave | no clock keeps a third on every seed | as above, and routes inside units (known issue 3) |
-| Device use against the estimates | 53,547 LUT4 against 44,400 | the estimates are not targets (known issue 4) |
+| Margin against the third that the team aims to leave | no clock keeps a third on every seed; core_clk keeps 4.9 to 13.8 % over its 5 % target | routes inside the validators and packers and pair 3's flush reset (known issue 3) |
+| Device use against the estimates | 53,202 LUT4 against 44,400 | the estimates are not targets (known issue 4) |
 | Cases the specification lists | a book shown good while it differs: overlapping power cycles, a held entry within W of a snapshot with a lowering resync lost on both feeds, and a snapshot that overtakes an update and a lowering resync | a snapshot carries no capture point in the channel pair's numbering (known issues 48 and 52) |
 
-What members see is unchanged apart from the management port: ARP is
-answered for IPv4 only, and a request sent 1 us or more after the reply to
-a core-reset write is taken.
+What members see is unchanged, apart from every datagram leaving one
+core_clk cycle (11.1 ns) later.
 
 ### 4.2 Earlier releases and runs
 
 Each earlier release was built by `make release` as one command from a clean
 clone, and its figures are in its run record.
+
+Three place-and-route trials before the release 1.7 run are in section 4
+of runs/release-1.7/record.rst.
+
+Release 1.6 is commit be56b74. It **passed** on its third run
+(runs/release-1.6/record.rst, 79 minutes) with every clock met on all four
+seeds, but core_clk ran only 91.17 to 93.98 MHz, short of its 5 % target on
+every seed, and link 1's word clock 155.42 MHz on seed 3, on the core
+reset's route from one synchronizer stage across the die. It mended a
+management reply cut in its tail by a transmit reset, counts kept through
+an asynchronous reset that could take a value they never held, and ARP
+answered for any protocol type.
 
 The first release 1.6 run, on commit 6afcfdf, **failed** (runs/release-1.6/
 record.rst, section 6). Every clock ran at least 5 % above its frequency on
@@ -248,12 +263,12 @@ The items below are met outside the release run.
 | Validator alone | 131.11, 135.10, 139.66 and 138.95 MHz on seeds 1 to 4 (target 120 MHz), 0.706 to 1.173 ns of slack | `make pnr-validator`, RTL of commit c16898f |
 | Growth of the units synthesized alone | validator 6,533 LUT4 (+7.8 %, bar 6,664) and 32 EBRs; encoder 975 LUT4 (+2.7 %, bar 1,043) and no EBR | `make growth`, RTL of commit c16898f against runs/trade-growth (commit f709a6a) |
 | Management port alone | core_clk 127.78 to 140.35 MHz (target 120), tx_clk 181.62 to 190.44 MHz (167), mgmt_rx_clk 186.99 to 193.87 MHz, seeds 1 to 4 | tb/mgmt/ooc.sh, RTL of commit 80008fd |
-| Top-level short set on the current RTL | 53 of 53 runs pass on seeds 1 to 10, among them core_reset_mark_discard, channel_reset_in_copies, transmit_reset_in_copies, join_after_lowered_resync, pass_phy_reset_hold, mgmt_receive_full, restart_within_copy_window, tx_reset_in_flush and power_reset_restart | `make regress` in the release 1.6 run, commit be56b74; CI runs seed 1 (`make -C tb/top test`) |
+| Top-level short set on the current RTL | 53 of 53 runs pass on seeds 1 to 10, among them core_reset_mark_discard, channel_reset_in_copies, transmit_reset_in_copies, join_after_lowered_resync, pass_phy_reset_hold, mgmt_receive_full, restart_within_copy_window, tx_reset_in_flush and power_reset_restart | `make regress` in the release 1.7 run, commit 7a3657d; CI runs seed 1 (`make -C tb/top test`) |
 | Member runs, short set | 41 of 41 runs on every seed 1 to 10, decoded from the first datagram, after a join drawn from the seed, at the late_join record where the case names one, with every listed kind of datagram removed from both feeds, and again at eight path skews with one-feed losses; no check waived; worst recovery 1,661.8 us against 10,260.0 us, largest hold 1,008 entries against 20,642 | the same regression (tb/top/member_runs.py) |
 | Replay protocol and validator pipeline | no error, the link model with the credit of 127 and three time bounds (6,676,918 states, and 18,681,050 with three faults and liveness); 17 broken-rule variants each fail, among them a credit one larger, each time bound dropped and a write side that sees a read ahead of the core (READ_AHEAD) | `MODEL_THREADS=3 make model` on commit 824fb70, runs/model section 7 |
-| Member ordering and replay rules | no error at two sizes (6,186,206 states with two instruments, one event and two losses; 8,950,528 with one instrument and two events), and 76,323,231 states with two events and one loss by hand on commit f603e1e; the released cross-feed window, the released join rule and four release 1.3 rules put back each fail, and so do the seven rule changes the model forced and the gap at once beside a down feed (Protocol Models, section 7.4) | `make model` in the release 1.6 run, commit be56b74; runs/model section 8 |
-| Reference model, decoders, stimulus engine, flow scripts | 1,197 tests pass and 4 are listed strict expected failures (known issues 48 and 52), among them the 28 tests of the reset check (tests/test_reset_cone_check.py) and the A/B arbitration and recovery rule tests of tests/test_member_arbitration.py and tests/test_member_recovery_rules.py written from the specification by engineers who did not write the decoder, and 45 decoder mutants each caught (known issue 45); decoded books equal the stimulus engine's after every datagram with trades in the stream | `python3 -m pytest tests`, commit be56b74 |
-| Planted faults | 7 of 7 rows caught in CI, one in the constraints, one in the device options and two in the trade logic; outside CI the validator unit test catches 37 of 37 of its own, the feed unit test 34 of 34, the transmit unit test 88 of 88 (with sequence_channel_reset, snapshot_resend and the tail sweep rows tail_early, retire_one_cycle_early_tail and retire_one_cycle_late; the whole table ran on commit f3eaa17, where 9 rows followed their rewritten lines and were each caught by `--only`, and the 7 rows whose lines commit ff0a651 rewrote again were each caught by `--only` on that commit, the other 81 rows were not run again there), the stage test 3 of 3, the management unit test 1 of 1 (read_count_any, seeds 1 to 3) and the link unit test 20 of 20, run again with the bit-serial CRC (known issue 8) | `scripts/mutation.py run`, runs/mutation; `make -C tb/validator mutants`, `make -C tb/feed plants`, `tb/tx/run_faults.py`, `make -C tb/stages plants`, `make -C tb/mgmt plants`, `make -C tb/link mutants` |
+| Member ordering and replay rules | no error at two sizes (6,186,206 states with two instruments, one event and two losses; 8,950,528 with one instrument and two events), and 76,323,231 states with two events and one loss by hand on commit f603e1e; the released cross-feed window, the released join rule and four release 1.3 rules put back each fail, and so do the seven rule changes the model forced and the gap at once beside a down feed (Protocol Models, section 7.4) | `make model` in the release 1.7 run, commit 7a3657d; runs/model section 8 |
+| Reference model, decoders, stimulus engine, flow scripts | 1,214 tests pass and 4 are listed strict expected failures (known issues 48 and 52), among them the 28 tests of the reset check (tests/test_reset_cone_check.py) and the A/B arbitration and recovery rule tests of tests/test_member_arbitration.py and tests/test_member_recovery_rules.py written from the specification by engineers who did not write the decoder, and 45 decoder mutants each caught (known issue 45); decoded books equal the stimulus engine's after every datagram with trades in the stream | `python3 -m pytest tests`, commit c276c66 |
+| Planted faults | 7 of 7 rows caught in CI, one in the constraints, one in the device options and two in the trade logic; outside CI the validator unit test catches 37 of 37 of its own, the feed unit test 34 of 34, the transmit unit test 88 of 88 (with sequence_channel_reset, snapshot_resend and the tail sweep rows tail_early, retire_one_cycle_early_tail and retire_one_cycle_late; the whole table ran on commit f3eaa17, where 9 rows followed their rewritten lines and were each caught by `--only`, and the 7 rows whose lines commit ff0a651 rewrote again were each caught by `--only` on that commit, the other 81 rows were not run again there), the stage test 7 of 7 (four of them on the core and channel reset copies, on commit c2cfaff), the management unit test 1 of 1 (read_count_any, seeds 1 to 3) and the link unit test 20 of 20, run again with the bit-serial CRC (known issue 8) | `scripts/mutation.py run`, runs/mutation; `make -C tb/validator mutants`, `make -C tb/feed plants`, `tb/tx/run_faults.py`, `make -C tb/stages plants`, `make -C tb/mgmt plants`, `make -C tb/link mutants` |
 
 ### 4.4 Open
 
@@ -269,16 +284,18 @@ The items below are open.
 Each entry below is a missed target, a failing test, a part not yet built or
 a weakness found by a probe or by reading the design.
 
-1. Releases 1.6 (commit be56b74), 1.5 (commit 08d2738), 1.4 (commit 0b5478b), 1.3 (commit
+1. The release 1.7 run (commit 7a3657d), releases 1.6 (commit be56b74), 1.5 (commit 08d2738), 1.4 (commit 0b5478b), 1.3 (commit
    dc519a3), 1.2 (commit c73d712), 1.1 (commit 5a72cc6) and 1.0 (commit
    f709a6a) met every clock on all four seeds, but six release runs before
    release 1.0, two of the three trials before release 1.1, the first trial
-   before release 1.2, the first two trials before release 1.4 and both
-   trials before release 1.5 missed on one seed or more, and the placement of a
+   before release 1.2, the first two trials before release 1.4, both
+   trials before release 1.5 and the first two before release 1.7 missed
+   their target on one seed or more, and the placement of a
    seed changes with any change to the netlist. The image routes only with
    `flow/floorplan.py` (block RAM rows). The heap placer finds no legal
    place for some flip-flops, so only the static placer is used. A seed
-   takes 30 to 58 minutes with four side by side, and seeds of earlier runs
+   takes 30 to 92 minutes with four side by side (2,937 to 5,524 s in the
+   first release 1.7 run, seed 1 the slowest), and seeds of earlier runs
    took up to 3.5 hours (Release 1.0 Run Record, section 10). The A ports of
    every pair leave from the top left of the die and the B ports from the
    bottom right, so each pair's logic is stretched across the die, and the
@@ -293,35 +310,25 @@ a weakness found by a probe or by reading the design.
    183.92 MHz and core_clk 0.086 ns short (runs/full-image section 17). The
    cause was not found; both failing region trials also narrow validator
    1's RAM row. They have not been tried on the release RTL.
-3. In release 1.6 core_clk misses the 5 % margin target on all four seeds
-   (91.17 to 93.98 MHz against 94.5 MHz) and link 1's word clock on seed 3
-   (155.42 MHz against 157.5), while every seed meets every clock. Every
-   seed's worst core_clk path is the core reset, from the last stage of
-   clocks.core_host_sync through two LUT levels to LSR inputs across the die
-   (link0.core on seeds 1 to 3, pair 1's packer on seed 4), with 9.60 to
-   9.93 ns of route of 10.64 to 10.97 ns. The first release 1.6 run, whose
-   netlist differs only by commit ff0a651 (the unreset count gates and the
-   port-flag copies of the feed reader and packer), kept 95.72 to 105.13 MHz,
-   and the trial on commit f3eaa17 99.23 to 108.67 MHz, so the miss follows
-   the placement of the reset tree. No fix was tried before the release run
-   closed; copies of the core reset's last synchronizer stage per distant
-   group, as the transmit reset has, are the planned change. Release 1.5
-   ran every clock at least 5 % above its frequency on all four seeds, but
-   none kept the third that the team aims to leave. There tx_clk was the
-   closest, 1.6 % above 131.25 MHz on seed 1 (133.30 MHz, a
-   MAC's tail byte path, 5 LUT levels, 6.21 ns of route of 7.50 ns), and
-   core_clk keeps 2.3 % on seed 1 (96.68 MHz, an encoder's source register
-   through 12 levels, 7.79 ns of route of 10.34 ns). Link 0's word clock
-   keeps 4.9 % on seed 4 (165.21 MHz, its deskew into the word-trained
-   logic). In release 1.4 tx_clk kept 1.9 % on seed 4, link 0's word clock
-   3.1 % on seed 2, on routes from the back channel's header step to the
-   enables of its 128-bit header shift register, which release 1.5 drives
-   from one register, and core_clk 6.9 to 14.1 %. Release 1.3 had core_clk 4.5 % on seed 4
-   and tx_clk 12.1 to 20.2 % with the same MAC RTL; the netlist changed and
-   so every placement (known issue 18). The validator path cannot take a
-   stage without growing the validator, whose growth bar leaves 131 LUT4,
-   and the first trial before release 1.2 showed that a stage moves the
-   next path into view.
+3. Release 1.7 keeps 5 % on every clock, but no clock keeps the third that
+   the team aims to leave: core_clk runs 99.17 to 107.53 MHz (4.9 to 13.8 %
+   above its 94.5 MHz target), tx_clk 145.82 to 149.01 MHz and the link word
+   clocks down to 179.21 MHz. The worst core_clk paths are inside the units:
+   validator 0's pipeline into its event queue's push register (9.57 ns,
+   seed 1), a packer's closing state through its words RAM into the
+   free-space sum (9.70 ns and 15 levels on seed 2), and pair 3's flush
+   reset on seed 4 (10.08 ns, 9.04 of it route), which is the core copy or
+   the discard request and so keeps a gate. The core and channel copies are
+   placed beside their synchronizers in every trial, not beside their loads,
+   because the request that all chains share holds them there, so the copies
+   shorten the reset routes mainly by removing the gates that three units
+   shared. The validators and link cores still merge their core and channel
+   copies in one gate each. In release 1.6 core_clk missed its 5 % target
+   on all four seeds (91.17 to 93.98 MHz) on the core reset's route from one
+   synchronizer stage across the die, and the first two trials before
+   release 1.7 missed on two seeds each (runs/release-1.7/record.rst,
+   section 4). The validator path cannot take many more stages without
+   growing the validator, whose growth bar leaves 220 LUT4.
 4. The resources are above the customer's estimates, which are not targets:
    in the release 1.2 run the three validators take 26,691 LUT4 and 96 EBRs
    against 16,500 LUTs and 90 EBRs (routed count per hierarchy, known
@@ -941,3 +948,39 @@ a weakness found by a probe or by reading the design.
     Specification, section 10.2, would take it in time. No run has built
     that tie; the member runs' check of snapshot loads at such a tie follows
     the rules' next step (tb/top/member_runs.py).
+59. The core and channel reset copies rest on these checks, each with a
+    limit. The stage test runs the pass-through image, so the copies that
+    serve the validators (core copies 3 to 5, channel copies 1, 4 and 7 beside
+    the validators) and the snapshot publisher (core copy 10) are simulated
+    at their loads only in the top-level runs of the full image, and the
+    back channel's word reset copy only in the link unit test and the
+    top-level runs. The copies release on one edge only because every
+    request of the core and channel synchronizers leaves a core_clk flop;
+    the transmit copies keep the shared form for that reason. The stage
+    test's plants name a copy by its synchronizer's copy count (13, 12 and
+    3), so equal counts would make a plant hit two synchronizers.
+60. The event queue's mark change was proved equal to the old queue by an
+    SBY k-induction run outside the repository (runs/release-1.7/record.rst,
+    section 4); the push register that followed changes the queue's timing
+    and rests on the unit and top-level tests, whose push-into-full
+    assertion moved to the registered push. The validator's start-of-day
+    assertion still reads the queue's full flag in the cycle of the push,
+    one cycle before the event enters the storage.
+61. The netlist smoke wrapper reads each channel reset from the last flop
+    of its link copy, found by the instance name
+    clocks.channel[n].chan_sync.copy[0].stage[2].flop, because the gate
+    netlist keeps no net named chan_rst. A renamed instance stops the smoke
+    test with a missing probe rather than passing.
+62. The kept flip-flop cells of the reset copies and the back channel are
+    written out in four places. A wrapper module around them made
+    nextpnr-ecp5 0.11.1 stop packing the pass-through image with 58
+    "$PACKER_GND_NET user port M connected to incorrect net" errors, one
+    for each wrapped cell whose input is another flop, so it was dropped.
+63. No release run has passed all of its checks on the release 1.7 RTL.
+    The run of commit 7a3657d stopped its netlist smoke test on the missing
+    chan_rst probe before it simulated, and the run of commit c276c66,
+    which mends the wrapper, was stopped by hand in place and route.
+    The mended wrapper's probe table was built on the gate netlist of the
+    7a3657d run with every probe found, but the smoke simulation itself was
+    not run to its end on either netlist. Every other release figure of
+    section 4.1 comes from the 7a3657d run.
