@@ -116,7 +116,8 @@ Seed regression               link 100 of 100 seeds, validator, feed, transmit,
                               management and stage 20 of 20 each, top level 10
                               of 10
 Line coverage                 96.0 % (2,941 of 3,064 lines)
-Smoke test                    not run (section 5)
+Smoke test                    not run in the release run; passed alone
+                              afterwards, latency 653.4 ns (section 5)
 Four-state run                30 of 30 and 33 of 33 monitors, no unknown value
 Protocol models               36 of 36 checks
 Bitstream                     seed 1, 1,526,766 bytes
@@ -187,8 +188,9 @@ and the reset requests of clocks, and the gate netlist names their nets
 after other nets. The smoke wrapper now reads each channel reset from the
 last flop of its link copy, found by instance name, which releases on the
 same edge. Built on the gate netlist of the first run, the mended wrapper
-found every probe; the smoke simulation was started alone on that netlist
-and was not run to its end. The second run, on commit c276c66, was stopped
+found every probe, and the smoke test run alone on that netlist with it
+(``make -C tb/netlist smoke IMAGE=full``, 2,015 s) passed: random_small,
+636.8 us simulated, latency 653.4 ns, A/B skew 0.0 ns. The second run, on commit c276c66, was stopped
 by hand in place and route after 57 minutes, before any stage had ended.
 
 6. Not Checked

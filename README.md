@@ -169,7 +169,7 @@ below.
 | Protocol models | 36 of 36 checks: link replay, validator pipeline and feed recovery find no error, and 30 variants with a broken rule each give their counterexample |
 | Seed regression | link 100 of 100 seeds, validator, feed, transmit, management and stage 20 of 20 each, top-level short set 10 of 10 |
 | Line coverage | 96.0 % (2,941 of 3,064 lines, bound 90 %) |
-| Netlist smoke test | not run: the wrapper stopped on the missing chan_rst probe (open) |
+| Netlist smoke test | stopped in the run on the missing chan_rst probe; run alone afterwards with the wrapper of commit c276c66 on the run's gate netlist (`make -C tb/netlist smoke IMAGE=full`): passed, random_small, 636.8 us, latency 653.4 ns, A/B skew 0.0 ns |
 | Four-state run | both images passed, 30 of 30 and 33 of 33 monitors, no unknown value in 21 us |
 | Pack | seed 1 packed, 1,526,766 bytes (not loaded into a device) |
 | Device use | 53,202 LUT4 (63.6 %), 44,432 flip-flops, 122 EBRs, 86 I/O, 2 PLLs |
@@ -980,7 +980,7 @@ a weakness found by a probe or by reading the design.
     The run of commit 7a3657d stopped its netlist smoke test on the missing
     chan_rst probe before it simulated, and the run of commit c276c66,
     which mends the wrapper, was stopped by hand in place and route.
-    The mended wrapper's probe table was built on the gate netlist of the
-    7a3657d run with every probe found, but the smoke simulation itself was
-    not run to its end on either netlist. Every other release figure of
+    The smoke test with the mended wrapper was run alone afterwards on the
+    gate netlist of the 7a3657d run and passed (random_small, latency
+    653.4 ns), but not inside a release run. Every other release figure of
     section 4.1 comes from the 7a3657d run.
