@@ -9,25 +9,27 @@ Release 1.7 Run Record
 1. Runs
 =======
 
-``make release`` was run twice as one command, each time on a clean clone
-with an empty build folder, under ``env -i`` with only PATH, an empty HOME
-and TMPDIR=/tmp, with yosys 0.69 and nextpnr-ecp5 0.11.1 on seeds 1 to 4.
-The runs are below.
+``make release`` was run three times as one command, each time on a clean
+clone with an empty build folder, under ``env -i`` with only PATH, an empty
+HOME and TMPDIR=/tmp, with yosys 0.69 and nextpnr-ecp5 0.11.1 on seeds 1 to
+4. The runs are below.
 
 =======  ========  ========  ========================================================
 Run      Commit    Time      Verdict
 =======  ========  ========  ========================================================
 first    7a3657d   5,739 s   failed: the netlist smoke test found no net for its
                              channel reset probe (section 5); every other check
-                             passed, sections 2 and 3
+                             passed
 second   c276c66   -         stopped by hand in place and route after 57
                              minutes, with no figure
+third    da85989   6,360 s   passed every check, sections 2, 3 and 6
 =======  ========  ========  ========================================================
 
-Release 1.7 is built from commit c276c66, which differs from 7a3657d only
-in the smoke test's wrapper. Against release 1.6 (commit be56b74) it
-restores the 5 % margin on every clock, which release 1.6 missed on
-core_clk on all four seeds and on link 1's word clock on seed 3. Pins,
+Release 1.7 is commit da85989. Its RTL, flow and scripts are those of
+commit c276c66, which differs from 7a3657d only in the smoke test's
+wrapper. Against release 1.6 (commit be56b74) it restores the 5 % margin on
+every clock, which release 1.6 missed on core_clk on all four seeds and on
+link 1's word clock on seed 3. Pins,
 banks, clocks, PLL settings, templates, datagram layout and floorplan are
 those of release 1.0, every repair of release 1.6 stays, and the reset check
 passes (open 0, waived 703, one-bit 35). The changes are below.
@@ -60,7 +62,8 @@ netlist smoke wrapper                  reads each channel reset from its link co
 Every seed met every clock with no hold violation, and every clock ran at
 least 5 % above its frequency on every seed, against 94.5 MHz for core_clk,
 131.25 MHz for tx_clk and mgmt_rx_clk and 157.5 MHz for the link word
-clocks. The figures of the first run are below, in MHz.
+clocks. The figures of the third run are below, in MHz. The first run,
+on the same netlist, gave the same figure for every clock and seed.
 
 ==============  ========  ========  ========  ========
 Clock           Seed 1    Seed 2    Seed 3    Seed 4
@@ -88,13 +91,15 @@ Seed  Delay ns  Levels  Path
                         of route
 ====  ========  ======  ==============================================================
 
-Place and route took 2,937 to 5,524 s a seed. placement.png is seed 1's
-placement and hierarchy.tsv its use per hierarchy.
+Place and route took 3,443 to 6,139 s a seed in the third run, with four
+side by side (2,937 to 5,524 s in the first). placement.png is seed 1's
+placement and hierarchy.tsv its use per hierarchy, the same in both runs.
 
 3. Other Figures
 ================
 
-The remaining figures of the first run's summary are below.
+The remaining figures of the third run's summary are below. Every figure
+that the first run also gave was the same.
 
 ============================  ===================================================
 Check                         Figure
@@ -116,8 +121,8 @@ Seed regression               link 100 of 100 seeds, validator, feed, transmit,
                               management and stage 20 of 20 each, top level 10
                               of 10
 Line coverage                 96.0 % (2,941 of 3,064 lines)
-Smoke test                    not run in the release run; passed alone
-                              afterwards, latency 653.4 ns (section 5)
+Smoke test                    random_small passed on the gate netlist,
+                              636.8 us, latency 653.4 ns, A/B skew 0.0 ns
 Four-state run                30 of 30 and 33 of 33 monitors, no unknown value
 Protocol models               36 of 36 checks
 Bitstream                     seed 1, 1,526,766 bytes
@@ -129,7 +134,8 @@ Bitstream                     seed 1, 1,526,766 bytes
 Three trials placed and routed the full image with ``make
 pnr-full-signoff`` on seeds 1 to 4, each on a copy of the work tree, before
 the release runs. Their core_clk figures are below, in MHz, beside release
-1.6 and the first release run. A dash marks a seed that was stopped by hand.
+1.6 and the first and third release runs. A dash marks a seed that was
+stopped by hand.
 
 =================================  ========  ========  ========  ========
 RTL                                Seed 1    Seed 2    Seed 3    Seed 4
@@ -139,6 +145,7 @@ first trial                        90.36     100.86    92.49     97.26
 second trial, commit d167a46       98.31     95.04     -         90.13
 third trial, commit c2cfaff        104.48    103.14    -         99.17
 first release run, commit 7a3657d  104.48    103.14    107.53    99.17
+third release run, commit da85989  104.48    103.14    107.53    99.17
 =================================  ========  ========  ========  ========
 
 The first trial had copies of the last stage fed from the chain's second
@@ -190,10 +197,32 @@ last flop of its link copy, found by instance name, which releases on the
 same edge. Built on the gate netlist of the first run, the mended wrapper
 found every probe, and the smoke test run alone on that netlist with it
 (``make -C tb/netlist smoke IMAGE=full``, 2,015 s) passed: random_small,
-636.8 us simulated, latency 653.4 ns, A/B skew 0.0 ns. The second run, on commit c276c66, was stopped
-by hand in place and route after 57 minutes, before any stage had ended.
+636.8 us simulated, latency 653.4 ns, A/B skew 0.0 ns. The second run, on
+commit c276c66, was stopped by hand in place and route after 57 minutes,
+before any stage had ended.
 
-6. Not Checked
+6. Third Run
+============
+
+The third run, on commit da85989, passed every check. A few lines of its
+output are below.
+
+::
+
+    netlist_shim: 35173 nets, 48 probes from the netlist, 17 tied off
+    PASS random_small  ... latency_ns=653.4 ... sim_us=636.8 skew_ns=0.0
+    The committed seed 1 passed, and 3 of the other 3 seeds passed, so the
+    set meets the sign-off rule.
+    Every crossing was found and is within its bound.
+    release: every check passed, summary in build/flow/release/summary.rst
+
+Synthesis wrote the same netlist as in the first run (mdp_top.json and the
+gate netlist compared byte for byte), and every seed routed to the same
+figures, so nextpnr-ecp5 repeated its result for one netlist, seed and
+option set. Only the run times differ, with seed 1 at 6,139 s against
+5,524 s in the first run.
+
+7. Not Checked
 ==============
 
 The items below were not checked.
